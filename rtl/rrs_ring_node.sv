@@ -1,0 +1,56 @@
+// One register stage of the core register ring, serving the words from BASE to BASE + SPAN - 1.
+module rrs_ring_node #(
+  parameter logic [15:0] BASE = 16'h0000,
+  parameter int          SPAN = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [50:0] ring_in,
+  output logic [50:0] ring_out,
+  output logic        reg_read,
+  output logic        reg_write,
+  output logic [15:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic [31:0] reg_rdata
+);
+
+  // PACKET FIELDS
+  logic        packet_valid;
+  logic        packet_write;
+  logic        packet_done;
+  logic [15:0] packet_addr;
+  logic [31:0] packet_data;
+
+  assign packet_valid = ring_in[50];
+  assign packet_write = ring_in[49];
+  assign packet_done  = ring_in[48];
+  assign packet_addr  = ring_in[47:32];
+  assign packet_data  = ring_in[31:0];
+
+  // ADDRESS DECODE
+  logic [16:0] offset;
+  logic        owned;
+  logic        hit;
+
+  assign offset = {1'b0, packet_addr} - {1'b0, BASE};
+  assign owned  = !offset[16] && (offset < 17'(SPAN));
+  assign hit    = packet_valid && !packet_done && owned;
+
+  assign reg_read  = hit && !packet_write;
+  assign reg_write = hit && packet_write;
+  assign reg_addr  = offset[15:0];
+  assign reg_wdata = packet_data;
+
+  // STAGE REGISTER
+  // A write answers with the value written, a read with the register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_out <= '0;
+    end else if (hit) begin
+      ring_out <= {packet_valid, packet_write, 1'b1, packet_addr, packet_write ? packet_data : reg_rdata};
+    end else begin
+      ring_out <= ring_in;
+    end
+  end
+
+endmodule
