@@ -28,17 +28,26 @@ module rrs_ring_node #(
   assign packet_data  = ring_in[31:0];
 
   // ADDRESS DECODE
-  logic [16:0] offset;
-  logic        owned;
-  logic        hit;
+  // Two constant compares and a subtract over the offset bits only, to keep the carry chain short.
+  localparam int          OFFSET_BITS = (SPAN > 1) ? $clog2(SPAN) : 1;
+  localparam logic [15:0] LAST        = BASE + 16'(SPAN - 1);
 
-  assign offset = {1'b0, packet_addr} - {1'b0, BASE};
-  assign owned  = !offset[16] && (offset < 17'(SPAN));
+  logic                   owned;
+  logic                   hit;
+  logic [OFFSET_BITS-1:0] offset;
+
+  if (BASE == 16'h0000) begin : g_from_zero
+    assign owned = packet_addr <= LAST;
+  end else begin : g_from_base
+    assign owned = (packet_addr >= BASE) && (packet_addr <= LAST);
+  end
+
   assign hit    = packet_valid && !packet_done && owned;
+  assign offset = packet_addr[OFFSET_BITS-1:0] - BASE[OFFSET_BITS-1:0];
 
   assign reg_read  = hit && !packet_write;
   assign reg_write = hit && packet_write;
-  assign reg_addr  = offset[15:0];
+  assign reg_addr  = 16'(offset);
   assign reg_wdata = packet_data;
 
   // STAGE REGISTER
