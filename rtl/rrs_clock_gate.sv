@@ -6,7 +6,7 @@ module rrs_clock_gate (
   output logic gated_clk
 );
 
-  sky130_fd_sc_hd__sdlclkp_2 cell (
+  sky130_fd_sc_hd__sdlclkp_2 u_gate (
     .CLK (clk),
     .GATE(enable),
     .SCE (scan_en),
