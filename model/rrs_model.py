@@ -1,0 +1,620 @@
+from collections import deque
+
+# SIZES
+LINKS = 48
+BANKS = LINKS // 8
+LINKS_PER_BANK = 8
+DEPTH = 64
+QUEUE_WORDS = 8
+THROTTLE_WORDS = 6
+ISSUE_SPACING = 4
+FRAME_CYCLES = 4
+LANES = 12
+HISTORY_FRAMES = 16
+HISTORY_ENTRIES = 1024
+MARGIN_MAX = 60
+READOUT_MAX = 511
+BALANCE_LIMIT = 127
+TIME_MASK = 0xFFFF
+SLOT_MASK = DEPTH - 1
+
+# DEFAULTS
+DEFAULT_MARGIN = 4
+DEFAULT_RTT = 4
+DEFAULT_PERSIST = 2
+DEFAULT_READOUT = 6
+
+# REGISTER MAP
+ADDRESS_ID = 0x0000
+ADDRESS_MARGIN = 0x0001
+ADDRESS_RTT = 0x0002
+ADDRESS_PERSIST = 0x0003
+ADDRESS_ACCEPTS = 0x0010
+ADDRESS_HOLDS = 0x0011
+ADDRESS_THROTTLE_CYCLES = 0x0012
+ADDRESS_FRAMES = 0x0020
+ADDRESS_FRAME_ERRORS = 0x0021
+ADDRESS_ALIGN_ERRORS = 0x0022
+ADDRESS_BANK_BASE = 0x0100
+ADDRESS_BANK_STRIDE = 0x0040
+ADDRESS_MISMATCH_BASE = 0x0400
+ADDRESS_HISTORY_BASE = 0x1000
+ID_VALUE = 0x5252_0030 | LINKS
+
+STATUS_OK = 0x00
+STATUS_REJECTED = 0x01
+STATUS_NO_ADDRESS = 0x02
+
+
+def signed16(value):
+    value &= TIME_MASK
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def effective_readout(value):
+    return max(1, value & 0x1FF)
+
+
+def effective_small(value):
+    return max(1, value & 0xF)
+
+
+class Config:
+    def __init__(self):
+        self.margin = DEFAULT_MARGIN
+        self.rtt = DEFAULT_RTT
+        self.persist = DEFAULT_PERSIST
+        self.enable = [False] * LINKS
+        self.readout = [DEFAULT_READOUT] * LINKS
+
+    def threshold(self):
+        return DEPTH - self.margin
+
+
+# LINK MODEL
+class Link:
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.times = deque()
+        self.tail = 0
+        self.kill = 0
+        self.balance = 0
+        self.persist = 0
+        self.blank = 0
+        self.busy_history = [False] * HISTORY_FRAMES
+        self.drain_history = [False] * HISTORY_FRAMES
+        self.drained = False
+
+    @property
+    def occupancy(self):
+        return len(self.times)
+
+    @property
+    def excess(self):
+        return max(0, -self.balance - 1)
+
+
+class Bank:
+    def __init__(self, index, config, now):
+        self.index = index
+        self.config = config
+        self.links = [Link() for _ in range(LINKS_PER_BANK)]
+        self.now = now & TIME_MASK
+        self.flag = False
+        self.slot_count = 0
+        self.slot_history = [0] * HISTORY_FRAMES
+        self.mismatch = [False] * LINKS_PER_BANK
+        self.drains = []
+
+    def link_number(self, local):
+        return self.index * LINKS_PER_BANK + local
+
+    def enabled(self, local):
+        return self.config.enable[self.link_number(local)]
+
+    def readout(self, local):
+        return effective_readout(self.config.readout[self.link_number(local)])
+
+    def full(self):
+        threshold = self.config.threshold()
+        for local, link in enumerate(self.links):
+            if self.enabled(local) and link.occupancy + link.excess >= threshold:
+                return True
+        return False
+
+    def completion(self, occupancy, tail, local):
+        base = self.now
+        if occupancy != 0 and signed16(tail - self.now) > 0:
+            base = tail
+        return (base + self.readout(local)) & TIME_MASK
+
+    def edge(self, push_mask, frame):
+        """One core_clk edge. push_mask: links of the push applied at this edge
+        (None when none), frame: (busy, done) dispatched in this cycle or None."""
+        flag_next = self.full()
+        self.drains = []
+        mismatch = [False] * LINKS_PER_BANK
+        rtt = effective_small(self.config.rtt)
+        persist_limit = effective_small(self.config.persist)
+        window = [index for index in (rtt - 1, rtt, rtt + 1) if 0 <= index < HISTORY_FRAMES]
+        period_end = (self.now & (FRAME_CYCLES - 1)) == FRAME_CYCLES - 1
+        slot_next = self.slot_count
+        if push_mask is not None:
+            slot_next = (self.slot_count + 1) & SLOT_MASK
+
+        for local, link in enumerate(self.links):
+            if not self.enabled(local):
+                continue
+
+            # DRAIN
+            occupancy_before = link.occupancy
+            time_drain = False
+            if link.times:
+                if link.kill > 0:
+                    link.times.popleft()
+                    link.kill -= 1
+                    link.tail = (link.tail - self.readout(local)) & TIME_MASK
+                elif signed16(self.now - link.times[0]) >= 0:
+                    link.times.popleft()
+                    time_drain = True
+                    self.drains.append(self.link_number(local))
+            older_events = link.occupancy
+
+            # PUSH
+            pushed = push_mask is not None and bool(push_mask >> local & 1)
+            if pushed:
+                completion = self.completion(occupancy_before, link.tail, local)
+                link.times.append(completion)
+                link.tail = completion
+
+            # RECONCILIATION
+            if frame is not None:
+                busy = bool(frame[0] >> local & 1)
+                done = bool(frame[1] >> local & 1)
+                if link.blank > 0:
+                    link.blank -= 1
+                else:
+                    model_busy_any = any(link.busy_history[i] for i in window)
+                    model_busy_all = all(link.busy_history[i] for i in window)
+                    busy_disagree = busy and not model_busy_any
+                    idle_disagree = not busy and model_busy_all
+                    idle_applied = False
+                    if busy_disagree or idle_disagree:
+                        link.persist += 1
+                        if link.persist >= persist_limit:
+                            link.persist = 0
+                            link.blank = rtt + 1
+                            mismatch[local] = True
+                            if busy_disagree:
+                                if occupancy_before == 0 and not pushed:
+                                    phantom = (self.now + self.readout(local)) & TIME_MASK
+                                    link.times.append(phantom)
+                                    link.tail = phantom
+                                    flag_next = True
+                            else:
+                                issued_since = (self.slot_count - self.slot_history[rtt]) & SLOT_MASK
+                                link.kill = max(older_events - issued_since, 0)
+                                link.balance = 0
+                                idle_applied = True
+                    else:
+                        link.persist = 0
+                    if not idle_applied:
+                        excess_before = link.excess
+                        step = (1 if done else 0) - (1 if link.drain_history[rtt] else 0)
+                        link.balance = max(-BALANCE_LIMIT, min(BALANCE_LIMIT, link.balance + step))
+                        # a done kill needs an event that is not already marked
+                        if link.balance >= persist_limit and link.kill < older_events:
+                            link.kill += 1
+                            link.balance -= 1
+                            mismatch[local] = True
+                        if link.excess > excess_before:
+                            mismatch[local] = True
+                            flag_next = True
+
+            # FRAME HISTORY
+            if time_drain:
+                link.drained = True
+            if period_end:
+                link.busy_history = [link.occupancy != 0] + link.busy_history[:-1]
+                link.drain_history = [link.drained] + link.drain_history[:-1]
+                link.drained = False
+
+        if period_end:
+            self.slot_history = [slot_next] + self.slot_history[:-1]
+        self.slot_count = slot_next
+        self.flag = flag_next
+        self.mismatch = mismatch
+        self.now = (self.now + 1) & TIME_MASK
+
+    def set_enable(self, local, value):
+        if not value:
+            self.links[local].clear()
+        elif not self.enabled(local):
+            self.links[local].clear()
+
+
+# CORE
+class Core:
+    """Cycle model of the core_clk side. State is the state after a rising
+    edge; outputs() gives the ports in the cycle that follows it."""
+
+    def __init__(self, config=None, now=0):
+        self.config = config if config is not None else Config()
+        self.start_now = now
+        self.reset()
+
+    def reset(self):
+        self.edge_count = 0
+        self.port_word = None
+        self.queue = deque()
+        self.throttle = False
+        self.edges_since_issue = ISSUE_SPACING
+        self.slot = 0
+        self.admit = None
+        self.push = None
+        self.tx_mask = 0
+        self.tx_cycle = None
+        self.issue_count = 0
+        self.history = {}
+        self.accepts = 0
+        self.holds = 0
+        self.throttle_cycles = 0
+        self.frames = 0
+        self.mismatch_counts = [0] * LINKS
+        self.banks = [Bank(b, self.config, self.start_now) for b in range(BANKS)]
+        self.pending_writes = []
+        self.log = []
+
+    # PORTS
+    def words(self):
+        return len(self.queue) + (1 if self.port_word is not None else 0)
+
+    def ready(self):
+        return self.words() < QUEUE_WORDS
+
+    def tx_frame(self):
+        return self.tx_cycle == 0
+
+    def tx_data(self):
+        if self.tx_cycle is None:
+            return 0
+        data = 0
+        for lane in range(LANES):
+            if self.tx_mask >> (4 * lane + self.tx_cycle) & 1:
+                data |= 1 << lane
+        return data
+
+    def outputs(self):
+        return self.ready(), self.throttle, self.tx_frame(), self.tx_data()
+
+    def occupancy(self, link):
+        return self.banks[link // LINKS_PER_BANK].links[link % LINKS_PER_BANK].occupancy
+
+    def any_flag(self):
+        return any(bank.flag for bank in self.banks)
+
+    # EDGE
+    def edge(self, acc_valid, acc_data=0, frame=None):
+        """Advance one core_clk edge with the inputs held in the cycle before it.
+        frame: (busy48, done48) dispatched to the banks in this cycle, or None."""
+        taken = bool(acc_valid) and self.ready()
+        head = self.queue[0] if self.queue else None
+        any_flag = self.any_flag()
+        spacing_ok = self.edges_since_issue + 1 >= ISSUE_SPACING
+        issue = head is not None and not any_flag and spacing_ok
+        held = head is not None and any_flag
+
+        if self.throttle:
+            self.throttle_cycles += 1
+        if taken:
+            self.accepts += 1
+        if held:
+            self.holds += 1
+
+        # banks apply the push registered at the previous edge
+        push_mask = self.push[2] if self.push is not None else None
+        for bank in self.banks:
+            bank_mask = None
+            if push_mask is not None:
+                bank_mask = push_mask >> (bank.index * LINKS_PER_BANK) & 0xFF
+            bank_frame = None
+            if frame is not None:
+                shift = bank.index * LINKS_PER_BANK
+                bank_frame = (frame[0] >> shift & 0xFF, frame[1] >> shift & 0xFF)
+            bank.edge(bank_mask, bank_frame)
+            for local in range(LINKS_PER_BANK):
+                if bank.mismatch[local]:
+                    link = bank.link_number(local)
+                    self.mismatch_counts[link] = min(0xFFFF, self.mismatch_counts[link] + 1)
+        if frame is not None:
+            self.frames += 1
+
+        # request lanes
+        if self.push is not None:
+            self.tx_mask = self.push[2]
+            self.tx_cycle = 0
+            self.log.append(("request", self.edge_count + 1, self.push[1]))
+        elif self.tx_cycle is not None and self.tx_cycle < FRAME_CYCLES - 1:
+            self.tx_cycle += 1
+        else:
+            self.tx_cycle = None
+            self.tx_mask = 0
+
+        # push register at the banks, the transmitter and the history
+        if self.admit is not None:
+            slot, word = self.admit
+            self.history[self.issue_count % HISTORY_ENTRIES] = (
+                (word >> 4 & 0xFFFFF) << 12 | (word & 0xF) << 8 | (self.issue_count & 0xFF))
+            self.issue_count = (self.issue_count + 1) & 0x3FF
+            self.push = (slot, word, self.enable_mask())
+        else:
+            self.push = None
+
+        # admission register
+        if issue:
+            self.admit = (self.slot, head)
+            self.slot = (self.slot + 1) & SLOT_MASK
+            self.queue.popleft()
+            self.edges_since_issue = 0
+            self.log.append(("issue", self.edge_count + 1, head))
+        else:
+            self.admit = None
+            self.edges_since_issue = min(self.edges_since_issue + 1, ISSUE_SPACING)
+        if held:
+            self.log.append(("hold", self.edge_count + 1, head))
+
+        # accept queue
+        if self.port_word is not None:
+            self.queue.append(self.port_word)
+        self.port_word = acc_data & 0xFFFFFF if taken else None
+        if taken:
+            self.log.append(("accept", self.edge_count + 1, self.port_word))
+        self.throttle = held or self.words() >= THROTTLE_WORDS
+
+        for address, value in self.pending_writes:
+            self._apply_write(address, value)
+        self.pending_writes = []
+        self.edge_count += 1
+        return taken
+
+    def enable_mask(self):
+        mask = 0
+        for link in range(LINKS):
+            if self.config.enable[link]:
+                mask |= 1 << link
+        return mask
+
+    # REGISTER RING
+    def read_register(self, address):
+        if address == ADDRESS_ID:
+            return STATUS_OK, ID_VALUE
+        if address == ADDRESS_MARGIN:
+            return STATUS_OK, self.config.margin
+        if address == ADDRESS_RTT:
+            return STATUS_OK, self.config.rtt
+        if address == ADDRESS_PERSIST:
+            return STATUS_OK, self.config.persist
+        if address == ADDRESS_ACCEPTS:
+            return STATUS_OK, self.accepts & 0xFFFFFFFF
+        if address == ADDRESS_HOLDS:
+            return STATUS_OK, self.holds & 0xFFFFFFFF
+        if address == ADDRESS_THROTTLE_CYCLES:
+            return STATUS_OK, self.throttle_cycles & 0xFFFFFFFF
+        if address == ADDRESS_FRAMES:
+            return STATUS_OK, self.frames & 0xFFFFFFFF
+        if address in (ADDRESS_FRAME_ERRORS, ADDRESS_ALIGN_ERRORS):
+            return STATUS_OK, 0
+        bank_end = ADDRESS_BANK_BASE + BANKS * ADDRESS_BANK_STRIDE
+        if ADDRESS_BANK_BASE <= address < bank_end:
+            bank = self.banks[(address - ADDRESS_BANK_BASE) // ADDRESS_BANK_STRIDE]
+            offset = (address - ADDRESS_BANK_BASE) % ADDRESS_BANK_STRIDE
+            if offset == 0x00:
+                mask = 0
+                for local in range(LINKS_PER_BANK):
+                    mask |= (1 if bank.enabled(local) else 0) << local
+                return STATUS_OK, mask
+            if 0x08 <= offset < 0x10:
+                return STATUS_OK, self.config.readout[bank.link_number(offset - 0x08)]
+            if 0x10 <= offset < 0x18:
+                return STATUS_OK, bank.links[offset - 0x10].occupancy
+            if 0x18 <= offset < 0x20:
+                return STATUS_OK, bank.links[offset - 0x18].balance & 0xFFFFFFFF
+            return STATUS_OK, 0
+        if ADDRESS_MISMATCH_BASE <= address < ADDRESS_MISMATCH_BASE + LINKS:
+            return STATUS_OK, self.mismatch_counts[address - ADDRESS_MISMATCH_BASE]
+        if ADDRESS_HISTORY_BASE <= address < ADDRESS_HISTORY_BASE + HISTORY_ENTRIES:
+            return STATUS_OK, self.history.get(address - ADDRESS_HISTORY_BASE)
+        return STATUS_NO_ADDRESS, 0
+
+    def write_register(self, address, value):
+        """Queue a write that lands at the next edge."""
+        self.pending_writes.append((address, value & 0xFFFFFFFF))
+
+    def configure(self, address, value):
+        """Apply a write at once, as the ring does before traffic starts."""
+        self._apply_write(address, value & 0xFFFFFFFF)
+
+    def _apply_write(self, address, value):
+        if address == ADDRESS_MARGIN:
+            self.config.margin = min(value, MARGIN_MAX)
+        elif address == ADDRESS_RTT:
+            self.config.rtt = value & 0xF
+        elif address == ADDRESS_PERSIST:
+            self.config.persist = value & 0xF
+        elif address == ADDRESS_ACCEPTS:
+            self.accepts = value
+        elif address == ADDRESS_HOLDS:
+            self.holds = value
+        elif address == ADDRESS_THROTTLE_CYCLES:
+            self.throttle_cycles = value
+        elif ADDRESS_BANK_BASE <= address < ADDRESS_BANK_BASE + BANKS * ADDRESS_BANK_STRIDE:
+            bank = self.banks[(address - ADDRESS_BANK_BASE) // ADDRESS_BANK_STRIDE]
+            offset = (address - ADDRESS_BANK_BASE) % ADDRESS_BANK_STRIDE
+            if offset == 0x00:
+                for local in range(LINKS_PER_BANK):
+                    enable = bool(value >> local & 1)
+                    bank.set_enable(local, enable)
+                    self.config.enable[bank.link_number(local)] = enable
+            elif 0x08 <= offset < 0x10:
+                self.config.readout[bank.link_number(offset - 0x08)] = value & 0x1FF
+        elif ADDRESS_MISMATCH_BASE <= address < ADDRESS_MISMATCH_BASE + LINKS:
+            self.mismatch_counts[address - ADDRESS_MISMATCH_BASE] = value & 0xFFFF
+
+
+
+# REFILL CHECK
+class RefillCheck:
+    """Head and next registers, SRAM ring, fetch order and read pipeline of
+    every bank, run beside a Core without frames. It records each edge at
+    which a link's occupancy differs from the exact model, which happens only
+    when a refill is loaded after its event's time has come."""
+
+    READ_LOAD_EDGES = 3
+
+    def __init__(self, core, order="round_robin", port0=False, forward_uses_port=True):
+        self.core = core
+        self.order = order
+        self.port0 = port0
+        self.forward_uses_port = forward_uses_port
+        self.banks = [RefillBank() for _ in range(BANKS)]
+        self.late = []
+        self.longest_wait = 0
+        self.reads = 0
+
+    def before(self):
+        """Decisions of the cycle, taken from the state before the edge."""
+        core = self.core
+        edge = core.edge_count + 1
+        for index, bank in enumerate(core.banks):
+            state = self.banks[index]
+            if core.admit is not None:
+                state.write_edges.update(range(edge + 1, edge + 5))
+
+            requests = []
+            for local in range(LINKS_PER_BANK):
+                if not bank.enabled(local):
+                    continue
+                if (len(state.registers[local]) < 2 and state.inflight[local] is None
+                        and state.stored[local]):
+                    requests.append(local)
+                    if state.waiting[local] is None:
+                        state.waiting[local] = edge
+            granted = self._arbitrate(state, requests, edge)
+
+            state.landing = {}
+            push_mask = 0
+            if core.push is not None:
+                push_mask = core.push[2] >> (index * LINKS_PER_BANK) & 0xFF
+                state.push_slot = core.push[0]
+            for local in range(LINKS_PER_BANK):
+                if not bank.enabled(local):
+                    continue
+                registers = state.registers[local]
+                if push_mask >> local & 1:
+                    state.landing[local] = (
+                        state.occupancy(local) == len(registers)
+                        and state.inflight[local] is None and len(registers) < 2)
+                if registers and signed16(bank.now - registers[0]) >= 0:
+                    registers.pop(0)
+                inflight = state.inflight[local]
+                if inflight is not None and inflight[1] == edge:
+                    registers.append(inflight[0])
+                    state.inflight[local] = None
+
+            for local in granted:
+                time = state.stored[local].popleft()[1]
+                state.inflight[local] = (time, edge + self.READ_LOAD_EDGES)
+                self.longest_wait = max(self.longest_wait, edge - state.waiting[local])
+                state.waiting[local] = None
+            if core.admit is not None:
+                state.forward_slot = core.admit[0]
+            state.write_edges = {e for e in state.write_edges if e > edge}
+
+    def after(self):
+        """Pushed times from the exact model, then the comparison."""
+        core = self.core
+        for index, bank in enumerate(core.banks):
+            state = self.banks[index]
+            for local, lands in state.landing.items():
+                completion = bank.links[local].tail
+                if lands:
+                    state.registers[local].append(completion)
+                else:
+                    if any(slot == state.push_slot for slot, _ in state.stored[local]):
+                        raise AssertionError(f"slot {state.push_slot} overwritten for link "
+                                             f"{bank.link_number(local)}")
+                    state.stored[local].append((state.push_slot, completion))
+            for local in range(LINKS_PER_BANK):
+                if not bank.enabled(local):
+                    state.clear(local)
+                    continue
+                exact = bank.links[local].occupancy
+                structural = state.occupancy(local)
+                if structural != exact:
+                    self.late.append((core.edge_count, bank.link_number(local), structural - exact))
+                    state.follow(local, bank.links[local])
+
+    def _arbitrate(self, state, requests, edge):
+        granted = []
+        remaining = list(requests)
+        if not self.forward_uses_port:
+            for local in requests:
+                if state.stored[local][0][0] == state.forward_slot:
+                    granted.append(local)
+                    remaining.remove(local)
+        ports = 1
+        if self.port0 and (edge + 1) not in state.write_edges:
+            ports = 2
+        while remaining and ports > 0:
+            local = self._pick(state, remaining)
+            chosen = [local]
+            partner = local ^ 1
+            if partner in remaining and state.stored[partner][0][0] == state.stored[local][0][0]:
+                chosen.append(partner)
+            for item in chosen:
+                remaining.remove(item)
+                granted.append(item)
+            ports -= 1
+            self.reads += 1
+        return granted
+
+    def _pick(self, state, remaining):
+        if self.order == "low_first":
+            return min(remaining)
+        if self.order == "high_first":
+            return max(remaining)
+        choice = min(remaining, key=lambda local: (local - state.pointer) % LINKS_PER_BANK)
+        state.pointer = (choice + 1) % LINKS_PER_BANK
+        return choice
+
+
+class RefillBank:
+    def __init__(self):
+        self.registers = [[] for _ in range(LINKS_PER_BANK)]
+        self.stored = [deque() for _ in range(LINKS_PER_BANK)]
+        self.inflight = [None] * LINKS_PER_BANK
+        self.waiting = [None] * LINKS_PER_BANK
+        self.write_edges = set()
+        self.forward_slot = None
+        self.push_slot = None
+        self.landing = {}
+        self.pointer = 0
+
+    def occupancy(self, local):
+        return (len(self.registers[local]) + len(self.stored[local])
+                + (1 if self.inflight[local] is not None else 0))
+
+    def clear(self, local):
+        self.registers[local] = []
+        self.stored[local] = deque()
+        self.inflight[local] = None
+        self.waiting[local] = None
+
+    def follow(self, local, link):
+        times = list(link.times)
+        self.registers[local] = times[:2]
+        self.stored[local] = deque((None, time) for time in times[2:])
+        self.inflight[local] = None
+        self.waiting[local] = None
