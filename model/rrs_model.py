@@ -56,7 +56,7 @@ def effective_readout(value):
 
 
 def effective_small(value):
-    return max(1, value & 0xF)
+    return min(max(1, value), 15)
 
 
 class Config:
@@ -249,6 +249,8 @@ class Core:
         self.edge_count = 0
         self.port_word = None
         self.queue = deque()
+        self.pop_pending = False
+        self.held = False
         self.throttle = False
         self.edges_since_issue = ISSUE_SPACING
         self.slot = 0
@@ -303,10 +305,11 @@ class Core:
         head = self.queue[0] if self.queue else None
         any_flag = self.any_flag()
         spacing_ok = self.edges_since_issue + 1 >= ISSUE_SPACING
-        issue = head is not None and not any_flag and spacing_ok
-        held = head is not None and any_flag
+        issue = head is not None and spacing_ok and not any_flag
+        held = head is not None and spacing_ok and any_flag
+        throttle_next = self.held or len(self.queue) >= THROTTLE_WORDS
 
-        if self.throttle:
+        if throttle_next:
             self.throttle_cycles += 1
         if taken:
             self.accepts += 1
@@ -352,11 +355,14 @@ class Core:
         else:
             self.push = None
 
-        # admission register
+        # admission register; the issued word leaves the queue one edge later
+        if self.pop_pending:
+            self.queue.popleft()
+        self.pop_pending = issue
+        self.held = held
         if issue:
             self.admit = (self.slot, head)
             self.slot = (self.slot + 1) & SLOT_MASK
-            self.queue.popleft()
             self.edges_since_issue = 0
             self.log.append(("issue", self.edge_count + 1, head))
         else:
@@ -371,7 +377,7 @@ class Core:
         self.port_word = acc_data & 0xFFFFFF if taken else None
         if taken:
             self.log.append(("accept", self.edge_count + 1, self.port_word))
-        self.throttle = held or self.words() >= THROTTLE_WORDS
+        self.throttle = throttle_next
 
         for address, value in self.pending_writes:
             self._apply_write(address, value)
@@ -440,9 +446,9 @@ class Core:
         if address == ADDRESS_MARGIN:
             self.config.margin = min(value, MARGIN_MAX)
         elif address == ADDRESS_RTT:
-            self.config.rtt = value & 0xF
+            self.config.rtt = effective_small(value)
         elif address == ADDRESS_PERSIST:
-            self.config.persist = value & 0xF
+            self.config.persist = effective_small(value)
         elif address == ADDRESS_ACCEPTS:
             self.accepts = value
         elif address == ADDRESS_HOLDS:
@@ -458,7 +464,7 @@ class Core:
                     bank.set_enable(local, enable)
                     self.config.enable[bank.link_number(local)] = enable
             elif 0x08 <= offset < 0x10:
-                self.config.readout[bank.link_number(offset - 0x08)] = value & 0x1FF
+                self.config.readout[bank.link_number(offset - 0x08)] = effective_readout(value)
         elif ADDRESS_MISMATCH_BASE <= address < ADDRESS_MISMATCH_BASE + LINKS:
             self.mismatch_counts[address - ADDRESS_MISMATCH_BASE] = value & 0xFFFF
 
