@@ -118,7 +118,7 @@ module rrs_ring_if (
   logic request_answered;
   logic request_abandoned;
 
-  assign request_answered  = pending && !core_rst_seen_ring && (acknowledge_seen_ring == request_toggle);
+  assign request_answered  = pending && (acknowledge_seen_ring == request_toggle);
   assign request_abandoned = pending && core_rst_seen_ring;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -140,14 +140,14 @@ module rrs_ring_if (
       reply_shift    <= '0;
       ring_out_valid <= 1'b0;
       ring_out_data  <= '0;
-    end else if (request_answered) begin
-      reply_count    <= 3'd5;
-      reply_shift    <= reply_unowned ? {STATUS_UNOWNED, 32'd0} : {8'h00, reply_data};
-      ring_out_valid <= 1'b0;
-      ring_out_data  <= '0;
     end else if (request_refused || request_abandoned) begin
       reply_count    <= 3'd5;
       reply_shift    <= {STATUS_REFUSED, 32'd0};
+      ring_out_valid <= 1'b0;
+      ring_out_data  <= '0;
+    end else if (request_answered) begin
+      reply_count    <= 3'd5;
+      reply_shift    <= reply_unowned ? {STATUS_UNOWNED, 32'd0} : {8'h00, reply_data};
       ring_out_valid <= 1'b0;
       ring_out_data  <= '0;
     end else if (reply_count != 3'd0) begin
@@ -187,7 +187,6 @@ module rrs_ring_if (
   logic request_seen_core;
   logic request_taken;
   logic busy;
-  logic drop;
   logic start;
 
   rrs_sync request_sync (
@@ -202,7 +201,6 @@ module rrs_ring_if (
     if (!core_rst_n) begin
       request_taken <= 1'b0;
       busy          <= 1'b0;
-      drop          <= 1'b0;
       ring_launch   <= '0;
     end else begin
       if (ring_rst_seen_core) begin
@@ -217,13 +215,6 @@ module rrs_ring_if (
         busy <= 1'b0;
       end
 
-      // An access already on the ring finishes, but a ring reset during it drops the reply.
-      if (start) begin
-        drop <= 1'b0;
-      end else if (busy && ring_rst_seen_core) begin
-        drop <= 1'b1;
-      end
-
       if (start) begin
         ring_launch <= {1'b1, request_write, 1'b0, request_fields};
       end else begin
@@ -233,16 +224,14 @@ module rrs_ring_if (
   end
 
   // ACKNOWLEDGE AND REPLY
-  logic reply_ready;
-
-  assign reply_ready = busy && ring_return[50] && !drop && !ring_rst_seen_core;
-
+  // An access still on the ring after a ring reset finishes. Its acknowledge repeats the
+  // cleared request_taken, so the ring side sees no reply.
   always_ff @(posedge core_clk) begin
     if (core_clear_pipe[7] || ring_rst_seen_core) begin
       acknowledge_toggle <= 1'b0;
       reply_unowned      <= 1'b0;
       reply_data         <= '0;
-    end else if (reply_ready) begin
+    end else if (ring_return[50]) begin
       acknowledge_toggle <= request_taken;
       reply_unowned      <= !ring_return[48];
       reply_data         <= ring_return[31:0];
