@@ -194,6 +194,21 @@ def r7():
     return case
 
 
+def r4():
+    case = Case("r4", "readout 30 and 31 backlogs whose refills meet the pushes, hold, pause and drain")
+    case.enable(0, 0xFF, 30)
+    for local in range(model.LINKS_PER_BANK):
+        case.enable_link(model.LINKS_PER_BANK + local, 30 if local % 2 == 0 else 31)
+    core = case.core
+    source = Source(1)
+    case.run_until(source, core.any_flag, 2000)
+    case.run(source, 100)
+    source.stop()
+    case.run_until(source, case.idle, 4000)
+    case.run(source, 20)
+    return case
+
+
 def bursts():
     case = Case("bursts", "accepts back to back at readouts 5, 6 and 7, a hold, a pause and a second burst")
     case.enable(0, 0xFF, 5)
@@ -224,7 +239,7 @@ def exact7():
     return case
 
 
-CASES = {"workload": workload, "holds": holds, "r7": r7, "bursts": bursts, "exact7": exact7}
+CASES = {"workload": workload, "holds": holds, "r7": r7, "r4": r4, "bursts": bursts, "exact7": exact7}
 
 
 def main():

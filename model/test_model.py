@@ -105,6 +105,16 @@ def test_independent_pair_links_fall_behind_and_only_late():
     assert all(difference > 0 for _, _, difference in late)
 
 
+def test_independent_pair_links_keep_exact_time_from_readout_eight():
+    case = gen_cases.Case("independent", "independent")
+    for link in range(model.LINKS):
+        case.enable_link(link, 8 if link % 2 == 0 else 9)
+    case.run(gen_cases.Source(1), 2500)
+    for check in case.checks:
+        assert not check.late, (check.order, check.late[:3])
+        assert check.longest_wait <= 7
+
+
 def test_port_behaviour_does_not_depend_on_start_time():
     first = uniform_case(7, 6, 1200, now=0)
     second = uniform_case(7, 6, 1200, now=0xFFF3)

@@ -1,0 +1,539 @@
+========================
+Florissant-RRS interface
+========================
+
+This is what the block shows at its ports and in its register map, in enough
+detail to verify it from. The architecture behind it, the link model and the
+reset lengths are in *Florissant-RRS specification*, which the sections below
+cite by section name.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 7 7 17 15 37
+
+   * - name
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - (clock)
+     - south
+     - main clock, 80.16 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - core reset, active low
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - busy-return receiver reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - ring port reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     - (clock)
+     - south
+     - ring port clock, 20 MHz
+   * - ``acc_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - trigger accept offered
+   * - ``acc_data``
+     - in
+     - 24
+     - ``core_clk``
+     - west
+     - accept word (bunch ID, event ID, type)
+   * - ``acc_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - west
+     - the block takes an offered accept at the next edge
+   * - ``throttle``
+     - out
+     - 1
+     - ``core_clk``
+     - west
+     - the trigger must stop sending accepts
+   * - ``rx_fclk``
+     - in
+     - 1
+     - (clock)
+     - notch, north-facing
+     - clock forwarded with the busy-return lanes, 80.16 MHz, any phase
+   * - ``rx_frame``
+     - in
+     - 1
+     - ``rx_fclk``, both edges
+     - notch, north-facing
+     - busy-return frame marker
+   * - ``rx_data``
+     - in
+     - 12
+     - ``rx_fclk``, both edges
+     - notch, north-facing
+     - busy-return lanes (busy on rising, done on falling edges)
+   * - ``tx_fclk``
+     - out
+     - 1
+     - ``core_clk`` inverted
+     - notch, east-facing
+     - clock forwarded with the request lanes
+   * - ``tx_frame``
+     - out
+     - 1
+     - ``tx_fclk``
+     - notch, east-facing
+     - request frame marker
+   * - ``tx_data``
+     - out
+     - 12
+     - ``tx_fclk``
+     - notch, east-facing
+     - request lanes
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - request byte present
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - south
+     - request byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - south
+     - reply byte present
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - south
+     - reply byte
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clocks
+     - south
+     - scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 10
+     - shift clocks
+     - south
+     - chain inputs (0 to 7 on ``core_clk``, 8 on ``rx_fclk``, 9 on
+       ``ring_clk``), unused in the RTL
+   * - ``scan_out``
+     - out
+     - 10
+     - shift clocks
+     - south
+     - chain outputs, low in the RTL, driven by the chains that the layout
+       stitches
+
+The pin order of the two lane groups is given in the specification (Frames
+and lane order).
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ports
+     - budget
+   * - ``acc_valid``, ``acc_data``
+     - input delay 5.6 ns from the mean ``core_clk`` arrival
+   * - ``acc_ready``, ``throttle``
+     - output delay 6.2 ns from the mean ``core_clk`` arrival
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``
+     - 20 ns from the mean ``ring_clk`` arrival
+   * - ``rx_frame``, ``rx_data``
+     - valid at the pins from 1.6 ns before to 1.6 ns after each ``rx_fclk``
+       edge
+   * - ``tx_frame``, ``tx_data``
+     - at the pins, within ±0.4 ns of half a period before ``tx_fclk`` rises
+
+Accept port
+===========
+
+The accept word is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - bits
+     - field
+     - meaning
+   * - [23:12]
+     - bunch ID
+     - bunch crossing of the accept
+   * - [11:4]
+     - event ID
+     - low eight bits of the event number
+   * - [3:0]
+     - type
+     - trigger type
+
+A word is taken at a rising edge of ``core_clk`` when ``acc_valid`` and
+``acc_ready`` are both high in the cycle before it. The source may change or
+withdraw an offered word in any cycle. The trigger rule allows one accept per
+six cycles, and the block sustains that rate. It does not check the rule. It
+takes a word in any cycle in which ``acc_ready`` is high.
+
+Below, Q(*e*) is the number of words in the queue after edge *e*, not
+counting the port register, and P(*e*) is 1 when the port register holds a
+word after edge *e*. A word taken at edge *e* is in the port register after
+*e* and in the queue after *e* + 1. A word issued at decision edge *d* leaves
+the queue at *d* + 1. H(*e*) is 1 when edge *e* is a decision edge at which
+the head is held. Decision edges and the admission rule are defined in the
+specification (Admission and issue pipeline).
+
+- ``acc_ready`` in the cycle after edge *e* is high when the core is out of
+  reset and Q(*e*) + P(*e*) is below 8.
+- ``throttle`` in the cycle after edge *e* is high when the core is in reset,
+  when H(*e* - 1) is 1, or when Q(*e* - 1) is 6 or more.
+- An issued accept starts its request frame two edges after its decision
+  edge, which is four edges after the edge that took it when it waits for
+  nothing.
+
+Request frames
+==============
+
+Every issued accept sends one request frame of four ``core_clk`` cycles. For
+a push registered at edge *p* (edge 3 of the pipeline table) the frame is
+driven in the four cycles after edges *p* + 1 to *p* + 4. In cycle *c* (0 to
+3) of the frame:
+
+- ``tx_frame`` is 1 in cycle 0 and 0 in cycles 1 to 3,
+- ``tx_data[k]`` is the request bit of link 4 *k* + *c*, which is 1 when that
+  link was enabled for the push.
+
+Outside frames ``tx_frame`` and ``tx_data`` are 0. Frames of accepts issued
+four cycles apart follow each other without a gap. The lanes are launched on
+the rising edge of ``core_clk``. ``tx_fclk`` is ``core_clk`` inverted, so the
+receiver samples each lane on the rising edge of ``tx_fclk`` in the middle of
+its bit. During a core reset ``tx_fclk``, ``tx_frame`` and ``tx_data`` are
+held low.
+
+Busy-return frames
+==================
+
+A busy-return frame lasts four ``rx_fclk`` cycles and is sent continuously.
+``rx_frame`` and every ``rx_data`` lane are sampled on both edges of
+``rx_fclk``. In cycle *c* (0 to 3) of a frame:
+
+- the rising-edge sample of ``rx_data[k]`` is the busy flag of link
+  4 *k* + *c*, which is 1 when the front-end derandomizer holds at least one
+  event,
+- the following falling-edge sample of ``rx_data[k]`` is the done flag of
+  link 4 *k* + *c*, which is 1 when the front end finished at least one event
+  during the frame,
+- ``rx_frame`` is 1 at both edges of cycle 0 and 0 at both edges of cycles 1
+  to 3.
+
+The deframer starts unlocked after ``rx_rst_n``. It locks on the first cycle
+with ``rx_frame`` high at both edges, which is cycle 0 of a frame.
+
+- Frame error. A cycle whose two ``rx_frame`` samples differ is counted as a
+  frame error, and the frame that contains it is discarded.
+- Alignment error. While locked, a frame marker in cycle 1, 2 or 3, or none
+  in cycle 0, is counted as an alignment error and the partial frame is
+  discarded. A marker in cycle 1, 2 or 3 starts a new frame at once.
+  Otherwise the deframer waits for the next marker.
+- Every complete frame (48 busy and 48 done bits) passes through a four-entry
+  frame FIFO to ``core_clk`` and is dispatched to the banks, which compare it
+  with their models (specification, Reconciliation). A frame that arrives
+  while the receiver or the core is in reset is dropped.
+
+The two error counts are kept in the ``rx_fclk`` domain and reach the
+registers through the frame FIFO a few core cycles after the error. Read them
+after the lanes have carried at least one good frame since.
+
+Register ring
+=============
+
+Byte protocol
+-------------
+
+A request is seven bytes on ``ring_in_data``, each taken at a rising edge of
+``ring_clk`` with ``ring_in_valid`` high. The bytes need not be in consecutive
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - byte
+     - field
+     - meaning
+   * - 0
+     - command
+     - 0x01 read, 0x02 write
+   * - 1
+     - address [15:8]
+     - word address
+   * - 2
+     - address [7:0]
+     -
+   * - 3 to 6
+     - data [31:24] to [7:0]
+     - write data; any value for a read
+
+The reply is five bytes on ``ring_out_data`` with ``ring_out_valid`` high in
+consecutive ``ring_clk`` cycles. The first reply byte follows the seventh
+request byte within 16 ``ring_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - byte
+     - field
+     - meaning
+   * - 0
+     - status
+     - 0x00 done, 0x01 refused (core in reset, or an unknown command),
+       0x02 no such address
+   * - 1 to 4
+     - data [31:24] to [7:0]
+     - the register for a read, the value written for a write, 0 with a
+       status other than 0x00
+
+An access is pending from the edge that takes its seventh byte to the edge
+that sends its fifth reply byte. Bytes offered in that interval are dropped,
+and the next request starts with the first byte taken after it. Only one
+access is pending at a time. An unknown command is refused without an access
+in the core. The core part of an access takes effect at one ``core_clk`` edge,
+and the rules under `Same address or resource`_ refer to that edge.
+
+Address map
+-----------
+
+Addresses are word addresses. ``b`` is the bank (0 to 5), ``i`` the link within
+the bank (0 to 7) and ``l`` = 8 ``b`` + ``i`` the link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 17 8 13 7 38
+
+   * - address
+     - name
+     - width
+     - reset value
+     - access
+     - meaning
+   * - 0x0000
+     - ``id``
+     - 32
+     - 0x5252_0030 OR ``LINKS``
+     - RO
+     - block identity, 0x5252_0030 with 48 links
+   * - 0x0001
+     - ``margin``
+     - 6
+     - 4
+     - RW
+     - full threshold is 64 - margin; a value above 60 is stored as 60
+   * - 0x0002
+     - ``rtt``
+     - 4
+     - 4
+     - RW
+     - round trip in frames; 0 is stored as 1, above 15 as 15
+   * - 0x0003
+     - ``persist``
+     - 4
+     - 2
+     - RW
+     - frames a disagreement must last; 0 is stored as 1, above 15 as 15
+   * - 0x0010
+     - ``accepts``
+     - 32
+     - 0
+     - RW
+     - accepts taken; saturates
+   * - 0x0011
+     - ``holds``
+     - 32
+     - 0
+     - RW
+     - decision edges that held the head; saturates
+   * - 0x0012
+     - ``throttle_cycles``
+     - 32
+     - 0
+     - RW
+     - cycles with ``throttle`` high outside core reset; saturates
+   * - 0x0020
+     - ``frames``
+     - 32
+     - 0
+     - RO
+     - busy-return frames dispatched; saturates
+   * - 0x0021
+     - ``frame_errors``
+     - 8
+     - 0
+     - RO
+     - frame errors; saturates
+   * - 0x0022
+     - ``alignment_errors``
+     - 8
+     - 0
+     - RO
+     - alignment errors; saturates
+   * - 0x0100 + 0x40 ``b``
+     - ``enable``
+     - 8
+     - 0x00
+     - RW
+     - bit ``i`` enables link ``i`` of the bank
+   * - 0x0108 + 0x40 ``b`` + ``i``
+     - ``readout``
+     - 9
+     - 6
+     - RW
+     - readout time of the link in core cycles; the low nine bits are stored,
+       and 0 is stored as 1
+   * - 0x0110 + 0x40 ``b`` + ``i``
+     - ``occupancy``
+     - 7
+     - 0
+     - RO
+     - events in the link's model, phantoms included, excess not included
+   * - 0x0118 + 0x40 ``b`` + ``i``
+     - ``balance``
+     - 8
+     - 0
+     - RO
+     - done balance, signed, sign-extended to 32 bits
+   * - 0x0400 + ``l``
+     - ``mismatch``
+     - 16
+     - 0
+     - RW
+     - corrections and excess steps of link ``l``; saturates
+   * - 0x1000 + ``n``
+     - ``history``
+     - 32
+     - not defined
+     - RO
+     - log word of the issued event with issue number ``n`` modulo 1,024
+
+A register narrower than 32 bits reads with zeros above its width, except
+``balance``. A write to a read-only register has no effect and is answered
+with status 0x00. The other addresses in a bank's window (offsets 0x01 to
+0x07 and 0x20 to 0x3F) read as 0, ignore writes and answer with status 0x00.
+Every address outside the windows 0x0000 to 0x0003, 0x0010 to 0x0012, 0x0020
+to 0x0022, the six bank windows, 0x0400 to 0x042F and 0x1000 to 0x13FF is
+answered with status 0x02 and data 0. A write is answered with the value
+written, which differs from the stored value when a limit applies.
+
+History word
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [31:20]
+     - bunch ID of the accept
+   * - [19:12]
+     - event ID
+   * - [11:8]
+     - type
+   * - [7:0]
+     - low eight bits of the issue number
+
+The issue number is a 10-bit count of issued events, starting at 0 after core
+reset. Entries 0 to 511 are kept in history SRAM 0 and entries 512 to 1,023
+in history SRAM 1. An entry that has not been written since power-up reads an
+undefined value, and a core reset does not clear the entries.
+
+Same address or resource
+========================
+
+Where two requests can meet on one address or resource, the outcome is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - ring write to a counter (``accepts``, ``holds``, ``throttle_cycles``,
+       ``mismatch``) at the edge where traffic increments it
+     - the write wins and that increment is lost
+   * - ring read of any register at the edge where traffic updates it
+       (counters, ``occupancy``, ``balance``, error counts)
+     - the read returns the value before that edge's update
+   * - history read of the entry that is being written
+     - the read returns the new word
+   * - ``readout`` or ``enable`` write near a push
+     - a write that lands at edge *w* is seen by every push registered at
+       edge *w* or later (edge 3 of the pipeline table). Such a push computes
+       with the new readout, and its request frame and model update follow
+       the new enable. A push registered before *w* keeps the old values. A
+       disable that lands at the edge where a push is applied leaves the link
+       empty, and the request bit already sent stays sent.
+   * - ``margin`` write during traffic
+     - the flags use the new threshold from the edge after the write lands,
+       and a decision uses it from the second edge after
+   * - correction in the cycle of a push
+     - a phantom is added only to a link that is empty and gets no push at
+       that edge. A stale kill never marks the event pushed at that edge. A
+       done kill only marks events held before that edge.
+   * - correction in the cycle of a refill
+     - the refilled event is an ordinary held event. Forced drains take the
+       head one per cycle and wait while the head register is being refilled.
+       Their exact cycle within that wait is not specified.
+   * - accept in the first cycle with ``acc_ready`` high after core reset
+     - taken and issued like any other accept
+   * - accept offered while core reset is asserted
+     - not taken (``acc_ready`` is low); a word taken before the reset was
+       asserted and not yet issued is discarded by the reset
+   * - ring access while the core is in reset
+     - answered with status 0x01 and data 0, with no effect; an access pending
+       in the core when the core reset is asserted is answered the same way
+   * - ring reset while an access is pending
+     - its core part either completes entirely or has no effect, and no reply
+       is sent
+   * - request bytes while an access is pending or its reply is being sent
+     - dropped
+   * - busy-return frames during an rx or core reset
+     - dropped
+   * - two ring accesses
+     - never overlap, so they act in the order of their requests
+
+The order is free in every other case, and no port shows it.
