@@ -211,15 +211,16 @@ takes a word in any cycle in which ``acc_ready`` is high.
 Below, Q(*e*) is the number of words in the queue after edge *e*, not
 counting the port register, and P(*e*) is 1 when the port register holds a
 word after edge *e*. A word taken at edge *e* is in the port register after
-*e* and in the queue after *e* + 1. A word issued at decision edge *d* leaves
-the queue at *d* + 1. H(*e*) is 1 when edge *e* is a decision edge at which
-the head is held. Decision edges and the admission rule are defined in the
-specification (Admission and issue pipeline).
+*e* and in the queue after *e* + 1. A word issued at edge *d* leaves the queue
+at *d*. H(*e*) is 1 when the head is held at edge *e*, that is when the queue
+has a head and a bank flag is set in the cycle before *e*. Decisions and the
+admission rule are defined in the specification (Admission and issue
+pipeline).
 
 - ``acc_ready`` in the cycle after edge *e* is high when the core is out of
   reset and Q(*e*) + P(*e*) is below 8.
 - ``throttle`` in the cycle after edge *e* is high when the core is in reset,
-  when H(*e* - 1) is 1, or when Q(*e* - 1) is 6 or more.
+  when H(*e*) is 1, or when Q(*e*) + P(*e*) is 6 or more.
 - An issued accept starts its request frame two edges after its decision
   edge, which is four edges after the edge that took it when it waits for
   nothing.
@@ -385,13 +386,14 @@ the bank (0 to 7) and ``l`` = 8 ``b`` + ``i`` the link.
      - 32
      - 0
      - RW
-     - decision edges that held the head; saturates
+     - edges that held the head; saturates
    * - 0x0012
      - ``throttle_cycles``
      - 32
      - 0
      - RW
-     - cycles with ``throttle`` high outside core reset; saturates
+     - cycles with ``throttle`` high for a hold or the queue level, not
+       counting reset; saturates
    * - 0x0020
      - ``frames``
      - 32

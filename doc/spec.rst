@@ -172,10 +172,11 @@ finds an empty queue, no flag set and no recent issue.
    * - 1
      - word written into the queue, at its head when the queue was empty
    * - 2
-     - decision registered in ``rrs_admit`` (issue)
+     - decision registered in ``rrs_admit`` (issue); the issued word leaves
+       the queue
    * - 3
      - push (slot, word, enabled links) registered at every bank, at the
-       transmitter and at the history; the issued word leaves the queue
+       transmitter and at the history
    * - 4
      - request frame cycle 0 at the lanes (``tx_frame`` high); occupancy and
        completion time of every enabled link updated; pair 0 of the slot
@@ -193,18 +194,18 @@ four cycles, against the trigger budget of six.
 Decisions
 ---------
 
-The admission unit makes a decision at edge *d* when the queue has a head in
-the cycle before *d* and at least four edges have passed since the last issue
-(an issue at edge *d* allows the next at *d* + 4). At a decision edge the head
-is issued when no bank flag is set in the cycle before *d*, and held
-otherwise. An edge inside the spacing makes no decision, so it counts neither as an
-issue nor as a hold. The issued word leaves the queue one edge after its
-decision, so that the flag net ends only at the decision register.
+Every edge *d* at which the queue has a head in the cycle before is a
+decision edge. The head is held at *d* when any bank flag is set in the cycle
+before *d*. It is issued when no flag is set and at least four edges have
+passed since the last issue (an issue at edge *d* allows the next at *d* + 4).
+Otherwise it waits for the spacing, which delays an issue but never a hold.
+The issued word leaves the queue at its decision edge.
 
-The OR of the six flag registers goes straight into the decision register.
-There is no receive register on the flag wires: with one, the second of two
-queued accepts would be admitted at edge 6 on the flag of edge 4 and pass a
-link that sits at its threshold (design review, R7).
+The OR of the six flag registers goes straight into the decision register and
+the queue's pop and throttle logic. There is no receive register on the flag
+wires: with one, the second of two queued accepts would be admitted at edge 6
+on the flag of edge 4 and pass a link that sits at its threshold (design
+review, R7).
 
 Full flags
 ----------
@@ -214,19 +215,19 @@ enabled links, of ``occupancy + excess >= 64 - margin`` in the cycle before
 the edge. It is also loaded high at an edge that applies a phantom event or an
 increase of a link's excess (see `Reconciliation`_). Together with the spacing
 this gives the admission rule: a decision at edge *d* reads the flag of edge
-*d* - 1, which describes the state after edge *d* - 2, and that state already
-contains the previous push, applied at least four edges after the previous
-decision.
+*d* - 1, which describes the state after edge *d* - 2. The previous issue was
+at *d* - 4 or earlier and its push was applied two edges later, so that state
+already contains it.
 
 Throttle and ready
 ------------------
 
-The queue holds eight words, not counting the port register. ``acc_ready`` is
-low while the core is in reset or while the queue and the port register hold
-eight words between them. ``throttle`` is a register. It is high while the
-core is in reset, in the cycle after a hold decision has been registered, and
-while the queue held six or more words in the cycle before. The exact port
-rules are in the interface document.
+The queue has eight entries, and the port register counts against them.
+``acc_ready`` is low while the core is in reset or while the queue and the
+port register hold eight words between them. ``throttle`` is a register that
+is loaded at every edge. It is high while the core is in reset, after an edge
+that held the head, and while the queue and the port register hold six or
+more words. The exact port rules are in the interface document.
 
 Link model
 ==========

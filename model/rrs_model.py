@@ -249,8 +249,6 @@ class Core:
         self.edge_count = 0
         self.port_word = None
         self.queue = deque()
-        self.pop_pending = False
-        self.held = False
         self.throttle = False
         self.edges_since_issue = ISSUE_SPACING
         self.slot = 0
@@ -306,10 +304,9 @@ class Core:
         any_flag = self.any_flag()
         spacing_ok = self.edges_since_issue + 1 >= ISSUE_SPACING
         issue = head is not None and spacing_ok and not any_flag
-        held = head is not None and spacing_ok and any_flag
-        throttle_next = self.held or len(self.queue) >= THROTTLE_WORDS
+        held = head is not None and any_flag
 
-        if throttle_next:
+        if self.throttle:
             self.throttle_cycles += 1
         if taken:
             self.accepts += 1
@@ -355,14 +352,11 @@ class Core:
         else:
             self.push = None
 
-        # admission register; the issued word leaves the queue one edge later
-        if self.pop_pending:
-            self.queue.popleft()
-        self.pop_pending = issue
-        self.held = held
+        # admission register
         if issue:
             self.admit = (self.slot, head)
             self.slot = (self.slot + 1) & SLOT_MASK
+            self.queue.popleft()
             self.edges_since_issue = 0
             self.log.append(("issue", self.edge_count + 1, head))
         else:
@@ -377,7 +371,7 @@ class Core:
         self.port_word = acc_data & 0xFFFFFF if taken else None
         if taken:
             self.log.append(("accept", self.edge_count + 1, self.port_word))
-        self.throttle = throttle_next
+        self.throttle = held or self.words() >= THROTTLE_WORDS
 
         for address, value in self.pending_writes:
             self._apply_write(address, value)
