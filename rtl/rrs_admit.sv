@@ -9,9 +9,8 @@ module rrs_admit #(
   input  logic             head_valid,
   input  logic [23:0]      head_data,
   input  logic [BANKS-1:0] bank_flag,    // full flag registers of the banks
-  output logic             issue,        // the head is issued at the coming edge
-  output logic             hold,         // the head is held at the coming edge
-  output logic             push_valid,   // decision register: the head was issued
+  output logic             push_valid,   // decision register: the head is issued
+  output logic             held,         // decision register: the head is held
   output logic [5:0]       push_slot,
   output logic [23:0]      push_word,
   output logic [5:0]       margin,
@@ -22,25 +21,28 @@ module rrs_admit #(
 );
 
   // DECISION
-  // The flag wires end at the decision register and at the queue with only the OR between them.
-  // A receive register there would let a second queued accept pass a link at its threshold.
-  // Every edge with a head is a decision edge. The spacing delays an issue but never a hold.
+  // The flag wires end at the decision register with only the OR between them. A receive
+  // register there would let a second queued accept pass a link that sits at its threshold.
   logic       any_flag;
   logic       spacing_ok;
-  logic [1:0] gap;                      // edges still to wait before the next issue
+  logic       issue_next;
+  logic       hold_next;
+  logic [1:0] gap;                      // edges still to wait before the next decision
 
   assign any_flag   = |bank_flag;
   assign spacing_ok = gap == 2'd0;
-  assign issue      = head_valid && spacing_ok && !any_flag;
-  assign hold       = head_valid && any_flag;
+  assign issue_next = head_valid && spacing_ok && !any_flag;
+  assign hold_next  = head_valid && spacing_ok && any_flag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push_valid <= 1'b0;
+      held       <= 1'b0;
       gap        <= '0;
     end else begin
-      push_valid <= issue;
-      if (issue) begin
+      push_valid <= issue_next;
+      held       <= hold_next;
+      if (issue_next) begin
         gap <= 2'd3;
       end else if (!spacing_ok) begin
         gap <= gap - 2'd1;
@@ -49,11 +51,9 @@ module rrs_admit #(
   end
 
   // PUSH BROADCAST
-  // The word is loaded at every edge that may issue, and it stays until the spacing has run out.
+  // The queue pops at the edge after the decision, so the word loaded at the decision edge stays for two cycles.
   always_ff @(posedge clk) begin
-    if (spacing_ok) begin
-      push_word <= head_data;
-    end
+    push_word <= head_data;
   end
 
   // The slot advances at the edge that registers the push, so the push carries the value before it.
@@ -87,22 +87,25 @@ module rrs_admit #(
   );
 
   // CONFIGURATION
-  // A margin above 60 is stored as 60. The frame counts keep their low four bits, and the banks
-  // take 0 as 1. The clock also runs in reset, so that the defaults are loaded at a clock edge
-  // even where the reset has no falling edge in simulation.
+  // Values outside the range are stored at the nearest limit. The clock also runs in reset, so that
+  // the defaults are loaded at a clock edge even where the reset has no falling edge in simulation.
   localparam logic [31:0] IDENTITY = 32'h5252_0030 | 32'(LINKS);
 
   logic       write_margin;
   logic       write_rtt;
   logic       write_persist;
   logic [5:0] margin_value;
+  logic [3:0] rtt_value;
+  logic [3:0] persist_value;
   logic       config_clk;
 
   assign write_margin  = reg_write && (reg_addr == 16'd1);
   assign write_rtt     = reg_write && (reg_addr == 16'd2);
   assign write_persist = reg_write && (reg_addr == 16'd3);
 
-  assign margin_value = (reg_wdata > 32'd60) ? 6'd60 : reg_wdata[5:0];
+  assign margin_value  = (reg_wdata > 32'd60) ? 6'd60 : reg_wdata[5:0];
+  assign rtt_value     = (reg_wdata == 32'd0) ? 4'd1 : (reg_wdata > 32'd15) ? 4'd15 : reg_wdata[3:0];
+  assign persist_value = (reg_wdata == 32'd0) ? 4'd1 : (reg_wdata > 32'd15) ? 4'd15 : reg_wdata[3:0];
 
   rrs_clock_gate config_gate (
     .clk      (clk),
@@ -121,10 +124,10 @@ module rrs_admit #(
         margin <= margin_value;
       end
       if (write_rtt) begin
-        rtt <= reg_wdata[3:0];
+        rtt <= rtt_value;
       end
       if (write_persist) begin
-        persist <= reg_wdata[3:0];
+        persist <= persist_value;
       end
     end
   end
