@@ -134,7 +134,10 @@ module rrs_reconcile #(
   );
 
   // FRAME COUNTER
+  // Two 16-bit halves. The upper one counts when a flag register says that the lower one is at
+  // its maximum, so that no carry runs through all 32 bits in one cycle.
   logic [31:0] frame_count;
+  logic        frame_count_low_full;
   logic        frame_count_clk;
 
   rrs_clock_gate frame_count_gate (
@@ -146,9 +149,14 @@ module rrs_reconcile #(
 
   always_ff @(posedge frame_count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_count <= '0;
+      frame_count          <= '0;
+      frame_count_low_full <= 1'b0;
     end else begin
-      frame_count <= frame_count + 32'd1;
+      frame_count[15:0]    <= frame_count[15:0] + 16'd1;
+      frame_count_low_full <= frame_count[15:0] == 16'hfffe;
+      if (frame_count_low_full) begin
+        frame_count[31:16] <= frame_count[31:16] + 16'd1;
+      end
     end
   end
 

@@ -603,6 +603,19 @@ module rx_tb;
     end
     settle_and_check();
 
+    // With +long, enough clean frames for the upper half of the frame counter to count.
+    if ($test$plusargs("long")) begin
+      core_reset(200.0);
+      while (frames_since_core_reset < 65_530) begin
+        @(posedge core_clk);
+      end
+      repeat (40) begin
+        check_frame_count();
+      end
+      settle_and_check();
+      $display("long run: frame counter checked at %0d", frames_since_core_reset);
+    end
+
     $display("frames dispatched and matched: %0d", frames_matched);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -680,7 +693,7 @@ module rx_tb;
 
   // WATCHDOG
   initial begin
-    #(2.0e6);
+    #($test$plusargs("long") ? 6.0e6 : 2.0e6);
     $error("watchdog: test did not finish");
     $display("BENCH FAIL");
     $finish;
