@@ -9,8 +9,8 @@ module rrs_accept_queue (
   output logic        throttle,
   output logic        head_valid,
   output logic [23:0] head_data,
-  input  logic        push_valid,   // head issued at the last edge, popped at this one
-  input  logic        held,         // head held at the last edge
+  input  logic        issue,        // the head is issued at the coming edge
+  input  logic        hold,         // the head is held at the coming edge
   input  logic [50:0] ring_in,
   output logic [50:0] ring_out
 );
@@ -42,7 +42,7 @@ module rrs_accept_queue (
   logic [3:0]  count;
   logic [3:0]  count_next;
 
-  assign count_next = count + {3'd0, port_valid} - {3'd0, push_valid};
+  assign count_next = count + {3'd0, port_valid} - {3'd0, issue};
 
   always_ff @(posedge clk) begin
     if (port_valid) begin
@@ -59,7 +59,7 @@ module rrs_accept_queue (
       if (port_valid) begin
         write_pointer <= write_pointer + 3'd1;
       end
-      if (push_valid) begin
+      if (issue) begin
         read_pointer <= read_pointer + 3'd1;
       end
       count <= count_next;
@@ -71,20 +71,23 @@ module rrs_accept_queue (
   assign head_data  = entry[read_pointer];
 
   // READY AND THROTTLE
-  // Ready counts the word in the port register, which always moves into the queue at the next edge.
-  logic [4:0] occupied_next;
+  // Both count the word in the port register, which always moves into the queue at the next edge.
+  logic [4:0] words_next;
   logic       throttle_next;
+  logic       running;                  // low in the first cycle after reset
 
-  assign occupied_next = {1'b0, count_next} + {4'd0, taken};
-  assign throttle_next = held || (count >= 4'd6);
+  assign words_next    = {1'b0, count_next} + {4'd0, taken};
+  assign throttle_next = hold || (words_next >= 5'd6);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_ready <= 1'b0;
       throttle  <= 1'b1;
+      running   <= 1'b0;
     end else begin
-      acc_ready <= occupied_next < 5'd8;
+      acc_ready <= words_next < 5'd8;
       throttle  <= throttle_next;
+      running   <= 1'b1;
     end
   end
 
@@ -135,15 +138,15 @@ module rrs_accept_queue (
 
   rrs_clock_gate holds_gate (
     .clk      (clk),
-    .enable   (!rst_n || write_holds || (held && (holds != '1))),
+    .enable   (!rst_n || write_holds || (hold && (holds != '1))),
     .scan_en  (scan_en),
     .gated_clk(holds_clk)
   );
 
-  // The throttle flop holds the reset value for one cycle after release, which is not counted.
+  // The throttle flop keeps its reset value for one cycle after release, which is not counted.
   rrs_clock_gate throttle_cycles_gate (
     .clk      (clk),
-    .enable   (!rst_n || write_throttle_cycles || (throttle_next && (throttle_cycles != '1))),
+    .enable   (!rst_n || write_throttle_cycles || (throttle && running && (throttle_cycles != '1))),
     .scan_en  (scan_en),
     .gated_clk(throttle_cycles_clk)
   );

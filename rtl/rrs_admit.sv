@@ -9,8 +9,9 @@ module rrs_admit #(
   input  logic             head_valid,
   input  logic [23:0]      head_data,
   input  logic [BANKS-1:0] bank_flag,    // full flag registers of the banks
-  output logic             push_valid,   // decision register: the head is issued
-  output logic             held,         // decision register: the head is held
+  output logic             issue,        // the head is issued at the coming edge
+  output logic             hold,         // the head is held at the coming edge
+  output logic             push_valid,   // decision register: the head was issued
   output logic [5:0]       push_slot,
   output logic [23:0]      push_word,
   output logic [5:0]       margin,
@@ -21,28 +22,25 @@ module rrs_admit #(
 );
 
   // DECISION
-  // The flag wires end at the decision register with only the OR between them. A receive
-  // register there would let a second queued accept pass a link that sits at its threshold.
+  // The flag wires end at the decision register and at the queue with only the OR between them.
+  // A receive register there would let a second queued accept pass a link at its threshold.
+  // Every edge with a head is a decision edge. The spacing delays an issue but never a hold.
   logic       any_flag;
   logic       spacing_ok;
-  logic       issue_next;
-  logic       hold_next;
-  logic [1:0] gap;                      // edges still to wait before the next decision
+  logic [1:0] gap;                      // edges still to wait before the next issue
 
   assign any_flag   = |bank_flag;
   assign spacing_ok = gap == 2'd0;
-  assign issue_next = head_valid && spacing_ok && !any_flag;
-  assign hold_next  = head_valid && spacing_ok && any_flag;
+  assign issue      = head_valid && spacing_ok && !any_flag;
+  assign hold       = head_valid && any_flag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push_valid <= 1'b0;
-      held       <= 1'b0;
       gap        <= '0;
     end else begin
-      push_valid <= issue_next;
-      held       <= hold_next;
-      if (issue_next) begin
+      push_valid <= issue;
+      if (issue) begin
         gap <= 2'd3;
       end else if (!spacing_ok) begin
         gap <= gap - 2'd1;
@@ -51,9 +49,11 @@ module rrs_admit #(
   end
 
   // PUSH BROADCAST
-  // The queue pops at the edge after the decision, so the word loaded at the decision edge stays for two cycles.
+  // The word is loaded at every edge that may issue, and it stays until the spacing has run out.
   always_ff @(posedge clk) begin
-    push_word <= head_data;
+    if (spacing_ok) begin
+      push_word <= head_data;
+    end
   end
 
   // The slot advances at the edge that registers the push, so the push carries the value before it.

@@ -29,8 +29,9 @@ module dp_tb;
   logic             throttle;
   logic             head_valid;
   logic [23:0]      head_data;
+  logic             issue;
+  logic             hold;
   logic             push_valid;
-  logic             held;
   logic [5:0]       push_slot;
   logic [23:0]      push_word;
   logic [5:0]       margin;
@@ -58,8 +59,8 @@ module dp_tb;
     .throttle  (throttle),
     .head_valid(head_valid),
     .head_data (head_data),
-    .push_valid(push_valid),
-    .held      (held),
+    .issue     (issue),
+    .hold      (hold),
     .ring_in   (ring_head),
     .ring_out  (ring_queue_admit)
   );
@@ -73,8 +74,9 @@ module dp_tb;
     .head_valid(head_valid),
     .head_data (head_data),
     .bank_flag (bank_flag),
+    .issue     (issue),
+    .hold      (hold),
     .push_valid(push_valid),
-    .held      (held),
     .push_slot (push_slot),
     .push_word (push_word),
     .margin    (margin),
@@ -239,18 +241,17 @@ module dp_tb;
   end
 
   // QUEUE REFERENCE
-  // An edge decides only where the spacing allows an issue. The issued word leaves the queue one
-  // edge after its decision, and throttle loads the registered hold and the queue count. Ring
-  // reads of the counters return the value before the update of their cycle, and a write wins
-  // over an increment.
-  int          ref_count    = 0;        // words in the queue, the issued one until it leaves
+  // Ready, throttle and the decision follow from the words held and the flags before each edge.
+  // Ring reads of the counters return the value before the update of their cycle, and a write
+  // wins over an increment.
+  int          ref_count    = 0;
   bit          ref_port     = 1'b0;
-  bit          ref_pop      = 1'b0;
   int          ref_gap      = 0;
   bit          ref_ready    = 1'b0;
   bit          ref_throttle = 1'b1;
+  bit          ref_running  = 1'b0;
   bit          ref_push     = 1'b0;
-  bit          ref_held     = 1'b0;
+  bit          ref_hold     = 1'b0;
   logic [31:0] model_counter [3];
   logic [31:0] counter_expect [$];
 
@@ -259,37 +260,43 @@ module dp_tb;
       bit          taken;
       bit          head;
       bit          flag;
-      bit          spacing_ok;
-      bit          throttle_next;
+      bit          count_throttle;
       logic        write;
       logic [15:0] address;
       logic [31:0] data;
       @(posedge clk);
-      taken         = acc_valid === 1'b1 && ref_ready;
-      head          = ref_count > 0;
-      flag          = |bank_flag;
-      spacing_ok    = ref_gap == 0;
-      throttle_next = ref_held || ref_count >= 6;
-      write         = ring_head[50] && ring_head[49] && !ring_head[48];
-      address       = ring_head[47:32];
-      data          = ring_head[31:0];
+      taken          = acc_valid === 1'b1 && ref_ready;
+      head           = ref_count > 0;
+      flag           = |bank_flag;
+      count_throttle = ref_throttle && ref_running;
+      write          = ring_head[50] && ring_head[49] && !ring_head[48];
+      address        = ring_head[47:32];
+      data           = ring_head[31:0];
       if (ring_head[50] && !ring_head[49] && !ring_head[48] && address >= 16'h0010 && address <= 16'h0012) begin
         counter_expect.push_back(model_counter[address - 16'h0010]);
       end
       if (rst_n !== 1'b1) begin
         ref_count        = 0;
         ref_port         = 1'b0;
-        ref_pop          = 1'b0;
         ref_gap          = 0;
         ref_ready        = 1'b0;
         ref_throttle     = 1'b1;
+        ref_running      = 1'b0;
         ref_push         = 1'b0;
-        ref_held         = 1'b0;
+        ref_hold         = 1'b0;
         model_counter[0] = '0;
         model_counter[1] = '0;
         model_counter[2] = '0;
         counter_expect.delete();
       end else begin
+        ref_push     = head && !flag && ref_gap == 0;
+        ref_hold     = head && flag;
+        ref_count    = ref_count + int'(ref_port) - int'(ref_push);
+        ref_port     = taken;
+        ref_ready    = ref_count + int'(ref_port) < 8;
+        ref_throttle = ref_hold || ref_count + int'(ref_port) >= 6;
+        ref_gap      = ref_push ? 3 : (ref_gap > 0 ? ref_gap - 1 : 0);
+        ref_running  = 1'b1;
         if (write && address == 16'h0010) begin
           model_counter[0] = data;
         end else if (taken && model_counter[0] != '1) begin
@@ -297,29 +304,20 @@ module dp_tb;
         end
         if (write && address == 16'h0011) begin
           model_counter[1] = data;
-        end else if (ref_held && model_counter[1] != '1) begin
+        end else if (ref_hold && model_counter[1] != '1) begin
           model_counter[1]++;
         end
         if (write && address == 16'h0012) begin
           model_counter[2] = data;
-        end else if (throttle_next && model_counter[2] != '1) begin
+        end else if (count_throttle && model_counter[2] != '1) begin
           model_counter[2]++;
         end
-        ref_push     = head && spacing_ok && !flag;
-        ref_held     = head && spacing_ok && flag;
-        ref_count    = ref_count + int'(ref_port) - int'(ref_pop);
-        ref_pop      = ref_push;
-        ref_port     = taken;
-        ref_ready    = ref_count + int'(ref_port) < 8;
-        ref_throttle = throttle_next;
-        ref_gap      = ref_push ? 3 : (ref_gap > 0 ? ref_gap - 1 : 0);
       end
       #0.5;
       if (scan_en === 1'b0 && rst_n === 1'b1) begin
         check(acc_ready === ref_ready, $sformatf("acc_ready %b, expected %b", acc_ready, ref_ready));
         check(throttle === ref_throttle, $sformatf("throttle %b, expected %b", throttle, ref_throttle));
         check(push_valid === ref_push, $sformatf("push_valid %b, expected %b", push_valid, ref_push));
-        check(held === ref_held, $sformatf("held %b, expected %b", held, ref_held));
       end
     end
   end
@@ -469,10 +467,9 @@ module dp_tb;
     check(head_valid === 1'b1 && head_data === word, "edge 1: the word is at the queue head");
     check(push_valid === 1'b0, "edge 1: no decision yet");
     step();
-    check(push_valid === 1'b1 && held === 1'b0 && push_word === word, "edge 2: issued");
-    check(head_valid === 1'b1, "edge 2: the issued word stays at the head for one more cycle");
+    check(push_valid === 1'b1 && push_word === word && head_valid === 1'b0, "edge 2: issued and popped");
     step();
-    check(push_valid === 1'b0 && head_valid === 1'b0, "edge 3: head popped");
+    check(push_valid === 1'b0 && push_word === word, "edge 3: push word held");
     check(push_mask === mask && tx_frame === 1'b0, "edge 3: masks loaded, lanes idle");
     step();
     check(tx_frame === 1'b1, "edge 4: frame cycle 0");
@@ -510,7 +507,7 @@ module dp_tb;
   endtask
 
   // Flags that change at a decision edge are seen one edge later. A flag raised at edge 5, as the
-  // first push raises it, holds the second word at edge 6. Throttle follows a hold one cycle later.
+  // first push raises it, holds the second word at edge 6. A held head raises throttle.
   task automatic test_flag_edges();
     int          holds_before;
     logic [31:0] holds_read;
@@ -527,24 +524,20 @@ module dp_tb;
     check(head_valid === 1'b1 && head_data === 24'h0000AA, "A at the head at edge 1");
     step();
     check(bank_flag === 6'b000100, "flag rose at edge 2");
-    check(push_valid === 1'b1 && held === 1'b0 && push_word === 24'h0000AA, "A issued on the flag before the edge");
+    check(push_valid === 1'b1 && push_word === 24'h0000AA, "A issued on the flag before the edge");
+    check(throttle === 1'b0, "no hold at edge 2");
     step();
-    check(held === 1'b0 && throttle === 1'b0 && head_data === 24'h0000BB, "edges 3 to 5 decide nothing");
-    step(3);
-    check(push_valid === 1'b0 && held === 1'b1, "B held at edge 6");
-    check(throttle === 1'b0, "throttle follows the hold one cycle later");
-    step();
-    check(held === 1'b1 && throttle === 1'b1, "throttle high while B is held");
-    flag_next = 6'b000000;
-    step();
-    check(held === 1'b1 && push_valid === 1'b0, "B still held at the edge where the flag falls");
-    step();
-    check(push_valid === 1'b1 && held === 1'b0 && push_word === 24'h0000BB, "B issued one edge after the flag fell");
-    check(throttle === 1'b1, "throttle still high for the last hold");
-    step();
-    check(throttle === 1'b0, "throttle low after the issue");
+    check(throttle === 1'b1 && head_data === 24'h0000BB, "B held from edge 3, within the spacing");
     step(4);
-    ring_expect(1'b0, 16'h0011, 32'd0, 32'(holds_before + 3), 1'b1);
+    flag_next = 6'b000000;
+    check(push_valid === 1'b0 && throttle === 1'b1, "B held at edge 7");
+    step();
+    check(push_valid === 1'b0 && throttle === 1'b1, "B still held at the edge where the flag falls");
+    step();
+    check(push_valid === 1'b1 && push_word === 24'h0000BB, "B issued one edge after the flag fell");
+    check(throttle === 1'b0, "throttle low in the cycle of the issue");
+    step(4);
+    ring_expect(1'b0, 16'h0011, 32'd0, 32'(holds_before + 6), 1'b1);
     wait_idle();
 
     acc_valid = 1'b1;
@@ -557,11 +550,11 @@ module dp_tb;
     check(push_valid === 1'b1 && push_word === 24'h0000CC, "C issued at edge 2");
     step(2);
     flag_next = 6'b001000;
-    check(bank_flag === 6'b000000, "edge 4: no flag yet");
+    check(bank_flag === 6'b000000 && throttle === 1'b0, "edge 4: no flag yet");
     step();
-    check(bank_flag === 6'b001000 && held === 1'b0, "edge 5: flag set, no decision before it");
+    check(bank_flag === 6'b001000 && throttle === 1'b0, "edge 5: flag set, no hold before it");
     step();
-    check(push_valid === 1'b0 && held === 1'b1, "D held at edge 6 by the flag of edge 5");
+    check(push_valid === 1'b0 && throttle === 1'b1, "D held at edge 6 by the flag of edge 5");
     flag_next = 6'b000000;
     step(2);
     check(push_valid === 1'b1 && push_word === 24'h0000DD, "D issued once the flag fell");
@@ -591,7 +584,7 @@ module dp_tb;
     acc_valid = 1'b0;
     check(taken == 8, $sformatf("the queue took %0d words, expected 8", taken));
     check(ready_low_at == 8, "ready fell right after the eighth word");
-    check(throttle === 1'b1 && held === 1'b1, "throttle high with a full, held queue");
+    check(throttle === 1'b1 && hold === 1'b1, "throttle high with a full, held queue");
     check(head_valid === 1'b1 && head_data === 24'h300, "oldest word at the head");
     flag_next = '0;
     first_pop = -1;
@@ -599,10 +592,7 @@ module dp_tb;
       step();
       if (push_valid === 1'b1 && first_pop < 0) begin
         first_pop = t;
-        check(acc_ready === 1'b0, "ready still low in the cycle of the first issue");
-        step();
         check(acc_ready === 1'b1, "ready rises at the first pop");
-        t++;
       end
     end
     check(first_pop >= 0, "the queue drained");
@@ -620,7 +610,7 @@ module dp_tb;
       acc_data = 24'h600 + 24'(i);
       step();
       high += int'(throttle === 1'b1);
-      check(held === 1'b0, "no hold without flags");
+      check(hold === 1'b0, "no hold without flags");
     end
     acc_valid = 1'b0;
     check(high > 0, "throttle rose from the word count alone");
@@ -653,7 +643,7 @@ module dp_tb;
 
     set_flags(6'b010000);
     offer(24'h703);
-    while (held !== 1'b1) begin
+    while (hold !== 1'b1) begin
       step();
     end
     ring_send(1'b1, 16'h0011, 32'h0000_0100);
