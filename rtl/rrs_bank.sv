@@ -1,0 +1,764 @@
+// Occupancy bank holding the derandomizer models of eight front-end links.
+module rrs_bank #(
+  parameter int BANK = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        push_valid,
+  input  logic [5:0]  push_slot,
+  input  logic [5:0]  margin,
+  input  logic [3:0]  rtt,
+  input  logic [3:0]  persist,
+  input  logic        frame_valid,
+  input  logic [7:0]  frame_busy,
+  input  logic [7:0]  frame_done,
+  output logic        flag,
+  output logic [7:0]  mismatch,
+  output logic [7:0]  push_mask,
+  input  logic [50:0] ring_in,
+  output logic [50:0] ring_out
+);
+
+  localparam int          BANK_LINKS = 8;
+  localparam logic [15:0] REG_BASE   = 16'(16'h0100 + 16'h0040 * BANK);
+
+  // TIME BASE
+  logic [15:0] now;
+  logic        period_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now + 16'd1;
+    end
+  end
+
+  assign period_end = now[1:0] == 2'd3;
+
+  // INPUT REGISTERS
+  logic       push_active;    // push registered at edge 3, applied at edge 4
+  logic [5:0] push_slot_q;
+  logic [5:0] margin_q;
+  logic [3:0] rtt_q;
+  logic [3:0] persist_q;
+  logic       frame_active;
+  logic [7:0] frame_busy_q;
+  logic [7:0] frame_done_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_active  <= 1'b0;
+      push_slot_q  <= '0;
+      margin_q     <= 6'd4;
+      rtt_q        <= 4'd4;
+      persist_q    <= 4'd2;
+      frame_active <= 1'b0;
+    end else begin
+      push_active  <= push_valid;
+      margin_q     <= margin;
+      rtt_q        <= rtt;
+      persist_q    <= persist;
+      frame_active <= frame_valid;
+      if (push_valid) begin
+        push_slot_q <= push_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_busy_q <= frame_busy;
+    frame_done_q <= frame_done;
+  end
+
+  // Slot count after the last applied push
+  logic [5:0] slot_count;
+  logic [5:0] slot_count_next;
+
+  assign slot_count_next = push_active ? push_slot_q + 6'd1 : slot_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_count <= '0;
+    end else begin
+      slot_count <= slot_count_next;
+    end
+  end
+
+  // REGISTER RING
+  logic        reg_read;
+  logic        reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic        reg_in_bank;
+
+  rrs_ring_node #(
+    .BASE(REG_BASE),
+    .SPAN(64)
+  ) ring_node (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .ring_in  (ring_in),
+    .ring_out (ring_out),
+    .reg_read (reg_read),
+    .reg_write(reg_write),
+    .reg_addr (reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata)
+  );
+
+  assign reg_in_bank = reg_addr[15:6] == '0;
+
+  // Reads have no side effect and the registers are at most nine bits wide
+  logic unused_ring;
+
+  assign unused_ring = reg_read || |reg_wdata[31:9];
+
+  // Enable mask
+  logic [7:0] enabled;
+  logic       enable_write;
+  logic [7:0] enabled_next;
+  logic [7:0] link_clear;       // disabled by this write
+  logic [7:0] link_start;       // enabled by this write
+  logic       enable_clk;
+
+  assign enable_write = reg_write && reg_in_bank && reg_addr[5:0] == 6'h00;
+  assign enabled_next = enable_write ? reg_wdata[7:0] : enabled;
+  assign link_clear   = enable_write ? ~reg_wdata[7:0] : '0;
+  assign link_start   = enable_write ? reg_wdata[7:0] & ~enabled : '0;
+
+  rrs_clock_gate enable_gate (
+    .clk      (clk),
+    .enable   (enable_write),
+    .scan_en  (scan_en),
+    .gated_clk(enable_clk)
+  );
+
+  always_ff @(posedge enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enabled <= '0;
+    end else begin
+      enabled <= reg_wdata[7:0];
+    end
+  end
+
+  // Readout times, a written 0 is stored as 1
+  logic [BANK_LINKS-1:0][8:0] readout;
+  logic [8:0]                 readout_wdata;
+
+  assign readout_wdata = (reg_wdata[8:0] == 9'd0) ? 9'd1 : reg_wdata[8:0];
+
+  for (genvar l = 0; l < BANK_LINKS; l++) begin : config_link
+    logic       readout_write;
+    logic       readout_clk;
+    logic [8:0] readout_value;
+
+    assign readout_write = reg_write && reg_in_bank && reg_addr[5:0] == 6'(8 + l);
+
+    rrs_clock_gate readout_gate (
+      .clk      (clk),
+      .enable   (readout_write),
+      .scan_en  (scan_en),
+      .gated_clk(readout_clk)
+    );
+
+    always_ff @(posedge readout_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        readout_value <= 9'd6;
+      end else begin
+        readout_value <= readout_wdata;
+      end
+    end
+
+    assign readout[l] = readout_value;
+  end
+
+  // Read-back
+  logic [BANK_LINKS-1:0][6:0] occupancy;
+  logic [BANK_LINKS-1:0][7:0] balance;
+
+  always_comb begin
+    reg_rdata = '0;
+    if (reg_in_bank) begin
+      unique case (reg_addr[5:3])
+        3'd0: begin
+          if (reg_addr[2:0] == 3'd0) begin
+            reg_rdata = {24'd0, enabled};
+          end
+        end
+        3'd1: reg_rdata = {23'd0, readout[reg_addr[2:0]]};
+        3'd2: reg_rdata = {25'd0, occupancy[reg_addr[2:0]]};
+        3'd3: reg_rdata = {{24{balance[reg_addr[2:0]][7]}}, balance[reg_addr[2:0]]};
+        default: reg_rdata = '0;
+      endcase
+    end
+  end
+
+  // PUSH CAPTURE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_mask <= '0;
+    end else begin
+      push_mask <= push_valid ? enabled_next : '0;
+    end
+  end
+
+  // Completion times for the writes: pair 0 from the adders, the others from the tails
+  logic [1:0][15:0]            pair0_time;
+  logic [BANK_LINKS-1:2][15:0] held_time;
+
+  // SRAM PORT 0 WRITE SEQUENCE
+  // Pair 0 is sampled by the macro at edge 4 straight from the push adders, pairs 1 to 3
+  // at edges 5 to 7 from the tails, which forced drains leave alone until the writes end.
+  logic       write_busy;
+  logic [1:0] write_pair;
+  logic       port0_writing;
+  logic [1:0] port0_write_pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_busy <= 1'b0;
+      write_pair <= '0;
+    end else if (push_active) begin
+      write_busy <= 1'b1;
+      write_pair <= 2'd1;
+    end else if (write_busy) begin
+      write_busy <= write_pair != 2'd3;
+      write_pair <= write_pair + 2'd1;
+    end
+  end
+
+  assign port0_writing    = push_active || write_busy;
+  assign port0_write_pair = push_active ? 2'd0 : write_pair;
+
+  // REFILL ARBITER
+  // Port 1 takes the lowest requesting pair, port 0 the highest one in a cycle without a write.
+  logic [BANK_LINKS-1:0]      need_read;
+  logic [BANK_LINKS-1:0][5:0] fetch;
+  logic [3:0]                 pair_request;
+  logic [3:0][5:0]            pair_slot;
+  logic [BANK_LINKS-1:0]      pair_member;
+  logic [1:0]                 low_pair;
+  logic [1:0]                 high_pair;
+  logic                       port0_read;
+  logic                       port1_read;
+  logic [BANK_LINKS-1:0]      served0;
+  logic [BANK_LINKS-1:0]      served1;
+
+  for (genvar p = 0; p < 4; p++) begin : pair
+    assign pair_request[p]     = need_read[2*p] || need_read[2*p+1];
+    assign pair_slot[p]        = need_read[2*p] ? fetch[2*p] : fetch[2*p+1];
+    assign pair_member[2*p]    = need_read[2*p];
+    assign pair_member[2*p+1]  = need_read[2*p+1] && (!need_read[2*p] || fetch[2*p] == fetch[2*p+1]);
+  end
+
+  always_comb begin
+    low_pair = 2'd0;
+    for (int p = 3; p >= 0; p--) begin
+      if (pair_request[p]) begin
+        low_pair = 2'(p);
+      end
+    end
+    high_pair = 2'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (pair_request[p]) begin
+        high_pair = 2'(p);
+      end
+    end
+  end
+
+  assign port0_read = !port0_writing && |pair_request;
+  assign port1_read = |pair_request && !(port0_read && low_pair == high_pair);
+
+  for (genvar l = 0; l < BANK_LINKS; l++) begin : grant
+    assign served0[l] = port0_read && high_pair == 2'(l / 2) && pair_member[l];
+    assign served1[l] = port1_read && low_pair == 2'(l / 2) && pair_member[l];
+  end
+
+  // READ PIPELINES
+  // Port 1: address register, macro, capture, load. Port 0 has no address register,
+  // so its reads load one cycle earlier.
+  logic                  read1_valid;
+  logic [7:0]            read1_address;
+  logic [BANK_LINKS-1:0] read1_links;
+  logic                  read1_sampled;
+  logic [BANK_LINKS-1:0] read1_sampled_links;
+  logic [BANK_LINKS-1:0] load1;
+  logic                  read0_sampled;
+  logic [BANK_LINKS-1:0] read0_sampled_links;
+  logic [BANK_LINKS-1:0] load0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read1_valid         <= 1'b0;
+      read1_address       <= '0;
+      read1_links         <= '0;
+      read1_sampled       <= 1'b0;
+      read1_sampled_links <= '0;
+      load1               <= '0;
+      read0_sampled       <= 1'b0;
+      read0_sampled_links <= '0;
+      load0               <= '0;
+    end else begin
+      read1_valid         <= port1_read;
+      read1_links         <= served1 & ~link_clear;
+      read1_sampled       <= read1_valid;
+      read1_sampled_links <= read1_links & ~link_clear;
+      load1               <= read1_sampled_links & ~link_clear;
+      read0_sampled       <= port0_read;
+      read0_sampled_links <= served0 & ~link_clear;
+      load0               <= read0_sampled_links & ~link_clear;
+      if (port1_read) begin
+        read1_address <= {pair_slot[low_pair], low_pair};
+      end
+    end
+  end
+
+  // SRAM
+  logic        port0_enable;
+  logic [7:0]  port0_address;
+  logic [31:0] port0_write_data;
+  logic [31:0] port0_read_data;
+  logic [31:0] port1_read_data;
+
+  assign port0_enable  = port0_writing || port0_read;
+  assign port0_address = port0_writing ? {push_slot_q, port0_write_pair} : {pair_slot[high_pair], high_pair};
+
+  always_comb begin
+    unique case (port0_write_pair)
+      2'd0: port0_write_data = {pair0_time[1], pair0_time[0]};
+      2'd1: port0_write_data = {held_time[3], held_time[2]};
+      2'd2: port0_write_data = {held_time[5], held_time[4]};
+      default: port0_write_data = {held_time[7], held_time[6]};
+    endcase
+  end
+
+  rrs_sram_256x32 sram (
+    .clk             (clk),
+    .port0_enable    (port0_enable),
+    .port0_write     (port0_writing),
+    .port0_mask      (4'hf),
+    .port0_address   (port0_address),
+    .port0_write_data(port0_write_data),
+    .port0_read_data (port0_read_data),
+    .port1_enable    (read1_valid),
+    .port1_address   (read1_address),
+    .port1_read_data (port1_read_data)
+  );
+
+  // Capture registers, with no logic in front of them
+  logic [31:0] capture0;
+  logic [31:0] capture1;
+  logic        capture0_clk;
+  logic        capture1_clk;
+
+  rrs_clock_gate capture0_gate (
+    .clk      (clk),
+    .enable   (read0_sampled),
+    .scan_en  (scan_en),
+    .gated_clk(capture0_clk)
+  );
+
+  rrs_clock_gate capture1_gate (
+    .clk      (clk),
+    .enable   (read1_sampled),
+    .scan_en  (scan_en),
+    .gated_clk(capture1_clk)
+  );
+
+  always_ff @(posedge capture0_clk) begin
+    capture0 <= port0_read_data;
+  end
+
+  always_ff @(posedge capture1_clk) begin
+    capture1 <= port1_read_data;
+  end
+
+  // RECONCILIATION WINDOW
+  logic [3:0]  rtt_frames;
+  logic [15:0] center_mask;
+  logic [15:0] insert_mask;
+  logic        rtt_longest;
+  logic [3:0]  rtt_seen;
+  logic        rtt_changed;
+  logic [3:0]  persist_limit;
+  logic [4:0]  blank_start;
+
+  assign rtt_frames    = (rtt_q == 4'd0) ? 4'd1 : rtt_q;
+  assign center_mask   = 16'd1 << rtt_frames;
+  assign rtt_longest   = rtt_frames == 4'd15;
+  assign persist_limit = (persist_q == 4'd0) ? 4'd1 : persist_q;
+  assign blank_start   = {1'b0, rtt_frames} + 5'd1;
+
+  // History insertion point
+  // A bit enters the history lines at position 15 - r and reaches the compared
+  // position 15 after r frame periods, so the window is read at fixed positions.
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      insert_mask[i] = 5'(i) <= 5'd15 - {1'b0, rtt_frames};
+    end
+  end
+
+  // A new round-trip setting leaves the history lines inconsistent for up to 16 periods,
+  // so every link skips the next 17 frames.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rtt_seen <= 4'd4;
+    end else begin
+      rtt_seen <= rtt_q;
+    end
+  end
+
+  assign rtt_changed = rtt_seen != rtt_q;
+
+  // Push history, one bit per frame period
+  // Pushes are at least four cycles apart, so a period holds at most one and the
+  // pushes since the end of period r are the bits 0 to r-1 plus the open period.
+  logic [15:0] push_history;
+  logic        period_push;
+  logic [15:0] since_mask;
+  logic [5:0]  pushes_since;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_history <= '0;
+      period_push  <= 1'b0;
+    end else if (period_end) begin
+      push_history <= {push_history[14:0], period_push || push_active};
+      period_push  <= 1'b0;
+    end else if (push_active) begin
+      period_push <= 1'b1;
+    end
+  end
+
+  assign since_mask = center_mask - 16'd1;
+
+  always_comb begin
+    pushes_since = {5'd0, period_push};
+    for (int i = 0; i < 16; i++) begin
+      pushes_since = pushes_since + {5'd0, push_history[i] && since_mask[i]};
+    end
+  end
+
+  // Full threshold
+  logic [7:0] threshold;
+
+  assign threshold = 8'd64 - {2'd0, margin_q};
+
+  // LINKS
+  logic [BANK_LINKS-1:0] full;
+  logic [BANK_LINKS-1:0] flag_hold;
+  logic [BANK_LINKS-1:0] mismatch_next;
+
+  for (genvar l = 0; l < BANK_LINKS; l++) begin : link
+    logic [15:0] head_time;
+    logic [15:0] next_time;
+    logic [15:0] tail_time;
+    logic        head_valid;
+    logic        next_valid;
+    logic        in_flight;
+    logic [6:0]  kill;
+    logic [3:0]  persist_count;
+    logic [4:0]  blank;
+    logic [16:0] busy_line;
+    logic [15:0] drain_line;
+    logic        drained;
+    logic        pushed;
+    logic        killing;
+
+    assign pushed  = push_mask[l];
+    assign killing = kill != 7'd0;
+
+    // Push and correction adder
+    // One adder serves the push (base + readout), the phantom (now + readout) and the
+    // forced drain (tail - readout). Forced drains wait while port 0 writes a push.
+    logic        tail_later;
+    logic        forced;
+    logic        use_tail;
+    logic [15:0] adder_base;
+    logic [15:0] adder_step;
+    logic [15:0] adder_sum;
+
+    assign tail_later = $signed(tail_time - now) > 16'sd0;
+    assign forced     = killing && !port0_writing && (head_valid || (!in_flight && occupancy[l] != 7'd0));
+    assign use_tail   = forced || (occupancy[l] != 7'd0 && tail_later);
+    assign adder_base = use_tail ? tail_time : now;
+    assign adder_step = forced ? ~{7'd0, readout[l]} : {7'd0, readout[l]};
+    assign adder_sum  = adder_base + adder_step + {15'd0, forced};
+
+    if (l < 2) begin : pair0
+      assign pair0_time[l] = adder_sum;
+    end else begin : held
+      assign held_time[l] = tail_time;
+    end
+
+    // Drain
+    logic        due;
+    logic        forced_pop;
+    logic        skip;
+    logic        time_pop;
+    logic        pop;
+
+    assign due        = head_valid && $signed(now - head_time) >= 16'sd0;
+    assign forced_pop = forced && head_valid;
+    assign skip       = forced && !head_valid;
+    assign time_pop   = due && !killing;
+    assign pop        = forced_pop || time_pop;
+
+    // Refill request
+    logic need;
+    logic forward_hit;
+    logic [5:0] fetch_next_slot;
+
+    assign fetch_next_slot = fetch[l] + 6'd1;
+    assign need            = enabled[l] && !killing && !in_flight && !(head_valid && next_valid)
+                             && occupancy[l] > {6'd0, head_valid};
+    assign forward_hit     = need && write_busy && fetch_next_slot == slot_count;
+    assign need_read[l]    = need && !forward_hit;
+
+    // Reconciliation
+    logic       window_any;
+    logic       window_all;
+    logic       drained_then;
+    logic       active;
+    logic       busy_disagree;
+    logic       idle_disagree;
+    logic [3:0] persist_next;
+    logic       correct;
+    logic       phantom;
+    logic       stale_kill;
+    logic       step_up;
+    logic       step_down;
+    logic       at_floor;
+    logic [7:0] balance_sum;
+    logic       balance_high;
+    logic       balance_fall;
+    logic       kill_add;
+    logic [7:0] kill_stale;
+
+    assign window_any    = busy_line[14] || busy_line[15] || (busy_line[16] && !rtt_longest);
+    assign window_all    = busy_line[14] && busy_line[15] && (busy_line[16] || rtt_longest);
+    assign drained_then  = drain_line[15];
+    assign active        = frame_active && enabled[l] && blank == 5'd0 && !rtt_changed;
+    assign busy_disagree = frame_busy_q[l] && !window_any;
+    assign idle_disagree = !frame_busy_q[l] && window_all;
+    assign persist_next  = persist_count + 4'd1;
+    assign correct       = active && (busy_disagree || idle_disagree) && persist_next >= persist_limit;
+    assign phantom       = correct && busy_disagree && occupancy[l] == 7'd0 && !pushed;
+    assign stale_kill    = correct && idle_disagree;
+
+    // Done balance
+    // It saturates at -127. It never passes 14, because each step to P or above is taken back.
+    assign step_up      = frame_done_q[l] && !drained_then;
+    assign step_down    = !frame_done_q[l] && drained_then;
+    assign at_floor     = balance[l] == 8'h81;
+    assign balance_sum  = balance[l] + {{7{step_down && !at_floor}}, step_up || (step_down && !at_floor)};
+    assign balance_high = active && !correct && !balance_sum[7] && balance_sum[6:0] >= {3'd0, persist_limit};
+    assign balance_fall = active && !correct && step_down && !at_floor && balance[l][7];
+    assign kill_add     = balance_high && kill < occupancy[l];
+
+    // Events issued before the observed idle frame are stale; the oldest go first.
+    assign kill_stale = {1'b0, occupancy[l]} - {2'd0, pushes_since} - {7'd0, pop || skip};
+
+    // Register queue
+    logic        push_to_register;
+    logic        enqueue;
+    logic [15:0] enqueue_time;
+    logic        head_after_pop;
+    logic        head_load;
+    logic        next_load;
+    logic        tail_load;
+    logic        clear;
+    logic        issue;
+
+    assign clear            = link_clear[l];
+    assign push_to_register = pushed && !in_flight && (occupancy[l] == 7'd0 || (occupancy[l] == 7'd1 && head_valid));
+    assign enqueue          = push_to_register || phantom || forward_hit || load0[l] || load1[l];
+    assign head_after_pop   = pop ? next_valid : head_valid;
+    assign head_load        = (pop && next_valid) || (enqueue && !head_after_pop);
+    assign next_load        = enqueue && head_after_pop;
+    assign tail_load        = pushed || phantom || forced;
+    assign issue            = served0[l] || served1[l];
+
+    always_comb begin
+      if (push_to_register || phantom) begin
+        enqueue_time = adder_sum;
+      end else if (forward_hit) begin
+        enqueue_time = tail_time;
+      end else if (load1[l]) begin
+        enqueue_time = l[0] ? capture1[31:16] : capture1[15:0];
+      end else begin
+        enqueue_time = l[0] ? capture0[31:16] : capture0[15:0];
+      end
+    end
+
+    logic head_clk;
+    logic next_clk;
+    logic tail_clk;
+    logic history_clk;
+
+    rrs_clock_gate head_gate (
+      .clk      (clk),
+      .enable   (head_load),
+      .scan_en  (scan_en),
+      .gated_clk(head_clk)
+    );
+
+    rrs_clock_gate next_gate (
+      .clk      (clk),
+      .enable   (next_load),
+      .scan_en  (scan_en),
+      .gated_clk(next_clk)
+    );
+
+    rrs_clock_gate tail_gate (
+      .clk      (clk),
+      .enable   (tail_load),
+      .scan_en  (scan_en),
+      .gated_clk(tail_clk)
+    );
+
+    rrs_clock_gate history_gate (
+      .clk      (clk),
+      .enable   (period_end || clear),
+      .scan_en  (scan_en),
+      .gated_clk(history_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_time <= (pop && next_valid) ? next_time : enqueue_time;
+    end
+
+    always_ff @(posedge next_clk) begin
+      next_time <= enqueue_time;
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail_time <= adder_sum;
+    end
+
+
+    // Link state
+    // A disable clears the link whatever else the cycle carries.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        occupancy[l] <= '0;
+        head_valid   <= 1'b0;
+        next_valid   <= 1'b0;
+        in_flight    <= 1'b0;
+        fetch[l]     <= '0;
+        kill         <= '0;
+      end else if (clear) begin
+        occupancy[l] <= '0;
+        head_valid   <= 1'b0;
+        next_valid   <= 1'b0;
+        in_flight    <= 1'b0;
+        kill         <= '0;
+      end else begin
+        if (phantom) begin
+          occupancy[l] <= 7'd1;
+        end else begin
+          occupancy[l] <= occupancy[l] + {6'd0, pushed} - {6'd0, pop || skip};
+        end
+        head_valid <= head_after_pop || enqueue;
+        next_valid <= (!pop && next_valid) || next_load;
+        if (issue) begin
+          in_flight <= 1'b1;
+        end else if (load0[l] || load1[l]) begin
+          in_flight <= 1'b0;
+        end
+        if (link_start[l]) begin
+          fetch[l] <= slot_count_next;
+        end else if (push_to_register) begin
+          fetch[l] <= push_slot_q + 6'd1;
+        end else if (issue || forward_hit || skip) begin
+          fetch[l] <= fetch_next_slot;
+        end
+        if (stale_kill) begin
+          kill <= kill_stale[7] ? 7'd0 : kill_stale[6:0];
+        end else begin
+          kill <= kill - {6'd0, forced_pop || skip} + {6'd0, kill_add};
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        balance[l]    <= '0;
+        persist_count <= '0;
+        blank         <= '0;
+      end else if (clear || link_start[l]) begin
+        balance[l]    <= '0;
+        persist_count <= '0;
+        blank         <= '0;
+      end else if (rtt_changed) begin
+        persist_count <= '0;
+        blank         <= 5'd17;
+      end else if (frame_active && enabled[l]) begin
+        if (blank != 5'd0) begin
+          blank <= blank - 5'd1;
+        end else if (correct) begin
+          blank         <= blank_start;
+          persist_count <= '0;
+          if (stale_kill) begin
+            balance[l] <= '0;
+          end
+        end else begin
+          persist_count <= (busy_disagree || idle_disagree) ? persist_next : 4'd0;
+          balance[l]    <= balance_high ? balance_sum - 8'd1 : balance_sum;
+        end
+      end
+    end
+
+    // Frame history
+    logic occupied_next;
+
+    assign occupied_next = phantom || pushed || occupancy[l] > 7'd1 || (occupancy[l] == 7'd1 && !pop && !skip);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drained <= 1'b0;
+      end else begin
+        drained <= !clear && !period_end && (drained || time_pop);
+      end
+    end
+
+    always_ff @(posedge history_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        busy_line  <= '0;
+        drain_line <= '0;
+      end else if (clear) begin
+        busy_line  <= '0;
+        drain_line <= '0;
+      end else begin
+        busy_line[16] <= busy_line[15];
+        for (int i = 0; i < 16; i++) begin
+          busy_line[i]  <= insert_mask[i] ? occupied_next : busy_line[(i+15)%16];
+          drain_line[i] <= insert_mask[i] ? drained || time_pop : drain_line[(i+15)%16];
+        end
+      end
+    end
+
+    // Full flag term, excess = max(0, -balance - 1)
+    logic [6:0] excess;
+
+    assign excess        = balance[l][7] ? ~balance[l][6:0] : 7'd0;
+    assign full[l]       = enabled[l] && ({1'b0, occupancy[l]} + {1'b0, excess}) >= threshold;
+    assign flag_hold[l]  = phantom || balance_fall;
+    assign mismatch_next[l] = correct || balance_high || balance_fall;
+  end
+
+  // FLAG AND MISMATCH
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag     <= 1'b0;
+      mismatch <= '0;
+    end else begin
+      flag     <= |full || |flag_hold;
+      mismatch <= mismatch_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,29 @@
+// Wrapper of the 256x32 SRAM macro with one read-write port and one read port on one clock.
+module rrs_sram_256x32 (
+  input  logic        clk,
+  input  logic        port0_enable,
+  input  logic        port0_write,
+  input  logic [3:0]  port0_mask,
+  input  logic [7:0]  port0_address,
+  input  logic [31:0] port0_write_data,
+  output logic [31:0] port0_read_data,
+  input  logic        port1_enable,
+  input  logic [7:0]  port1_address,
+  output logic [31:0] port1_read_data
+);
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 memory (
+    .clk0  (clk),
+    .csb0  (!port0_enable),
+    .web0  (!port0_write),
+    .wmask0(port0_mask),
+    .addr0 (port0_address),
+    .din0  (port0_write_data),
+    .dout0 (port0_read_data),
+    .clk1  (clk),
+    .csb1  (!port1_enable),
+    .addr1 (port1_address),
+    .dout1 (port1_read_data)
+  );
+
+endmodule

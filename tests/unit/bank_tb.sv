@@ -1,0 +1,942 @@
+// Unit testbench of the occupancy bank against a queue model of the link rules.
+module bank_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int          BANK  = 2;
+  localparam logic [15:0] BASE  = 16'h0100 + 16'h0040 * BANK;
+  localparam int          LINKS = 8;
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+
+  always #6.2375 clk = !clk;
+
+  // DEVICE UNDER TEST
+  logic        push_valid;
+  logic [5:0]  push_slot;
+  logic [5:0]  margin;
+  logic [3:0]  rtt;
+  logic [3:0]  persist;
+  logic        frame_valid;
+  logic [7:0]  frame_busy;
+  logic [7:0]  frame_done;
+  logic        flag;
+  logic [7:0]  mismatch;
+  logic [7:0]  push_mask;
+  logic [50:0] ring_in;
+  logic [50:0] ring_out;
+
+  rrs_bank #(
+    .BANK(BANK)
+  ) dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .push_valid (push_valid),
+    .push_slot  (push_slot),
+    .margin     (margin),
+    .rtt        (rtt),
+    .persist    (persist),
+    .frame_valid(frame_valid),
+    .frame_busy (frame_busy),
+    .frame_done (frame_done),
+    .flag       (flag),
+    .mismatch   (mismatch),
+    .push_mask  (push_mask),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out)
+  );
+
+  // Inputs change 1 ns after the rising edge, so a clock gate never sees them move at its edge.
+
+  // INTERNAL TAPS
+  logic [LINKS-1:0]       rtl_head_valid;
+  logic [LINKS-1:0]       rtl_next_valid;
+  logic [LINKS-1:0][15:0] rtl_head_time;
+  logic [LINKS-1:0][15:0] rtl_next_time;
+  logic [LINKS-1:0][15:0] rtl_push_time;
+  logic [LINKS-1:0]       rtl_pop;
+  logic [LINKS-1:0]       rtl_skip;
+  logic [LINKS-1:0][6:0]  rtl_kill;
+  logic [LINKS-1:0]       rtl_in_flight;
+  logic [LINKS-1:0]       rtl_forward;
+
+  for (genvar g = 0; g < LINKS; g++) begin : tap
+    assign rtl_head_valid[g] = dut.link[g].head_valid;
+    assign rtl_next_valid[g] = dut.link[g].next_valid;
+    assign rtl_head_time[g]  = dut.link[g].head_time;
+    assign rtl_next_time[g]  = dut.link[g].next_time;
+    assign rtl_push_time[g]  = dut.link[g].adder_sum;
+    assign rtl_pop[g]        = dut.link[g].pop;
+    assign rtl_skip[g]       = dut.link[g].skip;
+    assign rtl_kill[g]       = dut.link[g].kill;
+    assign rtl_in_flight[g]  = dut.link[g].in_flight;
+    assign rtl_forward[g]    = dut.link[g].forward_hit;
+  end
+
+  // ERRORS
+  int errors = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 25) begin
+      $error("t=%0t %s", $time, text);
+    end
+  endfunction
+
+  // ADMISSION
+  // Issues at most once per four cycles and never while the flag is set, as the
+  // decision register does.
+  int         arrivals = 0;
+  int         issued = 0;
+  int         spacing = 0;
+  int         holds = 0;
+  logic [5:0] slot = '0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= #1 1'b0;
+      push_slot  <= #1 '0;
+      issued     <= 0;
+      arrivals   <= 0;
+      spacing    <= 8;
+      slot       <= '0;
+    end else begin
+      push_valid <= #1 1'b0;
+      spacing    <= spacing + 1;
+      if (arrivals > issued && spacing >= 3) begin
+        if (flag) begin
+          holds <= holds + 1;
+        end else begin
+          push_valid <= #1 1'b1;
+          push_slot  <= #1 slot;
+          slot       <= slot + 6'd1;
+          issued     <= issued + 1;
+          spacing    <= 0;
+        end
+      end
+    end
+  end
+
+  task automatic accepts(input int count, input int gap);
+    repeat (count) begin
+      arrivals <= arrivals + 1;
+      repeat (gap) @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_issued();
+    while (arrivals != issued) @(posedge clk);
+    repeat (2) @(posedge clk);
+  endtask
+
+  // REGISTER RING
+  task automatic ring_write(input logic [15:0] address, input logic [31:0] data);
+    @(posedge clk);
+    ring_in <= #1 {1'b1, 1'b1, 1'b0, address, data};
+    @(posedge clk);
+    ring_in <= #1 '0;
+  endtask
+
+  task automatic ring_read(input logic [15:0] address, output logic [31:0] data);
+    @(posedge clk);
+    ring_in <= #1 {1'b1, 1'b0, 1'b0, address, 32'd0};
+    @(posedge clk);
+    ring_in <= #1 '0;
+    #1;
+    if (!ring_out[50] || !ring_out[48] || ring_out[47:32] != address) begin
+      fail($sformatf("ring read of %h not answered", address));
+    end
+    data = ring_out[31:0];
+  endtask
+
+  // REFERENCE MODEL
+  // Each link is a queue of completion times that drains exactly when a time comes.
+  // The model runs at the falling edge on the inputs of the current cycle and holds
+  // the state after the coming rising edge.
+  logic [15:0] m_now;
+  logic [7:0]  m_enabled;
+  logic [8:0]  m_readout [LINKS];
+  logic [15:0] m_queue [LINKS][$];
+  logic [15:0] m_tail [LINKS];
+  int          m_kill [LINKS];
+  int          m_balance [LINKS];
+  int          m_persist [LINKS];
+  int          m_blank [LINKS];
+  logic [15:0] m_busy_history [LINKS];
+  logic [15:0] m_drain_history [LINKS];
+  logic        m_drained [LINKS];
+  logic [5:0]  m_slot_count;
+  logic [5:0]  m_slot_history [16];
+  logic        m_push_active;
+  int          m_write_left;           // pair writes still to come after the push cycle
+  logic [5:0]  m_push_slot;
+  logic [7:0]  m_push_mask;
+  logic        m_frame_active;
+  logic [7:0]  m_frame_busy;
+  logic [7:0]  m_frame_done;
+  logic [5:0]  m_margin;
+  logic [3:0]  m_rtt;
+  logic [3:0]  m_rtt_seen;
+  logic [3:0]  m_persist_limit;
+  logic        m_flag;
+  logic [7:0]  m_mismatch;
+  logic [15:0] m_sequence [LINKS][$];  // times still to drain, in push order
+  logic [7:0]  m_busy_now;             // per cycle, for the front-end emulation
+  logic [7:0]  m_drain_now;
+
+  bit strict = 1'b1;                   // cycle-exact comparison
+  int forward_loads = 0;
+  int port0_reads = 0;
+  int port1_reads = 0;
+  int pair_reads = 0;
+  int late_cycles = 0;
+  int mismatch_pulses = 0;
+  int flag_cycles = 0;
+  int max_occupancy [LINKS];
+
+  function automatic bit later(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] difference;
+    difference = a - b;
+    return !difference[15] && difference != 16'd0;
+  endfunction
+
+  function automatic void model_reset();
+    m_now = '0;
+    m_enabled = '0;
+    m_slot_count = '0;
+    m_push_active = 1'b0;
+    m_write_left = 0;
+    m_push_slot = '0;
+    m_push_mask = '0;
+    m_frame_active = 1'b0;
+    m_frame_busy = '0;
+    m_frame_done = '0;
+    m_margin = 6'd4;
+    m_rtt = 4'd4;
+    m_rtt_seen = 4'd4;
+    m_persist_limit = 4'd2;
+    m_flag = 1'b0;
+    m_mismatch = '0;
+    for (int i = 0; i < 16; i++) begin
+      m_slot_history[i] = '0;
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      m_readout[l] = 9'd6;
+      m_queue[l].delete();
+      m_sequence[l].delete();
+      m_tail[l] = '0;
+      m_kill[l] = 0;
+      m_balance[l] = 0;
+      m_persist[l] = 0;
+      m_blank[l] = 0;
+      m_busy_history[l] = '0;
+      m_drain_history[l] = '0;
+      m_drained[l] = 1'b0;
+      max_occupancy[l] = 0;
+    end
+  endfunction
+
+  // Model step and comparison, once per cycle
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      model_reset();
+    end else begin
+      model_check();
+      model_step();
+    end
+  end
+
+  function automatic void model_check();
+    for (int l = 0; l < LINKS; l++) begin
+      int size;
+      size = m_queue[l].size();
+      if (dut.occupancy[l] > max_occupancy[l]) begin
+        max_occupancy[l] = dut.occupancy[l];
+      end
+      if (dut.occupancy[l] < size) begin
+        fail($sformatf("link %0d drained early: occupancy %0d, model %0d", l, dut.occupancy[l], size));
+      end else if (dut.occupancy[l] > size) begin
+        late_cycles++;
+        if (strict) begin
+          fail($sformatf("link %0d drained late: occupancy %0d, model %0d", l, dut.occupancy[l], size));
+        end
+      end
+      if (strict) begin
+        if (rtl_head_valid[l] && (size < 1 || rtl_head_time[l] != m_queue[l][0])) begin
+          fail($sformatf("link %0d head %0d, model %0d", l, rtl_head_time[l], size > 0 ? m_queue[l][0] : 16'hxxxx));
+        end
+        if (rtl_next_valid[l] && (size < 2 || rtl_next_time[l] != m_queue[l][1])) begin
+          fail($sformatf("link %0d next %0d, model %0d", l, rtl_next_time[l], size > 1 ? m_queue[l][1] : 16'hxxxx));
+        end
+        if (rtl_kill[l] != m_kill[l]) begin
+          fail($sformatf("link %0d kill %0d, model %0d", l, rtl_kill[l], m_kill[l]));
+        end
+      end
+      if ($signed(dut.balance[l]) != m_balance[l]) begin
+        fail($sformatf("link %0d balance %0d, model %0d", l, $signed(dut.balance[l]), m_balance[l]));
+      end
+      if (rtl_head_valid[l] && m_sequence[l].size() > 0 && rtl_head_time[l] != m_sequence[l][0]) begin
+        fail($sformatf("link %0d head %0d out of order, expected %0d", l, rtl_head_time[l], m_sequence[l][0]));
+      end
+      if (dut.occupancy[l] > 64 || rtl_kill[l] > dut.occupancy[l]) begin
+        fail($sformatf("link %0d occupancy %0d kill %0d", l, dut.occupancy[l], rtl_kill[l]));
+      end
+    end
+    if (strict && flag != m_flag) begin
+      fail($sformatf("flag %0b, model %0b", flag, m_flag));
+    end
+    if (strict && mismatch != m_mismatch) begin
+      fail($sformatf("mismatch %b, model %b", mismatch, m_mismatch));
+    end
+    if (mismatch != 8'd0) begin
+      mismatch_pulses += $countones(mismatch);
+    end
+    if (flag) begin
+      flag_cycles++;
+    end
+    if (push_mask != m_push_mask) begin
+
+      fail($sformatf("push mask %h, model %h", push_mask, m_push_mask));
+    end
+    // Refill paths in use
+    for (int l = 0; l < LINKS; l++) begin
+      if (dut.served0[l] || dut.served1[l]) begin
+        if (l % 2 == 1 && (dut.served0[l-1] || dut.served1[l-1])) pair_reads++;
+      end
+    end
+    forward_loads += $countones(rtl_forward);
+    port0_reads += dut.port0_read;
+    port1_reads += dut.port1_read;
+    // Port 1 never reads the word that port 0 writes in the same cycle
+    if (dut.read1_valid && dut.port0_writing && dut.read1_address == dut.port0_address) begin
+      fail("port 1 reads the word that port 0 writes");
+    end
+  endfunction
+
+  function automatic void model_step();
+    logic        enable_write;
+    logic [7:0]  enabled_next;
+    logic [15:0] window_mask;
+    int          rtt_frames;
+    int          pushes_since;
+    logic [7:0]  threshold;
+    logic        full_any;
+    logic        hold_any;
+    logic [7:0]  mismatch_next;
+    logic [5:0]  slot_count_next;
+    logic        period_end;
+    logic        writing;
+
+    enable_write = ring_in[50] && ring_in[49] && !ring_in[48] && ring_in[47:32] == BASE;
+    enabled_next = enable_write ? ring_in[7:0] : m_enabled;
+    rtt_frames = (m_rtt == 0) ? 1 : m_rtt;
+    window_mask = (16'd1 << rtt_frames) | (16'd1 << (rtt_frames + 1)) | (16'd1 << (rtt_frames - 1));
+    pushes_since = 6'(m_slot_count - m_slot_history[rtt_frames]);
+    threshold = 8'd64 - {2'd0, m_margin};
+    slot_count_next = m_push_active ? m_push_slot + 6'd1 : m_slot_count;
+    period_end = m_now[1:0] == 2'd3;
+    writing = m_push_active || m_write_left > 0;
+    full_any = 1'b0;
+    hold_any = 1'b0;
+    mismatch_next = '0;
+
+    for (int l = 0; l < LINKS; l++) begin
+      int          occupancy;
+      logic        pushed;
+      logic        killing;
+      logic        forced;
+      logic        due;
+      logic        time_pop;
+      logic        pop;
+      logic [15:0] push_time;
+      logic        active;
+      logic        window_any;
+      logic        window_all;
+      logic        drained_then;
+      logic        busy_disagree;
+      logic        idle_disagree;
+      logic        correct;
+      logic        phantom;
+      logic        stale;
+      int          sum;
+      logic        balance_high;
+      logic        balance_fall;
+      int          excess;
+      logic        clear;
+
+      occupancy = m_queue[l].size();
+      pushed = m_push_mask[l];
+      killing = m_kill[l] != 0;
+      // forced drains wait while the SRAM takes the four pair writes of a push
+      forced = killing && !writing && occupancy > 0;
+      due = occupancy > 0 && !later(m_queue[l][0], m_now);
+      time_pop = due && !killing;
+      pop = forced || time_pop;
+      push_time = ((occupancy != 0 && later(m_tail[l], m_now)) ? m_tail[l] : m_now) + {7'd0, m_readout[l]};
+      clear = enable_write && !ring_in[l];
+
+      // Full term from the state before the edge
+      excess = (m_balance[l] < -1) ? -m_balance[l] - 1 : 0;
+      if (m_enabled[l] && occupancy + excess >= threshold) begin
+        full_any = 1'b1;
+      end
+
+      // Reconciliation
+      active = m_frame_active && m_enabled[l] && m_blank[l] == 0 && m_rtt == m_rtt_seen;
+      window_any = |(m_busy_history[l] & window_mask);
+      window_all = &(m_busy_history[l] | ~window_mask);
+      drained_then = m_drain_history[l][rtt_frames];
+      busy_disagree = m_frame_busy[l] && !window_any;
+      idle_disagree = !m_frame_busy[l] && window_all;
+      correct = active && (busy_disagree || idle_disagree) && m_persist[l] + 1 >= m_persist_limit;
+      phantom = correct && busy_disagree && occupancy == 0 && !pushed;
+      stale = correct && idle_disagree;
+      sum = m_balance[l] + int'(m_frame_done[l]) - int'(drained_then);
+      if (sum > 127) sum = 127;
+      if (sum < -127) sum = -127;
+      balance_high = active && !correct && sum >= int'(m_persist_limit);
+      balance_fall = active && !correct && !balance_high && sum < m_balance[l] && sum < -1;
+
+      if (strict && m_enabled[l]) begin
+        if (rtl_pop[l] != (pop && (occupancy > 0)) && !(rtl_skip[l] && forced)) begin
+          fail($sformatf("link %0d pop %0b, model %0b", l, rtl_pop[l], pop));
+        end
+      end
+      if (pushed && rtl_push_time[l] != push_time) begin
+        fail($sformatf("link %0d push time %0d, model %0d", l, rtl_push_time[l], push_time));
+      end
+
+      // RTL drains, compared in order whatever their timing
+      if (rtl_pop[l] || rtl_skip[l]) begin
+        if (m_sequence[l].size() == 0) begin
+          fail($sformatf("link %0d drains an event that was never pushed", l));
+        end else begin
+          if (rtl_pop[l] && rtl_head_time[l] != m_sequence[l][0]) begin
+            fail($sformatf("link %0d drains %0d, expected %0d", l, rtl_head_time[l], m_sequence[l][0]));
+          end
+          if (rtl_pop[l] && rtl_kill[l] == 0 && later(rtl_head_time[l], m_now)) begin
+            fail($sformatf("link %0d drains %0d before its time", l, rtl_head_time[l]));
+          end
+          void'(m_sequence[l].pop_front());
+        end
+      end
+
+      m_busy_now[l] = 1'b0;
+      m_drain_now[l] = time_pop;
+
+      if (clear) begin
+        m_queue[l].delete();
+        m_sequence[l].delete();
+        m_kill[l] = 0;
+        m_balance[l] = 0;
+        m_persist[l] = 0;
+        m_blank[l] = 0;
+        m_busy_history[l] = '0;
+        m_drain_history[l] = '0;
+        m_drained[l] = 1'b0;
+        continue;
+      end
+
+      // Queue
+      if (pop) begin
+        void'(m_queue[l].pop_front());
+      end
+      if (pushed) begin
+        m_queue[l].push_back(push_time);
+        m_sequence[l].push_back(push_time);
+        m_tail[l] = push_time;
+      end else if (phantom) begin
+        m_queue[l].push_back(push_time);
+        m_sequence[l].push_back(push_time);
+        m_tail[l] = push_time;
+      end else if (forced) begin
+        m_tail[l] = m_tail[l] - {7'd0, m_readout[l]};
+      end
+
+      // Kill count
+      if (stale) begin
+        m_kill[l] = occupancy - pushes_since - (pop ? 1 : 0);
+        if (m_kill[l] < 0) m_kill[l] = 0;
+      end else begin
+        m_kill[l] = m_kill[l] - (forced ? 1 : 0) + ((balance_high && m_kill[l] < occupancy) ? 1 : 0);
+      end
+
+      // Balance, persistence and blanking
+      if (enable_write && ring_in[l] && !m_enabled[l]) begin
+        m_balance[l] = 0;
+        m_persist[l] = 0;
+        m_blank[l] = 0;
+      end else if (m_rtt != m_rtt_seen) begin
+        // a new round trip: every link skips the next 17 frames
+        m_persist[l] = 0;
+        m_blank[l] = 17;
+      end else if (m_frame_active && m_enabled[l]) begin
+        if (m_blank[l] != 0) begin
+          m_blank[l]--;
+        end else if (correct) begin
+          m_blank[l] = rtt_frames + 1;
+          m_persist[l] = 0;
+          if (stale) m_balance[l] = 0;
+        end else begin
+          m_persist[l] = (busy_disagree || idle_disagree) ? m_persist[l] + 1 : 0;
+          m_balance[l] = balance_high ? sum - 1 : sum;
+        end
+      end
+
+      if (phantom || balance_fall) hold_any = 1'b1;
+      mismatch_next[l] = correct || balance_high || balance_fall;
+
+      // Frame history
+      m_busy_now[l] = m_queue[l].size() != 0;
+      if (period_end) begin
+        m_busy_history[l] = {m_busy_history[l][14:0], m_queue[l].size() != 0};
+        m_drain_history[l] = {m_drain_history[l][14:0], m_drained[l] || time_pop};
+        m_drained[l] = 1'b0;
+      end else begin
+        m_drained[l] = m_drained[l] || time_pop;
+      end
+    end
+
+    if (period_end) begin
+      for (int i = 15; i > 0; i--) begin
+        m_slot_history[i] = m_slot_history[i-1];
+      end
+      m_slot_history[0] = slot_count_next;
+    end
+
+    // Registers of the coming edge
+    for (int l = 0; l < LINKS; l++) begin
+      if (ring_in[50] && ring_in[49] && !ring_in[48] && ring_in[47:32] == BASE + 16'(8 + l)) begin
+        m_readout[l] = (ring_in[8:0] == 9'd0) ? 9'd1 : ring_in[8:0];
+      end
+    end
+    m_flag = full_any || hold_any;
+    m_mismatch = mismatch_next;
+    m_enabled = enabled_next;
+    m_slot_count = slot_count_next;
+    m_push_mask = push_valid ? enabled_next : 8'd0;
+    if (m_push_active) begin
+      m_write_left = 3;
+    end else if (m_write_left > 0) begin
+      m_write_left--;
+    end
+    m_push_active = push_valid;
+    if (push_valid) m_push_slot = push_slot;
+    m_frame_active = frame_valid;
+    m_frame_busy = frame_busy;
+    m_frame_done = frame_done;
+    m_margin = margin;
+    m_rtt_seen = m_rtt;
+    m_rtt = rtt;
+    m_persist_limit = (persist == 0) ? 4'd1 : persist;
+    m_now = m_now + 16'd1;
+  endfunction
+
+  // FRONT END
+  // In echo mode each frame returns the model's own busy and done bits from
+  // echo_delay cycles back, as a front end that agrees would after a round trip.
+  // In script mode the test sets the bits.
+  typedef enum {FRAMES_OFF, FRAMES_ECHO, FRAMES_SCRIPT} frame_mode_t;
+
+  frame_mode_t frame_mode = FRAMES_OFF;
+  int          echo_delay = 16;
+  int          frame_phase = 0;
+  logic [7:0]  script_busy = '0;
+  logic [7:0]  script_done = '0;
+  logic [7:0]  echo_done_mask = '1;
+  logic [7:0]  echo_busy [1024];
+  logic [7:0]  echo_drain [1024];
+  int          cycle = 1024;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      frame_valid <= #1 1'b0;
+      frame_busy  <= #1 '0;
+      frame_done  <= #1 '0;
+      cycle       <= 1024;
+      for (int i = 0; i < 1024; i++) begin
+        echo_busy[i]  <= '0;
+        echo_drain[i] <= '0;
+      end
+    end else begin
+      echo_busy[cycle % 1024]  <= m_busy_now;
+      echo_drain[cycle % 1024] <= m_drain_now;
+      cycle <= cycle + 1;
+      frame_valid <= #1 1'b0;
+      if (frame_mode != FRAMES_OFF && cycle % 4 == frame_phase) begin
+        frame_valid <= #1 1'b1;
+        if (frame_mode == FRAMES_SCRIPT) begin
+          frame_busy <= #1 script_busy;
+          frame_done <= #1 script_done;
+        end else begin
+          frame_busy <= #1 echo_busy[(cycle - echo_delay) % 1024];
+          frame_done <= #1 echo_done_mask & (echo_drain[(cycle - echo_delay) % 1024]
+                        | echo_drain[(cycle - echo_delay - 1) % 1024] | echo_drain[(cycle - echo_delay - 2) % 1024]
+                        | echo_drain[(cycle - echo_delay - 3) % 1024]);
+        end
+      end
+    end
+  end
+
+  // TEST SEQUENCES
+  // The round trip is set before the links are enabled, since a new setting blanks them.
+  task automatic start(input string name, input logic [7:0] mask, input int readout_time,
+                       input int margin_value, input int rtt_frames = 4);
+    $display("test %s", name);
+    rst_n <= #1 1'b0;
+    ring_in <= #1 '0;
+    frame_mode <= #1 FRAMES_OFF;
+    margin <= #1 6'(margin_value);
+    rtt <= #1 4'(rtt_frames);
+    persist <= #1 4'd2;
+    strict = 1'b1;
+    echo_done_mask <= #1 '1;
+    repeat (4) @(posedge clk);
+    rst_n <= #1 1'b1;
+    for (int l = 0; l < LINKS; l++) begin
+      ring_write(BASE + 16'(8 + l), 32'(readout_time));
+    end
+    ring_write(BASE, {24'd0, mask});
+    repeat (2) @(posedge clk);
+    late_cycles = 0;
+    forward_loads = 0;
+    port0_reads = 0;
+    port1_reads = 0;
+    pair_reads = 0;
+    mismatch_pulses = 0;
+    flag_cycles = 0;
+    holds = 0;
+  endtask
+
+  task automatic summary();
+    $display("  refills: %0d forwarded, %0d on port 0, %0d on port 1, %0d pair reads; %0d late link-cycles, %0d mismatch pulses, %0d holds",
+             forward_loads, port0_reads, port1_reads, pair_reads, late_cycles, mismatch_pulses, holds);
+  endtask
+
+  task automatic wait_empty(input int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      bit empty;
+      empty = 1'b1;
+      for (int l = 0; l < LINKS; l++) begin
+        if (dut.occupancy[l] != 0) empty = 1'b0;
+      end
+      if (empty) break;
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail("bank did not drain to empty");
+    end
+  endtask
+
+  task automatic expect_equal(input string what, input int value, input int expected);
+    if (value != expected) begin
+      fail($sformatf("%s is %0d, expected %0d", what, value, expected));
+    end
+  endtask
+
+  // Uniform readout 6 at one accept per six cycles: no hold, no lag
+  task automatic test_uniform();
+    start("uniform readout 6", 8'hff, 6, 4);
+    accepts(120, 6);
+    wait_issued();
+    wait_empty(100);
+    expect_equal("holds", holds, 0);
+    expect_equal("late cycles", late_cycles, 0);
+    expect_equal("flag cycles", flag_cycles, 0);
+    summary();
+  endtask
+
+  // Readout 100 in bursts: fill to the threshold, then drain to empty
+  task automatic test_burst();
+    logic [31:0] value;
+    start("readout 100 bursts", 8'hff, 100, 4);
+    fork
+      accepts(90, 4);
+    join_none
+    repeat (1200) @(posedge clk);
+    for (int l = 0; l < LINKS; l++) begin
+      expect_equal($sformatf("peak occupancy of link %0d", l), max_occupancy[l], 60);
+    end
+    ring_read(BASE + 16'h10, value);
+    if (value < 58 || value > 60) fail($sformatf("occupancy read-back %0d", value));
+    if (holds == 0) fail("no accept was held at the threshold");
+    wait_issued();
+    wait_empty(7000);
+    expect_equal("late cycles", late_cycles, 0);
+    summary();
+  endtask
+
+  // One link of a pair alone at readouts 5 to 7, forwarding from the write window
+  task automatic test_single();
+    for (int l = 0; l < LINKS; l++) begin
+      for (int readout_time = 5; readout_time <= 7; readout_time++) begin
+        start($sformatf("link %0d alone at readout %0d", l, readout_time), 8'(1 << l), readout_time, 4);
+        accepts(24, 4);
+        for (int k = 0; k < 24; k++) begin
+          accepts(1, 4 + (k % 4));
+        end
+        wait_issued();
+        wait_empty(600);
+        expect_equal("late cycles", late_cycles, 0);
+        summary();
+      end
+    end
+  endtask
+
+  // Eight links at readout 30 that drain together
+  task automatic test_together();
+    start("eight links at readout 30", 8'hff, 30, 4);
+    accepts(16, 4);
+    accepts(16, 9);
+    wait_issued();
+    wait_empty(800);
+    expect_equal("late cycles", late_cycles, 0);
+    summary();
+  endtask
+
+  // Readout 7 at one accept per six cycles: the links fill, then every drain needs a refill
+  task automatic test_sustained();
+    start("sustained readout 7", 8'hff, 7, 4);
+    accepts(500, 6);
+    wait_issued();
+    wait_empty(600);
+    expect_equal("late cycles", late_cycles, 0);
+    if (holds == 0) fail("the links never filled");
+    summary();
+  endtask
+
+  // Readout lowered from 100 to 1 while events are in the SRAM
+  task automatic test_lowered();
+    start("readout lowered from 100 to 1", 8'hff, 100, 4);
+    accepts(10, 4);
+    wait_issued();
+    strict = 1'b0;
+    for (int l = 0; l < LINKS; l++) begin
+      ring_write(BASE + 16'(8 + l), 32'd1);
+    end
+    accepts(12, 4);
+    accepts(6, 30);
+    wait_issued();
+    wait_empty(2000);
+    summary();
+  endtask
+
+  // A push after more than 32,768 idle cycles takes now, not the stale tail
+  task automatic test_idle();
+    start("push after a long idle time", 8'h81, 9, 4);
+    accepts(3, 4);
+    wait_issued();
+    wait_empty(100);
+    repeat (40000) @(posedge clk);
+    accepts(3, 4);
+    wait_issued();
+    wait_empty(100);
+    expect_equal("late cycles", late_cycles, 0);
+    summary();
+  endtask
+
+  // Reconciliation with a front end that agrees, at the least and the largest round trip
+  task automatic test_agree(input int rtt_frames, input int phase);
+    start($sformatf("agreeing front end, round trip %0d frames, phase %0d", rtt_frames, phase), 8'hff, 10, 4,
+          rtt_frames);
+    for (int l = 0; l < LINKS; l++) begin
+      ring_write(BASE + 16'(8 + l), 32'(7 + 3 * l));
+    end
+    echo_delay <= #1 4 * rtt_frames + phase;
+    frame_phase <= #1 phase;
+    frame_mode <= #1 FRAMES_ECHO;
+    repeat (80) @(posedge clk);
+    accepts(30, 4);
+    accepts(30, 11);
+    accepts(20, 6);
+    wait_issued();
+    wait_empty(2000);
+    repeat (100) @(posedge clk);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    summary();
+  endtask
+
+  // A new round trip in mid-traffic: every link skips 17 frames, then agrees again
+  task automatic test_rtt_change();
+    start("round trip changed in traffic", 8'hff, 10, 4, 3);
+    for (int l = 0; l < LINKS; l++) begin
+      ring_write(BASE + 16'(8 + l), 32'(7 + 2 * l));
+    end
+    echo_delay <= #1 12;
+    frame_phase <= #1 1;
+    frame_mode <= #1 FRAMES_ECHO;
+    repeat (80) @(posedge clk);
+    fork
+      accepts(60, 5);
+    join_none
+    repeat (100) @(posedge clk);
+    rtt <= #1 4'd9;
+    echo_delay <= #1 36;
+    wait_issued();
+    wait_empty(2000);
+    repeat (100) @(posedge clk);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    summary();
+  endtask
+
+  // Busy while the model is empty: phantom event, persistence and blanking
+  task automatic test_phantom();
+    start("phantom event", 8'hff, 40, 4, 3);
+    frame_phase <= #1 1;
+    script_busy <= #1 '0;
+    script_done <= #1 '0;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    repeat (40) @(posedge clk);
+    // one frame of disagreement is not enough
+    script_busy <= #1 8'h08;
+    repeat (4) @(posedge clk);
+    script_busy <= #1 8'h00;
+    repeat (40) @(posedge clk);
+    expect_equal("mismatch pulses after one frame", mismatch_pulses, 0);
+    script_busy <= #1 8'h08;
+    repeat (30) @(posedge clk);
+    script_busy <= #1 8'h00;
+    repeat (200) @(posedge clk);
+    if (mismatch_pulses == 0) fail("no phantom correction");
+    summary();
+  endtask
+
+  // Not busy while the model holds events: events issued before the frame are killed
+  task automatic test_stale();
+    start("stale events", 8'hff, 200, 4, 2);
+    frame_phase <= #1 2;
+    script_busy <= #1 8'hff;
+    script_done <= #1 '0;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    accepts(7, 4);
+    wait_issued();
+    repeat (60) @(posedge clk);
+    script_busy <= #1 8'hfb;
+    accepts(3, 4);
+    repeat (40) @(posedge clk);
+    script_busy <= #1 8'hff;
+    if (dut.occupancy[2] >= dut.occupancy[3]) fail("no stale kill on link 2");
+    expect_equal("link 3 untouched", dut.occupancy[3], 10);
+    wait_issued();
+    repeat (20) @(posedge clk);
+    summary();
+  endtask
+
+  // Done while the model drained nothing: the head is drained by force
+  task automatic test_done();
+    start("done with nothing drained", 8'hff, 200, 4, 2);
+    frame_phase <= #1 3;
+    script_busy <= #1 8'hff;
+    script_done <= #1 '0;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    accepts(5, 4);
+    wait_issued();
+    repeat (20) @(posedge clk);
+    script_done <= #1 8'h20;
+    repeat (24) @(posedge clk);
+    script_done <= #1 8'h00;
+    repeat (40) @(posedge clk);
+    if (dut.occupancy[5] >= 5) fail("no forced drain on link 5");
+    expect_equal("link 4 untouched", dut.occupancy[4], 5);
+    summary();
+  endtask
+
+  // Drains that the front end never confirms: the excess reaches the flag, a disable clears it
+  task automatic test_excess();
+    start("drains with no done", 8'h40, 8, 58, 2);
+    echo_delay <= #1 9;
+    frame_phase <= #1 0;
+    echo_done_mask <= #1 8'hbf;
+    frame_mode <= #1 FRAMES_ECHO;
+    accepts(12, 12);
+    repeat (200) @(posedge clk);
+    if ($signed(dut.balance[6]) > -2) fail("no excess on link 6");
+    if (!flag) fail("excess does not reach the flag");
+    if (arrivals == issued) fail("no accept held by the excess");
+    ring_write(BASE, 32'h0000_0000);
+    repeat (4) @(posedge clk);
+    expect_equal("link 6 balance after disable", $signed(dut.balance[6]), 0);
+    if (flag) fail("flag stays set after the disable");
+    echo_done_mask <= #1 '1;
+    ring_write(BASE, 32'h0000_0040);
+    wait_issued();
+    wait_empty(200);
+    summary();
+  endtask
+
+  // Read-back over the ring
+  task automatic test_ring();
+    logic [31:0] value;
+    start("ring read-back", 8'h5a, 50, 4);
+    ring_write(BASE + 16'h0b, 32'd0);
+    ring_read(BASE + 16'h0b, value);
+    expect_equal("readout written as 0", value, 1);
+    ring_read(BASE + 16'h09, value);
+    expect_equal("readout of link 1", value, 50);
+    ring_read(BASE, value);
+    expect_equal("enable mask", value, 32'h5a);
+    accepts(3, 4);
+    wait_issued();
+    ring_read(BASE + 16'h11, value);
+    expect_equal("occupancy of link 1", value, 3);
+    ring_read(BASE + 16'h10, value);
+    expect_equal("occupancy of link 0", value, 0);
+    ring_read(BASE + 16'h3f, value);
+    expect_equal("unused word", value, 0);
+    summary();
+  endtask
+
+  initial begin
+    string test_name;
+    push_valid = 1'b0;
+    push_slot = '0;
+    ring_in = '0;
+    margin = 6'd4;
+    rtt = 4'd4;
+    persist = 4'd2;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "all";
+    end
+    if (test_name == "all" || test_name == "uniform") test_uniform();
+    if (test_name == "all" || test_name == "burst") test_burst();
+    if (test_name == "all" || test_name == "single") test_single();
+    if (test_name == "all" || test_name == "together") test_together();
+    if (test_name == "all" || test_name == "sustained") test_sustained();
+    if (test_name == "all" || test_name == "lowered") test_lowered();
+    if (test_name == "all" || test_name == "idle") test_idle();
+    if (test_name == "all" || test_name == "agree") begin
+      for (int phase = 0; phase < 4; phase++) begin
+        test_agree(1, phase);
+        test_agree(15, phase);
+      end
+    end
+    if (test_name == "all" || test_name == "rtt") test_rtt_change();
+    if (test_name == "all" || test_name == "phantom") test_phantom();
+    if (test_name == "all" || test_name == "stale") test_stale();
+    if (test_name == "all" || test_name == "done") test_done();
+    if (test_name == "all" || test_name == "excess") test_excess();
+    if (test_name == "all" || test_name == "ring") test_ring();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #50ms;
+    fail("watchdog");
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
