@@ -25,7 +25,8 @@ module rrs_frame_fifo #(
   // WRITE SIDE RESETS
   // The write pointer is cleared only synchronously, once its own reset has lasted four cycles,
   // so that the read side has already blocked when the pointer jumps. The first pipe flop
-  // takes the asynchronous assertion of the reset, so only the last one is used.
+  // takes the asynchronous assertion of the reset, so only the last one is used. Writes stay
+  // blocked while the clear lasts, one cycle past the release, or a word would be lost.
   logic                   read_rst_seen_write;
   logic [CLEAR_DELAY-1:0] write_clear_pipe;
   logic                   write_clear;
@@ -46,7 +47,7 @@ module rrs_frame_fifo #(
   end
 
   assign write_clear   = write_clear_pipe[CLEAR_DELAY-1] || read_rst_seen_write;
-  assign write_blocked = !write_rst_n || read_rst_seen_write;
+  assign write_blocked = !write_rst_n || write_clear;
 
   // READ SIDE RESETS
   logic                   write_rst_seen_read;
@@ -69,7 +70,7 @@ module rrs_frame_fifo #(
   end
 
   assign read_clear   = read_clear_pipe[CLEAR_DELAY-1] || write_rst_seen_read;
-  assign read_blocked = !read_rst_n || write_rst_seen_read;
+  assign read_blocked = !read_rst_n || read_clear;
 
   // POINTER SYNCHRONIZERS
   logic [2:0] write_gray;

@@ -121,7 +121,8 @@ module rx_tb;
     MISSING_MARKER,  // no marker in cycle 0
     SHORT_FRAME,     // a marker after one to three cycles
     GAP,             // idle cycles after the frame
-    SPLIT_RUN        // split_run_length split cycles, no frame
+    SPLIT_RUN,       // split_run_length split cycles, no frame
+    IDLE_RUN         // idle_run_length idle cycles
   } fault_t;
 
   typedef struct {
@@ -137,6 +138,7 @@ module rx_tb;
   fault_t      inject            = CLEAN;
   logic        previous_clean    = 1'b0;
   int          split_run_length  = 0;
+  int          idle_run_length   = 0;
   int          frame_number      = 0;
   int          frame_errors      = 0;
   int          alignment_errors  = 0;
@@ -218,6 +220,12 @@ module rx_tb;
       GAP: begin
         length = $urandom_range(5, 1);
         for (int position = 0; position < length; position++) begin
+          push_cycle(1'b0, 1'b0, busy, done, -1, 0);
+        end
+        alignment_errors++;
+      end
+      IDLE_RUN: begin
+        for (int index = 0; index < idle_run_length; index++) begin
           push_cycle(1'b0, 1'b0, busy, done, -1, 0);
         end
         alignment_errors++;
@@ -539,6 +547,21 @@ module rx_tb;
     repeat (400) @(posedge core_clk);
     expect_read(16'h0021, 32'd255);
     repeat (300) @(posedge core_clk);
+    settle_and_check();
+
+    // With no frame on the lanes, the counts still reach the core after each reset alone.
+    inject = SHORT_FRAME;
+    repeat (20) @(posedge core_clk);
+    idle_run_length = 1000;
+    inject = IDLE_RUN;
+    repeat (100) @(posedge core_clk);
+    core_reset(200.0);
+    repeat (40) @(posedge core_clk);
+    check_error_counts();
+    rx_reset(200.0);
+    repeat (40) @(posedge core_clk);
+    check_error_counts();
+    repeat (1000) @(posedge core_clk);
     settle_and_check();
 
     // Register map of the unit.
