@@ -93,8 +93,9 @@ module rrs #(
   // ACCEPT QUEUE AND ADMISSION
   logic             head_valid;
   logic [23:0]      head_data;
+  logic             issue;
+  logic             hold;
   logic             push_valid;
-  logic             held;
   logic [5:0]       push_slot;
   logic [23:0]      push_word;
   logic [5:0]       margin;
@@ -122,8 +123,8 @@ module rrs #(
     .throttle  (throttle),
     .head_valid(head_valid),
     .head_data (head_data),
-    .push_valid(push_valid),
-    .held      (held),
+    .issue     (issue),
+    .hold      (hold),
     .ring_in   (ring_bank_out[3]),
     .ring_out  (ring_queue)
   );
@@ -137,8 +138,9 @@ module rrs #(
     .head_valid(head_valid),
     .head_data (head_data),
     .bank_flag (bank_flag),
+    .issue     (issue),
+    .hold      (hold),
     .push_valid(push_valid),
-    .held      (held),
     .push_slot (push_slot),
     .push_word (push_word),
     .margin    (margin),
