@@ -306,6 +306,20 @@ module rx_tb;
     return 1'b0;
   endfunction
 
+  // RX-SIDE CONTROL
+  logic rx_monitor_on = 1'b0;
+
+  initial begin
+    repeat (4) @(posedge rx_fclk);
+    rx_monitor_on = 1'b1;
+  end
+
+  always @(posedge rx_fclk) begin
+    if (rx_monitor_on && $isunknown({write_valid, write_ready})) begin
+      fail("rx-side control unknown");
+    end
+  end
+
   // DISPATCH MONITOR
   int   frames_since_core_reset = 0;
   int   frames_matched          = 0;
@@ -321,6 +335,9 @@ module rx_tb;
       // outputs are unknown until the reset synchronizer has seen a clock edge
     end else if (!core_rst_n_pin && dispatch_valid !== '0) begin
       fail("dispatch during core reset");
+    end
+    if (monitor_on && $isunknown({read_valid, read_pop, ring_out[50]})) begin
+      fail("core-side control unknown");
     end
     if (monitor_on && dispatch_valid !== '0 && dispatch_valid !== '1) begin
       fail($sformatf("dispatch valid bits differ or are unknown: %b", dispatch_valid));
