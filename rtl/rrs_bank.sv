@@ -205,13 +205,27 @@ module rrs_bank #(
     end
   end
 
-  // Completion times for the writes: pair 0 from the adders, the others from the tails
-  logic [1:0][15:0]            pair0_time;
+  // Completion times of the last push
+  // Pair 0 is written at the edge that applies the push, so only pairs 1 to 3 are
+  // held, for their writes and for refills of the last slot until the next push.
+  logic [BANK_LINKS-1:0][15:0] push_time;
   logic [BANK_LINKS-1:2][15:0] held_time;
+  logic                        held_clk;
+
+  rrs_clock_gate held_gate (
+    .clk      (clk),
+    .enable   (push_active),
+    .scan_en  (scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_time <= push_time[BANK_LINKS-1:2];
+  end
 
   // SRAM PORT 0 WRITE SEQUENCE
-  // Pair 0 is sampled by the macro at edge 4 straight from the push adders, pairs 1 to 3
-  // at edges 5 to 7 from the tails, which forced drains leave alone until the writes end.
+  // Pair 0 is sampled by the macro at edge 4 straight from the push adders,
+  // pairs 1 to 3 at edges 5 to 7 from the held times.
   logic       write_busy;
   logic [1:0] write_pair;
   logic       port0_writing;
@@ -328,7 +342,7 @@ module rrs_bank #(
 
   always_comb begin
     unique case (port0_write_pair)
-      2'd0: port0_write_data = {pair0_time[1], pair0_time[0]};
+      2'd0: port0_write_data = {push_time[1], push_time[0]};
       2'd1: port0_write_data = {held_time[3], held_time[2]};
       2'd2: port0_write_data = {held_time[5], held_time[4]};
       default: port0_write_data = {held_time[7], held_time[6]};
@@ -472,8 +486,8 @@ module rrs_bank #(
     assign killing = kill != 7'd0;
 
     // Push and correction adder
-    // One adder serves the push (base + readout), the phantom (now + readout) and the
-    // forced drain (tail - readout). Forced drains wait while port 0 writes a push.
+    // One adder serves the push (base + readout), the phantom (now + readout)
+    // and the forced drain (tail - readout). A forced drain waits in a push cycle.
     logic        tail_later;
     logic        forced;
     logic        use_tail;
@@ -482,17 +496,13 @@ module rrs_bank #(
     logic [15:0] adder_sum;
 
     assign tail_later = $signed(tail_time - now) > 16'sd0;
-    assign forced     = killing && !port0_writing && (head_valid || (!in_flight && occupancy[l] != 7'd0));
+    assign forced     = killing && !pushed && (head_valid || (!in_flight && occupancy[l] != 7'd0));
     assign use_tail   = forced || (occupancy[l] != 7'd0 && tail_later);
     assign adder_base = use_tail ? tail_time : now;
     assign adder_step = forced ? ~{7'd0, readout[l]} : {7'd0, readout[l]};
     assign adder_sum  = adder_base + adder_step + {15'd0, forced};
 
-    if (l < 2) begin : pair0
-      assign pair0_time[l] = adder_sum;
-    end else begin : held
-      assign held_time[l] = tail_time;
-    end
+    assign push_time[l] = adder_sum;
 
     // Drain
     logic        due;
@@ -509,13 +519,22 @@ module rrs_bank #(
 
     // Refill request
     logic need;
-    logic forward_hit;
-    logic [5:0] fetch_next_slot;
+    logic        forward_hit;
+    logic [5:0]  fetch_next_slot;
+    logic [15:0] forward_time;
 
     assign fetch_next_slot = fetch[l] + 6'd1;
     assign need            = enabled[l] && !killing && !in_flight && !(head_valid && next_valid)
                              && occupancy[l] > {6'd0, head_valid};
-    assign forward_hit     = need && write_busy && fetch_next_slot == slot_count;
+    // The last slot of pair 0 is already written, so only pairs 1 to 3 forward
+    if (l < 2) begin : pair0
+      assign forward_hit  = 1'b0;
+      assign forward_time = '0;
+    end else begin : forwarded
+      assign forward_hit  = need && fetch_next_slot == slot_count;
+      assign forward_time = held_time[l];
+    end
+
     assign need_read[l]    = need && !forward_hit;
 
     // Reconciliation
@@ -532,6 +551,7 @@ module rrs_bank #(
     logic       step_up;
     logic       step_down;
     logic       at_floor;
+    logic       at_top;
     logic [7:0] balance_sum;
     logic       balance_high;
     logic       balance_fall;
@@ -549,15 +569,16 @@ module rrs_bank #(
     assign phantom       = correct && busy_disagree && occupancy[l] == 7'd0 && !pushed;
     assign stale_kill    = correct && idle_disagree;
 
-    // Done balance
-    // It saturates at -127. It never passes 14, because each step to P or above is taken back.
-    assign step_up      = frame_done_q[l] && !drained_then;
-    assign step_down    = !frame_done_q[l] && drained_then;
+    // Done balance, from -127 to 127
+    assign step_up      = frame_done_q[l] && !drained_then && !at_top;
+    assign step_down    = !frame_done_q[l] && drained_then && !at_floor;
     assign at_floor     = balance[l] == 8'h81;
-    assign balance_sum  = balance[l] + {{7{step_down && !at_floor}}, step_up || (step_down && !at_floor)};
-    assign balance_high = active && !correct && !balance_sum[7] && balance_sum[6:0] >= {3'd0, persist_limit};
-    assign balance_fall = active && !correct && step_down && !at_floor && balance[l][7];
-    assign kill_add     = balance_high && kill < occupancy[l];
+    assign at_top       = balance[l] == 8'h7f;
+    assign balance_sum  = balance[l] + {{7{step_down}}, step_up || step_down};
+    assign balance_high = active && !stale_kill && !balance_sum[7] && balance_sum[6:0] >= {3'd0, persist_limit}
+                          && kill < occupancy[l];
+    assign balance_fall = active && !stale_kill && step_down && balance[l][7];
+    assign kill_add     = balance_high;
 
     // Events issued before the observed idle frame are stale; the oldest go first.
     assign kill_stale = {1'b0, occupancy[l]} - {2'd0, pushes_since} - {7'd0, pop || skip};
@@ -586,7 +607,7 @@ module rrs_bank #(
       if (push_to_register || phantom) begin
         enqueue_time = adder_sum;
       end else if (forward_hit) begin
-        enqueue_time = tail_time;
+        enqueue_time = forward_time;
       end else if (load1[l]) begin
         enqueue_time = l[0] ? capture1[31:16] : capture1[15:0];
       end else begin
@@ -699,15 +720,18 @@ module rrs_bank #(
       end else if (frame_active && enabled[l]) begin
         if (blank != 5'd0) begin
           blank <= blank - 5'd1;
-        end else if (correct) begin
-          blank         <= blank_start;
-          persist_count <= '0;
+        end else begin
+          if (correct) begin
+            blank         <= blank_start;
+            persist_count <= '0;
+          end else begin
+            persist_count <= (busy_disagree || idle_disagree) ? persist_next : 4'd0;
+          end
           if (stale_kill) begin
             balance[l] <= '0;
+          end else begin
+            balance[l] <= balance_high ? balance_sum - 8'd1 : balance_sum;
           end
-        end else begin
-          persist_count <= (busy_disagree || idle_disagree) ? persist_next : 4'd0;
-          balance[l]    <= balance_high ? balance_sum - 8'd1 : balance_sum;
         end
       end
     end

@@ -95,6 +95,7 @@ module bank_tb;
   int         spacing = 0;
   int         holds = 0;
   logic [5:0] slot = '0;
+  bit         ignore_flag = 1'b0;      // issue whatever the flag says
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -108,7 +109,7 @@ module bank_tb;
       push_valid <= #1 1'b0;
       spacing    <= spacing + 1;
       if (arrivals > issued && spacing >= 3) begin
-        if (flag) begin
+        if (flag && !ignore_flag) begin
           holds <= holds + 1;
         end else begin
           push_valid <= #1 1'b1;
@@ -172,7 +173,6 @@ module bank_tb;
   logic [5:0]  m_slot_count;
   logic [5:0]  m_slot_history [16];
   logic        m_push_active;
-  int          m_write_left;           // pair writes still to come after the push cycle
   logic [5:0]  m_push_slot;
   logic [7:0]  m_push_mask;
   logic        m_frame_active;
@@ -209,7 +209,6 @@ module bank_tb;
     m_enabled = '0;
     m_slot_count = '0;
     m_push_active = 1'b0;
-    m_write_left = 0;
     m_push_slot = '0;
     m_push_mask = '0;
     m_frame_active = 1'b0;
@@ -329,7 +328,6 @@ module bank_tb;
     logic [7:0]  mismatch_next;
     logic [5:0]  slot_count_next;
     logic        period_end;
-    logic        writing;
 
     enable_write = ring_in[50] && ring_in[49] && !ring_in[48] && ring_in[47:32] == BASE;
     enabled_next = enable_write ? ring_in[7:0] : m_enabled;
@@ -339,7 +337,6 @@ module bank_tb;
     threshold = 8'd64 - {2'd0, m_margin};
     slot_count_next = m_push_active ? m_push_slot + 6'd1 : m_slot_count;
     period_end = m_now[1:0] == 2'd3;
-    writing = m_push_active || m_write_left > 0;
     full_any = 1'b0;
     hold_any = 1'b0;
     mismatch_next = '0;
@@ -371,8 +368,8 @@ module bank_tb;
       occupancy = m_queue[l].size();
       pushed = m_push_mask[l];
       killing = m_kill[l] != 0;
-      // forced drains wait while the SRAM takes the four pair writes of a push
-      forced = killing && !writing && occupancy > 0;
+      // a forced drain waits in a push cycle
+      forced = killing && !pushed && occupancy > 0;
       due = occupancy > 0 && !later(m_queue[l][0], m_now);
       time_pop = due && !killing;
       pop = forced || time_pop;
@@ -398,8 +395,8 @@ module bank_tb;
       sum = m_balance[l] + int'(m_frame_done[l]) - int'(drained_then);
       if (sum > 127) sum = 127;
       if (sum < -127) sum = -127;
-      balance_high = active && !correct && sum >= int'(m_persist_limit);
-      balance_fall = active && !correct && !balance_high && sum < m_balance[l] && sum < -1;
+      balance_high = active && !stale && sum >= int'(m_persist_limit) && m_kill[l] < occupancy;
+      balance_fall = active && !stale && sum < m_balance[l] && sum < -1;
 
       if (strict && m_enabled[l]) begin
         if (rtl_pop[l] != (pop && (occupancy > 0)) && !(rtl_skip[l] && forced)) begin
@@ -462,7 +459,7 @@ module bank_tb;
         m_kill[l] = occupancy - pushes_since - (pop ? 1 : 0);
         if (m_kill[l] < 0) m_kill[l] = 0;
       end else begin
-        m_kill[l] = m_kill[l] - (forced ? 1 : 0) + ((balance_high && m_kill[l] < occupancy) ? 1 : 0);
+        m_kill[l] = m_kill[l] - (forced ? 1 : 0) + (balance_high ? 1 : 0);
       end
 
       // Balance, persistence and blanking
@@ -477,13 +474,14 @@ module bank_tb;
       end else if (m_frame_active && m_enabled[l]) begin
         if (m_blank[l] != 0) begin
           m_blank[l]--;
-        end else if (correct) begin
-          m_blank[l] = rtt_frames + 1;
-          m_persist[l] = 0;
-          if (stale) m_balance[l] = 0;
         end else begin
-          m_persist[l] = (busy_disagree || idle_disagree) ? m_persist[l] + 1 : 0;
-          m_balance[l] = balance_high ? sum - 1 : sum;
+          if (correct) begin
+            m_blank[l] = rtt_frames + 1;
+            m_persist[l] = 0;
+          end else begin
+            m_persist[l] = (busy_disagree || idle_disagree) ? m_persist[l] + 1 : 0;
+          end
+          m_balance[l] = stale ? 0 : balance_high ? sum - 1 : sum;
         end
       end
 
@@ -519,11 +517,6 @@ module bank_tb;
     m_enabled = enabled_next;
     m_slot_count = slot_count_next;
     m_push_mask = push_valid ? enabled_next : 8'd0;
-    if (m_push_active) begin
-      m_write_left = 3;
-    end else if (m_write_left > 0) begin
-      m_write_left--;
-    end
     m_push_active = push_valid;
     if (push_valid) m_push_slot = push_slot;
     m_frame_active = frame_valid;
@@ -594,6 +587,7 @@ module bank_tb;
     rtt <= #1 4'(rtt_frames);
     persist <= #1 4'd2;
     strict = 1'b1;
+    ignore_flag = 1'b0;
     echo_done_mask <= #1 '1;
     repeat (4) @(posedge clk);
     rst_n <= #1 1'b1;
@@ -845,6 +839,12 @@ module bank_tb;
     repeat (40) @(posedge clk);
     if (dut.occupancy[5] >= 5) fail("no forced drain on link 5");
     expect_equal("link 4 untouched", dut.occupancy[4], 5);
+    // with link 5 empty the dones only raise its balance, up to the limit
+    script_busy <= #1 8'hdf;
+    script_done <= #1 8'h20;
+    repeat (600) @(posedge clk);
+    expect_equal("link 5 occupancy", dut.occupancy[5], 0);
+    expect_equal("link 5 balance at the limit", $signed(dut.balance[5]), 127);
     summary();
   endtask
 
@@ -868,6 +868,23 @@ module bank_tb;
     ring_write(BASE, 32'h0000_0040);
     wait_issued();
     wait_empty(200);
+    summary();
+  endtask
+
+  // Drains that are never confirmed, past the lower limit of the balance
+  task automatic test_floor();
+    start("balance at its lower limit", 8'h01, 1, 0, 2);
+    ignore_flag = 1'b1;
+    echo_delay <= #1 9;
+    frame_phase <= #1 2;
+    echo_done_mask <= #1 8'h00;
+    frame_mode <= #1 FRAMES_ECHO;
+    repeat (80) @(posedge clk);
+    accepts(140, 4);
+    wait_issued();
+    repeat (100) @(posedge clk);
+    expect_equal("balance at the limit", $signed(dut.balance[0]), -127);
+    if (!flag) fail("excess does not hold the flag");
     summary();
   endtask
 
@@ -922,6 +939,7 @@ module bank_tb;
     if (test_name == "all" || test_name == "stale") test_stale();
     if (test_name == "all" || test_name == "done") test_done();
     if (test_name == "all" || test_name == "excess") test_excess();
+    if (test_name == "all" || test_name == "floor") test_floor();
     if (test_name == "all" || test_name == "ring") test_ring();
     if (errors == 0) begin
       $display("BENCH PASS");
