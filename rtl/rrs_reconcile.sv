@@ -42,9 +42,11 @@ module rrs_reconcile #(
     end
   end
 
+  // Gated registers with a reset get their clock during reset too, so that they are cleared
+  // at a clock edge even where no falling edge of rst_n is seen (power-up in simulation).
   rrs_clock_gate capture_gate (
     .clk      (clk),
-    .enable   (fifo_valid),
+    .enable   (fifo_valid || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(capture_clk)
   );
@@ -142,7 +144,7 @@ module rrs_reconcile #(
 
   rrs_clock_gate frame_count_gate (
     .clk      (clk),
-    .enable   (capture_valid),
+    .enable   (capture_valid || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(frame_count_clk)
   );
@@ -188,7 +190,8 @@ module rrs_reconcile #(
 
   for (genvar link = 0; link < LINKS; link++) begin : g_counter
     assign counter_select[link] = counter_write && (counter_addr[5:0] == 6'(link));
-    assign counter_enable[link] = counter_select[link] || (mismatch_pulse[link] && (mismatch_count[link] != 16'hffff));
+    assign counter_enable[link] = counter_select[link] || (mismatch_pulse[link] && (mismatch_count[link] != 16'hffff))
+                                  || !rst_n;
 
     rrs_clock_gate counter_gate (
       .clk      (clk),
