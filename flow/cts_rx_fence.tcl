@@ -1,0 +1,203 @@
+source [file join [file dirname [info script]] cts_common.tcl]
+
+set block [ord::get_db_block]
+set rx_clock_buffer sky130_fd_sc_hd__clkbuf_4
+set rx_clock_inverter sky130_fd_sc_hd__clkinv_4
+set rx_lane_buffer sky130_fd_sc_hd__clkbuf_2
+set rx_row_height [[lindex [$block getRows] 0] getSite]
+set rx_row_height [$rx_row_height getHeight]
+
+# RX LANES
+# The lane pins in edge order, each with the capture flops behind it.
+set rx_lane_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^rx_(data\[\d+\]|frame)$} [$bterm getName]]} {
+    lappend rx_lane_ports $bterm
+  }
+}
+if {[llength $rx_lane_ports] != 13} {
+  error "expected 13 busy-return lane ports, found [llength $rx_lane_ports]"
+}
+set rx_lane_ports [lsort -command {apply {{a b} {
+  lassign [bterm_center $a] ax ay
+  lassign [bterm_center $b] bx by
+  expr {($ax + $ay) - ($bx + $by)}
+}}} $rx_lane_ports]
+
+proc capture_pins {net} {
+  set pins {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend pins $iterm
+    } elseif {[is_buffer $inst]} {
+      lappend pins {*}[capture_pins [[output_iterm $inst] getNet]]
+    } else {
+      error "busy-return lane [$net getName] reaches [$inst getName] ahead of its capture flops"
+    }
+  }
+  return $pins
+}
+
+proc remove_lane_buffers {net} {
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set out_net [[output_iterm $inst] getNet]
+      remove_lane_buffers $out_net
+      odb::dbInst_destroy $inst
+      if {[llength [$out_net getITerms]] == 0} {
+        odb::dbNet_destroy $out_net
+      }
+    }
+  }
+}
+
+# RX CLOCK
+set rx_clock_port [$block findBTerm rx_fclk]
+set rx_clock_net [$rx_clock_port getNet]
+set rx_capture_rise {}
+set rx_capture_fall {}
+set rx_old_inverters {}
+set rx_capture_flops {}
+foreach bterm $rx_lane_ports {
+  foreach d_pin [capture_pins [$bterm getNet]] {
+    set flop [$d_pin getInst]
+    lappend rx_capture_flops $flop
+    set clock_pin [clock_iterm $flop]
+    set clock_net [$clock_pin getNet]
+    if {[[$clock_pin getMTerm] getName] eq "CLK_N"} {
+      lappend rx_capture_fall [list $clock_pin buffer]
+    } elseif {$clock_net eq $rx_clock_net} {
+      lappend rx_capture_rise $clock_pin
+    } else {
+      set driver [[net_driver $clock_net] getInst]
+      if {![is_inverter $driver]} {
+        error "capture flop [$flop getName] is clocked through [$driver getName]"
+      }
+      lappend rx_capture_fall [list $clock_pin inverter]
+      lappend rx_old_inverters $driver
+    }
+  }
+}
+if {[llength $rx_capture_flops] != 26} {
+  error "expected 26 busy-return capture flops, found [llength $rx_capture_flops]"
+}
+
+# FENCE BOX
+# The pins sit on one edge; the fence runs along it, deep enough for half fill.
+lassign [inward [lindex $rx_lane_ports 0]] rx_in_x rx_in_y
+set xs {}
+set ys {}
+foreach bterm [concat $rx_lane_ports [list $rx_clock_port]] {
+  lassign [bterm_center $bterm] x y
+  lappend xs $x
+  lappend ys $y
+}
+set rx_span_lo [expr {$rx_in_x == 0 ? [tcl::mathfunc::min {*}$xs] : [tcl::mathfunc::min {*}$ys]}]
+set rx_span_hi [expr {$rx_in_x == 0 ? [tcl::mathfunc::max {*}$xs] : [tcl::mathfunc::max {*}$ys]}]
+set rx_edge [expr {$rx_in_x == 0 ? [lindex $ys 0] : [lindex $xs 0]}]
+set rx_span_lo [expr {$rx_span_lo - [dbu 12]}]
+set rx_span_hi [expr {$rx_span_hi + [dbu 12]}]
+set rx_fence_area [dbu 2600]
+set rx_depth [expr {max(6 * $rx_row_height, $rx_fence_area * [dbu 1] / ($rx_span_hi - $rx_span_lo))}]
+set rx_depth [expr {int(ceil(double($rx_depth) / $rx_row_height)) * $rx_row_height}]
+set rx_near [expr {$rx_edge + ($rx_in_x + $rx_in_y) * [dbu 1]}]
+set rx_far [expr {$rx_edge + ($rx_in_x + $rx_in_y) * ($rx_depth + [dbu 1])}]
+if {$rx_in_x == 0} {
+  set rx_box [list $rx_span_lo [expr {min($rx_near, $rx_far)}] $rx_span_hi [expr {max($rx_near, $rx_far)}]]
+} else {
+  set rx_box [list [expr {min($rx_near, $rx_far)}] $rx_span_lo [expr {max($rx_near, $rx_far)}] $rx_span_hi]
+}
+
+set ::rx_geometry [list $rx_in_x $rx_in_y $rx_edge]
+
+proc rx_point {along depth} {
+  lassign $::rx_geometry rx_in_x rx_in_y rx_edge
+  set across [expr {$rx_edge + ($rx_in_x + $rx_in_y) * $depth}]
+  if {$rx_in_x == 0} {
+    return [list $along $across]
+  }
+  return [list $across $along]
+}
+
+# CLOCK PAIR
+# rx_fclk -> fence buffer at the pin -> a buffer for the rising flops and an
+# inverter (or buffer, for falling-edge cells) for the falling flops.
+lassign [bterm_center $rx_clock_port] pin_x pin_y
+set rx_clock_along [expr {$rx_in_x == 0 ? $pin_x : $pin_y}]
+set rx_mid [expr {($rx_span_lo + $rx_span_hi) / 2}]
+set rx_fence_net [new_net rx_fclk_fence]
+set rx_rise_net [new_net rx_fclk_rise]
+set rx_fall_net [new_net rx_fclk_fall]
+set rx_head [new_cell $rx_clock_buffer rx_fclk_fence_buf {*}[rx_point $rx_clock_along [expr {$rx_row_height / 2}]]]
+[input_iterm $rx_head] connect $rx_clock_net
+[output_iterm $rx_head] connect $rx_fence_net
+set rx_rise_driver [new_cell $rx_clock_buffer rx_fclk_rise_buf {*}[rx_point $rx_mid [expr {$rx_depth / 2}]]]
+[input_iterm $rx_rise_driver] connect $rx_fence_net
+[output_iterm $rx_rise_driver] connect $rx_rise_net
+set rx_fall_cell $rx_clock_inverter
+if {[lindex $rx_capture_fall 0 1] eq "buffer"} {
+  set rx_fall_cell $rx_clock_buffer
+}
+set rx_fall_driver [new_cell $rx_fall_cell rx_fclk_fall_drv {*}[rx_point [expr {$rx_mid + [dbu 10]}] [expr {$rx_depth / 2}]]]
+[input_iterm $rx_fall_driver] connect $rx_fence_net
+[output_iterm $rx_fall_driver] connect $rx_fall_net
+foreach clock_pin $rx_capture_rise {
+  $clock_pin disconnect
+  $clock_pin connect $rx_rise_net
+}
+foreach entry $rx_capture_fall {
+  set clock_pin [lindex $entry 0]
+  $clock_pin disconnect
+  $clock_pin connect $rx_fall_net
+}
+foreach inverter [lsort -unique $rx_old_inverters] {
+  set out_net [[output_iterm $inverter] getNet]
+  if {[llength [net_loads $out_net]] == 0} {
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $out_net
+  }
+}
+
+# LANE BUFFERS
+# Each lane is rebuilt as pin -> one matched buffer -> its two capture flops,
+# placed in a column under its own pin with the flops behind it.
+set rx_fence_cells [list $rx_head $rx_rise_driver $rx_fall_driver]
+set index 0
+foreach bterm $rx_lane_ports {
+  set port_net [$bterm getNet]
+  set d_pins [capture_pins $port_net]
+  remove_lane_buffers $port_net
+  foreach d_pin $d_pins {
+    if {[$d_pin getNet] ne "NULL"} {
+      $d_pin disconnect
+    }
+  }
+  lassign [bterm_center $bterm] pin_x pin_y
+  set along [expr {$rx_in_x == 0 ? $pin_x : $pin_y}]
+  set lane_net [new_net "rx_lane_$index"]
+  set buffer [new_cell $rx_lane_buffer "rx_lane_buf_$index" {*}[rx_point $along [expr {$rx_row_height / 2}]]]
+  [input_iterm $buffer] connect $port_net
+  [output_iterm $buffer] connect $lane_net
+  lappend rx_fence_cells $buffer
+  set depth [expr {$rx_row_height * 3 / 2}]
+  foreach d_pin $d_pins {
+    $d_pin connect $lane_net
+    set flop [$d_pin getInst]
+    $flop setLocation {*}[rx_point $along $depth]
+    $flop setPlacementStatus PLACED
+    lappend rx_fence_cells $flop
+    set depth [expr {$depth + $rx_row_height}]
+  }
+  incr index
+}
+
+# EXCLUSIVE REGION
+set rx_region [odb::dbRegion_create $block rx_fence]
+$rx_region setRegionType EXCLUSIVE
+odb::dbBox_create $rx_region {*}$rx_box
+foreach inst $rx_fence_cells {
+  $rx_region addInst $inst
+}
+puts "rx fence: [llength $rx_fence_cells] cells in [join [lmap v $rx_box {um $v}] { }] um"
