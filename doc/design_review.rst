@@ -40,8 +40,8 @@ First review
      - Refill whenever a register is free and the occupancy is above the
        number of valid registers. Use ``now`` for an empty link and a signed
        difference for ``max(now, tail)``.
-     - bursts (drains to empty), review (push after more than 32,768 idle
-       cycles)
+     - review (drains to empty, then a push after more than 32,768 idle
+       cycles), bursts
    * - R3
      - Only link 7 enabled, readout 6. Its head drains at edge 4 of the next
        push and the refill address is latched at edge 5, but pair 3 is only
@@ -50,7 +50,8 @@ First review
      - A push lands in a register when the link has nothing older stored
        or in flight. A refill of the last push's slot is served from its
        held completion times, never from the SRAM.
-     - bursts (single links per pair and link 47 alone, readouts 5 to 7)
+     - review (one link per pair at readouts 5 to 7), bursts (one link per
+       pair and link 47 alone)
    * - R4
      - Eight links at readout 30 drain together and their refills spread
        over eight cycles. Between edges 3 and 4 of a push the slot has
@@ -58,8 +59,7 @@ First review
        + 1 names the wrong slot.
      - high
      - A fetch pointer per link.
-     - review (``r4`` vectors, compared with the reference model cycle by
-       cycle)
+     - review (eight links at readout 30 after a hold)
    * - R5
      - Every link at readout 6, one accept per six cycles. Each push found
        the head still valid and went to the SRAM, so each link needed a
@@ -69,7 +69,8 @@ First review
      - Head and next registers, pair refills, refills on port 0 when it is
        idle, and a stated range of exact time. Outside the range a drain can
        only come late.
-     - workload, exact7, bursts
+     - workload, exact7, bursts, review (bursts after a hold at readouts 5
+       to 7)
    * - R6
      - At ss, 100 C, 1.60 V the lane flops' clock-to-Q is 0.5 to 0.8 ns and
        a clock inverter 0.04 to 0.19 ns. With an inverter for ``tx_fclk`` the
@@ -86,8 +87,8 @@ First review
        admitted at edge 6 on the old flag and the link reaches 61.
      - medium
      - The decision register is the far end of the flag wires.
-     - review (``r7`` vectors), and the check in every run that no enabled
-       link exceeds 64 - margin
+     - review, and the check in every run that no enabled link exceeds
+       64 - margin
    * - R8
      - The frame FIFO is empty with both pointers at 5 and ``rx_rst_n``
        pulses alone. The core then sees a write pointer of 0 and reads three
