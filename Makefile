@@ -1,0 +1,127 @@
+TOP := rrs
+BUILD := build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+include tools/flow.mk
+
+# DESIGN
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CLOCK_PORTS := core_clk rx_fclk ring_clk
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# KIT
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+
+VIEWS := $(BUILD)/flow/views
+SRAM_LIBS := $(foreach m,$(SRAMS),$(VIEWS)/$(m).lib)
+SRAM_LEFS := $(foreach m,$(SRAMS),$(VIEWS)/$(m).lef)
+export PLATFORM_DIR SLOW_LIB FAST_LIB TECH_LEF SC_LEF SRAM_LIBS SRAM_LEFS
+
+# STAGES
+STAMPS := $(BUILD)/flow/stamps
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := constraints/rrs_func.sdc
+SYNTH_THREADS ?= 4
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+ORFS_WORK := $(abspath $(BUILD))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/$(TOP)/base
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_NETLIST := $(PLACE_DIR)/$(TOP).v
+EQUIV_WALL_S ?= 1800
+export SYNTH_THREADS
+
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_SCRIPTS := flow/config.mk flow/notch.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl flow/scan_stitch.tcl
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(ORFS_WORK) RRS_NETLIST=$(abspath $(SYNTH_NETLIST)) RRS_FLOORPLAN=$(abspath $(FLOORPLAN_DIR)/plan) \
+  RRS_VIEWS=$(abspath $(VIEWS)) OPENROAD_EXE=$(OPENROAD_EXE)
+
+.PHONY: all views synth floorplan place ci-flow equiv early check-floorplan picture clean FORCE
+all: place
+
+# SRAM VIEWS
+$(STAMPS)/views.sha: FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/sram_views.py $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib $(KIT)/sky130_sram_macros/lef/$(m).lef)
+
+$(SRAM_LIBS) $(SRAM_LEFS) &: $(STAMPS)/views.sha
+	$(PYTHON) flow/sram_views.py $(KIT)/sky130_sram_macros $(VIEWS) $(SRAMS)
+
+views: $(SRAM_LIBS) $(SRAM_LEFS)
+
+# SYNTHESIS
+$(STAMPS)/synth.sha: $(SRAM_LIBS) $(SRAM_LEFS) FORCE
+	@$(PYTHON) flow/stamp.py $@ tools/synth.tcl tools/flow.mk design.json $(RTL_FILES) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS) \
+	  --top=$(TOP) --threads=$(SYNTH_THREADS)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(run_synthesis)
+	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.txt
+
+synth: $(SYNTH_NETLIST)
+
+# FLOORPLAN
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
+	@$(PYTHON) flow/stamp.py $@ $(SYNTH_NETLIST) flow/floorplan.py flow/pin_order.cfg flow/write_def.tcl tools/flow.mk \
+	  $(FLOW_SCRIPTS) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS)
+
+$(FLOORPLAN_DIR)/$(TOP).def: $(STAMPS)/floorplan.sha
+	rm -rf $(FLOORPLAN_DIR) $(ORFS_WORK) && mkdir -p $(FLOORPLAN_DIR)
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --liberty $(SLOW_LIB) --bank-lef $(word 1,$(SRAM_LEFS)) \
+	  --history-lef $(word 2,$(SRAM_LEFS)) --pin-order flow/pin_order.cfg --out $(FLOORPLAN_DIR)/plan
+	$(ORFS) do-yosys do-1_synth do-floorplan > $(FLOORPLAN_DIR)/flow.log 2>&1 || { tail -30 $(FLOORPLAN_DIR)/flow.log; exit 1; }
+	cp $(ORFS_RESULTS)/2_floorplan.odb $(FLOORPLAN_DIR)/$(TOP).odb
+	cp $(ORFS_RESULTS)/2_floorplan.sdc $(FLOORPLAN_DIR)/$(TOP).sdc
+	STAGE_ODB=$(FLOORPLAN_DIR)/$(TOP).odb STAGE_DEF=$@ $(call run_layout,flow/write_def.tcl,$(FLOORPLAN_DIR)/write_def.log)
+
+floorplan: $(FLOORPLAN_DIR)/$(TOP).def
+
+# PLACEMENT
+$(STAMPS)/place.sha: $(FLOORPLAN_DIR)/$(TOP).def FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOORPLAN_DIR)/$(TOP).def flow/report_place.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+
+$(PLACE_DIR)/$(TOP).def: $(STAMPS)/place.sha
+	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR) $(ORFS_RESULTS)
+	cp $(FLOORPLAN_DIR)/$(TOP).odb $(ORFS_RESULTS)/2_floorplan.odb
+	cp $(FLOORPLAN_DIR)/$(TOP).sdc $(ORFS_RESULTS)/2_floorplan.sdc
+	$(ORFS) do-place > $(PLACE_DIR)/flow.log 2>&1 || { tail -30 $(PLACE_DIR)/flow.log; exit 1; }
+	cp $(ORFS_RESULTS)/3_place.odb $(PLACE_DIR)/$(TOP).odb
+	cp $(ORFS_RESULTS)/3_place.sdc $(PLACE_DIR)/$(TOP).sdc
+	PLACE_DIR=$(PLACE_DIR) $(call run_layout,flow/report_place.tcl,$(PLACE_DIR)/report.log)
+	@sed -n '/== static drop/,/== end static drop/p' $(PLACE_DIR)/report.log | grep -E "^(Net|Total power|Worstcase IR|Percentage)" \
+	  > $(PLACE_DIR)/ir.txt
+	@cat $(PLACE_DIR)/checks.txt $(PLACE_DIR)/ir.txt
+	@sed -n '1,/^$$/p' $(PLACE_DIR)/timing.txt
+
+place: $(PLACE_DIR)/$(TOP).def
+
+# CHECKS
+ci-flow: place check-floorplan
+	$(PYTHON) flow/flow_checks.py $(PLACE_DIR)/checks.txt $(PLACE_DIR)/report.log $(FLOORPLAN_DIR)/flow.log $(PLACE_DIR)/flow.log
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def --netlist $(SYNTH_NETLIST) --config flow/config.mk \
+	  --pin-order flow/pin_order.cfg --lef $(SC_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+
+equiv: place
+	$(run_equivalence)
+
+early: place
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff-early
+
+picture: $(PLACE_DIR)/$(TOP).png
+
+$(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).def
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
+	  > $(PLACE_DIR)/picture.log 2>&1 || { tail -5 $(PLACE_DIR)/picture.log; exit 1; }
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(ORFS_WORK) $(BUILD)/flow $(BUILD)/equiv
