@@ -206,14 +206,16 @@ module rrs #(
     .dispatch_busy (dispatch_busy),
     .dispatch_done (dispatch_done),
     .mismatch      (mismatch),
-    .ring_in       (ring_bank_out[5]),
+    .ring_in       (ring_bank_out[BANKS-1]),
     .ring_out      (ring_reconcile)
   );
 
   // OCCUPANCY BANKS
   assign ring_bank_in[3] = ring_history;
   assign ring_bank_in[4] = ring_admit;
-  assign ring_bank_in[5] = ring_bank_out[4];
+  for (genvar bank = 5; bank < BANKS; bank++) begin : g_ring_north
+    assign ring_bank_in[bank] = ring_bank_out[bank-1];
+  end
   assign ring_bank_in[2] = ring_reconcile;
   assign ring_bank_in[1] = ring_bank_out[2];
   assign ring_bank_in[0] = ring_bank_out[1];
