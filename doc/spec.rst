@@ -361,10 +361,14 @@ The model keeps exact time in each of these cases.
   at most one enabled link per pair. A bank then has at most four read
   sources, every waiting source is served within three cycles whatever the
   order, and *w* <= 3 <= 2 *R* - 5.
-- Readout of at least 8 cycles with any mix of readouts and enables. Eight
-  sources each wait for at most seven other reads, and *w* <= 7 <= 2 *R* - 5.
-  At one refill per drain the eight links need at most 8 / *R* reads per
-  cycle, which port 1 alone serves from *R* = 8.
+- Readout of at least 8 cycles with any mix of readouts and enables. Under
+  the refill order rule of `Refills`_ each of eight sources waits for at most
+  seven other reads, and *w* <= 7 <= 2 *R* - 5. At one refill per drain the
+  eight links need at most 8 / *R* reads per cycle, which port 1 alone serves
+  from *R* = 8.
+
+Corrections act on single links and can break the lockstep of a pair, so with
+busy-return frames only the first, second and last cases are assured.
 
 Outside these cases a bank can fall behind. The model run
 ``test_independent_pair_links_fall_behind_and_only_late`` (links of a pair at
@@ -379,9 +383,10 @@ Why a drain can only come late
 A drain compares the head register with its own completion time, and that
 time was computed exactly at the push. A refill that comes late therefore
 delays the drain but can never make it early. A late drain also leaves every
-later completion time unchanged. The late event has a time at or before
-``now``, so ``max(now, tail)`` for the next push gives ``now``, exactly as for
-an empty link. The only effect is an occupancy that is too high for a few
+later completion time unchanged. ``tail`` does not depend on drains, and when
+the late event is the last one its time is at or before ``now``, so
+``max(now, tail)`` for the next push gives ``now``, exactly as for an empty
+link. The only effect is an occupancy that is too high for a few
 cycles, which can set a full flag early and hold an accept that exact time
 would have admitted. Admission becomes more cautious, never less.
 
@@ -498,7 +503,8 @@ Dispatch
 its eight busy and eight done bits with a one-cycle dispatch pulse. The round
 trip *r* (``rtt``, 1 to 15 frames) and the persistence *P* (1 to 15 frames)
 are global settings. The window is the set of history entries *r* - 1, *r* and
-*r* + 1 that lie within 0 to 15. On a dispatch each enabled link does the
+*r* + 1 that lie within 0 to 15. A dispatch acts at the edge that ends the
+cycle of its pulse, called this edge below. Each enabled link does the
 following, and a disabled link does nothing.
 
 1. If its blanking count is not zero, the count falls by one and nothing else
@@ -518,9 +524,10 @@ following, and a disabled link does nothing.
      readout is added (occupancy 1, ``tail`` = its time, no SRAM entry).
    - Not busy while the model is busy (stale kill): the front end held nothing
      at the observed frame, so only the events issued since then are real.
-     With *n* = slot count - slot history entry *r* (modulo 64), the link's
-     pending forced drains are set to the occupancy less *n* (at least 0), and
-     its done balance is cleared. Events issued during the round trip are
+     With *n* = the slot count before this edge less slot history entry *r*
+     (modulo 64), the link's pending forced drains are set to the events that
+     it holds from before this edge, less any drain at this edge and less
+     *n* (at least 0). Its done balance is cleared. Events issued during the round trip are
      kept (design review, S2).
 
 4. Done balance, unless a stale kill was applied in this dispatch. The
