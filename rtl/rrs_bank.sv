@@ -129,9 +129,11 @@ module rrs_bank #(
   assign link_clear   = enable_write ? ~reg_wdata[7:0] : '0;
   assign link_start   = enable_write ? reg_wdata[7:0] & ~enabled : '0;
 
+  // Gated registers with a reset also get their clock while the reset is on, so that a
+  // simulation that starts in reset clears them without a falling edge of rst_n.
   rrs_clock_gate enable_gate (
     .clk      (clk),
-    .enable   (enable_write),
+    .enable   (enable_write || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(enable_clk)
   );
@@ -159,7 +161,7 @@ module rrs_bank #(
 
     rrs_clock_gate readout_gate (
       .clk      (clk),
-      .enable   (readout_write),
+      .enable   (readout_write || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(readout_clk)
     );
@@ -643,7 +645,7 @@ module rrs_bank #(
 
     rrs_clock_gate history_gate (
       .clk      (clk),
-      .enable   (period_end || clear),
+      .enable   (period_end || clear || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(history_clk)
     );

@@ -250,6 +250,9 @@ module bank_tb;
   end
 
   function automatic void model_check();
+    if ($isunknown({flag, mismatch, push_mask, ring_out})) begin
+      fail("an output is unknown after reset");
+    end
     for (int l = 0; l < LINKS; l++) begin
       int size;
       size = m_queue[l].size();
@@ -579,6 +582,7 @@ module bank_tb;
   // The round trip is set before the links are enabled, since a new setting blanks them.
   task automatic start(input string name, input logic [7:0] mask, input int readout_time,
                        input int margin_value, input int rtt_frames = 4);
+    logic [31:0] value;
     $display("test %s", name);
     rst_n <= #1 1'b0;
     ring_in <= #1 '0;
@@ -591,6 +595,10 @@ module bank_tb;
     echo_done_mask <= #1 '1;
     repeat (4) @(posedge clk);
     rst_n <= #1 1'b1;
+    ring_read(BASE + 16'h0f, value);
+    if (value !== 32'd6) fail($sformatf("readout after reset is %h", value));
+    ring_read(BASE, value);
+    if (value !== 32'd0) fail($sformatf("enable mask after reset is %h", value));
     for (int l = 0; l < LINKS; l++) begin
       ring_write(BASE + 16'(8 + l), 32'(readout_time));
     end
