@@ -143,7 +143,7 @@ Second review
        during the round trip, which the front end had not yet seen. Those
        events are lost from the model.
      - high
-     - Each bank records its slot count at every frame period. A "not busy"
+     - Each bank records the pushes of every frame period. A "not busy"
        correction marks for forced drain only the events issued before the
        observed frame.
      - reconcile

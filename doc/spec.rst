@@ -494,7 +494,8 @@ that edge it shifts into its 16-entry histories, entry 0 being the newest:
 - per link, a busy bit (the occupancy after edge *e* is not zero),
 - per link, a drained bit (a time drain happened since the last close, edge
   *e* included; forced drains are not recorded),
-- for the bank, the slot count after edge *e* (pushes applied, modulo 64).
+- for the bank, enough to count the pushes applied since each of the last 16
+  closes (a slot count per close, or the pushes of each period).
 
 Dispatch
 --------
@@ -524,8 +525,8 @@ following, and a disabled link does nothing.
      readout is added (occupancy 1, ``tail`` = its time, no SRAM entry).
    - Not busy while the model is busy (stale kill): the front end held nothing
      at the observed frame, so only the events issued since then are real.
-     With *n* = the slot count before this edge less slot history entry *r*
-     (modulo 64), the link's pending forced drains are set to the events that
+     With *n* the number of pushes applied after the close that made history
+     entry *r* and before this edge, the link's pending forced drains are set to the events that
      it holds from before this edge, less any drain at this edge and less
      *n* (at least 0). Its done balance is cleared. Events issued during the round trip are
      kept (design review, S2).
