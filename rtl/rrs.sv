@@ -1,6 +1,6 @@
 // Readout request scheduler and front-end derandomizer model for 48 links.
 module rrs #(
-  parameter int LINKS = 48,
+  parameter int LINKS = 40,
   parameter int BANKS = LINKS / 8,
   parameter int SCAN_CHAINS = 10
 ) (
