@@ -125,3 +125,4 @@ $(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(ORFS_WORK) $(BUILD)/flow $(BUILD)/equiv
+include flow/backend.mk

@@ -42,3 +42,5 @@ export POST_GLOBAL_PLACE_TCL = $(RRS_ROOT)/flow/scan_stitch.tcl
 
 # RUN
 export NUM_CORES = 8
+
+include $(RRS_ROOT)/flow/backend.mk

@@ -33,10 +33,7 @@ foreach inst $::tx_launch_cells {
 # tx launch leaf are kept.
 set block [ord::get_db_block]
 set fence_nets [list rx_fclk_fence rx_fclk_rise rx_fclk_fall tx_launch_clk tx_launch_clk_n]
-set root_nets [list [$block findNet core_clk_tap]]
-foreach port {rx_fclk ring_clk} {
-  lappend root_nets [[$block findBTerm $port] getNet]
-}
+set root_nets [list [$block findNet core_clk_tap] [$block findNet rx_fclk_tree] [[$block findBTerm ring_clk] getNet]]
 set root_names [lmap net $root_nets {$net getName}]
 set branch_names {}
 foreach root $root_nets {

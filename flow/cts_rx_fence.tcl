@@ -1,9 +1,12 @@
 source [file join [file dirname [info script]] cts_common.tcl]
 
 set block [ord::get_db_block]
+# Cells of the fence, chosen so that the lane delay sits between the insertions
+# to the rising and the falling flops at both corners.
 set rx_clock_buffer sky130_fd_sc_hd__clkbuf_4
+set rx_rise_cell sky130_fd_sc_hd__clkbuf_8
 set rx_clock_inverter sky130_fd_sc_hd__clkinv_4
-set rx_lane_buffer sky130_fd_sc_hd__clkbuf_2
+set rx_lane_buffer sky130_fd_sc_hd__clkdlybuf4s25_2
 set rx_row_height [[lindex [$block getRows] 0] getSite]
 set rx_row_height [$rx_row_height getHeight]
 
@@ -133,12 +136,24 @@ set rx_fall_net [new_net rx_fclk_fall]
 set rx_head [new_cell $rx_clock_buffer rx_fclk_fence_buf {*}[rx_point $rx_clock_along [expr {$rx_row_height / 2}]]]
 [input_iterm $rx_head] connect $rx_clock_net
 [output_iterm $rx_head] connect $rx_fence_net
-set rx_rise_driver [new_cell $rx_clock_buffer rx_fclk_rise_buf {*}[rx_point $rx_mid [expr {$rx_depth / 2}]]]
+# The rest of the rx_fclk domain hangs on a second buffer at the pin, so the
+# port net stays short and the tree builder starts from that buffer.
+set rx_tree_net [new_net rx_fclk_tree]
+foreach iterm [net_loads $rx_clock_net] {
+  if {[$iterm getInst] ne $rx_head} {
+    $iterm disconnect
+    $iterm connect $rx_tree_net
+  }
+}
+set rx_tree_head [new_cell $rx_clock_buffer rx_fclk_tree_buf {*}[rx_point [expr {$rx_clock_along + [dbu 6]}] [expr {$rx_row_height / 2}]]]
+[input_iterm $rx_tree_head] connect $rx_clock_net
+[output_iterm $rx_tree_head] connect $rx_tree_net
+set rx_rise_driver [new_cell $rx_rise_cell rx_fclk_rise_buf {*}[rx_point $rx_mid [expr {$rx_depth / 2}]]]
 [input_iterm $rx_rise_driver] connect $rx_fence_net
 [output_iterm $rx_rise_driver] connect $rx_rise_net
 set rx_fall_cell $rx_clock_inverter
 if {[lindex $rx_capture_fall 0 1] eq "buffer"} {
-  set rx_fall_cell $rx_clock_buffer
+  set rx_fall_cell $rx_rise_cell
 }
 set rx_fall_driver [new_cell $rx_fall_cell rx_fclk_fall_drv {*}[rx_point [expr {$rx_mid + [dbu 10]}] [expr {$rx_depth / 2}]]]
 [input_iterm $rx_fall_driver] connect $rx_fence_net
@@ -163,7 +178,7 @@ foreach inverter [lsort -unique $rx_old_inverters] {
 # LANE BUFFERS
 # Each lane is rebuilt as pin -> one matched buffer -> its two capture flops,
 # placed in a column under its own pin with the flops behind it.
-set rx_fence_cells [list $rx_head $rx_rise_driver $rx_fall_driver]
+set rx_fence_cells [list $rx_head $rx_tree_head $rx_rise_driver $rx_fall_driver]
 set index 0
 foreach bterm $rx_lane_ports {
   set port_net [$bterm getNet]

@@ -14,8 +14,95 @@ if {[llength $tx_ports] != 14} {
   error "expected 14 request-port outputs, found [llength $tx_ports]"
 }
 
+# LAUNCH PATHS
+# Placement repair may have put buffers, inverter pairs or other sizes on the
+# launch paths. Each path is taken back to flop, XOR and pin, every XOR and
+# flop to one cell, as the launch cells were written, so that the lanes and
+# tx_fclk leave alike.
+set tx_xor_cell sky130_fd_sc_hd__xor2_2
+set tx_flop_cell sky130_fd_sc_hd__sdfrtp_1
+
+proc chain_source {net} {
+  set inversions 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [list "" $inversions]
+    }
+    set inst [$driver getInst]
+    if {[is_buffer $inst]} {
+      set net [[input_iterm $inst] getNet]
+    } elseif {[is_inverter $inst]} {
+      set net [[input_iterm $inst] getNet]
+      incr inversions
+    } else {
+      return [list $driver $inversions]
+    }
+  }
+}
+
+proc remove_dead {inst} {
+  set out [output_iterm $inst]
+  set net [$out getNet]
+  if {$net ne "NULL" && ([llength [net_loads $net]] > 0 || [llength [$net getBTerms]] > 0)} {
+    return
+  }
+  set input_net [[input_iterm $inst] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  if {$input_net ne "NULL"} {
+    set driver [net_driver $input_net]
+    if {$driver ne "" && ([is_buffer [$driver getInst]] || [is_inverter [$driver getInst]])} {
+      remove_dead [$driver getInst]
+    }
+  }
+}
+
+proc rewire {sink net source_net} {
+  set old [$sink getNet]
+  $sink disconnect
+  $sink connect $source_net
+  set driver [net_driver $old]
+  if {$driver ne "" && ([is_buffer [$driver getInst]] || [is_inverter [$driver getInst]])} {
+    remove_dead [$driver getInst]
+  }
+}
+
+set tx_removed [llength [$block getInsts]]
+foreach bterm $tx_ports {
+  lassign [chain_source [$bterm getNet]] xor_out inversions
+  if {$xor_out eq "" || ![string match "*xor2*" [[[$xor_out getInst] getMaster] getName]] || $inversions % 2} {
+    error "request port [$bterm getName] is not driven by its launch XOR"
+  }
+  set xor [$xor_out getInst]
+  if {[$bterm getNet] ne [$xor_out getNet]} {
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect [$xor_out getNet]
+    set driver [net_driver $old]
+    if {$driver ne ""} {
+      remove_dead [$driver getInst]
+    }
+  }
+  foreach input [$xor getITerms] {
+    if {![$input isInputSignal] || [$input getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [chain_source [$input getNet]] source inversions
+    if {$source eq "" || $inversions % 2} {
+      error "launch XOR [$xor getName] input [[$input getMTerm] getName] has no even path from its source"
+    }
+    if {[$source getNet] ne [$input getNet]} {
+      rewire $input [$input getNet] [$source getNet]
+    }
+  }
+  $xor swapMaster [[ord::get_db] findMaster $tx_xor_cell]
+}
+set tx_removed [expr {$tx_removed - [llength [$block getInsts]]}]
+
 # LAUNCH CELLS
-# Back from each port through its output buffer and XOR to the launching flops.
 proc launch_cone {net} {
   set driver [net_driver $net]
   if {$driver eq ""} {
@@ -48,7 +135,7 @@ foreach bterm $tx_ports {
       lappend gates $inst
     }
   }
-  if {[llength $flops] == 0 || [llength $gates] > 4} {
+  if {[llength $flops] == 0 || [llength $gates] > 2} {
     error "request port [$bterm getName] has no plain launch path ([llength $flops] flops, [llength $gates] gates)"
   }
   lappend tx_launch_flops {*}$flops
@@ -56,6 +143,9 @@ foreach bterm $tx_ports {
   lappend tx_columns [list $bterm $gates $flops]
 }
 set tx_launch_flops [lsort -unique $tx_launch_flops]
+foreach flop $tx_launch_flops {
+  $flop swapMaster [[ord::get_db] findMaster $tx_flop_cell]
+}
 
 # LEAF NET
 # Every launch flop goes on one leaf net behind a buffer of its own. The tree
@@ -98,7 +188,7 @@ foreach inverter $tx_old_clock_cells {
 }
 
 # PLACEMENT
-# One column per port, from the pin inward: output buffer, XOR, flops.
+# One column per port, from the pin inward: XOR, then flops.
 lassign [inward [lindex $tx_ports 0]] tx_in_x tx_in_y
 set tx_cells {}
 set along_values {}
@@ -136,4 +226,4 @@ if {[info exists ::tx_inverter]} {
   lappend tx_cells $::tx_inverter
 }
 set ::tx_launch_cells $tx_cells
-puts "tx cluster: [llength $tx_launch_flops] launch flops, [llength $tx_cells] cells placed"
+puts "tx cluster: [llength $tx_launch_flops] launch flops, [llength $tx_cells] cells placed, $tx_removed repair cells taken off the launch paths"

@@ -1,0 +1,220 @@
+# CLOCK TREE
+export PRE_CTS_TCL = $(RRS_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(RRS_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SDC_FILE = $(SDC_FILE)
+export CTS_TOOL_TCL = $(RRS_ROOT)/tools/cts_options.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(RRS_ROOT)/flow/route_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RRS_ROOT)/flow/route_post_grt.tcl
+export MIN_CLK_ROUTING_LAYER = met3
+export SKIP_ANTENNA_REPAIR = 1
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FINISH
+# The platform's layer map has no fill layers; the copy adds them.
+export USE_FILL = 1
+export KLAYOUT_TECH_FILE = $(RRS_ROOT)/build/backend/platform/sky130hd.lyt
+
+# STAGES AND CHECKS OF THE BACK END
+# The part below serves the project's Makefile, not the flow's.
+ifneq ($(abspath $(firstword $(MAKEFILE_LIST))),$(abspath $(FLOW_HOME)/Makefile))
+
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+HANDOFF_DIR := $(BUILD)/views
+REPORT_DIR := $(BUILD)/reports
+SIM_DIR := $(BUILD)/sim
+TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+KIT_VERILOG := $(KIT)/sky130_fd_sc_hd/verilog
+SRAM_MODELS := $(foreach m,$(SRAMS),tb/models/$(m).v)
+LYT_COPY := $(BUILD)/backend/platform/sky130hd.lyt
+FINAL_ODB := $(ROUTE_DIR)/$(TOP)_final.odb
+FINAL_DEF := $(ROUTE_DIR)/$(TOP)_final.def
+FINAL_GDS := $(ROUTE_DIR)/$(TOP)_final.gds
+BACKEND_SCRIPTS := $(wildcard flow/cts_*.tcl flow/route_*.tcl) flow/eco.tcl flow/views.tcl flow/backend.mk \
+  tools/cts_options.tcl tools/sim.mk
+
+include tools/sim.mk
+
+# Corner settings: Liberty with the SRAMs' views, and extraction rules.
+LIBS_slow := $(SLOW_LIB) $(SRAM_LIBS)
+LIBS_typical := $(TYPICAL_LIB) $(SRAM_LIBS)
+LIBS_fast := $(FAST_LIB) $(SRAM_LIBS)
+RCX_slow := $(RCX_RULES).max.calibre
+RCX_typical := $(RCX_RULES).nom.calibre
+RCX_fast := $(RCX_RULES).min.calibre
+
+.PHONY: cts grt route eco final handoff signoff signoff-checks so-between \
+  check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan
+
+# CLOCK TREE
+$(STAMPS)/cts.sha: $(PLACE_DIR)/$(TOP).def FORCE
+	@$(PYTHON) flow/stamp.py $@ $(PLACE_DIR)/$(TOP).odb $(BACKEND_SCRIPTS) $(SDC_FILES)
+
+$(CTS_DIR)/$(TOP).def: $(STAMPS)/cts.sha
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	cp $(PLACE_DIR)/$(TOP).odb $(ORFS_RESULTS)/3_place.odb
+	cp $(PLACE_DIR)/$(TOP).sdc $(ORFS_RESULTS)/3_place.sdc
+	$(ORFS) do-cts > $(CTS_DIR)/flow.log 2>&1 || { tail -30 $(CTS_DIR)/flow.log; exit 1; }
+	cp $(ORFS_RESULTS)/4_cts.odb $(CTS_DIR)/$(TOP).odb
+	cp $(ORFS_RESULTS)/4_cts.sdc $(CTS_DIR)/$(TOP).sdc
+	STAGE_ODB=$(CTS_DIR)/$(TOP).odb STAGE_DEF=$@ $(call run_layout,flow/write_def.tcl,$(CTS_DIR)/write_def.log)
+
+cts: $(CTS_DIR)/$(TOP).def
+
+# GLOBAL ROUTE
+$(ROUTE_DIR)/$(TOP)_grt.def: $(CTS_DIR)/$(TOP).def
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	$(ORFS) do-5_1_grt > $(ROUTE_DIR)/grt.log 2>&1 || { tail -30 $(ROUTE_DIR)/grt.log; exit 1; }
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(ROUTE_DIR)/$(TOP)_grt.odb
+	STAGE_ODB=$(ROUTE_DIR)/$(TOP)_grt.odb STAGE_DEF=$@ $(call run_layout,flow/write_def.tcl,$(ROUTE_DIR)/write_def_grt.log)
+
+grt: $(ROUTE_DIR)/$(TOP)_grt.def
+
+# DETAILED ROUTE AND ECO
+# The ECO rewrites the routed database in place, ahead of the filler cells.
+$(ROUTE_DIR)/$(TOP)_eco.odb: $(ROUTE_DIR)/$(TOP)_grt.def
+	$(ORFS) do-5_2_route > $(ROUTE_DIR)/route.log 2>&1 || { tail -30 $(ROUTE_DIR)/route.log; exit 1; }
+	cp $(ORFS_RESULTS)/5_2_route.odb $(ROUTE_DIR)/$(TOP)_route.odb
+	ECO_DB=$(ORFS_RESULTS)/5_2_route.odb ECO_SDC=constraints/rrs_flow.sdc ECO_LIBS="$(LIBS_slow)" \
+	  ECO_FAST_LIBS="$(LIBS_fast)" ECO_RCX=$(RCX_typical) ECO_REPORT=$(ROUTE_DIR)/eco.txt \
+	  DONT_USE_CELLS="$(ECO_DONT_USE)" $(call run_layout,flow/eco.tcl,$(ROUTE_DIR)/eco.log)
+	cp $(ORFS_RESULTS)/5_2_route.odb $@
+	@cat $(ROUTE_DIR)/eco.txt
+
+route: $(ROUTE_DIR)/$(TOP)_eco.odb
+eco: route
+
+ECO_DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+# FILL, FINAL REPORT AND GDS
+$(LYT_COPY): $(PLATFORM_DIR)/sky130hd.lyt scripts/klayout_tech.py
+	$(PYTHON) scripts/klayout_tech.py $< $@
+
+$(FINAL_DEF): $(ROUTE_DIR)/$(TOP)_eco.odb $(LYT_COPY)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds > $(ROUTE_DIR)/final.log 2>&1 \
+	  || { tail -30 $(ROUTE_DIR)/final.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_ODB)
+	cp $(ORFS_RESULTS)/6_final.sdc $(ROUTE_DIR)/$(TOP)_final.sdc
+	$(PYTHON_EXE) scripts/gds_pins.py $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(ORFS_RESULTS)/6_final.def $@
+
+final: $(FINAL_DEF)
+
+# HAND-OFF VIEWS
+# Each corner in a session of its own, so that no view takes another corner's delays.
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds \
+  $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).lib $(HANDOFF_DIR)/$(TOP)_$(c).spef) \
+  $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(m).sdc)
+
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef &: $(FINAL_DEF)
+	@mkdir -p $(HANDOFF_DIR)
+	VIEW_KIND=corner VIEW_NAME=$* VIEW_DB=$(FINAL_ODB) VIEW_LIBS="$(LIBS_$*)" VIEW_SDC=constraints/rrs_func.sdc \
+	  VIEW_RCX=$(RCX_$*) VIEW_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/$*.log)
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FINAL_DEF)
+	@mkdir -p $(HANDOFF_DIR)
+	VIEW_KIND=mode VIEW_NAME=$* VIEW_DB=$(FINAL_ODB) VIEW_LIBS="$(LIBS_slow)" VIEW_SDC=constraints/rrs_$*.sdc \
+	  VIEW_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/$*.log)
+
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_func.sdc
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DEF)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $@
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef
+
+# OWN CHECKS
+# Each writes a report into build/reports and fails on a miss or when it cannot run.
+CHECK_ENV = RRS_DB=$(FINAL_ODB) RRS_RC=$(PLATFORM_DIR)/setRC.tcl
+
+check-clock-tree: $(HANDOFF_DIR)/$(TOP)_slow.spef
+	@mkdir -p $(REPORT_DIR)
+	$(CHECK_ENV) RRS_CORNER=slow RRS_MODE=func RRS_LIBS="$(LIBS_slow)" RRS_SDC=constraints/rrs_func.sdc \
+	  RRS_SPEF=$< RRS_REPORT=$(REPORT_DIR)/clock_tree.rpt $(call run_layout,scripts/clock_tree.tcl,$(REPORT_DIR)/clock_tree.log)
+	@cat $(REPORT_DIR)/clock_tree.rpt
+
+check-rx-spread: $(HANDOFF_DIR)/$(TOP)_slow.spef
+	@mkdir -p $(REPORT_DIR)
+	$(CHECK_ENV) RRS_CORNER=slow RRS_MODE=func RRS_LIBS="$(LIBS_slow)" RRS_SDC=constraints/rrs_func.sdc \
+	  RRS_SPEF=$< RRS_REPORT=$(REPORT_DIR)/rx_spread.rpt $(call run_layout,scripts/rx_spread.tcl,$(REPORT_DIR)/rx_spread.log)
+	@cat $(REPORT_DIR)/rx_spread.rpt
+
+check-lanes: $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef
+	@mkdir -p $(REPORT_DIR)
+	status=0; for corner in slow fast; do \
+	  libs="$(LIBS_slow)"; [ $$corner = fast ] && libs="$(LIBS_fast)"; \
+	  $(CHECK_ENV) RRS_CORNER=$$corner RRS_MODE=func RRS_LIBS="$$libs" RRS_SDC=constraints/rrs_func.sdc \
+	    RRS_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef RRS_REPORT=$(REPORT_DIR)/lanes_$$corner.rpt \
+	    $(LAYOUT_EXE) -exit scripts/lane_report.tcl > $(REPORT_DIR)/lanes_$$corner.log 2>&1 || status=1; \
+	  cat $(REPORT_DIR)/lanes_$$corner.rpt 2>/dev/null || { tail -5 $(REPORT_DIR)/lanes_$$corner.log; status=1; }; \
+	done; exit $$status
+
+check-clock-slew: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).spef)
+	@mkdir -p $(REPORT_DIR)
+	status=0; for corner in slow typical fast; do for mode in $(HANDOFF_MODES); do \
+	  case $$corner in slow) libs="$(LIBS_slow)";; typical) libs="$(LIBS_typical)";; fast) libs="$(LIBS_fast)";; esac; \
+	  $(CHECK_ENV) RRS_CORNER=$$corner RRS_MODE=$$mode RRS_LIBS="$$libs" RRS_SDC=constraints/rrs_$$mode.sdc \
+	    RRS_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef RRS_REPORT=$(REPORT_DIR)/clock_slew_$${corner}_$$mode.rpt \
+	    $(LAYOUT_EXE) -exit scripts/clock_slew.tcl > $(REPORT_DIR)/clock_slew_$${corner}_$$mode.log 2>&1 || status=1; \
+	  tail -1 $(REPORT_DIR)/clock_slew_$${corner}_$$mode.rpt 2>/dev/null | sed "s/^/$$corner $$mode: /" \
+	    || { tail -5 $(REPORT_DIR)/clock_slew_$${corner}_$$mode.log; status=1; }; \
+	done; done; exit $$status
+
+check-utilization: $(FINAL_DEF)
+	@mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/utilization.rpt
+	RRS_STAGE=final RRS_DB=$(FINAL_ODB) RRS_REPORT=$(REPORT_DIR)/utilization.rpt \
+	  $(call run_layout,scripts/utilization.tcl,$(REPORT_DIR)/utilization_final.log)
+	RRS_STAGE=start RRS_DB=$(FLOORPLAN_DIR)/$(TOP).odb RRS_REPORT=$(REPORT_DIR)/utilization.rpt \
+	  $(LAYOUT_EXE) -exit scripts/utilization.tcl > $(REPORT_DIR)/utilization_start.log 2>&1; \
+	  status=$$?; cat $(REPORT_DIR)/utilization.rpt; exit $$status
+
+# SIMULATIONS OF THE FINAL NETLIST
+$(SIM_DIR)/reset.f: $(HANDOFF_DIR)/$(TOP).v sim/reset_tb.sv
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODELS) $< sim/reset_tb.sv > $@
+
+sim-reset: $(SIM_DIR)/reset.f
+	@mkdir -p $(REPORT_DIR)
+	$(call run_gate_simulation,reset_tb,$<,$(SIM_DIR)/reset.log) || status=1; \
+	  grep -E "^(reset:|FAIL|PASS)" $(SIM_DIR)/reset.log > $(REPORT_DIR)/reset_sim.rpt; cat $(REPORT_DIR)/reset_sim.rpt; \
+	  [ -z "$$status" ] && grep -qx PASS $(REPORT_DIR)/reset_sim.rpt
+
+$(SIM_DIR)/scan_chains.svh: $(HANDOFF_DIR)/$(TOP).v sim/scan_chains.py
+	@mkdir -p $(SIM_DIR)
+	$(PYTHON) sim/scan_chains.py $< $@ 10 > $(SIM_DIR)/scan_chains.txt
+	@cat $(SIM_DIR)/scan_chains.txt
+
+$(SIM_DIR)/scan.f: $(HANDOFF_DIR)/$(TOP).v sim/scan_tb.sv $(SIM_DIR)/scan_chains.svh
+	printf '%s\n' +incdir+$(SIM_DIR) $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODELS) $< sim/scan_tb.sv > $@
+
+sim-scan: $(SIM_DIR)/scan.f
+	@mkdir -p $(REPORT_DIR)
+	$(call run_gate_simulation,scan_tb,$<,$(SIM_DIR)/scan.log) || status=1; \
+	  { cat $(SIM_DIR)/scan_chains.txt; grep -E "^(chain [0-9]+:|FAIL|PASS)" $(SIM_DIR)/scan.log; } > $(REPORT_DIR)/scan_sim.rpt; \
+	  cat $(REPORT_DIR)/scan_sim.rpt; [ -z "$$status" ] && grep -qx PASS $(REPORT_DIR)/scan_sim.rpt
+
+# SIGN-OFF
+SIGNOFF_CHECKS := check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan
+
+signoff-checks:
+	@status=0; for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "MISS $$check"; status=1; }; done; exit $$status
+
+signoff: handoff
+	$(SIGNOFF) run signoff/$(TOP).toml; status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
+
+so-between: $(FINAL_DEF)
+	$(SIGNOFF) run signoff/$(TOP).toml --only slack,electrical,clocks --out $(BUILD)/backend/so
+
+endif

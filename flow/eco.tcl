@@ -1,0 +1,89 @@
+# LOAD
+define_corners slow fast
+foreach lib $::env(ECO_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_DB)
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(ECO_RCX)
+}
+
+proc worst {kind} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return 0.0
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# BEFORE
+extract
+set setup_before [worst max]
+set hold_before [worst min]
+set report [open $::env(ECO_REPORT) w]
+puts $report [format "before: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+
+# REPAIR
+# Only when a check fails: a clean database goes on unchanged.
+if {$setup_before < 0 || $hold_before < 0} {
+  set block [ord::get_db_block]
+  # Standing cells are locked, so that only new and resized ones move.
+  set standing {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend standing [$inst getName]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] [llength [$net getITerms]]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup_margin 0.02 -hold_margin 0.02
+  detailed_placement
+  foreach name $standing {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Nets whose pins changed lose their wires and are routed again.
+  set touched 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 0
+  puts $report "rerouted nets: $touched"
+
+  extract
+  puts $report [format "after: setup %.3f ns, hold %.3f ns" [worst max] [worst min]]
+} else {
+  puts $report "no repair needed"
+}
+close $report
+write_db $::env(ECO_DB)

@@ -1,0 +1,95 @@
+# LOAD
+# One session for each corner or mode, as make calls it: VIEW_DB, VIEW_LIBS,
+# VIEW_SDC, VIEW_NAME (corner or mode), VIEW_DIR, VIEW_RCX for a corner.
+foreach name {VIEW_DB VIEW_LIBS VIEW_SDC VIEW_NAME VIEW_DIR VIEW_KIND} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "ERROR: $name is not set"
+    exit 2
+  }
+}
+set top rrs
+set out $::env(VIEW_DIR)
+file mkdir $out
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# Lines that source other files are read in place, and set_driving_cell lines
+# are left out when the view is a timing model, because the model would count
+# the port's driving cell into every arc.
+proc flat_sdc {path keep_drivers} {
+  set lines {}
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*source\s+(\S+)\s*$} $line -> file] && [file exists $file] && [string match "constraints/*" $file]} {
+      lappend lines {*}[flat_sdc $file $keep_drivers]
+    } elseif {!$keep_drivers && [regexp {^\s*set_driving_cell\s} $line]} {
+      lappend lines "# driving cell left out of the timing model: [string trim $line]"
+    } else {
+      lappend lines $line
+    }
+  }
+  close $handle
+  return $lines
+}
+
+set ::clock_tree_built 1
+if {$::env(VIEW_KIND) eq "corner"} {
+  # CORNER VIEWS
+  set model_sdc $out/${top}_model.sdc
+  set handle [open $model_sdc w]
+  puts $handle [join [flat_sdc $::env(VIEW_SDC) 0] "\n"]
+  close $handle
+  read_sdc $model_sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(VIEW_RCX)
+  write_spef $out/${top}_$::env(VIEW_NAME).spef
+  write_timing_model -library_name ${top}_$::env(VIEW_NAME) -cell_name $top $out/${top}_$::env(VIEW_NAME).lib
+} else {
+  # MODE VIEWS
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc $out/${top}_$::env(VIEW_NAME).sdc
+  if {$::env(VIEW_NAME) ne "func"} {
+    exit 0
+  }
+
+  # NETLIST
+  write_verilog $out/${top}.v
+
+  # ABSTRACT
+  # The abstract covers the bounding box; its obstructions are cut back to the
+  # L of the die, so that the notch stays free for the transceiver.
+  set block [ord::get_db_block]
+  set points {}
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lappend points [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]
+  }
+  set box [$block getDieArea]
+  set width [ord::dbu_to_microns [$box xMax]]
+  set height [ord::dbu_to_microns [$box yMax]]
+  write_abstract_lef -bloat_occupied_layers $out/${top}_box.lef
+  set handle [open $out/${top}_box.lef]
+  set lines {}
+  set cuts 0
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;} $line -> indent x0 y0 x1 y1]
+        && $x0 == 0 && $y0 == 0 && abs($x1 - $width) < 0.001 && abs($y1 - $height) < 0.001} {
+      set line "${indent}POLYGON [join $points { }] ;"
+      incr cuts
+    }
+    lappend lines $line
+  }
+  close $handle
+  set text [join $lines "\n"]
+  if {$cuts == 0} {
+    puts "ERROR: no full-die obstruction found in the abstract"
+    exit 1
+  }
+  set handle [open $out/${top}.lef w]
+  puts -nonewline $handle $text
+  close $handle
+  file delete $out/${top}_box.lef
+  puts "abstract: $cuts obstructions cut to the outline of [expr {[llength $points] / 2}] corners"
+}
