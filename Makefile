@@ -105,7 +105,7 @@ place: $(PLACE_DIR)/$(TOP).def
 
 # CHECKS
 ci-flow: place check-floorplan
-	$(PYTHON) flow/flow_checks.py $(PLACE_DIR)/checks.txt $(PLACE_DIR)/report.log $(FLOORPLAN_DIR)/flow.log $(PLACE_DIR)/flow.log
+	$(PYTHON) flow/flow_checks.py $(SYNTH_NETLIST) $(PLACE_DIR)/checks.txt $(PLACE_DIR)/report.log $(FLOORPLAN_DIR)/flow.log $(PLACE_DIR)/flow.log
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def --netlist $(SYNTH_NETLIST) --config flow/config.mk \

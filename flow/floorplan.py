@@ -111,8 +111,9 @@ def identify_macros(instances):
             banks[index] = name
         elif master == HISTORY_SRAM:
             history.append(name)
-    if sorted(banks) != list(range(6)) or len(history) != 2:
-        sys.exit(f"floorplan: expected banks 0 to 5 and two history SRAMs, found {sorted(banks)} and {history}")
+    # LINKS of 40 leaves out bank 5, whose slot at the north edge then stays empty.
+    if sorted(banks) not in (list(range(5)), list(range(6))) or len(history) != 2:
+        sys.exit(f"floorplan: expected banks 0 to 4 or 0 to 5 and two history SRAMs, found {sorted(banks)} and {history}")
     history.sort(key=lambda name: [int(n) for n in re.findall(r"\d+", name)] + [name])
     return banks, history
 
@@ -317,7 +318,7 @@ def main():
     if missing:
         sys.exit(f"floorplan: no Liberty area for {missing}")
     cell_area = sum(areas[m] for m, _ in instances if m in areas)
-    macro_area = 6 * bank["width"] * bank["height"] + 2 * history["width"] * history["height"]
+    macro_area = len(banks) * bank["width"] * bank["height"] + 2 * history["width"] * history["height"]
 
     core_width, core_height, scale = outline(cell_area, macro_area, make_fits(bank, history))
     die, core, notch = geometry(core_width, core_height)
@@ -327,7 +328,9 @@ def main():
     north = north_row(core, bank)
     slots = {banks[0]: column[0], banks[1]: column[1], banks[2]: column[2],
              history_names[0]: west[0], history_names[1]: west[1], banks[3]: west[2],
-             banks[4]: north[0], banks[5]: north[1]}
+             banks[4]: north[0]}
+    if 5 in banks:
+        slots[banks[5]] = north[1]
     views = {name: (history if name in history_names else bank) for name in slots}
     boxes = {name: (x, y, x + views[name]["width"], y + views[name]["height"]) for name, (x, y) in slots.items()}
     centroid = logic_centroid(core, notch, list(boxes.values()))
@@ -366,7 +369,7 @@ def main():
         "die": die, "core": core, "notch": notch, "logic_centroid": [round(v, 1) for v in centroid],
         "macros": {name: {"master": BANK_SRAM if views[name] is bank else HISTORY_SRAM,
                           "box": [round(v, 4) for v in boxes[name]], "orient": orients[name]} for name in slots},
-        "roles": {**{f"bank{i}": banks[i] for i in range(6)}, "history0": history_names[0], "history1": history_names[1]},
+        "roles": {**{f"bank{i}": banks[i] for i in sorted(banks)}, "history0": history_names[0], "history1": history_names[1]},
         "channels": channel_boxes,
         "pins": {pin: {"edge": edge, "layer": layer, "x": x, "y": y} for pin, edge, layer, x, y in pins},
         "limits": {"edge_gap": EDGE_GAP, "macro_gap": MACRO_GAP, "top_grid": TOP_GRID, "top_offset": TOP_OFFSET,

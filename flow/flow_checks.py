@@ -5,7 +5,7 @@ import sys
 
 # Holds the placed design to the flow's own bars: every endpoint constrained, every constraint
 # matching something, every SRAM legal and every supply pin and net connected.
-checks_file, report_log, *flow_logs = sys.argv[1:]
+netlist, checks_file, report_log, *flow_logs = sys.argv[1:]
 faults = []
 
 values = {}
@@ -18,8 +18,9 @@ for line in pathlib.Path(checks_file).read_text().splitlines():
 for key in ("placement_violations", "macros", "illegal_macros", "unconnected_supply_pins"):
     if key not in values:
         faults.append(f"{checks_file}: no {key} line")
-if values.get("macros") != "8":
-    faults.append(f"expected 8 SRAMs, found {values.get('macros')}")
+srams = len(re.findall(r"^\s*sky130_sram_\w+\s", pathlib.Path(netlist).read_text(), re.M))
+if values.get("macros") != str(srams):
+    faults.append(f"expected the netlist's {srams} SRAMs, found {values.get('macros')}")
 for key in ("placement_violations", "illegal_macros", "unconnected_supply_pins"):
     if values.get(key, "0") != "0":
         faults.append(f"{key} {values[key]}")

@@ -200,8 +200,8 @@ def check_macros(layout, sizes, core, notch):
             macros[name] = (master, (x, y, x + w, y + h), ORIENT.get(orient, orient), status)
     banks = {bank_index(n): n for n, m in macros.items() if m[0] == BANK_SRAM}
     history = sorted((n for n, m in macros.items() if m[0] == HISTORY_SRAM), key=lambda n: macros[n][1][1])
-    if sorted(banks) != list(range(6)) or len(history) != 2:
-        fault(f"expected banks 0 to 5 and two history SRAMs, found banks {sorted(k for k in banks if k is not None)} and {len(history)} history")
+    if sorted(banks) not in (list(range(5)), list(range(6))) or len(history) != 2:
+        fault(f"expected banks 0 to 4 or 0 to 5 and two history SRAMs, found banks {sorted(k for k in banks if k is not None)} and {len(history)} history")
         return macros
     for name, (master, box, orient, status) in macros.items():
         if status != "FIXED":
@@ -245,7 +245,8 @@ def check_macros(layout, sizes, core, notch):
         fault("history 0, history 1 and bank 3 are not stacked up the west edge in that order")
     if west[0][1] - core[1] > EDGE_GAP + TOP_GRID + 1:
         fault("history 0 does not start at the southwest corner")
-    if notch and not (box[4][3] > notch[1] and box[5][3] > notch[1] and core[3] - max(box[4][3], box[5][3]) <= EDGE_GAP + TOP_GRID + 1):
+    north = [box[k] for k in (4, 5) if k in box]
+    if notch and not all(b[3] > notch[1] and b[2] <= notch[0] and core[3] - b[3] <= EDGE_GAP + TOP_GRID + 1 for b in north):
         fault("banks 4 and 5 are not along the north edge of the west arm")
     print(f"SRAMs: {len(macros)} placed, orientations {dict(collections.Counter(m[2] for m in macros.values()))}")
     return macros
@@ -284,7 +285,7 @@ def check_pins(layout, edges, notch, sizes, macros):
             if previous is not None and along <= previous:
                 fault(f"pin {name} breaks the order of the {edge} edge")
             previous = along
-    if edges.get("west") and len(macros) == 8:
+    if edges.get("west") and len(macros) in (7, 8):
         banks = {bank_index(n): m[1] for n, m in macros.items() if m[0] == BANK_SRAM}
         for name in edges["west"]:
             if name in pins and not banks[3][3] <= pins[name][1] <= banks[4][1]:
