@@ -44,7 +44,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
   WORK_HOME=$(ORFS_WORK) RRS_NETLIST=$(abspath $(SYNTH_NETLIST)) RRS_FLOORPLAN=$(abspath $(FLOORPLAN_DIR)/plan) \
   RRS_VIEWS=$(abspath $(VIEWS)) OPENROAD_EXE=$(OPENROAD_EXE)
 
-.PHONY: all views synth floorplan place ci-flow equiv early check-floorplan picture clean FORCE
+.PHONY: all views synth floorplan place ci-flow equiv early check-floorplan picture clean FORCE \
+  ci ci-function model-test unit
 all: place
 
 # SRAM VIEWS
@@ -122,6 +123,19 @@ picture: $(PLACE_DIR)/$(TOP).png
 $(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
 	  > $(PLACE_DIR)/picture.log 2>&1 || { tail -5 $(PLACE_DIR)/picture.log; exit 1; }
+
+# LANDING CHECKS
+# The README's test command: function checks of the sign-off, the model's self-test, the flow through
+# global placement with its checks, equivalence of the placed netlist, and the early sign-off.
+ci: ci-function model-test ci-flow equiv early
+	@echo "ci: 5 passed, 0 failed"
+
+ci-function:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+
+model-test:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(ORFS_WORK) $(BUILD)/flow $(BUILD)/equiv

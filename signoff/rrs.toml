@@ -16,10 +16,12 @@ sdc = ["constraints/rrs_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[inserted]]
@@ -27,3 +29,66 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# SCAN PORTS
+# Chains are shifted at the mode's clock, with a fifth of the period outside the block.
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 2.495]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 2.495]
+
+# FUNCTIONAL PORTS IN SHIFT
+# The shift mode keeps the functional budgets, so the same entries hold there.
+[[timing.port]]
+name = "acc_valid"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "acc_data*"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "acc_ready"
+modes = ["shift"]
+output_ns = [0.0, 6.2]
+
+[[timing.port]]
+name = "throttle"
+modes = ["shift"]
+output_ns = [0.0, 6.2]
+
+[[timing.port]]
+name = "rx_data*"
+modes = ["shift"]
+input_ns = [1.6, 4.6375]
+both_edges = true
+against = "pin"
+
+[[timing.port]]
+name = "rx_frame"
+modes = ["shift"]
+input_ns = [1.6, 4.6375]
+both_edges = true
+against = "pin"
+
+[[timing.port]]
+name = "tx_data*"
+modes = ["shift"]
+output_ns = [0.4, -0.4]
+against = "pin"
+
+[[timing.port]]
+name = "tx_frame"
+modes = ["shift"]
+output_ns = [0.4, -0.4]
+against = "pin"
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["*sram.memory/addr0", "*sram.memory/addr1", "*sram.memory/wmask0"]
+reason = "the SRAM views ask 0.04 ns of input slew, which no kit cell drives; the SDC holds these pins to 0.75 ns"
