@@ -418,7 +418,7 @@ module rrs_bank #(
   end
 
   // A new round-trip setting leaves the history lines inconsistent for up to 16 periods,
-  // so every link skips the next 17 frames.
+  // so every enabled link skips the next 17 dispatches entirely.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rtt_seen <= 4'd4;
@@ -478,8 +478,10 @@ module rrs_bank #(
     logic [6:0]  kill;
     logic [3:0]  persist_count;
     logic [4:0]  blank;
+    logic        settle;       // the blanking follows a new round trip
     logic [16:0] busy_line;
-    logic [15:0] drain_line;
+    logic [14:0] drain_line;
+    logic [1:0]  pending;      // drained periods of compared age not yet taken
     logic        drained;
     logic        pushed;
     logic        killing;
@@ -540,21 +542,24 @@ module rrs_bank #(
     assign need_read[l]    = need && !forward_hit;
 
     // Reconciliation
+    // The busy check waits out the blanking after a correction; the done balance
+    // runs on every dispatch.
     logic       window_any;
     logic       window_all;
-    logic       drained_then;
-    logic       active;
+    logic       frame_link;
+    logic       check;
     logic       busy_disagree;
     logic       idle_disagree;
     logic [3:0] persist_next;
     logic       correct;
     logic       phantom;
     logic       stale_kill;
-    logic       step_up;
-    logic       step_down;
-    logic       at_floor;
-    logic       at_top;
-    logic [7:0] balance_sum;
+    logic       idle_agree;
+    logic       balance_step;
+    logic       phantom_credit;
+    logic [8:0] balance_sum;
+    logic [7:0] balance_new;
+    logic       balance_drop;
     logic       balance_high;
     logic       balance_fall;
     logic       kill_add;
@@ -562,24 +567,37 @@ module rrs_bank #(
 
     assign window_any    = busy_line[14] || busy_line[15] || (busy_line[16] && !rtt_longest);
     assign window_all    = busy_line[14] && busy_line[15] && (busy_line[16] || rtt_longest);
-    assign drained_then  = drain_line[15];
-    assign active        = frame_active && enabled[l] && blank == 5'd0 && !rtt_changed;
+    assign frame_link    = frame_active && enabled[l] && !settle && !rtt_changed;
+    assign check         = frame_link && blank == 5'd0;
     assign busy_disagree = frame_busy_q[l] && !window_any;
     assign idle_disagree = !frame_busy_q[l] && window_all;
     assign persist_next  = persist_count + 4'd1;
-    assign correct       = active && (busy_disagree || idle_disagree) && persist_next >= persist_limit;
+    assign correct       = check && (busy_disagree || idle_disagree) && persist_next >= persist_limit;
     assign phantom       = correct && busy_disagree && occupancy[l] == 7'd0 && !pushed;
     assign stale_kill    = correct && idle_disagree;
+    assign idle_agree    = frame_link && !frame_busy_q[l] && !window_any;
+    assign balance_step  = frame_link && !stale_kill && !idle_agree;
 
     // Done balance, from -127 to 127
-    assign step_up      = frame_done_q[l] && !drained_then && !at_top;
-    assign step_down    = !frame_done_q[l] && drained_then && !at_floor;
-    assign at_floor     = balance[l] == 8'h81;
-    assign at_top       = balance[l] == 8'h7f;
-    assign balance_sum  = balance[l] + {{7{step_down}}, step_up || step_down};
-    assign balance_high = active && !stale_kill && !balance_sum[7] && balance_sum[6:0] >= {3'd0, persist_limit}
+    // A phantom stands for a drain that a negative balance has already counted.
+    assign phantom_credit = phantom && balance[l][7];
+    assign balance_sum    = {balance[l][7], balance[l]} + {8'd0, frame_done_q[l]} - {7'd0, pending}
+                            + {8'd0, phantom_credit};
+    assign balance_drop   = {1'b0, frame_done_q[l]} + {1'b0, phantom_credit} < pending && balance[l] != 8'h81;
+
+    always_comb begin
+      if (balance_sum[8] && balance_sum[7:0] < 8'h81) begin
+        balance_new = 8'h81;
+      end else if (!balance_sum[8] && balance_sum[7]) begin
+        balance_new = 8'h7f;
+      end else begin
+        balance_new = balance_sum[7:0];
+      end
+    end
+
+    assign balance_high = balance_step && !balance_new[7] && balance_new[6:0] >= {3'd0, persist_limit}
                           && kill < occupancy[l];
-    assign balance_fall = active && !stale_kill && step_down && balance[l][7];
+    assign balance_fall = balance_step && balance_drop && balance_new[7] && balance_new != 8'hff;
     assign kill_add     = balance_high;
 
     // Events issued before the observed idle frame are stale; the oldest go first.
@@ -701,6 +719,8 @@ module rrs_bank #(
         end
         if (stale_kill) begin
           kill <= kill_stale[7] ? 7'd0 : kill_stale[6:0];
+        end else if (idle_agree) begin
+          kill <= '0;
         end else begin
           kill <= kill - {6'd0, forced_pop || skip} + {6'd0, kill_add};
         end
@@ -712,28 +732,32 @@ module rrs_bank #(
         balance[l]    <= '0;
         persist_count <= '0;
         blank         <= '0;
+        settle        <= 1'b0;
       end else if (clear || link_start[l]) begin
         balance[l]    <= '0;
         persist_count <= '0;
         blank         <= '0;
+        settle        <= 1'b0;
       end else if (rtt_changed) begin
         persist_count <= '0;
         blank         <= 5'd17;
-      end else if (frame_active && enabled[l]) begin
+        settle        <= 1'b1;
+      end else if (frame_active && enabled[l] && settle) begin
+        blank  <= blank - 5'd1;
+        settle <= blank != 5'd1;
+      end else if (frame_link) begin
         if (blank != 5'd0) begin
           blank <= blank - 5'd1;
+        end else if (correct) begin
+          blank         <= blank_start;
+          persist_count <= '0;
         end else begin
-          if (correct) begin
-            blank         <= blank_start;
-            persist_count <= '0;
-          end else begin
-            persist_count <= (busy_disagree || idle_disagree) ? persist_next : 4'd0;
-          end
-          if (stale_kill) begin
-            balance[l] <= '0;
-          end else begin
-            balance[l] <= balance_high ? balance_sum - 8'd1 : balance_sum;
-          end
+          persist_count <= (busy_disagree || idle_disagree) ? persist_next : 4'd0;
+        end
+        if (stale_kill || idle_agree) begin
+          balance[l] <= '0;
+        end else begin
+          balance[l] <= balance_high ? balance_new - 8'd1 : balance_new;
         end
       end
     end
@@ -760,10 +784,27 @@ module rrs_bank #(
         drain_line <= '0;
       end else begin
         busy_line[16] <= busy_line[15];
-        for (int i = 0; i < 16; i++) begin
-          busy_line[i]  <= insert_mask[i] ? occupied_next : busy_line[(i+15)%16];
-          drain_line[i] <= insert_mask[i] ? drained || time_pop : drain_line[(i+15)%16];
+        busy_line[15] <= busy_line[14];
+        for (int i = 0; i < 15; i++) begin
+          busy_line[i]  <= insert_mask[i] ? occupied_next : busy_line[(i+14)%15];
+          drain_line[i] <= insert_mask[i] ? drained || time_pop : drain_line[(i+14)%15];
         end
+      end
+    end
+
+    // Drained periods reach the compared age as they leave the line, and each is
+    // taken by exactly one dispatch, however the dispatches slip against the periods.
+    logic [2:0] pending_sum;
+
+    assign pending_sum = {1'b0, frame_active ? 2'd0 : pending} + {2'd0, period_end && drain_line[14]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending <= '0;
+      end else if (clear || settle || rtt_changed) begin
+        pending <= '0;
+      end else begin
+        pending <= pending_sum[2] ? 2'd3 : pending_sum[1:0];
       end
     end
 

@@ -167,6 +167,8 @@ module bank_tb;
   int          m_balance [LINKS];
   int          m_persist [LINKS];
   int          m_blank [LINKS];
+  int          m_pending [LINKS];      // drained periods of compared age not yet taken
+  bit          m_settle [LINKS];       // the blanking follows a new round trip
   logic [15:0] m_busy_history [LINKS];
   logic [15:0] m_drain_history [LINKS];
   logic        m_drained [LINKS];
@@ -232,6 +234,8 @@ module bank_tb;
       m_balance[l] = 0;
       m_persist[l] = 0;
       m_blank[l] = 0;
+      m_pending[l] = 0;
+      m_settle[l] = 1'b0;
       m_busy_history[l] = '0;
       m_drain_history[l] = '0;
       m_drained[l] = 1'b0;
@@ -353,10 +357,14 @@ module bank_tb;
       logic        time_pop;
       logic        pop;
       logic [15:0] push_time;
-      logic        active;
       logic        window_any;
       logic        window_all;
-      logic        drained_then;
+      logic        settling;
+      logic        frame_link;
+      logic        check;
+      logic        idle_agree;
+      logic        step;
+      logic        arriving;
       logic        busy_disagree;
       logic        idle_disagree;
       logic        correct;
@@ -386,20 +394,24 @@ module bank_tb;
       end
 
       // Reconciliation
-      active = m_frame_active && m_enabled[l] && m_blank[l] == 0 && m_rtt == m_rtt_seen;
+      // The busy check waits out the blanking; the done balance runs on every dispatch.
+      settling = m_settle[l] || m_rtt != m_rtt_seen;
+      frame_link = m_frame_active && m_enabled[l] && !settling;
+      check = frame_link && m_blank[l] == 0;
       window_any = |(m_busy_history[l] & window_mask);
       window_all = &(m_busy_history[l] | ~window_mask);
-      drained_then = m_drain_history[l][rtt_frames];
       busy_disagree = m_frame_busy[l] && !window_any;
       idle_disagree = !m_frame_busy[l] && window_all;
-      correct = active && (busy_disagree || idle_disagree) && m_persist[l] + 1 >= m_persist_limit;
+      correct = check && (busy_disagree || idle_disagree) && m_persist[l] + 1 >= m_persist_limit;
       phantom = correct && busy_disagree && occupancy == 0 && !pushed;
       stale = correct && idle_disagree;
-      sum = m_balance[l] + int'(m_frame_done[l]) - int'(drained_then);
+      idle_agree = frame_link && !m_frame_busy[l] && !window_any;
+      step = frame_link && !stale && !idle_agree;
+      sum = m_balance[l] + int'(m_frame_done[l]) - m_pending[l] + int'(phantom && m_balance[l] < 0);
       if (sum > 127) sum = 127;
       if (sum < -127) sum = -127;
-      balance_high = active && !stale && sum >= int'(m_persist_limit) && m_kill[l] < occupancy;
-      balance_fall = active && !stale && sum < m_balance[l] && sum < -1;
+      balance_high = step && sum >= int'(m_persist_limit) && m_kill[l] < occupancy;
+      balance_fall = step && sum < m_balance[l] && sum < -1;
 
       if (strict && m_enabled[l]) begin
         if (rtl_pop[l] != (pop && (occupancy > 0)) && !(rtl_skip[l] && forced)) begin
@@ -435,6 +447,8 @@ module bank_tb;
         m_balance[l] = 0;
         m_persist[l] = 0;
         m_blank[l] = 0;
+        m_settle[l] = 1'b0;
+        m_pending[l] = 0;
         m_busy_history[l] = '0;
         m_drain_history[l] = '0;
         m_drained[l] = 1'b0;
@@ -461,6 +475,8 @@ module bank_tb;
       if (stale) begin
         m_kill[l] = occupancy - pushes_since - (pop ? 1 : 0);
         if (m_kill[l] < 0) m_kill[l] = 0;
+      end else if (idle_agree) begin
+        m_kill[l] = 0;
       end else begin
         m_kill[l] = m_kill[l] - (forced ? 1 : 0) + (balance_high ? 1 : 0);
       end
@@ -470,22 +486,25 @@ module bank_tb;
         m_balance[l] = 0;
         m_persist[l] = 0;
         m_blank[l] = 0;
+        m_settle[l] = 1'b0;
       end else if (m_rtt != m_rtt_seen) begin
-        // a new round trip: every link skips the next 17 frames
+        // a new round trip: the link skips the next 17 dispatches
         m_persist[l] = 0;
         m_blank[l] = 17;
-      end else if (m_frame_active && m_enabled[l]) begin
+        m_settle[l] = 1'b1;
+      end else if (m_frame_active && m_enabled[l] && m_settle[l]) begin
+        m_blank[l]--;
+        m_settle[l] = m_blank[l] != 0;
+      end else if (frame_link) begin
         if (m_blank[l] != 0) begin
           m_blank[l]--;
+        end else if (correct) begin
+          m_blank[l] = rtt_frames + 1;
+          m_persist[l] = 0;
         end else begin
-          if (correct) begin
-            m_blank[l] = rtt_frames + 1;
-            m_persist[l] = 0;
-          end else begin
-            m_persist[l] = (busy_disagree || idle_disagree) ? m_persist[l] + 1 : 0;
-          end
-          m_balance[l] = stale ? 0 : balance_high ? sum - 1 : sum;
+          m_persist[l] = (busy_disagree || idle_disagree) ? m_persist[l] + 1 : 0;
         end
+        m_balance[l] = (stale || idle_agree) ? 0 : balance_high ? sum - 1 : sum;
       end
 
       if (phantom || balance_fall) hold_any = 1'b1;
@@ -493,12 +512,21 @@ module bank_tb;
 
       // Frame history
       m_busy_now[l] = m_queue[l].size() != 0;
+      arriving = 1'b0;
       if (period_end) begin
         m_busy_history[l] = {m_busy_history[l][14:0], m_queue[l].size() != 0};
         m_drain_history[l] = {m_drain_history[l][14:0], m_drained[l] || time_pop};
         m_drained[l] = 1'b0;
+        arriving = m_drain_history[l][rtt_frames];
       end else begin
         m_drained[l] = m_drained[l] || time_pop;
+      end
+      // Each drained period is taken once, by the first dispatch after it reaches entry r
+      if (settling) begin
+        m_pending[l] = 0;
+      end else begin
+        m_pending[l] = (m_frame_active ? 0 : m_pending[l]) + int'(arriving);
+        if (m_pending[l] > 3) m_pending[l] = 3;
       end
     end
 
@@ -535,20 +563,37 @@ module bank_tb;
   // FRONT END
   // In echo mode each frame returns the model's own busy and done bits from
   // echo_delay cycles back, as a front end that agrees would after a round trip.
-  // In script mode the test sets the bits.
-  typedef enum {FRAMES_OFF, FRAMES_ECHO, FRAMES_SCRIPT} frame_mode_t;
+  // In front mode a separate queue per link takes every request on push_mask and
+  // completes it with its own readout time, and frames return its bits with the
+  // same delay. In script mode the test sets the bits. A frame is dispatched every
+  // frame_interval cycles, and its done bit covers that many cycles.
+  typedef enum {FRAMES_OFF, FRAMES_ECHO, FRAMES_FRONT, FRAMES_SCRIPT} frame_mode_t;
 
   frame_mode_t frame_mode = FRAMES_OFF;
   int          echo_delay = 16;
   int          frame_phase = 0;
+  int          frame_interval = 4;
   logic [7:0]  script_busy = '0;
   logic [7:0]  script_done = '0;
   logic [7:0]  echo_done_mask = '1;
   logic [7:0]  echo_busy [1024];
   logic [7:0]  echo_drain [1024];
+  int          fe_readout [LINKS];
+  int          fe_queue [LINKS][$];
+  int          fe_tail [LINKS];
+  logic [7:0]  fe_busy [1024];
+  logic [7:0]  fe_drain [1024];
   int          cycle = 1024;
 
+  // A stray event in the front end, which the model never had
+  task automatic front_end_stray(input int link, input int length);
+    fe_queue[link].push_back(cycle + length);
+    if (fe_tail[link] < cycle + length) fe_tail[link] = cycle + length;
+  endtask
+
   always @(posedge clk) begin
+    logic [7:0] fe_busy_now;
+    logic [7:0] fe_drain_now;
     if (!rst_n) begin
       frame_valid <= #1 1'b0;
       frame_busy  <= #1 '0;
@@ -557,22 +602,49 @@ module bank_tb;
       for (int i = 0; i < 1024; i++) begin
         echo_busy[i]  <= '0;
         echo_drain[i] <= '0;
+        fe_busy[i]    <= '0;
+        fe_drain[i]   <= '0;
+      end
+      for (int l = 0; l < LINKS; l++) begin
+        fe_queue[l].delete();
+        fe_tail[l] = 0;
       end
     end else begin
+      for (int l = 0; l < LINKS; l++) begin
+        fe_drain_now[l] = 1'b0;
+        if (fe_queue[l].size() > 0 && fe_queue[l][0] <= cycle) begin
+          void'(fe_queue[l].pop_front());
+          fe_drain_now[l] = 1'b1;
+        end
+        if (push_mask[l]) begin
+          fe_tail[l] = ((fe_queue[l].size() > 0 && fe_tail[l] > cycle) ? fe_tail[l] : cycle) + fe_readout[l];
+          fe_queue[l].push_back(fe_tail[l]);
+        end
+        fe_busy_now[l] = fe_queue[l].size() > 0;
+      end
       echo_busy[cycle % 1024]  <= m_busy_now;
       echo_drain[cycle % 1024] <= m_drain_now;
+      fe_busy[cycle % 1024]    <= fe_busy_now;
+      fe_drain[cycle % 1024]   <= fe_drain_now;
       cycle <= cycle + 1;
       frame_valid <= #1 1'b0;
-      if (frame_mode != FRAMES_OFF && cycle % 4 == frame_phase) begin
+      if (frame_mode != FRAMES_OFF && (cycle - frame_phase) % frame_interval == 0) begin
+        logic [7:0] done_bits;
+        done_bits = '0;
+        for (int k = 0; k < frame_interval; k++) begin
+          done_bits |= (frame_mode == FRAMES_FRONT) ? fe_drain[(cycle - echo_delay - k) % 1024]
+                                                    : echo_drain[(cycle - echo_delay - k) % 1024];
+        end
         frame_valid <= #1 1'b1;
         if (frame_mode == FRAMES_SCRIPT) begin
           frame_busy <= #1 script_busy;
           frame_done <= #1 script_done;
+        end else if (frame_mode == FRAMES_FRONT) begin
+          frame_busy <= #1 fe_busy[(cycle - echo_delay) % 1024];
+          frame_done <= #1 echo_done_mask & done_bits;
         end else begin
           frame_busy <= #1 echo_busy[(cycle - echo_delay) % 1024];
-          frame_done <= #1 echo_done_mask & (echo_drain[(cycle - echo_delay) % 1024]
-                        | echo_drain[(cycle - echo_delay - 1) % 1024] | echo_drain[(cycle - echo_delay - 2) % 1024]
-                        | echo_drain[(cycle - echo_delay - 3) % 1024]);
+          frame_done <= #1 echo_done_mask & done_bits;
         end
       end
     end
@@ -580,8 +652,9 @@ module bank_tb;
 
   // TEST SEQUENCES
   // The round trip is set before the links are enabled, since a new setting blanks them.
+  // Link l gets the readout time readout_time + l * readout_step.
   task automatic start(input string name, input logic [7:0] mask, input int readout_time,
-                       input int margin_value, input int rtt_frames = 4);
+                       input int margin_value, input int rtt_frames = 4, input int readout_step = 0);
     logic [31:0] value;
     $display("test %s", name);
     rst_n <= #1 1'b0;
@@ -593,6 +666,10 @@ module bank_tb;
     strict = 1'b1;
     ignore_flag = 1'b0;
     echo_done_mask <= #1 '1;
+    frame_interval <= #1 4;
+    for (int l = 0; l < LINKS; l++) begin
+      fe_readout[l] = readout_time + l * readout_step;
+    end
     repeat (4) @(posedge clk);
     rst_n <= #1 1'b1;
     ring_read(BASE + 16'h0f, value);
@@ -600,7 +677,7 @@ module bank_tb;
     ring_read(BASE, value);
     if (value !== 32'd0) fail($sformatf("enable mask after reset is %h", value));
     for (int l = 0; l < LINKS; l++) begin
-      ring_write(BASE + 16'(8 + l), 32'(readout_time));
+      ring_write(BASE + 16'(8 + l), 32'(readout_time + l * readout_step));
     end
     ring_write(BASE, {24'd0, mask});
     repeat (2) @(posedge clk);
@@ -847,27 +924,52 @@ module bank_tb;
     repeat (40) @(posedge clk);
     if (dut.occupancy[5] >= 5) fail("no forced drain on link 5");
     expect_equal("link 4 untouched", dut.occupancy[4], 5);
-    // with link 5 empty the dones only raise its balance, up to the limit
-    script_busy <= #1 8'hdf;
+    // dones of a link that stays busy raise its balance up to the limit, and
+    // every phantom that the busy bits add is drained by force
     script_done <= #1 8'h20;
-    repeat (600) @(posedge clk);
-    expect_equal("link 5 occupancy", dut.occupancy[5], 0);
+    repeat (1200) @(posedge clk);
     expect_equal("link 5 balance at the limit", $signed(dut.balance[5]), 127);
+    // a frame that finds the link idle, with the model idle too, clears the balance
+    script_busy <= #1 8'hdf;
+    script_done <= #1 8'h00;
+    repeat (60) @(posedge clk);
+    expect_equal("link 5 occupancy", dut.occupancy[5], 0);
+    expect_equal("link 5 balance with both sides idle", $signed(dut.balance[5]), 0);
     summary();
   endtask
 
-  // Drains that the front end never confirms: the excess reaches the flag, a disable clears it
+  // Drains that the front end never confirms while the link stays busy: the excess
+  // reaches the flag, and is cleared once both sides are idle, or by a disable
   task automatic test_excess();
-    start("drains with no done", 8'h40, 8, 58, 2);
+    bit held;
+    start("drains with no done", 8'h40, 6, 58, 2);
     echo_delay <= #1 9;
     frame_phase <= #1 0;
     echo_done_mask <= #1 8'hbf;
     frame_mode <= #1 FRAMES_ECHO;
-    accepts(12, 12);
-    repeat (200) @(posedge clk);
-    if ($signed(dut.balance[6]) > -2) fail("no excess on link 6");
-    if (!flag) fail("excess does not reach the flag");
-    if (arrivals == issued) fail("no accept held by the excess");
+    held = 1'b0;
+    fork
+      accepts(30, 6);
+      for (int k = 0; k < 300 && !held; k++) begin
+        @(posedge clk);
+        held = flag && $signed(dut.balance[6]) <= -2 && dut.occupancy[6] + 2 < 6;
+      end
+    join
+    if (!held) fail("excess does not reach the flag on link 6");
+    wait_issued();
+    wait_empty(200);
+    repeat (60) @(posedge clk);
+    expect_equal("link 6 balance with both sides idle", $signed(dut.balance[6]), 0);
+    if (flag) fail("flag stays set with both sides idle");
+    held = 1'b0;
+    fork
+      accepts(10, 6);
+      for (int k = 0; k < 100 && !held; k++) begin
+        @(posedge clk);
+        held = $signed(dut.balance[6]) <= -2;
+      end
+    join
+    if (!held) fail("no excess on link 6 before the disable");
     ring_write(BASE, 32'h0000_0000);
     repeat (4) @(posedge clk);
     expect_equal("link 6 balance after disable", $signed(dut.balance[6]), 0);
@@ -879,9 +981,10 @@ module bank_tb;
     summary();
   endtask
 
-  // Drains that are never confirmed, past the lower limit of the balance
+  // Drains that are never confirmed on a link that never goes idle, past the lower
+  // limit of the balance
   task automatic test_floor();
-    start("balance at its lower limit", 8'h01, 1, 0, 2);
+    start("balance at its lower limit", 8'h01, 4, 0, 2);
     ignore_flag = 1'b1;
     echo_delay <= #1 9;
     frame_phase <= #1 2;
@@ -890,9 +993,67 @@ module bank_tb;
     repeat (80) @(posedge clk);
     accepts(140, 4);
     wait_issued();
-    repeat (100) @(posedge clk);
     expect_equal("balance at the limit", $signed(dut.balance[0]), -127);
     if (!flag) fail("excess does not hold the flag");
+    repeat (100) @(posedge clk);
+    expect_equal("balance with both sides idle", $signed(dut.balance[0]), 0);
+    summary();
+  endtask
+
+  // A front end slower than the model: the phantom that follows must leave no
+  // lasting balance once both sides are idle
+  task automatic test_slow_front();
+    start("front end slower than the model", 8'h01, 6, 4, 4);
+    fe_readout[0] = 22;
+    echo_delay <= #1 17;
+    frame_phase <= #1 1;
+    frame_mode <= #1 FRAMES_FRONT;
+    repeat (80) @(posedge clk);
+    accepts(10, 100);
+    wait_issued();
+    repeat (300) @(posedge clk);
+    expect_equal("link 0 balance with both sides idle", $signed(dut.balance[0]), 0);
+    if (flag) fail("flag set with both sides idle");
+    summary();
+  endtask
+
+  // Events the model never had, each busy in one frame only, must not kill a later event
+  task automatic test_stray();
+    start("stray events in the front end", 8'h01, 40, 4, 2);
+    echo_delay <= #1 9;
+    frame_phase <= #1 1;
+    frame_mode <= #1 FRAMES_FRONT;
+    repeat (60) @(posedge clk);
+    repeat (2) begin
+      front_end_stray(0, 3);
+      repeat (24) @(posedge clk);
+    end
+    repeat (16) @(posedge clk);
+    accepts(1, 4);
+    wait_issued();
+    repeat (120) @(posedge clk);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    expect_equal("link 0 balance with both sides idle", $signed(dut.balance[0]), 0);
+    summary();
+  endtask
+
+  // A front end that agrees, with dispatches that slip against the frame periods
+  task automatic test_slip(input int interval);
+    start($sformatf("agreeing front end, a dispatch every %0d cycles", interval), 8'hff, 8, 4, 4, 1);
+    echo_delay <= #1 18;
+    frame_phase <= #1 2;
+    frame_interval <= #1 interval;
+    frame_mode <= #1 FRAMES_FRONT;
+    repeat (80) @(posedge clk);
+    accepts(60, 6);
+    accepts(30, 11);
+    wait_issued();
+    wait_empty(2000);
+    repeat (200) @(posedge clk);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    for (int l = 0; l < LINKS; l++) begin
+      expect_equal($sformatf("link %0d balance with both sides idle", l), $signed(dut.balance[l]), 0);
+    end
     summary();
   endtask
 
@@ -948,6 +1109,12 @@ module bank_tb;
     if (test_name == "all" || test_name == "done") test_done();
     if (test_name == "all" || test_name == "excess") test_excess();
     if (test_name == "all" || test_name == "floor") test_floor();
+    if (test_name == "all" || test_name == "slow") test_slow_front();
+    if (test_name == "all" || test_name == "stray") test_stray();
+    if (test_name == "all" || test_name == "slip") begin
+      test_slip(5);
+      test_slip(3);
+    end
     if (test_name == "all" || test_name == "ring") test_ring();
     if (errors == 0) begin
       $display("BENCH PASS");
