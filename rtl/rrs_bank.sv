@@ -808,12 +808,17 @@ module rrs_bank #(
       end
     end
 
-    // Full flag term, excess = max(0, -balance - 1)
-    logic [6:0] excess;
+    // Full flag term
+    // The flag counts max(0, -balance), one step more than the excess, so that an excess
+    // step between a decision and its push is already counted. A phantom or a lower
+    // balance loads the flag at its own edge only when the state after it is full.
+    logic [7:0] flag_term;
+    logic [7:0] flag_term_new;
 
-    assign excess        = balance[l][7] ? ~balance[l][6:0] : 7'd0;
-    assign full[l]       = enabled[l] && ({1'b0, occupancy[l]} + {1'b0, excess}) >= threshold;
-    assign flag_hold[l]  = phantom || balance_fall;
+    assign flag_term        = {1'b0, occupancy[l]} + (balance[l][7] ? -balance[l] : 8'd0);
+    assign flag_term_new    = {1'b0, occupancy[l]} + {7'd0, phantom} + (balance_new[7] ? -balance_new : 8'd0);
+    assign full[l]          = enabled[l] && flag_term >= threshold;
+    assign flag_hold[l]     = (phantom || (balance_step && balance_drop)) && flag_term_new >= threshold;
     assign mismatch_next[l] = correct || balance_high || balance_fall;
   end
 

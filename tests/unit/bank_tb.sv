@@ -191,6 +191,7 @@ module bank_tb;
   logic [7:0]  m_drain_now;
 
   bit strict = 1'b1;                   // cycle-exact comparison
+  bit check_excess_limit = 1'b0;       // occupancy plus excess within the threshold
   int forward_loads = 0;
   int port0_reads = 0;
   int port1_reads = 0;
@@ -288,6 +289,12 @@ module bank_tb;
       if (rtl_head_valid[l] && m_sequence[l].size() > 0 && rtl_head_time[l] != m_sequence[l][0]) begin
         fail($sformatf("link %0d head %0d out of order, expected %0d", l, rtl_head_time[l], m_sequence[l][0]));
       end
+      // The events that the front end can hold stay within the threshold
+      if (check_excess_limit && int'(dut.occupancy[l]) + ((int'($signed(dut.balance[l])) < -1) ? -int'($signed(dut.balance[l])) - 1 : 0)
+          > 64 - int'(margin)) begin
+        fail($sformatf("link %0d occupancy %0d and balance %0d pass the threshold", l, dut.occupancy[l],
+                       $signed(dut.balance[l])));
+      end
       if (dut.occupancy[l] > 64 || rtl_kill[l] > dut.occupancy[l]) begin
         fail($sformatf("link %0d occupancy %0d kill %0d", l, dut.occupancy[l], rtl_kill[l]));
       end
@@ -365,6 +372,7 @@ module bank_tb;
       logic        idle_agree;
       logic        step;
       logic        arriving;
+      logic        drop;
       logic        busy_disagree;
       logic        idle_disagree;
       logic        correct;
@@ -387,8 +395,8 @@ module bank_tb;
       push_time = ((occupancy != 0 && later(m_tail[l], m_now)) ? m_tail[l] : m_now) + {7'd0, m_readout[l]};
       clear = enable_write && !ring_in[l];
 
-      // Full term from the state before the edge
-      excess = (m_balance[l] < -1) ? -m_balance[l] - 1 : 0;
+      // Full term from the state before the edge, counting one more excess step ahead
+      excess = (m_balance[l] < 0) ? -m_balance[l] : 0;
       if (m_enabled[l] && occupancy + excess >= threshold) begin
         full_any = 1'b1;
       end
@@ -412,6 +420,7 @@ module bank_tb;
       if (sum < -127) sum = -127;
       balance_high = step && sum >= int'(m_persist_limit) && m_kill[l] < occupancy;
       balance_fall = step && sum < m_balance[l] && sum < -1;
+      drop = step && sum < m_balance[l];
 
       if (strict && m_enabled[l]) begin
         if (rtl_pop[l] != (pop && (occupancy > 0)) && !(rtl_skip[l] && forced)) begin
@@ -507,7 +516,11 @@ module bank_tb;
         m_balance[l] = (stale || idle_agree) ? 0 : balance_high ? sum - 1 : sum;
       end
 
-      if (phantom || balance_fall) hold_any = 1'b1;
+      // A phantom or a lower balance loads the flag only if the new state is full
+      if ((phantom || drop)
+          && occupancy + int'(phantom) + ((sum < 0) ? -sum : 0) >= threshold) begin
+        hold_any = 1'b1;
+      end
       mismatch_next[l] = correct || balance_high || balance_fall;
 
       // Frame history
@@ -664,6 +677,7 @@ module bank_tb;
     rtt <= #1 4'(rtt_frames);
     persist <= #1 4'd2;
     strict = 1'b1;
+    check_excess_limit = 1'b0;
     ignore_flag = 1'b0;
     echo_done_mask <= #1 '1;
     frame_interval <= #1 4;
@@ -884,6 +898,7 @@ module bank_tb;
     script_busy <= #1 8'h00;
     repeat (200) @(posedge clk);
     if (mismatch_pulses == 0) fail("no phantom correction");
+    expect_equal("flag cycles for a phantom far below the threshold", flag_cycles, 0);
     summary();
   endtask
 
@@ -1057,6 +1072,21 @@ module bank_tb;
     summary();
   endtask
 
+  // Drains that are never confirmed, one at a time, on a link at the threshold of
+  // margin 0: an excess step after a decision must not take the link past the threshold
+  task automatic test_excess_step();
+    start("excess step at the threshold", 8'h01, 100, 0, 1);
+    check_excess_limit = 1'b1;
+    frame_phase <= #1 2;
+    script_busy <= #1 8'h01;
+    script_done <= #1 '0;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    accepts(72, 4);
+    repeat (500) @(posedge clk);
+    if (holds == 0) fail("link 0 never reached the threshold");
+    summary();
+  endtask
+
   // Read-back over the ring
   task automatic test_ring();
     logic [31:0] value;
@@ -1109,6 +1139,7 @@ module bank_tb;
     if (test_name == "all" || test_name == "done") test_done();
     if (test_name == "all" || test_name == "excess") test_excess();
     if (test_name == "all" || test_name == "floor") test_floor();
+    if (test_name == "all" || test_name == "step") test_excess_step();
     if (test_name == "all" || test_name == "slow") test_slow_front();
     if (test_name == "all" || test_name == "stray") test_stray();
     if (test_name == "all" || test_name == "slip") begin
