@@ -418,7 +418,8 @@ module rrs_bank #(
   end
 
   // A new round-trip setting leaves the history lines inconsistent for up to 16 periods,
-  // so every enabled link skips the next 17 dispatches entirely.
+  // so every enabled link skips the next 17 dispatches. Dones and drains in flight are
+  // cut there, so the done balance restarts only at the next agreed idle frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rtt_seen <= 4'd4;
@@ -479,6 +480,8 @@ module rrs_bank #(
     logic [3:0]  persist_count;
     logic [4:0]  blank;
     logic        settle;       // the blanking follows a new round trip
+    logic        unconfirmed;  // enabled, and no frame has reported it idle yet
+    logic        armed;        // the done balance runs
     logic [16:0] busy_line;
     logic [14:0] drain_line;
     logic [1:0]  pending;      // drained periods of compared age not yet taken
@@ -575,8 +578,10 @@ module rrs_bank #(
     assign correct       = check && (busy_disagree || idle_disagree) && persist_next >= persist_limit;
     assign phantom       = correct && busy_disagree && occupancy[l] == 7'd0 && !pushed;
     assign stale_kill    = correct && idle_disagree;
-    assign idle_agree    = frame_link && !frame_busy_q[l] && !window_any;
-    assign balance_step  = frame_link && !stale_kill && !idle_agree;
+    // An agreed idle frame carries no done and comes with no drained period, so that a
+    // done and its drain, which may be one dispatch apart, are never split by the clear.
+    assign idle_agree    = frame_link && !frame_busy_q[l] && !frame_done_q[l] && pending == 2'd0 && !window_any;
+    assign balance_step  = frame_link && armed && !stale_kill && !idle_agree;
 
     // Done balance, from -127 to 127
     // A phantom stands for a drain that a negative balance has already counted.
@@ -730,15 +735,19 @@ module rrs_bank #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         balance[l]    <= '0;
+        armed         <= 1'b0;
         persist_count <= '0;
         blank         <= '0;
         settle        <= 1'b0;
       end else if (clear || link_start[l]) begin
         balance[l]    <= '0;
+        armed         <= link_start[l];
         persist_count <= '0;
         blank         <= '0;
         settle        <= 1'b0;
       end else if (rtt_changed) begin
+        balance[l]    <= '0;
+        armed         <= 1'b0;
         persist_count <= '0;
         blank         <= 5'd17;
         settle        <= 1'b1;
@@ -756,9 +765,28 @@ module rrs_bank #(
         end
         if (stale_kill || idle_agree) begin
           balance[l] <= '0;
-        end else begin
+        end else if (armed) begin
           balance[l] <= balance_high ? balance_new - 8'd1 : balance_new;
         end
+        if (idle_agree) begin
+          armed <= 1'b1;
+        end
+      end
+    end
+
+    // New link
+    // A link may be enabled while its front end still holds events from before, so it
+    // keeps the flag set, from the edge of the enable on, until a dispatched frame
+    // reports it not busy.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        unconfirmed <= 1'b0;
+      end else if (clear) begin
+        unconfirmed <= 1'b0;
+      end else if (link_start[l]) begin
+        unconfirmed <= 1'b1;
+      end else if (frame_active && !frame_busy_q[l]) begin
+        unconfirmed <= 1'b0;
       end
     end
 
@@ -817,8 +845,9 @@ module rrs_bank #(
 
     assign flag_term        = {1'b0, occupancy[l]} + (balance[l][7] ? -balance[l] : 8'd0);
     assign flag_term_new    = {1'b0, occupancy[l]} + {7'd0, phantom} + (balance_new[7] ? -balance_new : 8'd0);
-    assign full[l]          = enabled[l] && flag_term >= threshold;
-    assign flag_hold[l]     = (phantom || (balance_step && balance_drop)) && flag_term_new >= threshold;
+    assign full[l]          = enabled[l] && (flag_term >= threshold || unconfirmed);
+    assign flag_hold[l]     = ((phantom || (balance_step && balance_drop)) && flag_term_new >= threshold)
+                              || link_start[l];
     assign mismatch_next[l] = correct || balance_high || balance_fall;
   end
 

@@ -169,6 +169,8 @@ module bank_tb;
   int          m_blank [LINKS];
   int          m_pending [LINKS];      // drained periods of compared age not yet taken
   bit          m_settle [LINKS];       // the blanking follows a new round trip
+  bit          m_unconfirmed [LINKS];  // enabled, and no frame has reported it idle yet
+  bit          m_armed [LINKS];        // the done balance runs
   logic [15:0] m_busy_history [LINKS];
   logic [15:0] m_drain_history [LINKS];
   logic        m_drained [LINKS];
@@ -237,6 +239,8 @@ module bank_tb;
       m_blank[l] = 0;
       m_pending[l] = 0;
       m_settle[l] = 1'b0;
+      m_unconfirmed[l] = 1'b0;
+      m_armed[l] = 1'b0;
       m_busy_history[l] = '0;
       m_drain_history[l] = '0;
       m_drained[l] = 1'b0;
@@ -397,7 +401,7 @@ module bank_tb;
 
       // Full term from the state before the edge, counting one more excess step ahead
       excess = (m_balance[l] < 0) ? -m_balance[l] : 0;
-      if (m_enabled[l] && occupancy + excess >= threshold) begin
+      if (m_enabled[l] && (occupancy + excess >= threshold || m_unconfirmed[l])) begin
         full_any = 1'b1;
       end
 
@@ -413,8 +417,8 @@ module bank_tb;
       correct = check && (busy_disagree || idle_disagree) && m_persist[l] + 1 >= m_persist_limit;
       phantom = correct && busy_disagree && occupancy == 0 && !pushed;
       stale = correct && idle_disagree;
-      idle_agree = frame_link && !m_frame_busy[l] && !window_any;
-      step = frame_link && !stale && !idle_agree;
+      idle_agree = frame_link && !m_frame_busy[l] && !m_frame_done[l] && m_pending[l] == 0 && !window_any;
+      step = frame_link && m_armed[l] && !stale && !idle_agree;
       sum = m_balance[l] + int'(m_frame_done[l]) - m_pending[l] + int'(phantom && m_balance[l] < 0);
       if (sum > 127) sum = 127;
       if (sum < -127) sum = -127;
@@ -457,6 +461,8 @@ module bank_tb;
         m_persist[l] = 0;
         m_blank[l] = 0;
         m_settle[l] = 1'b0;
+        m_unconfirmed[l] = 1'b0;
+        m_armed[l] = 1'b0;
         m_pending[l] = 0;
         m_busy_history[l] = '0;
         m_drain_history[l] = '0;
@@ -490,14 +496,25 @@ module bank_tb;
         m_kill[l] = m_kill[l] - (forced ? 1 : 0) + (balance_high ? 1 : 0);
       end
 
+      // A new link waits for a frame that reports it idle
+      if (enable_write && ring_in[l] && !m_enabled[l]) begin
+        m_unconfirmed[l] = 1'b1;
+        hold_any = 1'b1;
+      end else if (m_frame_active && !m_frame_busy[l]) begin
+        m_unconfirmed[l] = 1'b0;
+      end
+
       // Balance, persistence and blanking
       if (enable_write && ring_in[l] && !m_enabled[l]) begin
         m_balance[l] = 0;
+        m_armed[l] = 1'b1;
         m_persist[l] = 0;
         m_blank[l] = 0;
         m_settle[l] = 1'b0;
       end else if (m_rtt != m_rtt_seen) begin
         // a new round trip: the link skips the next 17 dispatches
+        m_balance[l] = 0;
+        m_armed[l] = 1'b0;
         m_persist[l] = 0;
         m_blank[l] = 17;
         m_settle[l] = 1'b1;
@@ -513,7 +530,12 @@ module bank_tb;
         end else begin
           m_persist[l] = (busy_disagree || idle_disagree) ? m_persist[l] + 1 : 0;
         end
-        m_balance[l] = (stale || idle_agree) ? 0 : balance_high ? sum - 1 : sum;
+        if (stale || idle_agree) begin
+          m_balance[l] = 0;
+        end else if (m_armed[l]) begin
+          m_balance[l] = balance_high ? sum - 1 : sum;
+        end
+        if (idle_agree) m_armed[l] = 1'b1;
       end
 
       // A phantom or a lower balance loads the flag only if the new state is full
@@ -597,6 +619,7 @@ module bank_tb;
   logic [7:0]  fe_busy [1024];
   logic [7:0]  fe_drain [1024];
   int          cycle = 1024;
+  bit          idle_frame = 1'b0;      // one frame that reports every link idle
 
   // A stray event in the front end, which the model never had
   task automatic front_end_stray(input int link, input int length);
@@ -641,7 +664,12 @@ module bank_tb;
       fe_drain[cycle % 1024]   <= fe_drain_now;
       cycle <= cycle + 1;
       frame_valid <= #1 1'b0;
-      if (frame_mode != FRAMES_OFF && (cycle - frame_phase) % frame_interval == 0) begin
+      if (idle_frame) begin
+        idle_frame  = 1'b0;
+        frame_valid <= #1 1'b1;
+        frame_busy  <= #1 '0;
+        frame_done  <= #1 '0;
+      end else if (frame_mode != FRAMES_OFF && (cycle - frame_phase) % frame_interval == 0) begin
         logic [7:0] done_bits;
         done_bits = '0;
         for (int k = 0; k < frame_interval; k++) begin
@@ -694,7 +722,8 @@ module bank_tb;
       ring_write(BASE + 16'(8 + l), 32'(readout_time + l * readout_step));
     end
     ring_write(BASE, {24'd0, mask});
-    repeat (2) @(posedge clk);
+    idle_frame = 1'b1;
+    repeat (6) @(posedge clk);
     late_cycles = 0;
     forward_loads = 0;
     port0_reads = 0;
@@ -858,20 +887,32 @@ module bank_tb;
 
   // A new round trip in mid-traffic: every link skips 17 frames, then agrees again
   task automatic test_rtt_change();
-    start("round trip changed in traffic", 8'hff, 10, 4, 3);
-    for (int l = 0; l < LINKS; l++) begin
-      ring_write(BASE + 16'(8 + l), 32'(7 + 2 * l));
-    end
+    bit seen;
+    start("round trip changed in traffic", 8'hff, 7, 4, 3, 2);
     echo_delay <= #1 12;
     frame_phase <= #1 1;
     frame_mode <= #1 FRAMES_ECHO;
     repeat (80) @(posedge clk);
     fork
-      accepts(60, 5);
+      accepts(120, 5);
     join_none
-    repeat (100) @(posedge clk);
-    rtt <= #1 4'd9;
-    echo_delay <= #1 36;
+    // change the round trip at several offsets, each time once a balance is not zero
+    for (int k = 0; k < 4; k++) begin
+      repeat (60 + 13 * k) @(posedge clk);
+      seen = 1'b0;
+      while (!seen) begin
+        @(posedge clk);
+        for (int l = 0; l < LINKS; l++) begin
+          if (dut.balance[l] != 0) seen = 1'b1;
+        end
+      end
+      rtt <= #1 (k % 2 == 0) ? 4'd9 : 4'd3;
+      echo_delay <= #1 (k % 2 == 0) ? 36 : 12;
+      repeat (3) @(posedge clk);
+      for (int l = 0; l < LINKS; l++) begin
+        expect_equal($sformatf("link %0d balance after the new round trip", l), $signed(dut.balance[l]), 0);
+      end
+    end
     wait_issued();
     wait_empty(2000);
     repeat (100) @(posedge clk);
@@ -1087,6 +1128,36 @@ module bank_tb;
     summary();
   endtask
 
+  // A link that is enabled holds the accepts until a frame reports it not busy
+  task automatic test_enable();
+    start("newly enabled link", 8'h01, 20, 4, 2);
+    frame_phase <= #1 0;
+    script_busy <= #1 '0;
+    script_done <= #1 '0;
+    ring_write(BASE, 32'h0000_0009);
+    accepts(3, 4);
+    repeat (60) @(posedge clk);
+    expect_equal("accepts issued before a frame", issued, 0);
+    script_busy <= #1 8'h08;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    repeat (40) @(posedge clk);
+    expect_equal("accepts issued while the frames say busy", issued, 0);
+    script_busy <= #1 8'h00;
+    wait_issued();
+    repeat (60) @(posedge clk);
+    // disabled and enabled again while the frames say busy
+    script_busy <= #1 8'h08;
+    ring_write(BASE, 32'h0000_0001);
+    ring_write(BASE, 32'h0000_0009);
+    accepts(2, 4);
+    repeat (60) @(posedge clk);
+    expect_equal("accepts issued after the link came back", issued, 3);
+    script_busy <= #1 8'h00;
+    wait_issued();
+    expect_equal("accepts issued once the link is confirmed", issued, 5);
+    summary();
+  endtask
+
   // Read-back over the ring
   task automatic test_ring();
     logic [31:0] value;
@@ -1140,6 +1211,7 @@ module bank_tb;
     if (test_name == "all" || test_name == "excess") test_excess();
     if (test_name == "all" || test_name == "floor") test_floor();
     if (test_name == "all" || test_name == "step") test_excess_step();
+    if (test_name == "all" || test_name == "enable") test_enable();
     if (test_name == "all" || test_name == "slow") test_slow_front();
     if (test_name == "all" || test_name == "stray") test_stray();
     if (test_name == "all" || test_name == "slip") begin
