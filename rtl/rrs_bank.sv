@@ -147,6 +147,9 @@ module rrs_bank #(
   end
 
   // Readout times, a written 0 is stored as 1
+  // Only a disabled link takes a new readout time. A change under outstanding events
+  // would move the tail pull-back of a forced drain off the pushed times and could
+  // break the bound of 64 x 511 cycles that the signed compares need.
   logic [BANK_LINKS-1:0][8:0] readout;
   logic [8:0]                 readout_wdata;
 
@@ -157,7 +160,7 @@ module rrs_bank #(
     logic       readout_clk;
     logic [8:0] readout_value;
 
-    assign readout_write = reg_write && reg_in_bank && reg_addr[5:0] == 6'(8 + l);
+    assign readout_write = reg_write && reg_in_bank && reg_addr[5:0] == 6'(8 + l) && !enabled[l];
 
     rrs_clock_gate readout_gate (
       .clk      (clk),
@@ -199,6 +202,8 @@ module rrs_bank #(
   end
 
   // PUSH CAPTURE
+  // An enable write lands at the edge that stores it. A push registered at that edge or
+  // later takes the new mask, and the same register drives push_mask and the links.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push_mask <= '0;
@@ -431,8 +436,9 @@ module rrs_bank #(
   assign rtt_changed = rtt_seen != rtt_q;
 
   // Push history, one bit per frame period
-  // Pushes are at least four cycles apart, so a period holds at most one and the
-  // pushes since the end of period r are the bits 0 to r-1 plus the open period.
+  // Pushes are at least four cycles apart, so a period holds at most one. A stale kill
+  // keeps the pushes since the end of period r + 1, the bits 0 to r plus the open
+  // period, one period more than the compared entry to stay on the safe side.
   logic [15:0] push_history;
   logic        period_push;
   logic [15:0] since_mask;
@@ -450,7 +456,11 @@ module rrs_bank #(
     end
   end
 
-  assign since_mask = center_mask - 16'd1;
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      since_mask[i] = 5'(i) <= {1'b0, rtt_frames};
+    end
+  end
 
   always_comb begin
     pushes_since = {5'd0, period_push};
@@ -533,12 +543,15 @@ module rrs_bank #(
     assign fetch_next_slot = fetch[l] + 6'd1;
     assign need            = enabled[l] && !killing && !in_flight && !(head_valid && next_valid)
                              && occupancy[l] > {6'd0, head_valid};
-    // The last slot of pair 0 is already written, so only pairs 1 to 3 forward
+    // A refill of the slot of the last push registered before its load edge takes the
+    // held times. A link never needs the slot of a push that is registered but not yet
+    // applied, so the held times are those of that push. Pair 0 of the slot is already
+    // written when a link can need it, so only pairs 1 to 3 forward.
     if (l < 2) begin : pair0
       assign forward_hit  = 1'b0;
       assign forward_time = '0;
     end else begin : forwarded
-      assign forward_hit  = need && fetch_next_slot == slot_count;
+      assign forward_hit  = need && fetch[l] == push_slot_q;
       assign forward_time = held_time[l];
     end
 

@@ -175,7 +175,7 @@ module bank_tb;
   logic [15:0] m_drain_history [LINKS];
   logic        m_drained [LINKS];
   logic [5:0]  m_slot_count;
-  logic [5:0]  m_slot_history [16];
+  logic [5:0]  m_slot_history [17];
   logic        m_push_active;
   logic [5:0]  m_push_slot;
   logic [7:0]  m_push_mask;
@@ -225,7 +225,7 @@ module bank_tb;
     m_persist_limit = 4'd2;
     m_flag = 1'b0;
     m_mismatch = '0;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 17; i++) begin
       m_slot_history[i] = '0;
     end
     for (int l = 0; l < LINKS; l++) begin
@@ -351,7 +351,7 @@ module bank_tb;
     enabled_next = enable_write ? ring_in[7:0] : m_enabled;
     rtt_frames = (m_rtt == 0) ? 1 : m_rtt;
     window_mask = (16'd1 << rtt_frames) | (16'd1 << (rtt_frames + 1)) | (16'd1 << (rtt_frames - 1));
-    pushes_since = 6'(m_slot_count - m_slot_history[rtt_frames]);
+    pushes_since = 6'(m_slot_count - m_slot_history[rtt_frames + 1]);
     threshold = 8'd64 - {2'd0, m_margin};
     slot_count_next = m_push_active ? m_push_slot + 6'd1 : m_slot_count;
     period_end = m_now[1:0] == 2'd3;
@@ -566,7 +566,7 @@ module bank_tb;
     end
 
     if (period_end) begin
-      for (int i = 15; i > 0; i--) begin
+      for (int i = 16; i > 0; i--) begin
         m_slot_history[i] = m_slot_history[i-1];
       end
       m_slot_history[0] = slot_count_next;
@@ -574,7 +574,7 @@ module bank_tb;
 
     // Registers of the coming edge
     for (int l = 0; l < LINKS; l++) begin
-      if (ring_in[50] && ring_in[49] && !ring_in[48] && ring_in[47:32] == BASE + 16'(8 + l)) begin
+      if (ring_in[50] && ring_in[49] && !ring_in[48] && ring_in[47:32] == BASE + 16'(8 + l) && !m_enabled[l]) begin
         m_readout[l] = (ring_in[8:0] == 9'd0) ? 9'd1 : ring_in[8:0];
       end
     end
@@ -835,18 +835,33 @@ module bank_tb;
   endtask
 
   // Readout lowered from 100 to 1 while events are in the SRAM
-  task automatic test_lowered();
-    start("readout lowered from 100 to 1", 8'hff, 100, 4);
+  task automatic test_locked_readout();
+    logic [31:0] value;
+    start("readout writes to enabled links", 8'hff, 100, 4);
     accepts(10, 4);
     wait_issued();
-    strict = 1'b0;
+    // ignored while the links are enabled
     for (int l = 0; l < LINKS; l++) begin
       ring_write(BASE + 16'(8 + l), 32'd1);
     end
+    ring_read(BASE + 16'h08, value);
+    expect_equal("readout of enabled link 0 after a write", value, 100);
     accepts(12, 4);
     accepts(6, 30);
     wait_issued();
-    wait_empty(2000);
+    wait_empty(4000);
+    // taken by a disabled link
+    ring_write(BASE, 32'h0000_00fe);
+    ring_write(BASE + 16'h08, 32'd1);
+    ring_read(BASE + 16'h08, value);
+    expect_equal("readout of disabled link 0 after a write", value, 1);
+    ring_write(BASE, 32'h0000_00ff);
+    idle_frame = 1'b1;
+    repeat (6) @(posedge clk);
+    accepts(6, 4);
+    wait_issued();
+    wait_empty(1000);
+    expect_equal("late cycles", late_cycles, 0);
     summary();
   endtask
 
@@ -866,11 +881,8 @@ module bank_tb;
 
   // Reconciliation with a front end that agrees, at the least and the largest round trip
   task automatic test_agree(input int rtt_frames, input int phase);
-    start($sformatf("agreeing front end, round trip %0d frames, phase %0d", rtt_frames, phase), 8'hff, 10, 4,
-          rtt_frames);
-    for (int l = 0; l < LINKS; l++) begin
-      ring_write(BASE + 16'(8 + l), 32'(7 + 3 * l));
-    end
+    start($sformatf("agreeing front end, round trip %0d frames, phase %0d", rtt_frames, phase), 8'hff, 7, 4,
+          rtt_frames, 3);
     echo_delay <= #1 4 * rtt_frames + phase;
     frame_phase <= #1 phase;
     frame_mode <= #1 FRAMES_ECHO;
@@ -1158,13 +1170,70 @@ module bank_tb;
     summary();
   endtask
 
+  // A stale kill keeps every push from the period of history entry r + 1 on. Idle
+  // frames that start later than these offsets report the front end after it had
+  // the second event, which then goes too.
+  task automatic test_stale_window();
+    for (int offset = 0; offset < 6; offset++) begin
+      start($sformatf("stale kill with idle frames from %0d cycles after a push", offset), 8'h01, 200, 4, 2);
+      frame_phase <= #1 1;
+      script_busy <= #1 8'h00;
+      script_done <= #1 '0;
+      frame_mode <= #1 FRAMES_SCRIPT;
+      accepts(1, 4);
+      repeat (10) @(posedge clk);
+      script_busy <= #1 8'h01;
+      repeat (30) @(posedge clk);
+      mismatch_pulses = 0;
+      accepts(1, 4);
+      repeat (offset) @(posedge clk);
+      script_busy <= #1 8'h00;
+      for (int k = 0; k < 40 && mismatch_pulses == 0; k++) @(posedge clk);
+      script_busy <= #1 8'h01;
+      repeat (6) @(posedge clk);
+      expect_equal("stale kills", mismatch_pulses, 1);
+      expect_equal("link 0 occupancy after the stale kill", dut.occupancy[0], 1);
+      summary();
+    end
+  endtask
+
+  // Enable and disable writes around the edge that registers a push
+  task automatic test_enable_push();
+    for (int offset = 0; offset < 6; offset++) begin
+      start($sformatf("enable write %0d cycles after an accept", offset), 8'h01, 30, 4);
+      fork
+        accepts(1, 4);
+        begin
+          repeat (offset) @(posedge clk);
+          ring_write(BASE, 32'h0000_0003);
+        end
+      join
+      idle_frame = 1'b1;
+      wait_issued();
+      repeat (6) @(posedge clk);
+      fork
+        accepts(1, 4);
+        begin
+          repeat (offset) @(posedge clk);
+          ring_write(BASE, 32'h0000_0001);
+        end
+      join
+      wait_issued();
+      wait_empty(200);
+      summary();
+    end
+  endtask
+
   // Read-back over the ring
   task automatic test_ring();
     logic [31:0] value;
     start("ring read-back", 8'h5a, 50, 4);
+    ring_write(BASE + 16'h0a, 32'd0);
+    ring_read(BASE + 16'h0a, value);
+    expect_equal("readout written as 0", value, 1);
     ring_write(BASE + 16'h0b, 32'd0);
     ring_read(BASE + 16'h0b, value);
-    expect_equal("readout written as 0", value, 1);
+    expect_equal("readout of an enabled link after a write", value, 50);
     ring_read(BASE + 16'h09, value);
     expect_equal("readout of link 1", value, 50);
     ring_read(BASE, value);
@@ -1196,7 +1265,7 @@ module bank_tb;
     if (test_name == "all" || test_name == "single") test_single();
     if (test_name == "all" || test_name == "together") test_together();
     if (test_name == "all" || test_name == "sustained") test_sustained();
-    if (test_name == "all" || test_name == "lowered") test_lowered();
+    if (test_name == "all" || test_name == "locked") test_locked_readout();
     if (test_name == "all" || test_name == "idle") test_idle();
     if (test_name == "all" || test_name == "agree") begin
       for (int phase = 0; phase < 4; phase++) begin
@@ -1212,6 +1281,8 @@ module bank_tb;
     if (test_name == "all" || test_name == "floor") test_floor();
     if (test_name == "all" || test_name == "step") test_excess_step();
     if (test_name == "all" || test_name == "enable") test_enable();
+    if (test_name == "all" || test_name == "window") test_stale_window();
+    if (test_name == "all" || test_name == "enablepush") test_enable_push();
     if (test_name == "all" || test_name == "slow") test_slow_front();
     if (test_name == "all" || test_name == "stray") test_stray();
     if (test_name == "all" || test_name == "slip") begin
