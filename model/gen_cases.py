@@ -170,7 +170,7 @@ def workload():
 
 def holds():
     case = Case("holds", "five links at readouts 100 to 300, margin 4, fill, hold, throttle and drain")
-    slow = {0: 100, 13: 150, 26: 200, 39: 250, 47: 300}
+    slow = {0: 100, 13: 150, 26: 200, 35: 250, 39: 300}
     for link, readout in slow.items():
         case.enable_link(link, readout)
     source = Source(6)
@@ -215,8 +215,7 @@ def bursts():
     case.enable(1, 0xAA, 5)
     case.enable(2, 0xFF, 6)
     case.enable(3, 0xAA, 6)
-    case.enable(4, 0xFF, 7)
-    case.enable(5, 0x80, 7)
+    case.enable(4, 0x8F, 7)
     core = case.core
     source = Source(1)
     case.run_until(source, core.any_flag, 2000)

@@ -32,7 +32,7 @@ def uniform_case(readout, period, cycles, now=0, margin=model.DEFAULT_MARGIN):
 def test_threshold_never_exceeded():
     # Case.cycle raises when an enabled link passes 64 - margin
     for margin in (0, 4, 60):
-        readouts = {0: 40, 9: 7, 23: 90, 47: 13}
+        readouts = {0: 40, 9: 7, 23: 90, 39: 13}
         case = filled_case("threshold", margin, readouts, 6, 3000)
         peak = max(case.peak[link] for link in readouts)
         assert peak == model.DEPTH - margin, (margin, peak)
@@ -64,7 +64,7 @@ def test_first_request_frame_carries_every_enabled_link():
     for offset in range(model.FRAME_CYCLES):
         valid, data, ready, throttle, frame, lanes = case.records[first + offset]
         assert frame == (1 if offset == 0 else 0)
-        assert lanes == 0xFFF
+        assert lanes == (1 << (model.LINKS // model.FRAME_CYCLES)) - 1
 
 
 # THROUGHPUT

@@ -89,7 +89,7 @@ module rrs_admit #(
   // CONFIGURATION
   // Values outside the range are stored at the nearest limit. The clock also runs in reset, so that
   // the defaults are loaded at a clock edge even where the reset has no falling edge in simulation.
-  localparam logic [31:0] IDENTITY = 32'h5252_0030 | 32'(LINKS);
+  localparam logic [31:0] IDENTITY = 32'h5252_0000 | 32'(LINKS);
 
   logic       write_margin;
   logic       write_rtt;
