@@ -100,13 +100,16 @@ proc in_rows {x y} {
   return 0
 }
 
-# Unit vector from a port on the outline into the core, found by probing the rows.
+# Unit vector from a port on the outline into the core: rows on that side of
+# the pin and none on the other. A pin at the notch's inside corner has rows
+# along the edge too, which the second test tells apart.
 proc inward {bterm} {
   lassign [bterm_center $bterm] x y
   set step [dbu 20]
   foreach direction {{0 1} {0 -1} {1 0} {-1 0}} {
     lassign $direction dx dy
-    if {[in_rows [expr {$x + $dx * $step}] [expr {$y + $dy * $step}]]} {
+    if {[in_rows [expr {$x + $dx * $step}] [expr {$y + $dy * $step}]]
+        && ![in_rows [expr {$x - $dx * $step}] [expr {$y - $dy * $step}]]} {
       return $direction
     }
   }

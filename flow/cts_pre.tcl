@@ -56,6 +56,9 @@ if {[info exists ::env(CTS_CLUSTER_SIZE)] && $::env(CTS_CLUSTER_SIZE) ne ""} {
 if {[info exists ::env(CTS_CLUSTER_DIAMETER)] && $::env(CTS_CLUSTER_DIAMETER) ne ""} {
   lappend tree_args -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 }
+if {[info exists ::env(CTS_BUF_DISTANCE)] && $::env(CTS_BUF_DISTANCE) ne ""} {
+  lappend tree_args -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+}
 set ::env(CTS_ARGS) $tree_args
 
 # Options that only one tool takes come from a hook of that tool.

@@ -147,10 +147,41 @@ foreach flop $tx_launch_flops {
   $flop swapMaster [[ord::get_db] findMaster $tx_flop_cell]
 }
 
+# EQUAL LOADS
+# Each launch flop drives its XOR and one buffer beside it, which takes every
+# other load (scan chain, toggle feedback). The flops are moved to the pins,
+# so those loads lie far away and would slow the launch edge.
+set tx_fanout_cell sky130_fd_sc_hd__buf_2
+set tx_xors [lmap column $tx_columns {lindex $column 1}]
+set tx_fanout_cells {}
+set tx_launch_nets {}
+foreach flop $tx_launch_flops {
+  set q_net [[$flop findITerm Q] getNet]
+  set others {}
+  foreach iterm [net_loads $q_net] {
+    if {[$iterm getInst] ni [concat {*}$tx_xors]} {
+      lappend others $iterm
+    }
+  }
+  set fanout_net [new_net "[$flop getName]_fanout"]
+  set fanout [new_cell $tx_fanout_cell "[$flop getName]_fanout_buf" 0 0]
+  [input_iterm $fanout] connect $q_net
+  [output_iterm $fanout] connect $fanout_net
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $fanout_net
+  }
+  lappend tx_fanout_cells [list $flop $fanout]
+  lappend tx_launch_nets $q_net
+}
+foreach bterm $tx_ports {
+  lappend tx_launch_nets [$bterm getNet]
+}
+
 # LEAF NET
 # Every launch flop goes on one leaf net behind a buffer of its own. The tree
 # builder balances the time behind the buffer and leaves its net as it is.
-set tx_leaf_cell sky130_fd_sc_hd__clkbuf_4
+set tx_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set tx_leaf_net [new_net tx_launch_clk]
 set tx_leaf [new_cell $tx_leaf_cell tx_launch_leaf 0 0]
 [input_iterm $tx_leaf] connect [[$block findBTerm core_clk] getNet]
@@ -162,14 +193,16 @@ foreach flop $tx_launch_flops {
   set driver [net_driver $clock_net]
   if {$driver ne "" && [is_inverter [$driver getInst]]} {
     # A falling-edge toggle built as an inverted clock keeps its inverter,
-    # moved into the cluster.
+    # moved into the cluster. It hangs beside the leaf buffer, not behind it,
+    # so that the tree builder brings its output to the flops as early as the
+    # leaf's, and tx_fclk rises half a period after the lanes switch.
     set inverter [$driver getInst]
     set inverted_net [new_net tx_launch_clk_n]
     $clock_pin disconnect
     $clock_pin connect $inverted_net
     if {[lsearch $tx_old_clock_cells $inverter] < 0} {
       set copy [new_cell [[$inverter getMaster] getName] tx_launch_clk_inv 0 0]
-      [input_iterm $copy] connect $tx_leaf_net
+      [input_iterm $copy] connect [[$block findBTerm core_clk] getNet]
       [output_iterm $copy] connect $inverted_net
       lappend tx_old_clock_cells $inverter
       set ::tx_inverter $copy
@@ -218,12 +251,23 @@ if {$tx_in_x == 0} {
 } else {
   set tx_leaf_point [list [expr {$x + $tx_in_x * [dbu 40]}] $tx_mid]
 }
+foreach pair $tx_fanout_cells {
+  lassign $pair flop fanout
+  lassign [inst_center $flop] x y
+  move_cell $fanout [expr {$x + $tx_in_x * [dbu 10]}] [expr {$y + $tx_in_y * [dbu 10]}]
+  lappend tx_cells $fanout
+}
 move_cell $tx_leaf {*}$tx_leaf_point
 lappend tx_cells $tx_leaf
 if {[info exists ::tx_inverter]} {
   lassign $tx_leaf_point x y
   move_cell $::tx_inverter [expr {$x + [dbu 6]}] $y
   lappend tx_cells $::tx_inverter
+}
+# Repair keeps off these nets: hold buffers there would move a lane against
+# tx_fclk.
+foreach net $tx_launch_nets {
+  $net setDoNotTouch 1
 }
 set ::tx_launch_cells $tx_cells
 puts "tx cluster: [llength $tx_launch_flops] launch flops, [llength $tx_cells] cells placed, $tx_removed repair cells taken off the launch paths"

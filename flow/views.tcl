@@ -34,6 +34,40 @@ proc flat_sdc {path keep_drivers} {
   return $lines
 }
 
+# The L of the die: its polygon, or the box less the obstruction that fills a
+# corner of it (the notch).
+proc die_outline {} {
+  set block [ord::get_db_block]
+  set points [[$block getDieAreaPolygon] getPoints]
+  if {[lindex $points 0] eq [lindex $points end]} {
+    set points [lrange $points 0 end-1]
+  }
+  if {[llength $points] > 4} {
+    return $points
+  }
+  set die [$block getDieArea]
+  set x0 [$die xMin]
+  set y0 [$die yMin]
+  set x1 [$die xMax]
+  set y1 [$die yMax]
+  set notch ""
+  set best 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    if {$area > $best && [$box xMax] == $x1 && [$box yMax] == $y1} {
+      set best $area
+      set notch $box
+    }
+  }
+  if {$notch eq ""} {
+    return $points
+  }
+  set nx [$notch xMin]
+  set ny [$notch yMin]
+  return [list [list $x0 $y0] [list $x1 $y0] [list $x1 $ny] [list $nx $ny] [list $nx $y1] [list $x0 $y1]]
+}
+
 set ::clock_tree_built 1
 if {$::env(VIEW_KIND) eq "corner"} {
   # CORNER VIEWS
@@ -63,7 +97,7 @@ if {$::env(VIEW_KIND) eq "corner"} {
   # L of the die, so that the notch stays free for the transceiver.
   set block [ord::get_db_block]
   set points {}
-  foreach point [[$block getDieAreaPolygon] getPoints] {
+  foreach point [die_outline] {
     lappend points [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]
   }
   set box [$block getDieArea]

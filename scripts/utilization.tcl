@@ -8,6 +8,40 @@ proc report_line {text} {
   puts $text
 }
 
+# The L of the die: its polygon, or the box less the obstruction that fills a
+# corner of it (the notch).
+proc die_outline {} {
+  set block [ord::get_db_block]
+  set points [[$block getDieAreaPolygon] getPoints]
+  if {[lindex $points 0] eq [lindex $points end]} {
+    set points [lrange $points 0 end-1]
+  }
+  if {[llength $points] > 4} {
+    return $points
+  }
+  set die [$block getDieArea]
+  set x0 [$die xMin]
+  set y0 [$die yMin]
+  set x1 [$die xMax]
+  set y1 [$die yMax]
+  set notch ""
+  set best 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    if {$area > $best && [$box xMax] == $x1 && [$box yMax] == $y1} {
+      set best $area
+      set notch $box
+    }
+  }
+  if {$notch eq ""} {
+    return $points
+  }
+  set nx [$notch xMin]
+  set ny [$notch yMin]
+  return [list [list $x0 $y0] [list $x1 $y0] [list $x1 $ny] [list $nx $ny] [list $nx $y1] [list $x0 $y1]]
+}
+
 # AREAS
 # Cells count by their outline, taps, fill and decap aside; the L is the die
 # polygon, notch excluded.
@@ -24,7 +58,7 @@ proc areas {} {
       set cells [expr {$cells + $area}]
     }
   }
-  set points [[$block getDieAreaPolygon] getPoints]
+  set points [die_outline]
   set twice 0.0
   for {set index 0} {$index < [llength $points]} {incr index} {
     lassign [lindex $points $index] x0 y0
