@@ -43,9 +43,6 @@ module rrs_bank #(
   logic [5:0] margin_q;
   logic [3:0] rtt_q;
   logic [3:0] persist_q;
-  logic       frame_active;
-  logic [7:0] frame_busy_q;
-  logic [7:0] frame_done_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,22 +51,15 @@ module rrs_bank #(
       margin_q     <= 6'd4;
       rtt_q        <= 4'd4;
       persist_q    <= 4'd2;
-      frame_active <= 1'b0;
     end else begin
       push_active  <= push_valid;
       margin_q     <= margin;
       rtt_q        <= rtt;
       persist_q    <= persist;
-      frame_active <= frame_valid;
       if (push_valid) begin
         push_slot_q <= push_slot;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    frame_busy_q <= frame_busy;
-    frame_done_q <= frame_done;
   end
 
   // Slot count after the last applied push
@@ -474,9 +464,231 @@ module rrs_bank #(
 
   assign threshold = 8'd64 - {2'd0, margin_q};
 
+  // DISPATCH SCHEDULE
+  // Four reconciliation lanes serve links 0 to 3 at the edge that ends the cycle of a
+  // dispatch and links 4 to 7 at the next edge, which keeps their halves of the frame.
+  // A dispatch that comes while links 4 to 7 are served waits one cycle.
+  logic       low_waiting;    // a captured frame waits for links 0 to 3
+  logic       serve_low;
+  logic       serve_high;
+  logic [7:0] frame_busy_q;
+  logic [7:0] frame_done_q;
+  logic [3:0] high_busy;
+  logic [3:0] high_done;
+  logic       frame_clk;
+  logic       high_clk;
+
+  assign serve_low = low_waiting && !serve_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_waiting <= 1'b0;
+      serve_high  <= 1'b0;
+    end else begin
+      low_waiting <= frame_valid || (low_waiting && !serve_low);
+      serve_high  <= serve_low;
+    end
+  end
+
+  rrs_clock_gate frame_gate (
+    .clk      (clk),
+    .enable   (frame_valid),
+    .scan_en  (scan_en),
+    .gated_clk(frame_clk)
+  );
+
+  rrs_clock_gate high_gate (
+    .clk      (clk),
+    .enable   (serve_low),
+    .scan_en  (scan_en),
+    .gated_clk(high_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_busy_q <= frame_busy;
+    frame_done_q <= frame_done;
+  end
+
+  always_ff @(posedge high_clk) begin
+    high_busy <= frame_busy_q[7:4];
+    high_done <= frame_done_q[7:4];
+  end
+
+  // Per-link values that the lanes read, and the lanes' results
+  logic [BANK_LINKS-1:0]      served;
+  logic [BANK_LINKS-1:0]      link_busy;
+  logic [BANK_LINKS-1:0]      link_done;
+  logic [BANK_LINKS-1:0][6:0] kill;
+  logic [BANK_LINKS-1:0][3:0] persist_count;
+  logic [BANK_LINKS-1:0][4:0] blank;
+  logic [BANK_LINKS-1:0]      settle;         // the blanking follows a new round trip
+  logic [BANK_LINKS-1:0]      armed;          // the done balance runs
+  logic [BANK_LINKS-1:0][1:0] pending;        // drained periods of compared age not yet taken
+  logic [BANK_LINKS-1:0]      window_any;
+  logic [BANK_LINKS-1:0]      window_all;
+  logic [BANK_LINKS-1:0]      drain_now;      // a time or forced drain at this edge
+  logic [3:0]                 lane_phantom;
+  logic [3:0]                 lane_stale;
+  logic [3:0]                 lane_idle;
+  logic [3:0]                 lane_kill_add;
+  logic [3:0][6:0]            lane_kill_stale;
+  logic [3:0][7:0]            lane_balance;
+  logic [3:0][3:0]            lane_persist;
+  logic [3:0][4:0]            lane_blank;
+  logic [3:0]                 lane_settle;
+  logic [3:0]                 lane_armed;
+  logic [3:0]                 lane_mismatch;
+  logic [3:0]                 lane_hold;
+
+  for (genvar l = 0; l < BANK_LINKS; l++) begin : frame_bits
+    if (l < 4) begin : low
+      assign served[l]    = serve_low;
+      assign link_busy[l] = frame_busy_q[l];
+      assign link_done[l] = frame_done_q[l];
+    end else begin : high
+      assign served[l]    = serve_high;
+      assign link_busy[l] = high_busy[l-4];
+      assign link_done[l] = high_done[l-4];
+    end
+  end
+
+  // RECONCILIATION LANES
+  // The busy check waits out the blanking after a correction; the done balance runs
+  // on every dispatch.
+  for (genvar k = 0; k < 4; k++) begin : lane
+    logic       busy;
+    logic       done;
+    logic [6:0] lane_occupancy;
+    logic [6:0] lane_kill;
+    logic [7:0] lane_balance_in;
+    logic [3:0] lane_persist_in;
+    logic [4:0] lane_blank_in;
+    logic [1:0] lane_pending;
+    logic       lane_settle_in;
+    logic       lane_armed_in;
+    logic       lane_window_any;
+    logic       lane_window_all;
+    logic       lane_pushed;
+    logic       lane_drain;
+    logic       lane_enabled;
+
+    assign busy            = serve_high ? link_busy[k+4] : link_busy[k];
+    assign done            = serve_high ? link_done[k+4] : link_done[k];
+    assign lane_occupancy  = serve_high ? occupancy[k+4] : occupancy[k];
+    assign lane_kill       = serve_high ? kill[k+4] : kill[k];
+    assign lane_balance_in = serve_high ? balance[k+4] : balance[k];
+    assign lane_persist_in = serve_high ? persist_count[k+4] : persist_count[k];
+    assign lane_blank_in   = serve_high ? blank[k+4] : blank[k];
+    assign lane_pending    = serve_high ? pending[k+4] : pending[k];
+    assign lane_settle_in  = serve_high ? settle[k+4] : settle[k];
+    assign lane_armed_in   = serve_high ? armed[k+4] : armed[k];
+    assign lane_window_any = serve_high ? window_any[k+4] : window_any[k];
+    assign lane_window_all = serve_high ? window_all[k+4] : window_all[k];
+    assign lane_pushed     = serve_high ? push_mask[k+4] : push_mask[k];
+    assign lane_drain      = serve_high ? drain_now[k+4] : drain_now[k];
+    assign lane_enabled    = serve_high ? enabled[k+4] : enabled[k];
+
+    logic       active;
+    logic       check;
+    logic       busy_disagree;
+    logic       idle_disagree;
+    logic [3:0] persist_next;
+    logic       correct;
+    logic       phantom;
+    logic       stale_kill;
+    logic       idle_agree;
+    logic       balance_step;
+    logic       phantom_credit;
+    logic [8:0] balance_sum;
+    logic [7:0] balance_new;
+    logic       balance_drop;
+    logic       balance_high;
+    logic       balance_fall;
+    logic [7:0] kill_stale;
+
+    assign active        = (serve_low || serve_high) && lane_enabled && !lane_settle_in && !rtt_changed;
+    assign check         = active && lane_blank_in == 5'd0;
+    assign busy_disagree = busy && !lane_window_any;
+    assign idle_disagree = !busy && lane_window_all;
+    assign persist_next  = lane_persist_in + 4'd1;
+    assign correct       = check && (busy_disagree || idle_disagree) && persist_next >= persist_limit;
+    assign phantom       = correct && busy_disagree && lane_occupancy == 7'd0 && !lane_pushed;
+    assign stale_kill    = correct && idle_disagree;
+    // An agreed idle frame carries no done and comes with no drained period, so that a
+    // done and its drain, which may be one dispatch apart, are never split by the clear.
+    assign idle_agree    = active && !busy && !done && lane_pending == 2'd0 && !lane_window_any;
+    assign balance_step  = active && lane_armed_in && !stale_kill && !idle_agree;
+
+    // Done balance, from -127 to 127
+    // A phantom stands for a drain that a negative balance has already counted.
+    assign phantom_credit = phantom && lane_balance_in[7];
+    assign balance_sum    = {lane_balance_in[7], lane_balance_in} + {8'd0, done} - {7'd0, lane_pending}
+                            + {8'd0, phantom_credit};
+    assign balance_drop   = {1'b0, done} + {1'b0, phantom_credit} < lane_pending && lane_balance_in != 8'h81;
+
+    always_comb begin
+      if (balance_sum[8] && balance_sum[7:0] < 8'h81) begin
+        balance_new = 8'h81;
+      end else if (!balance_sum[8] && balance_sum[7]) begin
+        balance_new = 8'h7f;
+      end else begin
+        balance_new = balance_sum[7:0];
+      end
+    end
+
+    assign balance_high = balance_step && !balance_new[7] && balance_new[6:0] >= {3'd0, persist_limit}
+                          && lane_kill < lane_occupancy;
+    assign balance_fall = balance_step && balance_drop && balance_new[7] && balance_new != 8'hff;
+
+    // Events issued before the observed idle frame are stale; the oldest go first.
+    assign kill_stale = {1'b0, lane_occupancy} - {2'd0, pushes_since} - {7'd0, lane_drain};
+
+    // Next values of the link's registers while it is served
+    always_comb begin
+      lane_balance[k] = lane_balance_in;
+      lane_persist[k] = lane_persist_in;
+      lane_blank[k]   = lane_blank_in;
+      lane_settle[k]  = lane_settle_in;
+      lane_armed[k]   = lane_armed_in || idle_agree;
+      if (lane_settle_in) begin
+        lane_blank[k]  = lane_blank_in - 5'd1;
+        lane_settle[k] = lane_blank_in != 5'd1;
+      end else if (active) begin
+        if (lane_blank_in != 5'd0) begin
+          lane_blank[k] = lane_blank_in - 5'd1;
+        end else if (correct) begin
+          lane_blank[k]   = blank_start;
+          lane_persist[k] = '0;
+        end else begin
+          lane_persist[k] = (busy_disagree || idle_disagree) ? persist_next : 4'd0;
+        end
+        if (stale_kill || idle_agree) begin
+          lane_balance[k] = '0;
+        end else if (lane_armed_in) begin
+          lane_balance[k] = balance_high ? balance_new - 8'd1 : balance_new;
+        end
+      end
+    end
+
+    // Full flag
+    // The flag counts max(0, -balance), one step more than the excess, so that an excess
+    // step between a decision and its push is already counted. A phantom or a lower
+    // balance loads the flag at its own edge only when the state after it is full.
+    logic [7:0] flag_term_new;
+
+    assign flag_term_new = {1'b0, lane_occupancy} + {7'd0, phantom} + (balance_new[7] ? -balance_new : 8'd0);
+
+    assign lane_phantom[k]    = phantom;
+    assign lane_stale[k]      = stale_kill;
+    assign lane_kill_stale[k] = kill_stale[7] ? 7'd0 : kill_stale[6:0];
+    assign lane_idle[k]       = idle_agree;
+    assign lane_kill_add[k]   = balance_high;
+    assign lane_mismatch[k]   = correct || balance_high || balance_fall;
+    assign lane_hold[k]       = (phantom || (balance_step && balance_drop)) && flag_term_new >= threshold;
+  end
+
   // LINKS
   logic [BANK_LINKS-1:0] full;
-  logic [BANK_LINKS-1:0] flag_hold;
   logic [BANK_LINKS-1:0] mismatch_next;
 
   for (genvar l = 0; l < BANK_LINKS; l++) begin : link
@@ -486,21 +698,15 @@ module rrs_bank #(
     logic        head_valid;
     logic        next_valid;
     logic        in_flight;
-    logic [6:0]  kill;
-    logic [3:0]  persist_count;
-    logic [4:0]  blank;
-    logic        settle;       // the blanking follows a new round trip
     logic        unconfirmed;  // enabled, and no frame has reported it idle yet
-    logic        armed;        // the done balance runs
     logic [16:0] busy_line;
     logic [14:0] drain_line;
-    logic [1:0]  pending;      // drained periods of compared age not yet taken
     logic        drained;
     logic        pushed;
     logic        killing;
 
     assign pushed  = push_mask[l];
-    assign killing = kill != 7'd0;
+    assign killing = kill[l] != 7'd0;
 
     // Push and correction adder
     // One adder serves the push (base + readout), the phantom (now + readout)
@@ -557,69 +763,19 @@ module rrs_bank #(
 
     assign need_read[l]    = need && !forward_hit;
 
-    // Reconciliation
-    // The busy check waits out the blanking after a correction; the done balance
-    // runs on every dispatch.
-    logic       window_any;
-    logic       window_all;
-    logic       frame_link;
-    logic       check;
-    logic       busy_disagree;
-    logic       idle_disagree;
-    logic [3:0] persist_next;
-    logic       correct;
-    logic       phantom;
-    logic       stale_kill;
-    logic       idle_agree;
-    logic       balance_step;
-    logic       phantom_credit;
-    logic [8:0] balance_sum;
-    logic [7:0] balance_new;
-    logic       balance_drop;
-    logic       balance_high;
-    logic       balance_fall;
-    logic       kill_add;
-    logic [7:0] kill_stale;
+    // Results of this link's lane
+    logic phantom;
+    logic stale_kill;
+    logic idle_agree;
+    logic kill_add;
 
-    assign window_any    = busy_line[14] || busy_line[15] || (busy_line[16] && !rtt_longest);
-    assign window_all    = busy_line[14] && busy_line[15] && (busy_line[16] || rtt_longest);
-    assign frame_link    = frame_active && enabled[l] && !settle && !rtt_changed;
-    assign check         = frame_link && blank == 5'd0;
-    assign busy_disagree = frame_busy_q[l] && !window_any;
-    assign idle_disagree = !frame_busy_q[l] && window_all;
-    assign persist_next  = persist_count + 4'd1;
-    assign correct       = check && (busy_disagree || idle_disagree) && persist_next >= persist_limit;
-    assign phantom       = correct && busy_disagree && occupancy[l] == 7'd0 && !pushed;
-    assign stale_kill    = correct && idle_disagree;
-    // An agreed idle frame carries no done and comes with no drained period, so that a
-    // done and its drain, which may be one dispatch apart, are never split by the clear.
-    assign idle_agree    = frame_link && !frame_busy_q[l] && !frame_done_q[l] && pending == 2'd0 && !window_any;
-    assign balance_step  = frame_link && armed && !stale_kill && !idle_agree;
-
-    // Done balance, from -127 to 127
-    // A phantom stands for a drain that a negative balance has already counted.
-    assign phantom_credit = phantom && balance[l][7];
-    assign balance_sum    = {balance[l][7], balance[l]} + {8'd0, frame_done_q[l]} - {7'd0, pending}
-                            + {8'd0, phantom_credit};
-    assign balance_drop   = {1'b0, frame_done_q[l]} + {1'b0, phantom_credit} < pending && balance[l] != 8'h81;
-
-    always_comb begin
-      if (balance_sum[8] && balance_sum[7:0] < 8'h81) begin
-        balance_new = 8'h81;
-      end else if (!balance_sum[8] && balance_sum[7]) begin
-        balance_new = 8'h7f;
-      end else begin
-        balance_new = balance_sum[7:0];
-      end
-    end
-
-    assign balance_high = balance_step && !balance_new[7] && balance_new[6:0] >= {3'd0, persist_limit}
-                          && kill < occupancy[l];
-    assign balance_fall = balance_step && balance_drop && balance_new[7] && balance_new != 8'hff;
-    assign kill_add     = balance_high;
-
-    // Events issued before the observed idle frame are stale; the oldest go first.
-    assign kill_stale = {1'b0, occupancy[l]} - {2'd0, pushes_since} - {7'd0, pop || skip};
+    assign phantom        = served[l] && lane_phantom[l%4];
+    assign stale_kill     = served[l] && lane_stale[l%4];
+    assign idle_agree     = served[l] && lane_idle[l%4];
+    assign kill_add       = served[l] && lane_kill_add[l%4];
+    assign drain_now[l]   = pop || skip;
+    assign window_any[l]  = busy_line[14] || busy_line[15] || (busy_line[16] && !rtt_longest);
+    assign window_all[l]  = busy_line[14] && busy_line[15] && (busy_line[16] || rtt_longest);
 
     // Register queue
     logic        push_to_register;
@@ -708,13 +864,13 @@ module rrs_bank #(
         next_valid   <= 1'b0;
         in_flight    <= 1'b0;
         fetch[l]     <= '0;
-        kill         <= '0;
+        kill[l]      <= '0;
       end else if (clear) begin
         occupancy[l] <= '0;
         head_valid   <= 1'b0;
         next_valid   <= 1'b0;
         in_flight    <= 1'b0;
-        kill         <= '0;
+        kill[l]      <= '0;
       end else begin
         if (phantom) begin
           occupancy[l] <= 7'd1;
@@ -736,54 +892,40 @@ module rrs_bank #(
           fetch[l] <= fetch_next_slot;
         end
         if (stale_kill) begin
-          kill <= kill_stale[7] ? 7'd0 : kill_stale[6:0];
+          kill[l] <= lane_kill_stale[l%4];
         end else if (idle_agree) begin
-          kill <= '0;
+          kill[l] <= '0;
         end else begin
-          kill <= kill - {6'd0, forced_pop || skip} + {6'd0, kill_add};
+          kill[l] <= kill[l] - {6'd0, forced_pop || skip} + {6'd0, kill_add};
         end
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        balance[l]    <= '0;
-        armed         <= 1'b0;
-        persist_count <= '0;
-        blank         <= '0;
-        settle        <= 1'b0;
+        balance[l]       <= '0;
+        armed[l]         <= 1'b0;
+        persist_count[l] <= '0;
+        blank[l]         <= '0;
+        settle[l]        <= 1'b0;
       end else if (clear || link_start[l]) begin
-        balance[l]    <= '0;
-        armed         <= link_start[l];
-        persist_count <= '0;
-        blank         <= '0;
-        settle        <= 1'b0;
+        balance[l]       <= '0;
+        armed[l]         <= link_start[l];
+        persist_count[l] <= '0;
+        blank[l]         <= '0;
+        settle[l]        <= 1'b0;
       end else if (rtt_changed) begin
-        balance[l]    <= '0;
-        armed         <= 1'b0;
-        persist_count <= '0;
-        blank         <= 5'd17;
-        settle        <= 1'b1;
-      end else if (frame_active && enabled[l] && settle) begin
-        blank  <= blank - 5'd1;
-        settle <= blank != 5'd1;
-      end else if (frame_link) begin
-        if (blank != 5'd0) begin
-          blank <= blank - 5'd1;
-        end else if (correct) begin
-          blank         <= blank_start;
-          persist_count <= '0;
-        end else begin
-          persist_count <= (busy_disagree || idle_disagree) ? persist_next : 4'd0;
-        end
-        if (stale_kill || idle_agree) begin
-          balance[l] <= '0;
-        end else if (armed) begin
-          balance[l] <= balance_high ? balance_new - 8'd1 : balance_new;
-        end
-        if (idle_agree) begin
-          armed <= 1'b1;
-        end
+        balance[l]       <= '0;
+        armed[l]         <= 1'b0;
+        persist_count[l] <= '0;
+        blank[l]         <= 5'd17;
+        settle[l]        <= 1'b1;
+      end else if (served[l] && enabled[l]) begin
+        balance[l]       <= lane_balance[l%4];
+        armed[l]         <= lane_armed[l%4];
+        persist_count[l] <= lane_persist[l%4];
+        blank[l]         <= lane_blank[l%4];
+        settle[l]        <= lane_settle[l%4];
       end
     end
 
@@ -798,7 +940,7 @@ module rrs_bank #(
         unconfirmed <= 1'b0;
       end else if (link_start[l]) begin
         unconfirmed <= 1'b1;
-      end else if (frame_active && !frame_busy_q[l]) begin
+      end else if (served[l] && !link_busy[l]) begin
         unconfirmed <= 1'b0;
       end
     end
@@ -837,31 +979,24 @@ module rrs_bank #(
     // taken by exactly one dispatch, however the dispatches slip against the periods.
     logic [2:0] pending_sum;
 
-    assign pending_sum = {1'b0, frame_active ? 2'd0 : pending} + {2'd0, period_end && drain_line[14]};
+    assign pending_sum = {1'b0, served[l] ? 2'd0 : pending[l]} + {2'd0, period_end && drain_line[14]};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pending <= '0;
-      end else if (clear || settle || rtt_changed) begin
-        pending <= '0;
+        pending[l] <= '0;
+      end else if (clear || settle[l] || rtt_changed) begin
+        pending[l] <= '0;
       end else begin
-        pending <= pending_sum[2] ? 2'd3 : pending_sum[1:0];
+        pending[l] <= pending_sum[2] ? 2'd3 : pending_sum[1:0];
       end
     end
 
     // Full flag term
-    // The flag counts max(0, -balance), one step more than the excess, so that an excess
-    // step between a decision and its push is already counted. A phantom or a lower
-    // balance loads the flag at its own edge only when the state after it is full.
     logic [7:0] flag_term;
-    logic [7:0] flag_term_new;
 
     assign flag_term        = {1'b0, occupancy[l]} + (balance[l][7] ? -balance[l] : 8'd0);
-    assign flag_term_new    = {1'b0, occupancy[l]} + {7'd0, phantom} + (balance_new[7] ? -balance_new : 8'd0);
     assign full[l]          = enabled[l] && (flag_term >= threshold || unconfirmed);
-    assign flag_hold[l]     = ((phantom || (balance_step && balance_drop)) && flag_term_new >= threshold)
-                              || link_start[l];
-    assign mismatch_next[l] = correct || balance_high || balance_fall;
+    assign mismatch_next[l] = served[l] && lane_mismatch[l%4];
   end
 
   // FLAG AND MISMATCH
@@ -870,7 +1005,7 @@ module rrs_bank #(
       flag     <= 1'b0;
       mismatch <= '0;
     end else begin
-      flag     <= |full || |flag_hold;
+      flag     <= |full || |lane_hold || |link_start;
       mismatch <= mismatch_next;
     end
   end

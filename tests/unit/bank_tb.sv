@@ -72,7 +72,7 @@ module bank_tb;
     assign rtl_push_time[g]  = dut.link[g].adder_sum;
     assign rtl_pop[g]        = dut.link[g].pop;
     assign rtl_skip[g]       = dut.link[g].skip;
-    assign rtl_kill[g]       = dut.link[g].kill;
+    assign rtl_kill[g]       = dut.kill[g];
     assign rtl_in_flight[g]  = dut.link[g].in_flight;
     assign rtl_forward[g]    = dut.link[g].forward_hit;
   end
@@ -179,9 +179,12 @@ module bank_tb;
   logic        m_push_active;
   logic [5:0]  m_push_slot;
   logic [7:0]  m_push_mask;
-  logic        m_frame_active;
+  logic        m_low_waiting;          // a frame waits for links 0 to 3
+  logic        m_serve_high;           // links 4 to 7 take the frame at the coming edge
   logic [7:0]  m_frame_busy;
   logic [7:0]  m_frame_done;
+  logic [3:0]  m_high_busy;
+  logic [3:0]  m_high_done;
   logic [5:0]  m_margin;
   logic [3:0]  m_rtt;
   logic [3:0]  m_rtt_seen;
@@ -216,9 +219,12 @@ module bank_tb;
     m_push_active = 1'b0;
     m_push_slot = '0;
     m_push_mask = '0;
-    m_frame_active = 1'b0;
+    m_low_waiting = 1'b0;
+    m_serve_high = 1'b0;
     m_frame_busy = '0;
     m_frame_done = '0;
+    m_high_busy = '0;
+    m_high_done = '0;
     m_margin = 6'd4;
     m_rtt = 4'd4;
     m_rtt_seen = 4'd4;
@@ -346,6 +352,7 @@ module bank_tb;
     logic [7:0]  mismatch_next;
     logic [5:0]  slot_count_next;
     logic        period_end;
+    logic        serve_low;
 
     enable_write = ring_in[50] && ring_in[49] && !ring_in[48] && ring_in[47:32] == BASE;
     enabled_next = enable_write ? ring_in[7:0] : m_enabled;
@@ -355,6 +362,7 @@ module bank_tb;
     threshold = 8'd64 - {2'd0, m_margin};
     slot_count_next = m_push_active ? m_push_slot + 6'd1 : m_slot_count;
     period_end = m_now[1:0] == 2'd3;
+    serve_low = m_low_waiting && !m_serve_high;
     full_any = 1'b0;
     hold_any = 1'b0;
     mismatch_next = '0;
@@ -371,6 +379,9 @@ module bank_tb;
       logic        window_any;
       logic        window_all;
       logic        settling;
+      logic        served;
+      logic        busy;
+      logic        done;
       logic        frame_link;
       logic        check;
       logic        idle_agree;
@@ -408,18 +419,21 @@ module bank_tb;
       // Reconciliation
       // The busy check waits out the blanking; the done balance runs on every dispatch.
       settling = m_settle[l] || m_rtt != m_rtt_seen;
-      frame_link = m_frame_active && m_enabled[l] && !settling;
+      served = (l < 4) ? serve_low : m_serve_high;
+      busy = (l < 4) ? m_frame_busy[l] : m_high_busy[l-4];
+      done = (l < 4) ? m_frame_done[l] : m_high_done[l-4];
+      frame_link = served && m_enabled[l] && !settling;
       check = frame_link && m_blank[l] == 0;
       window_any = |(m_busy_history[l] & window_mask);
       window_all = &(m_busy_history[l] | ~window_mask);
-      busy_disagree = m_frame_busy[l] && !window_any;
-      idle_disagree = !m_frame_busy[l] && window_all;
+      busy_disagree = busy && !window_any;
+      idle_disagree = !busy && window_all;
       correct = check && (busy_disagree || idle_disagree) && m_persist[l] + 1 >= m_persist_limit;
       phantom = correct && busy_disagree && occupancy == 0 && !pushed;
       stale = correct && idle_disagree;
-      idle_agree = frame_link && !m_frame_busy[l] && !m_frame_done[l] && m_pending[l] == 0 && !window_any;
+      idle_agree = frame_link && !busy && !done && m_pending[l] == 0 && !window_any;
       step = frame_link && m_armed[l] && !stale && !idle_agree;
-      sum = m_balance[l] + int'(m_frame_done[l]) - m_pending[l] + int'(phantom && m_balance[l] < 0);
+      sum = m_balance[l] + int'(done) - m_pending[l] + int'(phantom && m_balance[l] < 0);
       if (sum > 127) sum = 127;
       if (sum < -127) sum = -127;
       balance_high = step && sum >= int'(m_persist_limit) && m_kill[l] < occupancy;
@@ -500,7 +514,7 @@ module bank_tb;
       if (enable_write && ring_in[l] && !m_enabled[l]) begin
         m_unconfirmed[l] = 1'b1;
         hold_any = 1'b1;
-      end else if (m_frame_active && !m_frame_busy[l]) begin
+      end else if (served && !busy) begin
         m_unconfirmed[l] = 1'b0;
       end
 
@@ -518,7 +532,7 @@ module bank_tb;
         m_persist[l] = 0;
         m_blank[l] = 17;
         m_settle[l] = 1'b1;
-      end else if (m_frame_active && m_enabled[l] && m_settle[l]) begin
+      end else if (served && m_enabled[l] && m_settle[l]) begin
         m_blank[l]--;
         m_settle[l] = m_blank[l] != 0;
       end else if (frame_link) begin
@@ -560,7 +574,7 @@ module bank_tb;
       if (settling) begin
         m_pending[l] = 0;
       end else begin
-        m_pending[l] = (m_frame_active ? 0 : m_pending[l]) + int'(arriving);
+        m_pending[l] = (served ? 0 : m_pending[l]) + int'(arriving);
         if (m_pending[l] > 3) m_pending[l] = 3;
       end
     end
@@ -585,9 +599,17 @@ module bank_tb;
     m_push_mask = push_valid ? enabled_next : 8'd0;
     m_push_active = push_valid;
     if (push_valid) m_push_slot = push_slot;
-    m_frame_active = frame_valid;
-    m_frame_busy = frame_busy;
-    m_frame_done = frame_done;
+    // Links 0 to 3 take a frame at the edge after its pulse, links 4 to 7 one edge later
+    if (serve_low) begin
+      m_high_busy = m_frame_busy[7:4];
+      m_high_done = m_frame_done[7:4];
+    end
+    m_serve_high = serve_low;
+    m_low_waiting = frame_valid || (m_low_waiting && !serve_low);
+    if (frame_valid) begin
+      m_frame_busy = frame_busy;
+      m_frame_done = frame_done;
+    end
     m_margin = margin;
     m_rtt_seen = m_rtt;
     m_rtt = rtt;
@@ -608,6 +630,8 @@ module bank_tb;
   int          echo_delay = 16;
   int          frame_phase = 0;
   int          frame_interval = 4;
+  bit          frame_pairs = 1'b0;     // two frames one cycle apart every 8 cycles
+  int          last_frame = 0;
   logic [7:0]  script_busy = '0;
   logic [7:0]  script_done = '0;
   logic [7:0]  echo_done_mask = '1;
@@ -669,13 +693,15 @@ module bank_tb;
         frame_valid <= #1 1'b1;
         frame_busy  <= #1 '0;
         frame_done  <= #1 '0;
-      end else if (frame_mode != FRAMES_OFF && (cycle - frame_phase) % frame_interval == 0) begin
+      end else if (frame_mode != FRAMES_OFF && (frame_pairs ? (cycle - frame_phase) % 8 < 2
+                                                            : (cycle - frame_phase) % frame_interval == 0)) begin
         logic [7:0] done_bits;
         done_bits = '0;
-        for (int k = 0; k < frame_interval; k++) begin
+        for (int k = 0; k < cycle - last_frame && k < 16; k++) begin
           done_bits |= (frame_mode == FRAMES_FRONT) ? fe_drain[(cycle - echo_delay - k) % 1024]
                                                     : echo_drain[(cycle - echo_delay - k) % 1024];
         end
+        last_frame = cycle;
         frame_valid <= #1 1'b1;
         if (frame_mode == FRAMES_SCRIPT) begin
           frame_busy <= #1 script_busy;
@@ -709,6 +735,7 @@ module bank_tb;
     ignore_flag = 1'b0;
     echo_done_mask <= #1 '1;
     frame_interval <= #1 4;
+    frame_pairs <= #1 1'b0;
     for (int l = 0; l < LINKS; l++) begin
       fe_readout[l] = readout_time + l * readout_step;
     end
@@ -1105,12 +1132,15 @@ module bank_tb;
     summary();
   endtask
 
-  // A front end that agrees, with dispatches that slip against the frame periods
+  // A front end that agrees, with dispatches that slip against the frame periods, and
+  // with dispatches in back-to-back pairs (interval 0)
   task automatic test_slip(input int interval);
-    start($sformatf("agreeing front end, a dispatch every %0d cycles", interval), 8'hff, 8, 4, 4, 1);
+    start((interval == 0) ? "agreeing front end, dispatches in back-to-back pairs"
+                          : $sformatf("agreeing front end, a dispatch every %0d cycles", interval), 8'hff, 8, 4, 4, 1);
     echo_delay <= #1 18;
     frame_phase <= #1 2;
-    frame_interval <= #1 interval;
+    frame_interval <= #1 (interval == 0) ? 4 : interval;
+    frame_pairs <= #1 interval == 0;
     frame_mode <= #1 FRAMES_FRONT;
     repeat (80) @(posedge clk);
     accepts(60, 6);
@@ -1288,6 +1318,8 @@ module bank_tb;
     if (test_name == "all" || test_name == "slip") begin
       test_slip(5);
       test_slip(3);
+      test_slip(2);
+      test_slip(0);
     end
     if (test_name == "all" || test_name == "ring") test_ring();
     if (errors == 0) begin
