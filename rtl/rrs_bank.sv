@@ -389,7 +389,6 @@ module rrs_bank #(
 
   // RECONCILIATION WINDOW
   logic [3:0]  rtt_frames;
-  logic [15:0] center_mask;
   logic [15:0] insert_mask;
   logic        rtt_longest;
   logic [3:0]  rtt_seen;
@@ -398,7 +397,6 @@ module rrs_bank #(
   logic [4:0]  blank_start;
 
   assign rtt_frames    = (rtt_q == 4'd0) ? 4'd1 : rtt_q;
-  assign center_mask   = 16'd1 << rtt_frames;
   assign rtt_longest   = rtt_frames == 4'd15;
   assign persist_limit = (persist_q == 4'd0) ? 4'd1 : persist_q;
   assign blank_start   = {1'b0, rtt_frames} + 5'd1;

@@ -270,6 +270,8 @@ module bank_tb;
     end
     for (int l = 0; l < LINKS; l++) begin
       int size;
+      int link_balance;
+      int link_excess;
       size = m_queue[l].size();
       if (dut.occupancy[l] > max_occupancy[l]) begin
         max_occupancy[l] = dut.occupancy[l];
@@ -300,8 +302,9 @@ module bank_tb;
         fail($sformatf("link %0d head %0d out of order, expected %0d", l, rtl_head_time[l], m_sequence[l][0]));
       end
       // The events that the front end can hold stay within the threshold
-      if (check_excess_limit && int'(dut.occupancy[l]) + ((int'($signed(dut.balance[l])) < -1) ? -int'($signed(dut.balance[l])) - 1 : 0)
-          > 64 - int'(margin)) begin
+      link_balance = $signed(dut.balance[l]);
+      link_excess = (link_balance < -1) ? -link_balance - 1 : 0;
+      if (check_excess_limit && int'(dut.occupancy[l]) + link_excess > 64 - int'(margin)) begin
         fail($sformatf("link %0d occupancy %0d and balance %0d pass the threshold", l, dut.occupancy[l],
                        $signed(dut.balance[l])));
       end
