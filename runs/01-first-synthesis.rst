@@ -4,8 +4,9 @@ First synthesis and the number of links
 The first synthesis of the whole block counted the cells that set ``LINKS``
 (design review R9). Both runs used the synthesis script of the flow with the
 slow corner (ss, 1.60 V, 100 C), ideal clocks and wires estimated by fanout,
-before scan, clock tree and repair. The RTL was that of commit 0d0bb8a, with
-``LINKS`` given as a parameter.
+before scan, clock tree and repair. The 48-link run used the RTL of commit
+2214457 and the 40-link run that of commit 0d0bb8a, with ``LINKS`` given as
+a parameter. The two differ only in the top level's ring chain.
 
 .. list-table::
    :header-rows: 1
