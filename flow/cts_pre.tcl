@@ -23,6 +23,7 @@ foreach inst [concat $::core_clk_trunk_cells $rx_fence_cells] {
 }
 # Launch flops get dont_touch after the tree is built, which refuses them.
 foreach inst $::tx_launch_cells {
+  $inst setPlacementStatus FIRM
   if {![[$inst getMaster] isSequential]} {
     $inst setDoNotTouch 1
   }

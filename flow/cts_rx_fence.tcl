@@ -63,8 +63,15 @@ set rx_capture_rise {}
 set rx_capture_fall {}
 set rx_old_inverters {}
 set rx_capture_flops {}
+set rx_idle_lanes {}
 foreach bterm $rx_lane_ports {
-  foreach d_pin [capture_pins [$bterm getNet]] {
+  set d_pins [capture_pins [$bterm getNet]]
+  if {[llength $d_pins] == 0} {
+    lappend rx_idle_lanes [$bterm getName]
+  } elseif {[llength $d_pins] != 2} {
+    error "busy-return lane [$bterm getName] reaches [llength $d_pins] capture flops, 2 expected"
+  }
+  foreach d_pin $d_pins {
     set flop [$d_pin getInst]
     lappend rx_capture_flops $flop
     set clock_pin [clock_iterm $flop]
@@ -83,8 +90,10 @@ foreach bterm $rx_lane_ports {
     }
   }
 }
-if {[llength $rx_capture_flops] != 26} {
-  error "expected 26 busy-return capture flops, found [llength $rx_capture_flops]"
+# A lane that the netlist leaves unread has no capture flops; it is told here
+# and fails the lane report.
+if {[llength $rx_idle_lanes] > 0} {
+  puts "rx fence: no capture flops on [join $rx_idle_lanes {, }]"
 }
 
 # FENCE BOX
@@ -183,6 +192,10 @@ set index 0
 foreach bterm $rx_lane_ports {
   set port_net [$bterm getNet]
   set d_pins [capture_pins $port_net]
+  if {[llength $d_pins] == 0} {
+    incr index
+    continue
+  }
   remove_lane_buffers $port_net
   foreach d_pin $d_pins {
     if {[$d_pin getNet] ne "NULL"} {

@@ -99,3 +99,17 @@ set ::core_clk_trunk_cells $trunk_cells
 foreach inst $trunk_cells {
   $inst setDoNotTouch 1
 }
+
+# TRUNK WIRES
+# Double width and spacing halve the resistance of the long trunk wires, which
+# set the slew at the tap buffer.
+if {[[ord::get_db_block] findNonDefaultRule core_clk_trunk] eq "NULL"} {
+  create_ndr -name core_clk_trunk -width *2 -spacing *2
+}
+foreach inst $trunk_cells {
+  set net [[output_iterm $inst] getNet]
+  if {[$net getName] ne [$tap_net getName]} {
+    assign_ndr -ndr core_clk_trunk -net [$net getName]
+  }
+}
+assign_ndr -ndr core_clk_trunk -net [$root_net getName]

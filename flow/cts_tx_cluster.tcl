@@ -221,41 +221,52 @@ foreach inverter $tx_old_clock_cells {
 }
 
 # PLACEMENT
-# One column per port, from the pin inward: XOR, then flops.
+# One row per port, from the pin inward: XOR, then each flop with its fanout
+# buffer, every cell beside the last.
 lassign [inward [lindex $tx_ports 0]] tx_in_x tx_in_y
 set tx_cells {}
 set along_values {}
+set fanout_of [dict create]
+foreach pair $tx_fanout_cells {
+  dict set fanout_of [lindex $pair 0] [lindex $pair 1]
+}
 foreach column $tx_columns {
   lassign $column bterm gates flops
   lassign [bterm_center $bterm] x y
   set along [expr {$tx_in_x == 0 ? $x : $y}]
   lappend along_values $along
-  set depth [dbu 3]
+  set row_cells {}
   foreach inst [concat $gates $flops] {
-    if {[lsearch $tx_cells $inst] >= 0} {
-      continue
+    if {$inst ni $tx_cells && $inst ni $row_cells} {
+      lappend row_cells $inst
+      if {[dict exists $fanout_of $inst]} {
+        lappend row_cells [dict get $fanout_of $inst]
+      }
     }
+  }
+  set depth [dbu 1]
+  foreach inst $row_cells {
+    set master [$inst getMaster]
+    set size [expr {$tx_in_x == 0 ? [$master getHeight] : [$master getWidth]}]
+    set near [expr {($tx_in_x == 0 ? $y : $x) + ($tx_in_x + $tx_in_y) * $depth}]
+    set far [expr {$near + ($tx_in_x + $tx_in_y) * $size}]
+    set low [expr {min($near, $far)}]
     if {$tx_in_x == 0} {
-      move_cell $inst $along [expr {$y + $tx_in_y * $depth}]
+      $inst setLocation [expr {int($along - [$master getWidth] / 2)}] [expr {int($low)}]
     } else {
-      move_cell $inst [expr {$x + $tx_in_x * $depth}] $along
+      $inst setLocation [expr {int($low)}] [expr {int($along - [$master getHeight] / 2)}]
     }
+    $inst setPlacementStatus PLACED
     lappend tx_cells $inst
-    set depth [expr {$depth + [dbu 12]}]
+    set depth [expr {$depth + $size + [dbu 1]}]
   }
 }
 set tx_mid [expr {([tcl::mathfunc::min {*}$along_values] + [tcl::mathfunc::max {*}$along_values]) / 2}]
 lassign [bterm_center [lindex $tx_ports 0]] x y
 if {$tx_in_x == 0} {
-  set tx_leaf_point [list $tx_mid [expr {$y + $tx_in_y * [dbu 40]}]]
+  set tx_leaf_point [list $tx_mid [expr {$y + $tx_in_y * [dbu 50]}]]
 } else {
-  set tx_leaf_point [list [expr {$x + $tx_in_x * [dbu 40]}] $tx_mid]
-}
-foreach pair $tx_fanout_cells {
-  lassign $pair flop fanout
-  lassign [inst_center $flop] x y
-  move_cell $fanout [expr {$x + $tx_in_x * [dbu 10]}] [expr {$y + $tx_in_y * [dbu 10]}]
-  lappend tx_cells $fanout
+  set tx_leaf_point [list [expr {$x + $tx_in_x * [dbu 50]}] $tx_mid]
 }
 move_cell $tx_leaf {*}$tx_leaf_point
 lappend tx_cells $tx_leaf
@@ -264,6 +275,29 @@ if {[info exists ::tx_inverter]} {
   move_cell $::tx_inverter [expr {$x + [dbu 6]}] $y
   lappend tx_cells $::tx_inverter
 }
+# EXCLUSIVE REGION
+# Legalizing moves other cells out of the cluster's rows, not the cluster away
+# from its pins.
+set tx_lo [expr {[tcl::mathfunc::min {*}$along_values] - [dbu 6]}]
+set tx_hi [expr {[tcl::mathfunc::max {*}$along_values] + [dbu 6]}]
+set tx_depth [dbu 60]
+lassign [bterm_center [lindex $tx_ports 0]] x y
+if {$tx_in_x == 0} {
+  set edge $y
+  set far [expr {$edge + $tx_in_y * $tx_depth}]
+  set tx_box [list $tx_lo [expr {min($edge, $far)}] $tx_hi [expr {max($edge, $far)}]]
+} else {
+  set edge $x
+  set far [expr {$edge + $tx_in_x * $tx_depth}]
+  set tx_box [list [expr {min($edge, $far)}] $tx_lo [expr {max($edge, $far)}] $tx_hi]
+}
+set tx_region [odb::dbRegion_create $block tx_cluster]
+$tx_region setRegionType EXCLUSIVE
+odb::dbBox_create $tx_region {*}$tx_box
+foreach inst $tx_cells {
+  $tx_region addInst $inst
+}
+
 # Repair keeps off these nets: hold buffers there would move a lane against
 # tx_fclk.
 foreach net $tx_launch_nets {

@@ -49,6 +49,10 @@ if {$setup_before < 0 || $hold_before < 0} {
   foreach net [$block getNets] {
     dict set nets_before [$net getName] [llength [$net getITerms]]
   }
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
 
   global_route -start_incremental
   repair_timing -setup_margin 0.02 -hold_margin 0.02
@@ -60,19 +64,35 @@ if {$setup_before < 0 || $hold_before < 0} {
     }
   }
 
-  # Nets whose pins changed lose their wires and are routed again.
-  set touched 0
+  # Nets with a new, resized or moved cell on them, and nets whose pins
+  # changed, lose their wires and are routed again.
+  set dirty [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set dirty [$net getName] $net
+        }
+      }
+    }
+  }
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr touched
+      dict set dirty $name $net
+    }
+  }
+  set touched [dict size $dirty]
+  dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
   global_route -end_incremental

@@ -29,7 +29,12 @@ report_line [format "%-12s %-6s %10s %10s %10s  %s" lane edge data_ns clock_ns d
 set rx_ports [lane_ports {^rx_(data\[\d+\]|frame)$}]
 set rx_rows 0
 foreach port $rx_ports {
-  foreach d_pin [capture_flops $port] {
+  set d_pins [capture_flops $port]
+  if {[llength $d_pins] == 0} {
+    report_line [format "%-12s %-6s %10s %10s %10s  %s" $port - - - - "no capture flop  MISS"]
+    set failed 1
+  }
+  foreach d_pin $d_pins {
     regexp {^(.*)/D$} $d_pin -> flop
     set clock_pin "$flop/CLK"
     if {![dict exists $parity $clock_pin]} {
@@ -63,8 +68,8 @@ foreach port $rx_ports {
     incr rx_rows
   }
 }
-if {[llength $rx_ports] != 13 || $rx_rows != 26} {
-  puts "ERROR: [llength $rx_ports] busy-return lanes with $rx_rows capture flops, 13 and 26 expected"
+if {[llength $rx_ports] != 13} {
+  puts "ERROR: [llength $rx_ports] busy-return lanes, 13 expected"
   exit 2
 }
 report_line ""

@@ -23,8 +23,9 @@ foreach port [lane_ports {^rx_(data\[\d+\]|frame)$}] {
     lappend clock_pins $clock_pin
   }
 }
-if {[llength $clock_pins] != 26} {
-  puts "ERROR: [llength $clock_pins] capture flops found, 26 expected"
+set missing [expr {26 - [llength $clock_pins]}]
+if {[llength $clock_pins] == 0} {
+  puts "ERROR: no capture flop found"
   exit 2
 }
 
@@ -54,7 +55,10 @@ report_line [format "latest insertion     %.3f ns  %s" $late_max $late_pin]
 report_line [format "earliest insertion   %.3f ns  %s" $early_min $early_pin]
 report_line [format "common path credit   %.3f ns  at %s" $credit $shared]
 report_line [format "spread               %.3f ns  (limit %.3f)" $spread $spread_limit]
-set failed [expr {$spread > $spread_limit}]
+set failed [expr {$spread > $spread_limit || $missing != 0}]
+if {$missing != 0} {
+  report_line "MISS rx_capture_flops [llength $clock_pins] found, 26 expected"
+}
 if {$failed} {
   report_line [format "MISS rx_fclk_spread %.2f ns against %.1f" $spread $spread_limit]
 }
