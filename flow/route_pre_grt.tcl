@@ -1,10 +1,13 @@
 # LAYERS
-# Lower layers carry the pin access, so they keep more of their tracks free.
+# Lower layers carry the pin access, so they keep some of their tracks free.
+# With 0.45 and 0.35 on met1 and met2 and 0.1 above, 254 gcell edges
+# overflowed at the mouths of the channels between the east SRAMs; these
+# values leave none.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.15
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 
 # TIE CELLS
 # A tie cell abutting some cells breaks npc.2, so it keeps a site free on each side.
