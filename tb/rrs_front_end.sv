@@ -99,18 +99,25 @@ module rrs_front_end (
   endfunction
 
   // REQUEST RECEIVER
-  // A bit seen in lane cycle c of a frame that starts at core edge F arrives at edge F + c.
-  int request_phase = 4;
+  // The front end acts on a request frame once it is complete, so every link of a frame
+  // that starts at core edge F takes its event at edge F + 3.
+  int               request_phase = 4;
+  logic [LINKS-1:0] request_bits = '0;
 
   always @(posedge tx_fclk) begin
-    if (tx_frame === 1'b1)
+    if (tx_frame === 1'b1) begin
       request_phase = 0;
+      request_bits = '0;
+    end
     if (request_phase < 4) begin
       for (int lane = 0; lane < 12; lane++)
-        if (tx_data[lane] === 1'b1 && listen) begin
-          requests[4*lane + request_phase]++;
-          take_event(4*lane + request_phase, cycle);
-        end
+        request_bits[4*lane + request_phase] = tx_data[lane] === 1'b1;
+      if (request_phase == 3 && listen)
+        for (int link = 0; link < LINKS; link++)
+          if (request_bits[link]) begin
+            requests[link]++;
+            take_event(link, cycle);
+          end
       request_phase++;
     end
   end

@@ -77,7 +77,7 @@ module rrs_tb;
   real   ring_period_ns = 50.0;
   real   ring_phase_ns = 0.0;
   real   reset_ns = 200.0;                         // the specification's minimum reset length
-  int    base_rtt = 2;                             // round trip in frames with no link delay
+  int    base_rtt = 3;                             // round trip in frames with no link delay
   realtime deadline_ns = 1.0e6;
 
   // MISSES
@@ -352,8 +352,8 @@ module rrs_tb;
     if (expected_throttle >= 0 && throttle_seen[index] != expected_throttle) begin
       port_misses++;
       if (port_misses <= 10)
-        miss($sformatf("throttle %0d in the cycle after edge %0d with %0d words and a hold of %0d",
-                       throttle_seen[index], c, level, hold));
+        miss($sformatf("throttle %0d in the cycle after edge %0d with %0d words, %0d at the head before, and a hold of %0d",
+                       throttle_seen[index], c, level, queue_before, hold));
     end
   endfunction
 
@@ -893,12 +893,17 @@ module rrs_tb;
       set_readout(link, value);
   endtask
 
+  // Newly enabled links get a few frames before traffic, while the front end is transmitting.
   task automatic set_enables(logic [LINKS-1:0] mask);
+    bit added;
+    added = (mask & ~enabled) != '0;
     for (int bank = 0; bank < banks; bank++)
       if (mask[8*bank +: 8] != enabled[8*bank +: 8]) begin
         ring_write(bank_address(bank, 0), 32'(mask[8*bank +: 8]), 32'(mask[8*bank +: 8]));
         enabled[8*bank +: 8] = mask[8*bank +: 8];
       end
+    if (added && front_end.transmit)
+      wait_cycles(4 * (rtt + 4));
   endtask
 
   // WAITS
@@ -1020,6 +1025,24 @@ module rrs_tb;
     for (int link = 0; link < links; link++)
       if (counts[link] != 0)
         miss($sformatf("%s: link %0d counted %0d mismatches", when, link, counts[link]));
+  endtask
+
+  // A gap in the frames can split a done from its drain at either end of the gap, which
+  // leaves the balance one off and may cost a link one or two mismatches. After that the
+  // link must agree again.
+  task automatic expect_recovery(string when);
+    int counts [LINKS];
+    read_mismatches(counts);
+    for (int link = 0; link < links; link++)
+      if (counts[link] > 2)
+        miss($sformatf("%s: link %0d counted %0d mismatches", when, link, counts[link]));
+    clear_mismatches();
+    offer(150, 6, 6);
+    wait_accepted(3000);
+    wait_issued(200);
+    wait_drained(300);
+    settle_frames();
+    expect_no_mismatch({when, ", after recovery"});
   endtask
 
   task automatic clear_mismatches();
@@ -1821,21 +1844,17 @@ module rrs_tb;
         frames_after - frames_before < front_end.frames_sent - sent_before - 8)
       miss($sformatf("receive reset: %0d frames sent, %0d counted", front_end.frames_sent - sent_before,
                      frames_after - frames_before));
-    expect_no_mismatch("after a receive reset in traffic");
+    expect_recovery("after a receive reset in traffic");
 
     // ring reset alone in traffic and in the middle of a request
     offer(1000000, 6);
-    fork
-      begin
-        byte unsigned request [$];
-        request = '{8'h02, 8'h00, 8'h01};
-        ring_send(request);
-      end
-      begin
-        wait_ring_cycles(2);
-        pulse_reset(4, reset_ns);
-      end
-    join
+    ring_request = '{8'h02, 8'h00, 8'h01};
+    ring_wants_reply = 0;
+    ring_posted++;
+    wait_ring_cycles(2);
+    pulse_reset(4, reset_ns);
+    while (ring_served != ring_posted)
+      @(posedge ring_clk);
     wait_ring_cycles(4);
     ring_write(ADDRESS_MARGIN, 9, 9);
     margin = 9;
@@ -1895,42 +1914,52 @@ module rrs_tb;
     bit answered;
     byte unsigned status;
     logic [31:0] data;
-    // receive reset in each cycle of a FIFO write
-    bring_up_all();
-    for (int offset = 0; offset < 12; offset++) begin
-      read_register(ADDRESS_FRAMES, frames_before);
-      sent_before = front_end.frames_sent;
-      @(posedge rx_fclk);
-      while (front_end.frame_phase != 0)
+    // Receive reset and core reset in each cycle of a FIFO write and read. One frame is
+    // sent, the reset falls a number of rx_fclk or core_clk cycles after its last edge, and
+    // then three more frames follow. The first frame is counted or dropped whole, and the
+    // three are counted exactly.
+    front_end.transmit = 0;
+    wait_cycles(40);
+    for (int which = 2; which >= 1; which--)
+      for (int offset = 0; offset < 12; offset++) begin
+        int single;
+        read_register(ADDRESS_FRAMES, frames_before);
+        sent_before = front_end.frames_sent;
         @(posedge rx_fclk);
-      repeat (offset) @(posedge rx_fclk);
-      #(rx_period_ns * 0.3);
-      pulse_reset(2, reset_ns);
-      wait_cycles(48);
-      read_register(ADDRESS_FRAMES, frames_after);
-      if (frames_after - frames_before > front_end.frames_sent - sent_before)
-        miss($sformatf("receive reset at offset %0d: %0d frames sent, %0d counted",
-                       offset, front_end.frames_sent - sent_before, frames_after - frames_before));
-    end
-    settle_frames();
-    expect_no_mismatch("after receive resets at every FIFO write cycle");
-
-    // core reset in each cycle of a FIFO read
-    for (int offset = 0; offset < 8; offset++) begin
-      @(posedge rx_fclk);
-      while (front_end.frame_phase != 0)
-        @(posedge rx_fclk);
-      repeat (offset) @(posedge core_clk);
-      #(period_ns * 0.6);
-      pulse_reset(1, reset_ns);
-      wait_ready(16);
-      front_end_reset();
-      wait_cycles(40);
-      read_register(ADDRESS_FRAMES, frames_after);
-      if (frames_after > 16)
-        miss($sformatf("core reset at offset %0d: %0d frames counted in 40 cycles", offset, frames_after));
-    end
-
+        while (front_end.frame_phase != 1)
+          @(posedge rx_fclk);
+        front_end.frame_budget = 1;
+        front_end.transmit = 1;
+        while (front_end.frames_sent == sent_before)
+          @(posedge rx_fclk);
+        front_end.transmit = 0;
+        if (which == 2)
+          repeat (offset) @(posedge rx_fclk);
+        else
+          repeat (offset) @(posedge core_clk);
+        #(period_ns * 0.4);
+        pulse_reset(which, reset_ns);
+        if (which == 1) begin
+          wait_ready(16);
+          frames_before = 0;
+        end
+        wait_cycles(40);
+        read_register(ADDRESS_FRAMES, frames_after);
+        single = frames_after - frames_before;
+        if (single < 0 || single > (which == 2 ? 1 : 0))
+          miss($sformatf("%s reset %0d cycles after a frame: frames counter moved by %0d",
+                         which == 2 ? "receive" : "core", offset, single));
+        front_end.frame_budget = 3;
+        front_end.transmit = 1;
+        wait_cycles(4 * 8);
+        front_end.transmit = 0;
+        wait_cycles(24);
+        read_register(ADDRESS_FRAMES, frames_before);
+        if (frames_before - frames_after != 3)
+          miss($sformatf("%s reset %0d cycles after a frame: three frames later counted as %0d",
+                         which == 2 ? "receive" : "core", offset, frames_before - frames_after));
+      end
+    front_end.frame_budget = -1;
   endtask
 
   // ring reset and core reset in each cycle of a ring access
@@ -1976,23 +2005,22 @@ module rrs_tb;
     reply_bytes.delete();
   endtask
 
-  task automatic scramble_inputs(int cycles);
-    front_end.scramble = 1;
-    drive_mode = DRIVE_RANDOM;
-    fork
-      begin
-        repeat (cycles / 4) begin
-          @(negedge ring_clk);
-          ring_in_valid = 1'($urandom);
-          ring_in_data = 8'($urandom);
-        end
-      end
-      wait_cycles(cycles);
-    join
-    ring_in_valid = 1'b0;
-    drive_mode = DRIVE_IDLE;
-    acc_valid = 1'b0;
-    front_end.scramble = 0;
+  bit scramble_ring = 0;
+
+  always @(negedge ring_clk)
+    if (scramble_ring) begin
+      ring_in_valid = 1'($urandom);
+      ring_in_data = 8'($urandom);
+    end
+
+  task automatic scramble_inputs(bit active);
+    front_end.scramble = active;
+    scramble_ring = active;
+    drive_mode = active ? DRIVE_RANDOM : DRIVE_IDLE;
+    if (!active) begin
+      ring_in_valid = 1'b0;
+      acc_valid = 1'b0;
+    end
   endtask
 
   // RESETS FROM A RANDOM STATE
@@ -2003,22 +2031,53 @@ module rrs_tb;
       checking = 0;
       ring_checking = 0;
       tx_timing_check = 0;
-      scramble_inputs($urandom_range(40, 400));
+      // random inputs, then each reset at its minimum length from a random start, in
+      // time order; the inputs go quiet once the first reset is asserted
+      scramble_inputs(1);
+      wait_cycles($urandom_range(40, 400));
       for (int which = 0; which < 3; which++)
         starts[which] = $urandom_range(0, 400) * 1.0;
-      fork
-        begin #(starts[0]); core_rst_n = 1'b0; #(reset_ns); core_rst_n = 1'b1; end
-        begin #(starts[1]); rx_rst_n = 1'b0; #(reset_ns); rx_rst_n = 1'b1; end
-        begin #(starts[2]); ring_rst_n = 1'b0; #(reset_ns); ring_rst_n = 1'b1; end
-        begin
-          drive_mode = DRIVE_RANDOM;
-          front_end.scramble = 1;
-          #(starts[0] < starts[1] ? starts[0] : starts[1]);
-          drive_mode = DRIVE_IDLE;
-          front_end.scramble = 0;
+      begin
+        real now_ns;
+        real next_ns;
+        bit asserted [3];
+        bit released [3];
+        asserted = '{0, 0, 0};
+        released = '{0, 0, 0};
+        now_ns = 0.0;
+        for (int step = 0; step < 6; step++) begin
+          int chosen;
+          bit assertion;
+          next_ns = 1.0e9;
+          chosen = 0;
+          assertion = 0;
+          for (int which = 0; which < 3; which++) begin
+            if (!asserted[which] && starts[which] < next_ns) begin
+              next_ns = starts[which];
+              chosen = which;
+              assertion = 1;
+            end
+            if (asserted[which] && !released[which] && starts[which] + reset_ns < next_ns) begin
+              next_ns = starts[which] + reset_ns;
+              chosen = which;
+              assertion = 0;
+            end
+          end
+          #(next_ns - now_ns);
+          now_ns = next_ns;
+          if (assertion) begin
+            asserted[chosen] = 1;
+            scramble_inputs(0);
+          end else begin
+            released[chosen] = 1;
+          end
+          case (chosen)
+            0: core_rst_n = !assertion;
+            1: rx_rst_n = !assertion;
+            default: ring_rst_n = !assertion;
+          endcase
         end
-      join
-      acc_valid = 1'b0;
+      end
       scoreboard_clear();
       configuration_defaults();
       front_end_reset();
@@ -2138,7 +2197,7 @@ module rrs_tb;
     wait_issued(200);
     wait_drained(200);
     settle_frames();
-    expect_no_mismatch("after frame loss in traffic");
+    expect_recovery("after frame loss in traffic");
 
     // the error counters saturate at 255
     front_end.transmit = 1;
@@ -2322,6 +2381,32 @@ module rrs_tb;
   endtask
 
   // MAIN
+  bit clocks_ready = 0;
+
+  initial begin
+    while (!clocks_ready)
+      #0.01;
+    run_core_clock();
+  end
+
+  initial begin
+    while (!clocks_ready)
+      #0.01;
+    run_rx_clock();
+  end
+
+  initial begin
+    while (!clocks_ready)
+      #0.01;
+    run_ring_clock();
+  end
+
+  initial begin
+    while (!clocks_ready)
+      #0.01;
+    run_core_cycles();
+  end
+
   localparam string TESTS [10] = '{"workload", "holds", "review", "reconcile", "resets", "reset_random",
                                    "frames", "ring", "bursts", "exact7"};
   int selected = -1;
@@ -2341,12 +2426,7 @@ module rrs_tb;
     front_end.quarter_ns = rx_period_ns / 4.0;
     note($sformatf("core_clk %0.3f ns, rx_fclk phase %0.3f ns, ring_clk phase %0.3f ns",
                    period_ns, rx_phase_ns, ring_phase_ns));
-    fork
-      run_core_clock();
-      run_rx_clock();
-      run_ring_clock();
-      run_core_cycles();
-    join_none
+    clocks_ready = 1;
     foreach (TESTS[index])
       if (TESTS[index] == test)
         selected = index;
