@@ -89,13 +89,20 @@ if {$setup_before < 0 || $hold_before < 0} {
     }
   }
   set touched [dict size $dirty]
+  global_route -end_incremental
+  if {$touched == 0} {
+    # What fails is out of repair's reach (dont_touch launch paths, for one):
+    # the routed database stays as it was.
+    puts $report "repair changed no cell: nothing rerouted"
+    close $report
+    exit 0
+  }
   dict for {name net} $dirty {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
   global_connect
   detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 0
   puts $report "rerouted nets: $touched"

@@ -55,12 +55,14 @@ report_line [format "latest insertion     %.3f ns  %s" $late_max $late_pin]
 report_line [format "earliest insertion   %.3f ns  %s" $early_min $early_pin]
 report_line [format "common path credit   %.3f ns  at %s" $credit $shared]
 report_line [format "spread               %.3f ns  (limit %.3f)" $spread $spread_limit]
-set failed [expr {$spread > $spread_limit || $missing != 0}]
+set failed 0
 if {$missing != 0} {
   report_line "MISS rx_capture_flops [llength $clock_pins] found, 26 expected"
+  set failed 1
 }
-if {$failed} {
+if {$spread > $spread_limit} {
   report_line [format "MISS rx_fclk_spread %.2f ns against %.1f" $spread $spread_limit]
+  set failed 1
 }
 report_line [expr {$failed ? "FAIL" : "PASS"}]
 write_report $::env(RRS_REPORT)
