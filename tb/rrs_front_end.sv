@@ -93,7 +93,8 @@ module rrs_front_end (
       peak[link] = pending_count[link];
     if (check_limit && pending_count[link] > occupancy_limit) begin
       misses++;
-      $display("BENCH FAIL front end, cycle %0d: link %0d holds %0d events, above the limit of %0d",
+      if (misses <= 10)
+        $display("BENCH FAIL front end, cycle %0d: link %0d holds %0d events, above the limit of %0d",
                cycle, link, pending_count[link], occupancy_limit);
     end
   endfunction
@@ -141,8 +142,10 @@ module rrs_front_end (
       end
     end
     if (clear) begin
-      for (int link = 0; link < LINKS; link++)
+      for (int link = 0; link < LINKS; link++) begin
         done_seen[link] = 0;
+        peak[link] = 0;
+      end
       clear = 0;
     end
   end

@@ -83,10 +83,13 @@ module rrs_tb;
   // MISSES
   int misses = 0;
 
+  // every miss counts, and the first 200 are printed
   function automatic void miss(string message);
     misses++;
-    $display("BENCH FAIL %s, cycle %0d, %0t: %s", test, cycle, $realtime, message);
-    $fflush();
+    if (misses <= 200) begin
+      $display("BENCH FAIL %s, cycle %0d, %0t: %s", test, cycle, $realtime, message);
+      $fflush();
+    end
   endfunction
 
   function automatic void note(string message);
@@ -112,10 +115,6 @@ module rrs_tb;
       if ($realtime > deadline_ns) begin
         $display("BENCH FAIL %s: watchdog at %0t", test, $realtime);
         $fatal(1, "watchdog");
-      end
-      if (misses > 60) begin
-        $display("BENCH FAIL %s: stopped after %0d misses", test, misses);
-        $fatal(1, "too many misses");
       end
     end
   end
@@ -238,6 +237,9 @@ module rrs_tb;
   int          issued_sum [2];                   // issues up to cycle c, c - 1
   bit          holds_known = 1;
   int          port_misses = 0;
+  int          decision_misses = 0;
+  int          limit_misses = 0;
+  int          vector_total = 0;
 
   // request lane decoder
   int               lane_phase = 4;
@@ -395,6 +397,8 @@ module rrs_tb;
       if (enabled[link] && model_occ[link] > peak)
         peak = model_occ[link];
       if ((exact_check || relaxed_check) && enabled[link] && model_occ[link] > high)
+        limit_misses++;
+      if ((exact_check || relaxed_check) && enabled[link] && model_occ[link] > high && limit_misses <= 10)
         miss($sformatf("link %0d holds %0d events after edge %0d, above depth less margin (%0d)",
                        link, model_occ[link], edge_number, high));
     end
@@ -450,9 +454,13 @@ module rrs_tb;
         if (full_state(edge_number - 2) == 0 && first_bad < 0)
           first_bad = edge_number;
       if (exact_check && first_bad >= 0)
+        decision_misses++;
+      if (exact_check && first_bad >= 0 && decision_misses <= 10)
         miss($sformatf("accept of edge %0d held at edge %0d although no enabled link was at %0d events",
                        taken.edge_number, first_bad, threshold()));
       if (full_state(decision - 2) == 1)
+        decision_misses++;
+      if (full_state(decision - 2) == 1 && decision_misses <= 10)
         miss($sformatf("accept of edge %0d issued at edge %0d while a link held %0d events",
                        taken.edge_number, decision, threshold()));
     end
@@ -974,6 +982,7 @@ module rrs_tb;
     tx_timing_check = 1;
     wait_ring_cycles(4);
     read_size();
+    front_end.clear = 1;
   endtask
 
   task automatic read_size();
@@ -1322,7 +1331,7 @@ module rrs_tb;
       if (open_accepts.size() > peak_open)
         peak_open = open_accepts.size();
     end
-    wait_issued(400);
+    wait_issued(3000);
     note($sformatf("%0d held accepts, %0d hold decisions, %0d throttle cycles, %0d cycles with acc_ready low, queue peak %0d",
                    held_accepts, expected_holds, throttle_high_cycles, ready_low_cycles, peak_open));
     if (held_accepts == 0 || throttle_high_cycles == 0 || ready_low_cycles == 0)
