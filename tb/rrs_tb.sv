@@ -181,8 +181,10 @@ module rrs_tb;
     margin = 4;
     rtt = 4;
     persist = 2;
-    for (int link = 0; link < LINKS; link++)
+    for (int link = 0; link < LINKS; link++) begin
       readout[link] = 6;
+      front_end.readout[link] = 6;
+    end
   endfunction
 
   // SCOREBOARD STATE
@@ -1070,7 +1072,7 @@ module rrs_tb;
     logic [31:0] data;
     for (int number = first; number < first + count; number++) begin
       logic [31:0] expected;
-      if (number < 0 || number >= issued_words.size())
+      if (number < 0 || number >= issued_words.size() || number < issued_words.size() - 1024)
         continue;
       expected = {issued_words[number], 8'(number)};
       ring_read(16'(ADDRESS_HISTORY + number % 1024), data);
@@ -1305,8 +1307,7 @@ module rrs_tb;
     expect_register(ADDRESS_ALIGN_ERRORS, 0, "alignment errors");
     for (int bank = 0; bank < banks; bank++)
       expect_occupancy(8 * bank + bank, 0, "after the workload");
-    expect_history(0, 4);
-    expect_history(issue_count - 1030, 8);
+    expect_history(issue_count - 1024, 8);
     expect_history(issue_count - 24, 24);
   endtask
 
