@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import rrs_model as model  # noqa: E402
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-REFILL_ORDERS = ("round_robin", "low_first", "high_first")
+REFILL_ORDERS = ("rtl", "round_robin", "low_first", "high_first")
 
 
 # STIMULUS

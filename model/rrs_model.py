@@ -83,6 +83,10 @@ class Link:
         self.balance = 0
         self.persist = 0
         self.blank = 0
+        self.settle = False
+        self.armed = False
+        self.pending = 0
+        self.unconfirmed = False
         self.busy_history = [False] * HISTORY_FRAMES
         self.drain_history = [False] * HISTORY_FRAMES
         self.drained = False
@@ -92,8 +96,9 @@ class Link:
         return len(self.times)
 
     @property
-    def excess(self):
-        return max(0, -self.balance - 1)
+    def flag_term(self):
+        """Occupancy plus max(0, -balance): one step of a slow front end is counted ahead."""
+        return self.occupancy + max(0, -self.balance)
 
 
 class Bank:
@@ -103,10 +108,20 @@ class Bank:
         self.links = [Link() for _ in range(LINKS_PER_BANK)]
         self.now = now & TIME_MASK
         self.flag = False
-        self.slot_count = 0
-        self.slot_history = [0] * HISTORY_FRAMES
+        self.push_history = [False] * HISTORY_FRAMES
+        self.period_push = False
         self.mismatch = [False] * LINKS_PER_BANK
         self.drains = []
+        # settings as the bank registers them, one edge after the global registers
+        self.margin = config.margin
+        self.rtt = config.rtt
+        self.rtt_seen = config.rtt
+        self.persist = config.persist
+        # dispatch schedule: links 0 to 3 at the edge after the pulse, links 4 to 7 one edge later
+        self.low_waiting = False
+        self.serve_high = False
+        self.frame = (0, 0)
+        self.high = (0, 0)
 
     def link_number(self, local):
         return self.index * LINKS_PER_BANK + local
@@ -117,10 +132,13 @@ class Bank:
     def readout(self, local):
         return effective_readout(self.config.readout[self.link_number(local)])
 
+    def threshold(self):
+        return DEPTH - self.margin
+
     def full(self):
-        threshold = self.config.threshold()
+        threshold = self.threshold()
         for local, link in enumerate(self.links):
-            if self.enabled(local) and link.occupancy + link.excess >= threshold:
+            if self.enabled(local) and (link.flag_term >= threshold or link.unconfirmed):
                 return True
         return False
 
@@ -132,107 +150,156 @@ class Bank:
 
     def edge(self, push_mask, frame):
         """One core_clk edge. push_mask: links of the push applied at this edge
-        (None when none), frame: (busy, done) dispatched in this cycle or None."""
+        (None when none), frame: (busy, done) of a dispatch pulse in the cycle
+        before this edge, or None."""
+        threshold = self.threshold()
         flag_next = self.full()
         self.drains = []
         mismatch = [False] * LINKS_PER_BANK
-        rtt = effective_small(self.config.rtt)
-        persist_limit = effective_small(self.config.persist)
+        rtt = effective_small(self.rtt)
+        persist_limit = effective_small(self.persist)
+        rtt_changed = self.rtt != self.rtt_seen
         window = [index for index in (rtt - 1, rtt, rtt + 1) if 0 <= index < HISTORY_FRAMES]
         period_end = (self.now & (FRAME_CYCLES - 1)) == FRAME_CYCLES - 1
-        slot_next = self.slot_count
-        if push_mask is not None:
-            slot_next = (self.slot_count + 1) & SLOT_MASK
+        pushes_since = int(self.period_push) + sum(self.push_history[:rtt + 1])
+        serve_low = self.low_waiting and not self.serve_high
 
         for local, link in enumerate(self.links):
             if not self.enabled(local):
                 continue
+            settle_before = link.settle
 
-            # DRAIN
-            occupancy_before = link.occupancy
-            time_drain = False
-            if link.times:
-                if link.kill > 0:
-                    link.times.popleft()
-                    link.kill -= 1
-                    link.tail = (link.tail - self.readout(local)) & TIME_MASK
-                elif signed16(self.now - link.times[0]) >= 0:
-                    link.times.popleft()
-                    time_drain = True
-                    self.drains.append(self.link_number(local))
-            older_events = link.occupancy
-
-            # PUSH
+            # DRAIN AND PUSH
+            occupancy = link.occupancy
             pushed = push_mask is not None and bool(push_mask >> local & 1)
-            if pushed:
-                completion = self.completion(occupancy_before, link.tail, local)
-                link.times.append(completion)
-                link.tail = completion
+            killing = link.kill > 0
+            forced = killing and not pushed and occupancy > 0
+            due = occupancy > 0 and signed16(self.now - link.times[0]) >= 0
+            time_drain = due and not killing
+            drain = forced or time_drain
+            completion = self.completion(occupancy, link.tail, local)
 
             # RECONCILIATION
-            if frame is not None:
-                busy = bool(frame[0] >> local & 1)
-                done = bool(frame[1] >> local & 1)
-                if link.blank > 0:
-                    link.blank -= 1
-                else:
-                    model_busy_any = any(link.busy_history[i] for i in window)
-                    model_busy_all = all(link.busy_history[i] for i in window)
-                    busy_disagree = busy and not model_busy_any
-                    idle_disagree = not busy and model_busy_all
-                    idle_applied = False
-                    if busy_disagree or idle_disagree:
-                        link.persist += 1
-                        if link.persist >= persist_limit:
-                            link.persist = 0
-                            link.blank = rtt + 1
-                            mismatch[local] = True
-                            if busy_disagree:
-                                if occupancy_before == 0 and not pushed:
-                                    phantom = (self.now + self.readout(local)) & TIME_MASK
-                                    link.times.append(phantom)
-                                    link.tail = phantom
-                                    flag_next = True
-                            else:
-                                issued_since = (self.slot_count - self.slot_history[rtt]) & SLOT_MASK
-                                link.kill = max(older_events - issued_since, 0)
-                                link.balance = 0
-                                idle_applied = True
-                    else:
-                        link.persist = 0
-                    if not idle_applied:
-                        excess_before = link.excess
-                        step = (1 if done else 0) - (1 if link.drain_history[rtt] else 0)
-                        link.balance = max(-BALANCE_LIMIT, min(BALANCE_LIMIT, link.balance + step))
-                        # a done kill needs an event that is not already marked
-                        if link.balance >= persist_limit and link.kill < older_events:
-                            link.kill += 1
-                            link.balance -= 1
-                            mismatch[local] = True
-                        if link.excess > excess_before:
-                            mismatch[local] = True
-                            flag_next = True
+            served = serve_low if local < 4 else self.serve_high
+            source = self.frame if local < 4 else self.high
+            busy = bool(source[0] >> local & 1)
+            done = bool(source[1] >> local & 1)
+            active = served and not link.settle and not rtt_changed
+            check = active and link.blank == 0
+            busy_any = any(link.busy_history[i] for i in window)
+            busy_all = all(link.busy_history[i] for i in window)
+            busy_disagree = busy and not busy_any
+            idle_disagree = not busy and busy_all
+            correct = check and (busy_disagree or idle_disagree) and link.persist + 1 >= persist_limit
+            phantom = correct and busy_disagree and occupancy == 0 and not pushed
+            stale_kill = correct and idle_disagree
+            idle_agree = active and not busy and not done and link.pending == 0 and not busy_any
+            step = active and link.armed and not stale_kill and not idle_agree
+            credit = 1 if phantom and link.balance < 0 else 0
+            balance_new = max(-BALANCE_LIMIT, min(BALANCE_LIMIT,
+                                                 link.balance + int(done) - link.pending + credit))
+            lower = step and balance_new < link.balance
+            done_kill = step and balance_new >= persist_limit and link.kill < occupancy
+            if correct or done_kill or (lower and balance_new < -1):
+                mismatch[local] = True
+            if (phantom or lower) and occupancy + int(phantom) + max(0, -balance_new) >= threshold:
+                flag_next = True
 
-            # FRAME HISTORY
-            if time_drain:
-                link.drained = True
+            if drain:
+                link.times.popleft()
+                if time_drain:
+                    self.drains.append(self.link_number(local))
+            if pushed or phantom:
+                link.times.append(completion)
+                link.tail = completion
+            elif forced:
+                link.tail = (link.tail - self.readout(local)) & TIME_MASK
+
+            if stale_kill:
+                link.kill = max(0, occupancy - pushes_since - int(drain))
+            elif idle_agree:
+                link.kill = 0
+            else:
+                link.kill = link.kill - int(forced) + int(done_kill)
+
+            if served and not busy:
+                link.unconfirmed = False
+
+            arriving = False
             if period_end:
                 link.busy_history = [link.occupancy != 0] + link.busy_history[:-1]
-                link.drain_history = [link.drained] + link.drain_history[:-1]
+                link.drain_history = [link.drained or time_drain] + link.drain_history[:-1]
                 link.drained = False
+                arriving = link.drain_history[rtt]
+            else:
+                link.drained = link.drained or time_drain
+
+            if rtt_changed:
+                link.balance = 0
+                link.armed = False
+                link.persist = 0
+                link.blank = 17
+                link.settle = True
+            elif served and link.settle:
+                link.blank -= 1
+                link.settle = link.blank != 0
+            elif active:
+                if link.blank != 0:
+                    link.blank -= 1
+                elif correct:
+                    link.blank = rtt + 1
+                    link.persist = 0
+                else:
+                    link.persist = link.persist + 1 if busy_disagree or idle_disagree else 0
+                if stale_kill or idle_agree:
+                    link.balance = 0
+                elif link.armed:
+                    link.balance = balance_new - 1 if done_kill else balance_new
+                link.armed = link.armed or idle_agree
+
+            if settle_before or rtt_changed:
+                link.pending = 0
+            else:
+                link.pending = min(3, (0 if served else link.pending) + int(arriving))
 
         if period_end:
-            self.slot_history = [slot_next] + self.slot_history[:-1]
-        self.slot_count = slot_next
+            self.push_history = [self.period_push or push_mask is not None] + self.push_history[:-1]
+            self.period_push = False
+        elif push_mask is not None:
+            self.period_push = True
         self.flag = flag_next
         self.mismatch = mismatch
         self.now = (self.now + 1) & TIME_MASK
 
-    def set_enable(self, local, value):
+        if serve_low:
+            self.high = (self.frame[0] >> 4 & 0xF) << 4, (self.frame[1] >> 4 & 0xF) << 4
+        self.serve_high = serve_low
+        self.low_waiting = frame is not None or (self.low_waiting and not serve_low)
+        if frame is not None:
+            self.frame = frame
+        self.margin = self.config.margin
+        self.rtt_seen = self.rtt
+        self.rtt = self.config.rtt
+        self.persist = self.config.persist
+
+    def set_enable(self, local, value, confirmed=False):
+        """A write of the enable bit. A link that starts holds the flag until a
+        dispatched frame reports it not busy, unless it is confirmed already."""
+        link = self.links[local]
         if not value:
-            self.links[local].clear()
+            link.clear()
         elif not self.enabled(local):
-            self.links[local].clear()
+            link.clear()
+            link.armed = True
+            link.unconfirmed = not confirmed
+            self.flag = self.flag or not confirmed
+
+    def settle_settings(self):
+        """Take the global settings at once, as before traffic starts."""
+        self.margin = self.config.margin
+        self.rtt = self.config.rtt
+        self.rtt_seen = self.config.rtt
+        self.persist = self.config.persist
 
 
 # CORE
@@ -298,7 +365,8 @@ class Core:
     # EDGE
     def edge(self, acc_valid, acc_data=0, frame=None):
         """Advance one core_clk edge with the inputs held in the cycle before it.
-        frame: (busy48, done48) dispatched to the banks in this cycle, or None."""
+        frame: (busy48, done48) of a dispatch pulse in this cycle, or None. Links 0
+        to 3 of each bank take it at the next edge, links 4 to 7 one edge later."""
         taken = bool(acc_valid) and self.ready()
         head = self.queue[0] if self.queue else None
         any_flag = self.any_flag()
@@ -376,6 +444,9 @@ class Core:
         for address, value in self.pending_writes:
             self._apply_write(address, value)
         self.pending_writes = []
+        # an enable write that lands at this edge is seen by the push registered here
+        if self.push is not None:
+            self.push = (self.push[0], self.push[1], self.enable_mask())
         self.edge_count += 1
         return taken
 
@@ -433,10 +504,14 @@ class Core:
         self.pending_writes.append((address, value & 0xFFFFFFFF))
 
     def configure(self, address, value):
-        """Apply a write at once, as the ring does before traffic starts."""
-        self._apply_write(address, value & 0xFFFFFFFF)
+        """Apply a write at once, as the ring does before traffic starts. A link
+        enabled here is confirmed, as after the idle frames that the testbench
+        runs before the first cycle record."""
+        self._apply_write(address, value & 0xFFFFFFFF, confirmed=True)
+        for bank in self.banks:
+            bank.settle_settings()
 
-    def _apply_write(self, address, value):
+    def _apply_write(self, address, value, confirmed=False):
         if address == ADDRESS_MARGIN:
             self.config.margin = min(value, MARGIN_MAX)
         elif address == ADDRESS_RTT:
@@ -455,10 +530,13 @@ class Core:
             if offset == 0x00:
                 for local in range(LINKS_PER_BANK):
                     enable = bool(value >> local & 1)
-                    bank.set_enable(local, enable)
+                    bank.set_enable(local, enable, confirmed)
                     self.config.enable[bank.link_number(local)] = enable
             elif 0x08 <= offset < 0x10:
-                self.config.readout[bank.link_number(offset - 0x08)] = effective_readout(value)
+                # only a disabled link takes a new readout time
+                link = bank.link_number(offset - 0x08)
+                if not self.config.enable[link]:
+                    self.config.readout[link] = effective_readout(value)
         elif ADDRESS_MISMATCH_BASE <= address < ADDRESS_MISMATCH_BASE + LINKS:
             self.mismatch_counts[address - ADDRESS_MISMATCH_BASE] = value & 0xFFFF
 
@@ -469,7 +547,9 @@ class RefillCheck:
     """Head and next registers, SRAM ring, fetch order and read pipeline of
     every bank, run beside a Core without frames. It records each edge at
     which a link's occupancy differs from the exact model, which happens only
-    when a refill is loaded after its event's time has come."""
+    when a refill is loaded after its event's time has come. The order "rtl"
+    is the bank's own; the others serve one port in round robin, lowest link
+    first or highest link first."""
 
     READ_LOAD_EDGES = 3
 
@@ -491,23 +571,13 @@ class RefillCheck:
             state = self.banks[index]
             if core.admit is not None:
                 state.write_edges.update(range(edge + 1, edge + 5))
-
-            requests = []
-            for local in range(LINKS_PER_BANK):
-                if not bank.enabled(local):
-                    continue
-                if (len(state.registers[local]) < 2 and state.inflight[local] is None
-                        and state.stored[local]):
-                    requests.append(local)
-                    if state.waiting[local] is None:
-                        state.waiting[local] = edge
-            granted = self._arbitrate(state, requests, edge)
-
-            state.landing = {}
             push_mask = 0
             if core.push is not None:
                 push_mask = core.push[2] >> (index * LINKS_PER_BANK) & 0xFF
                 state.push_slot = core.push[0]
+
+            state.landing = {}
+            requests = []
             for local in range(LINKS_PER_BANK):
                 if not bank.enabled(local):
                     continue
@@ -516,6 +586,26 @@ class RefillCheck:
                     state.landing[local] = (
                         state.occupancy(local) == len(registers)
                         and state.inflight[local] is None and len(registers) < 2)
+                if (len(state.registers[local]) < 2 and state.inflight[local] is None
+                        and state.stored[local]):
+                    requests.append(local)
+                    if state.waiting[local] is None:
+                        state.waiting[local] = edge
+            if self.order == "rtl":
+                granted = self._arbitrate_rtl(state, requests, edge)
+            else:
+                granted = [(local, edge + self.READ_LOAD_EDGES)
+                           for local in self._arbitrate(state, requests, edge)]
+            for local, load_edge in granted:
+                time = state.stored[local].popleft()[1]
+                state.inflight[local] = (time, load_edge)
+                self.longest_wait = max(self.longest_wait, edge - state.waiting[local])
+                state.waiting[local] = None
+
+            for local in range(LINKS_PER_BANK):
+                if not bank.enabled(local):
+                    continue
+                registers = state.registers[local]
                 if registers and signed16(bank.now - registers[0]) >= 0:
                     registers.pop(0)
                 inflight = state.inflight[local]
@@ -523,11 +613,6 @@ class RefillCheck:
                     registers.append(inflight[0])
                     state.inflight[local] = None
 
-            for local in granted:
-                time = state.stored[local].popleft()[1]
-                state.inflight[local] = (time, edge + self.READ_LOAD_EDGES)
-                self.longest_wait = max(self.longest_wait, edge - state.waiting[local])
-                state.waiting[local] = None
             if core.admit is not None:
                 state.forward_slot = core.admit[0]
             state.write_edges = {e for e in state.write_edges if e > edge}
@@ -577,6 +662,40 @@ class RefillCheck:
                 remaining.remove(item)
                 granted.append(item)
             ports -= 1
+            self.reads += 1
+        return granted
+
+    def _arbitrate_rtl(self, state, requests, edge):
+        """The bank's own order: a refill of the last registered push's slot in pairs 1 to 3
+        loads from the held times at once, port 1 takes the lowest requesting pair and port 0,
+        in a cycle without a write, the highest one. Port 0 has no address register."""
+        granted = []
+        remaining = []
+        for local in requests:
+            if local >= 2 and state.stored[local][0][0] == state.push_slot:
+                granted.append((local, edge))
+            else:
+                remaining.append(local)
+        members = {}
+        for pair in range(LINKS_PER_BANK // 2):
+            even, odd = 2 * pair, 2 * pair + 1
+            chosen = []
+            if even in remaining:
+                chosen.append(even)
+            if odd in remaining and (even not in remaining
+                                     or state.stored[odd][0][0] == state.stored[even][0][0]):
+                chosen.append(odd)
+            if chosen:
+                members[pair] = chosen
+        if not members:
+            return granted
+        low, high = min(members), max(members)
+        port0_free = edge not in state.write_edges
+        if port0_free:
+            granted += [(local, edge + 2) for local in members[high]]
+            self.reads += 1
+        if not port0_free or low != high:
+            granted += [(local, edge + self.READ_LOAD_EDGES) for local in members[low]]
             self.reads += 1
         return granted
 

@@ -115,6 +115,48 @@ def test_independent_pair_links_keep_exact_time_from_readout_eight():
         assert check.longest_wait <= 7
 
 
+def rtl_order_case(readouts, period, cycles):
+    case = gen_cases.Case("rtl_order", "rtl_order")
+    case.checks = [model.RefillCheck(case.core, "rtl")]
+    for link, readout in readouts.items():
+        case.enable_link(link, readout)
+    case.run(gen_cases.Source(period), cycles)
+    return case.checks[0]
+
+
+def test_rtl_order_keeps_four_sources_exact_from_readout_seven():
+    # lockstep pairs and one link per pair: at most four read sources, each waits
+    # for at most three reads, and 4 + 3 <= readout
+    lockstep = {link: 7 for link in range(model.LINKS)}
+    single = {link: 7 + (link // 2) % 3 for link in range(0, model.LINKS, 2)}
+    for readouts in (lockstep, single):
+        check = rtl_order_case(readouts, 1, 3000)
+        assert not check.late and check.longest_wait <= 3
+
+
+def test_rtl_order_keeps_any_mix_exact_from_readout_fifteen():
+    generator = random.Random(11)
+    for _ in range(4):
+        readouts = {link: generator.randint(15, 40) for link in range(model.LINKS)}
+        check = rtl_order_case(readouts, 1, 2500)
+        assert not check.late and check.longest_wait <= 7
+
+
+def test_rtl_order_can_fall_behind_with_mixed_readouts_of_eight_to_ten():
+    # outside the assured range: late drains, never early ones
+    generator = random.Random(12)
+    margin = generator.choice((0, 4, 30))
+    readouts = {link: generator.randint(8, 10) for link in range(model.LINKS) if generator.random() < 0.85}
+    period = generator.choice((1, 1, 2, 3, 6))
+    case = gen_cases.Case("rtl_order", "rtl_order", margin=margin)
+    case.checks = [model.RefillCheck(case.core, "rtl")]
+    for link, readout in readouts.items():
+        case.enable_link(link, readout)
+    case.run(gen_cases.Source(period), 2500)
+    late = case.checks[0].late
+    assert late and all(difference > 0 for _, _, difference in late)
+
+
 def test_port_behaviour_does_not_depend_on_start_time():
     first = uniform_case(7, 6, 1200, now=0)
     second = uniform_case(7, 6, 1200, now=0xFFF3)
@@ -137,14 +179,130 @@ def push_one(core, word=0x123456):
         core.edge(False)
 
 
-def test_busy_frame_on_empty_model_adds_one_phantom():
+class FrontEnd:
+    """Busy-return frames for a Core. In echo mode a frame returns the model's own
+    busy and drained bits from `delay` cycles back, as a front end that agrees. In
+    front mode each link keeps its own queue of events with its own readout time.
+    In script mode the test sets the bits. A frame is dispatched every `interval`
+    cycles, or in two cycles out of eight with `pairs`, and its done bits cover
+    the cycles since the last one."""
+
+    def __init__(self, core, mode="echo", delay=18, interval=4, phase=0, pairs=False):
+        self.core = core
+        self.mode = mode
+        self.delay = delay
+        self.interval = interval
+        self.phase = phase
+        self.pairs = pairs
+        self.done_mask = (1 << model.LINKS) - 1
+        self.readout = [model.DEFAULT_READOUT] * model.LINKS
+        self.queues = [[] for _ in range(model.LINKS)]
+        self.tail = [0] * model.LINKS
+        self.busy_log = {}
+        self.drain_log = {}
+        self.script = (0, 0)
+        self.cycle = 1000
+        self.last_frame = self.cycle
+        self.running = True
+
+    def stray(self, link, length):
+        self.queues[link].append(self.cycle + length)
+        self.tail[link] = max(self.tail[link], self.cycle + length)
+
+    def frame(self):
+        cycle = self.cycle
+        if self.pairs:
+            due = (cycle - self.phase) % 8 < 2
+        else:
+            due = (cycle - self.phase) % self.interval == 0
+        if not self.running or not due:
+            return None
+        if self.mode == "script":
+            self.last_frame = cycle
+            return self.script
+        done = 0
+        for back in range(min(cycle - self.last_frame, 16)):
+            done |= self.drain_log.get(cycle - self.delay - back, 0)
+        self.last_frame = cycle
+        return self.busy_log.get(cycle - self.delay, 0), done & self.done_mask
+
+    def step(self, acc_valid=False, acc_data=0):
+        core = self.core
+        applied = core.push[2] if core.push is not None else 0
+        taken = core.edge(acc_valid, acc_data, frame=self.frame())
+        busy = 0
+        drained = 0
+        for link in range(model.LINKS):
+            if self.mode == "front":
+                queue = self.queues[link]
+                if queue and queue[0] <= self.cycle:
+                    queue.pop(0)
+                    drained |= 1 << link
+                if applied >> link & 1:
+                    base = self.tail[link] if queue and self.tail[link] > self.cycle else self.cycle
+                    self.tail[link] = base + self.readout[link]
+                    queue.append(self.tail[link])
+                busy |= (1 if queue else 0) << link
+            else:
+                busy |= (1 if core.occupancy(link) else 0) << link
+        if self.mode != "front":
+            for bank in core.banks:
+                for link in bank.drains:
+                    drained |= 1 << link
+        self.busy_log[self.cycle] = busy
+        self.drain_log[self.cycle] = drained
+        self.cycle += 1
+        return taken
+
+    def run(self, cycles):
+        for _ in range(cycles):
+            self.step()
+
+    def accepts(self, count, gap):
+        word = 0x000100
+        while count:
+            if self.step(True, word):
+                count -= 1
+                word += 0x10
+                self.run(gap - 1)
+
+
+def link_core(mask=0x01, readout=6, rtt=4, persist=2, margin=4):
+    core = model.Core()
+    core.configure(model.ADDRESS_MARGIN, margin)
+    core.configure(model.ADDRESS_RTT, rtt)
+    core.configure(model.ADDRESS_PERSIST, persist)
+    for local in range(model.LINKS_PER_BANK):
+        core.configure(model.ADDRESS_BANK_BASE + 0x08 + local, readout)
+    core.configure(model.ADDRESS_BANK_BASE, mask)
+    return core
+
+
+def balances(core):
+    return [link.balance for link in core.banks[0].links]
+
+
+def test_busy_frames_on_empty_model_add_one_phantom():
     core = single_link_core()
-    for _ in range(40):
-        core.edge(False)
-    core.edge(False, frame=(1, 0))
-    core.edge(False, frame=(1, 0))
+    front = FrontEnd(core, mode="script")
+    front.run(40)
+    front.script = (1, 0)
+    front.run(9)
+    front.script = (0, 0)
+    front.run(4)
     assert core.occupancy(0) == 1
     assert core.mismatch_counts[0] == 1
+
+
+def test_one_busy_frame_is_not_enough():
+    core = single_link_core()
+    front = FrontEnd(core, mode="script")
+    front.run(40)
+    front.script = (1, 0)
+    front.run(4)
+    front.script = (0, 0)
+    front.run(40)
+    assert core.occupancy(0) == 0 and core.mismatch_counts[0] == 0
 
 
 def test_idle_frames_keep_events_issued_during_the_round_trip():
@@ -156,42 +314,208 @@ def test_idle_frames_keep_events_issued_during_the_round_trip():
     push_one(core)
     assert core.occupancy(0) == 4
     # the front end shows idle: the three old events are stale, the last one is not
-    core.edge(False, frame=(0, 0))
-    core.edge(False, frame=(0, 0))
-    for _ in range(8):
-        core.edge(False)
+    front = FrontEnd(core, mode="script")
+    front.run(9)
+    front.running = False
+    front.run(8)
     assert core.occupancy(0) == 1
     assert core.mismatch_counts[0] == 1
+
+
+def test_stale_kill_keeps_the_pushes_since_entry_r_plus_one():
+    # idle frames that start 8 to 11 cycles after the last push, round trip 2: the push
+    # falls in the period of entry r + 1 at the latest and survives the first stale kill
+    for offset in (8, 11):
+        core = link_core(mask=0x01, readout=400, rtt=2)
+        front = FrontEnd(core, mode="script")
+        front.script = (1, 0)
+        front.accepts(3, 4)
+        front.run(60)
+        front.accepts(1, 1)
+        front.run(offset)
+        front.script = (0, 0)
+        before = core.mismatch_counts[0]
+        while core.mismatch_counts[0] == before:
+            front.step()
+        front.run(6)
+        assert core.occupancy(0) == 1, offset
 
 
 def test_done_balance_kills_one_event():
     core = single_link_core(readout=400, rtt=2, persist=2)
     for _ in range(3):
         push_one(core)
-    for _ in range(40):
-        core.edge(False)
-    for _ in range(2):
-        core.edge(False, frame=(1, 1))
-        for _ in range(3):
-            core.edge(False)
+    front = FrontEnd(core, mode="script")
+    front.script = (1, 0)
+    front.run(40)
+    front.script = (1, 1)
+    front.run(8)
+    front.script = (1, 0)
+    front.run(8)
     assert core.occupancy(0) == 2
     assert core.mismatch_counts[0] == 1
 
 
-def test_missing_dones_raise_excess_and_the_flag():
-    core = single_link_core(readout=8, rtt=1, persist=2)
-    core.configure(model.ADDRESS_MARGIN, 60)
+def test_agreeing_front_end_counts_no_mismatch():
+    for delay, interval, pairs in ((17, 4, False), (18, 4, False), (18, 3, False), (18, 5, False),
+                                   (18, 4, True)):
+        core = link_core(mask=0xFF, readout=8)
+        front = FrontEnd(core, mode="echo", delay=delay, interval=interval, pairs=pairs)
+        front.run(80)
+        front.accepts(60, 6)
+        front.accepts(30, 11)
+        front.run(400)
+        assert sum(core.mismatch_counts) == 0, (delay, interval, pairs, core.mismatch_counts[:8])
+        assert balances(core) == [0] * 8, (delay, interval, pairs, balances(core))
+
+
+def test_slow_front_end_leaves_no_balance():
+    # a phantom that follows a slow event adds one to a negative balance, the balance
+    # runs through the blanking and agreed idle frames clear it
+    core = link_core(mask=0x01, readout=6, rtt=4)
+    front = FrontEnd(core, mode="front", delay=17, phase=1)
+    front.readout[0] = 22
+    front.run(80)
+    front.accepts(10, 100)
+    front.run(300)
+    assert balances(core)[0] == 0
+    assert not core.any_flag()
+    assert core.mismatch_counts[0] > 0
+
+
+def test_phantoms_of_a_busy_front_end_keep_the_balance_bounded():
+    # each phantom stands for a drain that the balance already counted
+    core = link_core(mask=0x01, readout=6, rtt=4)
+    front = FrontEnd(core, mode="script")
+    front.script = (1, 0)
+    front.run(40)
+    front.accepts(1, 4)
+    front.run(400)
+    assert core.mismatch_counts[0] > 4
+    assert balances(core)[0] >= -2
+
+
+def test_stray_events_leave_no_balance():
+    core = link_core(mask=0x01, readout=40, rtt=2)
+    front = FrontEnd(core, mode="front", delay=9, phase=1)
+    front.readout[0] = 40
+    front.run(60)
+    for _ in range(2):
+        front.stray(0, 3)
+        front.run(24)
+    front.run(16)
+    front.accepts(1, 4)
+    front.run(200)
+    assert core.mismatch_counts[0] == 0
+    assert balances(core)[0] == 0
+    assert core.occupancy(0) == 0
+
+
+def test_slow_front_end_raises_the_flag_term():
+    core = link_core(mask=0x01, readout=8, rtt=1, margin=60)
+    front = FrontEnd(core, mode="script")
+    front.script = (1, 0)
+    front.run(8)
+    lowest = 0
     for _ in range(4):
-        push_one(core)
-        for _ in range(4):
-            core.edge(False)
-    for _ in range(60):
-        core.edge(False)
-        if core.edge_count % 4 == 0:
-            core.edge(False, frame=(1, 0))
-    bank = core.banks[0]
-    assert bank.links[0].excess > 0
+        front.accepts(1, 9)
+        lowest = min(lowest, balances(core)[0])
+    front.run(60)
+    link = core.banks[0].links[0]
+    assert lowest < -1 and link.flag_term > link.occupancy
     assert core.mismatch_counts[0] >= 1
+
+
+def test_lower_balance_at_the_threshold_sets_the_flag_at_its_own_edge():
+    # threshold 4, drains that the front end never confirms: the edge that takes the
+    # flag term to the threshold also loads the flag
+    core = link_core(mask=0x01, readout=10, rtt=1, margin=60)
+    front = FrontEnd(core, mode="script")
+    front.script = (1, 0)
+    front.run(8)
+    link = core.banks[0].links[0]
+    seen = 0
+    for cycle in range(400):
+        balance = link.balance
+        front.step(cycle % 9 == 0, 0x300)
+        if link.balance < balance and link.flag_term >= core.banks[0].threshold():
+            seen += 1
+            assert core.banks[0].flag, cycle
+    assert seen
+
+
+def test_newly_enabled_link_holds_the_flag_until_an_idle_frame():
+    core = link_core(mask=0x01, readout=20, rtt=2)
+    front = FrontEnd(core, mode="script")
+    front.script = (0x02, 0)
+    front.run(20)
+    core.write_register(model.ADDRESS_BANK_BASE, 0x03)
+    front.run(1)
+    assert core.any_flag()
+    front.run(40)
+    assert core.any_flag()
+    front.script = (0, 0)
+    front.run(12)
+    assert not core.any_flag()
+
+
+def test_phantom_far_below_the_threshold_does_not_hold():
+    core = single_link_core(readout=40, rtt=3)
+    front = FrontEnd(core, mode="script")
+    front.run(40)
+    flags = 0
+    front.script = (1, 0)
+    for _ in range(30):
+        front.step()
+        flags += core.any_flag()
+    front.script = (0, 0)
+    for _ in range(200):
+        front.step()
+        flags += core.any_flag()
+    assert core.mismatch_counts[0] > 0
+    assert flags == 0
+
+
+def test_front_end_without_dones_stays_within_the_threshold():
+    # margin 0 and no done ever: the front end holds occupancy plus -balance events,
+    # less the one-frame tolerance
+    core = link_core(mask=0x01, readout=100, rtt=1, margin=0)
+    front = FrontEnd(core, mode="script")
+    front.script = (1, 0)
+    front.run(8)
+    held = 0
+    for _ in range(72 * 4 + 400):
+        word = 0x000200
+        front.step(True, word)
+        held += core.holds > 0
+        link = core.banks[0].links[0]
+        assert link.occupancy + max(0, -link.balance - 1) <= model.DEPTH
+    assert held
+
+
+def test_readout_write_to_an_enabled_link_is_ignored():
+    core = single_link_core(readout=100)
+    core.write_register(model.ADDRESS_BANK_BASE + 0x08, 7)
+    core.edge(False)
+    assert core.config.readout[0] == 100
+    core.write_register(model.ADDRESS_BANK_BASE + 0x09, 7)
+    core.edge(False)
+    assert core.config.readout[1] == 7
+
+
+def test_new_round_trip_skips_seventeen_dispatches():
+    core = link_core(mask=0x01, readout=40, rtt=2)
+    front = FrontEnd(core, mode="script")
+    front.run(20)
+    core.write_register(model.ADDRESS_RTT, 3)
+    front.run(3)
+    link = core.banks[0].links[0]
+    assert link.settle and link.blank == 17 and not link.armed
+    front.script = (1, 0)
+    front.run(4 * 17 - 2)
+    assert core.mismatch_counts[0] == 0
+    front.run(16)
+    assert core.mismatch_counts[0] == 1
 
 
 # RUNNER
