@@ -1,6 +1,16 @@
 # TIE CELLS
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# BRANCH TREE CELLS
+if {[info exists ::branch_tree_cells]} {
+  foreach name $::branch_tree_cells {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 0
+    }
+  }
+}
+
 # TX LAUNCH FLOPS
 # Kept at their cell and place, so that the lanes and tx_fclk leave alike.
 foreach name {tx_launch_clk tx_launch_clk_n} {

@@ -70,9 +70,25 @@ if {[info exists ::env(CTS_TOOL_TCL)] && $::env(CTS_TOOL_TCL) ne ""} {
 # BRANCH TREES
 # Nets behind clock gates and inverters get their trees first. The trees from
 # the roots, built next by the flow, then balance each branch through its gate.
+# The flow copies every clock inverter next to each of its registers before
+# the second call, which would turn a branch's leaf inverter into one
+# inverter a register on the branch's root. The branch cells keep dont_touch
+# until the trees are done.
 if {[llength $branch_names] > 0} {
   puts "branch trees: [llength $branch_names] nets"
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+  }
   clock_tree_synthesis -clk_nets $branch_names {*}$::env(CTS_ARGS)
+  set ::branch_tree_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend ::branch_tree_cells [$inst getName]
+    }
+  }
+  puts "branch trees: [llength $::branch_tree_cells] cells held until the root trees are built"
 }
 set ::env(CTS_ARGS) [concat [list -clk_nets $root_names] $::env(CTS_ARGS)]
 puts "root trees: $root_names, options [lrange $::env(CTS_ARGS) 2 end]"
