@@ -1646,6 +1646,35 @@ module rrs_tb;
     retire_links(48'd1 << 30);
   endtask
 
+  // The front end loses its events and a new accept is issued while its idle frames are on
+  // the way back. The stale kill must keep the new event. Its time was computed behind the
+  // killed events, so it outlasts the front end's copy and a second stale kill follows.
+  task automatic review_stale_keeps_new();
+    int counts [LINKS];
+    int occupancy;
+    reset_all();
+    link_up(0);
+    set_readout(27, 300);
+    set_enables(48'd1 << 27);
+    traffic_checks(0);
+    run_accepts(3, 6, 100);
+    wait_cycles(40);
+    front_end.lose_events[27] = 1;
+    wait_cycles(7);
+    run_accepts(1, 6, 100);
+    wait_cycles(150);
+    read_register(occupancy_address(27), occupancy);
+    if (occupancy != 1)
+      miss($sformatf("stale kill with a new event in flight: link 27 holds %0d events, expected 1", occupancy));
+    model_clear();
+    wait_drained(600);
+    settle_frames();
+    read_mismatches(counts);
+    if (counts[27] != 2)
+      miss($sformatf("stale kill with a new event in flight: link 27 counted %0d mismatches, expected 2", counts[27]));
+    retire_links(48'd1 << 27);
+  endtask
+
   // a push that meets a refill in flight stays behind the stored events
   task automatic review_push_meets_refill();
     reset_all();
@@ -2470,7 +2499,8 @@ module rrs_tb;
   initial begin while (!(selected == 2 && part == 6)) #100; review_r8(); part = 7; end
   initial begin while (!(selected == 2 && part == 7)) #100; review_slower(); part = 8; end
   initial begin while (!(selected == 2 && part == 8)) #100; review_faster(); part = 9; end
-  initial begin while (!(selected == 2 && part == 9)) #100; review_push_meets_refill(); part = 100; end
+  initial begin while (!(selected == 2 && part == 9)) #100; review_push_meets_refill(); part = 10; end
+  initial begin while (!(selected == 2 && part == 10)) #100; review_stale_keeps_new(); part = 100; end
 
   initial begin
     while (part != 100)
