@@ -4,17 +4,22 @@ Florissant-RRS specification
 
 Florissant-RRS is the readout request scheduler of the regional trigger
 interface chip. It takes trigger accepts from the central trigger receiver and
-keeps a model of the derandomizer of each of its 48 front-end links. An accept
+keeps a model of the derandomizer of each of its 40 front-end links. An accept
 that would overfill any enabled link is held and the trigger is throttled.
 Every other accept is logged and sent as a readout request to every enabled
 link. The links return busy and done flags, and a link whose flags disagree
 with its model has its model corrected.
 
 The block is one flat sky130hd level, ``rrs``. It runs at 80.16 MHz (twice the
-bunch clock, a period of 12.475 ns) and holds eight SRAM macros and about
-37,000 placed cells. The RTL parameter ``LINKS`` is 48 and ``BANKS`` is
-``LINKS/8``. Only 40 and 48 are legal values of ``LINKS``, because the
-busy-return frame carries exactly 48 links (design review, R9).
+bunch clock, a period of 12.475 ns) and holds seven SRAM macros: five 256x32
+occupancy banks and two 512x32 history memories. The RTL parameter ``LINKS``
+is 40 and ``BANKS`` is ``LINKS/8``. Only 40 and 48 are legal values of
+``LINKS``, because the busy-return frame carries exactly 48 links (design
+review, R9). The plan allowed either. The first synthesis counted 49,790 cells
+at 48 links and 42,116 at 40, before scan, clock tree and repair, so 40 links
+come nearer the planned 37,000 placed cells (*First synthesis and the number
+of links*). With the reviewed bank the trial placement holds 54,798 placed
+cells, taps left out (*Trial placement at 40 links*).
 
 What is seen at the ports and registers, with every width, default and
 same-cycle rule, is in *Florissant-RRS interface*. This document gives the
@@ -37,20 +42,21 @@ Units
        counters
    * - admission
      - ``rrs_admit``
-     - OR of the six bank flags, decision register, issue spacing, slot
-       counter, push broadcast, global configuration
-   * - occupancy bank (six)
+     - OR of the five bank flags, decision register, issue spacing, slot
+       counter, push broadcast, global configuration, identity
+   * - occupancy bank (five)
      - ``rrs_bank``
      - eight link models, head and next registers, fetch pointers, refill
-       arbiter, pair-write sequencer, forwarding of the last push, frame
-       history, reconciliation rules, full flag, one 256x32 SRAM
+       arbiter, pair-write sequencer, held times of the last push, frame
+       history, four shared reconciliation lanes, full flag, one 256x32 SRAM
    * - busy-return receiver
      - ``rrs_busy_rx``, ``rrs_frame_fifo``
-     - DDR capture, deframer, four-entry asynchronous frame FIFO
+     - DDR capture, deframer, error counters, four-entry asynchronous frame
+       FIFO
    * - reconciliation
      - ``rrs_reconcile``
-     - frame pop and dispatch to the banks, frame and error counters, 48
-       mismatch counters
+     - frame pop and dispatch to the banks, frame counter, copies of the
+       error counts, 40 mismatch counters
    * - request transmitter
      - ``rrs_req_tx``, ``rrs_tx_launch``
      - four-cycle frame serializer, lane launch flops, ``tx_fclk`` launch
@@ -124,11 +130,12 @@ Clocks and modes
      - 80.16 MHz
      - chip clock cleaner, south pin
      - queue, admission, banks, SRAMs, reconciliation, transmitter, history,
-       core ring (about 7,000 flops and 16 SRAM clock pins)
+       core ring (8,945 scan flops and 14 SRAM clock pins)
    * - ``rx_fclk``
      - 80.16 MHz, unknown phase
      - forwarded with the busy-return lanes, notch pin
-     - 26 capture flops, deframer, FIFO write side (about 550 flops)
+     - 26 capture flops, deframer, error counters, FIFO write side (523 scan
+       flops)
    * - ``tx_fclk``
      - ``core_clk`` inverted
      - generated at the request lanes
@@ -136,7 +143,13 @@ Clocks and modes
    * - ``ring_clk``
      - 20 MHz
      - south pin, asynchronous
-     - ring byte port and the ring side of its crossing (about 150 flops)
+     - ring byte port and the ring side of its crossing (109 scan flops)
+
+The flop counts are those of the scan chains of the first placement at 40
+links. With the synchronizer flops, which stay out of the chains, the first
+synthesis at 40 links counted 9,607 registers and the synthesis of the trial
+placement, with the reviewed bank, 9,817, against about 7,700 in the plan.
+The difference lies in the banks (see `Cells and registers`_).
 
 ``rx_fclk`` and ``ring_clk`` are asynchronous to ``core_clk``. The block has
 two modes. In ``func`` every clock runs at its own frequency. In ``shift``
@@ -172,21 +185,21 @@ finds an empty queue, no flag set and no recent issue.
    * - 1
      - word written into the queue, at its head when the queue was empty
    * - 2
-     - decision registered in ``rrs_admit`` (issue); the issued word leaves
-       the queue
+     - decision registered in ``rrs_admit`` (issue), and the issued word
+       leaves the queue
    * - 3
      - push (slot, word, enabled links) registered at every bank, at the
        transmitter and at the history
    * - 4
-     - request frame cycle 0 at the lanes (``tx_frame`` high); occupancy and
-       completion time of every enabled link updated; pair 0 of the slot
-       written; history log word written
+     - request frame cycle 0 at the lanes (``tx_frame`` high), occupancy and
+       completion time of every enabled link updated, pair 0 of the slot
+       written, history log word written
    * - 5
-     - bank full flags include the push; pair 1 written
+     - bank full flags include the push, pair 1 written
    * - 6
-     - earliest next decision, reading the flags of edge 5; pair 2 written
+     - earliest next decision, reading the flags of edge 5, pair 2 written
    * - 7
-     - last cycle of the request frame; pair 3 written
+     - last cycle of the request frame, pair 3 written
 
 The latency from the accepting edge to the first request frame is therefore
 four cycles, against the trigger budget of six.
@@ -201,9 +214,9 @@ passed since the last issue (an issue at edge *d* allows the next at *d* + 4).
 Otherwise it waits for the spacing, which delays an issue but never a hold.
 The issued word leaves the queue at its decision edge.
 
-The OR of the six flag registers goes straight into the decision register and
+The OR of the five flag registers goes straight into the decision register and
 the queue's pop and throttle logic. There is no receive register on the flag
-wires: with one, the second of two queued accepts would be admitted at edge 6
+wires. With one, the second of two queued accepts would be admitted at edge 6
 on the flag of edge 4 and pass a link that sits at its threshold (design
 review, R7).
 
@@ -211,13 +224,25 @@ Full flags
 ----------
 
 A bank's flag register is loaded at every edge with the OR, over the bank's
-enabled links, of ``occupancy + excess >= 64 - margin`` in the cycle before
-the edge. It is also loaded high at an edge that applies a phantom event or an
-increase of a link's excess (see `Reconciliation`_). Together with the spacing
-this gives the admission rule: a decision at edge *d* reads the flag of edge
-*d* - 1, which describes the state after edge *d* - 2. The previous issue was
-at *d* - 4 or earlier and its push was applied two edges later, so that state
-already contains it.
+enabled links, of the full term in the cycle before the edge. A link is full
+when
+
+- its occupancy plus max(0, -balance) is at least 64 - margin, where the
+  balance is the done balance of `Reconciliation`_, or
+- it is unconfirmed, that is enabled and not yet reported idle by a
+  dispatched frame (see `A newly enabled link`_).
+
+The flag is also loaded high at an edge that enables a link, and at an edge
+where a phantom or a fall of the balance brings occupancy + phantom +
+max(0, -new balance) to the threshold. A phantom or a fall that stays below
+the threshold does not load it (design review, F11).
+
+Each bank registers the margin one edge after the global register, so a new
+margin reaches the flags loaded at the second edge after the write lands.
+Together with the spacing this gives the admission rule: a decision at edge
+*d* reads the flag of edge *d* - 1, which describes the state after edge
+*d* - 2. The previous issue was at *d* - 4 or earlier and its push was applied
+two edges later, so that state already contains it.
 
 Throttle and ready
 ------------------
@@ -234,7 +259,7 @@ Link model
 
 Every bank keeps its own copy of the time base ``now``, a 16-bit count of core
 cycles that wraps. Let N(*e*) be its value in the cycle after edge *e*, so
-N(*e*) = N(*e* - 1) + 1 modulo 2^16. Synthesis keeps the six copies apart, so
+N(*e*) = N(*e* - 1) + 1 modulo 2^16. Synthesis keeps the five copies apart, so
 that each bank's compares stay local.
 
 A link holds up to 64 events, each with a 16-bit completion time. A push that
@@ -255,11 +280,15 @@ empty link with readout *R* that is pushed at edge 3 therefore drains at edge
 
 Readout times are 1 to 511 cycles per link. Every outstanding completion time
 lies within 64 x 511 = 32,704 cycles of ``now``, which is below 2^15 = 32,768,
-so a signed 16-bit difference orders any two of them.
+so a signed 16-bit difference orders any two of them. Only a disabled link
+takes a new readout time. A change under outstanding events would move the
+``tail`` correction of a forced drain off the pushed times and could break
+this bound (design review, F8).
 
-Disabling a link clears its model: occupancy, registers, pending forced
-drains, done balance, persistence, blanking and frame history. An enabled link
-starts empty with its fetch pointer at the current slot.
+Disabling a link clears its model: occupancy, registers, a refill in flight
+and its load, pending forced drains, done balance, persistence, blanking,
+frame history and the unconfirmed state. An enabled link starts empty with
+its fetch pointer at the slot after the last applied push, and is unconfirmed.
 
 SRAM organization
 =================
@@ -276,9 +305,10 @@ Writes
 
 A push writes four words per bank on port 0, pair *q* of the slot at edge
 4 + *q* (the macro registers address and data at that edge), with both halves
-enabled. The half of a disabled link is written with a value that no one
-reads. The eight completion times of the last push are held, with its slot,
-until the next push.
+enabled. Pair 0 is taken straight from the push adders. The completion times
+of pairs 1 to 3 are held in registers from edge 4 until the next push is
+applied, for their writes and for refills of that slot. The half of a
+disabled link is written with a value that no one reads.
 
 Head and next registers
 -----------------------
@@ -299,29 +329,52 @@ the two would drain out of order (design review, S5).
 Refills
 -------
 
-A link requests a refill in a cycle when a register is free, no refill is in
-flight and the occupancy is above the number of valid registers (design
-review, R2). The refill reads word ``{fetch, pair}``.
+A link requests a refill in a cycle when it is enabled, a register is free, no
+refill is in flight, no forced drain is pending and the occupancy is above the
+number of valid registers (design review, R2). The refill names slot
+``fetch``. It is served in one of three ways.
 
-- Port 1 serves one read per cycle. One read serves both links of a pair when
-  their fetch pointers name the same slot.
-- Port 0 may serve one more read in a cycle in which it does not write.
-- A refill of the slot of the last push is served from the held completion
-  times and never from the SRAM, because pair *q* of that slot is written as
-  late as edge 7 and port 1 must never read the word that port 0 writes in
-  the same cycle (design review, R3).
-- The address is registered at edge *e* (the fetch pointer advances and the
-  in-flight bit is set), the macro samples it at *e* + 1, the read data is
-  captured at *e* + 2 in flops with no logic in front of them, and the
-  register is loaded at *e* + 3.
-- A link has at most one refill in flight.
-- The order in which waiting links are served is free, provided that a waiting
-  link is passed over by at most seven other reads. A round-robin order over
-  the links or the pairs meets this.
+- Held times. When ``fetch`` is the slot of the last push registered at the
+  bank and the link is in pair 1, 2 or 3, its held time is loaded at the next
+  edge, with no read (design review, R3 and F7). Pair 0 of that slot is
+  written at the edge that applies the push, before any link can ask for it,
+  so links 0 and 1 read it from the SRAM.
+- Port 1. It serves the lowest-numbered pair that requests a read, in every
+  cycle. Its address is registered at edge *e*, the macro samples it at
+  *e* + 1, the read data is captured at *e* + 2 in flops with no logic in
+  front of them, and the register is loaded at *e* + 3.
+- Port 0. In a cycle in which it does not write, it serves the
+  highest-numbered requesting pair, and alone serves a single requesting
+  pair. It has no address register. The macro samples the address at the
+  edge *e* that ends the request cycle, the data is captured at *e* + 1 and
+  the register is loaded at *e* + 2.
+
+One read serves both links of a pair when their fetch pointers name the same
+slot. When they differ, the even link goes first. The fetch pointer advances
+and the in-flight bit is set at the edge that issues the read, and the bit is
+cleared at the load. A link has at most one refill in flight. Port 1 never
+reads the word that port 0 writes in the same cycle, because the slot of the
+last push is served from the held times.
 
 An event stored at slot *s* could only be overwritten by the push at slot *s*
 64 issues later, which would be that link's 65th event. The admission rule
 keeps the occupancy at or below 64 - margin, so this never happens.
+
+Forced drains
+-------------
+
+Pending forced drains (see `Reconciliation`_) take one event per cycle, ahead
+of time drains, and never in a cycle in which a push is applied to the link.
+A forced drain takes the head register when it is loaded. Otherwise, when no
+refill is in flight, it skips the oldest stored event by advancing the fetch
+pointer, with no read. While a refill is in flight and the head is empty it
+waits. While forced drains are pending the link makes no time drain and no new
+refill request.
+
+Each forced drain subtracts the link's readout from ``tail``. This keeps
+``tail`` - ``now`` within the occupancy times 511, which the signed compare
+needs (design review, S3). Forced drains are not recorded in the drained
+history.
 
 Exact timing
 ============
@@ -329,53 +382,67 @@ Exact timing
 The model keeps exact time when every drain happens at the edge that its
 completion time gives. A drain needs its event in the head register, so the
 only source of error is a refill that is loaded after its event is due. We
-derive where that cannot happen (design review, R5).
+derive where that cannot happen (design review, R5 and F3).
 
 Demand and deadline
 -------------------
 
 A link needs a refill only while it holds three or more events. Take a link
 with readout *R* whose head drains at edge *d* while a third event waits in
-the SRAM. The request is seen in the cycle after *d*. After waiting *w* cycles
-for a port, its address is registered at *d* + 1 + *w* and the register is
-loaded at *d* + 4 + *w*. The waiting event drains no earlier than *d* + 2 *R*,
-because consecutive completion times differ by at least the readout, and it
-must be loaded one edge before that. Exact time needs 4 + *w* <= 2 *R* - 1,
-that is *w* <= 2 *R* - 5.
+the SRAM. The request is seen in the cycle after *d*. After waiting *w*
+cycles for a port, its address is registered at *d* + 1 + *w* and the
+register is loaded at *d* + 4 + *w* through port 1 (one edge earlier through
+port 0). The next head drains no earlier than *d* + *R*.
 
-A link has at most one refill in flight and cannot request again before its
-last refill is loaded, three edges after issue. During the bursts that follow
-a hold, port 0 writes in every cycle, so only port 1 serves refills.
+A link has at most one refill in flight and asks again only after the last
+one is loaded. While it keeps up, it asks once per drain, and the refill is in
+place before the next drain when 4 + *w* <= *R*. A link that does not keep up
+loads at most one event every 4 + *w* cycles while it drains one every *R*
+cycles, so it falls further behind with every event of a long backlog. Exact
+time therefore needs *R* >= 4 + *w*\ :sub:`max`, where *w*\ :sub:`max` is the
+longest wait that the arbiter allows. During the bursts that follow a hold,
+port 0 writes in every cycle, so only port 1 serves refills.
 
 Range of exact time
 -------------------
 
-The model keeps exact time in each of these cases.
+The model keeps exact time in each of these cases, without busy-return
+frames.
 
-- Readout at most 4 cycles. Issues are at least four cycles apart, so a link
+- Readout no longer than the spacing of the issues: at most 4 cycles at any
+  rate, or at most 6 cycles while issues are at least six cycles apart (the
+  trigger rule without a hold backlog, and the sustained workload). The
+  previous event drains by the edge that applies the next push, so the link
   holds at most one event after any push and never reads the SRAM.
-- Readout at most 6 cycles while issues are at least six cycles apart, which
-  is the trigger rule without a hold backlog. This is the sustained workload.
-- Readout of at least 5 cycles in a bank whose links pair up in lockstep
+- Readout of at least 7 cycles in a bank whose links pair up in lockstep
   (both links of a pair enabled together with the same readout) or that has
-  at most one enabled link per pair. A bank then has at most four read
-  sources, every waiting source is served within three cycles whatever the
-  order, and *w* <= 3 <= 2 *R* - 5.
-- Readout of at least 8 cycles with any mix of readouts and enables. Under
-  the refill order rule of `Refills`_ each of eight sources waits for at most
-  seven other reads, and *w* <= 7 <= 2 *R* - 5. At one refill per drain the
-  eight links need at most 8 / *R* reads per cycle, which port 1 alone serves
-  from *R* = 8.
+  at most one enabled link per pair. There are at most four read sources,
+  and under the fixed priority of port 1 a source waits while the three
+  others are served. A source that keeps up asks once per drain, so two of
+  its reads lie at least *R* - 3 cycles apart, four or more from *R* = 7.
+  During a wait each other source is then served at most once, and
+  *w*\ :sub:`max` = 3.
+- Readout of at least 15 cycles with any mix of readouts and enables. A
+  source waits while up to seven others are served. Two reads of one source
+  lie at least *R* - 7 cycles apart, eight or more from *R* = 15, so each of
+  the others is served at most once during a wait and *w*\ :sub:`max` = 7.
+  *R* >= 11 would keep every source up once *w*\ :sub:`max` = 7 holds, but
+  this counting needs 15.
 
-Corrections act on single links and can break the lockstep of a pair, so with
-busy-return frames only the first, second and last cases are assured.
+The model's self-test checks the range under the bank's own order
+(``test_rtl_order_keeps_four_sources_exact_from_readout_seven`` and
+``test_rtl_order_keeps_any_mix_exact_from_readout_fifteen``), and the
+testbench runs workload, exact7, bursts and review exercise it at readouts 5
+to 7. Outside the range a bank can fall behind. The model found no late drain
+in the bursts case (readouts 5 and 6, in lockstep and with one link per pair)
+under any order, nor in random mixes from 11 cycles under the bank's own
+order, but that is not a proof. Random mixes of 8 to 10 cycles did fall
+behind (``test_rtl_order_can_fall_behind_with_mixed_readouts_of_eight_to_ten``),
+so the earlier claim of any mix from 8 cycles was wrong (design review, F3).
 
-Outside these cases a bank can fall behind. The model run
-``test_independent_pair_links_fall_behind_and_only_late`` (links of a pair at
-readouts 5 and 6, accepts back to back) shows late drains under all three
-refill orders that the model tries. The run
-``test_independent_pair_links_keep_exact_time_from_readout_eight`` shows none
-at readouts 8 and 9.
+Corrections act on single links, break the lockstep of a pair and let forced
+drains run a link behind, so with busy-return frames only the first case is
+assured.
 
 Why a drain can only come late
 ------------------------------
@@ -386,9 +453,9 @@ delays the drain but can never make it early. A late drain also leaves every
 later completion time unchanged. ``tail`` does not depend on drains, and when
 the late event is the last one its time is at or before ``now``, so
 ``max(now, tail)`` for the next push gives ``now``, exactly as for an empty
-link. The only effect is an occupancy that is too high for a few
-cycles, which can set a full flag early and hold an accept that exact time
-would have admitted. Admission becomes more cautious, never less.
+link. The only effect is an occupancy that is too high for a few cycles,
+which can set a full flag early and hold an accept that exact time would have
+admitted. Admission becomes more cautious, never less.
 
 Frames and lane order
 =====================
@@ -462,17 +529,61 @@ lane is more than seven pin positions from its clock.
    * - 12
      - ``rx_data[10]``
      - ``tx_data[10]``
-     - 40 to 43
+     - 40 to 43, not modelled
    * - 13
      - ``rx_data[11]``
      - ``tx_data[11]``
-     - 44 to 47
+     - 44 to 47, not modelled
 
 The busy-return pins run along the notch's north-facing edge from the inside
 corner eastwards. The request pins run along its east-facing edge from the
-inside corner northwards. The pin placement script takes this order, and the
-pitch is the flow's choice. With ``LINKS`` = 40, lanes 10 and 11 keep their
-pins, the request lanes carry zeros and the busy-return bits are ignored.
+inside corner northwards. The pin placement script takes this order at a
+pitch of 8 um. With ``LINKS`` = 40, lanes 10 and 11 keep their pins, so the
+transceiver sees the same pin order at 40 and 48 links. Their request lanes
+stay low, and the busy and done bits of links 40 to 47 are captured and
+ignored.
+
+Busy-return receiver
+====================
+
+The receiver works in the ``rx_fclk`` domain. One rising edge after capture,
+the rising-edge and falling-edge samples of a cycle stand side by side, and
+three more registers keep the earlier cycles of the frame. The deframer
+follows the frame lane as the interface document describes and counts frame
+and alignment errors in two saturating 8-bit counters.
+
+Each complete frame goes into the frame FIFO as one 113-bit word together
+with both counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [112]
+     - frame present
+   * - [111:104]
+     - alignment errors
+   * - [103:96]
+     - frame errors
+   * - [95:48]
+     - done bits of links 0 to 47
+   * - [47:0]
+     - busy bits of links 0 to 47
+
+A word without a frame is written in the cycle after an error is counted, in
+the cycle after the FIFO refused a word, and after an rx reset, so the core
+copy of the counts catches up without waiting for a good frame. The core side
+pops a word as soon as its pointer is visible, loads its copies of the counts
+from every word and dispatches the frame bits of a word that carries a frame.
+Bits of links 40 to 47 are dropped there. A frame that meets a full FIFO is
+lost, which happens only while the read side is blocked by a reset.
+
+The error counts are cleared only by ``rx_rst_n``. After a core reset alone
+the core copies read 0 until the first word after the release, which the
+receiver writes within a few cycles because the FIFO refused words during the
+reset.
 
 Reconciliation
 ==============
@@ -485,94 +596,148 @@ the live model would always see a recent push as a disagreement (design
 review, R1). Each bank therefore keeps a short history of its own model and
 compares every frame with the model as it was one round trip back.
 
+The round trip *r* (``rtt``, 1 to 15 frames) and the persistence *P* (1 to 15
+frames) are global settings, which each bank registers one edge after the
+global register.
+
 Frame history
 -------------
 
-A bank closes a frame period at every edge *e* with N(*e* - 1)[1:0] = 3. At
-that edge it shifts into its 16-entry histories, entry 0 being the newest:
+A bank closes a frame period at every edge *e* with N(*e* - 1)[1:0] = 3.
+Entry 0 of its histories is the period closed last, entry *k* the one closed
+*k* closes earlier. At each close it records:
 
-- per link, a busy bit (the occupancy after edge *e* is not zero),
+- per link, a busy bit (the occupancy after edge *e* is not zero, phantoms
+  included),
 - per link, a drained bit (a time drain happened since the last close, edge
-  *e* included; forced drains are not recorded),
-- for the bank, enough to count the pushes applied since each of the last 16
-  closes (a slot count per close, or the pushes of each period).
+  *e* included, and forced drains are not recorded),
+- for the bank, a push bit (a push was applied in the period, edge *e*
+  included). Pushes are at least four edges apart, so a period holds at most
+  one.
+
+Each new bit is written at position 15 - *r* of a link's history line and
+moves up one position per close, so the window is read at fixed positions.
+A new round trip therefore leaves the lines inconsistent for up to 16
+periods, which the restart under `A new round trip`_ covers.
 
 Dispatch
 --------
 
 ``rrs_reconcile`` pops each received frame from the FIFO and sends every bank
-its eight busy and eight done bits with a one-cycle dispatch pulse. The round
-trip *r* (``rtt``, 1 to 15 frames) and the persistence *P* (1 to 15 frames)
-are global settings. The window is the set of history entries *r* - 1, *r* and
-*r* + 1 that lie within 0 to 15. A dispatch acts at the edge that ends the
-cycle of its pulse, called this edge below. Each enabled link does the
-following, and a disabled link does nothing.
+its eight busy and eight done bits with a one-cycle dispatch pulse, registered
+at both ends. Frames are written four ``rx_fclk`` cycles apart, so the pulses
+come three to five core cycles apart.
 
-1. If its blanking count is not zero, the count falls by one and nothing else
-   happens.
-2. Busy check. The model is *busy-any* when any window entry has its busy bit
-   and *busy-all* when all of them do. The frame disagrees when it says busy
-   and the model is not busy-any, or says not busy and the model is busy-all.
-   The one-frame tolerance on each side absorbs the unknown phase of
-   ``rx_fclk``.
-3. On a disagreement the persistence count rises by one, and otherwise it
-   returns to zero. When it reaches *P*, the link is corrected, the count
-   returns to zero, the blanking count is set to *r* + 1 and a mismatch is
-   counted.
+A bank serves its eight links through four shared reconciliation lanes. For
+a pulse in the cycle before edge *E*, links 0 to 3 act at edge *E* + 1 and
+links 4 to 7 at edge *E* + 2, from a held copy of their half of the frame. A
+pulse in the cycle right after another waits one edge, so its links act at
+*E* + 2 and *E* + 3. A bank must never receive three pulses in consecutive
+cycles, which the frame spacing excludes. Below, a link *acts* at its edge,
+and every value is the one in the cycle before that edge.
 
-   - Busy while the model is not busy (phantom): when the link is empty and no
-     push is applied at this edge, a phantom head event with time ``now`` +
-     readout is added (occupancy 1, ``tail`` = its time, no SRAM entry).
-   - Not busy while the model is busy (stale kill): the front end held nothing
-     at the observed frame, so only the events issued since then are real.
-     With *n* the number of pushes applied after the close that made history
-     entry *r* and before this edge, the link's pending forced drains are set to the events that
-     it holds from before this edge, less any drain at this edge and less
-     *n* (at least 0). Its done balance is cleared. Events issued during the round trip are
-     kept (design review, S2).
+The window is the set of history entries *r* - 1, *r* and *r* + 1 that lie
+within 0 to 15. The model is *busy-any* when a window entry has its busy bit,
+and *busy-all* when every window entry has it. A disabled link does nothing.
+An enabled link that is settling after a new round trip only counts down (see
+`A new round trip`_). Every other enabled link does the following.
 
-4. Done balance, unless a stale kill was applied in this dispatch. The
-   balance is a signed count limited to -127 to +127. It rises by one when the
-   frame's done bit is set and falls by one when the drained bit of history
-   entry *r* is set.
+1. Busy check, unless the blanking count is above zero, in which case the
+   count falls by one instead. The frame disagrees when it says busy and the
+   model is not busy-any, or says not busy and the model is busy-all. The
+   one-frame tolerance on each side absorbs the unknown phase of
+   ``rx_fclk``. On a disagreement the persistence count rises by one, and
+   otherwise it returns to zero. When it reaches *P*, the link is
+   corrected, the count returns to zero, the blanking count is set to
+   *r* + 1 and a mismatch is counted.
 
-   - When the balance is *P* or more and the link holds an event that is not
-     already marked for a forced drain, one more forced drain is added, the
-     balance falls by one and a mismatch is counted. The front end is faster
-     than its model (design review, S6).
-   - The link's excess is max(0, -balance - 1). It is added to the occupancy in
-     the full flag. When it grows, a mismatch is counted and the bank's flag is
-     loaded high at that edge. The front end is slower than its model (design
-     review, S1).
+   - Busy while the model is not busy-any (phantom): when the link is empty
+     and no push is applied at this edge, a phantom head event with time
+     ``now`` + readout is added (occupancy 1, ``tail`` = its time, no SRAM
+     entry).
+   - Not busy while the model is busy-all (stale kill): the front end held
+     nothing at the observed frame, so only the events issued since then are
+     real. With *n* the number of pushes applied after the close that made
+     entry *r* + 1 and before this edge (the push bits of entries 0 to *r*
+     and of the open period), the pending forced drains are set to the events
+     that the link holds before this edge, less a drain at this edge and less
+     *n*, at least 0. Counting from entry *r* + 1 keeps a push in the period
+     of entry *r*, which the tolerance of the busy check can still cover
+     (design review, S2 and F9). The done balance is cleared.
+
+2. Agreed idle, also during the blanking. When the frame says not busy and
+   not done, no drained period is pending and no window entry is busy, the
+   link agrees that it is idle. Its done balance and its pending forced
+   drains are cleared, and the balance is armed (design review, F1 and F2).
+
+3. Done balance, while the balance is armed and neither a stale kill nor an
+   agreed idle frame was taken. It runs through the blanking (design review,
+   F1). The balance is a signed count limited to -127 to +127. It rises by one
+   when the frame's done bit is set, falls by the number of drained periods
+   pending, and rises by one more when a phantom is added while the balance
+   is negative, since the phantom stands for a drain that the balance has
+   already counted (design review, F1).
+
+   - When the new balance is *P* or more and the link holds more events than
+     pending forced drains before this edge, one forced drain is added, the
+     balance falls by one more and a mismatch is counted. The front end is
+     faster than its model (design review, S6 and W1). The check uses the
+     occupancy before the edge, so a time drain of the last unmarked event at
+     the same edge is not counted. That case is open (design review, W3).
+   - When the balance falls to -2 or below, a mismatch is counted. The front
+     end is slower than its model (design review, S1). The full flag counts
+     max(0, -balance), one step ahead of the counted excess, so that a step
+     between a decision and its push is already counted (design review, F4).
+
+4. The pending drained periods are taken. This happens at every dispatch of
+   the link, also while it settles or when step 3 does not run.
+
+A drained period becomes pending at the close where it becomes entry *r*,
+and is taken by the next dispatch of its link. Each closed period is therefore
+taken exactly once, however the dispatches slip against the periods (design
+review, F2). At most three can be pending.
 
 A single done that the model has not matched yet moves the balance by one,
 which stays below the default persistence of 2. That is the one-frame
 tolerance of the done check. With *P* = 1 there is no tolerance for done bits.
 
-Forced drains
--------------
+A newly enabled link
+--------------------
 
-Pending forced drains take the head one per cycle, ahead of time drains. Each
-forced drain subtracts the link's readout from ``tail``. This keeps ``tail`` -
-``now`` within the occupancy times 511, which the signed compare needs (design
-review, S3). Forced drains are not recorded in the drained history. Since a
-head register must be loaded for any drain, a forced drain waits for a refill
-like any other.
+A link may be enabled while its front end still holds events from before. It
+therefore starts unconfirmed. The flag is loaded high at the edge of the
+enable, and the link keeps its bank's flag set until a dispatched frame
+reports it not busy (design review, F5). The busy bit alone decides, whatever
+the blanking or settling. The done balance is armed at the enable.
+
+Every accept is held while any enabled link is unconfirmed. The testbench and
+the integration must therefore run busy-return frames after they enable a
+link, or the block throttles for good.
+
+A new round trip
+----------------
+
+A write that changes ``rtt`` restarts every link. At the edge after the bank
+registers the new value, each link clears its done balance, persistence and
+pending drained periods, disarms the balance, and settles for the next 17
+dispatches. A settling link only counts them down. The 17 dispatches cover the
+16 periods that the history lines need under the new insertion point. The
+balance is armed again by the first agreed idle frame after that, so that a
+done and its drain that were split by the restart cannot leave an offset.
 
 Margin and corrections
 ----------------------
 
-A correction never raises an occupancy above one. A phantom only enters an
-empty link, and stale kills and forced drains only lower it. With the margin
-at most 60 the threshold 64 - margin is at least 4. So no correction can bring
-a link to its threshold between the flag register that a decision reads and
-the push that the decision issues. An excess increase can. That is why it sets
-the flag at the edge where it is applied.
-
-Note that an excess step that is applied after a decision edge and before its
-push (three edges) is not seen by that decision. Occupancy plus excess can
-then exceed the threshold by one for one push. With a margin of at least one
-this stays within the front end's 64 events.
+A phantom only enters an empty link, and stale kills and forced drains only
+lower the occupancy. With the margin at most 60 the threshold 64 - margin is
+at least 4. No phantom can therefore bring a link to its threshold between
+the flag register that a decision reads and the push that the decision
+issues. A fall of the balance can add one step in that window. Since the
+balance may lag the front end by the one-frame tolerance, the front end holds
+at most occupancy + max(0, -balance - 1) events. The flag counts
+max(0, -balance), one step more, and that step is already in the flag that
+the decision reads (design review, F4). A phantom or a fall that reaches the
+threshold also loads the flag at its own edge.
 
 Resets
 ======
@@ -581,28 +746,84 @@ Each domain has its own reset pin and synchronizer (``rrs_reset_sync``). A
 reset is asserted asynchronously and released on the second edge of its own
 clock. A reset of another domain reaches a crossing only as a synchronous
 signal, through a two-flop synchronizer into the local clock (design review,
-R8 and S4).
+R8 and S4). No flop is cleared asynchronously by a foreign reset, and no flop
+is released by a foreign clock.
 
-- The receiving side of a crossing blocks its valid and handshake outputs in
-  the cycle in which it sees the other side's reset, and clears its pointers
-  and toggles with a synchronous clear.
-- The sending side clears its crossing pointers, toggles and data with a
-  synchronous clear taken from its own reset delayed by four of its own
-  cycles, so that the receiving side has blocked before the sending side
-  moves.
-- No flop is cleared asynchronously by a foreign reset, and no flop is
-  released by a foreign clock.
+Crossing clears
+---------------
+
+Each side of a crossing clears its pointer or toggle with a synchronous clear.
+The clear starts a fixed number of its own cycles after its own reset asserts
+and ends one cycle after that reset is released, or lasts while the side sees
+the other domain's reset. Each side refuses transfers for as long as its own
+reset or its clear lasts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 15 33 30
+
+   * - side
+     - clock
+     - cleared
+     - blocked
+   * - FIFO write side
+     - ``rx_fclk``
+     - write pointer, from the 4th cycle of its reset, and while it sees
+       ``core_rst_n`` low
+     - no write while ``rx_rst_n`` or the clear lasts, or while it sees
+       ``core_rst_n`` low
+   * - FIFO read side
+     - ``core_clk``
+     - read pointer, from the 4th cycle of its reset, and while it sees
+       ``rx_rst_n`` low
+     - no word offered while the core reset or the clear lasts, or while it
+       sees ``rx_rst_n`` low
+   * - ring side of the handshake
+     - ``ring_clk``
+     - request toggle, from the 2nd cycle of its reset, and while it sees
+       ``core_rst_n`` low
+     - byte port held in reset, and requests refused while it sees
+       ``core_rst_n`` low
+   * - core side of the handshake
+     - ``core_clk``
+     - acknowledge toggle and reply, from the 8th cycle of its reset, and
+       while it sees ``ring_rst_n`` low
+     - no access started while the core reset lasts or while it sees
+       ``ring_rst_n`` low
+
+Blocking takes effect in the cycle in which the other reset is first seen.
+The sending side of each pointer or toggle moves only after the receiving
+side has blocked: the FIFO write pointer moves at the 5th ``rx_fclk`` edge of
+the reset, after the read side has seen ``rx_rst_n`` within three core
+cycles, and the acknowledge toggle moves at the 9th ``core_clk`` edge, after
+the ring side has seen ``core_rst_n`` by the second or third ``ring_clk``
+edge. A pending ring access is then abandoned before the moved toggle can
+answer it.
+
+Each side watches the other domain's reset pin, not the other side's delayed
+clear (design review, F6). The order of the two clears in the ring handshake
+therefore rests on the reset length and on the clock frequencies. After a ring reset alone, the
+ring side clears its request toggle by the third ``ring_clk`` edge (150 ns),
+and the core side sees it two ``core_clk`` edges later (175 ns). After a core
+reset alone, the ring side clears it as soon as it sees ``core_rst_n``, also
+by 150 ns. In both cases the core side must not start an access before it
+sees the cleared toggle, and it unblocks no earlier than 12.5 ns after the
+pin rises. A reset shorter than about 165 ns, or one during which
+``ring_clk`` runs slow or stops, can release the core side while it still
+sees the old request toggle, and the last ring access is then repeated. The
+frame FIFO has no such dependence: each pointer is cleared only while its own
+side is blocked.
 
 Minimum length
 --------------
 
-Every reset must stay asserted for at least 200 ns, with all clocks running,
-and the same holds at power-up. ``core_rst_n`` and ``ring_rst_n`` reach
-``ring_clk`` through the ring handshake, where four cycles take 200 ns.
-``rx_rst_n`` reaches only ``core_clk``, where eight cycles (100 ns) would be
-enough for its crossing. We give it the same 200 ns so that one length covers
-every reset and every combination of them. Clocks must run because the
-crossing clears are synchronous.
+Every reset must stay asserted for at least 200 ns, with all clocks running
+at their own frequencies, and the same holds at power-up. Clocks must run
+because the crossing clears are synchronous. The longest chain is the request
+toggle of the ring handshake above, which needs about 165 ns, so 200 ns leaves
+37.5 ns to spare. The FIFO needs five ``rx_fclk`` cycles and two ``core_clk``
+cycles (about 90 ns). One length covers every
+reset and every combination of them.
 
 A reset of one domain alone
 ---------------------------
@@ -615,29 +836,34 @@ A reset of one domain alone
      - effect
    * - ``core_rst_n``
      - ``acc_ready`` low and ``throttle`` high from the assertion until the
-       core is released. Request lanes and ``tx_frame`` low, ``tx_fclk``
-       held low. Every model, queue, counter and setting returns to its
-       default, and the slot and issue counters to 0. The history SRAM keeps
-       its contents, which are overwritten from entry 0 by the next issues.
-       The frame FIFO is flushed on both sides, and frames that arrive during
-       the reset are dropped. A ring access is answered with status 0x01, and
-       an access that was pending in the core is answered the same way.
+       core is released. Request lanes, ``tx_frame`` and ``tx_fclk`` low.
+       Every model, queue, counter and setting returns to its default, and
+       the slot and issue counters to 0. The history SRAMs keep their
+       contents, which are overwritten from entry 0 by the next issues. The
+       frame FIFO is flushed and busy-return frames that arrive while either
+       side sees the reset are dropped. The error counts, kept in the
+       ``rx_fclk`` domain, survive, and their registers read 0 until the
+       first FIFO word after the release. A ring request is refused with status
+       0x01 while the ring side sees the reset, and a pending access is
+       abandoned the same way.
    * - ``rx_rst_n``
-     - The deframer unlocks and the frame FIFO is flushed on both sides.
-       Reconciliation pauses because no frames arrive. The link models keep
-       running on their own times, and the blanking and persistence counts
-       stay as they are. After the release the deframer locks on the next
-       frame marker.
+     - The deframer unlocks, the error counts return to 0 and the frame FIFO
+       is flushed on both sides. Reconciliation pauses because no frames
+       arrive. The link models keep running on their own times, and their
+       reconciliation state stays as it is. After the release the receiver
+       writes one word with the cleared counts, and the deframer locks on the
+       next frame marker.
    * - ``ring_rst_n``
      - The byte port and the ring side of the handshake are cleared, and a
        partly received request is discarded. A pending access is abandoned.
        Its core part either completes entirely or has no effect, and its reply
-       is dropped. No spurious access is made.
+       is dropped. No access is repeated, given the minimum length.
 
 After ``core_rst_n`` is released, ``acc_ready`` rises and ``throttle`` falls
 no later than the fourth rising edge of ``core_clk``. An accept in the first
 cycle with ``acc_ready`` high is taken and issued with the latency of the
-pipeline table.
+pipeline table, once every enabled link is confirmed. After a core reset no
+link is enabled.
 
 Clocking and the forwarded clock
 ================================
@@ -647,8 +873,8 @@ centroid. A designed trunk takes it to the banks' centroid and the tree
 builder builds the rest, with the SRAM clock pins on the register tree. The
 targets at the slow corner with OCV are 0.6 ns skew and 3.5 ns insertion over
 every ``core_clk`` sink. Clock gates (``rrs_clock_gate``, test enable on
-``scan_en``) cover the configuration registers, the counters and the bank
-link registers.
+``scan_en``) cover the configuration registers, the counters, the bank link
+registers, the held times, the capture registers and the FIFO entries.
 
 Request launch
 --------------
@@ -661,10 +887,11 @@ rising-edge toggle flop and a falling-edge toggle flop of the lanes' cell type
 feed an XOR2, and every lane and ``tx_frame`` leaves its rising-edge flop
 through an XOR2 of the same type with the other input tied low. All these
 flops hang on one leaf buffer. ``tx_fclk`` thus rises at the falling edge of
-``core_clk`` through the same cells as the lanes. Its polarity must be right
-after the first falling edge that follows a reset or a scan shift. We aim at
-an offset of about -0.15 ns at both corners, and the per-lane report at the
-slow and fast corners measures it.
+``core_clk`` through the same cells as the lanes. The falling toggle loads the
+inverse of the rising one, so the polarity is right after the first falling
+edge that follows a reset or a scan shift. We aim at an offset of about
+-0.15 ns at both corners, and the per-lane report at the slow and fast corners
+measures it.
 
 Busy-return capture
 -------------------
@@ -700,39 +927,62 @@ chains.
 Floorplan
 =========
 
-The outline is an L: a bounding box of about 2,400 x 2,230 um with its
-northeast corner removed. The notch is 40 % of the width by 35 % of the
-height (960 x 780.5 um, from x = 1,440 um and y = 1,449.5 um) and holds the
-link transceiver. It contains no cell, wire or strap. The exact size follows
-the first synthesis.
+The outline is an L: a die of 2,346.46 x 2,184.16 um with its northeast
+corner removed. The core sits 10.12 um inside the die on the west and east
+edges and 10.88 um on the south and north edges. The notch starts at
+x = 1,407.60 um and y = 1,417.62 um, 938.86 x 766.54 um of the die (40.0 % of
+its width and 35.1 % of its height, snapped to the site and row grid). It
+holds the link transceiver and contains no cell, wire or strap. The floorplan
+script sizes the outline from the synthesized netlist and places the macros
+and pins by query. The figures below are those of the trial placement at 40
+links with the reviewed bank (*Trial placement at 40 links*).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 24 56 20
 
    * - object
      - place (lower-left origin, um)
-   * - banks 0 to 2
-     - column on the east edge of the south bar, x 1,880 to 2,360; bank 0 at
-       the top (y 1,012 to 1,409.5) next to the rx pins, bank 1 at y 554.5 to
-       952, bank 2 at y 97 to 494.5
-   * - history 0 and 1
-     - stacked up the west edge from the southwest corner, x 40 to 723, y 40
-       to 456.5 and 516.5 to 933
+     - orientation
+   * - bank 0
+     - east column of the south bar, x 1,816.56 to 2,296.34, y 976.40 to
+       1,373.90, next to the rx pins
+     - R0
+   * - bank 1
+     - same column, y 514.10 to 911.60
+     - MX
+   * - bank 2
+     - same column, y 51.80 to 449.30
+     - MX
+   * - history 0
+     - west edge from the southwest corner, x 50.12 to 733.22, y 53.46 to
+       470.00
+     - R180
+   * - history 1
+     - above history 0, y 536.46 to 953.00
+     - R180
    * - bank 3
-     - west edge above the history pair, x 40 to 520, y 993 to 1,390.5
+     - west edge above the history pair, x 50.12 to 529.90, y 1,017.80 to
+       1,415.30
+     - MY
    * - accept pins and queue
-     - west edge between bank 3 and bank 4, y about 1,430 to 1,750
-   * - banks 4 and 5
-     - north edge of the west arm, y 1,792.5 to 2,190; bank 4 at x 40 to 520,
-       bank 5 at x 580 to 1,060
+     - west edge between bank 3 and bank 4, pins at y 1,510 to 1,640
+     -
+   * - bank 4
+     - north edge of the west arm, x 50.12 to 529.90, y 1,735.40 to
+       2,132.90, with the slot of a sixth bank east of it left empty
+     - MY
    * - admission and reconciliation
-     - at the banks' centroid, about (1,290, 1,240), southwest of the inside
-       corner
+     - near the centroid of the free core area, about (1,117, 1,085),
+       southwest of the inside corner
+     -
    * - rx and tx clusters
-     - at the inside corner of the notch, on their edges
+     - at the notch's inside corner, on their edges
+     -
    * - ring interface, ``core_clk``, resets, scan
-     - south edge east of the history pair
+     - south edge from x 773 (40 um east of the history pair) to
+       ``core_clk`` at x 1,117.34
+     -
 
 The history pair first sat side by side on the south edge. Two 683 um macros
 with their channel need 1,506 um, against 1,200 um for the west half of that
@@ -740,11 +990,16 @@ edge, and the second one covered the place of the ``core_clk`` pin (design
 review, R10). Stacking them up the west edge leaves the south edge east of
 them free for ``core_clk``, the ring, the resets and scan.
 
-SRAMs stay in R0, MX, MY or R180, with 60 um between macros and at least 40 um
-on every side that carries used pins. Soft blockages keep logic out of the
-channels. Signals route on met1 to met4. The grid uses met1 rails, met4
-straps and met5 straps, with met5 straps crossing each SRAM's met4 supply
-pins. Static IR drop stays within 3 % per rail, counting 3 mW for each SRAM.
+Each SRAM is turned so that the centroid of its signal pins faces the logic.
+SRAMs stay in R0, MX, MY or R180. Every macro keeps 40 um to the core edge on
+the sides that face it, and neighbouring macros keep at least 60 um between
+them. The top edge of every macro is snapped to 0.8 um above a multiple of
+6.9 um, as the flow places these macros, which makes the channels of the east
+column and below bank 3 64.80 um and the channel between the history memories
+66.46 um. Soft blockages keep logic out of the channels. Signals
+route on met1 to met4. The grid uses met1 rails, met4 straps and met5 straps,
+with met5 straps crossing each SRAM's met4 supply pins. Static IR drop stays
+within 3 % per rail, counting 3 mW for each SRAM.
 
 Derivation of the main sizes
 ============================
@@ -755,8 +1010,8 @@ SRAMs
 A bank models eight links. Each link needs 64 completion times of 16 bits,
 which is 8 x 64 x 16 = 8,192 bits per bank, exactly one 256x32 macro (64
 slots of four pair words). The history keeps the last 1,024 issued events in
-one 32-bit log word each, which is two 512x32 macros. Six banks and two
-history macros make the eight SRAMs.
+one 32-bit log word each, which is two 512x32 macros. Five banks for 40 links
+and two history macros make the seven SRAMs.
 
 Ring depth and times
 --------------------
@@ -771,9 +1026,10 @@ Margin range
 
 The threshold is 64 - margin. The margin runs from 0 to 60, so the threshold
 is never below 4. In the window from a flag register to the push that its
-decision allows, a link can gain at most one event from a correction (a
-phantom, and only from empty) and one from the push. A threshold of 2 would
-be enough, and the limit of 60 leaves two events to spare (see `Margin and
+decision allows, a link can gain at most one event from a phantom (and only
+from empty) and one from the push, and its flag term can gain one from a fall
+of the balance, which the term already counts ahead. A threshold of 2 would be
+enough, and the limit of 60 leaves two events to spare (see `Margin and
 corrections`_).
 
 Queue depth and throttle level
@@ -802,6 +1058,21 @@ From the accepting edge to the first request frame there are four edges:
 port register, queue, decision and push. The trigger budget is six, so two
 cycles remain.
 
+Cells and registers
+-------------------
+
+The plan estimated 26,500 cells for six banks, about 4,400 per bank, and
+37,000 placed cells for the block. The first synthesis counted about 7,700
+cells per bank, because the reconciliation state of each link (frame history,
+balance, forced drains and their compares) took about 2,800 cells of every
+bank. At 40 links the block came to 42,116 cells and 9,607 registers before
+scan, clock tree and repair, against about 7,700 flops in the plan. The
+review of the reconciliation added logic to every link, and the shared
+reconciliation lanes then took a bank from 7,940 to 7,655 cells in a
+synthesis of the bank alone. The synthesis of the trial placement counted
+45,615 cells and 9,817 registers, and the placement 54,798 cells. These counts
+are reported as they are, not padded or trimmed to the plan.
+
 Outline and utilization
 -----------------------
 
@@ -812,26 +1083,30 @@ Outline and utilization
    * - item
      - size
      - area
-   * - 256x32 macro (x6)
+   * - 256x32 macro (x5)
      - 479.78 x 397.5 um
-     - 1.144 mm2
+     - 0.954 mm2
    * - 512x32 macro (x2)
      - 683.1 x 416.54 um
      - 0.569 mm2
-   * - standard cells (37,000, estimate)
+   * - standard cells of the synthesized netlist
      -
-     - 0.40 mm2
+     - 0.466 mm2
    * - total
      -
-     - 2.113 mm2
+     - 1.989 mm2
 
-At 46 % utilization the L needs 2.113 / 0.46 = 4.59 mm2. The L is 86 % of
-its bounding box, which needs 5.34 mm2. The height follows from the west edge,
-which stacks the history pair, bank 3, the accept pins and banks 4 and 5 with
-their channels. The width follows from the notch and the east column of banks
-0 to 2. A box of 2,400 x 2,230 um gives an L of 4.603 mm2 and a utilization of
-45.9 %. The cell area is the plan's estimate, and the first synthesis replaces
-it.
+At 46 % utilization the L needs 1.989 / 0.46 = 4.324 mm2, and with the notch
+taking 14 % of the box, a box of 5.028 mm2 in the plan's aspect ratio of
+2,230 / 2,400. Snapped to the site and row grid, the core box is 2,326.22 x
+2,162.40 um, the L of the core 4.328 mm2, and the utilization at the start
+45.9 % (*Trial placement at 40 links*). Below the notch the east column must
+hold three banks with their channels and edge gaps, and the script grows the
+box until they fit. The first placement at 40 links, with 0.444 mm2 of cells
+before the bank's review, needed 0.5 % more in each direction for that
+column and started at 45.5 %, on a die of 2,345.08 x 2,184.16 um and an L of
+4.326 mm2. The outline thus follows the netlist by a few microns, and the
+flow's floorplan check holds the start within 1 % of 46 %.
 
 Reference model
 ===============
@@ -839,12 +1114,14 @@ Reference model
 ``model/rrs_model.py`` is a cycle model of the ``core_clk`` side, written from
 this document. It is exact at ``acc_ready``, ``throttle``, ``tx_frame`` and
 ``tx_data`` in every cycle without busy-return frames, within the range of
-exact time. It contains the queue, the decisions, the slot, the request
-frames, the link models with their drains, the full flags and the rules of
-reconciliation. Its refill check models the head and next registers, the SRAM
-ring, the fetch order and the read pipeline. It reports any drain that these
-would make late, under three refill orders (round robin, lowest link first,
-highest link first).
+exact time, once every enabled link is confirmed. It contains the queue, the
+decisions, the slot, the request frames, the link models with their drains,
+the full flags and the rules of reconciliation with the bank's dispatch
+schedule. Its refill check models the head and next registers, the SRAM ring,
+the fetch order and the read pipelines. It reports any drain that these
+would make late, under the bank's own order (held times, port 1 to the lowest
+pair, port 0 to the highest pair) and under three other orders (round robin,
+lowest link first, highest link first).
 
 ``model/gen_cases.py`` writes the golden vector files ``tests/cases/*.vec``
 and refuses a case that leaves exact time under any refill order.
@@ -859,7 +1136,7 @@ and refuses a case that leaves exact time under any refill order.
    * - workload
      - every link at readout 6, one accept per six cycles, 3,000 cycles
    * - holds
-     - links 0, 13, 26, 39 and 47 at readouts 100 to 300, margin 4, accepts
+     - links 0, 13, 26, 35 and 39 at readouts 100 to 300, margin 4, accepts
        every six cycles until the links fill, holds and throttle, then a full
        drain
    * - r7
@@ -869,12 +1146,13 @@ and refuses a case that leaves exact time under any refill order.
    * - r4
      - bank 0 at readout 30 in lockstep, bank 1 with pairs split between
        readouts 30 and 31, accepts offered in every cycle until a hold, a
-       pause and a drain; refills are issued in the cycle between edges 3
+       pause and a drain, with refills issued in the cycle between edges 3
        and 4 of a push (design review, R4)
    * - bursts
-     - banks at readouts 5, 5, 6, 6, 7 and 7 with whole banks, one link per
-       pair and a single link in pair 3; accepts offered in every cycle until
-       the readout-7 links hold, a pause to empty, a second burst and a drain
+     - bank 0 whole at readout 5, bank 1 one link per pair at 5, bank 2 whole
+       at 6, bank 3 one link per pair at 6, bank 4 with pairs 0 and 1 and link
+       7 alone at 7, accepts offered in every cycle until the readout-7 links
+       hold, a pause to empty, a second burst and a drain
    * - exact7
      - every link at readout 7, one accept per six cycles, 4,000 cycles,
        filling to the threshold and holding
@@ -885,17 +1163,21 @@ that names its generator:
 - ``G margin rtt persist``, the global settings in decimal,
 - ``E bank mask``, the enable mask of a bank in hexadecimal,
 - ``R link readout``, the readout of a link in decimal,
-- ``S``, the end of the settings, which the testbench writes over the ring
-  before it starts the cycle records at a rising edge of ``core_clk``,
+- ``S``, the end of the settings,
 - ``T acc_valid acc_data ready throttle tx_frame tx_data`` for each cycle,
   with ``acc_data`` and ``tx_data`` in hexadecimal.
 
-Record *n* describes the cycle after rising edge *n* of the records. The
-testbench drives ``acc_valid`` and ``acc_data`` 1 ns after edge *n* and
-compares the four outputs 1 ns before edge *n* + 1. The source in the model
-holds a word on the port until it is taken. A case starts from an idle core,
-and its port behaviour does not depend on the values of ``now`` or the slot
-at the start (``test_port_behaviour_does_not_depend_on_start_time``).
+The testbench writes the settings over the ring, readouts before enables. It
+then runs busy-return frames that report every link idle until each enabled
+link is confirmed, stops the frames, waits until the ring is idle and starts
+the cycle records at a rising edge of ``core_clk``. The records assume that
+no frame is dispatched while they run. Record *n* describes the cycle after
+rising edge *n* of the records. The testbench drives ``acc_valid`` and
+``acc_data`` 1 ns after edge *n* and compares the four outputs 1 ns before
+edge *n* + 1. The source in the model holds a word on the port until it is
+taken. A case starts from an idle core, and its port behaviour does not depend
+on the values of ``now`` or the slot at the start
+(``test_port_behaviour_does_not_depend_on_start_time``).
 
 The bursts case offers accepts in every cycle, faster than the trigger rule.
 The block does not check the trigger rule. It takes a word in any cycle with
