@@ -3,9 +3,10 @@ Florissant-RRS interface
 ========================
 
 This is what the block shows at its ports and in its register map, in enough
-detail to verify it from. The architecture behind it, the link model and the
-reset lengths are in *Florissant-RRS specification*, which the sections below
-cite by section name.
+detail to verify it from. The block is built with ``LINKS`` = 40. The
+architecture behind it, the link model and the derivation of the reset
+lengths are in *Florissant-RRS specification*, which the sections below cite
+by section name.
 
 Ports
 =====
@@ -91,7 +92,8 @@ Ports
      - 12
      - ``rx_fclk``, both edges
      - notch, north-facing
-     - busy-return lanes (busy on rising, done on falling edges)
+     - busy-return lanes (busy on rising, done on falling edges); lanes 10
+       and 11 carry links 40 to 47, which are ignored
    * - ``tx_fclk``
      - out
      - 1
@@ -109,7 +111,7 @@ Ports
      - 12
      - ``tx_fclk``
      - notch, east-facing
-     - request lanes
+     - request lanes; lanes 10 and 11 (links 40 to 47) stay low
    * - ``ring_in_valid``
      - in
      - 1
@@ -156,7 +158,7 @@ Ports
        stitches
 
 The pin order of the two lane groups is given in the specification (Frames
-and lane order).
+and lane order). It is the same at 40 and 48 links.
 
 Port timing
 -----------
@@ -213,9 +215,9 @@ counting the port register, and P(*e*) is 1 when the port register holds a
 word after edge *e*. A word taken at edge *e* is in the port register after
 *e* and in the queue after *e* + 1. A word issued at edge *d* leaves the queue
 at *d*. H(*e*) is 1 when the head is held at edge *e*, that is when the queue
-has a head and a bank flag is set in the cycle before *e*. Decisions and the
-admission rule are defined in the specification (Admission and issue
-pipeline).
+has a head and a bank flag is set in the cycle before *e*. Decisions, the
+admission rule and the full flags are defined in the specification
+(Admission and issue pipeline).
 
 - ``acc_ready`` in the cycle after edge *e* is high when the core is out of
   reset and Q(*e*) + P(*e*) is below 8.
@@ -224,6 +226,12 @@ pipeline).
 - An issued accept starts its request frame two edges after its decision
   edge, which is four edges after the edge that took it when it waits for
   nothing.
+
+A link that is enabled holds every accept until a dispatched busy-return
+frame reports it not busy (specification, A newly enabled link). The
+integration and the testbench must therefore run busy-return frames after
+they enable links. Without frames, ``throttle`` stays high and no accept is
+issued.
 
 Request frames
 ==============
@@ -235,14 +243,16 @@ driven in the four cycles after edges *p* + 1 to *p* + 4. In cycle *c* (0 to
 
 - ``tx_frame`` is 1 in cycle 0 and 0 in cycles 1 to 3,
 - ``tx_data[k]`` is the request bit of link 4 *k* + *c*, which is 1 when that
-  link was enabled for the push.
+  link was enabled for the push. ``tx_data[10]`` and ``tx_data[11]`` are
+  always 0.
 
 Outside frames ``tx_frame`` and ``tx_data`` are 0. Frames of accepts issued
 four cycles apart follow each other without a gap. The lanes are launched on
 the rising edge of ``core_clk``. ``tx_fclk`` is ``core_clk`` inverted, so the
 receiver samples each lane on the rising edge of ``tx_fclk`` in the middle of
 its bit. During a core reset ``tx_fclk``, ``tx_frame`` and ``tx_data`` are
-held low.
+held low, and ``tx_fclk`` has its normal polarity from the first falling edge
+of ``core_clk`` after the release.
 
 Busy-return frames
 ==================
@@ -260,23 +270,28 @@ A busy-return frame lasts four ``rx_fclk`` cycles and is sent continuously.
 - ``rx_frame`` is 1 at both edges of cycle 0 and 0 at both edges of cycles 1
   to 3.
 
-The deframer starts unlocked after ``rx_rst_n``. It locks on the first cycle
-with ``rx_frame`` high at both edges, which is cycle 0 of a frame.
+Lanes 10 and 11 are captured like the others, and the bits of links 40 to 47
+are ignored. The deframer starts unlocked after ``rx_rst_n``. It locks on the
+first cycle with ``rx_frame`` high at both edges, which is cycle 0 of a frame.
 
 - Frame error. A cycle whose two ``rx_frame`` samples differ is counted as a
-  frame error, and the frame that contains it is discarded.
+  frame error, locked or not, and a frame that contains it is discarded.
 - Alignment error. While locked, a frame marker in cycle 1, 2 or 3, or none
   in cycle 0, is counted as an alignment error and the partial frame is
   discarded. A marker in cycle 1, 2 or 3 starts a new frame at once.
-  Otherwise the deframer waits for the next marker.
-- Every complete frame (48 busy and 48 done bits) passes through a four-entry
-  frame FIFO to ``core_clk`` and is dispatched to the banks, which compare it
-  with their models (specification, Reconciliation). A frame that arrives
-  while the receiver or the core is in reset is dropped.
+  Otherwise the deframer unlocks and waits for the next marker. Stopping the
+  frames therefore costs one alignment error.
+- Every complete frame passes through the four-entry frame FIFO to
+  ``core_clk`` and is dispatched to the banks, which compare it with their
+  models (specification, Reconciliation). Frames are dropped while the
+  receiver or the core is in reset, as given under `Resets at the ports`_.
 
-The two error counts are kept in the ``rx_fclk`` domain and reach the
-registers through the frame FIFO a few core cycles after the error. Read them
-after the lanes have carried at least one good frame since.
+The two error counts saturate at 255 and are kept in the ``rx_fclk`` domain.
+They reach their registers with the next FIFO word, a few core cycles after
+the error, and a word is written after every counted error whether a frame
+follows or not. Only ``rx_rst_n`` clears them. After a core reset alone the
+registers read 0 until the first FIFO word after the release, which follows
+within a few cycles.
 
 Register ring
 =============
@@ -338,8 +353,8 @@ and the rules under `Same address or resource`_ refer to that edge.
 Address map
 -----------
 
-Addresses are word addresses. ``b`` is the bank (0 to 5), ``i`` the link within
-the bank (0 to 7) and ``l`` = 8 ``b`` + ``i`` the link.
+Addresses are word addresses. ``b`` is the bank (0 to 4), ``i`` the link within
+the bank (0 to 7) and ``l`` = 8 ``b`` + ``i`` the link (0 to 39).
 
 .. list-table::
    :header-rows: 1
@@ -354,15 +369,16 @@ the bank (0 to 7) and ``l`` = 8 ``b`` + ``i`` the link.
    * - 0x0000
      - ``id``
      - 32
-     - 0x5252_0030 OR ``LINKS``
+     - 0x5252_0028
      - RO
-     - block identity, 0x5252_0030 with 48 links
+     - block identity, 0x5252_0000 OR ``LINKS``
    * - 0x0001
      - ``margin``
      - 6
      - 4
      - RW
-     - full threshold is 64 - margin; a value above 60 is stored as 60
+     - full threshold is 64 - margin; a written value above 60 (all 32 bits
+       compared) is stored as 60
    * - 0x0002
      - ``rtt``
      - 4
@@ -392,14 +408,14 @@ the bank (0 to 7) and ``l`` = 8 ``b`` + ``i`` the link.
      - 32
      - 0
      - RW
-     - cycles with ``throttle`` high for a hold or the queue level, not
-       counting reset; saturates
+     - cycles with ``throttle`` high, not counting reset and the first cycle
+       after it; saturates
    * - 0x0020
      - ``frames``
      - 32
      - 0
      - RO
-     - busy-return frames dispatched; saturates
+     - busy-return frames dispatched; wraps
    * - 0x0021
      - ``frame_errors``
      - 8
@@ -423,14 +439,14 @@ the bank (0 to 7) and ``l`` = 8 ``b`` + ``i`` the link.
      - 9
      - 6
      - RW
-     - readout time of the link in core cycles; the low nine bits are stored,
-       and 0 is stored as 1
+     - readout time of the link in core cycles; stored only while the link
+       is disabled, as the low nine bits with 0 stored as 1
    * - 0x0110 + 0x40 ``b`` + ``i``
      - ``occupancy``
      - 7
      - 0
      - RO
-     - events in the link's model, phantoms included, excess not included
+     - events in the link's model, phantoms included
    * - 0x0118 + 0x40 ``b`` + ``i``
      - ``balance``
      - 8
@@ -442,7 +458,8 @@ the bank (0 to 7) and ``l`` = 8 ``b`` + ``i`` the link.
      - 16
      - 0
      - RW
-     - corrections and excess steps of link ``l``; saturates
+     - corrections, done kills and falls of the balance to -2 or below of
+       link ``l``; saturates
    * - 0x1000 + ``n``
      - ``history``
      - 32
@@ -452,12 +469,16 @@ the bank (0 to 7) and ``l`` = 8 ``b`` + ``i`` the link.
 
 A register narrower than 32 bits reads with zeros above its width, except
 ``balance``. A write to a read-only register has no effect and is answered
-with status 0x00. The other addresses in a bank's window (offsets 0x01 to
-0x07 and 0x20 to 0x3F) read as 0, ignore writes and answer with status 0x00.
-Every address outside the windows 0x0000 to 0x0003, 0x0010 to 0x0012, 0x0020
-to 0x0022, the six bank windows, 0x0400 to 0x042F and 0x1000 to 0x13FF is
-answered with status 0x02 and data 0. A write is answered with the value
-written, which differs from the stored value when a limit applies.
+with status 0x00. A write of ``readout`` to an enabled link has no effect
+either and is answered with status 0x00 and the value written. The other
+addresses in a bank's window (offsets 0x01 to 0x07 and 0x20 to 0x3F) read as
+0, ignore writes and answer with status 0x00. Every address outside the
+windows 0x0000 to 0x0003, 0x0010 to 0x0012, 0x0020 to 0x0022, 0x0100 to
+0x023F (the five bank windows), 0x0400 to 0x0427 and 0x1000 to 0x13FF is
+answered with status 0x02 and data 0. That includes the window of a sixth
+bank at 0x0240 to 0x027F and the mismatch addresses 0x0428 to 0x042F of links
+40 to 47. A write is answered with the value written, which differs from the
+stored value when a limit applies.
 
 History word
 ------------
@@ -482,11 +503,60 @@ reset. Entries 0 to 511 are kept in history SRAM 0 and entries 512 to 1,023
 in history SRAM 1. An entry that has not been written since power-up reads an
 undefined value, and a core reset does not clear the entries.
 
+Resets at the ports
+===================
+
+Every reset must stay low for at least 200 ns with all three clocks running
+at their own frequencies, also at power-up. Each reset is asserted
+asynchronously and released inside the block at the second rising edge of its
+own clock after the pin rises (the third when the synchronizer resolves
+late). The derivation is in the specification (Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - what the ports show
+   * - ``core_rst_n``
+     - ``acc_ready`` low, ``throttle`` high, ``tx_data``, ``tx_frame`` and
+       ``tx_fclk`` low, from the falling edge of the pin. ``acc_ready`` rises
+       and ``throttle`` falls at the third rising edge of ``core_clk`` after
+       the pin rises, or the fourth. Every register returns to its reset
+       value. The error counts themselves survive, and their registers read
+       0 until the first FIFO word after the release. The history entries
+       keep their contents. A ring request
+       whose last byte is taken while the ring side sees the reset is refused
+       with status 0x01. The ring side sees it from the second or third
+       ``ring_clk`` edge after the pin falls to the second or third after it
+       rises, so this can outlast the core reset by up to 150 ns. An access
+       pending when the ring side first sees the reset is answered with 0x01,
+       unless its normal reply came first. Frames in the FIFO at the
+       assertion are dropped, and so are busy-return frames that complete
+       while the receiver sees the reset, from two or three ``rx_fclk`` edges
+       after each edge of the pin.
+   * - ``rx_rst_n``
+     - No frame received after the falling edge of the pin is dispatched, and
+       frames still in the FIFO are dropped from two or three ``core_clk``
+       edges after it. Dispatching resumes with the first complete frame
+       after the release. The error counts return to 0 and their registers
+       read 0 a few cycles after the release. ``frames`` keeps its value.
+       Accepts, requests and the ring are not affected.
+   * - ``ring_rst_n``
+     - ``ring_out_valid`` low and the byte port cleared from the falling edge
+       of the pin. A partly received request is discarded, and a pending
+       access gets no reply. Its core part either completes entirely or has
+       no effect. The first byte of a new request is taken from the third
+       ``ring_clk`` edge after the pin rises, or the fourth.
+
 Same address or resource
 ========================
 
 Where two requests can meet on one address or resource, the outcome is as
-follows.
+follows. Edges are those of ``core_clk``. *w* is the edge at which a ring
+write lands (its core part), *p* the edge that registers a push (edge 3 of the
+pipeline table), and a dispatch acts at the edges given in the specification
+(Dispatch).
 
 .. list-table::
    :header-rows: 1
@@ -502,32 +572,72 @@ follows.
      - the read returns the value before that edge's update
    * - history read of the entry that is being written
      - the read returns the new word
-   * - ``readout`` or ``enable`` write near a push
-     - a write that lands at edge *w* is seen by every push registered at
-       edge *w* or later (edge 3 of the pipeline table). Such a push computes
-       with the new readout, and its request frame and model update follow
-       the new enable. A push registered before *w* keeps the old values. A
-       disable that lands at the edge where a push is applied leaves the link
-       empty, and the request bit already sent stays sent.
+   * - ``enable`` write and a push
+     - a push registered at *p* >= *w* takes the new mask, for its request
+       frame and its model update. A push registered before *w* keeps the old
+       mask. A disable that lands at *p* + 1, where the push is applied,
+       leaves the link empty, and the request bit already sent stays sent.
+       An enable that lands at *p* + 1 starts the link after that push.
+   * - ``enable`` write and a refill
+     - a disable cancels a refill in flight and its load
+   * - ``enable`` write and a dispatch acting on that link at *w*
+     - the enable or disable wins and the dispatch is ignored for that link
+   * - ``readout`` write
+     - stored at *w* only when the link is disabled in the cycle before *w*,
+       and ignored for an enabled link
    * - ``margin`` write during traffic
-     - the flags use the new threshold from the edge after the write lands,
-       and a decision uses it from the second edge after
-   * - correction in the cycle of a push
+     - the flags use the new threshold from edge *w* + 2 and a decision from
+       edge *w* + 3
+   * - ``persist`` write during traffic
+     - dispatches acting from edge *w* + 2 use the new value
+   * - ``rtt`` write of a new value during traffic
+     - every link restarts at edge *w* + 2 (balance, persistence and pending
+       periods cleared, balance disarmed) and skips its next 17 dispatches,
+       and a dispatch acting at *w* + 2 is ignored
+   * - push and drain of one link at the same edge
+     - both take place
+   * - push and phantom at the same edge
      - a phantom is added only to a link that is empty and gets no push at
-       that edge. A stale kill never marks the event pushed at that edge. A
-       done kill only marks events held before that edge.
-   * - correction in the cycle of a refill
-     - the refilled event is an ordinary held event. Forced drains take the
-       head one per cycle and wait while the head register is being refilled.
-       Their exact cycle within that wait is not specified.
+       that edge
+   * - push and forced drain
+     - a forced drain waits while a push is applied to the link
+   * - push and stale kill at the same edge
+     - the pushed event is never marked, since the kill counts events held
+       before that edge, less a drain at that edge
+   * - push and done kill at the same edge
+     - a done kill is added only while the link held more events than pending
+       forced drains before that edge, and the pushed event does not count
+   * - time drain and done kill at the same edge
+     - the kill is added against the occupancy before the edge, also when
+       that drain empties the link (open fault, design review W3)
+   * - correction and a refill in flight
+     - forced drains take the head one per cycle and wait while the head
+       register is empty and a refill is in flight. An empty head with no
+       refill in flight skips the oldest stored event.
+   * - period close and dispatch at the same edge
+     - the dispatch uses the history before that close. A drained period
+       that reaches entry *r* at that edge is taken by the next dispatch, and
+       the busy bit recorded at that close includes a phantom added there.
+   * - two dispatch pulses in consecutive cycles
+     - the second acts one edge later than usual, and three in consecutive
+       cycles never occur
+   * - two links of a pair that need a refill in the same cycle
+     - one read when they need the same slot, otherwise the even link first
+   * - refills of several pairs in one cycle
+     - port 1 serves the lowest pair, port 0 the highest pair in a cycle
+       without a write
+   * - refill of the slot of the last registered push
+     - links of pairs 1 to 3 load the held time at the next edge, and links 0
+       and 1 read the SRAM. Port 1 never reads the word that port 0 writes.
    * - accept in the first cycle with ``acc_ready`` high after core reset
-     - taken and issued like any other accept
+     - taken and issued like any other accept once every enabled link is
+       confirmed
    * - accept offered while core reset is asserted
      - not taken (``acc_ready`` is low); a word taken before the reset was
        asserted and not yet issued is discarded by the reset
    * - ring access while the core is in reset
-     - answered with status 0x01 and data 0, with no effect; an access pending
-       in the core when the core reset is asserted is answered the same way
+     - refused with status 0x01 and data 0, with no effect, as given under
+       `Resets at the ports`_
    * - ring reset while an access is pending
      - its core part either completes entirely or has no effect, and no reply
        is sent
@@ -535,6 +645,8 @@ follows.
      - dropped
    * - busy-return frames during an rx or core reset
      - dropped
+   * - error counts and a core reset
+     - kept, and the registers read 0 until the next FIFO word
    * - two ring accesses
      - never overlap, so they act in the order of their requests
 
