@@ -5,9 +5,18 @@ Florissant-RRS design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. They worked concrete cases
 through it and reported faults that they could show. A second review of the
-revised plan found six more cases. Each fault below has been fixed in the plan, and the
-specification describes the fixed design. The cover column names the
-testbench run, or the layout or flow report, that exercises the failing case.
+revised plan found six more cases. After the first synthesis set ``LINKS`` to
+40 and the reconciliation was reworked, the changed plan was reviewed once
+more, independently of the first two, and the faults F1 to F18 are its
+result. Writing the specification turned up W1 to W3.
+
+Every fault is fixed in the design, or the reason for none is given, and the
+specification describes the design as built. The cover column names the runs
+of the top-level testbench by their ``+test`` name, the model's self-test
+(``python3 model/test_model.py``), or the layout or flow report that
+exercises the failing case. Where no testbench run does, the column says
+"not covered" and names the unit testbench or model test that checks it, if
+any. The bank's unit testbench is not run by ``make``.
 
 First review
 ============
@@ -59,7 +68,8 @@ First review
        + 1 names the wrong slot.
      - high
      - A fetch pointer per link.
-     - review (eight links at readout 30 after a hold)
+     - review (eight links at readout 30 after a hold, and the r4 vector
+       case)
    * - R5
      - Every link at readout 6, one accept per six cycles. Each push found
        the head still valid and went to the SRAM, so each link needed a
@@ -87,8 +97,9 @@ First review
        admitted at edge 6 on the old flag and the link reaches 61.
      - medium
      - The decision register is the far end of the flag wires.
-     - review, and the check in every run that no enabled link exceeds
-       64 - margin
+     - review (link 0 held at 60 events, and the r7 vector case), and the
+       front-end emulator's check, in every run with exact checks, that no
+       link holds more than 64 - margin events
    * - R8
      - The frame FIFO is empty with both pointers at 5 and ``rx_rst_n``
        pulses alone. The core then sees a write pointer of 0 and reads three
@@ -99,14 +110,16 @@ First review
      - Both sides of each crossing are reset when either domain is,
        synchronized into each side separately, and every reset has a
        minimum length.
-     - resets, reset_random
+     - resets, reset_random, review (receive reset with the FIFO pointers
+       at five, ring reset after an odd number of transfers)
    * - R9
      - 12 lanes x 4 cycles x 2 edges carry exactly 96 bits, 48 links. A
        count below the estimate would move ``LINKS`` to 56, which needs a
        five-cycle frame and a seventh bank that the west arm cannot hold.
      - medium
-     - ``LINKS`` is 40 or 48.
-     - first synthesis count, recorded in the runs
+     - ``LINKS`` is 40 or 48. The first synthesis counted 42,116 cells at 40
+       links and 49,790 at 48, so ``LINKS`` is 40.
+     - *First synthesis and the number of links*
    * - R10
      - Two 683 x 417 um history SRAMs side by side need 1,506 um of the
        south edge against 1,200 um available, and the second covers the
@@ -134,34 +147,34 @@ Second review
        model keeps undercounting and admits accepts until the front end's
        derandomizer overflows.
      - high
-     - A signed done balance per link. When the model's drains run more than
-       one ahead of the dones, the excess is added to the occupancy in the
-       full flag, and the flag is set at the edge where the excess grows.
-     - reconcile
+     - A signed done balance per link, compared each dispatch. The full flag
+       counts max(0, -balance) (F4), and a fall of the balance that reaches
+       the threshold loads the flag at its own edge (F11).
+     - review (slower front end), reconcile (slower front end)
    * - S2
      - A "not busy" frame clears the whole model, including the events issued
        during the round trip, which the front end had not yet seen. Those
        events are lost from the model.
      - high
-     - Each bank records the pushes of every frame period. A "not busy"
+     - Each bank records a push bit per frame period. A "not busy"
        correction marks for forced drain only the events issued before the
-       observed frame.
-     - reconcile
+       observed frame (from entry *r* + 1 on, F9).
+     - reconcile (front end loses its events)
    * - S3
      - Each done correction drains an event but leaves ``tail`` where it
        was. Pushes keep adding readouts, so ``tail`` - ``now`` grows past
        2^15 and the signed compare inverts.
      - medium
-     - A forced drain subtracts the link's readout from ``tail``.
-     - reconcile
+     - A forced drain subtracts the link's readout from ``tail``, and the
+       readout of an enabled link cannot change (F8).
+     - review (faster front end, then agreement from the corrected tail)
    * - S4
      - A reset of one domain clears flops of another domain asynchronously
        while that domain's clock runs, which can leave them metastable or
        release them on a foreign edge.
      - high
      - A foreign reset reaches a crossing only through a two-flop
-       synchronizer. The receiving side blocks and clears synchronously, and
-       the sending side clears four of its own cycles later.
+       synchronizer. Each side blocks and clears synchronously (F6).
      - resets, reset_random, and the sign-off crossing check
    * - S5
      - Link with one event in the head, a refill in flight for the next and
@@ -170,15 +183,218 @@ Second review
      - high
      - A push lands in a register only when the link has no event stored or
        in flight.
-     - bursts
+     - review (a push that meets a refill in flight), bursts
    * - S6
      - An extra done lasts one frame. A persistence of 2 frames never sees
        it twice in a row, so the default setting never corrects a front end
        that runs ahead of its model.
      - medium
-     - The done balance accumulates across frames and triggers a forced
-       drain when it reaches the persistence.
-     - reconcile
+     - The done balance accumulates across frames and adds a forced drain
+       when it reaches the persistence.
+     - review (faster front end), reconcile (faster front end)
+
+Review of the changed plan
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - F1
+     - Defaults, readout 6, front end that takes 22 cycles, one accept. The
+       model's drain reaches the compared entry with no done (balance -1).
+       Two busy frames against an idle window add a phantom and five frames
+       of blanking, during which the front end's done is ignored. The
+       phantom's drain takes the balance to -2 with both sides idle, and
+       nothing clears it. Ten such accepts leave -20, and at margin 4 the
+       flag stays set for good after about 31.
+     - high
+     - The balance runs through the blanking. A phantom added with a
+       negative balance adds one to it. An agreed idle frame (not busy, no
+       done, no drained period pending, idle window) clears it.
+     - not covered: review and reconcile (slower front ends) check only a
+       negative balance and a mismatch. Model self-test (slow front end,
+       phantoms of a busy front end) and bank unit testbench (slow front
+       end) check it.
+   * - F2
+     - Two stray events in the front end, each busy for one frame, below the
+       persistence: the balance ends at +2 on an empty link. Every later
+       real event is then force-drained, and its done returns the balance
+       to +2. Dispatches 5 cycles apart skip a closed period and 3 apart
+       take one twice, with any offset between the clocks.
+     - high
+     - Each drained period becomes pending when it reaches entry *r* and is
+       taken by exactly one dispatch (up to three pending). An agreed idle
+       frame clears the balance.
+     - review (faster front end, then agreement with no mismatch). Strays
+       and slipping dispatches not covered: the testbench sends frames at
+       the core rate. Model self-test (stray events, dispatches every 3, 4
+       and 5 cycles and in pairs) and bank unit testbench check them.
+   * - F3
+     - With one refill in flight per link, a link loads at most one event
+       every 4 + *w* cycles, so exact time needs *R* >= 4 + *w*, not
+       *w* <= 2 *R* - 5. The given case, lockstep pairs at readouts 5 and 6
+       after a hold with 24 back-to-back issues, was not reproduced by the
+       model. Random mixes of 8 to 10 cycles did fall behind under the
+       bank's fixed order, against the stated range from 8.
+     - medium
+     - Range restated as *R* >= 4 + *w*\ :sub:`max` for the bank's own
+       order: readout up to the issue spacing, lockstep pairs or one link
+       per pair from 7 (*w*\ :sub:`max` 3), any mix from 15
+       (*w*\ :sub:`max` 7). Outside it a drain only comes late.
+     - workload, exact7, bursts, review (R3 and R5 parts at readouts 5 to
+       7). Model self-test (the bank's order from 7 and from 15, and late
+       from 8 to 10), and every vector case is checked under the bank's
+       order.
+   * - F4
+     - Margin 0, link at 63 with balance -1. The decision at *d* issues, a
+       dispatch between *d* and *d* + 2 takes the balance to -2, and the
+       push lands: 64 events and one still owed by the front end.
+     - medium
+     - The flag counts max(0, -balance), one step ahead of the counted
+       excess.
+     - not covered: review allows two events over the threshold. Model
+       self-test (front end without dones) and bank unit testbench (excess
+       step at margin 0) check it.
+   * - F5
+     - A link disabled and enabled again 10 us later, while its front end
+       still holds 58 events. The model starts empty, the busy bits agree
+       once it has events, dones match drains, and the undercount of 58 is
+       never seen.
+     - medium
+     - A newly enabled link holds its bank's flag from the edge of the
+       enable until a dispatched frame reports it not busy. The testbench
+       and the integration must run busy-return frames.
+     - not covered: the testbench waits a few frames after each enable but
+       does not check the hold, and its vector playback runs without
+       frames. Model self-test and bank unit testbench (newly enabled link)
+       check it.
+   * - F6
+     - Ring reset alone with the core side watching the ``ring_rst_n`` pin:
+       the core unblocks 12.5 to 37.5 ns after the pin rises, still sees
+       the old request toggle against its cleared acknowledge and repeats
+       the last access. Core reset alone with the receiver watching the
+       ``core_rst_n`` pin: a frame written just after the release reaches
+       the read side while its delayed clear still holds the read pointer,
+       and is dispatched twice.
+     - medium
+     - Each side blocks in the cycle in which it first sees the other reset
+       and stays blocked while its own clear lasts (4 cycles into the reset
+       on both FIFO sides, 8 on the core side of the handshake, 2 on the
+       ring side, each until one cycle past the release). A pointer moves
+       only while its side is blocked, which closes the FIFO case. The sides
+       still watch the other pin, not the delayed clear, so the handshake
+       relies on the 200 ns minimum with all clocks running. A reset shorter
+       than about 165 ns, or a slow or stopped ``ring_clk``, can still
+       repeat the last access.
+     - resets (rx and core resets in each cycle of a FIFO transfer, ring
+       and core resets in each cycle of a ring access), reset_random,
+       review, all at 200 ns. Shorter resets and synchronizer metastability
+       are not covered.
+   * - F7
+     - Push A registered at edge 3, push B at edge 7. A refill of A's slot
+       whose address is registered at 7 and captured at 9 finds the held
+       times reloaded with B's at 8 and loads a wrong time.
+     - medium
+     - The source is chosen in the request cycle against the last push
+       registered at the bank. A match in pairs 1 to 3 loads the held time
+       at the next edge with no read, and every other slot is read from the
+       SRAM, where it is written by then.
+     - bursts, review (one link per pair at readouts 5 to 7 after a hold)
+       exercise the window, but no run forces the exact alignment. The bank
+       unit testbench checks every loaded time.
+   * - F8
+     - Readout 511, then 1, a stale kill, then 511 and five pushes: forced
+       drains pull ``tail`` back by the current readout, and ``tail`` -
+       ``now`` reaches 32,800, past 2^15.
+     - low
+     - Only a disabled link takes a readout write.
+     - not covered: the ring run writes readouts of enabled links and
+       expects them stored, against this rule. Model self-test and bank
+       unit testbench (ring read-back) check it.
+   * - F9
+     - The stale kill counted from entry *r*, while the busy check
+       tolerates one entry either side. A push in the period of entry *r*
+       after the observed point was killed when idle frames started 2 to 4
+       cycles after it.
+     - low
+     - The kill keeps every push applied after the close of entry *r* + 1.
+     - not covered: reconcile pushes long before the loss. Model self-test
+       and bank unit testbench (stale window) check it.
+   * - F10
+     - An enable write in the cycle of a push: the push registered at *w*
+       was formed from the enables before *w*, so the request frame and the
+       model could disagree about the link.
+     - low
+     - The push register takes the mask after the write, which drives the
+       request frame and every bank alike.
+     - not covered: the testbench cannot place a ring write on a chosen
+       edge. Bank unit testbench (enable writes 0 to 5 cycles after an
+       accept) checks it.
+   * - F11
+     - The flag was loaded high at every phantom and excess step, also far
+       below the threshold, so an accept was held that the requirements
+       issue.
+     - low
+     - A phantom or a fall of the balance loads the flag at its own edge
+       only when occupancy + phantom + max(0, -new balance) reaches the
+       threshold.
+     - not covered: reconcile offers no accepts during its phantom. Model
+       self-test and bank unit testbench (phantom event) check it.
+   * - F12
+     - The identity 0x5252_0030 OR ``LINKS`` reads 0x5252_0038 at 40 links,
+       which names no size.
+     - low
+     - The identity is 0x5252_0000 OR ``LINKS``, 0x5252_0028.
+     - ring, resets, reset_random
+   * - F13
+     - Nothing said that the error counts live in the ``rx_fclk`` domain and
+       survive a core reset alone.
+     - low
+     - Stated, with the registers reading 0 until the next FIFO word.
+     - not covered
+   * - F14
+     - A disable while a refill is in flight: the fate of the in-flight bit
+       and its load was not stated.
+     - low
+     - The disable clears the bit and cancels the load at every stage of
+       both read pipelines.
+     - not covered
+   * - F15
+     - A margin write of 0x40, clamped after truncation to six bits, would
+       store 0.
+     - low
+     - The limit compares all 32 written bits.
+     - not covered by the testbench, whose values clamp alike either way.
+       The datapath unit testbench writes 0x8000_0003 and reads 60.
+   * - F16
+     - After a scan shift the two toggles that launch ``tx_fclk`` can hold
+       any values, and a falling toggle that loads its own inverse keeps the
+       wrong polarity.
+     - low
+     - The falling toggle loads the inverse of the rising one, so the
+       polarity is right after the first falling edge.
+     - not covered
+   * - F17
+     - The plan gave about 7,000 flops on ``core_clk``. The design needs
+       9,000 to 10,000, which the clock tree and power estimates use.
+     - low
+     - The specification gives 9,607 registers at the first synthesis at
+       40 links and 9,817 with the reviewed bank, and the split by clock.
+     - *First synthesis and the number of links*, *Trial placement at 40
+       links*
+   * - F18
+     - The history memories were given as x 40 to 723, 683.0 um for a
+       683.1 um macro, and a channel of 59.96 um, under the 60 um rule.
+     - low
+     - The floorplan table gives the flow's coordinates to 0.01 um, with
+       channels of 64.80 and 66.46 um.
+     - floorplan check in CI
 
 Found while writing the specification
 =====================================
@@ -197,14 +413,24 @@ Found while writing the specification
        would add a forced drain with nothing to drain. That drain would then
        delete the next real event, and the model would undercount.
      - medium
-     - A done kill is added only while the link holds an event not already
-       marked for a forced drain.
-     - reconcile
+     - A done kill is added only while the link holds more events than
+       pending forced drains (but see W3).
+     - reconcile (faster front end), bank unit testbench (done with nothing
+       drained)
    * - W2
      - An excess step applied at the decision edge or in the two edges after
        it is not seen by that decision. Occupancy plus excess can then pass
        the threshold by one for one push.
      - low
-     - None in the design. With a margin of at least one the front end still
-       stays within its 64 events. The specification states the limit.
-     - reconcile
+     - The flag counts max(0, -balance), one step ahead (F4).
+     - as F4
+   * - W3
+     - Persistence 1, one event at readout 20, and the first frame with a
+       done acts at the edge where that event drains by time. The done kill
+       is checked against the occupancy before the edge, so the link ends
+       empty with one forced drain pending, and the next pushed event is
+       drained as soon as it is applied. The model then undercounts by one.
+     - medium
+     - None yet. The bank must compare with the occupancy after that
+       edge's drain, as the stale kill does. Open.
+     - not covered
