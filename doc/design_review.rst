@@ -159,7 +159,8 @@ Second review
      - Each bank records a push bit per frame period. A "not busy"
        correction marks for forced drain only the events issued before the
        observed frame (from entry *r* + 1 on, F9).
-     - reconcile (front end loses its events)
+     - reconcile (front end loses its events), review (stale kill with a
+       new event in flight)
    * - S3
      - Each done correction drains an event but leaves ``tail`` where it
        was. Pushes keep adding readouts, so ``tail`` - ``now`` grows past
@@ -324,8 +325,10 @@ Review of the changed plan
        cycles after it.
      - low
      - The kill keeps every push applied after the close of entry *r* + 1.
-     - not covered: reconcile pushes long before the loss. Model self-test
-       and bank unit testbench (stale window) check it.
+     - review (stale kill with a new event in flight) keeps an event issued
+       while the idle frames are on their way, but does not force the period
+       of entry *r*. Model self-test and bank unit testbench (stale window)
+       check that case.
    * - F10
      - An enable write in the cycle of a push: the push registered at *w*
        was formed from the enables before *w*, so the request frame and the
