@@ -625,8 +625,8 @@ Dispatch
 
 ``rrs_reconcile`` pops each received frame from the FIFO and sends every bank
 its eight busy and eight done bits with a one-cycle dispatch pulse, registered
-at both ends. Frames are written four ``rx_fclk`` cycles apart, so the pulses
-come three to five core cycles apart.
+at both ends. Frames are written at least four ``rx_fclk`` cycles apart, so
+the pulses come at least three core cycles apart.
 
 A bank serves its eight links through four shared reconciliation lanes. For
 a pulse in the cycle before edge *E*, links 0 to 3 act at edge *E* + 1 and
