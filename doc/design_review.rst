@@ -2,9 +2,9 @@
 Florissant-RRS design review
 ============================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and saw only the requirements and the plan. They worked concrete cases
-through it and reported faults that they could show. A second review of the
+The plan was reviewed before design work, independently of its writing and
+from the requirements and the plan alone. The review worked concrete cases
+through it and reported only faults that it could show. A second review of the
 revised plan found six more cases. After the first synthesis set ``LINKS`` to
 40 and the reconciliation was reworked, the changed plan was reviewed once
 more, independently of the first two, and the faults F1 to F18 are its
