@@ -12,3 +12,4 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/rrs_common.sdc
+source constraints/rrs_lanes.sdc

@@ -41,7 +41,8 @@ name = "scan_out*"
 output_ns = [0.0, 2.495]
 
 # FUNCTIONAL PORTS IN SHIFT
-# The shift mode keeps the functional budgets, so the same entries hold there.
+# The shift mode keeps the accept port's budgets and holds both lane groups to plain budgets from
+# the mean clock arrival, since their flops shift with the chains.
 [[timing.port]]
 name = "acc_valid"
 modes = ["shift"]
@@ -66,27 +67,21 @@ output_ns = [0.0, 6.2]
 name = "rx_data*"
 modes = ["shift"]
 input_ns = [1.6, 4.6375]
-both_edges = true
-against = "pin"
 
 [[timing.port]]
 name = "rx_frame"
 modes = ["shift"]
 input_ns = [1.6, 4.6375]
-both_edges = true
-against = "pin"
 
 [[timing.port]]
 name = "tx_data*"
 modes = ["shift"]
-output_ns = [0.4, -0.4]
-against = "pin"
+output_ns = [0.0, 6.2]
 
 [[timing.port]]
 name = "tx_frame"
 modes = ["shift"]
-output_ns = [0.4, -0.4]
-against = "pin"
+output_ns = [0.0, 6.2]
 
 # SRAM PINS
 [[timing.macro_pin]]
