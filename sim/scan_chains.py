@@ -45,7 +45,6 @@ def main():
         net = source(f"scan_out[{chain}]")
         length = 0
         inversions = 0
-        falling = 0
         while True:
             net = source(net)
             if net == f"scan_in[{chain}]":
@@ -58,8 +57,6 @@ def main():
                     sys.exit(f"chain {chain}: {name} is on a chain twice")
                 seen.add(name)
                 length += 1
-                if "CLK_N" in pins:
-                    falling += 1
                 net = pins["SCD"]
             elif BUFFER.match(cell):
                 net = pins["A"]
@@ -68,19 +65,18 @@ def main():
                 inversions += 1
             else:
                 sys.exit(f"chain {chain}: {cell} {name} on the shift path")
-        chains.append((length, inversions % 2, falling))
+        chains.append((length, inversions % 2))
     missing = sorted(set(scan_flops) - seen)
     if missing:
         sys.exit(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
-    lines = [f"// Scan chains traced from {netlist.name} by sim/scan_chains.py: length, inversion, falling-edge flops"]
+    lines = [f"// Scan chains traced from {netlist.name} by sim/scan_chains.py: length and inversion"]
     lines.append(f"localparam int CHAINS = {count};")
     lines.append("localparam int CHAIN_LENGTH [CHAINS] = '{" + ", ".join(str(c[0]) for c in chains) + "};")
     lines.append("localparam bit CHAIN_INVERTS [CHAINS] = '{" + ", ".join(str(c[1]) for c in chains) + "};")
-    lines.append("localparam int CHAIN_FALLING [CHAINS] = '{" + ", ".join(str(c[2]) for c in chains) + "};")
     header.parent.mkdir(parents=True, exist_ok=True)
     header.write_text("\n".join(lines) + "\n")
-    for index, (length, inverts, falling) in enumerate(chains):
-        print(f"chain {index}: {length} flops, {falling} on the falling edge, {'inverting' if inverts else 'not inverting'}")
+    for index, (length, inverts) in enumerate(chains):
+        print(f"chain {index}: {length} flops{', inverting' if inverts else ''}")
     print(f"{len(seen)} scan flops on {count} chains")
 
 

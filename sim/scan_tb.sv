@@ -33,9 +33,10 @@ module scan_tb;
   always #(HALF) clk = !clk;
 
   // STREAM
-  // Bit n goes in just after rising edge n and is read back just before a
-  // later rising edge, one cycle for each flop less one where the chain
-  // begins with falling-edge flops.
+  // Each cycle the chain outputs are read and the next bits are put on the
+  // scan inputs, both late in the cycle. A bit put on in cycle n is read back
+  // in cycle n plus the chain's length, whether the chain begins with
+  // falling-edge flops or not.
   int longest;
   int cycles;
   bit sent [CHAINS][$];
@@ -53,7 +54,7 @@ module scan_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         seen[chain].push_back(scan_out[chain]);
       end
-      #(HALF * 0.3);
+      #(HALF * 0.1);
       for (int chain = 0; chain < CHAINS; chain++) begin
         bit value;
         value = $urandom_range(0, 1);
@@ -73,23 +74,40 @@ module scan_tb;
       int lag;
       int errors;
       int unknown;
-      lag = CHAIN_LENGTH[chain] - (CHAIN_FALLING[chain] > 0 ? 1 : 0);
+      lag = CHAIN_LENGTH[chain];
       errors = 0;
       unknown = 0;
-      for (int cycle = lag + 1; cycle < cycles; cycle++) begin
+      for (int cycle = lag; cycle < cycles; cycle++) begin
         logic expected;
-        expected = sent[chain][cycle - lag - 1] ^ CHAIN_INVERTS[chain];
+        expected = sent[chain][cycle - lag] ^ CHAIN_INVERTS[chain];
         if ($isunknown(seen[chain][cycle])) unknown++;
         else if (seen[chain][cycle] !== expected) errors++;
       end
       $display("chain %0d: %0d flops, %0d bits compared, %0d wrong, %0d unknown",
-               chain, CHAIN_LENGTH[chain], cycles - lag - 1, errors, unknown);
-      if (errors != 0 || unknown != 0) failed++;
+               chain, CHAIN_LENGTH[chain], cycles - lag, errors, unknown);
+      if (errors != 0 || unknown != 0) begin
+        failed++;
+        report_lag(chain, lag);
+      end
     end
     if (failed != 0) begin
       $error("%0d of %0d chains do not shift", failed, CHAINS);
     end else begin
       $display("PASS");
+    end
+  endtask
+
+  // A chain that fails is tried at nearby lags, to tell a wrong length from a broken chain.
+  task automatic report_lag(int chain, int lag);
+    for (int other = lag - 4; other <= lag + 4; other++) begin
+      int errors;
+      errors = 0;
+      for (int cycle = lag + 5; cycle < cycles; cycle++) begin
+        if (seen[chain][cycle] !== (sent[chain][cycle - other] ^ CHAIN_INVERTS[chain])) errors++;
+      end
+      if (errors == 0) begin
+        $display("chain %0d: shifts cleanly with a lag of %0d cycles, not %0d", chain, other, lag);
+      end
     end
   endtask
 
