@@ -1713,6 +1713,7 @@ module rrs_tb;
       set_enables(all_links());
       traffic_checks(1);
       set_margin(40);
+      note($sformatf("agreement at a round trip of %0d frames from cycle %0d", rtt, cycle));
       offer(200, 6, 12);
       wait_accepted(5000);
       wait_issued(400);
