@@ -1,4 +1,4 @@
-// Readout request scheduler and front-end derandomizer model for 48 links.
+// Readout request scheduler and front-end derandomizer model for up to 48 links.
 module rrs #(
   parameter int LINKS = 40,
   parameter int BANKS = LINKS / 8,

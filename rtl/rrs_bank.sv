@@ -635,7 +635,7 @@ module rrs_bank #(
     end
 
     assign balance_high = balance_step && !balance_new[7] && balance_new[6:0] >= {3'd0, persist_limit}
-                          && lane_kill < lane_occupancy;
+                          && {1'b0, lane_kill} + {7'd0, lane_drain} < {1'b0, lane_occupancy};
     assign balance_fall = balance_step && balance_drop && balance_new[7] && balance_new != 8'hff;
 
     // Events issued before the observed idle frame are stale; the oldest go first.

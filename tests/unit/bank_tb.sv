@@ -129,6 +129,26 @@ module bank_tb;
     end
   endtask
 
+  // A done kill added at the edge where the link's last unmarked event drains by time
+  task automatic test_kill_edge();
+    for (int offset = 12; offset < 36; offset++) begin
+      start($sformatf("done kill near the drain edge, offset %0d", offset), 8'h01, 20, 4, 1);
+      persist <= #1 4'd1;
+      frame_phase <= #1 1;
+      script_busy <= #1 8'h01;
+      script_done <= #1 8'h00;
+      frame_mode <= #1 FRAMES_SCRIPT;
+      repeat (40) @(posedge clk);
+      accepts(1, 4);
+      wait_issued();
+      repeat (offset) @(posedge clk);
+      script_done <= #1 8'h01;
+      repeat (12) @(posedge clk);
+      script_done <= #1 8'h00;
+      repeat (60) @(posedge clk);
+      summary();
+    end
+  endtask
   task automatic wait_issued();
     while (arrivals != issued) @(posedge clk);
     repeat (2) @(posedge clk);
@@ -439,7 +459,7 @@ module bank_tb;
       sum = m_balance[l] + int'(done) - m_pending[l] + int'(phantom && m_balance[l] < 0);
       if (sum > 127) sum = 127;
       if (sum < -127) sum = -127;
-      balance_high = step && sum >= int'(m_persist_limit) && m_kill[l] < occupancy;
+      balance_high = step && sum >= int'(m_persist_limit) && m_kill[l] + (pop ? 1 : 0) < occupancy;
       balance_fall = step && sum < m_balance[l] && sum < -1;
       drop = step && sum < m_balance[l];
 
@@ -1325,6 +1345,7 @@ module bank_tb;
       test_slip(0);
     end
     if (test_name == "all" || test_name == "ring") test_ring();
+    if (test_name == "all" || test_name == "killedge") test_kill_edge();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
