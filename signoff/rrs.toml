@@ -87,3 +87,8 @@ output_ns = [0.0, 6.2]
 [[timing.macro_pin]]
 name = ["*sram.memory/addr0", "*sram.memory/addr1", "*sram.memory/wmask0"]
 reason = "the SRAM views ask 0.04 ns of input slew, which no kit cell drives; the SDC holds these pins to 0.75 ns"
+
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
