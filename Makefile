@@ -125,13 +125,37 @@ $(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).def
 	  > $(PLACE_DIR)/picture.log 2>&1 || { tail -5 $(PLACE_DIR)/picture.log; exit 1; }
 
 # LANDING CHECKS
-# The README's test command: function checks of the sign-off, the model's self-test, the flow through
+# The README's test command: function checks of the sign-off, the model's self-test, the unit testbenches, the flow through
 # global placement with its checks, equivalence of the placed netlist, and the early sign-off.
-ci: ci-function model-test ci-flow equiv early
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-function model-test unit ci-flow equiv early
+	@echo "ci: 6 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+
+# UNIT TESTBENCHES
+KIT_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+UNIT_bank := rtl/rrs_clock_gate.sv rtl/rrs_ring_node.sv rtl/rrs_sram_256x32.sv \
+  tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v rtl/rrs_bank.sv tests/unit/bank_tb.sv
+UNIT_rx := rtl/rrs_clock_gate.sv rtl/rrs_sync.sv rtl/rrs_reset_sync.sv rtl/rrs_ring_node.sv rtl/rrs_busy_rx.sv \
+  rtl/rrs_frame_fifo.sv rtl/rrs_reconcile.sv tests/unit/rx_tb.sv
+UNIT_ring := rtl/rrs_sync.sv rtl/rrs_reset_sync.sv rtl/rrs_ring_node.sv rtl/rrs_ring_if.sv tests/unit/ring_tb.sv
+UNIT_dp := rtl/rrs_reset_sync.sv rtl/rrs_clock_gate.sv rtl/rrs_ring_node.sv rtl/rrs_sram_512x32.sv \
+  tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v rtl/rrs_tx_launch.sv rtl/rrs_req_tx.sv rtl/rrs_accept_queue.sv \
+  rtl/rrs_admit.sv rtl/rrs_history.sv tests/unit/dp_tb.sv
+UNITS := bank rx ring dp
+
+unit: $(foreach u,$(UNITS),unit-$(u))
+
+unit-%:
+	rm -rf $(BUILD)/unit/$* && mkdir -p $(BUILD)/unit/$*
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top $*_tb \
+	  -Mdir $(BUILD)/unit/$* $(KIT_MODELS) $(UNIT_$*) > $(BUILD)/unit/$*/build.log 2>&1 \
+	  || { tail -20 $(BUILD)/unit/$*/build.log; exit 1; }
+	$(BUILD)/unit/$*/V$*_tb > $(BUILD)/unit/$*/run.log 2>&1 || { tail -20 $(BUILD)/unit/$*/run.log; exit 1; }
+	@grep -qxE "BENCH PASS|[0-9]+ passed, 0 failed" $(BUILD)/unit/$*/run.log && ! grep -q "BENCH FAIL" $(BUILD)/unit/$*/run.log \
+	  || { tail -20 $(BUILD)/unit/$*/run.log; exit 1; }
+	@echo "unit-$*: pass"
 
 model-test:
 	$(PYTHON) model/test_model.py

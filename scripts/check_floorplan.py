@@ -132,7 +132,10 @@ def read_def(path):
 
 
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    # Boxes that only abut do not overlap; the tolerance absorbs the DEF's rounding to microns.
+    tolerance = 1e-3
+    return (a[0] < b[2] - tolerance and b[0] < a[2] - tolerance
+            and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance)
 
 
 def inside(point, box):
