@@ -104,6 +104,14 @@ module rrs_reconcile #(
   // verilator lint_on UNUSEDSIGNAL
   logic [31:0] status_rdata;
   logic [31:0] counter_rdata;
+  logic [50:0] ring_late;
+  // verilator lint_off UNUSEDSIGNAL
+  logic        activity_read;
+  logic [15:0] activity_addr;
+  logic [31:0] activity_wdata;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        activity_write;
+  logic [31:0] activity_rdata;
 
   rrs_ring_node #(
     .BASE(16'h0020),
@@ -121,12 +129,27 @@ module rrs_reconcile #(
   );
 
   rrs_ring_node #(
+    .BASE(16'h0024),
+    .SPAN(1)
+  ) activity_node (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .ring_in  (ring_middle),
+    .ring_out (ring_late),
+    .reg_read (activity_read),
+    .reg_write(activity_write),
+    .reg_addr (activity_addr),
+    .reg_wdata(activity_wdata),
+    .reg_rdata(activity_rdata)
+  );
+
+  rrs_ring_node #(
     .BASE(16'h0400),
     .SPAN(LINKS)
   ) counter_node (
     .clk      (clk),
     .rst_n    (rst_n),
-    .ring_in  (ring_middle),
+    .ring_in  (ring_late),
     .ring_out (ring_out),
     .reg_read (counter_read),
     .reg_write(counter_write),
@@ -171,6 +194,33 @@ module rrs_reconcile #(
       default: status_rdata = {24'd0, alignment_error_count};
     endcase
   end
+
+  // UNMODELED LINKS
+  // The frame carries 48 links and the block models LINKS of them. A busy or done bit on any other
+  // link sets a sticky bit, so that a front end cabled to a link that is not modeled is seen.
+  // A write clears the register.
+  localparam int SPARE_LINKS = 48 - LINKS;
+
+  logic [7:0] spare_activity;
+  logic [7:0] unmodeled;
+
+  if (SPARE_LINKS > 0) begin : g_spare
+    assign spare_activity = 8'(fifo_data[47:LINKS] | fifo_data[95:48+LINKS]);
+  end else begin : g_no_spare
+    assign spare_activity = '0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unmodeled <= '0;
+    end else if (activity_write) begin
+      unmodeled <= '0;
+    end else if (fifo_valid && fifo_data[112]) begin
+      unmodeled <= unmodeled | spare_activity;
+    end
+  end
+
+  assign activity_rdata = {24'd0, unmodeled};
 
   // MISMATCH COUNTERS
   // A ring write wins over a pulse in the same cycle, and a read returns the value before it.
