@@ -167,6 +167,8 @@ module rrs_tb;
 
   // CONFIGURATION AS THE BENCH SET IT
   logic [LINKS-1:0] enabled = '0;
+  logic [LINKS-1:0] unconfirmed = '0;              // enabled, and no dispatched frame has reported them idle yet
+  bit               confirming = 0;                // frames run, so the edge of confirmation is not known
   int margin = 4;
   int rtt = 4;
   int persist = 2;
@@ -178,6 +180,7 @@ module rrs_tb;
 
   function automatic void configuration_defaults();
     enabled = '0;
+    unconfirmed = '0;
     margin = 4;
     rtt = 4;
     persist = 2;
@@ -223,8 +226,10 @@ module rrs_tb;
   int          drain_count [LINKS];
   bit          model_push [LINKS];
   int          peak_history [HISTORY];           // largest occupancy of an enabled link after each edge
+  int          lag_history [HISTORY];            // the same with one event more on links whose balance may lag
   int          limit_low [HISTORY];
   int          limit_high [HISTORY];
+  bit          balance_lag [LINKS];              // a drain was reconciled by frames, so the balance may sit at -1
   int          threshold_other = -1;             // the other threshold while a margin write lands
   int          finalized = 0;
   int          model_peak [LINKS];
@@ -237,7 +242,7 @@ module rrs_tb;
   int          port_check_next = -1;
   int          taken_sum [3];                    // accepts up to cycle c, c - 1, c - 2
   int          issued_sum [2];                   // issues up to cycle c, c - 1
-  bit          holds_known = 1;
+  int          holds_unsure = 0;                 // decisions that may or may not have held
   int          port_misses = 0;
   int          decision_misses = 0;
   int          limit_misses = 0;
@@ -264,9 +269,11 @@ module rrs_tb;
       drain_count[link] = 0;
       model_push[link] = 0;
       model_peak[link] = 0;
+      balance_lag[link] = 0;
     end
     for (int index = 0; index < HISTORY; index++) begin
       peak_history[index] = 0;
+      lag_history[index] = 0;
       limit_low[index] = 64;
       limit_high[index] = 64;
     end
@@ -310,7 +317,7 @@ module rrs_tb;
     index = edge_number % HISTORY;
     if (peak_history[index] >= limit_high[index])
       return 1;
-    if (peak_history[index] < limit_low[index])
+    if (peak_history[index] < limit_low[index] && lag_history[index] < limit_low[index])
       return 0;
     return -1;
   endfunction
@@ -338,7 +345,7 @@ module rrs_tb;
       flag = -1;
     hold = (queue_before > 0) ? flag : 0;
     if (hold < 0)
-      holds_known = 0;
+      holds_unsure++;
     else
       expected_holds += hold;
     if (hold > 0)
@@ -371,11 +378,18 @@ module rrs_tb;
   endfunction
 
   // edge e is final once every frame that starts at or before it has been read
+  // The flag counts occupancy + max(0, -balance). While frames run, a drain and its done can
+  // reach the balance in different dispatches, so a link whose drains were reconciled may be
+  // full with one event less for a frame or two. Unconfirmed links hold every accept.
   function automatic void finalize_edge(int edge_number);
     int peak;
+    int lag_peak;
     int low;
     int high;
+    int flag_low;
+    int flag_high;
     peak = 0;
+    lag_peak = 0;
     low = threshold();
     high = threshold();
     if (threshold_other >= 0) begin
@@ -392,21 +406,33 @@ module rrs_tb;
         drain_first[link] = (drain_first[link] + 1) % 128;
         drain_count[link]--;
         change = change - 1;
+        if (front_end.transmit)
+          balance_lag[link] = 1;
       end
       model_occ[link] = model_occ[link] + change;
       if (model_occ[link] > model_peak[link])
         model_peak[link] = model_occ[link];
       if (enabled[link] && model_occ[link] > peak)
         peak = model_occ[link];
+      if (enabled[link] && balance_lag[link] && model_occ[link] + 1 > lag_peak)
+        lag_peak = model_occ[link] + 1;
       if ((exact_check || relaxed_check) && enabled[link] && model_occ[link] > high)
         limit_misses++;
       if ((exact_check || relaxed_check) && enabled[link] && model_occ[link] > high && limit_misses <= 10)
         miss($sformatf("link %0d holds %0d events after edge %0d, above depth less margin (%0d)",
                        link, model_occ[link], edge_number, high));
     end
+    flag_low = low;
+    flag_high = high;
+    if ((unconfirmed & enabled) != '0) begin
+      flag_low = 0;
+      if (!confirming)
+        flag_high = 0;
+    end
     peak_history[edge_number % HISTORY] = peak;
-    limit_low[edge_number % HISTORY] = low;
-    limit_high[edge_number % HISTORY] = high;
+    lag_history[edge_number % HISTORY] = lag_peak;
+    limit_low[edge_number % HISTORY] = flag_low;
+    limit_high[edge_number % HISTORY] = flag_high;
     finalized = edge_number;
   endfunction
 
@@ -463,7 +489,7 @@ module rrs_tb;
       if (full_state(decision - 2) == 1)
         decision_misses++;
       if (full_state(decision - 2) == 1 && decision_misses <= 10)
-        miss($sformatf("accept of edge %0d issued at edge %0d while a link held %0d events",
+        miss($sformatf("accept of edge %0d issued at edge %0d while a link held %0d events or was unconfirmed",
                        taken.edge_number, decision, threshold()));
     end
     if (decision > earliest)
@@ -664,21 +690,60 @@ module rrs_tb;
       miss($sformatf("acc_ready %b throttle %b after the fourth edge since the core reset ended", acc_ready, throttle));
   end
 
-  // FORWARDED CLOCK AND LANE TIMING
-  // tx_fclk rises at the falling edge of core_clk and the lanes move only at its rising edge.
-  bit tx_timing_check = 0;
+  // REQUEST PORT TIMING
+  // The request lanes leave core_clk with a multicycle of 0 for setup and -1 for hold, which
+  // holds only while every lane change comes at a rising edge of core_clk and the next rise of
+  // tx_fclk follows half a period later, never at the instant of the change. The check runs in
+  // every run, from the second falling edge after a core reset until the next one asserts.
+  bit      tx_port_live = 0;
+  bit      lane_change_open = 0;
+  realtime lane_change_ns = 0.0;
+  realtime tx_rise_ns = -1.0;
 
-  always @(posedge tx_fclk)
-    if (tx_timing_check && core_rst_n === 1'b1 && ($realtime - core_fall_ns > 0.01 || core_clk !== 1'b0))
-      miss("tx_fclk rose away from the falling edge of core_clk");
+  function automatic bit same_instant(realtime first, realtime second);
+    return first - second < 0.002 && second - first < 0.002;
+  endfunction
 
-  always @(negedge tx_fclk)
-    if (tx_timing_check && core_rst_n === 1'b1 && ($realtime - core_rise_ns > 0.01 || core_clk !== 1'b1))
-      miss("tx_fclk fell away from the rising edge of core_clk");
+  always @(negedge core_rst_n) begin
+    tx_port_live = 0;
+    lane_change_open = 0;
+  end
+
+  always @(posedge core_rst_n) begin
+    @(negedge core_clk);
+    @(negedge core_clk);
+    if (core_rst_n === 1'b1)
+      tx_port_live = 1;
+  end
 
   always @(tx_frame or tx_data)
-    if (tx_timing_check && core_rst_n === 1'b1 && $realtime - core_rise_ns > 0.01)
-      miss("request lanes moved away from the rising edge of core_clk");
+    if (tx_port_live) begin
+      if (core_clk !== 1'b1 || !same_instant($realtime, core_rise_ns))
+        miss($sformatf("request lanes changed at %0t, away from the rising edge of core_clk", $realtime));
+      if (same_instant($realtime, tx_rise_ns))
+        miss($sformatf("request lanes changed at %0t, with a rising edge of tx_fclk", $realtime));
+      lane_change_open = 1;
+      lane_change_ns = $realtime;
+    end
+
+  always @(posedge tx_fclk) begin
+    tx_rise_ns = $realtime;
+    if (tx_port_live) begin
+      if (core_clk !== 1'b0 || !same_instant($realtime, core_fall_ns))
+        miss($sformatf("tx_fclk rose at %0t, away from the falling edge of core_clk", $realtime));
+      if (lane_change_open && same_instant($realtime, lane_change_ns))
+        miss($sformatf("tx_fclk rose at %0t, with a change of the request lanes", $realtime));
+      lane_change_open = 0;
+    end
+  end
+
+  always @(negedge tx_fclk)
+    if (tx_port_live && (core_clk !== 1'b1 || !same_instant($realtime, core_rise_ns)))
+      miss($sformatf("tx_fclk fell at %0t, away from the rising edge of core_clk", $realtime));
+
+  always @(posedge core_clk)
+    if (tx_port_live && lane_change_open && $realtime - lane_change_ns > period_ns * 0.75)
+      miss($sformatf("no rising edge of tx_fclk within a period of the lane change at %0t", lane_change_ns));
 
   // RING PORT
   byte unsigned reply_bytes [$];
@@ -892,10 +957,13 @@ module rrs_tb;
     persist = value;
   endtask
 
+  // an enabled link keeps its readout, and the reply still carries the written value
   task automatic set_readout(int link, int value);
     ring_write(readout_address(link), 32'(value), 32'(value));
-    readout[link] = value;
-    front_end.readout[link] = value;
+    if (!enabled[link]) begin
+      readout[link] = value;
+      front_end.readout[link] = value;
+    end
   endtask
 
   task automatic set_all_readouts(int value);
@@ -903,17 +971,41 @@ module rrs_tb;
       set_readout(link, value);
   endtask
 
-  // Newly enabled links get a few frames before traffic, while the front end is transmitting.
+  // A newly enabled link holds every accept until a dispatched frame reports it idle. With
+  // frames running the bench waits for enough frames dispatched after the write, and without
+  // them the new links stay unconfirmed and every decision must hold.
   task automatic set_enables(logic [LINKS-1:0] mask);
-    bit added;
-    added = (mask & ~enabled) != '0;
+    logic [LINKS-1:0] added;
+    added = mask & ~enabled;
+    confirming = 1;
+    unconfirmed = (unconfirmed & mask) | added;
     for (int bank = 0; bank < banks; bank++)
       if (mask[8*bank +: 8] != enabled[8*bank +: 8]) begin
         ring_write(bank_address(bank, 0), 32'(mask[8*bank +: 8]), 32'(mask[8*bank +: 8]));
         enabled[8*bank +: 8] = mask[8*bank +: 8];
       end
-    if (added && front_end.transmit)
-      wait_cycles(4 * (rtt + 4));
+    if (unconfirmed != '0 && front_end.transmit)
+      wait_confirmed();
+    wait_cycles(4);
+    confirming = 0;
+  endtask
+
+  // frames dispatched after this point carry snapshots taken after it
+  task automatic wait_confirmed();
+    int frames_before;
+    int frames_after;
+    confirming = 1;
+    read_register(ADDRESS_FRAMES, frames_before);
+    frames_after = frames_before;
+    for (int tries = 0; tries < 8 && frames_after - frames_before < front_end.link_delay + 2; tries++) begin
+      wait_cycles(4 * (front_end.link_delay + 3));
+      read_register(ADDRESS_FRAMES, frames_after);
+    end
+    if (frames_after - frames_before < front_end.link_delay + 2)
+      miss($sformatf("only %0d frames dispatched while new links waited for confirmation", frames_after - frames_before));
+    unconfirmed = '0;
+    wait_cycles(4);
+    confirming = 0;
   endtask
 
   // WAITS
@@ -969,7 +1061,6 @@ module rrs_tb;
   task automatic reset_all();
     checking = 0;
     ring_checking = 0;
-    tx_timing_check = 0;
     core_rst_n = 1'b0;
     rx_rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -981,7 +1072,6 @@ module rrs_tb;
     reply_bytes.delete();
     checking = 1;
     ring_checking = 1;
-    tx_timing_check = 1;
     wait_ring_cycles(4);
     read_size();
     front_end.clear = 1;
@@ -1014,6 +1104,8 @@ module rrs_tb;
     front_end.transmit = 1;
     set_rtt(base_rtt + delay);
     wait_cycles(4 * (delay + 8));
+    if ((unconfirmed & enabled) != '0)
+      wait_confirmed();
   endtask
 
   task automatic clear_counters();
@@ -1083,14 +1175,21 @@ module rrs_tb;
 
   task automatic expect_counters(string when);
     expect_register(ADDRESS_ACCEPTS, 32'(accepts_taken), {when, ": accepts counter"});
-    if (holds_known)
+    if (holds_unsure == 0) begin
       expect_register(ADDRESS_HOLDS, 32'(expected_holds), {when, ": holds counter"});
+    end else begin
+      int value;
+      read_register(ADDRESS_HOLDS, value);
+      if (value < expected_holds || value > expected_holds + holds_unsure)
+        miss($sformatf("%s: holds counter reads %0d, expected %0d to %0d", when, value, expected_holds,
+                       expected_holds + holds_unsure));
+    end
   endtask
 
   task automatic restart_counts();
     accepts_taken = 0;
     expected_holds = 0;
-    holds_known = 1;
+    holds_unsure = 0;
     held_accepts = 0;
     throttle_high_cycles = 0;
     ready_low_cycles = 0;
@@ -1101,6 +1200,8 @@ module rrs_tb;
     return {"tests/cases/", name, ".vec"};
   endfunction
 
+  // Readouts are written before the enables, since an enabled link ignores them. Idle frames
+  // then confirm every enabled link, and the records start once no frame is in flight.
   task automatic run_vector_file(string name, output bit found);
     int    handle;
     string line;
@@ -1109,6 +1210,9 @@ module rrs_tb;
     int    second_value;
     int    third_value;
     bit    started;
+    int    settings [$];
+    int    readouts [$];
+    logic [LINKS-1:0] mask_all;
     found = 0;
     handle = $fopen(vector_path(name), "r");
     if (handle == 0) begin
@@ -1118,33 +1222,33 @@ module rrs_tb;
     found = 1;
     records.delete();
     started = 0;
+    mask_all = '0;
     while ($fgets(line, handle)) begin
       if (line.len() == 0)
         continue;
       case (line.getc(0))
         "G": begin
           fields = $sscanf(line, "G %d %d %d", first_value, second_value, third_value);
-          if (fields != 3)
+          if (fields != 3 || started)
             miss($sformatf("%s: unreadable line: %s", name, line));
-          set_margin(first_value);
-          set_rtt(second_value);
-          set_persist(third_value);
+          settings = '{first_value, second_value, third_value};
         end
         "E": begin
           logic [7:0] mask;
-          logic [LINKS-1:0] all;
           fields = $sscanf(line, "E %d %h", first_value, mask);
-          if (fields != 2)
+          if (fields != 2 || started || first_value < 0 || first_value >= banks)
             miss($sformatf("%s: unreadable line: %s", name, line));
-          all = enabled;
-          all[8*first_value +: 8] = mask;
-          set_enables(all);
+          else
+            mask_all[8*first_value +: 8] = mask;
         end
         "R": begin
           fields = $sscanf(line, "R %d %d", first_value, second_value);
-          if (fields != 2)
+          if (fields != 2 || started || first_value < 0 || first_value >= links)
             miss($sformatf("%s: unreadable line: %s", name, line));
-          set_readout(first_value, second_value);
+          else begin
+            readouts.push_back(first_value);
+            readouts.push_back(second_value);
+          end
         end
         "S": begin
           started = 1;
@@ -1174,6 +1278,22 @@ module rrs_tb;
       miss($sformatf("%s holds no cycle records", vector_path(name)));
       return;
     end
+
+    // settings, readouts, enables
+    if (settings.size() == 3) begin
+      set_margin(settings[0]);
+      set_rtt(settings[1]);
+      set_persist(settings[2]);
+    end
+    for (int index = 0; index + 1 < readouts.size(); index += 2)
+      set_readout(readouts[index], readouts[index + 1]);
+    front_end.link_delay = 0;
+    front_end.transmit = 1;
+    set_enables(mask_all);
+
+    // no frame may be dispatched during the records
+    stop_frames();
+
     vector_misses = 0;
     @(posedge core_clk);
     #0.5;
@@ -1183,6 +1303,23 @@ module rrs_tb;
     drive_mode = DRIVE_IDLE;
     acc_valid = 1'b0;
     note($sformatf("%s: %0d cycles compared, %0d differ", vector_path(name), records.size(), vector_misses));
+  endtask
+
+  // frames stop at the end of the current one, and the last of them is dispatched once the
+  // frames counter reads the same twice
+  task automatic stop_frames();
+    int frames_before;
+    int frames_after;
+    front_end.transmit = 0;
+    wait_cycles(24);
+    read_register(ADDRESS_FRAMES, frames_after);
+    frames_before = frames_after - 1;
+    for (int tries = 0; tries < 4 && frames_after != frames_before; tries++) begin
+      frames_before = frames_after;
+      read_register(ADDRESS_FRAMES, frames_after);
+    end
+    if (frames_after != frames_before)
+      miss("frames still dispatched frames_after the front end stopped sending");
   endtask
 
   // HELPERS FOR THE RUNS
@@ -1200,6 +1337,7 @@ module rrs_tb;
     for (int link = 0; link < LINKS; link++)
       if (mask[link]) begin
         front_end.lose_events[link] = 1;
+        balance_lag[link] = 0;
         drain_count[link] = 0;
         model_occ[link] = 0;
         model_last_drain[link] = -1000000;
@@ -1675,6 +1813,32 @@ module rrs_tb;
     retire_links(48'd1 << 27);
   endtask
 
+  // A newly enabled link holds every accept, without frames and while its frames say busy,
+  // and lets the waiting accepts go once a frame reports it idle (review of the changed plan, F5).
+  task automatic review_new_link();
+    reset_all();
+    front_end.transmit = 0;
+    set_readout(5, 20);
+    set_enables(48'd1 << 5);
+    traffic_checks(1);
+    restart_counts();
+    offer(2, 6);
+    wait_accepted(100);
+    wait_cycles(200);
+    front_end.force_busy[5] = 1;
+    front_end.transmit = 1;
+    wait_cycles(4 * 30);
+    if (issue_count != 0)
+      miss($sformatf("%0d accepts issued before a frame reported the new link idle", issue_count));
+    front_end.force_busy[5] = 0;
+    wait_confirmed();
+    wait_issued(200);
+    if (issue_count != 2)
+      miss($sformatf("%0d of 2 waiting accepts issued after the new link was confirmed", issue_count));
+    wait_drained(200);
+    retire_links(48'd1 << 5);
+  endtask
+
   // a push that meets a refill in flight stays behind the stored events
   task automatic review_push_meets_refill();
     reset_all();
@@ -2070,8 +2234,7 @@ module rrs_tb;
       real starts [3];
       checking = 0;
       ring_checking = 0;
-      tx_timing_check = 0;
-      // random inputs, then each reset at its minimum length from a random start, in
+        // random inputs, then each reset at its minimum length from a random start, in
       // time order; the inputs go quiet once the first reset is asserted
       scramble_inputs(1);
       wait_cycles($urandom_range(40, 400));
@@ -2126,8 +2289,7 @@ module rrs_tb;
       reply_bytes.delete();
       checking = 1;
       ring_checking = 1;
-      tx_timing_check = 1;
-      wait_cycles(8);
+        wait_cycles(8);
       read_size();
       expect_defaults("after resets from a random state");
       bring_up_all();
@@ -2254,7 +2416,6 @@ module rrs_tb;
     byte unsigned status;
     logic [31:0] data;
     int occupancy;
-    logic [15:0] unowned [8] = '{16'h0004, 16'h000F, 16'h0013, 16'h0023, 16'h0280, 16'h0430, 16'h1400, 16'hFFFF};
     deadline_ns = 2.0e6;
     reset_all();
 
@@ -2325,19 +2486,30 @@ module rrs_tb;
     expect_register(ADDRESS_ACCEPTS, 32'hFFFF_FFFF, "accepts counter after saturation");
     clear_counters();
 
-    // bank enables and readouts, every address distinct
-    for (int bank = 0; bank < banks; bank++)
-      ring_write(bank_address(bank, 0), 32'(8'h11 * (bank + 1)), 32'(8'h11 * (bank + 1)));
-    for (int link = 0; link < links; link++)
-      set_readout(link, 1 + (link * 53) % 511);
-    for (int bank = 0; bank < banks; bank++)
-      expect_register(bank_address(bank, 0), 32'(8'h11 * (bank + 1)), $sformatf("enable mask of bank %0d", bank));
-    for (int link = 0; link < links; link++)
-      expect_register(readout_address(link), 32'(1 + (link * 53) % 511), $sformatf("readout of link %0d", link));
-    for (int bank = 0; bank < banks; bank++)
-      ring_write(bank_address(bank, 0), 0, 0);
-    for (int link = 0; link < links; link++)
-      set_readout(link, 6);
+    // bank enables and readouts, every address distinct, readouts written while disabled
+    begin
+      logic [LINKS-1:0] mask;
+      mask = '0;
+      for (int bank = 0; bank < banks; bank++)
+        mask[8*bank +: 8] = 8'h11 * (bank + 1);
+      for (int link = 0; link < links; link++)
+        set_readout(link, 1 + (link * 53) % 511);
+      set_enables(mask);
+      for (int bank = 0; bank < banks; bank++)
+        expect_register(bank_address(bank, 0), 32'(8'h11 * (bank + 1)), $sformatf("enable mask of bank %0d", bank));
+      for (int link = 0; link < links; link++)
+        expect_register(readout_address(link), 32'(1 + (link * 53) % 511), $sformatf("readout of link %0d", link));
+
+      // an enabled link ignores a readout write and still echoes it
+      for (int link = 0; link < links; link++)
+        set_readout(link, 300 + link);
+      for (int link = 0; link < links; link++)
+        expect_register(readout_address(link), mask[link] ? 32'(1 + (link * 53) % 511) : 32'(300 + link),
+                        $sformatf("readout of link %0d after a write while %s", link, mask[link] ? "enabled" : "disabled"));
+      set_enables('0);
+      for (int link = 0; link < links; link++)
+        set_readout(link, 6);
+    end
 
     // mismatch counters
     for (int link = 0; link < links; link++)
@@ -2355,7 +2527,13 @@ module rrs_tb;
     byte unsigned status;
     logic [31:0] data;
     int occupancy;
-    logic [15:0] unowned [8] = '{16'h0004, 16'h000F, 16'h0013, 16'h0023, 16'h0280, 16'h0430, 16'h1400, 16'hFFFF};
+    logic [15:0] unowned [$];
+    unowned = '{16'h0004, 16'h000F, 16'h0013, 16'h0023, 16'h1400, 16'hFFFF};
+    unowned.push_back(bank_address(banks, 0));
+    unowned.push_back(bank_address(banks, 16'h3F));
+    unowned.push_back(16'(ADDRESS_MISMATCH + links));
+    if (links < 48)
+      unowned.push_back(16'(ADDRESS_MISMATCH + 16'h2F));
     // occupancy, balance and history after traffic
     link_up(0);
     set_readout(11, 400);
@@ -2501,7 +2679,8 @@ module rrs_tb;
   initial begin while (!(selected == 2 && part == 7)) #100; review_slower(); part = 8; end
   initial begin while (!(selected == 2 && part == 8)) #100; review_faster(); part = 9; end
   initial begin while (!(selected == 2 && part == 9)) #100; review_push_meets_refill(); part = 10; end
-  initial begin while (!(selected == 2 && part == 10)) #100; review_stale_keeps_new(); part = 100; end
+  initial begin while (!(selected == 2 && part == 10)) #100; review_stale_keeps_new(); part = 11; end
+  initial begin while (!(selected == 2 && part == 11)) #100; review_new_link(); part = 100; end
 
   initial begin
     while (part != 100)
