@@ -129,33 +129,33 @@ module rrs_reconcile #(
   );
 
   rrs_ring_node #(
-    .BASE(16'h0024),
-    .SPAN(1)
-  ) activity_node (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .ring_in  (ring_middle),
-    .ring_out (ring_late),
-    .reg_read (activity_read),
-    .reg_write(activity_write),
-    .reg_addr (activity_addr),
-    .reg_wdata(activity_wdata),
-    .reg_rdata(activity_rdata)
-  );
-
-  rrs_ring_node #(
     .BASE(16'h0400),
     .SPAN(LINKS)
   ) counter_node (
     .clk      (clk),
     .rst_n    (rst_n),
-    .ring_in  (ring_late),
-    .ring_out (ring_out),
+    .ring_in  (ring_middle),
+    .ring_out (ring_late),
     .reg_read (counter_read),
     .reg_write(counter_write),
     .reg_addr (counter_addr),
     .reg_wdata(counter_wdata),
     .reg_rdata(counter_rdata)
+  );
+
+  rrs_ring_node #(
+    .BASE(16'h0024),
+    .SPAN(1)
+  ) activity_node (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .ring_in  (ring_late),
+    .ring_out (ring_out),
+    .reg_read (activity_read),
+    .reg_write(activity_write),
+    .reg_addr (activity_addr),
+    .reg_wdata(activity_wdata),
+    .reg_rdata(activity_rdata)
   );
 
   // FRAME COUNTER

@@ -378,7 +378,7 @@ module rx_tb;
   endtask
 
   // RING ACCESS
-  // The packet enters the reconciliation nodes directly and comes back two cycles later.
+  // The packet enters the reconciliation nodes directly and comes back three cycles later.
   task automatic ring_access(input logic write, input logic [15:0] address, input logic [31:0] data,
                              output logic done, output logic [31:0] result);
     @(posedge core_clk);
@@ -387,6 +387,7 @@ module rx_tb;
     @(posedge core_clk);
     #1;
     ring_in = '0;
+    @(posedge core_clk);
     @(posedge core_clk);
     #1;
     if (ring_out[50] !== 1'b1 || ring_out[49] !== write || ring_out[47:32] !== address) begin
@@ -426,6 +427,7 @@ module rx_tb;
     #1;
     seen    = frames_since_core_reset;
     ring_in = '0;
+    @(posedge core_clk);
     @(posedge core_clk);
     #1;
     done   = ring_out[48];
@@ -674,6 +676,7 @@ module rx_tb;
     #1;
     ring_in = '0;
     @(posedge core_clk);
+    @(posedge core_clk);
     #1;
     if (ring_out[50:48] !== 3'b101 || ring_out[31:0] !== 32'd0) begin
       fail($sformatf("first access after core reset: %h", ring_out));
@@ -712,6 +715,7 @@ module rx_tb;
     @(posedge core_clk);
     #2;
     ring_in = '0;
+    @(posedge core_clk);
     @(posedge core_clk);
     #1;
     if (ring_out[48] !== 1'b1 || ring_out[31:0] !== 32'h0000_0200) begin
