@@ -428,6 +428,14 @@ the bank (0 to 7) and ``l`` = 8 ``b`` + ``i`` the link (0 to 39).
      - 0
      - RO
      - alignment errors; saturates
+   * - 0x0024
+     - ``unmodeled``
+     - 8
+     - 0x00
+     - RW
+     - bit ``k`` is set when a frame carries a busy or done bit for link
+       ``LINKS`` + ``k``, which the block does not model; any write clears
+       it. Always 0 with 48 links
    * - 0x0100 + 0x40 ``b``
      - ``enable``
      - 8
@@ -473,7 +481,7 @@ with status 0x00. A write of ``readout`` to an enabled link has no effect
 either and is answered with status 0x00 and the value written. The other
 addresses in a bank's window (offsets 0x01 to 0x07 and 0x20 to 0x3F) read as
 0, ignore writes and answer with status 0x00. Every address outside the
-windows 0x0000 to 0x0003, 0x0010 to 0x0012, 0x0020 to 0x0022, 0x0100 to
+windows 0x0000 to 0x0003, 0x0010 to 0x0012, 0x0020 to 0x0022, 0x0024, 0x0100 to
 0x023F (the five bank windows), 0x0400 to 0x0427 and 0x1000 to 0x13FF is
 answered with status 0x02 and data 0. That includes the window of a sixth
 bank at 0x0240 to 0x027F and the mismatch addresses 0x0428 to 0x042F of links

@@ -11,4 +11,8 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbSWire_destroy $wire
   }
 }
-save_image -width 1200 $::env(PICTURE_PNG)
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE_PNG)
