@@ -168,6 +168,7 @@ module rrs_tb;
   // CONFIGURATION AS THE BENCH SET IT
   logic [LINKS-1:0] enabled = '0;
   logic [LINKS-1:0] unconfirmed = '0;              // enabled, and no dispatched frame has reported them idle yet
+  logic [LINKS-1:0] counting = '0;                 // enabled since the mismatch counters were cleared
   bit               confirming = 0;                // frames run, so the edge of confirmation is not known
   int margin = 4;
   int rtt = 4;
@@ -181,6 +182,7 @@ module rrs_tb;
   function automatic void configuration_defaults();
     enabled = '0;
     unconfirmed = '0;
+    counting = '0;
     margin = 4;
     rtt = 4;
     persist = 2;
@@ -293,20 +295,6 @@ module rrs_tb;
     last_frame = -1000;
     lane_phase = 4;
     model_clear();
-  endfunction
-
-  function automatic bit model_idle();
-    for (int link = 0; link < LINKS; link++)
-      if (model_occ[link] != 0 || drain_count[link] != 0)
-        return 0;
-    return 1;
-  endfunction
-
-  function automatic bit front_end_idle();
-    for (int link = 0; link < LINKS; link++)
-      if (front_end.occupancy(link) != 0)
-        return 0;
-    return 1;
   endfunction
 
   // 1: a link is at the threshold, 0: none is, -1: not known
@@ -815,82 +803,6 @@ module rrs_tb;
     end
   end
 
-  task automatic ring_post(byte unsigned request [$], bit reply);
-    ring_request = request;
-    ring_wants_reply = reply;
-    ring_posted++;
-    while (ring_served != ring_posted)
-      @(posedge ring_clk);
-  endtask
-
-  task automatic ring_send(byte unsigned request [$]);
-    ring_post(request, 0);
-  endtask
-
-  task automatic ring_reply(output bit answered, output byte unsigned status, output logic [31:0] data);
-    ring_post('{}, 1);
-    answered = ring_answered;
-    status = ring_status;
-    data = ring_data;
-  endtask
-
-  function automatic void check_stray_reply();
-    if (reply_bytes.size() != 0) begin
-      miss($sformatf("%0d ring reply bytes that no request asked for", reply_bytes.size()));
-      reply_bytes.delete();
-    end
-  endfunction
-
-  task automatic ring_access(input byte unsigned command, input logic [15:0] address, input logic [31:0] value,
-                             output bit answered, output byte unsigned status, output logic [31:0] data);
-    check_stray_reply();
-    ring_post('{command, address[15:8], address[7:0], value[31:24], value[23:16], value[15:8], value[7:0]}, 1);
-    answered = ring_answered;
-    status = ring_status;
-    data = ring_data;
-  endtask
-
-  function automatic void check_read(logic [15:0] address);
-    if (!ring_answered)
-      miss($sformatf("no reply to a read of %h", address));
-    else if (ring_status != 8'h00)
-      miss($sformatf("read of %h answered with status %h", address, ring_status));
-  endfunction
-
-  function automatic void check_write(logic [15:0] address, logic [31:0] value, logic [31:0] echo);
-    if (!ring_answered)
-      miss($sformatf("no reply to a write of %h", address));
-    else if (ring_status != 8'h00)
-      miss($sformatf("write of %h to %h answered with status %h", value, address, ring_status));
-    else if (ring_data !== echo)
-      miss($sformatf("write of %h to %h answered with %h, expected %h", value, address, ring_data, echo));
-  endfunction
-
-  function automatic void check_value(logic [15:0] address, logic [31:0] expected, string what);
-    if (ring_answered && ring_data !== expected)
-      miss($sformatf("%s (%h) reads %h, expected %h", what, address, ring_data, expected));
-  endfunction
-
-  task automatic ring_read(input logic [15:0] address, output logic [31:0] data);
-    check_stray_reply();
-    ring_post('{8'h01, address[15:8], address[7:0], 8'h00, 8'h00, 8'h00, 8'h00}, 1);
-    check_read(address);
-    data = ring_data;
-  endtask
-
-  task automatic ring_write(input logic [15:0] address, input logic [31:0] value, input logic [31:0] echo);
-    check_stray_reply();
-    ring_post('{8'h02, address[15:8], address[7:0], value[31:24], value[23:16], value[15:8], value[7:0]}, 1);
-    check_write(address, value, echo);
-  endtask
-
-  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string what);
-    check_stray_reply();
-    ring_post('{8'h01, address[15:8], address[7:0], 8'h00, 8'h00, 8'h00, 8'h00}, 1);
-    check_read(address);
-    check_value(address, expected, what);
-  endtask
-
   // REGISTER MAP
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_MARGIN = 16'h0001;
@@ -908,1307 +820,6 @@ module rrs_tb;
   int links = LINKS;
   int banks = BANKS;
 
-  function automatic logic [31:0] id_value();
-    return 32'h5252_0000 | links;
-  endfunction
-
-  function automatic logic [LINKS-1:0] all_links();
-    return (48'd1 << links) - 1;
-  endfunction
-
-  function automatic logic [15:0] bank_address(int bank, int offset);
-    return 16'(16'h0100 + 16'h0040 * bank + offset);
-  endfunction
-
-  function automatic logic [15:0] readout_address(int link);
-    return bank_address(link / 8, 8 + link % 8);
-  endfunction
-
-  function automatic logic [15:0] occupancy_address(int link);
-    return bank_address(link / 8, 16'h10 + link % 8);
-  endfunction
-
-  function automatic logic [15:0] balance_address(int link);
-    return bank_address(link / 8, 16'h18 + link % 8);
-  endfunction
-
-  // CONFIGURATION TASKS
-  // the edge at which the write lands is not known, so both thresholds stand until the reply
-  task automatic set_margin(int value);
-    int stored;
-    stored = value > 60 ? 60 : value;
-    threshold_other = 64 - stored;
-    if (threshold_other > threshold())
-      front_end.occupancy_limit = threshold_other;
-    ring_write(ADDRESS_MARGIN, 32'(value), 32'(value));
-    margin = stored;
-    wait_cycles(4);
-    threshold_other = -1;
-    front_end.occupancy_limit = threshold();
-  endtask
-
-  task automatic set_rtt(int value);
-    ring_write(ADDRESS_RTT, 32'(value), 32'(value));
-    rtt = value;
-  endtask
-
-  task automatic set_persist(int value);
-    ring_write(ADDRESS_PERSIST, 32'(value), 32'(value));
-    persist = value;
-  endtask
-
-  // an enabled link keeps its readout, and the reply still carries the written value
-  task automatic set_readout(int link, int value);
-    ring_write(readout_address(link), 32'(value), 32'(value));
-    if (!enabled[link]) begin
-      readout[link] = value;
-      front_end.readout[link] = value;
-    end
-  endtask
-
-  task automatic set_all_readouts(int value);
-    for (int link = 0; link < links; link++)
-      set_readout(link, value);
-  endtask
-
-  // A newly enabled link holds every accept until a dispatched frame reports it idle. With
-  // frames running the bench waits for enough frames dispatched after the write, and without
-  // them the new links stay unconfirmed and every decision must hold.
-  task automatic set_enables(logic [LINKS-1:0] mask);
-    logic [LINKS-1:0] added;
-    added = mask & ~enabled;
-    confirming = 1;
-    unconfirmed = (unconfirmed & mask) | added;
-    for (int bank = 0; bank < banks; bank++)
-      if (mask[8*bank +: 8] != enabled[8*bank +: 8]) begin
-        ring_write(bank_address(bank, 0), 32'(mask[8*bank +: 8]), 32'(mask[8*bank +: 8]));
-        enabled[8*bank +: 8] = mask[8*bank +: 8];
-      end
-    if (unconfirmed != '0 && front_end.transmit)
-      wait_confirmed();
-    wait_cycles(4);
-    confirming = 0;
-  endtask
-
-  // frames dispatched after this point carry snapshots taken after it
-  task automatic wait_confirmed();
-    int frames_before;
-    int frames_after;
-    confirming = 1;
-    read_register(ADDRESS_FRAMES, frames_before);
-    frames_after = frames_before;
-    for (int tries = 0; tries < 8 && frames_after - frames_before < front_end.link_delay + 2; tries++) begin
-      wait_cycles(4 * (front_end.link_delay + 3));
-      read_register(ADDRESS_FRAMES, frames_after);
-    end
-    if (frames_after - frames_before < front_end.link_delay + 2)
-      miss($sformatf("only %0d frames dispatched while new links waited for confirmation", frames_after - frames_before));
-    unconfirmed = '0;
-    wait_cycles(4);
-    confirming = 0;
-  endtask
-
-  // WAITS
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge core_clk);
-  endtask
-
-  task automatic wait_ring_cycles(int count);
-    repeat (count) @(posedge ring_clk);
-  endtask
-
-  task automatic offer(int count, int gap, int jitter = 0);
-    source_gap = gap;
-    source_jitter = jitter;
-    source_left = count;
-    drive_mode = DRIVE_SOURCE;
-  endtask
-
-  task automatic wait_accepted(int limit);
-    for (int count = 0; count < limit && source_left > 0; count++)
-      @(posedge core_clk);
-    if (source_left > 0)
-      miss($sformatf("%0d accepts still not taken after %0d cycles", source_left, limit));
-  endtask
-
-  task automatic wait_issued(int limit);
-    for (int count = 0; count < limit && (open_accepts.size() > 0 || lane_phase < 4); count++)
-      @(posedge core_clk);
-    if (open_accepts.size() > 0)
-      miss($sformatf("%0d accepts still not issued after %0d cycles", open_accepts.size(), limit));
-    wait_cycles(8);
-  endtask
-
-  task automatic run_accepts(int count, int gap, int limit);
-    offer(count, gap);
-    wait_accepted(limit);
-    wait_issued(limit);
-  endtask
-
-  task automatic wait_drained(int limit);
-    for (int count = 0; count < limit && !(model_idle() && front_end_idle()); count++)
-      @(posedge core_clk);
-    if (!model_idle() || !front_end_idle())
-      miss($sformatf("links still hold events after %0d cycles", limit));
-  endtask
-
-  // frames in flight reach the banks within the round trip and a few frames more
-  task automatic settle_frames();
-    wait_cycles(4 * (rtt + 6) + 32);
-  endtask
-
-  // RESETS
-  task automatic reset_all();
-    checking = 0;
-    ring_checking = 0;
-    core_rst_n = 1'b0;
-    rx_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    #(reset_ns);
-    core_rst_n = 1'b1;
-    rx_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    wait_ready(64);
-    reply_bytes.delete();
-    checking = 1;
-    ring_checking = 1;
-    wait_ring_cycles(4);
-    read_size();
-    front_end.clear = 1;
-  endtask
-
-  task automatic read_size();
-    logic [31:0] data;
-    ring_read(ADDRESS_ID, data);
-    if (data == 32'h5252_0030) begin
-      links = 48;
-    end else if (data == 32'h5252_0028) begin
-      links = 40;
-    end else begin
-      miss($sformatf("ID reads %h, expected 52520030 or 52520028", data));
-      links = 48;
-    end
-    banks = links / 8;
-  endtask
-
-  task automatic wait_ready(int limit);
-    for (int count = 0; count < limit && acc_ready !== 1'b1; count++)
-      @(posedge core_clk);
-    if (acc_ready !== 1'b1)
-      miss($sformatf("acc_ready still low %0d cycles after the core reset", limit));
-  endtask
-
-  // LINK BRING-UP
-  task automatic link_up(int delay);
-    front_end.link_delay = delay;
-    front_end.transmit = 1;
-    set_rtt(base_rtt + delay);
-    wait_cycles(4 * (delay + 8));
-    if ((unconfirmed & enabled) != '0)
-      wait_confirmed();
-  endtask
-
-  task automatic clear_counters();
-    ring_write(ADDRESS_ACCEPTS, 0, 0);
-    ring_write(ADDRESS_HOLDS, 0, 0);
-    ring_write(ADDRESS_THROTTLE, 0, 0);
-  endtask
-
-  task automatic read_mismatches(output int counts [LINKS]);
-    logic [31:0] data;
-    for (int link = 0; link < links; link++) begin
-      ring_read(16'(ADDRESS_MISMATCH + link), data);
-      counts[link] = int'(data);
-    end
-  endtask
-
-  task automatic expect_no_mismatch(string when);
-    int counts [LINKS];
-    read_mismatches(counts);
-    for (int link = 0; link < links; link++)
-      if (counts[link] != 0)
-        miss($sformatf("%s: link %0d counted %0d mismatches", when, link, counts[link]));
-  endtask
-
-  // A gap in the frames can split a done from its drain at either end of the gap, which
-  // leaves the balance one off and may cost a link one or two mismatches. After that the
-  // link must agree again.
-  task automatic expect_recovery(string when);
-    int counts [LINKS];
-    read_mismatches(counts);
-    for (int link = 0; link < links; link++)
-      if (counts[link] > 2)
-        miss($sformatf("%s: link %0d counted %0d mismatches", when, link, counts[link]));
-    clear_mismatches();
-    offer(150, 6, 6);
-    wait_accepted(3000);
-    wait_issued(200);
-    wait_drained(300);
-    settle_frames();
-    expect_no_mismatch({when, ", after recovery"});
-  endtask
-
-  task automatic clear_mismatches();
-    for (int link = 0; link < links; link++)
-      ring_write(16'(ADDRESS_MISMATCH + link), 0, 0);
-  endtask
-
-  task automatic expect_occupancy(int link, int expected, string when);
-    logic [31:0] data;
-    ring_read(occupancy_address(link), data);
-    if (data !== 32'(expected))
-      miss($sformatf("%s: link %0d occupancy reads %0d, expected %0d", when, link, data, expected));
-  endtask
-
-  task automatic expect_history(int first, int count);
-    logic [31:0] data;
-    for (int number = first; number < first + count; number++) begin
-      logic [31:0] expected;
-      if (number < 0 || number >= issued_words.size() || number < issued_words.size() - 1024)
-        continue;
-      expected = {issued_words[number], 8'(number)};
-      ring_read(16'(ADDRESS_HISTORY + number % 1024), data);
-      if (data !== expected)
-        miss($sformatf("history entry %0d reads %h, expected %h", number % 1024, data, expected));
-    end
-  endtask
-
-  task automatic expect_counters(string when);
-    expect_register(ADDRESS_ACCEPTS, 32'(accepts_taken), {when, ": accepts counter"});
-    if (holds_unsure == 0) begin
-      expect_register(ADDRESS_HOLDS, 32'(expected_holds), {when, ": holds counter"});
-    end else begin
-      int value;
-      read_register(ADDRESS_HOLDS, value);
-      if (value < expected_holds || value > expected_holds + holds_unsure)
-        miss($sformatf("%s: holds counter reads %0d, expected %0d to %0d", when, value, expected_holds,
-                       expected_holds + holds_unsure));
-    end
-  endtask
-
-  task automatic restart_counts();
-    accepts_taken = 0;
-    expected_holds = 0;
-    holds_unsure = 0;
-    held_accepts = 0;
-    throttle_high_cycles = 0;
-    ready_low_cycles = 0;
-  endtask
-
-  // GOLDEN VECTORS
-  function automatic string vector_path(string name);
-    return {"tests/cases/", name, ".vec"};
-  endfunction
-
-  // Readouts are written before the enables, since an enabled link ignores them. Idle frames
-  // then confirm every enabled link, and the records start once no frame is in flight.
-  task automatic run_vector_file(string name, output bit found);
-    int    handle;
-    string line;
-    int    fields;
-    int    first_value;
-    int    second_value;
-    int    third_value;
-    bit    started;
-    int    settings [$];
-    int    readouts [$];
-    logic [LINKS-1:0] mask_all;
-    found = 0;
-    handle = $fopen(vector_path(name), "r");
-    if (handle == 0) begin
-      miss($sformatf("cannot open %s", vector_path(name)));
-      return;
-    end
-    found = 1;
-    records.delete();
-    started = 0;
-    mask_all = '0;
-    while ($fgets(line, handle)) begin
-      if (line.len() == 0)
-        continue;
-      case (line.getc(0))
-        "G": begin
-          fields = $sscanf(line, "G %d %d %d", first_value, second_value, third_value);
-          if (fields != 3 || started)
-            miss($sformatf("%s: unreadable line: %s", name, line));
-          settings = '{first_value, second_value, third_value};
-        end
-        "E": begin
-          logic [7:0] mask;
-          fields = $sscanf(line, "E %d %h", first_value, mask);
-          if (fields != 2 || started || first_value < 0 || first_value >= banks)
-            miss($sformatf("%s: unreadable line: %s", name, line));
-          else
-            mask_all[8*first_value +: 8] = mask;
-        end
-        "R": begin
-          fields = $sscanf(line, "R %d %d", first_value, second_value);
-          if (fields != 2 || started || first_value < 0 || first_value >= links)
-            miss($sformatf("%s: unreadable line: %s", name, line));
-          else begin
-            readouts.push_back(first_value);
-            readouts.push_back(second_value);
-          end
-        end
-        "S": begin
-          started = 1;
-        end
-        "T": begin
-          record_t entry;
-          logic [31:0] valid_bit;
-          logic [31:0] ready_bit;
-          logic [31:0] throttle_bit;
-          logic [31:0] frame_bit;
-          fields = $sscanf(line, "T %d %h %d %d %d %h", valid_bit, entry.data, ready_bit, throttle_bit,
-                           frame_bit, entry.lanes);
-          if (fields != 6 || !started)
-            miss($sformatf("%s: unreadable record: %s", name, line));
-          entry.valid = valid_bit[0];
-          entry.ready = ready_bit[0];
-          entry.throttle = throttle_bit[0];
-          entry.frame = frame_bit[0];
-          records.push_back(entry);
-        end
-        default: begin
-        end
-      endcase
-    end
-    $fclose(handle);
-    if (records.size() == 0) begin
-      miss($sformatf("%s holds no cycle records", vector_path(name)));
-      return;
-    end
-
-    // settings, readouts, enables
-    if (settings.size() == 3) begin
-      set_margin(settings[0]);
-      set_rtt(settings[1]);
-      set_persist(settings[2]);
-    end
-    for (int index = 0; index + 1 < readouts.size(); index += 2)
-      set_readout(readouts[index], readouts[index + 1]);
-    front_end.link_delay = 0;
-    front_end.transmit = 1;
-    set_enables(mask_all);
-
-    // no frame may be dispatched during the records
-    stop_frames();
-
-    vector_misses = 0;
-    @(posedge core_clk);
-    #0.5;
-    vector_base = cycle;
-    drive_mode = DRIVE_VECTOR;
-    wait_cycles(records.size() + 1);
-    drive_mode = DRIVE_IDLE;
-    acc_valid = 1'b0;
-    note($sformatf("%s: %0d cycles compared, %0d differ", vector_path(name), records.size(), vector_misses));
-  endtask
-
-  // frames stop at the end of the current one, and the last of them is dispatched once the
-  // frames counter reads the same twice
-  task automatic stop_frames();
-    int frames_before;
-    int frames_after;
-    front_end.transmit = 0;
-    wait_cycles(24);
-    read_register(ADDRESS_FRAMES, frames_after);
-    frames_before = frames_after - 1;
-    for (int tries = 0; tries < 4 && frames_after != frames_before; tries++) begin
-      frames_before = frames_after;
-      read_register(ADDRESS_FRAMES, frames_after);
-    end
-    if (frames_after != frames_before)
-      miss("frames still dispatched frames_after the front end stopped sending");
-  endtask
-
-  // HELPERS FOR THE RUNS
-  task automatic traffic_checks(bit exact);
-    exact_check = exact;
-    relaxed_check = 0;
-    mask_check = 1;
-    front_end.check_limit = exact;
-    front_end.occupancy_limit = threshold();
-  endtask
-
-  // a link taken out of service loses its events in the block, in the bench and at the front end
-  task automatic retire_links(logic [LINKS-1:0] mask);
-    set_enables(enabled & ~mask);
-    for (int link = 0; link < LINKS; link++)
-      if (mask[link]) begin
-        front_end.lose_events[link] = 1;
-        balance_lag[link] = 0;
-        drain_count[link] = 0;
-        model_occ[link] = 0;
-        model_last_drain[link] = -1000000;
-      end
-    wait_cycles(2);
-  endtask
-
-  task automatic front_end_reset();
-    front_end.clear = 1;
-    wait_cycles(2);
-  endtask
-
-  task automatic pulse_reset(int which, real length);
-    if (which & 1)
-      core_rst_n = 1'b0;
-    if (which & 2)
-      rx_rst_n = 1'b0;
-    if (which & 4)
-      ring_rst_n = 1'b0;
-    if (which & 4) begin
-      ring_checking = 0;
-      reply_bytes.delete();
-    end
-    #(length);
-    core_rst_n = 1'b1;
-    rx_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    if (which & 4) begin
-      reply_bytes.delete();
-      ring_checking = 1;
-    end
-  endtask
-
-  task automatic expect_defaults(string when);
-    logic [31:0] data;
-    expect_register(ADDRESS_MARGIN, 4, {when, ": margin"});
-    expect_register(ADDRESS_RTT, 4, {when, ": round trip"});
-    expect_register(ADDRESS_PERSIST, 2, {when, ": persistence"});
-    expect_register(ADDRESS_ACCEPTS, 32'(accepts_taken), {when, ": accepts counter"});
-    for (int bank = 0; bank < banks; bank++)
-      expect_register(bank_address(bank, 0), 0, {when, ": enable mask"});
-    expect_register(readout_address(13), 6, {when, ": readout of link 13"});
-    expect_register(ADDRESS_MISMATCH + 16'd7, 0, {when, ": mismatch counter of link 7"});
-  endtask
-
-  task automatic read_register(input logic [15:0] address, output int value);
-    logic [31:0] data;
-    ring_read(address, data);
-    value = int'(data);
-  endtask
-
-  task automatic figure_cycles();
-    $display("FIGURE cycles %0d", cycle);
-  endtask
-
-  // WORKLOAD
-  task automatic test_workload();
-    real cycles_per_accept;
-    int  accepts;
-    int  frames_before;
-    int  value;
-    accepts = 1500;
-    deadline_ns = 1.2e6;
-    run_vector_case("workload");
-    reset_all();
-    link_up(0);
-    set_enables(all_links());
-    traffic_checks(1);
-    wait_cycles(16);
-    restart_counts();
-    frames_seen = 0;
-    first_frame = -1;
-    quiet_throttle = 1;
-    read_register(ADDRESS_FRAMES, frames_before);
-    $display("FIGURE traffic_start_ns %0d", $rtoi($realtime));
-    offer(accepts, 6);
-    wait_accepted(accepts * 6 + 200);
-    wait_issued(200);
-    $display("FIGURE traffic_end_ns %0d", $rtoi($realtime));
-    quiet_throttle = 0;
-    cycles_per_accept = frames_seen > 1 ? real'(last_frame - first_frame) / real'(frames_seen - 1) : 1000.0;
-    $display("FIGURE cycles_per_accept %0.2f", cycles_per_accept);
-    $display("FIGURE accept_latency_cycles %0d", latency_free_max);
-    if (frames_seen != accepts)
-      miss($sformatf("%0d request frames for %0d accepts", frames_seen, accepts));
-    if (cycles_per_accept > 6.0)
-      miss($sformatf("%0.2f cycles per accept, above 6", cycles_per_accept));
-    if (latency_free_max > 6 || latency_free_max != 4)
-      miss($sformatf("accept to request latency %0d cycles, the specification gives 4", latency_free_max));
-    if (held_accepts != 0)
-      miss($sformatf("%0d accepts held in the sustained workload", held_accepts));
-    if (ready_low_cycles != 0)
-      miss($sformatf("acc_ready low in %0d cycles of the workload", ready_low_cycles));
-    wait_drained(200);
-    settle_frames();
-    note($sformatf("front end: %0d requests, %0d completions and %0d done bits sent on link 0, %0d frames sent",
-                   front_end.requests[0], front_end.completions[0], front_end.dones_sent[0], front_end.frames_sent));
-    expect_no_mismatch("after the workload");
-    expect_counters("after the workload");
-    expect_register(ADDRESS_THROTTLE, 32'(throttle_high_cycles), "throttle cycles");
-    read_register(ADDRESS_FRAMES, value);
-    if (value - frames_before < accepts * 6 / 4 - 8)
-      miss($sformatf("frames counter advanced by %0d during %0d cycles of traffic", value - frames_before, accepts * 6));
-    expect_register(ADDRESS_FRAME_ERRORS, 0, "frame errors");
-    expect_register(ADDRESS_ALIGN_ERRORS, 0, "alignment errors");
-    for (int bank = 0; bank < banks; bank++)
-      expect_occupancy(8 * bank + bank, 0, "after the workload");
-    expect_history(issue_count - 1024, 8);
-    expect_history(issue_count - 24, 24);
-  endtask
-
-  // HOLDS AND THROTTLE
-  task automatic test_holds();
-    int peak_open;
-    deadline_ns = 1.5e6;
-    run_vector_case("holds");
-
-    reset_all();
-    link_up(0);
-    set_margin(54);
-    for (int link = 16; link < 24; link++)
-      set_readout(link, 100 + 17 * (link - 16));
-    set_enables({16'h0000, 16'h00FF, 8'h00, 8'h0F});
-    traffic_checks(1);
-    restart_counts();
-    peak_open = 0;
-    offer(60, 6);
-    for (int count = 0; count < 9000 && (source_left > 0 || open_accepts.size() > 0); count++) begin
-      @(posedge core_clk);
-      if (open_accepts.size() > peak_open)
-        peak_open = open_accepts.size();
-    end
-    wait_issued(3000);
-    note($sformatf("%0d held accepts, %0d hold decisions, %0d throttle cycles, %0d cycles with acc_ready low, queue peak %0d",
-                   held_accepts, expected_holds, throttle_high_cycles, ready_low_cycles, peak_open));
-    if (held_accepts == 0 || throttle_high_cycles == 0 || ready_low_cycles == 0)
-      miss("the hold run never filled the accept queue");
-    expect_counters("after the holds");
-    expect_register(ADDRESS_THROTTLE, 32'(throttle_high_cycles), "throttle cycles");
-    retire_links({16'h0000, 16'h00FF, 16'h0000});
-    wait_drained(400);
-    settle_frames();
-    expect_no_mismatch("after the holds");
-  endtask
-
-  // SUSTAINED READOUT OF SEVEN
-  task automatic test_exact7();
-    deadline_ns = 1.5e6;
-    run_vector_case("exact7");
-
-    reset_all();
-    link_up(0);
-    set_all_readouts(7);
-    set_enables(all_links());
-    traffic_checks(1);
-    restart_counts();
-    offer(560, 6);
-    wait_accepted(7000);
-    wait_issued(400);
-    note($sformatf("%0d held accepts, %0d hold decisions, peak occupancy %0d", held_accepts, expected_holds, model_peak[0]));
-    if (held_accepts == 0)
-      miss("the sustained run at readout 7 never reached the threshold");
-    expect_counters("after the sustained run at readout 7");
-    wait_drained(600);
-    settle_frames();
-    expect_no_mismatch("after the sustained run at readout 7");
-  endtask
-
-  // BURSTS
-  task automatic test_bursts();
-    deadline_ns = 1.5e6;
-    run_vector_case("bursts");
-
-    // bursts that drain to empty, readout 100 and a threshold of four
-    reset_all();
-    link_up(0);
-    set_margin(60);
-    set_readout(5, 100);
-    set_readout(links - 4, 37);
-    set_enables((48'd1 << 5) | (48'd1 << (links - 4)));
-    traffic_checks(1);
-    restart_counts();
-    for (int burst = 0; burst < 4; burst++) begin
-      run_accepts(6 + burst, 6, 2000);
-      wait_drained(800);
-      wait_cycles(17 * burst);
-    end
-    if (held_accepts == 0)
-      miss("no burst reached the threshold");
-    expect_counters("after the bursts");
-    settle_frames();
-    expect_no_mismatch("after the bursts");
-    expect_occupancy(5, 0, "after the bursts");
-  endtask
-
-  task automatic run_vector_case(string name);
-    bit found;
-    reset_all();
-    traffic_checks(1);
-    run_vector_file(name, found);
-    wait_cycles(8);
-  endtask
-
-  // BACKLOG RELEASED AS A BURST
-  // A blocker link with readout 511 holds the queue at a threshold of four until the
-  // margin is raised, so the queued accepts issue one per four cycles.
-  task automatic burst_after_hold(logic [LINKS-1:0] targets, logic [LINKS-1:0] blockers, int count, bit exact);
-    set_margin(60);
-    for (int link = 0; link < links; link++)
-      if (blockers[link])
-        set_readout(link, 511);
-    set_enables(targets | blockers);
-    exact_check = exact;
-    relaxed_check = !exact;
-    front_end.check_limit = exact;
-    offer(count, 6);
-    wait_cycles(460);
-    set_margin(4);
-    wait_accepted(count * 8 + 600);
-    wait_issued(600);
-    retire_links(blockers);
-    wait_drained(3000);
-    settle_frames();
-  endtask
-
-  // REVIEW FINDINGS
-  task automatic review_r1();
-    // idle link at readout 100, front end answering at once
-    reset_all();
-    link_up(0);
-    set_readout(0, 100);
-    set_enables(48'h1);
-    traffic_checks(1);
-    run_accepts(1, 6, 100);
-    wait_drained(200);
-    settle_frames();
-    run_accepts(3, 40, 400);
-    wait_drained(500);
-    settle_frames();
-    expect_no_mismatch("R1 at the least round trip");
-    link_up(15 - base_rtt);
-    run_accepts(3, 6, 400);
-    wait_drained(500);
-    settle_frames();
-    expect_no_mismatch("R1 at the largest round trip");
-    link_up(0);
-  endtask
-
-  task automatic review_r2();
-    // an event stored behind a drained head still drains, also after the time base wraps
-    reset_all();
-    link_up(0);
-    set_margin(60);
-    set_readout(9, 100);
-    set_enables(48'd1 << 9);
-    traffic_checks(1);
-    run_accepts(2, 6, 200);
-    wait_drained(400);
-    run_accepts(6, 6, 1000);
-    wait_drained(800);
-    wait_cycles(33000);
-    run_accepts(6, 6, 1000);
-    wait_drained(800);
-    settle_frames();
-    expect_occupancy(9, 0, "R2");
-    expect_no_mismatch("R2");
-  endtask
-
-  task automatic review_r3();
-    int targets [4] = '{1, 10, 20, 31};
-    reset_all();
-    link_up(0);
-    for (int value = 5; value <= 7; value++)
-      for (int pair = 0; pair < 4; pair++) begin
-        int link;
-        link = targets[(pair + value) % 4];
-        set_readout(link, value);
-        burst_after_hold(48'd1 << link, 48'd1 << (links - 1), 24, 1);
-        retire_links(48'd1 << link);
-      end
-    expect_no_mismatch("R3");
-  endtask
-
-  task automatic review_r4();
-    reset_all();
-    link_up(0);
-    for (int link = 0; link < 8; link++)
-      set_readout(link, 30);
-    burst_after_hold(48'hFF, 48'd1 << (links - 1), 20, 1);
-    expect_no_mismatch("R4");
-    run_vector_case("r4");
-  endtask
-
-  task automatic review_r5();
-    reset_all();
-    link_up(0);
-    for (int value = 7; value >= 5; value--) begin
-      // the last two links block in lockstep, so every pair stays within the exact range
-      for (int link = 0; link < links - 2; link++)
-        set_readout(link, value);
-      burst_after_hold(all_links() >> 2, all_links() & ~(all_links() >> 2), 20, 1);
-      expect_no_mismatch($sformatf("R5 at readout %0d", value));
-      retire_links(all_links() >> 2);
-    end
-  endtask
-
-  task automatic review_r7();
-    // link 0 reaches 60 with margin 4, then accepts wait behind a hold
-    reset_all();
-    link_up(0);
-    set_margin(4);
-    set_readout(0, 400);
-    set_enables(48'h1);
-    traffic_checks(1);
-    restart_counts();
-    offer(63, 6);
-    wait_accepted(2000);
-    wait_issued(1300);
-    if (front_end.peak[0] != 60)
-      miss($sformatf("link 0 peaked at %0d events at the front end, expected 60", front_end.peak[0]));
-    if (model_peak[0] != 60)
-      miss($sformatf("link 0 peaked at %0d events in the bench model, expected 60", model_peak[0]));
-    expect_counters("R7");
-    retire_links(48'h1);
-    run_vector_case("r7");
-  endtask
-
-  task automatic review_r8();
-    int frames_before;
-    int frames_after;
-    logic [31:0] data;
-    // FIFO pointers at five, then a receive reset alone
-    reset_all();
-    front_end.transmit = 0;
-    wait_cycles(16);
-    pulse_reset(2, reset_ns);
-    wait_cycles(8);
-    read_register(ADDRESS_FRAMES, frames_before);
-    front_end.frame_budget = 5;
-    front_end.transmit = 1;
-    wait_cycles(4 * 12);
-    read_register(ADDRESS_FRAMES, frames_after);
-    if (frames_after - frames_before != 5)
-      miss($sformatf("five frames sent, the frames counter advanced by %0d", frames_after - frames_before));
-    pulse_reset(2, reset_ns);
-    wait_cycles(40);
-    read_register(ADDRESS_FRAMES, frames_before);
-    if (frames_before != frames_after)
-      miss($sformatf("a receive reset alone moved the frames counter from %0d to %0d", frames_after, frames_before));
-    front_end.frame_budget = 3;
-    wait_cycles(4 * 10);
-    read_register(ADDRESS_FRAMES, frames_after);
-    if (frames_after - frames_before != 3)
-      miss($sformatf("three frames sent after the receive reset, counter advanced by %0d", frames_after - frames_before));
-    front_end.frame_budget = -1;
-
-    // ring reset alone after an odd number of transfers
-    ring_write(ADDRESS_ACCEPTS, 32'h0000_1234, 32'h0000_1234);
-    expect_register(ADDRESS_ACCEPTS, 32'h0000_1234, "accepts counter");
-    ring_write(ADDRESS_HOLDS, 32'h0000_0055, 32'h0000_0055);
-    wait_ring_cycles(4);
-    pulse_reset(4, reset_ns);
-    wait_ring_cycles(20);
-    if (reply_bytes.size() != 0)
-      miss($sformatf("%0d reply bytes after a ring reset with no access pending", reply_bytes.size()));
-    ring_write(ADDRESS_ACCEPTS, 32'h0000_0077, 32'h0000_0077);
-    expect_register(ADDRESS_ACCEPTS, 32'h0000_0077, "accepts counter after the ring reset");
-    expect_register(ADDRESS_HOLDS, 32'h0000_0055, "holds counter after the ring reset");
-    wait_ring_cycles(20);
-    if (reply_bytes.size() != 0)
-      miss("a ring access repeated itself after the ring reset");
-  endtask
-
-  // front end slower than the model: its events outlast the model's
-  task automatic review_slower();
-    int balance;
-    int counts [LINKS];
-    reset_all();
-    link_up(0);
-    set_margin(60);
-    set_readout(12, 20);
-    set_enables(48'd1 << 12);
-    front_end.readout[12] = 40;
-    traffic_checks(0);
-    restart_counts();
-    offer(24, 30);
-    wait_cycles(24 * 30 / 2);
-    read_register(balance_address(12), balance);
-    note($sformatf("slower front end: balance of link 12 reads %0d", balance));
-    if (balance >= 0)
-      miss($sformatf("slower front end: balance of link 12 reads %0d, expected negative", balance));
-    wait_accepted(3000);
-    wait_issued(3000);
-    if (held_accepts == 0)
-      miss("slower front end: no accept was held although the front end fell behind");
-    note($sformatf("slower front end: peak %0d events at the front end, %0d held accepts", front_end.peak[12], held_accepts));
-    if (front_end.peak[12] > threshold() + 2)
-      miss($sformatf("slower front end reached %0d events against a threshold of %0d", front_end.peak[12], threshold()));
-    wait_drained(3000);
-    settle_frames();
-    read_mismatches(counts);
-    if (counts[12] == 0)
-      miss("slower front end: no mismatch counted on link 12");
-    front_end.readout[12] = 20;
-    retire_links(48'd1 << 12);
-  endtask
-
-  // front end faster than the model: dones come before the model's drains
-  task automatic review_faster();
-    int counts [LINKS];
-    int occupancy;
-    reset_all();
-    link_up(0);
-    set_margin(4);
-    set_readout(30, 200);
-    set_enables(48'd1 << 30);
-    front_end.readout[30] = 60;
-    traffic_checks(0);
-    offer(40, 70);
-    wait_accepted(4000);
-    wait_issued(100);
-    read_register(occupancy_address(30), occupancy);
-    note($sformatf("faster front end: link 30 holds %0d events after 40 accepts", occupancy));
-    if (occupancy > 8)
-      miss($sformatf("faster front end: link 30 still holds %0d events, the balance never drained it", occupancy));
-    wait_cycles(400);
-    settle_frames();
-    read_register(occupancy_address(30), occupancy);
-    if (occupancy != 0)
-      miss($sformatf("faster front end: link 30 holds %0d events with the front end idle", occupancy));
-    read_mismatches(counts);
-    if (counts[30] == 0)
-      miss("faster front end: no mismatch counted on link 30");
-    // agreement again, from the corrected tail
-    ring_write(16'(ADDRESS_MISMATCH + 30), 0, 0);
-    front_end.readout[30] = 200;
-    front_end_reset();
-    model_clear();
-    traffic_checks(1);
-    run_accepts(4, 30, 600);
-    wait_drained(1200);
-    settle_frames();
-    expect_no_mismatch("after the faster front end");
-    retire_links(48'd1 << 30);
-  endtask
-
-  // The front end loses its events and a new accept is issued while its idle frames are on
-  // the way back. The stale kill must keep the new event. Its time was computed behind the
-  // killed events, so it outlasts the front end's copy and a second stale kill follows.
-  task automatic review_stale_keeps_new();
-    int counts [LINKS];
-    int occupancy;
-    reset_all();
-    link_up(0);
-    set_readout(27, 300);
-    set_enables(48'd1 << 27);
-    traffic_checks(0);
-    run_accepts(3, 6, 100);
-    wait_cycles(40);
-    front_end.lose_events[27] = 1;
-    wait_cycles(7);
-    run_accepts(1, 6, 100);
-    wait_cycles(150);
-    read_register(occupancy_address(27), occupancy);
-    if (occupancy != 1)
-      miss($sformatf("stale kill with a new event in flight: link 27 holds %0d events, expected 1", occupancy));
-    model_clear();
-    wait_drained(600);
-    settle_frames();
-    read_mismatches(counts);
-    if (counts[27] != 2)
-      miss($sformatf("stale kill with a new event in flight: link 27 counted %0d mismatches, expected 2", counts[27]));
-    retire_links(48'd1 << 27);
-  endtask
-
-  // A newly enabled link holds every accept, without frames and while its frames say busy,
-  // and lets the waiting accepts go once a frame reports it idle (review of the changed plan, F5).
-  task automatic review_new_link();
-    reset_all();
-    front_end.transmit = 0;
-    set_readout(5, 20);
-    set_enables(48'd1 << 5);
-    traffic_checks(1);
-    restart_counts();
-    offer(2, 6);
-    wait_accepted(100);
-    wait_cycles(200);
-    front_end.force_busy[5] = 1;
-    front_end.transmit = 1;
-    wait_cycles(4 * 30);
-    if (issue_count != 0)
-      miss($sformatf("%0d accepts issued before a frame reported the new link idle", issue_count));
-    front_end.force_busy[5] = 0;
-    wait_confirmed();
-    wait_issued(200);
-    if (issue_count != 2)
-      miss($sformatf("%0d of 2 waiting accepts issued after the new link was confirmed", issue_count));
-    wait_drained(200);
-    retire_links(48'd1 << 5);
-  endtask
-
-  // a push that meets a refill in flight stays behind the stored events
-  task automatic review_push_meets_refill();
-    reset_all();
-    link_up(0);
-    set_margin(4);
-    set_readout(22, 24);
-    set_enables(48'd1 << 22);
-    traffic_checks(1);
-    for (int offset = 0; offset < 12; offset++) begin
-      offer(3, 6);
-      wait_accepted(200);
-      wait_cycles(24 + offset);
-      offer(4, 6);
-      wait_accepted(200);
-      wait_issued(200);
-      wait_drained(400);
-    end
-    settle_frames();
-    expect_no_mismatch("push against a refill");
-    retire_links(48'd1 << 22);
-  endtask
-
-  // RECONCILIATION
-  task automatic test_reconcile();
-    int counts [LINKS];
-    int occupancy;
-    int balance;
-    deadline_ns = 2.0e6;
-
-    // agreement at the least and the largest round trip
-    for (int delay = 0; delay <= 15 - base_rtt; delay += 15 - base_rtt) begin
-      reset_all();
-      link_up(delay);
-      for (int link = 0; link < links; link++)
-        set_readout(link, 8 + (link % 4) * 7);
-      set_enables(all_links());
-      traffic_checks(1);
-      set_margin(40);
-      note($sformatf("agreement at a round trip of %0d frames from cycle %0d", rtt, cycle));
-      offer(200, 6, 12);
-      wait_accepted(5000);
-      wait_issued(400);
-      wait_drained(1000);
-      settle_frames();
-      expect_no_mismatch($sformatf("agreeing front end, round trip %0d frames", rtt));
-    end
-  endtask
-
-  task automatic test_reconcile_faults();
-    int counts [LINKS];
-    int occupancy;
-    int balance;
-    reset_all();
-    link_up(0);
-    set_readout(3, 150);
-    set_readout(17, 150);
-    set_readout(26, 80);
-    set_readout(38, 60);
-    set_enables((48'd1 << 3) | (48'd1 << 17) | (48'd1 << 26) | (48'd1 << 38));
-    traffic_checks(0);
-
-    // phantom: an event that the block never requested
-    front_end.add_event[3] = 1;
-    wait_cycles(4 * (rtt + persist + 3));
-    read_register(occupancy_address(3), occupancy);
-    if (occupancy != 1)
-      miss($sformatf("phantom: link 3 occupancy reads %0d while its front end is busy, expected 1", occupancy));
-    wait_cycles(200);
-    settle_frames();
-    read_register(occupancy_address(3), occupancy);
-    if (occupancy != 0)
-      miss($sformatf("phantom: link 3 occupancy reads %0d after its front end drained", occupancy));
-    read_mismatches(counts);
-    if (counts[3] == 0)
-      miss("phantom: no mismatch counted on link 3");
-    for (int link = 0; link < links; link++)
-      if (link != 3 && counts[link] != 0)
-        miss($sformatf("phantom on link 3: link %0d counted %0d mismatches", link, counts[link]));
-    note($sformatf("phantom: %0d mismatches on link 3", counts[3]));
-
-    // stale: the front end loses its events
-    clear_mismatches();
-    run_accepts(3, 6, 100);
-    wait_cycles(20);
-    front_end.lose_events[17] = 1;
-    wait_cycles(4 * (rtt + persist + 4));
-    read_register(occupancy_address(17), occupancy);
-    if (occupancy != 0)
-      miss($sformatf("stale: link 17 occupancy reads %0d after its front end lost every event", occupancy));
-    read_register(balance_address(17), balance);
-    if (balance != 0)
-      miss($sformatf("stale: link 17 balance reads %0d after the clear", balance));
-    model_clear();
-    wait_drained(500);
-    settle_frames();
-    read_mismatches(counts);
-    if (counts[17] == 0)
-      miss("stale: no mismatch counted on link 17");
-    note($sformatf("stale: %0d mismatches on link 17, %0d on link 3", counts[17], counts[3]));
-
-    // faster front end
-    clear_mismatches();
-    front_end.readout[26] = 40;
-    run_accepts(12, 30, 2000);
-    read_register(balance_address(26), balance);
-    note($sformatf("faster: balance of link 26 reads %0d", balance));
-    wait_cycles(300);
-    settle_frames();
-    read_register(occupancy_address(26), occupancy);
-    if (occupancy != 0)
-      miss($sformatf("faster: link 26 occupancy reads %0d with its front end idle", occupancy));
-    read_mismatches(counts);
-    if (counts[26] == 0)
-      miss("faster: no mismatch counted on link 26");
-    note($sformatf("faster: %0d mismatches on link 26", counts[26]));
-    front_end.readout[26] = 80;
-
-    // slower front end
-    clear_mismatches();
-    front_end_reset();
-    model_clear();
-    wait_cycles(200);
-    front_end.readout[38] = 100;
-    offer(10, 40);
-    wait_cycles(250);
-    read_register(balance_address(38), balance);
-    note($sformatf("slower: balance of link 38 reads %0d", balance));
-    if (balance >= 0)
-      miss($sformatf("slower: balance of link 38 reads %0d, expected negative", balance));
-    wait_accepted(3000);
-    wait_issued(2000);
-    wait_cycles(1200);
-    settle_frames();
-    read_mismatches(counts);
-    if (counts[38] == 0)
-      miss("slower: no mismatch counted on link 38");
-    note($sformatf("slower: %0d mismatches on link 38", counts[38]));
-    front_end.readout[38] = 60;
-  endtask
-
-  // RESETS
-  task automatic traffic_during(int which, real length, int offset);
-    offer(1000000, 6, 6);
-    wait_cycles(offset);
-    pulse_reset(which, length);
-    source_left = 0;
-  endtask
-
-  task automatic bring_up_all();
-    link_up(0);
-    set_enables(all_links());
-    traffic_checks(1);
-  endtask
-
-  task automatic test_resets();
-    bit answered;
-    byte unsigned status;
-    logic [31:0] data;
-    deadline_ns = 3.0e6;
-
-    // core reset alone in traffic, with an accept waiting in the first cycle after it
-    reset_all();
-    bring_up_all();
-    offer(1000000, 6);
-    wait_cycles(301);
-    core_rst_n = 1'b0;
-    #1;
-    offer(1, 1);
-    #(reset_ns - 1.0);
-    core_rst_n = 1'b1;
-    wait_ready(16);
-    wait_issued(40);
-    if (issue_count != 1)
-      miss($sformatf("%0d requests after the core reset, expected the one waiting accept", issue_count));
-    expect_defaults("after a core reset");
-    front_end_reset();
-    expect_history(0, 1);
-
-    // core reset answered on the ring
-    core_rst_n = 1'b0;
-    ring_access(8'h01, ADDRESS_ID, 0, answered, status, data);
-    if (!answered || status != 8'h01)
-      miss($sformatf("ring read during a core reset: answered %0d, status %h, expected 01", answered, status));
-    core_rst_n = 1'b1;
-    wait_ready(16);
-    expect_register(ADDRESS_ID, id_value(), "ID after the core reset");
-
-  endtask
-
-  task automatic test_resets_alone();
-    int frames_before;
-    int frames_after;
-    int sent_before;
-    bit answered;
-    byte unsigned status;
-    logic [31:0] data;
-    // receive reset alone in traffic
-    bring_up_all();
-    read_register(ADDRESS_FRAMES, frames_before);
-    sent_before = front_end.frames_sent;
-    traffic_during(2, reset_ns, 157);
-    wait_issued(100);
-    wait_drained(200);
-    settle_frames();
-    read_register(ADDRESS_FRAMES, frames_after);
-    if (frames_after - frames_before > front_end.frames_sent - sent_before ||
-        frames_after - frames_before < front_end.frames_sent - sent_before - 8)
-      miss($sformatf("receive reset: %0d frames sent, %0d counted", front_end.frames_sent - sent_before,
-                     frames_after - frames_before));
-    expect_recovery("after a receive reset in traffic");
-
-    // ring reset alone in traffic and in the middle of a request
-    offer(1000000, 6);
-    ring_request = '{8'h02, 8'h00, 8'h01};
-    ring_wants_reply = 0;
-    ring_posted++;
-    wait_ring_cycles(2);
-    pulse_reset(4, reset_ns);
-    while (ring_served != ring_posted)
-      @(posedge ring_clk);
-    wait_ring_cycles(4);
-    ring_write(ADDRESS_MARGIN, 9, 9);
-    margin = 9;
-    source_left = 0;
-    wait_issued(100);
-    set_margin(4);
-    expect_register(ADDRESS_ACCEPTS, 32'(accepts_taken), "accepts counter after a ring reset in traffic");
-
-    // every reset together, at the minimum length
-    offer(1000000, 6);
-    wait_cycles(97);
-    pulse_reset(7, reset_ns);
-    source_left = 0;
-    wait_ready(16);
-    wait_cycles(4);
-    expect_defaults("after every reset together");
-    front_end_reset();
-
-    // an access in the first ring cycle after the ring reset ends, which is released at the
-    // second ring_clk edge after the pin
-    pulse_reset(4, reset_ns);
-    @(posedge ring_clk);
-    @(posedge ring_clk);
-    ring_access(8'h01, ADDRESS_ID, 0, answered, status, data);
-    if (!answered || status != 8'h00 || data !== id_value())
-      miss($sformatf("read right after the ring reset: answered %0d status %h data %h", answered, status, data));
-
-    // a frame whose marker comes at the third rx_fclk edge after the receive reset ends;
-    // the frame that is cut by the release is dropped
-    front_end.transmit = 0;
-    wait_cycles(40);
-    read_register(ADDRESS_FRAMES, frames_before);
-    front_end.transmit = 1;
-    rx_rst_n = 1'b0;
-    #(reset_ns);
-    @(posedge rx_fclk);
-    while (front_end.frame_phase != 1)
-      @(posedge rx_fclk);
-    #(rx_period_ns * 0.3);
-    rx_rst_n = 1'b1;
-    sent_before = front_end.frames_sent;
-    wait_cycles(4 * 20);
-    front_end.transmit = 0;
-    wait_cycles(40);
-    read_register(ADDRESS_FRAMES, frames_after);
-    if (frames_after - frames_before != front_end.frames_sent - sent_before - 1)
-      miss($sformatf("after a receive reset: %0d frames sent from the third rx_fclk edge, %0d counted",
-                     front_end.frames_sent - sent_before - 1, frames_after - frames_before));
-    front_end.transmit = 1;
-
-  endtask
-
-  task automatic test_resets_crossings();
-    int frames_before;
-    int frames_after;
-    int sent_before;
-    bit answered;
-    byte unsigned status;
-    logic [31:0] data;
-    // Receive reset and core reset in each cycle of a FIFO write and read. One frame is
-    // sent, the reset falls a number of rx_fclk or core_clk cycles after its last edge, and
-    // then three more frames follow. The first frame is counted or dropped whole, and the
-    // three are counted exactly.
-    front_end.transmit = 0;
-    wait_cycles(40);
-    for (int which = 2; which >= 1; which--)
-      for (int offset = 0; offset < 12; offset++) begin
-        int single;
-        read_register(ADDRESS_FRAMES, frames_before);
-        sent_before = front_end.frames_sent;
-        @(posedge rx_fclk);
-        while (front_end.frame_phase != 1)
-          @(posedge rx_fclk);
-        front_end.frame_budget = 1;
-        front_end.transmit = 1;
-        while (front_end.frames_sent == sent_before)
-          @(posedge rx_fclk);
-        front_end.transmit = 0;
-        if (which == 2)
-          repeat (offset) @(posedge rx_fclk);
-        else
-          repeat (offset) @(posedge core_clk);
-        #(period_ns * 0.4);
-        pulse_reset(which, reset_ns);
-        if (which == 1) begin
-          wait_ready(16);
-          frames_before = 0;
-        end
-        wait_cycles(40);
-        read_register(ADDRESS_FRAMES, frames_after);
-        single = frames_after - frames_before;
-        if (single < 0 || single > (which == 2 ? 1 : 0))
-          miss($sformatf("%s reset %0d cycles after a frame: frames counter moved by %0d",
-                         which == 2 ? "receive" : "core", offset, single));
-        front_end.frame_budget = 3;
-        front_end.transmit = 1;
-        wait_cycles(4 * 8);
-        front_end.transmit = 0;
-        wait_cycles(24);
-        read_register(ADDRESS_FRAMES, frames_before);
-        if (frames_before - frames_after != 3)
-          miss($sformatf("%s reset %0d cycles after a frame: three frames later counted as %0d",
-                         which == 2 ? "receive" : "core", offset, frames_before - frames_after));
-      end
-    front_end.frame_budget = -1;
-  endtask
-
-  // ring reset and core reset in each cycle of a ring access
-  task automatic test_resets_ring();
-    for (int offset = 0; offset < 14; offset++)
-      ring_reset_trial(4, offset);
-    for (int offset = 0; offset < 40; offset += 2)
-      ring_reset_trial(1, offset);
-  endtask
-
-  // A write of the margin is cut by a reset a number of cycles after its last byte.
-  // Afterwards the margin holds the old or the new value and the port answers.
-  task automatic ring_reset_trial(int which, int offset);
-    byte unsigned request [$];
-    logic [31:0] data;
-    int previous;
-    int value;
-    read_register(ADDRESS_MARGIN, previous);
-    value = (previous == 21) ? 34 : 21;
-    request = '{8'h02, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'(value)};
-    ring_send(request);
-    if (which == 4)
-      repeat (offset) @(negedge ring_clk);
-    else
-      repeat (offset) @(posedge core_clk);
-    #3;
-    pulse_reset(which, reset_ns);
-    if (which & 1)
-      wait_ready(16);
-    wait_ring_cycles(16);
-    reply_bytes.delete();
-    reply_run = 0;
-    ring_read(ADDRESS_MARGIN, data);
-    if (which == 4 && data != 32'(previous) && data != 32'(value))
-      miss($sformatf("ring reset %0d cycles into a write: margin reads %0d, expected %0d or %0d",
-                     offset, data, previous, value));
-    if (which == 1 && data != 32'd4)
-      miss($sformatf("core reset %0d cycles into a write: margin reads %0d, expected the default", offset, data));
-    margin = int'(data);
-    wait_ring_cycles(8);
-    if (reply_bytes.size() != 0)
-      miss($sformatf("%0d stray reply bytes after a reset %0d cycles into an access", reply_bytes.size(), offset));
-    reply_bytes.delete();
-  endtask
-
   bit scramble_ring = 0;
 
   always @(negedge ring_clk)
@@ -2217,386 +828,1817 @@ module rrs_tb;
       ring_in_data = 8'($urandom);
     end
 
-  task automatic scramble_inputs(bit active);
-    front_end.scramble = active;
-    scramble_ring = active;
-    drive_mode = active ? DRIVE_RANDOM : DRIVE_IDLE;
-    if (!active) begin
-      ring_in_valid = 1'b0;
-      acc_valid = 1'b0;
-    end
-  endtask
+  // RUNS AND THEIR HELPERS
+  // Methods of a class are compiled once, where plain tasks would be copied into every call.
+  class runs;
 
-  // RESETS FROM A RANDOM STATE
-  task automatic test_reset_random();
-    deadline_ns = 2.0e6;
-    for (int trial = 0; trial < 3; trial++) begin
-      real starts [3];
+    static function automatic bit model_idle();
+      for (int link = 0; link < LINKS; link++)
+        if (model_occ[link] != 0 || drain_count[link] != 0)
+          return 0;
+      return 1;
+    endfunction
+
+    static function automatic bit front_end_idle();
+      for (int link = 0; link < LINKS; link++)
+        if (front_end.occupancy(link) != 0)
+          return 0;
+      return 1;
+    endfunction
+
+    static task automatic ring_post(byte unsigned request [$], bit reply);
+      ring_request = request;
+      ring_wants_reply = reply;
+      ring_posted++;
+      while (ring_served != ring_posted)
+        @(posedge ring_clk);
+    endtask
+
+    static task automatic ring_send(byte unsigned request [$]);
+      ring_post(request, 0);
+    endtask
+
+    // waits for the reply of a request that ring_send started
+    static task automatic ring_reply(output bit answered, output byte unsigned status, output logic [31:0] data);
+      byte unsigned nothing [$];
+      ring_post(nothing, 1);
+      answered = ring_answered;
+      status = ring_status;
+      data = ring_data;
+    endtask
+
+    static function automatic void check_stray_reply();
+      if (reply_bytes.size() != 0) begin
+        miss($sformatf("%0d ring reply bytes that no request asked for", reply_bytes.size()));
+        reply_bytes.delete();
+      end
+    endfunction
+
+    static task automatic ring_access(input byte unsigned command, input logic [15:0] address, input logic [31:0] value,
+                               output bit answered, output byte unsigned status, output logic [31:0] data);
+      check_stray_reply();
+      ring_post('{command, address[15:8], address[7:0], value[31:24], value[23:16], value[15:8], value[7:0]}, 1);
+      answered = ring_answered;
+      status = ring_status;
+      data = ring_data;
+    endtask
+
+    static function automatic void check_read(logic [15:0] address);
+      if (!ring_answered)
+        miss($sformatf("no reply to a read of %h", address));
+      else if (ring_status != 8'h00)
+        miss($sformatf("read of %h answered with status %h", address, ring_status));
+    endfunction
+
+    static function automatic void check_write(logic [15:0] address, logic [31:0] value, logic [31:0] echo);
+      if (!ring_answered)
+        miss($sformatf("no reply to a write of %h", address));
+      else if (ring_status != 8'h00)
+        miss($sformatf("write of %h to %h answered with status %h", value, address, ring_status));
+      else if (ring_data !== echo)
+        miss($sformatf("write of %h to %h answered with %h, expected %h", value, address, ring_data, echo));
+    endfunction
+
+    static function automatic void check_value(logic [15:0] address, logic [31:0] expected, string what);
+      if (ring_answered && ring_data !== expected)
+        miss($sformatf("%s (%h) reads %h, expected %h", what, address, ring_data, expected));
+    endfunction
+
+    static task automatic ring_read(input logic [15:0] address, output logic [31:0] data);
+      check_stray_reply();
+      ring_post('{8'h01, address[15:8], address[7:0], 8'h00, 8'h00, 8'h00, 8'h00}, 1);
+      check_read(address);
+      data = ring_data;
+    endtask
+
+    static task automatic ring_write(input logic [15:0] address, input logic [31:0] value, input logic [31:0] echo);
+      check_stray_reply();
+      ring_post('{8'h02, address[15:8], address[7:0], value[31:24], value[23:16], value[15:8], value[7:0]}, 1);
+      check_write(address, value, echo);
+    endtask
+
+    static task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string what);
+      check_stray_reply();
+      ring_post('{8'h01, address[15:8], address[7:0], 8'h00, 8'h00, 8'h00, 8'h00}, 1);
+      check_read(address);
+      check_value(address, expected, what);
+    endtask
+
+    static function automatic logic [31:0] id_value();
+      return 32'h5252_0000 | links;
+    endfunction
+
+    static function automatic logic [LINKS-1:0] all_links();
+      return (48'd1 << links) - 1;
+    endfunction
+
+    static function automatic logic [15:0] bank_address(int bank, int offset);
+      return 16'(16'h0100 + 16'h0040 * bank + offset);
+    endfunction
+
+    static function automatic logic [15:0] readout_address(int link);
+      return bank_address(link / 8, 8 + link % 8);
+    endfunction
+
+    static function automatic logic [15:0] occupancy_address(int link);
+      return bank_address(link / 8, 16'h10 + link % 8);
+    endfunction
+
+    static function automatic logic [15:0] balance_address(int link);
+      return bank_address(link / 8, 16'h18 + link % 8);
+    endfunction
+
+    // CONFIGURATION TASKS
+    // the edge at which the write lands is not known, so both thresholds stand until the reply
+    static task automatic set_margin(int value);
+      int stored;
+      stored = value > 60 ? 60 : value;
+      threshold_other = 64 - stored;
+      if (threshold_other > threshold())
+        front_end.occupancy_limit = threshold_other;
+      ring_write(ADDRESS_MARGIN, 32'(value), 32'(value));
+      margin = stored;
+      wait_cycles(4);
+      threshold_other = -1;
+      front_end.occupancy_limit = threshold();
+    endtask
+
+    static task automatic set_rtt(int value);
+      ring_write(ADDRESS_RTT, 32'(value), 32'(value));
+      rtt = value;
+    endtask
+
+    static task automatic set_persist(int value);
+      ring_write(ADDRESS_PERSIST, 32'(value), 32'(value));
+      persist = value;
+    endtask
+
+    // an enabled link keeps its readout, and the reply still carries the written value
+    static task automatic set_readout(int link, int value);
+      ring_write(readout_address(link), 32'(value), 32'(value));
+      if (!enabled[link]) begin
+        readout[link] = value;
+        front_end.readout[link] = value;
+      end
+    endtask
+
+    static task automatic set_all_readouts(int value);
+      for (int link = 0; link < links; link++)
+        if (readout[link] != value)
+          set_readout(link, value);
+    endtask
+
+    // A newly enabled link holds every accept until a dispatched frame reports it idle. With
+    // frames running the bench waits for enough frames dispatched after the write, and without
+    // them the new links stay unconfirmed and every decision must hold.
+    static task automatic set_enables(logic [LINKS-1:0] mask);
+      logic [LINKS-1:0] added;
+      added = mask & ~enabled;
+      confirming = 1;
+      unconfirmed = (unconfirmed & mask) | added;
+      counting |= mask;
+      for (int bank = 0; bank < banks; bank++)
+        if (mask[8*bank +: 8] != enabled[8*bank +: 8]) begin
+          ring_write(bank_address(bank, 0), 32'(mask[8*bank +: 8]), 32'(mask[8*bank +: 8]));
+          enabled[8*bank +: 8] = mask[8*bank +: 8];
+        end
+      if (unconfirmed != '0 && front_end.transmit)
+        wait_confirmed();
+      wait_cycles(4);
+      confirming = 0;
+    endtask
+
+    // frames dispatched after this point carry snapshots taken after it
+    static task automatic wait_confirmed();
+      int frames_before;
+      int frames_after;
+      confirming = 1;
+      read_register(ADDRESS_FRAMES, frames_before);
+      frames_after = frames_before;
+      for (int tries = 0; tries < 8 && frames_after - frames_before < front_end.link_delay + 2; tries++) begin
+        wait_cycles(4 * (front_end.link_delay + 3));
+        read_register(ADDRESS_FRAMES, frames_after);
+      end
+      if (frames_after - frames_before < front_end.link_delay + 2)
+        miss($sformatf("only %0d frames dispatched while new links waited for confirmation", frames_after - frames_before));
+      unconfirmed = '0;
+      wait_cycles(4);
+      confirming = 0;
+    endtask
+
+    // WAITS
+    static task automatic wait_cycles(int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    static task automatic wait_ring_cycles(int count);
+      repeat (count) @(posedge ring_clk);
+    endtask
+
+    static task automatic offer(int count, int gap, int jitter = 0);
+      source_gap = gap;
+      source_jitter = jitter;
+      source_left = count;
+      drive_mode = DRIVE_SOURCE;
+    endtask
+
+    static task automatic wait_accepted(int limit);
+      for (int count = 0; count < limit && source_left > 0; count++)
+        @(posedge core_clk);
+      if (source_left > 0)
+        miss($sformatf("%0d accepts still not taken after %0d cycles", source_left, limit));
+    endtask
+
+    static task automatic wait_issued(int limit);
+      for (int count = 0; count < limit && (open_accepts.size() > 0 || lane_phase < 4); count++)
+        @(posedge core_clk);
+      if (open_accepts.size() > 0)
+        miss($sformatf("%0d accepts still not issued after %0d cycles", open_accepts.size(), limit));
+      wait_cycles(8);
+    endtask
+
+    static task automatic run_accepts(int count, int gap, int limit);
+      offer(count, gap);
+      wait_accepted(limit);
+      wait_issued(limit);
+    endtask
+
+    static task automatic wait_drained(int limit);
+      for (int count = 0; count < limit && !(model_idle() && front_end_idle()); count++)
+        @(posedge core_clk);
+      if (!model_idle() || !front_end_idle())
+        miss($sformatf("links still hold events after %0d cycles", limit));
+    endtask
+
+    // frames in flight reach the banks within the round trip and a few frames more
+    static task automatic settle_frames();
+      wait_cycles(4 * (rtt + 6) + 32);
+    endtask
+
+    // RESETS
+    static task automatic reset_all();
       checking = 0;
       ring_checking = 0;
-        // random inputs, then each reset at its minimum length from a random start, in
-      // time order; the inputs go quiet once the first reset is asserted
-      scramble_inputs(1);
-      wait_cycles($urandom_range(40, 400));
-      for (int which = 0; which < 3; which++)
-        starts[which] = $urandom_range(0, 400) * 1.0;
-      begin
-        real now_ns;
-        real next_ns;
-        bit asserted [3];
-        bit released [3];
-        asserted = '{0, 0, 0};
-        released = '{0, 0, 0};
-        now_ns = 0.0;
-        for (int step = 0; step < 6; step++) begin
-          int chosen;
-          bit assertion;
-          next_ns = 1.0e9;
-          chosen = 0;
-          assertion = 0;
-          for (int which = 0; which < 3; which++) begin
-            if (!asserted[which] && starts[which] < next_ns) begin
-              next_ns = starts[which];
-              chosen = which;
-              assertion = 1;
-            end
-            if (asserted[which] && !released[which] && starts[which] + reset_ns < next_ns) begin
-              next_ns = starts[which] + reset_ns;
-              chosen = which;
-              assertion = 0;
-            end
-          end
-          #(next_ns - now_ns);
-          now_ns = next_ns;
-          if (assertion) begin
-            asserted[chosen] = 1;
-            scramble_inputs(0);
-          end else begin
-            released[chosen] = 1;
-          end
-          case (chosen)
-            0: core_rst_n = !assertion;
-            1: rx_rst_n = !assertion;
-            default: ring_rst_n = !assertion;
-          endcase
-        end
-      end
-      scoreboard_clear();
-      configuration_defaults();
-      front_end_reset();
-      wait_ready(16);
-      wait_ring_cycles(4);
+      core_rst_n = 1'b0;
+      rx_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      #(reset_ns);
+      core_rst_n = 1'b1;
+      rx_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      wait_ready(64);
       reply_bytes.delete();
       checking = 1;
       ring_checking = 1;
-        wait_cycles(8);
+      wait_ring_cycles(4);
       read_size();
-      expect_defaults("after resets from a random state");
-      bring_up_all();
+      front_end.clear = 1;
+    endtask
+
+    static task automatic read_size();
+      logic [31:0] data;
+      ring_read(ADDRESS_ID, data);
+      if (data == 32'h5252_0030) begin
+        links = 48;
+      end else if (data == 32'h5252_0028) begin
+        links = 40;
+      end else begin
+        miss($sformatf("ID reads %h, expected 52520030 or 52520028", data));
+        links = 48;
+      end
+      banks = links / 8;
+    endtask
+
+    static task automatic wait_ready(int limit);
+      for (int count = 0; count < limit && acc_ready !== 1'b1; count++)
+        @(posedge core_clk);
+      if (acc_ready !== 1'b1)
+        miss($sformatf("acc_ready still low %0d cycles after the core reset", limit));
+    endtask
+
+    // LINK BRING-UP
+    static task automatic link_up(int delay);
+      front_end.link_delay = delay;
+      front_end.transmit = 1;
+      set_rtt(base_rtt + delay);
+      wait_cycles(4 * (delay + 8));
+      if ((unconfirmed & enabled) != '0)
+        wait_confirmed();
+    endtask
+
+    static task automatic clear_counters();
+      ring_write(ADDRESS_ACCEPTS, 0, 0);
+      ring_write(ADDRESS_HOLDS, 0, 0);
+      ring_write(ADDRESS_THROTTLE, 0, 0);
+    endtask
+
+    // Only links enabled since the counters were last cleared can count, so only theirs are
+    // read. Runs with every link enabled read them all.
+    static task automatic read_mismatches(output int counts [LINKS]);
+      logic [31:0] data;
+      for (int link = 0; link < LINKS; link++) begin
+        counts[link] = 0;
+        if (link < links && counting[link]) begin
+          ring_read(16'(ADDRESS_MISMATCH + link), data);
+          counts[link] = int'(data);
+        end
+      end
+    endtask
+
+    static task automatic expect_no_mismatch(string when);
+      int counts [LINKS];
+      read_mismatches(counts);
+      for (int link = 0; link < links; link++)
+        if (counts[link] != 0)
+          miss($sformatf("%s: link %0d counted %0d mismatches", when, link, counts[link]));
+    endtask
+
+    // A gap in the frames can split a done from its drain at either end of the gap, which
+    // leaves the balance one off and may cost a link one or two mismatches. After that the
+    // link must agree again.
+    static task automatic expect_recovery(string when);
+      int counts [LINKS];
+      read_mismatches(counts);
+      for (int link = 0; link < links; link++)
+        if (counts[link] > 2)
+          miss($sformatf("%s: link %0d counted %0d mismatches", when, link, counts[link]));
+      clear_mismatches();
+      offer(150, 6, 6);
+      wait_accepted(3000);
+      wait_issued(200);
+      wait_drained(300);
+      settle_frames();
+      expect_no_mismatch({when, ", after recovery"});
+    endtask
+
+    static task automatic clear_mismatches();
+      for (int link = 0; link < links; link++)
+        if (counting[link])
+          ring_write(16'(ADDRESS_MISMATCH + link), 0, 0);
+      counting = enabled;
+    endtask
+
+    static task automatic expect_occupancy(int link, int expected, string when);
+      logic [31:0] data;
+      ring_read(occupancy_address(link), data);
+      if (data !== 32'(expected))
+        miss($sformatf("%s: link %0d occupancy reads %0d, expected %0d", when, link, data, expected));
+    endtask
+
+    static task automatic expect_history(int first, int count);
+      logic [31:0] data;
+      for (int number = first; number < first + count; number++) begin
+        logic [31:0] expected;
+        if (number < 0 || number >= issued_words.size() || number < issued_words.size() - 1024)
+          continue;
+        expected = {issued_words[number], 8'(number)};
+        ring_read(16'(ADDRESS_HISTORY + number % 1024), data);
+        if (data !== expected)
+          miss($sformatf("history entry %0d reads %h, expected %h", number % 1024, data, expected));
+      end
+    endtask
+
+    static task automatic expect_counters(string when);
+      expect_register(ADDRESS_ACCEPTS, 32'(accepts_taken), {when, ": accepts counter"});
+      if (holds_unsure == 0) begin
+        expect_register(ADDRESS_HOLDS, 32'(expected_holds), {when, ": holds counter"});
+      end else begin
+        int value;
+        read_register(ADDRESS_HOLDS, value);
+        if (value < expected_holds || value > expected_holds + holds_unsure)
+          miss($sformatf("%s: holds counter reads %0d, expected %0d to %0d", when, value, expected_holds,
+                         expected_holds + holds_unsure));
+      end
+    endtask
+
+    static task automatic restart_counts();
+      accepts_taken = 0;
+      expected_holds = 0;
+      holds_unsure = 0;
+      held_accepts = 0;
+      throttle_high_cycles = 0;
+      ready_low_cycles = 0;
+    endtask
+
+    // GOLDEN VECTORS
+    static function automatic string vector_path(string name);
+      return {"tests/cases/", name, ".vec"};
+    endfunction
+
+    // Readouts are written before the enables, since an enabled link ignores them. Idle frames
+    // then confirm every enabled link, and the records start once no frame is in flight.
+    static task automatic run_vector_file(string name, output bit found);
+      int    handle;
+      string line;
+      int    fields;
+      int    first_value;
+      int    second_value;
+      int    third_value;
+      bit    started;
+      int    settings [$];
+      int    readouts [$];
+      logic [LINKS-1:0] mask_all;
+      found = 0;
+      handle = $fopen(vector_path(name), "r");
+      if (handle == 0) begin
+        miss($sformatf("cannot open %s", vector_path(name)));
+        return;
+      end
+      found = 1;
+      records.delete();
+      started = 0;
+      mask_all = '0;
+      while ($fgets(line, handle)) begin
+        if (line.len() == 0)
+          continue;
+        case (line.getc(0))
+          "G": begin
+            fields = $sscanf(line, "G %d %d %d", first_value, second_value, third_value);
+            if (fields != 3 || started)
+              miss($sformatf("%s: unreadable line: %s", name, line));
+            settings = '{first_value, second_value, third_value};
+          end
+          "E": begin
+            logic [7:0] mask;
+            fields = $sscanf(line, "E %d %h", first_value, mask);
+            if (fields != 2 || started || first_value < 0 || first_value >= banks)
+              miss($sformatf("%s: unreadable line: %s", name, line));
+            else
+              mask_all[8*first_value +: 8] = mask;
+          end
+          "R": begin
+            fields = $sscanf(line, "R %d %d", first_value, second_value);
+            if (fields != 2 || started || first_value < 0 || first_value >= links)
+              miss($sformatf("%s: unreadable line: %s", name, line));
+            else begin
+              readouts.push_back(first_value);
+              readouts.push_back(second_value);
+            end
+          end
+          "S": begin
+            started = 1;
+          end
+          "T": begin
+            record_t entry;
+            logic [31:0] valid_bit;
+            logic [31:0] ready_bit;
+            logic [31:0] throttle_bit;
+            logic [31:0] frame_bit;
+            fields = $sscanf(line, "T %d %h %d %d %d %h", valid_bit, entry.data, ready_bit, throttle_bit,
+                             frame_bit, entry.lanes);
+            if (fields != 6 || !started)
+              miss($sformatf("%s: unreadable record: %s", name, line));
+            entry.valid = valid_bit[0];
+            entry.ready = ready_bit[0];
+            entry.throttle = throttle_bit[0];
+            entry.frame = frame_bit[0];
+            records.push_back(entry);
+          end
+          default: begin
+          end
+        endcase
+      end
+      $fclose(handle);
+      if (records.size() == 0) begin
+        miss($sformatf("%s holds no cycle records", vector_path(name)));
+        return;
+      end
+
+      // settings, readouts, enables
+      if (settings.size() == 3) begin
+        set_margin(settings[0]);
+        set_rtt(settings[1]);
+        set_persist(settings[2]);
+      end
+      for (int index = 0; index + 1 < readouts.size(); index += 2)
+        if (readout[readouts[index]] != readouts[index + 1])
+          set_readout(readouts[index], readouts[index + 1]);
+      front_end.link_delay = 0;
+      front_end.transmit = 1;
+      set_enables(mask_all);
+
+      // no frame may be dispatched during the records
+      stop_frames();
+
+      vector_misses = 0;
+      @(posedge core_clk);
+      #0.5;
+      vector_base = cycle;
+      drive_mode = DRIVE_VECTOR;
+      wait_cycles(records.size() + 1);
+      drive_mode = DRIVE_IDLE;
+      acc_valid = 1'b0;
+      note($sformatf("%s: %0d cycles compared, %0d differ", vector_path(name), records.size(), vector_misses));
+    endtask
+
+    // frames stop at the end of the current one, and the last of them is dispatched once the
+    // frames counter reads the same twice
+    static task automatic stop_frames();
+      int frames_before;
+      int frames_after;
+      front_end.transmit = 0;
+      wait_cycles(24);
+      read_register(ADDRESS_FRAMES, frames_after);
+      frames_before = frames_after - 1;
+      for (int tries = 0; tries < 4 && frames_after != frames_before; tries++) begin
+        frames_before = frames_after;
+        read_register(ADDRESS_FRAMES, frames_after);
+      end
+      if (frames_after != frames_before)
+        miss("frames still dispatched frames_after the front end stopped sending");
+    endtask
+
+    // HELPERS FOR THE RUNS
+    static task automatic traffic_checks(bit exact);
+      exact_check = exact;
+      relaxed_check = 0;
+      mask_check = 1;
+      front_end.check_limit = exact;
+      front_end.occupancy_limit = threshold();
+    endtask
+
+    // a link taken out of service loses its events in the block, in the bench and at the front end
+    static task automatic retire_links(logic [LINKS-1:0] mask);
+      set_enables(enabled & ~mask);
+      for (int link = 0; link < LINKS; link++)
+        if (mask[link]) begin
+          front_end.lose_events[link] = 1;
+          balance_lag[link] = 0;
+          drain_count[link] = 0;
+          model_occ[link] = 0;
+          model_last_drain[link] = -1000000;
+        end
+      wait_cycles(2);
+    endtask
+
+    static task automatic front_end_reset();
+      front_end.clear = 1;
+      wait_cycles(2);
+    endtask
+
+    static task automatic pulse_reset(int which, real length);
+      if (which & 1)
+        core_rst_n = 1'b0;
+      if (which & 2)
+        rx_rst_n = 1'b0;
+      if (which & 4)
+        ring_rst_n = 1'b0;
+      if (which & 4) begin
+        ring_checking = 0;
+        reply_bytes.delete();
+      end
+      #(length);
+      core_rst_n = 1'b1;
+      rx_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      if (which & 4) begin
+        reply_bytes.delete();
+        ring_checking = 1;
+      end
+    endtask
+
+    static task automatic expect_defaults(string when);
+      logic [31:0] data;
+      expect_register(ADDRESS_MARGIN, 4, {when, ": margin"});
+      expect_register(ADDRESS_RTT, 4, {when, ": round trip"});
+      expect_register(ADDRESS_PERSIST, 2, {when, ": persistence"});
+      expect_register(ADDRESS_ACCEPTS, 32'(accepts_taken), {when, ": accepts counter"});
+      for (int bank = 0; bank < banks; bank++)
+        expect_register(bank_address(bank, 0), 0, {when, ": enable mask"});
+      expect_register(readout_address(13), 6, {when, ": readout of link 13"});
+      expect_register(ADDRESS_MISMATCH + 16'd7, 0, {when, ": mismatch counter of link 7"});
+    endtask
+
+    static task automatic read_register(input logic [15:0] address, output int value);
+      logic [31:0] data;
+      ring_read(address, data);
+      value = int'(data);
+    endtask
+
+    // WORKLOAD
+    static task automatic test_workload();
+      real cycles_per_accept;
+      int  accepts;
+      int  frames_before;
+      int  value;
+      accepts = 1500;
+      deadline_ns = 1.2e6;
+      run_vector_case("workload");
+      reset_all();
+      link_up(0);
+      set_enables(all_links());
+      traffic_checks(1);
+      wait_cycles(16);
       restart_counts();
-      expect_register(ADDRESS_FRAME_ERRORS, 32'h0, "frame errors after resets from a random state");
-      run_accepts(60, 6, 800);
+      frames_seen = 0;
+      first_frame = -1;
+      quiet_throttle = 1;
+      read_register(ADDRESS_FRAMES, frames_before);
+      $display("FIGURE traffic_start_ns %0d", $rtoi($realtime));
+      offer(accepts, 6);
+      wait_accepted(accepts * 6 + 200);
+      wait_issued(200);
+      $display("FIGURE traffic_end_ns %0d", $rtoi($realtime));
+      quiet_throttle = 0;
+      cycles_per_accept = frames_seen > 1 ? real'(last_frame - first_frame) / real'(frames_seen - 1) : 1000.0;
+      $display("FIGURE cycles_per_accept %0.2f", cycles_per_accept);
+      $display("FIGURE accept_latency_cycles %0d", latency_free_max);
+      if (frames_seen != accepts)
+        miss($sformatf("%0d request frames for %0d accepts", frames_seen, accepts));
+      if (cycles_per_accept > 6.0)
+        miss($sformatf("%0.2f cycles per accept, above 6", cycles_per_accept));
+      if (latency_free_max > 6 || latency_free_max != 4)
+        miss($sformatf("accept to request latency %0d cycles, the specification gives 4", latency_free_max));
+      if (held_accepts != 0)
+        miss($sformatf("%0d accepts held in the sustained workload", held_accepts));
+      if (ready_low_cycles != 0)
+        miss($sformatf("acc_ready low in %0d cycles of the workload", ready_low_cycles));
       wait_drained(200);
       settle_frames();
-      expect_counters("after resets from a random state");
-      expect_no_mismatch("after resets from a random state");
-      expect_history(0, 8);
+      note($sformatf("front end: %0d requests, %0d completions and %0d done bits sent on link 0, %0d frames sent",
+                     front_end.requests[0], front_end.completions[0], front_end.dones_sent[0], front_end.frames_sent));
+      expect_no_mismatch("after the workload");
+      expect_counters("after the workload");
+      expect_register(ADDRESS_THROTTLE, 32'(throttle_high_cycles), "throttle cycles");
+      read_register(ADDRESS_FRAMES, value);
+      if (value - frames_before < accepts * 6 / 4 - 8)
+        miss($sformatf("frames counter advanced by %0d during %0d cycles of traffic", value - frames_before, accepts * 6));
+      expect_register(ADDRESS_FRAME_ERRORS, 0, "frame errors");
+      expect_register(ADDRESS_ALIGN_ERRORS, 0, "alignment errors");
+      for (int bank = 0; bank < banks; bank++)
+        expect_occupancy(8 * bank + bank, 0, "after the workload");
+      expect_history(issue_count - 1024, 8);
+      expect_history(issue_count - 24, 24);
+    endtask
+
+    // HOLDS AND THROTTLE
+    static task automatic test_holds();
+      int peak_open;
+      deadline_ns = 1.5e6;
+      run_vector_case("holds");
+
+      reset_all();
+      link_up(0);
+      set_margin(54);
+      for (int link = 16; link < 24; link++)
+        set_readout(link, 100 + 17 * (link - 16));
+      set_enables({16'h0000, 16'h00FF, 8'h00, 8'h0F});
+      traffic_checks(1);
+      restart_counts();
+      peak_open = 0;
+      offer(60, 6);
+      for (int count = 0; count < 9000 && (source_left > 0 || open_accepts.size() > 0); count++) begin
+        @(posedge core_clk);
+        if (open_accepts.size() > peak_open)
+          peak_open = open_accepts.size();
+      end
+      wait_issued(3000);
+      note($sformatf("%0d held accepts, %0d hold decisions, %0d throttle cycles, %0d cycles with acc_ready low, queue peak %0d",
+                     held_accepts, expected_holds, throttle_high_cycles, ready_low_cycles, peak_open));
+      if (held_accepts == 0 || throttle_high_cycles == 0 || ready_low_cycles == 0)
+        miss("the hold run never filled the accept queue");
+      expect_counters("after the holds");
+      expect_register(ADDRESS_THROTTLE, 32'(throttle_high_cycles), "throttle cycles");
+      retire_links({16'h0000, 16'h00FF, 16'h0000});
+      wait_drained(400);
+      settle_frames();
+      expect_no_mismatch("after the holds");
+    endtask
+
+    // SUSTAINED READOUT OF SEVEN
+    static task automatic test_exact7();
+      deadline_ns = 1.5e6;
+      run_vector_case("exact7");
+
+      reset_all();
+      link_up(0);
+      set_all_readouts(7);
+      set_enables(all_links());
+      traffic_checks(1);
+      restart_counts();
+      offer(560, 6);
+      wait_accepted(7000);
+      wait_issued(400);
+      note($sformatf("%0d held accepts, %0d hold decisions, peak occupancy %0d", held_accepts, expected_holds, model_peak[0]));
+      if (held_accepts == 0)
+        miss("the sustained run at readout 7 never reached the threshold");
+      expect_counters("after the sustained run at readout 7");
+      wait_drained(600);
+      settle_frames();
+      expect_no_mismatch("after the sustained run at readout 7");
+    endtask
+
+    // BURSTS
+    static task automatic test_bursts();
+      deadline_ns = 1.5e6;
+      run_vector_case("bursts");
+
+      // bursts that drain to empty, readout 100 and a threshold of four
+      reset_all();
+      link_up(0);
+      set_margin(60);
+      set_readout(5, 100);
+      set_readout(links - 4, 37);
+      set_enables((48'd1 << 5) | (48'd1 << (links - 4)));
+      traffic_checks(1);
+      restart_counts();
+      for (int burst = 0; burst < 4; burst++) begin
+        run_accepts(6 + burst, 6, 2000);
+        wait_drained(800);
+        wait_cycles(17 * burst);
+      end
+      if (held_accepts == 0)
+        miss("no burst reached the threshold");
+      expect_counters("after the bursts");
+      settle_frames();
+      expect_no_mismatch("after the bursts");
+      expect_occupancy(5, 0, "after the bursts");
+    endtask
+
+    static task automatic run_vector_case(string name);
+      bit found;
+      reset_all();
+      traffic_checks(1);
+      run_vector_file(name, found);
+      wait_cycles(8);
+    endtask
+
+    // BACKLOG RELEASED AS A BURST
+    // A blocker link with readout 511 holds the queue at a threshold of four until the
+    // margin is raised, so the queued accepts issue one per four cycles.
+    static task automatic burst_after_hold(logic [LINKS-1:0] targets, logic [LINKS-1:0] blockers, int count, bit exact);
+      set_margin(60);
+      for (int link = 0; link < links; link++)
+        if (blockers[link])
+          set_readout(link, 511);
+      set_enables(targets | blockers);
+      exact_check = exact;
+      relaxed_check = !exact;
+      front_end.check_limit = exact;
+      offer(count, 6);
+      wait_cycles(460);
+      set_margin(4);
+      wait_accepted(count * 8 + 600);
+      wait_issued(600);
+      retire_links(blockers);
+      wait_drained(3000);
+      settle_frames();
+    endtask
+
+    // REVIEW FINDINGS
+    static task automatic review_r1();
+      // idle link at readout 100, front end answering at once
+      reset_all();
+      link_up(0);
+      set_readout(0, 100);
+      set_enables(48'h1);
+      traffic_checks(1);
+      run_accepts(1, 6, 100);
+      wait_drained(200);
+      settle_frames();
+      run_accepts(3, 40, 400);
+      wait_drained(500);
+      settle_frames();
+      expect_no_mismatch("R1 at the least round trip");
+      link_up(15 - base_rtt);
+      run_accepts(3, 6, 400);
+      wait_drained(500);
+      settle_frames();
+      expect_no_mismatch("R1 at the largest round trip");
+      link_up(0);
+    endtask
+
+    static task automatic review_r2();
+      // an event stored behind a drained head still drains, also after the time base wraps
+      reset_all();
+      link_up(0);
+      set_margin(60);
+      set_readout(9, 100);
+      set_enables(48'd1 << 9);
+      traffic_checks(1);
+      run_accepts(2, 6, 200);
+      wait_drained(400);
+      run_accepts(6, 6, 1000);
+      wait_drained(800);
+      wait_cycles(33000);
+      run_accepts(6, 6, 1000);
+      wait_drained(800);
+      settle_frames();
+      expect_occupancy(9, 0, "R2");
+      expect_no_mismatch("R2");
+    endtask
+
+    static task automatic review_r3();
+      int targets [4] = '{1, 10, 20, 31};
+      reset_all();
+      link_up(0);
+      for (int value = 5; value <= 7; value++)
+        for (int pair = 0; pair < 4; pair++) begin
+          int link;
+          link = targets[(pair + value) % 4];
+          set_readout(link, value);
+          burst_after_hold(48'd1 << link, 48'd1 << (links - 1), 24, 1);
+          retire_links(48'd1 << link);
+        end
+      expect_no_mismatch("R3");
+    endtask
+
+    static task automatic review_r4();
+      reset_all();
+      link_up(0);
+      for (int link = 0; link < 8; link++)
+        set_readout(link, 30);
+      burst_after_hold(48'hFF, 48'd1 << (links - 1), 20, 1);
+      expect_no_mismatch("R4");
+      run_vector_case("r4");
+    endtask
+
+    static task automatic review_r5();
+      reset_all();
+      link_up(0);
+      for (int value = 7; value >= 5; value--) begin
+        // the last two links block in lockstep, so every pair stays within the exact range
+        for (int link = 0; link < links - 2; link++)
+          set_readout(link, value);
+        burst_after_hold(all_links() >> 2, all_links() & ~(all_links() >> 2), 20, 1);
+        expect_no_mismatch($sformatf("R5 at readout %0d", value));
+        retire_links(all_links() >> 2);
+      end
+    endtask
+
+    static task automatic review_r7();
+      // link 0 reaches 60 with margin 4, then accepts wait behind a hold
+      reset_all();
+      link_up(0);
+      set_margin(4);
+      set_readout(0, 400);
+      set_enables(48'h1);
+      traffic_checks(1);
+      restart_counts();
+      offer(63, 6);
+      wait_accepted(2000);
+      wait_issued(1300);
+      if (front_end.peak[0] != 60)
+        miss($sformatf("link 0 peaked at %0d events at the front end, expected 60", front_end.peak[0]));
+      if (model_peak[0] != 60)
+        miss($sformatf("link 0 peaked at %0d events in the bench model, expected 60", model_peak[0]));
+      expect_counters("R7");
+      retire_links(48'h1);
+      run_vector_case("r7");
+    endtask
+
+    static task automatic review_r8();
+      int frames_before;
+      int frames_after;
+      logic [31:0] data;
+      // FIFO pointers at five, then a receive reset alone
+      reset_all();
       front_end.transmit = 0;
-    end
-  endtask
-
-  // FRAMES
-  task automatic expect_error_counts(string what, int frame_errors, int alignment_errors);
-    expect_register(ADDRESS_FRAME_ERRORS, 32'(frame_errors), {what, ": frame errors"});
-    expect_register(ADDRESS_ALIGN_ERRORS, 32'(alignment_errors), {what, ": alignment errors"});
-  endtask
-
-  // The error counts reach the registers with the next good frame, so they are read while
-  // clean frames still flow. Stopping the frames costs one alignment error.
-  task automatic send_and_count(string what, int delay, int frame_errors, int missing, int short_frames,
-                                int expect_frame_errors, int expect_alignment_errors);
-    int frames_before;
-    int frames_after;
-    int sent_before;
-    int errors_before [2];
-    int errors_after [2];
-    front_end.transmit = 1;
-    wait_cycles(48);
-    read_register(ADDRESS_FRAME_ERRORS, errors_before[0]);
-    read_register(ADDRESS_ALIGN_ERRORS, errors_before[1]);
-    front_end.transmit = 0;
-    wait_cycles(40);
-    read_register(ADDRESS_FRAMES, frames_before);
-    sent_before = front_end.frames_sent;
-    front_end.transmit = 1;
-    wait_cycles(40);
-    front_end.frame_errors_to_send = frame_errors;
-    front_end.short_frames_to_send = short_frames;
-    for (int count = 0; count < missing; count++) begin
-      front_end.missing_markers_to_send = 1;
+      wait_cycles(16);
+      pulse_reset(2, reset_ns);
+      wait_cycles(8);
+      read_register(ADDRESS_FRAMES, frames_before);
+      front_end.frame_budget = 5;
+      front_end.transmit = 1;
+      wait_cycles(4 * 12);
+      read_register(ADDRESS_FRAMES, frames_after);
+      if (frames_after - frames_before != 5)
+        miss($sformatf("five frames sent, the frames counter advanced by %0d", frames_after - frames_before));
+      pulse_reset(2, reset_ns);
       wait_cycles(40);
-    end
-    wait_cycles(delay);
-    read_register(ADDRESS_FRAME_ERRORS, errors_after[0]);
-    read_register(ADDRESS_ALIGN_ERRORS, errors_after[1]);
-    front_end.transmit = 0;
-    wait_cycles(40);
-    read_register(ADDRESS_FRAMES, frames_after);
-    note($sformatf("%s: %0d frames sent, %0d counted, frame errors +%0d, alignment errors +%0d", what,
-                   front_end.frames_sent - sent_before, frames_after - frames_before,
-                   errors_after[0] - errors_before[0], errors_after[1] - errors_before[1]));
-    if (frames_after - frames_before != front_end.frames_sent - sent_before)
-      miss($sformatf("%s: %0d good frames sent, frames counter advanced by %0d", what,
-                     front_end.frames_sent - sent_before, frames_after - frames_before));
-    if (errors_after[0] - errors_before[0] != expect_frame_errors)
-      miss($sformatf("%s: frame errors advanced by %0d, expected %0d", what,
-                     errors_after[0] - errors_before[0], expect_frame_errors));
-    if (errors_after[1] - errors_before[1] != expect_alignment_errors)
-      miss($sformatf("%s: alignment errors advanced by %0d, expected %0d", what,
-                     errors_after[1] - errors_before[1], expect_alignment_errors));
-  endtask
+      read_register(ADDRESS_FRAMES, frames_before);
+      if (frames_before != frames_after)
+        miss($sformatf("a receive reset alone moved the frames counter from %0d to %0d", frames_after, frames_before));
+      front_end.frame_budget = 3;
+      wait_cycles(4 * 10);
+      read_register(ADDRESS_FRAMES, frames_after);
+      if (frames_after - frames_before != 3)
+        miss($sformatf("three frames sent after the receive reset, counter advanced by %0d", frames_after - frames_before));
+      front_end.frame_budget = -1;
 
-  task automatic test_frames();
-    int value;
-    deadline_ns = 2.0e6;
-    reset_all();
-    front_end.transmit = 0;
-    wait_cycles(16);
-    expect_register(ADDRESS_FRAME_ERRORS, 0, "frame errors after reset");
-    expect_register(ADDRESS_ALIGN_ERRORS, 0, "alignment errors after reset");
-    send_and_count("clean frames", 400, 0, 0, 0, 0, 1);
-    send_and_count("frame errors", 400, 3, 0, 0, 3, 1);
-    send_and_count("missing markers", 400, 0, 2, 0, 0, 3);
-    send_and_count("early markers", 400, 0, 0, 2, 0, 3);
-    send_and_count("clean frames again", 200, 0, 0, 0, 0, 1);
+      // ring reset alone after an odd number of transfers
+      ring_write(ADDRESS_ACCEPTS, 32'h0000_1234, 32'h0000_1234);
+      expect_register(ADDRESS_ACCEPTS, 32'h0000_1234, "accepts counter");
+      ring_write(ADDRESS_HOLDS, 32'h0000_0055, 32'h0000_0055);
+      wait_ring_cycles(4);
+      pulse_reset(4, reset_ns);
+      wait_ring_cycles(20);
+      if (reply_bytes.size() != 0)
+        miss($sformatf("%0d reply bytes after a ring reset with no access pending", reply_bytes.size()));
+      ring_write(ADDRESS_ACCEPTS, 32'h0000_0077, 32'h0000_0077);
+      expect_register(ADDRESS_ACCEPTS, 32'h0000_0077, "accepts counter after the ring reset");
+      expect_register(ADDRESS_HOLDS, 32'h0000_0055, "holds counter after the ring reset");
+      wait_ring_cycles(20);
+      if (reply_bytes.size() != 0)
+        miss("a ring access repeated itself after the ring reset");
+    endtask
 
-    // damaged frames never reach the banks
-    bring_up_all();
-    front_end.transmit = 1;
-    wait_cycles(64);
-    for (int round = 0; round < 3; round++) begin
+    // front end slower than the model: its events outlast the model's
+    static task automatic review_slower();
+      int balance;
+      int counts [LINKS];
+      reset_all();
+      link_up(0);
+      set_margin(60);
+      set_readout(12, 20);
+      set_enables(48'd1 << 12);
+      front_end.readout[12] = 40;
+      traffic_checks(0);
+      restart_counts();
+      offer(24, 30);
+      wait_cycles(24 * 30 / 2);
+      read_register(balance_address(12), balance);
+      note($sformatf("slower front end: balance of link 12 reads %0d", balance));
+      if (balance >= 0)
+        miss($sformatf("slower front end: balance of link 12 reads %0d, expected negative", balance));
+      wait_accepted(3000);
+      wait_issued(3000);
+      if (held_accepts == 0)
+        miss("slower front end: no accept was held although the front end fell behind");
+      note($sformatf("slower front end: peak %0d events at the front end, %0d held accepts", front_end.peak[12], held_accepts));
+      if (front_end.peak[12] > threshold() + 2)
+        miss($sformatf("slower front end reached %0d events against a threshold of %0d", front_end.peak[12], threshold()));
+      wait_drained(3000);
+      settle_frames();
+      read_mismatches(counts);
+      if (counts[12] == 0)
+        miss("slower front end: no mismatch counted on link 12");
+      front_end.readout[12] = 20;
+      retire_links(48'd1 << 12);
+    endtask
+
+    // front end faster than the model: dones come before the model's drains
+    static task automatic review_faster();
+      int counts [LINKS];
+      int occupancy;
+      reset_all();
+      link_up(0);
+      set_margin(4);
+      set_readout(30, 200);
+      set_enables(48'd1 << 30);
+      front_end.readout[30] = 60;
+      traffic_checks(0);
+      offer(40, 70);
+      wait_accepted(4000);
+      wait_issued(100);
+      read_register(occupancy_address(30), occupancy);
+      note($sformatf("faster front end: link 30 holds %0d events after 40 accepts", occupancy));
+      if (occupancy > 8)
+        miss($sformatf("faster front end: link 30 still holds %0d events, the balance never drained it", occupancy));
+      wait_cycles(400);
+      settle_frames();
+      read_register(occupancy_address(30), occupancy);
+      if (occupancy != 0)
+        miss($sformatf("faster front end: link 30 holds %0d events with the front end idle", occupancy));
+      read_mismatches(counts);
+      if (counts[30] == 0)
+        miss("faster front end: no mismatch counted on link 30");
+      // agreement again, from the corrected tail
+      ring_write(16'(ADDRESS_MISMATCH + 30), 0, 0);
+      front_end.readout[30] = 200;
+      front_end_reset();
+      model_clear();
+      traffic_checks(1);
+      run_accepts(4, 30, 600);
+      wait_drained(1200);
+      settle_frames();
+      expect_no_mismatch("after the faster front end");
+      retire_links(48'd1 << 30);
+    endtask
+
+    // The front end loses its events and a new accept is issued while its idle frames are on
+    // the way back. The stale kill must keep the new event. Its time was computed behind the
+    // killed events, so it outlasts the front end's copy and a second stale kill follows.
+    static task automatic review_stale_keeps_new();
+      int counts [LINKS];
+      int occupancy;
+      reset_all();
+      link_up(0);
+      set_readout(27, 300);
+      set_enables(48'd1 << 27);
+      traffic_checks(0);
+      run_accepts(3, 6, 100);
+      wait_cycles(40);
+      front_end.lose_events[27] = 1;
+      wait_cycles(7);
+      run_accepts(1, 6, 100);
+      wait_cycles(150);
+      read_register(occupancy_address(27), occupancy);
+      if (occupancy != 1)
+        miss($sformatf("stale kill with a new event in flight: link 27 holds %0d events, expected 1", occupancy));
+      model_clear();
+      wait_drained(600);
+      settle_frames();
+      read_mismatches(counts);
+      if (counts[27] != 2)
+        miss($sformatf("stale kill with a new event in flight: link 27 counted %0d mismatches, expected 2", counts[27]));
+      retire_links(48'd1 << 27);
+    endtask
+
+    // A newly enabled link holds every accept, without frames and while its frames say busy,
+    // and lets the waiting accepts go once a frame reports it idle (review of the changed plan, F5).
+    static task automatic review_new_link();
+      reset_all();
+      front_end.transmit = 0;
+      set_readout(5, 20);
+      set_enables(48'd1 << 5);
+      traffic_checks(1);
+      restart_counts();
+      offer(2, 6);
+      wait_accepted(100);
+      wait_cycles(200);
+      front_end.force_busy[5] = 1;
+      front_end.transmit = 1;
+      wait_cycles(4 * 30);
+      if (issue_count != 0)
+        miss($sformatf("%0d accepts issued before a frame reported the new link idle", issue_count));
+      front_end.force_busy[5] = 0;
+      wait_confirmed();
+      wait_issued(200);
+      if (issue_count != 2)
+        miss($sformatf("%0d of 2 waiting accepts issued after the new link was confirmed", issue_count));
+      wait_drained(200);
+      retire_links(48'd1 << 5);
+    endtask
+
+    // a push that meets a refill in flight stays behind the stored events
+    static task automatic review_push_meets_refill();
+      reset_all();
+      link_up(0);
+      set_margin(4);
+      set_readout(22, 24);
+      set_enables(48'd1 << 22);
+      traffic_checks(1);
+      for (int offset = 0; offset < 12; offset++) begin
+        offer(3, 6);
+        wait_accepted(200);
+        wait_cycles(24 + offset);
+        offer(4, 6);
+        wait_accepted(200);
+        wait_issued(200);
+        wait_drained(400);
+      end
+      settle_frames();
+      expect_no_mismatch("push against a refill");
+      retire_links(48'd1 << 22);
+    endtask
+
+    // RECONCILIATION
+    static task automatic test_reconcile();
+      int counts [LINKS];
+      int occupancy;
+      int balance;
+      deadline_ns = 2.0e6;
+
+      // agreement at the least and the largest round trip
+      for (int delay = 0; delay <= 15 - base_rtt; delay += 15 - base_rtt) begin
+        reset_all();
+        link_up(delay);
+        for (int link = 0; link < links; link++)
+          set_readout(link, 8 + (link % 4) * 7);
+        set_enables(all_links());
+        traffic_checks(1);
+        set_margin(40);
+        note($sformatf("agreement at a round trip of %0d frames from cycle %0d", rtt, cycle));
+        offer(200, 6, 12);
+        wait_accepted(5000);
+        wait_issued(400);
+        wait_drained(1000);
+        settle_frames();
+        expect_no_mismatch($sformatf("agreeing front end, round trip %0d frames", rtt));
+      end
+    endtask
+
+    static task automatic test_reconcile_faults();
+      int counts [LINKS];
+      int occupancy;
+      int balance;
+      reset_all();
+      link_up(0);
+      set_readout(3, 150);
+      set_readout(17, 150);
+      set_readout(26, 80);
+      set_readout(38, 60);
+      set_enables((48'd1 << 3) | (48'd1 << 17) | (48'd1 << 26) | (48'd1 << 38));
+      traffic_checks(0);
+
+      // phantom: an event that the block never requested
+      front_end.add_event[3] = 1;
+      wait_cycles(4 * (rtt + persist + 3));
+      read_register(occupancy_address(3), occupancy);
+      if (occupancy != 1)
+        miss($sformatf("phantom: link 3 occupancy reads %0d while its front end is busy, expected 1", occupancy));
+      wait_cycles(200);
+      settle_frames();
+      read_register(occupancy_address(3), occupancy);
+      if (occupancy != 0)
+        miss($sformatf("phantom: link 3 occupancy reads %0d after its front end drained", occupancy));
+      read_mismatches(counts);
+      if (counts[3] == 0)
+        miss("phantom: no mismatch counted on link 3");
+      for (int link = 0; link < links; link++)
+        if (link != 3 && counts[link] != 0)
+          miss($sformatf("phantom on link 3: link %0d counted %0d mismatches", link, counts[link]));
+      note($sformatf("phantom: %0d mismatches on link 3", counts[3]));
+
+      // stale: the front end loses its events
+      clear_mismatches();
+      run_accepts(3, 6, 100);
+      wait_cycles(20);
+      front_end.lose_events[17] = 1;
+      wait_cycles(4 * (rtt + persist + 4));
+      read_register(occupancy_address(17), occupancy);
+      if (occupancy != 0)
+        miss($sformatf("stale: link 17 occupancy reads %0d after its front end lost every event", occupancy));
+      read_register(balance_address(17), balance);
+      if (balance != 0)
+        miss($sformatf("stale: link 17 balance reads %0d after the clear", balance));
+      model_clear();
+      wait_drained(500);
+      settle_frames();
+      read_mismatches(counts);
+      if (counts[17] == 0)
+        miss("stale: no mismatch counted on link 17");
+      note($sformatf("stale: %0d mismatches on link 17, %0d on link 3", counts[17], counts[3]));
+
+      // faster front end
+      clear_mismatches();
+      front_end.readout[26] = 40;
+      run_accepts(12, 30, 2000);
+      read_register(balance_address(26), balance);
+      note($sformatf("faster: balance of link 26 reads %0d", balance));
+      wait_cycles(300);
+      settle_frames();
+      read_register(occupancy_address(26), occupancy);
+      if (occupancy != 0)
+        miss($sformatf("faster: link 26 occupancy reads %0d with its front end idle", occupancy));
+      read_mismatches(counts);
+      if (counts[26] == 0)
+        miss("faster: no mismatch counted on link 26");
+      note($sformatf("faster: %0d mismatches on link 26", counts[26]));
+      front_end.readout[26] = 80;
+
+      // slower front end
+      clear_mismatches();
+      front_end_reset();
+      model_clear();
+      wait_cycles(200);
+      front_end.readout[38] = 100;
+      offer(10, 40);
+      wait_cycles(250);
+      read_register(balance_address(38), balance);
+      note($sformatf("slower: balance of link 38 reads %0d", balance));
+      if (balance >= 0)
+        miss($sformatf("slower: balance of link 38 reads %0d, expected negative", balance));
+      wait_accepted(3000);
+      wait_issued(2000);
+      wait_cycles(1200);
+      settle_frames();
+      read_mismatches(counts);
+      if (counts[38] == 0)
+        miss("slower: no mismatch counted on link 38");
+      note($sformatf("slower: %0d mismatches on link 38", counts[38]));
+      front_end.readout[38] = 60;
+    endtask
+
+    // RESETS
+    static task automatic traffic_during(int which, real length, int offset);
+      offer(1000000, 6, 6);
+      wait_cycles(offset);
+      pulse_reset(which, length);
+      source_left = 0;
+    endtask
+
+    static task automatic bring_up_all();
+      link_up(0);
+      set_enables(all_links());
+      traffic_checks(1);
+    endtask
+
+    static task automatic test_resets();
+      bit answered;
+      byte unsigned status;
+      logic [31:0] data;
+      deadline_ns = 3.0e6;
+
+      // core reset alone in traffic, with an accept waiting in the first cycle after it
+      reset_all();
+      bring_up_all();
+      offer(1000000, 6);
+      wait_cycles(301);
+      core_rst_n = 1'b0;
+      #1;
+      offer(1, 1);
+      #(reset_ns - 1.0);
+      core_rst_n = 1'b1;
+      wait_ready(16);
+      wait_issued(40);
+      if (issue_count != 1)
+        miss($sformatf("%0d requests after the core reset, expected the one waiting accept", issue_count));
+      expect_defaults("after a core reset");
+      front_end_reset();
+      expect_history(0, 1);
+
+      // core reset answered on the ring
+      core_rst_n = 1'b0;
+      ring_access(8'h01, ADDRESS_ID, 0, answered, status, data);
+      if (!answered || status != 8'h01)
+        miss($sformatf("ring read during a core reset: answered %0d, status %h, expected 01", answered, status));
+      core_rst_n = 1'b1;
+      wait_ready(16);
+      expect_register(ADDRESS_ID, id_value(), "ID after the core reset");
+
+    endtask
+
+    static task automatic test_resets_alone();
+      int frames_before;
+      int frames_after;
+      int sent_before;
+      bit answered;
+      byte unsigned status;
+      logic [31:0] data;
+      // receive reset alone in traffic
+      bring_up_all();
+      read_register(ADDRESS_FRAMES, frames_before);
+      sent_before = front_end.frames_sent;
+      traffic_during(2, reset_ns, 157);
+      wait_issued(100);
+      wait_drained(200);
+      settle_frames();
+      read_register(ADDRESS_FRAMES, frames_after);
+      if (frames_after - frames_before > front_end.frames_sent - sent_before ||
+          frames_after - frames_before < front_end.frames_sent - sent_before - 8)
+        miss($sformatf("receive reset: %0d frames sent, %0d counted", front_end.frames_sent - sent_before,
+                       frames_after - frames_before));
+      expect_recovery("after a receive reset in traffic");
+
+      // ring reset alone in traffic and in the middle of a request
+      offer(1000000, 6);
+      ring_request = '{8'h02, 8'h00, 8'h01};
+      ring_wants_reply = 0;
+      ring_posted++;
+      wait_ring_cycles(2);
+      pulse_reset(4, reset_ns);
+      while (ring_served != ring_posted)
+        @(posedge ring_clk);
+      wait_ring_cycles(4);
+      ring_write(ADDRESS_MARGIN, 9, 9);
+      margin = 9;
+      source_left = 0;
+      wait_issued(100);
+      set_margin(4);
+      expect_register(ADDRESS_ACCEPTS, 32'(accepts_taken), "accepts counter after a ring reset in traffic");
+
+      // every reset together, at the minimum length
+      offer(1000000, 6);
+      wait_cycles(97);
+      pulse_reset(7, reset_ns);
+      source_left = 0;
+      wait_ready(16);
+      wait_cycles(4);
+      expect_defaults("after every reset together");
+      front_end_reset();
+
+      // an access in the first ring cycle after the ring reset ends, which is released at the
+      // second ring_clk edge after the pin
+      pulse_reset(4, reset_ns);
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      ring_access(8'h01, ADDRESS_ID, 0, answered, status, data);
+      if (!answered || status != 8'h00 || data !== id_value())
+        miss($sformatf("read right after the ring reset: answered %0d status %h data %h", answered, status, data));
+
+      // a frame whose marker comes at the third rx_fclk edge after the receive reset ends;
+      // the frame that is cut by the release is dropped
+      front_end.transmit = 0;
+      wait_cycles(40);
+      read_register(ADDRESS_FRAMES, frames_before);
+      front_end.transmit = 1;
+      rx_rst_n = 1'b0;
+      #(reset_ns);
       @(posedge rx_fclk);
       while (front_end.frame_phase != 1)
         @(posedge rx_fclk);
-      front_end.frame_errors_to_send = 4;
-      front_end.force_busy[20] = 1;
-      front_end.force_busy[links - 3] = 1;
-      repeat (4 * 4 + 2) @(posedge rx_fclk);
-      front_end.force_busy[20] = 0;
-      front_end.force_busy[links - 3] = 0;
-      wait_cycles(80);
-    end
-    settle_frames();
-    expect_no_mismatch("after damaged frames with busy bits");
+      #(rx_period_ns * 0.3);
+      rx_rst_n = 1'b1;
+      sent_before = front_end.frames_sent;
+      wait_cycles(4 * 20);
+      front_end.transmit = 0;
+      wait_cycles(40);
+      read_register(ADDRESS_FRAMES, frames_after);
+      if (frames_after - frames_before != front_end.frames_sent - sent_before - 1)
+        miss($sformatf("after a receive reset: %0d frames sent from the third rx_fclk edge, %0d counted",
+                       front_end.frames_sent - sent_before - 1, frames_after - frames_before));
+      front_end.transmit = 1;
 
-    // frame loss in traffic
-    offer(200, 6, 6);
-    wait_cycles(300);
-    front_end.transmit = 0;
-    wait_cycles(120);
-    front_end.transmit = 1;
-    wait_accepted(2000);
-    wait_issued(200);
-    wait_drained(200);
-    settle_frames();
-    expect_recovery("after frame loss in traffic");
+    endtask
 
-    // the error counters saturate at 255
-    front_end.transmit = 1;
-    front_end.frame_errors_to_send = 260;
-    wait_cycles(4 * 270);
-    front_end.frame_errors_to_send = 0;
-    wait_cycles(48);
-    expect_register(ADDRESS_FRAME_ERRORS, 255, "frame errors after 260 more");
-  endtask
+    static task automatic test_resets_crossings();
+      int frames_before;
+      int frames_after;
+      int sent_before;
+      bit answered;
+      byte unsigned status;
+      logic [31:0] data;
+      // Receive reset and core reset in each cycle of a FIFO write and read. One frame is
+      // sent, the reset falls a number of rx_fclk or core_clk cycles after its last edge, and
+      // then three more frames follow. The first frame is counted or dropped whole, and the
+      // three are counted exactly.
+      front_end.transmit = 0;
+      wait_cycles(40);
+      for (int which = 2; which >= 1; which--)
+        for (int offset = 0; offset < 12; offset++) begin
+          int single;
+          read_register(ADDRESS_FRAMES, frames_before);
+          sent_before = front_end.frames_sent;
+          @(posedge rx_fclk);
+          while (front_end.frame_phase != 1)
+            @(posedge rx_fclk);
+          front_end.frame_budget = 1;
+          front_end.transmit = 1;
+          while (front_end.frames_sent == sent_before)
+            @(posedge rx_fclk);
+          front_end.transmit = 0;
+          if (which == 2)
+            repeat (offset) @(posedge rx_fclk);
+          else
+            repeat (offset) @(posedge core_clk);
+          #(period_ns * 0.4);
+          pulse_reset(which, reset_ns);
+          if (which == 1) begin
+            wait_ready(16);
+            frames_before = 0;
+          end
+          wait_cycles(40);
+          read_register(ADDRESS_FRAMES, frames_after);
+          single = frames_after - frames_before;
+          if (single < 0 || single > (which == 2 ? 1 : 0))
+            miss($sformatf("%s reset %0d cycles after a frame: frames counter moved by %0d",
+                           which == 2 ? "receive" : "core", offset, single));
+          front_end.frame_budget = 3;
+          front_end.transmit = 1;
+          wait_cycles(4 * 8);
+          front_end.transmit = 0;
+          wait_cycles(24);
+          read_register(ADDRESS_FRAMES, frames_before);
+          if (frames_before - frames_after != 3)
+            miss($sformatf("%s reset %0d cycles after a frame: three frames later counted as %0d",
+                           which == 2 ? "receive" : "core", offset, frames_before - frames_after));
+        end
+      front_end.frame_budget = -1;
+    endtask
 
-  // RING
-  task automatic test_ring();
-    bit answered;
-    byte unsigned status;
-    logic [31:0] data;
-    int occupancy;
-    deadline_ns = 2.0e6;
-    reset_all();
+    // ring reset and core reset in each cycle of a ring access
+    static task automatic test_resets_ring();
+      for (int offset = 0; offset < 14; offset++)
+        ring_reset_trial(4, offset);
+      for (int offset = 0; offset < 40; offset += 2)
+        ring_reset_trial(1, offset);
+    endtask
 
-    // identification and configuration
-    expect_register(ADDRESS_ID, id_value(), "ID");
-    expect_defaults("after reset");
-    set_margin(0);
-    expect_register(ADDRESS_MARGIN, 0, "margin");
-    set_margin(37);
-    expect_register(ADDRESS_MARGIN, 37, "margin");
-    set_margin(61);
-    expect_register(ADDRESS_MARGIN, 60, "margin written as 61");
-    ring_write(ADDRESS_MARGIN, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
-    expect_register(ADDRESS_MARGIN, 60, "margin written as all ones");
-    set_margin(4);
-    set_rtt(15);
-    expect_register(ADDRESS_RTT, 15, "round trip");
-    ring_write(ADDRESS_RTT, 0, 0);
-    expect_register(ADDRESS_RTT, 1, "round trip written as 0");
-    ring_write(ADDRESS_RTT, 16, 16);
-    expect_register(ADDRESS_RTT, 15, "round trip written as 16");
-    set_rtt(4);
-    set_persist(15);
-    expect_register(ADDRESS_PERSIST, 15, "persistence");
-    ring_write(ADDRESS_PERSIST, 0, 0);
-    expect_register(ADDRESS_PERSIST, 1, "persistence written as 0");
-    ring_write(ADDRESS_PERSIST, 32'h0000_0100, 32'h0000_0100);
-    expect_register(ADDRESS_PERSIST, 15, "persistence written as 256");
-    set_persist(2);
-    ring_write(readout_address(21), 0, 0);
-    expect_register(readout_address(21), 1, "readout written as 0");
-    ring_write(readout_address(21), 32'h0000_03FF, 32'h0000_03FF);
-    expect_register(readout_address(21), 32'h1FF, "readout written as 0x3FF");
-    ring_write(readout_address(21), 32'h0000_0200, 32'h0000_0200);
-    expect_register(readout_address(21), 1, "readout written as 0x200");
-    set_readout(21, 6);
-
-    // read-only registers ignore writes
-    ring_write(ADDRESS_ID, 32'h0BAD_0BAD, 32'h0BAD_0BAD);
-    expect_register(ADDRESS_ID, id_value(), "ID after a write");
-    ring_write(ADDRESS_FRAMES, 32'h0000_0077, 32'h0000_0077);
-    expect_register(ADDRESS_FRAMES, 0, "frames counter after a write");
-    ring_write(ADDRESS_ALIGN_ERRORS, 32'h0000_0011, 32'h0000_0011);
-    expect_register(ADDRESS_ALIGN_ERRORS, 0, "alignment errors after a write");
-    ring_write(occupancy_address(33), 32'h0000_0005, 32'h0000_0005);
-    expect_register(occupancy_address(33), 0, "occupancy after a write");
-
-    // the unused offsets of a bank window
-    for (int bank = 0; bank < banks; bank++) begin
-      ring_write(bank_address(bank, 16'h03), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
-      expect_register(bank_address(bank, 16'h03), 0, "unused bank offset 0x03");
-      expect_register(bank_address(bank, 16'h20 + bank), 0, "unused bank offset 0x2x");
-    end
-    expect_register(bank_address(banks - 1, 16'h3F), 0, "unused bank offset 0x3F");
-
-    // counters
-    ring_write(ADDRESS_ACCEPTS, 32'hDEAD_BEEF, 32'hDEAD_BEEF);
-    expect_register(ADDRESS_ACCEPTS, 32'hDEAD_BEEF, "accepts counter");
-    ring_write(ADDRESS_HOLDS, 32'h0102_0304, 32'h0102_0304);
-    expect_register(ADDRESS_HOLDS, 32'h0102_0304, "holds counter");
-    ring_write(ADDRESS_THROTTLE, 32'h8000_0001, 32'h8000_0001);
-    expect_register(ADDRESS_THROTTLE, 32'h8000_0001, "throttle counter");
-    clear_counters();
-
-    // the accepts counter saturates
-    ring_write(ADDRESS_ACCEPTS, 32'hFFFF_FFFE, 32'hFFFF_FFFE);
-    run_accepts(3, 6, 100);
-    expect_register(ADDRESS_ACCEPTS, 32'hFFFF_FFFF, "accepts counter after saturation");
-    clear_counters();
-
-    // bank enables and readouts, every address distinct, readouts written while disabled
-    begin
-      logic [LINKS-1:0] mask;
-      mask = '0;
-      for (int bank = 0; bank < banks; bank++)
-        mask[8*bank +: 8] = 8'h11 * (bank + 1);
-      for (int link = 0; link < links; link++)
-        set_readout(link, 1 + (link * 53) % 511);
-      set_enables(mask);
-      for (int bank = 0; bank < banks; bank++)
-        expect_register(bank_address(bank, 0), 32'(8'h11 * (bank + 1)), $sformatf("enable mask of bank %0d", bank));
-      for (int link = 0; link < links; link++)
-        expect_register(readout_address(link), 32'(1 + (link * 53) % 511), $sformatf("readout of link %0d", link));
-
-      // an enabled link ignores a readout write and still echoes it
-      for (int link = 0; link < links; link++)
-        set_readout(link, 300 + link);
-      for (int link = 0; link < links; link++)
-        expect_register(readout_address(link), mask[link] ? 32'(1 + (link * 53) % 511) : 32'(300 + link),
-                        $sformatf("readout of link %0d after a write while %s", link, mask[link] ? "enabled" : "disabled"));
-      set_enables('0);
-      for (int link = 0; link < links; link++)
-        set_readout(link, 6);
-    end
-
-    // mismatch counters
-    for (int link = 0; link < links; link++)
-      ring_write(16'(ADDRESS_MISMATCH + link), 32'(16'h0100 + link * 3), 32'(16'h0100 + link * 3));
-    for (int link = 0; link < links; link++)
-      expect_register(16'(ADDRESS_MISMATCH + link), 32'(16'h0100 + link * 3), $sformatf("mismatch counter %0d", link));
-    ring_write(16'(ADDRESS_MISMATCH + 5), 32'h0001_2345, 32'h0001_2345);
-    expect_register(16'(ADDRESS_MISMATCH + 5), 32'h0000_2345, "mismatch counter written above 16 bits");
-    clear_mismatches();
-
-  endtask
-
-  task automatic test_ring_traffic();
-    bit answered;
-    byte unsigned status;
-    logic [31:0] data;
-    int occupancy;
-    logic [15:0] unowned [$];
-    unowned = '{16'h0004, 16'h000F, 16'h0013, 16'h0023, 16'h1400, 16'hFFFF};
-    unowned.push_back(bank_address(banks, 0));
-    unowned.push_back(bank_address(banks, 16'h3F));
-    unowned.push_back(16'(ADDRESS_MISMATCH + links));
-    if (links < 48)
-      unowned.push_back(16'(ADDRESS_MISMATCH + 16'h2F));
-    // occupancy, balance and history after traffic
-    link_up(0);
-    set_readout(11, 400);
-    set_readout(links - 3, 300);
-    set_enables((48'd1 << 11) | (48'd1 << (links - 3)));
-    traffic_checks(1);
-    restart_counts();
-    run_accepts(5, 6, 200);
-    read_register(occupancy_address(11), occupancy);
-    if (occupancy != 5)
-      miss($sformatf("link 11 occupancy reads %0d after five accepts, expected 5", occupancy));
-    expect_occupancy(links - 3, 5, "after five accepts");
-    expect_occupancy(12, 0, "disabled link");
-    expect_register(balance_address(11), 0, "balance of link 11");
-    expect_history(0, 5);
-    expect_counters("after five accepts");
-    retire_links((48'd1 << 11) | (48'd1 << (links - 3)));
-    expect_occupancy(11, 0, "after the link was disabled");
-
-    // unowned addresses and malformed commands
-    foreach (unowned[index]) begin
-      ring_access(8'h01, unowned[index], 0, answered, status, data);
-      if (!answered || status != 8'h02 || data !== 32'h0)
-        miss($sformatf("read of unowned %h: answered %0d status %h data %h", unowned[index], answered, status, data));
-    end
-    foreach (unowned[index]) begin
-      ring_access(8'h02, unowned[index], 32'h1234_5678, answered, status, data);
-      if (!answered || status != 8'h02)
-        miss($sformatf("write of unowned %h: answered %0d status %h", unowned[index], answered, status));
-    end
-    for (int index = 0; index < 4; index++) begin
-      byte unsigned command;
-      command = (index == 0) ? 8'h00 : (index == 1) ? 8'h03 : (index == 2) ? 8'h81 : 8'hFF;
-      ring_access(command, ADDRESS_MARGIN, 32'h0000_0009, answered, status, data);
-      if (!answered || status == 8'h00)
-        miss($sformatf("command %h: answered %0d status %h, expected an error reply", command, answered, status));
-    end
-    expect_register(ADDRESS_MARGIN, 4, "margin after malformed commands");
-
-    // bytes during a pending access are dropped
-    begin
+    // A write of the margin is cut by a reset a number of cycles after its last byte.
+    // Afterwards the margin holds the old or the new value and the port answers.
+    static task automatic ring_reset_trial(int which, int offset);
       byte unsigned request [$];
-      request = '{8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+      logic [31:0] data;
+      int previous;
+      int value;
+      read_register(ADDRESS_MARGIN, previous);
+      value = (previous == 21) ? 34 : 21;
+      request = '{8'h02, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'(value)};
       ring_send(request);
-      request = '{8'h02, 8'h00, 8'h01};
-      ring_send(request);
-      ring_reply(answered, status, data);
-      if (!answered || status != 8'h00 || data !== id_value())
-        miss($sformatf("read with bytes behind it: answered %0d status %h data %h", answered, status, data));
-      wait_ring_cycles(20);
-      if (reply_bytes.size() != 0)
-        miss($sformatf("%0d reply bytes for bytes sent during a pending access", reply_bytes.size()));
+      if (which == 4)
+        repeat (offset) @(negedge ring_clk);
+      else
+        repeat (offset) @(posedge core_clk);
+      #3;
+      pulse_reset(which, reset_ns);
+      if (which & 1)
+        wait_ready(16);
+      wait_ring_cycles(16);
       reply_bytes.delete();
-      expect_register(ADDRESS_MARGIN, 4, "margin after bytes during a pending access");
-    end
+      reply_run = 0;
+      ring_read(ADDRESS_MARGIN, data);
+      if (which == 4 && data != 32'(previous) && data != 32'(value))
+        miss($sformatf("ring reset %0d cycles into a write: margin reads %0d, expected %0d or %0d",
+                       offset, data, previous, value));
+      if (which == 1 && data != 32'd4)
+        miss($sformatf("core reset %0d cycles into a write: margin reads %0d, expected the default", offset, data));
+      margin = int'(data);
+      wait_ring_cycles(8);
+      if (reply_bytes.size() != 0)
+        miss($sformatf("%0d stray reply bytes after a reset %0d cycles into an access", reply_bytes.size(), offset));
+      reply_bytes.delete();
+    endtask
 
-    // requests with idle cycles between their bytes
-    ring_gap = 3;
-    ring_write(ADDRESS_PERSIST, 7, 7);
-    expect_register(ADDRESS_PERSIST, 7, "persistence written with gaps");
-    ring_write(ADDRESS_PERSIST, 2, 2);
-    ring_gap = 0;
-  endtask
+    static task automatic scramble_inputs(bit active);
+      front_end.scramble = active;
+      scramble_ring = active;
+      drive_mode = active ? DRIVE_RANDOM : DRIVE_IDLE;
+      if (!active) begin
+        ring_in_valid = 1'b0;
+        acc_valid = 1'b0;
+      end
+    endtask
+
+    // RESETS FROM A RANDOM STATE
+    static task automatic test_reset_random();
+      deadline_ns = 2.0e6;
+      for (int trial = 0; trial < 3; trial++) begin
+        real starts [3];
+        checking = 0;
+        ring_checking = 0;
+          // random inputs, then each reset at its minimum length from a random start, in
+        // time order; the inputs go quiet once the first reset is asserted
+        scramble_inputs(1);
+        wait_cycles($urandom_range(40, 400));
+        for (int which = 0; which < 3; which++)
+          starts[which] = $urandom_range(0, 400) * 1.0;
+        begin
+          real now_ns;
+          real next_ns;
+          bit asserted [3];
+          bit released [3];
+          asserted = '{0, 0, 0};
+          released = '{0, 0, 0};
+          now_ns = 0.0;
+          for (int step = 0; step < 6; step++) begin
+            int chosen;
+            bit assertion;
+            next_ns = 1.0e9;
+            chosen = 0;
+            assertion = 0;
+            for (int which = 0; which < 3; which++) begin
+              if (!asserted[which] && starts[which] < next_ns) begin
+                next_ns = starts[which];
+                chosen = which;
+                assertion = 1;
+              end
+              if (asserted[which] && !released[which] && starts[which] + reset_ns < next_ns) begin
+                next_ns = starts[which] + reset_ns;
+                chosen = which;
+                assertion = 0;
+              end
+            end
+            #(next_ns - now_ns);
+            now_ns = next_ns;
+            if (assertion) begin
+              asserted[chosen] = 1;
+              scramble_inputs(0);
+            end else begin
+              released[chosen] = 1;
+            end
+            case (chosen)
+              0: core_rst_n = !assertion;
+              1: rx_rst_n = !assertion;
+              default: ring_rst_n = !assertion;
+            endcase
+          end
+        end
+        scoreboard_clear();
+        configuration_defaults();
+        front_end_reset();
+        wait_ready(16);
+        wait_ring_cycles(4);
+        reply_bytes.delete();
+        checking = 1;
+        ring_checking = 1;
+          wait_cycles(8);
+        read_size();
+        expect_defaults("after resets from a random state");
+        bring_up_all();
+        restart_counts();
+        expect_register(ADDRESS_FRAME_ERRORS, 32'h0, "frame errors after resets from a random state");
+        run_accepts(60, 6, 800);
+        wait_drained(200);
+        settle_frames();
+        expect_counters("after resets from a random state");
+        expect_no_mismatch("after resets from a random state");
+        expect_history(0, 8);
+        front_end.transmit = 0;
+      end
+    endtask
+
+    // FRAMES
+    static task automatic expect_error_counts(string what, int frame_errors, int alignment_errors);
+      expect_register(ADDRESS_FRAME_ERRORS, 32'(frame_errors), {what, ": frame errors"});
+      expect_register(ADDRESS_ALIGN_ERRORS, 32'(alignment_errors), {what, ": alignment errors"});
+    endtask
+
+    // The error counts reach the registers with the next good frame, so they are read while
+    // clean frames still flow. Stopping the frames costs one alignment error.
+    static task automatic send_and_count(string what, int delay, int frame_errors, int missing, int short_frames,
+                                  int expect_frame_errors, int expect_alignment_errors);
+      int frames_before;
+      int frames_after;
+      int sent_before;
+      int errors_before [2];
+      int errors_after [2];
+      front_end.transmit = 1;
+      wait_cycles(48);
+      read_register(ADDRESS_FRAME_ERRORS, errors_before[0]);
+      read_register(ADDRESS_ALIGN_ERRORS, errors_before[1]);
+      front_end.transmit = 0;
+      wait_cycles(40);
+      read_register(ADDRESS_FRAMES, frames_before);
+      sent_before = front_end.frames_sent;
+      front_end.transmit = 1;
+      wait_cycles(40);
+      front_end.frame_errors_to_send = frame_errors;
+      front_end.short_frames_to_send = short_frames;
+      for (int count = 0; count < missing; count++) begin
+        front_end.missing_markers_to_send = 1;
+        wait_cycles(40);
+      end
+      wait_cycles(delay);
+      read_register(ADDRESS_FRAME_ERRORS, errors_after[0]);
+      read_register(ADDRESS_ALIGN_ERRORS, errors_after[1]);
+      front_end.transmit = 0;
+      wait_cycles(40);
+      read_register(ADDRESS_FRAMES, frames_after);
+      note($sformatf("%s: %0d frames sent, %0d counted, frame errors +%0d, alignment errors +%0d", what,
+                     front_end.frames_sent - sent_before, frames_after - frames_before,
+                     errors_after[0] - errors_before[0], errors_after[1] - errors_before[1]));
+      if (frames_after - frames_before != front_end.frames_sent - sent_before)
+        miss($sformatf("%s: %0d good frames sent, frames counter advanced by %0d", what,
+                       front_end.frames_sent - sent_before, frames_after - frames_before));
+      if (errors_after[0] - errors_before[0] != expect_frame_errors)
+        miss($sformatf("%s: frame errors advanced by %0d, expected %0d", what,
+                       errors_after[0] - errors_before[0], expect_frame_errors));
+      if (errors_after[1] - errors_before[1] != expect_alignment_errors)
+        miss($sformatf("%s: alignment errors advanced by %0d, expected %0d", what,
+                       errors_after[1] - errors_before[1], expect_alignment_errors));
+    endtask
+
+    static task automatic test_frames();
+      int value;
+      deadline_ns = 2.0e6;
+      reset_all();
+      front_end.transmit = 0;
+      wait_cycles(16);
+      expect_register(ADDRESS_FRAME_ERRORS, 0, "frame errors after reset");
+      expect_register(ADDRESS_ALIGN_ERRORS, 0, "alignment errors after reset");
+      send_and_count("clean frames", 400, 0, 0, 0, 0, 1);
+      send_and_count("frame errors", 400, 3, 0, 0, 3, 1);
+      send_and_count("missing markers", 400, 0, 2, 0, 0, 3);
+      send_and_count("early markers", 400, 0, 0, 2, 0, 3);
+      send_and_count("clean frames again", 200, 0, 0, 0, 0, 1);
+
+      // damaged frames never reach the banks
+      bring_up_all();
+      front_end.transmit = 1;
+      wait_cycles(64);
+      for (int round = 0; round < 3; round++) begin
+        @(posedge rx_fclk);
+        while (front_end.frame_phase != 1)
+          @(posedge rx_fclk);
+        front_end.frame_errors_to_send = 4;
+        front_end.force_busy[20] = 1;
+        front_end.force_busy[links - 3] = 1;
+        repeat (4 * 4 + 2) @(posedge rx_fclk);
+        front_end.force_busy[20] = 0;
+        front_end.force_busy[links - 3] = 0;
+        wait_cycles(80);
+      end
+      settle_frames();
+      expect_no_mismatch("after damaged frames with busy bits");
+
+      // frame loss in traffic
+      offer(200, 6, 6);
+      wait_cycles(300);
+      front_end.transmit = 0;
+      wait_cycles(120);
+      front_end.transmit = 1;
+      wait_accepted(2000);
+      wait_issued(200);
+      wait_drained(200);
+      settle_frames();
+      expect_recovery("after frame loss in traffic");
+
+      // the error counters saturate at 255
+      front_end.transmit = 1;
+      front_end.frame_errors_to_send = 260;
+      wait_cycles(4 * 270);
+      front_end.frame_errors_to_send = 0;
+      wait_cycles(48);
+      expect_register(ADDRESS_FRAME_ERRORS, 255, "frame errors after 260 more");
+    endtask
+
+    // RING
+    static task automatic test_ring();
+      bit answered;
+      byte unsigned status;
+      logic [31:0] data;
+      int occupancy;
+      deadline_ns = 2.0e6;
+      reset_all();
+
+      // identification and configuration
+      expect_register(ADDRESS_ID, id_value(), "ID");
+      expect_defaults("after reset");
+      set_margin(0);
+      expect_register(ADDRESS_MARGIN, 0, "margin");
+      set_margin(37);
+      expect_register(ADDRESS_MARGIN, 37, "margin");
+      set_margin(61);
+      expect_register(ADDRESS_MARGIN, 60, "margin written as 61");
+      ring_write(ADDRESS_MARGIN, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+      expect_register(ADDRESS_MARGIN, 60, "margin written as all ones");
+      set_margin(4);
+      set_rtt(15);
+      expect_register(ADDRESS_RTT, 15, "round trip");
+      ring_write(ADDRESS_RTT, 0, 0);
+      expect_register(ADDRESS_RTT, 1, "round trip written as 0");
+      ring_write(ADDRESS_RTT, 16, 16);
+      expect_register(ADDRESS_RTT, 15, "round trip written as 16");
+      set_rtt(4);
+      set_persist(15);
+      expect_register(ADDRESS_PERSIST, 15, "persistence");
+      ring_write(ADDRESS_PERSIST, 0, 0);
+      expect_register(ADDRESS_PERSIST, 1, "persistence written as 0");
+      ring_write(ADDRESS_PERSIST, 32'h0000_0100, 32'h0000_0100);
+      expect_register(ADDRESS_PERSIST, 15, "persistence written as 256");
+      set_persist(2);
+      ring_write(readout_address(21), 0, 0);
+      expect_register(readout_address(21), 1, "readout written as 0");
+      ring_write(readout_address(21), 32'h0000_03FF, 32'h0000_03FF);
+      expect_register(readout_address(21), 32'h1FF, "readout written as 0x3FF");
+      ring_write(readout_address(21), 32'h0000_0200, 32'h0000_0200);
+      expect_register(readout_address(21), 1, "readout written as 0x200");
+      set_readout(21, 6);
+
+      // read-only registers ignore writes
+      ring_write(ADDRESS_ID, 32'h0BAD_0BAD, 32'h0BAD_0BAD);
+      expect_register(ADDRESS_ID, id_value(), "ID after a write");
+      ring_write(ADDRESS_FRAMES, 32'h0000_0077, 32'h0000_0077);
+      expect_register(ADDRESS_FRAMES, 0, "frames counter after a write");
+      ring_write(ADDRESS_ALIGN_ERRORS, 32'h0000_0011, 32'h0000_0011);
+      expect_register(ADDRESS_ALIGN_ERRORS, 0, "alignment errors after a write");
+      ring_write(occupancy_address(33), 32'h0000_0005, 32'h0000_0005);
+      expect_register(occupancy_address(33), 0, "occupancy after a write");
+
+      // the unused offsets of a bank window
+      for (int bank = 0; bank < banks; bank++) begin
+        ring_write(bank_address(bank, 16'h03), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+        expect_register(bank_address(bank, 16'h03), 0, "unused bank offset 0x03");
+        expect_register(bank_address(bank, 16'h20 + bank), 0, "unused bank offset 0x2x");
+      end
+      expect_register(bank_address(banks - 1, 16'h3F), 0, "unused bank offset 0x3F");
+
+      // counters
+      ring_write(ADDRESS_ACCEPTS, 32'hDEAD_BEEF, 32'hDEAD_BEEF);
+      expect_register(ADDRESS_ACCEPTS, 32'hDEAD_BEEF, "accepts counter");
+      ring_write(ADDRESS_HOLDS, 32'h0102_0304, 32'h0102_0304);
+      expect_register(ADDRESS_HOLDS, 32'h0102_0304, "holds counter");
+      ring_write(ADDRESS_THROTTLE, 32'h8000_0001, 32'h8000_0001);
+      expect_register(ADDRESS_THROTTLE, 32'h8000_0001, "throttle counter");
+      clear_counters();
+
+      // the accepts counter saturates
+      ring_write(ADDRESS_ACCEPTS, 32'hFFFF_FFFE, 32'hFFFF_FFFE);
+      run_accepts(3, 6, 100);
+      expect_register(ADDRESS_ACCEPTS, 32'hFFFF_FFFF, "accepts counter after saturation");
+      clear_counters();
+
+      // bank enables and readouts, every address distinct, readouts written while disabled
+      begin
+        logic [LINKS-1:0] mask;
+        mask = '0;
+        for (int bank = 0; bank < banks; bank++)
+          mask[8*bank +: 8] = 8'h11 * (bank + 1);
+        for (int link = 0; link < links; link++)
+          set_readout(link, 1 + (link * 53) % 511);
+        set_enables(mask);
+        for (int bank = 0; bank < banks; bank++)
+          expect_register(bank_address(bank, 0), 32'(8'h11 * (bank + 1)), $sformatf("enable mask of bank %0d", bank));
+        for (int link = 0; link < links; link++)
+          expect_register(readout_address(link), 32'(1 + (link * 53) % 511), $sformatf("readout of link %0d", link));
+
+        // an enabled link ignores a readout write and still echoes it, checked on the first
+        // enabled and the first disabled link of each bank
+        begin
+          logic [LINKS-1:0] probe;
+          probe = '0;
+          for (int bank = 0; bank < banks; bank++) begin
+            int first_on;
+            int first_off;
+            first_on = -1;
+            first_off = -1;
+            for (int index = 0; index < 8; index++) begin
+              if (mask[8*bank + index] && first_on < 0)
+                first_on = index;
+              if (!mask[8*bank + index] && first_off < 0)
+                first_off = index;
+            end
+            probe[8*bank + first_on] = 1;
+            probe[8*bank + first_off] = 1;
+          end
+          for (int link = 0; link < links; link++)
+            if (probe[link])
+              set_readout(link, 300 + link);
+          for (int link = 0; link < links; link++)
+            if (probe[link])
+              expect_register(readout_address(link), mask[link] ? 32'(1 + (link * 53) % 511) : 32'(300 + link),
+                              $sformatf("readout of link %0d after a write while %s", link,
+                                        mask[link] ? "enabled" : "disabled"));
+        end
+        set_enables('0);
+        for (int link = 0; link < links; link++)
+          set_readout(link, 6);
+      end
+
+      // mismatch counters
+      for (int link = 0; link < links; link++)
+        ring_write(16'(ADDRESS_MISMATCH + link), 32'(16'h0100 + link * 3), 32'(16'h0100 + link * 3));
+      for (int link = 0; link < links; link++)
+        expect_register(16'(ADDRESS_MISMATCH + link), 32'(16'h0100 + link * 3), $sformatf("mismatch counter %0d", link));
+      ring_write(16'(ADDRESS_MISMATCH + 5), 32'h0001_2345, 32'h0001_2345);
+      expect_register(16'(ADDRESS_MISMATCH + 5), 32'h0000_2345, "mismatch counter written above 16 bits");
+      counting = all_links();
+      clear_mismatches();
+      for (int link = 0; link < links; link += 9)
+        expect_register(16'(ADDRESS_MISMATCH + link), 0, $sformatf("mismatch counter %0d after the clear", link));
+
+    endtask
+
+    static task automatic test_ring_traffic();
+      bit answered;
+      byte unsigned status;
+      logic [31:0] data;
+      int occupancy;
+      logic [15:0] unowned [$];
+      unowned = '{16'h0004, 16'h000F, 16'h0013, 16'h0023, 16'h1400, 16'hFFFF};
+      unowned.push_back(bank_address(banks, 0));
+      unowned.push_back(bank_address(banks, 16'h3F));
+      unowned.push_back(16'(ADDRESS_MISMATCH + links));
+      if (links < 48)
+        unowned.push_back(16'(ADDRESS_MISMATCH + 16'h2F));
+      // occupancy, balance and history after traffic
+      link_up(0);
+      set_readout(11, 400);
+      set_readout(links - 3, 300);
+      set_enables((48'd1 << 11) | (48'd1 << (links - 3)));
+      traffic_checks(1);
+      restart_counts();
+      run_accepts(5, 6, 200);
+      read_register(occupancy_address(11), occupancy);
+      if (occupancy != 5)
+        miss($sformatf("link 11 occupancy reads %0d after five accepts, expected 5", occupancy));
+      expect_occupancy(links - 3, 5, "after five accepts");
+      expect_occupancy(12, 0, "disabled link");
+      expect_register(balance_address(11), 0, "balance of link 11");
+      expect_history(0, 5);
+      expect_counters("after five accepts");
+      retire_links((48'd1 << 11) | (48'd1 << (links - 3)));
+      expect_occupancy(11, 0, "after the link was disabled");
+
+      // unowned addresses and malformed commands
+      foreach (unowned[index]) begin
+        ring_access(8'h01, unowned[index], 0, answered, status, data);
+        if (!answered || status != 8'h02 || data !== 32'h0)
+          miss($sformatf("read of unowned %h: answered %0d status %h data %h", unowned[index], answered, status, data));
+      end
+      foreach (unowned[index]) begin
+        ring_access(8'h02, unowned[index], 32'h1234_5678, answered, status, data);
+        if (!answered || status != 8'h02)
+          miss($sformatf("write of unowned %h: answered %0d status %h", unowned[index], answered, status));
+      end
+      for (int index = 0; index < 4; index++) begin
+        byte unsigned command;
+        command = (index == 0) ? 8'h00 : (index == 1) ? 8'h03 : (index == 2) ? 8'h81 : 8'hFF;
+        ring_access(command, ADDRESS_MARGIN, 32'h0000_0009, answered, status, data);
+        if (!answered || status == 8'h00)
+          miss($sformatf("command %h: answered %0d status %h, expected an error reply", command, answered, status));
+      end
+      expect_register(ADDRESS_MARGIN, 4, "margin after malformed commands");
+
+      // bytes during a pending access are dropped
+      begin
+        byte unsigned request [$];
+        request = '{8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+        ring_send(request);
+        request = '{8'h02, 8'h00, 8'h01};
+        ring_send(request);
+        ring_reply(answered, status, data);
+        if (!answered || status != 8'h00 || data !== id_value())
+          miss($sformatf("read with bytes behind it: answered %0d status %h data %h", answered, status, data));
+        wait_ring_cycles(20);
+        if (reply_bytes.size() != 0)
+          miss($sformatf("%0d reply bytes for bytes sent during a pending access", reply_bytes.size()));
+        reply_bytes.delete();
+        expect_register(ADDRESS_MARGIN, 4, "margin after bytes during a pending access");
+      end
+
+      // requests with idle cycles between their bytes
+      ring_gap = 3;
+      ring_write(ADDRESS_PERSIST, 7, 7);
+      expect_register(ADDRESS_PERSIST, 7, "persistence written with gaps");
+      ring_write(ADDRESS_PERSIST, 2, 2);
+      ring_gap = 0;
+    endtask
+
+  endclass
+
 
   // MAIN
   bit clocks_ready = 0;
@@ -2625,11 +2667,6 @@ module rrs_tb;
     run_core_cycles();
   end
 
-  localparam string TESTS [10] = '{"workload", "holds", "review", "reconcile", "resets", "reset_random",
-                                   "frames", "ring", "bursts", "exact7"};
-  int selected = -1;
-  int part = 0;
-
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -2645,47 +2682,47 @@ module rrs_tb;
     note($sformatf("core_clk %0.3f ns, rx_fclk phase %0.3f ns, ring_clk phase %0.3f ns",
                    period_ns, rx_phase_ns, ring_phase_ns));
     clocks_ready = 1;
-    foreach (TESTS[index])
-      if (TESTS[index] == test)
-        selected = index;
-    if (selected < 0) begin
-      miss($sformatf("no test named %s", test));
-      part = 100;
-    end
-  end
+    #100;
 
-  // Every part runs in a process of its own, which keeps each compiled process small.
-  initial begin while (!(selected == 0)) #100; test_workload(); part = 100; end
-  initial begin while (!(selected == 1)) #100; test_holds(); part = 100; end
-  initial begin while (!(selected == 9)) #100; test_exact7(); part = 100; end
-  initial begin while (!(selected == 8)) #100; test_bursts(); part = 100; end
-  initial begin while (!(selected == 6)) #100; test_frames(); part = 100; end
-  initial begin while (!(selected == 5)) #100; test_reset_random(); part = 100; end
-  initial begin while (!(selected == 7)) #100; test_ring(); part = 1; end
-  initial begin while (!(selected == 7 && part == 1)) #100; test_ring_traffic(); part = 100; end
-  initial begin while (!(selected == 3)) #100; test_reconcile(); part = 1; end
-  initial begin while (!(selected == 3 && part == 1)) #100; test_reconcile_faults(); part = 100; end
-  initial begin while (!(selected == 4)) #100; test_resets(); part = 1; end
-  initial begin while (!(selected == 4 && part == 1)) #100; test_resets_alone(); part = 2; end
-  initial begin while (!(selected == 4 && part == 2)) #100; test_resets_crossings(); part = 3; end
-  initial begin while (!(selected == 4 && part == 3)) #100; test_resets_ring(); part = 100; end
-  initial begin while (!(selected == 2)) #100; deadline_ns = 3.0e6; review_r1(); part = 1; end
-  initial begin while (!(selected == 2 && part == 1)) #100; review_r2(); part = 2; end
-  initial begin while (!(selected == 2 && part == 2)) #100; review_r3(); part = 3; end
-  initial begin while (!(selected == 2 && part == 3)) #100; review_r4(); part = 4; end
-  initial begin while (!(selected == 2 && part == 4)) #100; review_r5(); part = 5; end
-  initial begin while (!(selected == 2 && part == 5)) #100; review_r7(); part = 6; end
-  initial begin while (!(selected == 2 && part == 6)) #100; review_r8(); part = 7; end
-  initial begin while (!(selected == 2 && part == 7)) #100; review_slower(); part = 8; end
-  initial begin while (!(selected == 2 && part == 8)) #100; review_faster(); part = 9; end
-  initial begin while (!(selected == 2 && part == 9)) #100; review_push_meets_refill(); part = 10; end
-  initial begin while (!(selected == 2 && part == 10)) #100; review_stale_keeps_new(); part = 11; end
-  initial begin while (!(selected == 2 && part == 11)) #100; review_new_link(); part = 100; end
-
-  initial begin
-    while (part != 100)
-      #100;
-    figure_cycles();
+    case (test)
+      "workload": runs::test_workload();
+      "holds": runs::test_holds();
+      "exact7": runs::test_exact7();
+      "bursts": runs::test_bursts();
+      "frames": runs::test_frames();
+      "reset_random": runs::test_reset_random();
+      "ring": begin
+        runs::test_ring();
+        runs::test_ring_traffic();
+      end
+      "reconcile": begin
+        runs::test_reconcile();
+        runs::test_reconcile_faults();
+      end
+      "resets": begin
+        runs::test_resets();
+        runs::test_resets_alone();
+        runs::test_resets_crossings();
+        runs::test_resets_ring();
+      end
+      "review": begin
+        deadline_ns = 3.0e6;
+        runs::review_r1();
+        runs::review_r2();
+        runs::review_r3();
+        runs::review_r4();
+        runs::review_r5();
+        runs::review_r7();
+        runs::review_r8();
+        runs::review_slower();
+        runs::review_faster();
+        runs::review_push_meets_refill();
+        runs::review_stale_keeps_new();
+        runs::review_new_link();
+      end
+      default: miss($sformatf("no test named %s", test));
+    endcase
+    $display("FIGURE cycles %0d", cycle);
     finish_run();
   end
 
