@@ -1469,6 +1469,8 @@ module rrs_tb;
         expect_occupancy(8 * bank + bank, 0, "after the workload");
       expect_history(issue_count - 1024, 8);
       expect_history(issue_count - 24, 24);
+      for (int number = issue_count - 1024; number < issue_count; number += 97)
+        expect_history(number, 1);
     endtask
 
     // HOLDS AND THROTTLE
@@ -1716,17 +1718,20 @@ module rrs_tb;
         miss($sformatf("three frames sent after the receive reset, counter advanced by %0d", frames_after - frames_before));
       front_end.frame_budget = -1;
 
-      // ring reset alone after an odd number of transfers
-      ring_write(ADDRESS_ACCEPTS, 32'h0000_1234, 32'h0000_1234);
-      expect_register(ADDRESS_ACCEPTS, 32'h0000_1234, "accepts counter");
+      // ring reset alone after an odd number of transfers, the last a write that traffic has
+      // moved on since, so that a repeated access would show
       ring_write(ADDRESS_HOLDS, 32'h0000_0055, 32'h0000_0055);
+      expect_register(ADDRESS_HOLDS, 32'h0000_0055, "holds counter");
+      ring_write(ADDRESS_ACCEPTS, 32'h0000_1234, 32'h0000_1234);
+      run_accepts(2, 6, 100);
       wait_ring_cycles(4);
       pulse_reset(4, reset_ns);
       wait_ring_cycles(20);
       if (reply_bytes.size() != 0)
         miss($sformatf("%0d reply bytes after a ring reset with no access pending", reply_bytes.size()));
+      expect_register(ADDRESS_ACCEPTS, 32'h0000_1236, "accepts counter after the ring reset");
       ring_write(ADDRESS_ACCEPTS, 32'h0000_0077, 32'h0000_0077);
-      expect_register(ADDRESS_ACCEPTS, 32'h0000_0077, "accepts counter after the ring reset");
+      expect_register(ADDRESS_ACCEPTS, 32'h0000_0077, "accepts counter after a write that follows the ring reset");
       expect_register(ADDRESS_HOLDS, 32'h0000_0055, "holds counter after the ring reset");
       wait_ring_cycles(20);
       if (reply_bytes.size() != 0)
@@ -1909,36 +1914,64 @@ module rrs_tb;
       end
     endtask
 
+    // Each fault is applied to links of several banks and lanes at once, since every link has
+    // its own reconciliation state and every lane serves two links.
     static task automatic test_reconcile_faults();
       int counts [LINKS];
       int occupancy;
       int balance;
+      int phantom_links [4] = '{3, 6, 9, 36};
+      int faster_links [2] = '{26, 31};
+      int slower_links [2] = '{38, 28};
+      logic [LINKS-1:0] mask;
+      logic [LINKS-1:0] phantoms;
       reset_all();
       link_up(0);
-      set_readout(3, 150);
+      mask = 48'd1 << 17;
+      phantoms = '0;
+      // long enough for the occupancy of every phantom link to be read while it lasts
+      foreach (phantom_links[index]) begin
+        set_readout(phantom_links[index], 300);
+        phantoms[phantom_links[index]] = 1;
+      end
       set_readout(17, 150);
-      set_readout(26, 80);
-      set_readout(38, 60);
-      set_enables((48'd1 << 3) | (48'd1 << 17) | (48'd1 << 26) | (48'd1 << 38));
+      foreach (faster_links[index])
+        set_readout(faster_links[index], 80);
+      foreach (slower_links[index])
+        set_readout(slower_links[index], 60);
+      mask |= phantoms;
+      foreach (faster_links[index])
+        mask[faster_links[index]] = 1;
+      foreach (slower_links[index])
+        mask[slower_links[index]] = 1;
+      set_enables(mask);
       traffic_checks(0);
 
       // phantom: an event that the block never requested
-      front_end.add_event[3] = 1;
+      foreach (phantom_links[index])
+        front_end.add_event[phantom_links[index]] = 1;
       wait_cycles(4 * (rtt + persist + 3));
-      read_register(occupancy_address(3), occupancy);
-      if (occupancy != 1)
-        miss($sformatf("phantom: link 3 occupancy reads %0d while its front end is busy, expected 1", occupancy));
-      wait_cycles(200);
+      foreach (phantom_links[index]) begin
+        read_register(occupancy_address(phantom_links[index]), occupancy);
+        if (occupancy != 1)
+          miss($sformatf("phantom: link %0d occupancy reads %0d while its front end is busy, expected 1",
+                         phantom_links[index], occupancy));
+      end
+      wait_cycles(400);
       settle_frames();
-      read_register(occupancy_address(3), occupancy);
-      if (occupancy != 0)
-        miss($sformatf("phantom: link 3 occupancy reads %0d after its front end drained", occupancy));
+      foreach (phantom_links[index]) begin
+        read_register(occupancy_address(phantom_links[index]), occupancy);
+        if (occupancy != 0)
+          miss($sformatf("phantom: link %0d occupancy reads %0d after its front end drained",
+                         phantom_links[index], occupancy));
+      end
       read_mismatches(counts);
-      if (counts[3] == 0)
-        miss("phantom: no mismatch counted on link 3");
-      for (int link = 0; link < links; link++)
-        if (link != 3 && counts[link] != 0)
-          miss($sformatf("phantom on link 3: link %0d counted %0d mismatches", link, counts[link]));
+      for (int link = 0; link < links; link++) begin
+        if (phantoms[link] && counts[link] == 0)
+          miss($sformatf("phantom: no mismatch counted on link %0d", link));
+        if (!phantoms[link] && counts[link] != 0)
+          miss($sformatf("phantoms elsewhere: link %0d counted %0d mismatches", link, counts[link]));
+      end
       note($sformatf("phantom: %0d mismatches on link 3", counts[3]));
 
       // stale: the front end loses its events
@@ -1954,7 +1987,7 @@ module rrs_tb;
       if (balance != 0)
         miss($sformatf("stale: link 17 balance reads %0d after the clear", balance));
       model_clear();
-      wait_drained(500);
+      wait_drained(1200);
       settle_frames();
       read_mismatches(counts);
       if (counts[17] == 0)
@@ -1963,42 +1996,50 @@ module rrs_tb;
 
       // faster front end
       clear_mismatches();
-      front_end.readout[26] = 40;
+      foreach (faster_links[index])
+        front_end.readout[faster_links[index]] = 40;
       run_accepts(12, 30, 2000);
       read_register(balance_address(26), balance);
       note($sformatf("faster: balance of link 26 reads %0d", balance));
       wait_cycles(300);
       settle_frames();
-      read_register(occupancy_address(26), occupancy);
-      if (occupancy != 0)
-        miss($sformatf("faster: link 26 occupancy reads %0d with its front end idle", occupancy));
       read_mismatches(counts);
-      if (counts[26] == 0)
-        miss("faster: no mismatch counted on link 26");
-      note($sformatf("faster: %0d mismatches on link 26", counts[26]));
-      front_end.readout[26] = 80;
+      foreach (faster_links[index]) begin
+        read_register(occupancy_address(faster_links[index]), occupancy);
+        if (occupancy != 0)
+          miss($sformatf("faster: link %0d occupancy reads %0d with its front end idle", faster_links[index], occupancy));
+        if (counts[faster_links[index]] == 0)
+          miss($sformatf("faster: no mismatch counted on link %0d", faster_links[index]));
+        front_end.readout[faster_links[index]] = 80;
+      end
+      note($sformatf("faster: %0d mismatches on link 26, %0d on link 31", counts[26], counts[31]));
 
       // slower front end
       clear_mismatches();
       front_end_reset();
       model_clear();
       wait_cycles(200);
-      front_end.readout[38] = 100;
+      foreach (slower_links[index])
+        front_end.readout[slower_links[index]] = 100;
       offer(10, 40);
       wait_cycles(250);
-      read_register(balance_address(38), balance);
-      note($sformatf("slower: balance of link 38 reads %0d", balance));
-      if (balance >= 0)
-        miss($sformatf("slower: balance of link 38 reads %0d, expected negative", balance));
+      foreach (slower_links[index]) begin
+        read_register(balance_address(slower_links[index]), balance);
+        if (balance >= 0)
+          miss($sformatf("slower: balance of link %0d reads %0d, expected negative", slower_links[index], balance));
+      end
+      note($sformatf("slower: balance of link 28 reads %0d", balance));
       wait_accepted(3000);
       wait_issued(2000);
       wait_cycles(1200);
       settle_frames();
       read_mismatches(counts);
-      if (counts[38] == 0)
-        miss("slower: no mismatch counted on link 38");
-      note($sformatf("slower: %0d mismatches on link 38", counts[38]));
-      front_end.readout[38] = 60;
+      foreach (slower_links[index]) begin
+        if (counts[slower_links[index]] == 0)
+          miss($sformatf("slower: no mismatch counted on link %0d", slower_links[index]));
+        front_end.readout[slower_links[index]] = 60;
+      end
+      note($sformatf("slower: %0d mismatches on link 38, %0d on link 28", counts[38], counts[28]));
     endtask
 
     // RESETS
