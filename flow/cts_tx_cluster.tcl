@@ -102,6 +102,21 @@ foreach bterm $tx_ports {
 }
 set tx_removed [expr {$tx_removed - [llength [$block getInsts]]}]
 
+# FORWARDED CLOCK OFFSET
+# One small buffer between the tx_fclk XOR and its pin makes tx_fclk trail
+# the lanes by a buffer's delay, which scales with the corner as the launch
+# path does. Without it tx_fclk rose 0.14 ns early against half a period
+# after the lanes at the slow corner, and the lanes lagged its falling edge.
+set tx_fclk_port [$block findBTerm tx_fclk]
+set fclk_net [$tx_fclk_port getNet]
+set fclk_xor [[net_driver $fclk_net] getInst]
+set fclk_delay [new_cell sky130_fd_sc_hd__clkbuf_1 tx_fclk_delay {*}[inst_center $fclk_xor]]
+set fclk_pin_net [new_net tx_fclk_pin]
+$tx_fclk_port disconnect
+$tx_fclk_port connect $fclk_pin_net
+[input_iterm $fclk_delay] connect $fclk_net
+[output_iterm $fclk_delay] connect $fclk_pin_net
+
 # LAUNCH CELLS
 proc launch_cone {net} {
   set driver [net_driver $net]
@@ -177,6 +192,7 @@ foreach flop $tx_launch_flops {
 foreach bterm $tx_ports {
   lappend tx_launch_nets [$bterm getNet]
 }
+lappend tx_launch_nets $fclk_net
 
 # LEAF NET
 # Every launch flop goes on one leaf net behind a buffer of its own. The tree
