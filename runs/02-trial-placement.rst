@@ -29,7 +29,7 @@ ideal clocks, read by ``flow/report_place.tcl`` after placement.
      - +0.209 ns
      - +0.526 ns
 
-The target of issue 2 (no worse than -0.62 ns, 5 % of the period) holds
+The placed-timing target (no worse than -0.62 ns, 5 % of the period) holds
 with 0.8 ns to spare. The worst paths sit inside the banks: in the first
 placement from ``balance`` through the stale-kill subtract into ``kill``
 (27 cells), and after the bank's review from ``serve_high``, the lane

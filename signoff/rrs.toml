@@ -92,3 +92,34 @@ reason = "the SRAM views ask 0.04 ns of input slew, which no kit cell drives; th
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_fifo.read_gray", "u_frame_fifo.write_gray", "u_ring_if.acknowledge_toggle", "u_ring_if.request_toggle"]
+reason = "Gray pointers of the frame FIFO and the toggles of the ring handshake, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_rx_reset.stage1", "u_rx_reset.stage2", "u_ring_reset.stage1", "u_ring_reset.stage2", "u_frame_fifo.read_reset_sync_write.stage1", "u_frame_fifo.write_reset_sync_read.stage1", "u_ring_if.core_reset_sync_ring.stage1", "u_ring_if.ring_reset_sync_core.stage1"]
+reason = "each reset pin is released through its own domain's synchronizer and reaches the other side of a crossing only through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_fifo.g_entry[*].word"]
+to = ["u_reconcile.alignment_error_count", "u_reconcile.capture_busy", "u_reconcile.capture_done", "u_reconcile.capture_valid", "u_reconcile.frame_error_count", "u_reconcile.unmodeled"]
+reason = "FIFO words are read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.request_fields", "u_ring_if.request_write"]
+to = ["u_ring_if.ring_launch"]
+reason = "request bytes are held until the synchronized request toggle launches them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.reply_data", "u_ring_if.reply_unowned"]
+to = ["u_ring_if.reply_shift"]
+reason = "the reply is held until the synchronized acknowledge toggle loads it into the ring-side shift register"
