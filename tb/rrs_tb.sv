@@ -989,8 +989,9 @@ module rrs_tb;
     endtask
 
     // A newly enabled link holds every accept until a dispatched frame reports it idle. With
-    // frames running the bench waits for enough frames dispatched after the write, and without
-    // them the new links stay unconfirmed and every decision must hold.
+    // frames running the bench waits for the round trip and a few frames, after which a hold
+    // fails the admission check. Without frames the new links stay unconfirmed and every
+    // decision must hold.
     static task automatic set_enables(logic [LINKS-1:0] mask);
       logic [LINKS-1:0] added;
       added = mask & ~enabled;
@@ -1002,8 +1003,10 @@ module rrs_tb;
           ring_write(bank_address(bank, 0), 32'(mask[8*bank +: 8]), 32'(mask[8*bank +: 8]));
           enabled[8*bank +: 8] = mask[8*bank +: 8];
         end
-      if (unconfirmed != '0 && front_end.transmit)
-        wait_confirmed();
+      if (unconfirmed != '0 && front_end.transmit) begin
+        wait_cycles(4 * (front_end.link_delay + 6));
+        unconfirmed = '0;
+      end
       wait_cycles(4);
       confirming = 0;
     endtask
@@ -1316,6 +1319,7 @@ module rrs_tb;
       front_end.link_delay = 0;
       front_end.transmit = 1;
       set_enables(mask_all);
+      wait_confirmed();
 
       // no frame may be dispatched during the records
       stop_frames();
@@ -1622,7 +1626,13 @@ module rrs_tb;
       wait_drained(400);
       run_accepts(6, 6, 1000);
       wait_drained(800);
+      settle_frames();
+
+      // the link stays empty while the time base passes half its range, so frames can rest
+      front_end.transmit = 0;
       wait_cycles(33000);
+      front_end.transmit = 1;
+      wait_cycles(4 * (rtt + 4));
       run_accepts(6, 6, 1000);
       wait_drained(800);
       settle_frames();
@@ -1663,9 +1673,10 @@ module rrs_tb;
         for (int link = 0; link < links - 2; link++)
           set_readout(link, value);
         burst_after_hold(all_links() >> 2, all_links() & ~(all_links() >> 2), 20, 1);
-        expect_no_mismatch($sformatf("R5 at readout %0d", value));
         retire_links(all_links() >> 2);
       end
+      // the counters keep what each readout added, so one read covers all three
+      expect_no_mismatch("R5 at readouts 7 to 5");
     endtask
 
     static task automatic review_r7();
