@@ -814,6 +814,7 @@ module rrs_tb;
   localparam logic [15:0] ADDRESS_FRAMES = 16'h0020;
   localparam logic [15:0] ADDRESS_FRAME_ERRORS = 16'h0021;
   localparam logic [15:0] ADDRESS_ALIGN_ERRORS = 16'h0022;
+  localparam logic [15:0] ADDRESS_UNMODELED = 16'h0024;
   localparam logic [15:0] ADDRESS_MISMATCH = 16'h0400;
   localparam logic [15:0] ADDRESS_HISTORY = 16'h1000;
   // The block identifies its size. The bench takes it from there, since it may not look inside.
@@ -2435,6 +2436,20 @@ module rrs_tb;
       send_and_count("missing markers", 400, 0, 2, 0, 0, 3);
       send_and_count("early markers", 400, 0, 0, 2, 0, 3);
       send_and_count("clean frames again", 200, 0, 0, 0, 0, 1);
+
+      // busy bits of links that the block does not model are reported until a write
+      expect_register(ADDRESS_UNMODELED, 0, "unmodeled links after clean frames");
+      if (links < 48) begin
+        front_end.transmit = 1;
+        front_end.force_busy[links + 1] = 1;
+        wait_cycles(4 * 8);
+        front_end.force_busy[links + 1] = 0;
+        wait_cycles(4 * 8);
+        expect_register(ADDRESS_UNMODELED, 32'h2, "unmodeled links after busy frames of the second link beyond LINKS");
+        ring_write(ADDRESS_UNMODELED, 32'h0, 32'h0);
+        expect_register(ADDRESS_UNMODELED, 0, "unmodeled links after a write");
+        front_end.transmit = 0;
+      end
 
       // damaged frames never reach the banks
       bring_up_all();
