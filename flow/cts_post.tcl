@@ -27,15 +27,17 @@ foreach name {tx_launch_clk tx_launch_clk_n} {
 }
 
 # SRAM CLOCK PINS
-# The tree builder brings the SRAMs' clock pins in earlier than the registers
-# around them (0.25 ns at the slow corner on the first layouts), which alone
-# broke the skew target. A pin that leads the registers' median by more than
-# a buffer's worth gets one delay buffer in front of it.
+# The tree builder brings the SRAMs' clock pins in up to 0.3 ns away from the
+# registers' median, early on some layouts and late behind chains of single
+# buffers on others, and those pins then set the skew or the insertion delay.
+# A late pin moves up its chain of buffers to the net whose arrival is
+# nearest the median; an early pin gets one delay buffer in front of it.
 source [file join [file dirname [info script]] cts_common.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set block [ord::get_db_block]
 set sram_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach pin_name {clk0 clk1} {
       set iterm [$inst findITerm $pin_name]
@@ -51,22 +53,70 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
 }
 set register_latencies [lsort -real $register_latencies]
 set median [lindex $register_latencies [expr {[llength $register_latencies] / 2}]]
-set trimmed 0
-foreach iterm $sram_pins {
-  set inst_name [[$iterm getInst] getName]
-  set pin [get_pins "$inst_name/[[$iterm getMTerm] getName]"]
-  set lead [expr {$median - [get_property $pin arrival_max_rise]}]
-  if {$lead > 0.12} {
-    regsub -all {[^A-Za-z0-9_]+} "${inst_name}_[[$iterm getMTerm] getName]" _ base
-    lassign [iterm_center $iterm] x y
-    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [list $pin] \
-      -location [list [um $x] [um $y]] -buffer_name ${base}_delay -net_name ${base}_delayed]
-    [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
-    incr trimmed
-    puts [format "SRAM clock pin %s/%s led the registers by %.3f ns" $inst_name [[$iterm getMTerm] getName] $lead]
+
+proc sram_pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc driver_arrival {net} {
+  set driver [net_driver $net]
+  return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+}
+
+proc remove_idle_buffers {net} {
+  while {$net ne "NULL" && [llength [net_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set next [[input_iterm $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
   }
 }
-puts "SRAM clock pins with a delay buffer: $trimmed of [llength $sram_pins]"
+
+set moved 0
+set delayed 0
+foreach iterm $sram_pins {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set arrival [sram_pin_arrival $iterm]
+  if {$arrival > $median + 0.1} {
+    set net [$iterm getNet]
+    set best $net
+    set best_gap [expr {abs($arrival - $median)}]
+    for {set level 0} {$level < 4} {incr level} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![is_buffer [$driver getInst]] || [[$driver getInst] isDoNotTouch]} {
+        break
+      }
+      set net [[input_iterm [$driver getInst]] getNet]
+      set gap [expr {abs([driver_arrival $net] - $median)}]
+      if {$gap < $best_gap} {
+        set best $net
+        set best_gap $gap
+      }
+    }
+    if {$best ne [$iterm getNet]} {
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $best
+      remove_idle_buffers $old
+      incr moved
+      puts [format "SRAM clock pin %s trailed the registers by %.3f ns: moved up its chain" $name [expr {$arrival - $median}]]
+    }
+  } elseif {$arrival < $median - 0.15} {
+    regsub -all {[^A-Za-z0-9_]+} $name _ base
+    lassign [iterm_center $iterm] x y
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [list [get_pins $name]] \
+      -location [list [um $x] [um $y]] -buffer_name ${base}_delay -net_name ${base}_delayed]
+    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    incr delayed
+    puts [format "SRAM clock pin %s led the registers by %.3f ns: one delay buffer" $name [expr {$median - $arrival}]]
+  }
+}
+puts "SRAM clock pins: $moved moved up the tree, $delayed delayed, of [llength $sram_pins]"
 detailed_placement
 
 # TIMING REPAIR

@@ -38,12 +38,14 @@ if {[llength $sinks] == 0} {
 set late_max -1e9
 set early_min 1e9
 set macro_pins 0
+set macro_late {}
 foreach sink $sinks {
   lassign $sink pin_name inversions
   set late [sink_latency $pin_name $inversions max $period]
   set early [sink_latency $pin_name $inversions min $period]
   if {[string match "*/clk?" $pin_name]} {
     incr macro_pins
+    lappend macro_late $late
   }
   if {$late > $late_max} {
     set late_max $late
@@ -60,6 +62,9 @@ report_line "core_clk tree, corner $::env(RRS_CORNER), mode $::env(RRS_MODE), de
 report_line "sinks                [llength $sinks] ($macro_pins SRAM clock pins)"
 report_line [format "latest arrival       %.3f ns  %s" $late_max $late_pin]
 report_line [format "earliest arrival     %.3f ns  %s" $early_min $early_pin]
+if {$macro_pins > 0} {
+  report_line [format "SRAM clock pins      %.3f to %.3f ns (late)" [tcl::mathfunc::min {*}$macro_late] [tcl::mathfunc::max {*}$macro_late]]
+}
 report_line [format "common path credit   %.3f ns  at %s" $credit $common_pin]
 report_line [format "skew                 %.3f ns  (limit %.3f)" $skew $skew_limit]
 report_line [format "insertion delay      %.3f ns  (limit %.3f)" $late_max $latency_limit]
