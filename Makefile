@@ -125,13 +125,13 @@ $(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).def
 	  > $(PLACE_DIR)/picture.log 2>&1 || { tail -5 $(PLACE_DIR)/picture.log; exit 1; }
 
 # LANDING CHECKS
-# The README's test command: function checks of the sign-off, the model's self-test, the unit testbenches, the flow through
+# The README's test command: the sign-off's function checks with coverage and mutants, the model's self-test, the unit testbenches, the flow through
 # global placement with its checks, equivalence of the placed netlist, and the early sign-off.
 ci: ci-function model-test unit ci-flow equiv early
 	@echo "ci: 6 passed, 0 failed"
 
 ci-function:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 # UNIT TESTBENCHES
 KIT_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v

@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=holds",

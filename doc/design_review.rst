@@ -271,10 +271,9 @@ Review of the changed plan
      - A newly enabled link holds its bank's flag from the edge of the
        enable until a dispatched frame reports it not busy. The testbench
        and the integration must run busy-return frames.
-     - not covered: the testbench waits a few frames after each enable but
-       does not check the hold, and its vector playback runs without
-       frames. Model self-test and bank unit testbench (newly enabled link)
-       check it.
+     - review (a newly enabled link with no frames, then with frames that
+       say busy), the vector runs (links confirmed by idle frames before
+       the first record), model self-test and bank unit testbench
    * - F6
      - Ring reset alone with the core side watching the ``ring_rst_n`` pin:
        the core unblocks 12.5 to 37.5 ns after the pin rises, still sees
@@ -315,9 +314,8 @@ Review of the changed plan
        ``now`` reaches 32,800, past 2^15.
      - low
      - Only a disabled link takes a readout write.
-     - not covered: the ring run writes readouts of enabled links and
-       expects them stored, against this rule. Model self-test and bank
-       unit testbench (ring read-back) check it.
+     - ring (a readout write to an enabled link is echoed and ignored),
+       model self-test and bank unit testbench (ring read-back)
    * - F9
      - The stale kill counted from entry *r*, while the busy check
        tolerates one entry either side. A push in the period of entry *r*
@@ -434,6 +432,7 @@ Found while writing the specification
        empty with one forced drain pending, and the next pushed event is
        drained as soon as it is applied. The model then undercounts by one.
      - medium
-     - None yet. The bank must compare with the occupancy after that
-       edge's drain, as the stale kill does. Open.
-     - not covered
+     - The done kill compares with the occupancy after that edge's drain,
+       as the stale kill does.
+     - bank unit testbench (done kill near the drain edge, offsets 12 to
+       35); no top-level run forces the edge

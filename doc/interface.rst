@@ -616,8 +616,8 @@ pipeline table), and a dispatch acts at the edges given in the specification
      - a done kill is added only while the link held more events than pending
        forced drains before that edge, and the pushed event does not count
    * - time drain and done kill at the same edge
-     - the kill is added against the occupancy before the edge, also when
-       that drain empties the link (open fault, design review W3)
+     - the kill is added only while an unmarked event stays after that
+       drain, so a drain that empties the link adds no kill
    * - correction and a refill in flight
      - forced drains take the head one per cycle and wait while the head
        register is empty and a refill is in flight. An empty head with no

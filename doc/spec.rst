@@ -682,8 +682,8 @@ An enabled link that is settling after a new round trip only counts down (see
      pending forced drains before this edge, one forced drain is added, the
      balance falls by one more and a mismatch is counted. The front end is
      faster than its model (design review, S6 and W1). The check uses the
-     occupancy before the edge, so a time drain of the last unmarked event at
-     the same edge is not counted. That case is open (design review, W3).
+     occupancy after a time drain at the same edge, so a drain of the last
+     unmarked event leaves no kill behind (design review, W3).
    - When the balance falls to -2 or below, a mismatch is counted. The front
      end is slower than its model (design review, S1). The full flag counts
      max(0, -balance), one step ahead of the counted excess, so that a step

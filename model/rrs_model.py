@@ -199,7 +199,7 @@ class Bank:
             balance_new = max(-BALANCE_LIMIT, min(BALANCE_LIMIT,
                                                  link.balance + int(done) - link.pending + credit))
             lower = step and balance_new < link.balance
-            done_kill = step and balance_new >= persist_limit and link.kill < occupancy
+            done_kill = step and balance_new >= persist_limit and link.kill + int(drain) < occupancy
             if correct or done_kill or (lower and balance_new < -1):
                 mismatch[local] = True
             if (phantom or lower) and occupancy + int(phantom) + max(0, -balance_new) >= threshold:
