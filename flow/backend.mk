@@ -16,9 +16,7 @@ export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FINISH
-# The platform's layer map has no fill layers; the copy adds them.
 export USE_FILL = 1
-export KLAYOUT_TECH_FILE = $(RRS_ROOT)/build/backend/platform/sky130hd.lyt
 
 # STAGES AND CHECKS OF THE BACK END
 # The part below serves the project's Makefile, not the flow's.
@@ -97,8 +95,11 @@ ECO_DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd
 $(LYT_COPY): $(PLATFORM_DIR)/sky130hd.lyt scripts/klayout_tech.py
 	$(PYTHON) scripts/klayout_tech.py $< $@
 
+# The platform's layer map has no fill layers, and its configuration sets the map file after
+# the design's, so the copy that adds them is passed on the command line.
 $(FINAL_DEF): $(ROUTE_DIR)/$(TOP)_eco.odb $(LYT_COPY)
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds > $(ROUTE_DIR)/final.log 2>&1 \
+	$(ORFS) KLAYOUT_TECH_FILE=$(abspath $(LYT_COPY)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds \
+	  > $(ROUTE_DIR)/final.log 2>&1 \
 	  || { tail -30 $(ROUTE_DIR)/final.log; exit 1; }
 	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_ODB)
 	cp $(ORFS_RESULTS)/6_final.sdc $(ROUTE_DIR)/$(TOP)_final.sdc

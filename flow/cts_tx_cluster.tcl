@@ -102,20 +102,35 @@ foreach bterm $tx_ports {
 }
 set tx_removed [expr {$tx_removed - [llength [$block getInsts]]}]
 
-# FORWARDED CLOCK OFFSET
-# One small buffer between the tx_fclk XOR and its pin makes tx_fclk trail
-# the lanes by a buffer's delay, which scales with the corner as the launch
-# path does. Without it tx_fclk rose 0.14 ns early against half a period
-# after the lanes at the slow corner, and the lanes lagged its falling edge.
-set tx_fclk_port [$block findBTerm tx_fclk]
-set fclk_net [$tx_fclk_port getNet]
-set fclk_xor [[net_driver $fclk_net] getInst]
-set fclk_delay [new_cell sky130_fd_sc_hd__clkbuf_1 tx_fclk_delay {*}[inst_center $fclk_xor]]
-set fclk_pin_net [new_net tx_fclk_pin]
-$tx_fclk_port disconnect
-$tx_fclk_port connect $fclk_pin_net
-[input_iterm $fclk_delay] connect $fclk_net
-[output_iterm $fclk_delay] connect $fclk_pin_net
+# PORT BUFFERS
+# Every request port is driven by a buffer of one kind, as sign-off asks of a
+# port that switches. tx_fclk has one small buffer more between its XOR and
+# its port buffer, which makes it trail the lanes by a buffer's delay and
+# scales with the corner as the launch path does; without it tx_fclk rose
+# 0.14 ns early against half a period after the lanes at the slow corner.
+set tx_port_cell sky130_fd_sc_hd__buf_2
+set tx_port_buffers {}
+foreach bterm $tx_ports {
+  set xor_net [$bterm getNet]
+  set xor [[net_driver $xor_net] getInst]
+  regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _ base
+  set pin_net [new_net "${base}_pin"]
+  set port_buffer [new_cell $tx_port_cell "${base}_port_buf" {*}[inst_center $xor]]
+  $bterm disconnect
+  $bterm connect $pin_net
+  [output_iterm $port_buffer] connect $pin_net
+  if {[$bterm getName] eq "tx_fclk"} {
+    set delay [new_cell sky130_fd_sc_hd__clkbuf_1 tx_fclk_delay {*}[inst_center $xor]]
+    set delayed_net [new_net tx_fclk_delayed]
+    [input_iterm $delay] connect $xor_net
+    [output_iterm $delay] connect $delayed_net
+    [input_iterm $port_buffer] connect $delayed_net
+    set fclk_net $delayed_net
+  } else {
+    [input_iterm $port_buffer] connect $xor_net
+  }
+  lappend tx_port_buffers $port_buffer
+}
 
 # LAUNCH CELLS
 proc launch_cone {net} {
@@ -150,7 +165,7 @@ foreach bterm $tx_ports {
       lappend gates $inst
     }
   }
-  if {[llength $flops] == 0 || [llength $gates] > 2} {
+  if {[llength $flops] == 0 || [llength $gates] > 4} {
     error "request port [$bterm getName] has no plain launch path ([llength $flops] flops, [llength $gates] gates)"
   }
   lappend tx_launch_flops {*}$flops
@@ -191,6 +206,8 @@ foreach flop $tx_launch_flops {
 }
 foreach bterm $tx_ports {
   lappend tx_launch_nets [$bterm getNet]
+  set buffer [[net_driver [$bterm getNet]] getInst]
+  lappend tx_launch_nets [[input_iterm $buffer] getNet]
 }
 lappend tx_launch_nets $fclk_net
 
