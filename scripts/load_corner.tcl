@@ -123,7 +123,7 @@ proc capture_walk {net} {
     set master [$inst getMaster]
     if {[$master isSequential]} {
       lappend flops [iterm_name $iterm]
-    } elseif {[string match "*buf*" [$master getName]]} {
+    } elseif {[regexp {buf|dly} [$master getName]]} {
       foreach other [$inst getITerms] {
         if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
           lappend flops {*}[capture_walk [$other getNet]]
