@@ -4,8 +4,8 @@ import sys
 from pathlib import Path
 
 # Non-inverting cells that repair may put on a shift path, and the inverting ones.
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|bufbuf)\w*_\d+$")
-INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)_\d+$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|bufbuf)_?\w*_\d+$")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
@@ -24,7 +24,7 @@ def main():
         pins = {pin: net_name(net) for pin, net in PIN.findall(body)}
         for pin, net in pins.items():
             if pin in OUTPUTS:
-                drivers[net] = (cell, name, pins)
+                drivers[net] = (cell, name, pins, pin)
         if "SCD" in pins:
             scan_flops[name] = (cell, pins)
     assigns = dict(re.findall(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*;", text, re.M))
@@ -51,18 +51,21 @@ def main():
                 break
             if net not in drivers:
                 sys.exit(f"chain {chain}: net {net} has no driver and is not scan_in[{chain}]")
-            cell, name, pins = drivers[net]
+            cell, name, pins, output = drivers[net]
             if name in scan_flops:
                 if name in seen:
                     sys.exit(f"chain {chain}: {name} is on a chain twice")
                 seen.add(name)
                 length += 1
+                # A flop read from its inverted output passes the bit on inverted.
+                if output == "Q_N":
+                    inversions += 1
                 net = pins["SCD"]
-            elif BUFFER.match(cell):
-                net = pins["A"]
             elif INVERTER.match(cell):
                 net = pins["A"]
                 inversions += 1
+            elif BUFFER.match(cell):
+                net = pins["A"]
             else:
                 sys.exit(f"chain {chain}: {cell} {name} on the shift path")
         chains.append((length, inversions % 2))
