@@ -33,7 +33,7 @@ foreach inst $::tx_launch_cells {
 # The hand-built nets stay out of the lists, so the rx buffer pair and the
 # tx launch leaf are kept.
 set block [ord::get_db_block]
-set fence_nets [list rx_fclk_fence_head rx_fclk_fence rx_fclk_rise rx_fclk_fall tx_launch_clk tx_launch_clk_n]
+set fence_nets [list rx_fclk_fence_head rx_fclk_fence_delayed rx_fclk_fence rx_fclk_rise rx_fclk_fall tx_launch_clk tx_launch_clk_n]
 set root_nets [list [$block findNet core_clk_tap] [$block findNet rx_fclk_tree] [[$block findBTerm ring_clk] getNet]]
 set root_names [lmap net $root_nets {$net getName}]
 set branch_names {}

@@ -2,15 +2,16 @@ source [file join [file dirname [info script]] cts_common.tcl]
 
 set block [ord::get_db_block]
 # Cells of the fence. Sign-off holds the capture flops to within 0.5 ns of the
-# mean clock arrival of the rx_fclk registers (1.87 ns at the slow corner), so
-# the clock and every lane both take one dlygate4sd3 more; the lane's own
-# cell then sits between the insertions to the rising and the falling flops
-# at both corners.
+# mean clock arrival of the rx_fclk registers (1.87 to 2.3 ns at the slow
+# corner), so the clock and every lane both take a dlygate4sd3 and a clkbuf_2
+# more; the lane's own cell then sits between the insertions to the rising
+# and the falling flops at both corners.
 set rx_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set rx_rise_cell sky130_fd_sc_hd__clkbuf_8
-set rx_clock_inverter sky130_fd_sc_hd__clkinv_4
-set rx_lane_buffer sky130_fd_sc_hd__clkdlybuf4s50_1
+set rx_clock_inverter sky130_fd_sc_hd__clkinv_2
+set rx_lane_buffer sky130_fd_sc_hd__clkdlybuf4s25_2
 set rx_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set rx_stage_cell sky130_fd_sc_hd__clkbuf_2
 set rx_row_height [[lindex [$block getRows] 0] getSite]
 set rx_row_height [$rx_row_height getHeight]
 
@@ -115,7 +116,7 @@ set rx_span_hi [expr {$rx_in_x == 0 ? [tcl::mathfunc::max {*}$xs] : [tcl::mathfu
 set rx_edge [expr {$rx_in_x == 0 ? [lindex $ys 0] : [lindex $xs 0]}]
 set rx_span_lo [expr {$rx_span_lo - [dbu 12]}]
 set rx_span_hi [expr {$rx_span_hi + [dbu 12]}]
-set rx_fence_area [dbu 3400]
+set rx_fence_area [dbu 4000]
 set rx_depth [expr {max(8 * $rx_row_height, $rx_fence_area * [dbu 1] / ($rx_span_hi - $rx_span_lo))}]
 set rx_depth [expr {int(ceil(double($rx_depth) / $rx_row_height)) * $rx_row_height}]
 set rx_near [expr {$rx_edge + ($rx_in_x + $rx_in_y) * [dbu 1]}]
@@ -151,8 +152,12 @@ set rx_head_net [new_net rx_fclk_fence_head]
 [input_iterm $rx_head] connect $rx_clock_net
 [output_iterm $rx_head] connect $rx_head_net
 set rx_clock_delay [new_cell $rx_delay_cell rx_fclk_fence_delay {*}[rx_point [expr {$rx_clock_along + [dbu 12]}] [expr {$rx_row_height / 2}]]]
+set rx_delayed_net [new_net rx_fclk_fence_delayed]
 [input_iterm $rx_clock_delay] connect $rx_head_net
-[output_iterm $rx_clock_delay] connect $rx_fence_net
+[output_iterm $rx_clock_delay] connect $rx_delayed_net
+set rx_clock_stage [new_cell $rx_stage_cell rx_fclk_fence_stage {*}[rx_point [expr {$rx_clock_along + [dbu 20]}] [expr {$rx_row_height / 2}]]]
+[input_iterm $rx_clock_stage] connect $rx_delayed_net
+[output_iterm $rx_clock_stage] connect $rx_fence_net
 # The rest of the rx_fclk domain hangs on a second buffer at the pin, so the
 # port net stays short and the tree builder starts from that buffer.
 set rx_tree_net [new_net rx_fclk_tree]
@@ -193,9 +198,9 @@ foreach inverter [lsort -unique $rx_old_inverters] {
 }
 
 # LANE BUFFERS
-# Each lane is rebuilt as pin -> delay cell -> matched buffer -> its two
-# capture flops, in a column under its own pin with the flops behind it.
-set rx_fence_cells [list $rx_head $rx_clock_delay $rx_tree_head $rx_rise_driver $rx_fall_driver]
+# Each lane is rebuilt as pin -> delay cell -> stage -> matched buffer -> its
+# two capture flops, in a column under its own pin with the flops behind it.
+set rx_fence_cells [list $rx_head $rx_clock_delay $rx_clock_stage $rx_tree_head $rx_rise_driver $rx_fall_driver]
 set index 0
 foreach bterm $rx_lane_ports {
   set port_net [$bterm getNet]
@@ -217,11 +222,15 @@ foreach bterm $rx_lane_ports {
   set delay [new_cell $rx_delay_cell "rx_lane_delay_$index" {*}[rx_point $along [expr {$rx_row_height / 2}]]]
   [input_iterm $delay] connect $port_net
   [output_iterm $delay] connect $delay_net
-  set buffer [new_cell $rx_lane_buffer "rx_lane_buf_$index" {*}[rx_point $along [expr {$rx_row_height * 3 / 2}]]]
-  [input_iterm $buffer] connect $delay_net
+  set stage_net [new_net "rx_lane_staged_$index"]
+  set stage [new_cell $rx_stage_cell "rx_lane_stage_$index" {*}[rx_point $along [expr {$rx_row_height * 3 / 2}]]]
+  [input_iterm $stage] connect $delay_net
+  [output_iterm $stage] connect $stage_net
+  set buffer [new_cell $rx_lane_buffer "rx_lane_buf_$index" {*}[rx_point $along [expr {$rx_row_height * 5 / 2}]]]
+  [input_iterm $buffer] connect $stage_net
   [output_iterm $buffer] connect $lane_net
-  lappend rx_fence_cells $delay $buffer
-  set depth [expr {$rx_row_height * 5 / 2}]
+  lappend rx_fence_cells $delay $stage $buffer
+  set depth [expr {$rx_row_height * 7 / 2}]
   foreach d_pin $d_pins {
     $d_pin connect $lane_net
     set flop [$d_pin getInst]
