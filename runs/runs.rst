@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is the functional mode at
+the slow corner (ss, 1.60 V, 100 C) with 5 % OCV and 0.35 ns setup
+uncertainty. Placement rows use ideal clocks and estimated wires, routed
+rows the sign-off's extracted parasitics. Area is the standard-cell area
+without taps and fill. SRAM paths rest on typical-only views, so their
+slack is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - worst hold
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - first synthesis, 48 links
+     - 2214457
+     - synthesis
+     - -2.33 ns (ideal wires)
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 49,790 cells
+     - 01-first-synthesis
+   * - first synthesis, 40 links
+     - 0d0bb8a
+     - synthesis
+     - -1.96 ns (ideal wires)
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 42,116 cells
+     - 01-first-synthesis
+   * - trial placement, 48 links
+     - 088e001
+     - detailed placement
+     - +0.229 ns (core_clk)
+     - 0
+     - not read
+     - not routed
+     - n/a
+     - not read
+     - 02-trial-placement
+   * - trial placement, 40 links
+     - fd1208e
+     - detailed placement
+     - +0.209 ns (core_clk)
+     - 0
+     - not read
+     - not routed
+     - n/a
+     - 54,798 placed cells
+     - 02-trial-placement
+   * - first whole sign-off
+     - 7881e1d
+     - GDS and sign-off
+     - -0.673 ns (request lanes); core_clk paths +1.31 ns
+     - -8.62 ns (13 lane endpoints)
+     - -0.147 ns (request lanes)
+     - 0
+     - 0 markers, 0 router violations
+     - 613,573 um2
+     - 03-first-signoff
+   * - final sign-off
+     - 212d16f
+     - GDS and sign-off
+     - -0.500 ns (request lanes); every other path met
+     - -6.38 ns (13 lane endpoints)
+     - -0.327 ns (request lanes)
+     - 1 track on 1 gcell edge at global route
+     - 0 markers, 0 router violations
+     - 607,020 um2
+     - 04-final-signoff
