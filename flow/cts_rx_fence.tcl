@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # the rising and the falling flops at both corners.
 set rx_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set rx_rise_cell sky130_fd_sc_hd__clkbuf_8
-set rx_clock_inverter sky130_fd_sc_hd__clkinv_2
+set rx_clock_inverter sky130_fd_sc_hd__clkinv_4
 set rx_lane_buffer sky130_fd_sc_hd__clkdlybuf4s50_1
 set rx_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set rx_stage_cell sky130_fd_sc_hd__dlygate4sd2_1
