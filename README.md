@@ -79,8 +79,8 @@ Open (each listed in `signoff/pending`):
 - Port buffers: the 13 request lanes are driven by their launch XOR cells.
 - rx_fclk port skew: the 26 capture flops are clocked 1.27 ns ahead of the
   rx_fclk registers' mean arrival (limit 0.5 ns). A fence with a buffer stage
-  on the clock and every lane landed after the run (commits 74bcd2c to
-  aeff1ca) and is not signed off.
+  on the clock and every lane landed after the run (commits 74bcd2c and later,
+  up to af04d25) and is not signed off.
 - Clock slew at the typical corner: 170.7 ps against 150 ps on 1,905 clock pins.
 
 Known weaknesses, also listed in the review table:
