@@ -83,6 +83,17 @@ Open (each listed in `signoff/pending`):
   up to af04d25) and is not signed off.
 - Clock slew at the typical corner: 170.7 ps against 150 ps on 1,905 clock pins.
 
+Commits after the final run (3700216 to af04d25) add a matched buffer at every
+request port, lower the tree's slew aim and rework the rx fence. A partial
+sign-off (`--only slack,electrical,clocks,routing,antenna,placement`) of a
+rebuild from the working tree after af04d25, which held uncommitted files of
+the time, passed electrical, clocks, routing, antenna and placement; the
+request lanes still failed slack (setup -0.646 ns at ss, -0.328 ns at tt,
+-0.192 ns at ff; hold -0.439 ns at ss, -0.052 ns at tt). That rebuild is not
+a sign-off of any commit, so `signoff/pending` keeps the rows of the final run.
+Its own checks passed with core_clk insertion 3.369 ns, only 0.13 ns inside
+the limit.
+
 Known weaknesses, also listed in the review table:
 
 - The ring handshake relies on resets of at least 200 ns with every clock
