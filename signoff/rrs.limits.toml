@@ -111,3 +111,7 @@ max = 6.0
 [[goal]]
 figure = "bench_accept_latency_cycles"
 max = 6.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5190000                         # the L at 46 % starting utilization, notch 14 % of the box
