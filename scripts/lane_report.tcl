@@ -1,139 +1,262 @@
 source [file join [file dirname [info script]] load_corner.tcl]
 
-set rx_limit 0.3
-set tx_limit 0.4
+# LIMITS
+# The specification's limits. A check run may tighten them through the environment, never loosen them.
+set limits [dict create rx 0.3 spread 0.3 tx 0.4]
+foreach {name variable} {rx RRS_RX_LIMIT spread RRS_SPREAD_LIMIT tx RRS_TX_LIMIT} {
+  if {[info exists ::env($variable)]} {
+    if {!([string is double -strict $::env($variable)] && $::env($variable) <= [dict get $limits $name])} {
+      puts "ERROR: $variable=$::env($variable) is not a number within the specification's [dict get $limits $name] ns"
+      exit 2
+    }
+    dict set limits $name $::env($variable)
+  }
+}
+set judged [expr {$::env(RRS_CORNER) ne "typical"}]
 set report_lines {}
-set period [get_property [get_clocks core_clk] period]
 set failed 0
 
-proc arrival {pin kind transition} {
-  return [get_property [get_pins $pin] arrival_${kind}_${transition}]
+proc rule {widths} {
+  return [join [lmap width $widths {string repeat = $width}] "  "]
+}
+
+proc table {header rows} {
+  set widths [lmap cell $header {string length $cell}]
+  foreach row $rows {
+    set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
+  }
+  set line [lmap width $widths cell $header {format "%-*s" $width $cell}]
+  report_line [rule $widths]
+  report_line [string trimright [join $line "  "]]
+  report_line [rule $widths]
+  foreach row $rows {
+    report_line [string trimright [join [lmap width $widths cell $row {format "%-*s" $width $cell}] "  "]]
+  }
+  report_line [rule $widths]
+  report_line ""
+}
+
+# Margin and mark of one value against its limit; a miss counts only at a judged corner.
+proc judge {margin} {
+  global failed judged
+  if {$margin >= 0} {
+    return ""
+  }
+  if {$judged} {
+    set failed 1
+    return "MISS"
+  }
+  return "over"
 }
 
 proc port_arrival {port kind transition} {
   return [get_property [get_ports $port] arrival_${kind}_${transition}]
 }
 
-report_line "Lane report, corner $::env(RRS_CORNER), derates of the constraints"
+proc flop_clock_pin {flop} {
+  set master [[[ord::get_db_block] findInst $flop] getMaster]
+  return "$flop/[expr {[$master findMTerm CLK_N] ne "NULL" ? "CLK_N" : "CLK"}]"
+}
+
+# PIN ORDER
+# The lanes of each notch edge in the order of flow/pin_order.cfg, with their position on the edge.
+proc pin_order {group pattern} {
+  set handle [open [file join [file dirname [info script]] .. flow pin_order.cfg]]
+  set text [read $handle]
+  close $handle
+  set lanes {}
+  set position 0
+  set current ""
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {[regexp {^(\w+):$} $line -> current]} {
+      set position 0
+      continue
+    }
+    if {$current eq $group} {
+      if {[regexp $pattern $line]} {
+        lappend lanes [list $position $line]
+      }
+      incr position
+    }
+  }
+  return $lanes
+}
+
+set corner_names [dict create slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95]
+set heading "[string totitle $::env(RRS_CORNER)] corner ([dict get $corner_names $::env(RRS_CORNER)])"
+report_line $heading
+report_line [string repeat = [string length $heading]]
 report_line ""
+if {!$judged} {
+  report_line "The typical corner is given for information. Its figures are not judged."
+  report_line ""
+}
 
 # BUSY-RETURN LANES
-# Pin-to-flop data delay against the rx_fclk insertion to the same flop, late
-# with late and early with early, both data edges.
+# Data delay from the pin to each capture flop less the rx_fclk insertion to that flop, late with
+# late and early with early, for both data transitions. The worst of the four is the lane's value.
+set rx_lanes [pin_order notch_north {^rx_(data\[\d+\]|frame)$}]
+if {[llength $rx_lanes] != 13} {
+  puts "ERROR: [llength $rx_lanes] busy-return lanes in the pin order, 13 expected"
+  exit 2
+}
 set parity [dict create]
 foreach sink [clock_sinks rx_fclk] {
   dict set parity [lindex $sink 0] [lindex $sink 1]
 }
 set rx_period [get_property [get_clocks rx_fclk] period]
-report_line [format "%-12s %-6s %10s %10s %10s  %s" lane edge data_ns clock_ns diff_ns flop]
-set rx_ports [lane_ports {^rx_(data\[\d+\]|frame)$}]
-set rx_rows 0
-foreach port $rx_ports {
-  set d_pins [capture_flops $port]
-  if {[llength $d_pins] == 0} {
-    report_line [format "%-12s %-6s %10s %10s %10s  %s" $port - - - - "no capture flop  MISS"]
-    set failed 1
+set rx_limit [dict get $limits rx]
+set rows {}
+set clock_pins {}
+foreach lane $rx_lanes {
+  lassign $lane position port
+  set d_pins [lsort [capture_flops $port]]
+  if {[llength $d_pins] != 2} {
+    puts "ERROR: $port reaches [llength $d_pins] capture flops, 2 expected"
+    exit 2
   }
   foreach d_pin $d_pins {
-    regexp {^(.*)/D$} $d_pin -> flop
-    set clock_pin "$flop/CLK"
+    set clock_pin [flop_clock_pin [regsub {/D$} $d_pin ""]]
     if {![dict exists $parity $clock_pin]} {
-      set clock_pin "$flop/CLK_N"
-    }
-    if {![dict exists $parity $clock_pin]} {
-      puts "ERROR: $flop is not clocked by rx_fclk"
+      puts "ERROR: $clock_pin is not clocked by rx_fclk"
       exit 2
     }
+    lappend clock_pins $clock_pin
     set inversions [dict get $parity $clock_pin]
-    set edge [expr {$inversions % 2 ? "fall" : "rise"}]
-    set worst 0.0
+    set worst ""
     foreach kind {max min} {
       set clock [insertion $clock_pin $inversions $kind $rx_period]
       foreach transition {rise fall} {
-        set data [expr {[arrival $d_pin $kind $transition] - [port_arrival $port $kind $transition]}]
-        set diff [expr {$data - $clock}]
-        if {abs($diff) >= abs($worst)} {
-          set worst $diff
-          set worst_data $data
-          set worst_clock $clock
+        set data [expr {[get_property [get_pins $d_pin] arrival_${kind}_${transition}] - [port_arrival $port $kind $transition]}]
+        set value [expr {$data - $clock}]
+        if {$worst eq "" || abs($value) > abs([lindex $worst 2])} {
+          set worst [list $data $clock $value]
         }
       }
     }
-    set mark ""
-    if {abs($worst) > $rx_limit} {
-      set mark "  MISS"
-      set failed 1
-    }
-    report_line [format "%-12s %-6s %10.3f %10.3f %10.3f  %s%s" $port $edge $worst_data $worst_clock $worst $flop $mark]
-    incr rx_rows
+    lassign $worst data clock value
+    set margin [expr {$rx_limit - abs($value)}]
+    lappend rows [list $position $port [expr {$inversions % 2 ? "fall" : "rise"}] [format %.3f $data] [format %.3f $clock] \
+      [format %+.3f $value] [format %.3f $rx_limit] [format %.3f $margin] [judge $margin]]
   }
 }
-if {[llength $rx_ports] != 13} {
-  puts "ERROR: [llength $rx_ports] busy-return lanes, 13 expected"
-  exit 2
-}
+report_line "Busy-return lanes"
+report_line "-----------------"
 report_line ""
+report_line "Data delay from the pin to the rising and the falling capture flop of each lane, less the"
+report_line "rx_fclk insertion to the same flop (ns). The limit applies to the value either way."
+report_line ""
+table {pin lane flop data clock value limit margin note} $rows
+
+# RX_FCLK SPREAD
+# Late against early insertion over the 26 capture flops, less the credit for the shared path.
+set late_max -1e9
+set early_min 1e9
+foreach pin $clock_pins {
+  set inversions [dict get $parity $pin]
+  set late_max [expr {max($late_max, [insertion $pin $inversions max $rx_period])}]
+  set early_min [expr {min($early_min, [insertion $pin $inversions min $rx_period])}]
+}
+lassign [common_credit $clock_pins] shared credit
+set spread [expr {$late_max - $early_min - $credit}]
+set spread_limit [dict get $limits spread]
+set margin [expr {$spread_limit - $spread}]
+report_line "rx_fclk spread"
+report_line "--------------"
+report_line ""
+report_line "Latest less earliest rx_fclk insertion over the [llength $clock_pins] capture flops, less the credit for"
+report_line "the common path to $shared (ns)."
+report_line ""
+table {latest earliest credit value limit margin note} [list [list [format %.3f $late_max] [format %.3f $early_min] \
+  [format %.3f $credit] [format %.3f $spread] [format %.3f $spread_limit] [format %.3f $margin] [judge $margin]]]
 
 # REQUEST LANES
-# Each lane switches on a rising core_clk edge; tx_fclk rises on the falling
-# edge through its falling-edge toggle flop. The other toggle's XOR input is
-# cut for the measurement, so that the rise at the pin is that one alone.
+# Each lane switches on a rising core_clk edge and tx_fclk rises on the falling edge. Where two
+# toggle flops launch tx_fclk through an XOR, the arc from the rising-edge toggle is cut, so that the
+# rise at the pin comes from the falling-edge toggle alone.
+set period [get_property [get_clocks core_clk] period]
 lassign [launch_cells tx_fclk] fclk_xor fclk_flops
+set core_parity [dict create]
+foreach sink [clock_sinks core_clk] {
+  dict set core_parity [lindex $sink 0] [lindex $sink 1]
+}
 set rise_toggle ""
+set fall_toggle ""
 foreach flop $fclk_flops {
-  set master [[[ord::get_db_block] findInst $flop] getMaster]
-  set pin [expr {[$master findMTerm CLK_N] ne "NULL" ? "CLK_N" : "CLK"}]
-  foreach sink [clock_sinks core_clk] {
-    if {[lindex $sink 0] eq "$flop/$pin"} {
-      if {[lindex $sink 1] % 2 == 0} {
-        set rise_toggle $flop
-      }
-    }
+  set pin [flop_clock_pin $flop]
+  if {![dict exists $core_parity $pin]} {
+    puts "ERROR: tx_fclk launch flop $flop is not clocked by core_clk"
+    exit 2
+  }
+  if {[dict get $core_parity $pin] % 2} {
+    set fall_toggle $flop
+  } else {
+    set rise_toggle $flop
   }
 }
-if {$fclk_xor eq "" || $rise_toggle eq "" || [llength $fclk_flops] != 2} {
-  puts "ERROR: tx_fclk is not launched by two toggle flops into an XOR"
+if {$fall_toggle eq "" || [llength $fclk_flops] > 2 || ([llength $fclk_flops] == 2 && ($rise_toggle eq "" || $fclk_xor eq ""))} {
+  puts "ERROR: tx_fclk is launched by {$fclk_flops} through {$fclk_xor}, not by a falling-edge flop"
   exit 2
 }
-foreach pin [get_pins -of_objects [get_cells $fclk_xor] -filter "direction==input"] {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  if {[string match "$rise_toggle/*" [get_full_name $driver]]} {
-    set_disable_timing -from [get_property $pin lib_pin_name] -to X [get_cells $fclk_xor]
+if {$rise_toggle ne ""} {
+  foreach pin [get_pins -of_objects [get_cells $fclk_xor] -filter "direction==input"] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[string match "$rise_toggle/*" [get_full_name $driver]]} {
+      set_disable_timing -from [get_property $pin lib_pin_name] -to X [get_cells $fclk_xor]
+    }
   }
 }
 set fclk_late [port_arrival tx_fclk max rise]
 set fclk_early [port_arrival tx_fclk min rise]
-set launch_pins {}
-foreach port [concat [lane_ports {^tx_(data\[\d+\]|frame)$}] tx_fclk] {
-  foreach flop [lindex [launch_cells $port] 1] {
-    set master [[[ord::get_db_block] findInst $flop] getMaster]
-    lappend launch_pins "$flop/[expr {[$master findMTerm CLK_N] ne "NULL" ? "CLK_N" : "CLK"}]"
-  }
-}
-lassign [common_credit [lsort -unique $launch_pins]] shared credit
 
-report_line [format "%-12s %10s %10s %10s %10s" lane lane_ns fclk_ns offset_lo offset_hi]
-set tx_ports [lane_ports {^tx_(data\[\d+\]|frame)$}]
-foreach port $tx_ports {
-  set lane_late [expr {max([port_arrival $port max rise], [port_arrival $port max fall])}]
-  set lane_early [expr {min([port_arrival $port min rise], [port_arrival $port min fall])}]
-  set offset_hi [expr {$fclk_late - $lane_early - $period / 2.0 - $credit}]
-  set offset_lo [expr {$fclk_early - $lane_late - $period / 2.0 + $credit}]
-  set mark ""
-  if {abs($offset_hi) > $tx_limit || abs($offset_lo) > $tx_limit} {
-    set mark "  MISS"
-    set failed 1
-  }
-  report_line [format "%-12s %10.3f %10.3f %10.3f %10.3f%s" $port $lane_late $fclk_late $offset_lo $offset_hi $mark]
-}
-if {[llength $tx_ports] != 13} {
-  puts "ERROR: [llength $tx_ports] request lanes, 13 expected"
+set tx_lanes [pin_order notch_east {^tx_(data\[\d+\]|frame)$}]
+if {[llength $tx_lanes] != 13} {
+  puts "ERROR: [llength $tx_lanes] request lanes in the pin order, 13 expected"
   exit 2
 }
-report_line [format "common clock path to %s, credit %.3f ns" $shared $credit]
+set launch_pins [list [flop_clock_pin $fall_toggle]]
+foreach lane $tx_lanes {
+  set flops [lindex [launch_cells [lindex $lane 1]] 1]
+  if {[llength $flops] != 1} {
+    puts "ERROR: [lindex $lane 1] is launched by {$flops}, one flop expected"
+    exit 2
+  }
+  lappend launch_pins [flop_clock_pin [lindex $flops 0]]
+}
+lassign [common_credit $launch_pins] shared credit
+
+# Offset of a lane transition from half a period before tx_fclk rises, early and late: the early
+# lane against the late clock and the late lane against the early clock.
+set tx_limit [dict get $limits tx]
+set rows {}
+foreach lane $tx_lanes {
+  lassign $lane position port
+  foreach transition {rise fall} {
+    set early [expr {[port_arrival $port min $transition] - ($fclk_late - $period / 2.0) + $credit}]
+    set late [expr {[port_arrival $port max $transition] - ($fclk_early - $period / 2.0) - $credit}]
+    set margin [expr {min($tx_limit - $late, $tx_limit + $early)}]
+    lappend rows [list $position $port $transition [format %+.3f $early] [format %+.3f $late] [format %.3f $tx_limit] \
+      [format %.3f $margin] [judge $margin]]
+  }
+}
+report_line "Request lanes"
+report_line "-------------"
 report_line ""
-report_line "offset: time from the lane switching to tx_fclk rising, less half a period (limits +-$tx_limit ns)"
-report_line "diff: data delay less clock insertion (limit $rx_limit ns)"
-report_line [expr {$failed ? "FAIL" : "PASS"}]
+report_line "Switching time of each lane transition at its pin less the time half a period before tx_fclk"
+report_line "rises at its pin (ns). A positive offset means that the lane switches late."
+report_line [format "tx_fclk rises at its pin %.3f ns (early) to %.3f ns (late) after the falling core_clk edge," \
+  [expr {$fclk_early - $period / 2.0}] [expr {$fclk_late - $period / 2.0}]]
+report_line [format "and the common clock path to %s gives back %.3f ns." $shared $credit]
+report_line ""
+table {pin lane edge early late limit margin note} $rows
+
+if {$judged} {
+  report_line [expr {$failed ? "Verdict at this corner: FAIL." : "Verdict at this corner: PASS."}]
+  report_line ""
+}
 write_report $::env(RRS_REPORT)
 exit $failed
