@@ -205,6 +205,33 @@ check-utilization: $(FINAL_DEF)
 	  $(LAYOUT_EXE) -exit scripts/utilization.tcl > $(REPORT_DIR)/utilization_start.log 2>&1; \
 	  status=$$?; cat $(REPORT_DIR)/utilization.rpt; exit $$status
 
+# HAND-OFF READ-BACK
+# Every view is read back with the tools a chip team would use: openroad for the abstract and the
+# Liberty views, sta for the netlist with each corner's SPEF and each mode's SDC, KLayout for the GDS.
+# A step fails on a mismatch and on any warning or error of the tool.
+CHECK_VIEWS_ENV = CHECK_VIEWS=$(HANDOFF_DIR) TECH_LEF=$(TECH_LEF)
+
+check-handoff: handoff
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/handoff_*.log
+	@$(CHECK_VIEWS_ENV) CHECK_STEP=abstract CHECK_DIE="$$(grep -m1 '^DIEAREA' $(FINAL_DEF))" \
+	  CHECK_DEF_UNITS="$$(grep -m1 '^UNITS DISTANCE' $(FINAL_DEF))" \
+	  openroad -exit -no_splash scripts/check_views.tcl > $(REPORT_DIR)/handoff_abstract.log 2>&1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in slow) libs="$(LIBS_slow)";; typical) libs="$(LIBS_typical)";; fast) libs="$(LIBS_fast)";; esac; \
+	  $(CHECK_VIEWS_ENV) CHECK_STEP=corner CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	    sta -no_splash -exit scripts/check_views.tcl > $(REPORT_DIR)/handoff_$$corner.log 2>&1; \
+	done; \
+	$(CHECK_VIEWS_ENV) CHECK_STEP=shift CHECK_CORNER=slow CHECK_LIBS="$(LIBS_slow)" \
+	  sta -no_splash -exit scripts/check_views.tcl > $(REPORT_DIR)/handoff_shift.log 2>&1; \
+	$(PYTHON_EXE) scripts/check_gds.py --gds $(HANDOFF_DIR)/$(TOP).gds --def $(FINAL_DEF) --top $(TOP) \
+	  > $(REPORT_DIR)/handoff_gds.log 2>&1; \
+	status=0; for step in abstract $(HANDOFF_CORNERS) shift gds; do \
+	  log=$(REPORT_DIR)/handoff_$$step.log; \
+	  if [ "$$(tail -1 $$log)" = PASS ] && ! grep -qiE "^(\[?warning|\[?error)" $$log; then echo "$$step: PASS"; \
+	  else echo "$$step: FAIL"; grep -iE "^(\[?warning|\[?error)" $$log | head -5; status=1; fi; \
+	done | tee $(REPORT_DIR)/handoff.rpt; ! grep -q FAIL $(REPORT_DIR)/handoff.rpt
+
 # SIMULATIONS OF THE FINAL NETLIST
 $(SIM_DIR)/reset.f: $(HANDOFF_DIR)/$(TOP).v sim/reset_tb.sv
 	@mkdir -p $(SIM_DIR)
@@ -231,7 +258,8 @@ sim-scan: $(SIM_DIR)/scan.f
 	  cat $(REPORT_DIR)/scan_sim.rpt; [ -z "$$status" ] && grep -qx PASS $(REPORT_DIR)/scan_sim.rpt
 
 # SIGN-OFF
-SIGNOFF_CHECKS := check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan
+SIGNOFF_CHECKS := check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan \
+  check-handoff
 
 signoff-checks:
 	@status=0; for check in $(SIGNOFF_CHECKS); do \

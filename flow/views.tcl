@@ -90,7 +90,16 @@ if {$::env(VIEW_KIND) eq "corner"} {
   }
 
   # NETLIST
-  write_verilog $out/${top}.v
+  # Cells without a Liberty view (fill and tap cells) are left out, so that the netlist links
+  # against the kit's Liberty alone with no black box.
+  set physical {}
+  foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
+    if {[llength [get_lib_cells -quiet */$master]] == 0} {
+      lappend physical $master
+    }
+  }
+  write_verilog -remove_cells $physical $out/${top}.v
+  puts "netlist: cells of [join $physical {, }] left out"
 
   # ABSTRACT
   # The abstract covers the bounding box; its obstructions are cut back to the
