@@ -205,6 +205,16 @@ check-utilization: $(FINAL_DEF)
 	  $(LAYOUT_EXE) -exit scripts/utilization.tcl > $(REPORT_DIR)/utilization_start.log 2>&1; \
 	  status=$$?; cat $(REPORT_DIR)/utilization.rpt; exit $$status
 
+# PIN TABLE
+# Every pin of the final DEF by edge, with the notch's two edges as edges of their own.
+pin-table: $(FINAL_DEF)
+	@mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/pin_table.py --def $(FINAL_DEF) --pin-order flow/pin_order.cfg --commit "$(COMMIT)" \
+	  --run "$(RUN)" > $(REPORT_DIR)/pins.rst
+
+doc-pins: pin-table
+	cp $(REPORT_DIR)/pins.rst doc/pins.rst
+
 # HAND-OFF READ-BACK
 # Every view is read back with the tools a chip team would use: openroad for the abstract and the
 # Liberty views, sta for the netlist with each corner's SPEF and each mode's SDC, KLayout for the GDS.

@@ -27,8 +27,11 @@ proc same_set {what have want} {
       lappend lost $name
     }
   }
-  if {[llength $extra] || [llength $lost]} {
-    problem "$what: [llength $extra] extra, such as [lindex $extra 0], and [llength $lost] missing, such as [lindex $lost 0]"
+  if {[llength $extra]} {
+    problem "$what: [llength $extra] extra, such as [lindex $extra 0]"
+  }
+  if {[llength $lost]} {
+    problem "$what: [llength $lost] missing, such as [lindex $lost 0]"
   }
 }
 
