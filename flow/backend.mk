@@ -159,7 +159,7 @@ COMMIT = $(shell git describe --always --dirty)
 RUN ?= routed database $(FINAL_ODB) of $(shell date -u -r $(FINAL_ODB) '+%Y-%m-%d %H:%M UTC' 2>/dev/null)
 LANE_REPORT := $(REPORT_DIR)/lane_report.rst
 
-.PHONY: doc-lanes pin-table doc-pins check-handoff
+.PHONY: doc-lanes port-clocks pin-table doc-pins check-handoff
 
 check-lanes: $(foreach c,$(LANE_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).spef)
 	@mkdir -p $(REPORT_DIR)
@@ -204,6 +204,19 @@ check-utilization: $(FINAL_DEF)
 	RRS_STAGE=start RRS_DB=$(FLOORPLAN_DIR)/$(TOP).odb RRS_REPORT=$(REPORT_DIR)/utilization.rpt \
 	  $(LAYOUT_EXE) -exit scripts/utilization.tcl > $(REPORT_DIR)/utilization_start.log 2>&1; \
 	  status=$$?; cat $(REPORT_DIR)/utilization.rpt; exit $$status
+
+# CLOCKS AT THE PINS
+# Insertion of each clock from its pin, and the busy-return slack at the pins, for the chip's tree
+# and routing. The figures carry no limit of their own.
+port-clocks: $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef
+	@mkdir -p $(REPORT_DIR)
+	$(CHECK_ENV) RRS_CORNER=slow RRS_MODE=func RRS_LIBS="$(LIBS_slow)" RRS_SDC=constraints/rrs_func.sdc \
+	  RRS_SPEF=$(HANDOFF_DIR)/$(TOP)_slow.spef RRS_REPORT=$(REPORT_DIR)/port_clocks_slow.rpt \
+	  $(call run_layout,scripts/port_clocks.tcl,$(REPORT_DIR)/port_clocks_slow.log)
+	$(CHECK_ENV) RRS_CORNER=fast RRS_MODE=func RRS_LIBS="$(LIBS_fast)" RRS_SDC=constraints/rrs_func.sdc \
+	  RRS_SPEF=$(HANDOFF_DIR)/$(TOP)_fast.spef RRS_REPORT=$(REPORT_DIR)/port_clocks_fast.rpt \
+	  $(call run_layout,scripts/port_clocks.tcl,$(REPORT_DIR)/port_clocks_fast.log)
+	@cat $(REPORT_DIR)/port_clocks_slow.rpt $(REPORT_DIR)/port_clocks_fast.rpt
 
 # PIN TABLE
 # Every pin of the final DEF by edge, with the notch's two edges as edges of their own.
