@@ -249,10 +249,10 @@ check-handoff: handoff
 	  sta -no_splash -exit scripts/check_views.tcl > $(REPORT_DIR)/handoff_shift.log 2>&1; \
 	$(PYTHON_EXE) scripts/check_gds.py --gds $(HANDOFF_DIR)/$(TOP).gds --def $(FINAL_DEF) --top $(TOP) \
 	  > $(REPORT_DIR)/handoff_gds.log 2>&1; \
-	status=0; for step in abstract $(HANDOFF_CORNERS) shift gds; do \
+	for step in abstract $(HANDOFF_CORNERS) shift gds; do \
 	  log=$(REPORT_DIR)/handoff_$$step.log; \
 	  if [ "$$(tail -1 $$log)" = PASS ] && ! grep -qiE "^(\[?warning|\[?error)" $$log; then echo "$$step: PASS"; \
-	  else echo "$$step: FAIL"; grep -iE "^(\[?warning|\[?error)" $$log | head -5; status=1; fi; \
+	  else echo "$$step: FAIL"; grep -iE "^(\[?warning|\[?error)" $$log | head -5; fi; \
 	done | tee $(REPORT_DIR)/handoff.rpt; ! grep -q FAIL $(REPORT_DIR)/handoff.rpt
 
 # SIMULATIONS OF THE FINAL NETLIST
