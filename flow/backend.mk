@@ -153,7 +153,8 @@ check-rx-spread: $(HANDOFF_DIR)/$(TOP)_slow.spef
 # LANE REPORT
 # Every corner in a session of its own. The slow and fast corners are judged, the typical one is
 # given for information. check-lanes writes the report into build/reports and doc-lanes copies it
-# into doc/ once it passes. RUN names the run that built the database.
+# into doc/ once it passes. RUN names the run that built the database. RRS_RX_LIMIT, RRS_SPREAD_LIMIT
+# and RRS_TX_LIMIT in the environment tighten the limits, to see the check fail.
 LANE_CORNERS := slow fast typical
 COMMIT = $(shell git describe --always --dirty)
 RUN ?= routed database $(FINAL_ODB) of $(shell date -u -r $(FINAL_ODB) '+%Y-%m-%d %H:%M UTC' 2>/dev/null)

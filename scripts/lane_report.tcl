@@ -36,7 +36,7 @@ proc table {header rows} {
   report_line ""
 }
 
-# Margin and mark of one value against its limit; a miss counts only at a judged corner.
+# Mark of a margin. A miss fails the check only at a judged corner.
 proc judge {margin} {
   global failed judged
   if {$margin >= 0} {
