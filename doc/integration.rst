@@ -436,7 +436,9 @@ error of the tool that reads it.
        the DEF's die area, a label for every pin, nothing inside the notch
 
 On the af04d25 database every view reads back clean but the GDS, which fails
-on the notch (see `Open items`_).
+on the notch (see `Open items`_). ``make doc-lanes`` and ``make doc-pins``
+copy the lane report and the pin table of a database into doc/ once they
+pass.
 
 Open items
 ==========
@@ -452,6 +454,7 @@ Open items
   between ``tx_fclk`` and the lanes. Against that, they miss by 0.500 ns
   (setup) and 0.327 ns (hold) at the slow corner, and the design is not
   signed off.
-- Timed with its own extraction, the af04d25 database shows a ``core_clk``
-  setup slack of -0.03 ns at the slow corner at ``g_bank[1].u_bank.flag``.
-  It is not a sign-off figure, and the final run decides it.
+- Timed with the parasitics of its hand-off views, the af04d25 database
+  shows a ``core_clk`` setup slack of -0.030 ns at the slow corner, from
+  ``g_bank[1].u_bank.serve_high`` to ``g_bank[1].u_bank.flag``. It is not a
+  sign-off figure, and the final run decides it.
