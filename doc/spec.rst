@@ -18,8 +18,8 @@ is 40 and ``BANKS`` is ``LINKS/8``. Only 40 and 48 are legal values of
 review, R9). The plan allowed either. The first synthesis counted 49,790 cells
 at 48 links and 42,116 at 40, before scan, clock tree and repair, so 40 links
 come nearer the planned 37,000 placed cells (*First synthesis and the number
-of links*). With the reviewed bank the trial placement holds 54,798 placed
-cells, taps left out (*Trial placement at 40 links*).
+of links*). The routed design holds 55,608 placed cells, taps and fill left
+out, against about 32,600 planned for 40 links (see `Cells and registers`_).
 
 What is seen at the ports and registers, with every width, default and
 same-cycle rule, is in *Florissant-RRS interface*. This document gives the
@@ -1061,17 +1061,185 @@ cycles remain.
 Cells and registers
 -------------------
 
-The plan estimated 26,500 cells for six banks, about 4,400 per bank, and
-37,000 placed cells for the block. The first synthesis counted about 7,700
-cells per bank, because the reconciliation state of each link (frame history,
-balance, forced drains and their compares) took about 2,800 cells of every
-bank. At 40 links the block came to 42,116 cells and 9,607 registers before
-scan, clock tree and repair, against about 7,700 flops in the plan. The
-review of the reconciliation added logic to every link, and the shared
-reconciliation lanes then took a bank from 7,940 to 7,655 cells in a
-synthesis of the bank alone. The synthesis of the trial placement counted
-45,615 cells and 9,817 registers, and the placement 54,798 cells. These counts
-are reported as they are, not padded or trimmed to the plan.
+The block was planned at about 37,000 placed cells with 48 links: 26,500 for
+six banks with their frame history (about 4,400 a bank), 4,000 for the
+receiver and reconciliation, 3,000 for the queue, admission, transmitter,
+history and ring, and 3,500 for scan, clock tree and repair. With the five
+banks of 40 links and the other estimates unchanged, the planned size is
+about 32,600 cells. The block holds seven SRAMs, five 256x32 banks and two
+512x32 history memories, which are not counted as cells.
+
+The routed design of the final sign-off run (commit 212d16f, *Final
+sign-off*) holds 55,608 placed cells, 71 % above the plan at 40 links. Its
+synthesis counted 45,644 cells and its placement 54,997. Every count in this
+section leaves out the 37,561 tap cells and the 289,060 fill cells, and
+counts the 28 antenna diodes. The counts were read from that run's placed
+and routed databases.
+
+Synthesis is flat, so only registers, clock gates, tie cells and the cells
+instantiated in the RTL keep the hierarchy in their names. We give every other
+logic cell to the unit whose named cells it drives, following its fan-out
+through unnamed logic and repair buffers. Only 59 cells drive more than one
+unit, and they are shared evenly between them. Cells of the clock tree (the
+tree builder's, the ``core_clk`` trunk, the ``rx_fclk`` fence and the
+``tx_fclk`` launch) and the repair buffers and inverters are counted on rows
+of their own.
+
+Within a bank the cells are split by the register names of ``rrs_bank`` into
+four parts:
+
+- the link model, with the time base, push registers, occupancy, the head,
+  next and tail times with their valid bits and clock gates, and the full
+  flag,
+- the SRAM side, with the held times, write sequencer, fetch pointers,
+  in-flight bits, refill arbiter, read pipelines and capture registers,
+- the reconciliation and frame history, with the busy and drained history
+  lines, done balance, forced drains, blanking, persistence, pending periods,
+  push history, dispatch lanes, round-trip restart and mismatch pulses,
+- the ring node and link configuration, with the bank's ring node, enable
+  mask and readout times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 13 13
+
+   * - unit
+     - placed
+     - routed
+     - flops
+     - clock gates
+   * - banks, link model (five)
+     - 15,477
+     - 15,488
+     - 2,500
+     - 120
+   * - banks, SRAM side
+     - 6,782
+     - 6,778
+     - 1,350
+     - 15
+   * - banks, reconciliation and frame history
+     - 13,642
+     - 13,667
+     - 2,795
+     - 50
+   * - banks, ring node and link configuration
+     - 2,021
+     - 2,018
+     - 638
+     - 45
+   * - reconciliation (``rrs_reconcile``)
+     - 4,198
+     - 4,193
+     - 1,056
+     - 43
+   * - busy-return receiver and frame FIFO
+     - 753
+     - 764
+     - 633
+     - 4
+   * - accept queue and throttle
+     - 1,058
+     - 1,057
+     - 377
+     - 3
+   * - admission
+     - 382
+     - 382
+     - 98
+     - 1
+   * - request transmitter
+     - 117
+     - 132
+     - 46
+     - 0
+   * - event history
+     - 381
+     - 380
+     - 249
+     - 2
+   * - ring interface and reset synchronizers
+     - 496
+     - 496
+     - 218
+     - 0
+   * - clock tree
+     - 0
+     - 1,008
+     -
+     -
+   * - repair buffers and inverters
+     - 9,690
+     - 9,217
+     -
+     -
+   * - antenna diodes
+     - 0
+     - 28
+     -
+     -
+   * - total
+     - 54,997
+     - 55,608
+     - 9,960
+     - 283
+
+A bank comes to about 7,590 cells and 1,457 flops, nearly the same in all
+five. Against the plan, the routed design compares as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - group
+     - plan, 48 links
+     - plan, 40 links
+     - routed
+   * - occupancy banks with frame history
+     - 26,500
+     - 22,100
+     - 37,951
+   * - receiver and reconciliation
+     - 4,000
+     - 4,000
+     - 4,957
+   * - queue, admission, transmitter, history, ring
+     - 3,000
+     - 3,000
+     - 2,447
+   * - scan, clock tree, repair and antenna diodes
+     - 3,500
+     - 3,500
+     - 10,253
+   * - total
+     - 37,000
+     - 32,600
+     - 55,608
+
+The estimate went wrong in two places.
+
+- The banks. The plan gave a bank 4,400 cells, but its link model and SRAM
+  side alone take 4,450. Each link keeps three 16-bit times (384 flops a bank)
+  with their valid bits, its own push and correction adder and its drain
+  compares. The reconciliation and frame history then add 2,730 cells and
+  559 flops a bank. The plan counted the history lines but not the done
+  balance, forced drains, pending periods, blanking and round-trip restart
+  that the reviews added (design review, S1, S2, S6, F1 and F2).
+- Repair. The placer's timing-driven repair added buffers and inverters for
+  slew, load and fanout at the slow corner, 9.4 % of the cell area in its
+  first pass. After placement 9,690 of them stand, and 9,217 after routing,
+  against 3,500 planned for scan, tree and repair together. About 79 % lie in
+  the fan-out of the banks, in proportion to their logic. Scan adds no
+  cells, since mux-D flops are swapped in for plain ones, and the clock tree
+  takes 1,008.
+
+The receiver and reconciliation came out 960 cells above their estimate,
+mostly in the 40 mismatch counters of 16 bits (640 flops, each behind its own
+clock gate), and the small units 550 below theirs. The plan also gave about
+7,700 flops, where the design holds 9,960, 7,283 of them in the banks. The
+first synthesis at 40 links had counted 42,116 cells and 9,607 registers,
+before the review of the reconciliation added logic to every link. These
+counts are reported as they are, not padded or trimmed to the plan.
 
 Outline and utilization
 -----------------------
