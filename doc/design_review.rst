@@ -11,12 +11,23 @@ more, independently of the first two, and the faults F1 to F18 are its
 result. Writing the specification turned up W1 to W3.
 
 Every fault is fixed in the design, or the reason for none is given, and the
-specification describes the design as built. The cover column names the runs
-of the top-level testbench by their ``+test`` name, the model's self-test
-(``python3 model/test_model.py``), or the layout or flow report that
-exercises the failing case. Where no testbench run does, the column says
-"not covered" and names the unit testbench or model test that checks it, if
-any. The bank's unit testbench is not run by ``make``.
+specification describes the design as built. The cover column names what
+checks the failing case in the design:
+
+- runs of the top-level testbench, by their ``+test`` name,
+- the unit testbenches of the bank, the receiver and the datapath, which
+  ``make unit`` and CI run, by the case that they run,
+- layout checks and the sign-off, by their make target or run.
+
+The top-level testbench sees only the ports and registers. A wrong completion
+time shows there when it moves a hold, or through the mismatch counters
+against the testbench's front end, which tolerate one frame. The model's
+self-test (``python3 model/test_model.py``) checks a rule in the reference
+model, not the RTL, so it is named only beside a check of the design. A run
+that reaches a case without a check that would fail on it is said to exercise
+it. A case that nothing checks in the design is marked not covered, with the
+reason. All ten testbench runs and the four unit testbenches pass at commit
+989612a.
 
 First review
 ============
@@ -39,7 +50,13 @@ First review
      - Each bank keeps 16 frames of its own busy and drained bits per link
        and compares a returned frame with the entry one configured round
        trip back, with one frame of tolerance on either side.
-     - reconcile
+     - review (link 0 idle at readout 100, then one and three accepts, at round
+       trips of 3 and 15 frames, no mismatch) and reconcile (every link at
+       readouts 8 to 29 agreeing at 3 and 15 frames, then phantom, stale,
+       faster and slower front ends, each counted on its own links). The
+       testbench's front end adds 3 frames, so a round trip of 1 or 2 is run
+       only in the bank unit testbench (agreeing front end at 1 and 15 frames,
+       every rx phase).
    * - R2
      - Readout 100, accepts A and B. A drains, B waits in the SRAM, the
        occupancy is 1 with an empty head, and a rule of "refill when the
@@ -49,8 +66,12 @@ First review
      - Refill whenever a register is free and the occupancy is above the
        number of valid registers. Use ``now`` for an empty link and a signed
        difference for ``max(now, tail)``.
-     - review (drains to empty, then a push after more than 32,768 idle
-       cycles), bursts
+     - review (link 9 at readout 100 with a threshold of 4, bursts of two and
+       six accepts that drain to empty, then six more after 33,000 idle cycles,
+       admission checked against the exact model and the occupancy read back as
+       0) and bursts (links 5 and 36 in bursts to the threshold that drain to
+       empty). The bank unit testbench compares every head time in both cases
+       (readout 100 bursts, a push after 40,000 idle cycles).
    * - R3
      - Only link 7 enabled, readout 6. Its head drains at edge 4 of the next
        push and the refill address is latched at edge 5, but pair 3 is only
@@ -59,8 +80,14 @@ First review
      - A push lands in a register when the link has nothing older stored
        or in flight. A refill of the last push's slot is served from its
        held completion times, never from the SRAM.
-     - review (one link per pair at readouts 5 to 7), bursts (one link per
-       pair and link 47 alone)
+     - Bank unit testbench (each link alone at readouts 5 to 7, issues 4 to 7
+       cycles apart, held times loaded in pairs 1 to 3, every loaded time
+       compared with its model). At the top level bursts compares the ports
+       with the model while link 39, alone in pair 3 at readout 7, sets the
+       holds. review (links 1, 10, 20 and 31, one per pair, at readouts 5 to 7
+       after a hold) exercises the case, but the links stay far below the
+       threshold there, so a wrong time shows only through the mismatch
+       counters.
    * - R4
      - Eight links at readout 30 drain together and their refills spread
        over eight cycles. Between edges 3 and 4 of a push the slot has
@@ -68,8 +95,13 @@ First review
        + 1 names the wrong slot.
      - high
      - A fetch pointer per link.
-     - review (eight links at readout 30 after a hold, and the r4 vector
-       case)
+     - r4 vector case, run by review (bank 0 at readout 30 in lockstep, bank 1
+       with pairs split between 30 and 31, holds at the threshold, ports
+       compared with the reference model in every cycle), and the bank unit
+       testbench (eight links at readout 30 that drain together, every loaded
+       time compared). The review part with eight links at readout 30 after a
+       hold stays below the threshold and is checked only through the mismatch
+       counters.
    * - R5
      - Every link at readout 6, one accept per six cycles. Each push found
        the head still valid and went to the SRAM, so each link needed a
@@ -79,8 +111,13 @@ First review
      - Head and next registers, pair refills, refills on port 0 when it is
        idle, and a stated range of exact time. Outside the range a drain can
        only come late.
-     - workload, exact7, bursts, review (bursts after a hold at readouts 5
-       to 7)
+     - workload (every link at readout 6, one accept per six cycles, no hold,
+       ``throttle`` low, 6.00 cycles per accept), exact7 (every link at readout
+       7, holds checked against the exact model) and bursts (readouts 5 to 7
+       after a hold, ports compared with the reference model). The bank unit
+       testbench fails on any late drain (uniform readout 6, sustained readout
+       7). The review part with bursts after a hold at readouts 5 to 7 is
+       checked only through the mismatch counters.
    * - R6
      - At ss, 100 C, 1.60 V the lane flops' clock-to-Q is 0.5 to 0.8 ns and
        a clock inverter 0.04 to 0.19 ns. With an inverter for ``tx_fclk`` the
@@ -88,8 +125,11 @@ First review
      - high
      - Launch ``tx_fclk`` through flops and an XOR of the lanes' cell types
        on the lanes' leaf buffer, aimed at about -0.15 ns.
-     - per-lane skew report at both corners, sign-off port budget of the
-       request lanes
+     - ``make check-lanes`` at the slow and fast corners, -0.208 to +0.252 ns
+       and -0.044 to +0.101 ns against ±0.4 ns (final sign-off run, commit
+       212d16f). The sign-off's port budget of the request lanes is not met in
+       that run (setup -0.500 ns and hold -0.327 ns at the slow corner, *Final
+       sign-off*) and is listed in ``signoff/pending``.
    * - R7
      - Margin 4, link 0 at 59, two accepts queued after a hold. A is admitted
        at edge 2, the occupancy reaches 60 at edge 4 and the flag is set at
@@ -97,9 +137,12 @@ First review
        admitted at edge 6 on the old flag and the link reaches 61.
      - medium
      - The decision register is the far end of the flag wires.
-     - review (link 0 held at 60 events, and the r7 vector case), and the
-       front-end emulator's check, in every run with exact checks, that no
-       link holds more than 64 - margin events
+     - review (margin 4, link 0 at readout 400 fills to 60 while the queue
+       backs up behind the hold, its peak checked at 60 in the front end and in
+       the testbench's model, and the r7 vector case), and the datapath unit
+       testbench (a flag raised at edge 5 holds the second word at edge 6).
+       Every run with exact checks also fails when an enabled link holds more
+       than 64 - margin events, in the front end or in the model.
    * - R8
      - The frame FIFO is empty with both pointers at 5 and ``rx_rst_n``
        pulses alone. The core then sees a write pointer of 0 and reads three
@@ -110,8 +153,16 @@ First review
      - Both sides of each crossing are reset when either domain is,
        synchronized into each side separately, and every reset has a
        minimum length.
-     - resets, reset_random, review (receive reset with the FIFO pointers
-       at five, ring reset after an odd number of transfers)
+     - resets (each reset alone in traffic, all three together, receive and
+       core resets 0 to 11 cycles after a frame, ring resets 0 to 13 ring
+       cycles and core resets 0 to 38 core cycles, every second one, after the
+       last byte of a ring write, an accept in the first cycle after a core
+       reset, a ring access in the first ring cycle after a ring reset, a frame
+       at the third ``rx_fclk`` edge after a receive reset), reset_random (the
+       three resets from random inputs, three trials) and review (receive reset
+       alone with the FIFO pointers at 5, ring reset after an odd number of
+       transfers), all at 200 ns. The receiver unit testbench moves receive and
+       core resets across a FIFO write in quarter periods.
    * - R9
      - 12 lanes x 4 cycles x 2 edges carry exactly 96 bits, 48 links. A
        count below the estimate would move ``LINKS`` to 56, which needs a
@@ -127,7 +178,11 @@ First review
      - medium
      - Stack them up the west edge from the southwest corner, with bank 3
        above them and the accept pins above bank 3.
-     - floorplan check in CI, ``core_clk`` insertion report
+     - floorplan check in CI (history pair stacked up the west edge from the
+       southwest corner, bank 3 above it, south pins east of the pair,
+       ``core_clk`` at the logic's centroid) and ``make check-clock-tree``
+       (``core_clk`` insertion 3.169 ns against 3.5 ns, final sign-off run,
+       commit 212d16f)
 
 Second review
 =============
@@ -150,7 +205,12 @@ Second review
      - A signed done balance per link, compared each dispatch. The full flag
        counts max(0, -balance) (F4), and a fall of the balance that reaches
        the threshold loads the flag at its own edge (F11).
-     - review (slower front end), reconcile (slower front end)
+     - review (link 12 with its front end at readout 40 against 20 in the
+       model, where the balance must turn negative, an accept be held, a
+       mismatch be counted and the front end stay within two events of the
+       threshold) and reconcile (links 28 and 38, balance negative and a
+       mismatch counted). The bank unit testbench compares the flag with its
+       model every cycle (drains with no done).
    * - S2
      - A "not busy" frame clears the whole model, including the events issued
        during the round trip, which the front end had not yet seen. Those
@@ -159,8 +219,11 @@ Second review
      - Each bank records a push bit per frame period. A "not busy"
        correction marks for forced drain only the events issued before the
        observed frame (from entry *r* + 1 on, F9).
-     - reconcile (front end loses its events), review (stale kill with a
-       new event in flight)
+     - review (link 27 loses its events while a new accept is in flight, and
+       the new event is kept, with two mismatches) and reconcile (link 17 loses
+       its events, occupancy and balance 0, a mismatch counted). The bank unit
+       testbench compares the kill count every cycle (stale events, stale kill
+       window).
    * - S3
      - Each done correction drains an event but leaves ``tail`` where it
        was. Pushes keep adding readouts, so ``tail`` - ``now`` grows past
@@ -168,7 +231,11 @@ Second review
      - medium
      - A forced drain subtracts the link's readout from ``tail``, and the
        readout of an enabled link cannot change (F8).
-     - review (faster front end, then agreement from the corrected tail)
+     - review (link 30 with its front end at readout 60 against 200, where
+       forced drains empty the model and four later accepts must agree with no
+       mismatch, which fails if ``tail`` was not pulled back). ``tail`` -
+       ``now`` stays far below 2^15 in that run. The readout lock that keeps it
+       there is covered under F8.
    * - S4
      - A reset of one domain clears flops of another domain asynchronously
        while that domain's clock runs, which can leave them metastable or
@@ -176,7 +243,8 @@ Second review
      - high
      - A foreign reset reaches a crossing only through a two-flop
        synchronizer. Each side blocks and clears synchronously (F6).
-     - resets, reset_random, and the sign-off crossing check
+     - sign-off crossing check (7 of 7, final sign-off run, commit 212d16f),
+       resets and reset_random. The simulations do not model metastability.
    * - S5
      - Link with one event in the head, a refill in flight for the next and
        a new push. The push finds a free register and enters it, ahead of
@@ -184,7 +252,11 @@ Second review
      - high
      - A push lands in a register only when the link has no event stored or
        in flight.
-     - review (a push that meets a refill in flight), bursts
+     - Bank unit testbench (the order of every drained event compared with its
+       model in every test, single links at readouts 5 to 7 and sustained
+       readout 7 among them). review (link 22 at readout 24, a second burst 24
+       to 35 cycles after the first) exercises the case, but a wrong order
+       shows there only through the mismatch counters. bursts exercises it too.
    * - S6
      - An extra done lasts one frame. A persistence of 2 frames never sees
        it twice in a row, so the default setting never corrects a front end
@@ -192,7 +264,11 @@ Second review
      - medium
      - The done balance accumulates across frames and adds a forced drain
        when it reaches the persistence.
-     - review (faster front end), reconcile (faster front end)
+     - review (link 30 with its front end at readout 60 against 200, where
+       forced drains must empty the model and a mismatch be counted) and
+       reconcile (links 26 and 31 at 40 against 80: occupancy 0 and a mismatch
+       counted). The bank unit testbench compares balance and kill count every
+       cycle (done with nothing drained).
 
 Review of the changed plan
 ==========================
