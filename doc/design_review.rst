@@ -294,10 +294,11 @@ Review of the changed plan
      - The balance runs through the blanking. A phantom added with a
        negative balance adds one to it. An agreed idle frame (not busy, no
        done, no drained period pending, idle window) clears it.
-     - not covered: review and reconcile (slower front ends) check only a
-       negative balance and a mismatch. Model self-test (slow front end,
-       phantoms of a busy front end) and bank unit testbench (slow front
-       end) check it.
+     - Bank unit testbench (front end slower than the model, with the balance
+       at 0 and the flag clear once both sides are idle, and the balance
+       compared with its model every cycle). The model self-test checks the
+       rule. Not covered at the top level, where review and reconcile (slower
+       front ends) check only a negative balance and a mismatch.
    * - F2
      - Two stray events in the front end, each busy for one frame, below the
        persistence: the balance ends at +2 on an empty link. Every later
@@ -308,10 +309,13 @@ Review of the changed plan
      - Each drained period becomes pending when it reaches entry *r* and is
        taken by exactly one dispatch (up to three pending). An agreed idle
        frame clears the balance.
-     - review (faster front end, then agreement with no mismatch). Strays
-       and slipping dispatches not covered: the testbench sends frames at
-       the core rate. Model self-test (stray events, dispatches every 3, 4
-       and 5 cycles and in pairs) and bank unit testbench check them.
+     - Bank unit testbench (stray events in the front end, and dispatches every
+       5, 3 and 2 cycles and in back-to-back pairs, with no mismatch and the
+       balance back at 0) and review (faster front end, then agreement). The
+       model self-test checks the rule. The top-level testbench runs
+       ``rx_fclk`` at the ``core_clk`` frequency, so its dispatches never slip,
+       and its only stray events (phantoms in reconcile) last far longer than
+       the persistence.
    * - F3
      - With one refill in flight per link, a link loads at most one event
        every 4 + *w* cycles, so exact time needs *R* >= 4 + *w*, not
@@ -324,10 +328,12 @@ Review of the changed plan
        order: readout up to the issue spacing, lockstep pairs or one link
        per pair from 7 (*w*\ :sub:`max` 3), any mix from 15
        (*w*\ :sub:`max` 7). Outside it a drain only comes late.
-     - workload, exact7, bursts, review (R3 and R5 parts at readouts 5 to
-       7). Model self-test (the bank's order from 7 and from 15, and late
-       from 8 to 10), and every vector case is checked under the bank's
-       order.
+     - workload, exact7 and bursts check exact time at the ports for readouts 5
+       to 7, in lockstep and with one link per pair. The bank unit testbench
+       fails on any late drain (uniform readout 6, single links at 5 to 7,
+       eight links at 30, sustained readout 7). Any mix from 15, and the late
+       drains of mixes from 8 to 10, are checked only in the model self-test,
+       under the bank's order, and not in the RTL.
    * - F4
      - Margin 0, link at 63 with balance -1. The decision at *d* issues, a
        dispatch between *d* and *d* + 2 takes the balance to -2, and the
@@ -335,9 +341,10 @@ Review of the changed plan
      - medium
      - The flag counts max(0, -balance), one step ahead of the counted
        excess.
-     - not covered: review allows two events over the threshold. Model
-       self-test (front end without dones) and bank unit testbench (excess
-       step at margin 0) check it.
+     - Bank unit testbench (excess step at the threshold, margin 0 and no done,
+       where occupancy plus max(0, -balance - 1) must never pass 64). The model
+       self-test checks the rule. Not covered at the top level, where review
+       (slower front end) allows two events over the threshold.
    * - F5
      - A link disabled and enabled again 10 us later, while its front end
        still holds 58 events. The model starts empty, the busy bits agree
@@ -347,9 +354,11 @@ Review of the changed plan
      - A newly enabled link holds its bank's flag from the edge of the
        enable until a dispatched frame reports it not busy. The testbench
        and the integration must run busy-return frames.
-     - review (a newly enabled link with no frames, then with frames that
-       say busy), the vector runs (links confirmed by idle frames before
-       the first record), model self-test and bank unit testbench
+     - review (link 5 enabled with no frames, then with frames that say busy,
+       holds both waiting accepts, and issues them once an idle frame arrives)
+       and the bank unit testbench (a link enabled, then disabled and enabled
+       again while its frames say busy). The vector runs confirm their links by
+       idle frames before the first record.
    * - F6
      - Ring reset alone with the core side watching the ``ring_rst_n`` pin:
        the core unblocks 12.5 to 37.5 ns after the pin rises, still sees
@@ -381,17 +390,19 @@ Review of the changed plan
        registered at the bank. A match in pairs 1 to 3 loads the held time
        at the next edge with no read, and every other slot is read from the
        SRAM, where it is written by then.
-     - bursts, review (one link per pair at readouts 5 to 7 after a hold)
-       exercise the window, but no run forces the exact alignment. The bank
-       unit testbench checks every loaded time.
+     - Bank unit testbench (each link alone at readouts 5 to 7 with issues 4 to
+       7 cycles apart, held times loaded in pairs 1 to 3, every loaded time
+       compared with its model). No run is shown to hit the exact alignment of
+       the case. bursts and review exercise the window at the top level.
    * - F8
      - Readout 511, then 1, a stale kill, then 511 and five pushes: forced
        drains pull ``tail`` back by the current readout, and ``tail`` -
        ``now`` reaches 32,800, past 2^15.
      - low
      - Only a disabled link takes a readout write.
-     - ring (a readout write to an enabled link is echoed and ignored),
-       model self-test and bank unit testbench (ring read-back)
+     - ring (a readout write to an enabled link of each bank is echoed and
+       ignored) and the bank unit testbench (readout writes to enabled links,
+       then exact drains and the value read back)
    * - F9
      - The stale kill counted from entry *r*, while the busy check
        tolerates one entry either side. A push in the period of entry *r*
@@ -399,10 +410,11 @@ Review of the changed plan
        cycles after it.
      - low
      - The kill keeps every push applied after the close of entry *r* + 1.
-     - review (stale kill with a new event in flight) keeps an event issued
-       while the idle frames are on their way, but does not force the period
-       of entry *r*. Model self-test and bank unit testbench (stale window)
-       check that case.
+     - Bank unit testbench (idle frames from 0 to 5 cycles after a push, with
+       one stale kill and an occupancy of 1). The model self-test checks the
+       rule. review (stale kill with a new event in flight) keeps an event
+       issued while the idle frames are on their way, but does not force the
+       period of entry *r*.
    * - F10
      - An enable write in the cycle of a push: the push registered at *w*
        was formed from the enables before *w*, so the request frame and the
@@ -410,9 +422,9 @@ Review of the changed plan
      - low
      - The push register takes the mask after the write, which drives the
        request frame and every bank alike.
-     - not covered: the testbench cannot place a ring write on a chosen
-       edge. Bank unit testbench (enable writes 0 to 5 cycles after an
-       accept) checks it.
+     - Bank unit testbench (enable and disable writes 0 to 5 cycles after an
+       accept, push mask compared with its model every cycle). Not covered at
+       the top level, which cannot place a ring write on a chosen edge.
    * - F11
      - The flag was loaded high at every phantom and excess step, also far
        below the threshold, so an accept was held that the requirements
@@ -421,34 +433,42 @@ Review of the changed plan
      - A phantom or a fall of the balance loads the flag at its own edge
        only when occupancy + phantom + max(0, -new balance) reaches the
        threshold.
-     - not covered: reconcile offers no accepts during its phantom. Model
-       self-test and bank unit testbench (phantom event) check it.
+     - Bank unit testbench (phantom event far below the threshold, with no flag
+       cycle). The model self-test checks the rule. Not covered at the top
+       level, where reconcile offers no accepts during its phantom.
    * - F12
      - The identity 0x5252_0030 OR ``LINKS`` reads 0x5252_0038 at 40 links,
        which names no size.
      - low
      - The identity is 0x5252_0000 OR ``LINKS``, 0x5252_0028.
-     - ring, resets, reset_random
+     - ring, resets and reset_random. Every run reads the identity after its
+       first reset and fails on any value but 0x5252_0028 or 0x5252_0030.
    * - F13
      - Nothing said that the error counts live in the ``rx_fclk`` domain and
        survive a core reset alone.
      - low
      - Stated, with the registers reading 0 until the next FIFO word.
-     - not covered
+     - Receiver unit testbench (a core reset alone with no frame on the lanes,
+       after which the error counts read their old values within 40 core
+       cycles, and a receive reset, after which they read 0). That the
+       registers read 0 until the next FIFO word is not checked.
    * - F14
      - A disable while a refill is in flight: the fate of the in-flight bit
        and its load was not stated.
      - low
      - The disable clears the bit and cancels the load at every stage of
        both read pipelines.
-     - not covered
+     - Not covered, because no run disables a link while its refill is in
+       flight.
    * - F15
      - A margin write of 0x40, clamped after truncation to six bits, would
        store 0.
      - low
      - The limit compares all 32 written bits.
-     - not covered by the testbench, whose values clamp alike either way.
-       The datapath unit testbench writes 0x8000_0003 and reads 60.
+     - Datapath unit testbench (a margin write of 0x8000_0003 reads 60). Not
+       covered by the top-level testbench, whose margin values clamp alike
+       either way. ring writes a round trip of 16 and a persistence of 0x100,
+       which a truncating compare would store as 1.
    * - F16
      - After a scan shift the two toggles that launch ``tx_fclk`` can hold
        any values, and a falling toggle that loads its own inverse keeps the
@@ -456,7 +476,11 @@ Review of the changed plan
      - low
      - The falling toggle loads the inverse of the rising one, so the
        polarity is right after the first falling edge.
-     - not covered
+     - Datapath unit testbench (a reset released in scan mode just before a
+       rising edge leaves the polarity wrong until the next falling edge, and
+       ``tx_fclk`` must then rise at each of the next eight falling edges). No
+       run shifts arbitrary values into the toggles, and the scan shift
+       simulation does not look at ``tx_fclk``.
    * - F17
      - The plan gave about 7,000 flops on ``core_clk``. The design needs
        9,000 to 10,000, which the clock tree and power estimates use.
@@ -464,14 +488,17 @@ Review of the changed plan
      - The specification gives 9,607 registers at the first synthesis at
        40 links and 9,817 with the reviewed bank, and the split by clock.
      - *First synthesis and the number of links*, *Trial placement at 40
-       links*
+       links*, and the final sign-off run's count of 9,960 flops and 283 clock
+       gates (specification, *Cells and registers*)
    * - F18
      - The history memories were given as x 40 to 723, 683.0 um for a
        683.1 um macro, and a channel of 59.96 um, under the 60 um rule.
      - low
      - The floorplan table gives the flow's coordinates to 0.01 um, with
        channels of 64.80 and 66.46 um.
-     - floorplan check in CI
+     - Not covered by the floorplan check in CI, which fails only SRAMs less
+       than 59.5 um apart, so the 59.96 um of the case would pass it. The
+       channels of the final sign-off run's placement are 64.80 and 66.46 um.
 
 Found while writing the specification
 =====================================
@@ -492,8 +519,9 @@ Found while writing the specification
      - medium
      - A done kill is added only while the link holds more events than
        pending forced drains (but see W3).
-     - reconcile (faster front end), bank unit testbench (done with nothing
-       drained)
+     - Bank unit testbench (dones on a busy link raise the balance to 127, kill
+       count compared with its model every cycle). reconcile (faster front end)
+       exercises the case but does not check the kill count.
    * - W2
      - An excess step applied at the decision edge or in the two edges after
        it is not seen by that decision. Occupancy plus excess can then pass
@@ -510,5 +538,6 @@ Found while writing the specification
      - medium
      - The done kill compares with the occupancy after that edge's drain,
        as the stale kill does.
-     - bank unit testbench (done kill near the drain edge, offsets 12 to
-       35); no top-level run forces the edge
+     - Bank unit testbench (done kill near the drain edge at persistence 1,
+       offsets 12 to 35, kill count and occupancy compared with its model every
+       cycle). No top-level run forces the edge.
