@@ -49,7 +49,7 @@ RCX_typical := $(RCX_RULES).nom.calibre
 RCX_fast := $(RCX_RULES).min.calibre
 
 .PHONY: cts grt route eco final handoff signoff signoff-checks so-between \
-  check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan
+  check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan report-cells
 
 # CLOCK TREE
 $(STAMPS)/cts.sha: $(PLACE_DIR)/$(TOP).def FORCE
@@ -179,6 +179,17 @@ check-utilization: $(FINAL_DEF)
 	RRS_STAGE=start RRS_DB=$(FLOORPLAN_DIR)/$(TOP).odb RRS_REPORT=$(REPORT_DIR)/utilization.rpt \
 	  $(LAYOUT_EXE) -exit scripts/utilization.tcl > $(REPORT_DIR)/utilization_start.log 2>&1; \
 	  status=$$?; cat $(REPORT_DIR)/utilization.rpt; exit $$status
+
+# CELLS BY UNIT
+# The specification's size table: cells of the placed and the routed database by unit.
+report-cells: $(FINAL_DEF)
+	@mkdir -p $(REPORT_DIR)
+	RRS_DB=$(PLACE_DIR)/$(TOP).odb RRS_NETLIST=$(REPORT_DIR)/cells_placed.txt \
+	  $(call run_layout,scripts/cell_netlist.tcl,$(REPORT_DIR)/cells_placed.log)
+	RRS_DB=$(FINAL_ODB) RRS_NETLIST=$(REPORT_DIR)/cells_routed.txt \
+	  $(call run_layout,scripts/cell_netlist.tcl,$(REPORT_DIR)/cells_routed.log)
+	$(PYTHON) scripts/cell_count.py placed=$(REPORT_DIR)/cells_placed.txt routed=$(REPORT_DIR)/cells_routed.txt \
+	  > $(REPORT_DIR)/cells.rpt; status=$$?; cat $(REPORT_DIR)/cells.rpt; exit $$status
 
 # SIMULATIONS OF THE FINAL NETLIST
 $(SIM_DIR)/reset.f: $(HANDOFF_DIR)/$(TOP).v sim/reset_tb.sv
