@@ -1073,8 +1073,8 @@ The routed design of the final sign-off run (commit 212d16f, *Final
 sign-off*) holds 55,608 placed cells, 71 % above the plan at 40 links. Its
 synthesis counted 45,644 cells and its placement 54,997. Every count in this
 section leaves out the 37,561 tap cells and the 289,060 fill cells, and
-counts the 28 antenna diodes. The counts were read from that run's placed
-and routed databases.
+counts the 28 antenna diodes. ``make report-cells`` reads them from that
+run's placed and routed databases.
 
 Synthesis is flat, so only registers, clock gates, tie cells and the cells
 instantiated in the RTL keep the hierarchy in their names. We give every other
@@ -1099,6 +1099,11 @@ four parts:
 - the ring node and link configuration, with the bank's ring node, enable
   mask and readout times.
 
+The parts of a bank share much more logic than the units do. In the routed
+design 10,768 logic cells drive registers of more than one part, and they
+are shared evenly between those parts too. The split of a bank is therefore
+rough, while the bank totals are not affected.
+
 .. list-table::
    :header-rows: 1
    :widths: 46 14 14 13 13
@@ -1115,16 +1120,16 @@ four parts:
      - 120
    * - banks, SRAM side
      - 6,782
-     - 6,778
+     - 6,777
      - 1,350
      - 15
    * - banks, reconciliation and frame history
      - 13,642
-     - 13,667
+     - 13,668
      - 2,795
      - 50
    * - banks, ring node and link configuration
-     - 2,021
+     - 2,022
      - 2,018
      - 638
      - 45
@@ -1139,7 +1144,7 @@ four parts:
      - 633
      - 4
    * - accept queue and throttle
-     - 1,058
+     - 1,057
      - 1,057
      - 377
      - 3
@@ -1219,10 +1224,10 @@ five. Against the plan, the routed design compares as follows.
 The estimate went wrong in two places.
 
 - The banks. The plan gave a bank 4,400 cells, but its link model and SRAM
-  side alone take 4,450. Each link keeps three 16-bit times (384 flops a bank)
-  with their valid bits, its own push and correction adder and its drain
-  compares. The reconciliation and frame history then add 2,730 cells and
-  559 flops a bank. The plan counted the history lines but not the done
+  side alone take about 4,450. Each link keeps three 16-bit times (384 flops
+  a bank) with their valid bits, its own push and correction adder and its
+  drain compares. The reconciliation and frame history then add about 2,730
+  cells and exactly 559 flops a bank. The plan counted the history lines but not the done
   balance, forced drains, pending periods, blanking and round-trip restart
   that the reviews added (design review, S1, S2, S6, F1 and F2).
 - Repair. The placer's timing-driven repair added buffers and inverters for
