@@ -128,6 +128,7 @@ def count(path):
     gates = collections.Counter()
     shared = collections.Counter()
     unplaced = 0
+    repair_in_banks = 0.0
     for name, kind in kinds.items():
         master = cells[name][0]
         if kind == "named":
@@ -148,13 +149,17 @@ def count(path):
                 shares[row] += 1.0 / len(labels)
         elif kind != "macro":
             shares[kind] += 1
+        if kind == "repair buffers and inverters":
+            labels = reach(name, outputs, loads, forward) or reach(name, inputs, drivers, backward)
+            if labels:
+                repair_in_banks += sum(row.startswith("banks") for row, _ in labels) / len(labels)
 
     # Shared cells are split evenly, and the rows rounded so that they add up.
     whole = {row: int(value) for row, value in shares.items()}
     short = round(sum(shares.values())) - sum(whole.values())
     for row in sorted(shares, key=lambda row: whole[row] - shares[row])[:short]:
         whole[row] += 1
-    return whole, flops, gates, shared, unplaced, skipped
+    return whole, flops, gates, shared, unplaced, skipped, round(repair_in_banks)
 
 
 def main():
@@ -174,6 +179,8 @@ def main():
     for (stage, _), result in zip(stages, results):
         print(f"{stage}: {result[3]['units']:,} logic cells shared between units and {result[3]['parts']:,} between "
               f"the parts of a bank, split evenly, {result[5]:,} taps and fill left out")
+        print(f"{stage}: {result[6]:,} of {result[0]['repair buffers and inverters']:,} repair cells in the fan-out "
+              f"of the banks")
 
     # A logic cell that reaches no unit either way is a fault of the name rules.
     failed = [stage for (stage, _), result in zip(stages, results) if result[4]]
