@@ -1227,24 +1227,28 @@ The estimate went wrong in two places.
   side alone take about 4,450. Each link keeps three 16-bit times (384 flops
   a bank) with their valid bits, its own push and correction adder and its
   drain compares. The reconciliation and frame history then add about 2,730
-  cells and exactly 559 flops a bank. The plan counted the history lines but not the done
-  balance, forced drains, pending periods, blanking and round-trip restart
-  that the reviews added (design review, S1, S2, S6, F1 and F2).
+  cells and exactly 559 flops a bank. The plan counted the history lines but
+  not the done balance, forced drains, pending periods, blanking and
+  round-trip restart that the reviews added (design review, S1, S2, S6, F1
+  and F2).
 - Repair. The placer's timing-driven repair added buffers and inverters for
   slew, load and fanout at the slow corner, 9.4 % of the cell area in its
   first pass. After placement 9,690 of them stand, and 9,217 after routing,
-  against 3,500 planned for scan, tree and repair together. About 79 % lie in
-  the fan-out of the banks, in proportion to their logic. Scan adds no
-  cells, since mux-D flops are swapped in for plain ones, and the clock tree
-  takes 1,008.
+  against 3,500 planned for scan, tree and repair together. Of the routed
+  ones, 7,292 (79 %) lie in the fan-out of the banks, which hold 84 % of the
+  logic. Scan adds no cells, since mux-D flops are swapped in for plain ones,
+  and the clock tree takes 1,008.
 
-The receiver and reconciliation came out 960 cells above their estimate,
-mostly in the 40 mismatch counters of 16 bits (640 flops, each behind its own
-clock gate), and the small units 550 below theirs. The plan also gave about
-7,700 flops, where the design holds 9,960, 7,283 of them in the banks. The
-first synthesis at 40 links had counted 42,116 cells and 9,607 registers,
-before the review of the reconciliation added logic to every link. These
-counts are reported as they are, not padded or trimmed to the plan.
+The receiver and reconciliation came out 960 cells above their estimate, and
+the small units 550 below theirs. Most of the 1,056 flops of
+``rrs_reconcile`` are its 40 mismatch counters of 16 bits (640 flops, each
+counter behind its own clock gate) and its three ring nodes (153 flops).
+
+The plan also gave about 7,700 flops, where the design holds 9,960, 7,283 of
+them in the banks. The first synthesis at 40 links had counted 42,116 cells
+and 9,607 registers, before the review of the reconciliation added logic to
+every link. These counts are reported as they are, not padded or trimmed to
+the plan.
 
 Outline and utilization
 -----------------------
