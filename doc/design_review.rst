@@ -50,13 +50,13 @@ First review
      - Each bank keeps 16 frames of its own busy and drained bits per link
        and compares a returned frame with the entry one configured round
        trip back, with one frame of tolerance on either side.
-     - review (link 0 idle at readout 100, then one and three accepts, at round
-       trips of 3 and 15 frames, no mismatch) and reconcile (every link at
-       readouts 8 to 29 agreeing at 3 and 15 frames, then phantom, stale,
-       faster and slower front ends, each counted on its own links). The
-       testbench's front end adds 3 frames, so a round trip of 1 or 2 is run
-       only in the bank unit testbench (agreeing front end at 1 and 15 frames,
-       every rx phase).
+     - review (link 0 idle at readout 100, one accept and then three at a round
+       trip of 3 frames, three at 15 frames, with no mismatch) and reconcile
+       (every link at readouts 8 to 29 agreeing at 3 and 15 frames, then
+       phantom, stale, faster and slower front ends, each counted on its own
+       links). The testbench's front end adds 3 frames, so a round trip of 1 or
+       2 is run only in the bank unit testbench (agreeing front end at 1 and 15
+       frames, in each of the four frame phases).
    * - R2
      - Readout 100, accepts A and B. A drains, B waits in the SRAM, the
        occupancy is 1 with an empty head, and a rule of "refill when the
@@ -266,9 +266,9 @@ Second review
        when it reaches the persistence.
      - review (link 30 with its front end at readout 60 against 200, where
        forced drains must empty the model and a mismatch be counted) and
-       reconcile (links 26 and 31 at 40 against 80: occupancy 0 and a mismatch
-       counted). The bank unit testbench compares balance and kill count every
-       cycle (done with nothing drained).
+       reconcile (links 26 and 31 at 40 against 80, with occupancy 0 and a
+       mismatch counted). The bank unit testbench compares balance and kill
+       count every cycle (done with nothing drained).
 
 Review of the changed plan
 ==========================
