@@ -11,12 +11,23 @@ more, independently of the first two, and the faults F1 to F18 are its
 result. Writing the specification turned up W1 to W3.
 
 Every fault is fixed in the design, or the reason for none is given, and the
-specification describes the design as built. The cover column names the runs
-of the top-level testbench by their ``+test`` name, the model's self-test
-(``python3 model/test_model.py``), or the layout or flow report that
-exercises the failing case. Where no testbench run does, the column says
-"not covered" and names the unit testbench or model test that checks it, if
-any. The bank's unit testbench is not run by ``make``.
+specification describes the design as built. The cover column names what
+checks the failing case in the design:
+
+- runs of the top-level testbench, by their ``+test`` name,
+- the unit testbenches of the bank, the receiver and the datapath, which
+  ``make unit`` and CI run, by the case that they run,
+- layout checks and the sign-off, by their make target or run.
+
+The top-level testbench sees only the ports and registers. A wrong completion
+time shows there when it moves a hold, or through the mismatch counters
+against the testbench's front end, which tolerate one frame. The model's
+self-test (``python3 model/test_model.py``) checks a rule in the reference
+model, not the RTL, so it is named only beside a check of the design. A run
+that reaches a case without a check that would fail on it is said to exercise
+it. A case that nothing checks in the design is marked not covered, with the
+reason. All ten testbench runs and the four unit testbenches pass at commit
+989612a.
 
 First review
 ============
@@ -39,7 +50,13 @@ First review
      - Each bank keeps 16 frames of its own busy and drained bits per link
        and compares a returned frame with the entry one configured round
        trip back, with one frame of tolerance on either side.
-     - reconcile
+     - review (link 0 idle at readout 100, one accept and then three at a round
+       trip of 3 frames, three at 15 frames, with no mismatch) and reconcile
+       (every link at readouts 8 to 29 agreeing at 3 and 15 frames, then
+       phantom, stale, faster and slower front ends, each counted on its own
+       links). The testbench's front end adds 3 frames, so a round trip of 1 or
+       2 is run only in the bank unit testbench (agreeing front end at 1 and 15
+       frames, in each of the four frame phases).
    * - R2
      - Readout 100, accepts A and B. A drains, B waits in the SRAM, the
        occupancy is 1 with an empty head, and a rule of "refill when the
@@ -49,8 +66,12 @@ First review
      - Refill whenever a register is free and the occupancy is above the
        number of valid registers. Use ``now`` for an empty link and a signed
        difference for ``max(now, tail)``.
-     - review (drains to empty, then a push after more than 32,768 idle
-       cycles), bursts
+     - review (link 9 at readout 100 with a threshold of 4, bursts of two and
+       six accepts that drain to empty, then six more after 33,000 idle cycles,
+       admission checked against the exact model and the occupancy read back as
+       0) and bursts (links 5 and 36 in bursts to the threshold that drain to
+       empty). The bank unit testbench compares every head time in both cases
+       (readout 100 bursts, a push after 40,000 idle cycles).
    * - R3
      - Only link 7 enabled, readout 6. Its head drains at edge 4 of the next
        push and the refill address is latched at edge 5, but pair 3 is only
@@ -59,8 +80,14 @@ First review
      - A push lands in a register when the link has nothing older stored
        or in flight. A refill of the last push's slot is served from its
        held completion times, never from the SRAM.
-     - review (one link per pair at readouts 5 to 7), bursts (one link per
-       pair and link 47 alone)
+     - Bank unit testbench (each link alone at readouts 5 to 7, issues 4 to 7
+       cycles apart, held times loaded in pairs 1 to 3, every loaded time
+       compared with its model). At the top level bursts compares the ports
+       with the model while link 39, alone in pair 3 at readout 7, sets the
+       holds. review (links 1, 10, 20 and 31, one per pair, at readouts 5 to 7
+       after a hold) exercises the case, but the links stay far below the
+       threshold there, so a wrong time shows only through the mismatch
+       counters.
    * - R4
      - Eight links at readout 30 drain together and their refills spread
        over eight cycles. Between edges 3 and 4 of a push the slot has
@@ -68,8 +95,13 @@ First review
        + 1 names the wrong slot.
      - high
      - A fetch pointer per link.
-     - review (eight links at readout 30 after a hold, and the r4 vector
-       case)
+     - r4 vector case, run by review (bank 0 at readout 30 in lockstep, bank 1
+       with pairs split between 30 and 31, holds at the threshold, ports
+       compared with the reference model in every cycle), and the bank unit
+       testbench (eight links at readout 30 that drain together, every loaded
+       time compared). The review part with eight links at readout 30 after a
+       hold stays below the threshold and is checked only through the mismatch
+       counters.
    * - R5
      - Every link at readout 6, one accept per six cycles. Each push found
        the head still valid and went to the SRAM, so each link needed a
@@ -79,8 +111,13 @@ First review
      - Head and next registers, pair refills, refills on port 0 when it is
        idle, and a stated range of exact time. Outside the range a drain can
        only come late.
-     - workload, exact7, bursts, review (bursts after a hold at readouts 5
-       to 7)
+     - workload (every link at readout 6, one accept per six cycles, no hold,
+       ``throttle`` low, 6.00 cycles per accept), exact7 (every link at readout
+       7, holds checked against the exact model) and bursts (readouts 5 to 7
+       after a hold, ports compared with the reference model). The bank unit
+       testbench fails on any late drain (uniform readout 6, sustained readout
+       7). The review part with bursts after a hold at readouts 5 to 7 is
+       checked only through the mismatch counters.
    * - R6
      - At ss, 100 C, 1.60 V the lane flops' clock-to-Q is 0.5 to 0.8 ns and
        a clock inverter 0.04 to 0.19 ns. With an inverter for ``tx_fclk`` the
@@ -88,8 +125,11 @@ First review
      - high
      - Launch ``tx_fclk`` through flops and an XOR of the lanes' cell types
        on the lanes' leaf buffer, aimed at about -0.15 ns.
-     - per-lane skew report at both corners, sign-off port budget of the
-       request lanes
+     - ``make check-lanes`` at the slow and fast corners, -0.208 to +0.252 ns
+       and -0.044 to +0.101 ns against ±0.4 ns (final sign-off run, commit
+       212d16f). The sign-off's port budget of the request lanes is not met in
+       that run (setup -0.500 ns and hold -0.327 ns at the slow corner, *Final
+       sign-off*) and is listed in ``signoff/pending``.
    * - R7
      - Margin 4, link 0 at 59, two accepts queued after a hold. A is admitted
        at edge 2, the occupancy reaches 60 at edge 4 and the flag is set at
@@ -97,9 +137,12 @@ First review
        admitted at edge 6 on the old flag and the link reaches 61.
      - medium
      - The decision register is the far end of the flag wires.
-     - review (link 0 held at 60 events, and the r7 vector case), and the
-       front-end emulator's check, in every run with exact checks, that no
-       link holds more than 64 - margin events
+     - review (margin 4, link 0 at readout 400 fills to 60 while the queue
+       backs up behind the hold, its peak checked at 60 in the front end and in
+       the testbench's model, and the r7 vector case), and the datapath unit
+       testbench (a flag raised at edge 5 holds the second word at edge 6).
+       Every run with exact checks also fails when an enabled link holds more
+       than 64 - margin events, in the front end or in the model.
    * - R8
      - The frame FIFO is empty with both pointers at 5 and ``rx_rst_n``
        pulses alone. The core then sees a write pointer of 0 and reads three
@@ -110,8 +153,16 @@ First review
      - Both sides of each crossing are reset when either domain is,
        synchronized into each side separately, and every reset has a
        minimum length.
-     - resets, reset_random, review (receive reset with the FIFO pointers
-       at five, ring reset after an odd number of transfers)
+     - resets (each reset alone in traffic, all three together, receive and
+       core resets 0 to 11 cycles after a frame, ring resets 0 to 13 ring
+       cycles and core resets 0 to 38 core cycles, every second one, after the
+       last byte of a ring write, an accept in the first cycle after a core
+       reset, a ring access in the first ring cycle after a ring reset, a frame
+       at the third ``rx_fclk`` edge after a receive reset), reset_random (the
+       three resets from random inputs, three trials) and review (receive reset
+       alone with the FIFO pointers at 5, ring reset after an odd number of
+       transfers), all at 200 ns. The receiver unit testbench moves receive and
+       core resets across a FIFO write in quarter periods.
    * - R9
      - 12 lanes x 4 cycles x 2 edges carry exactly 96 bits, 48 links. A
        count below the estimate would move ``LINKS`` to 56, which needs a
@@ -127,7 +178,11 @@ First review
      - medium
      - Stack them up the west edge from the southwest corner, with bank 3
        above them and the accept pins above bank 3.
-     - floorplan check in CI, ``core_clk`` insertion report
+     - floorplan check in CI (history pair stacked up the west edge from the
+       southwest corner, bank 3 above it, south pins east of the pair,
+       ``core_clk`` at the logic's centroid) and ``make check-clock-tree``
+       (``core_clk`` insertion 3.169 ns against 3.5 ns, final sign-off run,
+       commit 212d16f)
 
 Second review
 =============
@@ -150,7 +205,12 @@ Second review
      - A signed done balance per link, compared each dispatch. The full flag
        counts max(0, -balance) (F4), and a fall of the balance that reaches
        the threshold loads the flag at its own edge (F11).
-     - review (slower front end), reconcile (slower front end)
+     - review (link 12 with its front end at readout 40 against 20 in the
+       model, where the balance must turn negative, an accept be held, a
+       mismatch be counted and the front end stay within two events of the
+       threshold) and reconcile (links 28 and 38, balance negative and a
+       mismatch counted). The bank unit testbench compares the flag with its
+       model every cycle (drains with no done).
    * - S2
      - A "not busy" frame clears the whole model, including the events issued
        during the round trip, which the front end had not yet seen. Those
@@ -159,8 +219,11 @@ Second review
      - Each bank records a push bit per frame period. A "not busy"
        correction marks for forced drain only the events issued before the
        observed frame (from entry *r* + 1 on, F9).
-     - reconcile (front end loses its events), review (stale kill with a
-       new event in flight)
+     - review (link 27 loses its events while a new accept is in flight, and
+       the new event is kept, with two mismatches) and reconcile (link 17 loses
+       its events, occupancy and balance 0, a mismatch counted). The bank unit
+       testbench compares the kill count every cycle (stale events, stale kill
+       window).
    * - S3
      - Each done correction drains an event but leaves ``tail`` where it
        was. Pushes keep adding readouts, so ``tail`` - ``now`` grows past
@@ -168,7 +231,11 @@ Second review
      - medium
      - A forced drain subtracts the link's readout from ``tail``, and the
        readout of an enabled link cannot change (F8).
-     - review (faster front end, then agreement from the corrected tail)
+     - review (link 30 with its front end at readout 60 against 200, where
+       forced drains empty the model and four later accepts must agree with no
+       mismatch, which fails if ``tail`` was not pulled back). ``tail`` -
+       ``now`` stays far below 2^15 in that run. The readout lock that keeps it
+       there is covered under F8.
    * - S4
      - A reset of one domain clears flops of another domain asynchronously
        while that domain's clock runs, which can leave them metastable or
@@ -176,7 +243,8 @@ Second review
      - high
      - A foreign reset reaches a crossing only through a two-flop
        synchronizer. Each side blocks and clears synchronously (F6).
-     - resets, reset_random, and the sign-off crossing check
+     - sign-off crossing check (7 of 7, final sign-off run, commit 212d16f),
+       resets and reset_random. The simulations do not model metastability.
    * - S5
      - Link with one event in the head, a refill in flight for the next and
        a new push. The push finds a free register and enters it, ahead of
@@ -184,7 +252,11 @@ Second review
      - high
      - A push lands in a register only when the link has no event stored or
        in flight.
-     - review (a push that meets a refill in flight), bursts
+     - Bank unit testbench (the order of every drained event compared with its
+       model in every test, single links at readouts 5 to 7 and sustained
+       readout 7 among them). review (link 22 at readout 24, a second burst 24
+       to 35 cycles after the first) exercises the case, but a wrong order
+       shows there only through the mismatch counters. bursts exercises it too.
    * - S6
      - An extra done lasts one frame. A persistence of 2 frames never sees
        it twice in a row, so the default setting never corrects a front end
@@ -192,7 +264,11 @@ Second review
      - medium
      - The done balance accumulates across frames and adds a forced drain
        when it reaches the persistence.
-     - review (faster front end), reconcile (faster front end)
+     - review (link 30 with its front end at readout 60 against 200, where
+       forced drains must empty the model and a mismatch be counted) and
+       reconcile (links 26 and 31 at 40 against 80, with occupancy 0 and a
+       mismatch counted). The bank unit testbench compares balance and kill
+       count every cycle (done with nothing drained).
 
 Review of the changed plan
 ==========================
@@ -218,10 +294,11 @@ Review of the changed plan
      - The balance runs through the blanking. A phantom added with a
        negative balance adds one to it. An agreed idle frame (not busy, no
        done, no drained period pending, idle window) clears it.
-     - not covered: review and reconcile (slower front ends) check only a
-       negative balance and a mismatch. Model self-test (slow front end,
-       phantoms of a busy front end) and bank unit testbench (slow front
-       end) check it.
+     - Bank unit testbench (front end slower than the model, with the balance
+       at 0 and the flag clear once both sides are idle, and the balance
+       compared with its model every cycle). The model self-test checks the
+       rule. Not covered at the top level, where review and reconcile (slower
+       front ends) check only a negative balance and a mismatch.
    * - F2
      - Two stray events in the front end, each busy for one frame, below the
        persistence: the balance ends at +2 on an empty link. Every later
@@ -232,10 +309,13 @@ Review of the changed plan
      - Each drained period becomes pending when it reaches entry *r* and is
        taken by exactly one dispatch (up to three pending). An agreed idle
        frame clears the balance.
-     - review (faster front end, then agreement with no mismatch). Strays
-       and slipping dispatches not covered: the testbench sends frames at
-       the core rate. Model self-test (stray events, dispatches every 3, 4
-       and 5 cycles and in pairs) and bank unit testbench check them.
+     - Bank unit testbench (stray events in the front end, and dispatches every
+       5, 3 and 2 cycles and in back-to-back pairs, with no mismatch and the
+       balance back at 0) and review (faster front end, then agreement). The
+       model self-test checks the rule. The top-level testbench runs
+       ``rx_fclk`` at the ``core_clk`` frequency, so its dispatches never slip,
+       and its only stray events (phantoms in reconcile) last far longer than
+       the persistence.
    * - F3
      - With one refill in flight per link, a link loads at most one event
        every 4 + *w* cycles, so exact time needs *R* >= 4 + *w*, not
@@ -248,10 +328,12 @@ Review of the changed plan
        order: readout up to the issue spacing, lockstep pairs or one link
        per pair from 7 (*w*\ :sub:`max` 3), any mix from 15
        (*w*\ :sub:`max` 7). Outside it a drain only comes late.
-     - workload, exact7, bursts, review (R3 and R5 parts at readouts 5 to
-       7). Model self-test (the bank's order from 7 and from 15, and late
-       from 8 to 10), and every vector case is checked under the bank's
-       order.
+     - workload, exact7 and bursts check exact time at the ports for readouts 5
+       to 7, in lockstep and with one link per pair. The bank unit testbench
+       fails on any late drain (uniform readout 6, single links at 5 to 7,
+       eight links at 30, sustained readout 7). Any mix from 15, and the late
+       drains of mixes from 8 to 10, are checked only in the model self-test,
+       under the bank's order, and not in the RTL.
    * - F4
      - Margin 0, link at 63 with balance -1. The decision at *d* issues, a
        dispatch between *d* and *d* + 2 takes the balance to -2, and the
@@ -259,9 +341,10 @@ Review of the changed plan
      - medium
      - The flag counts max(0, -balance), one step ahead of the counted
        excess.
-     - not covered: review allows two events over the threshold. Model
-       self-test (front end without dones) and bank unit testbench (excess
-       step at margin 0) check it.
+     - Bank unit testbench (excess step at the threshold, margin 0 and no done,
+       where occupancy plus max(0, -balance - 1) must never pass 64). The model
+       self-test checks the rule. Not covered at the top level, where review
+       (slower front end) allows two events over the threshold.
    * - F5
      - A link disabled and enabled again 10 us later, while its front end
        still holds 58 events. The model starts empty, the busy bits agree
@@ -271,9 +354,11 @@ Review of the changed plan
      - A newly enabled link holds its bank's flag from the edge of the
        enable until a dispatched frame reports it not busy. The testbench
        and the integration must run busy-return frames.
-     - review (a newly enabled link with no frames, then with frames that
-       say busy), the vector runs (links confirmed by idle frames before
-       the first record), model self-test and bank unit testbench
+     - review (link 5 enabled with no frames, then with frames that say busy,
+       holds both waiting accepts, and issues them once an idle frame arrives)
+       and the bank unit testbench (a link enabled, then disabled and enabled
+       again while its frames say busy). The vector runs confirm their links by
+       idle frames before the first record.
    * - F6
      - Ring reset alone with the core side watching the ``ring_rst_n`` pin:
        the core unblocks 12.5 to 37.5 ns after the pin rises, still sees
@@ -305,17 +390,19 @@ Review of the changed plan
        registered at the bank. A match in pairs 1 to 3 loads the held time
        at the next edge with no read, and every other slot is read from the
        SRAM, where it is written by then.
-     - bursts, review (one link per pair at readouts 5 to 7 after a hold)
-       exercise the window, but no run forces the exact alignment. The bank
-       unit testbench checks every loaded time.
+     - Bank unit testbench (each link alone at readouts 5 to 7 with issues 4 to
+       7 cycles apart, held times loaded in pairs 1 to 3, every loaded time
+       compared with its model). No run is shown to hit the exact alignment of
+       the case. bursts and review exercise the window at the top level.
    * - F8
      - Readout 511, then 1, a stale kill, then 511 and five pushes: forced
        drains pull ``tail`` back by the current readout, and ``tail`` -
        ``now`` reaches 32,800, past 2^15.
      - low
      - Only a disabled link takes a readout write.
-     - ring (a readout write to an enabled link is echoed and ignored),
-       model self-test and bank unit testbench (ring read-back)
+     - ring (a readout write to an enabled link of each bank is echoed and
+       ignored) and the bank unit testbench (readout writes to enabled links,
+       then exact drains and the value read back)
    * - F9
      - The stale kill counted from entry *r*, while the busy check
        tolerates one entry either side. A push in the period of entry *r*
@@ -323,10 +410,11 @@ Review of the changed plan
        cycles after it.
      - low
      - The kill keeps every push applied after the close of entry *r* + 1.
-     - review (stale kill with a new event in flight) keeps an event issued
-       while the idle frames are on their way, but does not force the period
-       of entry *r*. Model self-test and bank unit testbench (stale window)
-       check that case.
+     - Bank unit testbench (idle frames from 0 to 5 cycles after a push, with
+       one stale kill and an occupancy of 1). The model self-test checks the
+       rule. review (stale kill with a new event in flight) keeps an event
+       issued while the idle frames are on their way, but does not force the
+       period of entry *r*.
    * - F10
      - An enable write in the cycle of a push: the push registered at *w*
        was formed from the enables before *w*, so the request frame and the
@@ -334,9 +422,9 @@ Review of the changed plan
      - low
      - The push register takes the mask after the write, which drives the
        request frame and every bank alike.
-     - not covered: the testbench cannot place a ring write on a chosen
-       edge. Bank unit testbench (enable writes 0 to 5 cycles after an
-       accept) checks it.
+     - Bank unit testbench (enable and disable writes 0 to 5 cycles after an
+       accept, push mask compared with its model every cycle). Not covered at
+       the top level, which cannot place a ring write on a chosen edge.
    * - F11
      - The flag was loaded high at every phantom and excess step, also far
        below the threshold, so an accept was held that the requirements
@@ -345,34 +433,42 @@ Review of the changed plan
      - A phantom or a fall of the balance loads the flag at its own edge
        only when occupancy + phantom + max(0, -new balance) reaches the
        threshold.
-     - not covered: reconcile offers no accepts during its phantom. Model
-       self-test and bank unit testbench (phantom event) check it.
+     - Bank unit testbench (phantom event far below the threshold, with no flag
+       cycle). The model self-test checks the rule. Not covered at the top
+       level, where reconcile offers no accepts during its phantom.
    * - F12
      - The identity 0x5252_0030 OR ``LINKS`` reads 0x5252_0038 at 40 links,
        which names no size.
      - low
      - The identity is 0x5252_0000 OR ``LINKS``, 0x5252_0028.
-     - ring, resets, reset_random
+     - ring, resets and reset_random. Every run reads the identity after its
+       first reset and fails on any value but 0x5252_0028 or 0x5252_0030.
    * - F13
      - Nothing said that the error counts live in the ``rx_fclk`` domain and
        survive a core reset alone.
      - low
      - Stated, with the registers reading 0 until the next FIFO word.
-     - not covered
+     - Receiver unit testbench (a core reset alone with no frame on the lanes,
+       after which the error counts read their old values within 40 core
+       cycles, and a receive reset, after which they read 0). That the
+       registers read 0 until the next FIFO word is not checked.
    * - F14
      - A disable while a refill is in flight: the fate of the in-flight bit
        and its load was not stated.
      - low
      - The disable clears the bit and cancels the load at every stage of
        both read pipelines.
-     - not covered
+     - Not covered, because no run disables a link while its refill is in
+       flight.
    * - F15
      - A margin write of 0x40, clamped after truncation to six bits, would
        store 0.
      - low
      - The limit compares all 32 written bits.
-     - not covered by the testbench, whose values clamp alike either way.
-       The datapath unit testbench writes 0x8000_0003 and reads 60.
+     - Datapath unit testbench (a margin write of 0x8000_0003 reads 60). Not
+       covered by the top-level testbench, whose margin values clamp alike
+       either way. ring writes a round trip of 16 and a persistence of 0x100,
+       which a truncating compare would store as 1.
    * - F16
      - After a scan shift the two toggles that launch ``tx_fclk`` can hold
        any values, and a falling toggle that loads its own inverse keeps the
@@ -380,7 +476,11 @@ Review of the changed plan
      - low
      - The falling toggle loads the inverse of the rising one, so the
        polarity is right after the first falling edge.
-     - not covered
+     - Datapath unit testbench (a reset released in scan mode just before a
+       rising edge leaves the polarity wrong until the next falling edge, and
+       ``tx_fclk`` must then rise at each of the next eight falling edges). No
+       run shifts arbitrary values into the toggles, and the scan shift
+       simulation does not look at ``tx_fclk``.
    * - F17
      - The plan gave about 7,000 flops on ``core_clk``. The design needs
        9,000 to 10,000, which the clock tree and power estimates use.
@@ -388,14 +488,17 @@ Review of the changed plan
      - The specification gives 9,607 registers at the first synthesis at
        40 links and 9,817 with the reviewed bank, and the split by clock.
      - *First synthesis and the number of links*, *Trial placement at 40
-       links*
+       links*, and the final sign-off run's count of 9,960 flops and 283 clock
+       gates (specification, *Cells and registers*)
    * - F18
      - The history memories were given as x 40 to 723, 683.0 um for a
        683.1 um macro, and a channel of 59.96 um, under the 60 um rule.
      - low
      - The floorplan table gives the flow's coordinates to 0.01 um, with
        channels of 64.80 and 66.46 um.
-     - floorplan check in CI
+     - Not covered by the floorplan check in CI, which fails only SRAMs less
+       than 59.5 um apart, so the 59.96 um of the case would pass it. The
+       channels of the final sign-off run's placement are 64.80 and 66.46 um.
 
 Found while writing the specification
 =====================================
@@ -416,8 +519,9 @@ Found while writing the specification
      - medium
      - A done kill is added only while the link holds more events than
        pending forced drains (but see W3).
-     - reconcile (faster front end), bank unit testbench (done with nothing
-       drained)
+     - Bank unit testbench (dones on a busy link raise the balance to 127, kill
+       count compared with its model every cycle). reconcile (faster front end)
+       exercises the case but does not check the kill count.
    * - W2
      - An excess step applied at the decision edge or in the two edges after
        it is not seen by that decision. Occupancy plus excess can then pass
@@ -434,5 +538,6 @@ Found while writing the specification
      - medium
      - The done kill compares with the occupancy after that edge's drain,
        as the stale kill does.
-     - bank unit testbench (done kill near the drain edge, offsets 12 to
-       35); no top-level run forces the edge
+     - Bank unit testbench (done kill near the drain edge at persistence 1,
+       offsets 12 to 35, kill count and occupancy compared with its model every
+       cycle). No top-level run forces the edge.
