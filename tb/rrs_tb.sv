@@ -1730,18 +1730,21 @@ module rrs_tb;
         miss($sformatf("three frames sent after the receive reset, counter advanced by %0d", frames_after - frames_before));
       front_end.frame_budget = -1;
 
-      // ring reset alone after an odd number of transfers, the last a write that traffic has
-      // moved on since, so that a repeated access would show
+      // Ring reset alone, twice, with an odd number of transfers between the two resets, so
+      // that one of them follows an odd count whatever came before. The last access before
+      // each reset is a write that traffic has moved on since, so a repeated access would show.
       ring_write(ADDRESS_HOLDS, 32'h0000_0055, 32'h0000_0055);
-      expect_register(ADDRESS_HOLDS, 32'h0000_0055, "holds counter");
-      ring_write(ADDRESS_ACCEPTS, 32'h0000_1234, 32'h0000_1234);
-      run_accepts(2, 6, 100);
-      wait_ring_cycles(4);
-      pulse_reset(4, reset_ns);
-      wait_ring_cycles(20);
-      if (reply_bytes.size() != 0)
-        miss($sformatf("%0d reply bytes after a ring reset with no access pending", reply_bytes.size()));
-      expect_register(ADDRESS_ACCEPTS, 32'h0000_1236, "accepts counter after the ring reset");
+      for (int round = 0; round < 2; round++) begin
+        expect_register(ADDRESS_HOLDS, 32'h0000_0055, "holds counter");
+        ring_write(ADDRESS_ACCEPTS, 32'h0000_1234, 32'h0000_1234);
+        run_accepts(2, 6, 100);
+        wait_ring_cycles(4);
+        pulse_reset(4, reset_ns);
+        wait_ring_cycles(20);
+        if (reply_bytes.size() != 0)
+          miss($sformatf("%0d reply bytes after a ring reset with no access pending", reply_bytes.size()));
+        expect_register(ADDRESS_ACCEPTS, 32'h0000_1236, $sformatf("accepts counter after ring reset %0d", round + 1));
+      end
       ring_write(ADDRESS_ACCEPTS, 32'h0000_0077, 32'h0000_0077);
       expect_register(ADDRESS_ACCEPTS, 32'h0000_0077, "accepts counter after a write that follows the ring reset");
       expect_register(ADDRESS_HOLDS, 32'h0000_0055, "holds counter after the ring reset");
