@@ -2057,6 +2057,52 @@ module rrs_tb;
       note($sformatf("slower: %0d mismatches on link 38, %0d on link 28", counts[38], counts[28]));
     endtask
 
+    // Every link gets three events. The front ends of links 0 to 3 of each bank finish them
+    // long before the model, and the second and third dones each add a done kill, at an
+    // occupancy of three and then two. The idle frame after the last done kills the rest.
+    // Links 4 to 7 agree, so each lane serves one correcting and one agreeing link. Then
+    // every link gets three more events and the front ends of links 0 to 3 lose theirs, and
+    // a stale kill takes the head, the next register and one stored event. Links 0 to 3
+    // count four mismatches and links 4 to 7 none.
+    static task automatic test_reconcile_kills();
+      int counts [LINKS];
+      logic [LINKS-1:0] fast_links;
+      reset_all();
+      link_up(0);
+      set_all_readouts(300);
+      fast_links = '0;
+      for (int link = 0; link < links; link++)
+        fast_links[link] = link % 8 < 4;
+      for (int link = 0; link < links; link++)
+        if (fast_links[link])
+          front_end.readout[link] = 20;
+      set_enables(all_links());
+      traffic_checks(0);
+
+      // done kills
+      run_accepts(3, 6, 100);
+      wait_cycles(120);
+      settle_frames();
+
+      // stale kill past the registers
+      for (int link = 0; link < links; link++)
+        if (fast_links[link])
+          front_end.readout[link] = 300;
+      run_accepts(3, 6, 100);
+      wait_cycles(20);
+      for (int link = 0; link < links; link++)
+        if (fast_links[link])
+          front_end.lose_events[link] = 1;
+      wait_cycles(4 * (rtt + persist + 4));
+      settle_frames();
+      read_mismatches(counts);
+      for (int link = 0; link < links; link++)
+        if (counts[link] != (fast_links[link] ? 4 : 0))
+          miss($sformatf("done kills and a stale kill: link %0d counted %0d mismatches, expected %0d", link,
+                         counts[link], fast_links[link] ? 4 : 0));
+      retire_links(all_links());
+    endtask
+
     // RESETS
     static task automatic traffic_during(int which, real length, int offset);
       offer(1000000, 6, 6);
@@ -2768,6 +2814,7 @@ module rrs_tb;
       "reconcile": begin
         runs::test_reconcile();
         runs::test_reconcile_faults();
+        runs::test_reconcile_kills();
       end
       "resets": begin
         runs::test_resets();
