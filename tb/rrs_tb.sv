@@ -1562,6 +1562,39 @@ module rrs_tb;
       expect_occupancy(5, 0, "after the bursts");
     endtask
 
+    // A disable cancels a refill in flight and its load. The last bank runs in lockstep at
+    // readout 7, so every drain of its backlog starts a refill of each pair. The burst grows
+    // by one accept in each trial, which moves the drains by four cycles against the last
+    // issue, and the second seven trials wait one ring_clk cycle more before the disable.
+    // Each burst starts just after a ring_clk edge, so that the landing edge of the write
+    // keeps its place against the drains within a cycle. The next trial starts from the
+    // re-enabled links, which must be empty.
+    static task automatic test_disable_in_refill();
+      logic [LINKS-1:0] bank_links;
+      reset_all();
+      link_up(0);
+      bank_links = all_links() & ~(all_links() >> 8);
+      for (int link = links - 8; link < links; link++)
+        set_readout(link, 7);
+      traffic_checks(1);
+      for (int trial = 0; trial < 14; trial++) begin
+        set_enables(bank_links);
+        wait_ring_cycles(1);
+        wait_cycles(1);
+        offer(24 + trial % 7, 1);
+        wait_accepted(400);
+        wait_issued(200);
+        wait_ring_cycles(trial / 7);
+        retire_links(bank_links);
+      end
+      set_enables(bank_links);
+      for (int link = links - 8; link < links; link++)
+        expect_occupancy(link, 0, "re-enabled after a disable in a refill");
+      run_accepts(4, 6, 100);
+      wait_drained(200);
+      retire_links(bank_links);
+    endtask
+
     static task automatic run_vector_case(string name);
       bit found;
       reset_all();
@@ -2804,7 +2837,10 @@ module rrs_tb;
       "workload": runs::test_workload();
       "holds": runs::test_holds();
       "exact7": runs::test_exact7();
-      "bursts": runs::test_bursts();
+      "bursts": begin
+        runs::test_bursts();
+        runs::test_disable_in_refill();
+      end
       "frames": runs::test_frames();
       "reset_random": runs::test_reset_random();
       "ring": begin
