@@ -131,10 +131,13 @@ module rrs_tb;
     end
   endtask
 
+  bit clocks_resting = 0;                          // rx_fclk and ring_clk stop low
+
   task automatic run_rx_clock();
     int high_ps;
     #(rx_phase_ns);
     forever begin
+      wait (!clocks_resting);
       high_ps = $rtoi(rx_period_ns * 500.0);
       rx_fclk = 1'b1;
       #(high_ps / 1000.0);
@@ -146,6 +149,7 @@ module rrs_tb;
   task automatic run_ring_clock();
     #(ring_phase_ns);
     forever begin
+      wait (!clocks_resting);
       ring_clk = 1'b1;
       #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
@@ -1662,9 +1666,14 @@ module rrs_tb;
       wait_drained(800);
       settle_frames();
 
-      // the link stays empty while the time base passes half its range, so frames can rest
+      // The link stays empty while the time base passes half its range. Only core_clk is
+      // needed for that, so rx_fclk and ring_clk stop after the last frame, which halves the
+      // time that the run takes. They restart at a new phase, which the specification allows.
       front_end.transmit = 0;
+      wait_cycles(8);
+      clocks_resting = 1;
       wait_cycles(33000);
+      clocks_resting = 0;
       front_end.transmit = 1;
       wait_cycles(4 * (rtt + 4));
       run_accepts(6, 6, 1000);
@@ -2692,8 +2701,6 @@ module rrs_tb;
                                         mask[link] ? "enabled" : "disabled"));
         end
         set_enables('0);
-        for (int link = 0; link < links; link++)
-          set_readout(link, 6);
       end
 
       // mismatch counters
