@@ -81,3 +81,13 @@ slack is an estimate.
      - 0 markers, 0 router violations
      - 607,020 um2
      - 04-final-signoff
+   * - mutants check, before and after the new tests
+     - 989612a, f667417
+     - function checks (lock, design, bench, mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 05-mutants
