@@ -1667,8 +1667,8 @@ module rrs_tb;
       settle_frames();
 
       // The link stays empty while the time base passes half its range. Only core_clk is
-      // needed for that, so rx_fclk and ring_clk stop after the last frame, which halves the
-      // time that the run takes. They restart at a new phase, which the specification allows.
+      // needed for that, so rx_fclk and ring_clk stop after the last frame to shorten the run.
+      // They restart at a new phase, which the specification allows.
       front_end.transmit = 0;
       wait_cycles(8);
       clocks_resting = 1;
