@@ -126,12 +126,16 @@ of the core, and the ring run no longer writes every readout back after its
 register checks. Timed one after the other on a loaded machine, three times
 each, the ten runs took 40.6 s of processor time on average before and
 40.3 s after. The sign-off's own note gave 46 s in all for both runs, with
-the machine loaded by other work, against its budget of 40 s.
+the machine loaded by other work, against its budget of 40 s, and 41 s in a
+later coverage run (``--only lock,design,bench,coverage``) on a quieter
+machine.
+
+That coverage run held lines at 98.731 % and branches at 97.688 %, as
+before. The unit testbenches (``make unit``) and the model's self-test
+(``make model-test``) passed.
 
 Not run
 -------
 
-Coverage, the netlist simulations (gatesim) and every layout check were not
-run, since no synthesized netlist was built for this record. The unit
-testbenches (``make unit``) and the model's self-test (``make model-test``)
-passed on f667417.
+The netlist simulations (gatesim) and every layout check were not run,
+since no synthesized netlist was built for this record.
