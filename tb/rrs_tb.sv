@@ -131,10 +131,13 @@ module rrs_tb;
     end
   endtask
 
+  bit clocks_resting = 0;                          // rx_fclk and ring_clk stop low
+
   task automatic run_rx_clock();
     int high_ps;
     #(rx_phase_ns);
     forever begin
+      wait (!clocks_resting);
       high_ps = $rtoi(rx_period_ns * 500.0);
       rx_fclk = 1'b1;
       #(high_ps / 1000.0);
@@ -146,6 +149,7 @@ module rrs_tb;
   task automatic run_ring_clock();
     #(ring_phase_ns);
     forever begin
+      wait (!clocks_resting);
       ring_clk = 1'b1;
       #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
@@ -1562,6 +1566,39 @@ module rrs_tb;
       expect_occupancy(5, 0, "after the bursts");
     endtask
 
+    // A disable cancels a refill in flight and its load. The last bank runs in lockstep at
+    // readout 7, so every drain of its backlog starts a refill of each pair. The burst grows
+    // by one accept in each trial, which moves the drains by four cycles against the last
+    // issue, and the second seven trials wait one ring_clk cycle more before the disable.
+    // Each burst starts just after a ring_clk edge, so that the landing edge of the write
+    // keeps its place against the drains within a cycle. The next trial starts from the
+    // re-enabled links, which must be empty.
+    static task automatic test_disable_in_refill();
+      logic [LINKS-1:0] bank_links;
+      reset_all();
+      link_up(0);
+      bank_links = all_links() & ~(all_links() >> 8);
+      for (int link = links - 8; link < links; link++)
+        set_readout(link, 7);
+      traffic_checks(1);
+      for (int trial = 0; trial < 14; trial++) begin
+        set_enables(bank_links);
+        wait_ring_cycles(1);
+        wait_cycles(1);
+        offer(24 + trial % 7, 1);
+        wait_accepted(400);
+        wait_issued(200);
+        wait_ring_cycles(trial / 7);
+        retire_links(bank_links);
+      end
+      set_enables(bank_links);
+      for (int link = links - 8; link < links; link++)
+        expect_occupancy(link, 0, "re-enabled after a disable in a refill");
+      run_accepts(4, 6, 100);
+      wait_drained(200);
+      retire_links(bank_links);
+    endtask
+
     static task automatic run_vector_case(string name);
       bit found;
       reset_all();
@@ -1629,9 +1666,14 @@ module rrs_tb;
       wait_drained(800);
       settle_frames();
 
-      // the link stays empty while the time base passes half its range, so frames can rest
+      // The link stays empty while the time base passes half its range. Only core_clk is
+      // needed for that, so rx_fclk and ring_clk stop after the last frame to shorten the run.
+      // They restart at a new phase, which the specification allows.
       front_end.transmit = 0;
+      wait_cycles(8);
+      clocks_resting = 1;
       wait_cycles(33000);
+      clocks_resting = 0;
       front_end.transmit = 1;
       wait_cycles(4 * (rtt + 4));
       run_accepts(6, 6, 1000);
@@ -1730,18 +1772,21 @@ module rrs_tb;
         miss($sformatf("three frames sent after the receive reset, counter advanced by %0d", frames_after - frames_before));
       front_end.frame_budget = -1;
 
-      // ring reset alone after an odd number of transfers, the last a write that traffic has
-      // moved on since, so that a repeated access would show
+      // Ring reset alone, twice, with an odd number of transfers between the two resets, so
+      // that one of them follows an odd count whatever came before. The last access before
+      // each reset is a write that traffic has moved on since, so a repeated access would show.
       ring_write(ADDRESS_HOLDS, 32'h0000_0055, 32'h0000_0055);
-      expect_register(ADDRESS_HOLDS, 32'h0000_0055, "holds counter");
-      ring_write(ADDRESS_ACCEPTS, 32'h0000_1234, 32'h0000_1234);
-      run_accepts(2, 6, 100);
-      wait_ring_cycles(4);
-      pulse_reset(4, reset_ns);
-      wait_ring_cycles(20);
-      if (reply_bytes.size() != 0)
-        miss($sformatf("%0d reply bytes after a ring reset with no access pending", reply_bytes.size()));
-      expect_register(ADDRESS_ACCEPTS, 32'h0000_1236, "accepts counter after the ring reset");
+      for (int round = 0; round < 2; round++) begin
+        expect_register(ADDRESS_HOLDS, 32'h0000_0055, "holds counter");
+        ring_write(ADDRESS_ACCEPTS, 32'h0000_1234, 32'h0000_1234);
+        run_accepts(2, 6, 100);
+        wait_ring_cycles(4);
+        pulse_reset(4, reset_ns);
+        wait_ring_cycles(20);
+        if (reply_bytes.size() != 0)
+          miss($sformatf("%0d reply bytes after a ring reset with no access pending", reply_bytes.size()));
+        expect_register(ADDRESS_ACCEPTS, 32'h0000_1236, $sformatf("accepts counter after ring reset %0d", round + 1));
+      end
       ring_write(ADDRESS_ACCEPTS, 32'h0000_0077, 32'h0000_0077);
       expect_register(ADDRESS_ACCEPTS, 32'h0000_0077, "accepts counter after a write that follows the ring reset");
       expect_register(ADDRESS_HOLDS, 32'h0000_0055, "holds counter after the ring reset");
@@ -2052,6 +2097,52 @@ module rrs_tb;
         front_end.readout[slower_links[index]] = 60;
       end
       note($sformatf("slower: %0d mismatches on link 38, %0d on link 28", counts[38], counts[28]));
+    endtask
+
+    // Every link gets three events. The front ends of links 0 to 3 of each bank finish them
+    // long before the model, and the second and third dones each add a done kill, at an
+    // occupancy of three and then two. The idle frame after the last done kills the rest.
+    // Links 4 to 7 agree, so each lane serves one correcting and one agreeing link. Then
+    // every link gets three more events and the front ends of links 0 to 3 lose theirs, and
+    // a stale kill takes the head, the next register and one stored event. Links 0 to 3
+    // count four mismatches and links 4 to 7 none.
+    static task automatic test_reconcile_kills();
+      int counts [LINKS];
+      logic [LINKS-1:0] fast_links;
+      reset_all();
+      link_up(0);
+      set_all_readouts(300);
+      fast_links = '0;
+      for (int link = 0; link < links; link++)
+        fast_links[link] = link % 8 < 4;
+      for (int link = 0; link < links; link++)
+        if (fast_links[link])
+          front_end.readout[link] = 20;
+      set_enables(all_links());
+      traffic_checks(0);
+
+      // done kills
+      run_accepts(3, 6, 100);
+      wait_cycles(120);
+      settle_frames();
+
+      // stale kill past the registers
+      for (int link = 0; link < links; link++)
+        if (fast_links[link])
+          front_end.readout[link] = 300;
+      run_accepts(3, 6, 100);
+      wait_cycles(20);
+      for (int link = 0; link < links; link++)
+        if (fast_links[link])
+          front_end.lose_events[link] = 1;
+      wait_cycles(4 * (rtt + persist + 4));
+      settle_frames();
+      read_mismatches(counts);
+      for (int link = 0; link < links; link++)
+        if (counts[link] != (fast_links[link] ? 4 : 0))
+          miss($sformatf("done kills and a stale kill: link %0d counted %0d mismatches, expected %0d", link,
+                         counts[link], fast_links[link] ? 4 : 0));
+      retire_links(all_links());
     endtask
 
     // RESETS
@@ -2610,8 +2701,6 @@ module rrs_tb;
                                         mask[link] ? "enabled" : "disabled"));
         end
         set_enables('0);
-        for (int link = 0; link < links; link++)
-          set_readout(link, 6);
       end
 
       // mismatch counters
@@ -2755,7 +2844,10 @@ module rrs_tb;
       "workload": runs::test_workload();
       "holds": runs::test_holds();
       "exact7": runs::test_exact7();
-      "bursts": runs::test_bursts();
+      "bursts": begin
+        runs::test_bursts();
+        runs::test_disable_in_refill();
+      end
       "frames": runs::test_frames();
       "reset_random": runs::test_reset_random();
       "ring": begin
@@ -2765,6 +2857,7 @@ module rrs_tb;
       "reconcile": begin
         runs::test_reconcile();
         runs::test_reconcile_faults();
+        runs::test_reconcile_kills();
       end
       "resets": begin
         runs::test_resets();
