@@ -1,6 +1,9 @@
 # FORWARDED CLOCK
-# tx_fclk is core_clk inverted, launched by the toggle flops of the request transmitter and timed at its pin.
-create_generated_clock -name tx_fclk -source [get_ports core_clk] -divide_by 1 -invert [get_ports tx_fclk]
+# tx_fclk is core_clk inverted by the launch gate of the request transmitter, timed at its pin. Its
+# source is the gate's clock input, so that the timer takes each edge through the gate and never
+# through the reset synchronizer that drives the gate's other input.
+create_generated_clock -name tx_fclk -master_clock core_clk -source [get_pins u_req_tx.launch.fclk_gate/A] \
+  -divide_by 1 -invert [get_ports tx_fclk]
 
 # MARGINS
 set_clock_uncertainty -setup 0.35 [all_clocks]

@@ -19,8 +19,3 @@ set_output_delay -clock tx_fclk -clock_fall -min 0.4 $request_outputs
 set_multicycle_path -setup 0 -from [get_clocks core_clk] -to $request_outputs
 # Hold against the same edge as setup, the second half of the window above.
 set_multicycle_path -hold -1 -from [get_clocks core_clk] -to $request_outputs
-
-# The forwarded clock needs only to leave within the core cycle that launches it; its phase against
-# the lanes is what the window above checks.
-set_output_delay {*}$core_outside -max 0.0 [get_ports tx_fclk]
-set_output_delay {*}$core_outside -min 0.0 [get_ports tx_fclk]

@@ -1,4 +1,4 @@
-// Launch flops and output gates of the request lanes and their forwarded clock.
+// Launch flops, port drivers and forwarded clock of the request port.
 module rrs_tx_launch (
   input  logic        clk,
   input  logic        rst_n,
@@ -9,15 +9,11 @@ module rrs_tx_launch (
   output logic        tx_fclk
 );
 
-  // Every lane, the frame and the forwarded clock leave through the same flop cell and the same
-  // XOR cell, so the lanes track the falling edge of tx_fclk over corners. The XOR of a data lane
-  // has its other input tied low and serves only to match that delay.
-  logic tie_low;
-
-  sky130_fd_sc_hd__conb_1 tie (
-    .HI(),
-    .LO(tie_low)
-  );
+  // Every lane and tx_fclk leave through the same port buffer cell from one clock leaf. tx_fclk
+  // is core_clk inverted by a gate on that leaf and trails the lanes by a delay stage in place of
+  // their flop's clock-to-output, so each of its edges takes one fixed path. The stage is sized
+  // for tx_fclk to fall about 0.1 ns after the lanes switch at the slow corner, the middle of
+  // the window that the 0.35 ns setup and 0.05 ns hold uncertainty leave inside +-0.4 ns.
 
   // DATA LANES
   logic [11:0] lane_q;
@@ -30,9 +26,8 @@ module rrs_tx_launch (
       .Q      (lane_q[k])
     );
 
-    sky130_fd_sc_hd__xor2_2 gate (
+    sky130_fd_sc_hd__clkbuf_2 port (
       .A(lane_q[k]),
-      .B(tie_low),
       .X(tx_data[k])
     );
   end
@@ -47,45 +42,36 @@ module rrs_tx_launch (
     .Q      (frame_q)
   );
 
-  sky130_fd_sc_hd__xor2_2 frame_gate (
+  sky130_fd_sc_hd__clkbuf_2 frame_port (
     .A(frame_q),
-    .B(tie_low),
     .X(tx_frame)
   );
 
   // FORWARDED CLOCK
-  // The rising toggle makes tx_fclk fall at the core rising edge and the falling toggle makes it
-  // rise at the core falling edge. The falling toggle loads the inverse of the rising one instead
-  // of its own, so the polarity is right after one falling edge whatever reset or scan left behind.
-  logic clk_n;
-  logic rise_q;
-  logic rise_n;
-  logic fall_q;
+  // The gate holds tx_fclk low in reset. The reset is released just after a rising edge, while
+  // core_clk holds the gate's output low, so the first edge out is a rising one.
+  logic fclk_gated;
+  logic fclk_stage;
+  logic fclk_delayed;
 
-  assign rise_n = ~rise_q;
-
-  sky130_fd_sc_hd__clkinv_2 fall_clock (
-    .A(clk),
-    .Y(clk_n)
+  sky130_fd_sc_hd__nor2b_4 fclk_gate (
+    .A  (clk),
+    .B_N(rst_n),
+    .Y  (fclk_gated)
   );
 
-  sky130_fd_sc_hd__dfrtp_1 rise_toggle (
-    .CLK    (clk),
-    .D      (rise_n),
-    .RESET_B(rst_n),
-    .Q      (rise_q)
+  sky130_fd_sc_hd__clkdlybuf4s18_2 fclk_delay (
+    .A(fclk_gated),
+    .X(fclk_stage)
   );
 
-  sky130_fd_sc_hd__dfrtp_1 fall_toggle (
-    .CLK    (clk_n),
-    .D      (rise_n),
-    .RESET_B(rst_n),
-    .Q      (fall_q)
+  sky130_fd_sc_hd__dlygate4sd1_1 fclk_trim (
+    .A(fclk_stage),
+    .X(fclk_delayed)
   );
 
-  sky130_fd_sc_hd__xor2_2 fclk_gate (
-    .A(rise_q),
-    .B(fall_q),
+  sky130_fd_sc_hd__clkbuf_2 fclk_port (
+    .A(fclk_delayed),
     .X(tx_fclk)
   );
 
