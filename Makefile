@@ -39,7 +39,7 @@ EQUIV_WALL_S ?= 1800
 export SYNTH_THREADS
 
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SCRIPTS := flow/config.mk flow/notch.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl flow/scan_stitch.tcl
+FLOW_SCRIPTS := flow/config.mk flow/notch.tcl flow/launch_keep.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl flow/scan_stitch.tcl
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(ORFS_WORK) RRS_NETLIST=$(abspath $(SYNTH_NETLIST)) RRS_FLOORPLAN=$(abspath $(FLOORPLAN_DIR)/plan) \
   RRS_VIEWS=$(abspath $(VIEWS)) OPENROAD_EXE=$(OPENROAD_EXE)

@@ -14,14 +14,39 @@ if {[llength $tx_ports] != 14} {
   error "expected 14 request-port outputs, found [llength $tx_ports]"
 }
 
-# LAUNCH PATHS
-# Placement repair may have put buffers, inverter pairs or other sizes on the
-# launch paths. Each path is taken back to flop, XOR and pin, every XOR and
-# flop to one cell, as the launch cells were written, so that the lanes and
-# tx_fclk leave alike.
-set tx_xor_cell sky130_fd_sc_hd__xor2_2
-set tx_flop_cell sky130_fd_sc_hd__sdfrtp_1
+# LAUNCH CELLS
+# The launch wrapper names every cell of the port: per lane a flop and a port
+# buffer, and for tx_fclk a gate, a delay stage, a trim cell and a port buffer.
+set ::tx_prefix u_req_tx.launch.
+proc launch_cell {name} {
+  set inst [[ord::get_db_block] findInst "$::tx_prefix$name"]
+  if {$inst eq "NULL"} {
+    error "no request launch cell $::tx_prefix$name"
+  }
+  return $inst
+}
 
+set tx_columns {}
+foreach bterm $tx_ports {
+  set name [$bterm getName]
+  if {$name eq "tx_fclk"} {
+    set cells [lmap cell {fclk_port fclk_trim fclk_delay fclk_gate} {launch_cell $cell}]
+  } elseif {$name eq "tx_frame"} {
+    set cells [lmap cell {frame_port frame_flop} {launch_cell $cell}]
+  } else {
+    regexp {\[(\d+)\]} $name -> lane
+    set cells [lmap cell [list "lane\[$lane\].port" "lane\[$lane\].flop"] {launch_cell $cell}]
+  }
+  lappend tx_columns [list $bterm $cells]
+  foreach inst $cells {
+    $inst setDoNotTouch 0
+  }
+}
+
+# LAUNCH PATHS
+# Placement repair may have put buffers or inverter pairs between the cells
+# of a column or before its pin. They are taken off, so that every column is
+# its own cells alone from the clock leaf to the pin.
 proc chain_source {net} {
   set inversions 0
   while {1} {
@@ -30,6 +55,9 @@ proc chain_source {net} {
       return [list "" $inversions]
     }
     set inst [$driver getInst]
+    if {[string first $::tx_prefix [$inst getName]] == 0} {
+      return [list $driver $inversions]
+    }
     if {[is_buffer $inst]} {
       set net [[input_iterm $inst] getNet]
     } elseif {[is_inverter $inst]} {
@@ -54,142 +82,85 @@ proc remove_dead {inst} {
   }
   if {$input_net ne "NULL"} {
     set driver [net_driver $input_net]
-    if {$driver ne "" && ([is_buffer [$driver getInst]] || [is_inverter [$driver getInst]])} {
+    if {$driver ne "" && ([is_buffer [$driver getInst]] || [is_inverter [$driver getInst]])
+        && [string first $::tx_prefix [[$driver getInst] getName]] != 0} {
       remove_dead [$driver getInst]
     }
   }
 }
 
-proc rewire {sink net source_net} {
-  set old [$sink getNet]
-  $sink disconnect
-  $sink connect $source_net
-  set driver [net_driver $old]
-  if {$driver ne "" && ([is_buffer [$driver getInst]] || [is_inverter [$driver getInst]])} {
-    remove_dead [$driver getInst]
+proc take_source {sink expected} {
+  lassign [chain_source [$sink getNet]] source inversions
+  if {$source eq "" || $inversions % 2 || [$source getInst] ne $expected} {
+    error "request launch path into [[$sink getInst] getName] does not start at [$expected getName]"
   }
-}
-
-set tx_removed [llength [$block getInsts]]
-foreach bterm $tx_ports {
-  lassign [chain_source [$bterm getNet]] xor_out inversions
-  if {$xor_out eq "" || ![string match "*xor2*" [[[$xor_out getInst] getMaster] getName]] || $inversions % 2} {
-    error "request port [$bterm getName] is not driven by its launch XOR"
-  }
-  set xor [$xor_out getInst]
-  if {[$bterm getNet] ne [$xor_out getNet]} {
-    set old [$bterm getNet]
-    $bterm disconnect
-    $bterm connect [$xor_out getNet]
+  if {[$source getNet] ne [$sink getNet]} {
+    set old [$sink getNet]
+    $sink disconnect
+    $sink connect [$source getNet]
     set driver [net_driver $old]
     if {$driver ne ""} {
       remove_dead [$driver getInst]
     }
   }
-  foreach input [$xor getITerms] {
-    if {![$input isInputSignal] || [$input getSigType] ne "SIGNAL"} {
-      continue
-    }
-    lassign [chain_source [$input getNet]] source inversions
-    if {$source eq "" || $inversions % 2} {
-      error "launch XOR [$xor getName] input [[$input getMTerm] getName] has no even path from its source"
-    }
-    if {[$source getNet] ne [$input getNet]} {
-      rewire $input [$input getNet] [$source getNet]
+}
+
+set tx_removed [llength [$block getInsts]]
+foreach column $tx_columns {
+  lassign $column bterm cells
+  set port_buffer [lindex $cells 0]
+  lassign [chain_source [$bterm getNet]] driver inversions
+  if {$driver eq "" || $inversions % 2 || [$driver getInst] ne $port_buffer} {
+    error "request port [$bterm getName] is not driven by [$port_buffer getName]"
+  }
+  if {[$bterm getNet] ne [$driver getNet]} {
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect [$driver getNet]
+    set old_driver [net_driver $old]
+    if {$old_driver ne ""} {
+      remove_dead [$old_driver getInst]
     }
   }
-  $xor swapMaster [[ord::get_db] findMaster $tx_xor_cell]
+  for {set k 0} {$k < [llength $cells] - 1} {incr k} {
+    take_source [input_iterm [lindex $cells $k]] [lindex $cells [expr {$k + 1}]]
+  }
 }
 set tx_removed [expr {$tx_removed - [llength [$block getInsts]]}]
 
-# PORT BUFFERS
-# Every request port is driven by a buffer of one kind, as sign-off asks of a
-# port that switches. tx_fclk has one small buffer more between its XOR and
-# its port buffer, which makes it trail the lanes by a buffer's delay and
-# scales with the corner as the launch path does; without it tx_fclk rose
-# 0.14 ns early against half a period after the lanes at the slow corner.
-set tx_port_cell sky130_fd_sc_hd__buf_2
-set tx_port_buffers {}
-foreach bterm $tx_ports {
-  set xor_net [$bterm getNet]
-  set xor [[net_driver $xor_net] getInst]
-  regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _ base
-  set pin_net [new_net "${base}_pin"]
-  set port_buffer [new_cell $tx_port_cell "${base}_port_buf" {*}[inst_center $xor]]
-  $bterm disconnect
-  $bterm connect $pin_net
-  [output_iterm $port_buffer] connect $pin_net
-  if {[$bterm getName] eq "tx_fclk"} {
-    set delay [new_cell sky130_fd_sc_hd__clkbuf_1 tx_fclk_delay {*}[inst_center $xor]]
-    set delayed_net [new_net tx_fclk_delayed]
-    [input_iterm $delay] connect $xor_net
-    [output_iterm $delay] connect $delayed_net
-    [input_iterm $port_buffer] connect $delayed_net
-    set fclk_net $delayed_net
-  } else {
-    [input_iterm $port_buffer] connect $xor_net
-  }
-  lappend tx_port_buffers $port_buffer
-}
-
-# LAUNCH CELLS
-proc launch_cone {net} {
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    return {}
-  }
-  set inst [$driver getInst]
-  if {[[$inst getMaster] isSequential]} {
-    return [list $inst]
-  }
-  set cells [list $inst]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend cells {*}[launch_cone [$iterm getNet]]
-    }
-  }
-  return $cells
-}
-
+# Repair may also have resized the flops. They go back to one scan flop cell.
+set tx_flop_cell sky130_fd_sc_hd__sdfrtp_1
 set tx_launch_flops {}
-set tx_gates {}
-set tx_columns {}
-foreach bterm $tx_ports {
-  set cone [launch_cone [$bterm getNet]]
-  set flops {}
-  set gates {}
-  foreach inst $cone {
-    if {[[$inst getMaster] isSequential]} {
-      lappend flops $inst
-    } elseif {![string match "*conb*" [[$inst getMaster] getName]]} {
-      lappend gates $inst
-    }
+foreach column $tx_columns {
+  set last [lindex $column 1 end]
+  if {[[$last getMaster] isSequential]} {
+    $last swapMaster [[ord::get_db] findMaster $tx_flop_cell]
+    lappend tx_launch_flops $last
   }
-  if {[llength $flops] == 0 || [llength $gates] > 4} {
-    error "request port [$bterm getName] has no plain launch path ([llength $flops] flops, [llength $gates] gates)"
-  }
-  lappend tx_launch_flops {*}$flops
-  lappend tx_gates {*}$gates
-  lappend tx_columns [list $bterm $gates $flops]
 }
-set tx_launch_flops [lsort -unique $tx_launch_flops]
-foreach flop $tx_launch_flops {
-  $flop swapMaster [[ord::get_db] findMaster $tx_flop_cell]
-}
+set tx_fclk_gate [launch_cell fclk_gate]
 
 # EQUAL LOADS
-# Each launch flop drives its XOR and one buffer beside it, which takes every
-# other load (scan chain, toggle feedback). The flops are moved to the pins,
-# so those loads lie far away and would slow the launch edge.
-set tx_fanout_cell sky130_fd_sc_hd__buf_2
-set tx_xors [lmap column $tx_columns {lindex $column 1}]
-set tx_fanout_cells {}
+# Each launch flop drives its port buffer and one buffer beside it, which
+# takes every other load (the scan chain). The flops sit at the pins, so
+# those loads lie far away and would slow the launch edge.
+set tx_fanout_cell sky130_fd_sc_hd__buf_1
+set fanout_of [dict create]
 set tx_launch_nets {}
-foreach flop $tx_launch_flops {
+foreach column $tx_columns {
+  lassign $column bterm cells
+  lappend tx_launch_nets [$bterm getNet]
+  foreach inst [lrange $cells 1 end] {
+    lappend tx_launch_nets [[output_iterm $inst] getNet]
+  }
+  set flop [lindex $cells end]
+  if {![[$flop getMaster] isSequential]} {
+    continue
+  }
   set q_net [[$flop findITerm Q] getNet]
   set others {}
   foreach iterm [net_loads $q_net] {
-    if {[$iterm getInst] ni [concat {*}$tx_xors]} {
+    if {[$iterm getInst] ne [lindex $cells 0]} {
       lappend others $iterm
     }
   }
@@ -201,80 +172,50 @@ foreach flop $tx_launch_flops {
     $iterm disconnect
     $iterm connect $fanout_net
   }
-  lappend tx_fanout_cells [list $flop $fanout]
-  lappend tx_launch_nets $q_net
+  dict set fanout_of $flop $fanout
 }
-foreach bterm $tx_ports {
-  lappend tx_launch_nets [$bterm getNet]
-  set buffer [[net_driver [$bterm getNet]] getInst]
-  lappend tx_launch_nets [[input_iterm $buffer] getNet]
-}
-lappend tx_launch_nets $fclk_net
 
 # LEAF NET
-# Every launch flop goes on one leaf net behind a buffer of its own. The tree
-# builder balances the time behind the buffer and leaves its net as it is.
+# The launch flops and the tx_fclk gate share one leaf net behind a buffer of
+# their own, so that sign-off credits the whole tree above it to both the
+# lanes and tx_fclk. The tree builder balances the time to the buffer and
+# leaves its net as it is.
 set tx_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set tx_leaf_net [new_net tx_launch_clk]
 set tx_leaf [new_cell $tx_leaf_cell tx_launch_leaf 0 0]
-[input_iterm $tx_leaf] connect [[$block findBTerm core_clk] getNet]
+set core_clock_net [[$block findBTerm core_clk] getNet]
+[input_iterm $tx_leaf] connect $core_clock_net
 [output_iterm $tx_leaf] connect $tx_leaf_net
-set tx_old_clock_cells {}
-foreach flop $tx_launch_flops {
-  set clock_pin [clock_iterm $flop]
-  set clock_net [$clock_pin getNet]
-  set driver [net_driver $clock_net]
-  if {$driver ne "" && [is_inverter [$driver getInst]]} {
-    # A falling-edge toggle built as an inverted clock keeps its inverter,
-    # moved into the cluster. It hangs beside the leaf buffer, not behind it,
-    # so that the tree builder brings its output to the flops as early as the
-    # leaf's, and tx_fclk rises half a period after the lanes switch.
-    set inverter [$driver getInst]
-    set inverted_net [new_net tx_launch_clk_n]
-    $clock_pin disconnect
-    $clock_pin connect $inverted_net
-    if {[lsearch $tx_old_clock_cells $inverter] < 0} {
-      set copy [new_cell [[$inverter getMaster] getName] tx_launch_clk_inv 0 0]
-      [input_iterm $copy] connect [[$block findBTerm core_clk] getNet]
-      [output_iterm $copy] connect $inverted_net
-      lappend tx_old_clock_cells $inverter
-      set ::tx_inverter $copy
+set tx_leaf_sinks [concat [lmap flop $tx_launch_flops {clock_iterm $flop}] [list [$tx_fclk_gate findITerm A]]]
+foreach sink $tx_leaf_sinks {
+  set old [$sink getNet]
+  $sink disconnect
+  $sink connect $tx_leaf_net
+  if {$old ne "NULL" && $old ne $core_clock_net} {
+    set driver [net_driver $old]
+    if {$driver ne "" && ([is_buffer [$driver getInst]] || [is_inverter [$driver getInst]])} {
+      remove_dead [$driver getInst]
     }
-  } else {
-    $clock_pin disconnect
-    $clock_pin connect $tx_leaf_net
   }
 }
-foreach inverter $tx_old_clock_cells {
-  set out_net [[output_iterm $inverter] getNet]
-  if {[llength [net_loads $out_net]] == 0} {
-    odb::dbInst_destroy $inverter
-    odb::dbNet_destroy $out_net
-  }
-}
+lappend tx_launch_nets $tx_leaf_net
 
 # PLACEMENT
-# One row per port, from the pin inward: XOR, then each flop with its fanout
-# buffer, every cell beside the last.
+# One row per port from the pin inward, every cell beside the last: port
+# buffer, then the flop with its fanout buffer, or the tx_fclk stage and gate.
 lassign [inward [lindex $tx_ports 0]] tx_in_x tx_in_y
 set tx_cells {}
 set along_values {}
-set fanout_of [dict create]
-foreach pair $tx_fanout_cells {
-  dict set fanout_of [lindex $pair 0] [lindex $pair 1]
-}
 foreach column $tx_columns {
-  lassign $column bterm gates flops
+  lassign $column bterm cells
   lassign [bterm_center $bterm] x y
   set along [expr {$tx_in_x == 0 ? $x : $y}]
   lappend along_values $along
   set row_cells {}
-  foreach inst [concat $gates $flops] {
-    if {$inst ni $tx_cells && $inst ni $row_cells} {
-      lappend row_cells $inst
-      if {[dict exists $fanout_of $inst]} {
-        lappend row_cells [dict get $fanout_of $inst]
-      }
+  foreach inst $cells {
+    lappend row_cells $inst
+    if {[dict exists $fanout_of $inst]} {
+      lappend row_cells [dict get $fanout_of $inst]
     }
   }
   set depth [dbu 1]
@@ -303,11 +244,6 @@ if {$tx_in_x == 0} {
 }
 move_cell $tx_leaf {*}$tx_leaf_point
 lappend tx_cells $tx_leaf
-if {[info exists ::tx_inverter]} {
-  lassign $tx_leaf_point x y
-  move_cell $::tx_inverter [expr {$x + [dbu 6]}] $y
-  lappend tx_cells $::tx_inverter
-}
 # EXCLUSIVE REGION
 # Legalizing moves other cells out of the cluster's rows, not the cluster away
 # from its pins.
@@ -337,4 +273,4 @@ foreach net $tx_launch_nets {
   $net setDoNotTouch 1
 }
 set ::tx_launch_cells $tx_cells
-puts "tx cluster: [llength $tx_launch_flops] launch flops, [llength $tx_cells] cells placed, $tx_removed repair cells taken off the launch paths"
+puts "tx cluster: [llength $tx_launch_flops] launch flops and the tx_fclk gate on one leaf, [llength $tx_cells] cells placed, $tx_removed repair cells taken off the launch paths"

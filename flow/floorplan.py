@@ -349,7 +349,8 @@ def main():
         f"export DIE_AREA = {' '.join(f'{v:.4f}' for v in die)}\n"
         f"export CORE_AREA = {' '.join(f'{v:.4f}' for v in core)}\n")
 
-    footprint = ["# NOTCH", f"set notch {{{' '.join(f'{v:.4f}' for v in notch)}}}", "source flow/notch.tcl", "", "# PINS"]
+    footprint = ["# NOTCH", f"set notch {{{' '.join(f'{v:.4f}' for v in notch)}}}", "source flow/notch.tcl", "",
+                 "# REQUEST LAUNCH CELLS", "source flow/launch_keep.tcl", "", "# PINS"]
     footprint += [pin_command(*place) for place in pins]
     (out / "footprint.tcl").write_text("\n".join(footprint) + "\n")
 
