@@ -175,58 +175,81 @@ table {latest earliest credit value limit margin note} [list [list [format %.3f 
   [format %.3f $credit] [format %.3f $spread] [format %.3f $spread_limit] [format %.3f $margin] [judge $margin]]]
 
 # REQUEST LANES
-# Each lane switches on a rising core_clk edge and tx_fclk rises on the falling edge. Where two
-# toggle flops launch tx_fclk through an XOR, the arc from the rising-edge toggle is cut, so that the
-# rise at the pin comes from the falling-edge toggle alone.
+# Each lane switches on a rising core_clk edge. tx_fclk is core_clk inverted by a gate on the lanes'
+# clock leaf, so it rises at its pin half a period after the falling core_clk edge plus the gate,
+# its delay stage and its port buffer.
 set period [get_property [get_clocks core_clk] period]
-lassign [launch_cells tx_fclk] fclk_xor fclk_flops
-set core_parity [dict create]
-foreach sink [clock_sinks core_clk] {
-  dict set core_parity [lindex $sink 0] [lindex $sink 1]
-}
-set rise_toggle ""
-set fall_toggle ""
-foreach flop $fclk_flops {
-  set pin [flop_clock_pin $flop]
-  if {![dict exists $core_parity $pin]} {
-    puts "ERROR: tx_fclk launch flop $flop is not clocked by core_clk"
-    exit 2
-  }
-  if {[dict get $core_parity $pin] % 2} {
-    set fall_toggle $flop
-  } else {
-    set rise_toggle $flop
-  }
-}
-if {$fall_toggle eq "" || [llength $fclk_flops] > 2 || ([llength $fclk_flops] == 2 && ($rise_toggle eq "" || $fclk_xor eq ""))} {
-  puts "ERROR: tx_fclk is launched by {$fclk_flops} through {$fclk_xor}, not by a falling-edge flop"
-  exit 2
-}
-if {$rise_toggle ne ""} {
-  foreach pin [get_pins -of_objects [get_cells $fclk_xor] -filter "direction==input"] {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {[string match "$rise_toggle/*" [get_full_name $driver]]} {
-      set_disable_timing -from [get_property $pin lib_pin_name] -to X [get_cells $fclk_xor]
+proc tx_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
+  return ""
 }
-set fclk_late [port_arrival tx_fclk max rise]
-set fclk_early [port_arrival tx_fclk min rise]
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+set net [[[ord::get_db_block] findBTerm tx_fclk] getNet]
+set fclk_gate ""
+for {set depth 0} {$depth < 8} {incr depth} {
+  set driver [tx_driver $net]
+  if {$driver eq "" || [[[$driver getInst] getMaster] isSequential]} {
+    break
+  }
+  set inputs [single_input [$driver getInst]]
+  if {[llength $inputs] != 1} {
+    set fclk_gate [$driver getInst]
+    break
+  }
+  set net [[lindex $inputs 0] getNet]
+}
+if {$fclk_gate eq ""} {
+  puts "ERROR: tx_fclk is not driven through buffers from a clock gate"
+  exit 2
+}
 
 set tx_lanes [pin_order notch_east {^tx_(data\[\d+\]|frame)$}]
 if {[llength $tx_lanes] != 13} {
   puts "ERROR: [llength $tx_lanes] request lanes in the pin order, 13 expected"
   exit 2
 }
-set launch_pins [list [flop_clock_pin $fall_toggle]]
+set launch_pins {}
+set launch_nets {}
 foreach lane $tx_lanes {
   set flops [lindex [launch_cells [lindex $lane 1]] 1]
   if {[llength $flops] != 1} {
     puts "ERROR: [lindex $lane 1] is launched by {$flops}, one flop expected"
     exit 2
   }
-  lappend launch_pins [flop_clock_pin [lindex $flops 0]]
+  set pin [flop_clock_pin [lindex $flops 0]]
+  lappend launch_pins $pin
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+  lappend launch_nets [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getNet]
 }
+set gate_clock ""
+foreach iterm [single_input $fclk_gate] {
+  if {[$iterm getNet] in $launch_nets} {
+    set gate_clock "[$fclk_gate getName]/[[$iterm getMTerm] getName]"
+  }
+}
+if {$gate_clock eq ""} {
+  puts "ERROR: the tx_fclk gate [$fclk_gate getName] is not on the clock net of the lane flops"
+  exit 2
+}
+lappend launch_pins $gate_clock
+
+# The port is the generated clock's own pin, so its edge is read at the port buffer's output.
+set fclk_driver [tx_driver [[[ord::get_db_block] findBTerm tx_fclk] getNet]]
+set fclk_pin [get_pins "[[$fclk_driver getInst] getName]/[[$fclk_driver getMTerm] getName]"]
+set fclk_late [get_property $fclk_pin arrival_max_rise]
+set fclk_early [get_property $fclk_pin arrival_min_rise]
 lassign [common_credit $launch_pins] shared credit
 
 # Offset of a lane transition from half a period before tx_fclk rises, early and late: the early
