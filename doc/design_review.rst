@@ -123,13 +123,16 @@ First review
        a clock inverter 0.04 to 0.19 ns. With an inverter for ``tx_fclk`` the
        lanes switch 0.45 to 0.65 ns late against a window of ±0.4 ns.
      - high
-     - Launch ``tx_fclk`` through flops and an XOR of the lanes' cell types
-       on the lanes' leaf buffer, aimed at about -0.15 ns.
-     - ``make check-lanes`` at the slow and fast corners, -0.208 to +0.252 ns
-       and -0.044 to +0.101 ns against ±0.4 ns (final sign-off run, commit
-       212d16f). The sign-off's port budget of the request lanes is not met in
-       that run (setup -0.500 ns and hold -0.327 ns at the slow corner, *Final
-       sign-off*) and is listed in ``signoff/pending``.
+     - Launch ``tx_fclk`` from the lanes' leaf buffer through a gate and a
+       delay stage that stands in for the flops' clock-to-Q, with the same
+       port buffer cell on every lane and on ``tx_fclk`` (*Request launch* in
+       the specification). The first fix, toggle flops into an XOR, left the
+       falling edge of ``tx_fclk`` two arcs 0.14 ns apart and failed the
+       sign-off window by up to 0.65 ns (*Sign-off of the request launch*).
+     - Sign-off slack of the request lanes (``output_setup`` and
+       ``output_hold``) at the slow, typical and fast corners, and
+       ``make check-lanes`` at the slow and fast corners (*Sign-off of the
+       request launch*).
    * - R7
      - Margin 4, link 0 at 59, two accepts queued after a hold. A is admitted
        at edge 2, the occupancy reaches 60 at edge 4 and the flag is set at
@@ -474,13 +477,12 @@ Review of the changed plan
        any values, and a falling toggle that loads its own inverse keeps the
        wrong polarity.
      - low
-     - The falling toggle loads the inverse of the rising one, so the
-       polarity is right after the first falling edge.
-     - Datapath unit testbench (a reset released in scan mode just before a
-       rising edge leaves the polarity wrong until the next falling edge, and
-       ``tx_fclk`` must then rise at each of the next eight falling edges). No
-       run shifts arbitrary values into the toggles, and the scan shift
-       simulation does not look at ``tx_fclk``.
+     - The toggle flops are gone with the changed request launch:
+       ``tx_fclk`` is ``core_clk`` through a gate and holds no state, so a
+       scan shift cannot leave it with the wrong polarity.
+     - Datapath unit testbench (``tx_fclk`` rises only at falling and falls
+       only at rising edges of ``core_clk``, and is low in reset) and the
+       top-level testbench's request-port checks.
    * - F17
      - The plan gave about 7,000 flops on ``core_clk``. The design needs
        9,000 to 10,000, which the clock tree and power estimates use.

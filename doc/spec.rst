@@ -880,18 +880,38 @@ Request launch
 --------------
 
 The request lanes must switch within ±0.4 ns of half a period before
-``tx_fclk`` rises. With a plain inverter for ``tx_fclk`` the lanes lag it by a
-flop's clock-to-Q, 0.5 to 0.8 ns at the slow corner, and miss the window
-(design review, R6). ``tx_fclk`` is therefore launched like the data. A
-rising-edge toggle flop and a falling-edge toggle flop of the lanes' cell type
-feed an XOR2, and every lane and ``tx_frame`` leaves its rising-edge flop
-through an XOR2 of the same type with the other input tied low. All these
-flops hang on one leaf buffer. ``tx_fclk`` thus rises at the falling edge of
-``core_clk`` through the same cells as the lanes. The falling toggle loads the
-inverse of the rising one, so the polarity is right after the first falling
-edge that follows a reset or a scan shift. We aim at an offset of about
--0.15 ns at both corners, and the per-lane report at the slow and fast corners
-measures it.
+``tx_fclk`` rises. Sign-off checks them against the falling edge of
+``tx_fclk`` at the pins, with the 0.35 ns setup and 0.05 ns hold uncertainty
+of every clock, so a lane must switch between 0.35 ns before and 0.05 ns
+after that edge. Both the lanes and that edge start at the rising edge of
+``core_clk``, and OCV of 5 % on each side of about 1 ns below their common
+clock point takes another 0.1 ns. The launch therefore has about 0.1 ns for
+the spread of its own edges at the slow corner.
+
+Every lane and ``tx_frame`` leaves its rising-edge flop through a
+``clkbuf_2`` port buffer. ``tx_fclk`` is ``core_clk`` inverted by a
+``nor2b_4`` gate whose clock input hangs on the same leaf buffer as the lane
+flops, and then passes a delay stage (``clkdlybuf4s18_2`` and
+``dlygate4sd1_1``) and the same port buffer cell. The stage stands in for
+the flops' clock-to-Q, so that ``tx_fclk`` falls about 0.1 ns after the
+lanes switch at the slow corner, and each edge of ``tx_fclk`` takes one
+fixed path. An earlier launch made ``tx_fclk`` from a rising-edge and a
+falling-edge toggle flop into an XOR. The two arcs of the XOR that make the
+falling edge differ by 0.14 ns at the slow corner, more than the whole
+budget, so that launch could not meet the window (*Sign-off of the request
+launch*). The gate's other input is the core reset, which holds ``tx_fclk``
+low in reset. The reset is released just after a rising edge of
+``core_clk``, while the clock input holds the gate's output low, so the
+first edge after a reset is a rising one at the next falling edge of
+``core_clk``.
+
+The launch cells are written in ``rrs_tx_launch``. The layout places them in
+one cluster at the request pins, one row per pin, and gives the lane flops
+and the gate a leaf buffer of their own, so that the timer credits the whole
+tree above it to both sides. The generated clock ``tx_fclk`` is sourced at
+the gate's clock input, so that the timer takes its edges through the gate
+and not through the reset synchronizer. The per-lane report at the slow and
+fast corners measures each lane against the rising edge of ``tx_fclk``.
 
 Busy-return capture
 -------------------
