@@ -2,10 +2,10 @@
 module rrs_ring_if (
   // RING PORT (ring_clk)
   input  logic        ring_clk,
-  // verilator lint_off SYNCASYNCNET
-  input  logic        ring_rst_n,        // synchronized ring reset, also delayed as data
-  // verilator lint_on SYNCASYNCNET
-  input  logic        core_rst_n_pin,    // core reset pin, resynchronized here
+  input  logic        ring_rst_n,        // synchronized ring reset
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        core_rst_n_pin,    // unused, the ring side follows the core side's clear
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        ring_in_valid,
   input  logic [7:0]  ring_in_data,
   output logic        ring_out_valid,
@@ -13,10 +13,10 @@ module rrs_ring_if (
 
   // CORE RING MASTER (core_clk)
   input  logic        core_clk,
-  // verilator lint_off SYNCASYNCNET
-  input  logic        core_rst_n,        // synchronized core reset, also delayed as data
-  // verilator lint_on SYNCASYNCNET
-  input  logic        ring_rst_n_pin,    // ring reset pin, resynchronized here
+  input  logic        core_rst_n,        // synchronized core reset
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        ring_rst_n_pin,    // unused, the core side follows the ring side's clear
+  // verilator lint_on UNUSEDSIGNAL
   output logic [50:0] ring_launch,       // to the first node
   // verilator lint_off UNUSEDSIGNAL
   input  logic [50:0] ring_return        // from the last node
@@ -33,32 +33,70 @@ module rrs_ring_if (
   logic        request_read;
   logic        request_write;
   logic [47:0] request_fields;      // address and write data
+  logic        ring_clear;
+  logic        core_clear_answer;
   logic        acknowledge_toggle;  // core_clk
   logic        reply_unowned;
   logic [31:0] reply_data;
+  logic        core_clear;
+  logic        ring_clear_answer;
 
   // RING CLOCK DOMAIN
 
-  // RING SIDE RESETS
-  // The request toggle is cleared once the ring reset has lasted two ring cycles, when the
-  // core side has blocked for certain (it sees the reset within three core cycles). The first
-  // pipe flop takes the asynchronous assertion of the reset, so only the last one is used.
-  logic       core_rst_seen_ring;
-  logic [1:0] ring_clear_pipe;
+  // RING SIDE SYNCHRONIZERS
+  logic acknowledge_seen_ring;
+  logic core_clear_seen_ring;
+  logic ring_clear_answered;
 
-  rrs_sync core_reset_sync_ring (
+  rrs_sync acknowledge_sync (
     .clk(ring_clk),
-    .d  (!core_rst_n_pin),
-    .q  (core_rst_seen_ring)
+    .d  (acknowledge_toggle),
+    .q  (acknowledge_seen_ring)
   );
 
-  always_ff @(posedge ring_clk) begin
-    if (ring_rst_n) begin
-      ring_clear_pipe <= '0;
-    end else begin
-      ring_clear_pipe <= {ring_clear_pipe[0], 1'b1};
+  rrs_sync core_clear_sync (
+    .clk(ring_clk),
+    .d  (core_clear),
+    .q  (core_clear_seen_ring)
+  );
+
+  rrs_sync ring_clear_answer_sync (
+    .clk(ring_clk),
+    .d  (ring_clear_answer),
+    .q  (ring_clear_answered)
+  );
+
+  // RING SIDE CLEAR
+  // A four-phase handshake with the core side. The ring reset sets ring_clear_wanted at once,
+  // and ring_clear is raised once the answer to the last one has fallen, so an answer is never
+  // taken from an earlier clear. The request toggle is cleared only after the core side has
+  // answered, when it has blocked, and the clear ends after the release, with the request
+  // toggle and the acknowledge seen here both low. Nothing here depends on the reset length.
+  logic ring_clear_wanted;
+  logic ring_blocked;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_clear_wanted <= 1'b1;
+    end else if (ring_clear && ring_clear_answered && !request_toggle && !acknowledge_seen_ring) begin
+      ring_clear_wanted <= 1'b0;
     end
   end
+
+  always_ff @(posedge ring_clk) begin
+    ring_clear <= ring_clear_wanted && (ring_clear || !ring_clear_answered);
+  end
+
+  // The answer to a core clear rises a cycle after the request toggle is low.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      core_clear_answer <= 1'b0;
+    end else begin
+      core_clear_answer <= core_clear_seen_ring && !request_toggle;
+    end
+  end
+
+  assign ring_blocked = ring_clear_wanted || ring_clear || core_clear_seen_ring;
 
   // REQUEST BYTES
   logic        pending;
@@ -92,21 +130,14 @@ module rrs_ring_if (
   end
 
   // REQUEST TOGGLE
-  logic acknowledge_seen_ring;
   logic request_launch;
   logic request_refused;
 
-  rrs_sync acknowledge_sync (
-    .clk(ring_clk),
-    .d  (acknowledge_toggle),
-    .q  (acknowledge_seen_ring)
-  );
-
-  assign request_refused = request_complete && (core_rst_seen_ring || !(request_read || request_write));
+  assign request_refused = request_complete && (ring_blocked || !(request_read || request_write));
   assign request_launch  = request_complete && !request_refused;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_clear_pipe[1] || core_rst_seen_ring) begin
+    if ((ring_clear && ring_clear_answered) || core_clear_seen_ring) begin
       request_toggle <= 1'b0;
     end else if (request_launch) begin
       request_toggle <= !request_toggle;
@@ -114,12 +145,12 @@ module rrs_ring_if (
   end
 
   // PENDING ACCESS
-  // A core reset seen while an access is pending abandons it with the refused status.
+  // A core clear seen while an access is pending abandons it with the refused status.
   logic request_answered;
   logic request_abandoned;
 
   assign request_answered  = pending && (acknowledge_seen_ring == request_toggle);
-  assign request_abandoned = pending && core_rst_seen_ring;
+  assign request_abandoned = pending && core_clear_seen_ring;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -163,31 +194,10 @@ module rrs_ring_if (
 
   // CORE CLOCK DOMAIN
 
-  // CORE SIDE RESETS
-  // The acknowledge toggle and reply are cleared once the core reset has lasted eight core
-  // cycles, more than one ring_clk period, so that the ring side has blocked before they move.
-  logic       ring_rst_seen_core;
-  logic [7:0] core_clear_pipe;
-
-  rrs_sync ring_reset_sync_core (
-    .clk(core_clk),
-    .d  (!ring_rst_n_pin),
-    .q  (ring_rst_seen_core)
-  );
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
-      core_clear_pipe <= '0;
-    end else begin
-      core_clear_pipe <= {core_clear_pipe[6:0], 1'b1};
-    end
-  end
-
-  // REQUEST DETECT AND LAUNCH
+  // CORE SIDE SYNCHRONIZERS
   logic request_seen_core;
-  logic request_taken;
-  logic busy;
-  logic start;
+  logic ring_clear_seen_core;
+  logic core_clear_answered;
 
   rrs_sync request_sync (
     .clk(core_clk),
@@ -195,7 +205,52 @@ module rrs_ring_if (
     .q  (request_seen_core)
   );
 
-  assign start = (request_seen_core != request_taken) && !busy && !ring_rst_seen_core;
+  rrs_sync ring_clear_sync (
+    .clk(core_clk),
+    .d  (ring_clear),
+    .q  (ring_clear_seen_core)
+  );
+
+  rrs_sync core_clear_answer_sync (
+    .clk(core_clk),
+    .d  (core_clear_answer),
+    .q  (core_clear_answered)
+  );
+
+  // CORE SIDE CLEAR
+  // The same handshake from this side. The acknowledge toggle and reply are cleared only once
+  // the ring side has answered, which it does after abandoning its pending access.
+  logic core_clear_wanted;
+  logic core_blocked;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_clear_wanted <= 1'b1;
+    end else if (core_clear && core_clear_answered && !acknowledge_toggle && !request_seen_core) begin
+      core_clear_wanted <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    core_clear <= core_clear_wanted && (core_clear || !core_clear_answered);
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ring_clear_answer <= 1'b0;
+    end else begin
+      ring_clear_answer <= ring_clear_seen_core && !acknowledge_toggle;
+    end
+  end
+
+  assign core_blocked = core_clear_wanted || core_clear || ring_clear_seen_core;
+
+  // REQUEST DETECT AND LAUNCH
+  logic request_taken;
+  logic busy;
+  logic start;
+
+  assign start = (request_seen_core != request_taken) && !busy && !core_blocked;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -203,7 +258,7 @@ module rrs_ring_if (
       busy          <= 1'b0;
       ring_launch   <= '0;
     end else begin
-      if (ring_rst_seen_core) begin
+      if (ring_clear_seen_core) begin
         request_taken <= 1'b0;
       end else if (start) begin
         request_taken <= request_seen_core;
@@ -227,7 +282,7 @@ module rrs_ring_if (
   // An access still on the ring after a ring reset finishes. Its acknowledge repeats the
   // cleared request_taken, so the ring side sees no reply.
   always_ff @(posedge core_clk) begin
-    if (core_clear_pipe[7] || ring_rst_seen_core) begin
+    if ((core_clear && core_clear_answered) || ring_clear_seen_core) begin
       acknowledge_toggle <= 1'b0;
       reply_unowned      <= 1'b0;
       reply_data         <= '0;
