@@ -3,11 +3,11 @@
 module ring_tb;
 
   localparam real CORE_PERIOD = 12.475;
-  localparam real RING_PERIOD = 50.0;
   localparam int  NODES       = 20;   // a packet is longer on the ring than the shortest ring reset
 
   // CLOCKS AND RESETS
   real  ring_phase;
+  real  ring_period;
   int   seed;
   logic core_clk       = 1'b0;
   logic ring_clk       = 1'b0;
@@ -20,14 +20,17 @@ module ring_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("ring_period=%f", ring_period)) begin
+      ring_period = 50.0;
+    end
     void'($urandom(seed));
     ring_phase = real'($urandom_range(49999, 0)) / 1000.0;
-    $display("seed %0d ring_clk phase %.3f ns", seed, ring_phase);
+    $display("seed %0d ring_clk period %.3f ns phase %.3f ns", seed, ring_period, ring_phase);
     fork
       forever #(CORE_PERIOD / 2.0) core_clk = !core_clk;
       begin
         #(ring_phase);
-        forever #(RING_PERIOD / 2.0) ring_clk = !ring_clk;
+        forever #(ring_period / 2.0) ring_clk = !ring_clk;
       end
     join_none
   end
@@ -74,6 +77,8 @@ module ring_tb;
   endfunction
 
   logic [NODES-1:0] strobe;
+  logic             stress_on = 1'b0;
+  int               written [logic [31:0]];   // register writes by value, during the random resets
 
   for (genvar node = 0; node < NODES; node++) begin : g_node
     logic        reg_read;
@@ -108,6 +113,12 @@ module ring_tb;
     end
 
     assign strobe[node] = reg_read || reg_write;
+
+    always @(posedge core_clk) begin
+      if (stress_on && reg_write) begin
+        written[reg_wdata] = written.exists(reg_wdata) ? written[reg_wdata] + 1 : 1;
+      end
+    end
   end
 
   // CHECK BOOKKEEPING
@@ -182,7 +193,17 @@ module ring_tb;
     end
   end
 
+  // RING EDGE COUNT
+  int ring_edges = 0;
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+  end
+
   // BYTE DRIVER
+  int   last_byte_edge = 0;          // ring_edges at the edge that took the seventh byte
+  logic last_byte_in_core_reset;     // the core reset pin was low at that edge
+
   task automatic send_bytes(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
                             input int gap_limit);
     logic [7:0] request [7];
@@ -200,9 +221,11 @@ module ring_tb;
       ring_in_data  = request[index];
     end
     @(posedge ring_clk);
+    last_byte_in_core_reset = !core_rst_n_pin;
     #5;
-    ring_in_valid = 1'b0;
-    ring_in_data  = '0;
+    last_byte_edge = ring_edges;
+    ring_in_valid  = 1'b0;
+    ring_in_data   = '0;
   endtask
 
   task automatic wait_reply(output logic [39:0] reply, output logic received, input int ring_cycles);
@@ -265,6 +288,23 @@ module ring_tb;
   endfunction
 
   // RESETS
+  // Edge counts at the pin changes: the first ring_clk edge after a change is that count plus one.
+  int core_fall_edge = 0;
+  int core_rise_edge = 0;
+  int ring_rise_edge = 0;
+
+  always @(negedge core_rst_n_pin) begin
+    core_fall_edge = ring_edges;
+  end
+
+  always @(posedge core_rst_n_pin) begin
+    core_rise_edge = ring_edges;
+  end
+
+  always @(posedge ring_rst_n_pin) begin
+    ring_rise_edge = ring_edges;
+  end
+
   task automatic core_reset(input real length);
     core_rst_n_pin = 1'b0;
     #(length);
@@ -276,6 +316,169 @@ module ring_tb;
     ring_rst_n_pin = 1'b0;
     #(length);
     ring_rst_n_pin = 1'b1;
+  endtask
+
+  localparam real MINIMUM_RESET = 200.0;
+  localparam int  KIND_CORE     = 0;
+  localparam int  KIND_RING     = 1;
+  localparam int  KIND_BOTH     = 2;
+
+  function automatic string kind_name(input int kind);
+    return (kind == KIND_CORE) ? "core" : (kind == KIND_RING) ? "ring" : "both";
+  endfunction
+
+  task automatic pulse(input int kind, input real length);
+    if (kind == KIND_CORE) begin
+      core_reset(length);
+    end else if (kind == KIND_RING) begin
+      ring_reset(length);
+    end else begin
+      fork
+        core_reset(length);
+        ring_reset(length);
+      join
+    end
+  endtask
+
+  // Ring edges after the core reset pin rose, and the reply expected of a request whose
+  // last byte was taken at that edge: refused while the pin is low from the fourth edge after
+  // it fell, served from the seventh edge after it rose once the reset lasted the minimum.
+  int latest_refusal [int];   // by reset length in ns
+
+  task automatic check_core_refusal(input logic [39:0] reply, input real length, input string where);
+    int after_fall;
+    int after_rise;
+    after_fall = last_byte_edge - core_fall_edge;
+    after_rise = last_byte_in_core_reset ? -1 : last_byte_edge - core_rise_edge;
+    if (reply === {8'h01, 32'h0} && after_rise >= 0) begin
+      if (!latest_refusal.exists(int'(length)) || after_rise > latest_refusal[int'(length)]) begin
+        latest_refusal[int'(length)] = after_rise;
+      end
+    end
+    if (after_rise < 0 && after_fall >= 4 && reply !== {8'h01, 32'h0}) begin
+      fail($sformatf("%s: last byte at ring edge %0d of a core reset, reply %h, expected refused", where,
+                     after_fall, reply));
+    end
+    if (after_rise >= 7 && length >= MINIMUM_RESET && reply[39:32] == 8'h01) begin
+      fail($sformatf("%s: last byte at ring edge %0d after a core reset of %.0f ns, refused", where, after_rise,
+                     length));
+    end
+  endtask
+
+  // The reset falls a number of core cycles after the ring edge that takes the sixth byte of
+  // a write, so that the offsets run through the launch, the toggle crossing, the ring, the
+  // acknowledge crossing and the reply. An access follows in the first cycle that the port
+  // takes bytes after the reset, and nothing may happen after it without a request.
+  task automatic reset_round(input int kind, input real length, input int offset);
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [39:0] reply;
+    logic        received;
+    int          accesses_before;
+    int          accesses_interrupted;
+    int          replies_before_reset;
+    string       where;
+
+    where    = $sformatf("%s reset of %.0f ns at offset %0d", kind_name(kind), length, offset);
+    address  = {8'($urandom_range(NODES - 1, 0)), 4'h0, 4'($urandom())};
+    value    = $urandom();
+    previous = model_value(address);
+    accesses_before = accesses;
+    replies.delete();
+    replies_before_reset = 0;
+
+    fork
+      send_bytes(8'h02, address, value, 0);
+      begin
+        repeat (7) @(posedge ring_clk);
+        repeat (offset) @(posedge core_clk);
+        #1;
+        replies_before_reset = replies.size();
+        pulse(kind, length);
+      end
+    join
+
+    if (kind == KIND_CORE) begin
+      // The write is answered, done or refused, and the registers are reset anyway.
+      wait_reply(reply, received, 40);
+      if (!received) begin
+        fail($sformatf("%s: no reply", where));
+      end else if (reply !== {8'h00, value} && reply !== {8'h01, 32'h0}) begin
+        fail($sformatf("%s: reply %h", where, reply));
+      end else begin
+        check_core_refusal(reply, length, where);
+      end
+      accesses_interrupted = accesses - accesses_before;
+      if (accesses_interrupted > 1) begin
+        fail($sformatf("%s: %0d register accesses", where, accesses_interrupted));
+      end
+      if (reply === {8'h00, value} && accesses_interrupted != 1) begin
+        fail($sformatf("%s: answered but not done", where));
+      end
+
+      // Next write from the first cycle, refused or done once.
+      accesses_before = accesses;
+      send_bytes(8'h02, address, ~value, 0);
+      wait_reply(reply, received, 40);
+      if (!received) begin
+        fail($sformatf("%s: no reply to the first access after it", where));
+      end else if (reply === {8'h00, ~value}) begin
+        model[address] = ~value;
+        if (accesses - accesses_before != 1) begin
+          fail($sformatf("%s: first access after it answered, %0d register accesses", where,
+                         accesses - accesses_before));
+        end
+      end else if (reply === {8'h01, 32'h0}) begin
+        if (accesses != accesses_before) begin
+          fail($sformatf("%s: first access after it refused, %0d register accesses", where,
+                         accesses - accesses_before));
+        end
+      end else begin
+        fail($sformatf("%s: first access after it, reply %h", where, reply));
+      end
+      check_core_refusal(reply, length, {where, ", first access after it"});
+    end else begin
+      // No reply after the ring reset. The write took effect at most once, before the reply
+      // that may have been sent ahead of the reset.
+      if (replies.size() > replies_before_reset) begin
+        fail($sformatf("%s: reply during the reset", where));
+      end
+      if (replies.size() == 1 && replies[0] !== {8'h00, value}) begin
+        fail($sformatf("%s: reply %h before the reset", where, replies[0]));
+      end
+      replies_before_reset = replies.size();
+      replies.delete();
+
+      // A read from the third ring_clk edge after the pin rose: always served, and it waits for
+      // a write still on the ring.
+      wait_ring_ready();
+      send_bytes(8'h01, address, 32'h0, 0);
+      wait_reply(reply, received, 40);
+      accesses_interrupted = accesses - accesses_before - 1;
+      if (accesses_interrupted < 0 || accesses_interrupted > 1) begin
+        fail($sformatf("%s: %0d register accesses with the read after it", where, accesses - accesses_before));
+      end
+      if (replies_before_reset == 1 && accesses_interrupted != 1) begin
+        fail($sformatf("%s: answered before the reset but not done", where));
+      end
+      if (kind == KIND_RING && accesses_interrupted == 1) begin
+        model[address] = value;
+      end else if (kind == KIND_RING) begin
+        model[address] = previous;
+      end
+      if (!received) begin
+        fail($sformatf("%s: no reply to the read after it", where));
+      end else if (reply !== {8'h00, model_value(address)}) begin
+        fail($sformatf("%s: read after it gave %h, expected %h", where, reply, {8'h00, model_value(address)}));
+      end
+    end
+
+    expect_quiet(12);
+    access(8'h01, address, 32'h0);
+    if ($urandom_range(1, 0) == 1) begin
+      access(8'h02, address, $urandom());
+    end
   endtask
 
   // Waits for the second ring_clk edge after the ring reset pin rose: the byte driven next is
@@ -298,6 +501,121 @@ module ring_tb;
     end
   endtask
 
+  // RANDOM RESETS
+  // Writes of distinct values follow one another while resets of random kind, length and
+  // spacing fall anywhere. The writer stops sending when the ring reset pin falls and starts
+  // again from the third ring_clk edge after it rises. No value may reach a register twice,
+  // and a value answered as done must have reached one exactly once.
+  int ring_reset_count = 0;
+
+  always @(negedge ring_rst_n_pin) begin
+    ring_reset_count++;
+  end
+
+  task automatic send_until_ring_reset(input logic [15:0] address, input logic [31:0] data,
+                                       output logic cut);
+    logic [7:0] request [7];
+    int         count_before;
+    request = '{8'h02, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]};
+    count_before = ring_reset_count;
+    cut = 1'b0;
+    for (int index = 0; index < 7 && !cut; index++) begin
+      @(posedge ring_clk);
+      #5;
+      if (ring_reset_count != count_before || ring_rst_n_pin !== 1'b1) begin
+        cut = 1'b1;
+      end else begin
+        ring_in_valid = 1'b1;
+        ring_in_data  = request[index];
+      end
+    end
+    if (!cut) begin
+      @(posedge ring_clk);
+      #5;
+      cut = ring_reset_count != count_before;
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+  endtask
+
+  task automatic random_resets(input int writes);
+    logic [31:0] value;
+    logic [15:0] address;
+    logic        cut;
+    logic        done;
+    int          count_before;
+    int          waited;
+    int          answered [logic [31:0]];
+    int          refused = 0;
+    int          lost = 0;
+    int          resets = 0;
+    logic        writing = 1'b1;
+
+    written.delete();
+    stress_on = 1'b1;
+    fork
+      while (writing) begin
+        #($urandom_range(1500, 0));
+        pulse($urandom_range(KIND_BOTH, KIND_CORE), real'($urandom_range(400, 10)));
+        resets++;
+      end
+      begin
+        for (int index = 0; index < writes; index++) begin
+          while (ring_rst_n_pin !== 1'b1 || ring_edges < ring_rise_edge + 2) begin
+            @(posedge ring_clk);
+          end
+          value   = {16'h5a5a, 16'(index)};
+          address = {8'($urandom_range(NODES - 1, 0)), 4'h0, 4'($urandom())};
+          replies.delete();
+          send_until_ring_reset(address, value, cut);
+          count_before = ring_reset_count;
+          done = cut;
+          waited = 0;
+          while (!done) begin
+            @(posedge ring_clk);
+            #1;
+            waited++;
+            if (replies.size() > 0) begin
+              done = 1'b1;
+              if (replies[0] === {8'h00, value}) begin
+                answered[value] = 1;
+              end else if (replies[0] === {8'h01, 32'h0}) begin
+                refused++;
+              end else begin
+                fail($sformatf("random resets: write %h answered %h", value, replies[0]));
+              end
+            end else if (ring_reset_count != count_before) begin
+              done = 1'b1;
+              lost++;
+            end else if (waited > 60) begin
+              done = 1'b1;
+              fail($sformatf("random resets: no reply to write %h", value));
+            end
+          end
+          if (cut) begin
+            lost++;
+          end
+        end
+        writing = 1'b0;
+      end
+    join
+    repeat (40) @(posedge ring_clk);
+    stress_on = 1'b0;
+
+    foreach (written[value]) begin
+      if (written[value] > 1) begin
+        fail($sformatf("random resets: write %h reached a register %0d times", value, written[value]));
+      end
+    end
+    foreach (answered[value]) begin
+      if (!written.exists(value)) begin
+        fail($sformatf("random resets: write %h answered as done but never reached a register", value));
+      end
+    end
+    $display("random resets: %0d writes, %0d resets, %0d done, %0d refused, %0d cut or unanswered", writes, resets,
+             answered.size(), refused, lost);
+  endtask
+
   // TEST SEQUENCE
   initial begin
     logic [39:0] reply;
@@ -306,8 +624,11 @@ module ring_tb;
     logic [31:0] value;
     logic [31:0] previous;
     int          accesses_before;
+    int          f6_kinds [2] = '{KIND_RING, KIND_CORE};
+    real         lengths [3]  = '{MINIMUM_RESET, 120.0, 60.0};
+    string       where;
 
-    #(2.0 * RING_PERIOD);
+    #(2.0 * ring_period);
     #200;
     core_rst_n_pin = 1'b1;
     ring_rst_n_pin = 1'b1;
@@ -369,124 +690,75 @@ module ring_tb;
     repeat (4) @(posedge ring_clk);
     access(8'h01, 16'h0003, 32'h0);
 
-    // Core reset alone at each core cycle of a write access.
-    for (int offset = 0; offset < 60; offset++) begin
-      address = {8'($urandom_range(NODES - 1, 0)), 4'h0, 4'($urandom())};
-      value   = $urandom();
-      accesses_before  = accesses;
-      send_bytes(8'h02, address, value, 0);
-      repeat (offset) @(posedge core_clk);
-      core_reset(200.0);
-      if (accesses - accesses_before > 1) begin
-        fail($sformatf("core reset at offset %0d: %0d register accesses", offset, accesses - accesses_before));
+    // Core reset at the minimum length and below it, with the last byte of a write at each
+    // half ring cycle from the fall of the pin to 17 ring cycles after its rise.
+    foreach (lengths[length_index]) begin
+      for (int step = 0; step < 40; step++) begin
+        address = {8'($urandom_range(NODES - 1, 0)), 4'h0, 4'($urandom())};
+        value   = $urandom();
+        accesses_before = accesses;
+        fork
+          begin
+            #(ring_period * real'(step) / 2.0);
+            send_bytes(8'h02, address, value, 0);
+          end
+          begin
+            #(6.0 * ring_period);
+            core_reset(lengths[length_index]);
+          end
+        join
+        where = $sformatf("core reset of %.0f ns, last byte at step %0d", lengths[length_index], step);
+        wait_reply(reply, received, 40);
+        if (!received) begin
+          fail($sformatf("%s: no reply", where));
+        end else if (reply === {8'h00, value}) begin
+          model[address] = value;
+          if (accesses - accesses_before != 1) begin
+            fail($sformatf("%s: answered but not done once", where));
+          end
+        end else if (reply === {8'h01, 32'h0}) begin
+          if (accesses != accesses_before) begin
+            fail($sformatf("%s: refused but done", where));
+          end
+        end else begin
+          fail($sformatf("%s: reply %h", where, reply));
+        end
+        check_core_refusal(reply, lengths[length_index], where);
+        expect_quiet(4);
+        access(8'h01, address, 32'h0);
       end
-      wait_reply(reply, received, 20);
-      if (!received) begin
-        fail($sformatf("core reset at offset %0d: no reply", offset));
-      end else if (reply !== {8'h00, value} && reply !== {8'h01, 32'h0}) begin
-        fail($sformatf("core reset at offset %0d: reply %h", offset, reply));
-      end
-      expect_quiet(2);
-
-      // An access right after the pin rises is either refused or done in full.
-      accesses_before = accesses;
-      send_bytes(8'h02, address, ~value, 0);
-      wait_reply(reply, received, 40);
-      if (!received) begin
-        fail("no reply to the first access after a core reset");
-      end else if (reply === {8'h00, ~value}) begin
-        model[address] = ~value;
-        if (accesses - accesses_before != 1) begin
-          fail("first access after a core reset answered but not done once");
-        end
-      end else if (reply === {8'h01, 32'h0}) begin
-        if (accesses != accesses_before) begin
-          fail("first access after a core reset refused but done");
-        end
-      end else begin
-        fail($sformatf("first access after a core reset: reply %h", reply));
-      end
-      access(8'h01, address, 32'h0);
-    end
-    $display("core reset sweep done");
-
-    // Core reset release at each half ring cycle around the last byte of a write.
-    for (int half = 0; half < 20; half++) begin
-      address = {8'($urandom_range(NODES - 1, 0)), 4'h0, 4'($urandom())};
-      value   = $urandom();
-      core_rst_n_pin = 1'b0;
-      #200;
-      accesses_before = accesses;
-      fork
-        send_bytes(8'h02, address, value, 0);
-        begin
-          #(RING_PERIOD * (3.0 + real'(half) / 2.0));
-          core_rst_n_pin = 1'b1;
-        end
-      join
-      model.delete();
-      wait_reply(reply, received, 40);
-      if (!received) begin
-        fail("no reply to an access at the end of a core reset");
-      end else if (reply === {8'h00, value}) begin
-        model[address] = value;
-        if (accesses - accesses_before != 1) begin
-          fail("access at the end of a core reset answered but not done once");
-        end
-      end else if (reply === {8'h01, 32'h0}) begin
-        if (accesses != accesses_before) begin
-          fail("access at the end of a core reset refused but done");
-        end
-      end else begin
-        fail($sformatf("access at the end of a core reset, step %0d: reply %h", half, reply));
-      end
-      expect_quiet(4);
-      access(8'h01, address, 32'h0);
     end
     $display("core reset release sweep done");
 
-    // Ring reset alone at each core cycle of a write access. The abandoned access either
-    // completes in full or has no effect, and its reply is never sent after the reset.
-    for (int offset = 0; offset < 60; offset++) begin
-      address  = {8'($urandom_range(NODES - 1, 0)), 4'h0, 4'($urandom())};
-      value    = $urandom();
-      previous = model_value(address);
-      accesses_before = accesses;
-      send_bytes(8'h02, address, value, 0);
-      repeat (offset) @(posedge core_clk);
-      ring_reset(200.0);
-      wait_ring_ready();
+    // Design review F6: an odd number of accesses leaves the request toggle high, and a reset
+    // of 120 ns falls just after a ring_clk edge. The ring side clears the toggle at the third
+    // edge, after a core side that watched the other reset pin had unblocked.
+    foreach (f6_kinds[index]) begin
+      pulse(KIND_BOTH, MINIMUM_RESET);
+      repeat (6) @(posedge ring_clk);
+      access(8'h02, 16'h0105, 32'h0f6f_0f6f);
+      @(posedge ring_clk);
       #1;
-      if (replies.size() > 1) begin
-        fail($sformatf("ring reset at offset %0d: %0d replies", offset, replies.size()));
-      end
-      if (replies.size() == 1 && replies[0] !== {8'h00, value}) begin
-        fail($sformatf("ring reset at offset %0d: reply %h", offset, replies[0]));
-      end
-      if (replies.size() == 1 && accesses - accesses_before != 1) begin
-        fail($sformatf("ring reset at offset %0d: answered, %0d accesses", offset, accesses - accesses_before));
-      end
-      replies.delete();
-
-      // The first byte is driven for the third ring_clk edge after the pin rose. The abandoned
-      // write may still be on the ring, and the read then waits for it.
-      send_bytes(8'h01, address, 32'h0, 0);
-      wait_reply(reply, received, 40);
-      if (accesses - accesses_before > 2 || accesses - accesses_before < 1) begin
-        fail($sformatf("ring reset at offset %0d: %0d register accesses", offset, accesses - accesses_before));
-      end
-      model[address] = (accesses - accesses_before == 2) ? value : previous;
-      if (!received || reply !== {8'h00, model[address]}) begin
-        fail($sformatf("ring reset at offset %0d: read after it gave %h, expected %h", offset, reply, model[address]));
-      end
-
-      // Sometimes one more access, so that the next reset finds either value of the toggles.
-      if ($urandom_range(1, 0) == 1) begin
-        access(8'h01, address, 32'h0);
-      end
-      expect_quiet(12);
+      pulse(f6_kinds[index], 120.0);
+      expect_quiet(16);
+      access(8'h01, 16'h0105, 32'h0);
     end
-    $display("ring reset sweep done");
+    $display("F6 case done");
+
+    // Each reset alone and both together, at the minimum and below it, in each core cycle of
+    // a write from its sixth byte to its reply.
+    foreach (lengths[length_index]) begin
+      for (int kind = KIND_CORE; kind <= KIND_BOTH; kind++) begin
+        for (int offset = 0; offset < 72; offset++) begin
+          reset_round(kind, lengths[length_index], offset);
+        end
+      end
+    end
+    foreach (latest_refusal[length]) begin
+      $display("core reset of %0d ns: latest refusal at ring edge %0d after the pin rose", length,
+               latest_refusal[length]);
+    end
+    $display("reset matrix done");
 
     // Both resets together, at random points of an access.
     for (int round = 0; round < 20; round++) begin
@@ -509,6 +781,16 @@ module ring_tb;
     end
     $display("combined resets done");
 
+    random_resets(600);
+    pulse(KIND_BOTH, MINIMUM_RESET);
+    repeat (4) @(posedge ring_clk);
+    replies.delete();
+    expect_quiet(12);
+    access(8'h02, 16'h0203, 32'h1357_9bdf);
+    access(8'h01, 16'h0203, 32'h0);
+    access(8'h01, 16'hffff, 32'h0);
+    $display("random resets done");
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -519,7 +801,7 @@ module ring_tb;
 
   // WATCHDOG
   initial begin
-    #(5.0e6);
+    #(5.0e6 * ring_period / 50.0);
     $error("watchdog: test did not finish");
     $display("BENCH FAIL");
     $finish;
