@@ -96,15 +96,15 @@ to_ns = "traffic_end_ns"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frame_fifo.read_gray", "u_frame_fifo.write_gray", "u_ring_if.acknowledge_toggle", "u_ring_if.request_toggle"]
-reason = "Gray pointers of the frame FIFO and the toggles of the ring handshake, each through two flops"
+from = ["u_frame_fifo.read_gray", "u_frame_fifo.write_gray", "u_ring_if.acknowledge_toggle", "u_ring_if.request_toggle", "u_ring_if.ring_clear", "u_ring_if.core_clear", "u_ring_if.ring_clear_answer", "u_ring_if.core_clear_answer"]
+reason = "Gray pointers of the frame FIFO, the toggles of the ring handshake, and the clear and answer flags of its reset handshake, each a single flop through two flops"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_rx_reset.stage1", "u_rx_reset.stage2", "u_ring_reset.stage1", "u_ring_reset.stage2", "u_frame_fifo.read_reset_sync_write.stage1", "u_frame_fifo.write_reset_sync_read.stage1", "u_ring_if.core_reset_sync_ring.stage1", "u_ring_if.ring_reset_sync_core.stage1"]
-reason = "each reset pin is released through its own domain's synchronizer and reaches the other side of a crossing only through a two-flop synchronizer"
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_rx_reset.stage1", "u_rx_reset.stage2", "u_ring_reset.stage1", "u_ring_reset.stage2", "u_frame_fifo.read_reset_sync_write.stage1", "u_frame_fifo.write_reset_sync_read.stage1"]
+reason = "each reset pin is released through its own domain's synchronizer, and reaches the other side of the frame FIFO only through a two-flop synchronizer. The ring handshake crosses the clears of its two sides, not the pins"
 
 [[crossing]]
 scheme = "qualified"
