@@ -534,12 +534,17 @@ late). The derivation is in the specification (Resets).
        value. The error counts themselves survive, and their registers read
        0 until the first FIFO word after the release. The history entries
        keep their contents. A ring request
-       whose last byte is taken while the ring side sees the reset is refused
-       with status 0x01. The ring side sees it from the second or third
-       ``ring_clk`` edge after the pin falls to the second or third after it
-       rises, so this can outlast the core reset by up to 150 ns. An access
-       pending when the ring side first sees the reset is answered with 0x01,
-       unless its normal reply came first. Frames in the FIFO at the
+       whose last byte is taken while the ring side sees the core side's
+       clear is refused with status 0x01, and an access pending when the ring
+       side first sees it is answered with 0x01, unless its normal reply came
+       first. The ring side sees the clear from the second, third or fourth
+       ``ring_clk`` edge after the pin falls (later when the pin falls less
+       than about 300 ns after it last rose) until two or three ``ring_clk``
+       edges after the clear ends. The clear ends at the fourth or fifth
+       ``core_clk`` edge after the pin rises, once the ring side has
+       answered, which it does within 340 ns of the pin falling. After a
+       reset of at least 200 ns, a request whose last byte is taken from the
+       seventh ``ring_clk`` edge after the pin rises is served. Frames in the FIFO at the
        assertion are dropped, and so are busy-return frames that complete
        while the receiver sees the reset, from two or three ``rx_fclk`` edges
        after each edge of the pin.
@@ -554,8 +559,9 @@ late). The derivation is in the specification (Resets).
      - ``ring_out_valid`` low and the byte port cleared from the falling edge
        of the pin. A partly received request is discarded, and a pending
        access gets no reply. Its core part either completes entirely or has
-       no effect. The first byte of a new request is taken from the third
-       ``ring_clk`` edge after the pin rises, or the fourth.
+       no effect, and it is never repeated, whatever the length of the reset.
+       The first byte of a new request is taken from the third ``ring_clk``
+       edge after the pin rises, or the fourth, and that request is served.
 
 Same address or resource
 ========================

@@ -165,7 +165,8 @@ Clock domain crossings are limited to three kinds:
 - the ring handshake between ``ring_clk`` and ``core_clk`` (request and
   acknowledge toggles through two-flop synchronizers, data held while the
   toggle is pending),
-- the reset crossings described under `Resets`_.
+- the reset crossings described under `Resets`_ (reset synchronizers, and
+  the clear flags of the ring handshake).
 
 Admission and issue pipeline
 ============================
@@ -746,17 +747,18 @@ Each domain has its own reset pin and synchronizer (``rrs_reset_sync``). A
 reset is asserted asynchronously and released on the second edge of its own
 clock. A reset of another domain reaches a crossing only as a synchronous
 signal, through a two-flop synchronizer into the local clock (design review,
-R8 and S4). No flop is cleared asynchronously by a foreign reset, and no flop
-is released by a foreign clock.
+R8 and S4). The frame FIFO synchronizes the other domain's reset pin, and the
+ring handshake synchronizes the other side's clear. No flop is cleared
+asynchronously by a foreign reset, and no flop is released by a foreign clock.
 
-Crossing clears
----------------
+Frame FIFO clears
+-----------------
 
-Each side of a crossing clears its pointer or toggle with a synchronous clear.
-The clear starts a fixed number of its own cycles after its own reset asserts
-and ends one cycle after that reset is released, or lasts while the side sees
-the other domain's reset. Each side refuses transfers for as long as its own
-reset or its clear lasts.
+Each side of the FIFO clears its pointer with a synchronous clear. The clear
+starts a fixed number of its own cycles after its own reset asserts and ends
+one cycle after that reset is released, or lasts while the side sees the
+other domain's reset. Each side refuses transfers for as long as its own reset
+or its clear lasts.
 
 .. list-table::
    :header-rows: 1
@@ -778,52 +780,95 @@ reset or its clear lasts.
        ``rx_rst_n`` low
      - no word offered while the core reset or the clear lasts, or while it
        sees ``rx_rst_n`` low
-   * - ring side of the handshake
-     - ``ring_clk``
-     - request toggle, from the 2nd cycle of its reset, and while it sees
-       ``core_rst_n`` low
-     - byte port held in reset, and requests refused while it sees
-       ``core_rst_n`` low
-   * - core side of the handshake
-     - ``core_clk``
-     - acknowledge toggle and reply, from the 8th cycle of its reset, and
-       while it sees ``ring_rst_n`` low
-     - no access started while the core reset lasts or while it sees
-       ``ring_rst_n`` low
 
 Blocking takes effect in the cycle in which the other reset is first seen.
-The sending side of each pointer or toggle moves only after the receiving
-side has blocked: the FIFO write pointer moves at the 5th ``rx_fclk`` edge of
-the reset, after the read side has seen ``rx_rst_n`` within three core
-cycles, and the acknowledge toggle moves at the 9th ``core_clk`` edge, after
-the ring side has seen ``core_rst_n`` by the second or third ``ring_clk``
-edge. A pending ring access is then abandoned before the moved toggle can
-answer it.
+The write pointer moves at the 5th ``rx_fclk`` edge of the reset, after the
+read side has seen ``rx_rst_n`` within three core cycles, and each pointer is
+cleared only while its own side is blocked (design review, F6).
 
-Each side watches the other domain's reset pin, not the other side's delayed
-clear (design review, F6). The order of the two clears in the ring handshake
-therefore rests on the reset length and on the clock frequencies. After a ring reset alone, the
-ring side clears its request toggle by the third ``ring_clk`` edge (150 ns),
-and the core side sees it two ``core_clk`` edges later (175 ns). After a core
-reset alone, the ring side clears it as soon as it sees ``core_rst_n``, also
-by 150 ns. In both cases the core side must not start an access before it
-sees the cleared toggle, and it unblocks no earlier than 12.5 ns after the
-pin rises. A reset shorter than about 165 ns, or one during which
-``ring_clk`` runs slow or stops, can release the core side while it still
-sees the old request toggle, and the last ring access is then repeated. The
-frame FIFO has no such dependence: each pointer is cleared only while its own
-side is blocked.
+Ring handshake clears
+---------------------
+
+The two sides of the ring handshake clear each other through a four-phase
+handshake of their own, so that each side clears its toggle only once the
+other side has blocked, and unblocks only once the other side has finished
+(design review, F6). Each side has three flags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 13 61
+
+   * - flag
+     - clock
+     - meaning
+   * - ``ring_clear_wanted``
+     - ``ring_clk``
+     - set asynchronously by the ring reset, cleared once the handshake has
+       finished after the release
+   * - ``ring_clear``
+     - ``ring_clk``
+     - the request that the core side sees. It rises while
+       ``ring_clear_wanted`` is set and the answer to the previous request
+       is low, and falls a cycle after ``ring_clear_wanted``.
+   * - ``core_clear_answer``
+     - ``ring_clk``
+     - the answer to ``core_clear``, a cycle after the ring side sees it
+       with the request toggle low
+   * - ``core_clear_wanted``, ``core_clear``, ``ring_clear_answer``
+     - ``core_clk``
+     - the same for the core reset, with the acknowledge toggle in place of
+       the request toggle
+
+A ring reset runs as follows.
+
+1. The byte port, the pending access and the reply are cleared at once, and
+   the ring side refuses requests until ``ring_clear`` has fallen.
+2. ``ring_clear`` rises. The core side sees it two or three cycles later,
+   starts no access from then on, clears ``request_taken``, the acknowledge
+   toggle and the reply, and answers.
+3. The ring side sees the answer and clears its request toggle.
+4. After the release, once the request toggle and the acknowledge seen on the
+   ring side are both low, ``ring_clear_wanted`` is cleared, and
+   ``ring_clear`` falls a cycle later.
+5. The core side starts accesses again once it sees ``ring_clear`` low, and
+   drops its answer.
+
+A core reset runs the same way from the other side. The core side blocks at
+once and raises ``core_clear``. The ring side, once it sees it, refuses new
+requests, abandons a pending access with status 0x01, clears its request
+toggle and answers. Only then does the core side clear its acknowledge toggle
+and reply, and ``core_clear`` falls after the release, once the acknowledge
+toggle and the request toggle seen on the core side are both low. The ring
+side accepts requests again once it sees ``core_clear`` low.
+
+Both handshakes can run at once, and each blocks both sides. The orders that
+matter hold by construction:
+
+- A toggle moves only after the other side has answered, and a side answers
+  only once it has blocked.
+- A clear falls at least one cycle of its clock after the last change of
+  either toggle, so the other side sees the cleared toggles before it sees
+  the clear end.
+- A new request is raised only once the answer to the previous one has
+  fallen, so a reset that follows another soon after never takes the earlier
+  answer.
+
+None of this depends on the length of the reset or on the frequency of either
+clock. A slow or stopped clock only delays the end of the clear. After a
+reset of the minimum length the ring handshake has finished within about
+340 ns of the pin falling, and the limits that the ports show are given in
+*Florissant-RRS interface* (Resets at the ports).
 
 Minimum length
 --------------
 
-Every reset must stay asserted for at least 200 ns, with all clocks running
-at their own frequencies, and the same holds at power-up. Clocks must run
-because the crossing clears are synchronous. The longest chain is the request
-toggle of the ring handshake above, which needs about 165 ns, so 200 ns leaves
-37.5 ns to spare. The FIFO needs five ``rx_fclk`` cycles and two ``core_clk``
-cycles (about 90 ns). One length covers every
-reset and every combination of them.
+Every reset must stay asserted for at least 200 ns, four cycles of
+``ring_clk``, with all clocks running at their own frequencies, and the same
+holds at power-up. Clocks must run because the crossing clears are
+synchronous. The frame FIFO needs five ``rx_fclk`` cycles and two
+``core_clk`` cycles (about 90 ns). The ring handshake sets no minimum, but
+the end of the refusal after a core reset is given for resets of at least
+200 ns. One length covers every reset and every combination of them.
 
 A reset of one domain alone
 ---------------------------
@@ -844,8 +889,8 @@ A reset of one domain alone
        side sees the reset are dropped. The error counts, kept in the
        ``rx_fclk`` domain, survive, and their registers read 0 until the
        first FIFO word after the release. A ring request is refused with status
-       0x01 while the ring side sees the reset, and a pending access is
-       abandoned the same way.
+       0x01 while the ring side sees the core side's clear, and a pending
+       access is abandoned the same way.
    * - ``rx_rst_n``
      - The deframer unlocks, the error counts return to 0 and the frame FIFO
        is flushed on both sides. Reconciliation pauses because no frames
@@ -857,7 +902,7 @@ A reset of one domain alone
      - The byte port and the ring side of the handshake are cleared, and a
        partly received request is discarded. A pending access is abandoned.
        Its core part either completes entirely or has no effect, and its reply
-       is dropped. No access is repeated, given the minimum length.
+       is dropped. No access is repeated, whatever the length of the reset.
 
 After ``core_rst_n`` is released, ``acc_ready`` rises and ``throttle`` falls
 no later than the fourth rising edge of ``core_clk``. An accept in the first
