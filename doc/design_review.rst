@@ -363,24 +363,35 @@ Review of the changed plan
      - Ring reset alone with the core side watching the ``ring_rst_n`` pin:
        the core unblocks 12.5 to 37.5 ns after the pin rises, still sees
        the old request toggle against its cleared acknowledge and repeats
-       the last access. Core reset alone with the receiver watching the
-       ``core_rst_n`` pin: a frame written just after the release reaches
-       the read side while its delayed clear still holds the read pointer,
-       and is dispatched twice.
+       the last access. A 120 ns ring or core reset that falls just after a
+       ``ring_clk`` edge, after an odd number of accesses, does this,
+       because the ring side clears its toggle only at the third edge. A
+       120 ns core reset that meets a launch lets the core start an access
+       that the ring side has refused. Core reset alone with the receiver
+       watching the ``core_rst_n`` pin: a frame written just after the
+       release reaches the read side while its delayed clear still holds
+       the read pointer, and is dispatched twice.
      - medium
-     - Each side blocks in the cycle in which it first sees the other reset
-       and stays blocked while its own clear lasts (4 cycles into the reset
-       on both FIFO sides, 8 on the core side of the handshake, 2 on the
-       ring side, each until one cycle past the release). A pointer moves
-       only while its side is blocked, which closes the FIFO case. The sides
-       still watch the other pin, not the delayed clear, so the handshake
-       relies on the 200 ns minimum with all clocks running. A reset shorter
-       than about 165 ns, or a slow or stopped ``ring_clk``, can still
-       repeat the last access.
+     - Fixed. The ring handshake synchronizes each side's clear instead of
+       the other reset pin, in a four-phase handshake. A reset raises its
+       side's clear once the answer to the previous clear has fallen. The
+       other side blocks, clears its own toggle and answers, and only then
+       is the first side's toggle cleared. Each side unblocks when it sees
+       the other's clear end, at least a cycle after the last toggle
+       change, so no order rests on the reset length or on the clock rates
+       (*Ring handshake clears*). Each FIFO side blocks in the cycle in
+       which it first sees the other reset and stays blocked while its own
+       clear lasts (4 cycles into the reset, until one cycle past the
+       release), and a pointer moves only while its side is blocked.
      - resets (rx and core resets in each cycle of a FIFO transfer, ring
        and core resets in each cycle of a ring access), reset_random,
-       review, all at 200 ns. Shorter resets and synchronizer metastability
-       are not covered.
+       review, all at 200 ns. The ring unit testbench (``make unit-ring``)
+       runs the 120 ns case above, which repeats the last access on the
+       earlier ring interface, each reset alone and both together at 200,
+       120 and 60 ns in each core cycle from the sixth request byte to the
+       reply with an access in the first cycle after it, and 600 writes
+       through random resets of 10 to 400 ns. Synchronizer metastability is
+       not simulated.
    * - F7
      - Push A registered at edge 3, push B at edge 7. A refill of A's slot
        whose address is registered at 7 and captured at 9 finds the held
