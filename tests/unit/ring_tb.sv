@@ -624,8 +624,8 @@ module ring_tb;
     logic [31:0] value;
     logic [31:0] previous;
     int          accesses_before;
-    int          f6_kinds [2] = '{KIND_RING, KIND_CORE};
-    real         lengths [3]  = '{MINIMUM_RESET, 120.0, 60.0};
+    static int   f6_kinds [2] = '{KIND_RING, KIND_CORE};
+    static real  lengths [3]  = '{MINIMUM_RESET, 120.0, 60.0};
     string       where;
 
     #(2.0 * ring_period);
