@@ -220,10 +220,10 @@ rises (the third when the synchronizer resolves late).
 
 Every reset must stay low for at least 200 ns, with all three clocks running
 at their own frequencies, and the same holds at power-up. The clocks must run
-because the crossings are cleared synchronously. The longest chain is the
-request toggle of the ring handshake, which needs about 165 ns. One length
-covers every reset and every combination of them (*Florissant-RRS
-specification*, Resets).
+because the crossings are cleared synchronously. The frame FIFO needs about
+90 ns of it. The ring handshake needs no minimum, because its two sides clear
+each other through a handshake of their own. One length covers every reset
+and every combination of them (*Florissant-RRS specification*, Resets).
 
 A reset of one domain alone does the following (*Florissant-RRS interface*,
 Resets at the ports):
@@ -242,7 +242,9 @@ Resets at the ports):
        setting returns to its default, and no link is enabled afterwards.
        The frame FIFO is flushed. The history SRAMs and the error counts keep
        their contents. A ring request taken while the ring side sees the
-       reset is refused with status 0x01.
+       reset is refused with status 0x01. After a reset of the minimum
+       length, a request whose last byte is taken from the seventh
+       ``ring_clk`` edge after the pin rises is served.
    * - ``rx_rst_n``
      - No busy-return frame received after the falling edge is dispatched,
        and frames still in the FIFO are dropped. The deframer unlocks, the
@@ -253,7 +255,7 @@ Resets at the ports):
      - ``ring_out_valid`` low and the byte port cleared. A partly received
        request is discarded and a pending access gets no reply. Its core part
        either completes entirely or has no effect. No access is repeated,
-       given the minimum length.
+       whatever the length of the reset.
 
 A link that is enabled after a core reset holds every accept until a
 busy-return frame reports it idle, so the chip must run busy-return frames
