@@ -855,7 +855,7 @@ matter hold by construction:
 
 None of this depends on the length of the reset or on the frequency of either
 clock. A slow or stopped clock only delays the end of the clear. After a
-reset of the minimum length the ring handshake has finished within about
+core reset of the minimum length the core side's clear ends within about
 340 ns of the pin falling, and the limits that the ports show are given in
 *Florissant-RRS interface* (Resets at the ports).
 
