@@ -5,6 +5,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SDC_FILE = $(SDC_FILE)
 export CTS_TOOL_TCL = $(RRS_ROOT)/tools/cts_options.tcl
 export HOLD_SLACK_MARGIN = 0.15
+# Leaf clusters up to 200 um across take a level out of the register tree: insertion at placement
+# fell from 3.77 to 3.17 ns with skew 0.39 ns. Clusters of 100 and 150 um and of 250 um gave
+# 4.19, 3.49 and 4.28 ns, as the builder then chose one level more.
+export CTS_CLUSTER_SIZE = 50
+export CTS_CLUSTER_DIAMETER = 200
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(RRS_ROOT)/flow/route_pre_grt.tcl
@@ -17,6 +22,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FINISH
 export USE_FILL = 1
+export POST_DENSITY_FILL_TCL = $(RRS_ROOT)/flow/fill_notch.tcl
 
 # STAGES AND CHECKS OF THE BACK END
 # The part below serves the project's Makefile, not the flow's.
@@ -35,7 +41,7 @@ LYT_COPY := $(BUILD)/backend/platform/sky130hd.lyt
 FINAL_ODB := $(ROUTE_DIR)/$(TOP)_final.odb
 FINAL_DEF := $(ROUTE_DIR)/$(TOP)_final.def
 FINAL_GDS := $(ROUTE_DIR)/$(TOP)_final.gds
-BACKEND_SCRIPTS := $(wildcard flow/cts_*.tcl flow/route_*.tcl) flow/eco.tcl flow/views.tcl flow/backend.mk \
+BACKEND_SCRIPTS := $(wildcard flow/cts_*.tcl flow/route_*.tcl) flow/eco.tcl flow/fill_notch.tcl flow/views.tcl flow/backend.mk \
   tools/cts_options.tcl tools/sim.mk
 
 include tools/sim.mk
