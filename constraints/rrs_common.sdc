@@ -103,13 +103,15 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk]
 
 # RING HANDSHAKE
-# The request toggle crosses through a two-flop synchronizer and the request bytes are held until
-# it is answered, so each path from ring_clk to core_clk is bounded to one core period.
+# The request toggle and the ring side's clear and answer flags cross through two-flop
+# synchronizers, and the request bytes are held until the toggle is answered, so each path from
+# ring_clk to core_clk is bounded to one core period.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
 # Held data and synchronizers have no hold relation between the two clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# The acknowledge toggle crosses back through a two-flop synchronizer and the reply is held until
-# the ring side has taken it, so each path from core_clk to ring_clk is bounded to one core period.
+# The acknowledge toggle and the core side's clear and answer flags cross back through two-flop
+# synchronizers, and the reply is held until the ring side has taken it, so each path from
+# core_clk to ring_clk is bounded to one core period.
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
 # Held data and synchronizers have no hold relation between the two clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -15,7 +15,8 @@ set_output_delay -clock tx_fclk -clock_fall -max -0.4 $request_outputs
 set_output_delay -clock tx_fclk -clock_fall -min 0.4 $request_outputs
 
 # The lanes and the falling edge of tx_fclk leave on the same core_clk edge, so setup and hold are
-# both checked against that one edge instead of the next one.
+# both checked against that one edge instead of the next one. The testbench asserts that the lanes
+# change only at the falling edges of tx_fclk and never at its rising edges.
 set_multicycle_path -setup 0 -from [get_clocks core_clk] -to $request_outputs
 # Hold against the same edge as setup, the second half of the window above.
 set_multicycle_path -hold -1 -from [get_clocks core_clk] -to $request_outputs

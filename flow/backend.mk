@@ -306,8 +306,11 @@ signoff-checks:
 	@status=0; for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "MISS $$check"; status=1; }; done; exit $$status
 
+# SIGNOFF_FLAGS passes --record or --release to the whole run.
+SIGNOFF_FLAGS ?=
+
 signoff: handoff
-	$(SIGNOFF) run signoff/$(TOP).toml; status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS); status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
 
 so-between: $(FINAL_DEF)
 	$(SIGNOFF) run signoff/$(TOP).toml --only slack,electrical,clocks --out $(BUILD)/backend/so
