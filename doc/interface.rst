@@ -633,8 +633,11 @@ pipeline table), and a dispatch acts at the edges given in the specification
        that reaches entry *r* at that edge is taken by the next dispatch, and
        the busy bit recorded at that close includes a phantom added there.
    * - two dispatch pulses in consecutive cycles
-     - the second acts one edge later than usual, and three in consecutive
-       cycles never occur
+     - cannot occur while ``rx_fclk`` runs at the ``core_clk`` frequency,
+       since pulses come at least three cycles apart (*Dispatch* in the
+       specification). The bank would act on the second one edge later than
+       usual, which no test can reach, so mutant 91 of the sign-off's draw
+       survives (*Surviving mutants and their tests*)
    * - two links of a pair that need a refill in the same cycle
      - one read when they need the same slot, otherwise the even link first
    * - refills of several pairs in one cycle
