@@ -91,3 +91,23 @@ slack is an estimate.
      - n/a
      - n/a
      - 05-mutants
+   * - baseline sign-off at RTL freeze
+     - 989612a
+     - GDS and sign-off
+     - -0.646 ns (request lanes); every other path met
+     - -8.16 ns (13 lane endpoints)
+     - -0.439 ns (request lanes)
+     - 1 track on 1 gcell edge at global route
+     - 0 markers, 0 router violations
+     - 607,061 um2
+     - 06-baseline-signoff
+   * - changed request launch, before the ring change
+     - working tree between 8941c66 and 3a80ca8
+     - routing and partial sign-off (slack, electrical, clocks, sdc, constrained, exceptions)
+     - +0.037 ns (request lanes, ss)
+     - 0
+     - +0.095 ns (request lanes, ss)
+     - 1 track on 1 gcell edge at global route
+     - 0 router violations; DRC not run
+     - not read
+     - 07-request-launch
