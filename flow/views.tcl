@@ -79,6 +79,9 @@ if {$::env(VIEW_KIND) eq "corner"} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(VIEW_RCX)
   write_spef $out/${top}_$::env(VIEW_NAME).spef
+  # Timing keeps its wire estimates until the extraction is read back, and the model must carry
+  # the routed wires.
+  read_spef $out/${top}_$::env(VIEW_NAME).spef
   write_timing_model -library_name ${top}_$::env(VIEW_NAME) -cell_name $top $out/${top}_$::env(VIEW_NAME).lib
 } else {
   # MODE VIEWS
