@@ -554,3 +554,96 @@ Found while writing the specification
      - Bank unit testbench (done kill near the drain edge at persistence 1,
        offsets 12 to 35, kill count and occupancy compared with its model every
        cycle). No top-level run forces the edge.
+
+Review of the changed request launch
+====================================
+
+The request launch was redesigned after RTL freeze (R6), and the new launch
+was reviewed independently of its design, on a routed build of it and its
+sign-off reports. The lane timing itself showed no fault: the timer takes
+each edge of ``tx_fclk`` through the path that makes it in silicon, credits
+the common tree through the generated clock at the same edge, and meets the
+window at the three corners. The faults are around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - L1
+     - ``tx_fclk`` stops as soon as the synchronized core reset reaches its
+       gate, 5.7 to 6.3 ns after the pin falls at the slow corner. A reset
+       that falls while ``core_clk`` is low cuts the high phase then under
+       way, so the last pulse of ``tx_fclk`` can be of any width down to a
+       runt.
+     - medium
+     - None in the design. The interface states that ``tx_fclk`` is low
+       from the falling edge of the reset pin, which a stop at a whole pulse
+       (an enable flop on the launch leaf) could not give. The interface now
+       says that the last high phase before a core reset can be cut short,
+       and that a receiver must take a core reset as the end of the request
+       stream; the lanes clear within 0.5 ns of that stop.
+     - Not covered: the top-level testbench stops its request-port checks
+       when the reset falls, and no run times the pulse width.
+   * - L2
+     - Requirement 4 refers to the rising edge of ``tx_fclk``, which comes
+       from the falling edge of ``core_clk``, while the lanes and sign-off's
+       check come from its rising edge. With the lane offsets of -0.232 to
+       +0.036 ns at the slow corner, a ``core_clk`` high phase 0.17 ns longer
+       than half a period would put the rising lanes outside ±0.4 ns with
+       the sign-off unchanged.
+     - medium
+     - The interface and the integration notes give the duty cycle that
+       ``core_clk`` must keep at the block's pin, from the lane report's
+       offsets at the slow and fast corners.
+     - ``make check-lanes`` gives the offsets; the duty limit is derived from
+       them in the integration notes. No run models a duty error.
+   * - L3
+     - No timer checks the reset release at the ``tx_fclk`` gate: no
+       clock-gating check is inferred on ``nor2b_4``, and the path through
+       its reset input is unconstrained. In the reviewed build the release
+       arrives 1.15 ns inside the high phase of ``core_clk`` at the gate at
+       the slow corner, but on repair buffers that change with each build.
+     - low
+     - None. The release comes from the core reset synchronizer on the
+       rising edge and must arrive within the following high phase; the
+       margin is stated in the run record of the final layout.
+     - Not covered by a check of its own.
+   * - L4
+     - The hand-off Liberty views were written before the extraction was
+       read back, so their arcs carried no routed wire (``core_clk`` to
+       ``tx_fclk`` 3.29 to 3.64 ns at the slow corner against 4.44 to
+       4.91 ns in sign-off timing).
+     - medium
+     - The views read the extraction back before the models are written.
+     - ``make check-handoff`` reads each view back; it does not compare arcs
+       with netlist timing.
+   * - L5
+     - The clock-tree figures of a run record and its sign-off came from
+       two different layouts of the same working tree (3.230 against
+       3.956 ns insertion).
+     - low
+     - The figures in the README and the final run record come from the own
+       checks that ``make signoff`` runs on the signed-off database.
+     - ``make signoff``.
+   * - L6
+     - The request pins carry no budget for load mismatch. The port buffer
+       slows by about 5 to 6 ps per fF at the slow corner, so a few fF more
+       on a lane than on ``tx_fclk`` uses up the setup slack at that corner.
+     - low
+     - The integration notes give the load mismatch allowed between any
+       lane and ``tx_fclk``.
+     - None beyond the lane report at the design's own 10 fF loads.
+   * - L7
+     - In scan shift ``tx_fclk`` runs at the shift clock and the lanes carry
+       chain data, so the transceiver sees random frames. The core reset
+       must stay high during shift, or the lane flops are held cleared and
+       their chain stops.
+     - low
+     - The interface and the integration notes state both.
+     - Scan shift simulation (``make sim-scan``) shifts every chain with the
+       reset high; it does not look at the request port.

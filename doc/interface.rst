@@ -182,6 +182,11 @@ Port timing
    * - ``tx_frame``, ``tx_data``
      - at the pins, within ±0.4 ns of half a period before ``tx_fclk`` rises
 
+The lanes switch on the rising edge of ``core_clk`` and ``tx_fclk`` rises on
+its falling edge, so the request window holds only while the high phase of
+``core_clk`` at its pin stays within 0.15 ns of half a period. The
+integration notes derive that figure from the lane report.
+
 Accept port
 ===========
 
@@ -252,7 +257,12 @@ the rising edge of ``core_clk``. ``tx_fclk`` is ``core_clk`` inverted, so the
 receiver samples each lane on the rising edge of ``tx_fclk`` in the middle of
 its bit. During a core reset ``tx_fclk``, ``tx_frame`` and ``tx_data`` are
 held low, and ``tx_fclk`` has its normal polarity from the first falling edge
-of ``core_clk`` after the release.
+of ``core_clk`` after the release. ``tx_fclk`` stops as soon as the reset
+reaches its gate, so a reset that falls while ``core_clk`` is low cuts the
+last high phase of ``tx_fclk`` short. A receiver takes a core reset as the
+end of the request stream. In scan shift ``tx_fclk`` runs at the shift clock
+and the lanes carry chain data, so the transceiver must ignore the request
+port while ``scan_en`` is high.
 
 Busy-return frames
 ==================
