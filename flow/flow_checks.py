@@ -31,7 +31,21 @@ grid = re.search(r"== check_power_grid\n(.*?)== end check_power_grid", report, r
 if not setup or not grid:
     faults.append(f"{report_log}: check_setup or check_power_grid section missing")
 else:
-    faults += [f"check_setup: {line}" for line in setup.group(1).splitlines() if line.strip()]
+    # A port that carries a generated clock is that clock's source, not a data endpoint, though
+    # the router's check_setup lists it as an output without a delay. Every other line counts.
+    clock_ports = set()
+    for sdc in pathlib.Path("constraints").glob("*.sdc"):
+        text = sdc.read_text().replace("\\\n", " ")
+        for command in re.findall(r"^\s*create_generated_clock\b.*$", text, re.M):
+            target = re.search(r"\[get_ports\s+\{?([\w\[\]]+)\}?\]\s*$", command)
+            if target:
+                clock_ports.add(target.group(1))
+    blocks = re.findall(r"^(\S.*)\n((?:[ \t]+\S.*\n?)*)", setup.group(1), re.M)
+    for heading, names in blocks:
+        listed = names.split()
+        if listed and set(listed) <= clock_ports:
+            continue
+        faults += [f"check_setup: {heading}"] + [f"check_setup:   {name}" for name in listed]
     for net in ("VDD", "VSS"):
         if f"All shapes on net {net} are connected" not in grid.group(1):
             faults.append(f"supply net {net} is not one connected grid")
