@@ -915,7 +915,9 @@ Clocking and the forwarded clock
 
 ``core_clk`` enters on the south edge at the x position of the logic's
 centroid. A designed trunk takes it to the banks' centroid and the tree
-builder builds the rest, with the SRAM clock pins on the register tree. The
+builder builds the rest, with the SRAM clock pins on the register tree. Its
+leaf clusters may span 200 um, which keeps the tree a level shallower than
+the builder's default (*Sign-off of the request launch*). The
 targets at the slow corner with OCV are 0.6 ns skew and 3.5 ns insertion over
 every ``core_clk`` sink. Clock gates (``rrs_clock_gate``, test enable on
 ``scan_en``) cover the configuration registers, the counters, the bank link
