@@ -26,3 +26,6 @@ foreach fill [$block getFills] {
   }
 }
 puts "fill: $removed shapes taken out of the notch"
+
+# The fill step has written its database before this hook runs, so it is written again.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
