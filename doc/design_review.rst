@@ -592,10 +592,10 @@ window at the three corners. The faults are around it.
    * - L2
      - Requirement 4 refers to the rising edge of ``tx_fclk``, which comes
        from the falling edge of ``core_clk``, while the lanes and sign-off's
-       check come from its rising edge. With the lane offsets of -0.232 to
-       +0.036 ns at the slow corner, a ``core_clk`` high phase 0.17 ns longer
-       than half a period would put the rising lanes outside ±0.4 ns with
-       the sign-off unchanged.
+       check come from its rising edge. With the lane offsets of -0.042 to
+       +0.245 ns at the slow corner (lane report of commit cfcd6a2), a
+       ``core_clk`` high phase 0.16 ns shorter than half a period would put
+       the late lanes outside ±0.4 ns with the sign-off unchanged.
      - medium
      - The interface and the integration notes give the duty cycle that
        ``core_clk`` must keep at the block's pin, from the lane report's
