@@ -7,11 +7,15 @@ block with an L-shaped outline. The link transceiver sits in the notch at its
 northeast corner, with the busy-return lanes on the notch's north-facing edge
 and the request lanes on its east-facing edge.
 
-Unless a figure names another run, it comes from the routed database of
-commit af04d25 (built 2026-12-25 22:24 UTC), which is not signed off. The
-make target that measured it is given with it, so that the same command
-gives the figure of a later database. Figures of the final sign-off run are
-those of commit 212d16f.
+Every figure in these notes comes from the routed database and the hand-off
+views of the final sign-off run of commit cfcd6a2, unless it names another
+run. We measured them with the project's own scripts, the ones behind ``make
+check-lanes``, ``make port-clocks`` and ``make pin-table``, so the same
+targets give the figures of a later database. The slack of the request
+lanes and of ``core_clk`` paths comes from our own timing of the hand-off
+netlist and SPEF with the functional constraints, one corner per session,
+and is not a sign-off figure. These notes give no sign-off verdict, which is
+stated in the README.
 
 Outline and pins
 ================
@@ -45,14 +49,14 @@ the height). The L, counterclockwise from the origin, in um:
      - 0.00
      - 2,186.88
 
-The notch is kept free for the transceiver. The block places no cell there,
-and its abstract obstructs only the L. The metal fill of the af04d25 GDS does
-enter the notch, as noted under `Open items`_.
+The notch is kept for the transceiver. The block places no cell, wire or
+strap there, and its abstract obstructs only the L. The metal fill of the GDS
+still enters the notch, as noted under `Open items`_.
 
 Signal pins sit on four edges. Each pin is a 2 um stub of 0.28 um (met2) or
 0.30 um (met3) at the die edge. Every pin with its layer, position and place
-in the pin order is listed in *Block pins*, generated from the final DEF by
-``make pin-table``.
+in the pin order is listed in *Block pins*, which ``make pin-table`` generates
+from the final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -75,18 +79,18 @@ in the pin order is listed in *Block pins*, generated from the final DEF by
      - met2
      - x 1,114.58, the x of the logic's centroid
    * - notch, north-facing
-     - ``rx_data``, ``rx_frame``, ``rx_fclk``
+     - ``rx_data``, ``rx_fclk``, ``rx_frame``
      - met2
      - x 1,429.44 to 1,533.44 at an 8 um pitch
    * - notch, east-facing
-     - ``tx_data``, ``tx_frame``, ``tx_fclk``
+     - ``tx_data``, ``tx_fclk``, ``tx_frame``
      - met3
      - y 1,440.34 to 1,544.34 at an 8 um pitch
 
-Both lane groups follow the transceiver's lane order of the specification
-(*Florissant-RRS specification*, Frames and lane order). Lane 0 is nearest
-the inside corner of the notch, 20 um from it, and the forwarded clock and
-the frame lane sit between lanes 5 and 6.
+Both lane groups follow the transceiver's lane order (*Florissant-RRS
+specification*, Frames and lane order). Lane 0 is nearest the inside corner
+of the notch, 20 um from it, and the forwarded clock and the frame lane sit
+between lanes 5 and 6.
 
 Layers
 ------
@@ -124,10 +128,10 @@ the block they are joined to ``VDD`` and ``VSS``, and the met5 straps cross
 each SRAM's met4 supply pins, so the chip sees no separate SRAM supply.
 
 The specification allows 3 % of static IR drop per rail, shared between the
-block and the chip above it, because the drops add. The block took 0.037 %
-at the final sign-off (commit 212d16f). That figure is an estimate, since it
-counts 3 mW for each SRAM. The chip is left 2.96 % of the supply. The same
-run gave 84.4 mW on the sustained workload.
+block and the chip above it, because the drops add. The block's own drop is
+measured by the sign-off, and we did not measure it. The baseline sign-off
+of commit 989612a read 0.037 %, an estimate since it counts 3 mW for each
+SRAM.
 
 Clocks
 ======
@@ -165,10 +169,10 @@ Insertion delay
 ---------------
 
 The chip's tree must balance its own ``core_clk`` sinks against the block's
-insertion delay, which is measured from the clock pin to every sink (SRAM
-clock pins included) with 5 % OCV, by ``make port-clocks`` on the af04d25
-database. Early is the earliest arrival under early derates, late the latest
-under late derates, and mean the mean of the late arrivals.
+insertion delay. ``make port-clocks`` measures it from the clock pin to every
+sink, SRAM clock pins included, with 5 % OCV. Early is the earliest arrival
+under early derates, late the latest under late derates, and mean the mean of
+the late arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -180,35 +184,69 @@ under late derates, and mean the mean of the late arrivals.
      - fast, early to late
      - fast, mean
    * - ``core_clk``
-     - 9,242
-     - 2.814 to 3.369 ns
-     - 3.281 ns
-     - 1.011 to 1.227 ns
-     - 1.186 ns
+     - 9,237
+     - 2.644 to 3.230 ns
+     - 3.076 ns
+     - 0.953 to 1.159 ns
+     - 1.110 ns
    * - ``rx_fclk``
      - 617
-     - 2.154 to 2.611 ns
-     - 2.548 ns
-     - 0.706 to 0.925 ns
-     - 0.908 ns
+     - 2.154 to 2.508 ns
+     - 2.482 ns
+     - 0.706 to 0.891 ns
+     - 0.865 ns
    * - ``ring_clk``
-     - 115
-     - 0.799 to 0.892 ns
-     - 0.887 ns
-     - 0.308 to 0.344 ns
-     - 0.342 ns
+     - 118
+     - 0.846 to 0.943 ns
+     - 0.938 ns
+     - 0.321 to 0.360 ns
+     - 0.357 ns
 
-The 26 ``rx_fclk`` capture flops take 2.154 to 2.451 ns at the slow corner
-and 0.706 to 0.878 ns at the fast one. ``rx_fclk`` is balanced against its
-own lanes inside the block, not against the chip's tree, so the chip routes
-it from the transceiver like a lane.
+Over the same ``core_clk`` sinks, ``make check-clock-tree`` in that run read
+a skew of 0.478 ns at the slow corner, with 0.108 ns of common path credited,
+against the specification's 0.6 ns.
 
-``tx_fclk`` rises at its pin 4.192 to 4.648 ns after the falling edge of
-``core_clk`` at the ``core_clk`` pin at the slow corner, 2.255 to 2.500 ns at
-the typical corner and 1.497 to 1.662 ns at the fast corner, from early to
-late (*Lane report*, ``make check-lanes``). It is launched by two toggle
-flops into an XOR on the same leaf buffer as the lane flops, so the lanes
-track it over corners.
+The 26 ``rx_fclk`` capture flops take 2.154 to 2.450 ns at the slow corner
+and 0.706 to 0.878 ns at the fast one (*Lane report*). ``rx_fclk`` is
+balanced against its own lanes inside the block, not against the chip's
+tree, so the chip routes it from the transceiver like a lane.
+
+Request launch
+--------------
+
+Every request lane and ``tx_frame`` leaves a rising-edge ``core_clk`` flop
+through a ``clkbuf_2`` port buffer. ``tx_fclk`` is ``core_clk`` inverted by a
+``nor2b_4`` gate whose clock input hangs on the same leaf buffer as the lane
+flops. It then passes a delay stage (``clkdlybuf4s18_2`` and
+``dlygate4sd1_1``), which stands in for the flops' clock-to-Q, and a
+``clkbuf_2`` port buffer of the same cell as the lanes. Each edge of
+``tx_fclk`` therefore takes one fixed path, and everything above the leaf
+buffer is common to the lanes and their clock. The cells sit in one cluster
+at the request pins, one row per pin (*Florissant-RRS specification*,
+Request launch).
+
+The gate's other input is the core reset, so ``tx_fclk`` is held low in
+reset. Its first edge after the release is a rising one, at the next falling
+edge of ``core_clk``.
+
+From the falling edge of ``core_clk`` at its pin, ``tx_fclk`` rises at its own
+pin after the following delays, early to late (*Lane report*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``tx_fclk`` rises after the falling ``core_clk`` edge
+     - common path credited to lanes and ``tx_fclk``
+   * - slow
+     - 3.660 to 4.046 ns
+     - 0.277 ns
+   * - typical
+     - 2.007 to 2.219 ns
+     - 0.152 ns
+   * - fast
+     - 1.346 to 1.488 ns
+     - 0.103 ns
 
 Resets
 ======
@@ -221,12 +259,13 @@ rises (the third when the synchronizer resolves late).
 Every reset must stay low for at least 200 ns, with all three clocks running
 at their own frequencies, and the same holds at power-up. The clocks must run
 because the crossings are cleared synchronously. The frame FIFO needs about
-90 ns of it. The ring handshake needs no minimum, because its two sides clear
-each other through a handshake of their own. One length covers every reset
-and every combination of them (*Florissant-RRS specification*, Resets).
+90 ns of it. The ring handshake sets no minimum, because its two sides clear
+each other through a four-phase handshake of their own, and no access is
+repeated whatever the length of a reset. One length covers every reset and
+every combination of them (*Florissant-RRS specification*, Resets).
 
-A reset of one domain alone does the following (*Florissant-RRS interface*,
-Resets at the ports):
+A reset of one domain alone shows the following at the ports
+(*Florissant-RRS interface*, Resets at the ports):
 
 .. list-table::
    :header-rows: 1
@@ -238,13 +277,16 @@ Resets at the ports):
      - ``acc_ready`` low, ``throttle`` high, and ``tx_data``, ``tx_frame``
        and ``tx_fclk`` low from the falling edge of the pin. ``acc_ready``
        rises and ``throttle`` falls at the third or fourth rising edge of
-       ``core_clk`` after the pin rises. Every model, queue, counter and
-       setting returns to its default, and no link is enabled afterwards.
-       The frame FIFO is flushed. The history SRAMs and the error counts keep
-       their contents. A ring request taken while the ring side sees the
-       reset is refused with status 0x01. After a reset of the minimum
-       length, a request whose last byte is taken from the seventh
-       ``ring_clk`` edge after the pin rises is served.
+       ``core_clk`` after the pin rises. Every register returns to its reset
+       value, and no link is enabled afterwards. The history entries keep
+       their contents, and the error counts survive, reading 0 until the
+       first FIFO word after the release. Frames in the FIFO are dropped. A
+       ring request whose last byte is taken while the ring side sees the
+       core side's clear is refused with status 0x01, and so is an access
+       pending when the ring side first sees it, unless its normal reply came
+       first. After a reset of at least 200 ns, a request whose last byte is
+       taken from the seventh ``ring_clk`` edge after the pin rises is
+       served.
    * - ``rx_rst_n``
      - No busy-return frame received after the falling edge is dispatched,
        and frames still in the FIFO are dropped. The deframer unlocks, the
@@ -252,10 +294,12 @@ Resets at the ports):
        complete frame after the release. Accepts, requests and the ring are
        not affected.
    * - ``ring_rst_n``
-     - ``ring_out_valid`` low and the byte port cleared. A partly received
-       request is discarded and a pending access gets no reply. Its core part
-       either completes entirely or has no effect. No access is repeated,
-       whatever the length of the reset.
+     - ``ring_out_valid`` low and the byte port cleared from the falling
+       edge of the pin. A partly received request is discarded and a pending
+       access gets no reply. Its core part either completes entirely or has
+       no effect, and it is never repeated. The first byte of a new request
+       is taken from the third or fourth ``ring_clk`` edge after the pin
+       rises, and that request is served.
 
 A link that is enabled after a core reset holds every accept until a
 busy-return frame reports it idle, so the chip must run busy-return frames
@@ -299,26 +343,87 @@ registers:
 Every input is driven by a ``sky130_fd_sc_hd__buf_4`` in the constraints and
 every port is loaded with 10 fF.
 
-Lane windows
-------------
-
-The busy-return lanes are constrained against ``rx_fclk`` on both edges. An
-input delay of 4.6375 ns (late) and 1.6 ns (early) from each edge places the
-data valid from 1.6 ns before to 1.6 ns after every edge at the pins.
-
-``tx_fclk`` is a generated clock on its own output port, ``core_clk`` divided
-by one and inverted. The request lanes have an output delay of -0.4 ns (late)
-and 0.4 ns (early) against the falling edge of ``tx_fclk``, and a multicycle
-of 0 for setup and -1 for hold, so that both checks fall on the edge that the
-lanes leave with. This states that every lane switches within 0.4 ns of half
-a period before ``tx_fclk`` rises. ``tx_fclk`` itself only has to leave
-within its core cycle.
-
 The block's Liberty views are timing models of the functional constraints,
 without the driving cells, one for each corner. They leave out the exceptions
 with ``-through`` or ``-to``, which can make them too tight. The lane windows
 rest on the generated clock and on arrivals at the pins, so we judge the lanes
 with the netlist and SPEF, as the lane report does.
+
+Lane windows
+============
+
+Busy-return lanes
+-----------------
+
+The busy-return lanes are constrained against ``rx_fclk`` on both edges. An
+input delay of 4.6375 ns (late) and 1.6 ns (early) from each edge places the
+data valid from 1.6 ns before to 1.6 ns after every edge at the pins, the
+window of the specification. The lane report compares each lane's
+pin-to-flop data delay with the ``rx_fclk`` insertion to the same flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - slow
+     - fast
+   * - data delay less clock insertion, 26 capture flops
+     - within 0.3 ns
+     - +0.085 to +0.189 ns
+     - -0.025 to +0.126 ns
+   * - ``rx_fclk`` spread over the 26 capture flops
+     - 0.3 ns
+     - 0.104 ns
+     - 0.106 ns
+
+Request lanes
+-------------
+
+``tx_fclk`` is a generated clock on its own output port, ``core_clk``
+inverted, sourced at the launch gate's clock input. The request lanes have an
+output delay of -0.4 ns (late) and 0.4 ns (early) against the falling edge of
+``tx_fclk``, and a multicycle of 0 for setup and -1 for hold, so that both
+checks fall on the edge that the lanes leave with. This states the
+specification's window at the pins: every lane switches within 0.4 ns of half
+a period before ``tx_fclk`` rises. The testbench asserts that the lanes change
+only at falling edges of ``tx_fclk``.
+
+With the 0.35 ns setup and 0.05 ns hold uncertainty of every clock, a lane
+must switch between 0.35 ns before and 0.05 ns after the falling edge of
+``tx_fclk``. The lane report measures the offset itself, without uncertainty,
+and our timing measures the slack against the constrained window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - offset from half a period before ``tx_fclk`` rises, limit ±0.4 ns
+     - least margin in the lane report
+     - setup slack
+     - hold slack
+   * - slow
+     - -0.042 to +0.245 ns
+     - 0.155 ns (``tx_data[1]``, falling)
+     - +0.027 ns (``tx_data[1]``)
+     - +0.101 ns (``tx_data[7]``)
+   * - typical
+     - -0.066 to +0.076 ns
+     - 0.324 ns, not judged
+     - +0.057 ns (``tx_data[1]``)
+     - +0.211 ns (``tx_data[7]``)
+   * - fast
+     - -0.076 to +0.014 ns
+     - 0.324 ns (``tx_data[7]``, rising)
+     - +0.058 ns (``tx_data[0]``)
+     - +0.258 ns (``tx_data[7]``)
+
+The timer credits the 0.297 ns of clock path above the launch leaf that the
+lanes and ``tx_fclk`` share at the slow corner. A timer that gives no
+reconvergence credit between ``core_clk`` and the generated ``tx_fclk`` reads
+the lanes about that much worse. The trial layout of the changed launch
+measured +0.037 ns (setup) and +0.095 ns (hold) at the slow corner
+(*Sign-off of the request launch*), close to the figures above.
 
 Scan
 ====
@@ -326,8 +431,9 @@ Scan
 Scan uses mux-D flops in ten chains, each within one clock, with the
 falling-edge flops at the head of their chain. Synchronizer flops stay out of
 the chains. ``scan_in[k]`` and ``scan_out[k]`` are chain *k*. The lengths
-below are traced from the hand-off netlist of the af04d25 database by
-``sim/scan_chains.py``, and ``make sim-scan`` shifts through every chain.
+below are traced from the hand-off netlist by ``sim/scan_chains.py``. In the
+same run, ``make sim-scan`` shifted through all ten chains of that netlist
+with no wrong and no unknown bit.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +443,7 @@ below are traced from the hand-off netlist of the af04d25 database by
      - flops per chain
    * - 0 to 6
      - ``core_clk``
-     - 1,152
+     - 1,151
    * - 7
      - ``core_clk``
      - 1,150
@@ -346,9 +452,9 @@ below are traced from the hand-off netlist of the af04d25 database by
      - 607
    * - 9
      - ``ring_clk``
-     - 109
+     - 110
 
-That makes 9,930 scan flops. ``scan_en`` must be held low in functional
+That makes 9,924 scan flops. ``scan_en`` must be held low in functional
 mode. It also drives the test enable of every clock gate, so a high
 ``scan_en`` opens all of them.
 
@@ -361,8 +467,8 @@ transceiver on the same layers, with matched lengths and equal loads, so that
 the chip adds no skew between a lane and its clock at either end.
 
 The busy-return window of the specification must hold at the block's pins.
-Behind it the block keeps some slack, which the chip may spend on lane-to-clock
-mismatch without relying on it (``make port-clocks``, af04d25 database):
+Behind it the block keeps some slack, which the chip may spend on
+lane-to-clock mismatch without relying on it (``make port-clocks``):
 
 .. list-table::
    :header-rows: 1
@@ -371,39 +477,19 @@ mismatch without relying on it (``make port-clocks``, af04d25 database):
      - lane later than ``rx_fclk`` (setup slack)
      - lane earlier than ``rx_fclk`` (hold slack)
    * - slow
-     - 0.380 ns
-     - 1.475 ns
+     - 0.387 ns
+     - 1.476 ns
    * - fast
-     - 0.965 ns
+     - 0.968 ns
      - 1.522 ns
 
-The request lanes meet the window at the block's pins with little to spare at
-the slow corner. Any mismatch between a lane's route and the route of
-``tx_fclk`` adds to the offset that the transceiver sees. The least margin in
-the lane report of the af04d25 database is 0.046 ns at the slow corner
-(``tx_data[4]``, falling) and 0.305 ns at the fast corner. The lanes and
+The request lanes leave almost nothing for the chip's routing. Against the
+constrained window the slow corner keeps 0.027 ns of setup slack, so a lane
+route that is slower than the route of ``tx_fclk`` by more than that breaks
+the window at the transceiver. Against the specification's ±0.4 ns alone, without
+uncertainty, the least margin is 0.155 ns at the slow corner. The lanes and
 ``tx_fclk`` are timed with 10 fF each, and a heavier load slows them alike
 only when it is equal on every route.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure (af04d25 database)
-     - slow
-     - fast
-   * - busy-return data delay less clock insertion, limit 0.3 ns
-     - +0.084 to +0.192 ns
-     - -0.025 to +0.128 ns
-   * - ``rx_fclk`` spread over the 26 capture flops, limit 0.3 ns
-     - 0.104 ns
-     - 0.106 ns
-   * - request lanes, offset from half a period before ``tx_fclk`` rises,
-       limit 0.4 ns either way
-     - -0.208 to +0.354 ns
-     - -0.081 to +0.095 ns
-
-The full tables, lane by lane and with both transitions of every request
-lane, are in the *Lane report*.
 
 Hand-off views
 ==============
@@ -421,7 +507,7 @@ error of the tool that reads it.
    * - LEF
      - openroad with the kit's technology LEF: class BLOCK, size equal to the
        DEF's die area, every pin with a shape on met1 to met4 (supplies on
-       met5), obstructions on met1 to met4, none over the notch
+       met5), obstructions over the L alone, none over the notch
    * - Liberty, ss, tt, ff
      - openroad: cell ``rrs`` with exactly the LEF's signal pins
    * - netlist
@@ -437,26 +523,28 @@ error of the tool that reads it.
      - KLayout: top cell ``rrs`` alone, no empty cell, bounding box equal to
        the DEF's die area, a label for every pin, nothing inside the notch
 
-On the af04d25 database every view reads back clean but the GDS, which fails
-on the notch (see `Open items`_). ``make doc-lanes`` and ``make doc-pins``
-copy the lane report and the pin table of a database into doc/ once they
-pass.
+We read the views of the final run back with the steps of ``make
+check-handoff``. The abstract, the Liberty, netlist and SPEF of each corner
+and the SDC of each mode pass. The GDS fails on the notch, as noted under
+`Open items`_.
 
 Open items
 ==========
 
+- The metal fill of the GDS covers the notch. The read-back finds 572,832
+  fill shapes there, on the fill layers of met1 to met5. The fill step takes
+  them out of the database (572,946 shapes, by the flow log), but the flow
+  writes the filled database before it runs that step, so the removal is
+  never saved. The transceiver cannot be placed over the fill, so the step
+  must be moved ahead of the write, or the database written again after it,
+  before the GDS is handed over.
+- Our timing of the hand-off views shows a ``core_clk`` setup slack of
+  -0.055 ns at the slow corner, from ``g_bank[4].u_bank.serve_high`` to
+  ``g_bank[4].u_bank.flag``. The af04d25 database showed the same kind of
+  path in bank 1 at -0.030 ns. It is not a sign-off figure, since the
+  sign-off extracts the parasitics anew, and the sign-off run decides it.
+- The request lanes keep 0.027 ns of setup slack at the slow corner against
+  the constrained window, so the chip's routing has next to nothing to spend
+  on mismatch between a request lane and ``tx_fclk``.
 - The SRAM views are typical only. Every timing figure that includes an SRAM
   path rests on them with a 10 % derate and is an estimate.
-- The metal fill of the af04d25 GDS covers the notch. ``make check-handoff``
-  finds 572,128 fill shapes there on the fill layers of met1 to met5. The
-  transceiver cannot be placed over them, so the fill step must leave the
-  notch empty before the GDS is handed over.
-- The request lanes meet the specification's window at the pins, but the
-  final sign-off (commit 212d16f) also applies the 0.35 ns setup uncertainty
-  between ``tx_fclk`` and the lanes. Against that, they miss by 0.500 ns
-  (setup) and 0.327 ns (hold) at the slow corner, and the design is not
-  signed off.
-- Timed with the parasitics of its hand-off views, the af04d25 database
-  shows a ``core_clk`` setup slack of -0.030 ns at the slow corner, from
-  ``g_bank[1].u_bank.serve_high`` to ``g_bank[1].u_bank.flag``. It is not a
-  sign-off figure, and the final run decides it.
