@@ -50,8 +50,8 @@ the height). The L, counterclockwise from the origin, in um:
      - 2,186.88
 
 The notch is kept for the transceiver. The block places no cell, wire or
-strap there, and its abstract obstructs only the L. The metal fill of the GDS
-still enters the notch, as noted under `Open items`_.
+strap there, and its abstract obstructs only the L. The metal fill of this
+run's GDS still enters the notch, as noted under `Open items`_.
 
 Signal pins sit on four edges. Each pin is a 2 um stub of 0.28 um (met2) or
 0.30 um (met3) at the die edge. Every pin with its layer, position and place
@@ -531,13 +531,15 @@ and the SDC of each mode pass. The GDS fails on the notch, as noted under
 Open items
 ==========
 
-- The metal fill of the GDS covers the notch. The read-back finds 572,832
-  fill shapes there, on the fill layers of met1 to met5. The fill step takes
-  them out of the database (572,946 shapes, by the flow log), but the flow
-  writes the filled database before it runs that step, so the removal is
-  never saved. The transceiver cannot be placed over the fill, so the step
-  must be moved ahead of the write, or the database written again after it,
-  before the GDS is handed over.
+- The metal fill of this run's GDS covers the notch. The read-back finds
+  572,832 fill shapes there, on the fill layers of met1 to met5, and the
+  final DEF holds all 572,946 that the fill step reported as taken out. The
+  fill stage wrote its database before the step ran, so the removal was
+  lost. The step now writes the database again. A rebuild of commit
+  726a78d, which has that change, kept none of its 647,914 fill shapes in
+  the notch and passed the GDS read-back. The transceiver cannot be placed over the
+  fill, so the GDS must come from a run that has the change before it is
+  handed over.
 - Our timing of the hand-off views shows a ``core_clk`` setup slack of
   -0.055 ns at the slow corner, from ``g_bank[4].u_bank.serve_high`` to
   ``g_bank[4].u_bank.flag``. The af04d25 database showed the same kind of
