@@ -8,14 +8,15 @@ northeast corner, with the busy-return lanes on the notch's north-facing edge
 and the request lanes on its east-facing edge.
 
 Every figure in these notes comes from the routed database and the hand-off
-views of the final sign-off run of commit cfcd6a2, unless it names another
-run. We measured them with the project's own scripts, the ones behind ``make
+views of the sign-off run of commit cfcd6a2, unless it names another run.
+The release, commit 733913c, rebuilt that layout unchanged but for the
+metal fill in the notch, and the lane report and the pin table are generated
+from the release run's database. We measured them with the project's own scripts, the ones behind ``make
 check-lanes``, ``make port-clocks`` and ``make pin-table``, so the same
 targets give the figures of a later database. The slack of the request
 lanes and of ``core_clk`` paths comes from our own timing of the hand-off
 netlist and SPEF with the functional constraints, one corner per session,
-and is not a sign-off figure. These notes give no sign-off verdict, which is
-stated in the README.
+and is not a sign-off figure. The sign-off verdict is stated in the README.
 
 Outline and pins
 ================
@@ -50,8 +51,8 @@ the height). The L, counterclockwise from the origin, in um:
      - 2,186.88
 
 The notch is kept for the transceiver. The block places no cell, wire or
-strap there, and its abstract obstructs only the L. The metal fill of this
-run's GDS still enters the notch, as noted under `Open items`_.
+strap there, and its abstract obstructs only the L. The fill step's metal
+fill is taken out of the notch again, so the GDS holds no shape there.
 
 Signal pins sit on four edges. Each pin is a 2 um stub of 0.28 um (met2) or
 0.30 um (met3) at the die edge. Every pin with its layer, position and place
@@ -523,28 +524,18 @@ error of the tool that reads it.
      - KLayout: top cell ``rrs`` alone, no empty cell, bounding box equal to
        the DEF's die area, a label for every pin, nothing inside the notch
 
-We read the views of the final run back with the steps of ``make
-check-handoff``. The abstract, the Liberty, netlist and SPEF of each corner
-and the SDC of each mode pass. The GDS fails on the notch, as noted under
-`Open items`_.
+We read the views of the release run back with the steps of ``make
+check-handoff``. The abstract, the Liberty, netlist and SPEF of each corner,
+the SDC of each mode and the GDS pass.
 
 Open items
 ==========
 
-- The metal fill of this run's GDS covers the notch. The read-back finds
-  572,832 fill shapes there, on the fill layers of met1 to met5, and the
-  final DEF holds all 572,946 that the fill step reported as taken out. The
-  fill stage wrote its database before the step ran, so the removal was
-  lost. The step now writes the database again. A rebuild of commit
-  726a78d, which has that change, kept none of its 647,914 fill shapes in
-  the notch and passed the GDS read-back. The transceiver cannot be placed over the
-  fill, so the GDS must come from a run that has the change before it is
-  handed over.
 - Our timing of the hand-off views shows a ``core_clk`` setup slack of
   -0.055 ns at the slow corner, from ``g_bank[4].u_bank.serve_high`` to
-  ``g_bank[4].u_bank.flag``. The af04d25 database showed the same kind of
-  path in bank 1 at -0.030 ns. It is not a sign-off figure, since the
-  sign-off extracts the parasitics anew, and the sign-off run decides it.
+  ``g_bank[4].u_bank.flag``, where the sign-off, with its own extraction,
+  meets every ``core_clk`` path. A chip timed with the hand-off SPEF will see
+  this path short by that much.
 - The request lanes keep 0.027 ns of setup slack at the slow corner against
   the constrained window, so the chip's routing has next to nothing to spend
   on mismatch between a request lane and ``tx_fclk``.
