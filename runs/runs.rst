@@ -111,3 +111,23 @@ slack is an estimate.
      - 0 router violations; DRC not run
      - not read
      - 07-request-launch
+   * - record run
+     - cfcd6a2
+     - GDS and sign-off (``--record``)
+     - +0.036 ns (request lanes, ss); every other path met
+     - 0
+     - +0.098 ns (request lanes, ss)
+     - 1 track on 1 gcell edge at global route
+     - 0 markers, 0 router violations
+     - 603,021 um2
+     - 08-release
+   * - release 1.0
+     - 733913c
+     - GDS and sign-off (``--release``)
+     - +0.036 ns (request lanes, ss); every other path met
+     - 0
+     - +0.098 ns (request lanes, ss)
+     - 1 track on 1 gcell edge at global route
+     - 0 markers, 0 router violations
+     - 603,021 um2
+     - 08-release
