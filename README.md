@@ -11,100 +11,119 @@ and 40 modeled links in five occupancy banks, with seven SRAMs in all.
 
 ![Routed layout](doc/rrs_layout.png)
 
-*Routed layout, drawn by `make doc-picture` from the routed database of
-the final sign-off run (commit 212d16f). The hatched notch at the northeast corner is kept free for
-the link transceiver.*
+*Routed layout of release 1.0 (commit 733913c), drawn by `make doc-picture`
+from the database of its sign-off run. The notch at the northeast corner is
+kept free for the link transceiver.*
 
 ## Targets and results
 
-Figures come from the run named in each row. SRAM timing rests on the
-kit's typical-only SRAM views with a 10 % derate, so every figure that
-includes an SRAM path is an estimate.
+Every figure comes from the clean rebuild and sign-off of commit 733913c
+(`make signoff SIGNOFF_FLAGS=--release`, run record
+[runs/08-release.rst](runs/08-release.rst)), unless its row names another
+run. SRAM timing rests on the kit's typical-only SRAM views with a 10 %
+derate, so every figure that includes an SRAM path is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF FAIL (26 checks pass; slack, clocks and electrical fail), OPEN against `signoff/pending`; 9 items open in 3 checks (request-lane window, request-port buffers, rx port skew and typical clock slew) | final sign-off, 212d16f |
-| sustained throughput, every link at readout 6 | 6 cycles per accept | 6.00 | testbench `workload`, CI at 212d16f |
-| accept-to-first-request latency, accepts not held | 6 cycles | 4 | testbench `workload`, CI at 212d16f |
-| core_clk skew over every sink, SRAM clock pins included, slow corner with OCV | 0.6 ns | 0.463 ns | `make check-clock-tree`, 212d16f |
-| core_clk insertion delay, same sinks | 3.5 ns | 3.169 ns | `make check-clock-tree`, 212d16f |
-| rx_fclk spread across the 26 capture flops | 0.3 ns | 0.204 ns | `make check-rx-spread`, 212d16f |
-| busy-return lanes, pin-to-flop data delay less clock insertion, slow and fast | within 0.3 ns | -0.129 to +0.081 ns (slow), -0.061 to +0.002 ns (fast) | `make check-lanes`, 212d16f |
-| request lanes, switching time less half a period before tx_fclk rises, slow and fast | within 0.4 ns | -0.208 to +0.252 ns (slow), -0.044 to +0.101 ns (fast) | `make check-lanes`, 212d16f |
-| request lanes at sign-off, with 0.35 ns setup uncertainty and OCV | slack 0 | setup -0.500 ns, hold -0.327 ns (slow corner) | final sign-off, 212d16f |
-| placed slack at the trial netlist, slow corner, scan and OCV in | -0.62 ns or better | +0.209 ns | trial placement, fd1208e |
-| routed setup slack of core_clk paths, slow corner | 0 | met (worst lane-free path +1.3 ns at 7881e1d) | first whole sign-off |
-| static IR drop per rail, 3 mW per SRAM | 3 % | 0.037 % (estimate, typical SRAM views) | final sign-off, 212d16f |
-| utilization over the L at the start | 46 % | 46.5 % at the start, 48.2 % routed | `make check-utilization`, 212d16f |
-| mutants caught, all and control | 85 % and 70 % | 86.7 % and 85 % | CI at 212d16f |
-| coverage of lines and branches | 90 % | 98.7 % and 97.7 % | CI at 212d16f |
-| scan shift through every chain | all 10 chains | 10 chains, 9,930 flops, 0 wrong and 0 unknown bits | `make sim-scan`, 212d16f |
-| no control output unknown after reset (four-state simulation) | none | 0 unknown in 299 checks of six control outputs | `make sim-reset`, 212d16f |
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, `signoff/pending` empty | release run, 733913c |
+| request lanes against the falling edge of `tx_fclk` at the pins, 0.35 ns setup and 0.05 ns hold uncertainty, 5 % OCV | slack 0 | setup +0.036, +0.060, +0.060 ns and hold +0.098, +0.209, +0.257 ns at ss, tt, ff | release run, 733913c |
+| every other path, both modes, three corners | slack 0 | met; worst register setup +0.212 ns (ss), worst register hold +0.142 ns (ff) | release run, 733913c |
+| sustained throughput, every link at readout 6 | 6 cycles per accept | 6.00 | testbench `workload`, release run |
+| accept-to-first-request latency, accepts not held | 6 cycles | 4 | testbench `workload`, release run |
+| core_clk skew over every sink, SRAM clock pins included, slow corner with OCV | 0.6 ns | 0.478 ns | `make check-clock-tree`, release run |
+| core_clk insertion delay, same sinks | 3.5 ns | 3.230 ns | `make check-clock-tree`, release run |
+| rx_fclk spread across the 26 capture flops | 0.3 ns | 0.104 ns (ss), 0.106 ns (ff) | `make check-lanes`, release run |
+| busy-return lanes, pin-to-flop data delay less clock insertion, slow and fast | within 0.3 ns | +0.085 to +0.189 ns (ss), -0.025 to +0.126 ns (ff) | `make check-lanes`, release run |
+| request lanes, switching time less half a period before `tx_fclk` rises, slow and fast | within 0.4 ns | -0.042 to +0.245 ns (ss), -0.076 to +0.014 ns (ff) | `make check-lanes`, release run |
+| clock-pin slew at the typical corner | 150 ps | 139 ps | release run, 733913c |
+| static IR drop per rail, 3 mW per SRAM | 3 % | 0.037 % (estimate, typical SRAM views) | release run, 733913c |
+| die area, the L at 46 % starting utilization | 5,190,000 um2 | 5,137,462 um2 (2,349.2 x 2,186.9 um) | release run, 733913c |
+| utilization over the L at the start | 46 % | 46.6 % at the start, 48.1 % routed | `make check-utilization`, release run |
+| DRC, LVS, antennas, routing | clean | 0 markers, clean LVS, 0 antenna faults, 0 router violations | release run, 733913c |
+| mutants caught, all and control | 85 % and 70 % | 100 % and 95 % | release run, 733913c |
+| coverage of lines and branches | 90 % | 98.8 % and 97.7 % | release run, 733913c |
+| scan shift through every chain | all 10 chains | 10 chains, 9,924 flops, 0 wrong and 0 unknown bits | `make sim-scan`, release run |
+| no control output unknown after reset (four-state simulation) | none | 0 unknown in 299 checks of six control outputs | `make sim-reset`, release run |
+| hand-off views read back | no error | GDS, LEF, Liberty, netlist, SPEF and SDC clean; no shape in the notch | `make check-handoff`, release run |
+
+The least slack of the design is a request lane against the falling edge
+of `tx_fclk` at the slow corner (release run, 733913c):
+
+```
+3.1293 ^ tx_launch_leaf/X (clkbuf_8)
+3.9253 v u_req_tx.launch.lane[4].flop/Q (sdfrtp_1)
+4.1758 v u_req_tx.launch.lane[4].port/X (clkbuf_2)        data arrival
+3.8636 v tx_fclk (out), through fclk_gate, fclk_delay, fclk_trim, fclk_port
+-0.3500 uncertainty   +0.2980 reconvergence credit   +0.4000 output delay
+0.0358  slack (MET)
+```
 
 ## What is closed and what is open
 
-Every figure above comes from commit 212d16f unless its row names another.
-The project's own checks (`make signoff-checks`) all passed on that run.
+The block is **signed off**. A clean clone of commit 733913c was rebuilt from
+its committed files and `signoff run signoff/rrs.toml --release` gave
+SIGNOFF PASS with `signoff/pending` empty, and every project check passed
+(`make signoff-checks`). The figures of `runs/signoff.csv` were recorded by
+the whole run of commit cfcd6a2 (SIGNOFF PASS, 28 checks), whose layout
+differs from the release only by the metal fill in the notch. Excerpts of
+both reports are in [runs/08-release.rst](runs/08-release.rst).
 
-The design is **not signed off**. The final sign-off run (commit 212d16f,
-`signoff run signoff/rrs.toml --record`) gave SIGNOFF FAIL (26 checks pass; slack, clocks and electrical fail), OPEN against `signoff/pending`: every check passes
-but `slack`, `clocks` and `electrical`, and their items stand in
-`signoff/pending` with their figures, so the same run is OPEN against that
-list. Excerpts of the report are in [runs/04-final-signoff.rst](runs/04-final-signoff.rst).
+Closed since the last landing:
 
-Closed:
+- Request lanes: `tx_fclk` is now `core_clk` inverted by a gate on the lane
+  flops' leaf buffer with a delay stage in place of their clock-to-Q, and
+  every lane and `tx_fclk` leave through one port buffer cell, so the window
+  is met at every corner ([runs/07-request-launch.rst](runs/07-request-launch.rst)).
+  The baseline sign-off of 989612a had failed it by 0.65 ns
+  ([runs/06-baseline-signoff.rst](runs/06-baseline-signoff.rst)).
+- Port buffers, rx_fclk port skew and the typical clock slew: closed.
+- core_clk insertion: 3.230 ns with leaf clusters of up to 200 um, 0.27 ns
+  inside the limit, the same figure on the trial build, on cfcd6a2 and on
+  the release.
+- Ring handshake (design review F6): each side follows the other side's
+  clear through a four-phase handshake, so no access repeats whatever the
+  reset length; the ring unit testbench covers it.
+- Every surviving mutant but one has a test (all 100 %, control 95 %,
+  [runs/05-mutants.rst](runs/05-mutants.rst)).
+- Metal fill is kept out of the notch, and the hand-off Liberty views carry
+  the routed wires.
+- Lane report, pin table, integration notes and the read-back of every
+  hand-off view.
 
-- RTL of every unit at full size with 40 links (`LINKS` chosen from the first
-  synthesis count, see [runs/01-first-synthesis.rst](runs/01-first-synthesis.rst)),
-  the reference model, the specification, the interface and the review table.
-- Testbench: ten runs passing in Verilator and in the simulator; gate-level
-  runs on the synthesized and final netlists (20 of 20); coverage and mutants
-  above their bars; unit testbenches of four units.
-- Layout: routed GDS with 0 router violations, 0 DRC markers and a clean LVS,
-  antennas, grid, IR drop, power, equivalence and the RTL comparison all pass;
-  hand-off views are built by `make handoff`.
-- Core timing: every core_clk, rx_fclk and ring_clk path meets setup and hold at
-  all three corners after extraction.
+Open, and listed in the review table or the run records:
 
-Open (each listed in `signoff/pending`):
+- core_clk skew keeps 0.12 ns of margin against 0.6 ns, short of the
+  0.25 ns aimed at. OCV of 5 % on the 2.2 ns of tree below the common tap
+  takes about 0.2 ns of the measured figure. Cluster size, cluster span and
+  the tree builder's skew bound were tried and did not lower it.
+- The request lanes keep 0.036 ns of setup slack at the slow corner, so the
+  chip has almost no load mismatch to spend between a lane and `tx_fclk`
+  (integration notes).
+- A core reset can cut the last high phase of `tx_fclk` short (L1), the
+  release of the gate's reset input is not timed by any check (L3), and the
+  request window needs `core_clk` within 0.15 ns of a 50 % duty cycle at its
+  pin (L2). The interface states the first and the last.
+- Mutant 91 survives: it acts only on dispatch pulses in consecutive
+  cycles, which the specified `rx_fclk` cannot produce.
+- Review rows F14 and F18 have no covering test.
+- The testbench's ten runs took 33.7 s in the release run but up to 50 s on
+  a loaded machine, against the 40 s that `design.json` gives them.
+- The routed design has 55,880 placed cells against the plan's 37,000 at
+  48 links; the specification gives the cells by unit and where the estimate
+  went wrong.
+- Timing of the hand-off views (their own extraction) reads one bank path
+  0.055 ns short at the slow corner, where the sign-off meets it.
 
-- Request-lane window: the lanes miss the sign-off's window against the falling
-  edge of `tx_fclk` by up to 0.50 ns (setup) and 0.33 ns (hold) at the slow
-  corner. Measured without uncertainty, the lanes sit within the
-  specification's 0.4 ns at both corners (-0.208 to +0.252 ns (slow), -0.044 to +0.101 ns (fast)). The specification's
-  0.35 ns setup uncertainty, applied between `tx_fclk` and the core_clk flops
-  that launch both it and the lanes, leaves a window of -0.35 to +0.05 ns;
-  we list this as open and question that limit for a clock forwarded from the
-  same source.
-- Port buffers: the 13 request lanes are driven by their launch XOR cells.
-- rx_fclk port skew: the 26 capture flops are clocked 1.27 ns ahead of the
-  rx_fclk registers' mean arrival (limit 0.5 ns). A fence with a buffer stage
-  on the clock and every lane landed after the run (commits 74bcd2c and later,
-  up to af04d25) and is not signed off.
-- Clock slew at the typical corner: 170.7 ps against 150 ps on 1,905 clock pins.
+## Release 1.0
 
-Commits after the final run (3700216 to af04d25) add a matched buffer at every
-request port, lower the tree's slew aim and rework the rx fence. A partial
-sign-off (`--only slack,electrical,clocks,routing,antenna,placement`) of a
-rebuild from the working tree after af04d25, which held uncommitted files of
-the time, passed electrical, clocks, routing, antenna and placement; the
-request lanes still failed slack (setup -0.646 ns at ss, -0.328 ns at tt,
--0.192 ns at ff; hold -0.439 ns at ss, -0.052 ns at tt). That rebuild is not
-a sign-off of any commit, so `signoff/pending` keeps the rows of the final run.
-Its own checks passed with core_clk insertion 3.369 ns, only 0.13 ns inside
-the limit.
-
-Known weaknesses, also listed in the review table:
-
-- The ring handshake relies on resets of at least 200 ns with every clock
-  running; below about 165 ns a core-side repeat of the last access is
-  possible (design review F6).
-- Three control mutants and four others survive (reconciliation lanes,
-  dispatch scheduling and a ring-reset corner); the testbench's runs take
-  about 40 s together in Verilator, at the edge of the budget.
-- The routed design has 55,608 placed cells against the plan's 37,000 (the
-  banks' reconciliation logic), so the die is larger than the plan's box.
-
+Release 1.0 is commit 733913c. Its clean rebuild (`make signoff
+SIGNOFF_FLAGS=--release`) produced the GDS, the hand-off views
+(`make handoff`: GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per
+corner, SDC per mode), the lane report and every figure above. The pin order
+of both lane groups is `flow/pin_order.cfg`; the [pin table](doc/pins.rst)
+and the [lane report](doc/lane_report.rst) are generated from the release
+database, and the [integration notes](doc/integration.rst) give the chip
+team the outline, supplies, clocks, resets, constraints and scan chains.
 
 ## Building and testing
 
@@ -112,10 +131,10 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off's lock, design and testbench checks, the model's
-self-test, the unit testbenches, the flow through global and detailed
-placement with its floorplan and flow checks, equivalence of the placed
-netlist with the RTL, and the early sign-off on the placed design.
+It runs the sign-off's lock, design, testbench, coverage and mutant checks,
+the model's self-test, the unit testbenches, the flow through global and
+detailed placement with its floorplan and flow checks, equivalence of the
+placed netlist with the RTL, and the early sign-off on the placed design.
 
 Other targets:
 
@@ -124,7 +143,11 @@ Other targets:
 | `make synth`, `floorplan`, `place` | synthesis and the layout through detailed placement |
 | `make cts`, `route`, `final` | clock trees, routing with the ECO stage, the final database and GDS |
 | `make handoff` | GDS, LEF with the L outline, Liberty per corner, netlist, SPEF and SDC per mode in `build/views/` |
-| `make signoff` | rebuilds every stage, runs the whole sign-off and the project's own checks |
+| `make signoff` | rebuilds every stage, runs the whole sign-off (`SIGNOFF_FLAGS` adds `--record` or `--release`) and the project's own checks |
+| `make signoff-checks` | the own checks alone: clock tree, rx spread, lane report, clock slew, utilization, reset and scan simulations, hand-off read-back |
+| `make check-lanes`, `doc-lanes` | the per-lane report at every corner, and its copy into `doc/lane_report.rst` |
+| `make pin-table`, `doc-pins` | every pin by edge from the final DEF, and its copy into `doc/pins.rst` |
+| `make port-clocks`, `report-cells` | clock insertion at the pins, and cells by unit for the specification |
 | `make unit` | the unit testbenches of the bank, the receiver, the ring port and the datapath |
 | `make model-test` | the reference model's self-test and the check of the golden vector files |
 
@@ -143,5 +166,6 @@ versions and the step each one runs.
 
 - [Specification](doc/spec.rst): the design, link model, pipeline, clocks, resets, floorplan and sizes.
 - [Interface](doc/interface.rst): ports, registers, frames and every same-cycle rule.
-- [Design review](doc/design_review.rst): the faults found in the plan, with their fixes and covering runs.
+- [Integration notes](doc/integration.rst): outline, pins, supplies, clocks, resets, constraints, scan and lane routing for the chip team, with the [pin table](doc/pins.rst) and the [lane report](doc/lane_report.rst).
+- [Design review](doc/design_review.rst): the faults found in the plan and in later changes, with their fixes and covering runs.
 - [Runs](runs/runs.rst): the table of runs and a record of each run that decided something.
