@@ -40,28 +40,32 @@ module rrs #(
 
   // RESETS
   logic core_rst_sync_n;
+  logic core_rst_clocked_n;
   logic rx_rst_sync_n;
   logic ring_rst_sync_n;
 
   rrs_reset_sync u_core_reset (
-    .clk      (core_clk),
-    .rst_n_in (core_rst_n),
-    .scan_en  (scan_en),
-    .rst_n_out(core_rst_sync_n)
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .scan_en   (scan_en),
+    .rst_n_out (core_rst_sync_n),
+    .rst_n_sync(core_rst_clocked_n)
   );
 
   rrs_reset_sync u_rx_reset (
-    .clk      (rx_fclk),
-    .rst_n_in (rx_rst_n),
-    .scan_en  (scan_en),
-    .rst_n_out(rx_rst_sync_n)
+    .clk       (rx_fclk),
+    .rst_n_in  (rx_rst_n),
+    .scan_en   (scan_en),
+    .rst_n_out (rx_rst_sync_n),
+    .rst_n_sync()
   );
 
   rrs_reset_sync u_ring_reset (
-    .clk      (ring_clk),
-    .rst_n_in (ring_rst_n),
-    .scan_en  (scan_en),
-    .rst_n_out(ring_rst_sync_n)
+    .clk       (ring_clk),
+    .rst_n_in  (ring_rst_n),
+    .scan_en   (scan_en),
+    .rst_n_out (ring_rst_sync_n),
+    .rst_n_sync()
   );
 
   // REGISTER RING
@@ -249,6 +253,7 @@ module rrs #(
   ) u_req_tx (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .fclk_rst_n(core_rst_clocked_n),
     .push_valid(push_valid),
     .push_mask (push_mask),
     .tx_fclk   (tx_fclk),

@@ -4,6 +4,7 @@ module rrs_req_tx #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             fclk_rst_n,   // synchronized core reset in every mode, for the tx_fclk gate
   input  logic             push_valid,   // decision register of the admission
   input  logic [LINKS-1:0] push_mask,    // push mask registers of the banks, link 8b+i at bit 8b+i
   output logic             tx_fclk,
@@ -57,6 +58,7 @@ module rrs_req_tx #(
   rrs_tx_launch launch (
     .clk       (clk),
     .rst_n     (rst_n),
+    .fclk_rst_n(fclk_rst_n),
     .lane_next (lane_next),
     .frame_next(start),
     .tx_data   (tx_data),

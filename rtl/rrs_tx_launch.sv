@@ -2,6 +2,7 @@
 module rrs_tx_launch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        fclk_rst_n,
   input  logic [11:0] lane_next,
   input  logic        frame_next,
   output logic [11:0] tx_data,
@@ -11,9 +12,10 @@ module rrs_tx_launch (
 
   // Every lane and tx_fclk leave through the same port buffer cell from one clock leaf. tx_fclk
   // is core_clk inverted by a gate on that leaf and trails the lanes by a delay stage in place of
-  // their flop's clock-to-output, so each of its edges takes one fixed path. The stage is sized
-  // for tx_fclk to fall about 0.1 ns after the lanes switch at the slow corner, the middle of
-  // the window that the 0.35 ns setup and 0.05 ns hold uncertainty leave inside +-0.4 ns.
+  // their flop's clock-to-output, so each of its edges takes one fixed path. The gate and the
+  // stage are sized so that the lanes keep equal setup and hold slack against tx_fclk at the slow
+  // corner, in the middle of the window that the 0.35 ns setup and 0.05 ns hold uncertainty leave
+  // inside +-0.4 ns: the gate's smallest size adds the 27 ps that the larger one left short.
 
   // DATA LANES
   logic [11:0] lane_q;
@@ -48,15 +50,17 @@ module rrs_tx_launch (
   );
 
   // FORWARDED CLOCK
-  // The gate holds tx_fclk low in reset. The reset is released just after a rising edge, while
-  // core_clk holds the gate's output low, so the first edge out is a rising one.
+  // The gate holds tx_fclk low in reset. Its enable is the synchronized core reset in every mode,
+  // released just after a rising edge while core_clk holds the gate's output low, so the first
+  // edge out is a rising one; the constraints time the release against both edges of core_clk at
+  // the gate.
   logic fclk_gated;
   logic fclk_stage;
   logic fclk_delayed;
 
-  sky130_fd_sc_hd__nor2b_4 fclk_gate (
+  sky130_fd_sc_hd__nor2b_1 fclk_gate (
     .A  (clk),
-    .B_N(rst_n),
+    .B_N(fclk_rst_n),
     .Y  (fclk_gated)
   );
 

@@ -12,14 +12,16 @@ module dp_tb;
   logic core_rst_n = 1'b1;
   logic scan_en    = 1'b0;
   logic rst_n;
+  logic rst_n_sync;
 
   always #(HALF_PERIOD) clk = ~clk;
 
   rrs_reset_sync reset_sync (
-    .clk      (clk),
-    .rst_n_in (core_rst_n),
-    .scan_en  (scan_en),
-    .rst_n_out(rst_n)
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_en   (scan_en),
+    .rst_n_out (rst_n),
+    .rst_n_sync(rst_n_sync)
   );
 
   // DESIGN UNDER TEST
@@ -91,6 +93,7 @@ module dp_tb;
   ) req_tx (
     .clk       (clk),
     .rst_n     (rst_n),
+    .fclk_rst_n(rst_n_sync),
     .push_valid(push_valid),
     .push_mask (push_mask),
     .tx_fclk   (tx_fclk),

@@ -36,17 +36,19 @@ module ring_tb;
   end
 
   rrs_reset_sync core_reset_sync (
-    .clk      (core_clk),
-    .rst_n_in (core_rst_n_pin),
-    .scan_en  (1'b0),
-    .rst_n_out(core_rst_n)
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n_pin),
+    .scan_en   (1'b0),
+    .rst_n_out (core_rst_n),
+    .rst_n_sync()
   );
 
   rrs_reset_sync ring_reset_sync (
-    .clk      (ring_clk),
-    .rst_n_in (ring_rst_n_pin),
-    .scan_en  (1'b0),
-    .rst_n_out(ring_rst_n)
+    .clk       (ring_clk),
+    .rst_n_in  (ring_rst_n_pin),
+    .scan_en   (1'b0),
+    .rst_n_out (ring_rst_n),
+    .rst_n_sync()
   );
 
   // DESIGN UNDER TEST
@@ -91,7 +93,7 @@ module ring_tb;
       .BASE(16'(node * 256)),
       .SPAN(16)
     ) unit_node (
-      .clk      (core_clk),
+      .clk       (core_clk),
       .rst_n    (core_rst_n),
       .ring_in  (chain[node]),
       .ring_out (chain[node + 1]),

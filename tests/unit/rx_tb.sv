@@ -35,17 +35,19 @@ module rx_tb;
   end
 
   rrs_reset_sync core_reset_sync (
-    .clk      (core_clk),
-    .rst_n_in (core_rst_n_pin),
-    .scan_en  (1'b0),
-    .rst_n_out(core_rst_n)
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n_pin),
+    .scan_en   (1'b0),
+    .rst_n_out (core_rst_n),
+    .rst_n_sync()
   );
 
   rrs_reset_sync rx_reset_sync (
-    .clk      (rx_fclk),
-    .rst_n_in (rx_rst_n_pin),
-    .scan_en  (1'b0),
-    .rst_n_out(rx_rst_n)
+    .clk       (rx_fclk),
+    .rst_n_in  (rx_rst_n_pin),
+    .scan_en   (1'b0),
+    .rst_n_out (rx_rst_n),
+    .rst_n_sync()
   );
 
   // DESIGN UNDER TEST
