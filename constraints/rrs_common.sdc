@@ -5,6 +5,23 @@
 create_generated_clock -name tx_fclk -master_clock core_clk -source [get_pins u_req_tx.launch.fclk_gate/A] \
   -divide_by 1 -invert [get_ports tx_fclk]
 
+# FORWARDED CLOCK GATE
+# The gate's enable is the synchronized core reset, launched by a rising edge of core_clk. Its
+# release must reach the gate while core_clk is high there, after the rising edge that launched it
+# and before the falling edge that follows, or tx_fclk leaves a runt pulse. The timer infers no
+# clock-gating check on this gate, so both edges are data checks of the enable against core_clk at
+# the gate's clock input.
+set fclk_gate u_req_tx.launch.fclk_gate
+set_data_check -fall_from [get_pins $fclk_gate/A] -rise_to [get_pins $fclk_gate/B_N] -setup 0.0
+set_data_check -rise_from [get_pins $fclk_gate/A] -rise_to [get_pins $fclk_gate/B_N] -hold 0.0
+# A data check is timed by default against the edges before its launch: setup against the falling
+# edge half a period before it and hold against the rising edge a period before it. Setup moves to
+# the falling edge after the launch and hold to the launching edge itself, the high phase in which
+# the release has to land. The timed reset simulation of the netlist asserts that tx_fclk's first
+# pulse after the release is a full high phase at the slow and fast corners.
+set_multicycle_path -setup 1 -through [get_pins $fclk_gate/B_N]
+set_multicycle_path -hold -1 -through [get_pins $fclk_gate/B_N]
+
 # MARGINS
 set_clock_uncertainty -setup 0.35 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -11,6 +11,9 @@ set_input_delay -clock rx_fclk -clock_fall -min 1.6 -add_delay $busy_inputs
 # Each lane must switch within 0.4 ns of the falling edge of tx_fclk, half a period before it rises.
 set request_outputs [get_ports {tx_frame tx_data[*]}]
 
+# The window is a switching window around one edge, so its late bound lies before the edge and its
+# early bound after it: -min lies over -max on purpose, and the timer's warning that this may
+# flatter slacks does not apply, as setup and hold are both taken against that one edge below.
 set_output_delay -clock tx_fclk -clock_fall -max -0.4 $request_outputs
 set_output_delay -clock tx_fclk -clock_fall -min 0.4 $request_outputs
 
