@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 100,
     "plusargs": [
       "+test=workload",
       "+test=holds",

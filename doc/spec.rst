@@ -1428,3 +1428,9 @@ The block does not check the trigger rule. It takes a word in any cycle with
 ``acc_ready`` high, and with static settings and no frames a queue backlog
 can only build this way. A hold that ends by drains releases one issue per
 drain of the binding link, never a burst.
+
+``design.json`` gives the ten testbench runs 100 s together, 2.4 times the
+42.4 s of processor time that they took with every core loaded, the most
+measured (*Testbench run time*), so that machine load alone stays far below
+it. A run that hangs in simulated time is stopped by the testbench's own
+watchdog.
