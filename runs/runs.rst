@@ -131,3 +131,13 @@ slack is an estimate.
      - 0 markers, 0 router violations
      - 603,021 um2
      - 08-release
+   * - testbench run time, idle and with every core loaded
+     - 81167c4
+     - testbench check only (``--only bench``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11-bench-timeout
