@@ -8,7 +8,7 @@ create_generated_clock -name tx_fclk -master_clock core_clk -source [get_pins u_
 # FORWARDED CLOCK GATE
 # The gate's enable is the synchronized core reset, launched by a rising edge of core_clk. Its
 # release must reach the gate while core_clk is high there, after the rising edge that launched it
-# and before the falling edge that follows, or tx_fclk leaves a runt pulse. The timer infers no
+# and before the falling edge that follows, or tx_fclk leaves a runt pulse. OpenSTA infers no
 # clock-gating check on this gate, so both edges are data checks of the enable against core_clk at
 # the gate's clock input.
 set fclk_gate u_req_tx.launch.fclk_gate
