@@ -122,10 +122,18 @@ HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds \
   $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).lib $(HANDOFF_DIR)/$(TOP)_$(c).spef) \
   $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(m).sdc)
 
+# The corners' parasitics and timing models come from OpenROAD's extraction of the final DEF, the
+# extraction that the sign-off times. The router's own extraction of the same layout and rules gave
+# 9.5 % more capacitance, and the views then showed a failing path that the sign-off meets
+# (run record Hand-off views and sign-off extraction).
+CUT_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef &: $(FINAL_DEF)
 	@mkdir -p $(HANDOFF_DIR)
-	VIEW_KIND=corner VIEW_NAME=$* VIEW_DB=$(FINAL_ODB) VIEW_LIBS="$(LIBS_$*)" VIEW_SDC=constraints/rrs_func.sdc \
-	  VIEW_RCX=$(RCX_$*) VIEW_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/$*.log)
+	VIEW_KIND=corner VIEW_NAME=$* VIEW_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)" VIEW_DEF=$(FINAL_DEF) \
+	  VIEW_LIBS="$(LIBS_$*)" VIEW_SDC=constraints/rrs_func.sdc VIEW_RCX=$(RCX_$*) VIEW_CUT_LEF=$(CUT_LEF) \
+	  VIEW_DIR=$(HANDOFF_DIR) openroad -exit -no_splash flow/views.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }
 
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FINAL_DEF)
 	@mkdir -p $(HANDOFF_DIR)

@@ -1,7 +1,14 @@
 # LOAD
-# One session for each corner or mode, as make calls it: VIEW_DB, VIEW_LIBS,
-# VIEW_SDC, VIEW_NAME (corner or mode), VIEW_DIR, VIEW_RCX for a corner.
-foreach name {VIEW_DB VIEW_LIBS VIEW_SDC VIEW_NAME VIEW_DIR VIEW_KIND} {
+# One session for each corner or mode, as make calls it: VIEW_LIBS, VIEW_SDC, VIEW_NAME (corner or
+# mode), VIEW_DIR, and VIEW_DB for a mode. A corner reads the final DEF with VIEW_LEFS, and takes
+# VIEW_RCX and VIEW_CUT_LEF for its extraction.
+set needed {VIEW_LIBS VIEW_SDC VIEW_NAME VIEW_DIR VIEW_KIND}
+if {[info exists ::env(VIEW_KIND)] && $::env(VIEW_KIND) eq "corner"} {
+  lappend needed VIEW_LEFS VIEW_DEF VIEW_RCX VIEW_CUT_LEF
+} else {
+  lappend needed VIEW_DB
+}
+foreach name $needed {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "ERROR: $name is not set"
     exit 2
@@ -13,7 +20,14 @@ file mkdir $out
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(VIEW_DB)
+if {$::env(VIEW_KIND) eq "corner"} {
+  foreach lef $::env(VIEW_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(VIEW_DEF)
+} else {
+  read_db $::env(VIEW_DB)
+}
 
 # Lines that source other files are read in place, and set_driving_cell lines
 # are left out when the view is a timing model, because the model would count
@@ -77,6 +91,36 @@ if {$::env(VIEW_KIND) eq "corner"} {
   close $handle
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
+
+  # The platform's technology LEF gives the cuts no resistance. They take the kit's nominal values,
+  # as the sign-off's extraction does.
+  set handle [open $::env(VIEW_CUT_LEF)]
+  set cuts 0
+  set layer ""
+  set cut 0
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer eq "NULL"} {
+        puts "ERROR: cut layer $layer of $::env(VIEW_CUT_LEF) is not in the technology"
+        exit 1
+      }
+      $tech_layer setResistance $ohms
+      puts "cut $layer: $ohms ohm"
+      incr cuts
+    }
+  }
+  close $handle
+  if {$cuts == 0} {
+    puts "ERROR: no cut resistance found in $::env(VIEW_CUT_LEF)"
+    exit 1
+  }
+
+  define_process_corner -ext_model_index 0 $::env(VIEW_NAME)
   extract_parasitics -ext_model_file $::env(VIEW_RCX)
   write_spef $out/${top}_$::env(VIEW_NAME).spef
   # Timing keeps its wire estimates until the extraction is read back, and the model must carry
