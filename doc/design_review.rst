@@ -472,8 +472,14 @@ Review of the changed plan
      - low
      - The disable clears the bit and cancels the load at every stage of
        both read pipelines.
-     - Not covered, because no run disables a link while its refill is in
-       flight.
+     - Covered in part by the bursts run. It disables the eight links of the
+       last bank, at readout 7 with a backlog, in fourteen trials whose
+       phase against the refills differs by four core cycles and by one
+       ``ring_clk`` cycle, and checks the exact admission and an empty
+       occupancy after each re-enable. It catches the mutant that keeps the
+       second stage of a port 1 refill across a disable. The run does not
+       record which refill stage was in flight at each disable, so the
+       other stages and port 0 are not shown to be hit.
    * - F15
      - A margin write of 0x40, clamped after truncation to six bits, would
        store 0.

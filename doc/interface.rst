@@ -262,7 +262,9 @@ reaches its gate, so a reset that falls while ``core_clk`` is low cuts the
 last high phase of ``tx_fclk`` short. A receiver takes a core reset as the
 end of the request stream. In scan shift ``tx_fclk`` runs at the shift clock
 and the lanes carry chain data, so the transceiver must ignore the request
-port while ``scan_en`` is high.
+port while ``scan_en`` is high. The gate of ``tx_fclk`` takes the
+synchronized core reset in shift too, so ``tx_fclk`` starts after a core
+reset in the same way in both modes.
 
 Busy-return frames
 ==================

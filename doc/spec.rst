@@ -937,20 +937,28 @@ the spread of its own edges at the slow corner.
 
 Every lane and ``tx_frame`` leaves its rising-edge flop through a
 ``clkbuf_2`` port buffer. ``tx_fclk`` is ``core_clk`` inverted by a
-``nor2b_4`` gate whose clock input hangs on the same leaf buffer as the lane
+``nor2b_1`` gate whose clock input hangs on the same leaf buffer as the lane
 flops, and then passes a delay stage (``clkdlybuf4s18_2`` and
 ``dlygate4sd1_1``) and the same port buffer cell. The stage stands in for
-the flops' clock-to-Q, so that ``tx_fclk`` falls about 0.1 ns after the
-lanes switch at the slow corner, and each edge of ``tx_fclk`` takes one
-fixed path. An earlier launch made ``tx_fclk`` from a rising-edge and a
+the flops' clock-to-Q, so that each edge of ``tx_fclk`` takes one fixed path.
+The gate's size centres the window at the slow corner, where the lanes keep
+equal setup and hold slack. Of the sizes and stages tried on the release 1.0
+layout, the smallest gate came closest (setup +0.063 and hold +0.071 ns at
+ss, against +0.036 and +0.098 ns with ``nor2b_4``), and it keeps the hold
+slack at ff near 0.25 ns (*Centring the request-lane window*). An earlier launch made ``tx_fclk`` from a rising-edge and a
 falling-edge toggle flop into an XOR. The two arcs of the XOR that make the
 falling edge differ by 0.14 ns at the slow corner, more than the whole
 budget, so that launch could not meet the window (*Sign-off of the request
-launch*). The gate's other input is the core reset, which holds ``tx_fclk``
-low in reset. The reset is released just after a rising edge of
-``core_clk``, while the clock input holds the gate's output low, so the
-first edge after a reset is a rising one at the next falling edge of
-``core_clk``.
+launch*). The gate's other input is the core reset synchronizer's own output, in
+shift as well as in functional mode, which holds ``tx_fclk`` low in reset.
+The release leaves the synchronizer just after a rising edge of
+``core_clk`` and must reach the gate while ``core_clk`` is high there, so that
+the clock input still holds the gate's output low. The first edge after a
+reset is then a rising one at the next falling edge of ``core_clk``. Two data
+checks in the constraints of both modes time the release against the falling
+edge (setup) and the rising edge (hold) of ``core_clk`` at the gate, and the
+timed reset simulation of the routed netlist checks that the first pulse is a
+full high phase.
 
 The launch cells are written in ``rrs_tx_launch``. The layout places them in
 one cluster at the request pins, one row per pin, and gives the lane flops
