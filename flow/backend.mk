@@ -115,32 +115,38 @@ $(FINAL_DEF): $(ROUTE_DIR)/$(TOP)_eco.odb $(LYT_COPY)
 final: $(FINAL_DEF)
 
 # HAND-OFF VIEWS
-# Each corner in a session of its own, so that no view takes another corner's delays.
+# Each view in a session of its own, so that no view takes another corner's delays. The corners'
+# parasitics come from OpenROAD's extraction of the final DEF, the extraction that the sign-off
+# times; the router's own extraction of the same layout and rules gave 9.5 % more capacitance, and
+# the views then showed a failing path that the sign-off meets (run record Hand-off views and
+# sign-off extraction). The mode constraints are written by OpenROAD with the slow corner's wires.
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds \
   $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).lib $(HANDOFF_DIR)/$(TOP)_$(c).spef) \
   $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(m).sdc)
-
-# The corners' parasitics and timing models come from OpenROAD's extraction of the final DEF, the
-# extraction that the sign-off times. The router's own extraction of the same layout and rules gave
-# 9.5 % more capacitance, and the views then showed a failing path that the sign-off meets
-# (run record Hand-off views and sign-off extraction).
 CUT_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+VIEW_OPEN = openroad -exit -no_splash flow/views.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef &: $(FINAL_DEF)
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(FINAL_DEF)
 	@mkdir -p $(HANDOFF_DIR)
-	VIEW_KIND=corner VIEW_NAME=$* VIEW_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)" VIEW_DEF=$(FINAL_DEF) \
-	  VIEW_LIBS="$(LIBS_$*)" VIEW_SDC=constraints/rrs_func.sdc VIEW_RCX=$(RCX_$*) VIEW_CUT_LEF=$(CUT_LEF) \
-	  VIEW_DIR=$(HANDOFF_DIR) openroad -exit -no_splash flow/views.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }
+	VIEW_KIND=spef VIEW_NAME=$* VIEW_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)" VIEW_DEF=$(FINAL_DEF) \
+	  VIEW_LIBS="$(LIBS_$*)" VIEW_RCX=$(RCX_$*) VIEW_CUT_LEF=$(CUT_LEF) VIEW_DIR=$(HANDOFF_DIR) \
+	  $(call VIEW_OPEN,,$(HANDOFF_DIR)/$*_spef.log)
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FINAL_DEF)
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef
+	VIEW_KIND=model VIEW_NAME=$* VIEW_DB=$(FINAL_ODB) VIEW_LIBS="$(LIBS_$*)" VIEW_SDC=constraints/rrs_func.sdc \
+	  VIEW_SPEF=$< VIEW_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/$*_model.log)
+
+$(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_DIR)/$(TOP)_slow.spef
+	VIEW_KIND=sdc VIEW_NAME=$* VIEW_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)" VIEW_DEF=$(FINAL_DEF) \
+	  VIEW_LIBS="$(LIBS_slow)" VIEW_SDC=constraints/rrs_$*.sdc VIEW_SPEF=$< VIEW_DIR=$(HANDOFF_DIR) \
+	  $(call VIEW_OPEN,,$(HANDOFF_DIR)/$*_sdc.log)
+
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef &: $(FINAL_DEF)
 	@mkdir -p $(HANDOFF_DIR)
-	VIEW_KIND=mode VIEW_NAME=$* VIEW_DB=$(FINAL_ODB) VIEW_LIBS="$(LIBS_slow)" VIEW_SDC=constraints/rrs_$*.sdc \
-	  VIEW_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/$*.log)
-
-$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_func.sdc
+	VIEW_KIND=netlist VIEW_NAME=netlist VIEW_DB=$(FINAL_ODB) VIEW_LIBS="$(LIBS_slow)" VIEW_DIR=$(HANDOFF_DIR) \
+	  $(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/netlist.log)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DEF)
 	@mkdir -p $(HANDOFF_DIR)
@@ -246,8 +252,14 @@ doc-pins: pin-table
 # HAND-OFF READ-BACK
 # Every view is read back with the tools a chip team would use: openroad for the abstract and the
 # Liberty views, sta for the netlist with each corner's SPEF and each mode's SDC, KLayout for the GDS.
-# A step fails on a mismatch and on any warning or error of the tool.
-CHECK_VIEWS_ENV = CHECK_VIEWS=$(HANDOFF_DIR) TECH_LEF=$(TECH_LEF)
+# Each corner and mode is timed twice on the views' netlist and SPEF, once with the hand-off SDC and
+# once with the project's constraints: any negative slack fails, and so does any group whose slack
+# differs between the two, which is what a lost derate, load or exception shows. CHECK_VIEWS_DIR
+# points the check at other views.
+CHECK_VIEWS_DIR ?= $(HANDOFF_DIR)
+CHECK_VIEWS_ENV = CHECK_VIEWS=$(CHECK_VIEWS_DIR) TECH_LEF=$(TECH_LEF)
+HANDOFF_TIMING := $(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),$(foreach s,view project,$(c)_$(m)_$(s))))
+HANDOFF_JOBS ?= 6
 
 check-handoff: handoff
 	@mkdir -p $(REPORT_DIR)
@@ -255,18 +267,18 @@ check-handoff: handoff
 	@$(CHECK_VIEWS_ENV) CHECK_STEP=abstract CHECK_DIE="$$(grep -m1 '^DIEAREA' $(FINAL_DEF))" \
 	  CHECK_DEF_UNITS="$$(grep -m1 '^UNITS DISTANCE' $(FINAL_DEF))" \
 	  openroad -exit -no_splash scripts/check_views.tcl > $(REPORT_DIR)/handoff_abstract.log 2>&1; \
-	for corner in $(HANDOFF_CORNERS); do \
+	echo $(HANDOFF_TIMING) | tr ' ' '\n' | xargs -P $(HANDOFF_JOBS) -I{} sh -c '\
+	  corner=$$(echo {} | cut -d_ -f1); mode=$$(echo {} | cut -d_ -f2); source=$$(echo {} | cut -d_ -f3); \
 	  case $$corner in slow) libs="$(LIBS_slow)";; typical) libs="$(LIBS_typical)";; fast) libs="$(LIBS_fast)";; esac; \
-	  $(CHECK_VIEWS_ENV) CHECK_STEP=corner CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
-	    sta -no_splash -exit scripts/check_views.tcl > $(REPORT_DIR)/handoff_$$corner.log 2>&1; \
-	done; \
-	$(CHECK_VIEWS_ENV) CHECK_STEP=shift CHECK_CORNER=slow CHECK_LIBS="$(LIBS_slow)" \
-	  sta -no_splash -exit scripts/check_views.tcl > $(REPORT_DIR)/handoff_shift.log 2>&1; \
-	$(PYTHON_EXE) scripts/check_gds.py --gds $(HANDOFF_DIR)/$(TOP).gds --def $(FINAL_DEF) --top $(TOP) \
+	  $(CHECK_VIEWS_ENV) CHECK_STEP=timing CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_CONSTRAINTS=$$source \
+	    CHECK_LIBS="$$libs" sta -no_splash -exit scripts/check_views.tcl > $(REPORT_DIR)/handoff_{}.log 2>&1'; \
+	$(PYTHON) scripts/compare_views.py --logs $(REPORT_DIR) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	  --table $(REPORT_DIR)/handoff_timing.rst > $(REPORT_DIR)/handoff_compare.log 2>&1; \
+	$(PYTHON_EXE) scripts/check_gds.py --gds $(CHECK_VIEWS_DIR)/$(TOP).gds --def $(FINAL_DEF) --top $(TOP) \
 	  > $(REPORT_DIR)/handoff_gds.log 2>&1; \
-	for step in abstract $(HANDOFF_CORNERS) shift gds; do \
+	for step in abstract $(HANDOFF_TIMING) compare gds; do \
 	  log=$(REPORT_DIR)/handoff_$$step.log; \
-	  if [ "$$(tail -1 $$log)" = PASS ] && ! grep -qiE "^(\[?warning|\[?error)" $$log; then echo "$$step: PASS"; \
+	  if [ -f $$log ] && [ "$$(tail -1 $$log)" = PASS ] && ! grep -qiE "^(\[?warning|\[?error)" $$log; then echo "$$step: PASS"; \
 	  else echo "$$step: FAIL"; grep -iE "^(\[?warning|\[?error)" $$log | head -5; fi; \
 	done | tee $(REPORT_DIR)/handoff.rpt; ! grep -q FAIL $(REPORT_DIR)/handoff.rpt
 

@@ -1,12 +1,21 @@
 # LOAD
-# One session for each corner or mode, as make calls it: VIEW_LIBS, VIEW_SDC, VIEW_NAME (corner or
-# mode), VIEW_DIR, and VIEW_DB for a mode. A corner reads the final DEF with VIEW_LEFS, and takes
-# VIEW_RCX and VIEW_CUT_LEF for its extraction.
-set needed {VIEW_LIBS VIEW_SDC VIEW_NAME VIEW_DIR VIEW_KIND}
-if {[info exists ::env(VIEW_KIND)] && $::env(VIEW_KIND) eq "corner"} {
-  lappend needed VIEW_LEFS VIEW_DEF VIEW_RCX VIEW_CUT_LEF
-} else {
-  lappend needed VIEW_DB
+# One session for each view, as make calls it, with VIEW_KIND:
+#   spef     OpenROAD: the final DEF (VIEW_DEF, VIEW_LEFS), extracted with VIEW_RCX and the cut
+#            resistances of VIEW_CUT_LEF, written as the corner's SPEF
+#   model    the router: the final database (VIEW_DB) with the corner's SPEF, timing model
+#   sdc      OpenROAD: the final DEF with the slow SPEF, the mode's constraints written out flat
+#   netlist  the router: the final database, netlist and abstract
+# Every kind takes VIEW_LIBS, VIEW_NAME (corner or mode) and VIEW_DIR.
+set needed {VIEW_KIND VIEW_LIBS VIEW_NAME VIEW_DIR}
+switch -- [expr {[info exists ::env(VIEW_KIND)] ? $::env(VIEW_KIND) : ""}] {
+  spef {lappend needed VIEW_DEF VIEW_LEFS VIEW_RCX VIEW_CUT_LEF}
+  model {lappend needed VIEW_DB VIEW_SDC VIEW_SPEF}
+  sdc {lappend needed VIEW_DEF VIEW_LEFS VIEW_SDC VIEW_SPEF}
+  netlist {lappend needed VIEW_DB}
+  default {
+    puts "ERROR: VIEW_KIND must be spef, model, sdc or netlist"
+    exit 2
+  }
 }
 foreach name $needed {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -15,12 +24,13 @@ foreach name $needed {
   }
 }
 set top rrs
+set kind $::env(VIEW_KIND)
 set out $::env(VIEW_DIR)
 file mkdir $out
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-if {$::env(VIEW_KIND) eq "corner"} {
+if {$kind in {spef sdc}} {
   foreach lef $::env(VIEW_LEFS) {
     read_lef $lef
   }
@@ -83,15 +93,8 @@ proc die_outline {} {
 }
 
 set ::clock_tree_built 1
-if {$::env(VIEW_KIND) eq "corner"} {
-  # CORNER VIEWS
-  set model_sdc $out/${top}_model.sdc
-  set handle [open $model_sdc w]
-  puts $handle [join [flat_sdc $::env(VIEW_SDC) 0] "\n"]
-  close $handle
-  read_sdc $model_sdc
-  set_propagated_clock [all_clocks]
-
+if {$kind eq "spef"} {
+  # PARASITICS
   # The platform's technology LEF gives the cuts no resistance. They take the kit's nominal values,
   # as the sign-off's extraction does.
   set handle [open $::env(VIEW_CUT_LEF)]
@@ -123,63 +126,76 @@ if {$::env(VIEW_KIND) eq "corner"} {
   define_process_corner -ext_model_index 0 $::env(VIEW_NAME)
   extract_parasitics -ext_model_file $::env(VIEW_RCX)
   write_spef $out/${top}_$::env(VIEW_NAME).spef
-  # Timing keeps its wire estimates until the extraction is read back, and the model must carry
-  # the routed wires.
-  read_spef $out/${top}_$::env(VIEW_NAME).spef
+  exit 0
+}
+
+if {$kind eq "model"} {
+  # TIMING MODEL
+  set model_sdc $out/${top}_$::env(VIEW_NAME)_model.sdc
+  set handle [open $model_sdc w]
+  puts $handle [join [flat_sdc $::env(VIEW_SDC) 0] "\n"]
+  close $handle
+  read_sdc $model_sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
   write_timing_model -library_name ${top}_$::env(VIEW_NAME) -cell_name $top $out/${top}_$::env(VIEW_NAME).lib
-} else {
-  # MODE VIEWS
+  exit 0
+}
+
+if {$kind eq "sdc"} {
+  # MODE CONSTRAINTS
+  # Port budgets count from a register's clock pin that the constraints choose from the clock tree's
+  # arrivals, so they are written with the slow corner's routed wires, as the sign-off reads them.
+  read_spef $::env(VIEW_SPEF)
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
   write_sdc $out/${top}_$::env(VIEW_NAME).sdc
-  if {$::env(VIEW_NAME) ne "func"} {
-    exit 0
-  }
-
-  # NETLIST
-  # Cells without a Liberty view (fill and tap cells) are left out, so that the netlist links
-  # against the kit's Liberty alone with no black box.
-  set physical {}
-  foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
-    if {[llength [get_lib_cells -quiet */$master]] == 0} {
-      lappend physical $master
-    }
-  }
-  write_verilog -remove_cells $physical $out/${top}.v
-  puts "netlist: cells of [join $physical {, }] left out"
-
-  # ABSTRACT
-  # The abstract covers the bounding box; its obstructions are cut back to the
-  # L of the die, so that the notch stays free for the transceiver.
-  set block [ord::get_db_block]
-  set points {}
-  foreach point [die_outline] {
-    lappend points [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]
-  }
-  set box [$block getDieArea]
-  set width [ord::dbu_to_microns [$box xMax]]
-  set height [ord::dbu_to_microns [$box yMax]]
-  write_abstract_lef -bloat_occupied_layers $out/${top}_box.lef
-  set handle [open $out/${top}_box.lef]
-  set lines {}
-  set cuts 0
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;} $line -> indent x0 y0 x1 y1]
-        && $x0 == 0 && $y0 == 0 && abs($x1 - $width) < 0.001 && abs($y1 - $height) < 0.001} {
-      set line "${indent}POLYGON [join $points { }] ;"
-      incr cuts
-    }
-    lappend lines $line
-  }
-  close $handle
-  set text [join $lines "\n"]
-  if {$cuts == 0} {
-    puts "ERROR: no full-die obstruction found in the abstract"
-    exit 1
-  }
-  set handle [open $out/${top}.lef w]
-  puts -nonewline $handle $text
-  close $handle
-  file delete $out/${top}_box.lef
-  puts "abstract: $cuts obstructions cut to the outline of [expr {[llength $points] / 2}] corners"
+  exit 0
 }
+
+# NETLIST
+# Cells without a Liberty view (fill and tap cells) are left out, so that the netlist links
+# against the kit's Liberty alone with no black box.
+set physical {}
+foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
+  if {[llength [get_lib_cells -quiet */$master]] == 0} {
+    lappend physical $master
+  }
+}
+write_verilog -remove_cells $physical $out/${top}.v
+puts "netlist: cells of [join $physical {, }] left out"
+
+# ABSTRACT
+# The abstract covers the bounding box; its obstructions are cut back to the
+# L of the die, so that the notch stays free for the transceiver.
+set block [ord::get_db_block]
+set points {}
+foreach point [die_outline] {
+  lappend points [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]
+}
+set box [$block getDieArea]
+set width [ord::dbu_to_microns [$box xMax]]
+set height [ord::dbu_to_microns [$box yMax]]
+write_abstract_lef -bloat_occupied_layers $out/${top}_box.lef
+set handle [open $out/${top}_box.lef]
+set lines {}
+set cuts 0
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;} $line -> indent x0 y0 x1 y1]
+      && $x0 == 0 && $y0 == 0 && abs($x1 - $width) < 0.001 && abs($y1 - $height) < 0.001} {
+    set line "${indent}POLYGON [join $points { }] ;"
+    incr cuts
+  }
+  lappend lines $line
+}
+close $handle
+set text [join $lines "\n"]
+if {$cuts == 0} {
+  puts "ERROR: no full-die obstruction found in the abstract"
+  exit 1
+}
+set handle [open $out/${top}.lef w]
+puts -nonewline $handle $text
+close $handle
+file delete $out/${top}_box.lef
+puts "abstract: $cuts obstructions cut to the outline of [expr {[llength $points] / 2}] corners"

@@ -137,7 +137,11 @@ if {$::env(CHECK_STEP) eq "abstract"} {
 }
 
 # NETLIST
+# One session for each corner, mode and set of constraints: the mode's hand-off SDC (view) or the
+# project's own constraints (project), both with the hand-off netlist and the corner's SPEF.
 set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set source $::env(CHECK_CONSTRAINTS)
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
@@ -175,10 +179,63 @@ if {$missing} {
 }
 
 # CONSTRAINTS
-set mode [expr {$::env(CHECK_STEP) eq "shift" ? "shift" : "func"}]
-read_sdc $views/${top}_$mode.sdc
+if {$source eq "view"} {
+  read_sdc $views/${top}_$mode.sdc
+} elseif {$source eq "project"} {
+  set ::clock_tree_built 1
+  source constraints/rrs_$mode.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  problem "unknown constraints $source"
+  finish
+}
 set clocks [lmap clock [all_clocks] {get_name $clock}]
-same_set "clocks of ${top}_$mode.sdc" $clocks {core_clk rx_fclk ring_clk tx_fclk}
-report_checks -path_delay max -format end -group_path_count 1
-report_checks -path_delay min -format end -group_path_count 1
+same_set "clocks of the $mode constraints ($source)" $clocks {core_clk rx_fclk ring_clk tx_fclk}
+
+# SLACK
+# The worst path of each group, for setup and for hold. Every section of the report must be read.
+proc worst_by_group {delay} {
+  sta::redirect_string_begin
+  report_checks -path_delay $delay -format end -group_path_count 1 -digits 4
+  set text [sta::redirect_string_end]
+  set found {}
+  set group ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^(max_delay/setup|min_delay/hold) group (.+)$} $line -> kind name]} {
+      set group [string trim $name]
+    } elseif {$group ne "" && [regexp {^(\S+)\s.*\s(-?[0-9]+\.[0-9]+)\s+\((MET|VIOLATED)\)\s*$} $line -> end slack]} {
+      dict set found $group [list $slack $end]
+      set group ""
+    }
+  }
+  if {$group ne ""} {
+    problem "the $delay report of group $group has no slack line"
+  }
+  if {[dict size $found] == 0} {
+    problem "the $delay report has no path group"
+  }
+  return $found
+}
+
+foreach {delay kind} {max setup min hold} {
+  dict for {group result} [worst_by_group $delay] {
+    lassign $result slack end
+    puts [format "slack %s %s %s %.4f %s" $kind $mode [string map {" " _} $group] $slack $end]
+    if {$slack < 0} {
+      problem "$kind slack $slack ns in group $group at $end"
+    }
+  }
+}
+
+# The tx_fclk gate's enable must show both of its checks.
+foreach {delay kind} {max setup min hold} {
+  sta::redirect_string_begin
+  report_checks -path_delay $delay -to [get_pins u_req_tx.launch.fclk_gate/B_N] -format end -digits 4
+  set text [sta::redirect_string_end]
+  if {![regexp {fclk_gate(?:/B_N)?\s.*\s(-?[0-9]+\.[0-9]+)\s+\((MET|VIOLATED)\)} $text -> slack]} {
+    problem "no $kind check on u_req_tx.launch.fclk_gate/B_N"
+    continue
+  }
+  puts [format "slack %s %s fclk_gate_enable %.4f u_req_tx.launch.fclk_gate/B_N" $kind $mode $slack]
+}
 finish
