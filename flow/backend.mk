@@ -45,6 +45,7 @@ BACKEND_SCRIPTS := $(wildcard flow/cts_*.tcl flow/route_*.tcl) flow/eco.tcl flow
   tools/cts_options.tcl tools/sim.mk
 
 include tools/sim.mk
+include flow/release_sim.mk
 
 # Corner settings: Liberty with the SRAMs' views, and extraction rules.
 LIBS_slow := $(SLOW_LIB) $(SRAM_LIBS)
@@ -299,7 +300,7 @@ sim-scan: $(SIM_DIR)/scan.f
 	  cat $(REPORT_DIR)/scan_sim.rpt; [ -z "$$status" ] && grep -qx PASS $(REPORT_DIR)/scan_sim.rpt
 
 # SIGN-OFF
-SIGNOFF_CHECKS := check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan \
+SIGNOFF_CHECKS := check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan sim-release \
   check-handoff
 
 signoff-checks:
