@@ -18,6 +18,7 @@ SYNCHRONIZER = re.compile(r"(^|\.)u_(core|rx|ring)_reset\.stage[12]\$|sync\w*\.s
 
 BENCH_LINES = {
     "stage1": re.compile(r"stage1: reset [\d.]+ ns after the pin, clock [\d.]+ ns after the pin, release together at phase [\d.]+ ns"),
+    "stage1 failure": re.compile(r"stage1: FAIL .+"),
     "release": re.compile(r"release (\d+) at ([\d.]+) ns, [\d.]+ ns after a rising edge: .*, (PASS|FAIL)"),
     "release failure": re.compile(r"release (\d+): FAIL .+"),
     "assertion": re.compile(r"assertion (\d+) at ([\d.]+) ns, [\d.]+ ns after a rising edge: .+"),
@@ -100,7 +101,7 @@ for run in args.runs:
             releases[int(re.match(r"release (\d+)", line).group(1))] = False
         elif kind == "assertion":
             assertions[int(re.match(r"assertion (\d+)", line).group(1))] = float(BENCH_LINES["assertion"].fullmatch(line).group(2))
-        elif kind in ("assertion failure", "unknown"):
+        elif kind in ("stage1 failure", "assertion failure", "unknown"):
             failed = True
         elif kind == "summary":
             summary = [int(value) for value in BENCH_LINES["summary"].fullmatch(line).groups()]

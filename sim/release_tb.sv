@@ -173,6 +173,11 @@ module release_tb;
     real insertion = clock_at - last_until(pin_rise, clock_at);
     real reset_delay = reset_at - release_at[0];
     real phase = insertion - reset_delay;
+    if (reset_at < 0.0 || clock_at < 0.0) begin
+      failures++;
+      $display("stage1: FAIL the first synchronizer flop sees no release or no clock");
+      return 0.0;
+    end
     while (phase < 0.0) phase += CORE_PERIOD;
     while (phase >= CORE_PERIOD) phase -= CORE_PERIOD;
     $display("stage1: reset %0.3f ns after the pin, clock %0.3f ns after the pin, release together at phase %0.3f ns",
