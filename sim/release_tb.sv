@@ -8,7 +8,7 @@ module release_tb;
   localparam real RX_HALF     = 12.475 / 2.0;
   localparam real RING_HALF   = 25.0;
   localparam real RESET_NS    = 250.0;   // the specification's minimum of 200 ns, with margin
-  localparam real RUN_NS      = 400.0;   // the ring side's answer to the clear comes within 340 ns
+  localparam real RUN_NS      = 400.0;   // holds the steady pulse and the end of the ring side's clear
   localparam int  PULSES      = 8;       // judged pulses after each release
   localparam int  REFERENCE   = 16;      // pulse that gives the steady width and delay
   localparam int  SPREAD      = 8;       // releases spread over the period, the first at the rising edge
@@ -18,9 +18,10 @@ module release_tb;
 
   // A full phase lies within WIDTH_TOLERANCE of half the period, so it is never narrower than
   // 5.94 ns. A steady pulse differs from half the period by the fall delay less the rise delay of
-  // the path from the core_clk pin to tx_fclk, about 0.2 ns at the slow corner, and the rest is
-  // room for another layout. Each edge takes the same arcs in every cycle of a timed run, so a
-  // pulse more than REPEAT_TOLERANCE (the cells' 1 ps rounding) off the steady one was cut.
+  // the path from the core_clk pin to tx_fclk (below 0.25 ns at the slow corner on the layouts of
+  // this launch), and the rest is room for another layout. Each edge takes the same arcs in every
+  // cycle of a timed run, so a pulse more than REPEAT_TOLERANCE off the steady one was cut. That
+  // covers the cells' rounding to 1 ps.
   localparam real WIDTH_TOLERANCE  = 0.3;
   localparam real REPEAT_TOLERANCE = 0.005;
 
