@@ -13,7 +13,7 @@ RELEASE_SDF_FILES := $(foreach c,$(RELEASE_CORNERS),$(SIM_DIR)/$(TOP)_$(c).sdf)
 $(RELEASE_SDF_FILES): $(SIM_DIR)/$(TOP)_%.sdf: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_func.sdc \
   scripts/write_sdf.tcl
 	@mkdir -p $(SIM_DIR)
-	rm -f $@
+	rm -f $@ $(REPORT_DIR)/release_sim.rpt
 	SDF_VIEWS=$(HANDOFF_DIR) SDF_CORNER=$* SDF_LIBS="$(LIBS_$*)" SDF_OUT=$@ sta -no_splash -exit scripts/write_sdf.tcl \
 	  > $(SIM_DIR)/sdf_$*.log 2>&1 || { tail -5 $(SIM_DIR)/sdf_$*.log; rm -f $@; exit 1; }
 	@if grep -qiE "^(\[?warning|\[?error)" $(SIM_DIR)/sdf_$*.log || [ ! -s $@ ]; then \
