@@ -117,6 +117,39 @@ every stage. The layout's constraints now drop the data checks and the pair
 and keep that inferred check, which times the same edges (setup +4.21 ns,
 hold +1.12 ns at ss on that build).
 
+The rising edge of ``tx_fclk``
+------------------------------
+
+The lane report measures each lane against the rising edge of ``tx_fclk``,
+which comes from the falling edge of ``core_clk``. On the new layout (build
+of 87b256f, the same layout as the record run) the lanes sit 0.084 ns inside the
+early bound at the slow corner, where release 1.0 had them 0.155 ns inside
+the late bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner
+     - release 1.0
+     - new layout
+   * - lane offsets against half a period before ``tx_fclk`` rises
+     - -0.042 to +0.245 ns
+     - -0.316 to -0.049 ns
+   * - ``tx_launch_leaf/X``, falling less rising edge less half a period
+     - -0.197 ns
+     - +0.052 ns
+   * - ``fclk_gate/Y`` rise, after the leaf's falling edge
+     - 0.193 ns (``nor2b_4``)
+     - 0.199 ns (``nor2b_1``)
+
+The edges at the launch leaf come from OpenSTA with the sign-off's
+parasitics. The gate adds 6 ps to the rising edge, and swapping it on one
+layout moves that edge by 17 ps. The rest of the move is the new clock tree,
+whose falling edge reaches the launch leaf 0.25 ns later against its rising
+edge than the old one. The sign-off's check of the falling edge of
+``tx_fclk`` does not see it, since both of its sides start at the rising edge.
+The integration notes give the ``core_clk`` duty cycle that follows.
+
 What was not done
 -----------------
 

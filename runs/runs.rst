@@ -141,3 +141,23 @@ slack is an estimate.
      - n/a
      - n/a
      - 11-bench-timeout
+   * - hand-off views against the sign-off, release 1.0 layout
+     - 733913c
+     - views re-timed in OpenSTA (no new layout)
+     - -0.055 ns with the views' SPEF, +0.234 ns with the sign-off's, same path
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - n/a
+     - 09-handoff-extraction
+   * - launch cells swapped on the release 1.0 netlist
+     - 733913c
+     - re-timed in OpenSTA (no new layout)
+     - +0.063 ns with ``nor2b_1`` (request lanes, ss)
+     - not read
+     - +0.071 ns (request lanes, ss)
+     - n/a
+     - n/a
+     - n/a
+     - 10-launch-centring
