@@ -601,7 +601,10 @@ window at the three corners. The faults are around it.
        check come from its rising edge. With the lane offsets of -0.042 to
        +0.245 ns at the slow corner (lane report of commit cfcd6a2), a
        ``core_clk`` high phase 0.16 ns shorter than half a period would put
-       the late lanes outside ±0.4 ns with the sign-off unchanged.
+       the late lanes outside ±0.4 ns with the sign-off unchanged. On the
+       layout of release 1.0.1 the lanes sit at -0.316 to -0.049 ns, so a
+       high phase 0.08 ns longer than half a period puts the early lanes
+       outside.
      - medium
      - The interface and the integration notes give the duty cycle that
        ``core_clk`` must keep at the block's pin, from the lane report's
@@ -615,10 +618,15 @@ window at the three corners. The faults are around it.
        arrives 1.15 ns inside the high phase of ``core_clk`` at the gate at
        the slow corner, but on repair buffers that change with each build.
      - low
-     - None. The release comes from the core reset synchronizer on the
-       rising edge and must arrive within the following high phase; the
-       margin is stated in the run record of the final layout.
-     - Not covered by a check of its own.
+     - The gate takes its enable from the synchronizer's own output in both
+       modes, and two data checks in the constraints of both modes time the
+       release against the falling edge (setup) and the rising edge (hold)
+       of ``core_clk`` at the gate, with a multicycle pair that puts them on
+       the high phase after the launching edge.
+     - The sign-off's timing at ss, tt and ff in both modes (run record
+       *Release 1.0.1*), and ``make sim-release``, a timed simulation of the
+       routed netlist at the slow and fast corners that asserts full high
+       phases of ``tx_fclk`` after 33 releases of the core reset.
    * - L4
      - The hand-off Liberty views were written before the extraction was
        read back, so their arcs carried no routed wire (``core_clk`` to
@@ -626,8 +634,9 @@ window at the three corners. The faults are around it.
        4.91 ns in sign-off timing).
      - medium
      - The views read the extraction back before the models are written.
-     - ``make check-handoff`` reads each view back; it does not compare arcs
-       with netlist timing.
+     - ``make check-handoff`` reads each view back and times the hand-off
+       netlist with each corner's SPEF against the project's constraints; it
+       does not compare the Liberty arcs with netlist timing.
    * - L5
      - The clock-tree figures of a run record and its sign-off came from
        two different layouts of the same working tree (3.230 against
@@ -642,7 +651,7 @@ window at the three corners. The faults are around it.
        on a lane than on ``tx_fclk`` uses up the setup slack at that corner.
      - low
      - The integration notes give the load mismatch allowed between any
-       lane and ``tx_fclk``.
+       lane and ``tx_fclk``, from the centred window of release 1.0.1.
      - None beyond the lane report at the design's own 10 fF loads.
    * - L7
      - In scan shift ``tx_fclk`` runs at the shift clock and the lanes carry
@@ -653,3 +662,51 @@ window at the three corners. The faults are around it.
      - The interface and the integration notes state both.
      - Scan shift simulation (``make sim-scan``) shifts every chain with the
        reset high; it does not look at the request port.
+
+Review of release 1.0
+=====================
+
+Release 1.0 was rebuilt from a clean checkout and read as a chip team reads a
+hand-off. The block itself passed; the faults were in the views, the checks
+and the margins that it hands on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - H1
+     - The hand-off views timed ``g_bank[4].u_bank.flag`` at -0.055 ns where
+       the sign-off reads +0.225 ns, and ``make check-handoff`` printed the
+       violation and passed. The router's extractor gives 9.5 % more
+       capacitance than OpenROAD's on the same layout and rules.
+     - high
+     - The corner views are extracted by OpenROAD with the kit's nominal cut
+       resistances, as in the sign-off, and the mode constraints are written
+       with the slow corner's wires.
+     - ``make check-handoff`` times every corner and mode of the views,
+       fails on negative slack and on any group that the views read better
+       than the project's constraints. It was seen to fail on views with one
+       net's parasitics and the OCV derates taken out.
+   * - H2
+     - The enable of the ``tx_fclk`` gate was untimed (row L3).
+     - medium
+     - As row L3.
+     - As row L3.
+   * - H3
+     - The testbench's time in ``design.json`` was 40 s, near the runs'
+       33.7 s, and could be read as a limit that load alone reaches.
+     - low
+     - 100 s, from runs on a loaded machine (*Testbench run time*). The
+       sign-off's bench check was seen to pass with 1 s there, so the value
+       bounds no check that we found.
+     - The run record.
+   * - H4
+     - The request-lane window sat 31 ps off its centre at the slow corner.
+     - low
+     - The gate is ``nor2b_1`` (*Centring the request-lane window*).
+     - The sign-off's lane slacks and ``make check-lanes``.

@@ -8,15 +8,14 @@ northeast corner, with the busy-return lanes on the notch's north-facing edge
 and the request lanes on its east-facing edge.
 
 Every figure in these notes comes from the routed database and the hand-off
-views of the sign-off run of commit cfcd6a2, unless it names another run.
-The release, commit 733913c, rebuilt that layout unchanged but for the
-metal fill in the notch, and the lane report and the pin table are generated
-from the release run's database. We measured them with the project's own scripts, the ones behind ``make
-check-lanes``, ``make port-clocks`` and ``make pin-table``, so the same
-targets give the figures of a later database. The slack of the request
-lanes and of ``core_clk`` paths comes from our own timing of the hand-off
-netlist and SPEF with the functional constraints, one corner per session,
-and is not a sign-off figure. The sign-off verdict is stated in the README.
+views of release 1.0.1, as built by the recorded sign-off run of commit
+a92d731 and rebuilt unchanged by the release run (run record *Release
+1.0.1*), unless it names another run. We measured them with the project's
+own scripts, the ones behind ``make check-lanes``, ``make port-clocks``,
+``make pin-table`` and ``make check-handoff``, so the same targets give the
+figures of a later database. The hand-off views are extracted as the
+sign-off extracts, and their slacks equal the sign-off's (see `Hand-off
+views`_). The sign-off verdict is stated in the README.
 
 Outline and pins
 ================
@@ -317,7 +316,8 @@ with propagated clocks.
 - Functional mode runs every clock at its own frequency with ``scan_en`` held
   low by case analysis.
 - Shift mode runs every clock at 20 MHz with ``scan_en`` high, and each
-  synchronized reset is then taken straight from its pin.
+  synchronized reset is then taken straight from its pin. The gate of
+  ``tx_fclk`` alone keeps the synchronizer's output in shift.
 
 Both modes carry 0.35 ns of setup and 50 ps of hold uncertainty, 5 % OCV on
 cells and nets, and a further 10 % on the SRAMs, which have a typical view
@@ -404,27 +404,37 @@ and our timing measures the slack against the constrained window:
      - setup slack
      - hold slack
    * - slow
-     - -0.042 to +0.245 ns
-     - 0.155 ns (``tx_data[1]``, falling)
-     - +0.027 ns (``tx_data[1]``)
-     - +0.101 ns (``tx_data[7]``)
+     - -0.316 to -0.049 ns
+     - 0.084 ns (``tx_data[8]``, rising)
+     - +0.063 ns (``tx_data[11]``)
+     - +0.072 ns (``tx_data[8]``)
    * - typical
-     - -0.066 to +0.076 ns
-     - 0.324 ns, not judged
-     - +0.057 ns (``tx_data[1]``)
-     - +0.211 ns (``tx_data[7]``)
+     - -0.224 to -0.090 ns
+     - 0.176 ns, not judged
+     - +0.077 ns (``tx_data[11]``)
+     - +0.194 ns (``tx_data[8]``)
    * - fast
-     - -0.076 to +0.014 ns
-     - 0.324 ns (``tx_data[7]``, rising)
-     - +0.058 ns (``tx_data[0]``)
-     - +0.258 ns (``tx_data[7]``)
+     - -0.183 to -0.093 ns
+     - 0.217 ns (``tx_data[8]``, rising)
+     - +0.071 ns (``tx_data[11]``)
+     - +0.246 ns (``tx_frame``)
 
-The timer credits the 0.297 ns of clock path above the launch leaf that the
-lanes and ``tx_fclk`` share at the slow corner. A timer that gives no
-reconvergence credit between ``core_clk`` and the generated ``tx_fclk`` reads
-the lanes about that much worse. The trial layout of the changed launch
-measured +0.037 ns (setup) and +0.095 ns (hold) at the slow corner
-(*Sign-off of the request launch*), close to the figures above.
+The setup and hold slacks are the sign-off's, and the hand-off views give
+the same. The window against the falling edge of ``tx_fclk`` is centred at
+the slow corner, where setup and hold slack differ by 9 ps (*Centring the
+request-lane window*). The timer credits the 0.318 ns of clock path above the
+launch leaf that the lanes and ``tx_fclk`` share at the slow corner. A timer
+that gives no reconvergence credit between ``core_clk`` and the generated
+``tx_fclk`` reads the lanes about that much worse.
+
+The offsets against the rising edge of ``tx_fclk`` all lie on the early
+side, because the falling edge of ``core_clk`` reaches the launch leaf
+0.05 ns more than half a period after its rising edge at the slow corner.
+A high phase of ``core_clk`` at the block's pin that is longer than half a
+period moves every lane earlier by the same amount, and a shorter one moves
+them later. The chip must therefore keep the high phase at the pin at most
+0.08 ns longer and at most 0.44 ns shorter than half a period, the least
+margins on either side at the slow and fast corners.
 
 Scan
 ====
@@ -484,20 +494,29 @@ lane-to-clock mismatch without relying on it (``make port-clocks``):
      - 0.968 ns
      - 1.522 ns
 
-The request lanes leave almost nothing for the chip's routing. Against the
-constrained window the slow corner keeps 0.027 ns of setup slack, so a lane
-route that is slower than the route of ``tx_fclk`` by more than that breaks
-the window at the transceiver. Against the specification's ±0.4 ns alone, without
-uncertainty, the least margin is 0.155 ns at the slow corner. The lanes and
-``tx_fclk`` are timed with 10 fF each, and a heavier load slows them alike
-only when it is equal on every route.
+The request lanes leave the chip's routing a small, even budget. Against the
+constrained window the slow corner keeps +0.063 ns of setup and +0.072 ns of
+hold slack, so a lane may arrive at the transceiver up to 63 ps later or
+72 ps earlier than ``tx_fclk``. The lanes and ``tx_fclk`` are timed with
+10 fF each, and the port buffer (``clkbuf_2``) slows by 5.2 ps per fF at the
+slow corner and 2.0 ps per fF at the fast corner (10 fF more on
+``tx_data[11]`` took 52 and 20 ps of its setup slack). In load, a lane may
+therefore carry up to 12 fF more than ``tx_fclk``, or ``tx_fclk``, which
+leaves through the same cell, up to 13 fF more than any lane, at the
+block's pins. Against the specification's
+±0.4 ns alone, without uncertainty, the least margin is 0.084 ns at the slow
+corner (lane report).
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/views``. ``make
-check-handoff`` reads each one back and fails on any mismatch, warning or
-error of the tool that reads it.
+``make handoff`` writes the views into ``build/views``. The SPEF of each
+corner is OpenROAD's extraction of the final DEF with the max, nominal and
+min rules and the kit's nominal cut resistances, the extraction that the
+sign-off times. The Liberty of each corner is a timing model written from
+that SPEF, and the SDC of each mode is the project's constraints written out
+flat with the slow corner's wires. ``make check-handoff`` reads each one back
+and fails on any mismatch, warning or error of the tool that reads it.
 
 .. list-table::
    :header-rows: 1
@@ -518,26 +537,72 @@ error of the tool that reads it.
    * - SPEF, each corner
      - sta, onto that netlist: every net with a load annotated
    * - SDC, each mode
-     - sta, onto that netlist (functional with each corner's SPEF, shift
-       with the slow one): no unknown object, the four clocks present
+     - sta, onto that netlist with each corner's SPEF: no unknown object,
+       the four clocks present, both checks of the ``tx_fclk`` gate's
+       enable present, no negative slack, and every path group within
+       1.5 ps of the project's own constraints on the same netlist and
+       SPEF, or up to 50 ps worse
    * - GDS
      - KLayout: top cell ``rrs`` alone, no empty cell, bounding box equal to
        the DEF's die area, a label for every pin, nothing inside the notch
 
-We read the views of the release run back with the steps of ``make
-check-handoff``. The abstract, the Liberty, netlist and SPEF of each corner,
-the SDC of each mode and the GDS pass.
+The views time as the sign-off does. Worst slack over all path groups, in
+ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, views
+     - setup, sign-off
+     - hold, views
+     - hold, sign-off
+   * - functional, ss
+     - +0.063
+     - +0.063
+     - +0.072
+     - +0.072
+   * - functional, tt
+     - +0.077
+     - +0.077
+     - +0.194
+     - +0.194
+   * - functional, ff
+     - +0.071
+     - +0.071
+     - +0.118
+     - +0.118
+   * - shift, ss
+     - +13.237
+     - +13.237
+     - +0.532
+     - +0.532
+   * - shift, tt
+     - +13.792
+     - +13.811
+     - +0.246
+     - +0.246
+   * - shift, ff
+     - +14.087
+     - +14.103
+     - +0.118
+     - +0.118
+
+In shift at tt and ff the scan input of the ``rx_fclk`` chain reads 19 and
+16 ps worse in the views. Its budget counts from the mean arrival of
+``rx_fclk`` at its registers, which the hand-off SDC fixes at the slow
+corner's reference register, while the sign-off picks the reference at each
+corner. Release 1.0 had written its views with the router's own extraction,
+9.5 % heavier in capacitance, and they read a bank path 0.055 ns short that
+the sign-off met (*Hand-off views and sign-off extraction*).
 
 Open items
 ==========
 
-- Our timing of the hand-off views shows a ``core_clk`` setup slack of
-  -0.055 ns at the slow corner, from ``g_bank[4].u_bank.serve_high`` to
-  ``g_bank[4].u_bank.flag``, where the sign-off, with its own extraction,
-  meets every ``core_clk`` path. A chip timed with the hand-off SPEF will see
-  this path short by that much.
-- The request lanes keep 0.027 ns of setup slack at the slow corner against
-  the constrained window, so the chip's routing has next to nothing to spend
-  on mismatch between a request lane and ``tx_fclk``.
+- The request lanes keep 63 ps of setup and 72 ps of hold slack at the slow
+  corner, the chip's whole budget for mismatch between a lane and
+  ``tx_fclk`` (`Lane routing to the transceiver`_).
+- The ``core_clk`` high phase at the pin must stay within +0.08 and
+  -0.44 ns of half a period (`Request lanes`_).
 - The SRAM views are typical only. Every timing figure that includes an SRAM
   path rests on them with a 10 % derate and is an estimate.

@@ -184,8 +184,9 @@ Port timing
 
 The lanes switch on the rising edge of ``core_clk`` and ``tx_fclk`` rises on
 its falling edge, so the request window holds only while the high phase of
-``core_clk`` at its pin stays within 0.15 ns of half a period. The
-integration notes derive that figure from the lane report.
+``core_clk`` at its pin is at most 0.08 ns longer and at most 0.44 ns
+shorter than half a period. The integration notes derive these figures from
+the lane report.
 
 Accept port
 ===========
@@ -530,7 +531,12 @@ Every reset must stay low for at least 200 ns with all three clocks running
 at their own frequencies, also at power-up. Each reset is asserted
 asynchronously and released inside the block at the second rising edge of its
 own clock after the pin rises (the third when the synchronizer resolves
-late). The derivation is in the specification (Resets).
+late). The derivation is in the specification (Resets). These edges are
+counted at the synchronizer, which the clock reaches later than the reset.
+Counted at the pins, an edge up to about 2.0 ns (slow corner) or 0.7 ns
+(fast corner) before the pin rises can act as the first of them, so the
+release can come one edge earlier than the count above (timed reset
+simulation of the routed netlist).
 
 .. list-table::
    :header-rows: 1
