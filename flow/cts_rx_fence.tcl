@@ -2,16 +2,18 @@ source [file join [file dirname [info script]] cts_common.tcl]
 
 set block [ord::get_db_block]
 # Cells of the fence. Sign-off holds the capture flops to within 0.5 ns of the
-# mean clock arrival of the rx_fclk registers (1.9 to 2.4 ns at the slow
-# corner), so the clock and every lane both take a dlygate4sd3 and a
-# dlygate4sd2 more; the lane's own cell then sits between the insertions to
-# the rising and the falling flops at both corners.
+# mean clock arrival of the rx_fclk registers (1.77 ns at the slow corner on
+# the layout of release 1.0.1), so the clock and every lane both take a
+# dlygate4sd3 and a clkbuf_1 more; the lane's own cell then sits between the
+# insertions to the rising and the falling flops at both corners. A
+# dlygate4sd2 in place of the clkbuf_1 put the capture flops 0.52 ns above
+# that mean.
 set rx_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set rx_rise_cell sky130_fd_sc_hd__clkbuf_8
 set rx_clock_inverter sky130_fd_sc_hd__clkinv_4
 set rx_lane_buffer sky130_fd_sc_hd__clkdlybuf4s50_1
 set rx_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
-set rx_stage_cell sky130_fd_sc_hd__dlygate4sd2_1
+set rx_stage_cell sky130_fd_sc_hd__clkbuf_1
 set rx_row_height [[lindex [$block getRows] 0] getSite]
 set rx_row_height [$rx_row_height getHeight]
 
