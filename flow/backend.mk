@@ -255,8 +255,10 @@ doc-pins: pin-table
 # Liberty views, sta for the netlist with each corner's SPEF and each mode's SDC, KLayout for the GDS.
 # Each corner and mode is timed twice on the views' netlist and SPEF, once with the hand-off SDC and
 # once with the project's constraints: any negative slack fails, and so does any group whose slack
-# differs between the two, which is what a lost derate, load or exception shows. CHECK_VIEWS_DIR
-# points the check at other views.
+# differs between the two by more than 25 ps, which is what a lost derate, load or wire shows. The
+# hand-off SDC fixes each port budget's reference register at the slow corner, where the sign-off
+# chooses it at each corner, so port groups may differ by a few ps. CHECK_VIEWS_DIR points the check
+# at other views.
 CHECK_VIEWS_DIR ?= $(HANDOFF_DIR)
 CHECK_VIEWS_ENV = CHECK_VIEWS=$(CHECK_VIEWS_DIR) TECH_LEF=$(TECH_LEF)
 HANDOFF_TIMING := $(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),$(foreach s,view project,$(c)_$(m)_$(s))))

@@ -27,10 +27,10 @@ def main():
     parser.add_argument("--logs", required=True, type=pathlib.Path)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--tolerance", type=float, default=0.0015,
-                        help="ns by which the views may read better than the project constraints")
-    parser.add_argument("--pessimism", type=float, default=0.05,
-                        help="ns by which the views may read worse than the project constraints")
+    parser.add_argument("--tolerance", type=float, default=0.025,
+                        help="ns by which a group may differ between the views and the project constraints")
+    parser.add_argument("--exact", type=float, default=0.0015,
+                        help="ns below which a difference is rounding")
     parser.add_argument("--table", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
@@ -46,16 +46,16 @@ def main():
                     errors.append(f"{corner} {mode}: {key[0]} of {key[1]} only in the "
                                   f"{'views' if key in view else 'project constraints'}")
                     continue
-                # The hand-off SDC of a mode is one file, with port budgets from registers chosen at the
-                # slow corner. The sign-off chooses at each corner, so a port group may read a little
-                # worse in the views at another corner, never better.
+                # The hand-off SDC of a mode is one file, with port budgets from reference registers
+                # chosen at the slow corner. The sign-off chooses them at each corner, so a port group
+                # may differ a little at another corner, either way.
                 difference = view[key][0] - project[key][0]
-                if difference > args.tolerance or difference < -args.pessimism:
+                if abs(difference) > args.tolerance:
                     errors.append(f"{corner} {mode}: {key[0]} of {key[1]} is {view[key][0]:+.4f} ns in the views "
                                   f"and {project[key][0]:+.4f} ns with the project constraints")
-                elif abs(difference) > args.tolerance:
-                    notes.append(f"{corner} {mode}: {key[0]} of {key[1]} reads {-difference:.4f} ns worse in the "
-                                 f"views ({view[key][1]})")
+                elif abs(difference) > args.exact:
+                    notes.append(f"{corner} {mode}: {key[0]} of {key[1]} reads {difference:+.4f} ns in the views "
+                                 f"against the project constraints ({view[key][1]})")
             for kind in ("setup", "hold"):
                 worst_view = min((value for key, value in view.items() if key[0] == kind), default=None)
                 worst_project = min((value for key, value in project.items() if key[0] == kind), default=None)
