@@ -602,9 +602,11 @@ window at the three corners. The faults are around it.
        +0.245 ns at the slow corner (lane report of commit cfcd6a2), a
        ``core_clk`` high phase 0.16 ns shorter than half a period would put
        the late lanes outside ±0.4 ns with the sign-off unchanged. On the
-       layout of release 1.0.1 the lanes sit at -0.316 to -0.049 ns, so a
-       high phase 0.08 ns longer than half a period puts the early lanes
-       outside.
+       layout of release 1.0.1 the lanes sit at -0.383 to -0.109 ns, so a
+       high phase 0.017 ns longer than half a period puts the early lanes
+       outside. The offsets follow the clock tree's falling edge against its
+       rising edge at the launch leaf, which moved from -0.197 to +0.118 ns
+       between the two layouts.
      - medium
      - The interface and the integration notes give the duty cycle that
        ``core_clk`` must keep at the block's pin, from the lane report's
@@ -709,4 +711,6 @@ and the margins that it hands on.
      - The request-lane window sat 31 ps off its centre at the slow corner.
      - low
      - The gate is ``nor2b_1`` (*Centring the request-lane window*).
-     - The sign-off's lane slacks and ``make check-lanes``.
+       Setup and hold slack at ss now differ by 8 ps.
+     - The sign-off's lane slacks and ``make check-lanes``. The rising edge
+       of ``tx_fclk`` is not centred (row L2).

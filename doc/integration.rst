@@ -9,7 +9,7 @@ and the request lanes on its east-facing edge.
 
 Every figure in these notes comes from the routed database and the hand-off
 views of release 1.0.1, as built by the recorded sign-off run of commit
-a92d731 and rebuilt unchanged by the release run (run record *Release
+1bcd474 and rebuilt unchanged by the release run (run record *Release
 1.0.1*), unless it names another run. We measured them with the project's
 own scripts, the ones behind ``make check-lanes``, ``make port-clocks``,
 ``make pin-table`` and ``make check-handoff``, so the same targets give the
@@ -185,29 +185,30 @@ the late arrivals.
      - fast, mean
    * - ``core_clk``
      - 9,237
-     - 2.644 to 3.230 ns
-     - 3.076 ns
-     - 0.953 to 1.159 ns
-     - 1.110 ns
+     - 2.796 to 3.500 ns
+     - 3.364 ns
+     - 1.031 to 1.291 ns
+     - 1.234 ns
    * - ``rx_fclk``
      - 617
-     - 2.154 to 2.508 ns
-     - 2.482 ns
-     - 0.706 to 0.891 ns
-     - 0.865 ns
+     - 1.621 to 2.204 ns
+     - 1.862 ns
+     - 0.587 to 0.795 ns
+     - 0.675 ns
    * - ``ring_clk``
      - 118
-     - 0.846 to 0.943 ns
-     - 0.938 ns
-     - 0.321 to 0.360 ns
-     - 0.357 ns
+     - 0.823 to 0.922 ns
+     - 0.917 ns
+     - 0.318 to 0.359 ns
+     - 0.356 ns
 
 Over the same ``core_clk`` sinks, ``make check-clock-tree`` in that run read
-a skew of 0.478 ns at the slow corner, with 0.108 ns of common path credited,
-against the specification's 0.6 ns.
+a skew of 0.586 ns at the slow corner, with 0.118 ns of common path credited,
+against the specification's 0.6 ns, and an insertion of 3.500 ns against its
+3.5 ns. Both are met with almost no margin.
 
-The 26 ``rx_fclk`` capture flops take 2.154 to 2.450 ns at the slow corner
-and 0.706 to 0.878 ns at the fast one (*Lane report*). ``rx_fclk`` is
+The 26 ``rx_fclk`` capture flops take 1.796 to 2.204 ns at the slow corner
+and 0.607 to 0.795 ns at the fast one (*Lane report*). ``rx_fclk`` is
 balanced against its own lanes inside the block, not against the chip's
 tree, so the chip routes it from the transceiver like a lane.
 
@@ -216,7 +217,7 @@ Request launch
 
 Every request lane and ``tx_frame`` leaves a rising-edge ``core_clk`` flop
 through a ``clkbuf_2`` port buffer. ``tx_fclk`` is ``core_clk`` inverted by a
-``nor2b_4`` gate whose clock input hangs on the same leaf buffer as the lane
+``nor2b_1`` gate whose clock input hangs on the same leaf buffer as the lane
 flops. It then passes a delay stage (``clkdlybuf4s18_2`` and
 ``dlygate4sd1_1``), which stands in for the flops' clock-to-Q, and a
 ``clkbuf_2`` port buffer of the same cell as the lanes. Each edge of
@@ -225,9 +226,11 @@ buffer is common to the lanes and their clock. The cells sit in one cluster
 at the request pins, one row per pin (*Florissant-RRS specification*,
 Request launch).
 
-The gate's other input is the core reset, so ``tx_fclk`` is held low in
-reset. Its first edge after the release is a rising one, at the next falling
-edge of ``core_clk``.
+The gate's other input is the core reset synchronizer's output, in both
+modes, so ``tx_fclk`` is held low in reset. Its first edge after the release
+is a rising one, at the next falling edge of ``core_clk``. The constraints of
+both modes time the release at the gate, and the timed reset simulation
+shows full first pulses at the slow and fast corners.
 
 From the falling edge of ``core_clk`` at its pin, ``tx_fclk`` rises at its own
 pin after the following delays, early to late (*Lane report*):
@@ -239,14 +242,14 @@ pin after the following delays, early to late (*Lane report*):
      - ``tx_fclk`` rises after the falling ``core_clk`` edge
      - common path credited to lanes and ``tx_fclk``
    * - slow
-     - 3.660 to 4.046 ns
-     - 0.277 ns
+     - 4.198 to 4.641 ns
+     - 0.322 ns
    * - typical
-     - 2.007 to 2.219 ns
-     - 0.152 ns
+     - 2.330 to 2.575 ns
+     - 0.178 ns
    * - fast
-     - 1.346 to 1.488 ns
-     - 0.103 ns
+     - 1.566 to 1.731 ns
+     - 0.118 ns
 
 Resets
 ======
@@ -371,12 +374,12 @@ pin-to-flop data delay with the ``rx_fclk`` insertion to the same flop:
      - fast
    * - data delay less clock insertion, 26 capture flops
      - within 0.3 ns
-     - +0.085 to +0.189 ns
-     - -0.025 to +0.126 ns
+     - -0.057 to +0.208 ns
+     - -0.051 to +0.144 ns
    * - ``rx_fclk`` spread over the 26 capture flops
      - 0.3 ns
-     - 0.104 ns
-     - 0.106 ns
+     - 0.239 ns
+     - 0.132 ns
 
 Request lanes
 -------------
@@ -404,37 +407,38 @@ and our timing measures the slack against the constrained window:
      - setup slack
      - hold slack
    * - slow
-     - -0.316 to -0.049 ns
-     - 0.084 ns (``tx_data[8]``, rising)
+     - -0.383 to -0.109 ns
+     - 0.017 ns (``tx_data[8]``, rising)
      - +0.063 ns (``tx_data[11]``)
-     - +0.072 ns (``tx_data[8]``)
+     - +0.071 ns (``tx_data[8]``)
    * - typical
-     - -0.224 to -0.090 ns
-     - 0.176 ns, not judged
+     - -0.259 to -0.121 ns
+     - 0.141 ns, not judged
      - +0.077 ns (``tx_data[11]``)
      - +0.194 ns (``tx_data[8]``)
    * - fast
-     - -0.183 to -0.093 ns
-     - 0.217 ns (``tx_data[8]``, rising)
+     - -0.208 to -0.116 ns
+     - 0.192 ns (``tx_data[3]``, rising)
      - +0.071 ns (``tx_data[11]``)
      - +0.246 ns (``tx_frame``)
 
 The setup and hold slacks are the sign-off's, and the hand-off views give
 the same. The window against the falling edge of ``tx_fclk`` is centred at
-the slow corner, where setup and hold slack differ by 9 ps (*Centring the
-request-lane window*). The timer credits the 0.318 ns of clock path above the
+the slow corner, where setup and hold slack differ by 8 ps (*Centring the
+request-lane window*). The timer credits the 0.322 ns of clock path above the
 launch leaf that the lanes and ``tx_fclk`` share at the slow corner. A timer
 that gives no reconvergence credit between ``core_clk`` and the generated
 ``tx_fclk`` reads the lanes about that much worse.
 
 The offsets against the rising edge of ``tx_fclk`` all lie on the early
 side, because the falling edge of ``core_clk`` reaches the launch leaf
-0.05 ns more than half a period after its rising edge at the slow corner.
+0.118 ns more than half a period after its rising edge at the slow corner.
 A high phase of ``core_clk`` at the block's pin that is longer than half a
 period moves every lane earlier by the same amount, and a shorter one moves
 them later. The chip must therefore keep the high phase at the pin at most
-0.08 ns longer and at most 0.44 ns shorter than half a period, the least
-margins on either side at the slow and fast corners.
+0.017 ns longer and at most 0.50 ns shorter than half a period, the least
+margins on either side at the slow and fast corners. The first bound is
+hardly one that a chip clock can keep, and it is listed under `Open items`_.
 
 Scan
 ====
@@ -488,23 +492,24 @@ lane-to-clock mismatch without relying on it (``make port-clocks``):
      - lane later than ``rx_fclk`` (setup slack)
      - lane earlier than ``rx_fclk`` (hold slack)
    * - slow
-     - 0.387 ns
-     - 1.476 ns
+     - 0.416 ns
+     - 1.470 ns
    * - fast
-     - 0.968 ns
-     - 1.522 ns
+     - 0.977 ns
+     - 1.518 ns
 
 The request lanes leave the chip's routing a small, even budget. Against the
-constrained window the slow corner keeps +0.063 ns of setup and +0.072 ns of
+constrained window the slow corner keeps +0.063 ns of setup and +0.071 ns of
 hold slack, so a lane may arrive at the transceiver up to 63 ps later or
-72 ps earlier than ``tx_fclk``. The lanes and ``tx_fclk`` are timed with
+71 ps earlier than ``tx_fclk``. The lanes and ``tx_fclk`` are timed with
 10 fF each, and the port buffer (``clkbuf_2``) slows by 5.2 ps per fF at the
 slow corner and 2.0 ps per fF at the fast corner (10 fF more on
-``tx_data[11]`` took 52 and 20 ps of its setup slack). In load, a lane may
+``tx_data[11]`` took 52 and 20 ps of its setup slack on the build of
+87b256f). In load, a lane may
 therefore carry up to 12 fF more than ``tx_fclk``, or ``tx_fclk``, which
 leaves through the same cell, up to 13 fF more than any lane, at the
 block's pins. Against the specification's
-±0.4 ns alone, without uncertainty, the least margin is 0.084 ns at the slow
+±0.4 ns alone, without uncertainty, the least margin is 0.017 ns at the slow
 corner (lane report).
 
 Hand-off views
@@ -560,49 +565,58 @@ ns:
    * - functional, ss
      - +0.063
      - +0.063
-     - +0.072
-     - +0.072
+     - +0.071
+     - +0.071
    * - functional, tt
      - +0.077
      - +0.077
      - +0.194
      - +0.194
    * - functional, ff
+     - +0.070
      - +0.071
-     - +0.071
-     - +0.118
-     - +0.118
+     - +0.129
+     - +0.128
    * - shift, ss
-     - +13.237
-     - +13.237
-     - +0.532
-     - +0.532
+     - +12.925
+     - +12.925
+     - +0.490
+     - +0.490
    * - shift, tt
-     - +13.792
-     - +13.811
-     - +0.246
-     - +0.246
+     - +13.696
+     - +13.694
+     - +0.228
+     - +0.228
    * - shift, ff
-     - +14.087
-     - +14.103
-     - +0.118
-     - +0.118
+     - +14.033
+     - +14.029
+     - +0.129
+     - +0.128
 
-In shift at tt and ff the scan input of the ``rx_fclk`` chain reads 19 and
-16 ps worse in the views. Its budget counts from the mean arrival of
-``rx_fclk`` at its registers, which the hand-off SDC fixes at the slow
-corner's reference register, while the sign-off picks the reference at each
-corner. Release 1.0 had written its views with the router's own extraction,
+The views' figures are ``make check-handoff``'s timing of the hand-off
+netlist, SPEF and SDC in OpenSTA, and the sign-off's are from its own
+session on the routed layout; the last digit differs by rounding. In shift at
+tt and ff the scan input of the ``rx_fclk`` chain reads 2.7 and 3.7 ps better
+in the views. Its budget counts from the mean arrival of ``rx_fclk`` at its
+registers, which the hand-off SDC fixes at the slow corner's reference
+register, while the sign-off picks the reference at each corner. Release 1.0 had written its views with the router's own extraction,
 9.5 % heavier in capacitance, and they read a bank path 0.055 ns short that
 the sign-off met (*Hand-off views and sign-off extraction*).
 
 Open items
 ==========
 
-- The request lanes keep 63 ps of setup and 72 ps of hold slack at the slow
+- The request lanes keep 63 ps of setup and 71 ps of hold slack at the slow
   corner, the chip's whole budget for mismatch between a lane and
   ``tx_fclk`` (`Lane routing to the transceiver`_).
-- The ``core_clk`` high phase at the pin must stay within +0.08 and
-  -0.44 ns of half a period (`Request lanes`_).
+- The ``core_clk`` high phase at the pin may be at most 0.017 ns longer than
+  half a period (`Request lanes`_). The cause is the block's own clock tree,
+  whose falling edge reaches the launch leaf 0.118 ns late against its rising
+  edge; the sign-off does not see it, since it checks the lanes against the
+  falling edge of ``tx_fclk``. A launch that takes both edges of ``tx_fclk``
+  from the rising edge of ``core_clk``, or a tree balanced for both edges,
+  would remove it.
+- ``core_clk`` insertion (3.500 ns against 3.5 ns) and skew (0.586 ns against
+  0.6 ns) are met with almost no margin on this layout.
 - The SRAM views are typical only. Every timing figure that includes an SRAM
   path rests on them with a 10 % derate and is an estimate.

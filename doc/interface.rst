@@ -184,7 +184,7 @@ Port timing
 
 The lanes switch on the rising edge of ``core_clk`` and ``tx_fclk`` rises on
 its falling edge, so the request window holds only while the high phase of
-``core_clk`` at its pin is at most 0.08 ns longer and at most 0.44 ns
+``core_clk`` at its pin is at most 0.017 ns longer and at most 0.50 ns
 shorter than half a period. The integration notes derive these figures from
 the lane report.
 

@@ -121,34 +121,42 @@ The rising edge of ``tx_fclk``
 ------------------------------
 
 The lane report measures each lane against the rising edge of ``tx_fclk``,
-which comes from the falling edge of ``core_clk``. On the new layout (build
-of 87b256f, the same layout as the record run) the lanes sit 0.084 ns inside the
-early bound at the slow corner, where release 1.0 had them 0.155 ns inside
-the late bound:
+which comes from the falling edge of ``core_clk``. Release 1.0 had the lanes
+0.155 ns inside the late bound at the slow corner. The layouts since put
+them near the early bound:
 
 .. list-table::
    :header-rows: 1
 
    * - slow corner
      - release 1.0
-     - new layout
+     - build of 87b256f
+     - release 1.0.1 (1bcd474)
    * - lane offsets against half a period before ``tx_fclk`` rises
      - -0.042 to +0.245 ns
      - -0.316 to -0.049 ns
+     - -0.383 to -0.109 ns
    * - ``tx_launch_leaf/X``, falling less rising edge less half a period
      - -0.197 ns
      - +0.052 ns
+     - +0.118 ns
    * - ``fclk_gate/Y`` rise, after the leaf's falling edge
      - 0.193 ns (``nor2b_4``)
      - 0.199 ns (``nor2b_1``)
+     - 0.198 ns (``nor2b_1``)
 
 The edges at the launch leaf come from OpenSTA with the sign-off's
 parasitics. The gate adds 6 ps to the rising edge, and swapping it on one
-layout moves that edge by 17 ps. The rest of the move is the new clock tree,
-whose falling edge reaches the launch leaf 0.25 ns later against its rising
-edge than the old one. The sign-off's check of the falling edge of
-``tx_fclk`` does not see it, since both of its sides start at the rising edge.
-The integration notes give the ``core_clk`` duty cycle that follows.
+layout moves that edge by 17 ps. The rest of the move is the clock tree,
+whose falling edge reaches the launch leaf later against its rising edge on
+each new layout; the rx fence change of 1bcd474 rebuilt the tree and added
+another 66 ps. The sign-off's check of the falling edge of ``tx_fclk`` does
+not see it, since both of its sides start at the rising edge. The window
+still holds at ±0.4 ns, by 17 ps at the slow corner, but only for a
+``core_clk`` whose high phase at the pin is no longer than half a period
+plus 17 ps (integration notes). Taking both edges of ``tx_fclk`` from the
+rising edge of ``core_clk``, or balancing the tree for both edges, would end
+the dependence; neither was tried in this release.
 
 What was not done
 -----------------

@@ -161,3 +161,23 @@ slack is an estimate.
      - n/a
      - n/a
      - 10-launch-centring
+   * - first record of release 1.0.1, stopped in DRC
+     - a92d731
+     - GDS and sign-off (``--record``)
+     - +0.063 ns (request lanes, ss); rx_fclk port skew 0.522 ns over 0.5
+     - 0
+     - +0.072 ns (request lanes, ss)
+     - not read
+     - not run
+     - not read
+     - 12-release-1.0.1
+   * - record of release 1.0.1
+     - 1bcd474
+     - GDS and sign-off (``--record``)
+     - +0.063 ns (request lanes, ss); every other path met
+     - 0
+     - +0.071 ns (request lanes, ss)
+     - not read
+     - 0 markers, 0 router violations
+     - 605,214 um2
+     - 12-release-1.0.1
