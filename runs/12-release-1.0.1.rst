@@ -31,8 +31,18 @@ bench time from loaded runs. Three whole runs led to it.
 .. code-block:: text
 
    1bcd474  SIGNOFF PASS rrs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   5d77a57  SIGNOFF PASS rrs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+            PASS  lock 2 of 2        PASS  slack 45 of 45      PASS  clocks 22 of 22
+            PASS  drc 3 of 3         PASS  lvs 11 of 11        PASS  ir 2 of 2
+            PASS  mutants 2 of 2     PASS  coverage 3 of 3     PASS  record 21 of 21
             figures: setup_slack_ns=0.062968 hold_slack_ns=0.07137 power_mw=85.204
                      die_area_um2=5.1375e+06 cell_area_um2=6.0521e+05 synth_cells=45778
+
+The release run took 66 minutes from the clean clone, sign-off and own
+checks included, and gave the recorded figures to the last digit. Every own
+check passed on its database; the tables below are from it and equal the
+record run's. The lane report, pin table and layout picture in ``doc/`` are
+generated from that database.
 
 The gate's enable in the timer's reports
 ----------------------------------------
@@ -211,6 +221,6 @@ Not run or not met
   the ``clkbuf_1`` stage (limit 0.3 ns).
 - The timed reset simulation uses one delay per arc and no OCV, so it shows
   nominal margins; the data checks carry the OCV.
-- The testbench's ten runs took 36.1 s of processor time in the recorded
-  run, against the 40 s that the sign-off's help asks for; the sign-off
-  only notes it (*Testbench run time*).
+- The testbench's ten runs took 36.1 s (record) and 36.8 s (release) of
+  processor time, against the 40 s that the sign-off's help asks for; the
+  sign-off only notes it (*Testbench run time*).

@@ -181,3 +181,13 @@ slack is an estimate.
      - 0 markers, 0 router violations
      - 605,214 um2
      - 12-release-1.0.1
+   * - release 1.0.1
+     - 5d77a57
+     - GDS and sign-off (``--release``)
+     - +0.063 ns (request lanes, ss); every other path met
+     - 0
+     - +0.071 ns (request lanes, ss)
+     - not read
+     - 0 markers, 0 router violations
+     - 605,214 um2
+     - 12-release-1.0.1
