@@ -204,6 +204,25 @@ check-lanes: $(foreach c,$(LANE_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).spef)
 	  cat $(foreach c,$(LANE_CORNERS),$(REPORT_DIR)/lanes_$(c).rst) 2>/dev/null; } > $(LANE_REPORT); \
 	echo "lane report: $(LANE_REPORT)"; grep -E "^Verdict|MISS" $(LANE_REPORT); exit $$status
 
+# TX_FCLK DUTY DISTORTION
+# The block's own distortion of the high phase of tx_fclk at every corner, cell by cell, as the lane
+# report gives it. DUTY_DB and DUTY_VIEWS point it at another routed database and its views.
+DUTY_DB ?= $(FINAL_ODB)
+DUTY_VIEWS ?= $(HANDOFF_DIR)
+
+.PHONY: tx-duty
+
+tx-duty:
+	@mkdir -p $(REPORT_DIR)
+	@status=0; for corner in $(LANE_CORNERS); do \
+	  case $$corner in slow) libs="$(LIBS_slow)";; typical) libs="$(LIBS_typical)";; fast) libs="$(LIBS_fast)";; esac; \
+	  RRS_DB=$(DUTY_DB) RRS_RC=$(PLATFORM_DIR)/setRC.tcl RRS_CORNER=$$corner RRS_MODE=func RRS_LIBS="$$libs" \
+	    RRS_SDC=constraints/rrs_func.sdc RRS_SPEF=$(DUTY_VIEWS)/$(TOP)_$$corner.spef RRS_REPORT=$(REPORT_DIR)/duty_$$corner.rst \
+	    $(LAYOUT_EXE) -exit scripts/tx_duty.tcl > $(REPORT_DIR)/duty_$$corner.log 2>&1 \
+	    || { echo "duty $$corner: exit $$?"; grep "^ERROR" $(REPORT_DIR)/duty_$$corner.log; status=1; }; \
+	  grep -s "^Distortion" $(REPORT_DIR)/duty_$$corner.rst | sed "s/^/$$corner: /" || { echo "duty $$corner: no report"; status=1; }; \
+	done; exit $$status
+
 doc-lanes: check-lanes
 	cp $(LANE_REPORT) doc/lane_report.rst
 

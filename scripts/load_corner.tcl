@@ -27,6 +27,27 @@ proc report_line {text} {
   puts $text
 }
 
+# REPORT TABLES
+proc rule {widths} {
+  return [join [lmap width $widths {string repeat = $width}] "  "]
+}
+
+proc table {header rows} {
+  set widths [lmap cell $header {string length $cell}]
+  foreach row $rows {
+    set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
+  }
+  set line [lmap width $widths cell $header {format "%-*s" $width $cell}]
+  report_line [rule $widths]
+  report_line [string trimright [join $line "  "]]
+  report_line [rule $widths]
+  foreach row $rows {
+    report_line [string trimright [join [lmap width $widths cell $row {format "%-*s" $width $cell}] "  "]]
+  }
+  report_line [rule $widths]
+  report_line ""
+}
+
 proc write_report {name} {
   global report_lines
   file mkdir [file dirname $name]
