@@ -1,26 +1,10 @@
 # FORWARDED CLOCK
-# tx_fclk is core_clk inverted by the launch gate of the request transmitter, timed at its pin. Its
-# source is the gate's clock input, so that the timer takes each edge through the gate and never
-# through the reset synchronizer that drives the gate's other input.
-create_generated_clock -name tx_fclk -master_clock core_clk -source [get_pins u_req_tx.launch.fclk_gate/A] \
+# tx_fclk is core_clk inverted and gated in the request transmitter, timed at its pin. Its source
+# is the inverter's input on the lanes' clock leaf, so that the timer takes each edge through the
+# clock gate's clock pin and never through the reset synchronizer that drives its enable. The
+# gate's own setup and hold checks time that enable against the falling edge of core_clk.
+create_generated_clock -name tx_fclk -master_clock core_clk -source [get_pins u_req_tx.launch.fclk_invert/A] \
   -divide_by 1 -invert [get_ports tx_fclk]
-
-# FORWARDED CLOCK GATE
-# The gate's enable is the synchronized core reset, launched by a rising edge of core_clk. Its
-# release must reach the gate while core_clk is high there, after the rising edge that launched it
-# and before the falling edge that follows, or tx_fclk leaves a runt pulse. OpenSTA infers no
-# clock-gating check on this gate, so both edges are data checks of the enable against core_clk at
-# the gate's clock input.
-set fclk_gate u_req_tx.launch.fclk_gate
-set_data_check -fall_from [get_pins $fclk_gate/A] -rise_to [get_pins $fclk_gate/B_N] -setup 0.0
-set_data_check -rise_from [get_pins $fclk_gate/A] -rise_to [get_pins $fclk_gate/B_N] -hold 0.0
-# A data check is timed by default against the edges before its launch: setup against the falling
-# edge half a period before it and hold against the rising edge a period before it. Setup moves to
-# the falling edge after the launch and hold to the launching edge itself, the high phase in which
-# the release has to land. The timed reset simulation of the netlist asserts that tx_fclk's first
-# pulse after the release is a full high phase at the slow and fast corners.
-set_multicycle_path -setup 1 -through [get_pins $fclk_gate/B_N]
-set_multicycle_path -hold -1 -through [get_pins $fclk_gate/B_N]
 
 # MARGINS
 set_clock_uncertainty -setup 0.35 [all_clocks]

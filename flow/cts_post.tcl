@@ -11,9 +11,30 @@ if {[info exists ::branch_tree_cells]} {
   }
 }
 
+# TX LAUNCH BRANCH
+# The branch's head joins the tap buffer's output now that the tree below the
+# tap is built.
+set tap_buffer [[ord::get_db_block] findInst core_clk_tap_buf]
+set branch_head [[ord::get_db_block] findInst tx_branch_head]
+if {$tap_buffer eq "NULL" || $branch_head eq "NULL"} {
+  error "no core_clk_tap_buf or tx_branch_head to join"
+}
+$branch_head setDoNotTouch 0
+foreach iterm [$branch_head getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL"} {
+    foreach out [$tap_buffer getITerms] {
+      if {[$out isOutputSignal] && [$out getSigType] eq "SIGNAL"} {
+        $iterm connect [$out getNet]
+        puts "tx branch: head joined to [[$out getNet] getName]"
+      }
+    }
+  }
+}
+$branch_head setDoNotTouch 1
+
 # TX LAUNCH FLOPS
 # Kept at their cell and place, so that the lanes and tx_fclk leave alike.
-foreach name {tx_launch_clk tx_launch_clk_n} {
+foreach name {tx_launch_clk} {
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
     continue

@@ -14,10 +14,11 @@ repair_clock_inverters
 source [file join $cts_dir cts_tx_cluster.tcl]
 source [file join $cts_dir cts_rx_fence.tcl]
 source [file join $cts_dir cts_trunk.tcl]
+source [file join $cts_dir cts_tx_branch.tcl]
 
 global_connect
 detailed_placement
-foreach inst [concat $::core_clk_trunk_cells $rx_fence_cells] {
+foreach inst [concat $::core_clk_trunk_cells $rx_fence_cells $::tx_branch_cells] {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
 }
@@ -30,10 +31,10 @@ foreach inst $::tx_launch_cells {
 }
 
 # TREE NETS
-# The hand-built nets stay out of the lists, so the rx buffer pair and the
-# tx launch leaf are kept.
+# The hand-built nets stay out of the lists, so the rx buffer pair, the tx
+# launch leaf and its branch are kept.
 set block [ord::get_db_block]
-set fence_nets [list rx_fclk_fence_head rx_fclk_fence_delayed rx_fclk_fence rx_fclk_rise rx_fclk_fall tx_launch_clk tx_launch_clk_n]
+set fence_nets [list rx_fclk_fence_head rx_fclk_fence_delayed rx_fclk_fence rx_fclk_rise rx_fclk_fall tx_launch_clk tx_branch_clk]
 set root_nets [list [$block findNet core_clk_tap] [$block findNet rx_fclk_tree] [[$block findBTerm ring_clk] getNet]]
 set root_names [lmap net $root_nets {$net getName}]
 set branch_names {}

@@ -16,7 +16,8 @@ if {[llength $tx_ports] != 14} {
 
 # LAUNCH CELLS
 # The launch wrapper names every cell of the port: per lane a flop and a port
-# buffer, and for tx_fclk a gate, a delay stage, a trim cell and a port buffer.
+# buffer, and for tx_fclk an inverter, a clock gate, a delay cell, a stage
+# buffer and a port buffer.
 set ::tx_prefix u_req_tx.launch.
 proc launch_cell {name} {
   set inst [[ord::get_db_block] findInst "$::tx_prefix$name"]
@@ -30,7 +31,7 @@ set tx_columns {}
 foreach bterm $tx_ports {
   set name [$bterm getName]
   if {$name eq "tx_fclk"} {
-    set cells [lmap cell {fclk_port fclk_trim fclk_delay fclk_gate} {launch_cell $cell}]
+    set cells [lmap cell {fclk_port fclk_stage fclk_delay fclk_gate fclk_invert} {launch_cell $cell}]
   } elseif {$name eq "tx_frame"} {
     set cells [lmap cell {frame_port frame_flop} {launch_cell $cell}]
   } else {
@@ -123,7 +124,12 @@ foreach column $tx_columns {
     }
   }
   for {set k 0} {$k < [llength $cells] - 1} {incr k} {
-    take_source [input_iterm [lindex $cells $k]] [lindex $cells [expr {$k + 1}]]
+    set sink_cell [lindex $cells $k]
+    set sink [input_iterm $sink_cell]
+    if {[string match "*lclkp*" [[$sink_cell getMaster] getName]]} {
+      set sink [$sink_cell findITerm CLK]
+    }
+    take_source $sink [lindex $cells [expr {$k + 1}]]
   }
 }
 set tx_removed [expr {$tx_removed - [llength [$block getInsts]]}]
@@ -133,12 +139,12 @@ set tx_flop_cell sky130_fd_sc_hd__sdfrtp_1
 set tx_launch_flops {}
 foreach column $tx_columns {
   set last [lindex $column 1 end]
-  if {[[$last getMaster] isSequential]} {
+  if {[regexp {__s?df} [[$last getMaster] getName]]} {
     $last swapMaster [[ord::get_db] findMaster $tx_flop_cell]
     lappend tx_launch_flops $last
   }
 }
-set tx_fclk_gate [launch_cell fclk_gate]
+set tx_fclk_invert [launch_cell fclk_invert]
 
 # EQUAL LOADS
 # Each launch flop drives its port buffer and one buffer beside it, which
@@ -154,7 +160,7 @@ foreach column $tx_columns {
     lappend tx_launch_nets [[output_iterm $inst] getNet]
   }
   set flop [lindex $cells end]
-  if {![[$flop getMaster] isSequential]} {
+  if {![regexp {__s?df} [[$flop getMaster] getName]]} {
     continue
   }
   set q_net [[$flop findITerm Q] getNet]
@@ -176,17 +182,16 @@ foreach column $tx_columns {
 }
 
 # LEAF NET
-# The launch flops and the tx_fclk gate share one leaf net behind a buffer of
-# their own, so that sign-off credits the whole tree above it to both the
-# lanes and tx_fclk. The tree builder balances the time to the buffer and
-# leaves its net as it is.
+# The launch flops and the tx_fclk inverter share one leaf net behind a buffer
+# of their own, so that sign-off credits the whole path above it to both the
+# lanes and tx_fclk. The branch that feeds the buffer is built once the trunk
+# stands.
 set tx_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set tx_leaf_net [new_net tx_launch_clk]
 set tx_leaf [new_cell $tx_leaf_cell tx_launch_leaf 0 0]
 set core_clock_net [[$block findBTerm core_clk] getNet]
-[input_iterm $tx_leaf] connect $core_clock_net
 [output_iterm $tx_leaf] connect $tx_leaf_net
-set tx_leaf_sinks [concat [lmap flop $tx_launch_flops {clock_iterm $flop}] [list [$tx_fclk_gate findITerm A]]]
+set tx_leaf_sinks [concat [lmap flop $tx_launch_flops {clock_iterm $flop}] [list [$tx_fclk_invert findITerm A]]]
 foreach sink $tx_leaf_sinks {
   set old [$sink getNet]
   $sink disconnect
@@ -202,7 +207,8 @@ lappend tx_launch_nets $tx_leaf_net
 
 # PLACEMENT
 # One row per port from the pin inward, every cell beside the last: port
-# buffer, then the flop with its fanout buffer, or the tx_fclk stage and gate.
+# buffer, then the flop with its fanout buffer, or the tx_fclk stage, delay,
+# gate and inverter.
 lassign [inward [lindex $tx_ports 0]] tx_in_x tx_in_y
 set tx_cells {}
 set along_values {}
@@ -273,4 +279,4 @@ foreach net $tx_launch_nets {
   $net setDoNotTouch 1
 }
 set ::tx_launch_cells $tx_cells
-puts "tx cluster: [llength $tx_launch_flops] launch flops and the tx_fclk gate on one leaf, [llength $tx_cells] cells placed, $tx_removed repair cells taken off the launch paths"
+puts "tx cluster: [llength $tx_launch_flops] launch flops and the tx_fclk inverter on one leaf, [llength $tx_cells] cells placed, $tx_removed repair cells taken off the launch paths"

@@ -10,12 +10,12 @@ module rrs_tx_launch (
   output logic        tx_fclk
 );
 
-  // Every lane and tx_fclk leave through the same port buffer cell from one clock leaf. tx_fclk
-  // is core_clk inverted by a gate on that leaf and trails the lanes by a delay stage in place of
-  // their flop's clock-to-output, so each of its edges takes one fixed path. The gate and the
-  // stage are sized so that the lanes keep equal setup and hold slack against tx_fclk at the slow
-  // corner, in the middle of the window that the 0.35 ns setup and 0.05 ns hold uncertainty leave
-  // inside +-0.4 ns: the gate's smallest size adds the 27 ps that the larger one left short.
+  // Every lane and tx_fclk leave through the same port buffer cell from one clock leaf. tx_fclk is
+  // core_clk inverted and gated on that leaf, and trails the lanes by a delay stage in place of
+  // their flop's clock-to-output. Each cell on its path is a clock cell whose rise and fall delays
+  // match, so tx_fclk keeps the duty cycle of core_clk and both of its edges sit alike against the
+  // lanes. The delay cell and the stage buffer set the lanes in the window with the sign-off's
+  // setup and hold slack as the bound.
 
   // DATA LANES
   logic [11:0] lane_q;
@@ -50,32 +50,37 @@ module rrs_tx_launch (
   );
 
   // FORWARDED CLOCK
-  // The gate holds tx_fclk low in reset. Its enable is the synchronized core reset in every mode,
-  // released just after a rising edge while core_clk holds the gate's output low, so the first
-  // edge out is a rising one; the constraints time the release against both edges of core_clk at
-  // the gate.
+  // The clock gate holds tx_fclk low in reset. Its enable is the synchronized core reset in every
+  // mode, and its latch takes the enable only while core_clk is high, so the first edge out is a
+  // rising one and a reset never cuts a high phase short.
+  logic fclk_inverted;
   logic fclk_gated;
-  logic fclk_stage;
   logic fclk_delayed;
+  logic fclk_staged;
 
-  sky130_fd_sc_hd__nor2b_1 fclk_gate (
-    .A  (clk),
-    .B_N(fclk_rst_n),
-    .Y  (fclk_gated)
+  sky130_fd_sc_hd__clkinv_2 fclk_invert (
+    .A(clk),
+    .Y(fclk_inverted)
   );
 
-  sky130_fd_sc_hd__clkdlybuf4s18_2 fclk_delay (
+  sky130_fd_sc_hd__dlclkp_2 fclk_gate (
+    .CLK (fclk_inverted),
+    .GATE(fclk_rst_n),
+    .GCLK(fclk_gated)
+  );
+
+  sky130_fd_sc_hd__clkdlybuf4s18_1 fclk_delay (
     .A(fclk_gated),
-    .X(fclk_stage)
-  );
-
-  sky130_fd_sc_hd__dlygate4sd1_1 fclk_trim (
-    .A(fclk_stage),
     .X(fclk_delayed)
   );
 
-  sky130_fd_sc_hd__clkbuf_2 fclk_port (
+  sky130_fd_sc_hd__clkbuf_1 fclk_stage (
     .A(fclk_delayed),
+    .X(fclk_staged)
+  );
+
+  sky130_fd_sc_hd__clkbuf_2 fclk_port (
+    .A(fclk_staged),
     .X(tx_fclk)
   );
 

@@ -230,12 +230,12 @@ foreach {delay kind} {max setup min hold} {
 # The tx_fclk gate's enable must show both of its checks.
 foreach {delay kind} {max setup min hold} {
   sta::redirect_string_begin
-  report_checks -path_delay $delay -to [get_pins u_req_tx.launch.fclk_gate/B_N] -format end -digits 4
+  report_checks -path_delay $delay -to [get_pins u_req_tx.launch.fclk_gate/GATE] -format end -digits 4
   set text [sta::redirect_string_end]
-  if {![regexp {fclk_gate(?:/B_N)?\s.*\s(-?[0-9]+\.[0-9]+)\s+\((MET|VIOLATED)\)} $text -> slack]} {
-    problem "no $kind check on u_req_tx.launch.fclk_gate/B_N"
+  if {![regexp {fclk_gate(?:/GATE)?\s.*\s(-?[0-9]+\.[0-9]+)\s+\((MET|VIOLATED)\)} $text -> slack]} {
+    problem "no $kind check on u_req_tx.launch.fclk_gate/GATE"
     continue
   }
-  puts [format "slack %s %s fclk_gate_enable %.4f u_req_tx.launch.fclk_gate/B_N" $kind $mode $slack]
+  puts [format "slack %s %s fclk_gate_enable %.4f u_req_tx.launch.fclk_gate/GATE" $kind $mode $slack]
 }
 finish
