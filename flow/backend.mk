@@ -172,11 +172,13 @@ check-rx-spread: $(HANDOFF_DIR)/$(TOP)_slow.spef
 	@cat $(REPORT_DIR)/rx_spread.rpt
 
 # LANE REPORT
-# Every corner in a session of its own. The slow and fast corners are judged, the typical one is
-# given for information. check-lanes writes the report into build/reports and doc-lanes copies it
-# into doc/ once it passes. RUN names the run that built the database. RRS_RX_LIMIT, RRS_SPREAD_LIMIT
-# and RRS_TX_LIMIT in the environment tighten the limits, to see the check fail.
+# Every corner in a session of its own. The busy-return lanes are judged at the slow and fast
+# corners, the request lanes at all three against 0.30 ns, which leaves the chip 0.1 ns of the
+# 0.4 ns window for the high phase of its core_clk. check-lanes writes the report into build/reports
+# and doc-lanes copies it into doc/ once it passes. RUN names the run that built the database.
+# RRS_RX_LIMIT, RRS_SPREAD_LIMIT and RRS_TX_LIMIT tighten the limits, to see the check fail.
 LANE_CORNERS := slow fast typical
+RRS_TX_LIMIT ?= 0.30
 COMMIT = $(shell git describe --always --dirty)
 RUN ?= routed database $(FINAL_ODB) of $(shell date -u -r $(FINAL_ODB) '+%Y-%m-%d %H:%M UTC' 2>/dev/null)
 LANE_REPORT := $(REPORT_DIR)/lane_report.rst
@@ -189,7 +191,7 @@ check-lanes: $(foreach c,$(LANE_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).spef)
 	@status=0; for corner in $(LANE_CORNERS); do \
 	  case $$corner in slow) libs="$(LIBS_slow)";; typical) libs="$(LIBS_typical)";; fast) libs="$(LIBS_fast)";; esac; \
 	  $(CHECK_ENV) RRS_CORNER=$$corner RRS_MODE=func RRS_LIBS="$$libs" RRS_SDC=constraints/rrs_func.sdc \
-	    RRS_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef RRS_REPORT=$(REPORT_DIR)/lanes_$$corner.rst \
+	    RRS_TX_LIMIT=$(RRS_TX_LIMIT) RRS_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef RRS_REPORT=$(REPORT_DIR)/lanes_$$corner.rst \
 	    $(LAYOUT_EXE) -exit scripts/lane_report.tcl > $(REPORT_DIR)/lanes_$$corner.log 2>&1 \
 	    || { echo "lanes $$corner: exit $$?"; grep "^ERROR" $(REPORT_DIR)/lanes_$$corner.log; status=1; }; \
 	  [ -s $(REPORT_DIR)/lanes_$$corner.rst ] || { echo "lanes $$corner: no report"; status=1; }; \

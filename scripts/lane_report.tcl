@@ -16,26 +16,6 @@ set judged [expr {$::env(RRS_CORNER) ne "typical"}]
 set report_lines {}
 set failed 0
 
-proc rule {widths} {
-  return [join [lmap width $widths {string repeat = $width}] "  "]
-}
-
-proc table {header rows} {
-  set widths [lmap cell $header {string length $cell}]
-  foreach row $rows {
-    set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
-  }
-  set line [lmap width $widths cell $header {format "%-*s" $width $cell}]
-  report_line [rule $widths]
-  report_line [string trimright [join $line "  "]]
-  report_line [rule $widths]
-  foreach row $rows {
-    report_line [string trimright [join [lmap width $widths cell $row {format "%-*s" $width $cell}] "  "]]
-  }
-  report_line [rule $widths]
-  report_line ""
-}
-
 # Mark of a margin. A miss fails the check only at a judged corner.
 proc judge {margin} {
   global failed judged
@@ -92,7 +72,8 @@ report_line $heading
 report_line [string repeat = [string length $heading]]
 report_line ""
 if {!$judged} {
-  report_line "The typical corner is given for information. Its figures are not judged."
+  report_line "The busy-return figures of the typical corner are given for information and not judged."
+  report_line "The request lanes are judged at every corner."
   report_line ""
 }
 
@@ -175,9 +156,9 @@ table {latest earliest credit value limit margin note} [list [list [format %.3f 
   [format %.3f $credit] [format %.3f $spread] [format %.3f $spread_limit] [format %.3f $margin] [judge $margin]]]
 
 # REQUEST LANES
-# Each lane switches on a rising core_clk edge. tx_fclk is core_clk inverted by a gate on the lanes'
-# clock leaf, so it rises at its pin half a period after the falling core_clk edge plus the gate,
-# its delay stage and its port buffer.
+# Each lane switches on a rising core_clk edge. tx_fclk is core_clk inverted and gated on the lanes'
+# clock leaf, so it rises at its pin half a period after the falling core_clk edge plus its
+# inverter, gate, delay stage and port buffer.
 set period [get_property [get_clocks core_clk] period]
 proc tx_driver {net} {
   foreach iterm [$net getITerms] {
@@ -190,7 +171,7 @@ proc tx_driver {net} {
 proc single_input {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+    if {[$iterm isInputSignal] && [$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getNet] ne "NULL"} {
       lappend inputs $iterm
     }
   }
@@ -200,7 +181,7 @@ set net [[[ord::get_db_block] findBTerm tx_fclk] getNet]
 set fclk_gate ""
 for {set depth 0} {$depth < 8} {incr depth} {
   set driver [tx_driver $net]
-  if {$driver eq "" || [[[$driver getInst] getMaster] isSequential]} {
+  if {$driver eq "" || [regexp {__s?df} [[[$driver getInst] getMaster] getName]]} {
     break
   }
   set inputs [single_input [$driver getInst]]
@@ -210,7 +191,7 @@ for {set depth 0} {$depth < 8} {incr depth} {
   }
   set net [[lindex $inputs 0] getNet]
 }
-if {$fclk_gate eq ""} {
+if {$fclk_gate eq "" || [$fclk_gate findITerm CLK] eq "NULL"} {
   puts "ERROR: tx_fclk is not driven through buffers from a clock gate"
   exit 2
 }
@@ -233,14 +214,28 @@ foreach lane $tx_lanes {
   regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
   lappend launch_nets [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getNet]
 }
+
+# The gate's clock comes from the lanes' leaf net through the inverter alone.
 set gate_clock ""
-foreach iterm [single_input $fclk_gate] {
+set iterm [$fclk_gate findITerm CLK]
+for {set depth 0} {$depth < 4} {incr depth} {
+  set net [$iterm getNet]
+  set driver [tx_driver $net]
+  if {$driver eq ""} {
+    break
+  }
+  set inputs [single_input [$driver getInst]]
+  if {[llength $inputs] != 1} {
+    break
+  }
+  set iterm [lindex $inputs 0]
   if {[$iterm getNet] in $launch_nets} {
-    set gate_clock "[$fclk_gate getName]/[[$iterm getMTerm] getName]"
+    set gate_clock "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    break
   }
 }
 if {$gate_clock eq ""} {
-  puts "ERROR: the tx_fclk gate [$fclk_gate getName] is not on the clock net of the lane flops"
+  puts "ERROR: the clock of the tx_fclk gate [$fclk_gate getName] does not come from the clock net of the lane flops"
   exit 2
 }
 lappend launch_pins $gate_clock
@@ -253,33 +248,50 @@ set fclk_early [get_property $fclk_pin arrival_min_rise]
 lassign [common_credit $launch_pins] shared credit
 
 # Offset of a lane transition from half a period before tx_fclk rises, early and late: the early
-# lane against the late clock and the late lane against the early clock.
+# lane against the late clock and the late lane against the early clock. The request lanes are
+# judged at every corner against the tighter of the window and RRS_TX_LIMIT.
 set tx_limit [dict get $limits tx]
+set judged_here $judged
+set judged 1
 set rows {}
+set earliest 1e9
+set latest -1e9
 foreach lane $tx_lanes {
   lassign $lane position port
   foreach transition {rise fall} {
     set early [expr {[port_arrival $port min $transition] - ($fclk_late - $period / 2.0) + $credit}]
     set late [expr {[port_arrival $port max $transition] - ($fclk_early - $period / 2.0) - $credit}]
+    set earliest [expr {min($earliest, $early)}]
+    set latest [expr {max($latest, $late)}]
     set margin [expr {min($tx_limit - $late, $tx_limit + $early)}]
     lappend rows [list $position $port $transition [format %+.3f $early] [format %+.3f $late] [format %.3f $tx_limit] \
       [format %.3f $margin] [judge $margin]]
   }
 }
+set judged $judged_here
 report_line "Request lanes"
 report_line "-------------"
 report_line ""
 report_line "Switching time of each lane transition at its pin less the time half a period before tx_fclk"
-report_line "rises at its pin (ns). A positive offset means that the lane switches late."
+report_line "rises at its pin (ns), with core_clk at half its period high. A positive offset means that the"
+report_line [format "lane switches late. The limit is %.2f ns at every corner, inside the window of 0.4 ns." $tx_limit]
 report_line [format "tx_fclk rises at its pin %.3f ns (early) to %.3f ns (late) after the falling core_clk edge," \
   [expr {$fclk_early - $period / 2.0}] [expr {$fclk_late - $period / 2.0}]]
 report_line [format "and the common clock path to %s gives back %.3f ns." $shared $credit]
 report_line ""
 table {pin lane edge early late limit margin note} $rows
 
-if {$judged} {
-  report_line [expr {$failed ? "Verdict at this corner: FAIL." : "Verdict at this corner: PASS."}]
-  report_line ""
-}
+# CORE_CLK DUTY BUDGET
+# A longer high phase of core_clk at its pin moves the rising edge of tx_fclk later against the
+# lanes, and a shorter one earlier, so the lanes' room to the window's 0.4 ns is the chip's budget.
+report_line [format "Every lane stays within the window of 0.4 ns while core_clk is high for half a period plus at most %.3f ns" \
+  [expr {0.4 + $earliest}]]
+report_line [format "and minus at most %.3f ns at its pin." [expr {0.4 - $latest}]]
+report_line ""
+
+source [file join [file dirname [info script]] tx_duty.tcl]
+
+report_line [expr {$failed ? "Verdict at this corner: FAIL." : "Verdict at this corner: PASS."}]
+report_line ""
 write_report $::env(RRS_REPORT)
 exit $failed
