@@ -1,4 +1,4 @@
-// Timed test of the final netlist: tx_fclk leaves every core reset with full high phases.
+// Timed test of the final netlist: tx_fclk leaves and enters every core reset with whole high phases.
 `timescale 1ns/100fs
 `include "release_probes.svh"
 module release_tb;
@@ -70,15 +70,15 @@ module release_tb;
   always #(RING_HALF) ring_clk = !ring_clk;
 
   // PROBES
-  // The gate's pins after their wires, and the first synchronizer flop of the core reset.
-  wire gate_clock  = dut.\u_req_tx.launch.fclk_gate .A;
-  wire gate_enable = dut.\u_req_tx.launch.fclk_gate .B_N;
+  // The clock gate's pins after their wires, and the first synchronizer flop of the core reset.
+  wire gate_clock  = dut.\u_req_tx.launch.fclk_gate .CLK;
+  wire gate_enable = dut.\u_req_tx.launch.fclk_gate .GATE;
   wire stage1_clock = `CORE_STAGE1_CLK;
   wire stage1_reset = `CORE_STAGE1_RESET;
 
   // EDGES
   realtime pin_rise[$], pin_fall[$];
-  realtime clock_rise[$], clock_fall[$];
+  realtime clock_rise[$], clock_fall[$];    // core_clk at the gate
   realtime enable_rise[$], enable_fall[$];
   realtime fclk_rise[$], fclk_fall[$];
   realtime stage1_clock_rise[$], stage1_reset_rise[$];
@@ -89,9 +89,10 @@ module release_tb;
   always @(posedge core_clk) pin_rise.push_back($realtime);
   always @(negedge core_clk) pin_fall.push_back($realtime);
 
+  // The gate's clock is core_clk inverted, so its falling edge is a rising edge of core_clk.
   always @(gate_clock) begin
-    if (gate_clock === 1'b1) clock_rise.push_back($realtime);
-    if (gate_clock === 1'b0) clock_fall.push_back($realtime);
+    if (gate_clock === 1'b0) clock_rise.push_back($realtime);
+    if (gate_clock === 1'b1) clock_fall.push_back($realtime);
   end
 
   always @(gate_enable) begin
@@ -212,7 +213,9 @@ module release_tb;
   end
 
   // CHECKS
-  int failures = 0;
+  int  failures = 0;
+  real steady_widths[int];    // per release
+  real fall_delays[int];      // core_clk rising at the gate to tx_fclk falling
 
   task automatic fail(int index, string what);
     failures++;
@@ -223,9 +226,9 @@ module release_tb;
     realtime released = release_at[index];
     realtime asserted = index == 0 ? 0.0 : assert_at[index - 1];
     realtime ends = assert_at[index];
-    realtime held, enabled, launch_rise, launch_fall, next_fall, first, pin_edge, pin_fall_at;
+    realtime held, enabled, launch_rise, launch_fall, next_fall, first, pin_edge, pin_fall_at, quiet;
     realtime rises[$], falls[$];
-    real steady_width, steady_delay, width, lowest, highest, period, pin_delay;
+    real steady_width, steady_delay, fall_delay, width, lowest, highest, period, pin_delay;
     int launch_edge, errors_before;
     string verdict, phase_at_gate;
 
@@ -241,12 +244,6 @@ module release_tb;
     if (count_between(enable_rise, held, released) != 0 || count_between(enable_fall, enabled, ends) != 0
         || count_between(enable_rise, enabled, ends) != 0) begin
       fail(index, "the gate's enable toggles more than once");
-    end
-
-    // tx_fclk low from half a period after the gate sees the reset up to the release.
-    if (count_between(fclk_rise, held + CORE_HALF, enabled) != 0 || count_between(fclk_fall, held + CORE_HALF, enabled) != 0
-        || last_until(fclk_rise, held + CORE_HALF) > last_until(fclk_fall, held + CORE_HALF)) begin
-      fail(index, $sformatf("tx_fclk is not low throughout the reset (%0.3f to %0.3f ns)", held + CORE_HALF, enabled));
     end
 
     // Enable rises while core_clk is high at the gate.
@@ -277,6 +274,17 @@ module release_tb;
     end
     steady_width = falls[REFERENCE] - rises[REFERENCE];
     steady_delay = rises[REFERENCE] - last_until(clock_fall, rises[REFERENCE]);
+    fall_delay = falls[REFERENCE] - last_until(clock_rise, falls[REFERENCE]);
+    steady_widths[index] = steady_width;
+    fall_delays[index] = fall_delay;
+
+    // tx_fclk low from the end of the pulse that the reset finds at the gate up to the release.
+    // At power-up tx_fclk leaves its unknown start with one falling edge.
+    quiet = index == 0 ? 0.0 : first_after(clock_rise, held) + fall_delay + REPEAT_TOLERANCE;
+    if (count_between(fclk_rise, quiet, enabled) != 0 || count_between(fclk_fall, quiet, enabled) > (index == 0 ? 1 : 0)
+        || last_until(fclk_rise, quiet) > last_until(fclk_fall, quiet)) begin
+      fail(index, $sformatf("tx_fclk is not low throughout the reset (%0.3f to %0.3f ns)", quiet, enabled));
+    end
 
     // First rise after a falling edge of core_clk at the gate, with the steady delay.
     first = rises[0];
@@ -323,42 +331,47 @@ module release_tb;
                        pin_delay, lowest, highest, steady_width, verdict));
   endtask
 
-  // The assertion may cut the last pulse short. It is reported, not judged.
-  task automatic report_assertion(int index);
+  // The gate's latch holds the enable while tx_fclk is high at the gate, so the pulse that an
+  // assertion finds there must run to its end.
+  task automatic judge_assertion(int index);
     realtime asserted = assert_at[index];
     realtime held = first_after(enable_fall, asserted);
-    realtime last_rise = last_until(fclk_rise, held + CORE_HALF);
-    realtime last_fall = first_after(fclk_fall, last_rise);
-    real width = last_fall - last_rise;
-    real steady = steady_width_after(index);
-    string kind;
+    realtime ends, last_rise, last_fall;
+    real width;
+    string verdict = "PASS";
+    string begun = "";
 
-    if (held < 0.0 || last_rise < 0.0 || last_fall < 0.0) begin
+    if (held < 0.0 || !steady_widths.exists(index)) begin
       failures++;
-      $display("assertion %0d: FAIL the gate's enable or tx_fclk shows no edge after the assertion", index);
+      $display("assertion %0d: FAIL the gate's enable shows no edge after the assertion, or no steady pulse before it", index);
       return;
     end
-    if (width < steady - REPEAT_TOLERANCE) kind = $sformatf("last pulse cut to %0.3f ns", width);
-    else kind = $sformatf("last pulse %0.3f ns, not cut", width);
-    if (last_rise > asserted) kind = {kind, ", begun after the pin fell"};
-    $display("assertion %0d at %0.3f ns, %0.3f ns after a rising edge: enable falls %0.3f ns later at the gate, %s",
-             index, asserted, assert_phase[index], held - asserted, kind);
-  endtask
-
-  // Steady width after the release that precedes an assertion.
-  function automatic real steady_width_after(int index);
-    realtime rises[$];
-    foreach (fclk_rise[k]) begin
-      if (fclk_rise[k] > release_at[index] && fclk_rise[k] < assert_at[index]) rises.push_back(fclk_rise[k]);
+    ends = first_after(clock_rise, held) + fall_delays[index] + REPEAT_TOLERANCE;
+    last_rise = last_until(fclk_rise, ends);
+    last_fall = first_after(fclk_fall, last_rise);
+    if (last_rise < 0.0 || last_fall < 0.0 || last_fall > ends) begin
+      failures++;
+      $display("assertion %0d: FAIL tx_fclk shows no whole last pulse before %0.3f ns", index, ends);
+      return;
     end
-    if (rises.size() <= REFERENCE) return 0.0;
-    return first_after(fclk_fall, rises[REFERENCE]) - rises[REFERENCE];
-  endfunction
+    width = last_fall - last_rise;
+    if (width < steady_widths[index] - REPEAT_TOLERANCE || width > steady_widths[index] + REPEAT_TOLERANCE) begin
+      failures++;
+      verdict = "FAIL";
+      $display("assertion %0d: FAIL the last pulse of tx_fclk is %0.3f ns wide, steady %0.3f ns",
+               index, width, steady_widths[index]);
+    end
+    if (last_rise > asserted) begin
+      begun = ", begun after the pin fell";
+    end
+    $display("assertion %0d at %0.3f ns, %0.3f ns after a rising edge: enable falls %0.3f ns later at the gate, last pulse %0.3f ns (steady %0.3f)%s, %s",
+             index, asserted, assert_phase[index], held - asserted, width, steady_widths[index], begun, verdict);
+  endtask
 
   task automatic report();
     for (int k = 0; k < releases; k++) begin
       judge_release(k);
-      report_assertion(k);
+      judge_assertion(k);
     end
     if (enable_unknown != 0 || fclk_unknown != 0) begin
       failures++;
