@@ -16,13 +16,12 @@ module release_tb;
   localparam real SWEEP_TO    = 1.0;
   localparam real SWEEP_STEP  = 0.05;
 
-  // A full phase lies within WIDTH_TOLERANCE of half the period, so it is never narrower than
-  // 5.94 ns. A steady pulse differs from half the period by the fall delay less the rise delay of
-  // the path from the core_clk pin to tx_fclk (below 0.25 ns at the slow corner on the layouts of
-  // this launch), and the rest is room for another layout. Each edge takes the same arcs in every
-  // cycle of a timed run, so a pulse more than REPEAT_TOLERANCE off the steady one was cut. That
-  // covers the cells' rounding to 1 ps.
-  localparam real WIDTH_TOLERANCE  = 0.3;
+  // The lanes sit 0.10 to 0.25 ns before the falling edge of tx_fclk, and the lane report holds
+  // them within 0.30 ns of half a period before its rising edge, so a high phase may be at most
+  // 0.05 ns shorter than half a period. The same bound is kept for a longer phase. Each edge takes
+  // the same arcs in every cycle of a timed run, so a pulse more than REPEAT_TOLERANCE off the
+  // steady one was cut. That covers the cells' rounding to 1 ps.
+  localparam real WIDTH_TOLERANCE  = 0.05;
   localparam real REPEAT_TOLERANCE = 0.005;
 
   logic        core_clk = 1'b0;
