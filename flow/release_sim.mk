@@ -1,8 +1,9 @@
 # TIMED RELEASE OF THE CORE RESET
 # The final netlist runs with each corner's delays through repeated releases of the core reset,
-# and tx_fclk must leave every one with full high phases (sim/release_tb.sv). sta writes the SDF
-# from the hand-off views, one session per corner. The slow corner takes the late and the fast
-# corner the early values, which are equal in these files since they carry no derate.
+# and tx_fclk must leave every release with full high phases and end its last pulse whole at every
+# assertion (sim/release_tb.sv). sta writes the SDF from the hand-off views, one session per
+# corner. The slow corner takes the late and the fast corner the early values, which are equal in
+# these files since they carry no derate.
 RELEASE_CORNERS := slow fast
 RELEASE_DELAYS_slow := max
 RELEASE_DELAYS_fast := min
@@ -30,21 +31,35 @@ $(SIM_DIR)/release.f: $(HANDOFF_DIR)/$(TOP).v sim/release_tb.sv $(SIM_DIR)/relea
 	printf '%s\n' +incdir+$(SIM_DIR) $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODELS) $< \
 	  sim/release_tb.sv > $@
 
-# A test of the check itself: RELEASE_LATE_ENABLE (ns) is added to the wire into the gate's enable
-# in each corner's SDF, and the report goes to release_sim_late.rpt. The check must then fail.
+# TESTS OF THE CHECK
+# RELEASE_LATE_ENABLE (ns) is added to the wire into the gate's enable in each corner's SDF, and the
+# report goes to release_sim_late.rpt. RELEASE_LATE_RISE (ns) is added to the rising edge alone of
+# the wire into the port buffer of tx_fclk, which shortens every high phase by that much, and the
+# report goes to release_sim_rise.rpt. The check must fail in both.
 RELEASE_LATE_ENABLE ?=
-ifeq ($(RELEASE_LATE_ENABLE),)
-release_sdf = $(SIM_DIR)/$(TOP)_$(1).sdf
-RELEASE_REPORT := $(REPORT_DIR)/release_sim.rpt
-RELEASE_NOTE :=
-else
+RELEASE_LATE_RISE ?=
+ifneq ($(and $(RELEASE_LATE_ENABLE),$(RELEASE_LATE_RISE)),)
+$(error RELEASE_LATE_ENABLE and RELEASE_LATE_RISE test the check one at a time)
+endif
+ifneq ($(RELEASE_LATE_ENABLE),)
 release_sdf = $(SIM_DIR)/late_$(1).sdf
 RELEASE_REPORT := $(REPORT_DIR)/release_sim_late.rpt
 RELEASE_NOTE := --note "Test of the check: $(RELEASE_LATE_ENABLE) ns added to the wire into the gate's enable at every corner."
+else ifneq ($(RELEASE_LATE_RISE),)
+release_sdf = $(SIM_DIR)/rise_$(1).sdf
+RELEASE_REPORT := $(REPORT_DIR)/release_sim_rise.rpt
+RELEASE_NOTE := --note "Test of the check: $(RELEASE_LATE_RISE) ns added to the rising edge of the wire into the port buffer of tx_fclk at every corner."
+else
+release_sdf = $(SIM_DIR)/$(TOP)_$(1).sdf
+RELEASE_REPORT := $(REPORT_DIR)/release_sim.rpt
+RELEASE_NOTE :=
 endif
 
 $(SIM_DIR)/late_%.sdf: $(SIM_DIR)/$(TOP)_%.sdf scripts/delay_sdf.py FORCE
-	$(PYTHON) scripts/delay_sdf.py $< $@ 'u_req_tx\.launch\.fclk_gate/B_N' $(RELEASE_LATE_ENABLE)
+	$(PYTHON) scripts/delay_sdf.py $< $@ 'u_req_tx\.launch\.fclk_gate/GATE' $(RELEASE_LATE_ENABLE)
+
+$(SIM_DIR)/rise_%.sdf: $(SIM_DIR)/$(TOP)_%.sdf scripts/delay_sdf.py FORCE
+	$(PYTHON) scripts/delay_sdf.py $< $@ 'u_req_tx\.launch\.fclk_port/A' $(RELEASE_LATE_RISE) rise
 
 sim-release: $(foreach c,$(RELEASE_CORNERS),$(call release_sdf,$(c))) $(SIM_DIR)/release.f
 	@mkdir -p $(REPORT_DIR)
