@@ -151,7 +151,7 @@ Other targets:
 | `make cts`, `route`, `final` | clock trees, routing with the ECO stage, the final database and GDS |
 | `make handoff` | GDS, LEF with the L outline, Liberty and SPEF per corner, netlist, SDC per mode in `build/views/` |
 | `make check-handoff` | reads every view back and times the netlist with each corner's SPEF and each mode's SDC (`CHECK_VIEWS_DIR` for other views) |
-| `make sim-release` | timed simulation of the routed netlist through 33 core reset releases at ss and ff (`RELEASE_LATE_ENABLE` tests the check) |
+| `make sim-release` | timed simulation of the routed netlist through 33 core reset releases and assertions at ss and ff (`RELEASE_LATE_ENABLE` and `RELEASE_LATE_RISE` test the check) |
 | `make signoff` | rebuilds every stage, runs the whole sign-off (`SIGNOFF_FLAGS` adds `--record` or `--release`) and the project's own checks |
 | `make signoff-checks` | the own checks alone: clock tree, rx spread, lane report, clock slew, utilization, reset, scan and timed release simulations, hand-off read-back and timing |
 | `make check-lanes`, `doc-lanes` | the per-lane report at every corner, and its copy into `doc/lane_report.rst` |
