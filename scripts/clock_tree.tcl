@@ -69,6 +69,115 @@ report_line [format "common path credit   %.3f ns  at %s" $credit $common_pin]
 report_line [format "skew                 %.3f ns  (limit %.3f)" $skew $skew_limit]
 report_line [format "insertion delay      %.3f ns  (limit %.3f)" $late_max $latency_limit]
 
+# PATHS OF THE EXTREME SINKS
+# Every driver from the port to the latest and the earliest sink, with the
+# edge that reaches the sink, its late or early arrival, place and fanout.
+# A path that cannot be traced from the port ends the check as failed.
+set block [ord::get_db_block]
+set clock_port_net [[$block findBTerm core_clk] getNet]
+
+proc stage_kind {master_name net_name} {
+  if {[string match "*lclkp*" $master_name]} {
+    return "clock gate"
+  }
+  if {[string match "core_clk_trunk*" $net_name] || $net_name eq "core_clk_tap"} {
+    return "trunk"
+  }
+  if {[string match "*inv*" $master_name]} {
+    return "inverter"
+  }
+  return "buffer"
+}
+
+# Drivers back from a sink to the port, through the clock input of a gate.
+proc clock_drivers {pin_name} {
+  global clock_port_net
+  set block [ord::get_db_block]
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name pin
+  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+  set chain {}
+  while {$net ne $clock_port_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [llength $chain] > 40} {
+      report_line "ERROR: clock path of $pin_name does not reach the core_clk port"
+      exit 2
+    }
+    set chain [linsert $chain 0 [iterm_name $driver]]
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      report_line "ERROR: no clock input on [$inst getName] ahead of $pin_name"
+      exit 2
+    }
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+proc print_sink_path {label pin_name kind} {
+  global period
+  set block [ord::get_db_block]
+  set chain [clock_drivers $pin_name]
+  set inverters 0
+  foreach driver $chain {
+    regexp {^(.*)/[^/]+$} $driver -> inst_name
+    if {[string match "*inv*" [[[$block findInst $inst_name] getMaster] getName]]} {
+      incr inverters
+    }
+  }
+  set flips [expr {$inverters + [string match "*/CLK_N" $pin_name]}]
+  set port_edge [expr {$flips % 2 ? "fall" : "rise"}]
+  set offset [expr {$flips % 2 ? $period / 2.0 : 0.0}]
+  report_line ""
+  report_line "$label sink $pin_name, [llength $chain] stages, $port_edge edge at the port"
+  report_line [format "  %-5s %-44s %-26s %-5s %8s  %-20s %6s  %s" stage driver cell edge arrival "location (um)" fanout kind]
+  set edge $port_edge
+  set stage 0
+  foreach driver $chain {
+    regexp {^(.*)/[^/]+$} $driver -> inst_name
+    set inst [$block findInst $inst_name]
+    set master [[$inst getMaster] getName]
+    if {[string match "*inv*" $master]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+    set arrival [get_property [get_pins $driver] arrival_${kind}_$edge]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      report_line "ERROR: no $kind arrival at $driver"
+      exit 2
+    }
+    set out_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set out_net [$iterm getNet]
+      }
+    }
+    lassign [$inst getLocation] x y
+    report_line [format "  %-5d %-44s %-26s %-5s %8.3f  (%7.1f, %7.1f) %6d  %s" $stage $driver \
+      [string map {sky130_fd_sc_hd__ ""} $master] $edge [expr {$arrival - $offset}] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength [net_loads $out_net]] \
+      [stage_kind $master [$out_net getName]]]
+    incr stage
+  }
+  set arrival [get_property [get_pins $pin_name] arrival_${kind}_$edge]
+  regexp {^(.*)/[^/]+$} $pin_name -> sink_name
+  lassign [[$block findInst $sink_name] getLocation] x y
+  report_line [format "  %-5s %-44s %-26s %-5s %8.3f  (%7.1f, %7.1f)" sink $pin_name \
+    [string map {sky130_fd_sc_hd__ ""} [[[$block findInst $sink_name] getMaster] getName]] $edge \
+    [expr {$arrival - $offset}] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+print_sink_path latest $late_pin max
+print_sink_path earliest $early_pin min
+report_line ""
+
 set failed 0
 if {$skew > $skew_limit} {
   report_line [format "MISS core_clk_skew %.2f ns against %.1f" $skew $skew_limit]
