@@ -4,23 +4,52 @@ set block [ord::get_db_block]
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_step 1400
 
+# TAP NETS
+# The tap and every net behind a clock gate, inverter or buffer below it; the
+# builder grows a tree on each listed net only.
+proc clock_nets_below {net} {
+  set nets [list $net]
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match "*lclkp*" [$master getName]]} {
+      continue
+    }
+    if {[$master isBlock]} {
+      continue
+    }
+    set out [output_iterm $inst]
+    if {$out ne "" && [$out getNet] ne "NULL"} {
+      lappend nets {*}[clock_nets_below [$out getNet]]
+    }
+  }
+  return $nets
+}
+
 # TAP POINT
-# The banks' centroid.
+# The centroid of the core_clk sinks, where the tree builder puts its own
+# root. The banks' centroid lay 240 um east of it, so the trunk ran past the
+# root and the tree came back.
 set sum_x 0
 set sum_y 0
 set count 0
-foreach inst [$block getInsts] {
-  if {[string match "*sram_1kbyte*" [[$inst getMaster] getName]]} {
-    lassign [inst_center $inst] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
+foreach net [clock_nets_below [[$block findBTerm core_clk] getNet]] {
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match "*lclkp*" [$master getName]])} {
+      lassign [inst_center $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
   }
 }
 if {$count == 0} {
-  error "no bank SRAM found for the clock tap"
+  error "no core_clk sink found for the clock tap"
 }
 lassign [clear_of_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}] 20] tap_x tap_y
+puts "trunk: tap at the centroid of $count core_clk sinks"
 
 # TRUNK
 # A buffer at the pin, then straight in and across to the tap, with a repeater
@@ -73,27 +102,6 @@ foreach point [lreverse $points] {
 set tap_net [[output_iterm [$block findInst core_clk_tap_buf]] getNet]
 puts "trunk: [llength $trunk_cells] buffers from ([um $pin_x], [um $pin_y]) to ([um $tap_x], [um $tap_y]), tap net [$tap_net getName]"
 
-# TAP NETS
-# The tap and every net behind a clock gate, inverter or buffer below it; the
-# builder grows a tree on each listed net only.
-proc clock_nets_below {net} {
-  set nets [list $net]
-  foreach iterm [net_loads $net] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![string match "*lclkp*" [$master getName]]} {
-      continue
-    }
-    if {[$master isBlock]} {
-      continue
-    }
-    set out [output_iterm $inst]
-    if {$out ne "" && [$out getNet] ne "NULL"} {
-      lappend nets {*}[clock_nets_below [$out getNet]]
-    }
-  }
-  return $nets
-}
 set ::core_clk_tap_nets [clock_nets_below $tap_net]
 set ::core_clk_trunk_cells $trunk_cells
 foreach inst $trunk_cells {
