@@ -15,6 +15,89 @@ source [file join $cts_dir cts_tx_cluster.tcl]
 source [file join $cts_dir cts_rx_fence.tcl]
 source [file join $cts_dir cts_trunk.tcl]
 
+# CLOCK GATE COPIES
+# A gate whose registers spread wider than a leaf cluster gets a branch tree of
+# three levels, 0.8 to 1.0 ns against about 0.4 ns for the other branches, and
+# the root tree then delays every other branch to match it. Such a gate is
+# copied, one copy at each group of its registers that fits a cluster.
+set gate_diameter [dbu [expr {[info exists ::env(CTS_CLUSTER_DIAMETER)] ? $::env(CTS_CLUSTER_DIAMETER) : 200}]]
+set gate_fanout [expr {[info exists ::env(CTS_CLUSTER_SIZE)] ? $::env(CTS_CLUSTER_SIZE) : 50}]
+
+proc split_sinks {pins diameter fanout} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [inst_center [$pin getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width <= $diameter && $height <= $diameter && [llength $pins] <= $fanout} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [inst_center [$a getInst]] $axis] - [lindex [inst_center [$b getInst]] $axis]}
+  }} $axis] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $diameter $fanout] \
+    [split_sinks [lrange $sorted $half end] $diameter $fanout]]
+}
+
+proc group_center {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [inst_center [$pin getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+set block [ord::get_db_block]
+set split_gates 0
+set gate_copies 0
+foreach net $::core_clk_tap_nets {
+  foreach iterm [net_loads $net] {
+    set gate [$iterm getInst]
+    if {![string match "*lclkp*" [[$gate getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set pins [net_loads $gated_net]
+    if {[llength $pins] == 0 || [llength [lsearch -all -inline -not [lmap pin $pins {[[$pin getInst] getMaster] isSequential}] 1]] > 0} {
+      continue
+    }
+    set groups [split_sinks $pins $gate_diameter $gate_fanout]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    move_cell $gate {*}[group_center [lindex $groups 0]]
+    set part 1
+    foreach group [lrange $groups 1 end] {
+      set copy [new_cell [[$gate getMaster] getName] "[$gate getName]_part$part" {*}[group_center $group]]
+      move_cell $copy {*}[group_center $group]
+      foreach input [$gate getITerms] {
+        if {[$input isInputSignal] && [$input getSigType] in {SIGNAL CLOCK} && [$input getNet] ne "NULL"} {
+          [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        }
+      }
+      set copy_net [new_net "[$gated_net getName]_part$part"]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $copy_net
+      }
+      incr part
+      incr gate_copies
+    }
+    incr split_gates
+  }
+}
+puts "clock gates: $split_gates split, $gate_copies copies added"
+
 global_connect
 detailed_placement
 foreach inst [concat $::core_clk_trunk_cells $rx_fence_cells] {
