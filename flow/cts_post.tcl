@@ -27,15 +27,102 @@ foreach name {tx_launch_clk tx_launch_clk_n} {
 }
 
 # SRAM CLOCK PINS
-# The tree builder brings the SRAMs' clock pins in up to 0.3 ns away from the
-# registers' median, early on some layouts and late behind chains of single
-# buffers on others, and those pins then set the skew or the insertion delay.
-# A late pin moves up its chain of buffers to the net whose arrival is
-# nearest the median; an early pin gets one delay buffer in front of it.
+# The pins were kept off the tree builder and are hung on the register tree
+# here, each aimed at the registers' median arrival.
 source [file join [file dirname [info script]] cts_common.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
+set register_latencies {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  lappend register_latencies [get_property $pin arrival_max_rise]
+}
+set register_latencies [lsort -real $register_latencies]
+set median [lindex $register_latencies [expr {[llength $register_latencies] / 2}]]
+
+proc driver_arrival {net} {
+  set driver [net_driver $net]
+  return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+}
+
+proc sram_pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# Each pin gets a clkbuf_8 of its own, placed at the driver of a register tree
+# net and wired out to the pin, which lies across its macro from the logic. The
+# net is the one whose arrival, with about 0.25 ns for the buffer and 0.2 ns a
+# mm for its wire, comes nearest the median. A pin that then trails by more
+# than 0.1 ns takes its buffer one level up the tree.
+proc hang_estimate {arrival distance} {
+  return [expr {$arrival + 0.25 + 0.2 * [um $distance] / 1000.0}]
+}
+
+if {[info exists ::sram_clock_pins]} {
+  set tree_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match "clkbuf_*_core_clk_tap" [$inst getName]]} {
+      set out [output_iterm $inst]
+      if {$out ne "" && [$out getNet] ne "NULL"} {
+        lappend tree_nets [list [$out getNet] [driver_arrival [$out getNet]] [inst_center $inst]]
+      }
+    }
+  }
+  set hung {}
+  foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [iterm_center $iterm] x y
+    set best ""
+    set best_score 1e9
+    foreach tree_net $tree_nets {
+      lassign $tree_net net arrival center
+      set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
+      set score [expr {abs([hang_estimate $arrival $distance] - $median) + 0.1 * [um $distance] / 1000.0}]
+      if {$score < $best_score} {
+        set best [list $net $center]
+        set best_score $score
+      }
+    }
+    if {$best eq ""} {
+      error "no register tree net for SRAM clock pin $inst_name/$pin_name"
+    }
+    lassign $best net center
+    regsub -all {[^A-Za-z0-9_]+} "$inst_name/$pin_name" _ base
+    set buffer [new_cell sky130_fd_sc_hd__clkbuf_8 ${base}_buf {*}$center]
+    move_cell $buffer {*}$center
+    set pin_net [new_net ${base}_clock]
+    [input_iterm $buffer] connect $net
+    [output_iterm $buffer] connect $pin_net
+    $iterm connect $pin_net
+    $buffer setDoNotTouch 1
+    lappend hung [list $iterm $buffer]
+    puts "SRAM clock pin $inst_name/$pin_name hung on [$net getName]"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach entry $hung {
+    lassign $entry iterm buffer
+    set arrival [sram_pin_arrival $iterm]
+    if {$arrival > $median + 0.1} {
+      set driver [net_driver [[input_iterm $buffer] getNet]]
+      set upper [input_iterm [$driver getInst]]
+      if {[string match "clkbuf_*_core_clk_tap" [[$driver getInst] getName]] && $upper ne "" && [$upper getNet] ne "NULL"} {
+        $buffer setDoNotTouch 0
+        [input_iterm $buffer] disconnect
+        [input_iterm $buffer] connect [$upper getNet]
+        $buffer setDoNotTouch 1
+        puts [format "SRAM clock pin %s trailed the registers by %.3f ns: buffer fed one level up" \
+          "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [expr {$arrival - $median}]]
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# A late pin moves up its chain of buffers to the net whose arrival is nearest
+# the median; an early pin gets one delay buffer in front of it. A pin on its
+# own buffer stops at that buffer.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -46,21 +133,6 @@ foreach inst [$block getInsts] {
       }
     }
   }
-}
-set register_latencies {}
-foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-  lappend register_latencies [get_property $pin arrival_max_rise]
-}
-set register_latencies [lsort -real $register_latencies]
-set median [lindex $register_latencies [expr {[llength $register_latencies] / 2}]]
-
-proc sram_pin_arrival {iterm} {
-  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
-
-proc driver_arrival {net} {
-  set driver [net_driver $net]
-  return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
 }
 
 proc remove_idle_buffers {net} {
