@@ -191,3 +191,13 @@ slack is an estimate.
      - 0 markers, 0 router violations
      - 605,214 um2
      - 12-release-1.0.1
+   * - core_clk tree margins
+     - 6974de9
+     - final DEF, views, sign-off slack, electrical and clocks
+     - +0.063 ns (request lanes, ss); core_clk insertion 3.161 ns, skew 0.560 ns
+     - 0
+     - +0.071 ns (request lanes, ss); +0.125 ns at ff
+     - not read
+     - not run
+     - not read
+     - 13-core-clock-tree
