@@ -914,12 +914,20 @@ Clocking and the forwarded clock
 ================================
 
 ``core_clk`` enters on the south edge at the x position of the logic's
-centroid. A designed trunk takes it to the banks' centroid and the tree
-builder builds the rest, with the SRAM clock pins on the register tree. Its
-leaf clusters may span 200 um, which keeps the tree a level shallower than
-the builder's default (*Sign-off of the request launch*). The
-targets at the slow corner with OCV are 0.6 ns skew and 3.5 ns insertion over
-every ``core_clk`` sink. Clock gates (``rrs_clock_gate``, test enable on
+centroid. A designed trunk takes it north to ``core_clk_tap_buf`` at the
+centroid of the clock sinks, where the tree builder roots its tree, and the
+builder builds the rest from the net ``core_clk_tap``. Its leaf clusters may
+span 200 um, which keeps the tree a level shallower than the builder's
+default (*Sign-off of the request launch*). A clock gate whose registers
+spread wider than one cluster is copied, one copy at each group of its
+registers, so that no gated branch needs a third level. The SRAM clock pins
+are kept off the builder and hung on the register tree after it, each
+through a ``clkbuf_16`` of its own (with a repeater every 1,000 um) fed from
+the net whose arrival brings the pin nearest the registers' median. Their
+``clk1`` pins lie across the macros from the logic, up to 1.6 mm from it,
+and taking them to the builder made its tree two levels deeper (*core_clk
+tree margins*). The targets at the slow corner with OCV are 0.6 ns skew and
+3.5 ns insertion over every ``core_clk`` sink. Clock gates (``rrs_clock_gate``, test enable on
 ``scan_en``) cover the configuration registers, the counters, the bank link
 registers, the held times, the capture registers and the FIFO entries.
 
