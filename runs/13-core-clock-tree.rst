@@ -261,6 +261,17 @@ release 1.0.1), although no step for rx_fclk was changed. The mean arrival of
 its registers rose from 1.773 to 2.388 ns while the fenced capture flops stayed
 near 1.9 ns, so the rx_fclk port check passes by 2 ps.
 
+Check seen to fail
+------------------
+
+The path report was run on a copy of the candidate's database in which the
+latest sink's clock pin was moved behind an ``and2_1`` whose other input is
+left floating. The check stopped with exit 2 and wrote no verdict:
+
+.. code-block:: text
+
+   ERROR: clock path of g_bank\[3\].u_bank.occupancy\[53\]$_DFF_PP0_/CLK does not reach the core_clk port
+
 Open
 ----
 
