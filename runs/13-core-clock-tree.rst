@@ -236,12 +236,12 @@ Before and after
      - sign-off, ``--only slack,electrical,clocks``
    * - clock power
      - 12.59 mW
-     - not measured
-     -
+     - 13.30 mW (+5.6 %)
+     - sign-off, ``--only power``
    * - total power
      - 85.20 mW
-     - not measured
-     -
+     - 85.82 mW (+0.7 %)
+     - sign-off, ``--only power``
 
 The sign-off's slack, electrical and clocks groups passed on the candidate
 (45, 19 and 22 items). Its own figures put the core_clk latency at 2.841 ns
@@ -284,8 +284,11 @@ Open
   insertion of 3.161 ns is 0.34 ns inside the specification's 3.5 ns. The remaining spread is routing's
   scatter of whole subtrees and the early ``clk1`` pins; neither was taken
   on further.
-- Clock and total power were not measured on the new layout; the sign-off's
-  power check was not run.
+- Clock power rose by 0.71 mW (5.6 %), more than the 2 % that this change
+  may add. The 14 SRAM clock branches, each a ``clkbuf_16`` driving up to
+  1 mm of wire, and the 28 gate copies account for most of it; smaller
+  buffers on the shorter SRAM branches were not tried. Total power rose by
+  0.7 %.
 - The sign-off's equivalence check was not run on a netlist with copied
   clock gates.
 - The clock-tree check counts the sinks that it reaches from the port, so a
