@@ -285,10 +285,10 @@ Open
   scatter of whole subtrees and the early ``clk1`` pins; neither was taken
   on further.
 - Clock power rose by 0.71 mW (5.6 %), more than the 2 % that this change
-  may add. The 14 SRAM clock branches, each a ``clkbuf_16`` driving up to
-  1 mm of wire, and the 28 gate copies account for most of it; smaller
-  buffers on the shorter SRAM branches were not tried. Total power rose by
-  0.7 %.
+  may add. It was not broken down by branch. The cells that this change adds
+  to the clock network are the 14 SRAM branches, each a ``clkbuf_16`` driving
+  up to 1 mm of wire, and the 28 gate copies; smaller buffers on the shorter
+  SRAM branches were not tried. Total power rose by 0.7 %.
 - The sign-off's equivalence check was not run on a netlist with copied
   clock gates.
 - The clock-tree check counts the sinks that it reaches from the port, so a
