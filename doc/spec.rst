@@ -881,7 +881,9 @@ A reset of one domain alone
      - effect
    * - ``core_rst_n``
      - ``acc_ready`` low and ``throttle`` high from the assertion until the
-       core is released. Request lanes, ``tx_frame`` and ``tx_fclk`` low.
+       core is released. Request lanes and ``tx_frame`` low. ``tx_fclk``
+       ends a high phase under way and stays low until the release (see
+       `Request launch`_).
        Every model, queue, counter and setting returns to its default, and
        the slot and issue counters to 0. The history SRAMs keep their
        contents, which are overwritten from entry 0 by the next issues. The
@@ -927,7 +929,9 @@ the net whose arrival brings the pin nearest the registers' median. Their
 ``clk1`` pins lie across the macros from the logic, up to 1.6 mm from it,
 and taking them to the builder made its tree two levels deeper (*core_clk
 tree margins*). The targets at the slow corner with OCV are 0.6 ns skew and
-3.5 ns insertion over every ``core_clk`` sink. Clock gates (``rrs_clock_gate``, test enable on
+3.5 ns insertion over every ``core_clk`` sink. The launch leaf of the request
+port is kept off the builder too, on a branch of its own from the tap buffer
+(see `Request launch`_). Clock gates (``rrs_clock_gate``, test enable on
 ``scan_en``) cover the configuration registers, the counters, the bank link
 registers, the held times, the capture registers and the FIFO entries.
 
@@ -943,38 +947,142 @@ after that edge. Both the lanes and that edge start at the rising edge of
 clock point takes another 0.1 ns. The launch therefore has about 0.1 ns for
 the spread of its own edges at the slow corner.
 
+The falling edge of ``tx_fclk`` is not the one that the transceiver uses.
+``tx_fclk`` rises on the falling edge of ``core_clk``, so any difference
+between the delays that the two edges of ``core_clk`` take from the block's
+pin to the ``tx_fclk`` pin moves the rising edge against the lanes one for
+one. We call this difference the duty distortion. The sign-off does not see
+it, and the launch is built to keep it near zero at every corner.
+
+Launch cells
+~~~~~~~~~~~~
+
 Every lane and ``tx_frame`` leaves its rising-edge flop through a
-``clkbuf_2`` port buffer. ``tx_fclk`` is ``core_clk`` inverted by a
-``nor2b_1`` gate whose clock input hangs on the same leaf buffer as the lane
-flops, and then passes a delay stage (``clkdlybuf4s18_2`` and
-``dlygate4sd1_1``) and the same port buffer cell. The stage stands in for
-the flops' clock-to-Q, so that each edge of ``tx_fclk`` takes one fixed path.
-The gate's size centres the window at the slow corner, where the lanes keep
-equal setup and hold slack. Of the sizes and stages tried on the release 1.0
-layout, the smallest gate came closest (setup +0.063 and hold +0.071 ns at
-ss, against +0.036 and +0.098 ns with ``nor2b_4``), and it keeps the hold
-slack at ff near 0.25 ns (*Centring the request-lane window*). An earlier launch made ``tx_fclk`` from a rising-edge and a
-falling-edge toggle flop into an XOR. The two arcs of the XOR that make the
-falling edge differ by 0.14 ns at the slow corner, more than the whole
-budget, so that launch could not meet the window (*Sign-off of the request
-launch*). The gate's other input is the core reset synchronizer's own output, in
-shift as well as in functional mode, which holds ``tx_fclk`` low in reset.
-The release leaves the synchronizer just after a rising edge of
-``core_clk`` and must reach the gate while ``core_clk`` is high there, so that
-the clock input still holds the gate's output low. The first edge after a
-reset is then a rising one at the next falling edge of ``core_clk``. Two data
-checks in the constraints of both modes time the release against the falling
-edge (setup) and the rising edge (hold) of ``core_clk`` at the gate, and the
-timed reset simulation of the routed netlist checks that the first pulse is a
-full high phase.
+``clkbuf_2`` port buffer. ``tx_fclk`` passes these cells, all on the leaf
+buffer of the lane flops (``tx_launch_leaf``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - instance
+     - cell
+     - purpose
+   * - ``fclk_invert``
+     - ``clkinv_2``
+     - inverts ``core_clk``
+   * - ``fclk_gate``
+     - ``dlclkp_2``
+     - integrated clock gate, enable from the core reset synchronizer
+   * - ``fclk_delay``
+     - ``clkdlybuf4s18_1``
+     - stands in for the lane flops' clock-to-Q
+   * - ``fclk_stage``
+     - ``clkbuf_1``
+     - completes the delay
+   * - ``fclk_port``
+     - ``clkbuf_2``
+     - port buffer, the same cell as each lane's
+
+Each of these is a clock cell whose rise and fall delays lie within a few ps
+of each other at the load it drives, so both edges of ``tx_fclk`` take the
+same delay from the leaf. The port buffer is the lanes' own cell, so a load
+on the chip's side slows a lane and ``tx_fclk`` alike. The delay common to
+both edges (``fclk_delay``, ``fclk_stage`` and the size of the gate) sets
+where the lanes sit against ``tx_fclk``.
+
+Release 1.0.1 made ``tx_fclk`` with a ``nor2b_1`` gate, a
+``clkdlybuf4s18_2`` and a ``dlygate4sd1_1`` trim, on a leaf that hung on the
+builder's tree. The builder's cells up to the leaf and the NOR's series PMOS
+slowed the falling ``core_clk`` edge, and the trim took back only part of
+it. The block's distortion was +0.105, +0.103 and +0.104 ns at ss, tt and
+ff, so the lanes sat -0.383 to -0.109 ns from the centre of the window at
+ss, and the chip's ``core_clk`` could be high for at most 17 ps more than
+half a period. The builder's share alone had moved from -0.197 to
++0.118 ns between releases 1.0 and 1.0.1 (*Duty cycle of the forwarded
+clock*). An earlier launch made ``tx_fclk`` from a rising-edge and
+a falling-edge toggle flop into an XOR, whose two arcs for the falling edge
+differ by 0.14 ns at the slow corner, more than the whole budget (*Sign-off
+of the request launch*).
+
+The gate and the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate's clock input takes ``core_clk`` inverted, and its enable is the
+core reset synchronizer's own output, in shift as well as in functional
+mode. The gate's latch is transparent while ``core_clk`` is high, when the
+gate's output is low. It follows that:
+
+- ``tx_fclk`` is held low in reset,
+- the first edge after a release is a rising one, at the falling edge of
+  ``core_clk`` that follows the edge at which the synchronizer releases the
+  core, and its high phase is whole,
+- a reset assertion that reaches the gate while ``core_clk`` is low lets the
+  high phase under way run to its end at the next rising edge, after which
+  ``tx_fclk`` stays low.
+
+The enable is timed by the cell's own setup and hold checks against the
+falling edge of ``core_clk`` at the gate, in both modes, and needs no
+exception. A release that missed the setup check would delay the first pulse
+by one cycle, not cut it (design review, M5). An assertion is asynchronous
+and can reach the gate at any phase. One that meets the latch's setup and
+hold window can leave the latch metastable and cut the last high phase
+short (design review, M6). The generated clock ``tx_fclk`` is sourced at the
+inverter's input on the leaf net, so that the timer takes its edges through
+the gate's clock input and not through the reset synchronizer.
+
+Launch branch
+~~~~~~~~~~~~~
+
+The launch leaf is kept off the tree builder. It hangs on a branch of fixed
+cells that is built with the tx cluster and joined to the output of
+``core_clk_tap_buf`` once the builder's tree stands:
+
+- ``tx_branch_head``, a ``clkbuf_16`` beside the tap buffer,
+- the wire to the notch corner, on the trunk's wide rule,
+- ``tx_branch_delay_0``, a ``clkdlybuf4s50_2``,
+- ``tx_branch_trim_0`` and ``tx_branch_trim_1``, a ``buf_8`` each,
+- ``tx_launch_leaf``, a ``clkbuf_8`` driving the 13 lane flops and
+  ``fclk_invert``.
+
+The branch is the same on every build, where the former leaf hung on the
+builder's tree and took a different path each time. The trunk and the
+branch's own long wire slow the rising ``core_clk`` edge more than the
+falling one. The two ``buf_8``, whose falling edge is the slower one by about
+as much at each corner, take that back. This balance rests on the trunk and
+the branch wire as laid out, so it is measured on every build rather than
+assumed (design review, M2). The delay cell brings the launch flops to about
+the mean insertion of the other port registers, to which the sign-off's port
+skew check holds them (design review, M4). The branch joins at the tap
+buffer's output and not the trunk wire, so that the trunk stays common to
+every ``core_clk`` sink and the clock tree check keeps its common-path credit
+(design review, M1).
+
+Lane placement
+~~~~~~~~~~~~~~
+
+With the distortion near zero the lanes sit against the rising edge of
+``tx_fclk`` where the sign-off puts them against its falling edge. The
+sign-off's band of 0.35 ns before to 0.05 ns after the falling edge is
+centred 0.15 ns early because the setup uncertainty exceeds the hold
+uncertainty by 0.3 ns. We therefore placed the lanes, by the delay common to
+both edges of ``tx_fclk``, as late as the sign-off's setup slack allows with
+a margin of at least 0.02 ns at every corner, which brings them nearest the
+centre of the pin window.
 
 The launch cells are written in ``rrs_tx_launch``. The layout places them in
 one cluster at the request pins, one row per pin, and gives the lane flops
-and the gate a leaf buffer of their own, so that the timer credits the whole
-tree above it to both sides. The generated clock ``tx_fclk`` is sourced at
-the gate's clock input, so that the timer takes its edges through the gate
-and not through the reset synchronizer. The per-lane report at the slow and
-fast corners measures each lane against the rising edge of ``tx_fclk``.
+and the inverter the leaf buffer of their own, so that the timer credits the
+whole path above it to both sides. ``make check-lanes`` measures each lane
+against the rising edge of ``tx_fclk`` at the slow, typical and fast
+corners and fails a lane more than 0.30 ns from half a period before it
+rises, which keeps 0.1 ns of the window for the high phase of the chip's
+``core_clk``. It also prints the duty distortion cell by cell, which
+``make tx-duty`` gives alone. ``make sim-release``, a timed simulation of
+the routed netlist at the slow and fast corners, checks that the first high
+phases of ``tx_fclk`` after each release lie within 0.05 ns of half a
+period, and that the last one before each assertion is as wide as the
+steady one.
 
 Busy-return capture
 -------------------
