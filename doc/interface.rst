@@ -183,10 +183,16 @@ Port timing
      - at the pins, within ±0.4 ns of half a period before ``tx_fclk`` rises
 
 The lanes switch on the rising edge of ``core_clk`` and ``tx_fclk`` rises on
-its falling edge, so the request window holds only while the high phase of
-``core_clk`` at its pin is at most 0.017 ns longer and at most 0.50 ns
-shorter than half a period. The integration notes derive these figures from
-the lane report.
+its falling edge. A high phase of ``core_clk`` at the block's pin that is
+longer than half a period therefore moves every lane earlier against the
+rising edge of ``tx_fclk`` by the same amount, and a shorter one moves them
+later. The request window holds while the high phase is at most
+{{BUDGET_LONGER}} longer and at most {{BUDGET_SHORTER}} shorter than half a
+period (lane report of the release run of {{RELEASE_COMMIT}}). The lane
+report fails a lane more than 0.30 ns from half a period before ``tx_fclk``
+rises at any of the slow, typical and fast corners, so each bound is at
+least 0.1 ns. The integration notes derive both bounds and the load mismatch
+that the chip may add between a lane and ``tx_fclk``.
 
 Accept port
 ===========
@@ -256,16 +262,33 @@ Outside frames ``tx_frame`` and ``tx_data`` are 0. Frames of accepts issued
 four cycles apart follow each other without a gap. The lanes are launched on
 the rising edge of ``core_clk``. ``tx_fclk`` is ``core_clk`` inverted, so the
 receiver samples each lane on the rising edge of ``tx_fclk`` in the middle of
-its bit. During a core reset ``tx_fclk``, ``tx_frame`` and ``tx_data`` are
-held low, and ``tx_fclk`` has its normal polarity from the first falling edge
-of ``core_clk`` after the release. ``tx_fclk`` stops as soon as the reset
-reaches its gate, so a reset that falls while ``core_clk`` is low cuts the
-last high phase of ``tx_fclk`` short. A receiver takes a core reset as the
-end of the request stream. In scan shift ``tx_fclk`` runs at the shift clock
-and the lanes carry chain data, so the transceiver must ignore the request
-port while ``scan_en`` is high. The gate of ``tx_fclk`` takes the
-synchronized core reset in shift too, so ``tx_fclk`` starts after a core
-reset in the same way in both modes.
+its bit.
+
+During a core reset ``tx_frame`` and ``tx_data`` are held low, and so is
+``tx_fclk``. The clock gate of ``tx_fclk`` takes the synchronized
+core reset only while ``core_clk`` is high, so ``tx_fclk`` starts and stops
+with whole high phases:
+
+- At an assertion, a high phase of ``tx_fclk`` that has begun runs to its
+  end, and ``tx_fclk`` is low from the first rising edge of ``core_clk``
+  after the reset has reached the gate. The last high phase can begin after
+  the pin falls. The lanes are cleared asynchronously, so the bits sampled
+  at that last rising edge of ``tx_fclk`` are not defined (*Florissant-RRS
+  design review*, M7).
+- After the release, the first edge of ``tx_fclk`` is a rising one, at the
+  falling edge of ``core_clk`` between the edge at which the core is
+  released and the edge at which ``acc_ready`` rises. Its high phase is
+  whole.
+
+An assertion that reaches the gate within the setup and hold window of its
+latch, just before a falling edge of ``core_clk``, can leave the latch
+metastable, and the last high phase can then be cut short (*Florissant-RRS
+design review*, M6). A receiver takes a core reset as the end of the request
+stream. In scan shift ``tx_fclk`` runs at the shift clock and the lanes carry
+chain data, so the transceiver must ignore the request port while
+``scan_en`` is high. The gate of ``tx_fclk`` takes the synchronized core
+reset in shift too, so ``tx_fclk`` starts and stops around a core reset in
+the same way in both modes.
 
 Busy-return frames
 ==================
@@ -545,8 +568,11 @@ simulation of the routed netlist).
    * - reset
      - what the ports show
    * - ``core_rst_n``
-     - ``acc_ready`` low, ``throttle`` high, ``tx_data``, ``tx_frame`` and
-       ``tx_fclk`` low, from the falling edge of the pin. ``acc_ready`` rises
+     - ``acc_ready`` low, ``throttle`` high, ``tx_data`` and ``tx_frame``
+       low, from the falling edge of the pin. ``tx_fclk`` ends a high phase
+       under way and then stays low until the falling edge of ``core_clk``
+       before the edge at which ``acc_ready`` rises (`Request frames`_).
+       ``acc_ready`` rises
        and ``throttle`` falls at the third rising edge of ``core_clk`` after
        the pin rises, or the fourth. Every register returns to its reset
        value. The error counts themselves survive, and their registers read
