@@ -7,22 +7,26 @@ block with an L-shaped outline. The link transceiver sits in the notch at its
 northeast corner, with the busy-return lanes on the notch's north-facing edge
 and the request lanes on its east-facing edge.
 
-Every figure in these notes comes from the routed database and the hand-off
-views of release 1.0.1, as built by the recorded sign-off run of commit
-1bcd474 and rebuilt unchanged by the release run (run record *Release
-1.0.1*), unless it names another run. We measured them with the project's
-own scripts, the ones behind ``make check-lanes``, ``make port-clocks``,
-``make pin-table`` and ``make check-handoff``, so the same targets give the
-figures of a later database. The hand-off views are extracted as the
-sign-off extracts, and their slacks equal the sign-off's (see `Hand-off
-views`_). The sign-off verdict is stated in the README.
+The figures of the ``core_clk`` tree, the ``rx_fclk`` spread, the request
+port and the power come from the release run of release 1.1, commit
+{{RELEASE_COMMIT}} (``make signoff SIGNOFF_FLAGS=--release``). The others
+come from the routed database and the hand-off views of release 1.0.1, as
+built by the recorded sign-off run of commit 1bcd474 and rebuilt unchanged
+by its release run (run record *Release 1.0.1*), and say so. They were not
+read again from the database of release 1.1 for these notes. We measured all
+of them with the project's own scripts, the ones behind
+``make check-lanes``, ``make port-clocks``, ``make pin-table`` and
+``make check-handoff``, so the same targets give the figures of a later
+database. The hand-off views are extracted as the sign-off extracts, and
+their slacks equal the sign-off's (see `Hand-off views`_). The sign-off
+verdict is stated in the README.
 
 Outline and pins
 ================
 
-The die is a box of 2,349.22 x 2,186.88 um less the notch, a box of
-939.78 x 766.54 um at the northeast corner (40.0 % of the width and 35.1 % of
-the height). The L, counterclockwise from the origin, in um:
+On release 1.0.1 the die is a box of 2,349.22 x 2,186.88 um less the
+notch, a box of 939.78 x 766.54 um at the northeast corner (40.0 % of the
+width and 35.1 % of the height). The L, counterclockwise from the origin, in um:
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +137,11 @@ measured by the sign-off, and we did not measure it. The baseline sign-off
 of commit 989612a read 0.037 %, an estimate since it counts 3 mW for each
 SRAM.
 
+The sign-off's power check in the release run read {{POWER}} for the
+block, {{CLOCK_POWER}} of it in the clock network, against 85.20 and
+12.59 mW on release 1.0.1. These are estimates, because the SRAM views are
+typical only.
+
 Clocks
 ======
 
@@ -172,7 +181,8 @@ The chip's tree must balance its own ``core_clk`` sinks against the block's
 insertion delay. ``make port-clocks`` measures it from the clock pin to every
 sink, SRAM clock pins included, with 5 % OCV. Early is the earliest arrival
 under early derates, late the latest under late derates, and mean the mean of
-the late arrivals.
+the late arrivals. The table gives release 1.0.1. Its ``core_clk`` row
+predates the tree of release 1.1 and does not hold for it.
 
 .. list-table::
    :header-rows: 1
@@ -202,54 +212,77 @@ the late arrivals.
      - 0.318 to 0.359 ns
      - 0.356 ns
 
-Over the same ``core_clk`` sinks, ``make check-clock-tree`` in that run read
-a skew of 0.586 ns at the slow corner, with 0.118 ns of common path credited,
-against the specification's 0.6 ns, and an insertion of 3.500 ns against its
-3.5 ns. Both are met with almost no margin.
+Release 1.1 rebuilt the ``core_clk`` tree. The tap now sits at the centroid
+of the clock sinks, a clock gate whose registers spread wider than a leaf
+cluster is copied at each group of its registers, and each SRAM clock pin
+hangs on the register tree through a ``clkbuf_16`` branch of its own
+(*Florissant-RRS specification*, Clocking and the forwarded clock). Over
+every ``core_clk`` sink, SRAM clock pins and request launch flops included,
+``make check-clock-tree`` read an insertion of {{INSERTION}} against the
+specification's 3.5 ns and a skew of {{SKEW}} against its 0.6 ns, at the
+slow corner with OCV, in the release run.
 
-The 26 ``rx_fclk`` capture flops take 1.796 to 2.204 ns at the slow corner
-and 0.607 to 0.795 ns at the fast one (*Lane report*). ``rx_fclk`` is
-balanced against its own lanes inside the block, not against the chip's
-tree, so the chip routes it from the transceiver like a lane.
+On release 1.0.1 the 26 ``rx_fclk`` capture flops take 1.796 to 2.204 ns at
+the slow corner and 0.607 to 0.795 ns at the fast one (*Lane report*).
+``rx_fclk`` is balanced against its own lanes inside the block, not against
+the chip's tree, so the chip routes it from the transceiver like a lane.
 
 Request launch
 --------------
 
 Every request lane and ``tx_frame`` leaves a rising-edge ``core_clk`` flop
-through a ``clkbuf_2`` port buffer. ``tx_fclk`` is ``core_clk`` inverted by a
-``nor2b_1`` gate whose clock input hangs on the same leaf buffer as the lane
-flops. It then passes a delay stage (``clkdlybuf4s18_2`` and
-``dlygate4sd1_1``), which stands in for the flops' clock-to-Q, and a
-``clkbuf_2`` port buffer of the same cell as the lanes. Each edge of
-``tx_fclk`` therefore takes one fixed path, and everything above the leaf
-buffer is common to the lanes and their clock. The cells sit in one cluster
-at the request pins, one row per pin (*Florissant-RRS specification*,
-Request launch).
+through a ``clkbuf_2`` port buffer. ``tx_fclk`` leaves the same leaf buffer
+(``tx_launch_leaf``) through an inverter (``clkinv_2``), an integrated clock
+gate (``dlclkp_2``), a delay stage (``clkdlybuf4s18_1`` and ``clkbuf_1``),
+which stands in for the flops' clock-to-Q, and a ``clkbuf_2`` port buffer of
+the same cell as the lanes. Each cell on that path has rise and fall delays
+within a few ps of each other, so ``tx_fclk`` keeps the duty cycle that
+``core_clk`` has at the leaf. The cells sit in one cluster at the request
+pins, one row per pin (*Florissant-RRS specification*, Request launch).
 
-The gate's other input is the core reset synchronizer's output, in both
-modes, so ``tx_fclk`` is held low in reset. Its first edge after the release
-is a rising one, at the next falling edge of ``core_clk``. The constraints of
-both modes time the release at the gate, and the timed reset simulation
-shows full first pulses at the slow and fast corners.
+The leaf hangs on a branch of fixed cells from the output of
+``core_clk_tap_buf``: a ``clkbuf_16`` beside the tap, the wire to the notch
+corner, a ``clkdlybuf4s50_2`` and two ``buf_8``. The trunk and the branch
+wire give the rising ``core_clk`` edge more delay than the falling one, and
+the two ``buf_8`` take that back. The branch is the same on every build, and
+the whole path from the ``core_clk`` pin to the leaf is common to the lanes
+and ``tx_fclk``.
 
-From the falling edge of ``core_clk`` at its pin, ``tx_fclk`` rises at its own
-pin after the following delays, early to late (*Lane report*):
+The gate's enable is the core reset synchronizer's output, in both modes.
+Its latch takes the enable only while ``core_clk`` is high, so ``tx_fclk``
+is low in reset, starts with a whole high phase after the release and ends
+the high phase under way at an assertion (*Florissant-RRS interface*,
+Request frames). The cell's own setup and hold checks time the enable in
+both modes.
+
+The duty distortion is the delay from the falling edge of ``core_clk`` at
+its pin to the rising edge of ``tx_fclk`` at its pin, less the delay from
+the rising edge to the falling edge. A positive figure shortens the high
+phase of ``tx_fclk`` against that of ``core_clk``. ``make tx-duty`` and the
+lane report give it cell by cell from late arrivals. ``make sim-release``
+runs the routed netlist without derates through 33 releases and assertions
+of the core reset and reads the steady high phase of ``tx_fclk`` against
+half a period, 6.2375 ns. In the release run:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``tx_fclk`` rises after the falling ``core_clk`` edge
-     - common path credited to lanes and ``tx_fclk``
+     - duty distortion
+     - steady high phase of ``tx_fclk``, timed simulation
    * - slow
-     - 4.198 to 4.641 ns
-     - 0.322 ns
+     - {{DUTY_SS}}
+     - {{SIM_SS}}
    * - typical
-     - 2.330 to 2.575 ns
-     - 0.178 ns
+     - {{DUTY_TT}}
+     - not simulated
    * - fast
-     - 1.566 to 1.731 ns
-     - 0.118 ns
+     - {{DUTY_FF}}
+     - {{SIM_FF}}
+
+Release 1.0.1, with its former gate and a leaf on the tree builder's own
+branch, read +0.105, +0.103 and +0.104 ns (*Duty cycle of the forwarded
+clock*).
 
 Resets
 ======
@@ -277,9 +310,11 @@ A reset of one domain alone shows the following at the ports
    * - reset
      - effect
    * - ``core_rst_n``
-     - ``acc_ready`` low, ``throttle`` high, and ``tx_data``, ``tx_frame``
-       and ``tx_fclk`` low from the falling edge of the pin. ``acc_ready``
-       rises and ``throttle`` falls at the third or fourth rising edge of
+     - ``acc_ready`` low, ``throttle`` high, and ``tx_data`` and
+       ``tx_frame`` low from the falling edge of the pin. ``tx_fclk`` ends
+       the high phase under way and stays low until the falling edge of
+       ``core_clk`` before ``acc_ready`` rises. ``acc_ready`` rises and
+       ``throttle`` falls at the third or fourth rising edge of
        ``core_clk`` after the pin rises. Every register returns to its reset
        value, and no link is enabled afterwards. The history entries keep
        their contents, and the error counts survive, reading 0 until the
@@ -372,73 +407,73 @@ pin-to-flop data delay with the ``rx_fclk`` insertion to the same flop:
      - limit
      - slow
      - fast
-   * - data delay less clock insertion, 26 capture flops
+   * - data delay less clock insertion, 26 capture flops, release 1.0.1
      - within 0.3 ns
      - -0.057 to +0.208 ns
      - -0.051 to +0.144 ns
-   * - ``rx_fclk`` spread over the 26 capture flops
+   * - ``rx_fclk`` spread over the 26 capture flops, release run of 1.1
      - 0.3 ns
-     - 0.239 ns
-     - 0.132 ns
+     - {{RX_SPREAD_SS}}
+     - {{RX_SPREAD_FF}}
 
 Request lanes
 -------------
 
 ``tx_fclk`` is a generated clock on its own output port, ``core_clk``
-inverted, sourced at the launch gate's clock input. The request lanes have an
-output delay of -0.4 ns (late) and 0.4 ns (early) against the falling edge of
-``tx_fclk``, and a multicycle of 0 for setup and -1 for hold, so that both
-checks fall on the edge that the lanes leave with. This states the
-specification's window at the pins: every lane switches within 0.4 ns of half
-a period before ``tx_fclk`` rises. The testbench asserts that the lanes change
-only at falling edges of ``tx_fclk``.
+inverted, sourced at the input of the launch inverter on the lanes' leaf
+net. The request lanes have an output delay of -0.4 ns (late) and 0.4 ns
+(early) against the falling edge of ``tx_fclk``, and a multicycle of 0 for
+setup and -1 for hold, so that both checks fall on the edge that the lanes
+leave with. This states the specification's window at the pins for a
+``tx_fclk`` whose high phase is exactly half a period: every lane switches
+within 0.4 ns of half a period before ``tx_fclk`` rises. The testbench
+asserts that the lanes change only at falling edges of ``tx_fclk``.
 
 With the 0.35 ns setup and 0.05 ns hold uncertainty of every clock, a lane
 must switch between 0.35 ns before and 0.05 ns after the falling edge of
-``tx_fclk``. The lane report measures the offset itself, without uncertainty,
-and our timing measures the slack against the constrained window:
+``tx_fclk``. That band is centred 0.15 ns early because the setup
+uncertainty exceeds the hold uncertainty by 0.3 ns, so we placed the lanes
+against its late end, with at least 0.02 ns of setup slack at every corner,
+where they come nearest the centre of the pin window. The lane report
+measures each lane's offset from half a period before ``tx_fclk`` rises,
+without uncertainty, and fails one beyond 0.30 ns at any corner. The
+sign-off gives the slack against the constrained window. In the release
+run:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - offset from half a period before ``tx_fclk`` rises, limit ±0.4 ns
-     - least margin in the lane report
+     - offset from half a period before ``tx_fclk`` rises, limit ±0.30 ns
      - setup slack
      - hold slack
    * - slow
-     - -0.383 to -0.109 ns
-     - 0.017 ns (``tx_data[8]``, rising)
-     - +0.063 ns (``tx_data[11]``)
-     - +0.071 ns (``tx_data[8]``)
+     - {{LANES_SS}}
+     - {{SETUP_SS}}
+     - {{HOLD_SS}}
    * - typical
-     - -0.259 to -0.121 ns
-     - 0.141 ns, not judged
-     - +0.077 ns (``tx_data[11]``)
-     - +0.194 ns (``tx_data[8]``)
+     - {{LANES_TT}}
+     - {{SETUP_TT}}
+     - {{HOLD_TT}}
    * - fast
-     - -0.208 to -0.116 ns
-     - 0.192 ns (``tx_data[3]``, rising)
-     - +0.071 ns (``tx_data[11]``)
-     - +0.246 ns (``tx_frame``)
+     - {{LANES_FF}}
+     - {{SETUP_FF}}
+     - {{HOLD_FF}}
 
-The setup and hold slacks are the sign-off's, and the hand-off views give
-the same. The window against the falling edge of ``tx_fclk`` is centred at
-the slow corner, where setup and hold slack differ by 8 ps (*Centring the
-request-lane window*). The timer credits the 0.322 ns of clock path above the
-launch leaf that the lanes and ``tx_fclk`` share at the slow corner. A timer
-that gives no reconvergence credit between ``core_clk`` and the generated
-``tx_fclk`` reads the lanes about that much worse.
+The timer credits the clock path above the launch leaf, which the lanes and
+``tx_fclk`` share. A timer that gives no reconvergence credit between
+``core_clk`` and the generated ``tx_fclk`` reads the lanes that much worse.
 
-The offsets against the rising edge of ``tx_fclk`` all lie on the early
-side, because the falling edge of ``core_clk`` reaches the launch leaf
-0.118 ns more than half a period after its rising edge at the slow corner.
-A high phase of ``core_clk`` at the block's pin that is longer than half a
-period moves every lane earlier by the same amount, and a shorter one moves
-them later. The chip must therefore keep the high phase at the pin at most
-0.017 ns longer and at most 0.50 ns shorter than half a period, the least
-margins on either side at the slow and fast corners. The first bound is
-hardly one that a chip clock can keep, and it is listed under `Open items`_.
+The lane report takes ``core_clk`` at half its period high. A high phase of
+``core_clk`` at the block's pin that is longer than half a period moves
+every lane earlier against the rising edge of ``tx_fclk`` by the same
+amount, and a shorter one moves them later. The room between the earliest
+lane and -0.4 ns is therefore the most that the high phase may be longer,
+and the room between the latest lane and +0.4 ns the most that it may be
+shorter. Taken over the three corners, the chip must keep the high phase of
+``core_clk`` at the block's pin at most {{BUDGET_LONGER}} longer and at most
+{{BUDGET_SHORTER}} shorter than half a period. The lane limit of 0.30 ns
+keeps each of these at 0.1 ns or more on every build.
 
 Scan
 ====
@@ -483,7 +518,8 @@ the chip adds no skew between a lane and its clock at either end.
 
 The busy-return window of the specification must hold at the block's pins.
 Behind it the block keeps some slack, which the chip may spend on
-lane-to-clock mismatch without relying on it (``make port-clocks``):
+lane-to-clock mismatch without relying on it (``make port-clocks``,
+release 1.0.1):
 
 .. list-table::
    :header-rows: 1
@@ -498,19 +534,23 @@ lane-to-clock mismatch without relying on it (``make port-clocks``):
      - 0.977 ns
      - 1.518 ns
 
-The request lanes leave the chip's routing a small, even budget. Against the
-constrained window the slow corner keeps +0.063 ns of setup and +0.071 ns of
-hold slack, so a lane may arrive at the transceiver up to 63 ps later or
-71 ps earlier than ``tx_fclk``. The lanes and ``tx_fclk`` are timed with
-10 fF each, and the port buffer (``clkbuf_2``) slows by 5.2 ps per fF at the
-slow corner and 2.0 ps per fF at the fast corner (10 fF more on
-``tx_data[11]`` took 52 and 20 ps of its setup slack on the build of
-87b256f). In load, a lane may
-therefore carry up to 12 fF more than ``tx_fclk``, or ``tx_fclk``, which
-leaves through the same cell, up to 13 fF more than any lane, at the
-block's pins. Against the specification's
-±0.4 ns alone, without uncertainty, the least margin is 0.017 ns at the slow
-corner (lane report).
+The request lanes leave the chip's routing a small budget, set by the
+lanes' least setup and hold slack over the three corners (`Request
+lanes`_). A lane may arrive at the transceiver up to {{MISMATCH_LATE}} later
+than ``tx_fclk``, or up to {{MISMATCH_EARLY}} earlier. The load in
+parentheses is the same budget as extra load at the block's pin, on the lane
+for the first figure and on ``tx_fclk`` for the second. The lanes and
+``tx_fclk`` are timed with 10 fF each, and the port buffer (``clkbuf_2``)
+slows by 5.2 ps per fF at the slow corner and 2.0 ps per fF at the fast
+corner (10 fF more on ``tx_data[11]`` took 52 and 20 ps of its setup slack on
+the build of 87b256f). ``tx_fclk`` leaves through the same cell, so an equal
+load on a lane and on ``tx_fclk`` costs nothing.
+
+The mismatch and the ``core_clk`` duty error add at the transceiver. A lane
+that arrives later than ``tx_fclk`` takes the same room in the pin window as
+a shorter high phase of ``core_clk``, and one that arrives earlier the same
+room as a longer one. The chip must therefore keep the sum of both within
+{{BUDGET_SHORTER}} with the lane late and {{BUDGET_LONGER}} with it early.
 
 Hand-off views
 ==============
@@ -543,16 +583,16 @@ and fails on any mismatch, warning or error of the tool that reads it.
      - sta, onto that netlist: every net with a load annotated
    * - SDC, each mode
      - sta, onto that netlist with each corner's SPEF: no unknown object,
-       the four clocks present, both checks of the ``tx_fclk`` gate's
-       enable present, no negative slack, and every path group within
-       1.5 ps of the project's own constraints on the same netlist and
-       SPEF, or up to 50 ps worse
+       the four clocks present, the setup and hold checks of the
+       ``tx_fclk`` gate's enable present, no negative slack, and every path
+       group within 1.5 ps of the project's own constraints on the same
+       netlist and SPEF, or up to 50 ps worse
    * - GDS
      - KLayout: top cell ``rrs`` alone, no empty cell, bounding box equal to
        the DEF's die area, a label for every pin, nothing inside the notch
 
-The views time as the sign-off does. Worst slack over all path groups, in
-ns:
+The views time as the sign-off does. Worst slack over all path groups on
+release 1.0.1, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -603,20 +643,27 @@ register, while the sign-off picks the reference at each corner. Release 1.0 had
 9.5 % heavier in capacitance, and they read a bank path 0.055 ns short that
 the sign-off met (*Hand-off views and sign-off extraction*).
 
+The table is of release 1.0.1, whose worst functional slacks were the
+request lanes. The lane slacks of release 1.1 are given under `Request
+lanes`_, and its other slacks are not copied into these notes.
+
 Open items
 ==========
 
-- The request lanes keep 63 ps of setup and 71 ps of hold slack at the slow
-  corner, the chip's whole budget for mismatch between a lane and
-  ``tx_fclk`` (`Lane routing to the transceiver`_).
-- The ``core_clk`` high phase at the pin may be at most 0.017 ns longer than
-  half a period (`Request lanes`_). The cause is the block's own clock tree,
-  whose falling edge reaches the launch leaf 0.118 ns late against its rising
-  edge; the sign-off does not see it, since it checks the lanes against the
-  falling edge of ``tx_fclk``. A launch that takes both edges of ``tx_fclk``
-  from the rising edge of ``core_clk``, or a tree balanced for both edges,
-  would remove it.
-- ``core_clk`` insertion (3.500 ns against 3.5 ns) and skew (0.586 ns against
-  0.6 ns) are met with almost no margin on this layout.
+- The chip must keep the high phase of ``core_clk`` at the block's pin at
+  most {{BUDGET_LONGER}} longer and {{BUDGET_SHORTER}} shorter than half a
+  period, less any mismatch between a lane and ``tx_fclk`` (`Lane routing to
+  the transceiver`_). No run models a duty error at the pin.
+- The block's duty distortion rests on the two ``buf_8`` of the launch
+  branch taking back what the trunk and the branch wire add to the rising
+  edge. A change of either moves it, and only the lane report of each build
+  shows by how much.
+- A core reset assertion that reaches the ``tx_fclk`` gate within its
+  latch's setup and hold window can leave the latch metastable and cut the
+  last high phase short. The timed release simulation does not model
+  metastability.
+- The outline, pins, supplies, the insertion table, the busy-return lane
+  figures other than the ``rx_fclk`` spread, and the hand-off slack table are
+  those of release 1.0.1 and were not read again for release 1.1.
 - The SRAM views are typical only. Every timing figure that includes an SRAM
   path rests on them with a 10 % derate and is an estimate.
