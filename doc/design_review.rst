@@ -494,9 +494,11 @@ Review of the changed plan
        any values, and a falling toggle that loads its own inverse keeps the
        wrong polarity.
      - low
-     - The toggle flops are gone with the changed request launch:
-       ``tx_fclk`` is ``core_clk`` through a gate and holds no state, so a
-       scan shift cannot leave it with the wrong polarity.
+     - The toggle flops are gone with the changed request launch, and
+       ``tx_fclk`` is ``core_clk`` through a gate. Since release 1.1 the
+       gate's latch takes its enable again in every high phase of
+       ``core_clk``, so a scan shift cannot leave ``tx_fclk`` with the wrong
+       polarity.
      - Datapath unit testbench (``tx_fclk`` rises only at falling and falls
        only at rising edges of ``core_clk``, and is low in reset) and the
        top-level testbench's request-port checks.
@@ -581,20 +583,23 @@ window at the three corners. The faults are around it.
      - fix
      - cover
    * - L1
-     - ``tx_fclk`` stops as soon as the synchronized core reset reaches its
-       gate, 5.7 to 6.3 ns after the pin falls at the slow corner. A reset
-       that falls while ``core_clk`` is low cuts the high phase then under
-       way, so the last pulse of ``tx_fclk`` can be of any width down to a
-       runt.
+     - On release 1.0.1 ``tx_fclk`` stopped as soon as the synchronized core
+       reset reached its ``nor2b_1`` gate, 5.7 to 6.3 ns after the pin fell
+       at the slow corner. A reset that fell while ``core_clk`` was low cut
+       the high phase then under way, so the last pulse of ``tx_fclk`` could
+       be of any width down to a runt.
      - medium
-     - None in the design. The interface states that ``tx_fclk`` is low
-       from the falling edge of the reset pin, which a stop at a whole pulse
-       (an enable flop on the launch leaf) could not give. The interface now
-       says that the last high phase before a core reset can be cut short,
-       and that a receiver must take a core reset as the end of the request
-       stream; the lanes clear within 0.5 ns of that stop.
-     - Not covered: the top-level testbench stops its request-port checks
-       when the reset falls, and no run times the pulse width.
+     - Closed in release 1.1. The gate is an integrated clock gate
+       (``dlclkp_2``) whose latch takes the enable only while ``core_clk``
+       is high, so a high phase under way at the assertion runs to its end
+       and ``tx_fclk`` then stays low until the release. An assertion that
+       meets the latch's setup and hold window stays open (M6). The
+       interface states the behaviour at both ends of a reset.
+     - ``make sim-release`` judges every assertion, 33 at ss and 33 at ff,
+       on each sixteenth of the period in both phases of ``core_clk``. The
+       last pulse must be within 5 ps of the steady one, and ``tx_fclk`` low
+       from its end to the release. The simulator does not model
+       metastability.
    * - L2
      - Requirement 4 refers to the rising edge of ``tx_fclk``, which comes
        from the falling edge of ``core_clk``, while the lanes and sign-off's
@@ -602,17 +607,32 @@ window at the three corners. The faults are around it.
        +0.245 ns at the slow corner (lane report of commit cfcd6a2), a
        ``core_clk`` high phase 0.16 ns shorter than half a period would put
        the late lanes outside ±0.4 ns with the sign-off unchanged. On the
-       layout of release 1.0.1 the lanes sit at -0.383 to -0.109 ns, so a
-       high phase 0.017 ns longer than half a period puts the early lanes
-       outside. The offsets follow the clock tree's falling edge against its
-       rising edge at the launch leaf, which moved from -0.197 to +0.118 ns
-       between the two layouts.
+       layout of release 1.0.1 the lanes sat at -0.383 to -0.109 ns, so a
+       high phase 0.017 ns longer than half a period put the early lanes
+       outside. The block's duty distortion was +0.105 ns at ss. The path up
+       to the launch leaf gave +0.118 ns of it, against -0.197 ns on release
+       1.0, because the tree builder drew a different branch to the leaf on
+       each layout. In the release run of release 1.1 (commit
+       {{RELEASE_COMMIT}}) the distortion is {{DUTY_SS}}, {{DUTY_TT}} and
+       {{DUTY_FF}} at ss, tt and ff, the lanes
+       sit at {{LANES_SS}}, {{LANES_TT}} and {{LANES_FF}}, and the high
+       phase may be up to {{BUDGET_LONGER}} longer and {{BUDGET_SHORTER}}
+       shorter than half a period.
      - medium
-     - The interface and the integration notes give the duty cycle that
-       ``core_clk`` must keep at the block's pin, from the lane report's
-       offsets at the slow and fast corners.
-     - ``make check-lanes`` gives the offsets; the duty limit is derived from
-       them in the integration notes. No run models a duty error.
+     - Release 1.1 launches ``tx_fclk`` through clock cells with matched
+       rise and fall delays, on a branch of fixed cells whose two ``buf_8``
+       take back the distortion of the trunk and the branch wire, and places
+       the lanes by the delay common to both edges (*Florissant-RRS
+       specification*, Request launch). The interface and the integration
+       notes give the duty budget both ways.
+     - ``make check-lanes`` judges every lane against the rising edge of
+       ``tx_fclk`` at ss, tt and ff within 0.30 ns, which keeps 0.1 ns of
+       the window for the chip's duty error, and prints the budget both
+       ways. ``make tx-duty`` gives the distortion cell by cell.
+       ``make sim-release`` checks each high phase of ``tx_fclk`` within
+       0.05 ns of half a period (steady {{SIM_SS}} at ss and {{SIM_FF}} at
+       ff in the release run), and ``RELEASE_LATE_RISE`` tests that check.
+       No run models a duty error at the pin.
    * - L3
      - No timer checks the reset release at the ``tx_fclk`` gate: no
        clock-gating check is inferred on ``nor2b_4``, and the path through
@@ -624,11 +644,16 @@ window at the three corners. The faults are around it.
        modes, and two data checks in the constraints of both modes time the
        release against the falling edge (setup) and the rising edge (hold)
        of ``core_clk`` at the gate, with a multicycle pair that puts them on
-       the high phase after the launching edge.
+       the high phase after the launching edge. Release 1.1 replaces the
+       gate with an integrated clock gate, whose own setup and hold checks
+       time the enable in both modes, and the data checks and the multicycle
+       pair are gone from the constraints of both modes and of the layout.
      - The sign-off's timing at ss, tt and ff in both modes (run record
-       *Release 1.0.1*), and ``make sim-release``, a timed simulation of the
-       routed netlist at the slow and fast corners that asserts full high
-       phases of ``tx_fclk`` after 33 releases of the core reset.
+       *Release 1.0.1* for the former gate), which ``make check-handoff``
+       also requires in the views, and ``make sim-release``, a timed
+       simulation of the routed netlist at the slow and fast corners that
+       asserts full high phases of ``tx_fclk`` after 33 releases of the
+       core reset.
    * - L4
      - The hand-off Liberty views were written before the extraction was
        read back, so their arcs carried no routed wire (``core_clk`` to
@@ -653,7 +678,10 @@ window at the three corners. The faults are around it.
        on a lane than on ``tx_fclk`` uses up the setup slack at that corner.
      - low
      - The integration notes give the load mismatch allowed between any
-       lane and ``tx_fclk``, from the centred window of release 1.0.1.
+       lane and ``tx_fclk``, from the lanes' least setup and hold slack over
+       the three corners, {{MISMATCH_LATE}} with the lane late and
+       {{MISMATCH_EARLY}} with it early in the release run of release 1.1,
+       and note that it shares the pin window with the chip's duty error.
      - None beyond the lane report at the design's own 10 fF loads.
    * - L7
      - In scan shift ``tx_fclk`` runs at the shift clock and the lanes carry
@@ -711,6 +739,124 @@ and the margins that it hands on.
      - The request-lane window sat 31 ps off its centre at the slow corner.
      - low
      - The gate is ``nor2b_1`` (*Centring the request-lane window*).
-       Setup and hold slack at ss now differ by 8 ps.
+       Setup and hold slack at ss now differ by 8 ps. Release 1.1 no longer
+       centres this window and places the lanes against its setup bound
+       instead (row L2).
      - The sign-off's lane slacks and ``make check-lanes``. The rising edge
        of ``tx_fclk`` is not centred (row L2).
+
+Review of release 1.1
+=====================
+
+Release 1.1 changed the request launch and the ``core_clk`` tree
+(*Florissant-RRS specification*, Request launch, and Clocking and the
+forwarded clock). The faults below were found while the changes were built
+and tried on trial layouts (*Duty cycle of the forwarded clock*, *core_clk
+tree margins*), or shown by working cases through the RTL and the flow
+scripts of the changed launch. Rows L1 and L2 above give the state of the
+older launch faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - M1
+     - The first launch branch took its clock from the trunk wire ahead of
+       ``core_clk_tap_buf``. The clock path common to the launch flops and
+       every other sink then ended at the trunk buffer at the pin, and the
+       clock tree check lost 0.07 ns of common-path credit in its skew,
+       more than the 0.04 ns by which the tree of commit 6974de9 met the
+       specification's 0.6 ns.
+     - medium
+     - The branch head joins the tap buffer's output after the tree is
+       built, so the trunk up to the tap buffer stays common to every sink.
+     - ``make check-clock-tree`` (skew {{SKEW}} in the release run).
+   * - M2
+     - The two ``buf_8`` of the branch take back the extra delay that the
+       trunk and the branch wire give the rising edge. A change of either
+       moves the duty distortion, and with it every lane against the rising
+       edge of ``tx_fclk``, which the sign-off does not see. Moving only the
+       join from the trunk wire to the tap buffer's output moved the
+       distortion from -0.045 to +0.009 ns at ss between two trial layouts.
+     - medium
+     - None in the design. The lane report measures the distortion cell by
+       cell at every corner on every build and judges the lanes against the
+       rising edge of ``tx_fclk``, so a build whose trim no longer matches
+       fails there.
+     - ``make check-lanes`` at ss, tt and ff against 0.30 ns, and
+       ``make tx-duty`` ({{DUTY_SS}}, {{DUTY_TT}} and {{DUTY_FF}} in the
+       release run).
+   * - M3
+     - The SRAM clock pins, hung on the register tree after the tree
+       builder, had a single ``clkbuf_8`` each. The ``clk1`` pin of
+       ``u_history.memory[0]`` lies 1.6 mm from its driver, and the routed
+       layout of commit 2a28c4b had 0.89 ns of slew there against the
+       0.75 ns limit.
+     - medium
+     - Each SRAM clock pin is driven by a ``clkbuf_16`` with a
+       ``clkbuf_16`` repeater every 1,000 um, fed from a register tree net
+       two levels below the tap or deeper and behind an even number of
+       inverters.
+     - The sign-off's electrical and clocks checks, which passed on the
+       layout of commit 6974de9 (*core_clk tree margins*).
+   * - M4
+     - The 13 launch flops are ``core_clk`` port registers, and the
+       sign-off's port skew check holds every port register near the mean
+       arrival of its clock's port registers, in both modes. On a branch of
+       their own from the tap, a ``clkbuf_16`` and two ``buf_8`` would
+       reach them where the builder's tree takes five to seven levels below
+       the tap, far earlier than that mean.
+     - medium
+     - The branch carries a ``clkdlybuf4s50_2``, which brings the launch
+       flops to about the mean insertion of the port registers.
+     - The sign-off's clocks check (port skew in both modes), and
+       ``make check-clock-tree``, whose skew counts the launch flops.
+   * - M5
+     - The release leaves the synchronizer after a rising edge of
+       ``core_clk`` and must reach the gate before the following falling
+       edge. If it comes later, the latch is already closed and takes the
+       enable only in the next high phase. The first pulse of ``tx_fclk`` is
+       then whole but a cycle late, not at the edge that the interface
+       gives.
+     - low
+     - The cell's own setup and hold checks time the enable against the
+       falling edges of ``core_clk`` at the gate, in both modes, with no
+       exception.
+     - The sign-off's slack at ss, tt and ff in both modes, and
+       ``make sim-release``, which fails a release whose enable rises after
+       ``core_clk`` falls at the gate or whose first rise does not follow
+       that falling edge with the steady delay. ``RELEASE_LATE_ENABLE``
+       delays the enable to test this check.
+   * - M6
+     - A core reset is asserted asynchronously, so the synchronizer's output
+       falls at any phase of ``core_clk``. One that reaches the gate within
+       the latch's setup and hold window at a falling edge of ``core_clk``
+       can leave the latch metastable as the gate's clock rises. The gate's
+       output then rises with its clock and falls when the latch resolves
+       low, which cuts the last high phase short, as on release 1.0.1 but
+       only within that window.
+     - low
+     - None in the design. The interface states the case, and a receiver
+       takes a core reset as the end of the request stream.
+     - Not covered. ``make sim-release`` places its assertions on each
+       sixteenth of the period, and the simulator does not model
+       metastability.
+   * - M7
+     - The same reset clears the lane flops asynchronously. An assertion
+       that reaches the launch cells just after a falling edge of
+       ``core_clk`` lets one more high phase of ``tx_fclk`` through. Its
+       rising edge and the lanes' clear both reach the pins about a flop's
+       delay and a port buffer later, so the receiver can sample lanes
+       while they change.
+     - low
+     - None in the design. The interface states that the bits sampled at
+       the last rising edge of ``tx_fclk`` before a core reset are not
+       defined.
+     - Not covered. ``make sim-release`` does not look at the lanes, and
+       the top-level testbench stops its request-port checks when the reset
+       falls.
