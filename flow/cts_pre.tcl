@@ -99,25 +99,6 @@ foreach net $::core_clk_tap_nets {
 }
 puts "clock gates: $split_gates split, $gate_copies copies added"
 
-# SRAM CLOCK PINS
-# Taken off the clock while the trees are built, and hung on the register tree
-# after them. The pins lie at the die's bottom corners, and the builder's
-# branches out to them set the insertion delay of the whole tree.
-set ::sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin_name {clk0 clk1} {
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [$iterm getNet] in $::core_clk_tap_nets} {
-      $iterm disconnect
-      lappend ::sram_clock_pins [list [$inst getName] $pin_name]
-    }
-  }
-}
-puts "SRAM clock pins: [llength $::sram_clock_pins] kept off the tree builder"
-
 global_connect
 detailed_placement
 foreach inst [concat $::core_clk_trunk_cells $rx_fence_cells $::tx_branch_cells] {
