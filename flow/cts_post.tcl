@@ -52,7 +52,9 @@ foreach name {tx_launch_clk} {
 # registers' median, early on some layouts and late behind chains of single
 # buffers on others, and those pins then set the skew or the insertion delay.
 # A late pin moves up its chain of buffers to the net whose arrival is
-# nearest the median; an early pin gets one delay buffer in front of it.
+# nearest the median; an early pin gets one delay buffer in front of it. An
+# early pin is taken from 0.1 ns, because routing moved the earliest pin of
+# release 1.0.1 from under 0.15 ns to 0.28 ns ahead of the median.
 source [file join [file dirname [info script]] cts_common.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -127,7 +129,7 @@ foreach iterm $sram_pins {
       incr moved
       puts [format "SRAM clock pin %s trailed the registers by %.3f ns: moved up its chain" $name [expr {$arrival - $median}]]
     }
-  } elseif {$arrival < $median - 0.15} {
+  } elseif {$arrival < $median - 0.1} {
     regsub -all {[^A-Za-z0-9_]+} $name _ base
     lassign [iterm_center $iterm] x y
     set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [list [get_pins $name]] \

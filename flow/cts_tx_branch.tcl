@@ -6,11 +6,11 @@ set block [ord::get_db_block]
 # branch is joined to the tap buffer's output once the tree stands (flow/
 # cts_post.tcl), because the tree builder would otherwise take the head for a
 # sink and buffer it; the trunk up to the tap buffer stays common to the launch
-# flops and every other sink. Its delay buffer brings the launch flops to about
+# flops and every other sink. Its delay buffers bring the launch flops to about
 # the mean insertion of the registers on port paths, which the port-skew check
-# holds them to, and its rise and fall delays match.
+# holds them to, and their rise and fall delays match.
 set branch_head_cell sky130_fd_sc_hd__clkbuf_16
-set branch_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2}
+set branch_delay_cells {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_1}
 
 # The trunk and the branch's own long wire give the rising core_clk edge more
 # delay than the falling one (0.06 ns at ss, 0.03 ns at ff at the launch leaf),
