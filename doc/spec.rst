@@ -923,12 +923,12 @@ span 200 um, which keeps the tree a level shallower than the builder's
 default (*Sign-off of the request launch*). A clock gate whose registers
 spread wider than one cluster is copied, one copy at each group of its
 registers, so that no gated branch needs a third level. The SRAM clock pins
-are kept off the builder and hung on the register tree after it, each
-through a ``clkbuf_16`` of its own (with a repeater every 1,000 um) fed from
-the net whose arrival brings the pin nearest the registers' median. Their
-``clk1`` pins lie across the macros from the logic, up to 1.6 mm from it,
-and taking them to the builder made its tree two levels deeper (*core_clk
-tree margins*). The targets at the slow corner with OCV are 0.6 ns skew and
+stay on the register tree. After the tree, a pin that trails the registers'
+median by 0.1 ns moves up its chain of buffers, and one that leads it by
+0.1 ns gets a delay buffer. Hanging the pins on branches of their own after
+the builder took a level out of its tree but cost 5.6 % of clock power
+(*core_clk tree margins*). The launch flops of the request port sit on a
+branch of their own (`Request launch`_). The targets at the slow corner with OCV are 0.6 ns skew and
 3.5 ns insertion over every ``core_clk`` sink. The launch leaf of the request
 port is kept off the builder too, on a branch of its own from the tap buffer
 (see `Request launch`_). Clock gates (``rrs_clock_gate``, test enable on

@@ -6,17 +6,18 @@ set block [ord::get_db_block]
 # branch is joined to the tap buffer's output once the tree stands (flow/
 # cts_post.tcl), because the tree builder would otherwise take the head for a
 # sink and buffer it; the trunk up to the tap buffer stays common to the launch
-# flops and every other sink. Its delay buffers bring the launch flops to about
-# the mean insertion of the registers on port paths, which the port-skew check
-# holds them to, and their rise and fall delays match.
+# flops and every other sink. Its cells bring the launch flops to about the mean
+# insertion of the registers on port paths, which the port-skew check holds
+# them to.
 set branch_head_cell sky130_fd_sc_hd__clkbuf_16
-set branch_delay_cells {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_1}
+set branch_delay_cells {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2}
 
-# The trunk and the branch's own long wire give the rising core_clk edge more
-# delay than the falling one (0.06 ns at ss, 0.03 ns at ff at the launch leaf),
-# which would lengthen the high phase of tx_fclk. Two buffers whose falling
-# edge is the slower one, by about as much at each corner, take it back.
-set branch_trim_cells {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_8}
+# The trunk, the tap buffer and the branch's own long wire give the rising
+# core_clk edge 0.2 ns more delay than the falling one at ss and 0.06 ns more
+# at ff, at the launch leaf, which would lengthen the high phase of tx_fclk.
+# Four buffers whose falling edge is the slower one, by about as much at each
+# corner, take it back and carry the rest of the branch's delay.
+set branch_trim_cells [lrepeat 4 sky130_fd_sc_hd__buf_8]
 
 # BRANCH POINT
 set tap_buffer [$block findInst core_clk_tap_buf]
@@ -61,7 +62,7 @@ foreach cell $branch_trim_cells {
 set step 0
 foreach {cell name} $stages {
   incr step
-  set offset [dbu [expr {10 * $step}]]
+  set offset [dbu [expr {8 * $step}]]
   if {$in_x == 0} {
     set point [list [expr {$leaf_x + $offset}] [expr {$leaf_y - $in_y * [dbu 10]}]]
   } else {
