@@ -4,8 +4,8 @@ core_clk tree margins
 Release 1.0.1 met the core_clk targets with almost nothing to spare: 3.500 ns
 of insertion against 3.5 ns and 0.586 ns of skew against 0.6 ns, at the slow
 corner with OCV, over all 9,237 sinks with the SRAM clock pins. Release 1.0
-had 3.230 and 0.478 ns. This record gives the cause and the three changes to
-the clock tree stage that take the routed insertion to 3.182 ns.
+had 3.230 and 0.478 ns. This record gives the cause, the changes to the
+clock tree stage that were tried, and the tree that the release keeps.
 
 Every figure below is from ``make check-clock-tree`` (``scripts/clock_tree.tcl``)
 on a routed database with the slow SPEF of its hand-off views, unless a row
@@ -109,7 +109,8 @@ Changes
 - A clock gate whose registers spread wider than a leaf cluster (200 um, 50
   sinks) is copied, with one copy at each group of its registers. Nine gates
   got 28 copies, and the longest core_clk branch fell to 0.61 ns.
-- The SRAM clock pins are taken off the clock before the trees are built.
+- Tried and withdrawn (see `The tree of the release`_): the SRAM clock pins
+  are taken off the clock before the trees are built.
   After them, each pin gets a ``clkbuf_16`` placed at the driver of a
   register tree net and wired out to the pin, with a repeater every 1,000 um.
   The net is the one whose arrival, with the buffers and their wire, comes
@@ -167,7 +168,7 @@ stage's database.
    * - same, routed and extracted (commit 6974de9)
      - 3.161
      - 0.560
-     - candidate
+     - trial
 
 Two attempts at the SRAM buffers failed at the tree stage. Repeaters every
 450 um made the chain to ``u_history.memory[0]/clk1`` 0.3 ns too slow, and
@@ -203,12 +204,15 @@ corner, so it was dropped.
 Before and after
 ----------------
 
+The table sets the trial of 6974de9 beside release 1.0.1. The release's own
+figures are in its run record.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0.1
-     - this change (6974de9)
+     - trial of 6974de9
      - run
    * - core_clk insertion, ss with OCV
      - 3.500 ns
@@ -243,7 +247,7 @@ Before and after
      - 85.82 mW (+0.7 %)
      - sign-off, ``--only power``
 
-The sign-off's slack, electrical and clocks groups passed on the candidate
+The sign-off's slack, electrical and clocks groups passed on this trial
 (45, 19 and 22 items). Its own figures put the core_clk latency at 2.841 ns
 (3.204 ns on release 1.0.1).
 
@@ -264,7 +268,7 @@ near 1.9 ns, so the rx_fclk port check passes by 2 ps.
 Check seen to fail
 ------------------
 
-The path report was run on a copy of the candidate's database in which the
+The path report was run on a copy of that trial's database in which the
 latest sink's clock pin was moved behind an ``and2_1`` whose other input is
 left floating. The check stopped with exit 2 and wrote no verdict:
 
@@ -272,25 +276,59 @@ left floating. The check stopped with exit 2 and wrote no verdict:
 
    ERROR: clock path of g_bank\[3\].u_bank.occupancy\[53\]$_DFF_PP0_/CLK does not reach the core_clk port
 
+The tree of the release
+-----------------------
+
+The SRAM branches of 6974de9 cost 0.71 mW of clock power, and with the new
+request-launch branch the skew came out at 0.545 ns, so the release takes
+the tap at the sinks' centroid and the copied gates, and leaves the SRAM
+clock pins on the register tree as before. After the tree, a pin that leads
+the registers' median by 0.1 ns (0.15 ns before) gets its delay buffer,
+since routing moved the earliest pin of release 1.0.1 from under 0.15 to
+0.28 ns ahead. Five pins took one on the trial layout. The launch branch
+(*Duty cycle of the forwarded clock*) places the launch flops between the
+earliest and the latest register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial layout, routed and extracted
+     - insertion
+     - skew
+     - rx_fclk spread, ss and ff
+     - clock power, total power
+   * - SRAM branches of 6974de9 with the new launch branch
+     - 3.194 ns
+     - 0.545 ns
+     - not read
+     - not run
+   * - SRAM pins on the builder, pins 0.15 ns early delayed
+     - 3.287 ns (a launch flop)
+     - 0.516 ns
+     - not read
+     - not run
+   * - SRAM pins on the builder, 0.1 ns early delayed (29a9242)
+     - 3.262 ns
+     - 0.437 ns
+     - 0.242, 0.133 ns
+     - 12.72 mW (+1.0 %), 85.28 mW (+0.1 %)
+
+On the last trial the sign-off's slack, electrical and clocks groups passed:
+the core_clk and rx_fclk port registers sat 0.096 and 0.352 ns from their
+means (limit 0.5 ns), the clock-pin slew at tt read 137.5 ps (limit 150 ps)
+and the worst hold at ff +0.142 ns. The release run gives the final figures.
+
 Open
 ----
 
-- The rx_fclk port-register check passes by 2 ps. Its frame FIFO entry gates
-  (four gates of 113 registers over about 400 x 870 um, branches of 0.82 to
-  0.90 ns) are the rx_fclk counterpart of the split core_clk gates; splitting
-  them too was not tried.
-- The skew of 0.560 ns meets the specification's 0.6 ns but not the 0.50 ns
-  that we aimed for, to leave room for the new request-port launch. The
-  insertion of 3.161 ns is 0.34 ns inside the specification's 3.5 ns. The remaining spread is routing's
-  scatter of whole subtrees and the early ``clk1`` pins; neither was taken
-  on further.
-- Clock power rose by 0.71 mW (5.6 %), more than the 2 % that this change
-  may add. It was not broken down by branch. The cells that this change adds
-  to the clock network are the 14 SRAM branches, each a ``clkbuf_16`` driving
-  up to 1 mm of wire, and the 28 gate copies; smaller buffers on the shorter
-  SRAM branches were not tried. Total power rose by 0.7 %.
-- The sign-off's equivalence check was not run on a netlist with copied
-  clock gates.
+- The skew and insertion margins follow the tree builder's choice on each
+  build, which routing then scatters by about 0.1 ns a subtree; the release
+  run's figures are those of one build.
+- The rx_fclk frame FIFO entry gates (four gates of 113 registers over about
+  400 x 870 um, branches of 0.82 to 0.90 ns) are the rx_fclk counterpart of
+  the split core_clk gates; splitting them was not tried.
+- The sign-off's equivalence check of a netlist with copied clock gates runs
+  only in the whole sign-off.
 - The clock-tree check counts the sinks that it reaches from the port, so a
   register whose leaf driver has lost its input drops out of the count
   instead of failing the check. On a copy of the release 1.0.1 database with
