@@ -620,7 +620,7 @@ window at the three corners. The faults are around it.
        shorter than half a period.
      - medium
      - Release 1.1 launches ``tx_fclk`` through clock cells with matched
-       rise and fall delays, on a branch of fixed cells whose two ``buf_8``
+       rise and fall delays, on a branch of fixed cells whose four ``buf_8``
        take back the distortion of the trunk and the branch wire, and places
        the lanes by the delay common to both edges (*Florissant-RRS
        specification*, Request launch). The interface and the integration
@@ -777,7 +777,7 @@ older launch faults.
        built, so the trunk up to the tap buffer stays common to every sink.
      - ``make check-clock-tree`` (skew {{SKEW}} in the release run).
    * - M2
-     - The two ``buf_8`` of the branch take back the extra delay that the
+     - The four ``buf_8`` of the branch take back the extra delay that the
        trunk and the branch wire give the rising edge. A change of either
        moves the duty distortion, and with it every lane against the rising
        edge of ``tx_fclk``, which the sign-off does not see. Moving only the
@@ -798,22 +798,23 @@ older launch faults.
        layout of commit 2a28c4b had 0.89 ns of slew there against the
        0.75 ns limit.
      - medium
-     - Each SRAM clock pin is driven by a ``clkbuf_16`` with a
-       ``clkbuf_16`` repeater every 1,000 um, fed from a register tree net
-       two levels below the tap or deeper and behind an even number of
-       inverters.
-     - The sign-off's electrical and clocks checks, which passed on the
-       layout of commit 6974de9 (*core_clk tree margins*).
+     - A ``clkbuf_16`` with a repeater every 1,000 um cleared the slew on
+       the layout of commit 6974de9, but the 14 branches raised the clock
+       power by 5.6 %. The release keeps the SRAM clock pins on the register
+       tree and delays those that lead the registers by 0.1 ns.
+     - The sign-off's electrical and clocks checks and power in the release
+       run (*core_clk tree margins*).
    * - M4
      - The 13 launch flops are ``core_clk`` port registers, and the
        sign-off's port skew check holds every port register near the mean
        arrival of its clock's port registers, in both modes. On a branch of
-       their own from the tap, a ``clkbuf_16`` and two ``buf_8`` would
+       their own from the tap, a ``clkbuf_16`` and a few buffers would
        reach them where the builder's tree takes five to seven levels below
        the tap, far earlier than that mean.
      - medium
-     - The branch carries a ``clkdlybuf4s50_2``, which brings the launch
-       flops to about the mean insertion of the port registers.
+     - The branch carries a ``clkdlybuf4s15_2`` and a ``clkbuf_2`` besides
+       its four ``buf_8``, which bring the launch flops to about the mean
+       insertion of the port registers.
      - The sign-off's clocks check (port skew in both modes), and
        ``make check-clock-tree``, whose skew counts the launch flops.
    * - M5

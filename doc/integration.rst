@@ -242,9 +242,9 @@ pins, one row per pin (*Florissant-RRS specification*, Request launch).
 
 The leaf hangs on a branch of fixed cells from the output of
 ``core_clk_tap_buf``: a ``clkbuf_16`` beside the tap, the wire to the notch
-corner, a ``clkdlybuf4s50_2`` and two ``buf_8``. The trunk and the branch
-wire give the rising ``core_clk`` edge more delay than the falling one, and
-the two ``buf_8`` take that back. The branch is the same on every build, and
+corner, a ``clkdlybuf4s15_2``, a ``clkbuf_2`` and four ``buf_8``. The trunk,
+the tap buffer and the branch wire give the rising ``core_clk`` edge more
+delay than the falling one, and the four ``buf_8`` take that back. The branch is the same on every build, and
 the whole path from the ``core_clk`` pin to the leaf is common to the lanes
 and ``tx_fclk``.
 
@@ -654,7 +654,7 @@ Open items
   most {{BUDGET_LONGER}} longer and {{BUDGET_SHORTER}} shorter than half a
   period, less any mismatch between a lane and ``tx_fclk`` (`Lane routing to
   the transceiver`_). No run models a duty error at the pin.
-- The block's duty distortion rests on the two ``buf_8`` of the launch
+- The block's duty distortion rests on the four ``buf_8`` of the launch
   branch taking back what the trunk and the branch wire add to the rising
   edge. A change of either moves it, and only the lane report of each build
   shows by how much.

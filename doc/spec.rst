@@ -1040,18 +1040,19 @@ cells that is built with the tx cluster and joined to the output of
 
 - ``tx_branch_head``, a ``clkbuf_16`` beside the tap buffer,
 - the wire to the notch corner, on the trunk's wide rule,
-- ``tx_branch_delay_0``, a ``clkdlybuf4s50_2``,
-- ``tx_branch_trim_0`` and ``tx_branch_trim_1``, a ``buf_8`` each,
+- ``tx_branch_delay_0`` and ``tx_branch_delay_1``, a ``clkdlybuf4s15_2`` and a
+  ``clkbuf_2``,
+- ``tx_branch_trim_0`` to ``tx_branch_trim_3``, a ``buf_8`` each,
 - ``tx_launch_leaf``, a ``clkbuf_8`` driving the 13 lane flops and
   ``fclk_invert``.
 
 The branch is the same on every build, where the former leaf hung on the
 builder's tree and took a different path each time. The trunk and the
 branch's own long wire slow the rising ``core_clk`` edge more than the
-falling one. The two ``buf_8``, whose falling edge is the slower one by about
+falling one. The four ``buf_8``, whose falling edge is the slower one by about
 as much at each corner, take that back. This balance rests on the trunk and
 the branch wire as laid out, so it is measured on every build rather than
-assumed (design review, M2). The delay cell brings the launch flops to about
+assumed (design review, M2). The branch's cells bring the launch flops to about
 the mean insertion of the other port registers, to which the sign-off's port
 skew check holds them (design review, M4). The branch joins at the tap
 buffer's output and not the trunk wire, so that the trunk stays common to

@@ -91,10 +91,10 @@ The new launch
 - The launch leaf hangs on a branch of fixed cells, built by
   ``flow/cts_tx_branch.tcl`` and joined to the tap buffer once the tree
   stands: a ``clkbuf_16`` beside the tap, the wire to the notch corner, a
-  ``clkdlybuf4s50_2`` and two ``buf_8``. The trunk and the branch's own
-  wire slow the rising edge more than the falling one; the ``buf_8`` pair,
-  whose falling edge is the slower one by about as much at each corner,
-  takes that back.
+  ``clkdlybuf4s15_2``, a ``clkbuf_2`` and four ``buf_8``. The trunk, the tap
+  buffer and the branch's own wire slow the rising edge more than the
+  falling one, and the four ``buf_8``, whose falling edge is the slower one
+  by about as much at each corner, take that back.
 - The cells between the leaf and the pin set where the lanes sit. We moved
   the lanes as late as the sign-off's setup slack allows with margin, since
   with no distortion that moves them toward the centre of the pin window.
@@ -125,6 +125,21 @@ the extracted views of each corner:
      - +0.001 / -0.002 / +0.004
      - -0.257, +0.008
      - +0.041, +0.094
+   * - tap at the sinks' centroid (29a9242), branch ``clkdlybuf4s25_1``, ``clkbuf_1``, two ``buf_8``
+     - -0.183 / -0.094 / -0.047
+     - -0.086, +0.188
+     - +0.041, +0.093
+   * - branch ``clkdlybuf4s15_2`` and five ``buf_8``
+     - +0.026 / +0.026 / +0.030
+     - -0.281, -0.013
+     - not run
+
+With the tap moved to the centroid of the clock sinks (*core_clk tree
+margins*), the tap buffer drives the tree's root as well as the branch, and
+its rising edge and that of the branch head came out 0.1 ns slower than
+their falling edges at ss, so two ``buf_8`` no longer sufficed. Five took
+the distortion to +0.03 ns at every corner; four with a ``clkbuf_2`` in
+place of the fifth, the release's branch, put it near zero.
 
 The first trial left the lanes 35 ps past the setup bound at ss, and the
 branch from the trunk wire ended the common clock path at the trunk buffer,
