@@ -613,10 +613,10 @@ window at the three corners. The faults are around it.
        to the launch leaf gave +0.118 ns of it, against -0.197 ns on release
        1.0, because the tree builder drew a different branch to the leaf on
        each layout. In the release run of release 1.1 (commit
-       {{RELEASE_COMMIT}}) the distortion is {{DUTY_SS}}, {{DUTY_TT}} and
-       {{DUTY_FF}} at ss, tt and ff, the lanes
-       sit at {{LANES_SS}}, {{LANES_TT}} and {{LANES_FF}}, and the high
-       phase may be up to {{BUDGET_LONGER}} longer and {{BUDGET_SHORTER}}
+       9f33591) the distortion is -0.024 ns, +0.001 ns and
+       +0.016 ns at ss, tt and ff, the lanes
+       sit at -0.232 to +0.030 ns, -0.153 to -0.024 ns and -0.119 to -0.035 ns, and the high
+       phase may be up to 0.168 ns longer and 0.370 ns
        shorter than half a period.
      - medium
      - Release 1.1 launches ``tx_fclk`` through clock cells with matched
@@ -630,7 +630,7 @@ window at the three corners. The faults are around it.
        the window for the chip's duty error, and prints the budget both
        ways. ``make tx-duty`` gives the distortion cell by cell.
        ``make sim-release`` checks each high phase of ``tx_fclk`` within
-       0.05 ns of half a period (steady {{SIM_SS}} at ss and {{SIM_FF}} at
+       0.05 ns of half a period (steady 6.259 ns at ss and 6.222 ns at
        ff in the release run), and ``RELEASE_LATE_RISE`` tests that check.
        No run models a duty error at the pin.
    * - L3
@@ -679,8 +679,8 @@ window at the three corners. The faults are around it.
      - low
      - The integration notes give the load mismatch allowed between any
        lane and ``tx_fclk``, from the lanes' least setup and hold slack over
-       the three corners, {{MISMATCH_LATE}} with the lane late and
-       {{MISMATCH_EARLY}} with it early in the release run of release 1.1,
+       the three corners, 42 ps (8 fF) with the lane late and
+       94 ps (18 fF) with it early in the release run of release 1.1,
        and note that it shares the pin window with the chip's duty error.
      - None beyond the lane report at the design's own 10 fF loads.
    * - L7
@@ -775,7 +775,7 @@ older launch faults.
      - medium
      - The branch head joins the tap buffer's output after the tree is
        built, so the trunk up to the tap buffer stays common to every sink.
-     - ``make check-clock-tree`` (skew {{SKEW}} in the release run).
+     - ``make check-clock-tree`` (skew 0.458 ns in the release run).
    * - M2
      - The four ``buf_8`` of the branch take back the extra delay that the
        trunk and the branch wire give the rising edge. A change of either
@@ -789,7 +789,7 @@ older launch faults.
        rising edge of ``tx_fclk``, so a build whose trim no longer matches
        fails there.
      - ``make check-lanes`` at ss, tt and ff against 0.30 ns, and
-       ``make tx-duty`` ({{DUTY_SS}}, {{DUTY_TT}} and {{DUTY_FF}} in the
+       ``make tx-duty`` (-0.024 ns, +0.001 ns and +0.016 ns in the
        release run).
    * - M3
      - The SRAM clock pins, hung on the register tree after the tree

@@ -7,15 +7,11 @@ block with an L-shaped outline. The link transceiver sits in the notch at its
 northeast corner, with the busy-return lanes on the notch's north-facing edge
 and the request lanes on its east-facing edge.
 
-The figures of the ``core_clk`` tree, the ``rx_fclk`` spread, the request
-port and the power come from the release run of release 1.1, commit
-{{RELEASE_COMMIT}} (``make signoff SIGNOFF_FLAGS=--release``). The others
-come from the routed database and the hand-off views of release 1.0.1, as
-built by the recorded sign-off run of commit 1bcd474 and rebuilt unchanged
-by its release run (run record *Release 1.0.1*), and say so. They were not
-read again from the database of release 1.1 for these notes. We measured all
-of them with the project's own scripts, the ones behind
-``make check-lanes``, ``make port-clocks``, ``make pin-table`` and
+Every figure in these notes comes from the routed database and the hand-off
+views of release 1.1, commit 9f33591, as built by its release run
+(``make signoff SIGNOFF_FLAGS=--release``, run record *Release 1.1*), unless
+it names release 1.0.1. We measured them with the project's own scripts,
+the ones behind ``make check-lanes``, ``make port-clocks``, ``make pin-table`` and
 ``make check-handoff``, so the same targets give the figures of a later
 database. The hand-off views are extracted as the sign-off extracts, and
 their slacks equal the sign-off's (see `Hand-off views`_). The sign-off
@@ -24,7 +20,7 @@ verdict is stated in the README.
 Outline and pins
 ================
 
-On release 1.0.1 the die is a box of 2,349.22 x 2,186.88 um less the
+The die is a box of 2,349.22 x 2,186.88 um less the
 notch, a box of 939.78 x 766.54 um at the northeast corner (40.0 % of the
 width and 35.1 % of the height). The L, counterclockwise from the origin, in um:
 
@@ -132,13 +128,12 @@ the block they are joined to ``VDD`` and ``VSS``, and the met5 straps cross
 each SRAM's met4 supply pins, so the chip sees no separate SRAM supply.
 
 The specification allows 3 % of static IR drop per rail, shared between the
-block and the chip above it, because the drops add. The block's own drop is
-measured by the sign-off, and we did not measure it. The baseline sign-off
-of commit 989612a read 0.037 %, an estimate since it counts 3 mW for each
-SRAM.
+block and the chip above it, because the drops add. The sign-off measures
+the block's own drop: 0.033 % on ``VDD`` and 0.037 % on ``VSS`` in the
+release run, an estimate since it counts 3 mW for each SRAM.
 
-The sign-off's power check in the release run read {{POWER}} for the
-block, {{CLOCK_POWER}} of it in the clock network, against 85.20 and
+The sign-off's power check in the release run read 85.36 mW (+0.2 %) for the
+block, 12.83 mW (+1.9 %) of it in the clock network, against 85.20 and
 12.59 mW on release 1.0.1. These are estimates, because the SRAM views are
 typical only.
 
@@ -181,8 +176,7 @@ The chip's tree must balance its own ``core_clk`` sinks against the block's
 insertion delay. ``make port-clocks`` measures it from the clock pin to every
 sink, SRAM clock pins included, with 5 % OCV. Early is the earliest arrival
 under early derates, late the latest under late derates, and mean the mean of
-the late arrivals. The table gives release 1.0.1. Its ``core_clk`` row
-predates the tree of release 1.1 and does not hold for it.
+the late arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -195,35 +189,36 @@ predates the tree of release 1.1 and does not hold for it.
      - fast, mean
    * - ``core_clk``
      - 9,237
-     - 2.796 to 3.500 ns
-     - 3.364 ns
-     - 1.031 to 1.291 ns
-     - 1.234 ns
+     - 2.718 to 3.280 ns
+     - 3.152 ns
+     - 1.004 to 1.215 ns
+     - 1.158 ns
    * - ``rx_fclk``
      - 617
-     - 1.621 to 2.204 ns
-     - 1.862 ns
-     - 0.587 to 0.795 ns
-     - 0.675 ns
+     - 1.794 to 2.409 ns
+     - 2.356 ns
+     - 0.606 to 0.868 ns
+     - 0.829 ns
    * - ``ring_clk``
      - 118
-     - 0.823 to 0.922 ns
-     - 0.917 ns
-     - 0.318 to 0.359 ns
-     - 0.356 ns
+     - 0.818 to 0.917 ns
+     - 0.911 ns
+     - 0.322 to 0.367 ns
+     - 0.362 ns
 
 Release 1.1 rebuilt the ``core_clk`` tree. The tap now sits at the centroid
 of the clock sinks, a clock gate whose registers spread wider than a leaf
-cluster is copied at each group of its registers, and each SRAM clock pin
-hangs on the register tree through a ``clkbuf_16`` branch of its own
-(*Florissant-RRS specification*, Clocking and the forwarded clock). Over
+cluster is copied at each group of its registers, and an SRAM clock pin
+that leads the registers by 0.1 ns after the tree gets a delay buffer
+(*Florissant-RRS specification*, Clocking and the forwarded clock). Release
+1.0.1 read 2.796 to 3.500 ns at the slow corner. Over
 every ``core_clk`` sink, SRAM clock pins and request launch flops included,
-``make check-clock-tree`` read an insertion of {{INSERTION}} against the
-specification's 3.5 ns and a skew of {{SKEW}} against its 0.6 ns, at the
+``make check-clock-tree`` read an insertion of 3.280 ns against the
+specification's 3.5 ns and a skew of 0.458 ns against its 0.6 ns, at the
 slow corner with OCV, in the release run.
 
-On release 1.0.1 the 26 ``rx_fclk`` capture flops take 1.796 to 2.204 ns at
-the slow corner and 0.607 to 0.795 ns at the fast one (*Lane report*).
+The 26 ``rx_fclk`` capture flops take 1.794 to 2.204 ns at the slow corner
+and 0.606 to 0.796 ns at the fast one (*Lane report*).
 ``rx_fclk`` is balanced against its own lanes inside the block, not against
 the chip's tree, so the chip routes it from the transceiver like a lane.
 
@@ -271,14 +266,14 @@ half a period, 6.2375 ns. In the release run:
      - duty distortion
      - steady high phase of ``tx_fclk``, timed simulation
    * - slow
-     - {{DUTY_SS}}
-     - {{SIM_SS}}
+     - -0.024 ns
+     - 6.259 ns
    * - typical
-     - {{DUTY_TT}}
+     - +0.001 ns
      - not simulated
    * - fast
-     - {{DUTY_FF}}
-     - {{SIM_FF}}
+     - +0.016 ns
+     - 6.222 ns
 
 Release 1.0.1, with its former gate and a leaf on the tree builder's own
 branch, read +0.105, +0.103 and +0.104 ns (*Duty cycle of the forwarded
@@ -407,14 +402,14 @@ pin-to-flop data delay with the ``rx_fclk`` insertion to the same flop:
      - limit
      - slow
      - fast
-   * - data delay less clock insertion, 26 capture flops, release 1.0.1
+   * - data delay less clock insertion, 26 capture flops
      - within 0.3 ns
-     - -0.057 to +0.208 ns
-     - -0.051 to +0.144 ns
-   * - ``rx_fclk`` spread over the 26 capture flops, release run of 1.1
+     - -0.058 to +0.207 ns
+     - -0.052 to +0.143 ns
+   * - ``rx_fclk`` spread over the 26 capture flops
      - 0.3 ns
-     - {{RX_SPREAD_SS}}
-     - {{RX_SPREAD_FF}}
+     - 0.242 ns
+     - 0.134 ns
 
 Request lanes
 -------------
@@ -448,17 +443,17 @@ run:
      - setup slack
      - hold slack
    * - slow
-     - {{LANES_SS}}
-     - {{SETUP_SS}}
-     - {{HOLD_SS}}
+     - -0.232 to +0.030 ns
+     - +0.042 ns
+     - +0.094 ns
    * - typical
-     - {{LANES_TT}}
-     - {{SETUP_TT}}
-     - {{HOLD_TT}}
+     - -0.153 to -0.024 ns
+     - +0.073 ns
+     - +0.197 ns
    * - fast
-     - {{LANES_FF}}
-     - {{SETUP_FF}}
-     - {{HOLD_FF}}
+     - -0.119 to -0.035 ns
+     - +0.071 ns
+     - +0.246 ns
 
 The timer credits the clock path above the launch leaf, which the lanes and
 ``tx_fclk`` share. A timer that gives no reconvergence credit between
@@ -471,8 +466,8 @@ amount, and a shorter one moves them later. The room between the earliest
 lane and -0.4 ns is therefore the most that the high phase may be longer,
 and the room between the latest lane and +0.4 ns the most that it may be
 shorter. Taken over the three corners, the chip must keep the high phase of
-``core_clk`` at the block's pin at most {{BUDGET_LONGER}} longer and at most
-{{BUDGET_SHORTER}} shorter than half a period. The lane limit of 0.30 ns
+``core_clk`` at the block's pin at most 0.168 ns longer and at most
+0.370 ns shorter than half a period. The lane limit of 0.30 ns
 keeps each of these at 0.1 ns or more on every build.
 
 Scan
@@ -518,8 +513,7 @@ the chip adds no skew between a lane and its clock at either end.
 
 The busy-return window of the specification must hold at the block's pins.
 Behind it the block keeps some slack, which the chip may spend on
-lane-to-clock mismatch without relying on it (``make port-clocks``,
-release 1.0.1):
+lane-to-clock mismatch without relying on it (``make port-clocks``):
 
 .. list-table::
    :header-rows: 1
@@ -528,16 +522,16 @@ release 1.0.1):
      - lane later than ``rx_fclk`` (setup slack)
      - lane earlier than ``rx_fclk`` (hold slack)
    * - slow
-     - 0.416 ns
-     - 1.470 ns
+     - 0.420 ns
+     - 1.467 ns
    * - fast
-     - 0.977 ns
-     - 1.518 ns
+     - 0.979 ns
+     - 1.516 ns
 
 The request lanes leave the chip's routing a small budget, set by the
 lanes' least setup and hold slack over the three corners (`Request
-lanes`_). A lane may arrive at the transceiver up to {{MISMATCH_LATE}} later
-than ``tx_fclk``, or up to {{MISMATCH_EARLY}} earlier. The load in
+lanes`_). A lane may arrive at the transceiver up to 42 ps (8 fF) later
+than ``tx_fclk``, or up to 94 ps (18 fF) earlier. The load in
 parentheses is the same budget as extra load at the block's pin, on the lane
 for the first figure and on ``tx_fclk`` for the second. The lanes and
 ``tx_fclk`` are timed with 10 fF each, and the port buffer (``clkbuf_2``)
@@ -550,7 +544,7 @@ The mismatch and the ``core_clk`` duty error add at the transceiver. A lane
 that arrives later than ``tx_fclk`` takes the same room in the pin window as
 a shorter high phase of ``core_clk``, and one that arrives earlier the same
 room as a longer one. The chip must therefore keep the sum of both within
-{{BUDGET_SHORTER}} with the lane late and {{BUDGET_LONGER}} with it early.
+0.370 ns with the lane late and 0.168 ns with it early.
 
 Hand-off views
 ==============
@@ -591,8 +585,8 @@ and fails on any mismatch, warning or error of the tool that reads it.
      - KLayout: top cell ``rrs`` alone, no empty cell, bounding box equal to
        the DEF's die area, a label for every pin, nothing inside the notch
 
-The views time as the sign-off does. Worst slack over all path groups on
-release 1.0.1, in ns:
+The views time as the sign-off does. Worst slack over all path groups, in
+ns:
 
 .. list-table::
    :header-rows: 1
@@ -603,55 +597,53 @@ release 1.0.1, in ns:
      - hold, views
      - hold, sign-off
    * - functional, ss
-     - +0.063
-     - +0.063
-     - +0.071
-     - +0.071
+     - +0.042
+     - +0.042
+     - +0.094
+     - +0.094
    * - functional, tt
-     - +0.077
-     - +0.077
-     - +0.194
-     - +0.194
+     - +0.073
+     - +0.073
+     - +0.197
+     - +0.197
    * - functional, ff
-     - +0.070
      - +0.071
-     - +0.129
-     - +0.128
+     - +0.071
+     - +0.136
+     - +0.136
    * - shift, ss
-     - +12.925
-     - +12.925
-     - +0.490
-     - +0.490
+     - +12.482
+     - +12.482
+     - +0.593
+     - +0.593
    * - shift, tt
-     - +13.696
-     - +13.694
-     - +0.228
-     - +0.228
+     - +13.450
+     - +13.472
+     - +0.268
+     - +0.268
    * - shift, ff
-     - +14.033
-     - +14.029
-     - +0.129
-     - +0.128
+     - +13.901
+     - +13.917
+     - +0.136
+     - +0.136
 
 The views' figures are ``make check-handoff``'s timing of the hand-off
 netlist, SPEF and SDC in OpenSTA, and the sign-off's are from its own
-session on the routed layout; the last digit differs by rounding. In shift at
-tt and ff the scan input of the ``rx_fclk`` chain reads 2.7 and 3.7 ps better
-in the views. Its budget counts from the mean arrival of ``rx_fclk`` at its
+session on the routed layout. In shift at tt and ff the scan input of the
+``rx_fclk`` chain (``u_busy_rx.fall_data[0]``) reads 22 and 16 ps less setup
+slack in the views. Its budget counts from the mean arrival of ``rx_fclk`` at its
 registers, which the hand-off SDC fixes at the slow corner's reference
 register, while the sign-off picks the reference at each corner. Release 1.0 had written its views with the router's own extraction,
 9.5 % heavier in capacitance, and they read a bank path 0.055 ns short that
 the sign-off met (*Hand-off views and sign-off extraction*).
 
-The table is of release 1.0.1, whose worst functional slacks were the
-request lanes. The lane slacks of release 1.1 are given under `Request
-lanes`_, and its other slacks are not copied into these notes.
+The worst functional slacks are the request lanes (`Request lanes`_).
 
 Open items
 ==========
 
 - The chip must keep the high phase of ``core_clk`` at the block's pin at
-  most {{BUDGET_LONGER}} longer and {{BUDGET_SHORTER}} shorter than half a
+  most 0.168 ns longer and 0.370 ns shorter than half a
   period, less any mismatch between a lane and ``tx_fclk`` (`Lane routing to
   the transceiver`_). No run models a duty error at the pin.
 - The block's duty distortion rests on the four ``buf_8`` of the launch
@@ -662,8 +654,5 @@ Open items
   latch's setup and hold window can leave the latch metastable and cut the
   last high phase short. The timed release simulation does not model
   metastability.
-- The outline, pins, supplies, the insertion table, the busy-return lane
-  figures other than the ``rx_fclk`` spread, and the hand-off slack table are
-  those of release 1.0.1 and were not read again for release 1.1.
 - The SRAM views are typical only. Every timing figure that includes an SRAM
   path rests on them with a 10 % derate and is an estimate.

@@ -187,8 +187,8 @@ its falling edge. A high phase of ``core_clk`` at the block's pin that is
 longer than half a period therefore moves every lane earlier against the
 rising edge of ``tx_fclk`` by the same amount, and a shorter one moves them
 later. The request window holds while the high phase is at most
-{{BUDGET_LONGER}} longer and at most {{BUDGET_SHORTER}} shorter than half a
-period (lane report of the release run of {{RELEASE_COMMIT}}). The lane
+0.168 ns longer and at most 0.370 ns shorter than half a
+period (lane report of the release run of 9f33591). The lane
 report fails a lane more than 0.30 ns from half a period before ``tx_fclk``
 rises at any of the slow, typical and fast corners, so each bound is at
 least 0.1 ns. The integration notes derive both bounds and the load mismatch
