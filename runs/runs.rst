@@ -201,3 +201,33 @@ slack is an estimate.
      - not run
      - not read
      - 13-core-clock-tree
+   * - trial layouts of the new request launch (four routed)
+     - d68a8d5 to 7d43cf5
+     - final DEF, views, lane report; sign-off slack on two
+     - +0.041 ns (request lanes, ss) on the gate ``dlclkp_2``
+     - 0
+     - +0.094 ns (request lanes, ss)
+     - not read
+     - not run
+     - not read
+     - 14-forwarded-clock-duty
+   * - record of release 1.1
+     - 7d43cf5
+     - GDS and sign-off (``--record``), clean clone
+     - +0.042 ns (request lanes, ss); core_clk insertion 3.280 ns, skew 0.458 ns
+     - 0
+     - +0.094 ns (request lanes, ss); +0.136 ns at ff
+     - not read
+     - 0 markers, 0 router violations
+     - 603,546 um2
+     - 15-release-1.1
+   * - release 1.1
+     - 9f33591
+     - GDS and sign-off (``--release``), clean clone
+     - +0.042 ns (request lanes, ss); core_clk insertion 3.280 ns, skew 0.458 ns
+     - 0
+     - +0.094 ns (request lanes, ss); +0.136 ns at ff
+     - not read
+     - 0 markers, 0 router violations
+     - 603,546 um2
+     - 15-release-1.1

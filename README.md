@@ -11,117 +11,135 @@ and 40 modeled links in five occupancy banks, with seven SRAMs in all.
 
 ![Routed layout](doc/rrs_layout.png)
 
-*Routed layout of release 1.0.1 (commit 5d77a57), drawn by `make doc-picture`
+*Routed layout of release 1.1 (commit 9f33591), drawn by `make doc-picture`
 from the database of its sign-off run. The notch at the northeast corner is
 kept free for the link transceiver.*
 
 ## Targets and results
 
-Every figure comes from the clean rebuild and sign-off of commit 5d77a57
+Every figure comes from the clean rebuild and sign-off of commit 9f33591
 (`make signoff SIGNOFF_FLAGS=--release`, run record
-[runs/12-release-1.0.1.rst](runs/12-release-1.0.1.rst)), unless its row names
+[runs/15-release-1.1.rst](runs/15-release-1.1.rst)), unless its row names
 another run. SRAM timing rests on the kit's typical-only SRAM views with a
 10 % derate, so every figure that includes an SRAM path is an estimate.
 
-| target | limit | measured | run |
+| target | limit | measured | release 1.0.1 |
 |---|---|---|---|
-| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, `signoff/pending` empty | release run, 5d77a57 |
-| request lanes against the falling edge of `tx_fclk` at the pins, 0.35 ns setup and 0.05 ns hold uncertainty, 5 % OCV | slack 0 | setup +0.063, +0.077, +0.071 ns and hold +0.071, +0.194, +0.246 ns at ss, tt, ff | release run, 5d77a57 |
-| every other path, both modes, three corners | slack 0 | met; worst register setup +0.180 ns (ss), worst register hold +0.128 ns (ff) | release run, 5d77a57 |
-| enable of the `tx_fclk` gate against both edges of `core_clk` at the gate | slack 0 | setup +4.403 ns (ss), hold +0.328 ns (ff), both modes | release run, 5d77a57 |
-| sustained throughput, every link at readout 6 | 6 cycles per accept | 6.00 | testbench `workload`, release run |
-| accept-to-first-request latency, accepts not held | 6 cycles | 4 | testbench `workload`, release run |
-| core_clk skew over every sink, SRAM clock pins included, slow corner with OCV | 0.6 ns | 0.586 ns | `make check-clock-tree`, release run |
-| core_clk insertion delay, same sinks | 3.5 ns | 3.500 ns | `make check-clock-tree`, release run |
-| rx_fclk spread across the 26 capture flops | 0.3 ns | 0.239 ns (ss), 0.132 ns (ff) | `make check-lanes`, release run |
-| busy-return lanes, pin-to-flop data delay less clock insertion, slow and fast | within 0.3 ns | -0.057 to +0.208 ns (ss), -0.051 to +0.144 ns (ff) | `make check-lanes`, release run |
-| request lanes, switching time less half a period before `tx_fclk` rises, slow and fast | within 0.4 ns | -0.383 to -0.109 ns (ss), -0.208 to -0.116 ns (ff) | `make check-lanes`, release run |
-| clock-pin slew at the typical corner | 150 ps | 144 ps | release run, 5d77a57 |
-| static IR drop per rail, 3 mW per SRAM | 3 % | 0.037 % (estimate, typical SRAM views) | release run, 5d77a57 |
-| die area, the L at 46 % starting utilization | 5,190,000 um2 | 5,137,462 um2 (2,349.2 x 2,186.9 um) | release run, 5d77a57 |
-| utilization over the L at the start | 46 % | 46.6 % at the start, 48.2 % routed | `make check-utilization`, release run |
-| DRC, LVS, antennas, routing | clean | 0 markers, clean LVS, 0 antenna faults, 0 router violations | release run, 5d77a57 |
-| mutants caught, all and control | 85 % and 70 % | 100 % and 95 % | release run, 5d77a57 |
-| coverage of lines and branches | 90 % | 98.8 % and 97.7 % | release run, 5d77a57 |
-| scan shift through every chain | all 10 chains | 10 chains, 9,924 flops, 0 wrong and 0 unknown bits | `make sim-scan`, release run |
-| no control output unknown after reset (four-state simulation) | none | 0 unknown in 299 checks of six control outputs | `make sim-reset`, release run |
-| full first pulse of `tx_fclk` after each core reset release, timed netlist | all releases | 33 of 33 at ss and at ff | `make sim-release`, release run |
-| hand-off views read back and timed at every corner and mode | no error, no negative slack, same slack as sign-off | all pass; slacks equal the sign-off's | `make check-handoff`, release run |
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, `signoff/pending` empty | SIGNOFF PASS, 30 checks |
+| request lanes against the falling edge of `tx_fclk` at the pins, 0.35 ns setup and 0.05 ns hold uncertainty, 5 % OCV | slack +0.02 ns | setup +0.042 ns, +0.073 ns, +0.071 ns and hold +0.094 ns, +0.197 ns, +0.246 ns at ss, tt, ff | setup +0.063, +0.077, +0.071 ns, hold +0.071, +0.194, +0.246 ns |
+| request lanes, switching time less half a period before `tx_fclk` rises, ss, tt and ff | within 0.30 ns (window 0.4 ns) | -0.232 to +0.030 ns (ss), -0.153 to -0.024 ns (tt), -0.119 to -0.035 ns (ff) | -0.383 to -0.109 ns (ss), -0.208 to -0.116 ns (ff) |
+| duty distortion from the `core_clk` pin to the `tx_fclk` pin (fall-to-rise less rise-to-fall) | none set | -0.024 ns, +0.001 ns, +0.016 ns at ss, tt, ff | +0.105, +0.103, +0.104 ns |
+| `core_clk` high phase at the pin that keeps every lane in the window | at least 0.1 ns either way | up to 0.168 ns longer and 0.370 ns shorter than half a period | 0.017 ns longer, 0.50 ns shorter |
+| every other path, both modes, three corners | slack 0 | met; worst register setup +0.420 ns (ss), worst hold +0.136 ns (ff) | +0.180 ns, +0.128 ns |
+| enable of the `tx_fclk` clock gate, by the cell's own setup and hold, both modes | slack 0 | setup +4.166 ns (ss), hold +6.449 ns | setup +4.403 ns, hold +0.328 ns (data checks on the `nor2b_1`) |
+| sustained throughput, every link at readout 6 | 6 cycles per accept | 6.00 | 6.00 |
+| accept-to-first-request latency, accepts not held | 6 cycles | 4 | 4 |
+| core_clk insertion delay over every sink, SRAM clock pins included, slow corner with OCV | 3.30 ns (specification 3.5 ns) | 3.280 ns | 3.500 ns |
+| core_clk skew, same sinks | 0.50 ns (specification 0.6 ns) | 0.458 ns | 0.586 ns |
+| rx_fclk spread across the 26 capture flops | 0.25 ns (specification 0.3 ns) | 0.242 ns (ss), 0.134 ns (ff) | 0.239, 0.132 ns |
+| busy-return lanes, pin-to-flop data delay less clock insertion, slow and fast | within 0.3 ns | -0.058 to +0.207 ns (ss), -0.052 to +0.143 ns (ff) | -0.057 to +0.208, -0.051 to +0.144 ns |
+| clock power and total power on the workload, tt | at most 2 % over 1.0.1 | 12.83 mW (+1.9 %) and 85.36 mW (+0.2 %) | 12.59, 85.20 mW |
+| clock-pin slew at the typical corner | 150 ps | 143 ps | 144 ps |
+| static IR drop per rail, 3 mW per SRAM | 3 % | 0.037 % (estimate, typical SRAM views) | 0.037 % |
+| die area, the L at 46 % starting utilization | 5,190,000 um2 | 5,137,462 um2 (2,349.2 x 2,186.9 um) | 5,137,462 um2 |
+| utilization over the L at the start | 46 % | 46.6 % at the start, 48.1 % routed | 46.6 %, 48.2 % routed |
+| DRC, LVS, antennas, routing | clean | 0 markers, clean LVS, 0 antenna faults, 0 router violations | clean |
+| mutants caught, all and control | 85 % and 70 % | 100 % and 95 % | 100 % and 95 % |
+| coverage of lines and branches | 90 % | 98.8 % and 97.7 % | 98.8 % and 97.7 % |
+| scan shift through every chain | all 10 chains | 10 chains, 9,924 flops, 0 wrong and 0 unknown bits | 10 chains, 9,924 flops |
+| no control output unknown after reset (four-state simulation) | none | 0 unknown in 299 checks of six control outputs | 0 of 299 |
+| `tx_fclk` high phases after 33 core reset releases and at 33 assertions, timed netlist, ss and ff | within 0.05 ns of half a period, none cut | steady 6.259 ns (ss) and 6.222 ns (ff), and every release and assertion passes at both corners | first pulses full; last pulse could be cut |
+| hand-off views read back and timed at every corner and mode | no error, no negative slack, same slack as sign-off | all pass; slacks equal the sign-off's but the `rx_fclk` scan input in shift at tt and ff (22 and 16 ps less) | all pass |
+
+The limits of 0.30 ns on the request lanes, 3.30 ns of insertion, 0.50 ns of
+skew and 0.25 ns of rx_fclk spread are this release's own aims, tighter than
+the specification's, so that the chip keeps at least 0.1 ns of `core_clk`
+duty error either way and the clock network has margin.
 
 The least slack of the design is a request lane against the falling edge
-of `tx_fclk` at the slow corner (release run, 5d77a57):
+of `tx_fclk` at the slow corner (release run, 9f33591):
 
 ```
-3.3776 ^ tx_launch_leaf/X (clkbuf_8)
-4.1601 v u_req_tx.launch.lane[11].flop/Q (sdfrtp_1)
-4.4107 v tx_data[11] (out), through lane[11].port (clkbuf_2)        data arrival
-4.1020 v tx_fclk (out), through fclk_gate (nor2b_1), fclk_delay, fclk_trim, fclk_port
--0.3500 uncertainty   +0.3217 reconvergence credit   +0.4000 output delay
-0.0630  slack (MET)
+2.8533 ^ tx_launch_leaf/X (clkbuf_8), early, toward tx_fclk
+3.1537 ^ tx_launch_leaf/X (clkbuf_8), late, toward the lane
+3.9464 v u_req_tx.launch.lane[4].flop/Q (sdfrtp_1)
+4.1965 v tx_data[4] (out), through lane[4].port (clkbuf_2)                data arrival
+3.8879 v tx_fclk (out), through fclk_invert (clkinv_2), fclk_gate (dlclkp_2),
+         fclk_delay (clkdlybuf4s18_1), fclk_stage (clkbuf_1), fclk_port (clkbuf_2)
+-0.3500 uncertainty   +0.3004 reconvergence credit   +0.4000 output delay
+0.0418  slack (MET)
 ```
 
 ## What is closed and what is open
 
-The block is **signed off** as release 1.0.1. A clean clone of commit 5d77a57
+The block is **signed off** as release 1.1. A clean clone of commit 9f33591
 was rebuilt from its committed files and `signoff run signoff/rrs.toml
 --release` gave SIGNOFF PASS with `signoff/pending` empty, and every project
 check passed (`make signoff-checks`). The figures of `runs/signoff.csv` were
-recorded by the whole run of commit 1bcd474, whose layout the release rebuilt
-unchanged. Excerpts of the reports are in
-[runs/12-release-1.0.1.rst](runs/12-release-1.0.1.rst).
+recorded by the whole run of commit 7d43cf5 from a clean clone, whose layout
+the release rebuilt unchanged. Excerpts of the reports are in
+[runs/15-release-1.1.rst](runs/15-release-1.1.rst).
 
-Closed since release 1.0:
+Closed in release 1.1:
 
-- Hand-off views: each corner's SPEF and timing model now come from
-  OpenROAD's extraction of the final DEF, as in the sign-off, and the mode
-  SDC is written with the slow corner's wires. The router's own extraction
-  had 9.5 % more capacitance and made the views read a bank path 0.055 ns
-  short ([runs/09-handoff-extraction.rst](runs/09-handoff-extraction.rst)).
-  `make check-handoff` now times the delivered netlist with each corner's
-  SPEF and each mode's SDC and fails on negative slack or on a group that
-  differs from the project's constraints; it was seen to fail on views with a
-  lost wire, with lost derates, and on the views of release 1.0.
-- The `tx_fclk` gate takes its enable from the core reset synchronizer in
-  both modes, and two data checks in both modes' constraints time the
-  release at the gate (review L3). `make sim-release`, a timed simulation of
-  the routed netlist, shows full first pulses at ss and ff.
-- The request-lane window is centred at the slow corner by a `nor2b_1` gate:
-  setup and hold slack differ by 8 ps
-  ([runs/10-launch-centring.rst](runs/10-launch-centring.rst)). The chip may
-  spend 63 ps (12 fF) of lane-to-clock mismatch one way and 71 ps (13 fF) the
-  other (integration notes).
-- The testbench time in `design.json` is 100 s, from runs on a loaded machine
-  ([runs/11-bench-timeout.rst](runs/11-bench-timeout.rst)). The sign-off's
-  bench check was seen to pass with 1 s there, so no load can fail it
-  through that value.
-- The constraints say why the request window's `-min` lies over `-max`.
-- Review row F14 states what the bursts run covers.
+- `tx_fclk` keeps the duty cycle of `core_clk` within 0.024 ns at every
+  corner, where release 1.0.1 shortened its high phase by 0.10 ns. It is
+  `core_clk` inverted by a `clkinv_2`, gated by an integrated clock gate
+  (`dlclkp_2`) and delayed by a `clkdlybuf4s18_1` and a `clkbuf_1`, all with
+  matched edges, in place of a `nor2b_1` and two delay cells. The launch leaf
+  hangs on a branch of fixed cells from the tap buffer, in which four `buf_8`
+  take back the trunk's slower rising edge
+  ([runs/14-forwarded-clock-duty.rst](runs/14-forwarded-clock-duty.rst)).
+  `make tx-duty` and the lane report give the distortion cell by cell.
+- The lanes are placed as late as the sign-off's setup slack allows, so the
+  chip may run `core_clk` with a high phase up to 0.168 ns longer
+  and 0.370 ns shorter than half a period (review L2). The lane
+  report judges the request lanes at ss, tt and ff against 0.30 ns.
+- The clock gate finishes the high phase under way at a core reset, so the
+  last pulse is no longer cut short (review L1), and its enable is timed by
+  the cell's own setup and hold in both modes. `make sim-release` checks every
+  high phase after 33 releases and at 33 assertions against half a period
+  within 0.05 ns, the room that the lane report leaves on the short side.
+- `core_clk` insertion and skew have margin again: the tap sits at the
+  centroid of the clock sinks, clock gates whose registers spread wider than
+  a leaf cluster are copied, and SRAM clock pins that lead the registers by
+  0.1 ns are delayed. `make check-clock-tree` prints the paths of the latest
+  and earliest sinks ([runs/13-core-clock-tree.rst](runs/13-core-clock-tree.rst)).
 
 Open, and listed in the review table or the run records:
 
-- The request lanes meet ±0.4 ns against the rising edge of `tx_fclk` by
-  only 17 ps at the slow corner, so the chip's `core_clk` may have a high
-  phase at most 17 ps longer than half a period at the pin. The cause is the
-  clock tree's falling edge against its rising edge at the launch leaf
-  (+0.118 ns on this layout, -0.197 ns on release 1.0), which the sign-off's
-  check of the falling edge of `tx_fclk` does not see (review L2).
-- core_clk insertion (3.500 against 3.5 ns) and skew (0.586 against 0.6 ns)
-  pass with almost no margin; the tree was rebuilt by this release's changes
-  and not tuned again.
-- The rx_fclk spread rose to 0.239 ns (limit 0.3) with the fence's
-  `clkbuf_1` stage, which was needed for the rx port skew check.
-- A core reset can cut the last high phase of `tx_fclk` short (L1); the
-  interface states it.
+- The request lanes sit at -0.232 to +0.030 ns at the slow corner, so the
+  early lanes are 0.068 ns inside the 0.30 ns aim. The sign-off's setup
+  bound and its asymmetric uncertainty hold them 0.1 to 0.25 ns before the
+  falling edge of `tx_fclk`, and the chip's `core_clk` high phase may be at
+  most 0.168 ns longer than half a period (review L2).
+- The duty correction rests on four `buf_8` that take back the slower rising
+  edge of the trunk, the tap buffer and the branch wire. A change of any of
+  them moves the distortion (review M2); the lane report measures it on every
+  build and fails a lane beyond 0.30 ns.
+- A core reset assertion that meets the clock gate's latch in its setup and
+  hold window can leave it metastable and cut the last high phase of
+  `tx_fclk` (M6), and the lane bits at the last rising edge before a reset
+  are not defined (M7). Neither is covered by a run.
+- `core_clk` insertion (3.280 ns against this release's 3.30 ns), the
+  `rx_fclk` spread (0.242 against 0.25 ns) and the clock power (+1.9 %
+  against +2 %) are met with small margins. The tree builder's choice moves
+  from build to build ([runs/13-core-clock-tree.rst](runs/13-core-clock-tree.rst)).
+- The `rx_fclk` tree is deeper than on release 1.0.1 (mean register arrival
+  2.356 against 1.862 ns at ss), so the `rx_fclk` port registers sit
+  0.356 ns from their mean against 0.5 ns. Its frame FIFO entry gates were
+  not split as the `core_clk` gates were.
+- The timed release simulation takes one delay per arc and no OCV.
 - Mutant 91 survives: it acts only on dispatch pulses in consecutive
   cycles, which the specified `rx_fclk` cannot produce.
 - Review row F14 is covered only in part and F18 not at all.
-- The routed design has 56,236 placed cells against the plan's 37,000 at
+- The routed design has 55,732 placed cells against the plan's 37,000 at
   48 links; the specification gives the cells by unit, as counted on the
   final sign-off run of 212d16f, and where the estimate went wrong.
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is commit 5d77a57. Its clean rebuild (`make signoff
+Release 1.1 is commit 9f33591. Its clean rebuild (`make signoff
 SIGNOFF_FLAGS=--release`) produced the GDS, the hand-off views
 (`make handoff`: GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per
 corner, SDC per mode), the lane report and every figure above. The pin order
@@ -129,8 +147,9 @@ of both lane groups is `flow/pin_order.cfg`; the [pin table](doc/pins.rst)
 and the [lane report](doc/lane_report.rst) are generated from the release
 database, and the [integration notes](doc/integration.rst) give the chip
 team the outline, supplies, clocks, resets, constraints, scan chains and the
-views' slack beside the sign-off's. Release 1.0 was commit 733913c
-([runs/08-release.rst](runs/08-release.rst)).
+`core_clk` duty and lane-to-clock mismatch budgets. Release 1.0.1 was commit
+5d77a57 ([runs/12-release-1.0.1.rst](runs/12-release-1.0.1.rst)), and release
+1.0 commit 733913c ([runs/08-release.rst](runs/08-release.rst)).
 
 ## Building and testing
 
@@ -154,7 +173,9 @@ Other targets:
 | `make sim-release` | timed simulation of the routed netlist through 33 core reset releases and assertions at ss and ff (`RELEASE_LATE_ENABLE` and `RELEASE_LATE_RISE` test the check) |
 | `make signoff` | rebuilds every stage, runs the whole sign-off (`SIGNOFF_FLAGS` adds `--record` or `--release`) and the project's own checks |
 | `make signoff-checks` | the own checks alone: clock tree, rx spread, lane report, clock slew, utilization, reset, scan and timed release simulations, hand-off read-back and timing |
-| `make check-lanes`, `doc-lanes` | the per-lane report at every corner, and its copy into `doc/lane_report.rst` |
+| `make check-lanes`, `doc-lanes` | the per-lane report at every corner, with the `core_clk` duty budget and the `tx_fclk` duty distortion, and its copy into `doc/lane_report.rst` |
+| `make tx-duty` | the duty distortion of `tx_fclk` cell by cell at every corner (`DUTY_DB`, `DUTY_VIEWS` for another database) |
+| `make check-clock-tree` | core_clk insertion and skew over every sink, with the paths of the latest and earliest sink |
 | `make pin-table`, `doc-pins` | every pin by edge from the final DEF, and its copy into `doc/pins.rst` |
 | `make port-clocks`, `report-cells` | clock insertion at the pins, and cells by unit for the specification |
 | `make unit` | the unit testbenches of the bank, the receiver, the ring port and the datapath |
