@@ -160,23 +160,6 @@ table {latest earliest credit value limit margin note} [list [list [format %.3f 
 # clock leaf, so it rises at its pin half a period after the falling core_clk edge plus its
 # inverter, gate, delay stage and port buffer.
 set period [get_property [get_clocks core_clk] period]
-proc tx_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-proc single_input {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getNet] ne "NULL"} {
-      lappend inputs $iterm
-    }
-  }
-  return $inputs
-}
 set net [[[ord::get_db_block] findBTerm tx_fclk] getNet]
 set fclk_gate ""
 for {set depth 0} {$depth < 8} {incr depth} {

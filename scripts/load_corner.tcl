@@ -66,6 +66,26 @@ proc net_loads {net} {
   return $loads
 }
 
+# LAUNCH PATH
+# The driver of a net, and the signal and clock inputs of a cell, for walks along the tx_fclk path.
+proc tx_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
 # CLOCK NETWORK
 # Sinks of a clock port, each with the number of inversions on its way.
 proc clock_sinks {port} {

@@ -5,23 +5,6 @@ if {$duty_alone} {
   source [file join [file dirname [info script]] load_corner.tcl]
   set report_lines {}
 }
-proc duty_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-proc duty_inputs {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getNet] ne "NULL"} {
-      lappend inputs $iterm
-    }
-  }
-  return $inputs
-}
 set period [get_property [get_clocks core_clk] period]
 
 # DUTY DISTORTION
@@ -31,12 +14,12 @@ set period [get_property [get_clocks core_clk] period]
 set net [[[ord::get_db_block] findBTerm tx_fclk] getNet]
 set stages {}
 for {set depth 0} {$depth < 40} {incr depth} {
-  set driver [duty_driver $net]
+  set driver [tx_driver $net]
   if {$driver eq ""} {
     break
   }
   set inst [$driver getInst]
-  set inputs [duty_inputs $inst]
+  set inputs [single_input $inst]
   set input [lindex $inputs 0]
   if {[llength $inputs] > 1} {
     set input ""
