@@ -912,6 +912,170 @@ cycle with ``acc_ready`` high is taken and issued with the latency of the
 pipeline table, once every enabled link is confirmed. After a core reset no
 link is enabled.
 
+Power and clock gating
+======================
+
+On the sustained workload of the locked testbench (every link enabled at
+readout 6, one accept every six cycles) release 1.1 used 85.36 mW at the
+typical corner (*Power on the workload*). Nearly half of it did no work:
+
+- The SRAMs took 45.31 mW, of which 21.0 mW is the 3 mW per macro that the
+  sign-off adds. The clock pins' internal power in the kit's Liberty is about
+  9.6 pJ per edge on each clock pin of the 256x32 macro and 13.8 pJ on the
+  512x32 macro, whether the port is selected or not, and every pin was
+  clocked every cycle. Bank port 0 is selected in 67 % of cycles and bank
+  port 1 never, history port 0 in 11 % and 6 % and history port 1 never, so
+  about 18.6 mW went into edges of ports that were not selected.
+- The registers took 18.31 mW. An idle register on the free-running tree
+  takes about 3.8 uW and an idle register behind a closed gate about 0.4 uW.
+  3,069 registers of the free-running tree change in fewer than 4 % of
+  cycles: the ring nodes, the bank links' state and reconciliation registers,
+  the bank read pipelines and the queue entries.
+
+Release 1.2 gates those clocks. Every gate is an ``rrs_clock_gate``
+(``sdlclkp``, test enable on ``scan_en``), so in ``shift`` every gate is open
+and the chains shift as before.
+
+SRAM port clocks
+----------------
+
+Each SRAM wrapper drives the clock pin of each port through a gate of its own,
+enabled in exactly the cycles in which the port is selected (the inverse of
+its ``csb`` pin). The macro samples ``csb``, address and data at the rising
+edge of the gated clock and reads or writes after its falling edge, so a
+selected cycle is unchanged. In a cycle without a pulse the macro samples
+nothing and its read data stays as the last access left it, which is what an
+ungated macro does when ``csb`` is high. The capture registers take the read
+data at the rising edge that ends the access cycle, before any later pulse
+can change it, so a port that is idle in the next cycle keeps its data and one
+that is selected again changes its data only after that pulse's falling edge,
+as before. The behavioural models of the testbench sample ``csb`` only at a
+rising edge and change ``dout`` only after a falling edge with ``csb`` low,
+so they show the same.
+
+The enables are ``port0_enable`` and ``port1_enable`` of the wrappers: in a
+bank, a write of the push sequence or a refill read on port 0, and the
+registered refill read on port 1; in the history, the registered log write on
+port 0 and a ring read on port 1. Each enable reaches its gate by the rising
+edge, where it must meet the gate's own setup and hold check, like ``csb``
+at the macro. The gates are placed at their macro's clock pins after
+placement, so the gated net is a stub. The tree builder balances the gate's
+clock input against the registers, and the pins that lead or trail the
+registers' median by more than 0.1 ns are adjusted at the gate's clock input
+as the pins themselves were in release 1.1. ``make check-clock-tree`` counts
+every SRAM clock pin behind its gate.
+
+Register groups
+---------------
+
+A group is gated where its registers change only when its own write, push,
+drain, dispatch, refill or ring transfer says so. The enable is the OR of
+those conditions, taken from signals that already exist, never a condition
+that suits the workload. A gated group with an asynchronous reset also gets
+its clock while the reset is asserted, so that a simulation that starts in
+reset loads the reset value at an edge. The savings are estimates from the
+activity of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 40 8 10
+
+   * - group
+     - registers
+     - enable
+     - gates
+     - saving (mW)
+   * - SRAM port clocks (seven macros)
+     - 14 pins
+     - port selected
+     - 14
+     - 18.6
+   * - bank link state (occupancy, head and next valid, in flight, fetch
+       pointer, kill count), per link
+     - 920
+     - enable write, push, dispatch of the link, refill needed, refill load,
+       head due, kill under way
+     - 40
+     - 1.9
+   * - bank reconciliation (done balance, armed, persistence, blanking,
+       settle, unconfirmed), per half bank
+     - 800
+     - dispatch of links 0 to 3 or 4 to 7, enable write, new round trip
+     - 10
+     - 2.0
+   * - ring node stage registers (banks, queue, admission, reconciliation),
+       history ring stages, ring launch
+     - 646
+     - packet entering or leaving the stage
+     - 12
+     - 2.2
+   * - bank read pipelines
+     - 255
+     - read started, or a valid bit or load bit set in a stage
+     - 5
+     - 0.9
+   * - accept queue entries, per entry
+     - 192
+     - port word written into the entry
+     - 8
+     - 0.5
+   * - history log word and bypass word
+     - 65
+     - push, read collision
+     - 2
+     - 0.2
+   * - ring reply (acknowledge toggle, reply flag and data)
+     - 34
+     - reply arriving or handshake clear
+     - 1
+     - 0.1
+
+The link state changes only with an enable write (a disable clears the link,
+an enable starts it), a push, a dispatch (phantom, stale kill, agreed idle,
+kill step), a refill that is needed (issue, forwarding), a refill load, a due
+head (time drain) and a kill under way (forced drain, skip). A dispatch and a
+due head are in the enable as such, not their outcomes, to keep the
+reconciliation lanes' long paths out of it. The enable is therefore open in a
+dispatch cycle every four cycles and in the push cycle of the workload.
+
+Groups left on the free-running tree, with their release 1.1 figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - group
+     - registers, mW
+     - reason
+   * - bank time base ``now``, push history, pending periods, drained bits
+     - 240, 1.2
+     - change every cycle or every frame period
+   * - bank push mask, write sequencer, flag and mismatch pulses,
+       reconciliation mismatch pulses
+     - 138, 0.6
+     - pulses whose enable would be an OR of all their inputs and outputs
+   * - bank configuration copies (margin, round trip, persistence, round-trip
+       seen)
+     - 90, 0.3
+     - pipeline copies of registers of another unit with no write strobe at
+       the bank; a compare per bit would cost about what it saves
+   * - admission push word
+     - 24, 0.09
+     - loads at every edge that may issue, so that the issue decision, which
+       is on the flag path, stays out of its enable
+   * - queue port data
+     - 24, 0.08
+     - loads every cycle so that nothing sits between the pins and the flops
+   * - busy-return receiver
+     - 110, 0.4
+     - on ``rx_fclk`` and changes with every frame
+
+The 92 new gates add one gate level in front of each SRAM clock pin and
+each gated group. The tree builder sees one more branch per gate and balances
+its clock input against the other sinks, and a gate whose registers spread
+wider than a leaf cluster is copied as before. The SRAM gates take the place
+of the leaf buffer that drove the pin.
+
 Clocking and the forwarded clock
 ================================
 
@@ -923,9 +1087,10 @@ span 200 um, which keeps the tree a level shallower than the builder's
 default (*Sign-off of the request launch*). A clock gate whose registers
 spread wider than one cluster is copied, one copy at each group of its
 registers, so that no gated branch needs a third level. The SRAM clock pins
-stay on the register tree. After the tree, a pin that trails the registers'
-median by 0.1 ns moves up its chain of buffers, and one that leads it by
-0.1 ns gets a delay buffer. Hanging the pins on branches of their own after
+sit behind their port gates (`SRAM port clocks`_), whose clock inputs stay on
+the register tree. After the tree, a gate whose pin trails the registers'
+median by 0.1 ns moves up its chain of buffers, and one whose pin leads it by
+0.1 ns gets a delay buffer at its clock input. Hanging the pins on branches of their own after
 the builder took a level out of its tree but cost 5.6 % of clock power
 (*core_clk tree margins*). The launch flops of the request port sit on a
 branch of their own (`Request launch`_). The targets at the slow corner with OCV are 0.6 ns skew and
@@ -933,7 +1098,8 @@ branch of their own (`Request launch`_). The targets at the slow corner with OCV
 port is kept off the builder too, on a branch of its own from the tap buffer
 (see `Request launch`_). Clock gates (``rrs_clock_gate``, test enable on
 ``scan_en``) cover the configuration registers, the counters, the bank link
-registers, the held times, the capture registers and the FIFO entries.
+registers, the held times, the capture registers, the FIFO entries, and
+since release 1.2 the SRAM ports and the groups of `Register groups`_.
 
 Request launch
 --------------
