@@ -139,7 +139,7 @@ UNIT_bank := rtl/rrs_clock_gate.sv rtl/rrs_ring_node.sv rtl/rrs_sram_256x32.sv \
   tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v rtl/rrs_bank.sv tests/unit/bank_tb.sv
 UNIT_rx := rtl/rrs_clock_gate.sv rtl/rrs_sync.sv rtl/rrs_reset_sync.sv rtl/rrs_ring_node.sv rtl/rrs_busy_rx.sv \
   rtl/rrs_frame_fifo.sv rtl/rrs_reconcile.sv tests/unit/rx_tb.sv
-UNIT_ring := rtl/rrs_sync.sv rtl/rrs_reset_sync.sv rtl/rrs_ring_node.sv rtl/rrs_ring_if.sv tests/unit/ring_tb.sv
+UNIT_ring := rtl/rrs_sync.sv rtl/rrs_reset_sync.sv rtl/rrs_clock_gate.sv rtl/rrs_ring_node.sv rtl/rrs_ring_if.sv tests/unit/ring_tb.sv
 UNIT_dp := rtl/rrs_reset_sync.sv rtl/rrs_clock_gate.sv rtl/rrs_ring_node.sv rtl/rrs_sram_512x32.sv \
   tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v rtl/rrs_tx_launch.sv rtl/rrs_req_tx.sv rtl/rrs_accept_queue.sv \
   rtl/rrs_admit.sv rtl/rrs_history.sv tests/unit/dp_tb.sv

@@ -89,6 +89,7 @@ module rrs #(
     .ring_out_data (ring_out_data),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_sync_n),
+    .scan_en       (scan_en),
     .ring_rst_n_pin(ring_rst_n),
     .ring_launch   (ring_launch),
     .ring_return   (ring_bank_out[0])

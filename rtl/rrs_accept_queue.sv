@@ -44,9 +44,19 @@ module rrs_accept_queue (
 
   assign count_next = count + {3'd0, port_valid} - {3'd0, issue};
 
-  always_ff @(posedge clk) begin
-    if (port_valid) begin
-      entry[write_pointer] <= port_data;
+  // Each entry is clocked only when the port register's word is written into it.
+  for (genvar index = 0; index < 8; index++) begin : slot
+    logic entry_clk;
+
+    rrs_clock_gate entry_gate (
+      .clk      (clk),
+      .enable   (port_valid && write_pointer == 3'(index)),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[index] <= port_data;
     end
   end
 
@@ -103,6 +113,7 @@ module rrs_accept_queue (
   ) node (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .ring_in  (ring_in),
     .ring_out (ring_out),
     .reg_read (),

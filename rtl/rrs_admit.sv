@@ -77,6 +77,7 @@ module rrs_admit #(
   ) node (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .ring_in  (ring_in),
     .ring_out (ring_out),
     .reg_read (),

@@ -90,6 +90,7 @@ module rrs_bank #(
   ) ring_node (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .ring_in  (ring_in),
     .ring_out (ring_out),
     .reg_read (reg_read),
@@ -300,8 +301,18 @@ module rrs_bank #(
   logic                  read0_sampled;
   logic [BANK_LINKS-1:0] read0_sampled_links;
   logic [BANK_LINKS-1:0] load0;
+  logic                  read_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The pipelines are clocked only while a read is started or under way in them. A stage's
+  // links are set only together with its valid bit, and load0 and load1 end the pipelines.
+  rrs_clock_gate read_gate (
+    .clk      (clk),
+    .enable   (port0_read || port1_read || read1_valid || read1_sampled || read0_sampled || |load0 || |load1 || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read1_valid         <= 1'b0;
       read1_address       <= '0;
@@ -348,6 +359,7 @@ module rrs_bank #(
 
   rrs_sram_256x32 sram (
     .clk             (clk),
+    .scan_en         (scan_en),
     .port0_enable    (port0_enable),
     .port0_write     (port0_writing),
     .port0_mask      (4'hf),
@@ -685,6 +697,20 @@ module rrs_bank #(
     assign lane_hold[k]       = (phantom || (balance_step && balance_drop)) && flag_term_new >= threshold;
   end
 
+  // DISPATCH CLOCKS
+  // A link's reconciliation registers change only at a dispatch of its half of the frame, an
+  // enable write or a new round-trip setting.
+  logic [1:0] dispatch_clk;
+
+  for (genvar h = 0; h < 2; h++) begin : dispatch
+    rrs_clock_gate gate (
+      .clk      (clk),
+      .enable   ((h == 0 ? serve_low : serve_high) || enable_write || rtt_changed || !rst_n),
+      .scan_en  (scan_en),
+      .gated_clk(dispatch_clk[h])
+    );
+  end
+
   // LINKS
   logic [BANK_LINKS-1:0] full;
   logic [BANK_LINKS-1:0] mismatch_next;
@@ -854,8 +880,22 @@ module rrs_bank #(
 
 
     // Link state
-    // A disable clears the link whatever else the cycle carries.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A disable clears the link whatever else the cycle carries. The registers change only with
+    // an enable write, a push, a dispatch, a refill that is needed or loads, a due head or a kill
+    // under way, and are clocked only then.
+    logic state_load;
+    logic state_clk;
+
+    assign state_load = enable_write || pushed || served[l] || need || load0[l] || load1[l] || due || killing;
+
+    rrs_clock_gate state_gate (
+      .clk      (clk),
+      .enable   (state_load || !rst_n),
+      .scan_en  (scan_en),
+      .gated_clk(state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         occupancy[l] <= '0;
         head_valid   <= 1'b0;
@@ -899,7 +939,7 @@ module rrs_bank #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge dispatch_clk[l/4] or negedge rst_n) begin
       if (!rst_n) begin
         balance[l]       <= '0;
         armed[l]         <= 1'b0;
@@ -931,7 +971,7 @@ module rrs_bank #(
     // A link may be enabled while its front end still holds events from before, so it
     // keeps the flag set, from the edge of the enable on, until a dispatched frame
     // reports it not busy.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge dispatch_clk[l/4] or negedge rst_n) begin
       if (!rst_n) begin
         unconfirmed <= 1'b0;
       end else if (clear) begin

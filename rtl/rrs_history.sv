@@ -31,11 +31,18 @@ module rrs_history (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      write_address <= issue_count[8:0];
-      write_event   <= push_word;
-    end
+  logic log_clk;
+
+  rrs_clock_gate log_gate (
+    .clk      (clk),
+    .enable   (push_valid),
+    .scan_en  (scan_en),
+    .gated_clk(log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
+    write_address <= issue_count[8:0];
+    write_event   <= push_word;
   end
 
   // The low byte of the address is the low byte of the issue count.
@@ -74,6 +81,7 @@ module rrs_history (
   for (genvar m = 0; m < 2; m++) begin : memory
     rrs_sram_512x32 sram (
       .clk             (clk),
+      .scan_en         (scan_en),
       .port0_enable    (write_enable[m]),
       .port0_write     (1'b1),
       .port0_mask      (4'hf),
@@ -97,8 +105,19 @@ module rrs_history (
   logic        out_memory;
   logic        out_bypass;
   logic [31:0] bypass_word;
+  logic        stage_clk;
+  logic        bypass_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The ring is all zeros between packets, and the stages hold a packet's read flags only
+  // together with its valid bit, so they are clocked only while a packet is in or entering them.
+  rrs_clock_gate stage_gate (
+    .clk      (clk),
+    .enable   (packet_valid || stage_packet[50] || out_packet[50] || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_packet <= '0;
       stage_read   <= '0;
@@ -118,10 +137,15 @@ module rrs_history (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (collision) begin
-      bypass_word <= write_word;
-    end
+  rrs_clock_gate bypass_gate (
+    .clk      (clk),
+    .enable   (collision),
+    .scan_en  (scan_en),
+    .gated_clk(bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_word <= write_word;
   end
 
   // READ CAPTURE

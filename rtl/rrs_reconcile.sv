@@ -119,6 +119,7 @@ module rrs_reconcile #(
   ) status_node (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .ring_in  (ring_in),
     .ring_out (ring_middle),
     .reg_read (status_read),
@@ -134,6 +135,7 @@ module rrs_reconcile #(
   ) counter_node (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .ring_in  (ring_middle),
     .ring_out (ring_late),
     .reg_read (counter_read),
@@ -149,6 +151,7 @@ module rrs_reconcile #(
   ) activity_node (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .ring_in  (ring_late),
     .ring_out (ring_out),
     .reg_read (activity_read),

@@ -14,6 +14,7 @@ module rrs_ring_if (
   // CORE RING MASTER (core_clk)
   input  logic        core_clk,
   input  logic        core_rst_n,        // synchronized core reset
+  input  logic        scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  logic        ring_rst_n_pin,    // unused, the core side follows the ring side's clear
   // verilator lint_on UNUSEDSIGNAL
@@ -256,7 +257,6 @@ module rrs_ring_if (
     if (!core_rst_n) begin
       request_taken <= 1'b0;
       busy          <= 1'b0;
-      ring_launch   <= '0;
     end else begin
       if (ring_clear_seen_core) begin
         request_taken <= 1'b0;
@@ -269,20 +269,47 @@ module rrs_ring_if (
       end else if (ring_return[50]) begin
         busy <= 1'b0;
       end
+    end
+  end
 
-      if (start) begin
-        ring_launch <= {1'b1, request_write, 1'b0, request_fields};
-      end else begin
-        ring_launch <= '0;
-      end
+  // The launch register holds a packet for one cycle and zeros otherwise, so it is clocked
+  // only to load a packet and to clear it.
+  logic launch_clk;
+
+  rrs_clock_gate launch_gate (
+    .clk      (core_clk),
+    .enable   (start || ring_launch[50] || !core_rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(launch_clk)
+  );
+
+  always_ff @(posedge launch_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ring_launch <= '0;
+    end else if (start) begin
+      ring_launch <= {1'b1, request_write, 1'b0, request_fields};
+    end else begin
+      ring_launch <= '0;
     end
   end
 
   // ACKNOWLEDGE AND REPLY
   // An access still on the ring after a ring reset finishes. Its acknowledge repeats the
   // cleared request_taken, so the ring side sees no reply.
-  always_ff @(posedge core_clk) begin
-    if ((core_clear && core_clear_answered) || ring_clear_seen_core) begin
+  logic reply_clear;
+  logic reply_clk;
+
+  assign reply_clear = (core_clear && core_clear_answered) || ring_clear_seen_core;
+
+  rrs_clock_gate reply_gate (
+    .clk      (core_clk),
+    .enable   (reply_clear || ring_return[50]),
+    .scan_en  (scan_en),
+    .gated_clk(reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    if (reply_clear) begin
       acknowledge_toggle <= 1'b0;
       reply_unowned      <= 1'b0;
       reply_data         <= '0;

@@ -5,6 +5,7 @@ module rrs_ring_node #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [50:0] ring_in,
   output logic [50:0] ring_out,
   output logic        reg_read,
@@ -51,8 +52,20 @@ module rrs_ring_node #(
   assign reg_wdata = packet_data;
 
   // STAGE REGISTER
-  // A write answers with the value written, a read with the register.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A write answers with the value written, a read with the register. The ring is all zeros
+  // between packets, so the stage is clocked only while a packet enters or leaves it. The clock
+  // also runs in reset, so that the reset value is loaded at an edge where the reset has no
+  // falling edge in simulation.
+  logic stage_clk;
+
+  rrs_clock_gate stage_gate (
+    .clk      (clk),
+    .enable   (packet_valid || ring_out[50] || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_out <= '0;
     end else if (hit) begin

@@ -1,6 +1,7 @@
-// Wrapper of the 512x32 SRAM macro with one read-write port and one read port on one clock.
+// Wrapper of the 512x32 SRAM macro with one read-write port and one read port, each on its own gated clock.
 module rrs_sram_512x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        port0_enable,
   input  logic        port0_write,
   input  logic [3:0]  port0_mask,
@@ -12,15 +13,37 @@ module rrs_sram_512x32 (
   output logic [31:0] port1_read_data
 );
 
+  // PORT CLOCKS
+  // Each port's clock pin pulses only in the cycles in which the port is selected. The macro
+  // samples its inputs at the rising edge and drives the read data after the falling edge of
+  // that pulse, and it keeps the data until its next access, so nothing is lost between pulses.
+  logic port0_clk;
+  logic port1_clk;
+
+  rrs_clock_gate port0_gate (
+    .clk      (clk),
+    .enable   (port0_enable),
+    .scan_en  (scan_en),
+    .gated_clk(port0_clk)
+  );
+
+  rrs_clock_gate port1_gate (
+    .clk      (clk),
+    .enable   (port1_enable),
+    .scan_en  (scan_en),
+    .gated_clk(port1_clk)
+  );
+
+  // MACRO
   sky130_sram_2kbyte_1rw1r_32x512_8 memory (
-    .clk0  (clk),
+    .clk0  (port0_clk),
     .csb0  (!port0_enable),
     .web0  (!port0_write),
     .wmask0(port0_mask),
     .addr0 (port0_address),
     .din0  (port0_write_data),
     .dout0 (port0_read_data),
-    .clk1  (clk),
+    .clk1  (port1_clk),
     .csb1  (!port1_enable),
     .addr1 (port1_address),
     .dout1 (port1_read_data)

@@ -68,6 +68,7 @@ module ring_tb;
     .ring_out_data (ring_out_data),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
+    .scan_en       (1'b0),
     .ring_rst_n_pin(ring_rst_n_pin),
     .ring_launch   (chain[0]),
     .ring_return   (chain[NODES])
@@ -93,8 +94,9 @@ module ring_tb;
       .BASE(16'(node * 256)),
       .SPAN(16)
     ) unit_node (
-      .clk       (core_clk),
+      .clk      (core_clk),
       .rst_n    (core_rst_n),
+      .scan_en  (1'b0),
       .ring_in  (chain[node]),
       .ring_out (chain[node + 1]),
       .reg_read (reg_read),
