@@ -54,7 +54,9 @@ foreach name {tx_launch_clk} {
 # A late pin moves up its chain of buffers to the net whose arrival is
 # nearest the median; an early pin gets one delay buffer in front of it. An
 # early pin is taken from 0.1 ns, because routing moved the earliest pin of
-# release 1.0.1 from under 0.15 ns to 0.28 ns ahead of the median.
+# release 1.0.1 from under 0.15 ns to 0.28 ns ahead of the median. Every pin
+# sits behind its port's gate, so the gate's clock input is what moves or
+# gets the delay buffer, and the arrival is read at the SRAM pin.
 source [file join [file dirname [info script]] cts_common.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -100,11 +102,21 @@ proc remove_idle_buffers {net} {
   }
 }
 
+proc gate_input {iterm} {
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "" || ![string match "*lclkp*" [[[$driver getInst] getMaster] getName]]} {
+    error "SRAM clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no gate of its own"
+  }
+  return [[$driver getInst] findITerm CLK]
+}
+
 set moved 0
 set delayed 0
-foreach iterm $sram_pins {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set arrival [sram_pin_arrival $iterm]
+foreach pin $sram_pins {
+  set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  set arrival [sram_pin_arrival $pin]
+  set iterm [gate_input $pin]
+  set gate_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   if {$arrival > $median + 0.1} {
     set net [$iterm getNet]
     set best $net
@@ -132,7 +144,7 @@ foreach iterm $sram_pins {
   } elseif {$arrival < $median - 0.1} {
     regsub -all {[^A-Za-z0-9_]+} $name _ base
     lassign [iterm_center $iterm] x y
-    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [list [get_pins $name]] \
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [list [get_pins $gate_pin]] \
       -location [list [um $x] [um $y]] -buffer_name ${base}_delay -net_name ${base}_delayed]
     [$block findInst [get_full_name $buffer]] setDoNotTouch 1
     incr delayed

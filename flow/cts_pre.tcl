@@ -16,6 +16,31 @@ source [file join $cts_dir cts_rx_fence.tcl]
 source [file join $cts_dir cts_trunk.tcl]
 source [file join $cts_dir cts_tx_branch.tcl]
 
+# SRAM PORT GATES
+# Each SRAM clock pin is driven by a gate of its own, which sits at the pin, so
+# that the gated net is a stub and the tree balances the gate's clock input
+# against the registers.
+set sram_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name {clk0 clk1} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || ![string match "*lclkp*" [[[$driver getInst] getMaster] getName]]
+        || [llength [net_loads [$iterm getNet]]] != 1} {
+      error "SRAM clock pin [$inst getName]/$pin_name is not driven by a gate of its own"
+    }
+    move_cell [$driver getInst] {*}[iterm_center $iterm]
+    lappend sram_gates [$driver getInst]
+  }
+}
+puts "SRAM port gates: [llength $sram_gates] placed at their clock pins"
+
 # CLOCK GATE COPIES
 # A gate whose registers spread wider than a leaf cluster gets a branch tree of
 # three levels, 0.8 to 1.0 ns against about 0.4 ns for the other branches, and
@@ -101,6 +126,9 @@ puts "clock gates: $split_gates split, $gate_copies copies added"
 
 global_connect
 detailed_placement
+foreach inst $sram_gates {
+  $inst setPlacementStatus FIRM
+}
 foreach inst [concat $::core_clk_trunk_cells $rx_fence_cells $::tx_branch_cells] {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
