@@ -61,8 +61,14 @@ $(SIM_DIR)/late_%.sdf: $(SIM_DIR)/$(TOP)_%.sdf scripts/delay_sdf.py FORCE
 $(SIM_DIR)/rise_%.sdf: $(SIM_DIR)/$(TOP)_%.sdf scripts/delay_sdf.py FORCE
 	$(PYTHON) scripts/delay_sdf.py $< $@ 'u_req_tx\.launch\.fclk_port/A' $(RELEASE_LATE_RISE) rise
 
+# EXCUSED TIMING VIOLATIONS
+# The report excuses a violation only by its time (before the first release, within two periods of
+# an assertion, or any time at a synchronizer) together with a check and a cell role listed for that
+# class, each with its reason, and fails on every other. The roles come from the netlist and the
+# functions of the slow Liberty.
 sim-release: $(foreach c,$(RELEASE_CORNERS),$(call release_sdf,$(c))) $(SIM_DIR)/release.f
 	@mkdir -p $(REPORT_DIR)
 	$(foreach c,$(RELEASE_CORNERS),$(call run_timed_simulation,release_tb,$(SIM_DIR)/release.f,$(call release_sdf,$(c)),$(RELEASE_DELAYS_$(c)),$(SIM_DIR)/release_$(c));)
 	$(PYTHON) scripts/release_report.py --report $(RELEASE_REPORT) $(RELEASE_NOTE) \
+	  --netlist $(HANDOFF_DIR)/$(TOP).v --liberty $(SLOW_LIB) \
 	  $(foreach c,$(RELEASE_CORNERS),$(c):$(SIM_DIR)/release_$(c))
