@@ -56,7 +56,8 @@ RCX_typical := $(RCX_RULES).nom.calibre
 RCX_fast := $(RCX_RULES).min.calibre
 
 .PHONY: cts grt route eco final handoff signoff signoff-checks so-between \
-  check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan report-cells
+  check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan report-cells \
+  power-table
 
 # CLOCK TREE
 $(STAMPS)/cts.sha: $(PLACE_DIR)/$(TOP).def FORCE
@@ -316,6 +317,18 @@ report-cells: $(FINAL_DEF)
 	  $(call run_layout,scripts/cell_netlist.tcl,$(REPORT_DIR)/cells_routed.log)
 	$(PYTHON) scripts/cell_count.py placed=$(REPORT_DIR)/cells_placed.txt routed=$(REPORT_DIR)/cells_routed.txt \
 	  > $(REPORT_DIR)/cells.rpt; status=$$?; cat $(REPORT_DIR)/cells.rpt; exit $$status
+
+# POWER BY PART, UNIT, SRAM PORT AND REGISTER GROUP
+# Read from a sign-off output folder, whose power and activity come from the typical corner.
+# POWER_RUN names the run in the table's first paragraph.
+POWER_DIR ?= $(BUILD)/signoff/$(TOP)
+POWER_RUN ?=
+
+power-table:
+	@mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/power_table.py $(POWER_DIR) --config signoff/$(TOP).toml --run "$(POWER_RUN)" \
+	  --liberty $(TYPICAL_LIB) $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib) \
+	  > $(REPORT_DIR)/power_table.rst; status=$$?; cat $(REPORT_DIR)/power_table.rst; exit $$status
 
 # SIMULATIONS OF THE FINAL NETLIST
 $(SIM_DIR)/reset.f: $(HANDOFF_DIR)/$(TOP).v sim/reset_tb.sv
