@@ -359,6 +359,7 @@ module rrs_bank #(
 
   rrs_sram_256x32 sram (
     .clk             (clk),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .port0_enable    (port0_enable),
     .port0_write     (port0_writing),
@@ -367,6 +368,7 @@ module rrs_bank #(
     .port0_write_data(port0_write_data),
     .port0_read_data (port0_read_data),
     .port1_enable    (read1_valid),
+    .port1_closing   (read1_sampled),
     .port1_address   (read1_address),
     .port1_read_data (port1_read_data)
   );

@@ -81,6 +81,7 @@ module rrs_history (
   for (genvar m = 0; m < 2; m++) begin : memory
     rrs_sram_512x32 sram (
       .clk             (clk),
+      .rst_n           (rst_n),
       .scan_en         (scan_en),
       .port0_enable    (write_enable[m]),
       .port0_write     (1'b1),
@@ -89,6 +90,7 @@ module rrs_history (
       .port0_write_data(write_word),
       .port0_read_data (),
       .port1_enable    (read_enable[m]),
+      .port1_closing   (stage_read[m]),
       .port1_address   (packet_addr[8:0]),
       .port1_read_data (read_data[m])
     );
