@@ -32,6 +32,24 @@ foreach iterm [$branch_head getITerms] {
 }
 $branch_head setDoNotTouch 1
 
+# TX LAUNCH TRIM
+# With release 1.2's tree the trunk, tap buffer and branch wire slow the
+# rising edge by about 0.1 ns less than on release 1.1, and four buf_8
+# (0.05 ns each at ss) took back too much: tx_fclk read +0.074 ns of duty
+# distortion at ss, and the earliest lane sat 0.369 ns ahead of the rising
+# edge of tx_fclk. Three become clkbuf_4, whose edges differ by 0.015 ns,
+# which leaves the distortion slightly negative at ss, so that the lanes sit
+# as they did on release 1.1.
+foreach name {tx_branch_trim_1 tx_branch_trim_2 tx_branch_trim_3} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no $name to size"
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+  $inst setDoNotTouch 1
+}
+
 # TX LAUNCH FLOPS
 # Kept at their cell and place, so that the lanes and tx_fclk leave alike.
 foreach name {tx_launch_clk} {
@@ -116,6 +134,7 @@ foreach pin $sram_pins {
   set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
   set arrival [sram_pin_arrival $pin]
   set iterm [gate_input $pin]
+  [$iterm getInst] setDoNotTouch 0
   set gate_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   if {$arrival > $median + 0.1} {
     set net [$iterm getNet]

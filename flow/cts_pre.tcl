@@ -21,6 +21,7 @@ source [file join $cts_dir cts_tx_branch.tcl]
 # that the gated net is a stub and the tree balances the gate's clock input
 # against the registers.
 set sram_gates {}
+set sram_gate_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -35,19 +36,31 @@ foreach inst [[ord::get_db_block] getInsts] {
         || [llength [net_loads [$iterm getNet]]] != 1} {
       error "SRAM clock pin [$inst getName]/$pin_name is not driven by a gate of its own"
     }
-    move_cell [$driver getInst] {*}[iterm_center $iterm]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "no shape for SRAM clock pin [$inst getName]/$pin_name"
+    }
+    # Rows stop at the macros' 10 um placement halo.
+    move_cell [$driver getInst] {*}[clear_of_macros $x $y 12]
     lappend sram_gates [$driver getInst]
+    lappend sram_gate_nets [[$iterm getNet] getName]
   }
 }
 puts "SRAM port gates: [llength $sram_gates] placed at their clock pins"
 
 # CLOCK GATE COPIES
-# A gate whose registers spread wider than a leaf cluster gets a branch tree of
-# three levels, 0.8 to 1.0 ns against about 0.4 ns for the other branches, and
-# the root tree then delays every other branch to match it. Such a gate is
-# copied, one copy at each group of its registers that fits a cluster.
-set gate_diameter [dbu [expr {[info exists ::env(CTS_CLUSTER_DIAMETER)] ? $::env(CTS_CLUSTER_DIAMETER) : 200}]]
-set gate_fanout [expr {[info exists ::env(CTS_CLUSTER_SIZE)] ? $::env(CTS_CLUSTER_SIZE) : 50}]
+# The builder gives a gated net of 20 registers two levels of its own, about
+# 0.6 ns behind the gate, and holds every free register back by as much, so
+# insertion rose to 4.1 ns, and a clkbuf_16 behind each gate still left it at
+# 3.55 ns. Every gate of registers therefore drives its registers itself, an
+# sdlclkp_4 at their centroid, and a gate whose registers do not fit a group
+# of eight within 40 um is copied, one copy for each group. The branch is
+# then the gate's own delay. Groups of ten within 50 um left 20 pins at up to
+# 159 ps of slew at the typical corner, against 150 ps.
+set gate_diameter [dbu 40]
+set gate_fanout 8
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set ::direct_nets {}
 
 proc split_sinks {pins diameter fanout} {
   set xs {}
@@ -93,14 +106,14 @@ foreach net $::core_clk_tap_nets {
     }
     set gated_net [[$gate findITerm GCLK] getNet]
     set pins [net_loads $gated_net]
-    if {[llength $pins] == 0 || [llength [lsearch -all -inline -not [lmap pin $pins {[[$pin getInst] getMaster] isSequential}] 1]] > 0} {
+    if {[llength $pins] == 0 || [llength [lsearch -all -inline -not [lmap pin $pins {[[$pin getInst] getMaster] isSequential}] 1]] > 0
+        || [llength [lsearch -all -inline [lmap pin $pins {[[$pin getInst] getMaster] isBlock}] 1]] > 0} {
       continue
     }
     set groups [split_sinks $pins $gate_diameter $gate_fanout]
-    if {[llength $groups] < 2} {
-      continue
-    }
+    $gate swapMaster $gate_master
     move_cell $gate {*}[group_center [lindex $groups 0]]
+    lappend ::direct_nets [$gated_net getName]
     set part 1
     foreach group [lrange $groups 1 end] {
       set copy [new_cell [[$gate getMaster] getName] "[$gate getName]_part$part" {*}[group_center $group]]
@@ -116,18 +129,24 @@ foreach net $::core_clk_tap_nets {
         $pin disconnect
         $pin connect $copy_net
       }
+      lappend ::direct_nets [$copy_net getName]
       incr part
       incr gate_copies
     }
-    incr split_gates
+    if {[llength $groups] > 1} {
+      incr split_gates
+    }
   }
 }
-puts "clock gates: $split_gates split, $gate_copies copies added"
+puts "clock gates: [llength $::direct_nets] driving their registers, $split_gates split into $gate_copies more copies"
+
 
 global_connect
 detailed_placement
+# The tree builder would move them to the macro's middle.
 foreach inst $sram_gates {
   $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
 }
 foreach inst [concat $::core_clk_trunk_cells $rx_fence_cells $::tx_branch_cells] {
   $inst setPlacementStatus FIRM
@@ -152,7 +171,7 @@ set branch_names {}
 foreach root $root_nets {
   foreach net [clock_nets_below $root] {
     set name [$net getName]
-    if {$name ni $fence_nets && $name ni $root_names} {
+    if {$name ni $fence_nets && $name ni $root_names && $name ni $::direct_nets && $name ni $sram_gate_nets} {
       lappend branch_names $name
     }
   }

@@ -8,15 +8,17 @@ set block [ord::get_db_block]
 # sink and buffer it; the trunk up to the tap buffer stays common to the launch
 # flops and every other sink. Its cells bring the launch flops to about the mean
 # insertion of the registers on port paths, which the port-skew check holds
-# them to.
+# them to. Release 1.2's tree, with most registers behind gates, reaches them
+# about 0.2 ns later than release 1.1's, so the branch has a second clkbuf_2.
 set branch_head_cell sky130_fd_sc_hd__clkbuf_16
-set branch_delay_cells {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2}
+set branch_delay_cells {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2}
 
 # The trunk, the tap buffer and the branch's own long wire give the rising
-# core_clk edge 0.2 ns more delay than the falling one at ss and 0.06 ns more
-# at ff, at the launch leaf, which would lengthen the high phase of tx_fclk.
-# Four buffers whose falling edge is the slower one, by about as much at each
-# corner, take it back and carry the rest of the branch's delay.
+# core_clk edge more delay than the falling one at the launch leaf, which
+# would lengthen the high phase of tx_fclk. Four trim buffers, whose falling
+# edge is the slower one, take it back. How much each must take back depends
+# on the tap buffer's load, so they are sized once the tree stands
+# (cts_post.tcl).
 set branch_trim_cells [lrepeat 4 sky130_fd_sc_hd__buf_8]
 
 # BRANCH POINT
