@@ -88,6 +88,12 @@ output_ns = [0.0, 6.2]
 name = ["*sram.memory/addr0", "*sram.memory/addr1", "*sram.memory/wmask0"]
 reason = "the SRAM views ask 0.04 ns of input slew, which no kit cell drives; the SDC holds these pins to 0.75 ns"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "rrs_ring_if"
+text = ["end else if (ring_return[50]) begin"]
+reason = "the reply registers are clocked only when a reply arrives or the handshake clears, so the branch that holds them is never taken with scan_en low"
+
 [power]
 workload = "test=workload"
 from_ns = "traffic_start_ns"
