@@ -927,10 +927,11 @@ typical corner (*Power on the workload*). Nearly half of it did no work:
   port 1 never, history port 0 in 11 % and 6 % and history port 1 never, so
   about 18.6 mW went into edges of ports that were not selected.
 - The registers took 18.31 mW. An idle register on the free-running tree
-  takes about 3.8 uW and an idle register behind a closed gate about 0.4 uW.
-  3,069 registers of the free-running tree change in fewer than 4 % of
-  cycles: the ring nodes, the bank links' state and reconciliation registers,
-  the bank read pipelines and the queue entries.
+  takes 3.75 uW and an idle register behind a closed gate 0.08 uW. Of the
+  3,680 registers clocked in every ``core_clk`` cycle, 2,972 change in fewer
+  than 4 % of cycles and take 11.08 mW: the ring nodes, the bank links' state
+  and reconciliation registers, the bank read pipelines and the queue
+  entries.
 
 Release 1.2 gates those clocks. Every gate is an ``rrs_clock_gate``
 (``sdlclkp``, test enable on ``scan_en``), so in ``shift`` every gate is open
@@ -939,31 +940,45 @@ and the chains shift as before.
 SRAM port clocks
 ----------------
 
-Each SRAM wrapper drives the clock pin of each port through a gate of its own,
-enabled in exactly the cycles in which the port is selected (the inverse of
-its ``csb`` pin). The macro samples ``csb``, address and data at the rising
-edge of the gated clock and reads or writes after its falling edge, so a
-selected cycle is unchanged. In a cycle without a pulse the macro samples
-nothing and its read data stays as the last access left it, which is what an
-ungated macro does when ``csb`` is high. The capture registers take the read
-data at the rising edge that ends the access cycle, before any later pulse
-can change it, so a port that is idle in the next cycle keeps its data and one
-that is selected again changes its data only after that pulse's falling edge,
-as before. The behavioural models of the testbench sample ``csb`` only at a
-rising edge and change ``dout`` only after a falling edge with ``csb`` low,
-so they show the same.
+Each SRAM wrapper drives the clock pin of each port through a gate of its own.
+The gate is open in the cycles in which the port is selected (the inverse of
+its ``csb`` pin) and while the core reset is asserted, and port 1's gate is
+also open in the cycle after each read. The macro samples ``csb``, address
+and data at the rising edge of the gated clock and reads or writes after its
+falling edge, so a selected cycle is unchanged.
 
-The enables are ``port0_enable`` and ``port1_enable`` of the wrappers: in a
+The kit's macros keep the word line of their last access open while the
+clock stays low, and close it only at a rising edge that samples ``csb``
+high. A read port left idle behind a closed gate would therefore keep its
+last row open, and a later write into that row from port 0 must then
+overpower port 1's access devices, which a transistor-level case at the slow
+corner showed to fail (design review, G1). Port 1 only reads, so its gate
+gives it the closing pulse in the cycle after each read. Port 0 is the only
+writer, and its own open row is never written from the other port, so it
+needs none. The pulses in reset close whatever row power-up left open.
+
+The capture registers take the read data at the rising edge that ends the
+access cycle, exactly as with a free-running clock, and the next pulse of
+the port, the closing one included, changes the data only after that edge.
+The kit's model marks the read data unknown 1 ns after every rising edge,
+selected or not, and the testbench models keep it until the next read, so
+nothing may use the read data after the capture edge, and nothing does.
+
+The selects are ``port0_enable`` and ``port1_enable`` of the wrappers: in a
 bank, a write of the push sequence or a refill read on port 0, and the
 registered refill read on port 1; in the history, the registered log write on
-port 0 and a ring read on port 1. Each enable reaches its gate by the rising
-edge, where it must meet the gate's own setup and hold check, like ``csb``
-at the macro. The gates are placed at their macro's clock pins after
-placement, so the gated net is a stub. The tree builder balances the gate's
-clock input against the registers, and the pins that lead or trail the
-registers' median by more than 0.1 ns are adjusted at the gate's clock input
-as the pins themselves were in release 1.1. ``make check-clock-tree`` counts
-every SRAM clock pin behind its gate.
+port 0 and a ring read on port 1. The closing pulse of port 1 comes from the
+next stage of each read pipeline (``read1_sampled`` in a bank, ``stage_read``
+in the history). Each enable must meet the gate's own setup check at the
+rising edge, which asks 0.25 to 0.43 ns at ss against 0.1 ns for ``csb`` at
+the macro, and the gate's clock leads the macro pin by the gate's delay. The
+sign-off times every gate's enable in both modes (*Power on the workload*). The gates are placed at their macro's clock pins after
+placement, outside the macros' placement halo, so the gated net is a stub of
+about 12 um. The tree builder balances the gate's clock input against the
+registers, and a pin that leads or trails the registers' median by more than
+0.1 ns is adjusted at the gate's clock input as the pins themselves were in
+release 1.1. ``make check-clock-tree`` counts every SRAM clock pin behind its
+gate.
 
 Register groups
 ---------------
@@ -974,7 +989,9 @@ those conditions, taken from signals that already exist, never a condition
 that suits the workload. A gated group with an asynchronous reset also gets
 its clock while the reset is asserted, so that a simulation that starts in
 reset loads the reset value at an edge. The savings are estimates from the
-activity of release 1.1.
+activity of release 1.1, whose workload dispatches a busy-return frame to
+every link every four cycles; the figures measured on release 1.2 are in
+*Power on the workload*.
 
 .. list-table::
    :header-rows: 1
@@ -987,7 +1004,7 @@ activity of release 1.1.
      - saving (mW)
    * - SRAM port clocks (seven macros)
      - 14 pins
-     - port selected
+     - port selected, core reset, and for port 1 the cycle after a read
      - 14
      - 18.6
    * - bank link state (occupancy, head and next valid, in flight, fetch
@@ -1030,6 +1047,9 @@ activity of release 1.1.
      - 1
      - 0.1
 
+The ring interface's ``request_taken`` and ``busy`` flags stay on the
+free-running clock, since a ring-side clear changes them without a packet.
+
 The link state changes only with an enable write (a disable clears the link,
 an enable starts it), a push, a dispatch (phantom, stale kill, agreed idle,
 kill step), a refill that is needed (issue, forwarding), a refill load, a due
@@ -1038,7 +1058,10 @@ due head are in the enable as such, not their outcomes, to keep the
 reconciliation lanes' long paths out of it. The enable is therefore open in a
 dispatch cycle every four cycles and in the push cycle of the workload.
 
-Groups left on the free-running tree, with their release 1.1 figures:
+Groups left on the free-running tree, with their release 1.1 figures. A gate
+costs about 3 uW with the leaf driver of its branch, so a group of fewer than
+about ten registers, or one that changes in most cycles, saves little or
+nothing:
 
 .. list-table::
    :header-rows: 1
@@ -1048,17 +1071,23 @@ Groups left on the free-running tree, with their release 1.1 figures:
      - registers, mW
      - reason
    * - bank time base ``now``, push history, pending periods, drained bits
-     - 240, 1.2
+     - 280, 1.22
      - change every cycle or every frame period
    * - bank push mask, write sequencer, flag and mismatch pulses,
        reconciliation mismatch pulses
-     - 138, 0.6
+     - 140, 0.61
      - pulses whose enable would be an OR of all their inputs and outputs
-   * - bank configuration copies (margin, round trip, persistence, round-trip
-       seen)
-     - 90, 0.3
-     - pipeline copies of registers of another unit with no write strobe at
-       the bank; a compare per bit would cost about what it saves
+   * - bank configuration copies (margin, round trip, persistence, round
+       trip seen)
+     - 90, 0.32
+     - pipeline copies of registers of another unit, with no write strobe
+       at the bank; a compare per bit would cost about what it saves
+   * - bank push slot and slot count
+     - 60, 0.24
+     - six registers a bank
+   * - request frame serializer
+     - 30, 0.14
+     - changes in every cycle of a frame
    * - admission push word
      - 24, 0.09
      - loads at every edge that may issue, so that the issue decision, which
@@ -1067,13 +1096,15 @@ Groups left on the free-running tree, with their release 1.1 figures:
      - 24, 0.08
      - loads every cycle so that nothing sits between the pins and the flops
    * - busy-return receiver
-     - 110, 0.4
-     - on ``rx_fclk`` and changes with every frame
+     - 165, 0.59
+     - on ``rx_fclk``, and its history registers change with every frame
 
 The 92 new gates add one gate level in front of each SRAM clock pin and
-each gated group. The tree builder sees one more branch per gate and balances
-its clock input against the other sinks, and a gate whose registers spread
-wider than a leaf cluster is copied as before. The SRAM gates take the place
+each gated group. With most registers behind gates, the builder's own trees
+behind the gates (two levels, about 0.6 ns) made it hold every free register
+back by as much, and insertion reached 4.1 ns on the first trial layout. Each
+gate of registers therefore drives its registers itself, as the last stage of
+the tree (`Clocking and the forwarded clock`_). The SRAM gates take the place
 of the leaf buffer that drove the pin.
 
 Clocking and the forwarded clock
@@ -1084,9 +1115,14 @@ centroid. A designed trunk takes it north to ``core_clk_tap_buf`` at the
 centroid of the clock sinks, where the tree builder roots its tree, and the
 builder builds the rest from the net ``core_clk_tap``. Its leaf clusters may
 span 200 um, which keeps the tree a level shallower than the builder's
-default (*Sign-off of the request launch*). A clock gate whose registers
-spread wider than one cluster is copied, one copy at each group of its
-registers, so that no gated branch needs a third level. The SRAM clock pins
+default (*Sign-off of the request launch*). The builder uses the strong clock
+inverters and buffers only (``clkinv_16``, ``clkinv_8``, ``clkbuf_16``,
+``clkbuf_8``). Every gate of registers drives its registers itself, an
+``sdlclkp_4`` at the centroid of a group of at most eight registers within
+40 um, and a gate whose registers do not fit one group is copied, one copy
+for each. The branch behind a gate is then the gate's own delay, and the
+pin slew stays under 150 ps at the typical corner. On the release 1.2 layout
+this makes 1,912 gates (*Power on the workload*). The SRAM clock pins
 sit behind their port gates (`SRAM port clocks`_), whose clock inputs stay on
 the register tree. After the tree, a gate whose pin trails the registers'
 median by 0.1 ns moves up its chain of buffers, and one whose pin leads it by
@@ -1206,19 +1242,24 @@ cells that is built with the tx cluster and joined to the output of
 
 - ``tx_branch_head``, a ``clkbuf_16`` beside the tap buffer,
 - the wire to the notch corner, on the trunk's wide rule,
-- ``tx_branch_delay_0`` and ``tx_branch_delay_1``, a ``clkdlybuf4s15_2`` and a
-  ``clkbuf_2``,
-- ``tx_branch_trim_0`` to ``tx_branch_trim_3``, a ``buf_8`` each,
+- ``tx_branch_delay_0`` to ``tx_branch_delay_2``, a ``clkdlybuf4s15_2`` and
+  two ``clkbuf_2``,
+- ``tx_branch_trim_0`` to ``tx_branch_trim_3``, placed as ``buf_8`` and sized
+  once the tree stands: one ``buf_8`` and three ``clkbuf_4`` on release 1.2,
 - ``tx_launch_leaf``, a ``clkbuf_8`` driving the 13 lane flops and
   ``fclk_invert``.
 
 The branch is the same on every build, where the former leaf hung on the
 builder's tree and took a different path each time. The trunk and the
 branch's own long wire slow the rising ``core_clk`` edge more than the
-falling one. The four ``buf_8``, whose falling edge is the slower one by about
-as much at each corner, take that back. This balance rests on the trunk and
-the branch wire as laid out, so it is measured on every build rather than
-assumed (design review, M2). The branch's cells bring the launch flops to about
+falling one, by how much depends on the tap buffer's load. The trim cells,
+whose falling edge is the slower one (0.05 ns for a ``buf_8`` and 0.015 ns
+for a ``clkbuf_4`` at ss), take that back. On release 1.1 four ``buf_8`` did.
+Release 1.2's tap buffer drives a lighter tree of gates, the trunk and wire
+slow the rising edge about 0.1 ns less, and four ``buf_8`` gave +0.074 ns of
+distortion at ss, so three of them are now ``clkbuf_4``. This balance rests
+on the trunk and the branch wire as laid out, so it is measured on every build
+rather than assumed (design review, M2). The branch's cells bring the launch flops to about
 the mean insertion of the other port registers, to which the sign-off's port
 skew check holds them (design review, M4). The branch joins at the tap
 buffer's output and not the trunk wire, so that the trunk stays common to
