@@ -861,3 +861,136 @@ older launch faults.
      - Not covered. ``make sim-release`` does not look at the lanes, and
        the top-level testbench stops its request-port checks when the reset
        falls.
+
+Review of release 1.2
+=====================
+
+Release 1.2 gates the clocks of the SRAM ports and of the idle register
+groups (*Florissant-RRS specification*, Power and clock gating). The plan was
+reviewed from the requirements and the specification alone, working cases
+through the SRAM accesses, each group's enable, resets, scan, timing and the
+clock tree, and rows G1 to G6 are its result. Rows G7 to G10 were found while
+the change was laid out and signed off (*Power on the workload*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - G1
+     - The kit's macros keep the word line of their last access open while
+       their clock stays low. Bank port 1 reads slot 17, pair 0, and then
+       stays idle behind its gate with the row open. 64 issues later the push
+       of slot 17 writes that row on port 0 in half a cycle, against port 1's
+       access devices. In a transistor-level case with 100 fF on each port-1
+       bit line the cell flipped in 1.8 ns with port 1 closed and not at all
+       at ss with it open. A wrong completion time is then refilled, and its
+       drain can come early.
+     - high
+     - Port 1's gate also opens in the cycle after each read, which samples
+       the port deselected and closes the row, and both gates open in reset,
+       which closes any row left open at power-up. Port 0 is the only writer,
+       so its open row is never written from the other port and needs no
+       closing pulse. On the workload port 1 is never selected, so the macro
+       power is unchanged.
+     - Not covered by a test: the testbench's SRAM models do not model the
+       word line. The enables stand in the wrappers' RTL, which the
+       equivalence check holds the netlist to.
+   * - G2
+     - Bank port 0's enable is the one combinational SRAM select (arbiter
+       in the same cycle). The gate's setup asks 0.25 to 0.43 ns at ss
+       against 0.1 ns for ``csb0``, and the gate's clock leads the macro pin
+       by its own delay, so the enable has about 0.7 ns less than ``csb0``
+       had.
+     - medium
+     - None needed in the design: the budget is derived in the specification
+       and every gate's enable is timed by its own checks in both modes.
+     - The sign-off's gating checks at ss, tt and ff in both modes (release
+       run, *Power on the workload*).
+   * - G3
+     - A gated group's registers trail the free ones by the gate's delay and
+       any tree behind it, 0.5 to 1.4 ns at ss for groups of 23 to 80
+       registers, against 0.6 ns of skew. Hold from a free register into a
+       gated one at ff could go negative (queue port data into the entries).
+     - medium
+     - Every gate of registers drives at most eight registers within 40 um
+       itself, as the last stage of the tree, and the tree builder balances
+       the gates' clock inputs against the free registers.
+     - ``make check-clock-tree`` over every sink, and the sign-off's hold at
+       ff in both modes.
+   * - G4
+     - ``request_taken`` of the ring interface could miss its clear at a
+       ring reset if it were in the ring launch group, which is clocked only
+       by packets: the core side would then launch a stale access.
+     - medium
+     - Not a fault of the design: ``request_taken`` and ``busy`` stay on the
+       free-running clock in their own block, and only the launch register
+       is gated. The specification now says so.
+     - The ring unit testbench, with resets in each cycle of a transfer, and
+       the testbench runs ``ring`` and ``resets``.
+   * - G5
+     - The plan said that an idle ungated macro keeps its read data and
+       that a selected port changes it only after the falling edge. The
+       kit's model marks the data unknown 1 ns after every rising edge, and
+       the macro precharges at a selected edge.
+     - low
+     - The specification is corrected. The capture registers take the data
+       at the edge that ends the access, as in release 1.1, and nothing
+       reads it later. No timing arc covers the hold of the read data after
+       the capture edge, in this release or before.
+     - Not covered by the timer. The testbench's models keep the data longer
+       than the kit's.
+   * - G6
+     - The savings of the plan rest on the release 1.1 activity and counted
+       the fixed 21 mW of the SRAMs among the power that did no work.
+     - low
+     - The run record gives the measured power by part and unit beside
+       release 1.1's.
+     - The sign-off's power check in the release run.
+   * - G7
+     - With the builder's own two levels behind each gate, the tree held
+       every free register back by as much: 4.1 ns of insertion and 1.38 ns
+       of skew on the first trial layout. The SRAM port gates, placed by the
+       bounding box of the macro pin, sat at the macro's middle and drove
+       200 to 340 um of gated wire (1.1 ns through the gate).
+     - high
+     - The SRAM gates are placed at the pin's own shape, and every register
+       gate drives its registers itself (specification, Clocking and the
+       forwarded clock).
+     - ``make check-clock-tree``: insertion and skew of the release run
+       (*Power on the workload*).
+   * - G8
+     - Direct drive needs a gate for every eight registers to keep the pin
+       slew under 150 ps at tt: 1,912 gates, each clocked every cycle. The
+       clock network's power rises above release 1.1's.
+     - medium
+     - None found within this release. A gate with a clkbuf_16 behind it
+       would serve 25 registers but took insertion to 3.55 ns, over the
+       specification's 3.5 ns.
+     - The sign-off's power check; listed as open in the README.
+   * - G9
+     - A core reset assertion opens every SRAM port gate asynchronously
+       through its reset term. One whose latch is caught in its setup
+       window can give the macro a runt clock pulse, as the ``tx_fclk`` gate
+       can (row M6). The selects are cleared by the same assertion, as they
+       were in release 1.1.
+     - low
+     - None in the design. A core reset ends the block's work, and the
+       history's interface makes no promise for an entry written in the
+       cycle of an assertion.
+     - Not covered. ``make sim-release`` excuses setup at the bank SRAMs
+       within two periods of an assertion, and does not model
+       metastability.
+   * - G10
+     - Three mutants of the new gates survive the locked testbench: a clock
+       gate's test enable stuck at 0, which shows only in shift, and the
+       reset term of a ring node's and a link's enable inverted, which shows
+       only in a simulation that starts in reset without a falling reset
+       edge. The sign-off's proof could not set them aside within its time.
+     - low
+     - None: no test of the locked testbench can reach them.
+     - Listed with the mutant figures in the README.
