@@ -36,7 +36,7 @@ module rrs_accept_queue (
   end
 
   // QUEUE
-  logic [23:0] entry [8];
+  logic [7:0][23:0] entry;   // packed, so that its eight write clocks make no memory cell
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic [3:0]  count;
