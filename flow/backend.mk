@@ -10,11 +10,6 @@ export HOLD_SLACK_MARGIN = 0.15
 # 4.19, 3.49 and 4.28 ns, as the builder then chose one level more.
 export CTS_CLUSTER_SIZE = 50
 export CTS_CLUSTER_DIAMETER = 200
-# Left to itself the builder drove 200 to 400 um of tree wire with buf_2 and buf_4, 0.4 to 0.5 ns
-# a stage, once most registers sat behind gates. The strong clock inverters and buffers keep a
-# stage near 0.3 ns: insertion at the tree stage fell from 3.95 to 3.38 ns.
-export CTS_BUF_LIST = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_16 \
-  sky130_fd_sc_hd__clkbuf_8
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(RRS_ROOT)/flow/route_pre_grt.tcl

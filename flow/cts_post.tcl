@@ -32,21 +32,59 @@ foreach iterm [$branch_head getITerms] {
 }
 $branch_head setDoNotTouch 1
 
-# TX LAUNCH TRIM
-# With release 1.2's tree the trunk, tap buffer and branch wire slow the
-# rising edge by about 0.1 ns less than on release 1.1, and four buf_8
-# (0.05 ns each at ss) took back too much: tx_fclk read +0.074 ns of duty
-# distortion at ss, and the earliest lane sat 0.369 ns ahead of the rising
-# edge of tx_fclk. Three become clkbuf_4, whose edges differ by 0.015 ns,
-# which leaves the distortion slightly negative at ss, so that the lanes sit
-# as they did on release 1.1.
-foreach name {tx_branch_trim_1 tx_branch_trim_2 tx_branch_trim_3} {
-  set inst [[ord::get_db_block] findInst $name]
+# TX LAUNCH DELAY AND TRIM
+# The tree builder's result moves by up to 0.3 ns with any change of the
+# cells around it, the launch branch's included, so the branch is placed in
+# full before the tree and its delay and trim are set once the tree stands.
+# On release 1.2's tree the launch flops came 0.7 ns after the registers'
+# median with the three delay stages, so the first two are taken out and the
+# head drives the last, a clkbuf_2. The trunk, tap buffer and branch head slowed the
+# rising edge by 0.15 ns more than the falling one at ss, so the four trim
+# cells become buf_4, whose falling edge is the slower one by 0.05 ns as a
+# buf_8's is, but 0.04 ns later.
+source [file join [file dirname [info script]] cts_common.tcl]
+set block [ord::get_db_block]
+set branch_net [$block findNet tx_branch_clk]
+set first_kept [$block findInst tx_branch_delay_2]
+if {$branch_net eq "NULL" || $first_kept eq "NULL"} {
+  error "no tx branch to set"
+}
+set delays {}
+foreach name {tx_branch_delay_0 tx_branch_delay_1} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no $name to take out"
+  }
+  lappend delays $inst
+}
+set kept_input [input_iterm $first_kept]
+set stale_nets [list [$kept_input getNet]]
+foreach inst $delays {
+  lappend stale_nets [[output_iterm $inst] getNet]
+}
+foreach net [concat [list $branch_net] $stale_nets] {
+  $net setDoNotTouch 0
+}
+foreach inst [concat $delays [list $first_kept]] {
+  $inst setDoNotTouch 0
+}
+foreach inst $delays {
+  odb::dbInst_destroy $inst
+}
+$kept_input disconnect
+foreach net [lsort -unique $stale_nets] {
+  odb::dbNet_destroy $net
+}
+$kept_input connect $branch_net
+$branch_net setDoNotTouch 1
+$first_kept setDoNotTouch 1
+foreach name {tx_branch_trim_0 tx_branch_trim_1 tx_branch_trim_2 tx_branch_trim_3} {
+  set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "no $name to size"
   }
   $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
   $inst setDoNotTouch 1
 }
 
