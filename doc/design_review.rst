@@ -958,19 +958,22 @@ the change was laid out and signed off (*Power on the workload*).
        bounding box of the macro pin, sat at the macro's middle and drove
        200 to 340 um of gated wire (1.1 ns through the gate).
      - high
-     - The SRAM gates are placed at the pin's own shape, and every register
-       gate drives its registers itself (specification, Clocking and the
-       forwarded clock).
-     - ``make check-clock-tree``: insertion and skew of the release run
-       (*Power on the workload*).
+     - The SRAM gates are placed at the pin's own shape, every register
+       gate drives its registers itself, and the launch branch's delay and
+       trim are set once the tree stands, since the builder's result moved
+       by up to 0.3 ns with any change of the cells around it
+       (specification, Clocking and the forwarded clock).
+     - ``make check-clock-tree``: 3.175 ns of insertion and 0.480 ns of
+       skew in the release run (*Power on the workload*).
    * - G8
      - Direct drive needs a gate for every eight registers to keep the pin
-       slew under 150 ps at tt: 1,912 gates, each clocked every cycle. The
-       clock network's power rises above release 1.1's.
+       slew under 150 ps at tt: 1,875 gates, each clocked every cycle at
+       about 4 uW. The clock network takes 15.93 mW against 12.83 mW on
+       release 1.1, while the block's total falls from 85.36 to 62.04 mW.
      - medium
      - None found within this release. A gate with a clkbuf_16 behind it
-       would serve 25 registers but took insertion to 3.55 ns, over the
-       specification's 3.5 ns.
+       would serve 25 registers but took insertion to 3.54 to 3.62 ns, over
+       the specification's 3.5 ns, on every layout tried.
      - The sign-off's power check; listed as open in the README.
    * - G9
      - A core reset assertion opens every SRAM port gate asynchronously
@@ -986,11 +989,14 @@ the change was laid out and signed off (*Power on the workload*).
        within two periods of an assertion, and does not model
        metastability.
    * - G10
-     - Three mutants of the new gates survive the locked testbench: a clock
-       gate's test enable stuck at 0, which shows only in shift, and the
-       reset term of a ring node's and a link's enable inverted, which shows
-       only in a simulation that starts in reset without a falling reset
-       edge. The sign-off's proof could not set them aside within its time.
+     - The queue entries, written as one array from eight gated clocks,
+       became a memory cell that the sign-off's prover cannot model, so no
+       survivor was tried for equivalence and the draw over all modules fell
+       to 80 %. One mutant of the new gates still survives: the reset term of
+       a link's state gate inverted, which shows only in a simulation that
+       starts in reset without a falling reset edge.
      - low
-     - None: no test of the locked testbench can reach them.
-     - Listed with the mutant figures in the README.
+     - The entries are one packed vector (the mutants then read 96.7 % and
+       95 %). No test of the locked testbench can reach the survivor.
+     - The sign-off's mutants check in the release run; the survivor is
+       listed in the README.

@@ -206,16 +206,16 @@ the late arrivals.
      - 0.322 to 0.367 ns
      - 0.362 ns
 
-Release 1.1 rebuilt the ``core_clk`` tree. The tap now sits at the centroid
-of the clock sinks, a clock gate whose registers spread wider than a leaf
-cluster is copied at each group of its registers, and an SRAM clock pin
-that leads the registers by 0.1 ns after the tree gets a delay buffer
-(*Florissant-RRS specification*, Clocking and the forwarded clock). Release
-1.0.1 read 2.796 to 3.500 ns at the slow corner. Over
-every ``core_clk`` sink, SRAM clock pins and request launch flops included,
-``make check-clock-tree`` read an insertion of 3.280 ns against the
-specification's 3.5 ns and a skew of 0.458 ns against its 0.6 ns, at the
-slow corner with OCV, in the release run.
+Release 1.2 gates most of the block's registers and every SRAM clock pin.
+The tap still sits at the centroid of the clock sinks. Every gate of
+registers drives at most eight registers itself as the last stage of the
+tree, and each SRAM clock pin is driven by its port's gate at the pin
+(*Florissant-RRS specification*, Power and clock gating). Over every
+``core_clk`` sink, SRAM clock pins behind their gates and request launch
+flops included, ``make check-clock-tree`` read an insertion of 3.368 ns
+against the specification's 3.5 ns and a skew of 0.529 ns against its
+0.6 ns, at the slow corner with OCV, in the release run. Release 1.1 read
+3.280 and 0.458 ns.
 
 The 26 ``rx_fclk`` capture flops take 1.794 to 2.204 ns at the slow corner
 and 0.606 to 0.796 ns at the fast one (*Lane report*).
@@ -237,9 +237,10 @@ pins, one row per pin (*Florissant-RRS specification*, Request launch).
 
 The leaf hangs on a branch of fixed cells from the output of
 ``core_clk_tap_buf``: a ``clkbuf_16`` beside the tap, the wire to the notch
-corner, a ``clkdlybuf4s15_2``, a ``clkbuf_2`` and four ``buf_8``. The trunk,
-the tap buffer and the branch wire give the rising ``core_clk`` edge more
-delay than the falling one, and the four ``buf_8`` take that back. The branch is the same on every build, and
+corner, a ``clkdlybuf4s15_2``, two ``clkbuf_2``, a ``buf_8`` and three
+``clkbuf_4``. The trunk, the tap buffer and the branch wire give the rising
+``core_clk`` edge more delay than the falling one, and the trim cells, sized
+once the tree stands, take that back. The branch is the same on every build, and
 the whole path from the ``core_clk`` pin to the leaf is common to the lanes
 and ``tx_fclk``.
 
@@ -646,9 +647,9 @@ Open items
   most 0.168 ns longer and 0.370 ns shorter than half a
   period, less any mismatch between a lane and ``tx_fclk`` (`Lane routing to
   the transceiver`_). No run models a duty error at the pin.
-- The block's duty distortion rests on the four ``buf_8`` of the launch
-  branch taking back what the trunk and the branch wire add to the rising
-  edge. A change of either moves it, and only the lane report of each build
+- The block's duty distortion rests on the trim cells of the launch
+  branch taking back what the trunk, the tap buffer and the branch wire add
+  to the rising edge. A change of either moves it, and only the lane report of each build
   shows by how much.
 - A core reset assertion that reaches the ``tx_fclk`` gate within its
   latch's setup and hold window can leave the latch metastable and cut the

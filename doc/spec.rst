@@ -1104,7 +1104,9 @@ each gated group. With most registers behind gates, the builder's own trees
 behind the gates (two levels, about 0.6 ns) made it hold every free register
 back by as much, and insertion reached 4.1 ns on the first trial layout. Each
 gate of registers therefore drives its registers itself, as the last stage of
-the tree (`Clocking and the forwarded clock`_). The SRAM gates take the place
+the tree (`Clocking and the forwarded clock`_). A gate is then needed for every
+eight registers, each clocked every cycle, so the clock network takes more
+power than on release 1.1 (design review, G8). The SRAM gates take the place
 of the leaf buffer that drove the pin.
 
 Clocking and the forwarded clock
@@ -1115,14 +1117,12 @@ centroid. A designed trunk takes it north to ``core_clk_tap_buf`` at the
 centroid of the clock sinks, where the tree builder roots its tree, and the
 builder builds the rest from the net ``core_clk_tap``. Its leaf clusters may
 span 200 um, which keeps the tree a level shallower than the builder's
-default (*Sign-off of the request launch*). The builder uses the strong clock
-inverters and buffers only (``clkinv_16``, ``clkinv_8``, ``clkbuf_16``,
-``clkbuf_8``). Every gate of registers drives its registers itself, an
-``sdlclkp_4`` at the centroid of a group of at most eight registers within
-40 um, and a gate whose registers do not fit one group is copied, one copy
-for each. The branch behind a gate is then the gate's own delay, and the
-pin slew stays under 150 ps at the typical corner. On the release 1.2 layout
-this makes 1,912 gates (*Power on the workload*). The SRAM clock pins
+default (*Sign-off of the request launch*). Every gate of registers drives
+its registers itself, an ``sdlclkp_4`` at the centroid of a group of at most
+eight registers within 40 um, and a gate whose registers do not fit one group
+is copied, one copy for each. The branch behind a gate is then the gate's own
+delay, and the pin slew stays under 150 ps at the typical corner. On the
+release 1.2 layout this makes 1,875 gates (*Power on the workload*). The SRAM clock pins
 sit behind their port gates (`SRAM port clocks`_), whose clock inputs stay on
 the register tree. After the tree, a gate whose pin trails the registers'
 median by 0.1 ns moves up its chain of buffers, and one whose pin leads it by
@@ -1243,23 +1243,25 @@ cells that is built with the tx cluster and joined to the output of
 - ``tx_branch_head``, a ``clkbuf_16`` beside the tap buffer,
 - the wire to the notch corner, on the trunk's wide rule,
 - ``tx_branch_delay_0`` to ``tx_branch_delay_2``, a ``clkdlybuf4s15_2`` and
-  two ``clkbuf_2``,
+  two ``clkbuf_2``, of which only the last is kept once the tree stands,
 - ``tx_branch_trim_0`` to ``tx_branch_trim_3``, placed as ``buf_8`` and sized
-  once the tree stands: one ``buf_8`` and three ``clkbuf_4`` on release 1.2,
+  once the tree stands, four ``buf_4`` on release 1.2,
 - ``tx_launch_leaf``, a ``clkbuf_8`` driving the 13 lane flops and
   ``fclk_invert``.
 
 The branch is the same on every build, where the former leaf hung on the
 builder's tree and took a different path each time. The trunk and the
 branch's own long wire slow the rising ``core_clk`` edge more than the
-falling one, by how much depends on the tap buffer's load. The trim cells,
-whose falling edge is the slower one (0.05 ns for a ``buf_8`` and 0.015 ns
-for a ``clkbuf_4`` at ss), take that back. On release 1.1 four ``buf_8`` did.
-Release 1.2's tap buffer drives a lighter tree of gates, the trunk and wire
-slow the rising edge about 0.1 ns less, and four ``buf_8`` gave +0.074 ns of
-distortion at ss, so three of them are now ``clkbuf_4``. This balance rests
-on the trunk and the branch wire as laid out, so it is measured on every build
-rather than assumed (design review, M2). The branch's cells bring the launch flops to about
+falling one, by how much depends on the tap buffer's load and the tree
+below it. The trim cells, whose falling edge is the slower one (0.05 ns for
+a ``buf_8`` or a ``buf_4`` at ss), take that back. The tree builder's result
+moves with any change of the cells around it, the branch's included, so the
+branch is placed in full before the tree, and its delay and its trim are set
+once the tree stands: on release 1.2 the head drives the last ``clkbuf_2``
+and four ``buf_4``, which bring the launch flops near the registers' median
+and leave -0.027 ns of distortion at ss. This balance rests on the trunk and
+the branch wire as laid out, so it is measured on every build rather than
+assumed (design review, M2). The branch's cells bring the launch flops to about
 the mean insertion of the other port registers, to which the sign-off's port
 skew check holds them (design review, M4). The branch joins at the tap
 buffer's output and not the trunk wire, so that the trunk stays common to
