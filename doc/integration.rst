@@ -132,10 +132,15 @@ block and the chip above it, because the drops add. The sign-off measures
 the block's own drop: 0.033 % on ``VDD`` and 0.037 % on ``VSS`` in the
 release run, an estimate since it counts 3 mW for each SRAM.
 
-The sign-off's power check in the release run read 85.36 mW (+0.2 %) for the
-block, 12.83 mW (+1.9 %) of it in the clock network, against 85.20 and
-12.59 mW on release 1.0.1. These are estimates, because the SRAM views are
-typical only.
+The sign-off's power check in the release run read 62.04 mW for the block on
+the sustained workload at tt: 26.57 mW in the SRAMs, 9.55 mW in registers,
+15.93 mW in the clock network and 9.99 mW in logic, against 85.36, 45.31,
+18.31, 12.83 and 8.91 mW on release 1.1. Since release 1.2 an SRAM port
+draws clock power only in the cycles in which it is selected, and most
+registers only when they load, so the block's power follows its traffic: a
+block with no accepts and no frames draws less, one at the sustained rate
+with every link busy about this much. These are estimates, because the SRAM
+views are typical only.
 
 Clocks
 ======
@@ -189,22 +194,22 @@ the late arrivals.
      - fast, mean
    * - ``core_clk``
      - 9,237
-     - 2.718 to 3.280 ns
-     - 3.152 ns
-     - 1.004 to 1.215 ns
-     - 1.158 ns
+     - 2.587 to 3.175 ns
+     - 3.063 ns
+     - 0.970 to 1.185 ns
+     - 1.137 ns
    * - ``rx_fclk``
      - 617
-     - 1.794 to 2.409 ns
-     - 2.356 ns
-     - 0.606 to 0.868 ns
-     - 0.829 ns
+     - 1.800 to 2.326 ns
+     - 2.247 ns
+     - 0.607 to 0.838 ns
+     - 0.794 ns
    * - ``ring_clk``
      - 118
-     - 0.818 to 0.917 ns
-     - 0.911 ns
-     - 0.322 to 0.367 ns
-     - 0.362 ns
+     - 0.805 to 0.896 ns
+     - 0.894 ns
+     - 0.327 to 0.366 ns
+     - 0.365 ns
 
 Release 1.2 gates most of the block's registers and every SRAM clock pin.
 The tap still sits at the centroid of the clock sinks. Every gate of
@@ -212,13 +217,13 @@ registers drives at most eight registers itself as the last stage of the
 tree, and each SRAM clock pin is driven by its port's gate at the pin
 (*Florissant-RRS specification*, Power and clock gating). Over every
 ``core_clk`` sink, SRAM clock pins behind their gates and request launch
-flops included, ``make check-clock-tree`` read an insertion of 3.368 ns
-against the specification's 3.5 ns and a skew of 0.529 ns against its
+flops included, ``make check-clock-tree`` read an insertion of 3.175 ns
+against the specification's 3.5 ns and a skew of 0.480 ns against its
 0.6 ns, at the slow corner with OCV, in the release run. Release 1.1 read
 3.280 and 0.458 ns.
 
-The 26 ``rx_fclk`` capture flops take 1.794 to 2.204 ns at the slow corner
-and 0.606 to 0.796 ns at the fast one (*Lane report*).
+The 26 ``rx_fclk`` capture flops take 1.800 to 2.202 ns at the slow corner
+and 0.607 to 0.782 ns at the fast one (*Lane report*).
 ``rx_fclk`` is balanced against its own lanes inside the block, not against
 the chip's tree, so the chip routes it from the transceiver like a lane.
 
@@ -237,10 +242,9 @@ pins, one row per pin (*Florissant-RRS specification*, Request launch).
 
 The leaf hangs on a branch of fixed cells from the output of
 ``core_clk_tap_buf``: a ``clkbuf_16`` beside the tap, the wire to the notch
-corner, a ``clkdlybuf4s15_2``, two ``clkbuf_2``, a ``buf_8`` and three
-``clkbuf_4``. The trunk, the tap buffer and the branch wire give the rising
-``core_clk`` edge more delay than the falling one, and the trim cells, sized
-once the tree stands, take that back. The branch is the same on every build, and
+corner, a ``clkbuf_2`` and four ``buf_4``. The trunk, the tap buffer and
+the branch head give the rising ``core_clk`` edge more delay than the falling
+one, and the four ``buf_4``, set once the tree stands, take that back. The branch is the same on every build, and
 the whole path from the ``core_clk`` pin to the leaf is common to the lanes
 and ``tx_fclk``.
 
@@ -267,18 +271,18 @@ half a period, 6.2375 ns. In the release run:
      - duty distortion
      - steady high phase of ``tx_fclk``, timed simulation
    * - slow
-     - -0.024 ns
-     - 6.259 ns
+     - -0.027 ns
+     - 6.263 ns
    * - typical
-     - +0.001 ns
+     - +0.002 ns
      - not simulated
    * - fast
-     - +0.016 ns
+     - +0.015 ns
      - 6.222 ns
 
-Release 1.0.1, with its former gate and a leaf on the tree builder's own
-branch, read +0.105, +0.103 and +0.104 ns (*Duty cycle of the forwarded
-clock*).
+Release 1.1 read -0.024, +0.001 and +0.016 ns, and release 1.0.1, with its
+former gate and a leaf on the tree builder's own branch, +0.105, +0.103 and
++0.104 ns (*Duty cycle of the forwarded clock*).
 
 Resets
 ======
@@ -467,8 +471,8 @@ amount, and a shorter one moves them later. The room between the earliest
 lane and -0.4 ns is therefore the most that the high phase may be longer,
 and the room between the latest lane and +0.4 ns the most that it may be
 shorter. Taken over the three corners, the chip must keep the high phase of
-``core_clk`` at the block's pin at most 0.168 ns longer and at most
-0.370 ns shorter than half a period. The lane limit of 0.30 ns
+``core_clk`` at the block's pin at most 0.171 ns longer and at most
+0.367 ns shorter than half a period. The lane limit of 0.30 ns
 keeps each of these at 0.1 ns or more on every build.
 
 Scan
@@ -531,8 +535,8 @@ lane-to-clock mismatch without relying on it (``make port-clocks``):
 
 The request lanes leave the chip's routing a small budget, set by the
 lanes' least setup and hold slack over the three corners (`Request
-lanes`_). A lane may arrive at the transceiver up to 42 ps (8 fF) later
-than ``tx_fclk``, or up to 94 ps (18 fF) earlier. The load in
+lanes`_). A lane may arrive at the transceiver up to 41 ps (8 fF) later
+than ``tx_fclk``, or up to 95 ps (18 fF) earlier. The load in
 parentheses is the same budget as extra load at the block's pin, on the lane
 for the first figure and on ``tx_fclk`` for the second. The lanes and
 ``tx_fclk`` are timed with 10 fF each, and the port buffer (``clkbuf_2``)
@@ -545,7 +549,7 @@ The mismatch and the ``core_clk`` duty error add at the transceiver. A lane
 that arrives later than ``tx_fclk`` takes the same room in the pin window as
 a shorter high phase of ``core_clk``, and one that arrives earlier the same
 room as a longer one. The chip must therefore keep the sum of both within
-0.370 ns with the lane late and 0.168 ns with it early.
+0.367 ns with the lane late and 0.171 ns with it early.
 
 Hand-off views
 ==============
@@ -598,43 +602,43 @@ ns:
      - hold, views
      - hold, sign-off
    * - functional, ss
-     - +0.042
-     - +0.042
-     - +0.094
-     - +0.094
+     - +0.041
+     - +0.041
+     - +0.095
+     - +0.095
    * - functional, tt
      - +0.073
      - +0.073
-     - +0.197
-     - +0.197
+     - +0.198
+     - +0.198
    * - functional, ff
      - +0.071
      - +0.071
-     - +0.136
-     - +0.136
+     - +0.134
+     - +0.139
    * - shift, ss
-     - +12.482
-     - +12.482
-     - +0.593
-     - +0.593
+     - +12.597
+     - +12.597
+     - +0.579
+     - +0.579
    * - shift, tt
-     - +13.450
-     - +13.472
-     - +0.268
-     - +0.268
+     - +13.513
+     - +13.511
+     - +0.249
+     - +0.256
    * - shift, ff
-     - +13.901
-     - +13.917
-     - +0.136
-     - +0.136
+     - +13.928
+     - +13.924
+     - +0.134
+     - +0.139
 
 The views' figures are ``make check-handoff``'s timing of the hand-off
 netlist, SPEF and SDC in OpenSTA, and the sign-off's are from its own
-session on the routed layout. In shift at tt and ff the scan input of the
-``rx_fclk`` chain (``u_busy_rx.fall_data[0]``) reads 22 and 16 ps less setup
-slack in the views. Its budget counts from the mean arrival of ``rx_fclk`` at its
-registers, which the hand-off SDC fixes at the slow corner's reference
-register, while the sign-off picks the reference at each corner. Release 1.0 had written its views with the router's own extraction,
+session on the routed layout. At ff, and in shift at tt, the hold of the
+accept input into the queue's port register (``u_queue.port_data``) reads 5
+and 7 ps less in the views. Port budgets count from the mean clock arrival at the registers,
+which the hand-off SDC fixes at the slow corner's reference register, while
+the sign-off picks the reference at each corner. Release 1.0 had written its views with the router's own extraction,
 9.5 % heavier in capacitance, and they read a bank path 0.055 ns short that
 the sign-off met (*Hand-off views and sign-off extraction*).
 

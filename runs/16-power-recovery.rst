@@ -144,3 +144,33 @@ Direct drive costs clock power: each of the 1,875 gates is clocked every
 cycle at about 4 uW, and the clock network takes 15.93 mW against 12.83 mW on
 release 1.1. A gate with a clkbuf_16 behind it would serve 25 registers, but
 took insertion over the specification's 3.5 ns on every layout tried.
+
+Excused timing violations
+-------------------------
+
+The timed release simulation of release 1.1 (commit 9f33591) recorded 82
+timing violations at ss and 37 at ff and excused them by time alone. The
+report of ``make sim-release`` now excuses a violation only by its class
+together with its check and the role of its cell in the netlist, each pair
+with a written reason, and fails on any other. On that run's outputs every
+violation falls into a listed pair (ss and ff):
+
+- Before the first release (4 and 0): setup at ``head_gate`` and
+  ``tail_gate`` of four bank links, whose enables settle from unknown to 0
+  inside the setup window of the first clock edge at the gates.
+- Within two periods of an assertion (65 and 33): setup at gates that the
+  core reset holds open (``readout_gate``, ``enable_gate``,
+  ``counter_gate``, ``capture_gate`` and ``config_gate``, 54 and 30), at the
+  bank SRAMs (9 and 3) and at the ``tx_fclk`` gate (2 and 0, 4 ps short, the
+  case of review row M6).
+- At synchronizer flops (13 and 4): removal at both flops of the core reset
+  synchronizer (10 and 4), and setup at the frame FIFO's first flop that
+  samples the core reset on ``rx_fclk`` (3 and 0).
+
+A gate held open by the reset is open in every cycle of the reset, so an
+assertion's edge changes nothing that its registers hold at the release. The
+run has no traffic and no metastability, so violations that need either are
+not produced. The check was seen to fail on copies of the ss table with one
+added row of another check or cell role (removal at an ordinary reset flop,
+setup at a gate that the reset does not hold open, setup at a history SRAM,
+a width check at a bank SRAM).
