@@ -231,3 +231,23 @@ slack is an estimate.
      - 0 markers, 0 router violations
      - 603,546 um2
      - 15-release-1.1
+   * - power table of release 1.1
+     - 9a00072
+     - ``make power-table`` on the release run of 9f33591
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 85.36 mW on the workload
+     - 16-power-recovery
+   * - trial layouts of the gated design (eight routed, more to the tree stage)
+     - 26027b3 to 11a1fb7
+     - final DEF, views and own checks; sign-off slack, electrical, clocks and power on six
+     - +0.041 ns (request lanes, ss) on the last; core_clk insertion 4.101 to 3.175 ns
+     - 0
+     - +0.095 ns (request lanes, ss) on the last
+     - 1 track at global route
+     - not run
+     - not read
+     - 16-power-recovery
