@@ -251,3 +251,23 @@ slack is an estimate.
      - not run
      - not read
      - 16-power-recovery
+   * - record of release 1.2
+     - 11a1fb7
+     - GDS and sign-off (``--record``), clean clone
+     - +0.041 ns (request lanes, ss); core_clk insertion 3.175 ns, skew 0.480 ns
+     - 0
+     - +0.095 ns (request lanes, ss); +0.139 ns at ff
+     - not read
+     - 0 markers, 0 router violations
+     - 625,605 um2
+     - 17-release-1.2
+   * - release 1.2
+     - 795cf2c
+     - GDS and sign-off (``--release``), clean clone
+     - +0.041 ns (request lanes, ss); core_clk insertion 3.175 ns, skew 0.480 ns
+     - 0
+     - +0.095 ns (request lanes, ss); +0.139 ns at ff
+     - not read
+     - 0 markers, 0 router violations
+     - 625,605 um2
+     - 17-release-1.2
