@@ -1,6 +1,13 @@
 // Readout request scheduler and front-end derandomizer model for up to 48 links.
+
+// LINK COUNT
+// Each configuration selects its link count by this define: 40 for rrs, 48 for rrs48.
+`ifndef RRS_LINKS
+`define RRS_LINKS 40
+`endif
+
 module rrs #(
-  parameter int LINKS = 40,
+  parameter int LINKS = `RRS_LINKS,
   parameter int BANKS = LINKS / 8,
   parameter int SCAN_CHAINS = 10
 ) (
