@@ -29,7 +29,7 @@ space := $(subst ,, )
 # in the real build folder with its inputs one folder below.
 define run_equivalence
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-$(SYNTH_EXE) ref --top $(TOP) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(abspath $(lib))) \
+$(SYNTH_EXE) ref --top $(TOP) $(foreach define,$(RTL_DEFINES),-D $(define)) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(abspath $(lib))) \
   --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
   || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 $(PYTHON) flow/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out

@@ -29,7 +29,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $top {*}$rtl_files
+# RTL_DEFINES selects the level's configuration, such as its link count.
+set define_options {}
+foreach define [split [string trim $::env(RTL_DEFINES)]] {
+  if {$define ne ""} {
+    lappend define_options -define $define
+  }
+}
+read_rtl -top $top {*}$define_options {*}$rtl_files
 link_design $top
 
 # Kit cells placed in the RTL (clock gates, forwarded-clock launch) stay as written.
