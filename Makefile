@@ -1,12 +1,28 @@
+# LEVELS
+# rrs is the 40-link block and rrs48 the 48-link one: the same top module and RTL, each with its
+# design description, sign-off configuration and build folder. LEVEL chooses one.
+LEVEL ?= rrs
+LEVELS := rrs rrs48
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is one of $(LEVELS), not $(LEVEL))
+endif
 TOP := rrs
-BUILD := build
+BUILD := build/$(LEVEL)
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+DESIGN_FILE_rrs := design.json
+DESIGN_FILE_rrs48 := designs/rrs48.json
+DESIGN_FILE := $(DESIGN_FILE_$(LEVEL))
+export LEVEL
 
 include tools/flow.mk
 
 # DESIGN
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+RTL_DEFINES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_FILE)")).get("defines") or {}; \
+  print(" ".join(f"{k}={v}" for k, v in d.items()))')
+export RTL_DEFINES
 CLOCK_PORTS := core_clk rx_fclk ring_clk
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
@@ -59,8 +75,8 @@ views: $(SRAM_LIBS) $(SRAM_LEFS)
 
 # SYNTHESIS
 $(STAMPS)/synth.sha: $(SRAM_LIBS) $(SRAM_LEFS) FORCE
-	@$(PYTHON) flow/stamp.py $@ tools/synth.tcl tools/flow.mk design.json $(RTL_FILES) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS) \
-	  --top=$(TOP) --threads=$(SYNTH_THREADS)
+	@$(PYTHON) flow/stamp.py $@ tools/synth.tcl tools/flow.mk $(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS) \
+	  --top=$(TOP) --threads=$(SYNTH_THREADS) --defines="$(RTL_DEFINES)"
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
@@ -116,7 +132,7 @@ equiv: place
 	$(run_equivalence)
 
 early: place
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff-early
 
 picture: $(PLACE_DIR)/$(TOP).png
 
@@ -131,7 +147,7 @@ ci: ci-function model-test unit ci-flow equiv early
 	@echo "ci: 6 passed, 0 failed"
 
 ci-function:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 # UNIT TESTBENCHES
 KIT_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v

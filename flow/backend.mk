@@ -321,12 +321,12 @@ report-cells: $(FINAL_DEF)
 # POWER BY PART, UNIT, SRAM PORT AND REGISTER GROUP
 # Read from a sign-off output folder, whose power and activity come from the typical corner.
 # POWER_RUN names the run in the table's first paragraph.
-POWER_DIR ?= $(BUILD)/signoff/$(TOP)
+POWER_DIR ?= build/signoff/$(LEVEL)
 POWER_RUN ?=
 
 power-table:
 	@mkdir -p $(REPORT_DIR)
-	$(PYTHON) scripts/power_table.py $(POWER_DIR) --config signoff/$(TOP).toml --run "$(POWER_RUN)" \
+	$(PYTHON) scripts/power_table.py $(POWER_DIR) --config $(SIGNOFF_CONFIG) --run "$(POWER_RUN)" \
 	  --liberty $(TYPICAL_LIB) $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib) \
 	  > $(REPORT_DIR)/power_table.rst; status=$$?; cat $(REPORT_DIR)/power_table.rst; exit $$status
 
@@ -367,9 +367,9 @@ signoff-checks:
 SIGNOFF_FLAGS ?=
 
 signoff: handoff
-	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS); status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
 
 so-between: $(FINAL_DEF)
-	$(SIGNOFF) run signoff/$(TOP).toml --only slack,electrical,clocks --out $(BUILD)/backend/so
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/backend/so
 
 endif

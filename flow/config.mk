@@ -4,9 +4,9 @@ export DESIGN_NICKNAME = rrs
 export PLATFORM = sky130hd
 
 RRS_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
-RRS_NETLIST ?= $(RRS_ROOT)/build/synth/rrs.v
-RRS_FLOORPLAN ?= $(RRS_ROOT)/build/floorplan/plan
-RRS_VIEWS ?= $(RRS_ROOT)/build/flow/views
+RRS_NETLIST ?= $(RRS_ROOT)/build/rrs/synth/rrs.v
+RRS_FLOORPLAN ?= $(RRS_ROOT)/build/rrs/floorplan/plan
+RRS_VIEWS ?= $(RRS_ROOT)/build/rrs/flow/views
 RRS_SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 RRS_KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 

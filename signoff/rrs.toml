@@ -2,9 +2,9 @@ include = "signoff/rrs.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/rrs.v"
-def = "build/route/rrs_final.def"
-gds = "build/route/rrs_final.gds"
+synth = "build/rrs/synth/rrs.v"
+def = "build/rrs/route/rrs_final.def"
+gds = "build/rrs/route/rrs_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,12 +16,12 @@ sdc = ["constraints/rrs_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/rrs/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/rrs/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[inserted]]
