@@ -121,12 +121,16 @@ final: $(FINAL_DEF)
 # parasitics come from OpenROAD's extraction of the final DEF, the extraction that the sign-off
 # times; the router's own extraction of the same layout and rules gave 9.5 % more capacitance, and
 # the views then showed a failing path that the sign-off meets (run record Hand-off views and
-# sign-off extraction). The mode constraints are written by OpenROAD with the slow corner's wires.
+# sign-off extraction). Each mode's constraints are written by OpenROAD once for every corner, with
+# that corner's Liberty and wires, because a port budget counts from the register nearest the mean
+# clock arrival, and that register differs from corner to corner. The file of a mode without a
+# corner is the slow corner's, which the delay annotation reads.
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+HANDOFF_SDCS := $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(m)_$(c).sdc))
 HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds \
   $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).lib $(HANDOFF_DIR)/$(TOP)_$(c).spef) \
-  $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(m).sdc)
+  $(HANDOFF_SDCS) $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(m).sdc)
 CUT_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 VIEW_OPEN = openroad -exit -no_splash flow/views.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
@@ -140,10 +144,18 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef
 	VIEW_KIND=model VIEW_NAME=$* VIEW_DB=$(FINAL_ODB) VIEW_LIBS="$(LIBS_$*)" VIEW_SDC=constraints/rrs_func.sdc \
 	  VIEW_SPEF=$< VIEW_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/$*_model.log)
 
-$(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_DIR)/$(TOP)_slow.spef
+# The stem is the mode and the corner, as in func_typical.
+sdc_mode = $(firstword $(subst _, ,$*))
+sdc_corner = $(lastword $(subst _, ,$*))
+
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).spef)
 	VIEW_KIND=sdc VIEW_NAME=$* VIEW_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)" VIEW_DEF=$(FINAL_DEF) \
-	  VIEW_LIBS="$(LIBS_slow)" VIEW_SDC=constraints/rrs_$*.sdc VIEW_SPEF=$< VIEW_DIR=$(HANDOFF_DIR) \
+	  VIEW_LIBS="$(LIBS_$(sdc_corner))" VIEW_SDC=constraints/rrs_$(sdc_mode).sdc \
+	  VIEW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(sdc_corner).spef VIEW_DIR=$(HANDOFF_DIR) \
 	  $(call VIEW_OPEN,,$(HANDOFF_DIR)/$*_sdc.log)
+
+$(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(m).sdc): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_DIR)/$(TOP)_%_slow.sdc
+	cp $< $@
 
 $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef &: $(FINAL_DEF)
 	@mkdir -p $(HANDOFF_DIR)
@@ -183,6 +195,9 @@ RRS_TX_LIMIT ?= 0.30
 COMMIT = $(shell git describe --always --dirty)
 RUN ?= routed database $(FINAL_ODB) of $(shell date -u -r $(FINAL_ODB) '+%Y-%m-%d %H:%M UTC' 2>/dev/null)
 LANE_REPORT := $(REPORT_DIR)/lane_report.rst
+# The documents of rrs keep their names of release 1.2; those of rrs48 carry the level's name.
+DOC_LANE_REPORT := doc/$(if $(filter rrs,$(LEVEL)),,$(LEVEL)_)lane_report.rst
+DOC_PINS := doc/$(if $(filter rrs,$(LEVEL)),,$(LEVEL)_)pins.rst
 
 .PHONY: doc-lanes port-clocks pin-table doc-pins check-handoff
 
@@ -227,7 +242,7 @@ tx-duty:
 	done; exit $$status
 
 doc-lanes: check-lanes
-	cp $(LANE_REPORT) doc/lane_report.rst
+	cp $(LANE_REPORT) $(DOC_LANE_REPORT)
 
 check-clock-slew: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).spef)
 	@mkdir -p $(REPORT_DIR)
@@ -270,17 +285,15 @@ pin-table: $(FINAL_DEF)
 	  --run "$(RUN)" > $(REPORT_DIR)/pins.rst
 
 doc-pins: pin-table
-	cp $(REPORT_DIR)/pins.rst doc/pins.rst
+	cp $(REPORT_DIR)/pins.rst $(DOC_PINS)
 
 # HAND-OFF READ-BACK
 # Every view is read back with the tools a chip team would use: openroad for the abstract and the
-# Liberty views, sta for the netlist with each corner's SPEF and each mode's SDC, KLayout for the GDS.
+# Liberty views, sta for the netlist with each corner's SPEF and SDCs, KLayout for the GDS.
 # Each corner and mode is timed twice on the views' netlist and SPEF, once with the hand-off SDC and
 # once with the project's constraints: any negative slack fails, and so does any group whose slack
-# differs between the two by more than 25 ps, which is what a lost derate, load or wire shows. The
-# hand-off SDC fixes each port budget's reference register at the slow corner, where the sign-off
-# chooses it at each corner, so port groups may differ by a few ps. CHECK_VIEWS_DIR points the check
-# at other views.
+# differs between the two by more than 1.5 ps, which is what a lost derate, load, wire or port
+# reference shows. CHECK_VIEWS_DIR points the check at other views.
 CHECK_VIEWS_DIR ?= $(HANDOFF_DIR)
 CHECK_VIEWS_ENV = CHECK_VIEWS=$(CHECK_VIEWS_DIR) TECH_LEF=$(TECH_LEF)
 HANDOFF_TIMING := $(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),$(foreach s,view project,$(c)_$(m)_$(s))))

@@ -3,9 +3,9 @@
 #   spef     OpenROAD: the final DEF (VIEW_DEF, VIEW_LEFS), extracted with VIEW_RCX and the cut
 #            resistances of VIEW_CUT_LEF, written as the corner's SPEF
 #   model    the router: the final database (VIEW_DB) with the corner's SPEF, timing model
-#   sdc      OpenROAD: the final DEF with the slow SPEF, the mode's constraints written out flat
+#   sdc      OpenROAD: the final DEF with the corner's SPEF, the mode's constraints written out flat
 #   netlist  the router: the final database, netlist and abstract
-# Every kind takes VIEW_LIBS, VIEW_NAME (corner or mode) and VIEW_DIR.
+# Every kind takes VIEW_LIBS, VIEW_NAME (corner, or mode and corner) and VIEW_DIR.
 set needed {VIEW_KIND VIEW_LIBS VIEW_NAME VIEW_DIR}
 switch -- [expr {[info exists ::env(VIEW_KIND)] ? $::env(VIEW_KIND) : ""}] {
   spef {lappend needed VIEW_DEF VIEW_LEFS VIEW_RCX VIEW_CUT_LEF}
@@ -144,8 +144,9 @@ if {$kind eq "model"} {
 
 if {$kind eq "sdc"} {
   # MODE CONSTRAINTS
-  # Port budgets count from a register's clock pin that the constraints choose from the clock tree's
-  # arrivals, so they are written with the slow corner's routed wires, as the sign-off reads them.
+  # Port budgets count from the register whose clock arrival is nearest the mean at this corner, so
+  # each corner gets a file of its own, written with its Liberty and routed wires as the sign-off
+  # times that corner.
   read_spef $::env(VIEW_SPEF)
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]

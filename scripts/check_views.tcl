@@ -137,8 +137,9 @@ if {$::env(CHECK_STEP) eq "abstract"} {
 }
 
 # NETLIST
-# One session for each corner, mode and set of constraints: the mode's hand-off SDC (view) or the
-# project's own constraints (project), both with the hand-off netlist and the corner's SPEF.
+# One session for each corner, mode and set of constraints: the hand-off SDC of the mode and corner
+# (view) or the project's own constraints (project), both with the hand-off netlist and the
+# corner's SPEF.
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set source $::env(CHECK_CONSTRAINTS)
@@ -180,7 +181,7 @@ if {$missing} {
 
 # CONSTRAINTS
 if {$source eq "view"} {
-  read_sdc $views/${top}_$mode.sdc
+  read_sdc $views/${top}_${mode}_$corner.sdc
 } elseif {$source eq "project"} {
   set ::clock_tree_built 1
   source constraints/rrs_$mode.sdc

@@ -27,10 +27,10 @@ def main():
     parser.add_argument("--logs", required=True, type=pathlib.Path)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--tolerance", type=float, default=0.025,
+    parser.add_argument("--tolerance", type=float, default=0.0015,
                         help="ns by which a group may differ between the views and the project constraints")
-    parser.add_argument("--exact", type=float, default=0.0015,
-                        help="ns below which a difference is rounding")
+    parser.add_argument("--exact", type=float, default=0.00015,
+                        help="ns below which a difference is rounding of the reports' last digit")
     parser.add_argument("--table", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
@@ -46,9 +46,6 @@ def main():
                     errors.append(f"{corner} {mode}: {key[0]} of {key[1]} only in the "
                                   f"{'views' if key in view else 'project constraints'}")
                     continue
-                # The hand-off SDC of a mode is one file, with port budgets from reference registers
-                # chosen at the slow corner. The sign-off chooses them at each corner, so a port group
-                # may differ a little at another corner, either way.
                 difference = view[key][0] - project[key][0]
                 if abs(difference) > args.tolerance:
                     errors.append(f"{corner} {mode}: {key[0]} of {key[1]} is {view[key][0]:+.4f} ns in the views "
