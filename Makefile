@@ -15,6 +15,7 @@ DESIGN_FILE_rrs := design.json
 DESIGN_FILE_rrs48 := designs/rrs48.json
 DESIGN_FILE := $(DESIGN_FILE_$(LEVEL))
 export LEVEL
+RRS_LEVEL := $(LEVEL)
 
 include tools/flow.mk
 
@@ -56,9 +57,10 @@ export SYNTH_THREADS
 
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SCRIPTS := flow/config.mk flow/notch.tcl flow/launch_keep.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl flow/scan_stitch.tcl
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+# The flow's steps on one command line run in their order, also under make -j.
+ORFS := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(ORFS_WORK) RRS_NETLIST=$(abspath $(SYNTH_NETLIST)) RRS_FLOORPLAN=$(abspath $(FLOORPLAN_DIR)/plan) \
-  RRS_VIEWS=$(abspath $(VIEWS)) OPENROAD_EXE=$(OPENROAD_EXE)
+  RRS_VIEWS=$(abspath $(VIEWS)) RRS_LEVEL=$(LEVEL) OPENROAD_EXE=$(OPENROAD_EXE)
 
 .PHONY: all views synth floorplan place ci-flow equiv early check-floorplan picture clean FORCE \
   ci ci-level ci-function model-test unit doc-picture
