@@ -10,6 +10,32 @@ export HOLD_SLACK_MARGIN = 0.15
 # 4.19, 3.49 and 4.28 ns, as the builder then chose one level more.
 export CTS_CLUSTER_SIZE = 50
 export CTS_CLUSTER_DIAMETER = 200
+# Delay stages of the request launch branch taken out once the tree stands (flow/cts_post.tcl),
+# so that the launch flops come near the mean insertion of the port registers. rrs48's tree
+# reaches its registers about 0.6 ns later than rrs's over the larger die, and keeps all three.
+# With a clkbuf_16 at the tap, the builder put a root inverter of its own 400 um west of it on
+# rrs48 and built six levels (2.43 to 2.64 ns from the tap); with clkinv_16 at the trunk's head
+# and tap, which keep the edge, the tap drives the roots of the two half trees itself and the
+# tree has five (2.21 to 2.42 ns). The inverting trunk slows the falling edge where the buffers
+# slowed the rising one, so the ECO makes one trim cell of rrs48 a clkbuf_4, whose edges are
+# nearly alike. It does so on the routed database, because any change of cells before routing
+# moved the routed tree by up to 0.03 ns.
+RRS_LEVEL ?= rrs
+ifeq ($(RRS_LEVEL),rrs48)
+export TX_BRANCH_REMOVED =
+export CORE_CLK_HEAD_CELL = sky130_fd_sc_hd__clkinv_16
+export CORE_CLK_TAP_CELL = sky130_fd_sc_hd__clkinv_16
+export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
+export TX_BRANCH_TRIM_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4
+export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4
+else
+export TX_BRANCH_REMOVED = tx_branch_delay_0 tx_branch_delay_1
+export CORE_CLK_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
+export CORE_CLK_TAP_CELL = sky130_fd_sc_hd__clkbuf_16
+export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
+export TX_BRANCH_TRIM_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4
+export ECO_SWAPS =
+endif
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(RRS_ROOT)/flow/route_pre_grt.tcl

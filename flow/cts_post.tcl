@@ -35,56 +35,69 @@ $branch_head setDoNotTouch 1
 # TX LAUNCH DELAY AND TRIM
 # The tree builder's result moves by up to 0.3 ns with any change of the
 # cells around it, the launch branch's included, so the branch is placed in
-# full before the tree and its delay and trim are set once the tree stands.
-# On release 1.2's tree the launch flops came 0.7 ns after the registers'
-# median with the three delay stages, so the first two are taken out and the
-# head drives the last, a clkbuf_2. The trunk, tap buffer and branch head slowed the
-# rising edge by 0.15 ns more than the falling one at ss, so the four trim
-# cells become buf_4, whose falling edge is the slower one by 0.05 ns as a
-# buf_8's is, but 0.04 ns later.
+# full before the tree and its delay and trim set once the tree stands.
+# On rrs's tree the launch flops came 0.7 ns after the registers' median with
+# the three delay stages, so TX_BRANCH_REMOVED takes the first two out there
+# and the head drives the last, a clkbuf_2. The trunk, tap buffer and branch
+# head slowed the rising edge by 0.15 ns more than the falling one at ss, so
+# the four trim cells become buf_4, whose falling edge is the slower one by
+# 0.05 ns as a buf_8's is, but 0.04 ns later. TX_BRANCH_TRIM_CELLS gives
+# each level its own four.
 source [file join [file dirname [info script]] cts_common.tcl]
 set block [ord::get_db_block]
 set branch_net [$block findNet tx_branch_clk]
-set first_kept [$block findInst tx_branch_delay_2]
-if {$branch_net eq "NULL" || $first_kept eq "NULL"} {
+if {$branch_net eq "NULL"} {
   error "no tx branch to set"
 }
 set delays {}
-foreach name {tx_branch_delay_0 tx_branch_delay_1} {
+foreach name $::env(TX_BRANCH_REMOVED) {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "no $name to take out"
   }
   lappend delays $inst
 }
-set kept_input [input_iterm $first_kept]
-set stale_nets [list [$kept_input getNet]]
-foreach inst $delays {
-  lappend stale_nets [[output_iterm $inst] getNet]
+set first_kept "NULL"
+foreach name {tx_branch_delay_0 tx_branch_delay_1 tx_branch_delay_2} {
+  if {$name ni $::env(TX_BRANCH_REMOVED)} {
+    set first_kept [$block findInst $name]
+    break
+  }
 }
-foreach net [concat [list $branch_net] $stale_nets] {
-  $net setDoNotTouch 0
+if {$first_kept eq "NULL"} {
+  error "no delay stage of the tx branch is kept"
 }
-foreach inst [concat $delays [list $first_kept]] {
-  $inst setDoNotTouch 0
+if {[llength $delays] > 0} {
+  set kept_input [input_iterm $first_kept]
+  set stale_nets [list [$kept_input getNet]]
+  foreach inst $delays {
+    lappend stale_nets [[output_iterm $inst] getNet]
+  }
+  foreach net [concat [list $branch_net] $stale_nets] {
+    $net setDoNotTouch 0
+  }
+  foreach inst [concat $delays [list $first_kept]] {
+    $inst setDoNotTouch 0
+  }
+  foreach inst $delays {
+    odb::dbInst_destroy $inst
+  }
+  $kept_input disconnect
+  foreach net [lsort -unique $stale_nets] {
+    odb::dbNet_destroy $net
+  }
+  $kept_input connect $branch_net
+  $branch_net setDoNotTouch 1
+  $first_kept setDoNotTouch 1
 }
-foreach inst $delays {
-  odb::dbInst_destroy $inst
-}
-$kept_input disconnect
-foreach net [lsort -unique $stale_nets] {
-  odb::dbNet_destroy $net
-}
-$kept_input connect $branch_net
-$branch_net setDoNotTouch 1
-$first_kept setDoNotTouch 1
-foreach name {tx_branch_trim_0 tx_branch_trim_1 tx_branch_trim_2 tx_branch_trim_3} {
+puts "tx branch: [llength $delays] delay stages taken out, the first kept is [$first_kept getName]"
+foreach name {tx_branch_trim_0 tx_branch_trim_1 tx_branch_trim_2 tx_branch_trim_3} cell $::env(TX_BRANCH_TRIM_CELLS) {
   set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "no $name to size"
+  if {$inst eq "NULL" || $cell eq ""} {
+    error "no $name, or no cell to size it to"
   }
   $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  $inst swapMaster [[ord::get_db] findMaster $cell]
   $inst setDoNotTouch 1
 }
 
@@ -209,6 +222,7 @@ foreach pin $sram_pins {
   }
 }
 puts "SRAM clock pins: $moved moved up the tree, $delayed delayed, of [llength $sram_pins]"
+
 detailed_placement
 
 # TIMING REPAIR

@@ -93,7 +93,8 @@ foreach point [lreverse $points] {
     $iterm disconnect
     $iterm connect $net
   }
-  set inst [new_cell $trunk_buffer $name $x $y]
+  set cell [expr {$stage == [llength $points] ? $::env(CORE_CLK_TAP_CELL) : $stage == 1 ? $::env(CORE_CLK_HEAD_CELL) : $trunk_buffer}]
+  set inst [new_cell $cell $name $x $y]
   [input_iterm $inst] connect $root_net
   [output_iterm $inst] connect $net
   lappend trunk_cells $inst

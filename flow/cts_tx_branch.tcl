@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 # insertion of the registers on port paths, which the port-skew check holds
 # them to. Release 1.2's tree, with most registers behind gates, reaches them
 # about 0.2 ns later than release 1.1's, so the branch has a second clkbuf_2.
-set branch_head_cell sky130_fd_sc_hd__clkbuf_16
+# Its head restores the edge that the tap cell inverts, where it inverts.
+set branch_head_cell $::env(TX_BRANCH_HEAD_CELL)
 set branch_delay_cells {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2}
 
 # The trunk, the tap buffer and the branch's own long wire give the rising

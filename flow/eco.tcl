@@ -32,11 +32,35 @@ set setup_before [worst max]
 set hold_before [worst min]
 set report [open $::env(ECO_REPORT) w]
 puts $report [format "before: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+# CELL SWAPS
+# Each INSTANCE:CELL of ECO_SWAPS takes another cell of the same footprint, for trims that are
+# measured on the routed layout; its nets are routed again below. The wires no longer reach the
+# new cell's pins, so the swap comes after the extraction above.
+set block [ord::get_db_block]
+set swapped {}
+foreach swap $::env(ECO_SWAPS) {
+  lassign [split $swap :] name cell
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $cell]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "ECO swap $swap: no such instance or cell"
+  }
+  set touched_now [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {![$inst swapMaster $master]} {
+    error "ECO swap $swap: the cell does not fit the footprint"
+  }
+  $inst setDoNotTouch $touched_now
+  lappend swapped $inst
+}
+
+if {[llength $swapped] > 0} {
+  puts $report "swapped: [join $::env(ECO_SWAPS) {, }]"
+}
 
 # REPAIR
-# Only when a check fails: a clean database goes on unchanged.
-if {$setup_before < 0 || $hold_before < 0} {
-  set block [ord::get_db_block]
+# Only when a check fails or a cell was swapped: a clean database goes on unchanged.
+if {$setup_before < 0 || $hold_before < 0 || [llength $swapped] > 0} {
   # Standing cells are locked, so that only new and resized ones move.
   set standing {}
   foreach inst [$block getInsts] {
@@ -52,6 +76,9 @@ if {$setup_before < 0 || $hold_before < 0} {
   set cells_before [dict create]
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach inst $swapped {
+    dict set cells_before [$inst getName] {}
   }
 
   global_route -start_incremental
