@@ -3,7 +3,10 @@ Florissant-RRS interface
 ========================
 
 This is what the block shows at its ports and in its register map, in enough
-detail to verify it from. The block is built with ``LINKS`` = 40. The
+detail to verify it from. The block is built in two configurations from the
+same RTL: ``rrs`` with ``LINKS`` = 40 and five banks, and ``rrs48`` with
+``LINKS`` = 48 and six banks. Where the two differ, this document gives the
+40-link figure first and the 48-link one in `The 48-link block`_. The
 architecture behind it, the link model and the derivation of the reset
 lengths are in *Florissant-RRS specification*, which the sections below cite
 by section name.
@@ -92,8 +95,8 @@ Ports
      - 12
      - ``rx_fclk``, both edges
      - notch, north-facing
-     - busy-return lanes (busy on rising, done on falling edges); lanes 10
-       and 11 carry links 40 to 47, which are ignored
+     - busy-return lanes (busy on rising, done on falling edges); at 40
+       links lanes 10 and 11 carry links 40 to 47, which are ignored
    * - ``tx_fclk``
      - out
      - 1
@@ -111,7 +114,8 @@ Ports
      - 12
      - ``tx_fclk``
      - notch, east-facing
-     - request lanes; lanes 10 and 11 (links 40 to 47) stay low
+     - request lanes; at 40 links lanes 10 and 11 (links 40 to 47) stay
+       low
    * - ``ring_in_valid``
      - in
      - 1
@@ -306,8 +310,8 @@ A busy-return frame lasts four ``rx_fclk`` cycles and is sent continuously.
 - ``rx_frame`` is 1 at both edges of cycle 0 and 0 at both edges of cycles 1
   to 3.
 
-Lanes 10 and 11 are captured like the others, and the bits of links 40 to 47
-are ignored. The deframer starts unlocked after ``rx_rst_n``. It locks on the
+At 40 links lanes 10 and 11 are captured like the others, and the bits of
+links 40 to 47 are ignored. The deframer starts unlocked after ``rx_rst_n``. It locks on the
 first cycle with ``rx_frame`` high at both edges, which is cycle 0 of a frame.
 
 - Frame error. A cycle whose two ``rx_frame`` samples differ is counted as a
@@ -390,7 +394,8 @@ Address map
 -----------
 
 Addresses are word addresses. ``b`` is the bank (0 to 4), ``i`` the link within
-the bank (0 to 7) and ``l`` = 8 ``b`` + ``i`` the link (0 to 39).
+the bank (0 to 7) and ``l`` = 8 ``b`` + ``i`` the link (0 to 39). The 48-link
+block adds bank 5 and links 40 to 47 (`The 48-link block`_).
 
 .. list-table::
    :header-rows: 1
@@ -712,3 +717,45 @@ pipeline table), and a dispatch acts at the edges given in the specification
      - never overlap, so they act in the order of their requests
 
 The order is free in every other case, and no port shows it.
+
+The 48-link block
+=================
+
+``rrs48`` has the ports, pin order, frames, timing and rules of ``rrs``. Only
+the items below change with the link count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - ``rrs`` (40 links)
+     - ``rrs48`` (48 links)
+   * - ``id`` (0x0000)
+     - 0x5252_0028
+     - 0x5252_0030
+   * - busy-return lanes 10 and 11
+     - captured, links 40 to 47 ignored
+     - links 40 to 47, all 96 bits of a frame in use
+   * - request lanes 10 and 11
+     - low
+     - links 40 to 47
+   * - bank windows
+     - 0x0100 to 0x023F (banks 0 to 4)
+     - 0x0100 to 0x027F (banks 0 to 5)
+   * - mismatch counters
+     - 0x0400 to 0x0427
+     - 0x0400 to 0x042F
+   * - addresses answered with status 0x02
+     - every other address, among them 0x0240 to 0x027F and 0x0428 to
+       0x042F
+     - every address outside 0x0000 to 0x0003, 0x0010 to 0x0012, 0x0020 to
+       0x0022, 0x0024, 0x0100 to 0x027F, 0x0400 to 0x042F and 0x1000 to
+       0x13FF
+
+Bank 5 holds links 40 to 47 with the offsets of every other bank, so link
+``l`` has its ``readout`` at 0x0108 + 0x40 ``b`` + ``i`` and its
+``occupancy`` at 0x0110 + 0x40 ``b`` + ``i``, with ``b`` from 0 to 5. The
+register ring passes one more bank node, so an access takes one or two
+``core_clk`` cycles longer inside the core. The first reply byte still follows
+the seventh request byte within 16 ``ring_clk`` cycles.
