@@ -21,6 +21,9 @@ come nearer the planned 37,000 placed cells (*First synthesis and the number
 of links*). The routed design holds 55,608 placed cells, taps and fill left
 out, against about 32,600 planned for 40 links (see `Cells and registers`_).
 
+From release 1.3 the same RTL is also built with ``LINKS`` = 48 as the level
+``rrs48``, with six banks and eight SRAMs (`The 48-link configuration`_).
+
 What is seen at the ports and registers, with every width, default and
 same-cycle rule, is in *Florissant-RRS interface*. This document gives the
 architecture behind it, the rules of the model, the floorplan and clocking,
@@ -1685,6 +1688,241 @@ before the bank's review, needed 0.5 % more in each direction for that
 column and started at 45.5 %, on a die of 2,345.08 x 2,184.16 um and an L of
 4.326 mm2. The outline thus follows the netlist by a few microns, and the
 flow's floorplan check holds the start within 1 % of 46 %.
+
+The 48-link configuration
+=========================
+
+The level ``rrs48`` is the configuration of the plan: the same RTL and
+testbench with ``LINKS`` = 48, six occupancy banks and eight SRAMs. The
+define ``RRS_LINKS`` sets ``LINKS`` (40 unless given), and ``rrs48``'s design
+description gives 48, so no parameter is overridden and the 40-link netlist
+of ``rrs`` stays as it was. Both levels build from one checkout, each in its
+own folder (``make LEVEL=rrs48``), with the same stages and scripts. Where a
+setting differs, the flow's settings give both values side by side.
+
+First synthesis
+---------------
+
+Synthesis of the 48-link RTL counted 54,841 cells and 11,593 registers, with
+0.558 mm2 of standard cells, against 45,901 cells and 9,958 registers at 40
+links. By unit, on the floorplan database of each level (scan flops swapped
+in, taps left out):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - unit
+     - 40 links
+     - 48 links
+     - flops at 48
+   * - banks, link model
+     - 15,789
+     - 19,138
+     - 3,000
+   * - banks, SRAM side
+     - 6,931
+     - 8,307
+     - 1,620
+   * - banks, reconciliation and frame history
+     - 13,837
+     - 16,911
+     - 3,354
+   * - banks, ring node and link configuration
+     - 2,041
+     - 2,463
+     - 769
+   * - reconciliation
+     - 4,239
+     - 4,887
+     - 1,225
+   * - busy-return receiver and frame FIFO
+     - 749
+     - 751
+     - 633
+   * - accept queue and throttle
+     - 872
+     - 874
+     - 377
+   * - admission
+     - 403
+     - 397
+     - 98
+   * - request transmitter
+     - 139
+     - 137
+     - 50
+   * - event history
+     - 327
+     - 325
+     - 249
+   * - ring interface and reset synchronizers
+     - 510
+     - 510
+     - 218
+   * - repair buffers and scan-out ties
+     - 193
+     - 235
+     -
+   * - total
+     - 46,030
+     - 54,935
+     - 11,593
+
+The banks grow by exactly one fifth, a bank coming to about 7,800 cells, and
+the reconciliation by its eight more mismatch counters. The other units are
+the same at both sizes. The totals include the 20 buffers that tie the scan
+outputs before the chains are stitched, which no unit claims.
+
+Outline and macros
+------------------
+
+With 0.558 mm2 of cells and 1.713 mm2 of macros (six 256x32 and two 512x32),
+46 % utilization over the L needs 4.937 mm2, and a box of 5.741 mm2 in the
+plan's aspect ratio. Snapped to the site and row grid the die is 2,506.08 x
+2,333.76 um (5,848,590 um2) and the L starts at 45.9 %. The three banks of
+the east column fit below the notch at this size, so the script did not grow
+the box. The notch starts at x = 1,503.28 um and y = 1,515.54 um. The
+specification's die-area goal for ``rrs48`` is 5,950,000 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - object
+     - place (lower-left origin, um)
+     - orientation
+   * - banks 0 to 2
+     - east column of the south bar, x 1,976.18 to 2,455.96, y 1,052.30 to
+       1,449.80 (bank 0, next to the rx pins), 569.30 to 966.80 and 86.30 to
+       483.80
+     - R0, MX, MX
+   * - history 0 and 1
+     - west edge from the southwest corner, x 50.12 to 733.22, y 53.46 to
+       470.00 and 536.46 to 953.00
+     - R180
+   * - bank 3
+     - west edge above the history pair, x 50.12 to 529.90, y 1,017.80 to
+       1,415.30
+     - MY
+   * - accept pins and queue
+     - west edge between bank 3 and bank 4, pins at y 1,583 to 1,713
+     -
+   * - banks 4 and 5
+     - north edge of the west arm, y 1,880.30 to 2,277.80, bank 4 at x 50.12
+       to 529.90 and bank 5 beside it at x 589.90 to 1,069.68
+     - MY
+   * - ``core_clk``
+     - south edge at x 1,210.26, the x of the logic's centroid (1,210.5,
+       1,053.1)
+     -
+
+Bank 5 takes the slot that ``rrs`` leaves empty, so the data flow is the
+same: the banks of the west arm face the accept pins and the admission, the
+east column faces the rx pins. Bank 5 ends 434 um west of the notch.
+
+Admission over six banks
+------------------------
+
+The decision register in ``rrs_admit`` is still the far end of the flag
+wires: six bank flag registers, their wires, a 6-input OR and the decision
+within one cycle (design review, R7). The admission sits near the logic's
+centroid, and the flag registers near their banks' links. Bank 5 lies about
+1.0 mm from the centroid, but bank 4 (1.5 mm) and bank 2 in the east column
+(1.3 mm) lie farther, so bank 5 is not the far end of the reduce. The 96 bits
+of a busy-return frame are all in use at 48 links, links 40 to 47 on lanes 10
+and 11. On the routed layout of the 48-link trial (slow corner, OCV, the
+timer's extraction) the flag paths read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - path
+     - setup slack
+     - note
+   * - flag of bank 2 into the decision register
+     - 6.599 ns
+     - the worst bank
+   * - flag of bank 4, bank 5
+     - 7.147 ns, 7.102 ns
+     -
+   * - push broadcast, admission to the banks
+     - 3.044 ns
+     - registered at both ends
+   * - dispatch, reconciliation to the banks
+     - 2.376 ns
+     -
+
+SRAM read paths of the farthest bank
+------------------------------------
+
+Each bank's read data goes from ``dout1`` straight into capture flops at the
+macro's pins, with half a cycle after the falling edge. Bank 5's capture
+flops sit at its pins like every other bank's, so the farthest bank costs
+the read path no more than the nearest. On the same layout the read data
+reach their capture flops with 3.979 ns of slack in bank 5, 4.046 ns in bank
+4 and 4.28 to 4.38 ns in banks 0 to 3, and 3.832 ns in the history. These
+figures rest on the typical-only SRAM view and are estimates.
+
+Register ring
+-------------
+
+The ring passes the launch, the history, bank 3, the queue, the admission,
+bank 4, bank 5, the reconciliation and banks 2 to 0 before it returns, so
+bank 5 sits between bank 4 and the reconciliation. It adds one node of one
+register stage. Bank 5's window is 0x0240 to 0x027F, the mismatch counters
+of links 40 to 47 are 0x0428 to 0x042F, and the identity reads 0x5252_0030
+(*Florissant-RRS interface*, The 48-link block). A ring access takes one or
+two core cycles longer inside the block, which moves the first reply byte by
+one ``ring_clk`` cycle in some phases. It stays within the interface's 16
+cycles.
+
+Scan chains
+-----------
+
+The ten chains of ``rrs`` stay: eight on ``core_clk``, one on ``rx_fclk``
+and one on ``ring_clk``. On the stitched netlist the core chains hold 1,356
+flops each and the last one 1,350, the ``rx_fclk`` chain 607 and the
+``ring_clk`` chain 110, 11,559 in all.
+
+The ``core_clk`` tree over the larger die
+-----------------------------------------
+
+The method is that of ``rrs``: a trunk to the centroid of the clock sinks,
+gates driving their registers, SRAM port gates at their pins, and the launch
+branch set after the tree. On ``rrs48`` the builder's tree with the trunk of
+``rrs`` had six levels below the tap (2.43 to 2.64 ns by its own estimate),
+with a root inverter of its own 400 um west of the tap, and the routed tree
+read 3.913 ns of insertion and 0.824 ns of skew. With inverters at the
+trunk's head and at the tap, which together keep the edge, the tap drives the
+roots of the two half trees itself and the tree has five levels (2.21 to
+2.42 ns). An inverting tap alone gave a tree of the same depth, but clocked
+every register on the falling edge at the pin, so it was not kept.
+
+The launch branch keeps all three of its delay stages on ``rrs48``, since its
+tree reaches the registers about 0.3 ns later than that of ``rrs``. The
+inverting trunk delays the falling edge where the buffers of ``rrs`` delayed
+the rising one, so one of the four trim cells becomes a ``clkbuf_4``, whose
+edges are nearly alike. That cell is swapped in by the ECO on the routed
+database, because any change of cells before routing moved the routed tree
+by up to 0.03 ns, as far as the skew's margin.
+
+Lane groups
+-----------
+
+Both lane groups keep their pin order and their clusters at the notch's
+inside corner, now at x = 1,503.28 um and y = 1,515.54 um. The rx fence, the
+launch cells and their placement are those of ``rrs``.
+
+Expected power
+--------------
+
+From release 1.2's power by part, with the banks' share scaled by six fifths
+and one more SRAM at 3 mW, we expected about 30.7 mW for the SRAMs, 11.5 mW
+for registers, 19.1 mW for the clock network and 12.0 mW of combinational
+logic, about 73 mW in all, against the aim of 74.5 mW (1.551 mW a link).
+These are estimates, as the SRAM figures rest on typical-only models.
 
 Reference model
 ===============
