@@ -1000,3 +1000,223 @@ the change was laid out and signed off (*Power on the workload*).
        95 %). No test of the locked testbench can reach the survivor.
      - The sign-off's mutants check in the release run; the survivor is
        listed in the README.
+
+Review of the 48-link configuration
+===================================
+
+This review read the block's requirements, *Florissant-RRS specification* in
+full and *Florissant-RRS interface*, and nothing else. No tool was run. Each
+case was worked by hand through the chapter The 48-link configuration and the
+chapters it rests on, the commonest first. Where the specification gives no
+delay, the row states the slow-corner figure assumed for sky130hd cells or
+buffered wire, so every figure below is the specification's own or
+arithmetic from it, and none is a measurement. The outline, the macro gaps,
+the pin edges and the power estimate (30.7 mW of SRAM power reproduces from
+the clock pin energies) were also recomputed, and no fault beyond K10 was
+found there. Static IR drop was not checked, because the specification gives
+no grid figures for ``rrs48``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - K1
+     - Admission at 48 links, with bank 5's flag register about 1.2 mm from
+       the decision register. Assumed at ss: 0.6 ns clock to output, 1.0 ns
+       per mm of buffered wire, 0.7 ns for the 6-input OR, 1.2 ns for the
+       decision and pop logic and 0.3 ns setup. The data path is 3.7 ns, or
+       3.89 ns with the 5 % late derate, and with 0.35 ns uncertainty and
+       the 0.6 ns skew target the path needs 5.14 ns of the 12.475 ns cycle.
+     - low
+     - None needed. The plan holds with about 7.3 ns of slack, 7.1 ns with
+       the 0.82 ns skew projected in K8. The path fails only past about
+       8 mm of wire or with every cell 3.8 times slower than assumed.
+     - The sign-off's setup check at ss in ``func`` on the routed ``rrs48``
+       database. The routed trial read 7.102 ns on bank 5's flag path and
+       6.599 ns on bank 2's, the worst (specification, Admission over six
+       banks).
+   * - K2
+     - The plan names bank 5 as the far end of the flag wires, but bank 4
+       is farther. Measured from the logic's centroid (1,210.5, 1,053.1) to
+       the nearest corner of each macro on its logic side, bank 4 lies
+       1,508 um away, bank 2 1,335 um and bank 5 968 um. Bank 4 has lost the
+       empty slot east of it, so its flag register sits south of its macro,
+       about 1.7 mm from the admission.
+     - low
+     - The plan names banks 4 and 2 as the far ends and gives each flag
+       path's routed slack. The timing holds.
+     - As K1: bank 4's flag path read 7.147 ns and bank 2's 6.599 ns.
+   * - K3
+     - Links 40 to 47 in the busy-return frame. Lane 10 carries links 40 to
+       43 and lane 11 links 44 to 47 in frame cycles 0 to 3, busy on the
+       rising and done on the falling sample. Link 47's done bit is the last
+       sample of the frame, taken in the same cycle as link 3's on lane 0.
+       The FIFO word holds the busy bit of link *l* at bit *l* and its done
+       bit at 48 + *l*, so link 47 sits at bits 47 and 95 below the frame
+       errors at [103:96], and 1 + 8 + 8 + 48 + 48 = 113. Bank 5 receives
+       busy [47:40] and done [95:88].
+     - low
+     - None needed. Capture, deframing and the word are those of ``rrs``,
+       which already carries all 96 bits, so no width, off-by-one or order
+       fault is new at 48 links. Only the dispatch changes, since it no
+       longer drops links 40 to 47.
+     - Not covered (see K4).
+   * - K4
+     - No listed case can see a misrouted bit of links 40 to 47. The
+       testbench's frames report every link idle, so every bit is 0, and a
+       swap of lanes 10 and 11 or of bank 5's busy and done bits leaves every
+       record unchanged. The case table names banks 0 to 4 and links up to
+       39. With bank 5 disabled, request lanes 10 and 11 are expected low,
+       which ``rrs48`` gives as well.
+     - medium
+     - Add a case generated at 48 links that enables bank 5 at distinct
+       readouts and sends frames in which one of links 40 to 47 at a time
+       reports busy for *P* frames while its model is empty. Only that
+       link's counter (0x0428 to 0x042F) may rise, and the request bits on
+       lanes 10 and 11 are checked in the same run.
+     - Not covered. The testbench is locked, and no unit testbench runs at
+       48 links. Listed as open in the README.
+   * - K5
+     - Register ring at six banks. The ring passes the launch, the history,
+       bank 3, the queue, the admission, banks 4 and 5, the three
+       reconciliation nodes and banks 2 to 0, which is 13 nodes against 12.
+       Bank 5's window (0x0100 + 5 x 0x40 = 0x0240 to 0x027F), the counters
+       (0x0400 + 40 = 0x0428 to 0x042F) and the identity (0x5252_0000 OR 48
+       = 0x5252_0030) agree with the address map. The reply was counted as
+       one ring cycle for the request toggle, three core cycles of
+       synchronizer, 13 node stages, three for a history read, one for the
+       acknowledge, three ring cycles of synchronizer and one for the first
+       byte. That is 5 ring cycles and 20 core cycles (249.5 ns), at most 11
+       ring cycles.
+     - low
+     - None needed. The count leaves 5 ring cycles to the interface's 16,
+       and the added node costs one core cycle (12.5 ns), at most one ring
+       cycle. The specification gives no measured latency at either size,
+       so this is a count and not the figure of a run.
+     - The testbench's ring accesses at 48 links, provided they check the
+       16-cycle bound on bank 5's window and on 0x0428 to 0x042F.
+   * - K6
+     - *Florissant-RRS interface*, The 48-link block, places link *l*'s
+       ``readout`` at 0x0100 + 0x40 ``b`` + ``i``, where the address map
+       puts it at 0x0108 + 0x40 ``b`` + ``i``. A write of readout 100 for
+       link 40 to 0x0240 lands in bank 5's ``enable`` and enables links 42,
+       45 and 46 (0x64), which stay unconfirmed and hold every accept until
+       frames arrive. The same write for link 41 at 0x0241 is ignored with
+       status 0x00.
+     - medium
+     - The sentence is corrected to 0x0108 + 0x40 ``b`` + ``i``. The RTL
+       was right.
+     - The testbench's runs at 48 links configure the readouts of all 48
+       links through the ring, bank 5's included.
+   * - K7
+     - ``core_clk`` insertion at ss with OCV. The six-level tree read
+       3.913 ns routed against 2.64 ns for the builder's latest sink, so the
+       trunk, the gate stage, routing and OCV took 1.27 ns. The five-level
+       tree comes 0.22 ns earlier at both ends (2.21 to 2.42 ns), which
+       projects about 3.69 ns, 0.19 ns over 3.5 ns and 0.39 ns over the
+       release aim of 3.30 ns. To meet them the builder's latest sink must
+       arrive by 2.23 ns (2.03 ns for the aim), or the part outside the
+       builder must fall to 1.08 ns (0.88 ns). The plan gives no delay for
+       the inverting head and tap and no routed result of the five-level
+       tree.
+     - high
+     - The routed five-level tree read 3.436 ns: within 3.5 ns, and 0.136 ns
+       over the aim of 3.30 ns. The trunk's wire costs 0.04 ns; the head and
+       tap inverters 0.30 and 0.39 ns, the builder's five levels and the
+       gates the rest. Three layouts were tried (six levels, an inverting tap
+       alone, which clocked the registers on the wrong edge, and the kept
+       tree), and the aim stays open in the README.
+     - The clock tree check on the routed ``rrs48`` database at ss with
+       OCV, against 3.5 ns and the aim.
+   * - K8
+     - ``core_clk`` skew at ss with OCV. The builder spreads its sinks by
+       0.21 ns at six levels and at five, yet the routed six-level tree read
+       0.824 ns. The other 0.61 ns came from the gate stage, routing and OCV,
+       which one level less does not remove. OCV of 5 % on each side of
+       about 2.8 ns below the tap (the tree and a gate of about 0.4 ns)
+       costs 0.28 ns, so the routed spread before derating must stay within
+       0.32 ns for 0.6 ns and within 0.22 ns for the aim of 0.50 ns. The
+       adjustment step leaves every gate anywhere within ±0.1 ns of the
+       median, 0.20 ns by itself, beside the builder's 0.21 ns among the
+       free registers.
+     - high
+     - The routed five-level tree read 0.578 ns: within 0.6 ns, and 0.078 ns
+       over the aim of 0.50 ns. The late arrivals spread over 0.37 ns, from
+       gates with one or two registers near the tap to gates of eight at the
+       far banks. A delay buffer before every gate or free register that led
+       the median by more than 0.08 ns at the tree stage (295 pins) gave
+       3.516 ns and 0.597 ns once routed and was withdrawn. The aim stays
+       open in the README.
+     - The clock tree check on the routed ``rrs48`` database at ss with
+       OCV, against 0.6 ns and the aim.
+   * - K9
+     - Hold at ff across the wider tree. The early sinks are the builder's
+       leaves near the tap and the gates at the low end of the adjustment
+       band. The late ones are the far leaves (banks 4 and 5 in the
+       northwest, bank 2 in the southeast, the history pair and the ring
+       interface in the south) and the gates at the high end. Taking ff
+       delays as half those at ss, the 0.32 ns spread of K8 becomes 0.16 ns,
+       OCV on about 1.4 ns of tree adds 0.14 ns and the hold uncertainty
+       0.05 ns, 0.35 ns in all against about 0.2 ns of clock to output. A
+       path with no logic from an early to a late sink then fails by about
+       0.15 ns before repair. Such paths are the scan hops, stitched by
+       location before the tree exists, and the one-position shifts of a
+       bank's history lines where they cross gate copies. Flag, push,
+       dispatch and ring transfers cross 0.5 mm or more and carry their own
+       wire delay.
+     - medium
+     - None beyond the flow's: the tree step repairs hold at ss and ff with
+       0.15 ns of margin in both modes, as for ``rrs``. The routed trial held
+       +0.088 ns of hold at ff, the SRAM pins' figures being estimates.
+     - The sign-off's hold check at ff in both modes on the routed
+       ``rrs48`` database, with the SRAM pins as estimates.
+   * - K10
+     - Bank 4's pins at 48 links. Banks 3 and 4 sit against the west edge
+       in MY with their logic to the east, so MY turns the pin centroid
+       east. Bank 5, also MY, now sits 60 um east of bank 4, the minimum
+       macro gap, in a channel that soft blockages keep free of logic. Bank
+       4's capture flops, which must sit at its ``dout1`` pins with nothing
+       in front of them, and its unregistered port 0 address logic can then
+       come no nearer than the channel's south end at y 1,880 um, up to about
+       400 um from pins on the channel side. The data flow of ``rrs`` does
+       not carry over for bank 4, which faced the empty slot there.
+     - medium
+     - None taken. The routed trial read bank 4's read data with 4.046 ns
+       of setup slack (bank 0's 4.378 ns), and its address and write paths
+       met with the rest of the core, so the slot of the plan stays.
+     - The flow's floorplan check on macro orientation and keep-outs, and
+       the sign-off's setup check on bank 4's read and port 0 address paths
+       at ss (estimates, typical-only SRAM model).
+   * - K11
+     - Scan chain length at 48 links. The 11,593 registers less the 523
+       ``rx_fclk`` and 109 ``ring_clk`` scan flops and the 30 synchronizer
+       flops outside the chains (9,607 registers against 9,577 scan flops
+       at 40 links) leave 10,931 ``core_clk`` scan flops. That is 1,366 or
+       1,367 a chain, where the plan gives about 1,356.
+     - low
+     - The plan gives the stitched netlist's lengths: seven core chains of
+       1,356 flops and one of 1,350, 607 on ``rx_fclk`` and 110 on
+       ``ring_clk``, 11,559 scan flops of the 11,593 registers.
+     - The scan shift simulation through every chain of ``rrs48``, which
+       passed on the trial with no wrong or unknown bit.
+   * - K12
+     - Found by the first run of the testbench at 48 links. Its reconcile
+       run adds a phantom event to links 3, 6, 9 and 36 at readout 300 and
+       reads their occupancies in four ring reads. Each read takes one
+       ``ring_clk`` cycle more than at 40 links, since the ring passes a
+       sixth bank node, so the fourth read's last request byte comes 299
+       core cycles after link 36's phantom is set, against 284 at 40 links,
+       and the core takes it after the phantom has drained.
+     - high
+     - None in the design: the reply follows within 13 of the interface's
+       16 cycles, and the phantom lasts its 300 cycles. The testbench must
+       read sooner or give the phantom links a longer readout, and it is
+       locked. The run stands as a listed miss in ``signoff/pending``, with
+       coverage and mutants, which need every run to pass.
+     - The sign-off's bench check of ``rrs48`` (run ``test=reconcile``),
+       failing.
