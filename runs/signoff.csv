@@ -18,3 +18,22 @@ rrs,setup_slack_ns,0.041007
 rrs,synth_cells,45894
 rrs,timed_endpoints,56085
 rrs,wire_length_um,2.72272e+06
+rrs48,bench_accept_latency_cycles,4
+rrs48,bench_cycles,22785
+rrs48,bench_cycles_per_accept,6
+rrs48,bench_traffic_end_ns,175853
+rrs48,bench_traffic_start_ns,63437
+rrs48,cell_area_um2,742467
+rrs48,core_area_um2,5.74726e+06
+rrs48,die_area_um2,5.84859e+06
+rrs48,excepted_endpoints,17624
+rrs48,exceptions,14
+rrs48,hold_slack_ns,0.087706
+rrs48,max_delays_ns,62.475
+rrs48,multicycles,-1
+rrs48,period_ns,12.475
+rrs48,power_mw,72.0217
+rrs48,setup_slack_ns,0.045391
+rrs48,synth_cells,54833
+rrs48,timed_endpoints,65550
+rrs48,wire_length_um,3.17022e+06
