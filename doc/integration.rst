@@ -7,15 +7,19 @@ block with an L-shaped outline. The link transceiver sits in the notch at its
 northeast corner, with the busy-return lanes on the notch's north-facing edge
 and the request lanes on its east-facing edge.
 
-Every figure in these notes comes from the routed database and the hand-off
-views of release 1.1, commit 9f33591, as built by its release run
-(``make signoff SIGNOFF_FLAGS=--release``, run record *Release 1.1*), unless
-it names release 1.0.1. We measured them with the project's own scripts,
-the ones behind ``make check-lanes``, ``make port-clocks``, ``make pin-table`` and
-``make check-handoff``, so the same targets give the figures of a later
-database. The hand-off views are extracted as the sign-off extracts, and
-their slacks equal the sign-off's (see `Hand-off views`_). The sign-off
-verdict is stated in the README.
+These notes describe the 40-link block ``rrs``. The 48-link block ``rrs48``
+is built from the same checkout with the same pins, clocks and rules, and
+what differs for it is given in its own section (`The 48-link block`_).
+
+Every figure of ``rrs`` in these notes comes from the routed database and
+the hand-off views of release 1.1, commit 9f33591, as built by its release
+run (``make signoff SIGNOFF_FLAGS=--release``, run record *Release 1.1*),
+unless it names release 1.0.1. We measured them with the project's own
+scripts, the ones behind ``make check-lanes``, ``make port-clocks``, ``make
+pin-table`` and ``make check-handoff``, so the same targets give the figures
+of a later database. The hand-off views are extracted as the sign-off
+extracts, and their slacks equal the sign-off's (see `Hand-off views`_). The
+sign-off verdict is stated in the README.
 
 Outline and pins
 ================
@@ -346,10 +350,11 @@ once it enables links.
 Constraints
 ===========
 
-The block has two modes, and the chip should time it with the hand-off SDC of
-each, ``rrs_func.sdc`` and ``rrs_shift.sdc`` in the views that ``make
-handoff`` writes. They are the project's mode constraints written out flat,
-with propagated clocks.
+The block has two modes, and the chip should time each corner of each mode
+with the hand-off SDC written for that corner, ``rrs_func_slow.sdc`` to
+``rrs_shift_fast.sdc`` in the views that ``make handoff`` writes
+(`Hand-off views`_). They are the project's mode constraints written out
+flat, with propagated clocks.
 
 - Functional mode runs every clock at its own frequency with ``scan_en`` held
   low by case analysis.
@@ -554,13 +559,39 @@ room as a longer one. The chip must therefore keep the sum of both within
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/views``. The SPEF of each
-corner is OpenROAD's extraction of the final DEF with the max, nominal and
-min rules and the kit's nominal cut resistances, the extraction that the
-sign-off times. The Liberty of each corner is a timing model written from
-that SPEF, and the SDC of each mode is the project's constraints written out
-flat with the slow corner's wires. ``make check-handoff`` reads each one back
-and fails on any mismatch, warning or error of the tool that reads it.
+``make handoff`` writes the views of ``rrs`` into ``build/rrs/views``, and
+``make LEVEL=rrs48 handoff`` those of ``rrs48`` into ``build/rrs48/views``,
+with the same file names. The SPEF of each corner is OpenROAD's extraction
+of the final DEF with the max, nominal and min rules and the kit's nominal
+cut resistances, the extraction that the sign-off times. The Liberty of each
+corner is a timing model written from that SPEF.
+
+Each mode's SDC is the project's constraints written out flat, once for every
+corner, with that corner's Liberty and wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow
+     - typical
+     - fast
+   * - functional
+     - ``rrs_func_slow.sdc``
+     - ``rrs_func_typical.sdc``
+     - ``rrs_func_fast.sdc``
+   * - shift
+     - ``rrs_shift_slow.sdc``
+     - ``rrs_shift_typical.sdc``
+     - ``rrs_shift_fast.sdc``
+
+A port budget counts from the register whose clock arrival is nearest the
+mean at that corner, and that register is not the same at every corner, so
+the chip must time each corner with its own file. ``rrs_func.sdc`` and
+``rrs_shift.sdc`` remain as copies of the slow corner's file.
+
+``make check-handoff`` reads each view back and fails on any mismatch,
+warning or error of the tool that reads it.
 
 .. list-table::
    :header-rows: 1
@@ -580,18 +611,19 @@ and fails on any mismatch, warning or error of the tool that reads it.
        view, are left out of it.
    * - SPEF, each corner
      - sta, onto that netlist: every net with a load annotated
-   * - SDC, each mode
-     - sta, onto that netlist with each corner's SPEF: no unknown object,
-       the four clocks present, the setup and hold checks of the
+   * - SDC, each mode and corner
+     - sta, onto that netlist with the same corner's SPEF: no unknown
+       object, the four clocks present, the setup and hold checks of the
        ``tx_fclk`` gate's enable present, no negative slack, and every path
        group within 1.5 ps of the project's own constraints on the same
-       netlist and SPEF, or up to 50 ps worse
+       netlist and SPEF, either way
    * - GDS
      - KLayout: top cell ``rrs`` alone, no empty cell, bounding box equal to
        the DEF's die area, a label for every pin, nothing inside the notch
 
-The views time as the sign-off does. Worst slack over all path groups, in
-ns:
+Release 1.2 handed over a single SDC for each mode, written at the slow
+corner. Its views timed as follows against the sign-off, as worst slack over
+all path groups in ns:
 
 .. list-table::
    :header-rows: 1
@@ -636,13 +668,396 @@ The views' figures are ``make check-handoff``'s timing of the hand-off
 netlist, SPEF and SDC in OpenSTA, and the sign-off's are from its own
 session on the routed layout. At ff, and in shift at tt, the hold of the
 accept input into the queue's port register (``u_queue.port_data``) reads 5
-and 7 ps less in the views. Port budgets count from the mean clock arrival at the registers,
-which the hand-off SDC fixes at the slow corner's reference register, while
-the sign-off picks the reference at each corner. Release 1.0 had written its views with the router's own extraction,
+and 7 ps less in the views. The single file fixed the accept port's
+reference register at the slow corner, while the sign-off picks it at each
+corner, and over the accept port's path group release 1.2's views read the
+hold 6.3 ps (tt) and 7.4 ps (ff) below the sign-off's. With a file
+for each corner, ``make check-handoff`` now fails any path group that differs
+from the project's constraints by more than 1.5 ps.
+
+Release 1.0 had written its views with the router's own extraction,
 9.5 % heavier in capacitance, and they read a bank path 0.055 ns short that
 the sign-off met (*Hand-off views and sign-off extraction*).
 
 The worst functional slacks are the request lanes (`Request lanes`_).
+
+The 48-link block
+=================
+
+``rrs48`` is the same RTL built with ``LINKS`` = 48, with six occupancy banks,
+eight SRAMs and all 96 bits of a busy-return frame in use (*Florissant-RRS
+specification*, The 48-link configuration). Its ports, pin order, frames,
+lane windows, resets, modes and constraints are those of ``rrs``, and the
+changes at the ports and in the register map are given in *Florissant-RRS
+interface*, The 48-link block. The sections above hold for ``rrs48`` except
+where this section gives a figure of its own.
+
+Every figure in this section is from the release 1.3 layout of ``rrs48``. We
+read its final DEF, its hand-off views and the reports of ``make
+LEVEL=rrs48`` with ``check-clock-tree``, ``check-lanes``, ``port-clocks`` and
+``pin-table``, and the outputs of a record run of the sign-off on the same
+layout.
+
+Outline and pins
+----------------
+
+The die is a box of 2,506.08 x 2,333.76 um (5,848,589 um2, against the
+specification's goal of 5,950,000 um2) less the notch, a box of 1,002.80 x
+818.22 um at the northeast corner (40.0 % of the width and 35.1 % of the
+height). The inside corner of the notch is at (1,503.28, 1,515.54). The L,
+counterclockwise from the origin, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - x
+     - y
+   * - 0
+     - 0.00
+     - 0.00
+   * - 1
+     - 2,506.08
+     - 0.00
+   * - 2
+     - 2,506.08
+     - 1,515.54
+   * - 3
+     - 1,503.28
+     - 1,515.54
+   * - 4
+     - 1,503.28
+     - 2,333.76
+   * - 5
+     - 0.00
+     - 2,333.76
+
+The L covers 5,028,078 um2, of which cells and SRAMs fill 46.6 % at the
+start. The core rows span (10.12, 10.88) to (2,495.96, 2,322.88), and the
+rows from y = 1,515.04 um upward end at the west edge of the notch
+(x = 1,503.28 um). The abstract obstructs the L alone on nwell, pwell, li1
+and met1 to met5, as for ``rrs``.
+
+The pins keep the order, edges, layers, stub sizes and pitches of ``rrs``.
+Only their positions move with the larger die:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 10 44
+
+   * - edge
+     - pins
+     - layer
+     - place (um)
+   * - west
+     - accept port
+     - met3
+     - y 1,582.80 to 1,712.80 at a 5 um pitch
+   * - south
+     - ``ring_clk``, ring port, resets, scan
+     - met2
+     - x 773.22 to 983.22 at a 5 um pitch
+   * - south
+     - ``core_clk``
+     - met2
+     - x 1,210.26, the x of the logic's centroid
+   * - notch, north-facing
+     - ``rx_data``, ``rx_fclk``, ``rx_frame``
+     - met2
+     - x 1,523.28 to 1,627.28 at an 8 um pitch, ``rx_fclk`` at 1,571.28
+   * - notch, east-facing
+     - ``tx_data``, ``tx_fclk``, ``tx_frame``
+     - met3
+     - y 1,535.54 to 1,639.54 at an 8 um pitch, ``tx_fclk`` at 1,583.54
+
+Lane 0 of each group is again 20 um from the inside corner of the notch, and
+the forwarded clock and the frame lane sit between lanes 5 and 6. Every pin with
+its position is listed by ``make LEVEL=rrs48 pin-table``.
+
+The supply pins are met5 straps, 1.6 um wide at a pitch of 27.2 um as on
+``rrs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - straps
+     - y of the strap centres (um)
+   * - ``VDD``
+     - 85
+     - 38.08 to 2,322.88
+   * - ``VSS``
+     - 85
+     - 24.48 to 2,309.28
+
+The straps of the north arm end at x = 1,501.68 um, short of the notch.
+
+Power and static drop
+---------------------
+
+The sign-off's power check in the record run read 72.02 mW for ``rrs48`` on
+the sustained workload (every link at readout 6, one accept per six cycles)
+at tt. By part, beside release 1.2 of ``rrs``, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``rrs48``
+     - ``rrs``, release 1.2
+   * - SRAMs (estimate)
+     - 30.60
+     - 26.57
+   * - registers
+     - 11.18
+     - 9.55
+   * - clock network
+     - 18.35
+     - 15.93
+   * - logic
+     - 11.89
+     - 9.99
+   * - total (estimate)
+     - 72.02
+     - 62.04
+
+The specification expected about 73 mW (*Florissant-RRS specification*,
+Expected power). The SRAM power rests on the typical-only SRAM views with
+3 mW counted for each SRAM, so it and the total are estimates.
+
+The record run did not run the static drop check, so the sign-off has not
+yet measured the block's own drop on ``rrs48``. The flow's estimate at
+placement, with the cells at the slow corner and default activity, 3 mW for
+each SRAM and 153 mW in all, read 0.09 % on ``VDD`` and 0.10 % on ``VSS``.
+It is not the sign-off's figure, and the chip should not take it as the
+block's share of the 3 % per rail.
+
+Clocks
+------
+
+The four clocks and their sources are those of ``rrs``. On ``rrs48`` the
+head of the ``core_clk`` trunk and the tap are both inverters, which together
+keep the edge, so every register still takes the rising edge at the pin
+(*Florissant-RRS specification*, The ``core_clk`` tree over the larger die).
+Over every ``core_clk`` sink, ``make LEVEL=rrs48 check-clock-tree`` read at
+the slow corner with OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - ``rrs48``
+   * - sinks
+     -
+     - 10,874, among them 16 SRAM clock pins behind their gates
+   * - insertion delay
+     - 3.5 ns
+     - 3.436 ns
+   * - skew
+     - 0.6 ns
+     - 0.578 ns
+   * - SRAM clock pins
+     -
+     - 3.155 to 3.359 ns
+
+Measured from the clock pins as for ``rrs`` (`Insertion delay`_),
+``make LEVEL=rrs48 port-clocks`` read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - slow, early to late
+     - slow, mean
+     - fast, early to late
+     - fast, mean
+   * - ``core_clk``
+     - 10,874
+     - 2.770 to 3.436 ns
+     - 3.286 ns
+     - 1.050 to 1.292 ns
+     - 1.229 ns
+   * - ``rx_fclk``
+     - 617
+     - 1.804 to 2.298 ns
+     - 2.261 ns
+     - 0.609 to 0.860 ns
+     - 0.829 ns
+   * - ``ring_clk``
+     - 118
+     - 0.987 to 1.103 ns
+     - 1.097 ns
+     - 0.396 to 0.444 ns
+     - 0.441 ns
+
+The chip's tree must therefore balance its own ``core_clk`` sinks against a
+mean insertion 0.223 ns (slow) and 0.092 ns (fast) later than on ``rrs``.
+The 26 ``rx_fclk`` capture flops take 1.804 to 2.213 ns at the slow corner
+and 0.609 to 0.797 ns at the fast one (lane report of ``rrs48``).
+
+Busy-return lanes of ``rrs48``
+------------------------------
+
+The busy-return lanes keep the constraints of ``rrs`` (`Busy-return
+lanes`_). The lane report and ``make LEVEL=rrs48 port-clocks`` read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - slow
+     - fast
+   * - data delay less clock insertion, 26 capture flops
+     - within 0.3 ns
+     - -0.067 to +0.194 ns
+     - -0.053 to +0.139 ns
+   * - ``rx_fclk`` spread over the 26 capture flops
+     - 0.3 ns
+     - 0.240 ns
+     - 0.132 ns
+   * - lane later than ``rx_fclk`` at the pins (setup slack)
+     -
+     - 0.435 ns
+     - 0.983 ns
+   * - lane earlier than ``rx_fclk`` at the pins (hold slack)
+     -
+     - 1.461 ns
+     - 1.512 ns
+
+The last two rows are the room that the chip may spend on lane-to-clock
+mismatch without relying on it, as for ``rrs`` (`Lane routing to the
+transceiver`_).
+
+Request lanes and the ``core_clk`` duty budget
+----------------------------------------------
+
+The window, the launch cells and the constraints of the request lanes are
+those of ``rrs``. The launch branch of ``rrs48`` keeps its three delay
+stages, and the last of its four trim cells is a ``clkbuf_4``
+(*Florissant-RRS specification*, The ``core_clk`` tree over the larger die).
+The offsets and the duty distortion below are from the lane report, and the
+slacks from the sign-off's record run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - offset from half a period before ``tx_fclk`` rises, limit ±0.30 ns
+     - setup slack
+     - hold slack
+     - duty distortion
+   * - slow
+     - -0.286 to -0.017 ns
+     - +0.045 ns
+     - +0.088 ns
+     - +0.024 ns
+   * - typical
+     - -0.186 to -0.053 ns
+     - +0.075 ns
+     - +0.194 ns
+     - +0.031 ns
+   * - fast
+     - -0.134 to -0.048 ns
+     - +0.072 ns
+     - +0.244 ns
+     - +0.028 ns
+
+We derive the duty budget as for ``rrs`` (`Request lanes`_). The room
+between the earliest lane and -0.4 ns is the most that the high phase of
+``core_clk`` may be longer than half a period, and the room between the
+latest lane and +0.4 ns the most that it may be shorter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - high phase longer by at most
+     - high phase shorter by at most
+   * - slow
+     - 0.114 ns
+     - 0.417 ns
+   * - typical
+     - 0.214 ns
+     - 0.453 ns
+   * - fast
+     - 0.266 ns
+     - 0.448 ns
+
+Taken over the three corners, the chip must keep the high phase of
+``core_clk`` at the pin of ``rrs48`` at most 0.114 ns longer and at most
+0.417 ns shorter than half a period. The longer bound is 0.057 ns tighter
+than that of ``rrs``, because the earliest lane of ``rrs48`` switches
+0.286 ns before the centre of the window at the slow corner.
+
+The lane-to-clock mismatch budget follows from the least setup and hold
+slack of the request lanes over the three corners, both at the slow corner.
+A lane may arrive at the transceiver up to 45 ps (8 fF) later than
+``tx_fclk``, or up to 88 ps (16 fF) earlier. The loads use the slope
+measured on ``rrs`` for the same ``clkbuf_2`` port buffer, 5.2 ps per fF at
+the slow corner, and are rounded down. As on ``rrs``, the mismatch and the
+``core_clk`` duty error add at the transceiver, so the chip must keep their
+sum within 0.417 ns with the lane late and 0.114 ns with it early.
+
+Scan chains
+-----------
+
+``rrs48`` keeps the ten chains of ``rrs``, with longer core chains. We traced
+them from the hand-off netlist with ``sim/scan_chains.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 6
+     - ``core_clk``
+     - 1,356
+   * - 7
+     - ``core_clk``
+     - 1,350
+   * - 8
+     - ``rx_fclk``
+     - 607
+   * - 9
+     - ``ring_clk``
+     - 110
+
+That makes 11,559 scan flops. The shift simulation (``make LEVEL=rrs48
+sim-scan``) has not been run on this netlist.
+
+Hand-off views of ``rrs48``
+---------------------------
+
+``make LEVEL=rrs48 handoff`` writes the same files as for ``rrs`` into
+``build/rrs48/views``, with an SDC for each mode and corner (`Hand-off
+views`_). The cell keeps the name ``rrs`` in the LEF, the Liberty views and
+the netlist, so a chip that takes both levels must rename one of them. The
+LEF gives a block of 2,506.08 x 2,333.76 um.
+
+``make LEVEL=rrs48 check-handoff`` has not been run on these views, so we
+give no comparison of their slacks with the sign-off's for ``rrs48``.
+
+Sign-off state
+--------------
+
+``rrs48`` is not signed off. The record run passed its placement, routing,
+power, corner, parasitic, slack, clock, electrical, constraint and exception
+checks. Every path met in both modes at the three corners. Apart from the
+request lanes, the worst setup slack was +0.403 ns (ss) and the worst hold
+slack +0.136 ns (ff). Its testbench check failed one run (``reconcile``),
+which at 48 links reads a phantom occupancy after the phantom has drained,
+and coverage, mutants and the gate-level runs wait on that run (run record
+*The 48-link layout*). The record run did not run equivalence, clock-domain
+crossings, the grid, antennas, the static drop, DRC or LVS.
+
+Of the project's own checks, those named at the top of this section and the
+scan-chain trace were run on this layout. The reset, scan and timed release
+simulations, the clock slew check and the read-back of the views have not
+been run on it.
 
 Open items
 ==========
