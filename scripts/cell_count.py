@@ -5,7 +5,7 @@ import sys
 
 FLOPS = re.compile(r"__s?e?df")
 CLOCK_GATES = re.compile(r"__s?dlclkp")
-CLOCK_CELLS = re.compile(r"^(clkbuf_|clkload|core_clk_|rx_fclk_|tx_launch_|tx_fclk_|.*_clk\d+_delay\d+$)")
+CLOCK_CELLS = re.compile(r"^(clkbuf_|clkload|core_clk_|rx_fclk_|tx_launch_|tx_branch_|tx_fclk_|.*_clk\d+_delay\d+$)")
 REPAIR_CELLS = re.compile(r"^(rebuffer|load_slew|hold|max_cap|input|output|split|wire|antbuf|antload)\d+$")
 UNIT_NAMES = re.compile(r"^(g_bank\[(\d)\]\.u_bank|u_[a-z_]+)\.")
 
