@@ -1598,32 +1598,44 @@ five. Against the plan, the routed design compares as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - group
      - plan, 48 links
      - plan, 40 links
-     - routed
+     - routed, 40 links
+     - routed, 48 links
    * - occupancy banks with frame history
      - 26,500
      - 22,100
      - 37,951
+     - 48,029
    * - receiver and reconciliation
      - 4,000
      - 4,000
      - 4,957
+     - 5,828
    * - queue, admission, transmitter, history, ring
      - 3,000
      - 3,000
      - 2,447
+     - 2,378
    * - scan, clock tree, repair and antenna diodes
      - 3,500
      - 3,500
      - 10,253
+     - 11,605
    * - total
      - 37,000
      - 32,600
      - 55,608
+     - 67,840
+
+The last column is the routed layout of ``rrs48`` in release 1.3 (``make
+LEVEL=rrs48 report-cells``), 83 % above the plan's 37,000 cells at 48 links.
+Its banks hold 8,005 cells each, and its tree and launch branch 302 cells
+beside the gates, which the units count. The 40-link column is the final
+sign-off run of 212d16f, before release 1.2's gates.
 
 The estimate went wrong in two places.
 
