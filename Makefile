@@ -197,3 +197,17 @@ include flow/backend.mk
 doc-picture: $(ROUTE_DIR)/$(TOP)_final.def
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath doc/$(LEVEL)_layout.png) PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 || { tail -5 $(ROUTE_DIR)/picture.log; exit 1; }
+
+# GATE ENABLES
+# The worst enable slack of the register, SRAM port and tx_fclk gates at every corner and mode,
+# by the gates' own setup and hold arcs on the hand-off parasitics.
+.PHONY: check-gates
+check-gates: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).spef)
+	@mkdir -p $(REPORT_DIR)
+	@status=0; for corner in slow typical fast; do for mode in $(HANDOFF_MODES); do \
+	  case $$corner in slow) libs="$(LIBS_slow)";; typical) libs="$(LIBS_typical)";; fast) libs="$(LIBS_fast)";; esac; \
+	  $(CHECK_ENV) RRS_CORNER=$$corner RRS_MODE=$$mode RRS_LIBS="$$libs" RRS_SDC=constraints/rrs_$$mode.sdc \
+	    RRS_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef RRS_REPORT=$(REPORT_DIR)/gates_$${corner}_$$mode.rpt \
+	    $(LAYOUT_EXE) -exit scripts/gate_slack.tcl > $(REPORT_DIR)/gates_$${corner}_$$mode.log 2>&1 || status=1; \
+	  cat $(REPORT_DIR)/gates_$${corner}_$$mode.rpt 2>/dev/null || { echo "$$corner $$mode: no report"; status=1; }; \
+	done; done; exit $$status
