@@ -115,8 +115,8 @@ reason = "each reset pin is released through its own domain's synchronizer, and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_frame_fifo.g_entry[*].word"]
-to = ["u_reconcile.alignment_error_count", "u_reconcile.capture_busy", "u_reconcile.capture_done", "u_reconcile.capture_valid", "u_reconcile.frame_error_count", "u_reconcile.unmodeled"]
-reason = "FIFO words are read only once the synchronized write pointer shows them"
+to = ["u_reconcile.alignment_error_count", "u_reconcile.capture_busy", "u_reconcile.capture_done", "u_reconcile.capture_valid", "u_reconcile.frame_error_count"]
+reason = "FIFO words are read only once the synchronized write pointer shows them. At 48 links every frame bit is modeled, so the unmodeled-link register of rrs takes no FIFO bit and is constant"
 
 [[crossing]]
 scheme = "qualified"
