@@ -1079,8 +1079,12 @@ no grid figures for ``rrs48``.
        reports busy for *P* frames while its model is empty. Only that
        link's counter (0x0428 to 0x042F) may rise, and the request bits on
        lanes 10 and 11 are checked in the same run.
-     - Not covered. The testbench is locked, and no unit testbench runs at
-       48 links. Listed as open in the README.
+     - In part. The receiver's unit testbench (``make unit``, in CI) runs
+       the receiver, FIFO and reconciliation at 48 links with random busy and
+       done bits on all 96 positions and matches every dispatched bit, links
+       40 to 47 included. The wiring from the dispatch to bank 5 in the top
+       and bank 5's lanes are not covered, since the top-level testbench is
+       locked. Listed as open in the README.
    * - K5
      - Register ring at six banks. The ring passes the launch, the history,
        bank 3, the queue, the admission, banks 4 and 5, the three
