@@ -695,8 +695,8 @@ where this section gives a figure of its own.
 Every figure in this section is from the release 1.3 layout of ``rrs48``. We
 read its final DEF, its hand-off views and the reports of ``make
 LEVEL=rrs48`` with ``check-clock-tree``, ``check-lanes``, ``port-clocks`` and
-``pin-table``, and the outputs of a record run of the sign-off on the same
-layout.
+``pin-table``, and the outputs of the sign-off's release run of commit
+e89a53d and its record run on the same layout.
 
 Outline and pins
 ----------------
@@ -825,12 +825,11 @@ The specification expected about 73 mW (*Florissant-RRS specification*,
 Expected power). The SRAM power rests on the typical-only SRAM views with
 3 mW counted for each SRAM, so it and the total are estimates.
 
-The record run did not run the static drop check, so the sign-off has not
-yet measured the block's own drop on ``rrs48``. The flow's estimate at
-placement, with the cells at the slow corner and default activity, 3 mW for
-each SRAM and 153 mW in all, read 0.09 % on ``VDD`` and 0.10 % on ``VSS``.
-It is not the sign-off's figure, and the chip should not take it as the
-block's share of the 3 % per rail.
+The sign-off's static drop check of the release run, at the workload's power
+with 3 mW for each SRAM and the supplies at every met5 strap, read 0.020 % on
+``VDD`` (0.357 mV, at bank 0's SRAM) and 0.020 % on ``VSS`` (0.361 mV, at
+bank 4's SRAM). These rest on the typical SRAM views and are estimates. The
+chip keeps the rest of the 3 % per rail for its own grid.
 
 Clocks
 ------
@@ -1027,7 +1026,8 @@ them from the hand-off netlist with ``sim/scan_chains.py``:
      - 110
 
 That makes 11,559 scan flops. The shift simulation (``make LEVEL=rrs48
-sim-scan``) has not been run on this netlist.
+sim-scan``) shifted every chain of the release netlist with no wrong or
+unknown bit.
 
 Hand-off views of ``rrs48``
 ---------------------------
@@ -1038,26 +1038,24 @@ views`_). The cell keeps the name ``rrs`` in the LEF, the Liberty views and
 the netlist, so a chip that takes both levels must rename one of them. The
 LEF gives a block of 2,506.08 x 2,333.76 um.
 
-``make LEVEL=rrs48 check-handoff`` has not been run on these views, so we
-give no comparison of their slacks with the sign-off's for ``rrs48``.
+``make LEVEL=rrs48 check-handoff`` read every view of the release run back
+and timed it. In every corner and mode each group's worst slack on the views
+equals the sign-off's within 0.5 ps (for example hold +0.088 ns at ss and
++0.136 ns at ff in ``func``).
 
 Sign-off state
 --------------
 
-``rrs48`` is not signed off. The record run passed its placement, routing,
-power, corner, parasitic, slack, clock, electrical, constraint and exception
-checks. Every path met in both modes at the three corners. Apart from the
+``rrs48`` is not signed off. Its release run passed 25 checks, among them
+timing in both modes at the three corners, equivalence, clock-domain
+crossings, the grid, antennas, static drop, DRC and LVS. Apart from the
 request lanes, the worst setup slack was +0.403 ns (ss) and the worst hold
 slack +0.136 ns (ff). Its testbench check failed one run (``reconcile``),
 which at 48 links reads a phantom occupancy after the phantom has drained,
-and coverage, mutants and the gate-level runs wait on that run (run record
-*The 48-link layout*). The record run did not run equivalence, clock-domain
-crossings, the grid, antennas, the static drop, DRC or LVS.
-
-Of the project's own checks, those named at the top of this section and the
-scan-chain trace were run on this layout. The reset, scan and timed release
-simulations, the clock slew check and the read-back of the views have not
-been run on it.
+and coverage, mutants and the gate-level runs fail with that run (run record
+*The 48-link layout*). Every project check passed on the release database:
+clock tree, rx spread, lane report, clock slew, utilization, the reset, scan
+and timed release simulations, and the read-back of the views.
 
 Open items
 ==========
