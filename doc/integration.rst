@@ -1061,8 +1061,8 @@ Open items
 ==========
 
 - The chip must keep the high phase of ``core_clk`` at the block's pin at
-  most 0.168 ns longer and 0.370 ns shorter than half a
-  period, less any mismatch between a lane and ``tx_fclk`` (`Lane routing to
+  most 0.171 ns longer and 0.367 ns shorter than half a period on ``rrs``
+  (0.114 and 0.417 ns on ``rrs48``), less any mismatch between a lane and ``tx_fclk`` (`Lane routing to
   the transceiver`_). No run models a duty error at the pin.
 - The block's duty distortion rests on the trim cells of the launch
   branch taking back what the trunk, the tap buffer and the branch wire add
