@@ -271,3 +271,63 @@ slack is an estimate.
      - 0 markers, 0 router violations
      - 625,605 um2
      - 17-release-1.2
+   * - first synthesis of ``rrs48``, 48 links
+     - 9e76b4e
+     - synthesis
+     - -2.72 ns (ideal wires)
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 54,841 cells
+     - 18-rrs48-layout
+   * - trial layouts of ``rrs48`` (six trees, four sign-off timing runs)
+     - 9e76b4e to 0dc6259
+     - final DEF, views and own checks; sign-off slack, electrical and clocks
+     - +0.045 ns (request lanes, ss) on the last; core_clk insertion 3.913 to 3.436 ns
+     - 0
+     - +0.088 ns (request lanes, ss) on the last
+     - none at global route
+     - 0 router violations
+     - 742,467 um2
+     - 18-rrs48-layout
+   * - record of ``rrs48``
+     - 705a069
+     - sign-off (``--record``) of bench, size, placement, routing, power and timing
+     - +0.045 ns (request lanes, ss); core_clk insertion 3.436 ns, skew 0.578 ns
+     - 0
+     - +0.088 ns (request lanes, ss); +0.136 ns at ff
+     - not read
+     - 0 router violations
+     - 742,467 um2
+     - 19-release-1.3
+   * - release 1.3 of ``rrs48``, stopped
+     - cc2b673
+     - sign-off (``--release``), clean clone; stopped after crossings failed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 19-release-1.3
+   * - release 1.3 of ``rrs48``
+     - e89a53d
+     - GDS and sign-off (``--release``), clean clone: SIGNOFF FAIL on the testbench's reconcile run alone
+     - +0.045 ns (request lanes, ss); core_clk insertion 3.436 ns, skew 0.578 ns
+     - 0
+     - +0.088 ns (request lanes, ss); +0.136 ns at ff
+     - not read
+     - 0 markers, 0 router violations
+     - 742,467 um2
+     - 19-release-1.3
+   * - release 1.3 of ``rrs``
+     - e89a53d
+     - GDS and sign-off (``--release``), clean clone: SIGNOFF PASS
+     - +0.041 ns (request lanes, ss); core_clk insertion 3.175 ns, skew 0.480 ns
+     - 0
+     - +0.095 ns (request lanes, ss); +0.139 ns at ff
+     - not read
+     - 0 markers, 0 router violations
+     - 625,605 um2
+     - 19-release-1.3

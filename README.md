@@ -5,31 +5,121 @@ It takes trigger accepts, keeps a model of the derandomizer of each
 front-end link, holds an accept that would overfill an enabled link (and
 raises `throttle`), and sends every other accept as a readout request to
 all enabled links. Busy and done flags returned by the links correct the
-model. The block is one flat sky130hd level, `rrs`, at 80.16 MHz
-(12.475 ns), an L-shaped outline with a notch for the link transceiver,
-and 40 modeled links in five occupancy banks, with seven SRAMs in all.
-Release 1.2 gates the clocks of the SRAM ports and of the idle register
-groups, which takes the block's power on the workload from 85.36 to
-62.04 mW.
+model. The block is one flat sky130hd level at 80.16 MHz (12.475 ns) on an
+L-shaped outline with a notch for the link transceiver. One checkout builds
+two levels from the same RTL:
 
-![Routed layout](doc/rrs_layout.png)
+- `rrs48`, 48 links in six occupancy banks with eight SRAMs, new in release
+  1.3 (commit e89a53d),
+- `rrs`, 40 links in five banks with seven SRAMs, as signed off in release
+  1.2 and rebuilt unchanged in release 1.3.
 
-*Routed layout of release 1.2 (commit 795cf2c), drawn by `make doc-picture`
-from the database of its sign-off run. The notch at the northeast corner is
-kept free for the link transceiver.*
+![Routed layout of rrs48](doc/rrs48_layout.png)
 
-## Targets and results
+*Routed layout of `rrs48`, release 1.3, drawn by `make LEVEL=rrs48
+doc-picture` from the database of its release run. The picture of `rrs` is
+[doc/rrs_layout.png](doc/rrs_layout.png).*
 
-Every figure comes from the clean rebuild and sign-off of commit 795cf2c
-(`make signoff SIGNOFF_FLAGS=--release`, run record
-[runs/17-release-1.2.rst](runs/17-release-1.2.rst)), unless its row names
-another run. SRAM timing rests on the kit's typical-only SRAM views with a
-10 % derate, and SRAM power on their typical Liberty with 3 mW added per
-macro, so every figure that includes an SRAM is an estimate.
+## Release 1.3: `rrs48`
+
+`rrs48` is **not signed off**. Its release run gave SIGNOFF FAIL with the
+release bars on one cause alone: the locked testbench's reconcile run fails
+at 48 links (below, and review K12), and coverage, mutants and the
+gate-level runs, which need every run to pass, fail with it. The other 25
+checks pass, among them timing in both modes at every corner, DRC, LVS, IR
+drop, power, equivalence, crossings and the record, and every project check
+passes. The four failing checks stand in `signoff/pending`.
+
+Every figure below comes from the release run of `rrs48` at commit e89a53d
+(a clean clone, `make LEVEL=rrs48 signoff SIGNOFF_FLAGS=--release`, run
+record [runs/19-release-1.3.rst](runs/19-release-1.3.rst)), unless its row
+names another run. Its layout is line for line the one whose figures were
+recorded with `--record` at commit 705a069. SRAM timing rests on the kit's
+typical-only SRAM views with a 10 % derate, and SRAM power on their typical
+Liberty with 3 mW added per macro, so every figure that includes an SRAM is
+an estimate. The aims of release 1.2 are tighter than the specification's
+limits, and the table gives both.
+
+| target | specification | release 1.2's aim | `rrs48` |
+|---|---|---|---|
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | | **SIGNOFF FAIL** with the release bars: 25 checks pass; the testbench, coverage, mutants and gate-level runs fail on the locked testbench's reconcile run (below) |
+| sustained throughput, every link at readout 6 | 6 cycles per accept | | 6.00 |
+| accept-to-first-request latency, accepts not held | 6 cycles | | 4 |
+| core_clk insertion delay over every sink, slow corner with OCV | 3.5 ns | 3.30 ns | 3.436 ns, **aim not met** |
+| core_clk skew, same sinks | 0.6 ns | 0.50 ns | 0.578 ns, **aim not met** |
+| rx_fclk spread across the 26 capture flops, ss and ff | 0.3 ns | 0.25 ns | 0.240 ns, 0.132 ns |
+| busy-return lanes, pin-to-flop data delay less clock insertion, ss and ff | within 0.3 ns | | -0.067 to +0.194 ns, -0.053 to +0.139 ns |
+| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns | within 0.30 ns at ss, tt and ff | -0.286 to -0.017 ns (ss), -0.186 to -0.053 ns (tt), -0.134 to -0.048 ns (ff) |
+| request lanes against the falling edge of `tx_fclk`, sign-off | slack 0 | +0.02 ns at every corner | setup +0.045, +0.075, +0.072 ns and hold +0.088, +0.194, +0.244 ns at ss, tt, ff |
+| `core_clk` high phase at the pin that keeps every lane in the window | | 0.1 ns either way | up to 0.114 ns longer and 0.417 ns shorter than half a period |
+| duty distortion from the `core_clk` pin to the `tx_fclk` pin | | | +0.024, +0.031, +0.028 ns at ss, tt, ff |
+| every other path, both modes, three corners | slack 0 | | worst register setup +0.403 ns (ss), worst hold +0.136 ns (ff) |
+| hold at ff | positive | no exception beyond those of `rrs` | +0.136 ns, the same 14 exceptions as `rrs` |
+| enables of the 2,268 register and SRAM gates and the `tx_fclk` gate, both modes | slack 0 | positive | setup +2.496 ns (ss), hold +0.297 ns (ff), `make check-gates` |
+| clock-pin slew at the typical corner | 150 ps | | 140 ps |
+| total power on the workload, tt | | 74.5 mW (1.551 mW a link) | 72.02 mW (estimate) |
+| static IR drop per rail, 3 mW per SRAM | 3 % | | 0.020 % on either rail (estimate, typical SRAM views) |
+| die area, the L at 46 % starting utilization | 5,950,000 um2 | | 5,848,589 um2 (2,506.08 x 2,333.76 um) |
+| utilization over the L at the start | 46 % | | 46.6 % at the start, 48.8 % routed |
+| DRC, LVS, antennas, routing | clean | | 0 DRC markers, clean LVS, 0 antenna faults, 0 router violations |
+| mutants caught, all and control | 85 % and 70 % | release 1.2's 96.7 % and 95 % | **not measured**: the locked testbench's reconcile run fails (below) |
+| coverage of lines and branches | 90 % | release 1.2's 98.7 % and 98.0 % | **not measured**, for the same reason |
+| scan shift through every chain | all 10 chains | | 10 chains, 11,559 flops, 0 wrong and 0 unknown bits |
+| no control output unknown after reset (four-state simulation) | none | | 0 unknown in 299 checks of six control outputs |
+| timing violations in the timed release simulation, ss and ff | none outside a listed class | | 19, 703 and 18 at ss, 0, 256 and 4 at ff (before the first release, within two periods of an assertion, at synchronizer flops), none outside; `tx_fclk` high phases 6.215 ns steady at ss, every release and assertion passing |
+| hand-off views read back and timed at every corner and mode | no error, no negative slack, same slack as sign-off | | all pass; every group's worst slack equals the sign-off's within 0.5 ps at every corner and mode |
+
+Power by part, from the sign-off's power check (tt, the locked workload):
+
+| part | `rrs48` | `rrs`, release 1.2 | specification's estimate for `rrs48` |
+|---|---|---|---|
+| SRAMs (estimate) | 30.60 mW | 26.57 mW | 30.7 mW |
+| registers | 11.18 mW | 9.55 mW | 11.5 mW |
+| clock network | 18.35 mW | 15.93 mW | 19.1 mW |
+| combinational | 11.89 mW | 9.99 mW | 12.0 mW |
+| total | 72.02 mW | 62.04 mW | 73 mW |
+
+The tree method of `rrs` carried over, with figures derived for this die
+(*Florissant-RRS specification*, The 48-link configuration). With the trunk
+of `rrs` the builder's tree below the tap was six levels deep, and the routed
+tree read 3.913 ns of insertion and 0.824 ns of skew. Inverters at the
+trunk's head and tap took it to five levels, the launch branch keeps its
+three delay stages, and the ECO swaps one trim cell for a `clkbuf_4` on the
+routed database to take the `tx_fclk` duty distortion from +0.061 to
++0.024 ns at ss. The late arrivals still spread over 0.37 ns, from gates of
+one or two registers near the tap to gates of eight in the far banks, and
+the three trees tried (run record
+[runs/18-rrs48-layout.rst](runs/18-rrs48-layout.rst)) leave release 1.2's
+aims of 3.30 and 0.50 ns unmet.
+
+The pin order is that of `rrs` (`flow/pin_order.cfg`); the [pin
+table](doc/rrs48_pins.rst) and the [lane report](doc/rrs48_lane_report.rst)
+are generated from the release database, and the [integration
+notes](doc/integration.rst) give the chip team the outline, pins, power,
+clocks, duty and mismatch budgets and views of `rrs48` in their own section.
+The hand-off views are built by `make LEVEL=rrs48 handoff` in
+`build/rrs48/views/`: GDS, LEF with the L outline, Liberty and SPEF at ss,
+tt and ff, the netlist, and the SDC of each mode at each corner.
+
+## `rrs`, 40 links
+
+`rrs` is **signed off** in release 1.3 as in release 1.2. A clean clone of
+commit e89a53d was rebuilt with `make LEVEL=rrs signoff
+SIGNOFF_FLAGS=--release` and gave SIGNOFF PASS with the release bars (29
+checks; the lock check, not applicable in a clone without the lock folder
+beside it, passes in the working checkout), with `signoff/pending` holding
+no row of `rrs`, every figure equal to its record to the last digit and
+every project check passing. Its synthesized netlist is release 1.2's byte
+for byte and its routed DEF line for line.
+
+The figures of `rrs` below are those of release 1.2 (commit 795cf2c, run
+record [runs/17-release-1.2.rst](runs/17-release-1.2.rst)), which the
+release 1.3 rebuild repeats (the routed DEF is release 1.2's line for line,
+and the synthesized netlist byte for byte), unless a row names another run.
 
 | target | limit | measured | release 1.1 |
 |---|---|---|---|
-| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, `signoff/pending` empty | SIGNOFF PASS, 30 checks |
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, `signoff/pending` empty; release 1.3 rebuild of e89a53d: SIGNOFF PASS, 29 checks and lock not applicable in the clone | SIGNOFF PASS, 30 checks |
 | total power on the workload, tt | 65.0 mW | 62.04 mW | 85.36 mW |
 | SRAM power | 27.5 mW | 26.57 mW (estimate) | 45.31 mW |
 | register power | 14.5 mW | 9.55 mW | 18.31 mW |
@@ -58,7 +148,7 @@ macro, so every figure that includes an SRAM is an estimate.
 | no control output unknown after reset (four-state simulation) | none | 0 unknown in 299 checks of six control outputs | 0 of 299 |
 | `tx_fclk` high phases after 33 core reset releases and at 33 assertions, timed netlist, ss and ff | within 0.05 ns of half a period, none cut | steady 6.263 ns (ss) and 6.222 ns (ff), every release and assertion passing | 6.259, 6.222 ns |
 | timing violations in the timed release simulation, ss and ff | none outside a listed class, check and cell role | 2, 528 and 12 at ss, 0, 154 and 4 at ff (before the first release, within two periods of an assertion, at synchronizer flops), none outside | 4, 65, 13 and 0, 33, 4, then not classified |
-| hand-off views read back and timed at every corner and mode | no error, no negative slack, same slack as sign-off | all pass; slacks equal the sign-off's but the hold into the queue's port register at ff and in shift at tt (5 and 7 ps less) | all pass |
+| hand-off views read back and timed at every corner and mode | no error, no negative slack, same slack as sign-off | release 1.2's views: all pass, but the accept-port hold read 6.3 ps (tt) and 7.4 ps (ff) below the sign-off's, since each mode had one SDC written at the slow corner; release 1.3 writes one SDC per mode and corner, and the read-back holds every group to 1.5 ps (rebuild of e89a53d: every group within 0.5 ps of the sign-off) | all pass |
 
 The limits of 0.30 ns on the request lanes, 3.30 ns of insertion, 0.50 ns of
 skew, 0.25 ns of rx_fclk spread and the four power figures are this
@@ -91,84 +181,58 @@ of `tx_fclk` at the slow corner (release run, 795cf2c):
 
 ## What is closed and what is open
 
-The block is **signed off** as release 1.2. A clean clone of commit 795cf2c
-was rebuilt from its committed files and `signoff run signoff/rrs.toml
---release` gave SIGNOFF PASS with `signoff/pending` empty, and every project
-check passed (`make signoff-checks`). The figures of `runs/signoff.csv` were
-recorded by the whole run of commit 11a1fb7 from a clean clone, whose layout
-the release rebuilt unchanged. One aim of the release is not met: the clock
-network's power (below). Excerpts of the reports are in
-[runs/17-release-1.2.rst](runs/17-release-1.2.rst).
+Closed in release 1.3:
 
-Closed in release 1.2:
+- `rrs48`, the 48-link configuration of the plan, is laid out on its own L
+  (5,848,589 um2 against the specification's 5,950,000) with the eight
+  SRAMs placed to the data flow, and meets every timing target of the
+  specification at the slow corner with OCV, the lane windows at ss, tt and
+  ff, 72.02 mW on the workload against 74.5 mW, and every project check but
+  the two clock aims below.
+- Both levels build side by side from one checkout (`make LEVEL=rrs48`,
+  default `rrs`), and `make ci` runs the function checks, the flow through
+  placement, equivalence and the early sign-off of both.
+- The hand-off read-back of release 1.2 read two hold slacks 6.3 and 7.4 ps
+  below the sign-off's, because each mode's SDC was written once with the
+  slow corner's reference registers. Each mode now has one SDC per corner,
+  and the read-back holds every group to 1.5 ps.
 
-- Power on the workload fell from 85.36 to 62.04 mW. Each SRAM wrapper
-  clocks each port through a gate enabled when the port is selected, and
-  port 1's gate also in the cycle after each read, which closes the row that
-  the kit's macros keep open while their clock is low (review G1). The ring
-  node stages, the bank links' state and reconciliation registers, the read
-  pipelines, the queue entries, the history log and the ring launch and
-  reply are gated by the conditions under which they load
-  (*Florissant-RRS specification*, Power and clock gating). The power table
-  of release 1.1 that set the plan is in
-  [runs/16-power-recovery.rst](runs/16-power-recovery.rst); `make
-  power-table` writes it for any sign-off run.
-- The `core_clk` tree holds release 1.1's aims with most registers behind
-  gates: every gate drives at most eight registers itself, the SRAM port
-  gates sit at their pins, and the launch branch's delay and trim are set
-  once the tree stands, since the tree builder's result moved by up to 0.3 ns
-  with any change of the cells around it.
-- `make check-clock-tree` takes its sinks from the netlist (every register,
-  latch and SRAM clock pin), traces each back through buffers, inverters and
-  gates, fails on one that reaches no clock port, and times a pin behind
-  odd inversions from the falling edge. It fails on a copy of the release
-  1.1 database with a leaf input cut, where the former check passed.
-- The timed release simulation excuses a timing violation only by its
-  class, check and cell role, each with a reason, and fails on any other
-  (the classes and their cells are in the run record).
+Open, and listed in the design review or the run records:
 
-Open, and listed in the review table or the run records:
+- **`rrs48` is not signed off.** The locked testbench's reconcile run
+  fails at 48 links on every seed tried: its fourth ring read of the phantom
+  case comes 299 core cycles after a 300-cycle phantom is set, since each
+  read takes one `ring_clk` cycle more with a sixth bank node on the ring
+  (at 40 links 284 cycles). The reply stays within the interface's 16
+  cycles (13), so no fault of the design was found, and the testbench, which
+  is locked, must read sooner or give the phantom links a longer readout
+  (review K12). The run, and coverage, mutants and the gate-level runs of
+  the reconcile case, which need every run to pass, stand in
+  `signoff/pending`. For a figure only, with that run left out, the mutants
+  caught 76.7 % and 60 %, since most survivors lie in the reconciliation
+  that only that run checks.
+- No run of the top-level testbench sets a busy or done bit of links 40 to
+  47 with bank 5 enabled at distinct readouts. The receiver's unit testbench
+  matches all 96 bits of random frames up to the dispatch, but a misrouted
+  bit between the dispatch and bank 5 would not show (review K4).
+- `rrs48` misses release 1.2's clock aims: insertion 3.436 ns against
+  3.30 ns and skew 0.578 ns against 0.50 ns, after three trees (review K7,
+  K8). The specification's 3.5 and 0.6 ns are met, with 0.022 ns of skew to
+  spare, and the tree builder's result moved by 0.03 ns with any change of
+  cells before routing.
+- For `rrs`, every item that release 1.2 left open stands: the clock
+  network's 15.93 mW over release 1.1's 12.83 mW, the surviving mutants and
+  the unreached collision bypass, the runt pulse at an assertion (G9, M6),
+  the closing pulse that rests on the kit's netlist (G1, G5), the trim
+  dependence (M2, M7), one delay per arc in the timed release simulation,
+  review rows F14 and F18, and the cell count against the plan.
 
-- The clock network takes 15.93 mW against release 1.1's 12.83 mW. Direct
-  drive by the gates, which the tree needs to stay within 3.30 ns, takes a
-  gate for every eight registers to keep the pin slew under 150 ps, and each
-  of the 1,875 gates is clocked every cycle. A clkbuf_16 behind each gate
-  would serve 25 registers but took insertion over the specification's
-  3.5 ns on every layout tried (review G8).
-- Mutants and coverage: one mutant of the new gates survives (a link's state
-  gate with its reset term inverted, which shows only in a simulation that
-  starts in reset without a falling reset edge), and the history's collision
-  bypass, now clocked only on a collision, is a line that no run reaches, so
-  line coverage reads 98.7 % against 98.8 %. The testbench is locked.
-- A core reset assertion opens every SRAM port gate asynchronously; one
-  caught in its latch's window can give a macro a runt clock pulse (review
-  G9), as the `tx_fclk` gate can cut its last pulse (M6). Neither is
-  covered, since the simulator models no metastability.
-- The kit's SRAM macros hold a row open while their clock is low. The
-  closing pulse of port 1 rests on the kit's netlist and a transistor-level
-  case of the review, not on a run of the project; the testbench's models do
-  not model the word line (review G1, G5).
-- The duty correction rests on the trim cells taking back what the trunk,
-  the tap buffer and the branch head add to the rising edge (review M2), and
-  the lane bits at the last rising edge before a reset are not defined (M7).
-- The timed release simulation takes one delay per arc and no OCV.
-- Review row F14 is covered only in part and F18 not at all; mutant 91 of the
-  control draw survives as before.
-- The routed design has 56,796 placed cells against the plan's 37,000 at 48
-  links; the specification gives the cells by unit, as counted on the final
-  sign-off run of 212d16f, and where the estimate went wrong.
+## Releases
 
-## Release 1.2
-
-Release 1.2 is commit 795cf2c. Its clean rebuild (`make signoff
-SIGNOFF_FLAGS=--release`) produced the GDS, the hand-off views
-(`make handoff`: GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per
-corner, SDC per mode), the lane report and every figure above. The pin order
-of both lane groups is `flow/pin_order.cfg`; the [pin table](doc/pins.rst)
-and the [lane report](doc/lane_report.rst) are generated from the release
-database, and the [integration notes](doc/integration.rst) give the chip
-team the outline, supplies, clocks, resets, constraints, scan chains, power
-and the `core_clk` duty and lane-to-clock mismatch budgets. Release 1.1 was
+Release 1.3 is commit e89a53d, for both levels: `rrs48` new, `rrs` rebuilt
+unchanged. Commits after it change only documents, files generated from the
+release databases, and scripts that read them. Release 1.2 was commit
+795cf2c ([runs/17-release-1.2.rst](runs/17-release-1.2.rst)), release 1.1
 commit 9f33591 ([runs/15-release-1.1.rst](runs/15-release-1.1.rst)), release
 1.0.1 commit 5d77a57 ([runs/12-release-1.0.1.rst](runs/12-release-1.0.1.rst)),
 and release 1.0 commit 733913c ([runs/08-release.rst](runs/08-release.rst)).
@@ -179,10 +243,15 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off's lock, design, testbench, coverage and mutant checks,
-the model's self-test, the unit testbenches, the flow through global and
-detailed placement with its floorplan and flow checks, equivalence of the
-placed netlist with the RTL, and the early sign-off on the placed design.
+It runs the model's self-test and the unit testbenches, then for each level
+side by side the sign-off's lock, design, testbench, coverage and mutant
+checks, the flow through global and detailed placement with its floorplan
+and flow checks, equivalence of the placed netlist with the RTL, and the
+early sign-off on the placed design. The open rows of `rrs48` in
+`signoff/pending` leave its function checks open, not failed.
+
+Every target takes `LEVEL=rrs` (the default) or `LEVEL=rrs48`, and builds
+into `build/LEVEL/`.
 
 Other targets:
 
@@ -190,22 +259,23 @@ Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place` | synthesis and the layout through detailed placement |
 | `make cts`, `route`, `final` | clock trees, routing with the ECO stage, the final database and GDS |
-| `make handoff` | GDS, LEF with the L outline, Liberty and SPEF per corner, netlist, SDC per mode in `build/views/` |
-| `make check-handoff` | reads every view back and times the netlist with each corner's SPEF and each mode's SDC (`CHECK_VIEWS_DIR` for other views) |
+| `make handoff` | GDS, LEF with the L outline, Liberty and SPEF per corner, netlist, SDC per mode and corner in `build/LEVEL/views/` |
+| `make check-handoff` | reads every view back and times the netlist with each corner's SPEF and SDCs (`CHECK_VIEWS_DIR` for other views) |
+| `make check-gates` | the worst enable slack of every clock gate at each corner and mode |
 | `make sim-release` | timed simulation of the routed netlist through 33 core reset releases and assertions at ss and ff (`RELEASE_LATE_ENABLE` and `RELEASE_LATE_RISE` test the check) |
 | `make signoff` | rebuilds every stage, runs the whole sign-off (`SIGNOFF_FLAGS` adds `--record` or `--release`) and the project's own checks |
 | `make signoff-checks` | the own checks alone: clock tree, rx spread, lane report, clock slew, utilization, reset, scan and timed release simulations, hand-off read-back and timing |
-| `make check-lanes`, `doc-lanes` | the per-lane report at every corner, with the `core_clk` duty budget and the `tx_fclk` duty distortion, and its copy into `doc/lane_report.rst` |
+| `make check-lanes`, `doc-lanes` | the per-lane report at every corner, with the `core_clk` duty budget and the `tx_fclk` duty distortion, and its copy into `doc/lane_report.rst` (`doc/rrs48_lane_report.rst`) |
 | `make tx-duty` | the duty distortion of `tx_fclk` cell by cell at every corner (`DUTY_DB`, `DUTY_VIEWS` for another database) |
 | `make check-clock-tree` | core_clk insertion and skew over every sink, with the paths of the latest and earliest sink |
-| `make pin-table`, `doc-pins` | every pin by edge from the final DEF, and its copy into `doc/pins.rst` |
+| `make pin-table`, `doc-pins` | every pin by edge from the final DEF, and its copy into `doc/pins.rst` (`doc/rrs48_pins.rst`) |
 | `make port-clocks`, `report-cells` | clock insertion at the pins, and cells by unit for the specification |
 | `make power-table` | power by part, unit, SRAM port and register group from a sign-off run's power and activity (`POWER_DIR`) |
 | `make unit` | the unit testbenches of the bank, the receiver, the ring port and the datapath |
 | `make model-test` | the reference model's self-test and the check of the golden vector files |
 
 Each stage reruns only when the content of its inputs changes, and leaves
-a database and a DEF in `build/`, which should be a link to a folder
+a database and a DEF in `build/LEVEL/`; `build` should be a link to a folder
 outside the checkout (for example `ln -s /var/cache/rrs-build build`).
 
 The project needs these tools, installed on the machine: the `signoff`
@@ -217,8 +287,8 @@ versions and the step each one runs.
 
 ## Documents
 
-- [Specification](doc/spec.rst): the design, link model, pipeline, clocks, resets, floorplan and sizes.
+- [Specification](doc/spec.rst): the design, link model, pipeline, clocks, resets, floorplan and sizes, and the 48-link configuration.
 - [Interface](doc/interface.rst): ports, registers, frames and every same-cycle rule.
-- [Integration notes](doc/integration.rst): outline, pins, supplies, clocks, resets, constraints, scan and lane routing for the chip team, with the [pin table](doc/pins.rst) and the [lane report](doc/lane_report.rst).
+- [Integration notes](doc/integration.rst): outline, pins, supplies, clocks, resets, constraints, scan and lane routing for the chip team, with the pin tables and lane reports of [`rrs`](doc/pins.rst), [`rrs`](doc/lane_report.rst), [`rrs48`](doc/rrs48_pins.rst) and [`rrs48`](doc/rrs48_lane_report.rst).
 - [Design review](doc/design_review.rst): the faults found in the plan and in later changes, with their fixes and covering runs.
 - [Runs](runs/runs.rst): the table of runs and a record of each run that decided something.
