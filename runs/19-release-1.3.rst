@@ -129,5 +129,6 @@ seconds, and of commit 752cbb4, which holds the release's sources, in 15
 minutes 40 seconds beside the release run of ``rrs``. Both levels run side
 by side: the model's self-test (29 cases), the four unit testbenches, and
 for each level the function checks, the flow through placement with its
-checks, equivalence of the placed netlist and the early sign-off. The function checks of ``rrs48`` end open, with the
-testbench, coverage and mutants on the pending list.
+checks, equivalence of the placed netlist and the early sign-off. The
+function checks of ``rrs48`` end open, with the testbench, coverage and
+mutants on the pending list.
