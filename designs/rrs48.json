@@ -67,12 +67,13 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 100,
+    "seconds": 180,
     "plusargs": [
       "+test=workload",
       "+test=holds",
       "+test=review",
       "+test=reconcile",
+      "+test=last_bank",
       "+test=resets",
       "+test=reset_random",
       "+test=frames",

@@ -2013,8 +2013,9 @@ The block does not check the trigger rule. It takes a word in any cycle with
 can only build this way. A hold that ends by drains releases one issue per
 drain of the binding link, never a burst.
 
-``design.json`` gives the ten testbench runs 100 s together, 2.4 times the
-42.4 s of processor time that they took with every core loaded, the most
-measured (*Testbench run time*), so that machine load alone stays far below
-it. A run that hangs in simulated time is stopped by the testbench's own
+``design.json`` gives the eleven testbench runs 180 s together, 2.5 times the
+72.8 s of processor time that the runs of ``rrs48`` took with the machine
+loaded in release 1.3.1 (the longer level's), as the ten runs got 2.4 times
+their 42.4 s before (*Testbench run time*), so that machine load alone stays
+far below it. A run that hangs in simulated time is stopped by the testbench's own
 watchdog.

@@ -29,6 +29,7 @@ module rrs_front_end (
   bit  force_busy [LINKS];
   bit  force_idle [LINKS];
   bit  drop_done [LINKS];
+  int  extra_done [LINKS];            // frames left to carry a done with no completion behind it
   bit  add_event [LINKS];             // one event that was never requested
   bit  lose_events [LINKS];           // forget every held event
   bit  clear = 0;
@@ -60,6 +61,7 @@ module rrs_front_end (
       force_busy[link] = 0;
       force_idle[link] = 0;
       drop_done[link] = 0;
+      extra_done[link] = 0;
       add_event[link] = 0;
       lose_events[link] = 0;
       requests[link] = 0;
@@ -164,8 +166,10 @@ module rrs_front_end (
     frame_t state;
     for (int link = 0; link < LINKS; link++) begin
       state.busy[link] = (pending_count[link] != 0 || force_busy[link]) && !force_idle[link];
-      state.done[link] = done_seen[link] && !drop_done[link];
+      state.done[link] = (done_seen[link] || extra_done[link] > 0) && !drop_done[link];
       done_seen[link] = 0;
+      if (extra_done[link] > 0)
+        extra_done[link]--;
     end
     return state;
   endfunction

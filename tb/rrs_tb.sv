@@ -8,11 +8,11 @@ module rrs_tb;
 
   // PORTS
   logic        core_clk = 1'b0;
-  logic        core_rst_n = 1'b1;
+  logic        core_rst_n = 1'b0;                 // low from time zero, as at power-up
   logic        rx_fclk = 1'b0;
-  logic        rx_rst_n = 1'b1;
+  logic        rx_rst_n = 1'b0;
   logic        ring_clk = 1'b0;
-  logic        ring_rst_n = 1'b1;
+  logic        ring_rst_n = 1'b0;
   logic        acc_valid = 1'b0;
   logic [23:0] acc_data = '0;
   logic        acc_ready;
@@ -78,6 +78,7 @@ module rrs_tb;
   real   ring_phase_ns = 0.0;
   real   reset_ns = 200.0;                         // the specification's minimum reset length
   int    base_rtt = 3;                             // round trip in frames with no link delay
+  int    fixed_phantom_readout = 0;                // a set phantom readout, to show the check failing
   realtime deadline_ns = 1.0e6;
 
   // MISSES
@@ -825,6 +826,10 @@ module rrs_tb;
   int links = LINKS;
   int banks = BANKS;
 
+  // The length of a ring access grows with the number of nodes on the ring, so every wait that
+  // must fit ring reads is derived from the longest answered read seen in the run.
+  int ring_read_cycles = 0;
+
   bit scramble_ring = 0;
 
   always @(negedge ring_clk)
@@ -852,12 +857,28 @@ module rrs_tb;
     endfunction
 
     static task automatic ring_post(byte unsigned request [$], bit reply);
+      int start;
+      start = cycle;
       ring_request = request;
       ring_wants_reply = reply;
       ring_posted++;
       while (ring_served != ring_posted)
         @(posedge ring_clk);
+      if (reply && ring_answered && request.size() == 7 && ring_gap == 0 && cycle - start > ring_read_cycles)
+        ring_read_cycles = cycle - start;
     endtask
+
+    // core cycles for a number of ring reads, with one read more as margin
+    static function automatic int ring_span(int reads);
+      return (reads + 1) * ring_read_cycles;
+    endfunction
+
+    // A check that reads the block while a timed state lasts says so when its reads took longer
+    // than the state, since the reads would then prove nothing.
+    static function automatic void expect_in_time(string what, int deadline);
+      if (cycle >= deadline)
+        miss($sformatf("%s: the reads ended at cycle %0d, after the state they check ended at %0d", what, cycle, deadline));
+    endfunction
 
     static task automatic ring_send(byte unsigned request [$]);
       ring_post(request, 0);
@@ -1572,31 +1593,38 @@ module rrs_tb;
     // issue, and the second seven trials wait one ring_clk cycle more before the disable.
     // Each burst starts just after a ring_clk edge, so that the landing edge of the write
     // keeps its place against the drains within a cycle. The next trial starts from the
-    // re-enabled links, which must be empty.
+    // re-enabled links, which must be empty. Then the other banks take the same fourteen
+    // trials in turn, one bank at a time.
     static task automatic test_disable_in_refill();
       logic [LINKS-1:0] bank_links;
       reset_all();
       link_up(0);
-      bank_links = all_links() & ~(all_links() >> 8);
-      for (int link = links - 8; link < links; link++)
-        set_readout(link, 7);
+      set_all_readouts(7);
       traffic_checks(1);
-      for (int trial = 0; trial < 14; trial++) begin
+      for (int trial = 0; trial < 28; trial++) begin
+        if (trial < 14)
+          bank_links = all_links() & ~(all_links() >> 8);
+        else
+          bank_links = 48'hFF << (8 * ((trial - 14) % (banks - 1)));
         set_enables(bank_links);
         wait_ring_cycles(1);
         wait_cycles(1);
         offer(24 + trial % 7, 1);
         wait_accepted(400);
         wait_issued(200);
-        wait_ring_cycles(trial / 7);
+        wait_ring_cycles((trial % 14) / 7);
         retire_links(bank_links);
       end
-      set_enables(bank_links);
+      set_enables(all_links());
       for (int link = links - 8; link < links; link++)
         expect_occupancy(link, 0, "re-enabled after a disable in a refill");
       run_accepts(4, 6, 100);
       wait_drained(200);
-      retire_links(bank_links);
+      settle_frames();
+      expect_no_mismatch("re-enabled after a disable in a refill");
+      for (int link = 0; link < links - 8; link++)
+        expect_occupancy(link, 0, "re-enabled after a disable in a refill, and four accepts");
+      retire_links(all_links());
     endtask
 
     static task automatic run_vector_case(string name);
@@ -1798,6 +1826,7 @@ module rrs_tb;
     // front end slower than the model: its events outlast the model's
     static task automatic review_slower();
       int balance;
+      int start;
       int counts [LINKS];
       reset_all();
       link_up(0);
@@ -1807,9 +1836,12 @@ module rrs_tb;
       front_end.readout[12] = 40;
       traffic_checks(0);
       restart_counts();
+      start = cycle;
       offer(24, 30);
       wait_cycles(24 * 30 / 2);
       read_register(balance_address(12), balance);
+      // the front end stays behind until its last event, 24 of its readouts after the first accept
+      expect_in_time("slower front end", start + 24 * 40 - 4 * (rtt + persist + 2));
       note($sformatf("slower front end: balance of link 12 reads %0d", balance));
       if (balance >= 0)
         miss($sformatf("slower front end: balance of link 12 reads %0d, expected negative", balance));
@@ -1874,20 +1906,28 @@ module rrs_tb;
     static task automatic review_stale_keeps_new();
       int counts [LINKS];
       int occupancy;
+      int new_readout;
+      int start;
       reset_all();
       link_up(0);
-      set_readout(27, 300);
+      // the front end's copy of the new event lasts past the first stale kill and the read
+      new_readout = 150 + 16 + ring_span(1);
+      if (new_readout < 300)
+        new_readout = 300;
+      set_readout(27, new_readout);
       set_enables(48'd1 << 27);
       traffic_checks(0);
       run_accepts(3, 6, 100);
       wait_cycles(40);
       front_end.lose_events[27] = 1;
       wait_cycles(7);
+      start = cycle;
       run_accepts(1, 6, 100);
       wait_cycles(150);
       read_register(occupancy_address(27), occupancy);
       if (occupancy != 1)
         miss($sformatf("stale kill with a new event in flight: link 27 holds %0d events, expected 1", occupancy));
+      expect_in_time("stale kill with a new event in flight", start + new_readout);
       model_clear();
       wait_drained(600);
       settle_frames();
@@ -1971,50 +2011,203 @@ module rrs_tb;
       end
     endtask
 
-    // Each fault is applied to links of several banks and lanes at once, since every link has
-    // its own reconciliation state and every lane serves two links.
+    // Each fault is applied to links in every bank at once, since every link has its own
+    // reconciliation state and every lane serves two links. A fault kind takes the same place in
+    // the last bank as its number, and the place moves by three links per bank below it. Lost
+    // and extra done flags take two places each, so that every place of a bank has a fault.
+    static function automatic int fault_link(int kind, int bank);
+      return 8 * bank + (kind + 3 * (banks - 1 - bank)) % 8;
+    endfunction
+
+    static function automatic int longest_enabled_readout();
+      int longest;
+      longest = 1;
+      for (int link = 0; link < links; link++)
+        if (enabled[link] && readout[link] > longest)
+          longest = readout[link];
+      return longest;
+    endfunction
+
+    static task automatic wait_links_idle(int chosen [$], int limit, string what);
+      bit busy;
+      busy = 1;
+      for (int count = 0; count < limit && busy; count++) begin
+        @(posedge core_clk);
+        busy = 0;
+        foreach (chosen[index])
+          if (front_end.occupancy(chosen[index]) != 0)
+            busy = 1;
+      end
+      if (busy)
+        miss($sformatf("%s: front ends still hold events after %0d cycles", what, limit));
+    endtask
+
+    // faulted links count, every other link counts nothing
+    static task automatic expect_mismatches_on(int chosen [$], string what);
+      int counts [LINKS];
+      logic [LINKS-1:0] faulted;
+      faulted = '0;
+      foreach (chosen[index])
+        faulted[chosen[index]] = 1;
+      read_mismatches(counts);
+      for (int link = 0; link < links; link++) begin
+        if (faulted[link] && counts[link] == 0)
+          miss($sformatf("%s: no mismatch counted on link %0d", what, link));
+        if (!faulted[link] && counts[link] != 0)
+          miss($sformatf("%s elsewhere: link %0d counted %0d mismatches", what, link, counts[link]));
+      end
+    endtask
+
+    // a mismatch counted on each faulted link, read on those links alone
+    static task automatic expect_counted(int chosen [$], string what);
+      int value;
+      foreach (chosen[index]) begin
+        read_register(16'(ADDRESS_MISMATCH + chosen[index]), value);
+        if (value == 0)
+          miss($sformatf("%s: no mismatch counted on link %0d", what, chosen[index]));
+      end
+    endtask
+
+    // an agreed idle frame clears the balance once the front end and the model are idle
+    static task automatic expect_balance_cleared(int chosen [$], string what);
+      int balance;
+      foreach (chosen[index]) begin
+        read_register(balance_address(chosen[index]), balance);
+        if (balance != 0)
+          miss($sformatf("%s: link %0d balance reads %0d with the link idle, expected 0", what, chosen[index], balance));
+      end
+    endtask
+
+    static task automatic clear_counts_of(int chosen [$]);
+      foreach (chosen[index])
+        ring_write(16'(ADDRESS_MISMATCH + chosen[index]), 0, 0);
+    endtask
+
     static task automatic test_reconcile_faults();
       int counts [LINKS];
       int occupancy;
       int balance;
-      int phantom_links [4] = '{3, 6, 9, 36};
-      int faster_links [2] = '{26, 31};
-      int slower_links [2] = '{38, 28};
+      int lead;
+      int group;
+      int start;
+      int phantom_readout;
+      int stale_readout;
+      int faster_readout;
+      int slower_readout;
+      int phantom_links [$];
+      int stale_links [$];
+      int faster_links [$];
+      int slower_links [$];
+      int lost_links [$];
+      int extra_links [$];
       logic [LINKS-1:0] mask;
-      logic [LINKS-1:0] phantoms;
       reset_all();
       link_up(0);
-      mask = 48'd1 << 17;
-      phantoms = '0;
-      // long enough for the occupancy of every phantom link to be read while it lasts
-      foreach (phantom_links[index]) begin
-        set_readout(phantom_links[index], 300);
-        phantoms[phantom_links[index]] = 1;
+      for (int bank = 0; bank < banks; bank++) begin
+        phantom_links.push_back(fault_link(7, bank));
+        stale_links.push_back(fault_link(1, bank));
+        faster_links.push_back(fault_link(2, bank));
+        slower_links.push_back(fault_link(4, bank));
+        lost_links.push_back(fault_link(5, bank));
+        lost_links.push_back(fault_link(0, bank));
+        extra_links.push_back(fault_link(6, bank));
+        extra_links.push_back(fault_link(3, bank));
       end
-      set_readout(17, 150);
-      foreach (faster_links[index])
-        set_readout(faster_links[index], 80);
-      foreach (slower_links[index])
-        set_readout(slower_links[index], 60);
-      mask |= phantoms;
-      foreach (faster_links[index])
+
+      // The block takes a phantom within the round trip, the persistence and three frames. Its
+      // occupancy must then be read while the front end's event lasts, so the readout covers
+      // the reads of a group of links and one read of margin. The readout field holds 511 at
+      // most, which bounds the group.
+      lead = 4 * (rtt + persist + 3);
+      group = (511 - lead) / ring_read_cycles - 1;
+      if (group > phantom_links.size())
+        group = phantom_links.size();
+      if (group < 1) begin
+        miss($sformatf("a ring read takes %0d cycles, too long for any phantom readout", ring_read_cycles));
+        group = 1;
+      end
+      phantom_readout = lead + ring_span(group);
+      if (phantom_readout > 511)
+        phantom_readout = 511;
+      if (fixed_phantom_readout > 0)
+        phantom_readout = fixed_phantom_readout;
+
+      // The stale links hold three chained events. The occupancy reads must end before the
+      // model alone would drain the last of them, so that any event left by the kill shows.
+      stale_readout = (3 * 6 + 12 + 20 + 4 * (rtt + persist + 4) + ring_span(stale_links.size())) / 3 + 1;
+      if (stale_readout < 150)
+        stale_readout = 150;
+
+      // The faster front ends take half the model's readout. Their links are read once the front
+      // ends are idle and the block has seen it, and before the model alone would drain the
+      // twelfth event, twelve model readouts after the first.
+      faster_readout = 2 * ((4 * (rtt + persist + 4) + ring_span(faster_links.size())) / 12 + 1);
+      if (faster_readout < 80)
+        faster_readout = 80;
+
+      // The slower front ends stay behind the model until the last of ten events is done, ten
+      // of their readouts after the first accept. The balance reads start 250 cycles in.
+      slower_readout = (250 + ring_span(slower_links.size()) + 4 * (rtt + persist + 2)) / 10 + 1;
+      if (slower_readout < 100)
+        slower_readout = 100;
+      note($sformatf("a ring read takes %0d cycles; phantom readout %0d in groups of %0d, stale %0d, faster %0d, slower %0d",
+                     ring_read_cycles, phantom_readout, group, stale_readout, faster_readout, slower_readout));
+
+      mask = '0;
+      foreach (phantom_links[index]) begin
+        set_readout(phantom_links[index], phantom_readout);
+        mask[phantom_links[index]] = 1;
+      end
+      foreach (stale_links[index]) begin
+        set_readout(stale_links[index], stale_readout);
+        mask[stale_links[index]] = 1;
+      end
+      foreach (faster_links[index]) begin
+        set_readout(faster_links[index], faster_readout);
         mask[faster_links[index]] = 1;
-      foreach (slower_links[index])
+      end
+      foreach (slower_links[index]) begin
+        set_readout(slower_links[index], 60);
         mask[slower_links[index]] = 1;
+      end
+      foreach (lost_links[index]) begin
+        set_readout(lost_links[index], 40);
+        mask[lost_links[index]] = 1;
+      end
+
+      // the phantom and stale places also lose done flags, so that every place has a fault of
+      // the done balance
+      for (int bank = 0; bank < banks; bank++) begin
+        lost_links.push_back(fault_link(7, bank));
+        lost_links.push_back(fault_link(1, bank));
+      end
+      foreach (extra_links[index]) begin
+        set_readout(extra_links[index], 60);
+        mask[extra_links[index]] = 1;
+      end
       set_enables(mask);
       traffic_checks(0);
 
       // phantom: an event that the block never requested
-      foreach (phantom_links[index])
-        front_end.add_event[phantom_links[index]] = 1;
-      wait_cycles(4 * (rtt + persist + 3));
-      foreach (phantom_links[index]) begin
-        read_register(occupancy_address(phantom_links[index]), occupancy);
-        if (occupancy != 1)
-          miss($sformatf("phantom: link %0d occupancy reads %0d while its front end is busy, expected 1",
-                         phantom_links[index], occupancy));
+      for (int first = 0; first < phantom_links.size(); first += group) begin
+        int last;
+        last = first + group < phantom_links.size() ? first + group : phantom_links.size();
+        for (int index = first; index < last; index++)
+          front_end.add_event[phantom_links[index]] = 1;
+        start = cycle;
+        wait_cycles(lead);
+        for (int index = first; index < last; index++) begin
+          read_register(occupancy_address(phantom_links[index]), occupancy);
+          if (occupancy != 1)
+            miss($sformatf("phantom: link %0d occupancy reads %0d while its front end is busy, expected 1",
+                           phantom_links[index], occupancy));
+        end
+        expect_in_time("phantom", start + phantom_readout);
       end
-      wait_cycles(400);
+
+      // the block's phantom started up to the lead after the front end's event
+      wait_links_idle(phantom_links, phantom_readout + 100, "phantom");
+      wait_cycles(lead);
       settle_frames();
       foreach (phantom_links[index]) begin
         read_register(occupancy_address(phantom_links[index]), occupancy);
@@ -2022,62 +2215,64 @@ module rrs_tb;
           miss($sformatf("phantom: link %0d occupancy reads %0d after its front end drained",
                          phantom_links[index], occupancy));
       end
-      read_mismatches(counts);
-      for (int link = 0; link < links; link++) begin
-        if (phantoms[link] && counts[link] == 0)
-          miss($sformatf("phantom: no mismatch counted on link %0d", link));
-        if (!phantoms[link] && counts[link] != 0)
-          miss($sformatf("phantoms elsewhere: link %0d counted %0d mismatches", link, counts[link]));
-      end
-      note($sformatf("phantom: %0d mismatches on link 3", counts[3]));
+      expect_mismatches_on(phantom_links, "phantom");
 
       // stale: the front end loses its events
-      clear_mismatches();
+      clear_counts_of(stale_links);
+      start = cycle;
       run_accepts(3, 6, 100);
       wait_cycles(20);
-      front_end.lose_events[17] = 1;
+      foreach (stale_links[index])
+        front_end.lose_events[stale_links[index]] = 1;
       wait_cycles(4 * (rtt + persist + 4));
-      read_register(occupancy_address(17), occupancy);
-      if (occupancy != 0)
-        miss($sformatf("stale: link 17 occupancy reads %0d after its front end lost every event", occupancy));
-      read_register(balance_address(17), balance);
-      if (balance != 0)
-        miss($sformatf("stale: link 17 balance reads %0d after the clear", balance));
+      foreach (stale_links[index]) begin
+        read_register(occupancy_address(stale_links[index]), occupancy);
+        if (occupancy != 0)
+          miss($sformatf("stale: link %0d occupancy reads %0d after its front end lost every event",
+                         stale_links[index], occupancy));
+      end
+      expect_in_time("stale", start + 3 * stale_readout);
+      foreach (stale_links[index]) begin
+        read_register(balance_address(stale_links[index]), balance);
+        if (balance != 0)
+          miss($sformatf("stale: link %0d balance reads %0d after the clear", stale_links[index], balance));
+      end
       model_clear();
-      wait_drained(1200);
+      wait_drained(3 * longest_enabled_readout() + 400);
       settle_frames();
-      read_mismatches(counts);
-      if (counts[17] == 0)
-        miss("stale: no mismatch counted on link 17");
-      note($sformatf("stale: %0d mismatches on link 17, %0d on link 3", counts[17], counts[3]));
+      expect_counted(stale_links, "stale");
 
       // faster front end
-      clear_mismatches();
+      clear_counts_of(faster_links);
       foreach (faster_links[index])
-        front_end.readout[faster_links[index]] = 40;
+        front_end.readout[faster_links[index]] = faster_readout / 2;
+      start = cycle;
       run_accepts(12, 30, 2000);
-      read_register(balance_address(26), balance);
-      note($sformatf("faster: balance of link 26 reads %0d", balance));
-      wait_cycles(300);
-      settle_frames();
-      read_mismatches(counts);
+      read_register(balance_address(faster_links[0]), balance);
+      note($sformatf("faster: balance of link %0d reads %0d", faster_links[0], balance));
+      wait_links_idle(faster_links, 12 * faster_readout, "faster");
+      wait_cycles(4 * (rtt + persist + 4));
       foreach (faster_links[index]) begin
         read_register(occupancy_address(faster_links[index]), occupancy);
         if (occupancy != 0)
           miss($sformatf("faster: link %0d occupancy reads %0d with its front end idle", faster_links[index], occupancy));
-        if (counts[faster_links[index]] == 0)
-          miss($sformatf("faster: no mismatch counted on link %0d", faster_links[index]));
-        front_end.readout[faster_links[index]] = 80;
       end
-      note($sformatf("faster: %0d mismatches on link 26, %0d on link 31", counts[26], counts[31]));
+      expect_in_time("faster", start + 12 * faster_readout);
+      wait_cycles(300);
+      settle_frames();
+      expect_counted(faster_links, "faster");
+      expect_balance_cleared(faster_links, "faster");
+      foreach (faster_links[index])
+        front_end.readout[faster_links[index]] = faster_readout;
 
       // slower front end
-      clear_mismatches();
+      clear_counts_of(slower_links);
       front_end_reset();
       model_clear();
       wait_cycles(200);
       foreach (slower_links[index])
-        front_end.readout[slower_links[index]] = 100;
+        front_end.readout[slower_links[index]] = slower_readout;
+      start = cycle;
       offer(10, 40);
       wait_cycles(250);
       foreach (slower_links[index]) begin
@@ -2085,41 +2280,254 @@ module rrs_tb;
         if (balance >= 0)
           miss($sformatf("slower: balance of link %0d reads %0d, expected negative", slower_links[index], balance));
       end
-      note($sformatf("slower: balance of link 28 reads %0d", balance));
+      expect_in_time("slower", start + 10 * slower_readout - 4 * (rtt + persist + 2));
+      note($sformatf("slower: balance of link %0d reads %0d", slower_links[slower_links.size() - 1], balance));
       wait_accepted(3000);
       wait_issued(2000);
-      wait_cycles(1200);
+      wait_links_idle(slower_links, 10 * slower_readout + 400, "slower");
+      wait_cycles(4 * (rtt + persist + 4));
       settle_frames();
-      read_mismatches(counts);
-      foreach (slower_links[index]) begin
-        if (counts[slower_links[index]] == 0)
-          miss($sformatf("slower: no mismatch counted on link %0d", slower_links[index]));
+      expect_counted(slower_links, "slower");
+      expect_balance_cleared(slower_links, "slower");
+      foreach (slower_links[index])
         front_end.readout[slower_links[index]] = 60;
+
+      // Lost and extra done flags start from a block that agrees with an empty front end, so
+      // that the stale kills of the reset front end are counted before their counters clear.
+      front_end_reset();
+      model_clear();
+      wait_cycles(4 * (rtt + persist + 4));
+      settle_frames();
+      clear_counts_of(lost_links);
+
+      // lost done flags: the model drains twice and no done comes back
+      foreach (lost_links[index])
+        front_end.drop_done[lost_links[index]] = 1;
+      run_accepts(2, 6, 200);
+      wait_links_idle(lost_links, 2 * longest_enabled_readout() + 400, "lost done flags");
+      wait_cycles(4 * (rtt + persist + 4));
+      settle_frames();
+      foreach (lost_links[index]) begin
+        front_end.drop_done[lost_links[index]] = 0;
+        read_register(occupancy_address(lost_links[index]), occupancy);
+        if (occupancy != 0)
+          miss($sformatf("lost done flags: link %0d occupancy reads %0d with its front end idle", lost_links[index], occupancy));
       end
-      note($sformatf("slower: %0d mismatches on link 38, %0d on link 28", counts[38], counts[28]));
+      expect_counted(lost_links, "lost done flags");
+      expect_balance_cleared(lost_links, "lost done flags");
+
+      // extra done flags: two frames carry a done with nothing completed, while three events wait
+      front_end_reset();
+      model_clear();
+      wait_cycles(4 * (rtt + persist + 4));
+      settle_frames();
+      clear_counts_of(extra_links);
+      run_accepts(3, 6, 200);
+      foreach (extra_links[index])
+        front_end.extra_done[extra_links[index]] = 2;
+      wait_links_idle(extra_links, 3 * 60 + 200, "extra done flags");
+      wait_cycles(4 * (rtt + persist + 4) + 60);
+      settle_frames();
+      foreach (extra_links[index]) begin
+        read_register(occupancy_address(extra_links[index]), occupancy);
+        if (occupancy != 0)
+          miss($sformatf("extra done flags: link %0d occupancy reads %0d with its front end idle", extra_links[index], occupancy));
+      end
+      expect_counted(extra_links, "extra done flags");
+      expect_balance_cleared(extra_links, "extra done flags");
+      front_end_reset();
+      model_clear();
     endtask
 
-    // Every link gets three events. The front ends of links 0 to 3 of each bank finish them
-    // long before the model, and the second and third dones each add a done kill, at an
+    // LAST BANK
+    // The last bank's eight links run at distinct readouts from accept through admission, the
+    // request lanes and the busy and done bits of the last two lanes, back through
+    // reconciliation, and are read over the ring. A bit that reaches the wrong link of the bank
+    // shows as a mismatch on a link that has no fault, or as none on a faulted one.
+    static task automatic test_last_bank();
+      int base;
+      int lead;
+      int start;
+      int phantom_readout;
+      int occupancy;
+      int requests_before [8];
+      int bank_list [$];
+      int lost_links [$];
+      int phantom_links [$];
+      int new_list [$];
+      int issued_before;
+      logic [LINKS-1:0] bank_links;
+      deadline_ns = 1.0e6;
+      reset_all();
+      link_up(0);
+      base = 8 * (banks - 1);
+      bank_links = '0;
+      for (int index = 0; index < 8; index++) begin
+        set_readout(base + index, 12 + 5 * ((3 * index) % 8));
+        bank_links[base + index] = 1;
+        bank_list.push_back(base + index);
+      end
+      lost_links = '{base, base + 3, base + 6};
+      phantom_links = '{base + 1, base + 2, base + 4, base + 7};
+      new_list = '{base + 2, base + 5};
+
+      // Admission by the bank's flags, threshold six, first with the frames stopped, so that every
+      // hold decision follows the exact model of the drains
+      set_margin(58);
+      set_enables(bank_links);
+      for (int index = 0; index < 8; index++)
+        requests_before[index] = front_end.requests[base + index];
+      stop_frames();
+      traffic_checks(1);
+      restart_counts();
+      run_accepts(40, 6, 3000);
+      note($sformatf("last bank, no frames: %0d held accepts, %0d hold decisions", held_accepts, expected_holds));
+      if (held_accepts == 0 || holds_unsure != 0)
+        miss($sformatf("last bank, no frames: %0d held accepts and %0d unsure hold decisions, expected holds and none unsure",
+                       held_accepts, holds_unsure));
+      wait_drained(800);
+      expect_counters("last bank, no frames");
+
+      // The gap in the frames may cost a link one or two mismatches, as in expect_recovery.
+      front_end.transmit = 1;
+      settle_frames();
+      settle_frames();
+      foreach (bank_list[index]) begin
+        read_register(16'(ADDRESS_MISMATCH + bank_list[index]), occupancy);
+        if (occupancy > 2)
+          miss($sformatf("last bank, after the frames resumed: link %0d counted %0d mismatches", bank_list[index], occupancy));
+      end
+      clear_counts_of(bank_list);
+
+      // and again with the frames running
+      traffic_checks(1);
+      clear_counters();
+      restart_counts();
+      run_accepts(40, 6, 3000);
+      note($sformatf("last bank: %0d held accepts, %0d hold decisions", held_accepts, expected_holds));
+      if (held_accepts == 0)
+        miss("last bank: no accept was held, so no decision read the bank's flags at the threshold");
+      for (int index = 0; index < 8; index++)
+        if (front_end.requests[base + index] - requests_before[index] != issue_count)
+          miss($sformatf("last bank: link %0d took %0d requests of %0d issued", base + index,
+                         front_end.requests[base + index] - requests_before[index], issue_count));
+      wait_drained(800);
+      settle_frames();
+      expect_counters("last bank");
+      expect_no_mismatch("last bank, agreeing front ends");
+      foreach (bank_list[index])
+        expect_occupancy(bank_list[index], 0, "last bank after traffic");
+
+      // lost done flags on three links
+      traffic_checks(0);
+      foreach (lost_links[index])
+        front_end.drop_done[lost_links[index]] = 1;
+      run_accepts(4, 6, 200);
+      wait_drained(800);
+      wait_cycles(4 * (rtt + persist + 4));
+      settle_frames();
+      foreach (lost_links[index])
+        front_end.drop_done[lost_links[index]] = 0;
+      expect_mismatches_on(lost_links, "last bank, lost done flags");
+      foreach (bank_list[index])
+        expect_occupancy(bank_list[index], 0, "last bank after lost done flags");
+
+      // A newly enabled link of the bank, one in each half in turn, holds every accept while no
+      // frames come and while the frames say busy, and lets them go once a frame reports it idle.
+      retire_links(bank_links);
+      foreach (new_list[index]) begin
+        front_end.transmit = 0;
+        settle_frames();
+        set_enables(48'd1 << new_list[index]);
+        traffic_checks(1);
+        issued_before = issue_count;
+        offer(2, 6);
+        wait_accepted(100);
+        wait_cycles(200);
+        front_end.force_busy[new_list[index]] = 1;
+        front_end.transmit = 1;
+        wait_cycles(4 * 30);
+        if (issue_count != issued_before)
+          miss($sformatf("last bank: %0d accepts issued before a frame reported new link %0d idle",
+                         issue_count - issued_before, new_list[index]));
+        front_end.force_busy[new_list[index]] = 0;
+        wait_confirmed();
+        wait_issued(200);
+        if (issue_count - issued_before != 2)
+          miss($sformatf("last bank: %0d of 2 waiting accepts issued after new link %0d was confirmed",
+                         issue_count - issued_before, new_list[index]));
+        wait_drained(200);
+        retire_links(48'd1 << new_list[index]);
+      end
+      traffic_checks(0);
+
+      // phantoms on four links, read while they last
+      lead = 4 * (rtt + persist + 3);
+      phantom_readout = lead + ring_span(phantom_links.size());
+      if (phantom_readout > 511)
+        miss($sformatf("last bank: a ring read takes %0d cycles, too long for four phantoms", ring_read_cycles));
+      foreach (phantom_links[index])
+        set_readout(phantom_links[index], phantom_readout);
+      set_enables(bank_links);
+      clear_counts_of(bank_list);
+      foreach (phantom_links[index])
+        front_end.add_event[phantom_links[index]] = 1;
+      start = cycle;
+      wait_cycles(lead);
+      foreach (phantom_links[index]) begin
+        read_register(occupancy_address(phantom_links[index]), occupancy);
+        if (occupancy != 1)
+          miss($sformatf("last bank, phantom: link %0d occupancy reads %0d while its front end is busy, expected 1",
+                         phantom_links[index], occupancy));
+      end
+      expect_in_time("last bank, phantom", start + phantom_readout);
+      wait_links_idle(phantom_links, phantom_readout + 100, "last bank, phantom");
+      wait_cycles(lead);
+      settle_frames();
+      foreach (bank_list[index])
+        expect_occupancy(bank_list[index], 0, "last bank after the phantoms");
+      expect_mismatches_on(phantom_links, "last bank, phantom");
+      retire_links(bank_links);
+    endtask
+
+    // Every link gets three events. The front ends of links 0, 2, 5 and 7 of each bank finish
+    // them long before the model, and the second and third dones each add a done kill, at an
     // occupancy of three and then two. The idle frame after the last done kills the rest.
-    // Links 4 to 7 agree, so each lane serves one correcting and one agreeing link. Then
-    // every link gets three more events and the front ends of links 0 to 3 lose theirs, and
-    // a stale kill takes the head, the next register and one stored event. Links 0 to 3
-    // count four mismatches and links 4 to 7 none.
+    // Links 1, 3, 4 and 6 agree, so each lane serves one correcting and one agreeing link, and
+    // each half of the bank holds two of each. Then every link gets three more events and the
+    // fast front ends lose theirs, and a stale kill takes the head, the next register and one
+    // stored event. The fast links count four mismatches and the others none.
     static task automatic test_reconcile_kills();
       int counts [LINKS];
+      int phantom_counts [LINKS];
+      int every_link [$];
       logic [LINKS-1:0] fast_links;
       reset_all();
       link_up(0);
       set_all_readouts(300);
       fast_links = '0;
+      for (int link = 0; link < links; link++) begin
+        fast_links[link] = (8'b1010_0101 >> (link % 8)) & 1'b1;
+        every_link.push_back(link);
+      end
+      set_enables(all_links());
+      traffic_checks(0);
+
+      // A phantom on every link is corrected when it starts, and its end costs one stale kill,
+      // since the block's copy starts a round trip after the front end's. A link that cannot
+      // take the phantom corrects it again after every blanking while the front end is busy.
+      foreach (every_link[index])
+        front_end.add_event[every_link[index]] = 1;
+      wait_links_idle(every_link, 400, "phantom on every link");
+      wait_cycles(4 * (rtt + persist + 3));
+      settle_frames();
+      read_mismatches(phantom_counts);
       for (int link = 0; link < links; link++)
-        fast_links[link] = link % 8 < 4;
+        if (phantom_counts[link] < 1 || phantom_counts[link] > 2)
+          miss($sformatf("phantom on every link: link %0d counted %0d mismatches, expected 1 or 2", link, phantom_counts[link]));
       for (int link = 0; link < links; link++)
         if (fast_links[link])
           front_end.readout[link] = 20;
-      set_enables(all_links());
-      traffic_checks(0);
 
       // done kills
       run_accepts(3, 6, 100);
@@ -2139,9 +2547,9 @@ module rrs_tb;
       settle_frames();
       read_mismatches(counts);
       for (int link = 0; link < links; link++)
-        if (counts[link] != (fast_links[link] ? 4 : 0))
-          miss($sformatf("done kills and a stale kill: link %0d counted %0d mismatches, expected %0d", link,
-                         counts[link], fast_links[link] ? 4 : 0));
+        if (counts[link] - phantom_counts[link] != (fast_links[link] ? 4 : 0))
+          miss($sformatf("done kills and a stale kill: link %0d counted %0d mismatches after the phantom's %0d, expected %0d",
+                         link, counts[link] - phantom_counts[link], phantom_counts[link], fast_links[link] ? 4 : 0));
       retire_links(all_links());
     endtask
 
@@ -2157,6 +2565,32 @@ module rrs_tb;
       link_up(0);
       set_enables(all_links());
       traffic_checks(1);
+    endtask
+
+    // The first release of a run follows no falling edge of a reset pin, so every register
+    // must have been cleared by the clocks alone while the pins were low.
+    static task automatic test_powerup();
+      logic [31:0] data;
+      reset_all();
+      expect_defaults("after power-up");
+
+      // reset state of every link
+      for (int link = 0; link < links; link++) begin
+        ring_read(occupancy_address(link), data);
+        if (data !== 0)
+          miss($sformatf("after power-up: link %0d occupancy reads %0d, expected 0", link, data));
+        ring_read(balance_address(link), data);
+        if (data !== 0)
+          miss($sformatf("after power-up: link %0d balance reads %h, expected 0", link, data));
+      end
+      expect_register(ADDRESS_HOLDS, 0, "after power-up: holds counter");
+      expect_register(ADDRESS_MISMATCH + 16'(links - 1), 0, "after power-up: mismatch counter of the last link");
+
+      // traffic on every link
+      bring_up_all();
+      run_accepts(100, 6, 1000);
+      wait_drained(300);
+      expect_counters("power-up traffic");
     endtask
 
     static task automatic test_resets();
@@ -2540,6 +2974,17 @@ module rrs_tb;
         ring_write(ADDRESS_UNMODELED, 32'h0, 32'h0);
         expect_register(ADDRESS_UNMODELED, 0, "unmodeled links after a write");
         front_end.transmit = 0;
+      end else begin
+        // every frame bit is modeled, so busy frames of the last link leave the register at 0
+        front_end.transmit = 1;
+        front_end.force_busy[links - 1] = 1;
+        wait_cycles(4 * 8);
+        front_end.force_busy[links - 1] = 0;
+        wait_cycles(4 * 8);
+        expect_register(ADDRESS_UNMODELED, 0, "unmodeled links after busy frames of the last link");
+        ring_write(ADDRESS_UNMODELED, 32'h0, 32'h0);
+        expect_register(ADDRESS_UNMODELED, 0, "unmodeled links after a write");
+        front_end.transmit = 0;
       end
 
       // damaged frames never reach the banks
@@ -2722,6 +3167,8 @@ module rrs_tb;
       byte unsigned status;
       logic [31:0] data;
       int occupancy;
+      int held_readout;
+      int start;
       logic [15:0] unowned [$];
       unowned = '{16'h0004, 16'h000F, 16'h0013, 16'h0023, 16'h1400, 16'hFFFF};
       unowned.push_back(bank_address(banks, 0));
@@ -2729,18 +3176,24 @@ module rrs_tb;
       unowned.push_back(16'(ADDRESS_MISMATCH + links));
       if (links < 48)
         unowned.push_back(16'(ADDRESS_MISMATCH + 16'h2F));
-      // occupancy, balance and history after traffic
+      // occupancy, balance and history after traffic, both occupancies read before the first
+      // event drains
       link_up(0);
-      set_readout(11, 400);
-      set_readout(links - 3, 300);
+      held_readout = 5 * 6 + 18 + ring_span(2);
+      if (held_readout < 300)
+        held_readout = 300;
+      set_readout(11, held_readout + 100);
+      set_readout(links - 3, held_readout);
       set_enables((48'd1 << 11) | (48'd1 << (links - 3)));
       traffic_checks(1);
       restart_counts();
+      start = cycle;
       run_accepts(5, 6, 200);
       read_register(occupancy_address(11), occupancy);
       if (occupancy != 5)
         miss($sformatf("link 11 occupancy reads %0d after five accepts, expected 5", occupancy));
       expect_occupancy(links - 3, 5, "after five accepts");
+      expect_in_time("occupancy after five accepts", start + held_readout);
       expect_occupancy(12, 0, "disabled link");
       expect_register(balance_address(11), 0, "balance of link 11");
       expect_history(0, 5);
@@ -2793,6 +3246,129 @@ module rrs_tb;
       ring_gap = 0;
     endtask
 
+    // A read of the entry that the next accept writes, with the write placed about offset edges
+    // after the edge that takes the seventh request byte. The read lands after that edge and
+    // before the first reply byte, so only a write inside that window may read either word.
+    // Result: 1 for the new word, 0 for the word before the core reset, -1 for neither.
+    static task automatic collision_read(input int offset, input logic [23:0] earlier [$],
+                                         output int written, output int window, output int result);
+      int          number;
+      int          seventh_edge;
+      int          reply_edge;
+      logic [31:0] data;
+      logic [31:0] newer;
+      logic [31:0] older;
+      number = issue_count;
+      seventh_edge = 0;
+      reply_edge = 0;
+      written = -1000;
+      window = 0;
+      result = -1;
+
+      // request edges and the accept
+      // An accept offered in the cycle after edge source_next is taken at the next edge and
+      // written four edges later. The seventh byte is taken six ring_clk cycles after the first.
+      fork
+        ring_read(16'(ADDRESS_HISTORY + number % 1024), data);
+        begin
+          int bytes;
+          bytes = 0;
+          while (bytes < 7) begin
+            @(posedge ring_clk);
+            if (ring_in_valid === 1'b1) begin
+              bytes++;
+              if (bytes == 1) begin
+                source_next = cycle + 6 * $rtoi(ring_period_ns / period_ns) + offset - 5;
+                offer(1, 6);
+              end
+            end
+          end
+          seventh_edge = cycle;
+          @(posedge ring_out_valid);
+          reply_edge = cycle;
+        end
+      join
+
+      for (int count = 0; count < 100 && issue_count == number; count++)
+        @(posedge core_clk);
+      wait_cycles(2);
+      if (issue_count != number + 1) begin
+        miss($sformatf("history collision: accept for entry %0d not issued", number));
+        return;
+      end
+      written = last_frame - seventh_edge;
+      window = reply_edge - seventh_edge;
+      if (!ring_answered)
+        return;
+      if (number >= earlier.size()) begin
+        miss($sformatf("history collision: no earlier word for entry %0d", number));
+        return;
+      end
+
+      // expected words
+      newer = {issued_words[number], 8'(number)};
+      older = {earlier[number], 8'(number)};
+      if (data === newer)
+        result = 1;
+      else if (data === older)
+        result = 0;
+      if (data[7:0] !== 8'(number))
+        miss($sformatf("history entry %0d reads %h, issue number byte %h", number, data, data[7:0]));
+      else if (written <= 1 && result != 1)
+        miss($sformatf("history entry %0d written %0d edges after the seventh request byte reads %h, expected the new word %h",
+                       number, written, data, newer));
+      else if (written > window && result != 0)
+        miss($sformatf("history entry %0d written after the first reply byte reads %h, expected the earlier word %h",
+                       number, data, older));
+      else if (result < 0)
+        miss($sformatf("history entry %0d written %0d edges after the seventh request byte reads %h, expected %h or %h",
+                       number, written, data, newer, older));
+    endtask
+
+    // HISTORY READ COLLISION
+    // The landing edge of a ring access is not seen at the ports. The write is placed at both
+    // ends of the window and then halved in until two writes one edge apart read the new and the
+    // earlier word. The landing edge is a fixed number of edges after the seventh byte, so the
+    // first of the two lands on its own write. A core reset keeps the entries, which makes the
+    // word before each write known.
+    static task automatic test_ring_collision();
+      logic [23:0] earlier [$];
+      int          newest;                       // latest write that read the new word
+      int          oldest;                       // earliest write that read the earlier word
+      int          offset;
+      int          written;
+      int          window;
+      int          result;
+      int          reads;
+      if (issue_count < 24)
+        run_accepts(24 - issue_count, 6, 24 * 6 + 200);
+      earlier = issued_words;
+      reset_all();
+
+      newest = -1000;
+      oldest = 1000;
+      reads = 0;
+      offset = 0;
+      while (oldest - newest > 1 && reads < 16) begin
+        collision_read(offset, earlier, written, window, result);
+        reads++;
+        if (result == 1 && written > newest && written < oldest)
+          newest = written;
+        if (result == 0 && written < oldest && written > newest)
+          oldest = written;
+        if (reads == 1)
+          offset = window + 1;
+        else if (oldest - newest > 1)
+          offset = (newest + oldest) / 2;
+      end
+      if (oldest - newest > 1)
+        miss($sformatf("history collision: no adjacent writes found in %0d reads (new word at %0d, earlier at %0d)",
+                       reads, newest, oldest));
+      else
+        note($sformatf("history collision: new word for a write %0d edges after the seventh request byte, earlier word for %0d, %0d reads",
+                       newest, oldest, reads));
+    endtask
+
   endclass
 
 
@@ -2828,9 +3404,10 @@ module rrs_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("rtt_base=%d", base_rtt));
+    void'($value$plusargs("phantom_readout=%d", fixed_phantom_readout));
     void'($urandom(seed));
     configuration_defaults();
-    model_clear();
+    scoreboard_clear();
     rx_period_ns = period_ns;
     rx_phase_ns = period_ns * $urandom_range(0, 999) / 1000.0;
     ring_phase_ns = ring_period_ns * $urandom_range(0, 999) / 1000.0;
@@ -2853,13 +3430,16 @@ module rrs_tb;
       "ring": begin
         runs::test_ring();
         runs::test_ring_traffic();
+        runs::test_ring_collision();
       end
+      "last_bank": runs::test_last_bank();
       "reconcile": begin
         runs::test_reconcile();
         runs::test_reconcile_faults();
         runs::test_reconcile_kills();
       end
       "resets": begin
+        runs::test_powerup();
         runs::test_resets();
         runs::test_resets_alone();
         runs::test_resets_crossings();
