@@ -26,8 +26,8 @@ self-test (``python3 model/test_model.py``) checks a rule in the reference
 model, not the RTL, so it is named only beside a check of the design. A run
 that reaches a case without a check that would fail on it is said to exercise
 it. A case that nothing checks in the design is marked not covered, with the
-reason. All ten testbench runs and the four unit testbenches pass at commit
-989612a.
+reason. All eleven testbench runs and the four unit testbenches pass at
+commit f152059, at both levels.
 
 First review
 ============
@@ -997,9 +997,16 @@ the change was laid out and signed off (*Power on the workload*).
        starts in reset without a falling reset edge.
      - low
      - The entries are one packed vector (the mutants then read 96.7 % and
-       95 %). No test of the locked testbench can reach the survivor.
-     - The sign-off's mutants check in the release run; the survivor is
-       listed in the README.
+       95 %). Release 1.3.1 starts every run in reset without a falling
+       edge at the pins, as at power-up, and the resets run reads every
+       link's occupancy and balance after that release. The survivor still
+       cannot be reached: the sign-off starts mutant runs with every
+       register at one, so the core reset synchronizer's output falls at
+       the first ``core_clk`` edge in reset and clears the link's registers
+       through their asynchronous reset, gate or no gate.
+     - ``resets`` (power-up check, seen failing with an occupancy reset
+       value of 1 in a scratch copy). The survivor stays, listed in the
+       README.
 
 Review of the 48-link configuration
 ===================================
@@ -1079,12 +1086,14 @@ no grid figures for ``rrs48``.
        reports busy for *P* frames while its model is empty. Only that
        link's counter (0x0428 to 0x042F) may rise, and the request bits on
        lanes 10 and 11 are checked in the same run.
-     - In part. The receiver's unit testbench (``make unit``, in CI) runs
-       the receiver, FIFO and reconciliation at 48 links with random busy and
-       done bits on all 96 positions and matches every dispatched bit, links
-       40 to 47 included. The wiring from the dispatch to bank 5 in the top
-       and bank 5's lanes are not covered, since the top-level testbench is
-       locked. Listed as open in the README.
+     - ``last_bank`` at both levels: the last bank's eight links at
+       distinct readouts through admission with and without frames, the
+       request lanes, their busy and done bits, lost done flags on three
+       links, a new link in each half, phantoms on four links and ring reads.
+       A drain compare of bank 5 alone one cycle late fails it. The
+       per-link faults of ``reconcile`` also take links in every bank. The
+       receiver's unit testbench still matches all 96 positions up to the
+       dispatch.
    * - K5
      - Register ring at six banks. The ring passes the launch, the history,
        bank 3, the queue, the admission, banks 4 and 5, the three
@@ -1218,9 +1227,83 @@ no grid figures for ``rrs48``.
        and the core takes it after the phantom has drained.
      - high
      - None in the design: the reply follows within 13 of the interface's
-       16 cycles, and the phantom lasts its 300 cycles. The testbench must
-       read sooner or give the phantom links a longer readout, and it is
-       locked. The run stands as a listed miss in ``signoff/pending``, with
-       coverage and mutants, which need every run to pass.
-     - The sign-off's bench check of ``rrs48`` (run ``test=reconcile``),
-       failing.
+       16 cycles, and the phantom lasts its 300 cycles. Release 1.3.1 fixes
+       the testbench: it measures the longest ring read of each run and
+       derives every wait and readout that reads must fit in from it, the
+       phantom readout from the reads of a group of phantom links and one
+       read of margin (462 at 48 links, 442 at 40), and a check whose reads
+       end after the state that they read fails the run.
+     - ``reconcile`` at both levels; with the former readout of 300
+       (``+phantom_readout=300``) it fails at 48 links (run record
+       *Testbench of release 1.3.1*).
+
+Review of release 1.3.1
+=======================
+
+Release 1.3.1 changes only the testbench. Its new cases, the survivors of
+the sign-off's draw at 48 links and runs of the released testbench at bench
+seeds other than the sign-off's (``+seed=2`` to ``9``, which move the phases
+of ``rx_fclk`` and ``ring_clk``) found the rows below. The runs are in the
+run record *Testbench of release 1.3.1*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - L1
+     - Frames lost in traffic. While no frame is dispatched, each link's
+       drained periods keep becoming pending and the count stops at three.
+       The first frame after the gap takes all three against the dones of
+       one frame, because the dones of the lost frames never arrive, so
+       every busy link leaves the gap with its done balance two or three
+       below the truth, until its next agreed idle frame. At an offset of
+       -2 every done that lands one dispatch away from its drained period
+       counts a mismatch: 33 to 52 per link in the frames run's frame loss,
+       where two are allowed, at seeds 2, 5, 6, 8 and 9 at both levels, and
+       3 after a receive reset in traffic at seed 2 at 48 links. The full
+       flag counts the offset, so a busy link holds accepts up to three
+       events early until it idles. The Dispatch rule of the specification
+       (each closed period taken exactly once, at most three pending)
+       assumes that no frame is lost.
+     - medium
+     - None in this release, whose RTL and layout are frozen. The proposed
+       fix: a bank that sees no dispatch for six cycles (frames come three
+       to five cycles apart) disarms every link's balance and keeps its
+       value, and the next agreed idle frame arms it again, as after a new
+       round trip. It changes the specification's Dispatch rule and the
+       receive reset's row, the bank, its unit testbench and the reference
+       model, and a scratch copy with it passed the frames and resets runs
+       at seeds 1 to 9 at both levels. A covering case reads every link's
+       balance in traffic after a gap of 30 frames and of two damaged
+       frames, and requires -1 to +1.
+     - Not covered by a sign-off run, since the sign-off's seed gives a
+       phase at which no done splits from its drain (the offset is there).
+       ``frames`` and ``resets`` with ``+seed=2`` fail. Listed as open in
+       the README.
+   * - L2
+     - A history read that meets its entry's write, answered from the macro
+       instead of the bypass (``collision`` held low), returns the entry's
+       earlier word. At the ports this is a read that landed one edge
+       sooner, since the edge at which a ring access lands inside the core
+       is not given by the interface.
+     - low
+     - None. The ring run finds the pair of writes one edge apart that give
+       the new and the earlier word, checks every read against the words
+       issued and their issue numbers, and reaches the bypass.
+     - ``ring``; a bypass select that takes the capture word fails it, the
+       read sent to the macro does not.
+   * - L3
+     - With frames running, the testbench's model lets a link whose drains
+       were reconciled hold one event more, since the balance may lag a
+       frame, and leaves a decision near the threshold unjudged. A drain
+       compare of bank 5 one or four cycles late passed the first version
+       of the last-bank run.
+     - low
+     - The last-bank run first runs forty accepts with the frames stopped,
+       where every decision is judged against the exact drains.
+     - ``last_bank``; both late compares fail it.
