@@ -1074,3 +1074,11 @@ Open items
   metastability.
 - The SRAM views are typical only. Every timing figure that includes an SRAM
   path rests on them with a 10 % derate and is an estimate.
+- Busy-return frames lost in traffic (a link error, a receive reset or a
+  pause of the transceiver) leave every busy link's done balance two or
+  three below the truth until that link's next agreed idle frame (design
+  review, L1). Until then the link's full flag counts up to three events
+  that its front end does not hold, so accepts are held early, never late,
+  and the mismatch counters can count a mismatch at each done that lands
+  one frame away from its drain. Counters read after a known gap should be
+  taken as suspect until every link has been idle once.

@@ -2013,9 +2013,9 @@ The block does not check the trigger rule. It takes a word in any cycle with
 can only build this way. A hold that ends by drains releases one issue per
 drain of the binding link, never a burst.
 
-``design.json`` gives the eleven testbench runs 180 s together, 2.5 times the
-72.8 s of processor time that the runs of ``rrs48`` took with the machine
-loaded in release 1.3.1 (the longer level's), as the ten runs got 2.4 times
-their 42.4 s before (*Testbench run time*), so that machine load alone stays
-far below it. A run that hangs in simulated time is stopped by the testbench's own
-watchdog.
+``design.json`` gives the eleven testbench runs 180 s together, 2.5 times
+the 72.8 s of processor time that the runs of ``rrs48`` took on a loaded
+machine in release 1.3.1, as the ten runs of release 1.0.1 got 2.4 times
+their 42.4 s (*Testbench run time*), so that machine load alone stays far
+below it. A run that hangs in simulated time is stopped by the testbench's
+own watchdog.
