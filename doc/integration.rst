@@ -1046,16 +1046,16 @@ equals the sign-off's within 0.5 ps (for example hold +0.088 ns at ss and
 Sign-off state
 --------------
 
-``rrs48`` is not signed off. Its release run passed 25 checks, among them
-timing in both modes at the three corners, equivalence, clock-domain
-crossings, the grid, antennas, static drop, DRC and LVS. Apart from the
-request lanes, the worst setup slack was +0.403 ns (ss) and the worst hold
-slack +0.136 ns (ff). Its testbench check failed one run (``reconcile``),
-which at 48 links reads a phantom occupancy after the phantom has drained,
-and coverage, mutants and the gate-level runs fail with that run (run record
-*The 48-link layout*). Every project check passed on the release database:
-clock tree, rx spread, lane report, clock slew, utilization, the reset, scan
-and timed release simulations, and the read-back of the views.
+``rrs48`` is signed off in release 1.3.1 (commit f152059), on a layout equal
+line for line to release 1.3's. Its release run passed all 30 checks with
+the release bars, among them timing in both modes at the three corners,
+equivalence, clock-domain crossings, the grid, antennas, static drop, DRC,
+LVS, the testbench with its coverage and mutants, and the gate-level runs.
+Apart from the request lanes, the worst setup slack was +0.403 ns (ss) and
+the worst hold slack +0.136 ns (ff). Every project check passed on the
+release database: clock tree, rx spread, lane report, clock slew,
+utilization, the reset, scan and timed release simulations, and the
+read-back of the views (run record *Release 1.3.1*).
 
 Open items
 ==========

@@ -331,3 +331,43 @@ slack is an estimate.
      - 0 markers, 0 router violations
      - 625,605 um2
      - 19-release-1.3
+   * - testbench of release 1.3.1, function checks of both levels
+     - f152059, before its last case
+     - testbench, coverage (``--only design,bench,coverage``)
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - n/a
+     - 20-testbench-1.3.1
+   * - gate-level runs of the new testbench on release 1.3's ``rrs48`` netlists
+     - f152059
+     - ``--only gatesim``, 22 of 22
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - n/a
+     - 21-release-1.3.1
+   * - release 1.3.1 of ``rrs48``
+     - f152059
+     - GDS and sign-off (``--release``), clean clone with the lock beside it: SIGNOFF PASS, 30 checks
+     - +0.045 ns (request lanes, ss); core_clk insertion 3.436 ns, skew 0.578 ns
+     - 0
+     - +0.088 ns (request lanes, ss); +0.136 ns at ff
+     - not read
+     - 0 markers, 0 router violations
+     - 742,467 um2
+     - 21-release-1.3.1
+   * - release 1.3.1 of ``rrs``
+     - f152059
+     - GDS and sign-off (``--release``), clean clone with the lock beside it: SIGNOFF PASS, 30 checks
+     - +0.041 ns (request lanes, ss); core_clk insertion 3.175 ns, skew 0.480 ns
+     - 0
+     - +0.095 ns (request lanes, ss); +0.139 ns at ff
+     - not read
+     - 0 markers, 0 router violations
+     - 625,605 um2
+     - 21-release-1.3.1

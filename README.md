@@ -9,32 +9,68 @@ model. The block is one flat sky130hd level at 80.16 MHz (12.475 ns) on an
 L-shaped outline with a notch for the link transceiver. One checkout builds
 two levels from the same RTL:
 
-- `rrs48`, 48 links in six occupancy banks with eight SRAMs, new in release
-  1.3 (commit e89a53d),
-- `rrs`, 40 links in five banks with seven SRAMs, as signed off in release
-  1.2 and rebuilt unchanged in release 1.3.
+- `rrs48`, 48 links in six occupancy banks with eight SRAMs, laid out in
+  release 1.3 and signed off in release 1.3.1,
+- `rrs`, 40 links in five banks with seven SRAMs, signed off in release 1.2
+  and again, unchanged, in releases 1.3 and 1.3.1.
 
 ![Routed layout of rrs48](doc/rrs48_layout.png)
 
 *Routed layout of `rrs48`, release 1.3, drawn by `make LEVEL=rrs48
-doc-picture` from the database of its release run. The picture of `rrs` is
+doc-picture` from the database of its release run; release 1.3.1's routed
+DEF is the same line for line. The picture of `rrs` is
 [doc/rrs_layout.png](doc/rrs_layout.png).*
 
-## Release 1.3: `rrs48`
+## Release 1.3.1
 
-`rrs48` is **not signed off**. Its release run gave SIGNOFF FAIL with the
-release bars on one cause alone: the locked testbench's reconcile run fails
-at 48 links (below, and review K12), and coverage, mutants and the
-gate-level runs, which need every run to pass, fail with it. The other 25
-checks pass, among them timing in both modes at every corner, DRC, LVS, IR
-drop, power, equivalence, crossings and the record, and every project check
-passes. The four failing checks stand in `signoff/pending`.
+Both levels are **signed off** in release 1.3.1, commit f152059. Each was
+rebuilt from a clean clone with the lock folder beside it, one after the
+other, with `make LEVEL=... signoff SIGNOFF_FLAGS=--release` (run record
+[runs/21-release-1.3.1.rst](runs/21-release-1.3.1.rst)):
 
-Every figure below comes from the release run of `rrs48` at commit e89a53d
-(a clean clone, `make LEVEL=rrs48 signoff SIGNOFF_FLAGS=--release`, run
-record [runs/19-release-1.3.rst](runs/19-release-1.3.rst)), unless its row
-names another run. Its layout is line for line the one whose figures were
-recorded with `--record` at commit 705a069. SRAM timing rests on the kit's
+```
+f152059  SIGNOFF PASS rrs48: 30 passed; not applicable: frozen, rebuilt, levels, faults
+f152059  SIGNOFF PASS rrs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+```
+
+Every project check passed on both release databases. `signoff/pending` is
+empty. Release 1.3.1 changes only the testbench: the RTL, constraints, flow
+and layout are release 1.3's, both synthesized netlists are release 1.3's
+byte for byte and both routed DEFs line for line, and every figure equals
+the record.
+
+The testbench changed because its reconcile run failed at 48 links (review
+K12): it read a phantom's occupancy in the fourth of four ring reads, and
+each ring read takes one `ring_clk` cycle more with a sixth bank node on the
+ring, so the read came after the 300-cycle phantom had drained. The
+testbench now measures the longest ring read of each run (86 core cycles at
+48 links, 82 at 40) and derives every wait and readout that ring reads must
+fit in from it, with one read of margin, and a check whose reads end after
+the state that they read fails the run. Its per-link faults (phantom,
+stale, faster, slower, and lost and extra done flags) take links in every
+bank that the block reports, and a new run, `last_bank`, takes the last
+bank's links from accept through admission, the request lanes, their frame
+bits and reconciliation to ring reads (review K4). Tests were added for the
+survivors of the sign-off's draw and for the history's collision bypass,
+which is now reached (run record
+[runs/20-testbench-1.3.1.rst](runs/20-testbench-1.3.1.rst)).
+
+| figure | release 1.2 (`rrs`) | `rrs` | `rrs48` |
+|---|---|---|---|
+| mutants caught, all and control (bars 85 % and 70 %) | 96.7 % and 95 % | 96.7 % (29 of 30) and 95 % (19 of 20) | 96.7 % (29 of 30) and 95 % (19 of 20) |
+| survivors | state gate's reset term, consecutive dispatch pulse | the same two (24 and 91) | the same two (23 and 91) |
+| coverage of lines and branches (bar 90 %) | 98.7 % and 98.0 % | 99.0 % (710 of 717) and 98.3 % (337 of 343) | 99.0 % (709 of 716) and 98.3 % (337 of 343) |
+| history collision bypass | not reached | reached | reached |
+| processor time of the testbench runs | 52.4 s, ten runs | 57.9 s, eleven runs | 77.9 s, eleven runs |
+
+## `rrs48`, 48 links
+
+Every figure below comes from the release run of `rrs48` at commit f152059
+(run record [runs/21-release-1.3.1.rst](runs/21-release-1.3.1.rst)), whose
+layout equals release 1.3's (commit e89a53d, run record
+[runs/19-release-1.3.rst](runs/19-release-1.3.rst)) line for line, unless
+its row names another run. The figures equal the ones recorded with
+`--record` at commit 705a069. SRAM timing rests on the kit's
 typical-only SRAM views with a 10 % derate, and SRAM power on their typical
 Liberty with 3 mW added per macro, so every figure that includes an SRAM is
 an estimate. The aims of release 1.2 are tighter than the specification's
@@ -42,7 +78,7 @@ limits, and the table gives both.
 
 | target | specification | release 1.2's aim | `rrs48` |
 |---|---|---|---|
-| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | | **SIGNOFF FAIL** with the release bars: 25 checks pass; the testbench, coverage, mutants and gate-level runs fail on the locked testbench's reconcile run (below) |
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | | SIGNOFF PASS with the release bars, 30 checks, `signoff/pending` empty |
 | sustained throughput, every link at readout 6 | 6 cycles per accept | | 6.00 |
 | accept-to-first-request latency, accepts not held | 6 cycles | | 4 |
 | core_clk insertion delay over every sink, slow corner with OCV | 3.5 ns | 3.30 ns | 3.436 ns, **aim not met** |
@@ -55,15 +91,15 @@ limits, and the table gives both.
 | duty distortion from the `core_clk` pin to the `tx_fclk` pin | | | +0.024, +0.031, +0.028 ns at ss, tt, ff |
 | every other path, both modes, three corners | slack 0 | | worst register setup +0.403 ns (ss), worst hold +0.136 ns (ff) |
 | hold at ff | positive | no exception beyond those of `rrs` | +0.136 ns, the same 14 exceptions as `rrs` |
-| enables of the 2,268 register and SRAM gates and the `tx_fclk` gate, both modes | slack 0 | positive | setup +2.496 ns (ss), hold +0.297 ns (ff), `make check-gates` |
+| enables of the 2,268 register and SRAM gates and the `tx_fclk` gate, both modes | slack 0 | positive | setup +2.496 ns (ss), hold +0.297 ns (ff), `make check-gates` on release 1.3's database, which release 1.3.1's equals |
 | clock-pin slew at the typical corner | 150 ps | | 140 ps |
 | total power on the workload, tt | | 74.5 mW (1.551 mW a link) | 72.02 mW (estimate) |
 | static IR drop per rail, 3 mW per SRAM | 3 % | | 0.020 % on either rail (estimate, typical SRAM views) |
 | die area, the L at 46 % starting utilization | 5,950,000 um2 | | 5,848,589 um2 (2,506.08 x 2,333.76 um) |
 | utilization over the L at the start | 46 % | | 46.6 % at the start, 48.8 % routed |
 | DRC, LVS, antennas, routing | clean | | 0 DRC markers, clean LVS, 0 antenna faults, 0 router violations |
-| mutants caught, all and control | 85 % and 70 % | release 1.2's 96.7 % and 95 % | **not measured**: the locked testbench's reconcile run fails (below) |
-| coverage of lines and branches | 90 % | release 1.2's 98.7 % and 98.0 % | **not measured**, for the same reason |
+| mutants caught, all and control | 85 % and 70 % | release 1.2's 96.7 % and 95 % | 96.7 % and 95 % (one survivor each, listed above) |
+| coverage of lines and branches | 90 % | release 1.2's 98.7 % and 98.0 % | 99.0 % (709 of 716) and 98.3 % |
 | scan shift through every chain | all 10 chains | | 10 chains, 11,559 flops, 0 wrong and 0 unknown bits |
 | no control output unknown after reset (four-state simulation) | none | | 0 unknown in 299 checks of six control outputs |
 | timing violations in the timed release simulation, ss and ff | none outside a listed class | | 19, 703 and 18 at ss, 0, 256 and 4 at ff (before the first release, within two periods of an assertion, at synchronizer flops), none outside; `tx_fclk` high phases 6.215 ns steady at ss, every release and assertion passing |
@@ -103,23 +139,23 @@ tt and ff, the netlist, and the SDC of each mode at each corner.
 
 ## `rrs`, 40 links
 
-`rrs` is **signed off** in release 1.3 as in release 1.2. A clean clone of
-commit e89a53d was rebuilt with `make LEVEL=rrs signoff
-SIGNOFF_FLAGS=--release` and gave SIGNOFF PASS with the release bars (29
-checks; the lock check, not applicable in a clone without the lock folder
-beside it, passes in the working checkout), with `signoff/pending` holding
-no row of `rrs`, every figure equal to its record to the last digit and
-every project check passing. Its synthesized netlist is release 1.2's byte
-for byte and its routed DEF line for line.
+`rrs` is **signed off** in release 1.3.1 as in releases 1.2 and 1.3. A
+clean clone of commit f152059 with the lock folder beside it was rebuilt with
+`make LEVEL=rrs signoff SIGNOFF_FLAGS=--release` and gave SIGNOFF PASS with
+the release bars (30 checks), with `signoff/pending` empty, every figure
+equal to its record to the last digit and every project check passing. Its
+synthesized netlist is release 1.2's byte for byte and its routed DEF line
+for line.
 
 The figures of `rrs` below are those of release 1.2 (commit 795cf2c, run
 record [runs/17-release-1.2.rst](runs/17-release-1.2.rst)), which the
-release 1.3 rebuild repeats (the routed DEF is release 1.2's line for line,
-and the synthesized netlist byte for byte), unless a row names another run.
+release 1.3.1 run repeats, unless a row names another run. The mutants and
+coverage rows are release 1.3.1's (run record
+[runs/21-release-1.3.1.rst](runs/21-release-1.3.1.rst)).
 
 | target | limit | measured | release 1.1 |
 |---|---|---|---|
-| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, `signoff/pending` empty; release 1.3 rebuild of e89a53d: SIGNOFF PASS, 29 checks and lock not applicable in the clone | SIGNOFF PASS, 30 checks |
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, `signoff/pending` empty, in release 1.2 and again at f152059 (release 1.3.1) | SIGNOFF PASS, 30 checks |
 | total power on the workload, tt | 65.0 mW | 62.04 mW | 85.36 mW |
 | SRAM power | 27.5 mW | 26.57 mW (estimate) | 45.31 mW |
 | register power | 14.5 mW | 9.55 mW | 18.31 mW |
@@ -142,8 +178,8 @@ and the synthesized netlist byte for byte), unless a row names another run.
 | die area, the L at 46 % starting utilization | 5,190,000 um2 | 5,137,462 um2 (2,349.2 x 2,186.9 um) | 5,137,462 um2 |
 | utilization over the L at the start | 46 % | 46.6 % at the start, 48.6 % routed | 46.6 %, 48.1 % routed |
 | DRC, LVS, antennas, routing | clean | 0 markers, clean LVS, 0 antenna faults, 0 router violations | clean |
-| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % (one survivor each, listed below) | 100 % and 95 % |
-| coverage of lines and branches | 90 % | 98.7 % (708 of 717) and 98.0 % | 98.8 % and 97.7 % |
+| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % (one survivor each, listed above), release 1.3.1's testbench | 100 % and 95 % |
+| coverage of lines and branches | 90 % | 99.0 % (710 of 717) and 98.3 %, release 1.3.1's testbench (98.7 % and 98.0 % in release 1.2) | 98.8 % and 97.7 % |
 | scan shift through every chain | all 10 chains | 10 chains, 9,924 flops, 0 wrong and 0 unknown bits | 10 chains, 9,924 flops |
 | no control output unknown after reset (four-state simulation) | none | 0 unknown in 299 checks of six control outputs | 0 of 299 |
 | `tx_fclk` high phases after 33 core reset releases and at 33 assertions, timed netlist, ss and ff | within 0.05 ns of half a period, none cut | steady 6.263 ns (ss) and 6.222 ns (ff), every release and assertion passing | 6.259, 6.222 ns |
@@ -181,57 +217,63 @@ of `tx_fclk` at the slow corner (release run, 795cf2c):
 
 ## What is closed and what is open
 
-Closed in release 1.3:
+Closed in release 1.3.1:
 
-- `rrs48`, the 48-link configuration of the plan, is laid out on its own L
-  (5,848,589 um2 against the specification's 5,950,000) with the eight
-  SRAMs placed to the data flow, and meets every timing target of the
-  specification at the slow corner with OCV, the lane windows at ss, tt and
-  ff, 72.02 mW on the workload against 74.5 mW, and every project check but
-  the two clock aims below.
-- Both levels build side by side from one checkout (`make LEVEL=rrs48`,
-  default `rrs`), and `make ci` runs the function checks, the flow through
-  placement, equivalence and the early sign-off of both.
-- The hand-off read-back of release 1.2 read two hold slacks 6.3 and 7.4 ps
-  below the sign-off's, because each mode's SDC was written once with the
-  slow corner's reference registers. Each mode now has one SDC per corner,
-  and the read-back holds every group to 1.5 ps.
+- `rrs48` is signed off with the release bars on release 1.3's layout, and
+  `rrs` again, both from commit f152059.
+- The testbench's ring reads follow the block's ring length at either link
+  count (review K12), and the last bank's links are under test from accept
+  to ring read (review K4, run `last_bank`).
+- The history's collision bypass is reached and checked against the words
+  issued, and survivors of the sign-off's draw at 48 links got tests of
+  their own, so `rrs48` catches as many mutants as `rrs`.
 
 Open, and listed in the design review or the run records:
 
-- **`rrs48` is not signed off.** The locked testbench's reconcile run
-  fails at 48 links on every seed tried: its fourth ring read of the phantom
-  case comes 299 core cycles after a 300-cycle phantom is set, since each
-  read takes one `ring_clk` cycle more with a sixth bank node on the ring
-  (at 40 links 284 cycles). The reply stays within the interface's 16
-  cycles (13), so no fault of the design was found, and the testbench, which
-  is locked, must read sooner or give the phantom links a longer readout
-  (review K12). The run, and coverage, mutants and the gate-level runs of
-  the reconcile case, which need every run to pass, stand in
-  `signoff/pending`. For a figure only, with that run left out, the mutants
-  caught 76.7 % and 60 %, since most survivors lie in the reconciliation
-  that only that run checks.
-- No run of the top-level testbench sets a busy or done bit of links 40 to
-  47 with bank 5 enabled at distinct readouts. The receiver's unit testbench
-  matches all 96 bits of random frames up to the dispatch, but a misrouted
-  bit between the dispatch and bank 5 would not show (review K4).
+- **Frames lost in traffic leave the done balance off** (review L1, found in
+  this release by runs of the testbench at other seeds). While no frame is
+  dispatched, each link's drained periods become pending and the count stops
+  at three, so the first frame after a gap leaves every busy link's balance
+  two or three below the truth until the link next idles. Its full flag then
+  holds accepts early, never late, and its mismatch counter counts a
+  mismatch at each done that lands a frame away from its drain: the frames
+  run fails at bench seeds 2, 5, 6, 8 and 9 at both levels (`+seed=N`) with
+  33 to 52 mismatches a link where two are allowed, and the resets run at
+  seed 2 at 48 links. The sign-off's seed passes. The fix changes the
+  specification's Dispatch rule and the bank, and this release's RTL and
+  layout are frozen, so it stays open with its proposed fix in the review.
+- The surviving mutant of the state gate's reset term (G10) is not killed.
+  Every run now starts in reset without a falling edge, and the resets run
+  reads every link's reset state after that power-up, but the sign-off runs
+  mutants with every register at one, so the core reset synchronizer's own
+  output falls at the first clock edge and clears the link's registers,
+  gate or no gate. The consecutive dispatch pulse (mutant 91) stays
+  unreachable.
+- A history read that meets its write but is sent to the macro returns the
+  earlier word, which the ports cannot tell from a read one edge sooner
+  (review L2).
 - `rrs48` misses release 1.2's clock aims: insertion 3.436 ns against
   3.30 ns and skew 0.578 ns against 0.50 ns, after three trees (review K7,
   K8). The specification's 3.5 and 0.6 ns are met, with 0.022 ns of skew to
   spare, and the tree builder's result moved by 0.03 ns with any change of
   cells before routing.
-- For `rrs`, every item that release 1.2 left open stands: the clock
-  network's 15.93 mW over release 1.1's 12.83 mW, the surviving mutants and
-  the unreached collision bypass, the runt pulse at an assertion (G9, M6),
-  the closing pulse that rests on the kit's netlist (G1, G5), the trim
-  dependence (M2, M7), one delay per arc in the timed release simulation,
-  review rows F14 and F18, and the cell count against the plan.
+- For `rrs`, every other item that release 1.2 left open stands: the clock
+  network's 15.93 mW over release 1.1's 12.83 mW, the runt pulse at an
+  assertion (G9, M6), the closing pulse that rests on the kit's netlist
+  (G1, G5), the trim dependence (M2, M7), one delay per arc in the timed
+  release simulation, review rows F14 and F18, and the cell count against
+  the plan.
+- The testbench runs take 78 s of processor time together, over the
+  sign-off's aim of 40 s, which it notes; the gate-level runs and mutants
+  take longer with them.
 
 ## Releases
 
-Release 1.3 is commit e89a53d, for both levels: `rrs48` new, `rrs` rebuilt
-unchanged. Commits after it change only documents, files generated from the
-release databases, and scripts that read them. Release 1.2 was commit
+Release 1.3.1 is commit f152059, for both levels: the testbench changed,
+and nothing that builds the layouts. Commits after it change only documents
+and the run records. Release 1.3 was commit e89a53d
+([runs/19-release-1.3.rst](runs/19-release-1.3.rst)), with `rrs48` laid out
+and not signed off, release 1.2 commit
 795cf2c ([runs/17-release-1.2.rst](runs/17-release-1.2.rst)), release 1.1
 commit 9f33591 ([runs/15-release-1.1.rst](runs/15-release-1.1.rst)), release
 1.0.1 commit 5d77a57 ([runs/12-release-1.0.1.rst](runs/12-release-1.0.1.rst)),
@@ -247,8 +289,10 @@ It runs the model's self-test and the unit testbenches, then for each level
 side by side the sign-off's lock, design, testbench, coverage and mutant
 checks, the flow through global and detailed placement with its floorplan
 and flow checks, equivalence of the placed netlist with the RTL, and the
-early sign-off on the placed design. The open rows of `rrs48` in
-`signoff/pending` leave its function checks open, not failed.
+early sign-off on the placed design. The testbench has eleven runs, given
+in each level's design description; `+seed=N` sets other phases of
+`rx_fclk` and `ring_clk`, and `+phantom_readout=N` sets the former fixed
+phantom readout, which fails the reconcile run at 48 links.
 
 Every target takes `LEVEL=rrs` (the default) or `LEVEL=rrs48`, and builds
 into `build/LEVEL/`.
