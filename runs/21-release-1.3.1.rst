@@ -156,6 +156,14 @@ Before and after
      - 77.9 s
 
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of commit 6ec3896, which holds the
+release's sources, in 16 minutes 52 seconds with a build folder of its own
+(``ci: 10 passed, 0 failed``). The function checks of both levels, mutants
+included, passed there on the eleven runs.
+
 Not run
 -------
 
