@@ -333,6 +333,78 @@ Cycles of each run, Verilator from zeros, before and after:
 The eleven runs take more than the sign-off's aim of 40 s, which it notes;
 ``design.json`` now gives them 180 s, 2.5 times the 72.8 s of ``rrs48``.
 
+Checks seen failing
+-------------------
+
+Each new or changed check failed once on a bad input: a scratch copy of the
+RTL, or a mutant of the sign-off's draw of release 1.3 run by hand from all
+ones (number and level given), or a testbench setting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - its miss
+   * - phantom occupancy and the reads' timing
+     - ``+phantom_readout=300`` at 48 links
+     - "phantom: link 29 occupancy reads 0 while its front end is busy" and
+       "the reads ended at cycle 34837, after the state they check ended at
+       34767"
+   * - faster, occupancy before the model's own drains
+     - mutant 17, 40 links
+     - after an earlier miss of the run, "faster: the reads ended at cycle
+       40544, after the state they check ended at 37099", then no mismatch
+       on links 6, 11, 16 and 29
+   * - stale, occupancy 0 after the loss
+     - mutant 22, 48 links
+     - "stale: link 36 occupancy reads 2 after its front end lost every
+       event"
+   * - lost done flags, a mismatch on each faulted link
+     - mutant 33, 40 links
+     - "lost done flags: no mismatch counted on link 27"
+   * - extra done flags, a mismatch on each faulted link
+     - mutant 101, 40 links
+     - "extra done flags: no mismatch counted on link 12"
+   * - balance 0 once a faulted link is idle
+     - mutant 20, 40 links
+     - "lost done flags: link 14 balance reads -2 with the link idle,
+       expected 0"
+   * - phantom on every link, once or twice
+     - mutant 108, 48 links
+     - "phantom on every link: link 9 counted 13 mismatches, expected 1 or
+       2"
+   * - done kills with fast links in both halves
+     - mutant 33, 48 links
+     - "done kills and a stale kill: link 29 counted 2 mismatches after the
+       phantom's 2, expected 4"
+   * - disable in a refill, every bank
+     - mutant 25, 48 links
+     - "re-enabled after a disable in a refill: link 33 counted 7
+       mismatches"
+   * - last bank, admission without frames
+     - bank 5's drain compare one cycle late (scratch RTL)
+     - "accept of edge 1348 held at edge 1365 although no enabled link was
+       at 6 events"
+   * - last bank, new link of each half
+     - mutant 94, 48 links
+     - "accept of edge 10465 issued at edge 10467 while a link held 6
+       events or was unconfirmed"
+   * - last bank, counters after the run without frames
+     - mutant 5, both levels
+     - "last bank, no frames: holds counter (0011) reads 0000019a, expected
+       0000059a"
+   * - power-up reset state of every link
+     - occupancy reset value 1 (scratch RTL)
+     - "after power-up: link N occupancy reads 1, expected 0", on every link
+   * - history collision
+     - ``out_data`` taking the capture word (scratch RTL)
+     - "history entry 5 reads 1b31ca04, issue number byte 04"
+   * - unmodeled links at 48 links
+     - busy bits of links 40 to 47 routed into the register (scratch RTL)
+     - "unmodeled links after busy frames of the last link (0024) reads
+       00000080, expected 00000000"
+
 Frame loss in traffic
 ---------------------
 
