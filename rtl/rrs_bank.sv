@@ -526,6 +526,26 @@ module rrs_bank #(
     high_done <= frame_done_q[7:4];
   end
 
+  // Frame gap
+  // Frames reach a bank three to five cycles apart, so six cycles without a dispatch mean
+  // that at least one frame was lost. The dones of a lost frame never arrive while its
+  // drained periods still become pending, so every link stops its done balance at the gap
+  // and keeps the value, and the next agreed idle frame arms it again.
+  logic [2:0] quiet_cycles;   // cycles since the last dispatch, up to six
+  logic       frame_gap;
+
+  assign frame_gap = quiet_cycles == 3'd5 && !frame_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_cycles <= '0;
+    end else if (frame_valid) begin
+      quiet_cycles <= '0;
+    end else if (quiet_cycles != 3'd6) begin
+      quiet_cycles <= quiet_cycles + 3'd1;
+    end
+  end
+
   // Per-link values that the lanes read, and the lanes' results
   logic [BANK_LINKS-1:0]      served;
   logic [BANK_LINKS-1:0]      link_busy;
@@ -701,13 +721,13 @@ module rrs_bank #(
 
   // DISPATCH CLOCKS
   // A link's reconciliation registers change only at a dispatch of its half of the frame, an
-  // enable write or a new round-trip setting.
+  // enable write, a new round-trip setting or a frame gap.
   logic [1:0] dispatch_clk;
 
   for (genvar h = 0; h < 2; h++) begin : dispatch
     rrs_clock_gate gate (
       .clk      (clk),
-      .enable   ((h == 0 ? serve_low : serve_high) || enable_write || rtt_changed || !rst_n),
+      .enable   ((h == 0 ? serve_low : serve_high) || enable_write || rtt_changed || frame_gap || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(dispatch_clk[h])
     );
@@ -966,6 +986,8 @@ module rrs_bank #(
         persist_count[l] <= lane_persist[l%4];
         blank[l]         <= lane_blank[l%4];
         settle[l]        <= lane_settle[l%4];
+      end else if (frame_gap) begin
+        armed[l]         <= 1'b0;
       end
     end
 
