@@ -333,8 +333,9 @@ A reset of one domain alone shows the following at the ports
      - No busy-return frame received after the falling edge is dispatched,
        and frames still in the FIFO are dropped. The deframer unlocks, the
        error counts return to 0, and dispatching resumes with the first
-       complete frame after the release. Accepts, requests and the ring are
-       not affected.
+       complete frame after the release. In traffic this is a frame gap
+       (`Lost busy-return frames`_). Accepts, requests and the ring are not
+       affected.
    * - ``ring_rst_n``
      - ``ring_out_valid`` low and the byte port cleared from the falling
        edge of the pin. A partly received request is discarded and a pending
@@ -346,6 +347,29 @@ A reset of one domain alone shows the following at the ports
 A link that is enabled after a core reset holds every accept until a
 busy-return frame reports it idle, so the chip must run busy-return frames
 once it enables links.
+
+Lost busy-return frames
+=======================
+
+Busy-return frames can be lost in traffic, through a link error that the
+receiver counts as a frame or alignment error, a pause of the transceiver or
+a receive reset. Each bank takes six core cycles without a dispatch as a
+frame gap. It then stops the done balance of every link at its value until
+that link's next agreed idle frame (*Florissant-RRS specification*, Frame
+gaps, and design review, L1). After a gap the chip sees the following:
+
+- Each ``balance`` register keeps the value that it had when the frames
+  stopped, which is -1 to +1 for a front end that agrees with the model. It
+  reads 0 from the link's first frame after the gap that finds both sides
+  idle.
+- The ``mismatch`` counters count no done kill and no fall of the balance
+  while a link's balance is stopped. Phantoms and stale kills are counted as
+  before, since the busy bits of every frame after the gap are compared.
+- The full flags count the kept balances as before the gap, so accepts are
+  held at most one event early, and never late.
+- A link that stays busy after the gap has no done check until it next
+  idles. Only phantoms and stale kills correct its model meanwhile, and under
+  sustained traffic this can last long.
 
 Constraints
 ===========
@@ -1074,11 +1098,9 @@ Open items
   metastability.
 - The SRAM views are typical only. Every timing figure that includes an SRAM
   path rests on them with a 10 % derate and is an estimate.
-- Busy-return frames lost in traffic (a link error, a receive reset or a
-  pause of the transceiver) leave every busy link's done balance two or
-  three below the truth until that link's next agreed idle frame (design
-  review, L1). Until then the link's full flag counts up to three events
-  that its front end does not hold, so accepts are held early, never late,
-  and the mismatch counters can count a mismatch at each done that lands
-  one frame away from its drain. Counters read after a known gap should be
-  taken as suspect until every link has been idle once.
+- A busy-return frame cut short by a frame marker one to three ``rx_fclk``
+  cycles early can be lost without a frame gap (`Lost busy-return frames`_).
+  Each such frame can leave the balance of a busy link one below the truth
+  until the link idles, so that its full flag counts one event more and its
+  mismatch counter can count falls of the balance. The alignment error count
+  shows that it happened.

@@ -326,6 +326,17 @@ first cycle with ``rx_frame`` high at both edges, which is cycle 0 of a frame.
   models (specification, Reconciliation). Frames are dropped while the
   receiver or the core is in reset, as given under `Resets at the ports`_.
 
+A frame that is missed, discarded or dropped in traffic leaves the banks
+without a dispatch for at least six core cycles, which each bank takes as a
+frame gap (specification, Frame gaps). A frame cut short by a frame marker
+one to three ``rx_fclk`` cycles early need not leave so long a pause and can
+go unseen. After a gap every link's ``balance`` keeps its value and stops
+until the link's next agreed idle frame, so the ``mismatch`` counters count
+no done kill and no fall of the balance in the meantime. Busy-check
+corrections are counted as before, and the full flags keep counting the kept
+balances. A link whose front end agrees with the model reads a ``balance``
+of -1 to +1 across the gap.
+
 The two error counts saturate at 255 and are kept in the ``rx_fclk`` domain.
 They reach their registers with the next FIFO word, a few core cycles after
 the error, and a word is written after every counted error whether a frame
@@ -501,14 +512,15 @@ block adds bank 5 and links 40 to 47 (`The 48-link block`_).
      - 8
      - 0
      - RO
-     - done balance, signed, sign-extended to 32 bits
+     - done balance, signed, sign-extended to 32 bits; kept from a frame gap
+       until the link's next agreed idle frame
    * - 0x0400 + ``l``
      - ``mismatch``
      - 16
      - 0
      - RW
      - corrections, done kills and falls of the balance to -2 or below of
-       link ``l``; saturates
+       link ``l``, the latter two only while the balance runs; saturates
    * - 0x1000 + ``n``
      - ``history``
      - 32
@@ -601,7 +613,9 @@ simulation of the routed netlist).
      - No frame received after the falling edge of the pin is dispatched, and
        frames still in the FIFO are dropped from two or three ``core_clk``
        edges after it. Dispatching resumes with the first complete frame
-       after the release. The error counts return to 0 and their registers
+       after the release. In traffic the reset is a frame gap (`Busy-return
+       frames`_), so each link's ``balance`` keeps its value until its next
+       agreed idle frame. The error counts return to 0 and their registers
        read 0 a few cycles after the release. ``frames`` keeps its value.
        Accepts, requests and the ring are not affected.
    * - ``ring_rst_n``
@@ -687,6 +701,10 @@ pipeline table), and a dispatch acts at the edges given in the specification
        specification). The bank would act on the second one edge later than
        usual, which no test can reach, so mutant 91 of the sign-off's draw
        survives (*Surviving mutants and their tests*)
+   * - frame gap and an ``enable`` write or a new ``rtt`` landing at the
+       same edge
+     - the write acts as without the gap, so a link started at that edge is
+       armed and a new round trip restarts every link
    * - two links of a pair that need a refill in the same cycle
      - one read when they need the same slot, otherwise the even link first
    * - refills of several pairs in one cycle

@@ -629,8 +629,13 @@ Dispatch
 
 ``rrs_reconcile`` pops each received frame from the FIFO and sends every bank
 its eight busy and eight done bits with a one-cycle dispatch pulse, registered
-at both ends. Frames are written at least four ``rx_fclk`` cycles apart, so
-the pulses come at least three core cycles apart.
+at both ends. Busy-return frames are sent back to back, four ``rx_fclk``
+cycles each, and ``rx_fclk`` runs at the ``core_clk`` frequency. The FIFO's
+synchronizers can delay a pulse by one cycle, but the delay does not build up
+from frame to frame. Pulse *n* of an unbroken stream therefore comes at
+4 *n* + *c* + *j* (*n*), with a constant *c* set by the phase of ``rx_fclk``
+and *j* (*n*) either 0 or 1, so consecutive pulses are three to five core
+cycles apart.
 
 A bank serves its eight links through four shared reconciliation lanes. For
 a pulse in the cycle before edge *E*, links 0 to 3 act at edge *E* + 1 and
@@ -674,8 +679,8 @@ An enabled link that is settling after a new round trip only counts down (see
    link agrees that it is idle. Its done balance and its pending forced
    drains are cleared, and the balance is armed (design review, F1 and F2).
 
-3. Done balance, while the balance is armed and neither a stale kill nor an
-   agreed idle frame was taken. It runs through the blanking (design review,
+3. Done balance, while the balance is armed (see `Frame gaps`_) and neither
+   a stale kill nor an agreed idle frame was taken. It runs through the blanking (design review,
    F1). The balance is a signed count limited to -127 to +127. It rises by one
    when the frame's done bit is set, falls by the number of drained periods
    pending, and rises by one more when a phantom is added while the balance
@@ -699,11 +704,91 @@ An enabled link that is settling after a new round trip only counts down (see
 A drained period becomes pending at the close where it becomes entry *r*,
 and is taken by the next dispatch of its link. Each closed period is therefore
 taken exactly once, however the dispatches slip against the periods (design
-review, F2). At most three can be pending.
+review, F2). In an unbroken stream the done that matches it comes in the
+same frame or one frame away, and at most two are pending at a dispatch.
+When frames are lost, the periods of the lost frames are still taken, by the
+first dispatch after them, but their dones never come. The count of pending
+periods stops at three, and `Frame gaps`_ keeps such periods out of the
+balance.
 
 A single done that the model has not matched yet moves the balance by one,
 which stays below the default persistence of 2. That is the one-frame
 tolerance of the done check. With *P* = 1 there is no tolerance for done bits.
+
+Frame gaps
+----------
+
+A frame can be lost in traffic. The transceiver may miss it, a frame or
+alignment error discards it, or a receive reset drops it. The drained
+periods of its core-side period still become pending and are taken by the
+next dispatch, while its dones never reach the bank. Left alone, every busy link would then
+leave a gap of several frames with its balance two or three below the truth
+until it next idles (design review, L1).
+
+Each bank therefore counts the core cycles since its last dispatch pulse
+(``quiet_cycles``, three bits). The count returns to 0 in a cycle with a
+pulse, rises by one in every other cycle and stops at six. A cycle without a
+pulse in which the count is five is the sixth quiet cycle in a row. At its
+edge, the frame gap, every link of the bank disarms its done balance and
+keeps its value. From then on:
+
+- the busy check, phantoms, stale kills, persistence and blanking run on
+  every later dispatch as before,
+- pending drained periods are still taken at each dispatch of the link, and
+  change nothing while the balance is disarmed,
+- the full flag keeps counting max(0, -balance) of the kept value,
+- no done kill and no fall of the balance is counted while it is disarmed,
+  and a phantom adds no credit to it. A stale kill clears the kept value, as
+  it always clears the balance, and leaves it disarmed.
+
+The next agreed idle frame of the link clears the balance and arms it again,
+exactly as after a new round trip, and an enable write that starts the link
+also arms it. An enable write or a new round trip at the gap's edge acts as
+it would without the gap. The count stays at six until the next pulse, so a
+gap disarms once however long it lasts. After a core reset the count starts
+at 0, and the gap six cycles after the release finds no armed link unless one
+was started by then. The gap also opens the clock gates of the bank's
+reconciliation registers for that edge.
+
+With one frame lost between them, two pulses of an unbroken stream come seven
+to nine cycles apart, with six to eight quiet cycles between them. Consecutive
+pulses leave two to four. Six quiet cycles are the most that a single lost
+frame always leaves, so seven would miss a lost frame whose neighbours came
+late and early. A limit of five would act the same on both kinds of stream,
+since neither gives a spacing of six cycles. We take six so that only a
+spacing that a lost frame makes fires the gap, which leaves an unbroken
+stream one more cycle of margin. For example, a frame marker one ``rx_fclk``
+cycle late, which the deframer follows without losing a frame, can leave
+five quiet cycles. The edge of the gap always comes before the links act on
+the first pulse after the lost frames, since that pulse is at least seven
+cycles after the last one.
+
+The rule keeps the balance of a link whose front end agrees with the model
+within -1 to +1 of the truth across any gap that the bank sees:
+
+- When the gap begins, the balance is within the one-frame tolerance, since
+  a done and its drained period can be one dispatch apart. No dispatch acts
+  between the last frame received and the edge of the gap, so the value kept
+  is that one.
+- The dones of the lost frames never arrive, and the drained periods that
+  they would have matched are taken while the balance is disarmed. Both are
+  left out together, and so are the dones and periods of the first frames
+  after the gap that belong to the other side of it.
+- The agreed idle frame that arms the balance carries no done, comes with no
+  pending period and no busy window entry, so no done is split from its
+  drain there. It clears the balance to 0, and from then on the balance runs
+  as in an unbroken stream.
+
+A kept value of -1 therefore keeps the full flag one event ahead, as it was
+before the gap, until the link idles. A link that stays busy for long after
+a gap keeps its balance disarmed all that time, and only its busy check can
+correct it meanwhile.
+
+A frame that a frame marker one to three ``rx_fclk`` cycles early cuts short
+is lost with the next frame only five to seven ``rx_fclk`` cycles after the
+last one, so it can leave as few as three quiet cycles and the bank need not
+see it as a gap. Each such frame can leave the balance one below the truth
+until the link idles. The deframer counts an alignment error for it.
 
 A newly enabled link
 --------------------
@@ -898,11 +983,16 @@ A reset of one domain alone
        access is abandoned the same way.
    * - ``rx_rst_n``
      - The deframer unlocks, the error counts return to 0 and the frame FIFO
-       is flushed on both sides. Reconciliation pauses because no frames
-       arrive. The link models keep running on their own times, and their
+       is flushed on both sides. No frame is dispatched until the deframer
+       locks again, so a receive reset in traffic is a frame gap (see
+       `Frame gaps`_). Six cycles after the last dispatch every bank disarms
+       the done balance of each link and keeps its value. The link models
+       keep running on their own times, and the rest of their
        reconciliation state stays as it is. After the release the receiver
-       writes one word with the cleared counts, and the deframer locks on the
-       next frame marker.
+       writes one word with the cleared counts and the deframer locks on the
+       next frame marker. The busy check resumes with the first frame
+       dispatched, and each balance is armed again by its link's next agreed
+       idle frame.
    * - ``ring_rst_n``
      - The byte port and the ring side of the handshake are cleared, and a
        partly received request is discarded. A pending access is abandoned.
@@ -1020,7 +1110,8 @@ every link every four cycles; the figures measured on release 1.2 are in
    * - bank reconciliation (done balance, armed, persistence, blanking,
        settle, unconfirmed), per half bank
      - 800
-     - dispatch of links 0 to 3 or 4 to 7, enable write, new round trip
+     - dispatch of links 0 to 3 or 4 to 7, enable write, new round trip,
+       frame gap (from release 1.4)
      - 10
      - 2.0
    * - ring node stage registers (banks, queue, admission, reconciliation),
@@ -1646,7 +1737,8 @@ The estimate went wrong in two places.
   cells and exactly 559 flops a bank. The plan counted the history lines but
   not the done balance, forced drains, pending periods, blanking and
   round-trip restart that the reviews added (design review, S1, S2, S6, F1
-  and F2).
+  and F2). Release 1.4 adds the three flops of the frame gap's quiet count
+  to each bank (design review, L1), which the figures above do not include.
 - Repair. The placer's timing-driven repair added buffers and inverters for
   slew, load and fanout at the slow corner, 9.4 % of the cell area in its
   first pass. After placement 9,690 of them stand, and 9,217 after routing,
@@ -1945,7 +2037,7 @@ this document. It is exact at ``acc_ready``, ``throttle``, ``tx_frame`` and
 exact time, once every enabled link is confirmed. It contains the queue, the
 decisions, the slot, the request frames, the link models with their drains,
 the full flags and the rules of reconciliation with the bank's dispatch
-schedule. Its refill check models the head and next registers, the SRAM ring,
+schedule and frame gap. Its refill check models the head and next registers, the SRAM ring,
 the fetch order and the read pipelines. It reports any drain that these
 would make late, under the bank's own order (held times, port 1 to the lowest
 pair, port 0 to the highest pair) and under three other orders (round robin,
@@ -1999,7 +2091,9 @@ The testbench writes the settings over the ring, readouts before enables. It
 then runs busy-return frames that report every link idle until each enabled
 link is confirmed, stops the frames, waits until the ring is idle and starts
 the cycle records at a rising edge of ``core_clk``. The records assume that
-no frame is dispatched while they run. Record *n* describes the cycle after
+no frame is dispatched while they run. The frame gap after the frames stop
+disarms every balance, which changes nothing at the ports while no frame is
+dispatched. Record *n* describes the cycle after
 rising edge *n* of the records. The testbench drives ``acc_valid`` and
 ``acc_data`` 1 ns after edge *n* and compares the four outputs 1 ns before
 edge *n* + 1. The source in the model holds a word on the port until it is
