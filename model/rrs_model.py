@@ -18,6 +18,8 @@ BALANCE_LIMIT = 127
 TIME_MASK = 0xFFFF
 SLOT_MASK = DEPTH - 1
 
+GAP_CYCLES = 6
+
 # DEFAULTS
 DEFAULT_MARGIN = 4
 DEFAULT_RTT = 4
@@ -122,6 +124,7 @@ class Bank:
         self.serve_high = False
         self.frame = (0, 0)
         self.high = (0, 0)
+        self.quiet_cycles = 0
 
     def link_number(self, local):
         return self.index * LINKS_PER_BANK + local
@@ -163,6 +166,8 @@ class Bank:
         period_end = (self.now & (FRAME_CYCLES - 1)) == FRAME_CYCLES - 1
         pushes_since = int(self.period_push) + sum(self.push_history[:rtt + 1])
         serve_low = self.low_waiting and not self.serve_high
+        # six cycles without a dispatch pulse mean that a frame was lost
+        frame_gap = self.quiet_cycles == GAP_CYCLES - 1 and frame is None
 
         for local, link in enumerate(self.links):
             if not self.enabled(local):
@@ -256,6 +261,8 @@ class Bank:
                 elif link.armed:
                     link.balance = balance_new - 1 if done_kill else balance_new
                 link.armed = link.armed or idle_agree
+            elif frame_gap:
+                link.armed = False
 
             if settle_before or rtt_changed:
                 link.pending = 0
@@ -270,6 +277,10 @@ class Bank:
         self.flag = flag_next
         self.mismatch = mismatch
         self.now = (self.now + 1) & TIME_MASK
+        if frame is not None:
+            self.quiet_cycles = 0
+        else:
+            self.quiet_cycles = min(GAP_CYCLES, self.quiet_cycles + 1)
 
         if serve_low:
             self.high = (self.frame[0] >> 4 & 0xF) << 4, (self.frame[1] >> 4 & 0xF) << 4

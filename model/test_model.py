@@ -185,7 +185,7 @@ class FrontEnd:
     front mode each link keeps its own queue of events with its own readout time.
     In script mode the test sets the bits. A frame is dispatched every `interval`
     cycles, or in two cycles out of eight with `pairs`, and its done bits cover
-    the cycles since the last one."""
+    the cycles since the last one. The next `lost` frames are sent and lost."""
 
     def __init__(self, core, mode="echo", delay=18, interval=4, phase=0, pairs=False):
         self.core = core
@@ -204,6 +204,7 @@ class FrontEnd:
         self.cycle = 1000
         self.last_frame = self.cycle
         self.running = True
+        self.lost = 0
 
     def stray(self, link, length):
         self.queues[link].append(self.cycle + length)
@@ -216,6 +217,11 @@ class FrontEnd:
         else:
             due = (cycle - self.phase) % self.interval == 0
         if not self.running or not due:
+            return None
+        # a lost frame takes its dones with it
+        if self.lost:
+            self.lost -= 1
+            self.last_frame = cycle
             return None
         if self.mode == "script":
             self.last_frame = cycle
@@ -342,11 +348,13 @@ def test_stale_kill_keeps_the_pushes_since_entry_r_plus_one():
 
 
 def test_done_balance_kills_one_event():
+    # frames run from the start, since a gap before the pushes would disarm the balance
     core = single_link_core(readout=400, rtt=2, persist=2)
-    for _ in range(3):
-        push_one(core)
     front = FrontEnd(core, mode="script")
+    front.run(8)
+    front.accepts(1, 8)
     front.script = (1, 0)
+    front.accepts(2, 6)
     front.run(40)
     front.script = (1, 1)
     front.run(8)
@@ -516,6 +524,83 @@ def test_new_round_trip_skips_seventeen_dispatches():
     assert core.mismatch_counts[0] == 0
     front.run(16)
     assert core.mismatch_counts[0] == 1
+
+
+# FRAME GAP
+def test_dispatches_three_to_five_cycles_apart_never_disarm():
+    for interval in (3, 4, 5):
+        core = link_core(mask=0xFF, readout=8)
+        front = FrontEnd(core, mode="echo", delay=18, interval=interval)
+        front.run(40)
+        links = core.banks[0].links
+        assert all(link.armed for link in links), interval
+        for cycle in range(1200):
+            front.step(cycle % 6 == 0, 0x400)
+            assert all(link.armed for link in links), (interval, cycle)
+        assert sum(core.mismatch_counts) == 0, interval
+
+
+def test_sixth_quiet_cycle_disarms():
+    # a pulse in the cycle before edge e, then none: quiet cycles end at e + 1 to e + 6,
+    # and the link is disarmed at edge e + 6
+    for quiet in (4, 5, 6, 7):
+        core = link_core(mask=0x01, readout=40)
+        link = core.banks[0].links[0]
+        core.edge(False, frame=(0, 0))
+        disarmed = None
+        for edge in range(1, quiet + 1):
+            core.edge(False)
+            if disarmed is None and not link.armed:
+                disarmed = edge
+        core.edge(False, frame=(0, 0))
+        assert disarmed == (6 if quiet >= 6 else None), (quiet, disarmed)
+
+
+def test_frame_gap_keeps_the_balance_and_the_next_idle_frame_arms():
+    # drains that no done confirms bring the balance to -2, a gap keeps it, and the
+    # full flag goes on counting it while no mismatch is counted
+    core = link_core(mask=0x01, readout=8, rtt=1, margin=60)
+    front = FrontEnd(core, mode="script")
+    front.script = (1, 0)
+    front.run(8)
+    link = core.banks[0].links[0]
+    while link.balance > -2:
+        front.accepts(1, 9)
+    front.run(4)
+    kept = link.balance
+    counted = core.mismatch_counts[0]
+    front.running = False
+    front.run(8)
+    assert not link.armed and link.balance == kept
+    front.running = True
+    front.accepts(2, 9)
+    front.run(20)
+    assert not link.armed and link.balance == kept
+    assert link.flag_term == link.occupancy - kept
+    assert core.mismatch_counts[0] == counted
+    front.script = (0, 0)
+    front.run(40)
+    assert link.armed and link.balance == 0
+
+
+def test_lost_frames_in_traffic_leave_the_balance_within_one():
+    # an agreeing front end whose frames are lost in traffic: 30 frames, then two
+    for lost in (30, 2):
+        for phase in range(4):
+            core = link_core(mask=0xFF, readout=9)
+            front = FrontEnd(core, mode="echo", delay=18, phase=phase)
+            front.run(80)
+            front.accepts(20, 6)
+            front.lost = lost
+            front.accepts(40, 6)
+            links = core.banks[0].links
+            assert not all(link.armed for link in links), (lost, phase)
+            for cycle in range(300):
+                front.step(cycle % 6 == 0, 0x500)
+                assert all(-1 <= link.balance <= 1 for link in links), (lost, phase, balances(core))
+            front.run(400)
+            assert sum(core.mismatch_counts) == 0, (lost, phase, core.mismatch_counts[:8])
+            assert all(link.armed for link in links) and balances(core) == [0] * 8
 
 
 # RUNNER
