@@ -211,6 +211,7 @@ module bank_tb;
   logic [3:0]  m_persist_limit;
   logic        m_flag;
   logic [7:0]  m_mismatch;
+  int          m_quiet;                // cycles since the last dispatch pulse, up to six
   logic [15:0] m_sequence [LINKS][$];  // times still to drain, in push order
   logic [7:0]  m_busy_now;             // per cycle, for the front-end emulation
   logic [7:0]  m_drain_now;
@@ -251,6 +252,7 @@ module bank_tb;
     m_persist_limit = 4'd2;
     m_flag = 1'b0;
     m_mismatch = '0;
+    m_quiet = 0;
     for (int i = 0; i < 17; i++) begin
       m_slot_history[i] = '0;
     end
@@ -318,6 +320,9 @@ module bank_tb;
       if ($signed(dut.balance[l]) != m_balance[l]) begin
         fail($sformatf("link %0d balance %0d, model %0d", l, $signed(dut.balance[l]), m_balance[l]));
       end
+      if (strict && dut.armed[l] != m_armed[l]) begin
+        fail($sformatf("link %0d armed %0b, model %0b", l, dut.armed[l], m_armed[l]));
+      end
       if (rtl_head_valid[l] && m_sequence[l].size() > 0 && rtl_head_time[l] != m_sequence[l][0]) begin
         fail($sformatf("link %0d head %0d out of order, expected %0d", l, rtl_head_time[l], m_sequence[l][0]));
       end
@@ -376,6 +381,7 @@ module bank_tb;
     logic [5:0]  slot_count_next;
     logic        period_end;
     logic        serve_low;
+    logic        frame_gap;
 
     enable_write = ring_in[50] && ring_in[49] && !ring_in[48] && ring_in[47:32] == BASE;
     enabled_next = enable_write ? ring_in[7:0] : m_enabled;
@@ -386,6 +392,8 @@ module bank_tb;
     slot_count_next = m_push_active ? m_push_slot + 6'd1 : m_slot_count;
     period_end = m_now[1:0] == 2'd3;
     serve_low = m_low_waiting && !m_serve_high;
+    // The sixth cycle in a row without a dispatch pulse stops every link's done balance
+    frame_gap = m_quiet == 5 && !frame_valid;
     full_any = 1'b0;
     hold_any = 1'b0;
     mismatch_next = '0;
@@ -573,6 +581,8 @@ module bank_tb;
           m_balance[l] = balance_high ? sum - 1 : sum;
         end
         if (idle_agree) m_armed[l] = 1'b1;
+      end else if (frame_gap) begin
+        m_armed[l] = 1'b0;
       end
 
       // A phantom or a lower balance loads the flag only if the new state is full
@@ -629,6 +639,7 @@ module bank_tb;
     end
     m_serve_high = serve_low;
     m_low_waiting = frame_valid || (m_low_waiting && !serve_low);
+    m_quiet = frame_valid ? 0 : (m_quiet < 6) ? m_quiet + 1 : 6;
     if (frame_valid) begin
       m_frame_busy = frame_busy;
       m_frame_done = frame_done;
@@ -646,7 +657,8 @@ module bank_tb;
   // In front mode a separate queue per link takes every request on push_mask and
   // completes it with its own readout time, and frames return its bits with the
   // same delay. In script mode the test sets the bits. A frame is dispatched every
-  // frame_interval cycles, and its done bit covers that many cycles.
+  // frame_interval cycles, and its done bit covers that many cycles. A lost frame
+  // takes its done bits with it.
   typedef enum {FRAMES_OFF, FRAMES_ECHO, FRAMES_FRONT, FRAMES_SCRIPT} frame_mode_t;
 
   frame_mode_t frame_mode = FRAMES_OFF;
@@ -667,6 +679,9 @@ module bank_tb;
   logic [7:0]  fe_drain [1024];
   int          cycle = 1024;
   bit          idle_frame = 1'b0;      // one frame that reports every link idle
+  bit          frame_jitter = 1'b0;    // a frame may reach the bank one cycle late
+  bit          frame_deferred = 1'b0;
+  int          frames_lost = 0;        // the next frames are sent and lost
 
   // A stray event in the front end, which the model never had
   task automatic front_end_stray(input int link, input int length);
@@ -677,6 +692,8 @@ module bank_tb;
   always @(posedge clk) begin
     logic [7:0] fe_busy_now;
     logic [7:0] fe_drain_now;
+    logic       frame_due;
+    frame_due = frame_pairs ? (cycle - frame_phase) % 8 < 2 : (cycle - frame_phase) % frame_interval == 0;
     if (!rst_n) begin
       frame_valid <= #1 1'b0;
       frame_busy  <= #1 '0;
@@ -716,28 +733,51 @@ module bank_tb;
         frame_valid <= #1 1'b1;
         frame_busy  <= #1 '0;
         frame_done  <= #1 '0;
-      end else if (frame_mode != FRAMES_OFF && (frame_pairs ? (cycle - frame_phase) % 8 < 2
-                                                            : (cycle - frame_phase) % frame_interval == 0)) begin
+      end else if (frame_mode != FRAMES_OFF && (frame_deferred || frame_due)) begin
         logic [7:0] done_bits;
         done_bits = '0;
         for (int k = 0; k < cycle - last_frame && k < 16; k++) begin
           done_bits |= (frame_mode == FRAMES_FRONT) ? fe_drain[(cycle - echo_delay - k) % 1024]
                                                     : echo_drain[(cycle - echo_delay - k) % 1024];
         end
-        last_frame = cycle;
-        frame_valid <= #1 1'b1;
-        if (frame_mode == FRAMES_SCRIPT) begin
-          frame_busy <= #1 script_busy;
-          frame_done <= #1 script_done;
-        end else if (frame_mode == FRAMES_FRONT) begin
-          frame_busy <= #1 fe_busy[(cycle - echo_delay) % 1024];
-          frame_done <= #1 echo_done_mask & done_bits;
+        if (frame_jitter && !frame_deferred && $urandom_range(1) == 1) begin
+          frame_deferred = 1'b1;
+        end else if (frames_lost > 0) begin
+          frames_lost--;
+          frame_deferred = 1'b0;
+          last_frame = cycle;
         end else begin
-          frame_busy <= #1 echo_busy[(cycle - echo_delay) % 1024];
-          frame_done <= #1 echo_done_mask & done_bits;
+          frame_deferred = 1'b0;
+          last_frame = cycle;
+          frame_valid <= #1 1'b1;
+          if (frame_mode == FRAMES_SCRIPT) begin
+            frame_busy <= #1 script_busy;
+            frame_done <= #1 script_done;
+          end else if (frame_mode == FRAMES_FRONT) begin
+            frame_busy <= #1 fe_busy[(cycle - echo_delay) % 1024];
+            frame_done <= #1 echo_done_mask & done_bits;
+          end else begin
+            frame_busy <= #1 echo_busy[(cycle - echo_delay) % 1024];
+            frame_done <= #1 echo_done_mask & done_bits;
+          end
         end
       end
     end
+  end
+
+  // Dispatch gaps and the edges that disarm the balances
+  int         quiet_count = 0;       // cycles in a row without a dispatch pulse
+  int         disarm_quiet = -1;     // quiet cycles up to the last edge that disarmed a link
+  int         disarm_edges = 0;
+  logic [7:0] armed_before = '0;
+
+  always @(negedge clk) begin
+    if (rst_n && (armed_before & ~dut.armed & dut.enabled) != 8'd0) begin
+      disarm_quiet = quiet_count;
+      disarm_edges++;
+    end
+    armed_before = dut.armed;
+    quiet_count = frame_valid ? 0 : quiet_count + 1;
   end
 
   // TEST SEQUENCES
@@ -759,6 +799,9 @@ module bank_tb;
     echo_done_mask <= #1 '1;
     frame_interval <= #1 4;
     frame_pairs <= #1 1'b0;
+    frame_jitter <= #1 1'b0;
+    frame_deferred = 1'b0;
+    frames_lost = 0;
     for (int l = 0; l < LINKS; l++) begin
       fe_readout[l] = readout_time + l * readout_step;
     end
@@ -1030,9 +1073,12 @@ module bank_tb;
   task automatic test_done();
     start("done with nothing drained", 8'hff, 200, 4, 2);
     frame_phase <= #1 3;
-    script_busy <= #1 8'hff;
+    script_busy <= #1 '0;
     script_done <= #1 '0;
     frame_mode <= #1 FRAMES_SCRIPT;
+    // idle frames arm the balances again after the gap that follows the start
+    repeat (12) @(posedge clk);
+    script_busy <= #1 8'hff;
     accepts(5, 4);
     wait_issued();
     repeat (20) @(posedge clk);
@@ -1277,6 +1323,174 @@ module bank_tb;
     end
   endtask
 
+  // FRAME GAP
+  // Frames reach a bank three to five cycles apart. The gap after the start's idle frame
+  // disarms every link, so each test first runs frames that report the links idle.
+
+  // Dispatches at a fixed spacing of three to five cycles, or four with one cycle of
+  // jitter, in traffic: no link is ever disarmed
+  task automatic test_gap_spacing(input int interval, input bit jitter);
+    start(jitter ? "dispatches four cycles apart with one cycle of jitter"
+                 : $sformatf("dispatches %0d cycles apart", interval), 8'hff, 8, 4, 4, 1);
+    echo_delay <= #1 18;
+    frame_phase <= #1 2;
+    frame_interval <= #1 interval;
+    frame_jitter <= #1 jitter;
+    frame_mode <= #1 FRAMES_FRONT;
+    repeat (40) @(posedge clk);
+    expect_equal("links armed by the idle frames", dut.armed, 8'hff);
+    disarm_edges = 0;
+    accepts(60, 6);
+    accepts(30, 11);
+    wait_issued();
+    wait_empty(2000);
+    repeat (200) @(posedge clk);
+    expect_equal("edges that disarm a link", disarm_edges, 0);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    summary();
+  endtask
+
+  // Dispatch pulses with quiet cycles between them, first reporting every link idle, then
+  // with a done for every link. A done raises the balance only while it is armed, and the
+  // sixth quiet cycle in a row disarms it.
+  task automatic test_gap_edge(input int quiet);
+    int done_frames;
+    start($sformatf("dispatches with %0d quiet cycles between them", quiet), 8'hff, 40, 4);
+    script_busy <= #1 '0;
+    script_done <= #1 '0;
+    frame_interval <= #1 quiet + 1;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    repeat (2 * (quiet + 1) + 8) @(posedge clk);
+    disarm_edges = 0;
+    disarm_quiet = -1;
+    repeat (6 * (quiet + 1)) @(posedge clk);
+    if (quiet < 6) begin
+      expect_equal("links armed by the idle frames", dut.armed, 8'hff);
+      expect_equal("edges that disarm a link", disarm_edges, 0);
+    end else begin
+      if (disarm_edges < 5) fail($sformatf("%0d edges disarm the links after six idle frames", disarm_edges));
+      expect_equal("quiet cycles up to the disarming edge", disarm_quiet, 6);
+    end
+    script_done <= #1 8'hff;
+    done_frames = 0;
+    repeat (10 * (quiet + 1)) begin
+      @(negedge clk);
+      if (frame_valid && frame_done == 8'hff) done_frames++;
+    end
+    frame_mode <= #1 FRAMES_OFF;
+    repeat (4) @(posedge clk);
+    for (int l = 0; l < LINKS; l++) begin
+      expect_equal($sformatf("link %0d balance", l), $signed(dut.balance[l]), (quiet < 6) ? done_frames : 0);
+    end
+    if (quiet < 6) begin
+      expect_equal("edges that disarm a link", disarm_edges, 0);
+      repeat (10) @(posedge clk);
+      expect_equal("links after the frames stop", dut.armed, 8'h00);
+      expect_equal("edges that disarm the links after the frames stop", disarm_edges, 1);
+      expect_equal("quiet cycles up to the disarming edge", disarm_quiet, 6);
+    end
+    summary();
+  endtask
+
+  // Drains with no done bring the balance down, a gap keeps its value and the full flag
+  // counts it, frames after the gap change nothing while the link is busy, and the next
+  // agreed idle frame clears and arms it
+  task automatic test_gap_keep();
+    int kept;
+    int pulses;
+    int holds_before;
+    int peak;
+    start("balance kept through a frame gap", 8'h40, 6, 58, 2);
+    echo_delay <= #1 9;
+    frame_phase <= #1 0;
+    echo_done_mask <= #1 8'hbf;
+    frame_mode <= #1 FRAMES_ECHO;
+    repeat (20) @(posedge clk);
+    expect_equal("link 6 armed by the idle frames", dut.armed[6], 1);
+    for (int k = 0; k < 40 && $signed(dut.balance[6]) > -3; k++) begin
+      accepts(1, 6);
+    end
+    wait_issued();
+    frame_mode <= #1 FRAMES_OFF;
+    repeat (8) @(posedge clk);
+    kept = $signed(dut.balance[6]);
+    pulses = mismatch_pulses;
+    if (kept > -3) fail($sformatf("link 6 balance %0d before the gap", kept));
+    expect_equal("link 6 armed in the gap", dut.armed[6], 0);
+    holds_before = holds;
+    peak = 0;
+    fork
+      accepts(10, 4);
+      repeat (160) begin
+        @(posedge clk);
+        if (dut.occupancy[6] > peak) peak = dut.occupancy[6];
+        if ($signed(dut.balance[6]) != kept) fail("link 6 balance changed in the gap");
+      end
+    join
+    if (holds == holds_before) fail("the kept balance holds no accept in the gap");
+    expect_equal("link 6 peak occupancy in the gap", peak, 6 + kept);
+    frame_mode <= #1 FRAMES_ECHO;
+    while (!dut.armed[6]) begin
+      @(posedge clk);
+      if (!dut.armed[6] && $signed(dut.balance[6]) != kept) fail("link 6 balance changed while disarmed");
+    end
+    expect_equal("mismatch pulses while disarmed", mismatch_pulses, pulses);
+    expect_equal("link 6 occupancy at the idle frame that arms it", dut.occupancy[6], 0);
+    expect_equal("link 6 balance once armed", $signed(dut.balance[6]), 0);
+    if (flag) fail("flag set with both sides idle");
+    summary();
+  endtask
+
+  // Frames lost in traffic with a front end that agrees, whose balance is 0: every
+  // balance stays within -1 to +1 and no mismatch is counted
+  task automatic test_gap_traffic(input int lost, input int phase);
+    int outside;
+    start($sformatf("%0d frames lost in traffic, phase %0d", lost, phase), 8'hff, 9, 4, 4, 1);
+    echo_delay <= #1 18;
+    frame_phase <= #1 phase;
+    frame_jitter <= #1 1'b1;
+    frame_mode <= #1 FRAMES_FRONT;
+    repeat (40) @(posedge clk);
+    disarm_edges = 0;
+    outside = 0;
+    fork
+      accepts(100, 6);
+      begin
+        repeat (200) @(posedge clk);
+        frames_lost = lost;
+      end
+      repeat (1000) begin
+        @(posedge clk);
+        for (int l = 0; l < LINKS; l++) begin
+          if ($signed(dut.balance[l]) < -1 || $signed(dut.balance[l]) > 1) outside++;
+        end
+      end
+    join
+    wait_issued();
+    wait_empty(2000);
+    repeat (200) @(posedge clk);
+    if (disarm_edges == 0) fail("no link was disarmed by the lost frames");
+    expect_equal("link-cycles with a balance outside -1 to +1", outside, 0);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    expect_equal("links armed once idle", dut.armed, 8'hff);
+    summary();
+  endtask
+
+  // A link started after a gap is armed at its enable, and a link disarmed by the gap
+  // stays so until an agreed idle frame; the quiet count fires once per gap
+  task automatic test_gap_start();
+    start("link start after a frame gap", 8'h0f, 20, 4);
+    repeat (20) @(posedge clk);
+    expect_equal("links after the gap", dut.armed, 8'h00);
+    ring_write(BASE, 32'h0000_00ff);
+    repeat (40) @(posedge clk);
+    expect_equal("links after the start", dut.armed, 8'hf0);
+    idle_frame = 1'b1;
+    repeat (6) @(posedge clk);
+    expect_equal("links after an idle frame", dut.armed, 8'hff);
+    summary();
+  endtask
+
   // Read-back over the ring
   task automatic test_ring();
     logic [31:0] value;
@@ -1346,6 +1560,26 @@ module bank_tb;
     end
     if (test_name == "all" || test_name == "ring") test_ring();
     if (test_name == "all" || test_name == "killedge") test_kill_edge();
+    if (test_name == "all" || test_name == "gapspacing") begin
+      test_gap_spacing(3, 1'b0);
+      test_gap_spacing(4, 1'b0);
+      test_gap_spacing(5, 1'b0);
+      test_gap_spacing(4, 1'b1);
+    end
+    if (test_name == "all" || test_name == "gapedge") begin
+      for (int quiet = 2; quiet <= 6; quiet++) begin
+        test_gap_edge(quiet);
+      end
+    end
+    if (test_name == "all" || test_name == "gapkeep") test_gap_keep();
+    if (test_name == "all" || test_name == "gaptraffic") begin
+      for (int phase = 0; phase < 4; phase++) begin
+        test_gap_traffic(30, phase);
+        test_gap_traffic(2, phase);
+        test_gap_traffic(1, phase);
+      end
+    end
+    if (test_name == "all" || test_name == "gapstart") test_gap_start();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
