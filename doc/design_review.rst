@@ -1271,20 +1271,31 @@ run record *Testbench of release 1.3.1*.
        (each closed period taken exactly once, at most three pending)
        assumes that no frame is lost.
      - medium
-     - None in this release, whose RTL and layout are frozen. The proposed
-       fix: a bank that sees no dispatch for six cycles (frames come three
-       to five cycles apart) disarms every link's balance and keeps its
-       value, and the next agreed idle frame arms it again, as after a new
-       round trip. It changes the specification's Dispatch rule and the
-       receive reset's row, the bank, its unit testbench and the reference
-       model, and a scratch copy with it passed the frames and resets runs
-       at seeds 1 to 9 at both levels. A covering case reads every link's
-       balance in traffic after a gap of 30 frames and of two damaged
-       frames, and requires -1 to +1.
-     - Not covered by a sign-off run, since the sign-off's seed gives a
-       phase at which no done splits from its drain (the offset is there).
-       ``frames`` and ``resets`` with ``+seed=2`` fail. Listed as open in
-       the README.
+     - Fixed in release 1.4. Each bank counts the cycles since its last
+       dispatch pulse, up to six (``quiet_cycles``). Frames reach a bank
+       three to five cycles apart, so the sixth quiet cycle in a row means a
+       lost frame, and at its edge every link disarms its balance and keeps
+       the value. Pending periods are still taken and change nothing, the
+       busy check runs on, the full flag counts the kept value, and no done
+       kill or fall is counted. The next agreed idle frame clears the
+       balance and arms it, as after a new round trip, and a link start arms
+       it. The specification gives the rule under Frame gaps, qualifies the
+       Dispatch rule and describes a receive reset in traffic with it. A
+       frame cut short by a marker one to three ``rx_fclk`` cycles early can
+       still go unseen (specification, Frame gaps).
+     - Bank unit testbench, with its model following the rule and comparing
+       the armed bit every cycle: dispatches three, four and five cycles
+       apart and four with one cycle of jitter never disarm
+       (``gapspacing``), a gap disarms at the sixth quiet cycle and not at
+       the fifth (``gapedge``), the kept value holds accepts through a gap
+       and the next agreed idle frame arms it (``gapkeep``), 30, two and one
+       frames lost in traffic at four phases keep every balance within -1
+       to +1 with no mismatch (``gaptraffic``), and a link start after a gap
+       arms (``gapstart``). On the bank of release 1.3.1 every one but
+       ``gapspacing`` fails its own checks. A gap after four quiet cycles
+       fails ``gapspacing`` and ``gapedge``, one after five ``gapedge``.
+
+       COVER-PENDING
    * - L2
      - A history read that meets its entry's write, answered from the macro
        instead of the bypass (``collision`` held low), returns the entry's
