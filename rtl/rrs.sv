@@ -200,6 +200,7 @@ module rrs #(
 
   // RECONCILIATION
   logic [BANKS-1:0] dispatch_valid;
+  logic [BANKS-1:0] dispatch_lost;
   logic [LINKS-1:0] dispatch_busy;
   logic [LINKS-1:0] dispatch_done;
   logic [LINKS-1:0] mismatch;
@@ -215,6 +216,7 @@ module rrs #(
     .fifo_data     (frame_read_data),
     .fifo_pop      (frame_pop),
     .dispatch_valid(dispatch_valid),
+    .dispatch_lost (dispatch_lost),
     .dispatch_busy (dispatch_busy),
     .dispatch_done (dispatch_done),
     .mismatch      (mismatch),
@@ -245,6 +247,7 @@ module rrs #(
       .rtt        (rtt),
       .persist    (persist),
       .frame_valid(dispatch_valid[bank]),
+      .frame_lost (dispatch_lost[bank]),
       .frame_busy (dispatch_busy[bank*8 +: 8]),
       .frame_done (dispatch_done[bank*8 +: 8]),
       .flag       (bank_flag[bank]),

@@ -11,6 +11,7 @@ module rrs_bank #(
   input  logic [3:0]  rtt,
   input  logic [3:0]  persist,
   input  logic        frame_valid,
+  input  logic        frame_lost,
   input  logic [7:0]  frame_busy,
   input  logic [7:0]  frame_done,
   output logic        flag,
@@ -528,13 +529,13 @@ module rrs_bank #(
 
   // Frame gap
   // Frames reach a bank three to five cycles apart, so six cycles without a dispatch mean
-  // that at least one frame was lost. The dones of a lost frame never arrive while its
-  // drained periods still become pending, so every link stops its done balance at the gap
-  // and keeps the value, and the next agreed idle frame arms it again.
+  // that at least one frame was lost, and so does a word without a frame. The dones of a lost
+  // frame never arrive while its drained periods still become pending, so every link stops its
+  // done balance at the gap and keeps the value, and the next agreed idle frame arms it again.
   logic [2:0] quiet_cycles;   // cycles since the last dispatch, up to six
   logic       frame_gap;
 
-  assign frame_gap = quiet_cycles == 3'd5 && !frame_valid;
+  assign frame_gap = (quiet_cycles == 3'd5 && !frame_valid) || frame_lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -982,7 +983,7 @@ module rrs_bank #(
         settle[l]        <= 1'b1;
       end else if (served[l] && enabled[l]) begin
         balance[l]       <= lane_balance[l%4];
-        armed[l]         <= lane_armed[l%4];
+        armed[l]         <= lane_armed[l%4] && !frame_gap;
         persist_count[l] <= lane_persist[l%4];
         blank[l]         <= lane_blank[l%4];
         settle[l]        <= lane_settle[l%4];

@@ -14,6 +14,7 @@ module rrs_reconcile #(
 
   // BANK DISPATCH
   output logic [BANKS-1:0] dispatch_valid,
+  output logic [BANKS-1:0] dispatch_lost,    // a word without a frame: frames were lost
   output logic [LINKS-1:0] dispatch_busy,
   output logic [LINKS-1:0] dispatch_done,
   input  logic [LINKS-1:0] mismatch,         // registered pulses from the banks
@@ -66,6 +67,21 @@ module rrs_reconcile #(
     end
   end
 
+  // FRAME LOSS
+  // The receiver writes a word without a frame after every counted error, every refused word
+  // and every receive reset, so such a word means that frames were lost since the last one.
+  // A frame cut short by an early marker can leave the frames on both sides of it as close as
+  // three cycles apart, where the banks' own count of quiet cycles sees no gap.
+  logic capture_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_lost <= 1'b0;
+    end else begin
+      capture_lost <= fifo_valid && !fifo_data[112];
+    end
+  end
+
   // DISPATCH
   // Each bank gets its own valid flop, so each dispatch wire starts at a register near its bank.
   logic dispatch_clk;
@@ -73,8 +89,10 @@ module rrs_reconcile #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dispatch_valid <= '0;
+      dispatch_lost  <= '0;
     end else begin
       dispatch_valid <= {BANKS{capture_valid}};
+      dispatch_lost  <= {BANKS{capture_lost}};
     end
   end
 
