@@ -151,10 +151,10 @@ class Bank:
             base = tail
         return (base + self.readout(local)) & TIME_MASK
 
-    def edge(self, push_mask, frame):
+    def edge(self, push_mask, frame, lost=False):
         """One core_clk edge. push_mask: links of the push applied at this edge
         (None when none), frame: (busy, done) of a dispatch pulse in the cycle
-        before this edge, or None."""
+        before this edge, or None. lost: a frame-loss pulse in that cycle."""
         threshold = self.threshold()
         flag_next = self.full()
         self.drains = []
@@ -166,8 +166,9 @@ class Bank:
         period_end = (self.now & (FRAME_CYCLES - 1)) == FRAME_CYCLES - 1
         pushes_since = int(self.period_push) + sum(self.push_history[:rtt + 1])
         serve_low = self.low_waiting and not self.serve_high
-        # six cycles without a dispatch pulse mean that a frame was lost
-        frame_gap = self.quiet_cycles == GAP_CYCLES - 1 and frame is None
+        # six cycles without a dispatch pulse mean that a frame was lost, and so does a
+        # word without a frame
+        frame_gap = (self.quiet_cycles == GAP_CYCLES - 1 and frame is None) or lost
 
         for local, link in enumerate(self.links):
             if not self.enabled(local):
@@ -260,7 +261,7 @@ class Bank:
                     link.balance = 0
                 elif link.armed:
                     link.balance = balance_new - 1 if done_kill else balance_new
-                link.armed = link.armed or idle_agree
+                link.armed = (link.armed or idle_agree) and not frame_gap
             elif frame_gap:
                 link.armed = False
 
@@ -374,10 +375,12 @@ class Core:
         return any(bank.flag for bank in self.banks)
 
     # EDGE
-    def edge(self, acc_valid, acc_data=0, frame=None):
+    def edge(self, acc_valid, acc_data=0, frame=None, lost=False):
         """Advance one core_clk edge with the inputs held in the cycle before it.
         frame: (busy48, done48) of a dispatch pulse in this cycle, or None. Links 0
-        to 3 of each bank take it at the next edge, links 4 to 7 one edge later."""
+        to 3 of each bank take it at the next edge, links 4 to 7 one edge later.
+        lost: a frame-loss pulse in this cycle (a FIFO word without a frame popped
+        two cycles earlier), which every bank takes at this edge."""
         taken = bool(acc_valid) and self.ready()
         head = self.queue[0] if self.queue else None
         any_flag = self.any_flag()
@@ -402,7 +405,7 @@ class Core:
             if frame is not None:
                 shift = bank.index * LINKS_PER_BANK
                 bank_frame = (frame[0] >> shift & 0xFF, frame[1] >> shift & 0xFF)
-            bank.edge(bank_mask, bank_frame)
+            bank.edge(bank_mask, bank_frame, lost)
             for local in range(LINKS_PER_BANK):
                 if bank.mismatch[local]:
                     link = bank.link_number(local)

@@ -205,6 +205,8 @@ class FrontEnd:
         self.last_frame = self.cycle
         self.running = True
         self.lost = 0
+        self.loss = False
+        self.extra = False
 
     def stray(self, link, length):
         self.queues[link].append(self.cycle + length)
@@ -216,6 +218,8 @@ class FrontEnd:
             due = (cycle - self.phase) % 8 < 2
         else:
             due = (cycle - self.phase) % self.interval == 0
+        due = due or self.extra
+        self.extra = False
         if not self.running or not due:
             return None
         # a lost frame takes its dones with it
@@ -235,7 +239,9 @@ class FrontEnd:
     def step(self, acc_valid=False, acc_data=0):
         core = self.core
         applied = core.push[2] if core.push is not None else 0
-        taken = core.edge(acc_valid, acc_data, frame=self.frame())
+        lost = self.loss
+        self.loss = False
+        taken = core.edge(acc_valid, acc_data, frame=self.frame(), lost=lost)
         busy = 0
         drained = 0
         for link in range(model.LINKS):
@@ -601,6 +607,118 @@ def test_lost_frames_in_traffic_leave_the_balance_within_one():
             front.run(400)
             assert sum(core.mismatch_counts) == 0, (lost, phase, core.mismatch_counts[:8])
             assert all(link.armed for link in links) and balances(core) == [0] * 8
+
+
+def test_frame_loss_disarms_at_its_edge_and_keeps_the_balance():
+    # a loss pulse away from any dispatch disarms every link at its own edge, the kept
+    # value holds through busy frames and counts in the flag, and the next agreed idle
+    # frame arms again
+    core = link_core(mask=0x01, readout=8, rtt=1, margin=60)
+    front = FrontEnd(core, mode="script")
+    front.script = (1, 0)
+    front.run(8)
+    link = core.banks[0].links[0]
+    while link.balance > -2:
+        front.accepts(1, 9)
+    while front.cycle % 4 != 3:
+        front.run(1)
+    kept = link.balance
+    front.loss = True
+    front.run(1)
+    assert not link.armed and link.balance == kept
+    front.accepts(2, 9)
+    front.run(20)
+    assert not link.armed and link.balance == kept
+    assert link.flag_term == link.occupancy - kept
+    front.script = (0, 0)
+    front.run(40)
+    assert link.armed and link.balance == 0
+
+
+def test_frame_loss_at_a_serving_edge():
+    # a quiet gap disarms every link, then an agreed idle frame comes with a loss pulse
+    # at the edge where one half of the bank is served: that half stays disarmed. A pulse
+    # one cycle after the frame's pulse meets links 0 to 3, and links 4 to 7 take the idle
+    # frame one edge later; a pulse two cycles after it meets links 4 to 7 and disarms
+    # links 0 to 3 again.
+    for half in (0, 1):
+        core = link_core(mask=0xFF, readout=40)
+        links = core.banks[0].links
+        for _ in range(8):
+            core.edge(False)
+        assert not any(link.armed for link in links)
+        core.edge(False, frame=(0, 0))
+        core.edge(False, lost=half == 0)
+        core.edge(False, lost=half == 1)
+        armed = [link.armed for link in links]
+        assert armed == [False] * 4 + [half == 0] * 4, (half, armed)
+        assert balances(core) == [0] * 8
+        core.edge(False, frame=(0, 0))
+        for _ in range(3):
+            core.edge(False)
+        assert all(link.armed for link in links), half
+
+
+def test_frame_loss_before_the_high_half_is_served():
+    # the RTL serves links 4 to 7 one edge after links 0 to 3, so a loss pulse in the cycle
+    # right after a frame's pulse reaches them before their half of that frame, whose
+    # agreed idle arms them again
+    core = link_core(mask=0xFF, readout=40)
+    links = core.banks[0].links
+    core.edge(False, frame=(0, 0))
+    for _ in range(3):
+        core.edge(False)
+    assert all(link.armed for link in links)
+    core.edge(False, frame=(0, 0))
+    core.edge(False, lost=True)
+    assert [link.armed for link in links] == [False] * 8
+    core.edge(False)
+    assert [link.armed for link in links] == [False] * 4 + [True] * 4
+
+
+def test_enable_write_at_a_frame_loss_arms():
+    core = link_core(mask=0x0F, readout=40)
+    bank = core.banks[0]
+    core.edge(False, frame=(0, 0))
+    for _ in range(3):
+        core.edge(False)
+    assert [link.armed for link in bank.links] == [True] * 4 + [False] * 4
+    core.edge(False, lost=True)
+    core.configure(model.ADDRESS_BANK_BASE, 0xFF)
+    assert [link.armed for link in bank.links] == [False] * 4 + [True] * 4
+
+
+def test_cut_frame_with_a_loss_word_leaves_the_balance_within_one():
+    # a frame cut short by an early marker: its dones are lost and the next frame comes
+    # one cycle after its slot, five cycles after the last one, so no quiet gap fires.
+    # The loss word between them disarms the links. Without it a balance falls to -2 at
+    # some rx phase and mismatches are counted.
+    unseen = 0
+    for phase in range(4):
+        for with_loss in (True, False):
+            core = link_core(mask=0xFF, readout=9)
+            front = FrontEnd(core, mode="echo", delay=18, phase=phase)
+            front.run(80)
+            front.accepts(20, 6)
+            links = core.banks[0].links
+            low = 0
+            cut = False
+            for cycle in range(400):
+                if cycle >= 100 and not cut and (front.cycle - phase) % 4 == 0:
+                    cut = True
+                    front.lost = 1
+                    front.loss = with_loss
+                    front.step(False)
+                    front.extra = True
+                front.step(cycle % 6 == 0, 0x500)
+                low = min(low, min(link.balance for link in links))
+            front.run(400)
+            if with_loss:
+                assert low >= -1, (phase, balances(core))
+                assert sum(core.mismatch_counts) == 0, (phase, core.mismatch_counts[:8])
+            else:
+                unseen += sum(core.mismatch_counts)
+    assert unseen > 0
 
 
 # RUNNER
