@@ -21,6 +21,7 @@ module bank_tb;
   logic [3:0]  rtt;
   logic [3:0]  persist;
   logic        frame_valid;
+  logic        frame_lost;
   logic [7:0]  frame_busy;
   logic [7:0]  frame_done;
   logic        flag;
@@ -41,6 +42,7 @@ module bank_tb;
     .rtt        (rtt),
     .persist    (persist),
     .frame_valid(frame_valid),
+    .frame_lost (frame_lost),
     .frame_busy (frame_busy),
     .frame_done (frame_done),
     .flag       (flag),
@@ -392,8 +394,9 @@ module bank_tb;
     slot_count_next = m_push_active ? m_push_slot + 6'd1 : m_slot_count;
     period_end = m_now[1:0] == 2'd3;
     serve_low = m_low_waiting && !m_serve_high;
-    // The sixth cycle in a row without a dispatch pulse stops every link's done balance
-    frame_gap = m_quiet == 5 && !frame_valid;
+    // The sixth cycle in a row without a dispatch pulse stops every link's done balance,
+    // and so does a frame-loss pulse, also at an edge where the link is served
+    frame_gap = (m_quiet == 5 && !frame_valid) || frame_lost;
     full_any = 1'b0;
     hold_any = 1'b0;
     mismatch_next = '0;
@@ -566,6 +569,7 @@ module bank_tb;
       end else if (served && m_enabled[l] && m_settle[l]) begin
         m_blank[l]--;
         m_settle[l] = m_blank[l] != 0;
+        if (frame_gap) m_armed[l] = 1'b0;
       end else if (frame_link) begin
         if (m_blank[l] != 0) begin
           m_blank[l]--;
@@ -581,6 +585,7 @@ module bank_tb;
           m_balance[l] = balance_high ? sum - 1 : sum;
         end
         if (idle_agree) m_armed[l] = 1'b1;
+        if (frame_gap) m_armed[l] = 1'b0;
       end else if (frame_gap) begin
         m_armed[l] = 1'b0;
       end
@@ -682,6 +687,9 @@ module bank_tb;
   bit          frame_jitter = 1'b0;    // a frame may reach the bank one cycle late
   bit          frame_deferred = 1'b0;
   int          frames_lost = 0;        // the next frames are sent and lost
+  bit          cut_frame = 1'b0;       // a lost frame is followed by the next one a cycle later
+  bit          loss_word = 1'b0;       // a lost frame sends a frame-loss pulse
+  bit          loss_request = 1'b0;    // a frame-loss pulse in the next cycle, set between edges
 
   // A stray event in the front end, which the model never had
   task automatic front_end_stray(input int link, input int length);
@@ -696,6 +704,7 @@ module bank_tb;
     frame_due = frame_pairs ? (cycle - frame_phase) % 8 < 2 : (cycle - frame_phase) % frame_interval == 0;
     if (!rst_n) begin
       frame_valid <= #1 1'b0;
+      frame_lost  <= #1 1'b0;
       frame_busy  <= #1 '0;
       frame_done  <= #1 '0;
       cycle       <= 1024;
@@ -728,6 +737,8 @@ module bank_tb;
       fe_drain[cycle % 1024]   <= fe_drain_now;
       cycle <= cycle + 1;
       frame_valid <= #1 1'b0;
+      frame_lost  <= #1 loss_request;
+      loss_request = 1'b0;
       if (idle_frame) begin
         idle_frame  = 1'b0;
         frame_valid <= #1 1'b1;
@@ -744,8 +755,9 @@ module bank_tb;
           frame_deferred = 1'b1;
         end else if (frames_lost > 0) begin
           frames_lost--;
-          frame_deferred = 1'b0;
+          frame_deferred = cut_frame;
           last_frame = cycle;
+          if (loss_word) frame_lost <= #1 1'b1;
         end else begin
           frame_deferred = 1'b0;
           last_frame = cycle;
@@ -802,6 +814,8 @@ module bank_tb;
     frame_jitter <= #1 1'b0;
     frame_deferred = 1'b0;
     frames_lost = 0;
+    cut_frame = 1'b0;
+    loss_word = 1'b0;
     for (int l = 0; l < LINKS; l++) begin
       fe_readout[l] = readout_time + l * readout_step;
     end
@@ -1491,6 +1505,123 @@ module bank_tb;
     summary();
   endtask
 
+  // FRAME LOSS
+  // A frame-loss pulse disarms every link at its own edge and keeps the balance, frames with
+  // dones change nothing while disarmed, and the next agreed idle frame clears and arms it
+  task automatic test_loss_keep();
+    int kept;
+    start("frame-loss pulse away from a dispatch", 8'hff, 40, 4);
+    script_busy <= #1 '0;
+    script_done <= #1 '0;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    repeat (20) @(posedge clk);
+    expect_equal("links armed by the idle frames", dut.armed, 8'hff);
+    script_done <= #1 8'hff;
+    repeat (8) @(posedge clk);
+    // the pulse acts two edges after the low half's edge, away from both halves
+    @(negedge clk);
+    while (!frame_valid) @(negedge clk);
+    repeat (2) @(negedge clk);
+    kept = $signed(dut.balance[0]);
+    if (kept < 1) fail($sformatf("balance %0d after frames with dones", kept));
+    loss_request = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    #2;
+    expect_equal("links after the frame-loss pulse", dut.armed, 8'h00);
+    repeat (20) @(posedge clk);
+    for (int l = 0; l < LINKS; l++) begin
+      expect_equal($sformatf("link %0d balance kept", l), $signed(dut.balance[l]), kept);
+    end
+    expect_equal("links with dones after the pulse", dut.armed, 8'h00);
+    script_done <= #1 8'h00;
+    repeat (12) @(posedge clk);
+    expect_equal("links armed by the next idle frame", dut.armed, 8'hff);
+    for (int l = 0; l < LINKS; l++) begin
+      expect_equal($sformatf("link %0d balance once armed", l), $signed(dut.balance[l]), 0);
+    end
+    summary();
+  endtask
+
+  // A quiet gap disarms every link, and an agreed idle frame then comes with a frame-loss
+  // pulse at the edge where one half of the bank takes it. That half stays disarmed; links
+  // 4 to 7 take the frame one edge after links 0 to 3, so a pulse at the low half's edge
+  // leaves them to be armed by it.
+  task automatic test_loss_serving(input int half);
+    start($sformatf("frame-loss pulse at the edge where links %0d to %0d are served", 4 * half, 4 * half + 3),
+          8'hff, 40, 4);
+    repeat (20) @(posedge clk);
+    expect_equal("links after the gap", dut.armed, 8'h00);
+    @(negedge clk);
+    idle_frame = 1'b1;
+    @(negedge clk);
+    if (half == 0) loss_request = 1'b1;
+    @(negedge clk);
+    if (half == 1) loss_request = 1'b1;
+    repeat (4) @(posedge clk);
+    expect_equal("links armed after the idle frame and the pulse", dut.armed, (half == 0) ? 8'hf0 : 8'h00);
+    idle_frame = 1'b1;
+    repeat (6) @(posedge clk);
+    expect_equal("links armed by the next idle frame", dut.armed, 8'hff);
+    summary();
+  endtask
+
+  // An enable write at the edge of a frame-loss pulse arms the links that it starts and
+  // the pulse disarms the others, with idle frames running
+  task automatic test_loss_enable();
+    start("enable write at a frame-loss pulse", 8'h0f, 40, 4);
+    script_busy <= #1 '0;
+    script_done <= #1 '0;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    repeat (20) @(posedge clk);
+    expect_equal("links armed by the idle frames", dut.armed, 8'h0f);
+    @(negedge clk);
+    loss_request = 1'b1;
+    ring_write(BASE, 32'h0000_00ff);
+    #2;
+    expect_equal("links after the write and the pulse", dut.armed, 8'hf0);
+    summary();
+  endtask
+
+  // A frame cut short in traffic: it is lost and the next one comes a cycle after its slot,
+  // so no quiet gap fires. With the frame-loss pulse of its word every balance stays within
+  // -1 to +1 and no mismatch is counted.
+  task automatic test_loss_cut(input int phase);
+    int outside;
+    start($sformatf("cut frame with a frame-loss pulse, phase %0d", phase), 8'hff, 9, 4, 4, 1);
+    echo_delay <= #1 18;
+    frame_phase <= #1 phase;
+    frame_mode <= #1 FRAMES_FRONT;
+    cut_frame = 1'b1;
+    loss_word = 1'b1;
+    repeat (40) @(posedge clk);
+    disarm_edges = 0;
+    outside = 0;
+    fork
+      accepts(100, 6);
+      begin
+        repeat (200) @(posedge clk);
+        frames_lost = 1;
+        repeat (150) @(posedge clk);
+        frames_lost = 1;
+      end
+      repeat (1000) begin
+        @(posedge clk);
+        for (int l = 0; l < LINKS; l++) begin
+          if ($signed(dut.balance[l]) < -1 || $signed(dut.balance[l]) > 1) outside++;
+        end
+      end
+    join
+    wait_issued();
+    wait_empty(2000);
+    repeat (200) @(posedge clk);
+    if (disarm_edges == 0) fail("no link was disarmed by the cut frames");
+    expect_equal("link-cycles with a balance outside -1 to +1", outside, 0);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    expect_equal("links armed once idle", dut.armed, 8'hff);
+    summary();
+  endtask
+
   // Read-back over the ring
   task automatic test_ring();
     logic [31:0] value;
@@ -1580,6 +1711,17 @@ module bank_tb;
       end
     end
     if (test_name == "all" || test_name == "gapstart") test_gap_start();
+    if (test_name == "all" || test_name == "losskeep") test_loss_keep();
+    if (test_name == "all" || test_name == "lossserve") begin
+      test_loss_serving(0);
+      test_loss_serving(1);
+    end
+    if (test_name == "all" || test_name == "lossenable") test_loss_enable();
+    if (test_name == "all" || test_name == "losscut") begin
+      for (int phase = 0; phase < 4; phase++) begin
+        test_loss_cut(phase);
+      end
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
