@@ -60,6 +60,7 @@ module rx_tb;
   logic [112:0]     read_data;
   logic             read_pop;
   logic [BANKS-1:0] dispatch_valid;
+  logic [BANKS-1:0] dispatch_lost;
   logic [LINKS-1:0] dispatch_busy;
   logic [LINKS-1:0] dispatch_done;
   logic [LINKS-1:0] mismatch = '0;
@@ -100,6 +101,7 @@ module rx_tb;
     .fifo_data     (read_data),
     .fifo_pop      (read_pop),
     .dispatch_valid(dispatch_valid),
+    .dispatch_lost (dispatch_lost),
     .dispatch_busy (dispatch_busy),
     .dispatch_done (dispatch_done),
     .mismatch      (mismatch),
@@ -350,6 +352,57 @@ module rx_tb;
     end
   end
 
+  // FRAME LOSS MONITOR
+  // A word without a frame, popped in the cycle before edge k, gives one pulse to every bank
+  // in the cycle before edge k + 2. Frame words give none.
+  logic [1:0] lost_pops = '0;
+  int         loss_pulses = 0;
+  int         cycles_since_dispatch = 1000;
+  int         dispatch_to_loss_min = 1000;
+
+  always @(posedge core_clk) begin
+    logic expected;
+    expected = lost_pops[1];
+    if (!core_rst_n) begin
+      lost_pops = '0;
+      expected  = 1'b0;
+    end else begin
+      lost_pops = {lost_pops[0], read_valid && read_pop && !read_data[112]};
+    end
+    if (monitor_on && dispatch_lost !== {BANKS{expected}}) begin
+      fail($sformatf("dispatch lost %b, expected %b", dispatch_lost, {BANKS{expected}}));
+    end
+    if (monitor_on && dispatch_lost[0] === 1'b1) begin
+      loss_pulses++;
+      if (cycles_since_dispatch + 1 < dispatch_to_loss_min) dispatch_to_loss_min = cycles_since_dispatch + 1;
+    end
+    cycles_since_dispatch = (monitor_on && dispatch_valid[0] === 1'b1) ? 0 : cycles_since_dispatch + 1;
+  end
+
+  // Every word that the FIFO refuses away from a core reset is followed by a word without a
+  // frame, which must not merge into a frame word.
+  logic loss_owed = 1'b0;
+  int   refusals  = 0;
+  real  core_release_seen = -1.0e9;
+
+  always @(posedge rx_fclk) begin
+    if (!core_rst_n_pin) begin
+      core_release_seen = $realtime;
+    end
+    if (!rx_rst_n) begin
+      loss_owed = 1'b0;
+    end else if (rx_monitor_on && write_valid && write_ready) begin
+      if (loss_owed && write_data[112]) begin
+        fail("a refused word was followed by a frame word with no word without a frame before it");
+      end
+      loss_owed = 1'b0;
+    end else if (rx_monitor_on && write_valid && !write_ready
+                 && $realtime > core_release_seen + 8.0 * CORE_PERIOD) begin
+      loss_owed = 1'b1;
+      refusals++;
+    end
+  end
+
   task automatic match_frame(input logic [47:0] busy, input logic [47:0] done);
     int id;
     forever begin
@@ -524,6 +577,18 @@ module rx_tb;
     #(rx_period * real'(quarters) / 4.0);
   endtask
 
+  // Each kind of fault, from clean traffic: the number of frame-loss pulses it gives
+  task automatic loss_case(input string name, input fault_t fault, input int expected);
+    int pulses_before;
+    repeat (40) @(posedge core_clk);
+    pulses_before = loss_pulses;
+    inject = fault;
+    repeat (60) @(posedge core_clk);
+    if (loss_pulses - pulses_before != expected) begin
+      fail($sformatf("%s gave %0d frame-loss pulses, expected %0d", name, loss_pulses - pulses_before, expected));
+    end
+  endtask
+
   // TEST SEQUENCE
   logic        done;
   logic [31:0] result;
@@ -550,6 +615,37 @@ module rx_tb;
       fail($sformatf("only %0d frames dispatched", frames_matched));
     end
     $display("clean traffic: %0d frames", frames_matched);
+
+    // Frame-loss pulses of each error, a refused word and an rx reset.
+    if (loss_pulses != 1) begin
+      fail($sformatf("%0d frame-loss pulses after power-up, expected 1", loss_pulses));
+    end
+    loss_case("an alignment error (early marker)", SHORT_FRAME, 1);
+    loss_case("an alignment error (missing marker)", MISSING_MARKER, 1);
+    loss_case("a frame error", SPLIT, 1);
+    begin
+      int before_pulses;
+      int before_refusals;
+      before_pulses   = loss_pulses;
+      before_refusals = refusals;
+      split_run_length = 24;
+      inject = SPLIT_RUN;
+      repeat (80) @(posedge core_clk);
+      if (refusals == before_refusals) fail("a run of frame errors made the FIFO refuse no word");
+      if (loss_pulses - before_pulses < 2) fail("a run of frame errors with refused words gave too few frame-loss pulses");
+      $display("refused words: %0d, frame-loss pulses %0d", refusals - before_refusals, loss_pulses - before_pulses);
+    end
+    begin
+      int before_pulses;
+      repeat (40) @(posedge core_clk);
+      before_pulses = loss_pulses;
+      rx_reset(200.0);
+      repeat (40) @(posedge core_clk);
+      if (loss_pulses - before_pulses != 1) begin
+        fail($sformatf("an rx reset gave %0d frame-loss pulses, expected 1", loss_pulses - before_pulses));
+      end
+    end
+    settle_and_check();
 
     // Each kind of frame fault, several times.
     for (int round = 0; round < 40; round++) begin
@@ -661,6 +757,8 @@ module rx_tb;
     end
 
     $display("frames dispatched and matched: %0d", frames_matched);
+    $display("frame-loss pulses: %0d, refused words: %0d, fewest cycles from a dispatch pulse to a frame-loss pulse: %0d",
+             loss_pulses, refusals, dispatch_to_loss_min);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
