@@ -353,10 +353,14 @@ Lost busy-return frames
 
 Busy-return frames can be lost in traffic, through a link error that the
 receiver counts as a frame or alignment error, a pause of the transceiver or
-a receive reset. Each bank takes six core cycles without a dispatch as a
-frame gap. It then stops the done balance of every link at its value until
-that link's next agreed idle frame (*Florissant-RRS specification*, Frame
-gaps, and design review, L1). After a gap the chip sees the following:
+a receive reset. The receiver follows each of these with a FIFO word without
+a frame, and each bank takes that word, or six core cycles without a
+dispatch, as a frame gap. It then stops the done balance of every link at
+its value until that link's next agreed idle frame (*Florissant-RRS
+specification*, Frame gaps, and design review, L1). A frame cut short by an
+early frame marker is covered by the word, since it leaves no pause. A frame
+marker one cycle late also counts an alignment error and stops the balances,
+though no frame is lost. After a gap the chip sees the following:
 
 - Each ``balance`` register keeps the value that it had when the frames
   stopped, which is -1 to +1 for a front end that agrees with the model. It
@@ -1098,9 +1102,10 @@ Open items
   metastability.
 - The SRAM views are typical only. Every timing figure that includes an SRAM
   path rests on them with a 10 % derate and is an estimate.
-- A busy-return frame cut short by a frame marker one to three ``rx_fclk``
-  cycles early can be lost without a frame gap (`Lost busy-return frames`_).
-  Each such frame can leave the balance of a busy link one below the truth
-  until the link idles, so that its full flag counts one event more and its
-  mismatch counter can count falls of the balance. The alignment error count
-  shows that it happened.
+- A frame can still be lost without a frame gap for links 4 to 7 of a bank
+  in one case (*Florissant-RRS specification*, Frame gaps): two lane faults
+  within one frame (a missing or split marker right after a frame and an
+  early marker while the deframer is unlocked) together with a synchronizer
+  that delays the frame's pointer by one cycle. A link that was idle at the
+  frame before can then be left with its balance one below the truth until
+  it idles. Both alignment and frame error counts show the faults.

@@ -326,11 +326,14 @@ first cycle with ``rx_frame`` high at both edges, which is cycle 0 of a frame.
   models (specification, Reconciliation). Frames are dropped while the
   receiver or the core is in reset, as given under `Resets at the ports`_.
 
-A frame that is missed, discarded or dropped in traffic leaves the banks
-without a dispatch for at least six core cycles, which each bank takes as a
-frame gap (specification, Frame gaps). A frame cut short by a frame marker
-one to three ``rx_fclk`` cycles early need not leave so long a pause and can
-go unseen. After a gap every link's ``balance`` keeps its value and stops
+A frame that is missed, discarded or dropped in traffic is followed by a
+FIFO word without a frame, which the receiver writes after every counted
+frame or alignment error, every refused word and every receive reset. Each
+bank takes that word, and also six core cycles without a dispatch, as a
+frame gap (specification, Frame gaps). This covers a frame cut short by a
+frame marker one to three ``rx_fclk`` cycles early, which leaves no such
+pause. A marker one cycle late also counts an alignment error and is taken
+as a gap, though no frame is lost. After a gap every link's ``balance`` keeps its value and stops
 until the link's next agreed idle frame, so the ``mismatch`` counters count
 no done kill and no fall of the balance in the meantime. Busy-check
 corrections are counted as before, and the full flags keep counting the kept
@@ -614,8 +617,9 @@ simulation of the routed netlist).
        frames still in the FIFO are dropped from two or three ``core_clk``
        edges after it. Dispatching resumes with the first complete frame
        after the release. In traffic the reset is a frame gap (`Busy-return
-       frames`_), so each link's ``balance`` keeps its value until its next
-       agreed idle frame. The error counts return to 0 and their registers
+       frames`_), both by the pause and by the word without a frame that the
+       receiver writes after the release, so each link's ``balance`` keeps
+       its value until its next agreed idle frame. The error counts return to 0 and their registers
        read 0 a few cycles after the release. ``frames`` keeps its value.
        Accepts, requests and the ring are not affected.
    * - ``ring_rst_n``
@@ -705,6 +709,10 @@ pipeline table), and a dispatch acts at the edges given in the specification
        same edge
      - the write acts as without the gap, so a link started at that edge is
        armed and a new round trip restarts every link
+   * - frame gap from a word without a frame at the edge where a link takes
+       a frame
+     - the link takes the frame's busy check and balance step and is
+       disarmed, also when the frame is an agreed idle one
    * - two links of a pair that need a refill in the same cycle
      - one read when they need the same slot, otherwise the even link first
    * - refills of several pairs in one cycle

@@ -578,11 +578,17 @@ with both counts:
 
 A word without a frame is written in the cycle after an error is counted, in
 the cycle after the FIFO refused a word, and after an rx reset, so the core
-copy of the counts catches up without waiting for a good frame. The core side
-pops a word as soon as its pointer is visible, loads its copies of the counts
-from every word and dispatches the frame bits of a word that carries a frame.
-Bits of links 40 to 47 are dropped there. A frame that meets a full FIFO is
-lost, which happens only while the read side is blocked by a reset.
+copy of the counts catches up without waiting for a good frame. Every event
+that can lose a frame is among these, so such a word also tells the banks that
+frames were lost since the last word (`Frame gaps`_). The core side pops a
+word as soon as its pointer is visible, loads its copies of the counts from
+every word and dispatches the frame bits of a word that carries a frame, or a
+frame-loss pulse for a word without one. Bits of links 40 to 47 are dropped
+there. A run of errors writes a word in every cycle and can fill the FIFO, and
+the refused words are then written again in the next cycle. A frame that
+meets a full FIFO is lost. In traffic the core side pops every word as soon
+as it is visible, so the FIFO frees an entry a few cycles after a refusal,
+and a frame meets it full only while the read side is blocked by a reset.
 
 The error counts are cleared only by ``rx_rst_n``. After a core reset alone
 the core copies read 0 until the first word after the release, which the
@@ -636,6 +642,12 @@ from frame to frame. Pulse *n* of an unbroken stream therefore comes at
 4 *n* + *c* + *j* (*n*), with a constant *c* set by the phase of ``rx_fclk``
 and *j* (*n*) either 0 or 1, so consecutive pulses are three to five core
 cycles apart.
+
+A popped word without a frame is registered the same way (``capture_lost``,
+then ``dispatch_lost`` with one flop per bank) and reaches every bank as a
+one-cycle frame-loss pulse. A word popped in the cycle before edge *A* gives
+the pulse in the cycle before edge *A* + 2, the cycle in which a frame word
+popped at the same time would give its dispatch pulse.
 
 A bank serves its eight links through four shared reconciliation lanes. For
 a pulse in the cycle before edge *E*, links 0 to 3 act at edge *E* + 1 and
@@ -725,7 +737,10 @@ next dispatch, while its dones never reach the bank. Left alone, every busy link
 leave a gap of several frames with its balance two or three below the truth
 until it next idles (design review, L1).
 
-Each bank therefore counts the core cycles since its last dispatch pulse
+Two triggers stop the balances, a pause in the dispatches and a frame-loss
+pulse. Both act the same way and are described together as the frame gap.
+
+Each bank counts the core cycles since its last dispatch pulse
 (``quiet_cycles``, three bits). The count returns to 0 in a cycle with a
 pulse, rises by one in every other cycle and stops at six. A cycle without a
 pulse in which the count is five is the sixth quiet cycle in a row. At its
@@ -763,6 +778,22 @@ five quiet cycles. The edge of the gap always comes before the links act on
 the first pulse after the lost frames, since that pulse is at least seven
 cycles after the last one.
 
+The second trigger is the frame-loss pulse of a word without a frame (see
+`Dispatch`_). The receiver writes such a word in the cycle after every
+counted frame or alignment error, after every word that the FIFO refused and
+after a receive reset, so frames can have been lost only where one follows.
+A pulse in the cycle before edge *E* disarms every link at edge *E*, also
+where a link takes a frame at *E*, and the balance then takes that frame's
+step and is disarmed. Without this, a frame that was received before the
+loss and served at the same edge could arm the balance again past the loss.
+An enable write or a new round trip at the same edge acts as without the
+pulse, and the quiet count is not changed by it. The word is popped in the
+cycle before edge *A*, ``capture_lost`` is set at *A*, ``dispatch_lost`` at
+*A* + 1, and the banks disarm at *A* + 2. A frame word popped in the cycle
+before edge *F* has its links act at *F* + 3 and *F* + 4, so a loss word
+popped two cycles after it meets links 4 to 7 at their edge and a later one
+comes after both halves.
+
 The rule keeps the balance of a link whose front end agrees with the model
 within -1 to +1 of the truth across any gap that the bank sees:
 
@@ -786,9 +817,38 @@ correct it meanwhile.
 
 A frame that a frame marker one to three ``rx_fclk`` cycles early cuts short
 is lost with the next frame only five to seven ``rx_fclk`` cycles after the
-last one, so it can leave as few as three quiet cycles and the bank need not
-see it as a gap. Each such frame can leave the balance one below the truth
-until the link idles. The deframer counts an alignment error for it.
+last one, so it can leave as few as three quiet cycles, which the quiet count
+does not see. The early marker is an alignment error, so the receiver writes
+a word without a frame in the next cycle, two cycles before the next frame
+completes, and the pulse disarms every link before that frame acts. Before
+release 1.4 such a frame left each busy link's balance one below the truth
+until it idled, and the testbench's cut-frame case counted 13 mismatches a
+link with early holds.
+
+We checked the receiver for a loss that leaves neither a pulse nor a pause:
+
+- A word without a frame cannot merge into a frame word after an error,
+  because no frame completes in the cycle after a frame or alignment error.
+  It merges only when the FIFO refuses every cycle from the loss up to the
+  next frame, at least two cycles after an early marker and four after a
+  refused frame. In traffic the FIFO frees an entry sooner, so this needs a
+  read side held by a core reset, which clears the links anyway.
+- A frame and the following word both refused are written again in each
+  later cycle until one is taken, under the same condition.
+- A marker one cycle late counts an alignment error and writes a word though
+  no frame is lost. The links are then disarmed until their next agreed idle
+  frame, which costs only the done check meanwhile.
+- A loss word can follow the last frame received before it by a single
+  cycle, when that frame's pointer is delayed by a synchronizer and the loss
+  word's is not. Its pulse then acts one edge before links 4 to 7 take that
+  frame, and an agreed idle in that frame arms them again. The error behind
+  such a word is in the first cycle after the frame (a missing or split
+  marker), so the next frame comes at least seven cycles later and the quiet
+  count disarms them again before it acts, unless a second early marker comes
+  within the same frame time while the deframer is unlocked. That takes two
+  lane faults within one frame and the synchronizer delay, and leaves the
+  balance of such a link one below the truth until it idles. The receiver's
+  unit testbench measures a spacing of two cycles or more at nine seeds.
 
 A newly enabled link
 --------------------
@@ -986,7 +1046,8 @@ A reset of one domain alone
        is flushed on both sides. No frame is dispatched until the deframer
        locks again, so a receive reset in traffic is a frame gap (see
        `Frame gaps`_). Six cycles after the last dispatch every bank disarms
-       the done balance of each link and keeps its value. The link models
+       the done balance of each link and keeps its value, and the word
+       without a frame that follows the release disarms them again. The link models
        keep running on their own times, and the rest of their
        reconciliation state stays as it is. After the release the receiver
        writes one word with the cleared counts and the deframer locks on the
@@ -1738,7 +1799,9 @@ The estimate went wrong in two places.
   not the done balance, forced drains, pending periods, blanking and
   round-trip restart that the reviews added (design review, S1, S2, S6, F1
   and F2). Release 1.4 adds the three flops of the frame gap's quiet count
-  to each bank (design review, L1), which the figures above do not include.
+  to each bank, and in the reconciliation one frame-loss flop per bank
+  (``dispatch_lost``) and ``capture_lost`` (design review, L1), which the
+  figures above do not include.
 - Repair. The placer's timing-driven repair added buffers and inverters for
   slew, load and fanout at the slow corner, 9.4 % of the cell area in its
   first pass. After placement 9,690 of them stand, and 9,217 after routing,
