@@ -1281,8 +1281,15 @@ run record *Testbench of release 1.3.1*.
        balance and arms it, as after a new round trip, and a link start arms
        it. The specification gives the rule under Frame gaps, qualifies the
        Dispatch rule and describes a receive reset in traffic with it. A
-       frame cut short by a marker one to three ``rx_fclk`` cycles early can
-       still go unseen (specification, Frame gaps).
+       frame cut short by a marker one to three ``rx_fclk`` cycles early
+       leaves no such pause (13 mismatches a link with early holds in the
+       testbench's cut-frame case), so the receiver's word without a frame,
+       written after every counted error, refused word and receive reset,
+       reaches every bank two cycles after its pop as a frame-loss pulse
+       (``dispatch_lost``) and disarms every link at once, also at an edge
+       where the link takes a frame. The specification lists what can still
+       go unseen: links 4 to 7 after two lane faults within one frame and a
+       synchronizer delay of the frame's pointer.
      - Bank unit testbench, with its model following the rule and comparing
        the armed bit every cycle: dispatches three, four and five cycles
        apart and four with one cycle of jitter never disarm
@@ -1294,6 +1301,19 @@ run record *Testbench of release 1.3.1*.
        arms (``gapstart``). On the bank of release 1.3.1 every one but
        ``gapspacing`` fails its own checks. A gap after four quiet cycles
        fails ``gapspacing`` and ``gapedge``, one after five ``gapedge``.
+       For the frame-loss pulse: a pulse keeps the balance until the next
+       agreed idle frame (``losskeep``), disarms the half of the bank that
+       takes a frame at its edge (``lossserve``), lets an enable write at
+       its edge arm (``lossenable``), and a frame cut short in traffic at
+       four phases keeps every balance within -1 to +1 with no mismatch
+       (``losscut``). All four fail on the bank of 7c4671f with the input
+       tied off. The receiver's unit testbench checks every cycle that each
+       popped word without a frame gives exactly one pulse to every bank two
+       cycles after its pop and frame words none, one pulse each for an
+       early and a missing marker, a frame error and an rx reset, and that a
+       refused word is followed by a word without a frame before the next
+       frame word. It fails with the pulses tied low (the reconciliation of
+       969b243).
 
        COVER-PENDING
    * - L2
