@@ -64,9 +64,10 @@ RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 KIT_VERILOG := $(KIT)/sky130_fd_sc_hd/verilog
 SRAM_MODELS := $(foreach m,$(SRAMS),tb/models/$(m).v)
 LYT_COPY := $(BUILD)/backend/platform/sky130hd.lyt
-FINAL_ODB := $(ROUTE_DIR)/$(TOP)_final.odb
-FINAL_DEF := $(ROUTE_DIR)/$(TOP)_final.def
-FINAL_GDS := $(ROUTE_DIR)/$(TOP)_final.gds
+ECO_DIR := $(BUILD)/eco
+FINAL_ODB := $(ECO_DIR)/$(TOP)_final.odb
+FINAL_DEF := $(ECO_DIR)/$(TOP)_final.def
+FINAL_GDS := $(ECO_DIR)/$(TOP)_final.gds
 BACKEND_SCRIPTS := $(wildcard flow/cts_*.tcl flow/route_*.tcl) flow/eco.tcl flow/fill_notch.tcl flow/views.tcl flow/backend.mk \
   tools/cts_options.tcl tools/sim.mk
 
@@ -81,7 +82,7 @@ RCX_slow := $(RCX_RULES).max.calibre
 RCX_typical := $(RCX_RULES).nom.calibre
 RCX_fast := $(RCX_RULES).min.calibre
 
-.PHONY: cts grt route eco final handoff signoff signoff-checks so-between \
+.PHONY: cts grt route eco final implement start eco-patch eco-equiv frozen-except handoff signoff signoff-checks so-between \
   check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan report-cells \
   power-table
 
@@ -130,15 +131,91 @@ $(LYT_COPY): $(PLATFORM_DIR)/sky130hd.lyt scripts/klayout_tech.py
 	$(PYTHON) scripts/klayout_tech.py $< $@
 
 # The platform's layer map has no fill layers, and its configuration sets the map file after
-# the design's, so the copy that adds them is passed on the command line.
-$(FINAL_DEF): $(ROUTE_DIR)/$(TOP)_eco.odb $(LYT_COPY)
+# the design's, so the copy that adds them is passed on the command line. This is the layout of
+# the current RTL built from synthesis on; release 1.4's database is the functional ECO below.
+$(ROUTE_DIR)/$(TOP)_final.def: $(ROUTE_DIR)/$(TOP)_eco.odb $(LYT_COPY)
 	$(ORFS) KLAYOUT_TECH_FILE=$(abspath $(LYT_COPY)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds \
 	  > $(ROUTE_DIR)/final.log 2>&1 \
 	  || { tail -30 $(ROUTE_DIR)/final.log; exit 1; }
-	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_ODB)
+	cp $(ORFS_RESULTS)/6_final.odb $(ROUTE_DIR)/$(TOP)_final.odb
 	cp $(ORFS_RESULTS)/6_final.sdc $(ROUTE_DIR)/$(TOP)_final.sdc
-	$(PYTHON_EXE) scripts/gds_pins.py $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/gds_pins.py $(ORFS_RESULTS)/6_final.gds $(ROUTE_DIR)/$(TOP)_final.gds
 	cp $(ORFS_RESULTS)/6_final.def $@
+
+implement: $(ROUTE_DIR)/$(TOP)_final.def
+
+# RELEASED START
+# Release 1.3.1's routed database, rebuilt from that release's committed sources, is where the
+# functional ECO of release 1.4 starts. Its flow rebuilt every release line for line.
+START_COMMIT := f152059
+START_DIR := $(BUILD)/start
+START_SRC := $(START_DIR)/src
+START_ROUTE := $(START_SRC)/build/$(LEVEL)/route
+START_ODB := $(START_ROUTE)/$(TOP)_final.odb
+START_DEF := $(START_ROUTE)/$(TOP)_final.def
+START_RESULTS := $(abspath $(START_SRC))/build/$(LEVEL)/orfs/results/sky130hd/$(TOP)/base
+
+$(START_DEF):
+	rm -rf $(START_DIR) && mkdir -p $(START_SRC)
+	git archive $(START_COMMIT) | tar -x -C $(START_SRC)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(START_SRC) LEVEL=$(LEVEL) final \
+	  > $(START_DIR)/build.log 2>&1 \
+	  || { tail -30 $(START_DIR)/build.log; exit 1; }
+
+start: $(START_DEF)
+
+# FUNCTIONAL ECO
+# The resynthesized netlist's changed and new registers take their cones into the released
+# database, which keeps every standing cell where it is (flow/eco_patch.py, flow/eco_function.tcl).
+ECO_ORFS_WORK := $(abspath $(ECO_DIR))/orfs
+ECO_RESULTS := $(ECO_ORFS_WORK)/results/sky130hd/$(TOP)/base
+ECO_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(ECO_ORFS_WORK) RRS_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+  RRS_FLOORPLAN=$(abspath $(START_SRC))/build/$(LEVEL)/floorplan/plan RRS_VIEWS=$(abspath $(VIEWS)) RRS_LEVEL=$(LEVEL) \
+  OPENROAD_EXE=$(OPENROAD_EXE)
+ECO_SCRIPTS := flow/eco_dump.tcl flow/eco_patch.py flow/eco_function.tcl
+ECO_THREADS ?= 8
+
+$(STAMPS)/eco.sha: $(START_DEF) $(SYNTH_NETLIST) FORCE
+	@$(PYTHON) flow/stamp.py $@ $(START_ODB) $(SYNTH_NETLIST) $(ECO_SCRIPTS) $(SDC_FILES) $(SRAM_LIBS)
+
+$(ECO_DIR)/$(TOP)_patched.odb: $(STAMPS)/eco.sha
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	ECO_START_DB=$(START_ODB) ECO_DUMP=$(ECO_DIR)/start_netlist.txt \
+	  $(call run_layout,flow/eco_dump.tcl,$(ECO_DIR)/dump.log)
+	$(PYTHON) flow/eco_patch.py --routed $(ECO_DIR)/start_netlist.txt --netlist $(SYNTH_NETLIST) \
+	  --liberty $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--liberty $(lib)) \
+	  --tcl $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/patch.txt
+	ECO_START_DB=$(START_ODB) ECO_PATCH_TCL=$(ECO_DIR)/patch.tcl ECO_OUT_DB=$@ ECO_SDC=constraints/rrs_flow.sdc \
+	  ECO_LIBS="$(LIBS_slow)" ECO_FAST_LIBS="$(LIBS_fast)" ECO_RCX=$(RCX_typical) ECO_REPORT=$(ECO_DIR)/eco.txt \
+	  ECO_THREADS=$(ECO_THREADS) ECO_LEAF_SINKS=$(CTS_CLUSTER_SIZE) DONT_USE_CELLS="$(ECO_DONT_USE)" $(call run_layout,flow/eco_function.tcl,$(ECO_DIR)/eco.log)
+	@grep -v "^\(clock\|scan\):" $(ECO_DIR)/eco.txt
+
+eco-patch: $(ECO_DIR)/$(TOP)_patched.odb
+
+# Equivalence of the patched netlist with the RTL, which CI runs on every landing
+$(ECO_DIR)/$(TOP)_patched.v: $(ECO_DIR)/$(TOP)_patched.odb
+	STAGE_ODB=$< STAGE_NETLIST=$@ $(call run_layout,flow/write_netlist.tcl,$(ECO_DIR)/write_netlist.log)
+
+eco-equiv: $(ECO_DIR)/$(TOP)_patched.v
+	$(MAKE) --no-print-directory equiv-netlist EQUIV_NETLIST=$< EQUIV_DIR=$(realpath $(BUILD))/eco-equiv
+
+# The [frozen] except list of the sign-off configuration, from the patch report
+frozen-except: $(ECO_DIR)/$(TOP)_patched.odb
+	$(PYTHON) scripts/frozen_except.py --report $(ECO_DIR)/patch.txt --config $(SIGNOFF_CONFIG)
+
+# Filler cells, metal fill, the final database and GDS, by the flow's own steps as above.
+$(FINAL_DEF): $(ECO_DIR)/$(TOP)_patched.odb $(LYT_COPY)
+	rm -rf $(ECO_ORFS_WORK) && mkdir -p $(ECO_RESULTS)
+	cp $(START_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	cp $< $(ECO_RESULTS)/5_2_route.odb
+	$(ECO_ORFS) KLAYOUT_TECH_FILE=$(abspath $(LYT_COPY)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds \
+	  > $(ECO_DIR)/final.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/final.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.odb $(FINAL_ODB)
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_DIR)/$(TOP)_final.sdc
+	$(PYTHON_EXE) scripts/gds_pins.py $(ECO_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(ECO_RESULTS)/6_final.def $@
 
 final: $(FINAL_DEF)
 
@@ -286,7 +363,7 @@ check-utilization: $(FINAL_DEF)
 	rm -f $(REPORT_DIR)/utilization.rpt
 	RRS_STAGE=final RRS_DB=$(FINAL_ODB) RRS_REPORT=$(REPORT_DIR)/utilization.rpt \
 	  $(call run_layout,scripts/utilization.tcl,$(REPORT_DIR)/utilization_final.log)
-	RRS_STAGE=start RRS_DB=$(FLOORPLAN_DIR)/$(TOP).odb RRS_REPORT=$(REPORT_DIR)/utilization.rpt \
+	RRS_STAGE=start RRS_DB=$(START_SRC)/build/$(LEVEL)/floorplan/$(TOP).odb RRS_REPORT=$(REPORT_DIR)/utilization.rpt \
 	  $(LAYOUT_EXE) -exit scripts/utilization.tcl > $(REPORT_DIR)/utilization_start.log 2>&1; \
 	  status=$$?; cat $(REPORT_DIR)/utilization.rpt; exit $$status
 
