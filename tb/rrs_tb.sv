@@ -838,6 +838,19 @@ module rrs_tb;
       ring_in_data = 8'($urandom);
     end
 
+  // FRONT ENDS THAT WENT IDLE
+  // A balance read in traffic proves nothing for a link whose front end emptied before the
+  // read, since an agreed idle frame clears the balance. The front end takes and drains its
+  // events at falling edges, so its occupancy is sampled at the rising ones.
+  bit               idle_watch = 0;
+  logic [LINKS-1:0] went_idle = '0;
+
+  always @(posedge core_clk)
+    if (idle_watch)
+      for (int link = 0; link < LINKS; link++)
+        if (enabled[link] && front_end.occupancy(link) == 0)
+          went_idle[link] = 1'b1;
+
   // RUNS AND THEIR HELPERS
   // Methods of a class are compiled once, where plain tasks would be copied into every call.
   class runs;
@@ -1539,7 +1552,7 @@ module rrs_tb;
 
     // SUSTAINED READOUT OF SEVEN
     static task automatic test_exact7();
-      deadline_ns = 1.5e6;
+      deadline_ns = $realtime + 1.5e6;
       run_vector_case("exact7");
 
       reset_all();
@@ -1562,7 +1575,7 @@ module rrs_tb;
 
     // BURSTS
     static task automatic test_bursts();
-      deadline_ns = 1.5e6;
+      deadline_ns = $realtime + 1.5e6;
       run_vector_case("bursts");
 
       // bursts that drain to empty, readout 100 and a threshold of four
@@ -2809,6 +2822,14 @@ module rrs_tb;
       reply_bytes.delete();
     endtask
 
+    // receive reset while every link is busy
+    static task automatic test_resets_gap();
+      link_up(0);
+      gap_bring_up();
+      restart_counts();
+      gap_in_traffic(2, "receive reset in traffic");
+    endtask
+
     static task automatic scramble_inputs(bit active);
       front_end.scramble = active;
       scramble_ring = active;
@@ -3017,6 +3038,7 @@ module rrs_tb;
       wait_drained(200);
       settle_frames();
       expect_recovery("after frame loss in traffic");
+      test_frame_gaps();
 
       // the error counters saturate at 255
       front_end.transmit = 1;
@@ -3025,6 +3047,105 @@ module rrs_tb;
       front_end.frame_errors_to_send = 0;
       wait_cycles(48);
       expect_register(ADDRESS_FRAME_ERRORS, 255, "frame errors after 260 more");
+    endtask
+
+    // FRAME GAPS IN TRAFFIC
+    // Every link runs at readout 12 against a threshold of 16, so each front end stays busy and
+    // holds accepts at its threshold from before the gap until its balance has been read.
+    static task automatic gap_bring_up();
+      if (enabled != '0)
+        retire_links(enabled);
+      set_all_readouts(12);
+      set_margin(48);
+      set_enables(all_links());
+      traffic_checks(1);
+    endtask
+
+    // Frames are lost while every link is busy: 30 frames not sent (kind 0), two frames in a
+    // row damaged (kind 1), or a receive reset (kind 2). The front ends agree with the model,
+    // so every balance read while the links stay busy must be -1, 0 or +1, every decision is
+    // judged against occupancy + 1, and no mismatch may be counted.
+    static task automatic gap_in_traffic(int kind, string what);
+      int errors_before;
+      int errors_after;
+      int lowest;
+      int highest;
+      logic [31:0] data;
+      offer(1000000, 6, kind == 1 ? 0 : 2);
+      wait_cycles(600);
+      if (kind == 1)
+        read_register(ADDRESS_FRAME_ERRORS, errors_before);
+      went_idle = '0;
+      idle_watch = 1;
+
+      // the gap
+      case (kind)
+        0: begin
+          front_end.transmit = 0;
+          wait_cycles(4 * 30);
+          front_end.transmit = 1;
+        end
+        1: begin
+          // Links at readout 6 with an accept every six cycles drain in two frames out of
+          // three. The pair of damaged frames moves one frame per round, so one round loses
+          // a done in each of its frames.
+          @(posedge rx_fclk);
+          while (front_end.frame_phase != 1)
+            @(posedge rx_fclk);
+          for (int round = 0; round < 3; round++) begin
+            front_end.frame_errors_to_send = 2;
+            repeat (4 * 13) @(posedge rx_fclk);
+          end
+        end
+        default: begin
+          pulse_reset(2, reset_ns);
+        end
+      endcase
+      settle_frames();
+      if (kind == 1) begin
+        read_register(ADDRESS_FRAME_ERRORS, errors_after);
+        if (errors_after - errors_before != 6)
+          miss($sformatf("%s: frame errors advanced by %0d, expected 6", what, errors_after - errors_before));
+      end
+
+      // balances in traffic
+      lowest = 127;
+      highest = -128;
+      for (int link = 0; link < links; link++) begin
+        int balance;
+        ring_read(balance_address(link), data);
+        balance = int'(data);
+        if (balance < lowest)
+          lowest = balance;
+        if (balance > highest)
+          highest = balance;
+        if (balance < -1 || balance > 1)
+          miss($sformatf("%s: link %0d balance reads %0d in traffic, expected -1 to 1", what, link, balance));
+        if (went_idle[link])
+          miss($sformatf("%s: link %0d went idle before its balance was read", what, link));
+      end
+      idle_watch = 0;
+      note($sformatf("%s: balances %0d to %0d over %0d links in traffic, %0d held accepts", what, lowest, highest,
+                     links, held_accepts));
+      if (kind != 1 && held_accepts == 0)
+        miss($sformatf("%s: no accept held, so no link reached its threshold", what));
+
+      // mismatches once the links are idle
+      source_left = 0;
+      wait_issued(400);
+      wait_drained(600);
+      settle_frames();
+      expect_no_mismatch(what);
+    endtask
+
+    // Two damaged frames come first, on the links at readout 6 and a threshold of four.
+    static task automatic test_frame_gaps();
+      set_margin(60);
+      restart_counts();
+      gap_in_traffic(1, "two damaged frames in traffic");
+      gap_bring_up();
+      restart_counts();
+      gap_in_traffic(0, "30 frames lost in traffic");
     endtask
 
     // RING
@@ -3425,6 +3546,11 @@ module rrs_tb;
         runs::test_bursts();
         runs::test_disable_in_refill();
       end
+      "bursts_exact7": begin
+        runs::test_bursts();
+        runs::test_disable_in_refill();
+        runs::test_exact7();
+      end
       "frames": runs::test_frames();
       "reset_random": runs::test_reset_random();
       "ring": begin
@@ -3444,6 +3570,7 @@ module rrs_tb;
         runs::test_resets_alone();
         runs::test_resets_crossings();
         runs::test_resets_ring();
+        runs::test_resets_gap();
       end
       "review": begin
         deadline_ns = 3.0e6;
