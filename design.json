@@ -75,8 +75,9 @@
       "+test=reset_random",
       "+test=frames",
       "+test=ring",
-      "+test=bursts",
-      "+test=exact7"
+      "+test=bursts_exact7",
+      "+test=frames +seed=2",
+      "+test=resets +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
