@@ -3062,7 +3062,8 @@ module rrs_tb;
     endtask
 
     // Frames are lost while every link is busy: 30 frames not sent (kind 0), two frames in a
-    // row damaged (kind 1), or a receive reset (kind 2). The front ends agree with the model,
+    // row damaged (kind 1), a receive reset (kind 2), or six frames cut short by an early
+    // marker, one every 13 frames (kind 3). The front ends agree with the model,
     // so every balance read while the links stay busy must be -1, 0 or +1, every decision is
     // judged against occupancy + 1, and no mismatch may be counted.
     static task automatic gap_in_traffic(int kind, string what);
@@ -3071,10 +3072,12 @@ module rrs_tb;
       int lowest;
       int highest;
       logic [31:0] data;
-      offer(1000000, 6, kind == 1 ? 0 : 2);
+      offer(1000000, 6, (kind == 1 || kind == 3) ? 0 : 2);
       wait_cycles(600);
       if (kind == 1)
         read_register(ADDRESS_FRAME_ERRORS, errors_before);
+      if (kind == 3)
+        read_register(ADDRESS_ALIGN_ERRORS, errors_before);
       went_idle = '0;
       idle_watch = 1;
 
@@ -3097,8 +3100,19 @@ module rrs_tb;
             repeat (4 * 13) @(posedge rx_fclk);
           end
         end
-        default: begin
+        2: begin
           pulse_reset(2, reset_ns);
+        end
+        default: begin
+          // The frame after a cut one starts two rx_fclk cycles after it, so its dispatch
+          // follows the last good one by about six cycles.
+          @(posedge rx_fclk);
+          while (front_end.frame_phase != 1)
+            @(posedge rx_fclk);
+          for (int round = 0; round < 6; round++) begin
+            front_end.short_frames_to_send = 1;
+            repeat (4 * 13) @(posedge rx_fclk);
+          end
         end
       endcase
       settle_frames();
@@ -3106,6 +3120,11 @@ module rrs_tb;
         read_register(ADDRESS_FRAME_ERRORS, errors_after);
         if (errors_after - errors_before != 6)
           miss($sformatf("%s: frame errors advanced by %0d, expected 6", what, errors_after - errors_before));
+      end
+      if (kind == 3) begin
+        read_register(ADDRESS_ALIGN_ERRORS, errors_after);
+        if (errors_after - errors_before != 6)
+          miss($sformatf("%s: alignment errors advanced by %0d, expected 6", what, errors_after - errors_before));
       end
 
       // balances in traffic
@@ -3127,7 +3146,7 @@ module rrs_tb;
       idle_watch = 0;
       note($sformatf("%s: balances %0d to %0d over %0d links in traffic, %0d held accepts", what, lowest, highest,
                      links, held_accepts));
-      if (kind != 1 && held_accepts == 0)
+      if (kind != 1 && kind != 3 && held_accepts == 0)
         miss($sformatf("%s: no accept held, so no link reached its threshold", what));
 
       // mismatches once the links are idle
@@ -3146,6 +3165,16 @@ module rrs_tb;
       gap_bring_up();
       restart_counts();
       gap_in_traffic(0, "30 frames lost in traffic");
+    endtask
+
+    // frames cut short, on the links at readout 6 and a threshold of four
+    static task automatic test_cut_frames();
+      deadline_ns = $realtime + 1.0e6;
+      reset_all();
+      bring_up_all();
+      set_margin(60);
+      restart_counts();
+      gap_in_traffic(3, "frames cut short by early markers in traffic");
     endtask
 
     // RING
@@ -3552,6 +3581,7 @@ module rrs_tb;
         runs::test_exact7();
       end
       "frames": runs::test_frames();
+      "cut_frames": runs::test_cut_frames();
       "reset_random": runs::test_reset_random();
       "ring": begin
         runs::test_ring();
