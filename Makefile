@@ -190,6 +190,17 @@ unit-%:
 	  || { tail -20 $(BUILD)/unit/$*/run.log; exit 1; }
 	@echo "unit-$*: pass"
 
+# SEED SWEEP
+# Every run of the level's bench at bench seeds 1 to 20, which move the phases of rx_fclk and
+# ring_clk against core_clk. The bench is built once with the kit's cell models.
+SEEDS ?= 1-20
+SEED_JOBS ?= 8
+
+.PHONY: check-seeds
+check-seeds:
+	$(PYTHON) scripts/seed_sweep.py --design $(DESIGN_FILE) --build $(BUILD)/seeds --report $(BUILD)/reports/seed_sweep.rpt \
+	  --seeds $(SEEDS) --jobs $(SEED_JOBS) -- $(KIT_MODELS) $(foreach m,$(SRAMS),tb/models/$(m).v)
+
 model-test:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check

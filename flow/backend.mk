@@ -473,7 +473,7 @@ sim-scan: $(SIM_DIR)/scan.f
 
 # SIGN-OFF
 SIGNOFF_CHECKS := check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan sim-release \
-  check-handoff
+  check-handoff check-seeds
 
 signoff-checks:
 	@status=0; for check in $(SIGNOFF_CHECKS); do \
