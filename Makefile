@@ -62,7 +62,7 @@ ORFS := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
   WORK_HOME=$(ORFS_WORK) RRS_NETLIST=$(abspath $(SYNTH_NETLIST)) RRS_FLOORPLAN=$(abspath $(FLOORPLAN_DIR)/plan) \
   RRS_VIEWS=$(abspath $(VIEWS)) RRS_LEVEL=$(LEVEL) OPENROAD_EXE=$(OPENROAD_EXE)
 
-.PHONY: all views synth floorplan place ci-flow equiv equiv-netlist early check-floorplan picture clean FORCE \
+.PHONY: all views synth floorplan place ci-flow equiv early check-floorplan picture clean FORCE \
   ci ci-level ci-function model-test unit doc-picture doc-patch-picture
 all: place
 
@@ -131,10 +131,6 @@ check-floorplan: place
 	  --pin-order flow/pin_order.cfg --lef $(SC_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 equiv: place
-	$(run_equivalence)
-
-# Equivalence of another netlist with the RTL, such as the patched layout's (EQUIV_NETLIST, EQUIV_DIR)
-equiv-netlist:
 	$(run_equivalence)
 
 early: place

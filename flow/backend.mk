@@ -175,6 +175,9 @@ ECO_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CON
   OPENROAD_EXE=$(OPENROAD_EXE)
 ECO_SCRIPTS := flow/eco_dump.tcl flow/eco_patch.py flow/eco_function.tcl
 ECO_THREADS ?= 8
+ECO_EQUIV_JOBS ?= 4
+# A leaf 100 um further off counts as 0.02 ns more of slew.
+ECO_LEAF_SLEW_PER_UM ?= 0.0002
 
 $(STAMPS)/eco.sha: $(START_DEF) $(SYNTH_NETLIST) FORCE
 	@$(PYTHON) flow/stamp.py $@ $(START_ODB) $(SYNTH_NETLIST) $(ECO_SCRIPTS) $(SDC_FILES) $(SRAM_LIBS)
@@ -187,18 +190,18 @@ $(ECO_DIR)/$(TOP)_patched.odb: $(STAMPS)/eco.sha
 	  --liberty $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--liberty $(lib)) \
 	  --tcl $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/patch.txt
 	ECO_START_DB=$(START_ODB) ECO_PATCH_TCL=$(ECO_DIR)/patch.tcl ECO_OUT_DB=$@ ECO_SDC=constraints/rrs_flow.sdc \
-	  ECO_LIBS="$(LIBS_slow)" ECO_FAST_LIBS="$(LIBS_fast)" ECO_RCX=$(RCX_typical) ECO_REPORT=$(ECO_DIR)/eco.txt \
-	  ECO_THREADS=$(ECO_THREADS) ECO_LEAF_SINKS=$(CTS_CLUSTER_SIZE) DONT_USE_CELLS="$(ECO_DONT_USE)" $(call run_layout,flow/eco_function.tcl,$(ECO_DIR)/eco.log)
+	  ECO_LIBS="$(LIBS_slow)" ECO_FAST_LIBS="$(LIBS_fast)" ECO_RCX=$(RCX_typical) ECO_RCX_MAX=$(RCX_slow) \
+	  ECO_REPORT=$(ECO_DIR)/eco.txt ECO_THREADS=$(ECO_THREADS) ECO_LEAF_SLEW_PER_UM=$(ECO_LEAF_SLEW_PER_UM) DONT_USE_CELLS="$(ECO_DONT_USE)" $(call run_layout,flow/eco_function.tcl,$(ECO_DIR)/eco.log)
 	@grep -v "^\(clock\|scan\):" $(ECO_DIR)/eco.txt
 
 eco-patch: $(ECO_DIR)/$(TOP)_patched.odb
 
-# Equivalence of the patched netlist with the RTL, which CI runs on every landing
-$(ECO_DIR)/$(TOP)_patched.v: $(ECO_DIR)/$(TOP)_patched.odb
-	STAGE_ODB=$< STAGE_NETLIST=$@ $(call run_layout,flow/write_netlist.tcl,$(ECO_DIR)/write_netlist.log)
-
-eco-equiv: $(ECO_DIR)/$(TOP)_patched.v
-	$(MAKE) --no-print-directory equiv-netlist EQUIV_NETLIST=$< EQUIV_DIR=$(realpath $(BUILD))/eco-equiv
+# Equivalence of the patched layout's netlist with the resynthesized netlist and with the RTL,
+# by the sign-off's own checks, which CI runs on every landing. The equivalence checker of the
+# synthesis flow left the patched routed netlist undecided (tools/README.rst).
+eco-equiv: $(FINAL_DEF)
+	$(PYTHON) scripts/frozen_except.py --report $(ECO_DIR)/patch.txt --config $(SIGNOFF_CONFIG) --check
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only equiv,rtl -j $(ECO_EQUIV_JOBS) --out $(BUILD)/signoff-eco-equiv
 
 # The [frozen] except list of the sign-off configuration, from the patch report
 frozen-except: $(ECO_DIR)/$(TOP)_patched.odb

@@ -35,6 +35,23 @@ proc must_find {kind name} {
   return $object
 }
 
+# Clock slew of the tree's leaves as routed, before any change, for the choice of leaves below
+extract_parasitics -ext_model_file $::env(ECO_RCX)
+set leaf_slew [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] == 1} {
+        dict set leaf_slew [$net getName] [get_property $pin slew_max]
+      }
+    }
+  }
+}
+
 # START
 # Filler cells give way to the patch and are placed again after routing. Metal fill would stand
 # in the way of new wires, and the final step fills again.
@@ -270,10 +287,11 @@ foreach inst $eco_new_insts {
 puts $report "pins moved to a nearer net of equal value: $moved_pins"
 
 # CLOCK
-# Each new register joins the leaf of the existing tree, among those that clock registers of the
-# same clock without a gate, whose sinks have their middle nearest to it, and moves to that middle,
-# so that the leaf wire grows by little and its slew stays within the limit. A leaf takes new
-# registers only up to the tree's cluster size.
+# Each new register joins a leaf of the existing tree that clocks registers of the same clock
+# without a gate and takes no other new register: the leaf with the least slew as routed plus
+# ECO_LEAF_SLEW_PER_UM for each micron between the register and the middle of the leaf's sinks.
+# The register then moves to that middle, so that the leaf wire grows by little and the leaves
+# that are near the slew limit are left alone.
 proc distance {a b} {
   set box_a [$a getBBox]
   set box_b [$b getBBox]
@@ -295,37 +313,40 @@ foreach name $eco_clock_nets {
     incr sum_y [$box yMin]
     incr sinks
   }
-  if {$sinks > 0} {
-    lappend leaves [list $net [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}] $sinks]
+  if {$sinks > 0 && [dict exists $leaf_slew $name]} {
+    lappend leaves [list $net [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}] [dict get $leaf_slew $name]]
   }
 }
 
+set slew_per_unit [expr {$::env(ECO_LEAF_SLEW_PER_UM) / double([$block getDbUnitsPerMicron])}]
+set taken [dict create]
 set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach register $eco_new_registers {
   set box [$register getBBox]
   set best ""
   foreach leaf $leaves {
-    lassign $leaf net x y sinks
-    if {$sinks >= $::env(ECO_LEAF_SINKS)} {
+    lassign $leaf net x y slew
+    if {[dict exists $taken [$net getName]]} {
       continue
     }
     set d [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-    if {$best eq "" || $d < $best_distance} {
+    set cost [expr {$slew + $d * $slew_per_unit}]
+    if {$best eq "" || $cost < $best_cost} {
       set best $leaf
+      set best_cost $cost
       set best_distance $d
     }
   }
   if {$best eq ""} {
-    error "functional ECO: no clock leaf with room for [$register getName]"
+    error "functional ECO: no clock leaf left for [$register getName]"
   }
-  lassign $best net x y sinks
-  set index [lsearch -exact $leaves $best]
-  set leaves [lreplace $leaves $index $index [list $net $x $y [expr {$sinks + 1}]]]
+  lassign $best net x y slew
+  dict set taken [$net getName] 1
   [$register findITerm CLK] connect $net
   $register setLocation $x [expr {$y / $site_height * $site_height}]
   lappend eco_touched_nets [$net getName]
-  puts $report "clock: [$register getName] on [$net getName] with $sinks sinks, moved\
-    [format %.1f [expr {$best_distance / 1000.0}]] um to their middle"
+  puts $report [format "clock: %s on %s (slew %.3f ns at the slow corner before), moved %.1f um to its sinks' middle" \
+    [$register getName] [$net getName] $slew [expr {$best_distance / 1000.0}]]
 }
 detailed_placement
 
@@ -466,7 +487,7 @@ estimate_parasitics -global_routing
 foreach inst $standing {
   $inst setDoNotTouch 1
 }
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 foreach inst $standing {
   $inst setDoNotTouch 0
 }
@@ -497,6 +518,18 @@ if {[worst max] < 0} {
   estimate_parasitics -global_routing
   puts $report [format "buffered: setup %.3f ns, hold %.3f ns" [worst max] [worst min]]
 }
+
+# The buffers that timing repair added get the same slew and capacitance repair.
+foreach inst $standing {
+  $inst setDoNotTouch 1
+}
+repair_design -slew_margin 20 -cap_margin 20
+foreach inst $standing {
+  $inst setDoNotTouch 0
+}
+detailed_placement
+estimate_parasitics -global_routing
+puts $report [format "design rules repaired: setup %.3f ns, hold %.3f ns" [worst max] [worst min]]
 foreach inst $standing {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -556,6 +589,66 @@ global_route -end_incremental
 global_connect
 detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 0
 puts $report "rerouted nets: [dict size $dirty]"
+
+# ROUTED DESIGN RULES
+# The wires as routed, with the slow corner's maximum RC, can still leave a new net over its slew
+# or capacitance limit. Such nets are repaired on the routed database, with the standing cells
+# untouched, and the nets of new or resized cells are routed again, up to two rounds.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [$::block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  extract_parasitics -ext_model_file $::env(ECO_RCX_MAX) -for_timing
+  set before [cell_states]
+  global_route -start_incremental
+  foreach inst $standing {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement
+  foreach inst $standing {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+  }
+  set dirty [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      if {![dict exists $before $name]} {
+        incr repair_count
+        $inst rename eco_repair_$repair_count
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set dirty [$net getName] $net
+        }
+      }
+    }
+  }
+  puts $report "routed design rules, round $round: [dict size $dirty] nets to route again"
+  if {[dict size $dirty] == 0} {
+    global_route -end_incremental
+    break
+  }
+  dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 0
+}
+puts $report "repair cells in all: $repair_count"
 
 # ANTENNAS
 # Long new wires may break the antenna rule again: diodes, then the router, up to three rounds.

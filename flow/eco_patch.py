@@ -178,6 +178,8 @@ WIDTH = 1024
 MASK = (1 << WIDTH) - 1
 MARGIN = 64
 CLASS_SIZE = 12
+RESOURCE_LIMIT = 200000000
+UNDECIDED = [0]
 
 
 def variable(*names):
@@ -384,14 +386,16 @@ def proved_equal(first, first_net, second, candidates, solver, inverted=False):
     leaves = set()
     a = first.smt(first_net, 'a', definitions, leaves)
     others = [second.smt(candidate, f'b{index}_', definitions, leaves) for index, candidate in enumerate(candidates)]
-    script = [f'(declare-const {leaf} Bool)' for leaf in sorted(leaves)] + definitions
+    # A resource limit, not a time limit, keeps the answers the same on a loaded machine.
+    script = [f'(set-option :rlimit {RESOURCE_LIMIT})'] + [f'(declare-const {leaf} Bool)' for leaf in sorted(leaves)] + definitions
     for other in others:
         target = f'(not {other})' if inverted else other
         script += ['(push)', f'(assert (not (= {a} {target})))', '(check-sat)', '(pop)']
-    result = subprocess.run([solver, '-in', '-T:60'], input='\n'.join(script), capture_output=True, text=True)
+    result = subprocess.run([solver, '-in'], input='\n'.join(script), capture_output=True, text=True)
     answers = result.stdout.split()
-    if len(answers) != len(candidates):
-        return [False] * len(candidates)
+    if len(answers) != len(candidates) or any(answer not in ('sat', 'unsat', 'unknown') for answer in answers):
+        raise SystemExit(f'eco_patch: the solver gave {result.stdout.strip()[:200]!r} {result.stderr.strip()[:200]!r}')
+    UNDECIDED[0] += answers.count('unknown')
     return [answer == 'unsat' for answer in answers]
 
 
@@ -768,7 +772,8 @@ def main():
             report.write(f'  root {top}, old driver cut to {cut}\n')
         report.write(f'pins rewired: {len(rewired)}\n')
         report.write(f'gates copied: {len(created_insts)}\n')
-        report.write(f'candidate nets proved equal: {proofs["proved"]}, refuted or undecided: {proofs["refuted"]}\n')
+        report.write(f'candidate nets proved equal: {proofs["proved"]}, refuted: {proofs["refuted"] - UNDECIDED[0]}, '
+                     f'undecided: {UNDECIDED[0]}\n')
         for inst, master, _, origin in created_insts:
             report.write(f'  copied {inst} {master} from {origin}\n')
         report.write(f'gates removed: {len(removed)}\n')
