@@ -1338,3 +1338,100 @@ run record *Testbench of release 1.3.1*.
      - The last-bank run first runs forty accepts with the frames stopped,
        where every decision is judged against the exact drains.
      - ``last_bank``; both late compares fail it.
+
+Review of release 1.4
+=====================
+
+Release 1.4 fixes L1 in the RTL and puts the fix into each level's released
+routed database as a functional ECO. The testbench's new cases found one more
+fault of the first fix (N1), and the ECO's trial runs found the rows N2 to N8.
+The runs are in the run records *Testbench of release 1.4* and *Functional
+ECO of release 1.4*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - N1
+     - A frame cut short by a frame marker one to three ``rx_fclk`` cycles
+       early is lost, but the next frame follows the last good one so soon
+       that the bank sees at most five quiet cycles, so the first fix of L1
+       (commit 7c4671f) takes no gap. Six early markers in traffic at
+       readout 6 counted 13 mismatches on every link, held accepts early and
+       let links run empty.
+     - medium
+     - The receiver's word without a frame, which follows every counted
+       error, refused word and receive reset, reaches every bank as a
+       frame-loss pulse and disarms every link like a gap (commit 6ded56d,
+       specification, Frame gaps).
+     - ``frames`` at bench seeds 1 and 2 (its cut-frame part) at both
+       levels; it fails on the RTL of 7c4671f with early holds.
+   * - N2
+     - Synthesis of the changed RTL maps logic that did not change in
+       another way: 4,637 more cells at 48 links, and 8,233 register inputs
+       of ``rrs`` read cones of another structure than the released
+       netlist's. A patch that copies cones down to structurally equal nets
+       copies the whole design.
+     - high (for the ECO)
+     - Nets of the new netlist are matched to routed nets by their values
+       over 1,024 random patterns, registers and ports named alike in both,
+       and each match is proved by an SMT solver before it is used. Cones
+       are copied only down to proved nets.
+     - The sign-off's ``equiv`` and ``rtl`` checks on the patched layout of
+       both levels.
+   * - N3
+     - Matching by simulated values alone can take nets that agree on every
+       pattern but differ on rare inputs. On the first patch of ``rrs``, made
+       so, the equivalence checker reported seven differing points and named
+       the data input of ``armed[5]`` of bank 1 and two copied gates among
+       the suspects.
+     - high (for the ECO)
+     - Every candidate pair is proved equal by a miter, and nearly constant
+       values (decodes, wide compares) are matched only where both cones
+       read the same leaves. 173 to 195 candidates a level were refuted.
+     - As N2.
+   * - N4
+     - The released database's 646,355 (``rrs``) and 735,489 (``rrs48``)
+       metal fill shapes stayed in place under the new wires, and the fill
+       step added its own on top.
+     - medium
+     - The ECO takes all metal fill out before routing, and the flow's fill
+       step fills again.
+     - The sign-off's ``drc`` and ``routing`` checks.
+   * - N5
+     - New cells loaded weak standing drivers: a ``nor3_1`` in bank 4 of
+       ``rrs48`` reached 2.15 ns of slew and a kill path of bank 4 missed
+       setup by 1.5 ns, which repair with the standing cells untouchable
+       could not mend.
+     - medium
+     - A second repair buffers the new loads of such nets, with standing
+       cells kept in place and only sized within their footprint.
+     - The sign-off's ``slack`` check at every corner and mode.
+   * - N6
+     - New registers on the nearest ``core_clk`` leaf took that leaf's
+       clock-pin slew to 244 ps at the typical corner, against 150 ps.
+     - medium
+     - Each new register joins the ungated leaf of least routed slew near
+       it, at most one a leaf, and moves to the middle of that leaf's
+       sinks.
+     - The sign-off's ``clocks`` check and ``make check-clock-slew``.
+   * - N7
+     - Slew repair on estimated wires left new nets at 0.77 to 0.78 ns at
+       ss with maximum RC, against 0.75 ns.
+     - low
+     - A repair on the routed wires, extracted with the slow corner's
+       maximum RC, with the nets of new and resized cells routed again.
+     - The sign-off's ``electrical`` check.
+   * - N8
+     - The frozen check counts an added gate under no kept item, so an
+       except list of the added cells fails as matching no change.
+     - low
+     - The list names the added registers (clock-tree sinks) and the
+       removed cells, written from the patch report by ``make
+       frozen-except``, and CI fails when it differs from the patch.
+     - ``make eco-equiv`` in CI; seen failing with one name changed.
