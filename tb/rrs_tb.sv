@@ -3580,7 +3580,10 @@ module rrs_tb;
         runs::test_disable_in_refill();
         runs::test_exact7();
       end
-      "frames": runs::test_frames();
+      "frames": begin
+        runs::test_frames();
+        runs::test_cut_frames();
+      end
       "cut_frames": runs::test_cut_frames();
       "reset_random": runs::test_reset_random();
       "ring": begin
