@@ -134,6 +134,8 @@ module rrs_tb;
 
   bit clocks_resting = 0;                          // rx_fclk and ring_clk stop low
 
+  int rx_pause_periods = 0;                        // whole periods that rx_fclk stays low after its next fall
+
   task automatic run_rx_clock();
     int high_ps;
     #(rx_phase_ns);
@@ -144,6 +146,10 @@ module rrs_tb;
       #(high_ps / 1000.0);
       rx_fclk = 1'b0;
       #((rx_period_ns * 1000.0 - high_ps) / 1000.0);
+      if (rx_pause_periods > 0) begin
+        #(rx_pause_periods * $rtoi(rx_period_ns * 1000.0) / 1000.0);
+        rx_pause_periods = 0;
+      end
     end
   endtask
 
@@ -169,6 +175,21 @@ module rrs_tb;
 
   always @(negedge core_clk)
     core_fall_ns = $realtime;
+
+  // Frame markers as sampled by rx_fclk's rising edge, for the spacing of frames at the pins
+  bit      marker_watch = 0;
+  realtime marker_ns = 0.0;
+  realtime marker_spacings [$];
+  realtime marker_offsets [$];                    // rx_fclk rise after core_clk rise
+
+  always @(posedge rx_fclk)
+    if (rx_frame === 1'b1) begin
+      if (marker_watch) begin
+        marker_spacings.push_back($realtime - marker_ns);
+        marker_offsets.push_back($realtime - core_rise_ns);
+      end
+      marker_ns = $realtime;
+    end
 
   // CONFIGURATION AS THE BENCH SET IT
   logic [LINKS-1:0] enabled = '0;
@@ -3177,6 +3198,103 @@ module rrs_tb;
       gap_in_traffic(3, "frames cut short by early markers in traffic");
     endtask
 
+    // RX_FCLK PAUSE
+    // rx_fclk stops for exactly two periods while every link is busy, and the frames go on with
+    // none lost. One dispatch then follows the one before by six cycles, and five quiet cycles
+    // are no frame gap, so every balance stays armed and extra done flags on one link of each
+    // bank must count mismatches. The frames on both sides of the pause cross the FIFO at the
+    // same phase of rx_fclk against core_clk, so their dispatches are as far apart as their
+    // markers at the pins.
+    static task automatic test_rx_pause();
+      string       what;
+      int          extra_links [$];
+      int          every_link [$];
+      int          errors_before [2];
+      int          errors_after [2];
+      int          period_ps;
+      int          widened;
+      int          spacing_ps;
+      int          offsets_ps [$];
+      logic [LINKS-1:0] idle;
+      what = "rx_fclk paused for two periods in traffic";
+      deadline_ns = $realtime + 1.0e6;
+      reset_all();
+      link_up(0);
+      set_all_readouts(300);
+      set_enables(all_links());
+      traffic_checks(0);
+      clear_mismatches();
+      for (int bank = 0; bank < banks; bank++)
+        extra_links.push_back(fault_link(6, bank));
+      for (int link = 0; link < links; link++)
+        every_link.push_back(link);
+
+      // every link busy in its frames and its window
+      read_register(ADDRESS_FRAME_ERRORS, errors_before[0]);
+      read_register(ADDRESS_ALIGN_ERRORS, errors_before[1]);
+      run_accepts(3, 6, 200);
+      wait_cycles(4 * (rtt + persist + 4));
+
+      // the pause
+      marker_spacings.delete();
+      marker_offsets.delete();
+      marker_watch = 1;
+      wait_cycles(4 * 4);
+      @(posedge rx_fclk);
+      while (front_end.frame_phase != 1)
+        @(posedge rx_fclk);
+      rx_pause_periods = 2;
+      wait_cycles(4 * 8);
+      marker_watch = 0;
+
+      // extra done flags while every front end still holds events
+      foreach (extra_links[index])
+        front_end.extra_done[extra_links[index]] = 2;
+      wait_cycles(4 * 4);
+      idle = '0;
+      for (int link = 0; link < links; link++)
+        idle[link] = front_end.occupancy(link) == 0;
+      if (idle != '0)
+        miss($sformatf("%s: links %h went idle before the extra done flags were sent", what, idle));
+
+      // frame spacing at the pins
+      period_ps = $rtoi(rx_period_ns * 1000.0);
+      widened = 0;
+      foreach (marker_spacings[index]) begin
+        spacing_ps = $rtoi(marker_spacings[index] * 1000.0 + 0.5);
+        offsets_ps.push_back($rtoi(marker_offsets[index] * 1000.0 + 0.5));
+        if (spacing_ps == 6 * period_ps)
+          widened++;
+        else if (spacing_ps != 4 * period_ps)
+          miss($sformatf("%s: frame markers %0d ps apart, expected %0d or %0d", what, spacing_ps, 4 * period_ps,
+                         6 * period_ps));
+      end
+      if (widened != 1 || marker_spacings.size() < 8)
+        miss($sformatf("%s: %0d of %0d marker spacings are six periods, expected one", what, widened,
+                       marker_spacings.size()));
+      foreach (offsets_ps[index])
+        if (offsets_ps[index] != offsets_ps[0])
+          miss($sformatf("%s: rx_fclk rises %0d ps after core_clk at one marker and %0d ps at another", what,
+                         offsets_ps[index], offsets_ps[0]));
+      note($sformatf("%s: %0d markers four periods apart and one six, rx_fclk rising %0d ps after core_clk", what,
+                     marker_spacings.size() - widened, offsets_ps.size() > 0 ? offsets_ps[0] : -1));
+
+      // no frame lost
+      read_register(ADDRESS_FRAME_ERRORS, errors_after[0]);
+      read_register(ADDRESS_ALIGN_ERRORS, errors_after[1]);
+      if (errors_after[0] != errors_before[0] || errors_after[1] != errors_before[1])
+        miss($sformatf("%s: frame errors advanced by %0d and alignment errors by %0d, expected none", what,
+                       errors_after[0] - errors_before[0], errors_after[1] - errors_before[1]));
+
+      // mismatches on the faulted links alone
+      wait_links_idle(every_link, 3 * 300 + 400, what);
+      wait_cycles(4 * (rtt + persist + 4));
+      settle_frames();
+      expect_mismatches_on(extra_links, what);
+      front_end_reset();
+      model_clear();
+    endtask
+
     // RING
     static task automatic test_ring();
       bit answered;
@@ -3521,7 +3639,6 @@ module rrs_tb;
 
   endclass
 
-
   // MAIN
   bit clocks_ready = 0;
 
@@ -3583,8 +3700,10 @@ module rrs_tb;
       "frames": begin
         runs::test_frames();
         runs::test_cut_frames();
+        runs::test_rx_pause();
       end
       "cut_frames": runs::test_cut_frames();
+      "rx_pause": runs::test_rx_pause();
       "reset_random": runs::test_reset_random();
       "ring": begin
         runs::test_ring();
