@@ -3084,12 +3084,17 @@ module rrs_tb;
 
     // Frames are lost while every link is busy: 30 frames not sent (kind 0), two frames in a
     // row damaged (kind 1), a receive reset (kind 2), or six frames cut short by an early
-    // marker, one every 13 frames (kind 3). The front ends agree with the model,
+    // marker, one every 13 frames (kind 3). Kind 4 stops rx_fclk for 30 periods instead, which
+    // loses no frame and counts no error, but the front ends' completions of the pause reach
+    // the block as one done per link while the drained periods pile up, so only the quiet
+    // count of the banks can disarm the balances. The front ends agree with the model,
     // so every balance read while the links stay busy must be -1, 0 or +1, every decision is
     // judged against occupancy + 1, and no mismatch may be counted.
     static task automatic gap_in_traffic(int kind, string what);
       int errors_before;
       int errors_after;
+      int alignment_before;
+      int alignment_after;
       int lowest;
       int highest;
       logic [31:0] data;
@@ -3099,6 +3104,10 @@ module rrs_tb;
         read_register(ADDRESS_FRAME_ERRORS, errors_before);
       if (kind == 3)
         read_register(ADDRESS_ALIGN_ERRORS, errors_before);
+      if (kind == 4) begin
+        read_register(ADDRESS_FRAME_ERRORS, errors_before);
+        read_register(ADDRESS_ALIGN_ERRORS, alignment_before);
+      end
       went_idle = '0;
       idle_watch = 1;
 
@@ -3124,6 +3133,10 @@ module rrs_tb;
         2: begin
           pulse_reset(2, reset_ns);
         end
+        4: begin
+          rx_pause_periods = 30;
+          wait_cycles(30 + 8);
+        end
         default: begin
           // The frame after a cut one starts two rx_fclk cycles after it, so its dispatch
           // follows the last good one by about six cycles.
@@ -3146,6 +3159,13 @@ module rrs_tb;
         read_register(ADDRESS_ALIGN_ERRORS, errors_after);
         if (errors_after - errors_before != 6)
           miss($sformatf("%s: alignment errors advanced by %0d, expected 6", what, errors_after - errors_before));
+      end
+      if (kind == 4) begin
+        read_register(ADDRESS_FRAME_ERRORS, errors_after);
+        read_register(ADDRESS_ALIGN_ERRORS, alignment_after);
+        if (errors_after != errors_before || alignment_after != alignment_before)
+          miss($sformatf("%s: frame errors advanced by %0d and alignment errors by %0d, expected none", what,
+                         errors_after - errors_before, alignment_after - alignment_before));
       end
 
       // balances in traffic
@@ -3186,6 +3206,9 @@ module rrs_tb;
       gap_bring_up();
       restart_counts();
       gap_in_traffic(0, "30 frames lost in traffic");
+      gap_bring_up();
+      restart_counts();
+      gap_in_traffic(4, "rx_fclk stopped for 30 periods in traffic");
     endtask
 
     // frames cut short, on the links at readout 6 and a threshold of four
