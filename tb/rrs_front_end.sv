@@ -38,6 +38,7 @@ module rrs_front_end (
   int  frame_errors_to_send = 0;      // marker on the falling edge of cycle 2 only
   int  missing_markers_to_send = 0;   // cycle 0 without a marker
   int  short_frames_to_send = 0;      // next marker two cycles early
+  int  lost_markers_to_send = 0;      // cycle 0 without a marker, and the next marker in the cycle after
 
   // RESULTS
   int  requests [LINKS];
@@ -161,6 +162,7 @@ module rrs_front_end (
   bit     damage_marker = 0;
   bit     damage_falling = 0;
   bit     cut_short = 0;
+  bit     cut_first = 0;
 
   function automatic frame_t snapshot();
     frame_t state;
@@ -184,6 +186,7 @@ module rrs_front_end (
     damage_marker = 0;
     damage_falling = 0;
     cut_short = 0;
+    cut_first = 0;
     if (sending) begin
       if (frame_budget > 0)
         frame_budget--;
@@ -196,6 +199,10 @@ module rrs_front_end (
       end else if (short_frames_to_send > 0) begin
         short_frames_to_send--;
         cut_short = 1;
+      end else if (lost_markers_to_send > 0) begin
+        lost_markers_to_send--;
+        damage_marker = 1;
+        cut_first = 1;
       end
     end
   endtask
@@ -238,6 +245,8 @@ module rrs_front_end (
         if (sending && cut_short && frame_phase == 1) begin
           frames_damaged++;
           frame_phase = 0;
+        end else if (sending && cut_first && frame_phase == 0) begin
+          frames_damaged++;
         end else begin
           frame_phase = (frame_phase + 1) % 4;
         end

@@ -3084,7 +3084,8 @@ module rrs_tb;
 
     // Frames are lost while every link is busy: 30 frames not sent (kind 0), two frames in a
     // row damaged (kind 1), a receive reset (kind 2), or six frames cut short by an early
-    // marker, one every 13 frames (kind 3). Kind 4 stops rx_fclk for 30 periods instead, which
+    // marker, one every 13 frames (kind 3), or six frames whose marker is missing and whose
+    // next marker follows in the next cycle (kind 5). Kind 4 stops rx_fclk for 30 periods instead, which
     // loses no frame and counts no error, but the front ends' completions of the pause reach
     // the block as one done per link while the drained periods pile up, so only the quiet
     // count of the banks can disarm the balances. The front ends agree with the model,
@@ -3098,11 +3099,11 @@ module rrs_tb;
       int lowest;
       int highest;
       logic [31:0] data;
-      offer(1000000, 6, (kind == 1 || kind == 3) ? 0 : 2);
+      offer(1000000, 6, (kind == 1 || kind == 3 || kind == 5) ? 0 : 2);
       wait_cycles(600);
       if (kind == 1)
         read_register(ADDRESS_FRAME_ERRORS, errors_before);
-      if (kind == 3)
+      if (kind == 3 || kind == 5)
         read_register(ADDRESS_ALIGN_ERRORS, errors_before);
       if (kind == 4) begin
         read_register(ADDRESS_FRAME_ERRORS, errors_before);
@@ -3137,6 +3138,18 @@ module rrs_tb;
           rx_pause_periods = 30;
           wait_cycles(30 + 8);
         end
+        5: begin
+          // The missing marker unlocks the deframer, so the marker one cycle later counts no
+          // error. The word without a frame then follows the last good frame by two cycles,
+          // at the edge where that frame's links 4 to 7 act, and the next frame by five.
+          @(posedge rx_fclk);
+          while (front_end.frame_phase != 1)
+            @(posedge rx_fclk);
+          for (int round = 0; round < 6; round++) begin
+            front_end.lost_markers_to_send = 1;
+            repeat (4 * 13) @(posedge rx_fclk);
+          end
+        end
         default: begin
           // The frame after a cut one starts two rx_fclk cycles after it, so its dispatch
           // follows the last good one by about six cycles.
@@ -3155,7 +3168,7 @@ module rrs_tb;
         if (errors_after - errors_before != 6)
           miss($sformatf("%s: frame errors advanced by %0d, expected 6", what, errors_after - errors_before));
       end
-      if (kind == 3) begin
+      if (kind == 3 || kind == 5) begin
         read_register(ADDRESS_ALIGN_ERRORS, errors_after);
         if (errors_after - errors_before != 6)
           miss($sformatf("%s: alignment errors advanced by %0d, expected 6", what, errors_after - errors_before));
@@ -3187,7 +3200,7 @@ module rrs_tb;
       idle_watch = 0;
       note($sformatf("%s: balances %0d to %0d over %0d links in traffic, %0d held accepts", what, lowest, highest,
                      links, held_accepts));
-      if (kind != 1 && kind != 3 && held_accepts == 0)
+      if (kind != 1 && kind != 3 && kind != 5 && held_accepts == 0)
         miss($sformatf("%s: no accept held, so no link reached its threshold", what));
 
       // mismatches once the links are idle
@@ -3219,6 +3232,8 @@ module rrs_tb;
       set_margin(60);
       restart_counts();
       gap_in_traffic(3, "frames cut short by early markers in traffic");
+      restart_counts();
+      gap_in_traffic(5, "missing markers with the next marker a cycle later in traffic");
     endtask
 
     // RX_FCLK PAUSE
