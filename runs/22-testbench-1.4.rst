@@ -1,22 +1,23 @@
 Testbench of release 1.4
 ========================
 
-Release 1.4 fixes the frame-gap fault of review L1 in the RTL (commit
-7c4671f). A bank that sees no dispatch for six cycles disarms every link's
-done balance and keeps its value, and the next agreed idle frame arms it
-again. This record gives the testbench cases that cover the fault, the bench
-seeds that the design descriptions now run, the seed sweep, and the mutants
-and coverage of both levels with the new RTL. Every figure is from Verilator
-builds of the testbench the way the sign-off builds it, at both levels
-(``rrs`` with 40 links, ``rrs48`` with 48), unless a line names a sign-off
-run.
+Release 1.4 fixes the frame-gap fault of review L1 in the RTL with two
+triggers. A bank that sees no dispatch for six cycles disarms every link's
+done balance and keeps its value (commit 7c4671f), and so does the frame-loss
+pulse of a FIFO word without a frame, also at an edge where a link is served
+(commit 6ded56d). The next agreed idle frame arms the balance again. This
+record gives the testbench cases that cover the fault, the bench seeds that
+the design descriptions run, the seed sweep, and the mutants and coverage of
+both levels. Every figure is from Verilator builds of the testbench the way
+the sign-off builds it, at both levels (``rrs`` with 40 links, ``rrs48`` with
+48), unless a line names a sign-off run.
 
 Frame gaps in traffic
 ---------------------
 
-Three cases lose frames while every link is busy, read every link's
-``balance`` over the ring while the traffic goes on, and then read every
-mismatch counter once the links are idle. The front ends agree with the
+Four cases lose frames or stop ``rx_fclk`` while every link is busy, read
+every link's ``balance`` over the ring while the traffic goes on, and then
+read every mismatch counter once the links are idle. The front ends agree with the
 model, so a balance must read -1, 0 or +1 and no mismatch may be counted.
 The admission check judges every decision against occupancy + 1 on links
 whose drains were reconciled, which is what the full flag counts with a kept
@@ -43,6 +44,23 @@ case, since an agreed idle frame would have cleared the balance.
      - ``resets``
      - readout 12, threshold 16
      - ``rx_rst_n`` for 200 ns
+   * - ``rx_fclk`` stopped in traffic
+     - ``frames``
+     - readout 12, threshold 16
+     - none, ``rx_fclk`` stays low for 30 periods
+
+Every case that loses a frame also makes the receiver write a word without
+a frame, so the frame-loss pulse alone passed all three. A scratch copy of
+``rrs_bank.sv`` whose quiet count never fires (compared with 7) passed them.
+The stopped ``rx_fclk`` loses no frame and counts no error, but the
+completions of the pause come back as one done per link while the drained
+periods pile up, so only the quiet count disarms the balances. On that
+scratch RTL the case reads balances of -3 to -2 and holds early:
+
+.. code-block:: text
+
+   NOTE frames, cycle 47258: rx_fclk stopped for 30 periods in traffic: balances -3 to -2 over 40 links in traffic, 328 held accepts
+   BENCH FAIL frames, ...: accept of edge 43741 held at edge 43848 although no enabled link was at 16 events
 
 The damaged pair moves by one frame per round because links at readout 6
 drain in two frames out of three, and only a pair that carries two dones
@@ -87,27 +105,67 @@ been cleared:
 Frames cut short
 ----------------
 
-A fourth case, ``cut_frames``, cuts six frames short with an early marker,
-one every 13 frames, on links at readout 6. It fails on the new RTL at both
-levels, at seeds 1 to 4 at 40 links and 1 and 2 at 48:
+``cut_frames`` cuts six frames short with an early marker, one every 13
+frames, on links at readout 6 and a threshold of 4. The frame after a cut one
+is dispatched about six cycles after the last good one, five quiet cycles,
+which the quiet count does not take for a gap. On the RTL of 7c4671f the
+case fails at both levels (40 links at seeds 1 to 3, 48 links at seeds 1 and
+2):
 
 .. code-block:: text
 
-   BENCH FAIL cut_frames, ...: accept of edge 1578 held at edge 1580 although no enabled link was at 4 events
-   BENCH FAIL cut_frames, ...: frames cut short by early markers in traffic: link 0 counted 13 mismatches
-   BENCH FAIL cut_frames, ...: frames cut short by early markers in traffic: link 0 went idle before its balance was read
+   BENCH FAIL cut_frames, ...: accept of edge 1560 held at edge 1562 although no enabled link was at 4 events
+   BENCH FAIL cut_frames, ...: accept of edge 1778 held at edge 1780 although no enabled link was at 4 events
+   BENCH FAIL frames, ...: frames cut short by early markers in traffic: link 0 went idle before its balance was read
 
-The frame after a cut one starts two ``rx_fclk`` cycles after it, so it is
-dispatched about six cycles after the last good frame. That leaves five quiet
-cycles, and the frame gap waits for the sixth, so the cut frame's dones are
-lost while the balance stays armed, as in review L1. Good frames reach a
-bank at most five cycles apart, so a gap on the fifth quiet cycle would still
-never fire between good frames. A scratch copy of ``rrs_bank.sv`` that
-compares ``quiet_cycles`` with 4 passed ``cut_frames`` at seeds 1 to 4 and
-``frames``, ``resets`` and ``reconcile`` at 40 links. The RTL was not
-changed. The run stays in the testbench and out of the design descriptions,
-which would otherwise fail the sign-off's bench, coverage and mutants
-checks, until the RTL covers the case.
+The early marker is an alignment error, and the receiver's word without a
+frame now disarms every link before the next frame acts. The case passes on
+the RTL of 6ded56d with every balance at 0 and no hold. The ``frames`` run
+now plays it after its own cases, so both design descriptions run it at
+bench seeds 1 and 2 within the twelve runs, and the seed sweep at seeds 1
+to 20.
+
+A second case in the same run sends six frames whose marker is missing, with
+the next marker one cycle later. The missing marker unlocks the deframer, so
+the early marker counts no second error. The word without a frame follows
+the last good frame by two cycles, at the edge where that frame's links 4 to
+7 act, and the next frame follows by five cycles, so no quiet gap fires. Only
+the disarm at a serving edge keeps these balances out. A scratch
+``rrs_bank.sv`` without it (``armed`` taken from the lane alone) passed every
+other case and fails this one at seeds 1 to 3:
+
+.. code-block:: text
+
+   BENCH FAIL cut_frames, ...: accept of edge 9292 held at edge 9294 although no enabled link was at 4 events
+   BENCH FAIL cut_frames, ...: missing markers with the next marker a cycle later in traffic: link 0 went idle before its balance was read
+
+A pause of ``rx_fclk``
+----------------------
+
+``rx_fclk`` stops for exactly two periods while every link holds three
+events at readout 300, and the frames go on with none lost. One dispatch
+then follows the one before by six cycles. Five quiet cycles are no frame
+gap, so every balance stays armed, and two extra done flags on one link of
+each bank (links 2, 15, 20, 25 and 38 at 40 links) must each be counted as
+a mismatch, with none on the other links. The case checks at the pins that
+the markers are four periods apart and six across the pause, all at the same
+offset from ``core_clk``, and that no frame or alignment error was counted.
+The frames on both sides of the pause then cross the FIFO's synchronizers in
+the same number of cycles. A scratch bench that watched the dispatch pulse
+inside the design saw one spacing of six among spacings of four at every
+seed from 1 to 20 (``rx_fclk`` rising 0.36 to 12.44 ns after ``core_clk``).
+
+It kills survivor 16 of the earlier draw, which fires the gap on the fifth
+quiet cycle in bank 4 (``quiet_cycles == 3'd4``). On the sign-off's mutant
+run and on a scratch RTL with the change in every bank:
+
+.. code-block:: text
+
+   BENCH FAIL frames, cycle 63212, 788574360: rx_fclk paused for two periods in traffic: no mismatch counted on link 38
+   BENCH FAIL rx_pause, ...: rx_fclk paused for two periods in traffic: no mismatch counted on link 2
+
+The same scratch RTL fails at seeds 1 to 3 at 40 links and 1 and 2 at 48
+links. The case runs last in ``frames``, and alone as ``rx_pause``.
 
 Seeds and the twelve runs
 -------------------------
@@ -128,13 +186,13 @@ Cycles of each run, from zeros:
    :header-rows: 1
 
    * - run
-     - 40 links, before
-     - after
-     - 48 links, after
+     - 40 links, release 1.3.1
+     - 40 links, now
+     - 48 links, now
    * - frames (and seed 2)
      - 24,071
-     - 43,314
-     - 51,209
+     - 79,491
+     - 95,206
    * - resets (and seed 2)
      - 44,801
      - 56,079
@@ -145,13 +203,14 @@ Cycles of each run, from zeros:
      - 52,672
    * - all twelve runs
      - 399,035 (eleven runs)
-     - 529,051
-     - 593,116
+     - 601,405
+     - 681,106
 
-The sign-off's bench check gave 87 s of processor time at 40 links and 121 s
-at 48 (the runs below), against 58 s and 78 s before. The machine was loaded
-by other work at the time, so the cycles are the better measure, 33 % more at
-40 links. The longest single run, ``reconcile`` or ``review``, is unchanged.
+The sign-off's bench check (the run under `Mutants and coverage`_) gave 79 s
+of processor time at 40 links and 116 s at 48, against 58 s and 78 s for
+release 1.3.1. ``frames`` at seed 2 is now the longest run in processor time
+(12.9 s at 40 links, 17.6 s at 48), and every run stays below 20 s. The
+workload run is unchanged (21,530 cycles at 40 links, 22,785 at 48).
 
 Seed sweep
 ----------
@@ -174,24 +233,49 @@ design description's time limit. The report is
      - runs
      - result
      - wall time, build included
-   * - release 1.4
+   * - 7c4671f, testbench 682f8b1
      - ``rrs``
      - 1 to 20
      - 200
      - PASS, 200 passed
      - 210 s (build 39 s)
-   * - release 1.4
+   * - 7c4671f, testbench 682f8b1
      - ``rrs48``
      - 1 to 20
      - 200
      - PASS, 200 passed
      - 301 s
+   * - 6ded56d, testbench 03a6c51
+     - ``rrs``
+     - 1 to 20
+     - 200
+     - PASS, 200 passed
+     - 190 s (build 32 s)
+   * - 6ded56d, testbench 03a6c51
+     - ``rrs48``
+     - 1 to 20
+     - 200
+     - PASS, 200 passed
+     - 241 s (build 31 s)
    * - release 1.3.1 (``rrs_bank.sv`` of f152059)
      - ``rrs``
      - 1 to 3
      - 30
      - FAIL, ``frames`` and ``resets`` at every seed
      - 72 s
+
+With the testbench of 03a6c51 the sweep runs every case of ``frames``,
+the cut frames, the missing markers, the stopped and the paused ``rx_fclk``
+among them, at 20 phases of ``rx_fclk``. Its longest run is ``frames`` at
+79,536 cycles and 13.6 s at 40 links and 95,111 cycles and 21.0 s at 48, on
+a loaded machine.
+
+.. code-block:: text
+
+   rrs:   200 runs, 200 passed, 0 failed, 190 s wall with 8 processes
+   rrs48: 200 runs, 200 passed, 0 failed, 241 s wall with 8 processes
+
+Release 1.3.1's RTL, with the testbench of 682f8b1:
 
 .. code-block:: text
 
@@ -204,8 +288,8 @@ Mutants and coverage
 --------------------
 
 ``signoff run signoff/LEVEL.toml --only design,bench,coverage,mutants -j 4``
-on commit 8af996b of the testbench with the release 1.4 RTL, both levels at
-once on a loaded machine:
+on commit 03a6c51 (the testbench of this record with the RTL of 6ded56d),
+both levels at once:
 
 .. list-table::
    :header-rows: 1
@@ -215,46 +299,73 @@ once on a loaded machine:
      - branches
      - mutants, all
      - mutants, control
-   * - ``rrs``
+   * - ``rrs``, 7c4671f and testbench 682f8b1
      - 99.04 % (719 of 726)
      - 98.56 % (343 of 348)
      - 93.3 % (28 of 30)
      - 95 % (19 of 20)
-   * - ``rrs48``
+   * - ``rrs``, 03a6c51
+     - 99.05 % (726 of 733)
+     - 98.57 % (345 of 350)
+     - 96.7 % (29 of 30)
+     - 95 % (19 of 20)
+   * - ``rrs48``, 7c4671f and testbench 682f8b1
      - 99.03 % (718 of 725)
      - 98.56 % (343 of 348)
      - 93.3 % (28 of 30)
      - 95 % (19 of 20)
+   * - ``rrs48``, 03a6c51
+     - 99.04 % (725 of 732)
+     - 98.57 % (345 of 350)
+     - 96.7 % (29 of 30)
+     - 95 % (19 of 20)
 
-Coverage meets the release's 99.0 % and 98.3 %. The mutants of all modules
-miss the release's 96.7 % at both levels by one survivor:
+Both levels meet the release's 96.7 % and 95 % for mutants and 99.0 % and
+98.3 % for coverage. The frame-loss lines drew no mutant, and mutant 16 is
+now caught by ``frames`` at seed 2, the first run that the sign-off tried.
+Two survivors remain at both levels, as in release 1.3.1 (*Testbench of
+release 1.3.1*):
 
 .. code-block:: text
 
-   survivor 16 (all): rtl/rrs_bank.sv:537: bit 0 of a constant inverted in 'quiet_cycles == 3'd5', in the logic of g_bank[4].u_bank.frame_gap
-   survivor 25 (all, 24 at 48 links): rtl/rrs_bank.sv:915: g_bank[0].u_bank.ring_node.rst_n inverted in '!rst_n', in the logic of g_bank[0].u_bank.link[0].state_gate.enable
-   survivor 91 (control): rtl/rrs_bank.sv:500: g_bank[1].u_bank.low_waiting stuck at 0 in 'low_waiting && !serve_low'
+   survivor 25 (all, 24 at 48 links): rtl/rrs_bank.sv:916: g_bank[0].u_bank.ring_node.rst_n inverted in '!rst_n', in the logic of g_bank[0].u_bank.link[0].state_gate.enable
+   survivor 91 (control): rtl/rrs_bank.sv:501: g_bank[1].u_bank.low_waiting stuck at 0 in 'low_waiting && !serve_low', in the logic of g_bank[1].u_bank.low_waiting
 
-- Survivor 16 fires the frame gap on the fifth quiet cycle. It differs from
-  the design only when dispatches come exactly six cycles apart, which the
-  ports produce only with a frame cut short, and there it disarms where the
-  design does not. It is the change that makes ``cut_frames`` pass, so a
-  test that catches it would have to require the fault that ``cut_frames``
-  shows. No such test was written. It goes once the RTL takes the fifth
-  cycle, which also changes the draw.
-- Survivor 25 (24 at 48 links) is the state gate's reset term, and survivor
-  91 the consecutive dispatch pulse that no input can produce. Both survive
-  as in release 1.3.1 (*Testbench of release 1.3.1*).
+Survivor 25 is the state gate's reset term, and survivor 91 the consecutive
+dispatch pulse that no input can produce.
 
-The new counter and disarm drew only mutant 16. The earlier draws are not
-comparable, since the new lines moved the draw in ``rrs_bank``.
+The draw holds one mutant of the new logic, so each of its parts was also
+changed by hand in a scratch RTL and run through ``frames`` at seed 1 at 40
+links:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - quiet count compared with 4 (mutant 16), every bank
+     - fails, ``rx_fclk`` pause
+   * - quiet count compared with 7, so it never fires
+     - fails, ``rx_fclk`` stopped in traffic
+   * - frame-loss input of bank 2 tied low
+     - fails, cut frames
+   * - frame-loss trigger removed (the RTL of 7c4671f)
+     - fails, cut frames
+   * - no disarm at a serving edge (``armed`` from the lane alone)
+     - fails, missing markers (``cut_frames``)
+   * - quiet count held at 7 instead of 6
+     - passes; the count still passes 5 once per gap, so the outputs do not
+       change
 
 Not run
 -------
 
 - The gate-level runs of the new testbench.
-- ``cut_frames`` at 48 links beyond seeds 1 and 2, and the scratch RTL that
-  compares with 4 at 48 links and in the other runs.
+- The scratch RTLs above at 48 links, except mutant 16's change, and at
+  other seeds than those named.
+- A phase of ``rx_fclk`` whose rising edge meets ``core_clk``'s exactly. The
+  seeds 1 to 20 give offsets of 0.36 to 12.44 ns, and the sweep runs the
+  pause at each of them.
 - The lock check, since the clone has no lock folder beside it.
 - The seed sweep on release 1.3.1's RTL beyond seeds 1 to 3 and at 48
   links.
