@@ -305,7 +305,7 @@ LANE_REPORT := $(REPORT_DIR)/lane_report.rst
 DOC_LANE_REPORT := doc/$(if $(filter rrs,$(LEVEL)),,$(LEVEL)_)lane_report.rst
 DOC_PINS := doc/$(if $(filter rrs,$(LEVEL)),,$(LEVEL)_)pins.rst
 
-.PHONY: doc-lanes port-clocks pin-table doc-pins check-handoff
+.PHONY: doc-lanes port-clocks pin-table doc-pins check-handoff check-patch-paths
 
 check-lanes: $(foreach c,$(LANE_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).spef)
 	@mkdir -p $(REPORT_DIR)
@@ -327,6 +327,20 @@ check-lanes: $(foreach c,$(LANE_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).spef)
 	  echo "with their position on the notch edge."; echo; \
 	  cat $(foreach c,$(LANE_CORNERS),$(REPORT_DIR)/lanes_$(c).rst) 2>/dev/null; } > $(LANE_REPORT); \
 	echo "lane report: $(LANE_REPORT)"; grep -E "^Verdict|MISS" $(LANE_REPORT); exit $$status
+
+# PATHS THROUGH THE PATCH
+# The worst setup and hold paths through the functional ECO's cells and into them, at the slow and
+# fast corners in the functional mode.
+check-patch-paths: $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef
+	@mkdir -p $(REPORT_DIR)
+	@status=0; for corner in slow fast; do \
+	  case $$corner in slow) libs="$(LIBS_slow)";; fast) libs="$(LIBS_fast)";; esac; \
+	  $(CHECK_ENV) RRS_CORNER=$$corner RRS_MODE=func RRS_LIBS="$$libs" RRS_SDC=constraints/rrs_func.sdc \
+	    RRS_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef RRS_REPORT=$(REPORT_DIR)/patch_paths_$$corner.rpt \
+	    RRS_PATCH_PATTERNS="$(PATCH_MARKS)" $(LAYOUT_EXE) -exit scripts/patch_paths.tcl > $(REPORT_DIR)/patch_paths_$$corner.log 2>&1 \
+	    || { echo "patch paths $$corner: exit $$?"; grep "^ERROR" $(REPORT_DIR)/patch_paths_$$corner.log; status=1; }; \
+	  cat $(REPORT_DIR)/patch_paths_$$corner.rpt 2>/dev/null || { echo "patch paths $$corner: no report"; status=1; }; \
+	done; exit $$status
 
 # TX_FCLK DUTY DISTORTION
 # The block's own distortion of the high phase of tx_fclk at every corner, cell by cell, as the lane
@@ -476,7 +490,7 @@ sim-scan: $(SIM_DIR)/scan.f
 
 # SIGN-OFF
 SIGNOFF_CHECKS := check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan sim-release \
-  check-handoff check-seeds
+  check-handoff check-seeds check-patch-paths
 
 signoff-checks:
 	@status=0; for check in $(SIGNOFF_CHECKS); do \
