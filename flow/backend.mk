@@ -333,6 +333,7 @@ check-lanes: $(foreach c,$(LANE_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).spef)
 # fast corners in the functional mode.
 check-patch-paths: $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef
 	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/patch_paths_*.rpt
 	@status=0; for corner in slow fast; do \
 	  case $$corner in slow) libs="$(LIBS_slow)";; fast) libs="$(LIBS_fast)";; esac; \
 	  $(CHECK_ENV) RRS_CORNER=$$corner RRS_MODE=func RRS_LIBS="$$libs" RRS_SDC=constraints/rrs_func.sdc \
