@@ -4,36 +4,36 @@ rrs,bench_cycles,21530
 rrs,bench_cycles_per_accept,6
 rrs,bench_traffic_end_ns,173758
 rrs,bench_traffic_start_ns,61337
-rrs,cell_area_um2,625605
+rrs,cell_area_um2,627928
 rrs,core_area_um2,5.04252e+06
 rrs,die_area_um2,5.13746e+06
-rrs,excepted_endpoints,15088
+rrs,excepted_endpoints,15140
 rrs,exceptions,14
 rrs,hold_slack_ns,0.094522
 rrs,max_delays_ns,62.475
 rrs,multicycles,-1
 rrs,period_ns,12.475
-rrs,power_mw,62.0422
-rrs,setup_slack_ns,0.041007
-rrs,synth_cells,45894
-rrs,timed_endpoints,56085
-rrs,wire_length_um,2.72272e+06
+rrs,power_mw,62.5858
+rrs,setup_slack_ns,0.041008
+rrs,synth_cells,49976
+rrs,timed_endpoints,56213
+rrs,wire_length_um,2.78533e+06
 rrs48,bench_accept_latency_cycles,4
 rrs48,bench_cycles,22785
 rrs48,bench_cycles_per_accept,6
 rrs48,bench_traffic_end_ns,175853
 rrs48,bench_traffic_start_ns,63437
-rrs48,cell_area_um2,742467
+rrs48,cell_area_um2,745010
 rrs48,core_area_um2,5.74726e+06
 rrs48,die_area_um2,5.84859e+06
-rrs48,excepted_endpoints,17624
+rrs48,excepted_endpoints,17680
 rrs48,exceptions,14
 rrs48,hold_slack_ns,0.087706
 rrs48,max_delays_ns,62.475
 rrs48,multicycles,-1
 rrs48,period_ns,12.475
-rrs48,power_mw,72.0217
-rrs48,setup_slack_ns,0.045391
-rrs48,synth_cells,54833
-rrs48,timed_endpoints,65550
-rrs48,wire_length_um,3.17022e+06
+rrs48,power_mw,72.6919
+rrs48,setup_slack_ns,0.045393
+rrs48,synth_cells,55292
+rrs48,timed_endpoints,65700
+rrs48,wire_length_um,3.2576e+06
