@@ -1315,7 +1315,18 @@ run record *Testbench of release 1.3.1*.
        frame word. It fails with the pulses tied low (the reconciliation of
        969b243).
 
-       COVER-PENDING
+       At the top level, at both levels and at bench seeds 1 and 2:
+       ``frames`` loses 30 frames, two damaged frames, the frames of a
+       30-period stop of ``rx_fclk``, six frames cut short and six with a
+       missing marker while every link is busy, and ``resets`` takes a
+       receive reset in traffic. Each reads every link's balance over the
+       ring in traffic (-1 to +1), judges every hold against occupancy + 1
+       and expects no mismatch. On release 1.3.1's RTL the balances read -2
+       or -3, accepts are held early and every link counts mismatches. A
+       two-period pause of ``rx_fclk``, which loses nothing, must leave the
+       balances armed, so that extra done flags count mismatches. ``make
+       check-seeds`` runs every run at bench seeds 1 to 20 (run record
+       *Testbench of release 1.4*).
    * - L2
      - A history read that meets its entry's write, answered from the macro
        instead of the bypass (``collision`` held low), returns the entry's

@@ -823,9 +823,10 @@ The straps of the north arm end at x = 1,501.68 um, short of the notch.
 Power and static drop
 ---------------------
 
-The sign-off's power check in the record run read 72.02 mW for ``rrs48`` on
-the sustained workload (every link at readout 6, one accept per six cycles)
-at tt. By part, beside release 1.2 of ``rrs``, in mW:
+The sign-off's power check in the release 1.4 run read 72.69 mW for
+``rrs48`` on the sustained workload (every link at readout 6, one accept
+per six cycles) at tt, 0.67 mW more than release 1.3.1 with the functional
+ECO's cells. By part, beside release 1.2 of ``rrs``, in mW:
 
 .. list-table::
    :header-rows: 1
@@ -837,26 +838,25 @@ at tt. By part, beside release 1.2 of ``rrs``, in mW:
      - 30.60
      - 26.57
    * - registers
-     - 11.18
+     - 11.32
      - 9.55
    * - clock network
-     - 18.35
+     - 18.40
      - 15.93
    * - logic
-     - 11.89
+     - 12.37
      - 9.99
    * - total (estimate)
-     - 72.02
+     - 72.69
      - 62.04
 
 The specification expected about 73 mW (*Florissant-RRS specification*,
 Expected power). The SRAM power rests on the typical-only SRAM views with
 3 mW counted for each SRAM, so it and the total are estimates.
 
-The sign-off's static drop check of the release run, at the workload's power
-with 3 mW for each SRAM and the supplies at every met5 strap, read 0.020 % on
-``VDD`` (0.357 mV, at bank 0's SRAM) and 0.020 % on ``VSS`` (0.361 mV, at
-bank 4's SRAM). These rest on the typical SRAM views and are estimates. The
+The sign-off's static drop check of the release 1.4 run, at the workload's
+power with 3 mW for each SRAM and the supplies at every met5 strap, read
+0.020 % (0.361 mV at most) on either rail. These rest on the typical SRAM views and are estimates. The
 chip keeps the rest of the 3 % per rail for its own grid.
 
 Clocks
@@ -867,7 +867,7 @@ head of the ``core_clk`` trunk and the tap are both inverters, which together
 keep the edge, so every register still takes the rising edge at the pin
 (*Florissant-RRS specification*, The ``core_clk`` tree over the larger die).
 Over every ``core_clk`` sink, ``make LEVEL=rrs48 check-clock-tree`` read at
-the slow corner with OCV:
+the slow corner with OCV, on the release 1.4 database:
 
 .. list-table::
    :header-rows: 1
@@ -877,16 +877,16 @@ the slow corner with OCV:
      - ``rrs48``
    * - sinks
      -
-     - 10,874, among them 16 SRAM clock pins behind their gates
+     - 10,899, among them 16 SRAM clock pins behind their gates
    * - insertion delay
      - 3.5 ns
-     - 3.436 ns
+     - 3.446 ns
    * - skew
      - 0.6 ns
-     - 0.578 ns
+     - 0.577 ns
    * - SRAM clock pins
      -
-     - 3.155 to 3.359 ns
+     - 3.168 to 3.369 ns
 
 Measured from the clock pins as for ``rrs`` (`Insertion delay`_),
 ``make LEVEL=rrs48 port-clocks`` read:
@@ -901,11 +901,11 @@ Measured from the clock pins as for ``rrs`` (`Insertion delay`_),
      - fast, early to late
      - fast, mean
    * - ``core_clk``
-     - 10,874
-     - 2.770 to 3.436 ns
-     - 3.286 ns
-     - 1.050 to 1.292 ns
-     - 1.229 ns
+     - 10,899
+     - 2.781 to 3.446 ns
+     - 3.298 ns
+     - 1.053 to 1.294 ns
+     - 1.232 ns
    * - ``rx_fclk``
      - 617
      - 1.804 to 2.298 ns
@@ -1053,9 +1053,11 @@ them from the hand-off netlist with ``sim/scan_chains.py``:
      - ``ring_clk``
      - 110
 
-That makes 11,559 scan flops. The shift simulation (``make LEVEL=rrs48
-sim-scan``) shifted every chain of the release netlist with no wrong or
-unknown bit.
+That made 11,559 scan flops in release 1.3.1. The functional ECO of release
+1.4 added 25 registers to the ``core_clk`` chains, which now hold 1,359
+flops (chains 0 to 2) and 1,358 (chains 3 to 7), 11,584 in all. The shift
+simulation (``make LEVEL=rrs48 sim-scan``) shifted every chain of the
+release netlist with no wrong or unknown bit.
 
 Hand-off views of ``rrs48``
 ---------------------------
@@ -1074,16 +1076,21 @@ equals the sign-off's within 0.5 ps (for example hold +0.088 ns at ss and
 Sign-off state
 --------------
 
-``rrs48`` is signed off in release 1.3.1 (commit f152059), on a layout equal
-line for line to release 1.3's. Its release run passed all 30 checks with
-the release bars, among them timing in both modes at the three corners,
-equivalence, clock-domain crossings, the grid, antennas, static drop, DRC,
-LVS, the testbench with its coverage and mutants, and the gate-level runs.
-Apart from the request lanes, the worst setup slack was +0.403 ns (ss) and
-the worst hold slack +0.136 ns (ff). Every project check passed on the
-release database: clock tree, rx spread, lane report, clock slew,
-utilization, the reset, scan and timed release simulations, and the
-read-back of the views (run record *Release 1.3.1*).
+``rrs48`` is signed off in release 1.4 (commit f0a46d3), on release 1.3.1's
+layout with the functional ECO of the frame-gap rule. Its release run passed
+all 31 checks with the release bars, among them the frozen check that holds
+ports, pins, pin order, outline, placement and clock tree to release 1.3.1's
+database, timing in both modes at the three corners, equivalence with the
+resynthesized netlist and the RTL, clock-domain crossings, the grid,
+antennas, static drop, DRC, LVS, the testbench with its coverage and
+mutants, and the gate-level runs. Pins, outline and the port timing of the
+views are those of release 1.3.1: the request lanes' slack and window and
+the busy-return lanes moved by at most 2 ps, the core_clk insertion by
++0.010 ns and the skew by -0.001 ns. The worst hold slack is +0.135 ns (ff).
+Every project check passed on the release database: clock tree, rx spread,
+lane report, clock slew, utilization, the reset, scan and timed release
+simulations, the read-back of the views, the seed sweep and the paths
+through the patch (run record *Release 1.4*).
 
 Open items
 ==========
