@@ -371,3 +371,63 @@ slack is an estimate.
      - 0 markers, 0 router violations
      - 625,605 um2
      - 21-release-1.3.1
+   * - testbench of release 1.4, coverage and mutants of both levels
+     - 03a6c51
+     - ``--only design,bench,coverage,mutants``, clean clone: all four pass at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22-testbench-1.4
+   * - first functional patch of ``rrs``, nets matched by simulated values alone
+     - 7c4671f (working tree)
+     - patch applied and routed; equivalence checker on the patched netlist
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 472 cells added
+     - 23-functional-eco
+   * - functional ECO trials, nets matched by proof, both levels
+     - 6ded56d (working tree)
+     - routed, ``--only frozen,structure,slack,electrical,clocks,routing,antenna,rtl``: clocks failed (leaf slew 244 ps and 258 ps at tt), electrical failed (0.77 ns at ss), the rest passed
+     - +0.041 ns (``rrs``), +0.045 ns (``rrs48``), request lanes
+     - 0
+     - +0.095 ns, +0.088 ns
+     - not read
+     - not read
+     - not read
+     - 23-functional-eco
+   * - record of both levels on the functional ECO
+     - built at fb0edae, recorded for 36ca041
+     - ``--record --only bench,size,placement,routing,power,timing``: 13 passed each
+     - +0.041 ns (``rrs``), +0.045 ns (``rrs48``)
+     - 0
+     - +0.095 ns, +0.088 ns
+     - not read
+     - 0 router violations
+     - 627,928 um2 and 745,010 um2
+     - 23-functional-eco
+   * - release 1.4 of ``rrs48``
+     - f0a46d3
+     - functional ECO, GDS and sign-off (``--release``), clean clone with the lock beside it: SIGNOFF PASS, 31 checks
+     - +0.045 ns (request lanes, ss); core_clk insertion 3.446 ns, skew 0.577 ns
+     - 0
+     - +0.088 ns (request lanes, ss); +0.135 ns at ff
+     - not read
+     - 0 markers, 0 router violations
+     - 745,010 um2
+     - 24-release-1.4
+   * - release 1.4 of ``rrs``
+     - f0a46d3
+     - functional ECO, GDS and sign-off (``--release``), clean clone with the lock beside it: SIGNOFF PASS, 31 checks
+     - +0.041 ns (request lanes, ss); core_clk insertion 3.182 ns, skew 0.480 ns
+     - 0
+     - +0.095 ns (request lanes, ss); +0.131 ns at ff
+     - not read
+     - 0 markers, 0 router violations
+     - 627,928 um2
+     - 24-release-1.4

@@ -9,202 +9,242 @@ model. The block is one flat sky130hd level at 80.16 MHz (12.475 ns) on an
 L-shaped outline with a notch for the link transceiver. One checkout builds
 two levels from the same RTL:
 
-- `rrs48`, 48 links in six occupancy banks with eight SRAMs, laid out in
-  release 1.3 and signed off in release 1.3.1,
-- `rrs`, 40 links in five banks with seven SRAMs, signed off in release 1.2
-  and again, unchanged, in releases 1.3 and 1.3.1.
+- `rrs48`, 48 links in six occupancy banks with eight SRAMs,
+- `rrs`, 40 links in five banks with seven SRAMs.
+
+Release 1.4 fixes a fault of the link model's done balance after lost
+busy-return frames (review L1) and puts the fix into the routed databases of
+release 1.3.1 as a functional ECO, so that neither level was laid out again.
 
 ![Routed layout of rrs48](doc/rrs48_layout.png)
 
-*Routed layout of `rrs48`, release 1.3, drawn by `make LEVEL=rrs48
-doc-picture` from the database of its release run; release 1.3.1's routed
-DEF is the same line for line. The picture of `rrs` is
-[doc/rrs_layout.png](doc/rrs_layout.png).*
+*Routed layout of `rrs48`, release 1.4, drawn by `make LEVEL=rrs48
+doc-picture` from the database of its release run. The functional ECO's
+cells are marked in red on [doc/rrs48_patch.png](doc/rrs48_patch.png) and
+[doc/rrs_patch.png](doc/rrs_patch.png) (`make doc-patch-picture`), and the
+picture of `rrs` is [doc/rrs_layout.png](doc/rrs_layout.png).*
 
-## Release 1.3.1
+## Release 1.4
 
-Both levels are **signed off** in release 1.3.1, commit f152059. Each was
-rebuilt from a clean clone with the lock folder beside it, one after the
-other, with `make LEVEL=... signoff SIGNOFF_FLAGS=--release` (run record
-[runs/21-release-1.3.1.rst](runs/21-release-1.3.1.rst)):
+Both levels are **signed off** in release 1.4, commit f0a46d3. Each was
+built from a clean clone with the lock folder beside it, both side by side,
+and signed off one after the other with `make LEVEL=... signoff
+SIGNOFF_FLAGS=--release` (run record
+[runs/24-release-1.4.rst](runs/24-release-1.4.rst)):
 
 ```
-f152059  SIGNOFF PASS rrs48: 30 passed; not applicable: frozen, rebuilt, levels, faults
-f152059  SIGNOFF PASS rrs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+f0a46d3  SIGNOFF PASS rrs48: 31 passed; not applicable: rebuilt, levels, faults
+f0a46d3  SIGNOFF PASS rrs: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-Every project check passed on both release databases. `signoff/pending` is
-empty. Release 1.3.1 changes only the testbench: the RTL, constraints, flow
-and layout are release 1.3's, both synthesized netlists are release 1.3's
-byte for byte and both routed DEFs line for line, and every figure equals
-the record.
+The 31 checks include the frozen check of the functional ECO against
+release 1.3.1's rebuilt database. Every project check passed on both
+release databases, the seed sweep and the paths through the patch
+included, and `signoff/pending` is empty. The record was renewed with
+`--record` before the release runs (commit 36ca041), because the
+resynthesized netlist moved `synth_cells` by 8.9 % at 40 links, past the
+record's 2 %. CI (`.ci/run` on a clean clone of 36ca041, beside the release
+run of `rrs48`) passed in 51 minutes, over the aim of 20 since it now
+rebuilds both levels' release 1.3.1 databases, patches them and proves the
+patched layouts.
 
-The testbench changed because its reconcile run failed at 48 links (review
-K12): it read a phantom's occupancy in the fourth of four ring reads, and
-each ring read takes one `ring_clk` cycle more with a sixth bank node on the
-ring, so the read came after the 300-cycle phantom had drained. The
-testbench now measures the longest ring read of each run (86 core cycles at
-48 links, 82 at 40) and derives every wait and readout that ring reads must
-fit in from it, with one read of margin, and a check whose reads end after
-the state that they read fails the run. Its per-link faults (phantom,
-stale, faster, slower, and lost and extra done flags) take links in every
-bank that the block reports, and a new run, `last_bank`, takes the last
-bank's links from accept through admission, the request lanes, their frame
-bits and reconciliation to ring reads (review K4). Tests were added for the
-survivors of the sign-off's draw and for the history's collision bypass,
-which is now reached (run record
-[runs/20-testbench-1.3.1.rst](runs/20-testbench-1.3.1.rst)).
+### The fault and its fix
 
-| figure | release 1.2 (`rrs`) | `rrs` | `rrs48` |
-|---|---|---|---|
-| mutants caught, all and control (bars 85 % and 70 %) | 96.7 % and 95 % | 96.7 % (29 of 30) and 95 % (19 of 20) | 96.7 % (29 of 30) and 95 % (19 of 20) |
-| survivors | state gate's reset term, consecutive dispatch pulse | the same two (24 and 91) | the same two (23 and 91) |
-| coverage of lines and branches (bar 90 %) | 98.7 % and 98.0 % | 99.0 % (710 of 717) and 98.3 % (337 of 343) | 99.0 % (709 of 716) and 98.3 % (337 of 343) |
-| history collision bypass | not reached | reached | reached |
-| processor time of the testbench runs | 52.4 s, ten runs | 57.9 s, eleven runs | 77.9 s, eleven runs |
+After busy-return frames were lost in traffic, every busy link left the gap
+with its done balance two or three below the truth until it next idled,
+because the drained periods of the gap were charged against the dones of a
+single frame. Its full flag then held accepts early and its mismatch
+counter counted mismatches that had not happened. The specification now
+gives a rule for frame gaps (*Florissant-RRS specification*, Frame gaps):
+
+- A bank that sees no dispatch for six cycles, or a frame-loss pulse, disarms
+  every link's done balance and keeps its value. Frames reach a bank three
+  to five cycles apart, so the sixth quiet cycle means a lost frame. The
+  receiver writes a word without a frame after every counted error, refused
+  word and receive reset, and the reconciliation sends it to every bank as
+  the frame-loss pulse, which also covers a frame cut short by an early
+  marker (review N1).
+- While disarmed, the busy check, phantoms and stale kills go on, the full
+  flag counts the kept value, and no done-balance mismatch is counted. The
+  next agreed idle frame clears the balance and arms it again.
+
+The RTL change is in the bank and the reconciliation (commits 7c4671f and
+6ded56d): three flops a bank for the quiet count, and in the reconciliation
+one frame-loss flop for each bank and one more. The reference model, the bank and
+receiver unit testbenches and the testbench follow the rule. The
+testbench's `frames` and `resets` runs lose 30 frames, two damaged frames,
+the frames of a 30-period stop of `rx_fclk`, cut-short frames and a receive
+reset while every link is busy, read every balance over the ring in traffic
+and require -1 to +1, judge every hold and expect no mismatch. Every case
+fails on release 1.3.1's RTL. Both design descriptions run `frames` and
+`resets` at bench seed 2 as well, and `make check-seeds`, among the
+project's sign-off checks, runs every run at bench seeds 1 to 20 (200 runs a
+level), which fails on release 1.3.1's RTL (run record
+[runs/22-testbench-1.4.rst](runs/22-testbench-1.4.rst)).
+
+| figure (sign-off's `--only design,bench,coverage,mutants`, testbench of 03a6c51) | `rrs` | `rrs48` |
+|---|---|---|
+| mutants caught, all and control (this release's bars 96.7 % and 95 %) | 96.7 % (29 of 30) and 95 % (19 of 20) | 96.7 % (29 of 30) and 95 % (19 of 20) |
+| survivors | state gate's reset term (25), consecutive dispatch pulse (91) | the same (24 and 91) |
+| coverage of lines and branches (bars 99.0 % and 98.3 %) | 99.05 % (726 of 733) and 98.57 % (345 of 350) | 99.04 % (725 of 732) and 98.57 % (345 of 350) |
+| seed sweep, seeds 1 to 20 | 200 of 200 runs pass | 200 of 200 runs pass |
+| processor time of the twelve testbench runs | 79 s | 116 s |
+
+The draw's one mutant in the new logic, the gap taken at the fifth quiet
+cycle, is caught by a two-period pause of `rx_fclk`, which loses nothing and
+must leave the balances armed.
+
+### The functional ECO
+
+Both levels took the ECO route (run record
+[runs/23-functional-eco.rst](runs/23-functional-eco.rst)). `make start`
+rebuilds each level's release 1.3.1 database from the sources of commit
+f152059, byte for byte equal to that release's DEF. Synthesis of the new RTL
+maps unchanged logic in another way, so the patch generator matches nets by
+value over random patterns and proves every match with z3 before it copies
+the cones of the changed and new registers down to the proved nets. The
+layout stage places the new cells beside their loads with every standing
+cell locked, puts the new registers on ungated `core_clk` leaves and into
+the scan chains, repairs the new nets and routes incrementally. The
+sign-off's `[frozen]` check holds ports, pins, pin order, outline, placement
+and clock tree to the rebuilt start, and its `equiv` and `rtl` checks prove
+the patched layout against the resynthesized netlist and the RTL.
+
+| ECO figure | `rrs` | `rrs48` |
+|---|---|---|
+| registers changed (every done balance's arm register, the dispatch clock gates) | 50 | 60 |
+| registers added | 21 | 25 |
+| gates copied from the new netlist, and removed from the released one | 274 and 215 | 324 and 261 |
+| repair cells on the new nets | 222 | 221 |
+| frozen check: cells added, removed, resized, moved | 517, 215, 0, 0 | 571, 261, 0, 0 |
+| frozen check: nets rerouted | 1,624 | 2,013 |
+| worst path through the patch, setup at ss and hold at ff | +0.182 ns, +0.131 ns | +1.178 ns, +0.207 ns |
+| scan chains of `core_clk` after the ECO | 1,153 to 1,154 registers (8 chains) | 1,358 to 1,359 registers (8 chains) |
 
 ## `rrs48`, 48 links
 
-Every figure below comes from the release run of `rrs48` at commit f152059
-(run record [runs/21-release-1.3.1.rst](runs/21-release-1.3.1.rst)), whose
-layout equals release 1.3's (commit e89a53d, run record
-[runs/19-release-1.3.rst](runs/19-release-1.3.rst)) line for line, unless
-its row names another run. The figures equal the ones recorded with
-`--record` at commit 705a069. SRAM timing rests on the kit's
-typical-only SRAM views with a 10 % derate, and SRAM power on their typical
-Liberty with 3 mW added per macro, so every figure that includes an SRAM is
-an estimate. The aims of release 1.2 are tighter than the specification's
-limits, and the table gives both.
+Every figure of release 1.4 below comes from its release run of `rrs48`
+(clean clone, commit f0a46d3, run record
+[runs/24-release-1.4.rst](runs/24-release-1.4.rst)), and every figure of
+release 1.3.1 from that release's run (commit f152059, run record
+[runs/21-release-1.3.1.rst](runs/21-release-1.3.1.rst)), unless a row names
+another run. SRAM timing rests on the kit's typical-only SRAM views with a
+10 % derate, and SRAM power on their typical Liberty with 3 mW added per
+macro, so every figure that includes an SRAM is an estimate. The aims of
+release 1.2 are tighter than the specification's limits, and the table
+gives both.
 
-| target | specification | release 1.2's aim | `rrs48` |
-|---|---|---|---|
-| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | | SIGNOFF PASS with the release bars, 30 checks, `signoff/pending` empty |
-| sustained throughput, every link at readout 6 | 6 cycles per accept | | 6.00 |
-| accept-to-first-request latency, accepts not held | 6 cycles | | 4 |
-| core_clk insertion delay over every sink, slow corner with OCV | 3.5 ns | 3.30 ns | 3.436 ns, **aim not met** |
-| core_clk skew, same sinks | 0.6 ns | 0.50 ns | 0.578 ns, **aim not met** |
-| rx_fclk spread across the 26 capture flops, ss and ff | 0.3 ns | 0.25 ns | 0.240 ns, 0.132 ns |
-| busy-return lanes, pin-to-flop data delay less clock insertion, ss and ff | within 0.3 ns | | -0.067 to +0.194 ns, -0.053 to +0.139 ns |
-| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns | within 0.30 ns at ss, tt and ff | -0.286 to -0.017 ns (ss), -0.186 to -0.053 ns (tt), -0.134 to -0.048 ns (ff) |
-| request lanes against the falling edge of `tx_fclk`, sign-off | slack 0 | +0.02 ns at every corner | setup +0.045, +0.075, +0.072 ns and hold +0.088, +0.194, +0.244 ns at ss, tt, ff |
-| `core_clk` high phase at the pin that keeps every lane in the window | | 0.1 ns either way | up to 0.114 ns longer and 0.417 ns shorter than half a period |
-| duty distortion from the `core_clk` pin to the `tx_fclk` pin | | | +0.024, +0.031, +0.028 ns at ss, tt, ff |
-| every other path, both modes, three corners | slack 0 | | worst register setup +0.403 ns (ss), worst hold +0.136 ns (ff) |
-| hold at ff | positive | no exception beyond those of `rrs` | +0.136 ns, the same 14 exceptions as `rrs` |
-| enables of the 2,268 register and SRAM gates and the `tx_fclk` gate, both modes | slack 0 | positive | setup +2.496 ns (ss), hold +0.297 ns (ff), `make check-gates` on release 1.3's database, which release 1.3.1's equals |
-| clock-pin slew at the typical corner | 150 ps | | 140 ps |
-| total power on the workload, tt | | 74.5 mW (1.551 mW a link) | 72.02 mW (estimate) |
-| static IR drop per rail, 3 mW per SRAM | 3 % | | 0.020 % on either rail (estimate, typical SRAM views) |
-| die area, the L at 46 % starting utilization | 5,950,000 um2 | | 5,848,589 um2 (2,506.08 x 2,333.76 um) |
-| utilization over the L at the start | 46 % | | 46.6 % at the start, 48.8 % routed |
-| DRC, LVS, antennas, routing | clean | | 0 DRC markers, clean LVS, 0 antenna faults, 0 router violations |
-| mutants caught, all and control | 85 % and 70 % | release 1.2's 96.7 % and 95 % | 96.7 % and 95 % (one survivor each, listed above) |
-| coverage of lines and branches | 90 % | release 1.2's 98.7 % and 98.0 % | 99.0 % (709 of 716) and 98.3 % |
-| scan shift through every chain | all 10 chains | | 10 chains, 11,559 flops, 0 wrong and 0 unknown bits |
-| no control output unknown after reset (four-state simulation) | none | | 0 unknown in 299 checks of six control outputs |
-| timing violations in the timed release simulation, ss and ff | none outside a listed class | | 19, 703 and 18 at ss, 0, 256 and 4 at ff (before the first release, within two periods of an assertion, at synchronizer flops), none outside; `tx_fclk` high phases 6.215 ns steady at ss, every release and assertion passing |
-| hand-off views read back and timed at every corner and mode | no error, no negative slack, same slack as sign-off | | all pass; every group's worst slack equals the sign-off's within 0.5 ps at every corner and mode |
+| target | specification | release 1.2's aim | release 1.3.1 | release 1.4, after the ECO |
+|---|---|---|---|---|
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | | SIGNOFF PASS, 30 checks | SIGNOFF PASS with the release bars, 31 checks (frozen included), `signoff/pending` empty |
+| sustained throughput, every link at readout 6 | 6 cycles per accept | | 6.00 | 6.00 |
+| accept-to-first-request latency, accepts not held | 6 cycles | | 4 | 4 |
+| core_clk insertion delay over every sink, slow corner with OCV | 3.5 ns | 3.30 ns | 3.436 ns | 3.446 ns over 10,899 sinks, **aim not met** |
+| core_clk skew, same sinks | 0.6 ns | 0.50 ns | 0.578 ns | 0.577 ns, **aim not met** |
+| rx_fclk spread across the 26 capture flops, ss and ff | 0.3 ns | 0.25 ns | 0.240 ns, 0.132 ns | 0.240 ns, 0.132 ns |
+| busy-return lanes, pin-to-flop data delay less clock insertion, ss and ff | within 0.3 ns | | -0.067 to +0.194 ns, -0.053 to +0.139 ns | the same |
+| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns | within 0.30 ns at ss, tt and ff | -0.286 to -0.017 ns (ss), -0.186 to -0.053 ns (tt), -0.134 to -0.048 ns (ff) | -0.288 to -0.019 ns (ss), -0.187 to -0.053 ns (tt), -0.135 to -0.048 ns (ff) |
+| request lanes against the falling edge of `tx_fclk`, sign-off | slack 0 | +0.02 ns at every corner | setup +0.045, +0.075, +0.072 ns and hold +0.088, +0.194, +0.244 ns at ss, tt, ff | the same: setup +0.045, +0.075, +0.072 ns and hold +0.088, +0.194, +0.244 ns |
+| `core_clk` high phase at the pin that keeps every lane in the window | | 0.1 ns either way | up to 0.114 ns longer and 0.417 ns shorter than half a period | up to 0.112 ns longer and 0.419 ns shorter |
+| duty distortion from the `core_clk` pin to the `tx_fclk` pin | | | +0.024, +0.031, +0.028 ns at ss, tt, ff | +0.026, +0.031, +0.029 ns |
+| every other path, both modes, three corners | slack 0 | | worst register setup +0.403 ns (ss), worst hold +0.136 ns (ff) | met; worst hold +0.135 ns (ff); worst path through the patch setup +1.178 ns (ss), hold +0.207 ns (ff) |
+| enables of the 2,268 register and SRAM gates and the `tx_fclk` gate, both modes | slack 0 | positive | setup +2.496 ns (ss), hold +0.297 ns (ff) | setup +1.755 ns (ss), hold +0.364 ns (ff), `make check-gates` on the release database |
+| clock-pin slew at the typical corner | 150 ps | | 140 ps | 140 ps |
+| total power on the workload, tt | | 74.5 mW (1.551 mW a link) | 72.02 mW (estimate) | 72.69 mW (estimate) |
+| static IR drop per rail, 3 mW per SRAM | 3 % | | 0.020 % on either rail (estimate) | 0.020 % (0.361 mV, estimate) |
+| die area, the L at 46 % starting utilization | 5,950,000 um2 | | 5,848,589 um2 (2,506.08 x 2,333.76 um) | the same |
+| utilization over the L at the start | 46 % | | 46.6 % at the start, 48.8 % routed | 46.6 % at the start, 48.9 % routed |
+| DRC, LVS, antennas, routing | clean | | clean | 0 DRC markers, clean LVS, 0 antenna faults, 0 router violations |
+| mutants caught, all and control | 85 % and 70 % | release 1.2's 96.7 % and 95 % | 96.7 % and 95 % | 96.7 % and 95 % |
+| coverage of lines and branches | 90 % | release 1.2's 98.7 % and 98.0 % | 99.0 % (709 of 716) and 98.3 % | 99.04 % (725 of 732) and 98.57 % (345 of 350) |
+| scan shift through every chain | all 10 chains | | 10 chains, 11,559 flops, 0 wrong and 0 unknown bits | 10 chains, 11,584 flops, 0 wrong and 0 unknown bits |
+| no control output unknown after reset (four-state simulation) | none | | 0 unknown in 299 checks | 0 unknown in 299 checks |
+| timing violations in the timed release simulation, ss and ff | none outside a listed class | | 19, 703 and 18 at ss, 0, 256 and 4 at ff, none outside | 11, 587 and 18 at ss, 0, 295 and 4 at ff (before the first release, within two periods of an assertion, at synchronizer flops), none outside; `tx_fclk` high phases 6.213 ns steady at ss, every release and assertion passing |
+| hand-off views read back and timed at every corner and mode | no error, no negative slack, same slack as sign-off | | all pass | all pass |
+| every testbench run at bench seeds 1 to 20 | | | not run | 200 of 200 runs pass |
 
 Power by part, from the sign-off's power check (tt, the locked workload):
 
-| part | `rrs48` | `rrs`, release 1.2 | specification's estimate for `rrs48` |
+| part | release 1.3.1 | release 1.4 | specification's estimate |
 |---|---|---|---|
-| SRAMs (estimate) | 30.60 mW | 26.57 mW | 30.7 mW |
-| registers | 11.18 mW | 9.55 mW | 11.5 mW |
-| clock network | 18.35 mW | 15.93 mW | 19.1 mW |
-| combinational | 11.89 mW | 9.99 mW | 12.0 mW |
-| total | 72.02 mW | 62.04 mW | 73 mW |
+| SRAMs (estimate) | 30.60 mW | 30.60 mW | 30.7 mW |
+| registers | 11.18 mW | 11.32 mW | 11.5 mW |
+| clock network | 18.35 mW | 18.40 mW | 19.1 mW |
+| combinational | 11.89 mW | 12.37 mW | 12.0 mW |
+| total | 72.02 mW | 72.69 mW | 73 mW |
 
-The tree method of `rrs` carried over, with figures derived for this die
-(*Florissant-RRS specification*, The 48-link configuration). With the trunk
-of `rrs` the builder's tree below the tap was six levels deep, and the routed
-tree read 3.913 ns of insertion and 0.824 ns of skew. Inverters at the
-trunk's head and tap took it to five levels, the launch branch keeps its
-three delay stages, and the ECO swaps one trim cell for a `clkbuf_4` on the
-routed database to take the `tx_fclk` duty distortion from +0.061 to
-+0.024 ns at ss. The late arrivals still spread over 0.37 ns, from gates of
-one or two registers near the tap to gates of eight in the far banks, and
-the three trees tried (run record
-[runs/18-rrs48-layout.rst](runs/18-rrs48-layout.rst)) leave release 1.2's
-aims of 3.30 and 0.50 ns unmet.
-
-The pin order is that of `rrs` (`flow/pin_order.cfg`); the [pin
-table](doc/rrs48_pins.rst) and the [lane report](doc/rrs48_lane_report.rst)
-are generated from the release database, and the [integration
-notes](doc/integration.rst) give the chip team the outline, pins, power,
-clocks, duty and mismatch budgets and views of `rrs48` in their own section.
-The hand-off views are built by `make LEVEL=rrs48 handoff` in
-`build/rrs48/views/`: GDS, LEF with the L outline, Liberty and SPEF at ss,
-tt and ff, the netlist, and the SDC of each mode at each corner.
+The tree is release 1.3's (run record
+[runs/18-rrs48-layout.rst](runs/18-rrs48-layout.rst)), which the ECO keeps:
+the 25 new registers sit on 25 leaves of it, and the skew and insertion
+moved by -0.001 and +0.010 ns. The pin order is that of `rrs`
+(`flow/pin_order.cfg`); the [pin table](doc/rrs48_pins.rst) and the [lane
+report](doc/rrs48_lane_report.rst) are generated from the release database,
+and the [integration notes](doc/integration.rst) give the chip team the
+outline, pins, power, clocks, duty and mismatch budgets and views of `rrs48`
+in their own section. The hand-off views are built by `make LEVEL=rrs48
+handoff` in `build/rrs48/views/`: GDS, LEF with the L outline, Liberty and
+SPEF at ss, tt and ff, the netlist, and the SDC of each mode at each corner.
 
 ## `rrs`, 40 links
 
-`rrs` is **signed off** in release 1.3.1 as in releases 1.2 and 1.3. A
-clean clone of commit f152059 with the lock folder beside it was rebuilt with
-`make LEVEL=rrs signoff SIGNOFF_FLAGS=--release` and gave SIGNOFF PASS with
-the release bars (30 checks), with `signoff/pending` empty, every figure
-equal to its record to the last digit and every project check passing. Its
-synthesized netlist is release 1.2's byte for byte and its routed DEF line
-for line.
+Every figure of release 1.4 below comes from its release run of `rrs`
+(clean clone, commit f0a46d3, run record
+[runs/24-release-1.4.rst](runs/24-release-1.4.rst)), and every figure of
+release 1.3.1 from that release's run (commit f152059, run record
+[runs/21-release-1.3.1.rst](runs/21-release-1.3.1.rst)), which repeated
+release 1.2's layout line for line. The limits of 0.30 ns on the request
+lanes, 3.30 ns of insertion, 0.50 ns of skew, 0.25 ns of rx_fclk spread and
+the power figures are release 1.2's own aims, tighter than the
+specification's, so that the chip keeps at least 0.1 ns of `core_clk` duty
+error either way, the clock network has margin and the power recovery is
+measured.
 
-The figures of `rrs` below are those of release 1.2 (commit 795cf2c, run
-record [runs/17-release-1.2.rst](runs/17-release-1.2.rst)), which the
-release 1.3.1 run repeats, unless a row names another run. The mutants and
-coverage rows are release 1.3.1's (run record
-[runs/21-release-1.3.1.rst](runs/21-release-1.3.1.rst)).
-
-| target | limit | measured | release 1.1 |
+| target | limit | release 1.3.1 | release 1.4, after the ECO |
 |---|---|---|---|
-| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, `signoff/pending` empty, in release 1.2 and again at f152059 (release 1.3.1) | SIGNOFF PASS, 30 checks |
-| total power on the workload, tt | 65.0 mW | 62.04 mW | 85.36 mW |
-| SRAM power | 27.5 mW | 26.57 mW (estimate) | 45.31 mW |
-| register power | 14.5 mW | 9.55 mW | 18.31 mW |
-| clock network power | no higher than 12.83 mW | **15.93 mW, not met** (1,875 clock gates at about 4 uW each, see below) | 12.83 mW |
-| request lanes against the falling edge of `tx_fclk` at the pins, 0.35 ns setup and 0.05 ns hold uncertainty, 5 % OCV | slack +0.02 ns | setup +0.041 ns, +0.073 ns, +0.071 ns and hold +0.095 ns, +0.198 ns, +0.246 ns at ss, tt, ff | setup +0.042, +0.073, +0.071 ns, hold +0.094, +0.197, +0.246 ns |
-| request lanes, switching time less half a period before `tx_fclk` rises, ss, tt and ff | within 0.30 ns (window 0.4 ns) | -0.229 to -0.020 ns (ss), -0.154 to -0.025 ns (tt), -0.119 to -0.034 ns (ff) | -0.232 to +0.030 ns (ss) |
-| duty distortion from the `core_clk` pin to the `tx_fclk` pin | none set | -0.027 ns, +0.002 ns, +0.015 ns at ss, tt, ff | -0.024, +0.001, +0.016 ns |
-| `core_clk` high phase at the pin that keeps every lane in the window | at least 0.1 ns either way | up to 0.171 ns longer and 0.367 ns shorter than half a period | 0.168 ns longer, 0.370 ns shorter |
-| every other path, both modes, three corners | slack 0 | met; worst register setup +0.289 ns (ss), worst hold +0.139 ns (ff) | +0.420 ns, +0.136 ns |
-| enables of the 1,893 register and SRAM clock gates, by the cells' own setup and hold, both modes | slack 0 | setup +1.823 ns (ss), hold +0.284 ns (ff), read by the router's timer on the hand-off SPEF | new |
-| enable of the `tx_fclk` clock gate, both modes | slack 0 | setup +4.115 ns (ss), hold +6.522 ns (ff) | +4.166, +6.449 ns |
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS with the release bars, 31 checks (frozen included), `signoff/pending` empty |
+| total power on the workload, tt | 65.0 mW | 62.04 mW | 62.59 mW |
+| SRAM power | 27.5 mW | 26.57 mW (estimate) | 26.57 mW (estimate) |
+| register power | 14.5 mW | 9.55 mW | 9.66 mW |
+| clock network power | no higher than 12.83 mW | **15.93 mW, not met** | **15.97 mW, not met** |
+| request lanes against the falling edge of `tx_fclk` at the pins, 0.35 ns setup and 0.05 ns hold uncertainty, 5 % OCV | slack +0.02 ns | setup +0.041, +0.073, +0.071 ns and hold +0.095, +0.198, +0.246 ns at ss, tt, ff | the same: setup +0.041, +0.073, +0.071 ns and hold +0.095, +0.198, +0.246 ns |
+| request lanes, switching time less half a period before `tx_fclk` rises, ss, tt and ff | within 0.30 ns (window 0.4 ns) | -0.229 to +0.033 ns (ss), -0.154 to -0.025 ns (tt), -0.119 to -0.034 ns (ff) | -0.227 to +0.035 ns (ss), -0.153 to -0.024 ns (tt), -0.118 to -0.034 ns (ff) |
+| duty distortion from the `core_clk` pin to the `tx_fclk` pin | none set | -0.027, +0.002, +0.015 ns at ss, tt, ff | -0.028, +0.001, +0.015 ns |
+| `core_clk` high phase at the pin that keeps every lane in the window | at least 0.1 ns either way | up to 0.171 ns longer and 0.367 ns shorter than half a period | up to 0.173 ns longer and 0.365 ns shorter |
+| every other path, both modes, three corners | slack 0 | met; worst register setup +0.289 ns (ss), worst hold +0.139 ns (ff) | met; worst path through the patch setup +0.182 ns (ss), worst hold +0.131 ns (ff, a new register's scan link) |
+| enables of the register and SRAM clock gates and the `tx_fclk` gate, both modes | slack 0 | setup +1.823 ns (ss), hold +0.284 ns (ff) | 1,893 gates: setup +1.713 ns (ss), hold +0.340 ns (ff), `make check-gates` on the release database |
 | sustained throughput, every link at readout 6 | 6 cycles per accept | 6.00 | 6.00 |
 | accept-to-first-request latency, accepts not held | 6 cycles | 4 | 4 |
-| core_clk insertion delay over every sink, SRAM clock pins behind their gates included, slow corner with OCV | 3.30 ns (specification 3.5 ns) | 3.175 ns | 3.280 ns |
-| core_clk skew, same sinks | 0.50 ns (specification 0.6 ns) | 0.480 ns | 0.458 ns |
-| rx_fclk spread across the 26 capture flops | 0.25 ns (specification 0.3 ns) | 0.236 ns (ss), 0.130 ns (ff) | 0.242, 0.134 ns |
-| busy-return lanes, pin-to-flop data delay less clock insertion, slow and fast | within 0.3 ns | -0.053 to +0.201 ns (ss), -0.048 to +0.142 ns (ff) | -0.058 to +0.207, -0.052 to +0.143 ns |
-| clock-pin slew at the typical corner | 150 ps | 131 ps | 143 ps |
-| static IR drop per rail, 3 mW per SRAM | 3 % | 0.019 % on either rail (estimate, typical SRAM views) | 0.037 % |
-| die area, the L at 46 % starting utilization | 5,190,000 um2 | 5,137,462 um2 (2,349.2 x 2,186.9 um) | 5,137,462 um2 |
-| utilization over the L at the start | 46 % | 46.6 % at the start, 48.6 % routed | 46.6 %, 48.1 % routed |
-| DRC, LVS, antennas, routing | clean | 0 markers, clean LVS, 0 antenna faults, 0 router violations | clean |
-| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % (one survivor each, listed above), release 1.3.1's testbench | 100 % and 95 % |
-| coverage of lines and branches | 90 % | 99.0 % (710 of 717) and 98.3 %, release 1.3.1's testbench (98.7 % and 98.0 % in release 1.2) | 98.8 % and 97.7 % |
-| scan shift through every chain | all 10 chains | 10 chains, 9,924 flops, 0 wrong and 0 unknown bits | 10 chains, 9,924 flops |
-| no control output unknown after reset (four-state simulation) | none | 0 unknown in 299 checks of six control outputs | 0 of 299 |
-| `tx_fclk` high phases after 33 core reset releases and at 33 assertions, timed netlist, ss and ff | within 0.05 ns of half a period, none cut | steady 6.263 ns (ss) and 6.222 ns (ff), every release and assertion passing | 6.259, 6.222 ns |
-| timing violations in the timed release simulation, ss and ff | none outside a listed class, check and cell role | 2, 528 and 12 at ss, 0, 154 and 4 at ff (before the first release, within two periods of an assertion, at synchronizer flops), none outside | 4, 65, 13 and 0, 33, 4, then not classified |
-| hand-off views read back and timed at every corner and mode | no error, no negative slack, same slack as sign-off | release 1.2's views: all pass, but the accept-port hold read 6.3 ps (tt) and 7.4 ps (ff) below the sign-off's, since each mode had one SDC written at the slow corner; release 1.3 writes one SDC per mode and corner, and the read-back holds every group to 1.5 ps (rebuild of e89a53d: every group within 0.5 ps of the sign-off) | all pass |
+| core_clk insertion delay over every sink, slow corner with OCV | 3.30 ns (specification 3.5 ns) | 3.175 ns | 3.182 ns over 9,258 sinks |
+| core_clk skew, same sinks | 0.50 ns (specification 0.6 ns) | 0.480 ns | 0.480 ns |
+| rx_fclk spread across the 26 capture flops | 0.25 ns (specification 0.3 ns) | 0.236 ns (ss), 0.130 ns (ff) | the same |
+| busy-return lanes, pin-to-flop data delay less clock insertion, slow and fast | within 0.3 ns | -0.053 to +0.201 ns (ss), -0.048 to +0.142 ns (ff) | the same |
+| clock-pin slew at the typical corner | 150 ps | 131 ps | 134 ps |
+| static IR drop per rail, 3 mW per SRAM | 3 % | 0.019 % (estimate) | 0.019 % (0.347 mV) (estimate) |
+| die area, the L at 46 % starting utilization | 5,190,000 um2 | 5,137,462 um2 (2,349.2 x 2,186.9 um) | the same |
+| utilization over the L at the start | 46 % | 46.6 % at the start, 48.6 % routed | 46.6 % at the start, 48.7 % routed |
+| DRC, LVS, antennas, routing | clean | clean | 0 DRC markers, clean LVS, 0 antenna faults, 0 router violations |
+| mutants caught, all and control | 85 % (this release 96.7 %) and 70 % (95 %) | 96.7 % and 95 % | 96.7 % and 95 % |
+| coverage of lines and branches | 90 % (this release 99.0 % and 98.3 %) | 99.0 % (710 of 717) and 98.3 % | 99.05 % (726 of 733) and 98.57 % (345 of 350) |
+| scan shift through every chain | all 10 chains | 10 chains, 9,924 flops, 0 wrong and 0 unknown bits | 10 chains, 9,945 flops, 0 wrong and 0 unknown bits |
+| no control output unknown after reset (four-state simulation) | none | 0 unknown in 299 checks | 0 unknown in 299 checks |
+| `tx_fclk` high phases after 33 core reset releases and at 33 assertions, timed netlist, ss and ff | within 0.05 ns of half a period, none cut | steady 6.263 ns (ss) and 6.222 ns (ff) | steady 6.264 ns (ss) and 6.223 ns (ff), every release and assertion passing |
+| timing violations in the timed release simulation, ss and ff | none outside a listed class, check and cell role | 2, 528 and 12 at ss, 0, 154 and 4 at ff, none outside | 2, 423 and 13 at ss, 0, 169 and 4 at ff (before the first release, within two periods of an assertion, at synchronizer flops), none outside |
+| hand-off views read back and timed at every corner and mode | no error, no negative slack, same slack as sign-off | all pass | all pass |
+| every testbench run at bench seeds 1 to 20 | | not run | 200 of 200 runs pass |
 
-The limits of 0.30 ns on the request lanes, 3.30 ns of insertion, 0.50 ns of
-skew, 0.25 ns of rx_fclk spread and the four power figures are this
-release's own aims, tighter than the specification's, so that the chip keeps
-at least 0.1 ns of `core_clk` duty error either way, the clock network has
-margin and the power recovery is measured.
+Power by part, from the sign-off's power check (tt, the locked workload):
 
-Power by part, from the sign-off's power check (tt, the locked workload, the
-same window for both releases):
-
-| part | release 1.1 | release 1.2 | what changed |
+| part | release 1.1 | release 1.2 and 1.3.1 | release 1.4 |
 |---|---|---|---|
-| SRAMs | 45.31 mW | 26.57 mW | each port's clock pin pulses only when the port is selected; the 21 mW that the sign-off adds stays |
-| registers | 18.31 mW | 9.55 mW | 762 registers are clocked every cycle, against 3,680 |
-| clock network | 12.83 mW | 15.93 mW | 7.55 mW of clock gates, 8.38 mW of tree buffers |
-| combinational | 8.91 mW | 9.99 mW | gate enables and the copies' enable wiring |
-| total | 85.36 mW | 62.04 mW | |
+| SRAMs | 45.31 mW | 26.57 mW | 26.57 mW |
+| registers | 18.31 mW | 9.55 mW | 9.66 mW |
+| clock network | 12.83 mW | 15.93 mW | 15.97 mW |
+| combinational | 8.91 mW | 9.99 mW | 10.39 mW |
+| total | 85.36 mW | 62.04 mW | 62.59 mW |
 
-The least slack of the design is a request lane against the falling edge
-of `tx_fclk` at the slow corner (release run, 795cf2c):
+The least slack of the design is still a request lane against the falling
+edge of `tx_fclk` at the slow corner, whose cells and nets the ECO did not
+touch (release 1.2's run, 795cf2c):
 
 ```
 2.9718 ^ u_req_tx.launch.lane[0].flop/CLK (sdfrtp_1), from tx_launch_leaf
@@ -217,63 +257,70 @@ of `tx_fclk` at the slow corner (release run, 795cf2c):
 
 ## What is closed and what is open
 
-Closed in release 1.3.1:
+Closed in release 1.4:
 
-- `rrs48` is signed off with the release bars on release 1.3's layout, and
-  `rrs` again, both from commit f152059.
-- The testbench's ring reads follow the block's ring length at either link
-  count (review K12), and the last bank's links are under test from accept
-  to ring read (review K4, run `last_bank`).
-- The history's collision bypass is reached and checked against the words
-  issued, and survivors of the sign-off's draw at 48 links got tests of
-  their own, so `rrs48` catches as many mutants as `rrs`.
+- **Frames lost in traffic no longer leave the done balance off** (review
+  L1). A frame gap of six quiet cycles or a frame-loss word disarms every
+  link's balance and keeps its value, and the next agreed idle frame arms
+  it again. After 30 lost frames, two damaged frames, a 30-period stop of
+  `rx_fclk`, cut-short frames and a receive reset in traffic, every balance
+  reads -1 to +1, no accept is held early and no mismatch is counted, at
+  both levels and at bench seeds 1 to 20.
+- The frame cut short by an early marker, which the first fix missed, is
+  covered by the frame-loss pulse (review N1).
+- The fix is in both released layouts as a functional ECO, with the
+  layouts' ports, pins, outline, placement and clock tree held to release
+  1.3.1's by the sign-off's frozen check, and both levels signed off with the release bars.
 
 Open, and listed in the design review or the run records:
 
-- **Frames lost in traffic leave the done balance off** (review L1, found in
-  this release by runs of the testbench at other seeds). While no frame is
-  dispatched, each link's drained periods become pending and the count stops
-  at three, so the first frame after a gap leaves every busy link's balance
-  two or three below the truth until the link next idles. Its full flag then
-  holds accepts early, never late, and its mismatch counter counts a
-  mismatch at each done that lands a frame away from its drain: the frames
-  run fails at bench seeds 2, 5, 6, 8 and 9 at both levels (`+seed=N`) with
-  33 to 52 mismatches a link where two are allowed, and the resets run at
-  seed 2 at 48 links. The sign-off's seed passes. The fix changes the
-  specification's Dispatch rule and the bank, and this release's RTL and
-  layout are frozen, so it stays open with its proposed fix in the review.
-- The surviving mutant of the state gate's reset term (G10) is not killed.
-  Every run now starts in reset without a falling edge, and the resets run
-  reads every link's reset state after that power-up, but the sign-off runs
-  mutants with every register at one, so the core reset synchronizer's own
-  output falls at the first clock edge and clears the link's registers,
-  gate or no gate. The consecutive dispatch pulse (mutant 91) stays
-  unreachable.
+- Two ways for a lost frame to go unseen remain (*Florissant-RRS
+  specification*, Frame gaps): links 4 to 7 after two lane faults within
+  one frame together with a synchronizer delay of that frame's pointer,
+  and words merged or refused while a core reset holds the FIFO's read
+  side. Each costs at most one event of the balance until the link idles.
+  A marker one cycle late disarms the balances though no frame was lost,
+  which costs only the done check until the next agreed idle frame. A link
+  that stays busy for long after a gap keeps its balance disarmed all that
+  time, so a slower or faster front end is then found only by the busy
+  check.
+- The surviving mutants of the state gate's reset term (G10) and of the
+  consecutive dispatch pulse (91) stand, as in release 1.3.1.
 - A history read that meets its write but is sent to the macro returns the
   earlier word, which the ports cannot tell from a read one edge sooner
   (review L2).
-- `rrs48` misses release 1.2's clock aims: insertion 3.436 ns against
-  3.30 ns and skew 0.578 ns against 0.50 ns, after three trees (review K7,
-  K8). The specification's 3.5 and 0.6 ns are met, with 0.022 ns of skew to
-  spare, and the tree builder's result moved by 0.03 ns with any change of
-  cells before routing.
+- `rrs48` misses release 1.2's clock aims: insertion 3.446 ns against
+  3.30 ns and skew 0.577 ns against 0.50 ns (review K7, K8). The
+  specification's 3.5 and 0.6 ns are met.
+- At 48 links the eight new registers of the short scan chain 7 sit up to
+  930 um from that chain's nearest members, so their scan wires are long
+  and buffered (shift path only).
 - For `rrs`, every other item that release 1.2 left open stands: the clock
-  network's 15.93 mW over release 1.1's 12.83 mW, the runt pulse at an
+  network's power over release 1.1's 12.83 mW, the runt pulse at an
   assertion (G9, M6), the closing pulse that rests on the kit's netlist
   (G1, G5), the trim dependence (M2, M7), one delay per arc in the timed
   release simulation, review rows F14 and F18, and the cell count against
   the plan.
-- The testbench runs take 78 s of processor time together, over the
-  sign-off's aim of 40 s, which it notes; the gate-level runs and mutants
-  take longer with them.
+- The equivalence checker of the synthesis flow leaves the patched routed
+  netlist undecided, so the patch rests on the sign-off's `equiv` and `rtl`
+  checks, of which `rtl` settles 285 (`rrs`) and 342 (`rrs48`) of about 30,000 and 35,000 compare points by 20,000 random cycles rather than by proof, as in release 1.3.1 compare points by 20,000
+  random cycles rather than by proof ([tools/README.rst](tools/README.rst)).
+- The testbench runs take 79 s (`rrs`) and 116 s (`rrs48`) of processor
+  time together, over the sign-off's aim of 40 s, which it notes.
+- Gate-level runs of the new testbench ran only in the release runs'
+  `gatesim` check.
 
 ## Releases
 
-Release 1.3.1 is commit f152059, for both levels: the testbench changed,
-and nothing that builds the layouts. Commits after it change only documents
-and the run records. Release 1.3 was commit e89a53d
-([runs/19-release-1.3.rst](runs/19-release-1.3.rst)), with `rrs48` laid out
-and not signed off, release 1.2 commit
+Release 1.4 is commit f0a46d3 for both levels, with the functional ECO
+of review L1 on release 1.3.1's layouts (run records
+[runs/22-testbench-1.4.rst](runs/22-testbench-1.4.rst),
+[runs/23-functional-eco.rst](runs/23-functional-eco.rst) and
+[runs/24-release-1.4.rst](runs/24-release-1.4.rst)). Commits after it change
+only documents and the run records. Release 1.3.1 was commit f152059
+([runs/21-release-1.3.1.rst](runs/21-release-1.3.1.rst)), which `make start`
+rebuilds as the ECO's start, release 1.3 commit e89a53d
+([runs/19-release-1.3.rst](runs/19-release-1.3.rst)), release 1.2 commit
 795cf2c ([runs/17-release-1.2.rst](runs/17-release-1.2.rst)), release 1.1
 commit 9f33591 ([runs/15-release-1.1.rst](runs/15-release-1.1.rst)), release
 1.0.1 commit 5d77a57 ([runs/12-release-1.0.1.rst](runs/12-release-1.0.1.rst)),
@@ -287,12 +334,15 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's self-test and the unit testbenches, then for each level
 side by side the sign-off's lock, design, testbench, coverage and mutant
-checks, the flow through global and detailed placement with its floorplan
-and flow checks, equivalence of the placed netlist with the RTL, and the
-early sign-off on the placed design. The testbench has eleven runs, given
-in each level's design description; `+seed=N` sets other phases of
-`rx_fclk` and `ring_clk`, and `+phantom_readout=N` sets the former fixed
-phantom readout, which fails the reconcile run at 48 links.
+checks, the flow of the current RTL through global and detailed placement
+with its floorplan and flow checks, equivalence of that placed netlist with
+the RTL, the early sign-off on the placed design, and the functional ECO:
+release 1.3.1's database rebuilt, the patch, and the sign-off's `equiv` and
+`rtl` checks on the patched layout, after a check that the committed
+`[frozen]` except list matches the patch. The testbench has twelve runs,
+given in each level's design description; `+seed=N` sets other phases of
+`rx_fclk` and `ring_clk`, and `+test=rx_pause` runs the two-period pause of
+`rx_fclk` alone.
 
 Every target takes `LEVEL=rrs` (the default) or `LEVEL=rrs48`, and builds
 into `build/LEVEL/`.
@@ -301,14 +351,20 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place` | synthesis and the layout through detailed placement |
-| `make cts`, `route`, `final` | clock trees, routing with the ECO stage, the final database and GDS |
+| `make synth`, `floorplan`, `place` | synthesis and the layout of the current RTL through detailed placement |
+| `make start` | release 1.3.1's routed database, rebuilt from commit f152059's sources in `build/LEVEL/start` |
+| `make eco-patch`, `final` | the functional ECO on that database (`build/LEVEL/eco`), then fill, the final database and GDS |
+| `make eco-equiv`, `frozen-except` | the except list checked against the patch and the sign-off's `equiv` and `rtl` on the patched layout; the except list written from the patch report |
+| `make cts`, `route`, `implement` | a new layout of the current RTL from its placement: clock trees, routing with the timing ECO, the final database (`build/LEVEL/route`), the fallback of a full re-implementation |
+| `make doc-patch-picture` | the layout picture with the ECO's cells marked, `doc/LEVEL_patch.png` |
+| `make check-seeds` | every testbench run of the level at bench seeds 1 to 20 |
+| `make check-patch-paths` | the worst setup and hold paths through the ECO's cells at ss and ff |
 | `make handoff` | GDS, LEF with the L outline, Liberty and SPEF per corner, netlist, SDC per mode and corner in `build/LEVEL/views/` |
 | `make check-handoff` | reads every view back and times the netlist with each corner's SPEF and SDCs (`CHECK_VIEWS_DIR` for other views) |
 | `make check-gates` | the worst enable slack of every clock gate at each corner and mode |
 | `make sim-release` | timed simulation of the routed netlist through 33 core reset releases and assertions at ss and ff (`RELEASE_LATE_ENABLE` and `RELEASE_LATE_RISE` test the check) |
 | `make signoff` | rebuilds every stage, runs the whole sign-off (`SIGNOFF_FLAGS` adds `--record` or `--release`) and the project's own checks |
-| `make signoff-checks` | the own checks alone: clock tree, rx spread, lane report, clock slew, utilization, reset, scan and timed release simulations, hand-off read-back and timing |
+| `make signoff-checks` | the own checks alone: clock tree, rx spread, lane report, clock slew, utilization, reset, scan and timed release simulations, hand-off read-back and timing, seed sweep, paths through the patch |
 | `make check-lanes`, `doc-lanes` | the per-lane report at every corner, with the `core_clk` duty budget and the `tx_fclk` duty distortion, and its copy into `doc/lane_report.rst` (`doc/rrs48_lane_report.rst`) |
 | `make tx-duty` | the duty distortion of `tx_fclk` cell by cell at every corner (`DUTY_DB`, `DUTY_VIEWS` for another database) |
 | `make check-clock-tree` | core_clk insertion and skew over every sink, with the paths of the latest and earliest sink |
@@ -325,7 +381,8 @@ outside the checkout (for example `ln -s /var/cache/rrs-build build`).
 The project needs these tools, installed on the machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts at `$FLOW_HOME`,
 the sky130A PDK with its SRAM macros at `$PDK_ROOT`, Verilator, OpenROAD,
-KLayout and the tools listed in [tools/README.rst](tools/README.rst), which
+KLayout, z3 (Debian's package, which `.ci/run` installs) and the tools
+listed in [tools/README.rst](tools/README.rst), which
 names the synthesis, layout, simulation and equivalence tools with their
 versions and the step each one runs.
 
