@@ -531,7 +531,8 @@ module rrs_bank #(
   // Frames reach a bank three to five cycles apart, so six cycles without a dispatch mean
   // that at least one frame was lost, and so does a word without a frame. The dones of a lost
   // frame never arrive while its drained periods still become pending, so every link stops its
-  // done balance at the gap and keeps the value, and the next agreed idle frame arms it again.
+  // done balance at the gap and keeps the value until a dispatch with no done and no drained
+  // period. The gap also ends any run of disagreeing frames.
   logic [2:0] quiet_cycles;   // cycles since the last dispatch, up to six
   logic       frame_gap;
 
@@ -559,7 +560,9 @@ module rrs_bank #(
   logic [BANK_LINKS-1:0][1:0] pending;        // drained periods of compared age not yet taken
   logic [BANK_LINKS-1:0]      window_any;
   logic [BANK_LINKS-1:0]      window_all;
-  logic [BANK_LINKS-1:0]      drain_now;      // a time or forced drain at this edge
+  logic [BANK_LINKS-1:0]      drain_now;      // a time or stale forced drain at this edge
+  logic [BANK_LINKS-1:0]      head_loaded;
+  logic [BANK_LINKS-1:0]      next_loaded;
   logic [3:0]                 lane_phantom;
   logic [3:0]                 lane_stale;
   logic [3:0]                 lane_idle;
@@ -604,6 +607,8 @@ module rrs_bank #(
     logic       lane_pushed;
     logic       lane_drain;
     logic       lane_enabled;
+    logic       lane_head_loaded;
+    logic       lane_next_loaded;
 
     assign busy            = serve_high ? link_busy[k+4] : link_busy[k];
     assign done            = serve_high ? link_done[k+4] : link_done[k];
@@ -620,6 +625,8 @@ module rrs_bank #(
     assign lane_pushed     = serve_high ? push_mask[k+4] : push_mask[k];
     assign lane_drain      = serve_high ? drain_now[k+4] : drain_now[k];
     assign lane_enabled    = serve_high ? enabled[k+4] : enabled[k];
+    assign lane_head_loaded = serve_high ? head_loaded[k+4] : head_loaded[k];
+    assign lane_next_loaded = serve_high ? next_loaded[k+4] : next_loaded[k];
 
     logic       active;
     logic       check;
@@ -637,6 +644,9 @@ module rrs_bank #(
     logic       balance_drop;
     logic       balance_high;
     logic       balance_fall;
+    logic       kill_ready;
+    logic       rearm;
+    logic       balance_small;
     logic [7:0] kill_stale;
 
     assign active        = (serve_low || serve_high) && lane_enabled && !lane_settle_in && !rtt_changed;
@@ -669,9 +679,19 @@ module rrs_bank #(
       end
     end
 
+    // A done kill takes the head at this edge or waits for a later dispatch. It needs the next
+    // event in its register, which takes the killed head's time, so that every later event of
+    // the link moves one readout earlier (see the head entry bound below).
+    assign kill_ready   = lane_head_loaded && !lane_drain && !lane_pushed && lane_kill == 7'd0
+                          && (lane_next_loaded || lane_occupancy == 7'd1);
     assign balance_high = balance_step && !balance_new[7] && balance_new[6:0] >= {3'd0, persist_limit}
-                          && {1'b0, lane_kill} + {7'd0, lane_drain} < {1'b0, lane_occupancy};
+                          && kill_ready;
     assign balance_fall = balance_step && balance_drop && balance_new[7] && balance_new != 8'hff;
+
+    // A disarmed balance restarts at a dispatch with no done and no drained period, where no
+    // done is split from its drain. A front end that agrees with its model is at 0 there.
+    assign rearm         = active && !lane_armed_in && !done && lane_pending == 2'd0 && !stale_kill;
+    assign balance_small = lane_balance_in == 8'h00 || lane_balance_in == 8'h01 || lane_balance_in == 8'hff;
 
     // Events issued before the observed idle frame are stale; the oldest go first.
     assign kill_stale = {1'b0, lane_occupancy} - {2'd0, pushes_since} - {7'd0, lane_drain};
@@ -682,7 +702,7 @@ module rrs_bank #(
       lane_persist[k] = lane_persist_in;
       lane_blank[k]   = lane_blank_in;
       lane_settle[k]  = lane_settle_in;
-      lane_armed[k]   = lane_armed_in || idle_agree;
+      lane_armed[k]   = lane_armed_in || idle_agree || rearm;
       if (lane_settle_in) begin
         lane_blank[k]  = lane_blank_in - 5'd1;
         lane_settle[k] = lane_blank_in != 5'd1;
@@ -699,6 +719,8 @@ module rrs_bank #(
           lane_balance[k] = '0;
         end else if (lane_armed_in) begin
           lane_balance[k] = balance_high ? balance_new - 8'd1 : balance_new;
+        end else if (rearm && balance_small) begin
+          lane_balance[k] = '0;
         end
       end
     end
@@ -757,20 +779,28 @@ module rrs_bank #(
 
     // Push and correction adder
     // One adder serves the push (base + readout), the phantom (now + readout)
-    // and the forced drain (tail - readout). A forced drain waits in a push cycle.
+    // and the done kill (tail - readout). A stale forced drain waits in a push cycle.
+    // A push whose tail lies 32,256 cycles or more ahead takes the tail's time, which keeps
+    // every stored time within 2^15 of now after stale kills that left the tail late.
+    logic [15:0] tail_ahead;
     logic        tail_later;
+    logic        tail_far;
     logic        forced;
+    logic        done_kill;
     logic        use_tail;
     logic [15:0] adder_base;
     logic [15:0] adder_step;
     logic [15:0] adder_sum;
 
-    assign tail_later = $signed(tail_time - now) > 16'sd0;
+    assign tail_ahead = tail_time - now;
+    assign tail_later = $signed(tail_ahead) > 16'sd0;
+    assign tail_far   = !tail_ahead[15] && &tail_ahead[14:9];
     assign forced     = killing && !pushed && (head_valid || (!in_flight && occupancy[l] != 7'd0));
-    assign use_tail   = forced || (occupancy[l] != 7'd0 && tail_later);
+    assign done_kill  = served[l] && lane_kill_add[l%4];
+    assign use_tail   = done_kill || (occupancy[l] != 7'd0 && tail_later);
     assign adder_base = use_tail ? tail_time : now;
-    assign adder_step = forced ? ~{7'd0, readout[l]} : {7'd0, readout[l]};
-    assign adder_sum  = adder_base + adder_step + {15'd0, forced};
+    assign adder_step = done_kill ? ~{7'd0, readout[l]} : (occupancy[l] != 7'd0 && tail_far) ? '0 : {7'd0, readout[l]};
+    assign adder_sum  = adder_base + adder_step + {15'd0, done_kill};
 
     assign push_time[l] = adder_sum;
 
@@ -785,7 +815,7 @@ module rrs_bank #(
     assign forced_pop = forced && head_valid;
     assign skip       = forced && !head_valid;
     assign time_pop   = due && !killing;
-    assign pop        = forced_pop || time_pop;
+    assign pop        = forced_pop || time_pop || done_kill;
 
     // Refill request
     logic need;
@@ -814,13 +844,13 @@ module rrs_bank #(
     logic phantom;
     logic stale_kill;
     logic idle_agree;
-    logic kill_add;
 
     assign phantom        = served[l] && lane_phantom[l%4];
     assign stale_kill     = served[l] && lane_stale[l%4];
     assign idle_agree     = served[l] && lane_idle[l%4];
-    assign kill_add       = served[l] && lane_kill_add[l%4];
-    assign drain_now[l]   = pop || skip;
+    assign drain_now[l]   = forced_pop || time_pop || skip;
+    assign head_loaded[l] = head_valid;
+    assign next_loaded[l] = next_valid;
     assign window_any[l]  = busy_line[14] || busy_line[15] || (busy_line[16] && !rtt_longest);
     assign window_all[l]  = busy_line[14] && busy_line[15] && (busy_line[16] || rtt_longest);
 
@@ -841,7 +871,7 @@ module rrs_bank #(
     assign head_after_pop   = pop ? next_valid : head_valid;
     assign head_load        = (pop && next_valid) || (enqueue && !head_after_pop);
     assign next_load        = enqueue && head_after_pop;
-    assign tail_load        = pushed || phantom || forced;
+    assign tail_load        = pushed || phantom || done_kill;
     assign issue            = served0[l] || served1[l];
 
     always_comb begin
@@ -889,8 +919,22 @@ module rrs_bank #(
       .gated_clk(history_clk)
     );
 
+    // Head entry
+    // An event takes the head with at most one readout still to run, counted from this
+    // edge, or from the killed head's time at a done kill. In an unbroken chain the bound never
+    // acts. After a kill it carries the correction to every later event of the link.
+    logic [15:0] head_candidate;
+    logic [15:0] entry_bound;
+    logic [15:0] head_bound;
+    logic        head_clamp;
+
+    assign head_candidate = (pop && next_valid) ? next_time : enqueue_time;
+    assign entry_bound    = now + {7'd0, readout[l]};
+    assign head_bound     = done_kill ? head_time : entry_bound;
+    assign head_clamp     = $signed(head_candidate - head_bound) > 16'sd0;
+
     always_ff @(posedge head_clk) begin
-      head_time <= (pop && next_valid) ? next_time : enqueue_time;
+      head_time <= head_clamp ? head_bound : head_candidate;
     end
 
     always_ff @(posedge next_clk) begin
@@ -957,7 +1001,7 @@ module rrs_bank #(
         end else if (idle_agree) begin
           kill[l] <= '0;
         end else begin
-          kill[l] <= kill[l] - {6'd0, forced_pop || skip} + {6'd0, kill_add};
+          kill[l] <= kill[l] - {6'd0, forced_pop || skip};
         end
       end
     end
@@ -984,11 +1028,12 @@ module rrs_bank #(
       end else if (served[l] && enabled[l]) begin
         balance[l]       <= lane_balance[l%4];
         armed[l]         <= lane_armed[l%4] && !frame_gap;
-        persist_count[l] <= lane_persist[l%4];
+        persist_count[l] <= frame_gap ? 4'd0 : lane_persist[l%4];
         blank[l]         <= lane_blank[l%4];
         settle[l]        <= lane_settle[l%4];
       end else if (frame_gap) begin
         armed[l]         <= 1'b0;
+        persist_count[l] <= '0;
       end
     end
 
