@@ -273,7 +273,9 @@ is registered at edge *p* computes the new time in the cycle after *p*:
 - otherwise base = ``tail`` when ``tail`` - N(*p*) is positive as a signed
   16-bit number, and N(*p*) when it is not,
 - completion = base + readout, ``tail`` = completion, and the occupancy rises
-  by one at edge *p* + 1.
+  by one at edge *p* + 1,
+- except that a ``tail`` - N(*p*) of 32,256 or more (signed) gives completion
+  = ``tail``, with no readout added.
 
 Using ``now`` for an empty link avoids a compare against a stale ``tail``
 that has wrapped during a long idle time (design review, R2). The head event
@@ -286,8 +288,14 @@ Readout times are 1 to 511 cycles per link. Every outstanding completion time
 lies within 64 x 511 = 32,704 cycles of ``now``, which is below 2^15 = 32,768,
 so a signed 16-bit difference orders any two of them. Only a disabled link
 takes a new readout time. A change under outstanding events would move the
-``tail`` correction of a forced drain off the pushed times and could break
+``tail`` correction of a done kill off the pushed times and could break
 this bound (design review, F8).
+
+A stale kill (see `Reconciliation`_) removes events and leaves ``tail`` where
+it was, so ``tail`` can lie further ahead than the events held. The exception
+in the last item above keeps ``tail`` and every stored time below 2^15 cycles
+ahead of ``now`` in that case. Without stale kills ``tail`` - N(*p*) is at most
+63 x 511 = 32,193 at a push, so the exception never acts.
 
 Disabling a link clears its model: occupancy, registers, a refill in flight
 and its load, pending forced drains, done balance, persistence, blanking,
@@ -330,6 +338,17 @@ and the fetch pointer is unchanged. Without this condition, a push could enter
 a register while an older event of the same link still waits in the SRAM, and
 the two would drain out of order (design review, S5).
 
+An event that enters the head register at edge *e* takes the earlier of its
+completion time and N(*e* - 1) + readout, as a signed difference. This holds
+for the next register moving up, a refill load, a push and a phantom. At a
+done kill the bound is the killed head's completion time instead (see
+`Reconciliation`_). In an unbroken chain the bound never acts: an event that
+moves up at its predecessor's drain was pushed before that edge, so its time
+max(push, predecessor) + readout is at most N(*e* - 1) + readout, and a push
+or phantom into an empty link already has that time. The bound acts only
+after a kill, when it moves the rest of the link's events (design review, P1
+and P2).
+
 Refills
 -------
 
@@ -367,18 +386,20 @@ keeps the occupancy at or below 64 - margin, so this never happens.
 Forced drains
 -------------
 
-Pending forced drains (see `Reconciliation`_) take one event per cycle, ahead
-of time drains, and never in a cycle in which a push is applied to the link.
-A forced drain takes the head register when it is loaded. Otherwise, when no
-refill is in flight, it skips the oldest stored event by advancing the fetch
-pointer, with no read. While a refill is in flight and the head is empty it
-waits. While forced drains are pending the link makes no time drain and no new
-refill request.
+Pending forced drains, which only a stale kill sets (see `Reconciliation`_),
+take one event per cycle, ahead of time drains, and never in a cycle in which
+a push is applied to the link. A forced drain takes the head register when it
+is loaded. Otherwise, when no refill is in flight, it skips the oldest stored
+event by advancing the fetch pointer, with no read. While a refill is in
+flight and the head is empty it waits. While forced drains are pending the
+link makes no time drain and no new refill request.
 
-Each forced drain subtracts the link's readout from ``tail``. This keeps
-``tail`` - ``now`` within the occupancy times 511, which the signed compare
-needs (design review, S3). Forced drains are not recorded in the drained
-history.
+Forced drains leave ``tail`` as it is. The events that follow the killed ones
+were scheduled behind them, and the bound at head entry reschedules each of
+them to at most one readout after the edge that makes it the head. Pulling
+``tail`` back instead would schedule the next push onto the time of an event
+still held, or ahead of the front end (design review, P2). Forced drains and
+done kills are not recorded in the drained history.
 
 Exact timing
 ============
@@ -454,12 +475,14 @@ Why a drain can only come late
 A drain compares the head register with its own completion time, and that
 time was computed exactly at the push. A refill that comes late therefore
 delays the drain but can never make it early. A late drain also leaves every
-later completion time unchanged. ``tail`` does not depend on drains, and when
-the late event is the last one its time is at or before ``now``, so
-``max(now, tail)`` for the next push gives ``now``, exactly as for an empty
-link. The only effect is an occupancy that is too high for a few cycles,
-which can set a full flag early and hold an accept that exact time would have
-admitted. Admission becomes more cautious, never less.
+later completion time unchanged, since the bound at head entry counts from
+the edge of the late drain or load and so lies past the next event's time.
+``tail`` does not depend on drains, and when the late event is the last one
+its time is at or before ``now``, so ``max(now, tail)`` for the next push
+gives ``now``, exactly as for an empty link. The only effect is an occupancy
+that is too high for a few cycles, which can set a full flag early and hold
+an accept that exact time would have admitted. Admission becomes more
+cautious, never less, as long as no correction acts.
 
 Frames and lane order
 =====================
@@ -699,12 +722,19 @@ An enabled link that is settling after a new round trip only counts down (see
    is negative, since the phantom stands for a drain that the balance has
    already counted (design review, F1).
 
-   - When the new balance is *P* or more and the link holds more events than
-     pending forced drains before this edge, one forced drain is added, the
-     balance falls by one more and a mismatch is counted. The front end is
-     faster than its model (design review, S6 and W1). The check uses the
-     occupancy after a time drain at the same edge, so a drain of the last
-     unmarked event leaves no kill behind (design review, W3).
+   - When the new balance is *P* or more, the front end is faster than its
+     model (design review, S6 and W1), and the link takes a done kill at this
+     edge if its head can go: the head register is loaded and not due at this
+     edge, no push is applied, no forced drain is pending, and the next
+     register is loaded or the head is the link's only event. The head is
+     removed, the next event moves up with the killed head's completion time
+     where that is earlier (see `Head and next registers`_), ``tail`` falls by
+     the readout, the balance falls by one more and a mismatch is counted.
+     Every later event of the link is thereby scheduled one readout earlier,
+     as for a front end one event ahead (design review, P1). When the head
+     cannot go, nothing is removed, and the next dispatch tries again, so a
+     time drain at the same edge never leaves a kill behind (design review,
+     W3).
    - When the balance falls to -2 or below, a mismatch is counted. The front
      end is slower than its model (design review, S1). The full flag counts
      max(0, -balance), one step ahead of the counted excess, so that a step
@@ -745,10 +775,12 @@ Each bank counts the core cycles since its last dispatch pulse
 pulse, rises by one in every other cycle and stops at six. A cycle without a
 pulse in which the count is five is the sixth quiet cycle in a row. At its
 edge, the frame gap, every link of the bank disarms its done balance and
-keeps its value. From then on:
+keeps its value, and clears its persistence count, so that disagreeing
+frames on both sides of a gap never add up to a correction (design review,
+P4). From then on:
 
-- the busy check, phantoms, stale kills, persistence and blanking run on
-  every later dispatch as before,
+- the busy check, phantoms, stale kills and blanking run on every later
+  dispatch as before,
 - pending drained periods are still taken at each dispatch of the link, and
   change nothing while the balance is disarmed,
 - the full flag keeps counting max(0, -balance) of the kept value,
@@ -756,9 +788,13 @@ keeps its value. From then on:
   and a phantom adds no credit to it. A stale kill clears the kept value, as
   it always clears the balance, and leaves it disarmed.
 
-The next agreed idle frame of the link clears the balance and arms it again,
-exactly as after a new round trip, and an enable write that starts the link
-also arms it. An enable write or a new round trip at the gap's edge acts as
+The link arms its balance again at its first dispatch whose frame carries no
+done bit for it, with no drained period pending and no stale kill. The
+balance takes no step there. It is cleared when it is -1, 0 or +1 and kept
+otherwise, so a front end that runs two or more events behind or ahead of
+its model keeps that count across the gap (design review, P3). An agreed idle
+frame is such a dispatch and clears the balance in any case, and an enable
+write that starts the link also arms it. An enable write or a new round trip at the gap's edge acts as
 it would without the gap. The count stays at six until the next pulse, so a
 gap disarms once however long it lasts. After a core reset the count starts
 at 0, and the gap six cycles after the release finds no armed link unless one
@@ -795,7 +831,8 @@ popped two cycles after it meets links 4 to 7 at their edge and a later one
 comes after both halves.
 
 The rule keeps the balance of a link whose front end agrees with the model
-within -1 to +1 of the truth across any gap that the bank sees:
+within -1 to +1 of the truth across any gap that the bank sees, and at 0 from
+the dispatch that arms it:
 
 - When the gap begins, the balance is within the one-frame tolerance, since
   a done and its drained period can be one dispatch apart. No dispatch acts
@@ -805,15 +842,18 @@ within -1 to +1 of the truth across any gap that the bank sees:
   they would have matched are taken while the balance is disarmed. Both are
   left out together, and so are the dones and periods of the first frames
   after the gap that belong to the other side of it.
-- The agreed idle frame that arms the balance carries no done, comes with no
-  pending period and no busy window entry, so no done is split from its
-  drain there. It clears the balance to 0, and from then on the balance runs
-  as in an unbroken stream.
+- A done and its drained period come in the same frame or one frame apart,
+  so at a dispatch with neither of them no pair is split. Every done and
+  drained period before it is complete on both sides, and for an agreeing
+  front end the true balance there is 0, which the clear of -1 to +1 sets.
+  From then on the balance runs as in an unbroken stream.
 
-A kept value of -1 therefore keeps the full flag one event ahead, as it was
-before the gap, until the link idles. A link that stays busy for long after
-a gap keeps its balance disarmed all that time, and only its busy check can
-correct it meanwhile.
+A front end that is slower than its model keeps its negative balance across
+the gap, less the drained periods that fall between the gap and the dispatch
+that arms it, and its full flag goes on counting it. A busy link that takes a
+done or a drained period at every dispatch, as a readout of four cycles at
+an issue every four cycles does, stays disarmed until its next agreed idle
+frame, and only its busy check can correct it meanwhile.
 
 A frame that a frame marker one to three ``rx_fclk`` cycles early cuts short
 is lost with the next frame only five to seven ``rx_fclk`` cycles after the
@@ -836,8 +876,9 @@ We checked the receiver for a loss that leaves neither a pulse nor a pause:
 - A frame and the following word both refused are written again in each
   later cycle until one is taken, under the same condition.
 - A marker one cycle late counts an alignment error and writes a word though
-  no frame is lost. The links are then disarmed until their next agreed idle
-  frame, which costs only the done check meanwhile.
+  no frame is lost. The links are then disarmed until their next dispatch
+  with no done and no drained period, which costs only the done check
+  meanwhile.
 - A loss word can follow the last frame received before it by a single
   cycle, when that frame's pointer is delayed by a synchronizer and the loss
   word's is not. Its pulse then acts one edge before links 4 to 7 take that
@@ -846,8 +887,8 @@ We checked the receiver for a loss that leaves neither a pulse nor a pause:
   marker), so the next frame comes at least seven cycles later and the quiet
   count disarms them again before it acts, unless a second early marker comes
   within the same frame time while the deframer is unlocked. That takes two
-  lane faults within one frame and the synchronizer delay, and leaves the
-  balance of such a link one below the truth until it idles. The receiver's
+  lane faults within one frame and the synchronizer delay, and can leave the
+  balance of such a link one away from the truth until it is next armed. The receiver's
   unit testbench measures a spacing of two cycles or more at nine seeds.
 
 A newly enabled link
@@ -871,7 +912,8 @@ registers the new value, each link clears its done balance, persistence and
 pending drained periods, disarms the balance, and settles for the next 17
 dispatches. A settling link only counts them down. The 17 dispatches cover the
 16 periods that the history lines need under the new insertion point. The
-balance is armed again by the first agreed idle frame after that, so that a
+balance is armed again, as after a frame gap, at the first dispatch after
+that with no done, no pending drained period and no stale kill, so that a
 done and its drain that were split by the restart cannot leave an offset.
 
 Margin and corrections
