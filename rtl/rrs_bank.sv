@@ -645,6 +645,7 @@ module rrs_bank #(
     logic       balance_high;
     logic       balance_fall;
     logic       kill_ready;
+    logic [8:0] kill_sum;
     logic       rearm;
     logic       balance_small;
     logic [7:0] kill_stale;
@@ -679,12 +680,15 @@ module rrs_bank #(
       end
     end
 
-    // A done kill takes the head at this edge or waits for a later dispatch. It needs the next
-    // event in its register, which takes the killed head's time, so that every later event of
-    // the link moves one readout earlier (see the head entry bound below).
+    // A done kill takes the head at this edge or waits for a later dispatch. It needs a busy
+    // frame and the next event in its register, which takes the killed head's time, so that
+    // every later event of the link moves one readout earlier (see the head entry bound). A
+    // busy frame makes no stale kill or agreed idle, and a loaded head gets no phantom, so the
+    // decision leaves out the busy check's path.
     assign kill_ready   = lane_head_loaded && !lane_drain && !lane_pushed && lane_kill == 7'd0
                           && (lane_next_loaded || lane_occupancy == 7'd1);
-    assign balance_high = balance_step && !balance_new[7] && balance_new[6:0] >= {3'd0, persist_limit}
+    assign kill_sum     = {lane_balance_in[7], lane_balance_in} + {8'd0, done} - {7'd0, lane_pending};
+    assign balance_high = active && lane_armed_in && busy && !kill_sum[8] && kill_sum[7:0] >= {4'd0, persist_limit}
                           && kill_ready;
     assign balance_fall = balance_step && balance_drop && balance_new[7] && balance_new != 8'hff;
 
@@ -777,11 +781,10 @@ module rrs_bank #(
     assign pushed  = push_mask[l];
     assign killing = kill[l] != 7'd0;
 
-    // Push and correction adder
-    // One adder serves the push (base + readout), the phantom (now + readout)
-    // and the done kill (tail - readout). A stale forced drain waits in a push cycle.
-    // A push whose tail lies 32,256 cycles or more ahead takes the tail's time, which keeps
-    // every stored time within 2^15 of now after stale kills that left the tail late.
+    // Push adder
+    // One adder serves the push (base + readout) and the phantom (now + readout). A push
+    // whose tail lies 32,256 cycles or more ahead takes the tail's time, which keeps every
+    // stored time within 2^15 of now after stale kills that left the tail late.
     logic [15:0] tail_ahead;
     logic        tail_later;
     logic        tail_far;
@@ -791,16 +794,21 @@ module rrs_bank #(
     logic [15:0] adder_base;
     logic [15:0] adder_step;
     logic [15:0] adder_sum;
+    logic [15:0] tail_back;
 
     assign tail_ahead = tail_time - now;
     assign tail_later = $signed(tail_ahead) > 16'sd0;
     assign tail_far   = !tail_ahead[15] && &tail_ahead[14:9];
     assign forced     = killing && !pushed && (head_valid || (!in_flight && occupancy[l] != 7'd0));
     assign done_kill  = served[l] && lane_kill_add[l%4];
-    assign use_tail   = done_kill || (occupancy[l] != 7'd0 && tail_later);
+    assign use_tail   = occupancy[l] != 7'd0 && tail_later;
     assign adder_base = use_tail ? tail_time : now;
-    assign adder_step = done_kill ? ~{7'd0, readout[l]} : (occupancy[l] != 7'd0 && tail_far) ? '0 : {7'd0, readout[l]};
-    assign adder_sum  = adder_base + adder_step + {15'd0, done_kill};
+    assign adder_step = (occupancy[l] != 7'd0 && tail_far) ? '0 : {7'd0, readout[l]};
+    assign adder_sum  = adder_base + adder_step;
+
+    // A done kill pulls tail back by one readout. It comes late in the cycle from the
+    // dispatch lanes, so it only selects between results formed beforehand.
+    assign tail_back  = tail_time - {7'd0, readout[l]};
 
     assign push_time[l] = adder_sum;
 
@@ -874,17 +882,19 @@ module rrs_bank #(
     assign tail_load        = pushed || phantom || done_kill;
     assign issue            = served0[l] || served1[l];
 
+    logic [15:0] load_time;
+
     always_comb begin
-      if (push_to_register || phantom) begin
-        enqueue_time = adder_sum;
-      end else if (forward_hit) begin
-        enqueue_time = forward_time;
+      if (forward_hit) begin
+        load_time = forward_time;
       end else if (load1[l]) begin
-        enqueue_time = l[0] ? capture1[31:16] : capture1[15:0];
+        load_time = l[0] ? capture1[31:16] : capture1[15:0];
       end else begin
-        enqueue_time = l[0] ? capture0[31:16] : capture0[15:0];
+        load_time = l[0] ? capture0[31:16] : capture0[15:0];
       end
     end
+
+    assign enqueue_time = (push_to_register || phantom) ? adder_sum : load_time;
 
     logic head_clk;
     logic next_clk;
@@ -923,18 +933,28 @@ module rrs_bank #(
     // An event takes the head with at most one readout still to run, counted from this
     // edge, or from the killed head's time at a done kill. In an unbroken chain the bound never
     // acts. After a kill it carries the correction to every later event of the link.
-    logic [15:0] head_candidate;
+    // A push or phantom into the head already ends at the bound. Each candidate is bounded
+    // before the late drain and kill decisions choose one.
     logic [15:0] entry_bound;
-    logic [15:0] head_bound;
-    logic        head_clamp;
+    logic [15:0] next_bounded;
+    logic [15:0] load_bounded;
+    logic [15:0] kill_time;
 
-    assign head_candidate = (pop && next_valid) ? next_time : enqueue_time;
-    assign entry_bound    = now + {7'd0, readout[l]};
-    assign head_bound     = done_kill ? head_time : entry_bound;
-    assign head_clamp     = $signed(head_candidate - head_bound) > 16'sd0;
+    assign entry_bound  = now + {7'd0, readout[l]};
+    assign next_bounded = $signed(next_time - entry_bound) > 16'sd0 ? entry_bound : next_time;
+    assign load_bounded = $signed(load_time - entry_bound) > 16'sd0 ? entry_bound : load_time;
+    assign kill_time    = $signed(next_time - head_time) > 16'sd0 ? head_time : next_time;
 
     always_ff @(posedge head_clk) begin
-      head_time <= head_clamp ? head_bound : head_candidate;
+      if (done_kill) begin
+        head_time <= kill_time;
+      end else if ((forced_pop || time_pop) && next_valid) begin
+        head_time <= next_bounded;
+      end else if (push_to_register || phantom) begin
+        head_time <= adder_sum;
+      end else begin
+        head_time <= load_bounded;
+      end
     end
 
     always_ff @(posedge next_clk) begin
@@ -942,7 +962,7 @@ module rrs_bank #(
     end
 
     always_ff @(posedge tail_clk) begin
-      tail_time <= adder_sum;
+      tail_time <= done_kill ? tail_back : adder_sum;
     end
 
 
@@ -977,10 +997,13 @@ module rrs_bank #(
         in_flight    <= 1'b0;
         kill[l]      <= '0;
       end else begin
+        // A done kill comes with no push and no other drain.
         if (phantom) begin
           occupancy[l] <= 7'd1;
+        end else if (done_kill) begin
+          occupancy[l] <= occupancy[l] - 7'd1;
         end else begin
-          occupancy[l] <= occupancy[l] + {6'd0, pushed} - {6'd0, pop || skip};
+          occupancy[l] <= occupancy[l] + {6'd0, pushed} - {6'd0, forced_pop || time_pop || skip};
         end
         head_valid <= head_after_pop || enqueue;
         next_valid <= (!pop && next_valid) || next_load;
