@@ -522,8 +522,9 @@ block adds bank 5 and links 40 to 47 (`The 48-link block`_).
      - 16
      - 0
      - RW
-     - corrections, done kills and falls of the balance to -2 or below of
-       link ``l``, the latter two only while the balance runs; saturates
+     - dispatches of link ``l`` that made a correction, a done kill or a
+       fall of the balance to -2 or below (one count a dispatch), the latter
+       two only while the balance runs; saturates
    * - 0x1000 + ``n``
      - ``history``
      - 32

@@ -713,6 +713,8 @@ An enabled link that is settling after a new round trip only counts down (see
 4. The pending drained periods are taken. This happens at every dispatch of
    the link, also while it settles or when step 3 does not run.
 
+A dispatch counts at most one mismatch.
+
 A drained period becomes pending at the close where it becomes entry *r*,
 and is taken by the next dispatch of its link. Each closed period is therefore
 taken exactly once, however the dispatches slip against the periods (design
