@@ -320,7 +320,9 @@ first cycle with ``rx_frame`` high at both edges, which is cycle 0 of a frame.
   in cycle 0, is counted as an alignment error and the partial frame is
   discarded. A marker in cycle 1, 2 or 3 starts a new frame at once.
   Otherwise the deframer unlocks and waits for the next marker. Stopping the
-  frames therefore costs one alignment error.
+  frames therefore costs one alignment error. A cycle 0 whose two
+  ``rx_frame`` samples differ counts only as a frame error. The deframer
+  stays locked and discards that frame.
 - Every complete frame passes through the four-entry frame FIFO to
   ``core_clk`` and is dispatched to the banks, which compare it with their
   models (specification, Reconciliation). Frames are dropped while the
