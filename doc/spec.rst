@@ -609,6 +609,10 @@ compares every frame with the model as it was one round trip back.
 The round trip *r* (``rtt``, 1 to 15 frames) and the persistence *P* (1 to 15
 frames) are global settings, which each bank registers one edge after the
 global register.
+``rtt`` is the whole round trip, the block's 11 core cycles plus the time
+from the end of a request frame at the pins to the busy flag at the pins,
+divided by four and rounded to the nearest frame. The window tolerates one
+frame either way.
 
 Frame history
 -------------
