@@ -675,9 +675,10 @@ pipeline table), and a dispatch acts at the edges given in the specification
    * - ``persist`` write during traffic
      - dispatches acting from edge *w* + 2 use the new value
    * - ``rtt`` write of a new value during traffic
-     - every link restarts at edge *w* + 2 (balance, persistence and pending
-       periods cleared, balance disarmed) and skips its next 17 dispatches,
-       and a dispatch acting at *w* + 2 is ignored
+     - every link restarts at edge *w* + 2. It clears its done balance,
+       persistence, blanking and pending drained periods, disarms the
+       balance and skips its next 17 dispatches, and a dispatch acting at
+       *w* + 2 is ignored
    * - push and drain of one link at the same edge
      - both take place
    * - push and phantom at the same edge

@@ -873,12 +873,13 @@ A new round trip
 ----------------
 
 A write that changes ``rtt`` restarts every link. At the edge after the bank
-registers the new value, each link clears its done balance, persistence and
-pending drained periods, disarms the balance, and settles for the next 17
-dispatches. A settling link only counts them down. The 17 dispatches cover the
-16 periods that the history lines need under the new insertion point. The
-balance is armed again by the first agreed idle frame after that, so that a
-done and its drain that were split by the restart cannot leave an offset.
+registers the new value, each link clears its done balance, persistence,
+blanking and pending drained periods, disarms the balance, and settles for
+the next 17 dispatches. A settling link only counts them down. The 17
+dispatches cover the 16 periods that the history lines need under the new
+insertion point. The balance is armed again by the first agreed idle frame
+after that, so that a done and its drain that were split by the restart
+cannot leave an offset.
 
 Margin and corrections
 ----------------------
