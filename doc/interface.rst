@@ -400,9 +400,10 @@ request byte within 16 ``ring_clk`` cycles.
        status other than 0x00
 
 An access is pending from the edge that takes its seventh byte to the edge
-that sends its fifth reply byte. Bytes offered in that interval are dropped,
-and the next request starts with the first byte taken after it. Only one
-access is pending at a time. An unknown command is refused without an access
+that sends its fifth reply byte. Bytes offered in that interval, up to and
+including the edge that sends the fifth reply byte, are dropped, and the next
+request starts with the first byte taken after it. Only one access is
+pending at a time. An unknown command is refused without an access
 in the core. The core part of an access takes effect at one ``core_clk`` edge,
 and the rules under `Same address or resource`_ refer to that edge.
 
