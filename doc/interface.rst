@@ -320,7 +320,9 @@ first cycle with ``rx_frame`` high at both edges, which is cycle 0 of a frame.
   in cycle 0, is counted as an alignment error and the partial frame is
   discarded. A marker in cycle 1, 2 or 3 starts a new frame at once.
   Otherwise the deframer unlocks and waits for the next marker. Stopping the
-  frames therefore costs one alignment error.
+  frames therefore costs one alignment error. A cycle 0 whose two
+  ``rx_frame`` samples differ counts only as a frame error. The deframer
+  stays locked and discards that frame.
 - Every complete frame passes through the four-entry frame FIFO to
   ``core_clk`` and is dispatched to the banks, which compare it with their
   models (specification, Reconciliation). Frames are dropped while the
@@ -398,9 +400,10 @@ request byte within 16 ``ring_clk`` cycles.
        status other than 0x00
 
 An access is pending from the edge that takes its seventh byte to the edge
-that sends its fifth reply byte. Bytes offered in that interval are dropped,
-and the next request starts with the first byte taken after it. Only one
-access is pending at a time. An unknown command is refused without an access
+that sends its fifth reply byte. Bytes offered in that interval, up to and
+including the edge that sends the fifth reply byte, are dropped, and the next
+request starts with the first byte taken after it. Only one access is
+pending at a time. An unknown command is refused without an access
 in the core. The core part of an access takes effect at one ``core_clk`` edge,
 and the rules under `Same address or resource`_ refer to that edge.
 
@@ -522,8 +525,9 @@ block adds bank 5 and links 40 to 47 (`The 48-link block`_).
      - 16
      - 0
      - RW
-     - corrections, done kills and falls of the balance to -2 or below of
-       link ``l``, the latter two only while the balance runs; saturates
+     - dispatches of link ``l`` that made a correction, a done kill or a
+       fall of the balance to -2 or below (one count a dispatch), the latter
+       two only while the balance runs; saturates
    * - 0x1000 + ``n``
      - ``history``
      - 32
@@ -672,9 +676,10 @@ pipeline table), and a dispatch acts at the edges given in the specification
    * - ``persist`` write during traffic
      - dispatches acting from edge *w* + 2 use the new value
    * - ``rtt`` write of a new value during traffic
-     - every link restarts at edge *w* + 2 (balance, persistence and pending
-       periods cleared, balance disarmed) and skips its next 17 dispatches,
-       and a dispatch acting at *w* + 2 is ignored
+     - every link restarts at edge *w* + 2. It clears its done balance,
+       persistence, blanking and pending drained periods, disarms the
+       balance and skips its next 17 dispatches, and a dispatch acting at
+       *w* + 2 is ignored
    * - push and drain of one link at the same edge
      - both take place
    * - push and phantom at the same edge

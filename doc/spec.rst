@@ -632,6 +632,10 @@ compares every frame with the model as it was one round trip back.
 The round trip *r* (``rtt``, 1 to 15 frames) and the persistence *P* (1 to 15
 frames) are global settings, which each bank registers one edge after the
 global register.
+``rtt`` is the whole round trip, the block's 11 core cycles plus the time
+from the end of a request frame at the pins to the busy flag at the pins,
+divided by four and rounded to the nearest frame. The window tolerates one
+frame either way.
 
 Frame history
 -------------
@@ -742,6 +746,8 @@ An enabled link that is settling after a new round trip only counts down (see
 
 4. The pending drained periods are taken. This happens at every dispatch of
    the link, also while it settles or when step 3 does not run.
+
+A dispatch counts at most one mismatch.
 
 A drained period becomes pending at the close where it becomes entry *r*,
 and is taken by the next dispatch of its link. Each closed period is therefore
@@ -908,13 +914,14 @@ A new round trip
 ----------------
 
 A write that changes ``rtt`` restarts every link. At the edge after the bank
-registers the new value, each link clears its done balance, persistence and
-pending drained periods, disarms the balance, and settles for the next 17
-dispatches. A settling link only counts them down. The 17 dispatches cover the
-16 periods that the history lines need under the new insertion point. The
-balance is armed again, as after a frame gap, at the first dispatch after
-that with no done, no pending drained period and no stale kill, so that a
-done and its drain that were split by the restart cannot leave an offset.
+registers the new value, each link clears its done balance, persistence,
+blanking and pending drained periods, disarms the balance, and settles for
+the next 17 dispatches. A settling link only counts them down. The 17
+dispatches cover the 16 periods that the history lines need under the new
+insertion point. The balance is armed again, as after a frame gap, at the
+first dispatch after that with no done, no pending drained period and no
+stale kill, so that a done and its drain that were split by the restart
+cannot leave an offset.
 
 Margin and corrections
 ----------------------
