@@ -622,9 +622,10 @@ Reconciliation
 ==============
 
 A returned frame describes the front end as it was one round trip earlier.
-The round trip is at least ten core cycles inside the block (request frame,
-capture, deframing, the FIFO's synchronizers and the dispatch registers), plus
-the link and the front end in both directions. Comparing a returned frame with
+The round trip takes 11 core cycles inside the block (request frame,
+capture, deframing, the FIFO's synchronizers and the dispatch registers), 9 to
+13 by the link's place in the frame and one more after a synchronizer delay,
+plus the link and the front end in both directions. Comparing a returned frame with
 the live model would always see a recent push as a disagreement (design
 review, R1). Each bank therefore keeps a short history of its own model and
 compares every frame with the model as it was one round trip back.
@@ -632,6 +633,7 @@ compares every frame with the model as it was one round trip back.
 The round trip *r* (``rtt``, 1 to 15 frames) and the persistence *P* (1 to 15
 frames) are global settings, which each bank registers one edge after the
 global register.
+
 ``rtt`` is the whole round trip, the block's 11 core cycles plus the time
 from the end of a request frame at the pins to the busy flag at the pins,
 divided by four and rounded to the nearest frame. The window tolerates one
