@@ -328,6 +328,19 @@ first cycle with ``rx_frame`` high at both edges, which is cycle 0 of a frame.
   models (specification, Reconciliation). Frames are dropped while the
   receiver or the core is in reset, as given under `Resets at the ports`_.
 
+While the balance runs, a ``balance`` of ``persist`` or more after a frame's
+step calls for a done kill (specification, Reconciliation). The kill is taken
+at the link's dispatch edge only when the frame says busy for the link, the
+head register is loaded and not due at that edge, no push is applied to the
+link at that edge, no forced drain of a stale kill is pending, and the next
+register is loaded or the link holds one event. The head is removed and the
+next event takes the killed head's completion time where that is earlier, so
+every later event of the link is scheduled one readout earlier. The link's
+``occupancy`` falls by one, its ``balance`` falls by one more than the frame's
+step, and its ``mismatch`` counter counts the dispatch. Otherwise nothing is
+removed, no mismatch is counted for the kill, and the link's next dispatch
+tries again.
+
 A frame that is missed, discarded or dropped in traffic is followed by a
 FIFO word without a frame, which the receiver writes after every counted
 frame or alignment error, every refused word and every receive reset. Each
@@ -335,12 +348,18 @@ bank takes that word, and also six core cycles without a dispatch, as a
 frame gap (specification, Frame gaps). This covers a frame cut short by a
 frame marker one to three ``rx_fclk`` cycles early, which leaves no such
 pause. A marker one cycle late also counts an alignment error and is taken
-as a gap, though no frame is lost. After a gap every link's ``balance`` keeps its value and stops
-until the link's next agreed idle frame, so the ``mismatch`` counters count
-no done kill and no fall of the balance in the meantime. Busy-check
-corrections are counted as before, and the full flags keep counting the kept
-balances. A link whose front end agrees with the model reads a ``balance``
-of -1 to +1 across the gap.
+as a gap, though no frame is lost. At a gap every link's ``balance`` stops
+with its value kept, and its persistence count is cleared, so a busy-check
+correction needs ``persist`` disagreeing frames after the gap. The balance is
+armed again at the link's first dispatch whose frame carries no done bit for
+the link, with no drained period pending and no stale kill. That dispatch
+takes no balance step. It sets a ``balance`` of -1, 0 or +1 to 0 and keeps
+any other value. An agreed idle frame clears and arms the balance in any
+case. While the balance is stopped the ``mismatch`` counters count no done
+kill and no fall of the balance. Busy-check corrections are counted as
+before, and the full flags keep counting the kept balances. A link whose
+front end agrees with the model reads a ``balance`` of -1 to +1 across the
+gap and 0 from the dispatch that arms it.
 
 The two error counts saturate at 255 and are kept in the ``rx_fclk`` domain.
 They reach their registers with the next FIFO word, a few core cycles after
@@ -518,8 +537,8 @@ block adds bank 5 and links 40 to 47 (`The 48-link block`_).
      - 8
      - 0
      - RO
-     - done balance, signed, sign-extended to 32 bits; kept from a frame gap
-       until the link's next agreed idle frame
+     - done balance, signed, sign-extended to 32 bits; takes no step from a
+       frame gap until it is armed again (`Busy-return frames`_)
    * - 0x0400 + ``l``
      - ``mismatch``
      - 16
@@ -622,8 +641,9 @@ simulation of the routed netlist).
        edges after it. Dispatching resumes with the first complete frame
        after the release. In traffic the reset is a frame gap (`Busy-return
        frames`_), both by the pause and by the word without a frame that the
-       receiver writes after the release, so each link's ``balance`` keeps
-       its value until its next agreed idle frame. The error counts return to 0 and their registers
+       receiver writes after the release, so each link's ``balance`` stops
+       with its value kept until it is armed again, and its persistence
+       count is cleared. The error counts return to 0 and their registers
        read 0 a few cycles after the release. ``frames`` keeps its value.
        Accepts, requests and the ring are not affected.
    * - ``ring_rst_n``
@@ -679,27 +699,33 @@ pipeline table), and a dispatch acts at the edges given in the specification
      - every link restarts at edge *w* + 2. It clears its done balance,
        persistence, blanking and pending drained periods, disarms the
        balance and skips its next 17 dispatches, and a dispatch acting at
-       *w* + 2 is ignored
+       *w* + 2 is ignored. The balance is then armed again as after a frame
+       gap (`Busy-return frames`_)
    * - push and drain of one link at the same edge
      - both take place
    * - push and phantom at the same edge
      - a phantom is added only to a link that is empty and gets no push at
        that edge
    * - push and forced drain
-     - a forced drain waits while a push is applied to the link
+     - a forced drain, which only a stale kill sets, waits while a push is
+       applied to the link
    * - push and stale kill at the same edge
      - the pushed event is never marked, since the kill counts events held
        before that edge, less a drain at that edge
    * - push and done kill at the same edge
-     - a done kill is added only while the link held more events than pending
-       forced drains before that edge, and the pushed event does not count
+     - the push is applied and no done kill is taken at that edge. The
+       link's next dispatch tries again.
    * - time drain and done kill at the same edge
-     - the kill is added only while an unmarked event stays after that
-       drain, so a drain that empties the link adds no kill
+     - the head drains by its time and no done kill is taken at that edge.
+       The link's next dispatch tries again.
+   * - forced drain and done kill
+     - no done kill is taken while forced drains are pending
    * - correction and a refill in flight
      - forced drains take the head one per cycle and wait while the head
        register is empty and a refill is in flight. An empty head with no
-       refill in flight skips the oldest stored event.
+       refill in flight skips the oldest stored event. A done kill waits
+       for a later dispatch while the head register, or with two or more
+       events held the next register, is empty.
    * - period close and dispatch at the same edge
      - the dispatch uses the history before that close. A drained period
        that reaches entry *r* at that edge is taken by the next dispatch, and
@@ -716,8 +742,11 @@ pipeline table), and a dispatch acts at the edges given in the specification
        armed and a new round trip restarts every link
    * - frame gap from a word without a frame at the edge where a link takes
        a frame
-     - the link takes the frame's busy check and balance step and is
-       disarmed, also when the frame is an agreed idle one
+     - the link takes the frame's busy check, balance step and any done
+       kill, and is then disarmed with its persistence count cleared. An agreed
+       idle frame, or a dispatch that would arm the balance, still clears
+       the balance as given under `Busy-return frames`_ and leaves it
+       disarmed.
    * - two links of a pair that need a refill in the same cycle
      - one read when they need the same slot, otherwise the even link first
    * - refills of several pairs in one cycle
