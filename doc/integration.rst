@@ -356,23 +356,28 @@ receiver counts as a frame or alignment error, a pause of the transceiver or
 a receive reset. The receiver follows each of these with a FIFO word without
 a frame, and each bank takes that word, or six core cycles without a
 dispatch, as a frame gap. It then stops the done balance of every link at
-its value until that link's next agreed idle frame (*Florissant-RRS
-specification*, Frame gaps, and design review, L1). A frame cut short by an
-early frame marker is covered by the word, since it leaves no pause. A frame
-marker one cycle late also counts an alignment error and stops the balances,
-though no frame is lost. After a gap the chip sees the following:
+its value and clears the link's persistence count. The balance is armed
+again at the link's first dispatch whose frame has no done bit for it, with
+no drained period pending and no stale kill (*Florissant-RRS specification*,
+Frame gaps, and design review, L1). A frame cut short by an early frame
+marker is covered by the word, since it leaves no pause. A frame marker one
+cycle late also counts an alignment error and stops the balances, though no
+frame is lost. After a gap the chip sees the following:
 
 - Each ``balance`` register keeps the value that it had when the frames
-  stopped, which is -1 to +1 for a front end that agrees with the model. It
-  reads 0 from the link's first frame after the gap that finds both sides
-  idle.
+  stopped, which is -1 to +1 for a front end that agrees with the model.
+  The dispatch that arms it again sets -1 to +1 to 0 and keeps any other
+  value. An agreed idle frame clears it in any case.
 - The ``mismatch`` counters count no done kill and no fall of the balance
   while a link's balance is stopped. Phantoms and stale kills are counted as
-  before, since the busy bits of every frame after the gap are compared.
-- The full flags count the kept balances as before the gap, so accepts are
-  held at most one event early, and never late.
-- A link that stays busy after the gap has no done check until it next
-  idles. Only phantoms and stale kills correct its model meanwhile, and under
+  before, since the busy bits of every frame after the gap are compared, but
+  a disagreement must last ``persist`` frames after the gap to be corrected.
+- The full flags count the kept balances as before the gap. For a front end
+  that agrees with the model, accepts are held at most one event early until
+  the balance is armed again, and never late.
+- A busy link that takes a done or a drained period at every dispatch after
+  the gap stays stopped for as long as that lasts, with no done check
+  meanwhile. Only phantoms and stale kills correct its model then, and under
   sustained traffic this can last long.
 
 Constraints
@@ -1114,5 +1119,6 @@ Open items
   within one frame (a missing or split marker right after a frame and an
   early marker while the deframer is unlocked) together with a synchronizer
   that delays the frame's pointer by one cycle. A link that was idle at the
-  frame before can then be left with its balance one below the truth until
-  it idles. Both alignment and frame error counts show the faults.
+  frame before can then be left with its balance one away from the truth
+  until it next idles or its balance is armed again after a later gap. Both
+  alignment and frame error counts show the faults.
