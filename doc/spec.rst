@@ -338,16 +338,18 @@ and the fetch pointer is unchanged. Without this condition, a push could enter
 a register while an older event of the same link still waits in the SRAM, and
 the two would drain out of order (design review, S5).
 
-An event that enters the head register at edge *e* takes the earlier of its
-completion time and N(*e* - 1) + readout, as a signed difference. This holds
-for the next register moving up, a refill load, a push and a phantom. At a
-done kill the bound is the killed head's completion time instead (see
+An event that moves up from the next register or is loaded by a refill at
+edge *e* takes the earlier of its completion time and N(*e* - 1) + readout,
+as a signed difference. At a done kill the next event takes the killed
+head's completion time instead, where that is earlier (see
 `Reconciliation`_). In an unbroken chain the bound never acts: an event that
 moves up at its predecessor's drain was pushed before that edge, so its time
-max(push, predecessor) + readout is at most N(*e* - 1) + readout, and a push
-or phantom into an empty link already has that time. The bound acts only
-after a kill, when it moves the rest of the link's events (design review, P1
-and P2).
+max(push, predecessor) + readout is at most N(*e* - 1) + readout. The bound
+acts only after a kill, when it moves the rest of the link's events (design
+review, P1 and P2). A push or phantom that enters the head takes its computed
+time. That is N(*e* - 1) + readout, except for a push at the edge where the
+link's only event drains while a stale kill has left ``tail`` later, which
+then drains late, on the cautious side.
 
 Refills
 -------
@@ -730,9 +732,10 @@ An enabled link that is settling after a new round trip only counts down (see
 
    - When the new balance is *P* or more, the front end is faster than its
      model (design review, S6 and W1), and the link takes a done kill at this
-     edge if its head can go: the head register is loaded and not due at this
-     edge, no push is applied, no forced drain is pending, and the next
-     register is loaded or the head is the link's only event. The head is
+     edge if the frame says busy and its head can go: the head register is
+     loaded and not due at this edge, no push is applied, no forced drain is
+     pending, and the next register is loaded or the head is the link's only
+     event. A front end that reports itself idle is left to the busy check. The head is
      removed, the next event moves up with the killed head's completion time
      where that is earlier (see `Head and next registers`_), ``tail`` falls by
      the readout, the balance falls by one more and a mismatch is counted.
@@ -890,7 +893,7 @@ We checked the receiver for a loss that leaves neither a pulse nor a pause:
 - A loss word can follow the last frame received before it by a single
   cycle, when that frame's pointer is delayed by a synchronizer and the loss
   word's is not. Its pulse then acts one edge before links 4 to 7 take that
-  frame, and an agreed idle in that frame arms them again. The error behind
+  frame, and a dispatch that arms the balance in that frame arms them again. The error behind
   such a word is in the first cycle after the frame (a missing or split
   marker), so the next frame comes at least seven cycles later and the quiet
   count disarms them again before it acts, unless a second early marker comes
@@ -1097,14 +1100,14 @@ A reset of one domain alone
        is flushed on both sides. No frame is dispatched until the deframer
        locks again, so a receive reset in traffic is a frame gap (see
        `Frame gaps`_). Six cycles after the last dispatch every bank disarms
-       the done balance of each link and keeps its value, and the word
-       without a frame that follows the release disarms them again. The link models
+       the done balance of each link, keeps its value and clears its
+       persistence count, and the word without a frame that follows the
+       release disarms them again. The link models
        keep running on their own times, and the rest of their
        reconciliation state stays as it is. After the release the receiver
        writes one word with the cleared counts and the deframer locks on the
        next frame marker. The busy check resumes with the first frame
-       dispatched, and each balance is armed again by its link's next agreed
-       idle frame.
+       dispatched, and each balance is armed again as after any frame gap.
    * - ``ring_rst_n``
      - The byte port and the ring side of the handshake are cleared, and a
        partly received request is discarded. A pending access is abandoned.
