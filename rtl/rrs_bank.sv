@@ -876,8 +876,9 @@ module rrs_bank #(
     assign clear            = link_clear[l];
     assign push_to_register = pushed && !in_flight && (occupancy[l] == 7'd0 || (occupancy[l] == 7'd1 && head_valid));
     assign enqueue          = push_to_register || phantom || forward_hit || load0[l] || load1[l];
+    // At a done kill the head register keeps the killed head's time for the next event.
     assign head_after_pop   = pop ? next_valid : head_valid;
-    assign head_load        = (pop && next_valid) || (enqueue && !head_after_pop);
+    assign head_load        = ((forced_pop || time_pop) && next_valid) || (enqueue && !head_after_pop);
     assign next_load        = enqueue && head_after_pop;
     assign tail_load        = pushed || phantom || done_kill;
     assign issue            = served0[l] || served1[l];
@@ -930,25 +931,19 @@ module rrs_bank #(
     );
 
     // Head entry
-    // An event takes the head with at most one readout still to run, counted from this
-    // edge, or from the killed head's time at a done kill. In an unbroken chain the bound never
-    // acts. After a kill it carries the correction to every later event of the link.
-    // A push or phantom into the head already ends at the bound. Each candidate is bounded
-    // before the late drain and kill decisions choose one.
+    // An event that moves up or is loaded takes the head with at most one readout still to
+    // run from this edge. In an unbroken chain the bound never acts. After a kill it carries
+    // the correction to every later event of the link. A push or phantom takes its own time.
     logic [15:0] entry_bound;
     logic [15:0] next_bounded;
     logic [15:0] load_bounded;
-    logic [15:0] kill_time;
 
     assign entry_bound  = now + {7'd0, readout[l]};
     assign next_bounded = $signed(next_time - entry_bound) > 16'sd0 ? entry_bound : next_time;
     assign load_bounded = $signed(load_time - entry_bound) > 16'sd0 ? entry_bound : load_time;
-    assign kill_time    = $signed(next_time - head_time) > 16'sd0 ? head_time : next_time;
 
     always_ff @(posedge head_clk) begin
-      if (done_kill) begin
-        head_time <= kill_time;
-      end else if ((forced_pop || time_pop) && next_valid) begin
+      if ((forced_pop || time_pop) && next_valid) begin
         head_time <= next_bounded;
       end else if (push_to_register || phantom) begin
         head_time <= adder_sum;
