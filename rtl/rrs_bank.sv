@@ -532,7 +532,8 @@ module rrs_bank #(
   // that at least one frame was lost, and so does a word without a frame. The dones of a lost
   // frame never arrive while its drained periods still become pending, so every link stops its
   // done balance at the gap and keeps the value until a dispatch with no done and no drained
-  // period. The gap also ends any run of disagreeing frames.
+  // period. A balance of -2 or below runs on, since a lost done only lowers it further. The gap
+  // also ends any run of disagreeing frames.
   logic [2:0] quiet_cycles;   // cycles since the last dispatch, up to six
   logic       frame_gap;
 
@@ -573,6 +574,7 @@ module rrs_bank #(
   logic [3:0][4:0]            lane_blank;
   logic [3:0]                 lane_settle;
   logic [3:0]                 lane_armed;
+  logic [3:0]                 lane_behind;    // the new balance is -2 or below
   logic [3:0]                 lane_mismatch;
   logic [3:0]                 lane_hold;
 
@@ -737,6 +739,7 @@ module rrs_bank #(
 
     assign flag_term_new = {1'b0, lane_occupancy} + {7'd0, phantom} + (balance_new[7] ? -balance_new : 8'd0);
 
+    assign lane_behind[k]     = lane_balance[k][7] && lane_balance[k] != 8'hff;
     assign lane_phantom[k]    = phantom;
     assign lane_stale[k]      = stale_kill;
     assign lane_kill_stale[k] = kill_stale[7] ? 7'd0 : kill_stale[6:0];
@@ -782,9 +785,10 @@ module rrs_bank #(
     assign killing = kill[l] != 7'd0;
 
     // Push adder
-    // One adder serves the push (base + readout) and the phantom (now + readout). A push
-    // whose tail lies 32,256 cycles or more ahead takes the tail's time, which keeps every
-    // stored time within 2^15 of now after stale kills that left the tail late.
+    // One adder serves the push (base + readout), the phantom (now + readout) and the
+    // forced drain (tail - readout, no longer stored). A push whose tail lies 32,256 cycles
+    // or more ahead takes the tail's time, which keeps every stored time within 2^15 of now
+    // after stale kills that left the tail late.
     logic [15:0] tail_ahead;
     logic        tail_later;
     logic        tail_far;
@@ -794,6 +798,8 @@ module rrs_bank #(
     logic [15:0] adder_base;
     logic [15:0] adder_step;
     logic [15:0] adder_sum;
+    logic        tail_held;
+    logic [15:0] push_value;
     logic [15:0] tail_back;
 
     assign tail_ahead = tail_time - now;
@@ -801,16 +807,18 @@ module rrs_bank #(
     assign tail_far   = !tail_ahead[15] && &tail_ahead[14:9];
     assign forced     = killing && !pushed && (head_valid || (!in_flight && occupancy[l] != 7'd0));
     assign done_kill  = served[l] && lane_kill_add[l%4];
-    assign use_tail   = occupancy[l] != 7'd0 && tail_later;
+    assign use_tail   = forced || (occupancy[l] != 7'd0 && tail_later);
     assign adder_base = use_tail ? tail_time : now;
-    assign adder_step = (occupancy[l] != 7'd0 && tail_far) ? '0 : {7'd0, readout[l]};
-    assign adder_sum  = adder_base + adder_step;
+    assign adder_step = forced ? ~{7'd0, readout[l]} : {7'd0, readout[l]};
+    assign adder_sum  = adder_base + adder_step + {15'd0, forced};
+    assign tail_held  = occupancy[l] != 7'd0 && tail_far;
+    assign push_value = tail_held ? tail_time : adder_sum;
 
     // A done kill pulls tail back by one readout. It comes late in the cycle from the
     // dispatch lanes, so it only selects between results formed beforehand.
     assign tail_back  = tail_time - {7'd0, readout[l]};
 
-    assign push_time[l] = adder_sum;
+    assign push_time[l] = push_value;
 
     // Drain
     logic        due;
@@ -880,22 +888,20 @@ module rrs_bank #(
     assign head_after_pop   = pop ? next_valid : head_valid;
     assign head_load        = ((forced_pop || time_pop) && next_valid) || (enqueue && !head_after_pop);
     assign next_load        = enqueue && head_after_pop;
-    assign tail_load        = pushed || phantom || done_kill;
+    assign tail_load        = (pushed && !tail_held) || phantom || done_kill;
     assign issue            = served0[l] || served1[l];
 
-    logic [15:0] load_time;
-
     always_comb begin
-      if (forward_hit) begin
-        load_time = forward_time;
+      if (push_to_register || phantom) begin
+        enqueue_time = push_value;
+      end else if (forward_hit) begin
+        enqueue_time = forward_time;
       end else if (load1[l]) begin
-        load_time = l[0] ? capture1[31:16] : capture1[15:0];
+        enqueue_time = l[0] ? capture1[31:16] : capture1[15:0];
       end else begin
-        load_time = l[0] ? capture0[31:16] : capture0[15:0];
+        enqueue_time = l[0] ? capture0[31:16] : capture0[15:0];
       end
     end
-
-    assign enqueue_time = (push_to_register || phantom) ? adder_sum : load_time;
 
     logic head_clk;
     logic next_clk;
@@ -931,25 +937,17 @@ module rrs_bank #(
     );
 
     // Head entry
-    // An event that moves up or is loaded takes the head with at most one readout still to
-    // run from this edge. In an unbroken chain the bound never acts. After a kill it carries
-    // the correction to every later event of the link. A push or phantom takes its own time.
+    // An event that moves up from the next register takes the head with at most one readout
+    // still to run from this edge. In an unbroken chain the bound never acts. After a kill it
+    // carries the correction to every later event that the link holds.
     logic [15:0] entry_bound;
     logic [15:0] next_bounded;
-    logic [15:0] load_bounded;
 
     assign entry_bound  = now + {7'd0, readout[l]};
     assign next_bounded = $signed(next_time - entry_bound) > 16'sd0 ? entry_bound : next_time;
-    assign load_bounded = $signed(load_time - entry_bound) > 16'sd0 ? entry_bound : load_time;
 
     always_ff @(posedge head_clk) begin
-      if ((forced_pop || time_pop) && next_valid) begin
-        head_time <= next_bounded;
-      end else if (push_to_register || phantom) begin
-        head_time <= adder_sum;
-      end else begin
-        head_time <= load_bounded;
-      end
+      head_time <= ((forced_pop || time_pop) && next_valid) ? next_bounded : enqueue_time;
     end
 
     always_ff @(posedge next_clk) begin
@@ -1045,12 +1043,12 @@ module rrs_bank #(
         settle[l]        <= 1'b1;
       end else if (served[l] && enabled[l]) begin
         balance[l]       <= lane_balance[l%4];
-        armed[l]         <= lane_armed[l%4] && !frame_gap;
+        armed[l]         <= lane_armed[l%4] && (!frame_gap || lane_behind[l%4]);
         persist_count[l] <= frame_gap ? 4'd0 : lane_persist[l%4];
         blank[l]         <= lane_blank[l%4];
         settle[l]        <= lane_settle[l%4];
       end else if (frame_gap) begin
-        armed[l]         <= 1'b0;
+        armed[l]         <= armed[l] && balance[l][7] && balance[l] != 8'hff;
         persist_count[l] <= '0;
       end
     end
