@@ -2525,16 +2525,22 @@ module rrs_tb;
     endtask
 
     // Every link gets three events. The front ends of links 0, 2, 5 and 7 of each bank finish
-    // them long before the model, and the second and third dones each add a done kill, at an
-    // occupancy of three and then two. The idle frame after the last done kills the rest.
-    // Links 1, 3, 4 and 6 agree, so each lane serves one correcting and one agreeing link, and
-    // each half of the bank holds two of each. Then every link gets three more events and the
-    // fast front ends lose theirs, and a stale kill takes the head, the next register and one
-    // stored event. The fast links count four mismatches and the others none.
+    // them long before the model. The second done adds a done kill at an occupancy of three. The
+    // third done comes in the frame in which the front end reports itself idle, so it kills
+    // nothing, and the next idle frame makes a stale kill of the two events left. Then the fast
+    // front ends take one event that was never requested behind three requested ones, so their
+    // third done comes while the fourth event keeps them busy. The second and third dones add
+    // done kills at an occupancy of three and then two, and the fourth, in an idle frame, leaves
+    // the last event to a stale kill. Links 1, 3, 4 and 6 agree, so each lane serves one
+    // correcting and one agreeing link, and each half of the bank holds two of each. Last, every
+    // link gets three more events and the fast front ends lose theirs, and a stale kill takes the
+    // head, the next register and one stored event. The fast links count two, three and one
+    // mismatches and end each step empty, and the others count none.
     static task automatic test_reconcile_kills();
       int counts [LINKS];
       int phantom_counts [LINKS];
       int every_link [$];
+      int fast_list [$];
       logic [LINKS-1:0] fast_links;
       reset_all();
       link_up(0);
@@ -2543,6 +2549,8 @@ module rrs_tb;
       for (int link = 0; link < links; link++) begin
         fast_links[link] = (8'b1010_0101 >> (link % 8)) & 1'b1;
         every_link.push_back(link);
+        if (fast_links[link])
+          fast_list.push_back(link);
       end
       set_enables(all_links());
       traffic_checks(0);
@@ -2562,11 +2570,22 @@ module rrs_tb;
       for (int link = 0; link < links; link++)
         if (fast_links[link])
           front_end.readout[link] = 20;
+      counts = phantom_counts;
 
-      // done kills
+      // done kill, then a done in an idle frame
       run_accepts(3, 6, 100);
       wait_cycles(120);
       settle_frames();
+      expect_kills(fast_list, fast_links, 2, "done kill and a stale kill of two events", counts);
+
+      // done kills at occupancies three and two
+      run_accepts(3, 6, 100);
+      foreach (fast_list[index])
+        front_end.add_event[fast_list[index]] = 1;
+      wait_links_idle(fast_list, 200, "done kills at occupancies three and two");
+      wait_cycles(4 * (rtt + persist + 4));
+      settle_frames();
+      expect_kills(fast_list, fast_links, 3, "done kills at occupancies three and two and a stale kill", counts);
 
       // stale kill past the registers
       for (int link = 0; link < links; link++)
@@ -2579,12 +2598,24 @@ module rrs_tb;
           front_end.lose_events[link] = 1;
       wait_cycles(4 * (rtt + persist + 4));
       settle_frames();
-      read_mismatches(counts);
-      for (int link = 0; link < links; link++)
-        if (counts[link] - phantom_counts[link] != (fast_links[link] ? 4 : 0))
-          miss($sformatf("done kills and a stale kill: link %0d counted %0d mismatches after the phantom's %0d, expected %0d",
-                         link, counts[link] - phantom_counts[link], phantom_counts[link], fast_links[link] ? 4 : 0));
+      expect_kills(fast_list, fast_links, 1, "stale kill past the registers", counts);
       retire_links(all_links());
+    endtask
+
+    // The fast links count the given number of mismatches since the last read and end empty, and
+    // the other links count none. The balance is not read, since the agreed idle frames that
+    // follow a stale kill clear it whatever the kill left.
+    static task automatic expect_kills(int fast_list [$], logic [LINKS-1:0] fast_links, int expected, string what,
+                                       inout int counts [LINKS]);
+      int latest [LINKS];
+      read_mismatches(latest);
+      for (int link = 0; link < links; link++)
+        if (latest[link] - counts[link] != (fast_links[link] ? expected : 0))
+          miss($sformatf("%s: link %0d counted %0d mismatches, expected %0d", what, link, latest[link] - counts[link],
+                         fast_links[link] ? expected : 0));
+      counts = latest;
+      foreach (fast_list[index])
+        expect_occupancy(fast_list[index], 0, what);
     endtask
 
     // RESETS
