@@ -338,18 +338,19 @@ and the fetch pointer is unchanged. Without this condition, a push could enter
 a register while an older event of the same link still waits in the SRAM, and
 the two would drain out of order (design review, S5).
 
-An event that moves up from the next register or is loaded by a refill at
-edge *e* takes the earlier of its completion time and N(*e* - 1) + readout,
-as a signed difference. At a done kill the next event takes the killed
-head's completion time instead, where that is earlier (see
-`Reconciliation`_). In an unbroken chain the bound never acts: an event that
-moves up at its predecessor's drain was pushed before that edge, so its time
-max(push, predecessor) + readout is at most N(*e* - 1) + readout. The bound
-acts only after a kill, when it moves the rest of the link's events (design
-review, P1 and P2). A push or phantom that enters the head takes its computed
-time. That is N(*e* - 1) + readout, except for a push at the edge where the
-link's only event drains while a stale kill has left ``tail`` later, which
-then drains late, on the cautious side.
+An event that moves up from the next register at edge *e* takes the earlier
+of its completion time and N(*e* - 1) + readout, as a signed difference. At a
+done kill the next event takes the killed head's completion time instead
+(see `Reconciliation`_). In an unbroken chain the bound never acts: an event
+that moves up at its predecessor's drain was pushed before that edge, so its
+time max(push, predecessor) + readout is at most N(*e* - 1) + readout. The
+bound acts only after a kill, when it moves the link's later events one by
+one as they reach the head (design review, P1 and P2). A refill load, a push
+and a phantom that enter the head take their own times. Within the range of
+exact time (see `Exact timing`_) the next register is loaded before the head
+drains, so a refill never loads the head directly. Outside it, or after a
+stale kill has left ``tail`` late, such an event drains later than the bound
+would have it, which is the cautious side.
 
 Refills
 -------
@@ -785,10 +786,13 @@ Each bank counts the core cycles since its last dispatch pulse
 (``quiet_cycles``, three bits). The count returns to 0 in a cycle with a
 pulse, rises by one in every other cycle and stops at six. A cycle without a
 pulse in which the count is five is the sixth quiet cycle in a row. At its
-edge, the frame gap, every link of the bank disarms its done balance and
-keeps its value, and clears its persistence count, so that disagreeing
-frames on both sides of a gap never add up to a correction (design review,
-P4). From then on:
+edge, the frame gap, every link of the bank clears its persistence count, so
+that disagreeing frames on both sides of a gap never add up to a correction
+(design review, P4), and disarms its done balance and keeps its value. A
+balance of -2 or below stays armed: its front end is slower than its model,
+and the dones that lost frames carried can only lower the balance further,
+which keeps the full flag on the cautious side (design review, P3). For a
+disarmed balance, from then on:
 
 - the busy check, phantoms, stale kills and blanking run on every later
   dispatch as before,
@@ -859,9 +863,11 @@ the dispatch that arms it:
   front end the true balance there is 0, which the clear of -1 to +1 sets.
   From then on the balance runs as in an unbroken stream.
 
-A front end that is slower than its model keeps its negative balance across
-the gap, less the drained periods that fall between the gap and the dispatch
-that arms it, and its full flag goes on counting it. A busy link that takes a
+A front end that is slower than its model by two events or more keeps its
+balance running across the gap, one lower for each lost done. A balance of -1
+is cleared where it is armed again, so a front end one event slower than its
+model can go one event past the full flag's count until its lag shows as -2
+again. A busy link that takes a
 done or a drained period at every dispatch, as a readout of four cycles at
 an issue every four cycles does, stays disarmed until its next agreed idle
 frame, and only its busy check can correct it meanwhile.
