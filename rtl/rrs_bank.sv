@@ -737,7 +737,8 @@ module rrs_bank #(
     // balance loads the flag at its own edge only when the state after it is full.
     logic [7:0] flag_term_new;
 
-    assign flag_term_new = {1'b0, lane_occupancy} + {7'd0, phantom} + (balance_new[7] ? -balance_new : 8'd0);
+    assign flag_term_new = {1'b0, lane_occupancy} + {7'd0, phantom} + (balance_new[7] ? -balance_new : 8'd0)
+                           + {7'd0, balance_new[7] && balance_new != 8'hff};
 
     assign lane_behind[k]     = lane_balance[k][7] && lane_balance[k] != 8'hff;
     assign lane_phantom[k]    = phantom;
@@ -875,6 +876,7 @@ module rrs_bank #(
     logic        enqueue;
     logic [15:0] enqueue_time;
     logic        head_after_pop;
+    logic        head_empties;
     logic        head_load;
     logic        next_load;
     logic        tail_load;
@@ -884,9 +886,11 @@ module rrs_bank #(
     assign clear            = link_clear[l];
     assign push_to_register = pushed && !in_flight && (occupancy[l] == 7'd0 || (occupancy[l] == 7'd1 && head_valid));
     assign enqueue          = push_to_register || phantom || forward_hit || load0[l] || load1[l];
-    // At a done kill the head register keeps the killed head's time for the next event.
+    // At a done kill the head register keeps the killed head's time for the next event. A
+    // head that drains ahead of the next event's refill keeps that event's bound instead.
     assign head_after_pop   = pop ? next_valid : head_valid;
-    assign head_load        = ((forced_pop || time_pop) && next_valid) || (enqueue && !head_after_pop);
+    assign head_empties     = ((forced_pop || time_pop) && !next_valid && occupancy[l] > 7'd1) || skip;
+    assign head_load        = ((forced_pop || time_pop) && next_valid) || (enqueue && !head_after_pop) || head_empties;
     assign next_load        = enqueue && head_after_pop;
     assign tail_load        = (pushed && !tail_held) || phantom || done_kill;
     assign issue            = served0[l] || served1[l];
@@ -937,17 +941,29 @@ module rrs_bank #(
     );
 
     // Head entry
-    // An event that moves up from the next register takes the head with at most one readout
-    // still to run from this edge. In an unbroken chain the bound never acts. After a kill it
-    // carries the correction to every later event that the link holds.
+    // An event that moves up or is loaded takes the head with at most one readout still to
+    // run from the drain of the event before it. In an unbroken chain the bound never acts.
+    // After a kill it carries the correction to every later event of the link. A push or
+    // phantom takes its own time.
     logic [15:0] entry_bound;
+    logic [15:0] load_bound;
     logic [15:0] next_bounded;
+    logic [15:0] load_bounded;
 
     assign entry_bound  = now + {7'd0, readout[l]};
+    assign load_bound   = head_valid ? entry_bound : head_time;
     assign next_bounded = $signed(next_time - entry_bound) > 16'sd0 ? entry_bound : next_time;
+    assign load_bounded = $signed(enqueue_time - load_bound) > 16'sd0 && !push_to_register && !phantom
+                          ? load_bound : enqueue_time;
 
     always_ff @(posedge head_clk) begin
-      head_time <= ((forced_pop || time_pop) && next_valid) ? next_bounded : enqueue_time;
+      if ((forced_pop || time_pop) && next_valid) begin
+        head_time <= next_bounded;
+      end else if (enqueue && !head_after_pop) begin
+        head_time <= load_bounded;
+      end else begin
+        head_time <= entry_bound;
+      end
     end
 
     always_ff @(posedge next_clk) begin
@@ -1118,7 +1134,11 @@ module rrs_bank #(
     // Full flag term
     logic [7:0] flag_term;
 
-    assign flag_term        = {1'b0, occupancy[l]} + (balance[l][7] ? -balance[l] : 8'd0);
+    // A front end that is two or more events behind also runs up to one event further ahead
+    // of its balance within a round trip, since its dones arrive a round trip late while the
+    // model drains by time, so the flag counts one more step for it.
+    assign flag_term        = {1'b0, occupancy[l]} + (balance[l][7] ? -balance[l] : 8'd0)
+                              + {7'd0, balance[l][7] && balance[l] != 8'hff};
     assign full[l]          = enabled[l] && (flag_term >= threshold || unconfirmed);
     assign mismatch_next[l] = served[l] && lane_mismatch[l%4];
   end
