@@ -39,6 +39,8 @@ module rrs_front_end (
   int  missing_markers_to_send = 0;   // cycle 0 without a marker
   int  short_frames_to_send = 0;      // next marker two cycles early
   int  lost_markers_to_send = 0;      // cycle 0 without a marker, and the next marker in the cycle after
+  int  split_markers_to_send = 0;     // cycle 0 with the marker on its rising-edge sample only
+  int  request_delay = 0;             // core cycles added to the arrival of every request
 
   // RESULTS
   int  requests [LINKS];
@@ -104,9 +106,11 @@ module rrs_front_end (
 
   // REQUEST RECEIVER
   // The front end acts on a request frame once it is complete, so every link of a frame
-  // that starts at core edge F takes its event at edge F + 3.
+  // that starts at core edge F takes its event at edge F + 3, or request_delay edges later.
   int               request_phase = 4;
   logic [LINKS-1:0] request_bits = '0;
+  int               arrival_link [$];
+  int               arrival_edge [$];
 
   always @(posedge tx_fclk) begin
     if (tx_frame === 1'b1) begin
@@ -120,7 +124,12 @@ module rrs_front_end (
         for (int link = 0; link < LINKS; link++)
           if (request_bits[link]) begin
             requests[link]++;
-            take_event(link, cycle);
+            if (request_delay > 0) begin
+              arrival_link.push_back(link);
+              arrival_edge.push_back(cycle + request_delay);
+            end else begin
+              take_event(link, cycle);
+            end
           end
       request_phase++;
     end
@@ -128,6 +137,15 @@ module rrs_front_end (
 
   // READOUT
   always @(negedge core_clk) begin
+    if (clear) begin
+      arrival_link.delete();
+      arrival_edge.delete();
+    end
+    while (arrival_edge.size() != 0 && arrival_edge[0] <= cycle) begin
+      take_event(arrival_link[0], arrival_edge[0]);
+      void'(arrival_link.pop_front());
+      void'(arrival_edge.pop_front());
+    end
     for (int link = 0; link < LINKS; link++) begin
       if (clear || lose_events[link]) begin
         pending_count[link] = 0;
@@ -163,6 +181,7 @@ module rrs_front_end (
   bit     damage_falling = 0;
   bit     cut_short = 0;
   bit     cut_first = 0;
+  bit     split_marker = 0;
 
   function automatic frame_t snapshot();
     frame_t state;
@@ -187,6 +206,7 @@ module rrs_front_end (
     damage_falling = 0;
     cut_short = 0;
     cut_first = 0;
+    split_marker = 0;
     if (sending) begin
       if (frame_budget > 0)
         frame_budget--;
@@ -203,6 +223,9 @@ module rrs_front_end (
         lost_markers_to_send--;
         damage_marker = 1;
         cut_first = 1;
+      end else if (split_markers_to_send > 0) begin
+        split_markers_to_send--;
+        split_marker = 1;
       end
     end
   endtask
@@ -230,11 +253,11 @@ module rrs_front_end (
         rx_frame = 1'($urandom);
         rx_data = 12'($urandom);
       end else begin
-        rx_frame = sending && ((frame_phase == 0 && !damage_marker) || (frame_phase == 2 && damage_falling));
+        rx_frame = sending && ((frame_phase == 0 && !damage_marker && !split_marker) || (frame_phase == 2 && damage_falling));
         for (int lane = 0; lane < 12; lane++)
           rx_data[lane] = sending && current.done[4*lane + frame_phase];
         if (sending && frame_phase == 3) begin
-          if (damage_marker || damage_falling) begin
+          if (damage_marker || damage_falling || split_marker) begin
             frames_damaged++;
           end else begin
             frames_sent++;
