@@ -285,6 +285,7 @@ module rrs_tb;
   int source_left = 0;
   int source_gap = 6;
   int source_jitter = 0;
+  bit source_obeys_throttle = 0;                   // the source withdraws and waits while throttle is high
   int source_next = 0;
   int word_count = 0;
   bit handshake = 0;
@@ -553,7 +554,9 @@ module rrs_tb;
       DRIVE_SOURCE: begin
         if (source_left <= 0)
           acc_valid = 1'b0;
-        if (acc_valid !== 1'b1 && source_left > 0 && cycle >= source_next) begin
+        if (source_obeys_throttle && throttle === 1'b1)
+          acc_valid = 1'b0;
+        else if (acc_valid !== 1'b1 && source_left > 0 && cycle >= source_next) begin
           acc_valid = 1'b1;
           acc_data = next_word();
         end
@@ -858,6 +861,17 @@ module rrs_tb;
       ring_in_valid = 1'($urandom);
       ring_in_data = 8'($urandom);
     end
+
+  // FRONT END LIMIT
+  // the first edge at which a front end held more events than the limit, -1 while it has not
+  int limit_watch = -1;
+  int first_over [LINKS];
+
+  always @(posedge core_clk)
+    if (limit_watch >= 0)
+      for (int link = 0; link < LINKS; link++)
+        if (first_over[link] < 0 && front_end.occupancy(link) > limit_watch)
+          first_over[link] = cycle;
 
   // FRONT ENDS THAT WENT IDLE
   // A balance read in traffic proves nothing for a link whose front end emptied before the
@@ -3333,6 +3347,170 @@ module rrs_tb;
       model_clear();
     endtask
 
+    // FRONT END LIMIT
+    static task automatic watch_front_ends(int limit);
+      for (int link = 0; link < LINKS; link++)
+        first_over[link] = -1;
+      limit_watch = limit;
+    endtask
+
+    // A front end above the limit fails with its peak and the edge at which it first passed it.
+    static task automatic expect_front_end_limit(string what, int link, int limit, int start, string since);
+      note($sformatf("%s: link %0d front end peaked at %0d events, limit %0d", what, link, front_end.peak[link], limit));
+      if (front_end.peak[link] > limit)
+        miss($sformatf("%s: link %0d front end held %0d events, above the limit of %0d, first at cycle %0d (%0d after %s)",
+                       what, link, front_end.peak[link], limit, first_over[link], first_over[link] - start, since));
+    endtask
+
+    static task automatic expect_throttled(string what, int link);
+      int holds;
+      read_register(ADDRESS_HOLDS, holds);
+      note($sformatf("%s: %0d hold decisions, %0d throttle cycles", what, holds, throttle_high_cycles));
+      if (holds == 0 || throttle_high_cycles == 0)
+        miss($sformatf("%s: link %0d filled its front end with %0d hold decisions and %0d throttle cycles, expected both above 0",
+                       what, link, holds, throttle_high_cycles));
+    endtask
+
+    // DONE KILLS ON A BACKLOG
+    // The front end finishes every event one cycle sooner than the configured readout R, and the
+    // trigger source, which stops while throttle is high, keeps the link full. Every forced drain
+    // takes one readout off the model's tail, so the model keeps draining by time once every R
+    // cycles while the front end finishes one event every R - 1. Of the C events that the front
+    // end finishes, about C / R must therefore go by done kills. The bound adds three: the stale
+    // kill when the front end empties first, and two for the start and the end of the backlog,
+    // where the model's busy time and the front end's differ by up to a readout.
+    static task automatic kills_on_backlog(int link, int configured);
+      string what;
+      int    start;
+      int    completions;
+      int    count;
+      int    bound;
+      what = $sformatf("done kills on a backlog at readout %0d with a front end of %0d", configured, configured - 1);
+      reset_all();
+      link_up(0);
+      set_readout(link, configured);
+      set_enables(48'd1 << link);
+      front_end.readout[link] = configured - 1;
+      traffic_checks(0);
+      clear_counters();
+      restart_counts();
+      watch_front_ends(threshold());
+      completions = front_end.completions[link];
+      source_obeys_throttle = 1;
+      start = cycle;
+      offer(1000000, 6);
+      wait_cycles(3600);
+      source_left = 0;
+      wait_issued(600);
+      source_obeys_throttle = 0;
+      expect_throttled(what, link);
+      // a front end that overran its limit can hold up to 128 events
+      wait_links_idle('{link}, 128 * configured + 200, what);
+      wait_cycles(4 * (rtt + persist + 4));
+      settle_frames();
+      limit_watch = -1;
+      completions = front_end.completions[link] - completions;
+      read_register(16'(ADDRESS_MISMATCH + link), count);
+      bound = completions / configured + 3;
+      note($sformatf("%s: link %0d counted %0d mismatches for %0d completions, bound %0d", what, link, count, completions, bound));
+      expect_front_end_limit(what, link, threshold(), start, "the first accept");
+      if (count > bound)
+        miss($sformatf("%s: link %0d counted %0d mismatches for %0d completions, above the bound of %0d (completions / %0d + 3)",
+                       what, link, count, completions, bound, configured));
+      if (count == 0)
+        miss($sformatf("%s: link %0d counted no mismatch, so no done kill took an event", what, link));
+      front_end.readout[link] = configured;
+      retire_links(48'd1 << link);
+    endtask
+
+    // link 0, a link of the middle bank and the last link
+    static task automatic test_kills_on_backlog();
+      kills_on_backlog(0, 14);
+      kills_on_backlog(8 * (banks / 2) + 3, 12);
+      kills_on_backlog(links - 1, 20);
+    endtask
+
+    // NOT-BUSY CORRECTION AT READOUT 500
+    // One accept at readout 500, margin 0, a round trip of 8 frames and 8 core cycles each way
+    // outside the block. The front end finishes that event after 100 cycles and is then idle, from
+    // cycle 0 of the case, and takes 500 cycles for every later event. Accepts follow at cycles
+    // 10, 16, 22, 28 and 34, issued around the stale kill. The first pass stops there and reads
+    // the link while the front end holds all five. The second pass goes on with an accept every
+    // six cycles while throttle is low, so the 65th event must be held.
+    static task automatic not_busy_pass(int link, bit go_on, output int zero);
+      reset_all();
+      front_end.request_delay = 8;
+      link_up(2);
+      set_rtt(8);
+      set_margin(0);
+      set_readout(link, 500);
+      set_enables(48'd1 << link);
+      front_end.readout[link] = 100;
+      traffic_checks(0);
+      clear_counters();
+      restart_counts();
+      watch_front_ends(threshold());
+      run_accepts(1, 6, 100);
+      for (int count = 0; count < 100 && front_end.occupancy(link) == 0; count++)
+        @(posedge core_clk);
+      front_end.readout[link] = 500;
+      for (int count = 0; count < 400 && front_end.occupancy(link) != 0; count++)
+        @(posedge core_clk);
+      if (front_end.occupancy(link) != 0)
+        miss($sformatf("not-busy correction at readout 500: link %0d front end still busy 400 cycles after its event", link));
+      zero = cycle;
+      source_obeys_throttle = 1;
+      offer(go_on ? 1000000 : 5, 6);
+      source_next = zero + 9;
+    endtask
+
+    static task automatic test_kills_not_busy();
+      string what;
+      int    link;
+      int    zero;
+      int    occupancy;
+      int    held_before;
+      int    held_after;
+      int    done_before;
+      int    count;
+      link = 8 + 5;
+      what = "not-busy correction at readout 500";
+      not_busy_pass(link, 0, zero);
+      wait_accepted(100);
+      wait_cycles(zero + 4 * (rtt + persist + 3) - cycle);
+      held_before = front_end.occupancy(link);
+      done_before = front_end.completions[link];
+      read_register(occupancy_address(link), occupancy);
+      held_after = front_end.occupancy(link);
+      read_register(16'(ADDRESS_MISMATCH + link), count);
+      note($sformatf("%s: link %0d occupancy reads %0d with %0d events at the front end, %0d mismatches, cycle %0d after the idle front end",
+                     what, link, occupancy, held_before, count, cycle - zero));
+      if (held_before != 5 || held_after != 5 || front_end.completions[link] != done_before)
+        miss($sformatf("%s: the front end held %0d and %0d events around the occupancy read, expected 5 throughout",
+                       what, held_before, held_after));
+      else if (occupancy != held_after)
+        miss($sformatf("%s: link %0d occupancy reads %0d after the correction, expected the front end's %0d",
+                       what, link, occupancy, held_after));
+      if (count != 1)
+        miss($sformatf("%s: link %0d counted %0d mismatches after the front end went idle, expected the one correction",
+                       what, link, count));
+      source_obeys_throttle = 0;
+
+      not_busy_pass(link, 1, zero);
+      wait_cycles(4000);
+      source_left = 0;
+      source_obeys_throttle = 0;
+      limit_watch = -1;
+      expect_front_end_limit(what, link, threshold(), zero, "the front end went idle");
+      expect_throttled(what, link);
+
+      // the words still queued wait for drains of 500 cycles, so they go once the link is retired
+      front_end.request_delay = 0;
+      front_end_reset();
+      retire_links(48'd1 << link);
+      wait_issued(200);
+    endtask
+
     // RING
     static task automatic test_ring();
       bit answered;
@@ -3749,6 +3927,11 @@ module rrs_tb;
         runs::test_ring_collision();
       end
       "last_bank": runs::test_last_bank();
+      "kills": begin
+        deadline_ns = 1.0e6;
+        runs::test_kills_on_backlog();
+        runs::test_kills_not_busy();
+      end
       "reconcile": begin
         runs::test_reconcile();
         runs::test_reconcile_faults();
