@@ -135,6 +135,7 @@ module rrs_tb;
   bit clocks_resting = 0;                          // rx_fclk and ring_clk stop low
 
   int rx_pause_periods = 0;                        // whole periods that rx_fclk stays low after its next fall
+  real rx_stretch_ns = 0.0;                        // once, added to a low phase of rx_fclk, which moves its phase
 
   task automatic run_rx_clock();
     int high_ps;
@@ -149,6 +150,10 @@ module rrs_tb;
       if (rx_pause_periods > 0) begin
         #(rx_pause_periods * $rtoi(rx_period_ns * 1000.0) / 1000.0);
         rx_pause_periods = 0;
+      end
+      if (rx_stretch_ns > 0.0) begin
+        #(rx_stretch_ns);
+        rx_stretch_ns = 0.0;
       end
     end
   endtask
@@ -3511,6 +3516,134 @@ module rrs_tb;
       wait_issued(200);
     endtask
 
+    // SLOWER FRONT END AFTER A LOST FRAME
+    // The front end takes 7 cycles for each event at a configured readout of 6, so its backlog
+    // grows by one event every 42 cycles while accepts come every six. Only the done balance sees
+    // the backlog. One frame is lost 300 cycles in, and the block must still hold accepts before
+    // the front end passes 60 events.
+    static task automatic test_loss_slower();
+      string what;
+      int    link;
+      int    start;
+      int    errors_before;
+      int    errors_after;
+      what = "slower front end after a lost frame";
+      reset_all();
+      link_up(0);
+      link = links - 6;
+      set_readout(link, 6);
+      set_enables(48'd1 << link);
+      front_end.readout[link] = 7;
+      traffic_checks(0);
+      clear_counters();
+      restart_counts();
+      read_register(ADDRESS_ALIGN_ERRORS, errors_before);
+      watch_front_ends(threshold());
+      source_obeys_throttle = 1;
+      offer(1000000, 6);
+      wait_cycles(300);
+      front_end.missing_markers_to_send = 1;
+      start = cycle;
+      wait_cycles(4500);
+      source_left = 0;
+      wait_issued(600);
+      source_obeys_throttle = 0;
+      limit_watch = -1;
+      read_register(ADDRESS_ALIGN_ERRORS, errors_after);
+      if (errors_after - errors_before != 1)
+        miss($sformatf("%s: alignment errors advanced by %0d, expected the one missing marker", what, errors_after - errors_before));
+      expect_front_end_limit(what, link, threshold(), start, "the lost frame");
+      expect_throttled(what, link);
+      front_end.readout[link] = 6;
+      front_end_reset();
+      retire_links(48'd1 << link);
+    endtask
+
+    // SINGLE LOST FRAMES ON AGREEING LINKS
+    // One link in every bank, at readouts 5 and 6 in turn, with front ends that agree and
+    // accepts 6 to 8 cycles apart. A link then idles for a cycle or two between events, which a
+    // frame can see a frame period away from the model, so single busy disagreements come often.
+    // A frame is lost about every 60 cycles, by a missing marker or a split marker, 150 times.
+    // A lost frame between two of them must not make a disagreement that lasts, so no link may
+    // count a mismatch, and each must read empty with a balance of 0 once the frames run on idle.
+    // How often the single disagreements come depends on the phase of rx_fclk and on where the
+    // frames fall against the block's frame periods, so rx_fclk stays low for 1.25 periods more
+    // after every 19 losses, which takes the case through every quarter of a period and every
+    // cycle of a frame.
+    static task automatic test_loss_agreeing();
+      string what;
+      int    chosen [$];
+      int    errors_before [2];
+      int    errors_after [2];
+      int    lost;
+      int    value;
+      int    start;
+      logic [LINKS-1:0] mask;
+      what = "single lost frames on agreeing links";
+      reset_all();
+      link_up(0);
+      mask = '0;
+      for (int bank = 0; bank < banks; bank++) begin
+        chosen.push_back(8 * bank + (2 + 3 * bank) % 8);
+        set_readout(chosen[bank], 5 + bank % 2);
+        mask[chosen[bank]] = 1;
+      end
+      set_enables(mask);
+      traffic_checks(0);
+      clear_counters();
+      restart_counts();
+      read_register(ADDRESS_FRAME_ERRORS, errors_before[0]);
+      read_register(ADDRESS_ALIGN_ERRORS, errors_before[1]);
+      watch_front_ends(threshold());
+      source_obeys_throttle = 1;
+      start = cycle;
+      offer(1000000, 6, 2);
+      wait_cycles(100);
+      lost = 0;
+      for (int round = 0; round < 150; round++) begin
+        wait_cycles($urandom_range(28, 32));
+        if (round % 19 == 18)
+          rx_stretch_ns = rx_period_ns * 1.25;
+        wait_cycles($urandom_range(28, 32));
+        if ($urandom_range(0, 1) == 0)
+          front_end.missing_markers_to_send = 1;
+        else
+          front_end.split_markers_to_send = 1;
+        lost++;
+      end
+      wait_cycles(100);
+      source_left = 0;
+      wait_issued(200);
+      source_obeys_throttle = 0;
+      wait_links_idle(chosen, 200, what);
+      settle_frames();
+      limit_watch = -1;
+
+      // one frame lost for each marker
+      read_register(ADDRESS_FRAME_ERRORS, errors_after[0]);
+      read_register(ADDRESS_ALIGN_ERRORS, errors_after[1]);
+      note($sformatf("%s: %0d frames lost, frame errors +%0d, alignment errors +%0d, %0d accepts issued", what, lost,
+                     errors_after[0] - errors_before[0], errors_after[1] - errors_before[1], issue_count));
+      if (errors_after[0] - errors_before[0] + errors_after[1] - errors_before[1] != lost)
+        miss($sformatf("%s: %0d frame and alignment errors for %0d damaged markers", what,
+                       errors_after[0] - errors_before[0] + errors_after[1] - errors_before[1], lost));
+
+      // mismatches, occupancy and balance of every link
+      foreach (chosen[index]) begin
+        read_register(16'(ADDRESS_MISMATCH + chosen[index]), value);
+        if (value != 0)
+          miss($sformatf("%s: link %0d counted %0d mismatches, expected 0", what, chosen[index], value));
+        read_register(occupancy_address(chosen[index]), value);
+        if (value != 0)
+          miss($sformatf("%s: link %0d occupancy reads %0d with its front end idle, expected 0", what, chosen[index], value));
+        read_register(balance_address(chosen[index]), value);
+        if (value != 0)
+          miss($sformatf("%s: link %0d balance reads %0d with its front end idle, expected 0", what, chosen[index], value));
+        expect_front_end_limit(what, chosen[index], threshold(), start, "the first accept");
+      end
+      retire_links(mask);
+    endtask
+
     // RING
     static task automatic test_ring();
       bit answered;
@@ -3931,6 +4064,11 @@ module rrs_tb;
         deadline_ns = 1.0e6;
         runs::test_kills_on_backlog();
         runs::test_kills_not_busy();
+      end
+      "frame_losses": begin
+        deadline_ns = 1.0e6;
+        runs::test_loss_slower();
+        runs::test_loss_agreeing();
       end
       "reconcile": begin
         runs::test_reconcile();
