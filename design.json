@@ -76,8 +76,8 @@
       "+test=frames",
       "+test=ring",
       "+test=bursts_exact7",
-      "+test=frames +seed=2",
-      "+test=resets +seed=2"
+      "+test=frames_resets +seed=2",
+      "+test=kills_frame_losses"
     ],
     "timescale": "1ns/1ps"
   },

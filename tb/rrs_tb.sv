@@ -4070,12 +4070,32 @@ module rrs_tb;
         runs::test_loss_slower();
         runs::test_loss_agreeing();
       end
+      // the design descriptions run both halves as one, since the bench takes twelve runs at most
+      "kills_frame_losses": begin
+        deadline_ns = 2.0e6;
+        runs::test_kills_on_backlog();
+        runs::test_kills_not_busy();
+        runs::test_loss_slower();
+        runs::test_loss_agreeing();
+      end
       "reconcile": begin
         runs::test_reconcile();
         runs::test_reconcile_faults();
         runs::test_reconcile_kills();
       end
       "resets": begin
+        runs::test_powerup();
+        runs::test_resets();
+        runs::test_resets_alone();
+        runs::test_resets_crossings();
+        runs::test_resets_ring();
+        runs::test_resets_gap();
+      end
+      // frames and resets at a second seed, as one run for the same reason
+      "frames_resets": begin
+        runs::test_frames();
+        runs::test_cut_frames();
+        runs::test_rx_pause();
         runs::test_powerup();
         runs::test_resets();
         runs::test_resets_alone();

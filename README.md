@@ -342,7 +342,12 @@ release 1.3.1's database rebuilt, the patch, and the sign-off's `equiv` and
 `[frozen]` except list matches the patch. The testbench has twelve runs,
 given in each level's design description; `+seed=N` sets other phases of
 `rx_fclk` and `ring_clk`, and `+test=rx_pause` runs the two-period pause of
-`rx_fclk` alone.
+`rx_fclk` alone. `frames_resets` plays `frames` and `resets` in one run at
+bench seed 2, and `kills_frame_losses` plays the link-model cases of
+`+test=kills` (done kills on a backlog at readouts 12, 14 and 20, the
+not-busy correction at readout 500) and `+test=frame_losses` (a slower front
+end after a lost frame, single lost frames on agreeing links), judged by the
+front ends' peak against depth less margin and by the mismatch counters.
 
 Every target takes `LEVEL=rrs` (the default) or `LEVEL=rrs48`, and builds
 into `build/LEVEL/`.
