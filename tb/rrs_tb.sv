@@ -3520,14 +3520,14 @@ module rrs_tb;
     // The front end takes 7 cycles for each event at a configured readout of 6, so its backlog
     // grows by one event every 42 cycles while accepts come every six. Only the done balance sees
     // the backlog. One frame is lost 300 cycles in, and the block must still hold accepts before
-    // the front end passes 60 events.
-    static task automatic test_loss_slower();
+    // the front end passes 60 events. A first pass with no frame lost tells the two apart.
+    static task automatic slower_pass(bit lose);
       string what;
       int    link;
       int    start;
       int    errors_before;
       int    errors_after;
-      what = "slower front end after a lost frame";
+      what = lose ? "slower front end after a lost frame" : "slower front end with no frame lost";
       reset_all();
       link_up(0);
       link = links - 6;
@@ -3542,7 +3542,8 @@ module rrs_tb;
       source_obeys_throttle = 1;
       offer(1000000, 6);
       wait_cycles(300);
-      front_end.missing_markers_to_send = 1;
+      if (lose)
+        front_end.missing_markers_to_send = 1;
       start = cycle;
       wait_cycles(4500);
       source_left = 0;
@@ -3550,13 +3551,18 @@ module rrs_tb;
       source_obeys_throttle = 0;
       limit_watch = -1;
       read_register(ADDRESS_ALIGN_ERRORS, errors_after);
-      if (errors_after - errors_before != 1)
-        miss($sformatf("%s: alignment errors advanced by %0d, expected the one missing marker", what, errors_after - errors_before));
-      expect_front_end_limit(what, link, threshold(), start, "the lost frame");
+      if (errors_after - errors_before != int'(lose))
+        miss($sformatf("%s: alignment errors advanced by %0d, expected %0d", what, errors_after - errors_before, lose));
+      expect_front_end_limit(what, link, threshold(), start, lose ? "the lost frame" : "cycle 300 of the traffic");
       expect_throttled(what, link);
       front_end.readout[link] = 6;
       front_end_reset();
       retire_links(48'd1 << link);
+    endtask
+
+    static task automatic test_loss_slower();
+      slower_pass(0);
+      slower_pass(1);
     endtask
 
     // SINGLE LOST FRAMES ON AGREEING LINKS

@@ -346,8 +346,9 @@ given in each level's design description; `+seed=N` sets other phases of
 bench seed 2, and `kills_frame_losses` plays the link-model cases of
 `+test=kills` (done kills on a backlog at readouts 12, 14 and 20, the
 not-busy correction at readout 500) and `+test=frame_losses` (a slower front
-end after a lost frame, single lost frames on agreeing links), judged by the
-front ends' peak against depth less margin and by the mismatch counters.
+end with unbroken frames and after a lost frame, single lost frames on
+agreeing links), judged by the front ends' peak against depth less margin
+and by the mismatch counters.
 
 Every target takes `LEVEL=rrs` (the default) or `LEVEL=rrs48`, and builds
 into `build/LEVEL/`.
