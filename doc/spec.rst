@@ -231,14 +231,16 @@ A bank's flag register is loaded at every edge with the OR, over the bank's
 enabled links, of the full term in the cycle before the edge. A link is full
 when
 
-- its occupancy plus max(0, -balance) is at least 64 - margin, where the
-  balance is the done balance of `Reconciliation`_, or
+- its occupancy plus max(0, -balance), plus one more when the balance is -2
+  or below, is at least 64 - margin, where the balance is the done balance of
+  `Reconciliation`_, or
 - it is unconfirmed, that is enabled and not yet reported idle by a
   dispatched frame (see `A newly enabled link`_).
 
 The flag is also loaded high at an edge that enables a link, and at an edge
 where a phantom or a fall of the balance brings occupancy + phantom +
-max(0, -new balance) to the threshold. A phantom or a fall that stays below
+max(0, -new balance), with the same step for a new balance of -2 or below, to
+the threshold. A phantom or a fall that stays below
 the threshold does not load it (design review, F11).
 
 Each bank registers the margin one edge after the global register, so a new
@@ -345,12 +347,18 @@ done kill the next event takes the killed head's completion time instead
 that moves up at its predecessor's drain was pushed before that edge, so its
 time max(push, predecessor) + readout is at most N(*e* - 1) + readout. The
 bound acts only after a kill, when it moves the link's later events one by
-one as they reach the head (design review, P1 and P2). A refill load, a push
-and a phantom that enter the head take their own times. Within the range of
-exact time (see `Exact timing`_) the next register is loaded before the head
-drains, so a refill never loads the head directly. Outside it, or after a
-stale kill has left ``tail`` late, such an event drains later than the bound
-would have it, which is the cautious side.
+one as they reach the head (design review, P1 and P2).
+
+When the head drains while the next register is empty and events stay
+stored, or a forced drain skips a stored event, the head register keeps the
+bound N(*e* - 1) + readout for the next event, and the refill that loads the
+empty head takes the earlier of its time and that bound. A done kill empties
+the next register, and the head it leaves often drains before the refill
+returns, so without the kept bound the shift of a kill would be lost there.
+A push and a phantom that enter the head take their own times. That is
+N(*e* - 1) + readout, except for a push at the edge where the link's only
+event drains while a stale kill has left ``tail`` later, which then drains
+late, on the cautious side.
 
 Refills
 -------
@@ -947,6 +955,18 @@ at most occupancy + max(0, -balance - 1) events. The flag counts
 max(0, -balance), one step more, and that step is already in the flag that
 the decision reads (design review, F4). A phantom or a fall that reaches the
 threshold also loads the flag at its own edge.
+
+A front end that is slower than its model runs further ahead of its balance.
+Its dones reach the bank a round trip after they happen, while the model
+drains by time, so within a round trip the model can drain an event that the
+front end still holds and whose done has not yet been counted. With a front
+end of seven cycles against a readout of six at the sustained rate, this made
+the front end hold 61 events against a threshold of 60 (design review, P3).
+A balance of -2 or below marks such a front end, and its full term counts one
+more step. This covers a front end whose lag grows by less than one event in
+a round trip. A front end that falls further behind within one round trip,
+two or more times slower than its model at a round trip of four frames, can
+still pass the threshold by the excess, and only the margin covers it.
 
 Resets
 ======
