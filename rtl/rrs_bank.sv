@@ -888,24 +888,28 @@ module rrs_bank #(
     assign enqueue          = push_to_register || phantom || forward_hit || load0[l] || load1[l];
     // At a done kill the head register keeps the killed head's time for the next event. A
     // head that drains ahead of the next event's refill keeps that event's bound instead.
+    // A done kill comes with no load, so the head's clock enable leaves it out.
     assign head_after_pop   = pop ? next_valid : head_valid;
     assign head_empties     = ((forced_pop || time_pop) && !next_valid && occupancy[l] > 7'd1) || skip;
-    assign head_load        = ((forced_pop || time_pop) && next_valid) || (enqueue && !head_after_pop) || head_empties;
+    assign head_load        = ((forced_pop || time_pop) && next_valid)
+                              || (enqueue && !((forced_pop || time_pop) ? next_valid : head_valid)) || head_empties;
     assign next_load        = enqueue && head_after_pop;
     assign tail_load        = (pushed && !tail_held) || phantom || done_kill;
     assign issue            = served0[l] || served1[l];
 
+    logic [15:0] refill_time;
+
     always_comb begin
-      if (push_to_register || phantom) begin
-        enqueue_time = push_value;
-      end else if (forward_hit) begin
-        enqueue_time = forward_time;
+      if (forward_hit) begin
+        refill_time = forward_time;
       end else if (load1[l]) begin
-        enqueue_time = l[0] ? capture1[31:16] : capture1[15:0];
+        refill_time = l[0] ? capture1[31:16] : capture1[15:0];
       end else begin
-        enqueue_time = l[0] ? capture0[31:16] : capture0[15:0];
+        refill_time = l[0] ? capture0[31:16] : capture0[15:0];
       end
     end
+
+    assign enqueue_time = (push_to_register || phantom) ? push_value : refill_time;
 
     logic head_clk;
     logic next_clk;
@@ -953,13 +957,14 @@ module rrs_bank #(
     assign entry_bound  = now + {7'd0, readout[l]};
     assign load_bound   = head_valid ? entry_bound : head_time;
     assign next_bounded = $signed(next_time - entry_bound) > 16'sd0 ? entry_bound : next_time;
-    assign load_bounded = $signed(enqueue_time - load_bound) > 16'sd0 && !push_to_register && !phantom
-                          ? load_bound : enqueue_time;
+    assign load_bounded = $signed(refill_time - load_bound) > 16'sd0 ? load_bound : refill_time;
 
     always_ff @(posedge head_clk) begin
       if ((forced_pop || time_pop) && next_valid) begin
         head_time <= next_bounded;
-      end else if (enqueue && !head_after_pop) begin
+      end else if (push_to_register || phantom) begin
+        head_time <= push_value;
+      end else if (enqueue && !((forced_pop || time_pop) ? next_valid : head_valid)) begin
         head_time <= load_bounded;
       end else begin
         head_time <= entry_bound;
