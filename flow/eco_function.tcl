@@ -219,6 +219,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# A large patch is spread by the global placer from these starting points, with every standing
+# cell locked, before it is legalized. Legalization alone moved a patch of 14,000 cells out of the
+# crowded middles of their cones and left paths of 40 ns.
+global_placement -incremental -skip_io -density 0.70
 detailed_placement
 
 # NEAREST EQUAL NETS
