@@ -1446,3 +1446,79 @@ ECO of release 1.4*.
        removed cells, written from the patch report by ``make
        frozen-except``, and CI fails when it differs from the patch.
      - ``make eco-equiv`` in CI; seen failing with one name changed.
+
+Review of release 1.5
+=====================
+
+Release 1.5 mends four faults of the link model's corrections, each shown by
+a case of the top-level testbench that fails on release 1.4's RTL, and two
+checks that were weaker than the requirements. The rules changed in the
+specification (Head and next registers, Forced drains, Reconciliation, Frame
+gaps, Full flags, Margin and corrections) and in the bank, and the changed
+rules were reviewed again (rows Q). The runs are in the run record *Release
+1.5*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - P1
+     - Readout 14, a front end that finishes each event in 13 cycles, one
+       accept every six cycles. Each done kill removed the head while every
+       later event kept its time, so its effect lasted only until the killed
+       head's own time, and the kills fed each other. The ``tail`` pull-back
+       put the next push on the newest stored event's time, so two drains
+       fell in one frame period and were counted as one. The front end held
+       65 to 100 events, with 151 to 260 mismatches.
+     - high
+     - A done kill is taken at the dispatch edge only when the frame says
+       busy and the head can go. The next event takes the killed head's
+       time, ``tail`` falls by one readout, and every event that reaches the
+       head takes at most one readout from the drain before it, so the whole
+       schedule moves one readout earlier. The head register keeps that bound
+       when it drains before the next refill.
+     - ``kills_frame_losses`` (readouts 12, 14 and 20 with a front end one
+       cycle faster: the front end stays at or below 60, and the mismatch
+       count at or below completions / readout + 3), at both levels and bench
+       seeds 1 to 20 (``make check-seeds``).
+   * - P2
+     - The second review's case 2 (readout 500, margin 0, rtt 8, 8 cycles
+       each way outside the block, a front end that finishes its first event
+       after 100 cycles and is idle). The forced drain of the stale event took
+       500 off ``tail``, every later event was scheduled 242 cycles ahead of
+       the front end, and the 65th accept passed.
+     - high
+     - Stale forced drains keep ``tail``. The events behind the stale ones
+       are rescheduled by the bound at head entry. A push whose ``tail`` lies
+       32,256 cycles or more ahead takes ``tail``'s time, so stored times stay
+       within 2^15 of ``now``.
+     - ``kills_frame_losses`` (the case with its figures: at most 64 events),
+       both levels, bench seeds 1 to 20.
+   * - P3
+     - Readout 6, a front end of 7 cycles, one lost frame. The balance of -7
+       was disarmed at the gap and, on a link that never idles, never armed
+       again: the front end passed 64 events with no accept held. With no
+       frame lost the same front end reached 61 against 60, since its dones
+       reach the bank a round trip late while the model drains by time.
+     - high
+     - A balance of -2 or below stays armed at a gap. Other balances are
+       armed again at the first dispatch with no done, no pending drained
+       period and no stale kill, cleared there when within -1 to +1. The full
+       term of a balance of -2 or below counts one more step.
+     - ``kills_frame_losses`` (with and without the lost frame: at most 60
+       events and accepts held), both levels, bench seeds 1 to 20.
+   * - P4
+     - Four or more agreeing links, accepts 6 to 8 cycles apart, a single
+       busy-return frame lost every 60 cycles, 150 times. A frame sampled in
+       a short idle disagrees for one frame; with the next frame lost and the
+       one after it also in an idle, the persistence count reached 2 across
+       the gap: 7 to 48 corrections and mismatches on agreeing links.
+     - medium
+     - The frame gap clears every link's persistence count.
+     - ``kills_frame_losses`` (no mismatch, occupancy 0 and balance 0 on
+       every agreeing link), both levels, bench seeds 1 to 20.
