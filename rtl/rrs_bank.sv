@@ -409,11 +409,13 @@ module rrs_bank #(
   logic [3:0]  rtt_seen;
   logic        rtt_changed;
   logic [3:0]  persist_limit;
+  logic [3:0]  kill_limit;       // a done kill needs a balance of two at least
   logic [4:0]  blank_start;
 
   assign rtt_frames    = (rtt_q == 4'd0) ? 4'd1 : rtt_q;
   assign rtt_longest   = rtt_frames == 4'd15;
   assign persist_limit = (persist_q == 4'd0) ? 4'd1 : persist_q;
+  assign kill_limit    = (persist_q < 4'd2) ? 4'd2 : persist_q;
   assign blank_start   = {1'b0, rtt_frames} + 5'd1;
 
   // History insertion point
@@ -690,7 +692,7 @@ module rrs_bank #(
     assign kill_ready   = lane_head_loaded && !lane_drain && !lane_pushed && lane_kill == 7'd0
                           && (lane_next_loaded || lane_occupancy == 7'd1);
     assign kill_sum     = {lane_balance_in[7], lane_balance_in} + {8'd0, done} - {7'd0, lane_pending};
-    assign balance_high = active && lane_armed_in && busy && !kill_sum[8] && kill_sum[7:0] >= {4'd0, persist_limit}
+    assign balance_high = active && lane_armed_in && busy && !kill_sum[8] && kill_sum[7:0] >= {4'd0, kill_limit}
                           && kill_ready;
     assign balance_fall = balance_step && balance_drop && balance_new[7] && balance_new != 8'hff;
 
