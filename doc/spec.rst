@@ -739,8 +739,8 @@ An enabled link that is settling after a new round trip only counts down (see
    is negative, since the phantom stands for a drain that the balance has
    already counted (design review, F1).
 
-   - When the new balance is *P* or more, the front end is faster than its
-     model (design review, S6 and W1), and the link takes a done kill at this
+   - When the new balance is *P* or more, and two at least, the front end is
+     faster than its model (design review, S6 and W1), and the link takes a done kill at this
      edge if the frame says busy and its head can go: the head register is
      loaded and not due at this edge, no push is applied, no forced drain is
      pending, and the next register is loaded or the head is the link's only
@@ -775,7 +775,9 @@ balance.
 
 A single done that the model has not matched yet moves the balance by one,
 which stays below the default persistence of 2. That is the one-frame
-tolerance of the done check. With *P* = 1 there is no tolerance for done bits.
+tolerance of the done check. A done kill needs a balance of two at least,
+also at *P* = 1, so that a done one dispatch ahead of its drained period never
+kills an event of a front end that agrees with its model (design review, Q3).
 
 Frame gaps
 ----------
@@ -955,6 +957,17 @@ at most occupancy + max(0, -balance - 1) events. The flag counts
 max(0, -balance), one step more, and that step is already in the flag that
 the decision reads (design review, F4). A phantom or a fall that reaches the
 threshold also loads the flag at its own edge.
+
+That step does not cover every case. The one-frame tolerance works both ways,
+so the balance can also read one above the truth while a done is counted
+ahead of its drained period, and a front end one event behind its model reads
+0 for part of the time. A done kill taken after the front end idled for less
+than a frame between two events, where no frame samples the idle, moves the
+next event earlier than the front end finishes it, by at most that idle time.
+In these cases the front end holds one event more than the full term counts,
+for at most a frame or the idle time. At margin 0 that can be the 65th event,
+and a margin of 1 or more keeps every derandomizer within its depth (design
+review, Q1 and Q4).
 
 A front end that is slower than its model runs further ahead of its balance.
 Its dones reach the bank a round trip after they happen, while the model
@@ -1665,8 +1678,9 @@ is never below 4. In the window from a flag register to the push that its
 decision allows, a link can gain at most one event from a phantom (and only
 from empty) and one from the push, and its flag term can gain one from a fall
 of the balance, which the term already counts ahead. A threshold of 2 would be
-enough, and the limit of 60 leaves two events to spare (see `Margin and
-corrections`_).
+enough for the model's own steps, and the limit of 60 leaves two events to
+spare. The front end can still run up to one event ahead of the full term (see
+`Margin and corrections`_), which a margin of at least 1 absorbs.
 
 Queue depth and throttle level
 ------------------------------
