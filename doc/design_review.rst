@@ -1522,3 +1522,60 @@ rules were reviewed again (rows Q). The runs are in the run record *Release
      - The frame gap clears every link's persistence count.
      - ``kills_frame_losses`` (no mismatch, occupancy 0 and balance 0 on
        every agreeing link), both levels, bench seeds 1 to 20.
+   * - Q1
+     - Review of the changed rules. Readout 100, margin 0, rtt 8: the front
+       end finishes event 1 and idles five cycles before event 2 arrives. The
+       frame with event 1's done also samples the idle, the balance reaches
+       2 and a done kill moves event 2 onto event 1's time, five cycles before
+       the front end finishes it, and every later event of the backlog drains
+       five cycles early. The front end held 65 events.
+     - high
+     - A done kill needs a frame that says busy, so a sampled idle takes no
+       kill and the busy check handles it. An idle shorter than a frame that
+       no frame samples still moves the schedule early by at most that idle
+       time; this is left open and covered by a margin of 1 or more
+       (specification, Margin and corrections).
+     - ``reconcile`` (a fast front end's last done, which comes with an idle
+       frame, takes no kill; the stale kill takes the rest). The unsampled
+       idle has no case: open.
+   * - Q2
+     - The readout 14 case of P1 under the first version of the rules: after
+       a kill the head drained before the refill of the next event, the bound
+       counted from the refill's load edge, and the shift was lost for the
+       rest of the backlog; later pushes then shared a stored time, drained in
+       one history period, and left a false +1 in the balance. 65 events.
+     - high
+     - The head register keeps the next event's bound when it drains before
+       the refill (specification, Head and next registers).
+     - ``kills_frame_losses`` (24 kills for 336 completions at readout 14,
+       bench seed 1).
+   * - Q3
+     - Persistence 1, readout 30, a front end that agrees with its model: a
+       done one dispatch ahead of its drained period brings the balance to 1
+       = P, and a done kill removes an event that the front end still holds.
+       With the kill's shift the model stays one event short: 65 events at
+       margin 0 in 40 of 64 runs of the review's model.
+     - high
+     - A done kill needs a balance of two at least, whatever the
+       persistence.
+     - Review's model only. No run of the testbench sets a persistence of 1
+       with done kills: open.
+   * - Q4
+     - The argument of Margin and corrections (F4) held only one way. The
+       balance can read one above the truth while a done leads its drained
+       period, and a front end one event behind reads 0 part of the time:
+       65 events at margin 0 with readout 14 and no frame lost. A front end
+       of 7 against a readout of 6 at rtt 2 also reached 65.
+     - high (margin 0 only)
+     - A balance of -2 or below counts one more step in the full term (P3).
+       The rest is stated as a limit: the front end can run one event ahead
+       of the full term for at most a frame, and a margin of 1 or more
+       covers it (specification, Margin and corrections, Margin range).
+     - ``kills_frame_losses`` (the slower front end with and without a lost
+       frame, margin 4). The margin-0 cases have no run: open.
+   * - Q5
+     - The specification's receive-reset row still armed the balances at the
+       next agreed idle frame.
+     - low
+     - Reworded to the frame-gap rule.
+     - Document only.
