@@ -949,8 +949,7 @@ module rrs_bank #(
     // Head entry
     // An event that moves up or is loaded takes the head with at most one readout still to
     // run from the drain of the event before it. In an unbroken chain the bound never acts.
-    // After a kill it carries the correction to every later event of the link. A push or
-    // phantom takes its own time.
+    // After a kill it carries the correction to every later event of the link.
     logic [15:0] entry_bound;
     logic [15:0] load_bound;
     logic [15:0] next_bounded;
@@ -961,12 +960,12 @@ module rrs_bank #(
     assign next_bounded = $signed(next_time - entry_bound) > 16'sd0 ? entry_bound : next_time;
     assign load_bounded = $signed(refill_time - load_bound) > 16'sd0 ? load_bound : refill_time;
 
+    // A push or phantom into the head, and a head that drains ahead of the next refill, take
+    // the bound itself. It equals a push's own time unless a stale kill left tail late.
     always_ff @(posedge head_clk) begin
       if ((forced_pop || time_pop) && next_valid) begin
         head_time <= next_bounded;
-      end else if (push_to_register || phantom) begin
-        head_time <= push_value;
-      end else if (enqueue && !((forced_pop || time_pop) ? next_valid : head_valid)) begin
+      end else if (enqueue && !push_to_register && !phantom && !((forced_pop || time_pop) ? next_valid : head_valid)) begin
         head_time <= load_bounded;
       end else begin
         head_time <= entry_bound;
