@@ -355,10 +355,10 @@ bound N(*e* - 1) + readout for the next event, and the refill that loads the
 empty head takes the earlier of its time and that bound. A done kill empties
 the next register, and the head it leaves often drains before the refill
 returns, so without the kept bound the shift of a kill would be lost there.
-A push and a phantom that enter the head take their own times. That is
-N(*e* - 1) + readout, except for a push at the edge where the link's only
-event drains while a stale kill has left ``tail`` later, which then drains
-late, on the cautious side.
+A push and a phantom that enter the head take N(*e* - 1) + readout. That is
+their own time, except for a push at the edge where the link's only event
+drains while a stale kill has left ``tail`` later, which the bound then
+brings back.
 
 Refills
 -------
