@@ -78,8 +78,9 @@ if {!$judged} {
 }
 
 # BUSY-RETURN LANES
-# Data delay from the pin to each capture flop less the rx_fclk insertion to that flop, late with
-# late and early with early, for both data transitions. The worst of the four is the lane's value.
+# Data delay from the pin to each capture flop against the rx_fclk insertion to that flop, paired
+# for OCV both ways: the late data less the early clock, and the late clock less the early data,
+# each less the credit for any path that the two share. Either must be within the limit.
 set rx_lanes [pin_order notch_north {^rx_(data\[\d+\]|frame)$}]
 if {[llength $rx_lanes] != 13} {
   puts "ERROR: [llength $rx_lanes] busy-return lanes in the pin order, 13 expected"
@@ -108,30 +109,35 @@ foreach lane $rx_lanes {
     }
     lappend clock_pins $clock_pin
     set inversions [dict get $parity $clock_pin]
-    set worst ""
-    foreach kind {max min} {
-      set clock [insertion $clock_pin $inversions $kind $rx_period]
-      foreach transition {rise fall} {
-        set data [expr {[get_property [get_pins $d_pin] arrival_${kind}_${transition}] - [port_arrival $port $kind $transition]}]
-        set value [expr {$data - $clock}]
-        if {$worst eq "" || abs($value) > abs([lindex $worst 2])} {
-          set worst [list $data $clock $value]
-        }
-      }
+    set clock_late [insertion $clock_pin $inversions max $rx_period]
+    set clock_early [insertion $clock_pin $inversions min $rx_period]
+    set data_late -1e9
+    set data_early 1e9
+    foreach transition {rise fall} {
+      set late [expr {[get_property [get_pins $d_pin] arrival_max_$transition] - [port_arrival $port max $transition]}]
+      set early [expr {[get_property [get_pins $d_pin] arrival_min_$transition] - [port_arrival $port min $transition]}]
+      set data_late [expr {max($data_late, $late)}]
+      set data_early [expr {min($data_early, $early)}]
     }
-    lassign $worst data clock value
-    set margin [expr {$rx_limit - abs($value)}]
-    lappend rows [list $position $port [expr {$inversions % 2 ? "fall" : "rise"}] [format %.3f $data] [format %.3f $clock] \
-      [format %+.3f $value] [format %.3f $rx_limit] [format %.3f $margin] [judge $margin]]
+    set credit [lindex [common_credit [list $d_pin $clock_pin]] 1]
+    set late_data [expr {$data_late - $clock_early - $credit}]
+    set late_clock [expr {$clock_late - $data_early - $credit}]
+    set margin [expr {$rx_limit - max($late_data, $late_clock)}]
+    lappend rows [list $position $port [expr {$inversions % 2 ? "fall" : "rise"}] \
+      [format %.3f $data_late] [format %.3f $data_early] [format %.3f $clock_late] [format %.3f $clock_early] \
+      [format %.3f $credit] [format %+.3f $late_data] [format %+.3f $late_clock] [format %.3f $rx_limit] \
+      [format %.3f $margin] [judge $margin]]
   }
 }
 report_line "Busy-return lanes"
 report_line "-----------------"
 report_line ""
-report_line "Data delay from the pin to the rising and the falling capture flop of each lane, less the"
-report_line "rx_fclk insertion to the same flop (ns). The limit applies to the value either way."
+report_line "Data delay from the pin to the rising and the falling capture flop of each lane against the"
+report_line "rx_fclk insertion to the same flop (ns), late and early. The late data figure is the late data"
+report_line "delay less the early insertion, and the late clock figure the late insertion less the early data"
+report_line "delay, each less the credit for a path that data and clock share. Both must be within the limit."
 report_line ""
-table {pin lane flop data clock value limit margin note} $rows
+table {pin lane flop "data late" "data early" "clock late" "clock early" credit "late data" "late clock" limit margin note} $rows
 
 # RX_FCLK SPREAD
 # Late against early insertion over the 26 capture flops, less the credit for the shared path.
