@@ -48,6 +48,7 @@ module rrs_front_end (
   int  peak [LINKS];
   int  dones_sent [LINKS];
   int  frames_sent = 0;
+  int  snapshots = 0;                 // busy and done bits taken, one at every frame start
   int  frames_damaged = 0;
   int  misses = 0;
 
@@ -198,6 +199,7 @@ module rrs_front_end (
   task automatic start_frame();
     frame_t state;
     state = snapshot();
+    snapshots++;
     delay_line[delay_next] = state;
     current = delay_line[(delay_next + 32 - link_delay) % 32];
     delay_next = (delay_next + 1) % 32;

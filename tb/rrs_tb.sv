@@ -1955,23 +1955,35 @@ module rrs_tb;
 
     // The front end loses its events and a new accept is issued while its idle frames are on
     // the way back. The stale kill must keep the new event. Its time was computed behind the
-    // killed events, so it outlasts the front end's copy and a second stale kill follows.
+    // killed events, and it takes the head with one readout from the last forced drain, so it
+    // drains a few cycles after the front end's copy. With a readout that is a multiple of four
+    // and the loss at the second edge after a frame's snapshot, only the first idle frame after
+    // that copy can find the model busy, whatever the dispatch phase, so no second stale kill
+    // follows. Other timings leave two such frames at some phases.
     static task automatic review_stale_keeps_new();
       int counts [LINKS];
       int occupancy;
       int new_readout;
       int start;
+      int snapshots;
       reset_all();
       link_up(0);
       // the front end's copy of the new event lasts past the first stale kill and the read
       new_readout = 150 + 16 + ring_span(1);
       if (new_readout < 300)
         new_readout = 300;
+      new_readout = (new_readout + 3) / 4 * 4;
       set_readout(27, new_readout);
       set_enables(48'd1 << 27);
       traffic_checks(0);
       run_accepts(3, 6, 100);
       wait_cycles(40);
+
+      // loss at the second edge after a snapshot
+      snapshots = front_end.snapshots;
+      while (front_end.snapshots == snapshots)
+        @(posedge core_clk);
+      wait_cycles(1);
       front_end.lose_events[27] = 1;
       wait_cycles(7);
       start = cycle;
@@ -1985,8 +1997,8 @@ module rrs_tb;
       wait_drained(600);
       settle_frames();
       read_mismatches(counts);
-      if (counts[27] != 2)
-        miss($sformatf("stale kill with a new event in flight: link 27 counted %0d mismatches, expected 2", counts[27]));
+      if (counts[27] != 1)
+        miss($sformatf("stale kill with a new event in flight: link 27 counted %0d mismatches, expected 1", counts[27]));
       retire_links(48'd1 << 27);
     endtask
 
