@@ -140,7 +140,7 @@ module rrs_bank #(
 
   // Readout times, a written 0 is stored as 1
   // Only a disabled link takes a new readout time. A change under outstanding events
-  // would move the tail pull-back of a forced drain off the pushed times and could
+  // would move the tail pull-back of a done kill off the pushed times and could
   // break the bound of 64 x 511 cycles that the signed compares need.
   logic [BANK_LINKS-1:0][8:0] readout;
   logic [8:0]                 readout_wdata;
@@ -429,7 +429,8 @@ module rrs_bank #(
 
   // A new round-trip setting leaves the history lines inconsistent for up to 16 periods,
   // so every enabled link skips the next 17 dispatches. Dones and drains in flight are
-  // cut there, so the done balance restarts only at the next agreed idle frame.
+  // cut there, so the done balance restarts only at a dispatch with no done and no
+  // drained period.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rtt_seen <= 4'd4;
