@@ -328,18 +328,18 @@ first cycle with ``rx_frame`` high at both edges, which is cycle 0 of a frame.
   models (specification, Reconciliation). Frames are dropped while the
   receiver or the core is in reset, as given under `Resets at the ports`_.
 
-While the balance runs, a ``balance`` of ``persist`` or more after a frame's
-step calls for a done kill (specification, Reconciliation). The kill is taken
-at the link's dispatch edge only when the frame says busy for the link, the
-head register is loaded and not due at that edge, no push is applied to the
-link at that edge, no forced drain of a stale kill is pending, and the next
-register is loaded or the link holds one event. The head is removed and the
-next event takes the killed head's completion time where that is earlier, so
-every later event of the link is scheduled one readout earlier. The link's
-``occupancy`` falls by one, its ``balance`` falls by one more than the frame's
-step, and its ``mismatch`` counter counts the dispatch. Otherwise nothing is
-removed, no mismatch is counted for the kill, and the link's next dispatch
-tries again.
+While the balance runs, a frame's step that leaves the ``balance`` at
+``persist`` or more and at 2 or more calls for a done kill (specification,
+Reconciliation). The kill is taken at the link's dispatch edge only when the
+frame says busy for the link, the head register is loaded and not due at that
+edge, no push is applied to the link at that edge, no forced drain of a stale
+kill is pending, and the next register is loaded or the link holds one event.
+The head is removed and the next event moves up with the killed head's
+completion time, so every later event of the link is scheduled one readout
+earlier. The link's ``occupancy`` falls by one, its ``balance`` falls by one
+more than the frame's step, and its ``mismatch`` counter counts the dispatch.
+Otherwise nothing is removed, no mismatch is counted for the kill, and the
+link's next dispatch tries again.
 
 A frame that is missed, discarded or dropped in traffic is followed by a
 FIFO word without a frame, which the receiver writes after every counted
@@ -348,11 +348,13 @@ bank takes that word, and also six core cycles without a dispatch, as a
 frame gap (specification, Frame gaps). This covers a frame cut short by a
 frame marker one to three ``rx_fclk`` cycles early, which leaves no such
 pause. A marker one cycle late also counts an alignment error and is taken
-as a gap, though no frame is lost. At a gap every link's ``balance`` stops
-with its value kept, and its persistence count is cleared, so a busy-check
-correction needs ``persist`` disagreeing frames after the gap. The balance is
-armed again at the link's first dispatch whose frame carries no done bit for
-the link, with no drained period pending and no stale kill. That dispatch
+as a gap, though no frame is lost. At a gap every link's persistence count
+is cleared, so a busy-check correction needs ``persist`` disagreeing frames
+after the gap. A link whose ``balance`` is -2 or below after that edge keeps
+its balance running, and each done that the lost frames carried leaves it one
+lower. Every other link's ``balance`` stops with its value kept. It is armed
+again at the link's first dispatch whose frame carries no done bit for the
+link, with no drained period pending and no stale kill. That dispatch
 takes no balance step. It sets a ``balance`` of -1, 0 or +1 to 0 and keeps
 any other value. An agreed idle frame clears and arms the balance in any
 case. While the balance is stopped the ``mismatch`` counters count no done
@@ -454,8 +456,10 @@ block adds bank 5 and links 40 to 47 (`The 48-link block`_).
      - 6
      - 4
      - RW
-     - full threshold is 64 - margin; a written value above 60 (all 32 bits
-       compared) is stored as 60
+     - full threshold is 64 - margin. At 0 a front end can hold a 65th
+       event (specification, Margin and corrections), so the margin must be
+       1 or more. A written value above 60 (all 32 bits compared) is stored
+       as 60
    * - 0x0002
      - ``rtt``
      - 4
@@ -467,7 +471,8 @@ block adds bank 5 and links 40 to 47 (`The 48-link block`_).
      - 4
      - 2
      - RW
-     - frames a disagreement must last; 0 is stored as 1, above 15 as 15
+     - frames a disagreement must last, and the balance that a done kill
+       needs (2 when ``persist`` is 1); 0 is stored as 1, above 15 as 15
    * - 0x0010
      - ``accepts``
      - 32
@@ -537,16 +542,17 @@ block adds bank 5 and links 40 to 47 (`The 48-link block`_).
      - 8
      - 0
      - RO
-     - done balance, signed, sign-extended to 32 bits; takes no step from a
-       frame gap until it is armed again (`Busy-return frames`_)
+     - done balance, signed, sign-extended to 32 bits; a value of -2 or
+       below runs through a frame gap, any other takes no step from the gap
+       until it is armed again (`Busy-return frames`_)
    * - 0x0400 + ``l``
      - ``mismatch``
      - 16
      - 0
      - RW
-     - dispatches of link ``l`` that made a correction, a done kill or a
-       fall of the balance to -2 or below (one count a dispatch), the latter
-       two only while the balance runs; saturates
+     - dispatches of link ``l`` that made a correction, took a done kill or
+       lowered the balance to -2 or below (one count a dispatch), the latter
+       two only while the balance runs (`Busy-return frames`_); saturates
    * - 0x1000 + ``n``
      - ``history``
      - 32
@@ -641,10 +647,11 @@ simulation of the routed netlist).
        edges after it. Dispatching resumes with the first complete frame
        after the release. In traffic the reset is a frame gap (`Busy-return
        frames`_), both by the pause and by the word without a frame that the
-       receiver writes after the release, so each link's ``balance`` stops
-       with its value kept until it is armed again, and its persistence
-       count is cleared. The error counts return to 0 and their registers
-       read 0 a few cycles after the release. ``frames`` keeps its value.
+       receiver writes after the release, so each link's persistence count
+       is cleared, and its ``balance`` stops with its value kept until it is
+       armed again, unless it is -2 or below and runs on. The error counts
+       return to 0 and their registers read 0 a few cycles after the
+       release. ``frames`` keeps its value.
        Accepts, requests and the ring are not affected.
    * - ``ring_rst_n``
      - ``ring_out_valid`` low and the byte port cleared from the falling edge
@@ -702,7 +709,9 @@ pipeline table), and a dispatch acts at the edges given in the specification
        *w* + 2 is ignored. The balance is then armed again as after a frame
        gap (`Busy-return frames`_)
    * - push and drain of one link at the same edge
-     - both take place
+     - both take place. A push that enters the head register takes the time
+       ``now`` + readout of the cycle before that edge, which is its own time
+       unless a stale kill has left ``tail`` later
    * - push and phantom at the same edge
      - a phantom is added only to a link that is empty and gets no push at
        that edge
@@ -726,6 +735,12 @@ pipeline table), and a dispatch acts at the edges given in the specification
        refill in flight skips the oldest stored event. A done kill waits
        for a later dispatch while the head register, or with two or more
        events held the next register, is empty.
+   * - drain of the head, or a forced drain's skip, while the next register
+       is empty and later events wait in the SRAM
+     - a refill loaded at that edge takes the earlier of its time and the
+       bound ``now`` + readout of the cycle before the edge. Otherwise the
+       head register keeps that bound for the next event, and the refill
+       that loads it later takes the earlier of its time and the bound.
    * - period close and dispatch at the same edge
      - the dispatch uses the history before that close. A drained period
        that reaches entry *r* at that edge is taken by the next dispatch, and
@@ -743,10 +758,10 @@ pipeline table), and a dispatch acts at the edges given in the specification
    * - frame gap from a word without a frame at the edge where a link takes
        a frame
      - the link takes the frame's busy check, balance step and any done
-       kill, and is then disarmed with its persistence count cleared. An agreed
-       idle frame, or a dispatch that would arm the balance, still clears
-       the balance as given under `Busy-return frames`_ and leaves it
-       disarmed.
+       kill. Its persistence count is then cleared, and its balance is
+       disarmed unless the new balance is -2 or below. An agreed idle frame,
+       or a dispatch that would arm the balance, still clears or keeps the
+       balance as given under `Busy-return frames`_ and leaves it disarmed.
    * - two links of a pair that need a refill in the same cycle
      - one read when they need the same slot, otherwise the even link first
    * - refills of several pairs in one cycle
