@@ -351,14 +351,15 @@ pause. A marker one cycle late also counts an alignment error and is taken
 as a gap, though no frame is lost. At a gap every link's persistence count
 is cleared, so a busy-check correction needs ``persist`` disagreeing frames
 after the gap. A link whose ``balance`` is -2 or below after that edge keeps
-its balance running, and each done that the lost frames carried leaves it one
-lower. Every other link's ``balance`` stops with its value kept. It is armed
-again at the link's first dispatch whose frame carries no done bit for the
-link, with no drained period pending and no stale kill. That dispatch
-takes no balance step. It sets a ``balance`` of -1, 0 or +1 to 0 and keeps
-any other value. An agreed idle frame clears and arms the balance in any
-case. While the balance is stopped the ``mismatch`` counters count no done
-kill and no fall of the balance. Busy-check corrections are counted as
+its balance running. The dones of the lost frames are missing from it, and
+its next dispatch takes at most three pending drained periods, as every
+dispatch does. Every other link's ``balance`` stops with its value kept. It
+is armed again at the link's first dispatch whose frame carries no done bit
+for the link, with no drained period pending and no stale kill. That
+dispatch takes no balance step. It sets a ``balance`` of -1, 0 or +1 to 0
+and keeps any other value. An agreed idle frame clears and arms the balance
+in any case. While the balance is stopped the ``mismatch`` counters count no
+done kill and no fall of the balance. Busy-check corrections are counted as
 before, and the full flags keep counting the kept balances. A link whose
 front end agrees with the model reads a ``balance`` of -1 to +1 across the
 gap and 0 from the dispatch that arms it.
