@@ -348,6 +348,59 @@ A link that is enabled after a core reset holds every accept until a
 busy-return frame reports it idle, so the chip must run busy-return frames
 once it enables links.
 
+Margin and the link counters
+============================
+
+The block holds accepts while the full term of any enabled link is at
+64 - ``margin`` or above. The full term is the link model's occupancy plus
+max(0, -balance), with one more when the done balance is -2 or below
+(*Florissant-RRS specification*, Full flags). The front end can still hold
+one event more than the full term counts, for at most a frame:
+
+- while a done is counted ahead of its drained period, the balance reads one
+  above the truth,
+- a front end one event behind its model reads a balance of 0 for part of
+  the time,
+- a done kill taken after the front end idled for less than a frame, where no
+  frame sampled the idle, moves the next event earlier than the front end
+  finishes it.
+
+At a margin of 0 that can be the derandomizer's 65th event, so the chip must
+set ``margin`` to 1 or more (*Florissant-RRS specification*, Margin and
+corrections). The reset value, 4, meets this. A front end that falls one
+event or more further behind its model within one round trip (at a round trip
+of four frames, one that is two or more times slower than its model) can pass
+the threshold by that excess, which only the margin covers.
+
+Each link's ``balance`` and ``mismatch`` registers show how its front end
+runs against the model (*Florissant-RRS interface*, Address map):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - front end
+     - ``balance``
+     - ``mismatch`` and the model
+   * - agrees with its model
+     - -1 to +1
+     - no count
+   * - slower than its model
+     - minus its lag in events, within one either way
+     - one count for each dispatch that lowers the balance to -2 or below.
+       The done check does not correct the model, because a drained time
+       cannot be restored, and only the full term counts the lag.
+   * - faster than its model
+     - its lead in events, within one either way, less one for each done
+       kill
+     - one count for each done kill. A kill is taken where a frame's step
+       leaves the balance at ``persist`` or more and at 2 or more, the frame
+       says busy and the model's head can go. It removes the model's oldest
+       event and schedules the rest one readout earlier. A front end that
+       reports itself idle while the model still holds events is corrected
+       by the busy check instead, which counts a correction and clears the
+       balance.
+
 Lost busy-return frames
 =======================
 
@@ -355,19 +408,35 @@ Busy-return frames can be lost in traffic, through a link error that the
 receiver counts as a frame or alignment error, a pause of the transceiver or
 a receive reset. The receiver follows each of these with a FIFO word without
 a frame, and each bank takes that word, or six core cycles without a
-dispatch, as a frame gap. It then stops the done balance of every link at
-its value and clears the link's persistence count. The balance is armed
-again at the link's first dispatch whose frame has no done bit for it, with
-no drained period pending and no stale kill (*Florissant-RRS specification*,
-Frame gaps, and design review, L1). A frame cut short by an early frame
-marker is covered by the word, since it leaves no pause. A frame marker one
-cycle late also counts an alignment error and stops the balances, though no
-frame is lost. After a gap the chip sees the following:
+dispatch, as a frame gap. It then clears every link's persistence count. A
+done balance of -2 or below keeps running, and every other link's balance
+stops at its value until it is armed again at the link's first dispatch
+whose frame has no done bit for it, with no drained period pending and no
+stale kill (*Florissant-RRS specification*, Frame gaps, and design review, L1
+and P3). A frame cut short by an early frame marker is covered by the word,
+since it leaves no pause. A frame marker one cycle late also counts an
+alignment error and is taken as a gap, though no frame is lost. After a gap
+the chip sees the following:
 
-- Each ``balance`` register keeps the value that it had when the frames
+- A stopped ``balance`` keeps the value that it had when the frames
   stopped, which is -1 to +1 for a front end that agrees with the model.
   The dispatch that arms it again sets -1 to +1 to 0 and keeps any other
-  value. An agreed idle frame clears it in any case.
+  value. An agreed idle frame clears it in any case. A front end one event
+  slower than its model can therefore run one event past the full term
+  until its lag shows as -2 again, which the margin covers.
+- A balance of -2 or below, that of a front end two or more events slower
+  than its model, runs through the gap, and the full term goes on counting
+  it. Each done that the lost frames carried is missing from it, which holds
+  accepts earlier. A dispatch takes at most three pending drained periods,
+  so over a longer loss the balance also misses part of the lag that the
+  front end gains meanwhile and can end above the truth, which only the
+  margin covers. The ``mismatch`` counter counts each dispatch that lowers
+  the balance, and an agreed idle frame or a stale kill clears it.
+- A front end faster than its model takes no done kill while its balance is
+  stopped, so the model falls behind it and holds accepts early until it
+  drains by time or the busy check clears it once the front end reports
+  itself idle. A kept balance of +2 or more stays when the balance is armed
+  again.
 - The ``mismatch`` counters count no done kill and no fall of the balance
   while a link's balance is stopped. Phantoms and stale kills are counted as
   before, since the busy bits of every frame after the gap are compared, but
@@ -1114,6 +1183,17 @@ Open items
   metastability.
 - The SRAM views are typical only. Every timing figure that includes an SRAM
   path rests on them with a 10 % derate and is an estimate.
+- No testbench run covers the cases at a margin of 0 in which a front end
+  holds one event more than the full term counts, an idle shorter than a
+  frame that no frame samples, or a persistence of 1 with done kills
+  (*Florissant-RRS design review*, Q1, Q3 and Q4). They rest on the
+  specification's argument, and a margin of 1 or more covers the first two.
+- The running balance of a front end two or more events slower than its
+  model takes at most three drained periods at the first dispatch after a
+  frame gap, so a longer loss can leave it above the truth by part of the
+  lag gained during the loss (`Lost busy-return frames`_). The testbench's
+  slower front end loses a single frame (*Florissant-RRS design review*,
+  P3).
 - A frame can still be lost without a frame gap for links 4 to 7 of a bank
   in one case (*Florissant-RRS specification*, Frame gaps): two lane faults
   within one frame (a missing or split marker right after a frame and an
