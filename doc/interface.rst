@@ -741,7 +741,8 @@ pipeline table), and a dispatch acts at the edges given in the specification
      - a refill loaded at that edge takes the earlier of its time and the
        bound ``now`` + readout of the cycle before the edge. Otherwise the
        head register keeps that bound for the next event, and the refill
-       that loads it later takes the earlier of its time and the bound.
+       that loads it later takes the earlier of its time and the bound
+       (specification, Head and next registers).
    * - period close and dispatch at the same edge
      - the dispatch uses the history before that close. A drained period
        that reaches entry *r* at that edge is taken by the next dispatch, and
