@@ -746,7 +746,7 @@ An enabled link that is settling after a new round trip only counts down (see
      pending, and the next register is loaded or the head is the link's only
      event. A front end that reports itself idle is left to the busy check. The head is
      removed, the next event moves up with the killed head's completion time
-     where that is earlier (see `Head and next registers`_), ``tail`` falls by
+     (see `Head and next registers`_), ``tail`` falls by
      the readout, the balance falls by one more and a mismatch is counted.
      Every later event of the link is thereby scheduled one readout earlier,
      as for a front end one event ahead (design review, P1). When the head
@@ -874,7 +874,10 @@ the dispatch that arms it:
   From then on the balance runs as in an unbroken stream.
 
 A front end that is slower than its model by two events or more keeps its
-balance running across the gap, one lower for each lost done. A balance of -1
+balance running across the gap, one lower for each lost done. A dispatch takes
+at most three pending drained periods, so over a gap of more than three
+frames such a balance misses the drained periods beyond three, and reads
+higher than the truth by that part of the lag. This is left open. A balance of -1
 is cleared where it is armed again, so a front end one event slower than its
 model can go one event past the full flag's count until its lag shows as -2
 again. A busy link that takes a
