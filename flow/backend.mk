@@ -174,7 +174,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CON
   RRS_FLOORPLAN=$(abspath $(START_SRC))/build/$(LEVEL)/floorplan/plan RRS_VIEWS=$(abspath $(VIEWS)) RRS_LEVEL=$(LEVEL) \
   OPENROAD_EXE=$(OPENROAD_EXE)
 ECO_SCRIPTS := flow/eco_dump.tcl flow/eco_patch.py flow/eco_function.tcl
-ECO_THREADS ?= 8
+ECO_THREADS ?= 6
 ECO_EQUIV_JOBS ?= 4
 # A leaf 100 um further off counts as 0.02 ns more of slew.
 ECO_LEAF_SLEW_PER_UM ?= 0.0002
