@@ -1461,6 +1461,19 @@ matched input buffer. The targets are a spread of 0.3 ns over the 26 flops and
 a pin-to-flop data delay within 0.3 ns of the clock insertion to the same
 lane, at both corners.
 
+A lane's data and clock share no cell, so the lane report judges each capture
+flop both ways with OCV: the late data delay less the early insertion, and
+the late insertion less the early data delay, each within 0.3 ns. The fence
+stage (a ``clkbuf_1``) feeds a ``clkbuf_8`` for the rising flops and a
+``clkinv_4`` for the falling ones. The inverter is one stage where the buffer
+is two, and on release 1.4 it reached its flops 0.21 ns earlier at the slow
+corner, which left the falling lanes up to 0.09 ns over the limit. The lane
+stage of the ECO (``flow/eco_lanes.tcl``) therefore puts a ``buf_12``
+(``rx_fclk_fall_delay``) ahead of the inverter on the routed database. Its
+input capacitance is close to the inverter's, so the fence stage keeps nearly
+its load and the rising flops move by 0.04 ns at most. Both edges then reach
+their flops within about 0.02 ns of each other.
+
 SRAM read timing
 ----------------
 

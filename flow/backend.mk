@@ -82,7 +82,7 @@ RCX_slow := $(RCX_RULES).max.calibre
 RCX_typical := $(RCX_RULES).nom.calibre
 RCX_fast := $(RCX_RULES).min.calibre
 
-.PHONY: cts grt route eco final implement start eco-patch eco-equiv frozen-except handoff signoff signoff-checks so-between \
+.PHONY: cts grt route eco final implement start eco-patch eco-lanes eco-equiv frozen-except handoff signoff signoff-checks so-between \
   check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan report-cells \
   power-table
 
@@ -196,19 +196,43 @@ $(ECO_DIR)/$(TOP)_patched.odb: $(STAMPS)/eco.sha
 
 eco-patch: $(ECO_DIR)/$(TOP)_patched.odb
 
+# BUSY-RETURN LANE BALANCE
+# A buffer ahead of the rx fence's inverter delays the falling capture flops' rx_fclk, so that
+# both capture edges reach their flops at about the same insertion (flow/eco_lanes.tcl). A buf_12
+# moved the falling flops 0.19 to 0.21 ns later and the rising ones 0.02 to 0.04 ns earlier at the
+# slow corner, as its input of 9.0 fF leaves the fence stage nearly the inverter's 10.3 fF. On
+# placement estimates a clkbuf_1 there moved the rising flops 0.19 ns earlier, past the lane
+# limit. Threads are pinned, so that the stage routes alike on every machine.
+LANES_DELAY_CELL := sky130_fd_sc_hd__buf_12
+LANES_THREADS := 4
+LANES_ODB := $(ECO_DIR)/$(TOP)_lanes.odb
+
+$(STAMPS)/lanes.sha: $(ECO_DIR)/$(TOP)_patched.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/eco_lanes.tcl $(SDC_FILES) $(SRAM_LIBS) --cell=$(LANES_DELAY_CELL) \
+	  --threads=$(LANES_THREADS)
+
+$(LANES_ODB): $(STAMPS)/lanes.sha
+	ECO_IN_DB=$(ECO_DIR)/$(TOP)_patched.odb ECO_OUT_DB=$@ ECO_SDC=constraints/rrs_flow.sdc ECO_LIBS="$(LIBS_slow)" \
+	  ECO_FAST_LIBS="$(LIBS_fast)" ECO_RCX_MAX=$(RCX_slow) ECO_REPORT=$(ECO_DIR)/lanes.txt ECO_THREADS=$(LANES_THREADS) \
+	  LANES_DELAY_CELL=$(LANES_DELAY_CELL) $(call run_layout,flow/eco_lanes.tcl,$(ECO_DIR)/lanes.log)
+	@cat $(ECO_DIR)/lanes.txt
+
+eco-lanes: $(LANES_ODB)
+
 # Equivalence of the patched layout's netlist with the resynthesized netlist and with the RTL,
 # by the sign-off's own checks, which CI runs on every landing. The equivalence checker of the
 # synthesis flow left the patched routed netlist undecided (tools/README.rst).
 eco-equiv: $(FINAL_DEF)
-	$(PYTHON) scripts/frozen_except.py --report $(ECO_DIR)/patch.txt --config $(SIGNOFF_CONFIG) --check
+	$(PYTHON) scripts/frozen_except.py --report $(ECO_DIR)/patch.txt --report $(ECO_DIR)/lanes.txt --config $(SIGNOFF_CONFIG) --check
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only equiv,rtl -j $(ECO_EQUIV_JOBS) --out $(BUILD)/signoff-eco-equiv
 
-# The [frozen] except list of the sign-off configuration, from the patch report
-frozen-except: $(ECO_DIR)/$(TOP)_patched.odb
-	$(PYTHON) scripts/frozen_except.py --report $(ECO_DIR)/patch.txt --config $(SIGNOFF_CONFIG)
+# The [frozen] except list of the sign-off configuration, from the reports of the patch and of the
+# lane balance
+frozen-except: $(LANES_ODB)
+	$(PYTHON) scripts/frozen_except.py --report $(ECO_DIR)/patch.txt --report $(ECO_DIR)/lanes.txt --config $(SIGNOFF_CONFIG)
 
 # Filler cells, metal fill, the final database and GDS, by the flow's own steps as above.
-$(FINAL_DEF): $(ECO_DIR)/$(TOP)_patched.odb $(LYT_COPY)
+$(FINAL_DEF): $(LANES_ODB) $(LYT_COPY)
 	rm -rf $(ECO_ORFS_WORK) && mkdir -p $(ECO_RESULTS)
 	cp $(START_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	cp $< $(ECO_RESULTS)/5_2_route.odb

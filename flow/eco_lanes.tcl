@@ -1,0 +1,181 @@
+# LOAD
+set_thread_count $::env(ECO_THREADS)
+define_corners slow fast
+foreach lib $::env(ECO_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_IN_DB)
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set block [ord::get_db_block]
+set report [open $::env(ECO_REPORT) w]
+
+proc must_find {kind name} {
+  set object [$::block find$kind $name]
+  if {$object eq "NULL"} {
+    error "lane ECO: no $kind $name"
+  }
+  return $object
+}
+
+# Late rx_fclk insertion at the slow corner to the capture flops of each edge, from the pins of the
+# fence's two branch drivers.
+proc branch_insertion {} {
+  set period [get_property [get_clocks rx_fclk] period]
+  set rise [get_property [get_pins rx_fclk_rise_buf/X] arrival_max_rise]
+  set fall [expr {[get_property [get_pins rx_fclk_fall_drv/Y] arrival_max_rise] - $period / 2.0}]
+  return [format "rising flops %.3f ns, falling flops %.3f ns" $rise $fall]
+}
+
+# Worst slack into and out of the 26 capture flops, the lane ports' budgets among them.
+proc capture_slack {kind} {
+  set flops [get_cells -of_objects [get_pins -of_objects [get_nets {rx_fclk_rise rx_fclk_fall}] -filter "direction == input"]]
+  set worst ""
+  foreach side {-to -from} {
+    foreach path [find_timing_paths $side $flops -path_delay $kind -group_path_count 1 -sort_by_slack] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "lane ECO: no $kind path at the capture flops"
+  }
+  return $worst
+}
+
+# FALLING BRANCH
+# The fence's inverter drives the 13 capture flops of the falling edge and reaches them about
+# 0.21 ns ahead of the rising flops' clkbuf_8 at the slow corner, as it is one stage where the
+# buffer is two. With OCV the falling lanes' late data then trails the early clock by more than the
+# lane limit. A cell ahead of the inverter delays that branch alone and leaves the inverter's drive
+# of the flops as it is. The fence stage that feeds both branches is a clkbuf_1, whose delay
+# follows its load, so the cell's input capacitance must come near the inverter's, or the rising
+# flops move earlier as well.
+set inverter [must_find Inst rx_fclk_fall_drv]
+if {![string match "*inv*" [[$inverter getMaster] getName]]} {
+  error "lane ECO: rx_fclk_fall_drv is a [[$inverter getMaster] getName], not an inverter"
+}
+set inverter_input [$inverter findITerm A]
+set fence_net [$inverter_input getNet]
+set flops 0
+foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+    incr flops
+  }
+}
+if {$flops != 13} {
+  error "lane ECO: rx_fclk_fall_drv clocks $flops flops, 13 expected"
+}
+
+extract_parasitics -ext_model_file $::env(ECO_RCX_MAX) -for_timing
+puts $report "before, slow corner, maximum RC: [branch_insertion]"
+set setup_before [capture_slack max]
+set hold_before [capture_slack min]
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# The fence's cells are dont_touch, so the inverter is released for the rewiring alone.
+global_route -start_incremental
+set master [[ord::get_db] findMaster $::env(LANES_DELAY_CELL)]
+if {$master eq "NULL"} {
+  error "lane ECO: no cell $::env(LANES_DELAY_CELL)"
+}
+set delay [odb::dbInst_create $block $master rx_fclk_fall_delay]
+set delayed_net [odb::dbNet_create $block rx_fclk_fall_delayed]
+$inverter setDoNotTouch 0
+$inverter_input disconnect
+[$delay findITerm A] connect $fence_net
+[$delay findITerm X] connect $delayed_net
+$inverter_input connect $delayed_net
+$inverter setDoNotTouch 1
+
+# PLACEMENT
+# The cell joins the fence and starts beside the inverter. Every other cell is locked, so that only
+# the new one is legalized.
+[must_find Region rx_fence] addInst $delay
+lassign [$inverter getLocation] x y
+$delay setLocation [expr {$x - [$master getWidth]}] $y
+$delay setPlacementStatus PLACED
+set standing {}
+foreach inst [$block getInsts] {
+  if {$inst ne $delay && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend standing $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $standing {
+  $inst setPlacementStatus PLACED
+}
+$delay setPlacementStatus FIRM
+$delay setDoNotTouch 1
+global_connect
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$inst ne $delay && [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] > 0} {
+  error "lane ECO: legalization moved [join $moved {, }]"
+}
+lassign [$delay getLocation] x y
+puts $report [format "placed rx_fclk_fall_delay (%s) at (%.2f, %.2f) um, %.2f um from the inverter" \
+  [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+  [ord::dbu_to_microns [expr {abs($x - [lindex [$inverter getLocation] 0]) + abs($y - [lindex [$inverter getLocation] 1])}]]]
+
+# ROUTING
+# The fence net loses its wires and is routed again with the new net.
+foreach net [list $fence_net $delayed_net] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set drc_report [file rootname $::env(ECO_REPORT)]_drc.rpt
+global_route -end_incremental
+detailed_route -output_drc $drc_report -verbose 0
+puts $report "rerouted nets: [$fence_net getName] [$delayed_net getName]"
+
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts $report "antenna round $round: $violations nets in violation"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $drc_report -verbose 0
+}
+if {[file size $drc_report] > 0} {
+  error "lane ECO: the router left violations, see $drc_report"
+}
+
+# AFTER
+extract_parasitics -ext_model_file $::env(ECO_RCX_MAX) -for_timing
+puts $report "after, slow corner, maximum RC: [branch_insertion]"
+puts $report [format "capture flops, both corners at maximum RC: setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
+  $setup_before [capture_slack max] $hold_before [capture_slack min]]
+
+# The frozen check's except list reads the added and the rewired cells from these lines.
+puts $report "cells added and rewired:"
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    puts $report "  added [$inst getName]"
+  }
+}
+puts $report "  changed [$inverter getName]"
+close $report
+write_db $::env(ECO_OUT_DB)
