@@ -431,3 +431,23 @@ slack is an estimate.
      - 0 markers, 0 router violations
      - 627,928 um2
      - 24-release-1.4
+   * - lane balance of ``rrs`` on release 1.4's rebuilt database
+     - 81ef539
+     - lane stage, GDS, hand-off views; sign-off ``slack``, ``clocks``, ``electrical``, ``frozen`` only
+     - +0.041 ns (request lanes, ss); busy-return lanes 0.064 ns inside the lane limit
+     - 0
+     - +0.095 ns (request lanes, ss); +0.131 ns at ff
+     - not read
+     - 0 router violations in the stage
+     - not read
+     - 25-lane-balance
+   * - lane balance of ``rrs48`` on release 1.4's rebuilt database
+     - 81ef539
+     - lane stage, GDS, hand-off views; sign-off ``slack``, ``clocks``, ``electrical``, ``frozen`` only
+     - +0.045 ns (request lanes, ss); busy-return lanes 0.039 ns inside the lane limit
+     - 0
+     - +0.088 ns (request lanes, ss); +0.135 ns at ff
+     - not read
+     - 0 router violations in the stage
+     - not read
+     - 25-lane-balance
