@@ -19,6 +19,7 @@ TIME_MASK = 0xFFFF
 SLOT_MASK = DEPTH - 1
 
 GAP_CYCLES = 6
+PUSH_GUARD = 0x7E00
 
 # DEFAULTS
 DEFAULT_MARGIN = 4
@@ -55,6 +56,10 @@ def signed16(value):
 
 def effective_readout(value):
     return max(1, value & 0x1FF)
+
+
+def earlier(first, second):
+    return first if signed16(first - second) < 0 else second
 
 
 def effective_small(value):
@@ -114,6 +119,8 @@ class Bank:
         self.period_push = False
         self.mismatch = [False] * LINKS_PER_BANK
         self.drains = []
+        self.kills = []
+        self.reschedules = 0
         # settings as the bank registers them, one edge after the global registers
         self.margin = config.margin
         self.rtt = config.rtt
@@ -148,16 +155,23 @@ class Bank:
     def completion(self, occupancy, tail, local):
         base = self.now
         if occupancy != 0 and signed16(tail - self.now) > 0:
+            # a tail left late by a stale kill is taken as it is, to keep every time within 2^15
+            if signed16(tail - self.now) >= PUSH_GUARD:
+                return tail
             base = tail
         return (base + self.readout(local)) & TIME_MASK
 
-    def edge(self, push_mask, frame, lost=False):
+    def edge(self, push_mask, frame, lost=False, loaded=None):
         """One core_clk edge. push_mask: links of the push applied at this edge
         (None when none), frame: (busy, done) of a dispatch pulse in the cycle
-        before this edge, or None. lost: a frame-loss pulse in that cycle."""
+        before this edge, or None. lost: a frame-loss pulse in that cycle.
+        loaded: {link: (head, next)}, the register valid bits before this edge
+        for links whose refills the model does not follow. Others have their
+        registers loaded whenever they hold the events."""
         threshold = self.threshold()
         flag_next = self.full()
         self.drains = []
+        self.kills = []
         mismatch = [False] * LINKS_PER_BANK
         rtt = effective_small(self.rtt)
         persist_limit = effective_small(self.persist)
@@ -174,6 +188,7 @@ class Bank:
             if not self.enabled(local):
                 continue
             settle_before = link.settle
+            readout = self.readout(local)
 
             # DRAIN AND PUSH
             occupancy = link.occupancy
@@ -184,6 +199,10 @@ class Bank:
             time_drain = due and not killing
             drain = forced or time_drain
             completion = self.completion(occupancy, link.tail, local)
+            if loaded is not None and local in loaded:
+                head_loaded, next_loaded = loaded[local]
+            else:
+                head_loaded, next_loaded = occupancy > 0, occupancy > 1
 
             # RECONCILIATION
             served = serve_low if local < 4 else self.serve_high
@@ -201,32 +220,50 @@ class Bank:
             stale_kill = correct and idle_disagree
             idle_agree = active and not busy and not done and link.pending == 0 and not busy_any
             step = active and link.armed and not stale_kill and not idle_agree
+            rearm = (active and not link.armed and not done and link.pending == 0
+                     and not stale_kill)
             credit = 1 if phantom and link.balance < 0 else 0
             balance_new = max(-BALANCE_LIMIT, min(BALANCE_LIMIT,
                                                  link.balance + int(done) - link.pending + credit))
             lower = step and balance_new < link.balance
-            done_kill = step and balance_new >= persist_limit and link.kill + int(drain) < occupancy
+            # the head goes now or the kill waits for a later dispatch
+            takeable = (head_loaded and not due and not pushed and not killing
+                        and (next_loaded or occupancy == 1))
+            done_kill = step and balance_new >= persist_limit and takeable
             if correct or done_kill or (lower and balance_new < -1):
                 mismatch[local] = True
             if (phantom or lower) and occupancy + int(phantom) + max(0, -balance_new) >= threshold:
                 flag_next = True
 
-            if drain:
-                link.times.popleft()
+            # An event that enters the head takes at most now + readout, or the removed head's
+            # time after a done kill. The model's registers are loaded on time, so the next
+            # event enters at every drain.
+            entering = occupancy == 0
+            bound = (self.now + readout) & TIME_MASK
+            if drain or done_kill:
+                removed = link.times.popleft()
+                entering = True
                 if time_drain:
                     self.drains.append(self.link_number(local))
+                if done_kill:
+                    bound = removed
+                    link.tail = (link.tail - readout) & TIME_MASK
+                    self.kills.append(self.link_number(local))
             if pushed or phantom:
                 link.times.append(completion)
                 link.tail = completion
-            elif forced:
-                link.tail = (link.tail - self.readout(local)) & TIME_MASK
+            if entering and link.times:
+                head = earlier(link.times[0], bound)
+                if head != link.times[0]:
+                    link.times[0] = head
+                    self.reschedules += 1
 
             if stale_kill:
                 link.kill = max(0, occupancy - pushes_since - int(drain))
             elif idle_agree:
                 link.kill = 0
             else:
-                link.kill = link.kill - int(forced) + int(done_kill)
+                link.kill = link.kill - int(forced)
 
             if served and not busy:
                 link.unconfirmed = False
@@ -261,9 +298,13 @@ class Bank:
                     link.balance = 0
                 elif link.armed:
                     link.balance = balance_new - 1 if done_kill else balance_new
-                link.armed = (link.armed or idle_agree) and not frame_gap
-            elif frame_gap:
+                elif rearm and -1 <= link.balance <= 1:
+                    link.balance = 0
+                link.armed = link.armed or idle_agree or rearm
+            # the frame gap stops the balance and the persistence, also where a frame is served
+            if frame_gap:
                 link.armed = False
+                link.persist = 0
 
             if settle_before or rtt_changed:
                 link.pending = 0

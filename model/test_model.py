@@ -562,9 +562,11 @@ def test_sixth_quiet_cycle_disarms():
         assert disarmed == (6 if quiet >= 6 else None), (quiet, disarmed)
 
 
-def test_frame_gap_keeps_the_balance_and_the_next_idle_frame_arms():
-    # drains that no done confirms bring the balance to -2, a gap keeps it, and the
-    # full flag goes on counting it while no mismatch is counted
+def test_frame_gap_keeps_the_balance_until_a_clean_dispatch():
+    # drains that no done confirms bring the balance below -1, a gap keeps it, and the
+    # full flag goes on counting it while no mismatch is counted. Frames with a done keep
+    # it disarmed, the first dispatch with no done and no pending drained period arms it
+    # with the value kept, and the next agreed idle frame clears it
     core = link_core(mask=0x01, readout=8, rtt=1, margin=60)
     front = FrontEnd(core, mode="script")
     front.script = (1, 0)
@@ -579,11 +581,18 @@ def test_frame_gap_keeps_the_balance_and_the_next_idle_frame_arms():
     front.run(8)
     assert not link.armed and link.balance == kept
     front.running = True
+    front.script = (1, 1)
     front.accepts(2, 9)
     front.run(20)
     assert not link.armed and link.balance == kept
     assert link.flag_term == link.occupancy - kept
     assert core.mismatch_counts[0] == counted
+    front.script = (1, 0)
+    for _ in range(12):
+        front.step()
+        if link.armed:
+            break
+    assert link.armed and link.balance == kept
     front.script = (0, 0)
     front.run(40)
     assert link.armed and link.balance == 0
@@ -598,12 +607,14 @@ def test_lost_frames_in_traffic_leave_the_balance_within_one():
             front.run(80)
             front.accepts(20, 6)
             front.lost = lost
-            front.accepts(40, 6)
             links = core.banks[0].links
-            assert not all(link.armed for link in links), (lost, phase)
-            for cycle in range(300):
+            disarmed = False
+            for cycle in range(540):
                 front.step(cycle % 6 == 0, 0x500)
+                disarmed = disarmed or not all(link.armed for link in links)
                 assert all(-1 <= link.balance <= 1 for link in links), (lost, phase, balances(core))
+            # the links are busy here, and a dispatch with no done and no pending period arms them
+            assert disarmed and all(link.armed for link in links), (lost, phase)
             front.run(400)
             assert sum(core.mismatch_counts) == 0, (lost, phase, core.mismatch_counts[:8])
             assert all(link.armed for link in links) and balances(core) == [0] * 8
@@ -611,8 +622,8 @@ def test_lost_frames_in_traffic_leave_the_balance_within_one():
 
 def test_frame_loss_disarms_at_its_edge_and_keeps_the_balance():
     # a loss pulse away from any dispatch disarms every link at its own edge, the kept
-    # value holds through busy frames and counts in the flag, and the next agreed idle
-    # frame arms again
+    # value holds through frames with dones and counts in the flag, and the first
+    # dispatch with no done and no pending drained period arms it with the value kept
     core = link_core(mask=0x01, readout=8, rtt=1, margin=60)
     front = FrontEnd(core, mode="script")
     front.script = (1, 0)
@@ -626,10 +637,17 @@ def test_frame_loss_disarms_at_its_edge_and_keeps_the_balance():
     front.loss = True
     front.run(1)
     assert not link.armed and link.balance == kept
+    front.script = (1, 1)
     front.accepts(2, 9)
     front.run(20)
     assert not link.armed and link.balance == kept
     assert link.flag_term == link.occupancy - kept
+    front.script = (1, 0)
+    for _ in range(12):
+        front.step()
+        if link.armed:
+            break
+    assert link.armed and link.balance == kept
     front.script = (0, 0)
     front.run(40)
     assert link.armed and link.balance == 0
