@@ -739,6 +739,473 @@ def test_cut_frame_with_a_loss_word_leaves_the_balance_within_one():
     assert unseen > 0
 
 
+# LINK BENCH
+class LinkBench:
+    """One bank with link 0 enabled, stepped edge by edge from now = 0. A dispatch pulse
+    comes in every fourth cycle and link 0 takes it at the next edge. The frame returns
+    the model's own busy bit from `delay` cycles back, unless `busy` is set, and a done
+    bit for the model's drains over the same span, unless `echo_done` is cleared. The
+    next `done` frames carry a done in any case."""
+
+    def __init__(self, readout=40, rtt=2, persist=2, margin=4, delay=12, phase=0):
+        self.config = model.Config()
+        self.config.margin = margin
+        self.config.rtt = rtt
+        self.config.persist = persist
+        self.config.readout[0] = readout
+        self.bank = model.Bank(0, self.config, 0)
+        self.bank.set_enable(0, True, confirmed=True)
+        self.config.enable[0] = True
+        self.link = self.bank.links[0]
+        self.delay = delay
+        self.phase = phase
+        self.frames = True
+        self.busy = None
+        self.done = 0
+        self.echo_done = True
+        self.loss = False
+        self.busy_log = {}
+        self.drain_log = {}
+        self.last_frame = 0
+        self.mismatches = 0
+        self.drained = []
+        self.killed = []
+
+    def frame(self):
+        edge = self.bank.now
+        if not self.frames or (edge - self.phase) % model.FRAME_CYCLES:
+            return None
+        done = self.echo_done and any(self.drain_log.get(edge - self.delay - back, False)
+                                      for back in range(edge - self.last_frame))
+        self.last_frame = edge
+        extra = self.done > 0
+        self.done = max(0, self.done - 1)
+        busy = self.busy_log.get(edge - self.delay, False) if self.busy is None else self.busy
+        return int(busy), int(done or extra)
+
+    def serving(self):
+        """Link 0 takes a frame at the coming edge."""
+        return self.bank.low_waiting and not self.bank.serve_high
+
+    def edge(self, push=False, loaded=None):
+        now = self.bank.now
+        self.bank.edge(0x01 if push else None, self.frame(), self.loss,
+                       None if loaded is None else {0: loaded})
+        self.loss = False
+        self.mismatches += self.bank.mismatch[0]
+        self.busy_log[now] = self.link.occupancy > 0
+        self.drain_log[now] = bool(self.bank.drains)
+        if self.bank.drains:
+            self.drained.append(now)
+        if self.bank.kills:
+            self.killed.append(now)
+
+    def run(self, edges):
+        for _ in range(edges):
+            self.edge()
+
+    def run_to(self, now):
+        while self.bank.now != now:
+            self.edge()
+
+    def push(self):
+        """A push at the coming edge and three edges without one; returns its time."""
+        self.edge(push=True)
+        time = self.link.tail
+        self.run(3)
+        return time
+
+
+# DONE KILL
+def test_done_kill_at_a_backlog_shifts_later_drains_one_readout_earlier():
+    bench = LinkBench(readout=40)
+    link = bench.link
+    bench.run(40)
+    times = [bench.push() for _ in range(4)]
+    assert times == [times[0] + 40 * k for k in range(4)]
+    bench.run(8)
+    bench.done = 2
+    while not bench.killed:
+        balance = link.balance
+        bench.edge()
+    # the head goes at the serving edge, the next one takes its time and tail moves back
+    assert bench.killed[0] < times[0] and balance == 1
+    assert list(link.times) == [times[0], times[2], times[3]]
+    assert link.tail == times[3] - 40 and link.kill == 0
+    assert link.balance == 1 and bench.mismatches == 1
+    # a push behind the shifted events follows them by one readout
+    bench.run_to(times[0] + 2)
+    assert bench.drained == [times[0]]
+    later = bench.push()
+    assert later == times[3]
+    bench.run(300)
+    assert bench.drained == [times[0], times[1], times[2], times[3]]
+    assert bench.bank.reschedules == 3 and bench.mismatches == 1
+    assert link.occupancy == 0 and link.balance == 0
+
+
+def test_done_kill_of_the_only_event():
+    bench = LinkBench(readout=200)
+    link = bench.link
+    bench.run(40)
+    time = bench.push()
+    bench.run(8)
+    bench.done = 2
+    bench.run(12)
+    assert len(bench.killed) == 1 and link.occupancy == 0
+    assert link.tail == time - 200 and bench.mismatches == 1
+    # the next push into the empty link takes now
+    now = bench.bank.now
+    assert bench.push() == now + 200
+
+
+def kill_waits(bench, blocked, loaded=None, push=False):
+    """Frames with a done take the balance to the limit at a serving edge where
+    `blocked` holds. The kill must wait there and go at the next dispatch."""
+    link = bench.link
+    bench.done = 1
+    while bench.done:
+        bench.edge()
+    assert bench.serving() and link.balance == 1 and link.armed
+    assert blocked(), "the case does not block the kill"
+    occupancy = link.occupancy
+    drained = len(bench.drained)
+    mismatches = bench.mismatches
+    tail = link.tail
+    bench.edge(push=push, loaded=loaded)
+    # nothing is removed and the balance takes the plain step
+    assert not bench.killed and link.kill == 0
+    assert link.occupancy == occupancy - (len(bench.drained) - drained) + int(push)
+    assert link.balance == 2 and bench.mismatches == mismatches
+    assert push or link.tail == tail
+    while not bench.serving():
+        bench.edge()
+    bench.edge()
+    assert len(bench.killed) == 1 and link.balance == 1 and bench.mismatches == mismatches + 1
+
+
+def backlog_bench(readout=40, phase=0):
+    bench = LinkBench(readout=readout, phase=phase)
+    bench.run(40)
+    times = [bench.push() for _ in range(4)]
+    bench.run(8)
+    bench.done = 1
+    while bench.link.balance != 1:
+        bench.edge()
+    return bench, times
+
+
+def test_done_kill_waits_for_a_head_that_is_not_loaded():
+    bench, _ = backlog_bench()
+    kill_waits(bench, lambda: bench.link.occupancy == 4, loaded=(False, False))
+
+
+def test_done_kill_waits_for_a_next_register_that_is_not_loaded():
+    bench, _ = backlog_bench()
+    kill_waits(bench, lambda: bench.link.occupancy == 4, loaded=(True, False))
+    # with one event the next register is not needed
+    bench = LinkBench(readout=200)
+    bench.run(40)
+    bench.push()
+    bench.run(8)
+    bench.done = 2
+    while not bench.killed:
+        bench.edge(loaded=(True, False))
+    assert bench.link.occupancy == 0
+
+
+def test_done_kill_waits_for_a_due_head():
+    # frames at the phase whose serving edge is the head's time
+    for phase in range(4):
+        bench, times = backlog_bench(phase=phase)
+        if (times[0] - 1 - phase) % 4:
+            continue
+        bench.run_to(times[0] - 3)
+        kill_waits(bench, lambda: bench.bank.now == times[0])
+        assert bench.drained == [times[0]]
+        return
+    raise AssertionError("no phase serves the link at the head's time")
+
+
+def test_done_kill_waits_for_a_push():
+    bench, times = backlog_bench()
+    kill_waits(bench, lambda: bench.link.occupancy == 4, push=True)
+    pushed = times[3] + 40
+    assert list(bench.link.times) == [times[0], times[2], times[3], pushed]
+    assert bench.link.tail == pushed - 40
+
+
+def test_done_kill_waits_for_stale_drains():
+    # persistence 1: a stale kill sets forced drains for most of the backlog, and a done
+    # at the next dispatch must neither add to them nor take a head meanwhile
+    bench = LinkBench(readout=200, persist=1)
+    link = bench.link
+    bench.run(40)
+    for _ in range(12):
+        bench.push()
+    bench.busy = False
+    while link.kill == 0:
+        bench.edge()
+    bench.busy = True
+    killing = link.kill
+    assert killing >= 8 and link.balance == 0
+    bench.done = 1
+    while bench.done:
+        bench.edge()
+    assert bench.serving() and link.kill > 0
+    mismatches = bench.mismatches
+    bench.edge()
+    assert link.balance == 1 and link.kill > 0
+    assert not bench.killed and bench.mismatches == mismatches
+    bench.run(40)
+    assert link.kill == 0 and len(bench.killed) == 1 and bench.mismatches == mismatches + 1
+    assert link.occupancy == 12 - killing - 1
+
+
+# STALE KILL AND HEAD ENTRY
+def test_stale_kill_keeps_tail_and_reschedules_the_survivors_at_head_entry():
+    bench = LinkBench(readout=200)
+    link = bench.link
+    bench.run(40)
+    times = [bench.push() for _ in range(12)]
+    bench.busy = False
+    while link.kill == 0:
+        bench.edge()
+    bench.busy = None
+    killing = link.kill
+    survivors = times[killing:]
+    assert 0 < len(survivors) < 4
+    while link.kill:
+        last = bench.bank.now
+        bench.edge()
+        assert link.tail == times[-1]
+    # the first survivor enters the head at the last forced drain, the others at their
+    # predecessors' drains, each one readout after it
+    assert list(link.times) == [last + 200] + survivors[1:]
+    pushed = bench.push()
+    assert pushed == times[-1] + 200
+    bench.run(1200)
+    expected = [last + 200 * (k + 1) for k in range(len(survivors) + 1)]
+    assert bench.drained == expected, (bench.drained, expected)
+    assert link.occupancy == 0
+
+
+def test_head_entry_bound_never_binds_without_kills():
+    generator = random.Random(15)
+    for _ in range(6):
+        case = gen_cases.Case("chain", "chain", margin=generator.choice((0, 4, 30)))
+        case.checks = []
+        for link in generator.sample(range(model.LINKS), 12):
+            case.enable_link(link, generator.randint(1, 40))
+        source = gen_cases.Source(generator.choice((1, 2, 4, 6, 9)))
+        case.run(source, 1500)
+        source.stop()
+        case.run(source, 600)
+        assert max(case.peak) >= 3
+        assert sum(bank.reschedules for bank in case.core.banks) == 0
+
+
+# PUSH GUARD
+def test_push_takes_a_far_tail_as_it_is():
+    bench = LinkBench(readout=511)
+    bank = bench.bank
+    now = bank.now
+    assert bank.completion(1, now + 0x7DFF, 0) == (now + 0x7DFF + 511) & model.TIME_MASK
+    assert bank.completion(1, now + 0x7E00, 0) == now + 0x7E00
+    assert bank.completion(1, now + 0x7FFF, 0) == now + 0x7FFF
+    # an empty link takes now whatever its tail says
+    assert bank.completion(0, now + 0x7E00, 0) == now + 511
+
+
+def test_push_guard_after_a_stale_kill_of_a_full_link():
+    # sixty events at readout 511 leave tail about 30,400 ahead, a stale kill keeps it
+    # with the newest events, and the pushes after it reach the guard
+    bench = LinkBench(readout=511)
+    link = bench.link
+    bench.run(40)
+    for _ in range(60):
+        bench.push()
+    bench.busy = False
+    while link.kill == 0:
+        bench.edge()
+    bench.busy = None
+    bench.run(80)
+    assert 0 < link.occupancy < 4
+    guarded = 0
+    for _ in range(8):
+        ahead = model.signed16(link.tail - bench.bank.now)
+        before = link.tail
+        bench.edge(push=True)
+        if ahead >= model.PUSH_GUARD:
+            assert link.tail == before
+            guarded += 1
+        else:
+            assert link.tail == (before + 511) & model.TIME_MASK
+        for time in link.times:
+            assert 0 <= model.signed16(time - bench.bank.now) < model.PUSH_GUARD + 512
+        bench.run(3)
+    assert guarded >= 2
+
+
+# PERSISTENCE AND ARMING
+def busy_bench(readout=400, events=3, phase=0):
+    bench = LinkBench(readout=readout, phase=phase)
+    bench.run(40)
+    for _ in range(events):
+        bench.push()
+    bench.run(12)
+    assert bench.link.armed
+    return bench
+
+
+def disarm(bench):
+    """A frame-loss pulse away from the dispatches."""
+    while (bench.bank.now - bench.phase) % model.FRAME_CYCLES != 2:
+        bench.edge()
+    bench.loss = True
+    bench.edge()
+    assert not bench.link.armed
+
+
+def test_frame_gap_clears_the_persistence():
+    # one busy frame on an empty model, a gap, and one more: no phantom. Without the gap
+    # the two frames correct the link.
+    for gap in (None, "quiet", "loss"):
+        bench = LinkBench(readout=40)
+        link = bench.link
+        bench.run(40)
+        bench.busy = True
+        while link.persist == 0:
+            bench.edge()
+        bench.busy = False
+        if gap == "quiet":
+            bench.frames = False
+            bench.run(9)
+            bench.frames = True
+        elif gap == "loss":
+            disarm(bench)
+        if gap is not None:
+            assert link.persist == 0 and not link.armed
+        bench.busy = True
+        while not bench.serving():
+            bench.edge()
+        bench.edge()
+        bench.busy = False
+        bench.run(12)
+        corrected = gap is None
+        assert bench.mismatches == int(corrected), gap
+        assert link.occupancy == int(corrected), gap
+
+
+def test_clean_dispatch_arms_and_clears_only_minus_one_to_plus_one():
+    for kept in (-7, -2, -1, 0, 1, 2, 7):
+        bench = busy_bench()
+        link = bench.link
+        disarm(bench)
+        link.balance = kept
+        while not bench.serving():
+            bench.edge()
+        assert link.pending == 0
+        bench.edge()
+        assert link.armed, kept
+        assert link.balance == (kept if abs(kept) > 1 else 0), kept
+
+
+def test_no_arming_at_a_dispatch_with_a_done_or_a_pending_period():
+    # frames at phase 2: a drained period becomes pending at the edge where link 0 is
+    # served, the loss comes in the next cycle, and the next dispatch takes the period
+    bench = busy_bench(readout=24, events=8, phase=2)
+    link = bench.link
+    bench.echo_done = False
+    while not link.pending:
+        bench.edge()
+    disarm(bench)
+    link.balance = -3
+    steps = []
+    for _ in range(3):
+        while not bench.serving():
+            bench.edge()
+        done = bool(bench.bank.frame[1] & 1)
+        pending = link.pending
+        bench.edge()
+        steps.append((done, pending, link.armed, link.balance))
+        bench.done = int(len(steps) == 1)
+    assert steps == [(False, 1, False, -3), (True, 0, False, -3), (False, 0, True, -3)], steps
+
+
+def test_no_arming_at_a_stale_kill():
+    bench = busy_bench()
+    link = bench.link
+    bench.config.persist = 1
+    bench.bank.persist = 1
+    disarm(bench)
+    link.balance = -3
+    bench.busy = False
+    while link.kill == 0:
+        bench.edge()
+    assert not link.armed and link.balance == 0
+    bench.run(8)
+    assert link.armed
+
+
+def test_first_clean_dispatch_after_settling_arms():
+    bench = busy_bench(readout=400, events=3)
+    link = bench.link
+    bench.config.rtt = 3
+    bench.delay = 16
+    bench.run(3)
+    assert link.settle and not link.armed
+    while link.settle:
+        bench.edge()
+    assert not link.armed
+    while not bench.serving():
+        bench.edge()
+    bench.edge()
+    assert link.armed and link.balance == 0
+
+
+# FRONT ENDS OFF BY ONE CYCLE
+def front_end_run(front_readout, phase, lost_at=None, cycles=6000):
+    core = link_core(mask=0x01, readout=14, rtt=4)
+    front = FrontEnd(core, mode="front", delay=17, phase=phase)
+    front.readout[0] = front_readout
+    front.run(80)
+    bank = core.banks[0]
+    peak = 0
+    kills = 0
+    lowest = 0
+    for cycle in range(cycles):
+        if cycle == lost_at:
+            front.lost = 1
+        front.step(cycle % 6 == 0, 0x600)
+        peak = max(peak, len(front.queues[0]))
+        kills += len(bank.kills)
+        lowest = min(lowest, bank.links[0].balance)
+    return core, peak, kills, lowest
+
+
+def test_faster_front_end_at_a_backlog():
+    # readout 14 against a front end at 13 that is held at the threshold: about one done
+    # kill in 14 events, and the front end never holds more than the model
+    for phase in range(4):
+        core, peak, kills, lowest = front_end_run(13, phase)
+        events = sum(1 for entry in core.log if entry[0] == "issue")
+        assert peak <= model.DEPTH - model.DEFAULT_MARGIN, (phase, peak)
+        assert events / 17 < kills < events / 11, (phase, events, kills)
+        assert core.mismatch_counts[0] == kills and lowest >= -1, (phase, lowest)
+
+
+def test_slower_front_end_with_a_lost_frame():
+    # readout 14 against a front end at 15: the lost frame leaves the balance counting,
+    # so the front end holds no more than in an unbroken stream. That peak is one above
+    # the threshold, because the balance sees the model's drains a round trip late.
+    for phase in (0, 2):
+        _, unbroken, _, _ = front_end_run(15, phase)
+        core, peak, _, lowest = front_end_run(15, phase, lost_at=1500)
+        assert peak == unbroken <= model.DEPTH - model.DEFAULT_MARGIN + 1, (phase, peak, unbroken)
+        assert lowest < -2 and core.holds > 0
+
+
 # RUNNER
 def main():
     tests = [(name, item) for name, item in sorted(globals().items())
