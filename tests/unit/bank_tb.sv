@@ -65,6 +65,7 @@ module bank_tb;
   logic [LINKS-1:0][6:0]  rtl_kill;
   logic [LINKS-1:0]       rtl_in_flight;
   logic [LINKS-1:0]       rtl_forward;
+  logic [LINKS-1:0][15:0] rtl_tail;
 
   for (genvar g = 0; g < LINKS; g++) begin : tap
     assign rtl_head_valid[g] = dut.link[g].head_valid;
@@ -77,6 +78,7 @@ module bank_tb;
     assign rtl_kill[g]       = dut.kill[g];
     assign rtl_in_flight[g]  = dut.link[g].in_flight;
     assign rtl_forward[g]    = dut.link[g].forward_hit;
+    assign rtl_tail[g]       = dut.link[g].tail_time;
   end
 
   // ERRORS
@@ -185,6 +187,8 @@ module bank_tb;
   logic [8:0]  m_readout [LINKS];
   logic [15:0] m_queue [LINKS][$];
   logic [15:0] m_tail [LINKS];
+  bit          m_tail_known [LINKS];   // tail has been written since the start
+  bit          m_head_in [LINKS];      // the first event is in the head register
   int          m_kill [LINKS];
   int          m_balance [LINKS];
   int          m_persist [LINKS];
@@ -228,11 +232,49 @@ module bank_tb;
   int mismatch_pulses = 0;
   int flag_cycles = 0;
   int max_occupancy [LINKS];
+  // Rule events seen by the model
+  int kills_taken = 0;
+  int kill_waits_head = 0;             // a done kill waits for the head register
+  int kill_waits_next = 0;             // for the next register under a backlog
+  int kill_waits_due = 0;              // for a head that drains by time at this edge
+  int kill_waits_push = 0;             // for a push at this edge
+  int kill_waits_stale = 0;            // for pending stale drains
+  int head_bounds = 0;                 // head entries that the bound moved earlier
+  int guarded_pushes = 0;              // pushes that took a far tail as it is
+  int gap_persist_clears = 0;          // persistence counts cleared by a frame gap
+  int rearms = 0;                      // dispatches that armed a disarmed balance
+  int rearm_kept = 0;                  // of them, with a balance outside -1 to +1 kept
+
+  // Dispatches of link 0 while its balance is disarmed
+  typedef struct {
+    bit done;
+    int pending;
+    bit stale;
+    bit armed;                         // after the dispatch
+    int balance;                       // after the dispatch
+  } disarmed_dispatch_t;
+
+  disarmed_dispatch_t disarmed_log [$];
 
   function automatic bit later(input logic [15:0] a, input logic [15:0] b);
     logic [15:0] difference;
     difference = a - b;
     return !difference[15] && difference != 16'd0;
+  endfunction
+
+  function automatic logic [15:0] earlier(input logic [15:0] a, input logic [15:0] b);
+    return later(a, b) ? b : a;
+  endfunction
+
+  // An event that enters the head register takes the earlier of its time and the bound
+  function automatic void head_entry(input int l, input logic [15:0] bound);
+    m_head_in[l] = 1'b1;
+    if (m_queue[l].size() == 0) return;
+    if (later(m_queue[l][0], bound)) begin
+      head_bounds++;
+      m_queue[l][0] = bound;
+    end
+    if (m_sequence[l].size() > 0) m_sequence[l][0] = earlier(m_sequence[l][0], bound);
   endfunction
 
   function automatic void model_reset();
@@ -263,6 +305,8 @@ module bank_tb;
       m_queue[l].delete();
       m_sequence[l].delete();
       m_tail[l] = '0;
+      m_tail_known[l] = 1'b0;
+      m_head_in[l] = 1'b0;
       m_kill[l] = 0;
       m_balance[l] = 0;
       m_persist[l] = 0;
@@ -296,6 +340,14 @@ module bank_tb;
       int size;
       int link_balance;
       int link_excess;
+      // The model does not follow refills, so an event that the RTL has loaded into an
+      // empty head at the last edge takes its bound here, from now before that edge.
+      if (rtl_head_valid[l] && !m_head_in[l] && m_queue[l].size() > 0) begin
+        head_entry(l, m_now - 16'd1 + {7'd0, m_readout[l]});
+      end
+      if (!rtl_head_valid[l]) begin
+        m_head_in[l] = 1'b0;
+      end
       size = m_queue[l].size();
       if (dut.occupancy[l] > max_occupancy[l]) begin
         max_occupancy[l] = dut.occupancy[l];
@@ -318,6 +370,15 @@ module bank_tb;
         if (rtl_kill[l] != m_kill[l]) begin
           fail($sformatf("link %0d kill %0d, model %0d", l, rtl_kill[l], m_kill[l]));
         end
+        if (m_tail_known[l] && rtl_tail[l] != m_tail[l]) begin
+          fail($sformatf("link %0d tail %0d, model %0d", l, rtl_tail[l], m_tail[l]));
+        end
+        if (rtl_next_valid[l] && !rtl_head_valid[l]) begin
+          fail($sformatf("link %0d next register loaded with an empty head", l));
+        end
+      end
+      if (strict && dut.persist_count[l] != m_persist[l]) begin
+        fail($sformatf("link %0d persistence %0d, model %0d", l, dut.persist_count[l], m_persist[l]));
       end
       if ($signed(dut.balance[l]) != m_balance[l]) begin
         fail($sformatf("link %0d balance %0d, model %0d", l, $signed(dut.balance[l]), m_balance[l]));
@@ -430,18 +491,30 @@ module bank_tb;
       int          sum;
       logic        balance_high;
       logic        balance_fall;
+      logic        kill_ready;
+      logic        done_kill;
+      logic        rearm;
+      logic [15:0] ahead;
+      logic [15:0] removed;
+      logic        moved_up;
       int          excess;
       logic        clear;
 
       occupancy = m_queue[l].size();
       pushed = m_push_mask[l];
       killing = m_kill[l] != 0;
-      // a forced drain waits in a push cycle
-      forced = killing && !pushed && occupancy > 0;
+      // A stale forced drain waits in a push cycle, and while a refill is in flight to an
+      // empty head, which the model takes from the RTL
+      forced = killing && !pushed && occupancy > 0 && (rtl_head_valid[l] || !rtl_in_flight[l]);
       due = occupancy > 0 && !later(m_queue[l][0], m_now);
       time_pop = due && !killing;
-      pop = forced || time_pop;
-      push_time = ((occupancy != 0 && later(m_tail[l], m_now)) ? m_tail[l] : m_now) + {7'd0, m_readout[l]};
+      // a tail 32,256 cycles or more ahead is taken as it is
+      ahead = m_tail[l] - m_now;
+      if (occupancy != 0 && later(m_tail[l], m_now)) begin
+        push_time = (ahead >= 16'h7e00) ? m_tail[l] : m_tail[l] + {7'd0, m_readout[l]};
+      end else begin
+        push_time = m_now + {7'd0, m_readout[l]};
+      end
       clear = enable_write && !ring_in[l];
 
       // Full term from the state before the edge, counting one more excess step ahead
@@ -470,9 +543,22 @@ module bank_tb;
       sum = m_balance[l] + int'(done) - m_pending[l] + int'(phantom && m_balance[l] < 0);
       if (sum > 127) sum = 127;
       if (sum < -127) sum = -127;
-      balance_high = step && sum >= int'(m_persist_limit) && m_kill[l] + (pop ? 1 : 0) < occupancy;
+      // A done kill takes the head at this edge or waits for a later dispatch. The model
+      // takes the register valid bits from the RTL, since it does not follow refills.
+      kill_ready = rtl_head_valid[l] && !due && !pushed && !killing && (rtl_next_valid[l] || occupancy == 1);
+      balance_high = step && sum >= int'(m_persist_limit) && kill_ready;
       balance_fall = step && sum < m_balance[l] && sum < -1;
       drop = step && sum < m_balance[l];
+      done_kill = balance_high;
+      pop = forced || time_pop || done_kill;
+      rearm = frame_link && !m_armed[l] && !done && m_pending[l] == 0 && !stale;
+      if (m_enabled[l] && step && sum >= int'(m_persist_limit) && !kill_ready) begin
+        if (killing) kill_waits_stale++;
+        else if (!rtl_head_valid[l] && occupancy > 0) kill_waits_head++;
+        else if (due) kill_waits_due++;
+        else if (pushed) kill_waits_push++;
+        else if (occupancy > 1) kill_waits_next++;
+      end
 
       if (strict && m_enabled[l]) begin
         if (rtl_pop[l] != (pop && (occupancy > 0)) && !(rtl_skip[l] && forced)) begin
@@ -491,7 +577,7 @@ module bank_tb;
           if (rtl_pop[l] && rtl_head_time[l] != m_sequence[l][0]) begin
             fail($sformatf("link %0d drains %0d, expected %0d", l, rtl_head_time[l], m_sequence[l][0]));
           end
-          if (rtl_pop[l] && rtl_kill[l] == 0 && later(rtl_head_time[l], m_now)) begin
+          if (rtl_pop[l] && rtl_kill[l] == 0 && !done_kill && later(rtl_head_time[l], m_now)) begin
             fail($sformatf("link %0d drains %0d before its time", l, rtl_head_time[l]));
           end
           void'(m_sequence[l].pop_front());
@@ -504,6 +590,7 @@ module bank_tb;
       if (clear) begin
         m_queue[l].delete();
         m_sequence[l].delete();
+        m_head_in[l] = 1'b0;
         m_kill[l] = 0;
         m_balance[l] = 0;
         m_persist[l] = 0;
@@ -519,29 +606,38 @@ module bank_tb;
       end
 
       // Queue
+      // A pop from the head register moves the next one up when it is loaded. A stale drain
+      // with an empty head skips the oldest stored event.
+      moved_up = 1'b0;
+      removed = '0;
       if (pop) begin
-        void'(m_queue[l].pop_front());
+        removed = m_queue[l].pop_front();
+        moved_up = rtl_head_valid[l] && rtl_next_valid[l];
+        m_head_in[l] = 1'b0;
       end
-      if (pushed) begin
+      if (pushed || phantom) begin
         m_queue[l].push_back(push_time);
         m_sequence[l].push_back(push_time);
         m_tail[l] = push_time;
-      end else if (phantom) begin
-        m_queue[l].push_back(push_time);
-        m_sequence[l].push_back(push_time);
-        m_tail[l] = push_time;
-      end else if (forced) begin
+        m_tail_known[l] = 1'b1;
+        if (pushed && occupancy != 0 && later(m_tail[l], m_now) && ahead >= 16'h7e00) guarded_pushes++;
+      end
+      if (done_kill) begin
         m_tail[l] = m_tail[l] - {7'd0, m_readout[l]};
+        kills_taken++;
+      end
+      if (moved_up) begin
+        head_entry(l, done_kill ? removed : m_now + {7'd0, m_readout[l]});
       end
 
-      // Kill count
+      // Kill count, stale kills only
       if (stale) begin
-        m_kill[l] = occupancy - pushes_since - (pop ? 1 : 0);
+        m_kill[l] = occupancy - pushes_since - ((forced || time_pop) ? 1 : 0);
         if (m_kill[l] < 0) m_kill[l] = 0;
       end else if (idle_agree) begin
         m_kill[l] = 0;
       end else begin
-        m_kill[l] = m_kill[l] - (forced ? 1 : 0) + (balance_high ? 1 : 0);
+        m_kill[l] = m_kill[l] - (forced ? 1 : 0);
       end
 
       // A new link waits for a frame that reports it idle
@@ -571,6 +667,10 @@ module bank_tb;
         m_settle[l] = m_blank[l] != 0;
         if (frame_gap) m_armed[l] = 1'b0;
       end else if (frame_link) begin
+        disarmed_dispatch_t entry;
+        entry.done = done;
+        entry.pending = m_pending[l];
+        entry.stale = stale;
         if (m_blank[l] != 0) begin
           m_blank[l]--;
         end else if (correct) begin
@@ -583,11 +683,29 @@ module bank_tb;
           m_balance[l] = 0;
         end else if (m_armed[l]) begin
           m_balance[l] = balance_high ? sum - 1 : sum;
+        end else if (rearm) begin
+          rearms++;
+          if (m_balance[l] >= -1 && m_balance[l] <= 1) begin
+            m_balance[l] = 0;
+          end else begin
+            rearm_kept++;
+          end
         end
-        if (idle_agree) m_armed[l] = 1'b1;
+        if (l == 0 && !m_armed[l]) begin
+          entry.armed = (idle_agree || rearm) && !frame_gap;
+          entry.balance = m_balance[l];
+          disarmed_log.push_back(entry);
+        end
+        // a disarmed link is armed at a dispatch with no done, no pending period and no stale kill
+        if (idle_agree || rearm) m_armed[l] = 1'b1;
         if (frame_gap) m_armed[l] = 1'b0;
       end else if (frame_gap) begin
         m_armed[l] = 1'b0;
+      end
+      // The gap also ends any run of disagreeing frames
+      if (frame_gap) begin
+        if (m_persist[l] != 0) gap_persist_clears++;
+        m_persist[l] = 0;
       end
 
       // A phantom or a lower balance loads the flag only if the new state is full
@@ -684,6 +802,11 @@ module bank_tb;
   logic [7:0]  fe_drain [1024];
   int          cycle = 1024;
   bit          idle_frame = 1'b0;      // one frame that reports every link idle
+  bit          one_frame = 1'b0;       // one frame with the bits below
+  logic [7:0]  one_busy = '0;
+  logic [7:0]  one_done = '0;
+  int          extra_done_frames = 0;  // the next frames carry these done bits as well
+  logic [7:0]  extra_done = '0;
   bit          frame_jitter = 1'b0;    // a frame may reach the bank one cycle late
   bit          frame_deferred = 1'b0;
   int          frames_lost = 0;        // the next frames are sent and lost
@@ -744,9 +867,16 @@ module bank_tb;
         frame_valid <= #1 1'b1;
         frame_busy  <= #1 '0;
         frame_done  <= #1 '0;
+      end else if (one_frame) begin
+        one_frame   = 1'b0;
+        frame_valid <= #1 1'b1;
+        frame_busy  <= #1 one_busy;
+        frame_done  <= #1 one_done;
       end else if (frame_mode != FRAMES_OFF && (frame_deferred || frame_due)) begin
         logic [7:0] done_bits;
+        logic [7:0] extra_bits;
         done_bits = '0;
+        extra_bits = '0;
         for (int k = 0; k < cycle - last_frame && k < 16; k++) begin
           done_bits |= (frame_mode == FRAMES_FRONT) ? fe_drain[(cycle - echo_delay - k) % 1024]
                                                     : echo_drain[(cycle - echo_delay - k) % 1024];
@@ -762,15 +892,19 @@ module bank_tb;
           frame_deferred = 1'b0;
           last_frame = cycle;
           frame_valid <= #1 1'b1;
+          if (extra_done_frames > 0) begin
+            extra_done_frames--;
+            extra_bits = extra_done;
+          end
           if (frame_mode == FRAMES_SCRIPT) begin
             frame_busy <= #1 script_busy;
-            frame_done <= #1 script_done;
+            frame_done <= #1 script_done | extra_bits;
           end else if (frame_mode == FRAMES_FRONT) begin
             frame_busy <= #1 fe_busy[(cycle - echo_delay) % 1024];
-            frame_done <= #1 echo_done_mask & done_bits;
+            frame_done <= #1 (echo_done_mask & done_bits) | extra_bits;
           end else begin
             frame_busy <= #1 echo_busy[(cycle - echo_delay) % 1024];
-            frame_done <= #1 echo_done_mask & done_bits;
+            frame_done <= #1 (echo_done_mask & done_bits) | extra_bits;
           end
         end
       end
@@ -816,6 +950,8 @@ module bank_tb;
     frames_lost = 0;
     cut_frame = 1'b0;
     loss_word = 1'b0;
+    one_frame = 1'b0;
+    extra_done_frames = 0;
     for (int l = 0; l < LINKS; l++) begin
       fe_readout[l] = readout_time + l * readout_step;
     end
@@ -839,11 +975,26 @@ module bank_tb;
     mismatch_pulses = 0;
     flag_cycles = 0;
     holds = 0;
+    kills_taken = 0;
+    kill_waits_head = 0;
+    kill_waits_next = 0;
+    kill_waits_due = 0;
+    kill_waits_push = 0;
+    kill_waits_stale = 0;
+    head_bounds = 0;
+    guarded_pushes = 0;
+    gap_persist_clears = 0;
+    rearms = 0;
+    rearm_kept = 0;
+    disarmed_log.delete();
   endtask
 
   task automatic summary();
     $display("  refills: %0d forwarded, %0d on port 0, %0d on port 1, %0d pair reads; %0d late link-cycles, %0d mismatch pulses, %0d holds",
              forward_loads, port0_reads, port1_reads, pair_reads, late_cycles, mismatch_pulses, holds);
+    $display("  rules: %0d done kills, waits for head %0d, next %0d, due %0d, push %0d, stale %0d; %0d head bounds, %0d guarded pushes, %0d persistence clears at gaps, %0d re-arms (%0d kept)",
+             kills_taken, kill_waits_head, kill_waits_next, kill_waits_due, kill_waits_push, kill_waits_stale,
+             head_bounds, guarded_pushes, gap_persist_clears, rearms, rearm_kept);
   endtask
 
   task automatic wait_empty(input int limit);
@@ -1032,6 +1183,8 @@ module bank_tb;
         expect_equal($sformatf("link %0d balance after the new round trip", l), $signed(dut.balance[l]), 0);
       end
     end
+    // the round trips can all change while accepts still arrive
+    while (arrivals < 120) @(posedge clk);
     wait_issued();
     wait_empty(2000);
     repeat (100) @(posedge clk);
@@ -1622,6 +1775,379 @@ module bank_tb;
     summary();
   endtask
 
+  // LINK RULES OF RELEASE 1.5
+  // The model checks and steps at the falling edge, so the tests read its counters 1 ns later
+  task automatic after_negedge();
+    @(negedge clk);
+    #1;
+  endtask
+
+  // Accepts every four cycles to link 0, with the scripted frames turned busy once the
+  // history holds the first push. The idle frames before it have armed the balance.
+  task automatic busy_after_push(input int count);
+    fork
+      accepts(count, 4);
+      begin
+        repeat (10) @(posedge clk);
+        script_busy <= #1 8'h01;
+      end
+    join
+    wait_issued();
+  endtask
+
+  // A done kill at a backlog: the head goes at the serving edge, the next event takes the
+  // killed head's time, tail moves back one readout, and every later event drains one
+  // readout earlier than it was scheduled
+  task automatic test_kill_backlog();
+    logic [15:0] times [4];
+    logic [15:0] pops [$];
+    int          waited;
+    start("done kill at a backlog", 8'h01, 40, 4, 2);
+    echo_delay <= #1 12;
+    frame_phase <= #1 0;
+    frame_mode <= #1 FRAMES_ECHO;
+    repeat (40) @(posedge clk);
+    accepts(4, 4);
+    wait_issued();
+    @(negedge clk);
+    expect_equal("link 0 occupancy before the kill", dut.occupancy[0], 4);
+    for (int k = 0; k < 4; k++) times[k] = m_queue[0][k];
+    extra_done = 8'h01;
+    extra_done_frames = 2;
+    waited = 0;
+    while (dut.occupancy[0] == 4 && waited < 40) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("done kills", kills_taken, 1);
+    if (!later(times[0], dut.now)) fail("the kill came after the head's time");
+    expect_equal("link 0 occupancy after the kill", dut.occupancy[0], 3);
+    expect_equal("head after the kill", rtl_head_time[0], times[0]);
+    expect_equal("head register loaded after the kill", rtl_head_valid[0], 1);
+    expect_equal("tail after the kill", rtl_tail[0], 16'(times[3] - 16'd40));
+    expect_equal("forced drains pending after the kill", rtl_kill[0], 0);
+    expect_equal("balance after the kill", $signed(dut.balance[0]), 1);
+    expect_equal("mismatch pulses at the kill", mismatch_pulses, 1);
+    waited = 0;
+    while (dut.occupancy[0] != 0 && waited < 400) begin
+      if (rtl_pop[0]) pops.push_back(dut.now);
+      after_negedge();
+      waited++;
+    end
+    expect_equal("drains after the kill", pops.size(), 3);
+    for (int k = 0; k < 3 && k < pops.size(); k++) begin
+      expect_equal($sformatf("drain %0d after the kill", k), pops[k], times[k]);
+    end
+    expect_equal("head entries moved by the bound", head_bounds, 3);
+    repeat (60) @(posedge clk);
+    expect_equal("done kills at the end", kills_taken, 1);
+    expect_equal("mismatch pulses at the end", mismatch_pulses, 1);
+    summary();
+  endtask
+
+  // Done kills that must wait at a backlog: the serving edge meets the head's drain, a push,
+  // or a next register that a drain has just emptied. Two extra dones are sent from each
+  // offset around the first drain, with pushes at each offset around them.
+  task automatic test_kill_wait_schedule();
+    int due_waits;
+    int next_waits;
+    int push_waits;
+    due_waits = 0;
+    next_waits = 0;
+    push_waits = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [15:0] first;
+      start($sformatf("done kills that wait at a backlog, offset %0d", offset), 8'h01, 40, 4, 2);
+      echo_delay <= #1 12;
+      frame_phase <= #1 0;
+      frame_mode <= #1 FRAMES_ECHO;
+      repeat (40) @(posedge clk);
+      accepts(4, 4);
+      wait_issued();
+      @(negedge clk);
+      first = m_queue[0][0];
+      while (dut.now != 16'(first - 16'd10 + 16'(offset))) @(negedge clk);
+      extra_done = 8'h01;
+      extra_done_frames = 2;
+      repeat (offset % 4) @(posedge clk);
+      accepts(3, 4);
+      wait_issued();
+      repeat (300) @(posedge clk);
+      if (kills_taken == 0) fail("no done kill taken");
+      due_waits += kill_waits_due;
+      next_waits += kill_waits_next;
+      push_waits += kill_waits_push;
+      summary();
+    end
+    if (due_waits == 0) fail("no done kill waited for a due head");
+    if (next_waits == 0) fail("no done kill waited for the next register");
+    if (push_waits == 0) fail("no done kill waited for a push");
+  endtask
+
+  // Done kills that must wait after a stale kill: persistence 1, backlogs of 5 to 12 events
+  // that a stale kill cuts to a few, and dones in the frames after it. A kill waits while stale drains are
+  // pending and while the head is empty after them, and is taken once the head is loaded.
+  task automatic test_kill_wait_stale();
+    int stale_waits;
+    int head_waits;
+    stale_waits = 0;
+    head_waits = 0;
+    for (int events = 5; events <= 12; events++) begin
+      int waited;
+      start($sformatf("done kills that wait after a stale kill, %0d events", events), 8'h01, 200, 4, 2);
+      persist <= #1 4'd1;
+      frame_phase <= #1 1;
+      script_busy <= #1 8'h00;
+      script_done <= #1 8'h00;
+      frame_mode <= #1 FRAMES_SCRIPT;
+      repeat (40) @(posedge clk);
+      busy_after_push(events);
+      script_busy <= #1 8'h00;
+      waited = 0;
+      while (dut.kill[0] == 0 && waited < 40) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (dut.kill[0] == 0) fail("no stale kill");
+      script_busy <= #1 8'h01;
+      extra_done = 8'h01;
+      extra_done_frames = 3;
+      repeat (60) @(posedge clk);
+      if (kills_taken == 0) fail("no done kill after the stale kill");
+      stale_waits += kill_waits_stale;
+      head_waits += kill_waits_head;
+      summary();
+    end
+    if (stale_waits == 0) fail("no done kill waited for stale drains");
+    if (head_waits == 0) fail("no done kill waited for the head register");
+  endtask
+
+  // A stale kill with survivors: tail keeps its value through the forced drains, and the
+  // first survivor is rescheduled to one readout after the edge that loads it into the head
+  task automatic test_stale_survivors();
+    logic [15:0] tail;
+    int          waited;
+    start("stale kill with survivors", 8'h01, 200, 4, 2);
+    frame_phase <= #1 1;
+    script_busy <= #1 8'h00;
+    script_done <= #1 8'h00;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    repeat (40) @(posedge clk);
+    busy_after_push(12);
+    script_busy <= #1 8'h00;
+    @(negedge clk);
+    tail = rtl_tail[0];
+    waited = 0;
+    while (dut.kill[0] == 0 && waited < 60) begin
+      @(negedge clk);
+      waited++;
+    end
+    script_busy <= #1 8'h01;
+    if (dut.kill[0] == 0 || dut.kill[0] >= dut.occupancy[0]) fail("no stale kill with survivors");
+    while (dut.kill[0] != 0) begin
+      @(negedge clk);
+      expect_equal("tail during the stale drains", rtl_tail[0], tail);
+    end
+    waited = 0;
+    while (!rtl_head_valid[0] && waited < 10) begin
+      @(negedge clk);
+      waited++;
+    end
+    expect_equal("first survivor in the head", rtl_head_time[0], 16'(dut.now - 16'd1 + 16'd200));
+    if (head_bounds == 0) fail("no survivor was rescheduled");
+    wait_empty(1200);
+    summary();
+  endtask
+
+  // Push guard: sixty events at readout 511 leave tail about 30,400 cycles ahead, a stale
+  // kill keeps it, and the held accepts then push it to 32,256 and beyond
+  task automatic test_push_guard();
+    int guarded;
+    int waited;
+    start("push guard after a stale kill of a full link", 8'h01, 511, 4, 2);
+    frame_phase <= #1 2;
+    script_busy <= #1 8'h00;
+    script_done <= #1 8'h00;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    repeat (40) @(posedge clk);
+    fork
+      busy_after_push(70);
+    join_none
+    while (dut.occupancy[0] < 60) @(posedge clk);
+    repeat (40) @(posedge clk);
+    script_busy <= #1 8'h00;
+    waited = 0;
+    while (dut.kill[0] == 0 && waited < 60) begin
+      @(negedge clk);
+      waited++;
+    end
+    script_busy <= #1 8'h01;
+    guarded = 0;
+    repeat (200) begin
+      logic [15:0] ahead;
+      @(negedge clk);
+      ahead = rtl_tail[0] - dut.now;
+      if (push_mask[0] && dut.occupancy[0] != 0 && !ahead[15] && ahead >= 16'h7e00) begin
+        guarded++;
+        expect_equal("time of a guarded push", rtl_push_time[0], rtl_tail[0]);
+      end
+      // an event 2^15 or more ahead of now would read as one far behind it
+      for (int k = 0; k < m_queue[0].size(); k++) begin
+        logic [15:0] distance;
+        distance = m_queue[0][k] - dut.now;
+        if (distance[15] && distance < 16'hfe00) fail($sformatf("event %0d at %0d with now at %0d", k, m_queue[0][k], dut.now));
+      end
+    end
+    expect_equal("arrivals", arrivals, 70);
+    if (guarded == 0) fail("no push reached the guard");
+    expect_equal("guarded pushes seen by the model", guarded_pushes, guarded);
+    summary();
+  endtask
+
+  // One busy frame on an empty model, a frame gap, one more busy frame: the gap clears the
+  // persistence, so no phantom. The same two frames four cycles apart correct the link.
+  // A frame set up at a falling edge reaches links 0 to 3 at the third rising edge after it.
+  task automatic test_gap_persist(input int gap);
+    string name;
+    name = (gap == 0) ? "two busy frames without a gap" : (gap == 1) ? "busy frames around a quiet gap"
+                                                                     : "busy frames around a frame-loss pulse";
+    start(name, 8'h01, 40, 4, 2);
+    one_done = 8'h00;
+    for (int k = 0; k < 4; k++) begin
+      @(negedge clk);
+      one_busy = 8'h00;
+      one_frame = 1'b1;
+      repeat (3) @(negedge clk);
+    end
+    @(negedge clk);
+    one_busy = 8'h01;
+    one_frame = 1'b1;
+    repeat (3) @(negedge clk);
+    expect_equal("persistence after one busy frame", dut.persist_count[0], 1);
+    if (gap == 1) begin
+      repeat (6) @(negedge clk);
+    end else if (gap == 2) begin
+      loss_request = 1'b1;
+      repeat (2) @(negedge clk);
+    end
+    if (gap != 0) expect_equal("persistence after the gap", dut.persist_count[0], 0);
+    @(negedge clk);
+    one_busy = 8'h01;
+    one_frame = 1'b1;
+    repeat (3) @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      @(negedge clk);
+      one_busy = 8'h00;
+      one_frame = 1'b1;
+      repeat (3) @(negedge clk);
+    end
+    expect_equal("mismatch pulses", mismatch_pulses, (gap == 0) ? 1 : 0);
+    if (gap != 0) expect_equal("persistence clears at the gap", gap_persist_clears, 1);
+    summary();
+  endtask
+
+  // A clean dispatch after a gap arms the balance again: link 6 at readout 6, whose drains
+  // are never confirmed, keeps -7; link 1 at readout 106, one extra done ahead, is cleared
+  // from +1
+  task automatic test_rearm_clean();
+    int kept;
+    bit armed6;
+    bit armed1;
+    start("re-arm at a clean dispatch", 8'h42, 126, 4, 2, -20);
+    echo_delay <= #1 9;
+    frame_phase <= #1 0;
+    echo_done_mask <= #1 8'hbf;
+    frame_mode <= #1 FRAMES_ECHO;
+    repeat (20) @(posedge clk);
+    while ($signed(dut.balance[6]) > -7) accepts(1, 6);
+    @(negedge clk);
+    extra_done = 8'h02;
+    extra_done_frames = 1;
+    for (int k = 0; k < 12 && $signed(dut.balance[1]) != 1; k++) @(negedge clk);
+    frame_mode <= #1 FRAMES_OFF;
+    fork
+      accepts(20, 6);
+      begin
+        repeat (10) @(posedge clk);
+        kept = $signed(dut.balance[6]);
+        if (kept > -7) fail($sformatf("link 6 balance %0d in the gap", kept));
+        expect_equal("link 1 balance in the gap", $signed(dut.balance[1]), 1);
+        expect_equal("links armed in the gap", dut.armed, 8'h00);
+        frame_mode <= #1 FRAMES_ECHO;
+        armed6 = 1'b0;
+        armed1 = 1'b0;
+        repeat (60) begin
+          @(negedge clk);
+          if (!dut.armed[6] && $signed(dut.balance[6]) != kept) fail("link 6 balance changed while disarmed");
+          if (dut.armed[6] && !armed6) begin
+            armed6 = 1'b1;
+            expect_equal("link 6 balance where it is armed", $signed(dut.balance[6]), kept);
+            if (dut.occupancy[6] == 0) fail("link 6 armed while idle");
+          end
+          if (dut.armed[1] && !armed1) begin
+            armed1 = 1'b1;
+            expect_equal("link 1 balance where it is armed", $signed(dut.balance[1]), 0);
+            if (dut.occupancy[1] == 0) fail("link 1 armed while idle");
+          end
+        end
+        if (!armed6 || !armed1) fail("a link was not armed again in traffic");
+      end
+    join
+    if (rearm_kept == 0) fail("no re-arm kept its balance");
+    summary();
+  endtask
+
+  // No re-arm at a dispatch with a done or a pending drained period: after a frame-loss
+  // pulse link 0 sees frames with dones, then frames without; its drains make periods
+  // pending. The first dispatch with neither arms it, keeping -3.
+  task automatic test_rearm_blocked();
+    int done_blocks;
+    int pending_blocks;
+    done_blocks = 0;
+    pending_blocks = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      int armed_at;
+      start($sformatf("no re-arm at a dispatch with a done or a pending period, phase %0d", phase), 8'h01, 6, 4, 2);
+      frame_phase <= #1 phase;
+      script_busy <= #1 8'h01;
+      script_done <= #1 8'h00;
+      frame_mode <= #1 FRAMES_SCRIPT;
+      repeat (20) @(posedge clk);
+      fork
+        accepts(40, 6);
+        begin
+          while ($signed(dut.balance[0]) > -3) @(posedge clk);
+          @(negedge clk);
+          loss_request = 1'b1;
+          disarmed_log.delete();
+          script_done <= #1 8'h01;
+          repeat (8) @(posedge clk);
+          script_done <= #1 8'h00;
+          repeat (40) @(posedge clk);
+        end
+      join
+      armed_at = -1;
+      foreach (disarmed_log[k]) begin
+        if (disarmed_log[k].armed) begin
+          armed_at = k;
+          break;
+        end
+      end
+      if (armed_at < 0) fail("link 0 was not armed again");
+      for (int k = 0; k < disarmed_log.size() && k <= armed_at; k++) begin
+        bit clean;
+        clean = !disarmed_log[k].done && disarmed_log[k].pending == 0 && !disarmed_log[k].stale;
+        expect_equal($sformatf("dispatch %0d armed", k), disarmed_log[k].armed, clean);
+        expect_equal($sformatf("dispatch %0d balance", k), disarmed_log[k].balance, -3);
+        if (k < armed_at && disarmed_log[k].done) done_blocks++;
+        if (k < armed_at && !disarmed_log[k].done && disarmed_log[k].pending != 0) pending_blocks++;
+      end
+      summary();
+    end
+    if (done_blocks == 0) fail("no dispatch with a done was seen before the arming one");
+    if (pending_blocks == 0) fail("no dispatch with only a pending period was seen before the arming one");
+  endtask
+
   // Read-back over the ring
   task automatic test_ring();
     logic [31:0] value;
@@ -1722,6 +2248,18 @@ module bank_tb;
         test_loss_cut(phase);
       end
     end
+    if (test_name == "all" || test_name == "killbacklog") test_kill_backlog();
+    if (test_name == "all" || test_name == "killschedule") test_kill_wait_schedule();
+    if (test_name == "all" || test_name == "killstale") test_kill_wait_stale();
+    if (test_name == "all" || test_name == "survivors") test_stale_survivors();
+    if (test_name == "all" || test_name == "guard") test_push_guard();
+    if (test_name == "all" || test_name == "gappersist") begin
+      test_gap_persist(0);
+      test_gap_persist(1);
+      test_gap_persist(2);
+    end
+    if (test_name == "all" || test_name == "rearm") test_rearm_clean();
+    if (test_name == "all" || test_name == "rearmblocked") test_rearm_blocked();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
