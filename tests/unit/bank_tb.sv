@@ -2148,6 +2148,55 @@ module bank_tb;
     if (pending_blocks == 0) fail("no dispatch with only a pending period was seen before the arming one");
   endtask
 
+  // Front ends one cycle off their readout of 14, fed every six cycles and held at the
+  // threshold of margin 4. One at 13 takes about one done kill in 14 events and never holds
+  // more than 60 events. One at 15 holds no more with a frame lost than without; both reach
+  // 61, since the balance counts the model's drains a round trip late.
+  task automatic test_front_off_by_one();
+    int slow_peak [2];
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int run = 0; run < 3; run++) begin
+        int    peak;
+        int    front_readout;
+        int    lost_at;
+        string lost_text;
+        front_readout = (run == 0) ? 13 : 15;
+        lost_at = (run == 2) ? 1500 : -1;
+        lost_text = (run == 2) ? " with a frame lost" : "";
+        start($sformatf("front end at readout %0d against 14%s, phase %0d", front_readout, lost_text, phase),
+              8'h01, 14, 4, 4);
+        fe_readout[0] = front_readout;
+        echo_delay <= #1 17;
+        frame_phase <= #1 phase;
+        frame_mode <= #1 FRAMES_FRONT;
+        repeat (80) @(posedge clk);
+        peak = 0;
+        fork
+          accepts(1000, 6);
+        join_none
+        for (int k = 0; k < 6000; k++) begin
+          @(posedge clk);
+          if (k == lost_at) frames_lost = 1;
+          if (fe_queue[0].size() > peak) peak = fe_queue[0].size();
+        end
+        disable fork;
+        if (run == 0) begin
+          if (peak > 60) fail($sformatf("faster front end holds %0d events", peak));
+          if (kills_taken * 11 > issued || kills_taken * 17 < issued) begin
+            fail($sformatf("%0d done kills in %0d events", kills_taken, issued));
+          end
+          expect_equal("mismatch pulses other than kills", mismatch_pulses - kills_taken, 0);
+        end else begin
+          slow_peak[run - 1] = peak;
+          if (holds == 0) fail("the slower front end held no accept");
+        end
+        summary();
+      end
+      expect_equal("slower front end's peak with a frame lost", slow_peak[1], slow_peak[0]);
+      if (slow_peak[0] > 61) fail($sformatf("slower front end holds %0d events", slow_peak[0]));
+    end
+  endtask
+
   // Read-back over the ring
   task automatic test_ring();
     logic [31:0] value;
@@ -2260,6 +2309,7 @@ module bank_tb;
     end
     if (test_name == "all" || test_name == "rearm") test_rearm_clean();
     if (test_name == "all" || test_name == "rearmblocked") test_rearm_blocked();
+    if (test_name == "all" || test_name == "offbyone") test_front_off_by_one();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
