@@ -962,6 +962,25 @@ def test_done_kill_waits_for_stale_drains():
     assert link.occupancy == 12 - killing - 1
 
 
+def test_done_kill_waits_for_a_busy_frame():
+    # a front end that reports itself idle is left to the busy check
+    bench, _ = backlog_bench()
+    link = bench.link
+    bench.done = 1
+    bench.busy = False
+    while bench.done:
+        bench.edge()
+    bench.busy = None
+    assert bench.serving() and link.balance == 1
+    bench.edge()
+    assert not bench.killed and link.balance == 2 and link.persist == 1
+    assert bench.mismatches == 0 and link.occupancy == 4
+    while not bench.serving():
+        bench.edge()
+    bench.edge()
+    assert len(bench.killed) == 1 and link.balance == 1 and bench.mismatches == 1
+
+
 # STALE KILL AND HEAD ENTRY
 def test_stale_kill_keeps_tail_and_reschedules_the_survivors_at_head_entry():
     bench = LinkBench(readout=200)
@@ -988,6 +1007,35 @@ def test_stale_kill_keeps_tail_and_reschedules_the_survivors_at_head_entry():
     expected = [last + 200 * (k + 1) for k in range(len(survivors) + 1)]
     assert bench.drained == expected, (bench.drained, expected)
     assert link.occupancy == 0
+
+
+def test_push_into_the_head_keeps_its_time():
+    # a push at the edge where the last survivor of a stale kill drains goes straight into
+    # the head with tail + readout, and drains late. One edge earlier it goes behind the
+    # survivor and moves up with the bound.
+    for early in (False, True):
+        bench = LinkBench(readout=100)
+        link = bench.link
+        bench.run(40)
+        for _ in range(6):
+            bench.push()
+        bench.busy = False
+        while link.kill == 0:
+            bench.edge()
+        bench.busy = None
+        while not (link.occupancy == 1 and link.kill == 0
+                   and bench.bank.now == (link.times[0] - int(early)) & model.TIME_MASK):
+            bench.edge()
+        now = bench.bank.now
+        tail = link.tail
+        assert model.signed16(tail - now) > 100
+        bench.edge(push=True)
+        if early:
+            bench.edge()
+            assert list(link.times) == [(now + 1 + 100) & model.TIME_MASK]
+        else:
+            assert list(link.times) == [(tail + 100) & model.TIME_MASK]
+        assert link.tail == (tail + 100) & model.TIME_MASK
 
 
 def test_head_entry_bound_never_binds_without_kills():
