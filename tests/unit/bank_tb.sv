@@ -239,6 +239,7 @@ module bank_tb;
   int kill_waits_due = 0;              // for a head that drains by time at this edge
   int kill_waits_push = 0;             // for a push at this edge
   int kill_waits_stale = 0;            // for pending stale drains
+  int kill_waits_idle = 0;             // for a frame that says busy
   int head_bounds = 0;                 // head entries that the bound moved earlier
   int guarded_pushes = 0;              // pushes that took a far tail as it is
   int gap_persist_clears = 0;          // persistence counts cleared by a frame gap
@@ -543,17 +544,19 @@ module bank_tb;
       sum = m_balance[l] + int'(done) - m_pending[l] + int'(phantom && m_balance[l] < 0);
       if (sum > 127) sum = 127;
       if (sum < -127) sum = -127;
-      // A done kill takes the head at this edge or waits for a later dispatch. The model
-      // takes the register valid bits from the RTL, since it does not follow refills.
+      // A done kill needs a busy frame and takes the head at this edge, or waits for a later
+      // dispatch. The model takes the register valid bits from the RTL, since it does not
+      // follow refills.
       kill_ready = rtl_head_valid[l] && !due && !pushed && !killing && (rtl_next_valid[l] || occupancy == 1);
-      balance_high = step && sum >= int'(m_persist_limit) && kill_ready;
+      balance_high = step && busy && sum >= int'(m_persist_limit) && kill_ready;
       balance_fall = step && sum < m_balance[l] && sum < -1;
       drop = step && sum < m_balance[l];
       done_kill = balance_high;
       pop = forced || time_pop || done_kill;
       rearm = frame_link && !m_armed[l] && !done && m_pending[l] == 0 && !stale;
-      if (m_enabled[l] && step && sum >= int'(m_persist_limit) && !kill_ready) begin
-        if (killing) kill_waits_stale++;
+      if (m_enabled[l] && step && sum >= int'(m_persist_limit) && !balance_high) begin
+        if (!busy) kill_waits_idle++;
+        else if (killing) kill_waits_stale++;
         else if (!rtl_head_valid[l] && occupancy > 0) kill_waits_head++;
         else if (due) kill_waits_due++;
         else if (pushed) kill_waits_push++;
@@ -616,6 +619,8 @@ module bank_tb;
         m_head_in[l] = 1'b0;
       end
       if (pushed || phantom) begin
+        // straight into an empty head, with its own time
+        if (m_queue[l].size() == 0) m_head_in[l] = 1'b1;
         m_queue[l].push_back(push_time);
         m_sequence[l].push_back(push_time);
         m_tail[l] = push_time;
@@ -981,6 +986,7 @@ module bank_tb;
     kill_waits_due = 0;
     kill_waits_push = 0;
     kill_waits_stale = 0;
+    kill_waits_idle = 0;
     head_bounds = 0;
     guarded_pushes = 0;
     gap_persist_clears = 0;
@@ -992,9 +998,9 @@ module bank_tb;
   task automatic summary();
     $display("  refills: %0d forwarded, %0d on port 0, %0d on port 1, %0d pair reads; %0d late link-cycles, %0d mismatch pulses, %0d holds",
              forward_loads, port0_reads, port1_reads, pair_reads, late_cycles, mismatch_pulses, holds);
-    $display("  rules: %0d done kills, waits for head %0d, next %0d, due %0d, push %0d, stale %0d; %0d head bounds, %0d guarded pushes, %0d persistence clears at gaps, %0d re-arms (%0d kept)",
-             kills_taken, kill_waits_head, kill_waits_next, kill_waits_due, kill_waits_push, kill_waits_stale,
-             head_bounds, guarded_pushes, gap_persist_clears, rearms, rearm_kept);
+    $display("  rules: %0d done kills, waits for busy %0d, head %0d, next %0d, due %0d, push %0d, stale %0d; %0d head bounds, %0d guarded pushes, %0d persistence clears at gaps, %0d re-arms (%0d kept)",
+             kills_taken, kill_waits_idle, kill_waits_head, kill_waits_next, kill_waits_due, kill_waits_push,
+             kill_waits_stale, head_bounds, guarded_pushes, gap_persist_clears, rearms, rearm_kept);
   endtask
 
   task automatic wait_empty(input int limit);
@@ -2148,6 +2154,82 @@ module bank_tb;
     if (pending_blocks == 0) fail("no dispatch with only a pending period was seen before the arming one");
   endtask
 
+  // A done kill needs a busy frame: a frame that says not busy, with a done that takes the
+  // balance to the limit, leaves the link to the busy check, and the next busy frame kills
+  task automatic test_kill_wait_idle();
+    start("done kill waits for a busy frame", 8'h01, 200, 4, 2);
+    frame_phase <= #1 1;
+    script_busy <= #1 8'h00;
+    script_done <= #1 8'h00;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    repeat (40) @(posedge clk);
+    busy_after_push(3);
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    extra_done = 8'h01;
+    extra_done_frames = 1;
+    while ($signed(dut.balance[0]) != 1) @(negedge clk);
+    script_busy <= #1 8'h00;
+    extra_done_frames = 1;
+    while ($signed(dut.balance[0]) != 2) @(negedge clk);
+    script_busy <= #1 8'h01;
+    expect_equal("link 0 occupancy after the idle frame with a done", dut.occupancy[0], 3);
+    expect_equal("persistence after the idle frame", dut.persist_count[0], 1);
+    expect_equal("mismatch pulses after the idle frame", mismatch_pulses, 0);
+    repeat (8) @(posedge clk);
+    expect_equal("link 0 occupancy after the next busy frame", dut.occupancy[0], 2);
+    expect_equal("balance after the next busy frame", $signed(dut.balance[0]), 1);
+    expect_equal("mismatch pulses after the next busy frame", mismatch_pulses, 1);
+    if (kill_waits_idle == 0) fail("no done kill waited for a busy frame");
+    summary();
+  endtask
+
+  // A push at the edge where the last survivor of a stale kill drains goes straight into the
+  // head with the late tail's time plus the readout, and drains then. One edge earlier or
+  // later it moves up from the next register or enters an empty link, with now + readout.
+  task automatic test_push_into_head();
+    int straight;
+    straight = 0;
+    for (int offset = 0; offset < 6; offset++) begin
+      logic [15:0] head;
+      logic [15:0] tail;
+      int          waited;
+      start($sformatf("push into the head after a stale kill, offset %0d", offset), 8'h01, 100, 4, 2);
+      frame_phase <= #1 1;
+      script_busy <= #1 8'h00;
+      script_done <= #1 8'h00;
+      frame_mode <= #1 FRAMES_SCRIPT;
+      repeat (40) @(posedge clk);
+      busy_after_push(6);
+      script_busy <= #1 8'h00;
+      waited = 0;
+      while (dut.kill[0] == 0 && waited < 60) begin
+        @(negedge clk);
+        waited++;
+      end
+      script_busy <= #1 8'h01;
+      while (dut.kill[0] != 0) @(negedge clk);
+      while (!rtl_head_valid[0]) @(negedge clk);
+      expect_equal("survivors of the stale kill", dut.occupancy[0], 1);
+      head = rtl_head_time[0];
+      tail = rtl_tail[0];
+      // a push reaches the link three edges after its arrival
+      while (dut.now != 16'(head - 16'd5 + 16'(offset))) @(negedge clk);
+      arrivals <= arrivals + 1;
+      repeat (8) begin
+        @(negedge clk);
+        if (push_mask[0] && rtl_pop[0] && dut.occupancy[0] == 1) begin
+          straight++;
+          @(negedge clk);
+          expect_equal("head after a push straight into it", rtl_head_time[0], 16'(tail + 16'd100));
+        end
+      end
+      wait_empty(1000);
+      summary();
+    end
+    expect_equal("pushes straight into the head", straight, 1);
+  endtask
+
   // Front ends one cycle off their readout of 14, fed every six cycles and held at the
   // threshold of margin 4. One at 13 takes about one done kill in 14 events and never holds
   // more than 60 events. One at 15 holds no more with a frame lost than without; both reach
@@ -2309,6 +2391,8 @@ module bank_tb;
     end
     if (test_name == "all" || test_name == "rearm") test_rearm_clean();
     if (test_name == "all" || test_name == "rearmblocked") test_rearm_blocked();
+    if (test_name == "all" || test_name == "killidle") test_kill_wait_idle();
+    if (test_name == "all" || test_name == "pushhead") test_push_into_head();
     if (test_name == "all" || test_name == "offbyone") test_front_off_by_one();
     if (errors == 0) begin
       $display("BENCH PASS");
