@@ -2122,7 +2122,8 @@ module bank_tb;
       fork
         accepts(40, 6);
         begin
-          while ($signed(dut.balance[0]) > -3) @(posedge clk);
+          for (int k = 0; k < 400 && $signed(dut.balance[0]) > -3; k++) @(posedge clk);
+          expect_equal("balance before the frame-loss pulse", $signed(dut.balance[0]), -3);
           @(negedge clk);
           loss_request = 1'b1;
           disarmed_log.delete();
@@ -2168,10 +2169,12 @@ module bank_tb;
     @(negedge clk);
     extra_done = 8'h01;
     extra_done_frames = 1;
-    while ($signed(dut.balance[0]) != 1) @(negedge clk);
+    for (int k = 0; k < 12 && $signed(dut.balance[0]) != 1; k++) @(negedge clk);
+    expect_equal("balance after a busy frame with a done", $signed(dut.balance[0]), 1);
     script_busy <= #1 8'h00;
     extra_done_frames = 1;
-    while ($signed(dut.balance[0]) != 2) @(negedge clk);
+    for (int k = 0; k < 12 && $signed(dut.balance[0]) == 1; k++) @(negedge clk);
+    expect_equal("balance after an idle frame with a done", $signed(dut.balance[0]), 2);
     script_busy <= #1 8'h01;
     expect_equal("link 0 occupancy after the idle frame with a done", dut.occupancy[0], 3);
     expect_equal("persistence after the idle frame", dut.persist_count[0], 1);
