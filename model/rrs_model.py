@@ -58,6 +58,12 @@ def effective_readout(value):
     return max(1, value & 0x1FF)
 
 
+def excess_term(balance):
+    # a front end two or more events behind runs up to one more event ahead of its balance
+    # within a round trip
+    return max(0, -balance) + (1 if balance <= -2 else 0)
+
+
 def earlier(first, second):
     return first if signed16(first - second) < 0 else second
 
@@ -104,8 +110,9 @@ class Link:
 
     @property
     def flag_term(self):
-        """Occupancy plus max(0, -balance): one step of a slow front end is counted ahead."""
-        return self.occupancy + max(0, -self.balance)
+        """Occupancy plus max(0, -balance): one step of a slow front end is counted ahead,
+        and one more for a balance of -2 or below."""
+        return self.occupancy + excess_term(self.balance)
 
 
 class Bank:
@@ -233,7 +240,7 @@ class Bank:
             done_kill = step and busy and balance_new >= persist_limit and takeable
             if correct or done_kill or (lower and balance_new < -1):
                 mismatch[local] = True
-            if (phantom or lower) and occupancy + int(phantom) + max(0, -balance_new) >= threshold:
+            if (phantom or lower) and occupancy + int(phantom) + excess_term(balance_new) >= threshold:
                 flag_next = True
 
             # An event that moves up takes at most now + readout, or the removed head's time
@@ -302,9 +309,11 @@ class Bank:
                 elif rearm and -1 <= link.balance <= 1:
                     link.balance = 0
                 link.armed = link.armed or idle_agree or rearm
-            # the frame gap stops the balance and the persistence, also where a frame is served
+            # The frame gap ends any run of disagreeing frames and stops the balance, also
+            # where a frame is served. A balance of -2 or below runs on, since lost dones can
+            # only lower it further.
             if frame_gap:
-                link.armed = False
+                link.armed = link.armed and link.balance <= -2
                 link.persist = 0
 
             if settle_before or rtt_changed:

@@ -563,38 +563,32 @@ def test_sixth_quiet_cycle_disarms():
 
 
 def test_frame_gap_keeps_the_balance_until_a_clean_dispatch():
-    # drains that no done confirms bring the balance below -1, a gap keeps it, and the
-    # full flag goes on counting it while no mismatch is counted. Frames with a done keep
-    # it disarmed, the first dispatch with no done and no pending drained period arms it
-    # with the value kept, and the next agreed idle frame clears it
+    # a drain that no done confirms brings the balance to -1, a gap disarms it and keeps
+    # the value, and the full flag goes on counting it. Frames with a done keep it
+    # disarmed, and the first dispatch with no done and no pending drained period arms it
+    # and clears it.
     core = link_core(mask=0x01, readout=8, rtt=1, margin=60)
     front = FrontEnd(core, mode="script")
     front.script = (1, 0)
     front.run(8)
     link = core.banks[0].links[0]
-    while link.balance > -2:
+    while link.balance > -1:
         front.accepts(1, 9)
-    front.run(4)
-    kept = link.balance
-    counted = core.mismatch_counts[0]
+    assert link.balance == -1
     front.running = False
     front.run(8)
-    assert not link.armed and link.balance == kept
+    assert not link.armed and link.balance == -1
     front.running = True
     front.script = (1, 1)
     front.accepts(2, 9)
     front.run(20)
-    assert not link.armed and link.balance == kept
-    assert link.flag_term == link.occupancy - kept
-    assert core.mismatch_counts[0] == counted
+    assert not link.armed and link.balance == -1
+    assert link.flag_term == link.occupancy + 1
     front.script = (1, 0)
     for _ in range(12):
         front.step()
         if link.armed:
             break
-    assert link.armed and link.balance == kept
-    front.script = (0, 0)
-    front.run(40)
     assert link.armed and link.balance == 0
 
 
@@ -621,35 +615,33 @@ def test_lost_frames_in_traffic_leave_the_balance_within_one():
 
 
 def test_frame_loss_disarms_at_its_edge_and_keeps_the_balance():
-    # a loss pulse away from any dispatch disarms every link at its own edge, the kept
-    # value holds through frames with dones and counts in the flag, and the first
-    # dispatch with no done and no pending drained period arms it with the value kept
-    core = link_core(mask=0x01, readout=8, rtt=1, margin=60)
+    # a loss pulse away from any dispatch disarms a balance of +1 at its own edge, the kept
+    # value holds through frames with dones, and the first dispatch with no done and no
+    # pending drained period arms it and clears it
+    core = link_core(mask=0x01, readout=300, rtt=1, margin=60)
     front = FrontEnd(core, mode="script")
     front.script = (1, 0)
     front.run(8)
     link = core.banks[0].links[0]
-    while link.balance > -2:
-        front.accepts(1, 9)
+    front.accepts(1, 12)
+    front.script = (1, 1)
+    front.run(4)
+    front.script = (1, 0)
+    front.run(4)
+    assert link.armed and link.balance == 1
     while front.cycle % 4 != 3:
         front.run(1)
-    kept = link.balance
     front.loss = True
     front.run(1)
-    assert not link.armed and link.balance == kept
+    assert not link.armed and link.balance == 1
     front.script = (1, 1)
-    front.accepts(2, 9)
     front.run(20)
-    assert not link.armed and link.balance == kept
-    assert link.flag_term == link.occupancy - kept
+    assert not link.armed and link.balance == 1 and link.occupancy > 0
     front.script = (1, 0)
     for _ in range(12):
         front.step()
         if link.armed:
             break
-    assert link.armed and link.balance == kept
-    front.script = (0, 0)
-    front.run(40)
     assert link.armed and link.balance == 0
 
 
@@ -1244,13 +1236,13 @@ def test_faster_front_end_at_a_backlog():
 
 
 def test_slower_front_end_with_a_lost_frame():
-    # readout 14 against a front end at 15: the lost frame leaves the balance counting,
-    # so the front end holds no more than in an unbroken stream. That peak is one above
-    # the threshold, because the balance sees the model's drains a round trip late.
+    # readout 14 against a front end at 15: the balance keeps counting across the lost
+    # frame, and its full term counts one more step once it is -2 or below, so the front
+    # end stays within the threshold as in an unbroken stream
     for phase in (0, 2):
         _, unbroken, _, _ = front_end_run(15, phase)
         core, peak, _, lowest = front_end_run(15, phase, lost_at=1500)
-        assert peak == unbroken <= model.DEPTH - model.DEFAULT_MARGIN + 1, (phase, peak, unbroken)
+        assert peak == unbroken <= model.DEPTH - model.DEFAULT_MARGIN, (phase, peak, unbroken)
         assert lowest < -2 and core.holds > 0
 
 
