@@ -592,6 +592,38 @@ def test_frame_gap_keeps_the_balance_until_a_clean_dispatch():
     assert link.armed and link.balance == 0
 
 
+def test_frame_gap_leaves_a_balance_of_minus_two_armed():
+    # drains that no done confirms bring the balance to -2: the front end is slower than its
+    # model, so the gap leaves the balance running and the full flag counts one more step
+    for lost in (False, True):
+        core = link_core(mask=0x01, readout=8, rtt=1, margin=60)
+        front = FrontEnd(core, mode="script")
+        front.script = (1, 0)
+        front.run(8)
+        link = core.banks[0].links[0]
+        while link.balance > -2:
+            front.accepts(1, 9)
+        kept = link.balance
+        if lost:
+            while front.cycle % 4 != 3:
+                front.run(1)
+            front.loss = True
+            front.run(1)
+        else:
+            front.running = False
+            front.run(8)
+        assert link.armed and link.balance == kept
+        assert link.flag_term == link.occupancy - kept + 1
+        front.running = True
+        counted = core.mismatch_counts[0]
+        front.accepts(2, 9)
+        front.run(20)
+        assert link.armed and link.balance < kept and core.mismatch_counts[0] > counted
+        front.script = (0, 0)
+        front.run(40)
+        assert link.armed and link.balance == 0
+
+
 def test_lost_frames_in_traffic_leave_the_balance_within_one():
     # an agreeing front end whose frames are lost in traffic: 30 frames, then two
     for lost in (30, 2):
