@@ -72,7 +72,7 @@ module bank_tb;
     assign rtl_next_valid[g] = dut.link[g].next_valid;
     assign rtl_head_time[g]  = dut.link[g].head_time;
     assign rtl_next_time[g]  = dut.link[g].next_time;
-    assign rtl_push_time[g]  = dut.link[g].adder_sum;
+    assign rtl_push_time[g]  = dut.push_time[g];
     assign rtl_pop[g]        = dut.link[g].pop;
     assign rtl_skip[g]       = dut.link[g].skip;
     assign rtl_kill[g]       = dut.kill[g];
@@ -189,6 +189,7 @@ module bank_tb;
   logic [15:0] m_tail [LINKS];
   bit          m_tail_known [LINKS];   // tail has been written since the start
   bit          m_head_in [LINKS];      // the first event is in the head register
+  logic [15:0] m_empty_bound [LINKS];  // bound kept in the head register while it is empty
   int          m_kill [LINKS];
   int          m_balance [LINKS];
   int          m_persist [LINKS];
@@ -252,6 +253,7 @@ module bank_tb;
     int pending;
     bit stale;
     bit armed;                         // after the dispatch
+    int balance_before;
     int balance;                       // after the dispatch
   } disarmed_dispatch_t;
 
@@ -308,6 +310,7 @@ module bank_tb;
       m_tail[l] = '0;
       m_tail_known[l] = 1'b0;
       m_head_in[l] = 1'b0;
+      m_empty_bound[l] = '0;
       m_kill[l] = 0;
       m_balance[l] = 0;
       m_persist[l] = 0;
@@ -342,9 +345,10 @@ module bank_tb;
       int link_balance;
       int link_excess;
       // The model does not follow refills, so an event that the RTL has loaded into an
-      // empty head at the last edge takes its bound here, from now before that edge.
+      // empty head at the last edge takes its bound here, the one kept from the edge that
+      // emptied the head.
       if (rtl_head_valid[l] && !m_head_in[l] && m_queue[l].size() > 0) begin
-        head_entry(l, m_now - 16'd1 + {7'd0, m_readout[l]});
+        head_entry(l, m_empty_bound[l]);
       end
       if (!rtl_head_valid[l]) begin
         m_head_in[l] = 1'b0;
@@ -518,8 +522,10 @@ module bank_tb;
       end
       clear = enable_write && !ring_in[l];
 
-      // Full term from the state before the edge, counting one more excess step ahead
+      // Full term from the state before the edge, counting one more excess step ahead, and
+      // one more for a front end two or more events behind
       excess = (m_balance[l] < 0) ? -m_balance[l] : 0;
+      if (m_balance[l] <= -2) excess++;
       if (m_enabled[l] && (occupancy + excess >= threshold || m_unconfirmed[l])) begin
         full_any = 1'b1;
       end
@@ -617,6 +623,8 @@ module bank_tb;
         removed = m_queue[l].pop_front();
         moved_up = rtl_head_valid[l] && rtl_next_valid[l];
         m_head_in[l] = 1'b0;
+        // a head that empties, or a skip, keeps now + readout for the refill into the head
+        if (!moved_up) m_empty_bound[l] = m_now + {7'd0, m_readout[l]};
       end
       if (pushed || phantom) begin
         // straight into an empty head, with its own time
@@ -676,6 +684,7 @@ module bank_tb;
         entry.done = done;
         entry.pending = m_pending[l];
         entry.stale = stale;
+        entry.balance_before = m_balance[l];
         if (m_blank[l] != 0) begin
           m_blank[l]--;
         end else if (correct) begin
@@ -697,14 +706,15 @@ module bank_tb;
           end
         end
         if (l == 0 && !m_armed[l]) begin
-          entry.armed = (idle_agree || rearm) && !frame_gap;
+          entry.armed = (idle_agree || rearm) && (!frame_gap || m_balance[l] <= -2);
           entry.balance = m_balance[l];
           disarmed_log.push_back(entry);
         end
         // a disarmed link is armed at a dispatch with no done, no pending period and no stale kill
         if (idle_agree || rearm) m_armed[l] = 1'b1;
-        if (frame_gap) m_armed[l] = 1'b0;
-      end else if (frame_gap) begin
+        if (frame_gap && m_balance[l] > -2) m_armed[l] = 1'b0;
+      end else if (frame_gap && m_balance[l] > -2) begin
+        // a balance of -2 or below runs on through a gap
         m_armed[l] = 1'b0;
       end
       // The gap also ends any run of disagreeing frames
@@ -715,7 +725,7 @@ module bank_tb;
 
       // A phantom or a lower balance loads the flag only if the new state is full
       if ((phantom || drop)
-          && occupancy + int'(phantom) + ((sum < 0) ? -sum : 0) >= threshold) begin
+          && occupancy + int'(phantom) + ((sum < 0) ? -sum : 0) + int'(sum <= -2) >= threshold) begin
         hold_any = 1'b1;
       end
       mismatch_next[l] = correct || balance_high || balance_fall;
@@ -1565,9 +1575,9 @@ module bank_tb;
     summary();
   endtask
 
-  // Drains with no done bring the balance down, a gap keeps its value and the full flag
-  // counts it, frames after the gap change nothing while the link is busy, and the next
-  // agreed idle frame clears and arms it
+  // Drains with no done bring the balance to -3 or below, a gap leaves it armed with its
+  // value and the full flag counts it with one more step, frames after the gap lower it
+  // further, and the next agreed idle frame clears it
   task automatic test_gap_keep();
     int kept;
     int pulses;
@@ -1589,7 +1599,7 @@ module bank_tb;
     kept = $signed(dut.balance[6]);
     pulses = mismatch_pulses;
     if (kept > -3) fail($sformatf("link 6 balance %0d before the gap", kept));
-    expect_equal("link 6 armed in the gap", dut.armed[6], 0);
+    expect_equal("link 6 armed in the gap", dut.armed[6], 1);
     holds_before = holds;
     peak = 0;
     fork
@@ -1601,15 +1611,17 @@ module bank_tb;
       end
     join
     if (holds == holds_before) fail("the kept balance holds no accept in the gap");
-    expect_equal("link 6 peak occupancy in the gap", peak, 6 + kept);
+    expect_equal("link 6 peak occupancy in the gap", peak, 6 + kept - 1);
+    expect_equal("mismatch pulses in the gap", mismatch_pulses, pulses);
     frame_mode <= #1 FRAMES_ECHO;
-    while (!dut.armed[6]) begin
+    for (int k = 0; k < 400 && $signed(dut.balance[6]) != 0; k++) begin
       @(posedge clk);
-      if (!dut.armed[6] && $signed(dut.balance[6]) != kept) fail("link 6 balance changed while disarmed");
+      if (!dut.armed[6]) fail("link 6 disarmed after the gap");
     end
-    expect_equal("mismatch pulses while disarmed", mismatch_pulses, pulses);
-    expect_equal("link 6 occupancy at the idle frame that arms it", dut.occupancy[6], 0);
-    expect_equal("link 6 balance once armed", $signed(dut.balance[6]), 0);
+    if (mismatch_pulses == pulses) fail("no drain after the gap lowered the balance");
+    expect_equal("link 6 occupancy where its balance is cleared", dut.occupancy[6], 0);
+    expect_equal("link 6 balance with both sides idle", $signed(dut.balance[6]), 0);
+    repeat (2) @(posedge clk);
     if (flag) fail("flag set with both sides idle");
     summary();
   endtask
@@ -1929,9 +1941,11 @@ module bank_tb;
   endtask
 
   // A stale kill with survivors: tail keeps its value through the forced drains, and the
-  // first survivor is rescheduled to one readout after the edge that loads it into the head
+  // first survivor is rescheduled to one readout after the last forced drain, which the
+  // head register keeps until the refill loads it
   task automatic test_stale_survivors();
     logic [15:0] tail;
+    logic [15:0] last;
     int          waited;
     start("stale kill with survivors", 8'h01, 200, 4, 2);
     frame_phase <= #1 1;
@@ -1951,6 +1965,7 @@ module bank_tb;
     script_busy <= #1 8'h01;
     if (dut.kill[0] == 0 || dut.kill[0] >= dut.occupancy[0]) fail("no stale kill with survivors");
     while (dut.kill[0] != 0) begin
+      if (rtl_pop[0] || rtl_skip[0]) last = dut.now;
       @(negedge clk);
       expect_equal("tail during the stale drains", rtl_tail[0], tail);
     end
@@ -1959,7 +1974,7 @@ module bank_tb;
       @(negedge clk);
       waited++;
     end
-    expect_equal("first survivor in the head", rtl_head_time[0], 16'(dut.now - 16'd1 + 16'd200));
+    expect_equal("first survivor in the head", rtl_head_time[0], 16'(last + 16'd200));
     if (head_bounds == 0) fail("no survivor was rescheduled");
     wait_empty(1200);
     summary();
@@ -2052,14 +2067,17 @@ module bank_tb;
     summary();
   endtask
 
-  // A clean dispatch after a gap arms the balance again: link 6 at readout 6, whose drains
-  // are never confirmed, keeps -7; link 1 at readout 106, one extra done ahead, is cleared
-  // from +1
+  // A clean dispatch after a gap arms the balance again. Persistence 15, so no balance here
+  // reaches a kill. Link 1 (readout 106), one extra done ahead, is cleared from +1; link 5
+  // (readout 26), three extra dones ahead, keeps its count; link 6 (readout 6), whose drains
+  // are never confirmed, is at -7 or below and stays armed through the gap.
   task automatic test_rearm_clean();
-    int kept;
-    bit armed6;
+    int kept5;
+    int kept6;
     bit armed1;
-    start("re-arm at a clean dispatch", 8'h42, 126, 4, 2, -20);
+    bit armed5;
+    start("re-arm at a clean dispatch", 8'h62, 126, 4, 2, -20);
+    persist <= #1 4'd15;
     echo_delay <= #1 9;
     frame_phase <= #1 0;
     echo_done_mask <= #1 8'hbf;
@@ -2067,28 +2085,35 @@ module bank_tb;
     repeat (20) @(posedge clk);
     while ($signed(dut.balance[6]) > -7) accepts(1, 6);
     @(negedge clk);
-    extra_done = 8'h02;
+    extra_done = 8'h22;
     extra_done_frames = 1;
+    repeat (4) @(negedge clk);
+    extra_done = 8'h20;
+    extra_done_frames = 2;
+    for (int k = 0; k < 16 && $signed(dut.balance[5]) < 3; k++) @(negedge clk);
     for (int k = 0; k < 12 && $signed(dut.balance[1]) != 1; k++) @(negedge clk);
     frame_mode <= #1 FRAMES_OFF;
     fork
       accepts(20, 6);
       begin
         repeat (10) @(posedge clk);
-        kept = $signed(dut.balance[6]);
-        if (kept > -7) fail($sformatf("link 6 balance %0d in the gap", kept));
+        kept5 = $signed(dut.balance[5]);
+        kept6 = $signed(dut.balance[6]);
+        if (kept5 < 2) fail($sformatf("link 5 balance %0d in the gap", kept5));
+        if (kept6 > -7) fail($sformatf("link 6 balance %0d in the gap", kept6));
         expect_equal("link 1 balance in the gap", $signed(dut.balance[1]), 1);
-        expect_equal("links armed in the gap", dut.armed, 8'h00);
+        expect_equal("links armed in the gap", dut.armed, 8'h40);
         frame_mode <= #1 FRAMES_ECHO;
-        armed6 = 1'b0;
         armed1 = 1'b0;
+        armed5 = 1'b0;
         repeat (60) begin
           @(negedge clk);
-          if (!dut.armed[6] && $signed(dut.balance[6]) != kept) fail("link 6 balance changed while disarmed");
-          if (dut.armed[6] && !armed6) begin
-            armed6 = 1'b1;
-            expect_equal("link 6 balance where it is armed", $signed(dut.balance[6]), kept);
-            if (dut.occupancy[6] == 0) fail("link 6 armed while idle");
+          if (!dut.armed[6]) fail("link 6 disarmed after the gap");
+          if (!dut.armed[5] && $signed(dut.balance[5]) != kept5) fail("link 5 balance changed while disarmed");
+          if (dut.armed[5] && !armed5) begin
+            armed5 = 1'b1;
+            expect_equal("link 5 balance where it is armed", $signed(dut.balance[5]), kept5);
+            if (dut.occupancy[5] == 0) fail("link 5 armed while idle");
           end
           if (dut.armed[1] && !armed1) begin
             armed1 = 1'b1;
@@ -2096,24 +2121,31 @@ module bank_tb;
             if (dut.occupancy[1] == 0) fail("link 1 armed while idle");
           end
         end
-        if (!armed6 || !armed1) fail("a link was not armed again in traffic");
+        if (!armed1 || !armed5) fail("a link was not armed again in traffic");
       end
     join
     if (rearm_kept == 0) fail("no re-arm kept its balance");
     summary();
   endtask
 
-  // No re-arm at a dispatch with a done or a pending drained period: after a frame-loss
-  // pulse link 0 sees frames with dones, then frames without; its drains make periods
-  // pending. The first dispatch with neither arms it, keeping -3.
+  // No re-arm at a dispatch with a done or a pending drained period: frames with dones raise
+  // link 0's balance, a frame-loss pulse disarms it, more frames with dones follow for 4 to
+  // 12 cycles, then frames without; its drains make periods pending. The balance holds until the first
+  // dispatch with neither, which arms it and clears a value of -1 to +1.
   task automatic test_rearm_blocked();
     int done_blocks;
     int pending_blocks;
     done_blocks = 0;
     pending_blocks = 0;
-    for (int phase = 0; phase < 4; phase++) begin
+    for (int run = 0; run < 12; run++) begin
       int armed_at;
-      start($sformatf("no re-arm at a dispatch with a done or a pending period, phase %0d", phase), 8'h01, 6, 4, 2);
+      int phase;
+      int done_cycles;
+      phase = run % 4;
+      done_cycles = 4 * (run / 4 + 1);
+      start($sformatf("no re-arm at a dispatch with a done or a pending period, phase %0d, dones for %0d cycles",
+                      phase, done_cycles), 8'h01, 6, 4, 2);
+      persist <= #1 4'd15;
       frame_phase <= #1 phase;
       script_busy <= #1 8'h01;
       script_done <= #1 8'h00;
@@ -2122,13 +2154,13 @@ module bank_tb;
       fork
         accepts(40, 6);
         begin
-          for (int k = 0; k < 400 && $signed(dut.balance[0]) > -3; k++) @(posedge clk);
-          expect_equal("balance before the frame-loss pulse", $signed(dut.balance[0]), -3);
+          repeat (30) @(posedge clk);
+          script_done <= #1 8'h01;
+          repeat (12) @(posedge clk);
           @(negedge clk);
           loss_request = 1'b1;
           disarmed_log.delete();
-          script_done <= #1 8'h01;
-          repeat (8) @(posedge clk);
+          repeat (done_cycles) @(posedge clk);
           script_done <= #1 8'h00;
           repeat (40) @(posedge clk);
         end
@@ -2143,9 +2175,13 @@ module bank_tb;
       if (armed_at < 0) fail("link 0 was not armed again");
       for (int k = 0; k < disarmed_log.size() && k <= armed_at; k++) begin
         bit clean;
+        int held;
         clean = !disarmed_log[k].done && disarmed_log[k].pending == 0 && !disarmed_log[k].stale;
+        held = disarmed_log[k].balance_before;
         expect_equal($sformatf("dispatch %0d armed", k), disarmed_log[k].armed, clean);
-        expect_equal($sformatf("dispatch %0d balance", k), disarmed_log[k].balance, -3);
+        expect_equal($sformatf("dispatch %0d balance", k), disarmed_log[k].balance,
+                     (clean && held >= -1 && held <= 1) ? 0 : held);
+        if (k > 0) expect_equal($sformatf("dispatch %0d balance before it", k), held, disarmed_log[0].balance_before);
         if (k < armed_at && disarmed_log[k].done) done_blocks++;
         if (k < armed_at && !disarmed_log[k].done && disarmed_log[k].pending != 0) pending_blocks++;
       end
@@ -2234,9 +2270,9 @@ module bank_tb;
   endtask
 
   // Front ends one cycle off their readout of 14, fed every six cycles and held at the
-  // threshold of margin 4. One at 13 takes about one done kill in 14 events and never holds
-  // more than 60 events. One at 15 holds no more with a frame lost than without; both reach
-  // 61, since the balance counts the model's drains a round trip late.
+  // threshold of margin 4. One at 13 takes about one done kill in 14 events, one at 15 is
+  // counted in the full flag with one more step, and neither holds more than 60 events,
+  // with or without a frame lost.
   task automatic test_front_off_by_one();
     int slow_peak [2];
     for (int phase = 0; phase < 4; phase++) begin
@@ -2277,8 +2313,8 @@ module bank_tb;
         end
         summary();
       end
-      expect_equal("slower front end's peak with a frame lost", slow_peak[1], slow_peak[0]);
-      if (slow_peak[0] > 61) fail($sformatf("slower front end holds %0d events", slow_peak[0]));
+      if (slow_peak[0] > 60) fail($sformatf("slower front end holds %0d events", slow_peak[0]));
+      if (slow_peak[1] > 60) fail($sformatf("slower front end holds %0d events with a frame lost", slow_peak[1]));
     end
   endtask
 
