@@ -233,24 +233,25 @@ class Bank:
             balance_new = max(-BALANCE_LIMIT, min(BALANCE_LIMIT,
                                                  link.balance + int(done) - link.pending + credit))
             lower = step and balance_new < link.balance
-            # the head goes now or the kill waits for a later dispatch, and a front end that
-            # reports itself idle is left to the busy check
+            # The head goes now or the kill waits for a later dispatch, and a front end that
+            # reports itself idle is left to the busy check. A balance of one never kills, so a
+            # done one dispatch ahead of its drained period spares an agreeing link at P = 1.
             takeable = (head_loaded and not due and not pushed and not killing
                         and (next_loaded or occupancy == 1))
-            done_kill = step and busy and balance_new >= persist_limit and takeable
+            done_kill = step and busy and balance_new >= max(2, persist_limit) and takeable
             if correct or done_kill or (lower and balance_new < -1):
                 mismatch[local] = True
             if (phantom or lower) and occupancy + int(phantom) + excess_term(balance_new) >= threshold:
                 flag_next = True
 
-            # An event that moves up takes at most now + readout, or the removed head's time
-            # after a done kill. The model's registers are loaded on time, so the next event
-            # moves up at every drain. A push or phantom into the head keeps its own time.
-            moved_up = False
+            # An event that enters the head takes at most now + readout, and one that moves up
+            # at a done kill takes the removed head's time. The model's registers are loaded
+            # on time, so the next event moves up at every drain.
+            entering = occupancy == 0
             bound = (self.now + readout) & TIME_MASK
             if drain or done_kill:
                 removed = link.times.popleft()
-                moved_up = bool(link.times)
+                entering = True
                 if time_drain:
                     self.drains.append(self.link_number(local))
                 if done_kill:
@@ -260,7 +261,7 @@ class Bank:
             if pushed or phantom:
                 link.times.append(completion)
                 link.tail = completion
-            if moved_up:
+            if entering and link.times:
                 head = earlier(link.times[0], bound)
                 if head != link.times[0]:
                     link.times[0] = head

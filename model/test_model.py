@@ -960,8 +960,9 @@ def test_done_kill_waits_for_a_push():
 
 
 def test_done_kill_waits_for_stale_drains():
-    # persistence 1: a stale kill sets forced drains for most of the backlog, and a done
-    # at the next dispatch must neither add to them nor take a head meanwhile
+    # persistence 1: a stale kill sets forced drains for most of the backlog, and dones at
+    # the next two dispatches, which take the balance to 2, must neither add to them nor
+    # take a head meanwhile
     bench = LinkBench(readout=200, persist=1)
     link = bench.link
     bench.run(40)
@@ -973,13 +974,15 @@ def test_done_kill_waits_for_stale_drains():
     bench.busy = True
     killing = link.kill
     assert killing >= 8 and link.balance == 0
-    bench.done = 1
+    bench.done = 2
+    while link.balance < 1:
+        bench.edge()
     while bench.done:
         bench.edge()
-    assert bench.serving() and link.kill > 0
+    assert bench.serving() and link.kill > 0 and link.balance == 1
     mismatches = bench.mismatches
     bench.edge()
-    assert link.balance == 1 and link.kill > 0
+    assert link.balance == 2 and link.kill > 0
     assert not bench.killed and bench.mismatches == mismatches
     bench.run(40)
     assert link.kill == 0 and len(bench.killed) == 1 and bench.mismatches == mismatches + 1
@@ -1033,10 +1036,10 @@ def test_stale_kill_keeps_tail_and_reschedules_the_survivors_at_head_entry():
     assert link.occupancy == 0
 
 
-def test_push_into_the_head_keeps_its_time():
-    # a push at the edge where the last survivor of a stale kill drains goes straight into
-    # the head with tail + readout, and drains late. One edge earlier it goes behind the
-    # survivor and moves up with the bound.
+def test_push_into_the_head_takes_the_bound():
+    # after a stale kill that leaves tail later, a push at the edge where the last survivor
+    # drains goes straight into the head with now + readout, not tail + readout. One edge
+    # earlier it goes behind the survivor and moves up at that drain with the same bound.
     for early in (False, True):
         bench = LinkBench(readout=100)
         link = bench.link
@@ -1050,15 +1053,13 @@ def test_push_into_the_head_keeps_its_time():
         while not (link.occupancy == 1 and link.kill == 0
                    and bench.bank.now == (link.times[0] - int(early)) & model.TIME_MASK):
             bench.edge()
-        now = bench.bank.now
+        drain = (link.times[0] - 1) & model.TIME_MASK
         tail = link.tail
-        assert model.signed16(tail - now) > 100
+        assert model.signed16(tail - bench.bank.now) > 100
         bench.edge(push=True)
         if early:
             bench.edge()
-            assert list(link.times) == [(now + 1 + 100) & model.TIME_MASK]
-        else:
-            assert list(link.times) == [(tail + 100) & model.TIME_MASK]
+        assert list(link.times) == [(drain + 1 + 100) & model.TIME_MASK]
         assert link.tail == (tail + 100) & model.TIME_MASK
 
 
