@@ -989,6 +989,20 @@ def test_done_kill_waits_for_stale_drains():
     assert link.occupancy == 12 - killing - 1
 
 
+def test_balance_of_one_never_kills():
+    # persistence 1: one done ahead of its drained period leaves a balance of 1, which kills
+    # nothing, so an agreeing link keeps its events
+    bench, _ = backlog_bench()
+    bench.config.persist = 1
+    bench.bank.persist = 1
+    bench.run(12)
+    assert bench.link.balance == 1 and not bench.killed and bench.link.occupancy == 4
+    bench.done = 1
+    bench.run(8)
+    assert len(bench.killed) == 1 and bench.link.balance == 1
+    assert bench.link.occupancy == 4 - 1 - len(bench.drained)
+
+
 def test_done_kill_waits_for_a_busy_frame():
     # a front end that reports itself idle is left to the busy check
     bench, _ = backlog_bench()
