@@ -496,6 +496,7 @@ module bank_tb;
       int          sum;
       logic        balance_high;
       logic        balance_fall;
+      int          kill_limit;
       logic        kill_ready;
       logic        done_kill;
       logic        rearm;
@@ -550,17 +551,18 @@ module bank_tb;
       sum = m_balance[l] + int'(done) - m_pending[l] + int'(phantom && m_balance[l] < 0);
       if (sum > 127) sum = 127;
       if (sum < -127) sum = -127;
-      // A done kill needs a busy frame and takes the head at this edge, or waits for a later
-      // dispatch. The model takes the register valid bits from the RTL, since it does not
-      // follow refills.
+      // A done kill needs a busy frame and a balance of two at least, and takes the head at
+      // this edge or waits for a later dispatch. The model takes the register valid bits from
+      // the RTL, since it does not follow refills.
+      kill_limit = (m_persist_limit < 2) ? 2 : int'(m_persist_limit);
       kill_ready = rtl_head_valid[l] && !due && !pushed && !killing && (rtl_next_valid[l] || occupancy == 1);
-      balance_high = step && busy && sum >= int'(m_persist_limit) && kill_ready;
+      balance_high = step && busy && sum >= kill_limit && kill_ready;
       balance_fall = step && sum < m_balance[l] && sum < -1;
       drop = step && sum < m_balance[l];
       done_kill = balance_high;
       pop = forced || time_pop || done_kill;
       rearm = frame_link && !m_armed[l] && !done && m_pending[l] == 0 && !stale;
-      if (m_enabled[l] && step && sum >= int'(m_persist_limit) && !balance_high) begin
+      if (m_enabled[l] && step && sum >= kill_limit && !balance_high) begin
         if (!busy) kill_waits_idle++;
         else if (killing) kill_waits_stale++;
         else if (!rtl_head_valid[l] && occupancy > 0) kill_waits_head++;
@@ -627,10 +629,10 @@ module bank_tb;
         if (!moved_up) m_empty_bound[l] = m_now + {7'd0, m_readout[l]};
       end
       if (pushed || phantom) begin
-        // straight into an empty head, with its own time
-        if (m_queue[l].size() == 0) m_head_in[l] = 1'b1;
         m_queue[l].push_back(push_time);
         m_sequence[l].push_back(push_time);
+        // straight into an empty head, with now + readout
+        if (m_queue[l].size() == 1) head_entry(l, m_now + {7'd0, m_readout[l]});
         m_tail[l] = push_time;
         m_tail_known[l] = 1'b1;
         if (pushed && occupancy != 0 && later(m_tail[l], m_now) && ahead >= 16'h7e00) guarded_pushes++;
@@ -2224,8 +2226,9 @@ module bank_tb;
   endtask
 
   // A push at the edge where the last survivor of a stale kill drains goes straight into the
-  // head with the late tail's time plus the readout, and drains then. One edge earlier or
-  // later it moves up from the next register or enters an empty link, with now + readout.
+  // head with now + readout, not with the late tail's time plus the readout. One edge earlier
+  // or later it moves up from the next register or enters an empty link, with now + readout
+  // as well.
   task automatic test_push_into_head();
     int straight;
     straight = 0;
@@ -2258,15 +2261,45 @@ module bank_tb;
       repeat (8) begin
         @(negedge clk);
         if (push_mask[0] && rtl_pop[0] && dut.occupancy[0] == 1) begin
+          logic [15:0] drain;
           straight++;
+          drain = dut.now;
           @(negedge clk);
-          expect_equal("head after a push straight into it", rtl_head_time[0], 16'(tail + 16'd100));
+          expect_equal("head after a push straight into it", rtl_head_time[0], 16'(drain + 16'd100));
+          expect_equal("tail after a push straight into the head", rtl_tail[0], 16'(tail + 16'd100));
         end
       end
       wait_empty(1000);
       summary();
     end
     expect_equal("pushes straight into the head", straight, 1);
+  endtask
+
+  // At persistence 1 a balance of one never kills: one extra done leaves link 0 at +1 with
+  // its backlog, and a second one kills an event
+  task automatic test_kill_limit();
+    start("a balance of one never kills", 8'h01, 200, 4, 2);
+    persist <= #1 4'd1;
+    frame_phase <= #1 1;
+    script_busy <= #1 8'h00;
+    script_done <= #1 8'h00;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    repeat (40) @(posedge clk);
+    busy_after_push(3);
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    extra_done = 8'h01;
+    extra_done_frames = 1;
+    repeat (16) @(negedge clk);
+    expect_equal("balance after one extra done", $signed(dut.balance[0]), 1);
+    expect_equal("link 0 occupancy after one extra done", dut.occupancy[0], 3);
+    expect_equal("mismatch pulses after one extra done", mismatch_pulses, 0);
+    extra_done_frames = 1;
+    repeat (16) @(negedge clk);
+    expect_equal("balance after a second extra done", $signed(dut.balance[0]), 1);
+    expect_equal("link 0 occupancy after a second extra done", dut.occupancy[0], 2);
+    expect_equal("done kills", kills_taken, 1);
+    summary();
   endtask
 
   // Front ends one cycle off their readout of 14, fed every six cycles and held at the
@@ -2431,6 +2464,7 @@ module bank_tb;
     if (test_name == "all" || test_name == "rearm") test_rearm_clean();
     if (test_name == "all" || test_name == "rearmblocked") test_rearm_blocked();
     if (test_name == "all" || test_name == "killidle") test_kill_wait_idle();
+    if (test_name == "all" || test_name == "killlimit") test_kill_limit();
     if (test_name == "all" || test_name == "pushhead") test_push_into_head();
     if (test_name == "all" || test_name == "offbyone") test_front_off_by_one();
     if (errors == 0) begin
