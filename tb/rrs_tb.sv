@@ -3421,10 +3421,11 @@ module rrs_tb;
 
     // DONE KILLS ON A BACKLOG
     // The front end finishes every event one cycle sooner than the configured readout R, and the
-    // trigger source, which stops while throttle is high, keeps the link full. Every forced drain
-    // takes one readout off the model's tail, so the model keeps draining by time once every R
-    // cycles while the front end finishes one event every R - 1. Of the C events that the front
-    // end finishes, about C / R must therefore go by done kills. The bound adds three: the stale
+    // trigger source, which stops while throttle is high, keeps the link full. A done kill takes
+    // the model's head and gives the next event the killed head's time, so every later event
+    // moves one readout earlier and the model keeps draining by time once every R cycles while
+    // the front end finishes one event every R - 1. Of the C events that the front end
+    // finishes, about C / R must therefore go by done kills. The bound adds three: the stale
     // kill when the front end empties first, and two for the start and the end of the backlog,
     // where the model's busy time and the front end's differ by up to a readout.
     static task automatic kills_on_backlog(int link, int configured);
