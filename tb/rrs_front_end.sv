@@ -47,6 +47,7 @@ module rrs_front_end (
   int  completions [LINKS];
   int  peak [LINKS];
   int  dones_sent [LINKS];
+  int  split_idle [LINKS];            // idle frames after an idle frame, with a done between
   int  frames_sent = 0;
   int  snapshots = 0;                 // busy and done bits taken, one at every frame start
   int  frames_damaged = 0;
@@ -58,6 +59,7 @@ module rrs_front_end (
   int  pending_count [LINKS];
   int  last_drain [LINKS];
   bit  done_seen [LINKS];
+  bit  idle_sent [LINKS];             // the last frame sent intact found the link idle
 
   initial begin
     for (int link = 0; link < LINKS; link++) begin
@@ -70,6 +72,8 @@ module rrs_front_end (
       lose_events[link] = 0;
       requests[link] = 0;
       dones_sent[link] = 0;
+      split_idle[link] = 0;
+      idle_sent[link] = 0;
       completions[link] = 0;
       peak[link] = 0;
       last_drain[link] = 0;
@@ -204,6 +208,8 @@ module rrs_front_end (
     current = delay_line[(delay_next + 32 - link_delay) % 32];
     delay_next = (delay_next + 1) % 32;
     sending = transmit && frame_budget != 0;
+    if (!sending)
+      idle_sent = '{default: 0};
     damage_marker = 0;
     damage_falling = 0;
     cut_short = 0;
@@ -261,17 +267,24 @@ module rrs_front_end (
         if (sending && frame_phase == 3) begin
           if (damage_marker || damage_falling || split_marker) begin
             frames_damaged++;
+            idle_sent = '{default: 0};
           end else begin
             frames_sent++;
-            for (int link = 0; link < LINKS; link++)
+            for (int link = 0; link < LINKS; link++) begin
               dones_sent[link] += current.done[link];
+              if (idle_sent[link] && !current.busy[link] && current.done[link])
+                split_idle[link]++;
+              idle_sent[link] = !current.busy[link];
+            end
           end
         end
         if (sending && cut_short && frame_phase == 1) begin
           frames_damaged++;
+          idle_sent = '{default: 0};
           frame_phase = 0;
         end else if (sending && cut_first && frame_phase == 0) begin
           frames_damaged++;
+          idle_sent = '{default: 0};
         end else begin
           frame_phase = (frame_phase + 1) % 4;
         end

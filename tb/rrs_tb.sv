@@ -3628,6 +3628,8 @@ module rrs_tb;
       int    lost;
       int    value;
       int    start;
+      int    split_before [$];
+      int    split;
       logic [LINKS-1:0] mask;
       what = "single lost frames on agreeing links";
       reset_all();
@@ -3645,6 +3647,8 @@ module rrs_tb;
       read_register(ADDRESS_FRAME_ERRORS, errors_before[0]);
       read_register(ADDRESS_ALIGN_ERRORS, errors_before[1]);
       watch_front_ends(threshold());
+      foreach (chosen[index])
+        split_before.push_back(front_end.split_idle[chosen[index]]);
       source_obeys_throttle = 1;
       start = cycle;
       offer(1000000, 6, 2);
@@ -3679,10 +3683,20 @@ module rrs_tb;
                        errors_after[0] - errors_before[0] + errors_after[1] - errors_before[1], lost));
 
       // mismatches, occupancy and balance of every link
+      // An idle gap shorter than a frame period can hold no period close, so the model's history
+      // shows the link busy all through it. When two frames in a row each find the front end in
+      // such a gap, one on each side of an event, the busy check makes a stale kill that takes
+      // nothing and counts a mismatch. With frames four cycles apart the readouts of 5 and 6
+      // leave no such pair, but the frame stretched by the rx_fclk phase step can, so each pair
+      // that the front end sent intact allows one mismatch.
       foreach (chosen[index]) begin
+        split = front_end.split_idle[chosen[index]] - split_before[index];
         read_register(16'(ADDRESS_MISMATCH + chosen[index]), value);
-        if (value != 0)
-          miss($sformatf("%s: link %0d counted %0d mismatches, expected 0", what, chosen[index], value));
+        note($sformatf("%s: link %0d counted %0d mismatches, %0d pairs of idle frames with a done between",
+                       what, chosen[index], value, split));
+        if (value > split)
+          miss($sformatf("%s: link %0d counted %0d mismatches, expected %s%0d", what, chosen[index], value,
+                         split == 0 ? "" : "at most ", split));
         read_register(occupancy_address(chosen[index]), value);
         if (value != 0)
           miss($sformatf("%s: link %0d occupancy reads %0d with its front end idle, expected 0", what, chosen[index], value));
