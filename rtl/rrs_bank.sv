@@ -951,15 +951,32 @@ module rrs_bank #(
     // An event that moves up or is loaded takes the head with at most one readout still to
     // run from the drain of the event before it. In an unbroken chain the bound never acts.
     // After a kill it carries the correction to every later event of the link.
+    // Each time is compared with now before the readout is added, so that the compares run
+    // beside the bound's adder instead of after it.
     logic [15:0] entry_bound;
-    logic [15:0] load_bound;
+    logic [15:0] next_ahead;
+    logic [15:0] refill_ahead;
+    logic        next_late;
+    logic        refill_late;
+    logic        refill_after_kept;
     logic [15:0] next_bounded;
     logic [15:0] load_bounded;
 
-    assign entry_bound  = now + {7'd0, readout[l]};
-    assign load_bound   = head_valid ? entry_bound : head_time;
-    assign next_bounded = $signed(next_time - entry_bound) > 16'sd0 ? entry_bound : next_time;
-    assign load_bounded = $signed(refill_time - load_bound) > 16'sd0 ? load_bound : refill_time;
+    assign entry_bound       = now + {7'd0, readout[l]};
+    assign next_ahead        = next_time - now;
+    assign refill_ahead      = refill_time - now;
+    assign next_late         = !next_ahead[15] && (next_ahead[14:9] != 6'd0 || next_ahead[8:0] > readout[l]);
+    assign refill_late       = !refill_ahead[15] && (refill_ahead[14:9] != 6'd0 || refill_ahead[8:0] > readout[l]);
+    assign refill_after_kept = $signed(refill_time - head_time) > 16'sd0;
+    assign next_bounded      = next_late ? entry_bound : next_time;
+
+    always_comb begin
+      if (head_valid) begin
+        load_bounded = refill_late ? entry_bound : refill_time;
+      end else begin
+        load_bounded = refill_after_kept ? head_time : refill_time;
+      end
+    end
 
     // A push or phantom into the head, and a head that drains ahead of the next refill, take
     // the bound itself. It equals a push's own time unless a stale kill left tail late.
