@@ -880,6 +880,8 @@ module rrs_bank #(
     logic [15:0] enqueue_time;
     logic        head_after_pop;
     logic        head_empties;
+    logic        refill_to_head;
+    logic        refill_after_kept;   // a refill ends after the bound that an empty head keeps
     logic        head_load;
     logic        next_load;
     logic        tail_load;
@@ -891,11 +893,15 @@ module rrs_bank #(
     assign enqueue          = push_to_register || phantom || forward_hit || load0[l] || load1[l];
     // At a done kill the head register keeps the killed head's time for the next event. A
     // head that drains ahead of the next event's refill keeps that event's bound instead.
-    // A done kill comes with no load, so the head's clock enable leaves it out.
+    // A done kill comes with no load, so the head's clock enable leaves it out. A refill into
+    // an empty head whose kept bound is earlier leaves the register as it is.
     assign head_after_pop   = pop ? next_valid : head_valid;
     assign head_empties     = ((forced_pop || time_pop) && !next_valid && occupancy[l] > 7'd1) || skip;
+    assign refill_to_head   = enqueue && !push_to_register && !phantom && !((forced_pop || time_pop) ? next_valid : head_valid);
     assign head_load        = ((forced_pop || time_pop) && next_valid)
-                              || (enqueue && !((forced_pop || time_pop) ? next_valid : head_valid)) || head_empties;
+                              || (enqueue && !((forced_pop || time_pop) ? next_valid : head_valid)
+                                  && !(refill_to_head && !head_valid && refill_after_kept))
+                              || head_empties;
     assign next_load        = enqueue && head_after_pop;
     assign tail_load        = (pushed && !tail_held) || phantom || done_kill;
     assign issue            = served0[l] || served1[l];
@@ -958,9 +964,7 @@ module rrs_bank #(
     logic [15:0] refill_ahead;
     logic        next_late;
     logic        refill_late;
-    logic        refill_after_kept;
     logic [15:0] next_bounded;
-    logic [15:0] load_bounded;
 
     assign entry_bound       = now + {7'd0, readout[l]};
     assign next_ahead        = next_time - now;
@@ -970,21 +974,13 @@ module rrs_bank #(
     assign refill_after_kept = $signed(refill_time - head_time) > 16'sd0;
     assign next_bounded      = next_late ? entry_bound : next_time;
 
-    always_comb begin
-      if (head_valid) begin
-        load_bounded = refill_late ? entry_bound : refill_time;
-      end else begin
-        load_bounded = refill_after_kept ? head_time : refill_time;
-      end
-    end
-
     // A push or phantom into the head, and a head that drains ahead of the next refill, take
     // the bound itself. It equals a push's own time unless a stale kill left tail late.
     always_ff @(posedge head_clk) begin
       if ((forced_pop || time_pop) && next_valid) begin
         head_time <= next_bounded;
-      end else if (enqueue && !push_to_register && !phantom && !((forced_pop || time_pop) ? next_valid : head_valid)) begin
-        head_time <= load_bounded;
+      end else if (refill_to_head) begin
+        head_time <= (head_valid && refill_late) ? entry_bound : refill_time;
       end else begin
         head_time <= entry_bound;
       end
