@@ -2630,6 +2630,19 @@ module rrs_tb;
       wait_cycles(4 * (rtt + persist + 4));
       settle_frames();
       expect_kills(fast_list, fast_links, 1, "stale kill past the registers", counts);
+
+      // done kill on the other links of every bank
+      fast_links = ~fast_links & all_links();
+      fast_list.delete();
+      for (int link = 0; link < links; link++)
+        if (fast_links[link]) begin
+          fast_list.push_back(link);
+          front_end.readout[link] = 20;
+        end
+      run_accepts(3, 6, 100);
+      wait_cycles(120);
+      settle_frames();
+      expect_kills(fast_list, fast_links, 2, "done kill and a stale kill of two events on the other links", counts);
       retire_links(all_links());
     endtask
 
@@ -2647,6 +2660,126 @@ module rrs_tb;
       counts = latest;
       foreach (fast_list[index])
         expect_occupancy(fast_list[index], 0, what);
+    endtask
+
+    // A frame whose done flags come with nothing completed, on every link while its front end
+    // holds events at the model's readout. The flags go into the frames that follow the next
+    // snapshot, the first of them widened by a pause of rx_fclk when pause is above 0.
+    static task automatic send_extra_dones(int count, int pause);
+      @(posedge rx_fclk);
+      while (front_end.frame_phase != 1)
+        @(posedge rx_fclk);
+      for (int link = 0; link < links; link++)
+        front_end.extra_done[link] = count;
+      if (pause > 0) begin
+        @(posedge rx_fclk);
+        while (front_end.frame_phase != 1)
+          @(posedge rx_fclk);
+        rx_pause_periods = pause;
+      end
+    endtask
+
+    static task automatic start_busy_links(int every_link [$], int accepts);
+      front_end_reset();
+      model_clear();
+      wait_cycles(4 * (rtt + persist + 4));
+      settle_frames();
+      clear_mismatches();
+      if (accepts > 0)
+        run_accepts(accepts, 6, 200);
+      wait_cycles(4 * (rtt + persist + 4));
+    endtask
+
+    // A link that took the done kill counts it, then the phantom that its still busy front end
+    // brings, and at most one stale kill at the phantom's end. A link that took no kill counts
+    // nothing, since its front end and model agree.
+    static task automatic end_busy_links(int every_link [$], bit killed, string what);
+      int counts [LINKS];
+      wait_links_idle(every_link, 3 * 300 + 400, what);
+      wait_cycles(4 * (rtt + persist + 4));
+      settle_frames();
+      read_mismatches(counts);
+      foreach (every_link[index])
+        if (killed ? (counts[every_link[index]] < 2 || counts[every_link[index]] > 3) : counts[every_link[index]] != 0)
+          miss($sformatf("%s: link %0d counted %0d mismatches, expected %s", what, every_link[index],
+                         counts[every_link[index]], killed ? "2 or 3" : "0"));
+      foreach (every_link[index])
+        expect_occupancy(every_link[index], 0, what);
+    endtask
+
+    // Idle links report busy in two frames in a row, the second widened by a pause of rx_fclk.
+    // A pause set while a frame is sent widens that frame, whose snapshot is already taken.
+    static task automatic send_busy_frames(int every_link [$], int pause);
+      @(posedge rx_fclk);
+      while (front_end.frame_phase != 1)
+        @(posedge rx_fclk);
+      foreach (every_link[index])
+        front_end.force_busy[every_link[index]] = 1;
+      for (int frame = 0; frame < 2; frame++) begin
+        @(posedge rx_fclk);
+        while (front_end.frame_phase != 1)
+          @(posedge rx_fclk);
+      end
+      rx_pause_periods = pause;
+      foreach (every_link[index])
+        front_end.force_busy[every_link[index]] = 0;
+    endtask
+
+    // DONE FLAGS AROUND A FRAME GAP
+    // Every link holds events at the model's readout, and two frames in a row carry a done
+    // flag with nothing completed. An armed balance reaches two at the second and takes a done
+    // kill, which the front end answers later with a mismatch of its own. A balance disarmed
+    // by a gap counts neither flag, since both frames carry a done, and arms again after them.
+    static task automatic test_gap_done_flags();
+      int every_link [$];
+      deadline_ns = $realtime + 1.0e6;
+      reset_all();
+      link_up(0);
+      set_all_readouts(300);
+      set_enables(all_links());
+      traffic_checks(0);
+      for (int link = 0; link < links; link++)
+        every_link.push_back(link);
+
+      // Five quiet cycles before the first flag are no gap, so every link kills.
+      start_busy_links(every_link, 3);
+      send_extra_dones(2, 2);
+      end_busy_links(every_link, 1, "done flags after five quiet cycles");
+
+      // Seven quiet cycles make a gap at the sixth, so no link kills.
+      start_busy_links(every_link, 3);
+      send_extra_dones(2, 4);
+      end_busy_links(every_link, 0, "done flags after a frame gap");
+
+      // Busy frames without a done after the gap arm the balances again, so every link kills.
+      start_busy_links(every_link, 3);
+      send_extra_dones(0, 4);
+      wait_cycles(4 * 6);
+      send_extra_dones(2, 0);
+      end_busy_links(every_link, 1, "done flags after a gap and busy frames");
+
+      // A link whose only event is the head takes the kill without a next register.
+      start_busy_links(every_link, 1);
+      send_extra_dones(2, 0);
+      end_busy_links(every_link, 1, "done flags on the only event");
+
+      // Two busy frames on idle links reach the persistence of 2 unless a gap between them
+      // clears the count. The phantom that five quiet cycles leave drains before the end.
+      if (persist != 2)
+        miss($sformatf("frame gap and persistence: persistence is %0d, expected the default of 2", persist));
+      start_busy_links(every_link, 0);
+      send_busy_frames(every_link, 4);
+      wait_cycles(4 * (rtt + persist + 4));
+      settle_frames();
+      expect_mismatches_on('{}, "busy frames on both sides of a frame gap");
+      start_busy_links(every_link, 0);
+      send_busy_frames(every_link, 2);
+      wait_cycles(4 * (rtt + persist + 4));
+      settle_frames();
+      expect_mismatches_on(every_link, "busy frames on both sides of five quiet cycles");
+      wait_cycles(2 * 300);
+      front_end_reset();
+      model_clear();
     endtask
 
     // RESETS
@@ -4146,6 +4279,7 @@ module rrs_tb;
         runs::test_reconcile();
         runs::test_reconcile_faults();
         runs::test_reconcile_kills();
+        runs::test_gap_done_flags();
       end
       "resets": begin
         runs::test_powerup();
