@@ -342,7 +342,10 @@ release 1.3.1's database rebuilt, the patch, and the sign-off's `equiv` and
 `[frozen]` except list matches the patch. The testbench has twelve runs,
 given in each level's design description; `+seed=N` sets other phases of
 `rx_fclk` and `ring_clk`, and `+test=rx_pause` runs the two-period pause of
-`rx_fclk` alone. `frames_resets` plays `frames` and `resets` in one run at
+`rx_fclk` alone. `reconcile` also sends done flags with nothing completed,
+and busy frames on idle links, on every link around pauses of `rx_fclk` of
+two and four periods (five and seven quiet cycles), judged by the mismatch
+counters. `frames_resets` plays `frames` and `resets` in one run at
 bench seed 2, and `kills_frame_losses` plays the link-model cases of
 `+test=kills` (done kills on a backlog at readouts 12, 14 and 20, the
 not-busy correction at readout 500) and `+test=frame_losses` (a slower front
