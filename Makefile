@@ -152,12 +152,12 @@ CI_SIGNOFF_JOBS ?= 7
 
 ci: model-test unit
 	$(MAKE) --no-print-directory -j 2 $(foreach level,$(LEVELS),ci-level-$(level))
-	@echo "ci: $(words model-test unit $(foreach level,$(LEVELS),function-$(level) flow-$(level) equiv-$(level) early-$(level) eco-equiv-$(level))) passed, 0 failed"
+	@echo "ci: $(words model-test unit $(foreach level,$(LEVELS),function-$(level) flow-$(level) equiv-$(level) early-$(level))) passed, 0 failed"
 
 ci-level-%:
 	$(MAKE) --no-print-directory LEVEL=$* ci-level
 
-ci-level: ci-function ci-flow equiv early eco-equiv
+ci-level: ci-function ci-flow equiv early
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff-function

@@ -65,9 +65,12 @@ KIT_VERILOG := $(KIT)/sky130_fd_sc_hd/verilog
 SRAM_MODELS := $(foreach m,$(SRAMS),tb/models/$(m).v)
 LYT_COPY := $(BUILD)/backend/platform/sky130hd.lyt
 ECO_DIR := $(BUILD)/eco
-FINAL_ODB := $(ECO_DIR)/$(TOP)_final.odb
-FINAL_DEF := $(ECO_DIR)/$(TOP)_final.def
-FINAL_GDS := $(ECO_DIR)/$(TOP)_final.gds
+FINAL_ODB := $(ROUTE_DIR)/$(TOP)_final.odb
+FINAL_DEF := $(ROUTE_DIR)/$(TOP)_final.def
+FINAL_GDS := $(ROUTE_DIR)/$(TOP)_final.gds
+ECO_FINAL_ODB := $(ECO_DIR)/$(TOP)_final.odb
+ECO_FINAL_DEF := $(ECO_DIR)/$(TOP)_final.def
+ECO_FINAL_GDS := $(ECO_DIR)/$(TOP)_final.gds
 BACKEND_SCRIPTS := $(wildcard flow/cts_*.tcl flow/route_*.tcl) flow/eco.tcl flow/fill_notch.tcl flow/views.tcl flow/backend.mk \
   tools/cts_options.tcl tools/sim.mk
 
@@ -82,7 +85,7 @@ RCX_slow := $(RCX_RULES).max.calibre
 RCX_typical := $(RCX_RULES).nom.calibre
 RCX_fast := $(RCX_RULES).min.calibre
 
-.PHONY: cts grt route eco final implement start eco-patch eco-lanes eco-equiv frozen-except handoff signoff signoff-checks so-between \
+.PHONY: cts grt route eco lanes final implement start eco-patch eco-lanes eco-final handoff signoff signoff-checks so-between \
   check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan report-cells \
   power-table
 
@@ -124,6 +127,31 @@ $(ROUTE_DIR)/$(TOP)_eco.odb: $(ROUTE_DIR)/$(TOP)_grt.def
 route: $(ROUTE_DIR)/$(TOP)_eco.odb
 eco: route
 
+# BUSY-RETURN LANE BALANCE
+# A buffer ahead of the rx fence's inverter delays the falling capture flops' rx_fclk, so that
+# both capture edges reach their flops at about the same insertion (flow/eco_lanes.tcl). A buf_12
+# moved the falling flops 0.19 to 0.21 ns later and the rising ones 0.02 to 0.04 ns earlier at the
+# slow corner, as its input of 9.0 fF leaves the fence stage nearly the inverter's 10.3 fF. On
+# placement estimates a clkbuf_1 there moved the rising flops 0.19 ns earlier, past the lane
+# limit. Threads are pinned, so that the stage routes alike on every machine. The stage writes the
+# flow's routed database back for the fill and finish steps below.
+LANES_DELAY_CELL := sky130_fd_sc_hd__buf_12
+LANES_THREADS := 4
+ROUTE_LANES_ODB := $(ROUTE_DIR)/$(TOP)_lanes.odb
+
+$(STAMPS)/route_lanes.sha: $(ROUTE_DIR)/$(TOP)_eco.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/eco_lanes.tcl $(SDC_FILES) $(SRAM_LIBS) --cell=$(LANES_DELAY_CELL) \
+	  --threads=$(LANES_THREADS)
+
+$(ROUTE_LANES_ODB): $(STAMPS)/route_lanes.sha
+	ECO_IN_DB=$(ROUTE_DIR)/$(TOP)_eco.odb ECO_OUT_DB=$@ ECO_SDC=constraints/rrs_flow.sdc ECO_LIBS="$(LIBS_slow)" \
+	  ECO_FAST_LIBS="$(LIBS_fast)" ECO_RCX_MAX=$(RCX_slow) ECO_REPORT=$(ROUTE_DIR)/lanes.txt ECO_THREADS=$(LANES_THREADS) \
+	  LANES_DELAY_CELL=$(LANES_DELAY_CELL) $(call run_layout,flow/eco_lanes.tcl,$(ROUTE_DIR)/lanes.log)
+	cp $@ $(ORFS_RESULTS)/5_2_route.odb
+	@cat $(ROUTE_DIR)/lanes.txt
+
+lanes: $(ROUTE_LANES_ODB)
+
 ECO_DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 # FILL, FINAL REPORT AND GDS
@@ -132,8 +160,9 @@ $(LYT_COPY): $(PLATFORM_DIR)/sky130hd.lyt scripts/klayout_tech.py
 
 # The platform's layer map has no fill layers, and its configuration sets the map file after
 # the design's, so the copy that adds them is passed on the command line. This is the layout of
-# the current RTL built from synthesis on; release 1.4's database is the functional ECO below.
-$(ROUTE_DIR)/$(TOP)_final.def: $(ROUTE_DIR)/$(TOP)_eco.odb $(LYT_COPY)
+# the current RTL built from synthesis on, the release layout; release 1.4's database was the
+# functional ECO below, which release 1.5 no longer uses.
+$(FINAL_DEF): $(ROUTE_LANES_ODB) $(LYT_COPY)
 	$(ORFS) KLAYOUT_TECH_FILE=$(abspath $(LYT_COPY)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds \
 	  > $(ROUTE_DIR)/final.log 2>&1 \
 	  || { tail -30 $(ROUTE_DIR)/final.log; exit 1; }
@@ -142,7 +171,8 @@ $(ROUTE_DIR)/$(TOP)_final.def: $(ROUTE_DIR)/$(TOP)_eco.odb $(LYT_COPY)
 	$(PYTHON_EXE) scripts/gds_pins.py $(ORFS_RESULTS)/6_final.gds $(ROUTE_DIR)/$(TOP)_final.gds
 	cp $(ORFS_RESULTS)/6_final.def $@
 
-implement: $(ROUTE_DIR)/$(TOP)_final.def
+implement: $(FINAL_DEF)
+final: $(FINAL_DEF)
 
 # RELEASED START
 # Release 1.3.1's routed database, rebuilt from that release's committed sources, is where the
@@ -196,15 +226,7 @@ $(ECO_DIR)/$(TOP)_patched.odb: $(STAMPS)/eco.sha
 
 eco-patch: $(ECO_DIR)/$(TOP)_patched.odb
 
-# BUSY-RETURN LANE BALANCE
-# A buffer ahead of the rx fence's inverter delays the falling capture flops' rx_fclk, so that
-# both capture edges reach their flops at about the same insertion (flow/eco_lanes.tcl). A buf_12
-# moved the falling flops 0.19 to 0.21 ns later and the rising ones 0.02 to 0.04 ns earlier at the
-# slow corner, as its input of 9.0 fF leaves the fence stage nearly the inverter's 10.3 fF. On
-# placement estimates a clkbuf_1 there moved the rising flops 0.19 ns earlier, past the lane
-# limit. Threads are pinned, so that the stage routes alike on every machine.
-LANES_DELAY_CELL := sky130_fd_sc_hd__buf_12
-LANES_THREADS := 4
+# The same lane stage on the functional ECO's database.
 LANES_ODB := $(ECO_DIR)/$(TOP)_lanes.odb
 
 $(STAMPS)/lanes.sha: $(ECO_DIR)/$(TOP)_patched.odb FORCE
@@ -219,32 +241,23 @@ $(LANES_ODB): $(STAMPS)/lanes.sha
 
 eco-lanes: $(LANES_ODB)
 
-# Equivalence of the patched layout's netlist with the resynthesized netlist and with the RTL,
-# by the sign-off's own checks, which CI runs on every landing. The equivalence checker of the
-# synthesis flow left the patched routed netlist undecided (tools/README.rst).
-eco-equiv: $(FINAL_DEF)
-	$(PYTHON) scripts/frozen_except.py --report $(ECO_DIR)/patch.txt --report $(ECO_DIR)/lanes.txt --config $(SIGNOFF_CONFIG) --check
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only equiv,rtl -j $(ECO_EQUIV_JOBS) --out $(BUILD)/signoff-eco-equiv
-
-# The [frozen] except list of the sign-off configuration, from the reports of the patch and of the
-# lane balance
-frozen-except: $(LANES_ODB)
-	$(PYTHON) scripts/frozen_except.py --report $(ECO_DIR)/patch.txt --report $(ECO_DIR)/lanes.txt --config $(SIGNOFF_CONFIG)
-
-# Filler cells, metal fill, the final database and GDS, by the flow's own steps as above.
-$(FINAL_DEF): $(LANES_ODB) $(LYT_COPY)
+# Filler cells, metal fill, the final database and GDS of the functional ECO, by the flow's own
+# steps as above. Release 1.5 laid both levels out again instead (implement): its ECO trials left
+# setup at -2.8 to -4.1 ns at placement (run record Release 1.5), and the sign-off's configurations
+# no longer hold a [frozen] table for it.
+$(ECO_FINAL_DEF): $(LANES_ODB) $(LYT_COPY)
 	rm -rf $(ECO_ORFS_WORK) && mkdir -p $(ECO_RESULTS)
 	cp $(START_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	cp $< $(ECO_RESULTS)/5_2_route.odb
 	$(ECO_ORFS) KLAYOUT_TECH_FILE=$(abspath $(LYT_COPY)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds \
 	  > $(ECO_DIR)/final.log 2>&1 \
 	  || { tail -30 $(ECO_DIR)/final.log; exit 1; }
-	cp $(ECO_RESULTS)/6_final.odb $(FINAL_ODB)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL_ODB)
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_DIR)/$(TOP)_final.sdc
-	$(PYTHON_EXE) scripts/gds_pins.py $(ECO_RESULTS)/6_final.gds $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_GDS)
 	cp $(ECO_RESULTS)/6_final.def $@
 
-final: $(FINAL_DEF)
+eco-final: $(ECO_FINAL_DEF)
 
 # HAND-OFF VIEWS
 # Each view in a session of its own, so that no view takes another corner's delays. The corners'
@@ -515,7 +528,7 @@ sim-scan: $(SIM_DIR)/scan.f
 
 # SIGN-OFF
 SIGNOFF_CHECKS := check-clock-tree check-rx-spread check-lanes check-utilization check-clock-slew sim-reset sim-scan sim-release \
-  check-handoff check-seeds check-patch-paths
+  check-handoff check-seeds
 
 signoff-checks:
 	@status=0; for check in $(SIGNOFF_CHECKS); do \
