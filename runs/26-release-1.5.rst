@@ -1,0 +1,133 @@
+Release 1.5
+===========
+
+Release 1.5 mends four faults of the link model's corrections (design
+review, P1 to P4), narrows two checks that were weaker than the requirements
+(P5, P6), and puts the changed bank into release 1.3.1's routed databases as
+a functional ECO with a second stage that balances the busy-return lanes.
+
+Testbench
+---------
+
+Two runs changed in both design descriptions, which the sign-off limits to
+twelve runs: ``kills_frame_losses`` holds the new cases, and
+``frames_resets`` plays the ``frames`` and ``resets`` runs at bench seed 2.
+Each case judges the front ends' derandomizers against depth less margin and
+the mismatch counters, at the ports and registers. On the RTL of release 1.4
+(bench seed 1, 40 links; every seed fails at both levels):
+
+.. code-block:: text
+
+   done kills on a backlog at readout 14 with a front end of 13: link 0 front end held 87 events, above the limit of 60
+   ... link 0 counted 237 mismatches for 361 completions, above the bound of 28 (completions / 14 + 3)
+   not-busy correction at readout 500: link 13 front end held 65 events, above the limit of 64
+   slower front end with no frame lost: link 34 front end held 61 events, above the limit of 60
+   slower front end after a lost frame: link 34 front end held 116 events, above the limit of 60
+   single lost frames on agreeing links: link 2 counted 2 mismatches, expected 0   (links 13, 16, 27, 38: 3, 2, 5, 2)
+
+The case of the slower front end with no frame lost was added to tell the
+two failures of P3 apart, and found that the full flag's step ahead (F4)
+did not cover a front end slower than its model even with unbroken frames.
+
+Two older expectations followed the old rules and were corrected to the
+specification: ``reconcile`` (the last done of a fast front end comes with a
+frame that says idle, which takes no done kill, so a fast link counts two
+mismatches in that step; a new step covers a kill at an occupancy of two)
+and ``review`` (the event kept by a stale kill is rescheduled behind the
+removed ones and no longer outlasts the front end's copy, so one mismatch,
+not two).
+
+Rules and RTL
+-------------
+
+The rules were written into the specification first, then into the bank,
+the reference model and the bank's unit testbench, and reviewed again
+(design review, rows Q1 to Q5). The top-level runs steered the changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - change
+     - seen in the testbench (bench seed 1, 40 links)
+   * - 9cae25d
+     - done kill at the dispatch edge with the next event on the killed
+       head's time and ``tail`` one readout back; bound at head entry; stale
+       drains keep ``tail``; push guard; persistence cleared and re-arming
+       at a gap
+     - readout 14: 28 mismatches for 336 completions (bound 27), front end
+       at 60; slower front end after a loss: 62 events (limit 60)
+   * - ab4451c
+     - a balance of -2 or below stays armed at a gap; the refill bound
+       dropped to shrink the patch
+     - readout 14: 66 events and 127 mismatches; without the refill bound
+       the shift of a kill was lost where the head drained before the next
+       refill
+   * - b27d568
+     - refill bound restored; the head register keeps the next event's
+       bound when it drains before the refill; one more step in the full
+       term at -2 or below
+     - readout 14: 24 mismatches for 336 completions; slower front end 60
+       with no loss and 60 after the loss; every case passes
+   * - 95b4373
+     - a done kill needs a balance of two at least (review Q3)
+     - unchanged figures
+
+The other RTL commits of the release (fc020fb, d2c0268, 7362dc4, 277a42c)
+change timing and the patch's shape only, with the same testbench figures.
+
+Functional ECO trials
+---------------------
+
+The release was planned as a functional ECO on release 1.3.1's rebuilt
+databases, as in release 1.4. Synthesis of the changed bank copied far more
+than the changed logic: the patch generator proves nets equal by value and
+copies the cones of changed registers down to proved nets, and the head,
+tail, held and occupancy registers of every link changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (RTL, level)
+     - gates copied
+     - placement of the patch
+     - setup at placement, after repair
+   * - d2c0268, ``rrs``
+     - 19,627
+     - centroids, legalized (2,568 cells moved over 12 rows)
+     - -43.6 ns, -9.0 ns (2,383 endpoints); stopped
+   * - ab4451c, ``rrs`` (patch kept the released adder)
+     - 14,144
+     - centroids, then the global placer with standing cells locked
+     - -1.16 ns, -1.14 ns; routed -1.35 ns
+   * - 95b4373 and 277a42c, ``rrs``
+     - 16,491
+     - as above
+     - -4.07 ns; repair taken back as worse
+   * - 491a6cb, ``rrs48``
+     - 19,804
+     - as above
+     - -2.79 ns (now to head_time), repair taken back
+   * - 136d7d4, ``rrs``
+     - 19,993
+     - as above
+     - -3.29 ns on head_time and -2.79 ns on a head clock gate's enable
+
+The worst paths ran from the bank's time base ``now`` through the bound at
+head entry into ``head_time``, and from ``occupancy`` through the head
+register's clock enable. With every standing cell locked the repair could
+only size and buffer the copied cones, and the laypnr repair took its own
+changes back when full timing came out worse. Three RTL restructures of these
+paths (7362dc4, 277a42c, 491a6cb) did not bring the ECO near zero, so both
+levels were laid out again from synthesis (``make implement``), which the
+issue allowed. The flow closed ``core_clk`` at placement with +0.079 ns
+(``rrs``) and +0.158 ns (``rrs48``).
+
+The new layout keeps the floorplan's 46 % starting utilization, so the L
+grows with the cells: 2,417.3 x 2,249.4 um (``rrs``, 5,437,475 um2 against
+the goal of 5,190,000) and 2,577.8 x 2,399.0 um (``rrs48``, 6,184,142 um2
+against 5,950,000). The goals stand in ``signoff/pending``. The ECO's scripts
+stay in the tree (``flow/eco_dump.tcl``, ``flow/eco_patch.py``,
+``flow/eco_function.tcl``, ``scripts/frozen_except.py``,
+``scripts/patch_paths.tcl``) and run at commit f0a46d3 (release 1.4's ECO)
+and 136d7d4 (the last trial above), outside the sign-off and CI.
