@@ -1522,6 +1522,30 @@ rules were reviewed again (rows Q). The runs are in the run record *Release
      - The frame gap clears every link's persistence count.
      - ``kills_frame_losses`` (no mismatch, occupancy 0 and balance 0 on
        every agreeing link), both levels, bench seeds 1 to 20.
+   * - P5
+     - The lane report paired late data with late clock for the busy-return
+       lanes, while the requirement's target is at the slow corner with OCV
+       and a lane's data and clock share no cell. Paired late against early,
+       release 1.4's falling capture flops read +0.369 to +0.391 ns (``rrs``)
+       and +0.359 to +0.384 ns (``rrs48``) against 0.3 ns, as the fence's
+       inverter reaches them 0.21 ns ahead of the rising flops' buffers.
+     - medium
+     - The report judges each lane both ways with OCV pairing. A buf_12
+       ahead of the fence's inverter (``flow/eco_lanes.tcl``, a stage after
+       the routed timing ECO) brings the falling flops level with the rising
+       ones.
+     - ``make check-lanes`` at ss, tt and ff; seen failing on release 1.4's
+       databases (run record *Busy-return lanes with OCV pairing*).
+   * - P6
+     - The coverage exclusion of the ring reply's hold branch matched the
+       text ``end else if (ring_return[50]) begin``, which also stands on the
+       ring master's ``busy`` flag. An exclusion matches a module and the
+       line's text, and no narrower form matched only the reply.
+     - low
+     - The exclusion is gone, and the reply's hold arm is counted as
+       uncovered.
+     - The sign-off's ``coverage`` check (99.05 % of lines, 98.3 % of
+       branches at both levels).
    * - Q1
      - Review of the changed rules. Readout 100, margin 0, rtt 8: the front
        end finishes event 1 and idles five cycles before event 2 arrives. The
