@@ -13,9 +13,9 @@ export CTS_CLUSTER_DIAMETER = 200
 # Delay stages of the request launch branch taken out once the tree stands (flow/cts_post.tcl),
 # so that the launch flops come near the mean insertion of the port registers. rrs48's tree
 # reaches its registers about 0.6 ns later than rrs's over the larger die, and keeps all three.
-# Release 1.5's tree of rrs reaches the port registers at a mean of 3.28 ns, and with two stages
-# out the launch flops came 0.73 ns ahead of it (sign-off port skew limit 0.5 ns), so rrs now
-# takes one out.
+# Release 1.5's tree of rrs reaches the port registers at a mean of 3.28 ns at ss. With two
+# stages out the launch flops came 0.73 ns ahead of it (sign-off port skew limit 0.5 ns), and
+# with one out still 0.70 ns, as the second clkbuf_2 adds only 0.16 ns, so rrs keeps all three.
 # With a clkbuf_16 at the tap, the builder put a root inverter of its own 400 um west of it on
 # rrs48 and built six levels (2.43 to 2.64 ns from the tap); with clkinv_16 at the trunk's head
 # and tap, which keep the edge, the tap drives the roots of the two half trees itself and the
@@ -32,7 +32,7 @@ export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
 export TX_BRANCH_TRIM_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4
 export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4
 else
-export TX_BRANCH_REMOVED = tx_branch_delay_0
+export TX_BRANCH_REMOVED =
 export CORE_CLK_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
 export CORE_CLK_TAP_CELL = sky130_fd_sc_hd__clkbuf_16
 export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16

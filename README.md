@@ -12,17 +12,18 @@ two levels from the same RTL:
 - `rrs48`, 48 links in six occupancy banks with eight SRAMs,
 - `rrs`, 40 links in five banks with seven SRAMs.
 
-Release 1.4 fixes a fault of the link model's done balance after lost
-busy-return frames (review L1) and puts the fix into the routed databases of
-release 1.3.1 as a functional ECO, so that neither level was laid out again.
+Release 1.5 mends four faults of the link model's corrections, each of which
+let a front end's derandomizer pass its depth while the block kept issuing
+(design review, P1 to P4), and two checks that were weaker than the
+requirements (P5, P6). The changed bank could not be put into the released
+layouts as a functional ECO within timing, so both levels were laid out
+again from synthesis.
 
 ![Routed layout of rrs48](doc/rrs48_layout.png)
 
-*Routed layout of `rrs48`, release 1.4, drawn by `make LEVEL=rrs48
-doc-picture` from the database of its release run. The functional ECO's
-cells are marked in red on [doc/rrs48_patch.png](doc/rrs48_patch.png) and
-[doc/rrs_patch.png](doc/rrs_patch.png) (`make doc-patch-picture`), and the
-picture of `rrs` is [doc/rrs_layout.png](doc/rrs_layout.png).*
+*Routed layout of `rrs48`, release 1.5, drawn by `flow/picture.tcl` (`make
+LEVEL=rrs48 doc-picture`) from the DEF of its release run. The picture of
+`rrs` is [doc/rrs_layout.png](doc/rrs_layout.png).*
 
 ## Release 1.4
 
@@ -336,10 +337,7 @@ It runs the model's self-test and the unit testbenches, then for each level
 side by side the sign-off's lock, design, testbench, coverage and mutant
 checks, the flow of the current RTL through global and detailed placement
 with its floorplan and flow checks, equivalence of that placed netlist with
-the RTL, the early sign-off on the placed design, and the functional ECO:
-release 1.3.1's database rebuilt, the patch, and the sign-off's `equiv` and
-`rtl` checks on the patched layout, after a check that the committed
-`[frozen]` except list matches the patch. The testbench has twelve runs,
+the RTL, and the early sign-off on the placed design. The testbench has twelve runs,
 given in each level's design description; `+seed=N` sets other phases of
 `rx_fclk` and `ring_clk`, and `+test=rx_pause` runs the two-period pause of
 `rx_fclk` alone. `reconcile` also sends done flags with nothing completed,
@@ -361,19 +359,15 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | synthesis and the layout of the current RTL through detailed placement |
-| `make start` | release 1.3.1's routed database, rebuilt from commit f152059's sources in `build/LEVEL/start` |
-| `make eco-patch`, `final` | the functional ECO on that database (`build/LEVEL/eco`), then fill, the final database and GDS |
-| `make eco-equiv`, `frozen-except` | the except list checked against the patch and the sign-off's `equiv` and `rtl` on the patched layout; the except list written from the patch report |
-| `make cts`, `route`, `implement` | a new layout of the current RTL from its placement: clock trees, routing with the timing ECO, the final database (`build/LEVEL/route`), the fallback of a full re-implementation |
-| `make doc-patch-picture` | the layout picture with the ECO's cells marked, `doc/LEVEL_patch.png` |
+| `make cts`, `route`, `lanes`, `final` (or `implement`) | the layout of the current RTL from its placement: clock trees, routing with the timing ECO, the busy-return lane balance (`flow/eco_lanes.tcl`), fill and the final database and GDS in `build/LEVEL/route` |
+| `make start`, `eco-patch`, `eco-lanes`, `eco-final` | the functional ECO of release 1.4 and of release 1.5's trials on release 1.3.1's rebuilt database (`build/LEVEL/start`, `build/LEVEL/eco`); not part of the sign-off or CI, and run as released at commits f0a46d3 (release 1.4) and 136d7d4 (the last trial) |
 | `make check-seeds` | every testbench run of the level at bench seeds 1 to 20 |
-| `make check-patch-paths` | the worst setup and hold paths through the ECO's cells at ss and ff |
 | `make handoff` | GDS, LEF with the L outline, Liberty and SPEF per corner, netlist, SDC per mode and corner in `build/LEVEL/views/` |
 | `make check-handoff` | reads every view back and times the netlist with each corner's SPEF and SDCs (`CHECK_VIEWS_DIR` for other views) |
 | `make check-gates` | the worst enable slack of every clock gate at each corner and mode |
 | `make sim-release` | timed simulation of the routed netlist through 33 core reset releases and assertions at ss and ff (`RELEASE_LATE_ENABLE` and `RELEASE_LATE_RISE` test the check) |
 | `make signoff` | rebuilds every stage, runs the whole sign-off (`SIGNOFF_FLAGS` adds `--record` or `--release`) and the project's own checks |
-| `make signoff-checks` | the own checks alone: clock tree, rx spread, lane report, clock slew, utilization, reset, scan and timed release simulations, hand-off read-back and timing, seed sweep, paths through the patch |
+| `make signoff-checks` | the own checks alone: clock tree, rx spread, lane report, clock slew, utilization, reset, scan and timed release simulations, hand-off read-back and timing, seed sweep |
 | `make check-lanes`, `doc-lanes` | the per-lane report at every corner, with the `core_clk` duty budget and the `tx_fclk` duty distortion, and its copy into `doc/lane_report.rst` (`doc/rrs48_lane_report.rst`) |
 | `make tx-duty` | the duty distortion of `tx_fclk` cell by cell at every corner (`DUTY_DB`, `DUTY_VIEWS` for another database) |
 | `make check-clock-tree` | core_clk insertion and skew over every sink, with the paths of the latest and earliest sink |
