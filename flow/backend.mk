@@ -421,7 +421,7 @@ check-utilization: $(FINAL_DEF)
 	rm -f $(REPORT_DIR)/utilization.rpt
 	RRS_STAGE=final RRS_DB=$(FINAL_ODB) RRS_REPORT=$(REPORT_DIR)/utilization.rpt \
 	  $(call run_layout,scripts/utilization.tcl,$(REPORT_DIR)/utilization_final.log)
-	RRS_STAGE=start RRS_DB=$(START_SRC)/build/$(LEVEL)/floorplan/$(TOP).odb RRS_REPORT=$(REPORT_DIR)/utilization.rpt \
+	RRS_STAGE=start RRS_DB=$(FLOORPLAN_DIR)/$(TOP).odb RRS_REPORT=$(REPORT_DIR)/utilization.rpt \
 	  $(LAYOUT_EXE) -exit scripts/utilization.tcl > $(REPORT_DIR)/utilization_start.log 2>&1; \
 	  status=$$?; cat $(REPORT_DIR)/utilization.rpt; exit $$status
 

@@ -25,102 +25,81 @@ again from synthesis.
 LEVEL=rrs48 doc-picture`) from the DEF of its release run. The picture of
 `rrs` is [doc/rrs_layout.png](doc/rrs_layout.png).*
 
-## Release 1.4
+## Release 1.5
 
-Both levels are **signed off** in release 1.4, commit f0a46d3. Each was
-built from a clean clone with the lock folder beside it, both side by side,
-and signed off one after the other with `make LEVEL=... signoff
-SIGNOFF_FLAGS=--release` (run record
-[runs/24-release-1.4.rst](runs/24-release-1.4.rst)):
+Neither level is **signed off** in release 1.5. The sign-off runs are
+recorded in the run record [runs/26-release-1.5.rst](runs/26-release-1.5.rst)
+with their verdicts (VERDICTS). What stays open:
 
-```
-f0a46d3  SIGNOFF PASS rrs48: 31 passed; not applicable: rebuilt, levels, faults
-f0a46d3  SIGNOFF PASS rrs: 31 passed; not applicable: rebuilt, levels, faults
-```
+- **The die-area goals** (`signoff/pending`). The new layouts keep the
+  floorplan's 46 % starting utilization, so the L grew with the bank's new
+  logic: 2,417.3 x 2,249.4 um for `rrs` (5,437,476 um2 against 5,190,000)
+  and 2,577.8 x 2,399.0 um for `rrs48` (6,184,142 um2 against 5,950,000).
+  The goals are the L at 46 % of the netlist at RTL freeze.
+- **The core_clk tree targets** (`make check-clock-tree`, own rows in
+  `signoff/pending`): CLOCKTREE.
+- **The request lanes' aim of 0.30 ns** at the slow corner: the rising
+  transitions switch up to 0.311 ns early at both levels (the
+  specification's window of 0.4 ns is met).
 
-The 31 checks include the frozen check of the functional ECO against
-release 1.3.1's rebuilt database. Every project check passed on both
-release databases, the seed sweep and the paths through the patch
-included, and `signoff/pending` is empty. The record was renewed with
-`--record` before the release runs (commit 36ca041), because the
-resynthesized netlist moved `synth_cells` by 8.9 % at 40 links, past the
-record's 2 %. CI (`.ci/run` on a clean clone of 36ca041, beside the release
-run of `rrs48`) passed in 51 minutes, over the aim of 20 since it now
-rebuilds both levels' release 1.3.1 databases, patches them and proves the
-patched layouts.
+### The faults and their fixes
 
-### The fault and its fix
+The specification's rules changed (*Florissant-RRS specification*, Head and
+next registers, Forced drains, Reconciliation, Frame gaps, Full flags,
+Margin and corrections), then the bank, the reference model, the bank's
+unit testbench and the testbench, and the changed rules were reviewed again
+(design review, rows Q1 to Q5).
 
-After busy-return frames were lost in traffic, every busy link left the gap
-with its done balance two or three below the truth until it next idled,
-because the drained periods of the gap were charged against the dones of a
-single frame. Its full flag then held accepts early and its mismatch
-counter counted mismatches that had not happened. The specification now
-gives a rule for frame gaps (*Florissant-RRS specification*, Frame gaps):
+- **Done kills on a backlog** (P1). A done kill is taken at the dispatch
+  edge, only on a frame that says busy and when the head can go, and needs a
+  balance of two at least. The next event takes the killed head's time,
+  `tail` falls by one readout, and every event that reaches the head takes
+  at most one readout from the drain before it, so the whole schedule of the
+  link moves one readout earlier. With a front end one cycle faster than
+  readouts of 12, 14 and 20 the derandomizer stays at or below 60 and the
+  kills come once for every 12, 14 and 20 events (32, 24 and 12 for 386,
+  336 and 249 completions), where release 1.4 reached 70 to 100 events
+  with 151 to 260 mismatches.
+- **The pull-back after a not-busy correction** (P2, the plan review's
+  case 2). Stale forced drains keep `tail`, the events behind the stale ones
+  are rescheduled at head entry, and a push whose `tail` lies 32,256 cycles
+  ahead takes `tail`'s time. The case with its figures stays at 64 events at
+  margin 0.
+- **A busy link after a lost frame** (P3). A balance of -2 or below stays
+  armed at a frame gap, other balances are armed again at the first dispatch
+  with no done and no drained period (cleared there when within -1 to +1),
+  and the full term of a balance of -2 or below counts one step more. A front
+  end of 7 cycles against a readout of 6 stays at or below 60 events with
+  and without a lost frame.
+- **Persistence across a gap** (P4). The frame gap clears every link's
+  persistence count. 150 single lost frames on agreeing links count no
+  correction, with one exception that the testbench allows and counts: two
+  intact frames that each catch a short idle after a stretched `rx_fclk`
+  period are a real two-frame disagreement.
+- **The lane report** (P5) judges the busy-return lanes with OCV pairing,
+  late data against early clock and late clock against early data. A buf_12
+  ahead of the rx fence's inverter, placed by a stage after the routed timing
+  ECO (`flow/eco_lanes.tcl`), brings the falling capture flops level with the
+  rising ones.
+- **The coverage exclusion** of the ring reply's hold branch (P6) could not
+  be narrowed, since an exclusion matches a module and a line's text and the
+  busy flag's line reads the same, so it is gone and the reply's hold arm
+  counts as uncovered.
 
-- A bank that sees no dispatch for six cycles, or a frame-loss pulse, disarms
-  every link's done balance and keeps its value. Frames reach a bank three
-  to five cycles apart, so the sixth quiet cycle means a lost frame. The
-  receiver writes a word without a frame after every counted error, refused
-  word and receive reset, and the reconciliation sends it to every bank as
-  the frame-loss pulse, which also covers a frame cut short by an early
-  marker (review N1).
-- While disarmed, the busy check, phantoms and stale kills go on, the full
-  flag counts the kept value, and no done-balance mismatch is counted. The
-  next agreed idle frame clears the balance and arms it again.
+The RTL changes are in the bank alone (commits 9cae25d to 136d7d4, each
+naming its reason). The testbench's new run `kills_frame_losses` and the
+corrected cases of `reconcile` and `review` fail on release 1.4's RTL at
+every bench seed and pass on release 1.5's.
 
-The RTL change is in the bank and the reconciliation (commits 7c4671f and
-6ded56d): three flops a bank for the quiet count, and in the reconciliation
-one frame-loss flop for each bank and one more. The reference model, the bank and
-receiver unit testbenches and the testbench follow the rule. The
-testbench's `frames` and `resets` runs lose 30 frames, two damaged frames,
-the frames of a 30-period stop of `rx_fclk`, cut-short frames and a receive
-reset while every link is busy, read every balance over the ring in traffic
-and require -1 to +1, judge every hold and expect no mismatch. Every case
-fails on release 1.3.1's RTL. Both design descriptions run `frames` and
-`resets` at bench seed 2 as well, and `make check-seeds`, among the
-project's sign-off checks, runs every run at bench seeds 1 to 20 (200 runs a
-level), which fails on release 1.3.1's RTL (run record
-[runs/22-testbench-1.4.rst](runs/22-testbench-1.4.rst)).
+### The layout
 
-| figure (sign-off's `--only design,bench,coverage,mutants`, testbench of 03a6c51) | `rrs` | `rrs48` |
-|---|---|---|
-| mutants caught, all and control (this release's bars 96.7 % and 95 %) | 96.7 % (29 of 30) and 95 % (19 of 20) | 96.7 % (29 of 30) and 95 % (19 of 20) |
-| survivors | state gate's reset term (25), consecutive dispatch pulse (91) | the same (24 and 91) |
-| coverage of lines and branches (bars 99.0 % and 98.3 %) | 99.05 % (726 of 733) and 98.57 % (345 of 350) | 99.04 % (725 of 732) and 98.57 % (345 of 350) |
-| seed sweep, seeds 1 to 20 | 200 of 200 runs pass | 200 of 200 runs pass |
-| processor time of the twelve testbench runs | 79 s | 116 s |
-
-The draw's one mutant in the new logic, the gap taken at the fifth quiet
-cycle, is caught by a two-period pause of `rx_fclk`, which loses nothing and
-must leave the balances armed.
-
-### The functional ECO
-
-Both levels took the ECO route (run record
-[runs/23-functional-eco.rst](runs/23-functional-eco.rst)). `make start`
-rebuilds each level's release 1.3.1 database from the sources of commit
-f152059, byte for byte equal to that release's DEF. Synthesis of the new RTL
-maps unchanged logic in another way, so the patch generator matches nets by
-value over random patterns and proves every match with z3 before it copies
-the cones of the changed and new registers down to the proved nets. The
-layout stage places the new cells beside their loads with every standing
-cell locked, puts the new registers on ungated `core_clk` leaves and into
-the scan chains, repairs the new nets and routes incrementally. The
-sign-off's `[frozen]` check holds ports, pins, pin order, outline, placement
-and clock tree to the rebuilt start, and its `equiv` and `rtl` checks prove
-the patched layout against the resynthesized netlist and the RTL.
-
-| ECO figure | `rrs` | `rrs48` |
-|---|---|---|
-| registers changed (every done balance's arm register, the dispatch clock gates) | 50 | 60 |
-| registers added | 21 | 25 |
-| gates copied from the new netlist, and removed from the released one | 274 and 215 | 324 and 261 |
-| repair cells on the new nets | 222 | 221 |
-| frozen check: cells added, removed, resized, moved | 517, 215, 0, 0 | 571, 261, 0, 0 |
-| frozen check: nets rerouted | 1,624 | 2,013 |
-| worst path through the patch, setup at ss and hold at ff | +0.182 ns, +0.131 ns | +1.178 ns, +0.207 ns |
-| scan chains of `core_clk` after the ECO | 1,153 to 1,154 registers (8 chains) | 1,358 to 1,359 registers (8 chains) |
+The functional ECO of release 1.4's kind did not close: synthesis of the
+changed bank left 14,000 to 20,000 gates for the patch to copy, and four
+trials ended at -2.8 to -4.1 ns of setup at placement on the head-time cones,
+which repair with every standing cell locked could not mend. Both levels
+were laid out again from synthesis with the project's flow (`make final`),
+which met `core_clk` timing at placement. The ECO's scripts stay in the tree
+outside the sign-off and CI (run record, Functional ECO trials).
 
 ## `rrs48`, 48 links
 
