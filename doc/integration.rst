@@ -11,22 +11,25 @@ These notes describe the 40-link block ``rrs``. The 48-link block ``rrs48``
 is built from the same checkout with the same pins, clocks and rules, and
 what differs for it is given in its own section (`The 48-link block`_).
 
-Every figure of ``rrs`` in these notes comes from the routed database and
-the hand-off views of release 1.1, commit 9f33591, as built by its release
-run (``make signoff SIGNOFF_FLAGS=--release``, run record *Release 1.1*),
-unless it names release 1.0.1. We measured them with the project's own
-scripts, the ones behind ``make check-lanes``, ``make port-clocks``, ``make
-pin-table`` and ``make check-handoff``, so the same targets give the figures
-of a later database. The hand-off views are extracted as the sign-off
-extracts, and their slacks equal the sign-off's (see `Hand-off views`_). The
-sign-off verdict is stated in the README.
+Release 1.5 lays both levels out anew from synthesis. Every layout figure
+of ``rrs`` in these notes comes from the release 1.5 run of ``rrs``: its
+final DEF and the reports of ``make check-clock-tree``,
+``check-rx-spread``, ``check-lanes``, ``check-utilization`` and
+``check-clock-slew`` on it. The project's own scripts behind these
+targets, with ``make port-clocks``, ``make pin-table`` and ``make
+check-handoff``, give the same figures of a later database. The sign-off of
+this layout of ``rrs`` had not run when these notes were written, so its
+figures (power, static drop and slack) are not measured in release 1.5 yet.
+The hand-off views are extracted as the sign-off extracts (see `Hand-off
+views`_). The sign-off verdict is stated in the README.
 
 Outline and pins
 ================
 
-The die is a box of 2,349.22 x 2,186.88 um less the
-notch, a box of 939.78 x 766.54 um at the northeast corner (40.0 % of the
-width and 35.1 % of the height). The L, counterclockwise from the origin, in um:
+The die is a box of 2,417.30 x 2,249.44 um (5,437,571 um2, against the
+specification's goal of 5,190,000 um2) less the notch, a box of 966.92 x
+788.30 um at the northeast corner (40.0 % of the width and 35.0 % of the
+height). The L, counterclockwise from the origin, in um:
 
 .. list-table::
    :header-rows: 1
@@ -38,20 +41,30 @@ width and 35.1 % of the height). The L, counterclockwise from the origin, in um:
      - 0.00
      - 0.00
    * - 1
-     - 2,349.22
+     - 2,417.30
      - 0.00
    * - 2
-     - 2,349.22
-     - 1,420.34
+     - 2,417.30
+     - 1,461.14
    * - 3
-     - 1,409.44
-     - 1,420.34
+     - 1,450.38
+     - 1,461.14
    * - 4
-     - 1,409.44
-     - 2,186.88
+     - 1,450.38
+     - 2,249.44
    * - 5
      - 0.00
-     - 2,186.88
+     - 2,249.44
+
+The floorplan keeps the specification's starting utilization of 46 %, so the
+die grew with the bank logic of release 1.5 and misses the area goal by
+4.8 %. The miss stands in the sign-off's pending list. The L covers
+4,675,348 um2, and the routed cells and SRAMs fill 48.8 % of it (757,499 um2
+of cells and 1,522,640 um2 of SRAMs). The utilization report read its
+starting figure from release 1.3.1's floorplan database, so the starting
+utilization of the new layout is not measured in this release. The core rows
+span (10.12, 10.88) to (2,407.18, 2,238.56), and the rows from
+y = 1,460.64 um upward end at the west edge of the notch.
 
 The notch is kept for the transceiver. The block places no cell, wire or
 strap there, and its abstract obstructs only the L. The fill step's metal
@@ -73,7 +86,7 @@ from the final DEF.
    * - west
      - accept port
      - met3
-     - y 1,510.35 to 1,640.35 at a 5 um pitch
+     - y 1,541.40 to 1,671.40 at a 5 um pitch
    * - south
      - ``ring_clk``, ring port, resets, scan
      - met2
@@ -81,15 +94,15 @@ from the final DEF.
    * - south
      - ``core_clk``
      - met2
-     - x 1,114.58, the x of the logic's centroid
+     - x 1,138.96, the x of the logic's centroid
    * - notch, north-facing
      - ``rx_data``, ``rx_fclk``, ``rx_frame``
      - met2
-     - x 1,429.44 to 1,533.44 at an 8 um pitch
+     - x 1,470.38 to 1,574.38 at an 8 um pitch, ``rx_fclk`` at 1,518.38
    * - notch, east-facing
      - ``tx_data``, ``tx_fclk``, ``tx_frame``
      - met3
-     - y 1,440.34 to 1,544.34 at an 8 um pitch
+     - y 1,481.14 to 1,585.14 at an 8 um pitch, ``tx_fclk`` at 1,529.14
 
 Both lane groups follow the transceiver's lane order (*Florissant-RRS
 specification*, Frames and lane order). Lane 0 is nearest the inside corner
@@ -118,11 +131,11 @@ horizontal met5 straps across the L, 1.6 um wide at a pitch of 27.2 um:
      - straps
      - y of the strap centres (um)
    * - ``VDD``
-     - 79
-     - 38.08 to 2,159.68
+     - 81
+     - 38.08 to 2,214.08
    * - ``VSS``
-     - 80
-     - 24.48 to 2,173.28
+     - 82
+     - 24.48 to 2,227.68
 
 The straps of the north arm end at the notch. The chip's met5 grid connects
 to these straps.
@@ -133,18 +146,18 @@ each SRAM's met4 supply pins, so the chip sees no separate SRAM supply.
 
 The specification allows 3 % of static IR drop per rail, shared between the
 block and the chip above it, because the drops add. The sign-off measures
-the block's own drop: 0.033 % on ``VDD`` and 0.037 % on ``VSS`` in the
-release run, an estimate since it counts 3 mW for each SRAM.
+the block's own drop with 3 mW counted for each SRAM. On the release 1.5
+layout of ``rrs`` it is not measured yet, and ``rrs48``'s figure is given in
+`Power and static drop`_.
 
-The sign-off's power check in the release run read 62.04 mW for the block on
-the sustained workload at tt: 26.57 mW in the SRAMs, 9.55 mW in registers,
-15.93 mW in the clock network and 9.99 mW in logic, against 85.36, 45.31,
-18.31, 12.83 and 8.91 mW on release 1.1. Since release 1.2 an SRAM port
-draws clock power only in the cycles in which it is selected, and most
-registers only when they load, so the block's power follows its traffic: a
-block with no accepts and no frames draws less, one at the sustained rate
-with every link busy about this much. These are estimates, because the SRAM
-views are typical only.
+The sign-off's power check runs the sustained workload at tt. Its figures
+for ``rrs`` are not measured in release 1.5 yet, and those of ``rrs48`` are
+given in `Power and static drop`_. An SRAM port draws clock power only in
+the cycles in which it is selected, and most registers only when they load,
+so the block's power follows its traffic: a block with no accepts and no
+frames draws less, one at the sustained rate with every link busy about the
+workload's figure. Power figures are estimates, because the SRAM views are
+typical only.
 
 Clocks
 ======
@@ -183,53 +196,32 @@ Insertion delay
 
 The chip's tree must balance its own ``core_clk`` sinks against the block's
 insertion delay. ``make port-clocks`` measures it from the clock pin to every
-sink, SRAM clock pins included, with 5 % OCV. Early is the earliest arrival
-under early derates, late the latest under late derates, and mean the mean of
-the late arrivals.
+sink, SRAM clock pins included, with 5 % OCV: the earliest arrival under
+early derates, the latest under late derates, and the mean of the late
+arrivals, at the slow and fast corners. It has not run on the release 1.5
+layout of ``rrs``, so these figures are not measured in this release.
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - sinks
-     - slow, early to late
-     - slow, mean
-     - fast, early to late
-     - fast, mean
-   * - ``core_clk``
-     - 9,237
-     - 2.587 to 3.175 ns
-     - 3.063 ns
-     - 0.970 to 1.185 ns
-     - 1.137 ns
-   * - ``rx_fclk``
-     - 617
-     - 1.800 to 2.326 ns
-     - 2.247 ns
-     - 0.607 to 0.838 ns
-     - 0.794 ns
-   * - ``ring_clk``
-     - 118
-     - 0.805 to 0.896 ns
-     - 0.894 ns
-     - 0.327 to 0.366 ns
-     - 0.365 ns
-
-Release 1.2 gates most of the block's registers and every SRAM clock pin.
-The tap still sits at the centroid of the clock sinks. Every gate of
-registers drives at most eight registers itself as the last stage of the
-tree, and each SRAM clock pin is driven by its port's gate at the pin
-(*Florissant-RRS specification*, Power and clock gating). Over every
+Most of the block's registers and every SRAM clock pin are gated. The tap
+sits at the centroid of the clock sinks. Every gate of registers drives at
+most eight registers itself as the last stage of the tree, and each SRAM
+clock pin is driven by its port's gate at the pin (*Florissant-RRS
+specification*, Power and clock gating). Over every
 ``core_clk`` sink, SRAM clock pins behind their gates and request launch
-flops included, ``make check-clock-tree`` read an insertion of 3.175 ns
-against the specification's 3.5 ns and a skew of 0.480 ns against its
-0.6 ns, at the slow corner with OCV, in the release run. Release 1.1 read
-3.280 and 0.458 ns.
+flops included, ``make check-clock-tree`` read an insertion of 3.612 ns
+against the specification's 3.5 ns and a skew of 0.940 ns against its
+0.6 ns, at the slow corner with OCV, so both targets are missed. The 9,258
+sinks take 2.581 to 3.612 ns. The earliest are the request launch flops at
+the end of their branch (`Request launch`_), and the latest is a bank 3
+register behind its link's head clock gate. The 14 SRAM clock pins take
+3.360 to 3.487 ns.
 
-The 26 ``rx_fclk`` capture flops take 1.800 to 2.202 ns at the slow corner
-and 0.607 to 0.782 ns at the fast one (*Lane report*).
-``rx_fclk`` is balanced against its own lanes inside the block, not against
-the chip's tree, so the chip routes it from the transceiver like a lane.
+The 26 ``rx_fclk`` capture flops take 1.991 to 2.204 ns at the slow corner
+and 0.678 to 0.795 ns at the fast one (*Lane report*). ``rx_fclk`` reaches
+them through the rx fence, where a ``buf_12``
+ahead of the falling flops' inverter brings them level with the rising flops
+(*Florissant-RRS specification*, Busy-return capture). ``rx_fclk`` is
+balanced against its own lanes inside the block, not against the chip's
+tree, so the chip routes it from the transceiver like a lane.
 
 Request launch
 --------------
@@ -246,11 +238,14 @@ pins, one row per pin (*Florissant-RRS specification*, Request launch).
 
 The leaf hangs on a branch of fixed cells from the output of
 ``core_clk_tap_buf``: a ``clkbuf_16`` beside the tap, the wire to the notch
-corner, a ``clkbuf_2`` and four ``buf_4``. The trunk, the tap buffer and
-the branch head give the rising ``core_clk`` edge more delay than the falling
-one, and the four ``buf_4``, set once the tree stands, take that back. The branch is the same on every build, and
-the whole path from the ``core_clk`` pin to the leaf is common to the lanes
-and ``tx_fclk``.
+corner, two ``clkbuf_2`` delay stages and four ``buf_4``. Of the branch's
+three delay stages, the flow takes out as many as brings the launch flops
+near the mean insertion of the port registers once the tree stands, one on
+``rrs`` and none on ``rrs48``. The trunk, the tap buffer and the branch
+head give the rising ``core_clk`` edge more delay than the falling one, and
+the four ``buf_4``, set once the tree stands, take that back. The whole path
+from the ``core_clk`` pin to the leaf is common to the lanes and
+``tx_fclk``.
 
 The gate's enable is the core reset synchronizer's output, in both modes.
 Its latch takes the enable only while ``core_clk`` is high, so ``tx_fclk``
@@ -266,27 +261,20 @@ phase of ``tx_fclk`` against that of ``core_clk``. ``make tx-duty`` and the
 lane report give it cell by cell from late arrivals. ``make sim-release``
 runs the routed netlist without derates through 33 releases and assertions
 of the core reset and reads the steady high phase of ``tx_fclk`` against
-half a period, 6.2375 ns. In the release run:
+half a period, 6.2375 ns. It has not run on the release 1.5 layouts, so the
+high phase is not measured in this release. The lane report read:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - duty distortion
-     - steady high phase of ``tx_fclk``, timed simulation
    * - slow
-     - -0.027 ns
-     - 6.263 ns
+     - +0.056 ns
    * - typical
-     - +0.002 ns
-     - not simulated
+     - +0.048 ns
    * - fast
-     - +0.015 ns
-     - 6.222 ns
-
-Release 1.1 read -0.024, +0.001 and +0.016 ns, and release 1.0.1, with its
-former gate and a leaf on the tree builder's own branch, +0.105, +0.103 and
-+0.104 ns (*Duty cycle of the forwarded clock*).
+     - +0.041 ns
 
 Resets
 ======
@@ -504,8 +492,11 @@ Busy-return lanes
 The busy-return lanes are constrained against ``rx_fclk`` on both edges. An
 input delay of 4.6375 ns (late) and 1.6 ns (early) from each edge places the
 data valid from 1.6 ns before to 1.6 ns after every edge at the pins, the
-window of the specification. The lane report compares each lane's
-pin-to-flop data delay with the ``rx_fclk`` insertion to the same flop:
+window of the specification. A lane's data and clock share no cell, so the
+lane report pairs them as the timer's OCV does: the late data delay less the
+early ``rx_fclk`` insertion to the same flop, and the late insertion less the
+early data delay, must each be within 0.3 ns (*Florissant-RRS
+specification*, Busy-return capture). It read:
 
 .. list-table::
    :header-rows: 1
@@ -514,14 +505,18 @@ pin-to-flop data delay with the ``rx_fclk`` insertion to the same flop:
      - limit
      - slow
      - fast
-   * - data delay less clock insertion, 26 capture flops
-     - within 0.3 ns
-     - -0.058 to +0.207 ns
-     - -0.052 to +0.143 ns
+   * - late data delay less early ``rx_fclk`` insertion, 26 capture flops
+     - 0.3 ns
+     - +0.178 to +0.200 ns
+     - +0.088 to +0.135 ns
+   * - late ``rx_fclk`` insertion less early data delay, 26 capture flops
+     - 0.3 ns
+     - +0.237 to +0.255 ns
+     - +0.070 to +0.120 ns
    * - ``rx_fclk`` spread over the 26 capture flops
      - 0.3 ns
-     - 0.242 ns
-     - 0.134 ns
+     - 0.043 ns
+     - 0.060 ns
 
 Request lanes
 -------------
@@ -539,33 +534,30 @@ asserts that the lanes change only at falling edges of ``tx_fclk``.
 With the 0.35 ns setup and 0.05 ns hold uncertainty of every clock, a lane
 must switch between 0.35 ns before and 0.05 ns after the falling edge of
 ``tx_fclk``. That band is centred 0.15 ns early because the setup
-uncertainty exceeds the hold uncertainty by 0.3 ns, so we placed the lanes
-against its late end, with at least 0.02 ns of setup slack at every corner,
-where they come nearest the centre of the pin window. The lane report
-measures each lane's offset from half a period before ``tx_fclk`` rises,
-without uncertainty, and fails one beyond 0.30 ns at any corner. The
-sign-off gives the slack against the constrained window. In the release
-run:
+uncertainty exceeds the hold uncertainty by 0.3 ns, so we place the lanes
+against its late end, where they come nearest the centre of the pin window.
+The lane report measures each lane's offset from half a period before
+``tx_fclk`` rises, without uncertainty, and fails one beyond 0.30 ns at any
+corner. The sign-off gives the slack against the constrained window, which
+is not measured on the release 1.5 layout of ``rrs`` yet. The lane report
+read:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - offset from half a period before ``tx_fclk`` rises, limit ±0.30 ns
-     - setup slack
-     - hold slack
    * - slow
-     - -0.232 to +0.030 ns
-     - +0.042 ns
-     - +0.094 ns
+     - -0.311 to -0.041 ns
    * - typical
-     - -0.153 to -0.024 ns
-     - +0.073 ns
-     - +0.197 ns
+     - -0.200 to -0.067 ns
    * - fast
-     - -0.119 to -0.035 ns
-     - +0.071 ns
-     - +0.246 ns
+     - -0.144 to -0.057 ns
+
+At the slow corner the rising edges of all twelve lanes and ``tx_frame``
+switch up to 0.311 ns early (``tx_data[7]``), past the lane report's limit
+of 0.30 ns, and the report fails at that corner. Every lane stays inside the
+specification's window of 0.4 ns.
 
 The timer credits the clock path above the launch leaf, which the lanes and
 ``tx_fclk`` share. A timer that gives no reconvergence credit between
@@ -578,41 +570,20 @@ amount, and a shorter one moves them later. The room between the earliest
 lane and -0.4 ns is therefore the most that the high phase may be longer,
 and the room between the latest lane and +0.4 ns the most that it may be
 shorter. Taken over the three corners, the chip must keep the high phase of
-``core_clk`` at the block's pin at most 0.171 ns longer and at most
-0.367 ns shorter than half a period. The lane limit of 0.30 ns
-keeps each of these at 0.1 ns or more on every build.
+``core_clk`` at the block's pin at most 0.089 ns longer and at most
+0.441 ns shorter than half a period. The lane limit of 0.30 ns keeps each
+of these at 0.1 ns or more on a build that meets it, and the release 1.5
+layout misses it by 0.011 ns.
 
 Scan
 ====
 
 Scan uses mux-D flops in ten chains, each within one clock, with the
 falling-edge flops at the head of their chain. Synchronizer flops stay out of
-the chains. ``scan_in[k]`` and ``scan_out[k]`` are chain *k*. The lengths
-below are traced from the hand-off netlist by ``sim/scan_chains.py``. In the
-same run, ``make sim-scan`` shifted through all ten chains of that netlist
-with no wrong and no unknown bit.
-
-.. list-table::
-   :header-rows: 1
-
-   * - chains
-     - clock
-     - flops per chain
-   * - 0 to 6
-     - ``core_clk``
-     - 1,151
-   * - 7
-     - ``core_clk``
-     - 1,150
-   * - 8
-     - ``rx_fclk``
-     - 607
-   * - 9
-     - ``ring_clk``
-     - 110
-
-That makes 9,924 scan flops. ``scan_en`` must be held low in functional
-mode. It also drives the test enable of every clock gate, so a high
+the chains. ``scan_in[k]`` and ``scan_out[k]`` are chain *k*. The chain
+lengths of the release 1.5 layout of ``rrs`` are not traced yet, and ``make
+sim-scan`` has not run on its netlist. ``scan_en`` must be held low in
+functional mode. It also drives the test enable of every clock gate, so a high
 ``scan_en`` opens all of them.
 
 Lane routing to the transceiver
@@ -625,27 +596,16 @@ the chip adds no skew between a lane and its clock at either end.
 
 The busy-return window of the specification must hold at the block's pins.
 Behind it the block keeps some slack, which the chip may spend on
-lane-to-clock mismatch without relying on it (``make port-clocks``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - lane later than ``rx_fclk`` (setup slack)
-     - lane earlier than ``rx_fclk`` (hold slack)
-   * - slow
-     - 0.420 ns
-     - 1.467 ns
-   * - fast
-     - 0.979 ns
-     - 1.516 ns
+lane-to-clock mismatch without relying on it. ``make port-clocks`` gives it
+as the lanes' setup and hold slack at the pins, and has not run on the
+release 1.5 layout of ``rrs``, so this slack is not measured in this release.
 
 The request lanes leave the chip's routing a small budget, set by the
 lanes' least setup and hold slack over the three corners (`Request
-lanes`_). A lane may arrive at the transceiver up to 41 ps (8 fF) later
-than ``tx_fclk``, or up to 95 ps (18 fF) earlier. The load in
-parentheses is the same budget as extra load at the block's pin, on the lane
-for the first figure and on ``tx_fclk`` for the second. The lanes and
+lanes`_). Those slacks are the sign-off's and are not measured on the
+release 1.5 layout of ``rrs`` yet, so neither is the budget. It is given
+both as time at the transceiver and as extra load at the block's pin, on
+the lane for a late lane and on ``tx_fclk`` for an early one. The lanes and
 ``tx_fclk`` are timed with 10 fF each, and the port buffer (``clkbuf_2``)
 slows by 5.2 ps per fF at the slow corner and 2.0 ps per fF at the fast
 corner (10 fF more on ``tx_data[11]`` took 52 and 20 ps of its setup slack on
@@ -656,7 +616,7 @@ The mismatch and the ``core_clk`` duty error add at the transceiver. A lane
 that arrives later than ``tx_fclk`` takes the same room in the pin window as
 a shorter high phase of ``core_clk``, and one that arrives earlier the same
 room as a longer one. The chip must therefore keep the sum of both within
-0.367 ns with the lane late and 0.171 ns with it early.
+the duty budget of `Request lanes`_, 0.441 ns with the lane late and 0.089 ns with it early.
 
 Hand-off views
 ==============
@@ -794,19 +754,19 @@ changes at the ports and in the register map are given in *Florissant-RRS
 interface*, The 48-link block. The sections above hold for ``rrs48`` except
 where this section gives a figure of its own.
 
-Every figure in this section is from the release 1.3 layout of ``rrs48``. We
-read its final DEF, its hand-off views and the reports of ``make
-LEVEL=rrs48`` with ``check-clock-tree``, ``check-lanes``, ``port-clocks`` and
-``pin-table``, and the outputs of the sign-off's release run of commit
-e89a53d and its record run on the same layout.
+Every figure in this section is from the release 1.5 run of ``rrs48``. We
+read its final DEF, its hand-off views, the reports of ``make LEVEL=rrs48``
+with ``check-clock-tree``, ``check-rx-spread``, ``check-lanes``,
+``check-utilization`` and ``check-clock-slew``, and the outputs of the
+sign-off's run on the same layout.
 
 Outline and pins
 ----------------
 
-The die is a box of 2,506.08 x 2,333.76 um (5,848,589 um2, against the
-specification's goal of 5,950,000 um2) less the notch, a box of 1,002.80 x
-818.22 um at the northeast corner (40.0 % of the width and 35.1 % of the
-height). The inside corner of the notch is at (1,503.28, 1,515.54). The L,
+The die is a box of 2,577.84 x 2,399.04 um (6,184,341 um2, against the
+specification's goal of 5,950,000 um2) less the notch, a box of 1,031.32 x
+839.98 um at the northeast corner (40.0 % of the width and 35.0 % of the
+height). The inside corner of the notch is at (1,546.52, 1,559.06). The L,
 counterclockwise from the origin, in um:
 
 .. list-table::
@@ -819,26 +779,32 @@ counterclockwise from the origin, in um:
      - 0.00
      - 0.00
    * - 1
-     - 2,506.08
+     - 2,577.84
      - 0.00
    * - 2
-     - 2,506.08
-     - 1,515.54
+     - 2,577.84
+     - 1,559.06
    * - 3
-     - 1,503.28
-     - 1,515.54
+     - 1,546.52
+     - 1,559.06
    * - 4
-     - 1,503.28
-     - 2,333.76
+     - 1,546.52
+     - 2,399.04
    * - 5
      - 0.00
-     - 2,333.76
+     - 2,399.04
 
-The L covers 5,028,078 um2, of which cells and SRAMs fill 46.6 % at the
-start. The core rows span (10.12, 10.88) to (2,495.96, 2,322.88), and the
-rows from y = 1,515.04 um upward end at the west edge of the notch
-(x = 1,503.28 um). The abstract obstructs the L alone on nwell, pwell, li1
-and met1 to met5, as for ``rrs``.
+The floorplan keeps the specification's starting utilization of 46 %, so the
+die grew with the bank logic of release 1.5 and misses the area goal by
+3.9 %. The miss stands in the sign-off's pending list. The L covers
+5,318,053 um2, and the routed cells and SRAMs fill 48.8 % of it (881,059 um2
+of cells and 1,713,352 um2 of SRAMs). The utilization report read its
+starting figure from release 1.3.1's floorplan database, so the starting
+utilization of the new layout is not measured in this release. The core rows
+span (10.12, 10.88) to (2,567.72, 2,388.16), and the rows from
+y = 1,558.56 um upward end at the west edge of the notch (x = 1,546.52 um).
+The abstract obstructs the L alone on nwell, pwell, li1 and met1 to met5, as
+for ``rrs``.
 
 The pins keep the order, edges, layers, stub sizes and pitches of ``rrs``.
 Only their positions move with the larger die:
@@ -854,7 +820,7 @@ Only their positions move with the larger die:
    * - west
      - accept port
      - met3
-     - y 1,582.80 to 1,712.80 at a 5 um pitch
+     - y 1,617.30 to 1,747.30 at a 5 um pitch
    * - south
      - ``ring_clk``, ring port, resets, scan
      - met2
@@ -862,15 +828,15 @@ Only their positions move with the larger die:
    * - south
      - ``core_clk``
      - met2
-     - x 1,210.26, the x of the logic's centroid
+     - x 1,242.00, the x of the logic's centroid
    * - notch, north-facing
      - ``rx_data``, ``rx_fclk``, ``rx_frame``
      - met2
-     - x 1,523.28 to 1,627.28 at an 8 um pitch, ``rx_fclk`` at 1,571.28
+     - x 1,566.52 to 1,670.52 at an 8 um pitch, ``rx_fclk`` at 1,614.52
    * - notch, east-facing
      - ``tx_data``, ``tx_fclk``, ``tx_frame``
      - met3
-     - y 1,535.54 to 1,639.54 at an 8 um pitch, ``tx_fclk`` at 1,583.54
+     - y 1,579.06 to 1,683.06 at an 8 um pitch, ``tx_fclk`` at 1,627.06
 
 Lane 0 of each group is again 20 um from the inside corner of the notch, and
 the forwarded clock and the frame lane sit between lanes 5 and 6. Every pin with
@@ -886,52 +852,21 @@ The supply pins are met5 straps, 1.6 um wide at a pitch of 27.2 um as on
      - straps
      - y of the strap centres (um)
    * - ``VDD``
-     - 85
-     - 38.08 to 2,322.88
+     - 87
+     - 38.08 to 2,377.28
    * - ``VSS``
-     - 85
-     - 24.48 to 2,309.28
+     - 87
+     - 24.48 to 2,363.68
 
-The straps of the north arm end at x = 1,501.68 um, short of the notch.
+The straps run from x = 10.12 um, and those of the north arm end at
+x = 1,544.92 um, short of the notch.
 
 Power and static drop
 ---------------------
 
-The sign-off's power check in the release 1.4 run read 72.69 mW for
-``rrs48`` on the sustained workload (every link at readout 6, one accept
-per six cycles) at tt, 0.67 mW more than release 1.3.1 with the functional
-ECO's cells. By part, beside release 1.2 of ``rrs``, in mW:
-
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - ``rrs48``
-     - ``rrs``, release 1.2
-   * - SRAMs (estimate)
-     - 30.60
-     - 26.57
-   * - registers
-     - 11.32
-     - 9.55
-   * - clock network
-     - 18.40
-     - 15.93
-   * - logic
-     - 12.37
-     - 9.99
-   * - total (estimate)
-     - 72.69
-     - 62.04
-
-The specification expected about 73 mW (*Florissant-RRS specification*,
-Expected power). The SRAM power rests on the typical-only SRAM views with
-3 mW counted for each SRAM, so it and the total are estimates.
-
-The sign-off's static drop check of the release 1.4 run, at the workload's
-power with 3 mW for each SRAM and the supplies at every met5 strap, read
-0.020 % (0.361 mV at most) on either rail. These rest on the typical SRAM views and are estimates. The
-chip keeps the rest of the 3 % per rail for its own grid.
+The sign-off's power and static drop checks on this layout had not
+finished when these notes were written, so the power and the static drop of
+``rrs48`` are not measured in release 1.5 yet.
 
 Clocks
 ------
@@ -941,7 +876,7 @@ head of the ``core_clk`` trunk and the tap are both inverters, which together
 keep the edge, so every register still takes the rising edge at the pin
 (*Florissant-RRS specification*, The ``core_clk`` tree over the larger die).
 Over every ``core_clk`` sink, ``make LEVEL=rrs48 check-clock-tree`` read at
-the slow corner with OCV, on the release 1.4 database:
+the slow corner with OCV:
 
 .. list-table::
    :header-rows: 1
@@ -954,55 +889,33 @@ the slow corner with OCV, on the release 1.4 database:
      - 10,899, among them 16 SRAM clock pins behind their gates
    * - insertion delay
      - 3.5 ns
-     - 3.446 ns
+     - 3.523 ns, missed
    * - skew
      - 0.6 ns
-     - 0.577 ns
+     - 0.596 ns
+   * - earliest and latest sink
+     -
+     - 2.835 to 3.523 ns
    * - SRAM clock pins
      -
-     - 3.168 to 3.369 ns
+     - 3.285 to 3.462 ns
 
-Measured from the clock pins as for ``rrs`` (`Insertion delay`_),
-``make LEVEL=rrs48 port-clocks`` read:
+The insertion misses the specification by 0.023 ns at a bank 1 register
+behind its link's history clock gate, seven stages from the pin, and the
+check fails on it. The skew is met with 0.004 ns to spare.
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - sinks
-     - slow, early to late
-     - slow, mean
-     - fast, early to late
-     - fast, mean
-   * - ``core_clk``
-     - 10,899
-     - 2.781 to 3.446 ns
-     - 3.298 ns
-     - 1.053 to 1.294 ns
-     - 1.232 ns
-   * - ``rx_fclk``
-     - 617
-     - 1.804 to 2.298 ns
-     - 2.261 ns
-     - 0.609 to 0.860 ns
-     - 0.829 ns
-   * - ``ring_clk``
-     - 118
-     - 0.987 to 1.103 ns
-     - 1.097 ns
-     - 0.396 to 0.444 ns
-     - 0.441 ns
-
-The chip's tree must therefore balance its own ``core_clk`` sinks against a
-mean insertion 0.223 ns (slow) and 0.092 ns (fast) later than on ``rrs``.
-The 26 ``rx_fclk`` capture flops take 1.804 to 2.213 ns at the slow corner
-and 0.609 to 0.797 ns at the fast one (lane report of ``rrs48``).
+``make LEVEL=rrs48 port-clocks`` was not run on this layout, so the mean
+insertion of each clock, the fast corner's ``core_clk`` arrivals and the
+``ring_clk`` arrivals are not measured in this release. The 26 ``rx_fclk``
+capture flops take 1.972 to 2.186 ns at the slow corner and 0.673 to
+0.789 ns at the fast one (lane report of ``rrs48``).
 
 Busy-return lanes of ``rrs48``
 ------------------------------
 
 The busy-return lanes keep the constraints of ``rrs`` (`Busy-return
-lanes`_). The lane report and ``make LEVEL=rrs48 port-clocks`` read:
+lanes`_), and the rx fence carries the same balance buffer ahead of its
+inverter. The lane report read:
 
 .. list-table::
    :header-rows: 1
@@ -1011,26 +924,22 @@ lanes`_). The lane report and ``make LEVEL=rrs48 port-clocks`` read:
      - limit
      - slow
      - fast
-   * - data delay less clock insertion, 26 capture flops
-     - within 0.3 ns
-     - -0.067 to +0.194 ns
-     - -0.053 to +0.139 ns
+   * - late data delay less early ``rx_fclk`` insertion, 26 capture flops
+     - 0.3 ns
+     - +0.183 to +0.215 ns
+     - +0.089 to +0.139 ns
+   * - late ``rx_fclk`` insertion less early data delay, 26 capture flops
+     - 0.3 ns
+     - +0.217 to +0.249 ns
+     - +0.064 to +0.117 ns
    * - ``rx_fclk`` spread over the 26 capture flops
      - 0.3 ns
-     - 0.240 ns
-     - 0.132 ns
-   * - lane later than ``rx_fclk`` at the pins (setup slack)
-     -
-     - 0.435 ns
-     - 0.983 ns
-   * - lane earlier than ``rx_fclk`` at the pins (hold slack)
-     -
-     - 1.461 ns
-     - 1.512 ns
+     - 0.046 ns
+     - 0.060 ns
 
-The last two rows are the room that the chip may spend on lane-to-clock
-mismatch without relying on it, as for ``rrs`` (`Lane routing to the
-transceiver`_).
+The lanes' setup and hold slack at the pins, the room that the chip may
+spend on lane-to-clock mismatch (`Lane routing to the transceiver`_), comes
+from ``make LEVEL=rrs48 port-clocks`` and is not measured in this release.
 
 Request lanes and the ``core_clk`` duty budget
 ----------------------------------------------
@@ -1039,32 +948,28 @@ The window, the launch cells and the constraints of the request lanes are
 those of ``rrs``. The launch branch of ``rrs48`` keeps its three delay
 stages, and the last of its four trim cells is a ``clkbuf_4``
 (*Florissant-RRS specification*, The ``core_clk`` tree over the larger die).
-The offsets and the duty distortion below are from the lane report, and the
-slacks from the sign-off's record run:
+The offsets and the duty distortion below are from the lane report:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - offset from half a period before ``tx_fclk`` rises, limit ±0.30 ns
-     - setup slack
-     - hold slack
      - duty distortion
    * - slow
-     - -0.286 to -0.017 ns
-     - +0.045 ns
-     - +0.088 ns
-     - +0.024 ns
+     - -0.311 to -0.037 ns
+     - +0.053 ns
    * - typical
-     - -0.186 to -0.053 ns
-     - +0.075 ns
-     - +0.194 ns
-     - +0.031 ns
+     - -0.200 to -0.064 ns
+     - +0.046 ns
    * - fast
-     - -0.134 to -0.048 ns
-     - +0.072 ns
-     - +0.244 ns
-     - +0.028 ns
+     - -0.147 to -0.059 ns
+     - +0.042 ns
+
+At the slow corner the rising edges of eleven lanes and ``tx_frame`` switch
+up to 0.311 ns early (``tx_data[8]``), past the lane report's limit of
+0.30 ns, and the report fails at that corner. Every lane stays inside the
+specification's window of 0.4 ns.
 
 We derive the duty budget as for ``rrs`` (`Request lanes`_). The room
 between the earliest lane and -0.4 ns is the most that the high phase of
@@ -1078,29 +983,27 @@ latest lane and +0.4 ns the most that it may be shorter:
      - high phase longer by at most
      - high phase shorter by at most
    * - slow
-     - 0.114 ns
-     - 0.417 ns
+     - 0.089 ns
+     - 0.437 ns
    * - typical
-     - 0.214 ns
-     - 0.453 ns
+     - 0.200 ns
+     - 0.464 ns
    * - fast
-     - 0.266 ns
-     - 0.448 ns
+     - 0.253 ns
+     - 0.459 ns
 
 Taken over the three corners, the chip must keep the high phase of
-``core_clk`` at the pin of ``rrs48`` at most 0.114 ns longer and at most
-0.417 ns shorter than half a period. The longer bound is 0.057 ns tighter
-than that of ``rrs``, because the earliest lane of ``rrs48`` switches
-0.286 ns before the centre of the window at the slow corner.
+``core_clk`` at the pin of ``rrs48`` at most 0.089 ns longer and at most
+0.437 ns shorter than half a period. The longer bound is below the 0.1 ns
+that the lane limit of 0.30 ns is meant to keep, because the earliest lane
+switches 0.311 ns before the centre of the window at the slow corner.
 
 The lane-to-clock mismatch budget follows from the least setup and hold
-slack of the request lanes over the three corners, both at the slow corner.
-A lane may arrive at the transceiver up to 45 ps (8 fF) later than
-``tx_fclk``, or up to 88 ps (16 fF) earlier. The loads use the slope
-measured on ``rrs`` for the same ``clkbuf_2`` port buffer, 5.2 ps per fF at
-the slow corner, and are rounded down. As on ``rrs``, the mismatch and the
-``core_clk`` duty error add at the transceiver, so the chip must keep their
-sum within 0.417 ns with the lane late and 0.114 ns with it early.
+slack of the request lanes over the three corners, which the sign-off gives
+and which is not measured on this layout yet. As on ``rrs``, the mismatch
+and the ``core_clk`` duty error add at the transceiver, so the chip must
+keep their sum within 0.437 ns with the lane late and 0.089 ns with it
+early.
 
 Scan chains
 -----------
@@ -1116,10 +1019,10 @@ them from the hand-off netlist with ``sim/scan_chains.py``:
      - flops per chain
    * - 0 to 6
      - ``core_clk``
-     - 1,356
+     - 1,359
    * - 7
      - ``core_clk``
-     - 1,350
+     - 1,354
    * - 8
      - ``rx_fclk``
      - 607
@@ -1127,11 +1030,8 @@ them from the hand-off netlist with ``sim/scan_chains.py``:
      - ``ring_clk``
      - 110
 
-That made 11,559 scan flops in release 1.3.1. The functional ECO of release
-1.4 added 25 registers to the ``core_clk`` chains, which now hold 1,359
-flops (chains 0 to 2) and 1,358 (chains 3 to 7), 11,584 in all. The shift
-simulation (``make LEVEL=rrs48 sim-scan``) shifted every chain of the
-release netlist with no wrong or unknown bit.
+That makes 11,584 scan flops.The shift simulation (``make LEVEL=rrs48 sim-scan``) has
+not run on this netlist.
 
 Hand-off views of ``rrs48``
 ---------------------------
@@ -1140,39 +1040,40 @@ Hand-off views of ``rrs48``
 ``build/rrs48/views``, with an SDC for each mode and corner (`Hand-off
 views`_). The cell keeps the name ``rrs`` in the LEF, the Liberty views and
 the netlist, so a chip that takes both levels must rename one of them. The
-LEF gives a block of 2,506.08 x 2,333.76 um.
-
-``make LEVEL=rrs48 check-handoff`` read every view of the release run back
-and timed it. In every corner and mode each group's worst slack on the views
-equals the sign-off's within 0.5 ps (for example hold +0.088 ns at ss and
-+0.136 ns at ff in ``func``).
+LEF gives a block of 2,577.84 x 2,399.04 um. ``make LEVEL=rrs48
+check-handoff`` has not read back the views of this layout, so their
+agreement with the sign-off's slacks is not measured in this release.
 
 Sign-off state
 --------------
 
-``rrs48`` is signed off in release 1.4 (commit f0a46d3), on release 1.3.1's
-layout with the functional ECO of the frame-gap rule. Its release run passed
-all 31 checks with the release bars, among them the frozen check that holds
-ports, pins, pin order, outline, placement and clock tree to release 1.3.1's
-database, timing in both modes at the three corners, equivalence with the
-resynthesized netlist and the RTL, clock-domain crossings, the grid,
-antennas, static drop, DRC, LVS, the testbench with its coverage and
-mutants, and the gate-level runs. Pins, outline and the port timing of the
-views are those of release 1.3.1: the request lanes' slack and window and
-the busy-return lanes moved by at most 2 ps, the core_clk insertion by
-+0.010 ns and the skew by -0.001 ns. The worst hold slack is +0.135 ns (ff).
-Every project check passed on the release database: clock tree, rx spread,
-lane report, clock slew, utilization, the reset, scan and timed release
-simulations, the read-back of the views, the seed sweep and the paths
-through the patch (run record *Release 1.4*).
+The sign-off of the release 1.5 layout of ``rrs48`` had not finished when
+these notes were written, and its verdict will not be a pass: the L at the
+required starting utilization misses the die-area goal, which stands in the
+sign-off's pending list, and the project's clock-tree check fails on the
+insertion delay of ``core_clk``.
 
 Open items
 ==========
 
 - The chip must keep the high phase of ``core_clk`` at the block's pin at
-  most 0.171 ns longer and 0.367 ns shorter than half a period on ``rrs``
-  (0.114 and 0.417 ns on ``rrs48``), less any mismatch between a lane and ``tx_fclk`` (`Lane routing to
-  the transceiver`_). No run models a duty error at the pin.
+  most 0.089 ns longer and 0.441 ns shorter than half a period on ``rrs``
+  (0.089 and 0.437 ns on ``rrs48``), less any mismatch between a lane and
+  ``tx_fclk`` (`Lane routing to the transceiver`_). No run models a duty
+  error at the pin.
+- The ``core_clk`` tree misses the specification's insertion delay of
+  3.5 ns on both levels, with 3.612 ns on ``rrs`` and 3.523 ns on
+  ``rrs48``. The skew of ``rrs`` is 0.940 ns against 0.6 ns, set by its
+  request launch flops, which the tree reaches first, while ``rrs48`` meets
+  it with 0.596 ns.
+- At the slow corner the request lanes of both levels switch up to 0.311 ns
+  early against the lane report's limit of 0.30 ns. They stay within the
+  specification's window of 0.4 ns, but the room for a longer high phase of
+  ``core_clk`` falls below 0.1 ns.
+- The sign-off figures of ``rrs`` in release 1.5 (power, static drop, slack,
+  the request lanes' mismatch budget) are not measured yet, nor are the
+  port clocks, the timed release simulation and the read-back of the views
+  of either level.
 - The block's duty distortion rests on the trim cells of the launch
   branch taking back what the trunk, the tap buffer and the branch wire add
   to the rising edge. A change of either moves it, and only the lane report of each build
