@@ -683,65 +683,16 @@ warning or error of the tool that reads it.
      - KLayout: top cell ``rrs`` alone, no empty cell, bounding box equal to
        the DEF's die area, a label for every pin, nothing inside the notch
 
-Release 1.2 handed over a single SDC for each mode, written at the slow
-corner. Its views timed as follows against the sign-off, as worst slack over
-all path groups in ns:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode, corner
-     - setup, views
-     - setup, sign-off
-     - hold, views
-     - hold, sign-off
-   * - functional, ss
-     - +0.041
-     - +0.041
-     - +0.095
-     - +0.095
-   * - functional, tt
-     - +0.073
-     - +0.073
-     - +0.198
-     - +0.198
-   * - functional, ff
-     - +0.071
-     - +0.071
-     - +0.134
-     - +0.139
-   * - shift, ss
-     - +12.597
-     - +12.597
-     - +0.579
-     - +0.579
-   * - shift, tt
-     - +13.513
-     - +13.511
-     - +0.249
-     - +0.256
-   * - shift, ff
-     - +13.928
-     - +13.924
-     - +0.134
-     - +0.139
-
-The views' figures are ``make check-handoff``'s timing of the hand-off
-netlist, SPEF and SDC in OpenSTA, and the sign-off's are from its own
-session on the routed layout. At ff, and in shift at tt, the hold of the
-accept input into the queue's port register (``u_queue.port_data``) reads 5
-and 7 ps less in the views. The single file fixed the accept port's
-reference register at the slow corner, while the sign-off picks it at each
-corner, and over the accept port's path group release 1.2's views read the
-hold 6.3 ps (tt) and 7.4 ps (ff) below the sign-off's. With a file
-for each corner, ``make check-handoff`` now fails any path group that differs
-from the project's constraints by more than 1.5 ps.
-
-Release 1.0 had written its views with the router's own extraction,
-9.5 % heavier in capacitance, and they read a bank path 0.055 ns short that
-the sign-off met (*Hand-off views and sign-off extraction*).
-
-The worst functional slacks are the request lanes (`Request lanes`_).
+A single file for each mode fixes the accept port's reference register at
+the slow corner, while the sign-off picks it at each corner. Release 1.2's
+views, written that way, read the hold of the accept input into the queue's
+port register (``u_queue.port_data``) up to 7.4 ps below the sign-off's at
+ff, so ``make check-handoff`` fails any path group that differs from the
+project's constraints by more than 1.5 ps. The router's own extraction is
+9.5 % heavier in capacitance than the sign-off's, which is why the views
+use the latter (*Hand-off views and sign-off extraction*). ``make
+check-handoff`` has not read back the views of the release 1.5 layouts, so
+their agreement with the sign-off is not measured in this release.
 
 The 48-link block
 =================
