@@ -1600,7 +1600,10 @@ its width and 35.1 % of its height, snapped to the site and row grid). It
 holds the link transceiver and contains no cell, wire or strap. The floorplan
 script sizes the outline from the synthesized netlist and places the macros
 and pins by query. The figures below are those of the trial placement at 40
-links with the reviewed bank (*Trial placement at 40 links*).
+links with the reviewed bank (*Trial placement at 40 links*). Release 1.5's
+layout, sized by the same script from its own netlist, has a die of
+2,417.30 x 2,249.44 um with the notch from x = 1,450.38 um and
+y = 1,461.14 um (release 1.5 run of ``rrs``).
 
 .. list-table::
    :header-rows: 1
@@ -2060,7 +2063,11 @@ plan's aspect ratio. Snapped to the site and row grid the die is 2,506.08 x
 2,333.76 um (5,848,590 um2) and the L starts at 45.9 %. The three banks of
 the east column fit below the notch at this size, so the script did not grow
 the box. The notch starts at x = 1,503.28 um and y = 1,515.54 um. The
-specification's die-area goal for ``rrs48`` is 5,950,000 um2.
+specification's die-area goal for ``rrs48`` is 5,950,000 um2. Release 1.5's
+layout, sized by the same script from its own netlist for the same starting
+utilization, has a die of 2,577.84 x 2,399.04 um (6,184,341 um2) with the
+notch from x = 1,546.52 um and y = 1,559.06 um (release 1.5 run of
+``rrs48``).
 
 .. list-table::
    :header-rows: 1
@@ -2189,8 +2196,8 @@ Lane groups
 -----------
 
 Both lane groups keep their pin order and their clusters at the notch's
-inside corner, now at x = 1,503.28 um and y = 1,515.54 um. The rx fence, the
-launch cells and their placement are those of ``rrs``.
+inside corner, at x = 1,546.52 um and y = 1,559.06 um in release 1.5. The rx
+fence, the launch cells and their placement are those of ``rrs``.
 
 Expected power
 --------------
