@@ -981,8 +981,9 @@ them from the hand-off netlist with ``sim/scan_chains.py``:
      - ``ring_clk``
      - 110
 
-That makes 11,584 scan flops.The shift simulation (``make LEVEL=rrs48 sim-scan``) has
-not run on this netlist.
+That makes 11,584 scan flops. The shift simulation (``make LEVEL=rrs48
+sim-scan``) shifted every chain of this netlist with no wrong or unknown
+bit.
 
 Hand-off views of ``rrs48``
 ---------------------------
