@@ -238,10 +238,10 @@ pins, one row per pin (*Florissant-RRS specification*, Request launch).
 
 The leaf hangs on a branch of fixed cells from the output of
 ``core_clk_tap_buf``: a ``clkbuf_16`` beside the tap, the wire to the notch
-corner, two ``clkbuf_2`` delay stages and four ``buf_4``. Of the branch's
-three delay stages, the flow takes out as many as brings the launch flops
-near the mean insertion of the port registers once the tree stands, one on
-``rrs`` and none on ``rrs48``. The trunk, the tap buffer and the branch
+corner, three delay stages (a ``clkdlybuf4s15_2`` and two ``clkbuf_2``)
+and four ``buf_4``. The flow can take delay stages out once the tree stands,
+to bring the launch flops near the mean insertion of the port registers,
+and both levels keep all three. The trunk, the tap buffer and the branch
 head give the rising ``core_clk`` edge more delay than the falling one, and
 the four ``buf_4``, set once the tree stands, take that back. The whole path
 from the ``core_clk`` pin to the leaf is common to the lanes and
@@ -261,8 +261,10 @@ phase of ``tx_fclk`` against that of ``core_clk``. ``make tx-duty`` and the
 lane report give it cell by cell from late arrivals. ``make sim-release``
 runs the routed netlist without derates through 33 releases and assertions
 of the core reset and reads the steady high phase of ``tx_fclk`` against
-half a period, 6.2375 ns. It has not run on the release 1.5 layouts, so the
-high phase is not measured in this release. The lane report read:
+half a period, 6.2375 ns. It has not run on the release 1.5 layout of
+``rrs``, so the high phase of ``rrs`` is not measured in this release, and
+that of ``rrs48`` is given with its request lanes (`Request lanes and the
+core_clk duty budget`_). The lane report read:
 
 .. list-table::
    :header-rows: 1
@@ -748,10 +750,9 @@ counterclockwise from the origin, in um:
 The floorplan keeps the specification's starting utilization of 46 %, so the
 die grew with the bank logic of release 1.5 and misses the area goal by
 3.9 %. The miss stands in the sign-off's pending list. The L covers
-5,318,053 um2, and the routed cells and SRAMs fill 48.8 % of it (881,059 um2
-of cells and 1,713,352 um2 of SRAMs). The utilization report read its
-starting figure from release 1.3.1's floorplan database, so the starting
-utilization of the new layout is not measured in this release. The core rows
+5,318,053 um2, of which cells and SRAMs fill 46.6 % at the start
+(763,388 um2 of cells and 1,713,352 um2 of SRAMs) and 48.8 % once routed
+(881,059 um2 of cells). The core rows
 span (10.12, 10.88) to (2,567.72, 2,388.16), and the rows from
 y = 1,558.56 um upward end at the west edge of the notch (x = 1,546.52 um).
 The abstract obstructs the L alone on nwell, pwell, li1 and met1 to met5, as
@@ -899,7 +900,9 @@ The window, the launch cells and the constraints of the request lanes are
 those of ``rrs``. The launch branch of ``rrs48`` keeps its three delay
 stages, and the last of its four trim cells is a ``clkbuf_4``
 (*Florissant-RRS specification*, The ``core_clk`` tree over the larger die).
-The offsets and the duty distortion below are from the lane report:
+The offsets and the duty distortion below are from the lane report, and the
+steady high phase of ``tx_fclk`` from ``make LEVEL=rrs48 sim-release``
+(`Request launch`_):
 
 .. list-table::
    :header-rows: 1
@@ -907,15 +910,27 @@ The offsets and the duty distortion below are from the lane report:
    * - corner
      - offset from half a period before ``tx_fclk`` rises, limit ±0.30 ns
      - duty distortion
+     - steady high phase of ``tx_fclk``, timed simulation
    * - slow
      - -0.311 to -0.037 ns
      - +0.053 ns
+     - 6.187 ns
    * - typical
      - -0.200 to -0.064 ns
      - +0.046 ns
+     - not simulated
    * - fast
      - -0.147 to -0.059 ns
      - +0.042 ns
+     - 6.197 ns
+
+The timed simulation fails at the slow corner. Its steady high phase lies
+0.0505 ns below half a period, just outside the tolerance of 0.05 ns, so
+every pulse after each of the 33 releases is counted as a failure (264 in
+all). The same run also reports nine setup violations that no rule excuses,
+on head and tail time registers of banks 0, 2 and 4 in the first 10 ns of
+the run, before the first release, short by 0.056 to 0.210 ns. The fast
+corner passes.
 
 At the slow corner the rising edges of eleven lanes and ``tx_frame`` switch
 up to 0.311 ns early (``tx_data[8]``), past the lane report's limit of
