@@ -59,10 +59,9 @@ height). The L, counterclockwise from the origin, in um:
 The floorplan keeps the specification's starting utilization of 46 %, so the
 die grew with the bank logic of release 1.5 and misses the area goal by
 4.8 %. The miss stands in the sign-off's pending list. The L covers
-4,675,348 um2, and the routed cells and SRAMs fill 48.8 % of it (757,499 um2
-of cells and 1,522,640 um2 of SRAMs). The utilization report read its
-starting figure from release 1.3.1's floorplan database, so the starting
-utilization of the new layout is not measured in this release. The core rows
+4,675,348 um2, of which cells and SRAMs fill 46.5 % at the start
+(651,805 um2 of cells and 1,522,640 um2 of SRAMs) and 48.8 % once routed
+(757,142 um2 of cells). The core rows
 span (10.12, 10.88) to (2,407.18, 2,238.56), and the rows from
 y = 1,460.64 um upward end at the west edge of the notch.
 
@@ -207,13 +206,13 @@ most eight registers itself as the last stage of the tree, and each SRAM
 clock pin is driven by its port's gate at the pin (*Florissant-RRS
 specification*, Power and clock gating). Over every
 ``core_clk`` sink, SRAM clock pins behind their gates and request launch
-flops included, ``make check-clock-tree`` read an insertion of 3.612 ns
-against the specification's 3.5 ns and a skew of 0.940 ns against its
+flops included, ``make check-clock-tree`` read an insertion of 3.600 ns
+against the specification's 3.5 ns and a skew of 0.630 ns against its
 0.6 ns, at the slow corner with OCV, so both targets are missed. The 9,258
-sinks take 2.581 to 3.612 ns. The earliest are the request launch flops at
+sinks take 2.879 to 3.600 ns. The earliest are the request launch flops at
 the end of their branch (`Request launch`_), and the latest is a bank 3
-register behind its link's head clock gate. The 14 SRAM clock pins take
-3.360 to 3.487 ns.
+register behind its link's tail clock gate. The 14 SRAM clock pins take
+3.319 to 3.477 ns.
 
 The 26 ``rx_fclk`` capture flops take 1.991 to 2.204 ns at the slow corner
 and 0.678 to 0.795 ns at the fast one (*Lane report*). ``rx_fclk`` reaches
@@ -272,11 +271,11 @@ core_clk duty budget`_). The lane report read:
    * - corner
      - duty distortion
    * - slow
-     - +0.056 ns
+     - +0.070 ns
    * - typical
-     - +0.048 ns
+     - +0.061 ns
    * - fast
-     - +0.041 ns
+     - +0.050 ns
 
 Resets
 ======
@@ -509,15 +508,15 @@ specification*, Busy-return capture). It read:
      - fast
    * - late data delay less early ``rx_fclk`` insertion, 26 capture flops
      - 0.3 ns
-     - +0.178 to +0.200 ns
+     - +0.177 to +0.199 ns
      - +0.088 to +0.135 ns
    * - late ``rx_fclk`` insertion less early data delay, 26 capture flops
      - 0.3 ns
      - +0.237 to +0.255 ns
-     - +0.070 to +0.120 ns
+     - +0.071 to +0.120 ns
    * - ``rx_fclk`` spread over the 26 capture flops
      - 0.3 ns
-     - 0.043 ns
+     - 0.044 ns
      - 0.060 ns
 
 Request lanes
@@ -550,14 +549,14 @@ read:
    * - corner
      - offset from half a period before ``tx_fclk`` rises, limit ±0.30 ns
    * - slow
-     - -0.311 to -0.041 ns
+     - -0.326 to -0.055 ns
    * - typical
-     - -0.200 to -0.067 ns
+     - -0.214 to -0.079 ns
    * - fast
-     - -0.144 to -0.057 ns
+     - -0.153 to -0.066 ns
 
 At the slow corner the rising edges of all twelve lanes and ``tx_frame``
-switch up to 0.311 ns early (``tx_data[7]``), past the lane report's limit
+switch up to 0.326 ns early (``tx_data[7]``), past the lane report's limit
 of 0.30 ns, and the report fails at that corner. Every lane stays inside the
 specification's window of 0.4 ns.
 
@@ -572,20 +571,41 @@ amount, and a shorter one moves them later. The room between the earliest
 lane and -0.4 ns is therefore the most that the high phase may be longer,
 and the room between the latest lane and +0.4 ns the most that it may be
 shorter. Taken over the three corners, the chip must keep the high phase of
-``core_clk`` at the block's pin at most 0.089 ns longer and at most
-0.441 ns shorter than half a period. The lane limit of 0.30 ns keeps each
+``core_clk`` at the block's pin at most 0.074 ns longer and at most
+0.455 ns shorter than half a period. The lane limit of 0.30 ns keeps each
 of these at 0.1 ns or more on a build that meets it, and the release 1.5
-layout misses it by 0.011 ns.
+layout misses it by 0.026 ns.
 
 Scan
 ====
 
 Scan uses mux-D flops in ten chains, each within one clock, with the
 falling-edge flops at the head of their chain. Synchronizer flops stay out of
-the chains. ``scan_in[k]`` and ``scan_out[k]`` are chain *k*. The chain
-lengths of the release 1.5 layout of ``rrs`` are not traced yet, and ``make
-sim-scan`` has not run on its netlist. ``scan_en`` must be held low in
-functional mode. It also drives the test enable of every clock gate, so a high
+the chains. ``scan_in[k]`` and ``scan_out[k]`` are chain *k*. The lengths
+below are traced from the hand-off netlist by ``sim/scan_chains.py``. ``make
+sim-scan`` has not run on this netlist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 6
+     - ``core_clk``
+     - 1,154
+   * - 7
+     - ``core_clk``
+     - 1,150
+   * - 8
+     - ``rx_fclk``
+     - 607
+   * - 9
+     - ``ring_clk``
+     - 110
+
+That makes 9,945 scan flops. ``scan_en`` must be held low in functional
+mode. It also drives the test enable of every clock gate, so a high
 ``scan_en`` opens all of them.
 
 Lane routing to the transceiver
@@ -618,7 +638,7 @@ The mismatch and the ``core_clk`` duty error add at the transceiver. A lane
 that arrives later than ``tx_fclk`` takes the same room in the pin window as
 a shorter high phase of ``core_clk``, and one that arrives earlier the same
 room as a longer one. The chip must therefore keep the sum of both within
-the duty budget of `Request lanes`_, 0.441 ns with the lane late and 0.089 ns with it early.
+the duty budget of `Request lanes`_, 0.455 ns with the lane late and 0.074 ns with it early.
 
 Hand-off views
 ==============
@@ -1024,17 +1044,18 @@ Open items
 ==========
 
 - The chip must keep the high phase of ``core_clk`` at the block's pin at
-  most 0.089 ns longer and 0.441 ns shorter than half a period on ``rrs``
+  most 0.074 ns longer and 0.455 ns shorter than half a period on ``rrs``
   (0.089 and 0.437 ns on ``rrs48``), less any mismatch between a lane and
   ``tx_fclk`` (`Lane routing to the transceiver`_). No run models a duty
   error at the pin.
 - The ``core_clk`` tree misses the specification's insertion delay of
-  3.5 ns on both levels, with 3.612 ns on ``rrs`` and 3.523 ns on
-  ``rrs48``. The skew of ``rrs`` is 0.940 ns against 0.6 ns, set by its
+  3.5 ns on both levels, with 3.600 ns on ``rrs`` and 3.523 ns on
+  ``rrs48``. The skew of ``rrs`` is 0.630 ns against 0.6 ns, set by its
   request launch flops, which the tree reaches first, while ``rrs48`` meets
   it with 0.596 ns.
-- At the slow corner the request lanes of both levels switch up to 0.311 ns
-  early against the lane report's limit of 0.30 ns. They stay within the
+- At the slow corner the request lanes switch up to 0.326 ns early on
+  ``rrs`` and 0.311 ns on ``rrs48``, against the lane report's limit of
+  0.30 ns. They stay within the
   specification's window of 0.4 ns, but the room for a longer high phase of
   ``core_clk`` falls below 0.1 ns.
 - The sign-off figures of ``rrs`` in release 1.5 (power, static drop, slack,
