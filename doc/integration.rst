@@ -13,11 +13,12 @@ what differs for it is given in its own section (`The 48-link block`_).
 
 Release 1.5 lays both levels out anew from synthesis. Every layout figure
 of ``rrs`` in these notes comes from the release 1.5 run of ``rrs``: its
-final DEF and the reports of ``make check-clock-tree``,
-``check-rx-spread``, ``check-lanes``, ``check-utilization`` and
-``check-clock-slew`` on it. The project's own scripts behind these
-targets, with ``make port-clocks``, ``make pin-table`` and ``make
-check-handoff``, give the same figures of a later database. The sign-off of
+final DEF, its hand-off netlist and the reports of ``make
+check-clock-tree``, ``check-rx-spread``, ``check-lanes``,
+``check-utilization``, ``check-clock-slew``, ``port-clocks`` and
+``sim-scan`` on it. The project's own scripts behind these targets, with
+``make pin-table`` and ``make check-handoff``, give the same figures of a
+later database. The sign-off of
 this layout of ``rrs`` had not run when these notes were written, so its
 figures (power, static drop and slack) are not measured in release 1.5 yet.
 The hand-off views are extracted as the sign-off extracts (see `Hand-off
@@ -195,10 +196,37 @@ Insertion delay
 
 The chip's tree must balance its own ``core_clk`` sinks against the block's
 insertion delay. ``make port-clocks`` measures it from the clock pin to every
-sink, SRAM clock pins included, with 5 % OCV: the earliest arrival under
-early derates, the latest under late derates, and the mean of the late
-arrivals, at the slow and fast corners. It has not run on the release 1.5
-layout of ``rrs``, so these figures are not measured in this release.
+sink, SRAM clock pins included, with 5 % OCV. Early is the earliest arrival
+under early derates, late the latest under late derates, and mean the mean of
+the late arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - slow, early to late
+     - slow, mean
+     - fast, early to late
+     - fast, mean
+   * - ``core_clk``
+     - 9,258
+     - 2.879 to 3.600 ns
+     - 3.450 ns
+     - 1.050 to 1.350 ns
+     - 1.298 ns
+   * - ``rx_fclk``
+     - 617
+     - 1.830 to 2.204 ns
+     - 2.104 ns
+     - 0.672 to 0.795 ns
+     - 0.760 ns
+   * - ``ring_clk``
+     - 118
+     - 0.872 to 0.971 ns
+     - 0.967 ns
+     - 0.346 to 0.386 ns
+     - 0.384 ns
 
 Most of the block's registers and every SRAM clock pin are gated. The tap
 sits at the centroid of the clock sinks. Every gate of registers drives at
@@ -582,8 +610,9 @@ Scan
 Scan uses mux-D flops in ten chains, each within one clock, with the
 falling-edge flops at the head of their chain. Synchronizer flops stay out of
 the chains. ``scan_in[k]`` and ``scan_out[k]`` are chain *k*. The lengths
-below are traced from the hand-off netlist by ``sim/scan_chains.py``. ``make
-sim-scan`` has not run on this netlist yet.
+below are traced from the hand-off netlist by ``sim/scan_chains.py``. In the
+same run, ``make sim-scan`` shifted through all ten chains of that netlist
+with no wrong and no unknown bit.
 
 .. list-table::
    :header-rows: 1
@@ -618,9 +647,20 @@ the chip adds no skew between a lane and its clock at either end.
 
 The busy-return window of the specification must hold at the block's pins.
 Behind it the block keeps some slack, which the chip may spend on
-lane-to-clock mismatch without relying on it. ``make port-clocks`` gives it
-as the lanes' setup and hold slack at the pins, and has not run on the
-release 1.5 layout of ``rrs``, so this slack is not measured in this release.
+lane-to-clock mismatch without relying on it (``make port-clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - lane later than ``rx_fclk`` (setup slack)
+     - lane earlier than ``rx_fclk`` (hold slack)
+   * - slow
+     - 0.617 ns
+     - 1.478 ns
+   * - fast
+     - 1.052 ns
+     - 1.521 ns
 
 The request lanes leave the chip's routing a small budget, set by the
 lanes' least setup and hold slack over the three corners (`Request
@@ -1059,9 +1099,9 @@ Open items
   specification's window of 0.4 ns, but the room for a longer high phase of
   ``core_clk`` falls below 0.1 ns.
 - The sign-off figures of ``rrs`` in release 1.5 (power, static drop, slack,
-  the request lanes' mismatch budget) are not measured yet, nor are the
-  port clocks, the timed release simulation and the read-back of the views
-  of either level.
+  the request lanes' mismatch budget) are not measured yet. Neither are the
+  timed release simulation of ``rrs``, the port clocks of ``rrs48`` nor the
+  read-back of the views of either level.
 - The block's duty distortion rests on the trim cells of the launch
   branch taking back what the trunk, the tap buffer and the branch wire add
   to the rising edge. A change of either moves it, and only the lane report of each build
