@@ -876,9 +876,10 @@ x = 1,544.92 um, short of the notch.
 Power and static drop
 ---------------------
 
-The sign-off's power and static drop checks on this layout had not
-finished when these notes were written, so the power and the static drop of
-``rrs48`` are not measured in release 1.5 yet.
+The sign-off's power and static drop checks passed on this layout, but its
+run had not finished when these notes were written and the report that
+holds their figures had not been written. The power and the static drop of
+``rrs48`` are therefore not measured in release 1.5 yet.
 
 Clocks
 ------
@@ -1074,11 +1075,28 @@ agreement with the sign-off's slacks is not measured in this release.
 Sign-off state
 --------------
 
-The sign-off of the release 1.5 layout of ``rrs48`` had not finished when
-these notes were written, and its verdict will not be a pass: the L at the
-required starting utilization misses the die-area goal, which stands in the
-sign-off's pending list, and the project's clock-tree check fails on the
-insertion delay of ``core_clk``.
+``rrs48`` is not signed off in release 1.5. The sign-off's run on its
+release 1.5 layout had not finished when these notes were written, and its
+verdict cannot be a pass, because the L at the required starting
+utilization misses the die-area goal, which stands in the sign-off's
+pending list. Of the checks that had finished, every one passed except the
+clock check, whose port skew of ``rx_fclk`` in functional mode at ss read
+0.741 ns against 0.5 ns (the rising ``rx_frame`` flop at 2.075 ns against a
+mean of 2.817 ns over the port registers). The power and static drop
+checks passed, but the run's report with their figures had not been
+written, and the design rule check had not reported.
+
+The project's own checks on the same layout gave the following:
+
+- clock tree: fails, insertion 3.523 ns against 3.5 ns,
+- lane report: fails at the slow corner, request lanes up to 0.311 ns early
+  against 0.30 ns, and passes at the typical and fast corners,
+- timed release simulation: fails at the slow corner and passes at the
+  fast one,
+- ``rx_fclk`` spread, utilization, clock slew at every corner and mode, the
+  reset simulation and the shift simulation: pass.
+
+Port clocks and the read-back of the views have not run on this layout.
 
 Open items
 ==========
