@@ -770,8 +770,9 @@ where this section gives a figure of its own.
 Every figure in this section is from the release 1.5 run of ``rrs48``. We
 read its final DEF, its hand-off views, the reports of ``make LEVEL=rrs48``
 with ``check-clock-tree``, ``check-rx-spread``, ``check-lanes``,
-``check-utilization`` and ``check-clock-slew``, and the outputs of the
-sign-off's run on the same layout.
+``check-utilization``, ``check-clock-slew``, ``sim-reset``, ``sim-scan``
+and ``sim-release``, and the checks that the sign-off's run on the same
+layout had finished.
 
 Outline and pins
 ----------------
