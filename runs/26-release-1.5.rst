@@ -131,3 +131,76 @@ stay in the tree (``flow/eco_dump.tcl``, ``flow/eco_patch.py``,
 ``flow/eco_function.tcl``, ``scripts/frozen_except.py``,
 ``scripts/patch_paths.tcl``) and run at commit f0a46d3 (release 1.4's ECO)
 and 136d7d4 (the last trial above), outside the sign-off and CI.
+
+New layouts
+-----------
+
+Both levels ran the flow from synthesis in the working checkout, side by
+side (``make LEVEL=LEVEL final``, about 10 minutes each to the final
+database with the lane stage). ``rrs48`` is the layout of commit a16dad6; no
+later commit changes an input of its stages except the text of
+``flow/backend.mk``, which the stages' stamps read, so its database was kept
+and the later checks ran with ``make -o build/rrs48/route/rrs_final.def``.
+
+``rrs`` needed two more builds for its request launch branch. Its new tree
+reaches the port registers at a mean of about 3.28 ns at ss, and with one of
+the branch's three delay stages kept (release 1.3.1's choice) the launch
+flops came at 2.552 ns:
+
+.. code-block:: text
+
+   FAIL  clocks       21 of 22 items passed, 1158 s
+           fail port_skew/func/ss_100C_1v60/core_clk: 0.7272 ns (at most 0.5), u_req_tx.launch.frame_flop/CLK at 2.552, mean 3.279; 13 of 56 port registers over
+
+That first sign-off run was stopped there. Keeping two stages moved the
+launch flops to 2.581 ns only (a clkbuf_2 adds 0.16 ns), and keeping all
+three, with the clkdlybuf4s15_2, to 2.879 ns (commit ebbb5dc). The tree
+itself reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, build
+     - core_clk insertion (limit 3.5 ns)
+     - skew (limit 0.6 ns)
+     - earliest sink
+   * - ``rrs``, one delay stage
+     - 3.595 ns
+     - 1.079 ns
+     - launch frame flop, 2.425 ns
+   * - ``rrs``, three delay stages
+     - 3.600 ns
+     - 0.630 ns
+     - launch frame flop, 2.879 ns
+   * - ``rrs48``
+     - 3.523 ns
+     - 0.596 ns
+     - a bank register, 2.835 ns
+
+Sign-off of ``rrs48``
+---------------------
+
+``signoff run signoff/rrs48.toml --record`` (66 minutes):
+
+.. code-block:: text
+
+   FAIL  clocks       21 of 22 items passed, 1418 s
+           fail port_skew/func/ss_100C_1v60/rx_fclk: 0.74132 ns (at most 0.5), u_busy_rx.rise_frame$_DFF_P_/CLK at 2.075, mean 2.817; 26 of 27 port registers over
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF FAIL rrs48 (not signed off): 27 passed; failed: clocks; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+The 26 capture flops sit between 1.97 and 2.19 ns at ss (the project's
+rx_fclk spread 0.046 ns), so the register that moves the sign-off's mean of
+27 port registers to 2.817 ns is not one of them; it was not identified in
+this release. Every other check passed: setup +0.039 ns and hold +0.092 ns
+at ss, +0.109 ns hold at ff, power 76.08 mW, IR drop 0.020 %, 0 DRC markers,
+LVS, antennas, routing, equivalence, crossings, coverage 99.07 % and 98.40 %,
+mutants 93.3 % and 90 %. The project's checks: reset simulation 0 unknown in
+299 checks, scan 10 chains and 11,584 flops with 0 wrong bits, hand-off
+read-back all pass, rx_fclk spread 0.046 and 0.060 ns, busy-return lanes
+within 0.3 ns both ways at every corner (least margin 0.051 ns), clock slew
+within limits; clock tree insertion 3.523 ns (miss), request lanes up to
+0.311 ns early at ss against the 0.30 ns aim (miss), the timed release
+simulation's ``tx_fclk`` high phase 6.187 ns at ss against 6.237 +- 0.050 ns
+(fails on the edge; ff passes at 6.197 ns), and the seed sweep 238 of 240
+runs (``reconcile`` at seeds 8 and 19).

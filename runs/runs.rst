@@ -451,3 +451,23 @@ slack is an estimate.
      - 0 router violations in the stage
      - not read
      - 25-lane-balance
+   * - functional ECO trials of release 1.5 (both levels)
+     - d2c0268 to 136d7d4
+     - patch placed and repaired, some routed; stopped
+     - -1.14 to -9.03 ns at placement after repair (head_time cones)
+     - -107 to -4,669 ns
+     - +0.086 ns
+     - not read
+     - 0 router violations where routed
+     - not read
+     - 26-release-1.5
+   * - release 1.5 of ``rrs48``, new layout
+     - a16dad6 (layout), 830d40f (sign-off)
+     - GDS, hand-off views, sign-off (``--record``): SIGNOFF FAIL, 27 checks pass, ``clocks`` fails, goals open
+     - +0.039 ns (ss)
+     - 0
+     - +0.092 ns (ss), +0.109 ns at ff
+     - not read
+     - 0 markers, 0 router violations
+     - 881,219 um2
+     - 26-release-1.5

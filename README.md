@@ -103,67 +103,45 @@ outside the sign-off and CI (run record, Functional ECO trials).
 
 ## `rrs48`, 48 links
 
-Every figure of release 1.4 below comes from its release run of `rrs48`
-(clean clone, commit f0a46d3, run record
-[runs/24-release-1.4.rst](runs/24-release-1.4.rst)), and every figure of
-release 1.3.1 from that release's run (commit f152059, run record
-[runs/21-release-1.3.1.rst](runs/21-release-1.3.1.rst)), unless a row names
-another run. SRAM timing rests on the kit's typical-only SRAM views with a
-10 % derate, and SRAM power on their typical Liberty with 3 mW added per
-macro, so every figure that includes an SRAM is an estimate. The aims of
-release 1.2 are tighter than the specification's limits, and the table
-gives both.
+Every figure of release 1.5 below comes from its sign-off run (`signoff run
+signoff/rrs48.toml --record`, commit 830d40f's layout, run record
+[runs/26-release-1.5.rst](runs/26-release-1.5.rst)) and from the project's own
+checks on the same database, and every figure of release 1.4 from that
+release's run (commit f0a46d3). SRAM timing rests on the kit's typical-only
+SRAM views with a 10 % derate, and SRAM power on their typical Liberty with
+3 mW added per macro, so every figure that includes an SRAM is an estimate.
 
-| target | specification | release 1.2's aim | release 1.3.1 | release 1.4, after the ECO |
-|---|---|---|---|---|
-| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | | SIGNOFF PASS, 30 checks | SIGNOFF PASS with the release bars, 31 checks (frozen included), `signoff/pending` empty |
-| sustained throughput, every link at readout 6 | 6 cycles per accept | | 6.00 | 6.00 |
-| accept-to-first-request latency, accepts not held | 6 cycles | | 4 | 4 |
-| core_clk insertion delay over every sink, slow corner with OCV | 3.5 ns | 3.30 ns | 3.436 ns | 3.446 ns over 10,899 sinks, **aim not met** |
-| core_clk skew, same sinks | 0.6 ns | 0.50 ns | 0.578 ns | 0.577 ns, **aim not met** |
-| rx_fclk spread across the 26 capture flops, ss and ff | 0.3 ns | 0.25 ns | 0.240 ns, 0.132 ns | 0.240 ns, 0.132 ns |
-| busy-return lanes, pin-to-flop data delay less clock insertion, ss and ff | within 0.3 ns | | -0.067 to +0.194 ns, -0.053 to +0.139 ns | the same |
-| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns | within 0.30 ns at ss, tt and ff | -0.286 to -0.017 ns (ss), -0.186 to -0.053 ns (tt), -0.134 to -0.048 ns (ff) | -0.288 to -0.019 ns (ss), -0.187 to -0.053 ns (tt), -0.135 to -0.048 ns (ff) |
-| request lanes against the falling edge of `tx_fclk`, sign-off | slack 0 | +0.02 ns at every corner | setup +0.045, +0.075, +0.072 ns and hold +0.088, +0.194, +0.244 ns at ss, tt, ff | the same: setup +0.045, +0.075, +0.072 ns and hold +0.088, +0.194, +0.244 ns |
-| `core_clk` high phase at the pin that keeps every lane in the window | | 0.1 ns either way | up to 0.114 ns longer and 0.417 ns shorter than half a period | up to 0.112 ns longer and 0.419 ns shorter |
-| duty distortion from the `core_clk` pin to the `tx_fclk` pin | | | +0.024, +0.031, +0.028 ns at ss, tt, ff | +0.026, +0.031, +0.029 ns |
-| every other path, both modes, three corners | slack 0 | | worst register setup +0.403 ns (ss), worst hold +0.136 ns (ff) | met; worst hold +0.135 ns (ff); worst path through the patch setup +1.178 ns (ss), hold +0.207 ns (ff) |
-| enables of the 2,268 register and SRAM gates and the `tx_fclk` gate, both modes | slack 0 | positive | setup +2.496 ns (ss), hold +0.297 ns (ff) | setup +1.755 ns (ss), hold +0.364 ns (ff), `make check-gates` on the release database |
-| clock-pin slew at the typical corner | 150 ps | | 140 ps | 140 ps |
-| total power on the workload, tt | | 74.5 mW (1.551 mW a link) | 72.02 mW (estimate) | 72.69 mW (estimate) |
-| static IR drop per rail, 3 mW per SRAM | 3 % | | 0.020 % on either rail (estimate) | 0.020 % (0.361 mV, estimate) |
-| die area, the L at 46 % starting utilization | 5,950,000 um2 | | 5,848,589 um2 (2,506.08 x 2,333.76 um) | the same |
-| utilization over the L at the start | 46 % | | 46.6 % at the start, 48.8 % routed | 46.6 % at the start, 48.9 % routed |
-| DRC, LVS, antennas, routing | clean | | clean | 0 DRC markers, clean LVS, 0 antenna faults, 0 router violations |
-| mutants caught, all and control | 85 % and 70 % | release 1.2's 96.7 % and 95 % | 96.7 % and 95 % | 96.7 % and 95 % |
-| coverage of lines and branches | 90 % | release 1.2's 98.7 % and 98.0 % | 99.0 % (709 of 716) and 98.3 % | 99.04 % (725 of 732) and 98.57 % (345 of 350) |
-| scan shift through every chain | all 10 chains | | 10 chains, 11,559 flops, 0 wrong and 0 unknown bits | 10 chains, 11,584 flops, 0 wrong and 0 unknown bits |
-| no control output unknown after reset (four-state simulation) | none | | 0 unknown in 299 checks | 0 unknown in 299 checks |
-| timing violations in the timed release simulation, ss and ff | none outside a listed class | | 19, 703 and 18 at ss, 0, 256 and 4 at ff, none outside | 11, 587 and 18 at ss, 0, 295 and 4 at ff (before the first release, within two periods of an assertion, at synchronizer flops), none outside; `tx_fclk` high phases 6.213 ns steady at ss, every release and assertion passing |
-| hand-off views read back and timed at every corner and mode | no error, no negative slack, same slack as sign-off | | all pass | all pass |
-| every testbench run at bench seeds 1 to 20 | | | not run | 200 of 200 runs pass |
-
-Power by part, from the sign-off's power check (tt, the locked workload):
-
-| part | release 1.3.1 | release 1.4 | specification's estimate |
+| target | specification | release 1.4 | release 1.5 |
 |---|---|---|---|
-| SRAMs (estimate) | 30.60 mW | 30.60 mW | 30.7 mW |
-| registers | 11.18 mW | 11.32 mW | 11.5 mW |
-| clock network | 18.35 mW | 18.40 mW | 19.1 mW |
-| combinational | 11.89 mW | 12.37 mW | 12.0 mW |
-| total | 72.02 mW | 72.69 mW | 73 mW |
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | **SIGNOFF FAIL**: 27 checks pass; `clocks` fails on the `rx_fclk` port skew (0.741 ns against 0.5); the die-area goal is open |
+| die area, the L at 46 % starting utilization | 5,950,000 um2 | 5,848,589 um2 | **6,184,341 um2** (2,577.84 x 2,399.04 um), open |
+| utilization over the L at the start, routed | 46 % | 46.6 %, 48.9 % | 46.6 %, 48.8 % |
+| sustained throughput, every link at readout 6 | 6 cycles per accept | 6.00 | 6.00 |
+| accept-to-first-request latency | 6 cycles | 4 | 4 |
+| core_clk insertion delay over every sink, slow corner with OCV | 3.5 ns | 3.446 ns | **3.523 ns, not met** (`make check-clock-tree`) |
+| core_clk skew, same sinks | 0.6 ns | 0.577 ns | 0.596 ns |
+| rx_fclk spread across the 26 capture flops, ss and ff | 0.3 ns | 0.240 ns, 0.132 ns | 0.046 ns, 0.060 ns |
+| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | +0.359 to +0.384 ns on the falling flops at ss (release 1.5's pairing) | within 0.3 ns both ways at ss, tt and ff, least margin 0.051 ns |
+| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns (release 1.2's aim 0.30 ns) | -0.288 to -0.019 ns (ss) | -0.311 to -0.037 ns (ss), **aim missed by 0.011 ns** |
+| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, tt, ff | | +0.026, +0.031, +0.029 ns | +0.053, +0.046, +0.042 ns |
+| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.213 ns (ss) | **6.187 ns at ss, on the edge of the tolerance, so `make sim-release` fails there**; 6.197 ns at ff passes |
+| every path, both modes, three corners | slack 0 | met | met: setup +0.039 ns (ss), hold +0.092 ns (ss) and +0.109 ns (ff) |
+| clock-pin slew at the typical corner | 150 ps | 140 ps | 139 ps |
+| total power on the workload, tt (estimate) | | 72.69 mW | 76.08 mW: SRAMs 30.60, registers 11.33, clock network 19.92, combinational 14.23 |
+| static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.020 % | 0.020 % (0.359 mV) |
+| DRC, LVS, antennas, routing | clean | clean | clean: 0 DRC markers, LVS, antennas and routing pass |
+| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % | 93.3 % and 90 % |
+| coverage of lines and branches | 90 % | 99.04 % and 98.57 % | 99.07 % and 98.40 % |
+| scan shift through every chain | all 10 chains | 11,584 flops | 10 chains, 11,584 flops, 0 wrong and 0 unknown bits |
+| no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks |
+| hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
+| every testbench run at bench seeds 1 to 20 | | 200 of 200 | **238 of 240**: `reconcile` at seeds 8 and 19 counts 5 mismatches on link 0 in a case added for a surviving mutant, against 2 or 3 |
 
-The tree is release 1.3's (run record
-[runs/18-rrs48-layout.rst](runs/18-rrs48-layout.rst)), which the ECO keeps:
-the 25 new registers sit on 25 leaves of it, and the skew and insertion
-moved by -0.001 and +0.010 ns. The pin order is that of `rrs`
-(`flow/pin_order.cfg`); the [pin table](doc/rrs48_pins.rst) and the [lane
-report](doc/rrs48_lane_report.rst) are generated from the release database,
-and the [integration notes](doc/integration.rst) give the chip team the
-outline, pins, power, clocks, duty and mismatch budgets and views of `rrs48`
-in their own section. The hand-off views are built by `make LEVEL=rrs48
-handoff` in `build/rrs48/views/`: GDS, LEF with the L outline, Liberty and
-SPEF at ss, tt and ff, the netlist, and the SDC of each mode at each corner.
+The pin order is that of `rrs` (`flow/pin_order.cfg`); the [pin
+table](doc/rrs48_pins.rst) and the [lane report](doc/rrs48_lane_report.rst)
+are generated from the new database, and the [integration
+notes](doc/integration.rst) give the chip team the outline, pins, clocks and
+views of `rrs48` in their own section.
 
 ## `rrs`, 40 links
 
@@ -237,73 +215,72 @@ touch (release 1.2's run, 795cf2c):
 
 ## What is closed and what is open
 
-Closed in release 1.4:
+Closed in release 1.5, at both levels and bench seeds 1 to 20 where the
+testbench measures it:
 
-- **Frames lost in traffic no longer leave the done balance off** (review
-  L1). A frame gap of six quiet cycles or a frame-loss word disarms every
-  link's balance and keeps its value, and the next agreed idle frame arms
-  it again. After 30 lost frames, two damaged frames, a 30-period stop of
-  `rx_fclk`, cut-short frames and a receive reset in traffic, every balance
-  reads -1 to +1, no accept is held early and no mismatch is counted, at
-  both levels and at bench seeds 1 to 20.
-- The frame cut short by an early marker, which the first fix missed, is
-  covered by the frame-loss pulse (review N1).
-- The fix is in both released layouts as a functional ECO, with the
-  layouts' ports, pins, outline, placement and clock tree held to release
-  1.3.1's by the sign-off's frozen check, and both levels signed off with the release bars.
+- **Done kills on a backlog** no longer feed each other or overfill a faster
+  front end (review P1): at or below 60 events, one kill for about every
+  readout's worth of events that the front end gains.
+- **The not-busy correction** no longer schedules later events ahead of the
+  front end (P2, the plan review's case 2): at most 64 events at margin 0.
+- **A busy link after a lost frame** keeps counting a slower front end (P3):
+  accepts are held before 60 events, with and without a lost frame.
+- **Persistence across a frame gap** no longer corrects agreeing links (P4).
+- **The busy-return lanes** are judged with OCV pairing and meet 0.3 ns at
+  ss, tt and ff at both levels after the fence's new buffer (P5).
+- **The coverage exclusion** that also covered the ring master's busy flag is
+  gone (P6).
 
-Open, and listed in the design review or the run records:
+Open:
 
-- Two ways for a lost frame to go unseen remain (*Florissant-RRS
-  specification*, Frame gaps): links 4 to 7 after two lane faults within
-  one frame together with a synchronizer delay of that frame's pointer,
-  and words merged or refused while a core reset holds the FIFO's read
-  side. Each costs at most one event of the balance until the link idles.
-  A marker one cycle late disarms the balances though no frame was lost,
-  which costs only the done check until the next agreed idle frame. A link
-  that stays busy for long after a gap keeps its balance disarmed all that
-  time, so a slower or faster front end is then found only by the busy
-  check.
-- The surviving mutants of the state gate's reset term (G10) and of the
-  consecutive dispatch pulse (91) stand, as in release 1.3.1.
-- A history read that meets its write but is sent to the macro returns the
-  earlier word, which the ports cannot tell from a read one edge sooner
-  (review L2).
-- `rrs48` misses release 1.2's clock aims: insertion 3.446 ns against
-  3.30 ns and skew 0.577 ns against 0.50 ns (review K7, K8). The
-  specification's 3.5 and 0.6 ns are met.
-- At 48 links the eight new registers of the short scan chain 7 sit up to
-  930 um from that chain's nearest members, so their scan wires are long
-  and buffered (shift path only).
-- For `rrs`, every other item that release 1.2 left open stands: the clock
-  network's power over release 1.1's 12.83 mW, the runt pulse at an
-  assertion (G9, M6), the closing pulse that rests on the kit's netlist
-  (G1, G5), the trim dependence (M2, M7), one delay per arc in the timed
-  release simulation, review rows F14 and F18, and the cell count against
-  the plan.
-- The equivalence checker of the synthesis flow leaves the patched routed
-  netlist undecided, so the patch rests on the sign-off's `equiv` and `rtl`
-  checks, of which `rtl` settles 285 (`rrs`) and 342 (`rrs48`) of about 30,000 and 35,000 compare points by 20,000 random cycles rather than by proof, as in release 1.3.1 compare points by 20,000
-  random cycles rather than by proof ([tools/README.rst](tools/README.rst)).
-- The testbench runs take 79 s (`rrs`) and 116 s (`rrs48`) of processor
-  time together, over the sign-off's aim of 40 s, which it notes.
-- Gate-level runs of the new testbench ran only in the release runs'
-  `gatesim` check.
+- **Neither level is signed off.** The die-area goals (both levels) and the
+  `rx_fclk` port skew of `rrs48`'s sign-off are open in `signoff/pending`,
+  and so are the project's own rows below. RRSOPEN
+- **Clock-tree targets:** `rrs48`'s core_clk insertion is 3.523 ns against
+  3.5; `rrs`'s tree misses both targets (see its table). Each level has had
+  one tree in this release.
+- **Request lanes** switch up to 0.311 ns (`rrs48`) and 0.326 ns (`rrs`)
+  early at the slow corner against release 1.2's aim of 0.30 ns; the
+  specification's window of 0.4 ns is met.
+- **`tx_fclk` high phase** at the slow corner of `rrs48` is 6.187 ns, on the
+  edge of the timed release simulation's tolerance of 0.05 ns, which fails.
+- **Seed sweep:** the done-flag cases that `reconcile` gained for surviving
+  mutants count 5 mismatches instead of 2 or 3 on link 0 at 2 of 20 bench
+  seeds at each level (seeds 10 and 13 at 40 links, 8 and 19 at 48). Not
+  analysed; the cases stay in as misses.
+- **Margin 0** (review Q1, Q4): a front end can hold one event more than the
+  full term counts for at most a frame, so a margin of 1 or more is needed
+  to keep every derandomizer within its depth; no run covers margin 0 with
+  these cases. A done kill at persistence 1 (Q3) has no run either.
+- **A running balance over a long gap:** a balance of -2 or below that runs
+  through a gap of more than three frames misses the drained periods beyond
+  three (specification, Frame gaps).
+- **An agreeing front end** can count a correction after a stretched
+  `rx_fclk` period, when two intact frames each sample a short idle; the
+  frame-loss case allows and counts these.
+- **Mutants:** the sign-off's draw catches 93.3 % and 90 % at 48 links (bars
+  85 % and 70 %), below release 1.4's 96.7 % and 95 %.
+- Still open from earlier releases: the state gate's reset-term survivor
+  (G10) and the consecutive-dispatch survivor (91), the history read that
+  meets its write (L2), `rrs`'s clock network power over release 1.1's
+  12.83 mW, the runt pulse at an assertion (G9, M6), the closing pulse that
+  rests on the kit's netlist (G1, G5), one delay per arc in the timed release
+  simulation, review rows F14 and F18, the cell count against the plan, and
+  the testbench's processor time over the sign-off's aim of 40 s.
 
 ## Releases
 
-Release 1.4 is commit f0a46d3 for both levels, with the functional ECO
-of review L1 on release 1.3.1's layouts (run records
+Release 1.5 is the commit that this README names in its run record, laid out
+again from synthesis; it is not signed off. Release 1.4 was commit f0a46d3,
+with the functional ECO of review L1 on release 1.3.1's layouts (run records
 [runs/22-testbench-1.4.rst](runs/22-testbench-1.4.rst),
 [runs/23-functional-eco.rst](runs/23-functional-eco.rst) and
-[runs/24-release-1.4.rst](runs/24-release-1.4.rst)). Commits after it change
-only documents and the run records. Release 1.3.1 was commit f152059
-([runs/21-release-1.3.1.rst](runs/21-release-1.3.1.rst)), which `make start`
-rebuilds as the ECO's start, release 1.3 commit e89a53d
-([runs/19-release-1.3.rst](runs/19-release-1.3.rst)), release 1.2 commit
-795cf2c ([runs/17-release-1.2.rst](runs/17-release-1.2.rst)), release 1.1
-commit 9f33591 ([runs/15-release-1.1.rst](runs/15-release-1.1.rst)), release
-1.0.1 commit 5d77a57 ([runs/12-release-1.0.1.rst](runs/12-release-1.0.1.rst)),
+[runs/24-release-1.4.rst](runs/24-release-1.4.rst)). Release 1.3.1 was
+commit f152059 ([runs/21-release-1.3.1.rst](runs/21-release-1.3.1.rst)),
+release 1.3 commit e89a53d ([runs/19-release-1.3.rst](runs/19-release-1.3.rst)),
+release 1.2 commit 795cf2c ([runs/17-release-1.2.rst](runs/17-release-1.2.rst)),
+release 1.1 commit 9f33591 ([runs/15-release-1.1.rst](runs/15-release-1.1.rst)),
+release 1.0.1 commit 5d77a57 ([runs/12-release-1.0.1.rst](runs/12-release-1.0.1.rst)),
 and release 1.0 commit 733913c ([runs/08-release.rst](runs/08-release.rst)).
 
 ## Building and testing
