@@ -204,3 +204,39 @@ within limits; clock tree insertion 3.523 ns (miss), request lanes up to
 simulation's ``tx_fclk`` high phase 6.187 ns at ss against 6.237 +- 0.050 ns
 (fails on the edge; ff passes at 6.197 ns), and the seed sweep 238 of 240
 runs (``reconcile`` at seeds 8 and 19).
+
+Sign-off of ``rrs``
+-------------------
+
+``signoff run signoff/rrs.toml --record`` at commit afdb4af on the layout
+of commit ebbb5dc (all three delay stages kept), 59 minutes:
+
+.. code-block:: text
+
+   PASS  clocks       22 of 22 items passed, 941 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN rrs (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.041 ns and hold +0.094 ns at ss, power 65.20 mW (release 1.2's aim
+65.0 mW, missed; clock network 16.83 mW), IR drop 0.020 %, clock-pin slew
+136 ps, 0 DRC markers, LVS, antennas, routing and equivalence pass, coverage
+99.07 % and 98.40 %, mutants 93.3 % and 95 %. The project's checks: reset
+simulation 0 unknown in 299 checks, scan 10 chains and 9,945 flops with 0
+wrong bits, hand-off read-back all pass, rx_fclk spread 0.044 and 0.060 ns,
+busy-return lanes within 0.3 ns both ways at every corner (least margin
+0.045 ns), clock slew within limits; clock tree insertion 3.600 ns and skew
+0.630 ns (misses), request lanes up to 0.326 ns early at ss against the
+0.30 ns aim (miss), the timed release simulation at ss fails (``tx_fclk``
+high phase 6.170 ns against 6.237 +- 0.050 ns, and 51 violations not
+excused, bank ``head_time`` setups in the first 10 ns and two setups of
+``u_ring_if.core_clear``; not analysed), and the seed sweep 238 of 240 runs
+(``reconcile`` at seeds 10 and 13).
+
+What was not run
+----------------
+
+No release run with ``--release``: the pending rows make it fail by
+definition. No clean clone rebuilt the layouts; both were built in the
+working checkout (CI's clean checkout runs the flow through placement). The
+failing timed release simulations, the two failing seeds of each level and
+``rrs48``'s port register that pulls the ``rx_fclk`` mean were not analysed.

@@ -462,7 +462,7 @@ slack is an estimate.
      - not read
      - 26-release-1.5
    * - release 1.5 of ``rrs48``, new layout
-     - a16dad6 (layout), 830d40f (sign-off)
+     - a16dad6 (layout), 4a9d5cd (sign-off)
      - GDS, hand-off views, sign-off (``--record``): SIGNOFF FAIL, 27 checks pass, ``clocks`` fails, goals open
      - +0.039 ns (ss)
      - 0
@@ -470,4 +470,14 @@ slack is an estimate.
      - not read
      - 0 markers, 0 router violations
      - 881,219 um2
+     - 26-release-1.5
+   * - release 1.5 of ``rrs``, new layout
+     - ebbb5dc (layout), afdb4af (sign-off)
+     - GDS, hand-off views, sign-off (``--record``): SIGNOFF OPEN, 28 checks pass, goals open
+     - +0.041 ns (ss)
+     - 0
+     - +0.094 ns (ss)
+     - not read
+     - 0 markers, 0 router violations
+     - not read
      - 26-release-1.5

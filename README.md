@@ -29,18 +29,32 @@ LEVEL=rrs48 doc-picture`) from the DEF of its release run. The picture of
 
 Neither level is **signed off** in release 1.5. The sign-off runs are
 recorded in the run record [runs/26-release-1.5.rst](runs/26-release-1.5.rst)
-with their verdicts (VERDICTS). What stays open:
+with their verdicts:
+
+```
+SIGNOFF OPEN rrs (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF FAIL rrs48 (not signed off): 27 passed; failed: clocks; open: goals; not applicable: frozen, rebuilt, levels, faults
+```
+
+`rrs48`'s `clocks` check fails on the port skew of `rx_fclk` (0.741 ns
+against 0.5). What stays open besides, all listed in `signoff/pending`:
 
 - **The die-area goals** (`signoff/pending`). The new layouts keep the
   floorplan's 46 % starting utilization, so the L grew with the bank's new
-  logic: 2,417.3 x 2,249.4 um for `rrs` (5,437,476 um2 against 5,190,000)
-  and 2,577.8 x 2,399.0 um for `rrs48` (6,184,142 um2 against 5,950,000).
+  logic: 2,417.30 x 2,249.44 um for `rrs` (5,437,571 um2 against 5,190,000)
+  and 2,577.84 x 2,399.04 um for `rrs48` (6,184,341 um2 against 5,950,000).
   The goals are the L at 46 % of the netlist at RTL freeze.
-- **The core_clk tree targets** (`make check-clock-tree`, own rows in
-  `signoff/pending`): CLOCKTREE.
+- **The core_clk tree targets** (`make check-clock-tree`): `rrs` reads an
+  insertion of 3.600 ns and a skew of 0.630 ns against 3.5 and 0.6 ns, and
+  `rrs48` an insertion of 3.523 ns (skew 0.596 ns, met).
+- **The timed release simulation** (`make sim-release`) at the slow corner:
+  the steady high phase of `tx_fclk` is 6.170 ns (`rrs`) and 6.187 ns
+  (`rrs48`) against 6.237 +- 0.050 ns, and bank registers show setup
+  violations in the first 10 ns of the simulation that no class excuses.
+- **The seed sweep**: 238 of 240 runs at each level (see the tables).
 - **The request lanes' aim of 0.30 ns** at the slow corner: the rising
-  transitions switch up to 0.311 ns early at both levels (the
-  specification's window of 0.4 ns is met).
+  transitions switch up to 0.326 ns (`rrs`) and 0.311 ns (`rrs48`) early
+  (the specification's window of 0.4 ns is met).
 
 ### The faults and their fixes
 
@@ -104,7 +118,8 @@ outside the sign-off and CI (run record, Functional ECO trials).
 ## `rrs48`, 48 links
 
 Every figure of release 1.5 below comes from its sign-off run (`signoff run
-signoff/rrs48.toml --record`, commit 830d40f's layout, run record
+signoff/rrs48.toml --record` at commit 4a9d5cd on the layout that the flow
+built at commit a16dad6, which later commits leave unchanged, run record
 [runs/26-release-1.5.rst](runs/26-release-1.5.rst)) and from the project's own
 checks on the same database, and every figure of release 1.4 from that
 release's run (commit f0a46d3). SRAM timing rests on the kit's typical-only
@@ -145,73 +160,42 @@ views of `rrs48` in their own section.
 
 ## `rrs`, 40 links
 
-Every figure of release 1.4 below comes from its release run of `rrs`
-(clean clone, commit f0a46d3, run record
-[runs/24-release-1.4.rst](runs/24-release-1.4.rst)), and every figure of
-release 1.3.1 from that release's run (commit f152059, run record
-[runs/21-release-1.3.1.rst](runs/21-release-1.3.1.rst)), which repeated
-release 1.2's layout line for line. The limits of 0.30 ns on the request
-lanes, 3.30 ns of insertion, 0.50 ns of skew, 0.25 ns of rx_fclk spread and
-the power figures are release 1.2's own aims, tighter than the
-specification's, so that the chip keeps at least 0.1 ns of `core_clk` duty
-error either way, the clock network has margin and the power recovery is
-measured.
+Every figure of release 1.5 below comes from its sign-off run (`signoff run
+signoff/rrs.toml --record`, the layout of commit ebbb5dc, run record
+[runs/26-release-1.5.rst](runs/26-release-1.5.rst)) and from the project's own
+checks on the same database, and every figure of release 1.4 from that
+release's run (commit f0a46d3). The limits of 0.30 ns on the request lanes
+and the power figures are release 1.2's own aims, tighter than the
+specification's. SRAM figures are estimates, as above.
 
-| target | limit | release 1.3.1 | release 1.4, after the ECO |
+| target | limit | release 1.4 | release 1.5 |
 |---|---|---|---|
-| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS with the release bars, 31 checks (frozen included), `signoff/pending` empty |
-| total power on the workload, tt | 65.0 mW | 62.04 mW | 62.59 mW |
-| SRAM power | 27.5 mW | 26.57 mW (estimate) | 26.57 mW (estimate) |
-| register power | 14.5 mW | 9.55 mW | 9.66 mW |
-| clock network power | no higher than 12.83 mW | **15.93 mW, not met** | **15.97 mW, not met** |
-| request lanes against the falling edge of `tx_fclk` at the pins, 0.35 ns setup and 0.05 ns hold uncertainty, 5 % OCV | slack +0.02 ns | setup +0.041, +0.073, +0.071 ns and hold +0.095, +0.198, +0.246 ns at ss, tt, ff | the same: setup +0.041, +0.073, +0.071 ns and hold +0.095, +0.198, +0.246 ns |
-| request lanes, switching time less half a period before `tx_fclk` rises, ss, tt and ff | within 0.30 ns (window 0.4 ns) | -0.229 to +0.033 ns (ss), -0.154 to -0.025 ns (tt), -0.119 to -0.034 ns (ff) | -0.227 to +0.035 ns (ss), -0.153 to -0.024 ns (tt), -0.118 to -0.034 ns (ff) |
-| duty distortion from the `core_clk` pin to the `tx_fclk` pin | none set | -0.027, +0.002, +0.015 ns at ss, tt, ff | -0.028, +0.001, +0.015 ns |
-| `core_clk` high phase at the pin that keeps every lane in the window | at least 0.1 ns either way | up to 0.171 ns longer and 0.367 ns shorter than half a period | up to 0.173 ns longer and 0.365 ns shorter |
-| every other path, both modes, three corners | slack 0 | met; worst register setup +0.289 ns (ss), worst hold +0.139 ns (ff) | met; worst path through the patch setup +0.182 ns (ss), worst hold +0.131 ns (ff, a new register's scan link) |
-| enables of the register and SRAM clock gates and the `tx_fclk` gate, both modes | slack 0 | setup +1.823 ns (ss), hold +0.284 ns (ff) | 1,893 gates: setup +1.713 ns (ss), hold +0.340 ns (ff), `make check-gates` on the release database |
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open |
+| die area, the L at 46 % starting utilization | 5,190,000 um2 | 5,137,462 um2 | **5,437,571 um2** (2,417.30 x 2,249.44 um), open |
+| utilization over the L at the start, routed | 46 % | 46.6 %, 48.7 % | 46.5 %, 48.8 % |
 | sustained throughput, every link at readout 6 | 6 cycles per accept | 6.00 | 6.00 |
-| accept-to-first-request latency, accepts not held | 6 cycles | 4 | 4 |
-| core_clk insertion delay over every sink, slow corner with OCV | 3.30 ns (specification 3.5 ns) | 3.175 ns | 3.182 ns over 9,258 sinks |
-| core_clk skew, same sinks | 0.50 ns (specification 0.6 ns) | 0.480 ns | 0.480 ns |
-| rx_fclk spread across the 26 capture flops | 0.25 ns (specification 0.3 ns) | 0.236 ns (ss), 0.130 ns (ff) | the same |
-| busy-return lanes, pin-to-flop data delay less clock insertion, slow and fast | within 0.3 ns | -0.053 to +0.201 ns (ss), -0.048 to +0.142 ns (ff) | the same |
-| clock-pin slew at the typical corner | 150 ps | 131 ps | 134 ps |
-| static IR drop per rail, 3 mW per SRAM | 3 % | 0.019 % (estimate) | 0.019 % (0.347 mV) (estimate) |
-| die area, the L at 46 % starting utilization | 5,190,000 um2 | 5,137,462 um2 (2,349.2 x 2,186.9 um) | the same |
-| utilization over the L at the start | 46 % | 46.6 % at the start, 48.6 % routed | 46.6 % at the start, 48.7 % routed |
-| DRC, LVS, antennas, routing | clean | clean | 0 DRC markers, clean LVS, 0 antenna faults, 0 router violations |
-| mutants caught, all and control | 85 % (this release 96.7 %) and 70 % (95 %) | 96.7 % and 95 % | 96.7 % and 95 % |
-| coverage of lines and branches | 90 % (this release 99.0 % and 98.3 %) | 99.0 % (710 of 717) and 98.3 % | 99.05 % (726 of 733) and 98.57 % (345 of 350) |
-| scan shift through every chain | all 10 chains | 10 chains, 9,924 flops, 0 wrong and 0 unknown bits | 10 chains, 9,945 flops, 0 wrong and 0 unknown bits |
-| no control output unknown after reset (four-state simulation) | none | 0 unknown in 299 checks | 0 unknown in 299 checks |
-| `tx_fclk` high phases after 33 core reset releases and at 33 assertions, timed netlist, ss and ff | within 0.05 ns of half a period, none cut | steady 6.263 ns (ss) and 6.222 ns (ff) | steady 6.264 ns (ss) and 6.223 ns (ff), every release and assertion passing |
-| timing violations in the timed release simulation, ss and ff | none outside a listed class, check and cell role | 2, 528 and 12 at ss, 0, 154 and 4 at ff, none outside | 2, 423 and 13 at ss, 0, 169 and 4 at ff (before the first release, within two periods of an assertion, at synchronizer flops), none outside |
-| hand-off views read back and timed at every corner and mode | no error, no negative slack, same slack as sign-off | all pass | all pass |
-| every testbench run at bench seeds 1 to 20 | | not run | 200 of 200 runs pass |
+| accept-to-first-request latency | 6 cycles | 4 | 4 |
+| core_clk insertion delay over every sink, slow corner with OCV | 3.30 ns (specification 3.5 ns) | 3.182 ns | **3.600 ns, not met** |
+| core_clk skew, same sinks | 0.50 ns (specification 0.6 ns) | 0.480 ns | **0.630 ns, not met** |
+| rx_fclk spread across the 26 capture flops, ss and ff | 0.25 ns (specification 0.3 ns) | 0.236 ns, 0.130 ns | 0.044 ns, 0.060 ns |
+| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | +0.369 to +0.391 ns on the falling flops at ss (release 1.5's pairing) | within 0.3 ns both ways at ss, tt and ff, least margin 0.045 ns |
+| request lanes, switching time less half a period before `tx_fclk` rises | within 0.30 ns (window 0.4 ns) | -0.227 to +0.035 ns (ss) | -0.326 to -0.055 ns (ss), **aim missed by 0.026 ns** |
+| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, tt, ff | none set | -0.028, +0.001, +0.015 ns | +0.070, +0.061, +0.050 ns |
+| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.264 ns (ss) | **6.170 ns at ss, fails**; 6.190 ns at ff passes; 51 violations not excused at ss (`make sim-release`) |
+| every path, both modes, three corners | slack 0 | met | met: setup +0.041 ns (ss), hold +0.094 ns (ss) and +0.120 ns (ff) |
+| clock-pin slew at the typical corner | 150 ps | 134 ps | 136 ps |
+| total power on the workload, tt (estimate) | 65.0 mW | 62.59 mW | **65.20 mW, aim missed**: SRAMs 26.57, registers 9.70, clock network 16.83, combinational 12.09 |
+| static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.019 % | 0.020 % (0.362 mV) |
+| DRC, LVS, antennas, routing | clean | clean | 0 DRC markers, 0 router violations; LVS and antennas pass |
+| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % | 93.3 % and 95 % |
+| coverage of lines and branches | 90 % | 99.05 % and 98.57 % | 99.07 % and 98.40 % |
+| scan shift through every chain | all 10 chains | 9,945 flops | 10 chains, 9,945 flops, 0 wrong and 0 unknown bits |
+| no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks |
+| hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
+| every testbench run at bench seeds 1 to 20 | | 200 of 200 | **238 of 240**: `reconcile` at seeds 10 and 13 counts 5 mismatches on link 0 in a case added for a surviving mutant, against 2 or 3 |
 
-Power by part, from the sign-off's power check (tt, the locked workload):
-
-| part | release 1.1 | release 1.2 and 1.3.1 | release 1.4 |
-|---|---|---|---|
-| SRAMs | 45.31 mW | 26.57 mW | 26.57 mW |
-| registers | 18.31 mW | 9.55 mW | 9.66 mW |
-| clock network | 12.83 mW | 15.93 mW | 15.97 mW |
-| combinational | 8.91 mW | 9.99 mW | 10.39 mW |
-| total | 85.36 mW | 62.04 mW | 62.59 mW |
-
-The least slack of the design is still a request lane against the falling
-edge of `tx_fclk` at the slow corner, whose cells and nets the ECO did not
-touch (release 1.2's run, 795cf2c):
-
-```
-2.9718 ^ u_req_tx.launch.lane[0].flop/CLK (sdfrtp_1), from tx_launch_leaf
-4.0037 v tx_data[0] (out), through lane[0].port (clkbuf_2)                data arrival
-3.7122 v tx_fclk (out), from tx_launch_leaf through fclk_invert (clkinv_2),
-         fclk_gate (dlclkp_2), fclk_delay (clkdlybuf4s18_1), fclk_stage (clkbuf_1), fclk_port (clkbuf_2)
--0.3500 uncertainty   +0.2825 reconvergence credit   +0.4000 output delay
-0.0410  slack (MET)
-```
+The [pin table](doc/pins.rst) and the [lane report](doc/lane_report.rst) are
+generated from the new database.
 
 ## What is closed and what is open
 
@@ -235,7 +219,7 @@ Open:
 
 - **Neither level is signed off.** The die-area goals (both levels) and the
   `rx_fclk` port skew of `rrs48`'s sign-off are open in `signoff/pending`,
-  and so are the project's own rows below. RRSOPEN
+  and so are the project's own rows below.
 - **Clock-tree targets:** `rrs48`'s core_clk insertion is 3.523 ns against
   3.5; `rrs`'s tree misses both targets (see its table). Each level has had
   one tree in this release.
@@ -258,12 +242,14 @@ Open:
 - **An agreeing front end** can count a correction after a stretched
   `rx_fclk` period, when two intact frames each sample a short idle; the
   frame-loss case allows and counts these.
-- **Mutants:** the sign-off's draw catches 93.3 % and 90 % at 48 links (bars
-  85 % and 70 %), below release 1.4's 96.7 % and 95 %.
+- **Mutants:** the sign-off's draw catches 93.3 % and 95 % at 40 links and
+  93.3 % and 90 % at 48 links (bars 85 % and 70 %), below release 1.4's
+  96.7 % and 95 %.
 - Still open from earlier releases: the state gate's reset-term survivor
   (G10) and the consecutive-dispatch survivor (91), the history read that
   meets its write (L2), `rrs`'s clock network power over release 1.1's
-  12.83 mW, the runt pulse at an assertion (G9, M6), the closing pulse that
+  12.83 mW (16.83 mW) and its total power over release 1.2's aim of 65.0 mW
+  (65.20 mW), the runt pulse at an assertion (G9, M6), the closing pulse that
   rests on the kit's netlist (G1, G5), one delay per arc in the timed release
   simulation, review rows F14 and F18, the cell count against the plan, and
   the testbench's processor time over the sign-off's aim of 40 s.
