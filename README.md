@@ -256,8 +256,10 @@ Open:
 
 ## Releases
 
-Release 1.5 is the commit that this README names in its run record, laid out
-again from synthesis; it is not signed off. Release 1.4 was commit f0a46d3,
+Release 1.5 is commit afdb4af for both levels, laid out again from synthesis
+(the layouts of its flow at commits ebbb5dc for `rrs` and a16dad6 for
+`rrs48`, which no later stage input changes); it is not signed off. Commits
+after it change only documents, run records and `signoff/pending`. Release 1.4 was commit f0a46d3,
 with the functional ECO of review L1 on release 1.3.1's layouts (run records
 [runs/22-testbench-1.4.rst](runs/22-testbench-1.4.rst),
 [runs/23-functional-eco.rst](runs/23-functional-eco.rst) and
