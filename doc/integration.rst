@@ -288,22 +288,36 @@ phase of ``tx_fclk`` against that of ``core_clk``. ``make tx-duty`` and the
 lane report give it cell by cell from late arrivals. ``make sim-release``
 runs the routed netlist without derates through 33 releases and assertions
 of the core reset and reads the steady high phase of ``tx_fclk`` against
-half a period, 6.2375 ns. It has not run on the release 1.5 layout of
-``rrs``, so the high phase of ``rrs`` is not measured in this release, and
-that of ``rrs48`` is given with its request lanes (`Request lanes and the
-core_clk duty budget`_). The lane report read:
+half a period, 6.2375 ns, with a tolerance of 0.05 ns. The duty
+distortion below is from the lane report of the release 1.5 run of ``rrs``,
+and the high phase from ``make sim-release`` on the same layout. Those of
+``rrs48`` are given with its request lanes (`Request lanes and the
+core_clk duty budget`_).
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - duty distortion
+     - steady high phase of ``tx_fclk``, timed simulation
    * - slow
      - +0.070 ns
+     - 6.170 ns
    * - typical
      - +0.061 ns
+     - not simulated
    * - fast
      - +0.050 ns
+     - 6.190 ns
+
+The timed simulation fails at the slow corner. Its steady high phase lies
+0.0675 ns below half a period, outside the tolerance, so every pulse after
+each of the 33 releases is counted as a failure (264 in all). The same run
+also reports 51 timing violations that no rule excuses. Of these, 49 are
+setup violations on head time registers of banks 0, 1, 3 and 4 between
+9.049 and 9.334 ns, before the first release, short by 0.001 to 0.215 ns.
+The other two are setup violations of ``u_ring_if.core_clear`` at 6,745.7
+and 17,524.1 ns, each short by 0.075 ns. The fast corner passes.
 
 Resets
 ======
@@ -752,9 +766,15 @@ port register (``u_queue.port_data``) up to 7.4 ps below the sign-off's at
 ff, so ``make check-handoff`` fails any path group that differs from the
 project's constraints by more than 1.5 ps. The router's own extraction is
 9.5 % heavier in capacitance than the sign-off's, which is why the views
-use the latter (*Hand-off views and sign-off extraction*). ``make
-check-handoff`` has not read back the views of the release 1.5 layouts, so
-their agreement with the sign-off is not measured in this release.
+use the latter (*Hand-off views and sign-off extraction*).
+
+``make check-handoff`` read back every view of the release 1.5 run of
+``rrs`` and passed. In every mode, corner and check the worst slack on the
+views equals that of the project's constraints on the same netlist and
+SPEF to the picosecond, for example setup +0.041 ns (``tx_data[3]``) and
+hold +0.094 ns (``tx_data[7]``) at ss in ``func``. The sign-off of this
+layout had not finished when these notes were written, so the views'
+agreement with the sign-off's own slacks is not measured in this release.
 
 The 48-link block
 =================
@@ -770,9 +790,9 @@ where this section gives a figure of its own.
 Every figure in this section is from the release 1.5 run of ``rrs48``. We
 read its final DEF, its hand-off views, the reports of ``make LEVEL=rrs48``
 with ``check-clock-tree``, ``check-rx-spread``, ``check-lanes``,
-``check-utilization``, ``check-clock-slew``, ``sim-reset``, ``sim-scan``
-and ``sim-release``, and the checks that the sign-off's run on the same
-layout had finished.
+``check-utilization``, ``check-clock-slew``, ``sim-reset``, ``sim-scan``,
+``sim-release`` and ``check-handoff``, and the report of the sign-off's
+run on the same layout.
 
 Outline and pins
 ----------------
@@ -877,10 +897,36 @@ x = 1,544.92 um, short of the notch.
 Power and static drop
 ---------------------
 
-The sign-off's power and static drop checks passed on this layout, but its
-run had not finished when these notes were written and the report that
-holds their figures had not been written. The power and the static drop of
-``rrs48`` are therefore not measured in release 1.5 yet.
+The sign-off's power check in the release 1.5 run of ``rrs48`` read
+76.08 mW on the sustained workload (every link at readout 6, one accept per
+six cycles) at tt. By part, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``rrs48``, release 1.5
+   * - SRAMs (estimate)
+     - 30.60
+   * - registers
+     - 11.33
+   * - clock network
+     - 19.92
+   * - logic
+     - 14.23
+   * - total (estimate)
+     - 76.08
+
+The SRAM power is what the typical-only SRAM views give, so it and the
+total are estimates. The activity comes from a run without cell delays, so
+glitch power is left out.
+
+The sign-off's static drop check of the same run, at the workload's power
+(the SRAMs at the 30.60 mW above, more than the 3 mW each that the
+specification counts) and with the supplies at every met5 strap, read 0.020 %
+on ``VDD`` (0.359 mV, at bank 4's SRAM) and 0.020 % on ``VSS`` (0.353 mV,
+at bank 0's SRAM). These rest on the typical SRAM views and are estimates.
+The chip keeps the rest of the 3 % per rail for its own grid.
 
 Clocks
 ------
@@ -1027,11 +1073,31 @@ that the lane limit of 0.30 ns is meant to keep, because the earliest lane
 switches 0.311 ns before the centre of the window at the slow corner.
 
 The lane-to-clock mismatch budget follows from the least setup and hold
-slack of the request lanes over the three corners, which the sign-off gives
-and which is not measured on this layout yet. As on ``rrs``, the mismatch
-and the ``core_clk`` duty error add at the transceiver, so the chip must
-keep their sum within 0.437 ns with the lane late and 0.089 ns with it
-early.
+slack of the request lanes over the three corners. The sign-off's release
+1.5 run of ``rrs48`` read them in ``func`` as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup slack (``tx_data[4]``)
+     - hold slack (``tx_data[8]``)
+   * - slow
+     - +0.039 ns
+     - +0.092 ns
+   * - typical
+     - +0.072 ns
+     - +0.196 ns
+   * - fast
+     - +0.070 ns
+     - +0.246 ns
+
+A lane of ``rrs48`` may therefore arrive at the transceiver up to 39 ps
+(7 fF) later than ``tx_fclk``, or up to 92 ps (17 fF) earlier, with the
+load figures counted at the slow corner's 5.2 ps per fF as for ``rrs``
+(`Lane routing to the transceiver`_). As on ``rrs``, the mismatch and the
+``core_clk`` duty error add at the transceiver, so the chip must keep their
+sum within 0.437 ns with the lane late and 0.089 ns with it early.
 
 Scan chains
 -----------
@@ -1069,23 +1135,61 @@ Hand-off views of ``rrs48``
 ``build/rrs48/views``, with an SDC for each mode and corner (`Hand-off
 views`_). The cell keeps the name ``rrs`` in the LEF, the Liberty views and
 the netlist, so a chip that takes both levels must rename one of them. The
-LEF gives a block of 2,577.84 x 2,399.04 um. ``make LEVEL=rrs48
-check-handoff`` has not read back the views of this layout, so their
-agreement with the sign-off's slacks is not measured in this release.
+LEF gives a block of 2,577.84 x 2,399.04 um.
+
+``make LEVEL=rrs48 check-handoff`` read back every view of this layout and
+passed. In every mode, corner and check the worst slack on the views equals
+the project's constraints' and the sign-off's within 0.5 ps (for example
+setup +0.039 ns and hold +0.092 ns at ss in ``func``, and hold +0.109 ns at
+ff in both modes).
 
 Sign-off state
 --------------
 
-``rrs48`` is not signed off in release 1.5. The sign-off's run on its
-release 1.5 layout had not finished when these notes were written, and its
-verdict cannot be a pass, because the L at the required starting
-utilization misses the die-area goal, which stands in the sign-off's
-pending list. Of the checks that had finished, every one passed except the
-clock check, whose port skew of ``rx_fclk`` in functional mode at ss read
-0.741 ns against 0.5 ns (the rising ``rx_frame`` flop at 2.075 ns against a
-mean of 2.817 ns over the port registers). The power and static drop
-checks passed, but the run's report with their figures had not been
-written, and the design rule check had not reported.
+``rrs48`` is not signed off in release 1.5. The sign-off's release 1.5 run
+of ``rrs48`` ended in SIGNOFF FAIL, with 27 checks passed, the clock check
+failed and the goals open:
+
+- The clock check fails on the port skew of ``rx_fclk`` in functional mode
+  at ss, 0.741 ns against 0.5 ns. The rising ``rx_frame`` flop takes
+  2.075 ns against a mean of 2.817 ns over the 27 port registers.
+  The same skew reads 0.461 ns at tt and 0.292 ns at ff, and shift mode,
+  with a limit of 1.5 ns, passes at every corner.
+- The goals are open on the die area, which misses the specification's
+  goal by 3.9 % and stands in the pending list. Throughput and latency meet
+  theirs, with one accept per 6.0 cycles and 4 cycles from accept to
+  request.
+
+Slack in both modes at the three corners, equivalence, crossings, the
+grid, antennas, static drop, DRC, LVS, the testbench with its coverage and
+mutants, and the gate-level runs passed. The run read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - ``rrs48``
+   * - worst setup slack
+     - 0 ns
+     - +0.039 ns (``tx_data[4]``, ss), +0.148 ns off the request lanes
+       (bank 5, ss)
+   * - worst hold slack
+     - 0 ns
+     - +0.092 ns (``tx_data[8]``, ss), +0.109 ns off the request lanes
+       (accept port, ff)
+   * - clock slew, tt
+     - 150 ps
+     - 138.9 ps
+   * - DRC violations (SRAMs as black boxes, density not checked)
+     - 0
+     - 0
+   * - mutants caught
+     - 85 %
+     - 93.3 % (28 of 30), control logic 90 % (18 of 20, limit 70 %)
+   * - line and branch coverage
+     - 90 %
+     - 99.1 % and 98.4 %
 
 The project's own checks on the same layout gave the following:
 
@@ -1095,9 +1199,13 @@ The project's own checks on the same layout gave the following:
 - timed release simulation: fails at the slow corner and passes at the
   fast one,
 - ``rx_fclk`` spread, utilization, clock slew at every corner and mode, the
-  reset simulation and the shift simulation: pass.
+  reset simulation, the shift simulation and the read-back of the views:
+  pass.
 
-Port clocks and the read-back of the views have not run on this layout.
+Port clocks have not run on this layout. The seed sweep of the testbench on
+the RTL of ``rrs48`` (bench seeds 1 to 20) fails, with 238 of 240 runs
+passing. The ``reconcile`` runs of seeds 8 and 19 count 5 mismatches on
+link 0 where 2 or 3 are expected.
 
 Open items
 ==========
@@ -1119,8 +1227,16 @@ Open items
   ``core_clk`` falls below 0.1 ns.
 - The sign-off figures of ``rrs`` in release 1.5 (power, static drop, slack,
   the request lanes' mismatch budget) are not measured yet. Neither are the
-  timed release simulation of ``rrs``, the port clocks of ``rrs48`` nor the
-  read-back of the views of either level.
+  port clocks of ``rrs48`` nor the busy-return lanes' slack at its pins.
+- The sign-off of ``rrs48`` fails on the port skew of ``rx_fclk`` at ss,
+  0.741 ns against 0.5 ns.
+- The timed release simulation fails at the slow corner on both levels. The
+  steady high phase of ``tx_fclk`` is 6.170 ns on ``rrs`` and 6.187 ns on
+  ``rrs48``, against 6.2375 ± 0.05 ns, and the runs report 51 and 9 setup
+  violations that no rule excuses. The fast corner passes on both.
+- The seed sweep of the testbench passes 238 of 240 runs at each level. Two
+  ``reconcile`` runs at each level count 5 mismatches on link 0 where 2 or 3
+  are expected.
 - The block's duty distortion rests on the trim cells of the launch
   branch taking back what the trunk, the tap buffer and the branch wire add
   to the rising edge. A change of either moves it, and only the lane report of each build
