@@ -15,12 +15,12 @@ Release 1.5 lays both levels out anew from synthesis. Every layout figure
 of ``rrs`` in these notes comes from the release 1.5 run of ``rrs``: its
 final DEF, its hand-off netlist and the reports of ``make
 check-clock-tree``, ``check-rx-spread``, ``check-lanes``,
-``check-utilization``, ``check-clock-slew``, ``port-clocks`` and
-``sim-scan`` on it. The project's own scripts behind these targets, with
-``make pin-table`` and ``make check-handoff``, give the same figures of a
-later database. The sign-off of
-this layout of ``rrs`` had not run when these notes were written, so its
-figures (power, static drop and slack) are not measured in release 1.5 yet.
+``check-utilization``, ``check-clock-slew``, ``port-clocks``,
+``sim-scan``, ``sim-release`` and ``check-handoff`` on it. The project's own
+scripts behind these targets, with ``make pin-table``, give the same figures
+of a later database. Power, static drop and slack are from the sign-off's
+release 1.5 run of ``rrs`` on the same layout, which ended in SIGNOFF OPEN
+with 28 checks passed and the goals open on the die area.
 The hand-off views are extracted as the sign-off extracts (see `Hand-off
 views`_). The sign-off verdict is stated in the README.
 
@@ -146,13 +146,16 @@ each SRAM's met4 supply pins, so the chip sees no separate SRAM supply.
 
 The specification allows 3 % of static IR drop per rail, shared between the
 block and the chip above it, because the drops add. The sign-off measures
-the block's own drop with 3 mW counted for each SRAM. On the release 1.5
-layout of ``rrs`` it is not measured yet, and ``rrs48``'s figure is given in
-`Power and static drop`_.
+the block's own drop at the workload's power. The release 1.5 run of
+``rrs`` read 0.020 % on ``VDD`` (0.359 mV, at bank 2's SRAM) and 0.020 % on
+``VSS`` (0.362 mV, at bank 4's SRAM). These rest on the typical SRAM views
+and are estimates. ``rrs48``'s figures are given in `Power and static
+drop`_.
 
-The sign-off's power check runs the sustained workload at tt. Its figures
-for ``rrs`` are not measured in release 1.5 yet, and those of ``rrs48`` are
-given in `Power and static drop`_. An SRAM port draws clock power only in
+The sign-off's power check runs the sustained workload at tt. The release
+1.5 run of ``rrs`` read 65.20 mW: 26.57 mW in the SRAMs, 9.70 mW in
+registers, 16.83 mW in the clock network and 12.09 mW in logic. The
+figures of ``rrs48`` are given in `Power and static drop`_. An SRAM port draws clock power only in
 the cycles in which it is selected, and most registers only when they load,
 so the block's power follows its traffic: a block with no accepts and no
 frames draws less, one at the sustained rate with every link busy about the
@@ -581,9 +584,11 @@ uncertainty exceeds the hold uncertainty by 0.3 ns, so we place the lanes
 against its late end, where they come nearest the centre of the pin window.
 The lane report measures each lane's offset from half a period before
 ``tx_fclk`` rises, without uncertainty, and fails one beyond 0.30 ns at any
-corner. The sign-off gives the slack against the constrained window, which
-is not measured on the release 1.5 layout of ``rrs`` yet. The lane report
-read:
+corner. The sign-off gives the slack against the constrained window. Its
+release 1.5 run of ``rrs`` read a least setup slack of +0.041 ns at ss,
++0.073 ns at tt and +0.071 ns at ff (``tx_data[3]``), and a least hold
+slack of +0.094 ns at ss and +0.198 ns at tt (``tx_data[7]``), with no lane
+below +0.243 ns at ff. The lane report read:
 
 .. list-table::
    :header-rows: 1
@@ -678,9 +683,9 @@ lane-to-clock mismatch without relying on it (``make port-clocks``):
 
 The request lanes leave the chip's routing a small budget, set by the
 lanes' least setup and hold slack over the three corners (`Request
-lanes`_). Those slacks are the sign-off's and are not measured on the
-release 1.5 layout of ``rrs`` yet, so neither is the budget. It is given
-both as time at the transceiver and as extra load at the block's pin, on
+lanes`_). From the release 1.5 run of ``rrs``, a lane may arrive at the
+transceiver up to 41 ps (7 fF) later than ``tx_fclk``, or up to 94 ps
+(18 fF) earlier. The budget is given both as time at the transceiver and as extra load at the block's pin, on
 the lane for a late lane and on ``tx_fclk`` for an early one. The lanes and
 ``tx_fclk`` are timed with 10 fF each, and the port buffer (``clkbuf_2``)
 slows by 5.2 ps per fF at the slow corner and 2.0 ps per fF at the fast
@@ -772,9 +777,8 @@ use the latter (*Hand-off views and sign-off extraction*).
 ``rrs`` and passed. In every mode, corner and check the worst slack on the
 views equals that of the project's constraints on the same netlist and
 SPEF to the picosecond, for example setup +0.041 ns (``tx_data[3]``) and
-hold +0.094 ns (``tx_data[7]``) at ss in ``func``. The sign-off of this
-layout had not finished when these notes were written, so the views'
-agreement with the sign-off's own slacks is not measured in this release.
+hold +0.094 ns (``tx_data[7]``) at ss in ``func``, and each also equals
+the sign-off's release 1.5 run of ``rrs`` within 0.5 ps.
 
 The 48-link block
 =================
@@ -1225,9 +1229,8 @@ Open items
   0.30 ns. They stay within the
   specification's window of 0.4 ns, but the room for a longer high phase of
   ``core_clk`` falls below 0.1 ns.
-- The sign-off figures of ``rrs`` in release 1.5 (power, static drop, slack,
-  the request lanes' mismatch budget) are not measured yet. Neither are the
-  port clocks of ``rrs48`` nor the busy-return lanes' slack at its pins.
+- The port clocks of ``rrs48`` and its busy-return lanes' slack at the pins
+  are not measured in release 1.5.
 - The sign-off of ``rrs48`` fails on the port skew of ``rx_fclk`` at ss,
   0.741 ns against 0.5 ns.
 - The timed release simulation fails at the slow corner on both levels. The
