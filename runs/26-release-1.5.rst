@@ -124,8 +124,8 @@ issue allowed. The flow closed ``core_clk`` at placement with +0.079 ns
 (``rrs``) and +0.158 ns (``rrs48``).
 
 The new layout keeps the floorplan's 46 % starting utilization, so the L
-grows with the cells: 2,417.3 x 2,249.4 um (``rrs``, 5,437,475 um2 against
-the goal of 5,190,000) and 2,577.8 x 2,399.0 um (``rrs48``, 6,184,142 um2
+grows with the cells: 2,417.30 x 2,249.44 um (``rrs``, 5,437,571 um2 against
+the goal of 5,190,000) and 2,577.84 x 2,399.04 um (``rrs48``, 6,184,341 um2
 against 5,950,000). The goals stand in ``signoff/pending``. The ECO's scripts
 stay in the tree (``flow/eco_dump.tcl``, ``flow/eco_patch.py``,
 ``flow/eco_function.tcl``, ``scripts/frozen_except.py``,

@@ -123,8 +123,8 @@ built at commit a16dad6, which later commits leave unchanged, run record
 [runs/26-release-1.5.rst](runs/26-release-1.5.rst)) and from the project's own
 checks on the same database, and every figure of release 1.4 from that
 release's run (commit f0a46d3). SRAM timing rests on the kit's typical-only
-SRAM views with a 10 % derate, and SRAM power on their typical Liberty with
-3 mW added per macro, so every figure that includes an SRAM is an estimate.
+SRAM views with a 10 % derate, and SRAM power on their typical Liberty, so
+every figure that includes an SRAM is an estimate.
 
 | target | specification | release 1.4 | release 1.5 |
 |---|---|---|---|
