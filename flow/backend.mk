@@ -19,10 +19,13 @@ export CTS_CLUSTER_DIAMETER = 200
 # With a clkbuf_16 at the tap, the builder put a root inverter of its own 400 um west of it on
 # rrs48 and built six levels (2.43 to 2.64 ns from the tap); with clkinv_16 at the trunk's head
 # and tap, which keep the edge, the tap drives the roots of the two half trees itself and the
-# tree has five (2.21 to 2.42 ns). The inverting trunk slows the falling edge where the buffers
-# slowed the rising one, so the ECO makes one trim cell of rrs48 a clkbuf_4, whose edges are
-# nearly alike. It does so on the routed database, because any change of cells before routing
-# moved the routed tree by up to 0.03 ns.
+# tree has five (2.21 to 2.42 ns). The trim cells are buf_4, whose falling edge is the slower one,
+# and on release 1.5's trees they slowed it by 0.20 ns against 0.05 to 0.13 ns that the trunk,
+# tap and head gave the rising edge. That left tx_fclk's high phase 0.070 ns short at ss on rrs,
+# and 0.053 ns on rrs48 with one clkbuf_4. The ECO makes the last two trim cells clkbuf_4, whose edges are nearly
+# alike (distortion -0.011 and +0.010 ns at ss, +0.027 and +0.030 ns at ff, on the routed
+# databases). It does so on the routed database, because any change of cells before routing moved
+# the routed tree by up to 0.03 ns.
 RRS_LEVEL ?= rrs
 ifeq ($(RRS_LEVEL),rrs48)
 export TX_BRANCH_REMOVED =
@@ -30,14 +33,16 @@ export CORE_CLK_HEAD_CELL = sky130_fd_sc_hd__clkinv_16
 export CORE_CLK_TAP_CELL = sky130_fd_sc_hd__clkinv_16
 export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
 export TX_BRANCH_TRIM_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4
-export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4
+export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4 tx_branch_trim_2:sky130_fd_sc_hd__clkbuf_4
+LANES_LEAD_CELL := sky130_fd_sc_hd__clkdlybuf4s25_1
 else
 export TX_BRANCH_REMOVED =
 export CORE_CLK_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
 export CORE_CLK_TAP_CELL = sky130_fd_sc_hd__clkbuf_16
 export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
 export TX_BRANCH_TRIM_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4
-export ECO_SWAPS =
+export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4 tx_branch_trim_2:sky130_fd_sc_hd__clkbuf_4
+LANES_LEAD_CELL :=
 endif
 
 # GLOBAL ROUTE
@@ -136,20 +141,25 @@ eco: route
 # moved the falling flops 0.19 to 0.21 ns later and the rising ones 0.02 to 0.04 ns earlier at the
 # slow corner, as its input of 9.0 fF leaves the fence stage nearly the inverter's 10.3 fF. On
 # placement estimates a clkbuf_1 there moved the rising flops 0.19 ns earlier, past the lane
-# limit. Threads are pinned, so that the stage routes alike on every machine. The stage writes the
-# flow's routed database back for the fill and finish steps below.
+# limit. On rrs48 the register tree of rx_fclk reaches the registers behind the capture flops
+# 0.74 ns after them at ss (sign-off port skew limit 0.5 ns), as it runs six levels deep to the
+# frame FIFO's gates, 600 um from the pins. LANES_LEAD_CELL, a clkdlybuf4s25_1 (0.47 ns at ss, 0.26 ns
+# at tt, 0.17 ns at ff, both edges alike), then goes ahead of the fence's delay cell and of each
+# lane's. rrs's tree meets the limit with 0.09 ns, and rrs takes no lead cells. Threads are pinned,
+# so that the stage routes alike on every machine. The stage writes the flow's routed database back
+# for the fill and finish steps below.
 LANES_DELAY_CELL := sky130_fd_sc_hd__buf_12
 LANES_THREADS := 4
 ROUTE_LANES_ODB := $(ROUTE_DIR)/$(TOP)_lanes.odb
 
 $(STAMPS)/route_lanes.sha: $(ROUTE_DIR)/$(TOP)_eco.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< flow/eco_lanes.tcl $(SDC_FILES) $(SRAM_LIBS) --cell=$(LANES_DELAY_CELL) \
-	  --threads=$(LANES_THREADS)
+	  --lead=$(LANES_LEAD_CELL) --threads=$(LANES_THREADS)
 
 $(ROUTE_LANES_ODB): $(STAMPS)/route_lanes.sha
 	ECO_IN_DB=$(ROUTE_DIR)/$(TOP)_eco.odb ECO_OUT_DB=$@ ECO_SDC=constraints/rrs_flow.sdc ECO_LIBS="$(LIBS_slow)" \
 	  ECO_FAST_LIBS="$(LIBS_fast)" ECO_RCX_MAX=$(RCX_slow) ECO_REPORT=$(ROUTE_DIR)/lanes.txt ECO_THREADS=$(LANES_THREADS) \
-	  LANES_DELAY_CELL=$(LANES_DELAY_CELL) $(call run_layout,flow/eco_lanes.tcl,$(ROUTE_DIR)/lanes.log)
+	  LANES_DELAY_CELL=$(LANES_DELAY_CELL) LANES_LEAD_CELL=$(LANES_LEAD_CELL) $(call run_layout,flow/eco_lanes.tcl,$(ROUTE_DIR)/lanes.log)
 	cp $@ $(ORFS_RESULTS)/5_2_route.odb
 	@cat $(ROUTE_DIR)/lanes.txt
 
@@ -234,12 +244,12 @@ LANES_ODB := $(ECO_DIR)/$(TOP)_lanes.odb
 
 $(STAMPS)/lanes.sha: $(ECO_DIR)/$(TOP)_patched.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< flow/eco_lanes.tcl $(SDC_FILES) $(SRAM_LIBS) --cell=$(LANES_DELAY_CELL) \
-	  --threads=$(LANES_THREADS)
+	  --lead=$(LANES_LEAD_CELL) --threads=$(LANES_THREADS)
 
 $(LANES_ODB): $(STAMPS)/lanes.sha
 	ECO_IN_DB=$(ECO_DIR)/$(TOP)_patched.odb ECO_OUT_DB=$@ ECO_SDC=constraints/rrs_flow.sdc ECO_LIBS="$(LIBS_slow)" \
 	  ECO_FAST_LIBS="$(LIBS_fast)" ECO_RCX_MAX=$(RCX_slow) ECO_REPORT=$(ECO_DIR)/lanes.txt ECO_THREADS=$(LANES_THREADS) \
-	  LANES_DELAY_CELL=$(LANES_DELAY_CELL) $(call run_layout,flow/eco_lanes.tcl,$(ECO_DIR)/lanes.log)
+	  LANES_DELAY_CELL=$(LANES_DELAY_CELL) LANES_LEAD_CELL=$(LANES_LEAD_CELL) $(call run_layout,flow/eco_lanes.tcl,$(ECO_DIR)/lanes.log)
 	@cat $(ECO_DIR)/lanes.txt
 
 eco-lanes: $(LANES_ODB)

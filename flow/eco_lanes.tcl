@@ -101,16 +101,65 @@ $inverter_input disconnect
 $inverter_input connect $delayed_net
 $inverter setDoNotTouch 1
 
+# FENCE LEAD
+# Sign-off holds the capture flops within 0.5 ns of the mean rx_fclk arrival over all its registers.
+# Where the register tree reaches the registers behind it later than that (rrs48: 0.74 ns at the slow
+# corner), LANES_LEAD_CELL goes ahead of the fence's delay cell and ahead of each lane's, so that the
+# capture flops move later with their clock and data alike. Each lead drives a dlygate4sd3 input
+# on both sides, so the lanes keep their balance against the clock.
+set leads {}
+set rewired [list $fence_net $delayed_net]
+if {$::env(LANES_LEAD_CELL) ne ""} {
+  set lead_master [[ord::get_db] findMaster $::env(LANES_LEAD_CELL)]
+  if {$lead_master eq "NULL"} {
+    error "lane ECO: no cell $::env(LANES_LEAD_CELL)"
+  }
+  set lead_loads [list rx_fclk_fence_delay rx_fclk_fence_lead]
+  foreach inst [$block getInsts] {
+    if {[regexp {^rx_lane_delay_(\d+)$} [$inst getName] -> index]} {
+      lappend lead_loads [$inst getName] rx_lane_lead_$index
+    }
+  }
+  if {[llength $lead_loads] != 28} {
+    error "lane ECO: [expr {[llength $lead_loads] / 2 - 1}] lane delay cells, 13 expected"
+  }
+  foreach {load_name lead_name} $lead_loads {
+    set load [must_find Inst $load_name]
+    set load_input [$load findITerm A]
+    set source_net [$load_input getNet]
+    set lead [odb::dbInst_create $block $lead_master $lead_name]
+    set lead_net [odb::dbNet_create $block ${lead_name}_out]
+    $load setDoNotTouch 0
+    $load_input disconnect
+    [$lead findITerm A] connect $source_net
+    [$lead findITerm X] connect $lead_net
+    $load_input connect $lead_net
+    $load setDoNotTouch 1
+    lappend leads [list $lead $load]
+    lappend rewired $source_net $lead_net
+  }
+}
+
 # PLACEMENT
-# The cell joins the fence and starts beside the inverter. Every other cell is locked, so that only
-# the new one is legalized.
-[must_find Region rx_fence] addInst $delay
+# The new cells join the fence and start beside the cells that they drive. Every other cell is
+# locked, so that only the new ones are legalized.
+set fence [must_find Region rx_fence]
+set added [list $delay]
+$fence addInst $delay
 lassign [$inverter getLocation] x y
 $delay setLocation [expr {$x - [$master getWidth]}] $y
 $delay setPlacementStatus PLACED
+foreach pair $leads {
+  lassign $pair lead load
+  $fence addInst $lead
+  lassign [$load getLocation] x y
+  $lead setLocation [expr {$x - [[$lead getMaster] getWidth]}] $y
+  $lead setPlacementStatus PLACED
+  lappend added $lead
+}
 set standing {}
 foreach inst [$block getInsts] {
-  if {$inst ne $delay && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
     lappend standing $inst
     $inst setPlacementStatus LOCKED
   }
@@ -119,13 +168,15 @@ detailed_placement
 foreach inst $standing {
   $inst setPlacementStatus PLACED
 }
-$delay setPlacementStatus FIRM
-$delay setDoNotTouch 1
+foreach inst $added {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
 global_connect
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {$inst ne $delay && [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  if {$inst ni $added && [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     lappend moved $name
   }
 }
@@ -136,10 +187,17 @@ lassign [$delay getLocation] x y
 puts $report [format "placed rx_fclk_fall_delay (%s) at (%.2f, %.2f) um, %.2f um from the inverter" \
   [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
   [ord::dbu_to_microns [expr {abs($x - [lindex [$inverter getLocation] 0]) + abs($y - [lindex [$inverter getLocation] 1])}]]]
+foreach pair $leads {
+  lassign $pair lead load
+  lassign [$lead getLocation] x y
+  lassign [$load getLocation] load_x load_y
+  puts $report [format "placed %s (%s) at (%.2f, %.2f) um, %.2f um from %s" [$lead getName] [[$lead getMaster] getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [expr {abs($x - $load_x) + abs($y - $load_y)}]] [$load getName]]
+}
 
 # ROUTING
-# The fence net loses its wires and is routed again with the new net.
-foreach net [list $fence_net $delayed_net] {
+# The rewired nets lose their wires and are routed again with the new ones.
+foreach net [lsort -unique $rewired] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -148,7 +206,7 @@ foreach net [list $fence_net $delayed_net] {
 set drc_report [file rootname $::env(ECO_REPORT)]_drc.rpt
 global_route -end_incremental
 detailed_route -output_drc $drc_report -verbose 0
-puts $report "rerouted nets: [$fence_net getName] [$delayed_net getName]"
+puts $report "rerouted nets: [join [lsort [lmap net [lsort -unique $rewired] {$net getName}]] { }]"
 
 for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas]
@@ -177,5 +235,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "  changed [$inverter getName]"
+foreach pair $leads {
+  puts $report "  changed [[lindex $pair 1] getName]"
+}
 close $report
 write_db $::env(ECO_OUT_DB)
