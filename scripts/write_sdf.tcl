@@ -20,5 +20,8 @@ read_sdc $views/${top}_func.sdc
 set_propagated_clock [all_clocks]
 
 # DELAYS
+# The asynchronous set and clear arcs of the flops are off by default and then written as 0 ns,
+# which brings every assertion of a reset to the registers behind it up to 1.1 ns early.
+set sta_preset_clear_arcs_enabled 1
 write_sdf -digits 4 -no_timestamp $::env(SDF_OUT)
 puts "sdf: [llength [get_cells *]] cells, corner $::env(SDF_CORNER)"
