@@ -7,6 +7,7 @@ module release_tb;
   localparam real CORE_HALF   = CORE_PERIOD / 2.0;
   localparam real RX_HALF     = 12.475 / 2.0;
   localparam real RING_HALF   = 25.0;
+  localparam real SETTLE_NS   = 50.0;    // clocks held after power-up
   localparam real RESET_NS    = 250.0;   // the specification's minimum of 200 ns, with margin
   localparam real RUN_NS      = 400.0;   // holds the steady pulse and the end of the ring side's clear
   localparam int  PULSES      = 8;       // judged pulses after each release
@@ -60,13 +61,24 @@ module release_tb;
   );
 
   // CLOCKS
-  // core_clk rises at odd multiples of half its period, rx_fclk a third of a period later.
-  always #(CORE_HALF) core_clk = !core_clk;
+  // The clocks start SETTLE_NS after the power-up resets. Every register starts unknown, and the
+  // core reset settles the last data pin through the set and clear arcs 19.4 ns after the pin
+  // (static timing at the slow corner). An earlier edge only moves unknown values into registers
+  // without reset, so its timing checks tell nothing of silicon. Each reset then lasts RESET_NS
+  // with every clock running. core_clk rises SETTLE_NS after odd multiples of half its period,
+  // rx_fclk a third of a period later.
   initial begin
-    #(CORE_HALF / 3.0);
+    #(SETTLE_NS);
+    forever #(CORE_HALF) core_clk = !core_clk;
+  end
+  initial begin
+    #(SETTLE_NS + CORE_HALF / 3.0);
     forever #(RX_HALF) rx_fclk = !rx_fclk;
   end
-  always #(RING_HALF) ring_clk = !ring_clk;
+  initial begin
+    #(SETTLE_NS);
+    forever #(RING_HALF) ring_clk = !ring_clk;
+  end
 
   // PROBES
   // The clock gate's pins after their wires, and the first synchronizer flop of the core reset.
@@ -187,7 +199,7 @@ module release_tb;
   endfunction
 
   initial begin
-    #(RESET_NS);
+    #(SETTLE_NS + RESET_NS);
     rx_rst_n = 1'b1;
     ring_rst_n = 1'b1;
 
