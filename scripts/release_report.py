@@ -56,6 +56,12 @@ EXCUSED = {
          "The enable is the synchronized core reset, which falls at any phase of core_clk. The simulator "
          "resolves the latch, and the testbench judges the last high phase. In silicon the latch can stay "
          "metastable and cut that phase short (Florissant-RRS design review, M6)."),
+        (("setup", "hold"), "registers without reset one gate behind the core reset",
+         "The data comes from a register that the core reset sets or clears, directly or through one gate "
+         "whose other inputs the reset does not reach, so it changes once, at any phase of the clock. The "
+         "register takes its old or its new value at this edge, as it would for an assertion a little later "
+         "or earlier, and the new one at the next. In silicon it can also go metastable at that edge, which "
+         "the simulator does not model."),
     ],
     "at synchronizer flops": [
         (("recovery", "removal"), "reset synchronizer flops",
@@ -392,7 +398,9 @@ def reset_held(name):
 # A clock gate is held on by the core reset if its enable is 1 in a core reset, whatever the
 # unknown registers hold. A flop is a reset synchronizer flop if its reset comes straight from a
 # pin, and a first synchronizer flop if it has no reset and its data comes straight from a reset pin
-# or from a register of another clock.
+# or from a register of another clock. A flop without reset is one gate behind the core reset if
+# its data comes from a register that the core reset sets or clears, through buffers and inverters,
+# or through one gate with no other input that the core reset reaches.
 BANK_SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 role_cache = {}
 reset_ports = set()
@@ -400,6 +408,56 @@ for name, (cell, pins) in instances.items():
     for pin in RESET_PINS:
         if pin in pins and source_of(pins[pin])[0] == "port":
             reset_ports.add(source_of(pins[pin])[1])
+
+# Nets that an assertion of the core reset changes, through gates and the set and clear arcs of flops
+core_reached = set()
+pending = ["core_rst_n"]
+while pending:
+    net = pending.pop()
+    if net in core_reached:
+        continue
+    core_reached.add(net)
+    for load, pin in loads.get(net, []):
+        if load is None:
+            pending.append(pin)
+            continue
+        cell, pins = instances[load]
+        if is_flop(load):
+            if pin not in RESET_PINS:
+                continue
+        elif cell in sequential or is_sram(load):
+            continue
+        for output, direction in directions[cell].items():
+            if direction == "output" and isinstance(pins.get(output), str):
+                pending.append(pins[output])
+if "core_rst_n" not in ports or len(core_reached) < 2:
+    fail("netlist", "the core reset pin reaches no cell")
+    finish()
+
+
+def set_by_core_reset(name):
+    pins = instances[name][1]
+    return is_flop(name) and any(pin in pins and pins[pin] in core_reached for pin in RESET_PINS)
+
+
+def behind_core_reset(name):
+    cell, pins = instances[name]
+    if any(pin in pins for pin in RESET_PINS) or "D" not in pins:
+        return False
+    kind, driver = source_of(pins["D"])
+    if kind != "cell":
+        return False
+    if set_by_core_reset(driver):
+        return True
+    driver_cell, driver_pins = instances[driver]
+    if driver_cell in sequential or is_sram(driver):
+        return False
+    reached = [net for pin, net in driver_pins.items()
+               if directions[driver_cell].get(pin) == "input" and net in core_reached]
+    if len(reached) != 1:
+        return False
+    kind, source = source_of(reached[0])
+    return kind == "cell" and set_by_core_reset(source)
 
 
 def roles_of(name):
@@ -429,6 +487,8 @@ def roles_of(name):
         reset_sources = [source_of(pins[pin]) for pin in RESET_PINS if pin in pins]
         if reset_sources and all(kind == "port" for kind, where in reset_sources):
             roles.add("reset synchronizer flops")
+        if behind_core_reset(name):
+            roles.add("registers without reset one gate behind the core reset")
         if not reset_sources and "D" in pins:
             kind, where = source_of(pins["D"])
             if kind == "port" and where in reset_ports:
