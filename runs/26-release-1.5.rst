@@ -229,8 +229,119 @@ busy-return lanes within 0.3 ns both ways at every corner (least margin
 0.30 ns aim (miss), the timed release simulation at ss fails (``tx_fclk``
 high phase 6.170 ns against 6.237 +- 0.050 ns, and 51 violations not
 excused, bank ``head_time`` setups in the first 10 ns and two setups of
-``u_ring_if.core_clear``; not analysed), and the seed sweep 238 of 240 runs
-(``reconcile`` at seeds 10 and 13).
+``u_ring_if.core_clear``; see `Violations of the timed release simulation`_),
+and the seed sweep 238 of 240 runs (``reconcile`` at seeds 10 and 13).
+
+Violations of the timed release simulation
+------------------------------------------
+
+On the views of both new layouts the slow corner reported 51 (``rrs``) and
+9 (``rrs48``) timing violations that no class excuses. They came from the
+first clock edges after power-up and from the asynchronous assertion of the
+core reset into ``u_ring_if.core_clear``. A fault of the SDF moved the
+second kind to other phases and corners, so it was mended first.
+
+- The SDF gave the flops' asynchronous set and clear arcs 0 ns, because
+  static timing leaves them off unless asked. The core reset synchronizer's
+  second flop takes 0.47 ns from ``RESET_B`` to ``Q`` and the set of
+  ``u_ring_if.core_clear_wanted`` 0.95 ns, so each assertion reached the
+  registers behind it up to 1.1 ns early. The SDF is now written with the
+  arcs on (commit 4338b03), and its other delays move by 8 ps at most.
+- The first ``core_clk`` edge reached the registers 9.4 ns after the
+  power-up resets, while the core reset was still settling the netlist from
+  unknown. In bank 0, link 7, the reset reached ``now[6]`` at 5.58 ns and
+  the adder behind it settled the ``head_time[7]`` input at 9.14 ns, and
+  the head gate, whose enable settled at 10.80 ns, passed an unknown edge at
+  9.56 ns. The setup check thus tripped on a register without reset that
+  held an unknown value anyway. The clocks now start 50 ns after the resets,
+  and each reset still lasts 250 ns with the clocks running (commit
+  c87643f). With the set and clear arcs on, static timing puts the last data
+  pin that the core reset reaches 19.4 ns after the pin (``rrs``, ss).
+- ``u_ring_if.core_clear`` samples ``core_clear_wanted``, which the core
+  reset sets asynchronously, through one ``a21boi``. Static timing reports
+  the register met (+10.561 ns from ``core_clear_wanted``), since the path
+  from the pin runs through a set arc and the reset pins are bounded only
+  up to reset pins. With the arcs on it reads 6.201 ns from the pin, which
+  no check compares with the clock. At one of the testbench's 16 assertion
+  phases the input changes in the setup window, at ``rrs`` ss before the
+  SDF fix and at ``rrs`` ff and ``rrs48`` ss after it. The register takes
+  its old or its new value, as for an assertion a little later or earlier,
+  so this is the asynchronous assertion and not a timing fault of the
+  layout. The report excuses it within two periods of an assertion at
+  registers without reset whose data comes from a register that the core
+  reset sets or clears, directly or through one gate with no other input
+  that the reset reaches (commit 1d0b8db). These are 11 registers at each
+  level: ``core_clear``, ``u_history.write_address[8:0]`` and the ring
+  side's first flop of ``ring_clear_answer``.
+
+Before, the ``rrs`` report read:
+
+.. code-block:: text
+
+   slow: FAIL timing violation at 9.212 ns: setup of g_bank[0].u_bank.link[1].head_time[12]$_DFF_P_ (sky130_fd_sc_hd__sdfxtp_1, no listed role), short by 0.209 ns, not excused
+   slow: FAIL timing violation at 6745.723 ns: setup of u_ring_if.core_clear$_DFF_P_ (sky130_fd_sc_hd__sdfxtp_1, no listed role), short by 0.075 ns, not excused
+
+and after the three commits:
+
+.. code-block:: text
+
+   cell roles in the netlist: ... 11 registers without reset one gate behind the core reset, ...
+   slow: timing violations: 0 before the first release, 524 within two periods of an assertion, 14 at synchronizer flops, 0 not excused
+   fast: timing violations: 0 before the first release, 226 within two periods of an assertion, 4 at synchronizer flops, 0 not excused
+   fast: within two periods of an assertion, setup at registers without reset one gate behind the core reset: 2 on 1 cells, u_ring_if.core_clear$_DFF_P_ 2
+
+Violations not excused, from ``make sim-release`` on copies of each level's
+release 1.5 views, in the order of the commits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - release 1.5 run
+     - SDF with set and clear arcs
+     - clocks 50 ns late
+     - new class
+   * - ``rrs``, ss
+     - 51 (49 ``head_time``, 2 ``core_clear``)
+     - 28 (``head_time``)
+     - 0
+     - 0
+   * - ``rrs``, ff
+     - 0
+     - 2 (``core_clear``)
+     - 2
+     - 0
+   * - ``rrs48``, ss
+     - 9 (8 ``head_time``, 1 ``tail_time``)
+     - 56 (54 bank times, 2 ``core_clear``)
+     - 2 (``core_clear``)
+     - 0
+   * - ``rrs48``, ff
+     - 0
+     - 0
+     - 0
+     - 0
+
+With the arcs the synchronized reset reaches the clock gates later, and the
+violations excused within two periods of an assertion rose from 268 to 524
+(``rrs``, ss) and from 426 to 528 (``rrs48``, ss), all in their existing
+classes. The excused violations before the first release went to none. Both
+levels still fail at ss on the ``tx_fclk`` high phase alone (6.170 and
+6.187 ns against 6.2375 +- 0.05 ns, 264 testbench failures each), which
+this work does not treat. The fast corner passes on both levels.
+
+The new class was seen to fail on a bad input: the ``core_clear`` violation
+of ``rrs`` at ff moved 30 ns later, out of the window, and a bank
+``head_time`` setup put inside the window both failed as not excused.
+``RELEASE_LATE_ENABLE=6.5`` on ``rrs`` still fails every release at both
+corners.
+
+Two weaknesses stay open. No check times the paths from a reset pin
+through the set and clear arcs, which reach data pins up to 19.4 ns
+(``rrs``) and 17.8 ns (``rrs48``) after the pin at ss, against the
+assertion window of 24.95 ns. The simulator does not model metastability,
+and ``core_clear`` can go metastable in silicon at the edge that the
+assertion meets.
 
 What was not run
 ----------------
@@ -238,5 +349,8 @@ What was not run
 No release run with ``--release``: the pending rows make it fail by
 definition. No clean clone rebuilt the layouts; both were built in the
 working checkout (CI's clean checkout runs the flow through placement). The
-failing timed release simulations, the two failing seeds of each level and
-``rrs48``'s port register that pulls the ``rx_fclk`` mean were not analysed.
+``tx_fclk`` high phase of the timed release simulations, the two failing
+seeds of each level and ``rrs48``'s port register that pulls the ``rx_fclk``
+mean were not analysed. After the release simulation's three commits no
+sign-off run was made, ``RELEASE_LATE_RISE`` was not run again, and
+``RELEASE_LATE_ENABLE`` ran on ``rrs`` only.
