@@ -49,8 +49,9 @@ against 0.5). What stays open besides, all listed in `signoff/pending`:
   `rrs48` an insertion of 3.523 ns (skew 0.596 ns, met).
 - **The timed release simulation** (`make sim-release`) at the slow corner:
   the steady high phase of `tx_fclk` is 6.170 ns (`rrs`) and 6.187 ns
-  (`rrs48`) against 6.237 +- 0.050 ns, and bank registers show setup
-  violations in the first 10 ns of the simulation that no class excuses.
+  (`rrs48`) against 6.237 +- 0.050 ns. Every timing violation of the
+  simulation falls in an excused class (run record, Violations of the timed
+  release simulation).
 - **The seed sweep**: 238 of 240 runs at each level (see the tables).
 - **The request lanes' aim of 0.30 ns** at the slow corner: the rising
   transitions switch up to 0.326 ns (`rrs`) and 0.311 ns (`rrs48`) early
