@@ -34,7 +34,9 @@ export CORE_CLK_TAP_CELL = sky130_fd_sc_hd__clkinv_16
 export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
 export TX_BRANCH_TRIM_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4
 export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4 tx_branch_trim_2:sky130_fd_sc_hd__clkbuf_4
-LANES_LEAD_CELL := sky130_fd_sc_hd__clkdlybuf4s25_1
+LANES_LEAD_CELL := sky130_fd_sc_hd__clkbuf_2
+LANES_TREE_CELLS := clkbuf_0_rx_fclk_tree:sky130_fd_sc_hd__clkbuf_16 clkbuf_1_0__f_rx_fclk_tree:sky130_fd_sc_hd__clkbuf_16 \
+  clkbuf_leaf_0_rx_fclk_tree:sky130_fd_sc_hd__clkbuf_8
 else
 export TX_BRANCH_REMOVED =
 export CORE_CLK_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
@@ -43,6 +45,7 @@ export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
 export TX_BRANCH_TRIM_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4
 export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4 tx_branch_trim_2:sky130_fd_sc_hd__clkbuf_4
 LANES_LEAD_CELL :=
+LANES_TREE_CELLS :=
 endif
 
 # GLOBAL ROUTE
@@ -142,24 +145,27 @@ eco: route
 # slow corner, as its input of 9.0 fF leaves the fence stage nearly the inverter's 10.3 fF. On
 # placement estimates a clkbuf_1 there moved the rising flops 0.19 ns earlier, past the lane
 # limit. On rrs48 the register tree of rx_fclk reaches the registers behind the capture flops
-# 0.74 ns after them at ss (sign-off port skew limit 0.5 ns), as it runs six levels deep to the
-# frame FIFO's gates, 600 um from the pins. LANES_LEAD_CELL, a clkdlybuf4s25_1 (0.47 ns at ss, 0.26 ns
-# at tt, 0.17 ns at ff, both edges alike), then goes ahead of the fence's delay cell and of each
-# lane's. rrs's tree meets the limit with 0.09 ns, and rrs takes no lead cells. Threads are pinned,
-# so that the stage routes alike on every machine. The stage writes the flow's routed database back
-# for the fill and finish steps below.
+# 0.74 ns after them at ss (sign-off port skew limit 0.5 ns). It runs 600 um from the pins to the
+# frame FIFO's gates through a buf_8, a buf_2 and another buf_2. LANES_TREE_CELLS makes these
+# clkbuf_16, clkbuf_16 and clkbuf_8, about 0.26 ns earlier at ss by estimate on the routed
+# database, and LANES_LEAD_CELL, a clkbuf_2 (0.17 ns at ss), goes ahead of the fence's delay cell
+# and of each lane's. A clkdlybuf4s25_1 (0.47 ns) as the lead alone met the port skew (0.286 ns) but
+# left no clock insertion within 0.3 ns of every lane at ss (late clock +0.316 ns), as its OCV adds
+# to both sides. rrs's tree meets the limit with 0.09 ns and takes neither. Threads are pinned, so
+# that the stage routes alike on every machine. The stage writes the flow's routed database back for
+# the fill and finish steps below.
 LANES_DELAY_CELL := sky130_fd_sc_hd__buf_12
 LANES_THREADS := 4
 ROUTE_LANES_ODB := $(ROUTE_DIR)/$(TOP)_lanes.odb
 
 $(STAMPS)/route_lanes.sha: $(ROUTE_DIR)/$(TOP)_eco.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< flow/eco_lanes.tcl $(SDC_FILES) $(SRAM_LIBS) --cell=$(LANES_DELAY_CELL) \
-	  --lead=$(LANES_LEAD_CELL) --threads=$(LANES_THREADS)
+	  --lead=$(LANES_LEAD_CELL) --tree="$(LANES_TREE_CELLS)" --threads=$(LANES_THREADS)
 
 $(ROUTE_LANES_ODB): $(STAMPS)/route_lanes.sha
 	ECO_IN_DB=$(ROUTE_DIR)/$(TOP)_eco.odb ECO_OUT_DB=$@ ECO_SDC=constraints/rrs_flow.sdc ECO_LIBS="$(LIBS_slow)" \
 	  ECO_FAST_LIBS="$(LIBS_fast)" ECO_RCX_MAX=$(RCX_slow) ECO_REPORT=$(ROUTE_DIR)/lanes.txt ECO_THREADS=$(LANES_THREADS) \
-	  LANES_DELAY_CELL=$(LANES_DELAY_CELL) LANES_LEAD_CELL=$(LANES_LEAD_CELL) $(call run_layout,flow/eco_lanes.tcl,$(ROUTE_DIR)/lanes.log)
+	  LANES_DELAY_CELL=$(LANES_DELAY_CELL) LANES_LEAD_CELL=$(LANES_LEAD_CELL) LANES_TREE_CELLS="$(LANES_TREE_CELLS)" $(call run_layout,flow/eco_lanes.tcl,$(ROUTE_DIR)/lanes.log)
 	cp $@ $(ORFS_RESULTS)/5_2_route.odb
 	@cat $(ROUTE_DIR)/lanes.txt
 
@@ -244,12 +250,12 @@ LANES_ODB := $(ECO_DIR)/$(TOP)_lanes.odb
 
 $(STAMPS)/lanes.sha: $(ECO_DIR)/$(TOP)_patched.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< flow/eco_lanes.tcl $(SDC_FILES) $(SRAM_LIBS) --cell=$(LANES_DELAY_CELL) \
-	  --lead=$(LANES_LEAD_CELL) --threads=$(LANES_THREADS)
+	  --lead=$(LANES_LEAD_CELL) --tree="$(LANES_TREE_CELLS)" --threads=$(LANES_THREADS)
 
 $(LANES_ODB): $(STAMPS)/lanes.sha
 	ECO_IN_DB=$(ECO_DIR)/$(TOP)_patched.odb ECO_OUT_DB=$@ ECO_SDC=constraints/rrs_flow.sdc ECO_LIBS="$(LIBS_slow)" \
 	  ECO_FAST_LIBS="$(LIBS_fast)" ECO_RCX_MAX=$(RCX_slow) ECO_REPORT=$(ECO_DIR)/lanes.txt ECO_THREADS=$(LANES_THREADS) \
-	  LANES_DELAY_CELL=$(LANES_DELAY_CELL) LANES_LEAD_CELL=$(LANES_LEAD_CELL) $(call run_layout,flow/eco_lanes.tcl,$(ECO_DIR)/lanes.log)
+	  LANES_DELAY_CELL=$(LANES_DELAY_CELL) LANES_LEAD_CELL=$(LANES_LEAD_CELL) LANES_TREE_CELLS="$(LANES_TREE_CELLS)" $(call run_layout,flow/eco_lanes.tcl,$(ECO_DIR)/lanes.log)
 	@cat $(ECO_DIR)/lanes.txt
 
 eco-lanes: $(LANES_ODB)

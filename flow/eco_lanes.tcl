@@ -103,10 +103,11 @@ $inverter setDoNotTouch 1
 
 # FENCE LEAD
 # Sign-off holds the capture flops within 0.5 ns of the mean rx_fclk arrival over all its registers.
-# Where the register tree reaches the registers behind it later than that (rrs48: 0.74 ns at the slow
-# corner), LANES_LEAD_CELL goes ahead of the fence's delay cell and ahead of each lane's, so that the
-# capture flops move later with their clock and data alike. Each lead drives a dlygate4sd3 input
-# on both sides, so the lanes keep their balance against the clock.
+# Where the register tree reaches the registers behind them later than that, LANES_LEAD_CELL goes
+# ahead of the fence's delay cell and ahead of each lane's, so that the capture flops move later
+# with their clock and data alike. Each lead drives a dlygate4sd3 input on both sides, so the lanes
+# keep their balance against the clock. The lead's OCV adds to both sides of every lane, so it must
+# stay short: with a clkdlybuf4s25_1 (0.47 ns at ss) no clock insertion met every lane.
 set leads {}
 set rewired [list $fence_net $delayed_net]
 if {$::env(LANES_LEAD_CELL) ne ""} {
@@ -140,9 +141,44 @@ if {$::env(LANES_LEAD_CELL) ne ""} {
   }
 }
 
+# RX TREE
+# Cells of the register tree of rx_fclk that LANES_TREE_CELLS names take a stronger cell, so that
+# the registers behind the capture flops are clocked earlier. They are legalized where they stand,
+# and their nets routed again.
+set resized {}
+foreach spec $::env(LANES_TREE_CELLS) {
+  lassign [split $spec :] name cell
+  set inst [must_find Inst $name]
+  set tree_master [[ord::get_db] findMaster $cell]
+  if {$tree_master eq "NULL"} {
+    error "lane ECO: no cell $cell for $name"
+  }
+  set on_tree 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend rewired $net
+      if {[string match "*rx_fclk_tree*" [$net getName]]} {
+        set on_tree 1
+      }
+    }
+  }
+  if {!$on_tree} {
+    error "lane ECO: $name is not on the register tree of rx_fclk"
+  }
+  set touched_now [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {![$inst swapMaster $tree_master]} {
+    error "lane ECO: $name cannot take $cell"
+  }
+  $inst setDoNotTouch $touched_now
+  lappend resized [list $inst [$inst getPlacementStatus]]
+  puts $report "resized $name to $cell"
+}
+
 # PLACEMENT
 # The new cells join the fence and start beside the cells that they drive. Every other cell is
-# locked, so that only the new ones are legalized.
+# locked, so that only the new and the resized ones are legalized.
 set fence [must_find Region rx_fence]
 set added [list $delay]
 $fence addInst $delay
@@ -157,9 +193,15 @@ foreach pair $leads {
   $lead setPlacementStatus PLACED
   lappend added $lead
 }
+set moving $added
+foreach pair $resized {
+  lassign $pair inst status
+  $inst setPlacementStatus PLACED
+  lappend moving $inst
+}
 set standing {}
 foreach inst [$block getInsts] {
-  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $moving && [$inst getPlacementStatus] eq "PLACED"} {
     lappend standing $inst
     $inst setPlacementStatus LOCKED
   }
@@ -167,6 +209,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $standing {
   $inst setPlacementStatus PLACED
+}
+foreach pair $resized {
+  lassign $pair inst status
+  $inst setPlacementStatus $status
 }
 foreach inst $added {
   $inst setPlacementStatus FIRM
@@ -176,7 +222,7 @@ global_connect
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {$inst ni $added && [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  if {$inst ni $moving && [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     lappend moved $name
   }
 }
@@ -193,6 +239,15 @@ foreach pair $leads {
   lassign [$load getLocation] load_x load_y
   puts $report [format "placed %s (%s) at (%.2f, %.2f) um, %.2f um from %s" [$lead getName] [[$lead getMaster] getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [expr {abs($x - $load_x) + abs($y - $load_y)}]] [$load getName]]
+}
+
+foreach pair $resized {
+  lassign $pair inst status
+  lassign [dict get $cells_before [$inst getName]] old_master old_location
+  lassign [$inst getLocation] x y
+  puts $report [format "legalized %s (%s) at (%.2f, %.2f) um, %.2f um from where it stood" [$inst getName] [[$inst getMaster] getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [ord::dbu_to_microns [expr {abs($x - [lindex $old_location 0]) + abs($y - [lindex $old_location 1])}]]]
 }
 
 # ROUTING
@@ -237,6 +292,9 @@ foreach inst [$block getInsts] {
 puts $report "  changed [$inverter getName]"
 foreach pair $leads {
   puts $report "  changed [[lindex $pair 1] getName]"
+}
+foreach pair $resized {
+  puts $report "  resized [[lindex $pair 0] getName]"
 }
 close $report
 write_db $::env(ECO_OUT_DB)
