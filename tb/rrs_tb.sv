@@ -2730,6 +2730,10 @@ module rrs_tb;
     // flag with nothing completed. An armed balance reaches two at the second and takes a done
     // kill, which the front end answers later with a mismatch of its own. A balance disarmed
     // by a gap counts neither flag, since both frames carry a done, and arms again after them.
+    // The kill leaves the balance at one. The killing cases therefore start two events, and the
+    // model's last event drains with the front end's first completion. With a third event, the
+    // done of that completion can come one dispatch ahead of its drained period and take a
+    // second kill, at some phases of rx_fclk only.
     static task automatic test_gap_done_flags();
       int every_link [$];
       deadline_ns = $realtime + 1.0e6;
@@ -2742,7 +2746,7 @@ module rrs_tb;
         every_link.push_back(link);
 
       // Five quiet cycles before the first flag are no gap, so every link kills.
-      start_busy_links(every_link, 3);
+      start_busy_links(every_link, 2);
       send_extra_dones(2, 2);
       end_busy_links(every_link, 1, "done flags after five quiet cycles");
 
@@ -2752,7 +2756,7 @@ module rrs_tb;
       end_busy_links(every_link, 0, "done flags after a frame gap");
 
       // Busy frames without a done after the gap arm the balances again, so every link kills.
-      start_busy_links(every_link, 3);
+      start_busy_links(every_link, 2);
       send_extra_dones(0, 4);
       wait_cycles(4 * 6);
       send_extra_dones(2, 0);
