@@ -2691,18 +2691,22 @@ module rrs_tb;
     endtask
 
     // A link that took the done kill counts it, then the phantom that its still busy front end
-    // brings, and at most one stale kill at the phantom's end. A link that took no kill counts
-    // nothing, since its front end and model agree.
+    // brings, and the stale kill at the phantom's end. The phantom is timed from its correction,
+    // a round trip and the persistence after the model emptied, so it outlasts the front end's
+    // last event by at least as long, and the idle frames in between reach the persistence. A
+    // link that took no kill counts nothing, since its front end and model agree.
     static task automatic end_busy_links(int every_link [$], bit killed, string what);
       int counts [LINKS];
+      int expected;
+      expected = killed ? 3 : 0;
       wait_links_idle(every_link, 3 * 300 + 400, what);
       wait_cycles(4 * (rtt + persist + 4));
       settle_frames();
       read_mismatches(counts);
       foreach (every_link[index])
-        if (killed ? (counts[every_link[index]] < 2 || counts[every_link[index]] > 3) : counts[every_link[index]] != 0)
-          miss($sformatf("%s: link %0d counted %0d mismatches, expected %s", what, every_link[index],
-                         counts[every_link[index]], killed ? "2 or 3" : "0"));
+        if (counts[every_link[index]] != expected)
+          miss($sformatf("%s: link %0d counted %0d mismatches, expected %0d", what, every_link[index],
+                         counts[every_link[index]], expected));
       foreach (every_link[index])
         expect_occupancy(every_link[index], 0, what);
     endtask
