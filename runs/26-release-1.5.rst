@@ -232,11 +232,105 @@ excused, bank ``head_time`` setups in the first 10 ns and two setups of
 ``u_ring_if.core_clear``; not analysed), and the seed sweep 238 of 240 runs
 (``reconcile`` at seeds 10 and 13).
 
+Seed sweep of the reconcile run
+-------------------------------
+
+The done-flag cases that ``reconcile`` gained for surviving mutants failed at
+two bench seeds of each level in the release's sweep (``make check-seeds``):
+
+.. code-block:: text
+
+   rrs, seed 10:   done flags after five quiet cycles: link 0 counted 5 mismatches, expected 2 or 3
+   rrs48, seed 19: done flags after a gap and busy frames: link 0 counted 5 mismatches, expected 2 or 3
+
+We reproduced all four runs alone and traced link 0 of bank 0 in a scratch
+copy of the testbench. The RTL follows the specification (Reconciliation,
+done balance). Each link held three events at readout 300, and two frames
+of done flags with nothing completed took the balance to two. The done kill
+left it at one, and the model's second event moved up with the killed
+head's time, so it was still held when the front end completed its first
+event. Where that done reached the bank one dispatch ahead of its drained
+period, which the one-frame tolerance allows at some phases of ``rx_fclk``,
+the balance reached two again and the head, then the link's only event, was
+killed as well. The front end's two remaining events then brought two
+phantoms and a stale kill, 5 mismatches against 3 where the done came with
+its period. The stimulus, not the RTL, was phase dependent. Which case
+failed also moved with the timing of the run before it: played alone, seed
+10 at 40 links failed in the gap and busy frames case instead.
+
+The testbench now starts two events in the cases that expect a kill (commit
+5b1a5b5). The model's last event then drains with the front end's first
+completion, so no second kill can follow. Each link counts the kill, the
+phantom for the front end's last event and the stale kill at the phantom's
+end, and the case now expects exactly 3 (commit 6d4a37a). The phantom is
+timed from its correction, so it outlasts the front end's last event by a
+round trip and the persistence. The former range of 2 or 3 let a link whose
+kill is counted but never applied pass at some phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - ``reconcile``, bench seeds 1 to 20, ``rrs``
+     - 18 of 20 (10 and 13 fail)
+     - 20 of 20, every link 3 in each killing case
+   * - ``reconcile``, bench seeds 1 to 20, ``rrs48``
+     - 18 of 20 (8 and 19 fail)
+     - 20 of 20, every link 3 in each killing case
+   * - ``make check-seeds``, ``rrs``
+     - 238 of 240
+     - 240 of 240 (559 s with six processes)
+   * - ``make LEVEL=rrs48 check-seeds``
+     - 238 of 240
+     - 240 of 240 (743 s with six processes)
+
+The sign-off's mutant check on the RTL before these cases (commit 491a6cb,
+40 links, the design description's twelve runs) left six survivors in the
+logic that they judge. Each was put by hand into a scratch copy of
+``rrs_bank.sv``, in the bank that the draw names, and the corrected
+``reconcile`` run fails every one at seeds 1, 10 and 13 (40 links) and 1, 8
+and 19 (48 links):
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - failing case
+   * - 17
+     - bank 4 fires the gap at the fifth quiet cycle
+     - done flags after five quiet cycles (links 32 to 39 count 0), busy
+       frames on both sides of five quiet cycles
+   * - 31
+     - bank 0, lane 3, re-arm inverted
+     - done flags after a gap and busy frames (links 3 and 7 count 0)
+   * - 95
+     - bank 1, lane 0, the only-event term of the kill inverted
+     - done flags on the only event (links 8 and 12 count 0)
+   * - 97
+     - bank 1 keeps the persistence count at a gap
+     - busy frames on both sides of a frame gap (links 8 to 15 count 2)
+   * - 98
+     - bank 4, link 3, done kill never applied
+     - all three killing cases (link 35 counts 1, or 2 in the five quiet
+       cycles case at seeds 10 and 13)
+   * - 103
+     - bank 0, link 6, done kill never applied
+     - all three killing cases (link 6 counts 1)
+
+Survivor 98 at seeds 10 and 13 counts 2 in the five quiet cycles case, which
+the former range passed. Survivor 97 was changed in every link of bank 1,
+since the draw names the bank's ``persist_count`` without a link.
+
 What was not run
 ----------------
 
 No release run with ``--release``: the pending rows make it fail by
 definition. No clean clone rebuilt the layouts; both were built in the
 working checkout (CI's clean checkout runs the flow through placement). The
-failing timed release simulations, the two failing seeds of each level and
-``rrs48``'s port register that pulls the ``rx_fclk`` mean were not analysed.
+failing timed release simulations and ``rrs48``'s port register that pulls
+the ``rx_fclk`` mean were not analysed. The corrected testbench has not run
+on the synthesized or final netlists (the sign-off's gatesim check), and the
+hand-made survivors were not run at other seeds than those named.
