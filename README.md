@@ -51,7 +51,6 @@ against 0.5). What stays open besides, all listed in `signoff/pending`:
   the steady high phase of `tx_fclk` is 6.170 ns (`rrs`) and 6.187 ns
   (`rrs48`) against 6.237 +- 0.050 ns, and bank registers show setup
   violations in the first 10 ns of the simulation that no class excuses.
-- **The seed sweep**: 238 of 240 runs at each level (see the tables).
 - **The request lanes' aim of 0.30 ns** at the slow corner: the rising
   transitions switch up to 0.326 ns (`rrs`) and 0.311 ns (`rrs48`) early
   (the specification's window of 0.4 ns is met).
@@ -150,7 +149,7 @@ every figure that includes an SRAM is an estimate.
 | scan shift through every chain | all 10 chains | 11,584 flops | 10 chains, 11,584 flops, 0 wrong and 0 unknown bits |
 | no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks |
 | hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
-| every testbench run at bench seeds 1 to 20 | | 200 of 200 | **238 of 240**: `reconcile` at seeds 8 and 19 counts 5 mismatches on link 0 in a case added for a surviving mutant, against 2 or 3 |
+| every testbench run at bench seeds 1 to 20 | | 200 of 200 | 238 of 240 at the release (`reconcile` at seeds 8 and 19); 240 of 240 with the corrected testbench of commit 6d4a37a |
 
 The pin order is that of `rrs` (`flow/pin_order.cfg`); the [pin
 table](doc/rrs48_pins.rst) and the [lane report](doc/rrs48_lane_report.rst)
@@ -192,7 +191,7 @@ specification's. SRAM figures are estimates, as above.
 | scan shift through every chain | all 10 chains | 9,945 flops | 10 chains, 9,945 flops, 0 wrong and 0 unknown bits |
 | no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks |
 | hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
-| every testbench run at bench seeds 1 to 20 | | 200 of 200 | **238 of 240**: `reconcile` at seeds 10 and 13 counts 5 mismatches on link 0 in a case added for a surviving mutant, against 2 or 3 |
+| every testbench run at bench seeds 1 to 20 | | 200 of 200 | 238 of 240 at the release (`reconcile` at seeds 10 and 13); 240 of 240 with the corrected testbench of commit 6d4a37a |
 
 The [pin table](doc/pins.rst) and the [lane report](doc/lane_report.rst) are
 generated from the new database.
@@ -214,6 +213,10 @@ testbench measures it:
   ss, tt and ff at both levels after the fence's new buffer (P5).
 - **The coverage exclusion** that also covered the ring master's busy flag is
   gone (P6).
+- **The seed sweep** passes 240 of 240 runs at each level. The done-flag
+  cases of `reconcile` had let a second done kill follow at some phases of
+  `rx_fclk`, as the specification allows, and now start two events and
+  expect exactly three mismatches a link (commits 5b1a5b5 and 6d4a37a).
 
 Open:
 
@@ -228,10 +231,6 @@ Open:
   specification's window of 0.4 ns is met.
 - **`tx_fclk` high phase** at the slow corner of `rrs48` is 6.187 ns, on the
   edge of the timed release simulation's tolerance of 0.05 ns, which fails.
-- **Seed sweep:** the done-flag cases that `reconcile` gained for surviving
-  mutants count 5 mismatches instead of 2 or 3 on link 0 at 2 of 20 bench
-  seeds at each level (seeds 10 and 13 at 40 links, 8 and 19 at 48). Not
-  analysed; the cases stay in as misses.
 - **Margin 0** (review Q1, Q4): a front end can hold one event more than the
   full term counts for at most a frame, so a margin of 1 or more is needed
   to keep every derandomizer within its depth; no run covers margin 0 with
