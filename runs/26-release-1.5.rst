@@ -324,6 +324,13 @@ Survivor 98 at seeds 10 and 13 counts 2 in the five quiet cycles case, which
 the former range passed. Survivor 97 was changed in every link of bank 1,
 since the draw names the bank's ``persist_count`` without a link.
 
+The sign-off's mutant check on the corrected testbench (``signoff run
+signoff/rrs.toml --only mutants -j 6``, 40 links, 962 s) catches 28 of 30
+and 19 of 20, as at the release. Survivors 17, 31, 95, 97 and 98 of the
+earlier draw are caught by ``reconcile``, and the survivors left are 16 (a
+refill time bit in bank 1), 29 (the state gate's reset term) and 91 (the
+consecutive dispatch pulse). The check did not run at 48 links.
+
 What was not run
 ----------------
 
