@@ -2691,18 +2691,22 @@ module rrs_tb;
     endtask
 
     // A link that took the done kill counts it, then the phantom that its still busy front end
-    // brings, and at most one stale kill at the phantom's end. A link that took no kill counts
-    // nothing, since its front end and model agree.
+    // brings, and the stale kill at the phantom's end. The phantom is timed from its correction,
+    // a round trip and the persistence after the model emptied, so it outlasts the front end's
+    // last event by at least as long, and the idle frames in between reach the persistence. A
+    // link that took no kill counts nothing, since its front end and model agree.
     static task automatic end_busy_links(int every_link [$], bit killed, string what);
       int counts [LINKS];
+      int expected;
+      expected = killed ? 3 : 0;
       wait_links_idle(every_link, 3 * 300 + 400, what);
       wait_cycles(4 * (rtt + persist + 4));
       settle_frames();
       read_mismatches(counts);
       foreach (every_link[index])
-        if (killed ? (counts[every_link[index]] < 2 || counts[every_link[index]] > 3) : counts[every_link[index]] != 0)
-          miss($sformatf("%s: link %0d counted %0d mismatches, expected %s", what, every_link[index],
-                         counts[every_link[index]], killed ? "2 or 3" : "0"));
+        if (counts[every_link[index]] != expected)
+          miss($sformatf("%s: link %0d counted %0d mismatches, expected %0d", what, every_link[index],
+                         counts[every_link[index]], expected));
       foreach (every_link[index])
         expect_occupancy(every_link[index], 0, what);
     endtask
@@ -2730,6 +2734,10 @@ module rrs_tb;
     // flag with nothing completed. An armed balance reaches two at the second and takes a done
     // kill, which the front end answers later with a mismatch of its own. A balance disarmed
     // by a gap counts neither flag, since both frames carry a done, and arms again after them.
+    // The kill leaves the balance at one. The killing cases therefore start two events, and the
+    // model's last event drains with the front end's first completion. With a third event, the
+    // done of that completion can come one dispatch ahead of its drained period and take a
+    // second kill, at some phases of rx_fclk only.
     static task automatic test_gap_done_flags();
       int every_link [$];
       deadline_ns = $realtime + 1.0e6;
@@ -2742,7 +2750,7 @@ module rrs_tb;
         every_link.push_back(link);
 
       // Five quiet cycles before the first flag are no gap, so every link kills.
-      start_busy_links(every_link, 3);
+      start_busy_links(every_link, 2);
       send_extra_dones(2, 2);
       end_busy_links(every_link, 1, "done flags after five quiet cycles");
 
@@ -2752,7 +2760,7 @@ module rrs_tb;
       end_busy_links(every_link, 0, "done flags after a frame gap");
 
       // Busy frames without a done after the gap arm the balances again, so every link kills.
-      start_busy_links(every_link, 3);
+      start_busy_links(every_link, 2);
       send_extra_dones(0, 4);
       wait_cycles(4 * 6);
       send_extra_dones(2, 0);
