@@ -1496,7 +1496,7 @@ cells that is built with the tx cluster and joined to the output of
 - ``tx_branch_delay_0`` to ``tx_branch_delay_2``, a ``clkdlybuf4s15_2`` and
   two ``clkbuf_2``, of which only the last is kept once the tree stands,
 - ``tx_branch_trim_0`` to ``tx_branch_trim_3``, placed as ``buf_8`` and sized
-  once the tree stands, four ``buf_4`` on release 1.2,
+  once the tree stands, two ``buf_4`` and two ``clkbuf_4`` in release 1.5,
 - ``tx_launch_leaf``, a ``clkbuf_8`` driving the 13 lane flops and
   ``fclk_invert``.
 
@@ -1512,7 +1512,10 @@ once the tree stands: on release 1.2 the head drives the last ``clkbuf_2``
 and four ``buf_4``, which bring the launch flops near the registers' median
 and leave -0.027 ns of distortion at ss. This balance rests on the trunk and
 the branch wire as laid out, so it is measured on every build rather than
-assumed (design review, M2). The branch's cells bring the launch flops to about
+assumed (design review, M2). On release 1.5's trees the trunk, tap and head
+slow the rising edge by only 0.05 ns, and four ``buf_4`` left +0.070 ns at
+ss, so the ECO makes the last two trim cells ``clkbuf_4``, whose edges are
+nearly alike, on the routed database. The branch's cells bring the launch flops to about
 the mean insertion of the other port registers, to which the sign-off's port
 skew check holds them (design review, M4). The branch joins at the tap
 buffer's output and not the trunk wire, so that the trunk stays common to
@@ -2187,10 +2190,22 @@ every register on the falling edge at the pin, so it was not kept.
 The launch branch keeps all three of its delay stages on ``rrs48``, since its
 tree reaches the registers about 0.3 ns later than that of ``rrs``. The
 inverting trunk delays the falling edge where the buffers of ``rrs`` delayed
-the rising one, so one of the four trim cells becomes a ``clkbuf_4``, whose
-edges are nearly alike. That cell is swapped in by the ECO on the routed
-database, because any change of cells before routing moved the routed tree
-by up to 0.03 ns, as far as the skew's margin.
+the rising one, so the ECO makes the last two trim cells ``clkbuf_4`` there
+too. They are swapped in on the routed database, because any change of cells
+before routing moved the routed tree by up to 0.03 ns, as far as the skew's
+margin.
+
+The register tree of ``rx_fclk`` on ``rrs48`` runs six levels deep to the
+frame FIFO's clock gates, about 600 um from the pins, and reaches the
+registers behind the capture flops 0.74 ns after them at the slow corner.
+The sign-off holds the capture flops within 0.5 ns of the mean arrival over
+all ``rx_fclk`` registers, so the lane stage of the ECO puts a
+``clkdlybuf4s25_1`` ahead of the fence's delay cell (``rx_fclk_fence_lead``)
+and ahead of each lane's (``rx_lane_lead_0`` to ``rx_lane_lead_12``). The
+cell's two edges take 0.47 ns at ss, 0.26 ns at tt and 0.17 ns at ff, and
+each lead drives a ``dlygate4sd3_1`` input, so clock and data move alike and
+the lanes keep their balance. ``rrs`` meets the limit with its tree as built
+and has no lead cells.
 
 Lane groups
 -----------
