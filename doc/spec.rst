@@ -2195,17 +2195,20 @@ too. They are swapped in on the routed database, because any change of cells
 before routing moved the routed tree by up to 0.03 ns, as far as the skew's
 margin.
 
-The register tree of ``rx_fclk`` on ``rrs48`` runs six levels deep to the
-frame FIFO's clock gates, about 600 um from the pins, and reaches the
-registers behind the capture flops 0.74 ns after them at the slow corner.
-The sign-off holds the capture flops within 0.5 ns of the mean arrival over
-all ``rx_fclk`` registers, so the lane stage of the ECO puts a
-``clkdlybuf4s25_1`` ahead of the fence's delay cell (``rx_fclk_fence_lead``)
-and ahead of each lane's (``rx_lane_lead_0`` to ``rx_lane_lead_12``). The
-cell's two edges take 0.47 ns at ss, 0.26 ns at tt and 0.17 ns at ff, and
-each lead drives a ``dlygate4sd3_1`` input, so clock and data move alike and
-the lanes keep their balance. ``rrs`` meets the limit with its tree as built
-and has no lead cells.
+The register tree of ``rx_fclk`` on ``rrs48`` runs 600 um from the pins to
+the frame FIFO's clock gates through a ``buf_8``, a ``buf_2`` and another
+``buf_2``, and as built it reached the registers behind the capture flops
+0.74 ns after them at the slow corner. The sign-off holds the capture flops
+within 0.5 ns of the mean arrival over all ``rx_fclk`` registers. The lane
+stage of the ECO therefore makes those three cells a ``clkbuf_16``, a
+``clkbuf_16`` and a ``clkbuf_8``, and puts a ``clkbuf_2`` ahead of the
+fence's delay cell (``rx_fclk_fence_lead``) and ahead of each lane's
+(``rx_lane_lead_0`` to ``rx_lane_lead_12``). Each lead drives a
+``dlygate4sd3_1`` input, so clock and data move alike. A lead adds its OCV to
+both sides of every lane, so it must stay short: a ``clkdlybuf4s25_1``
+(0.47 ns at ss) alone met the port skew but left no insertion within 0.3 ns
+of every lane. ``rrs`` meets the limit with its tree as built and takes
+neither change.
 
 Lane groups
 -----------
