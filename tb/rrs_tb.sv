@@ -3693,6 +3693,105 @@ module rrs_tb;
       wait_issued(200);
     endtask
 
+    // STALE KILL AT A FAR REFILL
+    // Link 8 (bank 1, link 0) takes 62 events at readout 510 and margin 0, so its tail runs about
+    // 31,000 cycles ahead of now. Its front end loses them, and two events issued during the stale
+    // kill survive it while the tail stays where it was, so their stored times and those of later
+    // pushes lie about 32,000 cycles ahead. The survivors drain one readout apart from the end of
+    // the kill. The front end loses the second one while a third event is issued, so that the
+    // second stale kill comes 576 cycles after the first (62 forced drains, two push cycles, one
+    // readout and four cycles) and takes the head at the edge where the refill of the third event
+    // returns from the SRAM. That event must take the head one readout after the forced drain and
+    // drain with its front end's copy. Each pass counts the two corrections and nothing else, and
+    // ends with the model holding what its front end holds. The second pass starts 6,144 cycles
+    // after the first, so that bit 11 of the far refill time takes both values.
+    static task automatic far_refill_pass(input int start, output int offset);
+      string what;
+      int    snapshots;
+      int    first;
+      int    origin;
+      int    count;
+      int    occupancy;
+      int    held_before;
+      int    held_after;
+      what = $sformatf("stale kill at a far refill from cycle %0d", start);
+      set_enables(48'd1 << 8);
+      clear_counts_of('{8});
+      if (cycle >= start)
+        miss($sformatf("%s: the set-up ran to cycle %0d", what, cycle));
+
+      // backlog
+      offer(62, 6);
+      source_next = start;
+      wait_accepted(start - cycle + 600);
+      wait_issued(200);
+      wait_cycles(30);
+
+      // first stale kill
+      snapshots = front_end.snapshots;
+      while (front_end.snapshots == snapshots)
+        @(posedge core_clk);
+      first = front_end.snapshots;
+      origin = cycle;
+      offset = origin - start;
+      wait_cycles(1);
+      front_end.lose_events[8] = 1;
+      offer(2, 6);
+      source_next = origin + 21;
+      wait_accepted(100);
+      wait_issued(100);
+      if (last_frame != origin + 32)
+        miss($sformatf("%s: the second survivor was issued at edge %0d, planned %0d", what, last_frame, origin + 32));
+
+      // second stale kill
+      while (front_end.snapshots != first + 144)
+        @(posedge core_clk);
+      origin = cycle;
+      wait_cycles(1);
+      front_end.lose_events[8] = 1;
+      offer(1, 6);
+      source_next = origin + 4;
+      wait_accepted(100);
+      wait_issued(100);
+      if (last_frame != origin + 9)
+        miss($sformatf("%s: the third event was issued at edge %0d, planned %0d", what, last_frame, origin + 9));
+
+      // agreement
+      for (int number = 0; number < 3; number++) begin
+        wait_cycles(300);
+        run_accepts(1, 6, 100);
+      end
+      wait_cycles(700);
+      held_before = front_end.occupancy(8);
+      read_register(occupancy_address(8), occupancy);
+      held_after = front_end.occupancy(8);
+      if (held_before != held_after)
+        miss($sformatf("%s: the front end held %0d and %0d events around the occupancy read", what, held_before, held_after));
+      else if (occupancy != held_after)
+        miss($sformatf("%s: link 8 occupancy reads %0d, expected the front end's %0d", what, occupancy, held_after));
+      read_register(16'(ADDRESS_MISMATCH + 8), count);
+      if (count != 2)
+        miss($sformatf("%s: link 8 counted %0d mismatches, expected the two stale kills", what, count));
+      retire_links(48'd1 << 8);
+    endtask
+
+    static task automatic test_kills_far_refill();
+      int start;
+      int first_offset;
+      int second_offset;
+      reset_all();
+      link_up(0);
+      set_margin(0);
+      set_readout(8, 510);
+      traffic_checks(0);
+      start = cycle + 1000;
+      far_refill_pass(start, first_offset);
+      far_refill_pass(start + 6144, second_offset);
+      if (second_offset != first_offset)
+        miss($sformatf("stale kill at a far refill: the passes met the frames %0d and %0d cycles after their start",
+                       first_offset, second_offset));
+    endtask
+
     // SLOWER FRONT END AFTER A LOST FRAME
     // The front end takes 7 cycles for each event at a configured readout of 6, so its backlog
     // grows by one event every 42 cycles while accepts come every six. Only the done balance sees
@@ -4261,6 +4360,7 @@ module rrs_tb;
         deadline_ns = 1.0e6;
         runs::test_kills_on_backlog();
         runs::test_kills_not_busy();
+        runs::test_kills_far_refill();
       end
       "frame_losses": begin
         deadline_ns = 1.0e6;
@@ -4272,6 +4372,7 @@ module rrs_tb;
         deadline_ns = 2.0e6;
         runs::test_kills_on_backlog();
         runs::test_kills_not_busy();
+        runs::test_kills_far_refill();
         runs::test_loss_slower();
         runs::test_loss_agreeing();
       end

@@ -290,7 +290,8 @@ two and four periods (five and seven quiet cycles), judged by the mismatch
 counters. `frames_resets` plays `frames` and `resets` in one run at
 bench seed 2, and `kills_frame_losses` plays the link-model cases of
 `+test=kills` (done kills on a backlog at readouts 12, 14 and 20, the
-not-busy correction at readout 500) and `+test=frame_losses` (a slower front
+not-busy correction at readout 500, a stale kill that meets the refill of an
+event stored about 32,000 cycles ahead) and `+test=frame_losses` (a slower front
 end with unbroken frames and after a lost frame, single lost frames on
 agreeing links), judged by the front ends' peak against depth less margin
 and by the mismatch counters.
