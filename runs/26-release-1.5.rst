@@ -442,6 +442,75 @@ earlier draw are caught by ``reconcile``, and the survivors left are 16 (a
 refill time bit in bank 1), 29 (the state gate's reset term) and 91 (the
 consecutive dispatch pulse). The check did not run at 48 links.
 
+Trim cells, lead cells and rx tree
+----------------------------------
+
+The first sign-off runs left three layout misses, each traced on the routed
+databases before any change was made.
+
+- **tx_fclk high phase and request lanes.** The lane report's duty table
+  showed each ``buf_4`` trim cell adding +0.047 to +0.056 ns at ss, where
+  the trunk, tap and head of release 1.5's trees gave the rising edge only
+  0.05 to 0.13 ns, so the high phase came 0.070 ns (``rrs``) and 0.053 ns
+  (``rrs48``, one trim already a ``clkbuf_4``) short and the request lanes
+  sat up to 0.326 and 0.311 ns early. Swapping trims in a static timing
+  session on the routed databases gave, at ss and ff:
+
+  ============================  ==============  ==============
+  trims made ``clkbuf_4``       ``rrs``         ``rrs48``
+  ============================  ==============  ==============
+  ``trim_3``                    +0.032, +0.039  +0.053, +0.042
+  ``trim_3``, ``trim_2``        -0.011, +0.027  +0.010, +0.030
+  ``trim_3`` to ``trim_1``      -0.054, +0.015  -0.034, +0.018
+  ============================  ==============  ==============
+
+  The ECO now swaps ``trim_3`` and ``trim_2`` at both levels (ae37326).
+- **rrs48's rx_fclk port skew.** The sign-off's mean of 2.817 ns is that of
+  all 617 ``rx_fclk`` registers, and 452 of them are frame FIFO entries
+  behind gates at 2.83 to 2.89 ns, while the 26 capture flops sit at 2.08 ns.
+  The builder's tree runs from the root's ``buf_8`` at the pins through
+  600 um to a ``buf_2`` and a second ``buf_2`` at the gates (gates at
+  1.77 ns, against 0.91 ns on ``rrs``). A ``clkdlybuf4s25_1`` ahead of the
+  fence's and every lane's delay cell (ae37326) met the port skew (0.286,
+  0.227 and 0.140 ns at ss, tt and ff) but broke the busy-return lanes at ss
+  (late clock +0.316 ns on ``rx_data[1]``): its OCV adds to both sides, and
+  with the lanes' own spread of 0.07 ns no insertion met all of them. With
+  a ``clkbuf_2`` lead the lanes keep 0.023 to 0.027 ns by estimate, and
+  stronger cells at the tree's first three levels (``clkbuf_16``,
+  ``clkbuf_16``, ``clkbuf_8``) bring the registers 0.26 ns earlier
+  (c89b584).
+- **core_clk tree.** 23 clock gates of ``rrs48`` under 10 leaf inverters lie
+  over 3.5 ns. ``clkinv_16`` at those leaves loaded their parents and took
+  the latest sink to 3.553 ns and the skew to 0.694 ns by estimate, so
+  nothing was changed; ``rrs``'s tree has 319 gates over 3.5 ns.
+
+The routed databases before the ECO were rebuilt bit for bit (same
+checksums of ``rrs_route.odb`` and ``rrs_grt.def``), and ``rrs``'s final DEF
+is the same at ae37326 and c89b584. Figures on the layouts of c89b584:
+
+=====================================  ===============  ===============  ===============  ===============
+figure (project checks, ss unless      ``rrs`` before   ``rrs`` after    ``rrs48`` before ``rrs48`` after
+named)
+=====================================  ===============  ===============  ===============  ===============
+duty distortion, ss, tt, ff (ns)       +0.070, +0.061,  -0.010, +0.020,  +0.053, +0.046,  +0.010, +0.024,
+                                       +0.050           +0.027           +0.042           +0.030
+request lanes (ns)                     -0.326 to        -0.244 to        -0.311 to        -0.263 to
+                                       -0.055           +0.018           -0.037           +0.002
+busy-return lanes, least margin,       0.045, --        0.045, 0.165     0.051, --        0.033, 0.157
+ss, ff (ns)
+tx_fclk steady high phase, ss, ff      6.170, 6.190     6.246, 6.212     6.187, 6.197     6.228, 6.209
+``make sim-release``                   FAIL             PASS             FAIL             PASS
+core_clk insertion, skew (ns)          3.600, 0.630     3.600, 0.569     3.523, 0.596     3.523, 0.596
+rx_fclk port skew, sign-off, ss (ns)   0.094            --               0.741            0.364
+rx_fclk spread over capture flops      0.044            0.044            0.046            0.050
+=====================================  ===============  ===============  ===============  ===============
+
+The sign-off's ``clocks`` and ``slack`` checks on ``rrs48``'s new layout
+(``--only clocks,slack`` with an output folder of its own) passed: port
+skew of ``rx_fclk`` 0.364, 0.271 and 0.179 ns at ss, tt and ff, setup
++0.148 ns at ss in the functional mode, hold +0.109 ns at ff. The figures
+of the whole sign-off runs are in the sections below.
+
 What was not run
 ----------------
 
