@@ -37,6 +37,76 @@ and ``review`` (the event kept by a stale kill is rescheduled behind the
 removed ones and no longer outlasts the front end's copy, so one mismatch,
 not two).
 
+Mutant 16
+---------
+
+The sign-off's draw left one mutant of the head entry alive at both levels:
+
+.. code-block:: text
+
+   16,all,survived,,"rtl/rrs_bank.sv:971: g_bank[1].u_bank.link[0].refill_time[11] stuck at 1 in 'refill_time - now', ..."
+
+The compare decides only where a refill returns at the edge at which the
+head drains with the next register empty. With bit 11 forced, a refill time
+below ``now`` + readout, or 30,720 cycles or more ahead of ``now``, takes the
+wrong arm of the bound. No run reached either. A scratch bench that printed
+every such refill inside the design saw none below the bound in any run at
+seeds 1 to 3 (40 links) and 1 and 2 (48 links), and we found no input that
+gives one on link 8: its pair wins port 1 in every cycle, so its refills are
+never late, and an event stored behind another lies at least one readout
+after that one's head time. This is reasoning, not a proof, so the low case
+stays untested. The far case needs a ``tail`` that a stale kill left far
+ahead (*Florissant-RRS specification*, Link model).
+
+``kills_frame_losses`` now ends its kill cases with that case on link 8
+(commit 8d68556). A backlog of 62 events at readout 510 and margin 0 puts
+``tail`` about 31,000 cycles ahead. A stale kill removes them and keeps two
+events issued during it, and a second stale kill, 576 cycles later, takes
+the head at the edge where the refill of a third event returns. That event
+must take the head one readout after the forced drain. Each pass expects two
+mismatches and the occupancy of the front end. Two passes 6,144 cycles apart
+give the far refill time both values of bit 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, level
+     - ``kills_frame_losses``, Verilator builds
+   * - commit 8d68556, ``rrs``
+     - pass at seeds 1 to 5, 56,955 to 57,009 cycles (46,517 before at seed 1)
+   * - commit 8d68556, ``rrs48``
+     - pass at seeds 1 to 5, 57,931 to 57,975 cycles
+   * - scratch RTL with mutant 16, both levels
+     - fails at seeds 1 to 5 in the first pass; the second pass, with bit 11
+       set in the far time, passes
+
+.. code-block:: text
+
+   BENCH FAIL kills_frame_losses, cycle 26584, 331637960: stale kill at a far refill from cycle 23841: link 8 occupancy reads 3, expected the front end's 1
+   BENCH FAIL kills_frame_losses, cycle 26664, 332637960: stale kill at a far refill from cycle 23841: link 8 counted 3 mismatches, expected the two stale kills
+
+The run also passes in the simulator at seed 1 at both levels, and fails
+there on the mutant (40 links). The other eleven runs pass at seed 1 at both
+levels. A scratch prototype of the case, with a core reset between the
+passes, passed at seeds 1 to 20 at both levels and failed on the mutant at
+each of them. At commit 8d68556, ``signoff run signoff/rrs.toml --only
+mutants -j 3`` catches mutant 16 with ``kills_frame_losses``: 96.7 % (29 of
+30) and 95 % (19 of 20), against 93.3 % and 95 % in the release sign-off of
+``rrs``. Survivors 29 (the state gate's reset term in bank 0) and 91
+(control) remain.
+
+On ``rrs48`` the same check catches it too: 96.7 % (29 of 30) and
+90 % (18 of 20), against 93.3 % and 90 % in its release sign-off, with
+survivors 28 (the same reset term), 91 and 105 (control, ``lane_balance[k]
+!= 8'hff`` inverted in bank 5's ``lane_behind``). Survivor 105 has no test
+yet.
+
+Not run for this case: the gate-level runs, the project's seed sweep
+(``make check-seeds``) of the committed testbench beyond seeds 1 to 5, the
+simulator beyond seed 1, and the other runs beyond seed 1. The low case of
+the compare (a refill time below ``now`` + readout) has no test, since no
+input was found that reaches it on link 8.
+
 Rules and RTL
 -------------
 
