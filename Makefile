@@ -145,8 +145,7 @@ $(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).def
 # LANDING CHECKS
 # The README's test command: the model's self-test and the unit testbenches once, then for each
 # level the sign-off's function checks with coverage and mutants, the flow through global placement
-# with its checks, equivalence of the placed netlist, the early sign-off, and the functional ECO
-# on release 1.3.1's rebuilt database with the equivalence of its netlist. The two levels run side
+# with its checks, equivalence of the placed netlist and the early sign-off. The two levels run side
 # by side, each in its own build folder.
 CI_SIGNOFF_JOBS ?= 7
 
