@@ -581,6 +581,50 @@ skew of ``rx_fclk`` 0.364, 0.271 and 0.179 ns at ss, tt and ff, setup
 +0.148 ns at ss in the functional mode, hold +0.109 ns at ff. The figures
 of the whole sign-off runs are in the sections below.
 
+Sign-off on the final layouts
+-----------------------------
+
+Both levels were signed off again in the working checkout, one whole run at
+a time, on the layouts that the flow built at commit c89b584 (``rrs``'s
+final DEF is the same as at ae37326). ``rrs48`` ran at commit 4d08896, with
+every testbench change of this release merged:
+
+::
+
+    SIGNOFF OPEN rrs48 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    OPEN  goals        2 of 3 items passed
+    goals die_area_um2 | 6.1843e+06 (at most 5.95e+06)
+    clocks port_skew/func/ss_100C_1v60/rx_fclk | 0.364 ns (at most 0.5), u_busy_rx.rise_frame$_DFF_P_/CLK at 2.229, mean 2.593
+    mutants all | 96.667 % (at least 85), 29 of 30 caught
+    mutants control | 90 % (at least 70), 18 of 20 caught
+
+Setup and hold are +0.039 and +0.092 ns at worst over both modes and three
+corners, power 76.12 mW on the workload at tt and the static drop 0.020 %
+per rail (estimates, as they include the SRAMs). The survivors are 28 (the
+state gate's reset term, G10), 91 (the consecutive dispatch pulse) and 105
+(``lane_balance[k] != 8'hff`` inverted in bank 5's ``lane_behind``, control
+draw), which has no test yet. The project's own checks on the same database
+pass but for the core_clk insertion (3.523 ns): lanes, rx spread, clock
+slew, utilization (46.6 % at the start, 48.8 % routed), timed release
+simulation, reset and scan simulations, hand-off read-back, and the seed
+sweep at 240 of 240 runs.
+
+``rrs`` then ran at the same commit on its layout of c89b584:
+
+::
+
+    SIGNOFF OPEN rrs (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    goals die_area_um2 | 5.4376e+06 (at most 5.19e+06)
+    mutants all | 96.667 % (at least 85), 29 of 30 caught
+    mutants control | 95 % (at least 70), 19 of 20 caught
+
+Functional-mode setup is +0.443 ns at ss and hold +0.120 ns at ff, power
+65.20 mW at tt and the static drop 0.020 % per rail (estimates). Its own
+checks pass but for the core_clk insertion (3.600 ns, skew 0.569 ns), and
+its seed sweep passes 240 of 240 runs. The integration notes were not
+brought up to these layouts in this release and still give the figures of
+the first layouts in places.
+
 What was not run
 ----------------
 

@@ -481,3 +481,23 @@ slack is an estimate.
      - 0 markers, 0 router violations
      - not read
      - 26-release-1.5
+   * - ``rrs48``, routed ECO with a clkdlybuf4s25_1 lead in the rx fence
+     - ae37326
+     - GDS, hand-off views, sign-off ``--only clocks`` (port skew met), lane report fails (late clock +0.316 ns at ss)
+     - +0.053 ns (ECO stage, ss)
+     - 0
+     - +0.081 ns (ECO stage)
+     - not read
+     - 0 router violations
+     - not read
+     - 26-release-1.5
+   * - release 1.5 of ``rrs48``, routed ECO of trims, lead and rx tree cells
+     - c89b584 (layout), 4d08896 (sign-off)
+     - GDS, hand-off views, sign-off (``--record``): SIGNOFF OPEN, 28 checks pass, goals open (die area)
+     - +0.039 ns
+     - 0
+     - +0.092 ns, +0.109 ns at ff
+     - not read
+     - 0 markers, 0 router violations
+     - 881,328 um2
+     - 26-release-1.5

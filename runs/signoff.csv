@@ -9,21 +9,21 @@ rrs,core_area_um2,5.33988e+06
 rrs,die_area_um2,5.43757e+06
 rrs,excepted_endpoints,15196
 rrs,exceptions,14
-rrs,hold_slack_ns,0.094422
+rrs,hold_slack_ns,0.094383
 rrs,max_delays_ns,62.475
 rrs,multicycles,-1
 rrs,period_ns,12.475
-rrs,power_mw,65.197
-rrs,setup_slack_ns,0.041317
+rrs,power_mw,65.1961
+rrs,setup_slack_ns,0.041294
 rrs,synth_cells,64304
 rrs,timed_endpoints,56541
-rrs,wire_length_um,3.28578e+06
+rrs,wire_length_um,3.28577e+06
 rrs48,bench_accept_latency_cycles,4
 rrs48,bench_cycles,22785
 rrs48,bench_cycles_per_accept,6
 rrs48,bench_traffic_end_ns,175853
 rrs48,bench_traffic_start_ns,63437
-rrs48,cell_area_um2,881219
+rrs48,cell_area_um2,881328
 rrs48,core_area_um2,6.08013e+06
 rrs48,die_area_um2,6.18434e+06
 rrs48,excepted_endpoints,17616
@@ -32,8 +32,8 @@ rrs48,hold_slack_ns,0.091999
 rrs48,max_delays_ns,62.475
 rrs48,multicycles,-1
 rrs48,period_ns,12.475
-rrs48,power_mw,76.0811
+rrs48,power_mw,76.122
 rrs48,setup_slack_ns,0.039389
 rrs48,synth_cells,76677
 rrs48,timed_endpoints,65975
-rrs48,wire_length_um,3.87553e+06
+rrs48,wire_length_um,3.87562e+06

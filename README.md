@@ -27,34 +27,31 @@ LEVEL=rrs48 doc-picture`) from the DEF of its release run. The picture of
 
 ## Release 1.5
 
-Neither level is **signed off** in release 1.5. The sign-off runs are
-recorded in the run record [runs/26-release-1.5.rst](runs/26-release-1.5.rst)
-with their verdicts:
+Neither level is **signed off** in release 1.5: both sign-off runs end in
+SIGNOFF OPEN on the die-area goal alone, which stands in `signoff/pending`.
+The runs are recorded in the run record
+[runs/26-release-1.5.rst](runs/26-release-1.5.rst) (Sign-off on the final
+layouts):
 
 ```
+SIGNOFF OPEN rrs48 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 SIGNOFF OPEN rrs (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
-SIGNOFF FAIL rrs48 (not signed off): 27 passed; failed: clocks; open: goals; not applicable: frozen, rebuilt, levels, faults
 ```
 
-`rrs48`'s `clocks` check fails on the port skew of `rx_fclk` (0.741 ns
-against 0.5). What stays open besides, all listed in `signoff/pending`:
+What stays open, all listed in `signoff/pending`:
 
-- **The die-area goals** (`signoff/pending`). The new layouts keep the
-  floorplan's 46 % starting utilization, so the L grew with the bank's new
-  logic: 2,417.30 x 2,249.44 um for `rrs` (5,437,571 um2 against 5,190,000)
-  and 2,577.84 x 2,399.04 um for `rrs48` (6,184,341 um2 against 5,950,000).
-  The goals are the L at 46 % of the netlist at RTL freeze.
-- **The core_clk tree targets** (`make check-clock-tree`): `rrs` reads an
-  insertion of 3.600 ns and a skew of 0.630 ns against 3.5 and 0.6 ns, and
-  `rrs48` an insertion of 3.523 ns (skew 0.596 ns, met).
-- **The timed release simulation** (`make sim-release`) at the slow corner:
-  the steady high phase of `tx_fclk` is 6.170 ns (`rrs`) and 6.187 ns
-  (`rrs48`) against 6.237 +- 0.050 ns. Every timing violation of the
-  simulation falls in an excused class (run record, Violations of the timed
-  release simulation).
-- **The request lanes' aim of 0.30 ns** at the slow corner: the rising
-  transitions switch up to 0.326 ns (`rrs`) and 0.311 ns (`rrs48`) early
-  (the specification's window of 0.4 ns is met).
+- **The die-area goals.** The new layouts keep the floorplan's 46 %
+  starting utilization, so the L grew with the bank's new logic:
+  2,417.30 x 2,249.44 um for `rrs` (5,437,571 um2 against 5,190,000) and
+  2,577.84 x 2,399.04 um for `rrs48` (6,184,341 um2 against 5,950,000).
+  The goals are the L at 46 % of the netlist at RTL freeze, and the netlist
+  grew by 25 % of its standard-cell area with the bank's new comparators and
+  adders (588,711 against 471,117 um2 at 40 links); a synthesis at a period
+  of 20 ns saved only 16,000 um2 of it. We take the goal to misstate the
+  requirement of 46 % for the changed RTL.
+- **The core_clk insertion** (`make check-clock-tree`): 3.600 ns on `rrs`
+  and 3.523 ns on `rrs48` against 3.5 ns; the skews (0.569 and 0.596 ns)
+  meet 0.6 ns.
 
 ### The faults and their fixes
 
@@ -118,8 +115,8 @@ outside the sign-off and CI (run record, Functional ECO trials).
 ## `rrs48`, 48 links
 
 Every figure of release 1.5 below comes from its sign-off run (`signoff run
-signoff/rrs48.toml --record` at commit 4a9d5cd on the layout that the flow
-built at commit a16dad6, which later commits leave unchanged, run record
+signoff/rrs48.toml --record` at commit 4d08896 on the layout that the flow
+built at commit c89b584, run record
 [runs/26-release-1.5.rst](runs/26-release-1.5.rst)) and from the project's own
 checks on the same database, and every figure of release 1.4 from that
 release's run (commit f0a46d3). SRAM timing rests on the kit's typical-only
@@ -128,29 +125,29 @@ every figure that includes an SRAM is an estimate.
 
 | target | specification | release 1.4 | release 1.5 |
 |---|---|---|---|
-| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | **SIGNOFF FAIL**: 27 checks pass; `clocks` fails on the `rx_fclk` port skew (0.741 ns against 0.5); the die-area goal is open |
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open |
 | die area, the L at 46 % starting utilization | 5,950,000 um2 | 5,848,589 um2 | **6,184,341 um2** (2,577.84 x 2,399.04 um), open |
 | utilization over the L at the start, routed | 46 % | 46.6 %, 48.9 % | 46.6 %, 48.8 % |
 | sustained throughput, every link at readout 6 | 6 cycles per accept | 6.00 | 6.00 |
 | accept-to-first-request latency | 6 cycles | 4 | 4 |
 | core_clk insertion delay over every sink, slow corner with OCV | 3.5 ns | 3.446 ns | **3.523 ns, not met** (`make check-clock-tree`) |
 | core_clk skew, same sinks | 0.6 ns | 0.577 ns | 0.596 ns |
-| rx_fclk spread across the 26 capture flops, ss and ff | 0.3 ns | 0.240 ns, 0.132 ns | 0.046 ns, 0.060 ns |
-| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | +0.359 to +0.384 ns on the falling flops at ss (release 1.5's pairing) | within 0.3 ns both ways at ss, tt and ff, least margin 0.051 ns |
-| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns (release 1.2's aim 0.30 ns) | -0.288 to -0.019 ns (ss) | -0.311 to -0.037 ns (ss), **aim missed by 0.011 ns** |
-| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, tt, ff | | +0.026, +0.031, +0.029 ns | +0.053, +0.046, +0.042 ns |
-| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.213 ns (ss) | **6.187 ns at ss, on the edge of the tolerance, so `make sim-release` fails there**; 6.197 ns at ff passes |
-| every path, both modes, three corners | slack 0 | met | met: setup +0.039 ns (ss), hold +0.092 ns (ss) and +0.109 ns (ff) |
+| rx_fclk spread across the 26 capture flops, ss | 0.3 ns | 0.240 ns | 0.050 ns |
+| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | +0.359 to +0.384 ns on the falling flops at ss (release 1.5's pairing) | within 0.3 ns both ways at ss, tt and ff, least margin 0.033 ns (ss) |
+| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns (release 1.2's aim 0.30 ns) | -0.288 to -0.019 ns (ss) | -0.263 to +0.002 ns (ss), within the aim |
+| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, tt, ff | | +0.026, +0.031, +0.029 ns | +0.010, +0.024, +0.030 ns |
+| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.213 ns (ss) | 6.228 ns (ss), 6.209 ns (ff); `make sim-release` passes |
+| every path, both modes, three corners | slack 0 | met | met: setup +0.039 ns, hold +0.092 ns (worst over modes and corners); functional mode setup +0.148 ns (ss), hold +0.109 ns (ff) |
 | clock-pin slew at the typical corner | 150 ps | 140 ps | 139 ps |
-| total power on the workload, tt (estimate) | | 72.69 mW | 76.08 mW: SRAMs 30.60, registers 11.33, clock network 19.92, combinational 14.23 |
+| total power on the workload, tt (estimate) | | 72.69 mW | 76.12 mW |
 | static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.020 % | 0.020 % (0.359 mV) |
 | DRC, LVS, antennas, routing | clean | clean | clean: 0 DRC markers, LVS, antennas and routing pass |
-| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % | 93.3 % and 90 % |
+| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % | 96.7 % and 90 % |
 | coverage of lines and branches | 90 % | 99.04 % and 98.57 % | 99.07 % and 98.40 % |
 | scan shift through every chain | all 10 chains | 11,584 flops | 10 chains, 11,584 flops, 0 wrong and 0 unknown bits |
 | no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks |
 | hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
-| every testbench run at bench seeds 1 to 20 | | 200 of 200 | 238 of 240 at the release (`reconcile` at seeds 8 and 19); 240 of 240 with the corrected testbench of commit 6d4a37a |
+| every testbench run at bench seeds 1 to 20 | | 200 of 200 | 240 of 240 |
 
 The pin order is that of `rrs` (`flow/pin_order.cfg`); the [pin
 table](doc/rrs48_pins.rst) and the [lane report](doc/rrs48_lane_report.rst)
@@ -161,7 +158,7 @@ views of `rrs48` in their own section.
 ## `rrs`, 40 links
 
 Every figure of release 1.5 below comes from its sign-off run (`signoff run
-signoff/rrs.toml --record`, the layout of commit ebbb5dc, run record
+signoff/rrs.toml --record` at commit 4d08896, the layout of commit c89b584, run record
 [runs/26-release-1.5.rst](runs/26-release-1.5.rst)) and from the project's own
 checks on the same database, and every figure of release 1.4 from that
 release's run (commit f0a46d3). The limits of 0.30 ns on the request lanes
@@ -176,23 +173,23 @@ specification's. SRAM figures are estimates, as above.
 | sustained throughput, every link at readout 6 | 6 cycles per accept | 6.00 | 6.00 |
 | accept-to-first-request latency | 6 cycles | 4 | 4 |
 | core_clk insertion delay over every sink, slow corner with OCV | 3.30 ns (specification 3.5 ns) | 3.182 ns | **3.600 ns, not met** |
-| core_clk skew, same sinks | 0.50 ns (specification 0.6 ns) | 0.480 ns | **0.630 ns, not met** |
+| core_clk skew, same sinks | 0.50 ns (specification 0.6 ns) | 0.480 ns | 0.569 ns, within the specification |
 | rx_fclk spread across the 26 capture flops, ss and ff | 0.25 ns (specification 0.3 ns) | 0.236 ns, 0.130 ns | 0.044 ns, 0.060 ns |
 | busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | +0.369 to +0.391 ns on the falling flops at ss (release 1.5's pairing) | within 0.3 ns both ways at ss, tt and ff, least margin 0.045 ns |
-| request lanes, switching time less half a period before `tx_fclk` rises | within 0.30 ns (window 0.4 ns) | -0.227 to +0.035 ns (ss) | -0.326 to -0.055 ns (ss), **aim missed by 0.026 ns** |
-| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, tt, ff | none set | -0.028, +0.001, +0.015 ns | +0.070, +0.061, +0.050 ns |
-| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.264 ns (ss) | **6.170 ns at ss, fails**; 6.190 ns at ff passes; 51 violations not excused at ss (`make sim-release`) |
-| every path, both modes, three corners | slack 0 | met | met: setup +0.041 ns (ss), hold +0.094 ns (ss) and +0.120 ns (ff) |
+| request lanes, switching time less half a period before `tx_fclk` rises | within 0.30 ns (window 0.4 ns) | -0.227 to +0.035 ns (ss) | -0.244 to +0.018 ns (ss), met |
+| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, tt, ff | none set | -0.028, +0.001, +0.015 ns | -0.010, +0.020, +0.027 ns |
+| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.264 ns (ss) | 6.246 ns (ss), 6.212 ns (ff); `make sim-release` passes |
+| every path, both modes, three corners | slack 0 | met | met; functional mode setup +0.443 ns (ss), hold +0.120 ns (ff) |
 | clock-pin slew at the typical corner | 150 ps | 134 ps | 136 ps |
-| total power on the workload, tt (estimate) | 65.0 mW | 62.59 mW | **65.20 mW, aim missed**: SRAMs 26.57, registers 9.70, clock network 16.83, combinational 12.09 |
+| total power on the workload, tt (estimate) | 65.0 mW | 62.59 mW | **65.20 mW, aim missed** |
 | static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.019 % | 0.020 % (0.362 mV) |
 | DRC, LVS, antennas, routing | clean | clean | 0 DRC markers, 0 router violations; LVS and antennas pass |
-| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % | 93.3 % and 95 % |
+| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % | 96.7 % and 95 % |
 | coverage of lines and branches | 90 % | 99.05 % and 98.57 % | 99.07 % and 98.40 % |
 | scan shift through every chain | all 10 chains | 9,945 flops | 10 chains, 9,945 flops, 0 wrong and 0 unknown bits |
 | no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks |
 | hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
-| every testbench run at bench seeds 1 to 20 | | 200 of 200 | 238 of 240 at the release (`reconcile` at seeds 10 and 13); 240 of 240 with the corrected testbench of commit 6d4a37a |
+| every testbench run at bench seeds 1 to 20 | | 200 of 200 | 240 of 240 |
 
 The [pin table](doc/pins.rst) and the [lane report](doc/lane_report.rst) are
 generated from the new database.
@@ -219,19 +216,39 @@ testbench measures it:
   `rx_fclk`, as the specification allows, and now start two events and
   expect exactly three mismatches a link (commits 5b1a5b5 and 6d4a37a).
 
+Closed after the first sign-off runs, on the layouts of commit c89b584:
+
+- **`tx_fclk` high phase and request lanes.** The last two trim cells of
+  the launch branch are `clkbuf_4` at both levels, which leaves a duty
+  distortion of -0.010 and +0.010 ns at ss (`rrs`, `rrs48`); the timed
+  release simulation passes and the request lanes meet 0.30 ns at every
+  corner.
+- **`rrs48`'s `rx_fclk` port skew** is 0.364 ns at ss against 0.5, with a
+  `clkbuf_2` lead ahead of the fence's and every lane's delay cell and three
+  stronger cells at the top of the `rx_fclk` register tree.
+- **The timed release simulation's violations** are explained and either
+  corrected (the SDF carries the set and clear arcs, the clocks start after
+  the power-up resets) or excused by a class with its reason (run record,
+  Violations of the timed release simulation).
+- **Mutant 16** (a refill time bit of bank 1) is caught by a new case in
+  `kills_frame_losses`.
+
 Open:
 
-- **Neither level is signed off.** The die-area goals (both levels) and the
-  `rx_fclk` port skew of `rrs48`'s sign-off are open in `signoff/pending`,
-  and so are the project's own rows below.
-- **Clock-tree targets:** `rrs48`'s core_clk insertion is 3.523 ns against
-  3.5; `rrs`'s tree misses both targets (see its table). Each level has had
-  one tree in this release.
-- **Request lanes** switch up to 0.311 ns (`rrs48`) and 0.326 ns (`rrs`)
-  early at the slow corner against release 1.2's aim of 0.30 ns; the
-  specification's window of 0.4 ns is met.
-- **`tx_fclk` high phase** at the slow corner of `rrs48` is 6.187 ns, on the
-  edge of the timed release simulation's tolerance of 0.05 ns, which fails.
+- **Neither level is signed off.** The die-area goals are open at both
+  levels (`signoff/pending`).
+- **Clock-tree insertion:** 3.600 ns (`rrs`) and 3.523 ns (`rrs48`) against
+  3.5. Resizing leaf inverters of the latest gates made the tree later by
+  estimate, so each level has kept the tree of its one build.
+- **Survivor 105** of `rrs48`'s control draw (`lane_balance[k] != 8'hff`
+  inverted in bank 5) has no test yet.
+- **Reset paths through set and clear arcs** are not timed by any check:
+  at ss they reach data pins up to 19.4 ns (`rrs`) and 17.8 ns (`rrs48`)
+  after the reset pin, 7.35 ns over the constraints' one-period bound on
+  the reset pins, though inside the 24.95 ns window of an assertion. The
+  excused class at `u_ring_if.core_clear` rests on the simulator, which
+  models no metastability (run record, Violations of the timed release
+  simulation).
 - **Margin 0** (review Q1, Q4): a front end can hold one event more than the
   full term counts for at most a frame, so a margin of 1 or more is needed
   to keep every derandomizer within its depth; no run covers margin 0 with
@@ -242,9 +259,6 @@ Open:
 - **An agreeing front end** can count a correction after a stretched
   `rx_fclk` period, when two intact frames each sample a short idle; the
   frame-loss case allows and counts these.
-- **Mutants:** the sign-off's draw catches 93.3 % and 95 % at 40 links and
-  93.3 % and 90 % at 48 links (bars 85 % and 70 %), below release 1.4's
-  96.7 % and 95 %.
 - Still open from earlier releases: the state gate's reset-term survivor
   (G10) and the consecutive-dispatch survivor (91), the history read that
   meets its write (L2), `rrs`'s clock network power over release 1.1's
@@ -256,10 +270,13 @@ Open:
 
 ## Releases
 
-Release 1.5 is commit afdb4af for both levels, laid out again from synthesis
-(the layouts of its flow at commits ebbb5dc for `rrs` and a16dad6 for
-`rrs48`, which no later stage input changes); it is not signed off. Commits
-after it change only documents, run records and `signoff/pending`. Release 1.4 was commit f0a46d3,
+Release 1.5 is commit 4d08896 for both levels, laid out again from
+synthesis, with the routed ECO of commit c89b584 (trim, lead and tree
+cells); it is not signed off. Its sign-off runs ran at 4d08896, and commits
+after it change only documents, run records, a comment of the Makefile and
+`signoff/pending`. The first
+layouts of release 1.5 (commits ebbb5dc and a16dad6, signed off at afdb4af)
+are described in the run record. Release 1.4 was commit f0a46d3,
 with the functional ECO of review L1 on release 1.3.1's layouts (run records
 [runs/22-testbench-1.4.rst](runs/22-testbench-1.4.rst),
 [runs/23-functional-eco.rst](runs/23-functional-eco.rst) and
