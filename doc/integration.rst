@@ -11,16 +11,27 @@ These notes describe the 40-link block ``rrs``. The 48-link block ``rrs48``
 is built from the same checkout with the same pins, clocks and rules, and
 what differs for it is given in its own section (`The 48-link block`_).
 
-Release 1.5 lays both levels out anew from synthesis. Every layout figure
-of ``rrs`` in these notes comes from the release 1.5 run of ``rrs``: its
-final DEF, its hand-off netlist and the reports of ``make
+Release 1.5 lays both levels out anew from synthesis. An ECO stage on the
+routed database then makes two of the request launch branch's trim cells
+``clkbuf_4`` on both levels, and on ``rrs48`` puts lead cells ahead of the
+rx fence's clock and lanes and resizes the first cells of the ``rx_fclk``
+register tree. The
+final layouts are those of the flow at commit c89b584 (``make LEVEL=...
+final``), and "the release 1.5 run" below means the runs on them.
+
+Every layout figure of ``rrs`` in these notes comes from its final layout:
+the final DEF, the hand-off netlist and the reports of ``make
 check-clock-tree``, ``check-rx-spread``, ``check-lanes``,
-``check-utilization``, ``check-clock-slew``, ``port-clocks``,
-``sim-scan``, ``sim-release`` and ``check-handoff`` on it. The project's own
-scripts behind these targets, with ``make pin-table``, give the same figures
-of a later database. Power, static drop and slack are from the sign-off's
-release 1.5 run of ``rrs`` on the same layout, which ended in SIGNOFF OPEN
-with 28 checks passed and the goals open on the die area.
+``check-utilization``, ``check-clock-slew``, ``sim-reset``, ``sim-scan``,
+``sim-release`` and ``check-handoff`` on it. ``make port-clocks`` was not
+run again after the trim cells were swapped, so its figures are those of the
+earlier release 1.5 layout of commit ebbb5dc (`Insertion delay`_). The
+project's own scripts behind these targets, with ``make pin-table``, give
+the same figures of a later database. Power, static drop and slack are from
+the sign-off's run of ``rrs`` on the final layout, which ended in SIGNOFF
+OPEN with 28 checks passed and the goals open on the die area alone. The
+testbench's seed sweep (``make check-seeds``, bench seeds 1 to 20) passes
+240 of 240 runs at each level.
 The hand-off views are extracted as the sign-off extracts (see `Hand-off
 views`_). The sign-off verdict is stated in the README.
 
@@ -201,7 +212,10 @@ The chip's tree must balance its own ``core_clk`` sinks against the block's
 insertion delay. ``make port-clocks`` measures it from the clock pin to every
 sink, SRAM clock pins included, with 5 % OCV. Early is the earliest arrival
 under early derates, late the latest under late derates, and mean the mean of
-the late arrivals.
+the late arrivals. The table is from the layout of commit ebbb5dc, before
+the ECO stage swapped the trim cells, and ``make port-clocks`` has not run
+on the final layout. Its earliest ``core_clk`` arrival at the slow corner,
+2.879 ns, is that of the request launch flops before the swap.
 
 .. list-table::
    :header-rows: 1
@@ -238,12 +252,14 @@ clock pin is driven by its port's gate at the pin (*Florissant-RRS
 specification*, Power and clock gating). Over every
 ``core_clk`` sink, SRAM clock pins behind their gates and request launch
 flops included, ``make check-clock-tree`` read an insertion of 3.600 ns
-against the specification's 3.5 ns and a skew of 0.630 ns against its
-0.6 ns, at the slow corner with OCV, so both targets are missed. The 9,258
-sinks take 2.879 to 3.600 ns. The earliest are the request launch flops at
-the end of their branch (`Request launch`_), and the latest is a bank 3
-register behind its link's tail clock gate. The 14 SRAM clock pins take
-3.319 to 3.477 ns.
+against the specification's 3.5 ns and a skew of 0.569 ns against its
+0.6 ns, at the slow corner with OCV. The insertion is missed and the skew is
+met. The 9,258 sinks take 2.940 to 3.600 ns. The earliest is a bank 2
+register behind a leaf buffer, and the latest a bank 3 register behind its
+link's tail clock gate. The request launch flops are no longer the earliest
+sinks, because the two ``clkbuf_4`` trim cells are slower than the
+``buf_4`` that they replace (`Request launch`_). The 14 SRAM clock pins
+take 3.319 to 3.477 ns.
 
 The 26 ``rx_fclk`` capture flops take 1.991 to 2.204 ns at the slow corner
 and 0.678 to 0.795 ns at the fast one (*Lane report*). ``rx_fclk`` reaches
@@ -269,13 +285,22 @@ pins, one row per pin (*Florissant-RRS specification*, Request launch).
 The leaf hangs on a branch of fixed cells from the output of
 ``core_clk_tap_buf``: a ``clkbuf_16`` beside the tap, the wire to the notch
 corner, three delay stages (a ``clkdlybuf4s15_2`` and two ``clkbuf_2``)
-and four ``buf_4``. The flow can take delay stages out once the tree stands,
-to bring the launch flops near the mean insertion of the port registers,
-and both levels keep all three. The trunk, the tap buffer and the branch
-head give the rising ``core_clk`` edge more delay than the falling one, and
-the four ``buf_4``, set once the tree stands, take that back. The whole path
-from the ``core_clk`` pin to the leaf is common to the lanes and
-``tx_fclk``.
+and four trim cells (``tx_branch_trim_0`` to ``tx_branch_trim_3``), two
+``buf_4`` followed by two ``clkbuf_4``. The flow can take delay stages out
+once the tree stands, to bring the launch flops near the mean insertion of
+the port registers, and both levels keep all three. The whole path from the
+``core_clk`` pin to the leaf is common to the lanes and ``tx_fclk``.
+
+The trunk, the tap buffer and the branch head give the rising ``core_clk``
+edge more delay than the falling one. At the slow corner the rising edge
+leaves the last delay stage 0.081 ns (``rrs``) and 0.062 ns (``rrs48``)
+behind the falling one. The trim cells take that back, since their falling
+edge is the slower one, each ``buf_4`` by 0.053 to 0.056 ns and each
+``clkbuf_4`` by 0.006 to 0.015 ns (lane reports of the release 1.5 run).
+On the first release 1.5 layouts four ``buf_4`` (three on ``rrs48``) took
+back too much and left +0.070 ns (``rrs``) and +0.053 ns (``rrs48``) of
+duty distortion at ss. The ECO stage therefore makes ``tx_branch_trim_2``
+and ``tx_branch_trim_3`` ``clkbuf_4`` on the routed database of both levels.
 
 The gate's enable is the core reset synchronizer's output, in both modes.
 Its latch takes the enable only while ``core_clk`` is high, so ``tx_fclk``
@@ -304,23 +329,22 @@ core_clk duty budget`_).
      - duty distortion
      - steady high phase of ``tx_fclk``, timed simulation
    * - slow
-     - +0.070 ns
-     - 6.170 ns
+     - -0.010 ns
+     - 6.246 ns
    * - typical
-     - +0.061 ns
+     - +0.020 ns
      - not simulated
    * - fast
-     - +0.050 ns
-     - 6.190 ns
+     - +0.027 ns
+     - 6.212 ns
 
-The timed simulation fails at the slow corner. Its steady high phase lies
-0.0675 ns below half a period, outside the tolerance, so every pulse after
-each of the 33 releases is counted as a failure (264 in all). The same run
-also reports 51 timing violations that no rule excuses. Of these, 49 are
-setup violations on head time registers of banks 0, 1, 3 and 4 between
-9.049 and 9.334 ns, before the first release, short by 0.001 to 0.215 ns.
-The other two are setup violations of ``u_ring_if.core_clear`` at 6,745.7
-and 17,524.1 ns, each short by 0.075 ns. The fast corner passes.
+The timed simulation passes at both corners, with no failure over the 33
+releases and assertions. Every timing violation that it reports falls in an
+excused class, since the SDF carries the flops' set and clear arcs and the
+clocks start after the power-up resets have settled (*Release 1.5*,
+Violations of the timed release simulation). At the slow corner 524 lie
+within two periods of an assertion and 14 at synchronizer flops, at the fast
+corner 226 and 4, and none comes before the first release.
 
 Resets
 ======
@@ -596,16 +620,16 @@ below +0.243 ns at ff. The lane report read:
    * - corner
      - offset from half a period before ``tx_fclk`` rises, limit ±0.30 ns
    * - slow
-     - -0.326 to -0.055 ns
+     - -0.246 to +0.018 ns
    * - typical
-     - -0.214 to -0.079 ns
+     - -0.172 to -0.041 ns
    * - fast
-     - -0.153 to -0.066 ns
+     - -0.130 to -0.045 ns
 
-At the slow corner the rising edges of all twelve lanes and ``tx_frame``
-switch up to 0.326 ns early (``tx_data[7]``), past the lane report's limit
-of 0.30 ns, and the report fails at that corner. Every lane stays inside the
-specification's window of 0.4 ns.
+Every lane is within the lane report's limit at every corner. The earliest
+is the rising edge of ``tx_data[7]`` at the slow corner, 0.246 ns early, and
+the latest the falling edge of ``tx_data[3]`` at the same corner, 0.018 ns
+late.
 
 The timer credits the clock path above the launch leaf, which the lanes and
 ``tx_fclk`` share. A timer that gives no reconvergence credit between
@@ -618,10 +642,10 @@ amount, and a shorter one moves them later. The room between the earliest
 lane and -0.4 ns is therefore the most that the high phase may be longer,
 and the room between the latest lane and +0.4 ns the most that it may be
 shorter. Taken over the three corners, the chip must keep the high phase of
-``core_clk`` at the block's pin at most 0.074 ns longer and at most
-0.455 ns shorter than half a period. The lane limit of 0.30 ns keeps each
-of these at 0.1 ns or more on a build that meets it, and the release 1.5
-layout misses it by 0.026 ns.
+``core_clk`` at the block's pin at most 0.154 ns longer and at most
+0.382 ns shorter than half a period, both set at the slow corner. The lane
+limit of 0.30 ns keeps each of these at 0.1 ns or more on a build that
+meets it, as the release 1.5 layout does.
 
 Scan
 ====
@@ -666,7 +690,8 @@ the chip adds no skew between a lane and its clock at either end.
 
 The busy-return window of the specification must hold at the block's pins.
 Behind it the block keeps some slack, which the chip may spend on
-lane-to-clock mismatch without relying on it (``make port-clocks``):
+lane-to-clock mismatch without relying on it (``make port-clocks``, on the
+layout of commit ebbb5dc before the trim cells were swapped):
 
 .. list-table::
    :header-rows: 1
@@ -697,7 +722,8 @@ The mismatch and the ``core_clk`` duty error add at the transceiver. A lane
 that arrives later than ``tx_fclk`` takes the same room in the pin window as
 a shorter high phase of ``core_clk``, and one that arrives earlier the same
 room as a longer one. The chip must therefore keep the sum of both within
-the duty budget of `Request lanes`_, 0.455 ns with the lane late and 0.074 ns with it early.
+the duty budget of `Request lanes`_, 0.382 ns with the lane late and
+0.154 ns with it early.
 
 Hand-off views
 ==============
@@ -791,12 +817,13 @@ changes at the ports and in the register map are given in *Florissant-RRS
 interface*, The 48-link block. The sections above hold for ``rrs48`` except
 where this section gives a figure of its own.
 
-Every figure in this section is from the release 1.5 run of ``rrs48``. We
-read its final DEF, its hand-off views, the reports of ``make LEVEL=rrs48``
-with ``check-clock-tree``, ``check-rx-spread``, ``check-lanes``,
-``check-utilization``, ``check-clock-slew``, ``sim-reset``, ``sim-scan``,
-``sim-release`` and ``check-handoff``, and the report of the sign-off's
-run on the same layout.
+Every figure in this section is from the release 1.5 run of ``rrs48``, on
+its final layout of commit c89b584. We read its final DEF, its hand-off
+views, the reports of ``make LEVEL=rrs48`` with ``check-clock-tree``,
+``check-rx-spread``, ``check-lanes``, ``check-utilization``,
+``check-clock-slew``, ``sim-reset``, ``sim-scan``, ``sim-release``,
+``check-handoff`` and ``check-seeds``, and the report of the sign-off's run
+at commit 4d08896 on the same layout.
 
 Outline and pins
 ----------------
@@ -837,7 +864,7 @@ die grew with the bank logic of release 1.5 and misses the area goal by
 3.9 %. The miss stands in the sign-off's pending list. The L covers
 5,318,053 um2, of which cells and SRAMs fill 46.6 % at the start
 (763,388 um2 of cells and 1,713,352 um2 of SRAMs) and 48.8 % once routed
-(881,059 um2 of cells). The core rows
+(881,168 um2 of cells). The core rows
 span (10.12, 10.88) to (2,567.72, 2,388.16), and the rows from
 y = 1,558.56 um upward end at the west edge of the notch (x = 1,546.52 um).
 The abstract obstructs the L alone on nwell, pwell, li1 and met1 to met5, as
@@ -902,7 +929,7 @@ Power and static drop
 ---------------------
 
 The sign-off's power check in the release 1.5 run of ``rrs48`` read
-76.08 mW on the sustained workload (every link at readout 6, one accept per
+76.12 mW on the sustained workload (every link at readout 6, one accept per
 six cycles) at tt. By part, in mW:
 
 .. list-table::
@@ -915,11 +942,11 @@ six cycles) at tt. By part, in mW:
    * - registers
      - 11.33
    * - clock network
-     - 19.92
+     - 19.95
    * - logic
-     - 14.23
+     - 14.24
    * - total (estimate)
-     - 76.08
+     - 76.12
 
 The SRAM power is what the typical-only SRAM views give, so it and the
 total are estimates. The activity comes from a run without cell delays, so
@@ -970,16 +997,31 @@ check fails on it. The skew is met with 0.004 ns to spare.
 
 ``make LEVEL=rrs48 port-clocks`` was not run on this layout, so the mean
 insertion of each clock, the fast corner's ``core_clk`` arrivals and the
-``ring_clk`` arrivals are not measured in this release. The 26 ``rx_fclk``
-capture flops take 1.972 to 2.186 ns at the slow corner and 0.673 to
-0.789 ns at the fast one (lane report of ``rrs48``).
+``ring_clk`` arrivals over every sink are not measured in this release. The
+sign-off's clock check reads the mean arrival of each clock at its
+registers as 3.221 ns (``core_clk``), 2.593 ns (``rx_fclk``) and 0.959 ns
+(``ring_clk``) at ss, and 1.173, 0.945 and 0.373 ns at ff. The 26 ``rx_fclk`` capture flops take 2.118 to 2.351 ns at
+the slow corner and 0.728 to 0.846 ns at the fast one (lane report of
+``rrs48``).
 
 Busy-return lanes of ``rrs48``
 ------------------------------
 
 The busy-return lanes keep the constraints of ``rrs`` (`Busy-return
 lanes`_), and the rx fence carries the same balance buffer ahead of its
-inverter. The lane report read:
+inverter. The register tree of ``rx_fclk`` on ``rrs48`` runs 600 um from
+the pins to the frame FIFO's clock gates, and as first built it reached the
+registers behind the capture flops 0.74 ns after them at ss. The ECO stage
+therefore makes the first three cells of that tree a ``clkbuf_16``, a
+``clkbuf_16`` and a ``clkbuf_8`` (``clkbuf_0_rx_fclk_tree``,
+``clkbuf_1_0__f_rx_fclk_tree`` and ``clkbuf_leaf_0_rx_fclk_tree``). It also
+puts a ``clkbuf_2`` lead ahead of the fence's delay cell
+(``rx_fclk_fence_lead``) and ahead of every lane's (``rx_lane_lead_0`` to
+``rx_lane_lead_12``), so that clock and data move alike and the capture
+flops come later (*Florissant-RRS specification*, The ``core_clk`` tree
+over the larger die). The capture flops then lie within the sign-off's
+0.5 ns of the mean arrival over the ``rx_fclk`` registers (`Sign-off
+state`_). The lane report read:
 
 .. list-table::
    :header-rows: 1
@@ -990,16 +1032,19 @@ inverter. The lane report read:
      - fast
    * - late data delay less early ``rx_fclk`` insertion, 26 capture flops
      - 0.3 ns
-     - +0.183 to +0.215 ns
-     - +0.089 to +0.139 ns
+     - +0.193 to +0.235 ns
+     - +0.095 to +0.143 ns
    * - late ``rx_fclk`` insertion less early data delay, 26 capture flops
      - 0.3 ns
-     - +0.217 to +0.249 ns
-     - +0.064 to +0.117 ns
+     - +0.229 to +0.267 ns
+     - +0.070 to +0.120 ns
    * - ``rx_fclk`` spread over the 26 capture flops
      - 0.3 ns
-     - 0.046 ns
-     - 0.060 ns
+     - 0.050 ns
+     - 0.057 ns
+
+The least margin to the limit is 0.033 ns at the slow corner (the late
+clock of the falling ``rx_data[4]`` flop) and 0.157 ns at the fast one.
 
 The lanes' setup and hold slack at the pins, the room that the chip may
 spend on lane-to-clock mismatch (`Lane routing to the transceiver`_), comes
@@ -1010,8 +1055,9 @@ Request lanes and the ``core_clk`` duty budget
 
 The window, the launch cells and the constraints of the request lanes are
 those of ``rrs``. The launch branch of ``rrs48`` keeps its three delay
-stages, and the last of its four trim cells is a ``clkbuf_4``
-(*Florissant-RRS specification*, The ``core_clk`` tree over the larger die).
+stages, and the last two of its four trim cells are ``clkbuf_4``, as on
+``rrs`` (*Florissant-RRS specification*, The ``core_clk`` tree over the
+larger die).
 The offsets and the duty distortion below are from the lane report, and the
 steady high phase of ``tx_fclk`` from ``make LEVEL=rrs48 sim-release``
 (`Request launch`_):
@@ -1024,30 +1070,28 @@ steady high phase of ``tx_fclk`` from ``make LEVEL=rrs48 sim-release``
      - duty distortion
      - steady high phase of ``tx_fclk``, timed simulation
    * - slow
-     - -0.311 to -0.037 ns
-     - +0.053 ns
-     - 6.187 ns
+     - -0.268 to +0.002 ns
+     - +0.010 ns
+     - 6.228 ns
    * - typical
-     - -0.200 to -0.064 ns
-     - +0.046 ns
+     - -0.177 to -0.043 ns
+     - +0.024 ns
      - not simulated
    * - fast
-     - -0.147 to -0.059 ns
-     - +0.042 ns
-     - 6.197 ns
+     - -0.134 to -0.047 ns
+     - +0.030 ns
+     - 6.209 ns
 
-The timed simulation fails at the slow corner. Its steady high phase lies
-0.0505 ns below half a period, just outside the tolerance of 0.05 ns, so
-every pulse after each of the 33 releases is counted as a failure (264 in
-all). The same run also reports nine setup violations that no rule excuses,
-on head and tail time registers of banks 0, 2 and 4 in the first 10 ns of
-the run, before the first release, short by 0.056 to 0.210 ns. The fast
-corner passes.
+The timed simulation passes at both corners, with no failure over the 33
+releases and assertions. Every timing violation that it reports falls in an
+excused class: 528 within two periods of an assertion and 10 at
+synchronizer flops at the slow corner, 305 and 3 at the fast one, and none
+before the first release.
 
-At the slow corner the rising edges of eleven lanes and ``tx_frame`` switch
-up to 0.311 ns early (``tx_data[8]``), past the lane report's limit of
-0.30 ns, and the report fails at that corner. Every lane stays inside the
-specification's window of 0.4 ns.
+Every lane is within the lane report's limit at every corner. The earliest
+is the rising edge of ``tx_data[8]`` at the slow corner, 0.268 ns early,
+and the latest the falling edge of ``tx_data[4]`` at the same corner,
+0.002 ns late.
 
 We derive the duty budget as for ``rrs`` (`Request lanes`_). The room
 between the earliest lane and -0.4 ns is the most that the high phase of
@@ -1061,20 +1105,18 @@ latest lane and +0.4 ns the most that it may be shorter:
      - high phase longer by at most
      - high phase shorter by at most
    * - slow
-     - 0.089 ns
-     - 0.437 ns
+     - 0.132 ns
+     - 0.398 ns
    * - typical
-     - 0.200 ns
-     - 0.464 ns
+     - 0.223 ns
+     - 0.443 ns
    * - fast
-     - 0.253 ns
-     - 0.459 ns
+     - 0.266 ns
+     - 0.447 ns
 
 Taken over the three corners, the chip must keep the high phase of
-``core_clk`` at the pin of ``rrs48`` at most 0.089 ns longer and at most
-0.437 ns shorter than half a period. The longer bound is below the 0.1 ns
-that the lane limit of 0.30 ns is meant to keep, because the earliest lane
-switches 0.311 ns before the centre of the window at the slow corner.
+``core_clk`` at the pin of ``rrs48`` at most 0.132 ns longer and at most
+0.398 ns shorter than half a period, both set at the slow corner.
 
 The lane-to-clock mismatch budget follows from the least setup and hold
 slack of the request lanes over the three corners. The sign-off's release
@@ -1101,7 +1143,7 @@ A lane of ``rrs48`` may therefore arrive at the transceiver up to 39 ps
 load figures counted at the slow corner's 5.2 ps per fF as for ``rrs``
 (`Lane routing to the transceiver`_). As on ``rrs``, the mismatch and the
 ``core_clk`` duty error add at the transceiver, so the chip must keep their
-sum within 0.437 ns with the lane late and 0.089 ns with it early.
+sum within 0.398 ns with the lane late and 0.132 ns with it early.
 
 Scan chains
 -----------
@@ -1151,22 +1193,18 @@ Sign-off state
 --------------
 
 ``rrs48`` is not signed off in release 1.5. The sign-off's release 1.5 run
-of ``rrs48`` ended in SIGNOFF FAIL, with 27 checks passed, the clock check
-failed and the goals open:
+of ``rrs48`` ended in SIGNOFF OPEN, with 28 checks passed and the goals
+open on the die area alone, which misses the specification's goal by 3.9 %
+and stands in the pending list. Throughput and latency meet theirs, with
+one accept per 6.0 cycles and 4 cycles from accept to request.
 
-- The clock check fails on the port skew of ``rx_fclk`` in functional mode
-  at ss, 0.741 ns against 0.5 ns. The rising ``rx_frame`` flop takes
-  2.075 ns against a mean of 2.817 ns over the 27 port registers.
-  The same skew reads 0.461 ns at tt and 0.292 ns at ff, and shift mode,
-  with a limit of 1.5 ns, passes at every corner.
-- The goals are open on the die area, which misses the specification's
-  goal by 3.9 % and stands in the pending list. Throughput and latency meet
-  theirs, with one accept per 6.0 cycles and 4 cycles from accept to
-  request.
-
-Slack in both modes at the three corners, equivalence, crossings, the
-grid, antennas, static drop, DRC, LVS, the testbench with its coverage and
-mutants, and the gate-level runs passed. The run read:
+The clock check passes. The port skew of ``rx_fclk`` in functional mode
+reads 0.364 ns at ss, 0.271 ns at tt and 0.179 ns at ff against 0.5 ns,
+where the first release 1.5 layout, without the fence's lead cells and the
+stronger tree cells, read 0.741 ns at ss and failed. Slack in both modes at
+the three corners, equivalence, crossings, the grid, antennas, static drop,
+DRC, LVS, the testbench with its coverage and mutants, and the gate-level
+runs passed as well. The run read:
 
 .. list-table::
    :header-rows: 1
@@ -1182,6 +1220,9 @@ mutants, and the gate-level runs passed. The run read:
      - 0 ns
      - +0.092 ns (``tx_data[8]``, ss), +0.109 ns off the request lanes
        (accept port, ff)
+   * - ``rx_fclk`` port skew, ss
+     - 0.5 ns
+     - 0.364 ns (rising ``rx_frame`` flop)
    * - clock slew, tt
      - 150 ps
      - 138.9 ps
@@ -1190,62 +1231,51 @@ mutants, and the gate-level runs passed. The run read:
      - 0
    * - mutants caught
      - 85 %
-     - 93.3 % (28 of 30), control logic 90 % (18 of 20, limit 70 %)
+     - 96.7 % (29 of 30), control logic 90 % (18 of 20, limit 70 %)
    * - line and branch coverage
      - 90 %
      - 99.1 % and 98.4 %
 
 The project's own checks on the same layout gave the following:
 
-- clock tree: fails, insertion 3.523 ns against 3.5 ns,
-- lane report: fails at the slow corner, request lanes up to 0.311 ns early
-  against 0.30 ns, and passes at the typical and fast corners,
-- timed release simulation: fails at the slow corner and passes at the
-  fast one,
+- clock tree: fails, insertion 3.523 ns against 3.5 ns, with the skew met
+  at 0.596 ns,
+- lane report: passes at every corner,
+- timed release simulation: passes at the slow and the fast corner,
 - ``rx_fclk`` spread, utilization, clock slew at every corner and mode, the
   reset simulation, the shift simulation and the read-back of the views:
-  pass.
+  pass,
+- seed sweep of the testbench on the RTL of ``rrs48`` (``make LEVEL=rrs48
+  check-seeds``, bench seeds 1 to 20): passes 240 of 240 runs.
 
-Port clocks have not run on this layout. The seed sweep of the testbench on
-the RTL of ``rrs48`` (bench seeds 1 to 20) fails, with 238 of 240 runs
-passing. The ``reconcile`` runs of seeds 8 and 19 count 5 mismatches on
-link 0 where 2 or 3 are expected.
+Port clocks have not run on this layout.
 
 Open items
 ==========
 
 - The chip must keep the high phase of ``core_clk`` at the block's pin at
-  most 0.074 ns longer and 0.455 ns shorter than half a period on ``rrs``
-  (0.089 and 0.437 ns on ``rrs48``), less any mismatch between a lane and
+  most 0.154 ns longer and 0.382 ns shorter than half a period on ``rrs``
+  (0.132 and 0.398 ns on ``rrs48``), less any mismatch between a lane and
   ``tx_fclk`` (`Lane routing to the transceiver`_). No run models a duty
   error at the pin.
 - The ``core_clk`` tree misses the specification's insertion delay of
   3.5 ns on both levels, with 3.600 ns on ``rrs`` and 3.523 ns on
-  ``rrs48``. The skew of ``rrs`` is 0.630 ns against 0.6 ns, set by its
-  request launch flops, which the tree reaches first, while ``rrs48`` meets
-  it with 0.596 ns.
-- At the slow corner the request lanes switch up to 0.326 ns early on
-  ``rrs`` and 0.311 ns on ``rrs48``, against the lane report's limit of
-  0.30 ns. They stay within the
-  specification's window of 0.4 ns, but the room for a longer high phase of
-  ``core_clk`` falls below 0.1 ns.
-- The port clocks of ``rrs48`` and its busy-return lanes' slack at the pins
-  are not measured in release 1.5.
-- The sign-off of ``rrs48`` fails on the port skew of ``rx_fclk`` at ss,
-  0.741 ns against 0.5 ns.
-- The timed release simulation fails at the slow corner on both levels. The
-  steady high phase of ``tx_fclk`` is 6.170 ns on ``rrs`` and 6.187 ns on
-  ``rrs48``, against 6.2375 ± 0.05 ns. Every timing violation falls in an
-  excused class since the SDF carries the set and clear arcs and the clocks
-  start after the power-up resets have settled. The fast corner passes on
-  both.
-- The seed sweep of the testbench passes 238 of 240 runs at each level. Two
-  ``reconcile`` runs at each level count 5 mismatches on link 0 where 2 or 3
-  are expected.
+  ``rrs48``. Both meet its skew of 0.6 ns, with 0.569 and 0.596 ns.
+- Both levels miss the specification's die area goal, ``rrs`` by 4.8 % and
+  ``rrs48`` by 3.9 %, so the sign-off of each ends in SIGNOFF OPEN on its
+  goals.
+- ``make port-clocks`` has not run on the final layouts. The insertion
+  table of ``rrs`` and its busy-return lanes' slack at the pins are from
+  the layout before the trim cells were swapped, and those of ``rrs48`` are
+  not measured in release 1.5.
+- No check times the paths from a reset pin through the flops' asynchronous
+  set and clear arcs to their data pins against the clock. The timed release
+  simulation meets them only at its own assertion phases.
 - The block's duty distortion rests on the trim cells of the launch
   branch taking back what the trunk, the tap buffer and the branch wire add
-  to the rising edge. A change of either moves it, and only the lane report of each build
-  shows by how much.
+  to the rising edge. The last two trim cells are swapped on the routed
+  database, and a change of the trunk, the tree or the branch moves the
+  balance. Only the lane report of each build shows by how much.
 - A core reset assertion that reaches the ``tx_fclk`` gate within its
   latch's setup and hold window can leave the latch metastable and cut the
   last high phase short. The timed release simulation does not model
