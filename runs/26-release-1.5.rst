@@ -564,7 +564,7 @@ named)
 =====================================  ===============  ===============  ===============  ===============
 duty distortion, ss, tt, ff (ns)       +0.070, +0.061,  -0.010, +0.020,  +0.053, +0.046,  +0.010, +0.024,
                                        +0.050           +0.027           +0.042           +0.030
-request lanes (ns)                     -0.326 to        -0.244 to        -0.311 to        -0.263 to
+request lanes (ns)                     -0.326 to        -0.246 to        -0.311 to        -0.268 to
                                        -0.055           +0.018           -0.037           +0.002
 busy-return lanes, least margin,       0.045, --        0.045, 0.165     0.051, --        0.033, 0.157
 ss, ff (ns)
@@ -622,8 +622,8 @@ Functional-mode setup is +0.443 ns at ss and hold +0.120 ns at ff, power
 65.20 mW at tt and the static drop 0.020 % per rail (estimates). Its own
 checks pass but for the core_clk insertion (3.600 ns, skew 0.569 ns), and
 its seed sweep passes 240 of 240 runs. The integration notes were not
-brought up to these layouts in this release and still give the figures of
-the first layouts in places.
+updated to these layouts, but for ``make port-clocks``, which was not run
+on them.
 
 What was not run
 ----------------

@@ -134,7 +134,7 @@ every figure that includes an SRAM is an estimate.
 | core_clk skew, same sinks | 0.6 ns | 0.577 ns | 0.596 ns |
 | rx_fclk spread across the 26 capture flops, ss | 0.3 ns | 0.240 ns | 0.050 ns |
 | busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | +0.359 to +0.384 ns on the falling flops at ss (release 1.5's pairing) | within 0.3 ns both ways at ss, tt and ff, least margin 0.033 ns (ss) |
-| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns (release 1.2's aim 0.30 ns) | -0.288 to -0.019 ns (ss) | -0.263 to +0.002 ns (ss), within the aim |
+| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns (release 1.2's aim 0.30 ns) | -0.288 to -0.019 ns (ss) | -0.268 to +0.002 ns (ss), within the aim |
 | duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, tt, ff | | +0.026, +0.031, +0.029 ns | +0.010, +0.024, +0.030 ns |
 | `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.213 ns (ss) | 6.228 ns (ss), 6.209 ns (ff); `make sim-release` passes |
 | every path, both modes, three corners | slack 0 | met | met: setup +0.039 ns, hold +0.092 ns (worst over modes and corners); functional mode setup +0.148 ns (ss), hold +0.109 ns (ff) |
@@ -176,7 +176,7 @@ specification's. SRAM figures are estimates, as above.
 | core_clk skew, same sinks | 0.50 ns (specification 0.6 ns) | 0.480 ns | 0.569 ns, within the specification |
 | rx_fclk spread across the 26 capture flops, ss and ff | 0.25 ns (specification 0.3 ns) | 0.236 ns, 0.130 ns | 0.044 ns, 0.060 ns |
 | busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | +0.369 to +0.391 ns on the falling flops at ss (release 1.5's pairing) | within 0.3 ns both ways at ss, tt and ff, least margin 0.045 ns |
-| request lanes, switching time less half a period before `tx_fclk` rises | within 0.30 ns (window 0.4 ns) | -0.227 to +0.035 ns (ss) | -0.244 to +0.018 ns (ss), met |
+| request lanes, switching time less half a period before `tx_fclk` rises | within 0.30 ns (window 0.4 ns) | -0.227 to +0.035 ns (ss) | -0.246 to +0.018 ns (ss), met |
 | duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, tt, ff | none set | -0.028, +0.001, +0.015 ns | -0.010, +0.020, +0.027 ns |
 | `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.264 ns (ss) | 6.246 ns (ss), 6.212 ns (ff); `make sim-release` passes |
 | every path, both modes, three corners | slack 0 | met | met; functional mode setup +0.443 ns (ss), hold +0.120 ns (ff) |
