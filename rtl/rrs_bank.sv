@@ -445,17 +445,19 @@ module rrs_bank #(
   // Pushes are at least four cycles apart, so a period holds at most one. A stale kill
   // keeps the pushes since the end of period r + 1, the bits 0 to r plus the open
   // period, one period more than the compared entry to stay on the safe side.
-  logic [15:0] push_history;
+  logic [16:0] push_history;
   logic        period_push;
   logic [15:0] since_mask;
   logic [5:0]  pushes_since;
+  logic [16:0] push_window_mask;
+  logic        window_push;     // a push in entries r - 1 to r + 2
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push_history <= '0;
       period_push  <= 1'b0;
     end else if (period_end) begin
-      push_history <= {push_history[14:0], period_push || push_active};
+      push_history <= {push_history[15:0], period_push || push_active};
       period_push  <= 1'b0;
     end else if (push_active) begin
       period_push <= 1'b1;
@@ -474,6 +476,17 @@ module rrs_bank #(
       pushes_since = pushes_since + {5'd0, push_history[i] && since_mask[i]};
     end
   end
+
+  // A link held an event after some edge of a window period only if it was busy throughout
+  // the period before that one or took a push, so busy-any reads the busy-throughout bits of
+  // entries r to r + 2 and the push bits of entries r - 1 to r + 2.
+  always_comb begin
+    for (int i = 0; i < 17; i++) begin
+      push_window_mask[i] = 5'(i) + 5'd1 >= {1'b0, rtt_frames} && 5'(i) <= {1'b0, rtt_frames} + 5'd2;
+    end
+  end
+
+  assign window_push = |(push_history & push_window_mask);
 
   // Full threshold
   logic [7:0] threshold;
@@ -561,7 +574,8 @@ module rrs_bank #(
   logic [BANK_LINKS-1:0][4:0] blank;
   logic [BANK_LINKS-1:0]      settle;         // the blanking follows a new round trip
   logic [BANK_LINKS-1:0]      armed;          // the done balance runs
-  logic [BANK_LINKS-1:0][1:0] pending;        // drained periods of compared age not yet taken
+  logic [BANK_LINKS-1:0][2:0] pending;        // drained periods of compared age not yet taken, 4 overflowed
+  logic [BANK_LINKS-1:0]      unconfirmed;    // enabled, and no frame has reported it idle yet
   logic [BANK_LINKS-1:0]      window_any;
   logic [BANK_LINKS-1:0]      window_all;
   logic [BANK_LINKS-1:0]      drain_now;      // a time or stale forced drain at this edge
@@ -604,9 +618,10 @@ module rrs_bank #(
     logic [7:0] lane_balance_in;
     logic [3:0] lane_persist_in;
     logic [4:0] lane_blank_in;
-    logic [1:0] lane_pending;
+    logic [2:0] lane_pending;
     logic       lane_settle_in;
     logic       lane_armed_in;
+    logic       lane_unconfirmed;
     logic       lane_window_any;
     logic       lane_window_all;
     logic       lane_pushed;
@@ -625,6 +640,7 @@ module rrs_bank #(
     assign lane_pending    = serve_high ? pending[k+4] : pending[k];
     assign lane_settle_in  = serve_high ? settle[k+4] : settle[k];
     assign lane_armed_in   = serve_high ? armed[k+4] : armed[k];
+    assign lane_unconfirmed = serve_high ? unconfirmed[k+4] : unconfirmed[k];
     assign lane_window_any = serve_high ? window_any[k+4] : window_any[k];
     assign lane_window_all = serve_high ? window_all[k+4] : window_all[k];
     assign lane_pushed     = serve_high ? push_mask[k+4] : push_mask[k];
@@ -653,6 +669,7 @@ module rrs_bank #(
     logic [8:0] kill_sum;
     logic       rearm;
     logic       balance_small;
+    logic       overflow;
     logic [7:0] kill_stale;
 
     assign active        = (serve_low || serve_high) && lane_enabled && !lane_settle_in && !rtt_changed;
@@ -665,15 +682,19 @@ module rrs_bank #(
     assign stale_kill    = correct && idle_disagree;
     // An agreed idle frame carries no done and comes with no drained period, so that a
     // done and its drain, which may be one dispatch apart, are never split by the clear.
-    assign idle_agree    = active && !busy && !done && lane_pending == 2'd0 && !lane_window_any;
-    assign balance_step  = active && lane_armed_in && !stale_kill && !idle_agree;
+    assign idle_agree    = active && !busy && !done && lane_pending == 3'd0 && !lane_window_any;
+    assign balance_step  = active && lane_armed_in && !stale_kill && !idle_agree && !overflow;
+
+    // A loss that overflowed the pending count hid an unknown part of the front end's lag, so
+    // the balance restarts from 0 and the link waits for a frame that reports it idle.
+    assign overflow      = active && lane_pending[2];
 
     // Done balance, from -127 to 127
     // A phantom stands for a drain that a negative balance has already counted.
     assign phantom_credit = phantom && lane_balance_in[7];
-    assign balance_sum    = {lane_balance_in[7], lane_balance_in} + {8'd0, done} - {7'd0, lane_pending}
+    assign balance_sum    = {lane_balance_in[7], lane_balance_in} + {8'd0, done} - {7'd0, lane_pending[1:0]}
                             + {8'd0, phantom_credit};
-    assign balance_drop   = {1'b0, done} + {1'b0, phantom_credit} < lane_pending && lane_balance_in != 8'h81;
+    assign balance_drop   = {1'b0, done} + {1'b0, phantom_credit} < lane_pending[1:0] && lane_balance_in != 8'h81;
 
     always_comb begin
       if (balance_sum[8] && balance_sum[7:0] < 8'h81) begin
@@ -692,14 +713,16 @@ module rrs_bank #(
     // decision leaves out the busy check's path.
     assign kill_ready   = lane_head_loaded && !lane_drain && !lane_pushed && lane_kill == 7'd0
                           && (lane_next_loaded || lane_occupancy == 7'd1);
-    assign kill_sum     = {lane_balance_in[7], lane_balance_in} + {8'd0, done} - {7'd0, lane_pending};
+    assign kill_sum     = {lane_balance_in[7], lane_balance_in} + {8'd0, done} - {7'd0, lane_pending[1:0]};
     assign balance_high = active && lane_armed_in && busy && !kill_sum[8] && kill_sum[7:0] >= {4'd0, kill_limit}
-                          && kill_ready;
+                          && kill_ready && !lane_pending[2];
     assign balance_fall = balance_step && balance_drop && balance_new[7] && balance_new != 8'hff;
 
     // A disarmed balance restarts at a dispatch with no done and no drained period, where no
-    // done is split from its drain. A front end that agrees with its model is at 0 there.
-    assign rearm         = active && !lane_armed_in && !done && lane_pending == 2'd0 && !stale_kill;
+    // done is split from its drain, once the link is confirmed. A front end that agrees with its
+    // model is at 0 there.
+    assign rearm         = active && !lane_armed_in && !done && lane_pending == 3'd0 && !stale_kill
+                           && !lane_unconfirmed;
     assign balance_small = lane_balance_in == 8'h00 || lane_balance_in == 8'h01 || lane_balance_in == 8'hff;
 
     // Events issued before the observed idle frame are stale; the oldest go first.
@@ -711,7 +734,7 @@ module rrs_bank #(
       lane_persist[k] = lane_persist_in;
       lane_blank[k]   = lane_blank_in;
       lane_settle[k]  = lane_settle_in;
-      lane_armed[k]   = lane_armed_in || idle_agree || rearm;
+      lane_armed[k]   = (lane_armed_in || idle_agree || rearm) && !overflow;
       if (lane_settle_in) begin
         lane_blank[k]  = lane_blank_in - 5'd1;
         lane_settle[k] = lane_blank_in != 5'd1;
@@ -724,7 +747,7 @@ module rrs_bank #(
         end else begin
           lane_persist[k] = (busy_disagree || idle_disagree) ? persist_next : 4'd0;
         end
-        if (stale_kill || idle_agree) begin
+        if (stale_kill || idle_agree || overflow) begin
           lane_balance[k] = '0;
         end else if (lane_armed_in) begin
           lane_balance[k] = balance_high ? balance_new - 8'd1 : balance_new;
@@ -778,8 +801,7 @@ module rrs_bank #(
     logic        head_valid;
     logic        next_valid;
     logic        in_flight;
-    logic        unconfirmed;  // enabled, and no frame has reported it idle yet
-    logic [16:0] busy_line;
+    logic [17:0] busy_line;
     logic [14:0] drain_line;
     logic        drained;
     logic        pushed;
@@ -871,7 +893,7 @@ module rrs_bank #(
     assign drain_now[l]   = forced_pop || time_pop || skip;
     assign head_loaded[l] = head_valid;
     assign next_loaded[l] = next_valid;
-    assign window_any[l]  = busy_line[14] || busy_line[15] || (busy_line[16] && !rtt_longest);
+    assign window_any[l]  = busy_line[15] || busy_line[16] || (busy_line[17] && !rtt_longest) || window_push;
     assign window_all[l]  = busy_line[14] && busy_line[15] && (busy_line[16] || rtt_longest);
 
     // Register queue
@@ -1092,29 +1114,35 @@ module rrs_bank #(
     // New link
     // A link may be enabled while its front end still holds events from before, so it
     // keeps the flag set, from the edge of the enable on, until a dispatched frame
-    // reports it not busy.
+    // reports it not busy. The first frame after a loss that overflowed the pending
+    // count does the same.
     always_ff @(posedge dispatch_clk[l/4] or negedge rst_n) begin
       if (!rst_n) begin
-        unconfirmed <= 1'b0;
+        unconfirmed[l] <= 1'b0;
       end else if (clear) begin
-        unconfirmed <= 1'b0;
+        unconfirmed[l] <= 1'b0;
       end else if (link_start[l]) begin
-        unconfirmed <= 1'b1;
-      end else if (served[l] && !link_busy[l]) begin
-        unconfirmed <= 1'b0;
+        unconfirmed[l] <= 1'b1;
+      end else if (served[l]) begin
+        unconfirmed[l] <= (unconfirmed[l] || (enabled[l] && pending[l][2])) && link_busy[l];
       end
     end
 
     // Frame history
+    // A period is busy throughout when the link held an event after every edge from the
+    // close before it to its own close, both included.
     logic occupied_next;
+    logic empty_seen;       // empty after an edge since the last close, that close included
 
     assign occupied_next = phantom || pushed || occupancy[l] > 7'd1 || (occupancy[l] == 7'd1 && !pop && !skip);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        drained <= 1'b0;
+        drained    <= 1'b0;
+        empty_seen <= 1'b1;
       end else begin
-        drained <= !clear && !period_end && (drained || time_pop);
+        drained    <= !clear && !period_end && (drained || time_pop);
+        empty_seen <= clear || !occupied_next || (!period_end && empty_seen);
       end
     end
 
@@ -1126,10 +1154,11 @@ module rrs_bank #(
         busy_line  <= '0;
         drain_line <= '0;
       end else begin
+        busy_line[17] <= busy_line[16];
         busy_line[16] <= busy_line[15];
         busy_line[15] <= busy_line[14];
         for (int i = 0; i < 15; i++) begin
-          busy_line[i]  <= insert_mask[i] ? occupied_next : busy_line[(i+14)%15];
+          busy_line[i]  <= insert_mask[i] ? occupied_next && !empty_seen : busy_line[(i+14)%15];
           drain_line[i] <= insert_mask[i] ? drained || time_pop : drain_line[(i+14)%15];
         end
       end
@@ -1137,17 +1166,23 @@ module rrs_bank #(
 
     // Drained periods reach the compared age as they leave the line, and each is
     // taken by exactly one dispatch, however the dispatches slip against the periods.
-    logic [2:0] pending_sum;
+    // A period that arrives with three already pending overflows the count until the
+    // link's next dispatch.
+    logic [2:0] pending_kept;
+    logic       arriving;
 
-    assign pending_sum = {1'b0, served[l] ? 2'd0 : pending[l]} + {2'd0, period_end && drain_line[14]};
+    assign pending_kept = served[l] ? 3'd0 : pending[l];
+    assign arriving     = period_end && drain_line[14];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pending[l] <= '0;
       end else if (clear || settle[l] || rtt_changed) begin
         pending[l] <= '0;
+      end else if (pending_kept[2] || (pending_kept == 3'd3 && arriving)) begin
+        pending[l] <= 3'd4;
       end else begin
-        pending[l] <= pending_sum[2] ? 2'd3 : pending_sum[1:0];
+        pending[l] <= pending_kept + {2'd0, arriving};
       end
     end
 
@@ -1159,7 +1194,7 @@ module rrs_bank #(
     // model drains by time, so the flag counts one more step for it.
     assign flag_term        = {1'b0, occupancy[l]} + (balance[l][7] ? -balance[l] : 8'd0)
                               + {7'd0, balance[l][7] && balance[l] != 8'hff};
-    assign full[l]          = enabled[l] && (flag_term >= threshold || unconfirmed);
+    assign full[l]          = enabled[l] && (flag_term >= threshold || unconfirmed[l] || pending[l][2]);
     assign mismatch_next[l] = served[l] && lane_mismatch[l%4];
   end
 
