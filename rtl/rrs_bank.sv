@@ -1194,7 +1194,7 @@ module rrs_bank #(
     // model drains by time, so the flag counts one more step for it.
     assign flag_term        = {1'b0, occupancy[l]} + (balance[l][7] ? -balance[l] : 8'd0)
                               + {7'd0, balance[l][7] && balance[l] != 8'hff};
-    assign full[l]          = enabled[l] && (flag_term >= threshold || unconfirmed[l] || pending[l][2]);
+    assign full[l]          = enabled[l] && (flag_term >= threshold || unconfirmed[l]);
     assign mismatch_next[l] = served[l] && lane_mismatch[l%4];
   end
 
