@@ -194,15 +194,18 @@ module bank_tb;
   int          m_balance [LINKS];
   int          m_persist [LINKS];
   int          m_blank [LINKS];
-  int          m_pending [LINKS];      // drained periods of compared age not yet taken
+  int          m_pending [LINKS];      // drained periods of compared age not yet taken, or OVERFLOW
   bit          m_settle [LINKS];       // the blanking follows a new round trip
   bit          m_unconfirmed [LINKS];  // enabled, and no frame has reported it idle yet
   bit          m_armed [LINKS];        // the done balance runs
-  logic [15:0] m_busy_history [LINKS];
+  logic [17:0] m_busy_history [LINKS];  // busy throughout each period, entry 0 the latest
   logic [15:0] m_drain_history [LINKS];
   logic        m_drained [LINKS];
+  bit          m_empty_seen [LINKS];   // empty after an edge since the last close, that close included
   logic [5:0]  m_slot_count;
   logic [5:0]  m_slot_history [17];
+  logic [16:0] m_push_history;         // a push of the bank in each period
+  logic        m_period_push;
   logic        m_push_active;
   logic [5:0]  m_push_slot;
   logic [7:0]  m_push_mask;
@@ -222,6 +225,8 @@ module bank_tb;
   logic [15:0] m_sequence [LINKS][$];  // times still to drain, in push order
   logic [7:0]  m_busy_now;             // per cycle, for the front-end emulation
   logic [7:0]  m_drain_now;
+
+  localparam int OVERFLOW = 4;         // pending count after a fourth drained period
 
   bit strict = 1'b1;                   // cycle-exact comparison
   bit check_excess_limit = 1'b0;       // occupancy plus excess within the threshold
@@ -303,6 +308,8 @@ module bank_tb;
     for (int i = 0; i < 17; i++) begin
       m_slot_history[i] = '0;
     end
+    m_push_history = '0;
+    m_period_push = 1'b0;
     for (int l = 0; l < LINKS; l++) begin
       m_readout[l] = 9'd6;
       m_queue[l].delete();
@@ -322,6 +329,7 @@ module bank_tb;
       m_busy_history[l] = '0;
       m_drain_history[l] = '0;
       m_drained[l] = 1'b0;
+      m_empty_seen[l] = 1'b1;
       max_occupancy[l] = 0;
     end
   endfunction
@@ -391,6 +399,9 @@ module bank_tb;
       if (strict && dut.armed[l] != m_armed[l]) begin
         fail($sformatf("link %0d armed %0b, model %0b", l, dut.armed[l], m_armed[l]));
       end
+      if (strict && dut.pending[l] != m_pending[l]) begin
+        fail($sformatf("link %0d pending %0d, model %0d", l, dut.pending[l], m_pending[l]));
+      end
       if (rtl_head_valid[l] && m_sequence[l].size() > 0 && rtl_head_time[l] != m_sequence[l][0]) begin
         fail($sformatf("link %0d head %0d out of order, expected %0d", l, rtl_head_time[l], m_sequence[l][0]));
       end
@@ -439,7 +450,10 @@ module bank_tb;
   function automatic void model_step();
     logic        enable_write;
     logic [7:0]  enabled_next;
-    logic [15:0] window_mask;
+    logic [17:0] any_mask;
+    logic [17:0] all_mask;
+    logic [16:0] push_window;
+    logic        window_push;
     int          rtt_frames;
     int          pushes_since;
     logic [7:0]  threshold;
@@ -454,7 +468,20 @@ module bank_tb;
     enable_write = ring_in[50] && ring_in[49] && !ring_in[48] && ring_in[47:32] == BASE;
     enabled_next = enable_write ? ring_in[7:0] : m_enabled;
     rtt_frames = (m_rtt == 0) ? 1 : m_rtt;
-    window_mask = (16'd1 << rtt_frames) | (16'd1 << (rtt_frames + 1)) | (16'd1 << (rtt_frames - 1));
+
+    // Window entries
+    // Busy-any reads the busy bits of entries r to r + 2 and the bank's push bits of entries
+    // r - 1 to r + 2, both up to entry 16. Busy-all reads entries r - 1 to r + 1 up to entry 15.
+    any_mask = '0;
+    all_mask = '0;
+    push_window = '0;
+    for (int i = rtt_frames - 1; i <= rtt_frames + 2; i++) begin
+      if (i <= 16) push_window[i] = 1'b1;
+      if (i >= rtt_frames && i <= 16) any_mask[i] = 1'b1;
+      if (i <= rtt_frames + 1 && i <= 15) all_mask[i] = 1'b1;
+    end
+    window_push = |(m_push_history & push_window);
+
     pushes_since = 6'(m_slot_count - m_slot_history[rtt_frames + 1]);
     threshold = 8'd64 - {2'd0, m_margin};
     slot_count_next = m_push_active ? m_push_slot + 6'd1 : m_slot_count;
@@ -500,6 +527,9 @@ module bank_tb;
       logic        kill_ready;
       logic        done_kill;
       logic        rearm;
+      logic        overflow;
+      int          pending_kept;
+      int          balance_after;      // for the flag, where the balance is not cleared
       logic [15:0] ahead;
       logic [15:0] removed;
       logic        moved_up;
@@ -539,15 +569,17 @@ module bank_tb;
       done = (l < 4) ? m_frame_done[l] : m_high_done[l-4];
       frame_link = served && m_enabled[l] && !settling;
       check = frame_link && m_blank[l] == 0;
-      window_any = |(m_busy_history[l] & window_mask);
-      window_all = &(m_busy_history[l] | ~window_mask);
+      window_any = |(m_busy_history[l] & any_mask) || window_push;
+      window_all = &(m_busy_history[l] | ~all_mask);
       busy_disagree = busy && !window_any;
       idle_disagree = !busy && window_all;
       correct = check && (busy_disagree || idle_disagree) && m_persist[l] + 1 >= m_persist_limit;
       phantom = correct && busy_disagree && occupancy == 0 && !pushed;
       stale = correct && idle_disagree;
       idle_agree = frame_link && !busy && !done && m_pending[l] == 0 && !window_any;
-      step = frame_link && m_armed[l] && !stale && !idle_agree;
+      // The dispatch after an overflow takes the count with no step and restarts the balance
+      overflow = frame_link && m_pending[l] == OVERFLOW;
+      step = frame_link && m_armed[l] && !stale && !idle_agree && !overflow;
       sum = m_balance[l] + int'(done) - m_pending[l] + int'(phantom && m_balance[l] < 0);
       if (sum > 127) sum = 127;
       if (sum < -127) sum = -127;
@@ -561,7 +593,7 @@ module bank_tb;
       drop = step && sum < m_balance[l];
       done_kill = balance_high;
       pop = forced || time_pop || done_kill;
-      rearm = frame_link && !m_armed[l] && !done && m_pending[l] == 0 && !stale;
+      rearm = frame_link && !m_armed[l] && !done && m_pending[l] == 0 && !stale && !m_unconfirmed[l];
       if (m_enabled[l] && step && sum >= kill_limit && !balance_high) begin
         if (!busy) kill_waits_idle++;
         else if (killing) kill_waits_stale++;
@@ -613,6 +645,7 @@ module bank_tb;
         m_busy_history[l] = '0;
         m_drain_history[l] = '0;
         m_drained[l] = 1'b0;
+        m_empty_seen[l] = 1'b1;
         continue;
       end
 
@@ -655,12 +688,13 @@ module bank_tb;
         m_kill[l] = m_kill[l] - (forced ? 1 : 0);
       end
 
-      // A new link waits for a frame that reports it idle
+      // A new link waits for a frame that reports it idle, and so does one at the first
+      // dispatch after an overflow
       if (enable_write && ring_in[l] && !m_enabled[l]) begin
         m_unconfirmed[l] = 1'b1;
         hold_any = 1'b1;
-      end else if (served && !busy) begin
-        m_unconfirmed[l] = 1'b0;
+      end else if (served) begin
+        m_unconfirmed[l] = (m_unconfirmed[l] || (m_enabled[l] && m_pending[l] == OVERFLOW)) && busy;
       end
 
       // Balance, persistence and blanking
@@ -695,7 +729,7 @@ module bank_tb;
         end else begin
           m_persist[l] = (busy_disagree || idle_disagree) ? m_persist[l] + 1 : 0;
         end
-        if (stale || idle_agree) begin
+        if (stale || idle_agree || overflow) begin
           m_balance[l] = 0;
         end else if (m_armed[l]) begin
           m_balance[l] = balance_high ? sum - 1 : sum;
@@ -708,12 +742,13 @@ module bank_tb;
           end
         end
         if (l == 0 && !m_armed[l]) begin
-          entry.armed = (idle_agree || rearm) && (!frame_gap || m_balance[l] <= -2);
+          entry.armed = (idle_agree || rearm) && !overflow && (!frame_gap || m_balance[l] <= -2);
           entry.balance = m_balance[l];
           disarmed_log.push_back(entry);
         end
         // a disarmed link is armed at a dispatch with no done, no pending period and no stale kill
         if (idle_agree || rearm) m_armed[l] = 1'b1;
+        if (overflow) m_armed[l] = 1'b0;
         if (frame_gap && m_balance[l] > -2) m_armed[l] = 1'b0;
       end else if (frame_gap && m_balance[l] > -2) begin
         // a balance of -2 or below runs on through a gap
@@ -726,29 +761,40 @@ module bank_tb;
       end
 
       // A phantom or a lower balance loads the flag only if the new state is full
+      balance_after = overflow ? 0 : sum;
       if ((phantom || drop)
-          && occupancy + int'(phantom) + ((sum < 0) ? -sum : 0) + int'(sum <= -2) >= threshold) begin
+          && occupancy + int'(phantom) + ((balance_after < 0) ? -balance_after : 0) + int'(balance_after <= -2)
+             >= threshold) begin
         hold_any = 1'b1;
       end
       mismatch_next[l] = correct || balance_high || balance_fall;
 
       // Frame history
+      // A close records whether the link held an event after every edge since the close
+      // before it, both closes included.
       m_busy_now[l] = m_queue[l].size() != 0;
       arriving = 1'b0;
       if (period_end) begin
-        m_busy_history[l] = {m_busy_history[l][14:0], m_queue[l].size() != 0};
+        m_busy_history[l] = {m_busy_history[l][16:0], m_busy_now[l] && !m_empty_seen[l]};
         m_drain_history[l] = {m_drain_history[l][14:0], m_drained[l] || time_pop};
         m_drained[l] = 1'b0;
+        m_empty_seen[l] = !m_busy_now[l];
         arriving = m_drain_history[l][rtt_frames];
       end else begin
         m_drained[l] = m_drained[l] || time_pop;
+        m_empty_seen[l] = m_empty_seen[l] || !m_busy_now[l];
       end
-      // Each drained period is taken once, by the first dispatch after it reaches entry r
+      // Each drained period is taken once, by the first dispatch after it reaches entry r. A
+      // fourth one that no dispatch meets overflows the count until the next dispatch.
       if (settling) begin
         m_pending[l] = 0;
       end else begin
-        m_pending[l] = (served ? 0 : m_pending[l]) + int'(arriving);
-        if (m_pending[l] > 3) m_pending[l] = 3;
+        pending_kept = served ? 0 : m_pending[l];
+        if (pending_kept == OVERFLOW || (pending_kept == 3 && arriving)) begin
+          m_pending[l] = OVERFLOW;
+        end else begin
+          m_pending[l] = pending_kept + int'(arriving);
+        end
       end
     end
 
@@ -757,6 +803,10 @@ module bank_tb;
         m_slot_history[i] = m_slot_history[i-1];
       end
       m_slot_history[0] = slot_count_next;
+      m_push_history = {m_push_history[15:0], m_period_push || m_push_active};
+      m_period_push = 1'b0;
+    end else if (m_push_active) begin
+      m_period_push = 1'b1;
     end
 
     // Registers of the coming edge
@@ -1579,7 +1629,8 @@ module bank_tb;
 
   // Drains with no done bring the balance to -3 or below, a gap leaves it armed with its
   // value and the full flag counts it with one more step, frames after the gap lower it
-  // further, and the next agreed idle frame clears it
+  // further, and the next agreed idle frame clears it. The gap ends before a fourth drained
+  // period is pending, since an overflow would clear the balance at the next dispatch.
   task automatic test_gap_keep();
     int kept;
     int pulses;
@@ -1605,13 +1656,14 @@ module bank_tb;
     holds_before = holds;
     peak = 0;
     fork
-      accepts(10, 4);
-      repeat (160) begin
+      accepts(3, 4);
+      repeat (12) begin
         @(posedge clk);
         if (dut.occupancy[6] > peak) peak = dut.occupancy[6];
         if ($signed(dut.balance[6]) != kept) fail("link 6 balance changed in the gap");
       end
     join
+    if (dut.pending[6] > 3) fail($sformatf("link 6 pending count %0d at the end of the gap", dut.pending[6]));
     if (holds == holds_before) fail("the kept balance holds no accept in the gap");
     expect_equal("link 6 peak occupancy in the gap", peak, 6 + kept - 1);
     expect_equal("mismatch pulses in the gap", mismatch_pulses, pulses);
