@@ -2403,6 +2403,170 @@ module bank_tb;
     end
   endtask
 
+  // LINK RULES OF RELEASE 1.6
+  // Events of three cycles on every link, pushed a multiple of four cycles apart, with frames
+  // from a front end that agrees, at persistence 2 and 1. The runs step the pushes and the
+  // front end's busy sample through each cycle of the frame period. An event can fall between
+  // two closes while the sample falls inside it, and an idle of one cycle can do the same on
+  // the other side. No correction may follow.
+  // The sample delay is 16 or 17 cycles at a round trip of four frames. At 19 cycles, frame
+  // phase 1 and pushes every four cycles, the done balance falls to -2 on both releases.
+  task automatic test_short_events();
+    int spacings [3] = '{4, 8, 12};
+    for (int persistence = 2; persistence >= 1; persistence--) begin
+      foreach (spacings[s]) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          for (int delay = 16; delay < 18; delay++) begin
+            for (int offset = 0; offset < 4; offset++) begin
+              start($sformatf("events of 3 cycles every %0d, persistence %0d, phase %0d, delay %0d, offset %0d",
+                              spacings[s], persistence, phase, delay, offset), 8'hff, 3, 4);
+              persist <= #1 4'(persistence);
+              echo_delay <= #1 delay;
+              frame_phase <= #1 phase;
+              frame_mode <= #1 FRAMES_FRONT;
+              repeat (40 + offset) @(posedge clk);
+              accepts(1200 / spacings[s], spacings[s]);
+              wait_issued();
+              wait_empty(100);
+              repeat (100) @(posedge clk);
+              expect_equal("holds", holds, 0);
+              expect_equal("mismatch pulses", mismatch_pulses, 0);
+              for (int l = 0; l < LINKS; l++) begin
+                expect_equal($sformatf("link %0d balance with both sides idle", l), $signed(dut.balance[l]), 0);
+              end
+              summary();
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // Events of seven cycles pushed eight cycles apart leave every link empty after one edge in
+  // eight, and busy at every close when that edge is not a close. A frame whose sample falls
+  // on it says not busy; at persistence 1 that frame alone would kill the backlog if the
+  // window were busy-all. No stale kill may follow.
+  task automatic test_one_edge_idle();
+    int idle_frames;
+    idle_frames = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int delay = 16; delay < 20; delay++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          start($sformatf("idle of one edge in eight, frame phase %0d, sample delay %0d, push offset %0d", phase, delay,
+                          offset), 8'hff, 7, 4);
+          persist <= #1 4'd1;
+          echo_delay <= #1 delay;
+          frame_phase <= #1 phase;
+          frame_mode <= #1 FRAMES_ECHO;
+          repeat (40 + offset) @(posedge clk);
+          fork
+            accepts(100, 8);
+            // frames that find every link idle inside the traffic
+            repeat (760) begin
+              @(negedge clk);
+              if (issued > 4 && frame_valid && frame_busy == 8'h00) idle_frames++;
+            end
+          join
+          wait_issued();
+          wait_empty(100);
+          repeat (100) @(posedge clk);
+          expect_equal("holds", holds, 0);
+          expect_equal("mismatch pulses", mismatch_pulses, 0);
+          summary();
+        end
+      end
+    end
+    if (idle_frames == 0) fail("no frame sampled the idle edge");
+  endtask
+
+  // A front end at readout 7 against the model's 6, fed every six cycles, loses 100 or 300
+  // frames in a row from 25 or 400 cycles after the first accept. More than three drained
+  // periods become pending during the loss, and the block runs on time alone there. The first
+  // frame after the loss finds the front end busy with its lag, so that dispatch clears and
+  // disarms the balance and the link holds the accepts until a frame reports the front end
+  // idle. Accepts then resume, the balance is armed again, and the front end never holds more
+  // than the threshold. The flag register loads the hold one edge after the dispatch, so an
+  // accept decided at that edge still issues.
+  task automatic test_loss_overflow();
+    int slipped;
+    slipped = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int run = 0; run < 4; run++) begin
+        int lost;
+        int loss_at;
+        int peak;
+        int stage;                       // 0 before the loss, 1 in it, 2 held, 3 confirmed
+        int issued_held;
+        int holds_before;
+        bit overflowed;
+        bit issued_in_hold;
+        bit rearmed;
+        lost = (run % 2 == 0) ? 100 : 300;
+        loss_at = (run < 2) ? 25 : 400;
+        start($sformatf("%0d frames lost from %0d cycles after the first accept, phase %0d", lost, loss_at, phase),
+              8'h01, 6, 4, 4);
+        fe_readout[0] = 7;
+        echo_delay <= #1 17;
+        frame_phase <= #1 phase;
+        frame_mode <= #1 FRAMES_FRONT;
+        repeat (80) @(posedge clk);
+        fork
+          accepts(700, 6);
+        join_none
+        while (issued == 0) @(negedge clk);
+        peak = 0;
+        stage = 0;
+        issued_held = 0;
+        holds_before = 0;
+        overflowed = 1'b0;
+        issued_in_hold = 1'b0;
+        rearmed = 1'b0;
+        for (int k = 0; k < 4000; k++) begin
+          @(negedge clk);
+          if (k == loss_at) begin
+            frames_lost = lost;
+            stage = 1;
+          end
+          if (fe_queue[0].size() > peak) peak = fe_queue[0].size();
+          if (stage == 1 && m_pending[0] == OVERFLOW) overflowed = 1'b1;
+          if (stage == 1 && frames_lost == 0 && dut.served[0]) begin
+            // the first dispatch after the loss takes effect at the coming edge
+            if (!dut.link_busy[0]) fail("the first frame after the loss reports link 0 idle");
+            issued_held = issued;
+            @(negedge clk);
+            expect_equal("link 0 balance after the first frame after the loss", $signed(dut.balance[0]), 0);
+            expect_equal("link 0 armed after the first frame after the loss", dut.armed[0], 0);
+            @(negedge clk);
+            if (!flag) fail("flag clear one edge after the first frame after the loss");
+            slipped += issued - issued_held;
+            issued_held = issued;
+            holds_before = holds;
+            stage = 2;
+          end else if (stage == 2) begin
+            if (issued != issued_held && !issued_in_hold) begin
+              fail("an accept issued while the front end reports the lag");
+              issued_in_hold = 1'b1;
+            end
+            if (dut.served[0] && !dut.link_busy[0]) begin
+              if (holds == holds_before) fail("no accept held after the loss");
+              stage = 3;
+            end
+          end else if (stage == 3 && dut.armed[0]) begin
+            rearmed = 1'b1;
+          end
+        end
+        disable fork;
+        if (!overflowed) fail("the pending count did not overflow during the loss");
+        if (stage != 3) fail($sformatf("link 0 did not return to service after the loss (stage %0d)", stage));
+        if (!rearmed) fail("link 0 balance not armed again after the front end reported idle");
+        if (issued <= issued_held) fail("no accept issued after the front end reported idle");
+        if (peak > 60) fail($sformatf("front end holds %0d events", peak));
+        summary();
+      end
+    end
+    $display("  accepts issued at the edge after the first frame after a loss: %0d in 16 runs", slipped);
+  endtask
+
   // Read-back over the ring
   task automatic test_ring();
     logic [31:0] value;
@@ -2519,6 +2683,9 @@ module bank_tb;
     if (test_name == "all" || test_name == "killlimit") test_kill_limit();
     if (test_name == "all" || test_name == "pushhead") test_push_into_head();
     if (test_name == "all" || test_name == "offbyone") test_front_off_by_one();
+    if (test_name == "all" || test_name == "shortevents") test_short_events();
+    if (test_name == "all" || test_name == "oneidle") test_one_edge_idle();
+    if (test_name == "all" || test_name == "lossoverflow") test_loss_overflow();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
