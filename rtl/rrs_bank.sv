@@ -760,7 +760,8 @@ module rrs_bank #(
     // Full flag
     // The flag counts max(0, -balance), one step more than the excess, so that an excess
     // step between a decision and its push is already counted. A phantom or a lower
-    // balance loads the flag at its own edge only when the state after it is full.
+    // balance loads the flag at its own edge only when the state after it is full, and a
+    // link left unconfirmed by an overflow loads it at its own edge, as an enable does.
     logic [7:0] flag_term_new;
 
     assign flag_term_new = {1'b0, lane_occupancy} + {7'd0, phantom} + (balance_new[7] ? -balance_new : 8'd0)
@@ -773,7 +774,8 @@ module rrs_bank #(
     assign lane_idle[k]       = idle_agree;
     assign lane_kill_add[k]   = balance_high;
     assign lane_mismatch[k]   = correct || balance_high || balance_fall;
-    assign lane_hold[k]       = (phantom || (balance_step && balance_drop)) && flag_term_new >= threshold;
+    assign lane_hold[k]       = ((phantom || (balance_step && balance_drop)) && flag_term_new >= threshold)
+                                || (overflow && busy);
   end
 
   // DISPATCH CLOCKS
