@@ -694,6 +694,8 @@ module bank_tb;
         m_unconfirmed[l] = 1'b1;
         hold_any = 1'b1;
       end else if (served) begin
+        if (m_enabled[l] && m_pending[l] == OVERFLOW && busy)
+          hold_any = 1'b1;
         m_unconfirmed[l] = (m_unconfirmed[l] || (m_enabled[l] && m_pending[l] == OVERFLOW)) && busy;
       end
 
