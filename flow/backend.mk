@@ -11,15 +11,21 @@ export HOLD_SLACK_MARGIN = 0.15
 export CTS_CLUSTER_SIZE = 50
 export CTS_CLUSTER_DIAMETER = 200
 # Delay stages of the request launch branch taken out once the tree stands (flow/cts_post.tcl),
-# so that the launch flops come near the mean insertion of the port registers. rrs48's tree
-# reaches its registers about 0.6 ns later than rrs's over the larger die, and keeps all three.
-# Release 1.5's tree of rrs reaches the port registers at a mean of 3.28 ns at ss. With two
-# stages out the launch flops came 0.73 ns ahead of it (sign-off port skew limit 0.5 ns), and
-# with one out still 0.70 ns, as the second clkbuf_2 adds only 0.16 ns, so rrs keeps all three.
-# With a clkbuf_16 at the tap, the builder put a root inverter of its own 400 um west of it on
-# rrs48 and built six levels (2.43 to 2.64 ns from the tap); with clkinv_16 at the trunk's head
-# and tap, which keep the edge, the tap drives the roots of the two half trees itself and the
-# tree has five (2.21 to 2.42 ns). The trim cells are buf_4, whose falling edge is the slower one,
+# so that the launch flops come near the mean insertion of the port registers. With the trees
+# below, both levels take out the first stage (the clkdlybuf4s15_2, about 0.4 ns at ss): with
+# all three the launch flops came about 0.25 ns after the registers' median and were the latest
+# sinks (3.34 ns on rrs, routed), without it 0.1 to 0.2 ns ahead of it.
+# With a clkbuf_16 at the tap, the builder puts a root inverter of its own beside it and the tap
+# drives that alone, a level that cost rrs 0.46 ns in release 1.5 (and rrs48 0.5 ns in release
+# 1.3). With clkinv_16 at the trunk's head and tap, which keep the edge, the tap drives the roots
+# of the half trees itself, and both levels take them: on release 1.5's placement of rrs the
+# latest register went from 3.600 to 3.246 ns routed.
+# rrs48's tree takes clock cells alone, each loaded to a quarter of its limit at most: its upper
+# levels were buf_12 and buf_16, and clkinv_8 on 0.7 mm nets, with edges of 0.4 to 0.5 ns at ss.
+# The same settings on rrs gave one level more, or a branch of clkinv_2 cells to the history
+# SRAMs that routed 0.14 ns ahead of its estimate and broke the skew, so rrs keeps the builder's
+# own choice.
+# The trim cells are buf_4, whose falling edge is the slower one,
 # and on release 1.5's trees they slowed it by 0.20 ns against 0.05 to 0.13 ns that the trunk,
 # tap and head gave the rising edge. That left tx_fclk's high phase 0.070 ns short at ss on rrs,
 # and 0.053 ns on rrs48 with one clkbuf_4. The ECO makes the last two trim cells clkbuf_4, whose edges are nearly
@@ -28,19 +34,24 @@ export CTS_CLUSTER_DIAMETER = 200
 # the routed tree by up to 0.03 ns.
 RRS_LEVEL ?= rrs
 ifeq ($(RRS_LEVEL),rrs48)
-export TX_BRANCH_REMOVED =
+export TX_BRANCH_REMOVED = tx_branch_delay_0
+export CORE_CLK_BUF_LIST = sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 \
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CORE_CLK_CAP_DERATE = 0.25
 export CORE_CLK_HEAD_CELL = sky130_fd_sc_hd__clkinv_16
 export CORE_CLK_TAP_CELL = sky130_fd_sc_hd__clkinv_16
 export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
 export TX_BRANCH_TRIM_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4
 export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4 tx_branch_trim_2:sky130_fd_sc_hd__clkbuf_4
 LANES_LEAD_CELL := sky130_fd_sc_hd__clkbuf_2
-LANES_TREE_CELLS := clkbuf_0_rx_fclk_tree:sky130_fd_sc_hd__clkbuf_16 clkbuf_1_0__f_rx_fclk_tree:sky130_fd_sc_hd__clkbuf_16 \
-  clkbuf_leaf_0_rx_fclk_tree:sky130_fd_sc_hd__clkbuf_8
+LANES_TREE_CELLS := clkbuf_0_rx_fclk_tree:sky130_fd_sc_hd__clkbuf_16 clkbuf_1_0__f_rx_fclk_tree:sky130_fd_sc_hd__clkinv_16 \
+  clkbuf_leaf_0_rx_fclk_tree:sky130_fd_sc_hd__clkinv_8
 else
-export TX_BRANCH_REMOVED =
-export CORE_CLK_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
-export CORE_CLK_TAP_CELL = sky130_fd_sc_hd__clkbuf_16
+export TX_BRANCH_REMOVED = tx_branch_delay_0
+export CORE_CLK_BUF_LIST =
+export CORE_CLK_CAP_DERATE =
+export CORE_CLK_HEAD_CELL = sky130_fd_sc_hd__clkinv_16
+export CORE_CLK_TAP_CELL = sky130_fd_sc_hd__clkinv_16
 export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
 export TX_BRANCH_TRIM_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4
 export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4 tx_branch_trim_2:sky130_fd_sc_hd__clkbuf_4
@@ -146,10 +157,13 @@ eco: route
 # placement estimates a clkbuf_1 there moved the rising flops 0.19 ns earlier, past the lane
 # limit. On rrs48 the register tree of rx_fclk reaches the registers behind the capture flops
 # 0.74 ns after them at ss (sign-off port skew limit 0.5 ns). It runs 600 um from the pins to the
-# frame FIFO's gates through a buf_8, a buf_2 and another buf_2. LANES_TREE_CELLS makes these
-# clkbuf_16, clkbuf_16 and clkbuf_8, about 0.26 ns earlier at ss by estimate on the routed
-# database, and LANES_LEAD_CELL, a clkbuf_2 (0.17 ns at ss), goes ahead of the fence's delay cell
-# and of each lane's. A clkdlybuf4s25_1 (0.47 ns) as the lead alone met the port skew (0.286 ns) but
+# frame FIFO's gates through three cells of the builder, which LANES_TREE_CELLS names and sizes
+# up. Once rx_fclk's tree was built apart from core_clk's (flow/cts_pre.tcl), these became a
+# clkbuf_8, a clkinv_4 and an inv_2 in place of a buf_8 and two buf_2, with the same arrival at
+# the gates (2.105 against 2.123 ns at ss, routed), so they take clkbuf_16, clkinv_16 and clkinv_8
+# in place of clkbuf_16, clkbuf_16 and clkbuf_8. The register tree then reaches its sinks at 2.50
+# to 2.67 ns at ss, against 2.66 to 2.79 ns on release 1.5's layout. LANES_LEAD_CELL, a clkbuf_2
+# (0.17 ns at ss), goes ahead of the fence's delay cell and of each lane's. A clkdlybuf4s25_1 (0.47 ns) as the lead alone met the port skew (0.286 ns) but
 # left no clock insertion within 0.3 ns of every lane at ss (late clock +0.316 ns), as its OCV adds
 # to both sides. rrs's tree meets the limit with 0.09 ns and takes neither. Threads are pinned, so
 # that the stage routes alike on every machine. The stage writes the flow's routed database back for

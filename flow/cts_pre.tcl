@@ -168,15 +168,21 @@ set fence_nets [list rx_fclk_fence_head rx_fclk_fence_delayed rx_fclk_fence rx_f
 set root_nets [list [$block findNet core_clk_tap] [$block findNet rx_fclk_tree] [[$block findBTerm ring_clk] getNet]]
 set root_names [lmap net $root_nets {$net getName}]
 set branch_names {}
+set core_branch_names {}
 foreach root $root_nets {
   foreach net [clock_nets_below $root] {
     set name [$net getName]
     if {$name ni $fence_nets && $name ni $root_names && $name ni $::direct_nets && $name ni $sram_gate_nets} {
-      lappend branch_names $name
+      if {[$root getName] eq "core_clk_tap"} {
+        lappend core_branch_names $name
+      } else {
+        lappend branch_names $name
+      }
     }
   }
 }
 set branch_names [lsort -unique $branch_names]
+set core_branch_names [lsort -unique $core_branch_names]
 
 set tree_args {}
 if {[info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne ""} {
@@ -200,26 +206,58 @@ if {[info exists ::env(CTS_TOOL_TCL)] && $::env(CTS_TOOL_TCL) ne ""} {
 
 # BRANCH TREES
 # Nets behind clock gates and inverters get their trees first. The trees from
-# the roots, built next by the flow, then balance each branch through its gate.
-# The flow copies every clock inverter next to each of its registers before
-# the second call, which would turn a branch's leaf inverter into one
-# inverter a register on the branch's root. The branch cells keep dont_touch
-# until the trees are done.
-if {[llength $branch_names] > 0} {
-  puts "branch trees: [llength $branch_names] nets"
+# the roots, built next, then balance each branch through its gate. The flow
+# copies every clock inverter next to each of its registers before its own
+# call, which would turn a tree's inverters into one inverter a register, so
+# every tree built here keeps dont_touch until the flow's trees are done.
+set ::branch_tree_cells {}
+proc build_held_trees {nets options} {
+  set block [ord::get_db_block]
   set cells_before [dict create]
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] 1
   }
-  clock_tree_synthesis -clk_nets $branch_names {*}$::env(CTS_ARGS)
-  set ::branch_tree_cells {}
+  clock_tree_synthesis -clk_nets $nets {*}$options
+  set count 0
   foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]]} {
       $inst setDoNotTouch 1
       lappend ::branch_tree_cells [$inst getName]
+      incr count
     }
   }
-  puts "branch trees: [llength $::branch_tree_cells] cells held until the root trees are built"
+  return $count
 }
-set ::env(CTS_ARGS) [concat [list -clk_nets $root_names] $::env(CTS_ARGS)]
-puts "root trees: $root_names, options [lrange $::env(CTS_ARGS) 2 end]"
+if {[llength $branch_names] > 0} {
+  set count [build_held_trees $branch_names $::env(CTS_ARGS)]
+  puts "branch trees: [llength $branch_names] nets of rx_fclk and ring_clk, $count cells"
+}
+
+# OTHER ROOT TREES
+# rx_fclk and ring_clk get their trees here, before core_clk's, so that they
+# do not move with the cells or options of core_clk's tree.
+set other_roots [lsearch -all -inline -not -exact $root_names core_clk_tap]
+set count [build_held_trees $other_roots $::env(CTS_ARGS)]
+puts "root trees: $other_roots, $count cells, options $::env(CTS_ARGS)"
+puts "branch and root trees: [llength $::branch_tree_cells] cells held until core_clk's tree is built"
+
+# CORE_CLK TREE
+# The flow's own call builds core_clk's tree, with the clock cells of
+# CORE_CLK_BUF_LIST alone and the load share of CORE_CLK_CAP_DERATE where these
+# are set. Left to choose, the builder took two-stage buffers (buf_12, buf_16)
+# for the upper levels of rrs48's tree in release 1.5, and clkinv_8 for some
+# of its 0.7 to 1.2 mm nets, whose edges of 0.4 to 0.5 ns at ss cost about
+# 0.5 ns a level.
+set core_options {}
+if {[info exists ::env(CORE_CLK_BUF_LIST)] && $::env(CORE_CLK_BUF_LIST) ne ""} {
+  lappend core_options -buf_list $::env(CORE_CLK_BUF_LIST)
+}
+if {[info exists ::env(CORE_CLK_CAP_DERATE)] && $::env(CORE_CLK_CAP_DERATE) ne ""} {
+  lappend core_options -sink_buffer_max_cap_derate $::env(CORE_CLK_CAP_DERATE)
+}
+if {[llength $core_branch_names] > 0} {
+  set count [build_held_trees $core_branch_names [concat $::env(CTS_ARGS) $core_options]]
+  puts "branch trees: [llength $core_branch_names] nets of core_clk, $count cells"
+}
+set ::env(CTS_ARGS) [concat [list -clk_nets core_clk_tap] $::env(CTS_ARGS) $core_options]
+puts "core_clk tree: options [lrange $::env(CTS_ARGS) 2 end]"
