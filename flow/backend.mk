@@ -14,7 +14,7 @@ export CTS_CLUSTER_DIAMETER = 200
 # so that the launch flops come near the mean insertion of the port registers. With the trees
 # below, both levels take out the first stage (the clkdlybuf4s15_2, about 0.4 ns at ss): with
 # all three the launch flops came about 0.25 ns after the registers' median and were the latest
-# sinks (3.34 ns on rrs, routed), without it 0.1 to 0.2 ns ahead of it.
+# sinks (3.34 ns on rrs, routed), without it 0.01 and 0.14 ns ahead of it.
 # With a clkbuf_16 at the tap, the builder puts a root inverter of its own beside it and the tap
 # drives that alone, a level that cost rrs 0.46 ns in release 1.5 (and rrs48 0.5 ns in release
 # 1.3). With clkinv_16 at the trunk's head and tap, which keep the edge, the tap drives the roots
@@ -22,9 +22,9 @@ export CTS_CLUSTER_DIAMETER = 200
 # latest register went from 3.600 to 3.246 ns routed.
 # rrs48's tree takes clock cells alone, each loaded to a quarter of its limit at most: its upper
 # levels were buf_12 and buf_16, and clkinv_8 on 0.7 mm nets, with edges of 0.4 to 0.5 ns at ss.
-# The same settings on rrs gave one level more, or a branch of clkinv_2 cells to the history
-# SRAMs that routed 0.14 ns ahead of its estimate and broke the skew, so rrs keeps the builder's
-# own choice.
+# On rrs the clock cells gave a branch of clkinv_2 cells to the history SRAMs that routed 0.14 ns
+# ahead of its estimate and broke the skew, and the load share a later tree, so rrs keeps the
+# builder's own choice.
 # The trim cells are buf_4, whose falling edge is the slower one,
 # and on release 1.5's trees they slowed it by 0.20 ns against 0.05 to 0.13 ns that the trunk,
 # tap and head gave the rising edge. That left tx_fclk's high phase 0.070 ns short at ss on rrs,
