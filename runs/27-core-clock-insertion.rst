@@ -18,9 +18,10 @@ Cause
 -----
 
 The flow's stages did not change between releases 1.4 and 1.5. The netlist
-grew, the die with it (core 5.04 to 5.34 mm2 on ``rrs``), and the builder
-drew a different tree. Below the tap it spends about 0.5 ns a level, because
-its upper nets run 0.7 to 1.6 mm with edges of 0.4 to 0.5 ns at ss:
+grew, and the die with it (core of ``rrs`` 5.34 mm2, against 5.04 mm2 on
+release 1.3.1's layout, which release 1.4 kept through its ECO), and the
+builder drew a different tree. Below the tap it spends about 0.5 ns a level,
+because its upper nets run 0.7 to 1.6 mm with edges of 0.4 to 0.5 ns at ss:
 
 .. code-block:: text
 
@@ -68,24 +69,24 @@ Change
 Figures
 -------
 
-=====================================  ===============  ===============  ===============  ===============
-figure (ss unless named)               ``rrs`` before   ``rrs`` after    ``rrs48`` before ``rrs48`` after
-=====================================  ===============  ===============  ===============  ===============
-core_clk insertion (ns)                3.600            3.246            3.523            3.352
-core_clk skew (ns)                     0.630            0.527            0.596            0.556
-registers, late arrival (ns)           3.249 to 3.600   2.903 to 3.246   3.134 to 3.523   2.988 to 3.352
-SRAM clock pins, late (ns)             3.319 to 3.477   2.956 to 3.148   3.285 to 3.462   3.108 to 3.245
-request launch flops, late (ns)        3.18             3.09             3.33             3.07
-tree stage estimate, latest (ns)       3.380            3.084            3.454            3.198
-routed ECO, setup and hold (ns)        +0.051, +0.083   +0.051, +0.083   +0.053, +0.081   +0.053, +0.081
-tx_fclk distortion, ss, tt, ff (ns)    -0.010, +0.020,  -0.003, +0.011,  +0.010, +0.024,  -0.017, +0.004,
-                                       +0.027           +0.022           +0.030           +0.016
-request lanes, ss (ns)                 -0.246 to        -0.252 to        -0.268 to        -0.241 to
-                                       +0.018           +0.014           +0.002           +0.025
-busy-return lanes, least margin, ss    0.045            0.050            0.033            0.028
-rx_fclk spread (ns)                    0.044            0.043            0.050            0.048
-rx_fclk register tree, late (ns)       not read         not read         2.662 to 2.792   2.502 to 2.665
-=====================================  ===============  ===============  ===============  ===============
+=====================================  =================  =================  =================  =================
+figure (ss unless named)               ``rrs`` before     ``rrs`` after      ``rrs48`` before   ``rrs48`` after
+=====================================  =================  =================  =================  =================
+core_clk insertion (ns)                3.600              3.246              3.523              3.352
+core_clk skew (ns)                     0.630              0.527              0.596              0.556
+registers, late arrival (ns)           3.249 to 3.600     2.903 to 3.246     3.134 to 3.523     2.988 to 3.352
+SRAM clock pins, late (ns)             3.319 to 3.477     2.956 to 3.148     3.285 to 3.462     3.108 to 3.245
+request launch flops, late (ns)        3.18               3.09               3.33               3.07
+tree stage estimate, latest (ns)       3.380              3.084              3.454              3.198
+routed ECO, setup and hold (ns)        +0.051, +0.083     +0.051, +0.083     +0.053, +0.081     +0.053, +0.081
+tx_fclk distortion, ss, tt, ff (ns)    -0.010, +0.020,    -0.003, +0.011,    +0.010, +0.024,    -0.017, +0.004,
+                                       +0.027             +0.022             +0.030             +0.016
+request lanes, ss (ns)                 -0.246 to          -0.252 to          -0.268 to          -0.241 to
+                                       +0.018             +0.014             +0.002             +0.025
+busy-return lanes, least margin, ss    0.045              0.050              0.033              0.028
+rx_fclk spread (ns)                    0.044              0.043              0.050              0.048
+rx_fclk register tree, late (ns)       not read           not read           2.662 to 2.792     2.502 to 2.665
+=====================================  =================  =================  =================  =================
 
 The ``before`` columns of the lane figures and of the ECO on ``rrs`` are
 release 1.5's reports, which the trial pipeline repeats exactly on
