@@ -5,9 +5,11 @@ Release 1.5's layouts miss the specification's 3.5 ns of core_clk insertion
 (3.600 ns on ``rrs``, 3.523 ns on ``rrs48``). This record gives the cause, the
 change to the clock tree stage and its figures on the same placed databases.
 
-Every figure is from ``scripts/clock_tree.tcl`` (the script of ``make
+Every tree figure is from ``scripts/clock_tree.tcl`` (the script of ``make
 check-clock-tree``) at ss with OCV, on a slow SPEF extracted as the hand-off's
-is but from the routed DEF ahead of fill. Each trial ran the stage from
+is but from the routed DEF ahead of fill. The final databases with fill,
+built by the flow's own steps from the same routed databases, read the same
+insertion and skew to the picosecond. Each trial ran the stage from
 release 1.5's placed database (commit c89b584) through global and detailed
 routing, the routed ECO and the lane stage, at four threads. The pipeline
 gave release 1.5's figures again from its own placement (3.600 and 0.630 ns
@@ -86,6 +88,10 @@ request lanes, ss (ns)                 -0.246 to          -0.252 to          -0.
 busy-return lanes, least margin, ss    0.045              0.050              0.033              0.028
 rx_fclk spread (ns)                    0.044              0.043              0.050              0.048
 rx_fclk register tree, late (ns)       not read           not read           2.662 to 2.792     2.502 to 2.665
+sign-off setup, hold, worst (ns)       +0.041, +0.094     +0.039, +0.094     +0.039, +0.092     +0.040, +0.091
+sign-off port skew, ss, core_clk (ns)  not read           0.172              not read           0.152
+sign-off port skew, ss, rx_fclk (ns)   0.094              0.087              0.364              0.204
+sign-off clock-pin slew, tt (ps)       136                146                139                142
 =====================================  =================  =================  =================  =================
 
 The ``before`` columns of the lane figures and of the ECO on ``rrs`` are
@@ -95,18 +101,20 @@ release 1.5's reports, which the trial pipeline repeats exactly on
 release reads 0.569 ns after the ECO's trim cells. The lane report passes at
 ss, tt and ff on both levels after the change.
 
+The sign-off's ``slack``, ``electrical`` and ``clocks`` groups (``signoff run
+CONFIG --only slack,electrical,clocks`` with an output folder of its own) pass
+on both new final databases. Their ``before`` figures are release 1.5's
+sign-off runs. The clock-pin slew of ``rrs`` keeps 4 ps to its 150 ps limit.
+
 Not run
 -------
 
-- No sign-off run. The sign-off's ``clocks`` check (port skew of core_clk and
-  rx_fclk) and ``slack`` were not run on the new trees. The rx_fclk register
-  tree of ``rrs48`` comes 0.13 to 0.16 ns earlier, nearer its capture flops,
-  and the launch flops sit near the registers' median, but neither port skew
-  is measured.
-- Fill, the final report and the hand-off views were not built, so the SPEF
-  was extracted from the routed DEF without metal fill.
-- The timed release simulation, the reset and scan simulations and the
-  ring_clk tree, which also changed, were not checked.
+- No whole sign-off, and no release run. Of the sign-off's groups only the
+  three above ran on the new layouts.
+- The hand-off views, the timed release simulation, the reset and scan
+  simulations, ``make check-clock-slew`` and ``make check-handoff`` were not
+  run. ring_clk's tree changed too, and only the sign-off's groups above
+  judge it.
 - Each level ran from one placement. The builder's result moved by up to
   0.25 ns between trials with the same options in another call order, and
   the next layout starts from a new synthesis.

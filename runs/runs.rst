@@ -503,11 +503,11 @@ slack is an estimate.
      - 26-release-1.5
    * - core_clk tree apart from rx_fclk's and ring_clk's, clock cells on ``rrs48``, inverting trunk on ``rrs``, from release 1.5's placement
      - 850bbc6
-     - routed, routed ECO and lane stage, no fill or sign-off: insertion 3.246 ns (``rrs``) and 3.352 ns (``rrs48``)
-     - +0.051 and +0.053 ns (ECO stage)
+     - final database with fill, sign-off ``--only slack,electrical,clocks`` (pass at both levels): insertion 3.246 ns (``rrs``) and 3.352 ns (``rrs48``)
+     - +0.039 and +0.040 ns (sign-off)
      - not read
-     - +0.083 and +0.081 ns (ECO stage)
+     - +0.094 and +0.091 ns (sign-off)
      - not read
-     - ECO and lane stages 0 router violations
+     - ECO and lane stages 0 router violations, DRC not run
      - not read
      - 27-core-clock-insertion
