@@ -501,3 +501,13 @@ slack is an estimate.
      - 0 markers, 0 router violations
      - 881,328 um2
      - 26-release-1.5
+   * - core_clk tree apart from rx_fclk's and ring_clk's, clock cells on ``rrs48``, inverting trunk on ``rrs``, from release 1.5's placement
+     - 850bbc6
+     - final database with fill, sign-off ``--only slack,electrical,clocks`` (pass at both levels): insertion 3.246 ns (``rrs``) and 3.352 ns (``rrs48``)
+     - +0.039 and +0.040 ns (sign-off)
+     - not read
+     - +0.094 and +0.091 ns (sign-off)
+     - not read
+     - ECO and lane stages 0 router violations, DRC not run
+     - not read
+     - 27-core-clock-insertion
