@@ -3948,6 +3948,152 @@ module rrs_tb;
       retire_links(mask);
     endtask
 
+    // rx_fclk rise after the core_clk rise before it
+    static task automatic rx_offset(output int offset_ps);
+      @(posedge rx_fclk);
+      offset_ps = $rtoi(($realtime - core_rise_ns) * 1000.0 + 0.5);
+    endtask
+
+    // LONG LOSS OF FRAMES WITH A SLOWER FRONT END
+    // One link at readout 6 whose front end takes 7 cycles, an accept every six cycles while
+    // throttle is low, and margin, round trip and persistence at their reset values. The front end
+    // sits one frame away, so the round trip of 4 frames is the true one. Some cycles after the
+    // first accept the front end stops sending, with rx_frame and every lane low from a frame's
+    // cycle 0, and the frames resume after a whole number of frames. The dones of the lost frames
+    // never come, so the block sees the lag gained during the loss only through the drained
+    // periods that it takes meanwhile. Accepts must be held before the frames resume, the front
+    // end must never hold more than 64 - margin events, and once the link idles accepts must
+    // issue with no hold. A front end this slow passes 60 events about 2,500 cycles after the
+    // first accept when nothing holds it, so the traffic runs on for 4,000 cycles after the
+    // frames resume. rx_fclk moves by 1.3 periods before each pass.
+    static task automatic long_loss_pass(int after_first, int pause_frames);
+      string what;
+      int    link;
+      int    offset_ps;
+      int    first;
+      int    snapshots;
+      int    stopped;
+      int    resumed;
+      int    throttled;
+      int    holds_before;
+      int    holds_after;
+      int    held;
+      what = $sformatf("slower front end without frames for %0d rx_fclk cycles from cycle %0d of the traffic",
+                       4 * pause_frames, after_first);
+      deadline_ns = $realtime + 2.5e5;
+      rx_stretch_ns = 1.3 * rx_period_ns;
+      reset_all();
+      link_up(1);
+      link = 8 * (banks / 2) + 6;
+      set_enables(48'd1 << link);
+      front_end.readout[link] = 7;
+      traffic_checks(0);
+      clear_counters();
+      restart_counts();
+      rx_offset(offset_ps);
+      watch_front_ends(threshold());
+      source_obeys_throttle = 1;
+      offer(1000000, 6);
+      while (accepts_taken == 0)
+        @(posedge core_clk);
+      first = cycle;
+      wait_cycles(first + after_first - cycle);
+
+      // the loss
+      snapshots = front_end.snapshots;
+      front_end.transmit = 0;
+      while (front_end.snapshots == snapshots)
+        @(posedge core_clk);
+      stopped = cycle;
+      throttled = throttle_high_cycles;
+      while (front_end.snapshots != snapshots + pause_frames)
+        @(posedge core_clk);
+      front_end.transmit = 1;
+      resumed = cycle;
+      note($sformatf("%s: frames stopped at cycle %0d and resumed at %0d of the traffic, link %0d front end holding %0d, rx_fclk rising %0d ps after core_clk",
+                     what, stopped - first, resumed - first, link, front_end.occupancy(link), offset_ps));
+      if (throttle_high_cycles == throttled)
+        miss($sformatf("%s: no accept held during the loss", what));
+
+      // traffic after the loss
+      wait_cycles(4000);
+      source_left = 0;
+      wait_issued(600);
+      source_obeys_throttle = 0;
+      limit_watch = -1;
+      expect_front_end_limit(what, link, threshold(), first, "the first accept");
+
+      // issues again once idle
+      wait_links_idle('{link}, 128 * 7 + 200, what);
+      settle_frames();
+      read_register(ADDRESS_HOLDS, holds_before);
+      throttled = throttle_high_cycles;
+      held = held_accepts;
+      run_accepts(4, 30, 400);
+      read_register(ADDRESS_HOLDS, holds_after);
+      if (holds_after != holds_before || throttle_high_cycles != throttled || held_accepts != held)
+        miss($sformatf("%s: with link %0d idle, 4 accepts took %0d hold decisions and %0d throttle cycles, expected none",
+                       what, link, holds_after - holds_before, throttle_high_cycles - throttled));
+      front_end.readout[link] = 6;
+      front_end_reset();
+      retire_links(48'd1 << link);
+    endtask
+
+    // pauses of 400 to 1,200 and of 252 to 300 rx_fclk cycles, from 25 and from 400 cycles after the first accept
+    static task automatic test_long_loss();
+      int after_first [12] = '{25, 25, 25, 400, 400, 400, 25, 25, 25, 400, 400, 400};
+      int pause_frames [12] = '{100, 200, 300, 100, 200, 300, 63, 69, 75, 63, 69, 75};
+      foreach (pause_frames[index])
+        long_loss_pass(after_first[index], pause_frames[index]);
+    endtask
+
+    // SHORT EVENTS ON AGREEING LINKS
+    // Four to twelve links at one readout of 1, 2 or 3 cycles, with front ends that agree with the
+    // model and accepts four or more cycles apart, for about 6,000 cycles a pattern. An event or
+    // an idle time shorter than a frame can then fall between two of the block's frame closes
+    // while a busy flag is sampled inside it. No frame is lost or damaged, so no link may count a
+    // mismatch. rx_fclk moves by 1.3 periods before each pattern, which takes the patterns over
+    // phases of rx_fclk and of the frames against the block's frame periods.
+    static task automatic short_events_pattern(int count, int configured, int gap, int jitter, int first_link);
+      string what;
+      int    offset_ps;
+      int    accepts;
+      logic [LINKS-1:0] mask;
+      what = $sformatf("%0d agreeing links at readout %0d, accepts %0d%s cycles apart", count, configured, gap,
+                       jitter == 0 ? "" : $sformatf(" to %0d", gap + jitter));
+      deadline_ns = $realtime + 2.0e5;
+      rx_stretch_ns = 1.3 * rx_period_ns;
+      reset_all();
+      link_up(0);
+      mask = '0;
+      for (int index = 0; index < count; index++)
+        mask[(first_link + 7 * index) % links] = 1;
+      for (int link = 0; link < links; link++)
+        if (mask[link])
+          set_readout(link, configured);
+      set_enables(mask);
+      traffic_checks(1);
+      rx_offset(offset_ps);
+      accepts = 6000 / (gap + jitter / 2);
+      note($sformatf("%s: links %h from cycle %0d, rx_fclk rising %0d ps after core_clk", what, mask, cycle, offset_ps));
+      offer(accepts, gap, jitter);
+      wait_accepted(accepts * (gap + jitter) + 200);
+      wait_issued(200);
+      wait_drained(200);
+      settle_frames();
+      expect_no_mismatch(what);
+      retire_links(mask);
+    endtask
+
+    static task automatic test_short_events();
+      int counts [14] = '{4, 8, 12, 6, 10, 5, 12, 4, 8, 7, 9, 11, 6, 4};
+      int readouts [14] = '{1, 1, 2, 3, 2, 1, 3, 2, 3, 1, 2, 3, 1, 2};
+      int gaps [14] = '{8, 4, 4, 4, 8, 4, 4, 4, 12, 4, 5, 4, 7, 6};
+      int jitters [14] = '{0, 0, 4, 0, 0, 8, 8, 0, 0, 4, 0, 4, 0, 6};
+      foreach (counts[index])
+        short_events_pattern(counts[index], readouts[index], gaps[index], jitters[index], 5 * index);
+    endtask
+
     // RING
     static task automatic test_ring();
       bit answered;
@@ -4370,10 +4516,13 @@ module rrs_tb;
         runs::test_kills_not_busy();
         runs::test_kills_far_refill();
       end
+      "long_loss": runs::test_long_loss();
+      "short_events": runs::test_short_events();
       "frame_losses": begin
         deadline_ns = 1.0e6;
         runs::test_loss_slower();
         runs::test_loss_agreeing();
+        runs::test_long_loss();
       end
       // the design descriptions run both halves as one, since the bench takes twelve runs at most
       "kills_frame_losses": begin
@@ -4383,12 +4532,14 @@ module rrs_tb;
         runs::test_kills_far_refill();
         runs::test_loss_slower();
         runs::test_loss_agreeing();
+        runs::test_long_loss();
       end
       "reconcile": begin
         runs::test_reconcile();
         runs::test_reconcile_faults();
         runs::test_reconcile_kills();
         runs::test_gap_done_flags();
+        runs::test_short_events();
       end
       "resets": begin
         runs::test_powerup();
