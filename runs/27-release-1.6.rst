@@ -1,0 +1,129 @@
+Release 1.6
+===========
+
+Release 1.6 mends two faults of release 1.5's link model, which act on every
+link of every bank at both levels. A front end slower than its model can pass
+64 - margin events after a long loss of busy-return frames, because the lag
+gained during the loss never reaches the full term. Front ends that agree with
+the model at readouts of 1 to 3 cycles are corrected, because the frame
+history records the occupancy at each close only, so an event or an idle time
+shorter than a frame can fall between two closes while the front end's busy
+flag is sampled inside it (*Florissant-RRS specification*, Frame history and
+Frame gaps).
+
+So far this record holds the testbench cases and their runs on release 1.5's
+RTL (commit ff301de). The mended RTL has not been run yet.
+
+Testbench cases
+---------------
+
+Both cases are in commit c1b468a. Every figure comes from Verilator builds of
+the testbench made as the seed sweep makes them, with the kit's cell models
+and the SRAM models, at both levels (``rrs`` with 40 links, ``rrs48`` with 48).
+Each case was run alone (``+test=long_loss``, ``+test=short_events``) and
+inside its run of the design descriptions, at bench seeds 1 to 20.
+
+**Long loss of frames with a slower front end** (``kills_frame_losses``). One
+link is at readout 6 and its front end takes 7 cycles per event. An accept
+comes every six cycles while ``throttle`` is low, and margin, ``rtt`` and
+``persist`` keep their reset values (4, 4, 2). The front end sits one frame
+away, so a round trip of 4 frames is the true one. Some time after the first
+accept the front end stops sending, with ``rx_frame`` and every lane low from
+a frame's cycle 0, and the frames resume after a whole number of frames. We run
+twelve passes: pauses of 400, 800 and 1,200 ``rx_fclk`` cycles and of 252, 276
+and 300, each starting 25 and 400 cycles after the first accept. ``rx_fclk``
+moves by 1.3 periods before each pass. The traffic goes on for 4,000 cycles
+after the frames resume. Each pass checks three things:
+
+- accepts are held before the frames resume,
+- the front end never holds more than 60 events,
+- once the link is idle, four accepts issue with no hold decision and no
+  throttle cycle.
+
+On release 1.5 every pass fails the first two checks at every seed at both
+levels, alone and in its run (960 passes). No accept is held, and the front
+end passes 60 events 2,493 cycles after the first accept in every pass. Its
+peak grows with the length of the loss, from 62 to 64 events (252 cycles from
+cycle 400) to 88 to 90 (1,200 cycles from cycle 25). The third check passed
+in every pass. From ``kills_frame_losses`` at bench seed 1, 40 links:
+
+.. code-block:: text
+
+   BENCH FAIL kills_frame_losses, cycle 57995, 723493873: slower front end without frames for 400 rx_fclk cycles from cycle 25 of the traffic: no accept held during the loss
+   BENCH FAIL kills_frame_losses, cycle 62007, 773543573: slower front end without frames for 400 rx_fclk cycles from cycle 25 of the traffic: link 22 front end held 69 events, above the limit of 60, first at cycle 60064 (2493 after the first accept)
+   BENCH FAIL kills_frame_losses: 24 misses
+
+**Short events on agreeing links** (``reconcile``). Fourteen patterns of 4 to
+12 links, all at one readout of 1, 2 or 3 cycles, with front ends whose own
+readout equals the configured one. Accepts come every 4, 5, 7, 8 or 12
+cycles, or 4 to 8, 4 to 12 or 6 to 12 cycles apart at random, for about
+6,000 cycles a pattern, with no frame lost or damaged. ``rx_fclk`` moves by
+1.3 periods before each pattern. Every link must count no mismatch, and the
+admission check follows the exact link model throughout.
+
+On release 1.5 the case fails at every seed at both levels, alone and in its
+run, with 1 to 8 of the 14 patterns failing per run and 1 to 250 mismatches
+per link. Over those 80 runs, the patterns with accepts every four cycles, or
+4 to 8 or 4 to 12 cycles apart, failed in 33 to 64 runs each, the one with
+accepts every five cycles in one run, and those with accepts every 7, 8 or 12
+cycles or 6 to 12 apart in none. From ``reconcile`` at bench seed 1, 40 links
+(48 links: link 5 first, 50 misses):
+
+.. code-block:: text
+
+   BENCH FAIL reconcile, cycle 155939, 1945337960: 8 agreeing links at readout 1, accepts 4 cycles apart: link 0 counted 250 mismatches
+   BENCH FAIL reconcile: 47 misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.5 RTL, 40 and 48 links
+     - mended RTL
+   * - long loss, slower front end
+     - fails at seeds 1 to 20, 12 of 12 passes (peak 62 to 90 events, no
+       hold during the loss)
+     - not run yet
+   * - short events, agreeing links
+     - fails at seeds 1 to 20, 1 to 8 of 14 patterns
+     - not run yet
+
+In every one of these runs the first miss is in a new case, and no older case
+of ``kills_frame_losses`` or ``reconcile`` failed. The other ten runs pass at
+bench seed 1 at both levels with the new testbench. Cycles and wall time at
+bench seed 1 on release 1.5's RTL, four runs side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles before, 40 and 48 links
+     - cycles now
+     - wall time before
+     - wall time now
+   * - ``kills_frame_losses``
+     - 56,986 and 57,940
+     - 132,120 and 133,503
+     - 8.4 s and 10.5 s
+     - 19.9 s and 25.0 s
+   * - ``reconcile``
+     - 140,460 and 170,287
+     - 256,345 and 289,102
+     - 19.0 s and 29.0 s
+     - 36.1 s and 49.8 s
+
+At bench seeds 2 to 20, run the same way, ``reconcile`` took up to 61.6 s at
+48 links.
+
+A scratch copy of the long-loss case showed a weakness that the case leaves
+out. With one or two frames lost 25 cycles after the first accept, release
+1.5's front end held 61 events at some of seeds 1 to 4 at both levels. This
+happened with the front end one frame away (``rtt`` 4) and with no link delay
+(``rtt`` 3 and 4). With no frame lost it held 59 or 60. The specification
+leaves this open, because a balance of -1 is cleared where it is armed again
+(*Florissant-RRS specification*, Frame gaps, and Margin and corrections), and
+the margin keeps the derandomizer within its depth. The case therefore loses
+63 frames or more.
+
+We have not run the new cases on the mended RTL, nor the sign-off's function
+checks (bench, coverage, mutants, gate-level runs) on this testbench.
