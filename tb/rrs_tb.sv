@@ -3536,6 +3536,142 @@ module rrs_tb;
       model_clear();
     endtask
 
+    // LOSS WORD AT A DISPATCH
+    // A missing marker whose next marker follows one cycle later loses one frame, and its word
+    // without a frame comes two cycles after the last good frame. The pulse then meets links 4
+    // to 7 of every bank at the edge at which they take that frame, and links 0 to 3 at an edge
+    // without a dispatch. Every link holds events at readout 511 and its front end leaves out
+    // chosen done flags, so that each balance is -1 or -2 at the pulse with no completion near
+    // it. A balance of -1 takes the frame's step, is disarmed, and is armed again at 0 by the
+    // next frame, which carries no done. A balance of -2 stays armed and counts the done flag
+    // of the frame after the lost one.
+
+    // the earliest edge at which a front end completes its next event, -1 when all are empty
+    static function automatic int next_completion();
+      int earliest;
+      earliest = -1;
+      for (int link = 0; link < links; link++)
+        if (front_end.pending_count[link] != 0 &&
+            (earliest < 0 || front_end.pending[link][front_end.pending_first[link]] < earliest))
+          earliest = front_end.pending[link][front_end.pending_first[link]];
+      return earliest;
+    endfunction
+
+    // every front end completes its next event and reports no done for it
+    static task automatic drop_next_dones(string what);
+      int completed [LINKS];
+      int snapshots;
+      bit waiting;
+      for (int link = 0; link < links; link++) begin
+        completed[link] = front_end.completions[link];
+        front_end.drop_done[link] = 1;
+      end
+      waiting = 1;
+      for (int count = 0; count < 1200 && waiting; count++) begin
+        @(posedge core_clk);
+        waiting = 0;
+        for (int link = 0; link < links; link++)
+          if (front_end.completions[link] == completed[link])
+            waiting = 1;
+      end
+      if (waiting)
+        miss($sformatf("%s: front ends completed no event within 1200 cycles", what));
+      snapshots = front_end.snapshots;
+      while (front_end.snapshots < snapshots + 2)
+        @(posedge core_clk);
+      for (int link = 0; link < links; link++) begin
+        front_end.drop_done[link] = 0;
+        if (front_end.completions[link] != completed[link] + 1)
+          miss($sformatf("%s: link %0d front end completed %0d events with its done flag left out, expected 1", what, link,
+                         front_end.completions[link] - completed[link]));
+      end
+    endtask
+
+    // The cut frame's count rises half an rx_fclk period before the next frame takes its
+    // snapshot, so a done flag set in between goes into the first frame after the loss.
+    static task automatic lose_frame_at_dispatch(bit extra);
+      int damaged;
+      @(posedge rx_fclk);
+      while (front_end.frame_phase != 1)
+        @(posedge rx_fclk);
+      damaged = front_end.frames_damaged;
+      front_end.lost_markers_to_send = 1;
+      do
+        @(negedge rx_fclk);
+      while (front_end.frames_damaged == damaged);
+      if (extra)
+        for (int link = 0; link < links; link++)
+          front_end.extra_done[link] = 1;
+      wait_cycles(16);
+    endtask
+
+    static task automatic loss_at_dispatch_pass(int behind, int every_link [$]);
+      string what;
+      int    deadline;
+      int    counts [LINKS];
+      int    errors_before;
+      int    errors_after;
+      int    balance;
+      what = $sformatf("loss word at a dispatch, balances at -%0d", behind);
+      start_busy_links(every_link, behind + 1);
+      read_register(ADDRESS_ALIGN_ERRORS, errors_before);
+
+      // balances below 0
+      repeat (behind)
+        drop_next_dones(what);
+      settle_frames();
+
+      // the loss, and the balances of the last bank's links 4 to 7 before any completion
+      deadline = next_completion();
+      lose_frame_at_dispatch(behind == 2);
+      for (int link = links - 4; link < links; link++) begin
+        read_register(balance_address(link), balance);
+        if (balance != (behind == 1 ? 0 : -1))
+          miss($sformatf("%s: link %0d balance reads %0d after the loss, expected %0d", what, link, balance,
+                         behind == 1 ? 0 : -1));
+      end
+      expect_in_time(what, deadline);
+      note($sformatf("%s: balances read %0d cycles before the next completion", what, deadline - cycle));
+
+      // A second done flag brings the balance of -2 back to 0.
+      if (behind == 2) begin
+        for (int link = 0; link < links; link++)
+          front_end.extra_done[link] = 1;
+        expect_in_time({what, ", extra done flag"}, deadline - 16);
+        settle_frames();
+      end
+
+      // A balance back at 0 falls to -1 at the last lost done and counts nothing more.
+      drop_next_dones(what);
+      wait_links_idle(every_link, 1200, what);
+      wait_cycles(4 * (rtt + persist + 4));
+      settle_frames();
+      read_mismatches(counts);
+      foreach (every_link[index])
+        if (counts[every_link[index]] != behind - 1)
+          miss($sformatf("%s: link %0d counted %0d mismatches, expected %0d", what, every_link[index],
+                         counts[every_link[index]], behind - 1));
+      read_register(ADDRESS_ALIGN_ERRORS, errors_after);
+      if (errors_after - errors_before != 1)
+        miss($sformatf("%s: alignment errors advanced by %0d, expected 1", what, errors_after - errors_before));
+    endtask
+
+    static task automatic test_loss_at_dispatch();
+      int every_link [$];
+      deadline_ns = $realtime + 1.0e6;
+      reset_all();
+      link_up(0);
+      set_all_readouts(511);
+      set_enables(all_links());
+      traffic_checks(0);
+      for (int link = 0; link < links; link++)
+        every_link.push_back(link);
+      loss_at_dispatch_pass(1, every_link);
+      loss_at_dispatch_pass(2, every_link);
+      front_end_reset();
+      model_clear();
+    endtask
+
     // FRONT END LIMIT
     static task automatic watch_front_ends(int limit);
       for (int link = 0; link < LINKS; link++)
@@ -4354,9 +4490,11 @@ module rrs_tb;
         runs::test_frames();
         runs::test_cut_frames();
         runs::test_rx_pause();
+        runs::test_loss_at_dispatch();
       end
       "cut_frames": runs::test_cut_frames();
       "rx_pause": runs::test_rx_pause();
+      "loss_at_dispatch": runs::test_loss_at_dispatch();
       "reset_random": runs::test_reset_random();
       "ring": begin
         runs::test_ring();
@@ -4403,6 +4541,7 @@ module rrs_tb;
         runs::test_frames();
         runs::test_cut_frames();
         runs::test_rx_pause();
+        runs::test_loss_at_dispatch();
         runs::test_powerup();
         runs::test_resets();
         runs::test_resets_alone();
