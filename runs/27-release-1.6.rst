@@ -74,6 +74,60 @@ cycles or 6 to 12 apart in none. From ``reconcile`` at bench seed 1, 40 links
    BENCH FAIL reconcile, cycle 155939, 1945337960: 8 agreeing links at readout 1, accepts 4 cycles apart: link 0 counted 250 mismatches
    BENCH FAIL reconcile: 47 misses
 
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.5 RTL, 40 and 48 links
+     - mended RTL
+   * - long loss, slower front end
+     - fails at seeds 1 to 20, 12 of 12 passes (peak 62 to 90 events, no
+       hold during the loss)
+     - not run yet
+   * - short events, agreeing links
+     - fails at seeds 1 to 20, 1 to 8 of 14 patterns
+     - not run yet
+
+In every one of these runs the first miss is in a new case, and no older case
+of ``kills_frame_losses`` or ``reconcile`` failed. The other ten runs pass at
+bench seed 1 at both levels with the new testbench. Cycles and wall time at
+bench seed 1 on release 1.5's RTL, four runs side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles before, 40 and 48 links
+     - cycles now
+     - wall time before
+     - wall time now
+   * - ``kills_frame_losses``
+     - 56,986 and 57,940
+     - 132,120 and 133,503
+     - 8.4 s and 10.5 s
+     - 19.9 s and 25.0 s
+   * - ``reconcile``
+     - 140,460 and 170,287
+     - 256,345 and 289,102
+     - 19.0 s and 29.0 s
+     - 36.1 s and 49.8 s
+
+At bench seeds 2 to 20, run the same way, ``reconcile`` took up to 61.6 s at
+48 links.
+
+A scratch copy of the long-loss case showed a weakness that the case leaves
+out. With one or two frames lost 25 cycles after the first accept, release
+1.5's front end held 61 events at some of seeds 1 to 4 at both levels. This
+happened with the front end one frame away (``rtt`` 4) and with no link delay
+(``rtt`` 3 and 4). With no frame lost it held 59 or 60. The specification
+leaves this open, because a balance of -1 is cleared where it is armed again
+(*Florissant-RRS specification*, Frame gaps, and Margin and corrections), and
+the margin keeps the derandomizer within its depth. The case therefore loses
+63 frames or more.
+
+We have not run the new cases on the mended RTL, nor the sign-off's function
+checks (bench, coverage, mutants, gate-level runs) on this testbench.
+
 Mutant 105
 ----------
 
@@ -111,23 +165,6 @@ every link's mismatch counter once the links are idle:
 .. list-table::
    :header-rows: 1
 
-<<<<<<< HEAD
-   * - case
-     - release 1.5 RTL, 40 and 48 links
-     - mended RTL
-   * - long loss, slower front end
-     - fails at seeds 1 to 20, 12 of 12 passes (peak 62 to 90 events, no
-       hold during the loss)
-     - not run yet
-   * - short events, agreeing links
-     - fails at seeds 1 to 20, 1 to 8 of 14 patterns
-     - not run yet
-
-In every one of these runs the first miss is in a new case, and no older case
-of ``kills_frame_losses`` or ``reconcile`` failed. The other ten runs pass at
-bench seed 1 at both levels with the new testbench. Cycles and wall time at
-bench seed 1 on release 1.5's RTL, four runs side by side:
-=======
    * - pass
      - balance after the loss, expected
      - mutant reads
@@ -156,44 +193,10 @@ the simulator at seed 1 print:
 
 Results, all from working trees at commit f94f841 (Verilator builds by the
 seed sweep's script, three processes, but for the simulator's row):
->>>>>>> mut105
 
 .. list-table::
    :header-rows: 1
 
-<<<<<<< HEAD
-   * - run
-     - cycles before, 40 and 48 links
-     - cycles now
-     - wall time before
-     - wall time now
-   * - ``kills_frame_losses``
-     - 56,986 and 57,940
-     - 132,120 and 133,503
-     - 8.4 s and 10.5 s
-     - 19.9 s and 25.0 s
-   * - ``reconcile``
-     - 140,460 and 170,287
-     - 256,345 and 289,102
-     - 19.0 s and 29.0 s
-     - 36.1 s and 49.8 s
-
-At bench seeds 2 to 20, run the same way, ``reconcile`` took up to 61.6 s at
-48 links.
-
-A scratch copy of the long-loss case showed a weakness that the case leaves
-out. With one or two frames lost 25 cycles after the first accept, release
-1.5's front end held 61 events at some of seeds 1 to 4 at both levels. This
-happened with the front end one frame away (``rtt`` 4) and with no link delay
-(``rtt`` 3 and 4). With no frame lost it held 59 or 60. The specification
-leaves this open, because a balance of -1 is cleared where it is armed again
-(*Florissant-RRS specification*, Frame gaps, and Margin and corrections), and
-the margin keeps the derandomizer within its depth. The case therefore loses
-63 frames or more.
-
-We have not run the new cases on the mended RTL, nor the sign-off's function
-checks (bench, coverage, mutants, gate-level runs) on this testbench.
-=======
    * - RTL, level
      - runs
      - result
@@ -253,4 +256,3 @@ Not run: the gate-level runs (the sign-off's ``gatesim``), coverage, the
 mutant check of ``rrs`` (which has no bank 5), the seed sweep beyond seed 5,
 and the simulator beyond ``loss_at_dispatch`` at seed 1 of ``rrs48``.
 Survivors 28 and 91 have no new test.
->>>>>>> mut105
