@@ -11,6 +11,7 @@ ISSUE_SPACING = 4
 FRAME_CYCLES = 4
 LANES = 12
 HISTORY_FRAMES = 16
+PENDING_LIMIT = 3
 HISTORY_ENTRIES = 1024
 MARGIN_MAX = 60
 READOUT_MAX = 511
@@ -99,6 +100,7 @@ class Link:
         self.settle = False
         self.armed = False
         self.pending = 0
+        self.overflow = False  # a drained period beyond three was left untaken, pending stays 3
         self.unconfirmed = False
         self.busy_history = [False] * HISTORY_FRAMES
         self.drain_history = [False] * HISTORY_FRAMES
@@ -155,7 +157,7 @@ class Bank:
     def full(self):
         threshold = self.threshold()
         for local, link in enumerate(self.links):
-            if self.enabled(local) and (link.flag_term >= threshold or link.unconfirmed):
+            if self.enabled(local) and (link.flag_term >= threshold or link.unconfirmed or link.overflow):
                 return True
         return False
 
@@ -225,13 +227,21 @@ class Bank:
             correct = check and (busy_disagree or idle_disagree) and link.persist + 1 >= persist_limit
             phantom = correct and busy_disagree and occupancy == 0 and not pushed
             stale_kill = correct and idle_disagree
+            # The dispatch after an overflow takes the count with no step of the balance, which
+            # it clears and disarms instead.
+            overflow_taken = served and link.overflow
             idle_agree = active and not busy and not done and link.pending == 0 and not busy_any
-            step = active and link.armed and not stale_kill and not idle_agree
+            step = active and link.armed and not stale_kill and not idle_agree and not overflow_taken
+            # An unconfirmed link keeps a disarmed balance, since its front end may hold events
+            # that the model no longer counts.
             rearm = (active and not link.armed and not done and link.pending == 0
-                     and not stale_kill)
+                     and not stale_kill and not link.unconfirmed)
             credit = 1 if phantom and link.balance < 0 else 0
-            balance_new = max(-BALANCE_LIMIT, min(BALANCE_LIMIT,
-                                                 link.balance + int(done) - link.pending + credit))
+            if overflow_taken:
+                balance_new = 0
+            else:
+                balance_new = max(-BALANCE_LIMIT, min(BALANCE_LIMIT,
+                                                     link.balance + int(done) - link.pending + credit))
             lower = step and balance_new < link.balance
             # The head goes now or the kill waits for a later dispatch, and a front end that
             # reports itself idle is left to the busy check. A balance of one never kills, so a
@@ -274,8 +284,11 @@ class Bank:
             else:
                 link.kill = link.kill - int(forced)
 
+            # A busy frame after an overflow makes the link unconfirmed, as a newly enabled one.
             if served and not busy:
                 link.unconfirmed = False
+            elif overflow_taken:
+                link.unconfirmed = True
 
             arriving = False
             if period_end:
@@ -310,6 +323,9 @@ class Bank:
                 elif rearm and -1 <= link.balance <= 1:
                     link.balance = 0
                 link.armed = link.armed or idle_agree or rearm
+            if overflow_taken:
+                link.balance = 0
+                link.armed = False
             # The frame gap ends any run of disagreeing frames and stops the balance, also
             # where a frame is served. A balance of -2 or below runs on, since lost dones can
             # only lower it further.
@@ -317,10 +333,19 @@ class Bank:
                 link.armed = link.armed and link.balance <= -2
                 link.persist = 0
 
+            # A drained period beyond three that no dispatch takes overflows the count, and the
+            # link counts as full until its next dispatch. A new round trip clears the count but
+            # leaves the overflow to that dispatch.
+            if served:
+                link.overflow = False
             if settle_before or rtt_changed:
                 link.pending = 0
+            elif served:
+                link.pending = int(arriving)
+            elif arriving and link.pending == PENDING_LIMIT:
+                link.overflow = True
             else:
-                link.pending = min(3, (0 if served else link.pending) + int(arriving))
+                link.pending += int(arriving)
 
         if period_end:
             self.push_history = [self.period_push or push_mask is not None] + self.push_history[:-1]
@@ -611,9 +636,10 @@ class Core:
 # REFILL CHECK
 class RefillCheck:
     """Head and next registers, SRAM ring, fetch order and read pipeline of
-    every bank, run beside a Core without frames. It records each edge at
-    which a link's occupancy differs from the exact model, which happens only
-    when a refill is loaded after its event's time has come. The order "rtl"
+    every bank, run beside a Core whose frames, if any, make no correction. It
+    records each edge at which a link's occupancy differs from the exact model,
+    which happens only when a refill is loaded after its event's time has come.
+    The order "rtl"
     is the bank's own; the others serve one port in round robin, lowest link
     first or highest link first."""
 

@@ -9,19 +9,26 @@ import rrs_model as model  # noqa: E402
 
 
 # HELPERS
-def filled_case(name, margin, readouts, period, cycles):
+def framed_case(name, margin=model.DEFAULT_MARGIN, now=0, orders=gen_cases.REFILL_ORDERS, delay=18):
+    """A case whose core takes busy-return frames from a front end that agrees. Without
+    frames every drained period stays pending, and the fourth holds the accepts."""
     case = gen_cases.Case(name, name, margin=margin)
+    case.core = FramedCore(now=now, delay=delay)
+    case.core.configure(model.ADDRESS_MARGIN, margin)
+    case.checks = [model.RefillCheck(case.core, order) for order in orders]
+    return case
+
+
+def filled_case(name, margin, readouts, period, cycles):
+    case = framed_case(name, margin)
     for link, readout in readouts.items():
         case.enable_link(link, readout)
     case.run(gen_cases.Source(period), cycles)
     return case
 
 
-def uniform_case(readout, period, cycles, now=0, margin=model.DEFAULT_MARGIN):
-    case = gen_cases.Case("uniform", "uniform", margin=margin)
-    case.core = model.Core(now=now)
-    case.core.configure(model.ADDRESS_MARGIN, margin)
-    case.checks = []
+def uniform_case(readout, period, cycles, now=0, margin=model.DEFAULT_MARGIN, delay=18):
+    case = framed_case("uniform", margin, now, orders=(), delay=delay)
     for bank in range(model.BANKS):
         case.enable(bank, 0xFF, readout)
     case.run(gen_cases.Source(period), cycles)
@@ -79,10 +86,18 @@ def test_one_accept_per_six_cycles_at_readout_six():
 
 
 def test_readout_seven_settles_at_one_issue_per_seven_cycles():
-    case = uniform_case(7, 6, 4000)
+    # Dones that come one dispatch after their drained periods leave a balance of -1 in
+    # between, which counts one more event at the threshold and moves single issues two
+    # cycles late, so the exact spacing is checked with dones in step.
+    case = uniform_case(7, 6, 4000, delay=17)
     issues = [entry[1] for entry in case.core.log if entry[0] == "issue"]
     late = [b - a for a, b in zip(issues, issues[1:]) if a > 3200]
     assert late and set(late) == {7}
+    case = uniform_case(7, 6, 4000, delay=18)
+    issues = [entry[1] for entry in case.core.log if entry[0] == "issue"]
+    late = [issue for issue in issues if issue > 3200]
+    offsets = {late[k] - late[0] - 7 * k for k in range(len(late))}
+    assert len(late) > 100 and max(offsets) - min(offsets) <= 2, offsets
 
 
 # EXACT TIMING
@@ -96,7 +111,7 @@ def test_vector_cases_keep_exact_time_for_every_refill_order():
 
 def test_independent_pair_links_fall_behind_and_only_late():
     # links of one pair with different readouts need separate reads
-    case = gen_cases.Case("independent", "independent")
+    case = framed_case("independent")
     for link in range(model.LINKS):
         case.enable_link(link, 5 if link % 2 == 0 else 6)
     case.run(gen_cases.Source(1), 1500)
@@ -106,7 +121,7 @@ def test_independent_pair_links_fall_behind_and_only_late():
 
 
 def test_independent_pair_links_keep_exact_time_from_readout_eight():
-    case = gen_cases.Case("independent", "independent")
+    case = framed_case("independent")
     for link in range(model.LINKS):
         case.enable_link(link, 8 if link % 2 == 0 else 9)
     case.run(gen_cases.Source(1), 2500)
@@ -116,8 +131,7 @@ def test_independent_pair_links_keep_exact_time_from_readout_eight():
 
 
 def rtl_order_case(readouts, period, cycles):
-    case = gen_cases.Case("rtl_order", "rtl_order")
-    case.checks = [model.RefillCheck(case.core, "rtl")]
+    case = framed_case("rtl_order", orders=("rtl",))
     for link, readout in readouts.items():
         case.enable_link(link, readout)
     case.run(gen_cases.Source(period), cycles)
@@ -148,8 +162,7 @@ def test_rtl_order_can_fall_behind_with_mixed_readouts_of_eight_to_ten():
     margin = generator.choice((0, 4, 30))
     readouts = {link: generator.randint(8, 10) for link in range(model.LINKS) if generator.random() < 0.85}
     period = generator.choice((1, 1, 2, 3, 6))
-    case = gen_cases.Case("rtl_order", "rtl_order", margin=margin)
-    case.checks = [model.RefillCheck(case.core, "rtl")]
+    case = framed_case("rtl_order", margin, orders=("rtl",))
     for link, readout in readouts.items():
         case.enable_link(link, readout)
     case.run(gen_cases.Source(period), 2500)
@@ -187,8 +200,9 @@ class FrontEnd:
     cycles, or in two cycles out of eight with `pairs`, and its done bits cover
     the cycles since the last one. The next `lost` frames are sent and lost."""
 
-    def __init__(self, core, mode="echo", delay=18, interval=4, phase=0, pairs=False):
+    def __init__(self, core, mode="echo", delay=18, interval=4, phase=0, pairs=False, edge=None):
         self.core = core
+        self.edge = core.edge if edge is None else edge
         self.mode = mode
         self.delay = delay
         self.interval = interval
@@ -241,7 +255,7 @@ class FrontEnd:
         applied = core.push[2] if core.push is not None else 0
         lost = self.loss
         self.loss = False
-        taken = core.edge(acc_valid, acc_data, frame=self.frame(), lost=lost)
+        taken = self.edge(acc_valid, acc_data, frame=self.frame(), lost=lost)
         busy = 0
         drained = 0
         for link in range(model.LINKS):
@@ -277,6 +291,18 @@ class FrontEnd:
                 count -= 1
                 word += 0x10
                 self.run(gap - 1)
+
+
+class FramedCore(model.Core):
+    """A core whose every edge takes the frames of a front end that agrees, with the
+    default round trip of four frames."""
+
+    def __init__(self, now=0, delay=18):
+        super().__init__(now=now)
+        self.front_end = FrontEnd(self, mode="echo", delay=delay, edge=super().edge)
+
+    def edge(self, acc_valid, acc_data=0):
+        return self.front_end.step(acc_valid, acc_data)
 
 
 def link_core(mask=0x01, readout=6, rtt=4, persist=2, margin=4):
@@ -1080,8 +1106,7 @@ def test_push_into_the_head_takes_the_bound():
 def test_head_entry_bound_never_binds_without_kills():
     generator = random.Random(15)
     for _ in range(6):
-        case = gen_cases.Case("chain", "chain", margin=generator.choice((0, 4, 30)))
-        case.checks = []
+        case = framed_case("chain", generator.choice((0, 4, 30)), orders=())
         for link in generator.sample(range(model.LINKS), 12):
             case.enable_link(link, generator.randint(1, 40))
         source = gen_cases.Source(generator.choice((1, 2, 4, 6, 9)))
@@ -1291,6 +1316,126 @@ def test_slower_front_end_with_a_lost_frame():
         core, peak, _, lowest = front_end_run(15, phase, lost_at=1500)
         assert peak == unbroken <= model.DEPTH - model.DEFAULT_MARGIN, (phase, peak, unbroken)
         assert lowest < -2 and core.holds > 0
+
+
+# PENDING OVERFLOW
+def test_long_frame_loss_overflows_pending_and_holds_until_the_front_end_is_idle():
+    # Readout 6, an event every eight cycles and frames of a front end that agrees. One lost
+    # frame leaves at most three drained periods pending and holds nothing. In a loss of 40
+    # frames the fourth untaken period sets the flag, which holds accepts from then on with
+    # the link empty. The first dispatch after the loss clears and disarms a balance of -2
+    # with no mismatch, and its busy frame leaves the link unconfirmed and disarmed until a
+    # frame reports it idle.
+    for busy_after in (True, False):
+        core = link_core(mask=0x01, readout=6, rtt=4, persist=15)
+        front = FrontEnd(core, mode="echo", delay=18)
+        bank = core.banks[0]
+        link = bank.links[0]
+        front.run(80)
+        cycle = 0
+
+        def traffic(cycles):
+            nonlocal cycle
+            for _ in range(cycles):
+                front.step(cycle % 8 == 0, 0x900)
+                cycle += 1
+
+        def serve():
+            while not (bank.low_waiting and not bank.serve_high):
+                traffic(1)
+            traffic(1)
+
+        traffic(200)
+        front.lost = 1
+        for _ in range(200):
+            traffic(1)
+            assert not core.any_flag()
+        assert link.armed and link.balance == 0 and core.mismatch_counts[0] == 0
+
+        # a front end two events behind
+        front.done_mask = 0
+        while link.balance > -2:
+            traffic(1)
+        front.done_mask = (1 << model.LINKS) - 1
+        traffic(100)
+        assert link.armed and link.balance == -2 and not core.any_flag()
+
+        front.lost = 40
+        holds = core.holds
+        full_from = None
+        for edge in range(160):
+            traffic(1)
+            if full_from is None and bank.full():
+                full_from = edge
+            assert link.occupancy <= 1
+            if full_from is not None:
+                assert bank.full() and (edge == full_from or core.any_flag()), edge
+        assert full_from is not None and full_from < 60, full_from
+        assert core.holds - holds > 100
+
+        front.mode = "script"
+        front.script = (1, 0) if busy_after else (0, 0)
+        counted = core.mismatch_counts[0]
+        serve()
+        assert link.balance == 0 and not link.armed and core.mismatch_counts[0] == counted
+        assert link.unconfirmed == busy_after
+        if not busy_after:
+            traffic(1)
+            assert not core.any_flag()
+            continue
+
+        for _ in range(12):
+            serve()
+            assert not link.armed and link.unconfirmed and core.any_flag()
+            assert link.pending == 0 and link.occupancy == 0
+        front.script = (0, 0)
+        serve()
+        assert link.armed and link.balance == 0 and not link.unconfirmed
+        traffic(1)
+        assert not core.any_flag()
+
+
+def test_slower_front_end_over_a_long_frame_loss_stays_within_the_threshold():
+    # readout 6 against a front end at 7, an accept every six cycles while throttle is low,
+    # and frames lost for 300 to 1,200 cycles from 25 or 400 cycles after the first accept
+    for start, pause in ((25, 400), (25, 1200), (400, 300), (400, 1200)):
+        for phase in (0, 2):
+            core = link_core(mask=0x01, readout=6, rtt=4)
+            front = FrontEnd(core, mode="front", delay=17, phase=phase)
+            front.readout[0] = 7
+            front.run(80)
+            peak = 0
+            for cycle in range(3000):
+                if cycle == start:
+                    front.lost = pause // model.FRAME_CYCLES
+                front.step(cycle % 6 == 0 and not core.throttle, 0xA00)
+                peak = max(peak, len(front.queues[0]))
+            assert peak <= model.DEPTH - model.DEFAULT_MARGIN, (start, pause, phase, peak)
+            assert core.holds > 0
+
+
+def test_unconfirmed_link_is_not_armed_again():
+    # a new link disarmed by a quiet gap stays disarmed through busy frames with no done
+    # and no drained period, and an agreed idle frame arms it
+    core = link_core(mask=0x01, readout=20, rtt=2, persist=15)
+    bank = core.banks[0]
+    link = bank.links[1]
+    front = FrontEnd(core, mode="script")
+    front.script = (0x02, 0)
+    front.run(20)
+    core.write_register(model.ADDRESS_BANK_BASE, 0x03)
+    front.run(1)
+    assert link.armed and link.unconfirmed
+    front.running = False
+    front.run(8)
+    assert not link.armed
+    front.running = True
+    front.run(40)
+    assert not link.armed and link.unconfirmed and core.any_flag()
+    assert link.pending == 0 and link.occupancy == 0
+    front.script = (0, 0)
+    front.run(8)
+    assert link.armed and not link.unconfirmed and not core.any_flag()
 
 
 # RUNNER
