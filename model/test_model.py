@@ -1414,6 +1414,35 @@ def test_slower_front_end_over_a_long_frame_loss_stays_within_the_threshold():
             assert core.holds > 0
 
 
+def test_round_trip_write_leaves_an_overflow_to_the_next_dispatch():
+    # a new round trip during the loss clears the pending count, and the link stays full
+    # until its next dispatch, whose busy frame leaves it unconfirmed
+    core = link_core(mask=0x01, readout=6, rtt=4, persist=15)
+    front = FrontEnd(core, mode="echo", delay=18)
+    bank = core.banks[0]
+    link = bank.links[0]
+    front.run(80)
+    for cycle in range(200):
+        front.step(cycle % 8 == 0, 0x900)
+    front.lost = 40
+    for cycle in range(60):
+        front.step(cycle % 8 == 0, 0x900)
+    assert bank.full()
+    front.run(8)
+    core.write_register(model.ADDRESS_RTT, 5)
+    front.run(3)
+    assert link.settle
+    for _ in range(40):
+        front.step()
+        assert bank.full() and core.any_flag() and link.pending == 0 and link.occupancy == 0
+    front.mode = "script"
+    front.script = (1, 0)
+    while not (bank.low_waiting and not bank.serve_high):
+        front.step()
+    front.step()
+    assert link.unconfirmed and not link.armed and core.any_flag()
+
+
 def test_unconfirmed_link_is_not_armed_again():
     # a new link disarmed by a quiet gap stays disarmed through busy frames with no done
     # and no drained period, and an agreed idle frame arms it
