@@ -102,9 +102,10 @@ class Link:
         self.pending = 0
         self.overflow = False  # a drained period beyond three was left untaken, pending stays 3
         self.unconfirmed = False
-        self.busy_history = [False] * HISTORY_FRAMES
+        self.busy_history = [False] * (HISTORY_FRAMES + 1)
         self.drain_history = [False] * HISTORY_FRAMES
         self.drained = False
+        self.throughout = False
 
     @property
     def occupancy(self):
@@ -124,7 +125,7 @@ class Bank:
         self.links = [Link() for _ in range(LINKS_PER_BANK)]
         self.now = now & TIME_MASK
         self.flag = False
-        self.push_history = [False] * HISTORY_FRAMES
+        self.push_history = [False] * (HISTORY_FRAMES + 1)
         self.period_push = False
         self.mismatch = [False] * LINKS_PER_BANK
         self.drains = []
@@ -185,7 +186,14 @@ class Bank:
         rtt = effective_small(self.rtt)
         persist_limit = effective_small(self.persist)
         rtt_changed = self.rtt != self.rtt_seen
-        window = [index for index in (rtt - 1, rtt, rtt + 1) if 0 <= index < HISTORY_FRAMES]
+        # Busy-all reads the busy bits of entries r - 1 to r + 1. Busy-any reads those of r to
+        # r + 2 and the bank's push bits of r - 1 to r + 2, because, phantoms aside, a link that
+        # held an event after some edge of entry j had a push in j or j + 1 or was busy
+        # throughout j + 1.
+        all_window = [index for index in (rtt - 1, rtt, rtt + 1) if 0 <= index < HISTORY_FRAMES]
+        any_window = [index for index in (rtt, rtt + 1, rtt + 2) if index <= HISTORY_FRAMES]
+        push_window = [index for index in range(rtt - 1, rtt + 3) if index <= HISTORY_FRAMES]
+        window_push = any(self.push_history[i] for i in push_window)
         period_end = (self.now & (FRAME_CYCLES - 1)) == FRAME_CYCLES - 1
         pushes_since = int(self.period_push) + sum(self.push_history[:rtt + 1])
         serve_low = self.low_waiting and not self.serve_high
@@ -220,8 +228,8 @@ class Bank:
             done = bool(source[1] >> local & 1)
             active = served and not link.settle and not rtt_changed
             check = active and link.blank == 0
-            busy_any = any(link.busy_history[i] for i in window)
-            busy_all = all(link.busy_history[i] for i in window)
+            busy_any = window_push or any(link.busy_history[i] for i in any_window)
+            busy_all = all(link.busy_history[i] for i in all_window)
             busy_disagree = busy and not busy_any
             idle_disagree = not busy and busy_all
             correct = check and (busy_disagree or idle_disagree) and link.persist + 1 >= persist_limit
@@ -290,13 +298,18 @@ class Bank:
             elif overflow_taken:
                 link.unconfirmed = True
 
+            # A period's busy bit means that the link was occupied after every edge from the
+            # previous close to this one, both included.
+            occupied = link.occupancy != 0
             arriving = False
             if period_end:
-                link.busy_history = [link.occupancy != 0] + link.busy_history[:-1]
+                link.busy_history = [link.throughout and occupied] + link.busy_history[:-1]
+                link.throughout = occupied
                 link.drain_history = [link.drained or time_drain] + link.drain_history[:-1]
                 link.drained = False
                 arriving = link.drain_history[rtt]
             else:
+                link.throughout = link.throughout and occupied
                 link.drained = link.drained or time_drain
 
             if rtt_changed:

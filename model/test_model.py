@@ -646,7 +646,7 @@ def test_frame_gap_leaves_a_balance_of_minus_two_armed():
         front.run(20)
         assert link.armed and link.balance < kept and core.mismatch_counts[0] > counted
         front.script = (0, 0)
-        front.run(40)
+        front.run(48)
         assert link.armed and link.balance == 0
 
 
@@ -1465,6 +1465,67 @@ def test_unconfirmed_link_is_not_armed_again():
     front.script = (0, 0)
     front.run(8)
     assert link.armed and not link.unconfirmed and not core.any_flag()
+
+
+# BUSY HISTORY
+def test_agreeing_front_ends_at_readouts_one_to_three_count_no_mismatch():
+    # Accepts every four cycles: each event lasts less than a frame period, so no period is
+    # busy throughout and busy-any comes from the push bits. Round trips of 1, 4 and 15
+    # frames, the last of which reads entry 16.
+    for rtt in (1, 4, 15):
+        for readout in (1, 3):
+            for phase in range(4):
+                core = link_core(mask=0xFF, readout=readout, rtt=rtt)
+                front = FrontEnd(core, mode="echo", delay=4 * rtt + 2, phase=phase)
+                links = core.banks[0].links
+                front.run(100)
+                recorded = False
+                for cycle in range(400):
+                    front.step(cycle % 4 == 0, 0xB00)
+                    recorded = recorded or any(any(link.busy_history) for link in links)
+                assert core.accepts == 100
+                assert sum(core.mismatch_counts) == 0, (rtt, readout, phase, core.mismatch_counts[:8])
+                assert not recorded
+
+
+def test_one_empty_edge_in_the_window_is_not_busy_all():
+    # The link's event drains one edge before the next push, so it is empty after a single
+    # edge inside a run of busy periods. A frame that samples that edge says not busy, and
+    # with persistence 1 a busy-all window would make it a stale kill.
+    sampled = 0
+    for phase in range(4):
+        for start in range(4):
+            bench = LinkBench(readout=40, rtt=2, persist=1, delay=12, phase=phase)
+            bench.run(40 + start)
+            idle = bench.push()
+            bench.run_to(idle)
+            bench.edge()
+            assert bench.link.occupancy == 0
+            bench.edge(push=True)
+            bench.run(3)
+            for _ in range(10):
+                bench.push()
+            bench.run(40)
+            sampled += any((frame - bench.delay) == idle
+                           for frame in range(idle, idle + 40) if (frame - phase) % 4 == 0)
+            assert bench.mismatches == 0 and bench.link.occupancy == 9, (phase, start)
+    assert sampled >= 4
+
+
+def test_single_event_is_busy_any_at_the_far_end_of_the_window():
+    # Frames that sample the last period of the window. An event pushed there or held into
+    # it is seen through the push bit or the busy-throughout bit of entry r + 2, which is
+    # entry 16 at a round trip of 15.
+    for rtt, delays in ((2, (13, 14)), (15, (63, 64))):
+        for delay in delays:
+            for readout in (3, 5, 40):
+                for phase in range(4):
+                    for start in range(4):
+                        bench = LinkBench(readout=readout, rtt=rtt, persist=1, delay=delay, phase=phase)
+                        bench.run(40 + start)
+                        bench.push()
+                        bench.run(readout + 4 * rtt + 40)
+                        assert bench.mismatches == 0, (rtt, delay, readout, phase, start)
 
 
 # RUNNER
