@@ -158,7 +158,7 @@ class Bank:
     def full(self):
         threshold = self.threshold()
         for local, link in enumerate(self.links):
-            if self.enabled(local) and (link.flag_term >= threshold or link.unconfirmed or link.overflow):
+            if self.enabled(local) and (link.flag_term >= threshold or link.unconfirmed):
                 return True
         return False
 
@@ -297,6 +297,8 @@ class Bank:
                 link.unconfirmed = False
             elif overflow_taken:
                 link.unconfirmed = True
+                if active:
+                    flag_next = True
 
             # A period's busy bit means that the link was occupied after every edge from the
             # previous close to this one, both included.
@@ -346,13 +348,14 @@ class Bank:
                 link.armed = link.armed and link.balance <= -2
                 link.persist = 0
 
-            # A drained period beyond three that no dispatch takes overflows the count, and the
-            # link counts as full until its next dispatch. A new round trip clears the count but
-            # leaves the overflow to that dispatch.
+            # A drained period beyond three that no dispatch takes overflows the count until the
+            # link's next dispatch. During the loss the model runs on time alone, as with no
+            # frames at all. A new round trip clears the count and its overflow.
             if served:
                 link.overflow = False
             if settle_before or rtt_changed:
                 link.pending = 0
+                link.overflow = False
             elif served:
                 link.pending = int(arriving)
             elif arriving and link.pending == PENDING_LIMIT:

@@ -9,26 +9,19 @@ import rrs_model as model  # noqa: E402
 
 
 # HELPERS
-def framed_case(name, margin=model.DEFAULT_MARGIN, now=0, orders=gen_cases.REFILL_ORDERS, delay=18):
-    """A case whose core takes busy-return frames from a front end that agrees. Without
-    frames every drained period stays pending, and the fourth holds the accepts."""
-    case = gen_cases.Case(name, name, margin=margin)
-    case.core = FramedCore(now=now, delay=delay)
-    case.core.configure(model.ADDRESS_MARGIN, margin)
-    case.checks = [model.RefillCheck(case.core, order) for order in orders]
-    return case
-
-
 def filled_case(name, margin, readouts, period, cycles):
-    case = framed_case(name, margin)
+    case = gen_cases.Case(name, name, margin=margin)
     for link, readout in readouts.items():
         case.enable_link(link, readout)
     case.run(gen_cases.Source(period), cycles)
     return case
 
 
-def uniform_case(readout, period, cycles, now=0, margin=model.DEFAULT_MARGIN, delay=18):
-    case = framed_case("uniform", margin, now, orders=(), delay=delay)
+def uniform_case(readout, period, cycles, now=0, margin=model.DEFAULT_MARGIN):
+    case = gen_cases.Case("uniform", "uniform", margin=margin)
+    case.core = model.Core(now=now)
+    case.core.configure(model.ADDRESS_MARGIN, margin)
+    case.checks = []
     for bank in range(model.BANKS):
         case.enable(bank, 0xFF, readout)
     case.run(gen_cases.Source(period), cycles)
@@ -86,18 +79,10 @@ def test_one_accept_per_six_cycles_at_readout_six():
 
 
 def test_readout_seven_settles_at_one_issue_per_seven_cycles():
-    # Dones that come one dispatch after their drained periods leave a balance of -1 in
-    # between, which counts one more event at the threshold and moves single issues two
-    # cycles late, so the exact spacing is checked with dones in step.
-    case = uniform_case(7, 6, 4000, delay=17)
+    case = uniform_case(7, 6, 4000)
     issues = [entry[1] for entry in case.core.log if entry[0] == "issue"]
     late = [b - a for a, b in zip(issues, issues[1:]) if a > 3200]
     assert late and set(late) == {7}
-    case = uniform_case(7, 6, 4000, delay=18)
-    issues = [entry[1] for entry in case.core.log if entry[0] == "issue"]
-    late = [issue for issue in issues if issue > 3200]
-    offsets = {late[k] - late[0] - 7 * k for k in range(len(late))}
-    assert len(late) > 100 and max(offsets) - min(offsets) <= 2, offsets
 
 
 # EXACT TIMING
@@ -111,7 +96,7 @@ def test_vector_cases_keep_exact_time_for_every_refill_order():
 
 def test_independent_pair_links_fall_behind_and_only_late():
     # links of one pair with different readouts need separate reads
-    case = framed_case("independent")
+    case = gen_cases.Case("independent", "independent")
     for link in range(model.LINKS):
         case.enable_link(link, 5 if link % 2 == 0 else 6)
     case.run(gen_cases.Source(1), 1500)
@@ -121,7 +106,7 @@ def test_independent_pair_links_fall_behind_and_only_late():
 
 
 def test_independent_pair_links_keep_exact_time_from_readout_eight():
-    case = framed_case("independent")
+    case = gen_cases.Case("independent", "independent")
     for link in range(model.LINKS):
         case.enable_link(link, 8 if link % 2 == 0 else 9)
     case.run(gen_cases.Source(1), 2500)
@@ -131,7 +116,8 @@ def test_independent_pair_links_keep_exact_time_from_readout_eight():
 
 
 def rtl_order_case(readouts, period, cycles):
-    case = framed_case("rtl_order", orders=("rtl",))
+    case = gen_cases.Case("rtl_order", "rtl_order")
+    case.checks = [model.RefillCheck(case.core, "rtl")]
     for link, readout in readouts.items():
         case.enable_link(link, readout)
     case.run(gen_cases.Source(period), cycles)
@@ -162,7 +148,8 @@ def test_rtl_order_can_fall_behind_with_mixed_readouts_of_eight_to_ten():
     margin = generator.choice((0, 4, 30))
     readouts = {link: generator.randint(8, 10) for link in range(model.LINKS) if generator.random() < 0.85}
     period = generator.choice((1, 1, 2, 3, 6))
-    case = framed_case("rtl_order", margin, orders=("rtl",))
+    case = gen_cases.Case("rtl_order", "rtl_order", margin=margin)
+    case.checks = [model.RefillCheck(case.core, "rtl")]
     for link, readout in readouts.items():
         case.enable_link(link, readout)
     case.run(gen_cases.Source(period), 2500)
@@ -200,9 +187,8 @@ class FrontEnd:
     cycles, or in two cycles out of eight with `pairs`, and its done bits cover
     the cycles since the last one. The next `lost` frames are sent and lost."""
 
-    def __init__(self, core, mode="echo", delay=18, interval=4, phase=0, pairs=False, edge=None):
+    def __init__(self, core, mode="echo", delay=18, interval=4, phase=0, pairs=False):
         self.core = core
-        self.edge = core.edge if edge is None else edge
         self.mode = mode
         self.delay = delay
         self.interval = interval
@@ -255,7 +241,7 @@ class FrontEnd:
         applied = core.push[2] if core.push is not None else 0
         lost = self.loss
         self.loss = False
-        taken = self.edge(acc_valid, acc_data, frame=self.frame(), lost=lost)
+        taken = core.edge(acc_valid, acc_data, frame=self.frame(), lost=lost)
         busy = 0
         drained = 0
         for link in range(model.LINKS):
@@ -291,18 +277,6 @@ class FrontEnd:
                 count -= 1
                 word += 0x10
                 self.run(gap - 1)
-
-
-class FramedCore(model.Core):
-    """A core whose every edge takes the frames of a front end that agrees, with the
-    default round trip of four frames."""
-
-    def __init__(self, now=0, delay=18):
-        super().__init__(now=now)
-        self.front_end = FrontEnd(self, mode="echo", delay=delay, edge=super().edge)
-
-    def edge(self, acc_valid, acc_data=0):
-        return self.front_end.step(acc_valid, acc_data)
 
 
 def link_core(mask=0x01, readout=6, rtt=4, persist=2, margin=4):
@@ -1106,7 +1080,8 @@ def test_push_into_the_head_takes_the_bound():
 def test_head_entry_bound_never_binds_without_kills():
     generator = random.Random(15)
     for _ in range(6):
-        case = framed_case("chain", generator.choice((0, 4, 30)), orders=())
+        case = gen_cases.Case("chain", "chain", margin=generator.choice((0, 4, 30)))
+        case.checks = []
         for link in generator.sample(range(model.LINKS), 12):
             case.enable_link(link, generator.randint(1, 40))
         source = gen_cases.Source(generator.choice((1, 2, 4, 6, 9)))
@@ -1322,10 +1297,10 @@ def test_slower_front_end_with_a_lost_frame():
 def test_long_frame_loss_overflows_pending_and_holds_until_the_front_end_is_idle():
     # Readout 6, an event every eight cycles and frames of a front end that agrees. One lost
     # frame leaves at most three drained periods pending and holds nothing. In a loss of 40
-    # frames the fourth untaken period sets the flag, which holds accepts from then on with
-    # the link empty. The first dispatch after the loss clears and disarms a balance of -2
-    # with no mismatch, and its busy frame leaves the link unconfirmed and disarmed until a
-    # frame reports it idle.
+    # frames the fourth untaken period overflows the count, while the model runs on time
+    # alone and holds nothing. The first dispatch after the loss clears and disarms a balance
+    # of -2 with no mismatch, and its busy frame loads the flag and leaves the link
+    # unconfirmed and disarmed until a frame reports it idle.
     for busy_after in (True, False):
         core = link_core(mask=0x01, readout=6, rtt=4, persist=15)
         front = FrontEnd(core, mode="echo", delay=18)
@@ -1362,32 +1337,36 @@ def test_long_frame_loss_overflows_pending_and_holds_until_the_front_end_is_idle
 
         front.lost = 40
         holds = core.holds
-        full_from = None
+        overflow_from = None
         for edge in range(160):
             traffic(1)
-            if full_from is None and bank.full():
-                full_from = edge
+            if overflow_from is None and link.overflow:
+                overflow_from = edge
             assert link.occupancy <= 1
-            if full_from is not None:
-                assert bank.full() and (edge == full_from or core.any_flag()), edge
-        assert full_from is not None and full_from < 60, full_from
-        assert core.holds - holds > 100
+            assert not bank.full() and not core.any_flag(), edge
+            if overflow_from is not None:
+                assert link.overflow, edge
+        assert overflow_from is not None and overflow_from < 60, overflow_from
+        assert core.holds == holds
 
         front.mode = "script"
         front.script = (1, 0) if busy_after else (0, 0)
         counted = core.mismatch_counts[0]
         serve()
         assert link.balance == 0 and not link.armed and core.mismatch_counts[0] == counted
-        assert link.unconfirmed == busy_after
+        assert link.unconfirmed == busy_after and core.any_flag() == busy_after
         if not busy_after:
             traffic(1)
             assert not core.any_flag()
             continue
 
+        # an event issued before the hold may still drain, and none is added
         for _ in range(12):
+            occupancy = link.occupancy
             serve()
             assert not link.armed and link.unconfirmed and core.any_flag()
-            assert link.pending == 0 and link.occupancy == 0
+            assert link.pending <= 1 and link.occupancy <= occupancy
+        assert link.occupancy == 0
         front.script = (0, 0)
         serve()
         assert link.armed and link.balance == 0 and not link.unconfirmed
@@ -1414,9 +1393,9 @@ def test_slower_front_end_over_a_long_frame_loss_stays_within_the_threshold():
             assert core.holds > 0
 
 
-def test_round_trip_write_leaves_an_overflow_to_the_next_dispatch():
-    # a new round trip during the loss clears the pending count, and the link stays full
-    # until its next dispatch, whose busy frame leaves it unconfirmed
+def test_round_trip_write_clears_an_overflow():
+    # a new round trip during the loss restarts the link and clears the pending count with
+    # its overflow, so the busy frame after the loss leaves the link confirmed
     core = link_core(mask=0x01, readout=6, rtt=4, persist=15)
     front = FrontEnd(core, mode="echo", delay=18)
     bank = core.banks[0]
@@ -1427,20 +1406,20 @@ def test_round_trip_write_leaves_an_overflow_to_the_next_dispatch():
     front.lost = 40
     for cycle in range(60):
         front.step(cycle % 8 == 0, 0x900)
-    assert bank.full()
+    assert link.overflow and not bank.full()
     front.run(8)
     core.write_register(model.ADDRESS_RTT, 5)
     front.run(3)
-    assert link.settle
+    assert link.settle and not link.overflow
     for _ in range(40):
         front.step()
-        assert bank.full() and core.any_flag() and link.pending == 0 and link.occupancy == 0
+        assert not bank.full() and link.pending == 0 and not link.overflow and link.occupancy == 0
     front.mode = "script"
     front.script = (1, 0)
     while not (bank.low_waiting and not bank.serve_high):
         front.step()
     front.step()
-    assert link.unconfirmed and not link.armed and core.any_flag()
+    assert not link.unconfirmed and not core.any_flag()
 
 
 def test_unconfirmed_link_is_not_armed_again():
