@@ -11,6 +11,7 @@ ISSUE_SPACING = 4
 FRAME_CYCLES = 4
 LANES = 12
 HISTORY_FRAMES = 16
+PENDING_LIMIT = 3
 HISTORY_ENTRIES = 1024
 MARGIN_MAX = 60
 READOUT_MAX = 511
@@ -99,10 +100,12 @@ class Link:
         self.settle = False
         self.armed = False
         self.pending = 0
+        self.overflow = False  # a drained period beyond three was left untaken, pending stays 3
         self.unconfirmed = False
-        self.busy_history = [False] * HISTORY_FRAMES
+        self.busy_history = [False] * (HISTORY_FRAMES + 1)
         self.drain_history = [False] * HISTORY_FRAMES
         self.drained = False
+        self.throughout = False
 
     @property
     def occupancy(self):
@@ -122,7 +125,7 @@ class Bank:
         self.links = [Link() for _ in range(LINKS_PER_BANK)]
         self.now = now & TIME_MASK
         self.flag = False
-        self.push_history = [False] * HISTORY_FRAMES
+        self.push_history = [False] * (HISTORY_FRAMES + 1)
         self.period_push = False
         self.mismatch = [False] * LINKS_PER_BANK
         self.drains = []
@@ -183,7 +186,14 @@ class Bank:
         rtt = effective_small(self.rtt)
         persist_limit = effective_small(self.persist)
         rtt_changed = self.rtt != self.rtt_seen
-        window = [index for index in (rtt - 1, rtt, rtt + 1) if 0 <= index < HISTORY_FRAMES]
+        # Busy-all reads the busy bits of entries r - 1 to r + 1. Busy-any reads those of r to
+        # r + 2 and the bank's push bits of r - 1 to r + 2, because, phantoms aside, a link that
+        # held an event after some edge of entry j had a push in j or j + 1 or was busy
+        # throughout j + 1.
+        all_window = [index for index in (rtt - 1, rtt, rtt + 1) if 0 <= index < HISTORY_FRAMES]
+        any_window = [index for index in (rtt, rtt + 1, rtt + 2) if index <= HISTORY_FRAMES]
+        push_window = [index for index in range(rtt - 1, rtt + 3) if index <= HISTORY_FRAMES]
+        window_push = any(self.push_history[i] for i in push_window)
         period_end = (self.now & (FRAME_CYCLES - 1)) == FRAME_CYCLES - 1
         pushes_since = int(self.period_push) + sum(self.push_history[:rtt + 1])
         serve_low = self.low_waiting and not self.serve_high
@@ -218,20 +228,28 @@ class Bank:
             done = bool(source[1] >> local & 1)
             active = served and not link.settle and not rtt_changed
             check = active and link.blank == 0
-            busy_any = any(link.busy_history[i] for i in window)
-            busy_all = all(link.busy_history[i] for i in window)
+            busy_any = window_push or any(link.busy_history[i] for i in any_window)
+            busy_all = all(link.busy_history[i] for i in all_window)
             busy_disagree = busy and not busy_any
             idle_disagree = not busy and busy_all
             correct = check and (busy_disagree or idle_disagree) and link.persist + 1 >= persist_limit
             phantom = correct and busy_disagree and occupancy == 0 and not pushed
             stale_kill = correct and idle_disagree
+            # The dispatch after an overflow takes the count with no step of the balance, which
+            # it clears and disarms instead.
+            overflow_taken = served and link.overflow
             idle_agree = active and not busy and not done and link.pending == 0 and not busy_any
-            step = active and link.armed and not stale_kill and not idle_agree
+            step = active and link.armed and not stale_kill and not idle_agree and not overflow_taken
+            # An unconfirmed link keeps a disarmed balance, since its front end may hold events
+            # that the model no longer counts.
             rearm = (active and not link.armed and not done and link.pending == 0
-                     and not stale_kill)
+                     and not stale_kill and not link.unconfirmed)
             credit = 1 if phantom and link.balance < 0 else 0
-            balance_new = max(-BALANCE_LIMIT, min(BALANCE_LIMIT,
-                                                 link.balance + int(done) - link.pending + credit))
+            if overflow_taken:
+                balance_new = 0
+            else:
+                balance_new = max(-BALANCE_LIMIT, min(BALANCE_LIMIT,
+                                                     link.balance + int(done) - link.pending + credit))
             lower = step and balance_new < link.balance
             # The head goes now or the kill waits for a later dispatch, and a front end that
             # reports itself idle is left to the busy check. A balance of one never kills, so a
@@ -274,16 +292,26 @@ class Bank:
             else:
                 link.kill = link.kill - int(forced)
 
+            # A busy frame after an overflow makes the link unconfirmed, as a newly enabled one.
             if served and not busy:
                 link.unconfirmed = False
+            elif overflow_taken:
+                link.unconfirmed = True
+                if active:
+                    flag_next = True
 
+            # A period's busy bit means that the link was occupied after every edge from the
+            # previous close to this one, both included.
+            occupied = link.occupancy != 0
             arriving = False
             if period_end:
-                link.busy_history = [link.occupancy != 0] + link.busy_history[:-1]
+                link.busy_history = [link.throughout and occupied] + link.busy_history[:-1]
+                link.throughout = occupied
                 link.drain_history = [link.drained or time_drain] + link.drain_history[:-1]
                 link.drained = False
                 arriving = link.drain_history[rtt]
             else:
+                link.throughout = link.throughout and occupied
                 link.drained = link.drained or time_drain
 
             if rtt_changed:
@@ -310,6 +338,9 @@ class Bank:
                 elif rearm and -1 <= link.balance <= 1:
                     link.balance = 0
                 link.armed = link.armed or idle_agree or rearm
+            if overflow_taken:
+                link.balance = 0
+                link.armed = False
             # The frame gap ends any run of disagreeing frames and stops the balance, also
             # where a frame is served. A balance of -2 or below runs on, since lost dones can
             # only lower it further.
@@ -317,10 +348,20 @@ class Bank:
                 link.armed = link.armed and link.balance <= -2
                 link.persist = 0
 
+            # A drained period beyond three that no dispatch takes overflows the count until the
+            # link's next dispatch. During the loss the model runs on time alone, as with no
+            # frames at all. A new round trip clears the count and its overflow.
+            if served:
+                link.overflow = False
             if settle_before or rtt_changed:
                 link.pending = 0
+                link.overflow = False
+            elif served:
+                link.pending = int(arriving)
+            elif arriving and link.pending == PENDING_LIMIT:
+                link.overflow = True
             else:
-                link.pending = min(3, (0 if served else link.pending) + int(arriving))
+                link.pending += int(arriving)
 
         if period_end:
             self.push_history = [self.period_push or push_mask is not None] + self.push_history[:-1]
@@ -611,9 +652,10 @@ class Core:
 # REFILL CHECK
 class RefillCheck:
     """Head and next registers, SRAM ring, fetch order and read pipeline of
-    every bank, run beside a Core without frames. It records each edge at
-    which a link's occupancy differs from the exact model, which happens only
-    when a refill is loaded after its event's time has come. The order "rtl"
+    every bank, run beside a Core whose frames, if any, make no correction. It
+    records each edge at which a link's occupancy differs from the exact model,
+    which happens only when a refill is loaded after its event's time has come.
+    The order "rtl"
     is the bank's own; the others serve one port in round robin, lowest link
     first or highest link first."""
 

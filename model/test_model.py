@@ -620,7 +620,7 @@ def test_frame_gap_leaves_a_balance_of_minus_two_armed():
         front.run(20)
         assert link.armed and link.balance < kept and core.mismatch_counts[0] > counted
         front.script = (0, 0)
-        front.run(40)
+        front.run(48)
         assert link.armed and link.balance == 0
 
 
@@ -1291,6 +1291,220 @@ def test_slower_front_end_with_a_lost_frame():
         core, peak, _, lowest = front_end_run(15, phase, lost_at=1500)
         assert peak == unbroken <= model.DEPTH - model.DEFAULT_MARGIN, (phase, peak, unbroken)
         assert lowest < -2 and core.holds > 0
+
+
+# PENDING OVERFLOW
+def test_long_frame_loss_overflows_pending_and_holds_until_the_front_end_is_idle():
+    # Readout 6, an event every eight cycles and frames of a front end that agrees. One lost
+    # frame leaves at most three drained periods pending and holds nothing. In a loss of 40
+    # frames the fourth untaken period overflows the count, while the model runs on time
+    # alone and holds nothing. The first dispatch after the loss clears and disarms a balance
+    # of -2 with no mismatch, and its busy frame loads the flag and leaves the link
+    # unconfirmed and disarmed until a frame reports it idle.
+    for busy_after in (True, False):
+        core = link_core(mask=0x01, readout=6, rtt=4, persist=15)
+        front = FrontEnd(core, mode="echo", delay=18)
+        bank = core.banks[0]
+        link = bank.links[0]
+        front.run(80)
+        cycle = 0
+
+        def traffic(cycles):
+            nonlocal cycle
+            for _ in range(cycles):
+                front.step(cycle % 8 == 0, 0x900)
+                cycle += 1
+
+        def serve():
+            while not (bank.low_waiting and not bank.serve_high):
+                traffic(1)
+            traffic(1)
+
+        traffic(200)
+        front.lost = 1
+        for _ in range(200):
+            traffic(1)
+            assert not core.any_flag()
+        assert link.armed and link.balance == 0 and core.mismatch_counts[0] == 0
+
+        # a front end two events behind
+        front.done_mask = 0
+        while link.balance > -2:
+            traffic(1)
+        front.done_mask = (1 << model.LINKS) - 1
+        traffic(100)
+        assert link.armed and link.balance == -2 and not core.any_flag()
+
+        front.lost = 40
+        holds = core.holds
+        overflow_from = None
+        for edge in range(160):
+            traffic(1)
+            if overflow_from is None and link.overflow:
+                overflow_from = edge
+            assert link.occupancy <= 1
+            assert not bank.full() and not core.any_flag(), edge
+            if overflow_from is not None:
+                assert link.overflow, edge
+        assert overflow_from is not None and overflow_from < 60, overflow_from
+        assert core.holds == holds
+
+        front.mode = "script"
+        front.script = (1, 0) if busy_after else (0, 0)
+        counted = core.mismatch_counts[0]
+        serve()
+        assert link.balance == 0 and not link.armed and core.mismatch_counts[0] == counted
+        assert link.unconfirmed == busy_after and core.any_flag() == busy_after
+        if not busy_after:
+            traffic(1)
+            assert not core.any_flag()
+            continue
+
+        # an event issued before the hold may still drain, and none is added
+        for _ in range(12):
+            occupancy = link.occupancy
+            serve()
+            assert not link.armed and link.unconfirmed and core.any_flag()
+            assert link.pending <= 1 and link.occupancy <= occupancy
+        assert link.occupancy == 0
+        front.script = (0, 0)
+        serve()
+        assert link.armed and link.balance == 0 and not link.unconfirmed
+        traffic(1)
+        assert not core.any_flag()
+
+
+def test_slower_front_end_over_a_long_frame_loss_stays_within_the_threshold():
+    # readout 6 against a front end at 7, an accept every six cycles while throttle is low,
+    # and frames lost for 300 to 1,200 cycles from 25 or 400 cycles after the first accept
+    for start, pause in ((25, 400), (25, 1200), (400, 300), (400, 1200)):
+        for phase in (0, 2):
+            core = link_core(mask=0x01, readout=6, rtt=4)
+            front = FrontEnd(core, mode="front", delay=17, phase=phase)
+            front.readout[0] = 7
+            front.run(80)
+            peak = 0
+            for cycle in range(3000):
+                if cycle == start:
+                    front.lost = pause // model.FRAME_CYCLES
+                front.step(cycle % 6 == 0 and not core.throttle, 0xA00)
+                peak = max(peak, len(front.queues[0]))
+            assert peak <= model.DEPTH - model.DEFAULT_MARGIN, (start, pause, phase, peak)
+            assert core.holds > 0
+
+
+def test_round_trip_write_clears_an_overflow():
+    # a new round trip during the loss restarts the link and clears the pending count with
+    # its overflow, so the busy frame after the loss leaves the link confirmed
+    core = link_core(mask=0x01, readout=6, rtt=4, persist=15)
+    front = FrontEnd(core, mode="echo", delay=18)
+    bank = core.banks[0]
+    link = bank.links[0]
+    front.run(80)
+    for cycle in range(200):
+        front.step(cycle % 8 == 0, 0x900)
+    front.lost = 40
+    for cycle in range(60):
+        front.step(cycle % 8 == 0, 0x900)
+    assert link.overflow and not bank.full()
+    front.run(8)
+    core.write_register(model.ADDRESS_RTT, 5)
+    front.run(3)
+    assert link.settle and not link.overflow
+    for _ in range(40):
+        front.step()
+        assert not bank.full() and link.pending == 0 and not link.overflow and link.occupancy == 0
+    front.mode = "script"
+    front.script = (1, 0)
+    while not (bank.low_waiting and not bank.serve_high):
+        front.step()
+    front.step()
+    assert not link.unconfirmed and not core.any_flag()
+
+
+def test_unconfirmed_link_is_not_armed_again():
+    # a new link disarmed by a quiet gap stays disarmed through busy frames with no done
+    # and no drained period, and an agreed idle frame arms it
+    core = link_core(mask=0x01, readout=20, rtt=2, persist=15)
+    bank = core.banks[0]
+    link = bank.links[1]
+    front = FrontEnd(core, mode="script")
+    front.script = (0x02, 0)
+    front.run(20)
+    core.write_register(model.ADDRESS_BANK_BASE, 0x03)
+    front.run(1)
+    assert link.armed and link.unconfirmed
+    front.running = False
+    front.run(8)
+    assert not link.armed
+    front.running = True
+    front.run(40)
+    assert not link.armed and link.unconfirmed and core.any_flag()
+    assert link.pending == 0 and link.occupancy == 0
+    front.script = (0, 0)
+    front.run(8)
+    assert link.armed and not link.unconfirmed and not core.any_flag()
+
+
+# BUSY HISTORY
+def test_agreeing_front_ends_at_readouts_one_to_three_count_no_mismatch():
+    # Accepts every four cycles: each event lasts less than a frame period, so no period is
+    # busy throughout and busy-any comes from the push bits. Round trips of 1, 4 and 15
+    # frames, the last of which reads entry 16.
+    for rtt in (1, 4, 15):
+        for readout in (1, 3):
+            for phase in range(4):
+                core = link_core(mask=0xFF, readout=readout, rtt=rtt)
+                front = FrontEnd(core, mode="echo", delay=4 * rtt + 2, phase=phase)
+                links = core.banks[0].links
+                front.run(100)
+                recorded = False
+                for cycle in range(400):
+                    front.step(cycle % 4 == 0, 0xB00)
+                    recorded = recorded or any(any(link.busy_history) for link in links)
+                assert core.accepts == 100
+                assert sum(core.mismatch_counts) == 0, (rtt, readout, phase, core.mismatch_counts[:8])
+                assert not recorded
+
+
+def test_one_empty_edge_in_the_window_is_not_busy_all():
+    # The link's event drains one edge before the next push, so it is empty after a single
+    # edge inside a run of busy periods. A frame that samples that edge says not busy, and
+    # with persistence 1 a busy-all window would make it a stale kill.
+    sampled = 0
+    for phase in range(4):
+        for start in range(4):
+            bench = LinkBench(readout=40, rtt=2, persist=1, delay=12, phase=phase)
+            bench.run(40 + start)
+            idle = bench.push()
+            bench.run_to(idle)
+            bench.edge()
+            assert bench.link.occupancy == 0
+            bench.edge(push=True)
+            bench.run(3)
+            for _ in range(10):
+                bench.push()
+            bench.run(40)
+            sampled += any((frame - bench.delay) == idle
+                           for frame in range(idle, idle + 40) if (frame - phase) % 4 == 0)
+            assert bench.mismatches == 0 and bench.link.occupancy == 9, (phase, start)
+    assert sampled >= 4
+
+
+def test_single_event_is_busy_any_at_the_far_end_of_the_window():
+    # Frames that sample the last period of the window. An event pushed there or held into
+    # it is seen through the push bit or the busy-throughout bit of entry r + 2, which is
+    # entry 16 at a round trip of 15.
+    for rtt, delays in ((2, (13, 14)), (15, (63, 64))):
+        for delay in delays:
+            for readout in (3, 5, 40):
+                for phase in range(4):
+                    for start in range(4):
+                        bench = LinkBench(readout=readout, rtt=rtt, persist=1, delay=delay, phase=phase)
+                        bench.run(40 + start)
+                        bench.push()
+                        bench.run(readout + 4 * rtt + 40)
+                        assert bench.mismatches == 0, (rtt, delay, readout, phase, start)
 
 
 # RUNNER
