@@ -4097,9 +4097,9 @@ module rrs_tb;
     // first accept the front end stops sending, with rx_frame and every lane low from a frame's
     // cycle 0, and the frames resume after a whole number of frames. The dones of the lost frames
     // never come, so the block sees the lag gained during the loss only through the drained
-    // periods that it takes meanwhile. Accepts must be held before the frames resume, the front
-    // end must never hold more than 64 - margin events, and once the link idles accepts must
-    // issue with no hold. A front end this slow passes 60 events about 2,500 cycles after the
+    // periods that it takes meanwhile. During the loss the link model runs on time alone, as with
+    // no frames, and the first busy frame after it must hold the accepts. The front end must never
+    // hold more than 64 - margin events, and once the link idles accepts must issue with no hold. A front end this slow passes 60 events about 2,500 cycles after the
     // first accept when nothing holds it, so the traffic runs on for 4,000 cycles after the
     // frames resume. rx_fclk moves by 1.3 periods before each pass.
     static task automatic long_loss_pass(int after_first, int pause_frames);
@@ -4141,15 +4141,17 @@ module rrs_tb;
       while (front_end.snapshots == snapshots)
         @(posedge core_clk);
       stopped = cycle;
-      throttled = throttle_high_cycles;
       while (front_end.snapshots != snapshots + pause_frames)
         @(posedge core_clk);
       front_end.transmit = 1;
       resumed = cycle;
+      throttled = throttle_high_cycles;
+      while (throttle_high_cycles == throttled && cycle < resumed + 64)
+        @(posedge core_clk);
       note($sformatf("%s: frames stopped at cycle %0d and resumed at %0d of the traffic, link %0d front end holding %0d, rx_fclk rising %0d ps after core_clk",
                      what, stopped - first, resumed - first, link, front_end.occupancy(link), offset_ps));
       if (throttle_high_cycles == throttled)
-        miss($sformatf("%s: no accept held during the loss", what));
+        miss($sformatf("%s: no accept held within 64 cycles of the frames' return", what));
 
       // traffic after the loss
       wait_cycles(4000);
