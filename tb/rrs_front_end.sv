@@ -52,6 +52,7 @@ module rrs_front_end (
   int  snapshots = 0;                 // busy and done bits taken, one at every frame start
   int  frames_damaged = 0;
   int  misses = 0;
+  bit  disturbed [LINKS];             // a fault or a delay acted on the link, until the bench takes it
 
   // DERANDOMIZERS
   int  pending [LINKS][128];          // drain edges of the held events, oldest first
@@ -76,6 +77,7 @@ module rrs_front_end (
       idle_sent[link] = 0;
       completions[link] = 0;
       peak[link] = 0;
+      disturbed[link] = 0;
       last_drain[link] = 0;
       done_seen[link] = 0;
       pending_first[link] = 0;
@@ -125,11 +127,15 @@ module rrs_front_end (
     if (request_phase < 4) begin
       for (int lane = 0; lane < 12; lane++)
         request_bits[4*lane + request_phase] = tx_data[lane] === 1'b1;
+      if (request_phase == 3 && !listen)
+        for (int link = 0; link < LINKS; link++)
+          disturbed[link] |= request_bits[link];
       if (request_phase == 3 && listen)
         for (int link = 0; link < LINKS; link++)
           if (request_bits[link]) begin
             requests[link]++;
             if (request_delay > 0) begin
+              disturbed[link] = 1;
               arrival_link.push_back(link);
               arrival_edge.push_back(cycle + request_delay);
             end else begin
@@ -153,10 +159,12 @@ module rrs_front_end (
     end
     for (int link = 0; link < LINKS; link++) begin
       if (clear || lose_events[link]) begin
+        disturbed[link] |= pending_count[link] != 0;
         pending_count[link] = 0;
         lose_events[link] = 0;
       end
       if (add_event[link]) begin
+        disturbed[link] = 1;
         take_event(link, cycle);
         add_event[link] = 0;
       end
@@ -191,6 +199,8 @@ module rrs_front_end (
   function automatic frame_t snapshot();
     frame_t state;
     for (int link = 0; link < LINKS; link++) begin
+      if (force_busy[link] || force_idle[link] || drop_done[link] || extra_done[link] > 0)
+        disturbed[link] = 1;
       state.busy[link] = (pending_count[link] != 0 || force_busy[link]) && !force_idle[link];
       state.done[link] = (done_seen[link] || extra_done[link] > 0) && !drop_done[link];
       done_seen[link] = 0;
