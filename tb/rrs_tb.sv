@@ -141,17 +141,23 @@ module rrs_tb;
     int high_ps;
     #(rx_phase_ns);
     forever begin
-      wait (!clocks_resting);
+      if (clocks_resting) begin
+        rx_clock_held(-1.0);
+        wait (!clocks_resting);
+        rx_clock_resumed();
+      end
       high_ps = $rtoi(rx_period_ns * 500.0);
       rx_fclk = 1'b1;
       #(high_ps / 1000.0);
       rx_fclk = 1'b0;
       #((rx_period_ns * 1000.0 - high_ps) / 1000.0);
       if (rx_pause_periods > 0) begin
+        rx_clock_held(rx_pause_periods * rx_period_ns);
         #(rx_pause_periods * $rtoi(rx_period_ns * 1000.0) / 1000.0);
         rx_pause_periods = 0;
       end
       if (rx_stretch_ns > 0.0) begin
+        rx_clock_held(rx_stretch_ns);
         #(rx_stretch_ns);
         rx_stretch_ns = 0.0;
       end
@@ -267,6 +273,40 @@ module rrs_tb;
   int          finalized = 0;
   int          model_peak [LINKS];
 
+  // pending drained periods and the overflow hold of every link, as a set of possible states
+  typedef struct {
+    int               first_edge;                // edge at which links 0 to 3 of every bank act, at the earliest
+    int               last_edge;
+    logic [LINKS-1:0] busy;
+    bit               doubtful;                  // a reset may have dropped the frame
+    realtime          end_ns;                    // last rx_fclk rise of the frame at the pins
+  } dispatch_t;
+
+  dispatch_t        dispatches_low [$];
+  dispatch_t        dispatches_high [$];
+  dispatch_t        dispatch_now [2];            // the frame that links 0 to 3 and 4 to 7 may be taking
+  bit               dispatch_open [2];
+  int               time_base = -1;              // edge at which every bank's now became 1, -1 while unknown
+  int               edge_reference = 0;
+  realtime          edge_reference_ns = 0.0;
+  realtime          rx_rise_ns = 0.0;
+  realtime          core_reset_ns = -1.0e9;      // last edge of core_rst_n
+  realtime          rx_release_ns = -1.0e9;      // last rise of rx_rst_n
+  int               restart_frames = 0;          // frames until a new round trip has settled, -1 during the write
+  logic [LINKS-1:0] clear_doubt = '0;            // a disable write under way may clear the link
+  logic [9:0]       count_states [LINKS];        // bit 2 * pending + unconfirmed, pending 4 for an overflow
+  logic [9:0]       taken_states [LINKS];        // states after the open frame was taken at an earlier edge
+  int               drained_line [LINKS];        // bit k: a time drain in the period closed k closes ago
+  int               unsure_line [LINKS];         // bit k: drains of that period not known exactly
+  bit               period_drained [LINKS];
+  bit               period_unsure [LINKS];
+  bit               front_end_off [LINKS];       // the front end departed from the model and has not idled since
+  int               agree_wait [LINKS];          // edges until a model corrected meanwhile has surely drained
+  logic [LINKS-1:0] overflow_held = '0;          // unconfirmed after an overflow, for every state
+  logic [LINKS-1:0] overflow_maybe = '0;         // unconfirmed after an overflow, for some state
+  logic [LINKS-1:0] overflow_held_seen = '0;
+  logic [LINKS-1:0] overflow_maybe_seen = '0;
+
   // port rules, checked six cycles late when every decision before them is known
   int          taken_at [HISTORY];
   int          decided_at [HISTORY];
@@ -327,6 +367,177 @@ module rrs_tb;
     last_frame = -1000;
     lane_phase = 4;
     model_clear();
+    overflow_clear();
+  endfunction
+
+  function automatic void overflow_clear();
+    dispatches_low.delete();
+    dispatches_high.delete();
+    dispatch_open = '{0, 0};
+    restart_frames = 0;
+    clear_doubt = '0;
+    overflow_held = '0;
+    overflow_maybe = '0;
+    for (int link = 0; link < LINKS; link++) begin
+      count_states[link] = 10'h001;
+      taken_states[link] = '0;
+      drained_line[link] = 0;
+      unsure_line[link] = 0;
+      period_drained[link] = 0;
+      period_unsure[link] = 0;
+      front_end_off[link] = 0;
+      agree_wait[link] = 0;
+    end
+  endfunction
+
+  // A drained period reaching the compared age adds one to the count, which overflows at four.
+  function automatic logic [9:0] count_step(logic [9:0] states, int arrival);
+    logic [9:0] counted;
+    counted = {states[7:0], 2'b00} | {states[9:8], 8'd0};
+    if (arrival == 0)
+      return states;
+    if (arrival == 1)
+      return counted;
+    return states | counted;
+  endfunction
+
+  // A dispatch takes the count, a period arriving at the same edge stays pending, and a busy
+  // frame leaves an overflowed enabled link unconfirmed until a frame reports it not busy.
+  function automatic logic [9:0] take_step(logic [9:0] states, int arrival, bit busy, bit link_enabled);
+    logic [9:0] overflowed;
+    bit         held;
+    bit         free;
+    logic [9:0] result;
+    overflowed = link_enabled ? 10'h100 : 10'h000;
+    held = busy && (states & (10'h2AA | overflowed)) != '0;
+    free = busy ? (states & (10'h055 | (10'h100 & ~overflowed))) != '0 : states != '0;
+    result = '0;
+    if (arrival != 1)
+      result |= {8'd0, held, free};
+    if (arrival != 0)
+      result |= {6'd0, held, free, 2'b00};
+    return result;
+  endfunction
+
+  // the write has landed, so a cleared link is no longer unconfirmed
+  function automatic void overflow_cleared(logic [LINKS-1:0] cleared);
+    for (int link = 0; link < LINKS; link++)
+      if (cleared[link]) begin
+        count_states[link] &= 10'h155;
+        taken_states[link] &= 10'h155;
+      end
+  endfunction
+
+  function automatic logic [9:0] with_count_cleared(logic [9:0] states);
+    return states | {8'd0, (states & 10'h2AA) != '0, (states & 10'h155) != '0};
+  endfunction
+
+  // One edge of every link's count. Dispatch edges are known to an edge (the synchronizers of
+  // the frame FIFO may add one) and a frame near a reset may never be dispatched, so a link
+  // keeps every state that the block can be in. The drained bits are exact only while the
+  // admission check is exact and the front end agrees with the model, and a new round trip
+  // holds the counts at zero for 17 dispatches. A link is held for certain only when every
+  // state is unconfirmed, and a hold is allowed when any state is.
+  function automatic void overflow_edge(int edge_number, bit drained [LINKS]);
+    bit close;
+    int compared;
+    bit may_take [2];
+    bit must_take [2];
+    close = time_base >= 0 && (edge_number - time_base) % 4 == 3;
+    compared = rtt < 1 ? 1 : (rtt > 15 ? 15 : rtt);
+    for (int half = 0; half < 2; half++) begin
+      bit opened;
+      opened = 0;
+      if (!dispatch_open[0] && half == 0 && dispatches_low.size() != 0
+          && dispatches_low[0].first_edge <= edge_number) begin
+        dispatch_now[0] = dispatches_low.pop_front();
+        opened = 1;
+      end
+      if (!dispatch_open[1] && half == 1 && dispatches_high.size() != 0
+          && dispatches_high[0].first_edge <= edge_number) begin
+        dispatch_now[1] = dispatches_high.pop_front();
+        opened = 1;
+      end
+      if (opened && dispatch_now[half].first_edge < edge_number && !dispatch_now[half].doubtful)
+        miss($sformatf("frame ending at %0t reached the pending model at edge %0d, after its dispatch at edge %0d",
+                       dispatch_now[half].end_ns, edge_number, dispatch_now[half].first_edge));
+      dispatch_open[half] |= opened;
+      may_take[half] = dispatch_open[half] && edge_number >= dispatch_now[half].first_edge;
+      must_take[half] = may_take[half] && edge_number == dispatch_now[half].last_edge && !dispatch_now[half].doubtful;
+    end
+    overflow_held = '0;
+    overflow_maybe = '0;
+    for (int link = 0; link < LINKS; link++) begin
+      int         half;
+      int         arrival;
+      logic [9:0] waiting;
+      logic [9:0] taken;
+      logic [9:0] all_states;
+      half = (link % 8) / 4;
+
+      // A front end that departs from the model makes the block correct its model, whose time
+      // drains then differ from the bench's until both are empty and the last phantom that a
+      // delayed frame can add has drained.
+      if (front_end.disturbed[link] || front_end.readout[link] != readout[link]) begin
+        front_end.disturbed[link] = 0;
+        front_end_off[link] = 1;
+      end
+      if (front_end_off[link] && model_occ[link] == 0 && front_end.occupancy(link) == 0) begin
+        front_end_off[link] = 0;
+        agree_wait[link] = 4 * (rtt + persist + 4) + readout[link] + 8;
+      end else if (agree_wait[link] > 0) begin
+        agree_wait[link]--;
+      end
+      period_drained[link] |= drained[link];
+      period_unsure[link] |= !exact_check || front_end_off[link] || agree_wait[link] > 0;
+      if (drained[link] && time_base < 0)
+        miss($sformatf("link %0d drained at edge %0d before the time base was known", link, edge_number));
+      arrival = 0;
+      if (close) begin
+        drained_line[link] = (drained_line[link] << 1) | int'(period_drained[link]);
+        unsure_line[link] = (unsure_line[link] << 1) | int'(period_unsure[link]);
+        period_drained[link] = 0;
+        period_unsure[link] = 0;
+        arrival = unsure_line[link][compared] ? 2 : int'(drained_line[link][compared]);
+      end
+      waiting = count_step(count_states[link], arrival);
+      taken = count_step(taken_states[link], arrival);
+      if (may_take[half]) begin
+        taken |= take_step(count_states[link], arrival, dispatch_now[half].busy[link], enabled[link]);
+        if (must_take[half])
+          waiting = '0;
+      end
+      if (restart_frames != 0) begin
+        waiting = with_count_cleared(waiting);
+        taken = with_count_cleared(taken);
+      end
+      if (clear_doubt[link]) begin
+        waiting |= 10'h001;
+        taken |= 10'h001;
+      end
+      count_states[link] = waiting;
+      taken_states[link] = taken;
+      all_states = waiting | taken;
+      if (all_states == '0)
+        miss($sformatf("link %0d has no possible pending state at edge %0d", link, edge_number));
+      overflow_held[link] = enabled[link] && (all_states & 10'h155) == '0;
+      overflow_maybe[link] = enabled[link] && (all_states & 10'h2AA) != '0;
+    end
+    overflow_held_seen |= overflow_held;
+    overflow_maybe_seen |= overflow_maybe;
+
+    // windows that end at this edge
+    for (int half = 0; half < 2; half++)
+      if (dispatch_open[half] && edge_number >= dispatch_now[half].last_edge) begin
+        dispatch_open[half] = 0;
+        for (int link = 0; link < LINKS; link++)
+          if (half == (link % 8) / 4) begin
+            count_states[link] |= taken_states[link];
+            taken_states[link] = '0;
+          end
+        if (half == 0 && restart_frames > 0 && !dispatch_now[half].doubtful)
+          restart_frames--;
+      end
   endfunction
 
   // 1: a link is at the threshold, 0: none is, -1: not known
@@ -400,7 +611,8 @@ module rrs_tb;
   // edge e is final once every frame that starts at or before it has been read
   // The flag counts occupancy + max(0, -balance). While frames run, a drain and its done can
   // reach the balance in different dispatches, so a link whose drains were reconciled may be
-  // full with one event less for a frame or two. Unconfirmed links hold every accept.
+  // full with one event less for a frame or two. Unconfirmed links hold every accept, new ones
+  // and those left unconfirmed by an overflowed pending count alike.
   function automatic void finalize_edge(int edge_number);
     int peak;
     int lag_peak;
@@ -408,6 +620,7 @@ module rrs_tb;
     int high;
     int flag_low;
     int flag_high;
+    bit drained [LINKS];
     peak = 0;
     lag_peak = 0;
     low = threshold();
@@ -422,7 +635,9 @@ module rrs_tb;
       int change;
       change = model_push[link] ? 1 : 0;
       model_push[link] = 0;
+      drained[link] = 0;
       if (drain_count[link] != 0 && drain_ring[link][drain_first[link]] == edge_number) begin
+        drained[link] = 1;
         drain_first[link] = (drain_first[link] + 1) % 128;
         drain_count[link]--;
         change = change - 1;
@@ -442,6 +657,7 @@ module rrs_tb;
         miss($sformatf("link %0d holds %0d events after edge %0d, above depth less margin (%0d)",
                        link, model_occ[link], edge_number, high));
     end
+    overflow_edge(edge_number, drained);
     flag_low = low;
     flag_high = high;
     if ((unconfirmed & enabled) != '0) begin
@@ -449,6 +665,10 @@ module rrs_tb;
       if (!confirming)
         flag_high = 0;
     end
+    if ((overflow_maybe & enabled) != '0)
+      flag_low = 0;
+    if ((overflow_held & enabled) != '0)
+      flag_high = 0;
     peak_history[edge_number % HISTORY] = peak;
     lag_history[edge_number % HISTORY] = lag_peak;
     limit_low[edge_number % HISTORY] = flag_low;
@@ -593,6 +813,12 @@ module rrs_tb;
     bit in_reset;
     in_reset = reset_seen_in_cycle || core_rst_n !== 1'b1;
     reset_seen_in_cycle = core_rst_n !== 1'b1;
+    edge_reference = cycle;
+    edge_reference_ns = core_rise_ns;
+
+    // acc_ready rises at the first edge after the core reset, where every bank's now becomes 1
+    if (core_rst_n === 1'b1 && time_base < 0 && acc_ready === 1'b1)
+      time_base = cycle;
     if (!checking)
       return;
 
@@ -695,11 +921,147 @@ module rrs_tb;
   // CORE RESET AS THE SCOREBOARD SEES IT
   always @(negedge core_rst_n) begin
     reset_seen_in_cycle = 1;
+    time_base = -1;
     accepts_taken = 0;
     scoreboard_clear();
     configuration_defaults();
     if (drive_mode == DRIVE_SOURCE)
       source_left = 0;
+  end
+
+  // BUSY-RETURN FRAMES AS THE BANKS TAKE THEM
+  // Links 0 to 3 of every bank act on a frame at the eighth core edge after the last one before
+  // the frame's final rx_fclk rise at the pins, or one edge later, and links 4 to 7 an edge after
+  // them. A frame that completes near an edge of either reset may be dropped.
+  localparam int DISPATCH_EDGES = 8;
+
+  always @(posedge rx_fclk)
+    rx_rise_ns = $realtime;
+
+  always @(posedge core_rst_n or negedge core_rst_n)
+    core_reset_ns = $realtime;
+
+  always @(posedge rx_rst_n)
+    rx_release_ns = $realtime;
+
+  // the last core edge at or before a time, and how far after it the time lies
+  function automatic int edge_before(realtime at_ns, output longint offset_ps);
+    longint period_ps;
+    int     edges;
+    period_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
+    offset_ps = longint'($rtoi((at_ns - edge_reference_ns) * 1000.0 + 0.5));
+    edges = int'(offset_ps / period_ps);
+    if (offset_ps < 0)
+      edges--;
+    offset_ps -= longint'(edges) * period_ps;
+    return edge_reference + edges;
+  endfunction
+
+  int frames_recorded = 0;
+
+  always @(front_end.frames_sent)
+    if (front_end.frames_sent != frames_recorded) begin
+      frames_recorded = front_end.frames_sent;
+      record_dispatch();
+    end
+
+  // The receiver drops the frames whose marker came before it saw the end of an rx reset, so
+  // a frame ending within two rx_fclk periods of the release is lost, and one ending seven
+  // periods after it is surely taken. Frames near a core reset may be lost in the FIFO.
+  function automatic void record_dispatch();
+    dispatch_t frame;
+    longint    offset_ps;
+    if (rx_rst_n !== 1'b1 || rx_rise_ns < rx_release_ns + 2 * period_ns)
+      return;
+    frame.first_edge = edge_before(rx_rise_ns, offset_ps) + DISPATCH_EDGES;
+    frame.last_edge = frame.first_edge + 1;
+
+    // an rx_fclk rise at the instant of a core edge may be seen at that edge
+    if (offset_ps <= 2)
+      frame.first_edge--;
+    frame.busy = front_end.current.busy;
+    frame.end_ns = rx_rise_ns;
+    frame.doubtful = core_rst_n !== 1'b1 || rx_rise_ns - core_reset_ns < 12 * period_ns
+                     || rx_rise_ns < rx_release_ns + 7 * period_ns;
+    queue_dispatch(0, frame);
+    frame.first_edge++;
+    frame.last_edge++;
+    queue_dispatch(1, frame);
+  endfunction
+
+  // Dispatch pulses come in frame order and at least three edges apart, which bounds the
+  // window of a frame delayed by a pause of rx_fclk.
+  function automatic void queue_dispatch(int half, dispatch_t frame);
+    int latest;
+    latest = frame.last_edge - 3;
+    if (half == 0 && dispatches_low.size() != 0 && dispatches_low[$].last_edge > latest)
+      dispatches_low[$].last_edge = latest > dispatches_low[$].first_edge ? latest : dispatches_low[$].first_edge;
+    if (half == 1 && dispatches_high.size() != 0 && dispatches_high[$].last_edge > latest)
+      dispatches_high[$].last_edge = latest > dispatches_high[$].first_edge ? latest : dispatches_high[$].first_edge;
+    if (dispatch_open[half] && dispatch_now[half].last_edge > latest)
+      dispatch_now[half].last_edge = latest > dispatch_now[half].first_edge ? latest : dispatch_now[half].first_edge;
+    if (half == 0)
+      dispatches_low.push_back(frame);
+    else
+      dispatches_high.push_back(frame);
+  endfunction
+
+  // A frame enters the FIFO at the second rx_fclk rise after its last one at the pins, so a
+  // pause of rx_fclk before that delays its dispatch by as much, and a rest of unknown length
+  // until the clock runs again.
+  function automatic void rx_clock_held(realtime extra_ns);
+    int extra_edges;
+    extra_edges = extra_ns < 0.0 ? 1000000 : $rtoi(extra_ns / period_ns) + 2;
+    foreach (dispatches_low[index])
+      if (dispatches_low[index].end_ns > $realtime - 3 * period_ns)
+        dispatches_low[index].last_edge += extra_edges;
+    foreach (dispatches_high[index])
+      if (dispatches_high[index].end_ns > $realtime - 3 * period_ns)
+        dispatches_high[index].last_edge += extra_edges;
+    for (int half = 0; half < 2; half++)
+      if (dispatch_open[half] && dispatch_now[half].end_ns > $realtime - 3 * period_ns)
+        dispatch_now[half].last_edge += extra_edges;
+  endfunction
+
+  function automatic int resumed_edge(int first_edge, int last_edge);
+    int resumed;
+    resumed = cycle + 16;
+    if (last_edge <= resumed)
+      return last_edge;
+    return resumed > first_edge ? resumed : first_edge + 1;
+  endfunction
+
+  function automatic void rx_clock_resumed();
+    foreach (dispatches_low[index])
+      dispatches_low[index].last_edge = resumed_edge(dispatches_low[index].first_edge, dispatches_low[index].last_edge);
+    foreach (dispatches_high[index])
+      dispatches_high[index].last_edge = resumed_edge(dispatches_high[index].first_edge, dispatches_high[index].last_edge);
+    for (int half = 0; half < 2; half++)
+      if (dispatch_open[half])
+        dispatch_now[half].last_edge = resumed_edge(dispatch_now[half].first_edge, dispatch_now[half].last_edge);
+  endfunction
+
+  // When rx_rst_n falls, the FIFO still dispatches its frames for two or three core edges and
+  // drops the rest.
+  always @(negedge rx_rst_n) begin
+    dispatch_t kept [$];
+    longint    offset_ps;
+    int        fall_edge;
+    fall_edge = edge_before($realtime, offset_ps);
+    kept.delete();
+    foreach (dispatches_low[index])
+      if (dispatches_low[index].first_edge <= fall_edge + 5) begin
+        kept.push_back(dispatches_low[index]);
+        kept[$].doubtful |= dispatches_low[index].first_edge > fall_edge + 1;
+      end
+    dispatches_low = kept;
+    kept.delete();
+    foreach (dispatches_high[index])
+      if (dispatches_high[index].first_edge <= fall_edge + 6) begin
+        kept.push_back(dispatches_high[index]);
+        kept[$].doubtful |= dispatches_high[index].first_edge > fall_edge + 2;
+      end
+    dispatches_high = kept;
   end
 
   // READY AFTER A CORE RESET
@@ -1042,8 +1404,15 @@ module rrs_tb;
       front_end.occupancy_limit = threshold();
     endtask
 
+    // A new round trip holds every pending count at zero for the next 17 dispatches.
     static task automatic set_rtt(int value);
+      bit restart;
+      restart = value != rtt;
+      if (restart)
+        restart_frames = -1;
       ring_write(ADDRESS_RTT, 32'(value), 32'(value));
+      if (restart)
+        restart_frames = 19;
       rtt = value;
     endtask
 
@@ -1079,8 +1448,11 @@ module rrs_tb;
       counting |= mask;
       for (int bank = 0; bank < banks; bank++)
         if (mask[8*bank +: 8] != enabled[8*bank +: 8]) begin
+          clear_doubt[8*bank +: 8] = ~mask[8*bank +: 8];
           ring_write(bank_address(bank, 0), 32'(mask[8*bank +: 8]), 32'(mask[8*bank +: 8]));
           enabled[8*bank +: 8] = mask[8*bank +: 8];
+          overflow_cleared(clear_doubt);
+          clear_doubt = '0;
         end
       if (unconfirmed != '0 && front_end.transmit) begin
         wait_cycles(4 * (front_end.link_delay + 6));
@@ -3293,7 +3665,10 @@ module rrs_tb;
     // the block as one done per link while the drained periods pile up, so only the quiet
     // count of the banks can disarm the balances. The front ends agree with the model,
     // so every balance read while the links stay busy must be -1, 0 or +1, every decision is
-    // judged against occupancy + 1, and no mismatch may be counted.
+    // judged against occupancy + 1, and no mismatch may be counted. A gap that leaves a link
+    // more than three drained periods untaken overflows its pending count, and the block then
+    // holds until that link's front end reports itself idle, which the 30 lost frames do to
+    // every link. Such a link must go idle, so only the others must stay busy until the read.
     static task automatic gap_in_traffic(int kind, string what);
       int errors_before;
       int errors_after;
@@ -3314,6 +3689,8 @@ module rrs_tb;
       end
       went_idle = '0;
       idle_watch = 1;
+      overflow_held_seen = '0;
+      overflow_maybe_seen = '0;
 
       // the gap
       case (kind)
@@ -3397,12 +3774,14 @@ module rrs_tb;
           highest = balance;
         if (balance < -1 || balance > 1)
           miss($sformatf("%s: link %0d balance reads %0d in traffic, expected -1 to 1", what, link, balance));
-        if (went_idle[link])
+        if (went_idle[link] && !overflow_maybe_seen[link])
           miss($sformatf("%s: link %0d went idle before its balance was read", what, link));
       end
       idle_watch = 0;
       note($sformatf("%s: balances %0d to %0d over %0d links in traffic, %0d held accepts", what, lowest, highest,
                      links, held_accepts));
+      note($sformatf("%s: %0d links held as unconfirmed after an overflow, %0d more possibly", what,
+                     $countones(overflow_held_seen), $countones(overflow_maybe_seen & ~overflow_held_seen)));
       if (kind != 1 && kind != 3 && kind != 5 && held_accepts == 0)
         miss($sformatf("%s: no accept held, so no link reached its threshold", what));
 
