@@ -442,7 +442,9 @@ runs against the model (*Florissant-RRS interface*, Address map):
      - ``mismatch`` and the model
    * - agrees with its model
      - -1 to +1
-     - no count
+     - no count, but a stop of ``rx_fclk`` in traffic can make it count
+       corrections and falls of its balance until the balance is next
+       cleared
    * - slower than its model
      - minus its lag in events, within one either way
      - one count for each dispatch that lowers the balance to -2 or below.

@@ -364,6 +364,9 @@ before, and the full flags keep counting the kept balances. A link whose
 front end agrees with the model reads a ``balance`` of -1 to +1 across the
 gap and 0 from the dispatch that arms it.
 
+A stop of ``rx_fclk`` in traffic can make an agreeing link count corrections
+and falls of its balance until the balance is next cleared.
+
 The two error counts saturate at 255 and are kept in the ``rx_fclk`` domain.
 They reach their registers with the next FIFO word, a few core cycles after
 the error, and a word is written after every counted error whether a frame
