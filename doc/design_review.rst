@@ -1603,3 +1603,64 @@ rules were reviewed again (rows Q). The runs are in the run record *Release
      - low
      - Reworded to the frame-gap rule.
      - Document only.
+
+Review of release 1.6
+=====================
+
+Release 1.6 mends two faults of release 1.5's link model, each shown by the
+case in its row on release 1.5's RTL. Both apply to every link of every
+bank, at 40 and at 48 links. The rules changed in the specification (Frame
+history, Dispatch, Reconciliation, Frame gaps, A newly enabled link, Full
+flags, Margin and corrections) and in the bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - T1
+     - Readout 6, a front end that finishes each event in 7 cycles, one
+       accept every six cycles that obeys ``throttle``. ``rx_frame`` and
+       every ``rx_data`` lane are held low from a frame's cycle 0 for 400 to
+       1,200 ``rx_fclk`` cycles, starting about 25 or about 400 cycles after
+       the first accept, and frames then resume. No accept is held, and the
+       derandomizer holds 65 events about 2,660 cycles after the first
+       accept. Pauses of 250 to 300 cycles overflow it at some phases of
+       ``rx_fclk``. The lag gained during the loss never reached the full
+       term. A stopped balance of -1 to +1 was cleared where it was armed
+       again, and a running balance took at most three drained periods,
+       since the pending count stopped at 3.
+     - high
+     - The pending count gains an overflow state. A drained period that
+       becomes pending while three are pending, with no dispatch of the link
+       taking them at that edge, overflows it, and the link counts as full
+       from that edge until its next dispatch, so accepts are held during
+       the loss. That dispatch clears the balance to 0 and disarms it with
+       no kill or fall counted, and makes the link unconfirmed when the
+       frame says busy. A disarmed balance is armed again only while the
+       link is confirmed, so accepts stay held until the front end has
+       reported itself idle after the loss.
+     - No run at this commit: open.
+   * - T2
+     - 4 to 12 links at readouts of 1, 2 or 3 cycles with front ends that
+       agree with the model, accepts four or more cycles apart (for example
+       every eight), no frame fault, 6,000 cycles. At 12 of 40 phases of
+       ``rx_fclk`` and accept patterns, links count 27 to 1,935 mismatches
+       (phantoms, stale kills, and falls of the balance to -2 after
+       phantoms). The busy history recorded the occupancy after each close
+       only, so an event shorter than a frame could lie between two closes
+       while the front end's busy sample fell inside it, and an idle shorter
+       than a frame did the same on the not-busy side.
+     - medium
+     - Each close records a busy-throughout bit, set when the link was
+       occupied after every edge from the previous close to this one. The
+       model is busy-all when entries *r* - 1 to *r* + 1 all have it, and
+       busy-any when any of entries *r* to *r* + 2 has it or the bank's push
+       bit is set in any of entries *r* - 1 to *r* + 2, which sees every
+       event but a phantom held after any edge of the window. The busy line
+       gains entry *r* + 2 and the push history entry 16.
+     - No run at this commit: open.

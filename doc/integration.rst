@@ -392,8 +392,8 @@ A reset of one domain alone shows the following at the ports
        and frames still in the FIFO are dropped. The deframer unlocks, the
        error counts return to 0, and dispatching resumes with the first
        complete frame after the release. In traffic this is a frame gap
-       (`Lost busy-return frames`_). Accepts, requests and the ring are not
-       affected.
+       (`Lost busy-return frames`_), and a long one holds accepts. Requests
+       and the ring are not affected.
    * - ``ring_rst_n``
      - ``ring_out_valid`` low and the byte port cleared from the falling
        edge of the pin. A partly received request is discarded and a pending
@@ -442,9 +442,10 @@ runs against the model (*Florissant-RRS interface*, Address map):
      - ``mismatch`` and the model
    * - agrees with its model
      - -1 to +1
-     - no count, but a stop of ``rx_fclk`` in traffic can make it count
-       corrections and falls of its balance until the balance is next
-       cleared
+     - no count, also at readouts of 1 to 3 cycles, where events and idles
+       are shorter than a frame, but a stop of ``rx_fclk`` in traffic can
+       make it count corrections and falls of its balance until the balance
+       is next cleared
    * - slower than its model
      - minus its lag in events, within one either way
      - one count for each dispatch that lowers the balance to -2 or below.
@@ -487,10 +488,7 @@ the chip sees the following:
 - A balance of -2 or below, that of a front end two or more events slower
   than its model, runs through the gap, and the full term goes on counting
   it. Each done that the lost frames carried is missing from it, which holds
-  accepts earlier. A dispatch takes at most three pending drained periods,
-  so over a longer loss the balance also misses part of the lag that the
-  front end gains meanwhile and can end above the truth, which only the
-  margin covers. The ``mismatch`` counter counts each dispatch that lowers
+  accepts earlier. The ``mismatch`` counter counts each dispatch that lowers
   the balance, and an agreed idle frame or a stale kill clears it.
 - A front end faster than its model takes no done kill while its balance is
   stopped, so the model falls behind it and holds accepts early until it
@@ -508,6 +506,23 @@ the chip sees the following:
   the gap stays stopped for as long as that lasts, with no done check
   meanwhile. Only phantoms and stale kills correct its model then, and under
   sustained traffic this can last long.
+
+A long loss, such as a long pause of the transceiver or a receive reset in
+traffic, can leave a busy link more than three drained periods to take.
+The link's count of pending drained periods then overflows, and the link
+counts as full from that edge, whatever its occupancy and balance
+(*Florissant-RRS specification*, Frame gaps). The block holds every accept
+and raises ``throttle`` while the loss lasts, and the accept queue fills.
+The link's first frame after the loss clears its balance to 0, and when
+that frame says busy, accepts stay held until a later frame reports the link
+not busy, as after an enable. After such a loss the block therefore holds
+accepts from the overflow until each overflowed link's front end has
+reported itself idle, and no front end then holds an event that its model
+does not count. The hold lasts at least until the first frame after the
+loss. A front end that keeps pace with its model idles soon after the hold
+starts, and a slower one first drains its whole backlog, during which no
+accept is issued. The chip must therefore keep busy-return frames running
+while it sends accepts.
 
 Constraints
 ===========
@@ -1289,12 +1304,9 @@ Open items
   frame that no frame samples, or a persistence of 1 with done kills
   (*Florissant-RRS design review*, Q1, Q3 and Q4). They rest on the
   specification's argument, and a margin of 1 or more covers the first two.
-- The running balance of a front end two or more events slower than its
-  model takes at most three drained periods at the first dispatch after a
-  frame gap, so a longer loss can leave it above the truth by part of the
-  lag gained during the loss (`Lost busy-return frames`_). The testbench's
-  slower front end loses a single frame (*Florissant-RRS design review*,
-  P3).
+- A stopped balance of -1 to +1 is cleared where it is armed again, so the
+  lag that a slower front end gains over a loss too short to overflow its
+  pending count is dropped (*Florissant-RRS specification*, Frame gaps).
 - A frame can still be lost without a frame gap for links 4 to 7 of a bank
   in one case (*Florissant-RRS specification*, Frame gaps): two lane faults
   within one frame (a missing or split marker right after a frame and an

@@ -352,13 +352,13 @@ as a gap, though no frame is lost. At a gap every link's persistence count
 is cleared, so a busy-check correction needs ``persist`` disagreeing frames
 after the gap. A link whose ``balance`` is -2 or below after that edge keeps
 its balance running. The dones of the lost frames are missing from it, and
-its next dispatch takes at most three pending drained periods, as every
-dispatch does. Every other link's ``balance`` stops with its value kept. It
-is armed again at the link's first dispatch whose frame carries no done bit
-for the link, with no drained period pending and no stale kill. That
-dispatch takes no balance step. It sets a ``balance`` of -1, 0 or +1 to 0
-and keeps any other value. An agreed idle frame clears and arms the balance
-in any case. While the balance is stopped the ``mismatch`` counters count no
+its next dispatch takes the drained periods of the gap. Every other link's
+``balance`` stops with its value kept. It is armed again at the link's first
+dispatch whose frame carries no done bit for the link, with no drained
+period pending and no stale kill, once a frame has reported the link not
+busy since its enable or a long loss (see below). That dispatch takes no
+balance step. It sets a ``balance`` of -1, 0 or +1 to 0 and keeps any other
+value. An agreed idle frame clears and arms the balance in any case. While the balance is stopped the ``mismatch`` counters count no
 done kill and no fall of the balance. Busy-check corrections are counted as
 before, and the full flags keep counting the kept balances. A link whose
 front end agrees with the model reads a ``balance`` of -1 to +1 across the
@@ -366,6 +366,15 @@ gap and 0 from the dispatch that arms it.
 
 A stop of ``rx_fclk`` in traffic can make an agreeing link count corrections
 and falls of its balance until the balance is next cleared.
+
+A loss that leaves a link more than three drained periods to take overflows
+its pending count (specification, Frame gaps). From then on the link holds
+every accept as a full link does, whatever its ``occupancy`` and
+``balance``, for as long as the loss lasts. Its first dispatch after the
+loss sets its ``balance`` to 0 and stops it, and counts no done kill and no
+fall of the balance. Busy-check corrections are counted as at any dispatch.
+When that frame says busy for the link, accepts stay held until a dispatched
+frame reports the link not busy, as after an enable.
 
 The two error counts saturate at 255 and are kept in the ``rx_fclk`` domain.
 They reach their registers with the next FIFO word, a few core cycles after
@@ -548,7 +557,8 @@ block adds bank 5 and links 40 to 47 (`The 48-link block`_).
      - RO
      - done balance, signed, sign-extended to 32 bits; a value of -2 or
        below runs through a frame gap, any other takes no step from the gap
-       until it is armed again (`Busy-return frames`_)
+       until it is armed again, and a long loss sets it to 0
+       (`Busy-return frames`_)
    * - 0x0400 + ``l``
      - ``mismatch``
      - 16
@@ -653,10 +663,11 @@ simulation of the routed netlist).
        frames`_), both by the pause and by the word without a frame that the
        receiver writes after the release, so each link's persistence count
        is cleared, and its ``balance`` stops with its value kept until it is
-       armed again, unless it is -2 or below and runs on. The error counts
-       return to 0 and their registers read 0 a few cycles after the
-       release. ``frames`` keeps its value.
-       Accepts, requests and the ring are not affected.
+       armed again, unless it is -2 or below and runs on. A reset that
+       leaves a link more than three drained periods to take holds accepts
+       as any long loss does. The error counts return to 0 and their
+       registers read 0 a few cycles after the release. ``frames`` keeps its
+       value. Requests and the ring are not affected.
    * - ``ring_rst_n``
      - ``ring_out_valid`` low and the byte port cleared from the falling edge
        of the pin. A partly received request is discarded, and a pending
@@ -748,8 +759,10 @@ pipeline table), and a dispatch acts at the edges given in the specification
        (specification, Head and next registers).
    * - period close and dispatch at the same edge
      - the dispatch uses the history before that close. A drained period
-       that reaches entry *r* at that edge is taken by the next dispatch, and
-       the busy bit recorded at that close includes a phantom added there.
+       that reaches entry *r* at that edge is taken by the next dispatch. It
+       never overflows the pending count, since the dispatch at that edge
+       takes the periods pending before it. The busy bit recorded at that
+       close counts a phantom added there.
    * - two dispatch pulses in consecutive cycles
      - cannot occur while ``rx_fclk`` runs at the ``core_clk`` frequency,
        since pulses come at least three cycles apart (*Dispatch* in the

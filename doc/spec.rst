@@ -235,7 +235,8 @@ when
   or below, is at least 64 - margin, where the balance is the done balance of
   `Reconciliation`_, or
 - it is unconfirmed, that is enabled and not yet reported idle by a
-  dispatched frame (see `A newly enabled link`_).
+  dispatched frame (see `A newly enabled link`_), or
+- its pending count of drained periods has overflowed (see `Frame gaps`_).
 
 The flag is also loaded high at an edge that enables a link, and at an edge
 where a phantom or a fall of the balance brings occupancy + phantom +
@@ -657,8 +658,10 @@ A bank closes a frame period at every edge *e* with N(*e* - 1)[1:0] = 3.
 Entry 0 of its histories is the period closed last, entry *k* the one closed
 *k* closes earlier. At each close it records:
 
-- per link, a busy bit (the occupancy after edge *e* is not zero, phantoms
-  included),
+- per link, a busy-throughout bit (the occupancy, phantoms included, was
+  above zero after every edge from the previous close to edge *e*, both
+  closes included). One flop per link gathers it over the period, and a
+  link that was empty after any of those edges records 0,
 - per link, a drained bit (a time drain happened since the last close, edge
   *e* included, and forced drains are not recorded),
 - for the bank, a push bit (a push was applied in the period, edge *e*
@@ -666,9 +669,12 @@ Entry 0 of its histories is the period closed last, entry *k* the one closed
   one.
 
 Each new bit is written at position 15 - *r* of a link's history line and
-moves up one position per close, so the window is read at fixed positions.
-A new round trip therefore leaves the lines inconsistent for up to 16
-periods, which the restart under `A new round trip`_ covers.
+moves up one position per close, so the window is read at fixed positions,
+with entry *r* at position 15. A new round trip therefore leaves the lines
+inconsistent for up to 16 periods, which the restart under `A new round
+trip`_ covers. A link's busy line reaches entry *r* + 2 (position 17) and its
+drained line entry *r* - 1 (position 14). The bank keeps the push bits of
+entries 0 to 16.
 
 Dispatch
 --------
@@ -698,19 +704,37 @@ cycles, which the frame spacing excludes. Below, a link *acts* at its edge,
 and every value is the one in the cycle before that edge.
 
 The window is the set of history entries *r* - 1, *r* and *r* + 1 that lie
-within 0 to 15. The model is *busy-any* when a window entry has its busy bit,
-and *busy-all* when every window entry has it. A disabled link does nothing.
-An enabled link that is settling after a new round trip only counts down (see
-`A new round trip`_). Every other enabled link does the following.
+within 0 to 15. The model is *busy-all* when every window entry has its
+busy-throughout bit, so a model that was empty after a single edge inside
+the window is never busy-all. The model is *busy-any* when any of these is
+set:
+
+- the busy-throughout bit of entry *r*, *r* + 1 or *r* + 2,
+- the bank's push bit of entry *r* - 1, *r*, *r* + 1 or *r* + 2,
+
+where entries above 16 are left out (at *r* = 15, the busy bits of entries
+15 and 16 and the push bits of entries 14 to 16). A period in which the link
+held an event after some edge either received a push or was occupied at the
+close before it, and without a push that earlier period was busy throughout.
+The model is therefore busy-any whenever it held an event after any edge of
+the window's periods, however short the event. Phantoms are not in the push
+bits, so a phantom that drains between two closes can be missed. A phantom
+is itself a correction, and its blanking covers the next *r* + 1 frames.
+
+A disabled link does nothing. An enabled link that is settling after a new
+round trip only counts down (see `A new round trip`_). Every other enabled
+link does the following.
 
 1. Busy check, unless the blanking count is above zero, in which case the
    count falls by one instead. The frame disagrees when it says busy and the
    model is not busy-any, or says not busy and the model is busy-all. The
    one-frame tolerance on each side absorbs the unknown phase of
-   ``rx_fclk``. On a disagreement the persistence count rises by one, and
-   otherwise it returns to zero. When it reaches *P*, the link is
-   corrected, the count returns to zero, the blanking count is set to
-   *r* + 1 and a mismatch is counted.
+   ``rx_fclk``, and the busy-throughout and push bits absorb events and
+   idles shorter than a frame, as readouts of 1 to 3 cycles give. On a
+   disagreement the persistence count rises by one, and otherwise it
+   returns to zero. When it reaches *P*, the link is corrected, the count
+   returns to zero, the blanking count is set to *r* + 1 and a mismatch is
+   counted.
 
    - Busy while the model is not busy-any (phantom): when the link is empty
      and no push is applied at this edge, a phantom head event with time
@@ -727,12 +751,13 @@ An enabled link that is settling after a new round trip only counts down (see
      (design review, S2 and F9). The done balance is cleared.
 
 2. Agreed idle, also during the blanking. When the frame says not busy and
-   not done, no drained period is pending and no window entry is busy, the
+   not done, no drained period is pending and the model is not busy-any, the
    link agrees that it is idle. Its done balance and its pending forced
    drains are cleared, and the balance is armed (design review, F1 and F2).
 
-3. Done balance, while the balance is armed (see `Frame gaps`_) and neither
-   a stale kill nor an agreed idle frame was taken. It runs through the blanking (design review,
+3. Done balance, while the balance is armed (see `Frame gaps`_), the
+   pending count has not overflowed and neither a stale kill nor an agreed
+   idle frame was taken. It runs through the blanking (design review,
    F1). The balance is a signed count limited to -127 to +127. It rises by one
    when the frame's done bit is set, falls by the number of drained periods
    pending, and rises by one more when a phantom is added while the balance
@@ -758,8 +783,9 @@ An enabled link that is settling after a new round trip only counts down (see
      max(0, -balance), one step ahead of the counted excess, so that a step
      between a decision and its push is already counted (design review, F4).
 
-4. The pending drained periods are taken. This happens at every dispatch of
-   the link, also while it settles or when step 3 does not run.
+4. The pending drained periods are taken, an overflowed count included.
+   This happens at every dispatch of the link, also while it settles or when
+   step 3 does not run.
 
 A dispatch counts at most one mismatch.
 
@@ -769,9 +795,13 @@ taken exactly once, however the dispatches slip against the periods (design
 review, F2). In an unbroken stream the done that matches it comes in the
 same frame or one frame away, and at most two are pending at a dispatch.
 When frames are lost, the periods of the lost frames are still taken, by the
-first dispatch after them, but their dones never come. The count of pending
-periods stops at three, and `Frame gaps`_ keeps such periods out of the
-balance.
+first dispatch after them, but their dones never come, and `Frame gaps`_
+keeps such periods out of the balance. The pending count of a link holds 0
+to 3 and an overflow state. It overflows when a drained period becomes
+pending while three are pending and no dispatch of the link takes them at
+that edge, and stays overflowed until the link's next dispatch, which takes
+it. A single lost frame leaves at most three pending, so only a longer loss
+overflows (see `Frame gaps`_).
 
 A single done that the model has not matched yet moves the balance by one,
 which stays below the default persistence of 2. That is the one-frame
@@ -814,12 +844,13 @@ disarmed balance, from then on:
   it always clears the balance, and leaves it disarmed.
 
 The link arms its balance again at its first dispatch whose frame carries no
-done bit for it, with no drained period pending and no stale kill. The
-balance takes no step there. It is cleared when it is -1, 0 or +1 and kept
-otherwise, so a front end that runs two or more events behind or ahead of
-its model keeps that count across the gap (design review, P3). An agreed idle
-frame is such a dispatch and clears the balance in any case, and an enable
-write that starts the link also arms it. An enable write or a new round trip at the gap's edge acts as
+done bit for it, with no drained period pending and no stale kill, while the
+link is confirmed (see `A newly enabled link`_). The balance takes no step
+there. It is cleared when it is -1, 0 or +1 and kept otherwise, so a front
+end that runs two or more events behind or ahead of its model keeps that
+count across the gap (design review, P3). An agreed idle frame also arms the
+balance and clears it in any case, and an enable write that starts the link
+also arms it. An enable write or a new round trip at the gap's edge acts as
 it would without the gap. The count stays at six until the next pulse, so a
 gap disarms once however long it lasts. After a core reset the count starts
 at 0, and the gap six cycles after the release finds no armed link unless one
@@ -855,6 +886,28 @@ before edge *F* has its links act at *F* + 3 and *F* + 4, so a loss word
 popped two cycles after it meets links 4 to 7 at their edge and a later one
 comes after both halves.
 
+A long loss can leave a link more drained periods than its pending count
+holds, and the count then overflows (see `Reconciliation`_). From the edge
+where it overflows the link is full (see `Full flags`_), whatever its
+occupancy and balance, so accepts are held from that edge on, during the
+loss itself and however long it lasts. The link's next dispatch, the first
+after the loss, takes the overflowed count and acts as follows:
+
+- the busy check, phantoms, stale kills and blanking run as at any dispatch,
+- the balance takes no step. It is cleared to 0 and disarmed, whether it
+  was armed or not, and no done kill and no fall of the balance is counted,
+- the link becomes unconfirmed when the frame says busy, and keeps the flag
+  set until a dispatched frame reports it not busy (see `A newly enabled
+  link`_). When the frame says not busy, the link is confirmed at once.
+
+The balance is armed again as after any gap, once the link is confirmed.
+Over such a loss the balance cannot follow the lag that a slower front end
+gains, since the dones are lost and the count holds at most three periods.
+Holding the link until its front end reports itself idle leaves that front
+end with no event that the model does not count. A front end that keeps pace
+with its model idles soon after the hold starts, and a slower one first
+drains its whole backlog.
+
 The rule keeps the balance of a link whose front end agrees with the model
 within -1 to +1 of the truth across any gap that the bank sees, and at 0 from
 the dispatch that arms it:
@@ -874,16 +927,19 @@ the dispatch that arms it:
   From then on the balance runs as in an unbroken stream.
 
 A front end that is slower than its model by two events or more keeps its
-balance running across the gap, one lower for each lost done. A dispatch takes
-at most three pending drained periods, so over a gap of more than three
-frames such a balance misses the drained periods beyond three, and reads
-higher than the truth by that part of the lag. This is left open. A balance of -1
-is cleared where it is armed again, so a front end one event slower than its
-model can go one event past the full flag's count until its lag shows as -2
-again. A busy link that takes a
-done or a drained period at every dispatch, as a readout of four cycles at
-an issue every four cycles does, stays disarmed until its next agreed idle
-frame, and only its busy check can correct it meanwhile.
+balance running across a gap that leaves at most three drained periods
+pending, one lower for each lost done, and its next dispatch takes every
+drained period of the gap. A longer loss overflows the count, so no running
+balance misses a drained period. Two weaknesses remain:
+
+- A balance of -1 to +1 is cleared where it is armed again. A front end one
+  event slower than its model can therefore go one event past the full
+  flag's count until its lag shows as -2 again, and the lag that a slower
+  front end gains over a loss too short to overflow is dropped the same way.
+- A busy link that takes a done or a drained period at every dispatch, as a
+  readout of four cycles at an issue every four cycles does, stays disarmed
+  until its next agreed idle frame, and only its busy check can correct it
+  meanwhile.
 
 A frame that a frame marker one to three ``rx_fclk`` cycles early cuts short
 is lost with the next frame only five to seven ``rx_fclk`` cycles after the
@@ -929,6 +985,10 @@ therefore starts unconfirmed. The flag is loaded high at the edge of the
 enable, and the link keeps its bank's flag set until a dispatched frame
 reports it not busy (design review, F5). The busy bit alone decides, whatever
 the blanking or settling. The done balance is armed at the enable.
+
+A link whose pending count has overflowed becomes unconfirmed in the same
+way at its next dispatch when that frame says busy, and is confirmed there
+when it says not busy (see `Frame gaps`_).
 
 Every accept is held while any enabled link is unconfirmed. The testbench and
 the integration must therefore run busy-return frames after they enable a
@@ -983,6 +1043,14 @@ more step. This covers a front end whose lag grows by less than one event in
 a round trip. A front end that falls further behind within one round trip,
 two or more times slower than its model at a round trip of four frames, can
 still pass the threshold by the excess, and only the margin covers it.
+
+A loss of busy-return frames hides the lag that a slower front end gains
+meanwhile. A loss that leaves a link at most three drained periods pending
+costs a running balance only its lost dones, which lowers it and holds
+accepts earlier. A longer loss overflows the pending count and holds the
+link as full from that edge until its front end reports itself idle (see
+`Frame gaps`_), so the lag gained in such a loss cannot carry the front end
+past the threshold.
 
 Resets
 ======
@@ -1144,9 +1212,10 @@ A reset of one domain alone
        `Frame gaps`_). Six cycles after the last dispatch every bank disarms
        the done balance of each link, keeps its value and clears its
        persistence count, and the word without a frame that follows the
-       release disarms them again. The link models
-       keep running on their own times, and the rest of their
-       reconciliation state stays as it is. After the release the receiver
+       release disarms them again. The link models keep running on their
+       own times, and the rest of their reconciliation state stays as it
+       is. A link whose pending count overflows meanwhile is held as after
+       any long loss. After the release the receiver
        writes one word with the cleared counts and the deframer locks on the
        next frame marker. The busy check resumes with the first frame
        dispatched, and each balance is armed again as after any frame gap.
@@ -1917,7 +1986,12 @@ The estimate went wrong in two places.
   and F2). Release 1.4 adds the three flops of the frame gap's quiet count
   to each bank, and in the reconciliation one frame-loss flop per bank
   (``dispatch_lost``) and ``capture_lost`` (design review, L1), which the
-  figures above do not include.
+  figures above do not include. Release 1.6 adds 25 flops to each bank,
+  which they do not include either (design review, T1 and T2). Each link
+  takes three: entry *r* + 2 of its busy line, the flop that gathers the
+  busy-throughout bit, and a third bit of the pending count, which holds 0
+  to 3 and the overflow state (4). The bank takes the push bit of entry 16.
+  That is 125 flops at 40 links and 150 at 48.
 - Repair. The placer's timing-driven repair added buffers and inverters for
   slew, load and fanout at the slow corner, 9.4 % of the cell area in its
   first pass. After placement 9,690 of them stand, and 9,217 after routing,
