@@ -1610,8 +1610,10 @@ Review of release 1.6
 Release 1.6 mends two faults of release 1.5's link model, each shown by the
 case in its row on release 1.5's RTL. Both apply to every link of every
 bank, at 40 and at 48 links. The rules changed in the specification (Frame
-history, Dispatch, Reconciliation, Frame gaps, A newly enabled link, Full
-flags, Margin and corrections) and in the bank.
+history, Dispatch, Reconciliation, Frame gaps, A newly enabled link, A new
+round trip, Full flags, Margin and corrections) and in the bank. The
+testbench cases are described in the run record *Release 1.6*, Testbench
+cases.
 
 .. list-table::
    :header-rows: 1
@@ -1637,14 +1639,23 @@ flags, Margin and corrections) and in the bank.
      - high
      - The pending count gains an overflow state. A drained period that
        becomes pending while three are pending, with no dispatch of the link
-       taking them at that edge, overflows it, and the link counts as full
-       from that edge until its next dispatch, so accepts are held during
-       the loss. That dispatch clears the balance to 0 and disarms it with
-       no kill or fall counted, and makes the link unconfirmed when the
-       frame says busy. A disarmed balance is armed again only while the
-       link is confirmed, so accepts stay held until the front end has
-       reported itself idle after the loss.
-     - No run at this commit: open.
+       taking them at that edge, overflows it until the link's next
+       dispatch. Nothing is held during the loss, where the link model runs
+       on time alone as with stopped frames. The first dispatch after the
+       loss clears the balance to 0 and disarms it with no kill or fall
+       counted. When its frame says busy, the link becomes unconfirmed and
+       loads the flag at that edge, so accepts stay held until the front end
+       has reported itself idle. An accept decided at that edge still
+       issues. A disarmed balance is not armed again while the link is
+       unconfirmed. The lag gained during the loss itself is not held, so a
+       loss long enough for it to pass the margin is not covered.
+     - ``kills_frame_losses``, case ``long_loss`` (twelve passes with
+       pauses of 252 to 1,200 ``rx_fclk`` cycles from 25 and 400 cycles
+       after the first accept, each asking for a hold within 64 cycles of
+       the frames' return, a front end that never holds more than 60 events
+       and accepts that issue again once the link idles). The bank unit case
+       ``lossoverflow`` and the model self-test of the long frame loss. A
+       loss that takes the lag past the margin has no case: open.
    * - T2
      - 4 to 12 links at readouts of 1, 2 or 3 cycles with front ends that
        agree with the model, accepts four or more cycles apart (for example
@@ -1663,4 +1674,7 @@ flags, Margin and corrections) and in the bank.
        bit is set in any of entries *r* - 1 to *r* + 2, which sees every
        event but a phantom held after any edge of the window. The busy line
        gains entry *r* + 2 and the push history entry 16.
-     - No run at this commit: open.
+     - ``reconcile``, case ``short_events`` (fourteen patterns of 4 to 12
+       links at readouts of 1 to 3 cycles, accepts 4 to 12 cycles apart, no
+       mismatch allowed). The bank unit cases ``shortevents`` and
+       ``oneidle``, and the model self-test of the busy-throughout bits.

@@ -392,8 +392,9 @@ A reset of one domain alone shows the following at the ports
        and frames still in the FIFO are dropped. The deframer unlocks, the
        error counts return to 0, and dispatching resumes with the first
        complete frame after the release. In traffic this is a frame gap
-       (`Lost busy-return frames`_), and a long one holds accepts. Requests
-       and the ring are not affected.
+       (`Lost busy-return frames`_), and after a long one a busy link holds
+       accepts until its front end reports itself idle. Requests and the
+       ring are not affected.
    * - ``ring_rst_n``
      - ``ring_out_valid`` low and the byte port cleared from the falling
        edge of the pin. A partly received request is discarded and a pending
@@ -462,6 +463,14 @@ runs against the model (*Florissant-RRS interface*, Address map):
        by the busy check instead, which counts a correction and clears the
        balance.
 
+The table holds only when ``rtt`` is the true round trip rounded to the
+nearest frame (*Florissant-RRS specification*, Reconciliation). A setting
+one frame short is not a fault of the rules, but it can make agreeing links
+count. In the bank's unit testbench, a front end that agrees with its model
+and is sampled 19 cycles after the push, with accepts every four cycles,
+counts falls of its balance to -2 at ``rtt`` 4 and none at ``rtt`` 5. The
+chip must therefore round the measured round trip, not truncate it.
+
 Lost busy-return frames
 =======================
 
@@ -472,9 +481,9 @@ a frame, and each bank takes that word, or six core cycles without a
 dispatch, as a frame gap. It then clears every link's persistence count. A
 done balance of -2 or below keeps running, and every other link's balance
 stops at its value until it is armed again at the link's first dispatch
-whose frame has no done bit for it, with no drained period pending and no
-stale kill (*Florissant-RRS specification*, Frame gaps, and design review, L1
-and P3). A frame cut short by an early frame marker is covered by the word,
+whose frame has no done bit for it, with no drained period pending, no
+stale kill and the link confirmed (*Florissant-RRS specification*, Frame
+gaps, and design review, L1 and P3). A frame cut short by an early frame marker is covered by the word,
 since it leaves no pause. A frame marker one cycle late also counts an
 alignment error and is taken as a gap, though no frame is lost. After a gap
 the chip sees the following:
@@ -509,20 +518,26 @@ the chip sees the following:
 
 A long loss, such as a long pause of the transceiver or a receive reset in
 traffic, can leave a busy link more than three drained periods to take.
-The link's count of pending drained periods then overflows, and the link
-counts as full from that edge, whatever its occupancy and balance
-(*Florissant-RRS specification*, Frame gaps). The block holds every accept
-and raises ``throttle`` while the loss lasts, and the accept queue fills.
-The link's first frame after the loss clears its balance to 0, and when
-that frame says busy, accepts stay held until a later frame reports the link
-not busy, as after an enable. After such a loss the block therefore holds
-accepts from the overflow until each overflowed link's front end has
-reported itself idle, and no front end then holds an event that its model
-does not count. The hold lasts at least until the first frame after the
-loss. A front end that keeps pace with its model idles soon after the hold
-starts, and a slower one first drains its whole backlog, during which no
-accept is issued. The chip must therefore keep busy-return frames running
-while it sends accepts.
+The link's count of pending drained periods then overflows
+(*Florissant-RRS specification*, Frame gaps). During the loss the block
+holds nothing for it, and the link model runs on time alone, as when no
+frames come. The link's first frame after the loss clears its balance to 0.
+When that frame says busy, the bank's flag is set at its dispatch and
+accepts stay held until a later frame reports the link not busy, as after an
+enable, also for a front end that agrees with its model. An accept decided
+at the edge of that dispatch still issues, so the front end can take one
+more accept after the busy frame. The bank's unit case ``lossoverflow``
+issued one in 3 of its 16 runs at commit 1548ab9. Once the front end has
+reported itself idle, it holds no event that its model does not count. A
+front end that keeps pace with its model idles soon after the hold starts,
+and a slower one first drains its whole backlog, during which no accept is
+issued.
+
+Nothing covers the lag that a slower front end gains during the loss
+itself. A front end of seven cycles against a readout of six, at one accept
+every six cycles, gains one event every 42 cycles, so from a nearly empty
+derandomizer it passes 60 events in a loss of about 2,500 cycles. The chip
+must therefore keep busy-return frames running while it sends accepts.
 
 Constraints
 ===========
@@ -1307,6 +1322,14 @@ Open items
 - A stopped balance of -1 to +1 is cleared where it is armed again, so the
   lag that a slower front end gains over a loss too short to overflow its
   pending count is dropped (*Florissant-RRS specification*, Frame gaps).
+- Nothing is held during a loss of busy-return frames, so a front end slower
+  than its model gains its lag unseen while the frames are lost. The hold
+  comes at the first busy frame after the loss, and a loss long enough for
+  that lag to pass the margin is covered by nothing (`Lost busy-return
+  frames`_).
+- An accept decided at the edge of the first dispatch after a long loss
+  still issues, since its decision cannot see the loss, so a front end can
+  take one accept after the busy frame that starts the hold.
 - A frame can still be lost without a frame gap for links 4 to 7 of a bank
   in one case (*Florissant-RRS specification*, Frame gaps): two lane faults
   within one frame (a missing or split marker right after a frame and an

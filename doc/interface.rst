@@ -355,10 +355,11 @@ its balance running. The dones of the lost frames are missing from it, and
 its next dispatch takes the drained periods of the gap. Every other link's
 ``balance`` stops with its value kept. It is armed again at the link's first
 dispatch whose frame carries no done bit for the link, with no drained
-period pending and no stale kill, once a frame has reported the link not
-busy since its enable or a long loss (see below). That dispatch takes no
-balance step. It sets a ``balance`` of -1, 0 or +1 to 0 and keeps any other
-value. An agreed idle frame clears and arms the balance in any case. While the balance is stopped the ``mismatch`` counters count no
+period pending and no stale kill, provided that an earlier frame has
+reported the link not busy since its enable or a long loss (see below). That
+dispatch takes no balance step. It sets a ``balance`` of -1, 0 or +1 to 0
+and keeps any other value. An agreed idle frame clears and arms the balance
+in any case. While the balance is stopped the ``mismatch`` counters count no
 done kill and no fall of the balance. Busy-check corrections are counted as
 before, and the full flags keep counting the kept balances. A link whose
 front end agrees with the model reads a ``balance`` of -1 to +1 across the
@@ -368,13 +369,16 @@ A stop of ``rx_fclk`` in traffic can make an agreeing link count corrections
 and falls of its balance until the balance is next cleared.
 
 A loss that leaves a link more than three drained periods to take overflows
-its pending count (specification, Frame gaps). From then on the link holds
-every accept as a full link does, whatever its ``occupancy`` and
-``balance``, for as long as the loss lasts. Its first dispatch after the
-loss sets its ``balance`` to 0 and stops it, and counts no done kill and no
-fall of the balance. Busy-check corrections are counted as at any dispatch.
-When that frame says busy for the link, accepts stay held until a dispatched
-frame reports the link not busy, as after an enable.
+its pending count (specification, Frame gaps). Nothing is held for it during
+the loss, and the link runs on time alone as when no frames come. Its first
+dispatch after the loss sets its ``balance`` to 0 and stops it, and counts
+no done kill and no fall of the balance. Busy-check corrections are counted
+as at any dispatch. When that frame says busy for the link, the bank's flag
+is set from that dispatch's edge, and accepts stay held until a dispatched
+frame reports the link not busy, as after an enable. An accept decided at
+the dispatch's edge can still issue, so at most one accept follows the busy
+frame before the hold. A write of ``rtt`` or a disable during the loss
+clears the overflow.
 
 The two error counts saturate at 255 and are kept in the ``rx_fclk`` domain.
 They reach their registers with the next FIFO word, a few core cycles after
@@ -557,8 +561,8 @@ block adds bank 5 and links 40 to 47 (`The 48-link block`_).
      - RO
      - done balance, signed, sign-extended to 32 bits; a value of -2 or
        below runs through a frame gap, any other takes no step from the gap
-       until it is armed again, and a long loss sets it to 0
-       (`Busy-return frames`_)
+       until it is armed again, and the first dispatch after a long loss
+       sets it to 0 (`Busy-return frames`_)
    * - 0x0400 + ``l``
      - ``mismatch``
      - 16
@@ -664,10 +668,11 @@ simulation of the routed netlist).
        receiver writes after the release, so each link's persistence count
        is cleared, and its ``balance`` stops with its value kept until it is
        armed again, unless it is -2 or below and runs on. A reset that
-       leaves a link more than three drained periods to take holds accepts
-       as any long loss does. The error counts return to 0 and their
-       registers read 0 a few cycles after the release. ``frames`` keeps its
-       value. Requests and the ring are not affected.
+       leaves a link more than three drained periods to take acts as any
+       long loss, from the first frame after the release. The error counts
+       return to 0 and their registers read 0 a few cycles after the
+       release. ``frames`` keeps its value. Requests and the ring are not
+       affected.
    * - ``ring_rst_n``
      - ``ring_out_valid`` low and the byte port cleared from the falling edge
        of the pin. A partly received request is discarded, and a pending
@@ -719,10 +724,13 @@ pipeline table), and a dispatch acts at the edges given in the specification
      - dispatches acting from edge *w* + 2 use the new value
    * - ``rtt`` write of a new value during traffic
      - every link restarts at edge *w* + 2. It clears its done balance,
-       persistence, blanking and pending drained periods, disarms the
-       balance and skips its next 17 dispatches, and a dispatch acting at
-       *w* + 2 is ignored. The balance is then armed again as after a frame
-       gap (`Busy-return frames`_)
+       persistence, blanking and pending drained periods with their
+       overflow, disarms the balance and skips its next 17 dispatches. A
+       dispatch acting at *w* + 2 is ignored but for the unconfirmed state.
+       A not-busy frame confirms the link, and a busy frame after an
+       overflow leaves it unconfirmed, with the flag set from *w* + 3. The
+       balance is then armed again as after a frame gap (`Busy-return
+       frames`_)
    * - push and drain of one link at the same edge
      - both take place. A push that enters the head register takes the time
        ``now`` + readout of the cycle before that edge, which is its own time

@@ -235,14 +235,14 @@ when
   or below, is at least 64 - margin, where the balance is the done balance of
   `Reconciliation`_, or
 - it is unconfirmed, that is enabled and not yet reported idle by a
-  dispatched frame (see `A newly enabled link`_), or
-- its pending count of drained periods has overflowed (see `Frame gaps`_).
+  dispatched frame (see `A newly enabled link`_).
 
-The flag is also loaded high at an edge that enables a link, and at an edge
-where a phantom or a fall of the balance brings occupancy + phantom +
-max(0, -new balance), with the same step for a new balance of -2 or below, to
-the threshold. A phantom or a fall that stays below
-the threshold does not load it (design review, F11).
+The flag is also loaded high at an edge that enables a link, at the edge of
+a dispatch that leaves a link unconfirmed after a long loss (see `Frame
+gaps`_), and at an edge where a phantom or a fall of the balance brings
+occupancy + phantom + max(0, -new balance), with the same step for a new
+balance of -2 or below, to the threshold. A phantom or a fall that stays
+below the threshold does not load it (design review, F11).
 
 Each bank registers the margin one edge after the global register, so a new
 margin reaches the flags loaded at the second edge after the write lands.
@@ -302,8 +302,9 @@ ahead of ``now`` in that case. Without stale kills ``tail`` - N(*p*) is at most
 
 Disabling a link clears its model: occupancy, registers, a refill in flight
 and its load, pending forced drains, done balance, persistence, blanking,
-frame history and the unconfirmed state. An enabled link starts empty with
-its fetch pointer at the slot after the last applied push, and is unconfirmed.
+frame history, the pending count of drained periods with its overflow, and
+the unconfirmed state. An enabled link starts empty with its fetch pointer
+at the slot after the last applied push, and is unconfirmed.
 
 SRAM organization
 =================
@@ -801,7 +802,8 @@ to 3 and an overflow state. It overflows when a drained period becomes
 pending while three are pending and no dispatch of the link takes them at
 that edge, and stays overflowed until the link's next dispatch, which takes
 it. A single lost frame leaves at most three pending, so only a longer loss
-overflows (see `Frame gaps`_).
+overflows (see `Frame gaps`_). A new round trip and a disable clear the
+count and its overflow.
 
 A single done that the model has not matched yet moves the balance by one,
 which stays below the default persistence of 2. That is the one-frame
@@ -844,11 +846,11 @@ disarmed balance, from then on:
   it always clears the balance, and leaves it disarmed.
 
 The link arms its balance again at its first dispatch whose frame carries no
-done bit for it, with no drained period pending and no stale kill, while the
-link is confirmed (see `A newly enabled link`_). The balance takes no step
-there. It is cleared when it is -1, 0 or +1 and kept otherwise, so a front
-end that runs two or more events behind or ahead of its model keeps that
-count across the gap (design review, P3). An agreed idle frame also arms the
+done bit for it, with no drained period pending and no stale kill, when the
+link was confirmed before that dispatch (see `A newly enabled link`_). The
+balance takes no step there. It is cleared when it is -1, 0 or +1 and kept
+otherwise, so a front end that runs two or more events behind or ahead of
+its model keeps that count across the gap (design review, P3). An agreed idle frame also arms the
 balance and clears it in any case, and an enable write that starts the link
 also arms it. An enable write or a new round trip at the gap's edge acts as
 it would without the gap. The count stays at six until the next pulse, so a
@@ -887,26 +889,32 @@ popped two cycles after it meets links 4 to 7 at their edge and a later one
 comes after both halves.
 
 A long loss can leave a link more drained periods than its pending count
-holds, and the count then overflows (see `Reconciliation`_). From the edge
-where it overflows the link is full (see `Full flags`_), whatever its
-occupancy and balance, so accepts are held from that edge on, during the
-loss itself and however long it lasts. The link's next dispatch, the first
-after the loss, takes the overflowed count and acts as follows:
+holds, and the count then overflows (see `Reconciliation`_). The overflow
+changes nothing during the loss. The link model runs on time alone, as when
+no frames come, and its full term counts the kept balance as after any gap.
+A loss and stopped frames look the same at the pins, and the vector cases,
+which run with the frames stopped, fix that behaviour (see `Reference
+model`_). The link's next dispatch, the first after the loss, takes the
+overflowed count and acts as follows:
 
 - the busy check, phantoms, stale kills and blanking run as at any dispatch,
 - the balance takes no step. It is cleared to 0 and disarmed, whether it
   was armed or not, and no done kill and no fall of the balance is counted,
-- the link becomes unconfirmed when the frame says busy, and keeps the flag
-  set until a dispatched frame reports it not busy (see `A newly enabled
-  link`_). When the frame says not busy, the link is confirmed at once.
+- when the frame says busy, the link becomes unconfirmed and loads its
+  bank's flag at this edge, as an enable does, and keeps the flag set until
+  a dispatched frame reports it not busy (see `A newly enabled link`_).
+  When the frame says not busy, the link is confirmed.
 
-The balance is armed again as after any gap, once the link is confirmed.
-Over such a loss the balance cannot follow the lag that a slower front end
-gains, since the dones are lost and the count holds at most three periods.
+The decision at the edge of that dispatch reads the flag of the edge
+before, which cannot show the loss, so an accept decided there can still
+issue. After a busy first frame, at most one accept is therefore issued
+from its dispatch until the link is confirmed.
+
 Holding the link until its front end reports itself idle leaves that front
 end with no event that the model does not count. A front end that keeps pace
 with its model idles soon after the hold starts, and a slower one first
-drains its whole backlog.
+drains its whole backlog. The balance is armed again as after any gap, once
+the link is confirmed.
 
 The rule keeps the balance of a link whose front end agrees with the model
 within -1 to +1 of the truth across any gap that the bank sees, and at 0 from
@@ -929,8 +937,9 @@ the dispatch that arms it:
 A front end that is slower than its model by two events or more keeps its
 balance running across a gap that leaves at most three drained periods
 pending, one lower for each lost done, and its next dispatch takes every
-drained period of the gap. A longer loss overflows the count, so no running
-balance misses a drained period. Two weaknesses remain:
+drained period of the gap. After a longer loss the balance restarts from 0
+instead, and a link whose first frame says busy is held as above. Three
+weaknesses remain:
 
 - A balance of -1 to +1 is cleared where it is armed again. A front end one
   event slower than its model can therefore go one event past the full
@@ -940,6 +949,10 @@ balance misses a drained period. Two weaknesses remain:
   readout of four cycles at an issue every four cycles does, stays disarmed
   until its next agreed idle frame, and only its busy check can correct it
   meanwhile.
+- Nothing is held during a loss, so a front end slower than its model gains
+  its lag unseen while the frames are lost. The hold comes only at the first
+  busy frame after the loss, and a loss long enough for that lag to pass the
+  margin is covered by nothing.
 
 A frame that a frame marker one to three ``rx_fclk`` cycles early cuts short
 is lost with the next frame only five to seven ``rx_fclk`` cycles after the
@@ -987,8 +1000,13 @@ reports it not busy (design review, F5). The busy bit alone decides, whatever
 the blanking or settling. The done balance is armed at the enable.
 
 A link whose pending count has overflowed becomes unconfirmed in the same
-way at its next dispatch when that frame says busy, and is confirmed there
-when it says not busy (see `Frame gaps`_).
+way at its next dispatch when that frame says busy, with the flag loaded at
+that edge, and is confirmed there when it says not busy (see `Frame gaps`_).
+
+A disarmed balance is armed again only by an agreed idle frame while its
+link is unconfirmed, the state before the dispatch deciding. The frame that
+confirms the link therefore arms the balance only when it is an agreed idle
+frame.
 
 Every accept is held while any enabled link is unconfirmed. The testbench and
 the integration must therefore run busy-return frames after they enable a
@@ -999,13 +1017,13 @@ A new round trip
 
 A write that changes ``rtt`` restarts every link. At the edge after the bank
 registers the new value, each link clears its done balance, persistence,
-blanking and pending drained periods, disarms the balance, and settles for
-the next 17 dispatches. A settling link only counts them down. The 17
-dispatches cover the 16 periods that the history lines need under the new
-insertion point. The balance is armed again, as after a frame gap, at the
-first dispatch after that with no done, no pending drained period and no
-stale kill, so that a done and its drain that were split by the restart
-cannot leave an offset.
+blanking and pending drained periods with their overflow, disarms the
+balance, and settles for the next 17 dispatches. A settling link only counts
+them down. The 17 dispatches cover the 16 periods that the history lines
+need under the new insertion point. The balance is armed again, as after a
+frame gap, at the first dispatch after that with no done, no pending drained
+period and no stale kill, so that a done and its drain that were split by
+the restart cannot leave an offset.
 
 Margin and corrections
 ----------------------
@@ -1047,10 +1065,11 @@ still pass the threshold by the excess, and only the margin covers it.
 A loss of busy-return frames hides the lag that a slower front end gains
 meanwhile. A loss that leaves a link at most three drained periods pending
 costs a running balance only its lost dones, which lowers it and holds
-accepts earlier. A longer loss overflows the pending count and holds the
-link as full from that edge until its front end reports itself idle (see
-`Frame gaps`_), so the lag gained in such a loss cannot carry the front end
-past the threshold.
+accepts earlier. A longer loss holds the link from its first busy frame
+after the loss until its front end reports itself idle (see `Frame gaps`_),
+so the lag grows no further from that frame on. Nothing is held during the
+loss itself, and a loss long enough for the lag gained in it to pass the
+margin is covered by nothing.
 
 Resets
 ======
@@ -1214,10 +1233,10 @@ A reset of one domain alone
        persistence count, and the word without a frame that follows the
        release disarms them again. The link models keep running on their
        own times, and the rest of their reconciliation state stays as it
-       is. A link whose pending count overflows meanwhile is held as after
-       any long loss. After the release the receiver
-       writes one word with the cleared counts and the deframer locks on the
-       next frame marker. The busy check resumes with the first frame
+       is. A link whose pending count overflows meanwhile acts at its
+       first dispatch after the release as after any long loss. After the
+       release the receiver writes one word with the cleared counts and the
+       deframer locks on the next frame marker. The busy check resumes with the first frame
        dispatched, and each balance is armed again as after any frame gap.
    * - ``ring_rst_n``
      - The byte port and the ring side of the handshake are cleared, and a
