@@ -1603,3 +1603,78 @@ rules were reviewed again (rows Q). The runs are in the run record *Release
      - low
      - Reworded to the frame-gap rule.
      - Document only.
+
+Review of release 1.6
+=====================
+
+Release 1.6 mends two faults of release 1.5's link model, each shown by the
+case in its row on release 1.5's RTL. Both apply to every link of every
+bank, at 40 and at 48 links. The rules changed in the specification (Frame
+history, Dispatch, Reconciliation, Frame gaps, A newly enabled link, A new
+round trip, Full flags, Margin and corrections) and in the bank. The
+testbench cases are described in the run record *Release 1.6*, Testbench
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - T1
+     - Readout 6, a front end that finishes each event in 7 cycles, one
+       accept every six cycles that obeys ``throttle``. ``rx_frame`` and
+       every ``rx_data`` lane are held low from a frame's cycle 0 for 400 to
+       1,200 ``rx_fclk`` cycles, starting about 25 or about 400 cycles after
+       the first accept, and frames then resume. No accept is held, and the
+       derandomizer holds 65 events about 2,660 cycles after the first
+       accept. Pauses of 250 to 300 cycles overflow it at some phases of
+       ``rx_fclk``. The lag gained during the loss never reached the full
+       term. A stopped balance of -1 to +1 was cleared where it was armed
+       again, and a running balance took at most three drained periods,
+       since the pending count stopped at 3.
+     - high
+     - The pending count gains an overflow state. A drained period that
+       becomes pending while three are pending, with no dispatch of the link
+       taking them at that edge, overflows it until the link's next
+       dispatch. Nothing is held during the loss, where the link model runs
+       on time alone as with stopped frames. The first dispatch after the
+       loss clears the balance to 0 and disarms it with no kill or fall
+       counted. When its frame says busy, the link becomes unconfirmed and
+       loads the flag at that edge, so accepts stay held until the front end
+       has reported itself idle. An accept decided at that edge still
+       issues. A disarmed balance is not armed again while the link is
+       unconfirmed. The lag gained during the loss itself is not held, so a
+       loss long enough for it to pass the margin is not covered.
+     - ``kills_frame_losses``, case ``long_loss`` (twelve passes with
+       pauses of 252 to 1,200 ``rx_fclk`` cycles from 25 and 400 cycles
+       after the first accept, each asking for a hold within 64 cycles of
+       the frames' return, a front end that never holds more than 60 events
+       and accepts that issue again once the link idles). The bank unit case
+       ``lossoverflow`` and the model self-test of the long frame loss. A
+       loss that takes the lag past the margin has no case: open.
+   * - T2
+     - 4 to 12 links at readouts of 1, 2 or 3 cycles with front ends that
+       agree with the model, accepts four or more cycles apart (for example
+       every eight), no frame fault, 6,000 cycles. At 12 of 40 phases of
+       ``rx_fclk`` and accept patterns, links count 27 to 1,935 mismatches
+       (phantoms, stale kills, and falls of the balance to -2 after
+       phantoms). The busy history recorded the occupancy after each close
+       only, so an event shorter than a frame could lie between two closes
+       while the front end's busy sample fell inside it, and an idle shorter
+       than a frame did the same on the not-busy side.
+     - medium
+     - Each close records a busy-throughout bit, set when the link was
+       occupied after every edge from the previous close to this one. The
+       model is busy-all when entries *r* - 1 to *r* + 1 all have it, and
+       busy-any when any of entries *r* to *r* + 2 has it or the bank's push
+       bit is set in any of entries *r* - 1 to *r* + 2, which sees every
+       event but a phantom held after any edge of the window. The busy line
+       gains entry *r* + 2 and the push history entry 16.
+     - ``reconcile``, case ``short_events`` (fourteen patterns of 4 to 12
+       links at readouts of 1 to 3 cycles, accepts 4 to 12 cycles apart, no
+       mismatch allowed). The bank unit cases ``shortevents`` and
+       ``oneidle``, and the model self-test of the busy-throughout bits.

@@ -392,8 +392,9 @@ A reset of one domain alone shows the following at the ports
        and frames still in the FIFO are dropped. The deframer unlocks, the
        error counts return to 0, and dispatching resumes with the first
        complete frame after the release. In traffic this is a frame gap
-       (`Lost busy-return frames`_). Accepts, requests and the ring are not
-       affected.
+       (`Lost busy-return frames`_), and after a long one a busy link holds
+       accepts until its front end reports itself idle. Requests and the
+       ring are not affected.
    * - ``ring_rst_n``
      - ``ring_out_valid`` low and the byte port cleared from the falling
        edge of the pin. A partly received request is discarded and a pending
@@ -442,7 +443,10 @@ runs against the model (*Florissant-RRS interface*, Address map):
      - ``mismatch`` and the model
    * - agrees with its model
      - -1 to +1
-     - no count
+     - no count, also at readouts of 1 to 3 cycles, where events and idles
+       are shorter than a frame, but a stop of ``rx_fclk`` in traffic can
+       make it count corrections and falls of its balance until the balance
+       is next cleared
    * - slower than its model
      - minus its lag in events, within one either way
      - one count for each dispatch that lowers the balance to -2 or below.
@@ -459,6 +463,14 @@ runs against the model (*Florissant-RRS interface*, Address map):
        by the busy check instead, which counts a correction and clears the
        balance.
 
+The table holds only when ``rtt`` is the true round trip rounded to the
+nearest frame (*Florissant-RRS specification*, Reconciliation). A setting
+one frame short is not a fault of the rules, but it can make agreeing links
+count. In the bank's unit testbench, a front end that agrees with its model
+and is sampled 19 cycles after the push, with accepts every four cycles,
+counts falls of its balance to -2 at ``rtt`` 4 and none at ``rtt`` 5. The
+chip must therefore round the measured round trip, not truncate it.
+
 Lost busy-return frames
 =======================
 
@@ -469,9 +481,9 @@ a frame, and each bank takes that word, or six core cycles without a
 dispatch, as a frame gap. It then clears every link's persistence count. A
 done balance of -2 or below keeps running, and every other link's balance
 stops at its value until it is armed again at the link's first dispatch
-whose frame has no done bit for it, with no drained period pending and no
-stale kill (*Florissant-RRS specification*, Frame gaps, and design review, L1
-and P3). A frame cut short by an early frame marker is covered by the word,
+whose frame has no done bit for it, with no drained period pending, no
+stale kill and the link confirmed (*Florissant-RRS specification*, Frame
+gaps, and design review, L1 and P3). A frame cut short by an early frame marker is covered by the word,
 since it leaves no pause. A frame marker one cycle late also counts an
 alignment error and is taken as a gap, though no frame is lost. After a gap
 the chip sees the following:
@@ -485,10 +497,7 @@ the chip sees the following:
 - A balance of -2 or below, that of a front end two or more events slower
   than its model, runs through the gap, and the full term goes on counting
   it. Each done that the lost frames carried is missing from it, which holds
-  accepts earlier. A dispatch takes at most three pending drained periods,
-  so over a longer loss the balance also misses part of the lag that the
-  front end gains meanwhile and can end above the truth, which only the
-  margin covers. The ``mismatch`` counter counts each dispatch that lowers
+  accepts earlier. The ``mismatch`` counter counts each dispatch that lowers
   the balance, and an agreed idle frame or a stale kill clears it.
 - A front end faster than its model takes no done kill while its balance is
   stopped, so the model falls behind it and holds accepts early until it
@@ -506,6 +515,29 @@ the chip sees the following:
   the gap stays stopped for as long as that lasts, with no done check
   meanwhile. Only phantoms and stale kills correct its model then, and under
   sustained traffic this can last long.
+
+A long loss, such as a long pause of the transceiver or a receive reset in
+traffic, can leave a busy link more than three drained periods to take.
+The link's count of pending drained periods then overflows
+(*Florissant-RRS specification*, Frame gaps). During the loss the block
+holds nothing for it, and the link model runs on time alone, as when no
+frames come. The link's first frame after the loss clears its balance to 0.
+When that frame says busy, the bank's flag is set at its dispatch and
+accepts stay held until a later frame reports the link not busy, as after an
+enable, also for a front end that agrees with its model. An accept decided
+at the edge of that dispatch still issues, so the front end can take one
+more accept after the busy frame. The bank's unit case ``lossoverflow``
+issued one in 3 of its 16 runs at commit 1548ab9. Once the front end has
+reported itself idle, it holds no event that its model does not count. A
+front end that keeps pace with its model idles soon after the hold starts,
+and a slower one first drains its whole backlog, during which no accept is
+issued.
+
+Nothing covers the lag that a slower front end gains during the loss
+itself. A front end of seven cycles against a readout of six, at one accept
+every six cycles, gains one event every 42 cycles, so from a nearly empty
+derandomizer it passes 60 events in a loss of about 2,500 cycles. The chip
+must therefore keep busy-return frames running while it sends accepts.
 
 Constraints
 ===========
@@ -1287,12 +1319,17 @@ Open items
   frame that no frame samples, or a persistence of 1 with done kills
   (*Florissant-RRS design review*, Q1, Q3 and Q4). They rest on the
   specification's argument, and a margin of 1 or more covers the first two.
-- The running balance of a front end two or more events slower than its
-  model takes at most three drained periods at the first dispatch after a
-  frame gap, so a longer loss can leave it above the truth by part of the
-  lag gained during the loss (`Lost busy-return frames`_). The testbench's
-  slower front end loses a single frame (*Florissant-RRS design review*,
-  P3).
+- A stopped balance of -1 to +1 is cleared where it is armed again, so the
+  lag that a slower front end gains over a loss too short to overflow its
+  pending count is dropped (*Florissant-RRS specification*, Frame gaps).
+- Nothing is held during a loss of busy-return frames, so a front end slower
+  than its model gains its lag unseen while the frames are lost. The hold
+  comes at the first busy frame after the loss, and a loss long enough for
+  that lag to pass the margin is covered by nothing (`Lost busy-return
+  frames`_).
+- An accept decided at the edge of the first dispatch after a long loss
+  still issues, since its decision cannot see the loss, so a front end can
+  take one accept after the busy frame that starts the hold.
 - A frame can still be lost without a frame gap for links 4 to 7 of a bank
   in one case (*Florissant-RRS specification*, Frame gaps): two lane faults
   within one frame (a missing or split marker right after a frame and an
