@@ -31,7 +31,10 @@ export CTS_CLUSTER_DIAMETER = 200
 # and 0.053 ns on rrs48 with one clkbuf_4. The ECO makes the last two trim cells clkbuf_4, whose edges are nearly
 # alike (distortion -0.011 and +0.010 ns at ss, +0.027 and +0.030 ns at ff, on the routed
 # databases). It does so on the routed database, because any change of cells before routing moved
-# the routed tree by up to 0.03 ns.
+# the routed tree by up to 0.03 ns. On rrs the clkinv_16 trunk head now gives the rising edge
+# 0.065 ns less than the falling one, which left tx_fclk's high phase 0.052 ns long at ss with
+# two clkbuf_4, so rrs swaps the last trim cell alone (-0.012, +0.005, +0.010 ns at ss, tt, ff by
+# estimate on the routed database).
 RRS_LEVEL ?= rrs
 ifeq ($(RRS_LEVEL),rrs48)
 export TX_BRANCH_REMOVED = tx_branch_delay_0
@@ -54,7 +57,7 @@ export CORE_CLK_HEAD_CELL = sky130_fd_sc_hd__clkinv_16
 export CORE_CLK_TAP_CELL = sky130_fd_sc_hd__clkinv_16
 export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
 export TX_BRANCH_TRIM_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4
-export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4 tx_branch_trim_2:sky130_fd_sc_hd__clkbuf_4
+export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4
 LANES_LEAD_CELL :=
 LANES_TREE_CELLS :=
 endif
