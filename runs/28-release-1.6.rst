@@ -11,8 +11,50 @@ shorter than a frame can fall between two closes while the front end's busy
 flag is sampled inside it (*Florissant-RRS specification*, Frame history and
 Frame gaps).
 
-So far this record holds the testbench cases and their runs on release 1.5's
-RTL (commit ff301de). The mended RTL has not been run yet.
+The layout of both levels was built again from synthesis, with a new
+clock-tree stage that also meets the ``core_clk`` insertion delay of 3.5 ns,
+which release 1.5 missed (3.600 and 3.523 ns).
+
+The mend
+--------
+
+The bank changed in four commits (f9656be, 48e114e, 1548ab9, each naming its
+reason):
+
+- **Busy throughout.** The bit that each link writes into its history at a
+  close now says that the link held an event after every edge from the close
+  before to this close, both included (a flop per link gathers it). Busy-all
+  reads these bits of entries *r* - 1 to *r* + 1 as before. Busy-any reads
+  them at entries *r* to *r* + 2 together with the bank's push bits of
+  entries *r* - 1 to *r* + 2, since a period in which the link held an event
+  after some edge either followed a period that was busy throughout or took
+  a push. The history lines gain entry *r* + 2, the push history entry 16.
+- **Pending overflow.** The count of drained periods waiting for a dispatch
+  gains an overflow state, set when a period arrives with three waiting. The
+  first dispatch that takes it clears and disarms the balance with no step,
+  kill or counted fall, and leaves the link unconfirmed, with the flag loaded
+  at that edge, when the frame says busy. A disarmed balance waits to be
+  armed again until the link is confirmed.
+
+The first version of the overflow also set the link's full term from the
+overflow on, so that accepts were held during the loss itself. Four of the
+twelve testbench runs then failed at bench seed 1 (``workload``: throttle 1
+at vector cycle 51, expected 0): the vector cases run with busy-return frames
+stopped and fix the block's behaviour without frames to the time model alone,
+and a loss and frames that stop look the same at the pins. The overflow
+therefore acts at the first frame after the loss (48e114e). A front end
+slower than its model still gains its lag unseen while frames are lost, and a
+loss long enough for that lag to pass the margin is covered by nothing; the
+specification lists it.
+
+The bank's unit testbench then saw one accept issue at the edge after the
+first frame after a loss in 6 of its 16 loss runs, since the flag followed
+the unconfirmed register one edge later. Loading the flag at the dispatch's
+own edge, as an enable does (1548ab9), leaves 3 of 16, all decided at that
+edge itself.
+
+Synthesized standard cells grew from 0.589 to 0.590 mm2 (``rrs``) and from
+0.690 to 0.702 mm2 (``rrs48``), as the floorplan step reports them.
 
 Testbench cases
 ---------------
