@@ -14,14 +14,18 @@ export CTS_CLUSTER_DIAMETER = 200
 # so that the launch flops come near the mean insertion of the port registers. With the trees
 # below, both levels take out the first stage (the clkdlybuf4s15_2, about 0.4 ns at ss): with
 # all three the launch flops came about 0.25 ns after the registers' median and were the latest
-# sinks (3.34 ns on rrs, routed), without it 0.01 and 0.14 ns ahead of it.
+# sinks (3.34 ns on rrs, routed), without it 0.01 and 0.14 ns ahead of it. On release 1.6's
+# netlist of rrs48, with all three they came at 3.372 ns, 0.18 ns after the latest register.
 # With a clkbuf_16 at the tap, the builder puts a root inverter of its own beside it and the tap
 # drives that alone, a level that cost rrs 0.46 ns in release 1.5 (and rrs48 0.5 ns in release
 # 1.3). With clkinv_16 at the trunk's head and tap, which keep the edge, the tap drives the roots
 # of the half trees itself, and both levels take them: on release 1.5's placement of rrs the
 # latest register went from 3.600 to 3.246 ns routed.
-# rrs48's tree takes clock cells alone, each loaded to a quarter of its limit at most: its upper
-# levels were buf_12 and buf_16, and clkinv_8 on 0.7 mm nets, with edges of 0.4 to 0.5 ns at ss.
+# rrs48's tree takes clock cells of size 8 and 16 alone, each loaded to a quarter of its limit at
+# most: its upper levels were buf_12 and buf_16, and clkinv_8 on 0.7 mm nets, with edges of 0.4 to
+# 0.5 ns at ss. On release 1.6's netlist the smaller clock cells gave a clkinv_4 level of 0.42 ns
+# above leaves of 49 registers, and the latest register came at 3.565 ns routed. Without them it
+# came at 3.215 ns, and a load share of half gave 3.378 ns.
 # On rrs the clock cells gave a branch of clkinv_2 cells to the history SRAMs that routed 0.14 ns
 # ahead of its estimate and broke the skew, and the load share a later tree, so rrs keeps the
 # builder's own choice.
@@ -35,8 +39,8 @@ export CTS_CLUSTER_DIAMETER = 200
 RRS_LEVEL ?= rrs
 ifeq ($(RRS_LEVEL),rrs48)
 export TX_BRANCH_REMOVED = tx_branch_delay_0
-export CORE_CLK_BUF_LIST = sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 \
-  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CORE_CLK_BUF_LIST = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 \
+  sky130_fd_sc_hd__clkbuf_16
 export CORE_CLK_CAP_DERATE = 0.25
 export CORE_CLK_HEAD_CELL = sky130_fd_sc_hd__clkinv_16
 export CORE_CLK_TAP_CELL = sky130_fd_sc_hd__clkinv_16
