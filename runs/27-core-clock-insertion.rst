@@ -118,3 +118,50 @@ Not run
 - Each level ran from one placement. The builder's result moved by up to
   0.25 ns between trials with the same options in another call order, and
   the next layout starts from a new synthesis.
+
+Release 1.6's netlist of ``rrs48``
+----------------------------------
+
+Release 1.6 adds two flops a link. From the new synthesis and placement, the
+settings above give ``rrs`` 3.152 ns and 0.540 ns, but ``rrs48`` misses both
+limits:
+
+.. code-block:: text
+
+   latest  g_bank[4].u_bank.fetch[20]  3.565 ns
+     clkinv_16 (tap) 0.918, clkbuf_16 1.356, clkinv_16 1.702, clkinv_16 2.207,
+     clkinv_4 2.622 (fanout 2), clkinv_16 3.055 (fanout 49), sdlclkp_4 3.564
+   earliest  u_req_tx.launch.frame_flop  2.679 ns
+   skew 0.798 ns, insertion 3.565 ns
+
+The builder used a ``clkinv_4`` to drive two leaf inverters of 49 registers
+each, and that level alone costs 0.42 ns. We ran each trial below from the
+same placed database through the tree, both routers, the routed ECO, the
+lane stage and the final steps, at four threads, and read the tree on the
+slow SPEF as ``make check-clock-tree`` does.
+
+==============================================  =========  ========  ===============================
+``rrs48`` core_clk tree settings                insertion  skew      note
+==============================================  =========  ========  ===============================
+size 2 to 16 clock cells, load 0.25 (before)    3.565      0.798
+builder's own cells, launch stage kept          not read   not read  stopped after the tree stage
+                                                                     (estimate 2.58 to 2.83 ns from
+                                                                     the tap, against 2.06 to 2.28)
+size 8 and 16 cells, load 0.25, stage kept      3.372      0.716     launch flops latest
+size 8 and 16 cells, load 0.5, stage kept       3.378      0.608     register latest
+size 8 and 16 cells, load 0.2, stage out        3.522      0.663     lanes and slew not run
+size 8 and 16 cells, load 0.25, stage out       3.215      0.544     committed
+==============================================  =========  ========  ===============================
+
+With all three delay stages the launch flops came 0.18 ns after the latest
+register (3.372 against 3.194 ns), so the first stage stays out. On the
+committed layout the lane report passes at ss, ff and tt (tx_fclk distortion
+-0.017, +0.015 and +0.004 ns), the rx_fclk spread is 0.043 ns and the clock
+slew check passes in both modes at every corner (worst 0.460 ns at ss). The
+least busy-return margin at ss is 0.015 ns (0.027 ns on the trial with the
+stage kept). The routed ECO ends at setup +0.050 ns and hold +0.084 ns.
+
+Not run on this layout: the sign-off's groups, the hand-off views beyond the
+three SPEF files, and any second placement or thread count. The skew keeps
+0.056 ns to the specification's limit, and the builder moved by up to 0.25 ns
+between trials before.
