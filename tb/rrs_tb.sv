@@ -305,6 +305,7 @@ module rrs_tb;
   logic [LINKS-1:0] overflow_held = '0;          // unconfirmed after an overflow, for every state
   logic [LINKS-1:0] overflow_maybe = '0;         // unconfirmed after an overflow, for some state
   logic [LINKS-1:0] overflow_held_seen = '0;
+  logic [LINKS-1:0] overflow_maybe_before = '0; // overflow_maybe of enabled links at the edge before
   logic [LINKS-1:0] overflow_maybe_seen = '0;
 
   // port rules, checked six cycles late when every decision before them is known
@@ -378,6 +379,7 @@ module rrs_tb;
     clear_doubt = '0;
     overflow_held = '0;
     overflow_maybe = '0;
+    overflow_maybe_before = '0;
     for (int link = 0; link < LINKS; link++) begin
       count_states[link] = 10'h001;
       taken_states[link] = '0;
@@ -669,6 +671,11 @@ module rrs_tb;
       flag_low = 0;
     if ((overflow_held & enabled) != '0)
       flag_high = 0;
+    // The dispatch that leaves a link unconfirmed loads the flag at its own edge, one edge ahead
+    // of the unconfirmed state, so a hold may also come from the edge before.
+    if (edge_number > 0 && (overflow_maybe & enabled & ~overflow_maybe_before) != '0)
+      limit_low[(edge_number - 1) % HISTORY] = 0;
+    overflow_maybe_before = overflow_maybe & enabled;
     peak_history[edge_number % HISTORY] = peak;
     lag_history[edge_number % HISTORY] = lag_peak;
     limit_low[edge_number % HISTORY] = flag_low;
