@@ -11,35 +11,37 @@ These notes describe the 40-link block ``rrs``. The 48-link block ``rrs48``
 is built from the same checkout with the same pins, clocks and rules, and
 what differs for it is given in its own section (`The 48-link block`_).
 
-Release 1.5 lays both levels out anew from synthesis. An ECO stage on the
-routed database then makes two of the request launch branch's trim cells
-``clkbuf_4`` on both levels, and on ``rrs48`` puts lead cells ahead of the
-rx fence's clock and lanes and resizes the first cells of the ``rx_fclk``
-register tree. The
-final layouts are those of the flow at commit c89b584 (``make LEVEL=...
-final``), and "the release 1.5 run" below means the runs on them.
+Release 1.6 lays both levels out again from synthesis, with the flow of
+commit ad0e164 (``make LEVEL=... final``). The clock tree stage takes the
+first delay stage out of the request launch branch on both levels, and on
+``rrs48`` builds the ``core_clk`` tree from clock cells of sizes 8 and 16
+alone. An ECO stage on the routed database then makes the last trim cell of
+that branch a ``clkbuf_4`` on ``rrs`` and the last two on ``rrs48``, and on
+``rrs48`` puts lead cells ahead of the rx fence's clock and lanes and resizes
+the first cells of the ``rx_fclk`` register tree. "Release 1.6's layouts"
+below means these final layouts.
 
-Every layout figure of ``rrs`` in these notes comes from its final layout:
-the final DEF, the hand-off netlist and the reports of ``make
+Every layout figure of ``rrs`` in these notes comes from release 1.6's
+layout: the final DEF, the hand-off views and the reports of ``make
 check-clock-tree``, ``check-rx-spread``, ``check-lanes``,
 ``check-utilization``, ``check-clock-slew``, ``sim-reset``, ``sim-scan``,
-``sim-release`` and ``check-handoff`` on it. ``make port-clocks`` was not
-run again after the trim cells were swapped, so its figures are those of the
-earlier release 1.5 layout of commit ebbb5dc (`Insertion delay`_). The
-project's own scripts behind these targets, with ``make pin-table``, give
-the same figures of a later database. Power, static drop and slack are from
-the sign-off's run of ``rrs`` on the final layout, which ended in SIGNOFF
-OPEN with 28 checks passed and the goals open on the die area alone. The
-testbench's seed sweep (``make check-seeds``, bench seeds 1 to 20) passes
-240 of 240 runs at each level.
+``sim-release`` and ``check-handoff`` on it. The pin positions and the clock
+insertion at the pins come from the scripts of ``make pin-table`` and ``make
+port-clocks`` (``scripts/pin_table.py`` and ``scripts/port_clocks.tcl``) on
+the same database and views. Power, static drop and slack are those of the
+sign-off's run of ``rrs`` on release 1.5's layout ("the release 1.5 run"),
+which ended in SIGNOFF OPEN with 28 checks passed and the goals open on the
+die area alone. No sign-off figure of release 1.6's layouts is given here.
+The testbench's seed sweep (``make check-seeds``, bench seeds 1 to 20)
+passed 240 of 240 runs at each level on release 1.5's RTL.
 The hand-off views are extracted as the sign-off extracts (see `Hand-off
 views`_). The sign-off verdict is stated in the README.
 
 Outline and pins
 ================
 
-The die is a box of 2,417.30 x 2,249.44 um (5,437,571 um2, against the
-specification's goal of 5,190,000 um2) less the notch, a box of 966.92 x
+The die is a box of 2,418.22 x 2,252.16 um (5,446,218 um2, against the
+specification's goal of 5,190,000 um2) less the notch, a box of 967.38 x
 788.30 um at the northeast corner (40.0 % of the width and 35.0 % of the
 height). The L, counterclockwise from the origin, in um:
 
@@ -53,29 +55,29 @@ height). The L, counterclockwise from the origin, in um:
      - 0.00
      - 0.00
    * - 1
-     - 2,417.30
+     - 2,418.22
      - 0.00
    * - 2
-     - 2,417.30
-     - 1,461.14
+     - 2,418.22
+     - 1,463.86
    * - 3
-     - 1,450.38
-     - 1,461.14
+     - 1,450.84
+     - 1,463.86
    * - 4
-     - 1,450.38
-     - 2,249.44
+     - 1,450.84
+     - 2,252.16
    * - 5
      - 0.00
-     - 2,249.44
+     - 2,252.16
 
 The floorplan keeps the specification's starting utilization of 46 %, so the
-die grew with the bank logic of release 1.5 and misses the area goal by
-4.8 %. The miss stands in the sign-off's pending list. The L covers
-4,675,348 um2, of which cells and SRAMs fill 46.5 % at the start
-(651,805 um2 of cells and 1,522,640 um2 of SRAMs) and 48.8 % once routed
-(757,142 um2 of cells). The core rows
-span (10.12, 10.88) to (2,407.18, 2,238.56), and the rows from
-y = 1,460.64 um upward end at the west edge of the notch.
+die grew with the bank logic of releases 1.5 and 1.6 and misses the area goal
+by 4.9 %. The miss stands in the sign-off's pending list. The L covers
+4,683,633 um2, of which cells and SRAMs fill 46.5 % at the start
+(653,803 um2 of cells and 1,522,640 um2 of SRAMs) and 48.7 % once routed
+(756,163 um2 of cells). The core rows
+span (10.12, 10.88) to (2,408.10, 2,241.28), and the rows from
+y = 1,463.36 um upward end at the west edge of the notch.
 
 The notch is kept for the transceiver. The block places no cell, wire or
 strap there, and its abstract obstructs only the L. The fill step's metal
@@ -109,11 +111,11 @@ from the final DEF.
    * - notch, north-facing
      - ``rx_data``, ``rx_fclk``, ``rx_frame``
      - met2
-     - x 1,470.38 to 1,574.38 at an 8 um pitch, ``rx_fclk`` at 1,518.38
+     - x 1,470.84 to 1,574.84 at an 8 um pitch, ``rx_fclk`` at 1,518.84
    * - notch, east-facing
      - ``tx_data``, ``tx_fclk``, ``tx_frame``
      - met3
-     - y 1,481.14 to 1,585.14 at an 8 um pitch, ``tx_fclk`` at 1,529.14
+     - y 1,483.86 to 1,587.86 at an 8 um pitch, ``tx_fclk`` at 1,531.86
 
 Both lane groups follow the transceiver's lane order (*Florissant-RRS
 specification*, Frames and lane order). Lane 0 is nearest the inside corner
@@ -142,8 +144,8 @@ horizontal met5 straps across the L, 1.6 um wide at a pitch of 27.2 um:
      - straps
      - y of the strap centres (um)
    * - ``VDD``
-     - 81
-     - 38.08 to 2,214.08
+     - 82
+     - 38.08 to 2,241.28
    * - ``VSS``
      - 82
      - 24.48 to 2,227.68
@@ -212,10 +214,7 @@ The chip's tree must balance its own ``core_clk`` sinks against the block's
 insertion delay. ``make port-clocks`` measures it from the clock pin to every
 sink, SRAM clock pins included, with 5 % OCV. Early is the earliest arrival
 under early derates, late the latest under late derates, and mean the mean of
-the late arrivals. The table is from the layout of commit ebbb5dc, before
-the ECO stage swapped the trim cells, and ``make port-clocks`` has not run
-on the final layout. Its earliest ``core_clk`` arrival at the slow corner,
-2.879 ns, is that of the request launch flops before the swap.
+the late arrivals. The table is from release 1.6's layout.
 
 .. list-table::
    :header-rows: 1
@@ -227,23 +226,23 @@ on the final layout. Its earliest ``core_clk`` arrival at the slow corner,
      - fast, early to late
      - fast, mean
    * - ``core_clk``
-     - 9,258
-     - 2.879 to 3.600 ns
-     - 3.450 ns
-     - 1.050 to 1.350 ns
-     - 1.298 ns
+     - 9,383
+     - 2.533 to 3.152 ns
+     - 3.017 ns
+     - 0.950 to 1.222 ns
+     - 1.159 ns
    * - ``rx_fclk``
      - 617
-     - 1.830 to 2.204 ns
-     - 2.104 ns
-     - 0.672 to 0.795 ns
-     - 0.760 ns
+     - 1.817 to 2.194 ns
+     - 2.097 ns
+     - 0.676 to 0.789 ns
+     - 0.768 ns
    * - ``ring_clk``
      - 118
-     - 0.872 to 0.971 ns
-     - 0.967 ns
-     - 0.346 to 0.386 ns
-     - 0.384 ns
+     - 0.698 to 0.791 ns
+     - 0.785 ns
+     - 0.269 to 0.311 ns
+     - 0.309 ns
 
 Most of the block's registers and every SRAM clock pin are gated. The tap
 sits at the centroid of the clock sinks. Every gate of registers drives at
@@ -251,18 +250,17 @@ most eight registers itself as the last stage of the tree, and each SRAM
 clock pin is driven by its port's gate at the pin (*Florissant-RRS
 specification*, Power and clock gating). Over every
 ``core_clk`` sink, SRAM clock pins behind their gates and request launch
-flops included, ``make check-clock-tree`` read an insertion of 3.600 ns
-against the specification's 3.5 ns and a skew of 0.569 ns against its
-0.6 ns, at the slow corner with OCV. The insertion is missed and the skew is
-met. The 9,258 sinks take 2.940 to 3.600 ns. The earliest is a bank 2
-register behind a leaf buffer, and the latest a bank 3 register behind its
-link's tail clock gate. The request launch flops are no longer the earliest
-sinks, because the two ``clkbuf_4`` trim cells are slower than the
-``buf_4`` that they replace (`Request launch`_). The 14 SRAM clock pins
-take 3.319 to 3.477 ns.
+flops included, ``make check-clock-tree`` read an insertion of 3.152 ns
+against the specification's 3.5 ns and a skew of 0.540 ns against its
+0.6 ns, at the slow corner with OCV. Both are met. The late insertion of the
+9,383 sinks runs from 2.799 to 3.152 ns. The latest is a bank 1 register
+behind its link's state clock gate, seven stages from the pin, and the
+earliest early arrival, 2.533 ns, is at a register of the reconciliation's
+status node behind its stage gate. The 14 SRAM clock pins take 2.887 to
+3.062 ns.
 
-The 26 ``rx_fclk`` capture flops take 1.991 to 2.204 ns at the slow corner
-and 0.678 to 0.795 ns at the fast one (*Lane report*). ``rx_fclk`` reaches
+The 26 ``rx_fclk`` capture flops take 1.974 to 2.194 ns at the slow corner
+and 0.676 to 0.789 ns at the fast one (*Lane report*). ``rx_fclk`` reaches
 them through the rx fence, where a ``buf_12``
 ahead of the falling flops' inverter brings them level with the rising flops
 (*Florissant-RRS specification*, Busy-return capture). ``rx_fclk`` is
@@ -284,23 +282,22 @@ pins, one row per pin (*Florissant-RRS specification*, Request launch).
 
 The leaf hangs on a branch of fixed cells from the output of
 ``core_clk_tap_buf``: a ``clkbuf_16`` beside the tap, the wire to the notch
-corner, three delay stages (a ``clkdlybuf4s15_2`` and two ``clkbuf_2``)
-and four trim cells (``tx_branch_trim_0`` to ``tx_branch_trim_3``), two
-``buf_4`` followed by two ``clkbuf_4``. The flow can take delay stages out
-once the tree stands, to bring the launch flops near the mean insertion of
-the port registers, and both levels keep all three. The whole path from the
-``core_clk`` pin to the leaf is common to the lanes and ``tx_fclk``.
+corner, delay stages and four trim cells (``tx_branch_trim_0`` to
+``tx_branch_trim_3``). The flow can take delay stages out once the tree
+stands, to bring the launch flops near the mean insertion of the port
+registers. Both levels take out the first of three (a ``clkdlybuf4s15_2``)
+and keep two ``clkbuf_2``. The trim cells are three ``buf_4`` followed by a
+``clkbuf_4`` on ``rrs``, and two ``buf_4`` followed by two ``clkbuf_4`` on
+``rrs48``. The ECO stage swaps the ``clkbuf_4`` in on the routed database.
+The whole path from the ``core_clk`` pin to the leaf is common to the lanes
+and ``tx_fclk``.
 
-The trunk, the tap buffer and the branch head give the rising ``core_clk``
-edge more delay than the falling one. At the slow corner the rising edge
-leaves the last delay stage 0.081 ns (``rrs``) and 0.062 ns (``rrs48``)
-behind the falling one. The trim cells take that back, since their falling
-edge is the slower one, each ``buf_4`` by 0.053 to 0.056 ns and each
-``clkbuf_4`` by 0.006 to 0.015 ns (lane reports of the release 1.5 run).
-On the first release 1.5 layouts four ``buf_4`` (three on ``rrs48``) took
-back too much and left +0.070 ns (``rrs``) and +0.053 ns (``rrs48``) of
-duty distortion at ss. The ECO stage therefore makes ``tx_branch_trim_2``
-and ``tx_branch_trim_3`` ``clkbuf_4`` on the routed database of both levels.
+The trunk and the tap give the rising ``core_clk`` edge more delay than the
+falling one. At the slow corner the rising edge leaves the last delay stage
+0.127 ns (``rrs``) and 0.093 ns (``rrs48``) behind the falling one. The trim
+cells take that back, since their falling edge is the slower one, each
+``buf_4`` by 0.053 to 0.056 ns and each ``clkbuf_4`` by 0.006 to 0.014 ns
+(lane reports of release 1.6's layouts).
 
 The gate's enable is the core reset synchronizer's output, in both modes.
 Its latch takes the enable only while ``core_clk`` is high, so ``tx_fclk``
@@ -317,9 +314,9 @@ lane report give it cell by cell from late arrivals. ``make sim-release``
 runs the routed netlist without derates through 33 releases and assertions
 of the core reset and reads the steady high phase of ``tx_fclk`` against
 half a period, 6.2375 ns, with a tolerance of 0.05 ns. The duty
-distortion below is from the lane report of the release 1.5 run of ``rrs``,
-and the high phase from ``make sim-release`` on the same layout. Those of
-``rrs48`` are given with its request lanes (`Request lanes and the
+distortion below is from the lane report of release 1.6's layout of
+``rrs``, and the high phase from ``make sim-release`` on the same layout.
+Those of ``rrs48`` are given with its request lanes (`Request lanes and the
 core_clk duty budget`_).
 
 .. list-table::
@@ -329,22 +326,22 @@ core_clk duty budget`_).
      - duty distortion
      - steady high phase of ``tx_fclk``, timed simulation
    * - slow
-     - -0.010 ns
-     - 6.246 ns
+     - -0.012 ns
+     - 6.248 ns
    * - typical
-     - +0.020 ns
+     - +0.005 ns
      - not simulated
    * - fast
-     - +0.027 ns
-     - 6.212 ns
+     - +0.010 ns
+     - 6.227 ns
 
 The timed simulation passes at both corners, with no failure over the 33
 releases and assertions. Every timing violation that it reports falls in an
 excused class, since the SDF carries the flops' set and clear arcs and the
 clocks start after the power-up resets have settled (*Release 1.5*,
-Violations of the timed release simulation). At the slow corner 524 lie
+Violations of the timed release simulation). At the slow corner 334 lie
 within two periods of an assertion and 14 at synchronizer flops, at the fast
-corner 226 and 4, and none comes before the first release.
+corner 191 and 4, and none comes before the first release.
 
 Resets
 ======
@@ -609,16 +606,16 @@ specification*, Busy-return capture). It read:
      - fast
    * - late data delay less early ``rx_fclk`` insertion, 26 capture flops
      - 0.3 ns
-     - +0.177 to +0.199 ns
-     - +0.088 to +0.135 ns
+     - +0.181 to +0.212 ns
+     - +0.090 to +0.135 ns
    * - late ``rx_fclk`` insertion less early data delay, 26 capture flops
      - 0.3 ns
-     - +0.237 to +0.255 ns
-     - +0.071 to +0.120 ns
+     - +0.219 to +0.253 ns
+     - +0.068 to +0.116 ns
    * - ``rx_fclk`` spread over the 26 capture flops
      - 0.3 ns
-     - 0.044 ns
-     - 0.060 ns
+     - 0.052 ns
+     - 0.057 ns
 
 Request lanes
 -------------
@@ -644,7 +641,7 @@ corner. The sign-off gives the slack against the constrained window. Its
 release 1.5 run of ``rrs`` read a least setup slack of +0.041 ns at ss,
 +0.073 ns at tt and +0.071 ns at ff (``tx_data[3]``), and a least hold
 slack of +0.094 ns at ss and +0.198 ns at tt (``tx_data[7]``), with no lane
-below +0.243 ns at ff. The lane report read:
+below +0.243 ns at ff. The lane report of release 1.6's layout read:
 
 .. list-table::
    :header-rows: 1
@@ -652,15 +649,15 @@ below +0.243 ns at ff. The lane report read:
    * - corner
      - offset from half a period before ``tx_fclk`` rises, limit ±0.30 ns
    * - slow
-     - -0.246 to +0.018 ns
+     - -0.244 to +0.022 ns
    * - typical
-     - -0.172 to -0.041 ns
+     - -0.158 to -0.027 ns
    * - fast
-     - -0.130 to -0.045 ns
+     - -0.114 to -0.029 ns
 
 Every lane is within the lane report's limit at every corner. The earliest
-is the rising edge of ``tx_data[7]`` at the slow corner, 0.246 ns early, and
-the latest the falling edge of ``tx_data[3]`` at the same corner, 0.018 ns
+is the rising edge of ``tx_data[6]`` at the slow corner, 0.244 ns early, and
+the latest the falling edge of ``tx_data[1]`` at the same corner, 0.022 ns
 late.
 
 The timer credits the clock path above the launch leaf, which the lanes and
@@ -674,10 +671,10 @@ amount, and a shorter one moves them later. The room between the earliest
 lane and -0.4 ns is therefore the most that the high phase may be longer,
 and the room between the latest lane and +0.4 ns the most that it may be
 shorter. Taken over the three corners, the chip must keep the high phase of
-``core_clk`` at the block's pin at most 0.154 ns longer and at most
-0.382 ns shorter than half a period, both set at the slow corner. The lane
+``core_clk`` at the block's pin at most 0.156 ns longer and at most
+0.378 ns shorter than half a period, both set at the slow corner. The lane
 limit of 0.30 ns keeps each of these at 0.1 ns or more on a build that
-meets it, as the release 1.5 layout does.
+meets it, as release 1.6's layout does.
 
 Scan
 ====
@@ -697,10 +694,10 @@ with no wrong and no unknown bit.
      - flops per chain
    * - 0 to 6
      - ``core_clk``
-     - 1,154
+     - 1,170
    * - 7
      - ``core_clk``
-     - 1,150
+     - 1,163
    * - 8
      - ``rx_fclk``
      - 607
@@ -708,7 +705,7 @@ with no wrong and no unknown bit.
      - ``ring_clk``
      - 110
 
-That makes 9,945 scan flops. ``scan_en`` must be held low in functional
+That makes 10,070 scan flops. ``scan_en`` must be held low in functional
 mode. It also drives the test enable of every clock gate, so a high
 ``scan_en`` opens all of them.
 
@@ -722,8 +719,8 @@ the chip adds no skew between a lane and its clock at either end.
 
 The busy-return window of the specification must hold at the block's pins.
 Behind it the block keeps some slack, which the chip may spend on
-lane-to-clock mismatch without relying on it (``make port-clocks``, on the
-layout of commit ebbb5dc before the trim cells were swapped):
+lane-to-clock mismatch without relying on it (the script of ``make
+port-clocks`` on release 1.6's layout):
 
 .. list-table::
    :header-rows: 1
@@ -732,11 +729,11 @@ layout of commit ebbb5dc before the trim cells were swapped):
      - lane later than ``rx_fclk`` (setup slack)
      - lane earlier than ``rx_fclk`` (hold slack)
    * - slow
-     - 0.617 ns
-     - 1.478 ns
+     - 0.601 ns
+     - 1.479 ns
    * - fast
-     - 1.052 ns
-     - 1.521 ns
+     - 1.050 ns
+     - 1.520 ns
 
 The request lanes leave the chip's routing a small budget, set by the
 lanes' least setup and hold slack over the three corners (`Request
@@ -754,8 +751,8 @@ The mismatch and the ``core_clk`` duty error add at the transceiver. A lane
 that arrives later than ``tx_fclk`` takes the same room in the pin window as
 a shorter high phase of ``core_clk``, and one that arrives earlier the same
 room as a longer one. The chip must therefore keep the sum of both within
-the duty budget of `Request lanes`_, 0.382 ns with the lane late and
-0.154 ns with it early.
+the duty budget of `Request lanes`_, 0.378 ns with the lane late and
+0.156 ns with it early.
 
 Hand-off views
 ==============
@@ -831,12 +828,12 @@ project's constraints by more than 1.5 ps. The router's own extraction is
 9.5 % heavier in capacitance than the sign-off's, which is why the views
 use the latter (*Hand-off views and sign-off extraction*).
 
-``make check-handoff`` read back every view of the release 1.5 run of
+``make check-handoff`` read back every view of release 1.6's layout of
 ``rrs`` and passed. In every mode, corner and check the worst slack on the
 views equals that of the project's constraints on the same netlist and
-SPEF to the picosecond, for example setup +0.041 ns (``tx_data[3]``) and
-hold +0.094 ns (``tx_data[7]``) at ss in ``func``, and each also equals
-the sign-off's release 1.5 run of ``rrs`` within 0.5 ps.
+SPEF to the picosecond, for example setup +0.039 ns (``tx_data[1]``) and
+hold +0.094 ns (``tx_data[6]``) at ss in ``func``. On release 1.5's layout
+each also equalled the sign-off's release 1.5 run of ``rrs`` within 0.5 ps.
 
 The 48-link block
 =================
@@ -849,21 +846,23 @@ changes at the ports and in the register map are given in *Florissant-RRS
 interface*, The 48-link block. The sections above hold for ``rrs48`` except
 where this section gives a figure of its own.
 
-Every figure in this section is from the release 1.5 run of ``rrs48``, on
-its final layout of commit c89b584. We read its final DEF, its hand-off
-views, the reports of ``make LEVEL=rrs48`` with ``check-clock-tree``,
-``check-rx-spread``, ``check-lanes``, ``check-utilization``,
-``check-clock-slew``, ``sim-reset``, ``sim-scan``, ``sim-release``,
-``check-handoff`` and ``check-seeds``, and the report of the sign-off's run
-at commit 4d08896 on the same layout.
+Every layout figure in this section is from release 1.6's layout of
+``rrs48``. We read its final DEF, its hand-off views, the reports of ``make
+LEVEL=rrs48`` with ``check-clock-tree``, ``check-rx-spread``,
+``check-lanes``, ``check-utilization``, ``check-clock-slew``,
+``sim-reset``, ``sim-scan``, ``sim-release`` and ``check-handoff`` on it,
+and the pin table and clock insertion of ``scripts/pin_table.py`` and
+``scripts/port_clocks.tcl`` on the same database and views. Power, static
+drop, slack and the sign-off state are from the sign-off's run at commit
+4d08896 on release 1.5's layout (the release 1.5 run of ``rrs48``).
 
 Outline and pins
 ----------------
 
-The die is a box of 2,577.84 x 2,399.04 um (6,184,341 um2, against the
-specification's goal of 5,950,000 um2) less the notch, a box of 1,031.32 x
-839.98 um at the northeast corner (40.0 % of the width and 35.0 % of the
-height). The inside corner of the notch is at (1,546.52, 1,559.06). The L,
+The die is a box of 2,583.82 x 2,404.48 um (6,212,744 um2, against the
+specification's goal of 5,950,000 um2) less the notch, a box of 1,033.62 x
+842.70 um at the northeast corner (40.0 % of the width and 35.0 % of the
+height). The inside corner of the notch is at (1,550.20, 1,561.78). The L,
 counterclockwise from the origin, in um:
 
 .. list-table::
@@ -876,29 +875,29 @@ counterclockwise from the origin, in um:
      - 0.00
      - 0.00
    * - 1
-     - 2,577.84
+     - 2,583.82
      - 0.00
    * - 2
-     - 2,577.84
-     - 1,559.06
+     - 2,583.82
+     - 1,561.78
    * - 3
-     - 1,546.52
-     - 1,559.06
+     - 1,550.20
+     - 1,561.78
    * - 4
-     - 1,546.52
-     - 2,399.04
+     - 1,550.20
+     - 2,404.48
    * - 5
      - 0.00
-     - 2,399.04
+     - 2,404.48
 
 The floorplan keeps the specification's starting utilization of 46 %, so the
-die grew with the bank logic of release 1.5 and misses the area goal by
-3.9 %. The miss stands in the sign-off's pending list. The L covers
-5,318,053 um2, of which cells and SRAMs fill 46.6 % at the start
-(763,388 um2 of cells and 1,713,352 um2 of SRAMs) and 48.8 % once routed
-(881,168 um2 of cells). The core rows
-span (10.12, 10.88) to (2,567.72, 2,388.16), and the rows from
-y = 1,558.56 um upward end at the west edge of the notch (x = 1,546.52 um).
+die grew with the bank logic of releases 1.5 and 1.6 and misses the area goal
+by 4.4 %. The miss stands in the sign-off's pending list. The L covers
+5,341,712 um2, of which cells and SRAMs fill 46.6 % at the start
+(777,543 um2 of cells and 1,713,352 um2 of SRAMs) and 49.0 % once routed
+(903,627 um2 of cells). The core rows
+span (10.12, 10.88) to (2,573.70, 2,393.60), and the rows from
+y = 1,561.28 um upward end at the west edge of the notch (x = 1,550.20 um).
 The abstract obstructs the L alone on nwell, pwell, li1 and met1 to met5, as
 for ``rrs``.
 
@@ -928,11 +927,11 @@ Only their positions move with the larger die:
    * - notch, north-facing
      - ``rx_data``, ``rx_fclk``, ``rx_frame``
      - met2
-     - x 1,566.52 to 1,670.52 at an 8 um pitch, ``rx_fclk`` at 1,614.52
+     - x 1,570.20 to 1,674.20 at an 8 um pitch, ``rx_fclk`` at 1,618.20
    * - notch, east-facing
      - ``tx_data``, ``tx_fclk``, ``tx_frame``
      - met3
-     - y 1,579.06 to 1,683.06 at an 8 um pitch, ``tx_fclk`` at 1,627.06
+     - y 1,581.78 to 1,685.78 at an 8 um pitch, ``tx_fclk`` at 1,629.78
 
 Lane 0 of each group is again 20 um from the inside corner of the notch, and
 the forwarded clock and the frame lane sit between lanes 5 and 6. Every pin with
@@ -951,11 +950,11 @@ The supply pins are met5 straps, 1.6 um wide at a pitch of 27.2 um as on
      - 87
      - 38.08 to 2,377.28
    * - ``VSS``
-     - 87
-     - 24.48 to 2,363.68
+     - 88
+     - 24.48 to 2,390.88
 
 The straps run from x = 10.12 um, and those of the north arm end at
-x = 1,544.92 um, short of the notch.
+x = 1,548.60 um, short of the notch.
 
 Power and static drop
 ---------------------
@@ -994,12 +993,13 @@ The chip keeps the rest of the 3 % per rail for its own grid.
 Clocks
 ------
 
-The four clocks and their sources are those of ``rrs``. On ``rrs48`` the
+The four clocks and their sources are those of ``rrs``. As on ``rrs``, the
 head of the ``core_clk`` trunk and the tap are both inverters, which together
 keep the edge, so every register still takes the rising edge at the pin
 (*Florissant-RRS specification*, The ``core_clk`` tree over the larger die).
-Over every ``core_clk`` sink, ``make LEVEL=rrs48 check-clock-tree`` read at
-the slow corner with OCV:
+Below the tap the tree of ``rrs48`` is built from clock inverters and clock
+buffers of sizes 8 and 16 alone. Over every ``core_clk`` sink, ``make
+LEVEL=rrs48 check-clock-tree`` read at the slow corner with OCV:
 
 .. list-table::
    :header-rows: 1
@@ -1009,31 +1009,60 @@ the slow corner with OCV:
      - ``rrs48``
    * - sinks
      -
-     - 10,899, among them 16 SRAM clock pins behind their gates
+     - 11,049, among them 16 SRAM clock pins behind their gates
    * - insertion delay
      - 3.5 ns
-     - 3.523 ns, missed
+     - 3.215 ns
    * - skew
      - 0.6 ns
-     - 0.596 ns
+     - 0.544 ns
    * - earliest and latest sink
      -
-     - 2.835 to 3.523 ns
+     - 2.580 to 3.215 ns
    * - SRAM clock pins
      -
-     - 3.285 to 3.462 ns
+     - 3.028 to 3.136 ns
 
-The insertion misses the specification by 0.023 ns at a bank 1 register
-behind its link's history clock gate, seven stages from the pin, and the
-check fails on it. The skew is met with 0.004 ns to spare.
+Both are met, the insertion with 0.285 ns and the skew with 0.056 ns to
+spare. The latest sink is a bank 0 register behind its link's head clock
+gate, six stages from the pin.
 
-``make LEVEL=rrs48 port-clocks`` was not run on this layout, so the mean
-insertion of each clock, the fast corner's ``core_clk`` arrivals and the
-``ring_clk`` arrivals over every sink are not measured in this release. The
-sign-off's clock check reads the mean arrival of each clock at its
-registers as 3.221 ns (``core_clk``), 2.593 ns (``rx_fclk``) and 0.959 ns
-(``ring_clk``) at ss, and 1.173, 0.945 and 0.373 ns at ff. The 26 ``rx_fclk`` capture flops take 2.118 to 2.351 ns at
-the slow corner and 0.728 to 0.846 ns at the fast one (lane report of
+The insertion of each clock from its pin, measured as for ``rrs``
+(`Insertion delay`_) on release 1.6's layout of ``rrs48``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - slow, early to late
+     - slow, mean
+     - fast, early to late
+     - fast, mean
+   * - ``core_clk``
+     - 11,049
+     - 2.580 to 3.215 ns
+     - 3.089 ns
+     - 0.982 to 1.216 ns
+     - 1.169 ns
+   * - ``rx_fclk``
+     - 617
+     - 1.951 to 2.374 ns
+     - 2.221 ns
+     - 0.713 to 0.855 ns
+     - 0.813 ns
+   * - ``ring_clk``
+     - 118
+     - 0.880 to 0.985 ns
+     - 0.978 ns
+     - 0.349 to 0.395 ns
+     - 0.390 ns
+
+The sign-off's clock check of the release 1.5 run read the mean arrival of
+each clock at its registers as 3.221 ns (``core_clk``), 2.593 ns
+(``rx_fclk``) and 0.959 ns (``ring_clk``) at ss, and 1.173, 0.945 and
+0.373 ns at ff. The 26 ``rx_fclk`` capture flops take 2.146 to 2.374 ns at
+the slow corner and 0.734 to 0.855 ns at the fast one (lane report of
 ``rrs48``).
 
 Busy-return lanes of ``rrs48``
@@ -1042,10 +1071,10 @@ Busy-return lanes of ``rrs48``
 The busy-return lanes keep the constraints of ``rrs`` (`Busy-return
 lanes`_), and the rx fence carries the same balance buffer ahead of its
 inverter. The register tree of ``rx_fclk`` on ``rrs48`` runs 600 um from
-the pins to the frame FIFO's clock gates, and as first built it reached the
-registers behind the capture flops 0.74 ns after them at ss. The ECO stage
-therefore makes the first three cells of that tree a ``clkbuf_16``, a
-``clkbuf_16`` and a ``clkbuf_8`` (``clkbuf_0_rx_fclk_tree``,
+the pins to the frame FIFO's clock gates, and as first built in release 1.5
+it reached the registers behind the capture flops 0.74 ns after them at ss.
+The ECO stage therefore makes the first three cells of that tree a
+``clkbuf_16``, a ``clkinv_16`` and a ``clkinv_8`` (``clkbuf_0_rx_fclk_tree``,
 ``clkbuf_1_0__f_rx_fclk_tree`` and ``clkbuf_leaf_0_rx_fclk_tree``). It also
 puts a ``clkbuf_2`` lead ahead of the fence's delay cell
 (``rx_fclk_fence_lead``) and ahead of every lane's (``rx_lane_lead_0`` to
@@ -1053,7 +1082,7 @@ puts a ``clkbuf_2`` lead ahead of the fence's delay cell
 flops come later (*Florissant-RRS specification*, The ``core_clk`` tree
 over the larger die). The capture flops then lie within the sign-off's
 0.5 ns of the mean arrival over the ``rx_fclk`` registers (`Sign-off
-state`_). The lane report read:
+state`_). The lane report of release 1.6's layout read:
 
 .. list-table::
    :header-rows: 1
@@ -1064,35 +1093,47 @@ state`_). The lane report read:
      - fast
    * - late data delay less early ``rx_fclk`` insertion, 26 capture flops
      - 0.3 ns
-     - +0.193 to +0.235 ns
-     - +0.095 to +0.143 ns
+     - +0.177 to +0.222 ns
+     - +0.089 to +0.142 ns
    * - late ``rx_fclk`` insertion less early data delay, 26 capture flops
      - 0.3 ns
-     - +0.229 to +0.267 ns
-     - +0.070 to +0.120 ns
+     - +0.248 to +0.285 ns
+     - +0.074 to +0.128 ns
    * - ``rx_fclk`` spread over the 26 capture flops
      - 0.3 ns
-     - 0.050 ns
-     - 0.057 ns
+     - 0.043 ns
+     - 0.058 ns
 
-The least margin to the limit is 0.033 ns at the slow corner (the late
-clock of the falling ``rx_data[4]`` flop) and 0.157 ns at the fast one.
+The least margin to the limit is 0.015 ns at the slow corner (the late
+clock of the falling ``rx_data[0]`` flop) and 0.158 ns at the fast one.
 
-The lanes' setup and hold slack at the pins, the room that the chip may
-spend on lane-to-clock mismatch (`Lane routing to the transceiver`_), comes
-from ``make LEVEL=rrs48 port-clocks`` and is not measured in this release.
+The lanes' setup and hold slack at the pins is the room that the chip may
+spend on lane-to-clock mismatch (`Lane routing to the transceiver`_). On
+release 1.6's layout of ``rrs48`` it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - lane later than ``rx_fclk`` (setup slack)
+     - lane earlier than ``rx_fclk`` (hold slack)
+   * - slow
+     - 0.596 ns
+     - 1.445 ns
+   * - fast
+     - 1.043 ns
+     - 1.512 ns
 
 Request lanes and the ``core_clk`` duty budget
 ----------------------------------------------
 
 The window, the launch cells and the constraints of the request lanes are
-those of ``rrs``. The launch branch of ``rrs48`` keeps its three delay
-stages, and the last two of its four trim cells are ``clkbuf_4``, as on
-``rrs`` (*Florissant-RRS specification*, The ``core_clk`` tree over the
-larger die).
-The offsets and the duty distortion below are from the lane report, and the
-steady high phase of ``tx_fclk`` from ``make LEVEL=rrs48 sim-release``
-(`Request launch`_):
+those of ``rrs``. The launch branch of ``rrs48`` loses its first delay
+stage as on ``rrs``, and the last two of its four trim cells are
+``clkbuf_4``, where ``rrs`` has one (`Request launch`_).
+The offsets and the duty distortion below are from the lane report of
+release 1.6's layout, and the steady high phase of ``tx_fclk`` from ``make
+LEVEL=rrs48 sim-release`` on the same layout:
 
 .. list-table::
    :header-rows: 1
@@ -1102,28 +1143,29 @@ steady high phase of ``tx_fclk`` from ``make LEVEL=rrs48 sim-release``
      - duty distortion
      - steady high phase of ``tx_fclk``, timed simulation
    * - slow
-     - -0.268 to +0.002 ns
-     - +0.010 ns
-     - 6.228 ns
+     - -0.238 to +0.026 ns
+     - -0.017 ns
+     - 6.254 ns
    * - typical
-     - -0.177 to -0.043 ns
-     - +0.024 ns
+     - -0.156 to -0.026 ns
+     - +0.004 ns
      - not simulated
    * - fast
-     - -0.134 to -0.047 ns
-     - +0.030 ns
-     - 6.209 ns
+     - -0.119 to -0.034 ns
+     - +0.015 ns
+     - 6.222 ns
 
 The timed simulation passes at both corners, with no failure over the 33
 releases and assertions. Every timing violation that it reports falls in an
-excused class: 528 within two periods of an assertion and 10 at
-synchronizer flops at the slow corner, 305 and 3 at the fast one, and none
-before the first release.
+excused class: 522 within two periods of an assertion and 16 at
+synchronizer flops at the slow corner, 237 and 4 at the fast one. One setup
+check at the slow corner comes before the first release, at the gate of
+``tx_fclk``, and is excused as at every ``core_clk`` gate.
 
 Every lane is within the lane report's limit at every corner. The earliest
-is the rising edge of ``tx_data[8]`` at the slow corner, 0.268 ns early,
-and the latest the falling edge of ``tx_data[4]`` at the same corner,
-0.002 ns late.
+is the rising edge of ``tx_data[7]`` at the slow corner, 0.238 ns early,
+and the latest the falling edge of ``tx_data[0]`` at the same corner,
+0.026 ns late.
 
 We derive the duty budget as for ``rrs`` (`Request lanes`_). The room
 between the earliest lane and -0.4 ns is the most that the high phase of
@@ -1137,18 +1179,18 @@ latest lane and +0.4 ns the most that it may be shorter:
      - high phase longer by at most
      - high phase shorter by at most
    * - slow
-     - 0.132 ns
-     - 0.398 ns
+     - 0.162 ns
+     - 0.374 ns
    * - typical
-     - 0.223 ns
-     - 0.443 ns
+     - 0.244 ns
+     - 0.426 ns
    * - fast
-     - 0.266 ns
-     - 0.447 ns
+     - 0.281 ns
+     - 0.434 ns
 
 Taken over the three corners, the chip must keep the high phase of
-``core_clk`` at the pin of ``rrs48`` at most 0.132 ns longer and at most
-0.398 ns shorter than half a period, both set at the slow corner.
+``core_clk`` at the pin of ``rrs48`` at most 0.162 ns longer and at most
+0.374 ns shorter than half a period, both set at the slow corner.
 
 The lane-to-clock mismatch budget follows from the least setup and hold
 slack of the request lanes over the three corners. The sign-off's release
@@ -1175,7 +1217,7 @@ A lane of ``rrs48`` may therefore arrive at the transceiver up to 39 ps
 load figures counted at the slow corner's 5.2 ps per fF as for ``rrs``
 (`Lane routing to the transceiver`_). As on ``rrs``, the mismatch and the
 ``core_clk`` duty error add at the transceiver, so the chip must keep their
-sum within 0.398 ns with the lane late and 0.132 ns with it early.
+sum within 0.374 ns with the lane late and 0.162 ns with it early.
 
 Scan chains
 -----------
@@ -1191,10 +1233,10 @@ them from the hand-off netlist with ``sim/scan_chains.py``:
      - flops per chain
    * - 0 to 6
      - ``core_clk``
-     - 1,359
+     - 1,378
    * - 7
      - ``core_clk``
-     - 1,354
+     - 1,371
    * - 8
      - ``rx_fclk``
      - 607
@@ -1202,7 +1244,7 @@ them from the hand-off netlist with ``sim/scan_chains.py``:
      - ``ring_clk``
      - 110
 
-That makes 11,584 scan flops. The shift simulation (``make LEVEL=rrs48
+That makes 11,734 scan flops. The shift simulation (``make LEVEL=rrs48
 sim-scan``) shifted every chain of this netlist with no wrong or unknown
 bit.
 
@@ -1213,13 +1255,14 @@ Hand-off views of ``rrs48``
 ``build/rrs48/views``, with an SDC for each mode and corner (`Hand-off
 views`_). The cell keeps the name ``rrs`` in the LEF, the Liberty views and
 the netlist, so a chip that takes both levels must rename one of them. The
-LEF gives a block of 2,577.84 x 2,399.04 um.
+LEF gives a block of 2,583.82 x 2,404.48 um.
 
-``make LEVEL=rrs48 check-handoff`` read back every view of this layout and
-passed. In every mode, corner and check the worst slack on the views equals
-the project's constraints' and the sign-off's within 0.5 ps (for example
-setup +0.039 ns and hold +0.092 ns at ss in ``func``, and hold +0.109 ns at
-ff in both modes).
+``make LEVEL=rrs48 check-handoff`` read back every view of release 1.6's
+layout and passed. In every mode, corner and check the worst slack on the
+views equals the project's constraints' to the picosecond (for example setup
++0.040 ns and hold +0.095 ns at ss in ``func``, and hold +0.094 ns at ff in
+both modes). On release 1.5's layout each also equalled the sign-off's
+within 0.5 ps.
 
 Sign-off state
 --------------
@@ -1268,45 +1311,37 @@ runs passed as well. The run read:
      - 90 %
      - 99.1 % and 98.4 %
 
-The project's own checks on the same layout gave the following:
+The project's own checks on release 1.6's layout gave the following:
 
-- clock tree: fails, insertion 3.523 ns against 3.5 ns, with the skew met
-  at 0.596 ns,
+- clock tree: passes, insertion 3.215 ns and skew 0.544 ns,
 - lane report: passes at every corner,
 - timed release simulation: passes at the slow and the fast corner,
 - ``rx_fclk`` spread, utilization, clock slew at every corner and mode, the
   reset simulation, the shift simulation and the read-back of the views:
-  pass,
-- seed sweep of the testbench on the RTL of ``rrs48`` (``make LEVEL=rrs48
-  check-seeds``, bench seeds 1 to 20): passes 240 of 240 runs.
+  pass.
 
-Port clocks have not run on this layout.
+The seed sweep of the testbench on the RTL of ``rrs48`` (``make
+LEVEL=rrs48 check-seeds``, bench seeds 1 to 20) passed 240 of 240 runs on
+release 1.5's RTL.
 
 Open items
 ==========
 
 - The chip must keep the high phase of ``core_clk`` at the block's pin at
-  most 0.154 ns longer and 0.382 ns shorter than half a period on ``rrs``
-  (0.132 and 0.398 ns on ``rrs48``), less any mismatch between a lane and
+  most 0.156 ns longer and 0.378 ns shorter than half a period on ``rrs``
+  (0.162 and 0.374 ns on ``rrs48``), less any mismatch between a lane and
   ``tx_fclk`` (`Lane routing to the transceiver`_). No run models a duty
   error at the pin.
-- The ``core_clk`` tree misses the specification's insertion delay of
-  3.5 ns on both levels, with 3.600 ns on ``rrs`` and 3.523 ns on
-  ``rrs48``. Both meet its skew of 0.6 ns, with 0.569 and 0.596 ns.
-- Both levels miss the specification's die area goal, ``rrs`` by 4.8 % and
-  ``rrs48`` by 3.9 %, so the sign-off of each ends in SIGNOFF OPEN on its
-  goals.
-- ``make port-clocks`` has not run on the final layouts. The insertion
-  table of ``rrs`` and its busy-return lanes' slack at the pins are from
-  the layout before the trim cells were swapped, and those of ``rrs48`` are
-  not measured in release 1.5.
+- Both levels miss the specification's die area goal on release 1.6's
+  layouts, ``rrs`` by 4.9 % and ``rrs48`` by 4.4 %. On release 1.5's
+  layouts the sign-off of each ended in SIGNOFF OPEN on this goal.
 - No check times the paths from a reset pin through the flops' asynchronous
   set and clear arcs to their data pins against the clock. The timed release
   simulation meets them only at its own assertion phases.
 - The block's duty distortion rests on the trim cells of the launch
   branch taking back what the trunk, the tap buffer and the branch wire add
-  to the rising edge. The last two trim cells are swapped on the routed
-  database, and a change of the trunk, the tree or the branch moves the
+  to the rising edge. The last trim cell of ``rrs`` and the last two of
+  ``rrs48`` are swapped on the routed database, and a change of the trunk, the tree or the branch moves the
   balance. Only the lane report of each build shows by how much.
 - A core reset assertion that reaches the ``tx_fclk`` gate within its
   latch's setup and hold window can leave the latch metastable and cut the
