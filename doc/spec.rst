@@ -18,8 +18,9 @@ is 40 and ``BANKS`` is ``LINKS/8``. Only 40 and 48 are legal values of
 review, R9). The plan allowed either. The first synthesis counted 49,790 cells
 at 48 links and 42,116 at 40, before scan, clock tree and repair, so 40 links
 come nearer the planned 37,000 placed cells (*First synthesis and the number
-of links*). The routed design holds 55,608 placed cells, taps and fill left
-out, against about 32,600 planned for 40 links (see `Cells and registers`_).
+of links*). Release 1.6's routed layout holds 77,401 cells, taps and fill
+left out, against about 32,600 planned for 40 links (see
+`Cells and registers`_).
 
 From release 1.3 the same RTL is also built with ``LINKS`` = 48 as the level
 ``rrs48``, with six banks and eight SRAMs (`The 48-link configuration`_).
@@ -133,11 +134,11 @@ Clocks and modes
      - 80.16 MHz
      - chip clock cleaner, south pin
      - queue, admission, banks, SRAMs, reconciliation, transmitter, history,
-       core ring (8,945 scan flops and 14 SRAM clock pins)
+       core ring (9,353 scan flops and 14 SRAM clock pins)
    * - ``rx_fclk``
      - 80.16 MHz, unknown phase
      - forwarded with the busy-return lanes, notch pin
-     - 26 capture flops, deframer, error counters, FIFO write side (523 scan
+     - 26 capture flops, deframer, error counters, FIFO write side (607 scan
        flops)
    * - ``tx_fclk``
      - ``core_clk`` inverted
@@ -146,13 +147,14 @@ Clocks and modes
    * - ``ring_clk``
      - 20 MHz
      - south pin, asynchronous
-     - ring byte port and the ring side of its crossing (109 scan flops)
+     - ring byte port and the ring side of its crossing (110 scan flops)
 
-The flop counts are those of the scan chains of the first placement at 40
-links. With the synchronizer flops, which stay out of the chains, the first
-synthesis at 40 links counted 9,607 registers and the synthesis of the trial
-placement, with the reviewed bank, 9,817, against about 7,700 in the plan.
-The difference lies in the banks (see `Cells and registers`_).
+The flop counts are those of the scan chains of release 1.6's layout
+(``make sim-scan``). The synchronizer flops stay out of the chains. With
+them, the first synthesis at 40 links counted 9,607 registers and the
+synthesis of the trial placement, with the reviewed bank, 9,817, against
+about 7,700 in the plan. The difference lies in the banks (see
+`Cells and registers`_).
 
 ``rx_fclk`` and ``ring_clk`` are asynchronous to ``core_clk``. The block has
 two modes. In ``func`` every clock runs at its own frequency. In ``shift``
@@ -1454,8 +1456,13 @@ Clocking and the forwarded clock
 ``core_clk`` enters on the south edge at the x position of the logic's
 centroid. A designed trunk takes it north to ``core_clk_tap_buf`` at the
 centroid of the clock sinks, where the tree builder roots its tree, and the
-builder builds the rest from the net ``core_clk_tap``. Its leaf clusters may
-span 200 um, which keeps the tree a level shallower than the builder's
+builder builds the rest from the net ``core_clk_tap``. The trunk's head and
+the tap are ``clkinv_16`` cells, which together keep the edge, so the tap
+drives the builder's roots itself. With a buffer at the tap, the builder put
+a root inverter of its own beside it, which the tap drove alone, a level that
+cost 0.46 ns on release 1.5's layout of ``rrs``. An inverting tap alone
+clocked every register on the falling edge at the pin. The builder's leaf
+clusters may span 200 um, which keeps the tree a level shallower than its
 default (*Sign-off of the request launch*). Every gate of registers drives
 its registers itself, an ``sdlclkp_4`` at the centroid of a group of at most
 eight registers within 40 um, and a gate whose registers do not fit one group
@@ -1469,8 +1476,10 @@ median by 0.1 ns moves up its chain of buffers, and one whose pin leads it by
 the builder took a level out of its tree but cost 5.6 % of clock power
 (*core_clk tree margins*). The launch flops of the request port sit on a
 branch of their own (`Request launch`_). The targets at the slow corner with OCV are 0.6 ns skew and
-3.5 ns insertion over every ``core_clk`` sink. The launch leaf of the request
-port is kept off the builder too, on a branch of its own from the tap buffer
+3.5 ns insertion over every ``core_clk`` sink. On release 1.6's layout of
+``rrs`` the tree meets both, with 3.152 ns of insertion and 0.540 ns of skew
+(``make check-clock-tree``). The launch leaf of the request port is kept off
+the builder too, on a branch of its own from the tap buffer
 (see `Request launch`_). Clock gates (``rrs_clock_gate``, test enable on
 ``scan_en``) cover the configuration registers, the counters, the bank link
 registers, the held times, the capture registers, the FIFO entries, and
@@ -1582,9 +1591,10 @@ cells that is built with the tx cluster and joined to the output of
 - ``tx_branch_head``, a ``clkbuf_16`` beside the tap buffer,
 - the wire to the notch corner, on the trunk's wide rule,
 - ``tx_branch_delay_0`` to ``tx_branch_delay_2``, a ``clkdlybuf4s15_2`` and
-  two ``clkbuf_2``, of which only the last is kept once the tree stands,
-- ``tx_branch_trim_0`` to ``tx_branch_trim_3``, placed as ``buf_8`` and sized
-  once the tree stands, two ``buf_4`` and two ``clkbuf_4`` in release 1.5,
+  two ``clkbuf_2``, of which the first is taken out once the tree stands,
+- ``tx_branch_trim_0`` to ``tx_branch_trim_3``, placed as ``buf_8`` and made
+  ``buf_4`` once the tree stands, of which the routed ECO makes the last one
+  a ``clkbuf_4`` on ``rrs`` and the last two on ``rrs48``,
 - ``tx_launch_leaf``, a ``clkbuf_8`` driving the 13 lane flops and
   ``fclk_invert``.
 
@@ -1596,19 +1606,21 @@ below it. The trim cells, whose falling edge is the slower one (0.05 ns for
 a ``buf_8`` or a ``buf_4`` at ss), take that back. The tree builder's result
 moves with any change of the cells around it, the branch's included, so the
 branch is placed in full before the tree, and its delay and its trim are set
-once the tree stands: on release 1.2 the head drives the last ``clkbuf_2``
-and four ``buf_4``, which bring the launch flops near the registers' median
-and leave -0.027 ns of distortion at ss. This balance rests on the trunk and
-the branch wire as laid out, so it is measured on every build rather than
-assumed (design review, M2). On release 1.5's trees the trunk, tap and head
-slow the rising edge by only 0.05 ns, and four ``buf_4`` left +0.070 ns at
-ss, so the ECO makes the last two trim cells ``clkbuf_4``, whose edges are
-nearly alike, on the routed database. The branch's cells bring the launch flops to about
-the mean insertion of the other port registers, to which the sign-off's port
-skew check holds them (design review, M4). The branch joins at the tap
-buffer's output and not the trunk wire, so that the trunk stays common to
-every ``core_clk`` sink and the clock tree check keeps its common-path credit
-(design review, M1).
+once the tree stands. This balance rests on the trunk and the branch wire as
+laid out, so it is measured on every build rather than assumed (design
+review, M2). On release 1.6's layouts the rising edge leaves the last delay
+stage 0.127 ns (``rrs``) and 0.093 ns (``rrs48``) behind the falling one at
+ss. Each ``buf_4`` takes back 0.053 to 0.056 ns of it and each ``clkbuf_4``,
+whose edges are nearly alike, 0.006 to 0.014 ns, so ``rrs`` keeps three
+``buf_4`` and ``rrs48`` two. The ECO swaps the ``clkbuf_4`` in on the routed
+database, because any change of cells before routing moved the routed tree
+by up to 0.03 ns. The duty distortion at ss is then -0.012 ns on ``rrs`` and
+-0.017 ns on ``rrs48`` (lane reports of release 1.6's layouts). The branch's
+cells bring the launch flops to about the mean insertion of the other port
+registers, to which the sign-off's port skew check holds them (design
+review, M4). The branch joins at the tap buffer's output and not the trunk
+wire, so that the trunk stays common to every ``core_clk`` sink and the clock
+tree check keeps its common-path credit (design review, M1).
 
 Lane placement
 ~~~~~~~~~~~~~~
@@ -1691,10 +1703,10 @@ its width and 35.1 % of its height, snapped to the site and row grid). It
 holds the link transceiver and contains no cell, wire or strap. The floorplan
 script sizes the outline from the synthesized netlist and places the macros
 and pins by query. The figures below are those of the trial placement at 40
-links with the reviewed bank (*Trial placement at 40 links*). Release 1.5's
-layout, sized by the same script from its own netlist, has a die of
-2,417.30 x 2,249.44 um with the notch from x = 1,450.38 um and
-y = 1,461.14 um (release 1.5 run of ``rrs``).
+links with the reviewed bank (*Trial placement at 40 links*). Release 1.6's
+layout of ``rrs``, sized by the same script from its own netlist with
+0.590 mm2 of standard cells, has a die of 2,418.22 x 2,252.16 um
+(5,446,218 um2) with the notch from x = 1,450.84 um and y = 1,463.86 um.
 
 .. list-table::
    :header-rows: 1
@@ -1834,7 +1846,10 @@ sign-off*) holds 55,608 placed cells, 71 % above the plan at 40 links. Its
 synthesis counted 45,644 cells and its placement 54,997. Every count in this
 section leaves out the 37,561 tap cells and the 289,060 fill cells, and
 counts the 28 antenna diodes. ``make report-cells`` reads them from that
-run's placed and routed databases.
+run's placed and routed databases. Counted the same way from their final
+DEFs, release 1.6's layouts hold 77,401 cells (``rrs``) and 92,992
+(``rrs48``), with 38 and 76 antenna diodes. ``make report-cells`` has not
+been run on them, so the split by unit below is that of 212d16f.
 
 Synthesis is flat, so only registers, clock gates, tie cells and the cells
 instantiated in the RTL keep the hierarchy in their names. We give every other
@@ -2159,11 +2174,11 @@ plan's aspect ratio. Snapped to the site and row grid the die is 2,506.08 x
 2,333.76 um (5,848,590 um2) and the L starts at 45.9 %. The three banks of
 the east column fit below the notch at this size, so the script did not grow
 the box. The notch starts at x = 1,503.28 um and y = 1,515.54 um. The
-specification's die-area goal for ``rrs48`` is 5,950,000 um2. Release 1.5's
-layout, sized by the same script from its own netlist for the same starting
-utilization, has a die of 2,577.84 x 2,399.04 um (6,184,341 um2) with the
-notch from x = 1,546.52 um and y = 1,559.06 um (release 1.5 run of
-``rrs48``).
+specification's die-area goal for ``rrs48`` is 5,950,000 um2. Release 1.6's
+layout of ``rrs48``, sized by the same script from its own netlist with
+0.702 mm2 of standard cells for the same starting utilization, has a die of
+2,583.82 x 2,404.48 um (6,212,744 um2, 4.4 % above the goal) with the notch
+from x = 1,550.20 um and y = 1,561.78 um.
 
 .. list-table::
    :header-rows: 1
@@ -2262,53 +2277,58 @@ Scan chains
 -----------
 
 The ten chains of ``rrs`` stay: eight on ``core_clk``, one on ``rx_fclk``
-and one on ``ring_clk``. On the stitched netlist the core chains hold 1,356
-flops each and the last one 1,350, the ``rx_fclk`` chain 607 and the
-``ring_clk`` chain 110, 11,559 in all.
+and one on ``ring_clk``. On release 1.6's layout the core chains hold 1,378
+flops each and the last one 1,371, the ``rx_fclk`` chain 607 and the
+``ring_clk`` chain 110, 11,734 in all (``make LEVEL=rrs48 sim-scan``).
 
 The ``core_clk`` tree over the larger die
 -----------------------------------------
 
-The method is that of ``rrs``: a trunk to the centroid of the clock sinks,
-gates driving their registers, SRAM port gates at their pins, and the launch
-branch set after the tree. On ``rrs48`` the builder's tree with the trunk of
-``rrs`` had six levels below the tap (2.43 to 2.64 ns by its own estimate),
-with a root inverter of its own 400 um west of the tap, and the routed tree
-read 3.913 ns of insertion and 0.824 ns of skew. With inverters at the
-trunk's head and at the tap, which together keep the edge, the tap drives the
-roots of the two half trees itself and the tree has five levels (2.21 to
-2.42 ns). An inverting tap alone gave a tree of the same depth, but clocked
-every register on the falling edge at the pin, so it was not kept.
+The method is that of ``rrs``: the inverting trunk to the centroid of the
+clock sinks, gates driving their registers, SRAM port gates at their pins,
+and the launch branch set after the tree. Below the tap the tree of
+``rrs48`` is built from clock inverters and clock buffers of sizes 8 and 16
+alone, each loaded to at most a quarter of its capacitance limit
+(``CORE_CLK_BUF_LIST`` and ``CORE_CLK_CAP_DERATE`` in the flow's settings).
+On release 1.6's netlist the builder's own choice of cells gave 2.58 to
+2.83 ns from the tap by its estimate, against 2.06 to 2.28 ns with these.
+Clock cells of sizes 2 to 16 at the same load gave a ``clkinv_4`` driving
+two leaf inverters of 49 registers each, a level of 0.42 ns, and a routed
+insertion of 3.565 ns. On release 1.6's layout the tap drives three ``clkinv_16`` roots,
+these drive nine more, and 203 leaf buffers (``clkbuf_16`` and ``clkbuf_8``)
+drive the gates and registers. ``make LEVEL=rrs48 check-clock-tree`` reads
+3.215 ns of insertion and 0.544 ns of skew. ``rrs`` keeps the builder's own
+choice of cells, because on release 1.5's placement the clock cells drew a
+branch of ``clkinv_2`` cells to its history SRAMs that routed 0.14 ns
+earlier than its estimate and broke the skew.
 
-The launch branch keeps all three of its delay stages on ``rrs48``, since its
-tree reaches the registers about 0.3 ns later than that of ``rrs``. The
-inverting trunk delays the falling edge where the buffers of ``rrs`` delayed
-the rising one, so the ECO makes the last two trim cells ``clkbuf_4`` there
-too. They are swapped in on the routed database, because any change of cells
-before routing moved the routed tree by up to 0.03 ns, as far as the skew's
-margin.
+The launch branch of ``rrs48`` loses its first delay stage as on ``rrs``,
+and the ECO makes the last two of its trim cells ``clkbuf_4`` where ``rrs``
+takes one (`Launch branch`_).
 
 The register tree of ``rx_fclk`` on ``rrs48`` runs 600 um from the pins to
-the frame FIFO's clock gates through a ``buf_8``, a ``buf_2`` and another
-``buf_2``, and as built it reached the registers behind the capture flops
-0.74 ns after them at the slow corner. The sign-off holds the capture flops
-within 0.5 ns of the mean arrival over all ``rx_fclk`` registers. The lane
-stage of the ECO therefore makes those three cells a ``clkbuf_16``, a
-``clkbuf_16`` and a ``clkbuf_8``, and puts a ``clkbuf_2`` ahead of the
-fence's delay cell (``rx_fclk_fence_lead``) and ahead of each lane's
-(``rx_lane_lead_0`` to ``rx_lane_lead_12``). Each lead drives a
-``dlygate4sd3_1`` input, so clock and data move alike. A lead adds its OCV to
-both sides of every lane, so it must stay short: a ``clkdlybuf4s25_1``
-(0.47 ns at ss) alone met the port skew but left no insertion within 0.3 ns
-of every lane. ``rrs`` meets the limit with its tree as built and takes
-neither change.
+the frame FIFO's clock gates through three cells of the builder, and as
+first built, in release 1.5, it reached the registers behind the capture
+flops 0.74 ns after them at the slow corner. The sign-off holds the capture
+flops within 0.5 ns of the mean arrival over all ``rx_fclk`` registers. The
+lane stage of the ECO therefore makes those cells, which the tree stage
+leaves as a ``clkbuf_8``, an ``inv_8`` and an ``inv_6`` on release 1.6's
+layout, a ``clkbuf_16``, a ``clkinv_16`` and a ``clkinv_8``. It also puts a
+``clkbuf_2`` ahead of the fence's delay cell (``rx_fclk_fence_lead``) and
+ahead of each lane's (``rx_lane_lead_0`` to ``rx_lane_lead_12``). Each lead
+drives a ``dlygate4sd3_1`` input, so clock and data move alike. A lead adds
+its OCV to both sides of every lane, so it must stay short: a
+``clkdlybuf4s25_1`` (0.47 ns at ss) alone met the port skew but left no
+insertion within 0.3 ns of every lane. ``rrs`` meets the limit with its tree
+as built and takes neither change.
 
 Lane groups
 -----------
 
 Both lane groups keep their pin order and their clusters at the notch's
-inside corner, at x = 1,546.52 um and y = 1,559.06 um in release 1.5. The rx
-fence, the launch cells and their placement are those of ``rrs``.
+inside corner, at x = 1,550.20 um and y = 1,561.78 um on release 1.6's
+layout. The rx fence, the launch cells and their placement are those of
+``rrs``.
 
 Expected power
 --------------
