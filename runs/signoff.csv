@@ -4,20 +4,20 @@ rrs,bench_cycles,21530
 rrs,bench_cycles_per_accept,6
 rrs,bench_traffic_end_ns,173758
 rrs,bench_traffic_start_ns,61337
-rrs,cell_area_um2,757258
-rrs,core_area_um2,5.33988e+06
-rrs,die_area_um2,5.43757e+06
-rrs,excepted_endpoints,15196
+rrs,cell_area_um2,756258
+rrs,core_area_um2,5.34845e+06
+rrs,die_area_um2,5.44622e+06
+rrs,excepted_endpoints,15402
 rrs,exceptions,14
-rrs,hold_slack_ns,0.094383
+rrs,hold_slack_ns,0.094203
 rrs,max_delays_ns,62.475
 rrs,multicycles,-1
 rrs,period_ns,12.475
-rrs,power_mw,65.1961
-rrs,setup_slack_ns,0.041294
-rrs,synth_cells,64304
-rrs,timed_endpoints,56541
-rrs,wire_length_um,3.28577e+06
+rrs,power_mw,65.5916
+rrs,setup_slack_ns,0.038916
+rrs,synth_cells,64602
+rrs,timed_endpoints,57243
+rrs,wire_length_um,3.29069e+06
 rrs48,bench_accept_latency_cycles,4
 rrs48,bench_cycles,22785
 rrs48,bench_cycles_per_accept,6
