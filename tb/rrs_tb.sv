@@ -4578,17 +4578,21 @@ module rrs_tb;
     // while a busy flag is sampled inside it. No frame is lost or damaged, so no link may count a
     // mismatch. rx_fclk moves by 1.3 periods before each pattern, which takes the patterns over
     // phases of rx_fclk and of the frames against the block's frame periods.
-    static task automatic short_events_pattern(int count, int configured, int gap, int jitter, int first_link);
+    static task automatic short_events_pattern(int count, int configured, int gap, int jitter, int first_link,
+                                               int delay = 0, int persistence = 2);
       string what;
       int    offset_ps;
       int    accepts;
       logic [LINKS-1:0] mask;
-      what = $sformatf("%0d agreeing links at readout %0d, accepts %0d%s cycles apart", count, configured, gap,
-                       jitter == 0 ? "" : $sformatf(" to %0d", gap + jitter));
+      what = $sformatf("%0d agreeing links at readout %0d, accepts %0d%s cycles apart, round trip %0d, persistence %0d",
+                       count, configured, gap, jitter == 0 ? "" : $sformatf(" to %0d", gap + jitter), base_rtt + delay,
+                       persistence);
       deadline_ns = $realtime + 2.0e5;
       rx_stretch_ns = 1.3 * rx_period_ns;
       reset_all();
-      link_up(0);
+      link_up(delay);
+      if (persistence != persist)
+        set_persist(persistence);
       mask = '0;
       for (int index = 0; index < count; index++)
         mask[(first_link + 7 * index) % links] = 1;
@@ -4616,6 +4620,23 @@ module rrs_tb;
       int jitters [14] = '{0, 0, 4, 0, 0, 8, 8, 0, 0, 4, 0, 4, 0, 6};
       foreach (counts[index])
         short_events_pattern(counts[index], readouts[index], gaps[index], jitters[index], 5 * index);
+      test_short_events_window();
+    endtask
+
+    // SHORT EVENTS ON A LONE LINK
+    // The push bits are the bank's own, so with several busy links of a bank each entry of the
+    // busy-any window is usually backed by a neighbour's push, and at the default persistence of
+    // 2 a push missing from one entry is back in the window at the next frame. A lone link of
+    // bank 0 with sparse accepts at a persistence of 1 therefore needs the push bit of the entry
+    // that each busy sample falls in on its own. The round trips are the bench's true ones, 3 frames
+    // with the front end next to the block and 8 to 11 with a link delay of 5 to 8 frames.
+    static task automatic test_short_events_window();
+      int readouts [14] = '{1, 2, 3, 1, 2, 3, 3, 1, 2, 3, 1, 2, 3, 2};
+      int gaps [14] = '{9, 11, 13, 4, 6, 10, 5, 7, 15, 9, 13, 9, 11, 4};
+      int jitters [14] = '{6, 0, 4, 12, 5, 0, 7, 0, 4, 6, 0, 8, 4, 9};
+      int delays [14] = '{0, 0, 0, 0, 0, 0, 0, 5, 5, 6, 6, 7, 8, 8};
+      foreach (readouts[index])
+        short_events_pattern(1, readouts[index], gaps[index], jitters[index], (3 * index) % 8, delays[index], 1);
     endtask
 
     // RING
