@@ -298,3 +298,126 @@ Not run: the gate-level runs (the sign-off's ``gatesim``), coverage, the
 mutant check of ``rrs`` (which has no bank 5), the seed sweep beyond seed 5,
 and the simulator beyond ``loss_at_dispatch`` at seed 1 of ``rrs48``.
 Survivors 28 and 91 have no new test.
+
+Mutant 33
+---------
+
+The sign-off's mutant draw of ``rrs`` on release 1.6 left one mutant of bank 0
+alive:
+
+.. code-block:: text
+
+   33,all,survived,,"rtl/rrs_bank.sv:485: g_bank[0].u_bank.rtt_frames[2] stuck at 1 in '5'(i) + 5'd1 >= {1'b0, rtt_frames}', in the logic of g_bank[0].u_bank.push_window_mask (Yosys's $ge, pin B, bit 2 of 4)"
+
+The compare stands once for each of the 17 bits of ``push_window_mask``, and
+the mutant changes one of them. The sign-off's mutated netlist places it in
+the lower bound of bit 8, which in effect reads ``4'h9 >= {rtt[3], rtt[2] |
+on[33], rtt[1:0]}`` beside the upper bound ``4'h8 <= rtt + 2``. Bit 8 is in the window
+at ``rtt`` 6 to 9 only, and the forced bit takes it out at ``rtt`` 8 (entry
+*r*) and 9 (entry *r* - 1). The testbench had no short events at those
+round trips.
+
+Forcing the bit in every bit of bank 0's window instead empties the push
+window at ``rtt`` 1 to 3, and the testbench already catches that. On a
+scratch copy of the RTL with that change, ``short_events`` fails 8 of its 14
+patterns at bench seed 1 (40 links), since ``link_up(0)`` runs the case at
+``rtt`` 3, the bench's round trip with no link delay. A single bit is harder
+to see. With several links of a bank busy, a neighbour's push usually fills
+the entry that is lost, and at the default persistence of 2 a push missing
+from one entry is back in the window at the next frame. Scratch copies with
+one of bits 2 to 5 forced alone all pass ``short_events``.
+
+The new patterns run in ``short_events`` after the fourteen older ones
+(commit 6397eaa). Each has a lone link of bank 0 (links 0 to 7 by turns) at
+readout 1, 2 or 3 with an agreeing front end and ``persist`` set to 1, so
+that the push bit of the entry in which a busy sample falls must act on its
+own. Accepts come 4 to 19 cycles apart, fixed or at random, for about 6,000
+cycles a pattern. The round trips are the bench's true ones: ``rtt`` 3 with
+no link delay (seven patterns), and ``rtt`` 8, 9, 10 and 11 with a link delay
+of 5 to 8 frames (two, two, one and two patterns). Every link must count no
+mismatch.
+
+Results, from Verilator builds made with the seed sweep's settings and the
+kit's cell and SRAM models, at most four processes side by side. The scratch
+copies force the bit in bank 0 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, level
+     - runs
+     - result
+   * - committed RTL, ``rrs`` and ``rrs48``
+     - ``reconcile`` at bench seeds 1 to 5, all twelve runs at seed 1
+     - every run passes at each level (5 of 5 and 12 of 12)
+   * - bit 8 forced, ``rrs``
+     - ``reconcile`` at seed 1, testbench before 6397eaa
+     - passes
+   * - bit 8 forced, ``rrs``
+     - ``reconcile`` at seeds 1 to 5
+     - fails at every seed, at ``rtt`` 8 (readout 2, accepts 15 to 19
+       cycles apart, link 0 counts 63 to 94 mismatches; at seeds 3 and 4
+       also readout 1 every 7 cycles, link 5 counts 1)
+   * - one of bits 3, 4, 9, 10, 11 or 12 forced, ``rrs``
+     - ``short_events`` at seed 1
+     - each fails in the new patterns, at the ``rtt`` where the bit is entry
+       *r* or *r* + 1
+   * - one of bits 0, 2, 5, 7 or 13 forced, ``rrs``
+     - ``short_events`` at seed 1
+     - each passes (bit 1 was not run)
+
+.. code-block:: text
+
+   BENCH FAIL reconcile, cycle 317791, 3964437960: 1 agreeing links at readout 2, accepts 15 to 19 cycles apart, round trip 8, persistence 1: link 0 counted 94 mismatches
+   BENCH FAIL reconcile: 1 misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reconcile`` at seed 1
+     - before 6397eaa
+     - now
+   * - cycles, 40 links
+     - 256,345
+     - 352,401
+   * - cycles, 48 links
+     - not measured
+     - 385,531
+   * - wall time, 40 links
+     - 38.5 s
+     - 57.0 s to 64.2 s
+   * - wall time, 48 links
+     - not measured
+     - 81.0 s to 85.0 s
+
+At seeds 2 to 5 ``reconcile`` took up to 72.2 s at 40 links and 88.5 s at 48.
+
+The sign-off's mutant check at commit 6397eaa (``signoff run signoff/rrs.toml
+--only mutants -j 4``, 1,584 s) catches mutant 33 with ``reconcile``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1584 s
+   33,all,caught,test=reconcile,"rtl/rrs_bank.sv:485: g_bank[0].u_bank.rtt_frames[2] stuck at 1 in ..."
+
+It gives 96.7 % of all mutants (29 of 30) and 95 % of control mutants (19 of
+20), with survivors 30 (``rrs_bank.sv:1033``, the reset of bank 0's ring
+node inverted in a state gate's enable) and 91.
+
+What the new patterns leave out:
+
+- The push bits of the window's outer entries, *r* - 1 and *r* + 2, are never
+  needed alone while ``rtt`` is the true round trip, so forcing bits 2, 5, 7
+  or 13 is not caught. They act only when the busy sample falls a frame off
+  the configured round trip. A scratch run with ``rtt`` 3 against a true
+  round trip of 4 (link delay 1, persistence 1, a lone link) counted 15
+  mismatches at link 6 at bench seed 2 on the committed RTL (readout 3,
+  accepts 4 to 16 cycles apart), and passed at seeds 1, 3 and 4. That
+  ``rtt`` is not the rounded round trip that the specification asks for, so
+  the pattern was not added.
+- Bits 0 and 1 act only at ``rtt`` 1 and 2, and the bench's least round trip
+  is 3 frames.
+- Only one of the fourteen new patterns catches mutant 33 at every seed.
+
+Not run: ``rrs48``'s mutant check, the gate-level runs, coverage, the seed
+sweep beyond seed 5 and the simulator.
