@@ -77,7 +77,8 @@ and 300, each starting 25 and 400 cycles after the first accept. ``rx_fclk``
 moves by 1.3 periods before each pass. The traffic goes on for 4,000 cycles
 after the frames resume. Each pass checks three things:
 
-- accepts are held before the frames resume,
+- accepts are held before the frames resume (corrected to: within 64 cycles
+  of the frames' return, see below),
 - the front end never holds more than 60 events,
 - once the link is idle, four accepts issue with no hold decision and no
   throttle cycle.
@@ -125,10 +126,10 @@ cycles or 6 to 12 apart in none. From ``reconcile`` at bench seed 1, 40 links
    * - long loss, slower front end
      - fails at seeds 1 to 20, 12 of 12 passes (peak 62 to 90 events, no
        hold during the loss)
-     - not run yet
+     - passes at seeds 1 to 20 in its run at both levels
    * - short events, agreeing links
      - fails at seeds 1 to 20, 1 to 8 of 14 patterns
-     - not run yet
+     - passes at seeds 1 to 20 in its run at both levels
 
 In every one of these runs the first miss is in a new case, and no older case
 of ``kills_frame_losses`` or ``reconcile`` failed. The other ten runs pass at
@@ -167,8 +168,16 @@ leaves this open, because a balance of -1 is cleared where it is armed again
 the margin keeps the derandomizer within its depth. The case therefore loses
 63 frames or more.
 
-We have not run the new cases on the mended RTL, nor the sign-off's function
-checks (bench, coverage, mutants, gate-level runs) on this testbench.
+The case's first check was written for the first version of the overflow,
+which held during the loss. With the overflow acting at the first frame after
+the loss (48e114e) it failed in every pass at bench seed 1 ("no accept held
+during the loss"), and it now asks for a hold within 64 cycles of the frames'
+return (8c01e93). The other two checks are unchanged.
+
+On release 1.6's RTL both cases pass in their runs at bench seeds 1 to 20 at
+both levels (the seed sweeps at ac94030 for ``rrs`` and at 18342fe for
+``rrs48``, 240 of 240 runs each), and in the sign-off runs' bench, coverage,
+mutant and gate-level checks.
 
 Mutant 105
 ----------
@@ -299,6 +308,78 @@ mutant check of ``rrs`` (which has no bank 5), the seed sweep beyond seed 5,
 and the simulator beyond ``loss_at_dispatch`` at seed 1 of ``rrs48``.
 Survivors 28 and 91 have no new test.
 
+Scoreboard, unit testbench and model
+------------------------------------
+
+The testbench's scoreboard follows each link's pending count as a set of
+possible states, edge by edge, and allows or requires the hold that an
+overflow leaves at the next dispatch (6f28878); a hold may come one edge
+early, since the bank loads the flag at the dispatch's own edge (18342fe).
+Without the first, ``frames`` failed at bench seed 1 on the 30-frame loss
+("accept of edge 35196 held at edge 35303 although no enabled link was at 16
+events"); without the second, the seed sweep of ``rrs48`` failed ``frames``
+and ``frames_resets`` at bench seeds 8, 13 and 19. Scratch copies of the bank
+where the overflow makes no link unconfirmed, or where the hold never clears,
+fail ``frames`` at seed 1 with 20 and 62 misses.
+
+The bank's unit testbench models the new rules and has three new tests
+(``shortevents``, ``oneidle``, ``lossoverflow``), each failing on release
+1.5's bank. In ``lossoverflow`` an accept still issues at the edge of the
+first frame after the loss in 3 of 16 runs, decided before any flag could
+show the loss; the test counts them. The reference model follows the rules,
+``make model-test`` passes 67 tests and the vector files compare equal.
+
+Layout
+------
+
+Both levels were laid out from synthesis at 8 threads (``make final``). The
+clock-tree change of 850bbc6 was made on release 1.5's placement; on release
+1.6's netlist ``rrs`` met the tree at once (3.152 ns, skew 0.540 ns), while
+``rrs48`` reached 3.565 ns with a skew of 0.798 ns, behind a ``clkinv_4``
+level of 0.42 ns. With clock cells of sizes 8 and 16 alone (2774f48) it
+reads 3.215 ns and 0.544 ns; five trials are in the record of the clock
+tree. On ``rrs`` the inverting trunk head moved ``tx_fclk``'s duty: the
+timed release simulation found a high phase of 6.289 ns at ss, 0.002 ns over
+its bound, and the routed ECO now swaps only the last trim cell (9e2ea98).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rrs``
+     - ``rrs48``
+   * - die (um), L at the start
+     - 2,418.22 x 2,252.16, 46.5 %
+     - 2,583.82 x 2,404.48, 46.6 %
+   * - core_clk insertion, skew (ns)
+     - 3.152, 0.540
+     - 3.215, 0.544
+   * - rx_fclk spread (ns)
+     - 0.052
+     - 0.043
+   * - least busy-return lane margin, ss (ns)
+     - 0.047
+     - 0.015
+   * - request lanes, ss (ns)
+     - -0.244 to +0.022
+     - -0.238 to +0.026
+   * - tx_fclk distortion, ss, tt, ff (ns)
+     - -0.012, +0.005, +0.010
+     - -0.017, +0.004, +0.015
+   * - tx_fclk high phase, ss and ff (ns)
+     - 6.248, 6.227
+     - 6.254, 6.222
+
+The project's own checks (clock tree, rx spread, lanes, utilization, clock
+slew, hand-off, reset, scan and timed release simulations) pass at both
+levels on these databases.
+
+Two earlier sign-off runs of ``rrs`` were stopped and are not counted: the
+first when the timed release simulation showed the duty miss, the second
+when an edit of the flow made a check's make rebuild the layout while the
+run read it. The layout was rebuilt, and the sign-off run again from the
+start.
+
 Mutant 33
 ---------
 
@@ -421,3 +502,61 @@ What the new patterns leave out:
 
 Not run: ``rrs48``'s mutant check, the gate-level runs, coverage, the seed
 sweep beyond seed 5 and the simulator.
+
+Sign-off
+--------
+
+``signoff run signoff/LEVEL.toml --record`` ran once for each level on the
+final layouts, ``rrs`` started at commit 5d44efb and ``rrs48`` at 6a45390
+(the commits between them change the testbench's scoreboard, 18342fe, and
+documents). Both end in SIGNOFF OPEN on the die-area goal alone:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rrs (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN rrs48 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rrs``
+     - ``rrs48``
+   * - die area (um2), goal
+     - 5,446,218, 5,190,000
+     - 6,212,744, 5,950,000
+   * - worst setup and hold slack over modes and corners (ns)
+     - +0.039, +0.094
+     - +0.040, +0.094
+   * - power on the workload, tt (mW, estimate)
+     - 65.59 (clock 16.99)
+     - 77.60 (clock 20.55)
+   * - static IR drop (estimate)
+     - 0.020 %, 0.362 mV
+     - 0.020 %, 0.359 mV
+   * - clock-pin slew, tt (ps)
+     - 144
+     - 122
+   * - mutants, all and control
+     - 93.3 %, 95 % (survivors 30, 33, 91)
+     - 93.3 %, 95 % (survivors 29, 32, 91)
+   * - coverage, lines and branches
+     - 99.08 %, 98.41 %
+     - 99.08 %, 98.41 %
+   * - RTL simulation of the bench (s)
+     - 158
+     - 211
+
+Mutant 105 of ``rrs48`` is caught (by ``frames``). The new survivors 33 and 32
+are the same bit of bank 0's push window; the case of the next section
+catches 33 in a mutant-only run of ``rrs``, and ``rrs48``'s draw was not run
+again. ``rrs``'s power is 65.59 mW against release 1.2's aim of 65.0 mW
+(65.20 mW in release 1.5), the two flops more per link included.
+
+Not run: a whole sign-off after the testbench cases for mutants 33 and 105 and
+the scoreboard correction were merged; the seed sweep of every run at the
+final commit (``reconcile`` ran at bench seeds 1 to 20 at both levels with
+the mutant-33 patterns, ``frames`` and ``frames_resets`` at 1 to 20 with the
+scoreboard correction, and the rest of the sweeps at ac94030 and 18342fe);
+``make report-cells`` on the new layouts; a clean-clone rebuild of the
+layouts.

@@ -511,3 +511,33 @@ slack is an estimate.
      - ECO and lane stages 0 router violations, DRC not run
      - not read
      - 27-core-clock-insertion
+   * - core_clk tree of ``rrs48`` on release 1.6's netlist (five trials)
+     - 2774f48
+     - final database with fill; check-clock-tree 3.215 ns, skew 0.544 ns
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router violations
+     - not read
+     - 27-core-clock-insertion
+   * - release 1.6 of ``rrs``, new layout
+     - 5d44efb
+     - GDS, hand-off views, sign-off (``--record``): SIGNOFF OPEN, 28 checks pass, goals open
+     - +0.039 ns
+     - 0
+     - +0.094 ns
+     - 0
+     - 0 markers, 0 router violations
+     - 756,258 um2
+     - 28-release-1.6
+   * - release 1.6 of ``rrs48``, new layout
+     - 5d44efb (layout), 6a45390 (sign-off)
+     - GDS, hand-off views, sign-off (``--record``): SIGNOFF OPEN, 28 checks pass, goals open
+     - +0.040 ns
+     - 0
+     - +0.094 ns
+     - 0
+     - 0 markers, 0 router violations
+     - 903,817 um2
+     - 28-release-1.6

@@ -12,142 +12,122 @@ two levels from the same RTL:
 - `rrs48`, 48 links in six occupancy banks with eight SRAMs,
 - `rrs`, 40 links in five banks with seven SRAMs.
 
-Release 1.5 mends four faults of the link model's corrections, each of which
-let a front end's derandomizer pass its depth while the block kept issuing
-(design review, P1 to P4), and two checks that were weaker than the
-requirements (P5, P6). The changed bank could not be put into the released
-layouts as a functional ECO within timing, so both levels were laid out
-again from synthesis.
+Release 1.6 mends two faults of the link model: a front end slower than
+its model could pass its depth after a long loss of busy-return frames, and
+agreeing front ends at readouts of 1 to 3 cycles were corrected and counted
+mismatches (design review, T1 and T2). Both levels were laid out again from
+synthesis, with a clock-tree stage that brings the `core_clk` insertion
+back within 3.5 ns.
 
 ![Routed layout of rrs48](doc/rrs48_layout.png)
 
-*Routed layout of `rrs48`, release 1.5, drawn by `flow/picture.tcl` (`make
+*Routed layout of `rrs48`, release 1.6, drawn by `flow/picture.tcl` (`make
 LEVEL=rrs48 doc-picture`) from the DEF of its release run. The picture of
 `rrs` is [doc/rrs_layout.png](doc/rrs_layout.png).*
 
-## Release 1.5
+## Release 1.6
 
-Neither level is **signed off** in release 1.5: both sign-off runs end in
+Neither level is **signed off** in release 1.6: both sign-off runs end in
 SIGNOFF OPEN on the die-area goal alone, which stands in `signoff/pending`.
 The runs are recorded in the run record
-[runs/26-release-1.5.rst](runs/26-release-1.5.rst) (Sign-off on the final
-layouts):
+[runs/28-release-1.6.rst](runs/28-release-1.6.rst) (Sign-off):
 
 ```
-SIGNOFF OPEN rrs48 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 SIGNOFF OPEN rrs (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF OPEN rrs48 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-What stays open, all listed in `signoff/pending`:
-
-- **The die-area goals.** The new layouts keep the floorplan's 46 %
-  starting utilization, so the L grew with the bank's new logic:
-  2,417.30 x 2,249.44 um for `rrs` (5,437,571 um2 against 5,190,000) and
-  2,577.84 x 2,399.04 um for `rrs48` (6,184,341 um2 against 5,950,000).
-  The goals are the L at 46 % of the netlist at RTL freeze, and the netlist
-  grew by 25 % of its standard-cell area with the bank's new comparators and
-  adders (588,711 against 471,117 um2 at 40 links); a synthesis at a period
-  of 20 ns saved only 16,000 um2 of it. We take the goal to misstate the
-  requirement of 46 % for the changed RTL.
-- **The core_clk insertion** (`make check-clock-tree`): 3.600 ns on `rrs`
-  and 3.523 ns on `rrs48` against 3.5 ns; the skews (0.569 and 0.596 ns)
-  meet 0.6 ns.
+The run of `rrs` started at commit 5d44efb and that of `rrs48` at 6a45390,
+on the layouts that the flow of 5d44efb builds; the commits between them
+change the testbench's scoreboard (18342fe), documents and records, and
+every figure below names its run. Both levels meet every other check of the
+sign-off and every check of the project's own, the `core_clk` insertion
+included. The mutant draw of both levels left one new survivor in the push
+window of busy-any (33 of `rrs`, 32 of `rrs48`); a testbench case added
+after the runs (merged at 3e50ee3) catches it in a mutant-only run of `rrs`
+(96.7 % and 95 %), and the draw of `rrs48` has not been run again with it.
 
 ### The faults and their fixes
 
-The specification's rules changed (*Florissant-RRS specification*, Head and
-next registers, Forced drains, Reconciliation, Frame gaps, Full flags,
-Margin and corrections), then the bank, the reference model, the bank's
-unit testbench and the testbench, and the changed rules were reviewed again
-(design review, rows Q1 to Q5).
+The specification's rules changed (*Florissant-RRS specification*, Frame
+history, Dispatch, Reconciliation, Frame gaps, A newly enabled link), then
+the bank, the reference model, the bank's unit testbench and the testbench
+(run record [runs/28-release-1.6.rst](runs/28-release-1.6.rst)).
 
-- **Done kills on a backlog** (P1). A done kill is taken at the dispatch
-  edge, only on a frame that says busy and when the head can go, and needs a
-  balance of two at least. The next event takes the killed head's time,
-  `tail` falls by one readout, and every event that reaches the head takes
-  at most one readout from the drain before it, so the whole schedule of the
-  link moves one readout earlier. With a front end one cycle faster than
-  readouts of 12, 14 and 20 the derandomizer stays at or below 60 and the
-  kills come once for every 12, 14 and 20 events (32, 24 and 12 for 386,
-  336 and 249 completions), where release 1.4 reached 70 to 100 events
-  with 151 to 260 mismatches.
-- **The pull-back after a not-busy correction** (P2, the plan review's
-  case 2). Stale forced drains keep `tail`, the events behind the stale ones
-  are rescheduled at head entry, and a push whose `tail` lies 32,256 cycles
-  ahead takes `tail`'s time. The case with its figures stays at 64 events at
-  margin 0.
-- **A busy link after a lost frame** (P3). A balance of -2 or below stays
-  armed at a frame gap, other balances are armed again at the first dispatch
-  with no done and no drained period (cleared there when within -1 to +1),
-  and the full term of a balance of -2 or below counts one step more. A front
-  end of 7 cycles against a readout of 6 stays at or below 60 events with
-  and without a lost frame.
-- **Persistence across a gap** (P4). The frame gap clears every link's
-  persistence count. 150 single lost frames on agreeing links count no
-  correction, with one exception that the testbench allows and counts: two
-  intact frames that each catch a short idle after a stretched `rx_fclk`
-  period are a real two-frame disagreement.
-- **The lane report** (P5) judges the busy-return lanes with OCV pairing,
-  late data against early clock and late clock against early data. A buf_12
-  ahead of the rx fence's inverter, placed by a stage after the routed timing
-  ECO (`flow/eco_lanes.tcl`), brings the falling capture flops level with the
-  rising ones.
-- **The coverage exclusion** of the ring reply's hold branch (P6) could not
-  be narrowed, since an exclusion matches a module and a line's text and the
-  busy flag's line reads the same, so it is gone and the reply's hold arm
-  counts as uncovered.
+- **A long loss of busy-return frames** (T1). The count of drained periods
+  that wait for a dispatch gains an overflow state, set when a period
+  arrives with three waiting, which only a loss of more than about two
+  frames can do. The first frame after the loss clears and disarms the
+  link's balance, and if it says busy the link is unconfirmed, holds every
+  accept from that edge and waits for a frame that reports it idle, as a
+  newly enabled link does. During the loss itself the model runs on time
+  alone, as it does with no frames at all (the vector cases fix that), so
+  nothing is held until the frames return. With a front end of 7 cycles
+  against a readout of 6 and losses of 252 to 1,200 `rx_fclk` cycles from 25
+  and 400 cycles after the first accept, the derandomizer stays at or below
+  60 events, where release 1.5 reached 62 to 90.
+- **Short events and idles** (T2). Each link's history now records whether
+  it was busy throughout each frame period. Busy-all reads those bits of
+  entries *r* - 1 to *r* + 1, and busy-any those of entries *r* to *r* + 2
+  together with the bank's push bits of entries *r* - 1 to *r* + 2, so an
+  event or an idle time shorter than a frame is seen on both sides of the
+  busy check. Agreeing links at readouts of 1 to 3 cycles with accepts 4 to
+  12 cycles apart count no mismatch, where release 1.5 counted up to 250 a
+  link.
 
-The RTL changes are in the bank alone (commits 9cae25d to 136d7d4, each
-naming its reason). The testbench's new run `kills_frame_losses` and the
-corrected cases of `reconcile` and `review` fail on release 1.4's RTL at
-every bench seed and pass on release 1.5's.
+The RTL changes are in the bank alone (commits f9656be, 48e114e and
+1548ab9, each naming its reason): two flops more per link and one per bank.
+The testbench's new cases `long_loss` (in `kills_frame_losses`) and
+`short_events` (in `reconcile`) fail on release 1.5's RTL at every bench
+seed at both levels and pass on release 1.6's. A new case in `frames`
+catches mutant 105 of `rrs48`, which release 1.5 left alive.
 
 ### The layout
 
-The functional ECO of release 1.4's kind did not close: synthesis of the
-changed bank left 14,000 to 20,000 gates for the patch to copy, and four
-trials ended at -2.8 to -4.1 ns of setup at placement on the head-time cones,
-which repair with every standing cell locked could not mend. Both levels
-were laid out again from synthesis with the project's flow (`make final`),
-which met `core_clk` timing at placement. The ECO's scripts stay in the tree
-outside the sign-off and CI (run record, Functional ECO trials).
+Both levels were laid out from synthesis with the project's flow (`make
+final`). The clock-tree stage builds `core_clk`'s tree in a call of its own,
+after those of `rx_fclk` and `ring_clk`. `rrs` takes `clkinv_16` at the
+trunk's head and tap, which removes a root inverter level of 0.46 ns, and
+its routed ECO swaps only the last trim cell of the launch branch, since the
+inverting head shifted `tx_fclk`'s duty. `rrs48`'s tree takes clock cells of
+sizes 8 and 16 alone, which removes a weak `clkinv_4` level (run record
+[runs/27-core-clock-insertion.rst](runs/27-core-clock-insertion.rst)).
 
 ## `rrs48`, 48 links
 
-Every figure of release 1.5 below comes from its sign-off run (`signoff run
-signoff/rrs48.toml --record` at commit 4d08896 on the layout that the flow
-built at commit c89b584, run record
-[runs/26-release-1.5.rst](runs/26-release-1.5.rst)) and from the project's own
-checks on the same database, and every figure of release 1.4 from that
-release's run (commit f0a46d3). SRAM timing rests on the kit's typical-only
-SRAM views with a 10 % derate, and SRAM power on their typical Liberty, so
-every figure that includes an SRAM is an estimate.
+Every figure of release 1.6 below comes from its sign-off run (`signoff run
+signoff/rrs48.toml --record` at commit 6a45390 on the layout that the flow
+built at commit 5d44efb, run record
+[runs/28-release-1.6.rst](runs/28-release-1.6.rst)) and from the project's
+own checks on the same database; every figure of release 1.5 from that
+release's run (commit 4d08896). SRAM figures are estimates, as for `rrs`
+below.
 
-| target | specification | release 1.4 | release 1.5 |
+| target | specification | release 1.5 | release 1.6 |
 |---|---|---|---|
-| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open |
-| die area, the L at 46 % starting utilization | 5,950,000 um2 | 5,848,589 um2 | **6,184,341 um2** (2,577.84 x 2,399.04 um), open |
-| utilization over the L at the start, routed | 46 % | 46.6 %, 48.9 % | 46.6 %, 48.8 % |
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open |
+| die area, the L at 46 % starting utilization | 5,950,000 um2 | 6,184,341 um2 | **6,212,744 um2** (2,583.82 x 2,404.48 um), open |
+| utilization over the L at the start, routed | 46 % | 46.6 %, 48.8 % | 46.6 %, 49.0 % |
 | sustained throughput, every link at readout 6 | 6 cycles per accept | 6.00 | 6.00 |
 | accept-to-first-request latency | 6 cycles | 4 | 4 |
-| core_clk insertion delay over every sink, slow corner with OCV | 3.5 ns | 3.446 ns | **3.523 ns, not met** (`make check-clock-tree`) |
-| core_clk skew, same sinks | 0.6 ns | 0.577 ns | 0.596 ns |
-| rx_fclk spread across the 26 capture flops, ss | 0.3 ns | 0.240 ns | 0.050 ns |
-| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | +0.359 to +0.384 ns on the falling flops at ss (release 1.5's pairing) | within 0.3 ns both ways at ss, tt and ff, least margin 0.033 ns (ss) |
-| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns (release 1.2's aim 0.30 ns) | -0.288 to -0.019 ns (ss) | -0.268 to +0.002 ns (ss), within the aim |
-| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, tt, ff | | +0.026, +0.031, +0.029 ns | +0.010, +0.024, +0.030 ns |
-| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.213 ns (ss) | 6.228 ns (ss), 6.209 ns (ff); `make sim-release` passes |
-| every path, both modes, three corners | slack 0 | met | met: setup +0.039 ns, hold +0.092 ns (worst over modes and corners); functional mode setup +0.148 ns (ss), hold +0.109 ns (ff) |
-| clock-pin slew at the typical corner | 150 ps | 140 ps | 139 ps |
-| total power on the workload, tt (estimate) | | 72.69 mW | 76.12 mW |
+| core_clk insertion delay over every sink, slow corner with OCV | 3.5 ns | 3.523 ns, not met | 3.215 ns (`make check-clock-tree`) |
+| core_clk skew, same sinks | 0.6 ns | 0.596 ns | 0.544 ns |
+| rx_fclk spread across the 26 capture flops, ss | 0.3 ns | 0.050 ns | 0.043 ns |
+| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | least margin 0.033 ns (ss) | within 0.3 ns both ways at ss, tt and ff, least margin 0.015 ns (ss) |
+| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns (release 1.2's aim 0.30 ns) | -0.268 to +0.002 ns (ss) | -0.238 to +0.026 ns (ss), within the aim at every corner |
+| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, tt, ff | | +0.010, +0.024, +0.030 ns | -0.017, +0.004, +0.015 ns |
+| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.228 ns (ss), 6.209 ns (ff) | 6.254 ns (ss), 6.222 ns (ff); `make sim-release` passes |
+| every path, both modes, three corners | slack 0 | met: setup +0.039 ns, hold +0.092 ns | met: setup +0.040 ns, hold +0.094 ns (worst over modes and corners) |
+| clock-pin slew at the typical corner | 150 ps | 139 ps | 122 ps |
+| total power on the workload, tt (estimate) | | 76.12 mW | 77.60 mW (clock network 20.55 mW) |
 | static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.020 % | 0.020 % (0.359 mV) |
 | DRC, LVS, antennas, routing | clean | clean | clean: 0 DRC markers, LVS, antennas and routing pass |
-| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % | 96.7 % and 90 % |
-| coverage of lines and branches | 90 % | 99.04 % and 98.57 % | 99.07 % and 98.40 % |
-| scan shift through every chain | all 10 chains | 11,584 flops | 10 chains, 11,584 flops, 0 wrong and 0 unknown bits |
+| mutants caught, all and control | 85 % and 70 % | 96.7 % and 90 % | 93.3 % and 95 % (survivors 29, 32 and 91) |
+| coverage of lines and branches | 90 % | 99.07 % and 98.40 % | 99.08 % and 98.41 % |
+| scan shift through every chain | all 10 chains | 11,584 flops | 10 chains, 11,734 flops, 0 wrong and 0 unknown bits |
 | no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks |
 | hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
-| every testbench run at bench seeds 1 to 20 | | 200 of 200 | 240 of 240 |
+| every testbench run at bench seeds 1 to 20 | | 240 of 240 | 240 of 240 (at 18342fe) |
 
 The pin order is that of `rrs` (`flow/pin_order.cfg`); the [pin
 table](doc/rrs48_pins.rst) and the [lane report](doc/rrs48_lane_report.rst)
@@ -157,124 +137,146 @@ views of `rrs48` in their own section.
 
 ## `rrs`, 40 links
 
-Every figure of release 1.5 below comes from its sign-off run (`signoff run
-signoff/rrs.toml --record` at commit 4d08896, the layout of commit c89b584, run record
-[runs/26-release-1.5.rst](runs/26-release-1.5.rst)) and from the project's own
-checks on the same database, and every figure of release 1.4 from that
-release's run (commit f0a46d3). The limits of 0.30 ns on the request lanes
+Every figure of release 1.6 below comes from its sign-off run (`signoff run
+signoff/rrs.toml --record`, started at commit 5d44efb on the layout that the
+flow built at that commit, run record
+[runs/28-release-1.6.rst](runs/28-release-1.6.rst)) and from the project's
+own checks on the same database; every figure of release 1.5 from that
+release's run (commit 4d08896). The limits of 0.30 ns on the request lanes
 and the power figures are release 1.2's own aims, tighter than the
-specification's. SRAM figures are estimates, as above.
+specification's. SRAM timing rests on the kit's typical-only SRAM views with
+a 10 % derate, and SRAM power on their typical Liberty, so every figure that
+includes an SRAM is an estimate.
 
-| target | limit | release 1.4 | release 1.5 |
+| target | limit | release 1.5 | release 1.6 |
 |---|---|---|---|
-| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open |
-| die area, the L at 46 % starting utilization | 5,190,000 um2 | 5,137,462 um2 | **5,437,571 um2** (2,417.30 x 2,249.44 um), open |
-| utilization over the L at the start, routed | 46 % | 46.6 %, 48.7 % | 46.5 %, 48.8 % |
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open |
+| die area, the L at 46 % starting utilization | 5,190,000 um2 | 5,437,571 um2 | **5,446,218 um2** (2,418.22 x 2,252.16 um), open |
+| utilization over the L at the start, routed | 46 % | 46.5 %, 48.8 % | 46.5 %, 48.7 % |
 | sustained throughput, every link at readout 6 | 6 cycles per accept | 6.00 | 6.00 |
 | accept-to-first-request latency | 6 cycles | 4 | 4 |
-| core_clk insertion delay over every sink, slow corner with OCV | 3.30 ns (specification 3.5 ns) | 3.182 ns | **3.600 ns, not met** |
-| core_clk skew, same sinks | 0.50 ns (specification 0.6 ns) | 0.480 ns | 0.569 ns, within the specification |
-| rx_fclk spread across the 26 capture flops, ss and ff | 0.25 ns (specification 0.3 ns) | 0.236 ns, 0.130 ns | 0.044 ns, 0.060 ns |
-| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | +0.369 to +0.391 ns on the falling flops at ss (release 1.5's pairing) | within 0.3 ns both ways at ss, tt and ff, least margin 0.045 ns |
-| request lanes, switching time less half a period before `tx_fclk` rises | within 0.30 ns (window 0.4 ns) | -0.227 to +0.035 ns (ss) | -0.246 to +0.018 ns (ss), met |
-| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, tt, ff | none set | -0.028, +0.001, +0.015 ns | -0.010, +0.020, +0.027 ns |
-| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.264 ns (ss) | 6.246 ns (ss), 6.212 ns (ff); `make sim-release` passes |
-| every path, both modes, three corners | slack 0 | met | met; functional mode setup +0.443 ns (ss), hold +0.120 ns (ff) |
-| clock-pin slew at the typical corner | 150 ps | 134 ps | 136 ps |
-| total power on the workload, tt (estimate) | 65.0 mW | 62.59 mW | **65.20 mW, aim missed** |
-| static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.019 % | 0.020 % (0.362 mV) |
+| core_clk insertion delay over every sink, slow corner with OCV | 3.30 ns (specification 3.5 ns) | 3.600 ns, not met | 3.152 ns, met (`make check-clock-tree`) |
+| core_clk skew, same sinks | 0.50 ns (specification 0.6 ns) | 0.569 ns | 0.540 ns, over the aim, within the specification |
+| rx_fclk spread across the 26 capture flops, ss | 0.25 ns (specification 0.3 ns) | 0.044 ns | 0.052 ns |
+| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | least margin 0.045 ns | within 0.3 ns both ways at ss, tt and ff, least margin 0.047 ns (ss) |
+| request lanes, switching time less half a period before `tx_fclk` rises | within 0.30 ns (window 0.4 ns) | -0.246 to +0.018 ns (ss) | -0.244 to +0.022 ns (ss), met at every corner |
+| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, tt, ff | none set | -0.010, +0.020, +0.027 ns | -0.012, +0.005, +0.010 ns |
+| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.246 ns (ss), 6.212 ns (ff) | 6.248 ns (ss), 6.227 ns (ff); `make sim-release` passes |
+| every path, both modes, three corners | slack 0 | met | met: setup +0.039 ns, hold +0.094 ns (worst over modes and corners); functional mode hold +0.122 ns (ff) |
+| clock-pin slew at the typical corner | 150 ps | 136 ps | 144 ps |
+| total power on the workload, tt (estimate) | 65.0 mW | 65.20 mW, aim missed | **65.59 mW, aim missed** (clock network 16.99 mW) |
+| static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.020 % | 0.020 % (0.362 mV) |
 | DRC, LVS, antennas, routing | clean | clean | 0 DRC markers, 0 router violations; LVS and antennas pass |
-| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % | 96.7 % and 95 % |
-| coverage of lines and branches | 90 % | 99.05 % and 98.57 % | 99.07 % and 98.40 % |
-| scan shift through every chain | all 10 chains | 9,945 flops | 10 chains, 9,945 flops, 0 wrong and 0 unknown bits |
+| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % | 93.3 % and 95 % (survivors 30, 33 and 91) |
+| coverage of lines and branches | 90 % | 99.07 % and 98.40 % | 99.08 % and 98.41 % |
+| scan shift through every chain | all 10 chains | 9,945 flops | 10 chains, 10,070 flops, 0 wrong and 0 unknown bits |
 | no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks |
 | hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
-| every testbench run at bench seeds 1 to 20 | | 200 of 200 | 240 of 240 |
+| every testbench run at bench seeds 1 to 20 | | 240 of 240 | 240 of 240, and `frames` and `frames_resets` again at 1 to 20 after the scoreboard correction of 18342fe |
 
 The [pin table](doc/pins.rst) and the [lane report](doc/lane_report.rst) are
 generated from the new database.
 
 ## What is closed and what is open
 
-Closed in release 1.5, at both levels and bench seeds 1 to 20 where the
+Closed in release 1.6, at both levels and bench seeds 1 to 20 where the
 testbench measures it:
 
-- **Done kills on a backlog** no longer feed each other or overfill a faster
-  front end (review P1): at or below 60 events, one kill for about every
-  readout's worth of events that the front end gains.
-- **The not-busy correction** no longer schedules later events ahead of the
-  front end (P2, the plan review's case 2): at most 64 events at margin 0.
-- **A busy link after a lost frame** keeps counting a slower front end (P3):
-  accepts are held before 60 events, with and without a lost frame.
-- **Persistence across a frame gap** no longer corrects agreeing links (P4).
-- **The busy-return lanes** are judged with OCV pairing and meet 0.3 ns at
-  ss, tt and ff at both levels after the fence's new buffer (P5).
-- **The coverage exclusion** that also covered the ring master's busy flag is
-  gone (P6).
-- **The seed sweep** passes 240 of 240 runs at each level. The done-flag
-  cases of `reconcile` had let a second done kill follow at some phases of
-  `rx_fclk`, as the specification allows, and now start two events and
-  expect exactly three mismatches a link (commits 5b1a5b5 and 6d4a37a).
-
-Closed after the first sign-off runs, on the layouts of commit c89b584:
-
-- **`tx_fclk` high phase and request lanes.** The last two trim cells of
-  the launch branch are `clkbuf_4` at both levels, which leaves a duty
-  distortion of -0.010 and +0.010 ns at ss (`rrs`, `rrs48`); the timed
-  release simulation passes and the request lanes meet 0.30 ns at every
-  corner.
-- **`rrs48`'s `rx_fclk` port skew** is 0.364 ns at ss against 0.5, with a
-  `clkbuf_2` lead ahead of the fence's and every lane's delay cell and three
-  stronger cells at the top of the `rx_fclk` register tree.
-- **The timed release simulation's violations** are explained and either
-  corrected (the SDF carries the set and clear arcs, the clocks start after
-  the power-up resets) or excused by a class with its reason (run record,
-  Violations of the timed release simulation).
-- **Mutant 16** (a refill time bit of bank 1) is caught by a new case in
-  `kills_frame_losses`.
+- **A long loss of busy-return frames** (T1) no longer lets a slower front
+  end run past its depth unseen: the first busy frame after a loss that
+  overflowed a link's pending count holds every accept until the link's
+  front end reports itself idle. Losses of 252 to 1,200 `rx_fclk` cycles
+  keep a front end of 7 cycles at readout 6 at or below 60 events.
+- **Agreeing front ends at readouts of 1 to 3 cycles** (T2) count no
+  correction and no mismatch, with the busy-throughout history and the new
+  busy-any window.
+- **The `core_clk` insertion delay** is 3.152 ns (`rrs`, skew 0.540 ns) and
+  3.215 ns (`rrs48`, skew 0.544 ns) against 3.5 ns (`make check-clock-tree`).
+- **Mutant 105** of `rrs48` (`lane_balance[k] != 8'hff` inverted in bank 5)
+  is caught by the new case `loss_at_dispatch` in `frames` (release 1.6's
+  draw of `rrs48`).
+- **Mutant 33** of `rrs` (a bit of the push window's lower bound in bank 0),
+  a survivor of release 1.6's draw, is caught by fourteen lone-link patterns
+  of `short_events` at round trips of 3 and 8 to 11 frames, in a mutant-only
+  run of the sign-off after the release runs.
+- **A stop of `rx_fclk` in traffic**: the interface and the integration
+  notes now say that it can make an agreeing link count corrections and
+  falls of its balance until the balance is next cleared.
+- **The port clocks** of both final layouts are measured and in the
+  integration notes.
 
 Open:
 
 - **Neither level is signed off.** The die-area goals are open at both
-  levels (`signoff/pending`).
-- **Clock-tree insertion:** 3.600 ns (`rrs`) and 3.523 ns (`rrs48`) against
-  3.5. Resizing leaf inverters of the latest gates made the tree later by
-  estimate, so each level has kept the tree of its one build.
-- **Survivor 105** of `rrs48`'s control draw (`lane_balance[k] != 8'hff`
-  inverted in bank 5) has no test yet.
-- **Reset paths through set and clear arcs** are not timed by any check:
-  at ss they reach data pins up to 19.4 ns (`rrs`) and 17.8 ns (`rrs48`)
-  after the reset pin, 7.35 ns over the constraints' one-period bound on
-  the reset pins, though inside the 24.95 ns window of an assertion. The
-  excused class at `u_ring_if.core_clear` rests on the simulator, which
-  models no metastability (run record, Violations of the timed release
+  levels (`signoff/pending`): 5,446,218 um2 against 5,190,000 (`rrs`,
+  2,418.22 x 2,252.16 um) and 6,212,744 um2 against 5,950,000 (`rrs48`,
+  2,583.82 x 2,404.48 um). The goals are the L at 46 % starting utilization
+  of the netlist at RTL freeze, and the link model of releases 1.5 and 1.6
+  adds about 22 % of standard-cell area (0.483 to 0.590 mm2 synthesized at
+  40 links, 0.702 mm2 at 48); the layouts keep the required 46 %.
+- **Nothing is held during a loss.** With no frames the model runs on time
+  alone, since a loss and stopped frames look the same at the pins and the
+  vector cases fix the frameless behaviour. A front end slower than its
+  model gains its lag unseen while frames are lost, and a loss long enough
+  for that lag to pass the margin is covered by nothing (specification,
+  Frame gaps). After a busy first frame at most one accept issues, decided
+  at that frame's own edge.
+- **A round trip set one frame short** of the true one can make an agreeing
+  link count falls of its balance (seen in the bank's unit testbench at a
+  sample delay of 19 cycles with `rtt` 4, and in a testbench probe with
+  `rtt` 3 against a true round trip of 4 frames, 15 mismatches on one link
+  at one of four seeds); `rtt` must be the rounded true round trip
+  (integration notes, Margin and the link counters).
+- **Thin margins:** `rrs48`'s least busy-return lane margin is 0.015 ns at
+  ss, and its `core_clk` tree came from one build of the clock-tree stage,
+  whose trials on the same placement ranged from 3.215 to 3.565 ns.
+- **The testbench's scoreboard** judges the overflow hold only where the
+  front end follows the model: on links with a faulty front end and in
+  relaxed runs such a hold is allowed and never required. The 30-frame loss
+  of `frames` now overflows every link, so its balance read no longer tests
+  a long gap's restart; the 30-period stop of `rx_fclk` never overflowed, and
+  no directed case has a not-busy first frame after a loss.
+- **The case for mutant 105** reaches it only while the word without a frame
+  follows the last good frame by one or two cycles.
+- **The push window of busy-any:** the lone-link patterns that catch mutant
+  33 (bit 8 of bank 0's window) leave the single push bits of the window's
+  outer entries *r* - 1 and *r* + 2 untested (probes with bits 2, 5, 7 and 13
+  forced pass), and bits 0 and 1 matter only at round trips of 1 and 2
+  frames, shorter than the testbench's; only one pattern catches mutant 33
+  at every seed. The mutant draw of `rrs48` (survivor 32, the same bit) has
+  not been run again with the new patterns.
+- **Reset paths through set and clear arcs** are not timed by any check (at
+  ss up to 19.4 ns after the reset pin on release 1.5's layouts, inside the
+  24.95 ns window of an assertion); the excused class at
+  `u_ring_if.core_clear` rests on the simulator, which models no
+  metastability (run record of release 1.5, Violations of the timed release
   simulation).
 - **Margin 0** (review Q1, Q4): a front end can hold one event more than the
   full term counts for at most a frame, so a margin of 1 or more is needed
   to keep every derandomizer within its depth; no run covers margin 0 with
   these cases. A done kill at persistence 1 (Q3) has no run either.
-- **A running balance over a long gap:** a balance of -2 or below that runs
-  through a gap of more than three frames misses the drained periods beyond
-  three (specification, Frame gaps).
 - **An agreeing front end** can count a correction after a stretched
   `rx_fclk` period, when two intact frames each sample a short idle; the
   frame-loss case allows and counts these.
 - Still open from earlier releases: the state gate's reset-term survivor
   (G10) and the consecutive-dispatch survivor (91), the history read that
   meets its write (L2), `rrs`'s clock network power over release 1.1's
-  12.83 mW (16.83 mW) and its total power over release 1.2's aim of 65.0 mW
-  (65.20 mW), the runt pulse at an assertion (G9, M6), the closing pulse that
-  rests on the kit's netlist (G1, G5), one delay per arc in the timed release
-  simulation, review rows F14 and F18, the cell count against the plan, and
-  the testbench's processor time over the sign-off's aim of 40 s.
+  12.83 mW and its total power over release 1.2's aim of 65.0 mW
+  (65.59 mW), the runt pulse at an assertion (G9, M6), the closing pulse
+  that rests on the kit's netlist (G1, G5), one delay per arc in the timed
+  release simulation, review rows F14 and F18, the cell count against the
+  plan (`make report-cells` not run on release 1.6), and the testbench's
+  processor time over the sign-off's aim of 40 s.
 
 ## Releases
 
-Release 1.5 is commit 4d08896 for both levels, laid out again from
+Release 1.6 is commit 5d44efb for both layouts, laid out from synthesis;
+it is not signed off. Its sign-off runs started at 5d44efb (`rrs`) and
+6a45390 (`rrs48`), and later commits change the testbench (the cases for
+mutants 33 and 105 and the scoreboard correction), documents and records
+([runs/28-release-1.6.rst](runs/28-release-1.6.rst)). Release 1.5 was commit 4d08896 for both levels, laid out again from
 synthesis, with the routed ECO of commit c89b584 (trim, lead and tree
-cells); it is not signed off. Its sign-off runs ran at 4d08896, and commits
-after it change only documents, run records, a comment of the Makefile and
-`signoff/pending`. The first
+cells); it was not signed off ([runs/26-release-1.5.rst](runs/26-release-1.5.rst)). The first
 layouts of release 1.5 (commits ebbb5dc and a16dad6, signed off at afdb4af)
 are described in the run record. Release 1.4 was commit f0a46d3,
 with the functional ECO of review L1 on release 1.3.1's layouts (run records
@@ -304,14 +306,18 @@ given in each level's design description; `+seed=N` sets other phases of
 `rx_fclk` alone. `reconcile` also sends done flags with nothing completed,
 and busy frames on idle links, on every link around pauses of `rx_fclk` of
 two and four periods (five and seven quiet cycles), judged by the mismatch
-counters. `frames_resets` plays `frames` and `resets` in one run at
-bench seed 2, and `kills_frame_losses` plays the link-model cases of
-`+test=kills` (done kills on a backlog at readouts 12, 14 and 20, the
-not-busy correction at readout 500, a stale kill that meets the refill of an
-event stored about 32,000 cycles ahead) and `+test=frame_losses` (a slower front
-end with unbroken frames and after a lost frame, single lost frames on
-agreeing links), judged by the front ends' peak against depth less margin
-and by the mismatch counters.
+counters, and agreeing links at readouts of 1 to 3 cycles with accepts 4 to
+12 cycles apart (`+test=short_events`), which may count nothing. `frames`
+also loses a frame whose loss word meets a dispatch on links with balances
+of -1 and -2 (`+test=loss_at_dispatch`). `frames_resets` plays `frames` and
+`resets` in one run at bench seed 2, and `kills_frame_losses` plays the
+link-model cases of `+test=kills` (done kills on a backlog at readouts 12, 14
+and 20, the not-busy correction at readout 500, a stale kill that meets the
+refill of an event stored about 32,000 cycles ahead), `+test=frame_losses` (a
+slower front end with unbroken frames and after a lost frame, single lost
+frames on agreeing links) and `+test=long_loss` (a slower front end over
+losses of 252 to 1,200 `rx_fclk` cycles), judged by the front ends' peak
+against depth less margin and by the mismatch counters.
 
 Every target takes `LEVEL=rrs` (the default) or `LEVEL=rrs48`, and builds
 into `build/LEVEL/`.
