@@ -29,9 +29,16 @@ check-clock-tree``, ``check-rx-spread``, ``check-lanes``,
 insertion at the pins come from the scripts of ``make pin-table`` and ``make
 port-clocks`` (``scripts/pin_table.py`` and ``scripts/port_clocks.tcl``) on
 the same database and views. Power, static drop and slack are those of the
-sign-off's run of ``rrs`` on release 1.5's layout ("the release 1.5 run"),
-which ended in SIGNOFF OPEN with 28 checks passed and the goals open on the
-die area alone. No sign-off figure of release 1.6's layouts is given here.
+sign-off's run of ``rrs`` on this layout (``signoff run signoff/rrs.toml
+--record`` at commit 5d44efb, "the release 1.6 run"), which ended in SIGNOFF
+OPEN with 28 checks passed and the goals open on the die area alone. Its SRAM
+figures are estimates, because the SRAM views are typical only. The run
+caught 93.3 % of the drawn mutants (28 of 30) and 95 % of the control mutants
+(19 of 20). Mutant 33 survived it and is caught by the short-event patterns
+added to the testbench afterwards. With them the sign-off's mutant check of
+``rrs`` alone (``signoff run signoff/rrs.toml --only mutants`` at commit
+6397eaa) read 96.7 % and 95 % (*Release 1.6*, Mutant 33). Mutants 30 and 91
+survive both runs.
 The testbench's seed sweep (``make check-seeds``, bench seeds 1 to 20)
 passed 240 of 240 runs at each level on release 1.5's RTL.
 The hand-off views are extracted as the sign-off extracts (see `Hand-off
@@ -159,15 +166,15 @@ each SRAM's met4 supply pins, so the chip sees no separate SRAM supply.
 
 The specification allows 3 % of static IR drop per rail, shared between the
 block and the chip above it, because the drops add. The sign-off measures
-the block's own drop at the workload's power. The release 1.5 run of
+the block's own drop at the workload's power. The release 1.6 run of
 ``rrs`` read 0.020 % on ``VDD`` (0.359 mV, at bank 2's SRAM) and 0.020 % on
 ``VSS`` (0.362 mV, at bank 4's SRAM). These rest on the typical SRAM views
 and are estimates. ``rrs48``'s figures are given in `Power and static
 drop`_.
 
 The sign-off's power check runs the sustained workload at tt. The release
-1.5 run of ``rrs`` read 65.20 mW: 26.57 mW in the SRAMs, 9.70 mW in
-registers, 16.83 mW in the clock network and 12.09 mW in logic. The
+1.6 run of ``rrs`` read 65.59 mW: 26.57 mW in the SRAMs, 10.02 mW in
+registers, 16.99 mW in the clock network and 12.01 mW in logic. The
 figures of ``rrs48`` are given in `Power and static drop`_. An SRAM port draws clock power only in
 the cycles in which it is selected, and most registers only when they load,
 so the block's power follows its traffic: a block with no accepts and no
@@ -638,10 +645,10 @@ against its late end, where they come nearest the centre of the pin window.
 The lane report measures each lane's offset from half a period before
 ``tx_fclk`` rises, without uncertainty, and fails one beyond 0.30 ns at any
 corner. The sign-off gives the slack against the constrained window. Its
-release 1.5 run of ``rrs`` read a least setup slack of +0.041 ns at ss,
-+0.073 ns at tt and +0.071 ns at ff (``tx_data[3]``), and a least hold
-slack of +0.094 ns at ss and +0.198 ns at tt (``tx_data[7]``), with no lane
-below +0.243 ns at ff. The lane report of release 1.6's layout read:
+release 1.6 run of ``rrs`` read a least setup slack of +0.039 ns at ss,
++0.072 ns at tt and +0.070 ns at ff (``tx_data[1]``), and a least hold
+slack of +0.094 ns at ss and +0.197 ns at tt (``tx_data[6]``), with no lane
+below +0.246 ns at ff. The lane report of release 1.6's layout read:
 
 .. list-table::
    :header-rows: 1
@@ -737,10 +744,11 @@ port-clocks`` on release 1.6's layout):
 
 The request lanes leave the chip's routing a small budget, set by the
 lanes' least setup and hold slack over the three corners (`Request
-lanes`_). From the release 1.5 run of ``rrs``, a lane may arrive at the
-transceiver up to 41 ps (7 fF) later than ``tx_fclk``, or up to 94 ps
-(18 fF) earlier. The budget is given both as time at the transceiver and as extra load at the block's pin, on
-the lane for a late lane and on ``tx_fclk`` for an early one. The lanes and
+lanes`_). From the release 1.6 run of ``rrs``, rounded down to the
+picosecond, a lane may arrive at the transceiver up to 38 ps (7 fF) later
+than ``tx_fclk``, or up to 94 ps (18 fF) earlier. The budget is given both
+as time at the transceiver and as extra load at the block's pin, on the lane
+for a late lane and on ``tx_fclk`` for an early one. The lanes and
 ``tx_fclk`` are timed with 10 fF each, and the port buffer (``clkbuf_2``)
 slows by 5.2 ps per fF at the slow corner and 2.0 ps per fF at the fast
 corner (10 fF more on ``tx_data[11]`` took 52 and 20 ps of its setup slack on
@@ -832,8 +840,9 @@ use the latter (*Hand-off views and sign-off extraction*).
 ``rrs`` and passed. In every mode, corner and check the worst slack on the
 views equals that of the project's constraints on the same netlist and
 SPEF to the picosecond, for example setup +0.039 ns (``tx_data[1]``) and
-hold +0.094 ns (``tx_data[6]``) at ss in ``func``. On release 1.5's layout
-each also equalled the sign-off's release 1.5 run of ``rrs`` within 0.5 ps.
+hold +0.094 ns (``tx_data[6]``) at ss in ``func``. Each of these twelve
+figures also lies within 0.6 ps of the release 1.6 run of ``rrs``, at the
+same endpoint (the views are read to the picosecond).
 
 The 48-link block
 =================
@@ -853,8 +862,9 @@ LEVEL=rrs48`` with ``check-clock-tree``, ``check-rx-spread``,
 ``sim-reset``, ``sim-scan``, ``sim-release`` and ``check-handoff`` on it,
 and the pin table and clock insertion of ``scripts/pin_table.py`` and
 ``scripts/port_clocks.tcl`` on the same database and views. Power, static
-drop, slack and the sign-off state are from the sign-off's run at commit
-4d08896 on release 1.5's layout (the release 1.5 run of ``rrs48``).
+drop, slack and the sign-off state are from the sign-off's run on the same
+layout (``signoff run signoff/rrs48.toml --record`` at commit 6a45390, the
+release 1.6 run of ``rrs48``).
 
 Outline and pins
 ----------------
@@ -959,25 +969,25 @@ x = 1,548.60 um, short of the notch.
 Power and static drop
 ---------------------
 
-The sign-off's power check in the release 1.5 run of ``rrs48`` read
-76.12 mW on the sustained workload (every link at readout 6, one accept per
+The sign-off's power check in the release 1.6 run of ``rrs48`` read
+77.60 mW on the sustained workload (every link at readout 6, one accept per
 six cycles) at tt. By part, in mW:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - ``rrs48``, release 1.5
+     - ``rrs48``, release 1.6
    * - SRAMs (estimate)
      - 30.60
    * - registers
-     - 11.33
+     - 11.77
    * - clock network
-     - 19.95
+     - 20.55
    * - logic
-     - 14.24
+     - 14.68
    * - total (estimate)
-     - 76.12
+     - 77.60
 
 The SRAM power is what the typical-only SRAM views give, so it and the
 total are estimates. The activity comes from a run without cell delays, so
@@ -1058,10 +1068,10 @@ The insertion of each clock from its pin, measured as for ``rrs``
      - 0.349 to 0.395 ns
      - 0.390 ns
 
-The sign-off's clock check of the release 1.5 run read the mean arrival of
-each clock at its registers as 3.221 ns (``core_clk``), 2.593 ns
-(``rx_fclk``) and 0.959 ns (``ring_clk``) at ss, and 1.173, 0.945 and
-0.373 ns at ff. The 26 ``rx_fclk`` capture flops take 2.146 to 2.374 ns at
+The sign-off's clock check of the release 1.6 run of ``rrs48`` read the mean
+arrival of each clock at its registers as 2.943 ns (``core_clk``), 2.116 ns
+(``rx_fclk``) and 0.931 ns (``ring_clk``) at ss, and 1.113, 0.775 and
+0.371 ns at ff. The 26 ``rx_fclk`` capture flops take 2.146 to 2.374 ns at
 the slow corner and 0.734 to 0.855 ns at the fast one (lane report of
 ``rrs48``).
 
@@ -1081,8 +1091,9 @@ puts a ``clkbuf_2`` lead ahead of the fence's delay cell
 ``rx_lane_lead_12``), so that clock and data move alike and the capture
 flops come later (*Florissant-RRS specification*, The ``core_clk`` tree
 over the larger die). The capture flops then lie within the sign-off's
-0.5 ns of the mean arrival over the ``rx_fclk`` registers (`Sign-off
-state`_). The lane report of release 1.6's layout read:
+0.5 ns of the mean arrival over the ``rx_fclk`` registers, 0.145 ns from it
+at most in the release 1.6 run (`Sign-off state`_). The lane report of
+release 1.6's layout read:
 
 .. list-table::
    :header-rows: 1
@@ -1194,28 +1205,28 @@ Taken over the three corners, the chip must keep the high phase of
 
 The lane-to-clock mismatch budget follows from the least setup and hold
 slack of the request lanes over the three corners. The sign-off's release
-1.5 run of ``rrs48`` read them in ``func`` as follows:
+1.6 run of ``rrs48`` read them in ``func`` as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - setup slack (``tx_data[4]``)
-     - hold slack (``tx_data[8]``)
+     - setup slack
+     - hold slack
    * - slow
-     - +0.039 ns
-     - +0.092 ns
+     - +0.040 ns (``tx_data[0]``)
+     - +0.095 ns (``tx_data[7]``)
    * - typical
-     - +0.072 ns
-     - +0.196 ns
+     - +0.072 ns (``tx_data[0]``)
+     - +0.198 ns (``tx_frame``)
    * - fast
-     - +0.070 ns
-     - +0.246 ns
+     - +0.070 ns (``tx_data[0]``)
+     - +0.246 ns (``tx_frame``)
 
-A lane of ``rrs48`` may therefore arrive at the transceiver up to 39 ps
-(7 fF) later than ``tx_fclk``, or up to 92 ps (17 fF) earlier, with the
-load figures counted at the slow corner's 5.2 ps per fF as for ``rrs``
-(`Lane routing to the transceiver`_). As on ``rrs``, the mismatch and the
+Rounded down to the picosecond, a lane of ``rrs48`` may therefore arrive at
+the transceiver up to 39 ps (7 fF) later than ``tx_fclk``, or up to 94 ps
+(18 fF) earlier, with the load figures counted at the slow corner's 5.2 ps
+per fF as for ``rrs`` (`Lane routing to the transceiver`_). As on ``rrs``, the mismatch and the
 ``core_clk`` duty error add at the transceiver, so the chip must keep their
 sum within 0.374 ns with the lane late and 0.162 ns with it early.
 
@@ -1261,20 +1272,20 @@ LEF gives a block of 2,583.82 x 2,404.48 um.
 layout and passed. In every mode, corner and check the worst slack on the
 views equals the project's constraints' to the picosecond (for example setup
 +0.040 ns and hold +0.095 ns at ss in ``func``, and hold +0.094 ns at ff in
-both modes). On release 1.5's layout each also equalled the sign-off's
-within 0.5 ps.
+both modes). Each of the twelve figures also lies within 0.5 ps of the
+release 1.6 run of ``rrs48``, at the same endpoint.
 
 Sign-off state
 --------------
 
-``rrs48`` is not signed off in release 1.5. The sign-off's release 1.5 run
+``rrs48`` is not signed off in release 1.6. The sign-off's release 1.6 run
 of ``rrs48`` ended in SIGNOFF OPEN, with 28 checks passed and the goals
-open on the die area alone, which misses the specification's goal by 3.9 %
+open on the die area alone, which misses the specification's goal by 4.4 %
 and stands in the pending list. Throughput and latency meet theirs, with
 one accept per 6.0 cycles and 4 cycles from accept to request.
 
 The clock check passes. The port skew of ``rx_fclk`` in functional mode
-reads 0.364 ns at ss, 0.271 ns at tt and 0.179 ns at ff against 0.5 ns,
+reads 0.145 ns at ss, 0.040 ns at tt and 0.039 ns at ff against 0.5 ns,
 where the first release 1.5 layout, without the fence's lead cells and the
 stronger tree cells, read 0.741 ns at ss and failed. Slack in both modes at
 the three corners, equivalence, crossings, the grid, antennas, static drop,
@@ -1289,27 +1300,33 @@ runs passed as well. The run read:
      - ``rrs48``
    * - worst setup slack
      - 0 ns
-     - +0.039 ns (``tx_data[4]``, ss), +0.148 ns off the request lanes
-       (bank 5, ss)
+     - +0.040 ns (``tx_data[0]``, ss), +0.463 ns off the request lanes
+       (bank 1, ss)
    * - worst hold slack
      - 0 ns
-     - +0.092 ns (``tx_data[8]``, ss), +0.109 ns off the request lanes
-       (accept port, ff)
+     - +0.094 ns off the request lanes (scan input of
+       ``u_busy_rx.rise_data[0]``, ff, both modes), +0.095 ns on them
+       (``tx_data[7]``, ss)
    * - ``rx_fclk`` port skew, ss
      - 0.5 ns
-     - 0.364 ns (rising ``rx_frame`` flop)
+     - 0.145 ns (falling ``rx_data[1]`` capture flop)
    * - clock slew, tt
      - 150 ps
-     - 138.9 ps
+     - 122.4 ps
    * - DRC violations (SRAMs as black boxes, density not checked)
      - 0
      - 0
    * - mutants caught
      - 85 %
-     - 96.7 % (29 of 30), control logic 90 % (18 of 20, limit 70 %)
+     - 93.3 % (28 of 30), control logic 95 % (19 of 20, limit 70 %)
    * - line and branch coverage
      - 90 %
      - 99.1 % and 98.4 %
+
+Mutants 29, 32 and 91 survived. Mutant 32 is the change that survived as
+mutant 33 on ``rrs``, which the short-event patterns of commit 6397eaa
+catch there. The mutant check of ``rrs48`` has not been run with those
+patterns.
 
 The project's own checks on release 1.6's layout gave the following:
 
@@ -1333,8 +1350,8 @@ Open items
   ``tx_fclk`` (`Lane routing to the transceiver`_). No run models a duty
   error at the pin.
 - Both levels miss the specification's die area goal on release 1.6's
-  layouts, ``rrs`` by 4.9 % and ``rrs48`` by 4.4 %. On release 1.5's
-  layouts the sign-off of each ended in SIGNOFF OPEN on this goal.
+  layouts, ``rrs`` by 4.9 % and ``rrs48`` by 4.4 %. The release 1.6 run of
+  each ended in SIGNOFF OPEN on this goal alone.
 - No check times the paths from a reset pin through the flops' asynchronous
   set and clear arcs to their data pins against the clock. The timed release
   simulation meets them only at its own assertion phases.
