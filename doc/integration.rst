@@ -40,7 +40,9 @@ added to the testbench afterwards. With them the sign-off's mutant check of
 6397eaa) read 96.7 % and 95 % (*Release 1.6*, Mutant 33). Mutants 30 and 91
 survive both runs.
 The testbench's seed sweep (``make check-seeds``, bench seeds 1 to 20)
-passed 240 of 240 runs at each level on release 1.5's RTL.
+passed 240 of 240 runs on release 1.6's RTL (commit ac94030), and
+``reconcile``, ``frames`` and ``frames_resets`` again at 1 to 20 with the
+later testbench cases (*Release 1.6*, Sign-off).
 The hand-off views are extracted as the sign-off extracts (see `Hand-off
 views`_). The sign-off verdict is stated in the README.
 
@@ -1339,7 +1341,8 @@ The project's own checks on release 1.6's layout gave the following:
 
 The seed sweep of the testbench on the RTL of ``rrs48`` (``make
 LEVEL=rrs48 check-seeds``, bench seeds 1 to 20) passed 240 of 240 runs on
-release 1.5's RTL.
+release 1.6's RTL (commit 18342fe), and ``reconcile`` again at 1 to 20 with
+the patterns for mutant 33.
 
 Open items
 ==========
