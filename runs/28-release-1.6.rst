@@ -553,6 +553,11 @@ catches 33 in a mutant-only run of ``rrs``, and ``rrs48``'s draw was not run
 again. ``rrs``'s power is 65.59 mW against release 1.2's aim of 65.0 mW
 (65.20 mW in release 1.5), the two flops more per link included.
 
+After the merges, the sign-off's bench check alone (``signoff run
+signoff/LEVEL.toml --only bench -j 6``, commit 8680f18) passes 17 of 17
+items at both levels, the runs taking 130 s (``rrs``) and 176 s (``rrs48``)
+in all.
+
 Not run: a whole sign-off after the testbench cases for mutants 33 and 105 and
 the scoreboard correction were merged; the seed sweep of every run at the
 final commit (``reconcile`` ran at bench seeds 1 to 20 at both levels with
