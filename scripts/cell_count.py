@@ -15,8 +15,8 @@ BANK_PARTS = {
     "link model": r"now|push_active|push_slot_q|slot_count|margin_q|occupancy|push_mask|flag|"
                   r"link\.(head|next|tail)_(time|valid|gate)|link\.state_gate",
     "SRAM side": r"held_(time|gate)|write_(busy|pair)|fetch|link\.in_flight|read[01]_|read_gate|load[01]|capture[01]|sram\.",
-    "reconciliation and frame history": r"balance|kill|blank|persist|pending|settle|armed|rtt_|"
-                                        r"link\.(busy_line|drain_line|drained|unconfirmed|history_gate)|"
+    "reconciliation and frame history": r"balance|kill|blank|persist|pending|settle|armed|unconfirmed|quiet_cycles|rtt_|"
+                                        r"link\.(busy_line|drain_line|drained|empty_seen|history_gate)|"
                                         r"push_history|period_push|frame_(busy|done)_q|frame_gate|high_|"
                                         r"serve_high|low_waiting|mismatch|dispatch",
     "ring node and link configuration": r"ring_node|enabled|enable_gate|config_link",
