@@ -1841,24 +1841,22 @@ banks of 40 links and the other estimates unchanged, the planned size is
 about 32,600 cells. The block holds seven SRAMs, five 256x32 banks and two
 512x32 history memories, which are not counted as cells.
 
-The routed design of the final sign-off run (commit 212d16f, *Final
-sign-off*) holds 55,608 placed cells, 71 % above the plan at 40 links. Its
-synthesis counted 45,644 cells and its placement 54,997. Every count in this
-section leaves out the 37,561 tap cells and the 289,060 fill cells, and
-counts the 28 antenna diodes. ``make report-cells`` reads them from that
-run's placed and routed databases. Counted the same way from their final
-DEFs, release 1.6's layouts hold 77,401 cells (``rrs``) and 92,992
-(``rrs48``), with 38 and 76 antenna diodes. ``make report-cells`` has not
-been run on them, so the split by unit below is that of 212d16f.
+Release 1.6's routed layouts hold 77,401 cells at 40 links and 92,992 at
+48, 137 % and 151 % above the plan. Synthesis counted 64,609 and 77,909
+cells, with 10,104 and 11,768 registers. The counts in this section are those
+of ``make report-cells`` on the placed and routed databases of a clean-clone
+rebuild at commit 8c4d61f, whose final DEFs equal those of release 1.6's
+sign-off runs. They leave out the taps and fill and count the antenna
+diodes (38 and 76).
 
 Synthesis is flat, so only registers, clock gates, tie cells and the cells
 instantiated in the RTL keep the hierarchy in their names. We give every other
 logic cell to the unit whose named cells it drives, following its fan-out
-through unnamed logic and repair buffers. Only 59 cells drive more than one
-unit, and they are shared evenly between them. Cells of the clock tree (the
-tree builder's, the ``core_clk`` trunk, the ``rx_fclk`` fence and the
-``tx_fclk`` launch) and the repair buffers and inverters are counted on rows
-of their own.
+through unnamed logic and repair buffers. Only 57 routed cells drive more
+than one unit (63 at 48 links), and they are shared evenly between them.
+Cells of the clock tree (the tree builder's, the ``core_clk`` trunk, the
+``rx_fclk`` fence and the ``tx_fclk`` launch) and the repair buffers and
+inverters are counted on rows of their own.
 
 Within a bank the cells are split by the register names of ``rrs_bank`` into
 four parts:
@@ -1870,102 +1868,120 @@ four parts:
   in-flight bits, refill arbiter, read pipelines and capture registers,
 - the reconciliation and frame history, with the busy and drained history
   lines, done balance, forced drains, blanking, persistence, pending periods,
-  push history, dispatch lanes, round-trip restart and mismatch pulses,
+  frame-gap count, unconfirmed links, push history, dispatch lanes,
+  round-trip restart and mismatch pulses,
 - the ring node and link configuration, with the bank's ring node, enable
   mask and readout times.
 
 The parts of a bank share much more logic than the units do. In the routed
-design 10,768 logic cells drive registers of more than one part, and they
-are shared evenly between those parts too. The split of a bank is therefore
-rough, while the bank totals are not affected.
+layout of ``rrs`` 14,685 logic cells drive registers of more than one part,
+and they are shared evenly between those parts too. The split of a bank is
+therefore rough, while the bank totals are not affected.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 14 13 13
+   :widths: 40 12 12 12 12 12
 
    * - unit
-     - placed
-     - routed
+     - 40 links, placed
+     - 40 links, routed
      - flops
-     - clock gates
-   * - banks, link model (five)
-     - 15,477
-     - 15,488
+     - 48 links, routed
+     - flops
+   * - banks, link model
+     - 32,021
+     - 32,757
      - 2,500
-     - 120
+     - 39,833
+     - 3,000
    * - banks, SRAM side
-     - 6,782
-     - 6,777
+     - 7,838
+     - 8,090
      - 1,350
-     - 15
+     - 9,772
+     - 1,620
    * - banks, reconciliation and frame history
-     - 13,642
-     - 13,668
-     - 2,795
-     - 50
+     - 14,853
+     - 15,326
+     - 2,935
+     - 18,714
+     - 3,522
    * - banks, ring node and link configuration
-     - 2,022
-     - 2,018
+     - 2,180
+     - 2,332
      - 638
-     - 45
+     - 2,801
+     - 769
    * - reconciliation (``rrs_reconcile``)
-     - 4,198
-     - 4,193
-     - 1,056
-     - 43
+     - 4,155
+     - 4,322
+     - 1,062
+     - 5,114
+     - 1,232
    * - busy-return receiver and frame FIFO
-     - 753
-     - 764
+     - 749
+     - 787
      - 633
-     - 4
+     - 797
+     - 633
    * - accept queue and throttle
-     - 1,057
-     - 1,057
+     - 875
+     - 946
      - 377
-     - 3
+     - 966
+     - 377
    * - admission
-     - 382
-     - 382
+     - 387
+     - 394
      - 98
-     - 1
+     - 399
+     - 98
    * - request transmitter
-     - 117
-     - 132
-     - 46
-     - 0
+     - 122
+     - 135
+     - 44
+     - 157
+     - 50
    * - event history
-     - 381
+     - 323
      - 380
      - 249
-     - 2
+     - 389
+     - 249
    * - ring interface and reset synchronizers
-     - 496
-     - 496
+     - 510
+     - 523
      - 218
-     - 0
+     - 518
+     - 218
    * - clock tree
      - 0
-     - 1,008
+     - 370
      -
+     - 336
      -
    * - repair buffers and inverters
-     - 9,690
-     - 9,217
+     - 11,164
+     - 11,001
      -
+     - 13,120
      -
    * - antenna diodes
      - 0
-     - 28
+     - 38
      -
+     - 76
      -
    * - total
-     - 54,997
-     - 55,608
-     - 9,960
-     - 283
+     - 75,177
+     - 77,401
+     - 10,104
+     - 92,992
+     - 11,768
 
-A bank comes to about 7,590 cells and 1,457 flops, nearly the same in all
-five. Against the plan, the routed design compares as follows.
+The clock gates are counted with their units: 2,036 at 40 links and 2,477
+at 48. A bank comes to about 11,700 cells and 1,485 flops at either level.
+Against the plan, the routed layouts compare as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1979,67 +1995,57 @@ five. Against the plan, the routed design compares as follows.
    * - occupancy banks with frame history
      - 26,500
      - 22,100
-     - 37,951
-     - 48,029
+     - 58,505
+     - 71,120
    * - receiver and reconciliation
      - 4,000
      - 4,000
-     - 4,957
-     - 5,828
+     - 5,109
+     - 5,911
    * - queue, admission, transmitter, history, ring
      - 3,000
      - 3,000
-     - 2,447
      - 2,378
+     - 2,429
    * - scan, clock tree, repair and antenna diodes
      - 3,500
      - 3,500
-     - 10,253
-     - 11,605
+     - 11,409
+     - 13,532
    * - total
      - 37,000
      - 32,600
-     - 55,608
-     - 67,840
-
-The last column is the routed layout of ``rrs48`` in release 1.3 (``make
-LEVEL=rrs48 report-cells``), 83 % above the plan's 37,000 cells at 48 links.
-Its banks hold 8,005 cells each, and its tree and launch branch 302 cells
-beside the gates, which the units count. The 40-link column is the final
-sign-off run of 212d16f, before release 1.2's gates.
+     - 77,401
+     - 92,992
 
 The estimate went wrong in two places.
 
-- The banks. The plan gave a bank 4,400 cells, but its link model and SRAM
-  side alone take about 4,450. Each link keeps three 16-bit times (384 flops
-  a bank) with their valid bits, its own push and correction adder and its
-  drain compares. The reconciliation and frame history then add about 2,730
-  cells and exactly 559 flops a bank. The plan counted the history lines but
-  not the done balance, forced drains, pending periods, blanking and
-  round-trip restart that the reviews added (design review, S1, S2, S6, F1
-  and F2). Release 1.4 adds the three flops of the frame gap's quiet count
-  to each bank, and in the reconciliation one frame-loss flop per bank
-  (``dispatch_lost``) and ``capture_lost`` (design review, L1), which the
-  figures above do not include. Release 1.6 adds 25 flops to each bank,
-  which they do not include either (design review, T1 and T2). Each link
-  takes three: entry *r* + 2 of its busy line, the flop that gathers the
-  busy-throughout bit, and a third bit of the pending count, which holds 0
-  to 3 and the overflow state (4). The bank takes the push bit of entry 16.
-  That is 125 flops at 40 links and 150 at 48.
-- Repair. The placer's timing-driven repair added buffers and inverters for
-  slew, load and fanout at the slow corner, 9.4 % of the cell area in its
-  first pass. After placement 9,690 of them stand, and 9,217 after routing,
-  against 3,500 planned for scan, tree and repair together. Of the routed
-  ones, 7,292 (79 %) lie in the fan-out of the banks, which hold 84 % of the
-  logic. Scan adds no cells, since mux-D flops are swapped in for plain ones,
-  and the clock tree takes 1,008.
+- The banks. The plan gave a bank 4,400 cells, and a bank now takes about
+  11,700. Its link model and SRAM side take about 8,170: each link keeps
+  three 16-bit times (384 flops a bank) with their valid bits, its own push
+  and correction adders and its drain compares. The link model grew from
+  15,488 routed cells at commit 212d16f to 32,757 with the clock gates of
+  release 1.2 and the corrections of releases 1.4 to 1.6 (design review, L1,
+  P1 to P4, T1 and T2). The reconciliation and frame
+  history add about 3,070 cells and 587 flops a bank. The plan counted the
+  history lines but not the done balance, forced drains, pending periods,
+  blanking, frame-gap count, unconfirmed links and round-trip restart that
+  the reviews added (design review, S1, S2, S6, F1, F2, L1, P3, P4, T1 and
+  T2).
+- Repair. The placer's timing-driven repair leaves 11,164 buffers and
+  inverters after placement and 11,001 after routing (14.9 % and 14.2 % of
+  the cells at 40 links), against 3,500 planned for scan, tree and
+  repair together. Of the routed ones, 9,273 (84 %) lie in the fan-out of
+  the banks. Scan adds no cells, since mux-D flops are swapped in for plain
+  ones, and the clock tree takes 370.
 
-The receiver and reconciliation came out 960 cells above their estimate, and
-the small units 550 below theirs. Most of the 1,056 flops of
-``rrs_reconcile`` are its 40 mismatch counters of 16 bits (640 flops, each
-counter behind its own clock gate) and its three ring nodes (153 flops).
+The receiver and reconciliation came out about 1,100 cells above their
+estimate, and the small units about 600 below theirs. Most of the 1,062
+flops of ``rrs_reconcile`` are its 40 mismatch counters of 16 bits (640
+flops, each counter behind its own clock gate) and its three ring nodes (153
+flops).
 
-The plan also gave about 7,700 flops, where the design holds 9,960, 7,283 of
+The plan also gave about 7,700 flops, where the design holds 10,104, 7,423 of
 them in the banks. The first synthesis at 40 links had counted 42,116 cells
 and 9,607 registers, before the review of the reconciliation added logic to
 every link. These counts are reported as they are, not padded or trimmed to
