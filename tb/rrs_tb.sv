@@ -3667,7 +3667,9 @@ module rrs_tb;
     // Frames are lost while every link is busy: 30 frames not sent (kind 0), two frames in a
     // row damaged (kind 1), a receive reset (kind 2), or six frames cut short by an early
     // marker, one every 13 frames (kind 3), or six frames whose marker is missing and whose
-    // next marker follows in the next cycle (kind 5). Kind 4 stops rx_fclk for 30 periods instead, which
+    // next marker follows in the next cycle (kind 5), or one or two frames not sent, three times 13
+    // frames apart (kinds 6 and 7), or one frame not sent six times with accepts four cycles apart
+    // (kind 8). Kind 4 stops rx_fclk for 30 periods instead, which
     // loses no frame and counts no error, but the front ends' completions of the pause reach
     // the block as one done per link while the drained periods pile up, so only the quiet
     // count of the banks can disarm the balances. The front ends agree with the model,
@@ -3684,11 +3686,14 @@ module rrs_tb;
       int lowest;
       int highest;
       logic [31:0] data;
-      offer(1000000, 6, (kind == 1 || kind == 3 || kind == 5) ? 0 : 2);
+      if (kind == 8)
+        offer(1000000, 4);
+      else
+        offer(1000000, 6, (kind == 1 || kind == 3 || kind == 5 || kind == 6 || kind == 7) ? 0 : 2);
       wait_cycles(600);
       if (kind == 1)
         read_register(ADDRESS_FRAME_ERRORS, errors_before);
-      if (kind == 3 || kind == 5)
+      if (kind == 3 || kind == 5 || kind >= 6)
         read_register(ADDRESS_ALIGN_ERRORS, errors_before);
       if (kind == 4) begin
         read_register(ADDRESS_FRAME_ERRORS, errors_before);
@@ -3725,6 +3730,21 @@ module rrs_tb;
           rx_pause_periods = 30;
           wait_cycles(30 + 8);
         end
+        6, 7, 8: begin
+          // Each stop leaves at most three drained periods to the first dispatch after it, so
+          // no count overflows, and a balance of -1 to +1 restarts at 0 where it is armed again.
+          // Links at readout 4 with an accept every four cycles drain in every period, so a
+          // single stop leaves two or three.
+          for (int round = 0; round < (kind == 8 ? 6 : 3); round++) begin
+            int snapshots;
+            snapshots = front_end.snapshots;
+            front_end.transmit = 0;
+            while (front_end.snapshots != snapshots + (kind == 7 ? 2 : 1))
+              @(posedge core_clk);
+            front_end.transmit = 1;
+            wait_cycles(4 * 13);
+          end
+        end
         5: begin
           // The missing marker unlocks the deframer, so the marker one cycle later counts no
           // error. The word without a frame then follows the last good frame by two cycles,
@@ -3760,6 +3780,12 @@ module rrs_tb;
         if (errors_after - errors_before != 6)
           miss($sformatf("%s: alignment errors advanced by %0d, expected 6", what, errors_after - errors_before));
       end
+      if (kind >= 6) begin
+        read_register(ADDRESS_ALIGN_ERRORS, errors_after);
+        if (errors_after - errors_before != (kind == 8 ? 6 : 3))
+          miss($sformatf("%s: alignment errors advanced by %0d, expected %0d", what, errors_after - errors_before,
+                         kind == 8 ? 6 : 3));
+      end
       if (kind == 4) begin
         read_register(ADDRESS_FRAME_ERRORS, errors_after);
         read_register(ADDRESS_ALIGN_ERRORS, alignment_after);
@@ -3789,7 +3815,7 @@ module rrs_tb;
                      links, held_accepts));
       note($sformatf("%s: %0d links held as unconfirmed after an overflow, %0d more possibly", what,
                      $countones(overflow_held_seen), $countones(overflow_maybe_seen & ~overflow_held_seen)));
-      if (kind != 1 && kind != 3 && kind != 5 && held_accepts == 0)
+      if (kind != 1 && kind != 3 && kind != 5 && kind < 6 && held_accepts == 0)
         miss($sformatf("%s: no accept held, so no link reached its threshold", what));
 
       // mismatches once the links are idle
@@ -3800,11 +3826,22 @@ module rrs_tb;
       expect_no_mismatch(what);
     endtask
 
-    // Two damaged frames come first, on the links at readout 6 and a threshold of four.
+    // Two damaged frames and the stops of one and two frames come first, on the links at readout 6
+    // and a threshold of four.
     static task automatic test_frame_gaps();
       set_margin(60);
       restart_counts();
       gap_in_traffic(1, "two damaged frames in traffic");
+      restart_counts();
+      gap_in_traffic(6, "one frame not sent in traffic");
+      restart_counts();
+      gap_in_traffic(7, "two frames not sent in traffic");
+      retire_links(enabled);
+      set_all_readouts(4);
+      set_enables(all_links());
+      traffic_checks(1);
+      restart_counts();
+      gap_in_traffic(8, "one frame not sent at readout 4 with accepts four cycles apart");
       gap_bring_up();
       restart_counts();
       gap_in_traffic(0, "30 frames lost in traffic");
