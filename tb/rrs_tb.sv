@@ -4608,6 +4608,151 @@ module rrs_tb;
         long_loss_pass(after_first[index], pause_frames[index]);
     endtask
 
+    // FRONT ENDS IDLE WHEN THE FRAMES RETURN
+    // Every link takes 40 accepts six cycles apart, and the frames stop 60 cycles after the
+    // first accept for 100 frames. Links at readout 6 drain a period in almost every frame of
+    // the loss, so their pending counts overflow, and their front ends are idle long before the
+    // frames return. The first frame after the loss then reports them not busy, which confirms
+    // them at once: twelve accepts two cycles apart from the frames' return must issue with no
+    // hold, the balances must read 0 and no link may count a mismatch. With one link of every
+    // bank at readout 60, that link is still busy at the return, so it is left unconfirmed and
+    // holds every accept until its front end has drained. Its balance is raised to +3 before the
+    // loss (three done flags with no event behind them, under a persistence of 15, so that no
+    // done kill takes them), which a gap that does not overflow keeps, and it must read 0 while
+    // the link is held. Every link must then arm its balance again once confirmed, which a run
+    // of done flags with no event behind them shows on one link of every bank.
+    static task automatic idle_return_pass(bit with_busy);
+      string what;
+      int    busy_links [$];
+      int    chosen [$];
+      int    first;
+      int    snapshots;
+      int    resumed;
+      int    issued;
+      int    held;
+      int    holds_before;
+      int    holds_after;
+      int    value;
+      int    counts [LINKS];
+      what = with_busy ? "long loss with one busy link a bank at the return" : "long loss with every link idle at the return";
+      deadline_ns = $realtime + 2.5e5;
+      rx_stretch_ns = 1.3 * rx_period_ns;
+      reset_all();
+      link_up(1);
+      for (int bank = 0; bank < banks; bank++) begin
+        chosen.push_back(8 * bank + (bank % 2 == 0 ? 1 : 6));
+        if (with_busy) begin
+          busy_links.push_back(8 * bank + (bank % 2 == 0 ? 6 : 1));
+          set_readout(busy_links[bank], 60);
+        end
+      end
+      if (with_busy)
+        set_persist(15);
+      set_enables(all_links());
+      traffic_checks(1);
+      clear_counters();
+      restart_counts();
+
+      // traffic, and the loss
+      offer(40, 6);
+      while (accepts_taken == 0)
+        @(posedge core_clk);
+      first = cycle;
+      foreach (busy_links[index])
+        front_end.extra_done[busy_links[index]] = 3;
+      wait_cycles(first + 60 - cycle);
+      snapshots = front_end.snapshots;
+      front_end.transmit = 0;
+      while (front_end.snapshots != snapshots + 100)
+        @(posedge core_clk);
+      if (!front_end_idle() && !with_busy)
+        miss($sformatf("%s: front ends still busy when the frames return", what));
+      foreach (busy_links[index])
+        if (front_end.occupancy(busy_links[index]) == 0)
+          miss($sformatf("%s: link %0d front end idle when the frames return", what, busy_links[index]));
+      issued = issue_count;
+      held = held_accepts;
+      read_register(ADDRESS_HOLDS, holds_before);
+      front_end.transmit = 1;
+      resumed = cycle;
+
+      // accepts from the return
+      if (!with_busy) begin
+        offer(12, 2);
+        wait_accepted(400);
+        wait_issued(400);
+        read_register(ADDRESS_HOLDS, holds_after);
+        note($sformatf("%s: frames resumed at cycle %0d of the traffic, %0d accepts issued after it, %0d held",
+                       what, resumed - first, issue_count - issued, held_accepts - held));
+        if (holds_after != holds_before || held_accepts != held)
+          miss($sformatf("%s: 12 accepts from the return took %0d hold decisions and %0d held accepts, expected none",
+                         what, holds_after - holds_before, held_accepts - held));
+      end else begin
+        wait_cycles(64);
+        issued = issue_count;
+        offer(8, 2);
+        foreach (busy_links[index]) begin
+          read_register(balance_address(busy_links[index]), value);
+          if (value != 0)
+            miss($sformatf("%s: link %0d balance reads %0d while held after the loss, expected 0", what,
+                           busy_links[index], value));
+        end
+        wait_links_idle(busy_links, 3000, what);
+        note($sformatf("%s: frames resumed at cycle %0d of the traffic, busy links idle at %0d, %0d accepts issued meanwhile",
+                       what, resumed - first, cycle - first, issue_count - issued));
+        if (issue_count != issued)
+          miss($sformatf("%s: %0d accepts issued before the busy links had drained, expected none", what,
+                         issue_count - issued));
+        wait_accepted(400);
+        wait_issued(600);
+      end
+
+      // balances and mismatches
+      wait_drained(800);
+      settle_frames();
+      for (int link = 0; link < links; link++) begin
+        read_register(balance_address(link), value);
+        if (value != 0)
+          miss($sformatf("%s: link %0d balance reads %0d once idle, expected 0", what, link, value));
+      end
+      read_mismatches(counts);
+      for (int link = 0; link < links; link++)
+        if (counts[link] != 0)
+          miss($sformatf("%s: link %0d counted %0d mismatches, expected none", what, link, counts[link]));
+
+      // armed again
+      foreach (chosen[index])
+        front_end.extra_done[chosen[index]] = 250;
+      wait_cycles(4 * (rtt + 6));
+      foreach (chosen[index]) begin
+        read_register(balance_address(chosen[index]), value);
+        if (value < 2)
+          miss($sformatf("%s: link %0d balance reads %0d in a run of done flags after the loss, expected 2 or more",
+                         what, chosen[index], value));
+      end
+      while (front_end.extra_done[chosen[0]] != 0)
+        @(posedge core_clk);
+      settle_frames();
+      foreach (chosen[index]) begin
+        read_register(balance_address(chosen[index]), value);
+        if (value != 0)
+          miss($sformatf("%s: link %0d balance reads %0d after the run of done flags, expected 0", what,
+                         chosen[index], value));
+      end
+      expect_no_mismatch(what);
+      front_end_reset();
+      retire_links(all_links());
+      foreach (busy_links[index])
+        set_readout(busy_links[index], 6);
+      if (with_busy)
+        set_persist(2);
+    endtask
+
+    static task automatic test_idle_return();
+      idle_return_pass(0);
+      idle_return_pass(1);
+    endtask
+
     // SHORT EVENTS ON AGREEING LINKS
     // Four to twelve links at one readout of 1, 2 or 3 cycles, with front ends that agree with the
     // model and accepts four or more cycles apart, for about 6,000 cycles a pattern. An event or
@@ -5101,12 +5246,14 @@ module rrs_tb;
         runs::test_kills_far_refill();
       end
       "long_loss": runs::test_long_loss();
+      "idle_return": runs::test_idle_return();
       "short_events": runs::test_short_events();
       "frame_losses": begin
         deadline_ns = 1.0e6;
         runs::test_loss_slower();
         runs::test_loss_agreeing();
         runs::test_long_loss();
+        runs::test_idle_return();
       end
       // the design descriptions run both halves as one, since the bench takes twelve runs at most
       "kills_frame_losses": begin
@@ -5117,6 +5264,7 @@ module rrs_tb;
         runs::test_loss_slower();
         runs::test_loss_agreeing();
         runs::test_long_loss();
+        runs::test_idle_return();
       end
       "reconcile": begin
         runs::test_reconcile();
