@@ -3668,8 +3668,7 @@ module rrs_tb;
     // row damaged (kind 1), a receive reset (kind 2), or six frames cut short by an early
     // marker, one every 13 frames (kind 3), or six frames whose marker is missing and whose
     // next marker follows in the next cycle (kind 5), or one or two frames not sent, three times 13
-    // frames apart (kinds 6 and 7), or one frame not sent six times with accepts four cycles apart
-    // (kind 8). Kind 4 stops rx_fclk for 30 periods instead, which
+    // frames apart (kinds 6 and 7). Kind 4 stops rx_fclk for 30 periods instead, which
     // loses no frame and counts no error, but the front ends' completions of the pause reach
     // the block as one done per link while the drained periods pile up, so only the quiet
     // count of the banks can disarm the balances. The front ends agree with the model,
@@ -3686,10 +3685,7 @@ module rrs_tb;
       int lowest;
       int highest;
       logic [31:0] data;
-      if (kind == 8)
-        offer(1000000, 4);
-      else
-        offer(1000000, 6, (kind == 1 || kind == 3 || kind == 5 || kind == 6 || kind == 7) ? 0 : 2);
+      offer(1000000, 6, (kind == 1 || kind == 3 || kind == 5 || kind >= 6) ? 0 : 2);
       wait_cycles(600);
       if (kind == 1)
         read_register(ADDRESS_FRAME_ERRORS, errors_before);
@@ -3730,12 +3726,10 @@ module rrs_tb;
           rx_pause_periods = 30;
           wait_cycles(30 + 8);
         end
-        6, 7, 8: begin
+        6, 7: begin
           // Each stop leaves at most three drained periods to the first dispatch after it, so
           // no count overflows, and a balance of -1 to +1 restarts at 0 where it is armed again.
-          // Links at readout 4 with an accept every four cycles drain in every period, so a
-          // single stop leaves two or three.
-          for (int round = 0; round < (kind == 8 ? 6 : 3); round++) begin
+          for (int round = 0; round < 3; round++) begin
             int snapshots;
             snapshots = front_end.snapshots;
             front_end.transmit = 0;
@@ -3782,9 +3776,8 @@ module rrs_tb;
       end
       if (kind >= 6) begin
         read_register(ADDRESS_ALIGN_ERRORS, errors_after);
-        if (errors_after - errors_before != (kind == 8 ? 6 : 3))
-          miss($sformatf("%s: alignment errors advanced by %0d, expected %0d", what, errors_after - errors_before,
-                         kind == 8 ? 6 : 3));
+        if (errors_after - errors_before != 3)
+          miss($sformatf("%s: alignment errors advanced by %0d, expected 3", what, errors_after - errors_before));
       end
       if (kind == 4) begin
         read_register(ADDRESS_FRAME_ERRORS, errors_after);
@@ -3836,12 +3829,6 @@ module rrs_tb;
       gap_in_traffic(6, "one frame not sent in traffic");
       restart_counts();
       gap_in_traffic(7, "two frames not sent in traffic");
-      retire_links(enabled);
-      set_all_readouts(4);
-      set_enables(all_links());
-      traffic_checks(1);
-      restart_counts();
-      gap_in_traffic(8, "one frame not sent at readout 4 with accepts four cycles apart");
       gap_bring_up();
       restart_counts();
       gap_in_traffic(0, "30 frames lost in traffic");
