@@ -565,3 +565,124 @@ the mutant-33 patterns, ``frames`` and ``frames_resets`` at 1 to 20 with the
 scoreboard correction, and the rest of the sweeps at ac94030 and 18342fe);
 ``make report-cells`` on the new layouts; a clean-clone rebuild of the
 layouts.
+
+Loss cases
+----------
+
+Two gaps of the testbench around the pending overflow got directed cases
+(commits 0421593, 0b3cf72, 621b216 and 92c0e63). No case had a first frame after an
+overflowing loss that says not busy, and the 30-frame loss of ``frames`` now
+overflows every link, so no balance read tested the restart of a running
+balance after a gap that leaves at most three drained periods pending.
+
+**Idle front ends at the return** (``idle_return``, run by
+``kills_frame_losses``). Every link takes 40 accepts six cycles apart, and
+the frames stop 60 cycles after the first accept for 100 frames. The links
+at readout 6 overflow their pending counts and are idle long before the
+frames return, so the first frame after the loss says not busy. Two passes:
+
+- every link at readout 6. Twelve accepts two cycles apart, offered from the
+  frames' return, must take no hold decision and no held accept, with the
+  admission check exact throughout,
+- one link of every bank at readout 60 (links 6 and 1 by turns), next to the
+  idle ones. It is still busy at the return and must hold every accept until
+  its front end has drained. Three done flags with no event behind them
+  raise its balance to +3 before the loss (``persist`` 15, so that no done
+  kill takes them), and the balance must read 0 while the link is held.
+
+In both passes no link may count a mismatch, one link of every bank must read
+a balance of 0 once idle, and a run of 250 done flags with no event behind
+them must then raise that link's balance to 2 or more, which shows it armed
+again. The case reads that only after the traffic, not at the dispatch that
+arms it. The hold of the busy link covers its idle neighbours, so in the
+second pass only the busy branch shows in the accepts, and the idle branch
+is seen through accepts in the first pass alone.
+
+**Short gaps in traffic** (``frames`` and ``frames_resets``). On the links at
+readout 6 with a threshold of four, the front end stops sending for one frame
+and for two frames, three times each, 13 frames apart. Every
+balance read in traffic after the stops must be -1 to +1, no link may count a
+mismatch once idle, each stop counts one alignment error, and the admission
+check stays exact. At bench seed 1 all balances read 0 and the scoreboard
+saw no overflow.
+
+Probes, on scratch copies of the bank in the build folder (never committed),
+40 links, bench seed 1, every run of the testbench before the cases (b47fe25)
+and ``frames``, ``frames_resets``, ``kills_frame_losses`` and
+``idle_return`` of the new one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the bank
+     - testbench before
+     - new testbench
+   * - (a) an overflowed dispatch leaves the link unconfirmed whatever the
+       frame says
+     - ``frames`` and ``frames_resets`` fail (throttle in the 120-cycle
+       frame loss in traffic), the other ten pass
+     - the same, and ``kills_frame_losses`` and ``idle_return`` fail (6 hold
+       decisions for the 12 accepts from the return)
+   * - (b) the balance is not cleared at an overflowed dispatch
+     - every run passes
+     - ``kills_frame_losses`` and ``idle_return`` fail (the busy links read
+       +3 while held)
+   * - (c) the pending count overflows with two pending
+     - ``frames`` and ``frames_resets`` fail (the 30-period stop of
+       ``rx_fclk``), the other ten pass
+     - the same, and the stops of one and two frames pass
+
+.. code-block:: text
+
+   BENCH FAIL idle_return, cycle 1594, 19887960: long loss with every link idle at the return: 12 accepts from the return took 6 hold decisions and 1 held accepts, expected none
+   BENCH FAIL idle_return, cycle 15234, 190037960: long loss with one busy link a bank at the return: link 6 balance reads 3 while held after the loss, expected 0
+
+Fault (c) is a finding. No stop of the short-gap cases leaves three drained
+periods pending at bench seed 1, so only the older 30-period stop of
+``rx_fclk`` catches a count that overflows at three. Six more one-frame stops
+with every link at readout 4 and an accept every four cycles (in 0421593,
+dropped in 92c0e63) did not catch it either, and took ``frames`` to a quarter
+more wall time (fault (c), ``frames`` alone). The other probes ran on the
+testbench of 0b3cf72 without those six stops. Commit 621b216 reads fewer
+balances and mismatch counts in ``idle_return``, and the probes were not run
+again after it.
+
+On the committed testbench every run passes at bench seed 1 and ``frames``,
+``frames_resets`` and ``kills_frame_losses`` pass at bench seeds 1 to 5, at
+both levels (24 of 24 runs each). ``frames`` and ``frames_resets`` ran at
+92c0e63, the other runs at 621b216, whose cases are the same for them.
+``make unit`` and ``make model-test`` pass. Cycles and wall time at bench
+seed 1 (``frames_resets`` at seed 2), before and after run side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles before, 40 and 48 links
+     - cycles now
+     - wall time before
+     - wall time now
+   * - ``frames``
+     - 99,331 and 119,267
+     - 114,321 and 137,607
+     - 13.4 s and 19.9 s
+     - 15.7 s and 23.7 s
+   * - ``frames_resets``
+     - 155,481 and 183,373
+     - 170,515 and 201,705
+     - 21.0 s and 30.7 s
+     - 23.0 s and 34.2 s
+   * - ``kills_frame_losses``
+     - 131,275 and 132,637
+     - 148,753 and 152,845
+     - 17.7 s and 22.1 s
+     - 20.3 s and 25.7 s
+
+The bench was built as the seed sweep builds it, with the kit's cell and SRAM
+models. Every run grows by 10 to 19 % in wall time. At bench seeds 2 to 5,
+with three runs side by side, ``frames_resets`` took up to 44.7 s at 48
+links.
+
+Not run: the seed sweep beyond bench seed 5, the other nine runs beyond seed 1,
+the probes at 48 links and at other seeds, the sign-off's bench, coverage and
+mutant checks with the new cases, and the gate-level runs.

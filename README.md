@@ -233,9 +233,13 @@ Open:
 - **The testbench's scoreboard** judges the overflow hold only where the
   front end follows the model: on links with a faulty front end and in
   relaxed runs such a hold is allowed and never required. The 30-frame loss
-  of `frames` now overflows every link, so its balance read no longer tests
-  a long gap's restart; the 30-period stop of `rx_fclk` never overflowed, and
-  no directed case has a not-busy first frame after a loss.
+  of `frames` overflows every link. Stops of one and two frames in `frames`
+  read the restarted balances in traffic, but none leaves three drained
+  periods pending at bench seed 1, so a count that overflows at three is
+  caught only by the 30-period stop of `rx_fclk`. The case `idle_return` (in
+  `kills_frame_losses`) has a not-busy first frame after an overflowing loss,
+  alone and next to a busy link, and reads the arming again only after the
+  traffic, not at the dispatch that arms.
 - **The case for mutant 105** reaches it only while the word without a frame
   follows the last good frame by one or two cycles.
 - **The push window of busy-any:** the lone-link patterns that catch mutant
