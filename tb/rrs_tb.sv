@@ -3667,7 +3667,8 @@ module rrs_tb;
     // Frames are lost while every link is busy: 30 frames not sent (kind 0), two frames in a
     // row damaged (kind 1), a receive reset (kind 2), or six frames cut short by an early
     // marker, one every 13 frames (kind 3), or six frames whose marker is missing and whose
-    // next marker follows in the next cycle (kind 5). Kind 4 stops rx_fclk for 30 periods instead, which
+    // next marker follows in the next cycle (kind 5), or one or two frames not sent, three times 13
+    // frames apart (kinds 6 and 7). Kind 4 stops rx_fclk for 30 periods instead, which
     // loses no frame and counts no error, but the front ends' completions of the pause reach
     // the block as one done per link while the drained periods pile up, so only the quiet
     // count of the banks can disarm the balances. The front ends agree with the model,
@@ -3684,11 +3685,11 @@ module rrs_tb;
       int lowest;
       int highest;
       logic [31:0] data;
-      offer(1000000, 6, (kind == 1 || kind == 3 || kind == 5) ? 0 : 2);
+      offer(1000000, 6, (kind == 1 || kind == 3 || kind == 5 || kind >= 6) ? 0 : 2);
       wait_cycles(600);
       if (kind == 1)
         read_register(ADDRESS_FRAME_ERRORS, errors_before);
-      if (kind == 3 || kind == 5)
+      if (kind == 3 || kind == 5 || kind >= 6)
         read_register(ADDRESS_ALIGN_ERRORS, errors_before);
       if (kind == 4) begin
         read_register(ADDRESS_FRAME_ERRORS, errors_before);
@@ -3725,6 +3726,19 @@ module rrs_tb;
           rx_pause_periods = 30;
           wait_cycles(30 + 8);
         end
+        6, 7: begin
+          // Each stop leaves at most three drained periods to the first dispatch after it, so
+          // no count overflows, and a balance of -1 to +1 restarts at 0 where it is armed again.
+          for (int round = 0; round < 3; round++) begin
+            int snapshots;
+            snapshots = front_end.snapshots;
+            front_end.transmit = 0;
+            while (front_end.snapshots != snapshots + (kind == 7 ? 2 : 1))
+              @(posedge core_clk);
+            front_end.transmit = 1;
+            wait_cycles(4 * 13);
+          end
+        end
         5: begin
           // The missing marker unlocks the deframer, so the marker one cycle later counts no
           // error. The word without a frame then follows the last good frame by two cycles,
@@ -3760,6 +3774,11 @@ module rrs_tb;
         if (errors_after - errors_before != 6)
           miss($sformatf("%s: alignment errors advanced by %0d, expected 6", what, errors_after - errors_before));
       end
+      if (kind >= 6) begin
+        read_register(ADDRESS_ALIGN_ERRORS, errors_after);
+        if (errors_after - errors_before != 3)
+          miss($sformatf("%s: alignment errors advanced by %0d, expected 3", what, errors_after - errors_before));
+      end
       if (kind == 4) begin
         read_register(ADDRESS_FRAME_ERRORS, errors_after);
         read_register(ADDRESS_ALIGN_ERRORS, alignment_after);
@@ -3789,7 +3808,7 @@ module rrs_tb;
                      links, held_accepts));
       note($sformatf("%s: %0d links held as unconfirmed after an overflow, %0d more possibly", what,
                      $countones(overflow_held_seen), $countones(overflow_maybe_seen & ~overflow_held_seen)));
-      if (kind != 1 && kind != 3 && kind != 5 && held_accepts == 0)
+      if (kind != 1 && kind != 3 && kind != 5 && kind < 6 && held_accepts == 0)
         miss($sformatf("%s: no accept held, so no link reached its threshold", what));
 
       // mismatches once the links are idle
@@ -3800,11 +3819,16 @@ module rrs_tb;
       expect_no_mismatch(what);
     endtask
 
-    // Two damaged frames come first, on the links at readout 6 and a threshold of four.
+    // Two damaged frames and the stops of one and two frames come first, on the links at readout 6
+    // and a threshold of four.
     static task automatic test_frame_gaps();
       set_margin(60);
       restart_counts();
       gap_in_traffic(1, "two damaged frames in traffic");
+      restart_counts();
+      gap_in_traffic(6, "one frame not sent in traffic");
+      restart_counts();
+      gap_in_traffic(7, "two frames not sent in traffic");
       gap_bring_up();
       restart_counts();
       gap_in_traffic(0, "30 frames lost in traffic");
@@ -4571,6 +4595,147 @@ module rrs_tb;
         long_loss_pass(after_first[index], pause_frames[index]);
     endtask
 
+    // FRONT ENDS IDLE WHEN THE FRAMES RETURN
+    // Every link takes 40 accepts six cycles apart, and the frames stop 60 cycles after the
+    // first accept for 100 frames. Links at readout 6 drain a period in almost every frame of
+    // the loss, so their pending counts overflow, and their front ends are idle long before the
+    // frames return. The first frame after the loss then reports them not busy, which confirms
+    // them at once: twelve accepts two cycles apart from the frames' return must issue with no
+    // hold, no link may count a mismatch, and one link of every bank must read a balance of 0
+    // once idle. With one link of every
+    // bank at readout 60, that link is still busy at the return, so it is left unconfirmed and
+    // holds every accept until its front end has drained. Its balance is raised to +3 before the
+    // loss (three done flags with no event behind them, under a persistence of 15, so that no
+    // done kill takes them), which a gap that does not overflow keeps, and it must read 0 while
+    // the link is held. The links must then arm their balances again once confirmed, which a
+    // run of done flags with no event behind them shows on one link of every bank.
+    static task automatic idle_return_pass(bit with_busy);
+      string what;
+      int    busy_links [$];
+      int    chosen [$];
+      int    first;
+      int    snapshots;
+      int    resumed;
+      int    issued;
+      int    held;
+      int    holds_before;
+      int    holds_after;
+      int    value;
+      what = with_busy ? "long loss with one busy link a bank at the return" : "long loss with every link idle at the return";
+      deadline_ns = $realtime + 2.5e5;
+      rx_stretch_ns = 1.3 * rx_period_ns;
+      reset_all();
+      link_up(1);
+      for (int bank = 0; bank < banks; bank++) begin
+        chosen.push_back(8 * bank + (bank % 2 == 0 ? 1 : 6));
+        if (with_busy) begin
+          busy_links.push_back(8 * bank + (bank % 2 == 0 ? 6 : 1));
+          set_readout(busy_links[bank], 60);
+        end
+      end
+      if (with_busy)
+        set_persist(15);
+      set_enables(all_links());
+      traffic_checks(1);
+      clear_counters();
+      restart_counts();
+
+      // traffic, and the loss
+      offer(40, 6);
+      while (accepts_taken == 0)
+        @(posedge core_clk);
+      first = cycle;
+      foreach (busy_links[index])
+        front_end.extra_done[busy_links[index]] = 3;
+      wait_cycles(first + 60 - cycle);
+      snapshots = front_end.snapshots;
+      front_end.transmit = 0;
+      while (front_end.snapshots != snapshots + 100)
+        @(posedge core_clk);
+      if (!front_end_idle() && !with_busy)
+        miss($sformatf("%s: front ends still busy when the frames return", what));
+      foreach (busy_links[index])
+        if (front_end.occupancy(busy_links[index]) == 0)
+          miss($sformatf("%s: link %0d front end idle when the frames return", what, busy_links[index]));
+      issued = issue_count;
+      held = held_accepts;
+      read_register(ADDRESS_HOLDS, holds_before);
+      front_end.transmit = 1;
+      resumed = cycle;
+
+      // accepts from the return
+      if (!with_busy) begin
+        offer(12, 2);
+        wait_accepted(400);
+        wait_issued(400);
+        read_register(ADDRESS_HOLDS, holds_after);
+        note($sformatf("%s: frames resumed at cycle %0d of the traffic, %0d accepts issued after it, %0d held",
+                       what, resumed - first, issue_count - issued, held_accepts - held));
+        if (holds_after != holds_before || held_accepts != held)
+          miss($sformatf("%s: 12 accepts from the return took %0d hold decisions and %0d held accepts, expected none",
+                         what, holds_after - holds_before, held_accepts - held));
+      end else begin
+        wait_cycles(64);
+        issued = issue_count;
+        offer(8, 2);
+        foreach (busy_links[index]) begin
+          read_register(balance_address(busy_links[index]), value);
+          if (value != 0)
+            miss($sformatf("%s: link %0d balance reads %0d while held after the loss, expected 0", what,
+                           busy_links[index], value));
+        end
+        wait_links_idle(busy_links, 3000, what);
+        note($sformatf("%s: frames resumed at cycle %0d of the traffic, busy links idle at %0d, %0d accepts issued meanwhile",
+                       what, resumed - first, cycle - first, issue_count - issued));
+        if (issue_count != issued)
+          miss($sformatf("%s: %0d accepts issued before the busy links had drained, expected none", what,
+                         issue_count - issued));
+        wait_accepted(400);
+        wait_issued(600);
+      end
+
+      // balances once idle
+      wait_drained(800);
+      settle_frames();
+      foreach (chosen[index]) begin
+        read_register(balance_address(chosen[index]), value);
+        if (value != 0)
+          miss($sformatf("%s: link %0d balance reads %0d once idle, expected 0", what, chosen[index], value));
+      end
+
+      // armed again
+      foreach (chosen[index])
+        front_end.extra_done[chosen[index]] = 250;
+      wait_cycles(4 * (rtt + 6));
+      foreach (chosen[index]) begin
+        read_register(balance_address(chosen[index]), value);
+        if (value < 2)
+          miss($sformatf("%s: link %0d balance reads %0d in a run of done flags after the loss, expected 2 or more",
+                         what, chosen[index], value));
+      end
+      while (front_end.extra_done[chosen[0]] != 0)
+        @(posedge core_clk);
+      settle_frames();
+      foreach (chosen[index]) begin
+        read_register(balance_address(chosen[index]), value);
+        if (value != 0)
+          miss($sformatf("%s: link %0d balance reads %0d after the run of done flags, expected 0", what,
+                         chosen[index], value));
+      end
+      expect_no_mismatch(what);
+      front_end_reset();
+      retire_links(all_links());
+      foreach (busy_links[index])
+        set_readout(busy_links[index], 6);
+      if (with_busy)
+        set_persist(2);
+    endtask
+
+    static task automatic test_idle_return();
+      idle_return_pass(0);
+      idle_return_pass(1);
+    endtask
+
     // SHORT EVENTS ON AGREEING LINKS
     // Four to twelve links at one readout of 1, 2 or 3 cycles, with front ends that agree with the
     // model and accepts four or more cycles apart, for about 6,000 cycles a pattern. An event or
@@ -5064,12 +5229,14 @@ module rrs_tb;
         runs::test_kills_far_refill();
       end
       "long_loss": runs::test_long_loss();
+      "idle_return": runs::test_idle_return();
       "short_events": runs::test_short_events();
       "frame_losses": begin
         deadline_ns = 1.0e6;
         runs::test_loss_slower();
         runs::test_loss_agreeing();
         runs::test_long_loss();
+        runs::test_idle_return();
       end
       // the design descriptions run both halves as one, since the bench takes twelve runs at most
       "kills_frame_losses": begin
@@ -5080,6 +5247,7 @@ module rrs_tb;
         runs::test_loss_slower();
         runs::test_loss_agreeing();
         runs::test_long_loss();
+        runs::test_idle_return();
       end
       "reconcile": begin
         runs::test_reconcile();
