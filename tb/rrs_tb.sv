@@ -1537,13 +1537,17 @@ module rrs_tb;
     endtask
 
     // RESETS
-    static task automatic reset_all();
+    static task automatic reset_all(int release_after_frame = -1);
       checking = 0;
       ring_checking = 0;
       core_rst_n = 1'b0;
       rx_rst_n = 1'b0;
       ring_rst_n = 1'b0;
       #(reset_ns);
+      if (release_after_frame >= 0) begin
+        @(front_end.snapshots);
+        repeat (release_after_frame + 1) @(negedge core_clk);
+      end
       core_rst_n = 1'b1;
       rx_rst_n = 1'b1;
       ring_rst_n = 1'b1;
@@ -4579,17 +4583,26 @@ module rrs_tb;
     // mismatch. rx_fclk moves by 1.3 periods before each pattern, which takes the patterns over
     // phases of rx_fclk and of the frames against the block's frame periods.
     static task automatic short_events_pattern(int count, int configured, int gap, int jitter, int first_link,
-                                               int delay = 0, int persistence = 2);
+                                               int delay = 0, int persistence = 2, int length = 6000,
+                                               int rx_target_ps = -1, int release_after_frame = -1);
       string what;
       int    offset_ps;
       int    accepts;
+      int    period_ps;
       logic [LINKS-1:0] mask;
       what = $sformatf("%0d agreeing links at readout %0d, accepts %0d%s cycles apart, round trip %0d, persistence %0d",
                        count, configured, gap, jitter == 0 ? "" : $sformatf(" to %0d", gap + jitter), base_rtt + delay,
                        persistence);
+      if (release_after_frame >= 0)
+        what = $sformatf("%s, core reset released %0d cycles after a frame start", what, release_after_frame);
       deadline_ns = $realtime + 2.0e5;
       rx_stretch_ns = 1.3 * rx_period_ns;
-      reset_all();
+      if (rx_target_ps >= 0) begin
+        period_ps = $rtoi(rx_period_ns * 1000.0 + 0.5);
+        rx_offset(offset_ps);
+        rx_stretch_ns = rx_period_ns + ((rx_target_ps - offset_ps + period_ps) % period_ps) / 1000.0;
+      end
+      reset_all(release_after_frame);
       link_up(delay);
       if (persistence != persist)
         set_persist(persistence);
@@ -4602,7 +4615,7 @@ module rrs_tb;
       set_enables(mask);
       traffic_checks(1);
       rx_offset(offset_ps);
-      accepts = 6000 / (gap + jitter / 2);
+      accepts = length / (gap + jitter / 2);
       note($sformatf("%s: links %h from cycle %0d, rx_fclk rising %0d ps after core_clk", what, mask, cycle, offset_ps));
       offer(accepts, gap, jitter);
       wait_accepted(accepts * (gap + jitter) + 200);
@@ -4637,6 +4650,29 @@ module rrs_tb;
       int delays [14] = '{0, 0, 0, 0, 0, 0, 0, 5, 5, 6, 6, 7, 8, 8};
       foreach (readouts[index])
         short_events_pattern(1, readouts[index], gaps[index], jitters[index], (3 * index) % 8, delays[index], 1);
+      test_short_events_outer();
+    endtask
+
+    // SHORT EVENTS IN THE NEWEST WINDOW ENTRY
+    // A busy sample reaches its link's dispatch 13.75 to 14.75 cycles later for links 0 to 3, and
+    // one cycle more for links 4 to 7, less the rising edge of rx_fclk after core_clk in periods,
+    // plus four cycles a frame of link delay. Where that edge of the dispatch lies against the
+    // bank's frame closes decides which entry the sample falls in. With the core reset released
+    // a set number of cycles after a frame start and rx_fclk at a set phase, the sample of every
+    // busy frame falls in entry r - 1, where the push of a short event is the only one in the
+    // window. At 10.9 ns a release 0 or 1 cycles after the frame start does it for links 0 to 3 and
+    // a release of 1 for links 4 to 7, and at 5.0 ns a release of 1 for links 0 to 3.
+    static task automatic test_short_events_outer();
+      int readouts [6] = '{1, 2, 3, 1, 2, 3};
+      int gaps [6] = '{9, 11, 12, 10, 9, 13};
+      int jitters [6] = '{8, 6, 6, 7, 8, 4};
+      int chosen [6] = '{1, 6, 2, 3, 5, 0};
+      int delays [6] = '{0, 0, 0, 5, 5, 5};
+      int phases_ps [6] = '{10900, 10900, 5000, 10900, 10900, 5000};
+      int releases [6] = '{0, 1, 1, 1, 1, 1};
+      foreach (readouts[index])
+        short_events_pattern(1, readouts[index], gaps[index], jitters[index], chosen[index], delays[index], 1, 3000,
+                             phases_ps[index], releases[index]);
     endtask
 
     // RING
