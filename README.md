@@ -238,13 +238,20 @@ Open:
   no directed case has a not-busy first frame after a loss.
 - **The case for mutant 105** reaches it only while the word without a frame
   follows the last good frame by one or two cycles.
-- **The push window of busy-any:** the lone-link patterns that catch mutant
-  33 (bit 8 of bank 0's window) leave the single push bits of the window's
-  outer entries *r* - 1 and *r* + 2 untested (probes with bits 2, 5, 7 and 13
-  forced pass), and bits 0 and 1 matter only at round trips of 1 and 2
-  frames, shorter than the testbench's; only one pattern catches mutant 33
-  at every seed. The mutant draw of `rrs48` (survivor 32, the same bit) has
-  not been run again with the new patterns.
+- **The push window of busy-any:** the lone-link patterns catch a push bit
+  lost from entries *r* and *r* + 1 (mutant 33 among them) and, since the
+  patterns that set the phases of `rx_fclk` and of the core reset, from entry
+  *r* - 1 at `rtt` 3 and 8 (bits 2 and 7 of bank 0's window). The push bit of
+  entry *r* + 2 acts alone only for a busy sample taken more than 4*r* + 4
+  cycles before its dispatch. The testbench's ideal clocks keep that lag
+  below 4*r* + 4, and only a synchronizer that resolves a cycle late adds
+  the missing cycle, so no pattern aims at it (with bits 5 and 13 forced,
+  `reconcile` before these patterns passes; the new ones were not run on
+  them).
+  Bits 0 and 1 matter only at round trips of 1 and 2 frames, shorter than the
+  testbench's. Only one pattern catches mutant 33 at every seed, and the
+  mutant draw of `rrs48` (survivor 32, the same bit) has not been run again
+  with the new patterns.
 - **Reset paths through set and clear arcs** are not timed by any check (at
   ss up to 19.4 ns after the reset pin on release 1.5's layouts, inside the
   24.95 ns window of an assertion); the excused class at
