@@ -686,3 +686,189 @@ links.
 Not run: the seed sweep beyond bench seed 5, the other nine runs beyond seed 1,
 the probes at 48 links and at other seeds, the sign-off's bench, coverage and
 mutant checks with the new cases, and the gate-level runs.
+
+Outer entries of the push window
+--------------------------------
+
+The section Mutant 33 found the push bits of the window's outer entries
+untested. This section replaces its first bullet of what the patterns leave
+out for entry *r* - 1 (commit 16bf5f0, testbench only).
+
+We worked out when the push bit of an outer entry is the only cover of a
+busy frame. The front end samples its busy flag at the start of each
+busy-return frame, and an agreeing front end holds an event from 3.5 cycles
+after the bank applies its push until 3.5 cycles after the model drains it.
+A scratch copy of the testbench logged bank 0's pushes, dispatches and
+histories beside the front end's snapshots. Taking the sample's time less 3.5
+cycles as its place in the model, the sample lies 14.75 - *f* cycles before
+the edge at which links 0 to 3 act and 15.75 - *f* before the edge of links 4
+to 7, where *f* is the rising edge of ``rx_fclk`` after ``core_clk`` in
+periods. Every frame of link delay adds four cycles, so the sample is always
+1.75 to 3.75 cycles older than *r* frames. The probes measured 13.88 to 14.42
+cycles for links 0 to 3 and 14.88 to 15.62 for links 4 to 7 at ``rtt`` 3, on
+both sides of *f* = 0.75.
+
+Which entry holds the sample then depends on where the acting edge lies
+against the bank's closes, which the time of the core reset sets. With *q*
+the number of edges from the acting edge to the next close (0 when the edge
+is a close), the sample falls in entry *r* - 1 in these cases and in entry
+*r* otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - links
+     - ``rx_fclk`` phase *f*
+     - entry *r* - 1 at
+   * - 0 to 3
+     - above 0.75
+     - *q* = 0 or 1
+   * - 0 to 3
+     - below 0.75
+     - *q* = 0
+   * - 4 to 7
+     - above 0.75
+     - *q* = 0
+   * - 4 to 7
+     - below 0.75
+     - never
+
+In entry *r* - 1, the push of an event is the only window bit when it was
+applied in the sample's own period, no other push lies in entries *r* to
+*r* + 2 and the link was empty at some edge of entry *r*. At readout 1 every
+busy sample has its push in its own period. The lone-link patterns left *q*
+to chance, so bit 2 is caught in some runs and not in others. On a scratch
+copy with bit 2 forced, ``reconcile`` at seed 1 with the testbench before this
+change fails in two patterns at ``rtt`` 3, while the run record above found
+``short_events`` at seed 1 passing.
+
+Entry *r* + 2 is different. Its push is the only cover only for a sample in
+entry *r* + 1 of an event pushed in *r* + 2 and drained within *r* + 1. A
+sample in entry *r* or *r* - 1 that falls in such an event also finds the
+link busy throughout entry *r* + 1, or the push of entry *r* or *r* + 1. A
+sample reaches entry *r* + 1 only when it is more than 4 *r* + 4 cycles
+older than the acting edge. The testbench's clocks keep that below 4 *r* + 4
+at every phase, since the largest lag, 15.75 - *f* at links 4 to 7, stays
+under 16 cycles for every *f* that we probed. The entry is not redundant in the
+block, because a synchronizer in the frame FIFO that resolves a cycle late
+(*j* (*n*) = 1 in the specification's Dispatch) adds the missing cycle. The
+simulator models no metastability, so no pattern of this testbench can reach
+it, and bits 5 and 13 stay uncaught.
+
+The new patterns run in ``short_events`` after the fourteen lone-link
+patterns. Each has a lone link of bank 0 with an agreeing front end and
+``persist`` at 1, about 3,000 cycles of accepts, and sets *f* by stretching a
+low phase of ``rx_fclk`` to the chosen phase before the reset. The core
+reset is then released a set number of ``core_clk`` falling edges after the
+start of a busy-return frame, which fixes *q*. Every link must count no
+mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rtt``
+     - link
+     - readout
+     - accepts apart (cycles)
+     - ``rx_fclk`` after ``core_clk``
+     - reset release
+     - *q*
+   * - 3
+     - 1
+     - 1
+     - 9 to 17
+     - 10.9 ns
+     - 0
+     - 0
+   * - 3
+     - 6
+     - 2
+     - 11 to 17
+     - 10.9 ns
+     - 1
+     - 0
+   * - 3
+     - 2
+     - 3
+     - 12 to 18
+     - 5.0 ns
+     - 1
+     - 0
+   * - 8
+     - 3
+     - 1
+     - 10 to 17
+     - 10.9 ns
+     - 1
+     - 1
+   * - 8
+     - 5
+     - 2
+     - 9 to 17
+     - 10.9 ns
+     - 1
+     - 0
+   * - 8
+     - 0
+     - 3
+     - 13 to 17
+     - 5.0 ns
+     - 1
+     - 0
+
+The *q* of each release comes from a calibration run of the scratch copy.
+Results, from the same kind of builds as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, level
+     - runs
+     - result
+   * - bit 2 forced, ``rrs``
+     - ``reconcile`` at seed 1, testbench before this change
+     - fails (readout 1, accepts 9 to 15 cycles apart, link 0 counts 55
+       mismatches; readout 1 at 4 to 16, link 1 counts 47)
+   * - one of bits 5, 7 or 13 forced, ``rrs``
+     - ``reconcile`` at seed 1, testbench before this change
+     - each passes
+   * - bit 2 forced, ``rrs``
+     - ``short_events`` at seed 1
+     - fails in the three new patterns at ``rtt`` 3 (26, 32 and 31
+       mismatches)
+   * - bit 7 forced, ``rrs``
+     - ``short_events`` at seed 1
+     - fails in the three new patterns at ``rtt`` 8 (28, 19 and 34
+       mismatches)
+   * - bit 2 forced, ``rrs``
+     - ``reconcile`` at seed 1, with the new patterns
+     - fails with 5 misses, the three new patterns at ``rtt`` 3 among them
+       (22, 33 and 36 mismatches)
+   * - bit 7 forced, ``rrs``
+     - ``reconcile`` at seed 1, with the new patterns
+     - fails with 3 misses
+   * - committed RTL, ``rrs`` and ``rrs48``
+     - ``reconcile`` at bench seeds 1 to 5
+     - passes at every seed at each level (50.9 to 58.5 s at 40 links, 76.9
+       to 100.8 s at 48, with other jobs on the machine)
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reconcile`` at seed 1
+     - before
+     - with the new patterns
+   * - cycles, 40 links
+     - 352,401
+     - 375,142
+
+The wall times before and after were not measured side by side, so they are
+not compared.
+
+Not run: all twelve runs at seed 1 with this change alone (the sign-off's
+bench check of the merged testbench runs them, run record *Release 1.6 at
+one commit*), bits 5 and 13 forced with the new patterns, the
+new patterns at seeds other than 1 on the scratch copies, ``rrs48``'s
+scratch copies, the sign-off's mutant check, the gate-level runs and the
+idle side of busy-any (an agreed idle frame that a lost outer push bit would
+allow), which we did not examine.
