@@ -37,8 +37,11 @@ caught 93.3 % of the drawn mutants (28 of 30) and 95 % of the control mutants
 (19 of 20). Mutant 33 survived it and is caught by the short-event patterns
 added to the testbench afterwards. With them the sign-off's mutant check of
 ``rrs`` alone (``signoff run signoff/rrs.toml --only mutants`` at commit
-6397eaa) read 96.7 % and 95 % (*Release 1.6*, Mutant 33). Mutants 30 and 91
-survive both runs.
+6397eaa) read 96.7 % and 95 % (*Release 1.6*, Mutant 33). The sign-off's
+run on a clean-clone rebuild of the same layout (commit 9d220bd, with its
+bench, coverage and mutant checks again at cf9643c) read every layout figure
+of the release 1.6 run again, and 96.7 % and 95 % over the whole draw
+(*Release 1.6 at one commit*). Mutants 30 and 91 survive every run.
 The testbench's seed sweep (``make check-seeds``, bench seeds 1 to 20)
 passed 240 of 240 runs on release 1.6's RTL (commit ac94030), and
 ``reconcile``, ``frames`` and ``frames_resets`` again at 1 to 20 with the
@@ -1326,9 +1329,11 @@ runs passed as well. The run read:
      - 99.1 % and 98.4 %
 
 Mutants 29, 32 and 91 survived. Mutant 32 is the change that survived as
-mutant 33 on ``rrs``, which the short-event patterns of commit 6397eaa
-catch there. The mutant check of ``rrs48`` has not been run with those
-patterns.
+mutant 33 on ``rrs``. The sign-off's run on a clean-clone rebuild of the
+same layout (commit cf9643c, with the short-event patterns of commit
+6397eaa) read every layout figure above again, 96.7 % of all mutants and
+95 % of control mutants with 32 caught, and 99.3 % and 98.7 % of lines and
+branches (*Release 1.6 at one commit*).
 
 The project's own checks on release 1.6's layout gave the following:
 

@@ -541,3 +541,33 @@ slack is an estimate.
      - 0 markers, 0 router violations
      - 903,817 um2
      - 28-release-1.6
+   * - clean-clone rebuild of both levels
+     - b47fe25
+     - GDS and hand-off views; final DEFs equal those of the first release runs
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - 756,258 um2 and 903,817 um2
+     - 29-release-1.6-one-commit
+   * - release 1.6 of ``rrs``, clean clone
+     - 9d220bd; bench, coverage, mutants at cf9643c
+     - sign-off (``--record``): SIGNOFF OPEN, 28 checks pass, goals open
+     - +0.039 ns
+     - 0
+     - +0.094 ns
+     - 0
+     - 0 markers, 0 router violations
+     - 756,258 um2
+     - 29-release-1.6-one-commit
+   * - release 1.6 of ``rrs48``, clean clone
+     - cf9643c
+     - sign-off (``--record``): SIGNOFF OPEN, 28 checks pass, goals open
+     - +0.040 ns
+     - 0
+     - +0.094 ns
+     - 0
+     - 0 markers, 0 router violations
+     - 903,817 um2
+     - 29-release-1.6-one-commit

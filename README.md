@@ -29,23 +29,23 @@ LEVEL=rrs48 doc-picture`) from the DEF of its release run. The picture of
 
 Neither level is **signed off** in release 1.6: both sign-off runs end in
 SIGNOFF OPEN on the die-area goal alone, which stands in `signoff/pending`.
-The runs are recorded in the run record
-[runs/28-release-1.6.rst](runs/28-release-1.6.rst) (Sign-off):
+The runs of a clean-clone rebuild of both layouts are recorded in the run
+record [runs/29-release-1.6-one-commit.rst](runs/29-release-1.6-one-commit.rst):
 
 ```
 SIGNOFF OPEN rrs (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 SIGNOFF OPEN rrs48 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-The run of `rrs` started at commit 5d44efb and that of `rrs48` at 6a45390,
-on the layouts that the flow of 5d44efb builds; the commits between them
-change the testbench's scoreboard (18342fe), documents and records, and
-every figure below names its run. Both levels meet every other check of the
-sign-off and every check of the project's own, the `core_clk` insertion
-included. The mutant draw of both levels left one new survivor in the push
-window of busy-any (33 of `rrs`, 32 of `rrs48`); a testbench case added
-after the runs (merged at 3e50ee3) catches it in a mutant-only run of `rrs`
-(96.7 % and 95 %), and the draw of `rrs48` has not been run again with it.
+The rebuild at commit b47fe25 gives final DEFs equal to those of the first
+release runs (commits 5d44efb and 6a45390) at both levels. The run of `rrs`
+is at commit 9d220bd and that of `rrs48` at cf9643c, which adds testbench
+cases and documents; the testbench checks of `rrs` (bench, coverage,
+mutants) ran again at cf9643c and pass. Every figure below names its run.
+Both levels meet every other check of the sign-off and every check of the
+project's own, the `core_clk` insertion included. The mutant draws catch
+the push-window change that survived the first release runs (33 of `rrs`,
+32 of `rrs48`).
 
 ### The faults and their fixes
 
@@ -96,9 +96,9 @@ sizes 8 and 16 alone, which removes a weak `clkinv_4` level (run record
 ## `rrs48`, 48 links
 
 Every figure of release 1.6 below comes from its sign-off run (`signoff run
-signoff/rrs48.toml --record` at commit 6a45390 on the layout that the flow
-built at commit 5d44efb, run record
-[runs/28-release-1.6.rst](runs/28-release-1.6.rst)) and from the project's
+signoff/rrs48.toml --record` at commit cf9643c on the clean-clone rebuild,
+whose final DEF equals that of the flow at commit 5d44efb, run record
+[runs/29-release-1.6-one-commit.rst](runs/29-release-1.6-one-commit.rst)) and from the project's
 own checks on the same database; every figure of release 1.5 from that
 release's run (commit 4d08896). SRAM figures are estimates, as for `rrs`
 below.
@@ -122,8 +122,8 @@ below.
 | total power on the workload, tt (estimate) | | 76.12 mW | 77.60 mW (clock network 20.55 mW) |
 | static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.020 % | 0.020 % (0.359 mV) |
 | DRC, LVS, antennas, routing | clean | clean | clean: 0 DRC markers, LVS, antennas and routing pass |
-| mutants caught, all and control | 85 % and 70 % | 96.7 % and 90 % | 93.3 % and 95 % (survivors 29, 32 and 91) |
-| coverage of lines and branches | 90 % | 99.07 % and 98.40 % | 99.08 % and 98.41 % |
+| mutants caught, all and control | 85 % and 70 % | 96.7 % and 90 % | 96.7 % and 95 % (survivors 29 and 91), at cf9643c |
+| coverage of lines and branches | 90 % | 99.07 % and 98.40 % | 99.34 % and 98.67 % (cf9643c) |
 | scan shift through every chain | all 10 chains | 11,584 flops | 10 chains, 11,734 flops, 0 wrong and 0 unknown bits |
 | no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks |
 | hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
@@ -138,9 +138,10 @@ views of `rrs48` in their own section.
 ## `rrs`, 40 links
 
 Every figure of release 1.6 below comes from its sign-off run (`signoff run
-signoff/rrs.toml --record`, started at commit 5d44efb on the layout that the
-flow built at that commit, run record
-[runs/28-release-1.6.rst](runs/28-release-1.6.rst)) and from the project's
+signoff/rrs.toml --record` at commit 9d220bd on the clean-clone rebuild,
+whose final DEF equals that of the flow at commit 5d44efb, with bench,
+coverage and mutants again at cf9643c, run record
+[runs/29-release-1.6-one-commit.rst](runs/29-release-1.6-one-commit.rst)) and from the project's
 own checks on the same database; every figure of release 1.5 from that
 release's run (commit 4d08896). The limits of 0.30 ns on the request lanes
 and the power figures are release 1.2's own aims, tighter than the
@@ -167,8 +168,8 @@ includes an SRAM is an estimate.
 | total power on the workload, tt (estimate) | 65.0 mW | 65.20 mW, aim missed | **65.59 mW, aim missed** (clock network 16.99 mW) |
 | static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.020 % | 0.020 % (0.362 mV) |
 | DRC, LVS, antennas, routing | clean | clean | 0 DRC markers, 0 router violations; LVS and antennas pass |
-| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % | 93.3 % and 95 % (survivors 30, 33 and 91) |
-| coverage of lines and branches | 90 % | 99.07 % and 98.40 % | 99.08 % and 98.41 % |
+| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % | 96.7 % and 95 % (survivors 30 and 91), at 9d220bd and at cf9643c |
+| coverage of lines and branches | 90 % | 99.07 % and 98.40 % | 99.34 % and 98.67 % (cf9643c) |
 | scan shift through every chain | all 10 chains | 9,945 flops | 10 chains, 10,070 flops, 0 wrong and 0 unknown bits |
 | no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks |
 | hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
@@ -196,9 +197,22 @@ testbench measures it:
   is caught by the new case `loss_at_dispatch` in `frames` (release 1.6's
   draw of `rrs48`).
 - **Mutant 33** of `rrs` (a bit of the push window's lower bound in bank 0),
-  a survivor of release 1.6's draw, is caught by fourteen lone-link patterns
-  of `short_events` at round trips of 3 and 8 to 11 frames, in a mutant-only
-  run of the sign-off after the release runs.
+  a survivor of the first release run, is caught by fourteen lone-link
+  patterns of `short_events` at round trips of 3 and 8 to 11 frames, in the
+  whole draw of the runs at 9d220bd and cf9643c, as is the same change (32) in the draw of `rrs48` at cf9643c.
+- **One layout of both levels from one commit:** a clean clone of b47fe25
+  rebuilds both final DEFs, the hand-off LEF, Liberty and netlist exactly
+  (the GDS and SPEF differ only in their dates), and every own check passes
+  on the rebuild. `make report-cells` runs again, with release 1.6's
+  registers, and the specification gives its counts (77,401 and 92,992
+  routed cells).
+- **Loss and window cases:** `idle_return` (in `kills_frame_losses`) covers
+  a not-busy first frame after an overflowing loss, `frames` stops the frames
+  for one and two frames on running balances, and six lone-link patterns of
+  `short_events` fix the phases of `rx_fclk` and of the core reset so that a
+  push bit lost from window entry *r* - 1 is caught (run record
+  [runs/28-release-1.6.rst](runs/28-release-1.6.rst), Loss cases and Outer
+  entries of the push window).
 - **A stop of `rx_fclk` in traffic**: the interface and the integration
   notes now say that it can make an agreeing link count corrections and
   falls of its balance until the balance is next cleared.
@@ -253,9 +267,7 @@ Open:
   `reconcile` before these patterns passes; the new ones were not run on
   them).
   Bits 0 and 1 matter only at round trips of 1 and 2 frames, shorter than the
-  testbench's. Only one pattern catches mutant 33 at every seed, and the
-  mutant draw of `rrs48` (survivor 32, the same bit) has not been run again
-  with the new patterns.
+  testbench's. Only one pattern catches mutant 33 at every seed.
 - **Reset paths through set and clear arcs** are not timed by any check (at
   ss up to 19.4 ns after the reset pin on release 1.5's layouts, inside the
   24.95 ns window of an assertion); the excused class at
@@ -275,17 +287,23 @@ Open:
   12.83 mW and its total power over release 1.2's aim of 65.0 mW
   (65.59 mW), the runt pulse at an assertion (G9, M6), the closing pulse
   that rests on the kit's netlist (G1, G5), one delay per arc in the timed
-  release simulation, review rows F14 and F18, the cell count against the
-  plan (`make report-cells` not run on release 1.6), and the testbench's
+  release simulation, review rows F14 and F18, and the testbench's
   processor time over the sign-off's aim of 40 s.
+- **Not run at the final commit:** the seed sweep (the runs that changed
+  after commit b47fe25 passed at bench seeds 1 to 5 at both levels, every
+  run at 1 to 20 on earlier commits of release 1.6), and a whole sign-off of
+  `rrs` (its run at 9d220bd reads the same layout files, and its bench,
+  coverage and mutant checks ran at cf9643c).
 
 ## Releases
 
 Release 1.6 is commit 5d44efb for both layouts, laid out from synthesis;
-it is not signed off. Its sign-off runs started at 5d44efb (`rrs`) and
-6a45390 (`rrs48`), and later commits change the testbench (the cases for
-mutants 33 and 105 and the scoreboard correction), documents and records
-([runs/28-release-1.6.rst](runs/28-release-1.6.rst)). Release 1.5 was commit 4d08896 for both levels, laid out again from
+it is not signed off. Its first sign-off runs started at 5d44efb (`rrs`) and
+6a45390 (`rrs48`) ([runs/28-release-1.6.rst](runs/28-release-1.6.rst)), and
+a clean-clone rebuild gives the same layouts, signed at 9d220bd (`rrs`) and
+cf9643c (`rrs48`, and the testbench checks of `rrs`) after later testbench
+cases and documents
+([runs/29-release-1.6-one-commit.rst](runs/29-release-1.6-one-commit.rst)). Release 1.5 was commit 4d08896 for both levels, laid out again from
 synthesis, with the routed ECO of commit c89b584 (trim, lead and tree
 cells); it was not signed off ([runs/26-release-1.5.rst](runs/26-release-1.5.rst)). The first
 layouts of release 1.5 (commits ebbb5dc and a16dad6, signed off at afdb4af)
