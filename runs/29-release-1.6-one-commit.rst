@@ -101,6 +101,9 @@ do. The whole draw of ``rrs`` now catches mutant 33 (the push window of
 busy-any), which the mutant-only run of 6397eaa had shown. The draw of ``rrs48`` catches its mutant 32, the same change, with the
 patterns of 6397eaa.
 
+``make ci`` in a fresh clone of commit 11b0bb3 with an empty home folder
+passed (``ci: 10 passed, 0 failed``) in 2,590 s, with nothing else running.
+
 Not run: the seed sweep at cf9643c (the changed runs passed at bench seeds
 1 to 5 at both levels, the others at 1 to 20 on earlier commits of
 release 1.6), and a whole run of ``rrs`` at cf9643c, whose layout checks
