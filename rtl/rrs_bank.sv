@@ -576,6 +576,8 @@ module rrs_bank #(
   logic [BANK_LINKS-1:0]      armed;          // the done balance runs
   logic [BANK_LINKS-1:0][2:0] pending;        // drained periods of compared age not yet taken, 4 overflowed
   logic [BANK_LINKS-1:0]      unconfirmed;    // enabled, and no frame has reported it idle yet
+  logic [BANK_LINKS-1:0]      gap_run;        // the balance was -1 to +1 when a gap disarmed it, and runs on
+  logic [BANK_LINKS-1:0][2:0] lag_cleared;    // events cleared at rearms since the last not-busy frame
   logic [BANK_LINKS-1:0]      window_any;
   logic [BANK_LINKS-1:0]      window_all;
   logic [BANK_LINKS-1:0]      drain_now;      // a time or stale forced drain at this edge
@@ -592,6 +594,9 @@ module rrs_bank #(
   logic [3:0]                 lane_settle;
   logic [3:0]                 lane_armed;
   logic [3:0]                 lane_behind;    // the new balance is -2 or below
+  logic [3:0][2:0]            lane_lag_cleared;
+  logic [3:0]                 lane_lag_restart;
+  logic [3:0]                 lane_restart;   // the balance restarts and a busy link waits for an idle frame
   logic [3:0]                 lane_mismatch;
   logic [3:0]                 lane_hold;
 
@@ -619,6 +624,8 @@ module rrs_bank #(
     logic [3:0] lane_persist_in;
     logic [4:0] lane_blank_in;
     logic [2:0] lane_pending;
+    logic [2:0] lane_cleared;
+    logic       lane_gap_run;
     logic       lane_settle_in;
     logic       lane_armed_in;
     logic       lane_unconfirmed;
@@ -638,6 +645,8 @@ module rrs_bank #(
     assign lane_persist_in = serve_high ? persist_count[k+4] : persist_count[k];
     assign lane_blank_in   = serve_high ? blank[k+4] : blank[k];
     assign lane_pending    = serve_high ? pending[k+4] : pending[k];
+    assign lane_cleared    = serve_high ? lag_cleared[k+4] : lag_cleared[k];
+    assign lane_gap_run    = serve_high ? gap_run[k+4] : gap_run[k];
     assign lane_settle_in  = serve_high ? settle[k+4] : settle[k];
     assign lane_armed_in   = serve_high ? armed[k+4] : armed[k];
     assign lane_unconfirmed = serve_high ? unconfirmed[k+4] : unconfirmed[k];
@@ -670,6 +679,11 @@ module rrs_bank #(
     logic       rearm;
     logic       balance_small;
     logic       overflow;
+    logic       balance_run;
+    logic [7:0] lag_amount;
+    logic [3:0] lag_sum;
+    logic       lag_restart;
+    logic       restart;
     logic [7:0] kill_stale;
 
     assign active        = (serve_low || serve_high) && lane_enabled && !lane_settle_in && !rtt_changed;
@@ -683,11 +697,22 @@ module rrs_bank #(
     // An agreed idle frame carries no done and comes with no drained period, so that a
     // done and its drain, which may be one dispatch apart, are never split by the clear.
     assign idle_agree    = active && !busy && !done && lane_pending == 3'd0 && !lane_window_any;
-    assign balance_step  = active && lane_armed_in && !stale_kill && !idle_agree && !overflow;
+    assign balance_step  = active && lane_armed_in && !stale_kill && !idle_agree && !restart;
 
     // A loss that overflowed the pending count hid an unknown part of the front end's lag, so
     // the balance restarts from 0 and the link waits for a frame that reports it idle.
     assign overflow      = active && lane_pending[2];
+
+    // A balance that a gap stopped at -1 to +1 runs on while disarmed, and its rearm clears it.
+    // A negative value there is either lag or the dones of lost frames, which the link cannot
+    // tell apart, so the link adds it up. When eight events have been cleared with no frame that
+    // reports the link not busy, the link restarts as after an overflow.
+    assign balance_run   = active && !lane_armed_in && lane_gap_run && !lane_unconfirmed && !stale_kill
+                           && !idle_agree && !overflow;
+    assign lag_amount    = (rearm && lane_gap_run && lane_balance_in[7]) ? -lane_balance_in : 8'd0;
+    assign lag_sum       = {1'b0, lane_cleared} + ((lag_amount[7:3] != 5'd0) ? 4'd8 : {1'b0, lag_amount[2:0]});
+    assign lag_restart   = lag_sum[3];
+    assign restart       = overflow || lag_restart;
 
     // Done balance, from -127 to 127
     // A phantom stands for a drain that a negative balance has already counted.
@@ -734,7 +759,7 @@ module rrs_bank #(
       lane_persist[k] = lane_persist_in;
       lane_blank[k]   = lane_blank_in;
       lane_settle[k]  = lane_settle_in;
-      lane_armed[k]   = (lane_armed_in || idle_agree || rearm) && !overflow;
+      lane_armed[k]   = (lane_armed_in || idle_agree || rearm) && !restart;
       if (lane_settle_in) begin
         lane_blank[k]  = lane_blank_in - 5'd1;
         lane_settle[k] = lane_blank_in != 5'd1;
@@ -747,12 +772,14 @@ module rrs_bank #(
         end else begin
           lane_persist[k] = (busy_disagree || idle_disagree) ? persist_next : 4'd0;
         end
-        if (stale_kill || idle_agree || overflow) begin
+        if (stale_kill || idle_agree || restart) begin
           lane_balance[k] = '0;
         end else if (lane_armed_in) begin
           lane_balance[k] = balance_high ? balance_new - 8'd1 : balance_new;
-        end else if (rearm && balance_small) begin
+        end else if (rearm && (balance_small || lane_gap_run)) begin
           lane_balance[k] = '0;
+        end else if (balance_run && !rearm) begin
+          lane_balance[k] = balance_new;
         end
       end
     end
@@ -764,18 +791,22 @@ module rrs_bank #(
     // link left unconfirmed by an overflow loads it at its own edge, as an enable does.
     logic [7:0] flag_term_new;
 
-    assign flag_term_new = {1'b0, lane_occupancy} + {7'd0, phantom} + (balance_new[7] ? -balance_new : 8'd0)
-                           + {7'd0, balance_new[7] && balance_new != 8'hff};
+    assign flag_term_new = {1'b0, lane_occupancy} + {7'd0, phantom}
+                           + (!balance_new[7] ? 8'd0 : balance_run ? 8'd1
+                              : -balance_new + {7'd0, balance_new != 8'hff});
 
     assign lane_behind[k]     = lane_balance[k][7] && lane_balance[k] != 8'hff;
     assign lane_phantom[k]    = phantom;
     assign lane_stale[k]      = stale_kill;
     assign lane_kill_stale[k] = kill_stale[7] ? 7'd0 : kill_stale[6:0];
     assign lane_idle[k]       = idle_agree;
+    assign lane_lag_cleared[k] = (!busy || restart || idle_agree || stale_kill) ? 3'd0 : lag_sum[2:0];
+    assign lane_restart[k]    = restart;
+    assign lane_lag_restart[k] = lag_restart;
     assign lane_kill_add[k]   = balance_high;
     assign lane_mismatch[k]   = correct || balance_high || balance_fall;
     assign lane_hold[k]       = ((phantom || (balance_step && balance_drop)) && flag_term_new >= threshold)
-                                || (overflow && busy);
+                                || (restart && busy);
   end
 
   // DISPATCH CLOCKS
@@ -1126,7 +1157,29 @@ module rrs_bank #(
       end else if (link_start[l]) begin
         unconfirmed[l] <= 1'b1;
       end else if (served[l]) begin
-        unconfirmed[l] <= (unconfirmed[l] || (enabled[l] && pending[l][2])) && link_busy[l];
+        unconfirmed[l] <= (unconfirmed[l] || (enabled[l] && (pending[l][2] || lane_lag_restart[l%4]))) && link_busy[l];
+      end
+    end
+
+    // Cleared lag
+    // The balance runs on through a gap only from a value of -1 to +1, so that a larger one is
+    // kept as it was (see the done balance).
+    always_ff @(posedge dispatch_clk[l/4] or negedge rst_n) begin
+      if (!rst_n) begin
+        lag_cleared[l] <= '0;
+        gap_run[l]     <= 1'b0;
+      end else if (clear || link_start[l] || rtt_changed) begin
+        lag_cleared[l] <= '0;
+        gap_run[l]     <= 1'b0;
+      end else if (served[l] && enabled[l]) begin
+        lag_cleared[l] <= lane_lag_cleared[l%4];
+        if (frame_gap && lane_armed[l%4] && !lane_behind[l%4]) begin
+          gap_run[l] <= lane_balance[l%4] == 8'h00 || lane_balance[l%4] == 8'h01 || lane_balance[l%4] == 8'hff;
+        end else if (lane_armed[l%4] || lane_restart[l%4]) begin
+          gap_run[l] <= 1'b0;
+        end
+      end else if (frame_gap && armed[l] && !(balance[l][7] && balance[l] != 8'hff)) begin
+        gap_run[l] <= balance[l] == 8'h00 || balance[l] == 8'h01 || balance[l] == 8'hff;
       end
     end
 
@@ -1194,8 +1247,12 @@ module rrs_bank #(
     // A front end that is two or more events behind also runs up to one event further ahead
     // of its balance within a round trip, since its dones arrive a round trip late while the
     // model drains by time, so the flag counts one more step for it.
-    assign flag_term        = {1'b0, occupancy[l]} + (balance[l][7] ? -balance[l] : 8'd0)
-                              + {7'd0, balance[l][7] && balance[l] != 8'hff};
+    // A balance that runs on through a gap counts at most the one event that it was stopped with.
+    logic [7:0] excess;
+
+    assign excess           = !balance[l][7] ? 8'd0 : (gap_run[l] && !armed[l]) ? 8'd1
+                              : -balance[l] + {7'd0, balance[l] != 8'hff};
+    assign flag_term        = {1'b0, occupancy[l]} + excess;
     assign full[l]          = enabled[l] && (flag_term >= threshold || unconfirmed[l]);
     assign mismatch_next[l] = served[l] && lane_mismatch[l%4];
   end
