@@ -546,10 +546,10 @@ module rrs_bank #(
   // Frame gap
   // Frames reach a bank three to five cycles apart, so six cycles without a dispatch mean
   // that at least one frame was lost, and so does a word without a frame. The dones of a lost
-  // frame never arrive while its drained periods still become pending, so every link stops its
-  // done balance at the gap and keeps the value until a dispatch with no done and no drained
-  // period. A balance of -2 or below runs on, since a lost done only lowers it further. The gap
-  // also ends any run of disagreeing frames.
+  // frame never arrive while its drained periods still become pending, so every link disarms
+  // its done balance at the gap until a dispatch with no done and no drained period. A balance
+  // of -2 or below stays armed, since a lost done only lowers it further. The gap also ends any
+  // run of disagreeing frames.
   logic [2:0] quiet_cycles;   // cycles since the last dispatch, up to six
   logic       frame_gap;
 
@@ -743,9 +743,9 @@ module rrs_bank #(
                           && kill_ready && !lane_pending[2];
     assign balance_fall = balance_step && balance_drop && balance_new[7] && balance_new != 8'hff;
 
-    // A disarmed balance restarts at a dispatch with no done and no drained period, where no
-    // done is split from its drain, once the link is confirmed. A front end that agrees with its
-    // model is at 0 there.
+    // A disarmed balance is armed again at a dispatch with no done and no drained period, where
+    // no done is split from its drain, once the link is confirmed. A front end that agrees with
+    // its model is at 0 there, less the dones of lost frames.
     assign rearm         = active && !lane_armed_in && !done && lane_pending == 3'd0 && !stale_kill
                            && !lane_unconfirmed;
     assign balance_small = lane_balance_in == 8'h00 || lane_balance_in == 8'h01 || lane_balance_in == 8'hff;
@@ -1161,9 +1161,9 @@ module rrs_bank #(
       end
     end
 
-    // Cleared lag
-    // The balance runs on through a gap only from a value of -1 to +1, so that a larger one is
-    // kept as it was (see the done balance).
+    // Cleared lag and gap run
+    // Only a balance of -1 to +1 runs on through a gap. A larger one is kept as it was, since a
+    // front end that far ahead keeps its count across the gap.
     always_ff @(posedge dispatch_clk[l/4] or negedge rst_n) begin
       if (!rst_n) begin
         lag_cleared[l] <= '0;
