@@ -576,7 +576,7 @@ module rrs_bank #(
   logic [BANK_LINKS-1:0]      armed;          // the done balance runs
   logic [BANK_LINKS-1:0][2:0] pending;        // drained periods of compared age not yet taken, 4 overflowed
   logic [BANK_LINKS-1:0]      unconfirmed;    // enabled, and no frame has reported it idle yet
-  logic [BANK_LINKS-1:0]      gap_run;        // the balance was -1 to +1 when a gap disarmed it, and runs on
+  logic [BANK_LINKS-1:0][3:0] gap_net;        // steps of a disarmed balance, -8 to +7
   logic [BANK_LINKS-1:0][2:0] lag_cleared;    // events cleared at rearms since the last not-busy frame
   logic [BANK_LINKS-1:0]      window_any;
   logic [BANK_LINKS-1:0]      window_all;
@@ -595,6 +595,7 @@ module rrs_bank #(
   logic [3:0]                 lane_armed;
   logic [3:0]                 lane_behind;    // the new balance is -2 or below
   logic [3:0][2:0]            lane_lag_cleared;
+  logic [3:0][3:0]            lane_gap_net;
   logic [3:0]                 lane_lag_restart;
   logic [3:0]                 lane_restart;   // the balance restarts and a busy link waits for an idle frame
   logic [3:0]                 lane_mismatch;
@@ -625,7 +626,7 @@ module rrs_bank #(
     logic [4:0] lane_blank_in;
     logic [2:0] lane_pending;
     logic [2:0] lane_cleared;
-    logic       lane_gap_run;
+    logic [3:0] lane_net;
     logic       lane_settle_in;
     logic       lane_armed_in;
     logic       lane_unconfirmed;
@@ -646,7 +647,7 @@ module rrs_bank #(
     assign lane_blank_in   = serve_high ? blank[k+4] : blank[k];
     assign lane_pending    = serve_high ? pending[k+4] : pending[k];
     assign lane_cleared    = serve_high ? lag_cleared[k+4] : lag_cleared[k];
-    assign lane_gap_run    = serve_high ? gap_run[k+4] : gap_run[k];
+    assign lane_net        = serve_high ? gap_net[k+4] : gap_net[k];
     assign lane_settle_in  = serve_high ? settle[k+4] : settle[k];
     assign lane_armed_in   = serve_high ? armed[k+4] : armed[k];
     assign lane_unconfirmed = serve_high ? unconfirmed[k+4] : unconfirmed[k];
@@ -679,8 +680,11 @@ module rrs_bank #(
     logic       rearm;
     logic       balance_small;
     logic       overflow;
-    logic       balance_run;
-    logic [7:0] lag_amount;
+    logic       net_run;
+    logic [4:0] net_total;
+    logic       net_credit;
+    logic [5:0] net_sum;
+    logic [4:0] lag_amount;
     logic [3:0] lag_sum;
     logic       lag_restart;
     logic       restart;
@@ -703,15 +707,21 @@ module rrs_bank #(
     // the balance restarts from 0 and the link waits for a frame that reports it idle.
     assign overflow      = active && lane_pending[2];
 
-    // A balance that a gap stopped at -1 to +1 runs on while disarmed, and its rearm clears it.
-    // A negative value there is either lag or the dones of lost frames, which the link cannot
-    // tell apart, so the link adds it up. When eight events have been cleared with no frame that
-    // reports the link not busy, the link restarts as after an overflow.
-    assign balance_run   = active && !lane_armed_in && lane_gap_run && !lane_unconfirmed && !stale_kill
-                           && !idle_agree && !overflow;
-    assign lag_amount    = (rearm && lane_gap_run && lane_balance_in[7]) ? -lane_balance_in : 8'd0;
-    assign lag_sum       = {1'b0, lane_cleared} + ((lag_amount[7:3] != 5'd0) ? 4'd8 : {1'b0, lag_amount[2:0]});
-    assign lag_restart   = lag_sum[3];
+    // While the balance is disarmed, its steps gather in a count of their own, so that the lag
+    // that the front end gains between a gap and the rearm is kept. Only the dones of lost frames
+    // are missing from it. At the rearm a negative sum of a stopped balance of -1 to +1 and that
+    // count is either lag or lost dones, which the link cannot tell apart, so the link adds it up.
+    // When eight events have been cleared with no frame that reports the link not busy, a busy
+    // link restarts as after an overflow.
+    assign net_run       = active && !lane_armed_in && !lane_unconfirmed && !stale_kill && !idle_agree
+                           && !overflow && busy;
+    assign net_total     = {lane_balance_in[7], lane_balance_in[3:0]} + {lane_net[3], lane_net};
+    assign net_credit    = phantom && balance_small && net_total[4];
+    assign net_sum       = {{2{lane_net[3]}}, lane_net} + {5'd0, done} - {4'd0, lane_pending[1:0]}
+                           + {5'd0, net_credit};
+    assign lag_amount    = (rearm && balance_small && net_total[4]) ? -net_total : 5'd0;
+    assign lag_sum       = {1'b0, lane_cleared} + (lag_amount[4:3] != 2'd0 ? 4'd8 : {1'b0, lag_amount[2:0]});
+    assign lag_restart   = lag_sum[3] && busy;
     assign restart       = overflow || lag_restart;
 
     // Done balance, from -127 to 127
@@ -776,10 +786,8 @@ module rrs_bank #(
           lane_balance[k] = '0;
         end else if (lane_armed_in) begin
           lane_balance[k] = balance_high ? balance_new - 8'd1 : balance_new;
-        end else if (rearm && (balance_small || lane_gap_run)) begin
+        end else if (rearm && balance_small) begin
           lane_balance[k] = '0;
-        end else if (balance_run && !rearm) begin
-          lane_balance[k] = balance_new;
         end
       end
     end
@@ -791,9 +799,8 @@ module rrs_bank #(
     // link left unconfirmed by an overflow loads it at its own edge, as an enable does.
     logic [7:0] flag_term_new;
 
-    assign flag_term_new = {1'b0, lane_occupancy} + {7'd0, phantom}
-                           + (!balance_new[7] ? 8'd0 : balance_run ? 8'd1
-                              : -balance_new + {7'd0, balance_new != 8'hff});
+    assign flag_term_new = {1'b0, lane_occupancy} + {7'd0, phantom} + (balance_new[7] ? -balance_new : 8'd0)
+                           + {7'd0, balance_new[7] && balance_new != 8'hff};
 
     assign lane_behind[k]     = lane_balance[k][7] && lane_balance[k] != 8'hff;
     assign lane_phantom[k]    = phantom;
@@ -801,6 +808,19 @@ module rrs_bank #(
     assign lane_kill_stale[k] = kill_stale[7] ? 7'd0 : kill_stale[6:0];
     assign lane_idle[k]       = idle_agree;
     assign lane_lag_cleared[k] = (!busy || restart || idle_agree || stale_kill) ? 3'd0 : lag_sum[2:0];
+
+    always_comb begin
+      if (!net_run || rearm) begin
+        lane_gap_net[k] = '0;
+      end else if (net_sum[5] && net_sum[4:3] != 2'b11) begin
+        lane_gap_net[k] = 4'h8;
+      end else if (!net_sum[5] && net_sum[4:3] != 2'b00) begin
+        lane_gap_net[k] = 4'h7;
+      end else begin
+        lane_gap_net[k] = net_sum[3:0];
+      end
+    end
+
     assign lane_restart[k]    = restart;
     assign lane_lag_restart[k] = lag_restart;
     assign lane_kill_add[k]   = balance_high;
@@ -1161,25 +1181,17 @@ module rrs_bank #(
       end
     end
 
-    // Cleared lag and gap run
-    // Only a balance of -1 to +1 runs on through a gap. A larger one is kept as it was, since a
-    // front end that far ahead keeps its count across the gap.
+    // Cleared lag
     always_ff @(posedge dispatch_clk[l/4] or negedge rst_n) begin
       if (!rst_n) begin
         lag_cleared[l] <= '0;
-        gap_run[l]     <= 1'b0;
+        gap_net[l]     <= '0;
       end else if (clear || link_start[l] || rtt_changed) begin
         lag_cleared[l] <= '0;
-        gap_run[l]     <= 1'b0;
+        gap_net[l]     <= '0;
       end else if (served[l] && enabled[l]) begin
         lag_cleared[l] <= lane_lag_cleared[l%4];
-        if (frame_gap && lane_armed[l%4] && !lane_behind[l%4]) begin
-          gap_run[l] <= lane_balance[l%4] == 8'h00 || lane_balance[l%4] == 8'h01 || lane_balance[l%4] == 8'hff;
-        end else if (lane_armed[l%4] || lane_restart[l%4]) begin
-          gap_run[l] <= 1'b0;
-        end
-      end else if (frame_gap && armed[l] && !(balance[l][7] && balance[l] != 8'hff)) begin
-        gap_run[l] <= balance[l] == 8'h00 || balance[l] == 8'h01 || balance[l] == 8'hff;
+        gap_net[l]     <= lane_gap_net[l%4];
       end
     end
 
@@ -1247,12 +1259,8 @@ module rrs_bank #(
     // A front end that is two or more events behind also runs up to one event further ahead
     // of its balance within a round trip, since its dones arrive a round trip late while the
     // model drains by time, so the flag counts one more step for it.
-    // A balance that runs on through a gap counts at most the one event that it was stopped with.
-    logic [7:0] excess;
-
-    assign excess           = !balance[l][7] ? 8'd0 : (gap_run[l] && !armed[l]) ? 8'd1
-                              : -balance[l] + {7'd0, balance[l] != 8'hff};
-    assign flag_term        = {1'b0, occupancy[l]} + excess;
+    assign flag_term        = {1'b0, occupancy[l]} + (balance[l][7] ? -balance[l] : 8'd0)
+                              + {7'd0, balance[l][7] && balance[l] != 8'hff};
     assign full[l]          = enabled[l] && (flag_term >= threshold || unconfirmed[l]);
     assign mismatch_next[l] = served[l] && lane_mismatch[l%4];
   end
