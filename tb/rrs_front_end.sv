@@ -12,6 +12,7 @@ module rrs_front_end (
 );
 
   localparam int LINKS = 48;
+  localparam int DEPTH = 256;         // events a link can hold, four times the block's depth
 
   typedef struct packed {
     logic [LINKS-1:0] busy;
@@ -55,7 +56,7 @@ module rrs_front_end (
   bit  disturbed [LINKS];             // a fault or a delay acted on the link, until the bench takes it
 
   // DERANDOMIZERS
-  int  pending [LINKS][128];          // drain edges of the held events, oldest first
+  int  pending [LINKS][DEPTH];        // drain edges of the held events, oldest first
   int  pending_first [LINKS];
   int  pending_count [LINKS];
   int  last_drain [LINKS];
@@ -97,9 +98,13 @@ module rrs_front_end (
     if (pending_count[link] != 0 && last_drain[link] > start)
       start = last_drain[link];
     last_drain[link] = start + length;
-    if (pending_count[link] < 128) begin
-      pending[link][(pending_first[link] + pending_count[link]) % 128] = last_drain[link];
+    if (pending_count[link] < DEPTH) begin
+      pending[link][(pending_first[link] + pending_count[link]) % DEPTH] = last_drain[link];
       pending_count[link]++;
+    end else begin
+      misses++;
+      if (misses <= 10)
+        $display("BENCH FAIL front end, cycle %0d: link %0d drops an event, since it already holds %0d", cycle, link, DEPTH);
     end
     if (pending_count[link] > peak[link])
       peak[link] = pending_count[link];
@@ -169,7 +174,7 @@ module rrs_front_end (
         add_event[link] = 0;
       end
       while (pending_count[link] != 0 && pending[link][pending_first[link]] <= cycle) begin
-        pending_first[link] = (pending_first[link] + 1) % 128;
+        pending_first[link] = (pending_first[link] + 1) % DEPTH;
         pending_count[link]--;
         completions[link]++;
         done_seen[link] = 1;
