@@ -4740,6 +4740,217 @@ module rrs_tb;
       idle_return_pass(1);
     endtask
 
+    // LOSSES EVERY FEW DOZEN CYCLES
+    // One frame is lost at each spacing in turn until the edge given, by a missing marker, or by
+    // a split marker where split is set. With alternate set the two kinds take turns.
+    static task automatic lose_frames(int stop_edge, int spacings [$], bit split, bit alternate, output int lost);
+      int next_loss;
+      lost = 0;
+      next_loss = cycle;
+      while (cycle < stop_edge) begin
+        if (cycle >= next_loss) begin
+          if (split ^ (alternate && lost % 2 == 1))
+            front_end.split_markers_to_send = 1;
+          else
+            front_end.missing_markers_to_send = 1;
+          next_loss += spacings[lost % spacings.size()];
+          lost++;
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    static task automatic expect_losses_counted(string what, int errors_before [2], int lost);
+      int errors_after [2];
+      read_register(ADDRESS_FRAME_ERRORS, errors_after[0]);
+      read_register(ADDRESS_ALIGN_ERRORS, errors_after[1]);
+      if (errors_after[0] - errors_before[0] + errors_after[1] - errors_before[1] != lost)
+        miss($sformatf("%s: %0d frame and alignment errors for %0d damaged markers", what,
+                       errors_after[0] - errors_before[0] + errors_after[1] - errors_before[1], lost));
+    endtask
+
+    // accepts once every link is idle
+    static task automatic expect_no_hold_when_idle(string what);
+      int holds_before;
+      int holds_after;
+      int throttled;
+      int held;
+      read_register(ADDRESS_HOLDS, holds_before);
+      throttled = throttle_high_cycles;
+      held = held_accepts;
+      run_accepts(4, 30, 400);
+      read_register(ADDRESS_HOLDS, holds_after);
+      if (holds_after != holds_before || throttle_high_cycles != throttled || held_accepts != held)
+        miss($sformatf("%s: with the links idle, 4 accepts took %0d hold decisions and %0d throttle cycles, expected none",
+                       what, holds_after - holds_before, throttle_high_cycles - throttled));
+    endtask
+
+    // SINGLE LOSSES EVERY FEW DOZEN CYCLES, SLOWER FRONT END
+    // One link at readout 6 whose front end takes 7 cycles, an accept every six cycles while
+    // throttle is low, and margin, round trip and persistence at their reset values, with the
+    // front end one frame away so that the round trip of 4 frames is the true one. From 45
+    // cycles after the first accept one busy-return frame is lost every 31, 42 or 50 cycles
+    // until the traffic ends. Each loss is a frame gap, and the front end gains about one event
+    // between two of them, so its lag never shows as a balance of -2 unless the block carries
+    // it across the gaps. The block must hold accepts before the front end passes 64 - margin
+    // events. With no hold at all this front end passes 60 events about 2,500 cycles after the
+    // first accept, so the traffic runs for 6,000 cycles. Once the link idles, accepts must
+    // issue with no hold. rx_fclk moves by 1.3 periods before each pass, and the link moves to
+    // another bank and to another place in its bank.
+    static task automatic repeated_loss_pass(int spacing, bit split, int pass);
+      string what;
+      int    link;
+      int    offset_ps;
+      int    first;
+      int    lost;
+      int    errors_before [2];
+      what = $sformatf("slower front end losing a frame by a missing marker every %0d cycles", spacing);
+      if (split)
+        what = $sformatf("slower front end losing a frame by a split marker every %0d cycles", spacing);
+      deadline_ns = $realtime + 1.5e5;
+      rx_stretch_ns = 1.3 * rx_period_ns;
+      reset_all();
+      link_up(1);
+      link = 8 * (pass % banks) + (3 + 3 * pass) % 8;
+      set_enables(48'd1 << link);
+      front_end.readout[link] = 7;
+      traffic_checks(0);
+      clear_counters();
+      restart_counts();
+      read_register(ADDRESS_FRAME_ERRORS, errors_before[0]);
+      read_register(ADDRESS_ALIGN_ERRORS, errors_before[1]);
+      rx_offset(offset_ps);
+      watch_front_ends(threshold());
+      source_obeys_throttle = 1;
+      offer(1000000, 6);
+      while (accepts_taken == 0)
+        @(posedge core_clk);
+      first = cycle;
+      wait_cycles(first + 45 - cycle);
+
+      // traffic with the losses
+      lose_frames(first + 6000, '{spacing}, split, 0, lost);
+      source_left = 0;
+      wait_issued(600);
+      source_obeys_throttle = 0;
+      limit_watch = -1;
+      note($sformatf("%s: link %0d, %0d frames lost, %0d accepts issued, rx_fclk rising %0d ps after core_clk",
+                     what, link, lost, issue_count, offset_ps));
+      expect_losses_counted(what, errors_before, lost);
+      expect_front_end_limit(what, link, threshold(), first, "the first accept");
+      expect_throttled(what, link);
+
+      // issues again once idle
+      wait_links_idle('{link}, 256 * 7 + 200, what);
+      settle_frames();
+      expect_no_hold_when_idle(what);
+      front_end.readout[link] = 6;
+      front_end_reset();
+      retire_links(48'd1 << link);
+    endtask
+
+    // spacings of 31, 42 and 50 cycles, each with a missing and with a split marker
+    static task automatic test_repeated_losses();
+      int spacings [3] = '{42, 31, 50};
+      foreach (spacings[index]) begin
+        repeated_loss_pass(spacings[index], 0, 2 * index);
+        repeated_loss_pass(spacings[index], 1, 2 * index + 1);
+      end
+    endtask
+
+    // SINGLE LOSSES EVERY FEW DOZEN CYCLES, AGREEING LINKS
+    // One link in every bank with a front end that agrees with the model, an accept every six
+    // cycles while throttle is low, and one frame lost every 31, 42 and 50 cycles in turn, by a
+    // missing and a split marker in turn, from 45 cycles after the first accept until the traffic
+    // ends. At readouts of 5 and 6 cycles a link holds two events at most, so no accept may be
+    // held. At a readout of 7 cycles the links fill to 64 - margin events and stay there, and
+    // the admission check follows the exact model. A gap finds an agreeing link's balance at -1
+    // to +1, and its true balance is 0 where it is armed again, so no link may count a mismatch,
+    // no front end may pass 64 - margin events, and once the frames run on idle every link must
+    // read empty with a balance of 0, and accepts must issue with no hold.
+    static task automatic agreeing_loss_pass(bit slow);
+      string what;
+      int    chosen [$];
+      int    first;
+      int    lost;
+      int    value;
+      int    errors_before [2];
+      int    split_before [$];
+      logic [LINKS-1:0] mask;
+      what = slow ? "agreeing links at readout 7 losing a frame every few dozen cycles"
+                  : "agreeing links at readouts 5 and 6 losing a frame every few dozen cycles";
+      deadline_ns = $realtime + 1.5e5;
+      rx_stretch_ns = 1.3 * rx_period_ns;
+      reset_all();
+      link_up(1);
+      mask = '0;
+      for (int bank = 0; bank < banks; bank++) begin
+        chosen.push_back(8 * bank + (1 + 5 * bank + 2 * slow) % 8);
+        set_readout(chosen[bank], slow ? 7 : 5 + bank % 2);
+        mask[chosen[bank]] = 1;
+      end
+      set_enables(mask);
+      traffic_checks(1);
+      quiet_throttle = !slow;
+      clear_counters();
+      restart_counts();
+      read_register(ADDRESS_FRAME_ERRORS, errors_before[0]);
+      read_register(ADDRESS_ALIGN_ERRORS, errors_before[1]);
+      watch_front_ends(threshold());
+      foreach (chosen[index])
+        split_before.push_back(front_end.split_idle[chosen[index]]);
+      source_obeys_throttle = 1;
+      offer(1000000, 6);
+      while (accepts_taken == 0)
+        @(posedge core_clk);
+      first = cycle;
+      wait_cycles(first + 45 - cycle);
+
+      // traffic with the losses
+      lose_frames(first + (slow ? 4500 : 3000), '{31, 42, 50}, 0, 1, lost);
+      source_left = 0;
+      wait_issued(600);
+      source_obeys_throttle = 0;
+      quiet_throttle = 0;
+      limit_watch = -1;
+      note($sformatf("%s: %0d frames lost, %0d accepts issued, %0d held", what, lost, issue_count, held_accepts));
+      expect_losses_counted(what, errors_before, lost);
+      if (!slow) begin
+        read_register(ADDRESS_HOLDS, value);
+        if (value != 0 || held_accepts != 0)
+          miss($sformatf("%s: %0d hold decisions and %0d held accepts, expected none", what, value, held_accepts));
+      end
+      foreach (chosen[index])
+        expect_front_end_limit(what, chosen[index], threshold(), first, "the first accept");
+
+      // idle
+      wait_links_idle(chosen, 128 * 7 + 200, what);
+      settle_frames();
+      foreach (chosen[index]) begin
+        read_register(16'(ADDRESS_MISMATCH + chosen[index]), value);
+        note($sformatf("%s: link %0d counted %0d mismatches, %0d pairs of idle frames with a done between", what,
+                       chosen[index], value, front_end.split_idle[chosen[index]] - split_before[index]));
+        if (value != 0)
+          miss($sformatf("%s: link %0d counted %0d mismatches, expected 0", what, chosen[index], value));
+        read_register(occupancy_address(chosen[index]), value);
+        if (value != 0)
+          miss($sformatf("%s: link %0d occupancy reads %0d with its front end idle, expected 0", what, chosen[index], value));
+        read_register(balance_address(chosen[index]), value);
+        if (value != 0)
+          miss($sformatf("%s: link %0d balance reads %0d with its front end idle, expected 0", what, chosen[index], value));
+      end
+      expect_no_hold_when_idle(what);
+      front_end_reset();
+      retire_links(mask);
+      foreach (chosen[index])
+        set_readout(chosen[index], 6);
+    endtask
+
+    static task automatic test_repeated_losses_agreeing();
+      agreeing_loss_pass(0);
+      agreeing_loss_pass(1);
+    endtask
+
     // SHORT EVENTS ON AGREEING LINKS
     // Four to twelve links at one readout of 1, 2 or 3 cycles, with front ends that agree with the
     // model and accepts four or more cycles apart, for about 6,000 cycles a pattern. An event or
@@ -5267,12 +5478,18 @@ module rrs_tb;
       "long_loss": runs::test_long_loss();
       "idle_return": runs::test_idle_return();
       "short_events": runs::test_short_events();
+      "repeated_losses": begin
+        runs::test_repeated_losses();
+        runs::test_repeated_losses_agreeing();
+      end
       "frame_losses": begin
         deadline_ns = 1.0e6;
         runs::test_loss_slower();
         runs::test_loss_agreeing();
         runs::test_long_loss();
         runs::test_idle_return();
+        runs::test_repeated_losses();
+        runs::test_repeated_losses_agreeing();
       end
       // the design descriptions run both halves as one, since the bench takes twelve runs at most
       "kills_frame_losses": begin
@@ -5284,6 +5501,8 @@ module rrs_tb;
         runs::test_loss_agreeing();
         runs::test_long_loss();
         runs::test_idle_return();
+        runs::test_repeated_losses();
+        runs::test_repeated_losses_agreeing();
       end
       "reconcile": begin
         runs::test_reconcile();
