@@ -278,6 +278,7 @@ module rrs_tb;
     int               first_edge;                // edge at which links 0 to 3 of every bank act, at the earliest
     int               last_edge;
     logic [LINKS-1:0] busy;
+    logic [LINKS-1:0] done;
     bit               doubtful;                  // a reset may have dropped the frame
     realtime          end_ns;                    // last rx_fclk rise of the frame at the pins
   } dispatch_t;
@@ -307,6 +308,32 @@ module rrs_tb;
   logic [LINKS-1:0] overflow_held_seen = '0;
   logic [LINKS-1:0] overflow_maybe_before = '0; // overflow_maybe of enabled links at the edge before
   logic [LINKS-1:0] overflow_maybe_seen = '0;
+
+  // restarts after lag cleared across frame gaps, which the bench cannot predict
+  bit               restart_check = 0;           // enabled links may restart at a busy dispatch with no done
+  logic [LINKS-1:0] restart_maybe = '0;          // may be unconfirmed after such a restart
+  logic [LINKS-1:0] restart_at [HISTORY];        // links that may have restarted at the edge
+  bit               restart_allow [HISTORY];     // a hold may come from a restart
+  int               idle_takes [LINKS][16];      // recent edges that may have taken a frame reporting the link idle
+  int               idle_take_next [LINKS];
+  bit               episode_open = 0;            // holds since the last free decision that only a restart explains
+  int               episode_first = 0;
+  logic [LINKS-1:0] episode_links = '0;          // links that may have restarted since the last free decision
+  int               episode_restart [LINKS];     // their earliest such edge
+  int               last_free_edge = -1;
+  int               restart_episodes = 0;
+  int               restart_holds = 0;
+  int               restart_longest = 0;
+
+  // A restart needs eight events cleared since the link's last restart, and an agreeing link
+  // clears at most the dones of its lost frames. Each row holds the dones lost since every
+  // link's last restart for one choice of which candidate restarted in each earlier episode.
+  localparam int RESTART_ROWS = 32;
+  int               lost_dones [RESTART_ROWS][LINKS];
+  int               lost_rows = 1;
+  int               lost_total [LINKS];
+  int               lost_recent [LINKS][8];      // edges of the last lost dones
+  int               lost_recent_next [LINKS];
 
   // port rules, checked six cycles late when every decision before them is known
   int          taken_at [HISTORY];
@@ -380,7 +407,26 @@ module rrs_tb;
     overflow_held = '0;
     overflow_maybe = '0;
     overflow_maybe_before = '0;
+    restart_maybe = '0;
+    episode_open = 0;
+    episode_links = '0;
+    last_free_edge = -1;
+    lost_rows = 1;
     for (int link = 0; link < LINKS; link++) begin
+      lost_dones[0][link] = 0;
+      lost_total[link] = 0;
+      lost_recent_next[link] = 0;
+      for (int index = 0; index < 8; index++)
+        lost_recent[link][index] = -1000;
+    end
+    for (int index = 0; index < HISTORY; index++) begin
+      restart_at[index] = '0;
+      restart_allow[index] = 0;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      idle_take_next[link] = 0;
+      for (int index = 0; index < 16; index++)
+        idle_takes[link][index] = -1;
       count_states[link] = 10'h001;
       taken_states[link] = '0;
       drained_line[link] = 0;
@@ -469,6 +515,7 @@ module rrs_tb;
     end
     overflow_held = '0;
     overflow_maybe = '0;
+    restart_at[edge_number % HISTORY] = '0;
     for (int link = 0; link < LINKS; link++) begin
       int         half;
       int         arrival;
@@ -502,6 +549,20 @@ module rrs_tb;
         period_unsure[link] = 0;
         arrival = unsure_line[link][compared] ? 2 : int'(drained_line[link][compared]);
       end
+      // A restart needs a rearm, which is a dispatch with no done and no pending period, on a
+      // confirmed link, and it holds only when the frame says busy.
+      if (restart_check && enabled[link] && may_take[half]) begin
+        if (!dispatch_now[half].busy[link]) begin
+          idle_takes[link][idle_take_next[link]] = edge_number;
+          idle_take_next[link] = (idle_take_next[link] + 1) % 16;
+          if (must_take[half])
+            restart_maybe[link] = 0;
+        end else if (!dispatch_now[half].done[link] && count_states[link][0]) begin
+          restart_at[edge_number % HISTORY][link] = 1;
+          restart_maybe[link] = 1;
+        end
+      end
+
       waiting = count_step(count_states[link], arrival);
       taken = count_step(taken_states[link], arrival);
       if (may_take[half]) begin
@@ -544,6 +605,15 @@ module rrs_tb;
 
   // 1: a link is at the threshold, 0: none is, -1: not known
   function automatic int full_state(int edge_number);
+    int state;
+    state = full_state_known(edge_number);
+    if (state == 0 && restart_allow[edge_number % HISTORY])
+      return -1;
+    return state;
+  endfunction
+
+  // the same without the restarts
+  function automatic int full_state_known(int edge_number);
     int index;
     if (edge_number > finalized || edge_number <= finalized - HISTORY || edge_number < 0)
       return -1;
@@ -553,6 +623,112 @@ module rrs_tb;
     if (peak_history[index] < limit_low[index] && lag_history[index] < limit_low[index])
       return 0;
     return -1;
+  endfunction
+
+  // One of the episode's links restarted, so every row branches on each link that has lost
+  // eight dones. That link starts again from the dones lost since 32 edges before its earliest
+  // possible restart, or in the last 64 edges, since a lost done reaches the balance a frame
+  // or more after the loss. Rows that another row covers are dropped, and rows beyond the
+  // table's size merge into their maximum, which only allows more.
+  function automatic void restart_counts_take(int flag_edge);
+    int rows [RESTART_ROWS][LINKS];
+    int count;
+    int most;
+    count = 0;
+    for (int row = 0; row < lost_rows; row++)
+      for (int link = 0; link < LINKS; link++)
+        if (episode_links[link] && lost_dones[row][link] >= 8) begin
+          int recent;
+          int since;
+          bit covered;
+          since = flag_edge - 64;
+          if (episode_restart[link] - 32 < since)
+            since = episode_restart[link] - 32;
+          recent = 0;
+          for (int index = 0; index < 8; index++)
+            if (lost_recent[link][index] > since)
+              recent++;
+          covered = 0;
+          for (int other = 0; other < count && !covered; other++) begin
+            covered = 1;
+            for (int each = 0; each < LINKS; each++)
+              if ((each == link ? recent : lost_dones[row][each]) > rows[other][each])
+                covered = 0;
+          end
+          if (!covered && count < RESTART_ROWS) begin
+            for (int each = 0; each < LINKS; each++)
+              rows[count][each] = each == link ? recent : lost_dones[row][each];
+            count++;
+          end else if (!covered) begin
+            for (int each = 0; each < LINKS; each++) begin
+              most = each == link ? recent : lost_dones[row][each];
+              if (most > rows[RESTART_ROWS-1][each])
+                rows[RESTART_ROWS-1][each] = most;
+            end
+          end
+        end
+    if (count == 0) begin
+      miss($sformatf("restart hold on the flags of edge %0d, but none of the links that may have restarted (%h) has lost eight dones since its last restart",
+                     flag_edge, episode_links));
+      return;
+    end
+    lost_rows = count;
+    for (int row = 0; row < count; row++)
+      for (int link = 0; link < LINKS; link++)
+        lost_dones[row][link] = rows[row][link];
+  endfunction
+
+  // A hold that only a restart explains opens an episode, whose links may have restarted since
+  // the last free decision. A restarted link holds every accept until a frame reporting it idle
+  // is taken, so the next free decision needs such a frame on one of those links.
+  function automatic void restart_episode(int flag_edge, bit held);
+    int first;
+    bit confirmed;
+    if (!held) begin
+      if (episode_open) begin
+        confirmed = 0;
+        for (int link = 0; link < LINKS; link++)
+          if (episode_links[link])
+            for (int index = 0; index < 16; index++)
+              if (idle_takes[link][index] > episode_restart[link] && idle_takes[link][index] <= flag_edge)
+                confirmed = 1;
+        if (!confirmed)
+          miss($sformatf("free decision on the flags of edge %0d, %0d edges into a restart hold, with no frame that reports idle a link that may have restarted (links %h)",
+                         flag_edge, flag_edge - episode_first, episode_links));
+        if (flag_edge - episode_first > restart_longest)
+          restart_longest = flag_edge - episode_first;
+        episode_open = 0;
+      end
+      last_free_edge = flag_edge;
+      return;
+    end
+    if (episode_open) begin
+      restart_holds++;
+      return;
+    end
+    if (full_state_known(flag_edge) != 0)
+      return;
+
+    // a new episode
+    first = last_free_edge;
+    if (first < flag_edge - HISTORY + 16)
+      first = flag_edge - HISTORY + 16;
+    episode_links = '0;
+    for (int edge_number = first; edge_number <= flag_edge + 1; edge_number++)
+      for (int link = 0; link < LINKS; link++)
+        if (edge_number >= 0 && restart_at[edge_number % HISTORY][link] && !episode_links[link]) begin
+          episode_links[link] = 1;
+          episode_restart[link] = edge_number;
+        end
+    if (episode_links == '0)
+      miss($sformatf("hold on the flags of edge %0d with no link at the threshold and none that may have restarted since edge %0d",
+                     flag_edge, last_free_edge));
+    else
+      restart_counts_take(flag_edge);
+    episode_open = 1;
+    episode_first = flag_edge;
+    restart_episodes++;
+    restart_holds++;
   endfunction
 
   // acc_ready and throttle in the cycle after edge c, from the queue level Q + P and the hold H
@@ -577,6 +753,8 @@ module rrs_tb;
     if (relaxed_check && flag == 0)
       flag = -1;
     hold = (queue_before > 0) ? flag : 0;
+    if (restart_check && queue_before > 0 && level < 6)
+      restart_episode(c - 2, throttle_seen[index]);
     if (hold < 0)
       holds_unsure++;
     else
@@ -676,6 +854,9 @@ module rrs_tb;
     if (edge_number > 0 && (overflow_maybe & enabled & ~overflow_maybe_before) != '0)
       limit_low[(edge_number - 1) % HISTORY] = 0;
     overflow_maybe_before = overflow_maybe & enabled;
+    restart_allow[edge_number % HISTORY] = restart_check && (restart_maybe & enabled) != '0;
+    if (edge_number > 0 && (restart_at[edge_number % HISTORY] & enabled) != '0)
+      restart_allow[(edge_number - 1) % HISTORY] = 1;
     peak_history[edge_number % HISTORY] = peak;
     lag_history[edge_number % HISTORY] = lag_peak;
     limit_low[edge_number % HISTORY] = flag_low;
@@ -965,6 +1146,22 @@ module rrs_tb;
   endfunction
 
   int frames_recorded = 0;
+  int damaged_recorded = 0;
+
+  // dones of the lost frames
+  always @(front_end.frames_damaged)
+    if (front_end.frames_damaged != damaged_recorded) begin
+      damaged_recorded = front_end.frames_damaged;
+      if (restart_check)
+        for (int link = 0; link < LINKS; link++)
+          if (enabled[link] && front_end.current.done[link]) begin
+            for (int row = 0; row < lost_rows; row++)
+              lost_dones[row][link]++;
+            lost_total[link]++;
+            lost_recent[link][lost_recent_next[link]] = cycle;
+            lost_recent_next[link] = (lost_recent_next[link] + 1) % 8;
+          end
+    end
 
   always @(front_end.frames_sent)
     if (front_end.frames_sent != frames_recorded) begin
@@ -987,6 +1184,7 @@ module rrs_tb;
     if (offset_ps <= 2)
       frame.first_edge--;
     frame.busy = front_end.current.busy;
+    frame.done = front_end.current.done;
     frame.end_ns = rx_rise_ns;
     frame.doubtful = core_rst_n !== 1'b1 || rx_rise_ns - core_reset_ns < 12 * period_ns
                      || rx_rise_ns < rx_release_ns + 7 * period_ns;
@@ -4862,38 +5060,54 @@ module rrs_tb;
     // One link in every bank with a front end that agrees with the model, an accept every six
     // cycles while throttle is low, and one frame lost every 31, 42 and 50 cycles in turn, by a
     // missing and a split marker in turn, from 45 cycles after the first accept until the traffic
-    // ends. At readouts of 5 and 6 cycles a link holds two events at most, so no accept may be
-    // held. At a readout of 7 cycles the links fill to 64 - margin events and stay there, and
-    // the admission check follows the exact model. A gap finds an agreeing link's balance at -1
-    // to +1, and its true balance is 0 where it is armed again, so no link may count a mismatch,
-    // no front end may pass 64 - margin events, and once the frames run on idle every link must
-    // read empty with a balance of 0, and accepts must issue with no hold.
-    static task automatic agreeing_loss_pass(bit slow);
+    // ends. A gap finds an agreeing link's balance at -1 to +1, so no link may count a mismatch
+    // and no front end may pass 64 - margin events. The lost frames take their dones with them,
+    // so a link that stays busy clears about one event at the rearm after each loss that took a
+    // done, and after eight of them it restarts and holds every accept until its front end
+    // reports itself idle. The bench cannot tell which rearm that is, so a hold that no link at
+    // the threshold explains must begin where a busy frame with no done may have restarted a
+    // link that has lost eight dones since its last restart, and must last until a frame
+    // reporting one of those links idle has been taken. Every other decision follows the exact
+    // model. At readouts of 5 and 6 cycles a link holds two events at most, so every hold
+    // decision must be such a restart hold. At a readout of 7 cycles the links gain an event
+    // every 42 cycles until a restart empties them. At a readout of 12 cycles they gain one
+    // every 12 cycles and must reach 64 - margin events between the restarts, where the exact
+    // model decides. Once the frames run on idle every link must read empty with a balance of
+    // 0, and accepts must issue with no hold.
+    static task automatic agreeing_loss_pass(int kind);
       string what;
       int    chosen [$];
       int    first;
       int    lost;
       int    value;
+      int    peak;
+      int    fewest;
+      int    most;
       int    errors_before [2];
       int    split_before [$];
       logic [LINKS-1:0] mask;
-      what = slow ? "agreeing links at readout 7 losing a frame every few dozen cycles"
-                  : "agreeing links at readouts 5 and 6 losing a frame every few dozen cycles";
+      int    readouts [3] = '{5, 7, 12};
+      what = $sformatf("agreeing links at readout %0d losing a frame every few dozen cycles", readouts[kind]);
+      if (kind == 0)
+        what = "agreeing links at readouts 5 and 6 losing a frame every few dozen cycles";
       deadline_ns = $realtime + 1.5e5;
       rx_stretch_ns = 1.3 * rx_period_ns;
       reset_all();
       link_up(1);
       mask = '0;
       for (int bank = 0; bank < banks; bank++) begin
-        chosen.push_back(8 * bank + (1 + 5 * bank + 2 * slow) % 8);
-        set_readout(chosen[bank], slow ? 7 : 5 + bank % 2);
+        chosen.push_back(8 * bank + (1 + 5 * bank + 2 * kind) % 8);
+        set_readout(chosen[bank], readouts[kind] + (kind == 0 ? bank % 2 : 0));
         mask[chosen[bank]] = 1;
       end
       set_enables(mask);
       traffic_checks(1);
-      quiet_throttle = !slow;
       clear_counters();
       restart_counts();
+      restart_check = 1;
+      restart_episodes = 0;
+      restart_holds = 0;
+      restart_longest = 0;
       read_register(ADDRESS_FRAME_ERRORS, errors_before[0]);
       read_register(ADDRESS_ALIGN_ERRORS, errors_before[1]);
       watch_front_ends(threshold());
@@ -4907,24 +5121,43 @@ module rrs_tb;
       wait_cycles(first + 45 - cycle);
 
       // traffic with the losses
-      lose_frames(first + (slow ? 4500 : 3000), '{31, 42, 50}, 0, 1, lost);
+      lose_frames(first + (kind == 0 ? 3000 : 4500), '{31, 42, 50}, 0, 1, lost);
       source_left = 0;
       wait_issued(600);
       source_obeys_throttle = 0;
-      quiet_throttle = 0;
       limit_watch = -1;
-      note($sformatf("%s: %0d frames lost, %0d accepts issued, %0d held", what, lost, issue_count, held_accepts));
-      expect_losses_counted(what, errors_before, lost);
-      if (!slow) begin
-        read_register(ADDRESS_HOLDS, value);
-        if (value != 0 || held_accepts != 0)
-          miss($sformatf("%s: %0d hold decisions and %0d held accepts, expected none", what, value, held_accepts));
+      read_register(ADDRESS_HOLDS, value);
+      fewest = lost;
+      most = 0;
+      foreach (chosen[index]) begin
+        if (lost_total[chosen[index]] < fewest)
+          fewest = lost_total[chosen[index]];
+        if (lost_total[chosen[index]] > most)
+          most = lost_total[chosen[index]];
       end
-      foreach (chosen[index])
+      note($sformatf("%s: %0d frames lost with %0d to %0d dones a link, %0d accepts issued, %0d held", what, lost, fewest, most,
+                     issue_count, held_accepts));
+      note($sformatf("%s: %0d hold decisions, %0d of them in %0d restart holds up to %0d edges long", what, value,
+                     restart_holds, restart_episodes, restart_longest));
+      expect_losses_counted(what, errors_before, lost);
+      if (value < expected_holds || value > expected_holds + holds_unsure)
+        miss($sformatf("%s: holds counter reads %0d, expected %0d to %0d", what, value, expected_holds,
+                       expected_holds + holds_unsure));
+      if (kind == 0 && value != restart_holds)
+        miss($sformatf("%s: %0d hold decisions, of which the bench saw %0d in restart holds, expected all", what,
+                       value, restart_holds));
+      peak = 0;
+      foreach (chosen[index]) begin
         expect_front_end_limit(what, chosen[index], threshold(), first, "the first accept");
+        if (model_peak[chosen[index]] > peak)
+          peak = model_peak[chosen[index]];
+      end
+      if (kind == 2 && (peak != threshold() || expected_holds == 0))
+        miss($sformatf("%s: the links peaked at %0d events with %0d holds at the threshold, expected %0d events and some holds",
+                       what, peak, expected_holds, threshold()));
 
       // idle
-      wait_links_idle(chosen, 128 * 7 + 200, what);
+      wait_links_idle(chosen, 128 * (kind == 2 ? 12 : 7) + 200, what);
       settle_frames();
       foreach (chosen[index]) begin
         read_register(16'(ADDRESS_MISMATCH + chosen[index]), value);
@@ -4940,6 +5173,10 @@ module rrs_tb;
           miss($sformatf("%s: link %0d balance reads %0d with its front end idle, expected 0", what, chosen[index], value));
       end
       expect_no_hold_when_idle(what);
+      if (episode_open)
+        miss($sformatf("%s: a restart hold from the flags of edge %0d is still open with the links idle", what, episode_first));
+      restart_check = 0;
+      restart_maybe = '0;
       front_end_reset();
       retire_links(mask);
       foreach (chosen[index])
@@ -4947,8 +5184,8 @@ module rrs_tb;
     endtask
 
     static task automatic test_repeated_losses_agreeing();
-      agreeing_loss_pass(0);
-      agreeing_loss_pass(1);
+      for (int kind = 0; kind < 3; kind++)
+        agreeing_loss_pass(kind);
     endtask
 
     // SHORT EVENTS ON AGREEING LINKS
