@@ -5123,7 +5123,8 @@ module rrs_tb;
       // traffic with the losses
       lose_frames(first + (kind == 0 ? 3000 : 4500), '{31, 42, 50}, 0, 1, lost);
       source_left = 0;
-      wait_issued(600);
+      // a restart as the traffic ends holds until a front end of 64 - margin events has drained
+      wait_issued(kind == 2 ? 64 * 12 + 200 : 600);
       source_obeys_throttle = 0;
       limit_watch = -1;
       read_register(ADDRESS_HOLDS, value);
