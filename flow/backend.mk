@@ -26,9 +26,13 @@ export CTS_CLUSTER_DIAMETER = 200
 # 0.5 ns at ss. On release 1.6's netlist the smaller clock cells gave a clkinv_4 level of 0.42 ns
 # above leaves of 49 registers, and the latest register came at 3.565 ns routed. Without them it
 # came at 3.215 ns, and a load share of half gave 3.378 ns.
-# On rrs the clock cells gave a branch of clkinv_2 cells to the history SRAMs that routed 0.14 ns
-# ahead of its estimate and broke the skew, and the load share a later tree, so rrs keeps the
-# builder's own choice.
+# On release 1.7's netlist of rrs the builder's own choice put a buf_4 and a bufinv_8 into the
+# tree (latest register 3.740 ns, skew 1.401 ns routed), so rrs takes the same clock cells and,
+# since its leaves of 48 registers slowed the gates behind them to 0.6 ns, clusters of 30 sinks
+# (3.267 ns, skew 0.597 ns). Two leaves of its tree reach the history capture gates near the
+# SRAMs first, as the builder counts a gate's clock pin as the sink. The routed ECO makes them
+# weaker (clkinv_8 and clkinv_4), which brings the earliest sink from 2.583 to 2.646 ns and the
+# skew to 0.535 ns with the latest register unchanged.
 # The trim cells are buf_4, whose falling edge is the slower one,
 # and on release 1.5's trees they slowed it by 0.20 ns against 0.05 to 0.13 ns that the trunk,
 # tap and head gave the rising edge. That left tx_fclk's high phase 0.070 ns short at ss on rrs,
@@ -51,17 +55,19 @@ export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
 export TX_BRANCH_TRIM_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4
 export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4 tx_branch_trim_2:sky130_fd_sc_hd__clkbuf_4
 LANES_LEAD_CELL := sky130_fd_sc_hd__clkbuf_2
-LANES_TREE_CELLS := clkbuf_0_rx_fclk_tree:sky130_fd_sc_hd__clkbuf_16 clkbuf_1_0__f_rx_fclk_tree:sky130_fd_sc_hd__clkinv_16 \
-  clkbuf_leaf_0_rx_fclk_tree:sky130_fd_sc_hd__clkinv_8
+LANES_TREE_CELLS := clkbuf_0_rx_fclk_tree:sky130_fd_sc_hd__clkinv_16
 else
 export TX_BRANCH_REMOVED = tx_branch_delay_0
-export CORE_CLK_BUF_LIST =
-export CORE_CLK_CAP_DERATE =
+export CORE_CLK_BUF_LIST = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 \
+  sky130_fd_sc_hd__clkbuf_16
+export CORE_CLK_CAP_DERATE = 0.25
+export CTS_CLUSTER_SIZE = 30
 export CORE_CLK_HEAD_CELL = sky130_fd_sc_hd__clkinv_16
 export CORE_CLK_TAP_CELL = sky130_fd_sc_hd__clkinv_16
 export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
 export TX_BRANCH_TRIM_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4
-export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4
+export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4 clkbuf_leaf_16_core_clk_tap:sky130_fd_sc_hd__clkinv_8 \
+  clkbuf_leaf_15_core_clk_tap:sky130_fd_sc_hd__clkinv_4
 LANES_LEAD_CELL :=
 LANES_TREE_CELLS :=
 endif
@@ -169,7 +175,9 @@ eco: route
 # clkbuf_8, a clkinv_4 and an inv_2 in place of a buf_8 and two buf_2, with the same arrival at
 # the gates (2.105 against 2.123 ns at ss, routed), so they take clkbuf_16, clkinv_16 and clkinv_8
 # in place of clkbuf_16, clkbuf_16 and clkbuf_8. The register tree then reaches its sinks at 2.50
-# to 2.67 ns at ss, against 2.66 to 2.79 ns on release 1.5's layout. LANES_LEAD_CELL, a clkbuf_2
+# to 2.67 ns at ss, against 2.66 to 2.79 ns on release 1.5's layout. On release 1.7's netlist the
+# builder reaches the gates through an inv_8 and a clkinv_16 alone, so only the inv_8 is sized,
+# to a clkinv_16 (capture flops at 2.40 ns, register tree mean 2.06 ns at ss). LANES_LEAD_CELL, a clkbuf_2
 # (0.17 ns at ss), goes ahead of the fence's delay cell and of each lane's. A clkdlybuf4s25_1 (0.47 ns) as the lead alone met the port skew (0.286 ns) but
 # left no clock insertion within 0.3 ns of every lane at ss (late clock +0.316 ns), as its OCV adds
 # to both sides. rrs's tree meets the limit with 0.09 ns and takes neither. Threads are pinned, so
