@@ -198,6 +198,8 @@ module bank_tb;
   bit          m_settle [LINKS];       // the blanking follows a new round trip
   bit          m_unconfirmed [LINKS];  // enabled, and no frame has reported it idle yet
   bit          m_armed [LINKS];        // the done balance runs
+  bit          m_gap_run [LINKS];      // stopped at -1 to +1 by a gap, and runs on while disarmed
+  int          m_lag_cleared [LINKS];  // events cleared at rearms since the last not-busy frame
   logic [17:0] m_busy_history [LINKS];  // busy throughout each period, entry 0 the latest
   logic [15:0] m_drain_history [LINKS];
   logic        m_drained [LINKS];
@@ -227,6 +229,7 @@ module bank_tb;
   logic [7:0]  m_drain_now;
 
   localparam int OVERFLOW = 4;         // pending count after a fourth drained period
+  localparam int LAG_LIMIT = 8;        // cleared events that restart a link
 
   bit strict = 1'b1;                   // cycle-exact comparison
   bit check_excess_limit = 1'b0;       // occupancy plus excess within the threshold
@@ -250,7 +253,10 @@ module bank_tb;
   int guarded_pushes = 0;              // pushes that took a far tail as it is
   int gap_persist_clears = 0;          // persistence counts cleared by a frame gap
   int rearms = 0;                      // dispatches that armed a disarmed balance
-  int rearm_kept = 0;                  // of them, with a balance outside -1 to +1 kept
+  int rearm_kept = 0;                  // of them, with a balance of +2 or more that a gap kept
+  int run_steps = 0;                   // dispatches that moved a running balance
+  int lag_clears = 0;                  // rearms that added a cleared negative balance to the count
+  int lag_restarts = 0;                // rearms that brought the count to the limit
 
   // Dispatches of link 0 while its balance is disarmed
   typedef struct {
@@ -326,6 +332,8 @@ module bank_tb;
       m_settle[l] = 1'b0;
       m_unconfirmed[l] = 1'b0;
       m_armed[l] = 1'b0;
+      m_gap_run[l] = 1'b0;
+      m_lag_cleared[l] = 0;
       m_busy_history[l] = '0;
       m_drain_history[l] = '0;
       m_drained[l] = 1'b0;
@@ -401,6 +409,12 @@ module bank_tb;
       end
       if (strict && dut.pending[l] != m_pending[l]) begin
         fail($sformatf("link %0d pending %0d, model %0d", l, dut.pending[l], m_pending[l]));
+      end
+      if (strict && dut.gap_run[l] != m_gap_run[l]) begin
+        fail($sformatf("link %0d gap run %0b, model %0b", l, dut.gap_run[l], m_gap_run[l]));
+      end
+      if (strict && dut.lag_cleared[l] != m_lag_cleared[l]) begin
+        fail($sformatf("link %0d cleared lag %0d, model %0d", l, dut.lag_cleared[l], m_lag_cleared[l]));
       end
       if (rtl_head_valid[l] && m_sequence[l].size() > 0 && rtl_head_time[l] != m_sequence[l][0]) begin
         fail($sformatf("link %0d head %0d out of order, expected %0d", l, rtl_head_time[l], m_sequence[l][0]));
@@ -528,6 +542,11 @@ module bank_tb;
       logic        done_kill;
       logic        rearm;
       logic        overflow;
+      logic        balance_run;
+      int          lag_amount;
+      int          lag_sum;
+      logic        lag_restart;
+      logic        restart;
       int          pending_kept;
       int          balance_after;      // for the flag, where the balance is not cleared
       logic [15:0] ahead;
@@ -557,6 +576,8 @@ module bank_tb;
       // one more for a front end two or more events behind
       excess = (m_balance[l] < 0) ? -m_balance[l] : 0;
       if (m_balance[l] <= -2) excess++;
+      // a balance that runs on through a gap counts one event at most
+      if (m_gap_run[l] && !m_armed[l] && m_balance[l] < 0) excess = 1;
       if (m_enabled[l] && (occupancy + excess >= threshold || m_unconfirmed[l])) begin
         full_any = 1'b1;
       end
@@ -579,7 +600,18 @@ module bank_tb;
       idle_agree = frame_link && !busy && !done && m_pending[l] == 0 && !window_any;
       // The dispatch after an overflow takes the count with no step and restarts the balance
       overflow = frame_link && m_pending[l] == OVERFLOW;
-      step = frame_link && m_armed[l] && !stale && !idle_agree && !overflow;
+      rearm = frame_link && !m_armed[l] && !done && m_pending[l] == 0 && !stale && !m_unconfirmed[l];
+      // A balance that a gap stopped at -1 to +1 steps while disarmed, with no kill and no
+      // fall. Its rearm clears it and adds a negative value to the count, up to eight at once,
+      // and a count of eight restarts the link as an overflow does.
+      balance_run = frame_link && !m_armed[l] && m_gap_run[l] && !m_unconfirmed[l] && !stale && !idle_agree
+                    && !overflow;
+      lag_amount = (rearm && m_gap_run[l] && m_balance[l] < 0) ? -m_balance[l] : 0;
+      if (lag_amount > LAG_LIMIT) lag_amount = LAG_LIMIT;
+      lag_sum = m_lag_cleared[l] + lag_amount;
+      lag_restart = lag_sum >= LAG_LIMIT;
+      restart = overflow || lag_restart;
+      step = frame_link && m_armed[l] && !stale && !idle_agree && !restart;
       sum = m_balance[l] + int'(done) - m_pending[l] + int'(phantom && m_balance[l] < 0);
       if (sum > 127) sum = 127;
       if (sum < -127) sum = -127;
@@ -593,7 +625,6 @@ module bank_tb;
       drop = step && sum < m_balance[l];
       done_kill = balance_high;
       pop = forced || time_pop || done_kill;
-      rearm = frame_link && !m_armed[l] && !done && m_pending[l] == 0 && !stale && !m_unconfirmed[l];
       if (m_enabled[l] && step && sum >= kill_limit && !balance_high) begin
         if (!busy) kill_waits_idle++;
         else if (killing) kill_waits_stale++;
@@ -641,6 +672,8 @@ module bank_tb;
         m_settle[l] = 1'b0;
         m_unconfirmed[l] = 1'b0;
         m_armed[l] = 1'b0;
+        m_gap_run[l] = 1'b0;
+        m_lag_cleared[l] = 0;
         m_pending[l] = 0;
         m_busy_history[l] = '0;
         m_drain_history[l] = '0;
@@ -689,20 +722,22 @@ module bank_tb;
       end
 
       // A new link waits for a frame that reports it idle, and so does one at the first
-      // dispatch after an overflow
+      // dispatch after an overflow or at a restart by the cleared lag
       if (enable_write && ring_in[l] && !m_enabled[l]) begin
         m_unconfirmed[l] = 1'b1;
         hold_any = 1'b1;
       end else if (served) begin
-        if (m_enabled[l] && m_pending[l] == OVERFLOW && busy)
+        if (m_enabled[l] && (m_pending[l] == OVERFLOW || lag_restart) && busy)
           hold_any = 1'b1;
-        m_unconfirmed[l] = (m_unconfirmed[l] || (m_enabled[l] && m_pending[l] == OVERFLOW)) && busy;
+        m_unconfirmed[l] = (m_unconfirmed[l] || (m_enabled[l] && (m_pending[l] == OVERFLOW || lag_restart))) && busy;
       end
 
       // Balance, persistence and blanking
       if (enable_write && ring_in[l] && !m_enabled[l]) begin
         m_balance[l] = 0;
         m_armed[l] = 1'b1;
+        m_gap_run[l] = 1'b0;
+        m_lag_cleared[l] = 0;
         m_persist[l] = 0;
         m_blank[l] = 0;
         m_settle[l] = 1'b0;
@@ -710,12 +745,15 @@ module bank_tb;
         // a new round trip: the link skips the next 17 dispatches
         m_balance[l] = 0;
         m_armed[l] = 1'b0;
+        m_gap_run[l] = 1'b0;
+        m_lag_cleared[l] = 0;
         m_persist[l] = 0;
         m_blank[l] = 17;
         m_settle[l] = 1'b1;
       end else if (served && m_enabled[l] && m_settle[l]) begin
         m_blank[l]--;
         m_settle[l] = m_blank[l] != 0;
+        if (!busy) m_lag_cleared[l] = 0;
         if (frame_gap) m_armed[l] = 1'b0;
       end else if (frame_link) begin
         disarmed_dispatch_t entry;
@@ -731,29 +769,42 @@ module bank_tb;
         end else begin
           m_persist[l] = (busy_disagree || idle_disagree) ? m_persist[l] + 1 : 0;
         end
-        if (stale || idle_agree || overflow) begin
+        if (lag_amount != 0) lag_clears++;
+        if (lag_restart) lag_restarts++;
+        if (stale || idle_agree || restart) begin
           m_balance[l] = 0;
         end else if (m_armed[l]) begin
           m_balance[l] = balance_high ? sum - 1 : sum;
         end else if (rearm) begin
           rearms++;
-          if (m_balance[l] >= -1 && m_balance[l] <= 1) begin
+          if (m_gap_run[l] || (m_balance[l] >= -1 && m_balance[l] <= 1)) begin
             m_balance[l] = 0;
           end else begin
             rearm_kept++;
           end
+        end else if (balance_run) begin
+          if (sum != m_balance[l]) run_steps++;
+          m_balance[l] = sum;
         end
         if (l == 0 && !m_armed[l]) begin
-          entry.armed = (idle_agree || rearm) && !overflow && (!frame_gap || m_balance[l] <= -2);
+          entry.armed = (idle_agree || rearm) && !restart && (!frame_gap || m_balance[l] <= -2);
           entry.balance = m_balance[l];
           disarmed_log.push_back(entry);
         end
         // a disarmed link is armed at a dispatch with no done, no pending period and no stale kill
         if (idle_agree || rearm) m_armed[l] = 1'b1;
-        if (overflow) m_armed[l] = 1'b0;
+        if (restart) m_armed[l] = 1'b0;
+        // the count starts again at a frame that says not busy
+        m_lag_cleared[l] = (!busy || restart || idle_agree || stale) ? 0 : lag_sum;
+        if (m_armed[l]) begin
+          m_gap_run[l] = frame_gap && m_balance[l] >= -1 && m_balance[l] <= 1;
+        end else if (restart) begin
+          m_gap_run[l] = 1'b0;
+        end
         if (frame_gap && m_balance[l] > -2) m_armed[l] = 1'b0;
       end else if (frame_gap && m_balance[l] > -2) begin
-        // a balance of -2 or below runs on through a gap
+        // a balance of -2 or below runs on through a gap, and one of -1 to +1 runs on disarmed
+        if (m_armed[l]) m_gap_run[l] = m_balance[l] >= -1 && m_balance[l] <= 1;
         m_armed[l] = 1'b0;
       end
       // The gap also ends any run of disagreeing frames
@@ -763,10 +814,10 @@ module bank_tb;
       end
 
       // A phantom or a lower balance loads the flag only if the new state is full
-      balance_after = overflow ? 0 : sum;
-      if ((phantom || drop)
-          && occupancy + int'(phantom) + ((balance_after < 0) ? -balance_after : 0) + int'(balance_after <= -2)
-             >= threshold) begin
+      balance_after = restart ? 0 : sum;
+      excess = (balance_after < 0) ? -balance_after + int'(balance_after <= -2) : 0;
+      if (balance_run && balance_after < 0) excess = 1;
+      if ((phantom || drop) && occupancy + int'(phantom) + excess >= threshold) begin
         hold_any = 1'b1;
       end
       mismatch_next[l] = correct || balance_high || balance_fall;
@@ -1056,6 +1107,9 @@ module bank_tb;
     gap_persist_clears = 0;
     rearms = 0;
     rearm_kept = 0;
+    run_steps = 0;
+    lag_clears = 0;
+    lag_restarts = 0;
     disarmed_log.delete();
   endtask
 
@@ -1065,6 +1119,8 @@ module bank_tb;
     $display("  rules: %0d done kills, waits for busy %0d, head %0d, next %0d, due %0d, push %0d, stale %0d; %0d head bounds, %0d guarded pushes, %0d persistence clears at gaps, %0d re-arms (%0d kept)",
              kills_taken, kill_waits_idle, kill_waits_head, kill_waits_next, kill_waits_due, kill_waits_push,
              kill_waits_stale, head_bounds, guarded_pushes, gap_persist_clears, rearms, rearm_kept);
+    $display("  gap runs: %0d steps while disarmed, %0d rearms that cleared lag, %0d restarts by cleared lag",
+             run_steps, lag_clears, lag_restarts);
   endtask
 
   task automatic wait_empty(input int limit);
@@ -1588,8 +1644,8 @@ module bank_tb;
   endtask
 
   // Dispatch pulses with quiet cycles between them, first reporting every link idle, then
-  // with a done for every link. A done raises the balance only while it is armed, and the
-  // sixth quiet cycle in a row disarms it.
+  // with a done for every link. The sixth quiet cycle in a row disarms a link, and a balance
+  // that it disarms at 0 runs on, so every done raises the balance at either spacing.
   task automatic test_gap_edge(input int quiet);
     int done_frames;
     start($sformatf("dispatches with %0d quiet cycles between them", quiet), 8'hff, 40, 4);
@@ -1615,9 +1671,12 @@ module bank_tb;
       if (frame_valid && frame_done == 8'hff) done_frames++;
     end
     frame_mode <= #1 FRAMES_OFF;
+    // At six quiet cycles the last frame is taken at the fourth edge, so the balance is read after it
     repeat (4) @(posedge clk);
+    #1;
     for (int l = 0; l < LINKS; l++) begin
-      expect_equal($sformatf("link %0d balance", l), $signed(dut.balance[l]), (quiet < 6) ? done_frames : 0);
+      expect_equal($sformatf("link %0d balance", l), $signed(dut.balance[l]), done_frames);
+      if (quiet >= 6) expect_equal($sformatf("link %0d running through the gaps", l), dut.gap_run[l], 1);
     end
     if (quiet < 6) begin
       expect_equal("edges that disarm a link", disarm_edges, 0);
@@ -1682,8 +1741,10 @@ module bank_tb;
     summary();
   endtask
 
-  // Frames lost in traffic with a front end that agrees, whose balance is 0: every
-  // balance stays within -1 to +1 and no mismatch is counted
+  // Frames lost in traffic with a front end that agrees, whose balance is 0: every armed
+  // balance stays within -1 to +1 and no mismatch is counted. A balance that runs on through
+  // the gap loses at most the done of each lost frame, its rearm clears it, and the cleared
+  // events never restart a link.
   task automatic test_gap_traffic(input int lost, input int phase);
     int outside;
     start($sformatf("%0d frames lost in traffic, phase %0d", lost, phase), 8'hff, 9, 4, 4, 1);
@@ -1703,7 +1764,9 @@ module bank_tb;
       repeat (1000) begin
         @(posedge clk);
         for (int l = 0; l < LINKS; l++) begin
-          if ($signed(dut.balance[l]) < -1 || $signed(dut.balance[l]) > 1) outside++;
+          int lowest;
+          lowest = (dut.gap_run[l] && !dut.armed[l]) ? -1 - lost : -1;
+          if ($signed(dut.balance[l]) < lowest || $signed(dut.balance[l]) > 1) outside++;
         end
       end
     join
@@ -1711,9 +1774,15 @@ module bank_tb;
     wait_empty(2000);
     repeat (200) @(posedge clk);
     if (disarm_edges == 0) fail("no link was disarmed by the lost frames");
-    expect_equal("link-cycles with a balance outside -1 to +1", outside, 0);
+    expect_equal("link-cycles with a balance outside -1 to +1, or below it by more than the lost frames while running",
+                 outside, 0);
     expect_equal("mismatch pulses", mismatch_pulses, 0);
     expect_equal("links armed once idle", dut.armed, 8'hff);
+    if (lost <= 2 && run_steps == 0) fail("no balance ran on through the gap");
+    expect_equal("restarts by cleared lag", lag_restarts, 0);
+    for (int l = 0; l < LINKS; l++) begin
+      expect_equal($sformatf("link %0d cleared lag once idle", l), dut.lag_cleared[l], 0);
+    end
     summary();
   endtask
 
@@ -2186,8 +2255,9 @@ module bank_tb;
 
   // No re-arm at a dispatch with a done or a pending drained period: frames with dones raise
   // link 0's balance, a frame-loss pulse disarms it, more frames with dones follow for 4 to
-  // 12 cycles, then frames without; its drains make periods pending. The balance holds until the first
-  // dispatch with neither, which arms it and clears a value of -1 to +1.
+  // 12 cycles, then frames without; its drains make periods pending. The first dispatch with
+  // neither arms it. A balance of -1 to +1 at the pulse runs on until then and is cleared
+  // there, and a larger one is kept throughout.
   task automatic test_rearm_blocked();
     int done_blocks;
     int pending_blocks;
@@ -2231,13 +2301,20 @@ module bank_tb;
       if (armed_at < 0) fail("link 0 was not armed again");
       for (int k = 0; k < disarmed_log.size() && k <= armed_at; k++) begin
         bit clean;
+        bit running;
         int held;
+        int expected;
         clean = !disarmed_log[k].done && disarmed_log[k].pending == 0 && !disarmed_log[k].stale;
+        running = disarmed_log[0].balance_before >= -1 && disarmed_log[0].balance_before <= 1;
         held = disarmed_log[k].balance_before;
+        if (running) begin
+          expected = clean ? 0 : held + int'(disarmed_log[k].done) - disarmed_log[k].pending;
+        end else begin
+          expected = held;
+        end
         expect_equal($sformatf("dispatch %0d armed", k), disarmed_log[k].armed, clean);
-        expect_equal($sformatf("dispatch %0d balance", k), disarmed_log[k].balance,
-                     (clean && held >= -1 && held <= 1) ? 0 : held);
-        if (k > 0) expect_equal($sformatf("dispatch %0d balance before it", k), held, disarmed_log[0].balance_before);
+        expect_equal($sformatf("dispatch %0d balance", k), disarmed_log[k].balance, expected);
+        if (k > 0) expect_equal($sformatf("dispatch %0d balance before it", k), held, disarmed_log[k-1].balance);
         if (k < armed_at && disarmed_log[k].done) done_blocks++;
         if (k < armed_at && !disarmed_log[k].done && disarmed_log[k].pending != 0) pending_blocks++;
       end
