@@ -2646,6 +2646,344 @@ module bank_tb;
     $display("  accepts issued at the edge after the first frame after a loss: %0d in 16 runs", slipped);
   endtask
 
+  // GAP RUNS AND CLEARED LAG
+  // Link 0 at readout 4, fed four cycles apart, drains one event in every frame period, so
+  // each dispatch in a burst takes one drained period. The scripted frames say busy with no
+  // done, and persistence 15 keeps the busy check from correcting the link.
+  task automatic start_run(input string name, input int margin_value);
+    start(name, 8'h01, 4, margin_value, 2);
+    persist <= #1 4'd15;
+    frame_phase <= #1 1;
+    script_busy <= #1 8'h00;
+    script_done <= #1 8'h00;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    repeat (20) @(posedge clk);
+    expect_equal("link 0 armed by the idle frames", dut.armed[0], 1);
+    script_busy <= #1 8'h01;
+  endtask
+
+  // A burst takes the armed balance down to -1, a frame-loss pulse then disarms it, and every
+  // later drained period lowers it while it runs. The task returns in the cycle before the
+  // first dispatch with no drained period, the rearm, with the balance there. With idle_rearm
+  // the frame of that dispatch says not busy.
+  task automatic run_down(input int events, input bit idle_rearm, output int final_balance);
+    int taken;
+    int waited;
+    int pulses;
+    taken = 0;
+    fork
+      accepts(events, 4);
+    join_none
+    waited = 0;
+    while ($signed(dut.balance[0]) != -1 && waited < 100) begin
+      after_negedge();
+      waited++;
+      if (dut.served[0]) taken += dut.pending[0];
+    end
+    expect_equal("link 0 balance at the first drained period", $signed(dut.balance[0]), -1);
+    expect_equal("link 0 armed at -1", dut.armed[0], 1);
+    pulses = mismatch_pulses;
+    loss_request = 1'b1;
+    repeat (2) after_negedge();
+    expect_equal("link 0 armed after the pulse", dut.armed[0], 0);
+    expect_equal("link 0 running after the pulse", dut.gap_run[0], 1);
+    waited = 0;
+    while (waited < 200) begin
+      after_negedge();
+      waited++;
+      if (dut.armed[0]) fail("link 0 armed at a dispatch with a drained period");
+      if (dut.served[0]) begin
+        if (dut.pending[0] == 0 && !dut.link_done[0]) break;
+        taken += dut.pending[0];
+        if (idle_rearm && taken == events) script_busy <= #1 8'h00;
+      end
+    end
+    if (waited >= 200) fail("no rearm after the burst");
+    expect_equal("drained periods of the burst", taken, events);
+    expect_equal("mismatch pulses while the balance runs", mismatch_pulses, pulses);
+    expect_equal("link 0 busy at the rearm", dut.link_busy[0], !idle_rearm);
+    final_balance = $signed(dut.balance[0]);
+  endtask
+
+  // A balance stopped at -1 runs on through the gap, and the rearm clears it into the count,
+  // which busy frames keep
+  task automatic test_run_cleared();
+    int final_balance;
+    start_run("balance stopped at -1 runs through a gap and is cleared into the count", 4);
+    run_down(6, 1'b0, final_balance);
+    expect_equal("link 0 balance before the rearm", final_balance, -6);
+    after_negedge();
+    expect_equal("link 0 armed at the rearm", dut.armed[0], 1);
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), 0);
+    expect_equal("link 0 cleared lag at the rearm", dut.lag_cleared[0], 6);
+    expect_equal("link 0 running after the rearm", dut.gap_run[0], 0);
+    expect_equal("link 0 unconfirmed after the rearm", dut.unconfirmed[0], 0);
+    repeat (12) after_negedge();
+    expect_equal("link 0 cleared lag after more busy frames", dut.lag_cleared[0], 6);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    expect_equal("holds", holds, 0);
+    summary();
+  endtask
+
+  // One frame that says not busy returns the count to 0, so runs of five and four cleared
+  // events on either side of it restart nothing. The frame carries a done, so that it is no
+  // agreed idle frame, and takes the balance to +1.
+  task automatic test_lag_reset();
+    int final_balance;
+    int waited;
+    start_run("cleared lag returns to 0 at a frame that says not busy", 4);
+    run_down(5, 1'b0, final_balance);
+    after_negedge();
+    expect_equal("link 0 cleared lag at the first rearm", dut.lag_cleared[0], 5);
+    script_busy <= #1 8'h00;
+    script_done <= #1 8'h01;
+    waited = 0;
+    while (!(dut.served[0] && !dut.link_busy[0]) && waited < 20) begin
+      after_negedge();
+      waited++;
+    end
+    script_busy <= #1 8'h01;
+    script_done <= #1 8'h00;
+    after_negedge();
+    expect_equal("link 0 cleared lag after a frame that says not busy", dut.lag_cleared[0], 0);
+    expect_equal("link 0 balance after a frame that says not busy with a done", $signed(dut.balance[0]), 1);
+    run_down(5, 1'b0, final_balance);
+    expect_equal("link 0 balance before the second rearm", final_balance, -4);
+    after_negedge();
+    expect_equal("link 0 armed at the second rearm", dut.armed[0], 1);
+    expect_equal("link 0 cleared lag at the second rearm", dut.lag_cleared[0], 4);
+    expect_equal("restarts by cleared lag", lag_restarts, 0);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    summary();
+  endtask
+
+  // A new round trip and a disable both return the count to 0, and so does the rearm of the
+  // link that the new round trip disarmed, since its balance no longer runs
+  task automatic test_lag_clear();
+    int final_balance;
+    int waited;
+    start_run("cleared lag returns to 0 at a new round trip and at a disable", 4);
+    run_down(5, 1'b0, final_balance);
+    after_negedge();
+    expect_equal("link 0 cleared lag at the first rearm", dut.lag_cleared[0], 5);
+    @(posedge clk);
+    rtt <= #1 4'd3;
+    repeat (3) after_negedge();
+    expect_equal("link 0 cleared lag after a new round trip", dut.lag_cleared[0], 0);
+    waited = 0;
+    while (!dut.armed[0] && waited < 200) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 armed after the blanking", dut.armed[0], 1);
+    expect_equal("link 0 cleared lag after the blanking", dut.lag_cleared[0], 0);
+    run_down(5, 1'b0, final_balance);
+    after_negedge();
+    expect_equal("link 0 cleared lag at the second rearm", dut.lag_cleared[0], 5);
+    ring_write(BASE, 32'h0000_0000);
+    repeat (2) after_negedge();
+    expect_equal("link 0 cleared lag after the disable", dut.lag_cleared[0], 0);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    summary();
+  endtask
+
+  // Cleared events reach eight at a rearm, in runs of three or in one run of ten, which clears
+  // eight at most. The link restarts as after an overflow: balance 0 and disarmed. A busy frame
+  // there leaves it unconfirmed and loads the flag at that edge, and accepts are held until a
+  // frame says not busy. A frame that says not busy there leaves it confirmed with no hold.
+  task automatic test_lag_restart(input bit busy_frame, input int runs, input int events);
+    int final_balance;
+    int issued_before;
+    int waited;
+    start_run($sformatf("cleared lag restarts the link at a %0s frame, %0d runs of %0d events",
+                        busy_frame ? "busy" : "not-busy", runs, events), 4);
+    for (int run = 0; run < runs; run++) begin
+      run_down(events, !busy_frame && run == runs - 1, final_balance);
+      expect_equal($sformatf("link 0 balance before rearm %0d", run), final_balance, -events);
+      if (run < runs - 1) begin
+        after_negedge();
+        expect_equal($sformatf("link 0 cleared lag after rearm %0d", run), dut.lag_cleared[0], events * (run + 1));
+        expect_equal($sformatf("link 0 armed after rearm %0d", run), dut.armed[0], 1);
+      end
+    end
+    after_negedge();
+    expect_equal("restarts by cleared lag", lag_restarts, 1);
+    expect_equal("link 0 balance at the restart", $signed(dut.balance[0]), 0);
+    expect_equal("link 0 armed at the restart", dut.armed[0], 0);
+    expect_equal("link 0 running at the restart", dut.gap_run[0], 0);
+    expect_equal("link 0 cleared lag at the restart", dut.lag_cleared[0], 0);
+    expect_equal("link 0 unconfirmed at the restart", dut.unconfirmed[0], busy_frame);
+    expect_equal("flag loaded at the restart edge", flag, busy_frame);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    issued_before = issued;
+    fork
+      accepts(2, 4);
+    join_none
+    repeat (24) after_negedge();
+    if (busy_frame) begin
+      expect_equal("accepts issued while the link waits for a frame that says not busy", issued, issued_before);
+      if (holds == 0) fail("no accept held after the restart");
+      script_busy <= #1 8'h00;
+      waited = 0;
+      while (!(dut.served[0] && !dut.link_busy[0]) && waited < 20) begin
+        after_negedge();
+        waited++;
+      end
+      after_negedge();
+      expect_equal("link 0 unconfirmed after a frame that says not busy", dut.unconfirmed[0], 0);
+      wait_issued();
+    end else begin
+      expect_equal("holds", holds, 0);
+    end
+    expect_equal("accepts issued after the restart", issued, issued_before + 2);
+    repeat (20) after_negedge();
+    expect_equal("link 0 armed again", dut.armed[0], 1);
+    summary();
+  endtask
+
+  // A balance of +2 at a gap stops, dispatches with dones leave it while disarmed, and the
+  // rearm keeps it
+  task automatic test_kept_two();
+    int waited;
+    bit rearmed;
+    start("a balance of +2 is kept through a gap", 8'h01, 100, 4, 2);
+    persist <= #1 4'd15;
+    frame_phase <= #1 1;
+    script_busy <= #1 8'h00;
+    script_done <= #1 8'h00;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    repeat (20) @(posedge clk);
+    script_busy <= #1 8'h01;
+    accepts(3, 4);
+    wait_issued();
+    after_negedge();
+    extra_done = 8'h01;
+    extra_done_frames = 2;
+    waited = 0;
+    while ($signed(dut.balance[0]) != 2 && waited < 20) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 balance after two dones", $signed(dut.balance[0]), 2);
+    expect_equal("link 0 armed at +2", dut.armed[0], 1);
+    // two more dones reach the link after the pulse
+    extra_done_frames = 2;
+    loss_request = 1'b1;
+    repeat (2) after_negedge();
+    expect_equal("link 0 armed after the pulse", dut.armed[0], 0);
+    expect_equal("link 0 running after the pulse", dut.gap_run[0], 0);
+    rearmed = 1'b0;
+    for (int k = 0; k < 40 && !rearmed; k++) begin
+      after_negedge();
+      expect_equal("link 0 balance kept", $signed(dut.balance[0]), 2);
+      rearmed = dut.armed[0];
+    end
+    if (!rearmed) fail("link 0 was not armed again");
+    expect_equal("re-arms that kept the balance", rearm_kept, 1);
+    expect_equal("link 0 cleared lag", dut.lag_cleared[0], 0);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    summary();
+  endtask
+
+  // A balance of -2 at a gap stays armed and runs on, with a fall counted at every lower step
+  // and the full term counting -balance + 1
+  task automatic test_behind_armed();
+    int pulses;
+    int waited;
+    start_run("a balance of -2 runs on armed through a gap", 60);
+    ignore_flag = 1'b1;
+    fork
+      accepts(8, 4);
+    join_none
+    waited = 0;
+    while ($signed(dut.balance[0]) != -2 && waited < 100) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 balance before the pulse", $signed(dut.balance[0]), -2);
+    expect_equal("mismatch pulses at -2", mismatch_pulses, 1);
+    loss_request = 1'b1;
+    repeat (2) after_negedge();
+    expect_equal("link 0 armed after the pulse", dut.armed[0], 1);
+    expect_equal("link 0 running after the pulse", dut.gap_run[0], 0);
+    expect_equal("link 0 balance after the pulse", $signed(dut.balance[0]), -2);
+    pulses = mismatch_pulses;
+    waited = 0;
+    while ($signed(dut.balance[0]) > -5 && waited < 100) begin
+      after_negedge();
+      waited++;
+      if (!dut.armed[0]) fail("link 0 disarmed after the pulse");
+    end
+    expect_equal("link 0 balance after three more drained periods", $signed(dut.balance[0]), -5);
+    expect_equal("falls after the pulse", mismatch_pulses - pulses, 3);
+    expect_equal("link 0 full term", dut.link[0].flag_term, dut.occupancy[0] + 6);
+    expect_equal("flag", flag, 1);
+    summary();
+  endtask
+
+  // A running balance counts one event in the full term however far it runs, so at margin 60
+  // the flag stays clear where an armed balance of -3 would set it
+  task automatic test_run_full_term();
+    int final_balance;
+    int deep;
+    bit finished;
+    start_run("full term of a balance that runs through a gap", 60);
+    ignore_flag = 1'b1;
+    deep = 0;
+    finished = 1'b0;
+    fork
+      begin
+        run_down(7, 1'b0, final_balance);
+        finished = 1'b1;
+      end
+      while (!finished) begin
+        after_negedge();
+        if (!dut.armed[0] && $signed(dut.balance[0]) < 0) begin
+          if ($signed(dut.balance[0]) <= -3) deep++;
+          expect_equal("full term of the running balance", dut.link[0].flag_term, dut.occupancy[0] + 1);
+        end
+        if (flag) fail("flag set while the balance runs");
+      end
+    join
+    if (deep == 0) fail("no cycle with a running balance of -3 or below");
+    after_negedge();
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), 0);
+    expect_equal("full term at the rearm", dut.link[0].flag_term, dut.occupancy[0]);
+    summary();
+  endtask
+
+  // A front end at readout 7 against the model's 6, fed every six cycles, that loses one frame
+  // every 42 cycles. Every gap finds the balance at 0 or -1, and it runs on through each gap,
+  // so the cleared lag restarts the link before the front end holds more than 60 events.
+  task automatic test_slow_losses();
+    for (int phase = 0; phase < 4; phase++) begin
+      int peak;
+      start($sformatf("front end at readout 7 against 6 losing one frame in 42 cycles, phase %0d", phase),
+            8'h01, 6, 4, 4);
+      fe_readout[0] = 7;
+      echo_delay <= #1 17;
+      frame_phase <= #1 phase;
+      frame_mode <= #1 FRAMES_FRONT;
+      repeat (80) @(posedge clk);
+      fork
+        accepts(1000, 6);
+      join_none
+      while (issued == 0) after_negedge();
+      peak = 0;
+      for (int k = 0; k < 5500; k++) begin
+        @(posedge clk);
+        if (k >= 45 && (k - 45) % 42 == 0) frames_lost = 1;
+        if (fe_queue[0].size() > peak) peak = fe_queue[0].size();
+      end
+      disable fork;
+      if (peak > 60) fail($sformatf("front end holds %0d events", peak));
+      if (lag_restarts == 0) fail("no restart by cleared lag");
+      if (holds == 0) fail("no accept held");
+      $display("  front-end peak %0d events", peak);
+      summary();
+    end
+  endtask
+
   // Read-back over the ring
   task automatic test_ring();
     logic [31:0] value;
@@ -2765,6 +3103,18 @@ module bank_tb;
     if (test_name == "all" || test_name == "shortevents") test_short_events();
     if (test_name == "all" || test_name == "oneidle") test_one_edge_idle();
     if (test_name == "all" || test_name == "lossoverflow") test_loss_overflow();
+    if (test_name == "all" || test_name == "runcleared") test_run_cleared();
+    if (test_name == "all" || test_name == "lagreset") test_lag_reset();
+    if (test_name == "all" || test_name == "lagclear") test_lag_clear();
+    if (test_name == "all" || test_name == "lagrestart") begin
+      test_lag_restart(1'b1, 3, 3);
+      test_lag_restart(1'b0, 3, 3);
+      test_lag_restart(1'b1, 1, 10);
+    end
+    if (test_name == "all" || test_name == "kepttwo") test_kept_two();
+    if (test_name == "all" || test_name == "behindarmed") test_behind_armed();
+    if (test_name == "all" || test_name == "runfull") test_run_full_term();
+    if (test_name == "all" || test_name == "slowlosses") test_slow_losses();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
