@@ -198,7 +198,7 @@ module bank_tb;
   bit          m_settle [LINKS];       // the blanking follows a new round trip
   bit          m_unconfirmed [LINKS];  // enabled, and no frame has reported it idle yet
   bit          m_armed [LINKS];        // the done balance runs
-  bit          m_gap_run [LINKS];      // stopped at -1 to +1 by a gap, and runs on while disarmed
+  int          m_gap_net [LINKS];      // steps of a disarmed balance, -8 to +7
   int          m_lag_cleared [LINKS];  // events cleared at rearms since the last not-busy frame
   logic [17:0] m_busy_history [LINKS];  // busy throughout each period, entry 0 the latest
   logic [15:0] m_drain_history [LINKS];
@@ -230,6 +230,8 @@ module bank_tb;
 
   localparam int OVERFLOW = 4;         // pending count after a fourth drained period
   localparam int LAG_LIMIT = 8;        // cleared events that restart a link
+  localparam int NET_LOW = -8;         // range of the gap count
+  localparam int NET_HIGH = 7;
 
   bit strict = 1'b1;                   // cycle-exact comparison
   bit check_excess_limit = 1'b0;       // occupancy plus excess within the threshold
@@ -253,9 +255,11 @@ module bank_tb;
   int guarded_pushes = 0;              // pushes that took a far tail as it is
   int gap_persist_clears = 0;          // persistence counts cleared by a frame gap
   int rearms = 0;                      // dispatches that armed a disarmed balance
-  int rearm_kept = 0;                  // of them, with a balance of +2 or more that a gap kept
-  int run_steps = 0;                   // dispatches that moved a running balance
-  int lag_clears = 0;                  // rearms that added a cleared negative balance to the count
+  int rearm_kept = 0;                  // of them, with a balance outside -1 to +1 kept
+  int net_steps = 0;                   // dispatches that moved a gap count
+  int net_credits = 0;                 // phantoms that credited a gap count
+  int net_limits = 0;                  // gap counts held at -8 or +7
+  int lag_clears = 0;                  // rearms that added a negative balance and gap count to the cleared lag
   int lag_restarts = 0;                // rearms that brought the count to the limit
 
   // Dispatches of link 0 while its balance is disarmed
@@ -266,6 +270,11 @@ module bank_tb;
     bit armed;                         // after the dispatch
     int balance_before;
     int balance;                       // after the dispatch
+    bit busy;
+    int gap_net_before;
+    int gap_net;                       // after the dispatch
+    int lag_cleared_before;
+    int lag_cleared;                   // after the dispatch
   } disarmed_dispatch_t;
 
   disarmed_dispatch_t disarmed_log [$];
@@ -332,7 +341,7 @@ module bank_tb;
       m_settle[l] = 1'b0;
       m_unconfirmed[l] = 1'b0;
       m_armed[l] = 1'b0;
-      m_gap_run[l] = 1'b0;
+      m_gap_net[l] = 0;
       m_lag_cleared[l] = 0;
       m_busy_history[l] = '0;
       m_drain_history[l] = '0;
@@ -410,8 +419,8 @@ module bank_tb;
       if (strict && dut.pending[l] != m_pending[l]) begin
         fail($sformatf("link %0d pending %0d, model %0d", l, dut.pending[l], m_pending[l]));
       end
-      if (strict && dut.gap_run[l] != m_gap_run[l]) begin
-        fail($sformatf("link %0d gap run %0b, model %0b", l, dut.gap_run[l], m_gap_run[l]));
+      if (strict && $signed(dut.gap_net[l]) != m_gap_net[l]) begin
+        fail($sformatf("link %0d gap count %0d, model %0d", l, $signed(dut.gap_net[l]), m_gap_net[l]));
       end
       if (strict && dut.lag_cleared[l] != m_lag_cleared[l]) begin
         fail($sformatf("link %0d cleared lag %0d, model %0d", l, dut.lag_cleared[l], m_lag_cleared[l]));
@@ -542,7 +551,11 @@ module bank_tb;
       logic        done_kill;
       logic        rearm;
       logic        overflow;
-      logic        balance_run;
+      logic        balance_small;
+      logic        net_run;
+      int          net_total;
+      logic        net_credit;
+      int          net_next;
       int          lag_amount;
       int          lag_sum;
       logic        lag_restart;
@@ -576,8 +589,6 @@ module bank_tb;
       // one more for a front end two or more events behind
       excess = (m_balance[l] < 0) ? -m_balance[l] : 0;
       if (m_balance[l] <= -2) excess++;
-      // a balance that runs on through a gap counts one event at most
-      if (m_gap_run[l] && !m_armed[l] && m_balance[l] < 0) excess = 1;
       if (m_enabled[l] && (occupancy + excess >= threshold || m_unconfirmed[l])) begin
         full_any = 1'b1;
       end
@@ -601,15 +612,23 @@ module bank_tb;
       // The dispatch after an overflow takes the count with no step and restarts the balance
       overflow = frame_link && m_pending[l] == OVERFLOW;
       rearm = frame_link && !m_armed[l] && !done && m_pending[l] == 0 && !stale && !m_unconfirmed[l];
-      // A balance that a gap stopped at -1 to +1 steps while disarmed, with no kill and no
-      // fall. Its rearm clears it and adds a negative value to the count, up to eight at once,
-      // and a count of eight restarts the link as an overflow does.
-      balance_run = frame_link && !m_armed[l] && m_gap_run[l] && !m_unconfirmed[l] && !stale && !idle_agree
-                    && !overflow;
-      lag_amount = (rearm && m_gap_run[l] && m_balance[l] < 0) ? -m_balance[l] : 0;
+      balance_small = m_balance[l] >= -1 && m_balance[l] <= 1;
+      // While disarmed, the balance keeps its value and the steps of busy frames of a confirmed
+      // link gather in the gap count, which every other dispatch and the rearm return to 0. At
+      // the rearm of a balance of -1 to +1 a negative sum of the two goes into the cleared lag,
+      // up to eight at once, and a count of eight at a busy frame restarts the link as an
+      // overflow does.
+      net_run = frame_link && !m_armed[l] && !m_unconfirmed[l] && !stale && !idle_agree && !overflow && busy;
+      net_total = m_balance[l] + m_gap_net[l];
+      net_credit = phantom && balance_small && net_total < 0;
+      net_next = m_gap_net[l] + int'(done) - m_pending[l] + int'(net_credit);
+      if (net_next < NET_LOW) net_next = NET_LOW;
+      if (net_next > NET_HIGH) net_next = NET_HIGH;
+      if (!net_run || rearm) net_next = 0;
+      lag_amount = (rearm && balance_small && net_total < 0) ? -net_total : 0;
       if (lag_amount > LAG_LIMIT) lag_amount = LAG_LIMIT;
       lag_sum = m_lag_cleared[l] + lag_amount;
-      lag_restart = lag_sum >= LAG_LIMIT;
+      lag_restart = lag_sum >= LAG_LIMIT && busy;
       restart = overflow || lag_restart;
       step = frame_link && m_armed[l] && !stale && !idle_agree && !restart;
       sum = m_balance[l] + int'(done) - m_pending[l] + int'(phantom && m_balance[l] < 0);
@@ -672,7 +691,7 @@ module bank_tb;
         m_settle[l] = 1'b0;
         m_unconfirmed[l] = 1'b0;
         m_armed[l] = 1'b0;
-        m_gap_run[l] = 1'b0;
+        m_gap_net[l] = 0;
         m_lag_cleared[l] = 0;
         m_pending[l] = 0;
         m_busy_history[l] = '0;
@@ -736,7 +755,7 @@ module bank_tb;
       if (enable_write && ring_in[l] && !m_enabled[l]) begin
         m_balance[l] = 0;
         m_armed[l] = 1'b1;
-        m_gap_run[l] = 1'b0;
+        m_gap_net[l] = 0;
         m_lag_cleared[l] = 0;
         m_persist[l] = 0;
         m_blank[l] = 0;
@@ -745,7 +764,7 @@ module bank_tb;
         // a new round trip: the link skips the next 17 dispatches
         m_balance[l] = 0;
         m_armed[l] = 1'b0;
-        m_gap_run[l] = 1'b0;
+        m_gap_net[l] = 0;
         m_lag_cleared[l] = 0;
         m_persist[l] = 0;
         m_blank[l] = 17;
@@ -754,6 +773,7 @@ module bank_tb;
         m_blank[l]--;
         m_settle[l] = m_blank[l] != 0;
         if (!busy) m_lag_cleared[l] = 0;
+        m_gap_net[l] = 0;
         if (frame_gap) m_armed[l] = 1'b0;
       end else if (frame_link) begin
         disarmed_dispatch_t entry;
@@ -761,6 +781,9 @@ module bank_tb;
         entry.pending = m_pending[l];
         entry.stale = stale;
         entry.balance_before = m_balance[l];
+        entry.busy = busy;
+        entry.gap_net_before = m_gap_net[l];
+        entry.lag_cleared_before = m_lag_cleared[l];
         if (m_blank[l] != 0) begin
           m_blank[l]--;
         end else if (correct) begin
@@ -777,34 +800,31 @@ module bank_tb;
           m_balance[l] = balance_high ? sum - 1 : sum;
         end else if (rearm) begin
           rearms++;
-          if (m_gap_run[l] || (m_balance[l] >= -1 && m_balance[l] <= 1)) begin
+          if (balance_small) begin
             m_balance[l] = 0;
           end else begin
             rearm_kept++;
           end
-        end else if (balance_run) begin
-          if (sum != m_balance[l]) run_steps++;
-          m_balance[l] = sum;
         end
+        if (net_run && !rearm && net_next != m_gap_net[l]) net_steps++;
+        if (net_credit && net_run && !rearm) net_credits++;
+        if (net_run && !rearm && net_next != m_gap_net[l] + int'(done) - m_pending[l] + int'(net_credit)) net_limits++;
+        m_gap_net[l] = net_next;
+        // the count starts again at a frame that says not busy
+        m_lag_cleared[l] = (!busy || restart || idle_agree || stale) ? 0 : lag_sum;
         if (l == 0 && !m_armed[l]) begin
           entry.armed = (idle_agree || rearm) && !restart && (!frame_gap || m_balance[l] <= -2);
           entry.balance = m_balance[l];
+          entry.gap_net = m_gap_net[l];
+          entry.lag_cleared = m_lag_cleared[l];
           disarmed_log.push_back(entry);
         end
         // a disarmed link is armed at a dispatch with no done, no pending period and no stale kill
         if (idle_agree || rearm) m_armed[l] = 1'b1;
         if (restart) m_armed[l] = 1'b0;
-        // the count starts again at a frame that says not busy
-        m_lag_cleared[l] = (!busy || restart || idle_agree || stale) ? 0 : lag_sum;
-        if (m_armed[l]) begin
-          m_gap_run[l] = frame_gap && m_balance[l] >= -1 && m_balance[l] <= 1;
-        end else if (restart) begin
-          m_gap_run[l] = 1'b0;
-        end
         if (frame_gap && m_balance[l] > -2) m_armed[l] = 1'b0;
       end else if (frame_gap && m_balance[l] > -2) begin
-        // a balance of -2 or below runs on through a gap, and one of -1 to +1 runs on disarmed
-        if (m_armed[l]) m_gap_run[l] = m_balance[l] >= -1 && m_balance[l] <= 1;
+        // a balance of -2 or below runs on through a gap
         m_armed[l] = 1'b0;
       end
       // The gap also ends any run of disagreeing frames
@@ -815,9 +835,9 @@ module bank_tb;
 
       // A phantom or a lower balance loads the flag only if the new state is full
       balance_after = restart ? 0 : sum;
-      excess = (balance_after < 0) ? -balance_after + int'(balance_after <= -2) : 0;
-      if (balance_run && balance_after < 0) excess = 1;
-      if ((phantom || drop) && occupancy + int'(phantom) + excess >= threshold) begin
+      if ((phantom || drop)
+          && occupancy + int'(phantom) + ((balance_after < 0) ? -balance_after : 0) + int'(balance_after <= -2)
+             >= threshold) begin
         hold_any = 1'b1;
       end
       mismatch_next[l] = correct || balance_high || balance_fall;
@@ -1107,7 +1127,9 @@ module bank_tb;
     gap_persist_clears = 0;
     rearms = 0;
     rearm_kept = 0;
-    run_steps = 0;
+    net_steps = 0;
+    net_credits = 0;
+    net_limits = 0;
     lag_clears = 0;
     lag_restarts = 0;
     disarmed_log.delete();
@@ -1119,8 +1141,8 @@ module bank_tb;
     $display("  rules: %0d done kills, waits for busy %0d, head %0d, next %0d, due %0d, push %0d, stale %0d; %0d head bounds, %0d guarded pushes, %0d persistence clears at gaps, %0d re-arms (%0d kept)",
              kills_taken, kill_waits_idle, kill_waits_head, kill_waits_next, kill_waits_due, kill_waits_push,
              kill_waits_stale, head_bounds, guarded_pushes, gap_persist_clears, rearms, rearm_kept);
-    $display("  gap runs: %0d steps while disarmed, %0d rearms that cleared lag, %0d restarts by cleared lag",
-             run_steps, lag_clears, lag_restarts);
+    $display("  gap counts: %0d steps, %0d phantom credits, %0d at a limit; %0d rearms that cleared lag, %0d restarts by cleared lag",
+             net_steps, net_credits, net_limits, lag_clears, lag_restarts);
   endtask
 
   task automatic wait_empty(input int limit);
@@ -1644,8 +1666,9 @@ module bank_tb;
   endtask
 
   // Dispatch pulses with quiet cycles between them, first reporting every link idle, then
-  // with a done for every link. The sixth quiet cycle in a row disarms a link, and a balance
-  // that it disarms at 0 runs on, so every done raises the balance at either spacing.
+  // with a done for every link. A done raises the balance only while it is armed, and the
+  // sixth quiet cycle in a row disarms it. The frames say not busy, so the gap count of a
+  // disarmed link stays at 0.
   task automatic test_gap_edge(input int quiet);
     int done_frames;
     start($sformatf("dispatches with %0d quiet cycles between them", quiet), 8'hff, 40, 4);
@@ -1671,12 +1694,12 @@ module bank_tb;
       if (frame_valid && frame_done == 8'hff) done_frames++;
     end
     frame_mode <= #1 FRAMES_OFF;
-    // At six quiet cycles the last frame is taken at the fourth edge, so the balance is read after it
+    // At six quiet cycles the last frame is taken at the fourth edge, so the registers are read after it
     repeat (4) @(posedge clk);
     #1;
     for (int l = 0; l < LINKS; l++) begin
-      expect_equal($sformatf("link %0d balance", l), $signed(dut.balance[l]), done_frames);
-      if (quiet >= 6) expect_equal($sformatf("link %0d running through the gaps", l), dut.gap_run[l], 1);
+      expect_equal($sformatf("link %0d balance", l), $signed(dut.balance[l]), (quiet < 6) ? done_frames : 0);
+      expect_equal($sformatf("link %0d gap count", l), $signed(dut.gap_net[l]), 0);
     end
     if (quiet < 6) begin
       expect_equal("edges that disarm a link", disarm_edges, 0);
@@ -1741,10 +1764,10 @@ module bank_tb;
     summary();
   endtask
 
-  // Frames lost in traffic with a front end that agrees, whose balance is 0: every armed
-  // balance stays within -1 to +1 and no mismatch is counted. A balance that runs on through
-  // the gap loses at most the done of each lost frame, its rearm clears it, and the cleared
-  // events never restart a link.
+  // Frames lost in traffic with a front end that agrees, whose balance is 0: every
+  // balance stays within -1 to +1 and no mismatch is counted. The drained periods of the
+  // lost frames gather in the gap count, its rearm returns it to 0, and the cleared events
+  // never restart a link.
   task automatic test_gap_traffic(input int lost, input int phase);
     int outside;
     start($sformatf("%0d frames lost in traffic, phase %0d", lost, phase), 8'hff, 9, 4, 4, 1);
@@ -1764,9 +1787,7 @@ module bank_tb;
       repeat (1000) begin
         @(posedge clk);
         for (int l = 0; l < LINKS; l++) begin
-          int lowest;
-          lowest = (dut.gap_run[l] && !dut.armed[l]) ? -1 - lost : -1;
-          if ($signed(dut.balance[l]) < lowest || $signed(dut.balance[l]) > 1) outside++;
+          if ($signed(dut.balance[l]) < -1 || $signed(dut.balance[l]) > 1) outside++;
         end
       end
     join
@@ -1774,13 +1795,13 @@ module bank_tb;
     wait_empty(2000);
     repeat (200) @(posedge clk);
     if (disarm_edges == 0) fail("no link was disarmed by the lost frames");
-    expect_equal("link-cycles with a balance outside -1 to +1, or below it by more than the lost frames while running",
-                 outside, 0);
+    expect_equal("link-cycles with a balance outside -1 to +1", outside, 0);
     expect_equal("mismatch pulses", mismatch_pulses, 0);
     expect_equal("links armed once idle", dut.armed, 8'hff);
-    if (lost <= 2 && run_steps == 0) fail("no balance ran on through the gap");
+    if (lost <= 2 && net_steps == 0) fail("no gap count moved after the lost frames");
     expect_equal("restarts by cleared lag", lag_restarts, 0);
     for (int l = 0; l < LINKS; l++) begin
+      expect_equal($sformatf("link %0d gap count once idle", l), $signed(dut.gap_net[l]), 0);
       expect_equal($sformatf("link %0d cleared lag once idle", l), dut.lag_cleared[l], 0);
     end
     summary();
@@ -2255,14 +2276,20 @@ module bank_tb;
 
   // No re-arm at a dispatch with a done or a pending drained period: frames with dones raise
   // link 0's balance, a frame-loss pulse disarms it, more frames with dones follow for 4 to
-  // 12 cycles, then frames without; its drains make periods pending. The first dispatch with
-  // neither arms it. A balance of -1 to +1 at the pulse runs on until then and is cleared
-  // there, and a larger one is kept throughout.
+  // 12 cycles, then frames without; its drains make periods pending. The balance holds until the first
+  // dispatch with neither, which arms it and clears a value of -1 to +1. Until then each busy
+  // frame adds its done less its pending periods to the gap count, and the arming dispatch
+  // returns the count to 0 and adds a negative sum of it and a balance of -1 to +1 to the
+  // cleared lag.
   task automatic test_rearm_blocked();
     int done_blocks;
     int pending_blocks;
+    int net_rearms;
+    int lag_rearms;
     done_blocks = 0;
     pending_blocks = 0;
+    net_rearms = 0;
+    lag_rearms = 0;
     for (int run = 0; run < 12; run++) begin
       int armed_at;
       int phase;
@@ -2301,20 +2328,33 @@ module bank_tb;
       if (armed_at < 0) fail("link 0 was not armed again");
       for (int k = 0; k < disarmed_log.size() && k <= armed_at; k++) begin
         bit clean;
-        bit running;
+        bit held_small;
         int held;
-        int expected;
+        int net;
+        int net_expected;
+        int lag_expected;
         clean = !disarmed_log[k].done && disarmed_log[k].pending == 0 && !disarmed_log[k].stale;
-        running = disarmed_log[0].balance_before >= -1 && disarmed_log[0].balance_before <= 1;
         held = disarmed_log[k].balance_before;
-        if (running) begin
-          expected = clean ? 0 : held + int'(disarmed_log[k].done) - disarmed_log[k].pending;
-        end else begin
-          expected = held;
+        held_small = held >= -1 && held <= 1;
+        net = disarmed_log[k].gap_net_before;
+        net_expected = 0;
+        if (!clean && disarmed_log[k].busy && !disarmed_log[k].stale && disarmed_log[k].pending != OVERFLOW) begin
+          net_expected = net + int'(disarmed_log[k].done) - disarmed_log[k].pending;
+          if (net_expected < NET_LOW) net_expected = NET_LOW;
+          if (net_expected > NET_HIGH) net_expected = NET_HIGH;
         end
+        lag_expected = disarmed_log[k].lag_cleared_before;
+        if (clean && held_small && held + net < 0) lag_expected += (-(held + net) > LAG_LIMIT) ? LAG_LIMIT : -(held + net);
+        if (!disarmed_log[k].busy) lag_expected = 0;
         expect_equal($sformatf("dispatch %0d armed", k), disarmed_log[k].armed, clean);
-        expect_equal($sformatf("dispatch %0d balance", k), disarmed_log[k].balance, expected);
-        if (k > 0) expect_equal($sformatf("dispatch %0d balance before it", k), held, disarmed_log[k-1].balance);
+        expect_equal($sformatf("dispatch %0d balance", k), disarmed_log[k].balance,
+                     (clean && held_small) ? 0 : held);
+        if (k > 0) expect_equal($sformatf("dispatch %0d balance before it", k), held, disarmed_log[0].balance_before);
+        expect_equal($sformatf("dispatch %0d gap count before it", k), net, (k > 0) ? disarmed_log[k-1].gap_net : 0);
+        expect_equal($sformatf("dispatch %0d gap count", k), disarmed_log[k].gap_net, net_expected);
+        expect_equal($sformatf("dispatch %0d cleared lag", k), disarmed_log[k].lag_cleared, lag_expected);
+        if (clean && net != 0) net_rearms++;
+        if (clean && lag_expected > disarmed_log[k].lag_cleared_before) lag_rearms++;
         if (k < armed_at && disarmed_log[k].done) done_blocks++;
         if (k < armed_at && !disarmed_log[k].done && disarmed_log[k].pending != 0) pending_blocks++;
       end
@@ -2322,6 +2362,8 @@ module bank_tb;
     end
     if (done_blocks == 0) fail("no dispatch with a done was seen before the arming one");
     if (pending_blocks == 0) fail("no dispatch with only a pending period was seen before the arming one");
+    if (net_rearms == 0) fail("no arming dispatch found a gap count other than 0");
+    if (lag_rearms == 0) fail("no arming dispatch added to the cleared lag");
   endtask
 
   // A done kill needs a busy frame: a frame that says not busy, with a done that takes the
@@ -2646,7 +2688,7 @@ module bank_tb;
     $display("  accepts issued at the edge after the first frame after a loss: %0d in 16 runs", slipped);
   endtask
 
-  // GAP RUNS AND CLEARED LAG
+  // GAP COUNT AND CLEARED LAG
   // Link 0 at readout 4, fed four cycles apart, drains one event in every frame period, so
   // each dispatch in a burst takes one drained period. The scripted frames say busy with no
   // done, and persistence 15 keeps the busy check from correcting the link.
@@ -2662,14 +2704,21 @@ module bank_tb;
     script_busy <= #1 8'h01;
   endtask
 
-  // A burst takes the armed balance down to -1, a frame-loss pulse then disarms it, and every
-  // later drained period lowers it while it runs. The task returns in the cycle before the
-  // first dispatch with no drained period, the rearm, with the balance there. With idle_rearm
-  // the frame of that dispatch says not busy.
-  task automatic run_down(input int events, input bit idle_rearm, output int final_balance);
+  // A burst takes the armed balance down to -1, and a frame-loss pulse then disarms it. The
+  // balance keeps -1, and each later dispatch of a busy frame adds its done less its drained
+  // periods to the gap count, which a frame that says not busy returns to 0. With idle_after
+  // at 0 or more, the frame after that many drained periods of the gap says not busy and
+  // carries a done. The task returns in the cycle before the first dispatch with no drained
+  // period and no done, the rearm, or as soon as the gap count reaches stop_net when that is
+  // below 0. With idle_rearm the frame of the rearm says not busy.
+  task automatic run_down(input int events, input bit idle_rearm, input int idle_after, input int stop_net,
+                          output int final_balance, output int final_net);
     int taken;
+    int steps;
     int waited;
     int pulses;
+    int net;
+    bit idle_sent;
     taken = 0;
     fork
       accepts(events, 4);
@@ -2686,53 +2735,83 @@ module bank_tb;
     loss_request = 1'b1;
     repeat (2) after_negedge();
     expect_equal("link 0 armed after the pulse", dut.armed[0], 0);
-    expect_equal("link 0 running after the pulse", dut.gap_run[0], 1);
+    expect_equal("link 0 gap count after the pulse", $signed(dut.gap_net[0]), 0);
+    net = 0;
+    steps = 0;
+    idle_sent = 1'b0;
     waited = 0;
     while (waited < 200) begin
       after_negedge();
       waited++;
-      if (dut.armed[0]) fail("link 0 armed at a dispatch with a drained period");
+      if (dut.armed[0]) fail("link 0 armed at a dispatch with a drained period or a done");
+      if ($signed(dut.balance[0]) != -1) fail($sformatf("link 0 balance %0d while disarmed", $signed(dut.balance[0])));
+      if ($signed(dut.gap_net[0]) != net) fail($sformatf("link 0 gap count %0d, expected %0d", $signed(dut.gap_net[0]), net));
+      if (stop_net < 0 && net == stop_net) break;
       if (dut.served[0]) begin
         if (dut.pending[0] == 0 && !dut.link_done[0]) break;
         taken += dut.pending[0];
+        steps += dut.pending[0];
+        if (dut.link_busy[0]) begin
+          net = net + int'(dut.link_done[0]) - int'(dut.pending[0]);
+          if (net < NET_LOW) net = NET_LOW;
+        end else begin
+          net = 0;
+          script_busy <= #1 8'h01;
+          script_done <= #1 8'h00;
+          idle_sent = 1'b1;
+        end
+        if (idle_after >= 0 && !idle_sent && steps >= idle_after) begin
+          script_busy <= #1 8'h00;
+          script_done <= #1 8'h01;
+        end
         if (idle_rearm && taken == events) script_busy <= #1 8'h00;
       end
     end
     if (waited >= 200) fail("no rearm after the burst");
-    expect_equal("drained periods of the burst", taken, events);
-    expect_equal("mismatch pulses while the balance runs", mismatch_pulses, pulses);
-    expect_equal("link 0 busy at the rearm", dut.link_busy[0], !idle_rearm);
+    if (idle_after >= 0 && !idle_sent) fail("no frame that says not busy in the gap");
+    if (stop_net >= 0) begin
+      expect_equal("drained periods of the burst", taken, events);
+      expect_equal("link 0 busy at the rearm", dut.link_busy[0], !idle_rearm);
+    end
+    expect_equal("mismatch pulses while disarmed", mismatch_pulses, pulses);
     final_balance = $signed(dut.balance[0]);
+    final_net = $signed(dut.gap_net[0]);
   endtask
 
-  // A balance stopped at -1 runs on through the gap, and the rearm clears it into the count,
-  // which busy frames keep
+  // A balance stopped at -1 keeps its value through the gap while the drained periods gather
+  // in the gap count, and the rearm clears both, adding their sum to the cleared lag, which
+  // busy frames keep
   task automatic test_run_cleared();
     int final_balance;
-    start_run("balance stopped at -1 runs through a gap and is cleared into the count", 4);
-    run_down(6, 1'b0, final_balance);
-    expect_equal("link 0 balance before the rearm", final_balance, -6);
+    int final_net;
+    start_run("gap count of a balance stopped at -1 goes into the cleared lag at the rearm", 4);
+    run_down(6, 1'b0, -1, 0, final_balance, final_net);
+    expect_equal("link 0 balance before the rearm", final_balance, -1);
+    expect_equal("link 0 gap count before the rearm", final_net, -5);
     after_negedge();
     expect_equal("link 0 armed at the rearm", dut.armed[0], 1);
     expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), 0);
+    expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
     expect_equal("link 0 cleared lag at the rearm", dut.lag_cleared[0], 6);
-    expect_equal("link 0 running after the rearm", dut.gap_run[0], 0);
     expect_equal("link 0 unconfirmed after the rearm", dut.unconfirmed[0], 0);
     repeat (12) after_negedge();
     expect_equal("link 0 cleared lag after more busy frames", dut.lag_cleared[0], 6);
+    expect_equal("link 0 gap count after more busy frames", $signed(dut.gap_net[0]), 0);
     expect_equal("mismatch pulses", mismatch_pulses, 0);
     expect_equal("holds", holds, 0);
     summary();
   endtask
 
-  // One frame that says not busy returns the count to 0, so runs of five and four cleared
+  // One frame that says not busy returns the cleared lag to 0, so runs of five and four cleared
   // events on either side of it restart nothing. The frame carries a done, so that it is no
-  // agreed idle frame, and takes the balance to +1.
+  // agreed idle frame, and takes the balance to +1. In a third gap a frame that says not busy
+  // returns the gap count to 0, so that only the drained periods after it are cleared.
   task automatic test_lag_reset();
     int final_balance;
+    int final_net;
     int waited;
-    start_run("cleared lag returns to 0 at a frame that says not busy", 4);
-    run_down(5, 1'b0, final_balance);
+    start_run("cleared lag and gap count return to 0 at a frame that says not busy", 4);
+    run_down(5, 1'b0, -1, 0, final_balance, final_net);
     after_negedge();
     expect_equal("link 0 cleared lag at the first rearm", dut.lag_cleared[0], 5);
     script_busy <= #1 8'h00;
@@ -2747,29 +2826,40 @@ module bank_tb;
     after_negedge();
     expect_equal("link 0 cleared lag after a frame that says not busy", dut.lag_cleared[0], 0);
     expect_equal("link 0 balance after a frame that says not busy with a done", $signed(dut.balance[0]), 1);
-    run_down(5, 1'b0, final_balance);
-    expect_equal("link 0 balance before the second rearm", final_balance, -4);
+    run_down(5, 1'b0, -1, 0, final_balance, final_net);
+    expect_equal("link 0 gap count before the second rearm", final_net, -3);
     after_negedge();
     expect_equal("link 0 armed at the second rearm", dut.armed[0], 1);
     expect_equal("link 0 cleared lag at the second rearm", dut.lag_cleared[0], 4);
+    run_down(7, 1'b0, 3, 0, final_balance, final_net);
+    expect_equal("link 0 cleared lag after the frame that says not busy in the gap", dut.lag_cleared[0], 0);
+    expect_equal("link 0 gap count before the third rearm", final_net, -2);
+    after_negedge();
+    expect_equal("link 0 armed at the third rearm", dut.armed[0], 1);
+    expect_equal("link 0 cleared lag at the third rearm", dut.lag_cleared[0], 3);
     expect_equal("restarts by cleared lag", lag_restarts, 0);
     expect_equal("mismatch pulses", mismatch_pulses, 0);
     summary();
   endtask
 
-  // A new round trip and a disable both return the count to 0, and so does the rearm of the
-  // link that the new round trip disarmed, since its balance no longer runs
+  // A new round trip and a disable both return the cleared lag and the gap count to 0
   task automatic test_lag_clear();
     int final_balance;
+    int final_net;
     int waited;
-    start_run("cleared lag returns to 0 at a new round trip and at a disable", 4);
-    run_down(5, 1'b0, final_balance);
+    start_run("cleared lag and gap count return to 0 at a new round trip and at a disable", 4);
+    run_down(5, 1'b0, -1, 0, final_balance, final_net);
     after_negedge();
     expect_equal("link 0 cleared lag at the first rearm", dut.lag_cleared[0], 5);
+    repeat (12) after_negedge();
+    run_down(6, 1'b0, -1, -2, final_balance, final_net);
+    expect_equal("link 0 gap count before the new round trip", final_net, -2);
+    expect_equal("link 0 cleared lag before the new round trip", dut.lag_cleared[0], 5);
     @(posedge clk);
     rtt <= #1 4'd3;
     repeat (3) after_negedge();
     expect_equal("link 0 cleared lag after a new round trip", dut.lag_cleared[0], 0);
+    expect_equal("link 0 gap count after a new round trip", $signed(dut.gap_net[0]), 0);
     waited = 0;
     while (!dut.armed[0] && waited < 200) begin
       after_negedge();
@@ -2777,29 +2867,38 @@ module bank_tb;
     end
     expect_equal("link 0 armed after the blanking", dut.armed[0], 1);
     expect_equal("link 0 cleared lag after the blanking", dut.lag_cleared[0], 0);
-    run_down(5, 1'b0, final_balance);
+    repeat (40) after_negedge();
+    run_down(5, 1'b0, -1, 0, final_balance, final_net);
     after_negedge();
     expect_equal("link 0 cleared lag at the second rearm", dut.lag_cleared[0], 5);
+    repeat (12) after_negedge();
+    run_down(6, 1'b0, -1, -2, final_balance, final_net);
+    expect_equal("link 0 gap count before the disable", final_net, -2);
     ring_write(BASE, 32'h0000_0000);
     repeat (2) after_negedge();
     expect_equal("link 0 cleared lag after the disable", dut.lag_cleared[0], 0);
+    expect_equal("link 0 gap count after the disable", $signed(dut.gap_net[0]), 0);
     expect_equal("mismatch pulses", mismatch_pulses, 0);
     summary();
   endtask
 
-  // Cleared events reach eight at a rearm, in runs of three or in one run of ten, which clears
-  // eight at most. The link restarts as after an overflow: balance 0 and disarmed. A busy frame
-  // there leaves it unconfirmed and loads the flag at that edge, and accepts are held until a
-  // frame says not busy. A frame that says not busy there leaves it confirmed with no hold.
+  // Cleared events reach eight at a rearm, in runs of three or in one run of ten, whose gap
+  // count stops at -8 and which clears eight at most. At a busy frame the link restarts as
+  // after an overflow: balance 0, disarmed and unconfirmed, with the flag loaded at that edge,
+  // and accepts are held until a frame says not busy. At a frame that says not busy nothing
+  // restarts: the link is armed with balance 0, the cleared lag returns to 0 and nothing is held.
   task automatic test_lag_restart(input bit busy_frame, input int runs, input int events);
     int final_balance;
+    int final_net;
     int issued_before;
     int waited;
-    start_run($sformatf("cleared lag restarts the link at a %0s frame, %0d runs of %0d events",
+    start_run($sformatf("cleared lag reaches eight at a %0s frame, %0d runs of %0d events",
                         busy_frame ? "busy" : "not-busy", runs, events), 4);
     for (int run = 0; run < runs; run++) begin
-      run_down(events, !busy_frame && run == runs - 1, final_balance);
-      expect_equal($sformatf("link 0 balance before rearm %0d", run), final_balance, -events);
+      run_down(events, !busy_frame && run == runs - 1, -1, 0, final_balance, final_net);
+      expect_equal($sformatf("link 0 balance before rearm %0d", run), final_balance, -1);
+      expect_equal($sformatf("link 0 gap count before rearm %0d", run), final_net,
+                   (events - 1 > -NET_LOW) ? NET_LOW : 1 - events);
       if (run < runs - 1) begin
         after_negedge();
         expect_equal($sformatf("link 0 cleared lag after rearm %0d", run), dut.lag_cleared[0], events * (run + 1));
@@ -2807,13 +2906,13 @@ module bank_tb;
       end
     end
     after_negedge();
-    expect_equal("restarts by cleared lag", lag_restarts, 1);
-    expect_equal("link 0 balance at the restart", $signed(dut.balance[0]), 0);
-    expect_equal("link 0 armed at the restart", dut.armed[0], 0);
-    expect_equal("link 0 running at the restart", dut.gap_run[0], 0);
-    expect_equal("link 0 cleared lag at the restart", dut.lag_cleared[0], 0);
-    expect_equal("link 0 unconfirmed at the restart", dut.unconfirmed[0], busy_frame);
-    expect_equal("flag loaded at the restart edge", flag, busy_frame);
+    expect_equal("restarts by cleared lag", lag_restarts, busy_frame);
+    expect_equal("link 0 balance at the last rearm", $signed(dut.balance[0]), 0);
+    expect_equal("link 0 armed at the last rearm", dut.armed[0], !busy_frame);
+    expect_equal("link 0 gap count at the last rearm", $signed(dut.gap_net[0]), 0);
+    expect_equal("link 0 cleared lag at the last rearm", dut.lag_cleared[0], 0);
+    expect_equal("link 0 unconfirmed at the last rearm", dut.unconfirmed[0], busy_frame);
+    expect_equal("flag loaded at the last rearm edge", flag, busy_frame);
     expect_equal("mismatch pulses", mismatch_pulses, 0);
     issued_before = issued;
     fork
@@ -2835,16 +2934,17 @@ module bank_tb;
     end else begin
       expect_equal("holds", holds, 0);
     end
-    expect_equal("accepts issued after the restart", issued, issued_before + 2);
+    expect_equal("accepts issued after the last rearm", issued, issued_before + 2);
     repeat (20) after_negedge();
     expect_equal("link 0 armed again", dut.armed[0], 1);
     summary();
   endtask
 
-  // A balance of +2 at a gap stops, dispatches with dones leave it while disarmed, and the
-  // rearm keeps it
+  // A balance of +2 at a gap stops, dispatches with dones leave it while disarmed and raise the
+  // gap count to +2, and the rearm keeps the balance and returns the count to 0 with no lag
   task automatic test_kept_two();
     int waited;
+    int net_peak;
     bit rearmed;
     start("a balance of +2 is kept through a gap", 8'h01, 100, 4, 2);
     persist <= #1 4'd15;
@@ -2871,26 +2971,80 @@ module bank_tb;
     loss_request = 1'b1;
     repeat (2) after_negedge();
     expect_equal("link 0 armed after the pulse", dut.armed[0], 0);
-    expect_equal("link 0 running after the pulse", dut.gap_run[0], 0);
+    expect_equal("link 0 gap count after the pulse", $signed(dut.gap_net[0]), 0);
     rearmed = 1'b0;
+    net_peak = 0;
     for (int k = 0; k < 40 && !rearmed; k++) begin
       after_negedge();
       expect_equal("link 0 balance kept", $signed(dut.balance[0]), 2);
       rearmed = dut.armed[0];
+      if (!rearmed && $signed(dut.gap_net[0]) > net_peak) net_peak = $signed(dut.gap_net[0]);
     end
     if (!rearmed) fail("link 0 was not armed again");
+    expect_equal("link 0 gap count before the rearm", net_peak, 2);
+    expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
     expect_equal("re-arms that kept the balance", rearm_kept, 1);
     expect_equal("link 0 cleared lag", dut.lag_cleared[0], 0);
     expect_equal("mismatch pulses", mismatch_pulses, 0);
     summary();
   endtask
 
-  // A balance of -2 at a gap stays armed and runs on, with a fall counted at every lower step
-  // and the full term counting -balance + 1
-  task automatic test_behind_armed();
+  // A balance of +2 or more at a gap is kept while frames with dones hold off the rearm and the
+  // drained periods of a burst then take the gap count to -3 or below. The rearm keeps the
+  // balance and clears no lag, since only a balance of -1 to +1 is cleared.
+  task automatic test_kept_drain();
+    int waited;
+    int kept;
+    int net;
+    bit rearmed;
+    start_run("a balance of +2 is kept through a gap while the gap count falls", 4);
+    extra_done = 8'h01;
+    extra_done_frames = 2;
+    waited = 0;
+    while ($signed(dut.balance[0]) != 2 && waited < 40) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 balance after two dones", $signed(dut.balance[0]), 2);
+    script_done <= #1 8'h01;
+    loss_request = 1'b1;
+    repeat (2) after_negedge();
+    expect_equal("link 0 armed after the pulse", dut.armed[0], 0);
+    kept = $signed(dut.balance[0]);
+    if (kept < 2) fail($sformatf("link 0 balance %0d after the pulse", kept));
+    fork
+      accepts(10, 4);
+    join_none
+    net = 0;
+    rearmed = 1'b0;
+    waited = 0;
+    while (!rearmed && waited < 300) begin
+      after_negedge();
+      waited++;
+      if ($signed(dut.balance[0]) != kept) fail($sformatf("link 0 balance %0d, kept %0d", $signed(dut.balance[0]), kept));
+      rearmed = dut.armed[0];
+      if (!rearmed && $signed(dut.gap_net[0]) < net) net = $signed(dut.gap_net[0]);
+      if (dut.served[0] && dut.pending[0] != 0) script_done <= #1 8'h00;
+    end
+    if (!rearmed) fail("link 0 was not armed again");
+    if (kept + net >= 0) fail($sformatf("lowest gap count %0d leaves the sum with the balance at %0d", net, kept + net));
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), kept);
+    expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
+    expect_equal("re-arms that kept the balance", rearm_kept, 1);
+    expect_equal("link 0 cleared lag", dut.lag_cleared[0], 0);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    summary();
+  endtask
+
+  // A balance of -2 at a gap stays armed and runs on, with a fall counted at every lower step,
+  // the full term counting -balance + 1 and the gap count left at 0. The frame-loss pulse falls
+  // between dispatches, or on the edge of a dispatch, which may take the balance to -3 first.
+  task automatic test_behind_armed(input bit at_dispatch);
     int pulses;
     int waited;
-    start_run("a balance of -2 runs on armed through a gap", 60);
+    int kept;
+    start_run($sformatf("a balance of -2 runs on armed through a gap, pulse %0s",
+                        at_dispatch ? "at a dispatch" : "between dispatches"), 60);
     ignore_flag = 1'b1;
     fork
       accepts(8, 4);
@@ -2902,59 +3056,131 @@ module bank_tb;
     end
     expect_equal("link 0 balance before the pulse", $signed(dut.balance[0]), -2);
     expect_equal("mismatch pulses at -2", mismatch_pulses, 1);
+    if (at_dispatch) begin
+      waited = 0;
+      while (!frame_valid && waited < 8) begin
+        after_negedge();
+        waited++;
+      end
+    end
     loss_request = 1'b1;
-    repeat (2) after_negedge();
+    after_negedge();
+    expect_equal("link 0 served at the pulse", dut.served[0], at_dispatch);
+    expect_equal("frame gap at the pulse", dut.frame_gap, 1);
+    after_negedge();
     expect_equal("link 0 armed after the pulse", dut.armed[0], 1);
-    expect_equal("link 0 running after the pulse", dut.gap_run[0], 0);
-    expect_equal("link 0 balance after the pulse", $signed(dut.balance[0]), -2);
+    kept = $signed(dut.balance[0]);
+    if (at_dispatch) begin
+      if (kept != -2 && kept != -3) fail($sformatf("link 0 balance %0d after the pulse", kept));
+    end else begin
+      expect_equal("link 0 balance after the pulse", kept, -2);
+    end
     pulses = mismatch_pulses;
     waited = 0;
     while ($signed(dut.balance[0]) > -5 && waited < 100) begin
       after_negedge();
       waited++;
       if (!dut.armed[0]) fail("link 0 disarmed after the pulse");
+      if ($signed(dut.gap_net[0]) != 0) fail("gap count of an armed link");
     end
-    expect_equal("link 0 balance after three more drained periods", $signed(dut.balance[0]), -5);
-    expect_equal("falls after the pulse", mismatch_pulses - pulses, 3);
+    expect_equal("link 0 balance after more drained periods", $signed(dut.balance[0]), -5);
+    expect_equal("falls after the pulse", mismatch_pulses - pulses, kept + 5);
     expect_equal("link 0 full term", dut.link[0].flag_term, dut.occupancy[0] + 6);
     expect_equal("flag", flag, 1);
     summary();
   endtask
 
-  // A running balance counts one event in the full term however far it runs, so at margin 60
-  // the flag stays clear where an armed balance of -3 would set it
+  // The full term counts the balance that a gap keeps, and never the gap count, so at margin
+  // 60 the flag stays clear while the count runs to -6, where a balance of -3 would set it
   task automatic test_run_full_term();
     int final_balance;
+    int final_net;
     int deep;
     bit finished;
-    start_run("full term of a balance that runs through a gap", 60);
+    start_run("full term of a balance kept through a gap", 60);
     ignore_flag = 1'b1;
     deep = 0;
     finished = 1'b0;
     fork
       begin
-        run_down(7, 1'b0, final_balance);
+        run_down(7, 1'b0, -1, 0, final_balance, final_net);
         finished = 1'b1;
       end
       while (!finished) begin
         after_negedge();
         if (!dut.armed[0] && $signed(dut.balance[0]) < 0) begin
-          if ($signed(dut.balance[0]) <= -3) deep++;
-          expect_equal("full term of the running balance", dut.link[0].flag_term, dut.occupancy[0] + 1);
+          if ($signed(dut.gap_net[0]) <= -3) deep++;
+          expect_equal("full term of the kept balance", dut.link[0].flag_term, dut.occupancy[0] + 1);
         end
-        if (flag) fail("flag set while the balance runs");
+        if (flag) fail("flag set while the link is disarmed");
       end
     join
-    if (deep == 0) fail("no cycle with a running balance of -3 or below");
+    if (deep == 0) fail("no cycle with a gap count of -3 or below");
+    expect_equal("link 0 gap count before the rearm", final_net, -6);
     after_negedge();
     expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), 0);
+    expect_equal("link 0 cleared lag at the rearm", dut.lag_cleared[0], 7);
     expect_equal("full term at the rearm", dut.link[0].flag_term, dut.occupancy[0]);
     summary();
   endtask
 
+  // A phantom while the balance is disarmed stands for a drain that a negative sum of the
+  // balance and the gap count has already counted, so it adds one to the count. Link 0 is
+  // disarmed at -1 with a gap count of -8, and busy frames with a done follow while the model
+  // empties, so that the busy check adds phantoms at persistence 2. The dones take the count up
+  // to +7, where it stays, and the rearm then clears no lag.
+  task automatic test_net_credit();
+    int final_balance;
+    int final_net;
+    int net;
+    int credited;
+    int held_frames;
+    int waited;
+    start_run("phantom credit and limits of the gap count", 4);
+    run_down(9, 1'b0, -1, NET_LOW, final_balance, final_net);
+    script_done <= #1 8'h01;
+    persist <= #1 4'd2;
+    net = final_net;
+    credited = 0;
+    held_frames = 0;
+    waited = 0;
+    while (held_frames < 3 && waited < 400) begin
+      after_negedge();
+      waited++;
+      if (dut.armed[0]) fail("link 0 armed at a dispatch with a done");
+      if ($signed(dut.balance[0]) != -1) fail($sformatf("link 0 balance %0d while disarmed", $signed(dut.balance[0])));
+      if ($signed(dut.gap_net[0]) != net) fail($sformatf("link 0 gap count %0d, expected %0d", $signed(dut.gap_net[0]), net));
+      if (dut.served[0]) begin
+        bit credit;
+        credit = dut.lane_phantom[0] && net - 1 < 0;
+        if (credit) credited++;
+        if (net == NET_HIGH && dut.link_done[0] && dut.pending[0] == 0) held_frames++;
+        net = net + int'(dut.link_done[0]) - int'(dut.pending[0]) + int'(credit);
+        if (net > NET_HIGH) net = NET_HIGH;
+        if (net < NET_LOW) net = NET_LOW;
+      end
+    end
+    if (credited == 0) fail("no phantom credited the gap count");
+    if (held_frames < 3) fail("the gap count was not held at +7");
+    expect_equal("phantom credits in the model", net_credits, credited);
+    script_done <= #1 8'h00;
+    persist <= #1 4'd15;
+    waited = 0;
+    while (!dut.armed[0] && waited < 40) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 armed at the rearm", dut.armed[0], 1);
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), 0);
+    expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
+    expect_equal("link 0 cleared lag at the rearm", dut.lag_cleared[0], 0);
+    summary();
+  endtask
+
   // A front end at readout 7 against the model's 6, fed every six cycles, that loses one frame
-  // every 42 cycles. Every gap finds the balance at 0 or -1, and it runs on through each gap,
-  // so the cleared lag restarts the link before the front end holds more than 60 events.
+  // every 42 cycles. Every gap finds the balance at 0 or -1, and the gap count keeps the lag that
+  // the front end gains until the rearm, so the cleared lag restarts the link before the front
+  // end holds more than 60 events.
   task automatic test_slow_losses();
     for (int phase = 0; phase < 4; phase++) begin
       int peak;
@@ -3112,8 +3338,13 @@ module bank_tb;
       test_lag_restart(1'b1, 1, 10);
     end
     if (test_name == "all" || test_name == "kepttwo") test_kept_two();
-    if (test_name == "all" || test_name == "behindarmed") test_behind_armed();
+    if (test_name == "all" || test_name == "keptdrain") test_kept_drain();
+    if (test_name == "all" || test_name == "behindarmed") begin
+      test_behind_armed(1'b0);
+      test_behind_armed(1'b1);
+    end
     if (test_name == "all" || test_name == "runfull") test_run_full_term();
+    if (test_name == "all" || test_name == "netcredit") test_net_credit();
     if (test_name == "all" || test_name == "slowlosses") test_slow_losses();
     if (errors == 0) begin
       $display("BENCH PASS");
