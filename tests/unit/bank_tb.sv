@@ -198,6 +198,8 @@ module bank_tb;
   bit          m_settle [LINKS];       // the blanking follows a new round trip
   bit          m_unconfirmed [LINKS];  // enabled, and no frame has reported it idle yet
   bit          m_armed [LINKS];        // the done balance runs
+  int          m_gap_net [LINKS];      // steps of a disarmed balance, -8 to +7
+  int          m_lag_cleared [LINKS];  // events cleared at rearms since the last not-busy frame
   logic [17:0] m_busy_history [LINKS];  // busy throughout each period, entry 0 the latest
   logic [15:0] m_drain_history [LINKS];
   logic        m_drained [LINKS];
@@ -227,6 +229,9 @@ module bank_tb;
   logic [7:0]  m_drain_now;
 
   localparam int OVERFLOW = 4;         // pending count after a fourth drained period
+  localparam int LAG_LIMIT = 8;        // cleared events that restart a link
+  localparam int NET_LOW = -8;         // range of the gap count
+  localparam int NET_HIGH = 7;
 
   bit strict = 1'b1;                   // cycle-exact comparison
   bit check_excess_limit = 1'b0;       // occupancy plus excess within the threshold
@@ -251,6 +256,11 @@ module bank_tb;
   int gap_persist_clears = 0;          // persistence counts cleared by a frame gap
   int rearms = 0;                      // dispatches that armed a disarmed balance
   int rearm_kept = 0;                  // of them, with a balance outside -1 to +1 kept
+  int net_steps = 0;                   // dispatches that moved a gap count
+  int net_credits = 0;                 // phantoms that credited a gap count
+  int net_limits = 0;                  // gap counts held at -8 or +7
+  int lag_clears = 0;                  // rearms that added a negative balance and gap count to the cleared lag
+  int lag_restarts = 0;                // rearms that brought the count to the limit
 
   // Dispatches of link 0 while its balance is disarmed
   typedef struct {
@@ -260,6 +270,11 @@ module bank_tb;
     bit armed;                         // after the dispatch
     int balance_before;
     int balance;                       // after the dispatch
+    bit busy;
+    int gap_net_before;
+    int gap_net;                       // after the dispatch
+    int lag_cleared_before;
+    int lag_cleared;                   // after the dispatch
   } disarmed_dispatch_t;
 
   disarmed_dispatch_t disarmed_log [$];
@@ -326,6 +341,8 @@ module bank_tb;
       m_settle[l] = 1'b0;
       m_unconfirmed[l] = 1'b0;
       m_armed[l] = 1'b0;
+      m_gap_net[l] = 0;
+      m_lag_cleared[l] = 0;
       m_busy_history[l] = '0;
       m_drain_history[l] = '0;
       m_drained[l] = 1'b0;
@@ -401,6 +418,12 @@ module bank_tb;
       end
       if (strict && dut.pending[l] != m_pending[l]) begin
         fail($sformatf("link %0d pending %0d, model %0d", l, dut.pending[l], m_pending[l]));
+      end
+      if (strict && $signed(dut.gap_net[l]) != m_gap_net[l]) begin
+        fail($sformatf("link %0d gap count %0d, model %0d", l, $signed(dut.gap_net[l]), m_gap_net[l]));
+      end
+      if (strict && dut.lag_cleared[l] != m_lag_cleared[l]) begin
+        fail($sformatf("link %0d cleared lag %0d, model %0d", l, dut.lag_cleared[l], m_lag_cleared[l]));
       end
       if (rtl_head_valid[l] && m_sequence[l].size() > 0 && rtl_head_time[l] != m_sequence[l][0]) begin
         fail($sformatf("link %0d head %0d out of order, expected %0d", l, rtl_head_time[l], m_sequence[l][0]));
@@ -528,6 +551,15 @@ module bank_tb;
       logic        done_kill;
       logic        rearm;
       logic        overflow;
+      logic        balance_small;
+      logic        net_run;
+      int          net_total;
+      logic        net_credit;
+      int          net_next;
+      int          lag_amount;
+      int          lag_sum;
+      logic        lag_restart;
+      logic        restart;
       int          pending_kept;
       int          balance_after;      // for the flag, where the balance is not cleared
       logic [15:0] ahead;
@@ -579,7 +611,26 @@ module bank_tb;
       idle_agree = frame_link && !busy && !done && m_pending[l] == 0 && !window_any;
       // The dispatch after an overflow takes the count with no step and restarts the balance
       overflow = frame_link && m_pending[l] == OVERFLOW;
-      step = frame_link && m_armed[l] && !stale && !idle_agree && !overflow;
+      rearm = frame_link && !m_armed[l] && !done && m_pending[l] == 0 && !stale && !m_unconfirmed[l];
+      balance_small = m_balance[l] >= -1 && m_balance[l] <= 1;
+      // While disarmed, the balance keeps its value and the steps of busy frames of a confirmed
+      // link gather in the gap count, which every other dispatch and the rearm return to 0. At
+      // the rearm of a balance of -1 to +1 a negative sum of the two goes into the cleared lag,
+      // up to eight at once, and a count of eight at a busy frame restarts the link as an
+      // overflow does.
+      net_run = frame_link && !m_armed[l] && !m_unconfirmed[l] && !stale && !idle_agree && !overflow && busy;
+      net_total = m_balance[l] + m_gap_net[l];
+      net_credit = phantom && balance_small && net_total < 0;
+      net_next = m_gap_net[l] + int'(done) - m_pending[l] + int'(net_credit);
+      if (net_next < NET_LOW) net_next = NET_LOW;
+      if (net_next > NET_HIGH) net_next = NET_HIGH;
+      if (!net_run || rearm) net_next = 0;
+      lag_amount = (rearm && balance_small && net_total < 0) ? -net_total : 0;
+      if (lag_amount > LAG_LIMIT) lag_amount = LAG_LIMIT;
+      lag_sum = m_lag_cleared[l] + lag_amount;
+      lag_restart = lag_sum >= LAG_LIMIT && busy;
+      restart = overflow || lag_restart;
+      step = frame_link && m_armed[l] && !stale && !idle_agree && !restart;
       sum = m_balance[l] + int'(done) - m_pending[l] + int'(phantom && m_balance[l] < 0);
       if (sum > 127) sum = 127;
       if (sum < -127) sum = -127;
@@ -593,7 +644,6 @@ module bank_tb;
       drop = step && sum < m_balance[l];
       done_kill = balance_high;
       pop = forced || time_pop || done_kill;
-      rearm = frame_link && !m_armed[l] && !done && m_pending[l] == 0 && !stale && !m_unconfirmed[l];
       if (m_enabled[l] && step && sum >= kill_limit && !balance_high) begin
         if (!busy) kill_waits_idle++;
         else if (killing) kill_waits_stale++;
@@ -641,6 +691,8 @@ module bank_tb;
         m_settle[l] = 1'b0;
         m_unconfirmed[l] = 1'b0;
         m_armed[l] = 1'b0;
+        m_gap_net[l] = 0;
+        m_lag_cleared[l] = 0;
         m_pending[l] = 0;
         m_busy_history[l] = '0;
         m_drain_history[l] = '0;
@@ -689,20 +741,22 @@ module bank_tb;
       end
 
       // A new link waits for a frame that reports it idle, and so does one at the first
-      // dispatch after an overflow
+      // dispatch after an overflow or at a restart by the cleared lag
       if (enable_write && ring_in[l] && !m_enabled[l]) begin
         m_unconfirmed[l] = 1'b1;
         hold_any = 1'b1;
       end else if (served) begin
-        if (m_enabled[l] && m_pending[l] == OVERFLOW && busy)
+        if (m_enabled[l] && (m_pending[l] == OVERFLOW || lag_restart) && busy)
           hold_any = 1'b1;
-        m_unconfirmed[l] = (m_unconfirmed[l] || (m_enabled[l] && m_pending[l] == OVERFLOW)) && busy;
+        m_unconfirmed[l] = (m_unconfirmed[l] || (m_enabled[l] && (m_pending[l] == OVERFLOW || lag_restart))) && busy;
       end
 
       // Balance, persistence and blanking
       if (enable_write && ring_in[l] && !m_enabled[l]) begin
         m_balance[l] = 0;
         m_armed[l] = 1'b1;
+        m_gap_net[l] = 0;
+        m_lag_cleared[l] = 0;
         m_persist[l] = 0;
         m_blank[l] = 0;
         m_settle[l] = 1'b0;
@@ -710,12 +764,16 @@ module bank_tb;
         // a new round trip: the link skips the next 17 dispatches
         m_balance[l] = 0;
         m_armed[l] = 1'b0;
+        m_gap_net[l] = 0;
+        m_lag_cleared[l] = 0;
         m_persist[l] = 0;
         m_blank[l] = 17;
         m_settle[l] = 1'b1;
       end else if (served && m_enabled[l] && m_settle[l]) begin
         m_blank[l]--;
         m_settle[l] = m_blank[l] != 0;
+        if (!busy) m_lag_cleared[l] = 0;
+        m_gap_net[l] = 0;
         if (frame_gap) m_armed[l] = 1'b0;
       end else if (frame_link) begin
         disarmed_dispatch_t entry;
@@ -723,6 +781,9 @@ module bank_tb;
         entry.pending = m_pending[l];
         entry.stale = stale;
         entry.balance_before = m_balance[l];
+        entry.busy = busy;
+        entry.gap_net_before = m_gap_net[l];
+        entry.lag_cleared_before = m_lag_cleared[l];
         if (m_blank[l] != 0) begin
           m_blank[l]--;
         end else if (correct) begin
@@ -731,26 +792,36 @@ module bank_tb;
         end else begin
           m_persist[l] = (busy_disagree || idle_disagree) ? m_persist[l] + 1 : 0;
         end
-        if (stale || idle_agree || overflow) begin
+        if (lag_amount != 0) lag_clears++;
+        if (lag_restart) lag_restarts++;
+        if (stale || idle_agree || restart) begin
           m_balance[l] = 0;
         end else if (m_armed[l]) begin
           m_balance[l] = balance_high ? sum - 1 : sum;
         end else if (rearm) begin
           rearms++;
-          if (m_balance[l] >= -1 && m_balance[l] <= 1) begin
+          if (balance_small) begin
             m_balance[l] = 0;
           end else begin
             rearm_kept++;
           end
         end
+        if (net_run && !rearm && net_next != m_gap_net[l]) net_steps++;
+        if (net_credit && net_run && !rearm) net_credits++;
+        if (net_run && !rearm && net_next != m_gap_net[l] + int'(done) - m_pending[l] + int'(net_credit)) net_limits++;
+        m_gap_net[l] = net_next;
+        // the count starts again at a frame that says not busy
+        m_lag_cleared[l] = (!busy || restart || idle_agree || stale) ? 0 : lag_sum;
         if (l == 0 && !m_armed[l]) begin
-          entry.armed = (idle_agree || rearm) && !overflow && (!frame_gap || m_balance[l] <= -2);
+          entry.armed = (idle_agree || rearm) && !restart && (!frame_gap || m_balance[l] <= -2);
           entry.balance = m_balance[l];
+          entry.gap_net = m_gap_net[l];
+          entry.lag_cleared = m_lag_cleared[l];
           disarmed_log.push_back(entry);
         end
         // a disarmed link is armed at a dispatch with no done, no pending period and no stale kill
         if (idle_agree || rearm) m_armed[l] = 1'b1;
-        if (overflow) m_armed[l] = 1'b0;
+        if (restart) m_armed[l] = 1'b0;
         if (frame_gap && m_balance[l] > -2) m_armed[l] = 1'b0;
       end else if (frame_gap && m_balance[l] > -2) begin
         // a balance of -2 or below runs on through a gap
@@ -763,7 +834,7 @@ module bank_tb;
       end
 
       // A phantom or a lower balance loads the flag only if the new state is full
-      balance_after = overflow ? 0 : sum;
+      balance_after = restart ? 0 : sum;
       if ((phantom || drop)
           && occupancy + int'(phantom) + ((balance_after < 0) ? -balance_after : 0) + int'(balance_after <= -2)
              >= threshold) begin
@@ -1056,6 +1127,11 @@ module bank_tb;
     gap_persist_clears = 0;
     rearms = 0;
     rearm_kept = 0;
+    net_steps = 0;
+    net_credits = 0;
+    net_limits = 0;
+    lag_clears = 0;
+    lag_restarts = 0;
     disarmed_log.delete();
   endtask
 
@@ -1065,6 +1141,8 @@ module bank_tb;
     $display("  rules: %0d done kills, waits for busy %0d, head %0d, next %0d, due %0d, push %0d, stale %0d; %0d head bounds, %0d guarded pushes, %0d persistence clears at gaps, %0d re-arms (%0d kept)",
              kills_taken, kill_waits_idle, kill_waits_head, kill_waits_next, kill_waits_due, kill_waits_push,
              kill_waits_stale, head_bounds, guarded_pushes, gap_persist_clears, rearms, rearm_kept);
+    $display("  gap counts: %0d steps, %0d phantom credits, %0d at a limit; %0d rearms that cleared lag, %0d restarts by cleared lag",
+             net_steps, net_credits, net_limits, lag_clears, lag_restarts);
   endtask
 
   task automatic wait_empty(input int limit);
@@ -1589,7 +1667,8 @@ module bank_tb;
 
   // Dispatch pulses with quiet cycles between them, first reporting every link idle, then
   // with a done for every link. A done raises the balance only while it is armed, and the
-  // sixth quiet cycle in a row disarms it.
+  // sixth quiet cycle in a row disarms it. The frames say not busy, so the gap count of a
+  // disarmed link stays at 0.
   task automatic test_gap_edge(input int quiet);
     int done_frames;
     start($sformatf("dispatches with %0d quiet cycles between them", quiet), 8'hff, 40, 4);
@@ -1615,9 +1694,12 @@ module bank_tb;
       if (frame_valid && frame_done == 8'hff) done_frames++;
     end
     frame_mode <= #1 FRAMES_OFF;
+    // At six quiet cycles the last frame is taken at the fourth edge, so the registers are read after it
     repeat (4) @(posedge clk);
+    #1;
     for (int l = 0; l < LINKS; l++) begin
       expect_equal($sformatf("link %0d balance", l), $signed(dut.balance[l]), (quiet < 6) ? done_frames : 0);
+      expect_equal($sformatf("link %0d gap count", l), $signed(dut.gap_net[l]), 0);
     end
     if (quiet < 6) begin
       expect_equal("edges that disarm a link", disarm_edges, 0);
@@ -1683,7 +1765,9 @@ module bank_tb;
   endtask
 
   // Frames lost in traffic with a front end that agrees, whose balance is 0: every
-  // balance stays within -1 to +1 and no mismatch is counted
+  // balance stays within -1 to +1 and no mismatch is counted. The drained periods of the
+  // lost frames gather in the gap count, its rearm returns it to 0, and the cleared events
+  // never restart a link.
   task automatic test_gap_traffic(input int lost, input int phase);
     int outside;
     start($sformatf("%0d frames lost in traffic, phase %0d", lost, phase), 8'hff, 9, 4, 4, 1);
@@ -1714,6 +1798,12 @@ module bank_tb;
     expect_equal("link-cycles with a balance outside -1 to +1", outside, 0);
     expect_equal("mismatch pulses", mismatch_pulses, 0);
     expect_equal("links armed once idle", dut.armed, 8'hff);
+    if (lost <= 2 && net_steps == 0) fail("no gap count moved after the lost frames");
+    expect_equal("restarts by cleared lag", lag_restarts, 0);
+    for (int l = 0; l < LINKS; l++) begin
+      expect_equal($sformatf("link %0d gap count once idle", l), $signed(dut.gap_net[l]), 0);
+      expect_equal($sformatf("link %0d cleared lag once idle", l), dut.lag_cleared[l], 0);
+    end
     summary();
   endtask
 
@@ -2187,12 +2277,19 @@ module bank_tb;
   // No re-arm at a dispatch with a done or a pending drained period: frames with dones raise
   // link 0's balance, a frame-loss pulse disarms it, more frames with dones follow for 4 to
   // 12 cycles, then frames without; its drains make periods pending. The balance holds until the first
-  // dispatch with neither, which arms it and clears a value of -1 to +1.
+  // dispatch with neither, which arms it and clears a value of -1 to +1. Until then each busy
+  // frame adds its done less its pending periods to the gap count, and the arming dispatch
+  // returns the count to 0 and adds a negative sum of it and a balance of -1 to +1 to the
+  // cleared lag.
   task automatic test_rearm_blocked();
     int done_blocks;
     int pending_blocks;
+    int net_rearms;
+    int lag_rearms;
     done_blocks = 0;
     pending_blocks = 0;
+    net_rearms = 0;
+    lag_rearms = 0;
     for (int run = 0; run < 12; run++) begin
       int armed_at;
       int phase;
@@ -2231,13 +2328,33 @@ module bank_tb;
       if (armed_at < 0) fail("link 0 was not armed again");
       for (int k = 0; k < disarmed_log.size() && k <= armed_at; k++) begin
         bit clean;
+        bit held_small;
         int held;
+        int net;
+        int net_expected;
+        int lag_expected;
         clean = !disarmed_log[k].done && disarmed_log[k].pending == 0 && !disarmed_log[k].stale;
         held = disarmed_log[k].balance_before;
+        held_small = held >= -1 && held <= 1;
+        net = disarmed_log[k].gap_net_before;
+        net_expected = 0;
+        if (!clean && disarmed_log[k].busy && !disarmed_log[k].stale && disarmed_log[k].pending != OVERFLOW) begin
+          net_expected = net + int'(disarmed_log[k].done) - disarmed_log[k].pending;
+          if (net_expected < NET_LOW) net_expected = NET_LOW;
+          if (net_expected > NET_HIGH) net_expected = NET_HIGH;
+        end
+        lag_expected = disarmed_log[k].lag_cleared_before;
+        if (clean && held_small && held + net < 0) lag_expected += (-(held + net) > LAG_LIMIT) ? LAG_LIMIT : -(held + net);
+        if (!disarmed_log[k].busy) lag_expected = 0;
         expect_equal($sformatf("dispatch %0d armed", k), disarmed_log[k].armed, clean);
         expect_equal($sformatf("dispatch %0d balance", k), disarmed_log[k].balance,
-                     (clean && held >= -1 && held <= 1) ? 0 : held);
+                     (clean && held_small) ? 0 : held);
         if (k > 0) expect_equal($sformatf("dispatch %0d balance before it", k), held, disarmed_log[0].balance_before);
+        expect_equal($sformatf("dispatch %0d gap count before it", k), net, (k > 0) ? disarmed_log[k-1].gap_net : 0);
+        expect_equal($sformatf("dispatch %0d gap count", k), disarmed_log[k].gap_net, net_expected);
+        expect_equal($sformatf("dispatch %0d cleared lag", k), disarmed_log[k].lag_cleared, lag_expected);
+        if (clean && net != 0) net_rearms++;
+        if (clean && lag_expected > disarmed_log[k].lag_cleared_before) lag_rearms++;
         if (k < armed_at && disarmed_log[k].done) done_blocks++;
         if (k < armed_at && !disarmed_log[k].done && disarmed_log[k].pending != 0) pending_blocks++;
       end
@@ -2245,6 +2362,8 @@ module bank_tb;
     end
     if (done_blocks == 0) fail("no dispatch with a done was seen before the arming one");
     if (pending_blocks == 0) fail("no dispatch with only a pending period was seen before the arming one");
+    if (net_rearms == 0) fail("no arming dispatch found a gap count other than 0");
+    if (lag_rearms == 0) fail("no arming dispatch added to the cleared lag");
   endtask
 
   // A done kill needs a busy frame: a frame that says not busy, with a done that takes the
@@ -2569,6 +2688,528 @@ module bank_tb;
     $display("  accepts issued at the edge after the first frame after a loss: %0d in 16 runs", slipped);
   endtask
 
+  // GAP COUNT AND CLEARED LAG
+  // Link 0 at readout 4, fed four cycles apart, drains one event in every frame period, so
+  // each dispatch in a burst takes one drained period. The scripted frames say busy with no
+  // done, and persistence 15 keeps the busy check from correcting the link.
+  task automatic start_run(input string name, input int margin_value);
+    start(name, 8'h01, 4, margin_value, 2);
+    persist <= #1 4'd15;
+    frame_phase <= #1 1;
+    script_busy <= #1 8'h00;
+    script_done <= #1 8'h00;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    repeat (20) @(posedge clk);
+    expect_equal("link 0 armed by the idle frames", dut.armed[0], 1);
+    script_busy <= #1 8'h01;
+  endtask
+
+  // A burst takes the armed balance down to -1, and a frame-loss pulse then disarms it. The
+  // balance keeps -1, and each later dispatch of a busy frame adds its done less its drained
+  // periods to the gap count, which a frame that says not busy returns to 0. With idle_after
+  // at 0 or more, the frame after that many drained periods of the gap says not busy and
+  // carries a done. The task returns in the cycle before the first dispatch with no drained
+  // period and no done, the rearm, or as soon as the gap count reaches stop_net when that is
+  // below 0. With idle_rearm the frame of the rearm says not busy.
+  task automatic run_down(input int events, input bit idle_rearm, input int idle_after, input int stop_net,
+                          output int final_balance, output int final_net);
+    int taken;
+    int steps;
+    int waited;
+    int pulses;
+    int net;
+    bit idle_sent;
+    taken = 0;
+    fork
+      accepts(events, 4);
+    join_none
+    waited = 0;
+    while ($signed(dut.balance[0]) != -1 && waited < 100) begin
+      after_negedge();
+      waited++;
+      if (dut.served[0]) taken += dut.pending[0];
+    end
+    expect_equal("link 0 balance at the first drained period", $signed(dut.balance[0]), -1);
+    expect_equal("link 0 armed at -1", dut.armed[0], 1);
+    pulses = mismatch_pulses;
+    loss_request = 1'b1;
+    repeat (2) after_negedge();
+    expect_equal("link 0 armed after the pulse", dut.armed[0], 0);
+    expect_equal("link 0 gap count after the pulse", $signed(dut.gap_net[0]), 0);
+    net = 0;
+    steps = 0;
+    idle_sent = 1'b0;
+    waited = 0;
+    while (waited < 200) begin
+      after_negedge();
+      waited++;
+      if (dut.armed[0]) fail("link 0 armed at a dispatch with a drained period or a done");
+      if ($signed(dut.balance[0]) != -1) fail($sformatf("link 0 balance %0d while disarmed", $signed(dut.balance[0])));
+      if ($signed(dut.gap_net[0]) != net) fail($sformatf("link 0 gap count %0d, expected %0d", $signed(dut.gap_net[0]), net));
+      if (stop_net < 0 && net == stop_net) break;
+      if (dut.served[0]) begin
+        if (dut.pending[0] == 0 && !dut.link_done[0]) break;
+        taken += dut.pending[0];
+        steps += dut.pending[0];
+        if (dut.link_busy[0]) begin
+          net = net + int'(dut.link_done[0]) - int'(dut.pending[0]);
+          if (net < NET_LOW) net = NET_LOW;
+        end else begin
+          net = 0;
+          script_busy <= #1 8'h01;
+          script_done <= #1 8'h00;
+          idle_sent = 1'b1;
+        end
+        if (idle_after >= 0 && !idle_sent && steps >= idle_after) begin
+          script_busy <= #1 8'h00;
+          script_done <= #1 8'h01;
+        end
+        if (idle_rearm && taken == events) script_busy <= #1 8'h00;
+      end
+    end
+    if (waited >= 200) fail("no rearm after the burst");
+    if (idle_after >= 0 && !idle_sent) fail("no frame that says not busy in the gap");
+    if (stop_net >= 0) begin
+      expect_equal("drained periods of the burst", taken, events);
+      expect_equal("link 0 busy at the rearm", dut.link_busy[0], !idle_rearm);
+    end
+    expect_equal("mismatch pulses while disarmed", mismatch_pulses, pulses);
+    final_balance = $signed(dut.balance[0]);
+    final_net = $signed(dut.gap_net[0]);
+  endtask
+
+  // A balance stopped at -1 keeps its value through the gap while the drained periods gather
+  // in the gap count, and the rearm clears both, adding their sum to the cleared lag, which
+  // busy frames keep
+  task automatic test_run_cleared();
+    int final_balance;
+    int final_net;
+    start_run("gap count of a balance stopped at -1 goes into the cleared lag at the rearm", 4);
+    run_down(6, 1'b0, -1, 0, final_balance, final_net);
+    expect_equal("link 0 balance before the rearm", final_balance, -1);
+    expect_equal("link 0 gap count before the rearm", final_net, -5);
+    after_negedge();
+    expect_equal("link 0 armed at the rearm", dut.armed[0], 1);
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), 0);
+    expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
+    expect_equal("link 0 cleared lag at the rearm", dut.lag_cleared[0], 6);
+    expect_equal("link 0 unconfirmed after the rearm", dut.unconfirmed[0], 0);
+    repeat (12) after_negedge();
+    expect_equal("link 0 cleared lag after more busy frames", dut.lag_cleared[0], 6);
+    expect_equal("link 0 gap count after more busy frames", $signed(dut.gap_net[0]), 0);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    expect_equal("holds", holds, 0);
+    summary();
+  endtask
+
+  // One frame that says not busy returns the cleared lag to 0, so runs of five and four cleared
+  // events on either side of it restart nothing. The frame carries a done, so that it is no
+  // agreed idle frame, and takes the balance to +1. In a third gap a frame that says not busy
+  // returns the gap count to 0, so that only the drained periods after it are cleared.
+  task automatic test_lag_reset();
+    int final_balance;
+    int final_net;
+    int waited;
+    start_run("cleared lag and gap count return to 0 at a frame that says not busy", 4);
+    run_down(5, 1'b0, -1, 0, final_balance, final_net);
+    after_negedge();
+    expect_equal("link 0 cleared lag at the first rearm", dut.lag_cleared[0], 5);
+    script_busy <= #1 8'h00;
+    script_done <= #1 8'h01;
+    waited = 0;
+    while (!(dut.served[0] && !dut.link_busy[0]) && waited < 20) begin
+      after_negedge();
+      waited++;
+    end
+    script_busy <= #1 8'h01;
+    script_done <= #1 8'h00;
+    after_negedge();
+    expect_equal("link 0 cleared lag after a frame that says not busy", dut.lag_cleared[0], 0);
+    expect_equal("link 0 balance after a frame that says not busy with a done", $signed(dut.balance[0]), 1);
+    run_down(5, 1'b0, -1, 0, final_balance, final_net);
+    expect_equal("link 0 gap count before the second rearm", final_net, -3);
+    after_negedge();
+    expect_equal("link 0 armed at the second rearm", dut.armed[0], 1);
+    expect_equal("link 0 cleared lag at the second rearm", dut.lag_cleared[0], 4);
+    run_down(7, 1'b0, 3, 0, final_balance, final_net);
+    expect_equal("link 0 cleared lag after the frame that says not busy in the gap", dut.lag_cleared[0], 0);
+    expect_equal("link 0 gap count before the third rearm", final_net, -2);
+    after_negedge();
+    expect_equal("link 0 armed at the third rearm", dut.armed[0], 1);
+    expect_equal("link 0 cleared lag at the third rearm", dut.lag_cleared[0], 3);
+    expect_equal("restarts by cleared lag", lag_restarts, 0);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    summary();
+  endtask
+
+  // A new round trip and a disable both return the cleared lag and the gap count to 0
+  task automatic test_lag_clear();
+    int final_balance;
+    int final_net;
+    int waited;
+    start_run("cleared lag and gap count return to 0 at a new round trip and at a disable", 4);
+    run_down(5, 1'b0, -1, 0, final_balance, final_net);
+    after_negedge();
+    expect_equal("link 0 cleared lag at the first rearm", dut.lag_cleared[0], 5);
+    repeat (12) after_negedge();
+    run_down(6, 1'b0, -1, -2, final_balance, final_net);
+    expect_equal("link 0 gap count before the new round trip", final_net, -2);
+    expect_equal("link 0 cleared lag before the new round trip", dut.lag_cleared[0], 5);
+    @(posedge clk);
+    rtt <= #1 4'd3;
+    repeat (3) after_negedge();
+    expect_equal("link 0 cleared lag after a new round trip", dut.lag_cleared[0], 0);
+    expect_equal("link 0 gap count after a new round trip", $signed(dut.gap_net[0]), 0);
+    waited = 0;
+    while (!dut.armed[0] && waited < 200) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 armed after the blanking", dut.armed[0], 1);
+    expect_equal("link 0 cleared lag after the blanking", dut.lag_cleared[0], 0);
+    repeat (40) after_negedge();
+    run_down(5, 1'b0, -1, 0, final_balance, final_net);
+    after_negedge();
+    expect_equal("link 0 cleared lag at the second rearm", dut.lag_cleared[0], 5);
+    repeat (12) after_negedge();
+    run_down(6, 1'b0, -1, -2, final_balance, final_net);
+    expect_equal("link 0 gap count before the disable", final_net, -2);
+    ring_write(BASE, 32'h0000_0000);
+    repeat (2) after_negedge();
+    expect_equal("link 0 cleared lag after the disable", dut.lag_cleared[0], 0);
+    expect_equal("link 0 gap count after the disable", $signed(dut.gap_net[0]), 0);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    summary();
+  endtask
+
+  // Cleared events reach eight at a rearm, in runs of three or in one run of ten, whose gap
+  // count stops at -8 and which clears eight at most. At a busy frame the link restarts as
+  // after an overflow: balance 0, disarmed and unconfirmed, with the flag loaded at that edge,
+  // and accepts are held until a frame says not busy. At a frame that says not busy nothing
+  // restarts: the link is armed with balance 0, the cleared lag returns to 0 and nothing is held.
+  task automatic test_lag_restart(input bit busy_frame, input int runs, input int events);
+    int final_balance;
+    int final_net;
+    int issued_before;
+    int waited;
+    start_run($sformatf("cleared lag reaches eight at a %0s frame, %0d runs of %0d events",
+                        busy_frame ? "busy" : "not-busy", runs, events), 4);
+    for (int run = 0; run < runs; run++) begin
+      run_down(events, !busy_frame && run == runs - 1, -1, 0, final_balance, final_net);
+      expect_equal($sformatf("link 0 balance before rearm %0d", run), final_balance, -1);
+      expect_equal($sformatf("link 0 gap count before rearm %0d", run), final_net,
+                   (events - 1 > -NET_LOW) ? NET_LOW : 1 - events);
+      if (run < runs - 1) begin
+        after_negedge();
+        expect_equal($sformatf("link 0 cleared lag after rearm %0d", run), dut.lag_cleared[0], events * (run + 1));
+        expect_equal($sformatf("link 0 armed after rearm %0d", run), dut.armed[0], 1);
+      end
+    end
+    after_negedge();
+    expect_equal("restarts by cleared lag", lag_restarts, busy_frame);
+    expect_equal("link 0 balance at the last rearm", $signed(dut.balance[0]), 0);
+    expect_equal("link 0 armed at the last rearm", dut.armed[0], !busy_frame);
+    expect_equal("link 0 gap count at the last rearm", $signed(dut.gap_net[0]), 0);
+    expect_equal("link 0 cleared lag at the last rearm", dut.lag_cleared[0], 0);
+    expect_equal("link 0 unconfirmed at the last rearm", dut.unconfirmed[0], busy_frame);
+    expect_equal("flag loaded at the last rearm edge", flag, busy_frame);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    issued_before = issued;
+    fork
+      accepts(2, 4);
+    join_none
+    repeat (24) after_negedge();
+    if (busy_frame) begin
+      expect_equal("accepts issued while the link waits for a frame that says not busy", issued, issued_before);
+      if (holds == 0) fail("no accept held after the restart");
+      script_busy <= #1 8'h00;
+      waited = 0;
+      while (!(dut.served[0] && !dut.link_busy[0]) && waited < 20) begin
+        after_negedge();
+        waited++;
+      end
+      after_negedge();
+      expect_equal("link 0 unconfirmed after a frame that says not busy", dut.unconfirmed[0], 0);
+      wait_issued();
+    end else begin
+      expect_equal("holds", holds, 0);
+    end
+    expect_equal("accepts issued after the last rearm", issued, issued_before + 2);
+    repeat (20) after_negedge();
+    expect_equal("link 0 armed again", dut.armed[0], 1);
+    summary();
+  endtask
+
+  // A balance of +2 at a gap stops, dispatches with dones leave it while disarmed and raise the
+  // gap count to +2, and the rearm keeps the balance and returns the count to 0 with no lag
+  task automatic test_kept_two();
+    int waited;
+    int net_peak;
+    bit rearmed;
+    start("a balance of +2 is kept through a gap", 8'h01, 100, 4, 2);
+    persist <= #1 4'd15;
+    frame_phase <= #1 1;
+    script_busy <= #1 8'h00;
+    script_done <= #1 8'h00;
+    frame_mode <= #1 FRAMES_SCRIPT;
+    repeat (20) @(posedge clk);
+    script_busy <= #1 8'h01;
+    accepts(3, 4);
+    wait_issued();
+    after_negedge();
+    extra_done = 8'h01;
+    extra_done_frames = 2;
+    waited = 0;
+    while ($signed(dut.balance[0]) != 2 && waited < 20) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 balance after two dones", $signed(dut.balance[0]), 2);
+    expect_equal("link 0 armed at +2", dut.armed[0], 1);
+    // two more dones reach the link after the pulse
+    extra_done_frames = 2;
+    loss_request = 1'b1;
+    repeat (2) after_negedge();
+    expect_equal("link 0 armed after the pulse", dut.armed[0], 0);
+    expect_equal("link 0 gap count after the pulse", $signed(dut.gap_net[0]), 0);
+    rearmed = 1'b0;
+    net_peak = 0;
+    for (int k = 0; k < 40 && !rearmed; k++) begin
+      after_negedge();
+      expect_equal("link 0 balance kept", $signed(dut.balance[0]), 2);
+      rearmed = dut.armed[0];
+      if (!rearmed && $signed(dut.gap_net[0]) > net_peak) net_peak = $signed(dut.gap_net[0]);
+    end
+    if (!rearmed) fail("link 0 was not armed again");
+    expect_equal("link 0 gap count before the rearm", net_peak, 2);
+    expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
+    expect_equal("re-arms that kept the balance", rearm_kept, 1);
+    expect_equal("link 0 cleared lag", dut.lag_cleared[0], 0);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    summary();
+  endtask
+
+  // A balance of +2 or more at a gap is kept while frames with dones hold off the rearm and the
+  // drained periods of a burst then take the gap count to -3 or below. The rearm keeps the
+  // balance and clears no lag, since only a balance of -1 to +1 is cleared.
+  task automatic test_kept_drain();
+    int waited;
+    int kept;
+    int net;
+    bit rearmed;
+    start_run("a balance of +2 is kept through a gap while the gap count falls", 4);
+    extra_done = 8'h01;
+    extra_done_frames = 2;
+    waited = 0;
+    while ($signed(dut.balance[0]) != 2 && waited < 40) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 balance after two dones", $signed(dut.balance[0]), 2);
+    script_done <= #1 8'h01;
+    loss_request = 1'b1;
+    repeat (2) after_negedge();
+    expect_equal("link 0 armed after the pulse", dut.armed[0], 0);
+    kept = $signed(dut.balance[0]);
+    if (kept < 2) fail($sformatf("link 0 balance %0d after the pulse", kept));
+    fork
+      accepts(10, 4);
+    join_none
+    net = 0;
+    rearmed = 1'b0;
+    waited = 0;
+    while (!rearmed && waited < 300) begin
+      after_negedge();
+      waited++;
+      if ($signed(dut.balance[0]) != kept) fail($sformatf("link 0 balance %0d, kept %0d", $signed(dut.balance[0]), kept));
+      rearmed = dut.armed[0];
+      if (!rearmed && $signed(dut.gap_net[0]) < net) net = $signed(dut.gap_net[0]);
+      if (dut.served[0] && dut.pending[0] != 0) script_done <= #1 8'h00;
+    end
+    if (!rearmed) fail("link 0 was not armed again");
+    if (kept + net >= 0) fail($sformatf("lowest gap count %0d leaves the sum with the balance at %0d", net, kept + net));
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), kept);
+    expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
+    expect_equal("re-arms that kept the balance", rearm_kept, 1);
+    expect_equal("link 0 cleared lag", dut.lag_cleared[0], 0);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    summary();
+  endtask
+
+  // A balance of -2 at a gap stays armed and runs on, with a fall counted at every lower step,
+  // the full term counting -balance + 1 and the gap count left at 0. The frame-loss pulse falls
+  // between dispatches, or on the edge of a dispatch, which may take the balance to -3 first.
+  task automatic test_behind_armed(input bit at_dispatch);
+    int pulses;
+    int waited;
+    int kept;
+    start_run($sformatf("a balance of -2 runs on armed through a gap, pulse %0s",
+                        at_dispatch ? "at a dispatch" : "between dispatches"), 60);
+    ignore_flag = 1'b1;
+    fork
+      accepts(8, 4);
+    join_none
+    waited = 0;
+    while ($signed(dut.balance[0]) != -2 && waited < 100) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 balance before the pulse", $signed(dut.balance[0]), -2);
+    expect_equal("mismatch pulses at -2", mismatch_pulses, 1);
+    if (at_dispatch) begin
+      waited = 0;
+      while (!frame_valid && waited < 8) begin
+        after_negedge();
+        waited++;
+      end
+    end
+    loss_request = 1'b1;
+    after_negedge();
+    expect_equal("link 0 served at the pulse", dut.served[0], at_dispatch);
+    expect_equal("frame gap at the pulse", dut.frame_gap, 1);
+    after_negedge();
+    expect_equal("link 0 armed after the pulse", dut.armed[0], 1);
+    kept = $signed(dut.balance[0]);
+    if (at_dispatch) begin
+      if (kept != -2 && kept != -3) fail($sformatf("link 0 balance %0d after the pulse", kept));
+    end else begin
+      expect_equal("link 0 balance after the pulse", kept, -2);
+    end
+    pulses = mismatch_pulses;
+    waited = 0;
+    while ($signed(dut.balance[0]) > -5 && waited < 100) begin
+      after_negedge();
+      waited++;
+      if (!dut.armed[0]) fail("link 0 disarmed after the pulse");
+      if ($signed(dut.gap_net[0]) != 0) fail("gap count of an armed link");
+    end
+    expect_equal("link 0 balance after more drained periods", $signed(dut.balance[0]), -5);
+    expect_equal("falls after the pulse", mismatch_pulses - pulses, kept + 5);
+    expect_equal("link 0 full term", dut.link[0].flag_term, dut.occupancy[0] + 6);
+    expect_equal("flag", flag, 1);
+    summary();
+  endtask
+
+  // The full term counts the balance that a gap keeps, and never the gap count, so at margin
+  // 60 the flag stays clear while the count runs to -6, where a balance of -3 would set it
+  task automatic test_run_full_term();
+    int final_balance;
+    int final_net;
+    int deep;
+    bit finished;
+    start_run("full term of a balance kept through a gap", 60);
+    ignore_flag = 1'b1;
+    deep = 0;
+    finished = 1'b0;
+    fork
+      begin
+        run_down(7, 1'b0, -1, 0, final_balance, final_net);
+        finished = 1'b1;
+      end
+      while (!finished) begin
+        after_negedge();
+        if (!dut.armed[0] && $signed(dut.balance[0]) < 0) begin
+          if ($signed(dut.gap_net[0]) <= -3) deep++;
+          expect_equal("full term of the kept balance", dut.link[0].flag_term, dut.occupancy[0] + 1);
+        end
+        if (flag) fail("flag set while the link is disarmed");
+      end
+    join
+    if (deep == 0) fail("no cycle with a gap count of -3 or below");
+    expect_equal("link 0 gap count before the rearm", final_net, -6);
+    after_negedge();
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), 0);
+    expect_equal("link 0 cleared lag at the rearm", dut.lag_cleared[0], 7);
+    expect_equal("full term at the rearm", dut.link[0].flag_term, dut.occupancy[0]);
+    summary();
+  endtask
+
+  // A phantom while the balance is disarmed stands for a drain that a negative sum of the
+  // balance and the gap count has already counted, so it adds one to the count. Link 0 is
+  // disarmed at -1 with a gap count of -8, and busy frames with a done follow while the model
+  // empties, so that the busy check adds phantoms at persistence 2. The dones take the count up
+  // to +7, where it stays, and the rearm then clears no lag.
+  task automatic test_net_credit();
+    int final_balance;
+    int final_net;
+    int net;
+    int credited;
+    int held_frames;
+    int waited;
+    start_run("phantom credit and limits of the gap count", 4);
+    run_down(9, 1'b0, -1, NET_LOW, final_balance, final_net);
+    script_done <= #1 8'h01;
+    persist <= #1 4'd2;
+    net = final_net;
+    credited = 0;
+    held_frames = 0;
+    waited = 0;
+    while (held_frames < 3 && waited < 400) begin
+      after_negedge();
+      waited++;
+      if (dut.armed[0]) fail("link 0 armed at a dispatch with a done");
+      if ($signed(dut.balance[0]) != -1) fail($sformatf("link 0 balance %0d while disarmed", $signed(dut.balance[0])));
+      if ($signed(dut.gap_net[0]) != net) fail($sformatf("link 0 gap count %0d, expected %0d", $signed(dut.gap_net[0]), net));
+      if (dut.served[0]) begin
+        bit credit;
+        credit = dut.lane_phantom[0] && net - 1 < 0;
+        if (credit) credited++;
+        if (net == NET_HIGH && dut.link_done[0] && dut.pending[0] == 0) held_frames++;
+        net = net + int'(dut.link_done[0]) - int'(dut.pending[0]) + int'(credit);
+        if (net > NET_HIGH) net = NET_HIGH;
+        if (net < NET_LOW) net = NET_LOW;
+      end
+    end
+    if (credited == 0) fail("no phantom credited the gap count");
+    if (held_frames < 3) fail("the gap count was not held at +7");
+    expect_equal("phantom credits in the model", net_credits, credited);
+    script_done <= #1 8'h00;
+    persist <= #1 4'd15;
+    waited = 0;
+    while (!dut.armed[0] && waited < 40) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 armed at the rearm", dut.armed[0], 1);
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), 0);
+    expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
+    expect_equal("link 0 cleared lag at the rearm", dut.lag_cleared[0], 0);
+    summary();
+  endtask
+
+  // A front end at readout 7 against the model's 6, fed every six cycles, that loses one frame
+  // every 42 cycles. Every gap finds the balance at 0 or -1, and the gap count keeps the lag that
+  // the front end gains until the rearm, so the cleared lag restarts the link before the front
+  // end holds more than 60 events.
+  task automatic test_slow_losses();
+    for (int phase = 0; phase < 4; phase++) begin
+      int peak;
+      start($sformatf("front end at readout 7 against 6 losing one frame in 42 cycles, phase %0d", phase),
+            8'h01, 6, 4, 4);
+      fe_readout[0] = 7;
+      echo_delay <= #1 17;
+      frame_phase <= #1 phase;
+      frame_mode <= #1 FRAMES_FRONT;
+      repeat (80) @(posedge clk);
+      fork
+        accepts(1000, 6);
+      join_none
+      while (issued == 0) after_negedge();
+      peak = 0;
+      for (int k = 0; k < 5500; k++) begin
+        @(posedge clk);
+        if (k >= 45 && (k - 45) % 42 == 0) frames_lost = 1;
+        if (fe_queue[0].size() > peak) peak = fe_queue[0].size();
+      end
+      disable fork;
+      if (peak > 60) fail($sformatf("front end holds %0d events", peak));
+      if (lag_restarts == 0) fail("no restart by cleared lag");
+      if (holds == 0) fail("no accept held");
+      $display("  front-end peak %0d events", peak);
+      summary();
+    end
+  endtask
+
   // Read-back over the ring
   task automatic test_ring();
     logic [31:0] value;
@@ -2688,6 +3329,23 @@ module bank_tb;
     if (test_name == "all" || test_name == "shortevents") test_short_events();
     if (test_name == "all" || test_name == "oneidle") test_one_edge_idle();
     if (test_name == "all" || test_name == "lossoverflow") test_loss_overflow();
+    if (test_name == "all" || test_name == "runcleared") test_run_cleared();
+    if (test_name == "all" || test_name == "lagreset") test_lag_reset();
+    if (test_name == "all" || test_name == "lagclear") test_lag_clear();
+    if (test_name == "all" || test_name == "lagrestart") begin
+      test_lag_restart(1'b1, 3, 3);
+      test_lag_restart(1'b0, 3, 3);
+      test_lag_restart(1'b1, 1, 10);
+    end
+    if (test_name == "all" || test_name == "kepttwo") test_kept_two();
+    if (test_name == "all" || test_name == "keptdrain") test_kept_drain();
+    if (test_name == "all" || test_name == "behindarmed") begin
+      test_behind_armed(1'b0);
+      test_behind_armed(1'b1);
+    end
+    if (test_name == "all" || test_name == "runfull") test_run_full_term();
+    if (test_name == "all" || test_name == "netcredit") test_net_credit();
+    if (test_name == "all" || test_name == "slowlosses") test_slow_losses();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
