@@ -562,11 +562,12 @@ def test_sixth_quiet_cycle_disarms():
         assert disarmed == (6 if quiet >= 6 else None), (quiet, disarmed)
 
 
-def test_frame_gap_keeps_the_balance_until_a_clean_dispatch():
-    # a drain that no done confirms brings the balance to -1, a gap disarms it and keeps
-    # the value, and the full flag goes on counting it. Frames with a done keep it
-    # disarmed, and the first dispatch with no done and no pending drained period arms it
-    # and clears it.
+def test_frame_gap_runs_the_balance_until_a_clean_dispatch():
+    # A drain that no done confirms brings the balance to -1, and a gap disarms it. The
+    # balance runs on: the periods drained in the gap take it lower, since their dones were
+    # lost, and frames with a done raise it and keep it disarmed. The full term counts one
+    # event for it while it is negative. The first dispatch with no done and no pending
+    # drained period arms it and clears it, and a positive value adds no cleared lag.
     core = link_core(mask=0x01, readout=8, rtt=1, margin=60)
     front = FrontEnd(core, mode="script")
     front.script = (1, 0)
@@ -580,16 +581,19 @@ def test_frame_gap_keeps_the_balance_until_a_clean_dispatch():
     assert not link.armed and link.balance == -1
     front.running = True
     front.script = (1, 1)
-    front.accepts(2, 9)
-    front.run(20)
-    assert not link.armed and link.balance == -1
-    assert link.flag_term == link.occupancy + 1
+    values = []
+    for cycle in range(40):
+        front.step(cycle in (0, 9), 0x100)
+        values.append(link.balance)
+        assert not link.armed, cycle
+        assert link.flag_term == link.occupancy + int(link.balance < 0), cycle
+    assert min(values) == -2 and values[-1] >= 2, values
     front.script = (1, 0)
     for _ in range(12):
         front.step()
         if link.armed:
             break
-    assert link.armed and link.balance == 0
+    assert link.armed and link.balance == 0 and link.lag_cleared == 0
 
 
 def test_frame_gap_leaves_a_balance_of_minus_two_armed():
@@ -646,9 +650,9 @@ def test_lost_frames_in_traffic_leave_the_balance_within_one():
             assert all(link.armed for link in links) and balances(core) == [0] * 8
 
 
-def test_frame_loss_disarms_at_its_edge_and_keeps_the_balance():
-    # a loss pulse away from any dispatch disarms a balance of +1 at its own edge, the kept
-    # value holds through frames with dones, and the first dispatch with no done and no
+def test_frame_loss_disarms_at_its_edge_and_runs_the_balance():
+    # a loss pulse away from any dispatch disarms a balance of +1 at its own edge, frames
+    # with dones take it up with no done kill, and the first dispatch with no done and no
     # pending drained period arms it and clears it
     core = link_core(mask=0x01, readout=300, rtt=1, margin=60)
     front = FrontEnd(core, mode="script")
@@ -667,8 +671,11 @@ def test_frame_loss_disarms_at_its_edge_and_keeps_the_balance():
     front.run(1)
     assert not link.armed and link.balance == 1
     front.script = (1, 1)
-    front.run(20)
-    assert not link.armed and link.balance == 1 and link.occupancy > 0
+    kills = 0
+    for _ in range(20):
+        front.step()
+        kills += len(core.banks[0].kills)
+    assert not link.armed and link.balance > 2 and link.occupancy > 0 and kills == 0
     front.script = (1, 0)
     for _ in range(12):
         front.step()
@@ -1184,40 +1191,53 @@ def test_frame_gap_clears_the_persistence():
         assert link.occupancy == int(corrected), gap
 
 
-def test_clean_dispatch_arms_and_clears_only_minus_one_to_plus_one():
+def test_clean_dispatch_arms_and_clears_a_running_or_small_balance():
+    # A balance that runs on through a gap is cleared whatever its value, and a negative one
+    # goes to the cleared lag. A disarmed balance that does not run is cleared only from -1
+    # to +1.
     for kept in (-7, -2, -1, 0, 1, 2, 7):
-        bench = busy_bench()
-        link = bench.link
-        disarm(bench)
-        link.balance = kept
-        while not bench.serving():
+        for running in (True, False):
+            bench = busy_bench()
+            link = bench.link
+            disarm(bench)
+            link.balance = kept
+            link.gap_run = running
+            while not bench.serving():
+                bench.edge()
+            assert link.pending == 0
             bench.edge()
-        assert link.pending == 0
-        bench.edge()
-        assert link.armed, kept
-        assert link.balance == (kept if abs(kept) > 1 else 0), kept
+            assert link.armed, (kept, running)
+            assert link.balance == (kept if abs(kept) > 1 and not running else 0), (kept, running)
+            assert link.lag_cleared == (-kept if running and kept < 0 else 0), (kept, running)
 
 
 def test_no_arming_at_a_dispatch_with_a_done_or_a_pending_period():
     # frames at phase 2: a drained period becomes pending at the edge where link 0 is
-    # served, the loss comes in the next cycle, and the next dispatch takes the period
-    bench = busy_bench(readout=24, events=8, phase=2)
-    link = bench.link
-    bench.echo_done = False
-    while not link.pending:
-        bench.edge()
-    disarm(bench)
-    link.balance = -3
-    steps = []
-    for _ in range(3):
-        while not bench.serving():
+    # served, the loss comes in the next cycle, and the next dispatch takes the period. A
+    # running balance takes the steps, and a kept one does not.
+    expected = {
+        (-3, True): [(False, 1, False, -4), (True, 0, False, -3), (False, 0, True, 0)],
+        (3, False): [(False, 1, False, 3), (True, 0, False, 3), (False, 0, True, 3)],
+    }
+    for (kept, running), wanted in expected.items():
+        bench = busy_bench(readout=24, events=8, phase=2)
+        link = bench.link
+        bench.echo_done = False
+        while not link.pending:
             bench.edge()
-        done = bool(bench.bank.frame[1] & 1)
-        pending = link.pending
-        bench.edge()
-        steps.append((done, pending, link.armed, link.balance))
-        bench.done = int(len(steps) == 1)
-    assert steps == [(False, 1, False, -3), (True, 0, False, -3), (False, 0, True, -3)], steps
+        disarm(bench)
+        link.balance = kept
+        link.gap_run = running
+        steps = []
+        for _ in range(3):
+            while not bench.serving():
+                bench.edge()
+            done = bool(bench.bank.frame[1] & 1)
+            pending = link.pending
+            bench.edge()
+            steps.append((done, pending, link.armed, link.balance))
+            bench.done = int(len(steps) == 1)
+        assert steps == wanted, (kept, running, steps)
 
 
 def test_no_arming_at_a_stale_kill():
