@@ -1466,6 +1466,211 @@ def test_unconfirmed_link_is_not_armed_again():
     assert link.armed and not link.unconfirmed and not core.any_flag()
 
 
+# GAP RUN AND CLEARED LAG
+def serve(bench):
+    """Step to the edge at which link 0 takes a frame, that edge included."""
+    while not bench.serving():
+        bench.edge()
+    bench.edge()
+
+
+def idle_frame(bench):
+    """One frame that reports link 0 not busy, served at the last edge."""
+    bench.busy = False
+    while not bench.serving():
+        bench.edge()
+    bench.busy = None
+    bench.edge()
+
+
+def undone_bench(readout=24, events=8, phase=2):
+    """Busy frames without dones over a backlog that drains every readout. At phase 2 a
+    drained period becomes pending at a serving edge."""
+    bench = LinkBench(readout=readout, phase=phase)
+    bench.run(40)
+    for _ in range(events):
+        bench.push()
+    bench.run(12)
+    assert bench.link.armed
+    bench.echo_done = False
+    return bench
+
+
+def clear_at_rearm(bench):
+    """A drain with no done brings the armed balance to -1, a loss pulse disarms it, and
+    the next clean dispatch arms the link or restarts it."""
+    link = bench.link
+    for _ in range(200):
+        if link.armed and link.balance == -1:
+            break
+        bench.edge()
+    assert link.armed and link.balance == -1
+    disarm(bench)
+    assert link.balance == -1
+    for _ in range(40):
+        bench.edge()
+        if link.armed or link.unconfirmed:
+            break
+
+
+def test_gap_run_keeps_the_lag_until_the_rearm_counts_it():
+    # A drain with no done leaves -1, and a gap disarms it. The dispatch after the gap takes
+    # the next drained period and the balance runs on to -2 with no fall counted. The next
+    # clean dispatch arms it, clears it and adds the two events to the cleared lag, which
+    # busy frames keep.
+    bench = undone_bench()
+    link = bench.link
+    while link.balance != -1:
+        bench.edge()
+    assert link.armed
+    while not link.pending:
+        bench.edge()
+    disarm(bench)
+    assert link.balance == -1
+    serve(bench)
+    assert not link.armed and link.balance == -2, link.balance
+    assert bench.mismatches == 0
+    serve(bench)
+    assert link.armed and link.balance == 0
+    assert link.lag_cleared == 2 and not link.gap_run
+    bench.run(20)
+    assert link.lag_cleared == 2 and not link.unconfirmed and not bench.bank.flag
+
+
+def test_eighth_cleared_event_restarts_a_busy_link():
+    # Seven gaps each clear one event and hold nothing. The eighth restarts the link as a
+    # pending overflow does: balance 0 and disarmed, the flag loaded at that edge, and the
+    # link unconfirmed, holding the flag through busy frames until a frame reports it idle.
+    bench = undone_bench(events=14, phase=0)
+    link = bench.link
+    for gap in range(7):
+        clear_at_rearm(bench)
+        assert link.armed and link.balance == 0 and not link.unconfirmed, gap
+        assert not bench.bank.flag, gap
+    clear_at_rearm(bench)
+    assert link.unconfirmed and not link.armed and link.balance == 0
+    assert bench.bank.flag and bench.mismatches == 0
+    for _ in range(6):
+        serve(bench)
+        assert link.unconfirmed and not link.armed and bench.bank.full()
+    idle_frame(bench)
+    assert not link.unconfirmed and not bench.bank.full()
+    serve(bench)
+    assert link.armed and link.balance == 0 and bench.mismatches == 0
+    assert link.lag_cleared == 0 and not link.gap_run
+
+
+def test_not_busy_frame_resets_the_cleared_lag():
+    # Four cleared events, one frame that reports the link not busy, and seven more: no
+    # restart. The eighth gap after the frame restarts the link.
+    bench = undone_bench(events=18, phase=0)
+    link = bench.link
+    for _ in range(4):
+        clear_at_rearm(bench)
+        assert link.armed
+    idle_frame(bench)
+    assert link.armed
+    for gap in range(7):
+        clear_at_rearm(bench)
+        assert link.armed and not link.unconfirmed and not bench.bank.flag, gap
+    clear_at_rearm(bench)
+    assert link.unconfirmed and not link.armed and bench.bank.flag
+
+
+def test_new_round_trip_resets_the_cleared_lag():
+    # Four cleared events, a new round trip, and seven more after the settling: no restart.
+    # The eighth gap after the write restarts the link.
+    bench = undone_bench(events=20, phase=0)
+    link = bench.link
+    for _ in range(4):
+        clear_at_rearm(bench)
+        assert link.armed
+    bench.config.rtt = 3
+    bench.delay = 16
+    bench.run(3)
+    assert link.settle
+    while link.settle:
+        bench.edge()
+    for gap in range(7):
+        clear_at_rearm(bench)
+        assert link.armed and not link.unconfirmed and not bench.bank.flag, gap
+    clear_at_rearm(bench)
+    assert link.unconfirmed and not link.armed and bench.bank.flag
+
+
+def test_gap_keeps_a_balance_of_two_and_runs_one_of_one():
+    # Dones ahead of the drains bring the armed balance to +1 or +2 (no kill below the
+    # persistence of 3), and a gap disarms it just before a dispatch that takes a drained
+    # period. +2 is kept through that dispatch and armed again as it is. +1 runs on to 0.
+    for kept in (1, 2):
+        bench = LinkBench(readout=24, persist=3, phase=2)
+        link = bench.link
+        bench.run(40)
+        bench.echo_done = False
+        bench.push()
+        bench.done = kept
+        for _ in range(7):
+            bench.push()
+        while not link.pending:
+            bench.edge()
+        assert link.armed and link.balance == kept, (kept, link.balance)
+        disarm(bench)
+        serve(bench)
+        assert not link.armed and link.balance == (2 if kept == 2 else 0), (kept, link.balance)
+        assert link.gap_run == (kept == 1)
+        serve(bench)
+        assert link.armed and link.balance == (2 if kept == 2 else 0), kept
+        assert link.lag_cleared == 0 and bench.mismatches == 0
+
+
+def test_full_term_counts_one_event_for_a_running_balance():
+    # A backlog that drains at every dispatch. The front end agrees until a gap finds the
+    # balance at 0, and then sends busy frames with no done. The balance runs on below -1
+    # and the full term counts one event for it, where an armed -2 counts three. The rearm
+    # after the last drained period clears it and adds its value to the cleared lag.
+    bench = LinkBench(readout=4, phase=2)
+    link = bench.link
+    bench.run(40)
+    for _ in range(6):
+        bench.edge(push=True)
+        bench.edge()
+    while not (link.armed and link.balance == 0 and link.pending):
+        bench.edge()
+    bench.echo_done = False
+    bench.busy = True
+    disarm(bench)
+    assert link.flag_term == link.occupancy
+    for _ in range(20):
+        running = link.balance
+        serve(bench)
+        if link.armed:
+            break
+        assert link.flag_term == link.occupancy + int(link.balance < 0), link.balance
+    assert running <= -2, running
+    assert link.armed and link.balance == 0 and link.flag_term == link.occupancy
+    assert link.lag_cleared == -running and bench.mismatches == 0
+
+
+def test_slower_front_end_losing_single_frames_is_held():
+    # readout 6 against a front end at 7, an accept every six cycles while throttle is low,
+    # and one busy-return frame lost every 31, 42 or 59 cycles from 45 cycles after the
+    # first accept
+    for spacing in (31, 42, 59):
+        for phase in range(4):
+            core = link_core(mask=0x01, readout=6, rtt=4)
+            front = FrontEnd(core, mode="front", delay=17, phase=phase)
+            front.readout[0] = 7
+            front.run(80)
+            peak = 0
+            for cycle in range(4000):
+                if cycle >= 45 and (cycle - 45) % spacing == 0:
+                    front.lost = 1
+                front.step(cycle % 6 == 0 and not core.throttle, 0xC00)
+                peak = max(peak, len(front.queues[0]))
+            assert peak <= model.DEPTH - model.DEFAULT_MARGIN, (spacing, phase, peak)
+            assert core.holds > 0, (spacing, phase)
+
+
 # BUSY HISTORY
 def test_agreeing_front_ends_at_readouts_one_to_three_count_no_mismatch():
     # Accepts every four cycles: each event lasts less than a frame period, so no period is
