@@ -13,6 +13,8 @@ LANES = 12
 HISTORY_FRAMES = 16
 PENDING_LIMIT = 3
 LAG_RESTART = 8
+GAP_NET_MIN = -8
+GAP_NET_MAX = 7
 HISTORY_ENTRIES = 1024
 MARGIN_MAX = 60
 READOUT_MAX = 511
@@ -60,11 +62,9 @@ def effective_readout(value):
     return max(1, value & 0x1FF)
 
 
-def excess_term(balance, running=False):
-    # A front end two or more events behind runs up to one more event ahead of its balance
-    # within a round trip. A balance that runs on through a gap counts one event at most.
-    if running:
-        return 1 if balance < 0 else 0
+def excess_term(balance):
+    # a front end two or more events behind runs up to one more event ahead of its balance
+    # within a round trip
     return max(0, -balance) + (1 if balance <= -2 else 0)
 
 
@@ -105,7 +105,7 @@ class Link:
         self.pending = 0
         self.overflow = False  # a drained period beyond three was left untaken, pending stays 3
         self.unconfirmed = False
-        self.gap_run = False  # a gap disarmed the balance at -1 to +1, and it runs on
+        self.gap_net = 0  # steps of a disarmed balance at busy frames, -8 to +7
         self.lag_cleared = 0  # events cleared at rearms since the last not-busy frame
         self.busy_history = [False] * (HISTORY_FRAMES + 1)
         self.drain_history = [False] * HISTORY_FRAMES
@@ -119,8 +119,8 @@ class Link:
     @property
     def flag_term(self):
         """Occupancy plus max(0, -balance): one step of a slow front end is counted ahead,
-        and one more for a balance of -2 or below. A running balance counts one at most."""
-        return self.occupancy + excess_term(self.balance, self.gap_run and not self.armed)
+        and one more for a balance of -2 or below."""
+        return self.occupancy + excess_term(self.balance)
 
 
 class Bank:
@@ -248,14 +248,19 @@ class Bank:
             # that the model no longer counts.
             rearm = (active and not link.armed and not done and link.pending == 0
                      and not stale_kill and not link.unconfirmed)
-            # A balance that a gap disarmed at -1 to +1 runs on, and its rearm clears it. A
-            # negative value there is lag or the dones of lost frames, which the link cannot
-            # tell apart, so the link adds it up until a frame reports it not busy. At eight
-            # events the link restarts as after an overflow.
-            running = (active and not link.armed and link.gap_run and not link.unconfirmed
-                       and not stale_kill and not idle_agree and not overflow_taken)
-            cleared = min(LAG_RESTART, -link.balance) if rearm and link.gap_run and link.balance < 0 else 0
-            lag_restart = link.lag_cleared + cleared >= LAG_RESTART
+            # The steps of a disarmed balance at busy frames gather in the gap count, which
+            # keeps the lag that the front end gains until the rearm. A negative sum of a small
+            # balance and that count at the rearm is lag or the dones of lost frames, which the
+            # link cannot tell apart, so it adds up until a frame reports the link not busy. At
+            # eight events a busy link restarts as after an overflow.
+            small = -1 <= link.balance <= 1
+            net_total = link.balance + link.gap_net
+            net_run = (active and not link.armed and not link.unconfirmed and not stale_kill
+                       and not idle_agree and not overflow_taken and busy)
+            net_credit = 1 if phantom and small and net_total < 0 else 0
+            cleared = min(LAG_RESTART, -net_total) if rearm and small and net_total < 0 else 0
+            lag_sum = link.lag_cleared + cleared
+            lag_restart = lag_sum >= LAG_RESTART and busy
             restart = overflow_taken or lag_restart
             step = active and link.armed and not stale_kill and not idle_agree and not restart
             credit = 1 if phantom and link.balance < 0 else 0
@@ -273,8 +278,7 @@ class Bank:
             done_kill = step and busy and balance_new >= max(2, persist_limit) and takeable
             if correct or done_kill or (lower and balance_new < -1):
                 mismatch[local] = True
-            flag_term_new = occupancy + int(phantom) + excess_term(balance_new, running)
-            if (phantom or lower) and flag_term_new >= threshold:
+            if (phantom or lower) and occupancy + int(phantom) + excess_term(balance_new) >= threshold:
                 flag_next = True
 
             # An event that enters the head takes at most now + readout, and one that moves up
@@ -350,30 +354,31 @@ class Bank:
                     link.balance = 0
                 elif link.armed:
                     link.balance = balance_new - 1 if done_kill else balance_new
-                elif rearm and (-1 <= link.balance <= 1 or link.gap_run):
+                elif rearm and small:
                     link.balance = 0
-                elif running:
-                    link.balance = balance_new
                 link.armed = link.armed or idle_agree or rearm
             if restart:
                 link.balance = 0
                 link.armed = False
 
-            # Cleared lag and gap run
+            # Cleared lag and gap count
             if rtt_changed:
                 link.lag_cleared = 0
-                link.gap_run = False
-            else:
-                if served:
-                    link.lag_cleared = 0 if not busy or restart else link.lag_cleared + cleared
-                if frame_gap and link.armed and link.balance > -2:
-                    link.gap_run = -1 <= link.balance <= 1
-                elif served and (link.armed or restart):
-                    link.gap_run = False
+                link.gap_net = 0
+            elif served:
+                if not busy or restart or idle_agree or stale_kill:
+                    link.lag_cleared = 0
+                else:
+                    link.lag_cleared = lag_sum
+                if net_run and not rearm:
+                    net_sum = link.gap_net + int(done) - link.pending + net_credit
+                    link.gap_net = max(GAP_NET_MIN, min(GAP_NET_MAX, net_sum))
+                else:
+                    link.gap_net = 0
 
             # The frame gap ends any run of disagreeing frames and disarms the balance, also
             # where a frame is served. A balance of -2 or below stays armed, since lost dones
-            # can only lower it further, and one of +2 or more is kept until the rearm.
+            # can only lower it further.
             if frame_gap:
                 link.armed = link.armed and link.balance <= -2
                 link.persist = 0

@@ -562,12 +562,13 @@ def test_sixth_quiet_cycle_disarms():
         assert disarmed == (6 if quiet >= 6 else None), (quiet, disarmed)
 
 
-def test_frame_gap_runs_the_balance_until_a_clean_dispatch():
-    # A drain that no done confirms brings the balance to -1, and a gap disarms it. The
-    # balance runs on: the periods drained in the gap take it lower, since their dones were
-    # lost, and frames with a done raise it and keep it disarmed. The full term counts one
-    # event for it while it is negative. The first dispatch with no done and no pending
-    # drained period arms it and clears it, and a positive value adds no cleared lag.
+def test_frame_gap_keeps_the_balance_until_a_clean_dispatch():
+    # A drain that no done confirms brings the balance to -1, and a gap disarms it. The value
+    # is kept, read back and counted in the full term through busy frames with dones. Their
+    # steps gather in the gap count instead: the period drained in the gap takes it to -1,
+    # since its done was lost, and the later dones take it up. The first dispatch with no
+    # done and no pending drained period arms and clears the balance and the count, and a
+    # positive sum adds no cleared lag.
     core = link_core(mask=0x01, readout=8, rtt=1, margin=60)
     front = FrontEnd(core, mode="script")
     front.script = (1, 0)
@@ -578,22 +579,24 @@ def test_frame_gap_runs_the_balance_until_a_clean_dispatch():
     assert link.balance == -1
     front.running = False
     front.run(8)
-    assert not link.armed and link.balance == -1
+    assert not link.armed and link.balance == -1 and link.gap_net == 0
     front.running = True
     front.script = (1, 1)
-    values = []
+    counts = []
     for cycle in range(40):
         front.step(cycle in (0, 9), 0x100)
-        values.append(link.balance)
-        assert not link.armed, cycle
-        assert link.flag_term == link.occupancy + int(link.balance < 0), cycle
-    assert min(values) == -2 and values[-1] >= 2, values
+        counts.append(link.gap_net)
+        assert not link.armed and link.balance == -1, cycle
+        assert core.read_register(model.ADDRESS_BANK_BASE + 0x18) == (model.STATUS_OK, 0xFFFFFFFF), cycle
+        assert link.flag_term == link.occupancy + 1, cycle
+    assert min(counts) == -1 and counts[-1] >= 2, counts
     front.script = (1, 0)
     for _ in range(12):
         front.step()
         if link.armed:
             break
-    assert link.armed and link.balance == 0 and link.lag_cleared == 0
+    assert link.armed and link.balance == 0
+    assert link.gap_net == 0 and link.lag_cleared == 0
 
 
 def test_frame_gap_leaves_a_balance_of_minus_two_armed():
@@ -650,10 +653,11 @@ def test_lost_frames_in_traffic_leave_the_balance_within_one():
             assert all(link.armed for link in links) and balances(core) == [0] * 8
 
 
-def test_frame_loss_disarms_at_its_edge_and_runs_the_balance():
-    # a loss pulse away from any dispatch disarms a balance of +1 at its own edge, frames
-    # with dones take it up with no done kill, and the first dispatch with no done and no
-    # pending drained period arms it and clears it
+def test_frame_loss_disarms_at_its_edge_and_keeps_the_balance():
+    # a loss pulse away from any dispatch disarms a balance of +1 at its own edge, the kept
+    # value holds through frames with dones, whose steps go to the gap count with no done
+    # kill, and the first dispatch with no done and no pending drained period arms and
+    # clears both
     core = link_core(mask=0x01, readout=300, rtt=1, margin=60)
     front = FrontEnd(core, mode="script")
     front.script = (1, 0)
@@ -675,13 +679,16 @@ def test_frame_loss_disarms_at_its_edge_and_runs_the_balance():
     for _ in range(20):
         front.step()
         kills += len(core.banks[0].kills)
-    assert not link.armed and link.balance > 2 and link.occupancy > 0 and kills == 0
+    assert not link.armed and link.balance == 1 and link.occupancy > 0 and kills == 0
+    assert core.read_register(model.ADDRESS_BANK_BASE + 0x18) == (model.STATUS_OK, 1)
+    assert link.gap_net == 5
     front.script = (1, 0)
     for _ in range(12):
         front.step()
         if link.armed:
             break
     assert link.armed and link.balance == 0
+    assert link.gap_net == 0 and link.lag_cleared == 0
 
 
 def test_frame_loss_at_a_serving_edge():
@@ -1191,35 +1198,38 @@ def test_frame_gap_clears_the_persistence():
         assert link.occupancy == int(corrected), gap
 
 
-def test_clean_dispatch_arms_and_clears_a_running_or_small_balance():
-    # A balance that runs on through a gap is cleared whatever its value, and a negative one
-    # goes to the cleared lag. A disarmed balance that does not run is cleared only from -1
-    # to +1.
+def test_clean_dispatch_arms_and_clears_only_minus_one_to_plus_one():
+    # The clean dispatch keeps a balance beyond -1 to +1 and clears a smaller one. It clears
+    # the gap count as well, and a negative sum of a small balance and the count goes to the
+    # cleared lag.
     for kept in (-7, -2, -1, 0, 1, 2, 7):
-        for running in (True, False):
+        for count in (-6, -1, 0, 2):
             bench = busy_bench()
             link = bench.link
             disarm(bench)
             link.balance = kept
-            link.gap_run = running
+            link.gap_net = count
             while not bench.serving():
                 bench.edge()
             assert link.pending == 0
             bench.edge()
-            assert link.armed, (kept, running)
-            assert link.balance == (kept if abs(kept) > 1 and not running else 0), (kept, running)
-            assert link.lag_cleared == (-kept if running and kept < 0 else 0), (kept, running)
+            assert link.armed, (kept, count)
+            assert link.balance == (kept if abs(kept) > 1 else 0), (kept, count)
+            cleared = max(0, -(kept + count)) if abs(kept) <= 1 else 0
+            assert link.gap_net == 0 and link.lag_cleared == cleared, (kept, count, link.lag_cleared)
 
 
 def test_no_arming_at_a_dispatch_with_a_done_or_a_pending_period():
     # frames at phase 2: a drained period becomes pending at the edge where link 0 is
-    # served, the loss comes in the next cycle, and the next dispatch takes the period. A
-    # running balance takes the steps, and a kept one does not.
+    # served, the loss comes in the next cycle, and the next dispatch takes the period. The
+    # balance keeps its value and the gap count takes the steps. The clean dispatch clears
+    # the count and adds a negative sum with a small balance to the cleared lag.
     expected = {
-        (-3, True): [(False, 1, False, -4), (True, 0, False, -3), (False, 0, True, 0)],
-        (3, False): [(False, 1, False, 3), (True, 0, False, 3), (False, 0, True, 3)],
+        -3: [(False, 1, False, -3, -1, 0), (True, 0, False, -3, 0, 0), (False, 0, True, -3, 0, 0)],
+        -1: [(False, 1, False, -1, -1, 0), (True, 0, False, -1, 0, 0), (False, 0, True, 0, 0, 1)],
+        1: [(False, 1, False, 1, -1, 0), (True, 0, False, 1, 0, 0), (False, 0, True, 0, 0, 0)],
     }
-    for (kept, running), wanted in expected.items():
+    for kept, wanted in expected.items():
         bench = busy_bench(readout=24, events=8, phase=2)
         link = bench.link
         bench.echo_done = False
@@ -1227,7 +1237,6 @@ def test_no_arming_at_a_dispatch_with_a_done_or_a_pending_period():
             bench.edge()
         disarm(bench)
         link.balance = kept
-        link.gap_run = running
         steps = []
         for _ in range(3):
             while not bench.serving():
@@ -1235,9 +1244,9 @@ def test_no_arming_at_a_dispatch_with_a_done_or_a_pending_period():
             done = bool(bench.bank.frame[1] & 1)
             pending = link.pending
             bench.edge()
-            steps.append((done, pending, link.armed, link.balance))
+            steps.append((done, pending, link.armed, link.balance, link.gap_net, link.lag_cleared))
             bench.done = int(len(steps) == 1)
-        assert steps == wanted, (kept, running, steps)
+        assert steps == wanted, (kept, steps)
 
 
 def test_no_arming_at_a_stale_kill():
@@ -1466,7 +1475,7 @@ def test_unconfirmed_link_is_not_armed_again():
     assert link.armed and not link.unconfirmed and not core.any_flag()
 
 
-# GAP RUN AND CLEARED LAG
+# GAP COUNT AND CLEARED LAG
 def serve(bench):
     """Step to the edge at which link 0 takes a frame, that edge included."""
     while not bench.serving():
@@ -1496,9 +1505,24 @@ def undone_bench(readout=24, events=8, phase=2):
     return bench
 
 
+def draining_bench(events):
+    """A backlog at readout 4 that drains a period before every dispatch, and a front end
+    that agrees until the balance is armed at 0 with a drained period pending."""
+    bench = LinkBench(readout=4, phase=2)
+    link = bench.link
+    bench.run(40)
+    for _ in range(events):
+        bench.edge(push=True)
+        bench.edge()
+    while not (link.armed and link.balance == 0 and link.pending):
+        bench.edge()
+    return bench
+
+
 def clear_at_rearm(bench):
     """A drain with no done brings the armed balance to -1, a loss pulse disarms it, and
-    the next clean dispatch arms the link or restarts it."""
+    the next clean dispatch arms the link or restarts it. Returns the sum of the balance
+    and the gap count at that dispatch."""
     link = bench.link
     for _ in range(200):
         if link.armed and link.balance == -1:
@@ -1508,16 +1532,18 @@ def clear_at_rearm(bench):
     disarm(bench)
     assert link.balance == -1
     for _ in range(40):
+        total = link.balance + link.gap_net
         bench.edge()
         if link.armed or link.unconfirmed:
             break
+    return total
 
 
-def test_gap_run_keeps_the_lag_until_the_rearm_counts_it():
+def test_gap_count_keeps_the_lag_until_the_rearm_counts_it():
     # A drain with no done leaves -1, and a gap disarms it. The dispatch after the gap takes
-    # the next drained period and the balance runs on to -2 with no fall counted. The next
-    # clean dispatch arms it, clears it and adds the two events to the cleared lag, which
-    # busy frames keep.
+    # the next drained period into the gap count, the balance stays at -1 and no fall is
+    # counted. The next clean dispatch arms and clears the balance and adds the two events
+    # to the cleared lag, which busy frames keep.
     bench = undone_bench()
     link = bench.link
     while link.balance != -1:
@@ -1526,13 +1552,13 @@ def test_gap_run_keeps_the_lag_until_the_rearm_counts_it():
     while not link.pending:
         bench.edge()
     disarm(bench)
-    assert link.balance == -1
+    assert link.balance == -1 and link.gap_net == 0
     serve(bench)
-    assert not link.armed and link.balance == -2, link.balance
+    assert not link.armed and link.balance == -1 and link.gap_net == -1
     assert bench.mismatches == 0
     serve(bench)
     assert link.armed and link.balance == 0
-    assert link.lag_cleared == 2 and not link.gap_run
+    assert link.lag_cleared == 2 and link.gap_net == 0
     bench.run(20)
     assert link.lag_cleared == 2 and not link.unconfirmed and not bench.bank.flag
 
@@ -1546,18 +1572,18 @@ def test_eighth_cleared_event_restarts_a_busy_link():
     for gap in range(7):
         clear_at_rearm(bench)
         assert link.armed and link.balance == 0 and not link.unconfirmed, gap
-        assert not bench.bank.flag, gap
+        assert link.lag_cleared == gap + 1 and not bench.bank.flag, gap
     clear_at_rearm(bench)
     assert link.unconfirmed and not link.armed and link.balance == 0
     assert bench.bank.flag and bench.mismatches == 0
     for _ in range(6):
         serve(bench)
-        assert link.unconfirmed and not link.armed and bench.bank.full()
+        assert link.unconfirmed and not link.armed and link.gap_net == 0 and bench.bank.full()
     idle_frame(bench)
     assert not link.unconfirmed and not bench.bank.full()
     serve(bench)
     assert link.armed and link.balance == 0 and bench.mismatches == 0
-    assert link.lag_cleared == 0 and not link.gap_run
+    assert link.lag_cleared == 0 and link.gap_net == 0
 
 
 def test_not_busy_frame_resets_the_cleared_lag():
@@ -1578,31 +1604,39 @@ def test_not_busy_frame_resets_the_cleared_lag():
 
 
 def test_new_round_trip_resets_the_cleared_lag():
-    # Four cleared events, a new round trip, and seven more after the settling: no restart.
-    # The eighth gap after the write restarts the link.
+    # Four cleared events, then a new round trip. After the settling the count starts from
+    # 0, and the link restarts at the gap that takes it to eight.
     bench = undone_bench(events=20, phase=0)
     link = bench.link
     for _ in range(4):
         clear_at_rearm(bench)
         assert link.armed
+    assert link.lag_cleared == 4
     bench.config.rtt = 3
     bench.delay = 16
     bench.run(3)
-    assert link.settle
-    while link.settle:
+    assert link.settle and link.lag_cleared == 0
+    while not link.armed:
+        total = link.balance + link.gap_net
         bench.edge()
-    for gap in range(7):
-        clear_at_rearm(bench)
+    cleared = max(0, -total)
+    assert link.lag_cleared == cleared
+    for gap in range(8):
+        cleared -= clear_at_rearm(bench)
+        if cleared >= model.LAG_RESTART:
+            break
         assert link.armed and not link.unconfirmed and not bench.bank.flag, gap
-    clear_at_rearm(bench)
+        assert link.lag_cleared == cleared, (gap, cleared, link.lag_cleared)
+    assert cleared >= model.LAG_RESTART
     assert link.unconfirmed and not link.armed and bench.bank.flag
 
 
-def test_gap_keeps_a_balance_of_two_and_runs_one_of_one():
-    # Dones ahead of the drains bring the armed balance to +1 or +2 (no kill below the
+def test_gap_keeps_a_small_balance_and_counts_the_drained_period():
+    # Dones ahead of the drains bring the armed balance to 0, +1 or +2 (no kill below the
     # persistence of 3), and a gap disarms it just before a dispatch that takes a drained
-    # period. +2 is kept through that dispatch and armed again as it is. +1 runs on to 0.
-    for kept in (1, 2):
+    # period. The balance is kept and the gap count goes to -1. The clean dispatch clears 0
+    # and +1 and keeps +2, and only the sum of -1 from 0 adds a cleared event.
+    for kept in (0, 1, 2):
         bench = LinkBench(readout=24, persist=3, phase=2)
         link = bench.link
         bench.run(40)
@@ -1616,39 +1650,36 @@ def test_gap_keeps_a_balance_of_two_and_runs_one_of_one():
         assert link.armed and link.balance == kept, (kept, link.balance)
         disarm(bench)
         serve(bench)
-        assert not link.armed and link.balance == (2 if kept == 2 else 0), (kept, link.balance)
-        assert link.gap_run == (kept == 1)
+        assert not link.armed and link.balance == kept and link.gap_net == -1, (kept, link.balance)
         serve(bench)
         assert link.armed and link.balance == (2 if kept == 2 else 0), kept
-        assert link.lag_cleared == 0 and bench.mismatches == 0
+        assert link.gap_net == 0 and link.lag_cleared == int(kept == 0), kept
+        assert bench.mismatches == 0
 
 
-def test_full_term_counts_one_event_for_a_running_balance():
+def test_full_term_counts_the_kept_balance_while_the_gap_count_falls():
     # A backlog that drains at every dispatch. The front end agrees until a gap finds the
-    # balance at 0, and then sends busy frames with no done. The balance runs on below -1
-    # and the full term counts one event for it, where an armed -2 counts three. The rearm
-    # after the last drained period clears it and adds its value to the cleared lag.
-    bench = LinkBench(readout=4, phase=2)
+    # balance at 0, and then sends busy frames with no done. The balance stays at 0 and the
+    # full term at the occupancy, while the gap count falls by one at every drained period.
+    # The rearm after the last one adds the count to the cleared lag.
+    bench = draining_bench(6)
     link = bench.link
-    bench.run(40)
-    for _ in range(6):
-        bench.edge(push=True)
-        bench.edge()
-    while not (link.armed and link.balance == 0 and link.pending):
-        bench.edge()
     bench.echo_done = False
     bench.busy = True
     disarm(bench)
-    assert link.flag_term == link.occupancy
+    counts = []
     for _ in range(20):
-        running = link.balance
+        pending = link.pending
+        count = link.gap_net
         serve(bench)
         if link.armed:
             break
-        assert link.flag_term == link.occupancy + int(link.balance < 0), link.balance
-    assert running <= -2, running
+        assert link.balance == 0 and link.flag_term == link.occupancy
+        assert link.gap_net == count - pending, (count, pending, link.gap_net)
+        counts.append(link.gap_net)
+    assert counts[-1] <= -2, counts
     assert link.armed and link.balance == 0 and link.flag_term == link.occupancy
-    assert link.lag_cleared == -running and bench.mismatches == 0
+    assert link.lag_cleared == -counts[-1] and link.gap_net == 0 and bench.mismatches == 0
 
 
 def test_slower_front_end_losing_single_frames_is_held():
