@@ -1519,10 +1519,12 @@ def draining_bench(events):
     return bench
 
 
-def clear_at_rearm(bench):
+def clear_at_rearm(bench, busy=None):
     """A drain with no done brings the armed balance to -1, a loss pulse disarms it, and
-    the next clean dispatch arms the link or restarts it. Returns the sum of the balance
-    and the gap count at that dispatch."""
+    the next clean dispatch arms the link or restarts it. `busy` sets the busy bit of every
+    frame sent while no drained period is pending, and at phase 0 none becomes pending
+    before link 0 takes the frame. Returns the sum of the balance and the gap count at that
+    dispatch."""
     link = bench.link
     for _ in range(200):
         if link.armed and link.balance == -1:
@@ -1533,7 +1535,10 @@ def clear_at_rearm(bench):
     assert link.balance == -1
     for _ in range(40):
         total = link.balance + link.gap_net
+        if (bench.bank.now - bench.phase) % model.FRAME_CYCLES == 0 and link.pending == 0:
+            bench.busy = busy
         bench.edge()
+        bench.busy = None
         if link.armed or link.unconfirmed:
             break
     return total
@@ -1680,6 +1685,114 @@ def test_full_term_counts_the_kept_balance_while_the_gap_count_falls():
     assert counts[-1] <= -2, counts
     assert link.armed and link.balance == 0 and link.flag_term == link.occupancy
     assert link.lag_cleared == -counts[-1] and link.gap_net == 0 and bench.mismatches == 0
+
+
+def test_gap_count_gathers_at_busy_frames_only():
+    # A disarmed balance over a backlog that drains a period before every dispatch. Busy
+    # frames take the periods into the gap count. A not-busy frame with a drained period
+    # pending neither arms the link nor steps the count, and clears the count and the
+    # cleared lag. A new round trip clears both, and so does the busy frame after a loss
+    # that overflows the pending count, which restarts the link.
+    for ending in ("not busy", "round trip", "overflow"):
+        bench = draining_bench(16)
+        link = bench.link
+        bench.echo_done = False
+        bench.busy = True
+        disarm(bench)
+        link.lag_cleared = 3
+        serve(bench)
+        serve(bench)
+        assert not link.armed and link.balance == 0 and link.gap_net == -2, ending
+        assert link.lag_cleared == 3 and link.pending, ending
+        if ending == "not busy":
+            idle_frame(bench)
+            assert not link.armed and link.balance == 0, ending
+        elif ending == "round trip":
+            bench.config.rtt = 3
+            bench.run(2)
+            assert link.settle, ending
+        else:
+            bench.frames = False
+            bench.run(20)
+            assert link.overflow, ending
+            bench.frames = True
+            serve(bench)
+            assert link.unconfirmed and bench.bank.flag, ending
+        assert link.gap_net == 0 and link.lag_cleared == 0, ending
+        if ending == "not busy":
+            bench.busy = True
+            serve(bench)
+            assert not link.armed and link.gap_net == -1
+
+
+def test_phantom_credits_the_gap_count_of_a_small_balance():
+    # Persistence 1 and a busy frame with a done on an empty model: the phantom comes at a
+    # dispatch that does not arm the link. With a kept -1 and a count of -3 the sum is
+    # negative, so the phantom adds one to the count as well as the done, and the rearm
+    # clears two events. A sum of 0 from +1, and a kept +2, take no credit.
+    for kept, count, after, cleared in ((-1, -3, -1, 2), (1, -1, 0, 0), (2, -3, -2, 0)):
+        bench = LinkBench(readout=40, persist=1)
+        link = bench.link
+        bench.run(40)
+        disarm(bench)
+        link.balance = kept
+        link.gap_net = count
+        bench.busy = True
+        bench.done = 1
+        serve(bench)
+        assert link.occupancy == 1 and bench.mismatches == 1, kept
+        assert not link.armed and link.balance == kept and link.gap_net == after, (kept, link.gap_net)
+        serve(bench)
+        assert link.armed and link.balance == (2 if kept == 2 else 0), kept
+        assert link.gap_net == 0 and link.lag_cleared == cleared, (kept, link.lag_cleared)
+
+
+def test_gap_count_saturates_at_minus_eight_and_plus_seven():
+    # Drained periods without dones take the count down to -8, where it stays, and the
+    # rearm clears eight events at once from a balance of 0, which restarts a busy link.
+    # Dones without drained periods take it up to +7, where it stays, with no done kill.
+    bench = draining_bench(16)
+    link = bench.link
+    bench.echo_done = False
+    bench.busy = True
+    disarm(bench)
+    counts = []
+    while not (link.armed or link.unconfirmed):
+        serve(bench)
+        counts.append(link.gap_net)
+    assert min(counts) == -8 and counts.count(-8) >= 3, counts
+    assert link.unconfirmed and link.balance == 0 and link.lag_cleared == 0
+    assert bench.bank.flag and bench.mismatches == 0
+
+    bench = busy_bench()
+    link = bench.link
+    disarm(bench)
+    bench.done = 10
+    counts = []
+    for _ in range(10):
+        serve(bench)
+        counts.append(link.gap_net)
+    assert counts == [1, 2, 3, 4, 5, 6, 7, 7, 7, 7], counts
+    assert not link.armed and link.balance == 0 and not bench.killed and bench.mismatches == 0
+    serve(bench)
+    assert link.armed and link.gap_net == 0 and link.lag_cleared == 0
+
+
+def test_lag_restart_needs_a_busy_frame():
+    # Seven cleared events, and a gap whose rearm clears the eighth at a frame that reports
+    # the link not busy while its model is busy. The link is armed and does not restart,
+    # and the not-busy frame clears the count, so the next seven gaps restart nothing.
+    bench = undone_bench(events=20, phase=0)
+    link = bench.link
+    for _ in range(7):
+        clear_at_rearm(bench)
+    assert link.lag_cleared == 7 and link.armed
+    assert clear_at_rearm(bench, busy=False) == -1
+    assert link.armed and link.balance == 0 and not link.unconfirmed
+    assert link.lag_cleared == 0 and not bench.bank.flag and bench.mismatches == 0
+    for gap in range(7):
+        clear_at_rearm(bench)
+        assert link.armed and not link.unconfirmed and not bench.bank.flag, gap
 
 
 def test_slower_front_end_losing_single_frames_is_held():
