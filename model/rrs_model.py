@@ -12,6 +12,9 @@ FRAME_CYCLES = 4
 LANES = 12
 HISTORY_FRAMES = 16
 PENDING_LIMIT = 3
+LAG_RESTART = 8
+GAP_NET_MIN = -8
+GAP_NET_MAX = 7
 HISTORY_ENTRIES = 1024
 MARGIN_MAX = 60
 READOUT_MAX = 511
@@ -102,6 +105,8 @@ class Link:
         self.pending = 0
         self.overflow = False  # a drained period beyond three was left untaken, pending stays 3
         self.unconfirmed = False
+        self.gap_net = 0  # steps of a disarmed balance at busy frames, -8 to +7
+        self.lag_cleared = 0  # events cleared at rearms since the last not-busy frame
         self.busy_history = [False] * (HISTORY_FRAMES + 1)
         self.drain_history = [False] * HISTORY_FRAMES
         self.drained = False
@@ -239,11 +244,25 @@ class Bank:
             # it clears and disarms instead.
             overflow_taken = served and link.overflow
             idle_agree = active and not busy and not done and link.pending == 0 and not busy_any
-            step = active and link.armed and not stale_kill and not idle_agree and not overflow_taken
             # An unconfirmed link keeps a disarmed balance, since its front end may hold events
             # that the model no longer counts.
             rearm = (active and not link.armed and not done and link.pending == 0
                      and not stale_kill and not link.unconfirmed)
+            # The steps of a disarmed balance at busy frames gather in the gap count, which
+            # keeps the lag that the front end gains until the rearm. A negative sum of a small
+            # balance and that count at the rearm is lag or the dones of lost frames, which the
+            # link cannot tell apart, so it adds up until a frame reports the link not busy. At
+            # eight events a busy link restarts as after an overflow.
+            small = -1 <= link.balance <= 1
+            net_total = link.balance + link.gap_net
+            net_run = (active and not link.armed and not link.unconfirmed and not stale_kill
+                       and not idle_agree and not overflow_taken and busy)
+            net_credit = 1 if phantom and small and net_total < 0 else 0
+            cleared = min(LAG_RESTART, -net_total) if rearm and small and net_total < 0 else 0
+            lag_sum = link.lag_cleared + cleared
+            lag_restart = lag_sum >= LAG_RESTART and busy
+            restart = overflow_taken or lag_restart
+            step = active and link.armed and not stale_kill and not idle_agree and not restart
             credit = 1 if phantom and link.balance < 0 else 0
             if overflow_taken:
                 balance_new = 0
@@ -292,10 +311,10 @@ class Bank:
             else:
                 link.kill = link.kill - int(forced)
 
-            # A busy frame after an overflow makes the link unconfirmed, as a newly enabled one.
+            # A busy frame at a restart makes the link unconfirmed, as a newly enabled one.
             if served and not busy:
                 link.unconfirmed = False
-            elif overflow_taken:
+            elif restart:
                 link.unconfirmed = True
                 if active:
                     flag_next = True
@@ -335,15 +354,31 @@ class Bank:
                     link.balance = 0
                 elif link.armed:
                     link.balance = balance_new - 1 if done_kill else balance_new
-                elif rearm and -1 <= link.balance <= 1:
+                elif rearm and small:
                     link.balance = 0
                 link.armed = link.armed or idle_agree or rearm
-            if overflow_taken:
+            if restart:
                 link.balance = 0
                 link.armed = False
-            # The frame gap ends any run of disagreeing frames and stops the balance, also
-            # where a frame is served. A balance of -2 or below runs on, since lost dones can
-            # only lower it further.
+
+            # Cleared lag and gap count
+            if rtt_changed:
+                link.lag_cleared = 0
+                link.gap_net = 0
+            elif served:
+                if not busy or restart or idle_agree or stale_kill:
+                    link.lag_cleared = 0
+                else:
+                    link.lag_cleared = lag_sum
+                if net_run and not rearm:
+                    net_sum = link.gap_net + int(done) - link.pending + net_credit
+                    link.gap_net = max(GAP_NET_MIN, min(GAP_NET_MAX, net_sum))
+                else:
+                    link.gap_net = 0
+
+            # The frame gap ends any run of disagreeing frames and disarms the balance, also
+            # where a frame is served. A balance of -2 or below stays armed, since lost dones
+            # can only lower it further.
             if frame_gap:
                 link.armed = link.armed and link.balance <= -2
                 link.persist = 0

@@ -563,10 +563,12 @@ def test_sixth_quiet_cycle_disarms():
 
 
 def test_frame_gap_keeps_the_balance_until_a_clean_dispatch():
-    # a drain that no done confirms brings the balance to -1, a gap disarms it and keeps
-    # the value, and the full flag goes on counting it. Frames with a done keep it
-    # disarmed, and the first dispatch with no done and no pending drained period arms it
-    # and clears it.
+    # A drain that no done confirms brings the balance to -1, and a gap disarms it. The value
+    # is kept, read back and counted in the full term through busy frames with dones. Their
+    # steps gather in the gap count instead: the period drained in the gap takes it to -1,
+    # since its done was lost, and the later dones take it up. The first dispatch with no
+    # done and no pending drained period arms and clears the balance and the count, and a
+    # positive sum adds no cleared lag.
     core = link_core(mask=0x01, readout=8, rtt=1, margin=60)
     front = FrontEnd(core, mode="script")
     front.script = (1, 0)
@@ -577,19 +579,24 @@ def test_frame_gap_keeps_the_balance_until_a_clean_dispatch():
     assert link.balance == -1
     front.running = False
     front.run(8)
-    assert not link.armed and link.balance == -1
+    assert not link.armed and link.balance == -1 and link.gap_net == 0
     front.running = True
     front.script = (1, 1)
-    front.accepts(2, 9)
-    front.run(20)
-    assert not link.armed and link.balance == -1
-    assert link.flag_term == link.occupancy + 1
+    counts = []
+    for cycle in range(40):
+        front.step(cycle in (0, 9), 0x100)
+        counts.append(link.gap_net)
+        assert not link.armed and link.balance == -1, cycle
+        assert core.read_register(model.ADDRESS_BANK_BASE + 0x18) == (model.STATUS_OK, 0xFFFFFFFF), cycle
+        assert link.flag_term == link.occupancy + 1, cycle
+    assert min(counts) == -1 and counts[-1] >= 2, counts
     front.script = (1, 0)
     for _ in range(12):
         front.step()
         if link.armed:
             break
     assert link.armed and link.balance == 0
+    assert link.gap_net == 0 and link.lag_cleared == 0
 
 
 def test_frame_gap_leaves_a_balance_of_minus_two_armed():
@@ -648,8 +655,9 @@ def test_lost_frames_in_traffic_leave_the_balance_within_one():
 
 def test_frame_loss_disarms_at_its_edge_and_keeps_the_balance():
     # a loss pulse away from any dispatch disarms a balance of +1 at its own edge, the kept
-    # value holds through frames with dones, and the first dispatch with no done and no
-    # pending drained period arms it and clears it
+    # value holds through frames with dones, whose steps go to the gap count with no done
+    # kill, and the first dispatch with no done and no pending drained period arms and
+    # clears both
     core = link_core(mask=0x01, readout=300, rtt=1, margin=60)
     front = FrontEnd(core, mode="script")
     front.script = (1, 0)
@@ -667,14 +675,20 @@ def test_frame_loss_disarms_at_its_edge_and_keeps_the_balance():
     front.run(1)
     assert not link.armed and link.balance == 1
     front.script = (1, 1)
-    front.run(20)
-    assert not link.armed and link.balance == 1 and link.occupancy > 0
+    kills = 0
+    for _ in range(20):
+        front.step()
+        kills += len(core.banks[0].kills)
+    assert not link.armed and link.balance == 1 and link.occupancy > 0 and kills == 0
+    assert core.read_register(model.ADDRESS_BANK_BASE + 0x18) == (model.STATUS_OK, 1)
+    assert link.gap_net == 5
     front.script = (1, 0)
     for _ in range(12):
         front.step()
         if link.armed:
             break
     assert link.armed and link.balance == 0
+    assert link.gap_net == 0 and link.lag_cleared == 0
 
 
 def test_frame_loss_at_a_serving_edge():
@@ -1185,39 +1199,54 @@ def test_frame_gap_clears_the_persistence():
 
 
 def test_clean_dispatch_arms_and_clears_only_minus_one_to_plus_one():
+    # The clean dispatch keeps a balance beyond -1 to +1 and clears a smaller one. It clears
+    # the gap count as well, and a negative sum of a small balance and the count goes to the
+    # cleared lag.
     for kept in (-7, -2, -1, 0, 1, 2, 7):
-        bench = busy_bench()
-        link = bench.link
-        disarm(bench)
-        link.balance = kept
-        while not bench.serving():
+        for count in (-6, -1, 0, 2):
+            bench = busy_bench()
+            link = bench.link
+            disarm(bench)
+            link.balance = kept
+            link.gap_net = count
+            while not bench.serving():
+                bench.edge()
+            assert link.pending == 0
             bench.edge()
-        assert link.pending == 0
-        bench.edge()
-        assert link.armed, kept
-        assert link.balance == (kept if abs(kept) > 1 else 0), kept
+            assert link.armed, (kept, count)
+            assert link.balance == (kept if abs(kept) > 1 else 0), (kept, count)
+            cleared = max(0, -(kept + count)) if abs(kept) <= 1 else 0
+            assert link.gap_net == 0 and link.lag_cleared == cleared, (kept, count, link.lag_cleared)
 
 
 def test_no_arming_at_a_dispatch_with_a_done_or_a_pending_period():
     # frames at phase 2: a drained period becomes pending at the edge where link 0 is
-    # served, the loss comes in the next cycle, and the next dispatch takes the period
-    bench = busy_bench(readout=24, events=8, phase=2)
-    link = bench.link
-    bench.echo_done = False
-    while not link.pending:
-        bench.edge()
-    disarm(bench)
-    link.balance = -3
-    steps = []
-    for _ in range(3):
-        while not bench.serving():
+    # served, the loss comes in the next cycle, and the next dispatch takes the period. The
+    # balance keeps its value and the gap count takes the steps. The clean dispatch clears
+    # the count and adds a negative sum with a small balance to the cleared lag.
+    expected = {
+        -3: [(False, 1, False, -3, -1, 0), (True, 0, False, -3, 0, 0), (False, 0, True, -3, 0, 0)],
+        -1: [(False, 1, False, -1, -1, 0), (True, 0, False, -1, 0, 0), (False, 0, True, 0, 0, 1)],
+        1: [(False, 1, False, 1, -1, 0), (True, 0, False, 1, 0, 0), (False, 0, True, 0, 0, 0)],
+    }
+    for kept, wanted in expected.items():
+        bench = busy_bench(readout=24, events=8, phase=2)
+        link = bench.link
+        bench.echo_done = False
+        while not link.pending:
             bench.edge()
-        done = bool(bench.bank.frame[1] & 1)
-        pending = link.pending
-        bench.edge()
-        steps.append((done, pending, link.armed, link.balance))
-        bench.done = int(len(steps) == 1)
-    assert steps == [(False, 1, False, -3), (True, 0, False, -3), (False, 0, True, -3)], steps
+        disarm(bench)
+        link.balance = kept
+        steps = []
+        for _ in range(3):
+            while not bench.serving():
+                bench.edge()
+            done = bool(bench.bank.frame[1] & 1)
+            pending = link.pending
+            bench.edge()
+            steps.append((done, pending, link.armed, link.balance, link.gap_net, link.lag_cleared))
+            bench.done = int(len(steps) == 1)
+        assert steps == wanted, (kept, steps)
 
 
 def test_no_arming_at_a_stale_kill():
@@ -1444,6 +1473,346 @@ def test_unconfirmed_link_is_not_armed_again():
     front.script = (0, 0)
     front.run(8)
     assert link.armed and not link.unconfirmed and not core.any_flag()
+
+
+# GAP COUNT AND CLEARED LAG
+def serve(bench):
+    """Step to the edge at which link 0 takes a frame, that edge included."""
+    while not bench.serving():
+        bench.edge()
+    bench.edge()
+
+
+def idle_frame(bench):
+    """One frame that reports link 0 not busy, served at the last edge."""
+    bench.busy = False
+    while not bench.serving():
+        bench.edge()
+    bench.busy = None
+    bench.edge()
+
+
+def undone_bench(readout=24, events=8, phase=2):
+    """Busy frames without dones over a backlog that drains every readout. At phase 2 a
+    drained period becomes pending at a serving edge."""
+    bench = LinkBench(readout=readout, phase=phase)
+    bench.run(40)
+    for _ in range(events):
+        bench.push()
+    bench.run(12)
+    assert bench.link.armed
+    bench.echo_done = False
+    return bench
+
+
+def draining_bench(events):
+    """A backlog at readout 4 that drains a period before every dispatch, and a front end
+    that agrees until the balance is armed at 0 with a drained period pending."""
+    bench = LinkBench(readout=4, phase=2)
+    link = bench.link
+    bench.run(40)
+    for _ in range(events):
+        bench.edge(push=True)
+        bench.edge()
+    while not (link.armed and link.balance == 0 and link.pending):
+        bench.edge()
+    return bench
+
+
+def clear_at_rearm(bench, busy=None):
+    """A drain with no done brings the armed balance to -1, a loss pulse disarms it, and
+    the next clean dispatch arms the link or restarts it. `busy` sets the busy bit of every
+    frame sent while no drained period is pending, and at phase 0 none becomes pending
+    before link 0 takes the frame. Returns the sum of the balance and the gap count at that
+    dispatch."""
+    link = bench.link
+    for _ in range(200):
+        if link.armed and link.balance == -1:
+            break
+        bench.edge()
+    assert link.armed and link.balance == -1
+    disarm(bench)
+    assert link.balance == -1
+    for _ in range(40):
+        total = link.balance + link.gap_net
+        if (bench.bank.now - bench.phase) % model.FRAME_CYCLES == 0 and link.pending == 0:
+            bench.busy = busy
+        bench.edge()
+        bench.busy = None
+        if link.armed or link.unconfirmed:
+            break
+    return total
+
+
+def test_gap_count_keeps_the_lag_until_the_rearm_counts_it():
+    # A drain with no done leaves -1, and a gap disarms it. The dispatch after the gap takes
+    # the next drained period into the gap count, the balance stays at -1 and no fall is
+    # counted. The next clean dispatch arms and clears the balance and adds the two events
+    # to the cleared lag, which busy frames keep.
+    bench = undone_bench()
+    link = bench.link
+    while link.balance != -1:
+        bench.edge()
+    assert link.armed
+    while not link.pending:
+        bench.edge()
+    disarm(bench)
+    assert link.balance == -1 and link.gap_net == 0
+    serve(bench)
+    assert not link.armed and link.balance == -1 and link.gap_net == -1
+    assert bench.mismatches == 0
+    serve(bench)
+    assert link.armed and link.balance == 0
+    assert link.lag_cleared == 2 and link.gap_net == 0
+    bench.run(20)
+    assert link.lag_cleared == 2 and not link.unconfirmed and not bench.bank.flag
+
+
+def test_eighth_cleared_event_restarts_a_busy_link():
+    # Seven gaps each clear one event and hold nothing. The eighth restarts the link as a
+    # pending overflow does: balance 0 and disarmed, the flag loaded at that edge, and the
+    # link unconfirmed, holding the flag through busy frames until a frame reports it idle.
+    bench = undone_bench(events=14, phase=0)
+    link = bench.link
+    for gap in range(7):
+        clear_at_rearm(bench)
+        assert link.armed and link.balance == 0 and not link.unconfirmed, gap
+        assert link.lag_cleared == gap + 1 and not bench.bank.flag, gap
+    clear_at_rearm(bench)
+    assert link.unconfirmed and not link.armed and link.balance == 0
+    assert bench.bank.flag and bench.mismatches == 0
+    for _ in range(6):
+        serve(bench)
+        assert link.unconfirmed and not link.armed and link.gap_net == 0 and bench.bank.full()
+    idle_frame(bench)
+    assert not link.unconfirmed and not bench.bank.full()
+    serve(bench)
+    assert link.armed and link.balance == 0 and bench.mismatches == 0
+    assert link.lag_cleared == 0 and link.gap_net == 0
+
+
+def test_not_busy_frame_resets_the_cleared_lag():
+    # Four cleared events, one frame that reports the link not busy, and seven more: no
+    # restart. The eighth gap after the frame restarts the link.
+    bench = undone_bench(events=18, phase=0)
+    link = bench.link
+    for _ in range(4):
+        clear_at_rearm(bench)
+        assert link.armed
+    idle_frame(bench)
+    assert link.armed
+    for gap in range(7):
+        clear_at_rearm(bench)
+        assert link.armed and not link.unconfirmed and not bench.bank.flag, gap
+    clear_at_rearm(bench)
+    assert link.unconfirmed and not link.armed and bench.bank.flag
+
+
+def test_new_round_trip_resets_the_cleared_lag():
+    # Four cleared events, then a new round trip. After the settling the count starts from
+    # 0, and the link restarts at the gap that takes it to eight.
+    bench = undone_bench(events=20, phase=0)
+    link = bench.link
+    for _ in range(4):
+        clear_at_rearm(bench)
+        assert link.armed
+    assert link.lag_cleared == 4
+    bench.config.rtt = 3
+    bench.delay = 16
+    bench.run(3)
+    assert link.settle and link.lag_cleared == 0
+    while not link.armed:
+        total = link.balance + link.gap_net
+        bench.edge()
+    cleared = max(0, -total)
+    assert link.lag_cleared == cleared
+    for gap in range(8):
+        cleared -= clear_at_rearm(bench)
+        if cleared >= model.LAG_RESTART:
+            break
+        assert link.armed and not link.unconfirmed and not bench.bank.flag, gap
+        assert link.lag_cleared == cleared, (gap, cleared, link.lag_cleared)
+    assert cleared >= model.LAG_RESTART
+    assert link.unconfirmed and not link.armed and bench.bank.flag
+
+
+def test_gap_keeps_a_small_balance_and_counts_the_drained_period():
+    # Dones ahead of the drains bring the armed balance to 0, +1 or +2 (no kill below the
+    # persistence of 3), and a gap disarms it just before a dispatch that takes a drained
+    # period. The balance is kept and the gap count goes to -1. The clean dispatch clears 0
+    # and +1 and keeps +2, and only the sum of -1 from 0 adds a cleared event.
+    for kept in (0, 1, 2):
+        bench = LinkBench(readout=24, persist=3, phase=2)
+        link = bench.link
+        bench.run(40)
+        bench.echo_done = False
+        bench.push()
+        bench.done = kept
+        for _ in range(7):
+            bench.push()
+        while not link.pending:
+            bench.edge()
+        assert link.armed and link.balance == kept, (kept, link.balance)
+        disarm(bench)
+        serve(bench)
+        assert not link.armed and link.balance == kept and link.gap_net == -1, (kept, link.balance)
+        serve(bench)
+        assert link.armed and link.balance == (2 if kept == 2 else 0), kept
+        assert link.gap_net == 0 and link.lag_cleared == int(kept == 0), kept
+        assert bench.mismatches == 0
+
+
+def test_full_term_counts_the_kept_balance_while_the_gap_count_falls():
+    # A backlog that drains at every dispatch. The front end agrees until a gap finds the
+    # balance at 0, and then sends busy frames with no done. The balance stays at 0 and the
+    # full term at the occupancy, while the gap count falls by one at every drained period.
+    # The rearm after the last one adds the count to the cleared lag.
+    bench = draining_bench(6)
+    link = bench.link
+    bench.echo_done = False
+    bench.busy = True
+    disarm(bench)
+    counts = []
+    for _ in range(20):
+        pending = link.pending
+        count = link.gap_net
+        serve(bench)
+        if link.armed:
+            break
+        assert link.balance == 0 and link.flag_term == link.occupancy
+        assert link.gap_net == count - pending, (count, pending, link.gap_net)
+        counts.append(link.gap_net)
+    assert counts[-1] <= -2, counts
+    assert link.armed and link.balance == 0 and link.flag_term == link.occupancy
+    assert link.lag_cleared == -counts[-1] and link.gap_net == 0 and bench.mismatches == 0
+
+
+def test_gap_count_gathers_at_busy_frames_only():
+    # A disarmed balance over a backlog that drains a period before every dispatch. Busy
+    # frames take the periods into the gap count. A not-busy frame with a drained period
+    # pending neither arms the link nor steps the count, and clears the count and the
+    # cleared lag. A new round trip clears both, and so does the busy frame after a loss
+    # that overflows the pending count, which restarts the link.
+    for ending in ("not busy", "round trip", "overflow"):
+        bench = draining_bench(16)
+        link = bench.link
+        bench.echo_done = False
+        bench.busy = True
+        disarm(bench)
+        link.lag_cleared = 3
+        serve(bench)
+        serve(bench)
+        assert not link.armed and link.balance == 0 and link.gap_net == -2, ending
+        assert link.lag_cleared == 3 and link.pending, ending
+        if ending == "not busy":
+            idle_frame(bench)
+            assert not link.armed and link.balance == 0, ending
+        elif ending == "round trip":
+            bench.config.rtt = 3
+            bench.run(2)
+            assert link.settle, ending
+        else:
+            bench.frames = False
+            bench.run(20)
+            assert link.overflow, ending
+            bench.frames = True
+            serve(bench)
+            assert link.unconfirmed and bench.bank.flag, ending
+        assert link.gap_net == 0 and link.lag_cleared == 0, ending
+        if ending == "not busy":
+            bench.busy = True
+            serve(bench)
+            assert not link.armed and link.gap_net == -1
+
+
+def test_phantom_credits_the_gap_count_of_a_small_balance():
+    # Persistence 1 and a busy frame with a done on an empty model: the phantom comes at a
+    # dispatch that does not arm the link. With a kept -1 and a count of -3 the sum is
+    # negative, so the phantom adds one to the count as well as the done, and the rearm
+    # clears two events. A sum of 0 from +1, and a kept +2, take no credit.
+    for kept, count, after, cleared in ((-1, -3, -1, 2), (1, -1, 0, 0), (2, -3, -2, 0)):
+        bench = LinkBench(readout=40, persist=1)
+        link = bench.link
+        bench.run(40)
+        disarm(bench)
+        link.balance = kept
+        link.gap_net = count
+        bench.busy = True
+        bench.done = 1
+        serve(bench)
+        assert link.occupancy == 1 and bench.mismatches == 1, kept
+        assert not link.armed and link.balance == kept and link.gap_net == after, (kept, link.gap_net)
+        serve(bench)
+        assert link.armed and link.balance == (2 if kept == 2 else 0), kept
+        assert link.gap_net == 0 and link.lag_cleared == cleared, (kept, link.lag_cleared)
+
+
+def test_gap_count_saturates_at_minus_eight_and_plus_seven():
+    # Drained periods without dones take the count down to -8, where it stays, and the
+    # rearm clears eight events at once from a balance of 0, which restarts a busy link.
+    # Dones without drained periods take it up to +7, where it stays, with no done kill.
+    bench = draining_bench(16)
+    link = bench.link
+    bench.echo_done = False
+    bench.busy = True
+    disarm(bench)
+    counts = []
+    while not (link.armed or link.unconfirmed):
+        serve(bench)
+        counts.append(link.gap_net)
+    assert min(counts) == -8 and counts.count(-8) >= 3, counts
+    assert link.unconfirmed and link.balance == 0 and link.lag_cleared == 0
+    assert bench.bank.flag and bench.mismatches == 0
+
+    bench = busy_bench()
+    link = bench.link
+    disarm(bench)
+    bench.done = 10
+    counts = []
+    for _ in range(10):
+        serve(bench)
+        counts.append(link.gap_net)
+    assert counts == [1, 2, 3, 4, 5, 6, 7, 7, 7, 7], counts
+    assert not link.armed and link.balance == 0 and not bench.killed and bench.mismatches == 0
+    serve(bench)
+    assert link.armed and link.gap_net == 0 and link.lag_cleared == 0
+
+
+def test_lag_restart_needs_a_busy_frame():
+    # Seven cleared events, and a gap whose rearm clears the eighth at a frame that reports
+    # the link not busy while its model is busy. The link is armed and does not restart,
+    # and the not-busy frame clears the count, so the next seven gaps restart nothing.
+    bench = undone_bench(events=20, phase=0)
+    link = bench.link
+    for _ in range(7):
+        clear_at_rearm(bench)
+    assert link.lag_cleared == 7 and link.armed
+    assert clear_at_rearm(bench, busy=False) == -1
+    assert link.armed and link.balance == 0 and not link.unconfirmed
+    assert link.lag_cleared == 0 and not bench.bank.flag and bench.mismatches == 0
+    for gap in range(7):
+        clear_at_rearm(bench)
+        assert link.armed and not link.unconfirmed and not bench.bank.flag, gap
+
+
+def test_slower_front_end_losing_single_frames_is_held():
+    # readout 6 against a front end at 7, an accept every six cycles while throttle is low,
+    # and one busy-return frame lost every 31, 42 or 59 cycles from 45 cycles after the
+    # first accept
+    for spacing in (31, 42, 59):
+        for phase in range(4):
+            core = link_core(mask=0x01, readout=6, rtt=4)
+            front = FrontEnd(core, mode="front", delay=17, phase=phase)
+            front.readout[0] = 7
+            front.run(80)
+            peak = 0
+            for cycle in range(4000):
+                if cycle >= 45 and (cycle - 45) % spacing == 0:
+                    front.lost = 1
+                front.step(cycle % 6 == 0 and not core.throttle, 0xC00)
+                peak = max(peak, len(front.queues[0]))
+            assert peak <= model.DEPTH - model.DEFAULT_MARGIN, (spacing, phase, peak)
+            assert core.holds > 0, (spacing, phase)
 
 
 # BUSY HISTORY
