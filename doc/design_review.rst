@@ -1678,3 +1678,55 @@ cases.
        links at readouts of 1 to 3 cycles, accepts 4 to 12 cycles apart, no
        mismatch allowed). The bank unit cases ``shortevents`` and
        ``oneidle``, and the model self-test of the busy-throughout bits.
+
+Review of release 1.7
+=====================
+
+Release 1.7 mends one fault of release 1.6's link model, shown by the case in
+its row on release 1.6's RTL. It applies to every link of every bank, at 40
+and at 48 links. The rules changed in the specification (Reconciliation,
+Full flags, Frame gaps, A newly enabled link, Margin and corrections) and in
+the bank. The testbench cases are described in the run record *Release 1.7*,
+Testbench cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - U1
+     - Readout 6, a front end that finishes each event in 7 cycles, one
+       accept every six cycles that obeys ``throttle``. From about 45 cycles
+       after the first accept, one busy-return frame is lost every 31 to 59
+       core cycles by a missing or a split frame marker. No accept is held,
+       and the derandomizer passes 60 events about 2,500 cycles after the
+       first accept. Each gap found the balance at 0 or -1 and stopped it,
+       the disarmed balance left out every done and drained period until it
+       was armed again, and the rearm cleared -1 to 0, so the lag that the
+       front end gained between gaps never reached the full term.
+     - high
+     - While a balance is disarmed, its steps at busy frames gather in a
+       count of their own (``gap_net``), and the balance keeps its value. The
+       rearm that clears a balance of -1 to +1 adds a negative sum of the
+       balance and that count to the link's count of cleared lag, since lag
+       and the dones of lost frames look the same there. The count returns
+       to 0 at every frame that reports the link not busy. At eight events,
+       with a busy frame, the link restarts as after an overflowed pending
+       count, so it holds accepts until its front end reports itself idle. Up to
+       seven events of cleared lag are not counted, which only the margin
+       covers, and an agreeing front end that never idles is held after
+       eight lost frames that carried its dones.
+     - ``kills_frame_losses``, case ``repeated_losses`` (six passes, frames
+       lost every 31, 42 and 50 cycles by missing and split markers, a
+       front end that never holds more than 60 events and holds asked for),
+       and case ``repeated_losses_agreeing`` (agreeing links at readouts 5
+       to 12 under the same losses, no mismatch, holds only as restarts).
+       The bank unit cases ``runcleared``, ``lagreset``, ``lagclear``,
+       ``lagrestart``, ``kepttwo``, ``keptdrain``, ``behindarmed``,
+       ``runfull``, ``netcredit`` and ``slowlosses``, and the model
+       self-tests of the gap count and the cleared lag. Seven uncounted
+       events at a model near its threshold have no case: open.

@@ -500,9 +500,18 @@ the chip sees the following:
 - A stopped ``balance`` keeps the value that it had when the frames
   stopped, which is -1 to +1 for a front end that agrees with the model.
   The dispatch that arms it again sets -1 to +1 to 0 and keeps any other
-  value. An agreed idle frame clears it in any case. A front end one event
-  slower than its model can therefore run one event past the full term
-  until its lag shows as -2 again, which the margin covers.
+  value. An agreed idle frame clears it in any case.
+- The steps that a stopped balance of -1 to +1 misses while the link is busy
+  are gathered apart, and at the dispatch that arms it again a negative sum
+  goes into the link's count of cleared lag, since the link cannot tell lag
+  from the dones of lost frames. The count returns to 0 at every frame that
+  reports the link not busy. When a busy frame brings it to eight events,
+  the link is held as after a long loss (below) until its front end reports
+  itself idle. A front end slower than its model that loses frames every few
+  dozen cycles can therefore run up to seven events past the full term,
+  which only the margin covers, and an agreeing front end that never idles
+  is held for a while after each eight lost frames that carried its
+  dones.
 - A balance of -2 or below, that of a front end two or more events slower
   than its model, runs through the gap, and the full term goes on counting
   it. Each done that the lost frames carried is missing from it, which holds
@@ -1379,9 +1388,12 @@ Open items
   frame that no frame samples, or a persistence of 1 with done kills
   (*Florissant-RRS design review*, Q1, Q3 and Q4). They rest on the
   specification's argument, and a margin of 1 or more covers the first two.
-- A stopped balance of -1 to +1 is cleared where it is armed again, so the
-  lag that a slower front end gains over a loss too short to overflow its
-  pending count is dropped (*Florissant-RRS specification*, Frame gaps).
+- Up to seven events of lag cleared at rearms after frame gaps are not in
+  the full term before the count of cleared lag holds the link, so a slower
+  front end that loses frames every few dozen cycles can run that far past
+  the full term, which only the margin covers. An agreeing front end that
+  never idles is held for a while after eight lost frames that carried its
+  dones (*Florissant-RRS specification*, Frame gaps).
 - Nothing is held during a loss of busy-return frames, so a front end slower
   than its model gains its lag unseen while the frames are lost. The hold
   comes at the first busy frame after the loss, and a loss long enough for

@@ -358,8 +358,13 @@ dispatch whose frame carries no done bit for the link, with no drained
 period pending and no stale kill, provided that an earlier frame has
 reported the link not busy since its enable or a long loss (see below). That
 dispatch takes no balance step. It sets a ``balance`` of -1, 0 or +1 to 0
-and keeps any other value. An agreed idle frame clears and arms the balance
-in any case. While the balance is stopped the ``mismatch`` counters count no
+and keeps any other value. The steps that a stopped balance of -1 to +1
+misses while its frames say busy are counted apart, and a negative sum with
+the balance at that dispatch goes into the link's count of cleared lag,
+which returns to 0 at every frame that reports the link not busy. A busy
+dispatch that brings that count to eight acts as the first dispatch after a
+long loss (see below). An agreed idle frame clears and arms the balance in
+any case. While the balance is stopped the ``mismatch`` counters count no
 done kill and no fall of the balance. Busy-check corrections are counted as
 before, and the full flags keep counting the kept balances. A link whose
 front end agrees with the model reads a ``balance`` of -1 to +1 across the

@@ -240,8 +240,8 @@ when
   dispatched frame (see `A newly enabled link`_).
 
 The flag is also loaded high at an edge that enables a link, at the edge of
-a dispatch that leaves a link unconfirmed after a long loss (see `Frame
-gaps`_), and at an edge where a phantom or a fall of the balance brings
+a dispatch that leaves a link unconfirmed after a long loss or eight events
+of cleared lag (see `Frame gaps`_), and at an edge where a phantom or a fall of the balance brings
 occupancy + phantom + max(0, -new balance), with the same step for a new
 balance of -2 or below, to the threshold. A phantom or a fall that stays
 below the threshold does not load it (design review, F11).
@@ -759,8 +759,8 @@ link does the following.
    drains are cleared, and the balance is armed (design review, F1 and F2).
 
 3. Done balance, while the balance is armed (see `Frame gaps`_), the
-   pending count has not overflowed and neither a stale kill nor an agreed
-   idle frame was taken. It runs through the blanking (design review,
+   pending count has not overflowed, the link is not restarted for cleared
+   lag and neither a stale kill nor an agreed idle frame was taken. It runs through the blanking (design review,
    F1). The balance is a signed count limited to -127 to +127. It rises by one
    when the frame's done bit is set, falls by the number of drained periods
    pending, and rises by one more when a phantom is added while the balance
@@ -841,20 +841,45 @@ disarmed balance, from then on:
 - the busy check, phantoms, stale kills and blanking run on every later
   dispatch as before,
 - pending drained periods are still taken at each dispatch of the link, and
-  change nothing while the balance is disarmed,
+  change nothing in the balance while it is disarmed,
 - the full flag keeps counting max(0, -balance) of the kept value,
-- no done kill and no fall of the balance is counted while it is disarmed,
-  and a phantom adds no credit to it. A stale kill clears the kept value, as
-  it always clears the balance, and leaves it disarmed.
+- no done kill and no fall of the balance is counted while it is disarmed.
+  A stale kill clears the kept value, as it always clears the balance, and
+  leaves it disarmed.
+
+The steps that the balance would take while it is disarmed are gathered in
+a count of their own (``gap_net``, four bits, -8 to +7, saturating): at each
+dispatch of a confirmed link whose frame says busy, the step of
+`Reconciliation`_, step 3, with the phantom credit taken when the kept
+balance plus the count is negative. Every other dispatch of the link, a
+stale kill, an agreed idle frame, an overflowed pending count, a new round
+trip, a disable and the rearm return it to 0. The count thus holds the lag
+that the front end gained since the gap, less the dones of the lost frames.
 
 The link arms its balance again at its first dispatch whose frame carries no
 done bit for it, with no drained period pending and no stale kill, when the
 link was confirmed before that dispatch (see `A newly enabled link`_). The
 balance takes no step there. It is cleared when it is -1, 0 or +1 and kept
 otherwise, so a front end that runs two or more events behind or ahead of
-its model keeps that count across the gap (design review, P3). An agreed idle frame also arms the
-balance and clears it in any case, and an enable write that starts the link
-also arms it. An enable write or a new round trip at the gap's edge acts as
+its model keeps that count across the gap (design review, P3). An agreed idle
+frame also arms the balance and clears it in any case, and an enable write
+that starts the link also arms it.
+
+When a rearm clears a balance of -1 to +1 and the balance plus ``gap_net``
+is negative, that amount is either lag that the front end gained or the
+dones of the lost frames, at most one for each lost frame, and the link
+cannot tell the two apart. The link therefore adds it to its count of
+cleared lag (``lag_cleared``, three bits). That count returns to 0 at every
+dispatch whose frame reports the link not busy, since the front end then
+holds nothing that the model does not count, at a stale kill, an agreed idle
+frame and a restart, and at a disable, an enable write that starts the link
+and a new round trip. A rearm whose frame says busy and that brings the
+count to eight or more restarts the link as the dispatch after an overflowed
+pending count does (see below): the balance is cleared and disarmed, no done
+kill and no fall is counted, and the link becomes unconfirmed and loads its
+bank's flag at that edge. A front end that falls behind its model while
+frames are lost every few dozen cycles is thereby held, after at most seven
+events of cleared lag, until it reports itself idle. An enable write or a new round trip at the gap's edge acts as
 it would without the gap. The count stays at six until the next pulse, so a
 gap disarms once however long it lasts. After a core reset the count starts
 at 0, and the gap six cycles after the release finds no armed link unless one
@@ -926,31 +951,42 @@ the dispatch that arms it:
   a done and its drained period can be one dispatch apart. No dispatch acts
   between the last frame received and the edge of the gap, so the value kept
   is that one.
-- The dones of the lost frames never arrive, and the drained periods that
-  they would have matched are taken while the balance is disarmed. Both are
-  left out together, and so are the dones and periods of the first frames
-  after the gap that belong to the other side of it.
+- Every drained period is still taken once, by the first dispatch after the
+  gap for those of the lost frames, and ``gap_net`` gathers every done that
+  arrives and every period taken. Only the dones of the lost frames are
+  missing, so the kept balance plus ``gap_net`` is the truth less those
+  dones, at most one for each lost frame, as long as the frames say busy.
 - A done and its drained period come in the same frame or one frame apart,
-  so at a dispatch with neither of them no pair is split. Every done and
-  drained period before it is complete on both sides, and for an agreeing
-  front end the true balance there is 0, which the clear of -1 to +1 sets.
-  From then on the balance runs as in an unbroken stream.
+  so at a dispatch with neither of them no pair is split. For an agreeing
+  front end the true balance there is 0, which the clear of -1 to +1 sets,
+  and the sum is 0 or less by the lost dones. From then on the balance runs
+  as in an unbroken stream.
 
-A front end that is slower than its model by two events or more keeps its
-balance running across a gap that leaves at most three drained periods
-pending, one lower for each lost done, and its next dispatch takes every
-drained period of the gap. After a longer loss the balance restarts from 0
-instead, and a link whose first frame says busy is held as above. Three
-weaknesses remain:
+An agreeing front end therefore reads -1 to +1 and counts no mismatch across
+any gap, but each lost frame that carried one of its dones while it was busy
+adds one event to its count of cleared lag. A front end that is slower than its model by two
+events or more keeps its balance running across a gap that leaves at most
+three drained periods pending, one lower for each lost done, and its next
+dispatch takes every drained period of the gap. After a longer loss the
+balance restarts from 0 instead, and a link whose first frame says busy is
+held as above. Four weaknesses remain:
 
-- A balance of -1 to +1 is cleared where it is armed again. A front end one
-  event slower than its model can therefore go one event past the full
-  flag's count until its lag shows as -2 again, and the lag that a slower
-  front end gains over a loss too short to overflow is dropped the same way.
+- Up to seven events of lag can be cleared before the count of cleared lag
+  restarts the link, and the full flag does not count them. A front end
+  that is slower than its model and loses frames every few dozen cycles can
+  therefore run up to seven events past the full flag's count, which only
+  the margin covers, as far as the margin goes.
+- An agreeing front end that never reports itself idle, as one at the
+  sustained rate of its own readout does, collects one event of cleared lag
+  for each lost frame that carried one of its dones. After eight such frames
+  with no not-busy frame between them the link is restarted and holds every
+  accept until its front end has drained, which costs throughput but counts
+  no mismatch.
 - A busy link that takes a done or a drained period at every dispatch, as a
   readout of four cycles at an issue every four cycles does, stays disarmed
   until its next agreed idle frame, and only its busy check can correct it
-  meanwhile.
+  meanwhile. Its ``gap_net`` is never cleared into the count of cleared lag
+  then, and saturates at -8.
 - Nothing is held during a loss, so a front end slower than its model gains
   its lag unseen while the frames are lost. The hold comes only at the first
   busy frame after the loss, and a loss long enough for that lag to pass the
@@ -1004,6 +1040,8 @@ the blanking or settling. The done balance is armed at the enable.
 A link whose pending count has overflowed becomes unconfirmed in the same
 way at its next dispatch when that frame says busy, with the flag loaded at
 that edge, and is confirmed there when it says not busy (see `Frame gaps`_).
+So does a link whose count of cleared lag reaches eight at a rearm whose
+frame says busy.
 
 A disarmed balance is armed again only by an agreed idle frame while its
 link is unconfirmed, the state before the dispatch deciding. The frame that
@@ -1066,12 +1104,14 @@ still pass the threshold by the excess, and only the margin covers it.
 
 A loss of busy-return frames hides the lag that a slower front end gains
 meanwhile. A loss that leaves a link at most three drained periods pending
-costs a running balance only its lost dones, which lowers it and holds
-accepts earlier. A longer loss holds the link from its first busy frame
-after the loss until its front end reports itself idle (see `Frame gaps`_),
-so the lag grows no further from that frame on. Nothing is held during the
-loss itself, and a loss long enough for the lag gained in it to pass the
-margin is covered by nothing.
+costs a balance of -2 or below only its lost dones, which lowers it and
+holds accepts earlier. For a balance of -1 to +1, the lag that the link's
+``gap_net`` shows at the rearm is added to its count of cleared lag, which
+holds the link until its front end idles once it reaches eight events. Up to seven events can thus go uncounted (see `Frame gaps`_). A
+longer loss holds the link from its first busy frame after the loss until its
+front end reports itself idle, so the lag grows no further from that frame
+on. Nothing is held during the loss itself, and a loss long enough for the
+lag gained in it to pass the margin is covered by nothing.
 
 Resets
 ======
