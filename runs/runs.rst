@@ -571,3 +571,13 @@ slack is an estimate.
      - 0 markers, 0 router violations
      - 903,817 um2
      - 29-release-1.6-one-commit
+   * - release 1.7 of ``rrs``
+     - 87163ea
+     - sign-off (``--record``): SIGNOFF OPEN, 28 checks pass, goals open
+     - +0.045 ns
+     - 0
+     - +0.095 ns
+     - 0
+     - 0 markers, 0 router violations
+     - 781,200 um2
+     - 30-release-1.7

@@ -12,293 +12,224 @@ two levels from the same RTL:
 - `rrs48`, 48 links in six occupancy banks with eight SRAMs,
 - `rrs`, 40 links in five banks with seven SRAMs.
 
-Release 1.6 mends two faults of the link model: a front end slower than
-its model could pass its depth after a long loss of busy-return frames, and
-agreeing front ends at readouts of 1 to 3 cycles were corrected and counted
-mismatches (design review, T1 and T2). Both levels were laid out again from
-synthesis, with a clock-tree stage that brings the `core_clk` insertion
-back within 3.5 ns.
+Release 1.7 mends a fault of the link model: a front end slower than its
+model could pass its depth when single busy-return frames were lost every
+few dozen cycles (design review, U1). Both levels were laid out again from
+synthesis.
 
 ![Routed layout of rrs48](doc/rrs48_layout.png)
 
-*Routed layout of `rrs48`, release 1.6, drawn by `flow/picture.tcl` (`make
-LEVEL=rrs48 doc-picture`) from the DEF of its release run. The picture of
-`rrs` is [doc/rrs_layout.png](doc/rrs_layout.png).*
+*Routed layout of `rrs48`, release 1.7, drawn by `flow/picture.tcl` (`make
+LEVEL=rrs48 doc-picture`) from the final DEF of the flow at commit 87163ea.
+The picture of `rrs` is [doc/rrs_layout.png](doc/rrs_layout.png).*
 
-## Release 1.6
+## Release 1.7
 
-Neither level is **signed off** in release 1.6: both sign-off runs end in
-SIGNOFF OPEN on the die-area goal alone, which stands in `signoff/pending`.
-The runs of a clean-clone rebuild of both layouts are recorded in the run
-record [runs/29-release-1.6-one-commit.rst](runs/29-release-1.6-one-commit.rst):
+Neither level is **signed off** in release 1.7. The sign-off of `rrs` ends
+in SIGNOFF OPEN on the die-area goal alone, which stands in
+`signoff/pending`:
 
 ```
 SIGNOFF OPEN rrs (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
-SIGNOFF OPEN rrs48 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-The rebuild at commit b47fe25 gives final DEFs equal to those of the first
-release runs (commits 5d44efb and 6a45390) at both levels. The run of `rrs`
-is at commit 9d220bd and that of `rrs48` at cf9643c, which adds testbench
-cases and documents; the testbench checks of `rrs` (bench, coverage,
-mutants) ran again at cf9643c and pass. Every figure below names its run.
-Both levels meet every other check of the sign-off and every check of the
-project's own, the `core_clk` insertion included. The mutant draws catch
-the push-window change that survived the first release runs (33 of `rrs`,
-32 of `rrs48`).
+That run is `signoff run signoff/rrs.toml --record` at commit 87163ea, on
+the layout that the flow builds at that commit (run record
+[runs/30-release-1.7.rst](runs/30-release-1.7.rst)). The sign-off of
+`rrs48` on its layout of the same commit had not finished when this README
+was written, so `rrs48` has the project's own checks alone (below). Both
+levels pass every check of the project's own, the `core_clk` insertion and
+skew included.
 
-### The faults and their fixes
+### The fault and its fix
 
-The specification's rules changed (*Florissant-RRS specification*, Frame
-history, Dispatch, Reconciliation, Frame gaps, A newly enabled link), then
-the bank, the reference model, the bank's unit testbench and the testbench
-(run record [runs/28-release-1.6.rst](runs/28-release-1.6.rst)).
+The specification's rules changed (*Florissant-RRS specification*,
+Reconciliation, Full flags, Frame gaps, A newly enabled link, Margin and
+corrections), then the bank, the reference model, the bank's unit testbench
+and the testbench.
 
-- **A long loss of busy-return frames** (T1). The count of drained periods
-  that wait for a dispatch gains an overflow state, set when a period
-  arrives with three waiting, which only a loss of more than about two
-  frames can do. The first frame after the loss clears and disarms the
-  link's balance, and if it says busy the link is unconfirmed, holds every
-  accept from that edge and waits for a frame that reports it idle, as a
-  newly enabled link does. During the loss itself the model runs on time
-  alone, as it does with no frames at all (the vector cases fix that), so
-  nothing is held until the frames return. With a front end of 7 cycles
-  against a readout of 6 and losses of 252 to 1,200 `rx_fclk` cycles from 25
-  and 400 cycles after the first accept, the derandomizer stays at or below
-  60 events, where release 1.5 reached 62 to 90.
-- **Short events and idles** (T2). Each link's history now records whether
-  it was busy throughout each frame period. Busy-all reads those bits of
-  entries *r* - 1 to *r* + 1, and busy-any those of entries *r* to *r* + 2
-  together with the bank's push bits of entries *r* - 1 to *r* + 2, so an
-  event or an idle time shorter than a frame is seen on both sides of the
-  busy check. Agreeing links at readouts of 1 to 3 cycles with accepts 4 to
-  12 cycles apart count no mismatch, where release 1.5 counted up to 250 a
-  link.
+- While a link's balance is disarmed after a frame gap, the steps that it
+  would take at busy frames gather in a four-bit gap count. The balance
+  itself keeps its value, so an agreeing link still reads -1 to +1.
+- The rearm that clears a balance of -1 to +1 adds a negative sum of the
+  balance and the gap count to a count of cleared lag, since the link cannot
+  tell lag from the dones of lost frames. A frame that reports the link not
+  busy clears the count.
+- A busy rearm that brings that count to eight restarts the link as after a
+  long loss: it holds every accept until its front end reports itself idle.
 
-The RTL changes are in the bank alone (commits f9656be, 48e114e and
-1548ab9, each naming its reason): two flops more per link and one per bank.
-The testbench's new cases `long_loss` (in `kills_frame_losses`) and
-`short_events` (in `reconcile`) fail on release 1.5's RTL at every bench
-seed at both levels and pass on release 1.6's. A new case in `frames`
-catches mutant 105 of `rrs48`, which release 1.5 left alive.
+The RTL changes are in the bank alone (commits 0079602, 8341cc0, f1469e5,
+each naming its reason): seven flops more per link. The testbench's new case
+`repeated_losses` (in `kills_frame_losses`) fails on release 1.6's RTL at
+every bench seed at both levels (front ends at 144 events with no hold) and
+passes on release 1.7's (peaks of 6 to 42 events). The case
+`repeated_losses_agreeing` checks that agreeing links count nothing and that
+every hold in their lossy traffic is a restart.
 
 ### The layout
 
 Both levels were laid out from synthesis with the project's flow (`make
-final`). The clock-tree stage builds `core_clk`'s tree in a call of its own,
-after those of `rx_fclk` and `ring_clk`. `rrs` takes `clkinv_16` at the
-trunk's head and tap, which removes a root inverter level of 0.46 ns, and
-its routed ECO swaps only the last trim cell of the launch branch, since the
-inverting head shifted `tx_fclk`'s duty. `rrs48`'s tree takes clock cells of
-sizes 8 and 16 alone, which removes a weak `clkinv_4` level (run record
-[runs/27-core-clock-insertion.rst](runs/27-core-clock-insertion.rst)).
+final`). Rows that reach above the notch end one site short of it, which
+cleared three met1 spacing faults at its edge (cfbc448). `rrs` takes clock
+cells of sizes 8 and 16 with clusters of 30 sinks and two weaker leaves at
+the history capture registers in the routed ECO, and `rrs48`'s lane stage
+sizes the one tree cell left on the path to the frame FIFO's gates (100271f,
+run record Layout).
 
 ## `rrs48`, 48 links
 
-Every figure of release 1.6 below comes from its sign-off run (`signoff run
-signoff/rrs48.toml --record` at commit cf9643c on the clean-clone rebuild,
-whose final DEF equals that of the flow at commit 5d44efb, run record
-[runs/29-release-1.6-one-commit.rst](runs/29-release-1.6-one-commit.rst)) and from the project's
-own checks on the same database; every figure of release 1.5 from that
-release's run (commit 4d08896). SRAM figures are estimates, as for `rrs`
-below.
+Every figure of release 1.7 below comes from the project's own checks on
+the layout of the flow at commit 87163ea; the sign-off run of `rrs48` at
+that commit did not finish in time for this README. Every figure of release
+1.6 comes from that release's sign-off run (cf9643c, run record
+[runs/29-release-1.6-one-commit.rst](runs/29-release-1.6-one-commit.rst)).
+SRAM figures are estimates, as for `rrs` below.
 
-| target | specification | release 1.5 | release 1.6 |
+| target | specification | release 1.6 | release 1.7 |
 |---|---|---|---|
-| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open |
-| die area, the L at 46 % starting utilization | 5,950,000 um2 | 6,184,341 um2 | **6,212,744 um2** (2,583.82 x 2,404.48 um), open |
-| utilization over the L at the start, routed | 46 % | 46.6 %, 48.8 % | 46.6 %, 49.0 % |
-| sustained throughput, every link at readout 6 | 6 cycles per accept | 6.00 | 6.00 |
-| accept-to-first-request latency | 6 cycles | 4 | 4 |
-| core_clk insertion delay over every sink, slow corner with OCV | 3.5 ns | 3.523 ns, not met | 3.215 ns (`make check-clock-tree`) |
-| core_clk skew, same sinks | 0.6 ns | 0.596 ns | 0.544 ns |
-| rx_fclk spread across the 26 capture flops, ss | 0.3 ns | 0.050 ns | 0.043 ns |
-| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | least margin 0.033 ns (ss) | within 0.3 ns both ways at ss, tt and ff, least margin 0.015 ns (ss) |
-| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns (release 1.2's aim 0.30 ns) | -0.268 to +0.002 ns (ss) | -0.238 to +0.026 ns (ss), within the aim at every corner |
-| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, tt, ff | | +0.010, +0.024, +0.030 ns | -0.017, +0.004, +0.015 ns |
-| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.228 ns (ss), 6.209 ns (ff) | 6.254 ns (ss), 6.222 ns (ff); `make sim-release` passes |
-| every path, both modes, three corners | slack 0 | met: setup +0.039 ns, hold +0.092 ns | met: setup +0.040 ns, hold +0.094 ns (worst over modes and corners) |
-| clock-pin slew at the typical corner | 150 ps | 139 ps | 122 ps |
-| total power on the workload, tt (estimate) | | 76.12 mW | 77.60 mW (clock network 20.55 mW) |
-| static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.020 % | 0.020 % (0.359 mV) |
-| DRC, LVS, antennas, routing | clean | clean | clean: 0 DRC markers, LVS, antennas and routing pass |
-| mutants caught, all and control | 85 % and 70 % | 96.7 % and 90 % | 96.7 % and 95 % (survivors 29 and 91), at cf9643c |
-| coverage of lines and branches | 90 % | 99.07 % and 98.40 % | 99.34 % and 98.67 % (cf9643c) |
-| scan shift through every chain | all 10 chains | 11,584 flops | 10 chains, 11,734 flops, 0 wrong and 0 unknown bits |
-| no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks |
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open | **not run to the end** for this README |
+| die area, the L at 46 % starting utilization | 5,950,000 um2 | 6,212,744 um2 | **6,267,521 um2** (2,594.86 x 2,415.36 um), open |
+| utilization over the L at the start, routed | 46 % | 46.6 %, 49.0 % | 46.6 %, 49.0 % (`make check-utilization`) |
+| core_clk insertion delay over every sink, slow corner with OCV | 3.5 ns | 3.215 ns | 3.226 ns (`make check-clock-tree`) |
+| core_clk skew, same sinks | 0.6 ns | 0.544 ns | 0.542 ns |
+| rx_fclk spread across the 26 capture flops, ss | 0.3 ns | 0.043 ns | 0.051 ns (`make check-rx-spread`) |
+| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | least margin 0.015 ns (ss) | within 0.3 ns both ways at ss, tt and ff, least margin 0.031 ns (ss) (`make check-lanes`) |
+| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns (release 1.2's aim 0.30 ns) | -0.238 to +0.026 ns (ss) | -0.244 to +0.022 ns (ss), within the aim at every corner |
+| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, ff, tt | | -0.017, +0.015, +0.004 ns | -0.015, +0.018, +0.006 ns |
+| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.254 ns (ss), 6.222 ns (ff) | 6.220 to 6.252 ns over the corners; `make sim-release` passes |
+| scan shift through every chain | all 10 chains | 10 chains, 11,734 flops | 10 chains, 0 wrong and 0 unknown bits (`make sim-scan`) |
+| no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks (`make sim-reset`) |
 | hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
-| every testbench run at bench seeds 1 to 20 | | 240 of 240 | 240 of 240 (at 18342fe) |
+| every testbench run at bench seeds 1 to 20 | | 240 of 240 | 238 of 240 at d6ee495; the two misses, in `kills_frame_losses`, pass at 3496044 with all 20 seeds of that run |
 
-The pin order is that of `rrs` (`flow/pin_order.cfg`); the [pin
-table](doc/rrs48_pins.rst) and the [lane report](doc/rrs48_lane_report.rst)
-are generated from the new database, and the [integration
-notes](doc/integration.rst) give the chip team the outline, pins, clocks and
-views of `rrs48` in their own section.
+The [pin table](doc/rrs48_pins.rst) and the [lane report](doc/rrs48_lane_report.rst)
+are generated from the new database.
 
 ## `rrs`, 40 links
 
-Every figure of release 1.6 below comes from its sign-off run (`signoff run
-signoff/rrs.toml --record` at commit 9d220bd on the clean-clone rebuild,
-whose final DEF equals that of the flow at commit 5d44efb, with bench,
-coverage and mutants again at cf9643c, run record
-[runs/29-release-1.6-one-commit.rst](runs/29-release-1.6-one-commit.rst)) and from the project's
-own checks on the same database; every figure of release 1.5 from that
-release's run (commit 4d08896). The limits of 0.30 ns on the request lanes
-and the power figures are release 1.2's own aims, tighter than the
+Every figure of release 1.7 below comes from its sign-off run (`signoff run
+signoff/rrs.toml --record` at commit 87163ea, run record
+[runs/30-release-1.7.rst](runs/30-release-1.7.rst)) and from the project's
+own checks on the same database; every figure of release 1.6 from that
+release's run (9d220bd and cf9643c). The limits of 0.30 ns on the request
+lanes and the power figures are release 1.2's own aims, tighter than the
 specification's. SRAM timing rests on the kit's typical-only SRAM views with
 a 10 % derate, and SRAM power on their typical Liberty, so every figure that
 includes an SRAM is an estimate.
 
-| target | limit | release 1.5 | release 1.6 |
+| target | limit | release 1.6 | release 1.7 |
 |---|---|---|---|
 | sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open |
-| die area, the L at 46 % starting utilization | 5,190,000 um2 | 5,437,571 um2 | **5,446,218 um2** (2,418.22 x 2,252.16 um), open |
-| utilization over the L at the start, routed | 46 % | 46.5 %, 48.8 % | 46.5 %, 48.7 % |
+| die area, the L at 46 % starting utilization | 5,190,000 um2 | 5,446,218 um2 | **5,490,905 um2** (2,429.26 x 2,260.32 um), open |
+| utilization over the L at the start, routed | 46 % | 46.5 %, 48.7 % | 46.5 %, 48.8 % |
 | sustained throughput, every link at readout 6 | 6 cycles per accept | 6.00 | 6.00 |
 | accept-to-first-request latency | 6 cycles | 4 | 4 |
-| core_clk insertion delay over every sink, slow corner with OCV | 3.30 ns (specification 3.5 ns) | 3.600 ns, not met | 3.152 ns, met (`make check-clock-tree`) |
-| core_clk skew, same sinks | 0.50 ns (specification 0.6 ns) | 0.569 ns | 0.540 ns, over the aim, within the specification |
-| rx_fclk spread across the 26 capture flops, ss | 0.25 ns (specification 0.3 ns) | 0.044 ns | 0.052 ns |
-| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | least margin 0.045 ns | within 0.3 ns both ways at ss, tt and ff, least margin 0.047 ns (ss) |
-| request lanes, switching time less half a period before `tx_fclk` rises | within 0.30 ns (window 0.4 ns) | -0.246 to +0.018 ns (ss) | -0.244 to +0.022 ns (ss), met at every corner |
-| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, tt, ff | none set | -0.010, +0.020, +0.027 ns | -0.012, +0.005, +0.010 ns |
-| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.246 ns (ss), 6.212 ns (ff) | 6.248 ns (ss), 6.227 ns (ff); `make sim-release` passes |
-| every path, both modes, three corners | slack 0 | met | met: setup +0.039 ns, hold +0.094 ns (worst over modes and corners); functional mode hold +0.122 ns (ff) |
-| clock-pin slew at the typical corner | 150 ps | 136 ps | 144 ps |
-| total power on the workload, tt (estimate) | 65.0 mW | 65.20 mW, aim missed | **65.59 mW, aim missed** (clock network 16.99 mW) |
-| static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.020 % | 0.020 % (0.362 mV) |
-| DRC, LVS, antennas, routing | clean | clean | 0 DRC markers, 0 router violations; LVS and antennas pass |
-| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % | 96.7 % and 95 % (survivors 30 and 91), at 9d220bd and at cf9643c |
-| coverage of lines and branches | 90 % | 99.07 % and 98.40 % | 99.34 % and 98.67 % (cf9643c) |
-| scan shift through every chain | all 10 chains | 9,945 flops | 10 chains, 10,070 flops, 0 wrong and 0 unknown bits |
+| core_clk insertion delay over every sink, slow corner with OCV | 3.30 ns (specification 3.5 ns) | 3.152 ns | 3.267 ns, met (`make check-clock-tree`) |
+| core_clk skew, same sinks | 0.50 ns (specification 0.6 ns) | 0.540 ns | 0.535 ns, over the aim, within the specification |
+| rx_fclk spread across the 26 capture flops, ss | 0.25 ns (specification 0.3 ns) | 0.052 ns | 0.044 ns |
+| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | least margin 0.047 ns (ss) | within 0.3 ns both ways at ss, tt and ff, least margin 0.033 ns (ss) |
+| request lanes, switching time less half a period before `tx_fclk` rises | within 0.30 ns (window 0.4 ns) | -0.244 to +0.022 ns (ss) | -0.269 to -0.008 ns (ss), met at every corner |
+| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, ff, tt | none set | -0.012, +0.010, +0.005 ns | +0.014, +0.022, +0.019 ns |
+| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.248 ns (ss), 6.227 ns (ff) | 6.217 to 6.224 ns over the corners; `make sim-release` passes |
+| every path, both modes, three corners | slack 0 | met: setup +0.039 ns, hold +0.094 ns | met: setup +0.045 ns, hold +0.095 ns (worst over modes and corners, both at the request lanes) |
+| clock-pin slew at the typical corner | 150 ps | 144 ps | 125 ps |
+| total power on the workload, tt (estimate) | 65.0 mW | **65.59 mW, aim missed** | **67.37 mW, aim missed** |
+| static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.020 % (0.362 mV) | 0.020 % (0.362 mV) |
+| DRC, LVS, antennas, routing | clean | 0 DRC markers, 0 router violations; LVS and antennas pass | 0 DRC markers, 0 router violations; LVS and antennas pass |
+| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % (survivors 30 and 91) | 93.3 % and 90 % (survivors 23 and 31, 91 and 92) |
+| coverage of lines and branches | 90 % | 99.34 % and 98.67 % | 99.11 % and 98.47 % |
+| scan shift through every chain | all 10 chains | 10 chains, 10,070 flops | 10 chains, 0 wrong and 0 unknown bits |
 | no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks |
 | hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
-| every testbench run at bench seeds 1 to 20 | | 240 of 240 | 240 of 240, and `frames` and `frames_resets` again at 1 to 20 after the scoreboard correction of 18342fe |
+| every testbench run at bench seeds 1 to 20 | | 240 of 240 | 237 of 240 at d6ee495; the three misses, in `kills_frame_losses`, pass at 3496044 with all 20 seeds of that run |
 
 The [pin table](doc/pins.rst) and the [lane report](doc/lane_report.rst) are
 generated from the new database.
 
 ## What is closed and what is open
 
-Closed in release 1.6, at both levels and bench seeds 1 to 20 where the
+Closed in release 1.7, at both levels and bench seeds 1 to 20 where the
 testbench measures it:
 
-- **A long loss of busy-return frames** (T1) no longer lets a slower front
-  end run past its depth unseen: the first busy frame after a loss that
-  overflowed a link's pending count holds every accept until the link's
-  front end reports itself idle. Losses of 252 to 1,200 `rx_fclk` cycles
-  keep a front end of 7 cycles at readout 6 at or below 60 events.
-- **Agreeing front ends at readouts of 1 to 3 cycles** (T2) count no
-  correction and no mismatch, with the busy-throughout history and the new
-  busy-any window.
-- **The `core_clk` insertion delay** is 3.152 ns (`rrs`, skew 0.540 ns) and
-  3.215 ns (`rrs48`, skew 0.544 ns) against 3.5 ns (`make check-clock-tree`).
-- **Mutant 105** of `rrs48` (`lane_balance[k] != 8'hff` inverted in bank 5)
-  is caught by the new case `loss_at_dispatch` in `frames` (release 1.6's
-  draw of `rrs48`).
-- **Mutant 33** of `rrs` (a bit of the push window's lower bound in bank 0),
-  a survivor of the first release run, is caught by fourteen lone-link
-  patterns of `short_events` at round trips of 3 and 8 to 11 frames, in the
-  whole draw of the runs at 9d220bd and cf9643c, as is the same change (32) in the draw of `rrs48` at cf9643c.
-- **One layout of both levels from one commit:** a clean clone of b47fe25
-  rebuilds both final DEFs, the hand-off LEF, Liberty and netlist exactly
-  (the GDS and SPEF differ only in their dates), and every own check passes
-  on the rebuild. `make report-cells` runs again, with release 1.6's
-  registers, and the specification gives its counts (77,401 and 92,992
-  routed cells).
-- **Loss and window cases:** `idle_return` (in `kills_frame_losses`) covers
-  a not-busy first frame after an overflowing loss, `frames` stops the frames
-  for one and two frames on running balances, and six lone-link patterns of
-  `short_events` fix the phases of `rx_fclk` and of the core reset so that a
-  push bit lost from window entry *r* - 1 is caught (run record
-  [runs/28-release-1.6.rst](runs/28-release-1.6.rst), Loss cases and Outer
-  entries of the push window).
-- **A stop of `rx_fclk` in traffic**: the interface and the integration
-  notes now say that it can make an agreeing link count corrections and
-  falls of its balance until the balance is next cleared.
-- **The port clocks** of both final layouts are measured and in the
-  integration notes.
+- **Single frames lost every few dozen cycles** (U1) no longer let a slower
+  front end run past its depth: with one frame lost every 31, 42 or 50
+  cycles, a front end of 7 cycles at readout 6 stays at or below 60 events
+  (6 to 42), where release 1.6 reached 144.
+- **Agreeing front ends** keep reading -1 to +1 across gaps and count no
+  mismatch, in the new case and in every loss case of earlier releases.
+- **The `core_clk` insertion delay** is 3.267 ns (`rrs`, skew 0.535 ns) and
+  3.226 ns (`rrs48`, skew 0.542 ns) against 3.5 ns, and the sustained
+  throughput (6.00 cycles per accept) and accept latency (4 cycles) are
+  unchanged.
 
 Open:
 
 - **Neither level is signed off.** The die-area goals are open at both
-  levels (`signoff/pending`): 5,446,218 um2 against 5,190,000 (`rrs`,
-  2,418.22 x 2,252.16 um) and 6,212,744 um2 against 5,950,000 (`rrs48`,
-  2,583.82 x 2,404.48 um). The goals are the L at 46 % starting utilization
-  of the netlist at RTL freeze, and the link model of releases 1.5 and 1.6
-  adds about 22 % of standard-cell area (0.483 to 0.590 mm2 synthesized at
-  40 links, 0.702 mm2 at 48); the layouts keep the required 46 %.
+  levels (`signoff/pending`): 5,490,905 um2 against 5,190,000 (`rrs`) and
+  6,267,521 um2 against 5,950,000 (`rrs48`). The goals are the L at 46 %
+  starting utilization of the netlist at RTL freeze, and the link model of
+  releases 1.5 to 1.7 adds about 26 % of standard-cell area (0.483 to
+  0.610 mm2 synthesized at 40 links, 0.723 mm2 at 48); the layouts keep the
+  required 46 %. The sign-off of `rrs48` at commit 87163ea had not finished
+  for this README.
+- **Seven uncounted events:** up to seven events of lag can be cleared
+  before the count of cleared lag restarts a link, and the full term does
+  not count them, so a slower front end that loses frames every few dozen
+  cycles can run that far past it; only the margin covers this while the
+  model is near its threshold, and no case covers it.
+- **Agreeing links that never idle** are restarted after eight lost frames
+  that carried their dones, and hold accepts until their front end has
+  drained (in `repeated_losses_agreeing`, five restarts in 3,000 cycles at
+  readouts 5 and 6). This costs throughput on a link that loses one frame in
+  ten, not on one without losses.
+- **A link that takes a done or a drained period at every dispatch** stays
+  disarmed after a gap until its next agreed idle frame, and its gap count
+  never reaches the count of cleared lag.
+- **New mutant survivors** of `rrs`'s draw at 87163ea: 23 (bit 1 of a lane's
+  gap count stuck at 1 in bank 4) and 92 (`low_waiting` stuck at 0 in bank
+  1), with 31 and 91 as before; no better test was written for them in this
+  release.
+- **rrs power** is 67.37 mW on the workload against release 1.2's aim of
+  65.0 mW.
 - **Nothing is held during a loss.** With no frames the model runs on time
   alone, since a loss and stopped frames look the same at the pins and the
-  vector cases fix the frameless behaviour. A front end slower than its
-  model gains its lag unseen while frames are lost, and a loss long enough
-  for that lag to pass the margin is covered by nothing (specification,
-  Frame gaps). After a busy first frame at most one accept issues, decided
-  at that frame's own edge.
+  vector cases fix the frameless behaviour (specification, Frame gaps).
+- **The reference model** takes the forced drain after a stale kill while a
+  refill is in flight, and the bank does not; in a lock-step comparison of
+  2,580,000 random edges that is the only difference.
 - **A round trip set one frame short** of the true one can make an agreeing
-  link count falls of its balance (seen in the bank's unit testbench at a
-  sample delay of 19 cycles with `rtt` 4, and in a testbench probe with
-  `rtt` 3 against a true round trip of 4 frames, 15 mismatches on one link
-  at one of four seeds); `rtt` must be the rounded true round trip
+  link count falls of its balance; `rtt` must be the rounded true round trip
   (integration notes, Margin and the link counters).
-- **Thin margins:** `rrs48`'s least busy-return lane margin is 0.015 ns at
-  ss, and its `core_clk` tree came from one build of the clock-tree stage,
-  whose trials on the same placement ranged from 3.215 to 3.565 ns.
 - **The testbench's scoreboard** judges the overflow hold only where the
-  front end follows the model: on links with a faulty front end and in
-  relaxed runs such a hold is allowed and never required. The 30-frame loss
-  of `frames` overflows every link. Stops of one and two frames in `frames`
-  read the restarted balances in traffic, but none leaves three drained
-  periods pending at bench seed 1, so a count that overflows at three is
-  caught only by the 30-period stop of `rx_fclk`. The case `idle_return` (in
-  `kills_frame_losses`) has a not-busy first frame after an overflowing loss,
-  alone and next to a busy link, and reads the arming again only after the
-  traffic, not at the dispatch that arms.
-- **The case for mutant 105** reaches it only while the word without a frame
-  follows the last good frame by one or two cycles.
-- **The push window of busy-any:** the lone-link patterns catch a push bit
-  lost from entries *r* and *r* + 1 (mutant 33 among them) and, since the
-  patterns that set the phases of `rx_fclk` and of the core reset, from entry
-  *r* - 1 at `rtt` 3 and 8 (bits 2 and 7 of bank 0's window). The push bit of
-  entry *r* + 2 acts alone only for a busy sample taken more than 4*r* + 4
-  cycles before its dispatch. The testbench's ideal clocks keep that lag
-  below 4*r* + 4, and only a synchronizer that resolves a cycle late adds
-  the missing cycle, so no pattern aims at it (with bits 5 and 13 forced,
-  `reconcile` before these patterns passes; the new ones were not run on
-  them).
-  Bits 0 and 1 matter only at round trips of 1 and 2 frames, shorter than the
-  testbench's. Only one pattern catches mutant 33 at every seed.
-- **Reset paths through set and clear arcs** are not timed by any check (at
-  ss up to 19.4 ns after the reset pin on release 1.5's layouts, inside the
-  24.95 ns window of an assertion); the excused class at
-  `u_ring_if.core_clear` rests on the simulator, which models no
-  metastability (run record of release 1.5, Violations of the timed release
-  simulation).
-- **Margin 0** (review Q1, Q4): a front end can hold one event more than the
-  full term counts for at most a frame, so a margin of 1 or more is needed
-  to keep every derandomizer within its depth; no run covers margin 0 with
-  these cases. A done kill at persistence 1 (Q3) has no run either.
-- **An agreeing front end** can count a correction after a stretched
-  `rx_fclk` period, when two intact frames each sample a short idle; the
-  frame-loss case allows and counts these.
+  front end follows the model, accepts a restart hold when any candidate
+  link could have restarted, and reads the arming again only after the
+  traffic. A pending count that overflows at three is caught only by the
+  30-period stop of `rx_fclk`.
+- **The push window of busy-any:** entry *r* + 2 is not reachable with the
+  testbench's ideal clocks (bits 5 and 13).
+- **Reset paths through set and clear arcs** are not timed by any check.
+- **Margin 0** (review Q1, Q4) and a done kill at persistence 1 (Q3) have no
+  run.
 - Still open from earlier releases: the state gate's reset-term survivor
   (G10) and the consecutive-dispatch survivor (91), the history read that
   meets its write (L2), `rrs`'s clock network power over release 1.1's
-  12.83 mW and its total power over release 1.2's aim of 65.0 mW
-  (65.59 mW), the runt pulse at an assertion (G9, M6), the closing pulse
-  that rests on the kit's netlist (G1, G5), one delay per arc in the timed
-  release simulation, review rows F14 and F18, and the testbench's
-  processor time over the sign-off's aim of 40 s.
-- **Not run at the final commit:** the seed sweep (the runs that changed
-  after commit b47fe25 passed at bench seeds 1 to 5 at both levels, every
-  run at 1 to 20 on earlier commits of release 1.6), and a whole sign-off of
-  `rrs` (its run at 9d220bd reads the same layout files, and its bench,
-  coverage and mutant checks ran at cf9643c).
+  12.83 mW, the runt pulse at an assertion (G9, M6), the closing pulse that
+  rests on the kit's netlist (G1, G5), one delay per arc in the timed
+  release simulation, review rows F14 and F18, and the testbench's processor
+  time over the sign-off's aim of 40 s (148 s at 87163ea).
+- **Not run:** the seed sweep of every run at the final commit (every run at
+  seeds 1 to 20 at d6ee495, and `kills_frame_losses` at 1 to 20 at 3496044),
+  `make ci` on the final commit, and `make report-cells`, so the
+  specification's cell counts are still release 1.6's.
 
 ## Releases
 
-Release 1.6 is commit 5d44efb for both layouts, laid out from synthesis;
-it is not signed off. Its first sign-off runs started at 5d44efb (`rrs`) and
+Release 1.7 is commit 87163ea for both layouts, laid out from synthesis; it
+is not signed off (run record
+[runs/30-release-1.7.rst](runs/30-release-1.7.rst)).
+
+Release 1.6 was commit 5d44efb for both layouts, laid out from synthesis;
+it was not signed off. Its first sign-off runs started at 5d44efb (`rrs`) and
 6a45390 (`rrs48`) ([runs/28-release-1.6.rst](runs/28-release-1.6.rst)), and
 a clean-clone rebuild gives the same layouts, signed at 9d220bd (`rrs`) and
 cf9643c (`rrs48`, and the testbench checks of `rrs`) after later testbench
