@@ -153,11 +153,24 @@ lanes. Every own check of both levels passes on the same layouts (clock
 tree, rx spread, lanes, utilization, clock slew, reset, scan and timed
 release simulations, hand-off read-back).
 
-Not run or not finished
------------------------
+``signoff run signoff/rrs48.toml --record`` at the same commit, after that
+of ``rrs``, 55 minutes:
 
-- The sign-off of ``rrs48`` at 87163ea was started after that of ``rrs`` and
-  had not finished when this record was written.
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1576 s
+   PASS  mutants      2 of 2 items passed
+           note: survivor 22 (all): rtl/rrs_bank.sv:650: g_bank[4].u_bank.lane[2].lane_net[1] stuck at 1
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 6.2675e+06 (at most 5.95e+06)
+   SIGNOFF OPEN rrs48 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Mutants 93.3 % and 90 % (survivors 22, 30, 91, 92), coverage 99.11 % and
+98.47 %, setup +0.042 ns, hold +0.080 ns, 79.28 mW on the workload at tt.
+
+Not run
+-------
+
 - The seed sweep at the final commit: every run at seeds 1 to 20 at
   d6ee495, and ``kills_frame_losses`` at 1 to 20 at 3496044 at both levels.
 - ``make ci`` on the final commit, and ``make report-cells``.

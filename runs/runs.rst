@@ -581,3 +581,13 @@ slack is an estimate.
      - 0 markers, 0 router violations
      - 781,200 um2
      - 30-release-1.7
+   * - release 1.7 of ``rrs48``
+     - 87163ea
+     - sign-off (``--record``): SIGNOFF OPEN, 28 checks pass, goals open
+     - +0.042 ns
+     - 0
+     - +0.080 ns
+     - 0
+     - clean
+     - 926,028 um2
+     - 30-release-1.7

@@ -25,19 +25,17 @@ The picture of `rrs` is [doc/rrs_layout.png](doc/rrs_layout.png).*
 
 ## Release 1.7
 
-Neither level is **signed off** in release 1.7. The sign-off of `rrs` ends
-in SIGNOFF OPEN on the die-area goal alone, which stands in
-`signoff/pending`:
+Neither level is **signed off** in release 1.7. Both sign-off runs end in
+SIGNOFF OPEN on the die-area goal alone, which stands in `signoff/pending`:
 
 ```
 SIGNOFF OPEN rrs (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF OPEN rrs48 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-That run is `signoff run signoff/rrs.toml --record` at commit 87163ea, on
-the layout that the flow builds at that commit (run record
-[runs/30-release-1.7.rst](runs/30-release-1.7.rst)). The sign-off of
-`rrs48` on its layout of the same commit had not finished when this README
-was written, so `rrs48` has the project's own checks alone (below). Both
+The runs are `signoff run signoff/LEVEL.toml --record` at commit 87163ea,
+one after the other, on the layouts that the flow builds at that commit
+(run record [runs/30-release-1.7.rst](runs/30-release-1.7.rst)). Both
 levels pass every check of the project's own, the `core_clk` insertion and
 skew included.
 
@@ -78,16 +76,16 @@ run record Layout).
 
 ## `rrs48`, 48 links
 
-Every figure of release 1.7 below comes from the project's own checks on
-the layout of the flow at commit 87163ea; the sign-off run of `rrs48` at
-that commit did not finish in time for this README. Every figure of release
-1.6 comes from that release's sign-off run (cf9643c, run record
+Every figure of release 1.7 below comes from its sign-off run (`signoff run
+signoff/rrs48.toml --record` at commit 87163ea) and from the project's own
+checks on the same database. Every figure of release 1.6 comes from that
+release's sign-off run (cf9643c, run record
 [runs/29-release-1.6-one-commit.rst](runs/29-release-1.6-one-commit.rst)).
 SRAM figures are estimates, as for `rrs` below.
 
 | target | specification | release 1.6 | release 1.7 |
 |---|---|---|---|
-| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open | **not run to the end** for this README |
+| sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open |
 | die area, the L at 46 % starting utilization | 5,950,000 um2 | 6,212,744 um2 | **6,267,521 um2** (2,594.86 x 2,415.36 um), open |
 | utilization over the L at the start, routed | 46 % | 46.6 %, 49.0 % | 46.6 %, 49.0 % (`make check-utilization`) |
 | core_clk insertion delay over every sink, slow corner with OCV | 3.5 ns | 3.215 ns | 3.226 ns (`make check-clock-tree`) |
@@ -97,6 +95,13 @@ SRAM figures are estimates, as for `rrs` below.
 | request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns (release 1.2's aim 0.30 ns) | -0.238 to +0.026 ns (ss) | -0.244 to +0.022 ns (ss), within the aim at every corner |
 | duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, ff, tt | | -0.017, +0.015, +0.004 ns | -0.015, +0.018, +0.006 ns |
 | `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.254 ns (ss), 6.222 ns (ff) | 6.220 to 6.252 ns over the corners; `make sim-release` passes |
+| every path, both modes, three corners | slack 0 | met: setup +0.040 ns, hold +0.094 ns | met: setup +0.042 ns, hold +0.080 ns (worst over modes and corners) |
+| clock-pin slew at the typical corner | 150 ps | 122 ps | 132 ps |
+| total power on the workload, tt (estimate) | | 77.60 mW | 79.28 mW |
+| static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.020 % (0.359 mV) | 0.020 % (0.359 mV) |
+| DRC, LVS, antennas, routing | clean | clean | clean: DRC, LVS, antennas and routing pass |
+| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % (survivors 29 and 91) | 93.3 % and 90 % (survivors 22 and 30, 91 and 92) |
+| coverage of lines and branches | 90 % | 99.34 % and 98.67 % | 99.11 % and 98.47 % |
 | scan shift through every chain | all 10 chains | 10 chains, 11,734 flops | 10 chains, 0 wrong and 0 unknown bits (`make sim-scan`) |
 | no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks (`make sim-reset`) |
 | hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
@@ -170,8 +175,7 @@ Open:
   starting utilization of the netlist at RTL freeze, and the link model of
   releases 1.5 to 1.7 adds about 26 % of standard-cell area (0.483 to
   0.610 mm2 synthesized at 40 links, 0.723 mm2 at 48); the layouts keep the
-  required 46 %. The sign-off of `rrs48` at commit 87163ea had not finished
-  for this README.
+  required 46 %.
 - **Seven uncounted events:** up to seven events of lag can be cleared
   before the count of cleared lag restarts a link, and the full term does
   not count them, so a slower front end that loses frames every few dozen
@@ -185,10 +189,10 @@ Open:
 - **A link that takes a done or a drained period at every dispatch** stays
   disarmed after a gap until its next agreed idle frame, and its gap count
   never reaches the count of cleared lag.
-- **New mutant survivors** of `rrs`'s draw at 87163ea: 23 (bit 1 of a lane's
-  gap count stuck at 1 in bank 4) and 92 (`low_waiting` stuck at 0 in bank
-  1), with 31 and 91 as before; no better test was written for them in this
-  release.
+- **New mutant survivors** of the draws at 87163ea: bit 1 of a lane's gap
+  count stuck at 1 in bank 4 (23 of `rrs`, 22 of `rrs48`) and `low_waiting`
+  stuck at 0 in bank 1 (92), with the state gate's reset term and 91 as
+  before; no better test was written for them in this release.
 - **rrs power** is 67.37 mW on the workload against release 1.2's aim of
   65.0 mW.
 - **Nothing is held during a loss.** With no frames the model runs on time
