@@ -679,11 +679,15 @@ module rrs_bank #(
     logic [8:0] kill_sum;
     logic       rearm;
     logic       balance_small;
+    logic       balance_low;
+    logic       lag_clear;
     logic       overflow;
     logic       net_run;
     logic [4:0] net_total;
     logic       net_credit;
     logic [5:0] net_sum;
+    logic       net_fall;
+    logic       net_low;
     logic [4:0] lag_amount;
     logic [3:0] lag_sum;
     logic       lag_restart;
@@ -709,19 +713,23 @@ module rrs_bank #(
 
     // While the balance is disarmed, its steps gather in a count of their own, so that the lag
     // that the front end gains between a gap and the rearm is kept. Only the dones of lost frames
-    // are missing from it. At the rearm a negative sum of a stopped balance of -1 to +1 and that
-    // count is either lag or lost dones, which the link cannot tell apart, so the link adds it up.
-    // When eight events have been cleared with no frame that reports the link not busy, a busy
-    // link restarts as after an overflow.
+    // are missing from it. At the rearm a negative sum of a stopped balance of -1 to +7 and that
+    // count is either lag or lost dones, which the link cannot tell apart, so the link clears the
+    // balance and adds the sum up. The full term counts the gap count and the cleared lag. When
+    // eight events have been cleared, or the gap count would pass -8, with no frame that reports
+    // the link not busy, a busy link restarts as after an overflow.
     assign net_run       = active && !lane_armed_in && !lane_unconfirmed && !stale_kill && !idle_agree
                            && !overflow && busy;
     assign net_total     = {lane_balance_in[7], lane_balance_in[3:0]} + {lane_net[3], lane_net};
-    assign net_credit    = phantom && balance_small && net_total[4];
+    assign net_credit    = phantom && balance_low && net_total[4];
     assign net_sum       = {{2{lane_net[3]}}, lane_net} + {5'd0, done} - {4'd0, lane_pending[1:0]}
                            + {5'd0, net_credit};
-    assign lag_amount    = (rearm && balance_small && net_total[4]) ? -net_total : 5'd0;
+    assign net_fall      = net_run && {1'b0, done} + {1'b0, net_credit} < lane_pending[1:0];
+    assign net_low       = net_run && net_sum[5] && net_sum[4:3] != 2'b11;
+    assign lag_clear     = rearm && (balance_small || (balance_low && net_total[4]));
+    assign lag_amount    = (lag_clear && net_total[4]) ? -net_total : 5'd0;
     assign lag_sum       = {1'b0, lane_cleared} + (lag_amount[4:3] != 2'd0 ? 4'd8 : {1'b0, lag_amount[2:0]});
-    assign lag_restart   = lag_sum[3] && busy;
+    assign lag_restart   = (lag_sum[3] || net_low) && busy;
     assign restart       = overflow || lag_restart;
 
     // Done balance, from -127 to 127
@@ -759,6 +767,7 @@ module rrs_bank #(
     assign rearm         = active && !lane_armed_in && !done && lane_pending == 3'd0 && !stale_kill
                            && !lane_unconfirmed;
     assign balance_small = lane_balance_in == 8'h00 || lane_balance_in == 8'h01 || lane_balance_in == 8'hff;
+    assign balance_low   = lane_balance_in[7:3] == 5'd0 || lane_balance_in == 8'hff;
 
     // Events issued before the observed idle frame are stale; the oldest go first.
     assign kill_stale = {1'b0, lane_occupancy} - {2'd0, pushes_since} - {7'd0, lane_drain};
@@ -786,21 +795,26 @@ module rrs_bank #(
           lane_balance[k] = '0;
         end else if (lane_armed_in) begin
           lane_balance[k] = balance_high ? balance_new - 8'd1 : balance_new;
-        end else if (rearm && balance_small) begin
+        end else if (lag_clear) begin
           lane_balance[k] = '0;
         end
       end
     end
 
     // Full flag
-    // The flag counts max(0, -balance), one step more than the excess, so that an excess
-    // step between a decision and its push is already counted. A phantom or a lower
-    // balance loads the flag at its own edge only when the state after it is full, and a
-    // link left unconfirmed by an overflow loads it at its own edge, as an enable does.
+    // The flag counts the link's lag, max(0, -balance) + cleared lag + max(0, -gap count), and
+    // one step more than the excess when that lag is two or more, so that an excess step between
+    // a decision and its push is already counted. A phantom, a lower balance or a lower gap count
+    // loads the flag at its own edge only when the state after it is full, and a link left
+    // unconfirmed by a restart loads it at its own edge, as an enable does.
+    logic [7:0] balance_seen;
+    logic [7:0] lag_new;
     logic [7:0] flag_term_new;
 
-    assign flag_term_new = {1'b0, lane_occupancy} + {7'd0, phantom} + (balance_new[7] ? -balance_new : 8'd0)
-                           + {7'd0, balance_new[7] && balance_new != 8'hff};
+    assign balance_seen  = lane_armed_in ? balance_new : (lag_clear ? 8'd0 : lane_balance_in);
+    assign lag_new       = (balance_seen[7] ? -balance_seen : 8'd0) + {5'd0, lane_lag_cleared[k]}
+                           + (lane_gap_net[k][3] ? {4'd0, -lane_gap_net[k]} : 8'd0);
+    assign flag_term_new = {1'b0, lane_occupancy} + {7'd0, phantom} + lag_new + {7'd0, lag_new[7:1] != 7'd0};
 
     assign lane_behind[k]     = lane_balance[k][7] && lane_balance[k] != 8'hff;
     assign lane_phantom[k]    = phantom;
@@ -810,7 +824,7 @@ module rrs_bank #(
     assign lane_lag_cleared[k] = (!busy || restart || idle_agree || stale_kill) ? 3'd0 : lag_sum[2:0];
 
     always_comb begin
-      if (!net_run || rearm) begin
+      if (!net_run || rearm || restart) begin
         lane_gap_net[k] = '0;
       end else if (net_sum[5] && net_sum[4:3] != 2'b11) begin
         lane_gap_net[k] = 4'h8;
@@ -825,7 +839,7 @@ module rrs_bank #(
     assign lane_lag_restart[k] = lag_restart;
     assign lane_kill_add[k]   = balance_high;
     assign lane_mismatch[k]   = correct || balance_high || balance_fall;
-    assign lane_hold[k]       = ((phantom || (balance_step && balance_drop)) && flag_term_new >= threshold)
+    assign lane_hold[k]       = ((phantom || (balance_step && balance_drop) || net_fall) && flag_term_new >= threshold)
                                 || (restart && busy);
   end
 
@@ -1254,13 +1268,16 @@ module rrs_bank #(
     end
 
     // Full flag term
+    logic [7:0] lag_counted;
     logic [7:0] flag_term;
 
-    // A front end that is two or more events behind also runs up to one event further ahead
-    // of its balance within a round trip, since its dones arrive a round trip late while the
-    // model drains by time, so the flag counts one more step for it.
-    assign flag_term        = {1'b0, occupancy[l]} + (balance[l][7] ? -balance[l] : 8'd0)
-                              + {7'd0, balance[l][7] && balance[l] != 8'hff};
+    // The link's lag is max(0, -balance) plus the cleared lag plus max(0, -gap count). A front
+    // end that is two or more events behind also runs up to one event further ahead of that lag
+    // within a round trip, since its dones arrive a round trip late while the model drains by
+    // time, so the flag counts one more step for it.
+    assign lag_counted      = (balance[l][7] ? -balance[l] : 8'd0) + {5'd0, lag_cleared[l]}
+                              + (gap_net[l][3] ? {4'd0, -gap_net[l]} : 8'd0);
+    assign flag_term        = {1'b0, occupancy[l]} + lag_counted + {7'd0, lag_counted[7:1] != 7'd0};
     assign full[l]          = enabled[l] && (flag_term >= threshold || unconfirmed[l]);
     assign mismatch_next[l] = served[l] && lane_mismatch[l%4];
   end
