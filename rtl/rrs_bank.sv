@@ -679,11 +679,11 @@ module rrs_bank #(
     logic [8:0] kill_sum;
     logic       rearm;
     logic       balance_small;
-    logic       balance_low;
     logic       lag_clear;
+    logic [7:0] rearm_balance;
     logic       overflow;
     logic       net_run;
-    logic [4:0] net_total;
+    logic [8:0] net_total;
     logic       net_credit;
     logic [5:0] net_sum;
     logic       net_fall;
@@ -713,21 +713,23 @@ module rrs_bank #(
 
     // While the balance is disarmed, its steps gather in a count of their own, so that the lag
     // that the front end gains between a gap and the rearm is kept. Only the dones of lost frames
-    // are missing from it. At the rearm a negative sum of a stopped balance of -1 to +7 and that
-    // count is either lag or lost dones, which the link cannot tell apart, so the link clears the
-    // balance and adds the sum up. The full term counts the gap count and the cleared lag. When
-    // eight events have been cleared, or the gap count would pass -8, with no frame that reports
-    // the link not busy, a busy link restarts as after an overflow.
+    // are missing from it. At the rearm a negative sum of the stopped balance and that count is
+    // either lag or lost dones, which the link cannot tell apart, so the link clears the balance
+    // and adds the sum up. A balance of two or more otherwise takes the sum, so that it keeps no
+    // lead that the steps since the gap took back. The full term counts both counts. When eight
+    // events have been cleared, or the gap count would pass -8, with no frame that reports the
+    // link not busy, a busy link restarts as after an overflow.
     assign net_run       = active && !lane_armed_in && !lane_unconfirmed && !stale_kill && !idle_agree
                            && !overflow && busy;
-    assign net_total     = {lane_balance_in[7], lane_balance_in[3:0]} + {lane_net[3], lane_net};
-    assign net_credit    = phantom && balance_low && net_total[4];
+    assign net_total     = {lane_balance_in[7], lane_balance_in} + {{5{lane_net[3]}}, lane_net};
+    assign net_credit    = phantom && net_total[8];
     assign net_sum       = {{2{lane_net[3]}}, lane_net} + {5'd0, done} - {4'd0, lane_pending[1:0]}
                            + {5'd0, net_credit};
     assign net_fall      = net_run && {1'b0, done} + {1'b0, net_credit} < lane_pending[1:0];
     assign net_low       = net_run && net_sum[5] && net_sum[4:3] != 2'b11;
-    assign lag_clear     = rearm && (balance_small || (balance_low && net_total[4]));
-    assign lag_amount    = (lag_clear && net_total[4]) ? -net_total : 5'd0;
+    assign lag_clear     = rearm && (balance_small || net_total[8]);
+    assign lag_amount    = (lag_clear && net_total[8]) ? -net_total[4:0] : 5'd0;
+    assign rearm_balance = net_total[8:7] == 2'b01 ? 8'h7f : net_total[7:0];
     assign lag_sum       = {1'b0, lane_cleared} + (lag_amount[4:3] != 2'd0 ? 4'd8 : {1'b0, lag_amount[2:0]});
     assign lag_restart   = (lag_sum[3] || net_low) && busy;
     assign restart       = overflow || lag_restart;
@@ -767,7 +769,6 @@ module rrs_bank #(
     assign rearm         = active && !lane_armed_in && !done && lane_pending == 3'd0 && !stale_kill
                            && !lane_unconfirmed;
     assign balance_small = lane_balance_in == 8'h00 || lane_balance_in == 8'h01 || lane_balance_in == 8'hff;
-    assign balance_low   = lane_balance_in[7:3] == 5'd0 || lane_balance_in == 8'hff;
 
     // Events issued before the observed idle frame are stale; the oldest go first.
     assign kill_stale = {1'b0, lane_occupancy} - {2'd0, pushes_since} - {7'd0, lane_drain};
@@ -797,6 +798,8 @@ module rrs_bank #(
           lane_balance[k] = balance_high ? balance_new - 8'd1 : balance_new;
         end else if (lag_clear) begin
           lane_balance[k] = '0;
+        end else if (rearm) begin
+          lane_balance[k] = rearm_balance;
         end
       end
     end
@@ -811,7 +814,7 @@ module rrs_bank #(
     logic [7:0] lag_new;
     logic [7:0] flag_term_new;
 
-    assign balance_seen  = lane_armed_in ? balance_new : (lag_clear ? 8'd0 : lane_balance_in);
+    assign balance_seen  = lane_armed_in ? balance_new : lane_balance[k];
     assign lag_new       = (balance_seen[7] ? -balance_seen : 8'd0) + {5'd0, lane_lag_cleared[k]}
                            + (lane_gap_net[k][3] ? {4'd0, -lane_gap_net[k]} : 8'd0);
     assign flag_term_new = {1'b0, lane_occupancy} + {7'd0, phantom} + lag_new + {7'd0, lag_new[7:1] != 7'd0};
