@@ -62,10 +62,14 @@ def effective_readout(value):
     return max(1, value & 0x1FF)
 
 
-def excess_term(balance):
-    # a front end two or more events behind runs up to one more event ahead of its balance
+def counted_lag(balance, cleared, gap_net):
+    return max(0, -balance) + cleared + max(0, -gap_net)
+
+
+def lag_term(lag):
+    # a front end two or more events behind runs up to one more event ahead of its lag
     # within a round trip
-    return max(0, -balance) + (1 if balance <= -2 else 0)
+    return lag + (1 if lag >= 2 else 0)
 
 
 def earlier(first, second):
@@ -117,10 +121,14 @@ class Link:
         return len(self.times)
 
     @property
+    def lag(self):
+        return counted_lag(self.balance, self.lag_cleared, self.gap_net)
+
+    @property
     def flag_term(self):
-        """Occupancy plus max(0, -balance): one step of a slow front end is counted ahead,
-        and one more for a balance of -2 or below."""
-        return self.occupancy + excess_term(self.balance)
+        """Occupancy plus the counted lag: one step of a slow front end is counted ahead,
+        and one more for a lag of two or more."""
+        return self.occupancy + lag_term(self.lag)
 
 
 class Bank:
@@ -249,18 +257,25 @@ class Bank:
             rearm = (active and not link.armed and not done and link.pending == 0
                      and not stale_kill and not link.unconfirmed)
             # The steps of a disarmed balance at busy frames gather in the gap count, which
-            # keeps the lag that the front end gains until the rearm. A negative sum of a small
-            # balance and that count at the rearm is lag or the dones of lost frames, which the
-            # link cannot tell apart, so it adds up until a frame reports the link not busy. At
-            # eight events a busy link restarts as after an overflow.
+            # keeps the lag that the front end gains until the rearm. A negative sum of a
+            # balance of -1 to +7 and that count at the rearm is lag or the dones of lost
+            # frames, which the link cannot tell apart, so the rearm clears the balance and the
+            # sum adds up until a frame reports the link not busy. The full term counts both.
+            # At eight events, or a gap count that would pass -8, a busy link restarts as after
+            # an overflow.
             small = -1 <= link.balance <= 1
+            low = -1 <= link.balance <= 7
             net_total = link.balance + link.gap_net
             net_run = (active and not link.armed and not link.unconfirmed and not stale_kill
                        and not idle_agree and not overflow_taken and busy)
-            net_credit = 1 if phantom and small and net_total < 0 else 0
-            cleared = min(LAG_RESTART, -net_total) if rearm and small and net_total < 0 else 0
+            net_credit = 1 if phantom and low and net_total < 0 else 0
+            net_sum = link.gap_net + int(done) - link.pending + net_credit
+            net_fall = net_run and int(done) + net_credit < link.pending
+            net_low = net_run and net_sum < GAP_NET_MIN
+            lag_clear = rearm and (small or (low and net_total < 0))
+            cleared = min(LAG_RESTART, -net_total) if lag_clear and net_total < 0 else 0
             lag_sum = link.lag_cleared + cleared
-            lag_restart = lag_sum >= LAG_RESTART and busy
+            lag_restart = (lag_sum >= LAG_RESTART or net_low) and busy
             restart = overflow_taken or lag_restart
             step = active and link.armed and not stale_kill and not idle_agree and not restart
             credit = 1 if phantom and link.balance < 0 else 0
@@ -278,7 +293,27 @@ class Bank:
             done_kill = step and busy and balance_new >= max(2, persist_limit) and takeable
             if correct or done_kill or (lower and balance_new < -1):
                 mismatch[local] = True
-            if (phantom or lower) and occupancy + int(phantom) + excess_term(balance_new) >= threshold:
+
+            # Cleared lag and gap count after the dispatch
+            if not busy or restart or idle_agree or stale_kill:
+                lag_cleared_new = 0
+            else:
+                lag_cleared_new = lag_sum
+            if net_run and not rearm and not restart:
+                gap_net_new = min(GAP_NET_MAX, net_sum)
+            else:
+                gap_net_new = 0
+
+            # A phantom or a fall loads the flag at its own edge when the lag after the
+            # dispatch makes the link full.
+            if link.armed:
+                balance_seen = balance_new
+            elif lag_clear:
+                balance_seen = 0
+            else:
+                balance_seen = link.balance
+            lag_new = counted_lag(balance_seen, lag_cleared_new, gap_net_new)
+            if (phantom or lower or net_fall) and occupancy + int(phantom) + lag_term(lag_new) >= threshold:
                 flag_next = True
 
             # An event that enters the head takes at most now + readout, and one that moves up
@@ -354,7 +389,7 @@ class Bank:
                     link.balance = 0
                 elif link.armed:
                     link.balance = balance_new - 1 if done_kill else balance_new
-                elif rearm and small:
+                elif lag_clear:
                     link.balance = 0
                 link.armed = link.armed or idle_agree or rearm
             if restart:
@@ -366,15 +401,8 @@ class Bank:
                 link.lag_cleared = 0
                 link.gap_net = 0
             elif served:
-                if not busy or restart or idle_agree or stale_kill:
-                    link.lag_cleared = 0
-                else:
-                    link.lag_cleared = lag_sum
-                if net_run and not rearm:
-                    net_sum = link.gap_net + int(done) - link.pending + net_credit
-                    link.gap_net = max(GAP_NET_MIN, min(GAP_NET_MAX, net_sum))
-                else:
-                    link.gap_net = 0
+                link.lag_cleared = lag_cleared_new
+                link.gap_net = gap_net_new
 
             # The frame gap ends any run of disagreeing frames and disarms the balance, also
             # where a frame is served. A balance of -2 or below stays armed, since lost dones

@@ -185,7 +185,8 @@ class FrontEnd:
     front mode each link keeps its own queue of events with its own readout time.
     In script mode the test sets the bits. A frame is dispatched every `interval`
     cycles, or in two cycles out of eight with `pairs`, and its done bits cover
-    the cycles since the last one. The next `lost` frames are sent and lost."""
+    the cycles since the last one. The next `lost` frames are sent and lost, and the next
+    `undone_lost` frames that carry no done are lost with a frame-loss pulse."""
 
     def __init__(self, core, mode="echo", delay=18, interval=4, phase=0, pairs=False):
         self.core = core
@@ -205,6 +206,7 @@ class FrontEnd:
         self.last_frame = self.cycle
         self.running = True
         self.lost = 0
+        self.undone_lost = 0
         self.loss = False
         self.extra = False
 
@@ -234,6 +236,11 @@ class FrontEnd:
         for back in range(min(cycle - self.last_frame, 16)):
             done |= self.drain_log.get(cycle - self.delay - back, 0)
         self.last_frame = cycle
+        # a frame without its marker leaves a word without a frame in the next cycle
+        if self.undone_lost and not done & self.done_mask:
+            self.undone_lost -= 1
+            self.loss = True
+            return None
         return self.busy_log.get(cycle - self.delay, 0), done & self.done_mask
 
     def step(self, acc_valid=False, acc_data=0):
@@ -566,7 +573,8 @@ def test_frame_gap_keeps_the_balance_until_a_clean_dispatch():
     # A drain that no done confirms brings the balance to -1, and a gap disarms it. The value
     # is kept, read back and counted in the full term through busy frames with dones. Their
     # steps gather in the gap count instead: the period drained in the gap takes it to -1,
-    # since its done was lost, and the later dones take it up. The first dispatch with no
+    # since its done was lost, and the later dones take it up. The full term counts the
+    # count while it is negative, with the step for a lag of two. The first dispatch with no
     # done and no pending drained period arms and clears the balance and the count, and a
     # positive sum adds no cleared lag.
     core = link_core(mask=0x01, readout=8, rtt=1, margin=60)
@@ -588,7 +596,8 @@ def test_frame_gap_keeps_the_balance_until_a_clean_dispatch():
         counts.append(link.gap_net)
         assert not link.armed and link.balance == -1, cycle
         assert core.read_register(model.ADDRESS_BANK_BASE + 0x18) == (model.STATUS_OK, 0xFFFFFFFF), cycle
-        assert link.flag_term == link.occupancy + 1, cycle
+        lag = 1 - min(0, link.gap_net)
+        assert link.flag_term == link.occupancy + lag + int(lag >= 2), cycle
     assert min(counts) == -1 and counts[-1] >= 2, counts
     front.script = (1, 0)
     for _ in range(12):
@@ -1198,10 +1207,10 @@ def test_frame_gap_clears_the_persistence():
         assert link.occupancy == int(corrected), gap
 
 
-def test_clean_dispatch_arms_and_clears_only_minus_one_to_plus_one():
-    # The clean dispatch keeps a balance beyond -1 to +1 and clears a smaller one. It clears
-    # the gap count as well, and a negative sum of a small balance and the count goes to the
-    # cleared lag.
+def test_clean_dispatch_arms_and_clears_a_small_balance_or_one_under_the_gap_count():
+    # The clean dispatch clears a balance of -1 to +1, and one of +2 to +7 whose sum with the
+    # gap count is negative, and keeps any other. It clears the gap count as well, and a
+    # negative sum of a cleared balance and the count goes to the cleared lag.
     for kept in (-7, -2, -1, 0, 1, 2, 7):
         for count in (-6, -1, 0, 2):
             bench = busy_bench()
@@ -1214,8 +1223,9 @@ def test_clean_dispatch_arms_and_clears_only_minus_one_to_plus_one():
             assert link.pending == 0
             bench.edge()
             assert link.armed, (kept, count)
-            assert link.balance == (kept if abs(kept) > 1 else 0), (kept, count)
-            cleared = max(0, -(kept + count)) if abs(kept) <= 1 else 0
+            clear = abs(kept) <= 1 or (2 <= kept <= 7 and kept + count < 0)
+            assert link.balance == (0 if clear else kept), (kept, count)
+            cleared = max(0, -(kept + count)) if clear else 0
             assert link.gap_net == 0 and link.lag_cleared == cleared, (kept, count, link.lag_cleared)
 
 
@@ -1662,11 +1672,12 @@ def test_gap_keeps_a_small_balance_and_counts_the_drained_period():
         assert bench.mismatches == 0
 
 
-def test_full_term_counts_the_kept_balance_while_the_gap_count_falls():
+def test_full_term_counts_the_gap_count_as_it_falls_and_the_lag_that_the_rearm_clears():
     # A backlog that drains at every dispatch. The front end agrees until a gap finds the
-    # balance at 0, and then sends busy frames with no done. The balance stays at 0 and the
-    # full term at the occupancy, while the gap count falls by one at every drained period.
-    # The rearm after the last one adds the count to the cleared lag.
+    # balance at 0, and then sends busy frames with no done. The balance stays at 0 while
+    # the gap count falls by one at every drained period, and the full term counts the
+    # count. The rearm after the last one moves the count to the cleared lag, which the
+    # full term counts in its place.
     bench = draining_bench(6)
     link = bench.link
     bench.echo_done = False
@@ -1679,11 +1690,13 @@ def test_full_term_counts_the_kept_balance_while_the_gap_count_falls():
         serve(bench)
         if link.armed:
             break
-        assert link.balance == 0 and link.flag_term == link.occupancy
+        lag = -link.gap_net
+        assert link.balance == 0 and link.flag_term == link.occupancy + lag + int(lag >= 2)
         assert link.gap_net == count - pending, (count, pending, link.gap_net)
         counts.append(link.gap_net)
     assert counts[-1] <= -2, counts
-    assert link.armed and link.balance == 0 and link.flag_term == link.occupancy
+    lag = -counts[-1]
+    assert link.armed and link.balance == 0 and link.flag_term == link.occupancy + lag + 1
     assert link.lag_cleared == -counts[-1] and link.gap_net == 0 and bench.mismatches == 0
 
 
@@ -1725,12 +1738,16 @@ def test_gap_count_gathers_at_busy_frames_only():
             assert not link.armed and link.gap_net == -1
 
 
-def test_phantom_credits_the_gap_count_of_a_small_balance():
+def test_phantom_credits_the_gap_count_of_a_balance_of_minus_one_to_seven():
     # Persistence 1 and a busy frame with a done on an empty model: the phantom comes at a
     # dispatch that does not arm the link. With a kept -1 and a count of -3 the sum is
     # negative, so the phantom adds one to the count as well as the done, and the rearm
-    # clears two events. A sum of 0 from +1, and a kept +2, take no credit.
-    for kept, count, after, cleared in ((-1, -3, -1, 2), (1, -1, 0, 0), (2, -3, -2, 0)):
+    # clears two events. A kept +2 or +7 under a lower count takes the credit too, and the
+    # rearm keeps it when the sum is no longer negative and clears it otherwise. A sum of 0
+    # from +1, and a kept +8, take no credit.
+    cases = ((-1, -3, -1, 0, 2), (1, -1, 0, 0, 0), (2, -3, -1, 2, 0), (2, -5, -3, 0, 1),
+             (7, -8, -6, 7, 0), (8, -3, -2, 8, 0))
+    for kept, count, after, balance, cleared in cases:
         bench = LinkBench(readout=40, persist=1)
         link = bench.link
         bench.run(40)
@@ -1743,14 +1760,14 @@ def test_phantom_credits_the_gap_count_of_a_small_balance():
         assert link.occupancy == 1 and bench.mismatches == 1, kept
         assert not link.armed and link.balance == kept and link.gap_net == after, (kept, link.gap_net)
         serve(bench)
-        assert link.armed and link.balance == (2 if kept == 2 else 0), kept
-        assert link.gap_net == 0 and link.lag_cleared == cleared, (kept, link.lag_cleared)
+        assert link.armed and link.balance == balance, (kept, count, link.balance)
+        assert link.gap_net == 0 and link.lag_cleared == cleared, (kept, count, link.lag_cleared)
 
 
-def test_gap_count_saturates_at_minus_eight_and_plus_seven():
-    # Drained periods without dones take the count down to -8, where it stays, and the
-    # rearm clears eight events at once from a balance of 0, which restarts a busy link.
-    # Dones without drained periods take it up to +7, where it stays, with no done kill.
+def test_gap_count_restarts_past_minus_eight_and_saturates_at_plus_seven():
+    # Drained periods without dones take the count down to -8, and the next one restarts a
+    # busy link before any rearm. Dones without drained periods take it up to +7, where it
+    # stays, with no done kill.
     bench = draining_bench(16)
     link = bench.link
     bench.echo_done = False
@@ -1760,7 +1777,7 @@ def test_gap_count_saturates_at_minus_eight_and_plus_seven():
     while not (link.armed or link.unconfirmed):
         serve(bench)
         counts.append(link.gap_net)
-    assert min(counts) == -8 and counts.count(-8) >= 3, counts
+    assert counts[-2:] == [-8, 0] and counts.count(-8) == 1, counts
     assert link.unconfirmed and link.balance == 0 and link.lag_cleared == 0
     assert bench.bank.flag and bench.mismatches == 0
 
@@ -1794,6 +1811,118 @@ def test_lag_restart_needs_a_busy_frame():
         clear_at_rearm(bench)
         assert link.armed and not link.unconfirmed and not bench.bank.flag, gap
 
+def test_full_term_counts_the_cleared_lag_until_a_not_busy_frame():
+    # Three gaps each clear one event. Over the busy frames that follow, the full term counts
+    # the cleared lag with the balance and the gap count, and one step more for a lag of two
+    # or more, and the bank is full once that term reaches the threshold. A frame that
+    # reports the link not busy takes the cleared lag out of the term.
+    bench = undone_bench(events=14, phase=0)
+    link = bench.link
+    for gap in range(3):
+        clear_at_rearm(bench)
+        assert link.armed and link.balance == 0 and link.lag_cleared == gap + 1, gap
+        lag = gap + 1
+        assert link.flag_term == link.occupancy + lag + int(lag >= 2), gap
+    for _ in range(12):
+        bench.edge()
+        lag = max(0, -link.balance) + link.lag_cleared - min(0, link.gap_net)
+        assert link.lag_cleared == 3 and link.flag_term == link.occupancy + lag + int(lag >= 2)
+    for short, full in ((0, True), (1, False)):
+        bench.config.margin = bench.bank.margin = model.DEPTH - link.flag_term - short
+        assert bench.bank.full() == full, short
+    bench.config.margin = bench.bank.margin = model.DEFAULT_MARGIN
+    idle_frame(bench)
+    lag = max(0, -link.balance) - min(0, link.gap_net)
+    assert link.lag_cleared == 0 and link.flag_term == link.occupancy + lag + int(lag >= 2)
+
+
+def test_gap_count_fall_at_the_threshold_loads_the_flag_at_its_own_edge():
+    # A disarmed balance over a backlog that drains a period before every dispatch, and
+    # busy frames with no done. The fall of the gap count at a dispatch brings the occupancy
+    # and the lag after it to the threshold, one more than the term before, and the flag is
+    # loaded at that edge. With the threshold one higher the fall loads nothing.
+    for short in (0, 1):
+        bench = draining_bench(16)
+        link = bench.link
+        bench.echo_done = False
+        bench.busy = True
+        disarm(bench)
+        serve(bench)
+        serve(bench)
+        assert not link.armed and link.gap_net == -2, short
+        while not bench.serving():
+            bench.edge()
+        assert link.pending == 1 and not bench.bank.flag, short
+        lag = 1 - link.gap_net
+        threshold = link.occupancy + lag + 1 + short
+        bench.config.margin = bench.bank.margin = model.DEPTH - threshold
+        assert not bench.bank.full(), short
+        bench.edge()
+        assert link.gap_net == -lag and not link.unconfirmed, short
+        assert bench.bank.flag == (short == 0) and bench.mismatches == 0, short
+
+
+def test_gap_count_past_minus_eight_restarts_the_link():
+    # A kept +3 with three events of cleared lag, and busy frames with no done over a
+    # backlog that drains a period before every dispatch. The gap count falls to -8 with no
+    # restart. The next drained period would take it past -8, and the link restarts there
+    # as after an overflowed pending count: balance 0 and disarmed, cleared lag and gap
+    # count 0, no mismatch, the flag loaded at that edge, and the link unconfirmed until a
+    # frame reports it not busy.
+    bench = draining_bench(20)
+    link = bench.link
+    bench.echo_done = False
+    bench.busy = True
+    disarm(bench)
+    link.balance = 3
+    link.lag_cleared = 3
+    counts = []
+    for _ in range(12):
+        assert not bench.bank.full(), counts
+        serve(bench)
+        if link.unconfirmed:
+            break
+        assert not link.armed and link.balance == 3 and link.lag_cleared == 3, counts
+        counts.append(link.gap_net)
+    assert counts == [-1, -2, -3, -4, -5, -6, -7, -8], counts
+    assert link.unconfirmed and not link.armed and link.balance == 0
+    assert link.gap_net == 0 and link.lag_cleared == 0
+    assert bench.bank.flag and bench.mismatches == 0
+    for _ in range(3):
+        serve(bench)
+        assert link.unconfirmed and link.gap_net == 0 and bench.bank.full()
+    idle_frame(bench)
+    assert not link.unconfirmed and not bench.bank.full() and bench.mismatches == 0
+
+
+def test_rearm_clears_a_kept_balance_of_two_to_seven_under_a_lower_gap_count():
+    # A balance of +2 to +7 kept at a gap, whose sum with the gap count is negative at the
+    # rearm, is cleared like a small one, and the negative sum goes to the cleared lag and
+    # into the full term. With a sum of 0, and from +8, the balance is kept and the count
+    # dropped.
+    for kept in (2, 5, 7, 8):
+        for count in (-kept - 1, -kept, -8):
+            if count < model.GAP_NET_MIN or (kept == 8 and count == -kept):
+                continue
+            bench = busy_bench()
+            link = bench.link
+            disarm(bench)
+            link.balance = kept
+            link.gap_net = count
+            assert link.flag_term == link.occupancy - count + int(count <= -2), (kept, count)
+            while not bench.serving():
+                bench.edge()
+            assert link.pending == 0
+            bench.edge()
+            total = kept + count
+            clear = kept <= 7 and total < 0
+            assert link.armed and link.gap_net == 0, (kept, count)
+            assert link.balance == (0 if clear else kept), (kept, count, link.balance)
+            lag = -total if clear else 0
+            assert link.lag_cleared == lag, (kept, count, link.lag_cleared)
+            assert link.flag_term == link.occupancy + lag + int(lag >= 2), (kept, count)
+            assert not link.unconfirmed and bench.mismatches == 0, (kept, count)
+
 
 def test_slower_front_end_losing_single_frames_is_held():
     # readout 6 against a front end at 7, an accept every six cycles while throttle is low,
@@ -1813,6 +1942,39 @@ def test_slower_front_end_losing_single_frames_is_held():
                 peak = max(peak, len(front.queues[0]))
             assert peak <= model.DEPTH - model.DEFAULT_MARGIN, (spacing, phase, peak)
             assert core.holds > 0, (spacing, phase)
+
+
+def test_slower_front_end_losing_frames_then_none_is_held_by_its_cleared_lag():
+    # readout 6 against a front end at 7, an accept every six cycles while throttle is low,
+    # and, from 20 to 50 cycles after the first accept, one frame without a done lost every
+    # 38 to 52 cycles until the front end holds 6 to 9 events, then none. The cleared lag
+    # stays in the full term until a frame reports the link not busy, and none does.
+    settings = ((38, 20, 6), (45, 35, 9), (52, 50, 7), (41, 27, 8))
+    for phase in range(4):
+        for spacing, start, stop in settings:
+            core = link_core(mask=0x01, readout=6, rtt=4)
+            link = core.banks[0].links[0]
+            front = FrontEnd(core, mode="front", delay=17, phase=phase)
+            front.readout[0] = 7
+            front.run(80)
+            peak = 0
+            cleared = 0
+            losses = 0
+            next_loss = None
+            for cycle in range(3200):
+                if next_loss is not None and len(front.queues[0]) >= stop:
+                    next_loss = -1
+                if cycle == next_loss:
+                    front.undone_lost = 1
+                    losses += 1
+                    next_loss += spacing
+                if front.step(cycle % 6 == 0 and not core.throttle, 0xD00) and next_loss is None:
+                    next_loss = cycle + start
+                peak = max(peak, len(front.queues[0]))
+                cleared = max(cleared, link.lag_cleared)
+            setting = (phase, spacing, start, stop)
+            assert peak <= model.DEPTH - model.DEFAULT_MARGIN, (setting, peak)
+            assert losses >= 3 and cleared >= 3 and core.holds > 0, (setting, losses, cleared)
 
 
 # BUSY HISTORY
