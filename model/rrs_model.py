@@ -257,22 +257,22 @@ class Bank:
             rearm = (active and not link.armed and not done and link.pending == 0
                      and not stale_kill and not link.unconfirmed)
             # The steps of a disarmed balance at busy frames gather in the gap count, which
-            # keeps the lag that the front end gains until the rearm. A negative sum of a
-            # balance of -1 to +7 and that count at the rearm is lag or the dones of lost
-            # frames, which the link cannot tell apart, so the rearm clears the balance and the
-            # sum adds up until a frame reports the link not busy. The full term counts both.
-            # At eight events, or a gap count that would pass -8, a busy link restarts as after
-            # an overflow.
+            # keeps the lag that the front end gains until the rearm. A negative sum of the
+            # balance and that count at the rearm is lag or the dones of lost frames, which the
+            # link cannot tell apart, so the rearm clears the balance and the sum adds up until
+            # a frame reports the link not busy. A balance of two or more otherwise takes the
+            # sum, so that it keeps no lead that the steps since the gap took back. The full
+            # term counts both counts. At eight events, or a gap count that would pass -8, a
+            # busy link restarts as after an overflow.
             small = -1 <= link.balance <= 1
-            low = -1 <= link.balance <= 7
             net_total = link.balance + link.gap_net
             net_run = (active and not link.armed and not link.unconfirmed and not stale_kill
                        and not idle_agree and not overflow_taken and busy)
-            net_credit = 1 if phantom and low and net_total < 0 else 0
+            net_credit = 1 if phantom and net_total < 0 else 0
             net_sum = link.gap_net + int(done) - link.pending + net_credit
             net_fall = net_run and int(done) + net_credit < link.pending
             net_low = net_run and net_sum < GAP_NET_MIN
-            lag_clear = rearm and (small or (low and net_total < 0))
+            lag_clear = rearm and (small or net_total < 0)
             cleared = min(LAG_RESTART, -net_total) if lag_clear and net_total < 0 else 0
             lag_sum = link.lag_cleared + cleared
             lag_restart = (lag_sum >= LAG_RESTART or net_low) and busy
@@ -294,7 +294,17 @@ class Bank:
             if correct or done_kill or (lower and balance_new < -1):
                 mismatch[local] = True
 
-            # Cleared lag and gap count after the dispatch
+            # Balance, cleared lag and gap count after the dispatch
+            if stale_kill or idle_agree or restart:
+                balance_after = 0
+            elif link.armed:
+                balance_after = balance_new - 1 if done_kill else balance_new
+            elif lag_clear:
+                balance_after = 0
+            elif rearm:
+                balance_after = min(BALANCE_LIMIT, net_total)
+            else:
+                balance_after = link.balance
             if not busy or restart or idle_agree or stale_kill:
                 lag_cleared_new = 0
             else:
@@ -306,12 +316,7 @@ class Bank:
 
             # A phantom or a fall loads the flag at its own edge when the lag after the
             # dispatch makes the link full.
-            if link.armed:
-                balance_seen = balance_new
-            elif lag_clear:
-                balance_seen = 0
-            else:
-                balance_seen = link.balance
+            balance_seen = balance_new if link.armed else balance_after
             lag_new = counted_lag(balance_seen, lag_cleared_new, gap_net_new)
             if (phantom or lower or net_fall) and occupancy + int(phantom) + lag_term(lag_new) >= threshold:
                 flag_next = True
@@ -385,12 +390,7 @@ class Bank:
                     link.persist = 0
                 else:
                     link.persist = link.persist + 1 if busy_disagree or idle_disagree else 0
-                if stale_kill or idle_agree:
-                    link.balance = 0
-                elif link.armed:
-                    link.balance = balance_new - 1 if done_kill else balance_new
-                elif lag_clear:
-                    link.balance = 0
+                link.balance = balance_after
                 link.armed = link.armed or idle_agree or rearm
             if restart:
                 link.balance = 0

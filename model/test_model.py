@@ -1207,10 +1207,11 @@ def test_frame_gap_clears_the_persistence():
         assert link.occupancy == int(corrected), gap
 
 
-def test_clean_dispatch_arms_and_clears_a_small_balance_or_one_under_the_gap_count():
-    # The clean dispatch clears a balance of -1 to +1, and one of +2 to +7 whose sum with the
-    # gap count is negative, and keeps any other. It clears the gap count as well, and a
-    # negative sum of a cleared balance and the count goes to the cleared lag.
+def test_clean_dispatch_clears_a_small_balance_or_a_negative_sum_and_arms_any_other_at_the_sum():
+    # The clean dispatch clears a balance of -1 to +1, and any balance whose sum with the gap
+    # count is negative, and arms any other at that sum. It clears the gap count as well,
+    # and a negative sum goes to the cleared lag, where eight events restart the busy link.
+    # A kept -2 or below, which a gap leaves armed, takes the same rule.
     for kept in (-7, -2, -1, 0, 1, 2, 7):
         for count in (-6, -1, 0, 2):
             bench = busy_bench()
@@ -1222,10 +1223,15 @@ def test_clean_dispatch_arms_and_clears_a_small_balance_or_one_under_the_gap_cou
                 bench.edge()
             assert link.pending == 0
             bench.edge()
-            assert link.armed, (kept, count)
-            clear = abs(kept) <= 1 or (2 <= kept <= 7 and kept + count < 0)
-            assert link.balance == (0 if clear else kept), (kept, count)
-            cleared = max(0, -(kept + count)) if clear else 0
+            total = kept + count
+            clear = abs(kept) <= 1 or total < 0
+            cleared = max(0, -total) if clear else 0
+            if cleared >= model.LAG_RESTART:
+                assert link.unconfirmed and not link.armed and link.balance == 0, (kept, count)
+                assert link.gap_net == 0 and link.lag_cleared == 0, (kept, count)
+                continue
+            assert link.armed and not link.unconfirmed, (kept, count)
+            assert link.balance == (0 if clear else total), (kept, count, link.balance)
             assert link.gap_net == 0 and link.lag_cleared == cleared, (kept, count, link.lag_cleared)
 
 
@@ -1233,9 +1239,9 @@ def test_no_arming_at_a_dispatch_with_a_done_or_a_pending_period():
     # frames at phase 2: a drained period becomes pending at the edge where link 0 is
     # served, the loss comes in the next cycle, and the next dispatch takes the period. The
     # balance keeps its value and the gap count takes the steps. The clean dispatch clears
-    # the count and adds a negative sum with a small balance to the cleared lag.
+    # the count and the balance of a negative sum, which goes to the cleared lag.
     expected = {
-        -3: [(False, 1, False, -3, -1, 0), (True, 0, False, -3, 0, 0), (False, 0, True, -3, 0, 0)],
+        -3: [(False, 1, False, -3, -1, 0), (True, 0, False, -3, 0, 0), (False, 0, True, 0, 0, 3)],
         -1: [(False, 1, False, -1, -1, 0), (True, 0, False, -1, 0, 0), (False, 0, True, 0, 0, 1)],
         1: [(False, 1, False, 1, -1, 0), (True, 0, False, 1, 0, 0), (False, 0, True, 0, 0, 0)],
     }
@@ -1650,7 +1656,8 @@ def test_gap_keeps_a_small_balance_and_counts_the_drained_period():
     # Dones ahead of the drains bring the armed balance to 0, +1 or +2 (no kill below the
     # persistence of 3), and a gap disarms it just before a dispatch that takes a drained
     # period. The balance is kept and the gap count goes to -1. The clean dispatch clears 0
-    # and +1 and keeps +2, and only the sum of -1 from 0 adds a cleared event.
+    # and +1 and arms +2 at its sum with the count, +1, and only the sum of -1 from 0 adds a
+    # cleared event.
     for kept in (0, 1, 2):
         bench = LinkBench(readout=24, persist=3, phase=2)
         link = bench.link
@@ -1667,7 +1674,7 @@ def test_gap_keeps_a_small_balance_and_counts_the_drained_period():
         serve(bench)
         assert not link.armed and link.balance == kept and link.gap_net == -1, (kept, link.balance)
         serve(bench)
-        assert link.armed and link.balance == (2 if kept == 2 else 0), kept
+        assert link.armed and link.balance == (1 if kept == 2 else 0), kept
         assert link.gap_net == 0 and link.lag_cleared == int(kept == 0), kept
         assert bench.mismatches == 0
 
@@ -1738,15 +1745,16 @@ def test_gap_count_gathers_at_busy_frames_only():
             assert not link.armed and link.gap_net == -1
 
 
-def test_phantom_credits_the_gap_count_of_a_balance_of_minus_one_to_seven():
+def test_phantom_credits_the_gap_count_under_a_negative_sum():
     # Persistence 1 and a busy frame with a done on an empty model: the phantom comes at a
     # dispatch that does not arm the link. With a kept -1 and a count of -3 the sum is
     # negative, so the phantom adds one to the count as well as the done, and the rearm
     # clears two events. A kept +2 or +7 under a lower count takes the credit too, and the
-    # rearm keeps it when the sum is no longer negative and clears it otherwise. A sum of 0
-    # from +1, and a kept +8, take no credit.
-    cases = ((-1, -3, -1, 0, 2), (1, -1, 0, 0, 0), (2, -3, -1, 2, 0), (2, -5, -3, 0, 1),
-             (7, -8, -6, 7, 0), (8, -3, -2, 8, 0))
+    # rearm arms it at the sum when that is no longer negative and clears it otherwise. The
+    # credit needs no range of the balance, so a kept -2 under +1 takes it as well. A sum of
+    # 0 from +1, and one of +5 from +8, take no credit.
+    cases = ((-1, -3, -1, 0, 2), (1, -1, 0, 0, 0), (2, -3, -1, 1, 0), (2, -5, -3, 0, 1),
+             (7, -8, -6, 1, 0), (8, -3, -2, 6, 0), (-2, 1, 3, 1, 0))
     for kept, count, after, balance, cleared in cases:
         bench = LinkBench(readout=40, persist=1)
         link = bench.link
@@ -1895,33 +1903,60 @@ def test_gap_count_past_minus_eight_restarts_the_link():
     assert not link.unconfirmed and not bench.bank.full() and bench.mismatches == 0
 
 
-def test_rearm_clears_a_kept_balance_of_two_to_seven_under_a_lower_gap_count():
-    # A balance of +2 to +7 kept at a gap, whose sum with the gap count is negative at the
-    # rearm, is cleared like a small one, and the negative sum goes to the cleared lag and
-    # into the full term. With a sum of 0, and from +8, the balance is kept and the count
-    # dropped.
-    for kept in (2, 5, 7, 8):
-        for count in (-kept - 1, -kept, -8):
-            if count < model.GAP_NET_MIN or (kept == 8 and count == -kept):
+def test_rearm_clears_a_kept_balance_of_two_or_more_under_a_negative_sum():
+    # A balance of two or more kept at a gap, whose sum with the gap count is negative at
+    # the rearm, is cleared like a small one, and the negative sum goes to the cleared lag
+    # and into the full term. With a sum of 0 or more the balance is armed at the sum.
+    for kept in (2, 5, 7, 8, 9):
+        for count in sorted({-kept - 1, -kept, -8, -1, 3}):
+            if count < model.GAP_NET_MIN:
                 continue
             bench = busy_bench()
             link = bench.link
             disarm(bench)
             link.balance = kept
             link.gap_net = count
-            assert link.flag_term == link.occupancy - count + int(count <= -2), (kept, count)
+            lag = max(0, -count)
+            assert link.flag_term == link.occupancy + lag + int(lag >= 2), (kept, count)
             while not bench.serving():
                 bench.edge()
             assert link.pending == 0
             bench.edge()
             total = kept + count
-            clear = kept <= 7 and total < 0
+            clear = total < 0
             assert link.armed and link.gap_net == 0, (kept, count)
-            assert link.balance == (0 if clear else kept), (kept, count, link.balance)
+            assert link.balance == (0 if clear else total), (kept, count, link.balance)
             lag = -total if clear else 0
             assert link.lag_cleared == lag, (kept, count, link.lag_cleared)
             assert link.flag_term == link.occupancy + lag + int(lag >= 2), (kept, count)
             assert not link.unconfirmed and bench.mismatches == 0, (kept, count)
+
+
+def test_rearm_arms_a_kept_balance_of_two_or_more_at_its_sum_with_the_gap_count():
+    # Ten events at readout 400 and a balance of two or more kept at a gap. The rearm arms
+    # the balance at its sum with the gap count (+5 under -5 at 0, +7 under -3 at +4, +20
+    # under +3 at +23, +125 under +6 at the limit of +127). The busy dispatches after it
+    # take done kills for the sum alone, one each down to a balance of one, and none for
+    # the lead that the steps since the gap took back.
+    for kept, count, total in ((5, -5, 0), (7, -3, 4), (20, 3, 23), (125, 6, 127)):
+        bench = busy_bench(events=10)
+        link = bench.link
+        disarm(bench)
+        link.balance = kept
+        link.gap_net = count
+        while not bench.serving():
+            bench.edge()
+        assert link.pending == 0
+        bench.edge()
+        assert link.armed and link.balance == total, (kept, count, link.balance)
+        assert link.gap_net == 0 and link.lag_cleared == 0 and not bench.killed, (kept, count)
+        bench.busy = True
+        for _ in range(8):
+            serve(bench)
+        kills = min(8, max(0, total - 1))
+        assert len(bench.killed) == kills, (kept, count, len(bench.killed))
+        assert link.balance == total - kills and link.occupancy == 10 - kills, (kept, count)
+        assert bench.mismatches == kills and not link.unconfirmed, (kept, count)
 
 
 def test_slower_front_end_losing_single_frames_is_held():
