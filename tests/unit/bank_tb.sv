@@ -255,12 +255,15 @@ module bank_tb;
   int guarded_pushes = 0;              // pushes that took a far tail as it is
   int gap_persist_clears = 0;          // persistence counts cleared by a frame gap
   int rearms = 0;                      // dispatches that armed a disarmed balance
-  int rearm_kept = 0;                  // of them, with a balance outside -1 to +1 kept
+  int rearm_kept = 0;                  // of them, with the balance kept
   int net_steps = 0;                   // dispatches that moved a gap count
   int net_credits = 0;                 // phantoms that credited a gap count
-  int net_limits = 0;                  // gap counts held at -8 or +7
+  int net_limits = 0;                  // gap counts held at +7
+  int net_falls = 0;                   // dispatches that lowered a gap count
+  int net_restarts = 0;                // busy dispatches where the gap count would pass -8
   int lag_clears = 0;                  // rearms that added a negative balance and gap count to the cleared lag
   int lag_restarts = 0;                // rearms that brought the count to the limit
+  int lag_holds = 0;                   // full terms that the balance alone would leave clear
 
   // Dispatches of link 0 while its balance is disarmed
   typedef struct {
@@ -552,20 +555,27 @@ module bank_tb;
       logic        rearm;
       logic        overflow;
       logic        balance_small;
+      logic        balance_low;
+      logic        lag_clear;
       logic        net_run;
       int          net_total;
       logic        net_credit;
+      int          net_sum;
       int          net_next;
+      logic        net_fall;
+      logic        net_low;
       int          lag_amount;
       int          lag_sum;
       logic        lag_restart;
       logic        restart;
       int          pending_kept;
-      int          balance_after;      // for the flag, where the balance is not cleared
+      int          lag;
+      int          lag_old;            // the lag of release 1.7, balance alone
+      int          balance_seen;       // balance after the dispatch, for the flag at its edge
+      int          lag_after;
       logic [15:0] ahead;
       logic [15:0] removed;
       logic        moved_up;
-      int          excess;
       logic        clear;
 
       occupancy = m_queue[l].size();
@@ -585,12 +595,14 @@ module bank_tb;
       end
       clear = enable_write && !ring_in[l];
 
-      // Full term from the state before the edge, counting one more excess step ahead, and
-      // one more for a front end two or more events behind
-      excess = (m_balance[l] < 0) ? -m_balance[l] : 0;
-      if (m_balance[l] <= -2) excess++;
-      if (m_enabled[l] && (occupancy + excess >= threshold || m_unconfirmed[l])) begin
+      // Full term from the state before the edge: the occupancy and the lag, which counts the
+      // excess of the balance, the cleared lag and the lag of the gap count, with one more step
+      // for a lag of two or more
+      lag = ((m_balance[l] < 0) ? -m_balance[l] : 0) + m_lag_cleared[l] + ((m_gap_net[l] < 0) ? -m_gap_net[l] : 0);
+      lag_old = (m_balance[l] < 0) ? -m_balance[l] : 0;
+      if (m_enabled[l] && (occupancy + lag + int'(lag >= 2) >= threshold || m_unconfirmed[l])) begin
         full_any = 1'b1;
+        if (!m_unconfirmed[l] && occupancy + lag_old + int'(lag_old >= 2) < threshold) lag_holds++;
       end
 
       // Reconciliation
@@ -613,27 +625,32 @@ module bank_tb;
       overflow = frame_link && m_pending[l] == OVERFLOW;
       rearm = frame_link && !m_armed[l] && !done && m_pending[l] == 0 && !stale && !m_unconfirmed[l];
       balance_small = m_balance[l] >= -1 && m_balance[l] <= 1;
+      balance_low = m_balance[l] >= -1 && m_balance[l] <= 7;
       // While disarmed, the balance keeps its value and the steps of busy frames of a confirmed
-      // link gather in the gap count, which every other dispatch and the rearm return to 0. At
-      // the rearm of a balance of -1 to +1 a negative sum of the two goes into the cleared lag,
-      // up to eight at once, and a count of eight at a busy frame restarts the link as an
+      // link gather in the gap count, which every other dispatch, the rearm and a restart return
+      // to 0. The rearm clears a balance of -1 to +1, and one of 2 to 7 whose sum with the count
+      // is negative, and a negative sum goes into the cleared lag, up to eight at once. A count
+      // of eight, or a gap count that would pass -8, at a busy frame restarts the link as an
       // overflow does.
       net_run = frame_link && !m_armed[l] && !m_unconfirmed[l] && !stale && !idle_agree && !overflow && busy;
       net_total = m_balance[l] + m_gap_net[l];
-      net_credit = phantom && balance_small && net_total < 0;
-      net_next = m_gap_net[l] + int'(done) - m_pending[l] + int'(net_credit);
-      if (net_next < NET_LOW) net_next = NET_LOW;
-      if (net_next > NET_HIGH) net_next = NET_HIGH;
-      if (!net_run || rearm) net_next = 0;
-      lag_amount = (rearm && balance_small && net_total < 0) ? -net_total : 0;
+      net_credit = phantom && balance_low && net_total < 0;
+      net_sum = m_gap_net[l] + int'(done) - m_pending[l] + int'(net_credit);
+      net_fall = net_run && int'(done) + int'(net_credit) < m_pending[l];
+      net_low = net_run && net_sum < NET_LOW;
+      net_next = (net_sum > NET_HIGH) ? NET_HIGH : net_sum;
+      lag_clear = rearm && (balance_small || (balance_low && net_total < 0));
+      lag_amount = (lag_clear && net_total < 0) ? -net_total : 0;
       if (lag_amount > LAG_LIMIT) lag_amount = LAG_LIMIT;
       lag_sum = m_lag_cleared[l] + lag_amount;
-      lag_restart = lag_sum >= LAG_LIMIT && busy;
+      lag_restart = (lag_sum >= LAG_LIMIT || net_low) && busy;
       restart = overflow || lag_restart;
+      if (!net_run || rearm || restart) net_next = 0;
       step = frame_link && m_armed[l] && !stale && !idle_agree && !restart;
       sum = m_balance[l] + int'(done) - m_pending[l] + int'(phantom && m_balance[l] < 0);
       if (sum > 127) sum = 127;
       if (sum < -127) sum = -127;
+      balance_seen = m_armed[l] ? sum : lag_clear ? 0 : m_balance[l];
       // A done kill needs a busy frame and a balance of two at least, and takes the head at
       // this edge or waits for a later dispatch. The model takes the register valid bits from
       // the RTL, since it does not follow refills.
@@ -793,22 +810,24 @@ module bank_tb;
           m_persist[l] = (busy_disagree || idle_disagree) ? m_persist[l] + 1 : 0;
         end
         if (lag_amount != 0) lag_clears++;
-        if (lag_restart) lag_restarts++;
+        if (lag_restart && !net_low) lag_restarts++;
+        if (net_low) net_restarts++;
         if (stale || idle_agree || restart) begin
           m_balance[l] = 0;
         end else if (m_armed[l]) begin
           m_balance[l] = balance_high ? sum - 1 : sum;
         end else if (rearm) begin
           rearms++;
-          if (balance_small) begin
+          if (lag_clear) begin
             m_balance[l] = 0;
           end else begin
             rearm_kept++;
           end
         end
-        if (net_run && !rearm && net_next != m_gap_net[l]) net_steps++;
+        if (net_run && !rearm && !restart && net_next != m_gap_net[l]) net_steps++;
         if (net_credit && net_run && !rearm) net_credits++;
-        if (net_run && !rearm && net_next != m_gap_net[l] + int'(done) - m_pending[l] + int'(net_credit)) net_limits++;
+        if (net_fall && !restart) net_falls++;
+        if (net_run && !rearm && !restart && net_next != net_sum) net_limits++;
         m_gap_net[l] = net_next;
         // the count starts again at a frame that says not busy
         m_lag_cleared[l] = (!busy || restart || idle_agree || stale) ? 0 : lag_sum;
@@ -833,11 +852,10 @@ module bank_tb;
         m_persist[l] = 0;
       end
 
-      // A phantom or a lower balance loads the flag only if the new state is full
-      balance_after = restart ? 0 : sum;
-      if ((phantom || drop)
-          && occupancy + int'(phantom) + ((balance_after < 0) ? -balance_after : 0) + int'(balance_after <= -2)
-             >= threshold) begin
+      // A phantom, a lower balance or a lower gap count loads the flag only if the new state is
+      // full, counted from the occupancy before the edge and the lag after the dispatch
+      lag_after = ((balance_seen < 0) ? -balance_seen : 0) + m_lag_cleared[l] + ((m_gap_net[l] < 0) ? -m_gap_net[l] : 0);
+      if ((phantom || drop || net_fall) && occupancy + int'(phantom) + lag_after + int'(lag_after >= 2) >= threshold) begin
         hold_any = 1'b1;
       end
       mismatch_next[l] = correct || balance_high || balance_fall;
@@ -1130,8 +1148,11 @@ module bank_tb;
     net_steps = 0;
     net_credits = 0;
     net_limits = 0;
+    net_falls = 0;
+    net_restarts = 0;
     lag_clears = 0;
     lag_restarts = 0;
+    lag_holds = 0;
     disarmed_log.delete();
   endtask
 
@@ -1141,8 +1162,8 @@ module bank_tb;
     $display("  rules: %0d done kills, waits for busy %0d, head %0d, next %0d, due %0d, push %0d, stale %0d; %0d head bounds, %0d guarded pushes, %0d persistence clears at gaps, %0d re-arms (%0d kept)",
              kills_taken, kill_waits_idle, kill_waits_head, kill_waits_next, kill_waits_due, kill_waits_push,
              kill_waits_stale, head_bounds, guarded_pushes, gap_persist_clears, rearms, rearm_kept);
-    $display("  gap counts: %0d steps, %0d phantom credits, %0d at a limit; %0d rearms that cleared lag, %0d restarts by cleared lag",
-             net_steps, net_credits, net_limits, lag_clears, lag_restarts);
+    $display("  gap counts: %0d steps, %0d falls, %0d phantom credits, %0d at +7, %0d restarts past -8; %0d rearms that cleared lag, %0d restarts by cleared lag; %0d link-cycles full by the lag alone",
+             net_steps, net_falls, net_credits, net_limits, net_restarts, lag_clears, lag_restarts, lag_holds);
   endtask
 
   task automatic wait_empty(input int limit);
@@ -2277,10 +2298,10 @@ module bank_tb;
   // No re-arm at a dispatch with a done or a pending drained period: frames with dones raise
   // link 0's balance, a frame-loss pulse disarms it, more frames with dones follow for 4 to
   // 12 cycles, then frames without; its drains make periods pending. The balance holds until the first
-  // dispatch with neither, which arms it and clears a value of -1 to +1. Until then each busy
-  // frame adds its done less its pending periods to the gap count, and the arming dispatch
-  // returns the count to 0 and adds a negative sum of it and a balance of -1 to +1 to the
-  // cleared lag.
+  // dispatch with neither, which arms it and clears a value of -1 to +1, or of 2 to 7 whose sum
+  // with the gap count is negative. Until then each busy frame adds its done less its pending
+  // periods to the gap count, and the arming dispatch returns the count to 0 and adds a
+  // negative sum of it and a balance of -1 to +7 to the cleared lag.
   task automatic test_rearm_blocked();
     int done_blocks;
     int pending_blocks;
@@ -2329,6 +2350,10 @@ module bank_tb;
       for (int k = 0; k < disarmed_log.size() && k <= armed_at; k++) begin
         bit clean;
         bit held_small;
+        bit held_low;
+        bit cleared;
+        bit past;
+        bit restart;
         int held;
         int net;
         int net_expected;
@@ -2336,19 +2361,24 @@ module bank_tb;
         clean = !disarmed_log[k].done && disarmed_log[k].pending == 0 && !disarmed_log[k].stale;
         held = disarmed_log[k].balance_before;
         held_small = held >= -1 && held <= 1;
+        held_low = held >= -1 && held <= 7;
         net = disarmed_log[k].gap_net_before;
         net_expected = 0;
+        past = 1'b0;
         if (!clean && disarmed_log[k].busy && !disarmed_log[k].stale && disarmed_log[k].pending != OVERFLOW) begin
           net_expected = net + int'(disarmed_log[k].done) - disarmed_log[k].pending;
-          if (net_expected < NET_LOW) net_expected = NET_LOW;
+          past = net_expected < NET_LOW;
+          if (past) net_expected = 0;
           if (net_expected > NET_HIGH) net_expected = NET_HIGH;
         end
+        cleared = clean && (held_small || (held_low && held + net < 0));
         lag_expected = disarmed_log[k].lag_cleared_before;
-        if (clean && held_small && held + net < 0) lag_expected += (-(held + net) > LAG_LIMIT) ? LAG_LIMIT : -(held + net);
-        if (!disarmed_log[k].busy) lag_expected = 0;
-        expect_equal($sformatf("dispatch %0d armed", k), disarmed_log[k].armed, clean);
+        if (cleared && held + net < 0) lag_expected += (-(held + net) > LAG_LIMIT) ? LAG_LIMIT : -(held + net);
+        restart = disarmed_log[k].busy && (past || lag_expected >= LAG_LIMIT);
+        if (!disarmed_log[k].busy || restart) lag_expected = 0;
+        expect_equal($sformatf("dispatch %0d armed", k), disarmed_log[k].armed, clean && !restart);
         expect_equal($sformatf("dispatch %0d balance", k), disarmed_log[k].balance,
-                     (clean && held_small) ? 0 : held);
+                     (cleared || restart) ? 0 : held);
         if (k > 0) expect_equal($sformatf("dispatch %0d balance before it", k), held, disarmed_log[0].balance_before);
         expect_equal($sformatf("dispatch %0d gap count before it", k), net, (k > 0) ? disarmed_log[k-1].gap_net : 0);
         expect_equal($sformatf("dispatch %0d gap count", k), disarmed_log[k].gap_net, net_expected);
@@ -2704,15 +2734,31 @@ module bank_tb;
     script_busy <= #1 8'h01;
   endtask
 
-  // A burst takes the armed balance down to -1, and a frame-loss pulse then disarms it. The
-  // balance keeps -1, and each later dispatch of a busy frame adds its done less its drained
-  // periods to the gap count, which a frame that says not busy returns to 0. With idle_after
-  // at 0 or more, the frame after that many drained periods of the gap says not busy and
-  // carries a done. The task returns in the cycle before the first dispatch with no drained
-  // period and no done, the rearm, or as soon as the gap count reaches stop_net when that is
-  // below 0. With idle_rearm the frame of the rearm says not busy.
+  // Busy frames with a done raise the armed balance of the empty link 0 to target
+  task automatic raise_balance(input int target);
+    int waited;
+    extra_done = 8'h01;
+    extra_done_frames = target - $signed(dut.balance[0]);
+    waited = 0;
+    while ($signed(dut.balance[0]) != target && waited < 60) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 balance raised by dones", $signed(dut.balance[0]), target);
+    expect_equal("link 0 armed at the raised balance", dut.armed[0], 1);
+  endtask
+
+  // A burst takes the armed balance down to kept (-1 unless given, from one above it), and a
+  // frame-loss pulse then disarms it. The balance keeps that value, and each later dispatch of
+  // a busy frame adds its done less its drained periods to the gap count, which a frame that
+  // says not busy returns to 0. With idle_after at 0 or more, the frame after that many drained
+  // periods of the gap says not busy and carries a done. The task returns in the cycle before
+  // the first dispatch with no drained period and no done, the rearm, or before a busy
+  // dispatch that would take the gap count past -8, which restarts the link, or as soon as the
+  // gap count reaches stop_net when that is below 0. With idle_rearm the frame of the rearm
+  // says not busy.
   task automatic run_down(input int events, input bit idle_rearm, input int idle_after, input int stop_net,
-                          output int final_balance, output int final_net);
+                          output int final_balance, output int final_net, input int kept = -1);
     int taken;
     int steps;
     int waited;
@@ -2724,13 +2770,13 @@ module bank_tb;
       accepts(events, 4);
     join_none
     waited = 0;
-    while ($signed(dut.balance[0]) != -1 && waited < 100) begin
+    while ($signed(dut.balance[0]) != kept && waited < 100) begin
       after_negedge();
       waited++;
       if (dut.served[0]) taken += dut.pending[0];
     end
-    expect_equal("link 0 balance at the first drained period", $signed(dut.balance[0]), -1);
-    expect_equal("link 0 armed at -1", dut.armed[0], 1);
+    expect_equal("link 0 balance at the first drained period", $signed(dut.balance[0]), kept);
+    expect_equal($sformatf("link 0 armed at %0d", kept), dut.armed[0], 1);
     pulses = mismatch_pulses;
     loss_request = 1'b1;
     repeat (2) after_negedge();
@@ -2744,16 +2790,16 @@ module bank_tb;
       after_negedge();
       waited++;
       if (dut.armed[0]) fail("link 0 armed at a dispatch with a drained period or a done");
-      if ($signed(dut.balance[0]) != -1) fail($sformatf("link 0 balance %0d while disarmed", $signed(dut.balance[0])));
+      if ($signed(dut.balance[0]) != kept) fail($sformatf("link 0 balance %0d while disarmed", $signed(dut.balance[0])));
       if ($signed(dut.gap_net[0]) != net) fail($sformatf("link 0 gap count %0d, expected %0d", $signed(dut.gap_net[0]), net));
       if (stop_net < 0 && net == stop_net) break;
       if (dut.served[0]) begin
         if (dut.pending[0] == 0 && !dut.link_done[0]) break;
+        if (dut.link_busy[0] && net + int'(dut.link_done[0]) - int'(dut.pending[0]) < NET_LOW) break;
         taken += dut.pending[0];
         steps += dut.pending[0];
         if (dut.link_busy[0]) begin
           net = net + int'(dut.link_done[0]) - int'(dut.pending[0]);
-          if (net < NET_LOW) net = NET_LOW;
         end else begin
           net = 0;
           script_busy <= #1 8'h01;
@@ -2882,20 +2928,27 @@ module bank_tb;
     summary();
   endtask
 
-  // Cleared events reach eight at a rearm, in runs of three or in one run of ten, whose gap
-  // count stops at -8 and which clears eight at most. At a busy frame the link restarts as
-  // after an overflow: balance 0, disarmed and unconfirmed, with the flag loaded at that edge,
-  // and accepts are held until a frame says not busy. At a frame that says not busy nothing
-  // restarts: the link is armed with balance 0, the cleared lag returns to 0 and nothing is held.
+  // Cleared events reach eight at a rearm, in runs of three or in one run of nine, whose gap
+  // count reaches -8 and whose sum of -9 with the balance clears eight at most. In one run of
+  // ten the gap count would pass -8 at a busy frame before the rearm. At a busy frame the link
+  // restarts as after an overflow: balance 0, disarmed and unconfirmed, with the flag loaded at
+  // that edge, and accepts are held until a frame says not busy. At a frame that says not busy
+  // nothing restarts: the link is armed with balance 0, the cleared lag returns to 0 and nothing
+  // is held.
   task automatic test_lag_restart(input bit busy_frame, input int runs, input int events);
-    int final_balance;
-    int final_net;
-    int issued_before;
-    int waited;
-    start_run($sformatf("cleared lag reaches eight at a %0s frame, %0d runs of %0d events",
+    int    final_balance;
+    int    final_net;
+    int    issued_before;
+    int    waited;
+    bit    past;
+    string where;
+    past = events - 1 > -NET_LOW;
+    where = past ? "the dispatch past -8" : "the last rearm";
+    start_run($sformatf("%0s at a %0s frame, %0d runs of %0d events", past ? "gap count passes -8" : "cleared lag reaches eight",
                         busy_frame ? "busy" : "not-busy", runs, events), 4);
     for (int run = 0; run < runs; run++) begin
-      run_down(events, !busy_frame && run == runs - 1, -1, 0, final_balance, final_net);
+      run_down(events, !busy_frame && run == runs - 1, -1, (past && run == runs - 1) ? NET_LOW : 0,
+               final_balance, final_net);
       expect_equal($sformatf("link 0 balance before rearm %0d", run), final_balance, -1);
       expect_equal($sformatf("link 0 gap count before rearm %0d", run), final_net,
                    (events - 1 > -NET_LOW) ? NET_LOW : 1 - events);
@@ -2905,14 +2958,27 @@ module bank_tb;
         expect_equal($sformatf("link 0 armed after rearm %0d", run), dut.armed[0], 1);
       end
     end
+    if (past) begin
+      waited = 0;
+      while (!dut.served[0] && waited < 8) begin
+        after_negedge();
+        waited++;
+      end
+      expect_equal("link 0 busy at the dispatch past -8", dut.link_busy[0], 1);
+      expect_equal("link 0 done at the dispatch past -8", dut.link_done[0], 0);
+      expect_equal("link 0 drained periods at the dispatch past -8", dut.pending[0], 1);
+      expect_equal("link 0 gap count before the dispatch past -8", $signed(dut.gap_net[0]), NET_LOW);
+      expect_equal("flag before the dispatch past -8", flag, 0);
+    end
     after_negedge();
-    expect_equal("restarts by cleared lag", lag_restarts, busy_frame);
-    expect_equal("link 0 balance at the last rearm", $signed(dut.balance[0]), 0);
-    expect_equal("link 0 armed at the last rearm", dut.armed[0], !busy_frame);
-    expect_equal("link 0 gap count at the last rearm", $signed(dut.gap_net[0]), 0);
-    expect_equal("link 0 cleared lag at the last rearm", dut.lag_cleared[0], 0);
-    expect_equal("link 0 unconfirmed at the last rearm", dut.unconfirmed[0], busy_frame);
-    expect_equal("flag loaded at the last rearm edge", flag, busy_frame);
+    expect_equal("restarts by cleared lag", lag_restarts, busy_frame && !past);
+    expect_equal("restarts by the gap count", net_restarts, busy_frame && past);
+    expect_equal($sformatf("link 0 balance at %0s", where), $signed(dut.balance[0]), 0);
+    expect_equal($sformatf("link 0 armed at %0s", where), dut.armed[0], !busy_frame);
+    expect_equal($sformatf("link 0 gap count at %0s", where), $signed(dut.gap_net[0]), 0);
+    expect_equal($sformatf("link 0 cleared lag at %0s", where), dut.lag_cleared[0], 0);
+    expect_equal($sformatf("link 0 unconfirmed at %0s", where), dut.unconfirmed[0], busy_frame);
+    expect_equal($sformatf("flag loaded at the edge of %0s", where), flag, busy_frame);
     expect_equal("mismatch pulses", mismatch_pulses, 0);
     issued_before = issued;
     fork
@@ -2990,14 +3056,15 @@ module bank_tb;
   endtask
 
   // A balance of +2 or more at a gap is kept while frames with dones hold off the rearm and the
-  // drained periods of a burst then take the gap count to -3 or below. The rearm keeps the
-  // balance and clears no lag, since only a balance of -1 to +1 is cleared.
+  // drained periods of a burst then take the gap count to -3 or below. The sum of the two is
+  // negative at the rearm, so the rearm clears the balance and adds that sum to the cleared lag.
   task automatic test_kept_drain();
     int waited;
     int kept;
     int net;
+    int last;
     bit rearmed;
-    start_run("a balance of +2 is kept through a gap while the gap count falls", 4);
+    start_run("a balance of +2 is kept through a gap while the gap count falls, and cleared at the rearm", 4);
     extra_done = 8'h01;
     extra_done_frames = 2;
     waited = 0;
@@ -3016,22 +3083,26 @@ module bank_tb;
       accepts(10, 4);
     join_none
     net = 0;
+    last = 0;
     rearmed = 1'b0;
     waited = 0;
     while (!rearmed && waited < 300) begin
       after_negedge();
       waited++;
-      if ($signed(dut.balance[0]) != kept) fail($sformatf("link 0 balance %0d, kept %0d", $signed(dut.balance[0]), kept));
       rearmed = dut.armed[0];
-      if (!rearmed && $signed(dut.gap_net[0]) < net) net = $signed(dut.gap_net[0]);
+      if (!rearmed && $signed(dut.balance[0]) != kept) fail($sformatf("link 0 balance %0d, kept %0d", $signed(dut.balance[0]), kept));
+      if (!rearmed) last = $signed(dut.gap_net[0]);
+      if (!rearmed && last < net) net = last;
       if (dut.served[0] && dut.pending[0] != 0) script_done <= #1 8'h00;
     end
     if (!rearmed) fail("link 0 was not armed again");
     if (kept + net >= 0) fail($sformatf("lowest gap count %0d leaves the sum with the balance at %0d", net, kept + net));
-    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), kept);
+    if (kept + last >= 0) fail($sformatf("gap count %0d leaves the sum with the balance at %0d at the rearm", last, kept + last));
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), 0);
     expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
-    expect_equal("re-arms that kept the balance", rearm_kept, 1);
-    expect_equal("link 0 cleared lag", dut.lag_cleared[0], 0);
+    expect_equal("re-arms that kept the balance", rearm_kept, 0);
+    expect_equal("rearms that cleared lag", lag_clears, 1);
+    expect_equal("link 0 cleared lag", dut.lag_cleared[0], -(kept + last));
     expect_equal("mismatch pulses", mismatch_pulses, 0);
     summary();
   endtask
@@ -3090,14 +3161,17 @@ module bank_tb;
     summary();
   endtask
 
-  // The full term counts the balance that a gap keeps, and never the gap count, so at margin
-  // 60 the flag stays clear while the count runs to -6, where a balance of -3 would set it
+  // The full term counts the balance that a gap keeps and the lag of the gap count, with one
+  // more step for a lag of two or more. At margin 60 the flag is therefore set in every cycle
+  // in which the count is at -2 or below, while it runs to -6, and the rearm moves the lag into
+  // the cleared lag, which the term then counts in its place.
   task automatic test_run_full_term();
     int final_balance;
     int final_net;
     int deep;
+    int lag;
     bit finished;
-    start_run("full term of a balance kept through a gap", 60);
+    start_run("full term of a balance and a gap count kept through a gap", 60);
     ignore_flag = 1'b1;
     deep = 0;
     finished = 1'b0;
@@ -3109,10 +3183,12 @@ module bank_tb;
       while (!finished) begin
         after_negedge();
         if (!dut.armed[0] && $signed(dut.balance[0]) < 0) begin
+          lag = -$signed(dut.balance[0]) + (($signed(dut.gap_net[0]) < 0) ? -$signed(dut.gap_net[0]) : 0);
           if ($signed(dut.gap_net[0]) <= -3) deep++;
-          expect_equal("full term of the kept balance", dut.link[0].flag_term, dut.occupancy[0] + 1);
+          expect_equal("full term of the kept balance and the gap count", dut.link[0].flag_term,
+                       dut.occupancy[0] + lag + int'(lag >= 2));
+          if ($signed(dut.gap_net[0]) <= -2 && !flag) fail("flag clear with a gap count of -2 or below");
         end
-        if (flag) fail("flag set while the link is disarmed");
       end
     join
     if (deep == 0) fail("no cycle with a gap count of -3 or below");
@@ -3120,24 +3196,26 @@ module bank_tb;
     after_negedge();
     expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), 0);
     expect_equal("link 0 cleared lag at the rearm", dut.lag_cleared[0], 7);
-    expect_equal("full term at the rearm", dut.link[0].flag_term, dut.occupancy[0]);
+    expect_equal("full term at the rearm", dut.link[0].flag_term, dut.occupancy[0] + 8);
     summary();
   endtask
 
   // A phantom while the balance is disarmed stands for a drain that a negative sum of the
   // balance and the gap count has already counted, so it adds one to the count. Link 0 is
-  // disarmed at -1 with a gap count of -8, and busy frames with a done follow while the model
-  // empties, so that the busy check adds phantoms at persistence 2. The dones take the count up
-  // to +7, where it stays, and the rearm then clears no lag.
-  task automatic test_net_credit();
+  // disarmed at -1, or at +3, with a gap count of -8, and busy frames with a done follow while
+  // the model empties, so that the busy check adds phantoms at persistence 2. The dones take the
+  // count up to +7, where it stays, and the rearm then clears no lag and keeps a balance of +3.
+  task automatic test_net_credit(input int kept);
     int final_balance;
     int final_net;
     int net;
     int credited;
     int held_frames;
     int waited;
-    start_run("phantom credit and limits of the gap count", 4);
-    run_down(9, 1'b0, -1, NET_LOW, final_balance, final_net);
+    start_run($sformatf("phantom credit and limits of the gap count, balance %0d", kept), 4);
+    if (kept >= 0) raise_balance(kept + 1);
+    run_down(9, 1'b0, -1, NET_LOW, final_balance, final_net, kept);
+    expect_equal("link 0 gap count before the phantoms", final_net, NET_LOW);
     script_done <= #1 8'h01;
     persist <= #1 4'd2;
     net = final_net;
@@ -3148,16 +3226,16 @@ module bank_tb;
       after_negedge();
       waited++;
       if (dut.armed[0]) fail("link 0 armed at a dispatch with a done");
-      if ($signed(dut.balance[0]) != -1) fail($sformatf("link 0 balance %0d while disarmed", $signed(dut.balance[0])));
+      if ($signed(dut.balance[0]) != kept) fail($sformatf("link 0 balance %0d while disarmed", $signed(dut.balance[0])));
       if ($signed(dut.gap_net[0]) != net) fail($sformatf("link 0 gap count %0d, expected %0d", $signed(dut.gap_net[0]), net));
       if (dut.served[0]) begin
         bit credit;
-        credit = dut.lane_phantom[0] && net - 1 < 0;
+        credit = dut.lane_phantom[0] && kept + net < 0;
         if (credit) credited++;
         if (net == NET_HIGH && dut.link_done[0] && dut.pending[0] == 0) held_frames++;
         net = net + int'(dut.link_done[0]) - int'(dut.pending[0]) + int'(credit);
         if (net > NET_HIGH) net = NET_HIGH;
-        if (net < NET_LOW) net = NET_LOW;
+        if (net < NET_LOW) fail("the gap count would pass -8, which restarts link 0");
       end
     end
     if (credited == 0) fail("no phantom credited the gap count");
@@ -3171,7 +3249,7 @@ module bank_tb;
       waited++;
     end
     expect_equal("link 0 armed at the rearm", dut.armed[0], 1);
-    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), 0);
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), (kept > 1) ? kept : 0);
     expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
     expect_equal("link 0 cleared lag at the rearm", dut.lag_cleared[0], 0);
     summary();
@@ -3208,6 +3286,216 @@ module bank_tb;
       $display("  front-end peak %0d events", peak);
       summary();
     end
+  endtask
+
+  // LAG IN THE FULL TERM
+  // A front end at readout 7 against the model's 6, fed every six cycles, loses one frame every
+  // 38 to 50 cycles until it holds seven events, and then none. Its rearms clear up to seven
+  // events of lag, which the full term counts until a frame reports the link not busy, so the
+  // link is held that much earlier and the front end never holds more than 60 events. A run that
+  // keeps cleared lag after the losses must set the flag where the balance alone would not.
+  task automatic test_clean_after_losses();
+    int kept_runs;
+    kept_runs = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int spacing = 38; spacing <= 50; spacing += 4) begin
+        int peak;
+        int lost;
+        int cleared;
+        bit losing;
+        start($sformatf("front end at readout 7 against 6 losing one frame in %0d cycles until it holds seven events, phase %0d",
+                        spacing, phase), 8'h01, 6, 4, 4);
+        fe_readout[0] = 7;
+        echo_delay <= #1 17;
+        frame_phase <= #1 phase;
+        frame_mode <= #1 FRAMES_FRONT;
+        repeat (80) @(posedge clk);
+        fork
+          accepts(1000, 6);
+        join_none
+        while (issued == 0) after_negedge();
+        peak = 0;
+        lost = 0;
+        cleared = 0;
+        losing = 1'b1;
+        for (int k = 0; k < 6000; k++) begin
+          @(posedge clk);
+          if (losing && k >= 30 && (k - 30) % spacing == 0) begin
+            if (fe_queue[0].size() >= 7) begin
+              losing = 1'b0;
+            end else begin
+              frames_lost = 1;
+              lost++;
+            end
+          end
+          if (fe_queue[0].size() > peak) peak = fe_queue[0].size();
+          if (!losing && dut.lag_cleared[0] > cleared) cleared = dut.lag_cleared[0];
+        end
+        disable fork;
+        if (losing) fail("the front end never reached seven events");
+        if (lost < 3) fail($sformatf("only %0d frames lost", lost));
+        if (peak > 60) fail($sformatf("front end holds %0d events", peak));
+        if (cleared != 0 && lag_holds == 0) fail("cleared lag never set the flag where the balance alone would not");
+        if (cleared == 7 && lag_restarts == 0) kept_runs++;
+        $display("  %0d frames lost, cleared lag %0d after them, front-end peak %0d events", lost, cleared, peak);
+        summary();
+      end
+    end
+    if (kept_runs == 0) fail("no run kept seven events of cleared lag without a restart");
+  endtask
+
+  // A balance stopped at -1 with the gap count falling by one at each dispatch of a burst, at
+  // margins where the count alone brings the full term to the threshold. The term counts
+  // max(0, -gap count) with one more step, and the flag rises at the edge of the dispatch whose
+  // fall brings the occupancy before it plus the lag after it to the threshold, one edge before
+  // the term's own register would set it.
+  task automatic test_net_hold(input int margin_value);
+    int final_balance;
+    int final_net;
+    int threshold;
+    int own_edge;
+    int lag;
+    int last_term;
+    int last_occupancy;
+    int last_net;
+    bit last_served;
+    bit last_flag;
+    bit finished;
+    threshold = 64 - margin_value;
+    start_run($sformatf("gap count in the full term and its fall at the flag's own edge, margin %0d", margin_value),
+              margin_value);
+    ignore_flag = 1'b1;
+    own_edge = 0;
+    last_term = 0;
+    last_occupancy = 0;
+    last_net = 0;
+    last_served = 1'b0;
+    last_flag = 1'b0;
+    finished = 1'b0;
+    fork
+      begin
+        run_down(9, 1'b0, -1, 0, final_balance, final_net);
+        finished = 1'b1;
+      end
+      while (!finished) begin
+        after_negedge();
+        if (!dut.armed[0] && $signed(dut.balance[0]) == -1 && dut.lag_cleared[0] == 0) begin
+          lag = 1 + (($signed(dut.gap_net[0]) < 0) ? -$signed(dut.gap_net[0]) : 0);
+          expect_equal("full term of the kept balance and the gap count", dut.link[0].flag_term,
+                       dut.occupancy[0] + lag + int'(lag >= 2));
+          if (flag && !last_flag && last_term < threshold) begin
+            own_edge++;
+            expect_equal("dispatch at the edge that set the flag", last_served, 1);
+            if ($signed(dut.gap_net[0]) >= last_net) fail("the flag rose at an edge with no fall of the gap count");
+            if (last_occupancy + lag + int'(lag >= 2) < threshold) fail("the flag rose below the threshold");
+          end
+          if (!flag && last_term >= threshold) fail("flag clear after a full term at the threshold");
+        end
+        last_term = dut.link[0].flag_term;
+        last_occupancy = dut.occupancy[0];
+        last_net = $signed(dut.gap_net[0]);
+        last_served = dut.served[0];
+        last_flag = flag;
+      end
+    join
+    expect_equal("link 0 gap count before the rearm", final_net, NET_LOW);
+    if (own_edge == 0) fail("no fall of the gap count set the flag at its own edge");
+    expect_equal("gap count falls that the model counts", net_falls, 8);
+    summary();
+  endtask
+
+  // A kept balance of +3 with five events of cleared lag, and a gap count that would pass -8 at
+  // a busy dispatch. The link restarts as after an overflow: the balance, the gap count and the
+  // cleared lag return to 0, the link is disarmed and unconfirmed, the flag is loaded at that
+  // edge, and accepts are held until a frame says not busy.
+  task automatic test_net_restart();
+    int final_balance;
+    int final_net;
+    int issued_before;
+    int waited;
+    start_run("gap count that would pass -8 restarts the link", 4);
+    run_down(5, 1'b0, -1, 0, final_balance, final_net);
+    after_negedge();
+    expect_equal("link 0 cleared lag at the first rearm", dut.lag_cleared[0], 5);
+    raise_balance(4);
+    expect_equal("link 0 cleared lag with the balance raised", dut.lag_cleared[0], 5);
+    run_down(12, 1'b0, -1, NET_LOW, final_balance, final_net, 3);
+    expect_equal("link 0 balance kept", final_balance, 3);
+    expect_equal("link 0 cleared lag kept", dut.lag_cleared[0], 5);
+    waited = 0;
+    while (!dut.served[0] && waited < 8) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 busy at the dispatch past -8", dut.link_busy[0], 1);
+    expect_equal("link 0 done at the dispatch past -8", dut.link_done[0], 0);
+    expect_equal("link 0 drained periods at the dispatch past -8", dut.pending[0], 1);
+    expect_equal("link 0 gap count before the dispatch past -8", $signed(dut.gap_net[0]), NET_LOW);
+    expect_equal("flag before the dispatch past -8", flag, 0);
+    after_negedge();
+    expect_equal("restarts by the gap count", net_restarts, 1);
+    expect_equal("restarts by cleared lag", lag_restarts, 0);
+    expect_equal("link 0 balance at the restart", $signed(dut.balance[0]), 0);
+    expect_equal("link 0 armed at the restart", dut.armed[0], 0);
+    expect_equal("link 0 gap count at the restart", $signed(dut.gap_net[0]), 0);
+    expect_equal("link 0 cleared lag at the restart", dut.lag_cleared[0], 0);
+    expect_equal("link 0 unconfirmed at the restart", dut.unconfirmed[0], 1);
+    expect_equal("flag loaded at the edge of the restart", flag, 1);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    issued_before = issued;
+    fork
+      accepts(2, 4);
+    join_none
+    repeat (24) after_negedge();
+    expect_equal("accepts issued while the link waits for a frame that says not busy", issued, issued_before);
+    if (holds == 0) fail("no accept held after the restart");
+    script_busy <= #1 8'h00;
+    waited = 0;
+    while (!(dut.served[0] && !dut.link_busy[0]) && waited < 20) begin
+      after_negedge();
+      waited++;
+    end
+    after_negedge();
+    expect_equal("link 0 unconfirmed after a frame that says not busy", dut.unconfirmed[0], 0);
+    wait_issued();
+    expect_equal("accepts issued once the link is confirmed", issued, arrivals);
+    waited = 0;
+    while (!dut.armed[0] && waited < 200) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 armed again", dut.armed[0], 1);
+    summary();
+  endtask
+
+  // A balance kept through a gap at 2 to 7, with a gap count that leaves the sum of the two
+  // negative, or at 0, at the rearm. A negative sum is cleared with the balance and goes into the
+  // cleared lag, which the full term then counts. A sum of 0 or more keeps the balance and drops
+  // the gap count.
+  task automatic test_kept_clear(input int kept, input int events);
+    int final_balance;
+    int final_net;
+    int sum;
+    int cleared;
+    start_run($sformatf("balance of %0d kept through a gap with a gap count of %0d at the rearm", kept, 1 - events), 4);
+    raise_balance(kept + 1);
+    run_down(events, 1'b0, -1, 0, final_balance, final_net, kept);
+    expect_equal("link 0 balance before the rearm", final_balance, kept);
+    expect_equal("link 0 gap count before the rearm", final_net, 1 - events);
+    sum = kept + final_net;
+    cleared = (sum < 0) ? -sum : 0;
+    after_negedge();
+    expect_equal("link 0 armed at the rearm", dut.armed[0], 1);
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), (sum < 0) ? 0 : kept);
+    expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
+    expect_equal("link 0 cleared lag at the rearm", dut.lag_cleared[0], cleared);
+    expect_equal("rearms that cleared lag", lag_clears, sum < 0);
+    expect_equal("rearms that kept the balance", rearm_kept, sum >= 0);
+    expect_equal("full term at the rearm", dut.link[0].flag_term, dut.occupancy[0] + cleared + int'(cleared >= 2));
+    repeat (12) after_negedge();
+    expect_equal("link 0 cleared lag after more busy frames", dut.lag_cleared[0], cleared);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    summary();
   endtask
 
   // Read-back over the ring
@@ -3335,6 +3623,7 @@ module bank_tb;
     if (test_name == "all" || test_name == "lagrestart") begin
       test_lag_restart(1'b1, 3, 3);
       test_lag_restart(1'b0, 3, 3);
+      test_lag_restart(1'b1, 1, 9);
       test_lag_restart(1'b1, 1, 10);
     end
     if (test_name == "all" || test_name == "kepttwo") test_kept_two();
@@ -3344,8 +3633,24 @@ module bank_tb;
       test_behind_armed(1'b1);
     end
     if (test_name == "all" || test_name == "runfull") test_run_full_term();
-    if (test_name == "all" || test_name == "netcredit") test_net_credit();
+    if (test_name == "all" || test_name == "netcredit") begin
+      test_net_credit(-1);
+      test_net_credit(3);
+    end
     if (test_name == "all" || test_name == "slowlosses") test_slow_losses();
+    if (test_name == "all" || test_name == "cleanafter") test_clean_after_losses();
+    if (test_name == "all" || test_name == "nethold") begin
+      for (int margin_value = 54; margin_value <= 58; margin_value++) begin
+        test_net_hold(margin_value);
+      end
+    end
+    if (test_name == "all" || test_name == "netrestart") test_net_restart();
+    if (test_name == "all" || test_name == "keptclear") begin
+      test_kept_clear(2, 6);
+      test_kept_clear(5, 8);
+      test_kept_clear(7, 9);
+      test_kept_clear(7, 8);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
