@@ -255,7 +255,7 @@ module bank_tb;
   int guarded_pushes = 0;              // pushes that took a far tail as it is
   int gap_persist_clears = 0;          // persistence counts cleared by a frame gap
   int rearms = 0;                      // dispatches that armed a disarmed balance
-  int rearm_kept = 0;                  // of them, with the balance kept
+  int rearm_summed = 0;                // of them, with a balance of two or more set to its sum with the gap count
   int net_steps = 0;                   // dispatches that moved a gap count
   int net_credits = 0;                 // phantoms that credited a gap count
   int net_limits = 0;                  // gap counts held at +7
@@ -555,8 +555,8 @@ module bank_tb;
       logic        rearm;
       logic        overflow;
       logic        balance_small;
-      logic        balance_low;
       logic        lag_clear;
+      int          rearm_balance;
       logic        net_run;
       int          net_total;
       logic        net_credit;
@@ -625,21 +625,21 @@ module bank_tb;
       overflow = frame_link && m_pending[l] == OVERFLOW;
       rearm = frame_link && !m_armed[l] && !done && m_pending[l] == 0 && !stale && !m_unconfirmed[l];
       balance_small = m_balance[l] >= -1 && m_balance[l] <= 1;
-      balance_low = m_balance[l] >= -1 && m_balance[l] <= 7;
       // While disarmed, the balance keeps its value and the steps of busy frames of a confirmed
       // link gather in the gap count, which every other dispatch, the rearm and a restart return
-      // to 0. The rearm clears a balance of -1 to +1, and one of 2 to 7 whose sum with the count
-      // is negative, and a negative sum goes into the cleared lag, up to eight at once. A count
-      // of eight, or a gap count that would pass -8, at a busy frame restarts the link as an
-      // overflow does.
+      // to 0. The rearm clears a balance of -1 to +1, or any balance whose sum with the count is
+      // negative, and a negative sum goes into the cleared lag, up to eight at once. A balance of
+      // two or more with a sum of 0 or more takes the sum. A count of eight, or a gap count that
+      // would pass -8, at a busy frame restarts the link as an overflow does.
       net_run = frame_link && !m_armed[l] && !m_unconfirmed[l] && !stale && !idle_agree && !overflow && busy;
       net_total = m_balance[l] + m_gap_net[l];
-      net_credit = phantom && balance_low && net_total < 0;
+      net_credit = phantom && net_total < 0;
       net_sum = m_gap_net[l] + int'(done) - m_pending[l] + int'(net_credit);
       net_fall = net_run && int'(done) + int'(net_credit) < m_pending[l];
       net_low = net_run && net_sum < NET_LOW;
       net_next = (net_sum > NET_HIGH) ? NET_HIGH : net_sum;
-      lag_clear = rearm && (balance_small || (balance_low && net_total < 0));
+      lag_clear = rearm && (balance_small || net_total < 0);
+      rearm_balance = (net_total > 127) ? 127 : net_total;
       lag_amount = (lag_clear && net_total < 0) ? -net_total : 0;
       if (lag_amount > LAG_LIMIT) lag_amount = LAG_LIMIT;
       lag_sum = m_lag_cleared[l] + lag_amount;
@@ -650,7 +650,10 @@ module bank_tb;
       sum = m_balance[l] + int'(done) - m_pending[l] + int'(phantom && m_balance[l] < 0);
       if (sum > 127) sum = 127;
       if (sum < -127) sum = -127;
-      balance_seen = m_armed[l] ? sum : lag_clear ? 0 : m_balance[l];
+      if (m_armed[l]) balance_seen = sum;
+      else if (stale || idle_agree || restart || lag_clear) balance_seen = 0;
+      else if (rearm) balance_seen = rearm_balance;
+      else balance_seen = m_balance[l];
       // A done kill needs a busy frame and a balance of two at least, and takes the head at
       // this edge or waits for a later dispatch. The model takes the register valid bits from
       // the RTL, since it does not follow refills.
@@ -821,7 +824,8 @@ module bank_tb;
           if (lag_clear) begin
             m_balance[l] = 0;
           end else begin
-            rearm_kept++;
+            m_balance[l] = rearm_balance;
+            rearm_summed++;
           end
         end
         if (net_run && !rearm && !restart && net_next != m_gap_net[l]) net_steps++;
@@ -1144,7 +1148,7 @@ module bank_tb;
     guarded_pushes = 0;
     gap_persist_clears = 0;
     rearms = 0;
-    rearm_kept = 0;
+    rearm_summed = 0;
     net_steps = 0;
     net_credits = 0;
     net_limits = 0;
@@ -1159,9 +1163,9 @@ module bank_tb;
   task automatic summary();
     $display("  refills: %0d forwarded, %0d on port 0, %0d on port 1, %0d pair reads; %0d late link-cycles, %0d mismatch pulses, %0d holds",
              forward_loads, port0_reads, port1_reads, pair_reads, late_cycles, mismatch_pulses, holds);
-    $display("  rules: %0d done kills, waits for busy %0d, head %0d, next %0d, due %0d, push %0d, stale %0d; %0d head bounds, %0d guarded pushes, %0d persistence clears at gaps, %0d re-arms (%0d kept)",
+    $display("  rules: %0d done kills, waits for busy %0d, head %0d, next %0d, due %0d, push %0d, stale %0d; %0d head bounds, %0d guarded pushes, %0d persistence clears at gaps, %0d re-arms (%0d to the sum)",
              kills_taken, kill_waits_idle, kill_waits_head, kill_waits_next, kill_waits_due, kill_waits_push,
-             kill_waits_stale, head_bounds, guarded_pushes, gap_persist_clears, rearms, rearm_kept);
+             kill_waits_stale, head_bounds, guarded_pushes, gap_persist_clears, rearms, rearm_summed);
     $display("  gap counts: %0d steps, %0d falls, %0d phantom credits, %0d at +7, %0d restarts past -8; %0d rearms that cleared lag, %0d restarts by cleared lag; %0d link-cycles full by the lag alone",
              net_steps, net_falls, net_credits, net_limits, net_restarts, lag_clears, lag_restarts, lag_holds);
   endtask
@@ -2236,11 +2240,13 @@ module bank_tb;
 
   // A clean dispatch after a gap arms the balance again. Persistence 15, so no balance here
   // reaches a kill. Link 1 (readout 106), one extra done ahead, is cleared from +1; link 5
-  // (readout 26), three extra dones ahead, keeps its count; link 6 (readout 6), whose drains
-  // are never confirmed, is at -7 or below and stays armed through the gap.
+  // (readout 26), three extra dones ahead, takes the sum of its count and its gap count; link 6
+  // (readout 6), whose drains are never confirmed, is at -7 or below and stays armed through
+  // the gap.
   task automatic test_rearm_clean();
     int kept5;
     int kept6;
+    int net5;
     bit armed1;
     bit armed5;
     start("re-arm at a clean dispatch", 8'h62, 126, 4, 2, -20);
@@ -2273,13 +2279,16 @@ module bank_tb;
         frame_mode <= #1 FRAMES_ECHO;
         armed1 = 1'b0;
         armed5 = 1'b0;
+        net5 = 0;
         repeat (60) begin
           @(negedge clk);
           if (!dut.armed[6]) fail("link 6 disarmed after the gap");
           if (!dut.armed[5] && $signed(dut.balance[5]) != kept5) fail("link 5 balance changed while disarmed");
+          if (!dut.armed[5]) net5 = $signed(dut.gap_net[5]);
           if (dut.armed[5] && !armed5) begin
             armed5 = 1'b1;
-            expect_equal("link 5 balance where it is armed", $signed(dut.balance[5]), kept5);
+            if (kept5 + net5 < 0) fail($sformatf("link 5 gap count %0d leaves a negative sum at the rearm", net5));
+            expect_equal("link 5 balance where it is armed", $signed(dut.balance[5]), kept5 + net5);
             if (dut.occupancy[5] == 0) fail("link 5 armed while idle");
           end
           if (dut.armed[1] && !armed1) begin
@@ -2291,17 +2300,17 @@ module bank_tb;
         if (!armed1 || !armed5) fail("a link was not armed again in traffic");
       end
     join
-    if (rearm_kept == 0) fail("no re-arm kept its balance");
+    if (rearm_summed == 0) fail("no re-arm set a balance of two or more to its sum with the gap count");
     summary();
   endtask
 
   // No re-arm at a dispatch with a done or a pending drained period: frames with dones raise
   // link 0's balance, a frame-loss pulse disarms it, more frames with dones follow for 4 to
   // 12 cycles, then frames without; its drains make periods pending. The balance holds until the first
-  // dispatch with neither, which arms it and clears a value of -1 to +1, or of 2 to 7 whose sum
-  // with the gap count is negative. Until then each busy frame adds its done less its pending
-  // periods to the gap count, and the arming dispatch returns the count to 0 and adds a
-  // negative sum of it and a balance of -1 to +7 to the cleared lag.
+  // dispatch with neither, which arms it. Until then each busy frame adds its done less its
+  // pending periods to the gap count. The arming dispatch returns the count to 0, clears a
+  // balance of -1 to +1 or one whose sum with the count is negative, and adds a negative sum to
+  // the cleared lag. A balance of two or more with a sum of 0 or more takes the sum.
   task automatic test_rearm_blocked();
     int done_blocks;
     int pending_blocks;
@@ -2350,7 +2359,6 @@ module bank_tb;
       for (int k = 0; k < disarmed_log.size() && k <= armed_at; k++) begin
         bit clean;
         bit held_small;
-        bit held_low;
         bit cleared;
         bit past;
         bit restart;
@@ -2361,7 +2369,6 @@ module bank_tb;
         clean = !disarmed_log[k].done && disarmed_log[k].pending == 0 && !disarmed_log[k].stale;
         held = disarmed_log[k].balance_before;
         held_small = held >= -1 && held <= 1;
-        held_low = held >= -1 && held <= 7;
         net = disarmed_log[k].gap_net_before;
         net_expected = 0;
         past = 1'b0;
@@ -2371,14 +2378,14 @@ module bank_tb;
           if (past) net_expected = 0;
           if (net_expected > NET_HIGH) net_expected = NET_HIGH;
         end
-        cleared = clean && (held_small || (held_low && held + net < 0));
+        cleared = clean && (held_small || held + net < 0);
         lag_expected = disarmed_log[k].lag_cleared_before;
         if (cleared && held + net < 0) lag_expected += (-(held + net) > LAG_LIMIT) ? LAG_LIMIT : -(held + net);
         restart = disarmed_log[k].busy && (past || lag_expected >= LAG_LIMIT);
         if (!disarmed_log[k].busy || restart) lag_expected = 0;
         expect_equal($sformatf("dispatch %0d armed", k), disarmed_log[k].armed, clean && !restart);
         expect_equal($sformatf("dispatch %0d balance", k), disarmed_log[k].balance,
-                     (cleared || restart) ? 0 : held);
+                     (cleared || restart) ? 0 : clean ? ((held + net > 127) ? 127 : held + net) : held);
         if (k > 0) expect_equal($sformatf("dispatch %0d balance before it", k), held, disarmed_log[0].balance_before);
         expect_equal($sformatf("dispatch %0d gap count before it", k), net, (k > 0) ? disarmed_log[k-1].gap_net : 0);
         expect_equal($sformatf("dispatch %0d gap count", k), disarmed_log[k].gap_net, net_expected);
@@ -3007,10 +3014,12 @@ module bank_tb;
   endtask
 
   // A balance of +2 at a gap stops, dispatches with dones leave it while disarmed and raise the
-  // gap count to +2, and the rearm keeps the balance and returns the count to 0 with no lag
+  // gap count to +2, and the rearm sets the balance to their sum of +4 and returns the count to
+  // 0 with no lag
   task automatic test_kept_two();
     int waited;
     int net_peak;
+    int last;
     bit rearmed;
     start("a balance of +2 is kept through a gap", 8'h01, 100, 4, 2);
     persist <= #1 4'd15;
@@ -3040,16 +3049,22 @@ module bank_tb;
     expect_equal("link 0 gap count after the pulse", $signed(dut.gap_net[0]), 0);
     rearmed = 1'b0;
     net_peak = 0;
+    last = 0;
     for (int k = 0; k < 40 && !rearmed; k++) begin
       after_negedge();
-      expect_equal("link 0 balance kept", $signed(dut.balance[0]), 2);
       rearmed = dut.armed[0];
-      if (!rearmed && $signed(dut.gap_net[0]) > net_peak) net_peak = $signed(dut.gap_net[0]);
+      if (!rearmed) begin
+        expect_equal("link 0 balance kept", $signed(dut.balance[0]), 2);
+        last = $signed(dut.gap_net[0]);
+        if (last > net_peak) net_peak = last;
+      end
     end
     if (!rearmed) fail("link 0 was not armed again");
     expect_equal("link 0 gap count before the rearm", net_peak, 2);
+    expect_equal("link 0 gap count at the dispatch of the rearm", last, 2);
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), 4);
     expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
-    expect_equal("re-arms that kept the balance", rearm_kept, 1);
+    expect_equal("re-arms that set the balance to the sum", rearm_summed, 1);
     expect_equal("link 0 cleared lag", dut.lag_cleared[0], 0);
     expect_equal("mismatch pulses", mismatch_pulses, 0);
     summary();
@@ -3100,7 +3115,7 @@ module bank_tb;
     if (kept + last >= 0) fail($sformatf("gap count %0d leaves the sum with the balance at %0d at the rearm", last, kept + last));
     expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), 0);
     expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
-    expect_equal("re-arms that kept the balance", rearm_kept, 0);
+    expect_equal("re-arms that set the balance to the sum", rearm_summed, 0);
     expect_equal("rearms that cleared lag", lag_clears, 1);
     expect_equal("link 0 cleared lag", dut.lag_cleared[0], -(kept + last));
     expect_equal("mismatch pulses", mismatch_pulses, 0);
@@ -3204,11 +3219,13 @@ module bank_tb;
   // balance and the gap count has already counted, so it adds one to the count. Link 0 is
   // disarmed at -1, or at +3, with a gap count of -8, and busy frames with a done follow while
   // the model empties, so that the busy check adds phantoms at persistence 2. The dones take the
-  // count up to +7, where it stays, and the rearm then clears no lag and keeps a balance of +3.
+  // count up to +7, where it stays. The rearm then clears no lag, clears a balance of -1 and
+  // sets one of +3 to its sum of +10 with the count.
   task automatic test_net_credit(input int kept);
     int final_balance;
     int final_net;
     int net;
+    int last;
     int credited;
     int held_frames;
     int waited;
@@ -3243,13 +3260,16 @@ module bank_tb;
     expect_equal("phantom credits in the model", net_credits, credited);
     script_done <= #1 8'h00;
     persist <= #1 4'd15;
+    last = net;
     waited = 0;
     while (!dut.armed[0] && waited < 40) begin
       after_negedge();
       waited++;
+      if (!dut.armed[0]) last = $signed(dut.gap_net[0]);
     end
     expect_equal("link 0 armed at the rearm", dut.armed[0], 1);
-    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), (kept > 1) ? kept : 0);
+    expect_equal("link 0 gap count at the dispatch of the rearm", last, NET_HIGH);
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), (kept > 1) ? kept + NET_HIGH : 0);
     expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
     expect_equal("link 0 cleared lag at the rearm", dut.lag_cleared[0], 0);
     summary();
@@ -3470,8 +3490,7 @@ module bank_tb;
 
   // A balance kept through a gap at 2 to 7, with a gap count that leaves the sum of the two
   // negative, or at 0, at the rearm. A negative sum is cleared with the balance and goes into the
-  // cleared lag, which the full term then counts. A sum of 0 or more keeps the balance and drops
-  // the gap count.
+  // cleared lag, which the full term then counts. A sum of 0 or more becomes the balance.
   task automatic test_kept_clear(input int kept, input int events);
     int final_balance;
     int final_net;
@@ -3486,14 +3505,81 @@ module bank_tb;
     cleared = (sum < 0) ? -sum : 0;
     after_negedge();
     expect_equal("link 0 armed at the rearm", dut.armed[0], 1);
-    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), (sum < 0) ? 0 : kept);
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), (sum < 0) ? 0 : sum);
     expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
     expect_equal("link 0 cleared lag at the rearm", dut.lag_cleared[0], cleared);
     expect_equal("rearms that cleared lag", lag_clears, sum < 0);
-    expect_equal("rearms that kept the balance", rearm_kept, sum >= 0);
+    expect_equal("rearms that set the balance to the sum", rearm_summed, sum >= 0);
     expect_equal("full term at the rearm", dut.link[0].flag_term, dut.occupancy[0] + cleared + int'(cleared >= 2));
     repeat (12) after_negedge();
     expect_equal("link 0 cleared lag after more busy frames", dut.lag_cleared[0], cleared);
+    expect_equal("mismatch pulses", mismatch_pulses, 0);
+    summary();
+  endtask
+
+  // A balance of two or more kept through a gap, with a negative gap count and a sum of 0 or
+  // more at the rearm, takes the sum, so that it keeps no lead that the drained periods of the
+  // gap took back. One event is then pushed, and a busy frame with a done and no drained period
+  // is served while the link holds it, at a persistence of the kept balance plus one. The
+  // balance steps up from the sum and stays below the kill limit, so the event is not killed.
+  // Had the rearm kept the old lead, the same done would have reached the limit and killed it.
+  task automatic test_rearm_sum(input int kept, input int events);
+    int final_balance;
+    int final_net;
+    int sum;
+    int waited;
+    start_run($sformatf("balance of %0d with a gap count of %0d takes the sum at the rearm, then a done", kept, 1 - events), 4);
+    raise_balance(kept + 1);
+    run_down(events, 1'b0, -1, 0, final_balance, final_net, kept);
+    expect_equal("link 0 balance before the rearm", final_balance, kept);
+    expect_equal("link 0 gap count before the rearm", final_net, 1 - events);
+    sum = kept + final_net;
+    if (final_net >= 0 || sum < 0) fail($sformatf("gap count %0d and balance %0d give no lower sum of 0 or more", final_net, kept));
+    after_negedge();
+    expect_equal("link 0 armed at the rearm", dut.armed[0], 1);
+    expect_equal("link 0 balance at the rearm", $signed(dut.balance[0]), sum);
+    expect_equal("link 0 gap count at the rearm", $signed(dut.gap_net[0]), 0);
+    expect_equal("link 0 cleared lag at the rearm", dut.lag_cleared[0], 0);
+    expect_equal("rearms that set the balance to the sum", rearm_summed, 1);
+    expect_equal("rearms that cleared lag", lag_clears, 0);
+
+    // one held event and a done
+    persist <= #1 4'(kept + 1);
+    fork
+      accepts(1, 4);
+    join_none
+    waited = 0;
+    while (dut.occupancy[0] == 0 && waited < 20) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 occupancy after the push", dut.occupancy[0], 1);
+    one_busy = 8'h01;
+    one_done = 8'h01;
+    one_frame = 1'b1;
+    waited = 0;
+    while (!(dut.served[0] && dut.link_done[0]) && waited < 8) begin
+      after_negedge();
+      waited++;
+    end
+    expect_equal("link 0 served with a done", dut.served[0] && dut.link_done[0], 1);
+    expect_equal("link 0 busy at the done", dut.link_busy[0], 1);
+    expect_equal("link 0 drained periods at the done", dut.pending[0], 0);
+    expect_equal("link 0 balance before the done", $signed(dut.balance[0]), sum);
+    expect_equal("link 0 head loaded at the done", rtl_head_valid[0], 1);
+    expect_equal("link 0 occupancy at the done", dut.occupancy[0], 1);
+    expect_equal("link 0 drain at the done", rtl_pop[0], 0);
+    after_negedge();
+    expect_equal("link 0 balance after the done", $signed(dut.balance[0]), sum + 1);
+    expect_equal("link 0 occupancy after the done", dut.occupancy[0], 1);
+    expect_equal("done kills", kills_taken, 0);
+    persist <= #1 4'd15;
+
+    // the drained period of the event takes the step back
+    repeat (28) after_negedge();
+    expect_equal("link 0 occupancy once drained", dut.occupancy[0], 0);
+    expect_equal("link 0 balance once the drained period is taken", $signed(dut.balance[0]), sum);
+    expect_equal("done kills", kills_taken, 0);
     expect_equal("mismatch pulses", mismatch_pulses, 0);
     summary();
   endtask
@@ -3650,6 +3736,10 @@ module bank_tb;
       test_kept_clear(5, 8);
       test_kept_clear(7, 9);
       test_kept_clear(7, 8);
+    end
+    if (test_name == "all" || test_name == "rearmsum") begin
+      test_rearm_sum(5, 6);
+      test_rearm_sum(7, 4);
     end
     if (errors == 0) begin
       $display("BENCH PASS");
