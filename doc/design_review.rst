@@ -1716,10 +1716,9 @@ Testbench cases.
        and the dones of lost frames look the same there. The count returns
        to 0 at every frame that reports the link not busy. At eight events,
        with a busy frame, the link restarts as after an overflowed pending
-       count, so it holds accepts until its front end reports itself idle. Up to
-       seven events of cleared lag are not counted, which only the margin
-       covers, and an agreeing front end that never idles is held after
-       eight lost frames that carried its dones.
+       count, so it holds accepts until its front end reports itself idle.
+       The full term did not count the cleared lag or the gap count, which
+       V1 mends.
      - ``kills_frame_losses``, case ``repeated_losses`` (six passes, frames
        lost every 31, 42 and 50 cycles by missing and split markers, a
        front end that never holds more than 60 events and holds asked for),
@@ -1728,5 +1727,63 @@ Testbench cases.
        The bank unit cases ``runcleared``, ``lagreset``, ``lagclear``,
        ``lagrestart``, ``kepttwo``, ``keptdrain``, ``behindarmed``,
        ``runfull``, ``netcredit`` and ``slowlosses``, and the model
-       self-tests of the gap count and the cleared lag. Seven uncounted
-       events at a model near its threshold have no case: open.
+       self-tests of the gap count and the cleared lag. The uncounted lag is
+       covered under V1.
+
+Review of release 1.8
+=====================
+
+Release 1.8 mends the rest of U1, shown by the case in its row on release
+1.7's RTL, and a second way in which measured lag left the link model, found
+in the review of that mend. Both apply to every link of every bank, at 40 and
+at 48 links. The rules changed in the specification (Full flags, Frame gaps,
+A newly enabled link, Margin and corrections) and in the bank. The testbench
+cases are described in the run record *Release 1.8*, Testbench cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - V1
+     - Readout 6, margin 4, a front end that finishes each event 7 cycles
+       after the later of its arrival and its previous event, one accept
+       every six cycles that obeys ``throttle``. From 20 to 50 cycles after
+       the first accept, one busy-return frame with no done for the link
+       loses its marker every 38 to 52 cycles until the front end holds 6
+       to 9 events, then the frames run clean. Each rearm cleared about one
+       event into ``lag_cleared``, which reached 7 and stopped there, and
+       the full term left those events out. The derandomizer reached 65
+       events with no hold.
+     - high
+     - The full term counts the link's lag, max(0, -balance) +
+       ``lag_cleared`` + max(0, -``gap_net``), with one more step when that
+       lag is two or more. A fall of ``gap_net`` that reaches the threshold
+       loads the flag at its own edge, as a fall of the balance does. A
+       ``gap_net`` that would pass -8 at a busy frame restarts the link, as
+       eight events of cleared lag do. An agreeing front end that never
+       idles is held up to seven events early after lost frames that
+       carried its dones.
+     - ``kills_frame_losses``, case ``losses_then_clean`` (six passes, loss
+       offsets 20 to 50, spacings 38 to 52, stops at 6 to 9 events, a front
+       end that never holds more than 60 events and holds asked for). The
+       bank unit cases ``cleanafter``, ``nethold`` and ``netrestart``, and
+       the model self-tests of the counted lag, the own-edge hold at a fall
+       of the gap count and the restart past -8.
+   * - V2
+     - A balance of +2 or more kept through a gap with a negative ``gap_net``
+       whose sum with it is 0 or more, or below 0. The rearm kept the
+       balance and dropped the gap count (+5 with -5 stayed +5), so the link
+       counted a lead that the steps since the gap had taken back. Done
+       kills at that balance could remove events that the front end still
+       held, and a negative sum left the full term.
+     - medium
+     - The rearm clears the balance when its sum with ``gap_net`` is
+       negative, and moves the sum into the cleared lag, as for a balance of
+       -1 to +1. A balance of +2 or more otherwise takes the sum.
+     - Bank unit cases ``keptclear``, ``rearmsum`` and ``netcredit`` (kept
+       +3), and the model self-tests of the rearm at the sum.

@@ -421,8 +421,11 @@ Margin and the link counters
 
 The block holds accepts while the full term of any enabled link is at
 64 - ``margin`` or above. The full term is the link model's occupancy plus
-max(0, -balance), with one more when the done balance is -2 or below
-(*Florissant-RRS specification*, Full flags). The front end can still hold
+its counted lag, with one more when that lag is two or more
+(*Florissant-RRS specification*, Full flags). The counted lag is
+max(0, -balance) while no frame is lost, and after a frame gap also holds
+the lag that the link has measured past the gap (`Lost busy-return
+frames`_). The front end can still hold
 one event more than the full term counts, for at most a frame:
 
 - while a done is counted ahead of its drained period, the balance reads one
@@ -499,19 +502,21 @@ the chip sees the following:
 
 - A stopped ``balance`` keeps the value that it had when the frames
   stopped, which is -1 to +1 for a front end that agrees with the model.
-  The dispatch that arms it again sets -1 to +1 to 0 and keeps any other
-  value. An agreed idle frame clears it in any case.
-- The steps that a stopped balance of -1 to +1 misses while the link is busy
-  are gathered apart, and at the dispatch that arms it again a negative sum
+  The dispatch that arms it again sets -1 to +1 to 0, and any other value
+  to its sum with the steps gathered below, or to 0 when that sum is
+  negative.
+  An agreed idle frame clears it in any case.
+- The steps that a stopped balance misses while the link is busy are
+  gathered apart, and at the dispatch that arms it again a negative sum
   goes into the link's count of cleared lag, since the link cannot tell lag
-  from the dones of lost frames. The count returns to 0 at every frame that
-  reports the link not busy. When a busy frame brings it to eight events,
-  the link is held as after a long loss (below) until its front end reports
-  itself idle. A front end slower than its model that loses frames every few
-  dozen cycles can therefore run up to seven events past the full term,
-  which only the margin covers, and an agreeing front end that never idles
-  is held for a while after each eight lost frames that carried its
-  dones.
+  from the dones of lost frames. The full term counts both, so the lag that
+  the link measures after a gap holds accepts as it grows. The count of
+  cleared lag returns to 0 at every frame that reports the link not busy.
+  When a busy frame brings it to eight events, or the gathered steps below
+  -8, the link is held as after a long loss (below) until its front end
+  reports itself idle. An agreeing front end that never idles has each done
+  of a lost frame counted as lag, so it is held up to seven events early,
+  and for a while after each eight lost frames that carried its dones.
 - A balance of -2 or below, that of a front end two or more events slower
   than its model, runs through the gap, and the full term goes on counting
   it. Each done that the lost frames carried is missing from it, which holds
@@ -520,19 +525,23 @@ the chip sees the following:
 - A front end faster than its model takes no done kill while its balance is
   stopped, so the model falls behind it and holds accepts early until it
   drains by time or the busy check clears it once the front end reports
-  itself idle. A kept balance of +2 or more stays when the balance is armed
-  again.
+  itself idle. A kept balance of +2 or more takes its sum with the gathered
+  steps when the balance is armed again.
 - The ``mismatch`` counters count no done kill and no fall of the balance
   while a link's balance is stopped. Phantoms and stale kills are counted as
   before, since the busy bits of every frame after the gap are compared, but
   a disagreement must last ``persist`` frames after the gap to be corrected.
-- The full flags count the kept balances as before the gap. For a front end
-  that agrees with the model, accepts are held at most one event early until
-  the balance is armed again, and never late.
+- The full flags count the kept balances as before the gap, and the
+  gathered steps and cleared lag besides. For a front end that agrees with
+  the model, accepts are held early by at most one event and one for each
+  lost frame that carried its done, until a frame reports it not busy, and
+  never late.
 - A busy link that takes a done or a drained period at every dispatch after
   the gap stays stopped for as long as that lasts, with no done check
   meanwhile. Only phantoms and stale kills correct its model then, and under
-  sustained traffic this can last long.
+  sustained traffic this can last long. Its lag is gathered and counted in
+  the full term meanwhile, and past eight events the link is held as after a
+  long loss.
 
 A long loss, such as a long pause of the transceiver or a receive reset in
 traffic, can leave a busy link more than three drained periods to take.
@@ -1388,12 +1397,10 @@ Open items
   frame that no frame samples, or a persistence of 1 with done kills
   (*Florissant-RRS design review*, Q1, Q3 and Q4). They rest on the
   specification's argument, and a margin of 1 or more covers the first two.
-- Up to seven events of lag cleared at rearms after frame gaps are not in
-  the full term before the count of cleared lag holds the link, so a slower
-  front end that loses frames every few dozen cycles can run that far past
-  the full term, which only the margin covers. An agreeing front end that
-  never idles is held for a while after eight lost frames that carried its
-  dones (*Florissant-RRS specification*, Frame gaps).
+- An agreeing front end that never idles counts the dones of its lost
+  frames as lag, so it is held up to seven events early, and for a while
+  after eight lost frames that carried its dones (*Florissant-RRS
+  specification*, Frame gaps).
 - Nothing is held during a loss of busy-return frames, so a front end slower
   than its model gains its lag unseen while the frames are lost. The hold
   comes at the first busy frame after the loss, and a loss long enough for

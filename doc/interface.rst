@@ -357,16 +357,18 @@ its next dispatch takes the drained periods of the gap. Every other link's
 dispatch whose frame carries no done bit for the link, with no drained
 period pending and no stale kill, provided that an earlier frame has
 reported the link not busy since its enable or a long loss (see below). That
-dispatch takes no balance step. It sets a ``balance`` of -1, 0 or +1 to 0
-and keeps any other value. The steps that a stopped balance of -1 to +1
-misses while its frames say busy are counted apart, and a negative sum with
-the balance at that dispatch goes into the link's count of cleared lag,
-which returns to 0 at every frame that reports the link not busy. A busy
-dispatch that brings that count to eight acts as the first dispatch after a
-long loss (see below). An agreed idle frame clears and arms the balance in
-any case. While the balance is stopped the ``mismatch`` counters count no
-done kill and no fall of the balance. Busy-check corrections are counted as
-before, and the full flags keep counting the kept balances. A link whose
+dispatch takes no balance step. It sets a ``balance`` of -1, 0 or +1 to 0,
+and any other ``balance`` to its sum with the steps counted apart below, or
+to 0 when that sum is negative. The steps that a stopped balance misses while its
+frames say busy are counted apart, and a negative sum with the balance at
+that dispatch goes into the link's count of cleared lag, which returns to 0
+at every frame that reports the link not busy. The full flags count both the
+steps counted apart and the cleared lag, besides the kept balance. A busy
+dispatch that brings the cleared lag to eight, or the steps counted apart
+below -8, acts as the first dispatch after a long loss (see below). An agreed
+idle frame clears and arms the balance in any case. While the balance is
+stopped the ``mismatch`` counters count no done kill and no fall of the
+balance. Busy-check corrections are counted as before. A link whose
 front end agrees with the model reads a ``balance`` of -1 to +1 across the
 gap and 0 from the dispatch that arms it.
 

@@ -233,18 +233,24 @@ A bank's flag register is loaded at every edge with the OR, over the bank's
 enabled links, of the full term in the cycle before the edge. A link is full
 when
 
-- its occupancy plus max(0, -balance), plus one more when the balance is -2
-  or below, is at least 64 - margin, where the balance is the done balance of
-  `Reconciliation`_, or
+- its occupancy plus its counted lag, plus one more when that lag is two or
+  more, is at least 64 - margin. The counted lag is max(0, -balance) +
+  ``lag_cleared`` + max(0, -``gap_net``), from the done balance of
+  `Reconciliation`_ and the two counts of `Frame gaps`_, or
 - it is unconfirmed, that is enabled and not yet reported idle by a
   dispatched frame (see `A newly enabled link`_).
 
+Without lost frames both counts stay at 0, and the term is the occupancy plus
+max(0, -balance), with one more step for a balance of -2 or below. After lost
+frames the counts keep the lag that the link has measured in the term
+(design review, V1).
+
 The flag is also loaded high at an edge that enables a link, at the edge of
-a dispatch that leaves a link unconfirmed after a long loss or eight events
-of cleared lag (see `Frame gaps`_), and at an edge where a phantom or a fall of the balance brings
-occupancy + phantom + max(0, -new balance), with the same step for a new
-balance of -2 or below, to the threshold. A phantom or a fall that stays
-below the threshold does not load it (design review, F11).
+a dispatch that restarts a busy link (see `Frame gaps`_), and at an edge
+where a phantom, a fall of an armed balance or a fall of ``gap_net`` brings
+occupancy + phantom + the counted lag after that dispatch, with the same
+step, to the threshold. A phantom or a fall that stays below the threshold
+does not load it (design review, F11).
 
 Each bank registers the margin one edge after the global register, so a new
 margin reaches the flags loaded at the second edge after the write lands.
@@ -842,7 +848,8 @@ disarmed balance, from then on:
   dispatch as before,
 - pending drained periods are still taken at each dispatch of the link, and
   change nothing in the balance while it is disarmed,
-- the full flag keeps counting max(0, -balance) of the kept value,
+- the full flag keeps counting max(0, -balance) of the kept value, and
+  counts max(0, -``gap_net``) besides,
 - no done kill and no fall of the balance is counted while it is disarmed.
   A stale kill clears the kept value, as it always clears the balance, and
   leaves it disarmed.
@@ -852,34 +859,43 @@ a count of their own (``gap_net``, four bits, -8 to +7, saturating): at each
 dispatch of a confirmed link whose frame says busy, the step of
 `Reconciliation`_, step 3, with the phantom credit taken when the kept
 balance plus the count is negative. Every other dispatch of the link, a
-stale kill, an agreed idle frame, an overflowed pending count, a new round
-trip, a disable and the rearm return it to 0. The count thus holds the lag
-that the front end gained since the gap, less the dones of the lost frames.
+stale kill, an agreed idle frame, a restart, a new round trip, a disable and
+the rearm return it to 0. The count thus holds the lag that the front end
+gained since the gap, less the dones of the lost frames, and the full term
+counts it as it grows. A step that would take the count below -8 at a busy
+frame restarts the link (see below).
 
 The link arms its balance again at its first dispatch whose frame carries no
 done bit for it, with no drained period pending and no stale kill, when the
 link was confirmed before that dispatch (see `A newly enabled link`_). The
-balance takes no step there. It is cleared when it is -1, 0 or +1 and kept
-otherwise, so a front end that runs two or more events behind or ahead of
-its model keeps that count across the gap (design review, P3). An agreed idle
+balance takes no step there. It is cleared when it is -1, 0 or +1 or when
+its sum with ``gap_net`` is negative. A balance of +2 or more otherwise
+takes that sum (at most +127), so a front end that runs two or more events
+ahead of its model keeps its lead across the gap, less the steps that the
+gap count gathered (design review, P3 and V2). An agreed idle
 frame also arms the balance and clears it in any case, and an enable write
 that starts the link also arms it.
 
-When a rearm clears a balance of -1 to +1 and the balance plus ``gap_net``
-is negative, that amount is either lag that the front end gained or the
-dones of the lost frames, at most one for each lost frame, and the link
-cannot tell the two apart. The link therefore adds it to its count of
-cleared lag (``lag_cleared``, three bits). That count returns to 0 at every
+When a rearm clears the balance and the balance plus ``gap_net`` is
+negative, that amount is either lag that the front end gained or the dones
+of the lost frames, at most one for each lost frame, and the link cannot
+tell the two apart. The link therefore adds it to its count of cleared lag
+(``lag_cleared``, three bits), which the full term counts, so no lag that
+the link has measured leaves the term at the rearm. That count returns to 0 at every
 dispatch whose frame reports the link not busy, since the front end then
 holds nothing that the model does not count, at a stale kill, an agreed idle
 frame and a restart, and at a disable, an enable write that starts the link
 and a new round trip. A rearm whose frame says busy and that brings the
 count to eight or more restarts the link as the dispatch after an overflowed
-pending count does (see below): the balance is cleared and disarmed, no done
-kill and no fall is counted, and the link becomes unconfirmed and loads its
-bank's flag at that edge. A front end that falls behind its model while
-frames are lost every few dozen cycles is thereby held, after at most seven
-events of cleared lag, until it reports itself idle. An enable write or a new round trip at the gap's edge acts as
+pending count does (see below): the balance and both counts are cleared, the
+balance is disarmed, no done kill and no fall is counted, and the link
+becomes unconfirmed and loads its bank's flag at that edge. A step of
+``gap_net`` below -8 at a busy frame restarts the link in the same way. The
+two counts therefore hold all the lag that the link has measured past a gap
+until a frame reports it not busy, and lag beyond their range holds the link
+until its front end reports itself idle.
+
+An enable write or a new round trip at the gap's edge acts as
 it would without the gap. The count stays at six until the next pulse, so a
 gap disarms once however long it lasts. After a core reset the count starts
 at 0, and the gap six cycles after the release finds no armed link unless one
@@ -964,29 +980,26 @@ the dispatch that arms it:
 
 An agreeing front end therefore reads -1 to +1 and counts no mismatch across
 any gap, but each lost frame that carried one of its dones while it was busy
-adds one event to its count of cleared lag. A front end that is slower than its model by two
+adds one event to its count of cleared lag, and so to its full term, until a
+frame reports it not busy. A front end that is slower than its model by two
 events or more keeps its balance running across a gap that leaves at most
 three drained periods pending, one lower for each lost done, and its next
 dispatch takes every drained period of the gap. After a longer loss the
 balance restarts from 0 instead, and a link whose first frame says busy is
-held as above. Four weaknesses remain:
+held as above. Three weaknesses remain:
 
-- Up to seven events of lag can be cleared before the count of cleared lag
-  restarts the link, and the full flag does not count them. A front end
-  that is slower than its model and loses frames every few dozen cycles can
-  therefore run up to seven events past the full flag's count, which only
-  the margin covers, as far as the margin goes.
 - An agreeing front end that never reports itself idle, as one at the
   sustained rate of its own readout does, collects one event of cleared lag
-  for each lost frame that carried one of its dones. After eight such frames
-  with no not-busy frame between them the link is restarted and holds every
-  accept until its front end has drained, which costs throughput but counts
-  no mismatch.
+  for each lost frame that carried one of its dones, and its full term
+  counts them, so it is held up to seven events below its threshold. After
+  eight such frames with no not-busy frame between them the link is
+  restarted and holds every accept until its front end has drained. Both
+  cost throughput but count no mismatch.
 - A busy link that takes a done or a drained period at every dispatch, as a
   readout of four cycles at an issue every four cycles does, stays disarmed
   until its next agreed idle frame, and only its busy check can correct it
-  meanwhile. Its ``gap_net`` is never cleared into the count of cleared lag
-  then, and saturates at -8.
+  meanwhile. Its lag is counted in ``gap_net`` and so in the full term, and
+  past -8 the link restarts.
 - Nothing is held during a loss, so a front end slower than its model gains
   its lag unseen while the frames are lost. The hold comes only at the first
   busy frame after the loss, and a loss long enough for that lag to pass the
@@ -1041,7 +1054,7 @@ A link whose pending count has overflowed becomes unconfirmed in the same
 way at its next dispatch when that frame says busy, with the flag loaded at
 that edge, and is confirmed there when it says not busy (see `Frame gaps`_).
 So does a link whose count of cleared lag reaches eight at a rearm whose
-frame says busy.
+frame says busy, or whose ``gap_net`` would pass -8 at a busy frame.
 
 A disarmed balance is armed again only by an agreed idle frame while its
 link is unconfirmed, the state before the dispatch deciding. The frame that
@@ -1105,9 +1118,10 @@ still pass the threshold by the excess, and only the margin covers it.
 A loss of busy-return frames hides the lag that a slower front end gains
 meanwhile. A loss that leaves a link at most three drained periods pending
 costs a balance of -2 or below only its lost dones, which lowers it and
-holds accepts earlier. For a balance of -1 to +1, the lag that the link's
-``gap_net`` shows at the rearm is added to its count of cleared lag, which
-holds the link until its front end idles once it reaches eight events. Up to seven events can thus go uncounted (see `Frame gaps`_). A
+holds accepts earlier. For a disarmed balance, the full term counts the
+lag that the link's ``gap_net`` gathers, and the rearm moves it into the
+count of cleared lag, which the full term also counts until a frame reports
+the link not busy (see `Frame gaps`_). A
 longer loss holds the link from its first busy frame after the loss until its
 front end reports itself idle, so the lag grows no further from that frame
 on. Nothing is held during the loss itself, and a loss long enough for the
