@@ -12,7 +12,7 @@ export CTS_CLUSTER_SIZE = 50
 export CTS_CLUSTER_DIAMETER = 200
 # Delay stages of the request launch branch taken out once the tree stands (flow/cts_post.tcl),
 # so that the launch flops come near the mean insertion of the port registers. With the trees
-# below, both levels take out the first stage (the clkdlybuf4s15_2, about 0.4 ns at ss): with
+# below, rrs takes out the first stage (the clkdlybuf4s15_2, about 0.4 ns at ss): with
 # all three the launch flops came about 0.25 ns after the registers' median and were the latest
 # sinks (3.34 ns on rrs, routed), without it 0.01 and 0.14 ns ahead of it. On release 1.6's
 # netlist of rrs48, with all three they came at 3.372 ns, 0.18 ns after the latest register.
@@ -21,18 +21,20 @@ export CTS_CLUSTER_DIAMETER = 200
 # 1.3). With clkinv_16 at the trunk's head and tap, which keep the edge, the tap drives the roots
 # of the half trees itself, and both levels take them: on release 1.5's placement of rrs the
 # latest register went from 3.600 to 3.246 ns routed.
-# rrs48's tree takes clock cells of size 8 and 16 alone, each loaded to a quarter of its limit at
-# most: its upper levels were buf_12 and buf_16, and clkinv_8 on 0.7 mm nets, with edges of 0.4 to
+# rrs48's tree takes clock cells of size 8 and 16 alone, with a share of each cell's load limit
+# (below): its upper levels were buf_12 and buf_16, and clkinv_8 on 0.7 mm nets, with edges of 0.4 to
 # 0.5 ns at ss. On release 1.6's netlist the smaller clock cells gave a clkinv_4 level of 0.42 ns
 # above leaves of 49 registers, and the latest register came at 3.565 ns routed. Without them it
 # came at 3.215 ns, and a load share of half gave 3.378 ns.
 # On release 1.7's netlist of rrs the builder's own choice put a buf_4 and a bufinv_8 into the
 # tree (latest register 3.740 ns, skew 1.401 ns routed), so rrs takes the same clock cells and,
-# since its leaves of 48 registers slowed the gates behind them to 0.6 ns, clusters of 30 sinks
-# (3.267 ns, skew 0.597 ns). Two leaves of its tree reach the history capture gates near the
-# SRAMs first, as the builder counts a gate's clock pin as the sink. The routed ECO makes them
-# weaker (clkinv_8 and clkinv_4), which brings the earliest sink from 2.583 to 2.646 ns and the
-# skew to 0.535 ns with the latest register unchanged.
+# since its leaves of 48 registers slowed the gates behind them to 0.6 ns, clusters of 30 sinks.
+# On release 1.8's netlist a load share of a quarter left clkbuf_8 repeaters of 0.57 ns on the
+# long upper nets of rrs (latest register 3.545 ns, skew 1.125 ns routed), and half of the limit
+# gave 3.283 ns and 0.524 ns. rrs48 at a quarter read 3.322 ns and 0.615 ns with its launch flops
+# earliest, and at half with the launch branch whole 3.423 ns and 0.571 ns, so both levels take
+# half, and rrs48 keeps every delay stage of the branch. Leaves weakened by name in the ECO, as
+# release 1.7's tree of rrs took, fit only the tree that they were chosen on.
 # The trim cells are buf_4, whose falling edge is the slower one,
 # and on release 1.5's trees they slowed it by 0.20 ns against 0.05 to 0.13 ns that the trunk,
 # tap and head gave the rising edge. That left tx_fclk's high phase 0.070 ns short at ss on rrs,
@@ -45,29 +47,28 @@ export CTS_CLUSTER_DIAMETER = 200
 # estimate on the routed database).
 RRS_LEVEL ?= rrs
 ifeq ($(RRS_LEVEL),rrs48)
-export TX_BRANCH_REMOVED = tx_branch_delay_0
+export TX_BRANCH_REMOVED =
 export CORE_CLK_BUF_LIST = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 \
   sky130_fd_sc_hd__clkbuf_16
-export CORE_CLK_CAP_DERATE = 0.25
+export CORE_CLK_CAP_DERATE = 0.5
 export CORE_CLK_HEAD_CELL = sky130_fd_sc_hd__clkinv_16
 export CORE_CLK_TAP_CELL = sky130_fd_sc_hd__clkinv_16
 export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
 export TX_BRANCH_TRIM_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4
 export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4 tx_branch_trim_2:sky130_fd_sc_hd__clkbuf_4
 LANES_LEAD_CELL := sky130_fd_sc_hd__clkbuf_2
-LANES_TREE_CELLS := clkbuf_0_rx_fclk_tree:sky130_fd_sc_hd__clkinv_16
+LANES_TREE_CELLS :=
 else
 export TX_BRANCH_REMOVED = tx_branch_delay_0
 export CORE_CLK_BUF_LIST = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 \
   sky130_fd_sc_hd__clkbuf_16
-export CORE_CLK_CAP_DERATE = 0.25
+export CORE_CLK_CAP_DERATE = 0.5
 export CTS_CLUSTER_SIZE = 30
 export CORE_CLK_HEAD_CELL = sky130_fd_sc_hd__clkinv_16
 export CORE_CLK_TAP_CELL = sky130_fd_sc_hd__clkinv_16
 export TX_BRANCH_HEAD_CELL = sky130_fd_sc_hd__clkbuf_16
 export TX_BRANCH_TRIM_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4
-export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4 clkbuf_leaf_16_core_clk_tap:sky130_fd_sc_hd__clkinv_8 \
-  clkbuf_leaf_15_core_clk_tap:sky130_fd_sc_hd__clkinv_4
+export ECO_SWAPS = tx_branch_trim_3:sky130_fd_sc_hd__clkbuf_4
 LANES_LEAD_CELL :=
 LANES_TREE_CELLS :=
 endif
@@ -176,8 +177,9 @@ eco: route
 # the gates (2.105 against 2.123 ns at ss, routed), so they take clkbuf_16, clkinv_16 and clkinv_8
 # in place of clkbuf_16, clkbuf_16 and clkbuf_8. The register tree then reaches its sinks at 2.50
 # to 2.67 ns at ss, against 2.66 to 2.79 ns on release 1.5's layout. On release 1.7's netlist the
-# builder reaches the gates through an inv_8 and a clkinv_16 alone, so only the inv_8 is sized,
-# to a clkinv_16 (capture flops at 2.40 ns, register tree mean 2.06 ns at ss). LANES_LEAD_CELL, a clkbuf_2
+# builder reached the gates through an inv_8 and a clkinv_16 alone, so only the inv_8 was sized,
+# to a clkinv_16. On release 1.8's netlist the builder's root is a buf_12 and the lane report
+# passes with the tree as built, so no cell is sized. LANES_LEAD_CELL, a clkbuf_2
 # (0.17 ns at ss), goes ahead of the fence's delay cell and of each lane's. A clkdlybuf4s25_1 (0.47 ns) as the lead alone met the port skew (0.286 ns) but
 # left no clock insertion within 0.3 ns of every lane at ss (late clock +0.316 ns), as its OCV adds
 # to both sides. rrs's tree meets the limit with 0.09 ns and takes neither. Threads are pinned, so
