@@ -38,6 +38,7 @@ module rrs_front_end (
   bit  check_limit = 0;
   int  frame_errors_to_send = 0;      // marker on the falling edge of cycle 2 only
   int  missing_markers_to_send = 0;   // cycle 0 without a marker
+  int  quiet_loss_link = -1;          // a missing marker waits for a frame with no done for this link
   int  short_frames_to_send = 0;      // next marker two cycles early
   int  lost_markers_to_send = 0;      // cycle 0 without a marker, and the next marker in the cycle after
   int  split_markers_to_send = 0;     // cycle 0 with the marker on its rising-edge sample only
@@ -236,7 +237,7 @@ module rrs_front_end (
       if (frame_errors_to_send > 0) begin
         frame_errors_to_send--;
         damage_falling = 1;
-      end else if (missing_markers_to_send > 0) begin
+      end else if (missing_markers_to_send > 0 && (quiet_loss_link < 0 || !current.done[quiet_loss_link])) begin
         missing_markers_to_send--;
         damage_marker = 1;
       end else if (short_frames_to_send > 0) begin

@@ -264,14 +264,15 @@ module rrs_tb;
   int          drain_first [LINKS];
   int          drain_count [LINKS];
   bit          model_push [LINKS];
-  int          peak_history [HISTORY];           // largest occupancy of an enabled link after each edge
-  int          lag_history [HISTORY];            // the same with one event more on links whose balance may lag
+  int          peak_history [HISTORY];           // largest full term of an enabled link after each edge, at the least
+  int          lag_history [HISTORY];            // the same at the most
   int          limit_low [HISTORY];
   int          limit_high [HISTORY];
   bit          balance_lag [LINKS];              // a drain was reconciled by frames, so the balance may sit at -1
   int          threshold_other = -1;             // the other threshold while a margin write lands
   int          finalized = 0;
   int          model_peak [LINKS];
+  int          term_peak [LINKS];                // largest full term at the least
 
   // pending drained periods and the overflow hold of every link, as a set of possible states
   typedef struct {
@@ -309,8 +310,27 @@ module rrs_tb;
   logic [LINKS-1:0] overflow_maybe_before = '0; // overflow_maybe of enabled links at the edge before
   logic [LINKS-1:0] overflow_maybe_seen = '0;
 
+  // lag that the full term counts across frame gaps
+  // Every done of a lost frame is missing from the balance and the gap count, and the rearm
+  // moves it into the count of cleared lag. A frame that reports the link not busy clears both
+  // counts once it is taken. While a gap is open, the kept balance and the gap count can each
+  // sit one step off the front end, so the lag may read two more or one less.
+  localparam int LOST_SLOTS = 16;
+  realtime          lost_ns [LINKS][LOST_SLOTS]; // lost frames that carried a done, by their end at the pins
+  int               lost_next [LINKS];
+  int               lost_older [LINKS];          // dropped from the slots while still counted
+  realtime          lost_dropped_ns [LINKS];
+  realtime          clear_sure_ns [LINKS];       // frames that ended up to here are surely cleared
+  realtime          clear_maybe_ns [LINKS];      // and up to here may be cleared
+  realtime          taken_ns [LINKS];            // end of the last frame surely taken
+  bit               gap_open [LINKS];
+  realtime          gap_ns [LINKS];              // end of the last frame before the gap
+  bit               rearm_free [LINKS];          // no drained period pending at any edge of the open window
+  bit               window_new [2];
+  realtime          last_end_ns = -1.0e9;
+
   // restarts after lag cleared across frame gaps, which the bench cannot predict
-  bit               restart_check = 0;           // enabled links may restart at a busy dispatch with no done
+  bit               restart_check = 0;           // enabled links may restart at a busy dispatch
   logic [LINKS-1:0] restart_maybe = '0;          // may be unconfirmed after such a restart
   logic [LINKS-1:0] restart_at [HISTORY];        // links that may have restarted at the edge
   bit               restart_allow [HISTORY];     // a hold may come from a restart
@@ -326,9 +346,12 @@ module rrs_tb;
   int               restart_longest = 0;
 
   // A restart needs eight events cleared since the link's last restart, and an agreeing link
-  // clears at most the dones of its lost frames. Each row holds the dones lost since every
-  // link's last restart for one choice of which candidate restarted in each earlier episode.
+  // clears at most the dones of its lost frames. A gap count that would pass -8 also restarts
+  // the link, and with the kept balance and the front end each a step off, seven lost dones in
+  // one gap can take it there. Each row holds the dones lost since every link's last restart
+  // for one choice of which candidate restarted in each earlier episode.
   localparam int RESTART_ROWS = 32;
+  localparam int RESTART_LOST = 7;
   int               lost_dones [RESTART_ROWS][LINKS];
   int               lost_rows = 1;
   int               lost_total [LINKS];
@@ -371,6 +394,7 @@ module rrs_tb;
       drain_count[link] = 0;
       model_push[link] = 0;
       model_peak[link] = 0;
+      term_peak[link] = 0;
       balance_lag[link] = 0;
     end
     for (int index = 0; index < HISTORY; index++) begin
@@ -436,6 +460,75 @@ module rrs_tb;
       front_end_off[link] = 0;
       agree_wait[link] = 0;
     end
+    for (int link = 0; link < LINKS; link++)
+      lag_clear(link);
+    last_end_ns = -1.0e9;
+  endfunction
+
+  // LAG ACROSS FRAME GAPS
+  function automatic void lag_clear(int link);
+    lost_next[link] = 0;
+    lost_older[link] = 0;
+    lost_dropped_ns[link] = -1.0e9;
+    for (int slot = 0; slot < LOST_SLOTS; slot++)
+      lost_ns[link][slot] = -1.0e9;
+    clear_sure_ns[link] = $realtime;
+    clear_maybe_ns[link] = $realtime;
+    taken_ns[link] = -1.0e9;
+    gap_open[link] = 0;
+    gap_ns[link] = -1.0e9;
+    rearm_free[link] = 0;
+  endfunction
+
+  function automatic void lost_done(int link, realtime at_ns);
+    if (lost_ns[link][lost_next[link]] > clear_sure_ns[link]) begin
+      lost_older[link]++;
+      lost_dropped_ns[link] = lost_ns[link][lost_next[link]];
+    end
+    lost_ns[link][lost_next[link]] = at_ns;
+    lost_next[link] = (lost_next[link] + 1) % LOST_SLOTS;
+  endfunction
+
+  function automatic int lost_between(int link, realtime after_ns, realtime before_ns);
+    int count;
+    count = 0;
+    for (int slot = 0; slot < LOST_SLOTS; slot++)
+      if (lost_ns[link][slot] > after_ns && lost_ns[link][slot] < before_ns)
+        count++;
+    return count;
+  endfunction
+
+  // a frame that reports the link not busy clears the lost dones before it
+  function automatic void lag_cleared_by(int link, realtime end_ns, bit sure);
+    if (end_ns > clear_maybe_ns[link])
+      clear_maybe_ns[link] = end_ns;
+    if (sure && end_ns > clear_sure_ns[link]) begin
+      clear_sure_ns[link] = end_ns;
+      if (end_ns >= lost_dropped_ns[link])
+        lost_older[link] = 0;
+    end
+  endfunction
+
+  // the lag that the full term counts, at the most and at the least
+  function automatic int lag_high(int link);
+    int lag;
+    lag = lost_between(link, clear_sure_ns[link], 1.0e18) + lost_older[link];
+    return lag + (gap_open[link] ? 2 : int'(balance_lag[link]));
+  endfunction
+
+  // A link that may have restarted, or whose front end departed from the model, may have
+  // cleared its lag.
+  function automatic int lag_low(int link);
+    int lag;
+    if (front_end_off[link] || agree_wait[link] > 0 || overflow_maybe[link]
+        || lost_between(link, clear_sure_ns[link], 1.0e18) + lost_older[link] >= RESTART_LOST)
+      return 0;
+    lag = lost_between(link, clear_maybe_ns[link], taken_ns[link]) - int'(gap_open[link]);
+    return lag < 0 ? 0 : lag;
+  endfunction
+
+  function automatic int full_term(int link, int lag);
+    return model_occ[link] + lag + int'(lag >= 2);
   endfunction
 
   // A drained period reaching the compared age adds one to the count, which overflows at four.
@@ -510,6 +603,7 @@ module rrs_tb;
         miss($sformatf("frame ending at %0t reached the pending model at edge %0d, after its dispatch at edge %0d",
                        dispatch_now[half].end_ns, edge_number, dispatch_now[half].first_edge));
       dispatch_open[half] |= opened;
+      window_new[half] = opened;
       may_take[half] = dispatch_open[half] && edge_number >= dispatch_now[half].first_edge;
       must_take[half] = may_take[half] && edge_number == dispatch_now[half].last_edge && !dispatch_now[half].doubtful;
     end
@@ -549,17 +643,37 @@ module rrs_tb;
         period_unsure[link] = 0;
         arrival = unsure_line[link][compared] ? 2 : int'(drained_line[link][compared]);
       end
-      // A restart needs a rearm, which is a dispatch with no done and no pending period, on a
-      // confirmed link, and it holds only when the frame says busy.
+      // A restart needs a rearm, which is a dispatch with no done and no pending period, or a
+      // fall of the gap count, which is a dispatch with more drained periods pending than
+      // dones, on a confirmed link, and it holds only when the frame says busy.
       if (restart_check && enabled[link] && may_take[half]) begin
         if (!dispatch_now[half].busy[link]) begin
           idle_takes[link][idle_take_next[link]] = edge_number;
           idle_take_next[link] = (idle_take_next[link] + 1) % 16;
           if (must_take[half])
             restart_maybe[link] = 0;
-        end else if (!dispatch_now[half].done[link] && count_states[link][0]) begin
+        end else if ((!dispatch_now[half].done[link] && (count_states[link] & 10'h055) != '0)
+                     || (dispatch_now[half].done[link] && (count_states[link] & 10'h050) != '0)) begin
           restart_at[edge_number % HISTORY][link] = 1;
           restart_maybe[link] = 1;
+        end
+      end
+
+      // A not-busy frame clears the lag, and a rearm, which needs no done and no drained
+      // period pending, closes the gap.
+      if (may_take[half]) begin
+        if (window_new[half])
+          rearm_free[link] = 1;
+        if (((count_states[link] | taken_states[link]) & 10'h3FC) != '0)
+          rearm_free[link] = 0;
+        if (!dispatch_now[half].busy[link])
+          lag_cleared_by(link, dispatch_now[half].end_ns, must_take[half]);
+        if (must_take[half]) begin
+          if (dispatch_now[half].end_ns > taken_ns[link])
+            taken_ns[link] = dispatch_now[half].end_ns;
+          if (gap_open[link] && dispatch_now[half].end_ns > gap_ns[link]
+              && (!dispatch_now[half].busy[link] || (!dispatch_now[half].done[link] && rearm_free[link])))
+            gap_open[link] = 0;
         end
       end
 
@@ -626,7 +740,7 @@ module rrs_tb;
   endfunction
 
   // One of the episode's links restarted, so every row branches on each link that has lost
-  // eight dones. That link starts again from the dones lost since 32 edges before its earliest
+  // enough dones. That link starts again from the dones lost since 32 edges before its earliest
   // possible restart, or in the last 64 edges, since a lost done reaches the balance a frame
   // or more after the loss. Rows that another row covers are dropped, and rows beyond the
   // table's size merge into their maximum, which only allows more.
@@ -637,7 +751,7 @@ module rrs_tb;
     count = 0;
     for (int row = 0; row < lost_rows; row++)
       for (int link = 0; link < LINKS; link++)
-        if (episode_links[link] && lost_dones[row][link] >= 8) begin
+        if (episode_links[link] && lost_dones[row][link] >= RESTART_LOST) begin
           int recent;
           int since;
           bit covered;
@@ -668,8 +782,8 @@ module rrs_tb;
           end
         end
     if (count == 0) begin
-      miss($sformatf("restart hold on the flags of edge %0d, but none of the links that may have restarted (%h) has lost eight dones since its last restart",
-                     flag_edge, episode_links));
+      miss($sformatf("restart hold on the flags of edge %0d, but none of the links that may have restarted (%h) has lost %0d dones since its last restart",
+                     flag_edge, episode_links, RESTART_LOST));
       return;
     end
     lost_rows = count;
@@ -789,10 +903,11 @@ module rrs_tb;
   endfunction
 
   // edge e is final once every frame that starts at or before it has been read
-  // The flag counts occupancy + max(0, -balance). While frames run, a drain and its done can
-  // reach the balance in different dispatches, so a link whose drains were reconciled may be
-  // full with one event less for a frame or two. Unconfirmed links hold every accept, new ones
-  // and those left unconfirmed by an overflowed pending count alike.
+  // The flag counts occupancy + lag, and one more when the lag is two or more. While frames
+  // run, a drain and its done can reach the balance in different dispatches, so a link whose
+  // drains were reconciled may be full with one event less for a frame or two, and lost frames
+  // add the lag above. Unconfirmed links hold every accept, new ones and those left unconfirmed
+  // by an overflowed pending count alike.
   function automatic void finalize_edge(int edge_number);
     int peak;
     int lag_peak;
@@ -827,17 +942,25 @@ module rrs_tb;
       model_occ[link] = model_occ[link] + change;
       if (model_occ[link] > model_peak[link])
         model_peak[link] = model_occ[link];
-      if (enabled[link] && model_occ[link] > peak)
-        peak = model_occ[link];
-      if (enabled[link] && balance_lag[link] && model_occ[link] + 1 > lag_peak)
-        lag_peak = model_occ[link] + 1;
+    end
+    overflow_edge(edge_number, drained);
+    for (int link = 0; link < LINKS; link++) begin
+      int term_low;
+      int term_high;
+      term_low = full_term(link, lag_low(link));
+      term_high = full_term(link, lag_high(link));
+      if (enabled[link] && term_low > term_peak[link])
+        term_peak[link] = term_low;
+      if (enabled[link] && term_low > peak)
+        peak = term_low;
+      if (enabled[link] && term_high > lag_peak)
+        lag_peak = term_high;
       if ((exact_check || relaxed_check) && enabled[link] && model_occ[link] > high)
         limit_misses++;
       if ((exact_check || relaxed_check) && enabled[link] && model_occ[link] > high && limit_misses <= 10)
         miss($sformatf("link %0d holds %0d events after edge %0d, above depth less margin (%0d)",
                        link, model_occ[link], edge_number, high));
     end
-    overflow_edge(edge_number, drained);
     flag_low = low;
     flag_high = high;
     if ((unconfirmed & enabled) != '0) begin
@@ -1152,6 +1275,9 @@ module rrs_tb;
   always @(front_end.frames_damaged)
     if (front_end.frames_damaged != damaged_recorded) begin
       damaged_recorded = front_end.frames_damaged;
+      for (int link = 0; link < LINKS; link++)
+        if (enabled[link] && front_end.current.done[link])
+          lost_done(link, $realtime);
       if (restart_check)
         for (int link = 0; link < LINKS; link++)
           if (enabled[link] && front_end.current.done[link]) begin
@@ -1188,6 +1314,15 @@ module rrs_tb;
     frame.end_ns = rx_rise_ns;
     frame.doubtful = core_rst_n !== 1'b1 || rx_rise_ns - core_reset_ns < 12 * period_ns
                      || rx_rise_ns < rx_release_ns + 7 * period_ns;
+
+    // frames further apart than a frame and a cycle may leave a gap before this one
+    if (rx_rise_ns - last_end_ns > 4.5 * rx_period_ns)
+      for (int link = 0; link < LINKS; link++)
+        if (enabled[link]) begin
+          gap_open[link] = 1;
+          gap_ns[link] = last_end_ns;
+        end
+    last_end_ns = rx_rise_ns;
     queue_dispatch(0, frame);
     frame.first_edge++;
     frame.last_edge++;
@@ -5056,6 +5191,99 @@ module rrs_tb;
       end
     endtask
 
+    // LOSSES WITHOUT A DONE, THEN CLEAN FRAMES, SLOWER FRONT END
+    // One link at readout 6 whose front end takes 7 cycles, an accept every six cycles while
+    // throttle is low, and margin, round trip and persistence at their reset values, with the
+    // front end one frame away. From 20 to 50 cycles after the first accept, one busy-return
+    // frame that carries no done for the link loses its marker every 38 to 52 cycles, until the
+    // front end holds 6 to 9 events, and the frames then run without a fault. Each loss finds the
+    // balance at 0 or -1, and the rearm after it moves up to one event of lag into the count of
+    // cleared lag, which can stay at seven when no frame reports the link idle, short of the
+    // restart at eight. The full term must count that lag, so the front end must never pass
+    // 64 - margin events, nor the derandomizer its depth. With no hold this front end passes 60
+    // events about 2,500 cycles after the first accept, so the traffic runs for 3,000 cycles.
+    // Whether the count stays at seven or reaches eight depends on the phase of rx_fclk against
+    // the losses, so the passes move the offset, the spacing, the last occupancy and the link,
+    // and rx_fclk moves by 1.3 periods before each pass.
+    static task automatic losses_then_clean_pass(int link, int offset, int spacing, int target);
+      string what;
+      int    offset_ps;
+      int    first;
+      int    lost;
+      int    last_loss;
+      int    errors_before [2];
+      what = $sformatf("slower front end losing a frame without a done every %0d cycles from cycle %0d until it holds %0d, then clean frames",
+                       spacing, offset, target);
+      deadline_ns = $realtime + 1.5e5;
+      rx_stretch_ns = 1.3 * rx_period_ns;
+      reset_all();
+      link_up(1);
+      set_enables(48'd1 << link);
+      front_end.readout[link] = 7;
+      traffic_checks(0);
+      clear_counters();
+      restart_counts();
+      read_register(ADDRESS_FRAME_ERRORS, errors_before[0]);
+      read_register(ADDRESS_ALIGN_ERRORS, errors_before[1]);
+      rx_offset(offset_ps);
+      watch_front_ends(threshold());
+      front_end.quiet_loss_link = link;
+      source_obeys_throttle = 1;
+      offer(1000000, 6);
+      while (accepts_taken == 0)
+        @(posedge core_clk);
+      first = cycle;
+      wait_cycles(first + offset - cycle);
+
+      // losses until the front end holds the target
+      // A restart after eight events of cleared lag empties the front end, and the losses then
+      // go on until it has refilled, for 1,500 cycles at most.
+      lost = 0;
+      last_loss = cycle;
+      while (front_end.occupancy(link) < target && cycle < first + 1500) begin
+        front_end.missing_markers_to_send = 1;
+        while (front_end.missing_markers_to_send != 0)
+          @(posedge core_clk);
+        lost++;
+        last_loss = cycle;
+        wait_cycles(spacing);
+      end
+      front_end.quiet_loss_link = -1;
+      note($sformatf("%s: link %0d, %0d frames lost up to cycle %0d of the traffic, front end holding %0d, rx_fclk rising %0d ps after core_clk",
+                     what, link, lost, last_loss - first, front_end.occupancy(link), offset_ps));
+
+      // clean frames
+      wait_cycles(first + 3000 - cycle);
+      source_left = 0;
+      wait_issued(600);
+      source_obeys_throttle = 0;
+      limit_watch = -1;
+      expect_losses_counted(what, errors_before, lost);
+      expect_front_end_limit(what, link, threshold(), first, "the first accept");
+      if (front_end.peak[link] > 64)
+        miss($sformatf("%s: link %0d front end held %0d events, so its derandomizer of 64 overflowed", what, link,
+                       front_end.peak[link]));
+      expect_throttled(what, link);
+
+      // issues again once idle
+      wait_links_idle('{link}, 256 * 7 + 200, what);
+      settle_frames();
+      expect_no_hold_when_idle(what);
+      front_end.readout[link] = 6;
+      front_end_reset();
+      retire_links(48'd1 << link);
+    endtask
+
+    // link 24 in every other pass, a link of another bank and half in the rest
+    static task automatic test_losses_then_clean();
+      int offsets [6] = '{20, 50, 35, 27, 43, 31};
+      int spacings [6] = '{38, 52, 45, 41, 49, 44};
+      int targets [6] = '{6, 9, 7, 8, 6, 9};
+      foreach (offsets[pass])
+        losses_then_clean_pass(pass % 2 == 0 ? 24 : 8 * (pass % banks) + (4 + pass) % 8, offsets[pass], spacings[pass],
+                               targets[pass]);
+    endtask
+
     // SINGLE LOSSES EVERY FEW DOZEN CYCLES, AGREEING LINKS
     // One link in every bank with a front end that agrees with the model, an accept every six
     // cycles while throttle is low, and one frame lost every 31, 42 and 50 cycles in turn, by a
@@ -5064,16 +5292,19 @@ module rrs_tb;
     // and no front end may pass 64 - margin events. The lost frames take their dones with them,
     // so a link that stays busy clears about one event at the rearm after each loss that took a
     // done, and after eight of them it restarts and holds every accept until its front end
-    // reports itself idle. The bench cannot tell which rearm that is, so a hold that no link at
-    // the threshold explains must begin where a busy frame with no done may have restarted a
-    // link that has lost eight dones since its last restart, and must last until a frame
-    // reporting one of those links idle has been taken. Every other decision follows the exact
+    // reports itself idle. A link that stays disarmed gathers them in its gap count instead and
+    // restarts when that count would pass -8. The bench cannot tell which dispatch that is, so a
+    // hold that no link at the threshold explains must begin where a busy frame with no done,
+    // or with fewer dones than drained periods pending, may have restarted a link that has lost
+    // seven dones or more since its last restart, and must last until a frame reporting one of
+    // those links idle has been taken. Every other decision follows the exact
     // model. At readouts of 5 and 6 cycles a link holds two events at most, so every hold
     // decision must be such a restart hold. At a readout of 7 cycles the links gain an event
     // every 42 cycles until a restart empties them. At a readout of 12 cycles they gain one
-    // every 12 cycles and must reach 64 - margin events between the restarts, where the exact
-    // model decides. Once the frames run on idle every link must read empty with a balance of
-    // 0, and accepts must issue with no hold.
+    // every 12 cycles and their full terms, which count the lag cleared since the last restart,
+    // must reach 64 - margin between the restarts, where the exact model decides. Once the
+    // frames run on idle every link must read empty with a balance of 0, and accepts must issue
+    // with no hold.
     static task automatic agreeing_loss_pass(int kind);
       string what;
       int    chosen [$];
@@ -5138,8 +5369,8 @@ module rrs_tb;
       end
       note($sformatf("%s: %0d frames lost with %0d to %0d dones a link, %0d accepts issued, %0d held", what, lost, fewest, most,
                      issue_count, held_accepts));
-      note($sformatf("%s: %0d hold decisions, %0d of them in %0d restart holds up to %0d edges long", what, value,
-                     restart_holds, restart_episodes, restart_longest));
+      note($sformatf("%s: %0d hold decisions, %0d of them in %0d restart holds up to %0d edges long, %0d expected and %0d unsure",
+                     what, value, restart_holds, restart_episodes, restart_longest, expected_holds, holds_unsure));
       expect_losses_counted(what, errors_before, lost);
       if (value < expected_holds || value > expected_holds + holds_unsure)
         miss($sformatf("%s: holds counter reads %0d, expected %0d to %0d", what, value, expected_holds,
@@ -5147,14 +5378,16 @@ module rrs_tb;
       if (kind == 0 && value != restart_holds)
         miss($sformatf("%s: %0d hold decisions, of which the bench saw %0d in restart holds, expected all", what,
                        value, restart_holds));
+      // Counted lag can lift a full term above the threshold, while the exact model holds the
+      // occupancy to it.
       peak = 0;
       foreach (chosen[index]) begin
         expect_front_end_limit(what, chosen[index], threshold(), first, "the first accept");
-        if (model_peak[chosen[index]] > peak)
-          peak = model_peak[chosen[index]];
+        if (term_peak[chosen[index]] > peak)
+          peak = term_peak[chosen[index]];
       end
-      if (kind == 2 && (peak != threshold() || expected_holds == 0))
-        miss($sformatf("%s: the links peaked at %0d events with %0d holds at the threshold, expected %0d events and some holds",
+      if (kind == 2 && (peak < threshold() || expected_holds == 0))
+        miss($sformatf("%s: the links' full terms peaked at %0d with %0d holds at the threshold, expected %0d or more and some holds",
                        what, peak, expected_holds, threshold()));
 
       // idle
@@ -5716,9 +5949,11 @@ module rrs_tb;
       "long_loss": runs::test_long_loss();
       "idle_return": runs::test_idle_return();
       "short_events": runs::test_short_events();
+      "losses_then_clean": runs::test_losses_then_clean();
       "repeated_losses": begin
         runs::test_repeated_losses();
         runs::test_repeated_losses_agreeing();
+        runs::test_losses_then_clean();
       end
       "frame_losses": begin
         deadline_ns = 1.0e6;
@@ -5728,6 +5963,7 @@ module rrs_tb;
         runs::test_idle_return();
         runs::test_repeated_losses();
         runs::test_repeated_losses_agreeing();
+        runs::test_losses_then_clean();
       end
       // the design descriptions run both halves as one, since the bench takes twelve runs at most
       "kills_frame_losses": begin
@@ -5741,6 +5977,7 @@ module rrs_tb;
         runs::test_idle_return();
         runs::test_repeated_losses();
         runs::test_repeated_losses_agreeing();
+        runs::test_losses_then_clean();
       end
       "reconcile": begin
         runs::test_reconcile();
