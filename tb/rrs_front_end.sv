@@ -53,6 +53,9 @@ module rrs_front_end (
   int  frames_sent = 0;
   int  snapshots = 0;                 // busy and done bits taken, one at every frame start
   int  frames_damaged = 0;
+  int  frames_unsent = 0;             // frames whose bits were taken while transmit was low
+  int  dones_merged [LINKS];          // completions that found the done of an earlier one not yet sent
+  int  merges = 0;                    // cycles with such a completion
   int  misses = 0;
   bit  disturbed [LINKS];             // a fault or a delay acted on the link, until the bench takes it
 
@@ -80,6 +83,7 @@ module rrs_front_end (
       completions[link] = 0;
       peak[link] = 0;
       disturbed[link] = 0;
+      dones_merged[link] = 0;
       last_drain[link] = 0;
       done_seen[link] = 0;
       pending_first[link] = 0;
@@ -153,6 +157,8 @@ module rrs_front_end (
   end
 
   // READOUT
+  bit merged;
+
   always @(negedge core_clk) begin
     if (clear) begin
       arrival_link.delete();
@@ -163,6 +169,7 @@ module rrs_front_end (
       void'(arrival_link.pop_front());
       void'(arrival_edge.pop_front());
     end
+    merged = 0;
     for (int link = 0; link < LINKS; link++) begin
       if (clear || lose_events[link]) begin
         disturbed[link] |= pending_count[link] != 0;
@@ -178,9 +185,15 @@ module rrs_front_end (
         pending_first[link] = (pending_first[link] + 1) % DEPTH;
         pending_count[link]--;
         completions[link]++;
+        if (done_seen[link]) begin
+          dones_merged[link]++;
+          merged = 1;
+        end
         done_seen[link] = 1;
       end
     end
+    if (merged)
+      merges++;
     if (clear) begin
       for (int link = 0; link < LINKS; link++) begin
         done_seen[link] = 0;
@@ -224,8 +237,10 @@ module rrs_front_end (
     current = delay_line[(delay_next + 32 - link_delay) % 32];
     delay_next = (delay_next + 1) % 32;
     sending = transmit && frame_budget != 0;
-    if (!sending)
+    if (!sending) begin
       idle_sent = '{default: 0};
+      frames_unsent++;
+    end
     damage_marker = 0;
     damage_falling = 0;
     cut_short = 0;

@@ -135,6 +135,8 @@ module rrs_tb;
   bit clocks_resting = 0;                          // rx_fclk and ring_clk stop low
 
   int rx_pause_periods = 0;                        // whole periods that rx_fclk stays low after its next fall
+  bit rx_pause_running = 0;
+  bit rx_paused = 0;                               // from a pause until the next frame's bits are taken
   real rx_stretch_ns = 0.0;                        // once, added to a low phase of rx_fclk, which moves its phase
 
   task automatic run_rx_clock();
@@ -153,7 +155,10 @@ module rrs_tb;
       #((rx_period_ns * 1000.0 - high_ps) / 1000.0);
       if (rx_pause_periods > 0) begin
         rx_clock_held(rx_pause_periods * rx_period_ns);
+        rx_paused = 1;
+        rx_pause_running = 1;
         #(rx_pause_periods * $rtoi(rx_period_ns * 1000.0) / 1000.0);
+        rx_pause_running = 0;
         rx_pause_periods = 0;
       end
       if (rx_stretch_ns > 0.0) begin
@@ -317,12 +322,15 @@ module rrs_tb;
   // sit one step off the front end, so the lag may read two more or one less.
   localparam int LOST_SLOTS = 16;
   realtime          lost_ns [LINKS][LOST_SLOTS]; // lost frames that carried a done, by their end at the pins
+  bit               lost_sure [LINKS][LOST_SLOTS]; // surely lost, not only possibly
   int               lost_next [LINKS];
   int               lost_older [LINKS];          // dropped from the slots while still counted
   realtime          lost_dropped_ns [LINKS];
+  realtime          lost_older_ns [LINKS];       // the first of them
   realtime          clear_sure_ns [LINKS];       // frames that ended up to here are surely cleared
   realtime          clear_maybe_ns [LINKS];      // and up to here may be cleared
   realtime          taken_ns [LINKS];            // end of the last frame surely taken
+  realtime          reached_ns [LINKS];          // end of the last frame that may have been taken
   bit               gap_open [LINKS];
   realtime          gap_ns [LINKS];              // end of the last frame before the gap
   bit               rearm_free [LINKS];          // no drained period pending at any edge of the open window
@@ -470,30 +478,37 @@ module rrs_tb;
     lost_next[link] = 0;
     lost_older[link] = 0;
     lost_dropped_ns[link] = -1.0e9;
-    for (int slot = 0; slot < LOST_SLOTS; slot++)
+    lost_older_ns[link] = -1.0e9;
+    for (int slot = 0; slot < LOST_SLOTS; slot++) begin
       lost_ns[link][slot] = -1.0e9;
+      lost_sure[link][slot] = 0;
+    end
     clear_sure_ns[link] = $realtime;
     clear_maybe_ns[link] = $realtime;
     taken_ns[link] = -1.0e9;
+    reached_ns[link] = -1.0e9;
     gap_open[link] = 0;
     gap_ns[link] = -1.0e9;
     rearm_free[link] = 0;
   endfunction
 
-  function automatic void lost_done(int link, realtime at_ns);
+  function automatic void lost_done(int link, realtime at_ns, bit sure = 1);
     if (lost_ns[link][lost_next[link]] > clear_sure_ns[link]) begin
+      if (lost_older[link] == 0)
+        lost_older_ns[link] = lost_ns[link][lost_next[link]];
       lost_older[link]++;
       lost_dropped_ns[link] = lost_ns[link][lost_next[link]];
     end
     lost_ns[link][lost_next[link]] = at_ns;
+    lost_sure[link][lost_next[link]] = sure;
     lost_next[link] = (lost_next[link] + 1) % LOST_SLOTS;
   endfunction
 
-  function automatic int lost_between(int link, realtime after_ns, realtime before_ns);
+  function automatic int lost_between(int link, realtime after_ns, realtime before_ns, bit sure_only = 0);
     int count;
     count = 0;
     for (int slot = 0; slot < LOST_SLOTS; slot++)
-      if (lost_ns[link][slot] > after_ns && lost_ns[link][slot] < before_ns)
+      if (lost_ns[link][slot] > after_ns && lost_ns[link][slot] < before_ns && (lost_sure[link][slot] || !sure_only))
         count++;
     return count;
   endfunction
@@ -510,9 +525,13 @@ module rrs_tb;
   endfunction
 
   // the lag that the full term counts, at the most and at the least
+  // A lost done reaches the gap count or the count of cleared lag only at the dispatch of a
+  // later frame, so while no frame comes, as when none is sent, the lag stays where it was.
   function automatic int lag_high(int link);
     int lag;
-    lag = lost_between(link, clear_sure_ns[link], 1.0e18) + lost_older[link];
+    lag = lost_between(link, clear_sure_ns[link], reached_ns[link]);
+    if (lost_older_ns[link] < reached_ns[link])
+      lag += lost_older[link];
     return lag + (gap_open[link] ? 2 : int'(balance_lag[link]));
   endfunction
 
@@ -523,7 +542,7 @@ module rrs_tb;
     if (front_end_off[link] || agree_wait[link] > 0 || overflow_maybe[link]
         || lost_between(link, clear_sure_ns[link], 1.0e18) + lost_older[link] >= RESTART_LOST)
       return 0;
-    lag = lost_between(link, clear_maybe_ns[link], taken_ns[link]) - int'(gap_open[link]);
+    lag = lost_between(link, clear_maybe_ns[link], taken_ns[link], 1) - int'(gap_open[link]);
     return lag < 0 ? 0 : lag;
   endfunction
 
@@ -666,6 +685,8 @@ module rrs_tb;
           rearm_free[link] = 1;
         if (((count_states[link] | taken_states[link]) & 10'h3FC) != '0)
           rearm_free[link] = 0;
+        if (dispatch_now[half].end_ns > reached_ns[link])
+          reached_ns[link] = dispatch_now[half].end_ns;
         if (!dispatch_now[half].busy[link])
           lag_cleared_by(link, dispatch_now[half].end_ns, must_take[half]);
         if (must_take[half]) begin
@@ -1271,22 +1292,56 @@ module rrs_tb;
   int frames_recorded = 0;
   int damaged_recorded = 0;
 
-  // dones of the lost frames
+  // DONES THAT NEVER REACH THE BANKS
+  // A done is lost with a damaged frame, a frame not sent, a frame that the receiver drops
+  // around a receive reset, and with every completion but the first that a pause of rx_fclk
+  // merges into one done, up to the first frame that starts after the pause. The full term counts each one as lag until a frame reports the link
+  // not busy, and a restart may follow from them.
+  int  unsent_recorded = 0;
+  int  merges_recorded = 0;
+  int  merged_recorded [LINKS];
+
+  always @(front_end.snapshots)
+    if (!rx_pause_running)
+      rx_paused = 0;
+
+  function automatic void dones_lost(logic [LINKS-1:0] done, realtime at_ns, bit sure);
+    for (int link = 0; link < LINKS; link++)
+      if (enabled[link] && done[link] === 1'b1) begin
+        lost_done(link, at_ns, sure);
+        if (restart_check) begin
+          for (int row = 0; row < lost_rows; row++)
+            lost_dones[row][link]++;
+          lost_total[link]++;
+          lost_recent[link][lost_recent_next[link]] = cycle;
+          lost_recent_next[link] = (lost_recent_next[link] + 1) % 8;
+        end
+      end
+  endfunction
+
   always @(front_end.frames_damaged)
     if (front_end.frames_damaged != damaged_recorded) begin
       damaged_recorded = front_end.frames_damaged;
-      for (int link = 0; link < LINKS; link++)
-        if (enabled[link] && front_end.current.done[link])
-          lost_done(link, $realtime);
-      if (restart_check)
-        for (int link = 0; link < LINKS; link++)
-          if (enabled[link] && front_end.current.done[link]) begin
-            for (int row = 0; row < lost_rows; row++)
-              lost_dones[row][link]++;
-            lost_total[link]++;
-            lost_recent[link][lost_recent_next[link]] = cycle;
-            lost_recent_next[link] = (lost_recent_next[link] + 1) % 8;
-          end
+      dones_lost(front_end.current.done, $realtime, 1);
+    end
+
+  always @(front_end.frames_unsent)
+    if (front_end.frames_unsent != unsent_recorded) begin
+      unsent_recorded = front_end.frames_unsent;
+      dones_lost(front_end.current.done, $realtime, 1);
+    end
+
+  always @(front_end.merges)
+    if (front_end.merges != merges_recorded) begin
+      logic [LINKS-1:0] merged;
+      merges_recorded = front_end.merges;
+      merged = '0;
+      for (int link = 0; link < LINKS; link++) begin
+        merged[link] = front_end.dones_merged[link] != merged_recorded[link];
+        merged_recorded[link] = front_end.dones_merged[link];
+      end
+      if (rx_paused)
+        dones_lost(merged, $realtime, 1);
     end
 
   always @(front_end.frames_sent)
@@ -1301,8 +1356,10 @@ module rrs_tb;
   function automatic void record_dispatch();
     dispatch_t frame;
     longint    offset_ps;
-    if (rx_rst_n !== 1'b1 || rx_rise_ns < rx_release_ns + 2 * period_ns)
+    if (rx_rst_n !== 1'b1 || rx_rise_ns < rx_release_ns + 2 * period_ns) begin
+      dones_lost(front_end.current.done, rx_rise_ns, 1);
       return;
+    end
     frame.first_edge = edge_before(rx_rise_ns, offset_ps) + DISPATCH_EDGES;
     frame.last_edge = frame.first_edge + 1;
 
@@ -1314,6 +1371,8 @@ module rrs_tb;
     frame.end_ns = rx_rise_ns;
     frame.doubtful = core_rst_n !== 1'b1 || rx_rise_ns - core_reset_ns < 12 * period_ns
                      || rx_rise_ns < rx_release_ns + 7 * period_ns;
+    if (rx_rise_ns < rx_release_ns + 7 * period_ns)
+      dones_lost(frame.done, rx_rise_ns, 0);
 
     // frames further apart than a frame and a cycle may leave a gap before this one
     if (rx_rise_ns - last_end_ns > 4.5 * rx_period_ns)
@@ -1393,6 +1452,10 @@ module rrs_tb;
       if (dispatches_low[index].first_edge <= fall_edge + 5) begin
         kept.push_back(dispatches_low[index]);
         kept[$].doubtful |= dispatches_low[index].first_edge > fall_edge + 1;
+        if (dispatches_low[index].first_edge > fall_edge + 1)
+          dones_lost(dispatches_low[index].done & half_links(0), dispatches_low[index].end_ns, 0);
+      end else begin
+        dones_lost(dispatches_low[index].done & half_links(0), dispatches_low[index].end_ns, 1);
       end
     dispatches_low = kept;
     kept.delete();
@@ -1400,9 +1463,21 @@ module rrs_tb;
       if (dispatches_high[index].first_edge <= fall_edge + 6) begin
         kept.push_back(dispatches_high[index]);
         kept[$].doubtful |= dispatches_high[index].first_edge > fall_edge + 2;
+        if (dispatches_high[index].first_edge > fall_edge + 2)
+          dones_lost(dispatches_high[index].done & half_links(1), dispatches_high[index].end_ns, 0);
+      end else begin
+        dones_lost(dispatches_high[index].done & half_links(1), dispatches_high[index].end_ns, 1);
       end
     dispatches_high = kept;
   end
+
+  // links 0 to 3 (half 0) or 4 to 7 (half 1) of every bank
+  function automatic logic [LINKS-1:0] half_links(int half);
+    logic [LINKS-1:0] mask;
+    for (int link = 0; link < LINKS; link++)
+      mask[link] = (link % 8) / 4 == half;
+    return mask;
+  endfunction
 
   // READY AFTER A CORE RESET
   bit release_check = 1;
@@ -4010,7 +4085,8 @@ module rrs_tb;
     // the block as one done per link while the drained periods pile up, so only the quiet
     // count of the banks can disarm the balances. The front ends agree with the model,
     // so every balance read while the links stay busy must be -1, 0 or +1, every decision is
-    // judged against occupancy + 1, and no mismatch may be counted. A gap that leaves a link
+    // judged against occupancy + 1 and the dones lost since the link last idled, and no
+    // mismatch may be counted. A gap that leaves a link
     // more than three drained periods untaken overflows its pending count, and the block then
     // holds until that link's front end reports itself idle, which the 30 lost frames do to
     // every link. Such a link must go idle, so only the others must stay busy until the read.
@@ -4156,10 +4232,15 @@ module rrs_tb;
       expect_no_mismatch(what);
     endtask
 
-    // Two damaged frames and the stops of one and two frames come first, on the links at readout 6
-    // and a threshold of four.
+    // Two damaged frames and the stops of one and two frames come first, on the links at readout 6.
+    // Each lost done adds one event of cleared lag to the full term until the link idles, so the
+    // threshold of 12 lies above the term of an agreeing busy link with the six dones that a pass
+    // can lose, the step that an open gap may add and two events held. The links then stay busy
+    // until their balances are read.
+    localparam int GAP_MARGIN = 52;
+
     static task automatic test_frame_gaps();
-      set_margin(60);
+      set_margin(GAP_MARGIN);
       restart_counts();
       gap_in_traffic(1, "two damaged frames in traffic");
       restart_counts();
@@ -4174,12 +4255,12 @@ module rrs_tb;
       gap_in_traffic(4, "rx_fclk stopped for 30 periods in traffic");
     endtask
 
-    // frames cut short, on the links at readout 6 and a threshold of four
+    // frames cut short, on the links at readout 6 and the threshold of the other short gaps
     static task automatic test_cut_frames();
       deadline_ns = $realtime + 1.0e6;
       reset_all();
       bring_up_all();
-      set_margin(60);
+      set_margin(GAP_MARGIN);
       restart_counts();
       gap_in_traffic(3, "frames cut short by early markers in traffic");
       restart_counts();
