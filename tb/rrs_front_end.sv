@@ -38,6 +38,7 @@ module rrs_front_end (
   bit  check_limit = 0;
   int  frame_errors_to_send = 0;      // marker on the falling edge of cycle 2 only
   int  missing_markers_to_send = 0;   // cycle 0 without a marker
+  int  quiet_loss_link = -1;          // a missing marker waits for a frame with no done for this link
   int  short_frames_to_send = 0;      // next marker two cycles early
   int  lost_markers_to_send = 0;      // cycle 0 without a marker, and the next marker in the cycle after
   int  split_markers_to_send = 0;     // cycle 0 with the marker on its rising-edge sample only
@@ -52,6 +53,9 @@ module rrs_front_end (
   int  frames_sent = 0;
   int  snapshots = 0;                 // busy and done bits taken, one at every frame start
   int  frames_damaged = 0;
+  int  frames_unsent = 0;             // frames whose bits were taken while transmit was low
+  int  dones_merged [LINKS];          // completions that found the done of an earlier one not yet sent
+  int  merges = 0;                    // cycles with such a completion
   int  misses = 0;
   bit  disturbed [LINKS];             // a fault or a delay acted on the link, until the bench takes it
 
@@ -79,6 +83,7 @@ module rrs_front_end (
       completions[link] = 0;
       peak[link] = 0;
       disturbed[link] = 0;
+      dones_merged[link] = 0;
       last_drain[link] = 0;
       done_seen[link] = 0;
       pending_first[link] = 0;
@@ -152,6 +157,8 @@ module rrs_front_end (
   end
 
   // READOUT
+  bit merged;
+
   always @(negedge core_clk) begin
     if (clear) begin
       arrival_link.delete();
@@ -162,6 +169,7 @@ module rrs_front_end (
       void'(arrival_link.pop_front());
       void'(arrival_edge.pop_front());
     end
+    merged = 0;
     for (int link = 0; link < LINKS; link++) begin
       if (clear || lose_events[link]) begin
         disturbed[link] |= pending_count[link] != 0;
@@ -177,9 +185,15 @@ module rrs_front_end (
         pending_first[link] = (pending_first[link] + 1) % DEPTH;
         pending_count[link]--;
         completions[link]++;
+        if (done_seen[link]) begin
+          dones_merged[link]++;
+          merged = 1;
+        end
         done_seen[link] = 1;
       end
     end
+    if (merged)
+      merges++;
     if (clear) begin
       for (int link = 0; link < LINKS; link++) begin
         done_seen[link] = 0;
@@ -223,8 +237,10 @@ module rrs_front_end (
     current = delay_line[(delay_next + 32 - link_delay) % 32];
     delay_next = (delay_next + 1) % 32;
     sending = transmit && frame_budget != 0;
-    if (!sending)
+    if (!sending) begin
       idle_sent = '{default: 0};
+      frames_unsent++;
+    end
     damage_marker = 0;
     damage_falling = 0;
     cut_short = 0;
@@ -236,7 +252,7 @@ module rrs_front_end (
       if (frame_errors_to_send > 0) begin
         frame_errors_to_send--;
         damage_falling = 1;
-      end else if (missing_markers_to_send > 0) begin
+      end else if (missing_markers_to_send > 0 && (quiet_loss_link < 0 || !current.done[quiet_loss_link])) begin
         missing_markers_to_send--;
         damage_marker = 1;
       end else if (short_frames_to_send > 0) begin
