@@ -209,10 +209,12 @@ include flow/backend.mk
 PATCH_MARKS := eco_* *quiet_cycles* *dispatch_lost* *capture_lost*
 
 doc-picture: $(FINAL_DEF)
+	mkdir -p $(ECO_DIR)
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath doc/$(LEVEL)_layout.png) PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1 || { tail -5 $(ECO_DIR)/picture.log; exit 1; }
 
 doc-patch-picture: $(FINAL_DEF)
+	mkdir -p $(ECO_DIR)
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(ECO_DIR)/patch_picture.png) PICTURE_WIDTH=800 \
 	  PICTURE_MARKS=$(abspath $(ECO_DIR)/patch_marks.txt) PICTURE_MARK_PATTERNS="$(PATCH_MARKS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(ECO_DIR)/patch_picture.log 2>&1 || { tail -5 $(ECO_DIR)/patch_picture.log; exit 1; }
