@@ -1530,9 +1530,14 @@ median by 0.1 ns moves up its chain of buffers, and one whose pin leads it by
 the builder took a level out of its tree but cost 5.6 % of clock power
 (*core_clk tree margins*). The launch flops of the request port sit on a
 branch of their own (`Request launch`_). The targets at the slow corner with OCV are 0.6 ns skew and
-3.5 ns insertion over every ``core_clk`` sink. On release 1.6's layout of
-``rrs`` the tree meets both, with 3.152 ns of insertion and 0.540 ns of skew
-(``make check-clock-tree``). The launch leaf of the request port is kept off
+3.5 ns insertion over every ``core_clk`` sink. On release 1.8's layout of
+``rrs`` the tree meets both, with 3.283 ns of insertion and 0.524 ns of skew
+(``make check-clock-tree``). Below the tap both levels build it from clock
+inverters and clock buffers of sizes 8 and 16 alone, each loaded to at most
+half of its capacitance limit (``CORE_CLK_BUF_LIST`` and
+``CORE_CLK_CAP_DERATE`` in the flow's settings). At a quarter, the builder
+put ``clkbuf_8`` repeaters of 0.57 ns on the long upper nets of release
+1.8's netlist of ``rrs``. The launch leaf of the request port is kept off
 the builder too, on a branch of its own from the tap buffer
 (see `Request launch`_). Clock gates (``rrs_clock_gate``, test enable on
 ``scan_en``) cover the configuration registers, the counters, the bank link
@@ -1645,7 +1650,8 @@ cells that is built with the tx cluster and joined to the output of
 - ``tx_branch_head``, a ``clkbuf_16`` beside the tap buffer,
 - the wire to the notch corner, on the trunk's wide rule,
 - ``tx_branch_delay_0`` to ``tx_branch_delay_2``, a ``clkdlybuf4s15_2`` and
-  two ``clkbuf_2``, of which the first is taken out once the tree stands,
+  two ``clkbuf_2``, of which ``rrs`` takes the first out once the tree
+  stands,
 - ``tx_branch_trim_0`` to ``tx_branch_trim_3``, placed as ``buf_8`` and made
   ``buf_4`` once the tree stands, of which the routed ECO makes the last one
   a ``clkbuf_4`` on ``rrs`` and the last two on ``rrs48``,
@@ -2346,34 +2352,27 @@ The ``core_clk`` tree over the larger die
 
 The method is that of ``rrs``: the inverting trunk to the centroid of the
 clock sinks, gates driving their registers, SRAM port gates at their pins,
-and the launch branch set after the tree. Below the tap the tree of
-``rrs48`` is built from clock inverters and clock buffers of sizes 8 and 16
-alone, each loaded to at most a quarter of its capacitance limit
-(``CORE_CLK_BUF_LIST`` and ``CORE_CLK_CAP_DERATE`` in the flow's settings).
-On release 1.6's netlist the builder's own choice of cells gave 2.58 to
-2.83 ns from the tap by its estimate, against 2.06 to 2.28 ns with these.
-Clock cells of sizes 2 to 16 at the same load gave a ``clkinv_4`` driving
+and the launch branch set after the tree, with the same clock cells and
+load share below the tap. On release 1.6's netlist the builder's own choice
+of cells gave 2.58 to 2.83 ns from the tap by its estimate, against 2.06 to
+2.28 ns with these. Clock cells of sizes 2 to 16 gave a ``clkinv_4`` driving
 two leaf inverters of 49 registers each, a level of 0.42 ns, and a routed
-insertion of 3.565 ns. On release 1.6's layout the tap drives three ``clkinv_16`` roots,
-these drive nine more, and 203 leaf buffers (``clkbuf_16`` and ``clkbuf_8``)
-drive the gates and registers. ``make LEVEL=rrs48 check-clock-tree`` reads
-3.215 ns of insertion and 0.544 ns of skew. ``rrs`` keeps the builder's own
-choice of cells, because on release 1.5's placement the clock cells drew a
-branch of ``clkinv_2`` cells to its history SRAMs that routed 0.14 ns
-earlier than its estimate and broke the skew.
+insertion of 3.565 ns. On release 1.8's layout ``make LEVEL=rrs48
+check-clock-tree`` reads 3.423 ns of insertion and 0.571 ns of skew.
 
-The launch branch of ``rrs48`` loses its first delay stage as on ``rrs``,
-and the ECO makes the last two of its trim cells ``clkbuf_4`` where ``rrs``
-takes one (`Launch branch`_).
+The launch branch of ``rrs48`` keeps all three delay stages. With the first
+taken out, as on ``rrs``, its launch flops were the earliest sinks on
+release 1.8's netlist and the skew read 0.615 ns. The ECO makes the last two
+of its trim cells ``clkbuf_4`` where ``rrs`` takes one (`Launch branch`_).
 
 The register tree of ``rx_fclk`` on ``rrs48`` runs 600 um from the pins to
 the frame FIFO's clock gates through three cells of the builder, and as
 first built, in release 1.5, it reached the registers behind the capture
 flops 0.74 ns after them at the slow corner. The sign-off holds the capture
 flops within 0.5 ns of the mean arrival over all ``rx_fclk`` registers. The
-lane stage of the ECO therefore makes those cells, which the tree stage
-leaves as a ``clkbuf_8``, an ``inv_8`` and an ``inv_6`` on release 1.6's
-layout, a ``clkbuf_16``, a ``clkinv_16`` and a ``clkinv_8``. It also puts a
+lane stage of the ECO sized those cells up on the layouts of releases 1.5
+to 1.7. On release 1.8's layout the tree as built passes the lane report,
+and no cell is sized. The lane stage also puts a
 ``clkbuf_2`` ahead of the fence's delay cell (``rx_fclk_fence_lead``) and
 ahead of each lane's (``rx_lane_lead_0`` to ``rx_lane_lead_12``). Each lead
 drives a ``dlygate4sd3_1`` input, so clock and data move alike. A lead adds
