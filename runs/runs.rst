@@ -591,3 +591,13 @@ slack is an estimate.
      - clean
      - 926,028 um2
      - 30-release-1.7
+   * - release 1.8 of ``rrs``
+     - 647a13d
+     - sign-off (``--record``): SIGNOFF OPEN, 28 checks pass, goals open
+     - +0.044 ns
+     - 0
+     - +0.095 ns
+     - 0
+     - clean
+     - 821,160 um2
+     - 31-release-1.8

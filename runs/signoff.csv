@@ -4,20 +4,20 @@ rrs,bench_cycles,21530
 rrs,bench_cycles_per_accept,6
 rrs,bench_traffic_end_ns,173758
 rrs,bench_traffic_start_ns,61337
-rrs,cell_area_um2,781200
-rrs,core_area_um2,5.39274e+06
-rrs,die_area_um2,5.4909e+06
-rrs,excepted_endpoints,16168
+rrs,cell_area_um2,821161
+rrs,core_area_um2,5.48222e+06
+rrs,die_area_um2,5.5812e+06
+rrs,excepted_endpoints,16192
 rrs,exceptions,14
-rrs,hold_slack_ns,0.095492
+rrs,hold_slack_ns,0.094942
 rrs,max_delays_ns,62.475
 rrs,multicycles,-1
 rrs,period_ns,12.475
-rrs,power_mw,67.3666
-rrs,setup_slack_ns,0.04544
-rrs,synth_cells,66741
-rrs,timed_endpoints,59147
-rrs,wire_length_um,3.37391e+06
+rrs,power_mw,68.4833
+rrs,setup_slack_ns,0.044448
+rrs,synth_cells,71841
+rrs,timed_endpoints,59125
+rrs,wire_length_um,3.50266e+06
 rrs48,bench_accept_latency_cycles,4
 rrs48,bench_cycles,22785
 rrs48,bench_cycles_per_accept,6
