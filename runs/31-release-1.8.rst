@@ -157,7 +157,23 @@ own check of both levels passes on the same layouts (clock tree, rx spread,
 lanes, utilization, clock slew, reset, scan and timed release simulations,
 hand-off read-back, seeds).
 
-RRS48SIGNOFF
+``signoff run signoff/rrs48.toml --record`` at commit d3a78fe, on the layout
+that the flow builds at 647a13d (later commits change only a make target's
+log folder and documents), after that of ``rrs``, 79 minutes:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 322 s
+   PASS  slack        45 of 45 items passed, 943 s
+   PASS  mutants      2 of 2 items passed, 3677 s
+           note: survivor 23 (all): rtl/rrs_bank.sv:650: g_bank[4].u_bank.lane[2].lane_net[1] stuck at 1
+   PASS  drc          3 of 3 items passed, 4756 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN rrs48 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Mutants 93.3 % and 90 % (survivors 23, 30, 91, 92), coverage 98.61 % and
+97.74 %, setup +0.040 ns, hold +0.090 ns, 80.04 mW on the workload at tt,
+clock-pin slew 138 ps at tt.
 
 Not run
 -------
@@ -167,3 +183,4 @@ Not run
 - A lock-step comparison of the reference model and the bank.
 - A check that the short frame-gap passes at their new threshold still
   catch the fault of review L1.
+- The integration notes' layout figures were not brought to release 1.8.

@@ -601,3 +601,13 @@ slack is an estimate.
      - clean
      - 821,160 um2
      - 31-release-1.8
+   * - release 1.8 of ``rrs48``
+     - 647a13d
+     - sign-off (``--record``, at d3a78fe): SIGNOFF OPEN, 28 checks pass, goals open
+     - +0.040 ns
+     - 0
+     - +0.090 ns
+     - 0
+     - clean
+     - 975,139 um2
+     - 31-release-1.8

@@ -23,17 +23,17 @@ rrs48,bench_cycles,22785
 rrs48,bench_cycles_per_accept,6
 rrs48,bench_traffic_end_ns,175853
 rrs48,bench_traffic_start_ns,63437
-rrs48,cell_area_um2,926028
-rrs48,core_area_um2,6.16261e+06
-rrs48,die_area_um2,6.26752e+06
-rrs48,excepted_endpoints,18936
+rrs48,cell_area_um2,975139
+rrs48,core_area_um2,6.25008e+06
+rrs48,die_area_um2,6.35573e+06
+rrs48,excepted_endpoints,18940
 rrs48,exceptions,14
-rrs48,hold_slack_ns,0.079979
+rrs48,hold_slack_ns,0.089718
 rrs48,max_delays_ns,62.475
 rrs48,multicycles,-1
 rrs48,period_ns,12.475
-rrs48,power_mw,79.2805
-rrs48,setup_slack_ns,0.041613
-rrs48,synth_cells,79803
-rrs48,timed_endpoints,69175
-rrs48,wire_length_um,3.99543e+06
+rrs48,power_mw,80.037
+rrs48,setup_slack_ns,0.03969
+rrs48,synth_cells,83596
+rrs48,timed_endpoints,69209
+rrs48,wire_length_um,4.17132e+06

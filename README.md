@@ -12,20 +12,21 @@ two levels from the same RTL:
 - `rrs48`, 48 links in six occupancy banks with eight SRAMs,
 - `rrs`, 40 links in five banks with seven SRAMs.
 
-Release 1.7 mends a fault of the link model: a front end slower than its
-model could pass its depth when single busy-return frames were lost every
-few dozen cycles (design review, U1). Both levels were laid out again from
-synthesis.
+Release 1.8 mends the rest of a fault of the link model: a front end
+slower than its model could still pass its depth after a few single lost
+busy-return frames, because the lag that the link measured across the gaps
+left its full term (design review, V1 and V2). Both levels were laid out
+again from synthesis, from one commit.
 
 ![Routed layout of rrs48](doc/rrs48_layout.png)
 
-*Routed layout of `rrs48`, release 1.7, drawn by `flow/picture.tcl` (`make
-LEVEL=rrs48 doc-picture`) from the final DEF of the flow at commit 87163ea.
+*Routed layout of `rrs48`, release 1.8, drawn by `flow/picture.tcl` (`make
+LEVEL=rrs48 doc-picture`) from the final DEF of the flow at commit 647a13d.
 The picture of `rrs` is [doc/rrs_layout.png](doc/rrs_layout.png).*
 
-## Release 1.7
+## Release 1.8
 
-Neither level is **signed off** in release 1.7. Both sign-off runs end in
+Neither level is **signed off** in release 1.8. Both sign-off runs end in
 SIGNOFF OPEN on the die-area goal alone, which stands in `signoff/pending`:
 
 ```
@@ -33,181 +34,195 @@ SIGNOFF OPEN rrs (not signed off): 28 passed; open: goals; not applicable: froze
 SIGNOFF OPEN rrs48 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-The runs are `signoff run signoff/LEVEL.toml --record` at commit 87163ea,
-one after the other, on the layouts that the flow builds at that commit
-(run record [runs/30-release-1.7.rst](runs/30-release-1.7.rst)). Both
-levels pass every check of the project's own, the `core_clk` insertion and
-skew included.
+The runs are `signoff run signoff/LEVEL.toml --record`, one after the
+other, on the layouts that the flow builds at commit 647a13d: `rrs` at
+647a13d and `rrs48` at d3a78fe, whose later commits change only a make
+target's log folder and documents (run record
+[runs/31-release-1.8.rst](runs/31-release-1.8.rst)). Both levels pass every
+check of the project's own, the `core_clk` insertion and skew included, and
+every testbench run at bench seeds 1 to 20.
 
 ### The fault and its fix
 
-The specification's rules changed (*Florissant-RRS specification*,
-Reconciliation, Full flags, Frame gaps, A newly enabled link, Margin and
-corrections), then the bank, the reference model, the bank's unit testbench
-and the testbench.
+The specification's rules changed (*Florissant-RRS specification*, Full
+flags, Frame gaps, A newly enabled link, Margin and corrections), then the
+bank, the reference model, the bank's unit testbench and the testbench.
 
-- While a link's balance is disarmed after a frame gap, the steps that it
-  would take at busy frames gather in a four-bit gap count. The balance
-  itself keeps its value, so an agreeing link still reads -1 to +1.
-- The rearm that clears a balance of -1 to +1 adds a negative sum of the
-  balance and the gap count to a count of cleared lag, since the link cannot
-  tell lag from the dones of lost frames. A frame that reports the link not
-  busy clears the count.
-- A busy rearm that brings that count to eight restarts the link as after a
-  long loss: it holds every accept until its front end reports itself idle.
+- The full term counts the link's lag: max(0, -balance) plus the count of
+  cleared lag plus max(0, -gap count), with one more step when that lag is
+  two or more. Without lost frames both counts are 0 and the term is that
+  of release 1.7.
+- A fall of the gap count loads the flag at its own edge when the term after
+  it reaches the threshold, as a fall of the balance does.
+- A gap count that would pass -8 at a busy frame restarts the link, as eight
+  events of cleared lag do.
+- The rearm clears a balance whose sum with the gap count is negative, and
+  moves the sum into the cleared lag; a balance of +2 or more otherwise
+  takes the sum, where release 1.7 kept it and dropped the gap count (V2).
 
-The RTL changes are in the bank alone (commits 0079602, 8341cc0, f1469e5,
-each naming its reason): seven flops more per link. The testbench's new case
-`repeated_losses` (in `kills_frame_losses`) fails on release 1.6's RTL at
-every bench seed at both levels (front ends at 144 events with no hold) and
-passes on release 1.7's (peaks of 6 to 42 events). The case
-`repeated_losses_agreeing` checks that agreeing links count nothing and that
-every hold in their lossy traffic is a restart.
+The RTL changes are in the bank alone (commits ee1235c and 86af657, each
+naming its reason), with no new flop. The testbench's new case
+`losses_then_clean` (in `kills_frame_losses`) fails on release 1.7's RTL at
+seeds 1 to 8 at both levels (front ends at 63 to 67 events) and passes on
+release 1.8's at seeds 1 to 20 (peaks of 59 to 60 events).
 
 ### The layout
 
 Both levels were laid out from synthesis with the project's flow (`make
-final`). Rows that reach above the notch end one site short of it, which
-cleared three met1 spacing faults at its edge (cfbc448). `rrs` takes clock
-cells of sizes 8 and 16 with clusters of 30 sinks and two weaker leaves at
-the history capture registers in the routed ECO, and `rrs48`'s lane stage
-sizes the one tree cell left on the path to the frame FIFO's gates (100271f,
-run record Layout).
+final`). Release 1.7's clock-tree settings gave the new netlists trees of
+3.87 to 4.09 ns, so both levels now load clock cells to half of their limit,
+`rrs` drops the two leaves that the routed ECO weakened by name, and
+`rrs48` keeps its whole launch branch and sizes no `rx_fclk` tree cell
+(0f9c62b, run record Layout).
 
 ## `rrs48`, 48 links
 
-Every figure of release 1.7 below comes from its sign-off run (`signoff run
-signoff/rrs48.toml --record` at commit 87163ea) and from the project's own
-checks on the same database. Every figure of release 1.6 comes from that
-release's sign-off run (cf9643c, run record
-[runs/29-release-1.6-one-commit.rst](runs/29-release-1.6-one-commit.rst)).
-SRAM figures are estimates, as for `rrs` below.
+Every figure of release 1.8 below comes from its sign-off run (`signoff run
+signoff/rrs48.toml --record` at commit d3a78fe, on the layout of 647a13d)
+and from the project's own checks on the same database. Every figure of
+release 1.7 comes from that release's sign-off run (87163ea, run record
+[runs/30-release-1.7.rst](runs/30-release-1.7.rst)). SRAM figures are
+estimates, as for `rrs` below.
 
-| target | specification | release 1.6 | release 1.7 |
+| target | specification | release 1.7 | release 1.8 |
 |---|---|---|---|
 | sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open |
-| die area, the L at 46 % starting utilization | 5,950,000 um2 | 6,212,744 um2 | **6,267,521 um2** (2,594.86 x 2,415.36 um), open |
-| utilization over the L at the start, routed | 46 % | 46.6 %, 49.0 % | 46.6 %, 49.0 % (`make check-utilization`) |
-| core_clk insertion delay over every sink, slow corner with OCV | 3.5 ns | 3.215 ns | 3.226 ns (`make check-clock-tree`) |
-| core_clk skew, same sinks | 0.6 ns | 0.544 ns | 0.542 ns |
-| rx_fclk spread across the 26 capture flops, ss | 0.3 ns | 0.043 ns | 0.051 ns (`make check-rx-spread`) |
-| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | least margin 0.015 ns (ss) | within 0.3 ns both ways at ss, tt and ff, least margin 0.031 ns (ss) (`make check-lanes`) |
-| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns (release 1.2's aim 0.30 ns) | -0.238 to +0.026 ns (ss) | -0.244 to +0.022 ns (ss), within the aim at every corner |
-| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, ff, tt | | -0.017, +0.015, +0.004 ns | -0.015, +0.018, +0.006 ns |
-| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.254 ns (ss), 6.222 ns (ff) | 6.220 to 6.252 ns over the corners; `make sim-release` passes |
-| every path, both modes, three corners | slack 0 | met: setup +0.040 ns, hold +0.094 ns | met: setup +0.042 ns, hold +0.080 ns (worst over modes and corners) |
-| clock-pin slew at the typical corner | 150 ps | 122 ps | 132 ps |
-| total power on the workload, tt (estimate) | | 77.60 mW | 79.28 mW |
-| static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.020 % (0.359 mV) | 0.020 % (0.359 mV) |
-| DRC, LVS, antennas, routing | clean | clean | clean: DRC, LVS, antennas and routing pass |
-| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % (survivors 29 and 91) | 93.3 % and 90 % (survivors 22 and 30, 91 and 92) |
-| coverage of lines and branches | 90 % | 99.34 % and 98.67 % | 99.11 % and 98.47 % |
-| scan shift through every chain | all 10 chains | 10 chains, 11,734 flops | 10 chains, 0 wrong and 0 unknown bits (`make sim-scan`) |
+| die area, the L at 46 % starting utilization | 5,950,000 um2 | 6,267,521 um2 | **6,355,731 um2** (2,613.72 x 2,431.68 um), open |
+| utilization over the L at the start, routed | 46 % | 46.6 %, 49.0 % | 46.6 %, 49.2 % (`make check-utilization`) |
+| core_clk insertion delay over every sink, slow corner with OCV | 3.5 ns | 3.226 ns | 3.423 ns (`make check-clock-tree`) |
+| core_clk skew, same sinks | 0.6 ns | 0.542 ns | 0.571 ns |
+| rx_fclk spread across the 26 capture flops, ss | 0.3 ns | 0.051 ns | 0.047 ns (`make check-rx-spread`) |
+| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | least margin 0.031 ns (ss) | within 0.3 ns both ways at ss, tt and ff, least margin 0.009 ns (ss) (`make check-lanes`) |
+| request lanes, switching time less half a period before `tx_fclk` rises | within 0.4 ns (release 1.2's aim 0.30 ns) | -0.244 to +0.022 ns (ss) | -0.232 to +0.032 ns (ss), within the aim at every corner |
+| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, ff, tt | | -0.015, +0.018, +0.006 ns | -0.024, +0.016, +0.006 ns |
+| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.220 to 6.252 ns over the corners | 6.222 to 6.259 ns over the corners; `make sim-release` passes |
+| every path, both modes, three corners | slack 0 | met: setup +0.042 ns, hold +0.080 ns | met: setup +0.040 ns, hold +0.090 ns (worst over modes and corners) |
+| clock-pin slew at the typical corner | 150 ps | 132 ps | 138 ps |
+| total power on the workload, tt (estimate) | | 79.28 mW | 80.04 mW |
+| static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.020 % (0.359 mV) | 0.020 % (0.364 mV) |
+| DRC, LVS, antennas, routing | clean | clean: DRC, LVS, antennas and routing pass | clean: DRC, LVS, antennas and routing pass |
+| mutants caught, all and control | 85 % and 70 % | 93.3 % and 90 % (survivors 22 and 30, 91 and 92) | 93.3 % and 90 % (survivors 23 and 30, 91 and 92) |
+| coverage of lines and branches | 90 % | 99.11 % and 98.47 % | 98.61 % and 97.74 % |
+| scan shift through every chain | all 10 chains | 10 chains, 0 wrong and 0 unknown bits | 10 chains, 12,070 flops, 0 wrong and 0 unknown bits (`make sim-scan`) |
 | no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks (`make sim-reset`) |
 | hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
-| every testbench run at bench seeds 1 to 20 | | 240 of 240 | 238 of 240 at d6ee495; the two misses, in `kills_frame_losses`, pass at 3496044 with all 20 seeds of that run |
+| every testbench run at bench seeds 1 to 20 | | 238 of 240 at d6ee495 | 240 of 240 at 647a13d (`make check-seeds`) |
 
 The [pin table](doc/rrs48_pins.rst) and the [lane report](doc/rrs48_lane_report.rst)
 are generated from the new database.
 
 ## `rrs`, 40 links
 
-Every figure of release 1.7 below comes from its sign-off run (`signoff run
-signoff/rrs.toml --record` at commit 87163ea, run record
-[runs/30-release-1.7.rst](runs/30-release-1.7.rst)) and from the project's
-own checks on the same database; every figure of release 1.6 from that
-release's run (9d220bd and cf9643c). The limits of 0.30 ns on the request
-lanes and the power figures are release 1.2's own aims, tighter than the
-specification's. SRAM timing rests on the kit's typical-only SRAM views with
-a 10 % derate, and SRAM power on their typical Liberty, so every figure that
-includes an SRAM is an estimate.
+Every figure of release 1.8 below comes from its sign-off run (`signoff run
+signoff/rrs.toml --record` at commit 647a13d, run record
+[runs/31-release-1.8.rst](runs/31-release-1.8.rst)) and from the project's
+own checks on the same database; every figure of release 1.7 from that
+release's run (87163ea). The limits of 0.30 ns on the request lanes and the
+power figures are release 1.2's own aims, tighter than the specification's.
+SRAM timing rests on the kit's typical-only SRAM views with a 10 % derate,
+and SRAM power on their typical Liberty, so every figure that includes an
+SRAM is an estimate.
 
-| target | limit | release 1.6 | release 1.7 |
+| target | limit | release 1.7 | release 1.8 |
 |---|---|---|---|
 | sign-off in both modes at the slow, typical and fast corners | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open | **SIGNOFF OPEN**: 28 checks pass; the die-area goal is open |
-| die area, the L at 46 % starting utilization | 5,190,000 um2 | 5,446,218 um2 | **5,490,905 um2** (2,429.26 x 2,260.32 um), open |
-| utilization over the L at the start, routed | 46 % | 46.5 %, 48.7 % | 46.5 %, 48.8 % |
+| die area, the L at 46 % starting utilization | 5,190,000 um2 | 5,490,905 um2 | **5,581,195 um2** (2,448.58 x 2,279.36 um), open |
+| utilization over the L at the start, routed | 46 % | 46.5 %, 48.8 % | 46.5 %, 48.8 % (`make check-utilization`) |
 | sustained throughput, every link at readout 6 | 6 cycles per accept | 6.00 | 6.00 |
 | accept-to-first-request latency | 6 cycles | 4 | 4 |
-| core_clk insertion delay over every sink, slow corner with OCV | 3.30 ns (specification 3.5 ns) | 3.152 ns | 3.267 ns, met (`make check-clock-tree`) |
-| core_clk skew, same sinks | 0.50 ns (specification 0.6 ns) | 0.540 ns | 0.535 ns, over the aim, within the specification |
-| rx_fclk spread across the 26 capture flops, ss | 0.25 ns (specification 0.3 ns) | 0.052 ns | 0.044 ns |
-| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | least margin 0.047 ns (ss) | within 0.3 ns both ways at ss, tt and ff, least margin 0.033 ns (ss) |
-| request lanes, switching time less half a period before `tx_fclk` rises | within 0.30 ns (window 0.4 ns) | -0.244 to +0.022 ns (ss) | -0.269 to -0.008 ns (ss), met at every corner |
-| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, ff, tt | none set | -0.012, +0.010, +0.005 ns | +0.014, +0.022, +0.019 ns |
-| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.248 ns (ss), 6.227 ns (ff) | 6.217 to 6.224 ns over the corners; `make sim-release` passes |
-| every path, both modes, three corners | slack 0 | met: setup +0.039 ns, hold +0.094 ns | met: setup +0.045 ns, hold +0.095 ns (worst over modes and corners, both at the request lanes) |
-| clock-pin slew at the typical corner | 150 ps | 144 ps | 125 ps |
-| total power on the workload, tt (estimate) | 65.0 mW | **65.59 mW, aim missed** | **67.37 mW, aim missed** |
+| core_clk insertion delay over every sink, slow corner with OCV | 3.30 ns (specification 3.5 ns) | 3.267 ns | 3.283 ns, met (`make check-clock-tree`) |
+| core_clk skew, same sinks | 0.50 ns (specification 0.6 ns) | 0.535 ns | 0.524 ns, over the aim, within the specification |
+| rx_fclk spread across the 26 capture flops, ss | 0.25 ns (specification 0.3 ns) | 0.044 ns | 0.057 ns (`make check-rx-spread`) |
+| busy-return lanes, data against clock, late against early (OCV pairing) | within 0.3 ns at ss and ff | least margin 0.033 ns (ss) | within 0.3 ns both ways at ss, tt and ff, least margin 0.048 ns (ss) (`make check-lanes`) |
+| request lanes, switching time less half a period before `tx_fclk` rises | within 0.30 ns (window 0.4 ns) | -0.269 to -0.008 ns (ss) | -0.295 to -0.031 ns (ss), met at every corner |
+| duty distortion from the `core_clk` pin to the `tx_fclk` pin, ss, ff, tt | none set | +0.014, +0.022, +0.019 ns | +0.040, +0.032, +0.033 ns |
+| `tx_fclk` high phase after core reset releases, timed netlist | within 0.05 ns of half a period | 6.217 to 6.224 ns over the corners | 6.199 to 6.207 ns over the corners; `make sim-release` passes |
+| every path, both modes, three corners | slack 0 | met: setup +0.045 ns, hold +0.095 ns | met: setup +0.044 ns, hold +0.095 ns (worst over modes and corners) |
+| clock-pin slew at the typical corner | 150 ps | 125 ps | 134 ps |
+| total power on the workload, tt (estimate) | 65.0 mW | **67.37 mW, aim missed** | **68.48 mW, aim missed** |
 | static IR drop per rail, 3 mW per SRAM (estimate) | 3 % | 0.020 % (0.362 mV) | 0.020 % (0.362 mV) |
-| DRC, LVS, antennas, routing | clean | 0 DRC markers, 0 router violations; LVS and antennas pass | 0 DRC markers, 0 router violations; LVS and antennas pass |
-| mutants caught, all and control | 85 % and 70 % | 96.7 % and 95 % (survivors 30 and 91) | 93.3 % and 90 % (survivors 23 and 31, 91 and 92) |
-| coverage of lines and branches | 90 % | 99.34 % and 98.67 % | 99.11 % and 98.47 % |
-| scan shift through every chain | all 10 chains | 10 chains, 10,070 flops | 10 chains, 0 wrong and 0 unknown bits |
-| no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks |
+| DRC, LVS, antennas, routing | clean | 0 DRC markers, 0 router violations; LVS and antennas pass | DRC, LVS, antennas and routing pass |
+| mutants caught, all and control | 85 % and 70 % | 93.3 % and 90 % (survivors 23 and 31, 91 and 92) | 90 % and 90 % (survivors 23, 31 and 33, 91 and 92) |
+| coverage of lines and branches | 90 % | 99.11 % and 98.47 % | 98.61 % and 97.74 % |
+| scan shift through every chain | all 10 chains | 10 chains, 0 wrong and 0 unknown bits | 10 chains, 10,350 flops, 0 wrong and 0 unknown bits (`make sim-scan`) |
+| no control output unknown after reset (four-state simulation) | none | 0 in 299 checks | 0 in 299 checks (`make sim-reset`) |
 | hand-off views read back and timed | no error | all pass | all pass (`make check-handoff`) |
-| every testbench run at bench seeds 1 to 20 | | 240 of 240 | 237 of 240 at d6ee495; the three misses, in `kills_frame_losses`, pass at 3496044 with all 20 seeds of that run |
+| every testbench run at bench seeds 1 to 20 | | 237 of 240 at d6ee495 | 240 of 240 at 647a13d (`make check-seeds`) |
 
 The [pin table](doc/pins.rst) and the [lane report](doc/lane_report.rst) are
 generated from the new database.
 
 ## What is closed and what is open
 
-Closed in release 1.7, at both levels and bench seeds 1 to 20 where the
+Closed in release 1.8, at both levels and bench seeds 1 to 20 where the
 testbench measures it:
 
-- **Single frames lost every few dozen cycles** (U1) no longer let a slower
-  front end run past its depth: with one frame lost every 31, 42 or 50
-  cycles, a front end of 7 cycles at readout 6 stays at or below 60 events
-  (6 to 42), where release 1.6 reached 144.
+- **A slower front end after single lost frames** (V1) no longer runs past
+  its depth: the lag that a link measures across gaps stays in its full term
+  until a frame reports the link not busy, so the front end of the issue's
+  input stays at or below 60 events (59 to 60), where release 1.7 reached 63
+  to 67.
+- **A kept lead** (V2) no longer survives a rearm that the steps since the
+  gap took back, so no done kill removes events on it.
 - **Agreeing front ends** keep reading -1 to +1 across gaps and count no
-  mismatch, in the new case and in every loss case of earlier releases.
-- **The `core_clk` insertion delay** is 3.267 ns (`rrs`, skew 0.535 ns) and
-  3.226 ns (`rrs48`, skew 0.542 ns) against 3.5 ns, and the sustained
-  throughput (6.00 cycles per accept) and accept latency (4 cycles) are
-  unchanged.
+  mismatch, in every loss case.
+- **The `core_clk` insertion delay** is 3.283 ns (`rrs`, skew 0.524 ns) and
+  3.423 ns (`rrs48`, skew 0.571 ns) against 3.5 ns, and the sustained throughput (6.00 cycles per
+  accept) and accept latency (4 cycles) are unchanged.
 
 Open:
 
 - **Neither level is signed off.** The die-area goals are open at both
-  levels (`signoff/pending`): 5,490,905 um2 against 5,190,000 (`rrs`) and
-  6,267,521 um2 against 5,950,000 (`rrs48`). The goals are the L at 46 %
+  levels (`signoff/pending`): 5,581,195 um2 against 5,190,000 (`rrs`) and
+  6,355,731 um2 against 5,950,000 (`rrs48`). The goals are the L at 46 %
   starting utilization of the netlist at RTL freeze, and the link model of
-  releases 1.5 to 1.7 adds about 26 % of standard-cell area (0.483 to
-  0.610 mm2 synthesized at 40 links, 0.723 mm2 at 48); the layouts keep the
-  required 46 %.
-- **Seven uncounted events:** up to seven events of lag can be cleared
-  before the count of cleared lag restarts a link, and the full term does
-  not count them, so a slower front end that loses frames every few dozen
-  cycles can run that far past it; only the margin covers this while the
-  model is near its threshold, and no case covers it.
-- **Agreeing links that never idle** are restarted after eight lost frames
-  that carried their dones, and hold accepts until their front end has
-  drained (in `repeated_losses_agreeing`, five restarts in 3,000 cycles at
-  readouts 5 and 6). This costs throughput on a link that loses one frame in
-  ten, not on one without losses.
+  releases 1.5 to 1.8 adds about a third of standard-cell area (0.483 to
+  0.645 mm2 synthesized at 40 links, 0.758 mm2 at 48); the layouts keep the
+  required 46 %. The sign-off runs read release 1.7's figures from
+  `signoff/pending`, which now gives release 1.8's.
+- **Agreeing links that lose frames** count the dones of those frames as
+  lag until a frame reports them not busy, so a link that never idles is
+  held up to seven events early, and is restarted after eight such frames
+  and holds accepts until its front end has drained. This costs throughput
+  on a lossy link, not on one without losses.
 - **A link that takes a done or a drained period at every dispatch** stays
-  disarmed after a gap until its next agreed idle frame, and its gap count
-  never reaches the count of cleared lag.
-- **New mutant survivors** of the draws at 87163ea: bit 1 of a lane's gap
-  count stuck at 1 in bank 4 (23 of `rrs`, 22 of `rrs48`) and `low_waiting`
-  stuck at 0 in bank 1 (92), with the state gate's reset term and 91 as
+  disarmed after a gap until its next agreed idle frame; its lag is counted
+  in the gap count, and past -8 it restarts.
+- **Mutant survivors** of the draws at 647a13d: bit 1 of a lane's gap count
+  stuck at 1 in bank 4 (23 at both levels), the sign of the gap count stuck at 1
+  in the own-edge term of bank 0's lane 0 (33 of `rrs`), `low_waiting` stuck
+  at 0 in bank 1 (92), with the state gate's reset term (31) and 91 as
   before; no better test was written for them in this release.
-- **rrs power** is 67.37 mW on the workload against release 1.2's aim of
+- **Lines that no testbench run reaches**: the saturation of a rearm at
+  +127, the rearm of a balance of +2 or more at its sum and the gap count's
+  limits are reached only by the bank's unit testbench (the saturation by
+  none).
+- **The short frame-gap passes** of `frames` and `frames_resets` now run at
+  a threshold of 12, not 4, so that agreeing links stay busy until their
+  balances are read; that they still catch the fault of review L1 was not
+  shown.
+- **The integration notes** still give release 1.6's layout figures (power
+  by part, port clocks, timing views, insertion tables); they were not
+  brought to release 1.8's layouts. Their rules are release 1.8's.
+- **rrs power** is 68.48 mW on the workload against release 1.2's aim of
   65.0 mW.
 - **Nothing is held during a loss.** With no frames the model runs on time
   alone, since a loss and stopped frames look the same at the pins and the
   vector cases fix the frameless behaviour (specification, Frame gaps).
 - **The reference model** takes the forced drain after a stale kill while a
-  refill is in flight, and the bank does not; in a lock-step comparison of
-  2,580,000 random edges that is the only difference.
+  refill is in flight, and the bank does not; in release 1.7's lock-step
+  comparison of 2,580,000 random edges that was the only difference, and no
+  comparison was run in this release.
 - **A round trip set one frame short** of the true one can make an agreeing
   link count falls of its balance; `rtt` must be the rounded true round trip
   (integration notes, Margin and the link counters).
 - **The testbench's scoreboard** judges the overflow hold only where the
   front end follows the model, accepts a restart hold when any candidate
-  link could have restarted, and reads the arming again only after the
-  traffic. A pending count that overflows at three is caught only by the
+  link could have restarted, reads the arming again only after the
+  traffic, and knows the dones of lost frames, which the full term counts,
+  only as a bound (about 2,250 to 2,700 decisions of the agreeing pass at
+  readout 12 are left unjudged). Completions merged during a stretch of
+  `rx_fclk` shorter than a pause are not modelled. A pending count that overflows at three is caught only by the
   30-period stop of `rx_fclk`.
 - **The push window of busy-any:** entry *r* + 2 is not reachable with the
   testbench's ideal clocks (bits 5 and 13).
@@ -220,17 +235,21 @@ Open:
   12.83 mW, the runt pulse at an assertion (G9, M6), the closing pulse that
   rests on the kit's netlist (G1, G5), one delay per arc in the timed
   release simulation, review rows F14 and F18, and the testbench's processor
-  time over the sign-off's aim of 40 s (148 s at 87163ea).
-- **Not run:** the seed sweep of every run at the final commit (every run at
-  seeds 1 to 20 at d6ee495, and `kills_frame_losses` at 1 to 20 at 3496044),
-  `make ci` on the final commit, and `make report-cells`, so the
-  specification's cell counts are still release 1.6's.
+  time over the sign-off's aim of 40 s (278 s at 647a13d).
+- **Not run:** `make ci` on the final commit, `make report-cells`, so the
+  specification's cell counts are still release 1.6's, and a lock-step
+  comparison of the reference model and the bank in this release.
 
 ## Releases
 
-Release 1.7 is commit 87163ea for both layouts, laid out from synthesis; it
+Release 1.8 is commit 647a13d for both layouts, laid out from synthesis; it
 is not signed off (run record
-[runs/30-release-1.7.rst](runs/30-release-1.7.rst)).
+[runs/31-release-1.8.rst](runs/31-release-1.8.rst)).
+
+Release 1.7 was commit 87163ea for both layouts, laid out from synthesis; it
+was not signed off (run record
+[runs/30-release-1.7.rst](runs/30-release-1.7.rst)), and the flow at that
+commit rebuilds its layouts exactly.
 
 Release 1.6 was commit 5d44efb for both layouts, laid out from synthesis;
 it was not signed off. Its first sign-off runs started at 5d44efb (`rrs`) and
@@ -279,9 +298,13 @@ link-model cases of `+test=kills` (done kills on a backlog at readouts 12, 14
 and 20, the not-busy correction at readout 500, a stale kill that meets the
 refill of an event stored about 32,000 cycles ahead), `+test=frame_losses` (a
 slower front end with unbroken frames and after a lost frame, single lost
-frames on agreeing links) and `+test=long_loss` (a slower front end over
-losses of 252 to 1,200 `rx_fclk` cycles), judged by the front ends' peak
-against depth less margin and by the mismatch counters.
+frames on agreeing links) `+test=long_loss` (a slower front end over
+losses of 252 to 1,200 `rx_fclk` cycles) and `+test=repeated_losses` (single
+frames lost every few dozen cycles on slower and on agreeing front ends, and
+`+test=losses_then_clean`, a slower front end that loses single frames
+without its done until it holds 6 to 9 events and then runs clean), judged
+by the front ends' peak against depth less margin and by the mismatch
+counters.
 
 Every target takes `LEVEL=rrs` (the default) or `LEVEL=rrs48`, and builds
 into `build/LEVEL/`.
